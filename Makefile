@@ -79,7 +79,7 @@ tb-ci:
 mutants: $(PORTS) tb-ci
 	python3 flow/mutants.py run --build $(BUILD)/mutants --jobs 4 --baseline $(BUILD)/tb-ci.out \
 	    --sim "$(MAKE) -f tb/tb.mk tb-build BUILD=build; python3 tb/run_tests.py --binary build/tb/obj/tb_top \
-	        --list tests/cases/tb/mutants.txt --logs build/tb/logs --jobs 3" \
+	        --list tests/cases/tb/mutants.txt --logs build/tb/logs --jobs 3 --stop-on-error" \
 	    --pins "python3 flow/pin_check.py --lpf constraints/linecard.lpf --iodb $(IODB) --netlist $(abspath $(PORTS))"
 
 # FULL-SIZE RUNS, outside CI

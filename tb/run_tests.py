@@ -21,7 +21,9 @@ def run_one(name, seed, plant, args):
     else:
         command = [args.binary, f"+test={name}", f"+seed={seed}"]
         if plant:
-            command += [f"+plant={plant}", "+stop_on_error"]
+            command += [f"+plant={plant}"]
+        if plant or args.stop_on_error:
+            command += ["+stop_on_error"]
     if name != "four_state" and not os.path.exists(args.binary):
         with open(log_path, "w") as log:
             log.write(f"testbench binary {args.binary} was not built\n")
@@ -77,6 +79,7 @@ def main():
     parser.add_argument("--four-state", default="tb/four_state/run.sh")
     parser.add_argument("--four-state-build", default="build/tb/four_state")
     parser.add_argument("--only", nargs="*", help="run only these tests")
+    parser.add_argument("--stop-on-error", action="store_true", help="end each test at its first reported error")
     args = parser.parse_args()
 
     tests = []

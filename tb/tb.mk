@@ -1,5 +1,9 @@
 BUILD       ?= build
-TB_BUILD    ?= $(BUILD)/tb
+TB_IMAGE    ?= shipping
+TB_BUILD    ?= $(BUILD)/tb$(if $(filter upgrade,$(TB_IMAGE)),_upgrade)
+TB_PARAMS   := $(if $(filter upgrade,$(TB_IMAGE)),-GRETRANSMIT=1)
+TB_SOURCES  := tb/tb_top.sv $(sort $(wildcard tb/tests/*.svh))
+TB_CPP      := $(sort $(wildcard tb/*.cpp))
 TB_JOBS     ?= 4
 TB_RTL      := $(sort $(wildcard rtl/*/*.v))
 TB_PRIMS    := $(sort $(wildcard sim/ecp5/*.v))
@@ -10,13 +14,13 @@ TB_BINARY   := $(TB_BUILD)/obj/tb_top
 
 # The old binary is removed first, so that a failed build can never leave a
 # stale testbench behind for the runner.
-$(TB_BINARY): tb/tb_top.sv tb/harness.cpp $(TB_RTL) $(TB_PRIMS) $(TB_MODEL) $(wildcard model/include/*.h)
+$(TB_BINARY): $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_PRIMS) $(TB_MODEL) $(wildcard model/include/*.h)
 	rm -f $@
 	verilator --binary --timing -O3 --threads 1 -j 2 \
 	    -Wno-fatal -Wno-lint -Wno-style +1364-2005ext+v \
-	    --top-module tb_top -Mdir $(TB_BUILD)/obj -o tb_top \
+	    --top-module tb_top $(TB_PARAMS) -Itb -Mdir $(TB_BUILD)/obj -o tb_top \
 	    -CFLAGS "-O1 -std=c++17 -I$(abspath model/include)" \
-	    tb/tb_top.sv $(TB_RTL) $(TB_PRIMS) tb/harness.cpp $(TB_MODEL) > $(TB_BUILD)/build.log 2>&1 \
+	    tb/tb_top.sv $(TB_RTL) $(TB_PRIMS) $(TB_CPP) $(TB_MODEL) > $(TB_BUILD)/build.log 2>&1 \
 	    || { tail -40 $(TB_BUILD)/build.log; exit 1; }
 
 tb-build:

@@ -1,6 +1,9 @@
 `timescale 1ps/1ps
 
-module tb_top;
+module tb_top #(
+  parameter RETRANSMIT   = 0,
+  parameter REPLAY_WORDS = 1024
+);
 
   // C INTERFACE (tb/harness.cpp)
   import "DPI-C" function void tb_init(input int seed, input string name);
@@ -95,7 +98,7 @@ module tb_top;
   pullup (mdio);
   pullup (irq_n);
 
-  linecard_top #(.RETRANSMIT(0)) dut (
+  linecard_top #(.RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) dut (
     .ref_clk(ref_clk), .reset_n(reset_n),
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
@@ -1402,10 +1405,14 @@ module tb_top;
   // coroutine small enough to compile quickly
   event test_start;
 
+  // A process that takes the test counts itself in test_claimed
+  int test_claimed = 0;
+
   `define TEST_PROCESS(label, name, body) \
     initial begin : label \
       @(test_start); \
       if (test == name) begin \
+        test_claimed++; \
         body; \
         finish_test(); \
       end \
@@ -1425,6 +1432,7 @@ module tb_top;
     for (int d = 0; d <= RXB; d++)
       if (test == {"test_reset_", domain_name(d)}) domain = d;
     if (domain >= 0) begin
+      test_claimed++;
       test_reset(domain);
       finish_test();
     end
@@ -1433,13 +1441,16 @@ module tb_top;
   `TEST_PROCESS(run_move_back, "test_move_back", test_move_back())
   `TEST_PROCESS(run_lane_loss, "test_lane_loss", test_lane_loss())
 
+  // FURTHER TEST GROUPS
+  // Each file holds its tasks and their TEST_PROCESS lines.
+  `include "tests/lanes.svh"
+  `include "tests/management.svh"
+  `include "tests/retransmit.svh"
+
   initial begin : unknown_test
     @(test_start);
-    if (!(test inside {"test_smoke", "test_interleave_ports", "test_open_packet_violation", "test_tx_fifo_fill",
-                       "test_xoff", "test_errors", "test_reset_core", "test_reset_gtx", "test_reset_rxc0",
-                       "test_reset_rxc1", "test_reset_rxc2", "test_reset_rxc3", "test_reset_txa", "test_reset_txb",
-                       "test_reset_rxa", "test_reset_rxb", "test_reset_mgmt", "test_clock_loss", "test_move_back",
-                       "test_lane_loss"})) begin
+    #1;
+    if (test_claimed == 0) begin
       fail($sformatf("unknown test %s", test));
       finish_test();
     end

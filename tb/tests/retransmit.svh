@@ -1,0 +1,1 @@
+  // RETRANSMIT TESTS
