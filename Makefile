@@ -7,11 +7,15 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test lint model-test ports pins pin-selftest synth synth-units pack tb-ci mutants \
-        pnr release model stats clean
+.PHONY: test ci-steps lint model-test ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
+        tb-ci mutants pnr release model stats clean
 
-# CI entry: everything that fits in about twenty minutes
-test: lint model-test pin-selftest pins synth pack tb-ci mutants
+# CI entry: everything that fits in about twenty minutes. The steps run side
+# by side, since the synthesis of each image takes one core for most of it.
+test:
+	$(MAKE) -j8 --output-sync=target ci-steps
+
+ci-steps: lint model-test pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
 
 include tb/tb.mk
 
@@ -54,18 +58,48 @@ pin-selftest: $(PORTS)
 $(BUILD)/%/linecard.json: $(RTL) flow/synth.sh
 	$(STAGE) $(BUILD)/$*/synth.stamp --out $@ $(RTL) flow/synth.sh -- sh flow/synth.sh $* $(BUILD)/$*
 
-synth: $(BUILD)/shipping/linecard.json
+synth: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 
 synth-units:
 	sh flow/synth_units.sh shipping $(BUILD)/shipping
 	python3 flow/unit_figures.py $(BUILD)/shipping/units.txt
 
-# Pack only, no placement: every primitive and pin must be legal
-pack: $(BUILD)/shipping/linecard.json
+# Pack only, no placement: every primitive and pin must be legal. The packed
+# netlist and log are what the image comparison reads.
+pack: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	for image in $(IMAGES); do \
 	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/$$image/linecard.json \
-	        --lpf constraints/linecard.lpf --pack-only --log $(BUILD)/$$image/pack.log || exit 1; \
+	        --lpf constraints/linecard.lpf --pack-only --write $(BUILD)/$$image/packed.json \
+	        --log $(BUILD)/$$image/pack.log > /dev/null || { tail -20 $(BUILD)/$$image/pack.log; exit 1; }; \
+	    python3 flow/clock_check.py $(BUILD)/$$image/pack.log $(BUILD)/$$image/packed.json || exit 1; \
 	done
+
+# Both images must come out of the packer with the same pins, standards, banks,
+# PLL settings, edge clocks and clock constraints
+images: pack
+	python3 flow/image_compare.py --iodb $(IODB) --summary $(BUILD)/image_summary.json \
+	    $(BUILD)/shipping/packed.json $(BUILD)/shipping/pack.log $(BUILD)/upgrade/packed.json $(BUILD)/upgrade/pack.log
+
+# The comparison must see a changed I/O standard in a constraint file
+image-selftest: pack
+	mkdir -p $(BUILD)/image_selftest
+	sed -f tests/cases/pins/wrong_vccio.sed constraints/linecard.lpf > $(BUILD)/image_selftest/bad.lpf
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/shipping/linecard.json \
+	    --lpf $(BUILD)/image_selftest/bad.lpf --pack-only --write $(BUILD)/image_selftest/packed.json \
+	    --log $(BUILD)/image_selftest/pack.log > /dev/null
+	if python3 flow/image_compare.py --iodb $(IODB) $(BUILD)/shipping/packed.json $(BUILD)/shipping/pack.log \
+	        $(BUILD)/image_selftest/packed.json $(BUILD)/image_selftest/pack.log > $(BUILD)/image_selftest/compare.out; then \
+	    echo "image comparison missed a changed I/O standard"; exit 1; fi
+	grep -q "IO_TYPE" $(BUILD)/image_selftest/compare.out
+	# and the clock check a swapped edge clock index and swapped dividers
+	if python3 flow/clock_check.py tests/cases/clocks/swapped_index.log tests/cases/clocks/swapped_dividers.json \
+	        > $(BUILD)/image_selftest/clocks.out; then echo "clock check missed a swapped edge clock"; exit 1; fi
+	grep -q "rxb_eclk promoted to bank 3 ECLK0" $(BUILD)/image_selftest/clocks.out
+	grep -q "clocks.rxb_div at X126/Y46/CLKDIV0" $(BUILD)/image_selftest/clocks.out
+
+# nextpnr's hold analysis must report a known violation and pass a clean case
+hold-selftest:
+	sh flow/hold_selftest.sh $(BUILD)/hold
 
 # SIMULATION
 # A failing test passes CI only while it is a listed miss with its reason
@@ -83,7 +117,7 @@ mutants: $(PORTS) tb-ci
 	    --pins "python3 flow/pin_check.py --lpf constraints/linecard.lpf --iodb $(IODB) --netlist $(abspath $(PORTS))"
 
 # FULL-SIZE RUNS, outside CI
-pnr: $(BUILD)/shipping/linecard.json
+pnr: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	for image in $(IMAGES); do for seed in $(SEEDS); do \
 	    sh flow/pnr.sh $(BUILD)/$$image/linecard.json $(BUILD)/$$image/seed$$seed $$seed \
 	        > $(BUILD)/$$image/seed$$seed.out 2>&1 & \

@@ -77,7 +77,33 @@ Clock and reset plan
      - PHY RXC pins on primary clock inputs
      - 125 MHz
 
-Each side of the device has two edge clocks per bank and two CLKDIVF dividers. nextpnr's packer ties CLKDIV0 to the ECLK0 lines and CLKDIV1 to ECLK1, and an ECLKBRIDGECS fixes the index of the edge clock it feeds (ECLK1 on the left, ECLK0 on the right). Each transmit edge clock therefore goes through its side's bridge, which also carries it into the second bank of the side for the transmit forwarded clock, and the receive edge clock takes the other index. On the right this works only if the transmit clock reaches bank 3 as well, which is why plane B's transmit forwarded clock sits there. The packer assigns the free index in the order it meets the I/O cells, so a change of instance names can break this assignment. The full-design place and route shows the promoted edge clocks in its log (for example "Promoted 'rxb_eclk' to bank 3 ECLK1").
+Each side of the device has two edge clocks per bank and two CLKDIVF dividers. nextpnr's packer ties CLKDIV0 to the ECLK0 lines and CLKDIV1 to ECLK1, and an ECLKBRIDGECS fixes the index of the edge clock it feeds (ECLK1 on the left, ECLK0 on the right). Each transmit edge clock therefore goes through its side's bridge, which also carries it into the second bank of the side for the transmit forwarded clock, and the receive edge clock takes the other index. On the right this works only if the transmit clock reaches bank 3 as well, which is why plane B's transmit forwarded clock sits there.
+
+The bank of every edge clock is fixed by the LOCATE constraints of its pins. The index within the bank is not: the packer gives each edge clock the first free index in the order it meets the I/O cells, and it overrides a BEL attribute on an ECLKSYNCB (a small case with the attribute set to ECLKSYNC1_BK7 was packed to ECLKSYNC0_BK7). We therefore check the result instead. flow/clock_check.py reads the pack log and the packed netlist of every image and fails unless each edge clock is promoted to the bank and index of the table below and every PLL, bridge, ECLKSYNCB and CLKDIVF sits on its site. It runs in ``make pack`` and was seen to fail on a log with rxb_eclk on ECLK0 and a netlist with plane B's dividers swapped (tests/cases/clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge clock
+     - Banks and index
+     - ECLKSYNCB
+     - CLKDIVF
+   * - txa_eclk
+     - 6 and 7, ECLK1
+     - X0/Y46/BRGECLKSYNC1
+     - X0/Y46/CLKDIV1
+   * - rxa_eclk
+     - 7, ECLK0
+     - X0/Y46/ECLKSYNC0_BK7
+     - X0/Y46/CLKDIV0
+   * - txb_eclk
+     - 2 and 3, ECLK0
+     - X126/Y46/BRGECLKSYNC0
+     - X126/Y46/CLKDIV0
+   * - rxb_eclk
+     - 3, ECLK1
+     - X126/Y47/ECLKSYNC1_BK3
+     - X126/Y46/CLKDIV1
 
 lane_clock_start brings up each lane domain on mgmt_clk: the edge clock is stopped and the divider held in reset, the divider is released 32 cycles later while the edge clock is still stopped, the edge clock starts 8 cycles after that, and the domain may leave reset 16 cycles later. This keeps the divided clock and the DDR cells in phase (ECP5 and ECP5-5G High-Speed I/O Interface, GDDRX2 clock synchronization). The sequence restarts when the board reset, the PLL lock or, for a receive domain, the forwarded clock is lost.
 
@@ -113,10 +139,19 @@ Floorplan
 
 Plane A's lane logic is placed at the left edge next to banks 6 and 7 and plane B's at the right edge next to banks 2 and 3, because their I/O cells fix them there. The queue buffer, the classifiers and the link cores are left to the placer in the centre, and the MACs sit below the top banks. Every 90 MHz path between a link core and the queue is registered at both ends.
 
+Timing checks
+-------------
+
+nextpnr-ecp5 (0.11.1) analyses setup and hold between registers inside the device. Hold is checked on every path of one clock, with the clock skew taken from the routed delay of the clock net to each register. The insertion delay of the global clock network is modelled as zero, so on a global clock the hold check reduces to clock-to-out plus routing against the register's hold time, which no path can miss. nextpnr prints a hold section only when some path fails, and a run with a hold violation ends with an error. ``make hold-selftest`` (in CI) routes a 256-stage shift register twice: on a global clock it must report no violation, and on a clock kept on fabric routing it must report violations and fail. It did both (2 violations on the fabric clock). Every routed run's record gives its hold count from the log after routing.
+
+Hold is not analysed for the I/O registers on edge clocks (IDDRX2F and ODDRX2F against ECLK) or for pin-to-register paths. Those are covered by the budgets below.
+
+Every clock-domain crossing is one of the four kinds of the design notes. flow/timing_summary.py reads nextpnr's routed worst delay for each pair of clocks ("Max delay" after routing) and fails a run where the delay into a clock exceeds that clock's period. This bounds every Gray pointer bit, synchronizer input and held bus together, since each lies on one of those pairs. It writes the table of every pair into the run's crossings.txt. Paths from and to pins are left to the I/O budgets.
+
 External timing budgets
 -----------------------
 
-nextpnr-ecp5 times paths between registers inside the device only. It reports no pin-to-register or register-to-pin figure and no hold analysis, so each budget below is an arithmetic budget, not a routed result. Figures marked assumed come from the board or the far end and are not measured.
+nextpnr-ecp5 reports no pin-to-register or register-to-pin figure, so each budget below is an arithmetic budget, not a routed result. Figures marked assumed come from the board or the far end and are not measured.
 
 .. list-table::
    :header-rows: 1

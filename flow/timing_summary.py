@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize routed runs: clock frequencies against their constraints, and utilization."""
+"""Summarize routed runs: clock frequencies, hold, clock-crossing delays and utilization."""
 import glob
 import json
 import os
@@ -23,6 +23,41 @@ def clock_name(net):
     return DOMAIN_CLOCKS[int(match.group(1))] if match else name
 
 
+PERIODS = {clock: 1000.0 / mhz for clock, mhz in TARGETS.items()}
+CROSSING = re.compile(r"Max delay (<async>|posedge \S+|negedge \S+)\s+-> (<async>|posedge \S+|negedge \S+)\s*: ([\d.]+) ns")
+HOLD = re.compile(r"(\d+) Hold/min time violations")
+
+
+def routed_part(lines):
+    """The lines after the router finished, or None if it did not."""
+    for index, line in enumerate(lines):
+        if "Routing complete" in line:
+            return lines[index:]
+    return None
+
+
+def crossings(lines):
+    """Routed worst delay of each clock pair, checked against the capture period."""
+    table, problems = [], []
+    for line in lines:
+        match = CROSSING.search(line)
+        if not match:
+            continue
+        launch, capture, delay = match.group(1), match.group(2), float(match.group(3))
+        if capture == "<async>" or launch == "<async>":
+            # Paths to and from pins belong to the I/O timing budgets
+            table.append((launch, capture, delay, None))
+            continue
+        clock = clock_name(capture.split(" ", 1)[1])
+        if clock not in PERIODS:
+            problems.append(f"crossing {launch} -> {capture}: capture clock {clock} has no known period")
+            continue
+        table.append((launch, capture, delay, PERIODS[clock]))
+        if delay > PERIODS[clock]:
+            problems.append(f"crossing {launch} -> {capture}: {delay:.2f} ns exceeds the {PERIODS[clock]:.2f} ns period")
+    return table, problems
+
+
 def summarize(run):
     report_path = os.path.join(run, "report.json")
     log_path = os.path.join(run, "pnr.log")
@@ -37,19 +72,42 @@ def summarize(run):
             fmax[clock_name(net)] = (figures["achieved"], figures["constraint"])
         used = report.get("utilization", {})
     else:
-        problems.append(f"{run}: no report.json, routing did not finish")
+        problems.append(f"{run}: no report.json (nextpnr stopped before writing it)")
         used = {}
         with open(log_path) as handle:
             for line in handle:
                 match = re.search(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", line)
                 if match:
                     fmax[clock_name(match.group(1))] = (float(match.group(2)), float(match.group(4)))
+    with open(log_path) as handle:
+        lines = handle.readlines()
+    routed = routed_part(lines)
+    hold = None
+    table = []
+    if routed is None:
+        problems.append(f"{run}: routing did not complete, so hold and crossings are not known")
+    else:
+        if not any("Max frequency for clock" in line for line in routed):
+            problems.append(f"{run}: no timing report after routing")
+        counts = [int(match.group(1)) for match in map(HOLD.search, routed) if match]
+        # nextpnr prints the count only when it is not zero
+        hold = counts[-1] if counts else 0
+        if hold:
+            problems.append(f"{run}: {hold} hold violations")
+        table, crossing_problems = crossings(routed)
+        if not table:
+            problems.append(f"{run}: no clock-crossing delays reported after routing")
+        problems += [f"{run}: {problem}" for problem in crossing_problems]
+        with open(os.path.join(run, "crossings.txt"), "w") as handle:
+            for launch, capture, delay, period in table:
+                bound = f"{period:.2f}" if period else "I/O budget"
+                handle.write(f"{launch} -> {capture}: {delay:.2f} ns, bound {bound}\n")
     for clock, target in TARGETS.items():
         if clock not in fmax:
             problems.append(f"{run}: clock {clock} not reported")
         elif fmax[clock][0] < target:
             problems.append(f"{run}: {clock} {fmax[clock][0]:.1f} MHz below {target:.0f} MHz")
-    return {"fmax": fmax, "used": used}, problems
+    return {"fmax": fmax, "used": used, "hold": hold}, problems
 
 
 def main():
@@ -59,8 +117,8 @@ def main():
     if not runs:
         sys.exit("timing_summary: no runs found")
     all_problems = []
-    print("| run | " + " | ".join(TARGETS) + " | LUT4 | EBR |")
-    print("|---" * (len(TARGETS) + 3) + "|")
+    print("| run | " + " | ".join(TARGETS) + " | hold violations | LUT4 | EBR |")
+    print("|---" * (len(TARGETS) + 4) + "|")
     for run in runs:
         result, problems = summarize(run)
         all_problems += problems
@@ -72,7 +130,8 @@ def main():
             cells.append(f"{value[0]:.1f}" if value else "-")
         comb = result["used"].get("TRELLIS_COMB", {}).get("used", "-")
         ebr = result["used"].get("DP16KD", {}).get("used", "-")
-        print(f"| {os.path.relpath(run, build)} | " + " | ".join(cells) + f" | {comb} | {ebr} |")
+        hold = "-" if result["hold"] is None else str(result["hold"])
+        print(f"| {os.path.relpath(run, build)} | " + " | ".join(cells) + f" | {hold} | {comb} | {ebr} |")
     for problem in all_problems:
         print(f"timing_summary: {problem}")
     sys.exit(1 if all_problems else 0)
