@@ -7,7 +7,7 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps lint model-test ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
+.PHONY: test ci-steps lint crossings model-test ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
         tb-ci mutants pnr release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. The steps run side
@@ -15,13 +15,19 @@ PORTS       := $(BUILD)/ports.json
 test:
 	$(MAKE) -j8 --output-sync=target ci-steps
 
-ci-steps: lint model-test pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
+ci-steps: lint crossings model-test pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
 
 include tb/tb.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME \
 	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) /usr/local/share/yosys/ecp5/cells_bb.v
+
+# The committed crossing list must match the RTL
+crossings:
+	mkdir -p $(BUILD)
+	python3 flow/crossing_list.py --output $(BUILD)/crossings.rst $(RTL)
+	diff -u doc/crossings.rst $(BUILD)/crossings.rst || { echo "doc/crossings.rst is stale: run flow/crossing_list.py"; exit 1; }
 
 # LINK MODEL
 model-test:
