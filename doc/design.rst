@@ -19,7 +19,7 @@ Units and files
      - async_fifo, sync_level, reset_sync (common/)
      - any
    * - Receive lanes, word lock, deskew, RX CDC
-     - link_rx_lanes, lane_rx, ... (lane/)
+     - link_rx_lanes, lane_rx, rx_word_path, rx_eye_train, rx_deskew, rx_regs (lane/)
      - rx 150, core
    * - Transmit lanes, striping, meta-framing, TX CDC
      - link_tx_lanes, lane_tx, ... (lane/)
@@ -186,6 +186,18 @@ Link core
 - At most one plane accepts a port at a time, so the top level ORs the two deframers' per-port outputs into each mac_port TX input (dn_valid, dn_data, dn_sop, dn_eop, dn_bytes, dn_error, no ready). A port TX FIFO that overflows drops the packet and counts it.
 - The XON/XOFF bits that framer l sends for channel c are 1 exactly when port c div 8 takes downstream packets from plane l, port_tx_xoff is low, and no move back holds it off (during a move back the channel with the port's open packet stays XON). The specification gives the reason port_tx_xoff has no exception.
 
+Receive lanes
+~~~~~~~~~~~~~
+
+Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock) and the holding register of the completed word, which is the gearbox output register with a full flag. The rest of the link's word path is shared by its eight lanes:
+
+- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the grant cycle and written back three cycles later.
+- rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane.
+- rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word.
+- rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline, which a register read enters.
+
+A word that completes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word completes 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and lane_rx checks that its holding register is empty when the next word completes. LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
+
 Plane control
 ~~~~~~~~~~~~~
 
@@ -241,7 +253,7 @@ Inside a domain the reg_bridge drives a local register bus. Every unit decodes i
    * - reg_hit
      - high LATENCY cycles after reg_req when the address belongs to the unit
 
-LATENCY is a parameter of the bridge, 1 in every domain. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
+LATENCY is a parameter of the bridge. It is 4 in the receive lane domains (rxa, rxb), whose units register the request, decode it, read the counter RAM and sum before they answer, and 1 in every other domain. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +282,11 @@ LATENCY is a parameter of the bridge, 1 in every domain. An access with no reg_h
    * - rxc p
      - 12'h000 to 12'h03F
      - mac_rx of port p
-   * - txa, txb, rxa, rxb
+   * - txa, txb
      - 12'h000 to 12'h0FF
+     - lane unit of that domain
+   * - rxa, rxb
+     - 12'h000 to 12'h0FF, and its peek alias at 12'h100 to 12'h1FF
      - lane unit of that domain
 
 Counters are 32 bits, saturate at all ones, and clear on read unless a unit's table says otherwise.

@@ -590,7 +590,9 @@ Receive lanes, rxa at 16'h9000 and rxb at 16'hA000:
      - DESKEW_DEPTH
      - R
      - 0
-     - 1:0 words held in the lane's deskew FIFO
+     - 2:0 words held in the lane's deskew region, 0 to 4
+
+Each of these registers can also be read at 16'h100 above its offset (16'h9100 to 16'h9137 for rxa, 16'hA100 to 16'hA137 for rxb). Such a peek read answers exactly as a read at the offset, with the same status and data, but it clears no RC counter. A write to the peek range is ignored and completes with status OK. The management unit uses the peek range to keep its copy of these registers.
 
 
 SPI register port

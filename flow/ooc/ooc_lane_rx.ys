@@ -1,7 +1,7 @@
 read_verilog -DSYNTHESIS rtl/common/async_fifo.v rtl/common/sync_level.v
 read_verilog -DSYNTHESIS rtl/lane/link_rx_lanes.v rtl/lane/lane_rx.v rtl/lane/rx_gearbox.v rtl/lane/rx_word_lock.v
-read_verilog -DSYNTHESIS rtl/lane/rx_eye_train.v rtl/lane/rx_frame_lock.v rtl/lane/rx_crc32.v rtl/lane/rx_deskew.v
-read_verilog -DSYNTHESIS rtl/lane/rx_regs.v rtl/lane/rx_counter.v
+read_verilog -DSYNTHESIS rtl/lane/rx_eye_train.v rtl/lane/rx_word_path.v rtl/lane/rx_deskew.v
+read_verilog -DSYNTHESIS rtl/lane/rx_regs.v
 hierarchy -top link_rx_lanes
 
 # nextpnr places DELAYF and IDDRX2F only beside a top-level pad, which an

@@ -1,53 +1,38 @@
-// One receive lane: input delay, DDR capture, word lock, descrambling and meta-frame checks.
+// One receive lane: input delay, DDR capture, gearbox, word lock and the holding register of the completed word.
 `default_nettype none
 
-module lane_rx #(
-    parameter TAP_STEP     = 4,
-    parameter DWELL_WORDS  = 8,
-    parameter SETTLE_WORDS = 1,
-    parameter HUNT_WORDS   = 511
-) (
+module lane_rx (
     input  wire        eclk,
     input  wire        clk,
     input  wire        rst,
     input  wire        pad,
 
-    input  wire        retrain,
-    input  wire        retrain_on_loss,
+    // commands of the training controller
+    input  wire        delay_load,      // pulse: DELAYF back to tap 0
+    input  wire        delay_start,     // pulse: move delay_count taps
+    input  wire [4:0]  delay_count,
+    input  wire        delay_down,      // with delay_start: remove taps
+    input  wire        slip_forward,    // pulse
+    input  wire        slip_back,       // pulse
+    input  wire        hunt,            // level: the word lock logic runs
+    output wire        delay_busy,
 
-    // word stream, see rx_frame_lock
-    output wire [63:0] payload,
-    output wire        control,
-    output wire        emit,
-    output wire        sync,
-    output wire        drop,
+    // holding register
+    output wire [66:0] word,
+    output reg         word_full,
+    output wire        word_complete,   // pulse: the holding register was loaded
+    input  wire        word_taken,      // pulse: the arbiter took the word
 
     output wire        word_locked,
-    output wire        frame_locked,
-    output reg  [2:0]  far_diag,        // diagnostic bits 34:32 of the last good meta-frame
-
-    // event pulses
-    output wire        framing_error,
-    output wire        word_lock_lost,
-    output wire        frame_lock_lost,
-    output wire        crc_error,
-    output wire        scrambler_mismatch,
-    output wire        train_done,
-    output wire        train_failed,
-
-    // training results
-    output wire        trained,
-    output wire [6:0]  tap,
-    output wire [6:0]  centre,
-    output wire [6:0]  eye_width,
-    output wire        eye_complete
+    output wire        framing_error,   // pulse
+    output wire        word_lock_lost   // pulse
 );
 
     // INPUT DELAY AND DDR CAPTURE
     // DELAYF steps are about 25 ps over 128 taps (ECP5 and ECP5-5G High-Speed
     // I/O Interface, section High-Speed I/O Interface Building Blocks), so the
     // line spans 1.9 UI of 1,667 ps and always holds one whole eye.
-    wire delay_loadn, delay_move, delay_direction;
+    reg  delay_loadn, delay_move, delay_direction;
     wire delayed;
     wire [3:0] ddr_q;
 
@@ -67,27 +52,68 @@ module lane_rx #(
         .Q0(ddr_q[0]), .Q1(ddr_q[1]), .Q2(ddr_q[2]), .Q3(ddr_q[3])
     );
 
+    // DELAY SEQUENCER
+    // One tap per four cycles: MOVE high for two, low for two. DELAYF takes
+    // DIRECTION on the falling edge of MOVE, and LOADN is held low for four.
+    reg [4:0] moves;
+    reg [1:0] phase;
+    reg       moving;
+    reg [2:0] loading;
+
+    always @(posedge clk)
+        if (rst) begin
+            delay_loadn     <= 1'b0;
+            delay_move      <= 1'b0;
+            delay_direction <= 1'b0;
+            moves           <= 5'd0;
+            phase           <= 2'd0;
+            moving          <= 1'b0;
+            loading         <= 3'd4;
+        end else begin
+            if (loading != 3'd0)
+                loading <= loading - 3'd1;
+            delay_loadn <= loading == 3'd0;
+            if (delay_load) begin
+                loading    <= 3'd4;
+                moving     <= 1'b0;
+                delay_move <= 1'b0;
+                phase      <= 2'd0;
+            end else if (delay_start && delay_count != 5'd0) begin
+                moves           <= delay_count;
+                moving          <= 1'b1;
+                delay_direction <= delay_down;
+                phase           <= 2'd0;
+            end else if (moving) begin
+                phase      <= phase + 2'd1;
+                delay_move <= ~phase[1];
+                if (phase == 2'd3) begin
+                    moves  <= moves - 5'd1;
+                    moving <= moves != 5'd1;
+                end
+            end else begin
+                phase      <= 2'd0;
+                delay_move <= 1'b0;
+            end
+        end
+
+    assign delay_busy = moving | (loading != 3'd0) | ~delay_loadn;
+
     // GEARBOX AND WORD LOCK
-    wire [66:0] word;
-    wire        word_valid;
-    wire        slip_lock, slip_forward, slip_back;
-    wire        hunt;
+    wire [66:0] gear_word;
+    wire        gear_valid;
+    wire        slip_lock;
 
     rx_gearbox gearbox (
         .clk(clk), .rst(rst), .ddr_q(ddr_q),
         .slip_forward(slip_lock | slip_forward), .slip_back(slip_back),
-        .word(word), .word_valid(word_valid)
+        .word(gear_word), .word_valid(gear_valid)
     );
 
-    // Framing checks at the current alignment and one bit either side,
-    // registered for the lock and training logic
-    reg word_seen, ok_early, ok_here, ok_late;
+    reg word_seen, ok_here;
 
     always @(posedge clk) begin
-        word_seen <= word_valid & ~rst;
-        ok_early  <= word[66] ^ word[65];
-        ok_here   <= word[65] ^ word[64];
-        ok_late   <= word[64] ^ word[63];
+        word_seen <= gear_valid & ~rst;
+        ok_here   <= gear_word[65] ^ gear_word[64];
     end
 
     rx_word_lock word_lock (
@@ -97,54 +123,29 @@ module lane_rx #(
         .framing_error(framing_error), .lost(word_lock_lost)
     );
 
-    // EYE TRAINING
-    rx_eye_train #(
-        .TAP_STEP(TAP_STEP), .DWELL_WORDS(DWELL_WORDS),
-        .SETTLE_WORDS(SETTLE_WORDS), .HUNT_WORDS(HUNT_WORDS)
-    ) train (
-        .clk(clk), .rst(rst),
-        .word_valid_in(word_seen), .ok_early_in(ok_early), .ok_here_in(ok_here), .ok_late_in(ok_late),
-        .word_locked_in(word_locked),
-        .retrain(retrain), .retrain_on_loss(retrain_on_loss),
-        .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
-        .slip_forward(slip_forward), .slip_back(slip_back),
-        .hunt(hunt), .trained(trained),
-        .tap(tap), .centre(centre), .eye_width(eye_width), .eye_complete(eye_complete),
-        .done(train_done), .failed(train_failed)
-    );
+    // HOLDING REGISTER
+    // The gearbox output register holds the word until the next one
+    // completes, at least 16 cycles later, so it serves as the holding
+    // register and only the full flag is added here.
+    assign word          = gear_word;
+    assign word_complete = gear_valid & ~rst;
 
-    // META-FRAME
-    wire [6:0] position;
-    wire       diagnostic;
-    reg        frame_rst;
+    always @(posedge clk) begin
+        if (rst)
+            word_full <= 1'b0;
+        else if (word_complete)
+            word_full <= 1'b1;
+        else if (word_taken)
+            word_full <= 1'b0;
+    end
 
+`ifndef SYNTHESIS
+`begin_keywords "1800-2017"
     always @(posedge clk)
-        frame_rst <= rst | ~trained;
-
-    rx_frame_lock frame (
-        .clk(clk), .rst(frame_rst),
-        .word_valid(word_valid), .word(word),
-        .payload(payload), .control(control), .emit(emit), .position(position),
-        .sync(sync), .drop(drop), .diagnostic(diagnostic),
-        .locked(frame_locked), .lost(frame_lock_lost), .mismatch(scrambler_mismatch)
-    );
-
-    // CRC32 AND DIAGNOSTIC WORD
-    wire       checked;
-    wire [2:0] status;
-
-    rx_crc32 frame_crc (
-        .clk(clk), .rst(rst), .locked(frame_locked),
-        .emit(emit), .position(position), .sync(sync), .diagnostic(diagnostic),
-        .payload(payload), .checked(checked), .error(crc_error), .status(status)
-    );
-
-    // Only a meta-frame with a good CRC32 updates the far end's status
-    always @(posedge clk)
-        if (rst || !frame_locked)
-            far_diag <= 3'b000;
-        else if (checked && !crc_error)
-            far_diag <= status;
+        if (!rst && word_complete && word_full && !word_taken)
+            $error("lane_rx %m: word completed while the holding register was still full");
+`end_keywords
+`endif
 
 endmodule
 

@@ -1,4 +1,4 @@
-// Receive side of one backplane link: eight lanes, deskew and the RX CDC FIFO into core_clk.
+// Receive side of one backplane link: eight lanes, the shared word pipeline, deskew and the RX CDC FIFO into core_clk.
 `default_nettype none
 
 module link_rx_lanes #(
@@ -38,52 +38,84 @@ module link_rx_lanes #(
 
     // LANES
     wire         retrain;
-    wire [511:0] payload;
-    wire [7:0]   control, emit, sync, drop;
-    wire [7:0]   word_locked, frame_locked, trained;
-    wire [23:0]  far_diag;
-    wire [7:0]   framing_error, word_lock_lost, frame_lock_lost, crc_error, scrambler_mismatch;
-    wire [55:0]  eye_centre, eye_width;
+    wire [535:0] lane_word;
+    wire [7:0]   word_full, word_complete, word_taken;
+    wire [7:0]   word_locked, framing_error, word_lock_lost;
+    wire [7:0]   delay_load, delay_start, delay_busy, slip_forward, slip_back, hunt, trained;
+    wire [4:0]   delay_count;
+    wire         delay_down;
 
     genvar l;
     generate
         for (l = 0; l < 8; l = l + 1) begin : lanes
-            /* verilator lint_off PINCONNECTEMPTY */
-            lane_rx #(
-                .TAP_STEP(TAP_STEP), .DWELL_WORDS(DWELL_WORDS)
-            ) lane (
+            lane_rx lane (
                 .eclk(rx_eclk), .clk(rx_clk), .rst(rx_rst), .pad(lane_pad[l]),
-                .retrain(retrain), .retrain_on_loss(RETRAIN_ON_LOSS != 0),
-                .payload(payload[64*l +: 64]), .control(control[l]), .emit(emit[l]),
-                .sync(sync[l]), .drop(drop[l]),
-                .word_locked(word_locked[l]), .frame_locked(frame_locked[l]),
-                .far_diag(far_diag[3*l +: 3]),
-                .framing_error(framing_error[l]), .word_lock_lost(word_lock_lost[l]),
-                .frame_lock_lost(frame_lock_lost[l]), .crc_error(crc_error[l]),
-                .scrambler_mismatch(scrambler_mismatch[l]),
-                .train_done(), .train_failed(),
-                .trained(trained[l]), .tap(), .centre(eye_centre[7*l +: 7]),
-                .eye_width(eye_width[7*l +: 7]), .eye_complete()
+                .delay_load(delay_load[l]), .delay_start(delay_start[l]),
+                .delay_count(delay_count), .delay_down(delay_down),
+                .slip_forward(slip_forward[l]), .slip_back(slip_back[l]), .hunt(hunt[l]),
+                .delay_busy(delay_busy[l]),
+                .word(lane_word[67*l +: 67]), .word_full(word_full[l]), .word_complete(word_complete[l]),
+                .word_taken(word_taken[l]),
+                .word_locked(word_locked[l]), .framing_error(framing_error[l]),
+                .word_lock_lost(word_lock_lost[l])
             );
-            /* verilator lint_on PINCONNECTEMPTY */
         end
     endgenerate
+
+    // WORD PIPELINE
+    wire        read_valid;
+    wire [2:0]  read_lane;
+    wire [3:0]  read_head;
+    wire        path_valid, path_control, path_sync, path_drop;
+    wire [2:0]  path_lane;
+    wire [63:0] path_payload;
+    wire [7:0]  frame_locked, crc_error, scrambler_mismatch, frame_lock_lost;
+    wire [23:0] far_diag;
+
+    rx_word_path word_path (
+        .clk(rx_clk), .rst(rx_rst),
+        .lane_word(lane_word), .lane_full(word_full), .lane_complete(word_complete), .lane_taken(word_taken),
+        .lane_word_locked(word_locked), .lane_lock_lost(word_lock_lost), .lane_trained(trained),
+        .read_valid(read_valid), .read_lane(read_lane), .read_head(read_head),
+        .out_valid(path_valid), .out_lane(path_lane), .out_payload(path_payload),
+        .out_control(path_control), .out_sync(path_sync), .out_drop(path_drop),
+        .frame_locked(frame_locked), .far_diag(far_diag),
+        .crc_error(crc_error), .scrambler_mismatch(scrambler_mismatch), .frame_lock_lost(frame_lock_lost)
+    );
+
+    // EYE TRAINING
+    wire [2:0] eye_lane;
+    wire [6:0] eye_centre, eye_width;
+
+    rx_eye_train #(
+        .TAP_STEP(TAP_STEP), .DWELL_WORDS(DWELL_WORDS)
+    ) train (
+        .clk(rx_clk), .rst(rx_rst),
+        .retrain(retrain), .retrain_on_loss(RETRAIN_ON_LOSS != 0),
+        .word_valid(read_valid), .word_lane(read_lane), .word_head(read_head),
+        .lane_word_locked(word_locked), .lane_delay_busy(delay_busy),
+        .delay_load(delay_load), .delay_start(delay_start), .delay_count(delay_count), .delay_down(delay_down),
+        .slip_forward(slip_forward), .slip_back(slip_back), .hunt(hunt), .trained(trained),
+        .eye_lane(eye_lane), .eye_centre(eye_centre), .eye_width(eye_width)
+    );
 
     // DESKEW
     wire [64:0] stripe_word;
     wire        stripe_valid;
     wire        align_fault;
-    wire [39:0] depth;
+    wire [23:0] depth;
     reg         cdc_overflow;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     rx_deskew deskew (
         .clk(rx_clk), .rst(rx_rst),
-        .lane_emit(emit), .lane_payload(payload), .lane_control(control),
-        .lane_sync(sync), .lane_drop(drop), .lane_locked(frame_locked),
-        .stop(cdc_overflow),
+        .in_valid(path_valid), .in_lane(path_lane), .in_payload(path_payload),
+        .in_control(path_control), .in_sync(path_sync), .in_drop(path_drop),
+        .lane_locked(frame_locked), .stop(cdc_overflow),
         .out_word(stripe_word), .out_valid(stripe_valid),
-        .aligned(link_aligned), .fault(align_fault), .depth(depth)
+        .aligned(link_aligned), .fault(align_fault), .stripe_release(), .depth(depth)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // RX CDC FIFO
     // 71.64 M words/s at most against 90 M reads/s, so the core side reads
@@ -184,7 +216,8 @@ module link_rx_lanes #(
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(reg_rdata), .reg_hit(reg_hit),
         .word_locked_in(word_locked), .frame_locked_in(frame_locked), .trained_in(trained),
-        .aligned_in(link_aligned), .eye_centre_in(eye_centre), .eye_width_in(eye_width), .depth_in(depth),
+        .aligned_in(link_aligned), .depth_in(depth),
+        .eye_lane(eye_lane), .eye_centre(eye_centre), .eye_width(eye_width),
         .align_lost(align_fault), .framing_error(framing_error), .crc_error(crc_error),
         .scrambler_mismatch(scrambler_mismatch), .word_lock_lost(word_lock_lost),
         .retrain(retrain)

@@ -1,40 +1,42 @@
-// Eye training of one receive lane through its DELAYF input delay.
+// Eye training controller shared by the eight receive lanes of a link, advanced by each word that passes.
 `default_nettype none
 
 module rx_eye_train #(
     parameter TAP_STEP      = 4,        // taps between measurements
     parameter DWELL_WORDS   = 8,        // words checked at each measurement
-    parameter SETTLE_WORDS  = 1,        // words ignored after a tap move or slip
+    parameter SETTLE_WORDS  = 1,        // words ignored after a tap move
     parameter HALF_UI_TAPS  = 33,       // 833 ps at 25 ps per tap
     parameter MIN_EYE_TAPS  = 16,       // narrower passing runs are taken as noise
-    parameter HUNT_WORDS    = 511       // word lock time-out
+    parameter HUNT_WORDS    = 511,      // word lock time-out
+    parameter NEAR_TRIES    = 4         // taps around the centre tried by a relock
 ) (
-    input  wire       clk,
-    input  wire       rst,
+    input  wire        clk,
+    input  wire        rst,
 
-    input  wire       word_valid_in,
-    input  wire       ok_early_in,      // framing field valid one bit earlier
-    input  wire       ok_here_in,
-    input  wire       ok_late_in,       // framing field valid one bit later
-    input  wire       word_locked_in,
+    input  wire        retrain,         // pulse: train every lane again
+    input  wire        retrain_on_loss, // level: full training, not a relock, after word lock loss
 
-    input  wire       retrain,          // pulse: start over
-    input  wire       retrain_on_loss,  // level: retrain, not just relock, after word lock loss
+    // words from the first stage of the word pipeline
+    input  wire        word_valid,
+    input  wire [2:0]  word_lane,
+    input  wire [3:0]  word_head,       // bits 66:63 of the word
+    input  wire [7:0]  lane_word_locked,
+    input  wire [7:0]  lane_delay_busy,
 
-    output reg        delay_loadn,
-    output reg        delay_move,
-    output reg        delay_direction,  // 0 adds delay
-    output reg        slip_forward,
-    output reg        slip_back,
-    output reg        hunt,             // the word lock logic runs
-    output reg        trained,
+    // lane commands, one bit per lane
+    output reg  [7:0]  delay_load,
+    output reg  [7:0]  delay_start,
+    output reg  [4:0]  delay_count,
+    output reg         delay_down,
+    output reg  [7:0]  slip_forward,
+    output reg  [7:0]  slip_back,
+    output reg  [7:0]  hunt,
+    output reg  [7:0]  trained,
 
-    output reg  [6:0] tap,
-    output reg  [6:0] centre,
-    output reg  [6:0] eye_width,
-    output reg        eye_complete,     // both edges of the eye were seen
-    output reg        done,             // pulse: training finished
-    output reg        failed            // pulse: no usable eye or no lock, start over
+    // training results
+    input  wire [2:0]  eye_lane,
+    output wire [6:0]  eye_centre,
+    output wire [6:0]  eye_width
 );
 
     localparam [6:0] LAST_TAP = 7'd127;
@@ -43,346 +45,417 @@ module rx_eye_train #(
                      S_HUNT   = 4'd1,
                      S_SETTLE = 4'd2,
                      S_DWELL  = 4'd3,
-                     S_EVAL   = 4'd4,
-                     S_NEXT   = 4'd5,
-                     S_PICK   = 4'd6,
-                     S_CHOOSE = 4'd7,
-                     S_CENTRE = 4'd8,
-                     S_RELOCK = 4'd9,
-                     S_DONE   = 4'd10,
-                     S_UNWIND = 4'd11;
+                     S_PICK   = 4'd4,
+                     S_CENTRE = 4'd5,
+                     S_UNWIND = 4'd6,
+                     S_RELOCK = 4'd7,
+                     S_DONE   = 4'd8;
 
-    (* fsm_encoding = "one-hot" *)
-    reg [3:0]  state;
-    reg [2:0]  load_count;
+    localparam [8:0] HUNT_COUNT   = HUNT_WORDS - 1;
+    localparam [8:0] SETTLE_COUNT = SETTLE_WORDS - 1;
+    localparam [8:0] DWELL_COUNT  = DWELL_WORDS - 1;
+    localparam [6:0] STEP         = TAP_STEP;
 
-    // INPUTS
-    // Registered once more so that this slow logic may sit away from the lane
-    reg word_valid, ok_early, ok_here, ok_late, word_locked, retrain_now;
-    reg loading;                        // in S_LOAD, where a retrain has nothing to restart
+    // LANE STATE
+    // 8 x 88 bits of LUT RAM, read with the word in stage 1 and written back
+    // at the end of stage 3. An entry without its valid bit reads as zero,
+    // which is S_LOAD: a reset or a retrain command clears the bits.
+    localparam STATE_BITS = 88;
+
+    reg  [STATE_BITS-1:0] lane_state [0:7];
+    reg  [7:0]            state_valid;
+    reg  [7:0]            cleared;          // cleared since the lane's word was read
+
+    // STAGE 1: STATE READ
+    reg  [STATE_BITS-1:0] t2_state;
+    reg  [2:0]            t2_lane;
+    reg                   t2_valid, t2_locked, t2_busy;
+    reg                   t2_ok_early, t2_ok_here, t2_ok_late;
 
     always @(posedge clk) begin
-        // depends on the lane's own state, so synthesis keeps one flop per lane
-        retrain_now <= retrain & ~rst & ~loading;
-        word_valid  <= word_valid_in & ~rst;
-        ok_early    <= ok_early_in;
-        ok_here     <= ok_here_in;
-        ok_late     <= ok_late_in;
-        word_locked <= word_locked_in & ~rst;
+        t2_valid    <= word_valid & ~rst;
+        t2_lane     <= word_lane;
+        t2_state    <= state_valid[word_lane] ? lane_state[word_lane] : {STATE_BITS{1'b0}};
+        t2_locked   <= lane_word_locked[word_lane];
+        t2_busy     <= lane_delay_busy[word_lane];
+        // framing field at the current alignment and one bit either side
+        t2_ok_early <= word_head[3] ^ word_head[2];
+        t2_ok_here  <= word_head[2] ^ word_head[1];
+        t2_ok_late  <= word_head[1] ^ word_head[0];
     end
 
-    // WORD COUNTER
-    // Counts down the words of a state, with the last word flagged a cycle
-    // ahead so that no state decision waits for a compare
-    reg [9:0]  remaining;
-    reg        last_word;
-    wire       count_end = word_valid & last_word;
-
-    localparam [9:0] HUNT_COUNT   = HUNT_WORDS - 1;
-    localparam [9:0] SETTLE_COUNT = SETTLE_WORDS - 1;
-    localparam [9:0] DWELL_COUNT  = DWELL_WORDS - 1;
-
-    // MOVE SEQUENCER
-    // One tap per four cycles: MOVE high for two, low for two. DELAYF takes
-    // DIRECTION on the falling edge of MOVE.
-    reg [4:0]  moves;
-    reg [1:0]  phase;
-    reg        moving;
-    reg        still;                   // no move in this cycle or the last
-    reg        at_centre;
-    reg        above_centre;
-    reg        centre_ready;            // at_centre and above_centre follow the new centre
-
-    // MEASUREMENT
-    // Kept outside the state machine: start_dwell clears the flags a cycle
-    // after the settle words, long before the first dwell word
-    reg        bad_early, bad_here, bad_late;
-    reg        start_dwell;
-    reg        measuring;
-
-    always @(posedge clk)
-        if (start_dwell) begin
-            bad_early <= 1'b0;
-            bad_here  <= 1'b0;
-            bad_late  <= 1'b0;
-        end else if (measuring && word_valid) begin
-            bad_early <= bad_early | ~ok_early;
-            bad_here  <= bad_here  | ~ok_here;
-            bad_late  <= bad_late  | ~ok_late;
-        end
-
-    // PASSING RUNS
-    reg        edge_seen;               // an edge lies below the current run
-    reg        in_run;
-    reg [6:0]  run_start;
-    reg [6:0]  run_width;               // taps from the first to the last pass
-    reg        run_bounded;             // the current run started after an edge
-    reg        wide_run;                // run_width reaches MIN_EYE_TAPS
-    reg        have_left;               // a run from the first tap, ended by an edge
-    reg [6:0]  left_end;
-    reg [6:0]  left_width;
-    reg        sweep_end;
-
-    wire [6:0] run_middle = run_start + {1'b0, run_width[6:1]};
+    // STAGE 2: DERIVED VALUES
+    // Fields: 3:0 state, 12:4 words left, 19:13 tap, 26:20 centre, 33:27
+    // eye width, 36:34 bad flags (early, here, late), 40:37 edge seen, in
+    // run, run bounded, have left, 47:41 run start, 54:48 run width, 61:55
+    // left end, 68:62 left width, 72:69 shift, 76:73 run shift, 80:77 left
+    // shift, 84:81 target shift, 87:85 relock tries.
+    wire [8:0] remaining   = t2_state[12:4];
+    wire [6:0] tap         = t2_state[19:13];
+    wire [6:0] centre      = t2_state[26:20];
+    wire [6:0] run_start   = t2_state[47:41];
+    wire [6:0] run_width   = t2_state[54:48];
+    wire [6:0] left_end    = t2_state[61:55];
+    wire [6:0] left_width  = t2_state[68:62];
+    wire [3:0] shift       = t2_state[72:69];
+    wire [3:0] target      = t2_state[84:81];
+    wire [2:0] tries       = t2_state[87:85];
 
     // Centre of a run that touches one end of the sweep: half a UI from the
     // edge that was seen, clamped to the delay line
-    wire [7:0] left_sum  = {1'b0, left_end} + TAP_STEP - HALF_UI_TAPS;
-    wire [7:0] right_sum = {1'b0, run_start} - TAP_STEP + HALF_UI_TAPS;
+    wire [7:0] left_sum    = {1'b0, left_end} + TAP_STEP - HALF_UI_TAPS;
+    wire [7:0] right_sum   = {1'b0, run_start} - TAP_STEP + HALF_UI_TAPS;
+    wire [6:0] distance    = (tap > centre) ? tap - centre : centre - tap;
 
-    // ALIGNMENT
-    // Net bit slips since the sweep began, and their value at the start of
-    // each run. Back at the centre the slips made since that run began are
-    // undone, so the relock finds the word boundary at once.
-    reg [3:0]  shift;
-    reg [3:0]  run_shift;
-    reg [3:0]  left_shift;
-    reg [3:0]  target_shift;
-    reg [3:0]  unwind;
+    // Relock tries step out from the centre: +1, -1, +2, -2 steps
+    wire [2:0] tries_next  = tries + 3'd1;
+    wire [1:0] near_steps  = tries_next[2:1] + {1'b0, tries_next[0]};
+    wire [6:0] near_offset = near_steps == 2'd2 ? STEP + STEP : STEP;
+    wire [7:0] near_up     = {1'b0, centre} + {1'b0, near_offset};
+    wire [7:0] near_down   = {1'b0, centre} - {1'b0, near_offset};
+    wire [6:0] near_tap    = tries_next[0] ? (near_up[7] ? LAST_TAP : near_up[6:0])
+                                           : (near_down[7] ? 7'd0 : near_down[6:0]);
+    wire [4:0] near_moves  = near_tap < tap ? tap[4:0] - near_tap[4:0] : near_tap[4:0] - tap[4:0];
 
-    reg        pick_whole, pick_right, pick_left;
-    reg [6:0]  whole_centre, left_centre, right_centre;
+    reg  [STATE_BITS-1:0] t3_state;
+    reg  [2:0]  t3_lane;
+    reg         t3_valid, t3_locked, t3_busy;
+    reg         t3_ok_early, t3_ok_here, t3_ok_late;
+    reg         t3_count_end, t3_sweep_end, t3_wide_run, t3_far_tap, t3_wider, t3_at_centre, t3_above_centre;
+    reg  [8:0]  t3_remaining_down;
+    reg  [6:0]  t3_run_middle, t3_run_end, t3_left_centre, t3_right_centre;
+    reg  [4:0]  t3_centre_moves;
+    reg  [3:0]  t3_unwind;
+    reg  [6:0]  t3_near_tap;
+    reg  [4:0]  t3_near_moves;
+    reg         t3_near_down;
 
     always @(posedge clk) begin
-        slip_forward <= 1'b0;
-        slip_back    <= 1'b0;
-        done         <= 1'b0;
-        failed       <= 1'b0;
-        start_dwell  <= 1'b0;
-        if (word_valid && !last_word) begin
-            remaining <= remaining - 10'd1;
-            last_word <= remaining == 10'd1;
-        end
+        t3_valid          <= t2_valid & ~rst;
+        t3_lane           <= t2_lane;
+        t3_state          <= t2_state;
+        t3_locked         <= t2_locked;
+        t3_busy           <= t2_busy;
+        t3_ok_early       <= t2_ok_early;
+        t3_ok_here        <= t2_ok_here;
+        t3_ok_late        <= t2_ok_late;
+        t3_count_end      <= remaining == 9'd0;
+        t3_remaining_down <= remaining - 9'd1;
+        t3_sweep_end      <= tap > LAST_TAP - STEP;
+        t3_far_tap        <= tap > LAST_TAP - 7'd32;
+        t3_wide_run       <= run_width >= MIN_EYE_TAPS;
+        t3_wider          <= run_width > left_width;
+        t3_run_middle     <= run_start + {1'b0, run_width[6:1]};
+        t3_run_end        <= run_start + run_width;
+        t3_left_centre    <= left_sum[7] ? 7'd0 : left_sum[6:0];
+        t3_right_centre   <= right_sum[7] ? LAST_TAP : right_sum[6:0];
+        t3_at_centre      <= tap == centre;
+        t3_above_centre   <= tap > centre;
+        t3_centre_moves   <= distance > 7'd31 ? 5'd31 : distance[4:0];
+        t3_unwind         <= shift - target;
+        t3_near_tap       <= near_tap;
+        t3_near_down      <= near_tap < tap;
+        t3_near_moves     <= near_moves;
+    end
 
-        // A retrain command restarts the state machine like a reset
-        if (rst || retrain_now) begin
-            state           <= S_LOAD;
-            loading         <= 1'b1;
-            measuring       <= 1'b0;
-            load_count      <= 3'd0;
-            moves           <= 5'd0;
-            moving          <= 1'b0;
-            phase           <= 2'd0;
-            delay_loadn     <= 1'b0;
-            delay_move      <= 1'b0;
-            delay_direction <= 1'b0;
-            hunt            <= 1'b0;
-            trained         <= 1'b0;
-            tap             <= 7'd0;
-            centre          <= 7'd0;
-            eye_width       <= 7'd0;
-            eye_complete    <= 1'b0;
-        end else begin
-            // tap moves run beside the state machine
-            if (moving) begin
-                phase      <= phase + 2'd1;
-                delay_move <= ~phase[1];
-                if (phase == 2'd3) begin
-                    moves  <= moves - 5'd1;
-                    moving <= moves != 5'd1;
-                    tap    <= delay_direction ? tap - 7'd1 : tap + 7'd1;
-                end
-            end else begin
-                phase      <= 2'd0;
-                delay_move <= 1'b0;
+    // STAGE 3: NEXT STATE, COMMANDS, WRITE-BACK
+    wire [3:0] s_state   = t3_state[3:0];
+    wire [8:0] s_rem     = t3_state[12:4];
+    wire [6:0] s_tap     = t3_state[19:13];
+    wire       s_early   = t3_state[34];
+    wire       s_here    = t3_state[35];
+    wire       s_late    = t3_state[36];
+    wire       s_edge    = t3_state[37];
+    wire       s_in_run  = t3_state[38];
+    wire       s_bounded = t3_state[39];
+    wire       s_left    = t3_state[40];
+    wire [6:0] s_width   = t3_state[54:48];
+    wire [3:0] s_shift   = t3_state[72:69];
+
+    // measurement including this word
+    wire bad_early = s_early | ~t3_ok_early;
+    wire bad_here  = s_here  | ~t3_ok_here;
+    wire bad_late  = s_late  | ~t3_ok_late;
+
+    reg [STATE_BITS-1:0] next;
+    reg       next_hunt, next_trained;
+    reg       load, start, down, forward, back;
+    reg [4:0] count;
+
+    // next-state fields
+    `define T_STATE   next[3:0]
+    `define T_REM     next[12:4]
+    `define T_TAP     next[19:13]
+    `define T_CENTRE  next[26:20]
+    `define T_WIDTH   next[33:27]
+    `define T_BAD     next[36:34]
+    `define T_EDGE    next[37]
+    `define T_IN_RUN  next[38]
+    `define T_BOUNDED next[39]
+    `define T_LEFT    next[40]
+    `define T_RSTART  next[47:41]
+    `define T_RWIDTH  next[54:48]
+    `define T_LEND    next[61:55]
+    `define T_LWIDTH  next[68:62]
+    `define T_SHIFT   next[72:69]
+    `define T_RSHIFT  next[76:73]
+    `define T_LSHIFT  next[80:77]
+    `define T_TARGET  next[84:81]
+    `define T_TRIES   next[87:85]
+
+    always @(*) begin
+        next         = t3_state;
+        `T_REM       = t3_count_end ? s_rem : t3_remaining_down;
+        next_hunt    = hunt[t3_lane];
+        next_trained = trained[t3_lane];
+        load         = 1'b0;
+        start        = 1'b0;
+        down         = 1'b0;
+        count        = 5'd0;
+        forward      = 1'b0;
+        back         = 1'b0;
+
+        case (s_state)
+            S_LOAD: begin
+                // DELAYF back to tap 0, then word lock there
+                load         = 1'b1;
+                next_hunt    = 1'b1;
+                next_trained = 1'b0;
+                `T_TAP       = 7'd0;
+                `T_SHIFT     = 4'd0;
+                `T_EDGE      = 1'b0;
+                `T_IN_RUN    = 1'b0;
+                `T_LEFT      = 1'b0;
+                `T_TRIES     = 3'd0;
+                `T_REM       = HUNT_COUNT;
+                `T_STATE     = S_HUNT;
             end
 
-            sweep_end    <= tap > LAST_TAP - TAP_STEP;
-            wide_run     <= run_width >= MIN_EYE_TAPS;
-            still        <= ~moving;
-            centre_ready <= state == S_CENTRE;
-            loading      <= state == S_LOAD;
-            at_centre    <= tap == centre;
-            above_centre <= tap > centre;
-
-            case (state)
-                S_LOAD: begin
-                    // DELAYF back to tap 0
-                    hunt        <= 1'b0;
-                    trained     <= 1'b0;
-                    delay_loadn <= 1'b0;
-                    load_count  <= load_count + 3'd1;
-                    moves       <= 5'd0;
-                    moving      <= 1'b0;
-                    tap         <= 7'd0;
-                    shift       <= 4'd0;
-                    edge_seen   <= 1'b0;
-                    in_run      <= 1'b0;
-                    have_left   <= 1'b0;
-                    remaining   <= HUNT_COUNT;
-                    last_word   <= HUNT_COUNT == 10'd0;
-                    if (load_count == 3'd7) begin
-                        delay_loadn <= 1'b1;
-                        hunt        <= 1'b1;
-                        state       <= S_HUNT;
+            S_HUNT:
+                // Without lock the sweep starts further up, in case the first
+                // tap sits on an edge
+                if (t3_busy) begin
+                    `T_REM = HUNT_COUNT;
+                end else if (t3_locked) begin
+                    next_hunt = 1'b0;
+                    `T_REM    = SETTLE_COUNT;
+                    `T_STATE  = S_SETTLE;
+                end else if (t3_count_end) begin
+                    if (t3_far_tap) begin
+                        `T_STATE = S_LOAD;
+                    end else begin
+                        start  = 1'b1;
+                        count  = 5'd16;
+                        `T_TAP = s_tap + 7'd16;
+                        `T_REM = HUNT_COUNT;
                     end
                 end
 
-                S_HUNT:
-                    // Word lock at the first tap. Without lock the sweep
-                    // starts further up, in case the first tap sits on an edge.
-                    if (moving) begin
-                        remaining   <= HUNT_COUNT;
-                        last_word   <= HUNT_COUNT == 10'd0;
-                    end else if (word_locked) begin
-                        hunt        <= 1'b0;
-                        remaining   <= SETTLE_COUNT;
-                        last_word   <= SETTLE_COUNT == 10'd0;
-                        state       <= S_SETTLE;
-                    end else if (count_end) begin
-                        if (tap > LAST_TAP - 7'd32) begin
-                            failed <= 1'b1;
-                            state  <= S_LOAD;
-                        end else begin
-                            delay_direction <= 1'b0;
-                            moves           <= 5'd16;
-                            moving          <= 1'b1;
-                        end
-                    end
+            S_SETTLE:
+                if (t3_busy) begin
+                    `T_REM = SETTLE_COUNT;
+                end else if (t3_count_end) begin
+                    `T_REM   = DWELL_COUNT;
+                    `T_BAD   = 3'b000;
+                    `T_STATE = S_DWELL;
+                end
 
-                S_SETTLE:
-                    if (moving) begin
-                        remaining   <= SETTLE_COUNT;
-                        last_word   <= SETTLE_COUNT == 10'd0;
-                    end else if (count_end) begin
-                        remaining   <= DWELL_COUNT;
-                        last_word   <= DWELL_COUNT == 10'd0;
-                        start_dwell <= 1'b1;
-                        measuring   <= 1'b1;
-                        state       <= S_DWELL;
-                    end
-
-                S_DWELL:
-                    if (count_end) begin
-                        measuring <= 1'b0;
-                        state     <= S_EVAL;
-                    end
-
-                S_EVAL: begin
+            S_DWELL: begin
+                `T_BAD = {bad_late, bad_here, bad_early};
+                if (t3_count_end) begin
                     // A tap passes when the current alignment saw no invalid
                     // field. When only a neighbouring alignment is clean the
                     // sampling point has crossed a data edge: follow it and
                     // count the tap as an edge.
-                    state <= S_NEXT;
                     if (!bad_here) begin
-                        run_width <= run_width + TAP_STEP;
-                        if (!in_run) begin
-                            in_run      <= 1'b1;
-                            run_start   <= tap;
-                            run_width   <= 7'd0;
-                            run_bounded <= edge_seen;
-                            run_shift   <= shift;
+                        `T_RWIDTH = s_width + STEP;
+                        if (!s_in_run) begin
+                            `T_IN_RUN  = 1'b1;
+                            `T_RSTART  = s_tap;
+                            `T_RWIDTH  = 7'd0;
+                            `T_BOUNDED = s_edge;
+                            `T_RSHIFT  = s_shift;
                         end
                     end else begin
-                        slip_forward <= ~bad_late;
-                        slip_back    <= bad_late & ~bad_early;
+                        forward   = ~bad_late;
+                        back      = bad_late & ~bad_early;
                         if (!bad_late)
-                            shift <= shift + 4'd1;
+                            `T_SHIFT = s_shift + 4'd1;
                         else if (!bad_early)
-                            shift <= shift - 4'd1;
-                        edge_seen    <= 1'b1;
-                        in_run       <= 1'b0;
-                        if (in_run && run_bounded && wide_run) begin
-                            centre       <= run_middle;
-                            eye_width    <= run_width;
-                            eye_complete <= 1'b1;
-                            target_shift <= run_shift;
-                            state        <= S_CENTRE;
-                        end else if (in_run && !run_bounded && !have_left) begin
-                            have_left  <= 1'b1;
-                            left_end   <= run_start + run_width;
-                            left_width <= run_width;
-                            left_shift <= run_shift;
+                            `T_SHIFT = s_shift - 4'd1;
+                        `T_EDGE   = 1'b1;
+                        `T_IN_RUN = 1'b0;
+                        if (s_in_run && s_bounded && t3_wide_run) begin
+                            `T_CENTRE = t3_run_middle;
+                            `T_WIDTH  = s_width;
+                            `T_TARGET = t3_state[76:73];
+                        end else if (s_in_run && !s_bounded && !s_left) begin
+                            `T_LEFT   = 1'b1;
+                            `T_LEND   = t3_run_end;
+                            `T_LWIDTH = s_width;
+                            `T_LSHIFT = t3_state[76:73];
                         end
                     end
-                end
-
-                S_NEXT:
-                    if (sweep_end) begin
-                        state <= S_PICK;
+                    if (bad_here && s_in_run && s_bounded && t3_wide_run) begin
+                        `T_STATE = S_CENTRE;
+                    end else if (t3_sweep_end) begin
+                        `T_STATE = S_PICK;
                     end else begin
-                        delay_direction <= 1'b0;
-                        moves           <= TAP_STEP;
-                        moving          <= 1'b1;
-                        state           <= S_SETTLE;
+                        start    = 1'b1;
+                        count    = STEP[4:0];
+                        `T_TAP   = s_tap + STEP;
+                        `T_REM   = SETTLE_COUNT;
+                        `T_STATE = S_SETTLE;
                     end
-
-                S_PICK: begin
-                    // No complete eye: take the wider run at either end
-                    pick_whole   <= in_run & ~run_bounded;
-                    pick_right   <= in_run & run_bounded & (~have_left | (run_width > left_width));
-                    pick_left    <= have_left;
-                    whole_centre <= run_middle;
-                    left_centre  <= left_sum[7] ? 7'd0 : left_sum[6:0];
-                    right_centre <= right_sum[7] ? LAST_TAP : right_sum[6:0];
-                    eye_complete <= 1'b0;
-                    state        <= S_CHOOSE;
                 end
+            end
 
-                S_CHOOSE: begin
-                    state        <= S_CENTRE;
-                    target_shift <= pick_left & ~pick_whole & ~pick_right ? left_shift : run_shift;
-                    if (pick_whole) begin
-                        centre    <= whole_centre;
-                        eye_width <= run_width;
-                    end else if (pick_right) begin
-                        centre    <= right_centre;
-                        eye_width <= run_width;
-                    end else if (pick_left) begin
-                        centre    <= left_centre;
-                        eye_width <= left_width;
+            S_PICK: begin
+                // No complete eye: take the wider run at either end
+                `T_STATE = S_CENTRE;
+                `T_TARGET = t3_state[76:73];
+                if (s_in_run && !s_bounded) begin
+                    `T_CENTRE = t3_run_middle;
+                    `T_WIDTH  = s_width;
+                end else if (s_in_run && (!s_left || t3_wider)) begin
+                    `T_CENTRE = t3_right_centre;
+                    `T_WIDTH  = s_width;
+                end else if (s_left) begin
+                    `T_CENTRE = t3_left_centre;
+                    `T_WIDTH  = t3_state[68:62];
+                    `T_TARGET = t3_state[80:77];
+                end else begin
+                    `T_STATE = S_LOAD;
+                end
+            end
+
+            S_CENTRE:
+                if (!t3_busy) begin
+                    if (t3_at_centre) begin
+                        `T_SHIFT = t3_unwind;
+                        `T_STATE = S_UNWIND;
                     end else begin
-                        failed <= 1'b1;
-                        state  <= S_LOAD;
+                        start  = 1'b1;
+                        count  = t3_centre_moves;
+                        down   = t3_above_centre;
+                        `T_TAP = t3_above_centre ? s_tap - {2'b00, t3_centre_moves} : s_tap + {2'b00, t3_centre_moves};
                     end
                 end
 
-                S_CENTRE:
-                    // one tap at a time toward the centre
-                    if (centre_ready && still && !moving) begin
-                        if (at_centre) begin
-                            unwind <= shift - target_shift;
-                            state  <= S_UNWIND;
-                        end else begin
-                            delay_direction <= above_centre;
-                            moves           <= 5'd1;
-                            moving          <= 1'b1;
-                        end
-                    end
+            S_UNWIND:
+                // Undo the slips made since the chosen run began, one per
+                // word, so that the relock finds the word boundary at once
+                if (s_shift == 4'd0) begin
+                    next_hunt = 1'b1;
+                    `T_REM    = HUNT_COUNT;
+                    `T_TRIES  = 3'd0;
+                    `T_STATE  = S_RELOCK;
+                end else begin
+                    back     = ~s_shift[3];
+                    forward  = s_shift[3];
+                    `T_SHIFT = s_shift[3] ? s_shift + 4'd1 : s_shift - 4'd1;
+                end
 
-                S_UNWIND:
-                    // one slip per word, so that each takes effect before the next
-                    if (unwind == 4'd0) begin
-                        hunt      <= 1'b1;
-                        remaining <= HUNT_COUNT;
-                        last_word <= HUNT_COUNT == 10'd0;
-                        state     <= S_RELOCK;
-                    end else if (word_valid) begin
-                        slip_back    <= ~unwind[3];
-                        slip_forward <= unwind[3];
-                        unwind       <= unwind[3] ? unwind + 4'd1 : unwind - 4'd1;
+            S_RELOCK:
+                // Word lock at the trained tap, then at taps near it, before
+                // a full training
+                if (t3_busy) begin
+                    `T_REM = HUNT_COUNT;
+                end else if (t3_locked) begin
+                    next_trained = 1'b1;
+                    `T_STATE     = S_DONE;
+                end else if (t3_count_end) begin
+                    if (t3_state[87:85] == NEAR_TRIES) begin
+                        `T_STATE = S_LOAD;
+                    end else begin
+                        start    = 1'b1;
+                        count    = t3_near_moves;
+                        down     = t3_near_down;
+                        `T_TAP   = t3_near_tap;
+                        `T_TRIES = t3_state[87:85] + 3'd1;
+                        `T_REM   = HUNT_COUNT;
                     end
+                end
 
-                S_RELOCK:
-                    if (word_locked) begin
-                        trained <= 1'b1;
-                        done    <= 1'b1;
-                        state   <= S_DONE;
-                    end else if (count_end) begin
-                        failed <= 1'b1;
-                        state  <= S_LOAD;
-                    end
+            default:
+                if (!t3_locked) begin
+                    next_trained = 1'b0;
+                    `T_REM       = HUNT_COUNT;
+                    `T_TRIES     = 3'd0;
+                    `T_STATE     = retrain_on_loss ? S_LOAD : S_RELOCK;
+                end
+        endcase
+    end
 
-                default:
-                    if (!word_locked) begin
-                        trained     <= 1'b0;
-                        remaining   <= HUNT_COUNT;
-                        last_word   <= HUNT_COUNT == 10'd0;
-                        state       <= retrain_on_loss ? S_LOAD : S_RELOCK;
-                    end
-            endcase
+    `undef T_STATE
+    `undef T_REM
+    `undef T_TAP
+    `undef T_CENTRE
+    `undef T_WIDTH
+    `undef T_BAD
+    `undef T_EDGE
+    `undef T_IN_RUN
+    `undef T_BOUNDED
+    `undef T_LEFT
+    `undef T_RSTART
+    `undef T_RWIDTH
+    `undef T_LEND
+    `undef T_LWIDTH
+    `undef T_SHIFT
+    `undef T_RSHIFT
+    `undef T_LSHIFT
+    `undef T_TARGET
+    `undef T_TRIES
 
-        end
+    wire write_back = t3_valid & ~cleared[t3_lane];
+
+    always @(posedge clk)
+        if (write_back)
+            lane_state[t3_lane] <= next;
+
+    // RESULTS
+    // Centre and width per lane in a RAM of their own, for register reads
+    reg [13:0] results [0:7];
+    reg [7:0]  results_valid;
+
+    always @(posedge clk)
+        if (write_back)
+            results[t3_lane] <= {next[33:27], next[26:20]};
+
+    assign eye_centre = results_valid[eye_lane] ? results[eye_lane][6:0]  : 7'd0;
+    assign eye_width  = results_valid[eye_lane] ? results[eye_lane][13:7] : 7'd0;
+
+    // LANE FLAGS AND COMMANDS
+    integer l;
+
+    always @(posedge clk) begin
+        delay_load   <= 8'd0;
+        delay_start  <= 8'd0;
+        slip_forward <= 8'd0;
+        slip_back    <= 8'd0;
+        delay_count  <= count;
+        delay_down   <= down;
+        for (l = 0; l < 8; l = l + 1)
+            if (rst || retrain) begin
+                state_valid[l]   <= 1'b0;
+                results_valid[l] <= 1'b0;
+                cleared[l]       <= 1'b1;
+                hunt[l]          <= 1'b0;
+                trained[l]       <= 1'b0;
+            end else begin
+                if (word_valid && word_lane == l[2:0])
+                    cleared[l] <= 1'b0;
+                if (write_back && t3_lane == l[2:0]) begin
+                    state_valid[l]   <= 1'b1;
+                    results_valid[l] <= 1'b1;
+                    hunt[l]          <= next_hunt;
+                    trained[l]       <= next_trained;
+                    delay_load[l]    <= load;
+                    delay_start[l]   <= start;
+                    slip_forward[l]  <= forward;
+                    slip_back[l]     <= back;
+                end
+            end
     end
 
 endmodule

@@ -1,0 +1,403 @@
+// Word pipeline shared by the eight receive lanes of a link: arbiter, descrambler, meta-frame lock, CRC32 and diagnostic word.
+`default_nettype none
+
+module rx_word_path (
+    input  wire          clk,
+    input  wire          rst,
+
+    // holding registers
+    input  wire [535:0]  lane_word,         // lane l in bits 67l+66:67l
+    input  wire [7:0]    lane_full,
+    input  wire [7:0]    lane_complete,     // the holding register loads now
+    output reg  [7:0]    lane_taken,
+
+    input  wire [7:0]    lane_word_locked,
+    input  wire [7:0]    lane_lock_lost,    // pulses from the word lock logic
+    input  wire [7:0]    lane_trained,
+
+    // first stage, for the training controller
+    output reg           read_valid,
+    output reg  [2:0]    read_lane,
+    output wire [3:0]    read_head,         // bits 66:63 of the word
+
+    // words to deskew
+    output reg           out_valid,
+    output reg  [2:0]    out_lane,
+    output reg  [63:0]   out_payload,
+    output reg           out_control,
+    output reg           out_sync,
+    output reg           out_drop,
+
+    output reg  [7:0]    frame_locked,
+    output reg  [23:0]   far_diag,          // lane l in bits 3l+2:3l, bits 34:32 of its last good diagnostic word
+
+    // event pulses, one bit per lane
+    output reg  [7:0]    crc_error,
+    output reg  [7:0]    scrambler_mismatch,
+    output reg  [7:0]    frame_lock_lost
+);
+
+    localparam [63:0] SYNC_WORD  = 64'h78F6_78F6_78F6_78F6;
+    localparam [63:0] SKIP_WORD  = 64'h1E1E_1E1E_1E1E_1E1E;
+    localparam [5:0]  STATE_TYPE = 6'b001010;
+    localparam [5:0]  DIAG_TYPE  = 6'b011001;
+    localparam [31:0] CRC32_POLY = 32'h1EDC6F41;
+
+    localparam [1:0] HUNT = 2'd0, VERIFY = 2'd1, LOCK = 2'd2;
+
+    // x^58 + x^39 + 1 over one word: {keystream with its first bit in bit 63, state after the word}
+    function [121:0] keystream(input [57:0] state);
+        integer i;
+        reg [57:0] s;
+        reg [63:0] k;
+        begin
+            s = state;
+            for (i = 0; i < 64; i = i + 1) begin
+                k[63-i] = s[57] ^ s[38];
+                s = {s[56:0], k[63-i]};
+            end
+            keystream = {k, s};
+        end
+    endfunction
+
+    // Castagnoli CRC over 64 bits, bit 63 first
+    function [31:0] crc_advance(input [31:0] value, input [63:0] data);
+        integer i;
+        reg [31:0] c;
+        begin
+            c = value;
+            for (i = 63; i >= 0; i = i - 1)
+                c = {c[30:0], 1'b0} ^ ((c[31] ^ data[i]) ? CRC32_POLY : 32'd0);
+            crc_advance = c;
+        end
+    endfunction
+
+    // ARBITER
+    // Round robin from the lane after the last grant, over the words that
+    // complete now or wait in their holding registers. The grant is
+    // registered, and in its cycle the word is taken and its lane state read,
+    // so a word waits at most eight cycles.
+    reg  [7:0] grant;
+    reg  [2:0] last_lane;
+    wire [7:0] requests = (lane_full | lane_complete) & ~grant;
+    wire [15:0] doubled = {requests, requests} >> (last_lane + 3'd1);
+    reg  [2:0] offset;
+    reg        any_request;
+    integer    j;
+
+    always @(*) begin
+        offset      = 3'd0;
+        any_request = 1'b0;
+        for (j = 7; j >= 0; j = j - 1)
+            if (doubled[j]) begin
+                offset      = j[2:0];
+                any_request = 1'b1;
+            end
+    end
+
+    wire [2:0] next_lane = last_lane + 3'd1 + offset;
+
+    always @(posedge clk)
+        if (rst) begin
+            grant     <= 8'd0;
+            last_lane <= 3'd7;
+        end else begin
+            grant <= any_request ? 8'd1 << next_lane : 8'd0;
+            if (any_request)
+                last_lane <= next_lane;
+        end
+
+    reg [66:0] read_word;
+    integer    k;
+
+    always @(*) begin
+        read_word = 67'd0;
+        read_lane = 3'd0;
+        for (k = 0; k < 8; k = k + 1)
+            if (grant[k]) begin
+                read_word = read_word | lane_word[67*k +: 67];
+                read_lane = read_lane | k[2:0];
+            end
+        read_valid = |grant;
+        lane_taken = grant;
+    end
+
+    assign read_head = read_word[66:63];
+
+    // LANE STATE
+    // 8 x 103 bits of LUT RAM, read in stage 1 (the grant cycle) and written
+    // back at the end of stage 4, three cycles later. A lane's words are 16 or
+    // 17 cycles apart and the arbiter can delay one by up to 7, so a lane
+    // returns after 9 cycles at the earliest and always finds its state
+    // written back.
+    //
+    // A reset does not reach the RAM, so each lane has a valid bit in flops. An
+    // entry without it reads as zero, which is the initial state (hunting, no
+    // scrambler state). The bit is cleared by reset and by word lock loss, and a
+    // write-back of a word read before such a clear is dropped.
+    localparam STATE_BITS = 103;
+
+    reg  [STATE_BITS-1:0] lane_state [0:7];
+    reg  [7:0]            state_valid;
+    reg  [7:0]            cleared;          // cleared since the lane's word was read
+
+    // STAGE 1: STATE READ
+    reg  [STATE_BITS-1:0] s2_state;
+    reg  [66:0]           s2_word;
+    reg  [2:0]            s2_lane;
+    reg                   s2_valid, s2_active;
+
+    always @(posedge clk) begin
+        s2_valid  <= read_valid & ~rst;
+        s2_lane   <= read_lane;
+        s2_word   <= read_word;
+        s2_active <= lane_trained[read_lane] & lane_word_locked[read_lane];
+        s2_state  <= state_valid[read_lane] ? lane_state[read_lane] : {STATE_BITS{1'b0}};
+    end
+
+    // STAGE 2: DESCRAMBLER
+    wire [1:0]  s2_frame  = s2_state[1:0];
+    wire [6:0]  s2_slot   = s2_state[8:2];
+    wire [121:0] s2_stream = keystream(s2_state[68:11]);
+    wire        s2_clear  = (s2_frame == HUNT) | (s2_slot == 7'd0) | (s2_slot == 7'd1);
+
+    reg  [STATE_BITS-1:0] s3_state;
+    reg  [63:0] s3_payload;
+    reg  [57:0] s3_stepped;
+    reg  [2:0]  s3_lane;
+    reg         s3_valid, s3_active, s3_control;
+    reg         s3_hunt, s3_slot_sync, s3_slot_state, s3_slot_diag, s3_slot_framing, s3_first, s3_last;
+
+    always @(posedge clk) begin
+        s3_valid        <= s2_valid & ~rst;
+        s3_active       <= s2_active;
+        s3_lane         <= s2_lane;
+        s3_state        <= s2_state;
+        s3_payload      <= s2_word[63:0] ^ {64{s2_word[66]}} ^ (s2_clear ? 64'd0 : s2_stream[121:58]);
+        s3_stepped      <= s2_stream[57:0];
+        s3_control      <= s2_word[65:64] == 2'b10;
+        s3_hunt         <= s2_frame == HUNT;
+        s3_slot_sync    <= s2_slot == 7'd0;
+        s3_slot_state   <= s2_slot == 7'd1;
+        s3_slot_diag    <= s2_slot == 7'd127;
+        s3_slot_framing <= (s2_slot <= 7'd2) | (s2_slot == 7'd127);
+        s3_first        <= (s2_frame == HUNT) | (s2_slot == 7'd0);
+        s3_last         <= (s2_frame != HUNT) & (s2_slot == 7'd127);
+    end
+
+    // STAGE 3: WORD TYPE, CRC DATA TERM
+    // The CRC update is linear, so the term of the word's own bits is formed
+    // here and the state term in stage 4. Bits 31:0 of the diagnostic word
+    // enter the CRC as zero.
+    // the scrambler field is used from s3_stepped onwards
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [STATE_BITS-1:0] s4_state;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [63:0] s4_payload;
+    reg  [57:0] s4_stepped;
+    reg  [31:0] s4_data_term;
+    reg  [7:0]  s4_differs;
+    reg  [2:0]  s4_lane;
+    reg         s4_valid, s4_active, s4_control;
+    reg         s4_hunt, s4_slot_sync, s4_slot_state, s4_slot_diag, s4_slot_framing, s4_first, s4_last;
+    reg         s4_sync, s4_skip, s4_state_word, s4_diag;
+
+    always @(posedge clk) begin
+        s4_valid        <= s3_valid & ~rst;
+        s4_active       <= s3_active;
+        s4_lane         <= s3_lane;
+        s4_state        <= s3_state;
+        s4_payload      <= s3_payload;
+        s4_stepped      <= s3_stepped;
+        s4_control      <= s3_control;
+        s4_hunt         <= s3_hunt;
+        s4_slot_sync    <= s3_slot_sync;
+        s4_slot_state   <= s3_slot_state;
+        s4_slot_diag    <= s3_slot_diag;
+        s4_slot_framing <= s3_slot_framing;
+        s4_first        <= s3_first;
+        s4_last         <= s3_last;
+        s4_sync         <= s3_control & (s3_payload == SYNC_WORD);
+        s4_skip         <= s3_control & (s3_payload == SKIP_WORD);
+        s4_state_word   <= s3_control & (s3_payload[63:58] == STATE_TYPE);
+        s4_diag         <= s3_control & (s3_payload[63:58] == DIAG_TYPE);
+        s4_data_term    <= crc_advance(32'd0, s3_last ? {s3_payload[63:32], 32'd0} : s3_payload);
+        s4_differs      <= {s3_stepped[57:56] != s3_payload[57:56], s3_stepped[55:48] != s3_payload[55:48],
+                            s3_stepped[47:40] != s3_payload[47:40], s3_stepped[39:32] != s3_payload[39:32],
+                            s3_stepped[31:24] != s3_payload[31:24], s3_stepped[23:16] != s3_payload[23:16],
+                            s3_stepped[15:8]  != s3_payload[15:8],  s3_stepped[7:0]   != s3_payload[7:0]};
+    end
+
+    // STAGE 4: META-FRAME LOCK, SCRAMBLER STATE, CRC, WRITE-BACK
+    // State fields: 1:0 lock state, 8:2 position of the next word, 10:9 missed
+    // sync words, 68:11 scrambler state for the next word's keystream, 69 a
+    // scrambler state word was loaded, 101:70 CRC32, 102 the CRC started on a
+    // good sync word.
+    wire [1:0]  frame     = s4_state[1:0];
+    wire [6:0]  slot      = s4_state[8:2];
+    wire [1:0]  misses    = s4_state[10:9];
+    wire        scrambler_loaded = s4_state[69];
+    wire [31:0] crc       = s4_state[101:70];
+    wire        framed    = s4_state[102];
+    wire        at_sync   = (frame == HUNT) ? s4_sync : s4_slot_sync;
+    wire        load_state = (frame == LOCK) & s4_slot_state & s4_state_word;
+
+    reg  [1:0]  frame_next;
+    reg  [6:0]  slot_next;
+    reg  [1:0]  misses_next;
+    reg         lost_now;
+
+    always @(*) begin
+        frame_next  = frame;
+        slot_next   = slot;
+        misses_next = misses;
+        lost_now    = 1'b0;
+        case (frame)
+            HUNT:
+                if (s4_sync) begin
+                    frame_next = VERIFY;
+                    slot_next  = 7'd1;
+                end
+            VERIFY:
+                if (at_sync) begin
+                    if (s4_sync) begin
+                        frame_next  = LOCK;
+                        misses_next = 2'd0;
+                        slot_next   = 7'd1;
+                    end else begin
+                        frame_next = HUNT;
+                    end
+                end else begin
+                    slot_next = slot + 7'd1;
+                end
+            default: begin
+                slot_next = slot + 7'd1;
+                if (at_sync) begin
+                    if (s4_sync) begin
+                        misses_next = 2'd0;
+                    end else if (misses == 2'd3) begin
+                        frame_next = HUNT;
+                        lost_now   = 1'b1;
+                    end else begin
+                        misses_next = misses + 2'd1;
+                    end
+                end
+            end
+        endcase
+    end
+
+    // The CRC runs only while the lane is meta-frame-locked after this word,
+    // and a meta-frame is checked only when it started on a good sync word
+    wire        locked_after = frame_next == LOCK;
+    wire [31:0] crc_start    = s4_first ? 32'hFFFF_FFFF : crc;
+    wire [31:0] crc_next     = crc_advance(crc_start, 64'd0) ^ s4_data_term;
+    wire        framed_start = s4_first ? s4_sync : framed;
+    wire        framed_next  = locked_after & framed_start & ~s4_last;
+
+    wire [STATE_BITS-1:0] state_next = {framed_next, crc_next,
+                                        load_state | scrambler_loaded,
+                                        load_state ? s4_payload[57:0] : s4_stepped,
+                                        misses_next, slot_next, frame_next};
+
+    wire write_back = s4_valid & ~cleared[s4_lane];
+
+    always @(posedge clk)
+        if (s4_valid)
+            lane_state[s4_lane] <= state_next;
+
+    genvar l;
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : valid_bits
+            wire read_now  = read_valid & (read_lane == l);
+            wire write_now = write_back & (s4_lane == l);
+
+            always @(posedge clk)
+                if (rst) begin
+                    state_valid[l]  <= 1'b0;
+                    cleared[l]      <= 1'b0;
+                    frame_locked[l] <= 1'b0;
+                end else begin
+                    if (lane_lock_lost[l])
+                        cleared[l] <= 1'b1;
+                    else if (read_now)
+                        cleared[l] <= 1'b0;
+                    if (lane_lock_lost[l]) begin
+                        state_valid[l]  <= 1'b0;
+                        frame_locked[l] <= 1'b0;
+                    end else if (write_now) begin
+                        state_valid[l]  <= s4_active;
+                        frame_locked[l] <= s4_active & locked_after;
+                    end
+                end
+        end
+    endgenerate
+
+    // LANE HAZARD CHECK
+    // A lane must not be read again while its previous word is in the
+    // pipeline, or the new word would use state that is one word old.
+`ifndef SYNTHESIS
+    // $error needs the SystemVerilog keywords
+`begin_keywords "1800-2017"
+    reg  [7:0] in_flight;
+    wire       lane_hazard = read_valid & in_flight[read_lane];
+    integer    n;
+
+    always @(posedge clk)
+        for (n = 0; n < 8; n = n + 1)
+            if (rst)
+                in_flight[n] <= 1'b0;
+            else if (read_valid && read_lane == n[2:0])
+                in_flight[n] <= 1'b1;
+            else if (s4_valid && s4_lane == n[2:0])
+                in_flight[n] <= 1'b0;
+
+    always @(posedge clk)
+        if (!rst && lane_hazard)
+            $error("rx_word_path %m: lane %0d read again before its previous word was written back", read_lane);
+`end_keywords
+`endif
+
+    // STAGE 5: OUTPUTS AND CRC COMPARE
+    reg  [31:0] s5_crc, s5_sent;
+    reg  [2:0]  s5_status;
+    reg  [2:0]  s5_lane;
+    reg         s5_check, s5_diag;
+
+    always @(posedge clk) begin
+        out_valid   <= s4_valid & s4_active & ~rst;
+        out_lane    <= s4_lane;
+        out_payload <= s4_payload;
+        out_control <= s4_control;
+        out_sync    <= s4_sync;
+        out_drop    <= s4_skip | s4_hunt | s4_slot_framing;
+
+        s5_check  <= s4_valid & s4_active & ~rst & locked_after & framed_start & s4_last;
+        s5_diag   <= (frame == LOCK) & s4_slot_diag & s4_diag;
+        s5_crc    <= ~crc_next;
+        s5_sent   <= s4_payload[31:0];
+        s5_status <= s4_payload[34:32];
+        s5_lane   <= s4_lane;
+
+        scrambler_mismatch <= (s4_valid & s4_active & ~rst & load_state & scrambler_loaded & |s4_differs) ?
+                              8'd1 << s4_lane : 8'd0;
+        frame_lock_lost    <= (s4_valid & s4_active & ~rst & lost_now) ? 8'd1 << s4_lane : 8'd0;
+    end
+
+    // STAGE 6: CRC VERDICT AND DIAGNOSTIC STATUS
+    // Only a meta-frame with a good CRC32 updates the far end's status
+    wire s5_bad = ~s5_diag | (s5_crc != s5_sent);
+
+    integer m;
+
+    always @(posedge clk) begin
+        crc_error <= (s5_check & s5_bad & ~rst) ? 8'd1 << s5_lane : 8'd0;
+        for (m = 0; m < 8; m = m + 1)
+            if (rst || !frame_locked[m])
+                far_diag[3*m +: 3] <= 3'b000;
+            else if (s5_check && !s5_bad && s5_lane == m[2:0])
+                far_diag[3*m +: 3] <= s5_status;
+    end
+
+endmodule
+
+`default_nettype wire
