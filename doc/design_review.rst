@@ -31,7 +31,7 @@ Findings
      - The TX CDC FIFO sits full: the core offers 90 M words/s, the lanes take 69.40 M, so a 512-word FIFO adds 7.4 us to every XOFF, ack and request, and the downstream skid outgrows the port FIFO.
      - high
      - The core writes only while the FIFO holds fewer than 32 words, judged from the synchronized read pointer. Every FIFO residence enters the budgets of the specification.
-     - Testbench test_tx_fifo_fill (TX CDC peak of each link under full load, downstream skid against 6 us) and test_xoff (far-end XOFF to the last burst start against 5.95 us) pass in the CI set of make test. The link model's statistics run uses a 32-word TX CDC FIFO but does not check its fill.
+     - Testbench test_tx_fifo_fill (TX CDC peak of each link under full load, downstream skid against 6.04 us) and test_xoff (far-end XOFF to the last burst start against 4.27 us) pass in the CI set of make test. The link model's statistics run uses a 32-word TX CDC FIFO but does not check its fill.
    * - 3
      - The replay buffer could not tell control words from data, and idle words filled the window: on a lightly loaded link burst k + 1 waited behind about 8,180 idle words that no ack frees.
      - high
@@ -112,8 +112,8 @@ Cases settled in the specification
    * - 15
      - A move back deadlocked when XOFF stopped a packet halfway. Port 0 moves from B to A while packet P of channel 2 is half sent on B. XOFF on channel 2 stops P at a burst boundary, and the flip waits for an end of P that never comes.
      - high
-     - During a move the channel that holds the port's open packet stays XON until the packet ends, and the flip waits until no packet of the port is open and the skid time (540 core_clk cycles) has passed since the last XOFF. A move not done within 1 ms is abandoned without loss.
-     - Fixed in rtl/mgmt/plane_failover.v and rtl/link/. Under hold-off the open packet's channel stays XON (link_core.v) and the scheduler starts no new packet of the port (link_scheduler.v). The flip waits until neither direction has a packet of the port open, the upstream drain of 160 cycles has passed and the skid time of 540 cycles has run since the last packet closed. A move is abandoned after 90,000 cycles and cancelled by a failover. The upgrade-image conditions (receiver accepting, window acknowledged) are not built yet.
+     - During a move the channel that holds the port's open packet stays XON until the packet ends, and the flip waits until no packet of the port is open and the skid time (544 core_clk cycles) has passed since the last XOFF. A move not done within 1 ms is abandoned without loss.
+     - Fixed in rtl/mgmt/plane_failover.v and rtl/link/. Under hold-off the open packet's channel stays XON (link_core.v) and the scheduler starts no new packet of the port (link_scheduler.v). The flip waits until neither direction has a packet of the port open, the upstream drain of 160 cycles has passed and the skid time of 544 cycles has run since the last packet closed. A move is abandoned after 90,000 cycles and cancelled by a failover. The upgrade-image conditions (receiver accepting, window acknowledged) are not built yet.
      - Testbench test_move_back passes in the CI set of make test. It moves the port each way with a packet stopped halfway by XOFF. No test yet covers the 1 ms abandon (No. 19).
 
 
@@ -136,12 +136,12 @@ These came out of the budget arithmetic and have not been through an independent
      - port_tx_xoff applies to every channel of the port. The threshold of 576 words exceeds one maximum frame, so a FIFO in XOFF always holds a whole frame and drains.
      - RTL: rtl/link/link_core.v sends XOFF for every channel of a port while its port_tx_xoff is high, and rtl/mac/mac_port.v sets it at 576 words. Testbench test_xoff (one port fed far past its line rate, NEAR_XON off for it, FIFO peak between 576 and 1,024 words, no TX_FIFO_DROPS) passes in the CI set of make test.
    * - 17
-     - The plan's port TX FIFO of 6 KB does not hold one threshold, the skid of 426 words and a far-end window of 1,024 words, and 768 words of 72 bits cannot be built from EBR pairs.
+     - The plan's port TX FIFO of 6 KB does not hold one threshold, the skid of 433 words and a far-end window of 1,024 words, and 768 words of 72 bits cannot be built from EBR pairs.
      - high
      - The FIFO is 1,024 + W words: 1,024 in the shipping image, 2,048 in the upgrade, 2,560 after the tenth.
      - RTL: the shipping port TX FIFO holds 1,024 words (8,192 bytes in rtl/mac/mac_tx_fifo.v). Testbench test_tx_fifo_fill and test_xoff check the peak against 1,024 words and count no TX_FIFO_DROPS, and pass in the CI set of make test. The upgrade depths wait for the retransmit RTL.
    * - 18
-     - The plan's replay window of 2,048 words does not follow from its 6 us round trip, which needs 2 × 6.61 us × 71.64 M words/s = 947 words.
+     - The plan's replay window of 2,048 words does not follow from its 6 us round trip, which needs 2 × 6.70 us × 71.64 M words/s = 960 words.
      - low
      - The window is 1,024 words per link (4 EBR) and 1,536 after the tenth.
      - The link model's statistics run (doc/model_results.rst) uses a 1,024-word window at the worst load and delivered the offered 3.947 Gb/s at every error rate up to 10^-6 on all lanes. No testbench test until the retransmit RTL exists.

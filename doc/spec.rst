@@ -339,7 +339,7 @@ Each end owns the restart flag (bit 43) and the restart acknowledge flag (bit 42
 
 An end is in the handshake while it initiates or acknowledges a restart. Only an end that has resumed starts bursts, accepts bursts and takes the ack and request fields of the words it receives, and it takes them only from retransmit control words with both restart flags clear. While in the handshake it sends ack 0 with no request, and idle control words keep carrying flow control. When both ends start at once, each also acknowledges the other's restart, which clears its state again to no effect because neither has sent a burst since, and each resumes once its own and the other's flags are down. Each completed handshake is counted in RESTARTS.
 
-An initiator whose restart follows a reset of its own core domain ignores restart acknowledge for the restart drain time (720 core_clk cycles, 8 us) after the reset ends, while it already sends restart = 1. An acknowledge still in flight may belong to a handshake from before the reset. Taken for the new one, it lets this end resume before the far end has cleared for the new restart. The far end clears later, after this end has already accepted bursts, so acks fall outside its window and its renumbered bursts can be taken for duplicates (retransmit_link.m, scenario 1). The drain must outlast every word that the far end sent before it heard this end's restart: a control-word slot for the first restart word (0.56 us), the one-way path there (1.73 us) and the one-way path back (1.73 us), 4.02 us in all. A restart without a reset keeps its handshake state and needs no drain.
+An initiator whose restart follows a reset of its own core domain ignores restart acknowledge for the restart drain time (720 core_clk cycles, 8 us) after the reset ends, while it already sends restart = 1. An acknowledge still in flight may belong to a handshake from before the reset. Taken for the new one, it lets this end resume before the far end has cleared for the new restart. The far end clears later, after this end has already accepted bursts, so acks fall outside its window and its renumbered bursts can be taken for duplicates (retransmit_link.m, scenario 1). The drain must outlast every word that the far end sent before it heard this end's restart: a control-word slot for the first restart word (0.56 us), the one-way path there (1.78 us) and the one-way path back (1.78 us), 4.11 us in all. A restart without a reset keeps its handshake state and needs no drain.
 
 An end that resumes makes a new request at once, for E = 0 with request number 1. The far end may have resumed first and sent bursts that this end dropped while it was still in the handshake. If no later burst shows a gap, nothing else asks for them, and the link stalls (retransmit_link.m, scenario 5). If nothing was sent, the request is an empty replay.
 
@@ -380,7 +380,7 @@ A failed plane returns to service once its clock is present, it is aligned and t
 
 The divider of the forwarded clock is reset only by the board reset, synchronized to the divided clock, never by the clock-absent hold of its own domain, which would otherwise keep it stopped for good. RXC clocks are monitored in the same way (125 MHz divided by 32, 40 edges per window, absent below 20, present after four windows with 34 to 46) for the register bridges only.
 
-The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us and replays in 6.6 us more, and a receive lane reset trains and relocks in 131 us, both well under 256 us.
+The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us and replays in 6.7 us more, and a receive lane reset trains and relocks in 131 us, both well under 256 us.
 
 Failover
 ~~~~~~~~
@@ -421,7 +421,7 @@ Move back
 A write to MOVE_COMMAND moves a port to a plane in service without losing a packet. Steps 1 and 2 start together.
 
 1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 160 core_clk cycles (1.8 us, more than the one-way path) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged.
-2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (540 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
+2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (544 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
 
 A far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, since each new packet can start before the XOFF after the last one arrives. A move that has not reached step 3 within 90,000 core_clk cycles (1 ms) of its command is therefore abandoned. The port stays on its plane, its channels return to normal, and MOVE_STATUS reports the abandon, so no packet is lost and the host can try again. A failover cancels every move in progress.
@@ -438,13 +438,13 @@ The skid time is the worst time from the XON-to-XOFF change in our framer to the
    * - wait for a control word with the channel's calendar entry: 67 words, 9 stripe slots
      - 1.01 us
    * - one-way path to the far end's deframer
-     - 1.73 us
+     - 1.78 us
    * - far end's committed bursts: one on the wire and two granted, 99 words, or 103 with the two idle and retransmit control word pairs that can fall in that time, 13 stripe slots
      - 1.45 us
    * - one-way path back
-     - 1.73 us
-   * - Total, rounded up to 540 core_clk cycles (6.0 us)
-     - 5.95 us
+     - 1.78 us
+   * - Total, rounded up to 544 core_clk cycles (6.04 us)
+     - 6.04 us
 
 Domain resets
 -------------
@@ -565,7 +565,7 @@ A frame of F bytes occupies F + 20 byte times on the wire, so each port sends 10
      - 63.86
      - 4.087
 
-At the worst size the link has 69.40 − 64.12 = 5.29 M words/s left, 7.6 % of its payload rate. In the upgrade image one retransmit control word goes out per microsecond, because at this load 16 bursts take 7.3 us and the timer fires first. Under a backlog each one needs an idle control word before it (see Acks), so acks take 2 × 1.00 = 2.00 M words/s (2.88 %), not the 1.00 M words/s of one word each. That leaves 3.29 M words/s (4.7 %) for replay. A replay resends at most one round trip of words, 6.61 us × 71.64 M words/s = 473 words, and the margin takes 144 us to recover it. The link carrying all four ports at the worst load can therefore absorb about 6,900 replays per second, one error in about 7 × 10^5 bits on the link.
+At the worst size the link has 69.40 − 64.12 = 5.29 M words/s left, 7.6 % of its payload rate. In the upgrade image one retransmit control word goes out per microsecond, because at this load 16 bursts take 7.3 us and the timer fires first. Under a backlog each one needs an idle control word before it (see Acks), so acks take 2 × 1.00 = 2.00 M words/s (2.88 %), not the 1.00 M words/s of one word each. That leaves 3.29 M words/s (4.7 %) for replay. A replay resends at most one round trip of words, 6.70 us × 71.64 M words/s = 480 words, and the margin takes 146 us to recover it. The link carrying all four ports at the worst load can therefore absorb about 6,800 replays per second, one error in about 7 × 10^5 bits on the link.
 
 Round trip and replay window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -596,9 +596,9 @@ The one-way path runs from the framer's output to the far end's acceptance decis
    * - Flight and DELAYF (assumed backplane figure)
      -
      - 20.0 ns
-   * - Lane receive pipeline (gearbox, word lock, descrambler)
-     - 8 lane cycles
-     - 53.3 ns
+   * - Lane receive pipeline (gearbox, arbiter wait of up to 7 cycles, shared word pipeline)
+     - 15 lane cycles
+     - 100.0 ns
    * - Deskew
      - 2 words, assumed backplane skew
      - 223.3 ns
@@ -610,7 +610,7 @@ The one-way path runs from the framer's output to the far end's acceptance decis
      - 88.9 ns
    * - One-way path
      -
-     - 1.728 us
+     - 1.775 us
 
 A retransmit control word waits for a control-word slot behind at most the rest of one burst and the idle control word that ends it, 33 words or 5 stripe slots (558 ns). The ack round trip is:
 
@@ -620,13 +620,13 @@ A retransmit control word waits for a control-word slot behind at most the rest 
    * - Part
      - Time
    * - burst n and its ending control word reach the far end
-     - 1.739 us
+     - 1.786 us
    * - ack interval, 90 core_clk cycles
      - 1.000 us
    * - control-word slot
      - 0.558 us
    * - ack back, one-way path
-     - 1.728 us
+     - 1.775 us
    * - the ack is lost, its repeat one ack interval later
      - 1.000 us
    * - the repeat's control-word slot
@@ -634,18 +634,18 @@ A retransmit control word waits for a control-word slot behind at most the rest 
    * - window release, 2 core_clk cycles
      - 0.022 us
    * - Ack round trip
-     - 6.61 us
+     - 6.70 us
 
-The window must hold at least twice that at the peak rate: 2 × 6.61 us × 71.64 M words/s = 947 words, rounded up to whole EBR pairs of 512 × 72 bits. That gives 1,024 words per link (2 pairs, 4 EBR), which covers a round trip of up to 7.1 us. The plan's 2,048 words do not follow from its own 6 us. Bursts are never shorter than 8 words, so at most 128 bursts are outstanding, and the descriptor ring of 512 entries × 72 bits (2 EBR per link, indexed by sequence bits 8:0) never fills before the words do.
+The window must hold at least twice that at the peak rate: 2 × 6.70 us × 71.64 M words/s = 960 words, rounded up to whole EBR pairs of 512 × 72 bits. That gives 1,024 words per link (2 pairs, 4 EBR), which covers a round trip of up to 7.1 us. The plan's 2,048 words do not follow from its own 6 us. Bursts are never shorter than 8 words, so at most 128 bursts are outstanding, and the descriptor ring of 512 entries × 72 bits (2 EBR per link, indexed by sequence bits 8:0) never fills before the words do.
 
 The later change deepens the window by a tenth, to at least 1,127 words, which in whole pairs is 1,536 words (3 pairs, 6 EBR per link) and covers a round trip of 10.7 us. The ring stays at 512 entries, against at most 192 bursts outstanding.
 
-The request time-out must exceed the replay round trip with one lost request: a control-word slot (0.56 us), the one-way path (1.73 us), the cut and the replayed burst (0.56 us), the way back (1.73 us), and a lost request with its repeat (1.56 us), 6.13 us in all. We use 720 core_clk cycles (8 us).
+The request time-out must exceed the replay round trip with one lost request: a control-word slot (0.56 us), the one-way path (1.78 us), the cut and the replayed burst (0.56 us), the way back (1.78 us), and a lost request with its repeat (1.56 us), 6.22 us in all. We use 720 core_clk cycles (8 us).
 
 Port transmit FIFO
 ~~~~~~~~~~~~~~~~~~
 
-The skid S is the most data that can arrive after port_tx_xoff rises and before the far end stops. The far end sends for the skid time less the path back plus the words already in flight on that path, 5.95 us at the peak rate of 71.64 M words/s, which is 426 words. In the upgrade image a whole replay window of the far end may also still be due: bursts sent under XON before the error that were discarded, and that the replay brings after the XOFF. The FIFO depth D, in 72-bit words, must satisfy D ≥ X + S + W, where X is the XOFF threshold and W the far end's window, and X must exceed one maximum frame of 250 words.
+The skid S is the most data that can arrive after port_tx_xoff rises and before the far end stops. The far end sends for the skid time less the path back plus the words already in flight on that path, 6.04 us at the peak rate of 71.64 M words/s, which is 433 words. In the upgrade image a whole replay window of the far end may also still be due: bursts sent under XON before the error that were discarded, and that the replay brings after the XOFF. The FIFO depth D, in 72-bit words, must satisfy D ≥ X + S + W, where X is the XOFF threshold and W the far end's window, and X must exceed one maximum frame of 250 words.
 
 .. list-table::
    :header-rows: 1
@@ -660,19 +660,19 @@ The skid S is the most data that can arrive after port_tx_xoff rises and before 
      - 0
      - 1,024
      - 448
-     - 426
+     - 433
      - 4
    * - upgrade
      - 1,024
      - 2,048
      - 1,472
-     - 1,450
+     - 1,457
      - 8
    * - upgrade after the tenth
      - 1,536
      - 2,560
      - 1,984
-     - 1,962
+     - 1,969
      - 10
 
 The plan's 6 KB (768 words) cannot be built from 72-bit EBR pairs and does not hold the window, so every image grows the FIFO, and D = 1,024 + W. The figures leave the MAC's own drain out (15.6 M words/s, another 90 words in the skid time) as unclaimed margin. The 2,560-word FIFO needs pointers for a depth that is not a power of two.
@@ -735,7 +735,11 @@ Relock and deskew
      - 8,192 lane cycles
      - 54.6 us
 
-Word lock is a budget, not a bound: at a wrong offset the framing field of scrambled data is valid half the time, so 2 words per offset is the mean. New bursts wait during a relock, as the receiver requested a replay when the lock was lost. The deskew FIFO of each lane holds 4 words: the two words of skew that we assume for the backplane, one word for the phase between the lanes' word boundaries, and one spare. It sits in LUT RAM.
+Word lock is a budget, not a bound: at a wrong offset the framing field of scrambled data is valid half the time, so 2 words per offset is the mean. New bursts wait during a relock, as the receiver requested a replay when the lock was lost.
+
+One training controller per link trains all eight lanes at once. Each lane's training advances by one step with each of its own words, so the lanes do not wait for each other. A sweep step moves the delay by 4 taps (16 lane cycles), ignores the next word and checks 8, about 10 words or 168 lane cycles in all. That is 42 lane cycles per tap, inside the 64 of the budget. A relock after lost word lock keeps the trained tap. If word lock does not return there within 511 words, the lane tries 4 and 8 taps either side of the centre, 511 words each, and only then trains again in full.
+
+Each lane has a region of 4 words in the link's deskew memory. A stripe is released once every lane holds its word, and the earliest lane must hold its words until its word of that stripe is read out. Lane word boundaries are at most 2 words (33.5 lane cycles) apart. A lane's word reaches the deskew memory 5 to 12 lane cycles after it completes, because the arbiter can put seven other lanes ahead of it. The release check and the stripe read add at most 10 cycles before the earliest lane's word is read. That lane's word therefore waits at most 33.5 + 7 + 10 = 50.5 lane cycles after it is written, and three more of its words, 16 or 17 cycles apart (50 cycles for three), can arrive in that time, so the region fills to exactly 4 words. A word written in the cycle its lane's oldest word is read is not an overflow. The region sits in LUT RAM.
 
 Timing constants
 ~~~~~~~~~~~~~~~~
@@ -753,8 +757,8 @@ Timing constants
      - 720 core_clk
      - 8 us
    * - skid time of a move back
-     - 540 core_clk
-     - 6 us
+     - 544 core_clk
+     - 6.04 us
    * - upstream drain of a move back, shipping image
      - 160 core_clk
      - 1.8 us

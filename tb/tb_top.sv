@@ -960,7 +960,7 @@ module tb_top #(
                  real'(CDC_LIMIT), "words");
     for (int port = 0; port < 4; port++) begin
       if (tb_skid_episodes(port) == 0) fail($sformatf("port %0d never reached its XOFF threshold", port));
-      else tb_measure($sformatf("downstream skid, port %0d", port), tb_skid_worst(port), 6.0, "us");
+      else tb_measure($sformatf("downstream skid, port %0d", port), tb_skid_worst(port), 6.04, "us");
     end
     for (int port = 0; port < 4; port++) begin
       int peak;
@@ -1015,9 +1015,9 @@ module tb_top #(
     end
     if (tb_xoff_stop_latency(0, held_a) < 0 || tb_xoff_stop_latency(1, held_b) < 0)
       fail("a held channel had no burst in flight when the far end sent XOFF");
-    // The skid time less the one-way path back, 5.95 us - 1.73 us
-    tb_measure("far-end XOFF to the last burst start, plane A", real'(tb_xoff_stop_latency(0, held_a)) / 1.0e6, 4.22, "us");
-    tb_measure("far-end XOFF to the last burst start, plane B", real'(tb_xoff_stop_latency(1, held_b)) / 1.0e6, 4.22, "us");
+    // The skid time less the one-way path back, 6.04 us - 1.775 us
+    tb_measure("far-end XOFF to the last burst start, plane A", real'(tb_xoff_stop_latency(0, held_a)) / 1.0e6, 4.27, "us");
+    tb_measure("far-end XOFF to the last burst start, plane B", real'(tb_xoff_stop_latency(1, held_b)) / 1.0e6, 4.27, "us");
     reg_read(16'h1413, value);
     say($sformatf("XOFF_TIME of plane A: %0d core_clk cycles", value));
     if (value == 0) fail("XOFF_TIME of plane A stayed 0 while a channel with a whole packet was held");
