@@ -17,7 +17,7 @@ include tb/tb.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME \
-	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) /usr/local/share/yosys/ecp5/cells_bb.v
+	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) sim/ecp5/DP16KD.v /usr/local/share/yosys/ecp5/cells_bb.v
 
 # LINK MODEL
 model-test:

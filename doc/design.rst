@@ -21,8 +21,8 @@ Units and files
    * - Receive lanes, word lock, deskew, RX CDC
      - link_rx_lanes, lane_rx, ... (lane/)
      - rx 150, core
-   * - Transmit lanes, striping, meta-framing, TX CDC
-     - link_tx_lanes, lane_tx, ... (lane/)
+   * - Transmit lanes, word builder, meta-framing, TX CDC
+     - link_tx_lanes, tx_word_builder, lane_tx, tx_regs (lane/)
      - tx 150, core
    * - Burst framer, scheduler, deframer, CRC24
      - burst_framer, link_scheduler, burst_deframer, crc24 (link/)
@@ -89,7 +89,7 @@ Clock domains and resets
      - mgmt_rst
      - 50
 
-Every reset is active high, asserted asynchronously and released on the domain's clock by reset_sync in the top level. A unit sees only the resets of the domains it runs in. A clock-domain crossing always uses one of: async_fifo (Gray pointers), sync_level (two flops on a slow level), the register bridge (toggle handshake with held data), or reset_sync. An async_fifo refuses writes (full asserted) and reads (empty asserted) while either side is in reset, and restarts only after both sides have left reset. It has an input of each side's reset for that reason.
+Every reset is active high, asserted asynchronously and released on the domain's clock by reset_sync in the top level. A unit sees only the resets of the domains it runs in. A clock-domain crossing always uses one of: async_fifo (Gray pointers), sync_level (two flops on a slow level), the register bridge (toggle handshake with held data), reset_sync, or a Gray-coded count that moves by at most one per cycle (the two read counts of the TX CDC FIFO, see Transmit lanes). An async_fifo refuses writes (full asserted) and reads (empty asserted) while either side is in reset, and restarts only after both sides have left reset. It has an input of each side's reset for that reason.
 
 Receive lane domains are also held in reset while their forwarded clock is absent. The clock monitor in mgmt_clk drives that reset request.
 
@@ -112,7 +112,7 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
      - word offered, taken when tx_ready is high
    * - tx_ready
      - link_tx_lanes to core
-     - the TX CDC FIFO holds fewer than 32 words, judged from the synchronized read pointer
+     - the TX CDC FIFO holds fewer than 32 words and fewer than the lane side's read counts allow, both judged from synchronized values (see Transmit lanes)
    * - rx_word[64:0], rx_valid
      - link_rx_lanes to core
      - received word, one per cycle at most, with no back-pressure
@@ -191,6 +191,45 @@ Plane control
 
 plane_failover runs in core_clk. It drives accept_a[3:0] and accept_b[3:0] for the deframers. port_plane[3:0] holds each port's current plane (0 for A, 1 for B), reset to 4'b1100. It takes the per-plane failure inputs (clock lost from the clock monitor, rx_aligned, far-end link status), the move-back command from its registers, and the upstream and downstream packet-boundary signals of the link cores, and it drives port_plane, the per-port downstream hold-off, and the drop requests for packets in flight on a failed plane.
 
+Transmit lanes
+--------------
+
+link_tx_lanes holds the TX CDC FIFO, one word builder for the eight lanes of its link, the eight lane gearboxes and the forwarded clock. The lanes run in step: one schedule in link_tx_lanes decides when every gearbox takes a chunk (11 bits, then 8) and when all eight copy their next word, which happens every 16 or 17 tx_clk cycles, four words in exactly 67 cycles.
+
+At each word load the builder starts the next stripe and issues one lane word per cycle, lane 0 first, in an 11-stage pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - the word's kind from the meta-frame position, a FIFO word or a skip word for a payload position, the lane's scrambler state and CRC32 from LUT RAM
+   * - 2
+     - the 64-bit keystream, written back as the lane's new scrambler state
+   * - 3
+     - the clear payload (the state word takes its new state), scrambling, the CRC32 fold
+   * - 4
+     - the CRC32 update as four terms over 16-bit groups
+   * - 5
+     - the CRC32, written back, and the diagnostic word's field
+   * - 6 to 8
+     - the ones in the sent payload
+   * - 9
+     - the lane's running disparity from LUT RAM
+   * - 10
+     - the inversion decision, the disparity written back
+   * - 11
+     - the 67-bit word into the lane's holding register
+
+A lane's state is read in stage 1 and its last write-back is in stage 10, while the same lane is issued again only at the next stripe, at least 16 cycles later. A simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
+
+The lane gearboxes copy their holding registers 7 cycles after the schedule's word load, and the builder writes lane l's holding register 11 + l cycles after it, so every write lands between two copies with at least 4 cycles to spare. A simulation assertion in lane_tx checks that each copy takes a word written since the previous one.
+
+The builder reads the FIFO in the issue cycle of each payload word, with a registered read enable, and sends a skip word where the FIFO is empty. The FIFO instance counts a word as held until it leaves its output register (FILL_FROM_OUTPUT), so the core's rule of fewer than 32 words bounds every word held. Its RAM is two DP16KD of 512 × 36 bits placed by hand with their output registers (EBR_OUTPUT_REGISTER), because yosys infers no EBR output register and the EBR's clock-to-out (4.26 ns) would otherwise start a fabric path. sim/ecp5/DP16KD.v models that one mode.
+
+The four framing words of a meta-frame take no FIFO words, so 32 words could wait through them for up to 8 word times. The lane side therefore also limits the core by the reads that are certain to come. Four lane words take exactly 67 cycles, so every read is marked 67 cycles ahead by the word four positions earlier. Two counts are kept from the marks: the payload reads from 16 to 66 cycles ahead, and those from 0 to 15 cycles ahead that will find a word already in the FIFO. Each count moves by at most one per cycle and crosses to core_clk in Gray code, and the core writes only while the FIFO holds fewer words than their sum. A word written by the core becomes readable within 16 tx_clk cycles, crossings included, so every word is read within 67 cycles of the counts that admitted it. The first payload words after a reset have no marks and are sent as skip words. A simulation assertion compares both counts with the reads that follow them.
+
 Register access
 ---------------
 
@@ -241,7 +280,7 @@ Inside a domain the reg_bridge drives a local register bus. Every unit decodes i
    * - reg_hit
      - high LATENCY cycles after reg_req when the address belongs to the unit
 
-LATENCY is a parameter of the bridge, 1 in every domain. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
+LATENCY is a parameter of the bridge. It is 4 in the transmit lane domains (txa, txb), whose units register the request on entry and answer exactly four cycles later, and 1 in every other domain. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
 
 .. list-table::
    :header-rows: 1

@@ -30,8 +30,8 @@ Findings
    * - 2
      - The TX CDC FIFO sits full: the core offers 90 M words/s, the lanes take 69.40 M, so a 512-word FIFO adds 7.4 us to every XOFF, ack and request, and the downstream skid outgrows the port FIFO.
      - high
-     - The core writes only while the FIFO holds fewer than 32 words, judged from the synchronized read pointer. Every FIFO residence enters the budgets of the specification.
-     - Testbench test_tx_fifo_fill (TX CDC peak of each link under full load, downstream skid against 6 us) and test_xoff (far-end XOFF to the last burst start against 5.95 us) pass in the CI set of make test. The link model's statistics run uses a 32-word TX CDC FIFO but does not check its fill.
+     - The core writes only while the FIFO holds fewer than 32 words, judged from the synchronized read pointer, and fewer than the lane side's reads of the next 67 lane cycles can take, so no word waits through the framing words of a meta-frame. Every FIFO residence enters the budgets of the specification.
+     - RTL: rtl/lane/link_tx_lanes.v counts the reads and a simulation assertion compares the counts with the reads that follow. The testbench counts every TX CDC FIFO's occupancy (at most 32 words) and each word's residence (at most 0.46 us) in every test. test_tx_fifo_fill (occupancy and residence under full load, TX_CDC_PEAK, downstream skid against 6 us) and test_xoff (far-end XOFF to the last burst start against 5.95 us) pass in the CI set of make test. The link model's statistics run uses a 32-word TX CDC FIFO but does not check its fill.
    * - 3
      - The replay buffer could not tell control words from data, and idle words filled the window: on a lightly loaded link burst k + 1 waited behind about 8,180 idle words that no ack frees.
      - high

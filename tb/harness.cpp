@@ -773,6 +773,170 @@ bool counter_read(const char *name) { return counters.count(name) != 0; }
 
 std::vector<std::string> measurements;
 
+
+// LANE WORD CHECK
+// Every 67-bit word that the design's transmit lanes send is rebuilt with the
+// link model's scrambler, CRC32 and 64b/67b coding and must match bit for bit.
+// A lane is followed from the first sync word after at least 67 zero bits,
+// which is how a lane starts after its reset. Payload positions carry link
+// words that the scoreboard checks, so only their coding is checked here;
+// the status bits of the diagnostic word are taken as received.
+struct LaneCheck {
+  unsigned __int128 window = 0;  // the last 67 bits, latest in bit 0
+  uint64_t zero_bits = 0;        // zero bits just before the window
+  bool tracking = false;
+  int pending = 0;               // bits of the next word received so far
+  int position = 0;
+  uint64_t scrambler = 0;
+  uint32_t crc = 0;
+  int64_t disparity = 0;
+  uint64_t start_bit = 0;
+  std::string mismatch;          // reported unless the next word shows a reset
+};
+
+struct LinkCheck {
+  LaneCheck lane[kLanes];
+  uint64_t bits = 0;
+  uint64_t words = 0;
+  uint64_t frames = 0;
+  uint64_t errors = 0;
+  std::deque<uint64_t> read_times;  // TX CDC FIFO reads whose words are not yet seen
+  uint64_t skip_words = 0;          // skip words in payload positions
+  uint64_t path_words = 0;
+  uint64_t path_min = UINT64_MAX;
+  uint64_t path_max = 0;
+};
+
+LinkCheck link_check[kPlanes];
+
+constexpr unsigned __int128 kWordMask = (static_cast<unsigned __int128>(1) << lc::kWordBits) - 1;
+constexpr unsigned __int128 kFirstSync = static_cast<unsigned __int128>(2) << 64 | lc::kSyncWord;
+
+void lane_check_word(int plane, int lane_index, unsigned __int128 word) {
+  LinkCheck &link = link_check[plane];
+  LaneCheck &lane = link.lane[lane_index];
+  const unsigned high = static_cast<unsigned>(word >> 64) & 7;
+  const uint64_t low = static_cast<uint64_t>(word);
+  // A reset can cut a word short, and the lane then sends zero words
+  if (high == 0 && low == 0) {
+    lane.tracking = false;
+    lane.mismatch.clear();
+    link.read_times.clear();
+    return;
+  }
+  if (!lane.mismatch.empty()) {
+    ++link.errors;
+    error("%s", lane.mismatch.c_str());
+    lane.mismatch.clear();
+    lane.tracking = false;
+    return;
+  }
+  const int position = lane.position;
+  uint64_t key_state = lane.scrambler;
+  const uint64_t key = lc::scramble_word(key_state, 0);
+  const bool control_received = (high & 3) == 2;
+  const uint64_t clear_received = ((high & 4) ? ~low : low) ^ key;
+
+  bool control = true;
+  uint64_t payload = 0;
+  uint64_t sent = 0;
+  if (position == 0) {
+    payload = lc::kSyncWord;
+    lane.crc = lc::crc32c_update(0xFFFFFFFFu, payload);
+    lc::scramble_word(lane.scrambler, 0);
+    sent = payload;
+  } else if (position == 1) {
+    lc::scramble_word(lane.scrambler, 0);
+    payload = static_cast<uint64_t>(lc::kBlockScramblerState) << 58 | lane.scrambler;
+    lane.crc = lc::crc32c_update(lane.crc, payload);
+    sent = payload;
+  } else if (position == 2) {
+    payload = lc::kSkipWord;
+    lane.crc = lc::crc32c_update(lane.crc, payload);
+    sent = lc::scramble_word(lane.scrambler, payload);
+  } else if (position == lc::kMetaFrameWords - 1) {
+    payload = static_cast<uint64_t>(lc::kBlockDiagnostic) << 58 | (clear_received & (7ull << 32));
+    lane.crc = lc::crc32c_update(lane.crc, payload);
+    payload |= ~lane.crc & 0xFFFFFFFFull;
+    sent = lc::scramble_word(lane.scrambler, payload);
+  } else {
+    control = control_received;
+    payload = clear_received;
+    if (payload == lc::kSkipWord && !control) {
+      error("plane %c lane %d: skip word sent as a data word at meta-frame position %d", 'A' + plane, lane_index,
+            position);
+      ++link.errors;
+    }
+    lane.crc = lc::crc32c_update(lane.crc, payload);
+    sent = lc::scramble_word(lane.scrambler, payload);
+  }
+  uint64_t expected_high = 0;
+  const uint64_t expected_low = lc::encode_67(lane.disparity, control, sent, expected_high);
+  if (expected_high != high || expected_low != low) {
+    char text[200];
+    snprintf(text, sizeof text, "plane %c lane %d: word at meta-frame position %d is %x_%016llx, the model sends %x_%016llx",
+             'A' + plane, lane_index, position, high, static_cast<unsigned long long>(low),
+             static_cast<unsigned>(expected_high), static_cast<unsigned long long>(expected_low));
+    lane.mismatch = text;
+    return;
+  }
+  ++link.words;
+  if (position == lc::kMetaFrameWords - 1 && lane_index == 0) ++link.frames;
+
+  // Words of a stripe leave the FIFO in lane order and arrive together, so
+  // each word that is not a skip word ends the oldest read still pending
+  if (position > 2 && position < lc::kMetaFrameWords - 1 && payload == lc::kSkipWord && control) ++link.skip_words;
+  if (position > 2 && position < lc::kMetaFrameWords - 1 && !(payload == lc::kSkipWord && control)) {
+    if (link.read_times.empty()) {
+      ++link.errors;
+      error("plane %c lane %d: a link word arrived that no TX CDC FIFO read accounts for", 'A' + plane, lane_index);
+    } else {
+      const uint64_t path = now_ps - link.read_times.front();
+      link.read_times.pop_front();
+      ++link.path_words;
+      link.path_min = std::min(link.path_min, path);
+      link.path_max = std::max(link.path_max, path);
+    }
+  }
+  lane.position = (position + 1) % lc::kMetaFrameWords;
+}
+
+void lane_check_bits(int plane, const uint64_t in[kLanes]) {
+  LinkCheck &link = link_check[plane];
+  for (int bit = 3; bit >= 0; --bit) {
+    for (int lane_index = 0; lane_index < kLanes; ++lane_index) {
+      LaneCheck &lane = link.lane[lane_index];
+      const bool leaving = ((lane.window >> (lc::kWordBits - 1)) & 1) != 0;
+      lane.zero_bits = leaving ? 0 : lane.zero_bits + 1;
+      lane.window = ((lane.window << 1) | ((in[lane_index] >> bit) & 1)) & kWordMask;
+      if (!lane.tracking) {
+        if (lane.window != kFirstSync || lane.zero_bits < static_cast<uint64_t>(lc::kWordBits)) continue;
+        lane.tracking = true;
+        lane.position = 0;
+        lane.scrambler = lc::scrambler_seed(lane_index);
+        lane.disparity = 0;
+        lane.start_bit = link.bits;
+        lane.pending = lc::kWordBits;
+        // Every lane of a link starts its meta-frames in the same bit time
+        for (const LaneCheck &other : link.lane)
+          if (other.tracking && other.start_bit != lane.start_bit) {
+            ++link.errors;
+            error("plane %c lane %d: first sync word %lld bits away from another lane's", 'A' + plane, lane_index,
+                  static_cast<long long>(lane.start_bit - other.start_bit));
+            break;
+          }
+      } else {
+        ++lane.pending;
+      }
+      if (lane.pending == lc::kWordBits) {
+        lane.pending = 0;
+        lane_check_word(plane, lane_index, lane.window);
+      }
+    }
+    ++link.bits;
+  }
+}
+
 }  // namespace
 
 // C INTERFACE
@@ -972,8 +1136,11 @@ void tb_tm_rx(int plane, int bits, long long time) {
   uint64_t in[kLanes];
   for (int lane = 0; lane < kLanes; ++lane) in[lane] = (static_cast<unsigned>(bits) >> (4 * lane)) & 0xF;
   tm.endpoint->receive(4, in, true);
+  lane_check_bits(plane, in);
   if ((tm.steps & 255) == 0) check_far_xon(plane);
 }
+
+void tb_cdc_read(int plane, long long time) { link_check[plane].read_times.push_back(static_cast<uint64_t>(time)); }
 
 void tb_tm_set_xoff(int plane, int channel, int xoff, long long time) {
   now_ps = static_cast<uint64_t>(time);
@@ -1219,6 +1386,22 @@ int tb_dn_expected_drops() {
 long long tb_phy_frames(int port) { return static_cast<long long>(phy_rx[port].frames); }
 // Final accounting; returns the number of errors of the whole run
 int tb_finish() {
+  // LANE WORDS
+  for (int plane = 0; plane < kPlanes; ++plane) {
+    const LinkCheck &link = link_check[plane];
+    note("plane %c transmit lanes: %llu lane words in %llu meta-frames match the model, %llu mismatches, %llu skip words "
+         "in payload positions", 'A' + plane, static_cast<unsigned long long>(link.words),
+         static_cast<unsigned long long>(link.frames), static_cast<unsigned long long>(link.errors),
+         static_cast<unsigned long long>(link.skip_words));
+    if (link.frames == 0) error("plane %c: no whole meta-frame of the transmit lanes was checked", 'A' + plane);
+    for (const LaneCheck &lane : link.lane)
+      if (!lane.mismatch.empty()) error("%s", lane.mismatch.c_str());
+    if (link.path_words != 0)
+      note("plane %c transmit lanes: %llu link words took %.1f to %.1f ns from the TX CDC FIFO read to their last bit "
+           "at the traffic manager", 'A' + plane, static_cast<unsigned long long>(link.path_words),
+           link.path_min / 1000.0, link.path_max / 1000.0);
+  }
+
   // UPSTREAM
   uint64_t up_good = 0, up_lost = 0, up_excused = 0, up_ignored = 0;
   uint64_t up_lost_port[kPorts] = {};

@@ -32,6 +32,7 @@ module tb_top #(
                                               input longint now);
   import "DPI-C" function int tb_tm_tx(input int plane);
   import "DPI-C" function void tb_tm_rx(input int plane, input int bits, input longint now);
+  import "DPI-C" function void tb_cdc_read(input int plane, input longint now);
   import "DPI-C" function void tb_tm_set_xoff(input int plane, input int channel, input int xoff, input longint now);
   import "DPI-C" function int tb_xoff_late_starts(input int plane, input int channel, input longint after);
   import "DPI-C" function longint tb_xoff_stop_latency(input int plane, input int channel);
@@ -306,26 +307,59 @@ module tb_top #(
     end
   end
 
-  // 32 words admitted from the synchronized read pointer and two output
-  // registers past the read pointer, as link_tx_lanes states
-  localparam int CDC_LIMIT = 34;
+  // The core writes only while the FIFO holds fewer than 32 words, judged
+  // from the synchronized read pointer, and the specification budgets 32
+  // words and 0.46 us of residence.
+  localparam int  CDC_LIMIT = 32;
+  localparam real CDC_RESIDENCE_LIMIT = 460000.0;   // ps
 
   // TX CDC FIFO OCCUPANCY
   // Words written by the core less words taken by the lane side, counted on
-  // the FIFO's own ports; the check starts only when a test asks for it.
+  // the FIFO's own ports, and the time from each word's write to its read.
   bit     cdc_check = 1'b1;
   longint cdc_written [2];
   longint cdc_read [2];
   longint cdc_peak [2];
+  real    cdc_write_time [2][$];
+  real    cdc_residence_peak [2];
+
+  task automatic cdc_count_write(int plane, bit reset, bit write);
+    if (reset) begin
+      cdc_written[plane] = cdc_read[plane];
+      cdc_write_time[plane].delete();
+    end else if (write) begin
+      cdc_written[plane]++;
+      cdc_write_time[plane].push_back($realtime);
+    end
+  endtask
+
+  task automatic cdc_count_read(int plane, bit read);
+    real residence;
+    if (read) begin
+      cdc_read[plane]++;
+      tb_cdc_read(plane, now());
+      if (cdc_write_time[plane].size() != 0) begin
+        residence = $realtime - cdc_write_time[plane].pop_front();
+        if (residence > cdc_residence_peak[plane]) begin
+          cdc_residence_peak[plane] = residence;
+          if (residence > CDC_RESIDENCE_LIMIT)
+            fail($sformatf("plane %s TX CDC FIFO residence %0.1f ns", plane ? "B" : "A", residence / 1000.0));
+        end
+      end
+    end
+    if (cdc_written[plane] - cdc_read[plane] > cdc_peak[plane]) begin
+      cdc_peak[plane] = cdc_written[plane] - cdc_read[plane];
+      if (cdc_peak[plane] > CDC_LIMIT)
+        fail($sformatf("plane %s TX CDC FIFO holds %0d words", plane ? "B" : "A", cdc_peak[plane]));
+    end
+  endtask
 
   initial begin : cdc_write_count
     wait (cdc_check);
     forever begin
       @(posedge dut.core_clk);
-      if (dut.core_rst || dut.txa_rst) cdc_written[0] = cdc_read[0];
-      else if (dut.tx_lanes_a.cdc.wr_en && !dut.tx_lanes_a.cdc.wr_full) cdc_written[0]++;
-      if (dut.core_rst || dut.txb_rst) cdc_written[1] = cdc_read[1];
-      else if (dut.tx_lanes_b.cdc.wr_en && !dut.tx_lanes_b.cdc.wr_full) cdc_written[1]++;
+      cdc_count_write(0, dut.core_rst || dut.txa_rst, dut.tx_lanes_a.cdc.wr_en && !dut.tx_lanes_a.cdc.wr_full);
+      cdc_count_write(1, dut.core_rst || dut.txb_rst, dut.tx_lanes_b.cdc.wr_en && !dut.tx_lanes_b.cdc.wr_full);
     end
   end
 
@@ -333,11 +367,7 @@ module tb_top #(
     wait (cdc_check);
     forever begin
       @(posedge dut.txa_clk);
-      if (dut.tx_lanes_a.cdc.rd_en && !dut.tx_lanes_a.cdc.rd_empty) cdc_read[0]++;
-      if (cdc_written[0] - cdc_read[0] > cdc_peak[0]) begin
-        cdc_peak[0] = cdc_written[0] - cdc_read[0];
-        if (cdc_peak[0] > CDC_LIMIT) fail($sformatf("plane A TX CDC FIFO holds %0d words", cdc_peak[0]));
-      end
+      cdc_count_read(0, dut.tx_lanes_a.cdc.rd_en && !dut.tx_lanes_a.cdc.rd_empty);
     end
   end
 
@@ -345,11 +375,7 @@ module tb_top #(
     wait (cdc_check);
     forever begin
       @(posedge dut.txb_clk);
-      if (dut.tx_lanes_b.cdc.rd_en && !dut.tx_lanes_b.cdc.rd_empty) cdc_read[1]++;
-      if (cdc_written[1] - cdc_read[1] > cdc_peak[1]) begin
-        cdc_peak[1] = cdc_written[1] - cdc_read[1];
-        if (cdc_peak[1] > CDC_LIMIT) fail($sformatf("plane B TX CDC FIFO holds %0d words", cdc_peak[1]));
-      end
+      cdc_count_read(1, dut.tx_lanes_b.cdc.rd_en && !dut.tx_lanes_b.cdc.rd_empty);
     end
   end
 
@@ -955,9 +981,12 @@ module tb_top #(
       check_tx_cdc_peak();
     end
     account(2000);
-    for (int plane = 0; plane < 2; plane++)
+    for (int plane = 0; plane < 2; plane++) begin
       tb_measure($sformatf("TX CDC FIFO occupancy, plane %s", plane ? "B" : "A"), real'(cdc_peak[plane]),
                  real'(CDC_LIMIT), "words");
+      tb_measure($sformatf("TX CDC FIFO residence, plane %s", plane ? "B" : "A"), cdc_residence_peak[plane] / 1.0e6,
+                 CDC_RESIDENCE_LIMIT / 1.0e6, "us");
+    end
     for (int port = 0; port < 4; port++) begin
       if (tb_skid_episodes(port) == 0) fail($sformatf("port %0d never reached its XOFF threshold", port));
       else tb_measure($sformatf("downstream skid, port %0d", port), tb_skid_worst(port), 6.0, "us");

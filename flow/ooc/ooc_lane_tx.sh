@@ -28,7 +28,7 @@ V
 # renamed back before synthesis.
 yosys -q -l "$build/yosys.log" -p "
     read_verilog -DSYNTHESIS rtl/common/async_fifo.v rtl/common/sync_level.v
-    read_verilog -DSYNTHESIS rtl/lane/link_tx_lanes.v rtl/lane/lane_tx.v rtl/lane/tx_regs.v
+    read_verilog -DSYNTHESIS rtl/lane/link_tx_lanes.v rtl/lane/tx_word_builder.v rtl/lane/lane_tx.v rtl/lane/tx_regs.v
     chparam -set RETRANSMIT $retransmit link_tx_lanes
     hierarchy -auto-top
     rename -top link_tx_lanes
@@ -46,8 +46,7 @@ import json, sys
 module = json.load(open(sys.argv[1]))["modules"]["link_tx_lanes"]
 flop_outputs = {bit for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF"
                 for bit in cell["connections"]["Q"] if isinstance(bit, int)}
-copies = ["take", "chunk_first", "fill_select", "load", "frame_start", "fetch", "step",
-          "plain_select", "key_clear", "key_flip", "hold", "fix_early", "finish_early"]
+copies = ["take", "chunk_first", "chunk_index", "fill_select", "load"]
 merged = []
 for name in copies:
     lanes = []
@@ -60,10 +59,6 @@ for name in copies:
         bits = {lane_bits[index] for lane_bits in lanes}
         if len(bits) != 8 or not bits <= flop_outputs:
             merged.append(f"{name}[{index}]")
-for lane in range(8):
-    nets = module["netnames"]
-    if nets[f"lanes[{lane}].transmitter.fetch"]["bits"] == nets[f"lanes[{lane}].transmitter.step"]["bits"]:
-        merged.append(f"lanes[{lane}] step")
 if merged:
     sys.exit("ooc_lane_tx: schedule copies merged: " + ", ".join(merged))
 print(f"schedule copies: {len(copies)} signals, one flip-flop per bit in each of the 8 lanes")

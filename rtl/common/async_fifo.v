@@ -3,7 +3,9 @@
 
 module async_fifo #(
     parameter WIDTH      = 72,
-    parameter DEPTH_LOG2 = 9
+    parameter DEPTH_LOG2 = 9,
+    parameter FILL_FROM_OUTPUT = 0,     // writer's fill counts the words in the output registers too
+    parameter EBR_OUTPUT_REGISTER = 0   // two DP16KD of 512 x 36 with their output registers
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -35,8 +37,6 @@ module async_fifo #(
                 from_gray[i] = from_gray[i+1] ^ gray[i];
         end
     endfunction
-
-    reg [WIDTH-1:0] mem [0:DEPTH-1];
 
     reg  [P-1:0] wr_gray;
     reg  [P-1:0] rd_gray;
@@ -91,9 +91,6 @@ module async_fifo #(
         end
     end
 
-    always @(posedge wr_clk)
-        if (wr_accept)
-            mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
 
     // Full is judged one word early because wr_used lags wr_ptr by a cycle
     assign wr_full = wr_hold | (wr_used >= DEPTH - 1);
@@ -105,9 +102,9 @@ module async_fifo #(
     (* async_reg = "true" *) reg [P-1:0] wr_gray_sync;
     reg  [P-1:0] wr_ptr_at_rd;
     reg          ram_valid;
-    reg  [WIDTH-1:0] ram_data;
     reg          out_valid;
     reg  [WIDTH-1:0] out_data;
+    reg  [P-1:0] rd_taken;              // words that have left the output
 
     // The RAM read register feeds a fabric output register, so the EBR's
     // clock-to-out never meets the reader's logic in the same cycle
@@ -124,10 +121,20 @@ module async_fifo #(
             wr_ptr_at_rd <= {P{1'b0}};
             ram_valid    <= 1'b0;
             out_valid    <= 1'b0;
+            rd_taken     <= {P{1'b0}};
         end else begin
-            if (fetch) begin
-                rd_ptr  <= rd_ptr + 1'b1;
-                rd_gray <= to_gray(rd_ptr + 1'b1);
+            if (fetch)
+                rd_ptr <= rd_ptr + 1'b1;
+            if (rd_en && out_valid)
+                rd_taken <= rd_taken + 1'b1;
+
+            // With FILL_FROM_OUTPUT the writer sees a word as held until it
+            // leaves the output register, so its fill bounds every word held
+            if (FILL_FROM_OUTPUT == 0) begin
+                if (fetch)
+                    rd_gray <= to_gray(rd_ptr + 1'b1);
+            end else if (rd_en && out_valid) begin
+                rd_gray <= to_gray(rd_taken + 1'b1);
             end
             wr_gray_meta <= wr_gray;
             wr_gray_sync <= wr_gray_meta;
@@ -143,13 +150,88 @@ module async_fifo #(
         end
     end
 
-    always @(posedge rd_clk)
-        if (fetch)
-            ram_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+    generate
+        if (EBR_OUTPUT_REGISTER == 0) begin : inferred
+            reg [WIDTH-1:0] mem [0:DEPTH-1];
+            reg [WIDTH-1:0] ram_data;
 
-    always @(posedge rd_clk)
-        if (move)
-            out_data <= ram_data;
+            always @(posedge wr_clk)
+                if (wr_accept)
+                    mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (fetch)
+                    ram_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+
+            always @(posedge rd_clk)
+                if (move)
+                    out_data <= ram_data;
+        end else begin : block_ram
+            // yosys infers no EBR output register, so the RAM is placed by
+            // hand, 512 words deep: the read register follows fetch and the
+            // output register move, as ram_data and out_data do above. The
+            // EBR's slow clock-to-out then never starts a path into the
+            // fabric.
+            localparam BLOCKS = (WIDTH + 35) / 36;
+
+            wire [36*BLOCKS-1:0] write_word = {{(36*BLOCKS-WIDTH){1'b0}}, wr_data};
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [36*BLOCKS-1:0] read_word;     // the bits above WIDTH stay zero
+            /* verilator lint_on UNUSEDSIGNAL */
+            genvar block;
+
+            for (block = 0; block < BLOCKS; block = block + 1) begin : blocks
+                wire [35:0] din = write_word[36*block +: 36];
+                wire [8:0]  write_address = wr_ptr[8:0];
+                wire [8:0]  read_address  = rd_ptr[8:0];
+
+                DP16KD #(
+                    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+                    .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+                    .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+                    .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+                    .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+                    .GSR("DISABLED")
+                ) ram (
+                    .CLKA(wr_clk), .CEA(wr_accept), .OCEA(1'b0), .WEA(1'b1), .RSTA(1'b0),
+                    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                    .ADA13(write_address[8]), .ADA12(write_address[7]), .ADA11(write_address[6]),
+                    .ADA10(write_address[5]), .ADA9(write_address[4]), .ADA8(write_address[3]),
+                    .ADA7(write_address[2]), .ADA6(write_address[1]), .ADA5(write_address[0]),
+                    .ADA4(1'b0), .ADA3(1'b1), .ADA2(1'b1), .ADA1(1'b1), .ADA0(1'b1),
+                    .DIA17(din[17]), .DIA16(din[16]), .DIA15(din[15]), .DIA14(din[14]), .DIA13(din[13]),
+                    .DIA12(din[12]), .DIA11(din[11]), .DIA10(din[10]), .DIA9(din[9]), .DIA8(din[8]),
+                    .DIA7(din[7]), .DIA6(din[6]), .DIA5(din[5]), .DIA4(din[4]), .DIA3(din[3]),
+                    .DIA2(din[2]), .DIA1(din[1]), .DIA0(din[0]),
+                    .DIB17(din[35]), .DIB16(din[34]), .DIB15(din[33]), .DIB14(din[32]), .DIB13(din[31]),
+                    .DIB12(din[30]), .DIB11(din[29]), .DIB10(din[28]), .DIB9(din[27]), .DIB8(din[26]),
+                    .DIB7(din[25]), .DIB6(din[24]), .DIB5(din[23]), .DIB4(din[22]), .DIB3(din[21]),
+                    .DIB2(din[20]), .DIB1(din[19]), .DIB0(din[18]),
+                    .CLKB(rd_clk), .CEB(fetch), .OCEB(move), .WEB(1'b0), .RSTB(1'b0),
+                    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                    .ADB13(read_address[8]), .ADB12(read_address[7]), .ADB11(read_address[6]),
+                    .ADB10(read_address[5]), .ADB9(read_address[4]), .ADB8(read_address[3]),
+                    .ADB7(read_address[2]), .ADB6(read_address[1]), .ADB5(read_address[0]),
+                    .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                    .DOA17(read_word[36*block+17]), .DOA16(read_word[36*block+16]), .DOA15(read_word[36*block+15]),
+                    .DOA14(read_word[36*block+14]), .DOA13(read_word[36*block+13]), .DOA12(read_word[36*block+12]),
+                    .DOA11(read_word[36*block+11]), .DOA10(read_word[36*block+10]), .DOA9(read_word[36*block+9]),
+                    .DOA8(read_word[36*block+8]), .DOA7(read_word[36*block+7]), .DOA6(read_word[36*block+6]),
+                    .DOA5(read_word[36*block+5]), .DOA4(read_word[36*block+4]), .DOA3(read_word[36*block+3]),
+                    .DOA2(read_word[36*block+2]), .DOA1(read_word[36*block+1]), .DOA0(read_word[36*block+0]),
+                    .DOB17(read_word[36*block+35]), .DOB16(read_word[36*block+34]), .DOB15(read_word[36*block+33]),
+                    .DOB14(read_word[36*block+32]), .DOB13(read_word[36*block+31]), .DOB12(read_word[36*block+30]),
+                    .DOB11(read_word[36*block+29]), .DOB10(read_word[36*block+28]), .DOB9(read_word[36*block+27]),
+                    .DOB8(read_word[36*block+26]), .DOB7(read_word[36*block+25]), .DOB6(read_word[36*block+24]),
+                    .DOB5(read_word[36*block+23]), .DOB4(read_word[36*block+22]), .DOB3(read_word[36*block+21]),
+                    .DOB2(read_word[36*block+20]), .DOB1(read_word[36*block+19]), .DOB0(read_word[36*block+18])
+                );
+            end
+
+            always @(*)
+                out_data = read_word[WIDTH-1:0];
+        end
+    endgenerate
 
     assign rd_data  = out_data;
     assign rd_empty = ~out_valid;

@@ -1,4 +1,4 @@
-// Transmit side of one backplane link: TX CDC FIFO, striping and eight lanes in lockstep.
+// Transmit side of one backplane link: TX CDC FIFO, shared word builder and eight lanes in step.
 `default_nettype none
 
 module link_tx_lanes #(
@@ -34,7 +34,8 @@ module link_tx_lanes #(
 
     // TX CDC FIFO
     // The core may write only while the fill judged from the synchronized
-    // read pointer is below 32, which keeps at most 32 words in the RAM.
+    // read pointer is below 32. The pointer moves as words leave the output
+    // register, so at most 32 words are held.
     wire        fifo_full;
     wire [9:0]  fifo_wr_fill;
     wire        fifo_read;
@@ -42,9 +43,12 @@ module link_tx_lanes #(
     wire        fifo_empty;
     wire [9:0]  fifo_rd_fill;
 
-    assign tx_ready = ~fifo_full & (fifo_wr_fill < 10'd32);
+    wire        fill_allowed;
+    reg  [9:0]  cdc_fill_raw;           // fill at the lane side, registered
 
-    async_fifo #(.WIDTH(65), .DEPTH_LOG2(9)) cdc (
+    assign tx_ready = ~fifo_full & (fifo_wr_fill < 10'd32) & fill_allowed;
+
+    async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .FILL_FROM_OUTPUT(1), .EBR_OUTPUT_REGISTER(1)) cdc (
         .wr_clk(core_clk), .wr_rst(core_rst),
         .wr_en(tx_valid & tx_ready), .wr_data(tx_word),
         .wr_full(fifo_full), .wr_fill(fifo_wr_fill),
@@ -72,10 +76,6 @@ module link_tx_lanes #(
     // would be left after sending four, and the next word is loaded as the
     // last chunk of the current one is taken. Loads come 16 or 17 cycles
     // apart, 4 words in 67 cycles.
-    //
-    // The schedule runs two cycles ahead of the lanes. Its decodes are
-    // registered once here, and each lane registers its own copy, so every
-    // strobe reaches its flip-flops from a register of its own lane.
     reg  [3:0] chunk_fill;
     reg  [2:0] chunk_index;
     reg        chunk_take;
@@ -107,9 +107,53 @@ module link_tx_lanes #(
             word_load   <= take_next & chunk_last;
         end
 
+    // GEARBOX DELAY
+    // The builder starts a stripe in the cycle after word_load and writes
+    // lane l's holding register 11 + l cycles after word_load. The lanes
+    // load 7 cycles after word_load, so the writes land 4 to 11 cycles
+    // after the lanes have copied the previous word and at least 5 cycles
+    // before the next copy.
+    localparam GEAR_DELAY = 5;
+
+    reg [9:0] gear_delay [0:GEAR_DELAY-1];
+    integer   step;
+
+    always @(posedge tx_clk)
+        if (tx_rst) begin
+            for (step = 0; step < GEAR_DELAY; step = step + 1)
+                gear_delay[step] <= 10'd0;
+        end else begin
+            gear_delay[0] <= {word_load, chunk_fill, chunk_index, chunk_first, chunk_take};
+            for (step = 1; step < GEAR_DELAY; step = step + 1)
+                gear_delay[step] <= gear_delay[step - 1];
+        end
+
+    wire [9:0] gear_late = gear_delay[GEAR_DELAY-1];
+
+    reg        ahead_take;
+    reg        ahead_chunk_first;
+    reg [2:0]  ahead_chunk_index;
+    reg [10:0] ahead_fill_select;
+    reg        ahead_load;
+
+    always @(posedge tx_clk)
+        if (tx_rst) begin
+            ahead_take        <= 1'b0;
+            ahead_chunk_first <= 1'b0;
+            ahead_chunk_index <= 3'd0;
+            ahead_fill_select <= 11'd0;
+            ahead_load        <= 1'b0;
+        end else begin
+            ahead_take        <= gear_late[0];
+            ahead_chunk_first <= gear_late[1];
+            ahead_chunk_index <= gear_late[4:2];
+            ahead_fill_select <= 11'd1 << (gear_late[8:5] - 4'd4);
+            ahead_load        <= gear_late[9];
+        end
+
     // META-FRAME POSITION
-    // slot is the position of the word that starts at the next load, and
-    // the upcoming flags decode it one load early
+    // slot is the position of the word that the builder starts at the next
+    // word_load, and the upcoming flags decode it
     reg  [6:0] slot;
     reg        building;            // a word has been started, so the next load is real
     reg        upcoming_sync;
@@ -117,11 +161,6 @@ module link_tx_lanes #(
     reg        upcoming_skip;
     reg        upcoming_diag;
     reg        upcoming_payload;
-    reg        word_sync;           // kind of the word started at the last load
-    reg        word_state;
-    reg        word_skip;
-    reg        word_diag;
-    reg        word_payload;
 
     always @(posedge tx_clk)
         if (tx_rst) begin
@@ -132,11 +171,6 @@ module link_tx_lanes #(
             upcoming_skip    <= 1'b0;
             upcoming_diag    <= 1'b0;
             upcoming_payload <= 1'b0;
-            word_sync        <= 1'b0;
-            word_state       <= 1'b0;
-            word_skip        <= 1'b0;
-            word_diag        <= 1'b0;
-            word_payload     <= 1'b0;
         end else if (word_load) begin
             slot             <= slot + 7'd1;
             building         <= 1'b1;
@@ -145,159 +179,121 @@ module link_tx_lanes #(
             upcoming_skip    <= slot == 7'd1;
             upcoming_diag    <= slot == 7'd126;
             upcoming_payload <= (slot >= 7'd2) & (slot <= 7'd125);
-            word_sync        <= upcoming_sync;
-            word_state       <= upcoming_state;
-            word_skip        <= upcoming_skip;
-            word_diag        <= upcoming_diag;
-            word_payload     <= upcoming_payload;
         end
 
-    wire payload_load = word_load & upcoming_payload;
+    // WORD BUILDER
+    wire        counted_payload;    // a payload word whose reads were counted ahead
+    wire        builder_issue;
+    wire [7:0]  holding_write;
+    wire [66:0] holding_word;
+    wire        skip_word;
 
-    // BUILD SCHEDULE
-    // Counted in cycles from the load: bytes 7 to 0 are fetched in cycles 1
-    // to 8. The CRC of a diagnostic word is known in cycle 11 and its field
-    // is written in cycles 12 to 15. The lane decides the inversion in cycle
-    // 17, which may be one cycle after the next load.
-    reg  [4:0] phase;
+    tx_word_builder builder (
+        .clk(tx_clk), .rst(tx_rst),
+        .start(word_load),
+        .start_sync(upcoming_sync), .start_state(upcoming_state), .start_skip(upcoming_skip),
+        .start_diag(upcoming_diag), .start_payload(counted_payload),
+        .issue(builder_issue), .fifo_read(fifo_read), .fifo_empty(fifo_empty), .fifo_data(fifo_data),
+        .skip_word(skip_word),
+        .lane_status(lane_status), .link_status(link_status), .retransmit_sent(retransmit_sent),
+        .holding_write(holding_write), .holding_word(holding_word)
+    );
 
-    always @(posedge tx_clk)
-        if (tx_rst)
-            phase <= 5'd31;
-        else if (word_load)
-            phase <= 5'd1;
-        else if (phase != 5'd31)
-            phase <= phase + 5'd1;
+    // RESIDENCE ALLOWANCE
+    // Four lane words take exactly 67 cycles, so the builder reads again 67
+    // cycles after each read, except where framing words replace payload
+    // words. Each read is marked 67 cycles ahead, by the word four positions
+    // earlier. far_reads counts the marked reads from 16 to 66 cycles ahead,
+    // near_reads those from 0 to 15. A word the core writes becomes readable
+    // within 16 cycles, crossings included, so the far reads always find
+    // their words, and of the near reads only those that find a word
+    // already in the FIFO count. The core may hold no more words than both
+    // counts allow, so every word is read within 67 cycles of the count that
+    // let it in, also across the four framing words of a meta-frame. The
+    // first payload words after a reset have no marks and are skip words.
+    localparam LEAD = 16;
 
-    wire       fetch_phase = (phase >= 5'd1) & (phase <= 5'd8);
-    wire       top_byte    = phase[2:0] == 3'd1;
-    wire       status_byte = phase[2:0] == 3'd4;
-    wire [7:0] diag_byte   = top_byte ? 8'b0110_0100 :
-                             status_byte ? {5'd0, retransmit_sent, 1'b0, link_status} : 8'h00;
-    wire [7:0] constant    = word_sync  ? (phase[0] ? 8'h78 : 8'hF6) :
-                             word_state ? (top_byte ? 8'b0010_1000 : 8'h00) :
-                             word_diag  ? diag_byte :
-                             word_skip  ? 8'h1E : 8'h00;
+    reg           later_payload;    // the word four positions after the one being built is payload
+    reg  [2:0]    loads_seen;       // word loads since the reset, up to four
+    reg  [66-LEAD:0] marks;         // reads marked ahead, by age
+    reg  [5:0]    far_reads;
+    reg  [4:0]    near_reads;
+    reg  [5:0]    far_gray;
+    reg  [4:0]    near_gray;
 
-    // AHEAD REGISTERS
-    reg        ahead_take;
-    reg        ahead_chunk_first;
-    reg  [10:0] ahead_fill_select;
-    reg        ahead_load;
-    reg        ahead_frame_start;
-    reg        ahead_payload_load;
-    reg        ahead_fetch;
-    reg  [7:0] ahead_constant;
-    reg        ahead_plain;
-    reg  [1:0] ahead_key_clear;
-    reg  [1:0] ahead_key_flip;
-    reg        ahead_hold;
-    reg        ahead_status;
-    reg        ahead_fix;
-    reg        ahead_finish;
+    wire          mark     = builder_issue & later_payload;
+    wire          mark_due = marks[66-LEAD];
+    wire [5:0]    far_next = far_reads + {5'd0, mark} - {5'd0, mark_due};
+
+    // The fill is registered and counts words not yet in the FIFO's output
+    // registers, so two of them are not taken as readable
+    wire [9:0]    readable    = (cdc_fill_raw < 10'd2) ? 10'd0 : cdc_fill_raw - 10'd2;
+    wire [4:0]    served_next = (readable < {5'd0, near_reads}) ? readable[4:0] : near_reads;
 
     always @(posedge tx_clk)
         if (tx_rst) begin
-            ahead_take         <= 1'b0;
-            ahead_chunk_first  <= 1'b0;
-            ahead_fill_select  <= 11'd0;
-            ahead_load         <= 1'b0;
-            ahead_frame_start  <= 1'b0;
-            ahead_payload_load <= 1'b0;
-            ahead_fetch        <= 1'b0;
-            ahead_constant     <= 8'd0;
-            ahead_plain        <= 1'b0;
-            ahead_key_clear    <= 2'd0;
-            ahead_key_flip     <= 2'd0;
-            ahead_hold         <= 1'b0;
-            ahead_status       <= 1'b0;
-            ahead_fix          <= 1'b0;
-            ahead_finish       <= 1'b0;
+            later_payload <= 1'b0;
+            loads_seen    <= 3'd0;
+            marks         <= {(67-LEAD){1'b0}};
+            far_reads     <= 6'd0;
+            near_reads    <= 5'd0;
+            far_gray      <= 6'd0;
+            near_gray     <= 5'd0;
         end else begin
-            ahead_take         <= chunk_take;
-            ahead_chunk_first  <= chunk_first;
-            ahead_fill_select  <= 11'd1 << (chunk_fill - 4'd4);
-            ahead_load         <= word_load;
-            ahead_frame_start  <= word_load & upcoming_sync;
-            ahead_payload_load <= payload_load;
-            ahead_fetch        <= fetch_phase;
-            ahead_constant     <= constant;
-            ahead_plain        <= word_payload;
-            ahead_key_clear    <= {word_state & ~top_byte, word_state};
-            ahead_key_flip     <= {~word_sync & ~(word_state & top_byte), ~word_sync};
-            ahead_hold         <= word_diag & (phase >= 5'd5) & (phase <= 5'd8);
-            ahead_status       <= word_diag & (phase == 5'd4);
-            ahead_fix          <= word_diag & (phase >= 5'd10) & (phase <= 5'd13);
-            ahead_finish       <= phase == 5'd16;
-        end
-
-    // STRIPE BUFFER
-    // Words are dealt to lanes 0 to 7 in order and taken by the lanes at a
-    // payload load. Lanes without a word send a skip word, and the next
-    // stripe starts at lane 0. The read enable is a register and a word is
-    // taken whenever it meets a non-empty FIFO, so the FIFO's read latency
-    // does not matter. No word is taken in the cycle before the lanes load
-    // the stripe or in the load cycle, so each lane knows a cycle ahead
-    // whether it has a word.
-    reg         stripe_take;        // lanes load the stripe in this cycle
-    reg         reading;
-    reg  [7:0]  slot_request;       // lane whose stripe register takes the FIFO output
-    reg  [7:0]  stripe_valid;
-    reg  [3:0]  stripe_fill;
-    reg  [64:0] stripe [0:7];
-
-    wire accept = reading & ~fifo_empty;
-
-    assign fifo_read = reading;
-
-    always @(posedge tx_clk)
-        if (tx_rst) begin
-            stripe_take  <= 1'b0;
-            reading      <= 1'b0;
-            slot_request <= 8'd0;
-            stripe_valid <= 8'd0;
-            stripe_fill  <= 4'd0;
-        end else begin
-            stripe_take <= ahead_payload_load;
-            reading     <= ~payload_load & (stripe_take | (reading & ~(accept & slot_request[7])));
-            if (stripe_take) begin
-                slot_request <= 8'd1;
-                stripe_valid <= 8'd0;
-                stripe_fill  <= 4'd0;
-            end else if (accept) begin
-                slot_request <= {slot_request[6:0], 1'b0};
-                stripe_valid <= stripe_valid | slot_request;
-                stripe_fill  <= stripe_fill + 4'd1;
+            if (word_load) begin
+                later_payload <= (slot < 7'd123) | (slot == 7'd127);
+                if (loads_seen != 3'd4)
+                    loads_seen <= loads_seen + 3'd1;
             end
+            marks       <= {marks[65-LEAD:0], mark};
+            far_reads   <= far_next;
+            near_reads  <= near_reads + {4'd0, mark_due} - {4'd0, fifo_read};
+            far_gray    <= far_next ^ (far_next >> 1);
+            near_gray   <= served_next ^ (served_next >> 1);
         end
 
-    // A stripe register follows the FIFO output while its lane is the next
-    // to fill, and keeps the word that was accepted
-    genvar lane;
-    generate
-        for (lane = 0; lane < 8; lane = lane + 1) begin : stripes
-            always @(posedge tx_clk)
-                if (slot_request[lane])
-                    stripe[lane] <= fifo_data;
-        end
-    endgenerate
+    assign counted_payload = upcoming_payload & (loads_seen == 3'd4);
+
+    // Both counts move by at most one per cycle, so their Gray codes cross
+    // to the core like FIFO pointers
+    (* async_reg = "true" *) reg [5:0] far_meta;
+    (* async_reg = "true" *) reg [5:0] far_sync;
+    (* async_reg = "true" *) reg [4:0] near_meta;
+    (* async_reg = "true" *) reg [4:0] near_sync;
+    reg  [5:0] far_binary;
+    reg  [4:0] near_binary;
+    reg  [9:0] fill_limit;
+    integer    bit_index;
+
+    always @(*) begin
+        far_binary[5]  = far_sync[5];
+        near_binary[4] = near_sync[4];
+        for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1)
+            far_binary[bit_index] = far_binary[bit_index + 1] ^ far_sync[bit_index];
+        for (bit_index = 3; bit_index >= 0; bit_index = bit_index - 1)
+            near_binary[bit_index] = near_binary[bit_index + 1] ^ near_sync[bit_index];
+    end
+
+    always @(posedge core_clk) begin
+        far_meta   <= far_gray;
+        far_sync   <= far_meta;
+        near_meta  <= near_gray;
+        near_sync  <= near_meta;
+        fill_limit <= {4'd0, far_binary} + {5'd0, near_binary};
+    end
+
+    assign fill_allowed = fifo_wr_fill < fill_limit;
 
     // LANES
+    genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
-            lane_tx #(.LANE(lane)) transmitter (
+            lane_tx transmitter (
                 .clk(tx_clk), .eclk(tx_eclk), .rst(tx_rst),
                 .ahead_take(ahead_take), .ahead_chunk_first(ahead_chunk_first),
-                .ahead_fill_select(ahead_fill_select),
-                .ahead_load(ahead_load), .ahead_frame_start(ahead_frame_start),
-                .ahead_payload_load(ahead_payload_load),
-                .ahead_fetch(ahead_fetch),
-                .ahead_constant(ahead_constant), .ahead_plain(ahead_plain),
-                .ahead_key_clear(ahead_key_clear), .ahead_key_flip(ahead_key_flip),
-                .ahead_hold(ahead_hold), .ahead_status(ahead_status),
-                .ahead_fix(ahead_fix), .ahead_finish(ahead_finish),
-                .stripe_word(stripe[lane]), .stripe_valid(stripe_valid[lane]),
-                .status_lane(lane_status[lane]),
+                .ahead_chunk_index(ahead_chunk_index), .ahead_fill_select(ahead_fill_select),
+                .ahead_load(ahead_load),
+                .holding_write(holding_write[lane]), .holding_word(holding_word),
                 .pad(lane_pad[lane])
             );
         end
@@ -313,20 +309,19 @@ module link_tx_lanes #(
 
     // REGISTERS
     reg        framing_running;
-    reg  [3:0] skip_words;
-    reg  [9:0] cdc_fill_raw;        // registered first, the FIFO's fill is not
+    reg        skip_counted;
     reg  [5:0] cdc_fill;
 
     always @(posedge tx_clk)
         if (tx_rst) begin
             framing_running <= 1'b0;
-            skip_words      <= 4'd0;
+            skip_counted    <= 1'b0;
             cdc_fill_raw    <= 10'd0;
             cdc_fill        <= 6'd0;
         end else begin
             if (word_load && building)
                 framing_running <= 1'b1;
-            skip_words   <= stripe_take ? 4'd8 - stripe_fill : 4'd0;
+            skip_counted <= skip_word;
             cdc_fill_raw <= fifo_rd_fill;
             cdc_fill     <= (cdc_fill_raw > 10'd63) ? 6'd63 : cdc_fill_raw[5:0];
         end
@@ -336,16 +331,55 @@ module link_tx_lanes #(
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_rdata(reg_rdata), .reg_hit(reg_hit),
         .framing_running(framing_running), .retransmit_sent(retransmit_sent),
-        .skip_words(skip_words), .cdc_fill(cdc_fill)
+        .skip_word(skip_counted), .cdc_fill(cdc_fill)
     );
 
 `ifndef SYNTHESIS
+    // READ COUNTS
+    // Once the marks cover a whole window, far_reads and near_reads of each
+    // cycle must equal the payload reads that followed
+    reg [5:0] far_past [0:66];
+    reg [4:0] near_past [0:66];
+    integer   reads_past [0:66];
+    integer   cycles_since_reset;
+    integer   reads_far;
+    integer   reads_near;
+    integer   past;
+
+    always @(posedge tx_clk)
+        if (tx_rst) begin
+            cycles_since_reset = 0;
+        end else begin
+            for (past = 66; past > 0; past = past - 1) begin
+                far_past[past]   = far_past[past - 1];
+                near_past[past]  = near_past[past - 1];
+                reads_past[past] = reads_past[past - 1];
+            end
+            far_past[0]   = far_reads;
+            near_past[0]  = near_reads;
+            reads_past[0] = fifo_read ? 1 : 0;
+            cycles_since_reset = cycles_since_reset + 1;
+            if (cycles_since_reset >= 3 * 67) begin
+                reads_far  = 0;
+                reads_near = 0;
+                for (past = 0; past < 67; past = past + 1)
+                    if (past < 67 - LEAD)
+                        reads_far = reads_far + reads_past[past];
+                    else
+                        reads_near = reads_near + reads_past[past];
+                if (reads_far != {26'd0, far_past[66]} || reads_near != {27'd0, near_past[66]}) begin
+                    $display("%m: read counts %0d and %0d, but %0d and %0d payload reads followed",
+                             far_past[66], near_past[66], reads_far, reads_near);
+                    $stop;
+                end
+            end
+        end
+
     // CDC FIFO OCCUPANCY
-    // The writer's fill counts from a read pointer that lags the real one,
-    // so the RAM never holds more than the 32 words it admits, whatever the
-    // synchronizer lag. The FIFO holds up to two more past its read pointer,
-    // in the RAM output and the fabric output register.
-    localparam HELD_LIMIT = 32 + 2;
+    // The writer's fill counts every word until it leaves the FIFO's output
+    // register, from a pointer that lags the real one, so the FIFO never
+    // holds more than the 32 words it admits.
+    localparam HELD_LIMIT = 32;
 
     integer words_written;
     integer words_read;
@@ -359,21 +393,12 @@ module link_tx_lanes #(
     always @(posedge tx_clk)
         if (core_rst || tx_rst)
             words_read <= 0;
-        else if (accept)
+        else if (fifo_read && !fifo_empty)
             words_read <= words_read + 1;
 
     always @(posedge tx_clk)
         if (!core_rst && !tx_rst && words_written - words_read > HELD_LIMIT) begin
             $display("%m: TX CDC FIFO holds %0d words, more than %0d", words_written - words_read, HELD_LIMIT);
-            $stop;
-        end
-
-    // STRIPE WINDOW
-    // A word accepted in the cycle before a stripe take or in the take
-    // itself would be lost
-    always @(posedge tx_clk)
-        if (!tx_rst && (ahead_payload_load || stripe_take) && accept) begin
-            $display("%m: a word reached the stripe after its lanes decided");
             $stop;
         end
 `endif

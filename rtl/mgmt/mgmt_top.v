@@ -129,7 +129,7 @@ module mgmt_top #(
 
     generate
         for (d = 1; d < DOMAINS; d = d + 1) begin : bridges
-            reg_bridge #(.LATENCY(1)) bridge (
+            reg_bridge #(.LATENCY((d == 7 || d == 8) ? 4 : 1)) bridge (
                 .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
                 .start(bridge_start[d]), .held_write(held_write), .held_addr(held_addr), .held_wdata(held_wdata),
                 .busy(bridge_busy[d]), .done(bridge_done[d]), .timed_out(bridge_timed_out[d]),

@@ -1,0 +1,407 @@
+// Word builder shared by the eight transmit lanes of a link, one lane word per cycle.
+`default_nettype none
+
+module tx_word_builder (
+    input  wire         clk,
+    input  wire         rst,
+
+    // a new stripe of lane words starts, with the meta-frame kind of its words
+    input  wire         start,
+    input  wire         start_sync,
+    input  wire         start_state,
+    input  wire         start_skip,
+    input  wire         start_diag,
+    input  wire         start_payload,
+
+    output reg          issue,              // a lane word enters the pipeline
+    output reg          fifo_read,          // TX CDC FIFO, first-word fall-through
+    input  wire         fifo_empty,
+    input  wire [64:0]  fifo_data,
+    output wire         skip_word,          // a payload position gets a skip word this cycle
+
+    input  wire [7:0]   lane_status,
+    input  wire         link_status,
+    input  wire         retransmit_sent,
+
+    output wire [7:0]   holding_write,      // one-hot lane
+    output wire [66:0]  holding_word
+);
+
+    localparam [31:0] CRC32C = 32'h1EDC6F41;
+    localparam [57:0] SEED   = 58'h2DA_5A5A_5A5A_5A5A;
+    localparam [63:0] SYNC   = 64'h78F6_78F6_78F6_78F6;
+    localparam [63:0] SKIP   = 64'h1E1E_1E1E_1E1E_1E1E;
+
+    // MSB-first CRC32C of a 64-bit word from a zero register. A register
+    // value folds into the top 32 bits of the word.
+    function [31:0] crc_fold(input [63:0] data);
+        integer i;
+        reg feedback;
+        begin
+            crc_fold = 32'd0;
+            for (i = 63; i >= 0; i = i - 1) begin
+                feedback = crc_fold[31] ^ data[i];
+                crc_fold = {crc_fold[30:0], 1'b0} ^ (feedback ? CRC32C : 32'd0);
+            end
+        end
+    endfunction
+
+    // Keystream of one word, bit 63 first. Keystream bit n is S[57 - n]
+    // xor S[38 - n] while both taps lie in the old state, and reuses earlier
+    // bits of the same word after that.
+    function [63:0] keystream(input [57:0] state);
+        reg [63:0] first;
+        begin
+            first     = ({6'd0, state} << 6) ^ ({25'd0, state[38:0]} << 25);
+            keystream = first ^ (first >> 39) ^ (first >> 58);
+        end
+    endfunction
+
+    function [2:0] ones_in_nibble(input [3:0] data);
+        ones_in_nibble = {2'd0, data[0]} + {2'd0, data[1]} + {2'd0, data[2]} + {2'd0, data[3]};
+    endfunction
+
+    // LANE STATE
+    // LUT RAM has no reset, so a lane whose entry has not been written since
+    // the reset reads the initial state instead (seed, zero disparity). The
+    // first word of every lane is a sync word, which restarts the CRC.
+    reg [57:0]       scrambler_ram [0:7];
+    reg [31:0]       crc_ram [0:7];
+    reg signed [7:0] disparity_ram [0:7];
+    reg [7:0]        lane_written;
+
+    // ISSUE
+    reg [2:0] issue_lane;
+    reg       kind_sync;
+    reg       kind_state;
+    reg       kind_skip;
+    reg       kind_diag;
+
+    always @(posedge clk)
+        if (rst) begin
+            issue      <= 1'b0;
+            issue_lane <= 3'd0;
+            fifo_read  <= 1'b0;
+            kind_sync  <= 1'b0;
+            kind_state <= 1'b0;
+            kind_skip  <= 1'b0;
+            kind_diag  <= 1'b0;
+        end else if (start) begin
+            issue      <= 1'b1;
+            issue_lane <= 3'd0;
+            fifo_read  <= start_payload;
+            kind_sync  <= start_sync;
+            kind_state <= start_state;
+            kind_skip  <= start_skip;
+            kind_diag  <= start_diag;
+        end else if (issue) begin
+            issue_lane <= issue_lane + 3'd1;
+            if (issue_lane == 3'd7) begin
+                issue     <= 1'b0;
+                fifo_read <= 1'b0;
+            end
+        end
+
+    // The read enable is a register and a word is taken whenever it meets a
+    // non-empty FIFO. A payload position without a word gets a skip word.
+    wire accept = fifo_read & ~fifo_empty;
+
+    assign skip_word = fifo_read & fifo_empty;
+
+    // STAGE 1: LANE STATE AND PLAIN PAYLOAD
+    wire [63:0] diag_fields = {6'b011001, 23'd0, retransmit_sent, lane_status[issue_lane], link_status, 32'd0};
+    wire [63:0] plain = kind_sync  ? SYNC :
+                        kind_state ? {6'b001010, 58'd0} :
+                        kind_skip  ? SKIP :
+                        kind_diag  ? diag_fields :
+                        accept     ? fifo_data[63:0] : SKIP;
+    wire [57:0] lane_seed = SEED ^ {54'd0, {1'b0, issue_lane} + 4'd1};
+
+    reg        s1_valid;
+    reg [2:0]  s1_lane;
+    reg        s1_state;
+    reg        s1_scramble;
+    reg        s1_diag;
+    reg        s1_control;
+    reg [63:0] s1_plain;
+    reg [57:0] s1_scrambler;
+    reg [31:0] s1_crc;
+
+    always @(posedge clk) begin
+        if (rst)
+            s1_valid <= 1'b0;
+        else
+            s1_valid <= issue;
+        s1_lane      <= issue_lane;
+        s1_state     <= kind_state;
+        s1_scramble  <= ~kind_sync & ~kind_state;
+        s1_diag      <= kind_diag;
+        s1_control   <= (kind_sync | kind_state | kind_skip | kind_diag | ~accept) | fifo_data[64];
+        s1_plain     <= plain;
+        s1_scrambler <= lane_written[issue_lane] ? scrambler_ram[issue_lane] : lane_seed;
+        s1_crc       <= kind_sync ? 32'hFFFF_FFFF : crc_ram[issue_lane];
+    end
+
+    // STAGE 2: KEYSTREAM
+    // The state after the word's 64 steps is the last 58 keystream bits
+    wire [63:0] key = keystream(s1_scrambler);
+
+    always @(posedge clk)
+        if (s1_valid)
+            scrambler_ram[s1_lane] <= key[57:0];
+
+    reg        s2_valid;
+    reg [2:0]  s2_lane;
+    reg        s2_state;
+    reg        s2_scramble;
+    reg        s2_diag;
+    reg        s2_control;
+    reg [63:0] s2_plain;
+    reg [63:0] s2_key;
+    reg [31:0] s2_crc;
+
+    always @(posedge clk) begin
+        if (rst)
+            s2_valid <= 1'b0;
+        else
+            s2_valid <= s1_valid;
+        s2_lane     <= s1_lane;
+        s2_state    <= s1_state;
+        s2_scramble <= s1_scramble;
+        s2_diag     <= s1_diag;
+        s2_control  <= s1_control;
+        s2_plain    <= s1_plain;
+        s2_key      <= key;
+        s2_crc      <= s1_crc;
+    end
+
+    // STAGE 3: SCRAMBLE AND FOLD
+    // The scrambler state word carries the new state in clear, which is the
+    // keystream of its own bits 57:0
+    wire [63:0] clear = s2_plain | ({64{s2_state}} & {6'd0, s2_key[57:0]});
+
+    reg        s3_valid;
+    reg [2:0]  s3_lane;
+    reg        s3_diag;
+    reg        s3_control;
+    reg [63:0] s3_folded;
+    reg [63:0] s3_sent;
+    reg [31:0] s3_key;
+
+    always @(posedge clk) begin
+        if (rst)
+            s3_valid <= 1'b0;
+        else
+            s3_valid <= s2_valid;
+        s3_lane    <= s2_lane;
+        s3_diag    <= s2_diag;
+        s3_control <= s2_control;
+        s3_folded  <= {clear[63:32] ^ s2_crc, clear[31:0]};
+        s3_sent    <= clear ^ ({64{s2_scramble}} & s2_key);
+        s3_key     <= s2_key[31:0];
+    end
+
+    // STAGE 4: CRC32 TERMS
+    // The update is linear, so it is split over four 16-bit groups of the
+    // folded word and the terms are added in the next stage
+    reg        s4_valid;
+    reg [2:0]  s4_lane;
+    reg        s4_diag;
+    reg        s4_control;
+    reg [31:0] s4_term [0:3];
+    reg [63:0] s4_sent;
+    reg [31:0] s4_key;
+    integer    group;
+
+    always @(posedge clk) begin
+        if (rst)
+            s4_valid <= 1'b0;
+        else
+            s4_valid <= s3_valid;
+        s4_lane    <= s3_lane;
+        s4_diag    <= s3_diag;
+        s4_control <= s3_control;
+        for (group = 0; group < 4; group = group + 1)
+            s4_term[group] <= crc_fold(s3_folded & ({48'd0, 16'hFFFF} << (16 * group)));
+        s4_sent    <= s3_sent;
+        s4_key     <= s3_key;
+    end
+
+    // STAGE 5: CRC32 AND DIAGNOSTIC FIELD
+    // The diagnostic word's CRC covers its own bits 63:32 with 31:0 as zero,
+    // and its field is sent inverted and scrambled
+    wire [31:0] crc_next = s4_term[0] ^ s4_term[1] ^ s4_term[2] ^ s4_term[3];
+
+    always @(posedge clk)
+        if (s4_valid)
+            crc_ram[s4_lane] <= crc_next;
+
+    reg        s5_valid;
+    reg [2:0]  s5_lane;
+    reg        s5_control;
+    reg [63:0] s5_sent;
+
+    always @(posedge clk) begin
+        if (rst)
+            s5_valid <= 1'b0;
+        else
+            s5_valid <= s4_valid;
+        s5_lane    <= s4_lane;
+        s5_control <= s4_control;
+        s5_sent    <= s4_diag ? {s4_sent[63:32], ~crc_next ^ s4_key} : s4_sent;
+    end
+
+    // STAGES 6 TO 8: ONES IN THE SENT PAYLOAD
+    reg        s6_valid;
+    reg [2:0]  s6_lane;
+    reg        s6_control;
+    reg [63:0] s6_sent;
+    reg [2:0]  s6_nibble [0:15];
+    integer    nibble;
+
+    always @(posedge clk) begin
+        if (rst)
+            s6_valid <= 1'b0;
+        else
+            s6_valid <= s5_valid;
+        s6_lane    <= s5_lane;
+        s6_control <= s5_control;
+        s6_sent    <= s5_sent;
+        for (nibble = 0; nibble < 16; nibble = nibble + 1)
+            s6_nibble[nibble] <= ones_in_nibble(s5_sent[4 * nibble +: 4]);
+    end
+
+    reg        s7_valid;
+    reg [2:0]  s7_lane;
+    reg        s7_control;
+    reg [63:0] s7_sent;
+    reg [4:0]  s7_quarter [0:3];
+    integer    quarter;
+
+    always @(posedge clk) begin
+        if (rst)
+            s7_valid <= 1'b0;
+        else
+            s7_valid <= s6_valid;
+        s7_lane    <= s6_lane;
+        s7_control <= s6_control;
+        s7_sent    <= s6_sent;
+        for (quarter = 0; quarter < 4; quarter = quarter + 1)
+            s7_quarter[quarter] <= {2'd0, s6_nibble[4 * quarter]} + {2'd0, s6_nibble[4 * quarter + 1]} +
+                                   {2'd0, s6_nibble[4 * quarter + 2]} + {2'd0, s6_nibble[4 * quarter + 3]};
+    end
+
+    reg        s8_valid;
+    reg [2:0]  s8_lane;
+    reg        s8_control;
+    reg [63:0] s8_sent;
+    reg [6:0]  s8_ones;
+
+    always @(posedge clk) begin
+        if (rst)
+            s8_valid <= 1'b0;
+        else
+            s8_valid <= s7_valid;
+        s8_lane    <= s7_lane;
+        s8_control <= s7_control;
+        s8_sent    <= s7_sent;
+        s8_ones    <= {2'd0, s7_quarter[0]} + {2'd0, s7_quarter[1]} + {2'd0, s7_quarter[2]} + {2'd0, s7_quarter[3]};
+    end
+
+    // STAGE 9: RUNNING DISPARITY READ
+    // With bit 66 clear a word of p payload ones has disparity 2p - 65, odd
+    // and never zero, and inverting it gives the negative
+    wire signed [7:0] disparity_read = lane_written[s8_lane] ? disparity_ram[s8_lane] : 8'sd0;
+
+    reg              s9_valid;
+    reg [2:0]        s9_lane;
+    reg              s9_control;
+    reg [63:0]       s9_sent;
+    reg signed [7:0] s9_sum;
+    reg              s9_sum_nonzero;
+    reg              s9_sum_positive;
+    reg signed [7:0] s9_word;
+    reg              s9_word_positive;
+
+    always @(posedge clk) begin
+        if (rst)
+            s9_valid <= 1'b0;
+        else
+            s9_valid <= s8_valid;
+        s9_lane          <= s8_lane;
+        s9_control       <= s8_control;
+        s9_sent          <= s8_sent;
+        s9_sum           <= disparity_read;
+        s9_sum_nonzero   <= disparity_read != 8'sd0;
+        s9_sum_positive  <= disparity_read > 8'sd0;
+        s9_word          <= $signed({s8_ones, 1'b0}) - 8'sd65;
+        s9_word_positive <= s8_ones >= 7'd33;
+    end
+
+    // STAGE 10: INVERSION
+    wire invert = s9_sum_nonzero & (s9_sum_positive == s9_word_positive);
+
+    always @(posedge clk)
+        if (s9_valid)
+            disparity_ram[s9_lane] <= invert ? s9_sum - s9_word : s9_sum + s9_word;
+
+    always @(posedge clk)
+        if (rst)
+            lane_written <= 8'd0;
+        else if (s9_valid)
+            lane_written[s9_lane] <= 1'b1;
+
+    reg        s10_valid;
+    reg [2:0]  s10_lane;
+    reg        s10_invert;
+    reg        s10_control;
+    reg [63:0] s10_sent;
+
+    always @(posedge clk) begin
+        if (rst)
+            s10_valid <= 1'b0;
+        else
+            s10_valid <= s9_valid;
+        s10_lane    <= s9_lane;
+        s10_invert  <= invert;
+        s10_control <= s9_control;
+        s10_sent    <= s9_sent;
+    end
+
+    // STAGE 11: HOLDING REGISTER
+    assign holding_write = {8{s10_valid}} & (8'd1 << s10_lane);
+    assign holding_word  = {s10_invert, s10_control, ~s10_control, s10_sent ^ {64{s10_invert}}};
+
+`ifndef SYNTHESIS
+    // STATE WRITE-BACK SPACING
+    // A lane's disparity is written back nine cycles after its scrambler
+    // state is read, so the same lane may not be issued again within ten
+    integer issued_at [0:7];
+    integer cycle;
+    integer lane;
+
+    initial
+        for (lane = 0; lane < 8; lane = lane + 1)
+            issued_at[lane] = -100;
+
+    always @(posedge clk)
+        if (rst) begin
+            cycle = 0;
+            for (lane = 0; lane < 8; lane = lane + 1)
+                issued_at[lane] = -100;
+        end else begin
+            cycle = cycle + 1;
+            if (issue) begin
+                if (cycle - issued_at[issue_lane] < 10) begin
+                    $display("%m: lane %0d issued %0d cycles after its previous word", issue_lane,
+                             cycle - issued_at[issue_lane]);
+                    $stop;
+                end
+                issued_at[issue_lane] = cycle;
+            end
+        end
+`endif
+
+endmodule
+
+`default_nettype wire
