@@ -311,7 +311,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - PACKETS_ABORTED
      - RC
      - 0
-     - received packets ended with an error: aborted by the receiver (CRC24 error or lost alignment in the shipping format, restart, fallback, failover, one-open-packet rule) or received with the error EOP code
+     - received packets ended with an error: aborted by the receiver (in the shipping format a CRC24 error, a framing error, lost alignment, or a cut burst on the packet's channel; in the retransmit format a restart, fallback or failover; the one-open-packet rule in both) or received with the error EOP code
    * - 16'h17
      - BURSTS_IGNORED
      - RC
@@ -327,6 +327,16 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - RC
      - 0
      - upstream packets whose rest was discarded from the queue after a restart or fallback
+   * - 16'h1A
+     - CUT_BURSTS
+     - RC
+     - 0
+     - received bursts ended with the cut code by a control word with a good CRC24, with 0 to 32 data words
+   * - 16'h1B
+     - FRAMING_ERRORS
+     - RC
+     - 0
+     - framing errors, counted at the control word with a good CRC24 that reveals them: a burst with no data words and no cut code, a burst with more than 32 data words, data words after an idle control word
    * - 16'h20
      - REQUESTS_SENT
      - RC
@@ -399,7 +409,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - ack time-outs seen
 
 
-The registers at offsets 16'h04 and 16'h20 to 16'h2D read as zero in the shipping image. A lost packet is counted as a packet only where it was seen, downstream in the link's PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS or the port's TX_FIFO_DROPS once its SOP burst has been accepted, and upstream in FAILOVER_DROPS or PACKETS_TRUNCATED when it was stopped part way, while a packet whose SOP burst is lost on the link or in a dropped window shows only in BURSTS_IGNORED for its later bursts, in CRC24_ERRORS or ALIGN_LOSSES, or as bursts in WINDOW_LOST, by the loss accounting rule of the specification. A one-open-packet violation loses two packets: the new one in OPEN_PACKET_DROPS and the open one in PACKETS_ABORTED.
+The registers at offsets 16'h04 and 16'h20 to 16'h2D read as zero in the shipping image. A lost packet is counted as a packet only where it was seen, downstream in the link's PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS or the port's TX_FIFO_DROPS once its SOP burst has been accepted, and upstream in FAILOVER_DROPS or PACKETS_TRUNCATED when it was stopped part way, while a packet whose SOP burst is lost on the link or in a dropped window shows only in BURSTS_IGNORED for its later bursts, in CRC24_ERRORS, FRAMING_ERRORS or ALIGN_LOSSES, or as bursts in WINDOW_LOST, by the loss accounting rule of the specification. A one-open-packet violation loses two packets: the new one in OPEN_PACKET_DROPS and the open one in PACKETS_ABORTED.
 
 Port FIFOs, core side, port p at 16'h1600 + 16'h40 × p:
 

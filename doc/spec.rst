@@ -228,7 +228,7 @@ The receiver knows from its own state whether a burst is open. A burst control w
 
 The idle control word that a transmitter sends first after its core reset is the one case where the two ends disagree. The transmitter has no burst open, while the receiver may still hold one from before the reset. That word's CRC24 covers itself alone, so it fails if any data word of the open burst has arrived. If none has, the CRC24 is good and the receiver sees a burst with no data words. Such a burst is never accepted, because it cannot come from a transmitter that follows the burst rules.
 
-Framing errors are a burst with no data words that does not end with the cut code, a burst with more than 32 data words, and a data word after a good idle control word and before the next burst control word. The receiver drops the burst and treats a framing error as a CRC24 error on the control word that reveals it, except that it is not counted in CRC24_ERRORS. A cut burst with no data words is not an error.
+Framing errors are a burst with no data words that does not end with the cut code, a burst with more than 32 data words, and a data word after a good idle control word and before the next burst control word. The receiver drops the burst and treats a framing error as a CRC24 error on the control word that reveals it, except that it is counted in FRAMING_ERRORS and not in CRC24_ERRORS. A cut burst with no data words is not an error. Every cut burst whose ending control word has a good CRC24 is counted in CUT_BURSTS, in both formats.
 
 After a burst or idle control word with a bad CRC24, and after alignment returns, the receiver drops data words without further error until the next good burst or idle control word. The CRC24 keeps running over the dropped words, so that control word can still be checked, and it opens the next burst if it is a burst control word. A retransmit control word changes none of this state.
 
@@ -480,7 +480,7 @@ Each end counts a lost packet as a packet only if it saw that packet. The receiv
 
 A packet that is lost before the receiver has accepted its SOP burst is not counted as a packet.
 
-- In the shipping format a link error loses every burst that ends after the last control word that the receiver found good before the error, up to and including the first one that it finds good after it. The later bursts of a packet whose SOP burst was among them arrive without an open packet and are counted one by one in BURSTS_IGNORED. A packet whose bursts were all among them, such as a packet of one burst, leaves only the count of the error that lost it, in CRC24_ERRORS or ALIGN_LOSSES.
+- In the shipping format a link error loses every burst that ends after the last control word that the receiver found good before the error, up to and including the first one that it finds good after it. The later bursts of a packet whose SOP burst was among them arrive without an open packet and are counted one by one in BURSTS_IGNORED. A packet whose bursts were all among them, such as a packet of one burst, leaves only the count of the error that lost it, in CRC24_ERRORS, FRAMING_ERRORS or ALIGN_LOSSES.
 - In the retransmit format the link loses nothing outside a restart, fallback or failover. The sender then counts the dropped window as bursts in WINDOW_LOST, so a packet whose bursts were all in the window shows only there.
 - A reset of the core or gtx domain loses the packets held there without a count (see Domain resets).
 

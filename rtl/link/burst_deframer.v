@@ -34,7 +34,9 @@ module burst_deframer #(
     output reg         burst_ignored,
     output reg         length_drop,
     output reg         error_ended,
-    output reg         packet_aborted
+    output reg         packet_aborted,
+    output reg         cut_burst,
+    output reg         framing_error
 );
 
     localparam [23:0] CRC_INIT = 24'hFFFFFF;
@@ -133,9 +135,11 @@ module burst_deframer #(
 
     wire good = d1_word[23:0] == ~d1_crc;
     wire closing = d1_control && frame_state == FRAME_BURST;
-    wire keep = closing && good && !frame_bad && frame_length != 6'd0 && record_room;
-    wire malformed = d1_control && good
-                  && ((frame_state == FRAME_BURST && !keep) || (frame_state == FRAME_IDLE && frame_bad));
+    wire cut_code = d1_word[60:57] == 4'b0010;
+    wire bad_shape = closing ? frame_bad || (frame_length == 6'd0 && !cut_code)
+                             : frame_state == FRAME_IDLE && frame_bad;
+    wire keep = closing && good && !bad_shape && record_room;
+    wire malformed = d1_control && good && (bad_shape || (closing && !record_room));
     wire bad_crc = d1_control && !good && frame_state != FRAME_ALIGN;
     wire bad_framing_crc = d1_framing && !good && frame_state != FRAME_ALIGN;
     wire store_write = d1_data && frame_state == FRAME_BURST && !frame_bad
@@ -224,6 +228,8 @@ module burst_deframer #(
             d2_length     <= 6'd0;
             d2_total      <= 9'd0;
             crc_error     <= 1'b0;
+            cut_burst     <= 1'b0;
+            framing_error <= 1'b0;
         end else begin
             d2_burst      <= keep;
             d2_abort      <= malformed || bad_crc || d1_token;
@@ -233,6 +239,8 @@ module burst_deframer #(
             d2_length     <= frame_length;
             d2_total      <= total_next;
             crc_error     <= bad_crc || bad_framing_crc;
+            cut_burst     <= keep && cut_code;
+            framing_error <= d1_control && good && bad_shape;
         end
 
     // COMMIT
@@ -493,6 +501,8 @@ module burst_deframer #(
         if (!rst) begin
             if (d1_data && frame_state == FRAME_BURST && store_fill == 7'd64)
                 $display("%m: burst store overflow at %0t", $time);
+            if (closing && good && !record_room)
+                $display("%m: burst dropped for want of a delivery record at %0t", $time);
             if (record_push && record_queued == 5'd16)
                 $display("%m: delivery record overflow at %0t", $time);
             if (emit && word_sop && out_open[current_port])

@@ -177,6 +177,8 @@ module link_core #(
     wire length_drop;
     wire error_ended;
     wire packet_aborted;
+    wire cut_burst;
+    wire framing_error;
 
     burst_deframer deframer (
         .clk              (clk),
@@ -203,7 +205,9 @@ module link_core #(
         .burst_ignored    (burst_ignored),
         .length_drop      (length_drop),
         .error_ended      (error_ended),
-        .packet_aborted   (packet_aborted)
+        .packet_aborted   (packet_aborted),
+        .cut_burst        (cut_burst),
+        .framing_error    (framing_error)
     );
 
     // COUNTERS
@@ -215,10 +219,12 @@ module link_core #(
         else
             xoff_held <= |(chan_ready_q & ~far_xon & plane_channels);
 
-    localparam COUNTERS = 9;
+    localparam COUNTERS = 12;
 
-    // Offsets 16'h10 to 16'h18 in this order, two bits each
+    // Offsets 16'h10 to 16'h1B in this order, two bits each. PACKETS_TRUNCATED
+    // (16'h19) never counts, since the shipping format has no restart.
     wire [2*COUNTERS-1:0] count_add = {
+        {1'b0, framing_error}, {1'b0, cut_burst}, 2'd0,
         {1'b0, length_drop}, {1'b0, burst_ignored},
         {1'b0, packet_aborted} + {1'b0, error_ended},
         {1'b0, wrong_plane_drop}, {1'b0, open_packet_drop}, {1'b0, xoff_held},
@@ -267,8 +273,9 @@ module link_core #(
             8'h00: value = link_status;
             8'h02: value = far_xon;
             8'h03: value = near_xon;
-            8'h01, 8'h04, 8'h19: value = 32'd0;  // no restart or fallback in the shipping format
-            8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18:
+            8'h01, 8'h04: value = 32'd0;
+            8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
+            8'h18, 8'h19, 8'h1A, 8'h1B:
                    value = count_value[32 * offset[3:0] +: 32];
             8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26,
             8'h27, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D:
