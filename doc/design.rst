@@ -191,6 +191,10 @@ Plane control
 
 plane_failover runs in core_clk. It drives accept_a[3:0] and accept_b[3:0] for the deframers. port_plane[3:0] holds each port's current plane (0 for A, 1 for B), reset to 4'b1100. It takes the per-plane failure inputs (clock lost from the clock monitor, rx_aligned, far-end link status), the move-back command from its registers, and the upstream and downstream packet-boundary signals of the link cores, and it drives port_plane, the per-port downstream hold-off, and the drop requests for packets in flight on a failed plane.
 
+- chan_queue answers a rising drop_port_req[p] by discarding the rest of every partly sent packet of port p's channels, pulses drop_port_packet once for each packet it discards, and raises drop_port_done[p] when the port is clear. plane_failover counts the pulses in FAILOVER_DROPS.
+- The end of every commanded move (any new MOVE_STATUS bit) raises move_ended for 16 core_clk cycles, long enough for the two-flop synchronizer in mgmt_clk, where its rising edge sets IRQ_STATUS bit 3. Move ends less than 16 cycles apart give one edge.
+- mgmt_top takes move_ended and the four PLL lock signals with plane_failed on one sync_level: irq_sources bits 1:0 are plane_failed, 5:2 the inverted lock of the core, gtx, txa and txb PLLs (DOMAIN_CLOCK_ABSENT of those domains), and 6 is move_ended.
+
 Register access
 ---------------
 

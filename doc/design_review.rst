@@ -51,7 +51,7 @@ Findings
      - Failover ignored unacknowledged bursts: P1 of channel 3 is unacknowledged on plane A when A fails, P2 goes out on plane B, and a relocked A replays P1 after P2.
      - high
      - At failover every packet of a moved port that is partly sent or not fully acknowledged on the failed plane is dropped and counted, its replay stops, and the plane returns only through a restart.
-     - Shipping part built in rtl/mgmt/plane_failover.v: the ports move in the next cycle and the rest of each partly sent packet is dropped from the queue. The upgrade part (window dropped and counted, restart before return) is specified but not built, and neither model contains failover. Testbench test_clock_loss (plane A's clock stops under load, every port on plane B within 1 ms, cause and counters) passes in the CI set of make test, and test_lane_loss (a lane of plane A lost past the 256 us alignment threshold, failover within 1 ms but not before 256 us, return to service no sooner than 256 us after realignment) passes there too. Upstream packets dropped at failover are not counted yet, because FAILOVER_DROPS has no source.
+     - Shipping part built in rtl/mgmt/plane_failover.v: the ports move in the next cycle and the rest of each partly sent packet is dropped from the queue. The upgrade part (window dropped and counted, restart before return) is specified but not built, and neither model contains failover. Testbench test_clock_loss (plane A's clock stops under load, every port on plane B within 1 ms, cause and counters) passes in the CI set of make test, and test_lane_loss (a lane of plane A lost past the 256 us alignment threshold, failover within 1 ms but not before 256 us, return to service no sooner than 256 us after realignment) passes there too. FAILOVER_DROPS counts each packet whose rest the queue discards, and the new plane's scheduler waits for the discard; no committed test checks that count yet.
    * - 7
      - Register handshakes broke across a one-domain reset: after a core reset the held request toggle differs from the cleared acknowledge and an old write runs again, and with plane A's clock stopped a lane counter read hangs the SPI port.
      - medium

@@ -64,7 +64,7 @@ Management domain
      - IRQ_STATUS
      - RC
      - 0
-     - 0 a DOMAIN_EVENTS bit was set, 1 a failover took place, 2 an MDIO transaction ended, 3 a commanded move ended
+     - 0 a DOMAIN_EVENTS bit was set, 1 a failover took place, 2 an MDIO transaction ended, 3 a commanded move ended (a MOVE_STATUS bit was set: completed, refused, abandoned or cancelled)
    * - 16'h0008
      - IRQ_ENABLE
      - R/W

@@ -387,7 +387,7 @@ Failover
 
 When a plane fails while the other is in service, every port on it moves to the other plane in the next core_clk cycle, and FAILOVER_COUNT, LAST_FAILOVER_TIME and LAST_FAILOVER_CAUSE are updated. When a plane returns to service while the other is failed, the ports of the failed plane move to it in the same way. When both planes are failed, no port moves.
 
-- Upstream, the surviving plane's scheduler takes the port's channels at once. A packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS. Packets that have not started stay in their queues and go out on the new plane in order.
+- Upstream, a packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS, one count per packet. The surviving plane's scheduler takes the port's channels as soon as the discard is done, and not before, because a burst requested earlier would carry the rest of a packet whose head went out on the failed plane. Packets that have not started stay in their queues and go out on the new plane in order.
 - The failed plane's link core starts a restart and drops its window, so nothing sent on it before the failover can arrive after packets sent on the new plane.
 - Downstream, the port takes packets only from the new plane, and the failed plane's open packets of the port are aborted and counted in that link's PACKETS_ABORTED. The new plane's framer sends XON for the port's channels from its next control word.
 

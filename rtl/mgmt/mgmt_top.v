@@ -74,8 +74,9 @@ module mgmt_top #(
 
     assign dom_clk_lost = monitor_lost;
 
-    // The transmit lane PLLs report their lock through irq_sources 3:2
-    wire [DOMAINS-1:0] pll_unlocked = {{(DOMAINS - 2){1'b0}}, irq_sync[3:2]} << TXA;
+    // PLL lock arrives inverted in irq_sources 5:2 (core, gtx, txa, txb)
+    wire [DOMAINS-1:0] pll_unlocked = ({{(DOMAINS - 2){1'b0}}, irq_sync[3:2]} << CORE)
+                                    | ({{(DOMAINS - 2){1'b0}}, irq_sync[5:4]} << TXA);
     wire [DOMAINS-1:0] clock_absent = (monitor_lost | pll_unlocked) & ~{{(DOMAINS - 1){1'b0}}, 1'b1};
     wire [DOMAINS-1:0] in_reset     = rst_sync & ~{{(DOMAINS - 1){1'b0}}, 1'b1};
     wire [DOMAINS-1:0] dom_down     = in_reset | clock_absent;
@@ -168,7 +169,7 @@ module mgmt_top #(
 
     wire [DOMAINS-1:0] domain_event = (in_reset & ~reset_last) | (clock_absent & ~absent_last);
     wire [7:0]         irq_rise     = irq_sync & ~irq_last;
-    wire [3:0]         irq_event    = {|irq_rise[7:4], mdio_done, |irq_rise[1:0], |domain_event};
+    wire [3:0]         irq_event    = {irq_rise[6], mdio_done, |irq_rise[1:0], |domain_event};
 
     // LOCAL REGISTERS
     localparam [11:0] DEVICE_ID           = 12'h000;
@@ -295,7 +296,7 @@ module mgmt_top #(
 
     // Slices that the domain layout leaves idle
     wire unused_inputs = &{1'b0, dom_clk[0], dom_rst[0], dom_reg_rdata[31:0], dom_reg_hit[0],
-                           bridge_start[0], irq_rise[3:2], window_edges[8:0], window_edges[9 * TXB +: 9],
+                           bridge_start[0], irq_rise[7], irq_rise[5:2], window_edges[8:0], window_edges[9 * TXB +: 9],
                            window_edges[9 * TXA +: 9], window_edges[9 * GTX +: 9], window_edges[9 * CORE +: 9]};
 
 endmodule

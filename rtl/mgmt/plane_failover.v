@@ -22,7 +22,9 @@ module plane_failover (
     output wire [3:0]  holdoff_b,
     output wire [3:0]  drop_port_req,
     input  wire [3:0]  drop_port_done,
+    input  wire        drop_port_packet,
     output wire [1:0]  plane_failed,
+    output reg         move_ended,      // held 16 cycles for mgmt_clk
 
     input  wire        reg_req,
     input  wire        reg_write,
@@ -37,6 +39,7 @@ module plane_failover (
     localparam [7:0]  DRAIN_TIME   = 8'd160;
     localparam [16:0] MOVE_TIMEOUT = 17'd90000;     // 1 ms
     localparam [6:0]  US_CYCLES    = 7'd90;
+    localparam [3:0]  EVENT_HOLD   = 4'd15;
 
     integer k;
 
@@ -217,15 +220,39 @@ module plane_failover (
                 end
             end
 
+    // MOVE END EVENT
+    // Any new MOVE_STATUS bit raises move_ended for 16 core_clk cycles, so
+    // the two-flop synchronizer in mgmt_clk sees it. Ends within that time
+    // merge into one event.
+    wire [15:0] status_new = {cancel ? (moving | started) : 4'd0,
+                              cancel ? 4'd0 : abandon,
+                              refused,
+                              already | (cancel ? 4'd0 : flip)};
+    reg  [3:0]  event_count;
+
+    always @(posedge core_clk)
+        if (core_rst) begin
+            event_count <= 4'd0;
+            move_ended  <= 1'b0;
+        end else begin
+            if (status_new != 16'd0)
+                event_count <= EVENT_HOLD;
+            else if (event_count != 4'd0)
+                event_count <= event_count - 4'd1;
+            move_ended <= status_new != 16'd0 || event_count != 4'd0;
+        end
+
     // TIME AND FAILOVER RECORD
     reg [6:0]  us_prescale;
     reg [31:0] time_now;
     reg [31:0] failover_count;
+    reg [31:0] failover_drops;
     reg [31:0] last_failover_time;
     reg [31:0] last_failover_cause;
     reg [7:0]  cause_seen;
 
     wire read_failover_count = reg_req && !reg_write && reg_addr == 12'h005;
+    wire read_failover_drops = reg_req && !reg_write && reg_addr == 12'h009;
     wire read_fail_cause     = reg_req && !reg_write && reg_addr == 12'h004;
     wire from_a              = failed[0];
 
@@ -234,6 +261,7 @@ module plane_failover (
             us_prescale         <= 7'd0;
             time_now            <= 32'd0;
             failover_count      <= 32'd0;
+            failover_drops      <= 32'd0;
             last_failover_time  <= 32'd0;
             last_failover_cause <= 32'd0;
             cause_seen          <= 8'd0;
@@ -251,6 +279,11 @@ module plane_failover (
                 failover_count <= {31'd0, evacuating};
             else if (evacuating && failover_count != 32'hFFFF_FFFF)
                 failover_count <= failover_count + 32'd1;
+
+            if (read_failover_drops)
+                failover_drops <= {31'd0, drop_port_packet};
+            else if (drop_port_packet && failover_drops != 32'hFFFF_FFFF)
+                failover_drops <= failover_drops + 32'd1;
 
             if (evacuating) begin
                 last_failover_time  <= time_now;
@@ -275,6 +308,7 @@ module plane_failover (
                     4'h6: reg_rdata <= last_failover_time;
                     4'h7: reg_rdata <= last_failover_cause;
                     4'h8: reg_rdata <= time_now;
+                    4'h9: reg_rdata <= failover_drops;
                     default: reg_rdata <= 32'd0;
                 endcase
         end
@@ -284,8 +318,13 @@ module plane_failover (
     assign port_plane   = plane;
     assign accept_a     = ~plane;
     assign accept_b     = plane;
-    assign sched_a      = ~plane & ~(moving & up_done);
-    assign sched_b      =  plane & ~(moving & up_done);
+    // A moved port waits for its discard, or the new plane could request a
+    // channel before the queue marks it and send the rest of a packet whose
+    // head went out on the failed plane
+    wire [3:0] discarding = drop_req | drop_again;
+
+    assign sched_a      = ~plane & ~(moving & up_done) & ~discarding;
+    assign sched_b      =  plane & ~(moving & up_done) & ~discarding;
     assign holdoff_a    = moving & ~plane;
     assign holdoff_b    = moving & plane;
     assign drop_port_req = drop_req;

@@ -64,6 +64,7 @@ module linecard_top #(
     wire [DOMAINS*12-1:0] dom_reg_addr;
     wire [DOMAINS*32-1:0] dom_reg_wdata, dom_reg_rdata;
     wire [1:0]            plane_failed;
+    wire                  move_ended;
     wire                  mdio_out, mdio_oe;
 
     mgmt_top #(.DOMAINS(DOMAINS), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) mgmt (
@@ -73,7 +74,7 @@ module linecard_top #(
         .dom_clk(dom_clk), .dom_rst(dom_rst), .dom_clk_lost(dom_clk_lost), .soft_rst(soft_rst),
         .dom_reg_req(dom_reg_req), .dom_reg_write(dom_reg_write), .dom_reg_addr(dom_reg_addr),
         .dom_reg_wdata(dom_reg_wdata), .dom_reg_rdata(dom_reg_rdata), .dom_reg_hit(dom_reg_hit),
-        .irq_sources({2'd0, ~pll_lock, plane_failed})
+        .irq_sources({1'b0, move_ended, ~pll_lock, plane_failed})
     );
 
     assign mdio = mdio_oe ? mdio_out : 1'bz;
@@ -158,6 +159,7 @@ module linecard_top #(
     // PLANE CONTROL
     wire [3:0] port_plane, sched_a, sched_b, accept_a, accept_b, holdoff_a, holdoff_b;
     wire [3:0] drop_port_req, drop_port_done;
+    wire       drop_port_packet;
     wire [3:0] up_open_a, up_open_b, dn_open_a, dn_open_b;
 
     plane_failover failover (
@@ -168,7 +170,8 @@ module linecard_top #(
         .up_open_a(up_open_a), .up_open_b(up_open_b), .dn_open_a(dn_open_a), .dn_open_b(dn_open_b),
         .port_plane(port_plane), .sched_a(sched_a), .sched_b(sched_b),
         .accept_a(accept_a), .accept_b(accept_b), .holdoff_a(holdoff_a), .holdoff_b(holdoff_b),
-        .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .plane_failed(plane_failed),
+        .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .drop_port_packet(drop_port_packet),
+        .plane_failed(plane_failed), .move_ended(move_ended),
         `REG_BUS(CORE), .reg_rdata(failover_rdata), .reg_hit(failover_hit)
     );
 
@@ -251,7 +254,7 @@ module linecard_top #(
         .burst_req_ready({reqb_ready, reqa_ready}),
         .bq_valid({bqb_valid, bqa_valid}), .bq_data({bqb_data, bqa_data}), .bq_sop({bqb_sop, bqa_sop}),
         .bq_eop({bqb_eop, bqa_eop}), .bq_bytes({bqb_bytes, bqa_bytes}), .bq_last({bqb_last, bqa_last}),
-        .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .drop_port_packet(),
+        .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .drop_port_packet(drop_port_packet),
         `REG_BUS(CORE), .reg_rdata(queue_rdata), .reg_hit(queue_hit)
     );
 
