@@ -467,7 +467,7 @@ MAC transmit, gtx domain, port p at 16'h2000 + 16'h40 × p:
      - TX_UNDERRUNS
      - RC
      - 0
-     - frames cut short because the FIFO restarted, sent with TX_ER
+     - frames cut short because the FIFO restarted; from the cut they are sent as error bytes (TX_EN and TX_ER) up to 64 bytes after the SFD, at least one
 
 
 MAC receive, rxc p domain, at 16'h3000 + 16'h1000 × p:
@@ -509,15 +509,25 @@ MAC receive, rxc p domain, at 16'h3000 + 16'h1000 × p:
      - RX_SYMBOL_ERRORS
      - RC
      - 0
-     - frames with RX_ER during the frame
+     - carriers with RX_ER, in the preamble or in the frame
    * - +16'h006
      - RX_STATUS
      - R
      - 0
      - in-band status of the PHY: 0 link up, 2:1 speed, 3 full duplex
+   * - +16'h007
+     - RX_PREAMBLE_ERRORS
+     - RC
+     - 0
+     - carriers dropped because a byte before the SFD was neither 8'h55 nor the SFD (8'hD5)
+   * - +16'h008
+     - RX_SFD_MISSING
+     - RC
+     - 0
+     - carriers that ended after one or more 8'h55 bytes and no SFD
 
 
-Every bad frame is counted once, in the first of these that applies: symbol error, length error, FCS error, overflow.
+A carrier is a run of cycles with RX_DV high, and every bad carrier is counted once. Before the SFD the first bad event decides and the rest of the carrier is ignored: RX_ER is a symbol error, a byte other than 8'h55 a preamble error, and the end of the carrier a missing SFD. A carrier whose first byte is the SFD is a frame, since a PHY may shorten the preamble. After the SFD a bad frame is counted in the first of these that applies: symbol error, length error, FCS error, overflow.
 
 Transmit lanes, txa at 16'h7000 and txb at 16'h8000:
 

@@ -461,17 +461,25 @@ Each domain has its own reset (see the design notes), asserted asynchronously an
    * - Domain in reset
      - What happens in mid-traffic
    * - core
-     - Queues, packets in flight inside the core and every core register are lost, and the registers return to their reset values, port_plane included. The port RX FIFOs refuse, so the MACs drop and count arriving frames as RX_OVERFLOW_DROPS. The port TX FIFOs refuse, so a MAC in mid-frame sends the rest with TX_ER and counts TX_UNDERRUNS. The TX CDC FIFOs run dry and the lanes send skip words, so the far end sees a CRC24 error on the next control word. Both link cores start a restart when the reset ends, or in the shipping format start with an idle control word.
+     - Queues, packets in flight inside the core and every core register are lost, and the registers return to their reset values, port_plane included. The port RX FIFOs refuse, so the MACs drop and count arriving frames as RX_OVERFLOW_DROPS. The port TX FIFOs refuse, so a MAC in mid-frame sends the rest with TX_ER and counts TX_UNDERRUNS (see RGMII transmit below). The TX CDC FIFOs run dry and the lanes send skip words, so the far end sees a CRC24 error on the next control word. Both link cores start a restart when the reset ends, or in the shipping format start with an idle control word.
    * - txa, txb
      - The lane transmit logic restarts (scrambler, disparity, meta-frame position). The TX CDC FIFO refuses, tx_ready stays low and the framer holds its next word. Words in the FIFO are lost, and the lanes send all-zero words, so the far end loses word lock and aborts its open packets (shipping) or requests a replay (upgrade, nothing lost). The forwarded clock keeps running, so the far end does not see a clock loss. The far end relocks within 76.4 us of the end of the reset, and a reset longer than about 180 us makes the far end fail the plane.
    * - rxa, rxb
      - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 131 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent.
    * - gtx
-     - A frame on the RGMII wire is cut short. The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
+     - A frame on the RGMII wire is ended with one error byte (see RGMII transmit below). The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
    * - rxc p
      - The frame being received on port p is lost. The port RX FIFO refuses and restarts. A packet that the core had partly read is ended with an error, dropped by the queue and counted in RX_ABORTS. Port p's receive counters are cleared.
    * - mgmt
      - SPI frames are ignored, MDIO is idle and irq_n is released. The clock monitors report every clock present until their first full window after the reset, so an mgmt reset does not reset a lane domain or fail a plane. DOMAIN_SOFT_RESET clears, which releases any domain it held. phy_reset_n follows only reset_n and PHY_CONTROL, so the PHYs keep their links. Each register bridge realigns its request toggle to the acknowledge before its first access.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+A frame that the MAC cannot finish must still reach the wire with an error, so that the PHY corrupts it and the far end drops it.
+
+- Underrun. The port TX FIFO is filled store-and-forward, so it runs dry inside a frame only when it restarts, after a core reset. The rest of the frame is lost with the FIFO and its length is unknown. The MAC therefore sends error bytes (TX_EN and TX_ER high, TXD 8'h00) from the first missing byte until the frame holds 64 bytes after the SFD, and at least one error byte, then the inter-frame gap. It counts TX_UNDERRUNS. Padding to 64 bytes gives the far end an errored frame of legal length, not a fragment that a receiver may discard without counting.
+- gtx reset. The MAC and its FIFO read side are held in reset at once, and nothing behind the RGMII output may act. Only the output register keeps working for one gtx_clk cycle: in the first cycle of the reset, if the MAC had a frame byte due (TX_EN high), that byte goes out as an error byte, and from the second cycle TX_EN stays low until the reset ends. The frame is not counted, since the MAC transmit counters are cleared. This needs gtx_clk to run into the reset, which holds for a soft reset through DOMAIN_SOFT_RESET and for the board reset. A reset caused by the loss of the gtx PLL's lock may find the clock already stopped, and then the frame can end without TX_ER.
 
 Loss accounting
 ---------------

@@ -106,6 +106,8 @@ module mac_rx #(
     reg event_length;
     reg event_overflow;
     reg event_rx_er;
+    reg event_preamble;
+    reg event_sfd;
     reg [11:0] good_length;
 
     always @(posedge clk) begin
@@ -116,6 +118,8 @@ module mac_rx #(
         event_length   <= 1'b0;
         event_overflow <= 1'b0;
         event_rx_er    <= 1'b0;
+        event_preamble <= 1'b0;
+        event_sfd      <= 1'b0;
 
         if (rst) begin
             state         <= S_DISCARD;
@@ -144,9 +148,11 @@ module mac_rx #(
                     cut           <= 1'b0;
                     overflow      <= 1'b0;
                     er_seen       <= 1'b0;
-                    // A bad preamble or a carrier without SFD is not a frame and is not counted
+                    // A bad preamble byte or a carrier that ends before its SFD
+                    // is counted once and passes nothing to the FIFO
                     if (!rx_dv) begin
-                        state <= S_IDLE;
+                        event_sfd <= state == S_PREAMBLE;
+                        state     <= S_IDLE;
                     end else if (rx_er) begin
                         event_rx_er <= 1'b1;
                         state       <= S_DISCARD;
@@ -155,7 +161,8 @@ module mac_rx #(
                     end else if (rx_data == 8'h55) begin
                         state <= S_PREAMBLE;
                     end else begin
-                        state <= S_DISCARD;
+                        event_preamble <= 1'b1;
+                        state          <= S_DISCARD;
                     end
                 end
 
@@ -253,8 +260,10 @@ module mac_rx #(
     localparam [11:0] RX_OVERFLOW_DROPS = 12'h004;
     localparam [11:0] RX_SYMBOL_ERRORS  = 12'h005;
     localparam [11:0] RX_STATUS         = 12'h006;
+    localparam [11:0] RX_PREAMBLE_ERRORS = 12'h007;
+    localparam [11:0] RX_SFD_MISSING    = 12'h008;
 
-    wire        listed   = (reg_addr[11:3] == 9'd0) & (reg_addr[2:0] != 3'd7);
+    wire        listed   = (reg_addr[11:4] == 8'd0) & (reg_addr[3:0] <= RX_SFD_MISSING[3:0]);
     wire        reg_read = reg_req & ~reg_write & listed;
     wire [31:0] frames_value;
     wire [31:0] bytes_value;
@@ -262,12 +271,14 @@ module mac_rx #(
     wire [31:0] length_value;
     wire [31:0] overflow_value;
     wire [31:0] symbol_value;
+    wire [31:0] preamble_value;
+    wire [31:0] sfd_value;
 
     mac_counter frames_counter (
         .clk   (clk),
         .rst   (rst),
         .add   (event_good),
-        .read  (reg_read & (reg_addr[2:0] == RX_FRAMES[2:0])),
+        .read  (reg_read & (reg_addr[3:0] == RX_FRAMES[3:0])),
         .value (frames_value)
     );
 
@@ -275,7 +286,7 @@ module mac_rx #(
         .clk   (clk),
         .rst   (rst),
         .add   (event_good ? good_length : 12'd0),
-        .read  (reg_read & (reg_addr[2:0] == RX_BYTES[2:0])),
+        .read  (reg_read & (reg_addr[3:0] == RX_BYTES[3:0])),
         .value (bytes_value)
     );
 
@@ -283,7 +294,7 @@ module mac_rx #(
         .clk   (clk),
         .rst   (rst),
         .add   (event_fcs),
-        .read  (reg_read & (reg_addr[2:0] == RX_FCS_ERRORS[2:0])),
+        .read  (reg_read & (reg_addr[3:0] == RX_FCS_ERRORS[3:0])),
         .value (fcs_value)
     );
 
@@ -291,7 +302,7 @@ module mac_rx #(
         .clk   (clk),
         .rst   (rst),
         .add   (event_length),
-        .read  (reg_read & (reg_addr[2:0] == RX_LENGTH_ERRORS[2:0])),
+        .read  (reg_read & (reg_addr[3:0] == RX_LENGTH_ERRORS[3:0])),
         .value (length_value)
     );
 
@@ -299,7 +310,7 @@ module mac_rx #(
         .clk   (clk),
         .rst   (rst),
         .add   (event_overflow),
-        .read  (reg_read & (reg_addr[2:0] == RX_OVERFLOW_DROPS[2:0])),
+        .read  (reg_read & (reg_addr[3:0] == RX_OVERFLOW_DROPS[3:0])),
         .value (overflow_value)
     );
 
@@ -307,8 +318,24 @@ module mac_rx #(
         .clk   (clk),
         .rst   (rst),
         .add   (event_rx_er),
-        .read  (reg_read & (reg_addr[2:0] == RX_SYMBOL_ERRORS[2:0])),
+        .read  (reg_read & (reg_addr[3:0] == RX_SYMBOL_ERRORS[3:0])),
         .value (symbol_value)
+    );
+
+    mac_counter preamble_counter (
+        .clk   (clk),
+        .rst   (rst),
+        .add   (event_preamble),
+        .read  (reg_read & (reg_addr[3:0] == RX_PREAMBLE_ERRORS[3:0])),
+        .value (preamble_value)
+    );
+
+    mac_counter sfd_counter (
+        .clk   (clk),
+        .rst   (rst),
+        .add   (event_sfd),
+        .read  (reg_read & (reg_addr[3:0] == RX_SFD_MISSING[3:0])),
+        .value (sfd_value)
     );
 
     // REGISTER READ
@@ -320,15 +347,17 @@ module mac_rx #(
             reg_hit <= reg_req & listed;
             if (!reg_read)
                 reg_rdata <= 32'd0;
-            else case (reg_addr[2:0])
-                RX_FRAMES[2:0]:         reg_rdata <= frames_value;
-                RX_BYTES[2:0]:          reg_rdata <= bytes_value;
-                RX_FCS_ERRORS[2:0]:     reg_rdata <= fcs_value;
-                RX_LENGTH_ERRORS[2:0]:  reg_rdata <= length_value;
-                RX_OVERFLOW_DROPS[2:0]: reg_rdata <= overflow_value;
-                RX_SYMBOL_ERRORS[2:0]:  reg_rdata <= symbol_value;
-                RX_STATUS[2:0]:         reg_rdata <= {28'd0, inband_status};
-                default:                reg_rdata <= 32'd0;
+            else case (reg_addr[3:0])
+                RX_FRAMES[3:0]:          reg_rdata <= frames_value;
+                RX_BYTES[3:0]:           reg_rdata <= bytes_value;
+                RX_FCS_ERRORS[3:0]:      reg_rdata <= fcs_value;
+                RX_LENGTH_ERRORS[3:0]:   reg_rdata <= length_value;
+                RX_OVERFLOW_DROPS[3:0]:  reg_rdata <= overflow_value;
+                RX_SYMBOL_ERRORS[3:0]:   reg_rdata <= symbol_value;
+                RX_STATUS[3:0]:          reg_rdata <= {28'd0, inband_status};
+                RX_PREAMBLE_ERRORS[3:0]: reg_rdata <= preamble_value;
+                RX_SFD_MISSING[3:0]:     reg_rdata <= sfd_value;
+                default:                 reg_rdata <= 32'd0;
             endcase
         end
 

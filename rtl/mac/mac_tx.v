@@ -154,14 +154,21 @@ module mac_tx #(
                     end
                 end
 
-                // Underrun: one error byte ends the frame so the PHY corrupts it
+                // UNDERRUN
+                // The rest of the frame went with the FIFO restart, so its
+                // length is unknown. Error bytes fill the frame up to 64 bytes
+                // after the SFD, at least one, so the far end sees an errored
+                // frame and not a collision fragment.
                 S_ABORT: begin
-                    tx_en          <= 1'b1;
-                    tx_er          <= 1'b1;
-                    tx_data        <= 8'h00;
-                    event_underrun <= 1'b1;
-                    step           <= 4'd0;
-                    state          <= S_GAP;
+                    tx_en   <= 1'b1;
+                    tx_er   <= 1'b1;
+                    tx_data <= 8'h00;
+                    length  <= length + 11'd1;
+                    step    <= 4'd0;
+                    if (length >= MIN_PAYLOAD + 3) begin
+                        event_underrun <= 1'b1;
+                        state          <= S_GAP;
+                    end
                 end
 
                 // The idle state adds the last gap byte

@@ -15,10 +15,17 @@ module rgmii_tx (
     reg       en_q;
     reg       ctl_fall_q;
     reg [7:0] data_q;
+    reg       rst_q;
 
     always @(posedge gtx_clk)
+        rst_q <= gtx_rst;
+
+    // In the first cycle of a reset, a frame byte that was due goes out as
+    // an error byte (TX_EN and TX_ER), so the PHY ends the frame with an
+    // error. The MAC behind this register is already in reset.
+    always @(posedge gtx_clk)
         if (gtx_rst) begin
-            en_q       <= 1'b0;
+            en_q       <= tx_en & ~rst_q;
             ctl_fall_q <= 1'b0;
             data_q     <= 8'd0;
         end else begin
