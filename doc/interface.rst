@@ -64,7 +64,7 @@ Management domain
      - IRQ_STATUS
      - RC
      - 0
-     - 0 a DOMAIN_EVENTS bit was set, 1 a failover took place, 2 an MDIO transaction ended, 3 a commanded move ended
+     - 0 a DOMAIN_EVENTS bit was set, 1 a failover took place, 2 an MDIO transaction ended, 3 a commanded move ended (a MOVE_STATUS bit was set: completed, refused, abandoned or cancelled)
    * - 16'h0008
      - IRQ_ENABLE
      - R/W
@@ -311,7 +311,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - PACKETS_ABORTED
      - RC
      - 0
-     - received packets ended with an error: aborted by the receiver (CRC24 error or lost alignment in the shipping format, restart, fallback, failover, one-open-packet rule) or received with the error EOP code
+     - received packets ended with an error: aborted by the receiver (in the shipping format a CRC24 error, a framing error, lost alignment, or a cut burst on the packet's channel; in the retransmit format a restart, fallback or failover; the one-open-packet rule in both) or received with the error EOP code
    * - 16'h17
      - BURSTS_IGNORED
      - RC
@@ -327,6 +327,16 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - RC
      - 0
      - upstream packets whose rest was discarded from the queue after a restart or fallback
+   * - 16'h1A
+     - CUT_BURSTS
+     - RC
+     - 0
+     - received bursts ended with the cut code by a control word with a good CRC24, with 0 to 32 data words
+   * - 16'h1B
+     - FRAMING_ERRORS
+     - RC
+     - 0
+     - framing errors, counted at the control word with a good CRC24 that reveals them: a burst with no data words and no cut code, a burst with more than 32 data words, data words after an idle control word
    * - 16'h20
      - REQUESTS_SENT
      - RC
@@ -399,7 +409,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - ack time-outs seen
 
 
-The registers at offsets 16'h04 and 16'h20 to 16'h2D read as zero in the shipping image. A lost packet is counted as a packet only where it was seen, downstream in the link's PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS or the port's TX_FIFO_DROPS once its SOP burst has been accepted, and upstream in FAILOVER_DROPS or PACKETS_TRUNCATED when it was stopped part way, while a packet whose SOP burst is lost on the link or in a dropped window shows only in BURSTS_IGNORED for its later bursts, in CRC24_ERRORS or ALIGN_LOSSES, or as bursts in WINDOW_LOST, by the loss accounting rule of the specification. A one-open-packet violation loses two packets: the new one in OPEN_PACKET_DROPS and the open one in PACKETS_ABORTED.
+The registers at offsets 16'h04 and 16'h20 to 16'h2D read as zero in the shipping image. A lost packet is counted as a packet only where it was seen, downstream in the link's PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS or the port's TX_FIFO_DROPS once its SOP burst has been accepted, and upstream in FAILOVER_DROPS or PACKETS_TRUNCATED when it was stopped part way, while a packet whose SOP burst is lost on the link or in a dropped window shows only in BURSTS_IGNORED for its later bursts, in CRC24_ERRORS, FRAMING_ERRORS or ALIGN_LOSSES, or as bursts in WINDOW_LOST, by the loss accounting rule of the specification. A one-open-packet violation loses two packets: the new one in OPEN_PACKET_DROPS and the open one in PACKETS_ABORTED.
 
 Port FIFOs, core side, port p at 16'h1600 + 16'h40 × p:
 
@@ -457,7 +467,7 @@ MAC transmit, gtx domain, port p at 16'h2000 + 16'h40 × p:
      - TX_UNDERRUNS
      - RC
      - 0
-     - frames cut short because the FIFO restarted, sent with TX_ER
+     - frames cut short because the FIFO restarted; from the cut they are sent as error bytes (TX_EN and TX_ER) up to 64 bytes after the SFD, at least one
 
 
 MAC receive, rxc p domain, at 16'h3000 + 16'h1000 × p:
@@ -499,15 +509,25 @@ MAC receive, rxc p domain, at 16'h3000 + 16'h1000 × p:
      - RX_SYMBOL_ERRORS
      - RC
      - 0
-     - frames with RX_ER during the frame
+     - carriers with RX_ER, in the preamble or in the frame
    * - +16'h006
      - RX_STATUS
      - R
      - 0
      - in-band status of the PHY: 0 link up, 2:1 speed, 3 full duplex
+   * - +16'h007
+     - RX_PREAMBLE_ERRORS
+     - RC
+     - 0
+     - carriers dropped because a byte before the SFD was neither 8'h55 nor the SFD (8'hD5)
+   * - +16'h008
+     - RX_SFD_MISSING
+     - RC
+     - 0
+     - carriers that ended after one or more 8'h55 bytes and no SFD
 
 
-Every bad frame is counted once, in the first of these that applies: symbol error, length error, FCS error, overflow.
+A carrier is a run of cycles with RX_DV high, and every bad carrier is counted once. Before the SFD the first bad event decides and the rest of the carrier is ignored: RX_ER is a symbol error, a byte other than 8'h55 a preamble error, and the end of the carrier a missing SFD. A carrier whose first byte is the SFD is a frame, since a PHY may shorten the preamble. After the SFD a bad frame is counted in the first of these that applies: symbol error, length error, FCS error, overflow.
 
 Transmit lanes, txa at 16'h7000 and txb at 16'h8000:
 
