@@ -31,6 +31,20 @@ model-test:
 	g++ -std=c++17 -O2 -Imodel/include tests/model/test_known_answers.cpp $(KAT)/coding_bad.cpp -o $(KAT)/known_answers_bad
 	if $(KAT)/known_answers_bad > $(KAT)/bad.out; then echo "known-answer tests missed a wrong CRC24 polynomial"; exit 1; fi
 	grep -q "FAIL crc24" $(KAT)/bad.out
+	# Two receive rules, each put back to its old form, must fail their self-test
+	g++ -std=c++17 -O2 -Imodel/include -c model/test/selftest.cpp -o $(KAT)/selftest.o
+	sed 's|distance > kSequenceSpace / 2|distance >= kSequenceSpace / 2|' model/src/endpoint.cpp > $(KAT)/endpoint_half.cpp
+	sed 's|burst.bad [|][|] (burst.count == 0 && eop != kEopCut)|burst.bad|' model/src/endpoint.cpp > $(KAT)/endpoint_empty.cpp
+	for rule in half:sequence_distance_half empty:empty_burst_rejected; do \
+	    copy=$${rule%%:*}; test=$${rule#*:}; \
+	    ! cmp -s model/src/endpoint.cpp $(KAT)/endpoint_$$copy.cpp || exit 1; \
+	    g++ -std=c++17 -O2 -Imodel/include $(KAT)/selftest.o $(KAT)/endpoint_$$copy.cpp \
+	        $(BUILD)/model/obj/coding.o $(BUILD)/model/obj/channel.o $(BUILD)/model/obj/tm_dpi.o \
+	        -o $(KAT)/selftest_$$copy || exit 1; \
+	    if $(KAT)/selftest_$$copy $$test > $(KAT)/selftest_$$copy.out; then \
+	        echo "self-test $$test missed the old rule"; exit 1; fi; \
+	    grep -q "^$$test *FAIL" $(KAT)/selftest_$$copy.out || exit 1; \
+	done
 
 # PINS
 # The top-level ports alone, so the pin check need not wait for synthesis

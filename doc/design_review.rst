@@ -6,7 +6,7 @@ The plan was reviewed before any design work by readers who had no part in it an
 The "Covered by" column names what exists and whether it has run. So far we have three kinds of check:
 
 - the Murphi models in formal/murphi/ (make model, make model-broken). doc/protocol_models.rst lists their checks and broken copies. Every check has passed, every broken copy has been reported, and a second run with two threads gave the same verdicts.
-- the self-tests of the link model (model/test/selftest.cpp, make -C model test). All 24 pass.
+- the self-tests of the link model (model/test/selftest.cpp, make -C model test). All 26 pass.
 - the top-level testbench in tb/, whose tests (test_smoke, test_interleave_ports, test_open_packet_violation, test_tx_fifo_fill, test_xoff, test_errors, test_reset_<domain>, test_clock_loss, test_move_back) run in the CI set of make test, where every one of them passes.
 
 The retransmit RTL is not built, so no testbench test covers the upgrade image, and a rule that only the models cover has not been checked in RTL.
@@ -71,7 +71,7 @@ Findings
      - With a 9,216-word window and 9-word bursts, 1,024 bursts are outstanding, so bursts m − 1,024 and m + 1,024 share a number and a duplicate looks like a gap.
      - low
      - At most 1,023 bursts are outstanding, whatever the window depth.
-     - retransmit_link.m at 8 numbers and 3 outstanding: check link passes, and the broken copy window_half (4 outstanding) reports a burst half the sequence space from the expected one (scenario 2). Model self-test window_limits passes. No testbench test, because the retransmit RTL is not built. The derived window of 1,024 words holds only 128 bursts of 8 words, so the test needs a build with a window of at least 8,184 words, or the far-end model as the sender.
+     - retransmit_link.m at 8 numbers and 3 outstanding: check link passes, and the broken copy window_half (4 outstanding) reports a burst half the sequence space from the expected one (scenario 2). Model self-tests window_limits and sequence_distance_half (a burst 1,024 numbers ahead is a gap, 1,025 a duplicate) pass, and make model-test checks that sequence_distance_half fails on a copy with the old rule, which took 1,024 as a duplicate. No testbench test, because the retransmit RTL is not built. The derived window of 1,024 words holds only 128 bursts of 8 words, so the test needs a build with a window of at least 8,184 words, or the far-end model as the sender.
    * - 11
      - The requirements' bottom-bank RGMII ports do not exist in this package: bank 8, the only bonded bottom bank, has 13 configuration pins and no clock input, and a port needs 12 pins including one.
      - medium

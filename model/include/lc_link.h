@@ -149,6 +149,9 @@ class Endpoint {
   void core_reset();
   // Starts a restart without a reset, as an uncorrectable descriptor does.
   void force_restart();
+  // Hands one word to the deframer as the receive lanes would, so a test can
+  // build word sequences that no far end following the rules sends.
+  void deframe_word(uint64_t payload, bool control) { core_word(payload, control); }
 
   bool aligned() const { return core_aligned_; }
   bool retransmit_active() const { return retransmit_active_; }
@@ -158,6 +161,7 @@ class Endpoint {
   bool far_link_status() const { return far_link_status_; }
   bool far_retransmit() const { return far_retransmit_ == 1; }
   bool restart_ack_out() const { return restart_ack_out_; }
+  unsigned expected_sequence() const { return rx_expected_; }
   uint8_t lane_status() const;
   uint8_t far_lane_status() const { return far_lane_status_; }
   uint64_t time_bits() const { return now_; }

@@ -855,7 +855,7 @@ void Endpoint::drop_burst() {
 void Endpoint::end_burst(unsigned eop) {
   rx_in_burst_ = false;
   RxBurst &burst = rx_burst_;
-  if (burst.bad) {
+  if (burst.bad || (burst.count == 0 && eop != kEopCut)) {
     ++counters_.rx_bursts_bad;
     counters_.discarded_words += burst.count;
     link_error(LinkError::Invalid);
@@ -875,7 +875,7 @@ void Endpoint::end_burst(unsigned eop) {
     const unsigned distance = (burst.sequence - rx_expected_) & kSequenceMask;
     if (distance) {
       counters_.discarded_words += burst.count;
-      if (distance >= kSequenceSpace / 2) {
+      if (distance > kSequenceSpace / 2) {
         ++counters_.duplicates_dropped;
       } else if (rx_discarding_) {
         ++counters_.rx_bursts_discarded;

@@ -613,6 +613,95 @@ Result test_error_eop_and_forced_restart() {
   return result;
 }
 
+// WORD SEQUENCES FROM A FAULTY FAR END
+
+// Hands a control word to the deframer, sealed over the data words since the
+// previous one, and restarts the running CRC24.
+void deframe_control(Endpoint &end, uint32_t &crc, const BurstControl &fields) {
+  end.deframe_word(seal_control_word(crc, burst_control_fields(fields)), true);
+  crc = kCrc24Init;
+}
+
+void deframe_data(Endpoint &end, uint32_t &crc, int words) {
+  for (int word = 0; word < words; ++word) {
+    const uint64_t payload = 0x0123456789ABCDEFull * static_cast<uint64_t>(word + 1);
+    crc = crc24_update(crc, payload);
+    end.deframe_word(payload, false);
+  }
+}
+
+BurstControl burst_start(unsigned channel, unsigned eop, unsigned sequence = 0) {
+  BurstControl fields;
+  fields.burst = true;
+  fields.sop = true;
+  fields.eop = eop;
+  fields.channel = channel;
+  fields.sequence = sequence;
+  return fields;
+}
+
+BurstControl idle_control(unsigned eop) {
+  BurstControl fields;
+  fields.eop = eop;
+  return fields;
+}
+
+// A burst with no data words that does not end with the cut code is a framing
+// error: never accepted, and in the shipping format it aborts the open packet.
+// A cut burst with no data words is no error.
+Result test_empty_burst_rejected() {
+  Result result;
+  Endpoint end(line_card_config(false));
+  uint32_t crc = kCrc24Init;
+  deframe_control(end, crc, idle_control(kEopNone));
+  deframe_control(end, crc, burst_start(5, kEopNone));
+  deframe_data(end, crc, 8);
+  deframe_control(end, crc, burst_start(6, kEopNone));
+  deframe_control(end, crc, idle_control(kEopNone));
+  const Counters &counters = end.counters();
+  EXPECT(counters.bursts_accepted == 1, "%llu bursts accepted, the empty one among them",
+         static_cast<unsigned long long>(counters.bursts_accepted));
+  EXPECT(counters.rx_bursts_bad == 1 && counters.crc24_errors == 0, "%llu bad bursts, %llu CRC24 errors",
+         static_cast<unsigned long long>(counters.rx_bursts_bad),
+         static_cast<unsigned long long>(counters.crc24_errors));
+  EXPECT(counters.packets_aborted == 1 && counters.open_packet_drops == 0,
+         "%llu packets aborted, %llu open-packet drops", static_cast<unsigned long long>(counters.packets_aborted),
+         static_cast<unsigned long long>(counters.open_packet_drops));
+  deframe_control(end, crc, burst_start(7, kEopNone));
+  deframe_control(end, crc, idle_control(kEopCut));
+  EXPECT(counters.rx_bursts_cut == 1 && counters.rx_bursts_bad == 1, "empty cut: %llu cut, %llu bad",
+         static_cast<unsigned long long>(counters.rx_bursts_cut),
+         static_cast<unsigned long long>(counters.rx_bursts_bad));
+  return result;
+}
+
+// A burst numbered half the sequence space after the expected one is a gap,
+// which makes a request; one number further on it is a duplicate.
+Result test_sequence_distance_half() {
+  Result result;
+  Bench bench(true, true, 61);
+  EXPECT(bench.wait_ready(), "link did not come up");
+  // One accepted burst ends the discard that follows the start-up restart
+  bench.send_down(2, 200);
+  EXPECT(bench.drain(2 * kMillisecond), "not drained");
+  Endpoint &end = bench.loop.line_card;
+  const Counters &counters = end.counters();
+  const unsigned expected = end.expected_sequence();
+  const uint64_t requests = counters.requests_sent;
+  uint32_t crc = kCrc24Init;
+  for (const unsigned distance : {kSequenceSpace / 2 + 1, kSequenceSpace / 2}) {
+    deframe_control(end, crc, burst_start(1, kEopNone, (expected + distance) % kSequenceSpace));
+    deframe_data(end, crc, 8);
+    deframe_control(end, crc, idle_control(kEopBytes));
+  }
+  EXPECT(counters.duplicates_dropped == 1, "%llu duplicates", static_cast<unsigned long long>(counters.duplicates_dropped));
+  EXPECT(counters.sequence_gaps == 1 && counters.requests_sent == requests + 1, "%llu gaps, %llu new requests",
+         static_cast<unsigned long long>(counters.sequence_gaps),
+         static_cast<unsigned long long>(counters.requests_sent - requests));
+  EXPECT(counters.bursts_accepted == 1 && end.expected_sequence() == expected, "burst accepted");
+  return result;
+}
+
 // Errors on an idle link ask for the next unsent burst, which is an empty
 // replay and never a restart.
 Result test_empty_replay() {
@@ -714,6 +803,8 @@ const Test kTests[] = {
     {"fallback", test_fallback},
     {"window_limits", test_window_limits},
     {"empty_replay", test_empty_replay},
+    {"empty_burst_rejected", test_empty_burst_rejected},
+    {"sequence_distance_half", test_sequence_distance_half},
     {"error_eop_and_forced_restart", test_error_eop_and_forced_restart},
     {"dpi_back_to_back", test_dpi_back_to_back},
 };

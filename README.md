@@ -12,7 +12,7 @@ The test command is
 make test
 ```
 
-It runs, in order: Verilator lint of the whole design; the link model's self-tests and its known-answer tests (which must also fail on a copy with a wrong CRC24 polynomial); the pin check on the top-level ports and its nine bad constraint files; synthesis of the shipping image with `synth_ecp5`; nextpnr's pack step; the top-level testbench's CI set in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test of tests/cases/tb/mutants.txt fail that passes on the design, and the planted constraint bug must make the pin check fail. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog), and calls `make test` with an empty HOME.
+It runs, in order: Verilator lint of the whole design; the link model's self-tests (two of them must also fail on copies with the model's old receive rules for a sequence distance of 1,024 and an empty burst) and its known-answer tests (which must also fail on a copy with a wrong CRC24 polynomial); the pin check on the top-level ports and its nine bad constraint files; synthesis of the shipping image with `synth_ecp5`; nextpnr's pack step; the top-level testbench's CI set in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test of tests/cases/tb/mutants.txt fail that passes on the design, and the planted constraint bug must make the pin check fail. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog), and calls `make test` with an empty HOME.
 
 A failing testbench test passes CI only while it is listed, with its reason, in tests/known_misses.txt; a listed test that starts to pass, or a failure that is not listed, fails CI.
 
