@@ -250,27 +250,51 @@ module mac_tx_fifo #(
     wire unused_words = &{1'b0, used_words[PW:FILL_WIDTH]};
 
     // MEMORY
+    // Each bank is cut into segments of one EBR depth (512 rows), and every
+    // segment output goes straight into a fabric register. The multiplexer
+    // over the segments comes after those registers, because the EBR
+    // clock-to-out with a multiplexer behind it missed gtx_clk at 20 KB.
+    localparam SEGMENT_ROWS = 512;
+    localparam SEGMENTS     = (ROWS + SEGMENT_ROWS - 1) / SEGMENT_ROWS;
+    localparam PARTS        = BANKS * SEGMENTS;
+
     reg  [RW-1:0]       rd_row;
     reg  [1:0]          rd_bank;
-    reg  [1:0]          rd_select;
+    reg  [PARTS-1:0]    rd_part;        // one-hot, bank-major
     wire                fetch;
-    wire [BANKS*EW-1:0] bank_q;
+    wire [PARTS*EW-1:0] part_q;
+    wire [PARTS-1:0]    fetch_part;
 
-    genvar b;
+    // The slices need ROWS of 512 or more, a FIFO of at least 4 KB
+    wire [RW-1:0] rd_segment = rd_row >> 9;
+    wire [8:0]    rd_offset  = rd_row[8:0];
+
+    genvar b, g;
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : bank
-            reg [EW-1:0] ram [0:ROWS-1];
-            reg [EW-1:0] q;
+            wire [RW-1:0] write_row     = bank_address[b*RW +: RW];
+            wire [RW-1:0] write_segment = write_row >> 9;
 
-            always @(posedge core_clk)
-                if (bank_write[b])
-                    ram[bank_address[b*RW +: RW]] <= bank_data[b*EW +: EW];
+            for (g = 0; g < SEGMENTS; g = g + 1) begin : segment
+                localparam integer  SEGMENT_VALUE = g;
+                localparam [RW-1:0] SEGMENT       = SEGMENT_VALUE[RW-1:0];
+                localparam integer  BANK_INDEX    = b;
+                localparam [1:0]    BANK          = BANK_INDEX[1:0];
 
-            always @(posedge gtx_clk)
-                if (fetch)
-                    q <= ram[rd_row];
+                reg [EW-1:0] ram [0:SEGMENT_ROWS-1];
+                reg [EW-1:0] q;
 
-            assign bank_q[b*EW +: EW] = q;
+                always @(posedge core_clk)
+                    if (bank_write[b] && write_segment == SEGMENT)
+                        ram[write_row[8:0]] <= bank_data[b*EW +: EW];
+
+                always @(posedge gtx_clk)
+                    if (fetch)
+                        q <= ram[rd_offset];
+
+                assign part_q[(b*SEGMENTS + g)*EW +: EW] = q;
+                assign fetch_part[b*SEGMENTS + g]       = rd_bank == BANK && rd_segment == SEGMENT;
+            end
         end
     endgenerate
 
@@ -282,8 +306,8 @@ module mac_tx_fifo #(
     reg                 stored;
     reg                 in_flight;
     reg                 out_valid;
-    reg  [BANKS*EW-1:0] out_banks;
-    reg  [1:0]          out_select;
+    reg  [PARTS*EW-1:0] out_parts;
+    reg  [PARTS-1:0]    out_part;
 
     // The stored flag lags rd_lin by a cycle, which is the cycle that
     // in_flight already blocks after every fetch.
@@ -294,7 +318,7 @@ module mac_tx_fifo #(
             rd_lin            <= {PW{1'b0}};
             rd_row            <= {RW{1'b0}};
             rd_bank           <= 2'd0;
-            rd_select         <= 2'd0;
+            rd_part           <= {PARTS{1'b0}};
             rd_gray           <= to_gray({PW{1'b0}});
             publish_gray_meta <= to_gray({PW{1'b0}});
             publish_gray_sync <= to_gray({PW{1'b0}});
@@ -302,8 +326,8 @@ module mac_tx_fifo #(
             stored            <= 1'b0;
             in_flight         <= 1'b0;
             out_valid         <= 1'b0;
-            out_banks         <= {(BANKS*EW){1'b0}};
-            out_select        <= 2'd0;
+            out_parts         <= {(PARTS*EW){1'b0}};
+            out_part          <= {PARTS{1'b0}};
         end else begin
             publish_gray_meta <= publish_gray;
             publish_gray_sync <= publish_gray_meta;
@@ -314,7 +338,7 @@ module mac_tx_fifo #(
             if (fetch) begin
                 rd_lin    <= advance(rd_lin, 2'd1);
                 rd_gray   <= to_gray(advance(rd_lin, 2'd1));
-                rd_select <= rd_bank;
+                rd_part   <= fetch_part;
                 if (rd_bank == LAST_BANK) begin
                     rd_bank <= 2'd0;
                     rd_row  <= next_row(rd_row);
@@ -323,19 +347,25 @@ module mac_tx_fifo #(
                 end
             end
 
-            // Every bank output is registered as it leaves the EBR, and the
-            // bank multiplexer follows the registers.
             if (in_flight) begin
-                out_valid  <= 1'b1;
-                out_banks  <= bank_q;
-                out_select <= rd_select;
+                out_valid   <= 1'b1;
+                out_parts   <= part_q;
+                out_part    <= rd_part;
             end else if (rd_en) begin
                 out_valid <= 1'b0;
             end
         end
     end
 
-    wire [EW-1:0] out_entry = out_banks[out_select*EW +: EW];
+    // AND-OR over the one-hot part select
+    reg [EW-1:0] out_entry;
+    integer m;
+
+    always @* begin
+        out_entry = {EW{1'b0}};
+        for (m = 0; m < PARTS; m = m + 1)
+            out_entry = out_entry | (out_parts[m*EW +: EW] & {EW{out_part[m]}});
+    end
 
     assign rd_data  = out_entry[31:0];
     assign rd_count = out_entry[33:32];
