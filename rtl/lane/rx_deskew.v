@@ -55,11 +55,13 @@ module rx_deskew (
     // While aligning, a sync word restarts its lane's region with itself at
     // the head, and a lane that fills up before every lane has its sync word
     // drops back to waiting for the next one. Once aligned every word is kept,
-    // and a write to a full region is an overflow.
-    wire       restart   = in_valid & ~aligned & in_sync;
-    wire       keep      = in_valid & (aligned | (armed[in_lane] & ~full[in_lane]));
-    wire       write     = restart | keep;
+    // and a write to a full region is an overflow. Fullness is left out of
+    // the write enable: a lane that overflows while aligning is disarmed in
+    // the same cycle, so the word it overwrites is never read.
+    wire       restart   = ~aligned & in_sync;
+    wire       write     = in_valid & (restart | aligned | armed[in_lane]);
     wire [1:0] write_at  = restart ? 2'd0 : write_ptr[in_lane][1:0];
+    wire [7:0] in_lane_bit = in_valid ? 8'd1 << in_lane : 8'd0;
     reg        overflow;
 
     always @(posedge clk)
@@ -81,17 +83,17 @@ module rx_deskew (
             for (i = 0; i < 8; i = i + 1) begin
                 if (pop[i])
                     read_ptr[i] <= read_ptr[i] + 3'd1;
-                if (in_valid && in_lane == i[2:0]) begin
+                if (in_lane_bit[i]) begin
                     if (restart) begin
-                        write_ptr[i] <= 3'd1;
-                        read_ptr[i]  <= 3'd0;
-                        armed[i]     <= 1'b1;
+                        write_ptr[i]    <= 3'd1;
+                        read_ptr[i]     <= 3'd0;
+                        armed[i]        <= 1'b1;
                         sync_flag[i][0] <= 1'b1;
-                    end else if (keep) begin
+                    end else if (aligned || armed[i]) begin
                         write_ptr[i] <= write_ptr[i] + 3'd1;
                         sync_flag[i][write_ptr[i][1:0]] <= in_sync;
-                    end else if (!aligned) begin
-                        armed[i] <= 1'b0;
+                        if (!aligned && full[i])
+                            armed[i] <= 1'b0;
                     end
                 end
             end
@@ -130,7 +132,10 @@ module rx_deskew (
     // A stripe is released when every lane holds a word. The eight words are
     // then read in lane order, one per cycle, and framing-layer and skip words
     // are dropped. A stripe takes ten cycles and a lane delivers a word every
-    // 16.75 on average.
+    // 16.75 on average. The RAM address is registered a cycle ahead: a lane's
+    // read pointer moves only when that lane is read.
+    reg [4:0] read_address;
+
     always @(posedge clk) begin
         pop            <= 8'd0;
         stripe_release <= 1'b0;
@@ -155,16 +160,19 @@ module rx_deskew (
                     pop <= 8'd1 << (lane + 3'd1);
             end
         end
+        if (!reading)
+            read_address <= {3'd0, read_ptr[0][1:0]};
+        else
+            read_address <= {lane + 3'd1, read_ptr[lane + 3'd1][1:0]};
     end
 
     // The lane read now is the one popped at the end of this cycle
     reg  [65:0] head;
     reg         head_valid;
-    wire [2:0]  read_lane = lane;
 
     always @(posedge clk) begin
         head_valid <= |pop & aligned & ~fault;
-        head       <= ram[{read_lane, read_ptr[read_lane][1:0]}];
+        head       <= ram[read_address];
         out_valid  <= head_valid & ~head[65];
         out_word   <= head[64:0];
     end

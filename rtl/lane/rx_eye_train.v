@@ -107,15 +107,18 @@ module rx_eye_train #(
     wire [7:0] right_sum   = {1'b0, run_start} - TAP_STEP + HALF_UI_TAPS;
     wire [6:0] distance    = (tap > centre) ? tap - centre : centre - tap;
 
-    // Relock tries step out from the centre: +1, -1, +2, -2 steps
+    // Relock tries step out from the centre: +1, -1, +2, -2 steps, each a
+    // move from the last try. The tap is tracked with the clamp of the delay
+    // line, which ignores moves past either end.
     wire [2:0] tries_next  = tries + 3'd1;
-    wire [1:0] near_steps  = tries_next[2:1] + {1'b0, tries_next[0]};
-    wire [6:0] near_offset = near_steps == 2'd2 ? STEP + STEP : STEP;
-    wire [7:0] near_up     = {1'b0, centre} + {1'b0, near_offset};
-    wire [7:0] near_down   = {1'b0, centre} - {1'b0, near_offset};
-    wire [6:0] near_tap    = tries_next[0] ? (near_up[7] ? LAST_TAP : near_up[6:0])
-                                           : (near_down[7] ? 7'd0 : near_down[6:0]);
-    wire [4:0] near_moves  = near_tap < tap ? tap[4:0] - near_tap[4:0] : near_tap[4:0] - tap[4:0];
+    wire       near_down   = ~tries_next[0];
+    wire [4:0] near_moves  = tries_next == 3'd1 ? STEP[4:0] :
+                             tries_next == 3'd2 ? 5'd2 * STEP[4:0] :
+                             tries_next == 3'd3 ? 5'd3 * STEP[4:0] : 5'd4 * STEP[4:0];
+    wire [7:0] near_up     = {1'b0, tap} + {3'b000, near_moves};
+    wire [7:0] near_below  = {1'b0, tap} - {3'b000, near_moves};
+    wire [6:0] near_tap    = near_down ? (near_below[7] ? 7'd0 : near_below[6:0])
+                                       : (near_up[7] ? LAST_TAP : near_up[6:0]);
 
     reg  [STATE_BITS-1:0] t3_state;
     reg  [2:0]  t3_lane;
@@ -154,7 +157,7 @@ module rx_eye_train #(
         t3_centre_moves   <= distance > 7'd31 ? 5'd31 : distance[4:0];
         t3_unwind         <= shift - target;
         t3_near_tap       <= near_tap;
-        t3_near_down      <= near_tap < tap;
+        t3_near_down      <= near_down;
         t3_near_moves     <= near_moves;
     end
 

@@ -74,17 +74,17 @@ module rx_regs (
     wire       is_count = (group == 3'd0 & index == 3'd1) | (group >= 3'd2 & group <= 3'd5);
 
     reg        decoded, decoded_hit, decoded_count, decoded_clear;
-    reg [5:0]  decoded_index;
     reg [2:0]  decoded_lane;
+    wire       count_read  = request & ~writing & listed & is_count & ~rst;
+    wire [5:0] count_index = (group == 3'd0) ? 6'd32 : {1'b0, group[1:0] ^ 2'b10, index};
     reg        pick_status, pick_eye, pick_depth;
 
     always @(posedge clk) begin
         retrain       <= request & writing & listed & ~peek & (group == 3'd0) & (index == 3'd2) & control_bit & ~rst;
         decoded       <= request & ~rst;
         decoded_hit   <= listed;
-        decoded_count <= request & ~writing & listed & is_count & ~rst;
+        decoded_count <= count_read;
         decoded_clear <= ~peek;
-        decoded_index <= (group == 3'd0) ? 6'd32 : {1'b0, group[1:0] ^ 2'b10, index};
         decoded_lane  <= index;
         pick_status   <= request & ~writing & listed & (group == 3'd0) & (index == 3'd0);
         pick_eye      <= request & ~writing & listed & (group == 3'd1);
@@ -124,40 +124,49 @@ module rx_regs (
     // STAGE 1: COUNTER READ
     // Thirty-three 32-bit counters in LUT RAM, index {kind, lane} with kinds
     // sync header, CRC32, scrambler and word lock, then alignment losses at
-    // 32. A reset does not reach the RAM, so an entry reads as zero until
-    // its valid bit has been set by a write.
+    // 32. The slot's index is registered in the decode cycle, from the
+    // register read or else the scan. A reset does not reach the RAM, so an
+    // entry reads as zero until its valid bit has been set by a write.
     reg  [31:0] counter_ram [0:COUNTERS-1];
     reg  [COUNTERS-1:0] counter_valid;
+    reg  [5:0]  take_index;
 
     wire        host_slot  = decoded_count;
-    wire [5:0]  take_index = host_slot ? decoded_index : scan;
 
-    reg  [31:0] fetched;
+    always @(posedge clk)
+        if (rst) begin
+            scan       <= 6'd0;
+            take_index <= 6'd0;
+        end else if (count_read) begin
+            take_index <= count_index;
+        end else begin
+            take_index <= scan;
+            scan       <= (scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1;
+        end
+
+    reg  [31:0] fetched, last_write;
     reg  [2:0]  fetched_add;
     reg  [5:0]  fetched_index;
-    reg         fetched_valid, fetched_host, fetched_clear;
-    wire [32:0] sum = {1'b0, fetched} + {30'd0, fetched_add};
-    wire [31:0] total = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    reg         fetched_valid, fetched_entry, fetched_forward, fetched_host, fetched_clear;
+
+    // STAGE 2: SUM AND WRITE-BACK
+    // A slot that follows one of the same counter takes the value just
+    // written, which the RAM read of stage 1 did not see yet.
+    wire [31:0] value      = fetched_forward ? last_write : fetched_entry ? fetched : 32'd0;
+    wire [32:0] sum        = {1'b0, value} + {30'd0, fetched_add};
+    wire [31:0] total      = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
     wire [31:0] write_data = (fetched_host & fetched_clear) ? 32'd0 : total;
 
     always @(posedge clk) begin
-        if (rst) begin
-            scan          <= 6'd0;
-            fetched_valid <= 1'b0;
-        end else begin
-            if (!host_slot)
-                scan <= (scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1;
-            fetched_valid <= 1'b1;
-        end
-        fetched_add   <= pending[take_index];
-        fetched_index <= take_index;
-        fetched_host  <= host_slot;
-        fetched_clear <= decoded_clear;
-        // the write of the previous slot lands at this edge, so it is forwarded
-        if (fetched_valid && fetched_index == take_index)
-            fetched <= write_data;
-        else
-            fetched <= counter_valid[take_index] ? counter_ram[take_index] : 32'd0;
+        fetched_valid   <= ~rst;
+        fetched         <= counter_ram[take_index];
+        fetched_entry   <= counter_valid[take_index];
+        fetched_forward <= fetched_valid & ~rst & (fetched_index == take_index);
+        fetched_add     <= pending[take_index];
+        fetched_index   <= take_index;
+        fetched_host    <= host_slot;
+        fetched_clear   <= decoded_clear;
+        last_write      <= write_data;
     end
 
     genvar k;
@@ -173,7 +182,6 @@ module rx_regs (
         end
     endgenerate
 
-    // STAGE 2: SUM AND WRITE-BACK
     always @(posedge clk)
         if (fetched_valid)
             counter_ram[fetched_index] <= write_data;

@@ -45,7 +45,8 @@ module rx_word_path (
 
     localparam [1:0] HUNT = 2'd0, VERIFY = 2'd1, LOCK = 2'd2;
 
-    // x^58 + x^39 + 1 over one word: {keystream with its first bit in bit 63, state after the word}
+    // x^58 + x^39 + 1 over one word: {keystream with its first bit in bit 63,
+    // state after the word}. The state after the word is keystream[57:0].
     function [121:0] keystream(input [57:0] state);
         integer i;
         reg [57:0] s;
@@ -72,39 +73,84 @@ module rx_word_path (
         end
     endfunction
 
+    // GF(2) MATRICES
+    // The keystream and both CRC terms are linear, so each output bit is the
+    // XOR of the input bits in its row. Written out as matrices they map to
+    // balanced XOR trees; the loops above, taken literally, become chains
+    // of 64 steps.
+    function [64*58-1:0] key_matrix(input integer unused);
+        integer i, j;
+        reg [121:0] column;
+        begin
+            key_matrix = {64*58{1'b0}};
+            for (j = 0; j < 58; j = j + 1) begin
+                column = keystream(58'd1 << j);
+                for (i = 0; i < 64; i = i + 1)
+                    key_matrix[58*i + j] = column[58 + i];
+            end
+        end
+    endfunction
+
+    function [32*32-1:0] crc_state_matrix(input integer unused);
+        integer i, j;
+        reg [31:0] column;
+        begin
+            crc_state_matrix = {32*32{1'b0}};
+            for (j = 0; j < 32; j = j + 1) begin
+                column = crc_advance(32'd1 << j, 64'd0);
+                for (i = 0; i < 32; i = i + 1)
+                    crc_state_matrix[32*i + j] = column[i];
+            end
+        end
+    endfunction
+
+    function [32*64-1:0] crc_data_matrix(input integer unused);
+        integer i, j;
+        reg [31:0] column;
+        begin
+            crc_data_matrix = {32*64{1'b0}};
+            for (j = 0; j < 64; j = j + 1) begin
+                column = crc_advance(32'd0, 64'd1 << j);
+                for (i = 0; i < 32; i = i + 1)
+                    crc_data_matrix[64*i + j] = column[i];
+            end
+        end
+    endfunction
+
+    localparam [64*58-1:0] KEY_MATRIX       = key_matrix(0);
+    localparam [32*32-1:0] CRC_STATE_MATRIX = crc_state_matrix(0);
+    localparam [32*64-1:0] CRC_DATA_MATRIX  = crc_data_matrix(0);
+    localparam [31:0]      CRC_OF_ONES      = crc_advance(32'hFFFF_FFFF, 64'd0);
+
     // ARBITER
-    // Round robin from the lane after the last grant, over the words that
-    // complete now or wait in their holding registers. The grant is
-    // registered, and in its cycle the word is taken and its lane state read,
-    // so a word waits at most eight cycles.
+    // Round robin over the words that complete now or wait in their holding
+    // registers: the first request above the last grant, else the first
+    // request. The grant is registered, and in its cycle the word is taken
+    // and its lane state read, so a word waits at most eight cycles.
     reg  [7:0] grant;
-    reg  [2:0] last_lane;
+    reg  [7:0] above;                   // lanes above the last grant
     wire [7:0] requests = (lane_full | lane_complete) & ~grant;
-    wire [15:0] doubled = {requests, requests} >> (last_lane + 3'd1);
-    reg  [2:0] offset;
-    reg        any_request;
+    wire [7:0] upper    = requests & above;
+    reg  [7:0] first_upper, first_any;
     integer    j;
 
-    always @(*) begin
-        offset      = 3'd0;
-        any_request = 1'b0;
-        for (j = 7; j >= 0; j = j - 1)
-            if (doubled[j]) begin
-                offset      = j[2:0];
-                any_request = 1'b1;
-            end
-    end
+    always @(*)
+        for (j = 0; j < 8; j = j + 1) begin
+            first_upper[j] = upper[j] & ~|(upper & ((8'd1 << j) - 8'd1));
+            first_any[j]   = requests[j] & ~|(requests & ((8'd1 << j) - 8'd1));
+        end
 
-    wire [2:0] next_lane = last_lane + 3'd1 + offset;
+    wire [7:0] next_grant = |upper ? first_upper : first_any;
 
     always @(posedge clk)
         if (rst) begin
-            grant     <= 8'd0;
-            last_lane <= 3'd7;
+            grant <= 8'd0;
+            above <= 8'hFF;
         end else begin
-            grant <= any_request ? 8'd1 << next_lane : 8'd0;
-            if (any_request)
-                last_lane <= next_lane;
+            grant <= next_grant;
+            if (|requests)
+                for (j = 0; j < 8; j = j + 1)
+                    above[j] <= |(next_grant & ((8'd1 << j) - 8'd1));
         end
 
     reg [66:0] read_word;
@@ -158,12 +204,24 @@ module rx_word_path (
     // STAGE 2: DESCRAMBLER
     wire [1:0]  s2_frame  = s2_state[1:0];
     wire [6:0]  s2_slot   = s2_state[8:2];
-    wire [121:0] s2_stream = keystream(s2_state[68:11]);
+    wire [63:0] s2_key;
+    wire [31:0] s2_crc_term;
+
+    genvar b;
+    generate
+        for (b = 0; b < 64; b = b + 1) begin : key_bits
+            assign s2_key[b] = ^(s2_state[68:11] & KEY_MATRIX[58*b +: 58]);
+        end
+        for (b = 0; b < 32; b = b + 1) begin : crc_state_bits
+            assign s2_crc_term[b] = ^(s2_state[101:70] & CRC_STATE_MATRIX[32*b +: 32]);
+        end
+    endgenerate
     wire        s2_clear  = (s2_frame == HUNT) | (s2_slot == 7'd0) | (s2_slot == 7'd1);
 
     reg  [STATE_BITS-1:0] s3_state;
     reg  [63:0] s3_payload;
     reg  [57:0] s3_stepped;
+    reg  [31:0] s3_crc_term;
     reg  [2:0]  s3_lane;
     reg         s3_valid, s3_active, s3_control;
     reg         s3_hunt, s3_slot_sync, s3_slot_state, s3_slot_diag, s3_slot_framing, s3_first, s3_last;
@@ -173,8 +231,9 @@ module rx_word_path (
         s3_active       <= s2_active;
         s3_lane         <= s2_lane;
         s3_state        <= s2_state;
-        s3_payload      <= s2_word[63:0] ^ {64{s2_word[66]}} ^ (s2_clear ? 64'd0 : s2_stream[121:58]);
-        s3_stepped      <= s2_stream[57:0];
+        s3_payload      <= s2_word[63:0] ^ {64{s2_word[66]}} ^ (s2_clear ? 64'd0 : s2_key);
+        s3_stepped      <= s2_key[57:0];
+        s3_crc_term     <= s2_crc_term;
         s3_control      <= s2_word[65:64] == 2'b10;
         s3_hunt         <= s2_frame == HUNT;
         s3_slot_sync    <= s2_slot == 7'd0;
@@ -186,16 +245,24 @@ module rx_word_path (
     end
 
     // STAGE 3: WORD TYPE, CRC DATA TERM
-    // The CRC update is linear, so the term of the word's own bits is formed
-    // here and the state term in stage 4. Bits 31:0 of the diagnostic word
-    // enter the CRC as zero.
-    // the scrambler field is used from s3_stepped onwards
+    // The CRC update is linear, so the term of the lane's CRC state is formed
+    // in stage 2, the term of the word's own bits here, and stage 4 only adds
+    // them. Bits 31:0 of the diagnostic word enter the CRC as zero.
+    // the scrambler and CRC fields go on as s4_stepped and s4_crc_term
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [STATE_BITS-1:0] s4_state;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [63:0] s4_payload;
     reg  [57:0] s4_stepped;
-    reg  [31:0] s4_data_term;
+    reg  [31:0] s4_data_term, s4_crc_term;
+    wire [31:0] s3_data_term;
+    wire [63:0] s3_crc_data = s3_last ? {s3_payload[63:32], 32'd0} : s3_payload;
+
+    generate
+        for (b = 0; b < 32; b = b + 1) begin : crc_data_bits
+            assign s3_data_term[b] = ^(s3_crc_data & CRC_DATA_MATRIX[64*b +: 64]);
+        end
+    endgenerate
     reg  [7:0]  s4_differs;
     reg  [2:0]  s4_lane;
     reg         s4_valid, s4_active, s4_control;
@@ -221,7 +288,8 @@ module rx_word_path (
         s4_skip         <= s3_control & (s3_payload == SKIP_WORD);
         s4_state_word   <= s3_control & (s3_payload[63:58] == STATE_TYPE);
         s4_diag         <= s3_control & (s3_payload[63:58] == DIAG_TYPE);
-        s4_data_term    <= crc_advance(32'd0, s3_last ? {s3_payload[63:32], 32'd0} : s3_payload);
+        s4_data_term    <= s3_data_term;
+        s4_crc_term     <= s3_crc_term;
         s4_differs      <= {s3_stepped[57:56] != s3_payload[57:56], s3_stepped[55:48] != s3_payload[55:48],
                             s3_stepped[47:40] != s3_payload[47:40], s3_stepped[39:32] != s3_payload[39:32],
                             s3_stepped[31:24] != s3_payload[31:24], s3_stepped[23:16] != s3_payload[23:16],
@@ -232,12 +300,12 @@ module rx_word_path (
     // State fields: 1:0 lock state, 8:2 position of the next word, 10:9 missed
     // sync words, 68:11 scrambler state for the next word's keystream, 69 a
     // scrambler state word was loaded, 101:70 CRC32, 102 the CRC started on a
-    // good sync word.
+    // good sync word. The scrambler and CRC fields reach this stage already
+    // advanced over the word.
     wire [1:0]  frame     = s4_state[1:0];
     wire [6:0]  slot      = s4_state[8:2];
     wire [1:0]  misses    = s4_state[10:9];
     wire        scrambler_loaded = s4_state[69];
-    wire [31:0] crc       = s4_state[101:70];
     wire        framed    = s4_state[102];
     wire        at_sync   = (frame == HUNT) ? s4_sync : s4_slot_sync;
     wire        load_state = (frame == LOCK) & s4_slot_state & s4_state_word;
@@ -289,8 +357,7 @@ module rx_word_path (
     // The CRC runs only while the lane is meta-frame-locked after this word,
     // and a meta-frame is checked only when it started on a good sync word
     wire        locked_after = frame_next == LOCK;
-    wire [31:0] crc_start    = s4_first ? 32'hFFFF_FFFF : crc;
-    wire [31:0] crc_next     = crc_advance(crc_start, 64'd0) ^ s4_data_term;
+    wire [31:0] crc_next     = (s4_first ? CRC_OF_ONES : s4_crc_term) ^ s4_data_term;
     wire        framed_start = s4_first ? s4_sync : framed;
     wire        framed_next  = locked_after & framed_start & ~s4_last;
 
@@ -383,19 +450,37 @@ module rx_word_path (
         frame_lock_lost    <= (s4_valid & s4_active & ~rst & lost_now) ? 8'd1 << s4_lane : 8'd0;
     end
 
-    // STAGE 6: CRC VERDICT AND DIAGNOSTIC STATUS
+    // STAGE 6: CRC COMPARE
+    // Eight partial compares here and their OR in stage 7
+    reg  [7:0] s6_differs;
+    reg  [7:0] s6_lane_bit;
+    reg  [2:0] s6_status;
+    reg        s6_check, s6_diag;
+
+    always @(posedge clk) begin
+        s6_check    <= s5_check & ~rst;
+        s6_diag     <= s5_diag;
+        s6_status   <= s5_status;
+        s6_lane_bit <= 8'd1 << s5_lane;
+        s6_differs  <= {s5_crc[31:28] != s5_sent[31:28], s5_crc[27:24] != s5_sent[27:24],
+                        s5_crc[23:20] != s5_sent[23:20], s5_crc[19:16] != s5_sent[19:16],
+                        s5_crc[15:12] != s5_sent[15:12], s5_crc[11:8]  != s5_sent[11:8],
+                        s5_crc[7:4]   != s5_sent[7:4],   s5_crc[3:0]   != s5_sent[3:0]};
+    end
+
+    // STAGE 7: CRC VERDICT AND DIAGNOSTIC STATUS
     // Only a meta-frame with a good CRC32 updates the far end's status
-    wire s5_bad = ~s5_diag | (s5_crc != s5_sent);
+    wire s6_bad = ~s6_diag | (|s6_differs);
 
     integer m;
 
     always @(posedge clk) begin
-        crc_error <= (s5_check & s5_bad & ~rst) ? 8'd1 << s5_lane : 8'd0;
+        crc_error <= {8{s6_check & s6_bad & ~rst}} & s6_lane_bit;
         for (m = 0; m < 8; m = m + 1)
             if (rst || !frame_locked[m])
                 far_diag[3*m +: 3] <= 3'b000;
-            else if (s5_check && !s5_bad && s5_lane == m[2:0])
-                far_diag[3*m +: 3] <= s5_status;
+            else if (s6_check && !s6_bad && s6_lane_bit[m])
+                far_diag[3*m +: 3] <= s6_status;
     end
 
 endmodule
