@@ -901,6 +901,9 @@ module tb_top #(
     spi_write(16'h0002, 32'hC0DE_F00D);
     reg_expect(16'h0002, 32'hC0DE_F00D);
     reg_expect(16'h0009, STATUS_OK, 32'hFF);
+    // TX_LANE_STATUS: meta-framing running, retransmit-capable bit in the upgrade image
+    reg_expect(16'h7000, RETRANSMIT ? 3 : 1);
+    reg_expect(16'h8000, RETRANSMIT ? 3 : 1);
     reg_expect(16'h1000, 4'b1100, 32'hF);
     for (int port = 0; port < 4; port++) reg_expect(16'h3006 + 16'h1000 * port, 32'hD, 32'hF);
     check_tables();

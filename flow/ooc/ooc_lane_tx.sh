@@ -3,9 +3,9 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-seed="${SEED:-1}"
+seeds="${SEEDS:-${SEED:-1}}"
 retransmit="${RETRANSMIT:-1}"
-build="$root/build/lane_tx/ooc/seed$seed"
+build="$root/build/lane_tx/ooc"
 mkdir -p "$build"
 cd "$root"
 export TMPDIR="${TMPDIR:-/tmp}"
@@ -65,42 +65,54 @@ print(f"schedule copies: {len(copies)} signals, one flip-flop per bit in each of
 PY
 
 # PLACE AND ROUTE
-# Targets are a third above the clocks: tx_clk 150 MHz, core_clk 90 MHz
+# One netlist, every seed side by side. Targets are a third above the
+# clocks: tx_clk 150 MHz, core_clk 90 MHz.
 cat > "$build/clocks.py" <<PY
 ctx.addClock("tx_clk", 200)
 ctx.addClock("core_clk", 120)
 PY
 
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-    --json "$build/link_tx_lanes.json" --pre-pack "$build/clocks.py" \
-    --placer static --seed "$seed" --timing-allow-fail \
-    --report "$build/report.json" -l "$build/nextpnr.log" -q
+for seed in $seeds; do
+    mkdir -p "$build/seed$seed"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+        --json "$build/link_tx_lanes.json" --pre-pack "$build/clocks.py" \
+        --placer static --seed "$seed" --timing-allow-fail \
+        --report "$build/seed$seed/report.json" -l "$build/seed$seed/nextpnr.log" -q &
+done
+wait
 
 # RESULTS
-python3 - "$build" <<'PY'
+status=0
+for seed in $seeds; do
+python3 - "$build/seed$seed" "$seed" <<'PY' || status=1
 import json, re, sys
-build = sys.argv[1]
+build, seed = sys.argv[1], sys.argv[2]
 targets = {"tx_clk": 200.0, "core_clk": 120.0}
-with open(f"{build}/report.json") as f:
-    report = json.load(f)
+try:
+    with open(f"{build}/report.json") as f:
+        report = json.load(f)
+except (OSError, ValueError) as error:
+    sys.exit(f"ooc_lane_tx: seed {seed}: no nextpnr report ({error})")
 fmax = report.get("fmax")
 if not fmax:
-    sys.exit("ooc_lane_tx: no fmax section in the nextpnr report")
+    sys.exit(f"ooc_lane_tx: seed {seed}: no fmax section in the nextpnr report")
 missed = []
 for clock, target in targets.items():
     found = [v for k, v in fmax.items() if re.fullmatch(rf"{clock}(\$.*)?", k)]
     if not found:
-        sys.exit(f"ooc_lane_tx: clock {clock} missing from the nextpnr report")
+        sys.exit(f"ooc_lane_tx: seed {seed}: clock {clock} missing from the nextpnr report")
     achieved = min(entry["achieved"] for entry in found)
     status = "met" if achieved >= target else "MISSED"
-    print(f"{clock}: {achieved:.1f} MHz against {target:.0f} MHz, {status}")
+    print(f"seed {seed} {clock}: {achieved:.1f} MHz against {target:.0f} MHz, {status}")
     if achieved < target:
         missed.append(clock)
 util = report.get("utilization", {})
 for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
     if cell not in util:
-        sys.exit(f"ooc_lane_tx: {cell} missing from the utilisation report")
-    print(f"{cell}: {util[cell]['used']}")
+        sys.exit(f"ooc_lane_tx: seed {seed}: {cell} missing from the utilisation report")
+    print(f"seed {seed} {cell}: {util[cell]['used']}")
 if missed:
-    sys.exit("ooc_lane_tx: timing target missed for " + ", ".join(missed))
+    sys.exit(f"ooc_lane_tx: seed {seed}: timing target missed for " + ", ".join(missed))
 PY
+done
+exit $status

@@ -108,8 +108,12 @@ module lane_tx (
             filled <= 1'b0;
             loaded <= 1'b0;
         end else begin
-            if (holding_write && (load || filled)) begin
-                $display("%m: holding register written %s", load ? "in a load cycle" : "twice between loads");
+            if (holding_write && load) begin
+                $display("%m: holding register written in a load cycle");
+                $stop;
+            end
+            if (holding_write && filled) begin
+                $display("%m: holding register written twice between loads");
                 $stop;
             end
             if (load && loaded && !filled) begin
