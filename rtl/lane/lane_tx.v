@@ -23,12 +23,13 @@ module lane_tx (
     // SCHEDULE COPY
     // Each lane registers its own copy, so that no strobe drives more than
     // one lane. keep stops yosys from merging the copies.
-    (* keep *) reg        take;
-    (* keep *) reg        chunk_first;
-    (* keep *) reg [2:0]  chunk_index;
-    (* keep *) reg [10:0] fill_select;
-    (* keep *) reg        load;
+    reg        take;
+    reg        chunk_first;
+    reg [2:0]  chunk_index;
+    reg [10:0] fill_select;
+    reg        load;
 
+    (* keep *)
     always @(posedge clk)
         if (rst) begin
             take        <= 1'b0;

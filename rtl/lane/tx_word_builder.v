@@ -202,13 +202,14 @@ module tx_word_builder (
     end
 
     // STAGE 4: CRC32 TERMS
-    // The update is linear, so it is split over four 16-bit groups of the
-    // folded word and the terms are added in the next stage
+    // The update is linear, so it is split over the eight bytes of the
+    // folded word and the terms are added in the next stage. Groups of 16
+    // bits would halve the terms, but their XOR cones stall abc9 for hours.
     reg        s4_valid;
     reg [2:0]  s4_lane;
     reg        s4_diag;
     reg        s4_control;
-    reg [31:0] s4_term [0:3];
+    reg [31:0] s4_term [0:7];
     reg [63:0] s4_sent;
     reg [31:0] s4_key;
     integer    group;
@@ -221,8 +222,8 @@ module tx_word_builder (
         s4_lane    <= s3_lane;
         s4_diag    <= s3_diag;
         s4_control <= s3_control;
-        for (group = 0; group < 4; group = group + 1)
-            s4_term[group] <= crc_fold(s3_folded & ({48'd0, 16'hFFFF} << (16 * group)));
+        for (group = 0; group < 8; group = group + 1)
+            s4_term[group] <= crc_fold(s3_folded & ({56'd0, 8'hFF} << (8 * group)));
         s4_sent    <= s3_sent;
         s4_key     <= s3_key;
     end
@@ -230,7 +231,8 @@ module tx_word_builder (
     // STAGE 5: CRC32 AND DIAGNOSTIC FIELD
     // The diagnostic word's CRC covers its own bits 63:32 with 31:0 as zero,
     // and its field is sent inverted and scrambled
-    wire [31:0] crc_next = s4_term[0] ^ s4_term[1] ^ s4_term[2] ^ s4_term[3];
+    wire [31:0] crc_next = s4_term[0] ^ s4_term[1] ^ s4_term[2] ^ s4_term[3] ^
+                           s4_term[4] ^ s4_term[5] ^ s4_term[6] ^ s4_term[7];
 
     always @(posedge clk)
         if (s4_valid)
