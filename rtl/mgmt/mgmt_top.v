@@ -81,7 +81,7 @@ module mgmt_top #(
     wire [DOMAINS-1:0] dom_down     = in_reset | clock_absent;
 
     // SPI PORT AND HUB
-    wire        spi_req, spi_req_write, hub_busy, hub_done;
+    wire        spi_req, spi_req_write, spi_give_up, hub_busy, hub_done;
     wire [15:0] spi_req_addr;
     wire [31:0] spi_req_wdata, hub_rdata;
     wire [7:0]  hub_status;
@@ -92,7 +92,7 @@ module mgmt_top #(
         .clk(mgmt_clk), .rst(mgmt_rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
         .req(spi_req), .req_write(spi_req_write), .req_addr(spi_req_addr), .req_wdata(spi_req_wdata),
-        .hub_busy(hub_busy), .done(hub_done), .done_status(hub_status), .done_rdata(hub_rdata),
+        .hub_busy(hub_busy), .give_up(spi_give_up), .done(hub_done), .done_status(hub_status), .done_rdata(hub_rdata),
         .write_status_valid(write_status_valid), .write_status(write_status));
 
     wire                  held_write;
@@ -101,26 +101,68 @@ module mgmt_top #(
     wire                  local_req;
     reg  [31:0]           local_rdata;
     reg                   local_hit;
-    wire [DOMAINS-1:0]    bridge_start, bridge_busy, bridge_done, bridge_timed_out, bridge_hit, bridge_reset;
+    wire [3:0]            access_domain;
+    wire [DOMAINS-1:0]    hub_start, claim, bridge_busy, bridge_answered, bridge_hit, bridge_reset;
+    wire [DOMAINS-1:0]    bridge_held_write;
+    wire [DOMAINS*12-1:0] bridge_held_addr;
     wire [DOMAINS*32-1:0] bridge_rdata;
+    wire                  copy_listed;
+    wire [31:0]           copy_rdata;
 
-    reg_hub #(.DOMAINS(DOMAINS)) hub (
+    localparam [DOMAINS-1:0] COPIED = ({{(DOMAINS - 1){1'b0}}, 1'b1} << RXA) | ({{(DOMAINS - 1){1'b0}}, 1'b1} << RXB);
+
+    reg_hub #(.DOMAINS(DOMAINS), .COPIED(COPIED)) hub (
         .clk(mgmt_clk), .rst(mgmt_rst),
         .req(spi_req), .req_write(spi_req_write), .req_addr(spi_req_addr), .req_wdata(spi_req_wdata),
+        .give_up(spi_give_up),
         .busy(hub_busy), .done(hub_done), .done_status(hub_status), .done_rdata(hub_rdata),
         .dom_down(dom_down),
         .held_write(held_write), .held_addr(held_addr), .held_wdata(held_wdata),
         .local_req(local_req), .local_rdata(local_rdata), .local_hit(local_hit),
-        .bridge_start(bridge_start), .bridge_busy(bridge_busy), .bridge_done(bridge_done),
-        .bridge_timed_out(bridge_timed_out), .bridge_rdata(bridge_rdata), .bridge_hit(bridge_hit),
-        .bridge_reset(bridge_reset));
+        .bridge_start(hub_start), .claim(claim), .bridge_busy(bridge_busy),
+        .bridge_answered(bridge_answered), .bridge_rdata(bridge_rdata), .bridge_hit(bridge_hit),
+        .bridge_reset(bridge_reset),
+        .access_domain(access_domain), .copy_listed(copy_listed), .copy_rdata(copy_rdata));
+
+    // RECEIVE LANE COPY
+    wire [1:0]  refresh_start;
+    wire [11:0] refresh_addr;
+
+    lane_copy copy (
+        .clk(mgmt_clk), .rst(mgmt_rst),
+        .down({dom_down[RXB], dom_down[RXA]}), .claim({claim[RXB], claim[RXA]}),
+        .refresh_start(refresh_start), .refresh_addr(refresh_addr),
+        .bridge_busy({bridge_busy[RXB], bridge_busy[RXA]}),
+        .bridge_answered({bridge_answered[RXB], bridge_answered[RXA]}),
+        .bridge_write({bridge_held_write[RXB], bridge_held_write[RXA]}),
+        .bridge_addr({bridge_held_addr[12 * RXB +: 12], bridge_held_addr[12 * RXA +: 12]}),
+        .bridge_rdata({bridge_rdata[32 * RXB +: 32], bridge_rdata[32 * RXA +: 32]}),
+        .bridge_hit({bridge_hit[RXB], bridge_hit[RXA]}),
+        .bridge_reset({bridge_reset[RXB], bridge_reset[RXA]}),
+        .read_domain(access_domain == RXB), .read_addr(held_addr),
+        .read_listed(copy_listed), .read_data(copy_rdata));
+
+    // Peek reads go in between host accesses, never in the same cycle
+    wire [DOMAINS-1:0] refresh_mask = ({{(DOMAINS - 1){1'b0}}, refresh_start[0]} << RXA)
+                                    | ({{(DOMAINS - 1){1'b0}}, refresh_start[1]} << RXB);
+    wire [DOMAINS-1:0] bridge_start = hub_start | refresh_mask;
+    wire [DOMAINS-1:0] peek         = refresh_mask & ~hub_start;
+
+`ifndef SYNTHESIS
+    always @(posedge mgmt_clk)
+        if (|(hub_start & refresh_mask)) begin
+            $display("mgmt_top: host access and peek read started on one bridge in the same cycle");
+            $stop;
+        end
+`endif
 
     // REGISTER BRIDGES
     assign bridge_busy[0]       = 1'b0;
-    assign bridge_done[0]       = 1'b0;
-    assign bridge_timed_out[0]  = 1'b0;
+    assign bridge_answered[0]   = 1'b0;
     assign bridge_hit[0]        = 1'b0;
     assign bridge_reset[0]      = 1'b0;
+    assign bridge_held_write[0] = 1'b0;
+    assign bridge_held_addr[11:0] = 12'd0;
     assign bridge_rdata[31:0]   = 32'd0;
     assign dom_reg_req[0]       = 1'b0;
     assign dom_reg_write[0]     = 1'b0;
@@ -131,8 +173,10 @@ module mgmt_top #(
         for (d = 1; d < DOMAINS; d = d + 1) begin : bridges
             reg_bridge #(.LATENCY(1)) bridge (
                 .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
-                .start(bridge_start[d]), .held_write(held_write), .held_addr(held_addr), .held_wdata(held_wdata),
-                .busy(bridge_busy[d]), .done(bridge_done[d]), .timed_out(bridge_timed_out[d]),
+                .start(bridge_start[d]), .start_write(held_write && !peek[d]),
+                .start_addr(peek[d] ? refresh_addr : held_addr), .start_wdata(held_wdata),
+                .busy(bridge_busy[d]), .answered(bridge_answered[d]),
+                .held_write(bridge_held_write[d]), .held_addr(bridge_held_addr[12 * d +: 12]),
                 .resp_rdata(bridge_rdata[32 * d +: 32]), .resp_hit(bridge_hit[d]), .resp_reset(bridge_reset[d]),
                 .clk(dom_clk[d]), .rst(dom_rst[d]),
                 .reg_req(dom_reg_req[d]), .reg_write(dom_reg_write[d]),
@@ -296,7 +340,8 @@ module mgmt_top #(
     // Slices that the domain layout leaves idle
     wire unused_inputs = &{1'b0, dom_clk[0], dom_rst[0], dom_reg_rdata[31:0], dom_reg_hit[0],
                            bridge_start[0], irq_rise[3:2], window_edges[8:0], window_edges[9 * TXB +: 9],
-                           window_edges[9 * TXA +: 9], window_edges[9 * GTX +: 9], window_edges[9 * CORE +: 9]};
+                           window_edges[9 * TXA +: 9], window_edges[9 * GTX +: 9], window_edges[9 * CORE +: 9],
+                           peek[0], bridge_held_write, bridge_held_addr};
 
 endmodule
 

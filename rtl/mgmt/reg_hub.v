@@ -2,7 +2,9 @@
 `default_nettype none
 
 module reg_hub #(
-    parameter DOMAINS = 11
+    parameter DOMAINS = 11,
+    parameter TIMEOUT = 32,             // mgmt_clk cycles from a request to its time-out
+    parameter [DOMAINS-1:0] COPIED = 0  // domains whose registers lane_copy keeps
 ) (
     input  wire                 clk,
     input  wire                 rst,
@@ -11,6 +13,7 @@ module reg_hub #(
     input  wire                 req_write,
     input  wire [15:0]          req_addr,
     input  wire [31:0]          req_wdata,
+    input  wire                 give_up,        // the SPI port no longer waits for this read
     output wire                 busy,
     output reg                  done,
     output reg  [7:0]           done_status,
@@ -18,7 +21,7 @@ module reg_hub #(
 
     input  wire [DOMAINS-1:0]   dom_down,       // in reset or without clock, mgmt_clk level
 
-    // Held bus, shared by the local registers and every bridge
+    // Held bus, for the local registers and for the bridge being started
     output reg                  held_write,
     output reg  [11:0]          held_addr,
     output reg  [31:0]          held_wdata,
@@ -28,39 +31,149 @@ module reg_hub #(
     input  wire                 local_hit,
 
     output reg  [DOMAINS-1:0]   bridge_start,
+    output wire [DOMAINS-1:0]   claim,          // a host access holds or waits for the bridge
     input  wire [DOMAINS-1:0]   bridge_busy,
-    input  wire [DOMAINS-1:0]   bridge_done,
-    input  wire [DOMAINS-1:0]   bridge_timed_out,
+    input  wire [DOMAINS-1:0]   bridge_answered,
     input  wire [DOMAINS*32-1:0] bridge_rdata,
     input  wire [DOMAINS-1:0]   bridge_hit,
-    input  wire [DOMAINS-1:0]   bridge_reset
+    input  wire [DOMAINS-1:0]   bridge_reset,
+
+    output wire [3:0]           access_domain,  // lane_copy reads at this domain and the held address
+    input  wire                 copy_listed,
+    input  wire [31:0]          copy_rdata
 );
 
     localparam [7:0] STATUS_OK      = 8'h80;
     localparam [7:0] STATUS_ADDRESS = 8'h81;
     localparam [7:0] STATUS_DOWN    = 8'h82;
     localparam [7:0] STATUS_TIMEOUT = 8'h83;
+    localparam [7:0] STATUS_COPY    = 8'h84;
 
-    localparam [1:0] IDLE = 2'd0, LOCAL = 2'd1, ISSUE = 2'd2, WAIT = 2'd3;
+    localparam [11:0] LATE_PENDING = 12'h030;
+    localparam [11:0] LATE_STATUS  = 12'h030;  // + domain
+    localparam [11:0] LATE_DATA    = 12'h040;  // + domain
 
-    reg [1:0] state;
+    localparam [2:0] IDLE = 3'd0, LOCAL = 3'd1, ISSUE = 3'd2, WAIT = 3'd3, COPY = 3'd4;
+    localparam [5:0] LAST_WAIT = TIMEOUT - 1;
+
+    reg [2:0] state;
     reg [3:0] domain;
+    reg [5:0] timer;
     reg       local_valid;              // local read data is due
 
     always @(posedge clk)
         local_valid <= local_req;
 
     wire [3:0] req_domain = req_addr[15:12];
+    wire       expire     = give_up || timer == LAST_WAIT;
 
     // Entry 0 of each bridge vector is tied off, since mgmt answers locally
-    wire        target_down   = dom_down[domain];
-    wire        target_busy   = bridge_busy[domain];
-    wire [31:0] target_rdata  = bridge_rdata[32 * domain +: 32];
-    wire        target_done   = bridge_done[domain];
-    wire        target_lapsed = bridge_timed_out[domain];
-    wire        target_hit    = bridge_hit[domain];
-    wire        target_reset  = bridge_reset[domain];
+    wire        target_down     = dom_down[domain];
+    wire        target_busy     = bridge_busy[domain];
+    wire        target_answered = bridge_answered[domain];
+    wire [31:0] target_rdata    = bridge_rdata[32 * domain +: 32];
+    wire        target_hit      = bridge_hit[domain];
+    wire        target_reset    = bridge_reset[domain];
+    wire        target_copied   = COPIED[domain];
 
+    // LATE OUTCOMES
+    // An access that the hub stops waiting for stays outstanding in its
+    // bridge. Its outcome, whenever it comes, is kept here until the host
+    // reads LATE_STATUS of the domain, and until then the domain takes no
+    // new host access, so no outcome is overwritten unread. None of this is
+    // cleared by an mgmt reset, which also leaves the access it cut short in
+    // the same state.
+    wire [DOMAINS-1:0]    abandoned, late, late_hit, late_reset, late_write;
+    wire [DOMAINS*12-1:0] late_addr;
+    wire [DOMAINS*32-1:0] late_data;
+
+    assign abandoned[0]  = 1'b0;
+    assign late[0]       = 1'b0;
+    assign late_hit[0]   = 1'b0;
+    assign late_reset[0] = 1'b0;
+    assign late_write[0] = 1'b0;
+    assign late_addr[11:0] = 12'd0;
+    assign late_data[31:0] = 32'd0;
+
+    wire local_read = local_req && !held_write;
+
+    genvar d;
+    generate
+        for (d = 1; d < DOMAINS; d = d + 1) begin : outcomes
+            /* verilator lint_off PROCASSINIT */
+            reg        left_over  = 1'b0;  // outstanding, no longer waited for
+            reg        held       = 1'b0;  // outcome waiting to be read
+            reg        held_hit   = 1'b0;
+            reg        held_reset = 1'b0;
+            reg        access_write = 1'b0;
+            reg [11:0] access_addr  = 12'd0;
+            reg [31:0] held_data  = 32'd0;
+            /* verilator lint_on PROCASSINIT */
+
+            wire waiting_here = state == WAIT && domain == d;
+            wire stops        = waiting_here && (expire || rst);
+            wire lands        = bridge_answered[d] && (left_over || stops);
+            wire cleared      = local_read && held_addr == LATE_STATUS + d && held;
+
+            always @(posedge clk) begin
+                if (lands) begin
+                    left_over  <= 1'b0;
+                    held       <= 1'b1;
+                    held_hit   <= bridge_hit[d];
+                    held_reset <= bridge_reset[d];
+                    held_data  <= (bridge_hit[d] && !bridge_reset[d]) ? bridge_rdata[32 * d +: 32] : 32'd0;
+                end else if (stops) begin
+                    left_over <= 1'b1;
+                end else if (cleared) begin
+                    held <= 1'b0;
+                end
+                if (stops) begin
+                    access_write <= held_write;
+                    access_addr  <= held_addr;
+                end
+            end
+
+            assign abandoned[d]            = left_over;
+            assign late[d]                 = held;
+            assign late_hit[d]             = held_hit;
+            assign late_reset[d]           = held_reset;
+            assign late_write[d]           = access_write;
+            assign late_addr[12 * d +: 12] = access_addr;
+            assign late_data[32 * d +: 32] = held_data;
+        end
+    endgenerate
+
+    // Late registers, read like the local ones
+    wire [3:0]  late_index = held_addr[3:0];
+    wire        late_known = late_index != 4'd0 && {28'd0, late_index} < DOMAINS;
+    wire [7:0]  late_code  = late_reset[late_index] ? STATUS_DOWN
+                           : late_hit[late_index] ? STATUS_OK : STATUS_ADDRESS;
+    wire        late_shown = late[late_index] | abandoned[late_index];
+
+    reg         own_hit;
+    reg  [31:0] own_rdata;
+
+    always @(posedge clk) begin
+        own_hit   <= 1'b0;
+        own_rdata <= 32'd0;
+        if (local_read && !rst) begin
+            if (held_addr == LATE_PENDING) begin
+                own_hit   <= 1'b1;
+                own_rdata <= {{(16 - DOMAINS){1'b0}}, abandoned, {(16 - DOMAINS){1'b0}}, late};
+            end else if (held_addr[11:4] == LATE_STATUS[11:4] && late_known) begin
+                own_hit   <= 1'b1;
+                own_rdata <= late_shown ? {late[late_index], abandoned[late_index], 1'b0, late_write[late_index],
+                                           late_addr[12 * late_index +: 12], 8'd0,
+                                           late[late_index] ? late_code : 8'd0}
+                                        : 32'd0;
+            end else if (held_addr[11:4] == LATE_DATA[11:4] && late_known) begin
+                own_hit   <= 1'b1;
+                own_rdata <= late_data[32 * late_index +: 32];
+            end
+        end
+    end
+
+    // ACCESS SEQUENCE
     always @(posedge clk) begin
         done         <= 1'b0;
         local_req    <= 1'b0;
@@ -68,14 +181,17 @@ module reg_hub #(
         if (rst) begin
             state       <= IDLE;
             domain      <= 4'd0;
+            timer       <= 6'd0;
             done_status <= STATUS_OK;
             done_rdata  <= 32'd0;
             held_write  <= 1'b0;
             held_addr   <= 12'd0;
             held_wdata  <= 32'd0;
         end else begin
+            timer <= timer + 6'd1;
             case (state)
-                IDLE:
+                IDLE: begin
+                    timer <= 6'd0;
                     if (req) begin
                         domain     <= req_domain;
                         held_write <= req_write;
@@ -92,45 +208,73 @@ module reg_hub #(
                             state <= ISSUE;
                         end
                     end
+                end
 
                 LOCAL:
                     if (local_valid) begin
                         done        <= 1'b1;
-                        done_status <= local_hit ? STATUS_OK : STATUS_ADDRESS;
-                        done_rdata  <= local_hit ? local_rdata : 32'd0;
+                        done_status <= (local_hit || own_hit) ? STATUS_OK : STATUS_ADDRESS;
+                        done_rdata  <= local_hit ? local_rdata : own_hit ? own_rdata : 32'd0;
                         state       <= IDLE;
                     end
 
-                // The bridge starts one cycle after the held bus is loaded
+                // A peek read of lane_copy may hold the bridge for a few
+                // cycles; the host access waits for it, and lane_copy starts
+                // no other while the hub claims the bridge.
                 ISSUE:
-                    if (target_down || target_busy) begin
+                    if (target_down) begin
+                        if (target_copied && !held_write && copy_listed) begin
+                            state <= COPY;
+                        end else begin
+                            done        <= 1'b1;
+                            done_status <= STATUS_DOWN;
+                            done_rdata  <= 32'd0;
+                            state       <= IDLE;
+                        end
+                    end else if (expire || late[domain] || abandoned[domain]) begin
                         done        <= 1'b1;
-                        done_status <= target_down ? STATUS_DOWN : STATUS_TIMEOUT;
+                        done_status <= STATUS_TIMEOUT;
                         done_rdata  <= 32'd0;
                         state       <= IDLE;
-                    end else begin
+                    end else if (!target_busy) begin
                         bridge_start[domain] <= 1'b1;
                         state                <= WAIT;
                     end
 
                 WAIT:
-                    if (target_done) begin
+                    if (expire) begin
                         done        <= 1'b1;
-                        done_status <= (target_reset || target_down) ? STATUS_DOWN
-                                     : target_hit ? STATUS_OK : STATUS_ADDRESS;
-                        done_rdata  <= (target_hit && !target_reset && !target_down) ? target_rdata : 32'd0;
-                        state       <= IDLE;
-                    end else if (target_down || target_lapsed) begin
-                        done        <= 1'b1;
-                        done_status <= target_down ? STATUS_DOWN : STATUS_TIMEOUT;
+                        done_status <= STATUS_TIMEOUT;
                         done_rdata  <= 32'd0;
                         state       <= IDLE;
+                    end else if (target_answered) begin
+                        done        <= 1'b1;
+                        done_status <= target_reset ? STATUS_DOWN : target_hit ? STATUS_OK : STATUS_ADDRESS;
+                        done_rdata  <= (target_hit && !target_reset) ? target_rdata : 32'd0;
+                        state       <= IDLE;
                     end
+
+                COPY: begin
+                    done        <= 1'b1;
+                    done_status <= STATUS_COPY;
+                    done_rdata  <= copy_rdata;
+                    state       <= IDLE;
+                end
+
+                default:
+                    state <= IDLE;
             endcase
         end
     end
 
-    assign busy = state != IDLE;
+    assign busy        = state != IDLE;
+    assign access_domain = domain;
+
+    generate
+        for (d = 0; d < DOMAINS; d = d + 1) begin : claims
+            assign claim[d] = (state == ISSUE || state == WAIT) && domain == d;
+        end
+    endgenerate
 
 endmodule
 

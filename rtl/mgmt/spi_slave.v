@@ -15,6 +15,7 @@ module spi_slave (
     output reg  [15:0] req_addr,
     output reg  [31:0] req_wdata,
     input  wire        hub_busy,
+    output wire        give_up,         // the read in progress will not be answered to the host
     input  wire        done,
     input  wire [7:0]  done_status,
     input  wire [31:0] done_rdata,
@@ -54,6 +55,13 @@ module spi_slave (
     reg  [31:0] answer_rdata;
 
     wire [31:0] word_in = {shift, mosi_sync};
+
+    // A read still pending when its status is due, or when its frame ends
+    // early, is given up in the same cycle, so the hub hands its outcome to
+    // the late registers instead of an answer that the host never gets.
+    wire status_due = rise && live && reading && bit_count == 7'd31;
+
+    assign give_up = read_waiting && !done && (cs_n_sync || status_due);
 
     always @(posedge clk) begin
         req                <= 1'b0;
@@ -122,11 +130,13 @@ module spi_slave (
                     end
                     7'd31:
                         // Status and data follow the turnaround
-                        if (reading)
-                            out_shift <= (answered || (done && read_waiting))
-                                       ? {answered ? answer_status : done_status,
-                                          answered ? answer_rdata : done_rdata}
-                                       : {STATUS_TIMEOUT, 32'd0};
+                        if (reading) begin
+                            read_waiting <= 1'b0;
+                            out_shift    <= (answered || (done && read_waiting))
+                                          ? {answered ? answer_status : done_status,
+                                             answered ? answer_rdata : done_rdata}
+                                          : {STATUS_TIMEOUT, 32'd0};
+                        end
                     7'd55:
                         if (!reading) begin
                             req_write <= 1'b1;
