@@ -9,9 +9,9 @@ Register conventions
 - Access codes are R (read only), R/W (read and write) and RC (read, cleared by the read).
 - Bits not listed read as zero, and writes to them are ignored. A write to an R or RC register is ignored and completes with status OK.
 - An address that is not listed completes with an address error, for reads and writes alike.
-- Every register takes its reset value when its domain leaves reset.
+- Every register takes its reset value when its domain leaves reset, except the late-outcome registers of mgmt (LATE_PENDING, LATE_STATUS, LATE_DATA).
 - A counter is 32 bits, saturates at 32'hFFFF_FFFF and clears on read. It counts from zero again after its domain is reset.
-- A read that completes with any status other than OK clears nothing.
+- A read that completes with any status other than OK clears nothing when it completes. A read that ended with 8'h83 can still be served later, and its value is then kept in LATE_DATA (see Late outcomes).
 - Where a table gives a register for channel c, port p, lane l or DSCP value d, the address is the base plus that index.
 
 Management domain
@@ -95,9 +95,26 @@ Management domain
      - R/W
      - 0
      - 0 hold phy_reset_n low
+   * - 16'h0030
+     - LATE_PENDING
+     - R
+     - 0
+     - bit d: LATE_STATUS of domain d holds an outcome, bit 16 + d: an access to domain d that ended with 8'h83 is still outstanding
+   * - 16'h0030 + d
+     - LATE_STATUS
+     - R, bit 31 RC
+     - 0
+     - for domain d = 1 to 10: 31 an outcome is held, 30 the access is still outstanding, 28 the access was a write, 27:16 its register address, 7:0 its outcome while bit 31 is set (8'h80 served, 8'h81 served with no register at the address, 8'h82 dropped by the domain reset); a read that returns bit 31 set empties the entry
+   * - 16'h0040 + d
+     - LATE_DATA
+     - R
+     - 0
+     - read data of the last outcome held for domain d (0 for a write or for outcome 8'h81 or 8'h82), kept until the domain's next late outcome
 
 
 MDC runs at mgmt_clk / 20 (2.5 MHz). A transaction sends a 32-bit preamble and a 32-bit frame and takes 25.6 us.
+
+LATE_PENDING, LATE_STATUS and LATE_DATA are zero at configuration and keep their values through an mgmt reset, so that no outcome of an access is lost with it. Their use is described under the SPI register port.
 
 Core domain
 -----------
@@ -650,12 +667,49 @@ The FPGA changes MISO after each rising edge instead of on the falling edge, bec
    * - 8'h82
      - domain in reset or its clock absent; nothing was done
    * - 8'h83
-     - time-out: no answer from the domain in time
+     - time-out: the domain did not answer in time, or the access was not issued because an earlier one to the domain is still outstanding or its late outcome has not been read
+   * - 8'h84
+     - domain in reset or its clock absent; the data is the copy from the last refresh (receive lane registers of rxa and rxb only)
 
 
 The status of a write is kept in LAST_WRITE_STATUS. Status codes have bit 7 set so that a MISO stuck low reads as an invalid status.
 
-The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. A core access needs at most 16 mgmt_clk cycles: 3 to see the last SCK edge, 1 to decode, 3 core_clk cycles to pass the request toggle, 2 for the register read, and 3 mgmt_clk cycles to return the acknowledge. A read that has not completed when its status is due returns 8'h83 and data 0. The domain side of an access that has not completed within 256 mgmt_clk cycles is abandoned, and the register bridge is realigned.
+The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally takes 8 to 16 cycles, including a wait for a refresh read of the register copy (below). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way.
+
+Late outcomes
+~~~~~~~~~~~~~
+
+An access that was issued and ended with 8'h83 stays outstanding in the domain's register bridge, because the mgmt side never takes a request back. Later the domain either serves it once, with the address and data of that access, or drops it unserved because it was reset first. Either outcome is kept in LATE_STATUS and LATE_DATA of the domain, so that a read-to-clear value that is returned late is not lost.
+
+- A write that is served late takes effect then.
+- While an access to a domain is outstanding, or its outcome is held and not yet read, every new access to that domain ends with 8'h83 and is not issued, unless the domain is down, in which case it is answered as usual with 8'h82 or 8'h84.
+- The host clears the way by reading LATE_STATUS of the domain. A read that returns bit 31 set empties the entry, and LATE_DATA keeps the data until the next late outcome of the domain.
+- An access that was refused with 8'h83 leaves no entry, so bits 31 and 30 of LATE_STATUS tell an issued access from a refused one.
+- An access cut short by an mgmt reset is kept in the same way.
+
+Copy of the receive lane registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+mgmt keeps a copy of every listed register of the receive lanes (the 51 registers at offsets 12'h000 to 12'h002 and 12'h008 to 12'h037 of rxa and rxb), so that the host can still see them while the domain is in reset or has lost its forwarded clock. The copy is refreshed through the lanes' peek alias at offset 12'h100 + n, which reads as offset n and clears nothing. While the domain is up, every listed register is read once in each turn of 1,024 mgmt_clk cycles (20.48 us), one offset every 16 cycles. A refresh read waits for a host access to the domain that is in progress, and a host access waits for a refresh read in progress. A refresh read that cannot start within its 16 cycles is skipped for that turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access to rxa or rxb while the domain is down
+     - Outcome
+   * - read of a listed register
+     - status 8'h84 with the copy, nothing cleared
+   * - read of any other address, alias included
+     - status 8'h82, data 0
+   * - write
+     - status 8'h82, nothing done
+
+
+- A read of a read-to-clear register (ALIGN_LOSSES, SYNC_HEADER_ERRORS, CRC32_ERRORS, SCRAMBLER_MISMATCHES, WORD_LOCK_LOSSES) that the domain served, in time or late, sets its copy entry to zero, so the copy holds only events that the host has not yet been given.
+- A read with 8'h84 clears nothing, so repeated reads during one outage return the same value, and the host must count it once.
+- Events counted after the last refresh before the domain went down are not in the copy, at most 20.48 us of them. The domain reset then clears its counters.
+- When the domain is up again, the next turn overwrites each entry with the domain's own values, which count from zero after its reset. Copy values not read during the outage are lost then.
+- The copy is zero at configuration and is kept through an mgmt reset.
 
 Ports
 -----
@@ -739,16 +793,28 @@ Where requests meet
      - The ack is applied first, then the request.
    * - Register bridge
      - access to a domain in reset or without its clock
-     - Status 8'h82 at once, a write is discarded, a read returns 0, and the domain sees nothing.
+     - Status 8'h82 at once, a write is discarded, a read returns 0, and the domain sees nothing. A read of a listed receive lane register returns the copy with 8'h84 instead.
    * - Register bridge
      - domain enters reset while an access to it is pending
-     - The access completes with 8'h82. Whether a write took effect before the reset is free, and the reset clears it in either case.
+     - The domain drops the access unserved and it completes with 8'h82. If the domain's clock has stopped, the drop comes only when the clock runs again under the reset, so the access ends with 8'h83 and the drop shows in LATE_STATUS as outcome 8'h82. Whether a write took effect before the reset is free, and the reset clears it in either case.
    * - Register bridge
      - access in the first cycle after the domain leaves reset
-     - Served normally and sees reset values. The mgmt side declares the domain out of reset only after the synchronized reset has cleared, and realigns the request toggle to the acknowledge before that.
+     - Served normally and sees reset values. The mgmt side declares the domain up only after the synchronized reset has cleared.
+   * - Register bridge
+     - domain clock stops while an access is pending, and returns
+     - The access ends with 8'h83 and stays outstanding. If the clock returns before the clock monitor declares it absent, the domain serves the access once, late, and LATE_STATUS and LATE_DATA hold the outcome. Once the monitor has declared it absent, the domain is held in reset while its clock runs again and drops the access (outcome 8'h82). The access is never served twice, nor with the address or data of another access.
+   * - Register bridge
+     - new access to a domain with an access outstanding or a late outcome unread
+     - Not issued, status 8'h83, unless the domain is down (8'h82 or 8'h84).
+   * - Register copy
+     - host access and refresh read of one receive lane domain
+     - One at a time through the domain's bridge. The host access waits for a refresh read in progress, and no refresh read starts while a host access waits or runs.
+   * - Register copy
+     - host read of a read-to-clear lane register
+     - When the domain serves it, in time or late, the copy entry is set to zero. A refresh read answered before it has written its entry already, and one answered after it reads the counter after the clear.
    * - SPI port
-     - new frame while an earlier access is still pending after a time-out
-     - The new access is not issued and completes with 8'h83.
+     - new frame while the hub is still busy with the previous one
+     - The new access is not issued and completes with 8'h83. Within the SPI timing this cannot happen, because the hub ends every access within 32 mgmt_clk cycles.
    * - MDIO
      - MDIO_COMMAND written while busy
      - The command is discarded and MDIO_STATUS bit 30 is set.

@@ -77,7 +77,7 @@ module tb_top #(
   localparam longint US = 64'd1000000;
   localparam int UI_PS = 1667;
 
-  localparam bit [7:0] STATUS_OK = 8'h80, STATUS_DOMAIN = 8'h82;
+  localparam bit [7:0] STATUS_OK = 8'h80, STATUS_DOMAIN = 8'h82, STATUS_COPY = 8'h84;
 
   // PINS
   logic        ref_clk = 1'b0;
@@ -746,6 +746,11 @@ module tb_top #(
     if (domain == MGMT) begin
       if (status != 8'h00 || value != 0)
         fail($sformatf("read during the mgmt reset returned status %02x data %08x, frames must be ignored", status, value));
+    end else if (domain == RXA || domain == RXB) begin
+      // A listed receive lane register answers from the mgmt copy
+      if (status != STATUS_COPY)
+        fail($sformatf("read of %s during its reset: status %02x data %08x, expected status 84",
+                       domain_name(domain), status, value));
     end else if (status != STATUS_DOMAIN || value != 0) begin
       fail($sformatf("read of %s during its reset: status %02x data %08x, expected status 82 and data 0",
                      domain_name(domain), status, value));
@@ -847,6 +852,8 @@ module tb_top #(
                   domain_name(domain), offset, status, value));
     if (status == STATUS_DOMAIN) begin
       if (value != 0) fail($sformatf("%s: domain error status with data %08x", domain_name(domain), value));
+    end else if (status == STATUS_COPY && (domain == RXA || domain == RXB)) begin
+      ;
     end else if (status == STATUS_OK) begin
       // SKIP_WORDS counts the first stripe of skip words some 50 lane cycles
       // after the reset, so its reset value is required of early accesses only

@@ -51,20 +51,22 @@ module rx_regs (
     // DECODE
     // 12'h000 status, 12'h001 alignment losses, 12'h002 control, then groups
     // of eight lane registers from 12'h008 up to 12'h037
-    wire       in_range   = reg_addr[11:6] == 6'd0;
+    // 12'h100 up is a peek alias that reads the same and clears nothing
+    wire       peek       = reg_addr[8];
+    wire       in_range   = reg_addr[11:9] == 3'd0 && reg_addr[7:6] == 2'd0;
     wire [2:0] group      = reg_addr[5:3];
     wire [2:0] index      = reg_addr[2:0];
     wire       listed     = in_range & (group == 3'd0 ? index <= 3'd2 : group != 3'd7);
     wire       read       = reg_req & ~reg_write & listed;
     wire       in_bank    = (group >= 3'd2) & (group <= 3'd5);
-    wire       bank_read  = read & in_bank;
+    wire       bank_read  = read & ~peek & in_bank;
     wire [4:0] bank_index = {group[1:0] ^ 2'b10, index};
 
     // ALIGNMENT LOSSES
     wire [31:0] align_losses;
 
     rx_counter align_counter (.clk(clk), .rst(rst), .count_event(align_lost),
-                              .clear(read & (group == 3'd0) & (index == 3'd1)), .value(align_losses));
+                              .clear(read & ~peek & (group == 3'd0) & (index == 3'd1)), .value(align_losses));
 
     // LANE COUNTER BANK
     // The 32 lane counters sit in LUT RAM: index bits 4:3 give the kind
@@ -249,7 +251,7 @@ module rx_regs (
         end else begin
             reg_hit   <= reg_req & listed;
             reg_rdata <= (read && !read_zero && !lane_zero) ? selected : 32'd0;
-            retrain   <= reg_req & reg_write & in_range & (group == 3'd0) & (index == 3'd2) & reg_wdata[0];
+            retrain   <= reg_req & reg_write & in_range & ~peek & (group == 3'd0) & (index == 3'd2) & reg_wdata[0];
         end
     end
 
