@@ -241,7 +241,7 @@ Inside a domain the reg_bridge drives a local register bus. Every unit decodes i
    * - reg_hit
      - high LATENCY cycles after reg_req when the address belongs to the unit
 
-LATENCY is a parameter of the bridge, 1 in every domain. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
+LATENCY is a parameter of the bridge, set per domain in mgmt_top. Every value from 1 to 4 is proved in formal/bridge. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
 
 .. list-table::
    :header-rows: 1
@@ -332,4 +332,63 @@ linecard_top has two parameters: RETRANSMIT (0 for the shipping image, 1 for the
 Register bridge
 ---------------
 
-reg_hub in mgmt_clk turns each SPI access into a request to one domain. For every domain other than mgmt, a reg_bridge pair carries it: the mgmt side holds address, write flag and write data stable and toggles a request bit, and the domain side sees the toggle through two flops, issues reg_req, and returns read data, hit and a toggled acknowledge that the mgmt side also takes through two flops. The mgmt side knows each domain's reset and clock-absent state (synchronized into mgmt_clk), answers an access to such a domain at once with a domain error status, and realigns its request toggle to the acknowledge when the domain returns. An access that gets no acknowledge within 256 mgmt_clk cycles ends with a time-out status.
+reg_hub in mgmt_clk turns each SPI access into a request to one domain, and a reg_bridge per domain other than mgmt carries it over a toggle handshake. At the start of an access the mgmt side stores the write flag, address and write data in its own registers and toggles its request bit. The domain side sees the toggle through two flops, issues reg_req with the stored fields, takes reg_rdata and reg_hit LATENCY cycles later and toggles its acknowledge, which the mgmt side takes through two flops. The answer (read data, hit and a dropped flag) changes only in the cycle in which the acknowledge toggles, so it crosses as held data, like the stored fields in the other direction.
+
+An access ends in exactly one of two ways:
+
+- The domain serves it and acknowledges it with the unit's answer.
+- The domain is in reset when the toggle reaches it, or is reset while the access is on its bus, and acknowledges it as dropped. Whatever the access did before the reset, the reset undoes.
+
+The mgmt side never takes a request back, and starts no access while one is outstanding. Nothing in the handshake has a reset, so a reset of either side alone never makes one side copy the other while it is moving.
+
+The hub
+~~~~~~~
+
+- It issues an access only to a domain that mgmt sees up (synchronized reset low and clock present), whose bridge has no access outstanding and no late outcome unread. Otherwise the host gets 8'h82 (domain down), 8'h84 (a listed receive lane register from the copy) or 8'h83.
+- It waits at most 32 mgmt_clk cycles for the answer. The SPI status is due 39 cycles or more after the request at the fastest SCK, so the hub has settled every access when its status is sent. The SPI port also gives up a read whose status is due, or whose frame ends, before the hub has answered, and the hub treats that cycle as its time-out.
+- When it stops waiting it answers 8'h83 and marks the access abandoned. The bridge's answer to an abandoned access, whenever it comes, goes to the domain's late entry (LATE_STATUS, LATE_DATA) and never to a later host access. The entry stays until the host reads LATE_STATUS, and no host access is issued to the domain meanwhile, so no answer is overwritten unread.
+- Abandoned flags and late entries have power-up values and no reset, so an access cut short by an mgmt reset is kept in the same way.
+
+Why an access is served at most once
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bridge that realigns its request toggle to the acknowledge after a time-out is not safe. A domain whose clock returns just then can still hold the new toggle in its synchronizer and serve the access after all, and a read-to-clear counter is then cleared while the host has 8'h83. Here the toggle moves only when an access starts and the acknowledge only when the domain ends one, so the two ends agree on every access for any pattern of clock stops and resets. formal/bridge proves this for LATENCY 1 to 4 with abc pdr, with both clocks, both resets and every request left free, except that the domain starts in reset as it does after configuration:
+
+- a unit sees reg_req only while an access is outstanding, once per access, and with that access's fields,
+- every answer belongs to an outstanding access, and an answer that is not a drop carries exactly the data the unit drove for that access's address, LATENCY domain cycles after reg_req,
+- an access is dropped only after the domain was in reset while it was outstanding,
+- busy follows each access from its start to its answer, and the stored fields do not move meanwhile.
+
+A copy of the bridge that takes back an outstanding request fails the proof (make -C formal/bridge broken). What remains is which outcome each case gives for an access A whose answer the hub has stopped waiting for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome of A
+   * - clock stops before the toggle is seen, returns before the monitor declares it absent
+     - served once when the clock returns, answer in the late entry
+   * - clock stops after reg_req, returns before the monitor declares it absent
+     - the unit and the bridge's latency count stand still with the clock, so A is collected LATENCY domain cycles after reg_req as usual; served once, late
+   * - monitor declares the clock absent, before or after the toggle is seen
+     - the domain is held in reset, and its clock runs again under that reset before release (receive lanes: the start-up sequence runs the clock for 16 mgmt_clk cycles first; rxc: the reset holds until the monitor has seen four good windows). A is dropped, late outcome 8'h82. If the unit had already served a read, the counter it cleared is cleared by the reset in any case.
+   * - clock returns with a reset that releases after two domain cycles (a PLL domain relocking)
+     - A may be seen only after the release. It is then served once and sees reset values, as any access in the first cycle after a reset.
+   * - domain reset while its clock runs
+     - dropped within three domain cycles, normally before the hub stops waiting, so the host gets 8'h82
+
+The hub's side is checked by the unit testbench tb/unit/reg_access_tb.sv (make -C tb/unit check): a read with the core clock stopped as the toggle goes out, a read with the gtx clock stopped after reg_req, a write with the txa clock stopped, a read dropped by a reset applied while the rxc0 clock was stopped, and a read pending while the monitor declares the rxc1 clock absent. Each checks the SPI status, LATE_PENDING, LATE_STATUS and LATE_DATA, that the unit served the access exactly once or never, and that accesses made meanwhile were refused and never reached the unit. A copy of the hub that issues to a domain with an access outstanding fails it.
+
+Copy of the receive lane registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+lane_copy keeps the copy that the interface document describes, in one EBR per receive lane domain (64 entries of 32 bits, one per offset 12'h000 to 12'h03F). A slot counter gives each domain one peek read of the next offset every 16 mgmt_clk cycles. The peek read is started on the domain's bridge with the alias address only while the bridge is free, the domain is up and the hub does not claim the bridge. The hub claims it from the cycle after it takes a host access for the domain until that access ends, and waits in turn while a peek read is outstanding, so the two never start in the same cycle (a simulation check in mgmt_top stops on it).
+
+- A flag per domain marks a peek read as lane_copy's own. It has no reset, so an answer that arrives after an mgmt reset is still told apart from a host answer.
+- A peek answer that was served writes its entry from the alias address. A host read of a read-to-clear register that the domain served, in time or late, writes zero to its entry. Both come from the one bridge of the domain, one access at a time, so the entry is written in the order the domain answered.
+- The hub reads the copy through a registered read port and answers 8'h84 one cycle later.
+
+Crossings
+~~~~~~~~~
+
+Per bridge, the request toggle and the acknowledge each pass two flops. The stored fields (45 bits) and the answer (34 bits) are held buses, and the routed delay of each bit must stay under one period of the receiving clock, like every other held bus.

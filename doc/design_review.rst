@@ -55,7 +55,7 @@ Findings
    * - 7
      - Register handshakes broke across a one-domain reset: after a core reset the held request toggle differs from the cleared acknowledge and an old write runs again, and with plane A's clock stopped a lane counter read hangs the SPI port.
      - medium
-     - Each domain's reset and clock-absent state is synchronized into mgmt_clk. Accesses to such a domain complete at once with status 8'h82, and the toggle is realigned before the domain's first access.
+     - Each domain's reset and clock-absent state is synchronized into mgmt_clk. Accesses to such a domain complete at once with status 8'h82. The mgmt side never takes a request back: an access ends only when the domain serves it or its reset drops it, an access that times out is reported in LATE_STATUS and LATE_DATA, and formal/bridge proves the handshake for LATENCY 1 to 4.
      - Testbench test_reset_<domain> for all eleven domains (an access during the reset, and accesses swept over the first cycles after it) passes in the CI set of make test. No test yet reads a lane register of a plane whose clock is stopped.
    * - 8
      - Replayed bursts bypassed XOFF: during a 100 us lost lock the far end keeps filling its window toward port 0, and at resync about 45 KB arrives for a 6 KB FIFO.

@@ -452,7 +452,8 @@ Domain resets
 Each domain has its own reset (see the design notes), asserted asynchronously and released on its own clock. DOMAIN_SOFT_RESET holds any domain but mgmt in reset, so each reset can be applied alone. The rule for every port, inside the device and at its pins, is that no port accepts a transfer while the logic behind it is in reset:
 
 - An async_fifo refuses writes and reads while either side is in reset, and restarts empty only after each side has seen both out of reset. In the first cycle after a reset ends its FIFOs still show full at the write side and empty at the read side, so no word is lost or taken twice.
-- A register access to a domain in reset, or without its clock, completes at once with status 8'h82 and does nothing.
+- A register access to a domain in reset, or without its clock, completes at once with status 8'h82 and does nothing. A read of a listed receive lane register of rxa or rxb is answered instead from mgmt's copy of the last refresh, with status 8'h84.
+- A register access that is pending when its domain is reset is dropped by the domain and never served after the reset ends. One that is still pending when the hub's 32-cycle limit ends (the domain's clock has stopped) completes with 8'h83, and its outcome, served once or dropped, is kept in the domain's LATE_STATUS and LATE_DATA.
 - The RGMII receive side ignores frames, the SPI port ignores frames, and a receive lane domain ignores its lanes, while in reset.
 
 .. list-table::
@@ -465,13 +466,13 @@ Each domain has its own reset (see the design notes), asserted asynchronously an
    * - txa, txb
      - The lane transmit logic restarts (scrambler, disparity, meta-frame position). The TX CDC FIFO refuses, tx_ready stays low and the framer holds its next word. Words in the FIFO are lost, and the lanes send all-zero words, so the far end loses word lock and aborts its open packets (shipping) or requests a replay (upgrade, nothing lost). The forwarded clock keeps running, so the far end does not see a clock loss. The far end relocks within 76.4 us of the end of the reset, and a reset longer than about 180 us makes the far end fail the plane.
    * - rxa, rxb
-     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 131 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent.
+     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 131 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent. Reads of the listed lane registers answer from mgmt's copy with status 8'h84 during the reset, and the copy is refreshed from the domain again once it is up.
    * - gtx
      - A frame on the RGMII wire is cut short. The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
    * - rxc p
      - The frame being received on port p is lost. The port RX FIFO refuses and restarts. A packet that the core had partly read is ended with an error, dropped by the queue and counted in RX_ABORTS. Port p's receive counters are cleared.
    * - mgmt
-     - SPI frames are ignored, MDIO is idle and irq_n is released. The clock monitors report every clock present until their first full window after the reset, so an mgmt reset does not reset a lane domain or fail a plane. DOMAIN_SOFT_RESET clears, which releases any domain it held. phy_reset_n follows only reset_n and PHY_CONTROL, so the PHYs keep their links. Each register bridge realigns its request toggle to the acknowledge before its first access.
+     - SPI frames are ignored, MDIO is idle and irq_n is released. The clock monitors report every clock present until their first full window after the reset, so an mgmt reset does not reset a lane domain or fail a plane. DOMAIN_SOFT_RESET clears, which releases any domain it held. phy_reset_n follows only reset_n and PHY_CONTROL, so the PHYs keep their links. An access that a register bridge holds outstanding stays so through the mgmt reset, and its outcome goes to LATE_STATUS and LATE_DATA, which the mgmt reset does not clear, nor the copy of the receive lane registers.
 
 Loss accounting
 ---------------
@@ -777,8 +778,11 @@ Timing constants
      - 720 core_clk
      - 8 us
    * - register access time-out
-     - 256 mgmt_clk
-     - 5.12 us
+     - 32 mgmt_clk
+     - 0.64 us
+   * - refresh of the receive lane register copy, each register
+     - 1,024 mgmt_clk
+     - 20.48 us
 
 Pins and banks
 --------------
