@@ -10,12 +10,16 @@ BENCH   := $(HERE)/reg_access_tb.sv
 
 check: regaccess regaccess-broken
 
+# Lane register buses at latency 1 and at 4
 regaccess:
 	mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/reg_access.vvp $(BENCH) $(RTL) $(HUB)
-	vvp -n $(BUILD)/reg_access.vvp > $(BUILD)/reg_access.log 2>&1 || true
-	cat $(BUILD)/reg_access.log
-	grep -q "^reg_access_tb: PASS" $(BUILD)/reg_access.log
+	for latency in 1 4; do \
+	    iverilog -g2012 -P reg_access_tb.LANE_LATENCY=$$latency -o $(BUILD)/reg_access_$$latency.vvp \
+	        $(BENCH) $(RTL) $(HUB) || exit 1; \
+	    vvp -n $(BUILD)/reg_access_$$latency.vvp > $(BUILD)/reg_access_$$latency.log 2>&1; \
+	    cat $(BUILD)/reg_access_$$latency.log; \
+	    grep -q "^reg_access_tb: PASS" $(BUILD)/reg_access_$$latency.log || exit 1; \
+	done
 
 # A hub that issues to a domain with an access outstanding or an unread late
 # outcome must fail the same bench

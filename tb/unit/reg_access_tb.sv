@@ -2,7 +2,9 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-module reg_access_tb;
+module reg_access_tb #(
+    parameter LANE_LATENCY = 1          // register bus latency of txa, txb, rxa and rxb
+);
 
     localparam DOMAINS = 11;
     localparam CORE = 1, GTX = 2, RXC0 = 3, TXA = 7, TXB = 8, RXA = 9, RXB = 10;
@@ -71,6 +73,11 @@ module reg_access_tb;
         .dom_reg_rdata(reg_rdata), .dom_reg_hit(reg_hit),
         .irq_sources(8'd0));
 
+    defparam dut.bridges[7].bridge.LATENCY  = LANE_LATENCY;
+    defparam dut.bridges[8].bridge.LATENCY  = LANE_LATENCY;
+    defparam dut.bridges[9].bridge.LATENCY  = LANE_LATENCY;
+    defparam dut.bridges[10].bridge.LATENCY = LANE_LATENCY;
+
     // REGISTER UNITS
     // Offsets 0 to 15 are read and write, 16 to 63 are counters that clear on
     // read; 12'h100 + n reads offset n and clears nothing. Reads of the
@@ -118,8 +125,22 @@ module reg_access_tb;
                 end
             end
 
-            assign reg_rdata[32 * g +: 32] = rdata;
-            assign reg_hit[g] = hit;
+            // Lane units answer LANE_LATENCY cycles after reg_req
+            localparam DELAY = g >= TXA ? LANE_LATENCY : 1;
+            reg [31:0] rdata_line [1:4];
+            reg [4:1]  hit_line = 4'd0;
+
+            always @(posedge dom_clk[g]) begin
+                rdata_line[2] <= rdata;
+                rdata_line[3] <= rdata_line[2];
+                rdata_line[4] <= rdata_line[3];
+                hit_line      <= {hit_line[3:2], hit, 1'b0};
+            end
+
+            always @(*) rdata_line[1] = rdata;
+
+            assign reg_rdata[32 * g +: 32] = rdata_line[DELAY];
+            assign reg_hit[g] = DELAY == 1 ? hit : hit_line[DELAY];
         end
     endgenerate
 
@@ -351,7 +372,8 @@ module reg_access_tb;
             if (status !== 8'h80) fail($sformatf("rxb read %0d during refresh: status %02x", i, status));
         end
 
-        $display("longest access that was answered: %0d mgmt_clk cycles from the request", longest);
+        $display("lane register latency %0d: longest access that was answered: %0d mgmt_clk cycles from the request",
+                 LANE_LATENCY, longest);
         $display("mgmt_clk cycles in which a host access waited for a refresh read: %0d", waits);
         if (waits == 0) fail("no host access met a refresh read in progress");
         if (longest > 20) fail("an access took more than 20 mgmt_clk cycles");
