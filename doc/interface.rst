@@ -674,7 +674,7 @@ The FPGA changes MISO after each rising edge instead of on the falling edge, bec
 
 The status of a write is kept in LAST_WRITE_STATUS. Status codes have bit 7 set so that a MISO stuck low reads as an invalid status.
 
-The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally takes 8 to 16 cycles, including a wait for a refresh read of the register copy (below). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way.
+The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally ends within 10 cycles of its request, a few more when it waits for a refresh read of the register copy (below). The unit testbench measured at most 8 cycles with register bus latency 1 and 10 with latency 4 (make -C tb/unit check, commit e434651). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way.
 
 Late outcomes
 ~~~~~~~~~~~~~
