@@ -95,6 +95,13 @@ release: test synth-units pnr
 model:
 	$(MAKE) -C formal/murphi model
 
+# Register bridge proof for LATENCY 1 to 4 and the register access unit bench,
+# each with a planted fault that it must catch
+.PHONY: regaccess-check
+regaccess-check:
+	$(MAKE) -C formal/bridge check BUILD=$(abspath $(BUILD))/formal
+	$(MAKE) -C tb/unit check BUILD=$(abspath $(BUILD))/unit
+
 stats:
 	$(MAKE) -C model stats BUILD=$(abspath $(BUILD))/model
 

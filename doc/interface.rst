@@ -806,6 +806,9 @@ Where requests meet
    * - Register bridge
      - new access to a domain with an access outstanding or a late outcome unread
      - Not issued, status 8'h83, unless the domain is down (8'h82 or 8'h84).
+   * - LATE_STATUS
+     - read in the cycle in which the late outcome arrives
+     - The read returns the access as outstanding (bit 30) and empties nothing, and the next read returns the outcome.
    * - Register copy
      - host access and refresh read of one receive lane domain
      - One at a time through the domain's bridge. The host access waits for a refresh read in progress, and no refresh read starts while a host access waits or runs.
