@@ -205,4 +205,4 @@ Two units are more than 25 % off their forecast.
 - The lanes are more than three times their forecast. Each lane keeps a 64-bit word path: the transmit side builds, scrambles and CRC-checks its word a byte per cycle and needs 67-bit shift and gearbox multiplexers, and the receive side adds a 67-bit gearbox with bit slip, a descrambler and CRC32 check per lane, an eye-training state machine per lane, the deskew multiplexer and a 32-counter register bank. The forecast of about 190 LUTs a lane fits a lane that keeps only its gearbox and shares the word path with the seven others, which we have not built. The transmit side was estimated at 300 LUTs a link saved by sharing, and the receive side's training logic and CRC engine are the larger candidates.
 - The classifiers are about half their forecast, because the priority tables live in LUT RAM and the 4,096-entry VLAN table in one EBR per port, and the header parse needs only the first three words.
 
-The queue's 5 extra EBRs hold the page-link table (3) and the free-page FIFO (2). The port transmit FIFOs grew from 3 to 4 EBRs each because the specification sizes them for one XOFF threshold plus the skid. The management unit keeps its counters in flip-flops and LUT RAM and uses no EBR.
+The queue's 5 extra EBRs hold the page-link table (3) and the free-page FIFO (2). The port transmit FIFOs grew from 3 to 4 EBRs each because the specification sizes them for one XOFF threshold plus the skid. The management unit keeps its counters in flip-flops and LUT RAM. Its copy of the receive lane registers (lane_copy) came after the run of this table and takes 2 EBRs. With it and the late-outcome registers, mgmt_top synthesized alone (synth_ecp5 of its files in rtl/mgmt and rtl/common) grew from 1,365 to 1,938 LUT4 and from 1,914 to 2,944 flip-flops, commit b18455c against fe83397.
