@@ -674,7 +674,7 @@ The FPGA changes MISO after each rising edge instead of on the falling edge, bec
 
 The status of a write is kept in LAST_WRITE_STATUS. Status codes have bit 7 set so that a MISO stuck low reads as an invalid status.
 
-The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally ends within 10 cycles of its request, a few more when it waits for a refresh read of the register copy (below). The unit testbench measured at most 8 cycles with register bus latency 1 and 10 with latency 4 (make -C tb/unit check, commit e434651). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way.
+The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally ends within 10 cycles of its request, a few more when it waits for a refresh read of the register copy (below). The unit testbench measured at most 8 cycles with register bus latency 1 and 10 with latency 4 (make -C tb/unit check, commit e434651). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way. A read whose frame ends after the hub has answered it but before its status is sent loses its result, so the host must never end a read frame early.
 
 Late outcomes
 ~~~~~~~~~~~~~
@@ -690,7 +690,7 @@ An access that was issued and ended with 8'h83 stays outstanding in the domain's
 Copy of the receive lane registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-mgmt keeps a copy of every listed register of the receive lanes (the 51 registers at offsets 12'h000 to 12'h002 and 12'h008 to 12'h037 of rxa and rxb), so that the host can still see them while the domain is in reset or has lost its forwarded clock. The copy is refreshed through the lanes' peek alias at offset 12'h100 + n, which reads as offset n and clears nothing. While the domain is up, every listed register is read once in each turn of 1,024 mgmt_clk cycles (20.48 us), one offset every 16 cycles. A refresh read waits for a host access to the domain that is in progress, and a host access waits for a refresh read in progress. A refresh read that cannot start within its 16 cycles is skipped for that turn.
+mgmt keeps a copy of every listed register of the receive lanes (the 51 registers at offsets 12'h000 to 12'h002 and 12'h008 to 12'h037 of rxa and rxb), so that the host can still see them while the domain is in reset or has lost its forwarded clock. The copy is refreshed through the lanes' peek alias at offset 12'h100 + n, which reads as offset n and clears nothing. A write to the alias is ignored and completes with status OK. While the domain is up, every listed register is read once in each turn of 1,024 mgmt_clk cycles (20.48 us), one offset every 16 cycles. A refresh read waits for a host access to the domain that is in progress, and a host access waits for a refresh read in progress. A refresh read that cannot start within its 16 cycles is skipped for that turn.
 
 .. list-table::
    :header-rows: 1
