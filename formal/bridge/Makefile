@@ -14,15 +14,21 @@ $(TASKS):
 	    || { tail -20 $(BUILD)/bridge_$@.log; exit 1; }
 	grep -q "DONE (PASS, rc=0)" $(BUILD)/bridge_$@.log
 
-# A bridge whose mgmt side takes back an outstanding request must fail the proof
-broken:
-	rm -rf $(BUILD)/broken
-	mkdir -p $(BUILD)/broken
-	sed 's/^        if (start && !busy && !mgmt_rst) begin$$/        if (busy \&\& mgmt_rst) request <= ack_sync;\n&/' \
-	    $(ROOT)/rtl/mgmt/reg_bridge.v > $(BUILD)/broken/reg_bridge.v
-	! cmp -s $(ROOT)/rtl/mgmt/reg_bridge.v $(BUILD)/broken/reg_bridge.v
-	sed 's#^../../rtl/mgmt/reg_bridge.v$$#$(BUILD)/broken/reg_bridge.v#; s#^bridge_check.sv$$#$(HERE)/bridge_check.sv#' \
-	    $(HERE)/bridge.sby > $(BUILD)/broken/bridge.sby
-	cd $(BUILD)/broken && sby -d $(BUILD)/broken/run -f bridge.sby latency1 > $(BUILD)/broken/run.log 2>&1; \
-	    grep -q "failed assertion" $(BUILD)/broken/run.log && grep -q "DONE (FAIL, rc=2)" $(BUILD)/broken/run.log \
-	    || { echo "the proof passed a bridge that takes back its request"; tail -20 $(BUILD)/broken/run.log; exit 1; }
+# Planted bridge faults that the proof must catch: the mgmt side takes back an
+# outstanding request when another is offered, or the domain side answers in
+# the cycle after the capture, before a reset there can have been seen
+FAULT_takeback := s/^        if (start \&\& !busy) begin$$/        if (start \&\& busy) request <= ack_sync;\n&/
+FAULT_early    := s/^    wire settled   = settling\[1\];$$/    wire settled   = settling[0];/
+
+broken: broken-takeback broken-early
+
+broken-%:
+	rm -rf $(BUILD)/broken_$*
+	mkdir -p $(BUILD)/broken_$*
+	sed '$(FAULT_$*)' $(ROOT)/rtl/mgmt/reg_bridge.v > $(BUILD)/broken_$*/reg_bridge.v
+	! cmp -s $(ROOT)/rtl/mgmt/reg_bridge.v $(BUILD)/broken_$*/reg_bridge.v
+	sed 's#^../../rtl/mgmt/reg_bridge.v$$#$(BUILD)/broken_$*/reg_bridge.v#; s#^bridge_check.sv$$#$(HERE)/bridge_check.sv#' \
+	    $(HERE)/bridge.sby > $(BUILD)/broken_$*/bridge.sby
+	cd $(BUILD)/broken_$* && sby -d $(BUILD)/broken_$*/run -f bridge.sby latency1 > $(BUILD)/broken_$*/run.log 2>&1; \
+	    grep -q "failed assertion" $(BUILD)/broken_$*/run.log && grep -q "DONE (FAIL, rc=2)" $(BUILD)/broken_$*/run.log \
+	    || { echo "the proof passed the planted bridge fault $*"; tail -20 $(BUILD)/broken_$*/run.log; exit 1; }

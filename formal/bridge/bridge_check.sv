@@ -5,13 +5,13 @@ module bridge_check #(
     parameter LATENCY = 1
 ) (
     input  wire        mgmt_clk,
-    input  wire        mgmt_rst,
     input  wire        start,
     input  wire        start_write,
     input  wire [11:0] start_addr,
     input  wire [31:0] start_wdata,
     input  wire        clk,
-    input  wire        rst
+    input  wire        rst,
+    input  wire        rst_skew
 );
 
     wire        busy, answered, held_write, resp_hit, resp_reset;
@@ -24,11 +24,11 @@ module bridge_check #(
     wire        reg_hit;
 
     reg_bridge #(.LATENCY(LATENCY)) bridge (
-        .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
+        .mgmt_clk(mgmt_clk),
         .start(start), .start_write(start_write), .start_addr(start_addr), .start_wdata(start_wdata),
         .busy(busy), .answered(answered), .held_write(held_write), .held_addr(held_addr),
         .resp_rdata(resp_rdata), .resp_hit(resp_hit), .resp_reset(resp_reset),
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(bridge_rst),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(reg_rdata), .reg_hit(reg_hit));
 
@@ -41,6 +41,23 @@ module bridge_check #(
     always @(*)
         if (!domain_started)
             assume (rst);
+
+    // RESET SPREAD
+    // The domain reset is asserted asynchronously, so the bridge's flip-flops
+    // may take it one edge after those of the register unit. A reset is held
+    // for at least two edges, as reset_sync holds it for many more.
+    reg rst_last   = 1'b1;
+    reg rst_before = 1'b1;
+
+    always @(posedge clk) begin
+        rst_last   <= rst;
+        rst_before <= rst_last;
+    end
+
+    always @(posedge clk)
+        assume (!(rst_last && !rst && !rst_before));
+
+    wire bridge_rst = rst & (rst_last | rst_skew);
 
     // REGISTER UNIT
     // Drives data for its address exactly LATENCY cycles after reg_req and
@@ -62,7 +79,7 @@ module bridge_check #(
     assign reg_hit   = pipe[LATENCY-1] & unit_addr[0];
 
     // ACCESS RECORD, MGMT SIDE
-    wire taken = start && !busy && !mgmt_rst;
+    wire taken = start && !busy;
 
     reg        outstanding = 1'b0;
     reg        id          = 1'b0;

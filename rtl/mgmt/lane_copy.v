@@ -18,6 +18,7 @@ module lane_copy (
     input  wire [63:0] bridge_rdata,
     input  wire [1:0]  bridge_hit,
     input  wire [1:0]  bridge_reset,
+    output wire [1:0]  owned,           // the outstanding access of that bridge is a peek read
 
     // Host reads of the copy
     input  wire        read_domain,     // 0 rxa, 1 rxb
@@ -67,7 +68,9 @@ module lane_copy (
         end
     end
 
-    assign refresh_start = want & ~bridge_busy & ~claim & ~down & {2{~rst}};
+    // Not gated by rst, whose assertion is asynchronous. want is cleared one
+    // cycle into an mgmt reset, and a peek started in that cycle stays owned.
+    assign refresh_start = want & ~bridge_busy & ~claim & ~down;
     assign refresh_addr  = PEEK | {6'd0, position};
 
     // OWNERSHIP
@@ -79,6 +82,8 @@ module lane_copy (
 
     always @(posedge clk)
         mine <= (mine & ~bridge_answered) | refresh_start;
+
+    assign owned = mine;
 
     // COPY MEMORIES
     // One per domain, since both bridges can answer in the same cycle. A
@@ -119,8 +124,35 @@ module lane_copy (
         if (peek_write[1] || zero_write[1])
             copy_b[bridge_addr[17:12]] <= zero_write[1] ? 32'd0 : bridge_rdata[63:32];
 
+    // ENTRY VALID BITS
+    // A domain that comes up again has just been reset, so its copy no longer
+    // describes it. Every entry is marked stale then and answers only after
+    // its next peek read, which keeps a short return of the domain between
+    // two outages from giving the host old counts a second time.
+    /* verilator lint_off PROCASSINIT */
+    reg  [63:0] valid_a = 64'd0;
+    reg  [63:0] valid_b = 64'd0;
+    reg  [1:0]  down_last = 2'b11;
+    /* verilator lint_on PROCASSINIT */
+
+    wire [1:0] comes_up = down_last & ~down;
+
+    always @(posedge clk) begin
+        down_last <= down;
+        if (comes_up[0])
+            valid_a <= 64'd0;
+        else if (peek_write[0])
+            valid_a[bridge_addr[5:0]] <= 1'b1;
+        if (comes_up[1])
+            valid_b <= 64'd0;
+        else if (peek_write[1])
+            valid_b[bridge_addr[17:12]] <= 1'b1;
+    end
+
     // HOST READ
-    assign read_listed = listed(read_addr);
+    wire [63:0] read_valid = read_domain ? valid_b : valid_a;
+
+    assign read_listed = listed(read_addr) && read_valid[read_addr[5:0]];
 
     reg [31:0] read_a, read_b;
     reg        read_select;

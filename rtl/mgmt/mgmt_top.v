@@ -81,7 +81,7 @@ module mgmt_top #(
     wire [DOMAINS-1:0] dom_down     = in_reset | clock_absent;
 
     // SPI PORT AND HUB
-    wire        spi_req, spi_req_write, spi_give_up, hub_busy, hub_done;
+    wire        spi_req, spi_req_write, spi_give_up, spi_read_sent, spi_frame_over, hub_busy, hub_done;
     wire [15:0] spi_req_addr;
     wire [31:0] spi_req_wdata, hub_rdata;
     wire [7:0]  hub_status;
@@ -92,7 +92,8 @@ module mgmt_top #(
         .clk(mgmt_clk), .rst(mgmt_rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
         .req(spi_req), .req_write(spi_req_write), .req_addr(spi_req_addr), .req_wdata(spi_req_wdata),
-        .hub_busy(hub_busy), .give_up(spi_give_up), .done(hub_done), .done_status(hub_status), .done_rdata(hub_rdata),
+        .hub_busy(hub_busy), .give_up(spi_give_up), .read_sent(spi_read_sent), .frame_over(spi_frame_over),
+        .done(hub_done), .done_status(hub_status), .done_rdata(hub_rdata),
         .write_status_valid(write_status_valid), .write_status(write_status));
 
     wire                  held_write;
@@ -108,20 +109,23 @@ module mgmt_top #(
     wire [DOMAINS*32-1:0] bridge_rdata;
     wire                  copy_listed;
     wire [31:0]           copy_rdata;
+    wire [1:0]            copy_mine;
+    wire [DOMAINS-1:0]    copy_owned = ({{(DOMAINS - 1){1'b0}}, copy_mine[0]} << RXA)
+                                     | ({{(DOMAINS - 1){1'b0}}, copy_mine[1]} << RXB);
 
     localparam [DOMAINS-1:0] COPIED = ({{(DOMAINS - 1){1'b0}}, 1'b1} << RXA) | ({{(DOMAINS - 1){1'b0}}, 1'b1} << RXB);
 
     reg_hub #(.DOMAINS(DOMAINS), .COPIED(COPIED)) hub (
         .clk(mgmt_clk), .rst(mgmt_rst),
         .req(spi_req), .req_write(spi_req_write), .req_addr(spi_req_addr), .req_wdata(spi_req_wdata),
-        .give_up(spi_give_up),
+        .give_up(spi_give_up), .answer_taken(spi_read_sent | write_status_valid), .frame_over(spi_frame_over),
         .busy(hub_busy), .done(hub_done), .done_status(hub_status), .done_rdata(hub_rdata),
         .dom_down(dom_down),
         .held_write(held_write), .held_addr(held_addr), .held_wdata(held_wdata),
         .local_req(local_req), .local_rdata(local_rdata), .local_hit(local_hit),
         .bridge_start(hub_start), .claim(claim), .bridge_busy(bridge_busy),
         .bridge_answered(bridge_answered), .bridge_rdata(bridge_rdata), .bridge_hit(bridge_hit),
-        .bridge_reset(bridge_reset),
+        .bridge_reset(bridge_reset), .copy_owned(copy_owned),
         .access_domain(access_domain), .copy_listed(copy_listed), .copy_rdata(copy_rdata));
 
     // RECEIVE LANE COPY
@@ -138,7 +142,7 @@ module mgmt_top #(
         .bridge_addr({bridge_held_addr[12 * RXB +: 12], bridge_held_addr[12 * RXA +: 12]}),
         .bridge_rdata({bridge_rdata[32 * RXB +: 32], bridge_rdata[32 * RXA +: 32]}),
         .bridge_hit({bridge_hit[RXB], bridge_hit[RXA]}),
-        .bridge_reset({bridge_reset[RXB], bridge_reset[RXA]}),
+        .bridge_reset({bridge_reset[RXB], bridge_reset[RXA]}), .owned(copy_mine),
         .read_domain(access_domain == RXB), .read_addr(held_addr),
         .read_listed(copy_listed), .read_data(copy_rdata));
 
@@ -172,7 +176,7 @@ module mgmt_top #(
     generate
         for (d = 1; d < DOMAINS; d = d + 1) begin : bridges
             reg_bridge #(.LATENCY(1)) bridge (
-                .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
+                .mgmt_clk(mgmt_clk),
                 .start(bridge_start[d]), .start_write(held_write && !peek[d]),
                 .start_addr(peek[d] ? refresh_addr : held_addr), .start_wdata(held_wdata),
                 .busy(bridge_busy[d]), .answered(bridge_answered[d]),
@@ -248,6 +252,18 @@ module mgmt_top #(
         domain_bits = {{(32 - DOMAINS){1'b0}}, bits} & ~32'd1;
     endfunction
 
+    // Last write status
+    // Kept through an mgmt reset, and 8'h83 from the moment a write is taken
+    // until its status is known, so that a write cut short by the reset never
+    // reads as done.
+    initial last_write_status = 8'h80;
+
+    always @(posedge mgmt_clk)
+        if (write_status_valid)
+            last_write_status <= write_status;
+        else if (spi_req && spi_req_write)
+            last_write_status <= 8'h83;
+
     // Clearing reads return the old value, and events of the same cycle stay
     always @(posedge mgmt_clk) begin
         mdio_start <= 1'b0;
@@ -257,7 +273,6 @@ module mgmt_top #(
             domain_events     <= {DOMAINS{1'b0}};
             irq_status        <= 4'd0;
             irq_enable        <= 4'd0;
-            last_write_status <= 8'h80;
             mdio_command      <= 32'd0;
             mdio_discarded    <= 1'b0;
             irq_active        <= 1'b0;
@@ -267,8 +282,6 @@ module mgmt_top #(
             irq_status    <= ((local_read && held_addr == IRQ_STATUS) ? 4'd0 : irq_status) | irq_event;
             if (local_read && held_addr == MDIO_STATUS)
                 mdio_discarded <= 1'b0;
-            if (write_status_valid)
-                last_write_status <= write_status;
 
             if (local_write)
                 case (held_addr)

@@ -5,7 +5,6 @@ module reg_bridge #(
     parameter LATENCY = 1               // domain cycles from reg_req to valid read data
 ) (
     input  wire        mgmt_clk,
-    input  wire        mgmt_rst,
     input  wire        start,           // one cycle, taken only while not busy
     input  wire        start_write,
     input  wire [11:0] start_addr,
@@ -46,6 +45,8 @@ module reg_bridge #(
     reg        acknowledge  = 1'b0;
     (* async_reg = "true" *) reg req_meta = 1'b0;
     (* async_reg = "true" *) reg req_sync = 1'b0;
+    (* async_reg = "true" *) reg rst_meta = 1'b1;
+    (* async_reg = "true" *) reg rst_sync = 1'b1;
     reg [31:0] dom_rdata    = 32'd0;
     reg        dom_hit      = 1'b0;
     reg        dom_reset    = 1'b0;
@@ -59,7 +60,7 @@ module reg_bridge #(
         ack_meta <= acknowledge;
         ack_sync <= ack_meta;
         ack_last <= ack_sync;
-        if (start && !busy && !mgmt_rst) begin
+        if (start && !busy) begin
             request       <= ~request;
             request_write <= start_write;
             request_addr  <= start_addr;
@@ -82,13 +83,29 @@ module reg_bridge #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg [LATENCY:0] waiting;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [1:0]  settling;
+    reg  [31:0] captured_rdata;
+    reg         captured_hit;
+
     wire collect   = waiting[LATENCY-1];
+    wire settled   = settling[1];
     wire fresh     = req_sync != acknowledge;
-    wire in_flight = reg_req | (|waiting[LATENCY-1:0]);
+    wire in_flight = reg_req | (|waiting[LATENCY-1:0]) | (|settling);
 
     always @(posedge clk) begin
         req_meta <= request;
         req_sync <= req_meta;
+    end
+
+    // Domain reset into the handshake
+    // The domain reset is asserted asynchronously, so its route delays to the
+    // flip-flops below could split one edge. It is synchronized here and only
+    // this copy is used, and an answer is given two cycles after its capture,
+    // by which time any reset that reached the unit before the capture has
+    // passed both flops and turns the answer into a drop.
+    always @(posedge clk) begin
+        rst_meta <= rst;
+        rst_sync <= rst_meta;
     end
 
     // Discard in reset
@@ -96,9 +113,10 @@ module reg_bridge #(
     // served, and an access already on the bus is dropped with it, since the
     // reset undoes whatever it did.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_sync) begin
             reg_req   <= 1'b0;
             waiting   <= {(LATENCY+1){1'b0}};
+            settling  <= 2'b00;
             reg_write <= 1'b0;
             reg_addr  <= 12'd0;
             reg_wdata <= 32'd0;
@@ -109,17 +127,22 @@ module reg_bridge #(
                 dom_reset   <= 1'b1;
             end
         end else begin
-            reg_req <= fresh && !in_flight;
-            waiting <= {waiting[LATENCY-1:0], reg_req};
+            reg_req  <= fresh && !in_flight;
+            waiting  <= {waiting[LATENCY-1:0], reg_req};
+            settling <= {settling[0], collect};
             if (fresh && !in_flight) begin
                 reg_write <= request_write;
                 reg_addr  <= request_addr;
                 reg_wdata <= request_wdata;
             end
             if (collect) begin
+                captured_rdata <= reg_rdata;
+                captured_hit   <= reg_hit;
+            end
+            if (settled) begin
                 acknowledge <= ~acknowledge;
-                dom_rdata   <= reg_rdata;
-                dom_hit     <= reg_hit;
+                dom_rdata   <= captured_rdata;
+                dom_hit     <= captured_hit;
                 dom_reset   <= 1'b0;
             end
         end

@@ -14,6 +14,8 @@ module reg_hub #(
     input  wire [15:0]          req_addr,
     input  wire [31:0]          req_wdata,
     input  wire                 give_up,        // the SPI port no longer waits for this read
+    input  wire                 answer_taken,   // the answer went out on SPI, or into LAST_WRITE_STATUS
+    input  wire                 frame_over,     // CS_N is high
     output wire                 busy,
     output reg                  done,
     output reg  [7:0]           done_status,
@@ -37,6 +39,9 @@ module reg_hub #(
     input  wire [DOMAINS*32-1:0] bridge_rdata,
     input  wire [DOMAINS-1:0]   bridge_hit,
     input  wire [DOMAINS-1:0]   bridge_reset,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [DOMAINS-1:0]   copy_owned,     // the bridge's outstanding access is a peek read
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire [3:0]           access_domain,  // lane_copy reads at this domain and the held address
     input  wire                 copy_listed,
@@ -53,13 +58,14 @@ module reg_hub #(
     localparam [11:0] LATE_STATUS  = 12'h030;  // + domain
     localparam [11:0] LATE_DATA    = 12'h040;  // + domain
 
-    localparam [2:0] IDLE = 3'd0, LOCAL = 3'd1, ISSUE = 3'd2, WAIT = 3'd3, COPY = 3'd4;
+    localparam [2:0] IDLE = 3'd0, LOCAL = 3'd1, ISSUE = 3'd2, WAIT = 3'd3, COPY = 3'd4, HOLD = 3'd5;
     localparam [5:0] LAST_WAIT = TIMEOUT - 1;
 
     reg [2:0] state;
     reg [3:0] domain;
     reg [5:0] timer;
     reg       local_valid;              // local read data is due
+    reg       from_domain;              // the answer in HOLD was served by the domain
 
     always @(posedge clk)
         local_valid <= local_req;
@@ -82,7 +88,8 @@ module reg_hub #(
     // reads LATE_STATUS of the domain, and until then the domain takes no
     // new host access, so no outcome is overwritten unread. None of this is
     // cleared by an mgmt reset, which also leaves the access it cut short in
-    // the same state.
+    // the same state. A served answer that an mgmt reset, or for a read the
+    // end of its frame, keeps from the host is moved here as well.
     wire [DOMAINS-1:0]    abandoned, late, late_hit, late_reset, late_write;
     wire [DOMAINS*12-1:0] late_addr;
     wire [DOMAINS*32-1:0] late_data;
@@ -108,12 +115,19 @@ module reg_hub #(
             reg        access_write = 1'b0;
             reg [11:0] access_addr  = 12'd0;
             reg [31:0] held_data  = 32'd0;
+            reg        armed      = 1'b0;  // a LATE_STATUS read is showing the outcome
             /* verilator lint_on PROCASSINIT */
 
             wire waiting_here = state == WAIT && domain == d;
+            wire holding_here = state == HOLD && domain == d && from_domain;
             wire stops        = waiting_here && (expire || rst);
-            wire lands        = bridge_answered[d] && (left_over || stops);
-            wire cleared      = local_read && held_addr == LATE_STATUS + d && held;
+            wire lands        = bridge_answered[d] && !copy_owned[d] && (left_over || stops);
+            wire moves        = holding_here && !answer_taken && (rst || (frame_over && !held_write));
+
+            // The read that shows an outcome clears it only once its answer
+            // has gone out, so that after an mgmt reset it can be read again
+            wire shown   = local_read && held_addr == LATE_STATUS + d;
+            wire cleared = state == HOLD && answer_taken && armed;
 
             always @(posedge clk) begin
                 if (lands) begin
@@ -122,15 +136,27 @@ module reg_hub #(
                     held_hit   <= bridge_hit[d];
                     held_reset <= bridge_reset[d];
                     held_data  <= (bridge_hit[d] && !bridge_reset[d]) ? bridge_rdata[32 * d +: 32] : 32'd0;
+                end else if (moves) begin
+                    held       <= 1'b1;
+                    held_hit   <= done_status == STATUS_OK;
+                    held_reset <= 1'b0;
+                    held_data  <= done_rdata;
                 end else if (stops) begin
                     left_over <= 1'b1;
                 end else if (cleared) begin
                     held <= 1'b0;
                 end
-                if (stops) begin
+                if (stops || moves) begin
                     access_write <= held_write;
                     access_addr  <= held_addr;
                 end
+
+                if (rst)
+                    armed <= 1'b0;
+                else if (shown)
+                    armed <= held;
+                else if (state == HOLD && (answer_taken || frame_over))
+                    armed <= 1'b0;
             end
 
             assign abandoned[d]            = left_over;
@@ -182,6 +208,7 @@ module reg_hub #(
             state       <= IDLE;
             domain      <= 4'd0;
             timer       <= 6'd0;
+            from_domain <= 1'b0;
             done_status <= STATUS_OK;
             done_rdata  <= 32'd0;
             held_write  <= 1'b0;
@@ -215,7 +242,8 @@ module reg_hub #(
                         done        <= 1'b1;
                         done_status <= (local_hit || own_hit) ? STATUS_OK : STATUS_ADDRESS;
                         done_rdata  <= local_hit ? local_rdata : own_hit ? own_rdata : 32'd0;
-                        state       <= IDLE;
+                        from_domain <= 1'b0;
+                        state       <= HOLD;
                     end
 
                 // A peek read of lane_copy may hold the bridge for a few
@@ -251,8 +279,14 @@ module reg_hub #(
                         done        <= 1'b1;
                         done_status <= target_reset ? STATUS_DOWN : target_hit ? STATUS_OK : STATUS_ADDRESS;
                         done_rdata  <= (target_hit && !target_reset) ? target_rdata : 32'd0;
-                        state       <= IDLE;
+                        from_domain <= !target_reset;
+                        state       <= HOLD;
                     end
+
+                // Answered, until the answer has gone out
+                HOLD:
+                    if (answer_taken || (frame_over && !held_write))
+                        state <= IDLE;
 
                 COPY: begin
                     done        <= 1'b1;

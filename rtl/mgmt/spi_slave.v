@@ -16,6 +16,8 @@ module spi_slave (
     output reg  [31:0] req_wdata,
     input  wire        hub_busy,
     output wire        give_up,         // the read in progress will not be answered to the host
+    output wire        read_sent,       // the host has sampled the last data bit of a read
+    output wire        frame_over,
     input  wire        done,
     input  wire [7:0]  done_status,
     input  wire [31:0] done_rdata,
@@ -62,6 +64,11 @@ module spi_slave (
     wire status_due = rise && live && reading && bit_count == 7'd31;
 
     assign give_up = read_waiting && !done && (cs_n_sync || status_due);
+
+    // MISO moves after each rising edge, so the last data bit has been
+    // sampled by the host at the frame's last rising edge
+    assign read_sent  = rise && live && reading && bit_count == 7'd71;
+    assign frame_over = cs_n_sync;
 
     always @(posedge clk) begin
         req                <= 1'b0;
