@@ -1,9 +1,8 @@
 HERE    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ROOT    := $(HERE)/../..
 BUILD   ?= $(ROOT)/build/unit
-RTL     := $(addprefix $(ROOT)/rtl/, mgmt/mgmt_top.v mgmt/reg_bridge.v mgmt/lane_copy.v mgmt/spi_slave.v \
-                                     mgmt/clock_monitor.v mgmt/mdio_master.v common/sync_level.v)
-HUB     := $(ROOT)/rtl/mgmt/reg_hub.v
+MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg_hub
+RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
 .PHONY: check regaccess regaccess-broken
@@ -15,20 +14,32 @@ regaccess:
 	mkdir -p $(BUILD)
 	for latency in 1 4; do \
 	    iverilog -g2012 -P reg_access_tb.LANE_LATENCY=$$latency -o $(BUILD)/reg_access_$$latency.vvp \
-	        $(BENCH) $(RTL) $(HUB) || exit 1; \
+	        $(BENCH) $(RTL) || exit 1; \
 	    vvp -n $(BUILD)/reg_access_$$latency.vvp > $(BUILD)/reg_access_$$latency.log 2>&1; \
 	    cat $(BUILD)/reg_access_$$latency.log; \
 	    grep -q "^reg_access_tb: PASS" $(BUILD)/reg_access_$$latency.log || exit 1; \
 	done
 
-# A hub that issues to a domain with an access outstanding or an unread late
-# outcome must fail the same bench
-regaccess-broken:
-	mkdir -p $(BUILD)/broken
-	sed 's/end else if (expire || late\[domain\] || abandoned\[domain\]) begin/end else if (expire) begin/' \
-	    $(HUB) > $(BUILD)/broken/reg_hub.v
-	! cmp -s $(HUB) $(BUILD)/broken/reg_hub.v
-	iverilog -g2012 -o $(BUILD)/broken/reg_access.vvp $(BENCH) $(RTL) $(BUILD)/broken/reg_hub.v
-	vvp -n $(BUILD)/broken/reg_access.vvp > $(BUILD)/broken/reg_access.log 2>&1 || true
-	grep "FAIL" $(BUILD)/broken/reg_access.log
-	grep -q "^reg_access_tb: FAIL" $(BUILD)/broken/reg_access.log
+# Planted faults that the bench must catch: a hub that issues to a domain with
+# an access outstanding or an unread late outcome (issue), a hub that loses a
+# served answer which an mgmt reset keeps from the host (move), and a copy
+# whose entries stay valid when the domain comes up again (stale)
+FILE_issue := reg_hub
+EDIT_issue := s/end else if (expire || late\[domain\] || abandoned\[domain\]) begin/end else if (expire) begin/
+FILE_move  := reg_hub
+EDIT_move  := s/wire moves        = holding_here \&\& /&answer_taken \&\& /
+FILE_stale := lane_copy
+EDIT_stale := s/^        if (comes_up\[0\])$$/        if (comes_up[0] \&\& !comes_up[0])/
+
+regaccess-broken: broken-issue broken-move broken-stale
+
+broken-%:
+	rm -rf $(BUILD)/broken_$*
+	mkdir -p $(BUILD)/broken_$*
+	sed '$(EDIT_$*)' $(ROOT)/rtl/mgmt/$(FILE_$*).v > $(BUILD)/broken_$*/$(FILE_$*).v
+	! cmp -s $(ROOT)/rtl/mgmt/$(FILE_$*).v $(BUILD)/broken_$*/$(FILE_$*).v
+	iverilog -g2012 -o $(BUILD)/broken_$*/reg_access.vvp $(BENCH) \
+	    $(filter-out %/$(FILE_$*).v, $(RTL)) $(BUILD)/broken_$*/$(FILE_$*).v
+	vvp -n $(BUILD)/broken_$*/reg_access.vvp > $(BUILD)/broken_$*/reg_access.log 2>&1 || true
+	grep "FAIL" $(BUILD)/broken_$*/reg_access.log
+	grep -q "^reg_access_tb: FAIL" $(BUILD)/broken_$*/reg_access.log

@@ -212,6 +212,99 @@ module reg_access_tb #(
         #0.5 running[domain] = 1'b0;
     endtask
 
+    // MGMT RESET DURING AN ACCESS
+    // Asserts the mgmt reset for four cycles from the given cycle of an
+    // access, counted from the cycle in which the SPI port issues it
+    task automatic mgmt_reset_at(input int cycle);
+        wait (dut.spi_req);
+        repeat (cycle) @(posedge mgmt_clk);
+        #1 mgmt_rst = 1'b1;
+        repeat (4) @(posedge mgmt_clk);
+        #1 mgmt_rst = 1'b0;
+    endtask
+
+    // A read-to-clear read cut by the reset is either never served and
+    // leaves its counter, or served once and its value reaches the host
+    // once, in the frame or in the late entry of its own address. A reset
+    // while the status byte goes out can leave 8'h80 and zero data in the
+    // frame, because MISO is low after it; the late entry must then hold the
+    // value. Such frames are counted.
+    integer cut_frames = 0;
+
+    task automatic reset_during_read(input int domain, input int cycle);
+        bit [15:0] address;
+        bit [31:0] expected, pending, late_status, late_data;
+        bit [7:0]  frame_status, unused_status;
+        bit [31:0] frame_data;
+        int        serves_start, served, reports;
+        string     where;
+        address  = 16'(domain * 16'h1000 + 16'h014);
+        expected = 32'd1000 + cycle;
+        where    = $sformatf("mgmt reset %0d cycles into a read of %04x", cycle, address);
+        value[domain][20] = expected;
+        serves_start = serves[domain];
+        fork
+            read(address, frame_status, frame_data);
+            mgmt_reset_at(cycle);
+        join
+        #3000;
+        served = serves[domain] - serves_start;
+        read(16'h0030, unused_status, pending);
+        if (pending[16 + domain]) fail($sformatf("%s: the access is still outstanding", where));
+        read(16'(16'h0030 + domain), unused_status, late_status);
+        reports = 0;
+        if (frame_status == 8'h80 && frame_data === expected)
+            reports++;
+        else if (frame_status == 8'h80)
+            cut_frames++;
+        if (late_status[31]) begin
+            if (late_status[27:16] !== 12'h014 || late_status[28])
+                fail($sformatf("%s: late entry %08x names another access", where, late_status));
+            if (late_status[7:0] == 8'h80) begin
+                reports++;
+                read(16'(16'h0040 + domain), unused_status, late_data);
+                if (late_data !== expected) fail($sformatf("%s: late data %0d", where, late_data));
+            end
+        end
+        if (served > 1) fail($sformatf("%s: served %0d times", where, served));
+        if (served == 1 && reports != 1) fail($sformatf("%s: served once, value reported %0d times", where, reports));
+        if (served == 0 && reports != 0) fail($sformatf("%s: not served, value reported", where));
+        if (served == 0 && value[domain][20] !== expected) fail($sformatf("%s: counter changed unserved", where));
+        expect_read(16'(domain * 16'h1000 + 2), 8'h80, value[domain][2], {where, ", next access"});
+    endtask
+
+    // A write cut by the reset reads 8'h80 in LAST_WRITE_STATUS only if it
+    // was made, and 8'h83 otherwise unless its late entry shows it served
+    task automatic reset_during_write(input int cycle);
+        bit [31:0] written, last_status, late_status;
+        bit [7:0]  unused_status;
+        bit        made;
+        string     where;
+        written = 32'h5A00_0000 + cycle;
+        where   = $sformatf("mgmt reset %0d cycles into a write of 1003", cycle);
+        fork
+            write(16'h1003, written);
+            mgmt_reset_at(cycle);
+        join
+        #3000;
+        made = value[CORE][3] === written;
+        read(16'h0009, unused_status, last_status);
+        read(16'h0031, unused_status, late_status);
+        if (late_status[30]) fail($sformatf("%s: the access is still outstanding", where));
+        if (late_status[31] && (late_status[27:16] !== 12'h003 || !late_status[28]))
+            fail($sformatf("%s: late entry %08x names another access", where, late_status));
+        if (last_status == 32'h80) begin
+            if (!made) fail($sformatf("%s: LAST_WRITE_STATUS 80 for a write that was not made", where));
+        end else if (last_status == 32'h83) begin
+            if (late_status[31] && (late_status[7:0] == 8'h80) != made)
+                fail($sformatf("%s: late entry %08x, write made %0d", where, late_status, made));
+            if (!late_status[31] && made) fail($sformatf("%s: write made, 83 and no late entry", where));
+        end else begin
+            fail($sformatf("%s: LAST_WRITE_STATUS %02x", where, last_status));
+        end
+        expect_read(16'h1002, 8'h80, 32'h1234_0001, {where, ", next access"});
+    endtask
+
     // ACCESS TIMES
     integer started_at = 0, longest = 0, waits = 0;
 
@@ -372,9 +465,43 @@ module reg_access_tb #(
             if (status !== 8'h80) fail($sformatf("rxb read %0d during refresh: status %02x", i, status));
         end
 
+        // 7. mgmt reset at each cycle of a core and an rxa read, up to the
+        // status, and of a core write
+        // Only core and rxa run, to keep the run short
+        running = {DOMAINS{1'b0}};
+        running[CORE] = 1'b1;
+        running[RXA]  = 1'b1;
+        #60000;
+        for (int cycle = 0; cycle <= 45; cycle++) reset_during_read(CORE, cycle);
+        for (int cycle = 0; cycle <= 45; cycle++) reset_during_read(RXA, cycle);
+        for (int cycle = 0; cycle <= 20; cycle++) reset_during_write(cycle);
+
+        // 8. rxa up for less than one refresh turn between two outages: the
+        // copy must not give the counts of the first outage again
+        value[RXA][20] = 32'd57;
+        #25000;
+        hold[RXA] = 1'b1;
+        #1000;
+        expect_read(16'h9014, 8'h84, 32'd57, "copy in the first outage");
+        wait (dut.copy.position == 6'd21);
+        hold[RXA] = 1'b0;
+        wait (!dut.dom_down[RXA]);
+        #1000 value[RXA][40] = 32'd11;
+        #7000;
+        hold[RXA] = 1'b1;
+        #1000;
+        read(16'h9014, status, data);
+        if (data == 32'd57) fail($sformatf("second outage: copy of 9014 gave the first outage's count again (status %02x)", status));
+        if (!((status == 8'h82 && data == 0) || (status == 8'h84 && data == 0)))
+            fail($sformatf("second outage: read of 9014 gave status %02x data %0d", status, data));
+        expect_read(16'h9028, 8'h84, 32'd11, "second outage: entry refreshed while rxa was up");
+        hold[RXA] = 1'b0;
+        #2000;
+
         $display("lane register latency %0d: longest access that was answered: %0d mgmt_clk cycles from the request",
                  LANE_LATENCY, longest);
         $display("mgmt_clk cycles in which a host access waited for a refresh read: %0d", waits);
+        $display("reads cut by an mgmt reset in their status byte, value in the late entry: %0d", cut_frames);
         if (waits == 0) fail("no host access met a refresh read in progress");
         if (longest > 20) fail("an access took more than 20 mgmt_clk cycles");
         if (errors == 0) $display("reg_access_tb: PASS");
@@ -383,7 +510,7 @@ module reg_access_tb #(
     end
 
     initial begin
-        #5_000_000;
+        #20_000_000;
         $display("reg_access_tb: FAIL, time-out");
         $finish;
     end
