@@ -332,7 +332,7 @@ linecard_top has two parameters: RETRANSMIT (0 for the shipping image, 1 for the
 Register bridge
 ---------------
 
-reg_hub in mgmt_clk turns each SPI access into a request to one domain, and a reg_bridge per domain other than mgmt carries it over a toggle handshake. At the start of an access the mgmt side stores the write flag, address and write data in its own registers and toggles its request bit. The domain side sees the toggle through two flops, issues reg_req with the stored fields, takes reg_rdata and reg_hit LATENCY cycles later and toggles its acknowledge, which the mgmt side takes through two flops. The answer (read data, hit and a dropped flag) changes only in the cycle in which the acknowledge toggles, so it crosses as held data, like the stored fields in the other direction.
+reg_hub in mgmt_clk turns each SPI access into a request to one domain, and a reg_bridge per domain other than mgmt carries it over a toggle handshake. At the start of an access the mgmt side stores the write flag, address and write data in its own registers and toggles its request bit. The domain side sees the toggle through two flops, issues reg_req with the stored fields, captures reg_rdata and reg_hit LATENCY cycles later and toggles its acknowledge two cycles after the capture, which the mgmt side takes through two flops. The answer (read data, hit and a dropped flag) changes only in the cycle in which the acknowledge toggles, so it crosses as held data, like the stored fields in the other direction.
 
 An access ends in exactly one of two ways:
 
@@ -341,13 +341,22 @@ An access ends in exactly one of two ways:
 
 The mgmt side never takes a request back, and starts no access while one is outstanding. Nothing in the handshake has a reset, so a reset of either side alone never makes one side copy the other while it is moving.
 
+Both resets are asserted asynchronously, which the handshake has to allow for:
+
+- The mgmt reset does not gate the start. The hub's start strobe is a register that is already low in the first reset cycle, so a start in the cycle the reset rises is either made in full or not at all. With the reset as a gate, the hub marked an access outstanding that the bridge had refused, and the domain stayed locked out with 8'h83 until reconfiguration. For the same reason lane_copy's refresh start is not gated by the reset.
+- The domain reset passes two flops in the bridge, and only that copy drives the handshake. A reset that reaches some flip-flops an edge before others then cannot split the toggle from the answer it carries.
+- The two cycles between capture and acknowledge cover the unit. If a reset reached the unit's answer flip-flops before the capture, even one edge ahead of the bridge's synchronizer, it has passed both flops by the acknowledge edge and the access is dropped, so a partly reset answer is never given as served. The argument holds while the spread of the reset's routed delays stays under one domain clock period, which is not yet read from the router's report.
+
 The hub
 ~~~~~~~
 
 - It issues an access only to a domain that mgmt sees up (synchronized reset low and clock present), whose bridge has no access outstanding and no late outcome unread. Otherwise the host gets 8'h82 (domain down), 8'h84 (a listed receive lane register from the copy) or 8'h83.
 - It waits at most 32 mgmt_clk cycles for the answer. The SPI status is due 39 cycles or more after the request at the fastest SCK, so the hub has settled every access when its status is sent. The SPI port also gives up a read whose status is due, or whose frame ends, before the hub has answered, and the hub treats that cycle as its time-out.
-- When it stops waiting it answers 8'h83 and marks the access abandoned. The bridge's answer to an abandoned access, whenever it comes, goes to the domain's late entry (LATE_STATUS, LATE_DATA) and never to a later host access. The entry stays until the host reads LATE_STATUS, and no host access is issued to the domain meanwhile, so no answer is overwritten unread.
-- Abandoned flags and late entries have power-up values and no reset, so an access cut short by an mgmt reset is kept in the same way.
+- When it stops waiting it answers 8'h83 and marks the access abandoned. The bridge's answer to an abandoned access, whenever it comes, goes to the domain's late entry (LATE_STATUS, LATE_DATA) and never to a later host access or to lane_copy's peek reads, whose answers the hub ignores. The entry stays until the host reads LATE_STATUS, and no host access is issued to the domain meanwhile, so no answer is overwritten unread.
+- After an answer it holds the access in a HOLD state until the answer has reached the host: the last SCK rising edge of a read frame, or the cycle in which a write's status enters LAST_WRITE_STATUS. An mgmt reset in HOLD, or for a read the end of its frame, moves a domain's answer into the late entry. A LATE_STATUS read empties its entry at the end of HOLD, not when it is read.
+- Abandoned flags and late entries have power-up values and no reset, so an access cut short by an mgmt reset is kept in the same way. LAST_WRITE_STATUS has no reset either, and reads 8'h83 from the cycle a write is taken until its status is known.
+
+Two windows remain. A reset in the status byte of a read leaves the host 8'h80 and zero data, because 8'h80 has a single bit set and MISO is low after the reset. A reset in the two or three cycles between the last SCK rising edge and its detection gives the value both to the host and to the late entry. Both are stated in the interface document. Closing the first would need a status code with more than one bit set, which changes the interface, and closing the second would need the SPI port to see an SCK edge before it happens.
 
 Why an access is served at most once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,7 +368,7 @@ A bridge that realigns its request toggle to the acknowledge after a time-out is
 - an access is dropped only after the domain was in reset while it was outstanding,
 - busy follows each access from its start to its answer, and the stored fields do not move meanwhile.
 
-A copy of the bridge that takes back an outstanding request fails the proof (make -C formal/bridge broken). What remains is which outcome each case gives for an access A whose answer the hub has stopped waiting for:
+The register unit in the proof takes a rising domain reset up to one edge before the bridge's reset input does, and a reset is held for two edges at least. A copy of the bridge that takes back an outstanding request when another is offered, and one that acknowledges in the cycle after the capture, each fail the proof (make -C formal/bridge broken). The bridge of commit 550d596 passes this proof, because its fault was a split between its own flip-flops, which a model with one reset input per side cannot express. What remains is which outcome each case gives for an access A whose answer the hub has stopped waiting for:
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +384,11 @@ A copy of the bridge that takes back an outstanding request fails the proof (mak
    * - clock returns with a reset that releases after two domain cycles (a PLL domain relocking)
      - A may be seen only after the release. It is then served once and sees reset values, as any access in the first cycle after a reset.
    * - domain reset while its clock runs
-     - dropped within three domain cycles, normally before the hub stops waiting, so the host gets 8'h82
+     - dropped within five domain cycles, normally before the hub stops waiting, so the host gets 8'h82
 
-The hub's side is checked by the unit testbench tb/unit/reg_access_tb.sv (make -C tb/unit check): a read with the core clock stopped as the toggle goes out, a read with the gtx clock stopped after reg_req, a write with the txa clock stopped, a read dropped by a reset applied while the rxc0 clock was stopped, and a read pending while the monitor declares the rxc1 clock absent. Each checks the SPI status, LATE_PENDING, LATE_STATUS and LATE_DATA, that the unit served the access exactly once or never, and that accesses made meanwhile were refused and never reached the unit. A copy of the hub that issues to a domain with an access outstanding fails it.
+The hub's side is checked by the unit testbench tb/unit/reg_access_tb.sv (make -C tb/unit check): a read with the core clock stopped as the toggle goes out, a read with the gtx clock stopped after reg_req, a write with the txa clock stopped, a read dropped by a reset applied while the rxc0 clock was stopped, and a read pending while the monitor declares the rxc1 clock absent. Each checks the SPI status, LATE_PENDING, LATE_STATUS and LATE_DATA, that the unit served the access exactly once or never, and that accesses made meanwhile were refused and never reached the unit. The bench also sweeps a four-cycle mgmt reset over cycles 0 to 45 of a read-to-clear read of core and of rxa, counted from the request, and over cycles 0 to 20 of a core write. A read must be served at most once, its value must reach the host exactly once (in the frame or in a late entry of its own address) if it was served, nothing may stay outstanding, and the domain must take the next access. A write must read 8'h80 in LAST_WRITE_STATUS only if it was made. Last, rxa is brought up for about 8 us, less than one refresh turn, between two outages. The second outage must not return the first outage's count, and an entry refreshed in between must return its new value with 8'h84.
+
+Three planted faults must fail the bench (make -C tb/unit regaccess-broken): a hub that issues to a domain with an access outstanding, a hub that never moves an answer to the late entry, and a copy whose rxa entries never go stale. The bench of commit 8674ad4 run on the mgmt RTL of commit 550d596 fails the new cases: the core is locked out from a reset 2 cycles into the read on, the rxa read's value is lost from 7 cycles on, LAST_WRITE_STATUS reads 8'h80 for a write that was not made, and the second outage returns 57 with 8'h84.
 
 Copy of the receive lane registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,8 +398,9 @@ lane_copy keeps the copy that the interface document describes, in one EBR per r
 - A flag per domain marks a peek read as lane_copy's own. It has no reset, so an answer that arrives after an mgmt reset is still told apart from a host answer.
 - A peek answer that was served writes its entry from the alias address. A host read of a read-to-clear register that the domain served, in time or late, writes zero to its entry. Both come from the one bridge of the domain, one access at a time, so the entry is written in the order the domain answered.
 - The hub reads the copy through a registered read port and answers 8'h84 one cycle later.
+- A valid bit per entry, in flip-flops, is set by its peek answer and cleared for the whole domain when mgmt sees the domain come up. The domain reset has just cleared its counters then, so an entry from before would give an earlier outage's counts again. An entry without it answers 8'h82. A peek read answered before the domain went down always lands before it comes up, since a peek starts only while the domain is up and the reset is held for at least 18 domain cycles.
 
 Crossings
 ~~~~~~~~~
 
-Per bridge, the request toggle and the acknowledge each pass two flops. The stored fields (45 bits) and the answer (34 bits) are held buses, and the routed delay of each bit must stay under one period of the receiving clock, like every other held bus.
+Per bridge, the request toggle and the acknowledge each pass two flops. The domain reset passes two more in the domain clock, which only delays its assertion, since its release is already synchronous. The stored fields (45 bits) and the answer (34 bits) are held buses, and the routed delay of each bit must stay under one period of the receiving clock, like every other held bus.

@@ -185,3 +185,38 @@ These came out of the Murphi models and the link model's statistics run, and hav
      - low
      - Distance 1,024 is a gap and makes a request, which the far end honours or answers with a restart.
      - retransmit_link.m makes that distance an error, and the broken copy window_half reaches it. The link model (model/src/endpoint.cpp) still classes it as a duplicate and must follow the specification. Not built in RTL.
+
+
+Review of the register access change
+------------------------------------
+
+The register access change (bridges that never take a request back, late outcomes, the copy of the receive lane registers) was reviewed against the requirements, the plan and the change itself by a reader who had no part in it. The reader worked each case with probe benches on the RTL of commit 550d596 and argued the fourth at flip-flop level. The four faults below were then fixed. The checks named are make -C formal/bridge check and make -C tb/unit check, which make regaccess-check runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - An mgmt reset in the cycle after the hub starts a bridge. The bridge refused the start because of its mgmt reset term, while the hub marked the access outstanding. Nothing could clear the mark, so every later access to the domain got 8'h83 until reconfiguration, and for rxa or rxb the next peek answer was recorded as the host access's outcome.
+     - medium
+     - The bridge's start is no longer gated by the mgmt reset, and neither is lane_copy's refresh start. The hub ignores answers to lane_copy's peek reads.
+     - The unit bench sweeps a reset over cycles 0 to 45 of a core and an rxa read, and checks that nothing stays outstanding, that the late entry names the access's own address and that the next access is served. It fails on commit 550d596 (the core is locked out from cycle 2) and passes at lane latency 1 and 4.
+   * - 29
+     - An mgmt reset after the hub's answer and before the SPI status lost a served read-to-clear value with no late entry. A write taken by the SPI port but not yet issued was lost, and LAST_WRITE_STATUS then read 8'h80.
+     - low
+     - The hub holds an answer until the host has sampled its last bit, or until the write status is stored. An mgmt reset or an early frame end before that moves it into the late entry. LAST_WRITE_STATUS has no reset and reads 8'h83 from the moment a write is taken until its status is known.
+     - The same sweep, and one over cycles 0 to 20 of a core write, check that a served value reaches the host exactly once and that 8'h80 means the write was made. It fails on commit 550d596 (values lost from cycle 7, 8'h80 for a write not made) and passes at lane latency 1 and 4. A planted hub that never moves an answer fails it. Two windows of two or three cycles remain and are stated in the interface document.
+   * - 30
+     - rxa up for less than one refresh turn between two outages. The copy still held the counts of the first outage, and the second outage returned them again with 8'h84, so a host that counts once per outage counted them twice.
+     - low
+     - Every copy entry of a domain is marked stale when the domain comes up and answers 8'h82 until its next refresh.
+     - The unit bench brings rxa up for about 8 us between two outages and expects no count of the first outage in the second, and the refreshed value of an entry read while up. It fails on commit 550d596 (57 again with 8'h84) and passes at lane latency 1 and 4. A planted copy that never goes stale fails it.
+   * - 31
+     - A domain reset that rises close to a clock edge reached the bridge's flip-flops in different cycles, because each reset is asserted asynchronously and the bridge used it as a synchronous term. The acknowledge could toggle with part of the answer reset, giving 8'h80 with a wrong value or 8'h81 for a valid register.
+     - low
+     - The bridge passes its domain reset through two flops and uses only that copy. It acknowledges two cycles after the capture, so a reset that reached the unit before the capture always drops the access. This holds while the spread of the reset's routed delays stays under one domain period.
+     - formal/bridge proves the bridge at LATENCY 1 to 4 with a unit that takes the reset up to one edge ahead of the bridge, and a bridge that acknowledges one cycle after the capture fails it. The split inside the old bridge cannot be expressed in the proof, so commit 550d596 passes it. The routed spread of the resets is not checked.

@@ -74,7 +74,7 @@ Management domain
      - LAST_WRITE_STATUS
      - R
      - 8'h80
-     - 7:0 status of the last SPI write
+     - 7:0 status of the last SPI write, 8'h83 from the cycle the write is taken until its status is known; kept through an mgmt reset
    * - 16'h0010 to 16'h0015
      - CLOCK_COUNT
      - R
@@ -114,7 +114,7 @@ Management domain
 
 MDC runs at mgmt_clk / 20 (2.5 MHz). A transaction sends a 32-bit preamble and a 32-bit frame and takes 25.6 us.
 
-LATE_PENDING, LATE_STATUS and LATE_DATA are zero at configuration and keep their values through an mgmt reset, so that no outcome of an access is lost with it. Their use is described under the SPI register port.
+LATE_PENDING, LATE_STATUS and LATE_DATA are zero at configuration and keep their values through an mgmt reset, so that no outcome of an access is lost with it. LAST_WRITE_STATUS is kept as well. Their use is described under the SPI register port.
 
 Core domain
 -----------
@@ -674,7 +674,7 @@ The FPGA changes MISO after each rising edge instead of on the falling edge, bec
 
 The status of a write is kept in LAST_WRITE_STATUS. Status codes have bit 7 set so that a MISO stuck low reads as an invalid status.
 
-The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally ends within 10 cycles of its request, a few more when it waits for a refresh read of the register copy (below). The unit testbench measured at most 8 cycles with register bus latency 1 and 10 with latency 4 (make -C tb/unit check, commit e434651). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way. A read whose frame ends after the hub has answered it but before its status is sent loses its result, so the host must never end a read frame early.
+The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally ends within 12 cycles of its request, a few more when it waits for a refresh read of the register copy (below). The unit testbench measured at most 11 cycles with register bus latency 1 and 13 with latency 4, a refresh read in front included (make -C tb/unit regaccess, commit 8674ad4). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way. A read that the domain has answered is held by the hub until the host has sampled its last data bit. If its frame ends early, or an mgmt reset comes first, the answer goes to the domain's late entry instead (below).
 
 Late outcomes
 ~~~~~~~~~~~~~
@@ -685,7 +685,14 @@ An access that was issued and ended with 8'h83 stays outstanding in the domain's
 - While an access to a domain is outstanding, or its outcome is held and not yet read, every new access to that domain ends with 8'h83 and is not issued, unless the domain is down, in which case it is answered as usual with 8'h82 or 8'h84.
 - The host clears the way by reading LATE_STATUS of the domain. A read that returns bit 31 set empties the entry, and LATE_DATA keeps the data until the next late outcome of the domain.
 - An access that was refused with 8'h83 leaves no entry, so bits 31 and 30 of LATE_STATUS tell an issued access from a refused one.
-- An access cut short by an mgmt reset is kept in the same way.
+- An access cut short by an mgmt reset is kept in the same way. So is an answer that the domain gave but that had not yet reached the host, a read's in its frame or a write's in LAST_WRITE_STATUS. The host then gets no status or a damaged one, and LAST_WRITE_STATUS reads 8'h83.
+- A read of LATE_STATUS empties the entry only once its own answer has reached the host, so an mgmt reset or an early frame end in between leaves the entry to be read again.
+- A write that reads 8'h83 in LAST_WRITE_STATUS was made if the late entry of its domain names it (bit 28 and its address) with outcome 8'h80, and was not made if no entry names it.
+
+An mgmt reset leaves the host two cases that it cannot tell from the frame alone:
+
+- A reset while the status byte of a read is being sent can leave the host with status 8'h80 and zero data, because MISO is low from the reset on and the first status bit is the only one set. The value is then in the late entry of the domain, and LATE_PENDING shows it.
+- A reset in the two or three mgmt_clk cycles between the last SCK rising edge of a read and its detection in mgmt_clk leaves the value both in the frame and in the late entry.
 
 Copy of the receive lane registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,8 +704,10 @@ mgmt keeps a copy of every listed register of the receive lanes (the 51 register
 
    * - Access to rxa or rxb while the domain is down
      - Outcome
-   * - read of a listed register
+   * - read of a listed register refreshed since the domain last came up
      - status 8'h84 with the copy, nothing cleared
+   * - read of a listed register not refreshed since the domain last came up
+     - status 8'h82, data 0
    * - read of any other address, alias included
      - status 8'h82, data 0
    * - write
@@ -708,7 +717,7 @@ mgmt keeps a copy of every listed register of the receive lanes (the 51 register
 - A read of a read-to-clear register (ALIGN_LOSSES, SYNC_HEADER_ERRORS, CRC32_ERRORS, SCRAMBLER_MISMATCHES, WORD_LOCK_LOSSES) that the domain served, in time or late, sets its copy entry to zero, so the copy holds only events that the host has not yet been given.
 - A read with 8'h84 clears nothing, so repeated reads during one outage return the same value, and the host must count it once.
 - Events counted after the last refresh before the domain went down are not in the copy, at most 20.48 us of them. The domain reset then clears its counters.
-- When the domain is up again, the next turn overwrites each entry with the domain's own values, which count from zero after its reset. Copy values not read during the outage are lost then.
+- When the domain comes up again, every entry is marked stale, because the domain reset has cleared the counters the copy stood for. An entry answers again only after its next refresh read, which holds the domain's own value counted from zero. Copy values not read during the outage are lost then, and a return of the domain shorter than one turn never gives the counts of an earlier outage a second time.
 - The copy is zero at configuration and is kept through an mgmt reset.
 
 Ports
@@ -817,7 +826,10 @@ Where requests meet
      - When the domain serves it, in time or late, the copy entry is set to zero. A refresh read answered before it has written its entry already, and one answered after it reads the counter after the clear.
    * - SPI port
      - new frame while the hub is still busy with the previous one
-     - The new access is not issued and completes with 8'h83. Within the SPI timing this cannot happen, because the hub ends every access within 32 mgmt_clk cycles.
+     - The new access is not issued and completes with 8'h83. Within the SPI timing this cannot happen, because the hub ends every access within 32 mgmt_clk cycles, or for a read that it answered, at the last SCK rising edge or CS_N rising of its frame.
+   * - SPI port
+     - mgmt reset during an access
+     - An access not yet started on its bridge is never issued. One started is kept outstanding and its outcome goes to the late entry, as does an answer not yet given to the host. The limits are under Late outcomes.
    * - MDIO
      - MDIO_COMMAND written while busy
      - The command is discarded and MDIO_STATUS bit 30 is set.
