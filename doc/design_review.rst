@@ -213,8 +213,8 @@ The register access change (bridges that never take a request back, late outcome
    * - 30
      - rxa up for less than one refresh turn between two outages. The copy still held the counts of the first outage, and the second outage returned them again with 8'h84, so a host that counts once per outage counted them twice.
      - low
-     - Every copy entry of a domain is marked stale when the domain comes up and answers 8'h82 until its next refresh.
-     - The unit bench brings rxa up for about 8 us between two outages and expects no count of the first outage in the second, and the refreshed value of an entry read while up. It fails on commit 550d596 (57 again with 8'h84) and passes at lane latency 1 and 4. A planted copy that never goes stale fails it.
+     - Every copy entry of a domain is marked stale when the domain comes up, and a stale read-to-clear entry reads zero with 8'h84 until its next refresh.
+     - The unit bench brings rxa up for about 8 us between two outages and expects zero with 8'h84 from the counter of the first outage in the second, and the refreshed value of an entry read while up. It fails on commit 550d596 (57 again with 8'h84) and passes at lane latency 1 and 4. A planted copy that never goes stale fails it.
    * - 31
      - A domain reset that rises close to a clock edge reached the bridge's flip-flops in different cycles, because each reset is asserted asynchronously and the bridge used it as a synchronous term. The acknowledge could toggle with part of the answer reset, giving 8'h80 with a wrong value or 8'h81 for a valid register.
      - low

@@ -704,10 +704,8 @@ mgmt keeps a copy of every listed register of the receive lanes (the 51 register
 
    * - Access to rxa or rxb while the domain is down
      - Outcome
-   * - read of a listed register refreshed since the domain last came up
+   * - read of a listed register
      - status 8'h84 with the copy, nothing cleared
-   * - read of a listed register not refreshed since the domain last came up
-     - status 8'h82, data 0
    * - read of any other address, alias included
      - status 8'h82, data 0
    * - write
@@ -717,7 +715,7 @@ mgmt keeps a copy of every listed register of the receive lanes (the 51 register
 - A read of a read-to-clear register (ALIGN_LOSSES, SYNC_HEADER_ERRORS, CRC32_ERRORS, SCRAMBLER_MISMATCHES, WORD_LOCK_LOSSES) that the domain served, in time or late, sets its copy entry to zero, so the copy holds only events that the host has not yet been given.
 - A read with 8'h84 clears nothing, so repeated reads during one outage return the same value, and the host must count it once.
 - Events counted after the last refresh before the domain went down are not in the copy, at most 20.48 us of them. The domain reset then clears its counters.
-- When the domain comes up again, every entry is marked stale, because the domain reset has cleared the counters the copy stood for. An entry answers again only after its next refresh read, which holds the domain's own value counted from zero. Copy values not read during the outage are lost then, and a return of the domain shorter than one turn never gives the counts of an earlier outage a second time.
+- When the domain comes up again, every entry is marked stale, because the domain reset has cleared the counters the copy stood for. A stale entry of a read-to-clear register reads as zero until its next refresh read, so a return of the domain shorter than one turn never gives the counts of an earlier outage a second time. A stale entry of any other register keeps its last refreshed value. Copy values not read during the outage are lost when the domain comes up.
 - The copy is zero at configuration and is kept through an mgmt reset.
 
 Ports

@@ -466,7 +466,7 @@ Each domain has its own reset (see the design notes), asserted asynchronously an
    * - txa, txb
      - The lane transmit logic restarts (scrambler, disparity, meta-frame position). The TX CDC FIFO refuses, tx_ready stays low and the framer holds its next word. Words in the FIFO are lost, and the lanes send all-zero words, so the far end loses word lock and aborts its open packets (shipping) or requests a replay (upgrade, nothing lost). The forwarded clock keeps running, so the far end does not see a clock loss. The far end relocks within 76.4 us of the end of the reset, and a reset longer than about 180 us makes the far end fail the plane.
    * - rxa, rxb
-     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 131 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent. Reads of the listed lane registers answer from mgmt's copy with status 8'h84 during the reset. When the domain is up again every entry is stale, and answers 8'h82 in a later outage until the domain has refreshed it.
+     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 131 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent. Reads of the listed lane registers answer from mgmt's copy with status 8'h84 during the reset. When the domain is up again every counter entry of the copy reads zero until the domain has refreshed it.
    * - gtx
      - A frame on the RGMII wire is cut short. The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
    * - rxc p

@@ -125,10 +125,10 @@ module lane_copy (
             copy_b[bridge_addr[17:12]] <= zero_write[1] ? 32'd0 : bridge_rdata[63:32];
 
     // ENTRY VALID BITS
-    // A domain that comes up again has just been reset, so its copy no longer
-    // describes it. Every entry is marked stale then and answers only after
-    // its next peek read, which keeps a short return of the domain between
-    // two outages from giving the host old counts a second time.
+    // A domain that comes up again has just cleared its counters in its
+    // reset. Every entry is marked stale then, and a stale counter entry
+    // reads as zero until its next peek read, so a short return of the
+    // domain between two outages never gives the host old counts again.
     /* verilator lint_off PROCASSINIT */
     reg  [63:0] valid_a = 64'd0;
     reg  [63:0] valid_b = 64'd0;
@@ -152,19 +152,21 @@ module lane_copy (
     // HOST READ
     wire [63:0] read_valid = read_domain ? valid_b : valid_a;
 
-    assign read_listed = listed(read_addr) && read_valid[read_addr[5:0]];
+    assign read_listed = listed(read_addr);
 
     reg [31:0] read_a, read_b;
     reg        read_select;
+    reg        read_stale;
 
     always @(posedge clk) begin
         read_a      <= copy_a[read_addr[5:0]];
         read_b      <= copy_b[read_addr[5:0]];
         read_select <= read_domain;
+        read_stale  <= clearing(read_addr) && !read_valid[read_addr[5:0]];
     end
 
     always @(*)
-        read_data = read_select ? read_b : read_a;
+        read_data = read_stale ? 32'd0 : read_select ? read_b : read_a;
 
 endmodule
 

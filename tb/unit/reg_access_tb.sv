@@ -492,8 +492,8 @@ module reg_access_tb #(
         #1000;
         read(16'h9014, status, data);
         if (data == 32'd57) fail($sformatf("second outage: copy of 9014 gave the first outage's count again (status %02x)", status));
-        if (!((status == 8'h82 && data == 0) || (status == 8'h84 && data == 0)))
-            fail($sformatf("second outage: read of 9014 gave status %02x data %0d", status, data));
+        if (status !== 8'h84 || data !== 0)
+            fail($sformatf("second outage: read of 9014 gave status %02x data %0d, expected 84 0", status, data));
         expect_read(16'h9028, 8'h84, 32'd11, "second outage: entry refreshed while rxa was up");
         hold[RXA] = 1'b0;
         #2000;
