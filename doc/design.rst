@@ -388,7 +388,7 @@ The register unit in the proof takes a rising domain reset up to one edge before
 
 The hub's side is checked by the unit testbench tb/unit/reg_access_tb.sv (make -C tb/unit check): a read with the core clock stopped as the toggle goes out, a read with the gtx clock stopped after reg_req, a write with the txa clock stopped, a read dropped by a reset applied while the rxc0 clock was stopped, and a read pending while the monitor declares the rxc1 clock absent. Each checks the SPI status, LATE_PENDING, LATE_STATUS and LATE_DATA, that the unit served the access exactly once or never, and that accesses made meanwhile were refused and never reached the unit. The bench also sweeps a four-cycle mgmt reset over cycles 0 to 45 of a read-to-clear read of core and of rxa, counted from the request, and over cycles 0 to 20 of a core write. A read must be served at most once, its value must reach the host exactly once (in the frame or in a late entry of its own address) if it was served, nothing may stay outstanding, and the domain must take the next access. A write must read 8'h80 in LAST_WRITE_STATUS only if it was made. Last, rxa is brought up for about 8 us, less than one refresh turn, between two outages. The counter of the first outage must read zero with 8'h84 in the second, and an entry refreshed in between must return its new value. In each run 8 of the 92 reads, cut in their status byte, left the host 8'h80 and zero data with the value in the late entry, the first of the two windows above.
 
-Three planted faults must fail the bench (make -C tb/unit regaccess-broken): a hub that issues to a domain with an access outstanding, a hub that never moves an answer to the late entry, and a copy whose rxa entries never go stale. The bench of commit 8674ad4 run on the mgmt RTL of commit 550d596 fails the new cases: the core is locked out from a reset 2 cycles into the read on, the rxa read's value is lost from 7 cycles on, LAST_WRITE_STATUS reads 8'h80 for a write that was not made, and the second outage returns 57 with 8'h84.
+Three planted faults must fail the bench (make -C tb/unit regaccess-broken): a hub that issues to a domain with an access outstanding, a hub that never moves an answer to the late entry, and a copy whose rxa entries never go stale. The bench of commit bbe4d16 run on the mgmt RTL of commit 550d596 fails the new cases: the core is locked out from a reset 2 cycles into the read on, the rxa read's value is lost from 7 cycles on, LAST_WRITE_STATUS reads 8'h80 for a write that was not made, and the second outage returns 57 with 8'h84.
 
 Copy of the receive lane registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
