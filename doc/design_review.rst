@@ -55,7 +55,7 @@ Findings
    * - 7
      - Register handshakes broke across a one-domain reset: after a core reset the held request toggle differs from the cleared acknowledge and an old write runs again, and with plane A's clock stopped a lane counter read hangs the SPI port.
      - medium
-     - Each domain's reset and clock-absent state is synchronized into mgmt_clk. Accesses to such a domain complete at once with status 8'h82, and the toggle is realigned before the domain's first access.
+     - Each domain's reset and clock-absent state is synchronized into mgmt_clk. Accesses to such a domain complete at once with status 8'h82. The mgmt side never takes a request back: an access ends only when the domain serves it or its reset drops it, an access that times out is reported in LATE_STATUS and LATE_DATA, and formal/bridge proves the handshake for LATENCY 1 to 4.
      - Testbench test_reset_<domain> for all eleven domains (an access during the reset, and accesses swept over the first cycles after it) passes in the CI set of make test. No test yet reads a lane register of a plane whose clock is stopped.
    * - 8
      - Replayed bursts bypassed XOFF: during a 100 us lost lock the far end keeps filling its window toward port 0, and at resync about 45 KB arrives for a 6 KB FIFO.
@@ -185,3 +185,38 @@ These came out of the Murphi models and the link model's statistics run, and hav
      - low
      - Distance 1,024 is a gap and makes a request, which the far end honours or answers with a restart.
      - retransmit_link.m makes that distance an error, and the broken copy window_half reaches it. The link model (model/src/endpoint.cpp) still classes it as a duplicate and must follow the specification. Not built in RTL.
+
+
+Review of the register access change
+------------------------------------
+
+The register access change (bridges that never take a request back, late outcomes, the copy of the receive lane registers) was reviewed against the requirements, the plan and the change itself by a reader who had no part in it. The reader worked each case with probe benches on the RTL of commit 550d596 and argued the fourth at flip-flop level. The four faults below were then fixed. The checks named are make -C formal/bridge check and make -C tb/unit check, which make regaccess-check runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - An mgmt reset in the cycle after the hub starts a bridge. The bridge refused the start because of its mgmt reset term, while the hub marked the access outstanding. Nothing could clear the mark, so every later access to the domain got 8'h83 until reconfiguration, and for rxa or rxb the next peek answer was recorded as the host access's outcome.
+     - medium
+     - The bridge's start is no longer gated by the mgmt reset, and neither is lane_copy's refresh start. The hub ignores answers to lane_copy's peek reads.
+     - The unit bench sweeps a reset over cycles 0 to 45 of a core and an rxa read, and checks that nothing stays outstanding, that the late entry names the access's own address and that the next access is served. It fails on commit 550d596 (the core is locked out from cycle 2) and passes at lane latency 1 and 4.
+   * - 29
+     - An mgmt reset after the hub's answer and before the SPI status lost a served read-to-clear value with no late entry. A write taken by the SPI port but not yet issued was lost, and LAST_WRITE_STATUS then read 8'h80.
+     - low
+     - The hub holds an answer until the host has sampled its last bit, or until the write status is stored. An mgmt reset or an early frame end before that moves it into the late entry. LAST_WRITE_STATUS has no reset and reads 8'h83 from the moment a write is taken until its status is known.
+     - The same sweep, and one over cycles 0 to 20 of a core write, check that a served value reaches the host exactly once and that 8'h80 means the write was made. It fails on commit 550d596 (values lost from cycle 7, 8'h80 for a write not made) and passes at lane latency 1 and 4. A planted hub that never moves an answer fails it. Two windows of two or three cycles remain and are stated in the interface document.
+   * - 30
+     - rxa up for less than one refresh turn between two outages. The copy still held the counts of the first outage, and the second outage returned them again with 8'h84, so a host that counts once per outage counted them twice.
+     - low
+     - Every copy entry of a domain is marked stale when the domain comes up, and a stale read-to-clear entry reads zero with 8'h84 until its next refresh.
+     - The unit bench brings rxa up for about 8 us between two outages and expects zero with 8'h84 from the counter of the first outage in the second, and the refreshed value of an entry read while up. It fails on commit 550d596 (57 again with 8'h84) and passes at lane latency 1 and 4. A planted copy that never goes stale fails it.
+   * - 31
+     - A domain reset that rises close to a clock edge reached the bridge's flip-flops in different cycles, because each reset is asserted asynchronously and the bridge used it as a synchronous term. The acknowledge could toggle with part of the answer reset, giving 8'h80 with a wrong value or 8'h81 for a valid register.
+     - low
+     - The bridge passes its domain reset through two flops and uses only that copy. It acknowledges two cycles after the capture, so a reset that reached the unit before the capture always drops the access. This holds while the spread of the reset's routed delays stays under one domain period.
+     - formal/bridge proves the bridge at LATENCY 1 to 4 with a unit that takes the reset up to one edge ahead of the bridge, and a bridge that acknowledges one cycle after the capture fails it. The split inside the old bridge cannot be expressed in the proof, so commit 550d596 passes it. The routed spread of the resets is not checked.
