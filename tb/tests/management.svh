@@ -1,1 +1,664 @@
   // MANAGEMENT TESTS
+
+  import "DPI-C" function void tb_mgmt_link_word(input int plane, input int control, input longint payload,
+                                                 input longint now);
+  import "DPI-C" function void tb_mgmt_link_reset();
+  import "DPI-C" function int tb_mgmt_open(input int plane, input int channel);
+  import "DPI-C" function longint tb_mgmt_starts(input int plane, input int channel);
+  import "DPI-C" function void tb_mgmt_failover(input int plane, input int ports, input longint now);
+  import "DPI-C" function int tb_mgmt_failover_dropped();
+  import "DPI-C" function int tb_mgmt_failover_late_starts();
+
+  localparam int IRQ_STATUS = 16'h0007, IRQ_ENABLE = 16'h0008, DOMAIN_EVENTS = 16'h0005;
+  localparam int MDIO_COMMAND = 16'h0020, MDIO_STATUS = 16'h0021;
+  localparam int MOVE_COMMAND = 16'h1001, MOVE_STATUS = 16'h1002;
+
+  // MDIO PHY MODEL
+  // Four clause 22 PHYs at addresses 0 to 3 share mdc and mdio. Registers 1 to
+  // 3 (status and identifier) are read only. An absent address leaves mdio to
+  // the pull-up, so its reads return 16'hFFFF.
+  localparam int MDIO_PHYS = 4;
+  localparam longint MDIO_SETUP = 10000, MDIO_HOLD = 10000;  // ps, IEEE 802.3 clause 22
+  localparam longint MDC_HALF_MIN = 160000;
+  localparam longint MDC_PERIOD = 400000;                    // mgmt_clk / 20
+
+  typedef struct {
+    bit     read;
+    int     phy;
+    int     location;
+    int     data;
+    longint start;
+    longint finish;
+  } mdio_record;
+
+  logic [15:0] phy_register [MDIO_PHYS][32];
+  logic        phy_drive = 1'b0;
+  logic        phy_level = 1'b1;
+  longint      phy_delay = 150000;   // ps from an MDC rising edge to the PHY's next bit, 0 to 300 ns allowed
+  mdio_record  mdio_log [$];
+
+  assign mdio = phy_drive ? phy_level : 1'bz;
+
+  int         mdio_ones = 0;
+  int         mdio_position = -1;    // frame bit after the preamble, -1 outside a frame
+  bit [31:0]  mdio_bits;
+  mdio_record mdio_current;
+  longint     mdc_last_rise = -1, mdc_last_fall = -1;
+  longint     mdc_period_min = 0, mdc_period_max = 0, mdc_periods = 0;
+  longint     sta_last_change = -1;
+  bit [1:0]   sta_seen = 2'b00;
+
+  function automatic bit phy_writable(input int location);
+    return location < 1 || location > 3;
+  endfunction
+
+  task automatic phy_next(input bit drive, input bit level);
+    #(phy_delay);
+    phy_drive = drive;
+    phy_level = level;
+  endtask
+
+  always @(posedge mdc) begin : phy_mdio
+    logic level;
+    bit   sta;
+    bit   present;
+    level = mdio;
+    sta = dut.mdio_oe;
+
+    // MDC timing while a frame or its preamble runs
+    if (mdc_last_rise >= 0 && now() - mdc_last_rise < 1000000 && (mdio_position >= 0 || mdio_ones > 0)) begin
+      longint period;
+      period = now() - mdc_last_rise;
+      if (mdc_periods == 0 || period < mdc_period_min) mdc_period_min = period;
+      if (mdc_periods == 0 || period > mdc_period_max) mdc_period_max = period;
+      mdc_periods++;
+    end
+    if (mdc_last_fall >= 0 && now() - mdc_last_fall < MDC_HALF_MIN)
+      fail($sformatf("mdc: low for %0.1f ns", real'(now() - mdc_last_fall) / 1000.0));
+    mdc_last_rise = now();
+    if (sta_last_change >= 0 && now() - sta_last_change < MDIO_SETUP)
+      fail($sformatf("mdio: driven %0.1f ns before the MDC rising edge", real'(now() - sta_last_change) / 1000.0));
+
+    // Preamble and start of frame
+    if (mdio_position < 0) begin
+      if (level === 1'b1) mdio_ones++;
+      else begin
+        if (mdio_ones >= 32) begin
+          mdio_position = 0;
+          mdio_bits = '0;
+          mdio_current.start = now();
+        end else if (started) begin
+          fail($sformatf("mdio: a zero after %0d preamble bits", mdio_ones));
+        end
+        mdio_ones = 0;
+      end
+    end
+
+    // Frame bits, first the fields that the STA drives
+    if (mdio_position >= 0) begin
+      int position;
+      position = mdio_position;
+      mdio_bits[31 - position] = level;
+      mdio_position++;
+      present = mdio_current.phy < MDIO_PHYS;
+      if (position >= 15 && mdio_current.read && sta) fail($sformatf("mdio: the STA drives bit %0d of a read", position));
+      case (position)
+        1: if (mdio_bits[31:30] != 2'b01) fail($sformatf("mdio: start field %b", mdio_bits[31:30]));
+        3: begin
+          if (mdio_bits[29:28] != 2'b10 && mdio_bits[29:28] != 2'b01)
+            fail($sformatf("mdio: operation field %b", mdio_bits[29:28]));
+          mdio_current.read = mdio_bits[29:28] == 2'b10;
+        end
+        13: begin
+          mdio_current.phy = int'(mdio_bits[27:23]);
+          mdio_current.location = int'(mdio_bits[22:18]);
+        end
+        14: begin
+          if (mdio_current.read) begin
+            if (sta) fail("mdio: the STA drives mdio in the first turnaround bit of a read");
+            if (level !== 1'b1) fail("mdio: first turnaround bit of a read is not released");
+            if (mdio_current.phy < MDIO_PHYS) phy_next(1'b1, 1'b0);
+          end else if (level !== 1'b1) begin
+            fail("mdio: first turnaround bit of a write is not 1");
+          end
+        end
+        15: begin
+          if (!mdio_current.read && level !== 1'b0) fail("mdio: second turnaround bit of a write is not 0");
+          if (mdio_current.read && present)
+            phy_next(1'b1, phy_register[mdio_current.phy][mdio_current.location][15]);
+        end
+        31: begin
+          mdio_current.finish = now();
+          if (mdio_current.read) begin
+            mdio_current.data = int'(mdio_bits[15:0]);
+            if (present) phy_next(1'b0, 1'b1);
+          end else begin
+            mdio_current.data = int'(mdio_bits[15:0]);
+            if (present && phy_writable(mdio_current.location))
+              phy_register[mdio_current.phy][mdio_current.location] = mdio_bits[15:0];
+          end
+          mdio_log.push_back(mdio_current);
+          mdio_position = -1;
+          mdio_ones = 0;
+        end
+        default:
+          if (position > 15 && mdio_current.read && present)
+            phy_next(1'b1, phy_register[mdio_current.phy][mdio_current.location][30 - position]);
+      endcase
+    end
+  end
+
+  always @(negedge mdc) begin : mdc_high_time
+    if (mdc_last_rise >= 0 && now() - mdc_last_rise < MDC_HALF_MIN)
+      fail($sformatf("mdc: high for %0.1f ns", real'(now() - mdc_last_rise) / 1000.0));
+    mdc_last_fall = now();
+  end
+
+  // Setup and hold of what the STA drives, around each MDC rising edge
+  always @(dut.mdio_oe or dut.mdio_out) begin : sta_mdio
+    bit [1:0] level;
+    level = {dut.mdio_oe, dut.mdio_oe & dut.mdio_out};
+    if (level != sta_seen) begin
+      sta_seen = level;
+      sta_last_change = now();
+      if (mdc && mdc_last_rise >= 0 && now() - mdc_last_rise < MDIO_HOLD)
+        fail($sformatf("mdio: changed %0.1f ns after the MDC rising edge", real'(now() - mdc_last_rise) / 1000.0));
+    end
+  end
+
+  always @(phy_drive or dut.mdio_oe) begin : mdio_contention
+    if (phy_drive && dut.mdio_oe) fail("mdio: the STA and a PHY drive mdio together");
+  end
+
+  task automatic phy_randomize();
+    for (int phy = 0; phy < MDIO_PHYS; phy++)
+      for (int location = 0; location < 32; location++) phy_register[phy][location] = 16'(tb_random(65536));
+  endtask
+
+  initial phy_randomize();
+
+  // MDIO HOST SIDE
+
+  function automatic int mdio_word(input bit read, input int phy, input int location, input int data);
+    return (int'(read) << 28) | ((phy & 31) << 21) | ((location & 31) << 16) | (data & 16'hFFFF);
+  endfunction
+
+  task automatic mdio_start(input bit read, input int phy, input int location, input int data);
+    spi_write(MDIO_COMMAND, mdio_word(read, phy, location, data));
+  endtask
+
+  // Polls MDIO_STATUS until busy clears and returns its last value
+  task automatic mdio_finish(output int status);
+    longint start = now();
+    do begin
+      reg_read(MDIO_STATUS, status);
+      if (now() - start > 100 * US) begin
+        fail($sformatf("MDIO_STATUS still busy %0.1f us after the command", real'(now() - start) / 1.0e6));
+        break;
+      end
+    end while (status[31]);
+  endtask
+
+  // One transaction, checked on the wire and in MDIO_STATUS
+  task automatic mdio_transaction(input bit read, input int phy, input int location, input int data,
+                                  input longint delay_ps);
+    int status;
+    int expected;
+    mdio_record record;
+    phy_delay = delay_ps;
+    expected = phy < MDIO_PHYS ? int'(phy_register[phy][location]) : 16'hFFFF;
+    mdio_start(read, phy, location, data);
+    reg_read(MDIO_STATUS, status);
+    if (!status[31]) fail($sformatf("MDIO_STATUS %08x right after a command is not busy", status));
+    mdio_finish(status);
+    if (mdio_log.size() != 1) begin
+      fail($sformatf("%0d MDIO frames seen for one command", mdio_log.size()));
+      mdio_log.delete();
+      return;
+    end
+    record = mdio_log.pop_front();
+    if (record.read != read || record.phy != phy || record.location != location)
+      fail($sformatf("MDIO frame %s PHY %0d register %0d, command was %s PHY %0d register %0d",
+                     record.read ? "read" : "write", record.phy, record.location, read ? "read" : "write", phy,
+                     location));
+    if (read) begin
+      if (status[15:0] != expected[15:0])
+        fail($sformatf("MDIO read of PHY %0d register %0d returned %04x, the PHY sent %04x (bit delay %0d ns)", phy,
+                       location, status[15:0], expected[15:0], delay_ps / 1000));
+    end else if (record.data != (data & 16'hFFFF)) begin
+      fail($sformatf("MDIO write of %04x to PHY %0d register %0d sent %04x", data & 16'hFFFF, phy, location,
+                     record.data));
+    end
+  endtask
+
+  task automatic test_mdio();
+    int status, value, last_read;
+    longint start;
+
+    reg_expect(MDIO_STATUS, 0, 32'hC000_0000);
+    if (mdio_log.size() != 0) fail("MDIO frames before any command");
+
+    // Writes and read-back at both ends of the PHY's output delay
+    for (int i = 0; i < 4; i++) begin
+      int phy = i;
+      int location = 4 + tb_random(28);
+      int data = tb_random(65536);
+      mdio_transaction(1'b0, phy, location, data, 1000);
+      mdio_transaction(1'b1, phy, location, 0, i % 2 ? 299000 : 1000);
+    end
+    for (int location = 1; location <= 3; location++) mdio_transaction(1'b1, 2, location, 0, 150000);
+
+    // A PHY address with no PHY reads all ones
+    mdio_transaction(1'b1, 17, 2, 0, 150000);
+    last_read = 16'hFFFF;
+
+    // MDIO_COMMAND reads back what was written
+    start = now();
+    mdio_start(1'b0, 3, 9, 16'hA55A);
+    reg_read(MDIO_COMMAND, value);
+    if ((value & 32'h13FF_FFFF) != mdio_word(1'b0, 3, 9, 16'hA55A))
+      fail($sformatf("MDIO_COMMAND reads %08x after writing %08x", value, mdio_word(1'b0, 3, 9, 16'hA55A)));
+
+    // A command while busy is discarded and flagged once
+    mdio_start(1'b1, 0, 5, 0);
+    reg_read(MDIO_STATUS, status);
+    if (!status[31] || !status[30])
+      fail($sformatf("MDIO_STATUS %08x after a command written while busy, expected busy and bit 30", status));
+    if (status[15:0] != last_read[15:0])
+      fail($sformatf("MDIO_STATUS data %04x changed by a write transaction, last read returned %04x", status[15:0],
+                     last_read[15:0]));
+    reg_read(MDIO_STATUS, status);
+    if (status[30]) fail($sformatf("MDIO_STATUS bit 30 still set on its second read (%08x)", status));
+    mdio_finish(status);
+    if (now() - start < 25 * US)
+      fail($sformatf("MDIO busy cleared %0.1f us after the command, a transaction takes 25.6 us",
+                     real'(now() - start) / 1.0e6));
+    if (status[30]) fail($sformatf("MDIO_STATUS bit 30 set again without a new command (%08x)", status));
+    wait_us(30);
+    if (mdio_log.size() != 1) fail($sformatf("%0d MDIO frames for one command and one discarded", mdio_log.size()));
+    else begin
+      mdio_record record = mdio_log.pop_front();
+      if (record.read || record.phy != 3 || record.location != 9 || record.data != 16'hA55A)
+        fail($sformatf("frame on the wire is %s PHY %0d register %0d data %04x, not the first command",
+                       record.read ? "read" : "write", record.phy, record.location, record.data));
+    end
+    mdio_log.delete();
+    mdio_transaction(1'b1, 3, 9, 0, 150000);
+
+    // Random transactions
+    for (int i = 0; i < 4; i++)
+      mdio_transaction(1'(tb_random(2)), tb_random(MDIO_PHYS + 1), tb_random(32), tb_random(65536),
+                       1000 * longint'(1 + tb_random(299)));
+
+    // MDC rate over every frame
+    if (mdc_periods < 63 * 15) fail($sformatf("only %0d MDC periods measured", mdc_periods));
+    say($sformatf("MDC period %0.3f to %0.3f ns over %0d periods", real'(mdc_period_min) / 1000.0,
+                  real'(mdc_period_max) / 1000.0, mdc_periods));
+    if (mdc_period_min < MDC_PERIOD - 500 || mdc_period_max > MDC_PERIOD + 500)
+      fail($sformatf("MDC period %0.3f to %0.3f ns, expected 400 ns (mgmt_clk / 20)", real'(mdc_period_min) / 1000.0,
+                     real'(mdc_period_max) / 1000.0));
+  endtask
+
+  `TEST_PROCESS(run_mdio, "test_mdio", test_mdio())
+
+  // INTERRUPTS
+  // A second open-drain device shares irq_n on the board
+  logic irq_other = 1'b0;
+  bit   irq_quiet = 1'b0;
+
+  assign irq_n = irq_other ? 1'b0 : 1'bz;
+
+  always @(negedge irq_n) begin : irq_masked
+    if (irq_quiet) fail("irq_n went low while every set IRQ_STATUS bit was masked");
+  end
+
+  task automatic irq_expect(input bit low, input string situation);
+    wait_us(1);
+    if (irq_n !== !low) fail($sformatf("irq_n is %b %s", irq_n, situation));
+  endtask
+
+  // Reads IRQ_STATUS, which clears it
+  task automatic irq_take(input int expected, input int mask, input string source);
+    int value;
+    reg_read(IRQ_STATUS, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("IRQ_STATUS %x after %s, expected %x (mask %x)", value, source, expected, mask));
+  endtask
+
+  task automatic irq_clear_all();
+    int value;
+    reg_read(DOMAIN_EVENTS, value);
+    reg_read(MOVE_STATUS, value);
+    reg_read(IRQ_STATUS, value);
+    reg_expect(IRQ_STATUS, 0, 32'hF);
+  endtask
+
+  // One source: set while masked, then unmasked, then cleared by the read
+  task automatic irq_unmask_and_take(input int bits, input string source);
+    spi_write(IRQ_ENABLE, bits);
+    irq_expect(1'b1, $sformatf("after %s with its IRQ_ENABLE bit set", source));
+    irq_take(bits, 32'hF, source);
+    irq_expect(1'b0, $sformatf("after IRQ_STATUS was read following %s", source));
+    reg_expect(IRQ_STATUS, 0, 32'hF);
+  endtask
+
+  task automatic test_irq();
+    int value;
+    longint start, fell;
+
+    reg_expect(IRQ_ENABLE, 0, 32'hF);
+    irq_clear_all();
+    irq_expect(1'b0, "after start-up");
+
+    // Bit 0: a domain enters reset
+    reg_write_checked(IRQ_ENABLE, 4'b1110);
+    reg_expect(IRQ_ENABLE, 4'b1110, 32'hF);
+    irq_quiet = 1'b1;
+    spi_write(16'h0006, 1 << GTX);
+    wait_domain_reset(GTX, 1'b1);
+    wait_us(2);
+    spi_write(16'h0006, 0);
+    wait_domain_reset(GTX, 1'b0);
+    wait_us(2);
+    irq_quiet = 1'b0;
+    reg_read(DOMAIN_EVENTS, value);
+    if (!value[GTX]) fail($sformatf("DOMAIN_EVENTS %08x after a gtx reset", value));
+    irq_unmask_and_take(4'b0001, "a gtx reset");
+
+    // Bit 2: an MDIO transaction ends
+    spi_write(IRQ_ENABLE, 4'b1011);
+    irq_quiet = 1'b1;
+    mdio_start(1'b1, 20, 1, 0);
+    mdio_finish(value);
+    wait_us(2);
+    irq_quiet = 1'b0;
+    irq_unmask_and_take(4'b0100, "an MDIO transaction");
+    mdio_log.delete();
+
+    // irq_n falls when the transaction ends, 25.6 us after the command
+    spi_write(IRQ_ENABLE, 4'b0100);
+    mdio_start(1'b0, 21, 3, 16'h1234);
+    start = now();
+    reg_read(MDIO_STATUS, value);
+    if (!irq_n) fail("irq_n low while the MDIO transaction is still busy");
+    while (irq_n && now() - start < 40 * US) @(posedge dut.mgmt_clk);
+    fell = now();
+    if (irq_n) fail("irq_n did not fall within 40 us of an MDIO command");
+    else begin
+      tb_measure("MDIO command to irq_n falling", real'(fell - start) / 1.0e6, 25.6 + 1.0, "us");
+      if (fell - start < 24 * US) fail($sformatf("irq_n fell %0.1f us after the MDIO command, before the 25.6 us transaction ended",
+                                                  real'(fell - start) / 1.0e6));
+    end
+    reg_read(MDIO_STATUS, value);
+    if (value[31]) fail($sformatf("MDIO_STATUS %08x still busy after irq_n fell", value));
+    irq_take(4'b0100, 32'hF, "the timed MDIO transaction");
+    irq_expect(1'b0, "after the timed MDIO transaction was cleared");
+    mdio_log.delete();
+
+    // A reset of mgmt alone releases irq_n and clears the enable
+    mdio_start(1'b1, 22, 1, 0);
+    mdio_finish(value);
+    irq_expect(1'b1, "after an MDIO transaction with bit 2 enabled");
+    force dut.mgmt_rst = 1'b1;
+    wait_us(1);
+    if (irq_n !== 1'b1) fail("irq_n not released during a reset of mgmt");
+    @(posedge dut.mgmt_clk);
+    release dut.mgmt_rst;
+    wait_domain_reset(MGMT, 1'b0);
+    wait_us(2);
+    if (irq_n !== 1'b1) fail("irq_n low after a reset of mgmt");
+    reg_expect(IRQ_ENABLE, 0, 32'hF);
+    irq_clear_all();
+    mdio_log.delete();
+
+    // Bit 3: a commanded move ends
+    spi_write(IRQ_ENABLE, 4'b0111);
+    irq_quiet = 1'b1;
+    move_port(1, 1);
+    wait_us(2);
+    irq_quiet = 1'b0;
+    irq_unmask_and_take(4'b1000, "a completed move");
+    spi_write(IRQ_ENABLE, 4'b1000);
+    move_port(1, 0);
+    irq_expect(1'b1, "after a completed move with bit 3 enabled");
+    irq_take(4'b1000, 32'hF, "the move back");
+    irq_expect(1'b0, "after the move back was cleared");
+
+    // Bit 1: a failover; the lost clock also sets a DOMAIN_EVENTS bit
+    spi_write(IRQ_ENABLE, 4'b1100);
+    irq_quiet = 1'b1;
+    forwarded_run[0] = 1'b0;
+    start = now();
+    do reg_read(16'h1000, value);
+    while (value[3:0] != 4'b1111 && now() - start < 1000 * US);
+    if (value[3:0] != 4'b1111) fail("no failover within 1 ms of plane A's clock stop");
+    wait_us(2);
+    irq_quiet = 1'b0;
+    reg_read(DOMAIN_EVENTS, value);
+    if (!value[RXA]) fail($sformatf("DOMAIN_EVENTS %08x after plane A's clock stopped", value));
+    spi_write(IRQ_ENABLE, 4'b0010);
+    irq_expect(1'b1, "after a failover with bit 1 enabled");
+    irq_take(4'b0011, 32'hF, "a failover on a lost clock");
+    irq_expect(1'b0, "after the failover was cleared");
+    forwarded_run[0] = 1'b1;
+  endtask
+
+  // Another device pulls the shared line low while the FPGA has nothing to say,
+  // and the FPGA's own interrupt holds it low while the other lets go
+  task automatic test_irq_open_drain();
+    int value;
+    irq_clear_all();
+    spi_write(IRQ_ENABLE, 4'b0100);
+    irq_other = 1'b1;
+    #100000;
+    if (irq_n !== 1'b0) fail("irq_n stays high while another device pulls the shared line low");
+    irq_other = 1'b0;
+    #100000;
+    if (irq_n !== 1'b1) fail("irq_n not high once the other device lets go");
+    mdio_start(1'b1, 23, 1, 0);
+    mdio_finish(value);
+    irq_expect(1'b1, "after an MDIO transaction with bit 2 enabled");
+    irq_other = 1'b1;
+    #100000;
+    irq_other = 1'b0;
+    #100000;
+    if (irq_n !== 1'b0) fail("irq_n released while the FPGA's interrupt is pending");
+    irq_take(4'b0100, 32'hF, "an MDIO transaction");
+    irq_expect(1'b0, "after IRQ_STATUS was read");
+    mdio_log.delete();
+  endtask
+
+  `TEST_PROCESS(run_irq, "test_irq", test_irq())
+  `TEST_PROCESS(run_irq_open_drain, "test_irq_open_drain", test_irq_open_drain())
+
+  // LINK WORDS AND FAILOVER SNAPSHOT
+  // Packets that each link core has partly sent, and at the first flip of
+  // port_plane after failover_watch is set, those of the moved ports
+  bit         failover_watch = 1'b0;
+  logic [3:0] watched_plane = 4'b1100;
+  bit         tracker_reset_seen = 1'b0;
+
+  always @(posedge dut.core_clk) begin : link_tracker
+    if (dut.core_rst) begin
+      if (!tracker_reset_seen) tb_mgmt_link_reset();
+      tracker_reset_seen = 1'b1;
+    end else begin
+      tracker_reset_seen = 1'b0;
+      if (dut.port_plane != watched_plane) begin
+        logic [3:0] moved;
+        moved = dut.port_plane ^ watched_plane;
+        if (failover_watch) begin
+          for (int port = 0; port < 4; port++)
+            if (moved[port]) begin
+              tb_mgmt_failover(int'(watched_plane[port]), int'(moved), now());
+              break;
+            end
+          failover_watch = 1'b0;
+        end
+        watched_plane = dut.port_plane;
+      end
+      if (dut.txa_valid && dut.txa_ready) tb_mgmt_link_word(0, int'(dut.txa_word[64]), longint'(dut.txa_word[63:0]), now());
+      if (dut.txb_valid && dut.txb_ready) tb_mgmt_link_word(1, int'(dut.txb_word[64]), longint'(dut.txb_word[63:0]), now());
+    end
+  end
+
+  // The far end holds a channel off until one of its packets is stopped
+  // halfway on the link; the channel needs a backlog of long frames.
+  task automatic hold_halfway_upstream(input int plane, input int channel);
+    for (int tries = 0; tries < 40; tries++) begin
+      tb_tm_set_xoff(plane, channel, 1, now());
+      wait_us(8);
+      if (tb_mgmt_open(plane, channel)) begin
+        say($sformatf("channel %0d held by the far end with a packet partly sent on plane %s", channel,
+                      plane ? "B" : "A"));
+        return;
+      end
+      tb_tm_set_xoff(plane, channel, 0, now());
+      #(500000 + 1000 * tb_random(2500));
+    end
+    fail($sformatf("channel %0d never stopped with a packet partly sent", channel));
+  endtask
+
+  // FAR-END LINK DOWN
+  // Lane 3 from the FPGA to plane A's traffic manager stops, so the far end
+  // loses its receive link and reports it down in its diagnostic words while
+  // the FPGA's own receive side stays aligned.
+  task automatic test_far_link_down();
+    longint cut_at, changed_at, moved_at;
+    int value, dropped;
+    int held = 8 * 0 + 3;
+
+    for (int k = 0; k < 6; k++) tb_up_add_priority(0, held % 8, 1500, 1996);
+    upstream_mix(16, 60, 1500);
+    downstream_mix(4, 60, 900);
+    wait_us(20);
+    hold_halfway_upstream(0, held);
+    irq_clear_all();
+    reg_read(16'h1004, value);
+    failover_watch = 1'b1;
+    tb_set_option("exact_up", 0);
+    tb_set_option("exact_dn", 0);
+    cut_at = now();
+    force pa_tx_lane[3] = 1'b0;
+
+    moved_at = 0;
+    while (moved_at == 0 && now() - cut_at < 1000 * US) begin
+      reg_read(16'h1000, value);
+      if (value[3:0] == 4'b1111) moved_at = now();
+      if (now() - cut_at > 100 * US && tb_tm_far_link(0) == 0 && !dut.rxa_aligned)
+        fail("plane A's receive alignment lost while only the far end's receive side was cut");
+    end
+    changed_at = tb_plane_change_after(cut_at);
+    if (moved_at == 0 || changed_at < 0) fail("ports did not move to plane B within 1 ms of the far end's receive loss");
+    else begin
+      tb_measure("far-end receive loss to every port on plane B (port_plane)", real'(changed_at - cut_at) / 1.0e6, 341.7,
+                 "us");
+      tb_measure("far-end receive loss to every port on plane B (register poll)", real'(moved_at - cut_at) / 1.0e6,
+                 1000.0, "us");
+      if (changed_at - cut_at < 256 * US)
+        fail($sformatf("ports moved %0.1f us after the far end lost its receive link, before the 256 us threshold",
+                       real'(changed_at - cut_at) / 1.0e6));
+    end
+
+    // Packets of the far end's window are lost uncounted up to the flip
+    tb_excuse(UPSTREAM, 4'b0011, cut_at - 60 * US, (changed_at < 0 ? now() : changed_at) + 5 * US, 1000,
+              "plane A's far end receives nothing");
+    tb_excuse(DOWNSTREAM, 4'b0011, cut_at - 10 * US, now(), 200, "failover of plane A");
+
+    reg_read(16'h1004, value);
+    if (value[3:0] != 4'b0100 || value[11:8] != 0)
+      fail($sformatf("FAIL_CAUSE %08x, expected far-end link down on plane A alone", value));
+    reg_expect(16'h1005, 1);
+    reg_read(16'h1007, value);
+    if (value[3:0] != 4'b0100 || value[8] != 1'b0 || value[19:16] != 4'b0011)
+      fail($sformatf("LAST_FAILOVER_CAUSE %08x, expected far-end link down on plane A moving ports 0 and 1", value));
+    reg_read(16'h1003, value);
+    if (!value[0] || value[1] || !value[2] || !value[4] || value[6] || !value[7] || value[10] || !value[11])
+      fail($sformatf("PLANE_STATUS %08x: expected A failed, clock present and aligned, far end down, not in service",
+                     value));
+    reg_read(16'h1400, value);
+    if (!value[0] || value[1]) fail($sformatf("LINK_STATUS of plane A %08x: expected aligned with the far end down", value));
+    irq_take(4'b0010, 4'b0010, "a failover on far-end link down");
+
+    // Every packet of ports 0 and 1 that plane A left partly sent is dropped
+    wait_us(20);
+    dropped = tb_mgmt_failover_dropped();
+    say($sformatf("%0d packets of ports 0 and 1 partly sent on plane A at the failover", dropped));
+    if (dropped == 0) fail("no packet was partly sent on plane A at the failover");
+    if (tb_mgmt_failover_late_starts() != 0)
+      fail($sformatf("plane A started %0d packets of a moved port after the failover", tb_mgmt_failover_late_starts()));
+    count("FAILOVER_DROPS", 0, 16'h1009);
+    if (tb_counter_value("FAILOVER_DROPS", 0) != dropped)
+      fail($sformatf("FAILOVER_DROPS = %0d for %0d packets partly sent on the failed plane",
+                     tb_counter_value("FAILOVER_DROPS", 0), dropped));
+
+    release pa_tx_lane[3];
+    tb_tm_set_xoff(0, held, 0, now());
+    upstream_mix(4, 60, 800);
+    downstream_mix(2, 60, 900);
+    account(1500);
+  endtask
+
+  // MOVE TIME-OUT
+  // The far end holds a packet of port 1 halfway on plane A, so the upstream
+  // step of a move to plane B never completes and the move is abandoned.
+  task automatic test_move_timeout();
+    int port = 1;
+    int held = 8 * port + 2;
+    longint command_at, last_running, ended_at;
+    int value, status;
+
+    tb_set_option("no_loss", 1);
+    for (int k = 0; k < 4; k++) tb_up_add_priority(port, held % 8, 1500, 1996);
+    upstream_mix(4, 60, 400);
+    downstream_mix(1, 60, 400);
+    wait_us(20);
+    hold_halfway_upstream(0, held);
+    irq_clear_all();
+
+    spi_write(MOVE_COMMAND, (1 << port) | (1 << (4 + port)));
+    command_at = now();
+    reg_read(MOVE_COMMAND, value);
+    if (!value[port] || !value[4 + port])
+      fail($sformatf("MOVE_COMMAND reads %08x during the move of port %0d to plane B", value, port));
+    status = 0;
+    last_running = 0;
+    ended_at = 0;
+    while (ended_at == 0 && now() - command_at < 1100 * US) begin
+      if (now() - command_at < 950 * US) wait_us(50);
+      reg_read(MOVE_COMMAND, value);
+      if (value[port]) last_running = now();
+      else ended_at = now();
+      if (now() - command_at < 950 * US) begin
+        reg_read(MOVE_STATUS, value);
+        status |= value;
+      end
+    end
+    reg_read(MOVE_STATUS, value);
+    status |= value;
+    if (ended_at == 0) fail("the move of port 1 was still running 1.1 ms after its command");
+    else begin
+      tb_measure("move command to its abandon (register poll)", real'(ended_at - command_at) / 1.0e6, 1016.0, "us");
+      if (last_running - command_at < 990 * US)
+        fail($sformatf("the move ended %0.1f us after its command, before the 1 ms move time-out",
+                       real'(last_running - command_at) / 1.0e6));
+    end
+    if (status[15:0] != (1 << (8 + port)))
+      fail($sformatf("MOVE_STATUS %04x after the time-out, expected only port %0d abandoned", status[15:0], port));
+    reg_read(16'h1000, value);
+    if (value[port]) fail($sformatf("PORT_PLANE %08x: port %0d left plane A after an abandoned move", value, port));
+    reg_read(16'h1403, value);
+    if (value[8 * port +: 8] != 8'hFF)
+      fail($sformatf("NEAR_XON of plane A %08x: port %0d's channels not back to XON after the abandon", value, port));
+    irq_take(4'b1000, 4'b1000, "an abandoned move");
+
+    // Once the packet may finish, the same move completes
+    tb_tm_set_xoff(0, held, 0, now());
+    wait_us(10);
+    move_port(port, 1);
+    downstream_mix(1, 60, 400);
+    account(2000);
+  endtask
+
+  `TEST_PROCESS(run_far_link_down, "test_far_link_down", test_far_link_down())
+  `TEST_PROCESS(run_move_timeout, "test_move_timeout", test_move_timeout())
