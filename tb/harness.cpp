@@ -1361,3 +1361,6 @@ int tb_finish() {
 int tb_errors() { return error_count; }
 
 }  // extern "C"
+
+// The traffic manager of a plane, for the test groups' own C++ files
+lc::Endpoint &tb_traffic_manager(int plane) { return *traffic_manager[plane].endpoint; }

@@ -3,6 +3,8 @@
 
 #include "lc_link.h"
 
+lc::Endpoint &tb_traffic_manager(int plane);
+
 namespace {
 
 constexpr int kPlanes = 2;
@@ -91,5 +93,13 @@ int tb_mgmt_failover_dropped() {
 // Packets of a moved port that the failed plane started more than 2 us after
 // the flip
 int tb_mgmt_failover_late_starts() { return snapshot.late_starts; }
+
+// The traffic manager sends one burst-layer fault: 1 cut after one word,
+// 2 cut with no words, 3 empty burst, 4 burst of 33 words, 5 data after idle
+void tb_tm_burst_fault(int plane, int kind) {
+  tb_traffic_manager(plane).inject_burst_fault(static_cast<lc::Endpoint::BurstFault>(kind));
+}
+
+int tb_tm_burst_fault_pending(int plane) { return tb_traffic_manager(plane).burst_fault_pending() ? 1 : 0; }
 
 }  // extern "C"

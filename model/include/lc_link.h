@@ -145,6 +145,13 @@ class Endpoint {
   uint32_t advertised_xon() const { return advertised_xon_; }
   uint32_t far_xon() const { return far_xon_; }
 
+  // Burst-layer faults that a test can make the transmitter send once, each
+  // with a good CRC24: a cut after one data word or after none, a burst with
+  // no data words, a 33-word burst, and a data word after an idle control word.
+  enum class BurstFault : uint8_t { None, Cut, CutEmpty, EmptyBurst, LongBurst, StrayData };
+  void inject_burst_fault(BurstFault fault) { burst_fault_ = fault; }
+  bool burst_fault_pending() const { return burst_fault_ != BurstFault::None; }
+
   // Clears the sequence state as a reset of the core domain would.
   void core_reset();
   // Starts a restart without a reset, as an uncorrectable descriptor does.
@@ -274,6 +281,7 @@ class Endpoint {
   bool retransmit_due() const;
   void emit_retransmit_control();
   void emit_burst_or_idle(bool may_start);
+  bool send_burst_fault();
   bool select_burst();
   int schedule_channel() const;
   unsigned burst_length(const ChannelQueue &queue) const;
@@ -338,6 +346,7 @@ class Endpoint {
   std::array<int, kPorts> tx_port_open_;
   std::array<int, 8> round_robin_;
   uint32_t advertised_xon_ = 0xFFFFFFFF;
+  BurstFault burst_fault_ = BurstFault::None;
   bool calendar_low_ = true;
   uint32_t tx_crc_ = kCrc24Init;
   bool tx_in_burst_ = false;

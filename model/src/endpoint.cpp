@@ -230,6 +230,7 @@ void Endpoint::push_link_word(uint64_t payload, bool control) {
 
 void Endpoint::produce_word() {
   check_timeouts();
+  if (burst_fault_ != BurstFault::None && send_burst_fault()) return;
   if (tx_in_burst_) {
     const uint64_t word = tx_burst_data_[tx_burst_position_];
     tx_crc_ = crc24_update(tx_crc_, word);
@@ -257,6 +258,57 @@ void Endpoint::produce_word() {
     return;
   }
   emit_burst_or_idle(true);
+}
+
+// Returns true when it has pushed a word itself. A cut only changes the state,
+// so the ordinary control word that follows carries the cut code.
+bool Endpoint::send_burst_fault() {
+  switch (burst_fault_) {
+    case BurstFault::Cut:
+    case BurstFault::CutEmpty: {
+      const unsigned at = burst_fault_ == BurstFault::Cut ? 1 : 0;
+      if (!tx_in_burst_ || tx_burst_position_ != at || tx_burst_length_ <= at) return false;
+      tx_in_burst_ = false;
+      tx_need_end_ = true;
+      tx_pending_eop_ = kEopCut;
+      burst_fault_ = BurstFault::None;
+      return false;
+    }
+    case BurstFault::LongBurst: {
+      if (!tx_in_burst_ || tx_burst_length_ != kMaxBurstWords || tx_burst_position_ != kMaxBurstWords - 1)
+        return false;
+      const uint64_t word = tx_burst_data_[tx_burst_position_];
+      tx_crc_ = crc24_update(tx_crc_, word);
+      push_link_word(word, false);
+      burst_fault_ = BurstFault::None;
+      return true;
+    }
+    case BurstFault::EmptyBurst: {
+      if (tx_in_burst_ || tx_need_end_ || retransmit_active_) return false;
+      BurstControl fields;
+      fields.calendar_low = calendar_low_;
+      fields.xon = calendar_bits(calendar_low_);
+      calendar_low_ = !calendar_low_;
+      fields.burst = true;
+      push_link_word(seal_control_word(tx_crc_, burst_control_fields(fields)), true);
+      tx_crc_ = kCrc24Init;
+      tx_need_end_ = true;
+      tx_pending_eop_ = kEopNone;
+      burst_fault_ = BurstFault::None;
+      return true;
+    }
+    case BurstFault::StrayData: {
+      if (tx_in_burst_ || tx_need_end_ || retransmit_active_) return false;
+      const uint64_t word = 0x5354524159000000ull;
+      tx_crc_ = crc24_update(tx_crc_, word);
+      push_link_word(word, false);
+      burst_fault_ = BurstFault::None;
+      return true;
+    }
+    case BurstFault::None:
+      break;
+  }
+  return false;
 }
 
 void Endpoint::update_format() {

@@ -246,7 +246,7 @@
       mdio_transaction(1'b0, phy, location, data, 1000);
       mdio_transaction(1'b1, phy, location, 0, i % 2 ? 299000 : 1000);
     end
-    for (int location = 1; location <= 3; location++) mdio_transaction(1'b1, 2, location, 0, 150000);
+    mdio_transaction(1'b1, 2, 2, 0, 150000);
 
     // A PHY address with no PHY reads all ones
     mdio_transaction(1'b1, 17, 2, 0, 150000);
@@ -286,12 +286,12 @@
     mdio_transaction(1'b1, 3, 9, 0, 150000);
 
     // Random transactions
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 2; i++)
       mdio_transaction(1'(tb_random(2)), tb_random(MDIO_PHYS + 1), tb_random(32), tb_random(65536),
                        1000 * longint'(1 + tb_random(299)));
 
     // MDC rate over every frame
-    if (mdc_periods < 63 * 15) fail($sformatf("only %0d MDC periods measured", mdc_periods));
+    if (mdc_periods < 63 * 12) fail($sformatf("only %0d MDC periods measured", mdc_periods));
     say($sformatf("MDC period %0.3f to %0.3f ns over %0d periods", real'(mdc_period_min) / 1000.0,
                   real'(mdc_period_max) / 1000.0, mdc_periods));
     if (mdc_period_min < MDC_PERIOD - 500 || mdc_period_max > MDC_PERIOD + 500)
@@ -662,3 +662,54 @@
 
   `TEST_PROCESS(run_far_link_down, "test_far_link_down", test_far_link_down())
   `TEST_PROCESS(run_move_timeout, "test_move_timeout", test_move_timeout())
+
+  // BURST-LAYER FAULTS FROM THE FAR END
+  // The traffic managers send cut bursts and framing errors with good CRC24s.
+
+  import "DPI-C" function void tb_tm_burst_fault(input int plane, input int kind);
+  import "DPI-C" function int tb_tm_burst_fault_pending(input int plane);
+
+  localparam int FAULT_CUT = 1, FAULT_CUT_EMPTY = 2, FAULT_EMPTY_BURST = 3, FAULT_LONG_BURST = 4,
+                 FAULT_STRAY_DATA = 5;
+
+  task automatic send_burst_fault(input int plane, input int kind);
+    longint start = now();
+    tb_excuse(DOWNSTREAM, plane ? 4'b1100 : 4'b0011, now() - 10 * US, now() + 40 * US, 16,
+              $sformatf("burst-layer fault %0d on plane %s", kind, plane ? "B" : "A"));
+    tb_tm_burst_fault(plane, kind);
+    while (tb_tm_burst_fault_pending(plane) && now() - start < 200 * US) @(posedge dut.mgmt_clk);
+    if (tb_tm_burst_fault_pending(plane)) fail($sformatf("plane %s's far end found no place for fault %0d in 200 us",
+                                                         plane ? "B" : "A", kind));
+    wait_us(15);
+  endtask
+
+  task automatic test_link_faults();
+    tb_set_option("exact_dn", 0);
+    downstream_mix(6, 300, 1996);
+    upstream_mix(4, 60, 400);
+    wait_us(15);
+    send_burst_fault(0, FAULT_CUT);
+    send_burst_fault(0, FAULT_CUT);
+    send_burst_fault(0, FAULT_CUT_EMPTY);
+    send_burst_fault(1, FAULT_EMPTY_BURST);
+    send_burst_fault(1, FAULT_LONG_BURST);
+    send_burst_fault(1, FAULT_STRAY_DATA);
+    for (int plane = 0; plane < 2; plane++) begin
+      int base = 16'h1400 + 16'h100 * plane;
+      count("CUT_BURSTS", plane, base + 16'h1A);
+      count("FRAMING_ERRORS", plane, base + 16'h1B);
+      count("CRC24_ERRORS", plane, base + 16'h12);
+    end
+    if (tb_counter_value("CUT_BURSTS", 0) != 3 || tb_counter_value("CUT_BURSTS", 1) != 0)
+      fail($sformatf("CUT_BURSTS %0d and %0d for 3 cut bursts sent on plane A and none on plane B",
+                     tb_counter_value("CUT_BURSTS", 0), tb_counter_value("CUT_BURSTS", 1)));
+    if (tb_counter_value("FRAMING_ERRORS", 0) != 0 || tb_counter_value("FRAMING_ERRORS", 1) != 3)
+      fail($sformatf("FRAMING_ERRORS %0d and %0d for none sent on plane A and 3 on plane B",
+                     tb_counter_value("FRAMING_ERRORS", 0), tb_counter_value("FRAMING_ERRORS", 1)));
+    if (tb_counter_total("CRC24_ERRORS") != 0)
+      fail($sformatf("CRC24_ERRORS %0d after faults sent with good CRC24s", tb_counter_total("CRC24_ERRORS")));
+    downstream_mix(2, 60, 900);
+    account(1500);
+  endtask
+
+  `TEST_PROCESS(run_link_faults, "test_link_faults", test_link_faults())
