@@ -713,3 +713,154 @@
   endtask
 
   `TEST_PROCESS(run_link_faults, "test_link_faults", test_link_faults())
+
+  // RGMII TRANSMIT ERROR MONITOR
+  // Per frame and port: its length, the first byte with TX_ER, whether a byte
+  // without TX_ER follows one with it, and the length its tag gives
+  typedef struct {
+    int     port;
+    longint start;
+    longint finish;
+    int     bytes;
+    int     first_error;
+    int     error_bytes;
+    bit     error_gap;
+    int     tagged_bytes;
+  } wire_frame;
+
+  wire_frame wire_frames [$];
+  wire_frame wire_current [4];
+  bit        wire_active [4];
+  bit [7:0]  wire_head [4][32];
+
+  for (genvar port = 0; port < 4; port++) begin : txer_monitor
+    always @(posedge rgmii_txc[port]) begin
+      logic [3:0] low_nibble;
+      logic       enable, error_flag;
+      #2000;
+      low_nibble = rgmii_txd[4*port +: 4];
+      enable = rgmii_tx_ctl[port];
+      #4000;
+      error_flag = enable ^ rgmii_tx_ctl[port];
+      if (enable) begin
+        if (!wire_active[port]) begin
+          wire_active[port] = 1'b1;
+          wire_current[port] = '{port, now(), 0, 0, -1, 0, 1'b0, -1};
+        end
+        if (wire_current[port].bytes < 32) wire_head[port][wire_current[port].bytes] = {rgmii_txd[4*port +: 4], low_nibble};
+        if (error_flag) begin
+          if (wire_current[port].first_error < 0) wire_current[port].first_error = wire_current[port].bytes;
+          wire_current[port].error_bytes++;
+        end else if (wire_current[port].first_error >= 0) begin
+          wire_current[port].error_gap = 1'b1;
+        end
+        wire_current[port].bytes++;
+      end else if (wire_active[port]) begin
+        wire_active[port] = 1'b0;
+        wire_current[port].finish = now();
+        // Downstream tag at packet byte 14: marker C3, its complement, ..., length in bytes 8 and 9
+        if (wire_current[port].bytes >= 32 && wire_head[port][22] == 8'hC3 && wire_head[port][23] == 8'h3C)
+          wire_current[port].tagged_bytes = 8 + int'({wire_head[port][30], wire_head[port][31]}) + 4;
+        wire_frames.push_back(wire_current[port]);
+      end
+    end
+  end
+
+  // Frames on the wire that carry TX_ER, checked against the rule that the
+  // rest of a frame cut in the MAC is sent with TX_ER
+  function automatic int check_error_frames(input longint from, input bit whole_length, input string cause);
+    int found = 0;
+    foreach (wire_frames[i]) begin
+      wire_frame frame = wire_frames[i];
+      if (frame.start < from || frame.first_error < 0) continue;
+      found++;
+      say($sformatf("port %0d: frame of %0d bytes at %0.3f us, TX_ER from byte %0d on (%0d bytes), tag gives %0d",
+                    frame.port, frame.bytes, real'(frame.start) / 1.0e6, frame.first_error, frame.error_bytes,
+                    frame.tagged_bytes));
+      if (frame.error_gap)
+        fail($sformatf("port %0d: frame cut by %s has a byte without TX_ER after TX_ER began at byte %0d", frame.port,
+                       cause, frame.first_error));
+      if (whole_length && frame.tagged_bytes > 0 && frame.bytes != frame.tagged_bytes)
+        fail($sformatf("port %0d: frame cut by %s ends after %0d bytes, its whole length is %0d", frame.port, cause,
+                       frame.bytes, frame.tagged_bytes));
+    end
+    return found;
+  endfunction
+
+  // Waits until a port has sent at least the given number of bytes of a frame
+  task automatic wait_mid_frame(input int bytes, output int port);
+    longint start = now();
+    port = -1;
+    while (port < 0 && now() - start < 400 * US) begin
+      @(posedge dut.mgmt_clk);
+      for (int p = 0; p < 4; p++)
+        if (port < 0 && wire_active[p] && wire_current[p].bytes >= bytes && wire_current[p].bytes < bytes + 200) port = p;
+    end
+    if (port < 0) fail($sformatf("no frame reached byte %0d on any port within 400 us", bytes));
+  endtask
+
+  // TX FIFO UNDERRUN
+  // A core reset restarts the port TX FIFOs under a frame on the wire, so the
+  // MAC must send the rest of it with TX_ER and count it in TX_UNDERRUNS.
+  task automatic test_tx_underrun();
+    longint reset_at, reset_end;
+    int port, found;
+    tb_set_option("exact_up", 0);
+    tb_set_option("exact_dn", 0);
+    for (int p = 0; p < 4; p++) tb_dn_add(8 * p + 5, 4, 1900, 1996);
+    wait_mid_frame(400, port);
+    reset_at = now();
+    say($sformatf("core reset with port %0d at byte %0d of a frame", port, wire_current[port < 0 ? 0 : port].bytes));
+    spi_write(16'h0006, 1 << CORE);
+    tb_tables_reset(now());
+    wait_us(10);
+    spi_write(16'h0006, 0);
+    wait_domain_reset(CORE, 1'b0);
+    reset_end = now();
+    tb_excuse(DOWNSTREAM, 4'hF, reset_at - 60 * US, reset_end + 40 * US, 64, "core reset: packets in flight");
+    wait_us(40);
+    found = check_error_frames(reset_at - 20 * US, 1'b1, "a TX FIFO underrun");
+    if (found == 0) fail("no frame on the wire carried TX_ER after a core reset in mid-frame");
+    for (int p = 0; p < 4; p++) list_counter("TX_UNDERRUNS", p, 16'h2002 + 16'h40 * p);
+    read_listed_counters();
+    if (tb_counter_total("TX_UNDERRUNS") != found)
+      fail($sformatf("TX_UNDERRUNS total %0d for %0d frames sent with TX_ER", tb_counter_total("TX_UNDERRUNS"), found));
+    downstream_mix(1, 60, 600);
+    account(1500);
+  endtask
+
+  // GTX RESET MID-FRAME
+  // A frame on the wire when gtx enters reset must end with TX_ER, so the PHY
+  // cannot pass its head on as a good frame.
+  task automatic test_gtx_reset_txer();
+    longint reset_at, reset_end;
+    int port, found, cut;
+    tb_set_option("exact_dn", 0);
+    tb_set_option("exact_underruns", 0);
+    for (int p = 0; p < 4; p++) tb_dn_add(8 * p + 5, 4, 1900, 1996);
+    wait_mid_frame(400, port);
+    reset_at = now();
+    say($sformatf("gtx reset with port %0d at byte %0d of a frame", port, wire_current[port < 0 ? 0 : port].bytes));
+    spi_write(16'h0006, 1 << GTX);
+    wait_us(10);
+    spi_write(16'h0006, 0);
+    wait_domain_reset(GTX, 1'b0);
+    reset_end = now();
+    tb_excuse(DOWNSTREAM, 4'hF, reset_at - 60 * US, reset_end + 20 * US, 64, "gtx reset: port TX FIFOs restart");
+    wait_us(20);
+    found = check_error_frames(reset_at - 20 * US, 1'b0, "a gtx reset");
+    if (found == 0) fail("no frame on the wire carried TX_ER after a gtx reset in mid-frame");
+    cut = 0;
+    foreach (wire_frames[i])
+      if (wire_frames[i].start >= reset_at - 20 * US && wire_frames[i].first_error < 0 && wire_frames[i].tagged_bytes > 0 &&
+          wire_frames[i].bytes != wire_frames[i].tagged_bytes) begin
+        cut++;
+        fail($sformatf("port %0d: frame of %0d bytes cut to %0d by the gtx reset without TX_ER", wire_frames[i].port,
+                       wire_frames[i].tagged_bytes, wire_frames[i].bytes));
+      end
+    downstream_mix(1, 60, 600);
+    account(1500);
+  endtask
+
+  `TEST_PROCESS(run_tx_underrun, "test_tx_underrun", test_tx_underrun())
+  `TEST_PROCESS(run_gtx_reset_txer, "test_gtx_reset_txer", test_gtx_reset_txer())
