@@ -51,7 +51,7 @@ Findings
      - Failover ignored unacknowledged bursts: P1 of channel 3 is unacknowledged on plane A when A fails, P2 goes out on plane B, and a relocked A replays P1 after P2.
      - high
      - At failover every packet of a moved port that is partly sent or not fully acknowledged on the failed plane is dropped and counted, its replay stops, and the plane returns only through a restart.
-     - Shipping part built in rtl/mgmt/plane_failover.v: the ports move in the next cycle and the rest of each partly sent packet is dropped from the queue. The upgrade part (window dropped and counted, restart before return) is specified but not built, and neither model contains failover. Testbench test_clock_loss (plane A's clock stops under load, every port on plane B within 1 ms, cause and counters) passes in the CI set of make test, and test_lane_loss (a lane of plane A lost past the 256 us alignment threshold, failover within 1 ms but not before 256 us, return to service no sooner than 256 us after realignment) passes there too. Upstream packets dropped at failover are not counted yet, because FAILOVER_DROPS has no source.
+     - Shipping part built in rtl/mgmt/plane_failover.v: the ports move in the next cycle and the rest of each partly sent packet is dropped from the queue. The upgrade part (window dropped and counted, restart before return) is specified but not built, and neither model contains failover. Testbench test_clock_loss (plane A's clock stops under load, every port on plane B within 1 ms, cause and counters) passes in the CI set of make test, and test_lane_loss (a lane of plane A lost past the 256 us alignment threshold, failover within 1 ms but not before 256 us, return to service no sooner than 256 us after realignment) passes there too. Testbench test_far_link_down cuts a lane into plane A's far end, which then reports its receive link down while plane A stays aligned. It requires the failover no sooner than 256 us and within the specification's 341.7 us, and FAILOVER_DROPS equal to the packets of the moved ports that plane A left partly sent, one of them held halfway by the far end's XOFF.
    * - 7
      - Register handshakes broke across a one-domain reset: after a core reset the held request toggle differs from the cleared acknowledge and an old write runs again, and with plane A's clock stopped a lane counter read hangs the SPI port.
      - medium
@@ -114,7 +114,7 @@ Cases settled in the specification
      - high
      - During a move the channel that holds the port's open packet stays XON until the packet ends, and the flip waits until no packet of the port is open and the skid time (540 core_clk cycles) has passed since the last XOFF. A move not done within 1 ms is abandoned without loss.
      - Fixed in rtl/mgmt/plane_failover.v and rtl/link/. Under hold-off the open packet's channel stays XON (link_core.v) and the scheduler starts no new packet of the port (link_scheduler.v). The flip waits until neither direction has a packet of the port open, the upstream drain of 160 cycles has passed and the skid time of 540 cycles has run since the last packet closed. A move is abandoned after 90,000 cycles and cancelled by a failover. The upgrade-image conditions (receiver accepting, window acknowledged) are not built yet.
-     - Testbench test_move_back passes in the CI set of make test. It moves the port each way with a packet stopped halfway by XOFF. No test yet covers the 1 ms abandon (No. 19).
+     - Testbench test_move_back passes in the CI set of make test. It moves the port each way with a packet stopped halfway by XOFF. test_move_timeout covers the 1 ms abandon (No. 19).
 
 
 Found while deriving the specification
@@ -149,7 +149,7 @@ These came out of the budget arithmetic and have not been through an independent
      - With the move-back exemption, a far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, so a move may never reach its flip.
      - medium
      - A move not done within 90,000 core_clk cycles (1 ms) is abandoned, the port stays on its plane and nothing is lost.
-     - RTL: rtl/mgmt/plane_failover.v abandons a move after 90,000 core_clk cycles and reports it in MOVE_STATUS. No test yet.
+     - RTL: rtl/mgmt/plane_failover.v abandons a move after 90,000 core_clk cycles and reports it in MOVE_STATUS. Testbench test_move_timeout holds a packet of port 1 halfway on plane A by the far end's XOFF, so its move to plane B cannot complete. The move must end between 990 us and 1,016 us after its command (register polls), with only the abandon in MOVE_STATUS, the port still on plane A with its channels XON, and nothing lost; the same move then completes. The test holds the move with an upstream packet, not with the chained downstream packets of the failing case.
 
 
 Found by the models
@@ -179,7 +179,7 @@ These came out of the Murphi models and the link model's statistics run, and hav
      - The idle control word that a transmitter sends first after its core reset has EOP format 4'b0000, like a control word that ends a burst without EOP. A receiver that saw the start of a burst but none of its data words finds a good CRC24 and an empty burst, which it would accept as burst E.
      - medium
      - The receiver tells the two apart by its own burst state and rejects every burst with no data words as a framing error. In the shipping format this aborts the open packets, and in the retransmit format it makes a request.
-     - retransmit_link.m treats such an end as an error, and check link passes. RTL: rtl/link/burst_deframer.v accepts no empty burst. The link model (model/src/endpoint.cpp) still accepts one and must follow the specification. No testbench test resets the far end's core yet.
+     - retransmit_link.m treats such an end as an error, and check link passes. RTL: rtl/link/burst_deframer.v accepts no empty burst. The link model (model/src/endpoint.cpp) still accepts one and must follow the specification. Testbench test_link_faults makes plane B's far end send a burst with no data words and a good CRC24, the shape of this case, and FRAMING_ERRORS must count it. No testbench test resets the far end's core yet.
    * - 23
      - A burst exactly 1,024 from the expected number was classed as a duplicate and dropped silently. It cannot occur while at most 1,023 bursts are outstanding, but after a fault it would leave the link stalled until the ack time-out failed the plane.
      - low

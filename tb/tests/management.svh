@@ -474,31 +474,37 @@
   // LINK WORDS AND FAILOVER SNAPSHOT
   // Packets that each link core has partly sent, and at the first flip of
   // port_plane after failover_watch is set, those of the moved ports
+  bit         tracker_on = 1'b0;
   bit         failover_watch = 1'b0;
   logic [3:0] watched_plane = 4'b1100;
   bit         tracker_reset_seen = 1'b0;
 
-  always @(posedge dut.core_clk) begin : link_tracker
-    if (dut.core_rst) begin
-      if (!tracker_reset_seen) tb_mgmt_link_reset();
-      tracker_reset_seen = 1'b1;
-    end else begin
-      tracker_reset_seen = 1'b0;
-      if (dut.port_plane != watched_plane) begin
-        logic [3:0] moved;
-        moved = dut.port_plane ^ watched_plane;
-        if (failover_watch) begin
-          for (int port = 0; port < 4; port++)
-            if (moved[port]) begin
-              tb_mgmt_failover(int'(watched_plane[port]), int'(moved), now());
-              break;
-            end
-          failover_watch = 1'b0;
+  // Runs only in the tests that set tracker_on before their traffic starts
+  initial begin : link_tracker
+    wait (tracker_on);
+    forever begin
+      @(posedge dut.core_clk);
+      if (dut.core_rst) begin
+        if (!tracker_reset_seen) tb_mgmt_link_reset();
+        tracker_reset_seen = 1'b1;
+      end else begin
+        tracker_reset_seen = 1'b0;
+        if (dut.port_plane != watched_plane) begin
+          logic [3:0] moved;
+          moved = dut.port_plane ^ watched_plane;
+          if (failover_watch) begin
+            for (int port = 0; port < 4; port++)
+              if (moved[port]) begin
+                tb_mgmt_failover(int'(watched_plane[port]), int'(moved), now());
+                break;
+              end
+            failover_watch = 1'b0;
+          end
+          watched_plane = dut.port_plane;
         end
-        watched_plane = dut.port_plane;
+        if (dut.txa_valid && dut.txa_ready) tb_mgmt_link_word(0, int'(dut.txa_word[64]), longint'(dut.txa_word[63:0]), now());
+        if (dut.txb_valid && dut.txb_ready) tb_mgmt_link_word(1, int'(dut.txb_word[64]), longint'(dut.txb_word[63:0]), now());
       end
-      if (dut.txa_valid && dut.txa_ready) tb_mgmt_link_word(0, int'(dut.txa_word[64]), longint'(dut.txa_word[63:0]), now());
-      if (dut.txb_valid && dut.txb_ready) tb_mgmt_link_word(1, int'(dut.txb_word[64]), longint'(dut.txb_word[63:0]), now());
     end
   end
 
@@ -528,6 +534,7 @@
     int value, dropped;
     int held = 8 * 0 + 3;
 
+    tracker_on = 1'b1;
     for (int k = 0; k < 6; k++) tb_up_add_priority(0, held % 8, 1500, 1996);
     upstream_mix(16, 60, 1500);
     downstream_mix(4, 60, 900);
@@ -609,6 +616,7 @@
     int value, status;
 
     tb_set_option("no_loss", 1);
+    tracker_on = 1'b1;
     for (int k = 0; k < 4; k++) tb_up_add_priority(port, held % 8, 1500, 1996);
     upstream_mix(4, 60, 400);
     downstream_mix(1, 60, 400);
@@ -732,36 +740,42 @@
   wire_frame wire_current [4];
   bit        wire_active [4];
   bit [7:0]  wire_head [4][32];
+  bit        wire_watch = 1'b0;
 
+  // Runs only in the tests that set wire_watch
   for (genvar port = 0; port < 4; port++) begin : txer_monitor
-    always @(posedge rgmii_txc[port]) begin
+    initial begin
       logic [3:0] low_nibble;
       logic       enable, error_flag;
-      #2000;
-      low_nibble = rgmii_txd[4*port +: 4];
-      enable = rgmii_tx_ctl[port];
-      #4000;
-      error_flag = enable ^ rgmii_tx_ctl[port];
-      if (enable) begin
-        if (!wire_active[port]) begin
-          wire_active[port] = 1'b1;
-          wire_current[port] = '{port, now(), 0, 0, -1, 0, 1'b0, -1};
+      wait (wire_watch);
+      forever begin
+        @(posedge rgmii_txc[port]);
+        #2000;
+        low_nibble = rgmii_txd[4*port +: 4];
+        enable = rgmii_tx_ctl[port];
+        #4000;
+        error_flag = enable ^ rgmii_tx_ctl[port];
+        if (enable) begin
+          if (!wire_active[port]) begin
+            wire_active[port] = 1'b1;
+            wire_current[port] = '{port, now(), 0, 0, -1, 0, 1'b0, -1};
+          end
+          if (wire_current[port].bytes < 32) wire_head[port][wire_current[port].bytes] = {rgmii_txd[4*port +: 4], low_nibble};
+          if (error_flag) begin
+            if (wire_current[port].first_error < 0) wire_current[port].first_error = wire_current[port].bytes;
+            wire_current[port].error_bytes++;
+          end else if (wire_current[port].first_error >= 0) begin
+            wire_current[port].error_gap = 1'b1;
+          end
+          wire_current[port].bytes++;
+        end else if (wire_active[port]) begin
+          wire_active[port] = 1'b0;
+          wire_current[port].finish = now();
+          // Downstream tag at packet byte 14: marker C3, its complement, ..., length in bytes 8 and 9
+          if (wire_current[port].bytes >= 32 && wire_head[port][22] == 8'hC3 && wire_head[port][23] == 8'h3C)
+            wire_current[port].tagged_bytes = 8 + int'({wire_head[port][30], wire_head[port][31]}) + 4;
+          wire_frames.push_back(wire_current[port]);
         end
-        if (wire_current[port].bytes < 32) wire_head[port][wire_current[port].bytes] = {rgmii_txd[4*port +: 4], low_nibble};
-        if (error_flag) begin
-          if (wire_current[port].first_error < 0) wire_current[port].first_error = wire_current[port].bytes;
-          wire_current[port].error_bytes++;
-        end else if (wire_current[port].first_error >= 0) begin
-          wire_current[port].error_gap = 1'b1;
-        end
-        wire_current[port].bytes++;
-      end else if (wire_active[port]) begin
-        wire_active[port] = 1'b0;
-        wire_current[port].finish = now();
-        // Downstream tag at packet byte 14: marker C3, its complement, ..., length in bytes 8 and 9
-        if (wire_current[port].bytes >= 32 && wire_head[port][22] == 8'hC3 && wire_head[port][23] == 8'h3C)
-          wire_current[port].tagged_bytes = 8 + int'({wire_head[port][30], wire_head[port][31]}) + 4;
-        wire_frames.push_back(wire_current[port]);
       end
     end
   end
@@ -807,6 +821,7 @@
     int port, found;
     tb_set_option("exact_up", 0);
     tb_set_option("exact_dn", 0);
+    wire_watch = 1'b1;
     for (int p = 0; p < 4; p++) tb_dn_add(8 * p + 5, 4, 1900, 1996);
     wait_mid_frame(400, port);
     reset_at = now();
@@ -837,6 +852,7 @@
     int port, found, cut;
     tb_set_option("exact_dn", 0);
     tb_set_option("exact_underruns", 0);
+    wire_watch = 1'b1;
     for (int p = 0; p < 4; p++) tb_dn_add(8 * p + 5, 4, 1900, 1996);
     wait_mid_frame(400, port);
     reset_at = now();
