@@ -252,7 +252,13 @@ unsigned planes_near(int port, uint64_t time) {
 
 // UPSTREAM FRAMES
 
-enum FrameError { kGood = 0, kBadFcs = 1, kRunt = 2, kGiant = 3, kSymbolError = 4 };
+// Kinds 5 to 7 go wrong before the SFD: a preamble byte that is neither 8'h55
+// nor the SFD, a carrier of 8'h55 bytes that ends without an SFD, and RX_ER on
+// a preamble byte
+enum FrameError {
+  kGood = 0, kBadFcs = 1, kRunt = 2, kGiant = 3, kSymbolError = 4,
+  kBadPreamble = 5, kNoSfd = 6, kPreambleSymbol = 7, kFrameErrors = 8
+};
 
 struct UpFrame {
   int port = 0;
@@ -263,6 +269,7 @@ struct UpFrame {
   bool on_wire = false;
   bool ignored = false;  // sent while the port was told to ignore it
   bool delivered = false;
+  int preamble = 7;  // 8'h55 bytes before the SFD
 };
 
 std::vector<UpFrame> up_frames;
@@ -280,7 +287,7 @@ struct PhyTransmitter {
 };
 
 PhyTransmitter phy_tx[kPorts];
-uint64_t up_sent_by_error[kPorts][5];
+uint64_t up_sent_by_error[kPorts][kFrameErrors];
 uint64_t up_last_delivered[kChannels];
 bool up_any_delivered[kChannels];
 uint64_t up_delivered_count = 0;
@@ -345,14 +352,23 @@ void phy_start_frame(int port) {
   const uint32_t index = phy.queue.front();
   phy.queue.pop_front();
   UpFrame &frame = up_frames[index];
-  phy.wire.assign(7, 0x55);
-  phy.wire.push_back(0xD5);
-  phy.wire.insert(phy.wire.end(), frame.packet.begin(), frame.packet.end());
-  uint32_t fcs = ethernet_fcs(frame.packet.data(), frame.packet.size());
-  if (frame.error == kBadFcs) fcs ^= 1u << random_below(32);
-  for (int i = 0; i < 4; ++i) phy.wire.push_back(static_cast<uint8_t>(fcs >> (8 * i)));
+  const int preamble = frame.preamble;
+  phy.wire.assign(static_cast<size_t>(preamble), 0x55);
+  if (frame.error == kBadPreamble) {
+    static const uint8_t wrong[4] = {0x54, 0x5D, 0xD4, 0x00};
+    phy.wire[random_below(preamble)] = wrong[random_below(4)];
+  }
+  if (frame.error != kNoSfd) {
+    phy.wire.push_back(0xD5);
+    phy.wire.insert(phy.wire.end(), frame.packet.begin(), frame.packet.end());
+    uint32_t fcs = ethernet_fcs(frame.packet.data(), frame.packet.size());
+    if (frame.error == kBadFcs) fcs ^= 1u << random_below(32);
+    for (int i = 0; i < 4; ++i) phy.wire.push_back(static_cast<uint8_t>(fcs >> (8 * i)));
+  }
   phy.wire_error.assign(phy.wire.size(), 0);
-  if (frame.error == kSymbolError) phy.wire_error[8 + random_below(static_cast<int>(frame.packet.size()))] = 1;
+  if (frame.error == kSymbolError)
+    phy.wire_error[preamble + 1 + random_below(static_cast<int>(frame.packet.size()))] = 1;
+  if (frame.error == kPreambleSymbol) phy.wire_error[random_below(preamble)] = 1;
   phy.position = 0;
   phy.active = true;
   phy.current = index;
@@ -863,6 +879,15 @@ void tb_up_add(int port, int count, int min_length, int max_length, int error_ki
     if (error_kind == kRunt) length = random_between(30, 59);
     if (error_kind == kGiant) length = random_between(1997, 2040);
     up_add(port, length, error_kind, kind);
+    if (error_kind == kNoSfd) up_frames.back().preamble = random_between(1, 7);
+  }
+}
+
+// Good frames whose preamble has 0 to 6 bytes before the SFD
+void tb_up_add_short_preamble(int port, int count, int min_length, int max_length) {
+  for (int i = 0; i < count; ++i) {
+    up_add(port, random_between(min_length, max_length), kGood, -1);
+    up_frames.back().preamble = random_below(7);
   }
 }
 
@@ -1281,7 +1306,7 @@ int tb_finish() {
               static_cast<unsigned long long>(passed), static_cast<unsigned long long>(good));
       const uint64_t fcs = up_sent_by_error[port][kBadFcs];
       const uint64_t length = up_sent_by_error[port][kRunt] + up_sent_by_error[port][kGiant];
-      const uint64_t symbol = up_sent_by_error[port][kSymbolError];
+      const uint64_t symbol = up_sent_by_error[port][kSymbolError] + up_sent_by_error[port][kPreambleSymbol];
       if (counter_at(names[1], port) != fcs)
         error("port %d: RX_FCS_ERRORS = %llu for %llu bad-FCS frames sent", port,
               static_cast<unsigned long long>(counter_at(names[1], port)), static_cast<unsigned long long>(fcs));
@@ -1291,6 +1316,15 @@ int tb_finish() {
       if (counter_at(names[4], port) != symbol)
         error("port %d: RX_SYMBOL_ERRORS = %llu for %llu frames with RX_ER sent", port,
               static_cast<unsigned long long>(counter_at(names[4], port)), static_cast<unsigned long long>(symbol));
+      const uint64_t preamble = up_sent_by_error[port][kBadPreamble];
+      const uint64_t no_sfd = up_sent_by_error[port][kNoSfd];
+      if (counter_read("RX_PREAMBLE_ERRORS") && counter_at("RX_PREAMBLE_ERRORS", port) != preamble)
+        error("port %d: RX_PREAMBLE_ERRORS = %llu for %llu carriers with a bad preamble byte sent", port,
+              static_cast<unsigned long long>(counter_at("RX_PREAMBLE_ERRORS", port)),
+              static_cast<unsigned long long>(preamble));
+      if (counter_read("RX_SFD_MISSING") && counter_at("RX_SFD_MISSING", port) != no_sfd)
+        error("port %d: RX_SFD_MISSING = %llu for %llu carriers without an SFD sent", port,
+              static_cast<unsigned long long>(counter_at("RX_SFD_MISSING", port)), static_cast<unsigned long long>(no_sfd));
     }
   }
 

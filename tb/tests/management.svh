@@ -733,6 +733,7 @@
     int     first_error;
     int     error_bytes;
     bit     error_gap;
+    bit     error_data;
     int     tagged_bytes;
   } wire_frame;
 
@@ -758,12 +759,13 @@
         if (enable) begin
           if (!wire_active[port]) begin
             wire_active[port] = 1'b1;
-            wire_current[port] = '{port, now(), 0, 0, -1, 0, 1'b0, -1};
+            wire_current[port] = '{port, now(), 0, 0, -1, 0, 1'b0, 1'b0, -1};
           end
           if (wire_current[port].bytes < 32) wire_head[port][wire_current[port].bytes] = {rgmii_txd[4*port +: 4], low_nibble};
           if (error_flag) begin
             if (wire_current[port].first_error < 0) wire_current[port].first_error = wire_current[port].bytes;
             wire_current[port].error_bytes++;
+            if ({rgmii_txd[4*port +: 4], low_nibble} != 8'h00) wire_current[port].error_data = 1'b1;
           end else if (wire_current[port].first_error >= 0) begin
             wire_current[port].error_gap = 1'b1;
           end
@@ -780,62 +782,100 @@
     end
   end
 
-  // Frames on the wire that carry TX_ER, checked against the rule that the
-  // rest of a frame cut in the MAC is sent with TX_ER
-  function automatic int check_error_frames(input longint from, input bit whole_length, input string cause);
+  // Frames on the wire that carry TX_ER from the given time on. Once TX_ER
+  // starts it must stay to the end of the frame.
+  function automatic int check_error_frames(input longint from, input string cause);
     int found = 0;
     foreach (wire_frames[i]) begin
       wire_frame frame = wire_frames[i];
       if (frame.start < from || frame.first_error < 0) continue;
       found++;
-      say($sformatf("port %0d: frame of %0d bytes at %0.3f us, TX_ER from byte %0d on (%0d bytes), tag gives %0d",
+      say($sformatf("port %0d: frame of %0d bytes at %0.3f us, TX_ER from byte %0d on (%0d bytes), whole frame %0d",
                     frame.port, frame.bytes, real'(frame.start) / 1.0e6, frame.first_error, frame.error_bytes,
                     frame.tagged_bytes));
       if (frame.error_gap)
         fail($sformatf("port %0d: frame cut by %s has a byte without TX_ER after TX_ER began at byte %0d", frame.port,
                        cause, frame.first_error));
-      if (whole_length && frame.tagged_bytes > 0 && frame.bytes != frame.tagged_bytes)
-        fail($sformatf("port %0d: frame cut by %s ends after %0d bytes, its whole length is %0d", frame.port, cause,
-                       frame.bytes, frame.tagged_bytes));
     end
     return found;
   endfunction
 
-  // Waits until a port has sent at least the given number of bytes of a frame
-  task automatic wait_mid_frame(input int bytes, output int port);
+  // Frames from the given time on that end short of their tag's length
+  // without TX_ER
+  function automatic int cut_without_error(input longint from, input string cause);
+    int cut = 0;
+    foreach (wire_frames[i])
+      if (wire_frames[i].start >= from && wire_frames[i].first_error < 0 && wire_frames[i].tagged_bytes > 0 &&
+          wire_frames[i].bytes != wire_frames[i].tagged_bytes) begin
+        cut++;
+        fail($sformatf("port %0d: frame of %0d bytes cut to %0d by %s without TX_ER", wire_frames[i].port,
+                       wire_frames[i].tagged_bytes, wire_frames[i].bytes, cause));
+      end
+    return cut;
+  endfunction
+
+  // Waits until a port is between the given bytes of a frame
+  task automatic wait_mid_frame(input int from_byte, input int to_byte, output int port);
     longint start = now();
     port = -1;
     while (port < 0 && now() - start < 400 * US) begin
       @(posedge dut.mgmt_clk);
       for (int p = 0; p < 4; p++)
-        if (port < 0 && wire_active[p] && wire_current[p].bytes >= bytes && wire_current[p].bytes < bytes + 200) port = p;
+        if (port < 0 && wire_active[p] && wire_current[p].bytes >= from_byte && wire_current[p].bytes < to_byte) port = p;
     end
-    if (port < 0) fail($sformatf("no frame reached byte %0d on any port within 400 us", bytes));
+    if (port < 0) fail($sformatf("no frame was between bytes %0d and %0d on any port within 400 us", from_byte, to_byte));
   endtask
 
   // TX FIFO UNDERRUN
   // A core reset restarts the port TX FIFOs under a frame on the wire, so the
-  // MAC must send the rest of it with TX_ER and count it in TX_UNDERRUNS.
+  // MAC must end it with error bytes and count it in TX_UNDERRUNS.
+  // The early reset forces the soft reset level, because an SPI write takes
+  // 5.6 us and could not land within the first 64 bytes of a frame.
+  task automatic core_reset_in_frame(input int from_byte, input int to_byte, input bit forced, output longint reset_at);
+    int port;
+    for (int p = 0; p < 4; p++) tb_dn_add(8 * p + 5, 3, 1900, 1996);
+    wait_mid_frame(from_byte, to_byte, port);
+    reset_at = now();
+    say($sformatf("core reset with port %0d at byte %0d of a frame", port, wire_current[port < 0 ? 0 : port].bytes));
+    if (forced) force dut.soft_rst = 11'(1 << CORE);
+    else spi_write(16'h0006, 1 << CORE);
+    tb_tables_reset(now());
+    wait_us(10);
+    if (forced) release dut.soft_rst;
+    else spi_write(16'h0006, 0);
+    wait_domain_reset(CORE, 1'b0);
+    tb_excuse(DOWNSTREAM, 4'hF, reset_at - 60 * US, now() + 40 * US, 64, "core reset: packets in flight");
+    wait_us(40);
+  endtask
+
   task automatic test_tx_underrun();
-    longint reset_at, reset_end;
-    int port, found;
+    longint first_at, second_at;
+    int found, early;
     tb_set_option("exact_up", 0);
     tb_set_option("exact_dn", 0);
     wire_watch = 1'b1;
-    for (int p = 0; p < 4; p++) tb_dn_add(8 * p + 5, 4, 1900, 1996);
-    wait_mid_frame(400, port);
-    reset_at = now();
-    say($sformatf("core reset with port %0d at byte %0d of a frame", port, wire_current[port < 0 ? 0 : port].bytes));
-    spi_write(16'h0006, 1 << CORE);
-    tb_tables_reset(now());
-    wait_us(10);
-    spi_write(16'h0006, 0);
-    wait_domain_reset(CORE, 1'b0);
-    reset_end = now();
-    tb_excuse(DOWNSTREAM, 4'hF, reset_at - 60 * US, reset_end + 40 * US, 64, "core reset: packets in flight");
-    wait_us(40);
-    found = check_error_frames(reset_at - 20 * US, 1'b1, "a TX FIFO underrun");
+    core_reset_in_frame(400, 600, 1'b0, first_at);
+    core_reset_in_frame(9, 16, 1'b1, second_at);
+    found = check_error_frames(first_at - 20 * US, "a TX FIFO underrun");
     if (found == 0) fail("no frame on the wire carried TX_ER after a core reset in mid-frame");
+    void'(cut_without_error(first_at - 20 * US, "a TX FIFO underrun"));
+
+    // Error bytes carry TXD 8'h00 and pad the frame to 64 bytes after the SFD
+    early = 0;
+    foreach (wire_frames[i]) begin
+      wire_frame frame = wire_frames[i];
+      if (frame.start < first_at - 20 * US || frame.first_error < 0) continue;
+      if (frame.error_data) fail($sformatf("port %0d: an error byte of the underrun carries TXD other than 00", frame.port));
+      if (frame.first_error < 8 + 64) begin
+        early++;
+        if (frame.bytes != 8 + 64)
+          fail($sformatf("port %0d: frame cut at byte %0d ends after %0d bytes, not 64 after the SFD", frame.port,
+                         frame.first_error, frame.bytes));
+      end else if (frame.error_bytes < 1) begin
+        fail($sformatf("port %0d: underrun frame without an error byte", frame.port));
+      end
+    end
+    if (early == 0) fail("the early core reset cut no frame within its first 64 bytes after the SFD");
     for (int p = 0; p < 4; p++) list_counter("TX_UNDERRUNS", p, 16'h2002 + 16'h40 * p);
     read_listed_counters();
     if (tb_counter_total("TX_UNDERRUNS") != found)
@@ -845,8 +885,8 @@
   endtask
 
   // GTX RESET MID-FRAME
-  // A frame on the wire when gtx enters reset must end with TX_ER, so the PHY
-  // cannot pass its head on as a good frame.
+  // A frame on the wire when gtx enters reset must end with one error byte,
+  // so the PHY cannot pass its head on as a good frame.
   task automatic test_gtx_reset_txer();
     longint reset_at, reset_end;
     int port, found, cut;
@@ -854,7 +894,7 @@
     tb_set_option("exact_underruns", 0);
     wire_watch = 1'b1;
     for (int p = 0; p < 4; p++) tb_dn_add(8 * p + 5, 4, 1900, 1996);
-    wait_mid_frame(400, port);
+    wait_mid_frame(400, 600, port);
     reset_at = now();
     say($sformatf("gtx reset with port %0d at byte %0d of a frame", port, wire_current[port < 0 ? 0 : port].bytes));
     spi_write(16'h0006, 1 << GTX);
@@ -864,19 +904,50 @@
     reset_end = now();
     tb_excuse(DOWNSTREAM, 4'hF, reset_at - 60 * US, reset_end + 20 * US, 64, "gtx reset: port TX FIFOs restart");
     wait_us(20);
-    found = check_error_frames(reset_at - 20 * US, 1'b0, "a gtx reset");
+    found = check_error_frames(reset_at - 20 * US, "a gtx reset");
     if (found == 0) fail("no frame on the wire carried TX_ER after a gtx reset in mid-frame");
-    cut = 0;
+    cut = cut_without_error(reset_at - 20 * US, "the gtx reset");
+    // The output register sends the one byte that was due as an error byte
     foreach (wire_frames[i])
-      if (wire_frames[i].start >= reset_at - 20 * US && wire_frames[i].first_error < 0 && wire_frames[i].tagged_bytes > 0 &&
-          wire_frames[i].bytes != wire_frames[i].tagged_bytes) begin
-        cut++;
-        fail($sformatf("port %0d: frame of %0d bytes cut to %0d by the gtx reset without TX_ER", wire_frames[i].port,
-                       wire_frames[i].tagged_bytes, wire_frames[i].bytes));
-      end
+      if (wire_frames[i].start >= reset_at - 20 * US && wire_frames[i].first_error >= 0 && wire_frames[i].error_bytes != 1)
+        fail($sformatf("port %0d: frame cut by the gtx reset ends with %0d error bytes, not one", wire_frames[i].port,
+                       wire_frames[i].error_bytes));
     downstream_mix(1, 60, 600);
     account(1500);
   endtask
 
   `TEST_PROCESS(run_tx_underrun, "test_tx_underrun", test_tx_underrun())
   `TEST_PROCESS(run_gtx_reset_txer, "test_gtx_reset_txer", test_gtx_reset_txer())
+
+  // PREAMBLE AND SFD
+  // Carriers that go wrong before the SFD, and good frames with a short
+  // preamble, on every port
+
+  import "DPI-C" function void tb_up_add_short_preamble(input int port, input int count, input int min_length,
+                                                        input int max_length);
+
+  localparam int BAD_PREAMBLE = 5, NO_SFD = 6, PREAMBLE_SYMBOL = 7;
+
+  task automatic test_mac_preamble();
+    tb_set_option("no_loss", 1);
+    for (int port = 0; port < 4; port++)
+      for (int k = 0; k < 2; k++) begin
+        tb_up_add(port, 2, 60, 300, GOOD, -1);
+        tb_up_add(port, 1, 60, 300, BAD_PREAMBLE, -1);
+        tb_up_add_short_preamble(port, 1, 60, 300);
+        tb_up_add(port, 1, 60, 300, NO_SFD, -1);
+        tb_up_add(port, 1, 60, 300, GOOD, -1);
+        tb_up_add(port, 1, 60, 300, PREAMBLE_SYMBOL, -1);
+        tb_up_add(port, 1, 60, 300, k == 0 ? BAD_PREAMBLE : NO_SFD, -1);
+        tb_up_add_short_preamble(port, 1, 60, 300);
+        tb_up_add(port, 1, 60, 300, BAD_FCS, -1);
+      end
+    downstream_mix(1, 60, 300);
+    account(1000);
+    for (int port = 0; port < 4; port++) begin
+      count("RX_PREAMBLE_ERRORS", port, 16'h3007 + 16'h1000 * port);
+      count("RX_SFD_MISSING", port, 16'h3008 + 16'h1000 * port);
+    end
+  endtask
+
+  `TEST_PROCESS(run_mac_preamble, "test_mac_preamble", test_mac_preamble())
