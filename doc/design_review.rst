@@ -7,7 +7,7 @@ The "Covered by" column names what exists and whether it has run. So far we have
 
 - the Murphi models in formal/murphi/ (make model, make model-broken). doc/protocol_models.rst lists their checks and broken copies. Every check has passed, every broken copy has been reported, and a second run with two threads gave the same verdicts.
 - the self-tests of the link model (model/test/selftest.cpp, make -C model test). All 24 pass.
-- the top-level testbench in tb/, whose tests (test_smoke, test_interleave_ports, test_open_packet_violation, test_tx_fifo_fill, test_xoff, test_errors, test_reset_<domain>, test_clock_loss, test_move_back) run in the CI set of make test, where every one of them passes.
+- the top-level testbench in tb/, whose tests (test_smoke, test_interleave_ports, test_open_packet_violation, test_tx_fifo_fill, test_xoff, test_errors, test_reset_<domain>, test_clock_loss, test_move_back, test_lane_loss, and the management tests test_mdio, test_irq, test_irq_open_drain, test_far_link_down, test_move_timeout, test_link_faults, test_tx_underrun, test_gtx_reset_txer and test_mac_preamble) run in the CI set of make test. Every one of them passes except test_irq_open_drain, a listed miss in tests/known_misses.txt.
 
 The retransmit RTL is not built, so no testbench test covers the upgrade image, and a rule that only the models cover has not been checked in RTL.
 
@@ -51,7 +51,7 @@ Findings
      - Failover ignored unacknowledged bursts: P1 of channel 3 is unacknowledged on plane A when A fails, P2 goes out on plane B, and a relocked A replays P1 after P2.
      - high
      - At failover every packet of a moved port that is partly sent or not fully acknowledged on the failed plane is dropped and counted, its replay stops, and the plane returns only through a restart.
-     - Shipping part built in rtl/mgmt/plane_failover.v: the ports move in the next cycle and the rest of each partly sent packet is dropped from the queue. The upgrade part (window dropped and counted, restart before return) is specified but not built, and neither model contains failover. Testbench test_clock_loss (plane A's clock stops under load, every port on plane B within 1 ms, cause and counters) passes in the CI set of make test, and test_lane_loss (a lane of plane A lost past the 256 us alignment threshold, failover within 1 ms but not before 256 us, return to service no sooner than 256 us after realignment) passes there too. FAILOVER_DROPS counts each packet whose rest the queue discards, and the new plane's scheduler waits for the discard; Testbench test_far_link_down cuts a lane into plane A's far end, which then reports its receive link down while plane A stays aligned. It requires the failover no sooner than 256 us and within the specification's 341.7 us, and FAILOVER_DROPS equal to the packets of the moved ports that plane A left partly sent, one of them held halfway by the far end's XOFF.
+     - Shipping part built in rtl/mgmt/plane_failover.v: the ports move in the next cycle and the rest of each partly sent packet is dropped from the queue. The upgrade part (window dropped and counted, restart before return) is specified but not built, and neither model contains failover. Testbench test_clock_loss (plane A's clock stops under load, every port on plane B within 1 ms, cause and counters) passes in the CI set of make test, and test_lane_loss (a lane of plane A lost past the 256 us alignment threshold, failover within 1 ms but not before 256 us, return to service no sooner than 256 us after realignment) passes there too. FAILOVER_DROPS counts each packet whose rest the queue discards, and the new plane's scheduler waits for the discard. Testbench test_far_link_down cuts a lane into plane A's far end, which then reports its receive link down while plane A stays aligned. It requires the failover no sooner than 256 us and within the specification's 341.7 us, and FAILOVER_DROPS equal to the packets of the moved ports that plane A left partly sent, one of them held halfway by the far end's XOFF. It passes in the CI set of make test, and it failed on the commit before the discard fix, where the rest of the held packet went out on plane B without SOP and FAILOVER_DROPS read 0.
    * - 7
      - Register handshakes broke across a one-domain reset: after a core reset the held request toggle differs from the cleared acknowledge and an old write runs again, and with plane A's clock stopped a lane counter read hangs the SPI port.
      - medium
@@ -149,7 +149,7 @@ These came out of the budget arithmetic and have not been through an independent
      - With the move-back exemption, a far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, so a move may never reach its flip.
      - medium
      - A move not done within 90,000 core_clk cycles (1 ms) is abandoned, the port stays on its plane and nothing is lost.
-     - RTL: rtl/mgmt/plane_failover.v abandons a move after 90,000 core_clk cycles and reports it in MOVE_STATUS. Testbench test_move_timeout holds a packet of port 1 halfway on plane A by the far end's XOFF, so its move to plane B cannot complete. The move must end between 990 us and 1,016 us after its command (register polls), with only the abandon in MOVE_STATUS, the port still on plane A with its channels XON, and nothing lost; the same move then completes. The test holds the move with an upstream packet, not with the chained downstream packets of the failing case.
+     - RTL: rtl/mgmt/plane_failover.v abandons a move after 90,000 core_clk cycles and reports it in MOVE_STATUS. Testbench test_move_timeout holds a packet of port 1 halfway on plane A by the far end's XOFF, so its move to plane B cannot complete. The move must end between 990 us and 1,016 us after its command (register polls), with only the abandon in MOVE_STATUS, the port still on plane A with its channels XON, and nothing lost; the same move then completes. The test holds the move with an upstream packet, not with the chained downstream packets of the failing case. It passes in the CI set of make test.
 
 
 Found by the models
@@ -179,7 +179,7 @@ These came out of the Murphi models and the link model's statistics run, and hav
      - The idle control word that a transmitter sends first after its core reset has EOP format 4'b0000, like a control word that ends a burst without EOP. A receiver that saw the start of a burst but none of its data words finds a good CRC24 and an empty burst, which it would accept as burst E.
      - medium
      - The receiver tells the two apart by its own burst state and rejects every burst with no data words as a framing error. In the shipping format this aborts the open packets, and in the retransmit format it makes a request.
-     - retransmit_link.m treats such an end as an error, and check link passes. RTL: rtl/link/burst_deframer.v accepts no empty burst. The link model (model/src/endpoint.cpp) still accepts one and must follow the specification. Testbench test_link_faults makes plane B's far end send a burst with no data words and a good CRC24, the shape of this case, and FRAMING_ERRORS must count it. No testbench test resets the far end's core yet.
+     - retransmit_link.m treats such an end as an error, and check link passes. RTL: rtl/link/burst_deframer.v accepts no empty burst. The link model (model/src/endpoint.cpp) still accepts one and must follow the specification. Testbench test_link_faults makes plane B's far end send a burst with no data words and a good CRC24, the shape of this case, and FRAMING_ERRORS must count it. It passes in the CI set of make test. No testbench test resets the far end's core yet.
    * - 23
      - A burst exactly 1,024 from the expected number was classed as a duplicate and dropped silently. It cannot occur while at most 1,023 bursts are outstanding, but after a fault it would leave the link stalled until the ack time-out failed the plane.
      - low
