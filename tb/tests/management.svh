@@ -440,6 +440,22 @@
     irq_expect(1'b1, "after a failover with bit 1 enabled");
     irq_take(4'b0011, 32'hF, "a failover on a lost clock");
     irq_expect(1'b0, "after the failover was cleared");
+
+    // Bit 3 also ends a refused move and one completed at once
+    spi_write(IRQ_ENABLE, 4'b1000);
+    spi_write(MOVE_COMMAND, 1 << 2);
+    wait_us(2);
+    reg_read(MOVE_STATUS, value);
+    if (value[15:0] != 16'h0040) fail($sformatf("MOVE_STATUS %04x after a move toward failed plane A", value[15:0]));
+    irq_expect(1'b1, "after a refused move with bit 3 enabled");
+    irq_take(4'b1000, 32'hF, "a refused move");
+    spi_write(MOVE_COMMAND, (1 << 3) | (1 << 7));
+    wait_us(2);
+    reg_read(MOVE_STATUS, value);
+    if (value[15:0] != 16'h0008) fail($sformatf("MOVE_STATUS %04x after a move of port 3 to its own plane", value[15:0]));
+    irq_expect(1'b1, "after a move to the port's own plane with bit 3 enabled");
+    irq_take(4'b1000, 32'hF, "a move to the port's own plane");
+    irq_expect(1'b0, "after the last move was cleared");
     forwarded_run[0] = 1'b1;
   endtask
 
