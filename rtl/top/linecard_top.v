@@ -66,16 +66,20 @@ module linecard_top #(
     wire [1:0]            plane_failed;
     wire                  move_ended;
     wire                  mdio_out, mdio_oe;
+    wire                  irq_active_n;
 
     mgmt_top #(.DOMAINS(DOMAINS), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) mgmt (
         .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
-        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .irq_n(irq_n),
+        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .irq_n(irq_active_n),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio), .phy_reset_n(phy_reset_n), .board_reset_n(reset_n),
         .dom_clk(dom_clk), .dom_rst(dom_rst), .dom_clk_lost(dom_clk_lost), .soft_rst(soft_rst),
         .dom_reg_req(dom_reg_req), .dom_reg_write(dom_reg_write), .dom_reg_addr(dom_reg_addr),
         .dom_reg_wdata(dom_reg_wdata), .dom_reg_rdata(dom_reg_rdata), .dom_reg_hit(dom_reg_hit),
         .irq_sources({1'b0, move_ended, ~pll_lock, plane_failed})
     );
+
+    // Open drain: the pin is released, never driven high, so other devices can share it
+    assign irq_n = irq_active_n ? 1'bz : 1'b0;
 
     assign mdio = mdio_oe ? mdio_out : 1'bz;
 
