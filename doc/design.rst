@@ -189,9 +189,9 @@ Link core
 Receive lanes
 ~~~~~~~~~~~~~
 
-Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock) and the holding register of the completed word, which is the gearbox output register with a full flag. The rest of the link's word path is shared by its eight lanes:
+Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock) and the holding register of the completed word, which is the gearbox output register with a full flag. The gearbox leaves its last step to the shared pipeline: it holds the 70-bit window that contains the word and the word's offset in it (0 to 3), and only the two framing bits are selected in the lane, for word lock. The rest of the link's word path is shared by its eight lanes:
 
-- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the grant cycle and written back three cycles later.
+- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: word select from the window, inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the grant cycle and written back three cycles later.
 - rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane.
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline, which a register read enters.

@@ -17,8 +17,8 @@ module lane_rx (
     input  wire        hunt,            // level: the word lock logic runs
     output wire        delay_busy,
 
-    // holding register
-    output wire [66:0] word,
+    // holding register: the gearbox window and its offset
+    output wire [71:0] word,
     output reg         word_full,
     output wire        word_complete,   // pulse: the holding register was loaded
     input  wire        word_taken,      // pulse: the arbiter took the word
@@ -99,21 +99,31 @@ module lane_rx (
     assign delay_busy = moving | (loading != 3'd0) | ~delay_loadn;
 
     // GEARBOX AND WORD LOCK
-    wire [66:0] gear_word;
+    wire [69:0] gear_window;
+    wire [1:0]  gear_offset;
     wire        gear_valid;
     wire        slip_lock;
 
     rx_gearbox gearbox (
         .clk(clk), .rst(rst), .ddr_q(ddr_q),
         .slip_forward(slip_lock | slip_forward), .slip_back(slip_back),
-        .word(gear_word), .word_valid(gear_valid)
+        .window(gear_window), .window_offset(gear_offset), .word_valid(gear_valid)
     );
 
-    reg word_seen, ok_here;
+    reg [1:0] framing;
+    reg       word_seen, ok_here;
+
+    always @(*)
+        case (gear_offset)
+            2'd0:    framing = gear_window[65:64];
+            2'd1:    framing = gear_window[66:65];
+            2'd2:    framing = gear_window[67:66];
+            default: framing = gear_window[68:67];
+        endcase
 
     always @(posedge clk) begin
         word_seen <= gear_valid & ~rst;
-        ok_here   <= gear_word[65] ^ gear_word[64];
+        ok_here   <= framing[1] ^ framing[0];
     end
 
     rx_word_lock word_lock (
@@ -127,7 +137,7 @@ module lane_rx (
     // The gearbox output register holds the word until the next one
     // completes, at least 16 cycles later, so it serves as the holding
     // register and only the full flag is added here.
-    assign word          = gear_word;
+    assign word          = {gear_offset, gear_window};
     assign word_complete = gear_valid & ~rst;
 
     always @(posedge clk) begin

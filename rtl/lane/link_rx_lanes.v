@@ -38,7 +38,7 @@ module link_rx_lanes #(
 
     // LANES
     wire         retrain;
-    wire [535:0] lane_word;
+    wire [575:0] lane_word;
     wire [7:0]   word_full, word_complete, word_taken;
     wire [7:0]   word_locked, framing_error, word_lock_lost;
     wire [7:0]   delay_load, delay_start, delay_busy, slip_forward, slip_back, hunt, trained;
@@ -54,7 +54,7 @@ module link_rx_lanes #(
                 .delay_count(delay_count), .delay_down(delay_down),
                 .slip_forward(slip_forward[l]), .slip_back(slip_back[l]), .hunt(hunt[l]),
                 .delay_busy(delay_busy[l]),
-                .word(lane_word[67*l +: 67]), .word_full(word_full[l]), .word_complete(word_complete[l]),
+                .word(lane_word[72*l +: 72]), .word_full(word_full[l]), .word_complete(word_complete[l]),
                 .word_taken(word_taken[l]),
                 .word_locked(word_locked[l]), .framing_error(framing_error[l]),
                 .word_lock_lost(word_lock_lost[l])
@@ -65,7 +65,7 @@ module link_rx_lanes #(
     // WORD PIPELINE
     wire        read_valid;
     wire [2:0]  read_lane;
-    wire [3:0]  read_head;
+    wire [8:0]  read_head;
     wire        path_valid, path_control, path_sync, path_drop;
     wire [2:0]  path_lane;
     wire [63:0] path_payload;

@@ -64,9 +64,20 @@ module rx_deskew (
     wire [7:0] in_lane_bit = in_valid ? 8'd1 << in_lane : 8'd0;
     reg        overflow;
 
-    always @(posedge clk)
-        if (write)
-            ram[{in_lane, write_at}] <= {in_drop, in_control, in_payload};
+    // The RAM write is registered and lands a cycle after the pointers move.
+    // A stripe is read two cycles after its last word is written at the
+    // earliest, so no read sees an entry before its write.
+    reg        ram_write;
+    reg [4:0]  ram_address;
+    reg [65:0] ram_data;
+
+    always @(posedge clk) begin
+        ram_write   <= write & ~rst;
+        ram_address <= {in_lane, write_at};
+        ram_data    <= {in_drop, in_control, in_payload};
+        if (ram_write)
+            ram[ram_address] <= ram_data;
+    end
 
     integer i;
 

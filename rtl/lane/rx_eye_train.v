@@ -19,7 +19,7 @@ module rx_eye_train #(
     // words from the first stage of the word pipeline
     input  wire        word_valid,
     input  wire [2:0]  word_lane,
-    input  wire [3:0]  word_head,       // bits 66:63 of the word
+    input  wire [8:0]  word_head,       // {offset, window[69:63]} of the lane's gearbox
     input  wire [7:0]  lane_word_locked,
     input  wire [7:0]  lane_delay_busy,
 
@@ -70,7 +70,7 @@ module rx_eye_train #(
     reg  [STATE_BITS-1:0] t2_state;
     reg  [2:0]            t2_lane;
     reg                   t2_valid, t2_locked, t2_busy;
-    reg                   t2_ok_early, t2_ok_here, t2_ok_late;
+    reg  [8:0]            t2_head;
 
     always @(posedge clk) begin
         t2_valid    <= word_valid & ~rst;
@@ -78,13 +78,26 @@ module rx_eye_train #(
         t2_state    <= state_valid[word_lane] ? lane_state[word_lane] : {STATE_BITS{1'b0}};
         t2_locked   <= lane_word_locked[word_lane];
         t2_busy     <= lane_delay_busy[word_lane];
-        // framing field at the current alignment and one bit either side
-        t2_ok_early <= word_head[3] ^ word_head[2];
-        t2_ok_here  <= word_head[2] ^ word_head[1];
-        t2_ok_late  <= word_head[1] ^ word_head[0];
+        t2_head     <= word_head;
     end
 
     // STAGE 2: DERIVED VALUES
+    // Bits 66:63 of the word, then the framing field at the current
+    // alignment and one bit either side
+    reg  [3:0] head;
+
+    always @(*)
+        case (t2_head[8:7])
+            2'd0:    head = t2_head[3:0];
+            2'd1:    head = t2_head[4:1];
+            2'd2:    head = t2_head[5:2];
+            default: head = t2_head[6:3];
+        endcase
+
+    wire       t2_ok_early = head[3] ^ head[2];
+    wire       t2_ok_here  = head[2] ^ head[1];
+    wire       t2_ok_late  = head[1] ^ head[0];
+
     // Fields: 3:0 state, 12:4 words left, 19:13 tap, 26:20 centre, 33:27
     // eye width, 36:34 bad flags (early, here, late), 40:37 edge seen, in
     // run, run bounded, have left, 47:41 run start, 54:48 run width, 61:55

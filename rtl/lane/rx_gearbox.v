@@ -7,7 +7,11 @@ module rx_gearbox (
     input  wire [3:0]  ddr_q,           // IDDRX2F Q3..Q0, Q0 earliest
     input  wire        slip_forward,    // drop one bit, word boundary one bit later
     input  wire        slip_back,       // reuse one bit, word boundary one bit earlier
-    output reg  [66:0] word,            // bit 66 earliest on the wire
+    // The word is window >> offset, bit 66 earliest on the wire. The last
+    // shift is left to the reader, so that the eight lanes of a link share
+    // one 67-bit multiplexer.
+    output reg  [69:0] window,
+    output reg  [1:0]  window_offset,
     output reg         word_valid
 );
 
@@ -60,16 +64,13 @@ module rx_gearbox (
         end
     end
 
-    // WORD EXTRACTION
+    // WORD WINDOW
     always @(posedge clk) begin
         word_valid <= take & ~rst;
-        if (take)
-            case (offset)
-                2'd0: word <= shift[66:0];
-                2'd1: word <= shift[67:1];
-                2'd2: word <= shift[68:2];
-                default: word <= shift[69:3];
-            endcase
+        if (take) begin
+            window        <= shift;
+            window_offset <= offset;
+        end
     end
 
 endmodule

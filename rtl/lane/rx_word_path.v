@@ -6,7 +6,7 @@ module rx_word_path (
     input  wire          rst,
 
     // holding registers
-    input  wire [535:0]  lane_word,         // lane l in bits 67l+66:67l
+    input  wire [575:0]  lane_word,         // lane l in bits 72l+71:72l, {offset, window}
     input  wire [7:0]    lane_full,
     input  wire [7:0]    lane_complete,     // the holding register loads now
     output reg  [7:0]    lane_taken,
@@ -18,7 +18,7 @@ module rx_word_path (
     // first stage, for the training controller
     output reg           read_valid,
     output reg  [2:0]    read_lane,
-    output wire [3:0]    read_head,         // bits 66:63 of the word
+    output wire [8:0]    read_head,         // {offset, window[69:63]}, for bits 66:63 of the word
 
     // words to deskew
     output reg           out_valid,
@@ -142,33 +142,45 @@ module rx_word_path (
 
     wire [7:0] next_grant = |upper ? first_upper : first_any;
 
+    // The granted lane's number is registered beside the one-hot grant, so
+    // that the state RAM address comes straight from flops
+    reg [2:0] grant_lane;
+    reg [2:0] next_lane;
+
+    always @(*) begin
+        next_lane = 3'd0;
+        for (j = 0; j < 8; j = j + 1)
+            if (next_grant[j])
+                next_lane = next_lane | j[2:0];
+    end
+
     always @(posedge clk)
         if (rst) begin
-            grant <= 8'd0;
-            above <= 8'hFF;
+            grant      <= 8'd0;
+            grant_lane <= 3'd0;
+            above      <= 8'hFF;
         end else begin
-            grant <= next_grant;
+            grant      <= next_grant;
+            grant_lane <= next_lane;
             if (|requests)
                 for (j = 0; j < 8; j = j + 1)
                     above[j] <= |(next_grant & ((8'd1 << j) - 8'd1));
         end
 
-    reg [66:0] read_word;
+    reg [71:0] read_word;
     integer    k;
 
     always @(*) begin
-        read_word = 67'd0;
-        read_lane = 3'd0;
+        read_word = 72'd0;
         for (k = 0; k < 8; k = k + 1)
-            if (grant[k]) begin
-                read_word = read_word | lane_word[67*k +: 67];
-                read_lane = read_lane | k[2:0];
-            end
+            if (grant[k])
+                read_word = read_word | lane_word[72*k +: 72];
+        read_lane  = grant_lane;
         read_valid = |grant;
         lane_taken = grant;
     end
 
-    assign read_head = read_word[66:63];
+    assign read_head = {read_word[71:70], read_word[69:63]};
 
     // LANE STATE
     // 8 x 103 bits of LUT RAM, read in stage 1 (the grant cycle) and written
@@ -189,19 +201,30 @@ module rx_word_path (
 
     // STAGE 1: STATE READ
     reg  [STATE_BITS-1:0] s2_state;
-    reg  [66:0]           s2_word;
+    reg  [71:0]           s2_window;
     reg  [2:0]            s2_lane;
     reg                   s2_valid, s2_active;
 
     always @(posedge clk) begin
         s2_valid  <= read_valid & ~rst;
         s2_lane   <= read_lane;
-        s2_word   <= read_word;
-        s2_active <= lane_trained[read_lane] & lane_word_locked[read_lane];
-        s2_state  <= state_valid[read_lane] ? lane_state[read_lane] : {STATE_BITS{1'b0}};
+        s2_window <= read_word;
+        s2_active <= |(grant & lane_trained & lane_word_locked);
+        s2_state  <= |(grant & state_valid) ? lane_state[read_lane] : {STATE_BITS{1'b0}};
     end
 
-    // STAGE 2: DESCRAMBLER
+    // STAGE 2: WORD SELECT AND DESCRAMBLER
+    // The last step of each lane's gearbox, window >> offset, is done here
+    reg  [66:0] s2_word;
+
+    always @(*)
+        case (s2_window[71:70])
+            2'd0:    s2_word = s2_window[66:0];
+            2'd1:    s2_word = s2_window[67:1];
+            2'd2:    s2_word = s2_window[68:2];
+            default: s2_word = s2_window[69:3];
+        endcase
+
     wire [1:0]  s2_frame  = s2_state[1:0];
     wire [6:0]  s2_slot   = s2_state[8:2];
     wire [63:0] s2_key;
@@ -375,7 +398,7 @@ module rx_word_path (
     genvar l;
     generate
         for (l = 0; l < 8; l = l + 1) begin : valid_bits
-            wire read_now  = read_valid & (read_lane == l);
+            wire read_now  = grant[l];
             wire write_now = write_back & (s4_lane == l);
 
             always @(posedge clk)
