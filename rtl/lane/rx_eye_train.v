@@ -118,7 +118,13 @@ module rx_eye_train #(
     // edge that was seen, clamped to the delay line
     wire [7:0] left_sum    = {1'b0, left_end} + TAP_STEP - HALF_UI_TAPS;
     wire [7:0] right_sum   = {1'b0, run_start} - TAP_STEP + HALF_UI_TAPS;
-    wire [6:0] distance    = (tap > centre) ? tap - centre : centre - tap;
+    // A move toward the centre is at most 31 taps, so the new tap is the
+    // centre itself unless it is further away
+    wire [7:0] above_by    = {1'b0, tap} - {1'b0, centre};
+    wire [6:0] below_by    = centre - tap;
+    wire       above       = ~above_by[7] & (tap != centre);
+    wire [6:0] distance    = above_by[7] ? below_by : above_by[6:0];
+    wire       far         = |distance[6:5];
 
     // Relock tries step out from the centre: +1, -1, +2, -2 steps, each a
     // move from the last try. The tap is tracked with the clamp of the delay
@@ -143,6 +149,7 @@ module rx_eye_train #(
     reg  [4:0]  t3_centre_moves;
     reg  [3:0]  t3_unwind;
     reg  [6:0]  t3_near_tap;
+    reg  [6:0]  t3_tap_hunt, t3_tap_step, t3_tap_centre, t3_width_step;
     reg  [4:0]  t3_near_moves;
     reg         t3_near_down;
 
@@ -166,10 +173,14 @@ module rx_eye_train #(
         t3_left_centre    <= left_sum[7] ? 7'd0 : left_sum[6:0];
         t3_right_centre   <= right_sum[7] ? LAST_TAP : right_sum[6:0];
         t3_at_centre      <= tap == centre;
-        t3_above_centre   <= tap > centre;
-        t3_centre_moves   <= distance > 7'd31 ? 5'd31 : distance[4:0];
+        t3_above_centre   <= above;
+        t3_centre_moves   <= far ? 5'd31 : distance[4:0];
         t3_unwind         <= shift - target;
         t3_near_tap       <= near_tap;
+        t3_tap_hunt       <= tap + 7'd16;
+        t3_tap_step       <= tap + STEP;
+        t3_tap_centre     <= !far ? centre : above ? tap - 7'd31 : tap + 7'd31;
+        t3_width_step     <= run_width + STEP;
         t3_near_down      <= near_down;
         t3_near_moves     <= near_moves;
     end
@@ -262,7 +273,7 @@ module rx_eye_train #(
                     end else begin
                         start  = 1'b1;
                         count  = 5'd16;
-                        `T_TAP = s_tap + 7'd16;
+                        `T_TAP = t3_tap_hunt;
                         `T_REM = HUNT_COUNT;
                     end
                 end
@@ -284,7 +295,7 @@ module rx_eye_train #(
                     // sampling point has crossed a data edge: follow it and
                     // count the tap as an edge.
                     if (!bad_here) begin
-                        `T_RWIDTH = s_width + STEP;
+                        `T_RWIDTH = t3_width_step;
                         if (!s_in_run) begin
                             `T_IN_RUN  = 1'b1;
                             `T_RSTART  = s_tap;
@@ -319,7 +330,7 @@ module rx_eye_train #(
                     end else begin
                         start    = 1'b1;
                         count    = STEP[4:0];
-                        `T_TAP   = s_tap + STEP;
+                        `T_TAP   = t3_tap_step;
                         `T_REM   = SETTLE_COUNT;
                         `T_STATE = S_SETTLE;
                     end
@@ -354,7 +365,7 @@ module rx_eye_train #(
                         start  = 1'b1;
                         count  = t3_centre_moves;
                         down   = t3_above_centre;
-                        `T_TAP = t3_above_centre ? s_tap - {2'b00, t3_centre_moves} : s_tap + {2'b00, t3_centre_moves};
+                        `T_TAP = t3_tap_centre;
                     end
                 end
 

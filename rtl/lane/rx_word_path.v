@@ -128,11 +128,19 @@ module rx_word_path (
     // request. The grant is registered, and in its cycle the word is taken
     // and its lane state read, so a word waits at most eight cycles.
     reg  [7:0] grant;
-    reg  [7:0] above;                   // lanes above the last grant
+    reg  [7:0] above_held;              // lanes above the last grant before this cycle
+    reg  [7:0] above_grant;
+    integer    j;
+
+    // lanes above the last grant, taken from the grant register itself
+    always @(*)
+        for (j = 0; j < 8; j = j + 1)
+            above_grant[j] = |(grant & ((8'd1 << j) - 8'd1));
+
+    wire [7:0] above    = |grant ? above_grant : above_held;
     wire [7:0] requests = (lane_full | lane_complete) & ~grant;
     wire [7:0] upper    = requests & above;
     reg  [7:0] first_upper, first_any;
-    integer    j;
 
     always @(*)
         for (j = 0; j < 8; j = j + 1) begin
@@ -158,13 +166,11 @@ module rx_word_path (
         if (rst) begin
             grant      <= 8'd0;
             grant_lane <= 3'd0;
-            above      <= 8'hFF;
+            above_held <= 8'hFF;
         end else begin
             grant      <= next_grant;
             grant_lane <= next_lane;
-            if (|requests)
-                for (j = 0; j < 8; j = j + 1)
-                    above[j] <= |(next_grant & ((8'd1 << j) - 8'd1));
+            above_held <= above;
         end
 
     reg [71:0] read_word;
