@@ -154,7 +154,7 @@ Port side:
 
 - mac_port p delivers its receive packet stream in core_clk from its port RX FIFO (one EBR). The classifier of port p takes it, looks at up to the first three words, and passes the same packet on with its channel (8 × p + priority), delayed by three words at most.
 - chan_queue has four write inputs, one per classifier, and writes one word per core_clk cycle, interleaving ports word by word. A packet is linked into its channel only at its end, and a packet with error, or one that meets a full channel or pool, is dropped and counted.
-- Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/04-tx-fifo-read-path.md).
+- Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/05-tx-fifo-read-path.md).
 
 Queue to link
 ~~~~~~~~~~~~~
@@ -189,9 +189,9 @@ Link core
 Receive lanes
 ~~~~~~~~~~~~~
 
-Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock) and the holding register of the completed word, which is the gearbox output register with a full flag. The rest of the link's word path is shared by its eight lanes:
+Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock) and the holding register of the completed word, which is the gearbox output register with a full flag. The gearbox leaves its last step to the shared pipeline: it holds the 70-bit window that contains the word and the word's offset in it (0 to 3), and only the two framing bits are selected in the lane, for word lock. The rest of the link's word path is shared by its eight lanes:
 
-- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the grant cycle and written back three cycles later.
+- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: word select from the window, inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the grant cycle and written back three cycles later.
 - rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane.
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline, which a register read enters.

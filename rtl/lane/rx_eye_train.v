@@ -19,7 +19,7 @@ module rx_eye_train #(
     // words from the first stage of the word pipeline
     input  wire        word_valid,
     input  wire [2:0]  word_lane,
-    input  wire [3:0]  word_head,       // bits 66:63 of the word
+    input  wire [8:0]  word_head,       // {offset, window[69:63]} of the lane's gearbox
     input  wire [7:0]  lane_word_locked,
     input  wire [7:0]  lane_delay_busy,
 
@@ -70,7 +70,7 @@ module rx_eye_train #(
     reg  [STATE_BITS-1:0] t2_state;
     reg  [2:0]            t2_lane;
     reg                   t2_valid, t2_locked, t2_busy;
-    reg                   t2_ok_early, t2_ok_here, t2_ok_late;
+    reg  [8:0]            t2_head;
 
     always @(posedge clk) begin
         t2_valid    <= word_valid & ~rst;
@@ -78,13 +78,26 @@ module rx_eye_train #(
         t2_state    <= state_valid[word_lane] ? lane_state[word_lane] : {STATE_BITS{1'b0}};
         t2_locked   <= lane_word_locked[word_lane];
         t2_busy     <= lane_delay_busy[word_lane];
-        // framing field at the current alignment and one bit either side
-        t2_ok_early <= word_head[3] ^ word_head[2];
-        t2_ok_here  <= word_head[2] ^ word_head[1];
-        t2_ok_late  <= word_head[1] ^ word_head[0];
+        t2_head     <= word_head;
     end
 
     // STAGE 2: DERIVED VALUES
+    // Bits 66:63 of the word, then the framing field at the current
+    // alignment and one bit either side
+    reg  [3:0] head;
+
+    always @(*)
+        case (t2_head[8:7])
+            2'd0:    head = t2_head[3:0];
+            2'd1:    head = t2_head[4:1];
+            2'd2:    head = t2_head[5:2];
+            default: head = t2_head[6:3];
+        endcase
+
+    wire       t2_ok_early = head[3] ^ head[2];
+    wire       t2_ok_here  = head[2] ^ head[1];
+    wire       t2_ok_late  = head[1] ^ head[0];
+
     // Fields: 3:0 state, 12:4 words left, 19:13 tap, 26:20 centre, 33:27
     // eye width, 36:34 bad flags (early, here, late), 40:37 edge seen, in
     // run, run bounded, have left, 47:41 run start, 54:48 run width, 61:55
@@ -105,7 +118,13 @@ module rx_eye_train #(
     // edge that was seen, clamped to the delay line
     wire [7:0] left_sum    = {1'b0, left_end} + TAP_STEP - HALF_UI_TAPS;
     wire [7:0] right_sum   = {1'b0, run_start} - TAP_STEP + HALF_UI_TAPS;
-    wire [6:0] distance    = (tap > centre) ? tap - centre : centre - tap;
+    // A move toward the centre is at most 31 taps, so the new tap is the
+    // centre itself unless it is further away
+    wire [7:0] above_by    = {1'b0, tap} - {1'b0, centre};
+    wire [6:0] below_by    = centre - tap;
+    wire       above       = ~above_by[7] & (tap != centre);
+    wire [6:0] distance    = above_by[7] ? below_by : above_by[6:0];
+    wire       far         = |distance[6:5];
 
     // Relock tries step out from the centre: +1, -1, +2, -2 steps, each a
     // move from the last try. The tap is tracked with the clamp of the delay
@@ -130,6 +149,7 @@ module rx_eye_train #(
     reg  [4:0]  t3_centre_moves;
     reg  [3:0]  t3_unwind;
     reg  [6:0]  t3_near_tap;
+    reg  [6:0]  t3_tap_hunt, t3_tap_step, t3_tap_centre, t3_width_step;
     reg  [4:0]  t3_near_moves;
     reg         t3_near_down;
 
@@ -153,10 +173,14 @@ module rx_eye_train #(
         t3_left_centre    <= left_sum[7] ? 7'd0 : left_sum[6:0];
         t3_right_centre   <= right_sum[7] ? LAST_TAP : right_sum[6:0];
         t3_at_centre      <= tap == centre;
-        t3_above_centre   <= tap > centre;
-        t3_centre_moves   <= distance > 7'd31 ? 5'd31 : distance[4:0];
+        t3_above_centre   <= above;
+        t3_centre_moves   <= far ? 5'd31 : distance[4:0];
         t3_unwind         <= shift - target;
         t3_near_tap       <= near_tap;
+        t3_tap_hunt       <= tap + 7'd16;
+        t3_tap_step       <= tap + STEP;
+        t3_tap_centre     <= !far ? centre : above ? tap - 7'd31 : tap + 7'd31;
+        t3_width_step     <= run_width + STEP;
         t3_near_down      <= near_down;
         t3_near_moves     <= near_moves;
     end
@@ -249,7 +273,7 @@ module rx_eye_train #(
                     end else begin
                         start  = 1'b1;
                         count  = 5'd16;
-                        `T_TAP = s_tap + 7'd16;
+                        `T_TAP = t3_tap_hunt;
                         `T_REM = HUNT_COUNT;
                     end
                 end
@@ -271,7 +295,7 @@ module rx_eye_train #(
                     // sampling point has crossed a data edge: follow it and
                     // count the tap as an edge.
                     if (!bad_here) begin
-                        `T_RWIDTH = s_width + STEP;
+                        `T_RWIDTH = t3_width_step;
                         if (!s_in_run) begin
                             `T_IN_RUN  = 1'b1;
                             `T_RSTART  = s_tap;
@@ -306,7 +330,7 @@ module rx_eye_train #(
                     end else begin
                         start    = 1'b1;
                         count    = STEP[4:0];
-                        `T_TAP   = s_tap + STEP;
+                        `T_TAP   = t3_tap_step;
                         `T_REM   = SETTLE_COUNT;
                         `T_STATE = S_SETTLE;
                     end
@@ -341,7 +365,7 @@ module rx_eye_train #(
                         start  = 1'b1;
                         count  = t3_centre_moves;
                         down   = t3_above_centre;
-                        `T_TAP = t3_above_centre ? s_tap - {2'b00, t3_centre_moves} : s_tap + {2'b00, t3_centre_moves};
+                        `T_TAP = t3_tap_centre;
                     end
                 end
 
