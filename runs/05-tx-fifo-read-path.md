@@ -1,4 +1,4 @@
-# Run 4: port TX FIFO read path at the upgrade depths, out of context
+# Run 5: port TX FIFO read path at the upgrade depths, out of context
 
 The upgrade image grows each port TX FIFO by the far end's window (doc/spec.rst, Downstream flow control): 2,048 words (TX_FIFO_BYTES 16,384, 8 EBR) with the derived window, 2,560 words (20,480 bytes, 10 EBR) after the tenth, whose window rounds up to 1,536 words in whole EBR pairs. The read path must meet gtx_clk (125 MHz) with a third in hand, so the target is 167 MHz. core_clk gets 120 MHz, a third above 90 MHz.
 
