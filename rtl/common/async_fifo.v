@@ -5,7 +5,7 @@ module async_fifo #(
     parameter WIDTH      = 72,
     parameter DEPTH_LOG2 = 9,
     parameter FILL_FROM_OUTPUT = 0,     // writer's fill counts the words in the output registers too
-    parameter EBR_OUTPUT_REGISTER = 0   // two DP16KD of 512 x 36 with their output registers
+    parameter EBR_OUTPUT_REGISTER = 0   // 512 words in DP16KD with their output registers
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -171,22 +171,25 @@ module async_fifo #(
             // hand, 512 words deep: the read register follows fetch and the
             // output register move, as ram_data and out_data do above. The
             // EBR's slow clock-to-out then never starts a path into the
-            // fabric.
-            localparam BLOCKS = (WIDTH + 35) / 36;
+            // fabric. Each EBR runs as 1,024 x 18 with port A writing and
+            // port B reading, because the timing database times the low half
+            // of a 36-bit read from the write port's clock.
+            localparam BLOCKS = (WIDTH + 17) / 18;
 
-            wire [36*BLOCKS-1:0] write_word = {{(36*BLOCKS-WIDTH){1'b0}}, wr_data};
+            wire [18*BLOCKS-1:0] write_word = {{(18*BLOCKS-WIDTH){1'b0}}, wr_data};
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [36*BLOCKS-1:0] read_word;     // the bits above WIDTH stay zero
+            wire [18*BLOCKS-1:0] read_word;     // the bits above WIDTH stay zero
             /* verilator lint_on UNUSEDSIGNAL */
+            wire [9:0] write_address = {1'b0, wr_ptr[8:0]};
+            wire [9:0] read_address  = {1'b0, rd_ptr[8:0]};
             genvar block;
 
             for (block = 0; block < BLOCKS; block = block + 1) begin : blocks
-                wire [35:0] din = write_word[36*block +: 36];
-                wire [8:0]  write_address = wr_ptr[8:0];
-                wire [8:0]  read_address  = rd_ptr[8:0];
+                wire [17:0] din = write_word[18*block +: 18];
+                wire [17:0] dout;
 
                 DP16KD #(
-                    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+                    .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
                     .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
                     .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
                     .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
@@ -195,37 +198,32 @@ module async_fifo #(
                 ) ram (
                     .CLKA(wr_clk), .CEA(wr_accept), .OCEA(1'b0), .WEA(1'b1), .RSTA(1'b0),
                     .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-                    .ADA13(write_address[8]), .ADA12(write_address[7]), .ADA11(write_address[6]),
-                    .ADA10(write_address[5]), .ADA9(write_address[4]), .ADA8(write_address[3]),
-                    .ADA7(write_address[2]), .ADA6(write_address[1]), .ADA5(write_address[0]),
-                    .ADA4(1'b0), .ADA3(1'b1), .ADA2(1'b1), .ADA1(1'b1), .ADA0(1'b1),
+                    .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
+                    .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
+                    .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
+                    .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
                     .DIA17(din[17]), .DIA16(din[16]), .DIA15(din[15]), .DIA14(din[14]), .DIA13(din[13]),
                     .DIA12(din[12]), .DIA11(din[11]), .DIA10(din[10]), .DIA9(din[9]), .DIA8(din[8]),
                     .DIA7(din[7]), .DIA6(din[6]), .DIA5(din[5]), .DIA4(din[4]), .DIA3(din[3]),
                     .DIA2(din[2]), .DIA1(din[1]), .DIA0(din[0]),
-                    .DIB17(din[35]), .DIB16(din[34]), .DIB15(din[33]), .DIB14(din[32]), .DIB13(din[31]),
-                    .DIB12(din[30]), .DIB11(din[29]), .DIB10(din[28]), .DIB9(din[27]), .DIB8(din[26]),
-                    .DIB7(din[25]), .DIB6(din[24]), .DIB5(din[23]), .DIB4(din[22]), .DIB3(din[21]),
-                    .DIB2(din[20]), .DIB1(din[19]), .DIB0(din[18]),
+                    .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+                    .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
                     .CLKB(rd_clk), .CEB(fetch), .OCEB(move), .WEB(1'b0), .RSTB(1'b0),
                     .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-                    .ADB13(read_address[8]), .ADB12(read_address[7]), .ADB11(read_address[6]),
-                    .ADB10(read_address[5]), .ADB9(read_address[4]), .ADB8(read_address[3]),
-                    .ADB7(read_address[2]), .ADB6(read_address[1]), .ADB5(read_address[0]),
-                    .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
-                    .DOA17(read_word[36*block+17]), .DOA16(read_word[36*block+16]), .DOA15(read_word[36*block+15]),
-                    .DOA14(read_word[36*block+14]), .DOA13(read_word[36*block+13]), .DOA12(read_word[36*block+12]),
-                    .DOA11(read_word[36*block+11]), .DOA10(read_word[36*block+10]), .DOA9(read_word[36*block+9]),
-                    .DOA8(read_word[36*block+8]), .DOA7(read_word[36*block+7]), .DOA6(read_word[36*block+6]),
-                    .DOA5(read_word[36*block+5]), .DOA4(read_word[36*block+4]), .DOA3(read_word[36*block+3]),
-                    .DOA2(read_word[36*block+2]), .DOA1(read_word[36*block+1]), .DOA0(read_word[36*block+0]),
-                    .DOB17(read_word[36*block+35]), .DOB16(read_word[36*block+34]), .DOB15(read_word[36*block+33]),
-                    .DOB14(read_word[36*block+32]), .DOB13(read_word[36*block+31]), .DOB12(read_word[36*block+30]),
-                    .DOB11(read_word[36*block+29]), .DOB10(read_word[36*block+28]), .DOB9(read_word[36*block+27]),
-                    .DOB8(read_word[36*block+26]), .DOB7(read_word[36*block+25]), .DOB6(read_word[36*block+24]),
-                    .DOB5(read_word[36*block+23]), .DOB4(read_word[36*block+22]), .DOB3(read_word[36*block+21]),
-                    .DOB2(read_word[36*block+20]), .DOB1(read_word[36*block+19]), .DOB0(read_word[36*block+18])
+                    .ADB13(read_address[9]), .ADB12(read_address[8]), .ADB11(read_address[7]),
+                    .ADB10(read_address[6]), .ADB9(read_address[5]), .ADB8(read_address[4]),
+                    .ADB7(read_address[3]), .ADB6(read_address[2]), .ADB5(read_address[1]),
+                    .ADB4(read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+                    .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+                    .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+                    .DOB17(dout[17]), .DOB16(dout[16]), .DOB15(dout[15]), .DOB14(dout[14]), .DOB13(dout[13]),
+                    .DOB12(dout[12]), .DOB11(dout[11]), .DOB10(dout[10]), .DOB9(dout[9]), .DOB8(dout[8]),
+                    .DOB7(dout[7]), .DOB6(dout[6]), .DOB5(dout[5]), .DOB4(dout[4]), .DOB3(dout[3]),
+                    .DOB2(dout[2]), .DOB1(dout[1]), .DOB0(dout[0])
                 );
+
+                assign read_word[18*block +: 18] = dout;
             end
 
             always @(*)

@@ -225,10 +225,11 @@ module link_tx_lanes #(
     wire          mark_due = marks[66-LEAD];
     wire [5:0]    far_next = far_reads + {5'd0, mark} - {5'd0, mark_due};
 
-    // The fill is registered and counts words not yet in the FIFO's output
-    // registers, so two of them are not taken as readable
-    wire [9:0]    readable    = (cdc_fill_raw < 10'd2) ? 10'd0 : cdc_fill_raw - 10'd2;
-    wire [4:0]    served_next = (readable < {5'd0, near_reads}) ? readable[4:0] : near_reads;
+    // The fill is registered twice and counts words not yet in the FIFO's
+    // output registers, so three of them are not taken as readable
+    reg  [4:0]    readable;
+    wire [4:0]    fill_less   = cdc_fill_raw[4:0] - 5'd3;
+    wire [4:0]    served_next = (readable < near_reads) ? readable : near_reads;
 
     always @(posedge tx_clk)
         if (tx_rst) begin
@@ -237,6 +238,7 @@ module link_tx_lanes #(
             marks         <= {(67-LEAD){1'b0}};
             far_reads     <= 6'd0;
             near_reads    <= 5'd0;
+            readable      <= 5'd0;
             far_gray      <= 6'd0;
             near_gray     <= 5'd0;
         end else begin
@@ -248,6 +250,7 @@ module link_tx_lanes #(
             marks       <= {marks[65-LEAD:0], mark};
             far_reads   <= far_next;
             near_reads  <= near_reads + {4'd0, mark_due} - {4'd0, fifo_read};
+            readable    <= (cdc_fill_raw < 10'd3) ? 5'd0 : (cdc_fill_raw > 10'd34) ? 5'd31 : fill_less;
             far_gray    <= far_next ^ (far_next >> 1);
             near_gray   <= served_next ^ (served_next >> 1);
         end
