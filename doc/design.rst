@@ -226,7 +226,7 @@ A lane's state is read in stage 1 and its last write-back is in stage 10, while 
 
 The lane gearboxes copy their holding registers 7 cycles after the schedule's word load, and the builder writes lane l's holding register 11 + l cycles after it, so every write lands between two copies with at least 4 cycles to spare. A simulation assertion in lane_tx checks that each copy takes a word written since the previous one.
 
-The builder reads the FIFO in the issue cycle of each payload word, with a registered read enable, and sends a skip word where the FIFO is empty. The FIFO instance counts a word as held until it leaves its output register (FILL_FROM_OUTPUT), so the core's rule of fewer than 32 words bounds every word held. Its RAM is two DP16KD of 512 × 36 bits placed by hand with their output registers (EBR_OUTPUT_REGISTER), because yosys infers no EBR output register and the EBR's clock-to-out (4.26 ns) would otherwise start a fabric path. sim/ecp5/DP16KD.v models that one mode.
+The builder reads the FIFO in the issue cycle of each payload word, with a registered read enable, and sends a skip word where the FIFO is empty. The FIFO instance counts a word as held until it leaves its output register (FILL_FROM_OUTPUT), so the core's rule of fewer than 32 words bounds every word held. Its RAM is four DP16KD placed by hand with their output registers (EBR_OUTPUT_REGISTER), because yosys infers no EBR output register and the EBR's clock-to-out (4.26 ns without it, 0.72 ns with it) would otherwise start a fabric path. Each runs as 1,024 × 18 bits with port A writing and port B reading, of which 512 words are used. Two EBRs in the 36-bit mode would do, but the timing database times the low half of a 36-bit read from port A's clock and register mode, which here is the write side, so nextpnr would see 4.1 ns on half the bits. sim/ecp5/DP16KD.v models only this use of the cell.
 
 The four framing words of a meta-frame take no FIFO words, so 32 words could wait through them for up to 8 word times. The lane side therefore also limits the core by the reads that are certain to come. Four lane words take exactly 67 cycles, so every read is marked 67 cycles ahead by the word four positions earlier. Two counts are kept from the marks: the payload reads from 16 to 66 cycles ahead, and those from 0 to 15 cycles ahead that will find a word already in the FIFO. Each count moves by at most one per cycle and crosses to core_clk in Gray code, and the core writes only while the FIFO holds fewer words than their sum. A word written by the core becomes readable within 16 tx_clk cycles, crossings included, so every word is read within 67 cycles of the counts that admitted it. The first payload words after a reset have no marks and are sent as skip words. A simulation assertion compares both counts with the reads that follow them.
 

@@ -161,9 +161,9 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - Synthesized EBR
    * - Lanes: gearing, word lock, deskew, meta-framing, lane CDC (link_rx_lanes and link_tx_lanes, 2 links)
      - 9,000
-     - 30,644 (receive 23,064, transmit 7,580)
+     - 28,610 (receive 23,064, transmit 5,546)
      - 8
-     - 8
+     - 12 (receive 4, transmit 8)
    * - Burst framing, scheduler, deframer, CRC24 (link_core, 2 links)
      - 8,000
      - 8,274
@@ -200,9 +200,34 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - 76
      - 81
 
+The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone, counted the same way, on commit 6bbf4cc: 2,773 LUTs and 4 EBRs per link, against 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole.
+
+Out of context (``SEEDS="1 2 3 4" sh flow/ooc/ooc_lane_tx.sh`` on commit 6bbf4cc, runs/04-tx-lanes-ooc.md) the transmit lanes of one link meet the 200 MHz aim on all four seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - tx_clk (MHz)
+     - core_clk (MHz)
+   * - 1
+     - 216.2
+     - 220.0
+   * - 2
+     - 217.6
+     - 205.7
+   * - 3
+     - 218.4
+     - 216.4
+   * - 4
+     - 208.6
+     - 204.8
+
+Before the rebuild they reached 171 to 180 MHz on tx_clk.
+
 Two units are more than 25 % off their forecast.
 
-- The lanes are more than three times their forecast. Each lane keeps a 64-bit word path: the transmit side builds, scrambles and CRC-checks its word a byte per cycle and needs 67-bit shift and gearbox multiplexers, and the receive side adds a 67-bit gearbox with bit slip, a descrambler and CRC32 check per lane, an eye-training state machine per lane, the deskew multiplexer and a 32-counter register bank. The forecast of about 190 LUTs a lane fits a lane that keeps only its gearbox and shares the word path with the seven others, which we have not built. The transmit side was estimated at 300 LUTs a link saved by sharing, and the receive side's training logic and CRC engine are the larger candidates.
+- The lanes are more than three times their forecast. On the transmit side a lane now keeps only its holding register and gearbox (152 LUTs) and the link's word builder takes 1,130, so the receive side holds most of the excess. Each receive lane keeps a 64-bit word path: a 67-bit gearbox with bit slip, a descrambler and CRC32 check per lane, an eye-training state machine per lane, the deskew multiplexer and a 32-counter register bank. The forecast of about 190 LUTs a lane fits a lane that keeps only its gearbox and shares the word path with the seven others, as the transmit side now does. On the receive side the training logic and CRC engine are the larger candidates.
 - The classifiers are about half their forecast, because the priority tables live in LUT RAM and the 4,096-entry VLAN table in one EBR per port, and the header parse needs only the first three words.
 
 The queue's 5 extra EBRs hold the page-link table (3) and the free-page FIFO (2). The port transmit FIFOs grew from 3 to 4 EBRs each because the specification sizes them for one XOFF threshold plus the skid. The management unit keeps its counters in flip-flops and LUT RAM and uses no EBR.
