@@ -979,9 +979,17 @@ module tb_top #(
       tb_dn_add(8 * port + 3, 8, 1500, 1996);
       tb_dn_add(8 * port + 6, 4, 60, 1996);
     end
+    // The core keeps the TX CDC FIFO from running dry, so no skip word may
+    // take a payload position once the first reads have cleared SKIP_WORDS
     for (int i = 0; i < 3; i++) begin
+      int skips;
       wait_us(40);
       check_tx_cdc_peak();
+      for (int plane = 0; plane < 2; plane++) begin
+        reg_read(plane ? 16'h8001 : 16'h7001, skips);
+        say($sformatf("SKIP_WORDS %s %0d", plane ? "B" : "A", skips));
+        if (i > 0 && skips != 0) fail($sformatf("plane %s sent %0d skip words under full load", plane ? "B" : "A", skips));
+      end
     end
     account(2000);
     for (int plane = 0; plane < 2; plane++) begin
