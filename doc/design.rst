@@ -210,7 +210,7 @@ At each word load the builder starts the next stripe and issues one lane word pe
    * - 3
      - the clear payload (the state word takes its new state), scrambling, the CRC32 fold
    * - 4
-     - the CRC32 update as four terms over 16-bit groups
+     - the CRC32 update as eight terms, one per byte of the folded word
    * - 5
      - the CRC32, written back, and the diagnostic word's field
    * - 6 to 8
