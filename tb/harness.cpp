@@ -1038,6 +1038,12 @@ void tb_tm_lane_lost(int plane, int lane, int lost) {
     if (lane < 0 || l == lane) traffic_manager[plane].lanes.set_lane_lost(l, lost != 0);
 }
 
+// Each of the next bits of the lane (every lane for -1) flips with probability 1/2
+void tb_tm_error_burst(int plane, int lane, int bits) {
+  for (int l = 0; l < kLanes; ++l)
+    if (lane < 0 || l == lane) traffic_manager[plane].lanes.inject_burst(l, static_cast<unsigned>(bits));
+}
+
 void tb_tm_skew(int plane, int lane, int bits) { traffic_manager[plane].lanes.set_skew(lane, static_cast<unsigned>(bits)); }
 
 int tb_tm_aligned(int plane) { return traffic_manager[plane].endpoint->aligned() ? 1 : 0; }

@@ -40,6 +40,7 @@ module tb_top #(
   import "DPI-C" function void tb_tm_inject(input int plane, input int lane, input int kind);
   import "DPI-C" function longint tb_tm_injected(input int plane, input int lane, input int kind, input int word);
   import "DPI-C" function void tb_tm_lane_lost(input int plane, input int lane, input int lost);
+  import "DPI-C" function void tb_tm_error_burst(input int plane, input int lane, input int bits);
   import "DPI-C" function void tb_tm_skew(input int plane, input int lane, input int bits);
   import "DPI-C" function int tb_tm_aligned(input int plane);
   import "DPI-C" function int tb_tm_far_link(input int plane);
@@ -239,6 +240,25 @@ module tb_top #(
       end
     end
   end
+
+  // Gives the far end's lanes the skews of lane_skew (the lanes in mask only,
+  // whose delay lines restart with zeros) and orders the lanes by phase
+  function automatic void lanes_apply(input int plane, input bit [7:0] mask);
+    int order [8];
+    int swap;
+    for (int lane = 0; lane < 8; lane++) begin
+      order[lane] = lane;
+      if (mask[lane]) tb_tm_skew(plane, lane, lane_skew[plane][lane]);
+    end
+    for (int i = 0; i < 8; i++)
+      for (int j = i + 1; j < 8; j++)
+        if (lane_phase[plane][order[j]] < lane_phase[plane][order[i]]) begin
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+    lane_order[plane] = order;
+  endfunction
 
   // TRAFFIC-MANAGER RECEIVE LANES
   // Sampled at the bit centre, half a UI after each edge of the forwarded clock.
@@ -1368,7 +1388,6 @@ module tb_top #(
   initial begin : main
     string name;
     longint limit;
-    int swap;
     if ($value$plusargs("test=%s", name)) test = name;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("timeout_us=%d", limit)) timeout_us = limit;
@@ -1381,18 +1400,11 @@ module tb_top #(
       link_offset[plane] = real'(tb_random(201)) - 100.0;
       for (int lane = 0; lane < 8; lane++) begin
         lane_phase[plane][lane] = 1 + tb_random(UI_PS - 2);
-        lane_order[plane][lane] = lane;
         lane_skew[plane][lane] = tb_random(135);
-        tb_tm_skew(plane, lane, lane_skew[plane][lane]);
       end
-      for (int i = 0; i < 8; i++)
-        for (int j = i + 1; j < 8; j++)
-          if (lane_phase[plane][lane_order[plane][j]] < lane_phase[plane][lane_order[plane][i]]) begin
-            swap = lane_order[plane][i];
-            lane_order[plane][i] = lane_order[plane][j];
-            lane_order[plane][j] = swap;
-          end
     end
+    lanes_stimulus();
+    for (int plane = 0; plane < 2; plane++) lanes_apply(plane, 8'hFF);
     say($sformatf("%s, seed %0d: ref_clk %0.1f ppm, RXC %0.0f %0.0f %0.0f %0.0f ppm, far ends %0.0f %0.0f ppm", test,
                   seed, ref_offset, rxc_offset[0], rxc_offset[1], rxc_offset[2], rxc_offset[3], link_offset[0],
                   link_offset[1]));
