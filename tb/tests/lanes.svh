@@ -527,6 +527,13 @@
     if (dut.dom_clk_lost[domain]) declared = 1'b1;
     if (status == STATUS_OK) fail($sformatf("rxc%0d: read answered with status 80 while its clock was stopped", port));
     else if (value != 0) fail($sformatf("rxc%0d: read with status %02x returned data %08x", port, status, value));
+
+    // A monitor window that held the stop can end after the clock is back,
+    // so the absence may still be declared for up to two windows
+    for (int cycles = 0; cycles < 1100; cycles++) begin
+      @(posedge dut.mgmt_clk);
+      if (dut.dom_clk_lost[domain]) declared = 1'b1;
+    end
     wait_clock_back(domain, 80);
     wait_us(1);
     reg_read(16'h3000 + 16'h1000 * port, frames);
