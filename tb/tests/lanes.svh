@@ -4,8 +4,8 @@
   localparam real RELOCK_US = 76.4;          // relock after lost word lock, trained taps kept
   localparam real TRAIN_RELOCK_US = 131.0;   // eye training of every lane and relock
 
-  localparam bit [7:0] STATUS_TIMEOUT = 8'h83, STATUS_STALE = 8'h84;
-  localparam int ACCESS_TIMEOUT = 256;       // mgmt_clk cycles
+  localparam bit [7:0] STATUS_TIMEOUT = 8'h83;
+  localparam int ACCESS_TIMEOUT = 32;        // mgmt_clk cycles from the request to the time-out
 
   function automatic int rx_lanes_base(input int plane);
     return plane ? 16'hA000 : 16'h9000;
@@ -178,8 +178,8 @@
     wait_us(20);
     for (int lane = 0; lane < 8; lane++) reg_read(rx_lanes_base(0) + 16'h08 + lane, eye[lane]);
 
-    error_burst_relock(8'hFF, 4800);
-    error_burst_relock(8'b0010_0000, 4800);
+    error_burst_relock(8'hFF, 9600);
+    error_burst_relock(8'b0010_0000, 9600);
     for (int lane = 0; lane < 8; lane++) begin
       reg_read(rx_lanes_base(0) + 16'h08 + lane, value);
       say($sformatf("plane A lane %0d: EYE %08x before the bursts, %08x after", lane, eye[lane], value));
@@ -379,7 +379,7 @@
     bit [7:0] status;
     bit [31:0] value;
     spi_read(address, status, value);
-    if (status != STATUS_STALE || value != 32'(expected))
+    if (status != STATUS_COPY || value != 32'(expected))
       fail($sformatf("%s (%04x) with the clock stopped: status %02x data %08x, expected status 84 data %08x", what,
                      address, status, value, expected));
   endtask
@@ -468,7 +468,12 @@
     stale_expect(base, lane_status, "RX_LANE_STATUS");
     stale_expect(base + 16'h01, 0, "ALIGN_LOSSES");
 
-    // Writes are refused while the domain is down
+    // The peek alias is not in the copy, and writes are refused while the
+    // domain is down
+    spi_read(base + 16'h110, status, data);
+    if (status != STATUS_DOMAIN || data != 0)
+      fail($sformatf("read of the peek alias with the clock stopped: status %02x data %08x, expected 82 and 0", status,
+                     data));
     spi_write(base + 16'h02, 1);
     reg_read(16'h0009, value);
     if (value[7:0] != STATUS_DOMAIN) fail($sformatf("write to RX_CONTROL with the clock stopped: status %02x", value[7:0]));
@@ -493,15 +498,39 @@
     wait_us(3);
   endtask
 
-  // A read of RX_FRAMES is issued while port p's RXC is stopped, so it times
-  // out, and the clock returns some cycles before or after that time-out. The
-  // abandoned access must never be served later, which would clear the two
-  // frames counted before the stop without the host seeing them.
-  task automatic rxc_timeout_race(input int port, input int offset, inout int judged);
+  // Reads LATE_STATUS of a domain until no access to it is outstanding, and
+  // returns the late outcome with its data, or 0 when none was held
+  task automatic take_late_outcome(input int domain, output bit [7:0] outcome, output int data);
+    int late;
+    outcome = 8'h00;
+    data = 0;
+    for (int tries = 0; tries < 20; tries++) begin
+      reg_read(16'h0030 + domain, late);
+      if (late[31]) begin
+        outcome = late[7:0];
+        reg_read(16'h0040 + domain, data);
+        return;
+      end
+      if (!late[30]) return;
+      wait_us(2);
+    end
+    fail($sformatf("%s: an access is still outstanding (LATE_STATUS %08x)", domain_name(domain), late));
+  endtask
+
+  // A read of RX_FRAMES is issued while port p's RXC is stopped, and the
+  // clock returns some cycles before or after the hub's time-out. The read is
+  // served in time or late, or dropped by a reset if the monitor declared the
+  // clock absent. The two frames counted before the stop must show exactly
+  // once, in the read, in LATE_DATA or in the next read.
+  task automatic rxc_timeout_race(input int port, input int offset, inout int judged, inout int in_time,
+                                  inout int late);
     bit [7:0] status;
     bit [31:0] value;
+    bit [7:0] outcome;
+    int late_data;
     int domain = RXC0 + port;
     int frames;
+    int seen;
     bit declared = 1'b0;
     wait_port_idle(port);
     reg_read(16'h3000 + 16'h1000 * port, frames);
@@ -516,7 +545,7 @@
         #100000;
         -> spi_resume;
         @(posedge spi_sck);
-        repeat (ACCESS_TIMEOUT + offset) begin
+        repeat (3 + ACCESS_TIMEOUT + offset) begin
           @(posedge dut.mgmt_clk);
           if (dut.dom_clk_lost[domain]) declared = 1'b1;
         end
@@ -524,9 +553,11 @@
       end
     join
     spi_hold_before_last = 1'b0;
-    if (dut.dom_clk_lost[domain]) declared = 1'b1;
-    if (status == STATUS_OK) fail($sformatf("rxc%0d: read answered with status 80 while its clock was stopped", port));
-    else if (value != 0) fail($sformatf("rxc%0d: read with status %02x returned data %08x", port, status, value));
+    seen = status == STATUS_OK ? int'(value) : 0;
+    if (status != STATUS_OK && status != STATUS_TIMEOUT)
+      fail($sformatf("rxc%0d: read under a clock stop ends with status %02x", port, status));
+    else if (status == STATUS_TIMEOUT && value != 0)
+      fail($sformatf("rxc%0d: read with status 83 returned data %08x", port, value));
 
     // A monitor window that held the stop can end after the clock is back,
     // so the absence may still be declared for up to two windows
@@ -536,33 +567,39 @@
     end
     wait_clock_back(domain, 80);
     wait_us(1);
+    outcome = 8'h00;
+    if (status == STATUS_TIMEOUT) begin
+      take_late_outcome(domain, outcome, late_data);
+      if (outcome == STATUS_OK) seen += late_data;
+      else if (outcome == 8'h00) fail($sformatf("rxc%0d: no late outcome for a read that ended with 83", port));
+    end
     reg_read(16'h3000 + 16'h1000 * port, frames);
-    say($sformatf("rxc%0d stopped under a read, back %0d mgmt_clk cycles after its time-out: status %02x, then RX_FRAMES %0d%s",
-                  port, offset, status, frames, declared ? ", clock declared absent" : ""));
+    seen += frames;
+    say($sformatf("rxc%0d back %0d mgmt_clk cycles after the time-out of a read: status %02x, late outcome %02x (data %0d), then RX_FRAMES %0d%s",
+                  port, offset, status, outcome, late_data, frames, declared ? ", clock declared absent" : ""));
+    if (status == STATUS_OK) in_time++;
+    if (outcome == STATUS_OK) late++;
     if (!declared) begin
       judged++;
-      if (frames != 2)
-        fail($sformatf("rxc%0d: RX_FRAMES %0d after a timed-out read, for 2 frames received before it", port, frames));
-    end else if (frames != 0) begin
-      fail($sformatf("rxc%0d: RX_FRAMES %0d after its domain was reset by the lost clock", port, frames));
+      if (seen != 2)
+        fail($sformatf("rxc%0d: %0d frames seen through the read, LATE_DATA and RX_FRAMES, for 2 received", port, seen));
     end
   endtask
 
   // The read of a lane counter is issued and plane A's forwarded clock stops
-  // a few cycles later, while the access may still be pending. Whatever the
-  // first read returns, the count it did not hand over must be in the copy.
+  // a few cycles later, while the access may still be pending. The two
+  // errors must show exactly once: in that read, in LATE_DATA, or in the copy
+  // read while the domain is down.
   task automatic rxa_stop_under_read(input int offset);
     int base = rx_lanes_base(0);
-    int injected;
-    bit [7:0] status, stale_status;
-    bit [31:0] value, stale_value;
-    longint stop_at;
-    reg_read(base + 16'h10, injected);
+    int seen, late_data;
+    bit [7:0] status, copy_status, outcome;
+    bit [31:0] value, copy_value;
+    reg_read(base + 16'h10, seen);
     tb_tm_inject(0, 0, 1);
     wait_us(16);
     tb_tm_inject(0, 0, 1);
     wait_us(16);
-    injected = 2;
     wait_us(COPY_SETTLE_US);
     spi_hold_before_last = 1'b1;
     fork
@@ -573,27 +610,32 @@
         @(posedge spi_sck);
         repeat (offset) @(posedge dut.mgmt_clk);
         forwarded_run[0] = 1'b0;
-        stop_at = now();
       end
     join
     spi_hold_before_last = 1'b0;
+    if (status != STATUS_OK && status != STATUS_TIMEOUT)
+      fail($sformatf("read of a lane counter as the clock stopped ends with status %02x", status));
+    else if (status == STATUS_TIMEOUT && value != 0)
+      fail($sformatf("read with status 83 returned data %08x", value));
+    seen = status == STATUS_OK ? int'(value) : 0;
     wait_clock_lost(RXA, 30);
-    spi_read(base + 16'h10, stale_status, stale_value);
-    say($sformatf("plane A clock stopped %0d mgmt_clk cycles after a read was issued: status %02x data %0d, then %02x data %0d",
-                  offset, status, value, stale_status, stale_value));
-    if (stale_status != STATUS_STALE) fail($sformatf("read of a lane counter with the clock stopped: status %02x", stale_status));
-    if (status == STATUS_OK) begin
-      if (value + stale_value != 32'(injected))
-        fail($sformatf("SYNC_HEADER_ERRORS of lane 0: %0d read, %0d in the copy, for %0d errors", value, stale_value, injected));
-    end else begin
-      if (value != 0) fail($sformatf("read with status %02x returned data %08x", status, value));
-      if (stale_value != 32'(injected))
-        fail($sformatf("SYNC_HEADER_ERRORS of lane 0: %0d in the copy after a read with status %02x, for %0d errors",
-                       stale_value, status, injected));
-    end
+    spi_read(base + 16'h10, copy_status, copy_value);
+    if (copy_status != STATUS_COPY)
+      fail($sformatf("read of a lane counter with the clock stopped: status %02x", copy_status));
+    else seen += int'(copy_value);
     wait_us(10);
     forwarded_run[0] = 1'b1;
     wait_clock_back(RXA, 80);
+    outcome = 8'h00;
+    late_data = 0;
+    if (status == STATUS_TIMEOUT) begin
+      take_late_outcome(RXA, outcome, late_data);
+      if (outcome == STATUS_OK) seen += late_data;
+      else if (outcome == 8'h00) fail("rxa: no late outcome for a read that ended with 83");
+    end
+    say($sformatf("plane A clock stopped %0d mgmt_clk cycles after a read was issued: status %02x data %0d, copy %02x data %0d, late outcome %02x data %0d",
+                  offset, status, value, copy_status, copy_value, outcome, late_data));
+    if (seen != 2) fail($sformatf("SYNC_HEADER_ERRORS of lane 0: %0d seen for 2 errors", seen));
     wait_aligned(0);
   endtask
 
@@ -638,21 +680,23 @@
   endtask
 
   task automatic test_access_clock_race();
-    int offsets [9] = '{-6, -3, -1, 0, 1, 2, 3, 5, 9};
-    int judged = 0;
+    int offsets [10] = '{-12, -6, -3, -1, 0, 1, 2, 3, 5, 9};
+    int judged = 0, in_time = 0, late = 0;
     tb_set_option("no_loss", 1);
     tb_set_option("exact_rx_ports", 0);
     downstream_mix(2, 60, 400);
     wait_us(10);
-    for (int i = 0; i < 9; i++) rxc_timeout_race(0, offsets[i], judged);
-    say($sformatf("%0d of 9 timed-out reads judged, the others met a clock declared absent", judged));
-    if (judged < 3) fail($sformatf("only %0d timed-out reads saw their clock return before it was declared absent", judged));
+    for (int i = 0; i < 10; i++) rxc_timeout_race(0, offsets[i], judged, in_time, late);
+    say($sformatf("%0d of 10 reads under a clock stop judged: %0d answered in time, %0d served late", judged, in_time,
+                  late));
+    if (judged < 3) fail($sformatf("only %0d reads saw their clock return before it was declared absent", judged));
+    if (in_time == 0 || late == 0) fail("the clock returns did not fall on both sides of the time-out");
     for (int port = 0; port < 4; port++) rxc_stopped_access(port, port == 0 ? 0 : 2 * port - 1);
     account(1500);
   endtask
 
   task automatic test_access_lane_clock_stop();
-    int offsets [3] = '{0, 2, 5};
+    int offsets [3] = '{0, 6, 9};
     tb_set_option("exact_dn", 0);
     tb_set_option("exact_up", 0);
     tb_excuse(DOWNSTREAM, 4'b0011, now(), now() + 4000 * US, 1000, "plane A clock stopped three times");
