@@ -346,13 +346,14 @@
       int domain = plane ? RXB : RXA;
       int hold = round == 1 ? 25 : 0;
       longint reset_at, release_at, aligned_at;
-      string what = $sformatf("a %s reset held %0d us", domain_name(domain), hold);
+      string what;
       reset_at = now();
       spi_write(16'h0006, 1 << domain);
       wait_us(hold);
       spi_write(16'h0006, 0);
       wait_domain_reset(domain, 1'b0);
       release_at = now();
+      what = $sformatf("a %s reset held %0.1f us", domain_name(domain), real'(release_at - reset_at) / real'(US));
       wait_aligned_within(plane, TRAIN_RELOCK_US + 40.0, what, aligned_at);
       tb_excuse(DOWNSTREAM, plane ? 4'b1100 : 4'b0011, reset_at - 8 * US, (aligned_at < 0 ? now() : aligned_at) + 2 * US,
                 400, what);
