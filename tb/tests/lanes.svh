@@ -7,6 +7,13 @@
   localparam bit [7:0] STATUS_TIMEOUT = 8'h83;
   localparam int ACCESS_TIMEOUT = 32;        // mgmt_clk cycles from the request to the time-out
 
+  localparam int REENTRY_SKEW = 40;          // bits, every lane of the re-entry test
+
+  // Word-end offsets, in bits, that bring one lane back to the pipeline 10
+  // cycles after its previous grant, the shortest that a search over random
+  // offsets found for a round-robin arbiter that starts after the last grant
+  localparam int REENTRY_CLOSEST [8] = '{6, 7, 1, 7, 5, 2, 6, 2};
+
   function automatic int rx_lanes_base(input int plane);
     return plane ? 16'hA000 : 16'h9000;
   endfunction
@@ -28,6 +35,16 @@
     // Room for lane 3 of plane A to slip a word later within two words of skew
     if (test == "test_lane_word_slip")
       for (int lane = 0; lane < 8; lane++) lane_skew[0][lane] = lane_skew[0][lane] % 60;
+
+    // Every lane at one sub-UI phase and one skew, so that their words
+    // complete in the same lane cycle, except plane A's lane 7, four bits
+    // earlier, which completes each word one cycle ahead of the other seven
+    if (test == "test_lane_reentry")
+      for (int plane = 0; plane < 2; plane++)
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_phase[plane][lane] = UI_PS / 2;
+          lane_skew[plane][lane] = (plane == 0 && lane == 7) ? REENTRY_SKEW - 4 : REENTRY_SKEW;
+        end
   endfunction
 
   // ALIGNMENT PROBES
@@ -104,9 +121,10 @@
   endtask
 
   // Polls RX_LANE_STATUS until every lane's eye training is done. Lanes
-  // trained in turn would finish at least one lane's training time apart
-  // (128 taps at one word each, 14.3 us), so a wider spread fails.
-  localparam real LANE_TRAINING_US = 14.3;
+  // trained in turn would finish at least one lane's full sweep apart (128
+  // taps at 42 lane cycles, 35.8 us), so a wider spread fails. The lanes'
+  // own word lock times still spread the ends of a parallel training.
+  localparam real LANE_TRAINING_US = 35.8;
 
   task automatic watch_training(input int plane, input real limit_us, input string what);
     longint start = now();
@@ -136,6 +154,123 @@
       tb_measure($sformatf("spread of the lanes' eye training ends, plane %s, after %s", plane_name(plane), what),
                  real'(latest - earliest) / real'(US), LANE_TRAINING_US, "us");
     end
+  endtask
+
+  // LANE RE-ENTRY INTO THE WORD PIPELINE
+  // The grants of each link's word pipeline and its lanes' word completions
+  // are probed. For every grant the spacing from the same lane's previous
+  // grant is recorded, and a completion of one lane in the cycle before the
+  // other seven complete together is counted.
+  bit     reentry_probe = 1'b0;
+  int     reentry_min [2] = '{99, 99};
+  int     reentry_histogram [2][17];
+  int     reentry_ahead [2];
+  int     reentry_together [2];
+
+  for (genvar plane = 0; plane < 2; plane++) begin : reentry
+    initial begin : probe
+      longint cycle = 0;
+      longint last_grant [8];
+      longint spacing;
+      logic [7:0] previous_complete = 8'h00;
+      logic [7:0] complete;
+      logic       valid;
+      logic [2:0] lane;
+      logic       aligned;
+      wait (reentry_probe);
+      for (int l = 0; l < 8; l++) last_grant[l] = -1;
+      forever begin
+        if (plane == 0) begin
+          @(posedge dut.rx_lanes_a.rx_clk);
+          complete = dut.rx_lanes_a.word_complete;
+          valid = dut.rx_lanes_a.read_valid;
+          lane = dut.rx_lanes_a.read_lane;
+          aligned = dut.rx_lanes_a.rx_rst ? 1'b0 : &dut.rx_lanes_a.word_locked;
+        end else begin
+          @(posedge dut.rx_lanes_b.rx_clk);
+          complete = dut.rx_lanes_b.word_complete;
+          valid = dut.rx_lanes_b.read_valid;
+          lane = dut.rx_lanes_b.read_lane;
+          aligned = dut.rx_lanes_b.rx_rst ? 1'b0 : &dut.rx_lanes_b.word_locked;
+        end
+        cycle++;
+        if (!aligned) begin
+          for (int l = 0; l < 8; l++) last_grant[l] = -1;
+        end else begin
+          if (valid) begin
+            if (last_grant[lane] >= 0) begin
+              spacing = cycle - last_grant[lane];
+              if (spacing < reentry_min[plane]) reentry_min[plane] = int'(spacing);
+              if (spacing <= 16) reentry_histogram[plane][spacing]++;
+            end
+            last_grant[lane] = cycle;
+          end
+          if ($countones(previous_complete) == 1 && $countones(complete) == 7 && (complete & previous_complete) == 0)
+            reentry_ahead[plane]++;
+          if (complete == 8'hFF) reentry_together[plane]++;
+        end
+        previous_complete = complete;
+      end
+    end
+  end
+
+  function automatic void reentry_report(input string phase);
+    for (int plane = 0; plane < 2; plane++) begin
+      string line = "";
+      for (int spacing = 1; spacing <= 16; spacing++)
+        if (reentry_histogram[plane][spacing] != 0)
+          line = {line, $sformatf(" %0d:%0d", spacing, reentry_histogram[plane][spacing])};
+      say($sformatf("%s, plane %s: shortest re-entry %0d cycles; grants by spacing%s; one lane ahead of seven %0d times, all eight together %0d times",
+                    phase, plane_name(plane), reentry_min[plane], line, reentry_ahead[plane], reentry_together[plane]));
+    end
+  endfunction
+
+  function automatic void reentry_clear();
+    for (int plane = 0; plane < 2; plane++) begin
+      reentry_min[plane] = 99;
+      reentry_ahead[plane] = 0;
+      reentry_together[plane] = 0;
+      for (int spacing = 0; spacing <= 16; spacing++) reentry_histogram[plane][spacing] = 0;
+    end
+  endfunction
+
+  task automatic test_lane_reentry();
+    longint changed_at, aligned_a, aligned_b;
+    tb_set_option("no_loss", 1);
+    tb_set_option("exact_dn", 0);
+    reentry_probe = 1'b1;
+
+    // Plane A's lane 7 one cycle ahead of the other seven, plane B's eight
+    // lanes together
+    upstream_mix(20, 60, 600);
+    downstream_mix(12, 60, 900);
+    wait_us(120);
+    reentry_report("lane 7 of plane A one cycle ahead");
+    if (reentry_ahead[0] == 0) fail("plane A: lane 7 never completed a word one cycle ahead of the other seven");
+    if (reentry_together[1] == 0) fail("plane B: the eight lanes never completed a word in the same cycle");
+
+    // Plane A at the closest offsets, plane B with lane 0 one cycle ahead
+    changed_at = now();
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_skew[0][lane] = REENTRY_SKEW + REENTRY_CLOSEST[lane];
+      lane_skew[1][lane] = lane == 0 ? REENTRY_SKEW - 4 : REENTRY_SKEW;
+    end
+    lanes_apply(0, 8'hFF);
+    lanes_apply(1, 8'h01);
+    wait_unaligned_within(0, 20.0, "new lane skews", aligned_a);
+    wait_aligned_within(0, RELOCK_US + 40.0, "new lane skews", aligned_a);
+    wait_aligned_within(1, RELOCK_US + 40.0, "new lane skews", aligned_b);
+    tb_excuse(DOWNSTREAM, 4'b1111, changed_at - 8 * US, (aligned_a > aligned_b ? aligned_a : aligned_b) + 2 * US, 400,
+              "both planes relock at new lane skews");
+    reentry_clear();
+    wait_us(120);
+    reentry_report("plane A at the closest offsets, lane 0 of plane B one cycle ahead");
+    if (reentry_ahead[1] == 0) fail("plane B: lane 0 never completed a word one cycle ahead of the other seven");
+    tb_measure("shortest re-entry of a lane into plane A's word pipeline, as a stimulus check", real'(reentry_min[0]),
+               10.0, "lane cycles");
+    upstream_mix(4, 60, 600);
+    downstream_mix(2, 60, 900);
+    account(1500);
   endtask
 
   // RELOCK AFTER AN ERROR BURST
@@ -707,6 +842,7 @@
     account(1500);
   endtask
 
+  `TEST_PROCESS(run_lane_reentry, "test_lane_reentry", test_lane_reentry())
   `TEST_PROCESS(run_relock_error_burst, "test_relock_error_burst", test_relock_error_burst())
   `TEST_PROCESS(run_relock_clock_stop, "test_relock_clock_stop", test_relock_clock_stop())
   `TEST_PROCESS(run_lane_word_slip, "test_lane_word_slip", test_lane_word_slip())
