@@ -53,12 +53,20 @@
   always @(negedge dut.rxa_aligned) if (started) aligned_falls[0]++;
   always @(negedge dut.rxb_aligned) if (started) aligned_falls[1]++;
 
+  // Waits that poll mgmt_clk end on its edge. A SPI frame started there
+  // would put every SCK edge on a mgmt_clk edge, where the design's sampling
+  // of SCK becomes a race of the simulator, so the waits step off the edge.
+  task automatic step_off_edge();
+    #3000;
+  endtask
+
   task automatic wait_aligned_within(input int plane, input real limit_us, input string what, output longint at);
     longint start = now();
     at = -1;
     while (!rx_aligned(plane) && real'(now() - start) < limit_us * real'(US)) @(posedge dut.mgmt_clk);
     if (rx_aligned(plane)) at = now();
     else fail($sformatf("plane %s not aligned %0.1f us after %s", plane_name(plane), limit_us, what));
+    step_off_edge();
   endtask
 
   task automatic wait_unaligned_within(input int plane, input real limit_us, input string what, output longint at);
@@ -67,6 +75,7 @@
     while (rx_aligned(plane) && real'(now() - start) < limit_us * real'(US)) @(posedge dut.mgmt_clk);
     if (!rx_aligned(plane)) at = now();
     else fail($sformatf("plane %s still aligned %0.1f us after %s", plane_name(plane), limit_us, what));
+    step_off_edge();
   endtask
 
   // COUNTERS
@@ -397,6 +406,7 @@
     if (!dut.dom_rst[RXA]) fail("plane A's receive lane domain is not in reset after its clock stopped for 60 us");
     while (dut.dom_rst[RXA] && now() - restart_at < 80 * US) @(posedge dut.mgmt_clk);
     release_at = now();
+    step_off_edge();
     if (dut.dom_rst[RXA]) fail("plane A's receive lane domain still in reset 80 us after its clock returned");
     say($sformatf("plane A's receive lane domain left reset %0.1f us after its clock returned",
                   real'(release_at - restart_at) / real'(US)));
@@ -525,6 +535,7 @@
     while (!dut.dom_clk_lost[domain] && now() - start < limit_us * US) @(posedge dut.mgmt_clk);
     if (!dut.dom_clk_lost[domain])
       fail($sformatf("%s: clock not declared absent %0d us after it stopped", domain_name(domain), limit_us));
+    step_off_edge();
   endtask
 
   task automatic wait_clock_back(input int domain, input longint limit_us);
@@ -532,6 +543,7 @@
     while ((dut.dom_clk_lost[domain] || dut.dom_rst[domain]) && now() - start < limit_us * US) @(posedge dut.mgmt_clk);
     if (dut.dom_clk_lost[domain] || dut.dom_rst[domain])
       fail($sformatf("%s: not back %0d us after its clock returned", domain_name(domain), limit_us));
+    step_off_edge();
   endtask
 
   task automatic test_lane_counters_clock_stop();
@@ -773,6 +785,7 @@
                   offset, status, value, copy_status, copy_value, outcome, late_data));
     if (seen != 2) fail($sformatf("SYNC_HEADER_ERRORS of lane 0: %0d seen for 2 errors", seen));
     wait_aligned(0);
+    step_off_edge();
   endtask
 
   // An access to a domain whose clock is stopped completes at once with
