@@ -171,7 +171,7 @@ module mgmt_top #(
 
     generate
         for (d = 1; d < DOMAINS; d = d + 1) begin : bridges
-            reg_bridge #(.LATENCY(d == 9 || d == 10 ? 4 : 1)) bridge (
+            reg_bridge #(.LATENCY(d >= 7 ? 4 : 1)) bridge (
                 .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
                 .start(bridge_start[d]), .start_write(held_write && !peek[d]),
                 .start_addr(peek[d] ? refresh_addr : held_addr), .start_wdata(held_wdata),
