@@ -203,7 +203,7 @@ The first synthesis put the lane units at 30,644 LUTs against a forecast of 9,00
      - A lane can come back to the shared word pipeline 9 cycles after its last word. All eight lanes finish a word in cycle 0, and lane 7 is taken last, in cycle 7. Its next word ends in cycle 16 (67 bits are 16 lane cycles and 3 bits) and is taken at once. In a 12-stage pipeline the state from the earlier word is only written back in cycle 18, so the new word is descrambled one word behind and its own write-back then undoes the update. The lane's data and CRC32 stay wrong while nothing on the line shows it.
      - high
      - A lane's state is written back within 8 cycles of its read, or the arbiter passes over a lane whose previous word is still in the pipeline. A simulation check covers the spacing.
-     - RTL: rx_word_path (rtl/lane/) writes a lane's state back three cycles after its read, and its lane_hazard check, which every testbench build compiles, stops the run if a lane is granted while its previous word is in flight. Testbench test_lane_reentry sets plane A's lane 7 one cycle ahead of the other seven, then word-end offsets that bring a lane back 10 cycles after its last grant, probes both word pipelines and checks the traffic end to end. It passes in the CI set on commit 29490df. The round-robin arbiter always takes a lane that completes alone first, so the 9-cycle case of the failing case does not arise: a search over two million random offsets gave 10 cycles at the shortest. A copy with the write-back 8 cycles later failed the test (plane A never realigned at the 10-cycle offsets and packets were lost), and with the check following that late write-back it stopped the run during bring-up.
+     - RTL: rx_word_path (rtl/lane/) writes a lane's state back three cycles after its read, and its lane_hazard check, which every testbench build compiles, stops the run if a lane is granted while its previous word is in flight. Testbench test_lane_reentry sets plane A's lane 7 one cycle ahead of the other seven, then word-end offsets that bring a lane back 10 cycles after its last grant, probes both word pipelines and checks the traffic end to end. It passes in the CI set on commit 29490df. The round-robin arbiter always takes a lane that completes alone first, so the 9-cycle case of the failing case does not arise: a model of the arbiter over 5,000 random offsets (python3 tb/reentry_offsets.py) gives 10 cycles at the shortest. A copy with the write-back 8 cycles later failed the test (plane A never realigned at the 10-cycle offsets and packets were lost), and with the check following that late write-back it stopped the run during bring-up.
    * - 25
      - Training the eight lanes one after another breaks the relock budget and the failover timers. After a clock stop every lane trains again. At one word per DELAYF step, 128 steps take 14.3 us per lane and 114 us for eight in turn, so recovery takes at least 190 us against the 76 us of the plan, failover timers set from 76 us fail the plane on every retraining and drop its unacknowledged packets, and the queue overflows after about 120 us of outage.
      - high

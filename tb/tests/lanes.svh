@@ -10,8 +10,8 @@
   localparam int REENTRY_SKEW = 40;          // bits, every lane of the re-entry test
 
   // Word-end offsets, in bits, that bring one lane back to the pipeline 10
-  // cycles after its previous grant, the shortest that a search over random
-  // offsets found for a round-robin arbiter that starts after the last grant
+  // cycles after its previous grant, the shortest that tb/reentry_offsets.py
+  // finds for the round-robin arbiter
   localparam int REENTRY_CLOSEST [8] = '{6, 7, 1, 7, 5, 2, 6, 2};
 
   function automatic int rx_lanes_base(input int plane);
