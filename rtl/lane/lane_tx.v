@@ -23,12 +23,13 @@ module lane_tx (
     // SCHEDULE COPY
     // Each lane registers its own copy, so that no strobe drives more than
     // one lane. keep stops yosys from merging the copies.
-    (* keep *) reg        take;
-    (* keep *) reg        chunk_first;
-    (* keep *) reg [2:0]  chunk_index;
-    (* keep *) reg [10:0] fill_select;
-    (* keep *) reg        load;
+    reg        take;
+    reg        chunk_first;
+    reg [2:0]  chunk_index;
+    reg [10:0] fill_select;
+    reg        load;
 
+    (* keep *)
     always @(posedge clk)
         if (rst) begin
             take        <= 1'b0;
@@ -108,8 +109,12 @@ module lane_tx (
             filled <= 1'b0;
             loaded <= 1'b0;
         end else begin
-            if (holding_write && (load || filled)) begin
-                $display("%m: holding register written %s", load ? "in a load cycle" : "twice between loads");
+            if (holding_write && load) begin
+                $display("%m: holding register written in a load cycle");
+                $stop;
+            end
+            if (holding_write && filled) begin
+                $display("%m: holding register written twice between loads");
                 $stop;
             end
             if (load && loaded && !filled) begin
