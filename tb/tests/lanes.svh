@@ -845,6 +845,37 @@
     account(1500);
   endtask
 
+  // Plane B's forwarded clock stops: a lane counter read gets 84, and a read
+  // landing in the first cycles after the domain is back gets the reset value
+  // with 80, or zero with 84 or 82 while mgmt still sees the domain down
+  task automatic rxb_clock_return_access(input int offset);
+    int base = rx_lanes_base(1);
+    bit [7:0] status;
+    bit [31:0] value;
+    forwarded_run[1] = 1'b0;
+    wait_clock_lost(RXB, 30);
+    spi_read(base + 16'h10, status, value);
+    if (status != STATUS_COPY) fail($sformatf("rxb lane counter with the clock stopped: status %02x", status));
+    spi_hold_before_last = 1'b1;
+    fork
+      spi_read(base + 16'h10, status, value);
+      begin
+        @(spi_holding);
+        forwarded_run[1] = 1'b1;
+        while (dut.dom_clk_lost[RXB] || dut.dom_rst[RXB]) @(posedge dut.mgmt_clk);
+        repeat (offset) @(posedge dut.mgmt_clk);
+        -> spi_resume;
+      end
+    join
+    spi_hold_before_last = 1'b0;
+    say($sformatf("rxb: read landing %0d mgmt_clk cycles after the domain came back: status %02x data %0d", offset, status,
+                  value));
+    if (!(status == STATUS_OK || status == STATUS_COPY || status == STATUS_DOMAIN) || value != 0)
+      fail($sformatf("rxb: first read after the clock returned ends with status %02x data %08x", status, value));
+    wait_aligned(1);
+    step_off_edge();
+  endtask
+
   task automatic test_access_lane_clock_stop();
     int offsets [3] = '{0, 6, 9};
     tb_set_option("exact_dn", 0);
@@ -853,6 +884,17 @@
     upstream_mix(20, 60, 600);
     downstream_mix(6, 60, 900);
     for (int i = 0; i < 3; i++) rxa_stop_under_read(offsets[i]);
+    // Plane A back in service first, so that plane B's failover has somewhere to go
+    begin
+      int value;
+      for (int polls = 0; polls < 60; polls++) begin
+        reg_read(16'h1003, value);
+        if (value[10]) break;
+      end
+      if (!value[10]) fail($sformatf("plane A not back in service (PLANE_STATUS %08x)", value));
+    end
+    tb_excuse(DOWNSTREAM, 4'b1111, now(), now() + 1000 * US, 400, "plane B clock stopped");
+    rxb_clock_return_access(1);
     account(1500);
   endtask
 
