@@ -880,9 +880,12 @@
     int offsets [3] = '{0, 6, 9};
     tb_set_option("exact_dn", 0);
     tb_set_option("exact_up", 0);
-    tb_excuse(DOWNSTREAM, 4'b0011, now(), now() + 4000 * US, 1000, "plane A clock stopped three times");
     upstream_mix(20, 60, 600);
-    downstream_mix(6, 60, 900);
+
+    // Downstream traffic only once the planes are done failing. The traffic
+    // managers have no failover of their own, so packets held at one when its
+    // plane failed would go out when the ports come back to that plane, after
+    // newer ones sent on the other.
     for (int i = 0; i < 3; i++) rxa_stop_under_read(offsets[i]);
     // Plane A back in service first, so that plane B's failover has somewhere to go
     begin
@@ -893,8 +896,8 @@
       end
       if (!value[10]) fail($sformatf("plane A not back in service (PLANE_STATUS %08x)", value));
     end
-    tb_excuse(DOWNSTREAM, 4'b1111, now(), now() + 1000 * US, 400, "plane B clock stopped");
     rxb_clock_return_access(1);
+    downstream_mix(3, 60, 900);
     account(1500);
   endtask
 
