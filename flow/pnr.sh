@@ -10,7 +10,7 @@ export PLACEMENT_CSV="$out/placement.csv"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf constraints/linecard.lpf \
-    --placer static --seed "$seed" \
+    --placer static --router router2 --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --pre-route flow/dump_placement.py \
     --textcfg "$out/linecard.config" \
