@@ -15,8 +15,11 @@ test: lint model-test pin-selftest pins synth pack tb-ci mutants
 
 include tb/tb.mk
 
+# Both images: the shipping one, then the upgrade one with the retransmit unit
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME \
+	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) /usr/local/share/yosys/ecp5/cells_bb.v
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -GRETRANSMIT=1 \
 	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) /usr/local/share/yosys/ecp5/cells_bb.v
 
 # LINK MODEL

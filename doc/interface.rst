@@ -277,6 +277,11 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - R
      - 0
      - 15:0 replay buffer words held, 26:16 bursts outstanding
+   * - 16'h05
+     - ECC_INJECT
+     - R/W
+     - 0
+     - test injection into the next write, each bit clears itself when applied: 0 one bit of a replay buffer word, 1 two bits of it, 2 one bit of a descriptor, 3 two bits of it
    * - 16'h10
      - BURSTS_SENT
      - RC
@@ -399,7 +404,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - ack time-outs seen
 
 
-The registers at offsets 16'h04 and 16'h20 to 16'h2D read as zero in the shipping image. A lost packet is counted as a packet only where it was seen, downstream in the link's PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS or the port's TX_FIFO_DROPS once its SOP burst has been accepted, and upstream in FAILOVER_DROPS or PACKETS_TRUNCATED when it was stopped part way, while a packet whose SOP burst is lost on the link or in a dropped window shows only in BURSTS_IGNORED for its later bursts, in CRC24_ERRORS or ALIGN_LOSSES, or as bursts in WINDOW_LOST, by the loss accounting rule of the specification. A one-open-packet violation loses two packets: the new one in OPEN_PACKET_DROPS and the open one in PACKETS_ABORTED.
+The registers at offsets 16'h04, 16'h05 and 16'h20 to 16'h2D read as zero in the shipping image, where writes to them are ignored. A lost packet is counted as a packet only where it was seen, downstream in the link's PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS or the port's TX_FIFO_DROPS once its SOP burst has been accepted, and upstream in FAILOVER_DROPS or PACKETS_TRUNCATED when it was stopped part way, while a packet whose SOP burst is lost on the link or in a dropped window shows only in BURSTS_IGNORED for its later bursts, in CRC24_ERRORS or ALIGN_LOSSES, or as bursts in WINDOW_LOST, by the loss accounting rule of the specification. A one-open-packet violation loses two packets: the new one in OPEN_PACKET_DROPS and the open one in PACKETS_ABORTED.
 
 Port FIFOs, core side, port p at 16'h1600 + 16'h40 × p:
 

@@ -286,6 +286,15 @@ The replay pipeline has no bypass around the descriptor ring or the replay buffe
 - An honoured request, or an ack that covers the burst being sent, empties the output register, and the next word sent is the control word that carries the cut.
 - Buffer words freed by an ack can be allocated from the next cycle.
 
+The RTL settles the points that the rules above leave open as follows.
+
+- A burst is admitted from the framer's prefetch buffer once it is whole there. It takes the number N at admission, its descriptor is written in the next cycle and its words one per cycle after that. The count of written bursts, which the transmit pointer compares with its number when it issues a descriptor read, is a register that follows the last word's write, so no descriptor is used from a read in the cycle of its write.
+- Admission also needs fewer than 511 bursts outstanding, so the ring of 512 entries can never alias. This never binds with bursts of 8 words or more.
+- Bursts that are in the buffer but have never been sent count against the framer's limit of two bursts waiting, so the XOFF skid is the same as in the shipping image.
+- An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack is applied 4 core_clk cycles after its word reaches the unit, and no burst is admitted in the meantime. An ack of N needs no read. When retransmit control words arrive faster than that, the newest one waits and the older one is lost, which costs nothing because every word carries the whole state of its sender.
+- The transmit pointer cuts a burst at the next word by sending the control word with the cut code in place of the next data word. Words already read out of the buffer are sent before it. The replay starts in a later control word, because the descriptor of burst n needs 3 cycles to be read and corrected.
+- In the upgrade image with retransmission not active, bursts take the same path and are freed as soon as their last word has been read out, and sequence fields are sent as zero.
+
 Receiver
 ~~~~~~~~
 
@@ -346,7 +355,31 @@ An end that resumes makes a new request at once, for E = 0 with request number 1
 ECC
 ~~~
 
-Replay buffer words and descriptors are protected by a (72,64) Hsiao SEC-DED code. Data bit i has the i-th 3-of-8 column in lexicographic order for i < 56, and the (i − 56)-th 5-of-8 column for i from 56 to 63. A descriptor holds start address, length, channel, SOP, EOP format and its own sequence number, padded with zeros to 64 bits, and a stored number that differs from the ring index counts as uncorrectable.
+Replay buffer words and descriptors are protected by a (72,64) Hsiao SEC-DED code. Data bit i has the i-th 3-of-8 column in lexicographic order for i < 56, and the (i − 56)-th 5-of-8 column for i from 56 to 63. A column is the set of check bits that the data bit enters, and the sets are ordered as sorted lists of check-bit indices, so data bit 0 enters check bits 0, 1 and 2 and data bit 56 enters check bits 0 to 4. Check bit j is bit 64 + j of the stored word. A descriptor holds start address, length, channel, SOP, EOP format and its own sequence number, padded with zeros to 64 bits, and a stored number that differs from the ring index counts as uncorrectable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor bits
+     - Field
+   * - 10:0
+     - start address in the replay buffer
+   * - 16:11
+     - length in words
+   * - 21:17
+     - channel
+   * - 22
+     - SOP
+   * - 26:23
+     - EOP format of the burst's ending control word
+   * - 37:27
+     - sequence number
+   * - 48:38
+     - packet ends admitted before this burst, so a dropped window can be counted in packets
+   * - 63:49
+     - zero
+
+ECC_INJECT flips bit 0 of the stored word for a single error and bits 0 and 1 for a double error. A corrected error in a descriptor is counted when the transmit pointer starts its burst, so a descriptor that is read for every cycle of a wait is counted once per use.
 
 - A single-bit error is corrected and counted in ECC_CORRECTED.
 - An uncorrectable data word is sent as read, and its burst ends with the error EOP code, so the far end drops the packet and ignores the channel until its next SOP. It is counted in ECC_DATA_FAILS.
@@ -355,7 +388,9 @@ Replay buffer words and descriptors are protected by a (72,64) Hsiao SEC-DED cod
 Capability and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An end advertises the retransmit-capable bit in its diagnostic words while it runs the upgrade image with LINK_CONTROL bit 0 set. Retransmission is active on a link while this end advertises the bit and the far end's diagnostic words on all eight lanes of the last meta-frame carry it. When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts).
+An end advertises the retransmit-capable bit in its diagnostic words while it runs the upgrade image with LINK_CONTROL bit 0 set. Retransmission is active on a link while this end advertises the bit and the far end's diagnostic words on all eight lanes of the last meta-frame carry it.
+
+The receive lanes clear the far end's diagnostic fields whenever a lane loses meta-frame lock, so a lost lock would look like a far end that stopped advertising. The core therefore takes the far end's bit only after the link has been aligned for 2,048 core_clk cycles (22.7 us, more than a meta-frame), and keeps its last value while the link is not aligned. After a core reset it sends no burst until it has taken the bit once, so no burst goes out in a format that the far end does not expect. When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts).
 
 Plane failover
 --------------

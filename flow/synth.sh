@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 
 case "$image" in
     shipping) retransmit=0 ;;
-    upgrade)  echo "synth.sh: the upgrade image needs the retransmit unit, which is not built" >&2; exit 2 ;;
+    upgrade)  retransmit=1 ;;
     *) echo "synth.sh: unknown image $image" >&2; exit 2 ;;
 esac
 replay_words=${REPLAY_WORDS:-1024}

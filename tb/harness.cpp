@@ -785,7 +785,7 @@ void tb_init(int seed, const char *name) {
   fcs_init();
   for (int plane = 0; plane < kPlanes; ++plane) {
     lc::EndpointConfig config;
-    config.retransmit = false;
+    config.retransmit = option("retransmit", 0) != 0;
     config.send_downstream = true;
     config.receive_downstream = false;
     TrafficManager &tm = traffic_manager[plane];

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module burst_deframer #(
-    parameter ACCEPT_GUARD = 128        // core_clk cycles, at most 256, before a new port is served
+    parameter ACCEPT_GUARD = 128,       // core_clk cycles, at most 256, before a new port is served
+    parameter RETRANSMIT   = 0          // 1: sequence checks of the retransmit format
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -34,7 +35,20 @@ module burst_deframer #(
     output reg         burst_ignored,
     output reg         length_drop,
     output reg         error_ended,
-    output reg         packet_aborted
+    output reg         packet_aborted,
+
+    // RETRANSMIT FORMAT (upgrade image)
+    input  wire        seq_active,      // retransmit format in force
+    input  wire        seq_hold,        // in the restart handshake, nothing is accepted
+    input  wire        seq_clear,       // expected number back to 0
+    input  wire        abort_all,       // end every open packet with an error
+    output reg  [10:0] expected,
+    output reg         rx_fault,        // receive error of the retransmit format
+    output reg         seq_gap,
+    output reg         duplicate,
+    output reg  [5:0]  dropped_words,   // data words of a burst that was not accepted
+    output reg         retx_valid,      // retransmit control word with a good CRC24
+    output reg  [15:0] retx_fields      // its bits 57:42
 );
 
     localparam [23:0] CRC_INIT = 24'hFFFFFF;
@@ -125,6 +139,7 @@ module burst_deframer #(
     wire [6:0]  store_fill = wr_ptr - rd_ptr;
 
     reg  [1:0]  frame_state;
+    reg  [10:0] frame_seq;
     reg  [4:0]  frame_channel;
     reg         frame_sop;
     reg  [5:0]  frame_length;
@@ -133,11 +148,24 @@ module burst_deframer #(
 
     wire good = d1_word[23:0] == ~d1_crc;
     wire closing = d1_control && frame_state == FRAME_BURST;
-    wire keep = closing && good && !frame_bad && frame_length != 6'd0 && record_room;
+
+    // Retransmit format: only the expected number is kept, a cut or a burst
+    // out of sequence is dropped without an abort, and the replay mends it
+    wire        sequenced  = (RETRANSMIT != 0) && seq_active;
+    wire        close_cut  = d1_word[60:57] == 4'b0010;
+    wire [10:0] seq_offset = frame_seq - expected;
+    wire        in_order   = !sequenced || (seq_offset == 11'd0 && !close_cut && !seq_hold);
+    wire        keep = closing && good && !frame_bad && frame_length != 6'd0 && record_room && in_order;
     wire malformed = d1_control && good
                   && ((frame_state == FRAME_BURST && !keep) || (frame_state == FRAME_IDLE && frame_bad));
     wire bad_crc = d1_control && !good && frame_state != FRAME_ALIGN;
     wire bad_framing_crc = d1_framing && !good && frame_state != FRAME_ALIGN;
+    wire seq_malformed = d1_control && good
+                      && ((frame_state == FRAME_BURST && (frame_bad || !record_room
+                                                          || (frame_length == 6'd0 && !close_cut)))
+                          || (frame_state == FRAME_IDLE && frame_bad));
+    wire retx_word  = d1_framing && d1_word[63:58] == 6'b010010;
+    wire retx_split = sequenced && d1_framing && frame_state == FRAME_BURST;
     wire store_write = d1_data && frame_state == FRAME_BURST && !frame_bad
                     && frame_length != 6'd32 && store_fill != 7'd64;
 
@@ -153,6 +181,7 @@ module burst_deframer #(
             burst_start   <= 7'd0;
             frame_state   <= FRAME_ALIGN;
             frame_channel <= 5'd0;
+            frame_seq     <= 11'd0;
             frame_sop     <= 1'b0;
             frame_length  <= 6'd0;
             frame_bad     <= 1'b0;
@@ -169,6 +198,7 @@ module burst_deframer #(
             else if (closing)
                 wr_ptr      <= burst_start;
             frame_channel <= d1_word[36:32];
+            frame_seq     <= {d1_word[39:37], d1_word[31:24]};
             frame_sop     <= d1_word[61];
             frame_length  <= 6'd0;
             frame_bad     <= 1'b0;
@@ -179,6 +209,36 @@ module burst_deframer #(
         end else if (d1_token) begin
             wr_ptr      <= burst_start;
             frame_state <= FRAME_ALIGN;
+        end else if (retx_split) begin
+            wr_ptr      <= burst_start;
+            frame_state <= FRAME_DISCARD;
+        end
+
+    // SEQUENCE CHECK
+    wire bad_any = bad_crc || bad_framing_crc;
+
+    always @(posedge clk)
+        if (rst || RETRANSMIT == 0) begin
+            expected      <= 11'd0;
+            rx_fault      <= 1'b0;
+            seq_gap       <= 1'b0;
+            duplicate     <= 1'b0;
+            dropped_words <= 6'd0;
+            retx_valid    <= 1'b0;
+            retx_fields   <= 16'd0;
+        end else begin
+            if (seq_clear)
+                expected <= 11'd0;
+            else if (keep && sequenced)
+                expected <= expected + 11'd1;
+            seq_gap       <= sequenced && closing && good && !seq_malformed && !close_cut && !seq_hold
+                          && seq_offset != 11'd0 && seq_offset <= 11'd1024;
+            duplicate     <= sequenced && closing && good && !seq_malformed && !close_cut && !seq_hold
+                          && seq_offset > 11'd1024;
+            rx_fault      <= sequenced && (bad_any || seq_malformed || d1_token || retx_split);
+            dropped_words <= (sequenced && closing && !keep) ? frame_length : 6'd0;
+            retx_valid    <= retx_word && good && frame_state != FRAME_BURST;
+            retx_fields   <= d1_word[57:42];
         end
 
     // Far-end flow control from every control word with a good CRC24
@@ -226,7 +286,8 @@ module burst_deframer #(
             crc_error     <= 1'b0;
         end else begin
             d2_burst      <= keep;
-            d2_abort      <= malformed || bad_crc || d1_token;
+            d2_abort      <= (!sequenced && (malformed || bad_crc || d1_token))
+                          || ((RETRANSMIT != 0) && abort_all);
             d2_channel    <= frame_channel;
             d2_sop        <= frame_sop;
             d2_eop_format <= d1_word[60:57];

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module burst_framer #(
-    parameter PREFETCH_BURSTS = 2       // bursts granted and not yet started
+    parameter PREFETCH_BURSTS = 2,      // bursts granted and not yet started
+    parameter RETRANSMIT      = 0       // 1: bursts leave through the replay buffer
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -28,7 +29,15 @@ module burst_framer #(
     input  wire        tx_ready,
 
     output reg  [31:0] up_open,         // packet partly fetched, per channel
-    output wire [3:0]  port_up_open
+    output wire [3:0]  port_up_open,
+
+    // REPLAY BUFFER SIDE (upgrade image)
+    input  wire        copy_pop,        // take the head burst
+    input  wire        copy_read,       // read its next word, data one cycle later
+    input  wire [1:0]  copy_waiting,    // bursts in the replay buffer never sent
+    output wire        head_valid,
+    output wire [15:0] head_entry,      // channel, SOP, EOP, bytes, length
+    output wire [63:0] copy_data
 );
 
     localparam [23:0] CRC_INIT = 24'hFFFFFF;
@@ -36,16 +45,6 @@ module burst_framer #(
     // Idle control words held in the pipeline at reset, calendar entries 0, 1, 0
     localparam [63:0] IDLE_ENTRY0 = 64'h8100_0000_0000_0000;
     localparam [63:0] IDLE_ENTRY1 = 64'h8000_0000_0000_0000;
-
-    // The output register must hold a whole idle word from reset on, so
-    // tx_valid can stay high; its CRC24 comes from a constant-input instance.
-    wire [23:0] reset_crc;
-
-    crc24 reset_word_crc (
-        .crc_in  (CRC_INIT),
-        .data    (IDLE_ENTRY0),
-        .crc_out (reset_crc)
-    );
 
     assign tx_valid = ~rst;
     wire advance = tx_ready & ~rst;
@@ -113,7 +112,7 @@ module burst_framer #(
         .wr_en   (word_in),
         .wr_addr (wr_ptr[8:0]),
         .wr_data (bq_data & byte_mask),
-        .rd_en   (advance),
+        .rd_en   ((RETRANSMIT != 0) ? copy_read : advance),
         .rd_addr (rd_ptr[8:0]),
         .rd_data (prefetch_q)
     );
@@ -155,100 +154,148 @@ module burst_framer #(
     // Room for two whole bursts, two requests at the queue at most, and a
     // bounded number of bursts waiting, which bounds the XOFF skid.
     wire [9:0] fill = wr_ptr - rd_ptr;
-    wire [3:0] waiting = {2'd0, in_flight} + {1'b0, ready_count};
+    wire [3:0] waiting = {2'd0, in_flight} + {1'b0, ready_count}
+                       + ((RETRANSMIT != 0) ? {2'd0, copy_waiting} : 4'd0);
 
     assign request_room = (in_flight != 2'd2) && (waiting < PREFETCH_BURSTS)
                        && (fill <= 10'd448);
 
     // SEQUENCER
     reg        in_burst;
-    reg [5:0]  words_left;
-    reg        calendar;                // entry of the next control word
-    reg [3:0]  eop_format;              // for the burst now being sent
     reg [1:0]  send_port;
-    reg        p1_control;
-    reg [39:0] p1_high;                 // control word bits 63:24
 
-    assign ready_pop = advance && !in_burst && (ready_count != 3'd0);
+    assign head_valid = ready_count != 3'd0;
+    assign head_entry = head;
+    assign copy_data  = prefetch_q;
 
-    reg [15:0] xon_field;
-    integer k;
+    generate
+        if (RETRANSMIT == 0) begin : shipping
+            // The output register must hold a whole idle word from reset on, so
+            // tx_valid can stay high; its CRC24 comes from a constant-input instance.
+            wire [23:0] reset_crc;
 
-    always @* begin
-        for (k = 0; k < 16; k = k + 1)
-            xon_field[15 - k] = xon_send[k + 16 * calendar];
-    end
+            crc24 reset_word_crc (
+                .crc_in  (CRC_INIT),
+                .data    (IDLE_ENTRY0),
+                .crc_out (reset_crc)
+            );
 
-    wire        burst_next = ready_count != 3'd0;
-    wire [39:0] control_high = {1'b1, burst_next, burst_next & head_sop, eop_format,
-                                ~calendar, xon_field, 3'b000,
-                                burst_next ? head_channel : 5'd0, 8'h00};
+            reg [5:0]  words_left;
+            reg        calendar;                // entry of the next control word
+            reg [3:0]  eop_format;              // for the burst now being sent
+            reg        p1_control;
+            reg [39:0] p1_high;                 // control word bits 63:24
 
-    always @(posedge clk)
-        if (rst) begin
-            in_burst   <= 1'b0;
-            words_left <= 6'd0;
-            rd_ptr     <= 10'd0;
-            calendar   <= 1'b1;
-            eop_format <= 4'b0000;
-            send_port  <= 2'd0;
-            p1_control <= 1'b1;
-            p1_high    <= IDLE_ENTRY0[63:24];
-        end else if (advance) begin
-            if (in_burst) begin
-                rd_ptr     <= rd_ptr + 10'd1;
-                words_left <= words_left - 6'd1;
-                if (words_left == 6'd1)
-                    in_burst <= 1'b0;
-                p1_control <= 1'b0;
-            end else begin
-                p1_control <= 1'b1;
-                p1_high    <= control_high;
-                calendar   <= ~calendar;
-                if (burst_next) begin
-                    in_burst   <= 1'b1;
-                    words_left <= head_length;
-                    send_port  <= head_channel[4:3];
-                    eop_format <= head_eop ? {1'b1, head_bytes} : 4'b0000;
-                end else begin
+            assign ready_pop = advance && !in_burst && (ready_count != 3'd0);
+
+            reg [15:0] xon_field;
+            integer k;
+
+            always @* begin
+                for (k = 0; k < 16; k = k + 1)
+                    xon_field[15 - k] = xon_send[k + 16 * calendar];
+            end
+
+            wire        burst_next = ready_count != 3'd0;
+            wire [39:0] control_high = {1'b1, burst_next, burst_next & head_sop, eop_format,
+                                        ~calendar, xon_field, 3'b000,
+                                        burst_next ? head_channel : 5'd0, 8'h00};
+
+            always @(posedge clk)
+                if (rst) begin
+                    in_burst   <= 1'b0;
+                    words_left <= 6'd0;
+                    rd_ptr     <= 10'd0;
+                    calendar   <= 1'b1;
                     eop_format <= 4'b0000;
+                    send_port  <= 2'd0;
+                    p1_control <= 1'b1;
+                    p1_high    <= IDLE_ENTRY0[63:24];
+                end else if (advance) begin
+                    if (in_burst) begin
+                        rd_ptr     <= rd_ptr + 10'd1;
+                        words_left <= words_left - 6'd1;
+                        if (words_left == 6'd1)
+                            in_burst <= 1'b0;
+                        p1_control <= 1'b0;
+                    end else begin
+                        p1_control <= 1'b1;
+                        p1_high    <= control_high;
+                        calendar   <= ~calendar;
+                        if (burst_next) begin
+                            in_burst   <= 1'b1;
+                            words_left <= head_length;
+                            send_port  <= head_channel[4:3];
+                            eop_format <= head_eop ? {1'b1, head_bytes} : 4'b0000;
+                        end else begin
+                            eop_format <= 4'b0000;
+                        end
+                    end
                 end
+
+            always @(posedge clk)
+                if (rst) begin
+                    start_valid   <= 1'b0;
+                    start_channel <= 5'd0;
+                end else begin
+                    start_valid   <= ready_pop;
+                    start_channel <= head_channel;
+                end
+
+            // WORD PIPELINE AND CRC24
+            reg        p2_control;
+            reg [63:0] p2_word;
+            reg [23:0] crc_state;
+            wire [23:0] crc_next;
+
+            crc24 word_crc (
+                .crc_in  (crc_state),
+                .data    (p2_word),
+                .crc_out (crc_next)
+            );
+
+            always @(posedge clk)
+                if (rst) begin
+                    p2_control <= 1'b1;
+                    p2_word    <= IDLE_ENTRY1;
+                    crc_state  <= CRC_INIT;
+                    tx_word    <= {1'b1, IDLE_ENTRY0[63:24], ~reset_crc};
+                end else if (advance) begin
+                    p2_control <= p1_control;
+                    p2_word    <= p1_control ? {p1_high, 24'h000000} : prefetch_q;
+                    crc_state  <= p2_control ? CRC_INIT : crc_next;
+                    tx_word    <= p2_control ? {1'b1, p2_word[63:24], ~crc_next} : {1'b0, p2_word};
+                end
+
+            wire unused_copy = &{1'b0, copy_pop};
+        end else begin : replay
+            // The transmit pointer of the replay unit frames the bursts
+            assign ready_pop = copy_pop;
+
+            always @(posedge clk)
+                if (rst)
+                    rd_ptr <= 10'd0;
+                else if (copy_read)
+                    rd_ptr <= rd_ptr + 10'd1;
+
+            always @(posedge clk)
+                if (rst) begin
+                    start_valid   <= 1'b0;
+                    start_channel <= 5'd0;
+                end else begin
+                    start_valid   <= ready_pop;
+                    start_channel <= head_channel;
+                end
+
+            wire unused_head = &{1'b0, xon_send, head_sop, head_eop, head_bytes, head_length};
+
+            always @(posedge clk) begin
+                in_burst  <= 1'b0;
+                send_port <= 2'd0;
+                tx_word   <= 65'd0;
             end
         end
-
-    always @(posedge clk)
-        if (rst) begin
-            start_valid   <= 1'b0;
-            start_channel <= 5'd0;
-        end else begin
-            start_valid   <= ready_pop;
-            start_channel <= head_channel;
-        end
-
-    // WORD PIPELINE AND CRC24
-    reg        p2_control;
-    reg [63:0] p2_word;
-    reg [23:0] crc_state;
-    wire [23:0] crc_next;
-
-    crc24 word_crc (
-        .crc_in  (crc_state),
-        .data    (p2_word),
-        .crc_out (crc_next)
-    );
-
-    always @(posedge clk)
-        if (rst) begin
-            p2_control <= 1'b1;
-            p2_word    <= IDLE_ENTRY1;
-            crc_state  <= CRC_INIT;
-            tx_word    <= {1'b1, IDLE_ENTRY0[63:24], ~reset_crc};
-        end else if (advance) begin
-            p2_control <= p1_control;
-            p2_word    <= p1_control ? {p1_high, 24'h000000} : prefetch_q;
-            crc_state  <= p2_control ? CRC_INIT : crc_next;
-            tx_word    <= p2_control ? {1'b1, p2_word[63:24], ~crc_next} : {1'b0, p2_word};
-        end
+    endgenerate
 
     // UPSTREAM PACKET STATE
     // A channel whose port left the plane, or whose queue dropped the packet,

@@ -2,7 +2,9 @@
 `default_nettype none
 
 module link_core #(
-    parameter PLANE = 0                 // 0 plane A, 1 plane B
+    parameter PLANE        = 0,         // 0 plane A, 1 plane B
+    parameter RETRANSMIT   = 0,         // 1 for the upgrade image
+    parameter REPLAY_WORDS = 1024
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -49,6 +51,14 @@ module link_core #(
     input  wire [3:0]  holdoff,
     output wire [3:0]  port_up_open,
     output wire [3:0]  port_dn_open,
+
+    // RETRANSMISSION (upgrade image)
+    input  wire        plane_failed,
+    output wire        retransmit_enable,
+    output wire        retx_active,
+    output wire        restart_done,
+    output wire        ack_timeout,
+    output wire [10:0] window_packets,
 
     // REGISTER BUS
     input  wire        reg_req,
@@ -144,7 +154,19 @@ module link_core #(
                          && (!holdoff_q[c / 8] || open_channel[c]);
 
     // FRAMER
-    burst_framer framer (
+    wire [64:0] framer_word;
+    wire        framer_valid;
+    wire        copy_pop;
+    wire        copy_read;
+    wire [1:0]  copy_waiting;
+    wire        head_valid;
+    wire [15:0] head_entry;
+    wire [63:0] copy_data;
+    wire [3:0]  framer_up_open;
+
+    burst_framer #(
+        .RETRANSMIT (RETRANSMIT)
+    ) framer (
         .clk           (clk),
         .rst           (rst),
         .grant_valid   (grant_valid),
@@ -160,11 +182,17 @@ module link_core #(
         .bq_last       (bq_last_q),
         .xon_send      (near_xon),
         .channel_live  (chan_ready_q & plane_channels),
-        .tx_word       (tx_word),
-        .tx_valid      (tx_valid),
+        .tx_word       (framer_word),
+        .tx_valid      (framer_valid),
         .tx_ready      (tx_ready),
         .up_open       (up_open),
-        .port_up_open  (port_up_open)
+        .port_up_open  (framer_up_open),
+        .copy_pop      (copy_pop),
+        .copy_read     (copy_read),
+        .copy_waiting  (copy_waiting),
+        .head_valid    (head_valid),
+        .head_entry    (head_entry),
+        .copy_data     (copy_data)
     );
 
     // DEFRAMER
@@ -177,8 +205,22 @@ module link_core #(
     wire length_drop;
     wire error_ended;
     wire packet_aborted;
+    wire [3:0]  deframer_dn_open;
+    wire        seq_active;
+    wire        seq_hold;
+    wire        seq_clear;
+    wire        abort_all;
+    wire [10:0] expected;
+    wire        rx_fault;
+    wire        seq_gap;
+    wire        duplicate;
+    wire [5:0]  dropped_words;
+    wire        retx_valid;
+    wire [15:0] retx_fields;
 
-    burst_deframer deframer (
+    burst_deframer #(
+        .RETRANSMIT (RETRANSMIT)
+    ) deframer (
         .clk              (clk),
         .rst              (rst),
         .rx_word          (rx_word),
@@ -194,7 +236,7 @@ module link_core #(
         .dn_error         (dn_error),
         .dn_port          (dn_port),
         .open_channel     (open_channel),
-        .port_dn_open     (port_dn_open),
+        .port_dn_open     (deframer_dn_open),
         .discarding       (discarding),
         .burst_accepted   (burst_accepted),
         .crc_error        (crc_error),
@@ -203,8 +245,125 @@ module link_core #(
         .burst_ignored    (burst_ignored),
         .length_drop      (length_drop),
         .error_ended      (error_ended),
-        .packet_aborted   (packet_aborted)
+        .packet_aborted   (packet_aborted),
+        .seq_active       (seq_active),
+        .seq_hold         (seq_hold),
+        .seq_clear        (seq_clear),
+        .abort_all        (abort_all),
+        .expected         (expected),
+        .rx_fault         (rx_fault),
+        .seq_gap          (seq_gap),
+        .duplicate        (duplicate),
+        .dropped_words    (dropped_words),
+        .retx_valid       (retx_valid),
+        .retx_fields      (retx_fields)
     );
+
+    // RETRANSMISSION
+    wire        in_range   = reg_addr[11:8] == ((PLANE != 0) ? 4'h5 : 4'h4);
+    wire [7:0]  offset     = reg_addr[7:0];
+    wire        read_req   = reg_req && !reg_write && in_range;
+    wire        write_req  = reg_req && reg_write && in_range;
+    wire        burst_sent;
+    wire [2:0]  retx_status;
+    wire        retx_discarding;
+    wire [31:0] retx_value;
+    wire        retx_known;
+    reg         link_control;
+
+    generate
+        if (RETRANSMIT != 0) begin : replay
+            wire [64:0] retx_word;
+            wire        retx_word_valid;
+            wire [3:0]  port_window;
+
+            always @(posedge clk)
+                if (rst)
+                    link_control <= 1'b1;
+                else if (write_req && offset == 8'h01)
+                    link_control <= reg_wdata[0];
+
+            retx_link #(
+                .REPLAY_WORDS (REPLAY_WORDS)
+            ) retx (
+                .clk            (clk),
+                .rst            (rst),
+                .enable         (link_control),
+                .far_retransmit (rx_far_retransmit),
+                .rx_aligned     (rx_aligned),
+                .plane_failed   (plane_failed),
+                .xon_send       (near_xon),
+                .head_valid     (head_valid),
+                .head_entry     (head_entry),
+                .copy_data      (copy_data),
+                .copy_pop       (copy_pop),
+                .copy_read      (copy_read),
+                .copy_waiting   (copy_waiting),
+                .burst_start    (burst_sent),
+                .expected       (expected),
+                .rx_fault       (rx_fault),
+                .seq_gap        (seq_gap),
+                .duplicate      (duplicate),
+                .dropped_words  (dropped_words),
+                .burst_accepted (burst_accepted),
+                .retx_valid     (retx_valid),
+                .retx_fields    (retx_fields),
+                .seq_active     (seq_active),
+                .seq_hold       (seq_hold),
+                .seq_clear      (seq_clear),
+                .abort_all      (abort_all),
+                .tx_word        (retx_word),
+                .tx_valid       (retx_word_valid),
+                .tx_ready       (tx_ready),
+                .port_window    (port_window),
+                .active         (retx_active),
+                .restart_done   (restart_done),
+                .ack_timeout    (ack_timeout),
+                .window_packets (window_packets),
+                .discarding     (retx_discarding),
+                .status         (retx_status),
+                .ecc_inject     ((write_req && offset == 8'h05) ? reg_wdata[3:0] : 4'd0),
+                .reg_read       (read_req),
+                .reg_offset     (offset),
+                .reg_value      (retx_value),
+                .reg_known      (retx_known)
+            );
+
+            assign tx_word      = retx_word;
+            assign tx_valid     = retx_word_valid;
+            assign port_up_open = framer_up_open | port_window;
+            assign port_dn_open = deframer_dn_open | {4{retx_discarding | rx_fault}};
+        end else begin : shipping
+            always @(posedge clk)
+                link_control <= 1'b0;
+
+            assign copy_pop        = 1'b0;
+            assign copy_read       = 1'b0;
+            assign copy_waiting    = 2'd0;
+            assign burst_sent      = 1'b0;
+            assign seq_active      = 1'b0;
+            assign seq_hold        = 1'b0;
+            assign seq_clear       = 1'b0;
+            assign abort_all       = 1'b0;
+            assign retx_active     = 1'b0;
+            assign restart_done    = 1'b0;
+            assign ack_timeout     = 1'b0;
+            assign window_packets  = 11'd0;
+            assign retx_discarding = 1'b0;
+            assign retx_status     = 3'd0;
+            assign retx_value      = 32'd0;
+            assign retx_known      = 1'b0;
+            assign tx_word         = framer_word;
+            assign tx_valid        = framer_valid;
+            assign port_up_open    = framer_up_open;
+            assign port_dn_open    = deframer_dn_open;
+
+            wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
+                                   duplicate, dropped_words, retx_valid, retx_fields, write_req};
+        end
+    endgenerate
+
+    assign retransmit_enable = link_control;
 
     // COUNTERS
     reg xoff_held;
@@ -217,16 +376,15 @@ module link_core #(
 
     localparam COUNTERS = 9;
 
-    // Offsets 16'h10 to 16'h18 in this order, two bits each
+    // Offsets 16'h10 to 16'h18 in this order, two bits each. In the upgrade
+    // image a burst is sent by the transmit pointer, not the prefetch buffer.
+    wire burst_counted = (RETRANSMIT != 0) ? burst_sent : start_valid;
+
     wire [2*COUNTERS-1:0] count_add = {
         {1'b0, length_drop}, {1'b0, burst_ignored},
         {1'b0, packet_aborted} + {1'b0, error_ended},
         {1'b0, wrong_plane_drop}, {1'b0, open_packet_drop}, {1'b0, xoff_held},
-        {1'b0, crc_error}, {1'b0, burst_accepted}, {1'b0, start_valid}};
-
-    wire       in_range = reg_addr[11:8] == ((PLANE != 0) ? 4'h5 : 4'h4);
-    wire [7:0] offset   = reg_addr[7:0];
-    wire       read_req = reg_req && !reg_write && in_range;
+        {1'b0, crc_error}, {1'b0, burst_accepted}, {1'b0, burst_counted}};
 
     wire [32*COUNTERS-1:0] count_value;
 
@@ -251,10 +409,12 @@ module link_core #(
     endgenerate
 
     // REGISTER READ
-    // Retransmit registers (16'h04, 16'h20 to 16'h2D) and LINK_CONTROL read
-    // as zero in this image, and writes to them are ignored.
+    // Retransmit registers (16'h04, 16'h05, 16'h20 to 16'h2D) and
+    // LINK_CONTROL read as zero in the shipping image, and writes to them
+    // are ignored.
+    wire        discard_state = (RETRANSMIT != 0 && retx_active) ? retx_discarding : discarding;
     wire [31:0] link_status = {8'd0, rx_lane_status, rx_far_lane_status,
-                               1'b0, discarding, 3'b000,
+                               1'b0, discard_state, retx_status,
                                rx_far_retransmit, rx_far_link_status, rx_aligned};
 
     reg        hit;
@@ -267,12 +427,14 @@ module link_core #(
             8'h00: value = link_status;
             8'h02: value = far_xon;
             8'h03: value = near_xon;
-            8'h01, 8'h04, 8'h19: value = 32'd0;  // no restart or fallback in the shipping format
+            8'h01: value = {31'd0, link_control};
+            8'h19: value = 32'd0;               // no restart or fallback in the shipping format
+            8'h04, 8'h05: value = retx_value;
             8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18:
                    value = count_value[32 * offset[3:0] +: 32];
             8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26,
             8'h27, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D:
-                   value = 32'd0;
+                   value = retx_value;
             default: hit = 1'b0;
         endcase
     end
@@ -286,10 +448,9 @@ module link_core #(
             reg_rdata <= (reg_req && hit && !reg_write) ? value : 32'd0;
         end
 
-    // Write data and the lane error event have no user in the shipping
-    // format, because no register here is writable and CRC24 finds every
-    // lane error that reaches a burst.
-    wire unused = &{1'b0, reg_wdata, rx_error_event};
+    // The lane error event has no user, because CRC24 and the loss of
+    // alignment find every lane error that reaches a burst.
+    wire unused = &{1'b0, reg_wdata, rx_error_event, plane_failed, retx_known, framer_valid, framer_word};
 
 endmodule
 

@@ -1,7 +1,9 @@
 // Plane failure detection, failover and commanded move back of the four ports.
 `default_nettype none
 
-module plane_failover (
+module plane_failover #(
+    parameter RETRANSMIT = 0            // 1: ack time-out and restart before return
+) (
     input  wire        core_clk,
     input  wire        core_rst,
 
@@ -23,6 +25,12 @@ module plane_failover (
     output wire [3:0]  drop_port_req,
     input  wire [3:0]  drop_port_done,
     output wire [1:0]  plane_failed,
+
+    input  wire [1:0]  retx_active,     // retransmission active on the plane
+    input  wire [1:0]  restart_done,    // restart handshake completed
+    input  wire [1:0]  ack_timeout,
+    input  wire [10:0] window_packets_a,
+    input  wire [10:0] window_packets_b,
 
     input  wire        reg_req,
     input  wire        reg_write,
@@ -84,8 +92,9 @@ module plane_failover (
             end
 
     // Cause bits: 0 clock lost, 1 alignment lost, 2 far-end link down, 3 ack time-out
-    wire [3:0] cause_a  = {1'b0, far_down[0], align_lost[0], clock_lost[0]};
-    wire [3:0] cause_b  = {1'b0, far_down[1], align_lost[1], clock_lost[1]};
+    wire [1:0] ack_lost = (RETRANSMIT != 0) ? ack_timeout : 2'b00;
+    wire [3:0] cause_a  = {ack_lost[0], far_down[0], align_lost[0], clock_lost[0]};
+    wire [3:0] cause_b  = {ack_lost[1], far_down[1], align_lost[1], clock_lost[1]};
     wire [1:0] fail_now = {|cause_b, |cause_a};
 
     // PLANE STATE
@@ -93,13 +102,24 @@ module plane_failover (
     reg  [3:0] reason_a;                // causes since the plane failed
     reg  [3:0] reason_b;
 
+    // With retransmission active a failed plane also needs a completed
+    // restart, so nothing sent before the failure can follow newer packets.
+    reg  [1:0] restarted;
+    wire [1:0] may_return = (RETRANSMIT != 0) ? (~retx_active | restarted) : 2'b11;
+
+    always @(posedge core_clk)
+        if (core_rst || RETRANSMIT == 0)
+            restarted <= 2'b00;
+        else
+            restarted <= (restarted | restart_done) & ~fail_now;
+
     always @(posedge core_clk)
         if (core_rst) begin
             failed   <= 2'b00;
             reason_a <= 4'd0;
             reason_b <= 4'd0;
         end else begin
-            failed   <= fail_now | (failed & ~healthy);
+            failed   <= fail_now | (failed & ~(healthy & may_return));
             reason_a <= (failed[0] ? reason_a : 4'd0) | cause_a;
             reason_b <= (failed[1] ? reason_b : 4'd0) | cause_b;
         end
@@ -226,6 +246,18 @@ module plane_failover (
     reg [7:0]  cause_seen;
 
     wire read_failover_count = reg_req && !reg_write && reg_addr == 12'h005;
+    wire read_failover_drops = reg_req && !reg_write && reg_addr == 12'h009;
+    reg  [31:0] failover_drops;
+    wire [32:0] drops_sum = {1'b0, failover_drops} + {21'd0, window_packets_a} + {21'd0, window_packets_b};
+
+    // Packets dropped with a failed plane's window, upgrade image only
+    always @(posedge core_clk)
+        if (core_rst || RETRANSMIT == 0)
+            failover_drops <= 32'd0;
+        else if (read_failover_drops)
+            failover_drops <= {21'd0, window_packets_a} + {21'd0, window_packets_b};
+        else
+            failover_drops <= drops_sum[32] ? 32'hFFFF_FFFF : drops_sum[31:0];
     wire read_fail_cause     = reg_req && !reg_write && reg_addr == 12'h004;
     wire from_a              = failed[0];
 
@@ -275,6 +307,7 @@ module plane_failover (
                     4'h6: reg_rdata <= last_failover_time;
                     4'h7: reg_rdata <= last_failover_cause;
                     4'h8: reg_rdata <= time_now;
+                    4'h9: reg_rdata <= failover_drops;
                     default: reg_rdata <= 32'd0;
                 endcase
         end

@@ -94,6 +94,7 @@ module linecard_top #(
     wire [7:0]  rxa_lane_status_core, rxb_lane_status_core;
     wire [7:0]  rxa_far_lane, rxb_far_lane;
     wire        rxa_far_link, rxb_far_link, rxa_far_retransmit, rxb_far_retransmit;
+    wire        txa_retransmit, txb_retransmit;                 // LINK_CONTROL bit 0, core_clk
 
     link_rx_lanes rx_lanes_a (
         .rx_eclk(rxa_eclk), .rx_clk(rxa_clk), .rx_rst(rxa_rst), .lane_pad(pa_rx_lane),
@@ -121,7 +122,7 @@ module linecard_top #(
         .tx_eclk(txa_eclk), .tx_clk(txa_clk), .tx_rst(txa_rst),
         .lane_pad(pa_tx_lane), .clk_pad(pa_tx_clk),
         .rx_lane_status(rxa_lane_status), .rx_link_aligned(rxa_link_aligned),
-        .retransmit_enable(RETRANSMIT != 0),
+        .retransmit_enable(txa_retransmit),
         .core_clk(core_clk), .core_rst(core_rst),
         .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready),
         `REG_BUS(TXA), .reg_rdata(dom_reg_rdata[TXA*32 +: 32]), .reg_hit(dom_reg_hit[TXA])
@@ -131,7 +132,7 @@ module linecard_top #(
         .tx_eclk(txb_eclk), .tx_clk(txb_clk), .tx_rst(txb_rst),
         .lane_pad(pb_tx_lane), .clk_pad(pb_tx_clk),
         .rx_lane_status(rxb_lane_status), .rx_link_aligned(rxb_link_aligned),
-        .retransmit_enable(RETRANSMIT != 0),
+        .retransmit_enable(txb_retransmit),
         .core_clk(core_clk), .core_rst(core_rst),
         .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready),
         `REG_BUS(TXB), .reg_rdata(dom_reg_rdata[TXB*32 +: 32]), .reg_hit(dom_reg_hit[TXB])
@@ -159,8 +160,10 @@ module linecard_top #(
     wire [3:0] port_plane, sched_a, sched_b, accept_a, accept_b, holdoff_a, holdoff_b;
     wire [3:0] drop_port_req, drop_port_done;
     wire [3:0] up_open_a, up_open_b, dn_open_a, dn_open_b;
+    wire [1:0] retx_active, restart_done, ack_timeout;
+    wire [10:0] window_packets_a, window_packets_b;
 
-    plane_failover failover (
+    plane_failover #(.RETRANSMIT(RETRANSMIT)) failover (
         .core_clk(core_clk), .core_rst(core_rst),
         .clk_lost({dom_clk_lost[RXB], dom_clk_lost[RXA]}),
         .rx_aligned({rxb_aligned, rxa_aligned}),
@@ -169,6 +172,8 @@ module linecard_top #(
         .port_plane(port_plane), .sched_a(sched_a), .sched_b(sched_b),
         .accept_a(accept_a), .accept_b(accept_b), .holdoff_a(holdoff_a), .holdoff_b(holdoff_b),
         .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .plane_failed(plane_failed),
+        .retx_active(retx_active), .restart_done(restart_done), .ack_timeout(ack_timeout),
+        .window_packets_a(window_packets_a), .window_packets_b(window_packets_b),
         `REG_BUS(CORE), .reg_rdata(failover_rdata), .reg_hit(failover_hit)
     );
 
@@ -263,7 +268,7 @@ module linecard_top #(
             port_mask[channel] = enabled[channel / 8];
     endfunction
 
-    link_core #(.PLANE(0)) link_a (
+    link_core #(.PLANE(0), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_a (
         .clk(core_clk), .rst(core_rst),
         .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready),
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned), .rx_error_event(rxa_error),
@@ -277,10 +282,12 @@ module linecard_top #(
         .dn_bytes(dna_bytes), .dn_error(dna_error), .dn_port(dna_port), .port_tx_xoff(port_tx_xoff),
         .port_plane(4'b0000), .accept(accept_a), .holdoff(holdoff_a),
         .port_up_open(up_open_a), .port_dn_open(dn_open_a),
+        .plane_failed(plane_failed[0]), .retransmit_enable(txa_retransmit), .retx_active(retx_active[0]),
+        .restart_done(restart_done[0]), .ack_timeout(ack_timeout[0]), .window_packets(window_packets_a),
         `REG_BUS(CORE), .reg_rdata(link_a_rdata), .reg_hit(link_a_hit)
     );
 
-    link_core #(.PLANE(1)) link_b (
+    link_core #(.PLANE(1), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_b (
         .clk(core_clk), .rst(core_rst),
         .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready),
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned), .rx_error_event(rxb_error),
@@ -294,6 +301,8 @@ module linecard_top #(
         .dn_bytes(dnb_bytes), .dn_error(dnb_error), .dn_port(dnb_port), .port_tx_xoff(port_tx_xoff),
         .port_plane(4'b1111), .accept(accept_b), .holdoff(holdoff_b),
         .port_up_open(up_open_b), .port_dn_open(dn_open_b),
+        .plane_failed(plane_failed[1]), .retransmit_enable(txb_retransmit), .retx_active(retx_active[1]),
+        .restart_done(restart_done[1]), .ack_timeout(ack_timeout[1]), .window_packets(window_packets_b),
         `REG_BUS(CORE), .reg_rdata(link_b_rdata), .reg_hit(link_b_hit)
     );
 

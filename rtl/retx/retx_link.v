@@ -1,0 +1,999 @@
+// Go-back-N retransmission of one link: replay buffer, descriptor ring, transmit pointer and request logic.
+`default_nettype none
+
+module retx_link #(
+    parameter REPLAY_WORDS = 1024       // replay buffer words
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    // FORMAT AND PLANE
+    input  wire        enable,          // LINK_CONTROL bit 0, advertised to the far end
+    input  wire        far_retransmit,
+    input  wire        rx_aligned,
+    input  wire        plane_failed,
+    input  wire [31:0] xon_send,
+
+    // FRAMER PREFETCH
+    input  wire        head_valid,
+    input  wire [15:0] head_entry,      // channel, SOP, EOP, bytes, length
+    input  wire [63:0] copy_data,
+    output wire        copy_pop,
+    output wire        copy_read,
+    output wire [1:0]  copy_waiting,
+    output reg         burst_start,     // a burst starts on the link, replays included
+
+    // DEFRAMER
+    input  wire [10:0] expected,
+    input  wire        rx_fault,
+    input  wire        seq_gap,
+    input  wire        duplicate,
+    input  wire [5:0]  dropped_words,
+    input  wire        burst_accepted,
+    input  wire        retx_valid,
+    input  wire [15:0] retx_fields,
+    output wire        seq_active,
+    output wire        seq_hold,
+    output wire        seq_clear,
+    output wire        abort_all,
+
+    // TX LANES
+    output reg  [64:0] tx_word,
+    output wire        tx_valid,
+    input  wire        tx_ready,
+
+    // PLANE CONTROL
+    output reg  [3:0]  port_window,     // port has bursts in the window
+    output wire        active,
+    output reg         restart_done,
+    output reg         ack_timeout,
+    output reg  [10:0] window_packets,  // packets dropped with the window, one-cycle value
+    output wire        discarding,
+
+    // STATUS AND REGISTERS
+    output wire [2:0]  status,          // window full, in handshake, active
+    input  wire [3:0]  ecc_inject,      // write strobe of ECC_INJECT
+    input  wire        reg_read,        // read strobe with its offset
+    input  wire [7:0]  reg_offset,
+    output reg  [31:0] reg_value,       // read value of the offsets below, zero elsewhere
+    output reg         reg_known
+);
+
+    localparam WORD_ADDR = (REPLAY_WORDS > 1024) ? 11 : 10;
+    localparam [WORD_ADDR:0] WORDS = REPLAY_WORDS;
+    localparam [10:0] MAX_OUTSTANDING = 11'd1023;
+    localparam [10:0] RING_LIMIT      = 11'd511;
+    localparam [10:0] SETTLE_TIME     = 11'd2047;   // capability settles after 22.7 us aligned
+    localparam [9:0]  DRAIN_TIME      = 10'd720;    // restart drain after a reset
+    localparam [9:0]  REQUEST_TIMEOUT = 10'd720;
+    localparam [6:0]  ACK_INTERVAL    = 7'd90;
+    localparam [14:0] ACK_STALL       = 15'd23040;
+    localparam [23:0] CRC_INIT        = 24'hFFFFFF;
+
+    localparam [63:0] IDLE_ENTRY0 = 64'h8100_0000_0000_0000;
+    localparam [63:0] IDLE_ENTRY1 = 64'h8000_0000_0000_0000;
+
+    localparam [1:0] INIT_IDLE    = 2'd0;
+    localparam [1:0] INIT_DRAIN   = 2'd1;
+    localparam [1:0] INIT_RAISED  = 2'd2;
+    localparam [1:0] INIT_LOWERED = 2'd3;
+
+    localparam [1:0] KIND_DATA  = 2'd0;
+    localparam [1:0] KIND_BURST = 2'd1;     // burst or idle control word
+    localparam [1:0] KIND_RETX  = 2'd2;
+
+    localparam [2:0] ACK_IDLE   = 3'd0;
+    localparam [2:0] ACK_LOOKUP = 3'd1;
+    localparam [2:0] ACK_WAIT1  = 3'd2;
+    localparam [2:0] ACK_WAIT2  = 3'd3;
+    localparam [2:0] ACK_APPLY  = 3'd4;
+
+    wire advance = tx_ready && !rst;
+    assign tx_valid = ~rst;
+
+    function [WORD_ADDR-1:0] word_add;
+        input [WORD_ADDR-1:0] address;
+        input [6:0]           count;
+        reg   [WORD_ADDR:0]   sum;
+        begin
+            sum = {1'b0, address} + {{(WORD_ADDR-6){1'b0}}, count};
+            if (sum >= WORDS)
+                sum = sum - WORDS;
+            word_add = sum[WORD_ADDR-1:0];
+        end
+    endfunction
+
+    function [WORD_ADDR:0] word_distance;
+        input [WORD_ADDR-1:0] from;
+        input [WORD_ADDR-1:0] to;
+        begin
+            word_distance = (to >= from) ? {1'b0, to} - {1'b0, from}
+                                         : {1'b0, to} + WORDS - {1'b0, from};
+        end
+    endfunction
+
+    // FAR-END CAPABILITY
+    // The lanes clear the far end's diagnostic bits while a lane is out of
+    // lock, so the capability is taken only after the link has been aligned
+    // for longer than a meta-frame, and held while it is not.
+    reg [10:0] settle_count;
+    reg        known;
+    reg        far_capable;
+    reg        aligned_q;
+
+    always @(posedge clk)
+        if (rst) begin
+            settle_count <= 11'd0;
+            known        <= 1'b0;
+            far_capable  <= 1'b0;
+            aligned_q    <= 1'b0;
+        end else begin
+            aligned_q <= rx_aligned;
+            if (!rx_aligned)
+                settle_count <= 11'd0;
+            else if (settle_count != SETTLE_TIME)
+                settle_count <= settle_count + 11'd1;
+            if (rx_aligned && settle_count == SETTLE_TIME) begin
+                known       <= 1'b1;
+                far_capable <= far_retransmit;
+            end
+        end
+
+    // STATE
+    reg        active_q;
+    reg [1:0]  initiator;
+    reg        ack_out;
+    reg [9:0]  since_reset;
+    wire       handshake = initiator != INIT_IDLE || ack_out;
+
+    reg [10:0] base;                    // oldest burst not acknowledged
+    reg [10:0] next_seq;                // next burst admitted
+    reg [10:0] written;                 // bursts wholly written
+    reg [10:0] pointer;                 // next burst to start
+    reg [10:0] sent_top;                // first burst never started
+    reg [WORD_ADDR-1:0] write_addr;
+    reg [WORD_ADDR-1:0] free_addr;      // first word of burst base
+    reg [WORD_ADDR:0]   used;
+    reg [10:0] eop_total;               // packet ends admitted
+    reg [10:0] eop_base;                // packet ends before burst base
+    reg        hold;
+    reg [10:0] hold_seq;
+    reg        honoured_valid;
+    reg [1:0]  honoured_number;
+
+    wire [10:0] outstanding = next_seq - base;
+    wire [10:0] unsent      = next_seq - sent_top;
+
+    assign active       = active_q;
+    assign seq_active   = active_q;
+    assign seq_hold     = active_q && handshake;
+    assign copy_waiting = (unsent > 11'd3) ? 2'd3 : unsent[1:0];
+
+    // RECEIVER REQUEST STATE
+    reg        discarding_q;
+    reg [1:0]  request_number;
+    reg        request_sent;
+    reg [9:0]  request_timer;
+    reg [4:0]  accepted_since;
+    reg [6:0]  ack_timer;
+    reg        urgent;
+
+    assign discarding = discarding_q;
+
+    // RECEIVED RETRANSMIT CONTROL WORDS
+    // The newest word waits while an earlier one is taken; acks are
+    // cumulative and every word carries the whole state of the far end.
+    reg        pending;
+    reg [15:0] pending_fields;
+    reg [2:0]  ack_state;
+    reg [10:0] ack_value;
+    reg        ack_request;
+    reg [1:0]  ack_number;
+    reg        ack_lookup;              // release point comes from the ring
+    reg        lookup_req;
+
+    wire [10:0] field_ack     = pending_fields[15:5];
+    wire        field_request = pending_fields[4];
+    wire [1:0]  field_number  = pending_fields[3:2];
+    wire        field_restart = pending_fields[1];
+    wire        field_restack = pending_fields[0];
+
+    wire take_word = ack_state == ACK_IDLE && pending && active_q;
+
+    // Handshake of the taken word, as two four-phase handshakes
+    reg        next_ack_out;
+    reg [1:0]  next_initiator;
+    always @* begin
+        next_ack_out   = ack_out;
+        next_initiator = initiator;
+        if (field_restart && !ack_out)
+            next_ack_out = 1'b1;
+        else if (!field_restart && ack_out)
+            next_ack_out = 1'b0;
+        if (initiator == INIT_RAISED && field_restack)
+            next_initiator = INIT_LOWERED;
+        else if (initiator == INIT_LOWERED && !field_restack)
+            next_initiator = INIT_IDLE;
+    end
+
+    wire still_handshake = next_initiator != INIT_IDLE || next_ack_out;
+    wire flags_change    = take_word && (next_ack_out != ack_out
+                                         || (next_initiator == INIT_LOWERED && initiator == INIT_RAISED));
+    wire responder_clear = take_word && field_restart && !ack_out;
+    wire resume          = take_word && handshake && !still_handshake;
+    wire word_ack        = take_word && !still_handshake && !field_restart && !field_restack;
+    wire ack_in_window   = (field_ack - base) <= outstanding;
+    wire ack_outside     = word_ack && !ack_in_window;
+
+    // DESCRIPTOR READ PIPELINE
+    wire [71:0] ring_q;
+    reg         r1_pointer;
+    reg         r1_ok;
+    reg [10:0]  r1_seq;
+    reg         r2_pointer;
+    reg         r2_ok;
+    reg [10:0]  r2_seq;
+    reg [63:0]  r2_data;
+    reg [7:0]   r2_syndrome;
+    reg         d_pointer;
+    reg         d_ok;
+    reg [10:0]  d_seq;
+    reg [63:0]  d_fields;
+    reg         d_corrected;
+    reg         d_fail;
+    wire [7:0]  ring_syndrome;
+    wire [63:0] ring_fixed;
+    wire        ring_corrected;
+    wire        ring_uncorrectable;
+
+    wire [10:0] ring_seq = lookup_req ? ack_value : pointer;
+
+    // Descriptor: start address, length, channel, SOP, EOP format, own number, packet ends before it
+    wire [10:0] d_start     = d_fields[10:0];
+    wire [5:0]  d_length    = d_fields[16:11];
+    wire [4:0]  d_channel   = d_fields[21:17];
+    wire        d_sop       = d_fields[22];
+    wire [3:0]  d_eop       = d_fields[26:23];
+    wire [10:0] d_eop_count = d_fields[48:38];
+    wire        unused_fields = &{1'b0, d_fields[63:49], d_fields[37:27], d_start};
+
+    // CLEAR OF THE SEQUENCE STATE
+    wire        want          = enable && far_capable;
+    wire        activate      = known && want && !active_q;
+    wire        fall_back     = known && !want && active_q;
+    reg         failed_q;
+    wire        plane_fail    = plane_failed && !failed_q && active_q;
+    wire        start_fail;                             // uncorrectable descriptor at a burst start
+    wire        lookup_fail   = ack_state == ACK_APPLY && ack_lookup && d_fail;
+    wire        local_restart = activate || (active_q && (ack_outside || plane_fail || start_fail || lookup_fail));
+    wire        drop_inactive = !active_q && start_fail;
+    wire        clear         = local_restart || responder_clear || fall_back || drop_inactive;
+
+    assign seq_clear = clear;
+    assign abort_all = clear;
+
+    always @(posedge clk)
+        failed_q <= !rst && plane_failed;
+
+    // ADMISSION INTO THE REPLAY BUFFER
+    wire [4:0]  head_channel = head_entry[15:11];
+    wire        head_sop     = head_entry[10];
+    wire        head_eop     = head_entry[9];
+    wire [2:0]  head_bytes   = head_entry[8:6];
+    wire [5:0]  head_length  = head_entry[5:0];
+
+    reg  [5:0]  copy_left;              // words still to read from the prefetch buffer
+    reg         copy_void;              // the copy belongs to a dropped window
+    reg  [WORD_ADDR-1:0] copy_addr;
+
+    wire fits = {1'b0, used} + {{(WORD_ADDR-5){1'b0}}, head_length} <= {1'b0, WORDS};
+    wire room = active_q ? (!handshake && !hold && outstanding < MAX_OUTSTANDING) : 1'b1;
+
+    assign copy_pop  = head_valid && known && copy_left <= 6'd1 && room && outstanding < RING_LIMIT
+                    && fits && ack_state == ACK_IDLE && !pending && !clear && !rst;
+    assign copy_read = copy_pop || copy_left > 6'd1;
+
+    // Copy stage 1: prefetch word on copy_data; stage 2: word and check bits to the buffer
+    reg                 c1_valid;
+    reg                 c1_last;
+    reg                 c1_void;
+    reg [WORD_ADDR-1:0] c1_addr;
+    reg                 c2_valid;
+    reg                 c2_last;
+    reg [WORD_ADDR-1:0] c2_addr;
+    reg [71:0]          c2_word;
+    wire [7:0]          copy_check;
+    reg  [1:0]          inject_data;    // one or two bits of the next buffer word
+    reg  [1:0]          inject_desc;    // one or two bits of the next descriptor
+
+    secded_code copy_code (.data(copy_data), .check_in(8'd0), .check_out(copy_check));
+
+    wire [71:0] copy_flip = inject_data[1] ? 72'h3 : inject_data[0] ? 72'h1 : 72'h0;
+
+    always @(posedge clk)
+        if (rst) begin
+            copy_left <= 6'd0;
+            copy_void <= 1'b0;
+            copy_addr <= {WORD_ADDR{1'b0}};
+            c1_valid  <= 1'b0;
+            c1_last   <= 1'b0;
+            c1_void   <= 1'b0;
+            c1_addr   <= {WORD_ADDR{1'b0}};
+            c2_valid  <= 1'b0;
+            c2_last   <= 1'b0;
+            c2_addr   <= {WORD_ADDR{1'b0}};
+            c2_word   <= 72'd0;
+        end else begin
+            if (copy_pop) begin
+                copy_left <= head_length;
+                copy_void <= 1'b0;
+                copy_addr <= word_add(write_addr, 7'd1);
+            end else if (copy_left != 6'd0) begin
+                copy_left <= copy_left - 6'd1;
+                if (copy_left > 6'd1)
+                    copy_addr <= word_add(copy_addr, 7'd1);
+                if (clear)
+                    copy_void <= 1'b1;
+            end
+            c1_valid <= copy_read;
+            c1_last  <= copy_pop ? head_length == 6'd1 : copy_left == 6'd2;
+            c1_void  <= copy_pop ? 1'b0 : (copy_void || clear);
+            c1_addr  <= copy_pop ? write_addr : copy_addr;
+            c2_valid <= c1_valid && !c1_void && !clear;
+            c2_last  <= c1_last;
+            c2_addr  <= c1_addr;
+            c2_word  <= {copy_check, copy_data} ^ copy_flip;
+        end
+
+    wire buffer_write = c2_valid && !clear;
+
+    // Descriptor of a new burst, written the cycle after it is admitted
+    reg         w1_valid;
+    reg [63:0]  w1_fields;
+    reg [8:0]   w1_index;
+    reg         w2_valid;
+    reg [71:0]  w2_word;
+    reg [8:0]   w2_index;
+    wire [7:0]  desc_check;
+    wire [71:0] desc_flip = inject_desc[1] ? 72'h3 : inject_desc[0] ? 72'h1 : 72'h0;
+
+    secded_code desc_code (.data(w1_fields), .check_in(8'd0), .check_out(desc_check));
+
+    always @(posedge clk)
+        if (rst) begin
+            w1_valid  <= 1'b0;
+            w1_fields <= 64'd0;
+            w1_index  <= 9'd0;
+            w2_valid  <= 1'b0;
+            w2_word   <= 72'd0;
+            w2_index  <= 9'd0;
+        end else begin
+            w1_valid  <= copy_pop;
+            w1_fields <= {15'd0, eop_total, next_seq, head_eop ? {1'b1, head_bytes} : 4'b0000,
+                          head_sop, head_channel, head_length,
+                          {{(11-WORD_ADDR){1'b0}}, write_addr}};
+            w1_index  <= next_seq[8:0];
+            w2_valid  <= w1_valid && !clear;
+            w2_word   <= {desc_check, w1_fields} ^ desc_flip;
+            w2_index  <= w1_index;
+        end
+
+    // ECC test injection
+    always @(posedge clk)
+        if (rst) begin
+            inject_data <= 2'd0;
+            inject_desc <= 2'd0;
+        end else begin
+            if (ecc_inject[1:0] != 2'd0)
+                inject_data <= ecc_inject[1:0];
+            else if (c1_valid && !c1_void)
+                inject_data <= 2'd0;
+            if (ecc_inject[3:2] != 2'd0)
+                inject_desc <= ecc_inject[3:2];
+            else if (w1_valid)
+                inject_desc <= 2'd0;
+        end
+
+    // MEMORIES
+    wire [71:0] buffer_q;
+    reg  [WORD_ADDR-1:0] read_addr;
+
+    retx_memory #(.WIDTH(72), .DEPTH(REPLAY_WORDS), .ADDR(WORD_ADDR)) buffer (
+        .clk     (clk),
+        .wr_en   (buffer_write),
+        .wr_addr (c2_addr),
+        .wr_data (c2_word),
+        .rd_en   (advance),
+        .rd_addr (read_addr),
+        .rd_data (buffer_q)
+    );
+
+    retx_memory #(.WIDTH(72), .DEPTH(512), .ADDR(9)) ring (
+        .clk     (clk),
+        .wr_en   (w2_valid && !clear),
+        .wr_addr (w2_index),
+        .wr_data (w2_word),
+        .rd_en   (1'b1),
+        .rd_addr (ring_seq[8:0]),
+        .rd_data (ring_q)
+    );
+
+    secded_code ring_code (.data(ring_q[63:0]), .check_in(ring_q[71:64]), .check_out(ring_syndrome));
+
+    secded_correct ring_correct (
+        .data          (r2_data),
+        .syndrome      (r2_syndrome),
+        .data_out      (ring_fixed),
+        .corrected     (ring_corrected),
+        .uncorrectable (ring_uncorrectable)
+    );
+
+    // A descriptor counts only when it was read after its burst was written
+    wire pointer_written = (pointer - base) < (written - base);
+
+    always @(posedge clk)
+        if (rst || clear) begin
+            r1_pointer  <= 1'b0;
+            r1_ok       <= 1'b0;
+            r1_seq      <= 11'd0;
+            r2_pointer  <= 1'b0;
+            r2_ok       <= 1'b0;
+            r2_seq      <= 11'd0;
+            r2_data     <= 64'd0;
+            r2_syndrome <= 8'd0;
+            d_pointer   <= 1'b0;
+            d_ok        <= 1'b0;
+            d_seq       <= 11'd0;
+            d_fields    <= 64'd0;
+            d_corrected <= 1'b0;
+            d_fail      <= 1'b0;
+        end else begin
+            r1_pointer  <= !lookup_req;
+            r1_ok       <= lookup_req || pointer_written;
+            r1_seq      <= ring_seq;
+            r2_pointer  <= r1_pointer;
+            r2_ok       <= r1_ok;
+            r2_seq      <= r1_seq;
+            r2_data     <= ring_q[63:0];
+            r2_syndrome <= ring_syndrome;
+            d_pointer   <= r2_pointer;
+            d_ok        <= r2_ok;
+            d_seq       <= r2_seq;
+            d_fields    <= ring_fixed;
+            d_corrected <= ring_corrected;
+            d_fail      <= ring_uncorrectable || ring_fixed[37:27] != r2_seq;
+        end
+
+    // TRANSMIT POINTER
+    reg        in_burst;
+    reg [10:0] current_seq;
+    reg [WORD_ADDR-1:0] current_end;
+    reg [5:0]  current_length;
+    reg [5:0]  words_left;
+    reg [3:0]  current_eop;
+    reg        need_end;
+    reg [3:0]  pending_eop;
+    reg        calendar;                // entry of the next burst or idle control word
+    reg        cut_pending;
+    reg        honour_pending;
+    reg [10:0] honour_seq;
+
+    wire pointer_behind = (pointer - base) > outstanding;
+    wire current_behind = in_burst && (current_seq - base) >= outstanding;
+    wire cut_now        = in_burst && (cut_pending || current_behind || honour_pending);
+    wire due            = active_q && (urgent || accepted_since >= 5'd16 || ack_timer >= ACK_INTERVAL - 7'd1);
+    wire may_start      = known && (!active_q || !handshake) && !pointer_behind && !honour_pending
+                       && pointer != written && d_pointer && d_ok && d_seq == pointer;
+
+    reg [15:0] xon_field;
+    integer k;
+
+    always @* begin
+        for (k = 0; k < 16; k = k + 1)
+            xon_field[15 - k] = xon_send[k + 16 * calendar];
+    end
+
+    // Slot chosen for this cycle
+    wire slot_cut   = cut_now;
+    wire slot_data  = in_burst && !cut_now;
+    wire slot_close = !in_burst && need_end && due;
+    wire slot_retx  = !in_burst && !need_end && due;
+    wire slot_burst = !in_burst && !slot_close && !slot_retx;
+    wire starting   = advance && slot_burst && may_start && !d_fail && !clear;
+    assign start_fail = advance && slot_burst && may_start && d_fail;
+
+    wire [3:0]  slot_eop   = slot_cut ? 4'b0010 : need_end ? pending_eop : 4'b0000;
+    wire [10:0] start_seq  = active_q ? pointer : 11'd0;
+    wire [39:0] burst_high = {1'b1, starting, starting & d_sop, slot_eop, ~calendar, xon_field,
+                              starting ? start_seq[10:8] : 3'b000, starting ? d_channel : 5'd0,
+                              starting ? start_seq[7:0] : 8'h00};
+    wire [39:0] retx_high  = {6'b010010, handshake ? 11'd0 : expected, discarding_q && !handshake,
+                              request_number, initiator == INIT_DRAIN || initiator == INIT_RAISED, ack_out,
+                              18'd0};
+
+    // The shipping format frees each burst once it has been read out
+    wire self_release = !active_q && advance && !current_behind
+                     && ((slot_data && words_left == 6'd1) || slot_cut);
+
+    reg [1:0]  s1_kind;
+    reg [39:0] s1_high;
+    reg        s1_ends;                 // control word ends a burst with an EOP that ECC may turn to error
+
+    always @(posedge clk)
+        if (rst) begin
+            in_burst       <= 1'b0;
+            current_seq    <= 11'd0;
+            current_end    <= {WORD_ADDR{1'b0}};
+            current_length <= 6'd0;
+            words_left     <= 6'd0;
+            current_eop    <= 4'd0;
+            need_end       <= 1'b0;
+            pending_eop    <= 4'd0;
+            calendar       <= 1'b0;
+            read_addr      <= {WORD_ADDR{1'b0}};
+            s1_kind        <= KIND_BURST;
+            s1_high        <= IDLE_ENTRY1[63:24];
+            s1_ends        <= 1'b0;
+            burst_start    <= 1'b0;
+        end else begin
+            burst_start <= starting;
+            if (advance) begin
+                s1_ends <= 1'b0;
+                if (slot_cut) begin
+                    in_burst <= 1'b0;
+                    need_end <= 1'b0;
+                    s1_kind  <= KIND_BURST;
+                    s1_high  <= burst_high;
+                    calendar <= ~calendar;
+                end else if (slot_data) begin
+                    read_addr  <= word_add(read_addr, 7'd1);
+                    words_left <= words_left - 6'd1;
+                    if (words_left == 6'd1) begin
+                        in_burst    <= 1'b0;
+                        need_end    <= 1'b1;
+                        pending_eop <= current_eop;
+                    end
+                    s1_kind <= KIND_DATA;
+                end else if (slot_retx) begin
+                    s1_kind <= KIND_RETX;
+                    s1_high <= retx_high;
+                end else begin
+                    need_end <= 1'b0;
+                    s1_kind  <= KIND_BURST;
+                    s1_high  <= burst_high;
+                    s1_ends  <= need_end;
+                    calendar <= ~calendar;
+                    if (starting) begin
+                        in_burst       <= 1'b1;
+                        current_seq    <= pointer;
+                        current_end    <= word_add(d_start[WORD_ADDR-1:0], {1'b0, d_length});
+                        current_length <= d_length;
+                        words_left     <= d_length;
+                        current_eop    <= d_eop;
+                        read_addr      <= d_start[WORD_ADDR-1:0];
+                    end
+                end
+            end
+        end
+
+    // The first data word is read in the slot after its control word, from
+    // the start address loaded there
+    always @(posedge clk)
+        if (rst || clear)
+            cut_pending <= clear && in_burst;
+        else if (advance && slot_cut)
+            cut_pending <= 1'b0;
+
+    // WORD PIPELINE
+    // Stage 1 is the buffer's output register, stage 2 the syndrome,
+    // stage 3 the corrected word, then CRC24 into tx_word.
+    reg        s2_data;
+    reg        s2_control;
+    reg        s2_ends;
+    reg [39:0] s2_high;
+    reg [63:0] s2_word;
+    reg [7:0]  s2_syndrome;
+    reg        p_control;
+    reg [63:0] p_word;
+    reg        ecc_failed;              // an uncorrectable word in the burst being sent
+    reg [23:0] crc_state;
+    wire [23:0] crc_next;
+    wire [23:0] reset_crc;
+    wire [7:0]  buffer_syndrome;
+    wire [63:0] buffer_fixed;
+    wire        buffer_corrected;
+    wire        buffer_uncorrectable;
+
+    secded_code buffer_code (.data(buffer_q[63:0]), .check_in(buffer_q[71:64]), .check_out(buffer_syndrome));
+
+    secded_correct buffer_correct (
+        .data          (s2_word),
+        .syndrome      (s2_syndrome),
+        .data_out      (buffer_fixed),
+        .corrected     (buffer_corrected),
+        .uncorrectable (buffer_uncorrectable)
+    );
+
+    crc24 reset_word_crc (.crc_in(CRC_INIT), .data(IDLE_ENTRY0), .crc_out(reset_crc));
+    crc24 word_crc (.crc_in(crc_state), .data(p_word), .crc_out(crc_next));
+
+    wire ecc_corrected_word = advance && s2_data && buffer_corrected;
+    wire ecc_failed_word    = advance && s2_data && buffer_uncorrectable;
+    wire [3:0] s2_eop       = (s2_ends && (ecc_failed || ecc_failed_word)) ? 4'b0001 : s2_high[36:33];
+
+    always @(posedge clk)
+        if (rst) begin
+            s2_data     <= 1'b0;
+            s2_control  <= 1'b1;
+            s2_ends     <= 1'b0;
+            s2_high     <= IDLE_ENTRY0[63:24];
+            s2_word     <= 64'd0;
+            s2_syndrome <= 8'd0;
+            p_control   <= 1'b1;
+            p_word      <= IDLE_ENTRY1;
+            ecc_failed  <= 1'b0;
+            crc_state   <= CRC_INIT;
+            tx_word     <= {1'b1, IDLE_ENTRY0[63:24], ~reset_crc};
+        end else if (advance) begin
+            s2_data     <= s1_kind == KIND_DATA;
+            s2_control  <= s1_kind != KIND_DATA;
+            s2_ends     <= s1_ends;
+            s2_high     <= s1_high;
+            s2_word     <= buffer_q[63:0];
+            s2_syndrome <= buffer_syndrome;
+
+            p_control   <= s2_control;
+            p_word      <= s2_control ? {s2_high[39:37], s2_eop, s2_high[32:0], 24'h000000} : buffer_fixed;
+            if (s2_control && s2_high[39])
+                ecc_failed <= 1'b0;
+            else if (ecc_failed_word)
+                ecc_failed <= 1'b1;
+
+            crc_state   <= p_control ? CRC_INIT : crc_next;
+            tx_word     <= p_control ? {1'b1, p_word[63:24], ~crc_next} : {1'b0, p_word};
+        end
+
+    // ACK, REQUEST AND RESTART
+    wire        release_all  = field_ack == next_seq;
+    wire [10:0] apply_base   = ack_value;
+    wire [WORD_ADDR-1:0] apply_free = ack_lookup ? d_start[WORD_ADDR-1:0] : write_addr;
+    wire [10:0] apply_eop    = ack_lookup ? d_eop_count : eop_total;
+    wire        apply_moves  = ack_state == ACK_APPLY && !(ack_lookup && d_fail) && !clear;
+    wire        honour       = apply_moves && ack_request
+                            && (!honoured_valid || honoured_number != ack_number);
+    wire [WORD_ADDR:0] apply_freed = (ack_lookup ? word_distance(free_addr, apply_free) : used);
+
+    wire new_request_fault = rx_fault || seq_gap;
+    wire align_rise        = rx_aligned && !aligned_q;
+    wire timeout           = discarding_q && request_sent && rx_aligned && request_timer >= REQUEST_TIMEOUT - 10'd1;
+    wire new_request       = !clear && active_q
+                          && (resume || (!handshake && ((new_request_fault && !discarding_q) || align_rise || timeout)));
+
+    always @(posedge clk)
+        if (rst) begin
+            active_q        <= 1'b0;
+            initiator       <= INIT_IDLE;
+            ack_out         <= 1'b0;
+            since_reset     <= 10'd0;
+            base            <= 11'd0;
+            next_seq        <= 11'd0;
+            written         <= 11'd0;
+            pointer         <= 11'd0;
+            sent_top        <= 11'd0;
+            write_addr      <= {WORD_ADDR{1'b0}};
+            free_addr       <= {WORD_ADDR{1'b0}};
+            used            <= {(WORD_ADDR+1){1'b0}};
+            eop_total       <= 11'd0;
+            eop_base        <= 11'd0;
+            hold            <= 1'b0;
+            hold_seq        <= 11'd0;
+            honoured_valid  <= 1'b0;
+            honoured_number <= 2'd0;
+            honour_pending  <= 1'b0;
+            honour_seq      <= 11'd0;
+            pending         <= 1'b0;
+            pending_fields  <= 16'd0;
+            ack_state       <= ACK_IDLE;
+            ack_value       <= 11'd0;
+            ack_request     <= 1'b0;
+            ack_number      <= 2'd0;
+            ack_lookup      <= 1'b0;
+            lookup_req      <= 1'b0;
+            discarding_q    <= 1'b0;
+            request_number  <= 2'd0;
+            request_sent    <= 1'b0;
+            request_timer   <= 10'd0;
+            accepted_since  <= 5'd0;
+            ack_timer       <= 7'd0;
+            urgent          <= 1'b0;
+        end else begin
+            if (since_reset != DRAIN_TIME)
+                since_reset <= since_reset + 10'd1;
+
+            // received words
+            if (retx_valid && active_q) begin
+                pending        <= 1'b1;
+                pending_fields <= retx_fields;
+            end else if (take_word) begin
+                pending        <= 1'b0;
+            end
+
+            lookup_req <= 1'b0;
+            case (ack_state)
+                ACK_IDLE:
+                    if (take_word) begin
+                        ack_out   <= next_ack_out;
+                        initiator <= next_initiator;
+                        ack_value   <= field_ack;
+                        ack_request <= field_request;
+                        ack_number  <= field_number;
+                        if (word_ack && ack_in_window) begin
+                            ack_lookup <= !release_all && field_ack != base;
+                            if (release_all || field_ack == base) begin
+                                ack_state <= ACK_APPLY;
+                            end else begin
+                                ack_state  <= ACK_LOOKUP;
+                                lookup_req <= 1'b1;
+                            end
+                        end
+                    end
+                ACK_LOOKUP: ack_state <= ACK_WAIT1;
+                ACK_WAIT1:  ack_state <= ACK_WAIT2;
+                ACK_WAIT2:  ack_state <= ACK_APPLY;
+                default:    ack_state <= ACK_IDLE;
+            endcase
+
+            // The lookup result reaches d_* three cycles after lookup_req
+            if (apply_moves && ack_value != base) begin
+                base      <= apply_base;
+                free_addr <= apply_free;
+                eop_base  <= apply_eop;
+            end
+            if (apply_moves) begin
+                hold <= (hold && (hold_seq - apply_base) < (next_seq - apply_base)) || (honour && ack_value != next_seq);
+                if (honour) begin
+                    honoured_valid  <= 1'b1;
+                    honoured_number <= ack_number;
+                    if (ack_value != next_seq) begin
+                        hold_seq       <= ack_value;
+                        honour_pending <= 1'b1;
+                        honour_seq     <= ack_value;
+                    end
+                end
+            end
+
+            // transmit pointer
+            if (advance && !in_burst && honour_pending) begin
+                pointer        <= honour_seq;
+                honour_pending <= 1'b0;
+            end else if (advance && slot_cut && honour_pending) begin
+                pointer        <= honour_seq;
+                honour_pending <= 1'b0;
+            end else if (pointer_behind) begin
+                pointer <= base;
+            end else if (starting) begin
+                pointer <= pointer + 11'd1;
+                if (pointer == sent_top)
+                    sent_top <= pointer + 11'd1;
+            end
+
+            // admission and writing
+            if (copy_pop) begin
+                next_seq   <= next_seq + 11'd1;
+                write_addr <= word_add(write_addr, {1'b0, head_length});
+                if (head_eop)
+                    eop_total <= eop_total + 11'd1;
+            end
+            if (buffer_write && c2_last)
+                written <= written + 11'd1;
+
+            used <= used + (copy_pop ? {{(WORD_ADDR-5){1'b0}}, head_length} : {(WORD_ADDR+1){1'b0}})
+                         - (apply_moves && ack_value != base ? apply_freed : {(WORD_ADDR+1){1'b0}})
+                         - (self_release ? {{(WORD_ADDR-5){1'b0}}, current_length} : {(WORD_ADDR+1){1'b0}});
+            if (self_release) begin
+                base      <= current_seq + 11'd1;
+                free_addr <= current_end;
+                if (current_eop != 4'b0000)
+                    eop_base <= eop_base + 11'd1;
+            end
+
+            // receiver requests
+            if (request_sent && rx_aligned && request_timer != 10'h3FF)
+                request_timer <= request_timer + 10'd1;
+            if (advance && slot_retx) begin
+                urgent         <= 1'b0;
+                accepted_since <= 5'd0;
+                ack_timer      <= 7'd0;
+                if (discarding_q && !handshake && !request_sent) begin
+                    request_sent  <= 1'b1;
+                    request_timer <= 10'd0;
+                end
+            end else begin
+                if (ack_timer != 7'h7F)
+                    ack_timer <= ack_timer + 7'd1;
+                if (burst_accepted && active_q && accepted_since != 5'd16)
+                    accepted_since <= accepted_since + 5'd1;
+            end
+            if (new_request || local_restart || flags_change)
+                urgent <= 1'b1;
+            if (new_request) begin
+                discarding_q   <= 1'b1;
+                request_number <= request_number + 2'd1;
+                request_sent   <= 1'b0;
+            end else if (burst_accepted && active_q) begin
+                discarding_q   <= 1'b0;
+                request_sent   <= 1'b0;
+            end
+
+            // format
+            if (activate)
+                active_q <= 1'b1;
+            else if (fall_back)
+                active_q <= 1'b0;
+
+            if (local_restart) begin
+                initiator <= (since_reset != DRAIN_TIME) ? INIT_DRAIN : INIT_RAISED;
+            end else if (initiator == INIT_DRAIN && since_reset == DRAIN_TIME) begin
+                initiator <= INIT_RAISED;
+            end
+            if (fall_back) begin
+                initiator <= INIT_IDLE;
+                ack_out   <= 1'b0;
+            end
+
+            if (clear) begin
+                base            <= 11'd0;
+                next_seq        <= 11'd0;
+                written         <= 11'd0;
+                pointer         <= 11'd0;
+                sent_top        <= 11'd0;
+                write_addr      <= {WORD_ADDR{1'b0}};
+                free_addr       <= {WORD_ADDR{1'b0}};
+                used            <= {(WORD_ADDR+1){1'b0}};
+                eop_total       <= 11'd0;
+                eop_base        <= 11'd0;
+                hold            <= 1'b0;
+                honoured_valid  <= 1'b0;
+                honour_pending  <= 1'b0;
+                ack_state       <= ACK_IDLE;
+                discarding_q    <= 1'b0;
+                request_number  <= 2'd0;
+                request_sent    <= 1'b0;
+                accepted_since  <= 5'd0;
+            end
+        end
+
+    // PORTS IN THE WINDOW
+    reg [10:0] port_last [0:3];
+    integer p;
+
+    always @(posedge clk)
+        for (p = 0; p < 4; p = p + 1)
+            if (rst || clear) begin
+                port_last[p]   <= 11'd0;
+                port_window[p] <= 1'b0;
+            end else begin
+                if (copy_pop && head_channel[4:3] == p[1:0])
+                    port_last[p] <= next_seq;
+                port_window[p] <= (port_last[p] - base) < outstanding;
+            end
+
+    // ACK TIME-OUT
+    reg [14:0] stall_count;
+
+    always @(posedge clk)
+        if (rst || !active_q || sent_top == base || (apply_moves && ack_value != base)) begin
+            stall_count <= 15'd0;
+            ack_timeout <= 1'b0;
+        end else begin
+            if (stall_count != ACK_STALL)
+                stall_count <= stall_count + 15'd1;
+            ack_timeout <= stall_count == ACK_STALL;
+        end
+
+    // EVENTS
+    reg        ev_request;
+    reg        ev_honoured;
+    reg        ev_replayed;
+    reg        ev_duplicate;
+    reg        ev_gap;
+    reg        ev_timeout;
+    reg        ev_restart;
+    reg [10:0] ev_window;
+    reg [1:0]  ev_corrected;
+    reg        ev_data_fail;
+    reg        ev_desc_fail;
+    reg        ev_fallback;
+    reg [5:0]  ev_discarded;
+    reg        ev_ack_timeout;
+    reg        ack_timeout_q;
+
+    always @(posedge clk)
+        if (rst) begin
+            ev_request     <= 1'b0;
+            ev_honoured    <= 1'b0;
+            ev_replayed    <= 1'b0;
+            ev_duplicate   <= 1'b0;
+            ev_gap         <= 1'b0;
+            ev_timeout     <= 1'b0;
+            ev_restart     <= 1'b0;
+            ev_window      <= 11'd0;
+            ev_corrected   <= 2'd0;
+            ev_data_fail   <= 1'b0;
+            ev_desc_fail   <= 1'b0;
+            ev_fallback    <= 1'b0;
+            ev_discarded   <= 6'd0;
+            ev_ack_timeout <= 1'b0;
+            ack_timeout_q  <= 1'b0;
+            restart_done   <= 1'b0;
+            window_packets <= 11'd0;
+        end else begin
+            ev_request     <= new_request;
+            ev_honoured    <= honour;
+            ev_replayed    <= starting && (pointer - base) < (sent_top - base);
+            ev_duplicate   <= duplicate;
+            ev_gap         <= seq_gap;
+            ev_timeout     <= timeout && !clear && active_q && !handshake;
+            ev_restart     <= resume && !clear;
+            ev_window      <= clear ? outstanding : 11'd0;
+            ev_corrected   <= {1'b0, ecc_corrected_word} + {1'b0, starting && d_corrected};
+            ev_data_fail   <= ecc_failed_word;
+            ev_desc_fail   <= start_fail || lookup_fail;
+            ev_fallback    <= fall_back;
+            ev_discarded   <= (discarding_q || handshake) ? dropped_words : 6'd0;
+            ack_timeout_q  <= ack_timeout;
+            ev_ack_timeout <= ack_timeout && !ack_timeout_q;
+            restart_done   <= resume && !clear;
+            window_packets <= plane_fail ? eop_total - eop_base : 11'd0;
+        end
+
+    // REGISTERS
+    // Offsets 16'h20 to 16'h2D in this order
+    localparam COUNTERS = 14;
+
+    wire [11*COUNTERS-1:0] count_add = {
+        {10'd0, ev_ack_timeout}, {5'd0, ev_discarded}, {10'd0, ev_fallback}, {10'd0, ev_desc_fail},
+        {10'd0, ev_data_fail}, {9'd0, ev_corrected}, ev_window, {10'd0, ev_restart},
+        {10'd0, ev_timeout}, {10'd0, ev_gap}, {10'd0, ev_duplicate}, {10'd0, ev_replayed},
+        {10'd0, ev_honoured}, {10'd0, ev_request}};
+
+    wire [32*COUNTERS-1:0] count_value;
+
+    genvar n;
+    generate
+        for (n = 0; n < COUNTERS; n = n + 1) begin : counters
+            reg  [31:0] count;
+            wire [10:0] add = count_add[11 * n +: 11];
+            wire [32:0] sum = {1'b0, count} + {22'd0, add};
+
+            always @(posedge clk)
+                if (rst)
+                    count <= 32'd0;
+                else if (reg_read && reg_offset == 8'h20 + n)
+                    count <= {21'd0, add};
+                else
+                    count <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+
+            assign count_value[32 * n +: 32] = count;
+        end
+    endgenerate
+
+    wire window_full = active_q && (outstanding >= MAX_OUTSTANDING || (head_valid && !fits));
+    assign status = {window_full, active_q && handshake, active_q};
+
+    always @* begin
+        reg_known = 1'b1;
+        reg_value = 32'd0;
+        case (reg_offset)
+            8'h04: reg_value = {5'd0, outstanding, {(16-WORD_ADDR-1){1'b0}}, used};
+            8'h05: reg_value = {28'd0, inject_desc, inject_data};
+            8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26,
+            8'h27, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D:
+                   reg_value = count_value[32 * (reg_offset[3:0]) +: 32];
+            default: reg_known = 1'b0;
+        endcase
+    end
+
+endmodule
+
+`default_nettype wire
