@@ -36,6 +36,8 @@ module burst_deframer #(
     output reg         length_drop,
     output reg         error_ended,
     output reg         packet_aborted,
+    output reg         cut_burst,
+    output reg         framing_error,
 
     // RETRANSMIT FORMAT (upgrade image)
     input  wire        seq_active,      // retransmit format in force
@@ -148,22 +150,19 @@ module burst_deframer #(
 
     wire good = d1_word[23:0] == ~d1_crc;
     wire closing = d1_control && frame_state == FRAME_BURST;
+    wire cut_code = d1_word[60:57] == 4'b0010;
+    wire bad_shape = closing ? frame_bad || (frame_length == 6'd0 && !cut_code)
+                             : frame_state == FRAME_IDLE && frame_bad;
 
     // Retransmit format: only the expected number is kept, a cut or a burst
     // out of sequence is dropped without an abort, and the replay mends it
     wire        sequenced  = (RETRANSMIT != 0) && seq_active;
-    wire        close_cut  = d1_word[60:57] == 4'b0010;
     wire [10:0] seq_offset = frame_seq - expected;
-    wire        in_order   = !sequenced || (seq_offset == 11'd0 && !close_cut && !seq_hold);
-    wire        keep = closing && good && !frame_bad && frame_length != 6'd0 && record_room && in_order;
-    wire malformed = d1_control && good
-                  && ((frame_state == FRAME_BURST && !keep) || (frame_state == FRAME_IDLE && frame_bad));
+    wire        in_order   = !sequenced || (seq_offset == 11'd0 && !cut_code && !seq_hold);
+    wire keep = closing && good && !bad_shape && record_room && in_order;
+    wire malformed = d1_control && good && (bad_shape || (closing && !record_room));
     wire bad_crc = d1_control && !good && frame_state != FRAME_ALIGN;
     wire bad_framing_crc = d1_framing && !good && frame_state != FRAME_ALIGN;
-    wire seq_malformed = d1_control && good
-                      && ((frame_state == FRAME_BURST && (frame_bad || !record_room
-                                                          || (frame_length == 6'd0 && !close_cut)))
-                          || (frame_state == FRAME_IDLE && frame_bad));
     wire retx_word  = d1_framing && d1_word[63:58] == 6'b010010;
     wire retx_split = sequenced && d1_framing && frame_state == FRAME_BURST;
     wire store_write = d1_data && frame_state == FRAME_BURST && !frame_bad
@@ -231,11 +230,11 @@ module burst_deframer #(
                 expected <= 11'd0;
             else if (keep && sequenced)
                 expected <= expected + 11'd1;
-            seq_gap       <= sequenced && closing && good && !seq_malformed && !close_cut && !seq_hold
+            seq_gap       <= sequenced && closing && good && !malformed && !cut_code && !seq_hold
                           && seq_offset != 11'd0 && seq_offset <= 11'd1024;
-            duplicate     <= sequenced && closing && good && !seq_malformed && !close_cut && !seq_hold
+            duplicate     <= sequenced && closing && good && !malformed && !cut_code && !seq_hold
                           && seq_offset > 11'd1024;
-            rx_fault      <= sequenced && (bad_any || seq_malformed || d1_token || retx_split);
+            rx_fault      <= sequenced && (bad_any || malformed || d1_token || retx_split);
             dropped_words <= (sequenced && closing && !keep) ? frame_length : 6'd0;
             retx_valid    <= retx_word && good && frame_state != FRAME_BURST;
             retx_fields   <= d1_word[57:42];
@@ -284,6 +283,8 @@ module burst_deframer #(
             d2_length     <= 6'd0;
             d2_total      <= 9'd0;
             crc_error     <= 1'b0;
+            cut_burst     <= 1'b0;
+            framing_error <= 1'b0;
         end else begin
             d2_burst      <= keep;
             d2_abort      <= (!sequenced && (malformed || bad_crc || d1_token))
@@ -294,6 +295,8 @@ module burst_deframer #(
             d2_length     <= frame_length;
             d2_total      <= total_next;
             crc_error     <= bad_crc || bad_framing_crc;
+            cut_burst     <= (sequenced ? closing && good && !bad_shape : keep) && cut_code;
+            framing_error <= d1_control && good && bad_shape;
         end
 
     // COMMIT
@@ -554,6 +557,8 @@ module burst_deframer #(
         if (!rst) begin
             if (d1_data && frame_state == FRAME_BURST && store_fill == 7'd64)
                 $display("%m: burst store overflow at %0t", $time);
+            if (closing && good && !record_room)
+                $display("%m: burst dropped for want of a delivery record at %0t", $time);
             if (record_push && record_queued == 5'd16)
                 $display("%m: delivery record overflow at %0t", $time);
             if (emit && word_sop && out_open[current_port])
