@@ -7,11 +7,11 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test lint model-test ports pins pin-selftest synth synth-units pack tb-ci mutants \
+.PHONY: test lint model-test retx-unit ports pins pin-selftest synth synth-units pack tb-ci mutants \
         pnr release model stats clean
 
 # CI entry: everything that fits in about twenty minutes
-test: lint model-test pin-selftest pins synth pack tb-ci mutants
+test: lint model-test retx-unit pin-selftest pins synth pack tb-ci mutants
 
 include tb/tb.mk
 
@@ -34,6 +34,20 @@ model-test:
 	g++ -std=c++17 -O2 -Imodel/include tests/model/test_known_answers.cpp $(KAT)/coding_bad.cpp -o $(KAT)/known_answers_bad
 	if $(KAT)/known_answers_bad > $(KAT)/bad.out; then echo "known-answer tests missed a wrong CRC24 polynomial"; exit 1; fi
 	grep -q "FAIL crc24" $(KAT)/bad.out
+
+# SEC-DED code of the replay memories, then a copy that leaves data bit 63
+# out of every check bit, which must fail
+retx-unit:
+	mkdir -p $(BUILD)/retx
+	iverilog -g2005 -o $(BUILD)/retx/secded_check tests/retx/secded_check.v rtl/retx/secded_code.v rtl/retx/secded_correct.v
+	vvp -n $(BUILD)/retx/secded_check > $(BUILD)/retx/secded.out
+	cat $(BUILD)/retx/secded.out
+	grep -q "^secded_check: PASS" $(BUILD)/retx/secded.out
+	sed 's/\^taps \^ check_in/^taps[62:0] ^ check_in/' rtl/retx/secded_code.v > $(BUILD)/retx/secded_code_bad.v
+	! cmp -s rtl/retx/secded_code.v $(BUILD)/retx/secded_code_bad.v
+	iverilog -g2005 -o $(BUILD)/retx/secded_check_bad tests/retx/secded_check.v $(BUILD)/retx/secded_code_bad.v rtl/retx/secded_correct.v
+	vvp -n $(BUILD)/retx/secded_check_bad > $(BUILD)/retx/secded_bad.out
+	grep -q "^secded_check: FAIL" $(BUILD)/retx/secded_bad.out
 
 # PINS
 # The top-level ports alone, so the pin check need not wait for synthesis

@@ -27,6 +27,9 @@ Units and files
    * - Burst framer, scheduler, deframer, CRC24
      - burst_framer, link_scheduler, burst_deframer, crc24 (link/)
      - core
+   * - Retransmission, upgrade image only
+     - retx_link, retx_memory, secded_code, secded_correct (retx/)
+     - core
    * - Channel queues
      - chan_queue (queue/)
      - core
@@ -185,6 +188,35 @@ Link core
 - burst_deframer l takes rx_word, checks the CRC24, takes far-end XON/XOFF from each control word with a good CRC24 (far_xon[31:0], all XOFF while rx_aligned is low), and delivers the packets of every port p with accept_l[p] high to the mac_port TX inputs. It has no back-pressure. A packet for a port that does not accept it, or that breaks the one-open-packet rule, is dropped and counted.
 - At most one plane accepts a port at a time, so the top level ORs the two deframers' per-port outputs into each mac_port TX input (dn_valid, dn_data, dn_sop, dn_eop, dn_bytes, dn_error, no ready). A port TX FIFO that overflows drops the packet and counts it.
 - The XON/XOFF bits that framer l sends for channel c are 1 exactly when port c div 8 takes downstream packets from plane l, port_tx_xoff is low, and no move back holds it off (during a move back the channel with the port's open packet stays XON). The specification gives the reason port_tx_xoff has no exception.
+
+Replay unit (upgrade image)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the transmit lanes. The framer then only prefetches bursts. retx_link admits a whole burst from the prefetch buffer, writes its words with check bits into the replay buffer (1,024 × 72 bits) and its descriptor into the ring (512 × 72 bits, indexed by sequence bits 8:0), and frames every word that goes to tx_word. The deframer keeps the expected number and drops what it may not accept, and retx_link holds the request state, the restart handshake and the ack processing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - admission
+     - window, buffer space and handshake checks, number N, descriptor fields
+   * - copy 1, copy 2
+     - prefetch word read, check bits, buffer write
+   * - descriptor read
+     - ring read of the pointer's number (or of an ack's number), syndrome, correction, three cycles
+   * - S0
+     - slot choice: data word, cut, burst or idle control word, retransmit control word; buffer read address
+   * - S1
+     - buffer output register
+   * - S2
+     - syndrome of the buffer word
+   * - S3
+     - corrected word, or control word with its EOP turned to error after an uncorrectable word
+   * - S4
+     - CRC24 over the registered word into tx_word
+
+Every stage from S0 on moves only when tx_ready is high, and the buffer's read enable is tx_ready, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers: an honoured request sets a pending jump that S0 takes at its next slot, and an ack changes A, which S0 compares with its own numbers. The buffer address comes only from descriptors and S0's own counter.
 
 Plane control
 ~~~~~~~~~~~~~

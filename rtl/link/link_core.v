@@ -432,11 +432,11 @@ module link_core #(
             8'h00: value = link_status;
             8'h02: value = far_xon;
             8'h03: value = near_xon;
-            8'h01: value = {31'd0, link_control};
-            8'h04, 8'h05: value = retx_value;
+            8'h01, 8'h04, 8'h05:
+                   value = (offset == 8'h01) ? {31'd0, link_control} : retx_value;
             8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
             8'h18, 8'h19, 8'h1A, 8'h1B:
-                   value = count_value[32 * offset[3:0] +: 32];
+                   value = (RETRANSMIT != 0 && offset == 8'h19) ? retx_value : count_value[32 * offset[3:0] +: 32];
             8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26,
             8'h27, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D:
                    value = retx_value;

@@ -47,7 +47,7 @@ module retx_link #(
     output wire        active,
     output reg         restart_done,
     output reg         ack_timeout,
-    output reg  [10:0] window_packets,  // packets dropped with the window, one-cycle value
+    output reg  [10:0] window_packets,  // packets dropped with the window at a failure, one-cycle value
     output wire        discarding,
 
     // STATUS AND REGISTERS
@@ -282,6 +282,11 @@ module retx_link #(
     wire [2:0]  head_bytes   = head_entry[8:6];
     wire [5:0]  head_length  = head_entry[5:0];
 
+    reg  [31:0] admit_open;             // channel's packet partly admitted
+    reg  [31:0] truncating;             // rest of the channel's packet is dropped
+    wire        drop_head = truncating[head_channel] && !head_sop;
+    wire        admit     = copy_pop && !drop_head;
+
     reg  [5:0]  copy_left;              // words still to read from the prefetch buffer
     reg         copy_void;              // the copy belongs to a dropped window
     reg  [WORD_ADDR-1:0] copy_addr;
@@ -326,7 +331,7 @@ module retx_link #(
         end else begin
             if (copy_pop) begin
                 copy_left <= head_length;
-                copy_void <= 1'b0;
+                copy_void <= drop_head;
                 copy_addr <= word_add(write_addr, 7'd1);
             end else if (copy_left != 6'd0) begin
                 copy_left <= copy_left - 6'd1;
@@ -337,7 +342,7 @@ module retx_link #(
             end
             c1_valid <= copy_read;
             c1_last  <= copy_pop ? head_length == 6'd1 : copy_left == 6'd2;
-            c1_void  <= copy_pop ? 1'b0 : (copy_void || clear);
+            c1_void  <= copy_pop ? drop_head : (copy_void || clear);
             c1_addr  <= copy_pop ? write_addr : copy_addr;
             c2_valid <= c1_valid && !c1_void && !clear;
             c2_last  <= c1_last;
@@ -368,7 +373,7 @@ module retx_link #(
             w2_word   <= 72'd0;
             w2_index  <= 9'd0;
         end else begin
-            w1_valid  <= copy_pop;
+            w1_valid  <= admit;
             w1_fields <= {15'd0, eop_total, next_seq, head_eop ? {1'b1, head_bytes} : 4'b0000,
                           head_sop, head_channel, head_length,
                           {{(11-WORD_ADDR){1'b0}}, write_addr}};
@@ -661,6 +666,9 @@ module retx_link #(
     wire        apply_moves  = ack_state == ACK_APPLY && !(ack_lookup && d_fail) && !clear;
     wire        honour       = apply_moves && ack_request
                             && (!honoured_valid || honoured_number != ack_number);
+    // Nothing sent from the requested burst on: bursts still waiting in the
+    // buffer go out as they are, and no hold follows
+    wire        empty_replay = ack_value == sent_top;
     wire [WORD_ADDR:0] apply_freed = (ack_lookup ? word_distance(free_addr, apply_free) : used);
 
     wire new_request_fault = rx_fault || seq_gap;
@@ -750,11 +758,11 @@ module retx_link #(
                 eop_base  <= apply_eop;
             end
             if (apply_moves) begin
-                hold <= (hold && (hold_seq - apply_base) < (next_seq - apply_base)) || (honour && ack_value != next_seq);
+                hold <= (hold && (hold_seq - apply_base) < (next_seq - apply_base)) || (honour && !empty_replay);
                 if (honour) begin
                     honoured_valid  <= 1'b1;
                     honoured_number <= ack_number;
-                    if (ack_value != next_seq) begin
+                    if (!empty_replay) begin
                         hold_seq       <= ack_value;
                         honour_pending <= 1'b1;
                         honour_seq     <= ack_value;
@@ -778,7 +786,7 @@ module retx_link #(
             end
 
             // admission and writing
-            if (copy_pop) begin
+            if (admit) begin
                 next_seq   <= next_seq + 11'd1;
                 write_addr <= word_add(write_addr, {1'b0, head_length});
                 if (head_eop)
@@ -787,7 +795,7 @@ module retx_link #(
             if (buffer_write && c2_last)
                 written <= written + 11'd1;
 
-            used <= used + (copy_pop ? {{(WORD_ADDR-5){1'b0}}, head_length} : {(WORD_ADDR+1){1'b0}})
+            used <= used + (admit ? {{(WORD_ADDR-5){1'b0}}, head_length} : {(WORD_ADDR+1){1'b0}})
                          - (apply_moves && ack_value != base ? apply_freed : {(WORD_ADDR+1){1'b0}})
                          - (self_release ? {{(WORD_ADDR-5){1'b0}}, current_length} : {(WORD_ADDR+1){1'b0}});
             if (self_release) begin
@@ -863,6 +871,35 @@ module retx_link #(
             end
         end
 
+    // TRUNCATION
+    // A restart drops the window, so a packet whose first bursts were in it
+    // has its rest dropped at admission until the channel's next SOP.
+    reg  [5:0] open_count;
+    integer    c;
+
+    always @* begin
+        open_count = 6'd0;
+        for (c = 0; c < 32; c = c + 1)
+            open_count = open_count + {5'd0, admit_open[c]};
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            admit_open <= 32'd0;
+            truncating <= 32'd0;
+        end else if (clear) begin
+            admit_open <= 32'd0;
+            truncating <= truncating | admit_open;
+        end else if (copy_pop) begin
+            if (drop_head) begin
+                if (head_eop)
+                    truncating[head_channel] <= 1'b0;
+            end else begin
+                admit_open[head_channel] <= !head_eop;
+                truncating[head_channel] <= 1'b0;
+            end
+        end
+
     // PORTS IN THE WINDOW
     reg [10:0] port_last [0:3];
     integer p;
@@ -873,7 +910,7 @@ module retx_link #(
                 port_last[p]   <= 11'd0;
                 port_window[p] <= 1'b0;
             end else begin
-                if (copy_pop && head_channel[4:3] == p[1:0])
+                if (admit && head_channel[4:3] == p[1:0])
                     port_last[p] <= next_seq;
                 port_window[p] <= (port_last[p] - base) < outstanding;
             end
@@ -905,6 +942,7 @@ module retx_link #(
     reg        ev_desc_fail;
     reg        ev_fallback;
     reg [5:0]  ev_discarded;
+    reg [5:0]  ev_truncated;
     reg        ev_ack_timeout;
     reg        ack_timeout_q;
 
@@ -923,6 +961,7 @@ module retx_link #(
             ev_desc_fail   <= 1'b0;
             ev_fallback    <= 1'b0;
             ev_discarded   <= 6'd0;
+            ev_truncated   <= 6'd0;
             ev_ack_timeout <= 1'b0;
             ack_timeout_q  <= 1'b0;
             restart_done   <= 1'b0;
@@ -944,14 +983,16 @@ module retx_link #(
             ack_timeout_q  <= ack_timeout;
             ev_ack_timeout <= ack_timeout && !ack_timeout_q;
             restart_done   <= resume && !clear;
-            window_packets <= plane_fail ? eop_total - eop_base : 11'd0;
+            ev_truncated   <= (clear && !plane_fail) ? open_count : 6'd0;
+            window_packets <= plane_fail ? eop_total - eop_base + {5'd0, open_count} : 11'd0;
         end
 
     // REGISTERS
-    // Offsets 16'h20 to 16'h2D in this order
-    localparam COUNTERS = 14;
+    // Offsets 16'h20 to 16'h2D in this order, then PACKETS_TRUNCATED (16'h19)
+    localparam COUNTERS = 15;
 
     wire [11*COUNTERS-1:0] count_add = {
+        {5'd0, ev_truncated},
         {10'd0, ev_ack_timeout}, {5'd0, ev_discarded}, {10'd0, ev_fallback}, {10'd0, ev_desc_fail},
         {10'd0, ev_data_fail}, {9'd0, ev_corrected}, ev_window, {10'd0, ev_restart},
         {10'd0, ev_timeout}, {10'd0, ev_gap}, {10'd0, ev_duplicate}, {10'd0, ev_replayed},
@@ -969,7 +1010,7 @@ module retx_link #(
             always @(posedge clk)
                 if (rst)
                     count <= 32'd0;
-                else if (reg_read && reg_offset == 8'h20 + n)
+                else if (reg_read && reg_offset == ((n == 14) ? 8'h19 : 8'h20 + n))
                     count <= {21'd0, add};
                 else
                     count <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
@@ -987,6 +1028,7 @@ module retx_link #(
         case (reg_offset)
             8'h04: reg_value = {5'd0, outstanding, {(16-WORD_ADDR-1){1'b0}}, used};
             8'h05: reg_value = {28'd0, inject_desc, inject_data};
+            8'h19: reg_value = count_value[32 * 14 +: 32];
             8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26,
             8'h27, 8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D:
                    reg_value = count_value[32 * (reg_offset[3:0]) +: 32];
