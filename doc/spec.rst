@@ -382,7 +382,7 @@ Replay buffer words and descriptors are protected by a (72,64) Hsiao SEC-DED cod
 ECC_INJECT flips bit 0 of the stored word for a single error and bits 0 and 1 for a double error. A corrected error in a descriptor is counted when the transmit pointer starts its burst, so a descriptor that is read for every cycle of a wait is counted once per use.
 
 - A single-bit error is corrected and counted in ECC_CORRECTED.
-- An uncorrectable data word is sent as read, and its burst ends with the error EOP code, so the far end drops the packet and ignores the channel until its next SOP. It is counted in ECC_DATA_FAILS.
+- An uncorrectable data word is sent as read, and its burst ends with the error EOP code, so the far end drops the packet and ignores the channel until its next SOP. It is counted in ECC_DATA_FAILS. The later bursts of that packet are sent as usual, without SOP, and the far end ignores them and counts them in BURSTS_IGNORED. The error code stays with the burst that holds the word, because a replay can start at any burst: an error code moved to the packet's last burst would be lost when a replay starts after the bad word, and the far end could then accept the packet with the bad word in it.
 - An uncorrectable descriptor starts a restart and is counted in ECC_DESCRIPTOR_FAILS.
 
 Capability and fallback
