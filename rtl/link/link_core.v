@@ -300,6 +300,7 @@ module link_core #(
                 .head_valid     (head_valid),
                 .head_entry     (head_entry),
                 .copy_data      (copy_data),
+                .fetch_open     (up_open),
                 .copy_pop       (copy_pop),
                 .copy_read      (copy_read),
                 .copy_waiting   (copy_waiting),

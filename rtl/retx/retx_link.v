@@ -18,6 +18,7 @@ module retx_link #(
     input  wire        head_valid,
     input  wire [15:0] head_entry,      // channel, SOP, EOP, bytes, length
     input  wire [63:0] copy_data,
+    input  wire [31:0] fetch_open,      // channel's packet partly fetched from the queue
     output wire        copy_pop,
     output wire        copy_read,
     output wire [1:0]  copy_waiting,
@@ -874,13 +875,19 @@ module retx_link #(
     // TRUNCATION
     // A restart drops the window, so a packet whose first bursts were in it
     // has its rest dropped at admission until the channel's next SOP.
+    // At a failover the queue discards and counts the rest of a packet that
+    // it still holds, so only packets already wholly fetched count here.
     reg  [5:0] open_count;
+    reg  [5:0] fetched_count;
     integer    c;
 
     always @* begin
-        open_count = 6'd0;
-        for (c = 0; c < 32; c = c + 1)
-            open_count = open_count + {5'd0, admit_open[c]};
+        open_count    = 6'd0;
+        fetched_count = 6'd0;
+        for (c = 0; c < 32; c = c + 1) begin
+            open_count    = open_count + {5'd0, admit_open[c]};
+            fetched_count = fetched_count + {5'd0, admit_open[c] & ~fetch_open[c]};
+        end
     end
 
     always @(posedge clk)
@@ -984,7 +991,7 @@ module retx_link #(
             ev_ack_timeout <= ack_timeout && !ack_timeout_q;
             restart_done   <= resume && !clear;
             ev_truncated   <= (clear && !plane_fail) ? open_count : 6'd0;
-            window_packets <= plane_fail ? eop_total - eop_base + {5'd0, open_count} : 11'd0;
+            window_packets <= plane_fail ? eop_total - eop_base + {5'd0, fetched_count} : 11'd0;
         end
 
     // REGISTERS
