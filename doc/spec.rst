@@ -390,7 +390,7 @@ Capability and fallback
 
 An end advertises the retransmit-capable bit in its diagnostic words while it runs the upgrade image with LINK_CONTROL bit 0 set. Retransmission is active on a link while this end advertises the bit and the far end's diagnostic words on all eight lanes of the last meta-frame carry it.
 
-The receive lanes clear the far end's diagnostic fields whenever a lane loses meta-frame lock, so a lost lock would look like a far end that stopped advertising. The core therefore takes the far end's bit only after the link has been aligned for 2,048 core_clk cycles (22.7 us, more than a meta-frame), and keeps its last value while the link is not aligned. After a core reset it sends no burst until it has taken the bit once, so no burst goes out in a format that the far end does not expect. When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts).
+The receive lanes clear the far end's diagnostic fields whenever a lane loses meta-frame lock, so a lost lock would look like a far end that stopped advertising. The core therefore takes the far end's bit only after the link has been aligned for 2,048 core_clk cycles (22.7 us, more than a meta-frame), and keeps its last value while the link is not aligned. After a core reset it sends no burst and accepts none until it has taken the bit once, so no burst goes out in a format that the far end does not expect, and none is taken in a format that this end does not know yet. When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts).
 
 Plane failover
 --------------

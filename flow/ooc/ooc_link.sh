@@ -3,9 +3,14 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/link/ooc"
 seed="${SEED:-1}"
 plane="${PLANE:-0}"
+retransmit="${RETRANSMIT:-0}"
+case "$retransmit" in
+    0) build="$root/build/link/ooc" ;;
+    1) build="$root/build/link/ooc_upgrade" ;;
+    *) echo "ooc_link: RETRANSMIT must be 0 or 1" >&2; exit 2 ;;
+esac
 mkdir -p "$build"
 cd "$root"
 export TMPDIR="${TMPDIR:-/tmp}"
@@ -14,7 +19,8 @@ export TMPDIR="${TMPDIR:-/tmp}"
 yosys -q -l "$build/yosys.log" -p "
     read_verilog -DSYNTHESIS rtl/link/crc24.v rtl/link/prefetch_buffer.v rtl/link/link_scheduler.v
     read_verilog -DSYNTHESIS rtl/link/burst_framer.v rtl/link/burst_deframer.v rtl/link/link_core.v
-    chparam -set PLANE $plane link_core
+    read_verilog -DSYNTHESIS rtl/retx/retx_link.v rtl/retx/retx_memory.v rtl/retx/secded_code.v rtl/retx/secded_correct.v
+    chparam -set PLANE $plane -set RETRANSMIT $retransmit link_core
     synth_ecp5 -top link_core
     tee -q -o $build/utilisation.txt stat
     write_json $build/link_core.json"

@@ -166,8 +166,11 @@ module retx_link #(
     wire [10:0] unsent      = next_seq - sent_top;
 
     assign active       = active_q;
-    assign seq_active   = active_q;
-    assign seq_hold     = active_q && handshake;
+    // Until the far end's capability is known after a reset nothing is
+    // accepted, as in a restart handshake
+    wire   format_wait  = enable && !known;
+    assign seq_active   = active_q || format_wait;
+    assign seq_hold     = (active_q && handshake) || format_wait;
     assign copy_waiting = (unsent > 11'd3) ? 2'd3 : unsent[1:0];
 
     // RECEIVER REQUEST STATE
@@ -180,6 +183,8 @@ module retx_link #(
     reg        urgent;
 
     assign discarding = discarding_q;
+
+    wire       desc_writing;            // a new descriptor is on its way to the ring
 
     // RECEIVED RETRANSMIT CONTROL WORDS
     // The newest word waits while an earlier one is taken; acks are
@@ -199,7 +204,9 @@ module retx_link #(
     wire        field_restart = pending_fields[1];
     wire        field_restack = pending_fields[0];
 
-    wire take_word = ack_state == ACK_IDLE && pending && active_q;
+    // A word is taken only once the last admitted descriptor is in the ring,
+    // so an ack of a burst still being copied never reads its old entry
+    wire take_word = ack_state == ACK_IDLE && pending && active_q && !desc_writing;
 
     // Handshake of the taken word, as two four-phase handshakes
     reg        next_ack_out;
@@ -364,6 +371,8 @@ module retx_link #(
     wire [71:0] desc_flip = inject_desc[1] ? 72'h3 : inject_desc[0] ? 72'h1 : 72'h0;
 
     secded_code desc_code (.data(w1_fields), .check_in(8'd0), .check_out(desc_check));
+
+    assign desc_writing = w1_valid || w2_valid;
 
     always @(posedge clk)
         if (rst) begin
