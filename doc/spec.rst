@@ -290,6 +290,7 @@ The RTL settles the points that the rules above leave open as follows.
 
 - A burst is admitted from the framer's prefetch buffer once it is whole there. It takes the number N at admission, its descriptor is written in the next cycle and its words one per cycle after that. The count of written bursts, which the transmit pointer compares with its number when it issues a descriptor read, is a register that follows the last word's write, so no descriptor is used from a read in the cycle of its write.
 - Admission also needs fewer than 511 bursts outstanding, so the ring of 512 entries can never alias. This never binds with bursts of 8 words or more.
+- No two bursts are admitted in consecutive cycles, so the window and space checks can use counts registered one cycle earlier and still see every admission. An ack that frees room is seen one cycle late.
 - Bursts that are in the buffer but have never been sent count against the framer's limit of two bursts waiting, so the XOFF skid is the same as in the shipping image.
 - An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack is applied 4 core_clk cycles after its word reaches the unit, and no burst is admitted in the meantime. An ack of N needs no read. When retransmit control words arrive faster than that, the newest one waits and the older one is lost, which costs nothing because every word carries the whole state of its sender.
 - The transmit pointer cuts a burst at the next word by sending the control word with the cut code in place of the next data word. Words already read out of the buffer are sent before it. The replay starts in a later control word, because the descriptor of burst n needs 3 cycles to be read and corrected.

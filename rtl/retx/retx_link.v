@@ -299,10 +299,25 @@ module retx_link #(
     reg         copy_void;              // the copy belongs to a dropped window
     reg  [WORD_ADDR-1:0] copy_addr;
 
-    wire fits = {1'b0, used} + {{(WORD_ADDR-5){1'b0}}, head_length} <= {1'b0, WORDS};
-    wire room = active_q ? (!handshake && !hold && outstanding < MAX_OUTSTANDING) : 1'b1;
+    // The space and window checks use registered counts. Two bursts are never
+    // admitted in consecutive cycles, so each check sees every earlier
+    // admission, and an ack can only make it late to see more room.
+    reg                 popped;
+    reg                 window_room;
+    reg                 ring_room;
+    reg [WORD_ADDR:0]   free_words;
 
-    assign copy_pop  = head_valid && known && copy_left <= 6'd1 && room && outstanding < RING_LIMIT
+    always @(posedge clk) begin
+        popped      <= copy_pop;
+        window_room <= outstanding < MAX_OUTSTANDING;
+        ring_room   <= outstanding < RING_LIMIT;
+        free_words  <= WORDS - used;
+    end
+
+    wire fits = {{(WORD_ADDR-5){1'b0}}, head_length} <= free_words;
+    wire room = active_q ? (!handshake && !hold && window_room) : 1'b1;
+
+    assign copy_pop  = head_valid && known && copy_left <= 6'd1 && !popped && room && ring_room
                     && fits && ack_state == ACK_IDLE && !pending && !clear && !rst;
     assign copy_read = copy_pop || copy_left > 6'd1;
 
@@ -493,12 +508,17 @@ module retx_link #(
     reg        honour_pending;
     reg [10:0] honour_seq;
 
-    wire pointer_behind = (pointer - base) > outstanding;
-    wire current_behind = in_burst && (current_seq - base) >= outstanding;
-    wire cut_now        = in_burst && (cut_pending || current_behind || honour_pending);
-    wire due            = active_q && (urgent || accepted_since >= 5'd16 || ack_timer >= ACK_INTERVAL - 7'd1);
-    wire may_start      = known && (!active_q || !handshake) && !pointer_behind && !honour_pending
-                       && pointer != written && d_pointer && d_ok && d_seq == pointer;
+    // An ack that covers the burst being sent, or passes the pointer, acts
+    // through these registers one cycle after A moves. No burst starts in
+    // between, so they always refer to the pointer's present state.
+    reg        ack_cut;
+    reg        ack_jump;
+    reg [10:0] jump_seq;
+
+    wire cut_now   = in_burst && (cut_pending || honour_pending || ack_cut);
+    wire due       = active_q && (urgent || accepted_since >= 5'd16 || ack_timer >= ACK_INTERVAL - 7'd1);
+    wire may_start = known && (!active_q || !handshake) && !ack_jump && !honour_pending && ack_state != ACK_APPLY
+                  && pointer != written && d_pointer && d_ok && d_seq == pointer;
 
     reg [15:0] xon_field;
     integer k;
@@ -527,8 +547,7 @@ module retx_link #(
                               18'd0};
 
     // The shipping format frees each burst once it has been read out
-    wire self_release = !active_q && advance && !current_behind
-                     && ((slot_data && words_left == 6'd1) || slot_cut);
+    wire self_release = !active_q && advance && slot_data && words_left == 6'd1;
 
     reg [1:0]  s1_kind;
     reg [39:0] s1_high;
@@ -598,6 +617,21 @@ module retx_link #(
             cut_pending <= clear && in_burst;
         else if (advance && slot_cut)
             cut_pending <= 1'b0;
+
+    always @(posedge clk)
+        if (rst || clear) begin
+            ack_cut  <= 1'b0;
+            ack_jump <= 1'b0;
+            jump_seq <= 11'd0;
+        end else if (apply_moves && ack_value != base) begin
+            ack_cut  <= ack_cut || (in_burst && (current_seq - base) < (ack_value - base));
+            ack_jump <= (pointer - base) < (ack_value - base);
+            jump_seq <= ack_value;
+        end else begin
+            if (advance)
+                ack_cut <= 1'b0;
+            ack_jump <= 1'b0;
+        end
 
     // WORD PIPELINE
     // Stage 1 is the buffer's output register, stage 2 the syndrome,
@@ -787,8 +821,8 @@ module retx_link #(
             end else if (advance && slot_cut && honour_pending) begin
                 pointer        <= honour_seq;
                 honour_pending <= 1'b0;
-            end else if (pointer_behind) begin
-                pointer <= base;
+            end else if (ack_jump) begin
+                pointer <= jump_seq;
             end else if (starting) begin
                 pointer <= pointer + 11'd1;
                 if (pointer == sent_top)
