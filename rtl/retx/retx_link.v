@@ -206,7 +206,7 @@ module retx_link #(
 
     // A word is taken only once the last admitted descriptor is in the ring,
     // so an ack of a burst still being copied never reads its old entry
-    wire take_word = ack_state == ACK_IDLE && pending && active_q && !desc_writing;
+    wire take_word = ack_state == ACK_IDLE && pending && active_q && !desc_writing && !clear;
 
     // Handshake of the taken word, as two four-phase handshakes
     reg        next_ack_out;
@@ -275,7 +275,18 @@ module retx_link #(
     wire        lookup_fail   = ack_state == ACK_APPLY && ack_lookup && d_fail;
     wire        local_restart = activate || (active_q && (ack_outside || plane_fail || start_fail || lookup_fail));
     wire        drop_inactive = !active_q && start_fail;
-    wire        clear         = local_restart || responder_clear || fall_back || drop_inactive;
+    wire        clear_now     = local_restart || responder_clear || fall_back || drop_inactive;
+
+    // The sequence state is cleared in the cycle after its cause, which keeps
+    // the wide fan-out of the clear off the ack and descriptor checks. The
+    // causes above act once, and nothing in between can use the old window.
+    reg         clear;
+    reg         clear_failover;
+
+    always @(posedge clk) begin
+        clear          <= !rst && clear_now;
+        clear_failover <= !rst && plane_fail;
+    end
 
     assign seq_clear = clear;
     assign abort_all = clear;
@@ -373,7 +384,7 @@ module retx_link #(
             c2_word  <= {copy_check, copy_data} ^ copy_flip;
         end
 
-    wire buffer_write = c2_valid && !clear;
+    wire buffer_write = c2_valid;
 
     // Descriptor of a new burst, written the cycle after it is admitted
     reg         w1_valid;
@@ -440,7 +451,7 @@ module retx_link #(
 
     retx_memory #(.WIDTH(72), .DEPTH(512), .ADDR(9)) ring (
         .clk     (clk),
-        .wr_en   (w2_valid && !clear),
+        .wr_en   (w2_valid),
         .wr_addr (w2_index),
         .wr_data (w2_word),
         .rd_en   (1'b1),
@@ -535,7 +546,7 @@ module retx_link #(
     wire slot_retx  = !in_burst && !need_end && due;
     wire slot_burst = !in_burst && !slot_close && !slot_retx;
     wire starting   = advance && slot_burst && may_start && !d_fail && !clear;
-    assign start_fail = advance && slot_burst && may_start && d_fail;
+    assign start_fail = advance && slot_burst && may_start && d_fail && !clear;
 
     wire [3:0]  slot_eop   = slot_cut ? 4'b0010 : need_end ? pending_eop : 4'b0000;
     wire [10:0] start_seq  = active_q ? pointer : 11'd0;
@@ -1033,8 +1044,8 @@ module retx_link #(
             ack_timeout_q  <= ack_timeout;
             ev_ack_timeout <= ack_timeout && !ack_timeout_q;
             restart_done   <= resume && !clear;
-            ev_truncated   <= (clear && !plane_fail) ? open_count : 6'd0;
-            window_packets <= plane_fail ? eop_total - eop_base + {5'd0, fetched_count} : 11'd0;
+            ev_truncated   <= (clear && !clear_failover) ? open_count : 6'd0;
+            window_packets <= clear_failover ? eop_total - eop_base + {5'd0, fetched_count} : 11'd0;
         end
 
     // REGISTERS
