@@ -520,15 +520,15 @@ module retx_link #(
     reg [10:0] honour_seq;
 
     // An ack that covers the burst being sent, or passes the pointer, acts
-    // through these registers one cycle after A moves. No burst starts in
-    // between, so they always refer to the pointer's present state.
+    // through these registers one cycle after A moves. A burst that starts
+    // in the cycle of the ack is judged by the pointer it starts from.
     reg        ack_cut;
     reg        ack_jump;
     reg [10:0] jump_seq;
 
     wire cut_now   = in_burst && (cut_pending || honour_pending || ack_cut);
     wire due       = active_q && (urgent || accepted_since >= 5'd16 || ack_timer >= ACK_INTERVAL - 7'd1);
-    wire may_start = known && (!active_q || !handshake) && !ack_jump && !honour_pending && ack_state != ACK_APPLY
+    wire may_start = known && (!active_q || !handshake) && !ack_jump && !honour_pending
                   && pointer != written && d_pointer && d_ok && d_seq == pointer;
 
     reg [15:0] xon_field;
@@ -635,7 +635,8 @@ module retx_link #(
             ack_jump <= 1'b0;
             jump_seq <= 11'd0;
         end else if (apply_moves && ack_value != base) begin
-            ack_cut  <= ack_cut || (in_burst && (current_seq - base) < (ack_value - base));
+            ack_cut  <= ack_cut || (in_burst && (current_seq - base) < (ack_value - base))
+                     || (starting && (pointer - base) < (ack_value - base));
             ack_jump <= (pointer - base) < (ack_value - base);
             jump_seq <= ack_value;
         end else begin
