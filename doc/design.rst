@@ -216,7 +216,7 @@ With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the 
    * - S4
      - CRC24 over the registered word into tx_word
 
-Every stage from S0 on moves only when tx_ready is high, and the buffer's read enable is tx_ready, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers: an honoured request sets a pending jump that S0 takes at its next slot, and an ack changes A, which S0 compares with its own numbers. The buffer address comes only from descriptors and S0's own counter.
+Every stage from S0 on moves only when tx_ready is high, and the buffer's read enable is tx_ready, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. The buffer address comes only from descriptors and S0's own counter.
 
 Plane control
 ~~~~~~~~~~~~~
