@@ -1,13 +1,13 @@
 BUILD       ?= build
 IODB        ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 SEEDS       ?= 1 2 3 4
-IMAGES      := shipping
+IMAGES      := shipping upgrade
 RTL         := $(sort $(wildcard rtl/*/*.v))
 STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps lint crossings model-test ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
+.PHONY: test ci-steps lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
         tb-ci mutants pnr release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. The steps run side
@@ -15,12 +15,15 @@ PORTS       := $(BUILD)/ports.json
 test:
 	$(MAKE) -j8 --output-sync=target ci-steps
 
-ci-steps: lint crossings model-test pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
+ci-steps: lint crossings model-test retx-unit regaccess-check pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
 
 include tb/tb.mk
 
+# Both images: the shipping one, then the upgrade one with the retransmit unit
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME \
+	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) sim/ecp5/DP16KD.v /usr/local/share/yosys/ecp5/cells_bb.v
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -GRETRANSMIT=1 \
 	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) sim/ecp5/DP16KD.v /usr/local/share/yosys/ecp5/cells_bb.v
 
 # The committed crossing list must match the RTL
@@ -55,6 +58,20 @@ model-test:
 	        echo "self-test $$test missed the old rule"; exit 1; fi; \
 	    grep -q "^$$test *FAIL" $(KAT)/selftest_$$copy.out || exit 1; \
 	done
+
+# SEC-DED code of the replay memories, then a copy that leaves data bit 63
+# out of every check bit, which must fail
+retx-unit:
+	mkdir -p $(BUILD)/retx
+	iverilog -g2005 -o $(BUILD)/retx/secded_check tests/retx/secded_check.v rtl/retx/secded_code.v rtl/retx/secded_correct.v
+	vvp -n $(BUILD)/retx/secded_check > $(BUILD)/retx/secded.out
+	cat $(BUILD)/retx/secded.out
+	grep -q "^secded_check: PASS" $(BUILD)/retx/secded.out
+	sed 's/\^taps \^ check_in/^taps[62:0] ^ check_in/' rtl/retx/secded_code.v > $(BUILD)/retx/secded_code_bad.v
+	! cmp -s rtl/retx/secded_code.v $(BUILD)/retx/secded_code_bad.v
+	iverilog -g2005 -o $(BUILD)/retx/secded_check_bad tests/retx/secded_check.v $(BUILD)/retx/secded_code_bad.v rtl/retx/secded_correct.v
+	vvp -n $(BUILD)/retx/secded_check_bad > $(BUILD)/retx/secded_bad.out
+	grep -q "^secded_check: FAIL" $(BUILD)/retx/secded_bad.out
 
 # PINS
 # The top-level ports alone, so the pin check need not wait for synthesis

@@ -27,6 +27,9 @@ Units and files
    * - Burst framer, scheduler, deframer, CRC24
      - burst_framer, link_scheduler, burst_deframer, crc24 (link/)
      - core
+   * - Retransmission, upgrade image only
+     - retx_link, retx_memory, secded_code, secded_correct (retx/)
+     - core
    * - Channel queues
      - chan_queue (queue/)
      - core
@@ -197,6 +200,35 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline, which a register read enters.
 
 A word that completes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word completes 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and lane_rx checks that its holding register is empty when the next word completes. LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
+
+Replay unit (upgrade image)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the transmit lanes. The framer then only prefetches bursts. retx_link admits a whole burst from the prefetch buffer, writes its words with check bits into the replay buffer (1,024 × 72 bits) and its descriptor into the ring (512 × 72 bits, indexed by sequence bits 8:0), and frames every word that goes to tx_word. The deframer keeps the expected number and drops what it may not accept, and retx_link holds the request state, the restart handshake and the ack processing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - admission
+     - window, buffer space and handshake checks, number N, descriptor fields
+   * - copy 1, copy 2
+     - prefetch word read, check bits, buffer write
+   * - descriptor read
+     - ring read of the pointer's number (or of an ack's number), syndrome, correction, three cycles
+   * - S0
+     - slot choice: data word, cut, burst or idle control word, retransmit control word; buffer read address
+   * - S1
+     - buffer output register
+   * - S2
+     - syndrome of the buffer word
+   * - S3
+     - corrected word, or control word with its EOP turned to error after an uncorrectable word
+   * - S4
+     - CRC24 over the registered word into tx_word
+
+Every stage from S0 on moves only when tx_ready is high, and the buffer's read enable is tx_ready, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. The buffer address comes only from descriptors and S0's own counter.
 
 Plane control
 ~~~~~~~~~~~~~

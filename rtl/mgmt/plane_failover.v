@@ -1,7 +1,9 @@
 // Plane failure detection, failover and commanded move back of the four ports.
 `default_nettype none
 
-module plane_failover (
+module plane_failover #(
+    parameter RETRANSMIT = 0            // 1: ack time-out and restart before return
+) (
     input  wire        core_clk,
     input  wire        core_rst,
 
@@ -25,6 +27,12 @@ module plane_failover (
     input  wire        drop_port_packet,
     output wire [1:0]  plane_failed,
     output reg         move_ended,      // held 16 cycles for mgmt_clk
+
+    input  wire [1:0]  retx_active,     // retransmission active on the plane
+    input  wire [1:0]  restart_done,    // restart handshake completed
+    input  wire [1:0]  ack_timeout,
+    input  wire [10:0] window_packets_a,
+    input  wire [10:0] window_packets_b,
 
     input  wire        reg_req,
     input  wire        reg_write,
@@ -87,8 +95,9 @@ module plane_failover (
             end
 
     // Cause bits: 0 clock lost, 1 alignment lost, 2 far-end link down, 3 ack time-out
-    wire [3:0] cause_a  = {1'b0, far_down[0], align_lost[0], clock_lost[0]};
-    wire [3:0] cause_b  = {1'b0, far_down[1], align_lost[1], clock_lost[1]};
+    wire [1:0] ack_lost = (RETRANSMIT != 0) ? ack_timeout : 2'b00;
+    wire [3:0] cause_a  = {ack_lost[0], far_down[0], align_lost[0], clock_lost[0]};
+    wire [3:0] cause_b  = {ack_lost[1], far_down[1], align_lost[1], clock_lost[1]};
     wire [1:0] fail_now = {|cause_b, |cause_a};
 
     // PLANE STATE
@@ -96,13 +105,24 @@ module plane_failover (
     reg  [3:0] reason_a;                // causes since the plane failed
     reg  [3:0] reason_b;
 
+    // With retransmission active a failed plane also needs a completed
+    // restart, so nothing sent before the failure can follow newer packets.
+    reg  [1:0] restarted;
+    wire [1:0] may_return = (RETRANSMIT != 0) ? (~retx_active | restarted) : 2'b11;
+
+    always @(posedge core_clk)
+        if (core_rst || RETRANSMIT == 0)
+            restarted <= 2'b00;
+        else
+            restarted <= (restarted | restart_done) & ~fail_now;
+
     always @(posedge core_clk)
         if (core_rst) begin
             failed   <= 2'b00;
             reason_a <= 4'd0;
             reason_b <= 4'd0;
         end else begin
-            failed   <= fail_now | (failed & ~healthy);
+            failed   <= fail_now | (failed & ~(healthy & may_return));
             reason_a <= (failed[0] ? reason_a : 4'd0) | cause_a;
             reason_b <= (failed[1] ? reason_b : 4'd0) | cause_b;
         end
@@ -253,6 +273,11 @@ module plane_failover (
 
     wire read_failover_count = reg_req && !reg_write && reg_addr == 12'h005;
     wire read_failover_drops = reg_req && !reg_write && reg_addr == 12'h009;
+
+    // Packets dropped with a failed plane's window, upgrade image only
+    wire [11:0] window_drops = (RETRANSMIT != 0) ? {1'b0, window_packets_a} + {1'b0, window_packets_b} : 12'd0;
+    wire [32:0] drops_sum    = {1'b0, failover_drops} + {32'd0, drop_port_packet} + {21'd0, window_drops};
+
     wire read_fail_cause     = reg_req && !reg_write && reg_addr == 12'h004;
     wire from_a              = failed[0];
 
@@ -281,7 +306,9 @@ module plane_failover (
                 failover_count <= failover_count + 32'd1;
 
             if (read_failover_drops)
-                failover_drops <= {31'd0, drop_port_packet};
+                failover_drops <= {31'd0, drop_port_packet} + {20'd0, window_drops};
+            else if (RETRANSMIT != 0)
+                failover_drops <= drops_sum[32] ? 32'hFFFF_FFFF : drops_sum[31:0];
             else if (drop_port_packet && failover_drops != 32'hFFFF_FFFF)
                 failover_drops <= failover_drops + 32'd1;
 
