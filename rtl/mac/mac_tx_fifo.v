@@ -6,7 +6,10 @@ module mac_tx_fifo #(
     parameter FILL_WIDTH = $clog2(BYTES / 8 + 1)
 ) (
     input  wire                  core_clk,
+    // core_rst also resets the gtx side's synchronizer asynchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire                  core_rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire                  dn_valid,
     input  wire [63:0]           dn_data,
     input  wire                  dn_sop,
