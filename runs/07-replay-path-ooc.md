@@ -1,4 +1,4 @@
-# Run 4: the replay path of link_core out of context
+# Run 7: the replay path of link_core out of context
 
 We placed and routed link_core with the replay unit alone, `RETRANSMIT=1 sh flow/ooc/ooc_link.sh` (seed 1, static placer, clk constrained to 120 MHz, a third above the 90 MHz core clock). The run was repeated after each of three changes to rtl/retx/retx_link.v. Every figure below is the lower of nextpnr's two frequency reports for clk.
 
