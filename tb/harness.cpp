@@ -1161,7 +1161,7 @@ void tb_tm_rx(int plane, int bits, long long time) {
   uint64_t in[kLanes];
   for (int lane = 0; lane < kLanes; ++lane) in[lane] = (static_cast<unsigned>(bits) >> (4 * lane)) & 0xF;
   tm.endpoint->receive(4, in, true);
-  lane_check_bits(plane, in);
+  if (option(plane ? "lane_check_b" : "lane_check_a", 1)) lane_check_bits(plane, in);
   if ((tm.steps & 255) == 0) check_far_xon(plane);
 }
 

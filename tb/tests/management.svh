@@ -562,6 +562,8 @@
     tb_set_option("exact_up", 0);
     tb_set_option("exact_dn", 0);
     cut_at = now();
+    // The bit-exact lane check follows the FIFO reads, which a lane cut on the wire no longer matches
+    tb_set_option("lane_check_a", 0);
     force pa_tx_lane[3] = 1'b0;
 
     moved_at = 0;
