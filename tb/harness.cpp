@@ -775,6 +775,35 @@ std::vector<std::string> measurements;
 
 }  // namespace
 
+// RETRANSMIT HOOKS (tb/harness_retransmit.cpp)
+
+void retransmit_setup(int seed, const char *test, lc::EndpointConfig &config);
+bool retransmit_image();
+void retransmit_tap(int plane, int direction, uint64_t lanes[lc::kLanes], uint64_t time);
+uint64_t retransmit_far_window_lost();
+
+lc::Endpoint &tb_far_end(int plane) { return *traffic_manager[plane].endpoint; }
+
+void tb_report_error(const char *format, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, format);
+  vsnprintf(text, sizeof text, format, arguments);
+  va_end(arguments);
+  error("%s", text);
+}
+
+void tb_report_note(const char *format, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, format);
+  vsnprintf(text, sizeof text, format, arguments);
+  va_end(arguments);
+  note("%s", text);
+}
+
+int tb_option(const char *name, int fallback) { return option(name, fallback); }
+
 // C INTERFACE
 
 extern "C" {
@@ -788,6 +817,7 @@ void tb_init(int seed, const char *name) {
     config.retransmit = false;
     config.send_downstream = true;
     config.receive_downstream = false;
+    retransmit_setup(seed, name, config);
     TrafficManager &tm = traffic_manager[plane];
     tm.endpoint = std::make_unique<lc::Endpoint>(config);
     tm.endpoint->set_delivery([plane](lc::DeliveredPacket &packet) { up_delivered(plane, packet); });
@@ -959,6 +989,7 @@ int tb_tm_tx(int plane) {
     }
   }
   tm.tx_bits += 4;
+  retransmit_tap(plane, 1, out, now_ps);
   tm.lanes.pass(4, out, sent);
   unsigned result = 0;
   for (int lane = 0; lane < kLanes; ++lane) result |= static_cast<unsigned>(sent[lane] & 0xF) << (4 * lane);
@@ -971,6 +1002,7 @@ void tb_tm_rx(int plane, int bits, long long time) {
   TrafficManager &tm = traffic_manager[plane];
   uint64_t in[kLanes];
   for (int lane = 0; lane < kLanes; ++lane) in[lane] = (static_cast<unsigned>(bits) >> (4 * lane)) & 0xF;
+  retransmit_tap(plane, 0, in, now_ps);
   tm.endpoint->receive(4, in, true);
   if ((tm.steps & 255) == 0) check_far_xon(plane);
 }
@@ -1246,7 +1278,7 @@ int tb_finish() {
     tm_up_drops += traffic_manager[plane].endpoint->counters().rx_packet_drops();
   const uint64_t up_counted = counter_sum("RX_OVERFLOW_DROPS") + counter_sum("RX_ABORTS") +
                               counter_sum("CHANNEL_DROPS") + counter_sum("FAILOVER_DROPS") +
-                              counter_sum("PACKETS_TRUNCATED") + tm_up_drops;
+                              counter_sum("PACKETS_TRUNCATED") + counter_sum("WINDOW_LOST") + tm_up_drops;
   note("upstream: %llu good frames sent, %llu delivered, %llu lost, %llu excused, %llu ignored while in reset",
        static_cast<unsigned long long>(up_good), static_cast<unsigned long long>(up_delivered_count),
        static_cast<unsigned long long>(up_lost), static_cast<unsigned long long>(up_excused),
@@ -1319,7 +1351,8 @@ int tb_finish() {
   const uint64_t dn_counted = counter_sum("PACKETS_ABORTED") + counter_sum("OPEN_PACKET_DROPS") +
                               counter_sum("WRONG_PLANE_DROPS") + counter_sum("LENGTH_DROPS") +
                               counter_sum("TX_FIFO_DROPS") + counter_sum("TX_UNDERRUNS") +
-                              counter_sum("CRC24_ERRORS");
+                              retransmit_far_window_lost() +
+                              (retransmit_image() ? 0 : counter_sum("CRC24_ERRORS"));
   note("downstream: %llu good packets sent, %llu delivered, %llu lost, %llu excused, %llu left at the traffic "
        "managers, %llu sent with bad length",
        static_cast<unsigned long long>(dn_sent), static_cast<unsigned long long>(down_delivered_count),

@@ -10,7 +10,7 @@ TB_PRIMS    := $(sort $(wildcard sim/ecp5/*.v))
 TB_MODEL    := model/src/coding.cpp model/src/endpoint.cpp model/src/channel.cpp
 TB_BINARY   := $(TB_BUILD)/obj/tb_top
 
-.PHONY: tb-build tb-test tb-planted tb-four-state tb-clean
+.PHONY: tb-build tb-test tb-planted tb-four-state tb-clean tb-upgrade-ci tb-upgrade-full
 
 # The old binary is removed first, so that a failed build can never leave a
 # stale testbench behind for the runner.
@@ -40,6 +40,16 @@ tb-planted:
 	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) tb-build
 	python3 tb/run_tests.py --binary $(TB_BINARY) --list tests/cases/tb/planted.txt \
 	    --logs $(TB_BUILD)/planted --jobs $(TB_JOBS)
+
+# Retransmit tests of the upgrade image: the short set and every test
+TB_UPGRADE := $(BUILD)/tb_upgrade
+
+tb-upgrade-ci tb-upgrade-full:
+	@mkdir -p $(TB_UPGRADE)
+	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_IMAGE=upgrade tb-build
+	python3 tb/run_tests.py --binary $(TB_UPGRADE)/obj/tb_top \
+	    --list tests/cases/tb/upgrade_$(subst tb-upgrade-,,$@).txt \
+	    --logs $(TB_UPGRADE)/logs --jobs $(TB_JOBS) --timeout 2400
 
 tb-four-state:
 	sh tb/four_state/run.sh $(TB_BUILD)/four_state

@@ -547,7 +547,7 @@ module tb_top #(
       tries++;
     end while (status != STATUS_OK && tries < 40);
     if (value != 32'h4C43_0001) fail($sformatf("DEVICE_ID reads %08x with status %02x", value, status));
-    reg_expect(16'h0001, 0);
+    reg_expect(16'h0001, RETRANSMIT ? (REPLAY_WORDS << 16) | 1 : 0);
     tries = 0;
     do begin
       wait_us(2);
@@ -1372,6 +1372,7 @@ module tb_top #(
     if ($value$plusargs("test=%s", name)) test = name;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("timeout_us=%d", limit)) timeout_us = limit;
+    tb_set_option("retransmit", RETRANSMIT);
     tb_init(seed, test);
     if ($value$plusargs("plant=%s", name)) tb_plant_fault(name);
     ref_offset = real'(tb_random(7)) - 3.0;

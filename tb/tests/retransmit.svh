@@ -1,1 +1,1477 @@
   // RETRANSMIT TESTS
+
+  // C INTERFACE (tb/harness_retransmit.cpp)
+  import "DPI-C" function int tb_rt_image();
+  import "DPI-C" function void tb_rt_far_core_reset(input int plane);
+  import "DPI-C" function void tb_rt_far_restart(input int plane);
+  import "DPI-C" function longint tb_rt_far_counter(input int plane, input string name);
+  import "DPI-C" function int tb_rt_far_state(input int plane);
+  import "DPI-C" function int tb_rt_far_outstanding(input int plane);
+  import "DPI-C" function real tb_rt_far_recovery_mean(input int plane);
+  import "DPI-C" function real tb_rt_far_recovery_max(input int plane);
+  import "DPI-C" function longint tb_rt_far_recoveries(input int plane);
+  import "DPI-C" function void tb_rt_ber(input int plane, input int direction, input int lane, input real ber);
+  import "DPI-C" function void tb_rt_lane_lost(input int plane, input int direction, input int lane, input int lost);
+  import "DPI-C" function void tb_rt_error_burst(input int plane, input int direction, input int lane, input int bits);
+  import "DPI-C" function longint tb_rt_bit_errors(input int plane, input int direction);
+  import "DPI-C" function int tb_rt_tap_locked(input int plane, input int direction);
+  import "DPI-C" function int tb_rt_rule(input int plane, input int direction, input int kind, input longint mask,
+                                         input longint value, input int burst_number, input int index, input int action,
+                                         input longint replacement, input int count, input longint from,
+                                         input longint to, input int skip, input int after);
+  import "DPI-C" function void tb_rt_rule_off(input int id);
+  import "DPI-C" function int tb_rt_rule_hits(input int id);
+  import "DPI-C" function longint tb_rt_rule_payload(input int id);
+  import "DPI-C" function longint tb_rt_rule_time(input int id);
+  import "DPI-C" function longint tb_rt_field_mask(input int field);
+  import "DPI-C" function longint tb_rt_retransmit_fields(input int ack, input int request, input int number,
+                                                          input int restart, input int restart_ack);
+  import "DPI-C" function longint tb_rt_stream_count(input int plane, input int direction, input int what);
+  import "DPI-C" function longint tb_rt_first_field(input int plane, input int direction, input int field,
+                                                    input int value, input longint from);
+  import "DPI-C" function int tb_rt_field_count(input int plane, input int direction, input int field, input int value,
+                                                input longint from, input longint to);
+  import "DPI-C" function int tb_rt_last_field(input int plane, input int direction, input int field,
+                                               input longint limit_time);
+  import "DPI-C" function int tb_rt_cuts_between(input int plane, input int direction, input longint from,
+                                                 input longint to);
+  import "DPI-C" function int tb_rt_replays_between(input int plane, input int direction, input longint from,
+                                                    input longint to);
+  import "DPI-C" function int tb_rt_next_new(input int plane, input int direction);
+  import "DPI-C" function longint tb_rt_find(input int plane, input int direction, input longint mask,
+                                             input longint value, input longint from);
+  import "DPI-C" function int tb_rt_replays_of(input int plane, input int direction, input int burst_number,
+                                               input longint from, input longint to);
+  import "DPI-C" function int tb_rt_replay_cuts_of(input int plane, input int direction, input int burst_number,
+                                                   input longint from, input longint to);
+  import "DPI-C" function longint tb_rt_cut_positions(input int plane, input int direction, input int bucket);
+  import "DPI-C" function longint tb_rt_last_sop(input int plane, input int direction, input int channel);
+  import "DPI-C" function int tb_rt_wire_ack(input int plane, input int direction);
+  import "DPI-C" function int tb_rt_last_request_number(input int plane, input int direction);
+
+  localparam int RT_UP = 0, RT_DOWN = 1;
+  localparam int RT_CONTROL = 0, RT_DATA = 1, RT_BURST_END = 2, RT_IDLE = 3;
+  localparam int RT_CORRUPT = 0, RT_REPLACE = 1, RT_COUNT = 2, RT_FREEZE = 3;
+  localparam int F_ACK = 0, F_REQUEST = 1, F_NUMBER = 2, F_RESTART = 3, F_RESTART_ACK = 4;
+  localparam int S_NEW = 0, S_REPLAYED = 1, S_CUTS = 2, S_ERROR_ENDS = 3, S_RETRANSMIT = 4, S_ALTERED = 5;
+  localparam longint RT_TYPE_MASK = 64'hFC00_0000_0000_0000;
+  localparam longint RT_TYPE = 64'h4800_0000_0000_0000;
+  localparam longint START_MASK = 64'hC000_0000_0000_0000;
+  localparam longint SEQUENCE_MASK = 64'h0000_00E0_FF00_0000;
+  localparam longint IDLE_MASK = 64'hDE00_0000_0000_0000;   // bits 63, 62 and the EOP format
+  localparam longint IDLE_WORD = 64'h8000_0000_0000_0000;
+
+  // Link core counters, offsets from 16'h1400 or 16'h1500
+  localparam int BURSTS_SENT = 16'h10, BURSTS_ACCEPTED = 16'h11, CRC24_ERRORS = 16'h12, PACKETS_ABORTED = 16'h16,
+                 BURSTS_IGNORED = 16'h17, PACKETS_TRUNCATED = 16'h19, REQUESTS_SENT = 16'h20,
+                 REQUESTS_HONOURED = 16'h21, BURSTS_REPLAYED = 16'h22, DUPLICATES_DROPPED = 16'h23,
+                 SEQUENCE_GAPS = 16'h24, REQUEST_TIMEOUTS = 16'h25, RESTARTS = 16'h26, WINDOW_LOST = 16'h27,
+                 ECC_CORRECTED = 16'h28, ECC_DATA_FAILS = 16'h29, ECC_DESCRIPTOR_FAILS = 16'h2A,
+                 FALLBACKS = 16'h2B, DISCARDED_WORDS = 16'h2C, ACK_TIMEOUTS = 16'h2D;
+  localparam int LINK_STATUS = 16'h00, WINDOW_USE = 16'h04, ECC_INJECT = 16'h05;
+
+  function automatic int rt_base(input int plane);
+    return plane ? 16'h1500 : 16'h1400;
+  endfunction
+
+  function automatic string rt_counter_name(input int offset);
+    case (offset)
+      BURSTS_SENT: return "BURSTS_SENT";
+      BURSTS_ACCEPTED: return "BURSTS_ACCEPTED";
+      CRC24_ERRORS: return "CRC24_ERRORS";
+      PACKETS_ABORTED: return "PACKETS_ABORTED";
+      BURSTS_IGNORED: return "BURSTS_IGNORED";
+      PACKETS_TRUNCATED: return "PACKETS_TRUNCATED";
+      REQUESTS_SENT: return "REQUESTS_SENT";
+      REQUESTS_HONOURED: return "REQUESTS_HONOURED";
+      BURSTS_REPLAYED: return "BURSTS_REPLAYED";
+      DUPLICATES_DROPPED: return "DUPLICATES_DROPPED";
+      SEQUENCE_GAPS: return "SEQUENCE_GAPS";
+      REQUEST_TIMEOUTS: return "REQUEST_TIMEOUTS";
+      RESTARTS: return "RESTARTS";
+      WINDOW_LOST: return "WINDOW_LOST";
+      ECC_CORRECTED: return "ECC_CORRECTED";
+      ECC_DATA_FAILS: return "ECC_DATA_FAILS";
+      ECC_DESCRIPTOR_FAILS: return "ECC_DESCRIPTOR_FAILS";
+      FALLBACKS: return "FALLBACKS";
+      DISCARDED_WORDS: return "DISCARDED_WORDS";
+      ACK_TIMEOUTS: return "ACK_TIMEOUTS";
+      default: return $sformatf("LINK_%02x", offset);
+    endcase
+  endfunction
+
+  // COUNTERS
+  // Every read is added to the harness totals, so a total is the count since
+  // the baseline that rt_start takes.
+
+  task automatic rt_count(input int plane, input int offset);
+    count(rt_counter_name(offset), plane, rt_base(plane) + offset);
+  endtask
+
+  function automatic longint rt_total(input int plane, input int offset);
+    return tb_counter_value(rt_counter_name(offset), plane);
+  endfunction
+
+  task automatic rt_read(input int plane, input int offset, output longint total);
+    rt_count(plane, offset);
+    total = rt_total(plane, offset);
+  endtask
+
+  // Counters that the power-up handshake moves
+  task automatic rt_baseline(input int plane);
+    int offsets [9] = '{REQUESTS_SENT, REQUESTS_HONOURED, BURSTS_REPLAYED, DUPLICATES_DROPPED, SEQUENCE_GAPS,
+                        REQUEST_TIMEOUTS, RESTARTS, WINDOW_LOST, DISCARDED_WORDS};
+    for (int i = 0; i < 9; i++) count({rt_counter_name(offsets[i]), "_BASE"}, plane, rt_base(plane) + offsets[i]);
+  endtask
+
+  task automatic rt_expect(input int plane, input int offset, input longint low, input longint high);
+    longint value;
+    rt_read(plane, offset, value);
+    if (value < low || value > high)
+      fail($sformatf("plane %s %s = %0d since the start of the test, expected %0d to %0d", plane ? "B" : "A",
+                     rt_counter_name(offset), value, low, high));
+    else say($sformatf("plane %s %s = %0d", plane ? "B" : "A", rt_counter_name(offset), value));
+  endtask
+
+  function automatic longint far_count(input int plane, input string name);
+    return tb_rt_far_counter(plane, name);
+  endfunction
+
+  // START AND WAITS
+
+  task automatic rt_wait_ready(input longint limit_us);
+    longint start = now();
+    int status;
+    bit ready = 1'b0;
+    while (!ready) begin
+      ready = 1'b1;
+      for (int plane = 0; plane < 2; plane++)
+        if ((tb_rt_far_state(plane) & 3) != 1) ready = 1'b0;
+      if (ready)
+        for (int plane = 0; plane < 2; plane++) begin
+          reg_read(rt_base(plane) + LINK_STATUS, status);
+          if (!status[3] || status[4]) ready = 1'b0;
+        end
+      if (ready) break;
+      if (now() - start > limit_us * US) begin
+        fail($sformatf("retransmission not running on both links %0d us after the wait began (far ends %0d %0d, LINK_STATUS A %08x)",
+                       limit_us, tb_rt_far_state(0), tb_rt_far_state(1), status));
+        return;
+      end
+      wait_us(5);
+    end
+    say($sformatf("retransmission running on both links %0.1f us after the wait began", real'(now() - start) / 1.0e6));
+  endtask
+
+  task automatic rt_start(input int planes = 3);
+    if (tb_rt_image() == 0) begin
+      fail("this test needs the upgrade image (make -f tb/tb.mk tb-build TB_IMAGE=upgrade)");
+      finish_test();
+    end
+    rt_wait_ready(300);
+    for (int plane = 0; plane < 2; plane++)
+      if (planes[plane]) rt_baseline(plane);
+  endtask
+
+  task automatic rt_wait_hits(input int rule, input int hits, input longint limit_us, input string what);
+    longint start = now();
+    while (tb_rt_rule_hits(rule) < hits) begin
+      if (now() - start > limit_us * US) begin
+        fail($sformatf("%s: %0d of %0d words seen within %0d us", what, tb_rt_rule_hits(rule), hits, limit_us));
+        return;
+      end
+      @(posedge dut.mgmt_clk);
+    end
+  endtask
+
+  task automatic rt_wait_far_ready(input int plane, input longint limit_us);
+    longint start = now();
+    while ((tb_rt_far_state(plane) & 3) != 1) begin
+      if (now() - start > limit_us * US) begin
+        fail($sformatf("plane %s: far end not resumed within %0d us", plane ? "B" : "A", limit_us));
+        return;
+      end
+      @(posedge dut.mgmt_clk);
+    end
+  endtask
+
+  // A reset of one domain through the soft reset level, forced for an exact
+  // time rather than written over SPI, which takes 5.6 us per write
+  task automatic rt_reset_pulse(input int domain, input longint hold_ns, output longint reset_end);
+    if (domain == CORE) tb_tables_reset(now());
+    force dut.soft_rst = 11'(1 << domain);
+    wait_domain_reset(domain, 1'b1);
+    #(hold_ns * 1000);
+    release dut.soft_rst;
+    wait_domain_reset(domain, 1'b0);
+    reset_end = now();
+  endtask
+
+  // The losses that the specification leaves uncounted after a core reset
+  task automatic rt_excuse_core_reset(input longint reset_at, input longint reset_end);
+    tb_set_option("exact_up", 0);
+    tb_set_option("exact_dn", 0);
+    tb_excuse(UPSTREAM, 4'hF, 0, reset_end + 60 * US, 1000, "core reset: queues and packets in the core");
+    tb_excuse(DOWNSTREAM, 4'hF, reset_at - 30 * US, reset_end + 60 * US, 200, "core reset: packets in flight");
+  endtask
+
+  task automatic rt_account(input longint limit_us);
+    account(limit_us);
+    if (tb_undelivered(UPSTREAM) > 0)
+      for (int plane = 0; plane < 2; plane++) rt_count(plane, WINDOW_LOST);
+    if (tb_undelivered(DOWNSTREAM) > 0)
+      say($sformatf("far-end windows lost: %0d and %0d bursts", far_count(0, "window_lost"), far_count(1, "window_lost")));
+  endtask
+
+  // RULES
+
+  function automatic longint sequence_bits(input int burst_number);
+    return (longint'((burst_number >> 8) & 7) << 37) | (longint'(burst_number & 255) << 24);
+  endfunction
+
+  function automatic longint rt_fields(input int ack, input int request, input int number, input int restart = 0,
+                                       input int restart_ack = 0);
+    return tb_rt_retransmit_fields(ack, request, number, restart, restart_ack);
+  endfunction
+
+  function automatic int rule_control(input int plane, input int direction, input longint mask, input longint value,
+                                      input int action, input longint replacement = 0, input int words = 1);
+    return tb_rt_rule(plane, direction, RT_CONTROL, mask, value, -1, -1, action, replacement, words, now(), -1, 0, -1);
+  endfunction
+
+  // Retransmit control words whose fields match, e.g. request = 1
+  function automatic int rule_retransmit(input int plane, input int direction, input int field, input int value,
+                                         input int action, input longint replacement = 0, input int words = 1);
+    longint mask = RT_TYPE_MASK;
+    longint match = RT_TYPE;
+    if (field >= 0) begin
+      mask |= tb_rt_field_mask(field);
+      match |= field_match(field, value);
+    end
+    return rule_control(plane, direction, mask, match, action, replacement, words);
+  endfunction
+
+  function automatic int rule_burst_start(input int plane, input int direction, input int burst_number, input int words = 1);
+    return rule_control(plane, direction, START_MASK | SEQUENCE_MASK, START_MASK | sequence_bits(burst_number), RT_CORRUPT,
+                        0, words);
+  endfunction
+
+  function automatic int rule_data(input int plane, input int direction, input int burst_number, input int index,
+                                   input int words = 1);
+    return tb_rt_rule(plane, direction, RT_DATA, 0, 0, burst_number, index, RT_CORRUPT, 0, words, now(), -1, 0, -1);
+  endfunction
+
+  function automatic int rule_freeze(input int plane, input int direction);
+    return rule_control(plane, direction, RT_TYPE_MASK, RT_TYPE, RT_FREEZE, 0, -1);
+  endfunction
+
+  function automatic int rule_idle(input int plane, input int direction, input int action, input longint replacement,
+                                   input int words = 1, input int skip = 0, input int after = -1);
+    return tb_rt_rule(plane, direction, RT_IDLE, 0, 0, -1, -1, action, replacement, words, now(), -1, skip, after);
+  endfunction
+
+  function automatic longint field_match(input int field, input int value);
+    longint mask = tb_rt_field_mask(field);
+    return (longint'(value) << $clog2(mask & -mask)) & mask;
+  endfunction
+
+  // Time of the first retransmit control word at or after `from` with the
+  // given request flag and request number
+  function automatic longint request_seen(input int plane, input int direction, input int number, input longint from);
+    return tb_rt_find(plane, direction, RT_TYPE_MASK | tb_rt_field_mask(F_REQUEST) | tb_rt_field_mask(F_NUMBER),
+                      RT_TYPE | field_match(F_REQUEST, 1) | field_match(F_NUMBER, number), from);
+  endfunction
+
+  task automatic wait_downstream_sop(input int plane, input int port, input longint limit_us);
+    longint start = now();
+    forever begin
+      @(posedge dut.core_clk);
+      if (plane == 0 && dut.dna_valid && dut.dna_sop && dut.dna_port == port) break;
+      if (plane == 1 && dut.dnb_valid && dut.dnb_sop && dut.dnb_port == port) break;
+      if (now() - start > limit_us * US) begin
+        fail($sformatf("no downstream packet of port %0d started on plane %s within %0d us", port, plane ? "B" : "A",
+                       limit_us));
+        return;
+      end
+    end
+  endtask
+
+  task automatic rt_finish_checks();
+    for (int plane = 0; plane < 2; plane++)
+      for (int direction = 0; direction < 2; direction++)
+        if (!tb_rt_tap_locked(plane, direction))
+          fail($sformatf("plane %s %s lane tap never found the meta-frame", plane ? "B" : "A",
+                         direction ? "downstream" : "upstream"));
+  endtask
+
+  // HARNESS SELF-CHECK
+  // Runs in either image: a word corrupted by the taps must show as one CRC24
+  // error at the receiver, and a word replaced by a sealed retransmit control
+  // word must show as none.
+  task automatic test_rt_tap_check();
+    longint far_before, value;
+    int rule;
+    tb_set_option("no_loss", 1);
+    downstream_mix(2, 60, 600);
+    upstream_mix(4, 60, 600);
+    wait_us(20);
+    for (int plane = 0; plane < 2; plane++)
+      for (int direction = 0; direction < 2; direction++)
+        if (!tb_rt_tap_locked(plane, direction))
+          fail($sformatf("plane %s %s tap not locked", plane ? "B" : "A", direction ? "downstream" : "upstream"));
+    account(1500);
+
+    // one idle control word corrupted each way on plane A
+    count("CRC24_ERRORS", 0, 16'h1412);
+    far_before = far_count(0, "crc24_errors");
+    rule = rule_idle(0, RT_DOWN, RT_CORRUPT, 0);
+    rt_wait_hits(rule, 1, 50, "downstream idle control word");
+    rule = rule_idle(0, RT_UP, RT_CORRUPT, 0);
+    rt_wait_hits(rule, 1, 50, "upstream idle control word");
+    wait_us(5);
+    reg_read(16'h1412, value);
+    tb_counter("CRC24_ERRORS", 0, value);
+    if (value != 1) fail($sformatf("CRC24_ERRORS of plane A = %0d after one corrupted idle control word", value));
+    if (far_count(0, "crc24_errors") - far_before != 1)
+      fail($sformatf("far end counted %0d CRC24 errors for one corrupted idle control word",
+                     far_count(0, "crc24_errors") - far_before));
+
+    // two idle control words replaced by sealed retransmit control words
+    far_before = far_count(0, "crc24_errors");
+    rule = rule_idle(0, RT_DOWN, RT_REPLACE, rt_fields(5, 0, 0), 2);
+    rt_wait_hits(rule, 2, 50, "downstream replacement");
+    rule = rule_idle(0, RT_UP, RT_REPLACE, rt_fields(5, 0, 0), 2);
+    rt_wait_hits(rule, 2, 50, "upstream replacement");
+    wait_us(5);
+    reg_read(16'h1412, value);
+    tb_counter("CRC24_ERRORS", 0, value);
+    if (value != 0) fail($sformatf("CRC24_ERRORS of plane A = %0d after sealed replacements", value));
+    if (far_count(0, "crc24_errors") != far_before)
+      fail("the far end counted a CRC24 error for a sealed replacement");
+
+    // a data word corrupted in a downstream burst
+    tb_set_option("no_loss", tb_rt_image());
+    tb_dn_add(3, 4, 600, 900);
+    rule = rule_data(0, RT_DOWN, -1, 2);
+    rt_wait_hits(rule, 1, 100, "downstream data word");
+    downstream_mix(1, 60, 600);
+    wait_us(10);
+    reg_read(16'h1412, value);
+    tb_counter("CRC24_ERRORS", 0, value);
+    if (value != 1) fail($sformatf("CRC24_ERRORS of plane A = %0d after one corrupted data word", value));
+    if (tb_rt_image() == 0) tb_excuse(DOWNSTREAM, 4'b0011, tb_rt_rule_time(rule) - 20 * US, tb_rt_rule_time(rule), 2,
+                                      "a corrupted data word in the shipping format");
+    tb_set_option("exact_dn", 0);
+    account(1500);
+  endtask
+
+  `TEST_PROCESS(run_rt_tap_check, "test_rt_tap_check", test_rt_tap_check())
+
+  // BASIC
+  // Traffic both ways on both planes under retransmission, with one corrupted
+  // word of each kind in each direction. Nothing may be lost.
+  task automatic test_rt_basic();
+    int rule;
+    longint far_requests;
+    int status;
+    rt_start();
+    tb_set_option("no_loss", 1);
+    for (int plane = 0; plane < 2; plane++) begin
+      reg_read(rt_base(plane) + LINK_STATUS, status);
+      if (status[3:2] != 2'b11) fail($sformatf("plane %s LINK_STATUS %08x: far end capable and retransmission active expected",
+                                              plane ? "B" : "A", status));
+      reg_expect(rt_base(plane) + 16'h01, 1, 1);
+    end
+    far_requests = far_count(0, "requests_sent");
+    upstream_mix(20, 60, 1500);
+    downstream_mix(4, 60, 1500);
+    wait_us(20);
+    for (int direction = 0; direction < 2; direction++) begin
+      rule = rule_data(0, direction, -1, 3);
+      rt_wait_hits(rule, 1, 100, "data word");
+      wait_us(8);
+      rule = rule_control(0, direction, START_MASK, START_MASK, RT_CORRUPT);
+      rt_wait_hits(rule, 1, 100, "burst control word");
+      wait_us(8);
+      rule = rule_retransmit(0, direction, -1, 0, RT_CORRUPT);
+      rt_wait_hits(rule, 1, 100, "retransmit control word");
+      wait_us(8);
+    end
+    rt_account(2000);
+    rt_expect(0, REQUESTS_SENT, 2, 3);
+    if (far_count(0, "requests_sent") - far_requests < 2)
+      fail($sformatf("the far end made %0d requests for three corrupted upstream words",
+                     far_count(0, "requests_sent") - far_requests));
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_expect(1, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 1: STALE RESTART ACKNOWLEDGE AFTER A RESET
+  // The line card's core is reset, and reset again as soon as it lowers
+  // restart, while the far end's acknowledge words are still in flight. Each
+  // time it must hold restart for the drain time.
+  task automatic check_drain(input int plane, input longint reset_end, input string which);
+    longint raised, lowered;
+    raised = tb_rt_first_field(plane, RT_UP, F_RESTART, 1, reset_end);
+    lowered = raised < 0 ? -1 : tb_rt_first_field(plane, RT_UP, F_RESTART, 0, raised);
+    if (raised < 0 || lowered < 0) begin
+      fail($sformatf("plane %s, %s: restart raised at %0d, lowered at %0d ps", plane ? "B" : "A", which, raised, lowered));
+      return;
+    end
+    tb_measure($sformatf("plane %s, %s: reset end to restart lowered (at least 8.0 us)", plane ? "B" : "A", which),
+               real'(lowered - reset_end) / 1.0e6, 40.0, "us");
+    if (lowered - reset_end < 8 * US - 50000)
+      fail($sformatf("plane %s, %s: restart lowered %0.2f us after the reset ended, before the 8 us restart drain",
+                     plane ? "B" : "A", which, real'(lowered - reset_end) / 1.0e6));
+  endtask
+
+  task automatic test_rt_stale_ack();
+    longint reset_at, first_end, second_end, lowered;
+    longint answered [2], initiated [2];
+    rt_start();
+    upstream_mix(10, 60, 600);
+    downstream_mix(3, 60, 900);
+    wait_us(20);
+    for (int plane = 0; plane < 2; plane++) begin
+      answered[plane] = far_count(plane, "tx_restarts_answered");
+      initiated[plane] = far_count(plane, "tx_restarts_initiated");
+    end
+    reset_at = now();
+    rt_reset_pulse(CORE, 200, first_end);
+    lowered = -1;
+    while (lowered < 0 && now() - first_end < 60 * US) begin
+      @(posedge dut.mgmt_clk);
+      lowered = tb_rt_first_field(0, RT_UP, F_RESTART, 1, first_end);
+      if (lowered >= 0) lowered = tb_rt_first_field(0, RT_UP, F_RESTART, 0, lowered);
+    end
+    if (lowered < 0) fail("plane A never lowered restart after the first core reset");
+    say($sformatf("restart lowered %0.2f us after the first reset; reset again", real'(lowered - first_end) / 1.0e6));
+    rt_reset_pulse(CORE, 100, second_end);
+    rt_excuse_core_reset(reset_at, second_end);
+    for (int plane = 0; plane < 2; plane++) begin
+      check_drain(plane, first_end, "first reset");
+      check_drain(plane, second_end, "second reset");
+    end
+    rt_wait_ready(200);
+    program_tables(2);
+    upstream_mix(6, 60, 600);
+    downstream_mix(2, 60, 900);
+    rt_account(2000);
+    for (int plane = 0; plane < 2; plane++) begin
+      if (far_count(plane, "tx_restarts_answered") - answered[plane] < 2)
+        fail($sformatf("plane %s: the far end answered %0d restarts for two core resets", plane ? "B" : "A",
+                       far_count(plane, "tx_restarts_answered") - answered[plane]));
+      if (far_count(plane, "tx_restarts_initiated") != initiated[plane])
+        fail($sformatf("plane %s: the far end started %0d restarts of its own, an ack or request was outside its window",
+                       plane ? "B" : "A", far_count(plane, "tx_restarts_initiated") - initiated[plane]));
+      rt_expect(plane, RESTARTS, 2, 2);
+    end
+    rt_finish_checks();
+  endtask
+
+  // The same with the far end as the end that is reset twice
+  task automatic test_rt_stale_ack_far();
+    longint reset_time [2];
+    longint initiated;
+    rt_start();
+    tb_set_option("exact_dn", 0);
+    tb_set_option("exact_up", 0);
+    upstream_mix(10, 60, 600);
+    downstream_mix(3, 60, 900);
+    wait_us(20);
+    initiated = far_count(0, "tx_restarts_initiated");
+    reset_time[0] = now();
+    tb_rt_far_core_reset(0);
+    rt_wait_far_ready(0, 60);
+    reset_time[1] = now();
+    tb_rt_far_core_reset(0);
+    rt_wait_ready(200);
+    for (int k = 0; k < 2; k++)
+      if (tb_rt_first_field(0, RT_UP, F_RESTART_ACK, 1, reset_time[k]) < 0)
+        fail($sformatf("the line card did not acknowledge the far end's restart %0d", k + 1));
+    tb_excuse(UPSTREAM, 4'b0011, reset_time[0] - 20 * US, reset_time[1] + 20 * US, 100,
+              "far-end core reset: packets it held");
+    upstream_mix(6, 60, 600);
+    downstream_mix(2, 60, 900);
+    rt_account(2000);
+    if (far_count(0, "tx_restarts_initiated") - initiated != 2)
+      fail($sformatf("the far end started %0d restarts for two resets", far_count(0, "tx_restarts_initiated") - initiated));
+    rt_expect(0, RESTARTS, 2, 2);
+    rt_expect(1, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 2: A REPLAY OF A FULL WINDOW AFTER IT WAS ACCEPTED
+  // The far end, with a window deep enough for 1,023 minimum bursts, is the
+  // sender. The line card's request that its time-out makes after a restart
+  // is held back, with every ack, until it has accepted all 1,023 bursts, and
+  // is then delivered. The replay must be dropped as duplicates.
+  task automatic test_rt_window_duplicates();
+    int freeze, capture, put;
+    longint held, released, accepted, peak;
+    int number;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    tb_rt_far_restart(0);
+    rt_wait_ready(100);
+    freeze = rule_freeze(0, RT_UP);
+    wait_us(1);
+    number = tb_rt_last_request_number(0, RT_UP);
+    // the line card's request time-out gives the next request number
+    capture = rule_control(0, RT_UP, RT_TYPE_MASK | tb_rt_field_mask(F_REQUEST) | tb_rt_field_mask(F_NUMBER),
+                           RT_TYPE | field_match(F_REQUEST, 1) | field_match(F_NUMBER, (number + 1) & 3), RT_COUNT);
+    rt_wait_hits(capture, 1, 20, "request after the time-out");
+    held = tb_rt_rule_payload(capture);
+    say($sformatf("held request %016x (ack %0d, number %0d)", held, (held >> 47) & 2047, (held >> 44) & 3));
+    for (int k = 0; k < 1023; k++) void'(tb_dn_direct(0, (k % 2) * 8 + 1 + (k / 2) % 6, 60, now()));
+    peak = 0;
+    while (tb_rt_far_outstanding(0) < 1023 && peak < 2000) begin
+      wait_us(5);
+      peak++;
+    end
+    if (tb_rt_far_outstanding(0) < 1023) fail($sformatf("the far end reached only %0d outstanding bursts",
+                                                          tb_rt_far_outstanding(0)));
+    accepted = 0;
+    for (int tries = 0; tries < 40 && accepted < 1023; tries++) begin
+      rt_read(0, BURSTS_ACCEPTED, accepted);
+      if (accepted < 1023) wait_us(10);
+    end
+    say($sformatf("far end holds %0d bursts outstanding, the line card accepted %0d", tb_rt_far_outstanding(0), accepted));
+    if (accepted != 1023) fail($sformatf("the line card accepted %0d of 1,023 bursts", accepted));
+    if (far_count(0, "tx_window_stalls") == 0) fail("the far end's 1,024th burst did not wait");
+    released = now();
+    put = rule_retransmit(0, RT_UP, -1, 0, RT_REPLACE, held & ~64'hFF_FFFF, 1);
+    tb_rt_rule_off(freeze);
+    rt_wait_hits(put, 1, 20, "held request");
+    wait_us(20);
+    if (tb_rt_replays_between(0, RT_DOWN, released, -1) == 0) fail("the far end did not replay the held request");
+    if (tb_rt_field_count(0, RT_UP, F_REQUEST, 1, released + 2 * US, -1) != 0)
+      fail("the line card made a request after the stale replay");
+    rt_account(2000);
+    rt_expect(0, DUPLICATES_DROPPED, 1, 1023);
+    rt_expect(0, SEQUENCE_GAPS, 0, 0);
+    rt_expect(0, RESTARTS, 1, 1);
+    rt_finish_checks();
+  endtask
+
+  // FINDING 10: THE WINDOW FILLED WITH MINIMUM BURSTS
+  // The far end's acks are withheld while the line card sends minimum
+  // bursts. The window must stop at its depth, and never above 1,023 bursts.
+  task automatic test_rt_window_fill();
+    int freeze;
+    int use_value, status;
+    longint new_before, new_after;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    freeze = rule_freeze(0, RT_DOWN);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 120, 60, 60, GOOD, -1);
+    wait_us(60);
+    reg_read(rt_base(0) + WINDOW_USE, use_value);
+    reg_read(rt_base(0) + LINK_STATUS, status);
+    new_before = tb_rt_stream_count(0, RT_UP, S_NEW);
+    say($sformatf("WINDOW_USE %08x: %0d words, %0d bursts; LINK_STATUS %08x", use_value, use_value[15:0],
+                  use_value[26:16], status));
+    if (use_value[15:0] > REPLAY_WORDS) fail($sformatf("replay buffer holds %0d words of %0d", use_value[15:0], REPLAY_WORDS));
+    if (use_value[26:16] > 1023) fail($sformatf("%0d bursts outstanding", use_value[26:16]));
+    if (use_value[26:16] < (REPLAY_WORDS / 8) - 1)
+      fail($sformatf("only %0d bursts outstanding with every ack withheld", use_value[26:16]));
+    if (!status[5]) fail("LINK_STATUS does not show the window full");
+    wait_us(20);
+    new_after = tb_rt_stream_count(0, RT_UP, S_NEW);
+    if (new_after != new_before) fail($sformatf("%0d new bursts left while the window was full", new_after - new_before));
+    tb_rt_rule_off(freeze);
+    rt_account(2000);
+    reg_read(rt_base(0) + WINDOW_USE, use_value);
+    if (use_value != 0) fail($sformatf("WINDOW_USE %08x after everything was acked", use_value));
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 3: CUT WITHOUT THE MARK
+  // The far end's requests, provoked by corrupted data words of the line
+  // card's bursts, arrive while later bursts are under way, so the line card
+  // cuts bursts after 0, 1 and more data words. A cut burst must carry the cut
+  // code and never be delivered.
+  task automatic test_rt_cut_mark();
+    int rule;
+    longint far_requests [2], far_repeats [2], cuts [2];
+    rt_start();
+    tb_set_option("no_loss", 1);
+    for (int plane = 0; plane < 2; plane++) begin
+      far_requests[plane] = far_count(plane, "requests_sent");
+      far_repeats[plane] = far_count(plane, "rx_request_repeats");
+    end
+    for (int port = 0; port < 4; port++) begin
+      tb_up_add(port, 300, 60, 64, GOOD, -1);
+      tb_up_add(port, 20, 1000, 1996, GOOD, -1);
+    end
+    wait_us(10);
+    for (int trial = 0; trial < 60; trial++) begin
+      for (int plane = 0; plane < 2; plane++) rule = rule_data(plane, RT_UP, -1, tb_random(8));
+      wait_us(6 + tb_random(3));
+    end
+    rt_account(2000);
+    for (int plane = 0; plane < 2; plane++) begin
+      longint honoured, requests;
+      requests = far_count(plane, "requests_sent") - far_requests[plane];
+      rt_read(plane, REQUESTS_HONOURED, honoured);
+      say($sformatf("plane %s: far end made %0d requests and %0d repeats; %0d honoured; cuts after 0, 1, more words: %0d %0d %0d",
+                    plane ? "B" : "A", requests, far_count(plane, "rx_request_repeats") - far_repeats[plane], honoured,
+                    tb_rt_cut_positions(plane, RT_UP, 0), tb_rt_cut_positions(plane, RT_UP, 1),
+                    tb_rt_cut_positions(plane, RT_UP, 2)));
+      if (honoured != requests)
+        fail($sformatf("plane %s: %0d requests honoured for %0d new requests from the far end", plane ? "B" : "A",
+                       honoured, requests));
+      if (far_count(plane, "rx_bursts_cut") != tb_rt_stream_count(plane, RT_UP, S_CUTS))
+        fail($sformatf("plane %s: the far end dropped %0d cut bursts, %0d were sent", plane ? "B" : "A",
+                       far_count(plane, "rx_bursts_cut"), tb_rt_stream_count(plane, RT_UP, S_CUTS)));
+    end
+    for (int bucket = 0; bucket < 3; bucket++)
+      if (tb_rt_cut_positions(0, RT_UP, bucket) + tb_rt_cut_positions(1, RT_UP, bucket) == 0)
+        fail($sformatf("no burst was cut after %s data words", bucket == 2 ? "several" : $sformatf("%0d", bucket)));
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_expect(1, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // FINDING 4: REQUESTS REPEATED DURING A REPLAY
+  // Each request of the far end is copied into its next three retransmit
+  // control words, with its acks withheld meanwhile so that the copies stay
+  // inside the window. The line card must honour each request number once.
+  task automatic test_rt_repeat_request();
+    int capture, copies, freeze, trials = 8;
+    longint captured, far_requests;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    far_requests = far_count(0, "requests_sent");
+    for (int port = 0; port < 2; port++) tb_up_add(port, 40, 1000, 1996, GOOD, -1);
+    wait_us(10);
+    for (int trial = 0; trial < trials; trial++) begin
+      longint start = now();
+      int first_burst;
+      capture = rule_retransmit(0, RT_DOWN, F_REQUEST, 1, RT_COUNT);
+      void'(rule_data(0, RT_UP, -1, 4));
+      rt_wait_hits(capture, 1, 30, "far-end request");
+      captured = tb_rt_rule_payload(capture);
+      copies = rule_retransmit(0, RT_DOWN, -1, 0, RT_REPLACE, captured & ~64'hFF_FFFF, 3);
+      freeze = rule_freeze(0, RT_DOWN);
+      rt_wait_hits(copies, 3, 20, "copies of the request");
+      wait_us(2);
+      tb_rt_rule_off(freeze);
+      first_burst = int'((captured >> 47) & 2047);
+      if (tb_rt_replays_of(0, RT_UP, first_burst, start, -1) > 1)
+        fail($sformatf("trial %0d: burst %0d replayed %0d times for one request number", trial, first_burst,
+                       tb_rt_replays_of(0, RT_UP, first_burst, start, -1)));
+      wait_us(8);
+    end
+    rt_account(2000);
+    rt_expect(0, REQUESTS_HONOURED, far_count(0, "requests_sent") - far_requests, far_count(0, "requests_sent") - far_requests);
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 4 AND CASE 12: RESTART WITH A PACKET OPEN
+  // Long packets flow both ways on plane A, so that packets are open at both
+  // receivers. Restarts come from a far-end core reset, a far-end forced
+  // restart, an uncorrectable descriptor on the line card and a line card
+  // core reset. Each open packet must be ended with an error and counted, and
+  // no packet may be spliced.
+  task automatic restart_traffic();
+    for (int port = 0; port < 2; port++) begin
+      tb_up_add(port, 6, 1500, 1996, GOOD, -1);
+      tb_dn_add(8 * port + 2, 4, 1500, 1996);
+      tb_dn_add(8 * port + 5, 4, 1500, 1996);
+    end
+  endtask
+
+  task automatic test_rt_restart_open_packet();
+    longint aborted, far_aborted, truncated, start, reset_end;
+    int value;
+    rt_start(1);
+    tb_set_option("exact_up", 0);
+    tb_set_option("exact_dn", 0);
+    tb_feeder_limit(3);
+
+    // far-end core reset with downstream packets open at the line card
+    restart_traffic();
+    wait_downstream_sop(0, 0, 200);
+    wait_us(1);
+    start = now();
+    rt_count(0, PACKETS_ABORTED);
+    tb_rt_far_core_reset(0);
+    rt_wait_ready(200);
+    rt_read(0, PACKETS_ABORTED, aborted);
+    say($sformatf("far-end core reset: PACKETS_ABORTED %0d, far end truncated %0d", aborted,
+                  far_count(0, "packets_truncated")));
+    if (aborted == 0) fail("no open packet was aborted at the far end's core reset");
+    tb_excuse(UPSTREAM, 4'b0011, start - 20 * US, start + 20 * US, 40, "far-end core reset: packets it held");
+    drain(500);
+
+    // far-end forced restart
+    restart_traffic();
+    wait_downstream_sop(0, 1, 200);
+    wait_us(1);
+    tb_rt_far_restart(0);
+    rt_wait_ready(200);
+    rt_read(0, PACKETS_ABORTED, value);
+    if (rt_total(0, PACKETS_ABORTED) == aborted) fail("no open packet was aborted at the far end's forced restart");
+    aborted = rt_total(0, PACKETS_ABORTED);
+    drain(500);
+
+    // uncorrectable descriptor with upstream packets open at the far end
+    far_aborted = far_count(0, "packets_aborted");
+    restart_traffic();
+    wait_us(12);
+    spi_write(rt_base(0) + ECC_INJECT, 8);
+    rt_wait_ready(200);
+    rt_expect(0, ECC_DESCRIPTOR_FAILS, 1, 1);
+    say($sformatf("uncorrectable descriptor: far end aborted %0d packets", far_count(0, "packets_aborted") - far_aborted));
+    if (far_count(0, "packets_aborted") == far_aborted)
+      fail("no packet open at the far end was aborted at the restart of an uncorrectable descriptor");
+    drain(500);
+
+    // line card core reset with upstream packets open at the far end
+    far_aborted = far_count(0, "packets_aborted");
+    restart_traffic();
+    wait_us(12);
+    start = now();
+    rt_reset_pulse(CORE, 500, reset_end);
+    rt_excuse_core_reset(start, reset_end);
+    rt_wait_ready(200);
+    program_tables(2);
+    if (far_count(0, "packets_aborted") == far_aborted)
+      fail("no packet open at the far end was aborted at the line card's core reset");
+
+    upstream_mix(4, 60, 600);
+    downstream_mix(1, 60, 600);
+    rt_account(2000);
+    rt_count(0, PACKETS_TRUNCATED);
+    rt_count(0, BURSTS_IGNORED);
+    say($sformatf("PACKETS_TRUNCATED %0d, BURSTS_IGNORED %0d; far end: bursts ignored %0d, packets without SOP %0d",
+                  rt_total(0, PACKETS_TRUNCATED), rt_total(0, BURSTS_IGNORED), far_count(0, "bursts_ignored"),
+                  far_count(0, "rx_packets_no_sop")));
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 5: BURSTS DROPPED DURING THE HANDSHAKE
+  // Line card as the end that waits: after its core reset the far end's words
+  // that end the handshake are replaced by copies of its acknowledge for 30 us,
+  // while the far end, already resumed, sends a full window. On resuming the
+  // line card must ask for a replay from burst 0.
+  // Far end as the end that waits: the same after a restart of the far end,
+  // with the line card's words held.
+  task automatic test_rt_handshake_drop();
+    int hold;
+    longint start, reset_end, released, request_time;
+    longint far_dropped, discarded;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+
+    start = now();
+    rt_reset_pulse(CORE, 500, reset_end);
+    hold = rule_control(0, RT_DOWN, RT_TYPE_MASK | tb_rt_field_mask(F_RESTART) | tb_rt_field_mask(F_RESTART_ACK), RT_TYPE,
+                        RT_REPLACE, rt_fields(0, 0, 0, 0, 1), -1);
+    wait_us(4);
+    downstream_mix(3, 60, 300);
+    wait_us(30);
+    say($sformatf("far end: %0d bursts outstanding, in handshake %0d", tb_rt_far_outstanding(0),
+                  (tb_rt_far_state(0) >> 1) & 1));
+    if (tb_rt_far_outstanding(0) == 0) fail("the far end sent no burst while the line card waited in its handshake");
+    released = now();
+    tb_rt_rule_off(hold);
+    rt_wait_ready(100);
+    request_time = tb_rt_find(0, RT_UP, RT_TYPE_MASK | tb_rt_field_mask(F_ACK) | tb_rt_field_mask(F_REQUEST),
+                              RT_TYPE | field_match(F_REQUEST, 1), released);
+    if (request_time < 0) fail("the line card made no request for burst 0 when it resumed");
+    else say($sformatf("request for burst 0 %0.2f us after the hold ended", real'(request_time - released) / 1.0e6));
+    program_tables(2);
+    drain(500);
+    rt_read(0, DISCARDED_WORDS, discarded);
+    if (discarded == 0) fail("DISCARDED_WORDS stayed 0 while the far end's bursts were dropped in the handshake");
+
+    // the far end waits
+    far_dropped = far_count(0, "rx_bursts_restart");
+    tb_rt_far_restart(0);
+    hold = rule_control(0, RT_UP, RT_TYPE_MASK | tb_rt_field_mask(F_RESTART) | tb_rt_field_mask(F_RESTART_ACK), RT_TYPE,
+                        RT_REPLACE, rt_fields(0, 0, 0, 0, 1), -1);
+    wait_us(4);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 30, 60, 300, GOOD, -1);
+    wait_us(30);
+    released = now();
+    tb_rt_rule_off(hold);
+    rt_wait_ready(100);
+    if (far_count(0, "rx_bursts_restart") == far_dropped)
+      fail("the line card sent no burst while the far end waited in its handshake");
+    if (tb_rt_replays_between(0, RT_UP, released, -1) == 0)
+      fail("the line card did not replay from burst 0 on the far end's request");
+    rt_account(2000);
+    rt_expect(0, RESTARTS, 2, 2);
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 6: AN ERROR WHILE A REQUEST IS OUTSTANDING
+  // The first burst after a handshake is corrupted while the receiver's
+  // request from resuming is still outstanding, so only the request time-out
+  // recovers. Then a burst and its replay are corrupted. Both with the line
+  // card as receiver, then with the far end as receiver.
+  task automatic check_timeout_gap(input int plane, input int direction, input longint from, input string what);
+    longint first_send, renewed;
+    int number;
+    number = -1;
+    for (int k = 0; k < 4 && number < 0; k++)
+      if (request_seen(plane, direction, k, from) >= 0) number = k;
+    // the earliest request number sent after the error
+    first_send = -1;
+    for (int k = 0; k < 4; k++) begin
+      longint seen = request_seen(plane, direction, k, from);
+      if (seen >= 0 && (first_send < 0 || seen < first_send)) begin
+        first_send = seen;
+        number = k;
+      end
+    end
+    if (first_send < 0) begin
+      fail($sformatf("%s: no request seen", what));
+      return;
+    end
+    renewed = request_seen(plane, direction, (number + 1) & 3, first_send);
+    if (renewed < 0) begin
+      fail($sformatf("%s: request %0d was never renewed", what, number));
+      return;
+    end
+    tb_measure($sformatf("%s: request %0d first sent to the next request number", what, number),
+               real'(renewed - first_send) / 1.0e6, 12.0, "us");
+    if (renewed - first_send < 8 * US - 200000)
+      fail($sformatf("%s: request renewed %0.2f us after its first sending, before the 8 us time-out", what,
+                     real'(renewed - first_send) / 1.0e6));
+  endtask
+
+  task automatic test_rt_request_timeout();
+    int rule;
+    longint start, timeouts, far_timeouts;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+
+    // first burst after a handshake, line card receiving
+    start = now();
+    tb_rt_far_restart(0);
+    rule = rule_burst_start(0, RT_DOWN, 0);
+    rt_wait_ready(100);
+    tb_dn_add(2, 3, 200, 600);
+    rt_wait_hits(rule, 1, 50, "first burst after the handshake");
+    wait_us(20);
+    check_timeout_gap(0, RT_UP, tb_rt_rule_time(rule) - 20 * US, "line card, first burst after a handshake");
+    drain(300);
+
+    // a burst and its replay, line card receiving
+    tb_dn_add(3, 6, 600, 1500);
+    wait_us(2);
+    start = now();
+    rule = rule_data(0, RT_DOWN, tb_rt_next_new(0, RT_DOWN), 1, 2);
+    rt_wait_hits(rule, 2, 60, "burst and its replay");
+    wait_us(20);
+    check_timeout_gap(0, RT_UP, start, "line card, replayed burst");
+    drain(300);
+    rt_read(0, REQUEST_TIMEOUTS, timeouts);
+    if (timeouts < 2) fail($sformatf("REQUEST_TIMEOUTS = %0d after two errors on an outstanding request", timeouts));
+
+    // the same with the far end receiving
+    far_timeouts = far_count(0, "request_timeouts");
+    tb_rt_far_restart(0);
+    rule = rule_burst_start(0, RT_UP, 0);
+    rt_wait_ready(100);
+    tb_up_add(0, 3, 200, 600, GOOD, -1);
+    rt_wait_hits(rule, 1, 80, "first upstream burst after the handshake");
+    wait_us(20);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 4, 600, 1500, GOOD, -1);
+    wait_us(4);
+    rule = rule_data(0, RT_UP, tb_rt_next_new(0, RT_UP), 1, 2);
+    rt_wait_hits(rule, 2, 80, "upstream burst and its replay");
+    wait_us(20);
+    if (far_count(0, "request_timeouts") - far_timeouts < 2)
+      fail($sformatf("the far end renewed %0d requests after its time-out, 2 expected",
+                     far_count(0, "request_timeouts") - far_timeouts));
+    rt_account(2000);
+    rt_finish_checks();
+  endtask
+
+  // CASE 13: A SECOND ERROR ON THE REPLAYED BURST
+  // A burst is corrupted, then its replay twice in a row, each way on plane A.
+  task automatic test_rt_replay_error();
+    int rule;
+    longint timeouts, far_timeouts;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    far_timeouts = far_count(0, "request_timeouts");
+    tb_dn_add(4, 8, 600, 1500);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 8, 600, 1500, GOOD, -1);
+    wait_us(3);
+    rule = rule_data(0, RT_DOWN, tb_rt_next_new(0, RT_DOWN), 2, 3);
+    rt_wait_hits(rule, 3, 80, "downstream burst and two replays");
+    rule = rule_data(0, RT_UP, tb_rt_next_new(0, RT_UP), 2, 3);
+    rt_wait_hits(rule, 3, 80, "upstream burst and two replays");
+    rt_account(2000);
+    rt_read(0, REQUEST_TIMEOUTS, timeouts);
+    if (timeouts < 2) fail($sformatf("REQUEST_TIMEOUTS = %0d after two errors on replays", timeouts));
+    if (far_count(0, "request_timeouts") - far_timeouts < 2)
+      fail($sformatf("the far end renewed %0d requests after two errors on replays",
+                     far_count(0, "request_timeouts") - far_timeouts));
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 7: DESCRIPTOR READ IN THE CYCLE IT IS WRITTEN
+  // Short packets in bursts on an idle link, both ways, so that each burst
+  // starts as early as the pipeline allows; some bursts are corrupted so that
+  // replays read the descriptors again. The lane taps check every burst's
+  // number, and every replay against the first sending.
+  task automatic test_rt_short_bursts();
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    for (int round = 0; round < 5; round++) begin
+      for (int port = 0; port < 4; port++) tb_up_add(port, 12, 60, 80, GOOD, -1);
+      for (int channel = 0; channel < 32; channel += 5) tb_dn_add(channel, 3, 60, 70);
+      if (round % 2 == 1) begin
+        void'(rule_data(0, RT_UP, -1, 0));
+        void'(rule_data(0, RT_DOWN, -1, 0));
+      end
+      wait_us(30);
+    end
+    rt_account(2000);
+    say($sformatf("plane A: %0d new and %0d replayed bursts upstream, %0d and %0d downstream",
+                  tb_rt_stream_count(0, RT_UP, S_NEW), tb_rt_stream_count(0, RT_UP, S_REPLAYED),
+                  tb_rt_stream_count(0, RT_DOWN, S_NEW), tb_rt_stream_count(0, RT_DOWN, S_REPLAYED)));
+    if (tb_rt_stream_count(0, RT_UP, S_REPLAYED) == 0) fail("no upstream burst was replayed");
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 8: ACK DURING THE REPLAY OF THE ACKED BURST
+  // The far end's acks are withheld. An idle control word of the far end is
+  // replaced by a stale request for the oldest burst A0, and the j-th idle
+  // word after it by the ack of A0, for j from 1 to 14, so that the ack lands
+  // before, at and after the start of the replay of A0. Every replayed data
+  // word must be the word first sent at its place.
+  task automatic test_rt_ack_replay();
+    int freeze, request, ack;
+    int oldest, number, last;
+    longint start;
+    int cut_by_ack = 0;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 80, 1000, 1996, GOOD, -1);
+    wait_us(10);
+    for (int j = 1; j <= 14; j++) begin
+      start = now();
+      freeze = rule_freeze(0, RT_DOWN);
+      wait_us(3);
+      oldest = tb_rt_wire_ack(0, RT_DOWN);
+      last = tb_rt_last_request_number(0, RT_DOWN);
+      number = ((last < 0 ? 0 : last) + 2) & 3;
+      request = rule_idle(0, RT_DOWN, RT_REPLACE, rt_fields(oldest, 1, number), 1, 0, -1);
+      ack = rule_idle(0, RT_DOWN, RT_REPLACE, rt_fields((oldest + 1) & 2047, 0, 0), 1, j - 1, request);
+      rt_wait_hits(ack, 1, 20, "stale request and ack");
+      wait_us(3);
+      tb_rt_rule_off(freeze);
+      say($sformatf("j = %0d: burst %0d replayed %0d times, replay cut %0d times", j, oldest,
+                    tb_rt_replays_of(0, RT_UP, oldest, start, -1), tb_rt_replay_cuts_of(0, RT_UP, oldest, start, -1)));
+      if (tb_rt_replay_cuts_of(0, RT_UP, oldest, start, -1) > 0) cut_by_ack++;
+      wait_us(8);
+    end
+    if (cut_by_ack == 0) fail("no ack arrived while its burst was being replayed");
+    rt_account(2000);
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // SCENARIO 9: DESCRIPTOR HELD OVER A STALL
+  // A reset of the transmit lanes holds tx_ready low while new bursts are
+  // written and while the far end's requests arrive.
+  task automatic test_rt_tx_stall();
+    longint far_requests, reset_end;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    far_requests = far_count(0, "requests_sent");
+    for (int port = 0; port < 2; port++) tb_up_add(port, 10, 60, 600, GOOD, -1);
+    wait_us(10);
+    force dut.soft_rst = 11'(1 << TXA);
+    wait_domain_reset(TXA, 1'b1);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 10, 60, 200, GOOD, -1);
+    wait_us(8);
+    if (dut.txa_ready) fail("tx_ready of plane A high while its transmit lanes are in reset");
+    release dut.soft_rst;
+    wait_domain_reset(TXA, 1'b0);
+    reset_end = now();
+    rt_account(2000);
+    if (far_count(0, "requests_sent") == far_requests) fail("the far end made no request after the stall");
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // FINDING 3: SPARSE TRAFFIC FOR SEVERAL WINDOW TIMES
+  // Single packets far apart each way: every one must arrive within 30 us, and
+  // the window must be empty between them.
+  task automatic test_rt_sparse();
+    int use_value;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    for (int k = 0; k < 24; k++) begin
+      longint sent = now();
+      if (k % 2 == 0) tb_up_add(k % 4 < 2 ? 0 : 1, 1, 60, 1500, GOOD, -1);
+      else tb_dn_add(8 * (k % 4 < 2 ? 0 : 1) + tb_random(8), 1, 60, 1500);
+      while (tb_outstanding(UPSTREAM) + tb_outstanding(DOWNSTREAM) > 0 && now() - sent < 60 * US) wait_us(1);
+      if (tb_outstanding(UPSTREAM) + tb_outstanding(DOWNSTREAM) > 0)
+        fail($sformatf("packet %0d not delivered within 60 us", k));
+      else if (now() - sent > 30 * US) fail($sformatf("packet %0d took %0.1f us", k, real'(now() - sent) / 1.0e6));
+      wait_us(20 + tb_random(40));
+      if (k % 6 == 5) begin
+        reg_read(rt_base(0) + WINDOW_USE, use_value);
+        if (use_value != 0) fail($sformatf("WINDOW_USE %08x on an idle link", use_value));
+      end
+    end
+    rt_account(500);
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_expect(0, REQUESTS_SENT, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // FINDINGS 5 AND 7: A RESET OF ONE DOMAIN IN MID-TRAFFIC
+  // As the shipping reset tests, with the upgrade image's rules: a transmit or
+  // receive lane reset loses nothing, because the link replays; a core reset
+  // restarts both links, holds restart for the drain time and counts what it
+  // drops. Each ends with the accesses in the first cycles after the reset.
+  task automatic test_rt_reset(input int domain);
+    longint reset_at, reset_end;
+    longint far_requests [2];
+    int hold = (domain == TXA || domain == TXB) ? 20 : 15;
+    rt_start();
+    for (int plane = 0; plane < 2; plane++) far_requests[plane] = far_count(plane, "requests_sent");
+    upstream_mix(40, 60, 600);
+    downstream_mix(6, 60, 900);
+    wait_us(40);
+    if (domain >= RXC0 && domain < RXC0 + 4) read_rx_counters(domain - RXC0);
+    if (domain == GTX) begin
+      for (int port = 0; port < 4; port++) list_counter("TX_UNDERRUNS", port, 16'h2002 + 16'h40 * port);
+      read_listed_counters();
+    end
+
+    reset_at = now();
+    case (domain)
+      CORE: ;
+      GTX: begin
+        tb_excuse(CUT_FRAME, 4'hF, reset_at - 5 * US, reset_at + (hold + 80) * US, 4, "gtx reset: frames cut on the wire");
+        tb_set_option("exact_dn", 0);
+        tb_set_option("exact_underruns", 0);
+      end
+      TXA, TXB, RXA, RXB, MGMT: tb_set_option("no_loss", 1);
+      default: begin
+        tb_set_option("exact_up", 0);
+        tb_set_option("exact_rx_ports", 4'hF & ~(1 << (domain - RXC0)));
+      end
+    endcase
+    soft_reset(domain, hold);
+    reset_end = now();
+    case (domain)
+      CORE: rt_excuse_core_reset(reset_at, reset_end);
+      GTX: tb_excuse(DOWNSTREAM, 4'hF, reset_at - 60 * US, reset_end + 20 * US, 64, "gtx reset: port TX FIFOs restart");
+      TXA, TXB, RXA, RXB, MGMT: ;
+      default: tb_excuse(UPSTREAM, 1 << (domain - RXC0), reset_at - 40 * US, reset_end + 10 * US, 40,
+                         "rxc reset: port RX FIFO restarts");
+    endcase
+    say($sformatf("%s held in reset from %0.1f to %0.1f us", domain_name(domain), real'(reset_at) / 1.0e6,
+                  real'(reset_end) / 1.0e6));
+
+    case (domain)
+      CORE: begin
+        for (int plane = 0; plane < 2; plane++) check_drain(plane, reset_end, "core reset");
+        reg_expect(16'h1000, 4'b1100, 32'hF);
+        program_tables(2);
+        rt_wait_ready(200);
+      end
+      RXA, RXB: begin
+        int value;
+        wait_aligned(domain == RXA ? 0 : 1);
+        tb_measure("relock after the receive lane reset", real'(now() - reset_end) / 1.0e6, 131.0, "us");
+        reg_read(16'h1005, value);
+        if (value != 0) fail($sformatf("FAILOVER_COUNT = %0d after a receive lane reset", value));
+      end
+      TXA, TXB: begin
+        int value;
+        reg_read(16'h1005, value);
+        if (value != 0) fail($sformatf("FAILOVER_COUNT = %0d after a transmit lane reset", value));
+      end
+      MGMT: begin
+        reg_expect(16'h0002, 0);
+        reg_expect(16'h1000, 4'b1100, 32'hF);
+      end
+      default: ;
+    endcase
+
+    upstream_mix(6, 60, 600);
+    downstream_mix(2, 60, 900);
+    rt_account(2000);
+    case (domain)
+      CORE: for (int plane = 0; plane < 2; plane++) rt_expect(plane, RESTARTS, 1, 1);
+      RXA, RXB: begin
+        rt_expect(domain == RXA ? 0 : 1, REQUESTS_SENT, 1, 8);
+        rt_expect(domain == RXA ? 0 : 1, RESTARTS, 0, 0);
+      end
+      TXA, TXB: begin
+        int plane = domain == TXA ? 0 : 1;
+        if (far_count(plane, "requests_sent") == far_requests[plane])
+          fail("the far end made no request after the transmit lane reset");
+        rt_expect(plane, RESTARTS, 0, 0);
+      end
+      default: for (int plane = 0; plane < 2; plane++) rt_expect(plane, RESTARTS, 0, 0);
+    endcase
+    rt_finish_checks();
+    first_cycle_sweep(domain);
+  endtask
+
+  initial begin : run_rt_reset
+    int domain;
+    @(test_start);
+    domain = -1;
+    for (int d = 0; d <= RXB; d++)
+      if (test == {"test_rt_reset_", domain_name(d)}) domain = d;
+    if (domain >= 0) begin
+      test_claimed++;
+      test_rt_reset(domain);
+      finish_test();
+    end
+  end
+
+  // A core reset of the far end with a downstream packet open at the line
+  // card, and register accesses from the first cycle after it
+  task automatic test_rt_reset_far_core();
+    longint reset_at, aborted;
+    int status;
+    bit busy_seen = 1'b0;
+    rt_start(1);
+    tb_set_option("exact_dn", 0);
+    tb_set_option("exact_up", 0);
+    upstream_mix(10, 60, 600);
+    for (int port = 0; port < 2; port++) tb_dn_add(8 * port + 3, 3, 1500, 1996);
+    downstream_mix(2, 60, 600);
+    wait_downstream_sop(0, 0, 200);
+    wait_us(1);
+    reset_at = now();
+    rt_count(0, PACKETS_ABORTED);
+    tb_rt_far_core_reset(0);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(rt_base(0) + LINK_STATUS, status);
+      if (status[4]) busy_seen = 1'b1;
+    end
+    if (!busy_seen) fail("LINK_STATUS of plane A never showed the restart handshake after the far end's core reset");
+    rt_wait_ready(200);
+    tb_excuse(UPSTREAM, 4'b0011, reset_at - 20 * US, reset_at + 20 * US, 40, "far-end core reset: packets it held");
+    rt_read(0, PACKETS_ABORTED, aborted);
+    if (aborted == 0) fail("the open downstream packet was not aborted at the far end's core reset");
+    upstream_mix(4, 60, 600);
+    downstream_mix(2, 60, 600);
+    rt_account(2000);
+    rt_expect(0, RESTARTS, 1, 1);
+    rt_finish_checks();
+  endtask
+
+  // FINDINGS 6 AND 7: FAILOVER WITH TRAFFIC IN FLIGHT
+  // Plane A's forwarded clock stops, or one of its lanes is lost past the
+  // alignment threshold, with bursts unacknowledged. Every port must be on
+  // plane B within 1 ms, per-channel order must hold and every drop must be
+  // counted; plane A must return to service only through a restart.
+  task automatic test_rt_failover(input bit clock);
+    longint stop_at, moved_at, returned_at;
+    int value, restarts_before;
+    bit [7:0] status;
+    bit [31:0] data;
+    rt_start();
+    upstream_mix(30, 60, 800);
+    downstream_mix(8, 60, 900);
+    wait_us(50);
+    stop_at = now();
+    tb_excuse(DOWNSTREAM, 4'b0011, stop_at - 10 * US, stop_at + 1000 * US, 200, "plane A lost");
+    tb_set_option("exact_dn", 0);
+    tb_set_option("exact_up", 0);
+    if (clock) forwarded_run[0] = 1'b0;
+    else tb_tm_lane_lost(0, 3, 1);
+    moved_at = 0;
+    for (int polls = 0; polls < 130 && moved_at == 0; polls++) begin
+      reg_read(16'h1000, value);
+      if (value[3:0] == 4'b1111) moved_at = now();
+    end
+    if (moved_at == 0) fail("ports did not move to plane B within 1 ms");
+    else tb_measure("loss of plane A to every port on plane B (register poll)", real'(moved_at - stop_at) / 1.0e6,
+                    1000.0, "us");
+    reg_read(16'h1004, value);
+    if (clock ? !value[0] : !value[1]) fail($sformatf("FAIL_CAUSE %08x does not show the cause", value));
+    if (clock) begin
+      // a receive lane register of the stopped plane answers at once
+      spi_read(16'h9000, status, data);
+      say($sformatf("RX_LANE_STATUS of plane A with its clock stopped: status %02x data %08x", status, data));
+      if (status != 8'h82 && status != 8'h84)
+        fail($sformatf("read of plane A's receive lanes with the clock stopped: status %02x", status));
+    end
+    rt_count(0, WINDOW_LOST);
+    say($sformatf("WINDOW_LOST of plane A at the failover: %0d", rt_total(0, WINDOW_LOST)));
+
+    // return to service only through a restart
+    reg_read(rt_base(0) + 16'h26, restarts_before);
+    tb_counter("RESTARTS", 0, restarts_before);
+    if (clock) forwarded_run[0] = 1'b1;
+    else tb_tm_lane_lost(0, 3, 0);
+    returned_at = 0;
+    for (int polls = 0; polls < 200 && returned_at == 0; polls++) begin
+      reg_read(16'h1003, value);
+      if (!value[0] && value[10]) returned_at = now();
+    end
+    if (returned_at == 0) fail("plane A did not return to service");
+    rt_read(0, RESTARTS, value);
+    if (value == 0) fail("plane A returned to service without a restart handshake");
+    upstream_mix(4, 60, 800);
+    downstream_mix(2, 60, 900);
+    rt_account(2000);
+    for (int plane = 0; plane < 2; plane++) rt_count(plane, WINDOW_LOST);
+    rt_finish_checks();
+  endtask
+
+  // FINDING 8: LOST LOCK WITH A BACKLOG TOWARD ONE PORT
+  // The far end keeps port 0 backlogged. A lane of plane A's downstream is
+  // lost for 100 us while the port is in XOFF; after the relock the replay
+  // must not overflow the port's TX FIFO.
+  task automatic test_rt_lost_lock_backlog();
+    int peak;
+    longint dropped;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    tb_feeder_limit(6);
+    tb_dn_add(1, 12, 1500, 1996);
+    tb_dn_add(6, 12, 1500, 1996);
+    wait_port_xoff(0);
+    reg_read(16'h1602, peak);
+    tb_tm_lane_lost(0, 5, 1);
+    wait_us(100);
+    tb_tm_lane_lost(0, 5, 0);
+    wait_aligned(0);
+    rt_account(3000);
+    reg_read(16'h1602, peak);
+    tb_measure("port 0 TX FIFO peak after the relock", real'(peak[11:0]), 2048.0, "words");
+    count("TX_FIFO_DROPS", 0, 16'h1601);
+    if (tb_counter_value("TX_FIFO_DROPS", 0) != 0) fail("port 0 TX FIFO overflowed after the relock");
+    rt_expect(0, REQUESTS_SENT, 1, 8);
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // FINDING 9: MOVE BACK UNDER DOWNSTREAM LOAD
+  task automatic test_rt_move_back();
+    rt_start();
+    test_move_back();
+    for (int plane = 0; plane < 2; plane++) rt_expect(plane, RESTARTS, 0, 0);
+    rt_finish_checks();
+  endtask
+
+  // CASE 12: SPLICE AFTER AN ERROR
+  // Error bursts on the lanes of both directions while long packets are open.
+  // The retransmit format must deliver every packet whole.
+  task automatic test_rt_error_splice();
+    rt_start();
+    tb_set_option("no_loss", 1);
+    for (int port = 0; port < 4; port++) begin
+      tb_up_add(port, 8, 1500, 1996, GOOD, -1);
+      tb_dn_add(8 * port + 1, 4, 1500, 1996);
+      tb_dn_add(8 * port + 6, 4, 1500, 1996);
+    end
+    wait_us(10);
+    for (int k = 0; k < 16; k++) begin
+      tb_rt_error_burst(k % 2, RT_UP, tb_random(8), 40);
+      tb_rt_error_burst(k % 2, RT_DOWN, tb_random(8), 40);
+      wait_us(9);
+    end
+    rt_account(2000);
+    for (int plane = 0; plane < 2; plane++) begin
+      rt_expect(plane, RESTARTS, 0, 0);
+      rt_count(plane, PACKETS_ABORTED);
+      if (rt_total(plane, PACKETS_ABORTED) != 0) fail("a packet was aborted in the retransmit format");
+    end
+    rt_finish_checks();
+  endtask
+
+  // CASE 14: A REQUEST FOR THE NEXT UNSENT BURST
+  // A packet of the line card stops halfway under the far end's XOFF and is
+  // open at the far end. An idle control word is then corrupted on the idle
+  // link, so the far end asks for the next unsent burst. That must be an empty
+  // replay, not a restart. The same the other way round.
+  task automatic test_rt_empty_replay();
+    longint honoured, far_aborted, far_empty, start;
+    int rule, channel;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    tb_up_add_priority(0, 3, 1996, 1996);
+    channel = -1;
+    while (channel < 0) begin
+      @(posedge dut.mgmt_clk);
+      for (int c = 0; c < 8; c++)
+        if (tb_rt_last_sop(0, RT_UP, c) > 0) channel = c;
+    end
+    tb_tm_set_xoff(0, channel, 1, now());
+    wait_us(15);
+    far_aborted = far_count(0, "packets_aborted");
+    start = now();
+    rule = rule_idle(0, RT_UP, RT_CORRUPT, 0);
+    rt_wait_hits(rule, 1, 20, "upstream idle control word");
+    wait_us(10);
+    rt_read(0, REQUESTS_HONOURED, honoured);
+    if (honoured != 1) fail($sformatf("REQUESTS_HONOURED = %0d for one request of the next unsent burst", honoured));
+    if (tb_rt_replays_between(0, RT_UP, start, -1) != 0 || tb_rt_cuts_between(0, RT_UP, start, -1) != 0)
+      fail("the empty replay resent or cut a burst");
+    tb_tm_set_xoff(0, channel, 0, now());
+    wait_us(30);
+    if (far_count(0, "packets_aborted") != far_aborted) fail("the packet open at the far end was aborted");
+
+    far_empty = far_count(0, "tx_empty_replays");
+    rule = rule_idle(0, RT_DOWN, RT_CORRUPT, 0);
+    rt_wait_hits(rule, 1, 20, "downstream idle control word");
+    wait_us(10);
+    if (far_count(0, "tx_empty_replays") - far_empty != 1)
+      fail($sformatf("the far end made %0d empty replays for one request", far_count(0, "tx_empty_replays") - far_empty));
+    rt_account(1000);
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_expect(0, REQUESTS_SENT, 1, 1);
+    rt_finish_checks();
+  endtask
+
+  // ECC TEST INJECTION
+  // ECC_INJECT flips one or two bits of the next replay buffer word or
+  // descriptor written on each plane, under upstream traffic.
+  task automatic test_rt_ecc(input int kind);
+    longint far_error_eop [2];
+    int value;
+    string name;
+    case (kind)
+      0: name = "single-bit error in a replay buffer word";
+      1: name = "double-bit error in a replay buffer word";
+      2: name = "single-bit error in a descriptor";
+      default: name = "double-bit error in a descriptor";
+    endcase
+    rt_start();
+    if (kind == 3) tb_set_option("exact_up", 0);
+    else if (kind != 1) tb_set_option("no_loss", 1);
+    for (int plane = 0; plane < 2; plane++) far_error_eop[plane] = far_count(plane, "rx_packets_error_eop");
+    for (int plane = 0; plane < 2; plane++) begin
+      reg_read(rt_base(plane) + ECC_INJECT, value);
+      if (value != 0) fail($sformatf("plane %s ECC_INJECT reads %08x before any write", plane ? "B" : "A", value));
+    end
+    upstream_mix(20, 200, 1500);
+    wait_us(15);
+    for (int plane = 0; plane < 2; plane++) spi_write(rt_base(plane) + ECC_INJECT, 1 << kind);
+    wait_us(10);
+    for (int plane = 0; plane < 2; plane++) begin
+      reg_read(rt_base(plane) + ECC_INJECT, value);
+      if (value != 0) fail($sformatf("plane %s ECC_INJECT reads %08x after the %s was applied", plane ? "B" : "A",
+                                     value, name));
+    end
+    if (kind == 3) rt_wait_ready(200);
+    rt_account(2000);
+    for (int plane = 0; plane < 2; plane++) begin
+      rt_expect(plane, ECC_CORRECTED, kind == 0 || kind == 2 ? 1 : 0, kind == 0 || kind == 2 ? 1 : 0);
+      rt_expect(plane, ECC_DATA_FAILS, kind == 1 ? 1 : 0, kind == 1 ? 1 : 0);
+      rt_expect(plane, ECC_DESCRIPTOR_FAILS, kind == 3 ? 1 : 0, kind == 3 ? 1 : 0);
+      rt_expect(plane, RESTARTS, kind == 3 ? 1 : 0, kind == 3 ? 1 : 0);
+      if (kind == 1) begin
+        if (tb_rt_stream_count(plane, RT_UP, S_ERROR_ENDS) != 1)
+          fail($sformatf("plane %s: %0d bursts ended with the error code for one uncorrectable word", plane ? "B" : "A",
+                         tb_rt_stream_count(plane, RT_UP, S_ERROR_ENDS)));
+        if (far_count(plane, "rx_packets_error_eop") - far_error_eop[plane] != 1)
+          fail($sformatf("plane %s: the far end dropped %0d packets with the error code", plane ? "B" : "A",
+                         far_count(plane, "rx_packets_error_eop") - far_error_eop[plane]));
+      end
+    end
+    rt_finish_checks();
+  endtask
+
+  // LANE ERRORS AT A STATED RATE
+  // Independent bit errors at 10^-6 on every lane of both directions of both
+  // planes, at upstream frames of the worst-load size, compared with the
+  // model's statistics for the same rate (doc/model_results.rst).
+  task automatic test_rt_lane_errors(input longint run_us);
+    longint far_count0 [2][4];
+    longint far_recovery_total [2];
+    longint far_recovery_count [2];
+    real far_max0 [2];
+    string far_names [4] = '{"crc24_errors", "requests_sent", "request_timeouts", "discarded_words"};
+    rt_start();
+    tb_set_option("no_loss", 1);
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int k = 0; k < 4; k++) far_count0[plane][k] = far_count(plane, far_names[k]);
+      far_recovery_count[plane] = tb_rt_far_recoveries(plane);
+      far_recovery_total[plane] = longint'(tb_rt_far_recovery_mean(plane) * real'(far_recovery_count[plane]) * 1.0e3);
+      far_max0[plane] = tb_rt_far_recovery_max(plane);
+    end
+    for (int port = 0; port < 4; port++) tb_up_add(port, int'(run_us / 15), 1797, 1797, GOOD, -1);
+    tb_feeder_limit(3);
+    for (int channel = 0; channel < 32; channel++) tb_dn_add(channel, int'(run_us / 200), 300, 1996);
+    for (int plane = 0; plane < 2; plane++)
+      for (int direction = 0; direction < 2; direction++) tb_rt_ber(plane, direction, -1, 1.0e-6);
+    wait_us(run_us);
+    for (int plane = 0; plane < 2; plane++)
+      for (int direction = 0; direction < 2; direction++) tb_rt_ber(plane, direction, -1, 0.0);
+    rt_account(3000);
+    for (int plane = 0; plane < 2; plane++) begin
+      longint crc24, requests, timeouts, discarded, restarts, recoveries;
+      real mean;
+      rt_read(plane, CRC24_ERRORS, crc24);
+      rt_read(plane, REQUESTS_SENT, requests);
+      rt_read(plane, REQUEST_TIMEOUTS, timeouts);
+      rt_read(plane, DISCARDED_WORDS, discarded);
+      rt_read(plane, RESTARTS, restarts);
+      say($sformatf("plane %s downstream: %0d bit errors, CRC24_ERRORS %0d, REQUESTS_SENT %0d, REQUEST_TIMEOUTS %0d, DISCARDED_WORDS %0d",
+                    plane ? "B" : "A", tb_rt_bit_errors(plane, RT_DOWN), crc24, requests, timeouts, discarded));
+      if (restarts != 0) fail($sformatf("plane %s: %0d restarts under lane errors", plane ? "B" : "A", restarts));
+      if (crc24 > 0 && requests == 0) fail($sformatf("plane %s: no request for %0d CRC24 errors", plane ? "B" : "A", crc24));
+      recoveries = tb_rt_far_recoveries(plane) - far_recovery_count[plane];
+      mean = recoveries > 0 ? (tb_rt_far_recovery_mean(plane) * real'(tb_rt_far_recoveries(plane)) * 1.0e3 -
+                               real'(far_recovery_total[plane])) / 1.0e3 / real'(recoveries) : 0.0;
+      say($sformatf("plane %s upstream: %0d bit errors, far-end CRC24 errors %0d, requests %0d, time-outs %0d, discarded words %0d, %0d recoveries",
+                    plane ? "B" : "A", tb_rt_bit_errors(plane, RT_UP), far_count(plane, "crc24_errors") - far_count0[plane][0],
+                    far_count(plane, "requests_sent") - far_count0[plane][1],
+                    far_count(plane, "request_timeouts") - far_count0[plane][2],
+                    far_count(plane, "discarded_words") - far_count0[plane][3], recoveries));
+      if (tb_rt_bit_errors(plane, RT_UP) == 0 || tb_rt_bit_errors(plane, RT_DOWN) == 0)
+        fail($sformatf("plane %s: no bit error injected", plane ? "B" : "A"));
+      // The model's figure at this rate is 2.68 us with a one-way path of
+      // 0.50 us; the specification's ack round trip, 6.61 us, is the limit.
+      tb_measure($sformatf("plane %s upstream mean recovery (model: 2.68 us)", plane ? "B" : "A"), mean, 6.61, "us");
+      if (tb_rt_far_recovery_max(plane) > far_max0[plane])
+        tb_measure($sformatf("plane %s upstream longest recovery (model: 11.2 us)", plane ? "B" : "A"),
+                   tb_rt_far_recovery_max(plane), 14.2, "us");
+    end
+    rt_finish_checks();
+  endtask
+
+  `TEST_PROCESS(run_rt_basic, "test_rt_basic", test_rt_basic())
+  `TEST_PROCESS(run_rt_stale_ack, "test_rt_stale_ack", test_rt_stale_ack())
+  `TEST_PROCESS(run_rt_stale_ack_far, "test_rt_stale_ack_far", test_rt_stale_ack_far())
+  `TEST_PROCESS(run_rt_window_duplicates, "test_rt_window_duplicates", test_rt_window_duplicates())
+  `TEST_PROCESS(run_rt_window_fill, "test_rt_window_fill", test_rt_window_fill())
+  `TEST_PROCESS(run_rt_cut_mark, "test_rt_cut_mark", test_rt_cut_mark())
+  `TEST_PROCESS(run_rt_repeat_request, "test_rt_repeat_request", test_rt_repeat_request())
+  `TEST_PROCESS(run_rt_restart_open_packet, "test_rt_restart_open_packet", test_rt_restart_open_packet())
+  `TEST_PROCESS(run_rt_handshake_drop, "test_rt_handshake_drop", test_rt_handshake_drop())
+  `TEST_PROCESS(run_rt_request_timeout, "test_rt_request_timeout", test_rt_request_timeout())
+  `TEST_PROCESS(run_rt_replay_error, "test_rt_replay_error", test_rt_replay_error())
+  `TEST_PROCESS(run_rt_short_bursts, "test_rt_short_bursts", test_rt_short_bursts())
+  `TEST_PROCESS(run_rt_ack_replay, "test_rt_ack_replay", test_rt_ack_replay())
+  `TEST_PROCESS(run_rt_tx_stall, "test_rt_tx_stall", test_rt_tx_stall())
+  `TEST_PROCESS(run_rt_sparse, "test_rt_sparse", test_rt_sparse())
+  `TEST_PROCESS(run_rt_reset_far_core, "test_rt_reset_far_core", test_rt_reset_far_core())
+  `TEST_PROCESS(run_rt_failover_clock, "test_rt_failover_clock", test_rt_failover(1'b1))
+  `TEST_PROCESS(run_rt_failover_lane, "test_rt_failover_lane", test_rt_failover(1'b0))
+  `TEST_PROCESS(run_rt_lost_lock_backlog, "test_rt_lost_lock_backlog", test_rt_lost_lock_backlog())
+  `TEST_PROCESS(run_rt_move_back, "test_rt_move_back", test_rt_move_back())
+  `TEST_PROCESS(run_rt_error_splice, "test_rt_error_splice", test_rt_error_splice())
+  `TEST_PROCESS(run_rt_empty_replay, "test_rt_empty_replay", test_rt_empty_replay())
+  `TEST_PROCESS(run_rt_ecc_data_single, "test_rt_ecc_data_single", test_rt_ecc(0))
+  `TEST_PROCESS(run_rt_ecc_data_double, "test_rt_ecc_data_double", test_rt_ecc(1))
+  `TEST_PROCESS(run_rt_ecc_descriptor_single, "test_rt_ecc_descriptor_single", test_rt_ecc(2))
+  `TEST_PROCESS(run_rt_ecc_descriptor_double, "test_rt_ecc_descriptor_double", test_rt_ecc(3))
+  `TEST_PROCESS(run_rt_lane_errors, "test_rt_lane_errors", test_rt_lane_errors(300))
+  `TEST_PROCESS(run_rt_lane_errors_long, "test_rt_lane_errors_long", test_rt_lane_errors(3000))

@@ -1,0 +1,755 @@
+#include <algorithm>
+#include <cstdint>
+#include <cstdio>
+#include <cstring>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "lc_link.h"
+
+// harness.cpp
+lc::Endpoint &tb_far_end(int plane);
+void tb_report_error(const char *format, ...);
+void tb_report_note(const char *format, ...);
+int tb_option(const char *name, int fallback);
+
+namespace {
+
+constexpr int kPlanes = 2;
+constexpr int kLanes = lc::kLanes;
+constexpr int kUp = 0;    // line card to traffic manager
+constexpr int kDown = 1;  // traffic manager to line card
+constexpr uint64_t kMicrosecond = 1000000;
+constexpr unsigned kSequenceMask = lc::kSequenceSpace - 1;
+
+const char *const kDirectionName[2] = {"upstream", "downstream"};
+
+double microseconds(uint64_t ps) { return static_cast<double>(ps) / kMicrosecond; }
+
+// WORD RULES
+// A rule picks words of one link direction by kind and fields and corrupts,
+// replaces or only counts them.
+
+enum RuleKind { kControlWord = 0, kDataWord = 1, kBurstEnd = 2, kIdleBetween = 3 };
+
+// A frozen word is a retransmit control word rewritten to carry the last ack
+// that went out on the wire and no request or restart flag, so the far end
+// hears no ack and no request while the link stays free of errors.
+enum RuleAction { kCorrupt = 0, kReplace = 1, kCount = 2, kFreeze = 3 };
+
+struct Rule {
+  int plane = 0;
+  int direction = 0;
+  int kind = kControlWord;
+  uint64_t mask = 0;       // control word: payload bits that must equal value
+  uint64_t value = 0;
+  int sequence = -1;       // data word or burst end: burst number, -1 for any
+  int index = -1;          // data word: position in its burst, -1 for any
+  int action = kCorrupt;
+  uint64_t replacement = 0;  // retransmit control word fields, CRC added here
+  int remaining = -1;      // words still to act on, -1 for no limit
+  int skip = 0;            // matching words to let pass first
+  int after = -1;          // rule that must have acted first
+  uint64_t from = 0;
+  uint64_t to = UINT64_MAX;
+  bool enabled = true;
+  int hits = 0;
+  uint64_t last_payload = 0;
+  uint64_t last_time = 0;
+};
+
+std::vector<Rule> rules;
+
+// STREAM RECORDS
+
+struct RetransmitRecord {
+  uint64_t time;
+  uint64_t payload;
+  bool altered;
+};
+
+struct BurstRecord {
+  bool known = false;
+  std::array<uint64_t, lc::kMaxBurstWords> data{};
+  unsigned recorded = 0;  // data words known, from the first sending and any longer replay
+  unsigned channel = 0;
+  bool sop = false;
+  unsigned words = 0;
+  unsigned eop = 0;
+  bool ended = false;
+};
+
+// Per plane and direction: what the sender put on the lanes, and the checks
+// of its numbering and of every replay against the first sending.
+struct Stream {
+  bool in_burst = false;
+  unsigned sequence = 0;
+  unsigned channel = 0;
+  bool sop = false;
+  unsigned data_index = 0;
+  bool replay = false;
+  bool numbering = false;  // retransmit format seen from this sender
+  unsigned next_new = 0;
+  std::vector<BurstRecord> sent = std::vector<BurstRecord>(lc::kSequenceSpace);
+  std::vector<RetransmitRecord> retransmit;
+  uint64_t new_bursts = 0;
+  uint64_t replayed_bursts = 0;
+  uint64_t cut_ends = 0;
+  uint64_t error_ends = 0;
+  uint64_t words = 0;
+  uint64_t altered = 0;
+  int errors = 0;
+  std::vector<uint64_t> cut_times;
+  std::vector<uint64_t> replay_starts;
+  std::vector<std::pair<uint64_t, unsigned>> replay_sequences;  // time, burst number
+  std::vector<std::pair<uint64_t, unsigned>> cut_replays;       // cut of a replayed burst
+  uint64_t cut_positions[3] = {};  // cuts after 0, 1 and more data words
+  uint64_t wire_ack = 0;           // ack of the last retransmit control word on the wire
+  std::array<uint64_t, lc::kChannels> last_sop{};
+};
+
+Stream streams[kPlanes][2];
+
+// LANE TAP
+// Every lane of one direction passes a delay of 68 bits, so a whole lane word
+// sits in the delay when its last bit arrives. The tap finds word lock, the
+// meta-frame and the scrambler state like a receiver, rebuilds the link word
+// stream and lets the rules change a word before its first bit leaves.
+
+class LaneTap {
+ public:
+  static constexpr int kDelay = 68;
+  static constexpr unsigned kRing = 256;
+
+  LaneTap() {
+    for (Lane &lane : lane_) {
+      lane.ring.fill(0);
+      lane.written = kDelay;
+    }
+  }
+
+  void set_identity(int plane, int direction, uint64_t seed) {
+    plane_ = plane;
+    direction_ = direction;
+    errors_ = lc::LaneChannel(seed);
+  }
+
+  lc::LaneChannel &errors() { return errors_; }
+
+  void pass(uint64_t lanes[kLanes], uint64_t time) {
+    time_ = time;
+    for (int step = 0; step < 4; ++step) {
+      const int shift = 3 - step;
+      for (int l = 0; l < kLanes; ++l) push(l, (lanes[l] >> shift) & 1);
+      bool all = true;
+      for (const Lane &lane : lane_)
+        if (!lane.pending) all = false;
+      if (all) stripe();
+    }
+    uint64_t out[kLanes];
+    for (int l = 0; l < kLanes; ++l) {
+      Lane &lane = lane_[l];
+      uint64_t value = 0;
+      for (int i = 0; i < 4; ++i) value = value << 1 | lane.ring[(lane.read + i) % kRing];
+      lane.read += 4;
+      out[l] = value;
+    }
+    errors_.pass(4, out, lanes);
+  }
+
+  bool locked() const {
+    for (const Lane &lane : lane_)
+      if (!lane.scrambler_loaded) return false;
+    return true;
+  }
+
+ private:
+  struct Lane {
+    std::array<uint8_t, kRing> ring;
+    uint64_t written = 0;
+    uint64_t read = 0;
+    unsigned __int128 shift = 0;
+    int phase = 0;
+    bool skip = false;
+    int good_run = 0;
+    int bad_run = 0;
+    bool word_locked = false;
+    bool frame_known = false;
+    int position = 0;
+    bool scrambler_loaded = false;
+    uint64_t scrambler = 0;
+    bool pending = false;
+    // the word that completed last
+    bool valid = false;
+    bool control = false;
+    uint64_t payload = 0;
+    uint64_t keystream = 0;
+    bool inverted = false;
+    uint64_t last_bit = 0;
+  };
+
+  void push(int l, unsigned bit) {
+    Lane &lane = lane_[l];
+    lane.ring[lane.written % kRing] = static_cast<uint8_t>(bit);
+    ++lane.written;
+    if (lane.skip) {
+      lane.skip = false;
+      return;
+    }
+    lane.shift = lane.shift << 1 | bit;
+    if (++lane.phase < lc::kWordBits) return;
+    lane.phase = 0;
+    const uint64_t high = static_cast<uint64_t>(lane.shift >> 64) & 7;
+    const uint64_t low = static_cast<uint64_t>(lane.shift);
+    lane.last_bit = lane.written - 1;
+    word(lane, high, low);
+  }
+
+  void word(Lane &lane, uint64_t high, uint64_t low) {
+    bool control = false;
+    uint64_t scrambled = 0;
+    const bool valid = lc::decode_67(high, low, control, scrambled);
+    if (!lane.word_locked) {
+      if (valid) {
+        if (++lane.good_run >= 32) lane.word_locked = true;
+      } else {
+        lane.good_run = 0;
+        lane.skip = true;
+      }
+      return;
+    }
+    if (!valid) {
+      if (++lane.bad_run >= 8) {
+        lane.word_locked = false;
+        lane.frame_known = false;
+        lane.scrambler_loaded = false;
+        lane.good_run = 0;
+      }
+    } else {
+      lane.bad_run = 0;
+    }
+
+    if (valid && control && scrambled == lc::kSyncWord) {
+      lane.frame_known = true;
+      lane.position = 0;
+    } else if (lane.frame_known) {
+      lane.position = (lane.position + 1) % lc::kMetaFrameWords;
+    }
+    uint64_t keystream = 0;
+    if (lane.frame_known && lane.position == 1 && valid && control &&
+        lc::block_type(scrambled) == lc::kBlockScramblerState) {
+      lane.scrambler = scrambled & lc::kScramblerMask;
+      lane.scrambler_loaded = true;
+    } else if (lane.scrambler_loaded && lane.position >= 2) {
+      keystream = lc::scramble_word(lane.scrambler, 0);
+    }
+    lane.valid = valid;
+    lane.control = control;
+    lane.payload = scrambled ^ keystream;
+    lane.keystream = keystream;
+    lane.inverted = (high & 4) != 0;
+    lane.pending = true;
+  }
+
+  void stripe() {
+    bool usable = true;
+    const int position = lane_[0].position;
+    for (const Lane &lane : lane_) {
+      if (!lane.scrambler_loaded || lane.position != position) usable = false;
+    }
+    if (usable && position >= 3 && position < lc::kMetaFrameWords - 1) {
+      for (int l = 0; l < kLanes; ++l) {
+        Lane &lane = lane_[l];
+        if (!lane.valid) continue;
+        if (lane.control && lane.payload == lc::kSkipWord) continue;
+        link_word(lane);
+      }
+    }
+    for (Lane &lane : lane_) lane.pending = false;
+  }
+
+  void flip_payload_bit0(Lane &lane) { lane.ring[lane.last_bit % kRing] ^= 1; }
+
+  void write_payload(Lane &lane, uint64_t payload) {
+    uint64_t sent = payload ^ lane.keystream;
+    if (lane.inverted) sent = ~sent;
+    for (int k = 0; k < 64; ++k) lane.ring[(lane.last_bit - k) % kRing] = static_cast<uint8_t>((sent >> k) & 1);
+  }
+
+  void link_word(Lane &lane);
+
+  int plane_ = 0;
+  int direction_ = 0;
+  uint64_t time_ = 0;
+  std::array<Lane, kLanes> lane_;
+  lc::LaneChannel errors_;
+};
+
+LaneTap taps[kPlanes][2];
+bool tap_enabled = false;
+
+void stream_error(Stream &stream, int plane, int direction, const char *what, unsigned sequence) {
+  ++stream.errors;
+  if (stream.errors <= 5)
+    tb_report_error("plane %c %s: burst %u %s", 'A' + plane, kDirectionName[direction], sequence, what);
+}
+
+void LaneTap::link_word(Lane &lane) {
+  Stream &stream = streams[plane_][direction_];
+  ++stream.words;
+  const uint64_t payload = lane.payload;
+  const bool burst_control = lane.control && lc::is_burst_control(payload);
+  const bool retransmit_control = lane.control && !burst_control && lc::block_type(payload) == lc::kBlockRetransmit;
+  if (lane.control && !burst_control && !retransmit_control) return;
+
+  // rules, on the word as the sender made it
+  bool acted = false;
+  uint64_t sent_payload = payload;
+  for (Rule &rule : rules) {
+    if (!rule.enabled || rule.plane != plane_ || rule.direction != direction_) continue;
+    if (acted && rule.action != kCount) continue;
+    if (time_ < rule.from || time_ > rule.to || rule.remaining == 0) continue;
+    if (rule.after >= 0 && rules[rule.after].hits == 0) continue;
+    bool match = false;
+    if (rule.kind == kControlWord) {
+      match = lane.control && (payload & rule.mask) == rule.value;
+    } else if (rule.kind == kDataWord) {
+      match = !lane.control && stream.in_burst && (rule.sequence < 0 || static_cast<unsigned>(rule.sequence) == stream.sequence) &&
+              (rule.index < 0 || static_cast<unsigned>(rule.index) == stream.data_index);
+    } else if (rule.kind == kBurstEnd) {
+      match = burst_control && stream.in_burst &&
+              (rule.sequence < 0 || static_cast<unsigned>(rule.sequence) == stream.sequence);
+    } else if (rule.kind == kIdleBetween) {
+      match = burst_control && !stream.in_burst && !lc::parse_burst_control(payload).burst &&
+              (payload & rule.mask) == rule.value;
+    }
+    if (!match) continue;
+    if (rule.skip > 0) {
+      --rule.skip;
+      continue;
+    }
+    ++rule.hits;
+    rule.last_payload = payload;
+    rule.last_time = time_;
+    if (rule.remaining > 0) --rule.remaining;
+    if (rule.action == kCorrupt) {
+      flip_payload_bit0(lane);
+      acted = true;
+    } else if (rule.action == kReplace) {
+      sent_payload = lc::seal_control_word(lc::kCrc24Init, rule.replacement);
+      write_payload(lane, sent_payload);
+      acted = true;
+    } else if (rule.action == kFreeze && retransmit_control) {
+      lc::RetransmitControl frozen;
+      frozen.ack = static_cast<unsigned>(stream.wire_ack);
+      sent_payload = lc::seal_control_word(lc::kCrc24Init, lc::retransmit_control_fields(frozen));
+      if (sent_payload != payload) write_payload(lane, sent_payload);
+      acted = true;
+    }
+  }
+  if (acted) ++stream.altered;
+  if (lane.control && lc::block_type(sent_payload) == lc::kBlockRetransmit && !lc::is_burst_control(sent_payload)) {
+    const lc::RetransmitControl wire = lc::parse_retransmit_control(sent_payload);
+    if (!wire.restart && !wire.restart_ack) stream.wire_ack = wire.ack;
+  }
+
+  // stream structure and numbering
+  if (!lane.control) {
+    if (!stream.in_burst) return;
+    BurstRecord &record = stream.sent[stream.sequence];
+    if (stream.numbering && record.known && stream.data_index < lc::kMaxBurstWords) {
+      if (stream.data_index == record.recorded) {
+        record.data[record.recorded++] = payload;
+      } else if (stream.data_index < record.recorded) {
+        if (record.data[stream.data_index] != payload) {
+          char text[160];
+          snprintf(text, sizeof text, "replayed data word %u is %016llx, first sent as %016llx", stream.data_index,
+                   static_cast<unsigned long long>(payload),
+                   static_cast<unsigned long long>(record.data[stream.data_index]));
+          stream_error(stream, plane_, direction_, text, stream.sequence);
+        }
+      }
+    }
+    ++stream.data_index;
+    return;
+  }
+  if (retransmit_control) {
+    stream.retransmit.push_back(RetransmitRecord{time_, payload, acted});
+    const lc::RetransmitControl fields = lc::parse_retransmit_control(payload);
+    if (fields.restart || fields.restart_ack) {
+      // The sender clears its numbering in a handshake, and numbers from 0 after it
+      stream.numbering = true;
+      stream.next_new = 0;
+      for (BurstRecord &record : stream.sent) record = BurstRecord();
+    }
+    return;
+  }
+
+  const lc::BurstControl fields = lc::parse_burst_control(payload);
+  if (stream.in_burst) {
+    BurstRecord &record = stream.sent[stream.sequence];
+    if (fields.eop == lc::kEopCut) {
+      ++stream.cut_ends;
+      stream.cut_times.push_back(time_);
+      ++stream.cut_positions[std::min(stream.data_index, 2u)];
+      if (stream.replay) stream.cut_replays.emplace_back(time_, stream.sequence);
+    } else {
+      if (fields.eop == lc::kEopError) ++stream.error_ends;
+      if (stream.numbering && record.known && !record.ended) {
+        record.words = stream.data_index;
+        record.eop = fields.eop;
+        record.ended = true;
+      } else if (stream.numbering && record.ended &&
+                 (record.words != stream.data_index || record.eop != fields.eop)) {
+        char text[160];
+        snprintf(text, sizeof text, "replayed with %u words and EOP %x, first sent with %u words and EOP %x",
+                 stream.data_index, fields.eop, record.words, record.eop);
+        stream_error(stream, plane_, direction_, text, stream.sequence);
+      }
+    }
+  }
+  stream.in_burst = fields.burst;
+  if (!fields.burst) return;
+  stream.sequence = fields.sequence & kSequenceMask;
+  stream.channel = fields.channel;
+  stream.sop = fields.sop;
+  stream.data_index = 0;
+  if (fields.sop) stream.last_sop[fields.channel & 31] = time_;
+  if (!stream.numbering) {
+    ++stream.new_bursts;
+    stream.replay = false;
+    return;
+  }
+  BurstRecord &record = stream.sent[stream.sequence];
+  if (stream.sequence == stream.next_new) {
+    ++stream.new_bursts;
+    stream.replay = false;
+    record = BurstRecord();
+    record.known = true;
+    record.channel = fields.channel;
+    record.sop = fields.sop;
+    stream.next_new = (stream.next_new + 1) & kSequenceMask;
+  } else if (record.known) {
+    ++stream.replayed_bursts;
+    stream.replay = true;
+    stream.replay_starts.push_back(time_);
+    stream.replay_sequences.emplace_back(time_, stream.sequence);
+    if (record.channel != fields.channel || record.sop != fields.sop) {
+      char text[160];
+      snprintf(text, sizeof text, "replayed on channel %u SOP %d, first sent on channel %u SOP %d", fields.channel,
+               fields.sop, record.channel, record.sop);
+      stream_error(stream, plane_, direction_, text, stream.sequence);
+    }
+  } else {
+    char text[160];
+    snprintf(text, sizeof text, "started where the next new burst is %u", stream.next_new);
+    stream_error(stream, plane_, direction_, text, stream.sequence);
+    stream.replay = true;
+  }
+}
+
+uint64_t retransmit_field_mask(int field) {
+  switch (field) {
+    case 0: return 0x7FFull << 47;  // ack
+    case 1: return 1ull << 46;      // request
+    case 2: return 3ull << 44;      // request number
+    case 3: return 1ull << 43;      // restart
+    case 4: return 1ull << 42;      // restart acknowledge
+    default: return 0;
+  }
+}
+
+int counter_index(const char *name) {
+  for (int index = 0; index < lc::counter_count(); ++index)
+    if (std::strcmp(lc::counter_name(index), name) == 0) return index;
+  return -1;
+}
+
+}  // namespace
+
+// HOOKS CALLED BY harness.cpp
+
+void retransmit_setup(int seed, const char *test, lc::EndpointConfig &config) {
+  // The shipping image runs without the taps, so its tests see the lanes as
+  // before, except for the check of the taps themselves.
+  const bool retransmit = tb_option("retransmit", 0) != 0;
+  tap_enabled = retransmit || std::strcmp(test, "test_rt_tap_check") == 0;
+  if (!tap_enabled) return;
+  config.retransmit = retransmit;
+  // The far end as sender of a full window of 1,023 minimum bursts needs a
+  // window far deeper than the design's own
+  if (std::strcmp(test, "test_rt_window_duplicates") == 0) config.replay_words = 16384;
+  for (int plane = 0; plane < kPlanes; ++plane)
+    for (int direction = 0; direction < 2; ++direction)
+      taps[plane][direction].set_identity(plane, direction,
+                                          static_cast<uint64_t>(seed) * 4 + 2 * static_cast<uint64_t>(plane) +
+                                              static_cast<uint64_t>(direction) + 101);
+}
+
+bool retransmit_image() { return tb_option("retransmit", 0) != 0; }
+
+void retransmit_tap(int plane, int direction, uint64_t lanes[lc::kLanes], uint64_t time) {
+  if (!tap_enabled) return;
+  taps[plane][direction].pass(lanes, time);
+}
+
+int retransmit_stream_errors() {
+  int total = 0;
+  for (auto &plane : streams)
+    for (Stream &stream : plane) total += stream.errors;
+  return total;
+}
+
+uint64_t retransmit_far_window_lost() {
+  if (!tap_enabled) return 0;
+  uint64_t total = 0;
+  for (int plane = 0; plane < kPlanes; ++plane) total += tb_far_end(plane).counters().window_lost;
+  return total;
+}
+
+// C INTERFACE
+
+extern "C" {
+
+int tb_rt_image() { return tb_option("retransmit", 0); }
+
+// Far end
+
+void tb_rt_far_core_reset(int plane) {
+  tb_report_note("plane %c: far end core reset", 'A' + plane);
+  tb_far_end(plane).core_reset();
+}
+
+void tb_rt_far_restart(int plane) {
+  tb_report_note("plane %c: far end forced restart", 'A' + plane);
+  tb_far_end(plane).force_restart();
+}
+
+long long tb_rt_far_counter(int plane, const char *name) {
+  const int index = counter_index(name);
+  if (index < 0) {
+    tb_report_error("the link model has no counter %s", name);
+    return -1;
+  }
+  return static_cast<long long>(lc::counter_value(tb_far_end(plane).counters(), index));
+}
+
+// bit 0 retransmit active, 1 in the restart handshake, 2 aligned, 3 idle,
+// 4 far end's own restart pending
+int tb_rt_far_state(int plane) {
+  const lc::Endpoint &end = tb_far_end(plane);
+  return (end.retransmit_active() ? 1 : 0) | (end.in_handshake() ? 2 : 0) | (end.aligned() ? 4 : 0) |
+         (end.idle() ? 8 : 0) | (end.restart_pending() ? 16 : 0);
+}
+
+int tb_rt_far_outstanding(int plane) { return static_cast<int>(tb_far_end(plane).outstanding_bursts()); }
+
+double tb_rt_far_recovery_mean(int plane) {
+  const lc::IntervalStats &stats = tb_far_end(plane).recovery();
+  return stats.count ? static_cast<double>(stats.total_bits) / stats.count / lc::kBitsPerMicrosecond : 0.0;
+}
+
+double tb_rt_far_recovery_max(int plane) {
+  return static_cast<double>(tb_far_end(plane).recovery().max_bits) / lc::kBitsPerMicrosecond;
+}
+
+long long tb_rt_far_recoveries(int plane) { return static_cast<long long>(tb_far_end(plane).recovery().count); }
+
+// Lane errors on either direction, after the tap
+
+void tb_rt_ber(int plane, int direction, int lane, double ber) {
+  lc::LaneChannel &channel = taps[plane][direction].errors();
+  for (int l = 0; l < kLanes; ++l)
+    if (lane < 0 || l == lane) channel.set_ber(l, ber);
+}
+
+void tb_rt_lane_lost(int plane, int direction, int lane, int lost) {
+  lc::LaneChannel &channel = taps[plane][direction].errors();
+  for (int l = 0; l < kLanes; ++l)
+    if (lane < 0 || l == lane) channel.set_lane_lost(l, lost != 0);
+}
+
+void tb_rt_error_burst(int plane, int direction, int lane, int bits) {
+  taps[plane][direction].errors().inject_burst(lane, static_cast<unsigned>(bits));
+}
+
+long long tb_rt_bit_errors(int plane, int direction) {
+  return static_cast<long long>(taps[plane][direction].errors().bit_errors());
+}
+
+int tb_rt_tap_locked(int plane, int direction) { return taps[plane][direction].locked() ? 1 : 0; }
+
+// Rules
+
+int tb_rt_rule(int plane, int direction, int kind, long long mask, long long value, int sequence, int index,
+               int action, long long replacement, int count, long long from, long long to, int skip, int after) {
+  Rule rule;
+  rule.plane = plane;
+  rule.direction = direction;
+  rule.kind = kind;
+  rule.mask = static_cast<uint64_t>(mask);
+  rule.value = static_cast<uint64_t>(value);
+  rule.sequence = sequence;
+  rule.index = index;
+  rule.action = action;
+  rule.replacement = static_cast<uint64_t>(replacement);
+  rule.remaining = count;
+  rule.from = from < 0 ? 0 : static_cast<uint64_t>(from);
+  rule.to = to < 0 ? UINT64_MAX : static_cast<uint64_t>(to);
+  rule.skip = skip;
+  rule.after = after;
+  rules.push_back(rule);
+  return static_cast<int>(rules.size() - 1);
+}
+
+void tb_rt_rule_off(int id) {
+  if (id >= 0 && id < static_cast<int>(rules.size())) rules[id].enabled = false;
+}
+
+int tb_rt_rule_hits(int id) { return id >= 0 && id < static_cast<int>(rules.size()) ? rules[id].hits : 0; }
+
+long long tb_rt_rule_payload(int id) {
+  return id >= 0 && id < static_cast<int>(rules.size()) ? static_cast<long long>(rules[id].last_payload) : 0;
+}
+
+long long tb_rt_rule_time(int id) {
+  return id >= 0 && id < static_cast<int>(rules.size()) ? static_cast<long long>(rules[id].last_time) : -1;
+}
+
+long long tb_rt_field_mask(int field) { return static_cast<long long>(retransmit_field_mask(field)); }
+
+long long tb_rt_retransmit_fields(int ack, int request, int number, int restart, int restart_ack) {
+  lc::RetransmitControl fields;
+  fields.ack = static_cast<unsigned>(ack) & kSequenceMask;
+  fields.request = request != 0;
+  fields.request_number = static_cast<unsigned>(number) & 3;
+  fields.restart = restart != 0;
+  fields.restart_ack = restart_ack != 0;
+  return static_cast<long long>(lc::retransmit_control_fields(fields));
+}
+
+// Stream records. what: 0 new bursts, 1 replayed bursts, 2 cut ends, 3 error
+// ends, 4 retransmit control words, 5 words altered by rules
+long long tb_rt_stream_count(int plane, int direction, int what) {
+  const Stream &stream = streams[plane][direction];
+  switch (what) {
+    case 0: return static_cast<long long>(stream.new_bursts);
+    case 1: return static_cast<long long>(stream.replayed_bursts);
+    case 2: return static_cast<long long>(stream.cut_ends);
+    case 3: return static_cast<long long>(stream.error_ends);
+    case 4: return static_cast<long long>(stream.retransmit.size());
+    case 5: return static_cast<long long>(stream.altered);
+    default: return -1;
+  }
+}
+
+// Time of the first retransmit control word at or after `from` whose field
+// equals value, -1 if none
+long long tb_rt_first_field(int plane, int direction, int field, int value, long long from) {
+  const Stream &stream = streams[plane][direction];
+  const uint64_t mask = retransmit_field_mask(field);
+  const int shift = __builtin_ctzll(mask);
+  for (const RetransmitRecord &record : stream.retransmit) {
+    if (record.time < static_cast<uint64_t>(from)) continue;
+    if (static_cast<int>((record.payload & mask) >> shift) == value) return static_cast<long long>(record.time);
+  }
+  return -1;
+}
+
+// Retransmit control words in [from, to) whose field equals value
+int tb_rt_field_count(int plane, int direction, int field, int value, long long from, long long to) {
+  const Stream &stream = streams[plane][direction];
+  const uint64_t mask = retransmit_field_mask(field);
+  const int shift = __builtin_ctzll(mask);
+  int count = 0;
+  for (const RetransmitRecord &record : stream.retransmit) {
+    if (record.time < static_cast<uint64_t>(from) || (to >= 0 && record.time >= static_cast<uint64_t>(to))) continue;
+    if (static_cast<int>((record.payload & mask) >> shift) == value) ++count;
+  }
+  return count;
+}
+
+// Field of the last retransmit control word before `before`, -1 if none
+int tb_rt_last_field(int plane, int direction, int field, long long before) {
+  const Stream &stream = streams[plane][direction];
+  const uint64_t mask = retransmit_field_mask(field);
+  const int shift = __builtin_ctzll(mask);
+  int value = -1;
+  for (const RetransmitRecord &record : stream.retransmit) {
+    if (before >= 0 && record.time >= static_cast<uint64_t>(before)) break;
+    value = static_cast<int>((record.payload & mask) >> shift);
+  }
+  return value;
+}
+
+// Cut ends and replay starts in [from, to)
+int tb_rt_cuts_between(int plane, int direction, long long from, long long to) {
+  int count = 0;
+  for (uint64_t time : streams[plane][direction].cut_times)
+    if (time >= static_cast<uint64_t>(from) && (to < 0 || time < static_cast<uint64_t>(to))) ++count;
+  return count;
+}
+
+int tb_rt_replays_between(int plane, int direction, long long from, long long to) {
+  int count = 0;
+  for (uint64_t time : streams[plane][direction].replay_starts)
+    if (time >= static_cast<uint64_t>(from) && (to < 0 || time < static_cast<uint64_t>(to))) ++count;
+  return count;
+}
+
+int tb_rt_next_new(int plane, int direction) { return static_cast<int>(streams[plane][direction].next_new); }
+
+// Time of the first retransmit control word at or after `from` whose payload
+// matches, -1 if none
+long long tb_rt_find(int plane, int direction, long long mask, long long value, long long from) {
+  for (const RetransmitRecord &record : streams[plane][direction].retransmit) {
+    if (record.time < static_cast<uint64_t>(from)) continue;
+    if ((record.payload & static_cast<uint64_t>(mask)) == static_cast<uint64_t>(value))
+      return static_cast<long long>(record.time);
+  }
+  return -1;
+}
+
+// Replay starts of burst `sequence` in [from, to), and cuts of a replayed
+// burst `sequence` (-1 for any)
+int tb_rt_replays_of(int plane, int direction, int sequence, long long from, long long to) {
+  int count = 0;
+  for (const auto &entry : streams[plane][direction].replay_sequences)
+    if (entry.first >= static_cast<uint64_t>(from) && (to < 0 || entry.first < static_cast<uint64_t>(to)) &&
+        (sequence < 0 || entry.second == static_cast<unsigned>(sequence)))
+      ++count;
+  return count;
+}
+
+int tb_rt_replay_cuts_of(int plane, int direction, int sequence, long long from, long long to) {
+  int count = 0;
+  for (const auto &entry : streams[plane][direction].cut_replays)
+    if (entry.first >= static_cast<uint64_t>(from) && (to < 0 || entry.first < static_cast<uint64_t>(to)) &&
+        (sequence < 0 || entry.second == static_cast<unsigned>(sequence)))
+      ++count;
+  return count;
+}
+
+// Cuts after 0, 1 or more data words of the cut burst
+long long tb_rt_cut_positions(int plane, int direction, int bucket) {
+  return static_cast<long long>(streams[plane][direction].cut_positions[std::min(std::max(bucket, 0), 2)]);
+}
+
+long long tb_rt_last_sop(int plane, int direction, int channel) {
+  return static_cast<long long>(streams[plane][direction].last_sop[channel & 31]);
+}
+
+int tb_rt_wire_ack(int plane, int direction) { return static_cast<int>(streams[plane][direction].wire_ack); }
+
+// Request number of the last retransmit control word with the request flag, -1 if none
+int tb_rt_last_request_number(int plane, int direction) {
+  const Stream &stream = streams[plane][direction];
+  for (auto record = stream.retransmit.rbegin(); record != stream.retransmit.rend(); ++record) {
+    const lc::RetransmitControl fields = lc::parse_retransmit_control(record->payload);
+    if (fields.request) return static_cast<int>(fields.request_number);
+  }
+  return -1;
+}
+
+}  // extern "C"
