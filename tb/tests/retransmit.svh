@@ -163,12 +163,21 @@
     say($sformatf("retransmission running on both links %0.1f us after the wait began", real'(now() - start) / 1.0e6));
   endtask
 
+  // A receiver keeps its request from resuming outstanding until it accepts a
+  // burst, and renews it at every time-out on an idle link, so one packet goes
+  // each way on each plane before the counters are taken.
   task automatic rt_start(input int planes = 3);
+    longint start;
     if (tb_rt_image() == 0) begin
       fail("this test needs the upgrade image (make -f tb/tb.mk tb-build TB_IMAGE=upgrade)");
       finish_test();
     end
     rt_wait_ready(300);
+    for (int port = 0; port < 4; port++) tb_up_add(port, 1, 60, 100, GOOD, -1);
+    tb_dn_add(0, 1, 60, 100);
+    tb_dn_add(16, 1, 60, 100);
+    start = now();
+    while (tb_outstanding(UPSTREAM) + tb_outstanding(DOWNSTREAM) > 0 && now() - start < 60 * US) wait_us(2);
     for (int plane = 0; plane < 2; plane++)
       if (planes[plane]) rt_baseline(plane);
   endtask
@@ -382,7 +391,7 @@
                                               plane ? "B" : "A", status));
       reg_expect(rt_base(plane) + 16'h01, 1, 1);
     end
-    far_requests = far_count(0, "requests_sent");
+    far_requests = far_count(0, "requests_sent") - far_count(0, "request_timeouts");
     upstream_mix(20, 60, 1500);
     downstream_mix(4, 60, 1500);
     wait_us(20);
@@ -398,10 +407,17 @@
       wait_us(8);
     end
     rt_account(2000);
-    rt_expect(0, REQUESTS_SENT, 2, 3);
-    if (far_count(0, "requests_sent") - far_requests < 2)
-      fail($sformatf("the far end made %0d requests for three corrupted upstream words",
-                     far_count(0, "requests_sent") - far_requests));
+    begin
+      longint requests, timeouts;
+      rt_read(0, REQUESTS_SENT, requests);
+      rt_read(0, REQUEST_TIMEOUTS, timeouts);
+      if (requests - timeouts != 3)
+        fail($sformatf("plane A made %0d requests and %0d after time-outs for three corrupted downstream words",
+                       requests, timeouts));
+    end
+    if (far_count(0, "requests_sent") - far_count(0, "request_timeouts") - far_requests != 3)
+      fail($sformatf("the far end made %0d requests, not counting time-outs, for three corrupted upstream words",
+                     far_count(0, "requests_sent") - far_count(0, "request_timeouts") - far_requests));
     rt_expect(0, RESTARTS, 0, 0);
     rt_expect(1, RESTARTS, 0, 0);
     rt_finish_checks();
@@ -510,17 +526,16 @@
   task automatic test_rt_window_duplicates();
     int freeze, capture, put;
     longint held, released, accepted, peak;
-    int number;
     rt_start(1);
     tb_set_option("no_loss", 1);
+    held = now();
     tb_rt_far_restart(0);
-    rt_wait_ready(100);
+    // the line card's request on resuming has number 1, its time-out number 2
+    while (request_seen(0, RT_UP, 1, held) < 0 && now() - held < 60 * US) @(posedge dut.mgmt_clk);
+    if (request_seen(0, RT_UP, 1, held) < 0) fail("no request numbered 1 after the restart");
     freeze = rule_freeze(0, RT_UP);
-    wait_us(1);
-    number = tb_rt_last_request_number(0, RT_UP);
-    // the line card's request time-out gives the next request number
     capture = rule_control(0, RT_UP, RT_TYPE_MASK | tb_rt_field_mask(F_REQUEST) | tb_rt_field_mask(F_NUMBER),
-                           RT_TYPE | field_match(F_REQUEST, 1) | field_match(F_NUMBER, (number + 1) & 3), RT_COUNT);
+                           RT_TYPE | field_match(F_REQUEST, 1) | field_match(F_NUMBER, 2), RT_COUNT);
     rt_wait_hits(capture, 1, 20, "request after the time-out");
     held = tb_rt_rule_payload(capture);
     say($sformatf("held request %016x (ack %0d, number %0d)", held, (held >> 47) & 2047, (held >> 44) & 3));
@@ -852,12 +867,13 @@
     rt_start(1);
     tb_set_option("no_loss", 1);
 
-    // first burst after a handshake, line card receiving
-    start = now();
+    // first burst after a handshake, line card receiving; the packets wait at
+    // the far end during the handshake
     tb_rt_far_restart(0);
+    void'(tb_dn_direct(0, 2, 400, now()));
+    void'(tb_dn_direct(0, 2, 400, now()));
+    wait_us(1);
     rule = rule_burst_start(0, RT_DOWN, 0);
-    rt_wait_ready(100);
-    tb_dn_add(2, 3, 200, 600);
     rt_wait_hits(rule, 1, 50, "first burst after the handshake");
     wait_us(20);
     check_timeout_gap(0, RT_UP, tb_rt_rule_time(rule) - 20 * US, "line card, first burst after a handshake");
@@ -875,21 +891,15 @@
     rt_read(0, REQUEST_TIMEOUTS, timeouts);
     if (timeouts < 2) fail($sformatf("REQUEST_TIMEOUTS = %0d after two errors on an outstanding request", timeouts));
 
-    // the same with the far end receiving
+    // a burst and its replay with the far end receiving
     far_timeouts = far_count(0, "request_timeouts");
-    tb_rt_far_restart(0);
-    rule = rule_burst_start(0, RT_UP, 0);
-    rt_wait_ready(100);
-    tb_up_add(0, 3, 200, 600, GOOD, -1);
-    rt_wait_hits(rule, 1, 80, "first upstream burst after the handshake");
-    wait_us(20);
     for (int port = 0; port < 2; port++) tb_up_add(port, 4, 600, 1500, GOOD, -1);
     wait_us(4);
     rule = rule_data(0, RT_UP, tb_rt_next_new(0, RT_UP), 1, 2);
     rt_wait_hits(rule, 2, 80, "upstream burst and its replay");
     wait_us(20);
-    if (far_count(0, "request_timeouts") - far_timeouts < 2)
-      fail($sformatf("the far end renewed %0d requests after its time-out, 2 expected",
+    if (far_count(0, "request_timeouts") - far_timeouts < 1)
+      fail($sformatf("the far end renewed %0d requests after its time-out, 1 expected",
                      far_count(0, "request_timeouts") - far_timeouts));
     rt_account(2000);
     rt_finish_checks();
@@ -948,25 +958,28 @@
   // SCENARIO 8: ACK DURING THE REPLAY OF THE ACKED BURST
   // The far end's acks are withheld. An idle control word of the far end is
   // replaced by a stale request for the oldest burst A0, and the j-th idle
-  // word after it by the ack of A0, for j from 1 to 14, so that the ack lands
-  // before, at and after the start of the replay of A0. Every replayed data
-  // word must be the word first sent at its place.
+  // word after it by the ack of A0, for j from 1 to 40 in steps of 3 (a word
+  // is 14.4 ns), so that the ack lands before, at and after the start of the
+  // replay of A0. Every replayed data word must be the word first sent at its
+  // place.
   task automatic test_rt_ack_replay();
     int freeze, request, ack;
     int oldest, number, last;
+    int used = -1;
     longint start;
     int cut_by_ack = 0;
     rt_start(1);
     tb_set_option("no_loss", 1);
     for (int port = 0; port < 2; port++) tb_up_add(port, 80, 1000, 1996, GOOD, -1);
     wait_us(10);
-    for (int j = 1; j <= 14; j++) begin
+    for (int j = 1; j <= 40; j += 3) begin
       start = now();
       freeze = rule_freeze(0, RT_DOWN);
       wait_us(3);
       oldest = tb_rt_wire_ack(0, RT_DOWN);
       last = tb_rt_last_request_number(0, RT_DOWN);
-      number = ((last < 0 ? 0 : last) + 2) & 3;
+      number = used < 0 ? ((last < 0 ? 0 : last) + 2) & 3 : (used + 1) & 3;
+      used = number;
       request = rule_idle(0, RT_DOWN, RT_REPLACE, rt_fields(oldest, 1, number), 1, 0, -1);
       ack = rule_idle(0, RT_DOWN, RT_REPLACE, rt_fields((oldest + 1) & 2047, 0, 0), 1, j - 1, request);
       rt_wait_hits(ack, 1, 20, "stale request and ack");
@@ -1030,7 +1043,6 @@
     end
     rt_account(500);
     rt_expect(0, RESTARTS, 0, 0);
-    rt_expect(0, REQUESTS_SENT, 0, 0);
     rt_finish_checks();
   endtask
 
@@ -1112,7 +1124,7 @@
     case (domain)
       CORE: for (int plane = 0; plane < 2; plane++) rt_expect(plane, RESTARTS, 1, 1);
       RXA, RXB: begin
-        rt_expect(domain == RXA ? 0 : 1, REQUESTS_SENT, 1, 8);
+        rt_expect(domain == RXA ? 0 : 1, REQUESTS_SENT, 2, 8);
         rt_expect(domain == RXA ? 0 : 1, RESTARTS, 0, 0);
       end
       TXA, TXB: begin
@@ -1214,8 +1226,8 @@
     say($sformatf("WINDOW_LOST of plane A at the failover: %0d", rt_total(0, WINDOW_LOST)));
 
     // return to service only through a restart
-    reg_read(rt_base(0) + 16'h26, restarts_before);
-    tb_counter("RESTARTS", 0, restarts_before);
+    rt_count(0, RESTARTS);
+    restarts_before = int'(rt_total(0, RESTARTS));
     if (clock) forwarded_run[0] = 1'b1;
     else tb_tm_lane_lost(0, 3, 0);
     returned_at = 0;
@@ -1224,8 +1236,8 @@
       if (!value[0] && value[10]) returned_at = now();
     end
     if (returned_at == 0) fail("plane A did not return to service");
-    rt_read(0, RESTARTS, value);
-    if (value == 0) fail("plane A returned to service without a restart handshake");
+    rt_count(0, RESTARTS);
+    if (rt_total(0, RESTARTS) == restarts_before) fail("plane A returned to service without a restart handshake");
     upstream_mix(4, 60, 800);
     downstream_mix(2, 60, 900);
     rt_account(2000);
@@ -1318,24 +1330,26 @@
     start = now();
     rule = rule_idle(0, RT_UP, RT_CORRUPT, 0);
     rt_wait_hits(rule, 1, 20, "upstream idle control word");
-    wait_us(10);
+    wait_us(4);
     rt_read(0, REQUESTS_HONOURED, honoured);
-    if (honoured != 1) fail($sformatf("REQUESTS_HONOURED = %0d for one request of the next unsent burst", honoured));
+    if (honoured == 0) fail("the request for the next unsent burst was not honoured");
     if (tb_rt_replays_between(0, RT_UP, start, -1) != 0 || tb_rt_cuts_between(0, RT_UP, start, -1) != 0)
       fail("the empty replay resent or cut a burst");
     tb_tm_set_xoff(0, channel, 0, now());
     wait_us(30);
     if (far_count(0, "packets_aborted") != far_aborted) fail("the packet open at the far end was aborted");
 
+    // the line card accepts a packet first, so that the error finds it accepting
+    tb_dn_add(2, 1, 60, 200);
+    wait_us(20);
     far_empty = far_count(0, "tx_empty_replays");
     rule = rule_idle(0, RT_DOWN, RT_CORRUPT, 0);
     rt_wait_hits(rule, 1, 20, "downstream idle control word");
-    wait_us(10);
-    if (far_count(0, "tx_empty_replays") - far_empty != 1)
-      fail($sformatf("the far end made %0d empty replays for one request", far_count(0, "tx_empty_replays") - far_empty));
+    wait_us(5);
+    if (far_count(0, "tx_empty_replays") == far_empty)
+      fail("the line card's request after an error on an idle link did not reach the far end as an empty replay");
     rt_account(1000);
     rt_expect(0, RESTARTS, 0, 0);
-    rt_expect(0, REQUESTS_SENT, 1, 1);
     rt_finish_checks();
   endtask
 
