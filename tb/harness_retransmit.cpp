@@ -73,6 +73,7 @@ struct BurstRecord {
   bool known = false;
   std::array<uint64_t, lc::kMaxBurstWords> data{};
   unsigned recorded = 0;  // data words known, from the first sending and any longer replay
+  bool tainted = false;   // the tap lost lock inside its first sending
   unsigned channel = 0;
   bool sop = false;
   unsigned words = 0;
@@ -225,6 +226,7 @@ class LaneTap {
         lane.frame_known = false;
         lane.scrambler_loaded = false;
         lane.good_run = 0;
+        resync();
       }
     } else {
       lane.bad_run = 0;
@@ -258,6 +260,7 @@ class LaneTap {
     for (const Lane &lane : lane_) {
       if (!lane.scrambler_loaded || lane.position != position) usable = false;
     }
+    if (!usable) resync();
     if (usable && position >= 3 && position < lc::kMetaFrameWords - 1) {
       for (int l = 0; l < kLanes; ++l) {
         Lane &lane = lane_[l];
@@ -278,6 +281,7 @@ class LaneTap {
   }
 
   void link_word(Lane &lane);
+  void resync();
 
   int plane_ = 0;
   int direction_ = 0;
@@ -293,6 +297,15 @@ void stream_error(Stream &stream, int plane, int direction, const char *what, un
   ++stream.errors;
   if (stream.errors <= 5)
     tb_report_error("plane %c %s: burst %u %s", 'A' + plane, kDirectionName[direction], sequence, what);
+}
+
+// Words were missed, so the burst in progress is not followed to its end, and
+// its first sending is no reference for a replay.
+void LaneTap::resync() {
+  Stream &stream = streams[plane_][direction_];
+  if (!stream.in_burst) return;
+  stream.in_burst = false;
+  stream.sent[stream.sequence].tainted = true;
 }
 
 void LaneTap::link_word(Lane &lane) {
@@ -358,7 +371,7 @@ void LaneTap::link_word(Lane &lane) {
   if (!lane.control) {
     if (!stream.in_burst) return;
     BurstRecord &record = stream.sent[stream.sequence];
-    if (stream.numbering && record.known && stream.data_index < lc::kMaxBurstWords) {
+    if (stream.numbering && record.known && !record.tainted && stream.data_index < lc::kMaxBurstWords) {
       if (stream.data_index == record.recorded) {
         record.data[record.recorded++] = payload;
       } else if (stream.data_index < record.recorded) {
@@ -396,11 +409,11 @@ void LaneTap::link_word(Lane &lane) {
       if (stream.replay) stream.cut_replays.emplace_back(time_, stream.sequence);
     } else {
       if (fields.eop == lc::kEopError) ++stream.error_ends;
-      if (stream.numbering && record.known && !record.ended) {
+      if (stream.numbering && record.known && !record.tainted && !record.ended) {
         record.words = stream.data_index;
         record.eop = fields.eop;
         record.ended = true;
-      } else if (stream.numbering && record.ended &&
+      } else if (stream.numbering && record.ended && !record.tainted &&
                  (record.words != stream.data_index || record.eop != fields.eop)) {
         char text[160];
         snprintf(text, sizeof text, "replayed with %u words and EOP %x, first sent with %u words and EOP %x",
