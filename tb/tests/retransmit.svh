@@ -193,6 +193,19 @@
     end
   endtask
 
+  // Waits for a retransmit control word with the field at the value
+  task automatic rt_wait_field(input int plane, input int direction, input int field, input int value,
+                               input longint from);
+    while (tb_rt_first_field(plane, direction, field, value, from) < 0) begin
+      if (now() - from > 100 * US) begin
+        fail($sformatf("plane %s: no retransmit control word with field %0d = %0d within 100 us", plane ? "B" : "A",
+                       field, value));
+        return;
+      end
+      @(posedge dut.mgmt_clk);
+    end
+  endtask
+
   task automatic rt_wait_far_ready(input int plane, input longint limit_us);
     longint start = now();
     while ((tb_rt_far_state(plane) & 3) != 1) begin
@@ -345,11 +358,12 @@
       fail($sformatf("far end counted %0d CRC24 errors for one corrupted idle control word",
                      far_count(0, "crc24_errors") - far_before));
 
-    // two idle control words replaced by sealed retransmit control words
+    // two idle control words replaced by sealed retransmit control words that
+    // repeat the last ack on the wire
     far_before = far_count(0, "crc24_errors");
-    rule = rule_idle(0, RT_DOWN, RT_REPLACE, rt_fields(5, 0, 0), 2);
+    rule = rule_idle(0, RT_DOWN, RT_REPLACE, rt_fields(tb_rt_wire_ack(0, RT_DOWN), 0, 0), 2);
     rt_wait_hits(rule, 2, 50, "downstream replacement");
-    rule = rule_idle(0, RT_UP, RT_REPLACE, rt_fields(5, 0, 0), 2);
+    rule = rule_idle(0, RT_UP, RT_REPLACE, rt_fields(tb_rt_wire_ack(0, RT_UP), 0, 0), 2);
     rt_wait_hits(rule, 2, 50, "upstream replacement");
     wait_us(5);
     reg_read(16'h1412, value);
@@ -481,7 +495,8 @@
       if (far_count(plane, "tx_restarts_initiated") != initiated[plane])
         fail($sformatf("plane %s: the far end started %0d restarts of its own, an ack or request was outside its window",
                        plane ? "B" : "A", far_count(plane, "tx_restarts_initiated") - initiated[plane]));
-      rt_expect(plane, RESTARTS, 2, 2);
+      // the second reset clears the count of the first handshake
+      rt_expect(plane, RESTARTS, 1, 1);
     end
     rt_finish_checks();
   endtask
@@ -525,7 +540,7 @@
   // is then delivered. The replay must be dropped as duplicates.
   task automatic test_rt_window_duplicates();
     int freeze, capture, put;
-    longint held, released, accepted, peak;
+    longint held, released, accepted, peak, accepted_before, stalls_before;
     rt_start(1);
     tb_set_option("no_loss", 1);
     held = now();
@@ -539,6 +554,8 @@
     rt_wait_hits(capture, 1, 20, "request after the time-out");
     held = tb_rt_rule_payload(capture);
     say($sformatf("held request %016x (ack %0d, number %0d)", held, (held >> 47) & 2047, (held >> 44) & 3));
+    rt_read(0, BURSTS_ACCEPTED, accepted_before);
+    stalls_before = far_count(0, "tx_window_stalls");
     for (int k = 0; k < 1023; k++) void'(tb_dn_direct(0, (k % 2) * 8 + 1 + (k / 2) % 6, 60, now()));
     peak = 0;
     while (tb_rt_far_outstanding(0) < 1023 && peak < 2000) begin
@@ -550,11 +567,12 @@
     accepted = 0;
     for (int tries = 0; tries < 40 && accepted < 1023; tries++) begin
       rt_read(0, BURSTS_ACCEPTED, accepted);
+      accepted -= accepted_before;
       if (accepted < 1023) wait_us(10);
     end
     say($sformatf("far end holds %0d bursts outstanding, the line card accepted %0d", tb_rt_far_outstanding(0), accepted));
     if (accepted != 1023) fail($sformatf("the line card accepted %0d of 1,023 bursts", accepted));
-    if (far_count(0, "tx_window_stalls") == 0) fail("the far end's 1,024th burst did not wait");
+    if (far_count(0, "tx_window_stalls") == stalls_before) fail("the far end's 1,024th burst did not wait");
     released = now();
     put = rule_retransmit(0, RT_UP, -1, 0, RT_REPLACE, held & ~64'hFF_FFFF, 1);
     tb_rt_rule_off(freeze);
@@ -610,7 +628,7 @@
   // code and never be delivered.
   task automatic test_rt_cut_mark();
     int rule;
-    longint far_requests [2], far_repeats [2], cuts [2];
+    longint far_requests [2], far_repeats [2];
     rt_start();
     tb_set_option("no_loss", 1);
     for (int plane = 0; plane < 2; plane++) begin
@@ -618,8 +636,8 @@
       far_repeats[plane] = far_count(plane, "rx_request_repeats");
     end
     for (int port = 0; port < 4; port++) begin
-      tb_up_add(port, 300, 60, 64, GOOD, -1);
-      tb_up_add(port, 20, 1000, 1996, GOOD, -1);
+      tb_up_add(port, 700, 60, 64, GOOD, -1);
+      tb_up_add(port, 30, 1000, 1996, GOOD, -1);
     end
     wait_us(10);
     for (int trial = 0; trial < 60; trial++) begin
@@ -785,9 +803,10 @@
 
     start = now();
     rt_reset_pulse(CORE, 500, reset_end);
+    rt_wait_field(0, RT_DOWN, F_RESTART_ACK, 1, reset_end);
     hold = rule_control(0, RT_DOWN, RT_TYPE_MASK | tb_rt_field_mask(F_RESTART) | tb_rt_field_mask(F_RESTART_ACK), RT_TYPE,
                         RT_REPLACE, rt_fields(0, 0, 0, 0, 1), -1);
-    wait_us(4);
+    wait_us(2);
     downstream_mix(3, 60, 300);
     wait_us(30);
     say($sformatf("far end: %0d bursts outstanding, in handshake %0d", tb_rt_far_outstanding(0),
@@ -807,7 +826,9 @@
 
     // the far end waits
     far_dropped = far_count(0, "rx_bursts_restart");
+    start = now();
     tb_rt_far_restart(0);
+    rt_wait_field(0, RT_UP, F_RESTART_ACK, 1, start);
     hold = rule_control(0, RT_UP, RT_TYPE_MASK | tb_rt_field_mask(F_RESTART) | tb_rt_field_mask(F_RESTART_ACK), RT_TYPE,
                         RT_REPLACE, rt_fields(0, 0, 0, 0, 1), -1);
     wait_us(4);
@@ -833,10 +854,8 @@
   task automatic check_timeout_gap(input int plane, input int direction, input longint from, input string what);
     longint first_send, renewed;
     int number;
-    number = -1;
-    for (int k = 0; k < 4 && number < 0; k++)
-      if (request_seen(plane, direction, k, from) >= 0) number = k;
     // the earliest request number sent after the error
+    number = -1;
     first_send = -1;
     for (int k = 0; k < 4; k++) begin
       longint seen = request_seen(plane, direction, k, from);
@@ -869,6 +888,7 @@
 
     // first burst after a handshake, line card receiving; the packets wait at
     // the far end during the handshake
+    start = now();
     tb_rt_far_restart(0);
     void'(tb_dn_direct(0, 2, 400, now()));
     void'(tb_dn_direct(0, 2, 400, now()));
@@ -876,7 +896,7 @@
     rule = rule_burst_start(0, RT_DOWN, 0);
     rt_wait_hits(rule, 1, 50, "first burst after the handshake");
     wait_us(20);
-    check_timeout_gap(0, RT_UP, tb_rt_rule_time(rule) - 20 * US, "line card, first burst after a handshake");
+    check_timeout_gap(0, RT_UP, start, "line card, first burst after a handshake");
     drain(300);
 
     // a burst and its replay, line card receiving
@@ -1314,18 +1334,22 @@
   // replay, not a restart. The same the other way round.
   task automatic test_rt_empty_replay();
     longint honoured, far_aborted, far_empty, start;
-    int rule, channel;
+    int rule;
     rt_start(1);
     tb_set_option("no_loss", 1);
+
+    // A short XON pulse lets a few bursts of a long packet of channel 3 out
+    tb_tm_set_xoff(0, 3, 1, now());
+    wait_us(3);
+    start = now();
     tb_up_add_priority(0, 3, 1996, 1996);
-    channel = -1;
-    while (channel < 0) begin
-      @(posedge dut.mgmt_clk);
-      for (int c = 0; c < 8; c++)
-        if (tb_rt_last_sop(0, RT_UP, c) > 0) channel = c;
-    end
-    tb_tm_set_xoff(0, channel, 1, now());
-    wait_us(15);
+    wait_us(25);
+    tb_tm_set_xoff(0, 3, 0, now());
+    #400000;
+    tb_tm_set_xoff(0, 3, 1, now());
+    wait_us(6);
+    if (tb_rt_last_sop(0, RT_UP, 3) < start) fail("the packet of channel 3 did not start in the XON pulse");
+    if (tb_outstanding(UPSTREAM) == 0) fail("the packet of channel 3 went out whole in the XON pulse");
     far_aborted = far_count(0, "packets_aborted");
     start = now();
     rule = rule_idle(0, RT_UP, RT_CORRUPT, 0);
@@ -1335,7 +1359,7 @@
     if (honoured == 0) fail("the request for the next unsent burst was not honoured");
     if (tb_rt_replays_between(0, RT_UP, start, -1) != 0 || tb_rt_cuts_between(0, RT_UP, start, -1) != 0)
       fail("the empty replay resent or cut a burst");
-    tb_tm_set_xoff(0, channel, 0, now());
+    tb_tm_set_xoff(0, 3, 0, now());
     wait_us(30);
     if (far_count(0, "packets_aborted") != far_aborted) fail("the packet open at the far end was aborted");
 
