@@ -13,6 +13,8 @@
 
 #include "lc_link.h"
 
+bool retransmit_image();  // tb/harness_retransmit.cpp
+
 namespace {
 
 constexpr int kPorts = 4;
@@ -683,7 +685,13 @@ void link_word(int plane, bool control, uint64_t payload) {
     error("plane %c: two control words in a row carry the same calendar entry", 'A' + plane);
   monitor.calendar_known = true;
   monitor.calendar_low = fields.calendar_low;
-  if (monitor.in_burst) {
+  // In the retransmit format a burst may be cut after no data word and sent
+  // again, so the lane taps follow packets there, from each burst's first
+  // complete sending.
+  if (monitor.in_burst && retransmit_image()) {
+    if (monitor.words == 0 && fields.eop != lc::kEopCut)
+      error("plane %c: empty burst on channel %d", 'A' + plane, monitor.channel);
+  } else if (monitor.in_burst) {
     const int channel = monitor.channel;
     if (monitor.words == 0) error("plane %c: empty burst on channel %d", 'A' + plane, channel);
     monitor.packet_bursts[channel].push_back(monitor.words);
@@ -703,11 +711,12 @@ void link_word(int plane, bool control, uint64_t payload) {
   if (fields.burst) {
     const int channel = static_cast<int>(fields.channel);
     monitor.channel = channel;
-    if (fields.sop) {
+    const bool follow_packets = !retransmit_image();
+    if (follow_packets && fields.sop) {
       if (monitor.open[channel]) error("plane %c: channel %d starts a packet inside another", 'A' + plane, channel);
       monitor.open[channel] = true;
       monitor.packet_bursts[channel].clear();
-    } else if (!monitor.open[channel]) {
+    } else if (follow_packets && !monitor.open[channel]) {
       error("plane %c: channel %d continues a packet it never started", 'A' + plane, channel);
     }
     monitor.last_start[channel] = now_ps;

@@ -108,6 +108,10 @@ struct Stream {
   uint64_t cut_positions[3] = {};  // cuts after 0, 1 and more data words
   uint64_t wire_ack = 0;           // ack of the last retransmit control word on the wire
   std::array<uint64_t, lc::kChannels> last_sop{};
+  // packets of each channel, from the first complete sending of each burst
+  enum class Packet : uint8_t { Unknown, Idle, Open };
+  std::array<Packet, lc::kChannels> packet{};
+  std::array<std::vector<unsigned>, lc::kChannels> packet_bursts;
 };
 
 Stream streams[kPlanes][2];
@@ -299,6 +303,46 @@ void stream_error(Stream &stream, int plane, int direction, const char *what, un
     tb_report_error("plane %c %s: burst %u %s", 'A' + plane, kDirectionName[direction], sequence, what);
 }
 
+// The burst rule of the specification over the bursts of one packet
+bool burst_sizes_legal(const std::vector<unsigned> &sizes) {
+  unsigned rest = 0;
+  for (unsigned size : sizes) rest += size;
+  for (unsigned size : sizes) {
+    const unsigned expected = rest <= 32 ? rest : (rest < 40 ? (rest + 1) / 2 : 32);
+    if (size != expected) return false;
+    rest -= size;
+  }
+  return true;
+}
+
+void packet_burst(Stream &stream, int plane, int direction, unsigned sequence, const BurstRecord &record) {
+  const unsigned channel = record.channel & 31;
+  Stream::Packet &state = stream.packet[channel];
+  std::vector<unsigned> &sizes = stream.packet_bursts[channel];
+  char text[160];
+  if (record.sop) {
+    if (state == Stream::Packet::Open) {
+      snprintf(text, sizeof text, "starts a packet of channel %u inside another", channel);
+      stream_error(stream, plane, direction, text, sequence);
+    }
+    state = Stream::Packet::Open;
+    sizes.assign(1, record.words);
+  } else if (state == Stream::Packet::Idle) {
+    snprintf(text, sizeof text, "continues a packet of channel %u that never started", channel);
+    stream_error(stream, plane, direction, text, sequence);
+  } else if (state == Stream::Packet::Open) {
+    sizes.push_back(record.words);
+  }
+  if (record.eop == lc::kEopNone) return;
+  if (state == Stream::Packet::Open && (record.eop & lc::kEopBytes) && !burst_sizes_legal(sizes)) {
+    snprintf(text, sizeof text, "ends a packet of channel %u whose %zu bursts break the burst rule", channel,
+             sizes.size());
+    stream_error(stream, plane, direction, text, sequence);
+  }
+  state = Stream::Packet::Idle;
+  sizes.clear();
+}
+
 // Words were missed, so the burst in progress is not followed to its end, and
 // its first sending is no reference for a replay.
 void LaneTap::resync() {
@@ -306,6 +350,7 @@ void LaneTap::resync() {
   if (!stream.in_burst) return;
   stream.in_burst = false;
   stream.sent[stream.sequence].tainted = true;
+  stream.packet[stream.channel & 31] = Stream::Packet::Unknown;
 }
 
 void LaneTap::link_word(Lane &lane) {
@@ -395,6 +440,7 @@ void LaneTap::link_word(Lane &lane) {
       stream.numbering = true;
       stream.next_new = 0;
       for (BurstRecord &record : stream.sent) record = BurstRecord();
+      stream.packet.fill(Stream::Packet::Unknown);
     }
     return;
   }
@@ -413,6 +459,7 @@ void LaneTap::link_word(Lane &lane) {
         record.words = stream.data_index;
         record.eop = fields.eop;
         record.ended = true;
+        packet_burst(stream, plane_, direction_, stream.sequence, record);
       } else if (stream.numbering && record.ended && !record.tainted &&
                  (record.words != stream.data_index || record.eop != fields.eop)) {
         char text[160];

@@ -440,7 +440,13 @@
   // SCENARIO 1: STALE RESTART ACKNOWLEDGE AFTER A RESET
   // The line card's core is reset, and reset again as soon as it lowers
   // restart, while the far end's acknowledge words are still in flight. Each
-  // time it must hold restart for the drain time.
+  // time it must hold restart for the drain time. The far end's retransmit
+  // control words of the first 8 us after each reset are also replaced by
+  // acknowledge words, as stale ones from before the reset would be.
+  function automatic int stale_acknowledges(input int plane, input longint reset_end);
+    return tb_rt_rule(plane, RT_DOWN, RT_CONTROL, RT_TYPE_MASK, RT_TYPE, -1, -1, RT_REPLACE, rt_fields(0, 0, 0, 0, 1), -1,
+                      reset_end, reset_end + 8 * US, 0, -1);
+  endfunction
   task automatic check_drain(input int plane, input longint reset_end, input string which);
     longint raised, lowered;
     raised = tb_rt_first_field(plane, RT_UP, F_RESTART, 1, reset_end);
@@ -449,8 +455,8 @@
       fail($sformatf("plane %s, %s: restart raised at %0d, lowered at %0d ps", plane ? "B" : "A", which, raised, lowered));
       return;
     end
-    tb_measure($sformatf("plane %s, %s: reset end to restart lowered (at least 8.0 us)", plane ? "B" : "A", which),
-               real'(lowered - reset_end) / 1.0e6, 40.0, "us");
+    say($sformatf("plane %s, %s: restart raised %0.2f us and lowered %0.2f us after the reset ended", plane ? "B" : "A",
+                  which, real'(raised - reset_end) / 1.0e6, real'(lowered - reset_end) / 1.0e6));
     if (lowered - reset_end < 8 * US - 50000)
       fail($sformatf("plane %s, %s: restart lowered %0.2f us after the reset ended, before the 8 us restart drain",
                      plane ? "B" : "A", which, real'(lowered - reset_end) / 1.0e6));
@@ -469,6 +475,7 @@
     end
     reset_at = now();
     rt_reset_pulse(CORE, 200, first_end);
+    for (int plane = 0; plane < 2; plane++) void'(stale_acknowledges(plane, first_end));
     lowered = -1;
     while (lowered < 0 && now() - first_end < 60 * US) begin
       @(posedge dut.mgmt_clk);
@@ -478,12 +485,13 @@
     if (lowered < 0) fail("plane A never lowered restart after the first core reset");
     say($sformatf("restart lowered %0.2f us after the first reset; reset again", real'(lowered - first_end) / 1.0e6));
     rt_reset_pulse(CORE, 100, second_end);
+    for (int plane = 0; plane < 2; plane++) void'(stale_acknowledges(plane, second_end));
     rt_excuse_core_reset(reset_at, second_end);
+    rt_wait_ready(200);
     for (int plane = 0; plane < 2; plane++) begin
       check_drain(plane, first_end, "first reset");
       check_drain(plane, second_end, "second reset");
     end
-    rt_wait_ready(200);
     program_tables(2);
     upstream_mix(6, 60, 600);
     downstream_mix(2, 60, 900);
@@ -1114,10 +1122,10 @@
 
     case (domain)
       CORE: begin
-        for (int plane = 0; plane < 2; plane++) check_drain(plane, reset_end, "core reset");
         reg_expect(16'h1000, 4'b1100, 32'hF);
         program_tables(2);
         rt_wait_ready(200);
+        for (int plane = 0; plane < 2; plane++) check_drain(plane, reset_end, "core reset");
       end
       RXA, RXB: begin
         int value;
