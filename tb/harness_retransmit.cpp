@@ -92,6 +92,9 @@ struct Stream {
   bool replay = false;
   bool numbering = false;  // retransmit format seen from this sender
   unsigned next_new = 0;
+  int blind = 0;           // burst starts still to see in order after the tap lost lock
+  std::array<unsigned, 8> recent{};  // numbers of the last bursts started
+  unsigned recent_count = 0;
   std::vector<BurstRecord> sent = std::vector<BurstRecord>(lc::kSequenceSpace);
   std::vector<RetransmitRecord> retransmit;
   uint64_t new_bursts = 0;
@@ -339,14 +342,24 @@ void packet_burst(Stream &stream, int plane, int direction, unsigned sequence, c
              sizes.size());
     stream_error(stream, plane, direction, text, sequence);
   }
-  state = Stream::Packet::Idle;
+  // The rest of a packet ended with the error code may still follow, and the
+  // receiver ignores it until the next SOP
+  state = (record.eop & lc::kEopBytes) ? Stream::Packet::Idle : Stream::Packet::Unknown;
   sizes.clear();
 }
 
-// Words were missed, so the burst in progress is not followed to its end, and
-// its first sending is no reference for a replay.
+// Words were missed, and the words just before the loss of lock may have been
+// read wrong, so the bursts started last are no reference for a replay, and
+// bursts sent while the tap relocks go unseen.
 void LaneTap::resync() {
   Stream &stream = streams[plane_][direction_];
+  const unsigned count = std::min<unsigned>(stream.recent_count, stream.recent.size());
+  for (unsigned i = 0; i < count; ++i) {
+    BurstRecord &record = stream.sent[stream.recent[i]];
+    record.tainted = true;
+    stream.packet[record.channel & 31] = Stream::Packet::Unknown;
+  }
+  stream.blind = 128;
   if (!stream.in_burst) return;
   stream.in_burst = false;
   stream.sent[stream.sequence].tainted = true;
@@ -476,12 +489,28 @@ void LaneTap::link_word(Lane &lane) {
   stream.sop = fields.sop;
   stream.data_index = 0;
   if (fields.sop) stream.last_sop[fields.channel & 31] = time_;
+  stream.recent[stream.recent_count++ % stream.recent.size()] = stream.sequence;
   if (!stream.numbering) {
     ++stream.new_bursts;
     stream.replay = false;
     return;
   }
   BurstRecord &record = stream.sent[stream.sequence];
+  if (stream.blind > 0 && !record.known) {
+    // unseen while the tap relocked: taken as new, without a reference
+    --stream.blind;
+    stream.replay = false;
+    record = BurstRecord();
+    record.known = true;
+    record.tainted = true;
+    record.channel = fields.channel;
+    record.sop = fields.sop;
+    stream.packet[fields.channel & 31] = Stream::Packet::Unknown;
+    if (((stream.sequence - stream.next_new) & kSequenceMask) < lc::kSequenceSpace / 2)
+      stream.next_new = (stream.sequence + 1) & kSequenceMask;
+    return;
+  }
+  if (stream.blind > 0) --stream.blind;
   if (stream.sequence == stream.next_new) {
     ++stream.new_bursts;
     stream.replay = false;

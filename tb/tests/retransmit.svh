@@ -318,6 +318,19 @@
     end
   endtask
 
+  // Waits for a packet start of a port of the plane on the upstream lanes
+  task automatic wait_upstream_sop(input int plane, input longint from, input longint limit_us);
+    forever begin
+      for (int channel = 16 * plane; channel < 16 * plane + 16; channel++)
+        if (tb_rt_last_sop(plane, RT_UP, channel) > from) return;
+      if (now() - from > limit_us * US) begin
+        fail($sformatf("no upstream packet started on plane %s within %0d us", plane ? "B" : "A", limit_us));
+        return;
+      end
+      @(posedge dut.mgmt_clk);
+    end
+  endtask
+
   task automatic rt_finish_checks();
     for (int plane = 0; plane < 2; plane++)
       for (int direction = 0; direction < 2; direction++)
@@ -774,8 +787,10 @@
 
     // line card core reset with upstream packets open at the far end
     far_aborted = far_count(0, "packets_aborted");
+    start = now();
     restart_traffic();
-    wait_us(12);
+    wait_upstream_sop(0, start, 100);
+    #800000;
     start = now();
     rt_reset_pulse(CORE, 500, reset_end);
     rt_excuse_core_reset(start, reset_end);
@@ -1399,8 +1414,11 @@
       default: name = "double-bit error in a descriptor";
     endcase
     rt_start();
-    if (kind == 3) tb_set_option("exact_up", 0);
-    else if (kind != 1) tb_set_option("no_loss", 1);
+    // The rest of the packet that an uncorrectable word ends still follows and
+    // is counted again at the far end as bursts without SOP, so the drop
+    // counters exceed the lost frames there.
+    if (kind == 1 || kind == 3) tb_set_option("exact_up", 0);
+    else tb_set_option("no_loss", 1);
     for (int plane = 0; plane < 2; plane++) far_error_eop[plane] = far_count(plane, "rx_packets_error_eop");
     for (int plane = 0; plane < 2; plane++) begin
       reg_read(rt_base(plane) + ECC_INJECT, value);
@@ -1417,6 +1435,8 @@
     end
     if (kind == 3) rt_wait_ready(200);
     rt_account(2000);
+    if (kind == 1 && tb_undelivered(UPSTREAM) != 2)
+      fail($sformatf("%0d upstream frames lost for one uncorrectable word on each plane", tb_undelivered(UPSTREAM)));
     for (int plane = 0; plane < 2; plane++) begin
       rt_expect(plane, ECC_CORRECTED, kind == 0 || kind == 2 ? 1 : 0, kind == 0 || kind == 2 ? 1 : 0);
       rt_expect(plane, ECC_DATA_FAILS, kind == 1 ? 1 : 0, kind == 1 ? 1 : 0);
@@ -1435,10 +1455,12 @@
   endtask
 
   // LANE ERRORS AT A STATED RATE
-  // Independent bit errors at 10^-6 on every lane of both directions of both
-  // planes, at upstream frames of the worst-load size, compared with the
-  // model's statistics for the same rate (doc/model_results.rst).
-  task automatic test_rt_lane_errors(input longint run_us);
+  // Independent bit errors on every lane of both directions of both planes,
+  // with upstream frames of the worst-load size. The long run uses 10^-6, a
+  // rate of doc/model_results.rst; the short one 10^-5, so that 0.3 ms sees
+  // enough errors. Errors that far apart are recovered one by one, so the
+  // recovery time is compared with the model's figure at 10^-6.
+  task automatic test_rt_lane_errors(input longint run_us, input real ber);
     longint far_count0 [2][4];
     longint far_recovery_total [2];
     longint far_recovery_count [2];
@@ -1456,7 +1478,7 @@
     tb_feeder_limit(3);
     for (int channel = 0; channel < 32; channel++) tb_dn_add(channel, int'(run_us / 200), 300, 1996);
     for (int plane = 0; plane < 2; plane++)
-      for (int direction = 0; direction < 2; direction++) tb_rt_ber(plane, direction, -1, 1.0e-6);
+      for (int direction = 0; direction < 2; direction++) tb_rt_ber(plane, direction, -1, ber);
     wait_us(run_us);
     for (int plane = 0; plane < 2; plane++)
       for (int direction = 0; direction < 2; direction++) tb_rt_ber(plane, direction, -1, 0.0);
@@ -1519,5 +1541,5 @@
   `TEST_PROCESS(run_rt_ecc_data_double, "test_rt_ecc_data_double", test_rt_ecc(1))
   `TEST_PROCESS(run_rt_ecc_descriptor_single, "test_rt_ecc_descriptor_single", test_rt_ecc(2))
   `TEST_PROCESS(run_rt_ecc_descriptor_double, "test_rt_ecc_descriptor_double", test_rt_ecc(3))
-  `TEST_PROCESS(run_rt_lane_errors, "test_rt_lane_errors", test_rt_lane_errors(300))
-  `TEST_PROCESS(run_rt_lane_errors_long, "test_rt_lane_errors_long", test_rt_lane_errors(3000))
+  `TEST_PROCESS(run_rt_lane_errors, "test_rt_lane_errors", test_rt_lane_errors(300, 1.0e-5))
+  `TEST_PROCESS(run_rt_lane_errors_long, "test_rt_lane_errors_long", test_rt_lane_errors(3000, 1.0e-6))
