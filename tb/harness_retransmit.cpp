@@ -85,6 +85,8 @@ struct BurstRecord {
 // of its numbering and of every replay against the first sending.
 struct Stream {
   bool in_burst = false;
+  uint32_t crc = lc::kCrc24Init;  // CRC24 over the data words since the last control word
+  uint64_t bad_words = 0;
   unsigned sequence = 0;
   unsigned channel = 0;
   bool sop = false;
@@ -374,6 +376,20 @@ void LaneTap::link_word(Lane &lane) {
   const bool retransmit_control = lane.control && !burst_control && lc::block_type(payload) == lc::kBlockRetransmit;
   if (lane.control && !burst_control && !retransmit_control) return;
 
+  // A control word whose CRC24 fails was damaged before the tap, as at the
+  // edge of a transmit lane reset, and is not taken
+  if (lane.control) {
+    const bool good = lc::control_word_crc_good(burst_control ? stream.crc : lc::kCrc24Init, payload);
+    stream.crc = lc::kCrc24Init;
+    if (!good) {
+      ++stream.bad_words;
+      resync();
+      return;
+    }
+  } else {
+    stream.crc = lc::crc24_update(stream.crc, payload);
+  }
+
   // rules, on the word as the sender made it
   bool acted = false;
   uint64_t sent_payload = payload;
@@ -420,6 +436,7 @@ void LaneTap::link_word(Lane &lane) {
     }
   }
   if (acted) ++stream.altered;
+
   if (lane.control && lc::block_type(sent_payload) == lc::kBlockRetransmit && !lc::is_burst_control(sent_payload)) {
     const lc::RetransmitControl wire = lc::parse_retransmit_control(sent_payload);
     if (!wire.restart && !wire.restart_ack) stream.wire_ack = wire.ack;
@@ -499,6 +516,7 @@ void LaneTap::link_word(Lane &lane) {
   if (stream.blind > 0 && !record.known) {
     // unseen while the tap relocked: taken as new, without a reference
     --stream.blind;
+    ++stream.new_bursts;
     stream.replay = false;
     record = BurstRecord();
     record.known = true;
