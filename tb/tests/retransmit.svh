@@ -1476,7 +1476,7 @@
     end
     for (int port = 0; port < 4; port++) tb_up_add(port, int'(run_us / 15), 1797, 1797, GOOD, -1);
     tb_feeder_limit(3);
-    for (int channel = 0; channel < 32; channel++) tb_dn_add(channel, int'(run_us / 200), 300, 1996);
+    for (int channel = 0; channel < 32; channel++) tb_dn_add(channel, int'(run_us / 80), 300, 1996);
     for (int plane = 0; plane < 2; plane++)
       for (int direction = 0; direction < 2; direction++) tb_rt_ber(plane, direction, -1, ber);
     wait_us(run_us);
