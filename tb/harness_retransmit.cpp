@@ -805,6 +805,26 @@ int tb_rt_replays_between(int plane, int direction, long long from, long long to
   return count;
 }
 
+// Writes the retransmit control words of one direction, one a line: time in
+// ps, ack, request, request number, restart, restart acknowledge, altered
+void tb_rt_dump(int plane, int direction, const char *path) {
+  FILE *file = std::fopen(path, "w");
+  if (!file) {
+    tb_report_error("cannot write %s", path);
+    return;
+  }
+  for (const RetransmitRecord &record : streams[plane][direction].retransmit) {
+    const lc::RetransmitControl fields = lc::parse_retransmit_control(record.payload);
+    std::fprintf(file, "%llu %u %d %u %d %d %d\n", static_cast<unsigned long long>(record.time), fields.ack,
+                 fields.request, fields.request_number, fields.restart, fields.restart_ack, record.altered);
+  }
+  for (uint64_t time : streams[plane][direction].cut_times)
+    std::fprintf(file, "%llu cut\n", static_cast<unsigned long long>(time));
+  for (const auto &entry : streams[plane][direction].replay_sequences)
+    std::fprintf(file, "%llu replay %u\n", static_cast<unsigned long long>(entry.first), entry.second);
+  std::fclose(file);
+}
+
 int tb_rt_next_new(int plane, int direction) { return static_cast<int>(streams[plane][direction].next_new); }
 
 // Time of the first retransmit control word at or after `from` whose payload

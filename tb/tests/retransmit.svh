@@ -48,6 +48,7 @@
   import "DPI-C" function longint tb_rt_last_sop(input int plane, input int direction, input int channel);
   import "DPI-C" function int tb_rt_wire_ack(input int plane, input int direction);
   import "DPI-C" function int tb_rt_last_request_number(input int plane, input int direction);
+  import "DPI-C" function void tb_rt_dump(input int plane, input int direction, input string path);
 
   localparam int RT_UP = 0, RT_DOWN = 1;
   localparam int RT_CONTROL = 0, RT_DATA = 1, RT_BURST_END = 2, RT_IDLE = 3;
@@ -332,6 +333,11 @@
   endtask
 
   task automatic rt_finish_checks();
+    string path;
+    if ($value$plusargs("rt_dump=%s", path))
+      for (int plane = 0; plane < 2; plane++)
+        for (int direction = 0; direction < 2; direction++)
+          tb_rt_dump(plane, direction, $sformatf("%s_%s_%s.txt", path, plane ? "b" : "a", direction ? "down" : "up"));
     for (int plane = 0; plane < 2; plane++)
       for (int direction = 0; direction < 2; direction++)
         if (!tb_rt_tap_locked(plane, direction))
