@@ -737,7 +737,8 @@ long long tb_rt_retransmit_fields(int ack, int request, int number, int restart,
 }
 
 // Stream records. what: 0 new bursts, 1 replayed bursts, 2 cut ends, 3 error
-// ends, 4 retransmit control words, 5 words altered by rules
+// ends, 4 retransmit control words, 5 words altered by rules, 6 control words
+// with a bad CRC24 as they reached the tap
 long long tb_rt_stream_count(int plane, int direction, int what) {
   const Stream &stream = streams[plane][direction];
   switch (what) {
@@ -747,6 +748,7 @@ long long tb_rt_stream_count(int plane, int direction, int what) {
     case 3: return static_cast<long long>(stream.error_ends);
     case 4: return static_cast<long long>(stream.retransmit.size());
     case 5: return static_cast<long long>(stream.altered);
+    case 6: return static_cast<long long>(stream.bad_words);
     default: return -1;
   }
 }

@@ -54,7 +54,7 @@
   localparam int RT_CONTROL = 0, RT_DATA = 1, RT_BURST_END = 2, RT_IDLE = 3;
   localparam int RT_CORRUPT = 0, RT_REPLACE = 1, RT_COUNT = 2, RT_FREEZE = 3;
   localparam int F_ACK = 0, F_REQUEST = 1, F_NUMBER = 2, F_RESTART = 3, F_RESTART_ACK = 4;
-  localparam int S_NEW = 0, S_REPLAYED = 1, S_CUTS = 2, S_ERROR_ENDS = 3, S_RETRANSMIT = 4, S_ALTERED = 5;
+  localparam int S_NEW = 0, S_REPLAYED = 1, S_CUTS = 2, S_ERROR_ENDS = 3, S_RETRANSMIT = 4, S_ALTERED = 5, S_BAD = 6;
   localparam longint RT_TYPE_MASK = 64'hFC00_0000_0000_0000;
   localparam longint RT_TYPE = 64'h4800_0000_0000_0000;
   localparam longint START_MASK = 64'hC000_0000_0000_0000;
@@ -337,7 +337,12 @@
     if ($value$plusargs("rt_dump=%s", path))
       for (int plane = 0; plane < 2; plane++)
         for (int direction = 0; direction < 2; direction++)
-          tb_rt_dump(plane, direction, $sformatf("%s_%s_%s.txt", path, plane ? "b" : "a", direction ? "down" : "up"));
+          tb_rt_dump(plane, direction, $sformatf("%s_%s_%0d.txt", path, plane ? "b" : "a", direction));
+    for (int plane = 0; plane < 2; plane++)
+      for (int direction = 0; direction < 2; direction++)
+        if (tb_rt_stream_count(plane, direction, S_BAD) != 0)
+          say($sformatf("plane %s %s: %0d control words reached the tap with a bad CRC24", plane ? "B" : "A",
+                        direction ? "downstream" : "upstream", tb_rt_stream_count(plane, direction, S_BAD)));
     for (int plane = 0; plane < 2; plane++)
       for (int direction = 0; direction < 2; direction++)
         if (!tb_rt_tap_locked(plane, direction))
