@@ -382,7 +382,7 @@ Replay buffer words and descriptors are protected by a (72,64) Hsiao SEC-DED cod
 ECC_INJECT flips bit 0 of the stored word for a single error and bits 0 and 1 for a double error. A corrected error in a descriptor is counted when the transmit pointer starts its burst, so a descriptor that is read for every cycle of a wait is counted once per use.
 
 - A single-bit error is corrected and counted in ECC_CORRECTED.
-- An uncorrectable data word is sent as read, and its burst ends with the error EOP code, so the far end drops the packet and ignores the channel until its next SOP. It is counted in ECC_DATA_FAILS.
+- An uncorrectable data word is sent as read, and its burst ends with the error EOP code, so the far end drops the packet and ignores the channel until its next SOP. It is counted in ECC_DATA_FAILS. The later bursts of that packet are sent as usual, without SOP, and the far end ignores them and counts them in BURSTS_IGNORED. The error code stays with the burst that holds the word, because a replay can start at any burst: an error code moved to the packet's last burst would be lost when a replay starts after the bad word, and the far end could then accept the packet with the bad word in it.
 - An uncorrectable descriptor starts a restart and is counted in ECC_DESCRIPTOR_FAILS.
 
 Capability and fallback
@@ -390,7 +390,7 @@ Capability and fallback
 
 An end advertises the retransmit-capable bit in its diagnostic words while it runs the upgrade image with LINK_CONTROL bit 0 set. Retransmission is active on a link while this end advertises the bit and the far end's diagnostic words on all eight lanes of the last meta-frame carry it.
 
-The receive lanes clear the far end's diagnostic fields whenever a lane loses meta-frame lock, so a lost lock would look like a far end that stopped advertising. The core therefore takes the far end's bit only after the link has been aligned for 2,048 core_clk cycles (22.7 us, more than a meta-frame), and keeps its last value while the link is not aligned. After a core reset it sends no burst until it has taken the bit once, so no burst goes out in a format that the far end does not expect. When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts).
+The receive lanes clear the far end's diagnostic fields whenever a lane loses meta-frame lock, so a lost lock would look like a far end that stopped advertising. The core therefore takes the far end's bit only after the link has been aligned for 2,048 core_clk cycles (22.7 us, more than a meta-frame), and keeps its last value while the link is not aligned. After a core reset it sends no burst and accepts none until it has taken the bit once, so no burst goes out in a format that the far end does not expect, and none is taken in a format that this end does not know yet. When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts).
 
 Plane failover
 --------------
@@ -422,7 +422,7 @@ Failover
 
 When a plane fails while the other is in service, every port on it moves to the other plane in the next core_clk cycle, and FAILOVER_COUNT, LAST_FAILOVER_TIME and LAST_FAILOVER_CAUSE are updated. When a plane returns to service while the other is failed, the ports of the failed plane move to it in the same way. When both planes are failed, no port moves.
 
-- Upstream, the surviving plane's scheduler takes the port's channels at once. A packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS. Packets that have not started stay in their queues and go out on the new plane in order.
+- Upstream, a packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS, one count per packet. The surviving plane's scheduler takes the port's channels as soon as the discard is done, and not before, because a burst requested earlier would carry the rest of a packet whose head went out on the failed plane. Packets that have not started stay in their queues and go out on the new plane in order.
 - The failed plane's link core starts a restart and drops its window, so nothing sent on it before the failover can arrive after packets sent on the new plane.
 - Downstream, the port takes packets only from the new plane, and the failed plane's open packets of the port are aborted and counted in that link's PACKETS_ABORTED. The new plane's framer sends XON for the port's channels from its next control word.
 
@@ -496,17 +496,25 @@ Each domain has its own reset (see the design notes), asserted asynchronously an
    * - Domain in reset
      - What happens in mid-traffic
    * - core
-     - Queues, packets in flight inside the core and every core register are lost, and the registers return to their reset values, port_plane included. The port RX FIFOs refuse, so the MACs drop and count arriving frames as RX_OVERFLOW_DROPS. The port TX FIFOs refuse, so a MAC in mid-frame sends the rest with TX_ER and counts TX_UNDERRUNS. The TX CDC FIFOs run dry and the lanes send skip words, so the far end sees a CRC24 error on the next control word. Both link cores start a restart when the reset ends, or in the shipping format start with an idle control word.
+     - Queues, packets in flight inside the core and every core register are lost, and the registers return to their reset values, port_plane included. The port RX FIFOs refuse, so the MACs drop and count arriving frames as RX_OVERFLOW_DROPS. The port TX FIFOs refuse, so a MAC in mid-frame sends the rest with TX_ER and counts TX_UNDERRUNS (see RGMII transmit below). The TX CDC FIFOs run dry and the lanes send skip words, so the far end sees a CRC24 error on the next control word. Both link cores start a restart when the reset ends, or in the shipping format start with an idle control word.
    * - txa, txb
      - The lane transmit logic restarts (scrambler, disparity, meta-frame position). The TX CDC FIFO refuses, tx_ready stays low and the framer holds its next word. Words in the FIFO are lost, and the lanes send all-zero words, so the far end loses word lock and aborts its open packets (shipping) or requests a replay (upgrade, nothing lost). The forwarded clock keeps running, so the far end does not see a clock loss. The far end relocks within 76.4 us of the end of the reset, and a reset longer than about 180 us makes the far end fail the plane.
    * - rxa, rxb
      - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 131 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent.
    * - gtx
-     - A frame on the RGMII wire is cut short. The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
+     - A frame on the RGMII wire is ended with one error byte (see RGMII transmit below). The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
    * - rxc p
      - The frame being received on port p is lost. The port RX FIFO refuses and restarts. A packet that the core had partly read is ended with an error, dropped by the queue and counted in RX_ABORTS. Port p's receive counters are cleared.
    * - mgmt
      - SPI frames are ignored, MDIO is idle and irq_n is released. The clock monitors report every clock present until their first full window after the reset, so an mgmt reset does not reset a lane domain or fail a plane. DOMAIN_SOFT_RESET clears, which releases any domain it held. phy_reset_n follows only reset_n and PHY_CONTROL, so the PHYs keep their links. Each register bridge realigns its request toggle to the acknowledge before its first access.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+A frame that the MAC cannot finish must still reach the wire with an error, so that the PHY corrupts it and the far end drops it.
+
+- Underrun. The port TX FIFO is filled store-and-forward, so it runs dry inside a frame only when it restarts, after a core reset. The rest of the frame is lost with the FIFO and its length is unknown. The MAC therefore sends error bytes (TX_EN and TX_ER high, TXD 8'h00) from the first missing byte until the frame holds 64 bytes after the SFD, and at least one error byte, then the inter-frame gap. It counts TX_UNDERRUNS. Padding to 64 bytes gives the far end an errored frame of legal length, not a fragment that a receiver may discard without counting.
+- gtx reset. The MAC and its FIFO read side are held in reset at once, and nothing behind the RGMII output may act. Only the output register keeps working for one gtx_clk cycle: in the first cycle of the reset, if the MAC had a frame byte due (TX_EN high), that byte goes out as an error byte, and from the second cycle TX_EN stays low until the reset ends. The frame is not counted, since the MAC transmit counters are cleared. This needs gtx_clk to run into the reset, which holds for a soft reset through DOMAIN_SOFT_RESET and for the board reset. A reset caused by the loss of the gtx PLL's lock may find the clock already stopped, and then the frame can end without TX_ER.
 
 Loss accounting
 ---------------
