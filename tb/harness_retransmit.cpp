@@ -110,6 +110,7 @@ struct Stream {
   std::vector<uint64_t> replay_starts;
   std::vector<std::pair<uint64_t, unsigned>> replay_sequences;  // time, burst number
   std::vector<std::pair<uint64_t, unsigned>> cut_replays;       // cut of a replayed burst
+  std::vector<std::pair<uint64_t, unsigned>> new_starts;        // time, burst number
   uint64_t cut_positions[3] = {};  // cuts after 0, 1 and more data words
   uint64_t wire_ack = 0;           // ack of the last retransmit control word on the wire
   std::array<uint64_t, lc::kChannels> last_sop{};
@@ -537,6 +538,7 @@ void LaneTap::link_word(Lane &lane) {
     record.channel = fields.channel;
     record.sop = fields.sop;
     stream.next_new = (stream.next_new + 1) & kSequenceMask;
+    stream.new_starts.emplace_back(time_, stream.sequence);
   } else if (record.known) {
     ++stream.replayed_bursts;
     stream.replay = true;
@@ -824,6 +826,8 @@ void tb_rt_dump(int plane, int direction, const char *path) {
     std::fprintf(file, "%llu cut\n", static_cast<unsigned long long>(time));
   for (const auto &entry : streams[plane][direction].replay_sequences)
     std::fprintf(file, "%llu replay %u\n", static_cast<unsigned long long>(entry.first), entry.second);
+  for (const auto &entry : streams[plane][direction].new_starts)
+    std::fprintf(file, "%llu new %u\n", static_cast<unsigned long long>(entry.first), entry.second);
   std::fclose(file);
 }
 

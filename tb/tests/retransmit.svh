@@ -1516,6 +1516,18 @@
                     far_count(plane, "discarded_words") - far_count0[plane][3], recoveries));
       if (tb_rt_bit_errors(plane, RT_UP) == 0 || tb_rt_bit_errors(plane, RT_DOWN) == 0)
         fail($sformatf("plane %s: no bit error injected", plane ? "B" : "A"));
+      begin
+        int losses, mismatches, lane_value;
+        int base = plane ? 16'hA000 : 16'h9000;
+        reg_read(base + 16'h01, losses);
+        mismatches = 0;
+        for (int lane = 0; lane < 8; lane++) begin
+          reg_read(base + 16'h20 + lane, lane_value);
+          mismatches += lane_value;
+        end
+        say($sformatf("plane %s receive lanes: ALIGN_LOSSES %0d, SCRAMBLER_MISMATCHES %0d in all", plane ? "B" : "A",
+                      losses, mismatches));
+      end
       // The model's figure at this rate is 2.68 us with a one-way path of
       // 0.50 us; the specification's ack round trip, 6.61 us, is the limit.
       tb_measure($sformatf("plane %s upstream mean recovery (model: 2.68 us)", plane ? "B" : "A"), mean, 6.61, "us");
