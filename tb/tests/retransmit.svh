@@ -1494,6 +1494,13 @@
     for (int plane = 0; plane < 2; plane++)
       for (int direction = 0; direction < 2; direction++) tb_rt_ber(plane, direction, -1, 0.0);
     rt_account(3000);
+    begin
+      int pool_free, pool_min;
+      reg_read(16'h1162, pool_min);
+      reg_read(16'h1161, pool_free);
+      say($sformatf("queue pool: POOL_MIN_FREE %0d over the run, POOL_FREE %0d after it", pool_min[10:0], pool_free[10:0]));
+      if (pool_free[10:0] != 1280) fail($sformatf("POOL_FREE %0d of 1,280 pages with every queue drained", pool_free[10:0]));
+    end
     for (int plane = 0; plane < 2; plane++) begin
       longint crc24, requests, timeouts, discarded, restarts, recoveries;
       real mean;
