@@ -41,7 +41,7 @@ Findings
      - A cut burst carried a good CRC24, so a late repeated request truncated a packet: the third request was honoured while the receiver was inside burst m, and the cut m was accepted without its tail.
      - high
      - The cut EOP code marks a cut burst, which is never accepted. Requests carry a 2-bit number, and each number is honoured once. Duplicates are dropped silently.
-     - retransmit_link.m: check link passes, and the broken copy no_cut_mark reports a burst accepted without all its data (scenario 3). Model self-test retransmit_random_errors passes and sees cuts, repeated requests and duplicates. Upgrade image: test_rt_repeat_request (each far-end request copied into its next three retransmit control words; each number honoured once, each burst replayed once) passes on the RTL of commit 4f5e4fa (make -f tb/tb.mk tb-upgrade-full). test_rt_cut_mark (60 requests per plane meet bursts in progress; every cut carries the cut code, the far end drops every one, each new request number is honoured once) fails there only because none of its 120 requests met a burst before its first data word (cuts after 0, 1 and more words: 0, 10 and 53). On the RTL of commit a99dd40 it passed, with one cut after no data word on each plane.
+     - retransmit_link.m: check link passes, and the broken copy no_cut_mark reports a burst accepted without all its data (scenario 3). Model self-test retransmit_random_errors passes and sees cuts, repeated requests and duplicates. Upgrade image: test_rt_repeat_request (each far-end request copied into its next three retransmit control words; each number honoured once, each burst replayed once) passes on the RTL of commit 4f5e4fa (make -f tb/tb.mk tb-upgrade-full). test_rt_cut_mark (requests meet bursts in progress; every cut carries the cut code, the far end drops every one, each new request number is honoured once) failed there with 60 requests per plane, because none met a burst before its first data word. With 100 requests per plane it passes there with its listed seed (cuts after 0, 1 and more words: 2, 6 and 51 on plane A, 2, 5 and 49 on plane B), but another seed (307) again found no cut after 0 words, so that case is reached by chance.
    * - 5
      - A reset of one domain was not seen as a sequence restart: after a core reset the line card expects burst 0 while the far end's window holds 2,040 to 11, so bursts 0 to 9 are delivered twice, starting with a headless fragment.
      - high

@@ -668,11 +668,13 @@
       far_repeats[plane] = far_count(plane, "rx_request_repeats");
     end
     for (int port = 0; port < 4; port++) begin
-      tb_up_add(port, 700, 60, 64, GOOD, -1);
-      tb_up_add(port, 30, 1000, 1996, GOOD, -1);
+      tb_up_add(port, 1150, 60, 64, GOOD, -1);
+      tb_up_add(port, 45, 1000, 1996, GOOD, -1);
     end
     wait_us(10);
-    for (int trial = 0; trial < 60; trial++) begin
+    // A request meets a burst before its first data word in about one trial
+    // of a hundred, so each plane gets 100.
+    for (int trial = 0; trial < 100; trial++) begin
       for (int plane = 0; plane < 2; plane++) rule = rule_data(plane, RT_UP, -1, tb_random(8));
       wait_us(6 + tb_random(3));
     end
