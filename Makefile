@@ -7,7 +7,7 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
+.PHONY: test ci-steps tb-ci-shipping tb-ci-upgrade lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
         tb-ci mutants pnr release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. The steps run side
@@ -140,9 +140,17 @@ hold-selftest:
 
 # SIMULATION
 # A failing test passes CI only while it is a listed miss with its reason
-tb-ci:
+# Both images' sets run side by side and are judged together
+tb-ci-shipping:
 	mkdir -p $(BUILD)
-	-$(MAKE) tb-test BUILD=$(BUILD) TB_JOBS=8 > $(BUILD)/tb-ci.out 2>&1
+	-$(MAKE) tb-test BUILD=$(BUILD) TB_JOBS=5 > $(BUILD)/tb-ci-shipping.out 2>&1
+
+tb-ci-upgrade:
+	mkdir -p $(BUILD)
+	-$(MAKE) tb-upgrade-ci BUILD=$(BUILD) TB_JOBS=5 > $(BUILD)/tb-ci-upgrade.out 2>&1
+
+tb-ci: tb-ci-shipping tb-ci-upgrade
+	cat $(BUILD)/tb-ci-shipping.out $(BUILD)/tb-ci-upgrade.out > $(BUILD)/tb-ci.out
 	cat $(BUILD)/tb-ci.out
 	python3 flow/check_misses.py $(BUILD)/tb-ci.out tests/known_misses.txt
 
@@ -151,6 +159,9 @@ mutants: $(PORTS) tb-ci
 	python3 flow/mutants.py run --build $(BUILD)/mutants --jobs 4 --baseline $(BUILD)/tb-ci.out \
 	    --sim "$(MAKE) -f tb/tb.mk tb-build BUILD=build; python3 tb/run_tests.py --binary build/tb/obj/tb_top \
 	        --list tests/cases/tb/mutants.txt --logs build/tb/logs --jobs 3 --stop-on-error" \
+	    --sim-upgrade "$(MAKE) -f tb/tb.mk tb-build BUILD=build TB_IMAGE=upgrade; python3 tb/run_tests.py \
+	        --binary build/tb_upgrade/obj/tb_top --list tests/cases/tb/mutants_upgrade.txt --logs build/tb_upgrade/logs \
+	        --jobs 3 --stop-on-error --timeout 2400" \
 	    --pins "python3 flow/pin_check.py --lpf constraints/linecard.lpf --iodb $(IODB) --netlist $(abspath $(PORTS))"
 
 # FULL-SIZE RUNS, outside CI

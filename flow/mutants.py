@@ -67,9 +67,9 @@ def draw(args):
             taken.add((path, text))
             next_id += 1
 
-    rtl = sorted(os.path.join(root, name) for root, _, names in os.walk("rtl")
+    rtl = sorted(os.path.join(root, name) for root, _, names in os.walk(args.only or "rtl")
                  for name in names if name.endswith(".v") and root not in args.exclude)
-    add(rtl, RTL_OPERATORS, "sim", args.rtl)
+    add(rtl, RTL_OPERATORS, args.check, args.rtl)
     add(["constraints/linecard.lpf"], LPF_OPERATORS, "pins", args.lpf)
     with open(TABLE, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
@@ -129,12 +129,12 @@ def run(args):
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(".", work, ignore=shutil.ignore_patterns("build", ".git"), symlinks=False)
         apply(row, work)
-        command = args.sim if row["check"] == "sim" else args.pins
+        command = {"sim": args.sim, "sim_upgrade": args.sim_upgrade}.get(row["check"], args.pins)
         result = subprocess.run(command, shell=True, cwd=work,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         with open(os.path.join(work, "check.log"), "w") as handle:
             handle.write(result.stdout)
-        if row["check"] == "sim":
+        if row["check"] in ("sim", "sim_upgrade"):
             ran = outcomes(result.stdout)
             if not ran:
                 sys.exit(f"mutants: row {row['id']}: the check printed no test result")
@@ -163,11 +163,14 @@ def main():
     parser_draw.add_argument("--seed", type=int, default=48611)
     parser_draw.add_argument("--rtl", type=int, default=3)
     parser_draw.add_argument("--lpf", type=int, default=1)
-    parser_draw.add_argument("--exclude", nargs="*", default=["rtl/top"])
+    parser_draw.add_argument("--exclude", nargs="*", default=["rtl/top", "rtl/retx"])
+    parser_draw.add_argument("--only", help="draw only from this folder")
+    parser_draw.add_argument("--check", default="sim", help="sim (shipping testbench) or sim_upgrade")
     parser_run = sub.add_parser("run")
     parser_run.add_argument("--build", default="build/mutants")
     parser_run.add_argument("--jobs", type=int, default=4)
     parser_run.add_argument("--sim", required=True)
+    parser_run.add_argument("--sim-upgrade", required=True)
     parser_run.add_argument("--pins", required=True)
     parser_run.add_argument("--baseline", required=True, help="test runner output of the unchanged design")
     args = parser.parse_args()
