@@ -1200,9 +1200,10 @@ void tb_tm_rx(int plane, int bits, long long time) {
   TrafficManager &tm = traffic_manager[plane];
   uint64_t in[kLanes];
   for (int lane = 0; lane < kLanes; ++lane) in[lane] = (static_cast<unsigned>(bits) >> (4 * lane)) & 0xF;
+  // The bit-exact check sees the design's own lanes, before a tap changes them
+  if (option(plane ? "lane_check_b" : "lane_check_a", 1)) lane_check_bits(plane, in);
   retransmit_tap(plane, 0, in, now_ps);
   tm.endpoint->receive(4, in, true);
-  if (option(plane ? "lane_check_b" : "lane_check_a", 1)) lane_check_bits(plane, in);
   if ((tm.steps & 255) == 0) check_far_xon(plane);
 }
 
