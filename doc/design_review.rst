@@ -9,7 +9,7 @@ The "Covered by" column names what exists and whether it has run. So far we have
 - the self-tests of the link model (model/test/selftest.cpp, make -C model test). All 24 pass.
 - the top-level testbench in tb/, whose tests (test_smoke, test_interleave_ports, test_open_packet_violation, test_tx_fifo_fill, test_xoff, test_errors, test_reset_<domain>, test_clock_loss, test_move_back) run in the CI set of make test, where every one of them passes.
 
-The upgrade image has its own tests (test_rt_*, listed in tb/README.rst), run with the link model's retransmit end as both traffic managers. The rows below say which of them passed on the RTL of commit 4f5e4fa (make -f tb/tb.mk tb-upgrade-full).
+The upgrade image has its own tests (test_rt_*, listed in tb/README.rst), run with the link model's retransmit end as both traffic managers. The rows below say which of them passed on the RTL of commit 4f5e4fa (make -f tb/tb.mk tb-upgrade-full). On the later RTL of commit ad6d213 only upgrade_ci.txt and six more tests were run, and all passed (tb/README.rst).
 
 Findings
 --------
