@@ -56,7 +56,7 @@ Findings
      - Register handshakes broke across a one-domain reset: after a core reset the held request toggle differs from the cleared acknowledge and an old write runs again, and with plane A's clock stopped a lane counter read hangs the SPI port.
      - medium
      - Each domain's reset and clock-absent state is synchronized into mgmt_clk. Accesses to such a domain complete at once with status 8'h82. The mgmt side never takes a request back: an access ends only when the domain serves it or its reset drops it, an access that times out is reported in LATE_STATUS and LATE_DATA, and formal/bridge proves the handshake for LATENCY 1 to 4.
-     - Testbench test_reset_<domain> for all eleven domains (an access during the reset, and accesses swept over the first cycles after it) passes in the CI set of make test. test_access_clock_race (port 0's RXC stopped under a read of RX_FRAMES and back 12 cycles before to 9 cycles after the 32-cycle time-out: the count shows exactly once, in the read, in LATE_DATA or in the next read; then every RXC stopped until declared absent, an access to it gets 82, and one landing 0 to 5 cycles after it is back is served) and test_access_lane_clock_stop (a lane counter read as plane A's clock stops, and one landing a cycle after plane B's domain is back from a clock stop) pass in the CI set on commit 45bec48. test_access_clock_race failed on the bridge before late outcomes existed (commit b8f2f3f: a timed-out read cleared RX_FRAMES unseen in 5 of 6 judged cases). The clocks that come from a PLL (core, gtx, txa, txb) are not stopped in any test.
+     - Testbench test_reset_<domain> for all eleven domains (an access during the reset, and accesses swept over the first cycles after it) passes in the CI set of make test. test_access_clock_race (port 0's RXC stopped under a read of RX_FRAMES and back 12 cycles before to 9 cycles after the 32-cycle time-out: the count shows exactly once, in the read, in LATE_DATA or in the next read; then every RXC stopped until declared absent, an access to it gets 82, and one landing 0 to 5 cycles after it is back is served) and test_access_lane_clock_stop (a lane counter read as plane A's clock stops, and one landing a cycle after plane B's domain is back from a clock stop) pass in the CI set on commit 3405d03. test_access_clock_race failed on the bridge before late outcomes existed (commit b8f2f3f: a timed-out read cleared RX_FRAMES unseen in 5 of 6 judged cases). The clocks that come from a PLL (core, gtx, txa, txb) are not stopped in any test.
    * - 8
      - Replayed bursts bypassed XOFF: during a 100 us lost lock the far end keeps filling its window toward port 0, and at resync about 45 KB arrives for a 6 KB FIFO.
      - high
@@ -203,22 +203,22 @@ The first synthesis put the lane units at 30,644 LUTs against a forecast of 9,00
      - A lane can come back to the shared word pipeline 9 cycles after its last word. All eight lanes finish a word in cycle 0, and lane 7 is taken last, in cycle 7. Its next word ends in cycle 16 (67 bits are 16 lane cycles and 3 bits) and is taken at once. In a 12-stage pipeline the state from the earlier word is only written back in cycle 18, so the new word is descrambled one word behind and its own write-back then undoes the update. The lane's data and CRC32 stay wrong while nothing on the line shows it.
      - high
      - A lane's state is written back within 8 cycles of its read, or the arbiter passes over a lane whose previous word is still in the pipeline. A simulation check covers the spacing.
-     - RTL: rx_word_path (rtl/lane/) writes a lane's state back three cycles after its read, and its lane_hazard check, which every testbench build compiles, stops the run if a lane is granted while its previous word is in flight. Testbench test_lane_reentry sets plane A's lane 7 one cycle ahead of the other seven, then word-end offsets that bring a lane back 10 cycles after its last grant, probes both word pipelines and checks the traffic end to end. It passes in the CI set on commit 45bec48. The round-robin arbiter always takes a lane that completes alone first, so the 9-cycle case of the failing case does not arise: a model of the arbiter over 5,000 random offsets (python3 tb/reentry_offsets.py) gives 10 cycles at the shortest. A copy of commit 8ac8fd8 with the write-back 8 cycles later failed the test (seed 23) (plane A never realigned at the 10-cycle offsets and packets were lost), and with the check following that late write-back it stopped the run during bring-up.
+     - RTL: rx_word_path (rtl/lane/) writes a lane's state back three cycles after its read, and its lane_hazard check, which every testbench build compiles, stops the run if a lane is granted while its previous word is in flight. Testbench test_lane_reentry sets plane A's lane 7 one cycle ahead of the other seven, then word-end offsets that bring a lane back 10 cycles after its last grant, probes both word pipelines and checks the traffic end to end. It passes in the CI set on commit 3405d03. The round-robin arbiter always takes a lane that completes alone first, so the 9-cycle case of the failing case does not arise: a model of the arbiter over 5,000 random offsets (python3 tb/reentry_offsets.py) gives 10 cycles at the shortest. A copy of commit 8ac8fd8 with the write-back 8 cycles later failed the test (seed 23) (plane A never realigned at the 10-cycle offsets and packets were lost), and with the check following that late write-back it stopped the run during bring-up.
    * - 25
      - Training the eight lanes one after another breaks the relock budget and the failover timers. After a clock stop every lane trains again. At one word per DELAYF step, 128 steps take 14.3 us per lane and 114 us for eight in turn, so recovery takes at least 190 us against the 76 us of the plan, failover timers set from 76 us fail the plane on every retraining and drop its unacknowledged packets, and the queue overflows after about 120 us of outage.
      - high
      - All eight lanes train at once, with each lane's training state in the shared controller. A relock after lost lock keeps the trained tap. The relock budget, the failover timers and the outage figure use the training time that results.
-     - RTL: rx_eye_train trains the eight lanes of a link at once and keeps the trained tap on a relock. Testbench test_relock_error_burst (16 us of random bits on every lane of plane A, then on one lane: realigned 38.4 and 29.1 us after the burst against the 76.4 us of the specification; eye training on command realigned in 82.4 us against 131 us, the lanes' training ends 14.8 us apart; no failover) and test_relock_clock_stop (a 2 us clock stop relocks in 24.4 us with no failover; after a 60 us stop the plane fails once on its lost clock, trains and realigns 75.3 us after the lane reset ends against 131 us, with the lanes' training ends 22.2 us apart against one lane's sweep of 35.8 us, and no alignment-lost cause) pass in the CI set on commit 45bec48. A copy of commit 42e95a5 whose controller trains an untrained lane only after every lower lane is trained failed test_relock_clock_stop (seed 23): bring-up took 315 us, only three lanes had trained 171 us after the 60 us stop, the plane did not realign in that time, and the alignment-lost cause was set.
+     - RTL: rx_eye_train trains the eight lanes of a link at once and keeps the trained tap on a relock. Testbench test_relock_error_burst (16 us of random bits on every lane of plane A, then on one lane: realigned 38.4 and 29.1 us after the burst against the 76.4 us of the specification; eye training on command realigned in 82.4 us against 131 us, the lanes' training ends 14.8 us apart; no failover) and test_relock_clock_stop (a 2 us clock stop relocks in 24.4 us with no failover; after a 60 us stop the plane fails once on its lost clock, trains and realigns 75.3 us after the lane reset ends against 131 us, with the lanes' training ends 22.2 us apart against one lane's sweep of 35.8 us, and no alignment-lost cause) pass in the CI set on commit 3405d03. A copy of commit 42e95a5 whose controller trains an untrained lane only after every lower lane is trained failed test_relock_clock_stop (seed 23): bring-up took 315 us, only three lanes had trained 171 us after the 60 us stop, the plane did not realign in that time, and the alignment-lost cause was set.
    * - 26
      - The lane state in LUT RAM outlives lock loss and resets. Lane 3 loses word lock and locks again one whole word off. Its entry still says meta-frame locked at the old position, so its words land in the wrong deskew slots for 512 words while alignment reads good. After a reset of the receive lane domain alone, all eight entries carry on from their old state, because a reset does not reach LUT RAM.
      - high
      - Each lane has a valid bit in flip-flops, cleared by the domain reset and by word lock loss. An entry without it reads as the initial state.
-     - RTL: rx_word_path keeps a valid bit per lane in flip-flops, cleared by the domain reset and by word lock loss. Testbench test_lane_word_slip (lane 3 of plane A lost and back one word later, then one word earlier) and test_rx_reset_stale (rxa reset alone twice, rxb once, in mid-traffic) require the relock within the specification (32.6 and 34.6 us against 76.4 us after the slips, 70.6 to 75.3 us against 131 us after the resets) and then 120 us with no CRC24 error, abort, drop or alignment loss, and pass in the CI set on commit 45bec48. A copy of commit 8ac8fd8 without the valid bits, whose lane state only the locked words write, failed test_lane_word_slip (seed 21) (relock 89.7 and 91.8 us against 76.4 us) and one of the three resets of test_rx_reset_stale (seed 22, 132.4 us against 131 us). It delivered no corrupt word, because deskew released no stripe while the stale lane's sync words were misplaced, so only the relock time showed the fault, the reset case by a small margin.
+     - RTL: rx_word_path keeps a valid bit per lane in flip-flops, cleared by the domain reset and by word lock loss. Testbench test_lane_word_slip (lane 3 of plane A lost and back one word later, then one word earlier) and test_rx_reset_stale (rxa reset alone twice, rxb once, in mid-traffic) require the relock within the specification (32.6 and 34.6 us against 76.4 us after the slips, 70.6 to 75.3 us against 131 us after the resets) and then 120 us with no CRC24 error, abort, drop or alignment loss, and pass in the CI set on commit 3405d03. A copy of commit 8ac8fd8 without the valid bits, whose lane state only the locked words write, failed test_lane_word_slip (seed 21) (relock 89.7 and 91.8 us against 76.4 us) and one of the three resets of test_rx_reset_stale (seed 22, 132.4 us against 131 us). It delivered no corrupt word, because deskew released no stripe while the stale lane's sync words were misplaced, so only the relock time showed the fault, the reset case by a small margin.
    * - 27
      - A plane's lane counters cannot be read while its clock is absent. Plane A's card is pulled, its forwarded clock stops and its lane domain is held in reset, so every read of its per-lane counters ends with the domain error status for as long as the card is out, and the host cannot tell which lane failed.
      - medium
      - A copy of the counters in mgmt, refreshed at a fixed interval, answers while the lane domain has no clock or is in reset, and its status (8'h84) says that the data is stale.
-     - RTL: rtl/mgmt/lane_copy.v keeps the copy and refreshes it every 20.48 us through the peek alias of rx_regs. Testbench test_lane_counters_clock_stop (every lane register of plane A read twice with status 84 and the counts not yet read, or the values from before the stop, once the clock is declared absent; the peek alias and a write get 82; the counters read zero after the return) and test_access_lane_clock_stop (a lane counter read as the clock stops: its two errors seen exactly once, in the read, the copy or LATE_DATA) pass in the CI set on commit 45bec48. Both failed on the design before the copy existed (commits 14b4649 and b8f2f3f: status 82 and data 0).
+     - RTL: rtl/mgmt/lane_copy.v keeps the copy and refreshes it every 20.48 us through the peek alias of rx_regs. Testbench test_lane_counters_clock_stop (every lane register of plane A read twice with status 84 and the counts not yet read, or the values from before the stop, once the clock is declared absent; the peek alias and a write get 82; the counters read zero after the return) and test_access_lane_clock_stop (a lane counter read as the clock stops: its two errors seen exactly once, in the read, the copy or LATE_DATA) pass in the CI set on commit 3405d03. Both failed on the design before the copy existed (commits 14b4649 and b8f2f3f: status 82 and data 0).
 
 
 Review of the register access change
