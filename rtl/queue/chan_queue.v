@@ -690,14 +690,23 @@ module chan_queue (
     // FULL FLAGS
     // A page taken or freed is counted in the cycle after, by the path that
     // reads the channel's counts for the update and refreshes its flags in
-    // the same cycle. The register path refreshes the flags of the channel
-    // it addresses, with a limit being written taking effect at once. Each
-    // path corrects the counts it reads by the updates still under way on
-    // its channel, so the paths agree. A flag therefore misses only the
+    // the same cycle. A third path refreshes the flags of the channel that
+    // the register bus addressed in the cycle before, from its own read
+    // port, so a limit written takes effect one cycle after the write and
+    // the register address never reaches the flags in the cycle it arrives.
+    // Each path corrects the counts it reads by the updates still under way
+    // on its channel, so the paths agree. A flag therefore misses only the
     // events of the cycle before. near covers a page taken by the channel in
     // that cycle; a page freed in it counts one cycle later.
     reg [31:0] full;
     reg [31:0] near;                    // one page short of full
+    reg [4:0]  refresh_chan;
+
+    always @(posedge clk)
+        if (rst)
+            refresh_chan <= 5'd0;
+        else
+            refresh_chan <= reg_chan;
 
     // took_chan resets to 31, not 0, only so that synthesis keeps it apart
     // from link_chan, which holds the same value; the two drive many loads.
@@ -754,9 +763,9 @@ module chan_queue (
             pages_freed[free_late_chan] <= freed_counts[12:2] + 11'd1;
     end
 
-    wire [1:0] took_state  = fill_state(took_counts, limit_of(took_chan));
-    wire [1:0] freed_state = fill_state(freed_counts, limit_of(free_late_chan));
-    wire [1:0] reg_state   = fill_state(reg_counts, limit_store ? reg_wdata[10:0] : r_limit);
+    wire [1:0] took_state    = fill_state(took_counts, limit_of(took_chan));
+    wire [1:0] freed_state   = fill_state(freed_counts, limit_of(free_late_chan));
+    wire [1:0] refresh_state = fill_state(counts_of(refresh_chan), limit_of(refresh_chan));
 
     always @(posedge clk)
         if (rst) begin
@@ -778,8 +787,8 @@ module chan_queue (
             near[took_chan]      <= took_state[0];
             full[free_late_chan] <= freed_state[1];
             near[free_late_chan] <= freed_state[0];
-            full[reg_chan]       <= reg_state[1];
-            near[reg_chan]       <= reg_state[0];
+            full[refresh_chan]   <= refresh_state[1];
+            near[refresh_chan]   <= refresh_state[0];
         end
 
     wire [10:0] r_use = reg_counts[23:13] - reg_counts[12:2];
@@ -934,7 +943,7 @@ module chan_queue (
     assign reg_rdata = local_rdata | drops_value;
 
     // Reader B never discards.
-    wire unused = &{1'b0, reg_wdata[31:11], r_discard_done[1], r_discard_done_chan[9:5],
+    wire unused = &{1'b0, reg_wdata[31:11], reg_counts[1:0], r_discard_done[1], r_discard_done_chan[9:5],
                     r_discard_packet[1]};
 
 endmodule
