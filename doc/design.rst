@@ -157,6 +157,7 @@ Port side:
 
 - mac_port p delivers its receive packet stream in core_clk from its port RX FIFO (one EBR). The classifier of port p takes it, looks at up to the first three words, and passes the same packet on with its channel (8 × p + priority), delayed by three words at most.
 - chan_queue has four write inputs, one per classifier, and writes one word per core_clk cycle, interleaving ports word by word. A packet is linked into its channel only at its end, and a packet with error, or one that meets a full channel or pool, is dropped and counted.
+- chan_queue keeps a full and a near flag per channel in registers. Each page taken or freed refreshes its channel's flags. The channel last addressed on the register bus is also refreshed in every cycle, from the cycle after the access on, through a read port of its own. A CHANNEL_LIMIT write therefore reaches the flags one cycle after the queue takes it, long before the host sees the write complete.
 - Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/05-tx-fifo-read-path.md).
 
 Queue to link
@@ -328,7 +329,7 @@ Inside a domain the reg_bridge drives a local register bus. Every unit decodes i
    * - reg_hit
      - high LATENCY cycles after reg_req when the address belongs to the unit
 
-LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 4 is proved in formal/bridge. It is 4 in the four lane domains and 1 in every other domain. A receive lane unit registers the request, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
+LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 4 is proved in formal/bridge. It is 4 in the four lane domains, 2 in the core domain and 1 in every other domain. Every core unit takes the request from a register stage of its own (reg_stage, twelve of them in linecard_top). A stage loads only on accesses to its unit's range, so synthesis keeps the copies apart and the placer can put each one beside its unit. A core request then never has to cross the device and be decoded in the same cycle, at the cost of one more cycle of LATENCY. A receive lane unit registers the request, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
 
 .. list-table::
    :header-rows: 1

@@ -144,7 +144,51 @@ module linecard_top #(
     );
 
     // CORE REGISTER BUS
-    // Every core unit decodes its own range and drives zero elsewhere
+    // Every core unit decodes its own range and drives zero elsewhere. Each
+    // unit takes the request from a register stage of its own, so no request
+    // has to cross the device and be decoded in one cycle. The bridge's core
+    // LATENCY counts the extra cycle.
+    localparam STAGES = 12;                 // failover, queue, links A and B, 4 classifiers, 4 ports
+    localparam FAILOVER_STAGE = 0, QUEUE_STAGE = 1, LINK_A_STAGE = 2, LINK_B_STAGE = 3;
+    localparam CLASSIFY_STAGE = 4, PORT_STAGE = 8;
+
+    wire [STAGES-1:0]    core_req, core_write;
+    wire [STAGES*12-1:0] core_addr;
+    wire [STAGES*32-1:0] core_wdata;
+
+    function [11:0] stage_base(input integer unit);
+        reg [11:0] base;
+        begin
+            if (unit >= PORT_STAGE)
+                base = 12'h600 + {unit[5:0] - 6'd8, 6'd0};
+            else if (unit >= CLASSIFY_STAGE)
+                base = 12'h200 + {unit[4:0] - 5'd4, 7'd0};
+            else
+                base = (unit == QUEUE_STAGE) ? 12'h100 : (unit == LINK_A_STAGE) ? 12'h400
+                     : (unit == LINK_B_STAGE) ? 12'h500 : 12'h000;
+            stage_base = base;
+        end
+    endfunction
+
+    genvar unit;
+    generate
+        for (unit = 0; unit < STAGES; unit = unit + 1) begin : core_stages
+            reg_stage #(
+                .BASE (stage_base(unit)),
+                .LOW  (unit >= PORT_STAGE ? 6 : unit >= CLASSIFY_STAGE ? 7 : 8)
+            ) stage (
+                .clk(core_clk), .rst(core_rst),
+                `REG_BUS(CORE),
+                .unit_req(core_req[unit]), .unit_write(core_write[unit]),
+                .unit_addr(core_addr[12*unit +: 12]), .unit_wdata(core_wdata[32*unit +: 32])
+            );
+        end
+    endgenerate
+
+    `define CORE_BUS(u) \
+        .reg_req(core_req[u]), .reg_write(core_write[u]), \
+        .reg_addr(core_addr[(u)*12 +: 12]), .reg_wdata(core_wdata[(u)*32 +: 32])
+
     wire [31:0] failover_rdata, queue_rdata, link_a_rdata, link_b_rdata;
     wire        failover_hit, queue_hit, link_a_hit, link_b_hit;
     wire [4*32-1:0] classify_rdata, port_core_rdata;
@@ -181,7 +225,7 @@ module linecard_top #(
         .plane_failed(plane_failed), .move_ended(move_ended),
         .retx_active(retx_active), .restart_done(restart_done), .ack_timeout(ack_timeout),
         .window_packets_a(window_packets_a), .window_packets_b(window_packets_b),
-        `REG_BUS(CORE), .reg_rdata(failover_rdata), .reg_hit(failover_hit)
+        `CORE_BUS(FAILOVER_STAGE), .reg_rdata(failover_rdata), .reg_hit(failover_hit)
     );
 
     // PORTS AND CLASSIFIERS
@@ -228,8 +272,9 @@ module linecard_top #(
                 .gtx_reg_req(dom_reg_req[GTX]), .gtx_reg_write(dom_reg_write[GTX]),
                 .gtx_reg_addr(dom_reg_addr[GTX*12 +: 12]), .gtx_reg_wdata(dom_reg_wdata[GTX*32 +: 32]),
                 .gtx_reg_rdata(port_gtx_rdata[32*port +: 32]), .gtx_reg_hit(port_gtx_hit[port]),
-                .core_reg_req(dom_reg_req[CORE]), .core_reg_write(dom_reg_write[CORE]),
-                .core_reg_addr(dom_reg_addr[CORE*12 +: 12]), .core_reg_wdata(dom_reg_wdata[CORE*32 +: 32]),
+                .core_reg_req(core_req[PORT_STAGE+port]), .core_reg_write(core_write[PORT_STAGE+port]),
+                .core_reg_addr(core_addr[(PORT_STAGE+port)*12 +: 12]),
+                .core_reg_wdata(core_wdata[(PORT_STAGE+port)*32 +: 32]),
                 .core_reg_rdata(port_core_rdata[32*port +: 32]), .core_reg_hit(port_core_hit[port])
             );
 
@@ -241,7 +286,7 @@ module linecard_top #(
                 .out_valid(cl_valid[port]), .out_ready(cl_ready[port]), .out_data(cl_data[64*port +: 64]),
                 .out_sop(cl_sop[port]), .out_eop(cl_eop[port]), .out_bytes(cl_bytes[3*port +: 3]),
                 .out_error(cl_error[port]), .out_channel(cl_channel[5*port +: 5]),
-                `REG_BUS(CORE), .reg_rdata(classify_rdata[32*port +: 32]), .reg_hit(classify_hit[port])
+                `CORE_BUS(CLASSIFY_STAGE + port), .reg_rdata(classify_rdata[32*port +: 32]), .reg_hit(classify_hit[port])
             );
         end
     endgenerate
@@ -264,7 +309,7 @@ module linecard_top #(
         .bq_valid({bqb_valid, bqa_valid}), .bq_data({bqb_data, bqa_data}), .bq_sop({bqb_sop, bqa_sop}),
         .bq_eop({bqb_eop, bqa_eop}), .bq_bytes({bqb_bytes, bqa_bytes}), .bq_last({bqb_last, bqa_last}),
         .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .drop_port_packet(drop_port_packet),
-        `REG_BUS(CORE), .reg_rdata(queue_rdata), .reg_hit(queue_hit)
+        `CORE_BUS(QUEUE_STAGE), .reg_rdata(queue_rdata), .reg_hit(queue_hit)
     );
 
     // LINK CORES
@@ -291,7 +336,7 @@ module linecard_top #(
         .port_up_open(up_open_a), .port_dn_open(dn_open_a),
         .plane_failed(plane_failed[0]), .retransmit_enable(txa_retransmit), .retx_active(retx_active[0]),
         .restart_done(restart_done[0]), .ack_timeout(ack_timeout[0]), .window_packets(window_packets_a),
-        `REG_BUS(CORE), .reg_rdata(link_a_rdata), .reg_hit(link_a_hit)
+        `CORE_BUS(LINK_A_STAGE), .reg_rdata(link_a_rdata), .reg_hit(link_a_hit)
     );
 
     link_core #(.PLANE(1), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_b (
@@ -310,10 +355,11 @@ module linecard_top #(
         .port_up_open(up_open_b), .port_dn_open(dn_open_b),
         .plane_failed(plane_failed[1]), .retransmit_enable(txb_retransmit), .retx_active(retx_active[1]),
         .restart_done(restart_done[1]), .ack_timeout(ack_timeout[1]), .window_packets(window_packets_b),
-        `REG_BUS(CORE), .reg_rdata(link_b_rdata), .reg_hit(link_b_hit)
+        `CORE_BUS(LINK_B_STAGE), .reg_rdata(link_b_rdata), .reg_hit(link_b_hit)
     );
 
     `undef REG_BUS
+    `undef CORE_BUS
 
     // The mgmt domain's own bus slot, the plane map (the link cores take their
     // plane from sched and accept) and the open flags have no user here
