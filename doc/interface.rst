@@ -701,7 +701,7 @@ The FPGA changes MISO after each rising edge instead of on the falling edge, bec
 
 The status of a write is kept in LAST_WRITE_STATUS. Status codes have bit 7 set so that a MISO stuck low reads as an invalid status.
 
-The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally ends within 12 cycles of its request, a few more when it waits for a refresh read of the register copy (below). The unit testbench measured at most 11 cycles with register bus latency 1 and 13 with latency 4, a refresh read in front included (make -C tb/unit regaccess, commit bbe4d16). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way. A read that the domain has answered is held by the hub until the host has sampled its last data bit. If its frame ends early, or an mgmt reset comes first, the answer goes to the domain's late entry instead (below).
+The turnaround gives the domain 8 SCK periods, 40 mgmt_clk cycles at 10 MHz. The hub waits at most 32 mgmt_clk cycles from the request for the domain's answer, so the status is always settled when it is due. An access normally ends within 12 cycles of its request, a few more when it waits for a refresh read of the register copy (below). The unit testbench measured at most 11 cycles with lane register bus latency 1 and 13 with latency 4, with core latency 2 and a refresh read in front included (make -C tb/unit regaccess, commit f84c04f). An access that the domain has not answered within the 32 cycles ends with 8'h83, a write as well (LAST_WRITE_STATUS). A read that is still pending when its status is due, which only happens with SCK above its limit, or whose frame ends before the status, is treated the same way. A read that the domain has answered is held by the hub until the host has sampled its last data bit. If its frame ends early, or an mgmt reset comes first, the answer goes to the domain's late entry instead (below).
 
 Late outcomes
 ~~~~~~~~~~~~~
