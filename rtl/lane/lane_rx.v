@@ -52,6 +52,14 @@ module lane_rx (
         .Q0(ddr_q[0]), .Q1(ddr_q[1]), .Q2(ddr_q[2]), .Q3(ddr_q[3])
     );
 
+    // LOCAL RESET
+    // Registered copy for the lane's own logic, placed with it. The DDR cell
+    // keeps the domain reset.
+    reg rst_local;
+
+    always @(posedge clk)
+        rst_local <= rst;
+
     // DELAY SEQUENCER
     // One tap per four cycles: MOVE high for two, low for two. DELAYF takes
     // DIRECTION on the falling edge of MOVE, and LOADN is held low for four.
@@ -61,7 +69,7 @@ module lane_rx (
     reg [2:0] loading;
 
     always @(posedge clk)
-        if (rst) begin
+        if (rst_local) begin
             delay_loadn     <= 1'b0;
             delay_move      <= 1'b0;
             delay_direction <= 1'b0;
@@ -105,7 +113,7 @@ module lane_rx (
     wire        slip_lock;
 
     rx_gearbox gearbox (
-        .clk(clk), .rst(rst), .ddr_q(ddr_q),
+        .clk(clk), .rst(rst_local), .ddr_q(ddr_q),
         .slip_forward(slip_lock | slip_forward), .slip_back(slip_back),
         .window(gear_window), .window_offset(gear_offset), .word_valid(gear_valid)
     );
@@ -122,12 +130,12 @@ module lane_rx (
         endcase
 
     always @(posedge clk) begin
-        word_seen <= gear_valid & ~rst;
+        word_seen <= gear_valid & ~rst_local;
         ok_here   <= framing[1] ^ framing[0];
     end
 
     rx_word_lock word_lock (
-        .clk(clk), .rst(rst | ~hunt),
+        .clk(clk), .rst(rst_local | ~hunt),
         .word_valid(word_seen), .framing_ok(ok_here),
         .locked(word_locked), .slip(slip_lock),
         .framing_error(framing_error), .lost(word_lock_lost)
@@ -138,10 +146,10 @@ module lane_rx (
     // completes, at least 16 cycles later, so it serves as the holding
     // register and only the full flag is added here.
     assign word          = {gear_offset, gear_window};
-    assign word_complete = gear_valid & ~rst;
+    assign word_complete = gear_valid & ~rst_local;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_local)
             word_full <= 1'b0;
         else if (word_complete)
             word_full <= 1'b1;
@@ -152,7 +160,7 @@ module lane_rx (
 `ifndef SYNTHESIS
 `begin_keywords "1800-2017"
     always @(posedge clk)
-        if (!rst && word_complete && word_full && !word_taken)
+        if (!rst_local && word_complete && word_full && !word_taken)
             $error("lane_rx %m: word completed while the holding register was still full");
 `end_keywords
 `endif

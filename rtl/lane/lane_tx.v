@@ -20,6 +20,12 @@ module lane_tx (
     output wire         pad
 );
 
+    // LOCAL RESET
+    reg rst_local;
+
+    always @(posedge clk)
+        rst_local <= rst;
+
     // SCHEDULE COPY
     // Each lane registers its own copy, so that no strobe drives more than
     // one lane. keep stops yosys from merging the copies.
@@ -31,7 +37,7 @@ module lane_tx (
 
     (* keep *)
     always @(posedge clk)
-        if (rst) begin
+        if (rst_local) begin
             take        <= 1'b0;
             chunk_first <= 1'b0;
             chunk_index <= 3'd0;
@@ -52,13 +58,13 @@ module lane_tx (
     reg [66:0] sending;
 
     always @(posedge clk)
-        if (rst)
+        if (rst_local)
             holding <= 67'd0;
         else if (holding_write)
             holding <= holding_word;
 
     always @(posedge clk)
-        if (rst)
+        if (rst_local)
             sending <= 67'd0;
         else if (load)
             sending <= holding;
@@ -88,7 +94,7 @@ module lane_tx (
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (rst_local) begin
             held   <= 14'd0;
             nibble <= 4'd0;
         end else begin
@@ -105,7 +111,7 @@ module lane_tx (
     reg loaded;
 
     always @(posedge clk)
-        if (rst) begin
+        if (rst_local) begin
             filled <= 1'b0;
             loaded <= 1'b0;
         end else begin

@@ -36,6 +36,19 @@ module link_rx_lanes #(
     output wire        reg_hit
 );
 
+    // LOCAL RESET
+    // The synchronous logic here and in each lane runs from a registered copy
+    // of rx_rst, placed near it. The CDC FIFO and the DDR cells keep rx_rst.
+    // Register accesses cannot see the extra cycle of reset at either edge.
+    // reg_bridge passes rx_rst through two flops before it raises reg_req, so
+    // its first request after a release comes two cycles after the copy falls.
+    // An access taken in the extra cycle at assertion is undone by the reset,
+    // and the bridge answers it as dropped.
+    reg rx_rst_local;
+
+    always @(posedge rx_clk)
+        rx_rst_local <= rx_rst;
+
     // LANES
     wire         retrain;
     wire [575:0] lane_word;
@@ -73,7 +86,7 @@ module link_rx_lanes #(
     wire [23:0] far_diag;
 
     rx_word_path word_path (
-        .clk(rx_clk), .rst(rx_rst),
+        .clk(rx_clk), .rst(rx_rst_local),
         .lane_word(lane_word), .lane_full(word_full), .lane_complete(word_complete), .lane_taken(word_taken),
         .lane_word_locked(word_locked), .lane_lock_lost(word_lock_lost), .lane_trained(trained),
         .read_valid(read_valid), .read_lane(read_lane), .read_head(read_head),
@@ -90,7 +103,7 @@ module link_rx_lanes #(
     rx_eye_train #(
         .TAP_STEP(TAP_STEP), .DWELL_WORDS(DWELL_WORDS)
     ) train (
-        .clk(rx_clk), .rst(rx_rst),
+        .clk(rx_clk), .rst(rx_rst_local),
         .retrain(retrain), .retrain_on_loss(RETRAIN_ON_LOSS != 0),
         .word_valid(read_valid), .word_lane(read_lane), .word_head(read_head),
         .lane_word_locked(word_locked), .lane_delay_busy(delay_busy),
@@ -108,7 +121,7 @@ module link_rx_lanes #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     rx_deskew deskew (
-        .clk(rx_clk), .rst(rx_rst),
+        .clk(rx_clk), .rst(rx_rst_local),
         .in_valid(path_valid), .in_lane(path_lane), .in_payload(path_payload),
         .in_control(path_control), .in_sync(path_sync), .in_drop(path_drop),
         .lane_locked(frame_locked), .stop(cdc_overflow),
@@ -138,7 +151,7 @@ module link_rx_lanes #(
     assign rx_valid = ~cdc_empty;
 
     always @(posedge rx_clk)
-        cdc_overflow <= ~rx_rst & stripe_valid & (cdc_fill >= 10'd511);
+        cdc_overflow <= ~rx_rst_local & stripe_valid & (cdc_fill >= 10'd511);
 
     // STATUS
     reg [7:0] far_lane;
@@ -146,7 +159,7 @@ module link_rx_lanes #(
     reg       far_retransmit;
 
     always @(posedge rx_clk)
-        if (rx_rst) begin
+        if (rx_rst_local) begin
             lane_status    <= 8'd0;
             far_lane       <= 8'd0;
             far_link       <= 1'b0;
@@ -180,7 +193,7 @@ module link_rx_lanes #(
         error_now <= |word_lock_lost | |frame_lock_lost | |crc_error | align_fault;
 
     always @(posedge rx_clk)
-        if (rx_rst) begin
+        if (rx_rst_local) begin
             error_pending <= 1'b0;
             error_toggle  <= 1'b0;
             error_guard   <= 4'd0;
@@ -212,7 +225,7 @@ module link_rx_lanes #(
 
     // REGISTERS
     rx_regs regs (
-        .clk(rx_clk), .rst(rx_rst),
+        .clk(rx_clk), .rst(rx_rst_local),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(reg_rdata), .reg_hit(reg_hit),
         .word_locked_in(word_locked), .frame_locked_in(frame_locked), .trained_in(trained),

@@ -57,6 +57,18 @@ module link_tx_lanes #(
         .rd_empty(fifo_empty), .rd_fill(fifo_rd_fill)
     );
 
+    // LOCAL RESET
+    // The synchronous logic here and in each lane runs from a registered copy
+    // of tx_rst, placed near it. The CDC FIFO keeps tx_rst. Register accesses
+    // cannot see the extra cycle of reset at either edge. reg_bridge passes
+    // tx_rst through two flops before it raises reg_req, so its first request
+    // after a release comes two cycles after the copy falls, and an access
+    // taken in the extra cycle at assertion is answered as dropped.
+    reg tx_rst_local;
+
+    always @(posedge tx_clk)
+        tx_rst_local <= tx_rst;
+
     // STATUS SYNCHRONIZERS
     wire [7:0] lane_status;
     wire       link_status;
@@ -91,7 +103,7 @@ module link_tx_lanes #(
     wire       take_next  = ~chunk_take & (chunk_fill < 4'd12);
 
     always @(posedge tx_clk)
-        if (tx_rst) begin
+        if (tx_rst_local) begin
             chunk_fill  <= 4'd4;
             chunk_index <= 3'd7;
             chunk_take  <= 1'b1;
@@ -119,7 +131,7 @@ module link_tx_lanes #(
     integer   step;
 
     always @(posedge tx_clk)
-        if (tx_rst) begin
+        if (tx_rst_local) begin
             for (step = 0; step < GEAR_DELAY; step = step + 1)
                 gear_delay[step] <= 10'd0;
         end else begin
@@ -137,7 +149,7 @@ module link_tx_lanes #(
     reg        ahead_load;
 
     always @(posedge tx_clk)
-        if (tx_rst) begin
+        if (tx_rst_local) begin
             ahead_take        <= 1'b0;
             ahead_chunk_first <= 1'b0;
             ahead_chunk_index <= 3'd0;
@@ -163,7 +175,7 @@ module link_tx_lanes #(
     reg        upcoming_payload;
 
     always @(posedge tx_clk)
-        if (tx_rst) begin
+        if (tx_rst_local) begin
             slot             <= 7'd0;
             building         <= 1'b0;
             upcoming_sync    <= 1'b1;
@@ -189,7 +201,7 @@ module link_tx_lanes #(
     wire        skip_word;
 
     tx_word_builder builder (
-        .clk(tx_clk), .rst(tx_rst),
+        .clk(tx_clk), .rst(tx_rst_local),
         .start(word_load),
         .start_sync(upcoming_sync), .start_state(upcoming_state), .start_skip(upcoming_skip),
         .start_diag(upcoming_diag), .start_payload(counted_payload),
@@ -232,7 +244,7 @@ module link_tx_lanes #(
     wire [4:0]    served_next = (readable < near_reads) ? readable : near_reads;
 
     always @(posedge tx_clk)
-        if (tx_rst) begin
+        if (tx_rst_local) begin
             later_payload <= 1'b0;
             loads_seen    <= 3'd0;
             marks         <= {(67-LEAD){1'b0}};
@@ -316,7 +328,7 @@ module link_tx_lanes #(
     reg  [5:0] cdc_fill;
 
     always @(posedge tx_clk)
-        if (tx_rst) begin
+        if (tx_rst_local) begin
             framing_running <= 1'b0;
             skip_counted    <= 1'b0;
             cdc_fill_raw    <= 10'd0;
@@ -330,7 +342,7 @@ module link_tx_lanes #(
         end
 
     tx_regs registers (
-        .clk(tx_clk), .rst(tx_rst),
+        .clk(tx_clk), .rst(tx_rst_local),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_rdata(reg_rdata), .reg_hit(reg_hit),
         .framing_running(framing_running), .retransmit_sent(retransmit_sent),
@@ -350,7 +362,7 @@ module link_tx_lanes #(
     integer   past;
 
     always @(posedge tx_clk)
-        if (tx_rst) begin
+        if (tx_rst_local) begin
             cycles_since_reset = 0;
         end else begin
             for (past = 66; past > 0; past = past - 1) begin

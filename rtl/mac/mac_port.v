@@ -66,6 +66,24 @@ module mac_port #(
     localparam integer          XOFF_VALUE = XOFF_WORDS;
     localparam [FILL_WIDTH-1:0] XOFF_FILL  = XOFF_VALUE[FILL_WIDTH-1:0];
 
+    // LOCAL RESETS
+    // The MACs, rgmii_tx and the TX FIFO's read side run from registered
+    // copies of rxc_rst and gtx_rst, placed near them. The port FIFOs keep
+    // the domain resets for their crossings. Register accesses cannot see the
+    // extra cycle of reset at either edge. reg_bridge passes the domain reset
+    // through two flops before it raises reg_req, so its first request after
+    // a release comes two cycles after the copy falls, and an access taken in
+    // the extra cycle at assertion is undone by the reset and answered as
+    // dropped. core_rst is shared with the rest of the core and stays as it is.
+    reg rxc_rst_local;
+    reg gtx_rst_local;
+
+    always @(posedge rxc)
+        rxc_rst_local <= rxc_rst;
+
+    always @(posedge gtx_clk)
+        gtx_rst_local <= gtx_rst;
+
     // RECEIVE PATH
     wire       rx_dv;
     wire       rx_er;
@@ -87,7 +105,7 @@ module mac_port #(
 
     mac_rx receive_mac (
         .clk        (rxc),
-        .rst        (rxc_rst),
+        .rst        (rxc_rst_local),
         .rx_dv      (rx_dv),
         .rx_er      (rx_er),
         .rx_data    (rx_data),
@@ -164,7 +182,7 @@ module mac_port #(
         .PORT (PORT)
     ) transmit_mac (
         .gtx_clk    (gtx_clk),
-        .gtx_rst    (gtx_rst),
+        .gtx_rst    (gtx_rst_local),
         .fifo_empty (tx_fifo_empty),
         .fifo_data  (tx_fifo_data),
         .fifo_last  (tx_fifo_last),
@@ -183,7 +201,7 @@ module mac_port #(
 
     rgmii_tx rgmii_transmit (
         .gtx_clk      (gtx_clk),
-        .gtx_rst      (gtx_rst),
+        .gtx_rst      (gtx_rst_local),
         .tx_en        (tx_en),
         .tx_er        (tx_er),
         .tx_data      (tx_data),

@@ -22,7 +22,10 @@ module mac_tx_fifo #(
     output reg                   drop_overflow,
 
     input  wire                  gtx_clk,
+    // gtx_rst also resets the core side's synchronizer asynchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire                  gtx_rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire                  rd_en,
     output wire [31:0]           rd_data,
     output wire                  rd_last,      // last entry of the packet
@@ -112,8 +115,15 @@ module mac_tx_fifo #(
         else
             core_rst_at_gtx <= {core_rst_at_gtx[0], 1'b0};
 
+    // The read side runs from a registered copy of gtx_rst, one cycle later
+    // like the rest of the port's gtx logic. The crossing above keeps gtx_rst.
+    reg gtx_rst_local;
+
+    always @(posedge gtx_clk)
+        gtx_rst_local <= gtx_rst;
+
     wire wr_hold = core_rst | gtx_rst_at_core[1];
-    wire rd_hold = gtx_rst | core_rst_at_gtx[1];
+    wire rd_hold = gtx_rst_local | core_rst_at_gtx[1];
 
     assign write_hold = wr_hold;
 
