@@ -53,8 +53,7 @@ module lane_rx (
     );
 
     // LOCAL RESET
-    // Registered copy for the lane's own logic, placed with it. The DDR cell
-    // keeps the domain reset.
+    // The DDR cell keeps the domain reset, the rest of the lane uses the copy
     reg rst_local;
 
     always @(posedge clk)

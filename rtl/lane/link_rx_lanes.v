@@ -38,7 +38,9 @@ module link_rx_lanes #(
 
     // LOCAL RESET
     // The synchronous logic here and in each lane runs from a registered copy
-    // of rx_rst, placed near it. The CDC FIFO and the DDR cells keep rx_rst.
+    // of rx_rst, so the synchronizer far away drives flop inputs only. yosys
+    // merges the lanes' copies with this one. The CDC FIFO and the DDR cells
+    // keep rx_rst.
     // Register accesses cannot see the extra cycle of reset at either edge.
     // reg_bridge passes rx_rst through two flops before it raises reg_req, so
     // its first request after a release comes two cycles after the copy falls.

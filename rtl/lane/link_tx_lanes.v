@@ -59,11 +59,13 @@ module link_tx_lanes #(
 
     // LOCAL RESET
     // The synchronous logic here and in each lane runs from a registered copy
-    // of tx_rst, placed near it. The CDC FIFO keeps tx_rst. Register accesses
-    // cannot see the extra cycle of reset at either edge. reg_bridge passes
-    // tx_rst through two flops before it raises reg_req, so its first request
-    // after a release comes two cycles after the copy falls, and an access
-    // taken in the extra cycle at assertion is answered as dropped.
+    // of tx_rst, so the synchronizer far away drives flop inputs only. yosys
+    // merges the lanes' copies with this one. The CDC FIFO keeps tx_rst.
+    // Register accesses cannot see the extra cycle of reset at either edge.
+    // reg_bridge passes tx_rst through two flops before it raises reg_req, so
+    // its first request after a release comes two cycles after the copy falls.
+    // An access taken in the extra cycle at assertion is undone by the reset,
+    // and the bridge answers it as dropped.
     reg tx_rst_local;
 
     always @(posedge tx_clk)

@@ -68,7 +68,8 @@ module mac_port #(
 
     // LOCAL RESETS
     // The MACs, rgmii_tx and the TX FIFO's read side run from registered
-    // copies of rxc_rst and gtx_rst, placed near them. The port FIFOs keep
+    // copies of rxc_rst and gtx_rst, so the synchronizers far away drive flop
+    // inputs only. yosys merges the gtx copies of all ports. The port FIFOs keep
     // the domain resets for their crossings. Register accesses cannot see the
     // extra cycle of reset at either edge. reg_bridge passes the domain reset
     // through two flops before it raises reg_req, so its first request after
