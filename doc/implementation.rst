@@ -134,6 +134,8 @@ lane_clock_start brings up each lane domain on mgmt_clk: the edge clock is stopp
 
 Every release is held for 16 cycles of the domain's own clock (reset_sync), so that the far side of each FIFO sees the reset through its two-flop synchronizer even from a faster clock.
 
+The synchronizers sit with the clock module, far from most of their loads. The receive and transmit lane units and the ports therefore take the synchronous reset of their lane, gtx_clk and rxc domains from a flop of their own, one cycle behind the synchronizer's output, and only the CDC FIFOs, the DDR cells and the reset crossings use the synchronizer's output directly. yosys merges the copies of one clock into a single flop. The extra cycle of reset is hidden from register accesses, because reg_bridge synchronizes the domain reset through two flops before it issues a request. core_rst keeps its direct fan-out.
+
 Floorplan
 ---------
 
