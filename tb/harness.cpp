@@ -13,6 +13,8 @@
 
 #include "lc_link.h"
 
+bool retransmit_image();  // tb/harness_retransmit.cpp
+
 namespace {
 
 constexpr int kPorts = 4;
@@ -699,7 +701,13 @@ void link_word(int plane, bool control, uint64_t payload) {
     error("plane %c: two control words in a row carry the same calendar entry", 'A' + plane);
   monitor.calendar_known = true;
   monitor.calendar_low = fields.calendar_low;
-  if (monitor.in_burst) {
+  // In the retransmit format a burst may be cut after no data word and sent
+  // again, so the lane taps follow packets there, from each burst's first
+  // complete sending.
+  if (monitor.in_burst && retransmit_image()) {
+    if (monitor.words == 0 && fields.eop != lc::kEopCut)
+      error("plane %c: empty burst on channel %d", 'A' + plane, monitor.channel);
+  } else if (monitor.in_burst) {
     const int channel = monitor.channel;
     if (monitor.words == 0) error("plane %c: empty burst on channel %d", 'A' + plane, channel);
     monitor.packet_bursts[channel].push_back(monitor.words);
@@ -719,11 +727,12 @@ void link_word(int plane, bool control, uint64_t payload) {
   if (fields.burst) {
     const int channel = static_cast<int>(fields.channel);
     monitor.channel = channel;
-    if (fields.sop) {
+    const bool follow_packets = !retransmit_image();
+    if (follow_packets && fields.sop) {
       if (monitor.open[channel]) error("plane %c: channel %d starts a packet inside another", 'A' + plane, channel);
       monitor.open[channel] = true;
       monitor.packet_bursts[channel].clear();
-    } else if (!monitor.open[channel]) {
+    } else if (follow_packets && !monitor.open[channel]) {
       error("plane %c: channel %d continues a packet it never started", 'A' + plane, channel);
     }
     monitor.last_start[channel] = now_ps;
@@ -955,6 +964,35 @@ void lane_check_bits(int plane, const uint64_t in[kLanes]) {
 
 }  // namespace
 
+// RETRANSMIT HOOKS (tb/harness_retransmit.cpp)
+
+void retransmit_setup(int seed, const char *test, lc::EndpointConfig &config);
+bool retransmit_image();
+void retransmit_tap(int plane, int direction, uint64_t lanes[lc::kLanes], uint64_t time);
+uint64_t retransmit_far_window_lost();
+
+lc::Endpoint &tb_far_end(int plane) { return *traffic_manager[plane].endpoint; }
+
+void tb_report_error(const char *format, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, format);
+  vsnprintf(text, sizeof text, format, arguments);
+  va_end(arguments);
+  error("%s", text);
+}
+
+void tb_report_note(const char *format, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, format);
+  vsnprintf(text, sizeof text, format, arguments);
+  va_end(arguments);
+  note("%s", text);
+}
+
+int tb_option(const char *name, int fallback) { return option(name, fallback); }
+
 // C INTERFACE
 
 extern "C" {
@@ -968,6 +1006,7 @@ void tb_init(int seed, const char *name) {
     config.retransmit = option("retransmit", 0) != 0;
     config.send_downstream = true;
     config.receive_downstream = false;
+    retransmit_setup(seed, name, config);
     TrafficManager &tm = traffic_manager[plane];
     tm.endpoint = std::make_unique<lc::Endpoint>(config);
     tm.endpoint->set_delivery([plane](lc::DeliveredPacket &packet) { up_delivered(plane, packet); });
@@ -1148,6 +1187,7 @@ int tb_tm_tx(int plane) {
     }
   }
   tm.tx_bits += 4;
+  retransmit_tap(plane, 1, out, now_ps);
   tm.lanes.pass(4, out, sent);
   unsigned result = 0;
   for (int lane = 0; lane < kLanes; ++lane) result |= static_cast<unsigned>(sent[lane] & 0xF) << (4 * lane);
@@ -1160,8 +1200,10 @@ void tb_tm_rx(int plane, int bits, long long time) {
   TrafficManager &tm = traffic_manager[plane];
   uint64_t in[kLanes];
   for (int lane = 0; lane < kLanes; ++lane) in[lane] = (static_cast<unsigned>(bits) >> (4 * lane)) & 0xF;
+  // The bit-exact check sees the design's own lanes, before a tap changes them
+  if (option(plane ? "lane_check_b" : "lane_check_a", 1)) lane_check_bits(plane, in);
+  retransmit_tap(plane, 0, in, now_ps);
   tm.endpoint->receive(4, in, true);
-  lane_check_bits(plane, in);
   if ((tm.steps & 255) == 0) check_far_xon(plane);
 }
 
@@ -1460,7 +1502,7 @@ int tb_finish() {
     tm_up_drops += traffic_manager[plane].endpoint->counters().rx_packet_drops();
   const uint64_t up_counted = counter_sum("RX_OVERFLOW_DROPS") + counter_sum("RX_ABORTS") +
                               counter_sum("CHANNEL_DROPS") + counter_sum("FAILOVER_DROPS") +
-                              counter_sum("PACKETS_TRUNCATED") + tm_up_drops;
+                              counter_sum("PACKETS_TRUNCATED") + counter_sum("WINDOW_LOST") + tm_up_drops;
   note("upstream: %llu good frames sent, %llu delivered, %llu lost, %llu excused, %llu ignored while in reset",
        static_cast<unsigned long long>(up_good), static_cast<unsigned long long>(up_delivered_count),
        static_cast<unsigned long long>(up_lost), static_cast<unsigned long long>(up_excused),
@@ -1542,7 +1584,8 @@ int tb_finish() {
   const uint64_t dn_counted = counter_sum("PACKETS_ABORTED") + counter_sum("OPEN_PACKET_DROPS") +
                               counter_sum("WRONG_PLANE_DROPS") + counter_sum("LENGTH_DROPS") +
                               counter_sum("TX_FIFO_DROPS") + counter_sum("TX_UNDERRUNS") +
-                              counter_sum("CRC24_ERRORS");
+                              retransmit_far_window_lost() +
+                              (retransmit_image() ? 0 : counter_sum("CRC24_ERRORS"));
   note("downstream: %llu good packets sent, %llu delivered, %llu lost, %llu excused, %llu left at the traffic "
        "managers, %llu sent with bad length",
        static_cast<unsigned long long>(dn_sent), static_cast<unsigned long long>(down_delivered_count),
