@@ -228,16 +228,16 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - 0
    * - Retransmit
      - 7,000 (upgrade only)
-     - not built
+     - not synthesized apart; the upgrade image of commit 74d75b6 is 5,105 LUT4 and 1,169 CCU2C above the shipping image of commit 758a864, with the deeper port TX FIFOs (see below)
      - 64 in the requirements, 12 derived
-     - not built
+     - 12, and 16 more in the port TX FIFOs
    * - Total, shipping image
      - 37,200
      - 60,679
      - 76
      - 81
 
-The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone, counted the same way, on commit 6bbf4cc: 2,773 LUTs and 4 EBRs per link, against 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole.
+The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone, counted the same way, on commit 6bbf4cc: 2,773 LUTs and 4 EBRs per link, against 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole. Placed as a whole, the shipping image of commit 758a864 takes 47,393 TRELLIS_COMB and 87 DP16KD (run 8), and the upgrade image of commit 74d75b6 takes 55,428 TRELLIS_COMB and 115 DP16KD (run 9). Their synthesized figures are 34,089 LUT4 and 3,490 CCU2C, and 39,194 LUT4 and 4,659 CCU2C (``sh flow/synth.sh``).
 
 Out of context (``SEEDS="1 2 3 4" sh flow/ooc/ooc_lane_tx.sh`` on commit 6bbf4cc, runs/06-tx-lanes-ooc.md) the transmit lanes of one link meet the 200 MHz aim on all four seeds:
 
