@@ -56,6 +56,7 @@ module lane_rx (
     // The DDR cell keeps the domain reset, the rest of the lane uses the copy
     reg rst_local;
 
+    (* keep *)
     always @(posedge clk)
         rst_local <= rst;
 

@@ -23,6 +23,7 @@ module lane_tx (
     // LOCAL RESET
     reg rst_local;
 
+    (* keep *)
     always @(posedge clk)
         rst_local <= rst;
 

@@ -38,9 +38,9 @@ module link_rx_lanes #(
 
     // LOCAL RESET
     // The synchronous logic here and in each lane runs from a registered copy
-    // of rx_rst, so the synchronizer far away drives flop inputs only. yosys
-    // merges the lanes' copies with this one. The CDC FIFO and the DDR cells
-    // keep rx_rst.
+    // of rx_rst, so the synchronizer far away drives flop inputs only. The
+    // keep on each copy stops yosys merging the copies of one clock into a
+    // single flop. The CDC FIFO and the DDR cells keep rx_rst.
     // Register accesses cannot see the extra cycle of reset at either edge.
     // reg_bridge passes rx_rst through two flops before it raises reg_req, so
     // its first request after a release comes two cycles after the copy falls.
@@ -48,6 +48,7 @@ module link_rx_lanes #(
     // and the bridge answers it as dropped.
     reg rx_rst_local;
 
+    (* keep *)
     always @(posedge rx_clk)
         rx_rst_local <= rx_rst;
 

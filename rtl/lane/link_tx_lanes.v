@@ -59,8 +59,8 @@ module link_tx_lanes #(
 
     // LOCAL RESET
     // The synchronous logic here and in each lane runs from a registered copy
-    // of tx_rst, so the synchronizer far away drives flop inputs only. yosys
-    // merges the lanes' copies with this one. The CDC FIFO keeps tx_rst.
+    // of tx_rst, so the synchronizer far away drives flop inputs only. The
+    // keep on each copy stops yosys merging them. The CDC FIFO keeps tx_rst.
     // Register accesses cannot see the extra cycle of reset at either edge.
     // reg_bridge passes tx_rst through two flops before it raises reg_req, so
     // its first request after a release comes two cycles after the copy falls.
@@ -68,6 +68,7 @@ module link_tx_lanes #(
     // and the bridge answers it as dropped.
     reg tx_rst_local;
 
+    (* keep *)
     always @(posedge tx_clk)
         tx_rst_local <= tx_rst;
 

@@ -69,7 +69,7 @@ module mac_port #(
     // LOCAL RESETS
     // The MACs, rgmii_tx and the TX FIFO's read side run from registered
     // copies of rxc_rst and gtx_rst, so the synchronizers far away drive flop
-    // inputs only. yosys merges the gtx copies of all ports. The port FIFOs keep
+    // inputs only. The keep stops yosys merging the copies. The port FIFOs keep
     // the domain resets for their crossings. Register accesses cannot see the
     // extra cycle of reset at either edge. reg_bridge passes the domain reset
     // through two flops before it raises reg_req, so its first request after
@@ -79,9 +79,11 @@ module mac_port #(
     reg rxc_rst_local;
     reg gtx_rst_local;
 
+    (* keep *)
     always @(posedge rxc)
         rxc_rst_local <= rxc_rst;
 
+    (* keep *)
     always @(posedge gtx_clk)
         gtx_rst_local <= gtx_rst;
 

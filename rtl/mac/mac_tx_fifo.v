@@ -119,6 +119,7 @@ module mac_tx_fifo #(
     // like the rest of the port's gtx logic. The crossing above keeps gtx_rst.
     reg gtx_rst_local;
 
+    (* keep *)
     always @(posedge gtx_clk)
         gtx_rst_local <= gtx_rst;
 
