@@ -7,7 +7,7 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps tb-ci-shipping tb-ci-upgrade lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
+.PHONY: test ci-steps tb-ci-shipping tb-ci-upgrade lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest crossing-selftest \
         tb-ci mutants pnr release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. The steps run side
@@ -15,7 +15,7 @@ PORTS       := $(BUILD)/ports.json
 test:
 	$(MAKE) -j8 --output-sync=target ci-steps
 
-ci-steps: lint crossings model-test retx-unit regaccess-check pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
+ci-steps: lint crossings model-test retx-unit regaccess-check pin-selftest pins hold-selftest crossing-selftest synth pack images image-selftest tb-ci mutants
 
 include tb/tb.mk
 
@@ -137,6 +137,11 @@ image-selftest: pack
 # nextpnr's hold analysis must report a known violation and pass a clean case
 hold-selftest:
 	sh flow/hold_selftest.sh $(BUILD)/hold
+
+# The routed crossing check must fail a capture through deep logic and pass a
+# registered crossing beside a deep asynchronous reset
+crossing-selftest:
+	sh flow/crossing_selftest.sh $(BUILD)/crossing
 
 # SIMULATION
 # A failing test passes CI only while it is a listed miss with its reason

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import crossing_check
+
 TARGETS = {"core_clk": 90.0, "gtx_clk": 125.0, "mgmt_clk": 50.0, "txa_clk": 150.0, "txb_clk": 150.0,
            "rxa_clk": 150.0, "rxb_clk": 150.0, "rgmii_rxc[0]": 125.0, "rgmii_rxc[1]": 125.0,
            "rgmii_rxc[2]": 125.0, "rgmii_rxc[3]": 125.0}
@@ -94,14 +96,18 @@ def summarize(run):
         hold = counts[-1] if counts else 0
         if hold:
             problems.append(f"{run}: {hold} hold violations")
-        table, crossing_problems = crossings(routed)
+        # nextpnr's worst path of a clock pair is often a reset assertion into a
+        # synchronizer, so each crossing is timed from the net delays instead
+        table, _ = crossings(routed)
         if not table:
             problems.append(f"{run}: no clock-crossing delays reported after routing")
-        problems += [f"{run}: {problem}" for problem in crossing_problems]
-        with open(os.path.join(run, "crossings.txt"), "w") as handle:
-            for launch, capture, delay, period in table:
-                bound = f"{period:.2f}" if period else "I/O budget"
-                handle.write(f"{launch} -> {capture}: {delay:.2f} ns, bound {bound}\n")
+        netlist = os.path.join(os.path.dirname(os.path.normpath(run)), "linecard.json")
+        if not os.path.isfile(report_path) or not os.path.isfile(netlist):
+            problems.append(f"{run}: crossings not checked, report.json or {netlist} missing")
+        else:
+            crossing_problems, _ = crossing_check.check(report_path, netlist, PERIODS, clock_name,
+                                                        os.path.join(run, "crossings.txt"))
+            problems += [f"{run}: {problem}" for problem in crossing_problems]
     for clock, target in TARGETS.items():
         if clock not in fmax:
             problems.append(f"{run}: clock {clock} not reported")
