@@ -268,13 +268,15 @@ module mac_tx_fifo #(
     // segment output goes straight into a fabric register. The multiplexer
     // over the segments comes after those registers, because the EBR
     // clock-to-out with a multiplexer behind it missed gtx_clk at 20 KB.
+    // A fetch reads every segment and clears the output of each one it does
+    // not select (the EBR output reset), so the multiplexer is a plain OR
+    // and needs no select lines.
     localparam SEGMENT_ROWS = 512;
     localparam SEGMENTS     = (ROWS + SEGMENT_ROWS - 1) / SEGMENT_ROWS;
     localparam PARTS        = BANKS * SEGMENTS;
 
     reg  [RW-1:0]       rd_row;
     reg  [1:0]          rd_bank;
-    reg  [PARTS-1:0]    rd_part;        // one-hot, bank-major
     wire                fetch;
     wire [PARTS*EW-1:0] part_q;
     wire [PARTS-1:0]    fetch_part;
@@ -304,7 +306,7 @@ module mac_tx_fifo #(
 
                 always @(posedge gtx_clk)
                     if (fetch)
-                        q <= ram[rd_offset];
+                        q <= fetch_part[b*SEGMENTS + g] ? ram[rd_offset] : {EW{1'b0}};
 
                 assign part_q[(b*SEGMENTS + g)*EW +: EW] = q;
                 assign fetch_part[b*SEGMENTS + g]       = rd_bank == BANK && rd_segment == SEGMENT;
@@ -321,7 +323,6 @@ module mac_tx_fifo #(
     reg                 in_flight;
     reg                 out_valid;
     reg  [PARTS*EW-1:0] out_parts;
-    reg  [PARTS-1:0]    out_part;
 
     // The stored flag lags rd_lin by a cycle, which is the cycle that
     // in_flight already blocks after every fetch.
@@ -332,7 +333,6 @@ module mac_tx_fifo #(
             rd_lin            <= {PW{1'b0}};
             rd_row            <= {RW{1'b0}};
             rd_bank           <= 2'd0;
-            rd_part           <= {PARTS{1'b0}};
             rd_gray           <= to_gray({PW{1'b0}});
             publish_gray_meta <= to_gray({PW{1'b0}});
             publish_gray_sync <= to_gray({PW{1'b0}});
@@ -341,7 +341,6 @@ module mac_tx_fifo #(
             in_flight         <= 1'b0;
             out_valid         <= 1'b0;
             out_parts         <= {(PARTS*EW){1'b0}};
-            out_part          <= {PARTS{1'b0}};
         end else begin
             publish_gray_meta <= publish_gray;
             publish_gray_sync <= publish_gray_meta;
@@ -352,7 +351,6 @@ module mac_tx_fifo #(
             if (fetch) begin
                 rd_lin    <= advance(rd_lin, 2'd1);
                 rd_gray   <= to_gray(advance(rd_lin, 2'd1));
-                rd_part   <= fetch_part;
                 if (rd_bank == LAST_BANK) begin
                     rd_bank <= 2'd0;
                     rd_row  <= next_row(rd_row);
@@ -361,24 +359,24 @@ module mac_tx_fifo #(
                 end
             end
 
-            if (in_flight) begin
-                out_valid   <= 1'b1;
-                out_parts   <= part_q;
-                out_part    <= rd_part;
-            end else if (rd_en) begin
+            // The segment outputs change only at a fetch, so copying them
+            // every cycle loads each new entry in the in_flight cycle
+            out_parts <= part_q;
+            if (in_flight)
+                out_valid <= 1'b1;
+            else if (rd_en)
                 out_valid <= 1'b0;
-            end
         end
     end
 
-    // AND-OR over the one-hot part select
+    // OR over the segments, all but one cleared
     reg [EW-1:0] out_entry;
     integer m;
 
     always @* begin
         out_entry = {EW{1'b0}};
         for (m = 0; m < PARTS; m = m + 1)
-            out_entry = out_entry | (out_parts[m*EW +: EW] & {EW{out_part[m]}});
+            out_entry = out_entry | out_parts[m*EW +: EW];
     end
 
     assign rd_data  = out_entry[31:0];
