@@ -57,6 +57,43 @@ module linecard_top #(
         .rxc_rst(rxc_rst), .pll_lock(pll_lock)
     );
 
+    // CORE RESET COPIES
+    // The queue, each link core, each port and each classifier take a
+    // registered copy of core_rst, kept apart so that each copy is placed
+    // beside its unit. A copy falls one cycle after core_rst, and the core
+    // register bridge raises its first request two cycles after core_rst
+    // falls, one more through the request stage, so no access meets a unit
+    // still in reset. Each link's lane CDC FIFOs share their link core's
+    // copy, and the failover unit and the request stages keep core_rst.
+    reg       queue_rst;
+    reg [1:0] link_rst;
+    reg [3:0] classify_rst;
+    /* verilator lint_off SYNCASYNCNET */
+    reg [3:0] port_core_rst;    // also resets the port FIFOs' gtx synchronizers
+    /* verilator lint_on SYNCASYNCNET */
+
+    (* keep *)
+    always @(posedge core_clk)
+        queue_rst <= core_rst;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 2; copy = copy + 1) begin : link_reset_copies
+            (* keep *)
+            always @(posedge core_clk)
+                link_rst[copy] <= core_rst;
+        end
+        for (copy = 0; copy < 4; copy = copy + 1) begin : port_reset_copies
+            (* keep *)
+            always @(posedge core_clk)
+                port_core_rst[copy] <= core_rst;
+
+            (* keep *)
+            always @(posedge core_clk)
+                classify_rst[copy] <= core_rst;
+        end
+    endgenerate
+
     // MANAGEMENT AND REGISTER BRIDGES
     wire [DOMAINS-1:0]    dom_clk = {rxb_clk, rxa_clk, txb_clk, txa_clk, rgmii_rxc, gtx_clk, core_clk, mgmt_clk};
     wire [DOMAINS-1:0]    dom_rst = {rxb_rst, rxa_rst, txb_rst, txa_rst, rxc_rst, gtx_rst, core_rst, mgmt_rst};
@@ -104,7 +141,7 @@ module linecard_top #(
     link_rx_lanes rx_lanes_a (
         .rx_eclk(rxa_eclk), .rx_clk(rxa_clk), .rx_rst(rxa_rst), .lane_pad(pa_rx_lane),
         .lane_status(rxa_lane_status), .link_aligned(rxa_link_aligned),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(link_rst[0]),
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
         .rx_far_link_status(rxa_far_link), .rx_far_retransmit(rxa_far_retransmit),
@@ -115,7 +152,7 @@ module linecard_top #(
     link_rx_lanes rx_lanes_b (
         .rx_eclk(rxb_eclk), .rx_clk(rxb_clk), .rx_rst(rxb_rst), .lane_pad(pb_rx_lane),
         .lane_status(rxb_lane_status), .link_aligned(rxb_link_aligned),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(link_rst[1]),
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
         .rx_far_link_status(rxb_far_link), .rx_far_retransmit(rxb_far_retransmit),
@@ -128,7 +165,7 @@ module linecard_top #(
         .lane_pad(pa_tx_lane), .clk_pad(pa_tx_clk),
         .rx_lane_status(rxa_lane_status), .rx_link_aligned(rxa_link_aligned),
         .retransmit_enable(txa_retransmit),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(link_rst[0]),
         .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready),
         `REG_BUS(TXA), .reg_rdata(dom_reg_rdata[TXA*32 +: 32]), .reg_hit(dom_reg_hit[TXA])
     );
@@ -138,7 +175,7 @@ module linecard_top #(
         .lane_pad(pb_tx_lane), .clk_pad(pb_tx_clk),
         .rx_lane_status(rxb_lane_status), .rx_link_aligned(rxb_link_aligned),
         .retransmit_enable(txb_retransmit),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(link_rst[1]),
         .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready),
         `REG_BUS(TXB), .reg_rdata(dom_reg_rdata[TXB*32 +: 32]), .reg_hit(dom_reg_hit[TXB])
     );
@@ -250,21 +287,32 @@ module linecard_top #(
             wire take_a = dna_valid & (dna_port == port);
             wire take_b = dnb_valid & (dnb_port == port);
 
+            // The deframers sit at the two sides of the device, so the word
+            // for this port is registered before the port FIFO decodes it
+            reg        dn_valid, dn_sop, dn_eop, dn_error;
+            reg [63:0] dn_data;
+            reg [2:0]  dn_bytes;
+
+            always @(posedge core_clk) begin
+                dn_valid <= take_a | take_b;
+                dn_data  <= take_a ? dna_data  : dnb_data;
+                dn_sop   <= take_a ? dna_sop   : dnb_sop;
+                dn_eop   <= take_a ? dna_eop   : dnb_eop;
+                dn_bytes <= take_a ? dna_bytes : dnb_bytes;
+                dn_error <= take_a ? dna_error : dnb_error;
+            end
+
             // The port FIFO holds one threshold and skid, plus a whole replay window in the upgrade
             mac_port #(.PORT(port), .TX_FIFO_BYTES(8 * (1024 + (RETRANSMIT != 0 ? REPLAY_WORDS : 0)))) mac (
                 .rxc(rgmii_rxc[port]), .rxc_rst(rxc_rst[port]),
                 .rgmii_rxd(rgmii_rxd[4*port +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[port]),
                 .rgmii_txc(rgmii_txc[port]), .rgmii_txd(rgmii_txd[4*port +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[port]),
-                .gtx_clk(gtx_clk), .gtx_rst(gtx_rst), .core_clk(core_clk), .core_rst(core_rst),
+                .gtx_clk(gtx_clk), .gtx_rst(gtx_rst), .core_clk(core_clk), .core_rst(port_core_rst[port]),
                 .up_valid(up_valid[port]), .up_ready(up_ready[port]), .up_data(up_data[64*port +: 64]),
                 .up_sop(up_sop[port]), .up_eop(up_eop[port]), .up_bytes(up_bytes[3*port +: 3]),
                 .up_error(up_error[port]),
-                .dn_valid(take_a | take_b),
-                .dn_data(take_a ? dna_data : dnb_data),
-                .dn_sop(take_a ? dna_sop : dnb_sop),
-                .dn_eop(take_a ? dna_eop : dnb_eop),
-                .dn_bytes(take_a ? dna_bytes : dnb_bytes),
-                .dn_error(take_a ? dna_error : dnb_error),
+                .dn_valid(dn_valid), .dn_data(dn_data), .dn_sop(dn_sop), .dn_eop(dn_eop),
+                .dn_bytes(dn_bytes), .dn_error(dn_error),
                 .port_tx_xoff(port_tx_xoff[port]), .port_tx_open(port_tx_open[port]),
                 .rxc_reg_req(dom_reg_req[RXC0+port]), .rxc_reg_write(dom_reg_write[RXC0+port]),
                 .rxc_reg_addr(dom_reg_addr[(RXC0+port)*12 +: 12]), .rxc_reg_wdata(dom_reg_wdata[(RXC0+port)*32 +: 32]),
@@ -279,7 +327,7 @@ module linecard_top #(
             );
 
             classifier #(.PORT(port)) classify (
-                .clk(core_clk), .rst(core_rst),
+                .clk(core_clk), .rst(classify_rst[port]),
                 .in_valid(up_valid[port]), .in_ready(up_ready[port]), .in_data(up_data[64*port +: 64]),
                 .in_sop(up_sop[port]), .in_eop(up_eop[port]), .in_bytes(up_bytes[3*port +: 3]),
                 .in_error(up_error[port]),
@@ -300,7 +348,7 @@ module linecard_top #(
     wire [2:0]  bqa_bytes, bqb_bytes;
 
     chan_queue queue (
-        .clk(core_clk), .rst(core_rst),
+        .clk(core_clk), .rst(queue_rst),
         .in_valid(cl_valid), .in_ready(cl_ready), .in_data(cl_data), .in_sop(cl_sop), .in_eop(cl_eop),
         .in_bytes(cl_bytes), .in_error(cl_error), .in_channel(cl_channel),
         .chan_ready(chan_ready),
@@ -321,7 +369,7 @@ module linecard_top #(
     endfunction
 
     link_core #(.PLANE(0), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_a (
-        .clk(core_clk), .rst(core_rst),
+        .clk(core_clk), .rst(link_rst[0]),
         .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready),
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned), .rx_error_event(rxa_error),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
@@ -340,7 +388,7 @@ module linecard_top #(
     );
 
     link_core #(.PLANE(1), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_b (
-        .clk(core_clk), .rst(core_rst),
+        .clk(core_clk), .rst(link_rst[1]),
         .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready),
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned), .rx_error_event(rxb_error),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
