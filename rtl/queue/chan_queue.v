@@ -41,6 +41,8 @@ module chan_queue (
     localparam PAGES = 1280;
 
     integer k;
+    integer mark;
+    integer port;
 
     // SHARED PORT SLOTS
     // Reader A owns the buffer read port, the link read port and the free
@@ -650,8 +652,9 @@ module chan_queue (
     // RUNNING COUNTS
     // Pages taken and pages freed per channel are running counts in LUT RAM,
     // each written from one side only, and the channel's use is their
-    // difference. Packets linked and packets taken are kept the same way for
-    // the register read. An entry not written since reset counts as zero.
+    // difference modulo 2,048. Packets linked and packets taken are kept the
+    // same way for the register read. An entry not written since reset counts
+    // as zero.
     reg [10:0] pages_taken    [0:31];
     reg [10:0] pages_freed    [0:31];
     reg [31:0] taken_stale;
@@ -687,27 +690,19 @@ module chan_queue (
         if (limit_store)
             limit_ram[reg_chan] <= reg_wdata[10:0];
 
-    // FULL FLAGS
-    // A page taken or freed is counted in the cycle after, by the path that
-    // reads the channel's counts for the update and refreshes its flags in
-    // the same cycle. A third path refreshes the flags of the channel that
-    // the register bus addressed in the cycle before, from its own read
-    // port, so a limit written takes effect one cycle after the write and
-    // the register address never reaches the flags in the cycle it arrives.
-    // Each path corrects the counts it reads by the updates still under way
-    // on its channel, so the paths agree. A flag therefore misses only the
-    // events of the cycle before. near covers a page taken by the channel in
-    // that cycle; a page freed in it counts one cycle later.
-    reg [31:0] full;
-    reg [31:0] near;                    // one page short of full
-    reg [4:0]  refresh_chan;
+    function [10:0] taken_of(input [4:0] x);
+        taken_of = taken_stale[x] ? 11'd0 : pages_taken[x];
+    endfunction
 
-    always @(posedge clk)
-        if (rst)
-            refresh_chan <= 5'd0;
-        else
-            refresh_chan <= reg_chan;
+    function [10:0] freed_of(input [4:0] x);
+        freed_of = freed_stale[x] ? 11'd0 : pages_freed[x];
+    endfunction
 
+    function [10:0] limit_of(input [4:0] x);
+        limit_of = limit_written[x] ? limit_ram[x] : 11'd320;
+    endfunction
+
+    // A page taken or freed is counted in the cycle after.
     // took_chan resets to 31, not 0, only so that synthesis keeps it apart
     // from link_chan, which holds the same value; the two drive many loads.
     always @(posedge clk)
@@ -719,61 +714,18 @@ module chan_queue (
             took_chan <= page_chan;
         end
 
-    function [23:0] counts_of(input [4:0] x);
-        begin
-            counts_of[23:13] = taken_stale[x] ? 11'd0 : pages_taken[x];
-            counts_of[12:2]  = freed_stale[x] ? 11'd0 : pages_freed[x];
-            counts_of[1]     = took_late && took_chan == x;
-            counts_of[0]     = free_late && free_late_chan == x;
-        end
-    endfunction
-
-    function [10:0] limit_of(input [4:0] x);
-        limit_of = limit_written[x] ? limit_ram[x] : 11'd320;
-    endfunction
-
-    // Full and near from the counts, the pending updates and the limit.
-    function [1:0] fill_state(input [23:0] counts, input [10:0] limit);
-        reg [11:0] margin;
-        reg        at_zero;
-        reg        at_minus_one;
-        reg        at_minus_two;
-        begin
-            margin       = {1'b0, counts[23:13]} - {1'b0, counts[12:2]} - {1'b0, limit};
-            at_zero      = !margin[11];
-            at_minus_one = at_zero || margin == 12'hFFF;
-            at_minus_two = at_zero || margin[11:1] == 11'h7FF;
-            case (counts[1:0])
-                2'b10:   fill_state = {at_minus_one, at_minus_two};
-                2'b01:   fill_state = {at_zero && margin != 12'd0, at_zero};
-                default: fill_state = {at_zero, at_minus_one};
-            endcase
-        end
-    endfunction
-
-    wire [23:0] took_counts  = counts_of(took_chan);
-    wire [23:0] freed_counts = counts_of(free_late_chan);
-    wire [23:0] reg_counts   = counts_of(reg_chan);
-    wire [10:0] r_limit      = limit_of(reg_chan);
-
     always @(posedge clk) begin
         if (took_late)
-            pages_taken[took_chan] <= took_counts[23:13] + 11'd1;
+            pages_taken[took_chan] <= taken_of(took_chan) + 11'd1;
         if (free_late)
-            pages_freed[free_late_chan] <= freed_counts[12:2] + 11'd1;
+            pages_freed[free_late_chan] <= freed_of(free_late_chan) + 11'd1;
     end
-
-    wire [1:0] took_state    = fill_state(took_counts, limit_of(took_chan));
-    wire [1:0] freed_state   = fill_state(freed_counts, limit_of(free_late_chan));
-    wire [1:0] refresh_state = fill_state(counts_of(refresh_chan), limit_of(refresh_chan));
 
     always @(posedge clk)
         if (rst) begin
             taken_stale   <= 32'hFFFF_FFFF;
             freed_stale   <= 32'hFFFF_FFFF;
             limit_written <= 32'd0;
-            full          <= 32'd0;
-            near          <= 32'd0;
         end else begin
             if (took_late)
                 taken_stale[took_chan] <= 1'b0;
@@ -781,20 +733,146 @@ module chan_queue (
                 freed_stale[free_late_chan] <= 1'b0;
             if (limit_store)
                 limit_written[reg_chan] <= 1'b1;
-            // Separate bit writes: yosys builds a concatenation of indexed
-            // targets as conflicting drivers
-            full[took_chan]      <= took_state[1];
-            near[took_chan]      <= took_state[0];
-            full[free_late_chan] <= freed_state[1];
-            near[free_late_chan] <= freed_state[0];
-            full[refresh_chan]   <= refresh_state[1];
-            near[refresh_chan]   <= refresh_state[0];
         end
 
-    wire [10:0] r_use = reg_counts[23:13] - reg_counts[12:2];
+    wire [10:0] r_use   = taken_of(reg_chan) - freed_of(reg_chan);
+    wire [10:0] r_limit = limit_of(reg_chan);
 
-    assign at_near  = near;
-    assign at_limit = full;
+    // FULL FLAGS
+    // Each channel keeps four level bits in registers: bit k is set when its
+    // use plus k reaches its limit, so bit 0 is full and bit 1 is near. The
+    // write stage tests bit 0, or bit 1 when the channel took a page in the
+    // cycle before, which the bits do not hold yet.
+    //
+    // Three refresh paths recompute the bits from the counts in three stages:
+    // for the channel that took a page, for the one that freed one, and for
+    // the channel the register bus addressed in the cycle before (a limit
+    // write). Stage 1 reads the counts and the limit, stage 2 forms the
+    // margin, stage 3 writes the bits. Each path corrects the counts it read
+    // by every page taken since, up to the cycle before its write, so its
+    // bits hold every page taken up to that cycle, and paths that write one
+    // channel together write the same bits. A page taken in a cycle that no
+    // path writes the channel in is added by shifting its bits down one place,
+    // and the top bit is then set, which is the safe guess. A page taken is
+    // refreshed by its own path three cycles later, so at most two shifts
+    // come between refreshes and bits 0 and 1 are always exact for every page
+    // taken. A page freed counts from the fourth cycle after its push, and a
+    // limit write from the fourth cycle after the write; both only hold a
+    // page back for those cycles.
+    reg [1:0]  refresh_live;            // the stages hold values from after reset
+    reg [4:0]  refresh_chan;
+    wire [14:0] path_chan = {refresh_chan, free_late_chan, took_chan};
+    wire [14:0] path_write_chan;
+    wire [11:0] path_levels;
+
+    always @(posedge clk)
+        if (rst) begin
+            refresh_chan <= 5'd0;
+            refresh_live <= 2'd0;
+        end else begin
+            refresh_chan <= reg_chan;
+            refresh_live <= {refresh_live[0], 1'b1};
+        end
+
+    // Bit j of the result: margin + bias - 1 + j >= 0. Written as table
+    // lookups, because adders here would put two more carry chains behind
+    // the one that forms the margin.
+    function [4:0] levels_of(input [11:0] margin, input [1:0] bias);
+        reg [7:1] low;                  // bit i: margin[2:0] >= i
+        reg [7:0] at_least;             // bit n: margin >= 1 - n
+        reg       high_zero;
+        reg       high_ones;
+        begin
+            case (margin[2:0])
+                3'd0:    low = 7'b000_0000;
+                3'd1:    low = 7'b000_0001;
+                3'd2:    low = 7'b000_0011;
+                3'd3:    low = 7'b000_0111;
+                3'd4:    low = 7'b000_1111;
+                3'd5:    low = 7'b001_1111;
+                3'd6:    low = 7'b011_1111;
+                default: low = 7'b111_1111;
+            endcase
+            high_zero   = margin[10:3] == 8'd0;
+            high_ones   = margin[10:3] == 8'hFF;
+            at_least[0] = !margin[11] && (!high_zero || low[1]);
+            at_least[1] = !margin[11];
+            at_least[2] = !margin[11] || (high_ones && low[7]);
+            at_least[3] = !margin[11] || (high_ones && low[6]);
+            at_least[4] = !margin[11] || (high_ones && low[5]);
+            at_least[5] = !margin[11] || (high_ones && low[4]);
+            at_least[6] = !margin[11] || (high_ones && low[3]);
+            at_least[7] = !margin[11] || (high_ones && low[2]);
+            levels_of   = at_least[{1'b0, bias} +: 5];
+        end
+    endfunction
+
+    genvar path;
+    generate
+        for (path = 0; path < 3; path = path + 1) begin : refresh
+            wire [4:0] read_chan = path_chan[5 * path +: 5];
+
+            // STAGE 1: COUNTS
+            reg [10:0] use1;
+            reg [10:0] limit1;
+            reg [4:0]  chan1;
+            reg        took1;
+            reg        freed1;
+
+            always @(posedge clk) begin
+                use1   <= taken_of(read_chan) - freed_of(read_chan);
+                limit1 <= limit_of(read_chan);
+                chan1  <= read_chan;
+                took1  <= took_late && took_chan == read_chan;
+                freed1 <= free_late && free_late_chan == read_chan;
+            end
+
+            // STAGE 2: MARGIN
+            wire [11:0] margin = {1'b0, use1} - {1'b0, limit1};
+            wire        took2  = took_late && took_chan == chan1;
+            wire [1:0]  bias   = 2'd1 + {1'b0, took1} + {1'b0, took2} - {1'b0, freed1};
+            reg  [4:0]  levels2;
+            reg  [4:0]  chan2;
+
+            always @(posedge clk) begin
+                levels2 <= levels_of(margin, bias);
+                chan2   <= chan1;
+            end
+
+            // STAGE 3: LEVELS
+            wire took3 = took_late && took_chan == chan2;
+
+            assign path_levels[4 * path +: 4]   = took3 ? levels2[4:1] : levels2[3:0];
+            assign path_write_chan[5 * path +: 5] = chan2;
+        end
+    endgenerate
+
+    generate
+        for (c = 0; c < 32; c = c + 1) begin : flags
+            reg [3:0] levels;
+
+            wire [2:0] written;
+
+            for (path = 0; path < 3; path = path + 1) begin : hit
+                assign written[path] = refresh_live[1] && path_write_chan[5 * path +: 5] == c;
+            end
+
+            always @(posedge clk)
+                if (rst)
+                    levels <= 4'd0;
+                else if (written[2])
+                    levels <= path_levels[11:8];
+                else if (written[1])
+                    levels <= path_levels[7:4];
+                else if (written[0])
+                    levels <= path_levels[3:0];
+                else if (took_late && took_chan == c)
+                    levels <= {1'b1, levels[3:1]};
+
+            assign at_limit[c] = levels[0];
+            assign at_near[c]  = levels[1];
+        end
+    endgenerate
 
     // POOL
     reg  [10:0] used;
@@ -827,6 +905,98 @@ module chan_queue (
                 pool_cap  <= (reg_wdata[10:0] > PAGES) ? PAGES : reg_wdata[10:0];
             end
         end
+
+    // LIMIT CHECK
+    // Every page decision is checked against a count of each channel's pages
+    // and of the pool kept here from the pages taken and pushed back. A page
+    // must never be taken by a channel at its limit or from a full pool,
+    // counting a returned page at once. A refused page must meet a limit
+    // when a returned page counts only once the decision can see it: from
+    // the fourth cycle after its push for a channel, the second for the
+    // pool. A limit write acts from the fourth cycle after it, POOL_SIZE from
+    // the second.
+`ifndef SYNTHESIS
+    // $error needs the SystemVerilog keywords
+`begin_keywords "1800-2017"
+    integer check_held [0:31];          // returned pages counted at once
+    integer check_seen [0:31];          // returned pages counted when seen
+    integer check_limit [0:31];
+    integer check_pool_held;
+    integer check_pool_seen;
+    integer check_cap;
+    integer check_chan;
+
+    reg [2:0]  check_return;            // pages returned 1 to 3 cycles ago
+    reg [4:0]  check_return_chan [0:2];
+    reg [2:0]  check_limit_due;         // limit writes 1 to 3 cycles ago
+    reg [4:0]  check_limit_chan [0:2];
+    reg [10:0] check_limit_value [0:2];
+    reg        check_cap_due;
+    reg [10:0] check_cap_value;
+
+    wire check_cap_store = reg_store && reg_offset == 8'h60;
+
+    always @(posedge clk)
+        if (rst) begin
+            for (check_chan = 0; check_chan < 32; check_chan = check_chan + 1) begin
+                check_held[check_chan]  <= 0;
+                check_seen[check_chan]  <= 0;
+                check_limit[check_chan] <= 320;
+            end
+            check_pool_held <= 0;
+            check_pool_seen <= 0;
+            check_cap       <= PAGES;
+            check_return    <= 3'd0;
+            check_limit_due <= 3'd0;
+            check_cap_due   <= 1'b0;
+        end else begin
+            for (check_chan = 0; check_chan < 32; check_chan = check_chan + 1) begin
+                check_held[check_chan] <= check_held[check_chan]
+                                        + ((got_page && page_chan == check_chan[4:0]) ? 1 : 0)
+                                        - ((free_push && free_chan == check_chan[4:0]) ? 1 : 0);
+                check_seen[check_chan] <= check_seen[check_chan]
+                                        + ((got_page && page_chan == check_chan[4:0]) ? 1 : 0)
+                                        - ((check_return[2] && check_return_chan[2] == check_chan[4:0]) ? 1 : 0);
+                if (check_limit_due[2] && check_limit_chan[2] == check_chan[4:0])
+                    check_limit[check_chan] <= {21'd0, check_limit_value[2]};
+            end
+            check_pool_held <= check_pool_held + (got_page ? 1 : 0) - (free_push ? 1 : 0);
+            check_pool_seen <= check_pool_seen + (got_page ? 1 : 0) - (check_return[0] ? 1 : 0);
+            if (check_cap_due)
+                check_cap <= {21'd0, check_cap_value};
+
+            check_return      <= {check_return[1:0], free_push};
+            check_limit_due   <= {check_limit_due[1:0], limit_store};
+            check_cap_due     <= check_cap_store;
+            check_cap_value   <= (reg_wdata[10:0] > PAGES) ? PAGES : reg_wdata[10:0];
+        end
+
+    always @(posedge clk) begin
+        check_return_chan[2] <= check_return_chan[1];
+        check_return_chan[1] <= check_return_chan[0];
+        check_return_chan[0] <= free_chan;
+        check_limit_chan[2]  <= check_limit_chan[1];
+        check_limit_chan[1]  <= check_limit_chan[0];
+        check_limit_chan[0]  <= reg_chan;
+        check_limit_value[2] <= check_limit_value[1];
+        check_limit_value[1] <= check_limit_value[0];
+        check_limit_value[0] <= reg_wdata[10:0];
+    end
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (got_page && check_held[page_chan] >= check_limit[page_chan])
+                $error("chan_queue %m: channel %0d took a page holding %0d of its limit of %0d",
+                       page_chan, check_held[page_chan], check_limit[page_chan]);
+            if (got_page && check_pool_held >= check_cap)
+                $error("chan_queue %m: channel %0d took a page with the pool holding %0d of %0d",
+                       page_chan, check_pool_held, check_cap);
+            if (refused && check_seen[page_chan] < check_limit[page_chan] && check_pool_seen < check_cap)
+                $error("chan_queue %m: channel %0d refused a page holding %0d of its limit of %0d, pool %0d of %0d",
+                       page_chan, check_seen[page_chan], check_limit[page_chan], check_pool_seen, check_cap);
+        end
+`end_keywords
+`endif
 
     // Lowest set bit, found per byte and then across the bytes.
     function [4:0] lowest_set(input [31:0] bits);
@@ -870,9 +1040,9 @@ module chan_queue (
         mark_next = discard_mark;
         if (discard_done)
             mark_next[r_discard_done_chan[4:0]] = 1'b0;
-        for (k = 0; k < 4; k = k + 1)
-            if (drop_rise[k])
-                mark_next[8 * k +: 8] = 8'hFF;
+        for (mark = 0; mark < 4; mark = mark + 1)
+            if (drop_rise[mark])
+                mark_next[8 * mark +: 8] = 8'hFF;
     end
 
     assign discard_chan = discard_first;
@@ -888,13 +1058,13 @@ module chan_queue (
             drop_req_seen <= drop_port_req;
             discard_mark  <= mark_next;
             discard_first <= lowest_set(discard_mark);
-            for (k = 0; k < 4; k = k + 1) begin
-                drop_port_done[k] <= 1'b0;
-                if (drop_rise[k])
-                    drop_pending[k] <= 1'b1;
-                else if (drop_pending[k] && discard_mark[8 * k +: 8] == 8'd0) begin
-                    drop_pending[k]   <= 1'b0;
-                    drop_port_done[k] <= 1'b1;
+            for (port = 0; port < 4; port = port + 1) begin
+                drop_port_done[port] <= 1'b0;
+                if (drop_rise[port])
+                    drop_pending[port] <= 1'b1;
+                else if (drop_pending[port] && discard_mark[8 * port +: 8] == 8'd0) begin
+                    drop_pending[port]   <= 1'b0;
+                    drop_port_done[port] <= 1'b1;
                 end
             end
         end
@@ -943,7 +1113,7 @@ module chan_queue (
     assign reg_rdata = local_rdata | drops_value;
 
     // Reader B never discards.
-    wire unused = &{1'b0, reg_wdata[31:11], reg_counts[1:0], r_discard_done[1], r_discard_done_chan[9:5],
+    wire unused = &{1'b0, reg_wdata[31:11], r_discard_done[1], r_discard_done_chan[9:5],
                     r_discard_packet[1]};
 
 endmodule
