@@ -212,16 +212,20 @@ With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the 
 
    * - Stage
      - Work
+   * - head
+     - registered copy of the prefetch queue's head entry and of its channel's truncation bit
    * - admission
      - window, buffer space and handshake checks, number N, descriptor fields
-   * - copy 1, copy 2
-     - prefetch word read, check bits, buffer write
+   * - copy 1, copy B, copy 2
+     - prefetch word read, fabric copy of the word, check bits, buffer write
    * - descriptor read
-     - ring read of the pointer's number (or of an ack's number), syndrome, correction, three cycles
+     - ring read of the pointer's number (or of an ack's number), fabric copy of the read word, syndrome, correction, four cycles
    * - S0
      - slot choice: data word, cut, burst or idle control word, retransmit control word; buffer read address
    * - S1
      - buffer output register
+   * - SB
+     - fabric copy of the buffer word
    * - S2
      - syndrome of the buffer word
    * - S3
@@ -229,7 +233,9 @@ With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the 
    * - S4
      - CRC24 over the registered word into tx_word
 
-Every stage from S0 on moves only when tx_ready is high, and the buffer's read enable is tx_ready, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. The buffer address comes only from descriptors and S0's own counter.
+Every stage from S0 on moves only when tx_ready is high, and the buffer's read enable is tx_ready, so a stall holds the buffer output register. A word chosen in S0 reaches tx_word five cycles later and the TX CDC FIFO one cycle after that. Stages SB and copy B and the fabric copy in the descriptor read exist for timing: the block RAM's clock-to-output delay (about 4.2 ns) leaves no room for a check-bit or syndrome tree in the same cycle at the out-of-context target. The descriptor passes one extra register as well, so that it is still written in the cycle of the burst's first data word, three cycles after admission.
+
+No burst is admitted in the cycle after a pop of the prefetch queue or after a clear of the sequence state, the two events that change the registered head or its truncation bit. The words freed by an ack leave the used count one cycle after A moves, and the space check sees them one cycle after that. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. The buffer address comes only from descriptors and S0's own counter.
 
 Plane control
 ~~~~~~~~~~~~~

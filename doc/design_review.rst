@@ -141,7 +141,7 @@ These came out of the budget arithmetic and have not been through an independent
      - The FIFO is 1,024 + W words: 1,024 in the shipping image, 2,048 in the upgrade, 2,560 after the tenth.
      - RTL: the shipping port TX FIFO holds 1,024 words (8,192 bytes in rtl/mac/mac_tx_fifo.v). Testbench test_tx_fifo_fill and test_xoff check the peak against 1,024 words and count no TX_FIFO_DROPS, and pass in the CI set of make test. The upgrade depths wait for the retransmit RTL.
    * - 18
-     - The plan's replay window of 2,048 words does not follow from its 6 us round trip, which needs 2 × 6.70 us × 71.64 M words/s = 960 words.
+     - The plan's replay window of 2,048 words does not follow from its 6 us round trip, which needs 2 × 6.78 us × 71.64 M words/s = 972 words.
      - low
      - The window is 1,024 words per link (4 EBR) and 1,536 after the tenth.
      - The link model's statistics run (doc/model_results.rst) uses a 1,024-word window at the worst load and delivered the offered 3.947 Gb/s at every error rate up to 10^-6 on all lanes. No testbench test until the retransmit RTL exists.

@@ -66,7 +66,7 @@ Sizes
      - 5 of 2 bursts
      - 10 bursts, so the numbers wrap (0 to 7, then 0 and 1)
    * - Words in flight
-     - an ack round trip of 6.70 µs
+     - an ack round trip of 6.78 µs
      - 3 forward, 2 back
      - a request meets a burst in flight and a replay meets a later request
    * - Channels

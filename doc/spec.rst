@@ -288,12 +288,12 @@ The replay pipeline has no bypass around the descriptor ring or the replay buffe
 
 The RTL settles the points that the rules above leave open as follows.
 
-- A burst is admitted from the framer's prefetch buffer once it is whole there. It takes the number N at admission, its descriptor is written in the next cycle and its words one per cycle after that. The count of written bursts, which the transmit pointer compares with its number when it issues a descriptor read, is a register that follows the last word's write, so no descriptor is used from a read in the cycle of its write.
+- A burst is admitted from the framer's prefetch buffer once it is whole there. It takes the number N at admission, its descriptor is written three cycles later together with its first word, and its other words follow one per cycle. The count of written bursts, which the transmit pointer compares with its number when it issues a descriptor read, is a register that follows the last word's write, so no descriptor is used from a read in the cycle of its write.
 - Admission also needs fewer than 511 bursts outstanding, so the ring of 512 entries can never alias. This never binds with bursts of 8 words or more.
-- No two bursts are admitted in consecutive cycles, so the window and space checks can use counts registered one cycle earlier and still see every admission. An ack that frees room is seen one cycle late.
+- No two bursts are admitted in consecutive cycles, so the window and space checks can use counts registered one cycle earlier and still see every admission. The head of the prefetch queue is registered, so no burst is admitted in the cycle after a pop or after a clear of the sequence state either. Words freed by an ack reach the space check two cycles after A moves.
 - Bursts that are in the buffer but have never been sent count against the framer's limit of two bursts waiting, so the XOFF skid is the same as in the shipping image.
-- An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack is applied 4 core_clk cycles after its word reaches the unit, and no burst is admitted in the meantime. An ack of N needs no read. When retransmit control words arrive faster than that, the newest one waits and the older one is lost, which costs nothing because every word carries the whole state of its sender.
-- The transmit pointer cuts a burst at the next word by sending the control word with the cut code in place of the next data word. Words already read out of the buffer are sent before it. The replay starts in a later control word, because the descriptor of burst n needs 3 cycles to be read and corrected.
+- An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack is applied 5 core_clk cycles after its word reaches the unit, and no burst is admitted in the meantime. An ack of N needs no read. When retransmit control words arrive faster than that, the newest one waits and the older one is lost, which costs nothing because every word carries the whole state of its sender.
+- The transmit pointer cuts a burst at the next word by sending the control word with the cut code in place of the next data word. Words already read out of the buffer are sent before it. The replay starts in a later control word, because the descriptor of burst n needs 4 cycles to be read and corrected.
 - An ack that covers the burst being sent cuts it at the transmit pointer's first slot after A has moved, before any further word of it is read. A freed word is written again no sooner than three cycles after A moves, so no word is read after it has been reused.
 - In the upgrade image with retransmission not active, bursts take the same path and are freed as soon as their last word has been read out, and sequence fields are sent as zero.
 
@@ -417,7 +417,7 @@ A failed plane returns to service once its clock is present, it is aligned and t
 
 The divider of the forwarded clock is reset only by the board reset, synchronized to the divided clock, never by the clock-absent hold of its own domain, which would otherwise keep it stopped for good. RXC clocks are monitored in the same way (125 MHz divided by 32, 40 edges per window, absent below 20, present after four windows with 34 to 46) for the register bridges only.
 
-The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us and replays in 6.7 us more, and a receive lane reset trains and relocks in 131 us, both well under 256 us.
+The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us and replays in 6.8 us more, and a receive lane reset trains and relocks in 131 us, both well under 256 us.
 
 Failover
 ~~~~~~~~
@@ -611,7 +611,7 @@ A frame of F bytes occupies F + 20 byte times on the wire, so each port sends 10
      - 63.86
      - 4.087
 
-At the worst size the link has 69.40 − 64.12 = 5.29 M words/s left, 7.6 % of its payload rate. In the upgrade image one retransmit control word goes out per microsecond, because at this load 16 bursts take 7.3 us and the timer fires first. Under a backlog each one needs an idle control word before it (see Acks), so acks take 2 × 1.00 = 2.00 M words/s (2.88 %), not the 1.00 M words/s of one word each. That leaves 3.29 M words/s (4.7 %) for replay. A replay resends at most one round trip of words, 6.70 us × 71.64 M words/s = 480 words, and the margin takes 146 us to recover it. The link carrying all four ports at the worst load can therefore absorb about 6,800 replays per second, one error in about 7 × 10^5 bits on the link.
+At the worst size the link has 69.40 − 64.12 = 5.29 M words/s left, 7.6 % of its payload rate. In the upgrade image one retransmit control word goes out per microsecond, because at this load 16 bursts take 7.3 us and the timer fires first. Under a backlog each one needs an idle control word before it (see Acks), so acks take 2 × 1.00 = 2.00 M words/s (2.88 %), not the 1.00 M words/s of one word each. That leaves 3.29 M words/s (4.7 %) for replay. A replay resends at most one round trip of words, 6.78 us × 71.64 M words/s = 486 words, and the margin takes 148 us to recover it. The link carrying all four ports at the worst load can therefore absorb about 6,800 replays per second, one error in about 7 × 10^5 bits on the link.
 
 Round trip and replay window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,6 +661,8 @@ The one-way path runs from the framer's output to the far end's acceptance decis
      -
      - 1.775 us
 
+The core transmit pipeline of the upgrade image takes 6 core_clk cycles from the slot choice to the TX CDC FIFO write, and that of the shipping image 4. Both stay within the allowance, so the one-way path and the skid time built on it stand.
+
 TX CDC FIFO
 ^^^^^^^^^^^
 
@@ -687,16 +689,16 @@ A retransmit control word waits for a control-word slot behind at most the rest 
      - 1.000 us
    * - the repeat's control-word slot
      - 0.558 us
-   * - window release, 2 core_clk cycles
-     - 0.022 us
+   * - ack processing and window release, 9 core_clk cycles
+     - 0.100 us
    * - Ack round trip
-     - 6.70 us
+     - 6.78 us
 
-The window must hold at least twice that at the peak rate: 2 × 6.70 us × 71.64 M words/s = 960 words, rounded up to whole EBR pairs of 512 × 72 bits. That gives 1,024 words per link (2 pairs, 4 EBR), which covers a round trip of up to 7.1 us. The plan's 2,048 words do not follow from its own 6 us. Bursts are never shorter than 8 words, so at most 128 bursts are outstanding, and the descriptor ring of 512 entries × 72 bits (2 EBR per link, indexed by sequence bits 8:0) never fills before the words do.
+The ack processing runs from the retransmit control word at the deframer's output to the admission check that sees the freed words. The word is taken in the next cycle, the descriptor of A is read and corrected in the four after, A moves in the cycle after that, and the used count and the space check take one cycle each, so the check sees the freed words 9 cycles after the word. The window must hold at least twice the round trip at the peak rate: 2 × 6.78 us × 71.64 M words/s = 972 words, rounded up to whole EBR pairs of 512 × 72 bits. That gives 1,024 words per link (2 pairs, 4 EBR), which covers a round trip of up to 7.1 us. The plan's 2,048 words do not follow from its own 6 us. Bursts are never shorter than 8 words, so at most 128 bursts are outstanding, and the descriptor ring of 512 entries × 72 bits (2 EBR per link, indexed by sequence bits 8:0) never fills before the words do.
 
 The later change deepens the window by a tenth, to at least 1,127 words, which in whole pairs is 1,536 words (3 pairs, 6 EBR per link) and covers a round trip of 10.7 us. The ring stays at 512 entries, against at most 192 bursts outstanding.
 
-The request time-out must exceed the replay round trip with one lost request: a control-word slot (0.56 us), the one-way path (1.78 us), the cut and the replayed burst (0.56 us), the way back (1.78 us), and a lost request with its repeat (1.56 us), 6.22 us in all. We use 720 core_clk cycles (8 us).
+The request time-out must exceed the replay round trip with one lost request: a control-word slot (0.56 us), the one-way path (1.78 us), the request's processing at the far end (0.10 us), the cut and the replayed burst (0.56 us), the way back (1.78 us), and a lost request with its repeat (1.56 us), 6.32 us in all. We use 720 core_clk cycles (8 us).
 
 Port transmit FIFO
 ~~~~~~~~~~~~~~~~~~

@@ -88,6 +88,7 @@ module retx_link #(
     localparam [2:0] ACK_WAIT1  = 3'd2;
     localparam [2:0] ACK_WAIT2  = 3'd3;
     localparam [2:0] ACK_APPLY  = 3'd4;
+    localparam [2:0] ACK_WAIT3  = 3'd5;
 
     wire advance = tx_ready && !rst;
     assign tx_valid = ~rst;
@@ -196,6 +197,7 @@ module retx_link #(
     reg        ack_request;
     reg [1:0]  ack_number;
     reg        ack_lookup;              // release point comes from the ring
+    reg        ack_moves;               // the ack passes A, taken with the word
     reg        lookup_req;
 
     wire [10:0] field_ack     = pending_fields[15:5];
@@ -234,10 +236,16 @@ module retx_link #(
     wire ack_outside     = word_ack && !ack_in_window;
 
     // DESCRIPTOR READ PIPELINE
+    // Stage rb copies the ring's read register into the fabric, so the block
+    // RAM's clock-to-output does not precede the syndrome tree.
     wire [71:0] ring_q;
     reg         r1_pointer;
     reg         r1_ok;
     reg [10:0]  r1_seq;
+    reg         rb_pointer;
+    reg         rb_ok;
+    reg [10:0]  rb_seq;
+    reg [71:0]  rb_word;
     reg         r2_pointer;
     reg         r2_ok;
     reg [10:0]  r2_seq;
@@ -295,15 +303,31 @@ module retx_link #(
         failed_q <= !rst && plane_failed;
 
     // ADMISSION INTO THE REPLAY BUFFER
-    wire [4:0]  head_channel = head_entry[15:11];
-    wire        head_sop     = head_entry[10];
-    wire        head_eop     = head_entry[9];
-    wire [2:0]  head_bytes   = head_entry[8:6];
-    wire [5:0]  head_length  = head_entry[5:0];
-
+    // The head of the prefetch queue and its truncation bit are registered,
+    // which takes the queue's LUT RAM and the channel select out of the
+    // admission cycle. No burst is admitted in the cycle after a pop or a
+    // clear, the only cycles in which these copies can be stale.
     reg  [31:0] admit_open;             // channel's packet partly admitted
     reg  [31:0] truncating;             // rest of the channel's packet is dropped
-    wire        drop_head = truncating[head_channel] && !head_sop;
+    reg         head_ready;
+    reg  [15:0] head_word;
+    reg         head_truncated;
+    reg         cleared;
+
+    always @(posedge clk) begin
+        head_ready     <= !rst && head_valid;
+        head_word      <= head_entry;
+        head_truncated <= truncating[head_entry[15:11]] && !head_entry[10];
+        cleared        <= !rst && clear;
+    end
+
+    wire [4:0]  head_channel = head_word[15:11];
+    wire        head_sop     = head_word[10];
+    wire        head_eop     = head_word[9];
+    wire [2:0]  head_bytes   = head_word[8:6];
+    wire [5:0]  head_length  = head_word[5:0];
+
+    wire        drop_head = head_truncated;
     wire        admit     = copy_pop && !drop_head;
 
     reg  [5:0]  copy_left;              // words still to read from the prefetch buffer
@@ -328,15 +352,21 @@ module retx_link #(
     wire fits = {{(WORD_ADDR-5){1'b0}}, head_length} <= free_words;
     wire room = active_q ? (!handshake && !hold && window_room) : 1'b1;
 
-    assign copy_pop  = head_valid && known && copy_left <= 6'd1 && !popped && room && ring_room
+    assign copy_pop  = head_ready && known && copy_left <= 6'd1 && !popped && !cleared && room && ring_room
                     && fits && ack_state == ACK_IDLE && !pending && !clear && !rst;
     assign copy_read = copy_pop || copy_left > 6'd1;
 
-    // Copy stage 1: prefetch word on copy_data; stage 2: word and check bits to the buffer
+    // Copy stage 1: prefetch word on copy_data; stage B: fabric copy of the
+    // word; stage 2: word and check bits to the buffer. Stage B keeps the
+    // prefetch block RAM's clock-to-output off the check-bit tree.
     reg                 c1_valid;
     reg                 c1_last;
     reg                 c1_void;
     reg [WORD_ADDR-1:0] c1_addr;
+    reg                 cb_valid;
+    reg                 cb_last;
+    reg [WORD_ADDR-1:0] cb_addr;
+    reg [63:0]          cb_word;
     reg                 c2_valid;
     reg                 c2_last;
     reg [WORD_ADDR-1:0] c2_addr;
@@ -345,7 +375,7 @@ module retx_link #(
     reg  [1:0]          inject_data;    // one or two bits of the next buffer word
     reg  [1:0]          inject_desc;    // one or two bits of the next descriptor
 
-    secded_code copy_code (.data(copy_data), .check_in(8'd0), .check_out(copy_check));
+    secded_code copy_code (.data(cb_word), .check_in(8'd0), .check_out(copy_check));
 
     wire [71:0] copy_flip = inject_data[1] ? 72'h3 : inject_data[0] ? 72'h1 : 72'h0;
 
@@ -358,6 +388,10 @@ module retx_link #(
             c1_last   <= 1'b0;
             c1_void   <= 1'b0;
             c1_addr   <= {WORD_ADDR{1'b0}};
+            cb_valid  <= 1'b0;
+            cb_last   <= 1'b0;
+            cb_addr   <= {WORD_ADDR{1'b0}};
+            cb_word   <= 64'd0;
             c2_valid  <= 1'b0;
             c2_last   <= 1'b0;
             c2_addr   <= {WORD_ADDR{1'b0}};
@@ -378,33 +412,43 @@ module retx_link #(
             c1_last  <= copy_pop ? head_length == 6'd1 : copy_left == 6'd2;
             c1_void  <= copy_pop ? drop_head : (copy_void || clear);
             c1_addr  <= copy_pop ? write_addr : copy_addr;
-            c2_valid <= c1_valid && !c1_void && !clear;
-            c2_last  <= c1_last;
-            c2_addr  <= c1_addr;
-            c2_word  <= {copy_check, copy_data} ^ copy_flip;
+            cb_valid <= c1_valid && !c1_void && !clear;
+            cb_last  <= c1_last;
+            cb_addr  <= c1_addr;
+            cb_word  <= copy_data;
+            c2_valid <= cb_valid && !clear;
+            c2_last  <= cb_last;
+            c2_addr  <= cb_addr;
+            c2_word  <= {copy_check, cb_word} ^ copy_flip;
         end
 
     wire buffer_write = c2_valid;
 
-    // Descriptor of a new burst, written the cycle after it is admitted
+    // Descriptor of a new burst, written with the burst's first word
     reg         w1_valid;
     reg [63:0]  w1_fields;
     reg [8:0]   w1_index;
+    reg         wb_valid;
+    reg [63:0]  wb_fields;
+    reg [8:0]   wb_index;
     reg         w2_valid;
     reg [71:0]  w2_word;
     reg [8:0]   w2_index;
     wire [7:0]  desc_check;
     wire [71:0] desc_flip = inject_desc[1] ? 72'h3 : inject_desc[0] ? 72'h1 : 72'h0;
 
-    secded_code desc_code (.data(w1_fields), .check_in(8'd0), .check_out(desc_check));
+    secded_code desc_code (.data(wb_fields), .check_in(8'd0), .check_out(desc_check));
 
-    assign desc_writing = w1_valid || w2_valid;
+    assign desc_writing = w1_valid || wb_valid || w2_valid;
 
     always @(posedge clk)
         if (rst) begin
             w1_valid  <= 1'b0;
             w1_fields <= 64'd0;
             w1_index  <= 9'd0;
+            wb_valid  <= 1'b0;
+            wb_fields <= 64'd0;
+            wb_index  <= 9'd0;
             w2_valid  <= 1'b0;
             w2_word   <= 72'd0;
             w2_index  <= 9'd0;
@@ -414,9 +458,12 @@ module retx_link #(
                           head_sop, head_channel, head_length,
                           {{(11-WORD_ADDR){1'b0}}, write_addr}};
             w1_index  <= next_seq[8:0];
-            w2_valid  <= w1_valid && !clear;
-            w2_word   <= {desc_check, w1_fields} ^ desc_flip;
-            w2_index  <= w1_index;
+            wb_valid  <= w1_valid && !clear;
+            wb_fields <= w1_fields;
+            wb_index  <= w1_index;
+            w2_valid  <= wb_valid && !clear;
+            w2_word   <= {desc_check, wb_fields} ^ desc_flip;
+            w2_index  <= wb_index;
         end
 
     // ECC test injection
@@ -427,11 +474,11 @@ module retx_link #(
         end else begin
             if (ecc_inject[1:0] != 2'd0)
                 inject_data <= ecc_inject[1:0];
-            else if (c1_valid && !c1_void)
+            else if (cb_valid)
                 inject_data <= 2'd0;
             if (ecc_inject[3:2] != 2'd0)
                 inject_desc <= ecc_inject[3:2];
-            else if (w1_valid)
+            else if (wb_valid)
                 inject_desc <= 2'd0;
         end
 
@@ -459,7 +506,7 @@ module retx_link #(
         .rd_data (ring_q)
     );
 
-    secded_code ring_code (.data(ring_q[63:0]), .check_in(ring_q[71:64]), .check_out(ring_syndrome));
+    secded_code ring_code (.data(rb_word[63:0]), .check_in(rb_word[71:64]), .check_out(ring_syndrome));
 
     secded_correct ring_correct (
         .data          (r2_data),
@@ -477,6 +524,10 @@ module retx_link #(
             r1_pointer  <= 1'b0;
             r1_ok       <= 1'b0;
             r1_seq      <= 11'd0;
+            rb_pointer  <= 1'b0;
+            rb_ok       <= 1'b0;
+            rb_seq      <= 11'd0;
+            rb_word     <= 72'd0;
             r2_pointer  <= 1'b0;
             r2_ok       <= 1'b0;
             r2_seq      <= 11'd0;
@@ -492,10 +543,14 @@ module retx_link #(
             r1_pointer  <= !lookup_req;
             r1_ok       <= lookup_req || pointer_written;
             r1_seq      <= ring_seq;
-            r2_pointer  <= r1_pointer;
-            r2_ok       <= r1_ok;
-            r2_seq      <= r1_seq;
-            r2_data     <= ring_q[63:0];
+            rb_pointer  <= r1_pointer;
+            rb_ok       <= r1_ok;
+            rb_seq      <= r1_seq;
+            rb_word     <= ring_q;
+            r2_pointer  <= rb_pointer;
+            r2_ok       <= rb_ok;
+            r2_seq      <= rb_seq;
+            r2_data     <= rb_word[63:0];
             r2_syndrome <= ring_syndrome;
             d_pointer   <= r2_pointer;
             d_ok        <= r2_ok;
@@ -574,10 +629,10 @@ module retx_link #(
             current_eop    <= 4'd0;
             need_end       <= 1'b0;
             pending_eop    <= 4'd0;
-            calendar       <= 1'b0;
+            calendar       <= 1'b1;
             read_addr      <= {WORD_ADDR{1'b0}};
             s1_kind        <= KIND_BURST;
-            s1_high        <= IDLE_ENTRY1[63:24];
+            s1_high        <= IDLE_ENTRY0[63:24];
             s1_ends        <= 1'b0;
             burst_start    <= 1'b0;
         end else begin
@@ -634,7 +689,7 @@ module retx_link #(
             ack_cut  <= 1'b0;
             ack_jump <= 1'b0;
             jump_seq <= 11'd0;
-        end else if (apply_moves && ack_value != base) begin
+        end else if (apply_release) begin
             ack_cut  <= ack_cut || (in_burst && (current_seq - base) < (ack_value - base))
                      || (starting && (pointer - base) < (ack_value - base));
             ack_jump <= (pointer - base) < (ack_value - base);
@@ -646,8 +701,14 @@ module retx_link #(
         end
 
     // WORD PIPELINE
-    // Stage 1 is the buffer's output register, stage 2 the syndrome,
-    // stage 3 the corrected word, then CRC24 into tx_word.
+    // Stage 1 is the buffer's read register, stage SB a fabric copy of it,
+    // stage 2 the syndrome, stage 3 the corrected word, then CRC24 into
+    // tx_word. Stage SB keeps the block RAM's slow clock-to-output off the
+    // syndrome tree.
+    reg [1:0]  sb_kind;
+    reg [39:0] sb_high;
+    reg        sb_ends;
+    reg [71:0] sb_word;
     reg        s2_data;
     reg        s2_control;
     reg        s2_ends;
@@ -665,7 +726,7 @@ module retx_link #(
     wire        buffer_corrected;
     wire        buffer_uncorrectable;
 
-    secded_code buffer_code (.data(buffer_q[63:0]), .check_in(buffer_q[71:64]), .check_out(buffer_syndrome));
+    secded_code buffer_code (.data(sb_word[63:0]), .check_in(sb_word[71:64]), .check_out(buffer_syndrome));
 
     secded_correct buffer_correct (
         .data          (s2_word),
@@ -680,10 +741,16 @@ module retx_link #(
 
     wire ecc_corrected_word = advance && s2_data && buffer_corrected;
     wire ecc_failed_word    = advance && s2_data && buffer_uncorrectable;
-    wire [3:0] s2_eop       = (s2_ends && (ecc_failed || ecc_failed_word)) ? 4'b0001 : s2_high[36:33];
+    // A control word never shares stage 2 with a data word, so only the
+    // registered flag can end its burst with the error code
+    wire [3:0] s2_eop       = (s2_ends && ecc_failed) ? 4'b0001 : s2_high[36:33];
 
     always @(posedge clk)
         if (rst) begin
+            sb_kind     <= KIND_BURST;
+            sb_high     <= IDLE_ENTRY1[63:24];
+            sb_ends     <= 1'b0;
+            sb_word     <= 72'd0;
             s2_data     <= 1'b0;
             s2_control  <= 1'b1;
             s2_ends     <= 1'b0;
@@ -696,11 +763,16 @@ module retx_link #(
             crc_state   <= CRC_INIT;
             tx_word     <= {1'b1, IDLE_ENTRY0[63:24], ~reset_crc};
         end else if (advance) begin
-            s2_data     <= s1_kind == KIND_DATA;
-            s2_control  <= s1_kind != KIND_DATA;
-            s2_ends     <= s1_ends;
-            s2_high     <= s1_high;
-            s2_word     <= buffer_q[63:0];
+            sb_kind     <= s1_kind;
+            sb_high     <= s1_high;
+            sb_ends     <= s1_ends;
+            sb_word     <= buffer_q;
+
+            s2_data     <= sb_kind == KIND_DATA;
+            s2_control  <= sb_kind != KIND_DATA;
+            s2_ends     <= sb_ends;
+            s2_high     <= sb_high;
+            s2_word     <= sb_word[63:0];
             s2_syndrome <= buffer_syndrome;
 
             p_control   <= s2_control;
@@ -720,12 +792,21 @@ module retx_link #(
     wire [WORD_ADDR-1:0] apply_free = ack_lookup ? d_start[WORD_ADDR-1:0] : write_addr;
     wire [10:0] apply_eop    = ack_lookup ? d_eop_count : eop_total;
     wire        apply_moves  = ack_state == ACK_APPLY && !(ack_lookup && d_fail) && !clear;
+    wire        apply_release = apply_moves && ack_moves;
     wire        honour       = apply_moves && ack_request
                             && (!honoured_valid || honoured_number != ack_number);
     // Nothing sent from the requested burst on: bursts still waiting in the
     // buffer go out as they are, and no hold follows
     wire        empty_replay = ack_value == sent_top;
     wire [WORD_ADDR:0] apply_freed = (ack_lookup ? word_distance(free_addr, apply_free) : used);
+
+    // Words freed by an ack leave the used count one cycle after A moves,
+    // which keeps the ring read out of the count's adders. A late release
+    // only makes the space check more cautious. Admission selects last,
+    // because it arrives late.
+    reg  [WORD_ADDR:0] released;
+    wire [WORD_ADDR:0] used_released = used - released
+                         - (self_release ? {{(WORD_ADDR-5){1'b0}}, current_length} : {(WORD_ADDR+1){1'b0}});
 
     wire new_request_fault = rx_fault || seq_gap;
     wire align_rise        = rx_aligned && !aligned_q;
@@ -762,6 +843,8 @@ module retx_link #(
             ack_request     <= 1'b0;
             ack_number      <= 2'd0;
             ack_lookup      <= 1'b0;
+            ack_moves       <= 1'b0;
+            released        <= {(WORD_ADDR+1){1'b0}};
             lookup_req      <= 1'b0;
             discarding_q    <= 1'b0;
             request_number  <= 2'd0;
@@ -791,6 +874,7 @@ module retx_link #(
                         ack_value   <= field_ack;
                         ack_request <= field_request;
                         ack_number  <= field_number;
+                        ack_moves   <= field_ack != base;
                         if (word_ack && ack_in_window) begin
                             ack_lookup <= !release_all && field_ack != base;
                             if (release_all || field_ack == base) begin
@@ -803,12 +887,13 @@ module retx_link #(
                     end
                 ACK_LOOKUP: ack_state <= ACK_WAIT1;
                 ACK_WAIT1:  ack_state <= ACK_WAIT2;
-                ACK_WAIT2:  ack_state <= ACK_APPLY;
+                ACK_WAIT2:  ack_state <= ACK_WAIT3;
+                ACK_WAIT3:  ack_state <= ACK_APPLY;
                 default:    ack_state <= ACK_IDLE;
             endcase
 
-            // The lookup result reaches d_* three cycles after lookup_req
-            if (apply_moves && ack_value != base) begin
+            // The lookup result reaches d_* four cycles after lookup_req
+            if (apply_release) begin
                 base      <= apply_base;
                 free_addr <= apply_free;
                 eop_base  <= apply_eop;
@@ -851,9 +936,8 @@ module retx_link #(
             if (buffer_write && c2_last)
                 written <= written + 11'd1;
 
-            used <= used + (admit ? {{(WORD_ADDR-5){1'b0}}, head_length} : {(WORD_ADDR+1){1'b0}})
-                         - (apply_moves && ack_value != base ? apply_freed : {(WORD_ADDR+1){1'b0}})
-                         - (self_release ? {{(WORD_ADDR-5){1'b0}}, current_length} : {(WORD_ADDR+1){1'b0}});
+            released <= apply_release ? apply_freed : {(WORD_ADDR+1){1'b0}};
+            used <= admit ? used_released + {{(WORD_ADDR-5){1'b0}}, head_length} : used_released;
             if (self_release) begin
                 base      <= current_seq + 11'd1;
                 free_addr <= current_end;
@@ -932,18 +1016,46 @@ module retx_link #(
     // has its rest dropped at admission until the channel's next SOP.
     // At a failover the queue discards and counts the rest of a packet that
     // it still holds, so only packets already wholly fetched count here.
-    reg  [5:0] open_count;
-    reg  [5:0] fetched_count;
-    integer    c;
-
-    always @* begin
-        open_count    = 6'd0;
-        fetched_count = 6'd0;
-        for (c = 0; c < 32; c = c + 1) begin
-            open_count    = open_count + {5'd0, admit_open[c]};
-            fetched_count = fetched_count + {5'd0, admit_open[c] & ~fetch_open[c]};
+    function [3:0] ones;
+        input [7:0] bits;
+        integer i;
+        begin
+            ones = 4'd0;
+            for (i = 0; i < 8; i = i + 1)
+                ones = ones + {3'd0, bits[i]};
         end
-    end
+    endfunction
+
+    // Both packet counts are summed per byte in the cycle of the clear and
+    // in total one cycle later, so their events trail the clear by a cycle
+    reg  [15:0] open_bytes;
+    reg  [15:0] fetched_bytes;
+    reg  [10:0] window_eops;
+    reg         truncate_event;
+    reg         failover_event;
+    integer     c;
+
+    always @(posedge clk)
+        if (rst) begin
+            open_bytes     <= 16'd0;
+            fetched_bytes  <= 16'd0;
+            window_eops    <= 11'd0;
+            truncate_event <= 1'b0;
+            failover_event <= 1'b0;
+        end else begin
+            for (c = 0; c < 4; c = c + 1) begin
+                open_bytes[4 * c +: 4]    <= ones(admit_open[8 * c +: 8]);
+                fetched_bytes[4 * c +: 4] <= ones(admit_open[8 * c +: 8] & ~fetch_open[8 * c +: 8]);
+            end
+            window_eops    <= eop_total - eop_base;
+            truncate_event <= clear && !clear_failover;
+            failover_event <= clear_failover;
+        end
+
+    wire [5:0] open_count    = {2'd0, open_bytes[3:0]} + {2'd0, open_bytes[7:4]}
+                             + {2'd0, open_bytes[11:8]} + {2'd0, open_bytes[15:12]};
+    wire [5:0] fetched_count = {2'd0, fetched_bytes[3:0]} + {2'd0, fetched_bytes[7:4]}
+                             + {2'd0, fetched_bytes[11:8]} + {2'd0, fetched_bytes[15:12]};
 
     always @(posedge clk)
         if (rst) begin
@@ -981,7 +1093,7 @@ module retx_link #(
     reg [14:0] stall_count;
 
     always @(posedge clk)
-        if (rst || !active_q || sent_top == base || (apply_moves && ack_value != base)) begin
+        if (rst || !active_q || sent_top == base || apply_release) begin
             stall_count <= 15'd0;
             ack_timeout <= 1'b0;
         end else begin
@@ -1045,8 +1157,8 @@ module retx_link #(
             ack_timeout_q  <= ack_timeout;
             ev_ack_timeout <= ack_timeout && !ack_timeout_q;
             restart_done   <= resume && !clear;
-            ev_truncated   <= (clear && !clear_failover) ? open_count : 6'd0;
-            window_packets <= clear_failover ? eop_total - eop_base + {5'd0, fetched_count} : 11'd0;
+            ev_truncated   <= truncate_event ? open_count : 6'd0;
+            window_packets <= failover_event ? window_eops + {5'd0, fetched_count} : 11'd0;
         end
 
     // REGISTERS
@@ -1081,7 +1193,7 @@ module retx_link #(
         end
     endgenerate
 
-    wire window_full = active_q && (outstanding >= MAX_OUTSTANDING || (head_valid && !fits));
+    wire window_full = active_q && (outstanding >= MAX_OUTSTANDING || (head_ready && !fits));
     assign status = {window_full, active_q && handshake, active_q};
 
     always @* begin
