@@ -245,7 +245,7 @@ Transmit lanes
 
 link_tx_lanes holds the TX CDC FIFO, one word builder for the eight lanes of its link, the eight lane gearboxes and the forwarded clock. The lanes run in step: one schedule in link_tx_lanes decides when every gearbox takes a chunk (11 bits, then 8) and when all eight copy their next word, which happens every 16 or 17 tx_clk cycles, four words in exactly 67 cycles.
 
-At each word load the builder starts the next stripe and issues one lane word per cycle, lane 0 first, in an 11-stage pipeline:
+At each word load the builder starts the next stripe and issues one lane word per cycle, lane 0 first, in a 12-stage pipeline:
 
 .. list-table::
    :header-rows: 1
@@ -259,21 +259,25 @@ At each word load the builder starts the next stripe and issues one lane word pe
    * - 3
      - the clear payload (the state word takes its new state), scrambling, the CRC32 fold
    * - 4
-     - the CRC32 update as eight terms, one per byte of the folded word
+     - the CRC32 update as partial sums of up to four folded bits each, ten per CRC bit (tx_crc32_groups)
    * - 5
-     - the CRC32, written back, and the diagnostic word's field
-   * - 6 to 8
+     - the CRC32, each bit the xor of its partial sums
+   * - 6
+     - the CRC32 written back, and the diagnostic word's field
+   * - 7 to 9
      - the ones in the sent payload
-   * - 9
-     - the lane's running disparity from LUT RAM
    * - 10
-     - the inversion decision, the disparity written back
+     - the lane's running disparity from LUT RAM
    * - 11
-     - the 67-bit word into the lane's holding register
+     - the inversion decision, the disparity written back, the 67-bit word and its one-hot lane write registered
+   * - 12
+     - the word into the lane's holding register
 
-A lane's state is read in stage 1 and its last write-back is in stage 10, while the same lane is issued again only at the next stripe, at least 16 cycles later. A simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
+The eight holding registers take the word and their write enables straight from flops. The CRC32 update is cut into fixed groups of four folded bits because abc9, given the update as eight byte terms, shared their xors across the 32 outputs and built five to seven LUT levels. flow/gen_crc32_groups.py writes tx_crc32_groups.v from the polynomial.
 
-The lane gearboxes copy their holding registers 7 cycles after the schedule's word load, and the builder writes lane l's holding register 11 + l cycles after it, so every write lands between two copies with at least 4 cycles to spare. A simulation assertion in lane_tx checks that each copy takes a word written since the previous one.
+A lane's state is read in stage 1 and its last write-back is in stage 11, while the same lane is issued again only at the next stripe, at least 16 cycles later. A simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
+
+The lane gearboxes copy their holding registers 7 cycles after the schedule's word load, and the builder writes lane l's holding register 12 + l cycles after it, so every write lands between two copies with at least 4 cycles to spare. The time from a FIFO read to the lane's first bit is set by these copies, not by the depth of the builder, so it does not change as long as every write lands before the next copy. A simulation assertion in lane_tx checks that each copy takes a word written since the previous one.
 
 The builder reads the FIFO in the issue cycle of each payload word, with a registered read enable, and sends a skip word where the FIFO is empty. The FIFO instance counts a word as held until it leaves its output register (FILL_FROM_OUTPUT), so the core's rule of fewer than 32 words bounds every word held. Its RAM is four DP16KD placed by hand with their output registers (EBR_OUTPUT_REGISTER), because yosys infers no EBR output register and the EBR's clock-to-out (4.26 ns without it, 0.72 ns with it) would otherwise start a fabric path. Each runs as 1,024 × 18 bits with port A writing and port B reading, of which 512 words are used. Two EBRs in the 36-bit mode would do, but the timing database times the low half of a 36-bit read from port A's clock and register mode, which here is the write side, so nextpnr would see 4.1 ns on half the bits. sim/ecp5/DP16KD.v models only this use of the cell.
 

@@ -28,7 +28,8 @@ V
 # renamed back before synthesis.
 yosys -q -l "$build/yosys.log" -p "
     read_verilog -DSYNTHESIS rtl/common/async_fifo.v rtl/common/sync_level.v
-    read_verilog -DSYNTHESIS rtl/lane/link_tx_lanes.v rtl/lane/tx_word_builder.v rtl/lane/lane_tx.v rtl/lane/tx_regs.v
+    read_verilog -DSYNTHESIS rtl/lane/link_tx_lanes.v rtl/lane/tx_word_builder.v rtl/lane/tx_crc32_groups.v
+    read_verilog -DSYNTHESIS rtl/lane/lane_tx.v rtl/lane/tx_regs.v
     chparam -set RETRANSMIT $retransmit link_tx_lanes
     hierarchy -auto-top
     rename -top link_tx_lanes

@@ -124,9 +124,9 @@ module link_tx_lanes #(
 
     // GEARBOX DELAY
     // The builder starts a stripe in the cycle after word_load and writes
-    // lane l's holding register 11 + l cycles after word_load. The lanes
-    // load 7 cycles after word_load, so the writes land 4 to 11 cycles
-    // after the lanes have copied the previous word and at least 5 cycles
+    // lane l's holding register 12 + l cycles after word_load. The lanes
+    // load 7 cycles after word_load, so the writes land 5 to 12 cycles
+    // after the lanes have copied the previous word and at least 4 cycles
     // before the next copy.
     localparam GEAR_DELAY = 5;
 

@@ -27,24 +27,9 @@ module tx_word_builder (
     output wire [66:0]  holding_word
 );
 
-    localparam [31:0] CRC32C = 32'h1EDC6F41;
     localparam [57:0] SEED   = 58'h2DA_5A5A_5A5A_5A5A;
     localparam [63:0] SYNC   = 64'h78F6_78F6_78F6_78F6;
     localparam [63:0] SKIP   = 64'h1E1E_1E1E_1E1E_1E1E;
-
-    // MSB-first CRC32C of a 64-bit word from a zero register. A register
-    // value folds into the top 32 bits of the word.
-    function [31:0] crc_fold(input [63:0] data);
-        integer i;
-        reg feedback;
-        begin
-            crc_fold = 32'd0;
-            for (i = 63; i >= 0; i = i - 1) begin
-                feedback = crc_fold[31] ^ data[i];
-                crc_fold = {crc_fold[30:0], 1'b0} ^ (feedback ? CRC32C : 32'd0);
-            end
-        end
-    endfunction
 
     // Keystream of one word, bit 63 first. Keystream bit n is S[57 - n]
     // xor S[38 - n] while both taps lie in the old state, and reuses earlier
@@ -177,7 +162,8 @@ module tx_word_builder (
 
     // STAGE 3: SCRAMBLE AND FOLD
     // The scrambler state word carries the new state in clear, which is the
-    // keystream of its own bits 57:0
+    // keystream of its own bits 57:0. The lane's CRC register folds into
+    // the top 32 bits of the word, so the update starts from zero.
     wire [63:0] clear = s2_plain | ({64{s2_state}} & {6'd0, s2_key[57:0]});
 
     reg        s3_valid;
@@ -201,18 +187,25 @@ module tx_word_builder (
         s3_key     <= s2_key[31:0];
     end
 
-    // STAGE 4: CRC32 TERMS
-    // The update is linear, so it is split over the eight bytes of the
-    // folded word and the terms are added in the next stage. Groups of 16
-    // bits would halve the terms, but their XOR cones stall abc9 for hours.
+    // STAGE 4: CRC32 PARTIAL SUMS
+    // The update is linear, so each of its bits is the xor of a fixed set of
+    // up to 38 folded bits. tx_crc32_groups cuts each set into groups of
+    // four, one LUT each, and the groups are added in the next stage. Byte
+    // terms took five to seven LUT levels, because abc9 shared their xors
+    // across the 32 outputs.
+    localparam GROUPS = 10;             // per CRC bit
+
+    wire [GROUPS*32-1:0] partial;
+
+    tx_crc32_groups crc_groups (.folded(s3_folded), .partial(partial));
+
     reg        s4_valid;
     reg [2:0]  s4_lane;
     reg        s4_diag;
     reg        s4_control;
-    reg [31:0] s4_term [0:7];
+    reg [GROUPS*32-1:0] s4_partial;
     reg [63:0] s4_sent;
     reg [31:0] s4_key;
-    integer    group;
 
     always @(posedge clk) begin
         if (rst)
@@ -222,26 +215,20 @@ module tx_word_builder (
         s4_lane    <= s3_lane;
         s4_diag    <= s3_diag;
         s4_control <= s3_control;
-        for (group = 0; group < 8; group = group + 1)
-            s4_term[group] <= crc_fold(s3_folded & ({56'd0, 8'hFF} << (8 * group)));
+        s4_partial <= partial;
         s4_sent    <= s3_sent;
         s4_key     <= s3_key;
     end
 
-    // STAGE 5: CRC32 AND DIAGNOSTIC FIELD
-    // The diagnostic word's CRC covers its own bits 63:32 with 31:0 as zero,
-    // and its field is sent inverted and scrambled
-    wire [31:0] crc_next = s4_term[0] ^ s4_term[1] ^ s4_term[2] ^ s4_term[3] ^
-                           s4_term[4] ^ s4_term[5] ^ s4_term[6] ^ s4_term[7];
-
-    always @(posedge clk)
-        if (s4_valid)
-            crc_ram[s4_lane] <= crc_next;
-
+    // STAGE 5: CRC32
     reg        s5_valid;
     reg [2:0]  s5_lane;
+    reg        s5_diag;
     reg        s5_control;
+    reg [31:0] s5_crc;
     reg [63:0] s5_sent;
+    reg [31:0] s5_key;
+    integer    bit_index;
 
     always @(posedge clk) begin
         if (rst)
@@ -249,17 +236,25 @@ module tx_word_builder (
         else
             s5_valid <= s4_valid;
         s5_lane    <= s4_lane;
+        s5_diag    <= s4_diag;
         s5_control <= s4_control;
-        s5_sent    <= s4_diag ? {s4_sent[63:32], ~crc_next ^ s4_key} : s4_sent;
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+            s5_crc[bit_index] <= ^s4_partial[GROUPS * bit_index +: GROUPS];
+        s5_sent    <= s4_sent;
+        s5_key     <= s4_key;
     end
 
-    // STAGES 6 TO 8: ONES IN THE SENT PAYLOAD
+    // STAGE 6: CRC32 WRITE-BACK AND DIAGNOSTIC FIELD
+    // The diagnostic word's CRC covers its own bits 63:32 with 31:0 as zero,
+    // and its field is sent inverted and scrambled
+    always @(posedge clk)
+        if (s5_valid)
+            crc_ram[s5_lane] <= s5_crc;
+
     reg        s6_valid;
     reg [2:0]  s6_lane;
     reg        s6_control;
     reg [63:0] s6_sent;
-    reg [2:0]  s6_nibble [0:15];
-    integer    nibble;
 
     always @(posedge clk) begin
         if (rst)
@@ -268,17 +263,16 @@ module tx_word_builder (
             s6_valid <= s5_valid;
         s6_lane    <= s5_lane;
         s6_control <= s5_control;
-        s6_sent    <= s5_sent;
-        for (nibble = 0; nibble < 16; nibble = nibble + 1)
-            s6_nibble[nibble] <= ones_in_nibble(s5_sent[4 * nibble +: 4]);
+        s6_sent    <= s5_diag ? {s5_sent[63:32], ~s5_crc ^ s5_key} : s5_sent;
     end
 
+    // STAGES 7 TO 9: ONES IN THE SENT PAYLOAD
     reg        s7_valid;
     reg [2:0]  s7_lane;
     reg        s7_control;
     reg [63:0] s7_sent;
-    reg [4:0]  s7_quarter [0:3];
-    integer    quarter;
+    reg [2:0]  s7_nibble [0:15];
+    integer    nibble;
 
     always @(posedge clk) begin
         if (rst)
@@ -288,16 +282,16 @@ module tx_word_builder (
         s7_lane    <= s6_lane;
         s7_control <= s6_control;
         s7_sent    <= s6_sent;
-        for (quarter = 0; quarter < 4; quarter = quarter + 1)
-            s7_quarter[quarter] <= {2'd0, s6_nibble[4 * quarter]} + {2'd0, s6_nibble[4 * quarter + 1]} +
-                                   {2'd0, s6_nibble[4 * quarter + 2]} + {2'd0, s6_nibble[4 * quarter + 3]};
+        for (nibble = 0; nibble < 16; nibble = nibble + 1)
+            s7_nibble[nibble] <= ones_in_nibble(s6_sent[4 * nibble +: 4]);
     end
 
     reg        s8_valid;
     reg [2:0]  s8_lane;
     reg        s8_control;
     reg [63:0] s8_sent;
-    reg [6:0]  s8_ones;
+    reg [4:0]  s8_quarter [0:3];
+    integer    quarter;
 
     always @(posedge clk) begin
         if (rst)
@@ -307,77 +301,92 @@ module tx_word_builder (
         s8_lane    <= s7_lane;
         s8_control <= s7_control;
         s8_sent    <= s7_sent;
-        s8_ones    <= {2'd0, s7_quarter[0]} + {2'd0, s7_quarter[1]} + {2'd0, s7_quarter[2]} + {2'd0, s7_quarter[3]};
+        for (quarter = 0; quarter < 4; quarter = quarter + 1)
+            s8_quarter[quarter] <= {2'd0, s7_nibble[4 * quarter]} + {2'd0, s7_nibble[4 * quarter + 1]} +
+                                   {2'd0, s7_nibble[4 * quarter + 2]} + {2'd0, s7_nibble[4 * quarter + 3]};
     end
 
-    // STAGE 9: RUNNING DISPARITY READ
-    // With bit 66 clear a word of p payload ones has disparity 2p - 65, odd
-    // and never zero, and inverting it gives the negative
-    wire signed [7:0] disparity_read = lane_written[s8_lane] ? disparity_ram[s8_lane] : 8'sd0;
-
-    reg              s9_valid;
-    reg [2:0]        s9_lane;
-    reg              s9_control;
-    reg [63:0]       s9_sent;
-    reg signed [7:0] s9_sum;
-    reg              s9_sum_nonzero;
-    reg              s9_sum_positive;
-    reg signed [7:0] s9_word;
-    reg              s9_word_positive;
+    reg        s9_valid;
+    reg [2:0]  s9_lane;
+    reg        s9_control;
+    reg [63:0] s9_sent;
+    reg [6:0]  s9_ones;
 
     always @(posedge clk) begin
         if (rst)
             s9_valid <= 1'b0;
         else
             s9_valid <= s8_valid;
-        s9_lane          <= s8_lane;
-        s9_control       <= s8_control;
-        s9_sent          <= s8_sent;
-        s9_sum           <= disparity_read;
-        s9_sum_nonzero   <= disparity_read != 8'sd0;
-        s9_sum_positive  <= disparity_read > 8'sd0;
-        s9_word          <= $signed({s8_ones, 1'b0}) - 8'sd65;
-        s9_word_positive <= s8_ones >= 7'd33;
+        s9_lane    <= s8_lane;
+        s9_control <= s8_control;
+        s9_sent    <= s8_sent;
+        s9_ones    <= {2'd0, s8_quarter[0]} + {2'd0, s8_quarter[1]} + {2'd0, s8_quarter[2]} + {2'd0, s8_quarter[3]};
     end
 
-    // STAGE 10: INVERSION
-    wire invert = s9_sum_nonzero & (s9_sum_positive == s9_word_positive);
+    // STAGE 10: RUNNING DISPARITY READ
+    // With bit 66 clear a word of p payload ones has disparity 2p - 65, odd
+    // and never zero, and inverting it gives the negative
+    wire signed [7:0] disparity_read = lane_written[s9_lane] ? disparity_ram[s9_lane] : 8'sd0;
 
-    always @(posedge clk)
-        if (s9_valid)
-            disparity_ram[s9_lane] <= invert ? s9_sum - s9_word : s9_sum + s9_word;
-
-    always @(posedge clk)
-        if (rst)
-            lane_written <= 8'd0;
-        else if (s9_valid)
-            lane_written[s9_lane] <= 1'b1;
-
-    reg        s10_valid;
-    reg [2:0]  s10_lane;
-    reg        s10_invert;
-    reg        s10_control;
-    reg [63:0] s10_sent;
+    reg              s10_valid;
+    reg [2:0]        s10_lane;
+    reg              s10_control;
+    reg [63:0]       s10_sent;
+    reg signed [7:0] s10_sum;
+    reg              s10_sum_nonzero;
+    reg              s10_sum_positive;
+    reg signed [7:0] s10_word;
+    reg              s10_word_positive;
 
     always @(posedge clk) begin
         if (rst)
             s10_valid <= 1'b0;
         else
             s10_valid <= s9_valid;
-        s10_lane    <= s9_lane;
-        s10_invert  <= invert;
-        s10_control <= s9_control;
-        s10_sent    <= s9_sent;
+        s10_lane          <= s9_lane;
+        s10_control       <= s9_control;
+        s10_sent          <= s9_sent;
+        s10_sum           <= disparity_read;
+        s10_sum_nonzero   <= disparity_read != 8'sd0;
+        s10_sum_positive  <= disparity_read > 8'sd0;
+        s10_word          <= $signed({s9_ones, 1'b0}) - 8'sd65;
+        s10_word_positive <= s9_ones >= 7'd33;
     end
 
-    // STAGE 11: HOLDING REGISTER
-    assign holding_write = {8{s10_valid}} & (8'd1 << s10_lane);
-    assign holding_word  = {s10_invert, s10_control, ~s10_control, s10_sent ^ {64{s10_invert}}};
+    // STAGE 11: INVERSION
+    wire invert = s10_sum_nonzero & (s10_sum_positive == s10_word_positive);
+
+    always @(posedge clk)
+        if (s10_valid)
+            disparity_ram[s10_lane] <= invert ? s10_sum - s10_word : s10_sum + s10_word;
+
+    always @(posedge clk)
+        if (rst)
+            lane_written <= 8'd0;
+        else if (s10_valid)
+            lane_written[s10_lane] <= 1'b1;
+
+    // The word and its one-hot write are registered here, so every input of
+    // the eight holding registers comes straight from a flop
+    reg [7:0]  s11_write;
+    reg [66:0] s11_word;
+
+    always @(posedge clk) begin
+        if (rst)
+            s11_write <= 8'd0;
+        else
+            s11_write <= {8{s10_valid}} & (8'd1 << s10_lane);
+        s11_word <= {invert, s10_control, ~s10_control, s10_sent ^ {64{invert}}};
+    end
+
+    // STAGE 12: HOLDING REGISTER
+    assign holding_write = s11_write;
+    assign holding_word  = s11_word;
 
 `ifndef SYNTHESIS
     // STATE WRITE-BACK SPACING
-    // A lane's disparity is written back nine cycles after its scrambler
-    // state is read, so the same lane may not be issued again within ten
+    // A lane's disparity is written back ten cycles after its scrambler
+    // state is read, so the same lane may not be issued again within eleven
     integer issued_at [0:7];
     integer cycle;
     integer lane;
@@ -394,7 +403,7 @@ module tx_word_builder (
         end else begin
             cycle = cycle + 1;
             if (issue) begin
-                if (cycle - issued_at[issue_lane] < 10) begin
+                if (cycle - issued_at[issue_lane] < 11) begin
                     $display("%m: lane %0d issued %0d cycles after its previous word", issue_lane,
                              cycle - issued_at[issue_lane]);
                     $stop;
