@@ -56,11 +56,11 @@ module tx_word_builder (
     reg [7:0]        lane_written;
 
     // ISSUE
-    reg [2:0] issue_lane;
-    reg       kind_sync;
-    reg       kind_state;
-    reg       kind_skip;
-    reg       kind_diag;
+    reg [2:0]  issue_lane;
+    reg        kind_sync;
+    reg        kind_state;
+    reg        kind_diag;
+    reg [63:0] fallback;                // the stripe's word where no FIFO word is taken
 
     always @(posedge clk)
         if (rst) begin
@@ -69,7 +69,6 @@ module tx_word_builder (
             fifo_read  <= 1'b0;
             kind_sync  <= 1'b0;
             kind_state <= 1'b0;
-            kind_skip  <= 1'b0;
             kind_diag  <= 1'b0;
         end else if (start) begin
             issue      <= 1'b1;
@@ -77,7 +76,6 @@ module tx_word_builder (
             fifo_read  <= start_payload;
             kind_sync  <= start_sync;
             kind_state <= start_state;
-            kind_skip  <= start_skip;
             kind_diag  <= start_diag;
         end else if (issue) begin
             issue_lane <= issue_lane + 3'd1;
@@ -87,6 +85,13 @@ module tx_word_builder (
             end
         end
 
+    always @(posedge clk)
+        if (start)
+            fallback <= start_sync  ? SYNC :
+                        start_state ? {6'b001010, 58'd0} :
+                        start_skip  ? SKIP :
+                        start_diag  ? {6'b011001, 58'd0} : SKIP;
+
     // The read enable is a register and a word is taken whenever it meets a
     // non-empty FIFO. A payload position without a word gets a skip word.
     wire accept = fifo_read & ~fifo_empty;
@@ -94,12 +99,11 @@ module tx_word_builder (
     assign skip_word = fifo_read & fifo_empty;
 
     // STAGE 1: LANE STATE AND PLAIN PAYLOAD
-    wire [63:0] diag_fields = {6'b011001, 23'd0, retransmit_sent, lane_status[issue_lane], link_status, 32'd0};
-    wire [63:0] plain = kind_sync  ? SYNC :
-                        kind_state ? {6'b001010, 58'd0} :
-                        kind_skip  ? SKIP :
-                        kind_diag  ? diag_fields :
-                        accept     ? fifo_data[63:0] : SKIP;
+    // The kinds are exclusive and only a payload stripe reads the FIFO, so
+    // the FIFO word and the stripe's own word need one select per bit
+    wire [63:0] diag_status = {29'd0, kind_diag & retransmit_sent, kind_diag & lane_status[issue_lane],
+                               kind_diag & link_status, 32'd0};
+    wire [63:0] plain       = accept ? fifo_data[63:0] : fallback | diag_status;
     wire [57:0] lane_seed = SEED ^ {54'd0, {1'b0, issue_lane} + 4'd1};
 
     reg        s1_valid;
@@ -121,7 +125,7 @@ module tx_word_builder (
         s1_state     <= kind_state;
         s1_scramble  <= ~kind_sync & ~kind_state;
         s1_diag      <= kind_diag;
-        s1_control   <= (kind_sync | kind_state | kind_skip | kind_diag | ~accept) | fifo_data[64];
+        s1_control   <= ~accept | fifo_data[64];
         s1_plain     <= plain;
         s1_scrambler <= lane_written[issue_lane] ? scrambler_ram[issue_lane] : lane_seed;
         s1_crc       <= kind_sync ? 32'hFFFF_FFFF : crc_ram[issue_lane];
@@ -191,7 +195,7 @@ module tx_word_builder (
     // The update is linear, so each of its bits is the xor of a fixed set of
     // up to 38 folded bits. tx_crc32_groups cuts each set into groups of
     // four, one LUT each, and the groups are added in the next stage. Byte
-    // terms took five to seven LUT levels, because abc9 shared their xors
+    // terms took four to seven LUT levels, because abc9 shared their xors
     // across the 32 outputs.
     localparam GROUPS = 10;             // per CRC bit
 
