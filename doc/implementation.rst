@@ -198,7 +198,7 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - Synthesized EBR
    * - Lanes: gearing, word lock, deskew, meta-framing, lane CDC (link_rx_lanes and link_tx_lanes, 2 links)
      - 9,000
-     - 14,632 with the shared word paths (receive 9,086 on commit 16606af, transmit 5,546 on commit 6bbf4cc), 30,644 before (receive 23,064, transmit 7,580)
+     - 14,316 with the shared word paths (receive 9,086 on commit 16606af, transmit 5,230 on commit 90c8d85), 30,644 before (receive 23,064, transmit 7,580)
      - 8
      - 12 (receive 4, transmit 8), 8 before
    * - Burst framing, scheduler, deframer, CRC24 (link_core, 2 links)
@@ -237,9 +237,9 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - 76
      - 81
 
-The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone, counted the same way, on commit 6bbf4cc: 2,773 LUTs and 4 EBRs per link, against 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole. Placed as a whole, the shipping image of commit 758a864 takes 47,393 TRELLIS_COMB and 87 DP16KD (run 8), and the upgrade image of commit 74d75b6 takes 55,428 TRELLIS_COMB and 115 DP16KD (run 9). Their synthesized figures are 34,089 LUT4 and 3,490 CCU2C, and 39,194 LUT4 and 4,659 CCU2C (``sh flow/synth.sh``).
+The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone (RETRANSMIT = 0), counted the same way, on commit 90c8d85: 2,615 LUTs and 4 EBRs per link, against 2,789 on commit 8477dd3 before the word builder's CRC32 update was cut into groups of four (runs/11-tx-crc32-groups-ooc.md), 2,773 on commit 6bbf4cc, and 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole. Placed as a whole, the shipping image of commit 758a864 takes 47,393 TRELLIS_COMB and 87 DP16KD (run 8), and the upgrade image of commit 74d75b6 takes 55,428 TRELLIS_COMB and 115 DP16KD (run 9). Their synthesized figures are 34,089 LUT4 and 3,490 CCU2C, and 39,194 LUT4 and 4,659 CCU2C (``sh flow/synth.sh``).
 
-Out of context (``SEEDS="1 2 3 4" sh flow/ooc/ooc_lane_tx.sh`` on commit 6bbf4cc, runs/06-tx-lanes-ooc.md) the transmit lanes of one link meet the 200 MHz aim on all four seeds:
+Out of context (``SEEDS="1 2" sh flow/ooc/ooc_lane_tx.sh``, then seeds 3 and 4, on commit 90c8d85, runs/11-tx-crc32-groups-ooc.md) the transmit lanes of one link meet the 200 MHz aim on all four seeds:
 
 .. list-table::
    :header-rows: 1
@@ -248,23 +248,23 @@ Out of context (``SEEDS="1 2 3 4" sh flow/ooc/ooc_lane_tx.sh`` on commit 6bbf4cc
      - tx_clk (MHz)
      - core_clk (MHz)
    * - 1
-     - 216.2
-     - 220.0
+     - 218.5
+     - 219.3
    * - 2
-     - 217.6
-     - 205.7
+     - 213.9
+     - 220.6
    * - 3
-     - 218.4
-     - 216.4
+     - 219.9
+     - 197.8
    * - 4
-     - 208.6
-     - 204.8
+     - 214.0
+     - 192.4
 
-Before the rebuild they reached 171 to 180 MHz on tx_clk.
+On commit 8477dd3, before the CRC32 groups, they reached 202.7, 211.6, 194.6 and 202.6 MHz on tx_clk, and 208.6 to 218.4 MHz on commit 6bbf4cc (runs/06-tx-lanes-ooc.md). Before the rebuild they reached 171 to 180 MHz on tx_clk.
 
 Two units are more than 25 % off their forecast.
 
-- The lanes were more than three times their forecast at commit 34505b0, where each lane kept a 64-bit word path, and both directions are now rebuilt with only the gearbox per lane and the word path shared by the eight lanes of a link. On the transmit side a lane keeps its holding register and gearbox (152 LUTs) and the link's word builder takes 1,130. The receive side, below, holds most of the remaining excess.
+- The lanes were more than three times their forecast at commit 34505b0, where each lane kept a 64-bit word path, and both directions are now rebuilt with only the gearbox per lane and the word path shared by the eight lanes of a link. On the transmit side a lane keeps its holding register and gearbox (154 LUTs) and the link's word builder takes 956 (commit 90c8d85). The receive side, below, holds most of the remaining excess.
 - The classifiers are about half their forecast, because the priority tables live in LUT RAM and the 4,096-entry VLAN table in one EBR per port, and the header parse needs only the first three words.
 
 Receive lanes with the shared word path
