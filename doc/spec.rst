@@ -488,7 +488,7 @@ Domain resets
 
 Each domain has its own reset (see the design notes), asserted asynchronously and released on its own clock. DOMAIN_SOFT_RESET holds any domain but mgmt in reset, so each reset can be applied alone. The rule for every port, inside the device and at its pins, is that no port accepts a transfer while the logic behind it is in reset:
 
-- An async_fifo refuses writes and reads while either side is in reset, and restarts empty only after each side has seen both out of reset. In the first cycle after a reset ends its FIFOs still show full at the write side and empty at the read side, so no word is lost or taken twice.
+- A CDC FIFO (async_fifo and the port TX FIFO) refuses writes and reads from the second cycle of a reset of either side, and restarts empty only after each side has seen both out of reset. Each side holds from a flop of its own clock, so a word written in the first cycle of a reset is lost with the words the FIFO already holds, and a word read in that cycle was written before the reset. In the first cycle after a reset ends its FIFOs still show full at the write side and empty at the read side, so no word is lost or taken twice.
 - A register access to a domain in reset, or without its clock, completes at once with status 8'h82 and does nothing. A read of a listed receive lane register of rxa or rxb is answered instead from mgmt's copy of the last refresh, with status 8'h84.
 - A register access that is pending when its domain is reset is dropped by the domain and never served after the reset ends. One that is still pending when the hub's 32-cycle limit ends (the domain's clock has stopped) completes with 8'h83, and its outcome, served once or dropped, is kept in the domain's LATE_STATUS and LATE_DATA.
 - The RGMII receive side ignores frames, the SPI port ignores frames, and a receive lane domain ignores its lanes, while in reset.

@@ -43,24 +43,44 @@ module async_fifo #(
 
     // RESET CROSSING
     // Each side holds its pointers at zero while either side is in reset, so
-    // the FIFO restarts empty only when both have left reset.
+    // the FIFO restarts empty only when both have left reset. The keep on
+    // each block stops yosys merging the chains of FIFOs that share a reset.
     (* async_reg = "true" *) reg [1:0] rd_rst_at_wr;
     (* async_reg = "true" *) reg [1:0] wr_rst_at_rd;
 
+    (* keep *)
     always @(posedge wr_clk or posedge rd_rst)
         if (rd_rst)
             rd_rst_at_wr <= 2'b11;
         else
             rd_rst_at_wr <= {rd_rst_at_wr[0], 1'b0};
 
+    (* keep *)
     always @(posedge rd_clk or posedge wr_rst)
         if (wr_rst)
             wr_rst_at_rd <= 2'b11;
         else
             wr_rst_at_rd <= {wr_rst_at_rd[0], 1'b0};
 
-    wire wr_hold = wr_rst | rd_rst_at_wr[1];
-    wire rd_hold = rd_rst | wr_rst_at_rd[1];
+    // LOCAL HOLDS
+    // Each side's hold is a flop of its own, so the domain reset from the
+    // synchronizer far away reaches one flop input and not the pointer logic.
+    // The hold then starts and ends one cycle after the reset. At the end the
+    // other side is still held by its two-flop crossing, so both restart from
+    // zero. At the start a word written in the extra cycle is lost with the
+    // flush, since the reader is held within a cycle, before that word's
+    // pointer can cross, and a word read in the extra cycle was written
+    // before the reset.
+    reg wr_hold;
+    reg rd_hold;
+
+    (* keep *)
+    always @(posedge wr_clk)
+        wr_hold <= wr_rst | rd_rst_at_wr[1];
+
+    (* keep *)
+    always @(posedge rd_clk)
+        rd_hold <= rd_rst | wr_rst_at_rd[1];
 
     // WRITE SIDE
     reg  [P-1:0] wr_ptr;

@@ -17,6 +17,9 @@ module reset_sync #(
     reg       hold;
     /* verilator lint_on SYNCASYNCNET */
 
+    // The keep on each block stops yosys merging two synchronizers of one
+    // clock and reset
+    (* keep *)
     always @(posedge clk or posedge arst)
         if (arst)
             meta <= 2'b11;
@@ -24,6 +27,7 @@ module reset_sync #(
             meta <= {meta[0], 1'b0};
 
     // The stretch lets a slower clock on the far side of a FIFO see the reset
+    (* keep *)
     always @(posedge clk or posedge arst)
         if (arst) begin
             count <= 5'd0;

@@ -40,7 +40,8 @@ module link_rx_lanes #(
     // The synchronous logic here and in each lane runs from a registered copy
     // of rx_rst, so the synchronizer far away drives flop inputs only. The
     // keep on each copy stops yosys merging the copies of one clock into a
-    // single flop. The CDC FIFO and the DDR cells keep rx_rst.
+    // single flop. The DDR cells keep rx_rst, and the CDC FIFO takes it for
+    // its reset crossing and a hold flop of its own.
     // Register accesses cannot see the extra cycle of reset at either edge.
     // reg_bridge passes rx_rst through two flops before it raises reg_req, so
     // its first request after a release comes two cycles after the copy falls.

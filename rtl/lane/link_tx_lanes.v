@@ -60,7 +60,8 @@ module link_tx_lanes #(
     // LOCAL RESET
     // The synchronous logic here and in each lane runs from a registered copy
     // of tx_rst, so the synchronizer far away drives flop inputs only. The
-    // keep on each copy stops yosys merging them. The CDC FIFO keeps tx_rst.
+    // keep on each copy stops yosys merging them. The CDC FIFO takes tx_rst
+    // for its reset crossing and a hold flop of its own.
     // Register accesses cannot see the extra cycle of reset at either edge.
     // reg_bridge passes tx_rst through two flops before it raises reg_req, so
     // its first request after a release comes two cycles after the copy falls.

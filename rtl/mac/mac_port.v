@@ -69,8 +69,9 @@ module mac_port #(
     // LOCAL RESETS
     // The MACs, rgmii_tx and the TX FIFO's read side run from registered
     // copies of rxc_rst and gtx_rst, so the synchronizers far away drive flop
-    // inputs only. The keep stops yosys merging the copies. The port FIFOs keep
-    // the domain resets for their crossings. Register accesses cannot see the
+    // inputs only. The keep stops yosys merging the copies. The port FIFOs
+    // take the domain resets for their crossings and register their own holds
+    // from them, in step with these copies. Register accesses cannot see the
     // extra cycle of reset at either edge. reg_bridge passes the domain reset
     // through two flops before it raises reg_req, so its first request after
     // a release comes two cycles after the copy falls, and an access taken in

@@ -49,9 +49,12 @@ module mac_rx_fifo (
 
     // RECEIVE DOMAIN RESET
     // The FIFO flushes when rxc_rst rises, so a packet already started here
-    // is ended with error. Assertion is asynchronous like the FIFO's own.
+    // is ended with error. Assertion is asynchronous like the FIFO's own. The
+    // keep, as on every reset chain, stops yosys merging it with another one
+    // (here the FIFO's).
     (* async_reg = "true" *) reg [1:0] rxc_rst_at_core;
 
+    (* keep *)
     always @(posedge core_clk or posedge rxc_rst)
         if (rxc_rst)
             rxc_rst_at_core <= 2'b11;

@@ -99,32 +99,48 @@ module mac_tx_fifo #(
     endfunction
 
     // RESET CROSSING
-    // Each side holds its pointers at zero while either side is in reset
+    // Each side holds its pointers at zero while either side is in reset. The
+    // keep on each block stops yosys merging the chains of the four ports.
     (* async_reg = "true" *) reg [1:0] gtx_rst_at_core;
     (* async_reg = "true" *) reg [1:0] core_rst_at_gtx;
 
+    (* keep *)
     always @(posedge core_clk or posedge gtx_rst)
         if (gtx_rst)
             gtx_rst_at_core <= 2'b11;
         else
             gtx_rst_at_core <= {gtx_rst_at_core[0], 1'b0};
 
+    (* keep *)
     always @(posedge gtx_clk or posedge core_rst)
         if (core_rst)
             core_rst_at_gtx <= 2'b11;
         else
             core_rst_at_gtx <= {core_rst_at_gtx[0], 1'b0};
 
-    // The read side runs from a registered copy of gtx_rst, one cycle later
-    // like the rest of the port's gtx logic. The crossing above keeps gtx_rst.
-    reg gtx_rst_local;
+    // LOCAL HOLDS
+    // Each side's hold is a flop of its own beside its pointers, one cycle
+    // behind the domain reset. The read side then starts and ends its hold in
+    // step with the MAC, whose reset is also a registered copy. At the end of
+    // a reset the other side is still held by its two-flop crossing, so both
+    // restart from zero. At the start a half written in the extra cycle is
+    // lost with the flush, because the read side is held within a cycle,
+    // before the publish pointer can cross, and an entry read in the extra
+    // cycle was committed before the reset. core_held tells the write side
+    // which reset holds it, for the overflow count.
+    reg wr_hold;
+    reg core_held;
+    reg rd_hold;
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        wr_hold   <= core_rst | gtx_rst_at_core[1];
+        core_held <= core_rst;
+    end
 
     (* keep *)
     always @(posedge gtx_clk)
-        gtx_rst_local <= gtx_rst;
-
-    wire wr_hold = core_rst | gtx_rst_at_core[1];
-    wire rd_hold = gtx_rst_local | core_rst_at_gtx[1];
+        rd_hold <= gtx_rst | core_rst_at_gtx[1];
 
     assign write_hold = wr_hold;
 
@@ -199,7 +215,7 @@ module mac_tx_fifo #(
             rd_lin_at_wr <= {PW{1'b0}};
             packet_open  <= 1'b0;
             // A packet cut or refused by the other side's reset counts as an overflow
-            drop_overflow <= ~core_rst & (packet_open | (dn_valid & dn_sop));
+            drop_overflow <= ~core_held & (packet_open | (dn_valid & dn_sop));
         end else begin
             // Synchronized read pointer and fill
             rd_gray_meta <= rd_gray;
