@@ -7,7 +7,7 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps tb-ci-shipping tb-ci-upgrade lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
+.PHONY: test ci-steps tb-ci-shipping tb-ci-upgrade lint crossings model-test retx-unit ports pins pin-selftest synth synth-units reset-copies pack images image-selftest hold-selftest \
         tb-ci mutants pnr release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. The steps run side
@@ -15,7 +15,7 @@ PORTS       := $(BUILD)/ports.json
 test:
 	$(MAKE) -j8 --output-sync=target ci-steps
 
-ci-steps: lint crossings model-test retx-unit regaccess-check pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
+ci-steps: lint crossings model-test retx-unit regaccess-check pin-selftest pins hold-selftest synth reset-copies pack images image-selftest tb-ci mutants
 
 include tb/tb.mk
 
@@ -100,6 +100,31 @@ synth: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 synth-units:
 	sh flow/synth_units.sh shipping $(BUILD)/shipping
 	python3 flow/unit_figures.py $(BUILD)/shipping/units.txt
+
+# Every local reset copy, reset crossing, FIFO hold and reset synchronizer
+# must keep one flop per instance and bit in both images. A small case of two
+# FIFOs on shared resets must pass, and the same case with its keep
+# attributes removed must fail.
+RESET_CASE := $(BUILD)/reset_copies
+
+reset-copies: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
+	rm -rf $(RESET_CASE)
+	mkdir -p $(RESET_CASE)/strip/rtl/common
+	TMPDIR=/tmp yosys -q -l $(RESET_CASE)/keep.log -p "read_verilog -DSYNTHESIS rtl/common/async_fifo.v \
+	    rtl/common/reset_sync.v tests/cases/reset_copies/two_units.v; synth_ecp5 -top two_units -json $(RESET_CASE)/keep.json"
+	python3 flow/reset_copies.py $(RESET_CASE)/keep.json tests/cases/reset_copies/two_units.txt
+	for file in async_fifo reset_sync; do \
+	    sed 's/(\* keep \*)//' rtl/common/$$file.v > $(RESET_CASE)/strip/rtl/common/$$file.v; \
+	    ! cmp -s rtl/common/$$file.v $(RESET_CASE)/strip/rtl/common/$$file.v || exit 1; \
+	done
+	cd $(RESET_CASE)/strip && TMPDIR=/tmp yosys -q -l ../strip.log -p "read_verilog -DSYNTHESIS rtl/common/async_fifo.v \
+	    rtl/common/reset_sync.v $(CURDIR)/tests/cases/reset_copies/two_units.v; synth_ecp5 -top two_units -json ../strip.json"
+	if python3 flow/reset_copies.py $(RESET_CASE)/strip.json tests/cases/reset_copies/two_units.txt > $(RESET_CASE)/strip.out; then \
+	    echo "reset copy check missed the merged flops of the case without keep"; exit 1; fi
+	grep -q "WRONG  rtl/common/async_fifo.v:[0-9]* rd_rst_at_wr" $(RESET_CASE)/strip.out
+	for image in $(IMAGES); do \
+	    python3 flow/reset_copies.py $(BUILD)/$$image/linecard.json tests/cases/reset_copies/linecard.txt || exit 1; \
+	done
 
 # Pack only, no placement: every primitive and pin must be legal. The packed
 # netlist and log are what the image comparison reads.

@@ -92,7 +92,7 @@ Clock domains and resets
      - mgmt_rst
      - 50
 
-Every reset is active high, asserted asynchronously and released on the domain's clock by reset_sync in the top level. A unit sees only the resets of the domains it runs in. A clock-domain crossing always uses one of: async_fifo (Gray pointers), sync_level (two flops on a slow level), the register bridge (toggle handshake with held data), reset_sync, or a Gray-coded count that moves by at most one per cycle (the two read counts of the TX CDC FIFO, see Transmit lanes). An async_fifo refuses writes (full asserted) and reads (empty asserted) while either side is in reset, and restarts only after both sides have left reset. It has an input of each side's reset for that reason.
+Every reset is active high, asserted asynchronously and released on the domain's clock by reset_sync in the top level. A unit sees only the resets of the domains it runs in. A clock-domain crossing always uses one of: async_fifo (Gray pointers), sync_level (two flops on a slow level), the register bridge (toggle handshake with held data), reset_sync, or a Gray-coded count that moves by at most one per cycle (the two read counts of the TX CDC FIFO, see Transmit lanes). An async_fifo refuses writes (full asserted) and reads (empty asserted) while either side is in reset, and restarts only after both sides have left reset. It has an input of each side's reset for that reason. Each side holds from a flop of its own, loaded from its reset and the other side's reset crossing, so the hold starts and ends one cycle after the reset (see the specification, Domain resets).
 
 Receive lane domains are also held in reset while their forwarded clock is absent. The clock monitor in mgmt_clk drives that reset request.
 
