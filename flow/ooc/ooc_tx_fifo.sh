@@ -67,8 +67,14 @@ module tx_fifo_ooc #(
         .gtx_clk(gtx_clk), .gtx_rst(gtx_rst), .rd_en(rd_en), .rd_data(rd_data), .rd_last(rd_last),
         .rd_count(rd_count), .rd_empty(rd_empty));
 
+    // The MAC runs from a registered copy of gtx_rst, as in mac_port
+    reg gtx_rst_local;
+    (* keep *)
+    always @(posedge gtx_clk)
+        gtx_rst_local <= gtx_rst;
+
     mac_tx #(.PORT(0)) mac (
-        .gtx_clk(gtx_clk), .gtx_rst(gtx_rst),
+        .gtx_clk(gtx_clk), .gtx_rst(gtx_rst_local),
         .fifo_empty(rd_empty), .fifo_data(rd_data), .fifo_last(rd_last), .fifo_count(rd_count),
         .fifo_read(rd_en), .tx_en(tx_en), .tx_er(tx_er), .tx_data(tx_data),
         .reg_req(1'b0), .reg_write(1'b0), .reg_addr(12'd0), .reg_wdata(32'd0),
