@@ -63,14 +63,12 @@ module async_fifo #(
             wr_rst_at_rd <= {wr_rst_at_rd[0], 1'b0};
 
     // LOCAL HOLDS
-    // Each side's hold is a flop of its own, so the domain reset from the
-    // synchronizer far away reaches one flop input and not the pointer logic.
-    // The hold then starts and ends one cycle after the reset. At the end the
-    // other side is still held by its two-flop crossing, so both restart from
-    // zero. At the start a word written in the extra cycle is lost with the
-    // flush, since the reader is held within a cycle, before that word's
-    // pointer can cross, and a word read in the extra cycle was written
-    // before the reset.
+    // Each side holds from a flop of its own, so the far synchronizer drives
+    // one flop input here and the hold starts and ends a cycle after the
+    // reset. This is safe because both sides hold their pointers at zero
+    // from early in the reset, so either side may leave its hold first, and
+    // a word written in the extra cycle at the start is flushed before its
+    // pointer can cross.
     reg wr_hold;
     reg rd_hold;
 

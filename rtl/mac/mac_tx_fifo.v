@@ -119,15 +119,12 @@ module mac_tx_fifo #(
             core_rst_at_gtx <= {core_rst_at_gtx[0], 1'b0};
 
     // LOCAL HOLDS
-    // Each side's hold is a flop of its own beside its pointers, one cycle
-    // behind the domain reset. The read side then starts and ends its hold in
-    // step with the MAC, whose reset is also a registered copy. At the end of
-    // a reset the other side is still held by its two-flop crossing, so both
-    // restart from zero. At the start a half written in the extra cycle is
-    // lost with the flush, because the read side is held within a cycle,
-    // before the publish pointer can cross, and an entry read in the extra
-    // cycle was committed before the reset. core_held tells the write side
-    // which reset holds it, for the overflow count.
+    // As in async_fifo, each side holds from a flop of its own a cycle after
+    // the reset, which the read side shares with the MAC's reset copy. Both
+    // sides hold their pointers at zero from early in the reset, so either
+    // may leave its hold first, and a half written in the extra cycle at the
+    // start is flushed before the publish pointer can cross. core_held marks
+    // a hold of the core's own reset, which counts no overflow.
     reg wr_hold;
     reg core_held;
     reg rd_hold;
