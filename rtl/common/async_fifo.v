@@ -43,24 +43,42 @@ module async_fifo #(
 
     // RESET CROSSING
     // Each side holds its pointers at zero while either side is in reset, so
-    // the FIFO restarts empty only when both have left reset.
+    // the FIFO restarts empty only when both have left reset. The keep on
+    // each block stops yosys merging the chains of FIFOs that share a reset.
     (* async_reg = "true" *) reg [1:0] rd_rst_at_wr;
     (* async_reg = "true" *) reg [1:0] wr_rst_at_rd;
 
+    (* keep *)
     always @(posedge wr_clk or posedge rd_rst)
         if (rd_rst)
             rd_rst_at_wr <= 2'b11;
         else
             rd_rst_at_wr <= {rd_rst_at_wr[0], 1'b0};
 
+    (* keep *)
     always @(posedge rd_clk or posedge wr_rst)
         if (wr_rst)
             wr_rst_at_rd <= 2'b11;
         else
             wr_rst_at_rd <= {wr_rst_at_rd[0], 1'b0};
 
-    wire wr_hold = wr_rst | rd_rst_at_wr[1];
-    wire rd_hold = rd_rst | wr_rst_at_rd[1];
+    // LOCAL HOLDS
+    // Each side holds from a flop of its own, so the far synchronizer drives
+    // one flop input here and the hold starts and ends a cycle after the
+    // reset. This is safe because both sides hold their pointers at zero
+    // from early in the reset, so either side may leave its hold first, and
+    // a word written in the extra cycle at the start is flushed before its
+    // pointer can cross.
+    reg wr_hold;
+    reg rd_hold;
+
+    (* keep *)
+    always @(posedge wr_clk)
+        wr_hold <= wr_rst | rd_rst_at_wr[1];
+
+    (* keep *)
+    always @(posedge rd_clk)
+        rd_hold <= rd_rst | wr_rst_at_rd[1];
 
     // WRITE SIDE
     reg  [P-1:0] wr_ptr;
