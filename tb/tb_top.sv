@@ -1117,6 +1117,53 @@ module tb_top #(
     if (tb_counter_value("CHANNEL_DROPS", held_a) == 0) fail("no frame met the page limit of 16 on the held channel");
   endtask
 
+  // QUEUE PAGE COUNTS PAST THEIR WRAP
+  // A channel's pages taken and pages freed are running counts of 11 bits.
+  // One channel per port takes 2,200 pages in 65-byte packets of two pages
+  // each, and the far end holds it off from about its 2,000th page to its
+  // 2,090th, so the channel still holds pages when its count of pages taken
+  // wraps and its count of pages freed has not. Neither the page limit nor
+  // the pool comes near, so no frame may be dropped.
+  task automatic wait_phy_queued(input int frames, input longint limit_us);
+    longint start = now();
+    while (tb_phy_queued(0) > frames || tb_phy_queued(1) > frames || tb_phy_queued(2) > frames ||
+           tb_phy_queued(3) > frames) begin
+      if (now() - start > limit_us * US) begin
+        fail($sformatf("the PHYs still hold more than %0d frames each after %0d us", frames, limit_us));
+        return;
+      end
+      wait_us(1);
+    end
+  endtask
+
+  task automatic test_queue_wrap();
+    int channel [4];
+    int frames = 1100;
+    int value;
+    tb_set_option("no_loss", 1);
+    for (int port = 0; port < 4; port++) begin
+      channel[port] = 8 * port + tb_random(8);
+      for (int k = 0; k < frames; k++) tb_up_add_priority(port, channel[port] % 8, 65, 65);
+    end
+    say($sformatf("channels %0d %0d %0d %0d take 2 pages per frame", channel[0], channel[1], channel[2], channel[3]));
+    wait_phy_queued(frames - 1000, 1000);
+    for (int port = 0; port < 4; port++) tb_tm_set_xoff(port / 2, channel[port], 1, now());
+    wait_phy_queued(frames - 1045, 100);
+    reg_read(16'h1140 + channel[0], value);
+    say($sformatf("channel %0d holds %0d pages under XOFF", channel[0], value[10:0]));
+    if (value[10:0] < 20) fail($sformatf("channel %0d holds only %0d pages under XOFF", channel[0], value[10:0]));
+    for (int port = 0; port < 4; port++) tb_tm_set_xoff(port / 2, channel[port], 0, now());
+    account(2000);
+    for (int port = 0; port < 4; port++) list_counter("CHANNEL_DROPS", channel[port], 16'h1120 + channel[port]);
+    read_listed_counters();
+    for (int port = 0; port < 4; port++)
+      if (tb_counter_value("CHANNEL_DROPS", channel[port]) != 0)
+        fail($sformatf("CHANNEL_DROPS of channel %0d is %0d", channel[port],
+                       tb_counter_value("CHANNEL_DROPS", channel[port])));
+    reg_read(16'h1161, value);
+    if (value[10:0] != 1280) fail($sformatf("POOL_FREE %0d of 1,280 pages after the drain", value[10:0]));
+  endtask
+
   task automatic inject_errors(input int plane, input int injections);
     for (int i = 0; i < injections; i++) begin
       int lane = 2 * (i % 4);
@@ -1439,6 +1486,7 @@ module tb_top #(
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("timeout_us=%d", limit)) timeout_us = limit;
     tb_set_option("retransmit", RETRANSMIT);
+    tb_set_option("replay_words", REPLAY_WORDS);
     tb_init(seed, test);
     if ($value$plusargs("plant=%s", name)) tb_plant_fault(name);
     ref_offset = real'(tb_random(7)) - 3.0;
@@ -1483,6 +1531,7 @@ module tb_top #(
   `TEST_PROCESS(run_open_packet, "test_open_packet_violation", test_open_packet_violation())
   `TEST_PROCESS(run_fifo_fill, "test_tx_fifo_fill", test_tx_fifo_fill())
   `TEST_PROCESS(run_xoff, "test_xoff", test_xoff())
+  `TEST_PROCESS(run_queue_wrap, "test_queue_wrap", test_queue_wrap())
   `TEST_PROCESS(run_errors, "test_errors", test_errors())
 
   initial begin : run_reset

@@ -732,14 +732,18 @@ module chan_queue (
         limit_of = limit_written[x] ? limit_ram[x] : 11'd320;
     endfunction
 
-    // Full and near from the counts, the pending updates and the limit.
+    // Full and near from the counts, the pending updates and the limit. The
+    // running counts wrap every 2,048 pages, so the use is their difference
+    // in 11 bits before the limit is taken off it.
     function [1:0] fill_state(input [23:0] counts, input [10:0] limit);
+        reg [10:0] use_pages;
         reg [11:0] margin;
         reg        at_zero;
         reg        at_minus_one;
         reg        at_minus_two;
         begin
-            margin       = {1'b0, counts[23:13]} - {1'b0, counts[12:2]} - {1'b0, limit};
+            use_pages    = counts[23:13] - counts[12:2];
+            margin       = {1'b0, use_pages} - {1'b0, limit};
             at_zero      = !margin[11];
             at_minus_one = at_zero || margin == 12'hFFF;
             at_minus_two = at_zero || margin[11:1] == 11'h7FF;
