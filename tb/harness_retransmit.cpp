@@ -111,6 +111,14 @@ struct Stream {
   std::vector<std::pair<uint64_t, unsigned>> replay_sequences;  // time, burst number
   std::vector<std::pair<uint64_t, unsigned>> cut_replays;       // cut of a replayed burst
   std::vector<std::pair<uint64_t, unsigned>> new_starts;        // time, burst number
+  struct Cut {
+    uint64_t time;
+    unsigned sequence;
+    unsigned words;  // data words sent before the cut
+    bool replay;
+  };
+  std::vector<Cut> cuts;
+  uint64_t last_start = 0;  // time of the last burst start, new or replayed
   uint64_t cut_positions[3] = {};  // cuts after 0, 1 and more data words
   uint64_t wire_ack = 0;           // ack of the last retransmit control word on the wire
   std::array<uint64_t, lc::kChannels> last_sop{};
@@ -483,6 +491,7 @@ void LaneTap::link_word(Lane &lane) {
       ++stream.cut_ends;
       stream.cut_times.push_back(time_);
       ++stream.cut_positions[std::min(stream.data_index, 2u)];
+      stream.cuts.push_back(Stream::Cut{time_, stream.sequence, stream.data_index, stream.replay});
       if (stream.replay) stream.cut_replays.emplace_back(time_, stream.sequence);
     } else {
       if (fields.eop == lc::kEopError) ++stream.error_ends;
@@ -506,6 +515,7 @@ void LaneTap::link_word(Lane &lane) {
   stream.channel = fields.channel;
   stream.sop = fields.sop;
   stream.data_index = 0;
+  stream.last_start = time_;
   if (fields.sop) stream.last_sop[fields.channel & 31] = time_;
   stream.recent[stream.recent_count++ % stream.recent.size()] = stream.sequence;
   if (!stream.numbering) {
@@ -586,8 +596,10 @@ void retransmit_setup(int seed, const char *test, lc::EndpointConfig &config) {
   tap_enabled = retransmit || std::strcmp(test, "test_rt_tap_check") == 0;
   if (!tap_enabled) return;
   config.retransmit = retransmit;
-  // The far end as sender of a full window of 1,023 minimum bursts needs a
-  // window far deeper than the design's own
+  // Both ends of a link keep windows of one depth, except that the far end
+  // as sender of a full window of 1,023 minimum bursts needs a window far
+  // deeper than the design's own
+  config.replay_words = static_cast<unsigned>(tb_option("replay_words", 1024));
   if (std::strcmp(test, "test_rt_window_duplicates") == 0) config.replay_words = 16384;
   for (int plane = 0; plane < kPlanes; ++plane)
     for (int direction = 0; direction < 2; ++direction)
@@ -867,6 +879,19 @@ int tb_rt_replay_cuts_of(int plane, int direction, int sequence, long long from,
 // Cuts after 0, 1 or more data words of the cut burst
 long long tb_rt_cut_positions(int plane, int direction, int bucket) {
   return static_cast<long long>(streams[plane][direction].cut_positions[std::min(std::max(bucket, 0), 2)]);
+}
+
+// Data words before the first cut at or after `from` of the first sending of
+// burst `sequence`, -1 if no such cut
+int tb_rt_cut_of(int plane, int direction, int sequence, long long from) {
+  for (const Stream::Cut &cut : streams[plane][direction].cuts)
+    if (cut.time >= static_cast<uint64_t>(from) && cut.sequence == static_cast<unsigned>(sequence) && !cut.replay)
+      return static_cast<int>(cut.words);
+  return -1;
+}
+
+long long tb_rt_last_start(int plane, int direction) {
+  return static_cast<long long>(streams[plane][direction].last_start);
 }
 
 long long tb_rt_last_sop(int plane, int direction, int channel) {

@@ -45,6 +45,9 @@
   import "DPI-C" function int tb_rt_replay_cuts_of(input int plane, input int direction, input int burst_number,
                                                    input longint from, input longint to);
   import "DPI-C" function longint tb_rt_cut_positions(input int plane, input int direction, input int bucket);
+  import "DPI-C" function int tb_rt_cut_of(input int plane, input int direction, input int burst_number,
+                                           input longint from);
+  import "DPI-C" function longint tb_rt_last_start(input int plane, input int direction);
   import "DPI-C" function longint tb_rt_last_sop(input int plane, input int direction, input int channel);
   import "DPI-C" function int tb_rt_wire_ack(input int plane, input int direction);
   import "DPI-C" function int tb_rt_last_request_number(input int plane, input int direction);
@@ -630,8 +633,10 @@
     rt_start(1);
     tb_set_option("no_loss", 1);
     freeze = rule_freeze(0, RT_DOWN);
-    for (int port = 0; port < 2; port++) tb_up_add(port, 120, 60, 60, GOOD, -1);
-    wait_us(60);
+    // Each port sends a 60-byte frame, one minimum burst, every 0.672 us, so
+    // the window fills in REPLAY_WORDS / 16 of them
+    for (int port = 0; port < 2; port++) tb_up_add(port, REPLAY_WORDS / 16 + 56, 60, 60, GOOD, -1);
+    wait_us(longint'(REPLAY_WORDS / 16) * 672 / 1000 + 20);
     reg_read(rt_base(0) + WINDOW_USE, use_value);
     reg_read(rt_base(0) + LINK_STATUS, status);
     new_before = tb_rt_stream_count(0, RT_UP, S_NEW);
@@ -655,12 +660,143 @@
 
   // SCENARIO 3: CUT WITHOUT THE MARK
   // The far end's requests, provoked by corrupted data words of the line
-  // card's bursts, arrive while later bursts are under way, so the line card
-  // cuts bursts after 0, 1 and more data words. A cut burst must carry the cut
-  // code and never be delivered.
+  // card's bursts, arrive while later bursts are under way and cut them. A
+  // cut burst must carry the cut code and never be delivered.
+  //
+  // Where such a request meets a burst follows from the link's timing, and a
+  // cut before the first data word comes about once in a hundred requests,
+  // so the testbench then places requests itself. With the far end's acks
+  // withheld, a request for the oldest burst starts a replay and the hold
+  // behind it. Once the upstream lanes show the replay over and the next new
+  // burst waits whole in the framer's prefetch buffer, an ack releases the
+  // hold, which starts that burst a fixed pipeline time after the ack
+  // arrives. A request for the burst two before it follows the ack by a set
+  // number of idle words. It asks for a burst already sent, so it cuts the
+  // new burst wherever it lands in it and leaves a hold for the next trial.
+  // The cut seen on the upstream lanes moves the number of idle words until
+  // the cut falls after the wanted count of data words.
+  localparam int CUT_TRIALS = 40;
+
+  int placed_honoured [2];
+
+  // Waits until the upstream lanes have shown no burst start for 2 us
+  task automatic wait_upstream_quiet(input int plane, input longint from);
+    longint start = now();
+    while (tb_rt_replays_between(plane, RT_UP, from, -1) + tb_rt_cuts_between(plane, RT_UP, from, -1) == 0 ||
+           now() - tb_rt_last_start(plane, RT_UP) < 2 * US) begin
+      if (now() - start > 40 * US) begin
+        fail($sformatf("plane %s: the replay for a placed request did not end within 40 us", plane ? "B" : "A"));
+        return;
+      end
+      @(posedge dut.mgmt_clk);
+    end
+  endtask
+
+  // A request for the oldest burst, once a new burst is out with its ack
+  // withheld, starts a replay and the hold behind it
+  task automatic placed_hold(input int plane, inout int number);
+    longint start = now();
+    longint sent = tb_rt_stream_count(plane, RT_UP, S_NEW);
+    int rule;
+    while (tb_rt_stream_count(plane, RT_UP, S_NEW) < sent + 3 || now() - start < 3 * US) begin
+      if (now() - start > 60 * US) begin
+        fail($sformatf("plane %s: no new burst for a placed hold within 60 us", plane ? "B" : "A"));
+        return;
+      end
+      @(posedge dut.mgmt_clk);
+    end
+    number = (number + 1) & 3;
+    rule = rule_idle(plane, RT_DOWN, RT_REPLACE, rt_fields(tb_rt_wire_ack(plane, RT_DOWN), 1, number), 1, 0, -1);
+    rt_wait_hits(rule, 1, 20, "request for the oldest burst");
+    placed_honoured[plane]++;
+    wait_upstream_quiet(plane, tb_rt_rule_time(rule));
+  endtask
+
+  // One placed request, with the hold in place: the ack that releases it
+  // follows the next far-end retransmit control word, so no other word of
+  // the far end can reach the line card between the ack and the request.
+  // The outcome is the data words of the new burst sent before its cut, -1
+  // when the request came before the burst started and -2 after it ended.
+  task automatic placed_cut(input int plane, input int spacing, inout int number, output int outcome);
+    int next_word, hold_release, request;
+    int first, back;
+    longint start = now();
+    while (!(plane ? dut.link_b.head_valid : dut.link_a.head_valid)) begin
+      if (now() - start > 60 * US) begin
+        fail($sformatf("plane %s: no burst waiting for a placed request within 60 us", plane ? "B" : "A"));
+        break;
+      end
+      @(posedge dut.core_clk);
+    end
+    first = tb_rt_next_new(plane, RT_UP);
+    back = (first - 2) & 2047;
+    if (((back - tb_rt_wire_ack(plane, RT_DOWN)) & 2047) == 0 || ((back - tb_rt_wire_ack(plane, RT_DOWN)) & 2047) > 64) begin
+      fail($sformatf("plane %s: next new burst %0d, oldest burst %0d: no room for a placed request", plane ? "B" : "A",
+                     first, tb_rt_wire_ack(plane, RT_DOWN)));
+      outcome = -3;
+      return;
+    end
+    number = (number + 1) & 3;
+    start = now();
+    next_word = rule_retransmit(plane, RT_DOWN, -1, 0, RT_COUNT);
+    hold_release = rule_idle(plane, RT_DOWN, RT_REPLACE, rt_fields(back, 0, 0), 1, 0, next_word);
+    request = rule_idle(plane, RT_DOWN, RT_REPLACE, rt_fields(back, 1, number), 1, spacing - 1, hold_release);
+    rt_wait_hits(request, 1, 20, "placed request");
+    placed_honoured[plane]++;
+    tb_rt_rule_off(next_word);
+    start = tb_rt_rule_time(request);
+    while (tb_rt_next_new(plane, RT_UP) == first && tb_rt_replays_of(plane, RT_UP, first, start, -1) == 0 &&
+           now() - start < 6 * US)
+      @(posedge dut.mgmt_clk);
+    wait_us(1);
+    outcome = tb_rt_cut_of(plane, RT_UP, first, start - 2 * US);
+    if (outcome < 0) outcome = tb_rt_replays_of(plane, RT_UP, first, start, -1) > 0 ? -2 : -1;
+  endtask
+
+  // Cuts after 0, 1 and 3 data words in turn, on one plane. Every placed
+  // request asks for a burst already sent, so it always leaves a hold for
+  // the next trial.
+  task automatic placed_cuts(input int plane, output int trials);
+    int targets [3] = '{0, 1, 3};
+    int spacing = 32;
+    int number, outcome;
+    int freeze;
+    trials = 0;
+    number = tb_rt_last_request_number(plane, RT_DOWN);
+    if (number < 0) number = 0;
+    freeze = rule_freeze(plane, RT_DOWN);
+    for (int port = 2 * plane; port < 2 * plane + 2; port++) tb_up_add(port, 2, 1024, 1024, GOOD, -1);
+    placed_hold(plane, number);
+    foreach (targets[t]) begin
+      bit hit = 1'b0;
+      for (int trial = 0; trial < CUT_TRIALS && !hit; trial++) begin
+        for (int port = 2 * plane; port < 2 * plane + 2; port++)
+          if (tb_phy_queued(port) < 2) tb_up_add(port, 2, 1024, 1024, GOOD, -1);
+        placed_cut(plane, spacing, number, outcome);
+        if (outcome == -3) break;
+        trials++;
+        say($sformatf("plane %s: request %0d idle words after the ack: %s", plane ? "B" : "A", spacing,
+                      outcome == -1 ? "before the burst started" : outcome == -2 ? "after the burst ended"
+                                    : $sformatf("cut after %0d data words", outcome)));
+        wait_upstream_quiet(plane, now() - 4 * US);
+        if (outcome == targets[t]) hit = 1'b1;
+        else if (outcome == -1) spacing += 1;
+        else if (outcome == -2) spacing -= 8;
+        else spacing -= outcome - targets[t];
+        if (spacing < 1) spacing = 1;
+      end
+      if (!hit)
+        fail($sformatf("plane %s: no placed request cut a burst after %0d data words in %0d trials", plane ? "B" : "A",
+                       targets[t], CUT_TRIALS));
+    end
+    tb_rt_rule_off(freeze);
+  endtask
+
   task automatic test_rt_cut_mark();
     int rule;
-    longint far_requests [2], far_repeats [2];
+    longint far_requests [2], far_repeats [2], honoured [2];
+    int trials [2];
+    longint start;
     rt_start();
     tb_set_option("no_loss", 1);
     for (int plane = 0; plane < 2; plane++) begin
@@ -668,35 +804,56 @@
       far_repeats[plane] = far_count(plane, "rx_request_repeats");
     end
     for (int port = 0; port < 4; port++) begin
-      tb_up_add(port, 1150, 60, 64, GOOD, -1);
-      tb_up_add(port, 45, 1000, 1996, GOOD, -1);
+      tb_up_add(port, 500, 60, 64, GOOD, -1);
+      tb_up_add(port, 20, 1000, 1996, GOOD, -1);
     end
     wait_us(10);
-    // A request meets a burst before its first data word in about one trial
-    // of a hundred, so each plane gets 100.
-    for (int trial = 0; trial < 100; trial++) begin
+    for (int trial = 0; trial < 40; trial++) begin
       for (int plane = 0; plane < 2; plane++) rule = rule_data(plane, RT_UP, -1, tb_random(8));
       wait_us(6 + tb_random(3));
     end
+    start = now();
+    while (tb_outstanding(UPSTREAM) > 0 && now() - start < 1000 * US) wait_us(5);
+    wait_us(20);
+    for (int plane = 0; plane < 2; plane++) begin
+      longint requests;
+      requests = far_count(plane, "requests_sent") - far_requests[plane];
+      rt_read(plane, REQUESTS_HONOURED, honoured[plane]);
+      say($sformatf("plane %s: far end made %0d requests and %0d repeats; %0d honoured; cuts after 0, 1, more words: %0d %0d %0d",
+                    plane ? "B" : "A", requests, far_count(plane, "rx_request_repeats") - far_repeats[plane],
+                    honoured[plane], tb_rt_cut_positions(plane, RT_UP, 0), tb_rt_cut_positions(plane, RT_UP, 1),
+                    tb_rt_cut_positions(plane, RT_UP, 2)));
+      if (honoured[plane] != requests)
+        fail($sformatf("plane %s: %0d requests honoured for %0d new requests from the far end", plane ? "B" : "A",
+                       honoured[plane], requests));
+    end
+
+    // Placed requests, on packets of four bursts of 32 words
+    for (int port = 0; port < 4; port++) tb_up_add(port, 2, 1024, 1024, GOOD, -1);
+    wait_us(10);
+    placed_honoured = '{0, 0};
+    fork
+      placed_cuts(0, trials[0]);
+      placed_cuts(1, trials[1]);
+    join
     rt_account(2000);
     for (int plane = 0; plane < 2; plane++) begin
-      longint honoured, requests;
-      requests = far_count(plane, "requests_sent") - far_requests[plane];
-      rt_read(plane, REQUESTS_HONOURED, honoured);
-      say($sformatf("plane %s: far end made %0d requests and %0d repeats; %0d honoured; cuts after 0, 1, more words: %0d %0d %0d",
-                    plane ? "B" : "A", requests, far_count(plane, "rx_request_repeats") - far_repeats[plane], honoured,
-                    tb_rt_cut_positions(plane, RT_UP, 0), tb_rt_cut_positions(plane, RT_UP, 1),
+      longint total;
+      rt_read(plane, REQUESTS_HONOURED, total);
+      say($sformatf("plane %s: %0d placed trials; cuts after 0, 1, more words: %0d %0d %0d", plane ? "B" : "A",
+                    trials[plane], tb_rt_cut_positions(plane, RT_UP, 0), tb_rt_cut_positions(plane, RT_UP, 1),
                     tb_rt_cut_positions(plane, RT_UP, 2)));
-      if (honoured != requests)
-        fail($sformatf("plane %s: %0d requests honoured for %0d new requests from the far end", plane ? "B" : "A",
-                       honoured, requests));
+      if (total - honoured[plane] != placed_honoured[plane])
+        fail($sformatf("plane %s: %0d requests honoured for %0d placed ones", plane ? "B" : "A",
+                       total - honoured[plane], placed_honoured[plane]));
       if (far_count(plane, "rx_bursts_cut") != tb_rt_stream_count(plane, RT_UP, S_CUTS))
         fail($sformatf("plane %s: the far end dropped %0d cut bursts, %0d were sent", plane ? "B" : "A",
                        far_count(plane, "rx_bursts_cut"), tb_rt_stream_count(plane, RT_UP, S_CUTS)));
+      for (int bucket = 0; bucket < 3; bucket++)
+        if (tb_rt_cut_positions(plane, RT_UP, bucket) == 0)
+          fail($sformatf("plane %s: no burst was cut after %s data words", plane ? "B" : "A",
+                         bucket == 2 ? "several" : $sformatf("%0d", bucket)));
     end
-    for (int bucket = 0; bucket < 3; bucket++)
-      if (tb_rt_cut_positions(0, RT_UP, bucket) + tb_rt_cut_positions(1, RT_UP, bucket) == 0)
-        fail($sformatf("no burst was cut after %s data words", bucket == 2 ? "several" : $sformatf("%0d", bucket)));
     rt_expect(0, RESTARTS, 0, 0);
     rt_expect(1, RESTARTS, 0, 0);
     rt_finish_checks();
@@ -1321,7 +1478,7 @@
     wait_aligned(0);
     rt_account(3000);
     reg_read(16'h1602, peak);
-    tb_measure("port 0 TX FIFO peak after the relock", real'(peak[11:0]), 2048.0, "words");
+    tb_measure("port 0 TX FIFO peak after the relock", real'(peak[11:0]), real'(1024 + REPLAY_WORDS), "words");
     count("TX_FIFO_DROPS", 0, 16'h1601);
     if (tb_counter_value("TX_FIFO_DROPS", 0) != 0) fail("port 0 TX FIFO overflowed after the relock");
     rt_expect(0, REQUESTS_SENT, 1, 8);
