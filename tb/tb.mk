@@ -1,7 +1,10 @@
 BUILD       ?= build
 TB_IMAGE    ?= shipping
-TB_BUILD    ?= $(BUILD)/tb$(if $(filter upgrade,$(TB_IMAGE)),_upgrade)
-TB_PARAMS   := $(if $(filter upgrade,$(TB_IMAGE)),-GRETRANSMIT=1)
+# Replay window of the upgrade image, empty for the design's default
+TB_REPLAY_WORDS ?=
+TB_WINDOW   := $(if $(TB_REPLAY_WORDS),_$(TB_REPLAY_WORDS))
+TB_BUILD    ?= $(BUILD)/tb$(if $(filter upgrade,$(TB_IMAGE)),_upgrade$(TB_WINDOW))
+TB_PARAMS   := $(if $(filter upgrade,$(TB_IMAGE)),-GRETRANSMIT=1 $(if $(TB_REPLAY_WORDS),-GREPLAY_WORDS=$(TB_REPLAY_WORDS)))
 TB_SOURCES  := tb/tb_top.sv $(sort $(wildcard tb/tests/*.svh))
 TB_CPP      := $(sort $(wildcard tb/*.cpp))
 TB_JOBS     ?= 4
@@ -10,7 +13,7 @@ TB_PRIMS    := $(sort $(wildcard sim/ecp5/*.v))
 TB_MODEL    := model/src/coding.cpp model/src/endpoint.cpp model/src/channel.cpp
 TB_BINARY   := $(TB_BUILD)/obj/tb_top
 
-.PHONY: tb-build tb-test tb-planted tb-four-state tb-clean tb-upgrade-ci tb-upgrade-full
+.PHONY: tb-build tb-test tb-planted tb-four-state tb-clean tb-upgrade-ci tb-upgrade-full tb-upgrade-window
 
 # The old binary is removed first, so that a failed build can never leave a
 # stale testbench behind for the runner.
@@ -25,7 +28,7 @@ $(TB_BINARY): $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_PRIMS) $(TB_MODEL) $(wildca
 
 tb-build:
 	@mkdir -p $(TB_BUILD)
-	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) $(TB_BINARY)
+	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_REPLAY_WORDS=$(TB_REPLAY_WORDS) $(TB_BINARY)
 
 # A build failure does not stop the run: every test then fails on its own line.
 tb-test:
@@ -41,12 +44,14 @@ tb-planted:
 	python3 tb/run_tests.py --binary $(TB_BINARY) --list tests/cases/tb/planted.txt \
 	    --logs $(TB_BUILD)/planted --jobs $(TB_JOBS)
 
-# Retransmit tests of the upgrade image: the short set and every test
-TB_UPGRADE := $(BUILD)/tb_upgrade
+# Retransmit tests of the upgrade image: the short set, every test, and the
+# tests that depend on the window depth. TB_REPLAY_WORDS=1536 runs them on
+# the deepened window, built in its own folder.
+TB_UPGRADE := $(BUILD)/tb_upgrade$(TB_WINDOW)
 
-tb-upgrade-ci tb-upgrade-full:
+tb-upgrade-ci tb-upgrade-full tb-upgrade-window:
 	@mkdir -p $(TB_UPGRADE)
-	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_IMAGE=upgrade tb-build
+	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_IMAGE=upgrade TB_REPLAY_WORDS=$(TB_REPLAY_WORDS) tb-build
 	python3 tb/run_tests.py --binary $(TB_UPGRADE)/obj/tb_top \
 	    --list tests/cases/tb/upgrade_$(subst tb-upgrade-,,$@).txt \
 	    --logs $(TB_UPGRADE)/logs --jobs $(TB_JOBS) --timeout 2400
