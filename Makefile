@@ -25,6 +25,8 @@ lint:
 	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) sim/ecp5/DP16KD.v /usr/local/share/yosys/ecp5/cells_bb.v
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -GRETRANSMIT=1 \
 	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) sim/ecp5/DP16KD.v /usr/local/share/yosys/ecp5/cells_bb.v
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -GRETRANSMIT=1 -GREPLAY_WORDS=1536 \
+	    -DSYNTHESIS --top-module linecard_top flow/lint.vlt $(RTL) sim/ecp5/DP16KD.v /usr/local/share/yosys/ecp5/cells_bb.v
 
 # The committed crossing list must match the RTL
 crossings:

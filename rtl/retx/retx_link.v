@@ -61,7 +61,7 @@ module retx_link #(
 );
 
     localparam WORD_ADDR = (REPLAY_WORDS > 1024) ? 11 : 10;
-    localparam [WORD_ADDR:0] WORDS = REPLAY_WORDS;
+    localparam [WORD_ADDR:0] WORDS = REPLAY_WORDS[WORD_ADDR:0];
     localparam [10:0] MAX_OUTSTANDING = 11'd1023;
     localparam [10:0] RING_LIMIT      = 11'd511;
     localparam [10:0] SETTLE_TIME     = 11'd2047;   // capability settles after 22.7 us aligned

@@ -68,7 +68,7 @@ module linecard_top #(
     wire                  mdio_out, mdio_oe;
     wire                  irq_active_n;
 
-    mgmt_top #(.DOMAINS(DOMAINS), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) mgmt (
+    mgmt_top #(.DOMAINS(DOMAINS), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS[15:0])) mgmt (
         .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .irq_n(irq_active_n),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio), .phy_reset_n(phy_reset_n), .board_reset_n(reset_n),
