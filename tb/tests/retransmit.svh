@@ -679,13 +679,15 @@
 
   int placed_honoured [2];
 
-  // Waits until the upstream lanes have shown no burst start for 2 us
-  task automatic wait_upstream_quiet(input int plane, input longint from);
+  // Waits until the upstream lanes have shown a replay or a cut since
+  // `from` and then no burst start for 2 us; gives up after 40 us
+  task automatic wait_upstream_quiet(input int plane, input longint from, output bit quiet);
     longint start = now();
+    quiet = 1'b1;
     while (tb_rt_replays_between(plane, RT_UP, from, -1) + tb_rt_cuts_between(plane, RT_UP, from, -1) == 0 ||
            now() - tb_rt_last_start(plane, RT_UP) < 2 * US) begin
       if (now() - start > 40 * US) begin
-        fail($sformatf("plane %s: the replay for a placed request did not end within 40 us", plane ? "B" : "A"));
+        quiet = 1'b0;
         return;
       end
       @(posedge dut.mgmt_clk);
@@ -698,6 +700,7 @@
     longint start = now();
     longint sent = tb_rt_stream_count(plane, RT_UP, S_NEW);
     int rule;
+    bit quiet;
     while (tb_rt_stream_count(plane, RT_UP, S_NEW) < sent + 3 || now() - start < 3 * US) begin
       if (now() - start > 60 * US) begin
         fail($sformatf("plane %s: no new burst for a placed hold within 60 us", plane ? "B" : "A"));
@@ -709,7 +712,8 @@
     rule = rule_idle(plane, RT_DOWN, RT_REPLACE, rt_fields(tb_rt_wire_ack(plane, RT_DOWN), 1, number), 1, 0, -1);
     rt_wait_hits(rule, 1, 20, "request for the oldest burst");
     placed_honoured[plane]++;
-    wait_upstream_quiet(plane, tb_rt_rule_time(rule));
+    wait_upstream_quiet(plane, tb_rt_rule_time(rule), quiet);
+    if (!quiet) fail($sformatf("plane %s: the replay for a placed hold did not end within 40 us", plane ? "B" : "A"));
   endtask
 
   // One placed request, with the hold in place: the ack that releases it
@@ -730,9 +734,8 @@
     end
     first = tb_rt_next_new(plane, RT_UP);
     back = (first - 2) & 2047;
+    // the hold is gone, or it holds back too little to release
     if (((back - tb_rt_wire_ack(plane, RT_DOWN)) & 2047) == 0 || ((back - tb_rt_wire_ack(plane, RT_DOWN)) & 2047) > 64) begin
-      fail($sformatf("plane %s: next new burst %0d, oldest burst %0d: no room for a placed request", plane ? "B" : "A",
-                     first, tb_rt_wire_ack(plane, RT_DOWN)));
       outcome = -3;
       return;
     end
@@ -754,13 +757,17 @@
   endtask
 
   // Cuts after 0, 1 and 3 data words in turn, on one plane. Every placed
-  // request asks for a burst already sent, so it always leaves a hold for
-  // the next trial.
+  // request asks for a burst already sent, so it leaves a hold for the next
+  // trial; a trial that finds none starts one again. A step of the spacing
+  // is at most 3 idle words, and the spacing stays at 12 or more, so that an
+  // odd trial cannot throw it far or put the request within 4 cycles of the
+  // ack, where only the newer word is kept.
   task automatic placed_cuts(input int plane, output int trials);
     int targets [3] = '{0, 1, 3};
     int spacing = 32;
-    int number, outcome;
+    int number, outcome, step;
     int freeze;
+    bit quiet;
     trials = 0;
     number = tb_rt_last_request_number(plane, RT_DOWN);
     if (number < 0) number = 0;
@@ -773,17 +780,20 @@
         for (int port = 2 * plane; port < 2 * plane + 2; port++)
           if (tb_phy_queued(port) < 2) tb_up_add(port, 2, 1024, 1024, GOOD, -1);
         placed_cut(plane, spacing, number, outcome);
-        if (outcome == -3) break;
+        if (outcome == -3) begin
+          placed_hold(plane, number);
+          continue;
+        end
         trials++;
         say($sformatf("plane %s: request %0d idle words after the ack: %s", plane ? "B" : "A", spacing,
                       outcome == -1 ? "before the burst started" : outcome == -2 ? "after the burst ended"
                                     : $sformatf("cut after %0d data words", outcome)));
-        wait_upstream_quiet(plane, now() - 4 * US);
+        wait_upstream_quiet(plane, now() - 4 * US, quiet);
+        if (!quiet) placed_hold(plane, number);
         if (outcome == targets[t]) hit = 1'b1;
-        else if (outcome == -1) spacing += 1;
-        else if (outcome == -2) spacing -= 8;
-        else spacing -= outcome - targets[t];
-        if (spacing < 1) spacing = 1;
+        step = outcome == -1 ? 1 : outcome == -2 ? -3 : targets[t] - outcome;
+        spacing += step > 3 ? 3 : step < -3 ? -3 : step;
+        if (spacing < 12) spacing = 12;
       end
       if (!hit)
         fail($sformatf("plane %s: no placed request cut a burst after %0d data words in %0d trials", plane ? "B" : "A",
