@@ -7,7 +7,7 @@ LINE = re.compile(r"^(test_\w+|four_state)\s+(PASS|FAIL)\b")
 
 
 def main():
-    run_path, misses_path = sys.argv[1], sys.argv[2]
+    run_path, misses_path, list_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
     results = {}
     with open(run_path, errors="replace") as handle:
         for line in handle:
@@ -23,6 +23,11 @@ def main():
                 listed[name] = reason.strip()
     if not results:
         sys.exit("check_misses: no test results found")
+    # A runner that stops early must not leave a test of its list unseen
+    expected = set()
+    for path in list_paths:
+        with open(path) as handle:
+            expected.update(line.split()[0] for line in handle if line.strip() and not line.startswith("#"))
 
     problems = []
     for name, result in sorted(results.items()):
@@ -32,6 +37,8 @@ def main():
             problems.append(f"{name} passes but is listed as a miss; take it off the list")
     for name in sorted(set(listed) - set(results)):
         problems.append(f"{name} is listed as a miss but did not run")
+    for name in sorted(expected - set(results)):
+        problems.append(f"{name} is in the test lists but has no result")
 
     passed = sum(1 for result in results.values() if result == "PASS")
     failed = len(results) - passed

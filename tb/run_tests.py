@@ -6,7 +6,11 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from jobserver import Slots  # noqa: E402
 
 RESULT = re.compile(r"^tb_top: (\S+) (PASS|FAIL) \(seed (\d+), sim ([0-9.]+) us")
 FOUR_STATE = re.compile(r"^four_state: (PASS|FAIL)(.*)$")
@@ -69,12 +73,23 @@ def match_result(lines, name):
     return any(RESULT.match(line) and RESULT.match(line).group(1) == name for line in lines)
 
 
+def read_durations(path):
+    durations = {}
+    with open(path) as listing:
+        for line in listing:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                durations[fields[0]] = float(fields[1])
+    return durations
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True)
     parser.add_argument("--list", required=True, help="lines of test name and seed")
     parser.add_argument("--logs", required=True)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="most tests at once, also under a make jobserver")
+    parser.add_argument("--durations", help="wall seconds per test, to start the longest first")
     parser.add_argument("--timeout", type=int, default=900, help="wall seconds per test")
     parser.add_argument("--four-state", default="tb/four_state/run.sh")
     parser.add_argument("--four-state-build", default="build/tb/four_state")
@@ -93,14 +108,35 @@ def main():
             tests.append((fields[0], int(fields[1]) if len(fields) > 1 else 1, fields[2] if len(fields) > 2 else ""))
     os.makedirs(args.logs, exist_ok=True)
 
+    # Longest first, so that no long test starts last; a test missing from
+    # the list counts as the longest
+    if args.durations:
+        durations = read_durations(args.durations)
+        tests.sort(key=lambda test: -durations.get(test[0], float("inf")))
+
     results = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, name, seed, plant, args) for name, seed, plant in tests]
-        for future in concurrent.futures.as_completed(futures):
-            name, result, sim_us, wall, cause = future.result()
-            sim = f"{sim_us:9.1f} us" if sim_us is not None else "        - us"
+    slots = Slots(args.jobs)
+    running = threading.BoundedSemaphore(max(1, args.jobs))
+    printing = threading.Lock()
+
+    def run_in_slot(test, token):
+        try:
+            name, result, sim_us, wall, cause = run_one(*test, args)
+        finally:
+            slots.release(token)
+            running.release()
+        sim = f"{sim_us:9.1f} us" if sim_us is not None else "        - us"
+        with printing:
             print(f"{name:28s} {result}  sim {sim}  wall {wall:6.1f} s  {cause}", flush=True)
             results.append(result)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = []
+        for test in tests:
+            running.acquire()
+            futures.append(pool.submit(run_in_slot, test, slots.acquire()))
+        for future in futures:
+            future.result()
 
     passed = results.count("PASS")
     failed = len(results) - passed
