@@ -13,15 +13,33 @@ TB_BINARY   := $(TB_BUILD)/obj/tb_top
 .PHONY: tb-build tb-test tb-planted tb-four-state tb-clean tb-upgrade-ci tb-upgrade-full
 
 # The old binary is removed first, so that a failed build can never leave a
-# stale testbench behind for the runner.
+# stale testbench behind for the runner. Verilator writes into a staging
+# directory, and tb/reuse_objects.sh moves only changed files into obj, so the
+# C++ compile (a recursive make on the caller's job slots) redoes only those.
+# TB_SEED_ROOT and TB_SEED_OBJ name the tree and object directory of another
+# build of the same testbench, whose objects a fresh obj starts from.
+# --x-assign fast and --x-initial unique are Verilator's defaults, written out
+# so that a change of defaults cannot change what the tests see: no X
+# assignment is randomized, and a variable without a reset starts at zero.
+# Without a jobserver the compile runs on TB_BUILD_JOBS.
+TB_SEED_ROOT  ?=
+TB_SEED_OBJ   ?=
+TB_BUILD_JOBS ?= 2
+
 $(TB_BINARY): $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_PRIMS) $(TB_MODEL) $(wildcard model/include/*.h)
 	rm -f $@
-	verilator --binary --timing -O3 --threads 1 -j 2 \
+	rm -rf $(TB_BUILD)/verilated
+	verilator --cc --exe --main --timing -O3 --x-assign fast --x-initial unique --threads 1 \
 	    -Wno-fatal -Wno-lint -Wno-style +1364-2005ext+v \
-	    --top-module tb_top $(TB_PARAMS) -Itb -Mdir $(TB_BUILD)/obj -o tb_top \
+	    --top-module tb_top $(TB_PARAMS) -Itb -Mdir $(TB_BUILD)/verilated -o tb_top \
 	    -CFLAGS "-O1 -std=c++17 -I$(abspath model/include)" \
 	    tb/tb_top.sv $(TB_RTL) $(TB_PRIMS) $(TB_CPP) $(TB_MODEL) > $(TB_BUILD)/build.log 2>&1 \
 	    || { tail -40 $(TB_BUILD)/build.log; exit 1; }
+	sh tb/reuse_objects.sh $(TB_BUILD)/verilated $(TB_BUILD)/obj $(TB_SEED_ROOT) $(TB_SEED_OBJ) >> $(TB_BUILD)/build.log
+	$(MAKE) -C $(TB_BUILD)/obj -f Vtb_top.mk $(if $(findstring jobserver,$(MAKEFLAGS)),,-j$(TB_BUILD_JOBS)) \
+	    >> $(TB_BUILD)/build.log 2>&1 \
+	    || { tail -40 $(TB_BUILD)/build.log; exit 1; }
+	test -x $@
 
 tb-build:
 	@mkdir -p $(TB_BUILD)
