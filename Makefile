@@ -7,15 +7,21 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps tb-ci-shipping tb-ci-upgrade lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack images image-selftest hold-selftest \
+.PHONY: test ci-steps tb-binaries tb-binary-shipping tb-binary-upgrade tb-ci-shipping tb-ci-upgrade mutants-run lint crossings model-test retx-unit ports pins pin-selftest synth synth-units pack pack-shipping pack-upgrade images image-selftest hold-selftest \
         tb-ci mutants pnr release model stats clean
 
-# CI entry: everything that fits in about twenty minutes. The steps run side
-# by side, since the synthesis of each image takes one core for most of it.
-test:
-	$(MAKE) -j8 --output-sync=target ci-steps
+# CI entry: everything that fits in about twenty minutes. Every step runs on
+# one make job slot per process, and the testbench runners, the Verilator
+# compiles and the planted-bug copies take their slots from the same pool, so
+# JOBS processes run at most. The prerequisites are in start order: the two
+# syntheses set the critical path, and the testbench builds come next.
+JOBS ?= $(shell nproc)
 
-ci-steps: lint crossings model-test retx-unit regaccess-check pin-selftest pins hold-selftest synth pack images image-selftest tb-ci mutants
+test:
+	$(MAKE) -j$(JOBS) --jobserver-style=fifo --output-sync=target ci-steps
+
+ci-steps: synth tb-binaries mutants-run lint crossings model-test retx-unit regaccess-check pin-selftest pins \
+          hold-selftest pack images image-selftest tb-ci mutants
 
 include tb/tb.mk
 
@@ -95,21 +101,23 @@ pin-selftest: $(PORTS)
 $(BUILD)/%/linecard.json: $(RTL) flow/synth.sh
 	$(STAGE) $(BUILD)/$*/synth.stamp --out $@ $(RTL) flow/synth.sh -- sh flow/synth.sh $* $(BUILD)/$*
 
-synth: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
+synth: $(BUILD)/upgrade/linecard.json $(BUILD)/shipping/linecard.json
 
 synth-units:
 	sh flow/synth_units.sh shipping $(BUILD)/shipping
 	python3 flow/unit_figures.py $(BUILD)/shipping/units.txt
 
 # Pack only, no placement: every primitive and pin must be legal. The packed
-# netlist and log are what the image comparison reads.
-pack: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
-	for image in $(IMAGES); do \
-	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/$$image/linecard.json \
-	        --lpf constraints/linecard.lpf --pack-only --write $(BUILD)/$$image/packed.json \
-	        --log $(BUILD)/$$image/pack.log > /dev/null || { tail -20 $(BUILD)/$$image/pack.log; exit 1; }; \
-	    python3 flow/clock_check.py $(BUILD)/$$image/pack.log $(BUILD)/$$image/packed.json || exit 1; \
-	done
+# netlist and log are what the image comparison reads. Each image is packed as
+# soon as its own synthesis ends.
+pack-shipping pack-upgrade: pack-%: $(BUILD)/%/linecard.json
+	rm -f $(BUILD)/$*/packed.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/$*/linecard.json \
+	    --lpf constraints/linecard.lpf --pack-only --write $(BUILD)/$*/packed.json \
+	    --log $(BUILD)/$*/pack.log > /dev/null || { tail -20 $(BUILD)/$*/pack.log; exit 1; }
+	python3 flow/clock_check.py $(BUILD)/$*/pack.log $(BUILD)/$*/packed.json
+
+pack: pack-upgrade pack-shipping
 
 # Both images must come out of the packer with the same pins, standards, banks,
 # PLL settings, edge clocks and clock constraints
@@ -118,7 +126,7 @@ images: pack
 	    $(BUILD)/shipping/packed.json $(BUILD)/shipping/pack.log $(BUILD)/upgrade/packed.json $(BUILD)/upgrade/pack.log
 
 # The comparison must see a changed I/O standard in a constraint file
-image-selftest: pack
+image-selftest: pack-shipping
 	mkdir -p $(BUILD)/image_selftest
 	sed -f tests/cases/pins/wrong_vccio.sed constraints/linecard.lpf > $(BUILD)/image_selftest/bad.lpf
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/shipping/linecard.json \
@@ -139,30 +147,45 @@ hold-selftest:
 	sh flow/hold_selftest.sh $(BUILD)/hold
 
 # SIMULATION
-# A failing test passes CI only while it is a listed miss with its reason
-# Both images' sets run side by side and are judged together
-tb-ci-shipping:
-	mkdir -p $(BUILD)
-	-$(MAKE) tb-test BUILD=$(BUILD) TB_JOBS=5 > $(BUILD)/tb-ci-shipping.out 2>&1
+# A failing test passes CI only while it is a listed miss with its reason.
+# Both images' sets are judged together. A failed build is not fatal here:
+# every test of that image then fails on its own line. Each set starts its
+# longest tests first, from the wall times in tests/cases/tb/durations.txt.
+TB_RUN := python3 tb/run_tests.py --jobs $(JOBS) --durations tests/cases/tb/durations.txt
 
-tb-ci-upgrade:
-	mkdir -p $(BUILD)
-	-$(MAKE) tb-upgrade-ci BUILD=$(BUILD) TB_JOBS=5 > $(BUILD)/tb-ci-upgrade.out 2>&1
+tb-binaries: tb-binary-upgrade tb-binary-shipping
+
+tb-binary-shipping tb-binary-upgrade: tb-binary-%:
+	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_IMAGE=$* tb-build
+
+tb-ci-shipping: tb-binary-shipping
+	+-$(TB_RUN) --binary $(BUILD)/tb/obj/tb_top --list tests/cases/tb/ci.txt --logs $(BUILD)/tb/logs \
+	    --four-state-build $(BUILD)/tb/four_state > $(BUILD)/tb-ci-shipping.out 2>&1
+
+tb-ci-upgrade: tb-binary-upgrade
+	+-$(TB_RUN) --binary $(BUILD)/tb_upgrade/obj/tb_top --list tests/cases/tb/upgrade_ci.txt \
+	    --logs $(BUILD)/tb_upgrade/logs --timeout 2400 > $(BUILD)/tb-ci-upgrade.out 2>&1
 
 tb-ci: tb-ci-shipping tb-ci-upgrade
 	cat $(BUILD)/tb-ci-shipping.out $(BUILD)/tb-ci-upgrade.out > $(BUILD)/tb-ci.out
 	cat $(BUILD)/tb-ci.out
-	python3 flow/check_misses.py $(BUILD)/tb-ci.out tests/known_misses.txt
+	python3 flow/check_misses.py $(BUILD)/tb-ci.out tests/known_misses.txt tests/cases/tb/ci.txt tests/cases/tb/upgrade_ci.txt
 
-# Planted bugs: each must make a passing test fail, or the pin check reject
-mutants: $(PORTS) tb-ci
-	python3 flow/mutants.py run --build $(BUILD)/mutants --jobs 4 --baseline $(BUILD)/tb-ci.out \
-	    --sim "$(MAKE) -f tb/tb.mk tb-build BUILD=build; python3 tb/run_tests.py --binary build/tb/obj/tb_top \
-	        --list tests/cases/tb/mutants.txt --logs build/tb/logs --jobs 3 --stop-on-error" \
-	    --sim-upgrade "$(MAKE) -f tb/tb.mk tb-build BUILD=build TB_IMAGE=upgrade; python3 tb/run_tests.py \
-	        --binary build/tb_upgrade/obj/tb_top --list tests/cases/tb/mutants_upgrade.txt --logs build/tb_upgrade/logs \
-	        --jobs 3 --stop-on-error --timeout 2400" \
+# Planted bugs: each must make a test that passes on the unchanged design
+# fail, or the pin check reject. The copies run beside the testbench sets and
+# are judged once those are done. Each copy's Verilator build starts from the
+# objects of the unchanged design's build and recompiles only what changed.
+mutants-run: $(PORTS) tb-binaries
+	python3 flow/mutants.py run --build $(BUILD)/mutants \
+	    --sim "$(MAKE) -f tb/tb.mk tb-build BUILD=build TB_SEED_ROOT=$(CURDIR) TB_SEED_OBJ=$(abspath $(BUILD))/tb/obj; \
+	        $(TB_RUN) --binary build/tb/obj/tb_top --list tests/cases/tb/mutants.txt --logs build/tb/logs --stop-on-error" \
+	    --sim-upgrade "$(MAKE) -f tb/tb.mk tb-build BUILD=build TB_IMAGE=upgrade TB_SEED_ROOT=$(CURDIR) \
+	        TB_SEED_OBJ=$(abspath $(BUILD))/tb_upgrade/obj; $(TB_RUN) --binary build/tb_upgrade/obj/tb_top \
+	        --list tests/cases/tb/mutants_upgrade.txt --logs build/tb_upgrade/logs --stop-on-error --timeout 2400" \
 	    --pins "python3 flow/pin_check.py --lpf constraints/linecard.lpf --iodb $(IODB) --netlist $(abspath $(PORTS))"
+
+mutants: mutants-run tb-ci
+	python3 flow/mutants.py judge --build $(BUILD)/mutants --baseline $(BUILD)/tb-ci.out
 
 # FULL-SIZE RUNS, outside CI
 pnr: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)

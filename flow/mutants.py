@@ -3,12 +3,15 @@
 import argparse
 import concurrent.futures
 import csv
+import json
 import os
 import random
 import re
 import shutil
 import subprocess
 import sys
+
+from jobserver import Slots
 
 TABLE = "tests/mutants/table.csv"
 FIELDS = ["id", "file", "line", "operator", "check"]
@@ -118,34 +121,64 @@ def run(args):
         rows = list(csv.DictReader(handle))
     if not rows:
         sys.exit("mutants: empty table")
+    os.makedirs(args.build, exist_ok=True)
+    results_path = os.path.join(args.build, "results.json")
+    if os.path.exists(results_path):
+        os.remove(results_path)
+
+    def check_row(row, token):
+        try:
+            work = os.path.join(args.build, f"mutant{row['id']}")
+            shutil.rmtree(work, ignore_errors=True)
+            shutil.copytree(".", work, ignore=shutil.ignore_patterns("build", ".git"), symlinks=False)
+            apply(row, work)
+            command = {"sim": args.sim, "sim_upgrade": args.sim_upgrade}.get(row["check"], args.pins)
+            result = subprocess.run(command, shell=True, cwd=work,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        finally:
+            slots.release(token)
+        with open(os.path.join(work, "check.log"), "w") as handle:
+            handle.write(result.stdout)
+        return {"row": row, "returncode": result.returncode, "outcomes": outcomes(result.stdout)}
+
+    # Every row runs side by side, each on a job slot of its own; the upgrade
+    # testbench rows have the longest test runs, so they start first
+    order = sorted(rows, key=lambda row: {"sim_upgrade": 0, "sim": 1}.get(row["check"], 2))
+    slots = Slots(len(rows))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(rows)) as pool:
+        futures = [pool.submit(check_row, row, slots.acquire()) for row in order]
+        results = [future.result() for future in futures]
+    with open(results_path, "w") as handle:
+        json.dump(results, handle, indent=1)
+    print(f"mutants: {len(results)} planted bugs run, results in {results_path}")
+
+
+def judge(args):
+    with open(TABLE) as handle:
+        rows = list(csv.DictReader(handle))
+    with open(os.path.join(args.build, "results.json")) as handle:
+        results = {result["row"]["id"]: result for result in json.load(handle)}
+    if not rows:
+        sys.exit("mutants: empty table")
     # A planted bug in the RTL counts as caught only when a test that passes
     # on the unchanged design fails on the copy, since some tests are known misses
     with open(args.baseline) as handle:
         baseline = passing(handle.read())
     if not baseline:
         sys.exit(f"mutants: no passing test in {args.baseline}")
-    def check_row(row):
-        work = os.path.join(args.build, f"mutant{row['id']}")
-        shutil.rmtree(work, ignore_errors=True)
-        shutil.copytree(".", work, ignore=shutil.ignore_patterns("build", ".git"), symlinks=False)
-        apply(row, work)
-        command = {"sim": args.sim, "sim_upgrade": args.sim_upgrade}.get(row["check"], args.pins)
-        result = subprocess.run(command, shell=True, cwd=work,
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        with open(os.path.join(work, "check.log"), "w") as handle:
-            handle.write(result.stdout)
+    caught, missed = 0, 0
+    for row in rows:
+        result = results.get(row["id"])
+        if result is None or result["row"] != row:
+            sys.exit(f"mutants: row {row['id']} was not run as the table has it")
         if row["check"] in ("sim", "sim_upgrade"):
-            ran = outcomes(result.stdout)
+            ran = result["outcomes"]
             if not ran:
                 sys.exit(f"mutants: row {row['id']}: the check printed no test result")
             lost = sorted(name for name, outcome in ran.items() if outcome == "FAIL" and name in baseline)
-            return bool(lost), ", ".join(lost[:3])
-        return result.returncode != 0, "pin check"
-
-    caught, missed = 0, 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(check_row, rows))
-    for row, (detected, detail) in zip(rows, results):
+            detected, detail = bool(lost), ", ".join(lost[:3])
+        else:
+            detected, detail = result["returncode"] != 0, "pin check"
         if detected:
             caught += 1
             print(f"mutant {row['id']} ({row['operator']} in {row['file']}): caught by {detail}")
@@ -168,13 +201,14 @@ def main():
     parser_draw.add_argument("--check", default="sim", help="sim (shipping testbench) or sim_upgrade")
     parser_run = sub.add_parser("run")
     parser_run.add_argument("--build", default="build/mutants")
-    parser_run.add_argument("--jobs", type=int, default=4)
     parser_run.add_argument("--sim", required=True)
     parser_run.add_argument("--sim-upgrade", required=True)
     parser_run.add_argument("--pins", required=True)
-    parser_run.add_argument("--baseline", required=True, help="test runner output of the unchanged design")
+    parser_judge = sub.add_parser("judge")
+    parser_judge.add_argument("--build", default="build/mutants")
+    parser_judge.add_argument("--baseline", required=True, help="test runner output of the unchanged design")
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    {"draw": draw, "run": run, "judge": judge}[args.command](args)
 
 
 if __name__ == "__main__":
