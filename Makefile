@@ -164,6 +164,25 @@ mutants: $(PORTS) tb-ci
 	        --jobs 3 --stop-on-error --timeout 2400" \
 	    --pins "python3 flow/pin_check.py --lpf constraints/linecard.lpf --iodb $(IODB) --netlist $(abspath $(PORTS))"
 
+# Planted retransmit bugs, outside CI. Each row of the table must make its
+# own test fail, and each listed miss must still pass its test.
+RETX_TABLE  := tests/mutants/retx_table.csv
+RETX_MISSED := tests/mutants/retx_missed.csv
+RETX_JOBS   ?= 1
+
+.PHONY: mutants-retx
+mutants-retx:
+	$(MAKE) -f tb/tb.mk tb-build BUILD=$(BUILD) TB_IMAGE=upgrade
+	python3 flow/mutants.py list --table $(RETX_TABLE) --missed $(RETX_MISSED) > $(BUILD)/retx-mutant-tests.txt
+	python3 tb/run_tests.py --binary $(BUILD)/tb_upgrade/obj/tb_top --list $(BUILD)/retx-mutant-tests.txt \
+	    --logs $(BUILD)/tb_upgrade/retx-baseline --jobs 2 --timeout 2400 > $(BUILD)/retx-baseline.out || true
+	cat $(BUILD)/retx-baseline.out
+	python3 flow/mutants.py run --table $(RETX_TABLE) --missed $(RETX_MISSED) --build $(BUILD)/mutants-retx \
+	    --jobs $(RETX_JOBS) --baseline $(BUILD)/retx-baseline.out --sim false --pins false \
+	    --sim-upgrade "$(MAKE) -f tb/tb.mk tb-build BUILD=build TB_IMAGE=upgrade; python3 tb/run_tests.py \
+	        --binary build/tb_upgrade/obj/tb_top --list {list} --logs build/tb_upgrade/logs --jobs 1 \
+	        --stop-on-error --timeout 2400"
+
 # FULL-SIZE RUNS, outside CI
 pnr: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	for image in $(IMAGES); do for seed in $(SEEDS); do \
@@ -188,4 +207,4 @@ stats:
 	$(MAKE) -C model stats BUILD=$(abspath $(BUILD))/model
 
 clean:
-	rm -rf $(BUILD)/shipping $(BUILD)/upgrade $(BUILD)/tb $(BUILD)/mutants $(PORTS)
+	rm -rf $(BUILD)/shipping $(BUILD)/upgrade $(BUILD)/tb $(BUILD)/mutants $(BUILD)/mutants-retx $(PORTS)

@@ -19,6 +19,8 @@ OPERATORS = {
     "unequal_to_equal": (r"!=", "=="),
     "and_to_or": (r"(?<![&|])&(?![&|])", "|"),
     "logical_and_to_or": (r"&&", "||"),
+    "logical_or_to_and": (r"\|\|", "&&"),
+    "drop_not": (r"!(?!=)", ""),
     "less_to_less_equal": (r"(?<![<=])<(?![<=])", "<="),
     "drop_inversion": (r"~(?=[A-Za-z_(])", ""),
     "increment_to_decrement": (r"\+ *1'b1", "- 1'b1"),
@@ -48,9 +50,8 @@ def candidate_lines(path, operators):
 
 def draw(args):
     rows = []
-    if os.path.isfile(TABLE):
-        with open(TABLE) as handle:
-            rows = list(csv.DictReader(handle))
+    if os.path.isfile(args.table):
+        rows = read_rows(args.table)
     rng = random.Random(args.seed + len(rows))
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
     taken = {(row["file"], row["line"]) for row in rows}
@@ -71,11 +72,11 @@ def draw(args):
                  for name in names if name.endswith(".v") and root not in args.exclude)
     add(rtl, RTL_OPERATORS, args.check, args.rtl)
     add(["constraints/linecard.lpf"], LPF_OPERATORS, "pins", args.lpf)
-    with open(TABLE, "w", newline="") as handle:
+    with open(args.table, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
         writer.writerows(rows)
-    print(f"mutants: {len(rows)} rows in {TABLE}")
+    print(f"mutants: {len(rows)} rows in {args.table}")
 
 
 def apply(row, root):
@@ -86,17 +87,24 @@ def apply(row, root):
     if len(matches) != 1:
         sys.exit(f"mutants: row {row['id']}: line found {len(matches)} times in {row['file']}; "
                  "the row must be brought to the line's new text")
-    pattern, replacement = OPERATORS[row["operator"]]
+    # An operator written name@k acts on the k-th match of its pattern on the line
+    name, _, nth = row["operator"].partition("@")
+    nth = int(nth) if nth else 1
+    if name not in OPERATORS:
+        sys.exit(f"mutants: row {row['id']}: unknown operator {row['operator']}")
+    pattern, replacement = OPERATORS[name]
     text = lines[matches[0]]
     code, _, comment = text.partition("//")
-    if row["operator"] == "site_move":
+    if name == "site_move":
         match = re.search(pattern, code)
         moved = f'SITE "{match.group(1)}{int(match.group(2)) % 19 + 1}"'
         mutated = code[:match.start()] + moved + code[match.end():]
     else:
-        mutated, count = re.subn(pattern, replacement, code, count=1)
-        if count != 1:
+        found = list(re.finditer(pattern, code))
+        if len(found) < nth:
             sys.exit(f"mutants: row {row['id']}: operator {row['operator']} does not apply")
+        match = found[nth - 1]
+        mutated = code[:match.start()] + replacement + code[match.end():]
     lines[matches[0]] = mutated + ("//" + comment if comment else "")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -113,47 +121,111 @@ def passing(text):
     return {name for name, result in outcomes(text).items() if result == "PASS"}
 
 
+def read_rows(path):
+    with open(path) as handle:
+        return list(csv.DictReader(handle))
+
+
+def row_tests(row, seeds):
+    """Tests named in a check of the form sim_upgrade:test_a+test_b, with their listed seeds."""
+    _, _, names = row["check"].partition(":")
+    tests = []
+    for name in filter(None, names.split("+")):
+        if name not in seeds:
+            sys.exit(f"mutants: row {row['id']}: test {name} has no seed in the seed list")
+        tests.append((name, seeds[name]))
+    return tests
+
+
+def read_seeds(path):
+    seeds = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 2 and not fields[0].startswith("#"):
+                seeds[fields[0]] = fields[1]
+    return seeds
+
+
+def list_tests(args):
+    seeds = read_seeds(args.seeds)
+    names = {}
+    for path in [args.table] + ([args.missed] if args.missed else []):
+        for row in read_rows(path):
+            names.update(row_tests(row, seeds))
+    if not names:
+        sys.exit(f"mutants: no named test in {args.table}")
+    for name in sorted(names):
+        print(f"{name} {names[name]}")
+
+
 def run(args):
-    with open(TABLE) as handle:
-        rows = list(csv.DictReader(handle))
+    rows = [(row, False) for row in read_rows(args.table)]
+    if args.missed:
+        rows += [(row, True) for row in read_rows(args.missed)]
     if not rows:
         sys.exit("mutants: empty table")
+    seeds = read_seeds(args.seeds)
     # A planted bug in the RTL counts as caught only when a test that passes
     # on the unchanged design fails on the copy, since some tests are known misses
     with open(args.baseline) as handle:
         baseline = passing(handle.read())
     if not baseline:
         sys.exit(f"mutants: no passing test in {args.baseline}")
-    def check_row(row):
+
+    def check_row(entry):
+        row, _ = entry
         work = os.path.join(args.build, f"mutant{row['id']}")
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(".", work, ignore=shutil.ignore_patterns("build", ".git"), symlinks=False)
         apply(row, work)
-        command = {"sim": args.sim, "sim_upgrade": args.sim_upgrade}.get(row["check"], args.pins)
+        kind = row["check"].partition(":")[0]
+        command = {"sim": args.sim, "sim_upgrade": args.sim_upgrade}.get(kind, args.pins)
+        tests = row_tests(row, seeds)
+        if tests:
+            with open(os.path.join(work, "mutant_tests.txt"), "w") as handle:
+                handle.writelines(f"{name} {seed}\n" for name, seed in tests)
+            command = command.replace("{list}", "mutant_tests.txt")
         result = subprocess.run(command, shell=True, cwd=work,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         with open(os.path.join(work, "check.log"), "w") as handle:
             handle.write(result.stdout)
-        if row["check"] in ("sim", "sim_upgrade"):
+        if kind in ("sim", "sim_upgrade"):
+            # A copy that does not build fails every test, which is no catch
+            if "testbench not built" in result.stdout or "was not built" in result.stdout:
+                return None, "the copy did not build"
             ran = outcomes(result.stdout)
             if not ran:
-                sys.exit(f"mutants: row {row['id']}: the check printed no test result")
+                return None, "the check printed no test result"
+            missing = [name for name, _ in tests if name not in ran]
+            if missing:
+                return None, f"no result for {', '.join(missing)}"
             lost = sorted(name for name, outcome in ran.items() if outcome == "FAIL" and name in baseline)
             return bool(lost), ", ".join(lost[:3])
         return result.returncode != 0, "pin check"
 
-    caught, missed = 0, 0
+    caught, missed, broken = 0, 0, 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(check_row, rows))
-    for row, (detected, detail) in zip(rows, results):
-        if detected:
+    for (row, listed_miss), (detected, detail) in zip(rows, results):
+        label = f"mutant {row['id']} ({row['operator']} in {row['file']})"
+        if detected is None:
+            broken += 1
+            print(f"{label}: no verdict, {detail}")
+        elif detected and not listed_miss:
             caught += 1
-            print(f"mutant {row['id']} ({row['operator']} in {row['file']}): caught by {detail}")
+            print(f"{label}: caught by {detail}")
+        elif not detected and listed_miss:
+            caught += 1
+            print(f"{label}: listed miss, still not caught by {row['check']}")
+        elif detected:
+            missed += 1
+            print(f"{label}: listed miss now caught by {detail}; move it to {args.table}")
         else:
             missed += 1
-            print(f"mutant {row['id']} ({row['operator']} in {row['file']}): NOT caught by {row['check']}")
-    print(f"planted bugs: {caught} passed, {missed} failed")
-    sys.exit(1 if missed else 0)
+            print(f"{label}: NOT caught by {row['check']}")
+    print(f"planted bugs: {caught} passed, {missed} failed, {broken} without a verdict")
+    sys.exit(1 if missed or broken else 0)
 
 
 def main():
@@ -166,6 +238,11 @@ def main():
     parser_draw.add_argument("--exclude", nargs="*", default=["rtl/top", "rtl/retx"])
     parser_draw.add_argument("--only", help="draw only from this folder")
     parser_draw.add_argument("--check", default="sim", help="sim (shipping testbench) or sim_upgrade")
+    parser_draw.add_argument("--table", default=TABLE)
+    parser_list = sub.add_parser("list", help="the tests that a table's rows name, with their seeds")
+    parser_list.add_argument("--table", default=TABLE)
+    parser_list.add_argument("--missed", help="table of listed misses")
+    parser_list.add_argument("--seeds", default="tests/cases/tb/upgrade_full.txt")
     parser_run = sub.add_parser("run")
     parser_run.add_argument("--build", default="build/mutants")
     parser_run.add_argument("--jobs", type=int, default=4)
@@ -173,8 +250,12 @@ def main():
     parser_run.add_argument("--sim-upgrade", required=True)
     parser_run.add_argument("--pins", required=True)
     parser_run.add_argument("--baseline", required=True, help="test runner output of the unchanged design")
+    parser_run.add_argument("--table", default=TABLE)
+    parser_run.add_argument("--missed", help="table of listed misses: rows whose test is known not to catch them")
+    parser_run.add_argument("--seeds", default="tests/cases/tb/upgrade_full.txt",
+                            help="test list whose seeds the rows' named tests run with")
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    {"draw": draw, "list": list_tests, "run": run}[args.command](args)
 
 
 if __name__ == "__main__":
