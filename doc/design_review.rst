@@ -254,3 +254,83 @@ The register access change (bridges that never take a request back, late outcome
      - low
      - The bridge passes its domain reset through two flops and uses only that copy. It acknowledges two cycles after the capture, so a reset that reached the unit before the capture always drops the access. This holds while the spread of the reset's routed delays stays under one domain period.
      - formal/bridge proves the bridge at LATENCY 1 to 4 with a unit that takes the reset up to one edge ahead of the bridge, and a bridge that acknowledges one cycle after the capture fails it. The split inside the old bridge cannot be expressed in the proof, so commit 550d596 passes it. The routed spread of the resets is not checked.
+
+
+Review of the retransmit unit
+-----------------------------
+
+The retransmit part of the specification (Retransmission, Capability and fallback, and the retransmit rules of Plane failover and Move back) was read against the requirements, the plan and findings 3 to 10 above, and against doc/protocol_models.rst. rtl/retx/retx_link.v and rtl/link/link_core.v were then read in full against the specification, with the sequence checks of rtl/link/burst_deframer.v, the prefetch buffer of rtl/link/burst_framer.v, the far-end status path of rtl/lane/rx_word_path.v and rtl/lane/link_rx_lanes.v, and the return-to-service latch of rtl/mgmt/plane_failover.v. The memories and the SEC-DED code were not read in detail. Each case below was worked on the RTL and the specification by hand, and none was run in simulation unless its row says so. Line numbers are those of commit 8477dd3. Rows 32 to 44 are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - A failover leaves granted bursts in the failed plane's prefetch buffer, and they go out later on that plane. The framer holds up to two granted bursts (burst_framer.v:126 to 167), and nothing empties them when the port moves, because channel_live only clears up_open (burst_framer.v:317). retx_link.v:329 and 331 admit them once the restart that the failover started (line 276) has completed, whatever the port's plane, and that handshake can complete well before the plane returns to service (plane_failover.v:111 to 117 gates only the return). Ports 0 and 1 are on plane A under load, and A's prefetch holds Q, a one-burst packet of channel 3 granted just before A's clock stops. Channel 3 moves to plane B and its next packets go out there. When A's clock returns, A realigns and completes its handshake, and Q goes out on A behind newer packets of channel 3 that B has already delivered. It is not counted in FAILOVER_DROPS or WINDOW_LOST. The SOP burst of a longer packet leaks the same way, while the queue discards and counts the rest, so the far end gets a head that never ends. The specification (Plane failover, Failover) covers packets partly sent, in the window and still in the queue, but not granted bursts that have left the queue and were never sent.
+     - high
+     - Open. At a failover the failed plane drops and counts every prefetched burst of a moved port, or admits no burst of a port that is not on its plane. The specification states the case.
+     - No test. test_rt_failover_clock and test_rt_failover_lane turn off exact upstream accounting and send packets of 60 to 800 bytes, so a leaked SOP burst is counted lost by the queue discard and a leaked short packet was not seen. Not run.
+   * - 33
+     - The far end's capability is sampled once, 22.7 us after each relock, before a lane that took a bit error can report it. retx_link.v:125 to 141 takes rx_far_retransmit 2,048 core_clk cycles after alignment returns and tracks it from then on. A lane that lost meta-frame lock has its far-end status cleared (rx_word_path.v:509 to 512) until a diagnostic word with a good CRC32 arrives, one every 128 words (14.3 us). Lane 3 of plane A loses lock and relocks. One bit error in the 8,576 bits of its first meta-frame after lock (0.9 % at 10^-6, 8 % at 10^-5) fails that CRC32, so its next good diagnostic word comes 28.6 us after lock. The core samples the bit as 0, falls back (line 271), drops the window, aborts every open packet and counts FALLBACKS, and a meta-frame later it activates and restarts. A relock, which the requirements want recovered by replay with nothing lost, loses the window instead. The rule in the specification (Capability and fallback) causes this.
+     - medium
+     - Open. Take the far end's bit only once every lane has delivered a diagnostic word with a good CRC32 since its lock, or fall back only after the bit has been absent for several meta-frames while aligned.
+     - No test. No lane or retransmit test puts a bit error into the first meta-frame after a relock.
+   * - 34
+     - An honoured request that is still waiting for tx_ready can put the transmit pointer behind A. The specification (Retransmission, Transmitter) moves the pointer to the new A whenever an ack passes it. retx_link.v:823 to 835 sets honour_pending and later loads the pointer from honour_seq. If a request for n is honoured while tx_ready is low, and a later word acks a > n before tx_ready rises (the far end asked for n and then took n from its first sending), the pointer is loaded with n < A. pointer_written (line 473) is then false for good, no burst starts, and the ack time-out (line 984) does not run, because sent_top equals A once the rest is acked. Only idle words go out until a receive error at the far end brings a new request. The two words arrive at least one ack interval (90 cycles) apart, and tx_ready stays low that long only in a transmit lane reset, after which the far end always requests again, so no case was found that stays stuck.
+     - low
+     - Open. Load the pointer with the later of honour_seq and A, or drop honour_pending when A passes honour_seq. Count a stuck pointer (bursts admitted, none sent) in the ack time-out.
+     - No test.
+   * - 35
+     - The ack window counts bursts that were admitted but never sent. retx_link.v:233 takes an ack a when (a − A) ≤ next_seq − A, and next_seq includes up to two bursts that are in the buffer and have never been sent. An ack or request above sent_top cannot come from a far end that follows the rules, and the specification makes such a value start a restart. The RTL takes it instead: the ack frees bursts that were never sent, and a request there is not an empty replay (line 727), so the pointer jumps past sent_top and skips bursts. The specification's N (the next new burst) leaves open whether a burst counts from admission or from its first sending. The pipeline model uses sent_top.
+     - low
+     - Open. Bound acks and requests by sent_top, and say in the specification which count N is.
+     - No test.
+   * - 36
+     - After a restart the specification sets the recorded request number to 0 (Retransmission, Restart), so a request numbered 0 is a repeat. retx_link.v:920 clears honoured_valid instead, and a request numbered 0 is then honoured. No loss follows, because an end resumes with request number 1, but the RTL and the specification differ.
+     - low
+     - Open. Make the two agree.
+     - No test.
+   * - 37
+     - The restart after a core reset comes only with the capability bit, so the drain never applies. The specification lists the core reset as a cause of a restart and gives it the 8 us drain (Retransmission, Restart). After its reset the RTL stays inactive until the far end's bit has settled (2,048 aligned cycles), and raises restart at least 22.7 us after the reset, when since_reset (line 774) has long reached DRAIN_TIME. INIT_DRAIN (line 899) is never entered. The stale acknowledge words of scenario 1 are gone after 4.11 us, so the wait for the capability bit protects the handshake, not the drain, and the specification does not say so.
+     - low
+     - Open. State in the specification that the capability wait covers the drain, and remove INIT_DRAIN, or keep it and say why.
+     - README known issue 17 states the test side: test_rt_stale_ack passes with the drain cut to one cycle.
+   * - 38
+     - The specification falls back at the next burst boundary (Capability and fallback). The RTL clears the state in the cycle after fall_back (retx_link.v:278) and cuts the burst in progress at the next word (line 628), so in the shipping format the far end aborts that channel's packet.
+     - low
+     - Open. Make the two agree.
+     - No test.
+   * - 39
+     - The specification leaves open the time in which this end has fallen back and the far end still runs the retransmit format, up to a meta-frame and the far end's settle time. This end's bursts then carry number 0 and no retransmit control word, the far end drops them as gaps or duplicates, and this end frees each as soon as it is read out (self_release, line 561). The host clears LINK_CONTROL bit 0 under load, and the packets sent in that time are lost, seen only in the far end's DISCARDED_WORDS.
+     - low
+     - Open. After a fallback send no burst until the far end's bit has gone too, or end the retransmit format through the restart handshake.
+     - No test.
+   * - 40
+     - The ports-in-window flags alias after a wrap. retx_link.v:975 to 977 keeps the number of each port's last admitted burst and flags the port while (port_last − base) < outstanding. After about 1,920 later bursts of other ports the 11-bit distance wraps, and a port with nothing outstanding is flagged for up to a window of bursts. Step 1 of a move back (Plane failover, Move back) waits for it. This delays the move and loses nothing.
+     - low
+     - Open. Clear the port's flag for good once A has passed its last burst.
+     - No test.
+   * - 41
+     - The hold after an honoured request stops admission, not the first sending. The specification starts no new burst from the request until burst n is acked (Retransmission, Transmitter, and finding 8). The RTL holds only admission (retx_link.v:329), so up to two bursts admitted before the request and never sent go out behind the replay while the hold lasts. They were granted under XON and are the two granted bursts of the skid, so the skid holds, but the rule reads otherwise.
+     - low
+     - Open. Write the rule for admission in the specification.
+     - No test of the hold itself: planted bug 5 of row 45 is not caught.
+   * - 42
+     - An uncorrectable descriptor while retransmission is not active clears the window and aborts every packet open at this end's receiver (drop_inactive, retx_link.v:277, and abort_all, line 292). The specification covers only the active format.
+     - low
+     - Open. State the rule, or drop only the burst.
+     - No test.
+   * - 43
+     - A receiver with nothing coming keeps its request alive. The request stays outstanding until burst E is accepted (Retransmission, Receiver). After an error on an idle link the far end answers with an empty replay and sends nothing, so the request times out and is renewed every 8 us for as long as the link stays idle, each time with a retransmit control word and an empty replay (README known issue 17). The specification leaves this case open.
+     - low
+     - Open. State the renewal and its cost in the specification.
+     - No test.
+   * - 44
+     - The requirements deepen the retransmit window by a tenth. The specification (Round trip and replay window) builds 1,536 words, half as deep again, because the buffer comes in 512-word pairs, and the port TX FIFOs grow with it to 2,560 words. A limit of 1,127 words in the 1,536-word buffer would give the tenth.
+     - low
+     - Open. Record the arithmetic in the specification, or limit the window to 1,127 words.
+     - No test. REPLAY_WORDS = 1,536 is not simulated (README known issue 8).
