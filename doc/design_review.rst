@@ -259,7 +259,7 @@ The register access change (bridges that never take a request back, late outcome
 Review of the retransmit unit
 -----------------------------
 
-The retransmit part of the specification (Retransmission, Capability and fallback, and the retransmit rules of Plane failover and Move back) was read against the requirements, the plan and findings 3 to 10 above, and against doc/protocol_models.rst. rtl/retx/retx_link.v and rtl/link/link_core.v were then read in full against the specification, with the sequence checks of rtl/link/burst_deframer.v, the prefetch buffer of rtl/link/burst_framer.v, the far-end status path of rtl/lane/rx_word_path.v and rtl/lane/link_rx_lanes.v, and the return-to-service latch of rtl/mgmt/plane_failover.v. The memories and the SEC-DED code were not read in detail. Each case below was worked on the RTL and the specification by hand, and none was run in simulation unless its row says so. Line numbers are those of commit 8477dd3. Rows 32 to 44 are open.
+The retransmit part of the specification (Retransmission, Capability and fallback, and the retransmit rules of Plane failover and Move back) was read against the requirements, the plan and findings 3 to 10 above, and against doc/protocol_models.rst. rtl/retx/retx_link.v and rtl/link/link_core.v were then read in full against the specification, with the sequence checks of rtl/link/burst_deframer.v, the prefetch buffer of rtl/link/burst_framer.v, the far-end status path of rtl/lane/rx_word_path.v and rtl/lane/link_rx_lanes.v, and the return-to-service latch of rtl/mgmt/plane_failover.v. The memories and the SEC-DED code were not read in detail. Each case below was worked on the RTL and the specification by hand, and none was run in simulation unless its row says so (only row 33 was). Line numbers are those of commit 8477dd3. Rows 32 to 44 are open.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
      - The far end's capability is sampled once, 22.7 us after each relock, before a lane that took a bit error can report it. retx_link.v:125 to 141 takes rx_far_retransmit 2,048 core_clk cycles after alignment returns and tracks it from then on. A lane that lost meta-frame lock has its far-end status cleared (rx_word_path.v:509 to 512) until a diagnostic word with a good CRC32 arrives, one every 128 words (14.3 us). Lane 3 of plane A loses lock and relocks. One bit error in the 8,576 bits of its first meta-frame after lock (0.9 % at 10^-6, 8 % at 10^-5) fails that CRC32, so its next good diagnostic word comes 28.6 us after lock. The core samples the bit as 0, falls back (line 271), drops the window, aborts every open packet and counts FALLBACKS, and a meta-frame later it activates and restarts. A relock, which the requirements want recovered by replay with nothing lost, loses the window instead. The rule in the specification (Capability and fallback) causes this.
      - medium
      - Open. Take the far end's bit only once every lane has delivered a diagnostic word with a good CRC32 since its lock, or fall back only after the bit has been absent for several meta-frames while aligned.
-     - No test. No lane or retransmit test puts a bit error into the first meta-frame after a relock.
+     - test_rt_relock_capability (seed 141) loses lane 3 of plane A's downstream and brings it back with bit errors at 10^-3 until 30 us after the realignment. It fails on the RTL of commit 8477dd3: the lane's meta-frame lock and the alignment came back in the same poll, plane A left the retransmit format 22.8 us after it realigned, and FALLBACKS 1, RESTARTS 1 and WINDOW_LOST 10 followed, with 5 upstream frames and 1 downstream packet lost. The test is in upgrade_full.txt and not in a CI set.
    * - 34
      - An honoured request that is still waiting for tx_ready can put the transmit pointer behind A. The specification (Retransmission, Transmitter) moves the pointer to the new A whenever an ack passes it. retx_link.v:823 to 835 sets honour_pending and later loads the pointer from honour_seq. If a request for n is honoured while tx_ready is low, and a later word acks a > n before tx_ready rises (the far end asked for n and then took n from its first sending), the pointer is loaded with n < A. pointer_written (line 473) is then false for good, no burst starts, and the ack time-out (line 984) does not run, because sent_top equals A once the rest is acked. Only idle words go out until a receive error at the far end brings a new request. The two words arrive at least one ack interval (90 cycles) apart, and tx_ready stays low that long only in a transmit lane reset, after which the far end always requests again, so no case was found that stays stuck.
      - low
@@ -308,7 +308,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
      - The specification leaves open the time in which this end has fallen back and the far end still runs the retransmit format, up to a meta-frame and the far end's settle time. This end's bursts then carry number 0 and no retransmit control word, the far end drops them as gaps or duplicates, and this end frees each as soon as it is read out (self_release, line 561). The host clears LINK_CONTROL bit 0 under load, and the packets sent in that time are lost, seen only in the far end's DISCARDED_WORDS.
      - low
      - Open. After a fallback send no burst until the far end's bit has gone too, or end the retransmit format through the restart handshake.
-     - No test.
+     - No test of its own. In the failing run of test_rt_relock_capability (row 33) the lane taps flagged five bursts numbered 0 that plane A sent in the 4 us after its fallback, in the shipping format while the far end still ran the retransmit format. Which of that run's 5 lost upstream frames they carried was not traced.
    * - 40
      - The ports-in-window flags alias after a wrap. retx_link.v:975 to 977 keeps the number of each port's last admitted burst and flags the port while (port_last − base) < outstanding. After about 1,920 later bursts of other ports the 11-bit distance wraps, and a port with nothing outstanding is flagged for up to a window of bursts. Step 1 of a move back (Plane failover, Move back) waits for it. This delays the move and loses nothing.
      - low

@@ -1547,6 +1547,55 @@
     rt_finish_checks();
   endtask
 
+  // CAPABILITY AFTER A RELOCK
+  // A downstream lane of plane A is lost and comes back while it takes bit
+  // errors, so its diagnostic words fail their CRC32 until well after the
+  // link has realigned. The far end still advertises retransmission, so the
+  // relock must be recovered by replay: no fallback, no restart, nothing lost.
+  task automatic test_rt_relock_capability();
+    longint lost_at, locked_at, aligned_at, fell_at;
+    rt_start(1);
+    tb_set_option("no_loss", 1);
+    for (int channel = 0; channel < 16; channel += 3) tb_dn_add(channel, 8, 300, 1500);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 8, 300, 1500, GOOD, -1);
+    wait_us(10);
+    lost_at = now();
+    tb_tm_lane_lost(0, 3, 1);
+    while (dut.rxa_aligned && now() - lost_at < 100 * US) @(posedge dut.mgmt_clk);
+    if (dut.rxa_aligned) fail("plane A stayed aligned with lane 3 lost");
+    wait_us(5);
+    tb_rt_ber(0, RT_DOWN, 3, 1.0e-3);
+    tb_tm_lane_lost(0, 3, 0);
+    locked_at = 0;
+    fell_at = 0;
+    while (!dut.rxa_aligned && now() - lost_at < 400 * US) begin
+      @(posedge dut.mgmt_clk);
+      if (locked_at == 0 && dut.rx_lanes_a.word_path.frame_locked[3]) locked_at = now();
+    end
+    if (!dut.rxa_aligned) fail("plane A did not realign within 400 us of the lane loss");
+    aligned_at = now();
+    say($sformatf("lane 3 meta-frame locked %0.1f us and plane A aligned %0.1f us after the lane came back",
+                  real'(locked_at - lost_at) / 1.0e6, real'(aligned_at - lost_at) / 1.0e6));
+    // errors through the first two meta-frames after the realignment
+    while (now() - aligned_at < 30 * US) begin
+      @(posedge dut.core_clk);
+      if (fell_at == 0 && !dut.link_a.replay.retx.active_q) fell_at = now();
+    end
+    tb_rt_ber(0, RT_DOWN, 3, 0.0);
+    while (now() - aligned_at < 80 * US) begin
+      @(posedge dut.core_clk);
+      if (fell_at == 0 && !dut.link_a.replay.retx.active_q) fell_at = now();
+    end
+    if (fell_at != 0)
+      fail($sformatf("plane A left the retransmit format %0.1f us after it realigned, with the far end still capable",
+                     real'(fell_at - aligned_at) / 1.0e6));
+    rt_account(2000);
+    rt_expect(0, FALLBACKS, 0, 0);
+    rt_expect(0, RESTARTS, 0, 0);
+    rt_expect(0, WINDOW_LOST, 0, 0);
+    rt_finish_checks();
+  endtask
+
   `TEST_PROCESS(run_rt_basic, "test_rt_basic", test_rt_basic())
   `TEST_PROCESS(run_rt_stale_ack, "test_rt_stale_ack", test_rt_stale_ack())
   `TEST_PROCESS(run_rt_stale_ack_far, "test_rt_stale_ack_far", test_rt_stale_ack_far())
@@ -1574,4 +1623,5 @@
   `TEST_PROCESS(run_rt_ecc_descriptor_single, "test_rt_ecc_descriptor_single", test_rt_ecc(2))
   `TEST_PROCESS(run_rt_ecc_descriptor_double, "test_rt_ecc_descriptor_double", test_rt_ecc(3))
   `TEST_PROCESS(run_rt_lane_errors, "test_rt_lane_errors", test_rt_lane_errors(300, 1.0e-5))
+  `TEST_PROCESS(run_rt_relock_capability, "test_rt_relock_capability", test_rt_relock_capability())
   `TEST_PROCESS(run_rt_lane_errors_long, "test_rt_lane_errors_long", test_rt_lane_errors(3000, 1.0e-6))
