@@ -67,7 +67,7 @@ The upgrade synthesis (805 s), its pack and the image comparison now set the wal
 
 ## What was not run
 
-The whole CI was not run on 15 cores: the machine was shared, so the estimate above stands in for a measurement. The pieces that were run are listed in the branch's report to the integrator. The first CI run on 15 cores should replace the estimate, and its runner output should regenerate tests/cases/tb/durations.txt:
+The whole CI was not run on 15 cores: the machine was shared, so the estimate above stands in for a measurement. The pieces that were run are in the table above. The first CI run on 15 cores should replace the estimate, and its runner output should regenerate tests/cases/tb/durations.txt:
 
 ```
 python3 flow/test_durations.py --source "make test on a clean checkout of commit <commit>, 15 cores" \
