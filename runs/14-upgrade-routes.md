@@ -53,7 +53,7 @@ upgrade  gtx_clk    9.37 ns  transmit_fifo segment EBR -> out_parts            r
 upgrade  rgmii_rxc[0] 8.68 ns  ports[0].mac.rxc_rst_local -> receive_mac.fcs_counter
 ```
 
-The core reset no longer appears in the core_clk paths, and rgmii_rxc[1..3] and mgmt_clk meet their targets in both images. The classifier, deframer and port FIFO paths of run 10 are gone from the core_clk list, which now starts with the queue's flags and free list, the failover counters and the replay unit.
+The core reset no longer appears in the core_clk paths, and rgmii_rxc[1..3] and mgmt_clk meet their targets in both images. The deframer and port FIFO paths of run 10 are gone from the shipping image's core_clk list, the classifier's worst input is down from 13.25 to 11.84 ns, and the list now starts with the queue's flags and free list, then the failover counters (11.44 ns) and, in the upgrade, the replay unit.
 
 ## What follows
 
