@@ -249,17 +249,22 @@ module plane_failover #(
                               refused,
                               already | (cancel ? 4'd0 : flip)};
     reg  [3:0]  event_count;
+    reg         status_changed;
 
+    // The event may come a cycle late, so the status bits are first gathered
+    // into one registered flag
     always @(posedge core_clk)
         if (core_rst) begin
-            event_count <= 4'd0;
-            move_ended  <= 1'b0;
+            status_changed <= 1'b0;
+            event_count    <= 4'd0;
+            move_ended     <= 1'b0;
         end else begin
-            if (status_new != 16'd0)
+            status_changed <= status_new != 16'd0;
+            if (status_changed)
                 event_count <= EVENT_HOLD;
             else if (event_count != 4'd0)
                 event_count <= event_count - 4'd1;
-            move_ended <= status_new != 16'd0 || event_count != 4'd0;
+            move_ended <= status_changed || event_count != 4'd0;
         end
 
     // TIME AND FAILOVER RECORD
@@ -274,9 +279,15 @@ module plane_failover #(
     wire read_failover_count = reg_req && !reg_write && reg_addr == 12'h005;
     wire read_failover_drops = reg_req && !reg_write && reg_addr == 12'h009;
 
-    // Packets dropped with a failed plane's window, upgrade image only
+    // Packets dropped with a failed plane's window, upgrade image only. The
+    // drops of a cycle come from both link cores and are summed into a
+    // register before the count takes them.
     wire [11:0] window_drops = (RETRANSMIT != 0) ? {1'b0, window_packets_a} + {1'b0, window_packets_b} : 12'd0;
-    wire [32:0] drops_sum    = {1'b0, failover_drops} + {32'd0, drop_port_packet} + {21'd0, window_drops};
+    reg  [11:0] drops_step;
+    wire [32:0] drops_sum    = {1'b0, failover_drops} + {21'd0, drops_step};
+
+    always @(posedge core_clk)
+        drops_step <= core_rst ? 12'd0 : window_drops + {11'd0, drop_port_packet};
 
     wire read_fail_cause     = reg_req && !reg_write && reg_addr == 12'h004;
     wire from_a              = failed[0];
@@ -306,11 +317,9 @@ module plane_failover #(
                 failover_count <= failover_count + 32'd1;
 
             if (read_failover_drops)
-                failover_drops <= {31'd0, drop_port_packet} + {20'd0, window_drops};
-            else if (RETRANSMIT != 0)
+                failover_drops <= {20'd0, drops_step};
+            else
                 failover_drops <= drops_sum[32] ? 32'hFFFF_FFFF : drops_sum[31:0];
-            else if (drop_port_packet && failover_drops != 32'hFFFF_FFFF)
-                failover_drops <= failover_drops + 32'd1;
 
             if (evacuating) begin
                 last_failover_time  <= time_now;
