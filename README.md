@@ -55,7 +55,7 @@ Testbench and check figures come from `make test` on a clean checkout of the com
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with two misses | CI set (10 tests) passes on commit d62ee1d; the full set (40 tests) passed 38 on the RTL of commit 4f5e4fa, with test_rt_cut_mark and test_rt_lane_errors_long failing (known issues 17) |
 | 150 MHz receive lane clocks | not met | run 10: rxa_clk 88.6 and 93.4 MHz, rxb_clk 109.1 and 106.6 MHz on seeds 1 and 2; out of context 165.4 to 172.5 MHz against the 200 MHz aim (run 4) |
 | 150 MHz transmit lane clocks | not met | run 10: txa_clk 96.0 and 102.2, txb_clk 112.4 and 104.4 MHz; out of context 208.6 to 218.4 MHz (run 6) |
-| 90 MHz core clock | not met | run 10: 61.4 and 65.4 MHz; the replay path of the upgrade image out of context 95.8 MHz (run 7) |
+| 90 MHz core clock | not met | run 10: 61.4 and 65.4 MHz; out of context against the 120 MHz aim, link_core with the replay unit 129.8 and 134.8 MHz and the shipping link_core 155.5 and 156.2 MHz on seeds 1 and 2 (run 11, RTL of commit b7d3f47) |
 | 125 MHz RGMII and 50 MHz management clocks | 125 MHz not met, 50 MHz met | run 10: gtx 114.2 and 121.0, rxc 112.9 to 157.7, mgmt 74.4 and 79.1 MHz; the port TX FIFO at the upgrade depth 186 to 189 MHz out of context (run 5) |
 | Upgrade image routed once at full size | not met | run 9: placed at 66 %, router2 did not converge in 32 minutes and was stopped; the placer's estimates are in runs/09-upgrade-full-route.md |
 | Hold | met where analysed | runs 8 and 10, both seeds: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are not analysed |
@@ -67,7 +67,7 @@ Testbench and check figures come from `make test` on a clean checkout of the com
 | Shipping image about 37,000 LUTs and 76 EBR | not met, explained | run 10: 47,994 TRELLIS_COMB (57 %), 87 DP16KD; 58,421 in run 2 (doc/implementation.rst, Resources) |
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | run 9: 55,428 TRELLIS_COMB (66 %), 115 DP16KD |
 | Deepened retransmit window (a tenth deeper, 1,536 words) | not built | REPLAY_WORDS = 1,536 is coded but not simulated, synthesized or routed |
-| Retransmit protocol model-checked | met | `make model` from a clean checkout of commit 2762c2a; the round trip the models assume moved from 6.61 to 6.70 us since, and they were not run again |
+| Retransmit protocol model-checked | met | `make model` from a clean checkout of commit 2762c2a; the round trip the models assume moved from 6.61 to 6.78 us since, and they were not run again |
 | Error and recovery statistics | met | `make stats` from a clean checkout of commit 2762c2a reproduces doc/model_results.rst; the link model changes since leave its output byte for byte the same (one thread, scratch run) |
 | Testbench line coverage 90 %, netlist smoke test, long Verilator runs | not run | the upgrade set's two lane-error runs (0.3 ms at 1e-5, 3 ms at 1e-6) are the only long runs |
 
@@ -78,7 +78,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 1. No clock except mgmt_clk meets its target in a full-device route. Run 8 (commit 758a864) found three kinds of path: each domain's reset leaving its synchronizer near the middle of the device and crossing it into logic that uses it as a synchronous input (up to 9.6 ns of routing), the core register address reaching the queue's LUT RAM read ports that feed its full flags in the same cycle (18.4 ns), and the queue's own full-flag path (12.4 to 15.3 ns). Run 10 (commit d62ee1d) carries the fixes of the first two: the register path is gone, but yosys merged the reset copies of each clock into one flop, which the placer put on the far side for plane A's receive lanes, and the queue path and the transmit word builder's CRC32 step (about 10 ns in the full device against 208 MHz out of context) now set core_clk at 61.4 and 65.4 MHz and the lane clocks at 88.6 to 112.4 MHz. The attempts so far: router1, which did not converge (run 5, stopped), a floorplan of the link cores, which made the placer's estimate worse, run 8 with router2, and run 10 with the two fixes.
 2. Out of context the queue reaches 79 MHz against 120 MHz (flow/ooc/ooc_queue.sh, seed 1), limited by the full-flag path of item 1. The same unit reached 128 to 132 MHz at commit 34505b0; the change that lengthened the path has not been found.
 3. The routed worst path from core_clk into rxa_clk is 8.61 ns (seed 1) and 7.06 ns (seed 2) against 6.67 ns, and into rgmii_rxc[1] 8.19 ns against 8.00 ns (seed 1). nextpnr does not time crossing paths and has no maximum-delay constraint, so only placement can bound them.
-4. The receive lanes reach 165 to 173 MHz out of context against the 200 MHz aim (run 4). The remaining paths are about 6 ns, mostly routing: the arbiter's requests to its grant, meta-frame lock to the lane lock flag, and the counter adder. Registering the requests beside the arbiter would add a lane cycle to the receive pipeline and was not tried. The replay path of link_core reaches 95.8 MHz against its 120 MHz aim (run 7).
+4. The receive lanes reach 165 to 173 MHz out of context against the 200 MHz aim (run 4). The remaining paths are about 6 ns, mostly routing: the arbiter's requests to its grant, meta-frame lock to the lane lock flag, and the counter adder. Registering the requests beside the arbiter would add a lane cycle to the receive pipeline and was not tried. Out of context, link_core meets its 120 MHz aim on seeds 1 and 2 in both images (run 11, up from 95.8 MHz with the replay unit in run 7), but the replay unit has not been routed inside the whole upgrade image.
 5. The shipping image is 47,994 TRELLIS_COMB (run 10) against 37,200 forecast and 87 EBR against 76, and the upgrade 55,428 (run 9) against 44,200. The receive lanes are still twice their share (9,086 LUTs for both links): the shared pipeline keeps one full 64-bit word path per link, each of the 33 counters keeps a 3-bit pending count in flip-flops, and the training controller is 634 LUTs a link. The transmit CDC FIFO takes 4 EBR per link instead of 2 to use the EBR output register, and the receive lane register copy takes 2.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths, which the I/O budgets of doc/implementation.rst cover. The external timing of RGMII receive is not closed (IDDRX1F clock insertion delay against the assumed PHY window).
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
@@ -96,6 +96,6 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 19. Testbench gaps: no test writes CHANNEL_LIMIT or POOL_SIZE, so the queue's new flag refresh is untested; the clocks that come from a PLL (core, gtx, txa, txb) are never stopped; a move blocked by the far end chaining downstream packets and the return to service after a far-end link-down are not run; the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check, which resets its accounting on an all-zero word; the primitive models are not timing-accurate, so eye training never sees a closing eye.
 20. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 21. MISO changes 40 ns after SCK less the clock's ppm when an SCK edge falls on a mgmt_clk edge, so the interface's 40 ns minimum has no margin.
-22. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. They were not run again after the round trip moved from 6.61 to 6.70 us.
+22. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. They were not run again after the round trip moved from 6.61 to 6.78 us.
 23. The testbench line coverage, the smoke test on the synthesized netlist and the long Verilator runs at the stated rates have not been run.
 24. Yosys warns "Drivers conflicting with a constant driver" on one 32-bit register of chan_queue; it was not investigated.
