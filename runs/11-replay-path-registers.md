@@ -25,4 +25,4 @@ Info:      setup  0.00  7.70 Source replay.retx.initiator_TRELLIS_FF_Q.M
 
 The added registers cost cycles, and doc/spec.rst carries them. A word now takes 6 core_clk cycles from the slot choice to the TX CDC FIFO, inside the allowance of 8. An ack moves A one cycle later and frees its words two cycles later. The round trip's window release now counts the 9 cycles from the ack word to the space check, where it counted 2 and the RTL took 7 before this change, so the ack round trip grows from 6.70 to 6.78 us and the window needs 972 words of its 1,024. A burst waits one more cycle before admission, and none is admitted in the cycle after a clear. The next burst's descriptor now arrives 4 cycles after a burst starts, so a burst of fewer than 4 words would leave a gap before the next one; link bursts are at least 8 words, since no packet is shorter.
 
-The upgrade CI set (tests/cases/tb/upgrade_ci.txt, 10 tests, 2 jobs) passed on this RTL, built before a last change to two comments, and test_smoke and test_errors passed on the shipping image. No run printed a hold violation count, which nextpnr prints only when it is not zero. Not checked: the whole upgrade image, which was not routed, so the margin in place is not known. The deepened window (REPLAY_WORDS = 1,536, set with chparam on link_core in the same commands) was placed and routed on seed 1 only: 124.5 MHz with 8,076 TRELLIS_COMB, 3,366 TRELLIS_FF and 10 DP16KD, its worst path running from A through the written check of the transmit pointer into the start decision and the corrected-word event (8.03 ns, 6.25 ns of it routing). It was not simulated here. The Murphi replay pipeline model reads a descriptor in one cycle and was not changed or run again, since the added stages come after each memory's read and leave the cycle in which it samples the memory as it was.
+The upgrade CI set (tests/cases/tb/upgrade_ci.txt, 10 tests, 2 jobs) passed on this RTL, built before a last change to two comments, and test_smoke and test_errors passed on the shipping image. No run printed a hold violation count, which nextpnr prints only when it is not zero. Not checked: the whole upgrade image, which was not routed, so the margin in place is not known. The deepened window (REPLAY_WORDS = 1,536, set with chparam on link_core in the same commands) was placed and routed from one netlist on seeds 1 and 2: 124.5 and 128.8 MHz with 8,076 TRELLIS_COMB, 3,366 TRELLIS_FF and 10 DP16KD, the worst path of seed 1 running from A through the written check of the transmit pointer into the start decision and the corrected-word event (8.03 ns, 6.25 ns of it routing). It was not simulated here. The Murphi replay pipeline model reads a descriptor in one cycle and was not changed or run again, since the added stages come after each memory's read and leave the cycle in which it samples the memory as it was.
