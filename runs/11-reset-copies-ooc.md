@@ -24,7 +24,7 @@ The fix keeps every reset crossing and reset synchronizer per instance with a ke
 | TRELLIS_FF, whole image | | 30,159 | 30,202 |
 | LUT4, whole image | | 33,984 | 34,088 |
 
-The local copies of commit 8477dd3 already survived, and the async_fifo crossings were never merged because no two of them share both clock and reset. On a small case of two async_fifo instances on one pair of resets (tests/cases/reset_copies/two_units.v) the crossings and holds keep 4 and 2 flops with the keep attributes and drop to 2 and 1 without them, and the reset_sync meta flops drop from 6 to 4.
+`make synth reset-copies` on commit c51402c, which changes only comments after 0d86fe9, gives the same counts in both images and the same shipping totals (upgrade image 39,576 LUT4 and 33,841 TRELLIS_FF). The local copies of commit 8477dd3 already survived, and the async_fifo crossings were never merged because no two of them share both clock and reset. On a small case of two async_fifo instances on one pair of resets (tests/cases/reset_copies/two_units.v) the crossings and holds keep 4 and 2 flops with the keep attributes and drop to 2 and 1 without them, and the reset_sync meta flops drop from 6 to 4.
 
 ## Out of context
 
@@ -37,7 +37,7 @@ Commands: `sh flow/ooc/ooc_mac.sh build/mac/ooc_seedN N` (port 0 with an 8 KB TX
 | mac_tx_fifo 16 KB | 1 | | 186.4 | 150.2 | 876 | 798 |
 | mac_tx_fifo 16 KB | 2 | | 186.4 | 147.3 | 876 | 798 |
 
-Every clock meets its target on both seeds, and no reset net is on a worst path. The same TX FIFO script gave 189.4 and 190.8 MHz on gtx_clk and 142.6 and 151.9 MHz on core_clk on seeds 1 and 2 in run 5. The port was not run out of context before this change. The worst paths:
+Every clock meets its target on both seeds, and no reset net is on a worst path. The same TX FIFO script gave 189.4 and 190.8 MHz on gtx_clk and 142.6 and 151.9 MHz on core_clk on seeds 1 and 2 in run 5. The port was not run out of context on the RTL before this change, so it has no before figures. The worst paths:
 
 ```
 mac_port seed 2, rgmii_rxc:  harness scan register -> receive_mac register decode -> reg_rdata LSR
@@ -48,7 +48,7 @@ tx_fifo both seeds, gtx_clk: bank[0] EBR DOB (4.26 ns clock-to-out) -> out_parts
 tx_fifo seed 2, core_clk:    sop_q -> room compare -> wr_row, 2.50 ns logic, 4.29 ns routing
 ```
 
-The worst rgmii_rxc path of seed 2 has 0.13 ns in hand and starts at the harness's scan chain, which drives the register bus without the reg_bridge register stage that feeds it in the device.
+The worst rgmii_rxc path of seed 2 has 0.13 ns in hand. It starts at the harness's scan chain, which stands for the request register of reg_bridge, and ends at the clear of the receive MAC's read data register.
 
 ## Not checked
 
