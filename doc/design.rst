@@ -273,7 +273,7 @@ At each word load the builder starts the next stripe and issues one lane word pe
    * - 12
      - the word into the lane's holding register
 
-Each stripe's own word (sync, scrambler state, skip or diagnostic) is registered at the word load, so stage 1 makes one select per bit between it and the FIFO word, and the eight holding registers take the word and their write enables straight from flops. The CRC32 update is cut into fixed groups of four folded bits because abc9, given the update as eight byte terms, shared their xors across the 32 outputs and built four to seven LUT levels. flow/gen_crc32_groups.py writes tx_crc32_groups.v from the polynomial.
+Each stripe's own word (sync, scrambler state, skip or diagnostic) is registered at the word load, so stage 1 makes one select per bit between it and the FIFO word. That select relies on every stripe having at most one kind and on FIFO reads only in payload stripes, which a simulation assertion checks. The eight holding registers take the word and their write enables straight from flops. The CRC32 update is cut into fixed groups of four folded bits because abc9, given the update as eight byte terms, shared their xors across the 32 outputs and built four to seven LUT levels. flow/gen_crc32_groups.py writes tx_crc32_groups.v from the polynomial.
 
 A lane's state is read in stage 1 and its last write-back is in stage 11, while the same lane is issued again only at the next stripe, at least 16 cycles later. A simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
 

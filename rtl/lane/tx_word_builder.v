@@ -388,6 +388,16 @@ module tx_word_builder (
     assign holding_word  = s11_word;
 
 `ifndef SYNTHESIS
+    // STRIPE KINDS
+    // The word select of stage 1 takes the kinds as exclusive, and a FIFO
+    // read as coming only with a payload stripe
+    always @(posedge clk)
+        if (!rst && start && ({2'd0, start_sync} + {2'd0, start_state} + {2'd0, start_skip} +
+                              {2'd0, start_diag} + {2'd0, start_payload}) > 3'd1) begin
+            $display("%m: stripe started with more than one kind");
+            $stop;
+        end
+
     // STATE WRITE-BACK SPACING
     // A lane's disparity is written back ten cycles after its scrambler
     // state is read, so the same lane may not be issued again within eleven

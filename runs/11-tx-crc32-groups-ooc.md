@@ -8,7 +8,7 @@ Every step was run with `SEEDS="1 2" sh flow/ooc/ooc_lane_tx.sh` and then with s
 
 - The CRC32 update is cut into fixed partial sums of at most four folded bits, ten per CRC bit (320 in all, 266 of them not empty), registered in stage 4 and added in a new stage 5. flow/gen_crc32_groups.py writes them into rtl/lane/tx_crc32_groups.v. In a scratch run outside the flow, yosys `sat -prove` showed the sums of the generated file equal to the builder's former serial CRC32C function over all 64 inputs, and a copy with one term changed failed the same proof. The testbench's bit-exact lane check covers the CRC32 of every diagnostic word in CI. The CRC write-back and the diagnostic field move to stage 6, and the builder grows from 11 to 12 stages (commit d348492).
 - The 67-bit word and the one-hot lane write are registered in stage 11, so each of the eight holding registers takes its word and write enable straight from flops (commit d348492).
-- After the first change, the worst path on seed 2 was `fifo_read` into `s1_plain`, through four LUT levels of the word select. The stripe's own word (sync, state, skip or diagnostic) is now registered at the word load, so stage 1 makes one select per bit between it and the FIFO word (commit 90c8d85).
+- After the first change, the worst path on seed 2 was `fifo_read` into `s1_plain`, through four LUT levels of the word select. The stripe's own word (sync, state, skip or diagnostic) is now registered at the word load, so stage 1 makes one select per bit between it and the FIFO word (commit 90c8d85). The select relies on every stripe having at most one kind, which a simulation assertion in tx_word_builder now checks. A scratch Icarus bench of the builder alone showed the assertion silent on one stripe of each kind and firing on a stripe started as both sync and payload.
 
 The holding register of lane l is now written 12 + l cycles after word_load. That is still 4 cycles before the next copy, and the time from a FIFO read to the lane's first bit does not change. test_tx_fifo_fill (seed 4) measured 249.2 to 302.5 ns from the read to the last bit at the far end on both commits, the same maximum as the specification's figure.
 
