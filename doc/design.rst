@@ -341,7 +341,7 @@ Inside a domain the reg_bridge drives a local register bus. Every unit decodes i
    * - reg_hit
      - high LATENCY cycles after reg_req when the address belongs to the unit
 
-LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 4 is proved in formal/bridge. It is 4 in the four lane domains, 2 in the core domain and 1 in every other domain. Every core unit takes the request from a register stage of its own (reg_stage, twelve of them in linecard_top). A stage loads only on accesses to its unit's range, so synthesis keeps the copies apart and the placer can put each one beside its unit. A core request then never has to cross the device and be decoded in the same cycle, at the cost of one more cycle of LATENCY. A receive lane unit registers the request, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
+LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 4 is proved in formal/bridge. It is 4 in the four lane domains and 2 in the core, gtx and rxc domains. Every core unit takes the request from a register stage of its own (reg_stage, twelve of them in linecard_top), and each port registers its rxc and gtx requests on entry. A stage loads only on accesses to its unit's range, so synthesis keeps the copies apart and the placer can put each one beside its unit. A core request then never has to cross the device and be decoded in the same cycle, at the cost of one more cycle of LATENCY. A receive lane unit registers the request, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
 
 .. list-table::
    :header-rows: 1

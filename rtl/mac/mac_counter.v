@@ -11,23 +11,28 @@ module mac_counter #(
     output reg  [31:0]          value
 );
 
-    // The clear is applied one cycle after the read to keep the address
-    // decode out of the counter path. It restarts from the increments of
-    // the read cycle and of the cycle after it, so no event is lost.
+    // Increments are registered on entry, so the event logic far away never
+    // reaches the adder in one cycle. The clear is applied one cycle after
+    // the read to keep the address decode out of the counter path. It
+    // restarts from the two increments that the returned value does not yet
+    // hold, so no event is lost.
     reg                 cleared;
+    reg [ADD_WIDTH-1:0] add_in;
     reg [ADD_WIDTH-1:0] add_at_read;
 
-    wire [32:0]        sum         = {1'b0, value} + {{(33-ADD_WIDTH){1'b0}}, add};
-    wire [ADD_WIDTH:0] restart_sum = {1'b0, add_at_read} + {1'b0, add};
+    wire [32:0]        sum         = {1'b0, value} + {{(33-ADD_WIDTH){1'b0}}, add_in};
+    wire [ADD_WIDTH:0] restart_sum = {1'b0, add_at_read} + {1'b0, add_in};
 
     always @(posedge clk)
         if (rst) begin
             cleared     <= 1'b0;
+            add_in      <= {ADD_WIDTH{1'b0}};
             add_at_read <= {ADD_WIDTH{1'b0}};
             value       <= 32'd0;
         end else begin
             cleared     <= read;
-            add_at_read <= add;
+            add_in      <= add;
+            add_at_read <= add_in;
             if (cleared)
                 value <= {{(31-ADD_WIDTH){1'b0}}, restart_sum};
             else if (sum[32])

@@ -88,6 +88,31 @@ module mac_port #(
     always @(posedge gtx_clk)
         gtx_rst_local <= gtx_rst;
 
+    // REGISTER REQUESTS
+    // The rxc and gtx requests are registered beside the port, so no register
+    // read crosses the device from its bridge and is decoded in the same
+    // cycle. Those bridges wait LATENCY 2. The keep stops yosys merging the
+    // four ports' copies of the shared gtx request.
+    reg        rxc_req, rxc_write, gtx_req, gtx_write;
+    reg [11:0] rxc_addr, gtx_addr;
+    reg [31:0] rxc_wdata, gtx_wdata;
+
+    (* keep *)
+    always @(posedge rxc) begin
+        rxc_req   <= rxc_reg_req;
+        rxc_write <= rxc_reg_write;
+        rxc_addr  <= rxc_reg_addr;
+        rxc_wdata <= rxc_reg_wdata;
+    end
+
+    (* keep *)
+    always @(posedge gtx_clk) begin
+        gtx_req   <= gtx_reg_req;
+        gtx_write <= gtx_reg_write;
+        gtx_addr  <= gtx_reg_addr;
+        gtx_wdata <= gtx_reg_wdata;
+    end
+
     // RECEIVE PATH
     wire       rx_dv;
     wire       rx_er;
@@ -117,10 +142,10 @@ module mac_port #(
         .fifo_data  (rx_fifo_data),
         .fifo_full  (rx_fifo_full),
         .fifo_fill  (rx_fifo_fill),
-        .reg_req    (rxc_reg_req),
-        .reg_write  (rxc_reg_write),
-        .reg_addr   (rxc_reg_addr),
-        .reg_wdata  (rxc_reg_wdata),
+        .reg_req    (rxc_req),
+        .reg_write  (rxc_write),
+        .reg_addr   (rxc_addr),
+        .reg_wdata  (rxc_wdata),
         .reg_rdata  (rxc_reg_rdata),
         .reg_hit    (rxc_reg_hit)
     );
@@ -195,10 +220,10 @@ module mac_port #(
         .tx_en      (tx_en),
         .tx_er      (tx_er),
         .tx_data    (tx_data),
-        .reg_req    (gtx_reg_req),
-        .reg_write  (gtx_reg_write),
-        .reg_addr   (gtx_reg_addr),
-        .reg_wdata  (gtx_reg_wdata),
+        .reg_req    (gtx_req),
+        .reg_write  (gtx_write),
+        .reg_addr   (gtx_addr),
+        .reg_wdata  (gtx_wdata),
         .reg_rdata  (gtx_reg_rdata),
         .reg_hit    (gtx_reg_hit)
     );
