@@ -40,7 +40,6 @@ module chan_queue (
 
     localparam PAGES = 1280;
 
-    integer k;
     integer mark;
     integer port;
 
@@ -63,20 +62,24 @@ module chan_queue (
     reg  [1:0] last_port;
     reg  [1:0] pick;
     reg        pick_valid;
-    reg  [1:0] candidate;
+    reg  [3:0] rotated;                 // offers, the port after the last one in bit 0
+    reg  [1:0] step;
 
     always @* begin
-        pick       = 2'd0;
-        pick_valid = 1'b0;
-        for (k = 3; k >= 0; k = k - 1) begin
-            candidate = last_port + 2'd1 + k[1:0];
-            if (in_valid[candidate]) begin
-                pick       = candidate;
-                pick_valid = 1'b1;
-            end
-        end
-        if (rst || !walker_room)
-            pick_valid = 1'b0;
+        case (last_port)
+            2'd0:    rotated = {in_valid[0], in_valid[3:1]};
+            2'd1:    rotated = {in_valid[1:0], in_valid[3:2]};
+            2'd2:    rotated = {in_valid[2:0], in_valid[3]};
+            default: rotated = in_valid;
+        endcase
+        casez (rotated)
+            4'b???1: step = 2'd0;
+            4'b??10: step = 2'd1;
+            4'b?100: step = 2'd2;
+            default: step = 2'd3;
+        endcase
+        pick       = last_port + 2'd1 + step;
+        pick_valid = in_valid != 4'd0 && !rst && walker_room;
     end
 
     assign in_ready = {4{pick_valid}} & (4'b0001 << pick);
@@ -120,15 +123,25 @@ module chan_queue (
     reg [5:0]  ctx_pages   [0:3];
 
     // The packet channel of the next word is found one stage ahead, taking a
-    // first word of the same port now in the write stage into account.
-    wire [4:0]  pick_ctx_chan = (w_valid && w_sop && w_port == pick) ? w_channel
-                                                                      : ctx_channel[pick];
+    // first word of the same port now in the write stage into account. It is
+    // formed for every port beside the arbiter, which then only selects.
+    wire [19:0] offer_chan;
+
+    genvar offer;
+    generate
+        for (offer = 0; offer < 4; offer = offer + 1) begin : offered
+            assign offer_chan[5 * offer +: 5] =
+                in_sop[offer]                                 ? in_channel[5 * offer +: 5] :
+                (w_valid && w_sop && w_port == offer)         ? w_channel
+                                                              : ctx_channel[offer];
+        end
+    endgenerate
 
     always @(posedge clk)
         if (rst)
             w_page_chan <= 5'd0;
         else
-            w_page_chan <= in_sop[pick] ? in_channel[5 * pick +: 5] : pick_ctx_chan;
+            w_page_chan <= offer_chan[5 * pick +: 5];
 
     wire        open      = ctx_open[w_port];
     wire        dropping  = ctx_drop[w_port];
@@ -148,8 +161,7 @@ module chan_queue (
     wire        page_avail;
     wire [10:0] alloc_page;
     wire        pool_full;
-    wire [31:0] at_limit;
-    wire [31:0] at_near;
+    wire [31:0] blocked;                // channel at its limit, counting a page taken just before
     reg         took_late;              // page taken in the previous cycle
     reg  [4:0]  took_chan;
 
@@ -157,9 +169,7 @@ module chan_queue (
     wire        bad_single = w_eop && w_error;
     wire        body       = w_valid && !w_sop && open && !dropping;
     wire [4:0]  page_chan  = w_page_chan;
-    wire        room_ok    = page_avail && !pool_full
-                          && !((took_late && took_chan == page_chan) ? at_near[page_chan]
-                                                                       : at_limit[page_chan]);
+    wire        room_ok    = page_avail && !pool_full && !blocked[page_chan];
 
     // The 255th word of a packet sits at offset 6, so a packet cut off for
     // length never asks for a page in the same cycle.
@@ -167,6 +177,7 @@ module chan_queue (
     wire        want_first = start && !bad_single;
     wire        want_next  = body && cur_off == 3'd7 && !w_eop;
     wire        got_page   = (want_first || want_next) && room_ok;
+    wire        pool_grant = (want_first || want_next) && page_avail && !pool_full;
     wire        refused    = (want_first || want_next) && !room_ok;
 
     wire        good_end   = body && w_eop && !w_error;
@@ -429,7 +440,13 @@ module chan_queue (
                           && !held_anywhere(discard_chan);
 
     wire [4:0]  own_setup  = slot ? r_setup_chan[9:5] : r_setup_chan[4:0];
-    wire [4:0]  own_finish = slot ? r_finish_chan[9:5] : r_finish_chan[4:0];
+
+    // A reader's channel changes only at the end of its own slot, so the
+    // channel of the reader whose slot comes next is selected a cycle ahead.
+    reg  [4:0]  own_finish;
+
+    always @(posedge clk)
+        own_finish <= slot ? r_finish_chan[4:0] : r_finish_chan[9:5];
 
     // The reader whose slot comes next reads its picked channel now.
     wire [4:0]  pre_pick    = slot ? r_pick_chan[4:0] : r_pick_chan[9:5];
@@ -741,7 +758,7 @@ module chan_queue (
     // FULL FLAGS
     // Each channel keeps four level bits in registers: bit k is set when its
     // use plus k reaches its limit, so bit 0 is full and bit 1 is near. The
-    // write stage tests bit 0, or bit 1 when the channel took a page in the
+    // write stage needs bit 0, or bit 1 when the channel took a page in the
     // cycle before, which the bits do not hold yet.
     //
     // Three refresh paths recompute the bits from the counts in three stages:
@@ -847,9 +864,16 @@ module chan_queue (
         end
     endgenerate
 
+    // The write stage reads one register per channel, loaded with the bit
+    // it needs: bit 1 of the next levels if the channel takes a page now,
+    // else bit 0. A channel takes a page when the pool grants one and its
+    // own register does not stop it, which keeps the channel multiplexer off
+    // this path.
     generate
         for (c = 0; c < 32; c = c + 1) begin : flags
-            reg [3:0] levels;
+            reg  [3:0] levels;
+            reg  [3:0] levels_next;
+            reg        stop;
 
             wire [2:0] written;
 
@@ -857,20 +881,30 @@ module chan_queue (
                 assign written[path] = refresh_live[1] && path_write_chan[5 * path +: 5] == c;
             end
 
-            always @(posedge clk)
-                if (rst)
-                    levels <= 4'd0;
-                else if (written[2])
-                    levels <= path_levels[11:8];
+            always @* begin
+                levels_next = levels;
+                if (written[2])
+                    levels_next = path_levels[11:8];
                 else if (written[1])
-                    levels <= path_levels[7:4];
+                    levels_next = path_levels[7:4];
                 else if (written[0])
-                    levels <= path_levels[3:0];
+                    levels_next = path_levels[3:0];
                 else if (took_late && took_chan == c)
-                    levels <= {1'b1, levels[3:1]};
+                    levels_next = {1'b1, levels[3:1]};
+            end
 
-            assign at_limit[c] = levels[0];
-            assign at_near[c]  = levels[1];
+            wire taking = page_chan == c;
+
+            always @(posedge clk)
+                if (rst) begin
+                    levels <= 4'd0;
+                    stop   <= 1'b0;
+                end else begin
+                    levels <= levels_next;
+                    stop   <= (pool_grant && taking && !stop) ? levels_next[1] : levels_next[0];
+                end
+
+            assign blocked[c] = stop;
         end
     endgenerate
 

@@ -28,9 +28,12 @@ module queue_free_list #(
     // cycle, to keep the take off their path, and a RAM word is registered
     // before it enters; four entries cover the two cycles a read takes and
     // keep the buffer from running dry while the RAM still holds pages. The
-    // order of free pages does not matter.
+    // order of free pages does not matter. The registers form a ring, so a
+    // take moves only the read index and never the entries.
     reg  [10:0] out_page [0:3];
     reg  [2:0]  out_count;
+    reg  [1:0]  out_read;
+    reg  [1:0]  out_write;
 
     reg  [10:0] ram_wr;
     reg  [10:0] ram_rd;
@@ -47,7 +50,7 @@ module queue_free_list #(
     wire        fetch    = ram_count != 11'd0 && filling + {2'd0, direct} <= 3'd3;
 
     assign avail = fresh_left || out_count != 3'd0;
-    assign page  = fresh_left ? fresh_next : out_page[0];
+    assign page  = fresh_left ? fresh_next : out_page[out_read];
 
     queue_ram #(
         .WIDTH (11),
@@ -63,28 +66,25 @@ module queue_free_list #(
         .rd_data (ram_data)
     );
 
-    // Entries enter behind those kept, the RAM word first.
+    // Entries enter at the write index, the RAM word first.
     wire [2:0]  kept     = out_count - {2'd0, pop};
     wire [10:0] first_in = ram_arriving ? ram_word : push_page;
     wire        second   = ram_arriving && direct;
 
-    integer e;
-
     always @(posedge clk) begin
         ram_word <= ram_data;
-        if (pop)
-            for (e = 0; e < 3; e = e + 1)
-                out_page[e] <= out_page[e + 1];
         if (ram_arriving || direct)
-            out_page[kept[1:0]] <= first_in;
+            out_page[out_write] <= first_in;
         if (second)
-            out_page[kept[1:0] + 2'd1] <= push_page;
+            out_page[out_write + 2'd1] <= push_page;
     end
 
     always @(posedge clk)
         if (rst) begin
             fresh_next   <= 11'd0;
             out_count    <= 3'd0;
+            out_read     <= 2'd0;
+            out_write    <= 2'd0;
             ram_wr       <= 11'd0;
             ram_rd       <= 11'd0;
             ram_count    <= 11'd0;
@@ -93,6 +93,9 @@ module queue_free_list #(
             if (take && fresh_left)
                 fresh_next <= fresh_next + 11'd1;
             out_count    <= kept + {2'd0, ram_arriving} + {2'd0, direct};
+            if (pop)
+                out_read <= out_read + 2'd1;
+            out_write    <= out_write + {1'b0, ram_arriving} + {1'b0, direct};
             ram_flight   <= {ram_flight[0], fetch};
             if (to_ram)
                 ram_wr <= ram_wr + 11'd1;
