@@ -12,10 +12,10 @@ The 32-bit register named in the yosys warning "Drivers conflicting with a const
 
 ## Fix
 
-- Each channel keeps four level bits (use plus k reaches the limit). Three refresh paths (page taken, page freed, register channel) recompute them in three register stages: the counts and the limit, the margin, the write. Each adds the pages the channel took after its read, and a page taken in a cycle without a refresh of the channel shifts its bits by one place. The write stage still corrects for the page of the cycle before, so the limits hold exactly. A freed page counts from the fourth cycle after its push and a CHANNEL_LIMIT write from the fourth cycle.
+- Commit ab9eb31: each channel keeps four level bits (use plus k reaches the limit). Three refresh paths (page taken, page freed, register channel) recompute them in three register stages: the counts and the limit, the margin, the write. Each adds the pages the channel took after its read, and a page taken in a cycle without a refresh of the channel shifts its bits by one place. The write stage still corrects for the page of the cycle before, so the limits hold exactly. A freed page counts from the fourth cycle after its push and a CHANNEL_LIMIT write from the fourth cycle.
 - The use is the 11-bit difference of the counts, formed before the limit is subtracted.
 - Each loop has its own index.
-- Second commit: a register per channel holds the bit that the write stage tests, loaded from the pool's grant and the channel's own register, so the channel multiplexer feeds only room_ok. The free page buffer is a ring, so a page taken moves only its read index. The write arbiter forms each port's page channel beside the round robin, which then only selects, and the finishing reader's channel is registered a cycle ahead, since a reader's channel changes only at the end of its own slot.
+- Commit c1ebeba: a register per channel holds the bit that the write stage tests, loaded from the pool's grant and the channel's own register, so the channel multiplexer feeds only room_ok. The free page buffer is a ring, so a page taken moves only its read index. The write arbiter forms each port's page channel beside the round robin, which then only selects, and the finishing reader's channel is registered a cycle ahead, since a reader's channel changes only at the end of its own slot.
 
 ## Results
 
@@ -27,12 +27,13 @@ The 32-bit register named in the yosys warning "Drivers conflicting with a const
 | ab9eb31 | 1 | 130.99 | register read of CHANNEL_USE (pages_freed read into local_rdata) | 7,561 | 2,603 | 172 | 45 | 6,215 |
 | ab9eb31 | 2 | 122.32 | w_page_chan, flag multiplexer, got_page, free page buffer shift | 7,561 | 2,603 | 172 | 45 | 6,215 |
 | ab9eb31 | 3 | 119.20 | last_port, round robin, page channel of the pick, w_page_chan | 7,561 | 2,603 | 172 | 45 | 6,215 |
-| second commit | 1 | 123.90 | took_chan, pages_taken read, increment, pages_taken write | 7,503 | 2,646 | 172 | 45 | 6,157 |
-| second commit | 2 | 125.55 | link_valid, packet count flags of the channel, link_one | 7,503 | 2,646 | 172 | 45 | 6,157 |
+| c1ebeba | 1 | 123.90 | took_chan, pages_taken read, increment, pages_taken write | 7,503 | 2,646 | 172 | 45 | 6,157 |
+| c1ebeba | 2 | 125.55 | link_valid, packet count flags of the channel, link_one | 7,503 | 2,646 | 172 | 45 | 6,157 |
+| c1ebeba | 3 | 124.73 | fresh_next, free page left, room_ok, got_page, out_count of the free list | 7,503 | 2,646 | 172 | 45 | 6,157 |
 
 Between the two commits, three intermediate versions were routed to find the next paths. With only the channel registers and the ring, seed 1 reached 116.14 MHz and seed 3 119.98 MHz, both limited by the readers (the discard pick into the fresh flag of the picked channel, and a reader's setup into its page step), and with the arbiter change added seed 1 reached 115.86 MHz, limited by the finishing reader's channel through the fresh flag into the head write. The register of the finishing channel removed that path.
 
-The second commit's worst paths are now spread over the unit (the running count's read and increment, the packet count flags, the CHANNEL_USE read), each about 8 ns with 6 ns of routing:
+The worst paths of commit c1ebeba are spread over the unit (the running count's read and increment, the packet count flags, the free list's count of fresh pages into the decision), each about 8 ns with 6 ns of routing:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source took_chan_TRELLIS_FF_Q.Q
@@ -41,11 +42,11 @@ Info:      setup  0.00  8.07 Source pages_taken.2.2$DPRAM_COMB1.WD
 Info: 2.11 ns logic, 5.96 ns routing
 ```
 
-The classifier, whose RTL did not change, reached 138.01 MHz on seed 1 and 136.71 MHz on seed 2 (612 TRELLIS_COMB, 179 TRELLIS_FF, 1 DP16KD), with its worst path from the VLAN table EBR output, which has no output register, into the result FIFO.
+The classifier, whose RTL did not change, reached 138.01, 136.71 and 140.90 MHz on seeds 1 to 3 (612 TRELLIS_COMB, 179 TRELLIS_FF, 1 DP16KD), with its worst path from the VLAN table EBR output, which has no output register, into the result FIFO.
 
 ## Checks
 
-`make lint` is clean. test_smoke, test_xoff, test_tx_fifo_fill, test_open_packet_violation, test_errors and test_reset_core pass with the simulation limit check in chan_queue. The check failed on two broken copies of commit ab9eb31 that were not committed, both in test_xoff, whose channel 1 has a limit of 16 pages:
+`make lint` is clean. test_smoke, test_xoff, test_tx_fifo_fill, test_open_packet_violation, test_errors and test_reset_core pass with the simulation limit check in chan_queue, on commits ab9eb31 and c1ebeba. The check failed on two broken copies of commit ab9eb31 that were not committed, both in test_xoff, whose channel 1 has a limit of 16 pages:
 
 ```
 use1 one page short:  channel 1 refused a page holding 0 of its limit of 16, pool 2 of 1280
