@@ -22,6 +22,7 @@ Outside CI:
 |---|---|
 | `make release` | `make test`, the per-unit synthesis figures, and place and route of both images on seeds 1 to 4 side by side (static placer, router2), with a summary of every clock, hold and the routed clock-crossing delays |
 | `make -f tb/tb.mk tb-upgrade-full` | all 40 tests of the upgrade image |
+| `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
 | `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur, about 5 minutes on 4 threads) |
 | `make -C formal/murphi model-broken` | the twelve broken model variants, each of which must be reported |
 | `make stats` | the link model's error and recovery statistics into doc/model_results.rst (about 4 minutes on 4 threads) |
@@ -52,7 +53,7 @@ Testbench and check figures come from `make test` on a clean checkout of the com
 | Target | State | Figure and where it comes from |
 |---|---|---|
 | Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | CI set on a clean checkout of commit d62ee1d: 37 tests and the four-state run pass, none listed as a miss; 7 planted bugs caught |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with two misses | CI set (10 tests) passes on commit d62ee1d; the full set (40 tests) passed 38 on the RTL of commit 4f5e4fa, with test_rt_cut_mark and test_rt_lane_errors_long failing (known issues 17) |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation | CI set (10 tests) and test_rt_lane_errors_long pass on commit f518369, and test_rt_cut_mark on 20 seeds from 1 to 400 (tb/README.rst, Results); the rest of the full set was last run on the RTL of commit 4f5e4fa, where its two failures had the causes fixed since |
 | 150 MHz receive lane clocks | not met | run 10: rxa_clk 88.6 and 93.4 MHz, rxb_clk 109.1 and 106.6 MHz on seeds 1 and 2; out of context 165.4 to 172.5 MHz against the 200 MHz aim (run 4) |
 | 150 MHz transmit lane clocks | not met | run 10: txa_clk 96.0 and 102.2, txb_clk 112.4 and 104.4 MHz; out of context 208.6 to 218.4 MHz (run 6) |
 | 90 MHz core clock | not met | run 10: 61.4 and 65.4 MHz; the replay path of the upgrade image out of context 95.8 MHz (run 7) |
@@ -66,7 +67,7 @@ Testbench and check figures come from `make test` on a clean checkout of the com
 | Bitstream packs | not yet | no routed run passes timing, so nextpnr writes no configuration to pack |
 | Shipping image about 37,000 LUTs and 76 EBR | not met, explained | run 10: 47,994 TRELLIS_COMB (57 %), 87 DP16KD; 58,421 in run 2 (doc/implementation.rst, Resources) |
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | run 9: 55,428 TRELLIS_COMB (66 %), 115 DP16KD |
-| Deepened retransmit window (a tenth deeper, 1,536 words) | not built | REPLAY_WORDS = 1,536 is coded but not simulated, synthesized or routed |
+| Deepened retransmit window (a tenth deeper, 1,536 words) | met in simulation, not synthesized or routed | build/tb_upgrade_1536: the CI set and test_rt_window_fill pass on commit f518369 (WINDOW_USE reaches 1,536 words and 192 bursts), and 8 of the 9 window-depth tests passed on the RTL of e6bc215, the ninth being test_rt_window_fill before its fix (tb/README.rst, Results); `make lint` covers the image |
 | Retransmit protocol model-checked | met | `make model` from a clean checkout of commit 2762c2a; the round trip the models assume moved from 6.61 to 6.70 us since, and they were not run again |
 | Error and recovery statistics | met | `make stats` from a clean checkout of commit 2762c2a reproduces doc/model_results.rst; the link model changes since leave its output byte for byte the same (one thread, scratch run) |
 | Testbench line coverage 90 %, netlist smoke test, long Verilator runs | not run | the upgrade set's two lane-error runs (0.3 ms at 1e-5, 3 ms at 1e-6) are the only long runs |
@@ -82,8 +83,8 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 5. The shipping image is 47,994 TRELLIS_COMB (run 10) against 37,200 forecast and 87 EBR against 76, and the upgrade 55,428 (run 9) against 44,200. The receive lanes are still twice their share (9,086 LUTs for both links): the shared pipeline keeps one full 64-bit word path per link, each of the 33 counters keeps a 3-bit pending count in flip-flops, and the training controller is 634 LUTs a link. The transmit CDC FIFO takes 4 EBR per link instead of 2 to use the EBR output register, and the receive lane register copy takes 2.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths, which the I/O budgets of doc/implementation.rst cover. The external timing of RGMII receive is not closed (IDDRX1F clock insertion delay against the assumed PHY window).
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
-8. Only seeds 1 and 2 of the shipping image and seed 1 of the upgrade image were routed, no run passes, and so no bitstream has been packed from a routed design. The deepened window (REPLAY_WORDS = 1,536) is coded but was not simulated, synthesized or routed.
-9. `make test` took 28 min 17 s on a clean checkout of commit d62ee1d (206 core-minutes on a machine shared with other runs), not about 20. The synthesis of each image alone takes 10 to 13 minutes on one core, the 48 testbench tests take about 2 to 8 minutes each, and the planted-bug copies run after them.
+8. Only seeds 1 and 2 of the shipping image and seed 1 of the upgrade image were routed, no run passes, and so no bitstream has been packed from a routed design. The deepened window (REPLAY_WORDS = 1,536) is simulated and linted but was not synthesized or routed.
+9. `make test` took 28 min 17 s on a clean checkout of commit d62ee1d (206 core-minutes on a machine shared with other runs), not about 20. test_queue_wrap, added to the shipping CI set since, takes about 130 s more. The synthesis of each image alone takes 10 to 13 minutes on one core, the 48 testbench tests take about 2 to 8 minutes each, and the planted-bug copies run after them.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. The bridge's drop-or-serve decision assumes the spread of each reset's routed delays is under one domain clock period, which is not checked from the router. The receive lane register copy misses events of the last 20.48 us before an outage, and its entries that do not clear on read can show values from before the domain's last return. The review of the change (doc/design_review.rst, rows 28 to 31) has not been repeated on the fixes.
 11. The register-access and lane-reset timing margins rest on reading reg_bridge.v: a build with a four-stage reset copy in the units still passed test_reset_rxa and test_reset_gtx. Yosys merges the reset copies of one clock into one flop (run 10), so the copies do not yet stay beside their units.
 12. Receive lanes: the holding register is 72 bits (the gearbox's last shift moved into the shared pipeline); DESKEW_DEPTH now reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; the near-tap relock and its fallback to full training are not exercised in CI, and EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane.
@@ -91,11 +92,11 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 14. Transmit lanes: the 32-word residence bound is argued from the register stages, not proven, and the two read counts cross to core_clk separately, so a one-cycle skew could admit one or two extra words before the framing words; the testbench's residence check is the only cover. The first payload stripe after a transmit lane reset is always skip words. The 200 ns lane pipeline figure of the one-way path is measured, not derived.
 15. sim/ecp5/DP16KD.v models only the EBR mode the TX CDC FIFO uses and was not compared with a vendor model; the DELAYF model's MOVE edge and DIRECTION sense were written without a table.
 16. Link model: a cut burst in the shipping format aborts every open packet where the specification and the RTL abort only the packet on that channel, and a data word after an idle control word is not a framing error in the model. The specification's sentence that a framing error is treated as a CRC24 error on the control word that reveals it needs to say that this control word still opens the next burst, as RTL and model do. FRAMING_ERRORS also counts an internal burst-store overflow that cannot happen at the link rate.
-17. Retransmission: test_rt_lane_errors_long fails (two upstream frames counted in CHANNEL_DROPS while neither pool nor channel limit was reached; cause not found), and test_rt_cut_mark fails on seed 307, because whether a request lands before a burst's first data word depends on the seed. The restart drain cannot be checked by a test, because the RTL raises restart only about 24 us after a core reset. An idle receiver renews its request every 8 us, so REQUEST_TIMEOUTS counts on an idle link. A retransmit control word inside a burst counts as a CRC24 error and a framing error. A restart abort in the cycle the deframer accepts a burst can lose that burst. DISCARDED_WORDS counts only the words of dropped bursts. Of retransmit control words within about 4 cycles of each other only the newest is kept. At a restart the rest of a truncated packet is dropped inside the link core without a queue discard. Scenarios 2, 4, 7 and 9, findings 3 and 5 to 10, review cases 12 and 13 and the ECC tests were not shown to fail on broken RTL. The retransmit unit's decisions in doc/spec.rst have not had an independent review.
+17. Retransmission: a request applied in the very cycle in which its burst starts finds that burst not yet sent (retx_link moves sent_top, the first burst never started, one cycle later) and is taken as an empty replay, so the burst goes out whole and no hold follows. A far end that follows the rules gets the burst it asked for, but a request for the burst being started can never cut it before its first data word. An ack lookup takes the descriptor ring's read port from the transmit pointer for one cycle, so it can hold back a burst start by a cycle, and every received retransmit control word holds admission until it has been taken. test_rt_cut_mark's cuts after 0, 1 and 3 words come from requests that the testbench writes over the far end's idle control words, not from the far end's own request logic; one placed trial of seed 23 cut a burst after 31 words where its neighbours cut after 0 or 1, which was not explained. The restart drain cannot be checked by a test, because the RTL raises restart only about 24 us after a core reset. An idle receiver renews its request every 8 us, so REQUEST_TIMEOUTS counts on an idle link. A retransmit control word inside a burst counts as a CRC24 error and a framing error. A restart abort in the cycle the deframer accepts a burst can lose that burst. DISCARDED_WORDS counts only the words of dropped bursts. Of retransmit control words within about 4 cycles of each other only the newest is kept. At a restart the rest of a truncated packet is dropped inside the link core without a queue discard. Scenarios 2, 4, 7 and 9, findings 3 and 5 to 10, review cases 12 and 13 and the ECC tests were not shown to fail on broken RTL. The retransmit unit's decisions in doc/spec.rst have not had an independent review.
 18. Management: IRQ_STATUS bit 1 rises when a plane fails, also when both fail and no port moves. A loss of the gtx PLL lock can end a frame without TX_ER. rgmii_tx samples the asynchronously asserted gtx reset.
 19. Testbench gaps: no test writes CHANNEL_LIMIT or POOL_SIZE, so the queue's new flag refresh is untested; the clocks that come from a PLL (core, gtx, txa, txb) are never stopped; a move blocked by the far end chaining downstream packets and the return to service after a far-end link-down are not run; the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check, which resets its accounting on an all-zero word; the primitive models are not timing-accurate, so eye training never sees a closing eye.
 20. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
-21. MISO changes 40 ns after SCK less the clock's ppm when an SCK edge falls on a mgmt_clk edge, so the interface's 40 ns minimum has no margin.
+21. MISO changes 40 ns after SCK less the clock's ppm when an SCK edge falls on a mgmt_clk edge, so the interface's 40 ns minimum has no margin. test_rt_cut_mark fails on seed 375 on this check alone (MISO changed 40.0 ns after the SCK rising edge), with every check of its own met.
 22. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. They were not run again after the round trip moved from 6.61 to 6.70 us.
 23. The testbench line coverage, the smoke test on the synthesized netlist and the long Verilator runs at the stated rates have not been run.
 24. Yosys warns "Drivers conflicting with a constant driver" on one 32-bit register of chan_queue; it was not investigated.
