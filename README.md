@@ -83,7 +83,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths, which the I/O budgets of doc/implementation.rst cover. The external timing of RGMII receive is not closed (IDDRX1F clock insertion delay against the assumed PHY window).
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
 8. Only seeds 1 and 2 of the shipping image and seed 1 of the upgrade image were routed, no run passes, and so no bitstream has been packed from a routed design. The deepened window (REPLAY_WORDS = 1,536) is coded but was not simulated, synthesized or routed.
-9. `make test` took 28 min 17 s on a clean checkout of commit d62ee1d (206 core-minutes on a machine shared with other runs), not about 20. The schedule of run 11 (one pool of `nproc` job slots, syntheses first, longest tests first, planted-bug copies beside the testbench sets and built from the unchanged design's objects) is estimated at 14 to 16 minutes on 15 cores from that run's step times, but has not been run on 15 cores. The upgrade synthesis (13.4 minutes in that run) then sets the wall time. The test durations in tests/cases/tb/durations.txt come from that run and need regenerating when tests change.
+9. `make test` took 28 min 17 s on a clean checkout of commit d62ee1d (206 core-minutes on a machine shared with other runs), not about 20. The schedule of run 11 (one pool of `nproc` job slots, syntheses first, longest tests first, planted-bug copies beside the testbench sets and built from the unchanged design's objects) is estimated at 14 minutes on 15 cores from that run's step times (16 to 18 minutes if every process runs 15 to 30 % slower), but has not been run on 15 cores. The upgrade synthesis (13.4 minutes in that run) then sets the wall time. The test durations in tests/cases/tb/durations.txt come from that run and need regenerating when tests change.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. The bridge's drop-or-serve decision assumes the spread of each reset's routed delays is under one domain clock period, which is not checked from the router. The receive lane register copy misses events of the last 20.48 us before an outage, and its entries that do not clear on read can show values from before the domain's last return. The review of the change (doc/design_review.rst, rows 28 to 31) has not been repeated on the fixes.
 11. The register-access and lane-reset timing margins rest on reading reg_bridge.v: a build with a four-stage reset copy in the units still passed test_reset_rxa and test_reset_gtx. Yosys merges the reset copies of one clock into one flop (run 10), so the copies do not yet stay beside their units.
 12. Receive lanes: the holding register is 72 bits (the gearbox's last shift moved into the shared pipeline); DESKEW_DEPTH now reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; the near-tap relock and its fallback to full training are not exercised in CI, and EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane.

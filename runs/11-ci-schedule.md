@@ -51,23 +51,36 @@ All of these ran on this machine with 2 jobs while other work kept the load betw
 
 In the copy of row 1 the reused build recompiled one generated file (Vtb_top_tb_top__24.cpp) and relinked. Every design object was byte-identical to a build of the same copy from scratch. The model's channel.o and endpoint.o differed only in the source path that `assert` embeds, and their code was identical.
 
+In the planted-bug run on this branch (below), rows 1, 2, 3 and 5 each recompiled one generated file, in 7 to 9 s after Verilator. Rows 6 and 7 change a member of the design's class, so Vtb_top_tb_top.h changed and 44 and 47 files were recompiled (325 s and 292 s on the one or two slots they had). The reuse saves nothing for such a row, but costs nothing either.
+
 ## Estimate for 15 cores
 
-We placed every step of the measured run on 15 job slots, in the new start order, with the durations measured in that run: the syntheses 805 s and 763 s, the testbench builds as 275 CPU seconds in files of up to 12 s, each planted-bug build 23 s, and each test and planted-bug test at its wall time in that run. Those wall times were taken with 7 to 12 other processes running, close to the load of the new schedule.
+We placed every step of the measured run on 15 job slots, in the new start order, with the durations measured in that run: the syntheses 805 s and 763 s, the testbench builds as 275 CPU seconds in files of up to 12 s, the planted-bug builds of rows 1, 2, 3 and 5 at 23 s and those of rows 6 and 7 as full builds, and each test and planted-bug test at its wall time in that run. Those wall times were taken with 7 to 12 other processes running, close to the load of the new schedule. The tests of this branch's run below took between 0.8 and 1.2 times those figures.
 
 | Figure | Run of commit d62ee1d | Estimate |
 |---|---|---|
-| Wall time | 28 min 17 s | 14.0 min, or 16.1 min if every process runs 15 % slower |
-| Work | 206 core-minutes | 168 core-minutes |
-| Core use | 49 % | 80 % |
-| Testbench sets judged | 15.1 min | 7.1 min |
-| Planted bugs judged | 28.3 min | 11.7 min |
+| Wall time | 28 min 17 s | 14.0 min; 16.1 min if every process runs 15 % slower, 18.2 min at 30 % |
+| Work | 206 core-minutes | 177 core-minutes |
+| Core use | 49 % | 84 % |
+| Testbench sets judged | 15.1 min | 11.3 min |
+| Planted bugs judged | 28.3 min | 12.0 min |
 
-The upgrade synthesis (805 s), its pack and the image comparison now set the wall time. The testbench side ends about 2 minutes before them. The 168 core-minutes fit in 11.2 minutes of 15 cores, so the slack covers a slower machine. Below 13 to 14 minutes only a shorter synthesis would help, which this change does not touch.
+The upgrade synthesis (805 s), its pack and the image comparison now set the wall time. The testbench side ends about 2 minutes before them. The 177 core-minutes fit in 11.8 minutes of 15 cores, so the slack covers a slower machine. Below 13 to 14 minutes only a shorter synthesis would help, which this change does not touch.
+
+## Pieces run on this branch
+
+`make -j2 --jobserver-style=fifo JOBS=2 tb-ci mutants` ran on the tree of commit e39d12e, on 2 job slots while the machine's load stood at 14 to 20.
+
+- The upgrade set passed, 10 of 10, longest first (test_rt_cut_mark 214.2 s).
+- The shipping set ran test_move_timeout, test_relock_error_burst and test_rx_reset_stale (all pass). Then a SIGTERM from outside this run ended its runner and the test it ran (`make: [Makefile:161: tb-ci-shipping] Terminated (ignored)`). The new check in tb-ci failed the run as it should: `tests: 13 pass, 0 fail, of which 0 listed, 35 problems`, one `has no result` line for each test that did not run.
+- All seven planted-bug rows ran beside the two sets. A process count of the run's process group every 10 s (142 samples) never found more than 2 simulations or compilers at once.
+- The seven shipping tests of tests/cases/tb/mutants.txt then ran again on their own (all pass), and `mutants.py judge` with that baseline caught all seven rows, each by the same tests as in the run of commit d62ee1d. With test_lane_loss taken out of the baseline, judge reported rows 1 and 2 as not caught and exited 1.
+- `make pack images image-selftest` with the netlists of the run of commit d62ee1d passed (90 s on one job): each image packed by its own target, both clock checks clean, `image_compare: 94 I/O cells, 20 clock cells, 28 clock constraints, 6 edge clocks compared, 0 differences`, and the self-test rejected the changed I/O standard.
+- `make lint` is clean.
 
 ## What was not run
 
-The whole CI was not run on 15 cores: the machine was shared, so the estimate above stands in for a measurement. The pieces that were run are listed in the branch's report to the integrator. The first CI run on 15 cores should replace the estimate, and its runner output should regenerate tests/cases/tb/durations.txt:
+The whole CI was not run on 15 cores: the machine was shared, so the estimate above stands in for a measurement. Neither synthesis was run on this branch, the other shipping tests were run one at a time afterwards and not all of them finished, and the short checks (formal, unit bench, model, pins, hold) were not run here, since their recipes did not change. The first CI run on 15 cores should replace the estimate, and its runner output should regenerate tests/cases/tb/durations.txt:
 
 ```
 python3 flow/test_durations.py --source "make test on a clean checkout of commit <commit>, 15 cores" \
