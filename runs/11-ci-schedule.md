@@ -23,12 +23,12 @@ Four things wasted time:
 
 ## The new schedule
 
-- `make test` runs `make -j$(nproc)` with a fifo jobserver. The testbench runners (tb/run_tests.py), the planted-bug runner (flow/mutants.py) and the Verilator C++ compiles all take their job slots from make's pool, so at most `nproc` processes run at any time. Each process is single-threaded.
+- `make test` runs `make -j$(nproc)` with a fifo jobserver. The testbench runners (tb/run_tests.py), the planted-bug runner (flow/mutants.py) and the Verilator C++ compiles all take their job slots from make's pool, so at most `nproc` working processes run at any time. Each of them is single-threaded, and the runners only wait.
 - The prerequisites of `ci-steps` are listed in start order: the upgrade synthesis, the shipping synthesis, then both testbench builds. The pack of each image follows its own synthesis, and the image self-test needs only the shipping pack.
 - Verilator no longer builds the model itself (`--binary -j 2` became `--cc --exe --main --timing`). A recursive make compiles one generated file per job, without output groups.
 - Each testbench set starts its longest tests first, from the wall times in tests/cases/tb/durations.txt (flow/test_durations.py wrote them from the runner output of the run above). A test missing from that list starts first.
 - The planted-bug copies start as soon as both testbench builds exist and run beside the testbench sets. `mutants.py run` records each copy's outcomes, and `mutants.py judge` applies the same rule as before once the baseline exists: a planted RTL bug counts as caught only when a test that passes on the unchanged design fails on the copy.
-- A copy's build starts from the objects of the unchanged design's build (tb/reuse_objects.sh). Verilator writes every file anew, and only the files whose text changed are copied into the object directory, so make recompiles only those. This is done only when the makefile differs in nothing but the tree's path and the testbench C++ sources are identical.
+- A copy's build starts from the objects of the unchanged design's build (tb/reuse_objects.sh). Verilator writes every file anew, and only the files whose text changed are copied into the object directory, so make recompiles only those. This is done only when the makefile differs in nothing but the tree's path and the testbench C++ sources are identical. Given a seed whose makefile said `-O2` for `-O1`, the script took none of its objects, and all 55 generated files were compiled anew.
 - flow/check_misses.py now also takes the test lists and fails when a listed test has no result line, so a runner that stops early cannot pass. On the run above with the line of test_mdio removed it reports `test_mdio is in the test lists but has no result` and exits 1. The old form passed that input.
 
 ## Verilator flags
@@ -45,7 +45,7 @@ All of these ran on this machine with 2 jobs while other work kept the load betw
 |---|---|---|
 | Shipping testbench build, `make -f tb/tb.mk tb-build` | 122 s, 224 CPU s (2 output groups, load 8) | 155 s, 275 CPU s (one file per job, load 15) |
 | The same build, longest single C++ compile | about 105 s (a group of 15 files) | 12.4 s |
-| Planted-bug copy of row 1, testbench build | 181 s, 327 CPU s | 23 s, 22 CPU s |
+| Planted-bug copy of row 1, testbench build | 181 s, 327 CPU s from scratch (one file per job, load 12) | 23 s, 22 CPU s from the unchanged design's objects |
 | test_smoke, `-O1` | 80.4 s (load 8), 117.5 s (load 15) | kept |
 | test_smoke, `-O2` | | 112.5 s (load 15), not taken |
 
@@ -55,7 +55,7 @@ In the planted-bug run on this branch (below), rows 1, 2, 3 and 5 each recompile
 
 ## Estimate for 15 cores
 
-We placed every step of the measured run on 15 job slots, in the new start order, with the durations measured in that run: the syntheses 805 s and 763 s, the testbench builds as 275 CPU seconds in files of up to 12 s, the planted-bug builds of rows 1, 2, 3 and 5 at 23 s and those of rows 6 and 7 as full builds, and each test and planted-bug test at its wall time in that run. Those wall times were taken with 7 to 12 other processes running, close to the load of the new schedule. The tests of this branch's run below took between 0.8 and 1.2 times those figures.
+We placed every step of the measured run on 15 job slots, in the new start order, with the durations measured in that run: the syntheses 805 s and 763 s, the testbench builds as 275 CPU seconds in files of up to 12 s, the planted-bug builds of rows 1, 2, 3 and 5 at 23 s and those of rows 6 and 7 as full builds, and each test and planted-bug test at its wall time in that run. Those wall times were taken with 7 to 12 other processes running, close to the load of the new schedule. The tests of this branch's run below took between 0.8 and 1.35 times those figures, on 2 slots of a machine loaded by other work.
 
 | Figure | Run of commit d62ee1d | Estimate |
 |---|---|---|
