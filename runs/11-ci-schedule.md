@@ -28,7 +28,7 @@ Four things wasted time:
 - Verilator no longer builds the model itself (`--binary -j 2` became `--cc --exe --main --timing`). A recursive make compiles one generated file per job, without output groups.
 - Each testbench set starts its longest tests first, from the wall times in tests/cases/tb/durations.txt (flow/test_durations.py wrote them from the runner output of the run above). A test missing from that list starts first.
 - The planted-bug copies start as soon as both testbench builds exist and run beside the testbench sets. `mutants.py run` records each copy's outcomes, and `mutants.py judge` applies the same rule as before once the baseline exists: a planted RTL bug counts as caught only when a test that passes on the unchanged design fails on the copy.
-- A copy's build starts from the objects of the unchanged design's build (tb/reuse_objects.sh). Verilator writes every file anew, and only the files whose text changed are copied into the object directory, so make recompiles only those. This is done only when the makefile differs in nothing but the tree's path and the testbench C++ sources are identical. Given a seed whose makefile said `-O2` for `-O1`, the script took none of its objects, and all 55 generated files were compiled anew.
+- A copy's build starts from the objects of the unchanged design's build (tb/reuse_objects.sh). Verilator writes every file anew, and only the files whose text changed are copied into the object directory, so make recompiles only those. This is done only when the makefile differs in nothing but the tree's path and the testbench C++ sources are identical. Given a seed whose makefile said `-O2` for `-O1`, the script took none of its objects and reported all 55 generated files as changed, so make would compile every one.
 - flow/check_misses.py now also takes the test lists and fails when a listed test has no result line, so a runner that stops early cannot pass. On the run above with the line of test_mdio removed it reports `test_mdio is in the test lists but has no result` and exits 1. The old form passed that input.
 
 ## Verilator flags
