@@ -75,12 +75,13 @@ The upgrade synthesis (805 s), its pack and the image comparison now set the wal
 - The shipping set ran test_move_timeout, test_relock_error_burst and test_rx_reset_stale (all pass). Then a SIGTERM from outside this run ended its runner and the test it ran (`make: [Makefile:161: tb-ci-shipping] Terminated (ignored)`). The new check in tb-ci failed the run as it should: `tests: 13 pass, 0 fail, of which 0 listed, 35 problems`, one `has no result` line for each test that did not run.
 - All seven planted-bug rows ran beside the two sets. A process count of the run's process group every 10 s (142 samples) never found more than 2 simulations or compilers at once.
 - The seven shipping tests of tests/cases/tb/mutants.txt then ran again on their own (all pass), and `mutants.py judge` with that baseline caught all seven rows, each by the same tests as in the run of commit d62ee1d. With test_lane_loss taken out of the baseline, judge reported rows 1 and 2 as not caught and exited 1.
+- The other 28 shipping tests then ran one at a time (`tb/run_tests.py --jobs 1 --only ...`), and all passed. With the three of the first run and the seven above, `flow/check_misses.py` over both lists gave `tests: 48 pass, 0 fail, of which 0 listed, 0 problems`, and judge with that baseline again caught all seven rows.
 - `make pack images image-selftest` with the netlists of the run of commit d62ee1d passed (90 s on one job): each image packed by its own target, both clock checks clean, `image_compare: 94 I/O cells, 20 clock cells, 28 clock constraints, 6 edge clocks compared, 0 differences`, and the self-test rejected the changed I/O standard.
 - `make lint` is clean.
 
 ## What was not run
 
-The whole CI was not run on 15 cores: the machine was shared, so the estimate above stands in for a measurement. Neither synthesis was run on this branch, the other shipping tests were run one at a time afterwards and not all of them finished, and the short checks (formal, unit bench, model, pins, hold) were not run here, since their recipes did not change. The first CI run on 15 cores should replace the estimate, and its runner output should regenerate tests/cases/tb/durations.txt:
+The whole CI was not run on 15 cores: the machine was shared, so the estimate above stands in for a measurement. Neither synthesis was run on this branch, the shipping set ran in three parts and not under one make run, and the short checks (formal, unit bench, model, pins, hold) were not run here, since their recipes did not change. The first CI run on 15 cores should replace the estimate, and its runner output should regenerate tests/cases/tb/durations.txt:
 
 ```
 python3 flow/test_durations.py --source "make test on a clean checkout of commit <commit>, 15 cores" \
