@@ -11,14 +11,15 @@ USED_OFFSETS = [6, 7, 1, 7, 5, 2, 6, 2]   # REENTRY_CLOSEST in tb/tests/lanes.sv
 
 # The arbiter as its notes describe it: round robin from the lane after the
 # last grant, over the words that complete now or wait in their holding
-# registers, with the grant registered
+# registers, with the grant registered. The requests are registered too, and
+# a lane requests a cycle before its word completes.
 def shortest_spacing(offsets, cycles=900, settle=150):
     complete = {}
     for lane, offset in enumerate(offsets):
         for word in range(cycles // 16 + 4):
             cycle = (WORD_BITS * word + offset + 64) // LANE_BITS
             complete[cycle] = complete.get(cycle, 0) | 1 << lane
-    full = grant = 0
+    full = grant = requested = 0
     last = LANES - 1
     last_grant = [None] * LANES
     shortest = None
@@ -30,7 +31,8 @@ def shortest_spacing(offsets, cycles=900, settle=150):
                 spacing = cycle - last_grant[lane]
                 shortest = spacing if shortest is None else min(shortest, spacing)
             last_grant[lane] = cycle
-        requests = (full | now) & ~grant
+        requests = requested & ~grant
+        requested = (full | now | complete.get(cycle + 1, 0)) & ~grant
         taken = grant
         grant = 0
         for step in range(1, LANES + 1):

@@ -21,6 +21,7 @@ module lane_rx (
     output wire [71:0] word,
     output reg         word_full,
     output wire        word_complete,   // pulse: the holding register was loaded
+    output wire        word_next,       // pulse: it loads at the end of this cycle
     input  wire        word_taken,      // pulse: the arbiter took the word
 
     output wire        word_locked,
@@ -109,13 +110,14 @@ module lane_rx (
     // GEARBOX AND WORD LOCK
     wire [69:0] gear_window;
     wire [1:0]  gear_offset;
-    wire        gear_valid;
+    wire        gear_valid, gear_next;
     wire        slip_lock;
 
     rx_gearbox gearbox (
         .clk(clk), .rst(rst_local), .ddr_q(ddr_q),
         .slip_forward(slip_lock | slip_forward), .slip_back(slip_back),
-        .window(gear_window), .window_offset(gear_offset), .word_valid(gear_valid)
+        .window(gear_window), .window_offset(gear_offset), .word_valid(gear_valid),
+        .word_next(gear_next)
     );
 
     reg [1:0] framing;
@@ -147,6 +149,7 @@ module lane_rx (
     // register and only the full flag is added here.
     assign word          = {gear_offset, gear_window};
     assign word_complete = gear_valid & ~rst_local;
+    assign word_next     = gear_next & ~rst_local;
 
     always @(posedge clk) begin
         if (rst_local)

@@ -37,25 +37,43 @@ module link_rx_lanes #(
 );
 
     // LOCAL RESET
-    // The synchronous logic here and in each lane runs from a registered copy
-    // of rx_rst, so the synchronizer far away drives flop inputs only. The
-    // keep on each copy stops yosys merging the copies of one clock into a
-    // single flop. The CDC FIFO and the DDR cells keep rx_rst.
+    // The synchronous logic here, in each lane and in each shared unit runs
+    // from a registered copy of rx_rst of its own, so the synchronizer far
+    // away drives flop inputs only and each copy can be placed beside its
+    // unit. The keep on each copy stops yosys merging the copies of one clock
+    // into a single flop. The CDC FIFO and the DDR cells keep rx_rst.
     // Register accesses cannot see the extra cycle of reset at either edge.
     // reg_bridge passes rx_rst through two flops before it raises reg_req, so
     // its first request after a release comes two cycles after the copy falls.
     // An access taken in the extra cycle at assertion is undone by the reset,
     // and the bridge answers it as dropped.
-    reg rx_rst_local;
+    reg rx_rst_local;                   // status and error event
+    reg rx_rst_path, rx_rst_train, rx_rst_deskew, rx_rst_regs;
 
     (* keep *)
     always @(posedge rx_clk)
         rx_rst_local <= rx_rst;
 
+    (* keep *)
+    always @(posedge rx_clk)
+        rx_rst_path <= rx_rst;
+
+    (* keep *)
+    always @(posedge rx_clk)
+        rx_rst_train <= rx_rst;
+
+    (* keep *)
+    always @(posedge rx_clk)
+        rx_rst_deskew <= rx_rst;
+
+    (* keep *)
+    always @(posedge rx_clk)
+        rx_rst_regs <= rx_rst;
+
     // LANES
     wire         retrain;
     wire [575:0] lane_word;
-    wire [7:0]   word_full, word_complete, word_taken;
+    wire [7:0]   word_full, word_complete, word_next, word_taken;
     wire [7:0]   word_locked, framing_error, word_lock_lost;
     wire [7:0]   delay_load, delay_start, delay_busy, slip_forward, slip_back, hunt, trained;
     wire [4:0]   delay_count;
@@ -71,7 +89,7 @@ module link_rx_lanes #(
                 .slip_forward(slip_forward[l]), .slip_back(slip_back[l]), .hunt(hunt[l]),
                 .delay_busy(delay_busy[l]),
                 .word(lane_word[72*l +: 72]), .word_full(word_full[l]), .word_complete(word_complete[l]),
-                .word_taken(word_taken[l]),
+                .word_next(word_next[l]), .word_taken(word_taken[l]),
                 .word_locked(word_locked[l]), .framing_error(framing_error[l]),
                 .word_lock_lost(word_lock_lost[l])
             );
@@ -89,8 +107,9 @@ module link_rx_lanes #(
     wire [23:0] far_diag;
 
     rx_word_path word_path (
-        .clk(rx_clk), .rst(rx_rst_local),
-        .lane_word(lane_word), .lane_full(word_full), .lane_complete(word_complete), .lane_taken(word_taken),
+        .clk(rx_clk), .rst(rx_rst_path),
+        .lane_word(lane_word), .lane_full(word_full), .lane_complete(word_complete), .lane_next(word_next),
+        .lane_taken(word_taken),
         .lane_word_locked(word_locked), .lane_lock_lost(word_lock_lost), .lane_trained(trained),
         .read_valid(read_valid), .read_lane(read_lane), .read_head(read_head),
         .out_valid(path_valid), .out_lane(path_lane), .out_payload(path_payload),
@@ -106,7 +125,7 @@ module link_rx_lanes #(
     rx_eye_train #(
         .TAP_STEP(TAP_STEP), .DWELL_WORDS(DWELL_WORDS)
     ) train (
-        .clk(rx_clk), .rst(rx_rst_local),
+        .clk(rx_clk), .rst(rx_rst_train),
         .retrain(retrain), .retrain_on_loss(RETRAIN_ON_LOSS != 0),
         .word_valid(read_valid), .word_lane(read_lane), .word_head(read_head),
         .lane_word_locked(word_locked), .lane_delay_busy(delay_busy),
@@ -124,7 +143,7 @@ module link_rx_lanes #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     rx_deskew deskew (
-        .clk(rx_clk), .rst(rx_rst_local),
+        .clk(rx_clk), .rst(rx_rst_deskew),
         .in_valid(path_valid), .in_lane(path_lane), .in_payload(path_payload),
         .in_control(path_control), .in_sync(path_sync), .in_drop(path_drop),
         .lane_locked(frame_locked), .stop(cdc_overflow),
@@ -228,7 +247,7 @@ module link_rx_lanes #(
 
     // REGISTERS
     rx_regs regs (
-        .clk(rx_clk), .rst(rx_rst_local),
+        .clk(rx_clk), .rst(rx_rst_regs),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(reg_rdata), .reg_hit(reg_hit),
         .word_locked_in(word_locked), .frame_locked_in(frame_locked), .trained_in(trained),

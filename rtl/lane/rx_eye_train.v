@@ -58,8 +58,10 @@ module rx_eye_train #(
 
     // LANE STATE
     // 8 x 88 bits of LUT RAM, read with the word in stage 1 and written back
-    // at the end of stage 3. An entry without its valid bit reads as zero,
-    // which is S_LOAD: a reset or a retrain command clears the bits.
+    // from a register a cycle after stage 3, so three cycles after the read.
+    // A lane's next word is read 9 cycles after its last at the earliest. An
+    // entry without its valid bit reads as zero, which is S_LOAD: a reset or
+    // a retrain command clears the bits.
     localparam STATE_BITS = 88;
 
     reg  [STATE_BITS-1:0] lane_state [0:7];
@@ -141,8 +143,11 @@ module rx_eye_train #(
 
     reg  [STATE_BITS-1:0] t3_state;
     reg  [2:0]  t3_lane;
-    reg         t3_valid, t3_locked, t3_busy;
-    reg         t3_ok_early, t3_ok_here, t3_ok_late;
+    reg  [7:0]  t3_lane_bit;
+    reg         t3_locked, t3_busy, t3_hunt, t3_trained;
+    reg         t3_bad_early, t3_bad_here, t3_bad_late;   // measurement including this word
+    reg  [7:0]  t3_in;                  // one-hot state, S_LOAD to S_RELOCK
+    integer     n;
     reg         t3_count_end, t3_sweep_end, t3_wide_run, t3_far_tap, t3_wider, t3_at_centre, t3_above_centre;
     reg  [8:0]  t3_remaining_down;
     reg  [6:0]  t3_run_middle, t3_run_end, t3_left_centre, t3_right_centre;
@@ -154,14 +159,18 @@ module rx_eye_train #(
     reg         t3_near_down;
 
     always @(posedge clk) begin
-        t3_valid          <= t2_valid & ~rst;
         t3_lane           <= t2_lane;
+        t3_lane_bit       <= (t2_valid & ~rst) ? 8'd1 << t2_lane : 8'd0;
+        t3_hunt           <= hunt[t2_lane];
+        t3_trained        <= trained[t2_lane];
         t3_state          <= t2_state;
         t3_locked         <= t2_locked;
         t3_busy           <= t2_busy;
-        t3_ok_early       <= t2_ok_early;
-        t3_ok_here        <= t2_ok_here;
-        t3_ok_late        <= t2_ok_late;
+        t3_bad_early      <= t2_state[34] | ~t2_ok_early;
+        t3_bad_here       <= t2_state[35] | ~t2_ok_here;
+        t3_bad_late       <= t2_state[36] | ~t2_ok_late;
+        for (n = 0; n < 8; n = n + 1)
+            t3_in[n] <= t2_state[3:0] == n[3:0];
         t3_count_end      <= remaining == 9'd0;
         t3_remaining_down <= remaining - 9'd1;
         t3_sweep_end      <= tap > LAST_TAP - STEP;
@@ -186,12 +195,8 @@ module rx_eye_train #(
     end
 
     // STAGE 3: NEXT STATE, COMMANDS, WRITE-BACK
-    wire [3:0] s_state   = t3_state[3:0];
     wire [8:0] s_rem     = t3_state[12:4];
     wire [6:0] s_tap     = t3_state[19:13];
-    wire       s_early   = t3_state[34];
-    wire       s_here    = t3_state[35];
-    wire       s_late    = t3_state[36];
     wire       s_edge    = t3_state[37];
     wire       s_in_run  = t3_state[38];
     wire       s_bounded = t3_state[39];
@@ -199,10 +204,9 @@ module rx_eye_train #(
     wire [6:0] s_width   = t3_state[54:48];
     wire [3:0] s_shift   = t3_state[72:69];
 
-    // measurement including this word
-    wire bad_early = s_early | ~t3_ok_early;
-    wire bad_here  = s_here  | ~t3_ok_here;
-    wire bad_late  = s_late  | ~t3_ok_late;
+    wire bad_early = t3_bad_early;
+    wire bad_here  = t3_bad_here;
+    wire bad_late  = t3_bad_late;
 
     reg [STATE_BITS-1:0] next;
     reg       next_hunt, next_trained;
@@ -233,8 +237,8 @@ module rx_eye_train #(
     always @(*) begin
         next         = t3_state;
         `T_REM       = t3_count_end ? s_rem : t3_remaining_down;
-        next_hunt    = hunt[t3_lane];
-        next_trained = trained[t3_lane];
+        next_hunt    = t3_hunt;
+        next_trained = t3_trained;
         load         = 1'b0;
         start        = 1'b0;
         down         = 1'b0;
@@ -242,8 +246,9 @@ module rx_eye_train #(
         forward      = 1'b0;
         back         = 1'b0;
 
-        case (s_state)
-            S_LOAD: begin
+        // one-hot state flags decoded in stage 2; S_DONE takes the default
+        case (1'b1)
+            t3_in[S_LOAD[2:0]]: begin
                 // DELAYF back to tap 0, then word lock there
                 load         = 1'b1;
                 next_hunt    = 1'b1;
@@ -258,7 +263,7 @@ module rx_eye_train #(
                 `T_STATE     = S_HUNT;
             end
 
-            S_HUNT:
+            t3_in[S_HUNT[2:0]]:
                 // Without lock the sweep starts further up, in case the first
                 // tap sits on an edge
                 if (t3_busy) begin
@@ -278,7 +283,7 @@ module rx_eye_train #(
                     end
                 end
 
-            S_SETTLE:
+            t3_in[S_SETTLE[2:0]]:
                 if (t3_busy) begin
                     `T_REM = SETTLE_COUNT;
                 end else if (t3_count_end) begin
@@ -287,7 +292,7 @@ module rx_eye_train #(
                     `T_STATE = S_DWELL;
                 end
 
-            S_DWELL: begin
+            t3_in[S_DWELL[2:0]]: begin
                 `T_BAD = {bad_late, bad_here, bad_early};
                 if (t3_count_end) begin
                     // A tap passes when the current alignment saw no invalid
@@ -337,7 +342,7 @@ module rx_eye_train #(
                 end
             end
 
-            S_PICK: begin
+            t3_in[S_PICK[2:0]]: begin
                 // No complete eye: take the wider run at either end
                 `T_STATE = S_CENTRE;
                 `T_TARGET = t3_state[76:73];
@@ -356,7 +361,7 @@ module rx_eye_train #(
                 end
             end
 
-            S_CENTRE:
+            t3_in[S_CENTRE[2:0]]:
                 if (!t3_busy) begin
                     if (t3_at_centre) begin
                         `T_SHIFT = t3_unwind;
@@ -369,7 +374,7 @@ module rx_eye_train #(
                     end
                 end
 
-            S_UNWIND:
+            t3_in[S_UNWIND[2:0]]:
                 // Undo the slips made since the chosen run began, one per
                 // word, so that the relock finds the word boundary at once
                 if (s_shift == 4'd0) begin
@@ -383,7 +388,7 @@ module rx_eye_train #(
                     `T_SHIFT = s_shift[3] ? s_shift + 4'd1 : s_shift - 4'd1;
                 end
 
-            S_RELOCK:
+            t3_in[S_RELOCK[2:0]]:
                 // Word lock at the trained tap, then at taps near it, before
                 // a full training
                 if (t3_busy) begin
@@ -434,25 +439,57 @@ module rx_eye_train #(
     `undef T_TARGET
     `undef T_TRIES
 
-    wire write_back = t3_valid & ~cleared[t3_lane];
+    // The lane's own bits decide its write-back, so the command flops do not
+    // wait on a multiplexer of the cleared bits
+    wire [7:0] write_lane = t3_lane_bit & ~cleared;
+    wire       write_back = |write_lane;
 
-    always @(posedge clk)
-        if (write_back)
-            lane_state[t3_lane] <= next;
+    reg  [STATE_BITS-1:0] t4_state;
+    reg  [2:0]            t4_lane;
+    reg                   t4_write;
+
+    always @(posedge clk) begin
+        t4_state <= next;
+        t4_lane  <= t3_lane;
+        t4_write <= write_back;
+        if (t4_write)
+            lane_state[t4_lane] <= t4_state;
+    end
 
     // RESULTS
-    // Centre and width per lane in a RAM of their own, for register reads
+    // Centre and width per lane in a RAM of their own, for register reads,
+    // written with the lane state and valid from the same edge
     reg [13:0] results [0:7];
     reg [7:0]  results_valid;
 
     always @(posedge clk)
-        if (write_back)
-            results[t3_lane] <= {next[33:27], next[26:20]};
+        if (t4_write)
+            results[t4_lane] <= {t4_state[33:27], t4_state[26:20]};
 
     assign eye_centre = results_valid[eye_lane] ? results[eye_lane][6:0]  : 7'd0;
     assign eye_width  = results_valid[eye_lane] ? results[eye_lane][13:7] : 7'd0;
 
     // LANE FLAGS AND COMMANDS
+    // The decisions are registered once here and reach the eight lanes'
+    // flags and commands a cycle later, because the lanes sit far apart. A
+    // retrain or reset in that cycle still wins, and the cleared bit shows
+    // one in the cycle before.
+    reg  [7:0] t4_lane_write;
+    reg        t4_hunt, t4_trained, t4_load, t4_start, t4_forward, t4_back, t4_down;
+    reg  [4:0] t4_count;
+
+    always @(posedge clk) begin
+        t4_lane_write <= write_lane;
+        t4_hunt       <= next_hunt;
+        t4_trained    <= next_trained;
+        t4_load       <= load;
+        t4_start      <= start;
+        t4_forward    <= forward;
+        t4_back       <= back;
+        t4_count      <= count;
+        t4_down       <= down;
+    end
+
     integer l;
 
     always @(posedge clk) begin
@@ -460,8 +497,8 @@ module rx_eye_train #(
         delay_start  <= 8'd0;
         slip_forward <= 8'd0;
         slip_back    <= 8'd0;
-        delay_count  <= count;
-        delay_down   <= down;
+        delay_count  <= t4_count;
+        delay_down   <= t4_down;
         for (l = 0; l < 8; l = l + 1)
             if (rst || retrain) begin
                 state_valid[l]   <= 1'b0;
@@ -472,15 +509,16 @@ module rx_eye_train #(
             end else begin
                 if (word_valid && word_lane == l[2:0])
                     cleared[l] <= 1'b0;
-                if (write_back && t3_lane == l[2:0]) begin
-                    state_valid[l]   <= 1'b1;
+                if (write_lane[l])
+                    state_valid[l] <= 1'b1;
+                if (t4_lane_write[l] && !cleared[l]) begin
                     results_valid[l] <= 1'b1;
-                    hunt[l]          <= next_hunt;
-                    trained[l]       <= next_trained;
-                    delay_load[l]    <= load;
-                    delay_start[l]   <= start;
-                    slip_forward[l]  <= forward;
-                    slip_back[l]     <= back;
+                    hunt[l]          <= t4_hunt;
+                    trained[l]       <= t4_trained;
+                    delay_load[l]    <= t4_load;
+                    delay_start[l]   <= t4_start;
+                    slip_forward[l]  <= t4_forward;
+                    slip_back[l]     <= t4_back;
                 end
             end
     end

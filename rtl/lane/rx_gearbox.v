@@ -12,7 +12,8 @@ module rx_gearbox (
     // one 67-bit multiplexer.
     output reg  [69:0] window,
     output reg  [1:0]  window_offset,
-    output reg         word_valid
+    output reg         word_valid,
+    output wire        word_next        // window loads at the end of this cycle
 );
 
     // INPUT REGISTER
@@ -65,6 +66,8 @@ module rx_gearbox (
     end
 
     // WORD WINDOW
+    assign word_next = take;
+
     always @(posedge clk) begin
         word_valid <= take & ~rst;
         if (take) begin

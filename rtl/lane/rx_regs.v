@@ -73,7 +73,7 @@ module rx_regs (
     wire       listed   = in_range & (group == 3'd0 ? index <= 3'd2 : group != 3'd7);
     wire       is_count = (group == 3'd0 & index == 3'd1) | (group >= 3'd2 & group <= 3'd5);
 
-    reg        decoded, decoded_hit, decoded_count, decoded_clear;
+    reg        decoded, decoded_hit;
     reg [2:0]  decoded_lane;
     wire       count_read  = request & ~writing & listed & is_count & ~rst;
     wire [5:0] count_index = (group == 3'd0) ? 6'd32 : {1'b0, group[1:0] ^ 2'b10, index};
@@ -83,8 +83,6 @@ module rx_regs (
         retrain       <= request & writing & listed & ~peek & (group == 3'd0) & (index == 3'd2) & control_bit & ~rst;
         decoded       <= request & ~rst;
         decoded_hit   <= listed;
-        decoded_count <= count_read;
-        decoded_clear <= ~peek;
         decoded_lane  <= index;
         pick_status   <= request & ~writing & listed & (group == 3'd0) & (index == 3'd0);
         pick_eye      <= request & ~writing & listed & (group == 3'd1);
@@ -108,8 +106,9 @@ module rx_regs (
     // COUNTER EVENTS
     // Events gather in a 3-bit count per counter until the counter's turn in
     // the read-modify-write pipeline. A scan visits the 33 counters in turn
-    // and yields to a register read, so a counter is visited at least every
-    // 42 cycles and sees at most three events in that time.
+    // and yields one slot to each register request, which comes at least
+    // seven cycles after the last, so a counter is visited at least every 42
+    // cycles and sees at most three events in that time.
     localparam COUNTERS = 33;
 
     reg  [COUNTERS-1:0] events;
@@ -118,79 +117,145 @@ module rx_regs (
         events <= rst ? {COUNTERS{1'b0}} :
                   {align_lost, word_lock_lost, scrambler_mismatch, crc_error, framing_error};
 
-    reg  [2:0]  pending [0:COUNTERS-1];
-    reg  [5:0]  scan;
-
-    // STAGE 1: COUNTER READ
+    // COUNTER PIPELINE
     // Thirty-three 32-bit counters in LUT RAM, index {kind, lane} with kinds
     // sync header, CRC32, scrambler and word lock, then alignment losses at
-    // 32. The slot's index is registered in the decode cycle, from the
-    // register read or else the scan. A reset does not reach the RAM, so an
-    // entry reads as zero until its valid bit has been set by a write.
-    reg  [31:0] counter_ram [0:COUNTERS-1];
+    // 32. A slot passes four stages: gather (the decode cycle), read, sum
+    // (the answer) and write. A register request takes the slot of its
+    // decode cycle for the counter its address names, whatever the access,
+    // and only a counter read is answered or cleared from it. Any other
+    // access just visits that counter.
+    //
+    // A reset does not reach the RAM, so an entry reads as zero until its
+    // valid bit has been set by a write.
+    // An EBR's clock-to-out would leave no time for the read stage
+    (* ram_style = "distributed" *)
+    reg  [31:0]         counter_ram [0:COUNTERS-1];
     reg  [COUNTERS-1:0] counter_valid;
-    reg  [5:0]  take_index;
+    reg  [2:0]          pending [0:COUNTERS-1];
+    reg  [5:0]          scan;
+    reg  [COUNTERS-1:0] scan_bit;           // one-hot copy of scan
 
-    wire        host_slot  = decoded_count;
+    // STAGE 1: GATHER
+    // The pending counts and valid bits are gathered over two cycles: here
+    // within groups of eight by the low index bits, in the read stage across
+    // the groups. The slot's pending count is taken at the end of this cycle.
+    wire [5:0]  slot_index = request ? count_index : scan;
+    wire [5:0]  scan_next  = (scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1;
 
     always @(posedge clk)
         if (rst) begin
-            scan       <= 6'd0;
-            take_index <= 6'd0;
-        end else if (count_read) begin
-            take_index <= count_index;
-        end else begin
-            take_index <= scan;
-            scan       <= (scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1;
+            scan     <= 6'd0;
+            scan_bit <= {{(COUNTERS-1){1'b0}}, 1'b1};
+        end else if (!request) begin
+            scan     <= scan_next;
+            scan_bit <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
         end
 
-    reg  [31:0] fetched, last_write;
-    reg  [2:0]  fetched_add;
-    reg  [5:0]  fetched_index;
-    reg         fetched_valid, fetched_entry, fetched_forward, fetched_host, fetched_clear;
-
-    // STAGE 2: SUM AND WRITE-BACK
-    // A slot that follows one of the same counter takes the value just
-    // written, which the RAM read of stage 1 did not see yet.
-    wire [31:0] value      = fetched_forward ? last_write : fetched_entry ? fetched : 32'd0;
-    wire [32:0] sum        = {1'b0, value} + {30'd0, fetched_add};
-    wire [31:0] total      = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
-    wire [31:0] write_data = (fetched_host & fetched_clear) ? 32'd0 : total;
+    reg  [2:0]  gather_add [0:4];
+    reg  [4:0]  gather_valid;
+    reg  [2:0]  gather_group;
+    reg  [5:0]  read_index;
+    reg         read_slot, read_host, read_clear;
+    integer     g;
 
     always @(posedge clk) begin
-        fetched_valid   <= ~rst;
-        fetched         <= counter_ram[take_index];
-        fetched_entry   <= counter_valid[take_index];
-        fetched_forward <= fetched_valid & ~rst & (fetched_index == take_index);
-        fetched_add     <= pending[take_index];
-        fetched_index   <= take_index;
-        fetched_host    <= host_slot;
-        fetched_clear   <= decoded_clear;
-        last_write      <= write_data;
+        for (g = 0; g < 4; g = g + 1) begin
+            gather_add[g]   <= pending[8*g + {29'd0, slot_index[2:0]}];
+            gather_valid[g] <= counter_valid[8*g + {29'd0, slot_index[2:0]}];
+        end
+        gather_add[4]   <= pending[32];
+        gather_valid[4] <= counter_valid[32];
+        gather_group    <= slot_index[5:3];
+        read_slot       <= ~rst;
+        read_host       <= count_read;
+        read_clear      <= count_read & ~peek;
     end
+
+    // RAM address, kept apart from the compare copy below
+    (* keep *)
+    always @(posedge clk)
+        read_index <= slot_index;
 
     genvar k;
     generate
         for (k = 0; k < COUNTERS; k = k + 1) begin : counts
+            wire take = request ? count_index == k : scan_bit[k];
+
             always @(posedge clk)
                 if (rst)
                     pending[k] <= 3'd0;
-                else if (take_index == k)
+                else if (take)
                     pending[k] <= {2'b00, events[k]};
                 else if (events[k] && pending[k] != 3'd7)
                     pending[k] <= pending[k] + 3'd1;
         end
     endgenerate
 
+    // STAGE 2: READ
+    // A slot's write lands at the end of stage 4, so a slot of the same
+    // counter one or two slots behind it misses the write in the RAM. Two
+    // behind, it takes the value from the write register. One behind, it
+    // takes the other slot's value and pending count as they enter stage 3
+    // and adds its own count to them, so that stage 3 has no forwarding
+    // multiplexer in front of its adder. The write that lands as this stage
+    // reads the RAM is also missing from the gathered valid bit.
+    reg  [31:0] sum_value, write_value;
+    reg  [3:0]  sum_add;
+    reg  [5:0]  sum_index, write_index, landed_index;
+    reg         sum_slot, sum_host, sum_clear;
+    reg         write_slot, landed_slot;
+
+    (* keep *)
+    reg  [5:0]  compare_index;
+
     always @(posedge clk)
-        if (fetched_valid)
-            counter_ram[fetched_index] <= write_data;
+        compare_index <= slot_index;
+
+    wire        read_entry = gather_valid[gather_group] | (landed_slot & (landed_index == compare_index));
+    wire        read_far   = write_slot & (write_index == compare_index);
+    wire        read_near  = sum_slot & (sum_index == compare_index);
+    wire        near_clear = read_near & sum_host & sum_clear;
+
+    always @(posedge clk) begin
+        sum_value <= near_clear ? 32'd0 :
+                     read_near  ? sum_value :
+                     read_far   ? write_value :
+                     read_entry ? counter_ram[read_index] : 32'd0;
+        sum_add   <= {1'b0, gather_add[gather_group]} + ((read_near & ~near_clear) ? sum_add : 4'd0);
+        sum_index <= compare_index;
+        sum_slot  <= read_slot & ~rst;
+        sum_host  <= read_host;
+        sum_clear <= read_clear;
+    end
+
+    // STAGE 3: SUM AND ANSWER
+    // The saturation is found from the value beside the adder, not from its
+    // carry out
+    wire [31:0] sum       = sum_value + {28'd0, sum_add};
+    wire        low_carry = {1'b0, sum_value[3:0]} + {1'b0, sum_add} > 5'd15;
+    wire        saturate  = (&sum_value[31:4]) & low_carry;
+    wire [31:0] total     = saturate ? 32'hFFFF_FFFF : sum;
+
+    always @(posedge clk) begin
+        write_value <= (sum_host & sum_clear) ? 32'd0 : total;
+        write_index <= sum_index;
+        write_slot  <= sum_slot & ~rst;
+    end
+
+    // STAGE 4: WRITE
+    always @(posedge clk) begin
+        if (write_slot)
+            counter_ram[write_index] <= write_value;
+        landed_index <= write_index;
+        landed_slot  <= write_slot & ~rst;
+    end
 
     always @(posedge clk)
         if (rst)
             counter_valid <= {COUNTERS{1'b0}};
-        else if (fetched_valid)
-            counter_valid[fetched_index] <= 1'b1;
+        else if (write_slot)
+            counter_valid[write_index] <= 1'b1;
 
     // ANSWER
     always @(posedge clk)
@@ -199,7 +264,7 @@ module rx_regs (
             reg_hit   <= 1'b0;
         end else begin
             reg_hit   <= selected & selected_hit;
-            reg_rdata <= fetched_host ? total : selected_data;
+            reg_rdata <= sum_host ? total : selected_data;
         end
 
 endmodule

@@ -8,7 +8,8 @@ module rx_word_path (
     // holding registers
     input  wire [575:0]  lane_word,         // lane l in bits 72l+71:72l, {offset, window}
     input  wire [7:0]    lane_full,
-    input  wire [7:0]    lane_complete,     // the holding register loads now
+    input  wire [7:0]    lane_complete,     // the holding register was loaded
+    input  wire [7:0]    lane_next,         // it loads at the end of this cycle
     output reg  [7:0]    lane_taken,
 
     input  wire [7:0]    lane_word_locked,
@@ -125,53 +126,83 @@ module rx_word_path (
     // ARBITER
     // Round robin over the words that complete now or wait in their holding
     // registers: the first request above the last grant, else the first
-    // request. The grant is registered, and in its cycle the word is taken
-    // and its lane state read, so a word waits at most eight cycles.
+    // request. The requests are registered here, away from the lanes. A lane
+    // requests a cycle before its holding register loads, because its
+    // gearbox decides the load a cycle ahead, so the register adds no cycle
+    // to the lane's wait. The grant is registered, and in its cycle the word
+    // is taken and its lane state read, so a word waits at most eight
+    // cycles.
     reg  [7:0] grant;
-    reg  [7:0] above_held;              // lanes above the last grant before this cycle
-    reg  [7:0] above_grant;
+    reg  [7:0] requested;
+    reg  [7:0] above;                   // lanes above the last grant
     integer    j;
 
-    // lanes above the last grant, taken from the grant register itself
-    always @(*)
-        for (j = 0; j < 8; j = j + 1)
-            above_grant[j] = |(grant & ((8'd1 << j) - 8'd1));
+    // A lane's full flag falls only in the cycle after its grant, so each
+    // request is masked by the grant both before and after its register
+    always @(posedge clk)
+        if (rst)
+            requested <= 8'd0;
+        else
+            requested <= (lane_full | lane_complete | lane_next) & ~grant;
 
-    wire [7:0] above    = |grant ? above_grant : above_held;
-    wire [7:0] requests = (lane_full | lane_complete) & ~grant;
-    wire [7:0] upper    = requests & above;
-    reg  [7:0] first_upper, first_any;
-
-    always @(*)
-        for (j = 0; j < 8; j = j + 1) begin
-            first_upper[j] = upper[j] & ~|(upper & ((8'd1 << j) - 8'd1));
-            first_any[j]   = requests[j] & ~|(requests & ((8'd1 << j) - 8'd1));
-        end
-
-    wire [7:0] next_grant = |upper ? first_upper : first_any;
-
-    // The granted lane's number is registered beside the one-hot grant, so
-    // that the state RAM address comes straight from flops
-    reg [2:0] grant_lane;
-    reg [2:0] next_lane;
+    // The lane granted now is the last one the search visits, so it comes
+    // first only when it is the sole request. Its grant is therefore masked
+    // at the very end, which keeps grant out of the search terms, and above
+    // then keeps its value as it must. The lanes above the new grant come
+    // from the same terms, so that above is a register and not a function
+    // of grant.
+    wire [7:0] upper = requested & above;
+    reg  [7:0] upper_below, waiting_below;  // a request in a lower lane
+    reg  [7:0] first, next_grant, next_above;
+    reg  [2:0] next_lane;
 
     always @(*) begin
-        next_lane = 3'd0;
-        for (j = 0; j < 8; j = j + 1)
-            if (next_grant[j])
-                next_lane = next_lane | j[2:0];
+        for (j = 0; j < 8; j = j + 1) begin
+            upper_below[j]   = |(upper & ((8'd1 << j) - 8'd1));
+            waiting_below[j] = |(requested & ((8'd1 << j) - 8'd1));
+        end
+        first      = |upper ? upper & ~upper_below : requested & ~waiting_below;
+        next_grant = first & ~grant;
+        next_above = |upper ? upper_below : |requested ? waiting_below : above;
+        next_lane  = {|(first & 8'hF0), |(first & 8'hCC), |(first & 8'hAA)};
     end
 
+    (* keep *)
     always @(posedge clk)
         if (rst) begin
-            grant      <= 8'd0;
-            grant_lane <= 3'd0;
-            above_held <= 8'hFF;
+            grant <= 8'd0;
+            above <= 8'hFF;
         end else begin
-            grant      <= next_grant;
-            grant_lane <= next_lane;
-            above_held <= above;
+            grant <= next_grant;
+            above <= next_above;
         end
+
+    // GRANT COPIES
+    // The lanes, the word multiplexer and the state read each take the grant
+    // from a copy of their own, so that their fan-out stays off the
+    // arbiter's loop. The keep stops yosys merging the copies.
+    reg [7:0] select, state_select;
+    reg [2:0] grant_lane;
+
+    (* keep *)
+    always @(posedge clk)
+        lane_taken <= rst ? 8'd0 : next_grant;
+
+    (* keep *)
+    always @(posedge clk)
+        select <= rst ? 8'd0 : next_grant;
+
+    (* keep *)
+    always @(posedge clk)
+        state_select <= rst ? 8'd0 : next_grant;
+
+    (* keep *)
+    always @(posedge clk)
+        grant_lane <= rst ? 3'd0 : next_lane;
+
+    (* keep *)
+    always @(posedge clk)
+        read_lane <= rst ? 3'd0 : next_lane;
 
     reg [71:0] read_word;
     integer    k;
@@ -179,11 +210,9 @@ module rx_word_path (
     always @(*) begin
         read_word = 72'd0;
         for (k = 0; k < 8; k = k + 1)
-            if (grant[k])
+            if (select[k])
                 read_word = read_word | lane_word[72*k +: 72];
-        read_lane  = grant_lane;
-        read_valid = |grant;
-        lane_taken = grant;
+        read_valid = |state_select;
     end
 
     assign read_head = {read_word[71:70], read_word[69:63]};
@@ -209,14 +238,20 @@ module rx_word_path (
     reg  [STATE_BITS-1:0] s2_state;
     reg  [71:0]           s2_window;
     reg  [2:0]            s2_lane;
-    reg                   s2_valid, s2_active;
+    reg                   s2_valid, s2_active, s2_clear;
+
+    // The keystream is left out of the hunt, sync and scrambler state words.
+    // That choice is made from the state as it is read, because in stage 2
+    // it would fan out to the 64 payload bits behind the position compare.
+    wire [STATE_BITS-1:0] read_state = |(state_select & state_valid) ? lane_state[grant_lane] : {STATE_BITS{1'b0}};
 
     always @(posedge clk) begin
         s2_valid  <= read_valid & ~rst;
-        s2_lane   <= read_lane;
+        s2_lane   <= grant_lane;
         s2_window <= read_word;
-        s2_active <= |(grant & lane_trained & lane_word_locked);
-        s2_state  <= |(grant & state_valid) ? lane_state[read_lane] : {STATE_BITS{1'b0}};
+        s2_active <= |(state_select & lane_trained & lane_word_locked);
+        s2_state  <= read_state;
+        s2_clear  <= (read_state[1:0] == HUNT) | (read_state[8:2] == 7'd0) | (read_state[8:2] == 7'd1);
     end
 
     // STAGE 2: WORD SELECT AND DESCRAMBLER
@@ -245,7 +280,6 @@ module rx_word_path (
             assign s2_crc_term[b] = ^(s2_state[101:70] & CRC_STATE_MATRIX[32*b +: 32]);
         end
     endgenerate
-    wire        s2_clear  = (s2_frame == HUNT) | (s2_slot == 7'd0) | (s2_slot == 7'd1);
 
     reg  [STATE_BITS-1:0] s3_state;
     reg  [63:0] s3_payload;
@@ -401,10 +435,22 @@ module rx_word_path (
         if (s4_valid)
             lane_state[s4_lane] <= state_next;
 
+    // The lock flag follows the write-back a cycle later, from registered
+    // terms, so that the meta-frame decision does not reach the eight flags
+    // in the same cycle. A word lock loss in either cycle still wins.
+    reg  [7:0] s5_write;
+    reg        s5_locked;
+
+    always @(posedge clk) begin
+        s5_locked <= s4_active & locked_after;
+        for (j = 0; j < 8; j = j + 1)
+            s5_write[j] <= write_back & (s4_lane == j[2:0]);
+    end
+
     genvar l;
     generate
         for (l = 0; l < 8; l = l + 1) begin : valid_bits
-            wire read_now  = grant[l];
+            wire read_now  = state_select[l];
             wire write_now = write_back & (s4_lane == l);
 
             always @(posedge clk)
@@ -417,13 +463,14 @@ module rx_word_path (
                         cleared[l] <= 1'b1;
                     else if (read_now)
                         cleared[l] <= 1'b0;
-                    if (lane_lock_lost[l]) begin
-                        state_valid[l]  <= 1'b0;
+                    if (lane_lock_lost[l])
+                        state_valid[l] <= 1'b0;
+                    else if (write_now)
+                        state_valid[l] <= s4_active;
+                    if (lane_lock_lost[l])
                         frame_locked[l] <= 1'b0;
-                    end else if (write_now) begin
-                        state_valid[l]  <= s4_active;
-                        frame_locked[l] <= s4_active & locked_after;
-                    end
+                    else if (s5_write[l] && !cleared[l])
+                        frame_locked[l] <= s5_locked;
                 end
         end
     endgenerate
@@ -457,7 +504,7 @@ module rx_word_path (
     reg  [31:0] s5_crc, s5_sent;
     reg  [2:0]  s5_status;
     reg  [2:0]  s5_lane;
-    reg         s5_check, s5_diag;
+    reg         s5_check, s5_diag, s5_mismatch, s5_lost;
 
     always @(posedge clk) begin
         out_valid   <= s4_valid & s4_active & ~rst;
@@ -474,9 +521,14 @@ module rx_word_path (
         s5_status <= s4_payload[34:32];
         s5_lane   <= s4_lane;
 
-        scrambler_mismatch <= (s4_valid & s4_active & ~rst & load_state & scrambler_loaded & |s4_differs) ?
-                              8'd1 << s4_lane : 8'd0;
-        frame_lock_lost    <= (s4_valid & s4_active & ~rst & lost_now) ? 8'd1 << s4_lane : 8'd0;
+        s5_mismatch <= s4_valid & s4_active & ~rst & load_state & scrambler_loaded & |s4_differs;
+        s5_lost     <= s4_valid & s4_active & ~rst & lost_now;
+    end
+
+    // The lane's event pulses are decoded a cycle later, from registered terms
+    always @(posedge clk) begin
+        scrambler_mismatch <= (s5_mismatch & ~rst) ? 8'd1 << s5_lane : 8'd0;
+        frame_lock_lost    <= (s5_lost & ~rst) ? 8'd1 << s5_lane : 8'd0;
     end
 
     // STAGE 6: CRC COMPARE
@@ -497,19 +549,31 @@ module rx_word_path (
                         s5_crc[7:4]   != s5_sent[7:4],   s5_crc[3:0]   != s5_sent[3:0]};
     end
 
-    // STAGE 7: CRC VERDICT AND DIAGNOSTIC STATUS
-    // Only a meta-frame with a good CRC32 updates the far end's status
+    // STAGE 7: CRC VERDICT
     wire s6_bad = ~s6_diag | (|s6_differs);
 
+    reg  [7:0] s7_lane_bit;
+    reg  [2:0] s7_status;
+    reg        s7_bad, s7_good;
+
+    always @(posedge clk) begin
+        s7_bad      <= s6_check & s6_bad & ~rst;
+        s7_good     <= s6_check & ~s6_bad;
+        s7_lane_bit <= s6_lane_bit;
+        s7_status   <= s6_status;
+    end
+
+    // STAGE 8: CRC ERROR AND DIAGNOSTIC STATUS
+    // Only a meta-frame with a good CRC32 updates the far end's status
     integer m;
 
     always @(posedge clk) begin
-        crc_error <= {8{s6_check & s6_bad & ~rst}} & s6_lane_bit;
+        crc_error <= {8{s7_bad & ~rst}} & s7_lane_bit;
         for (m = 0; m < 8; m = m + 1)
             if (rst || !frame_locked[m])
                 far_diag[3*m +: 3] <= 3'b000;
-            else if (s6_check && !s6_bad && s6_lane_bit[m])
-                far_diag[3*m +: 3] <= s6_status;
+            else if (s7_good && s7_lane_bit[m])
+                far_diag[3*m +: 3] <= s7_status;
     end
 
 endmodule
