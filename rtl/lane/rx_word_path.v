@@ -17,7 +17,7 @@ module rx_word_path (
     input  wire [7:0]    lane_trained,
 
     // first stage, for the training controller
-    output reg           read_valid,
+    output wire          read_valid,
     output reg  [2:0]    read_lane,
     output wire [8:0]    read_head,         // {offset, window[69:63]}, for bits 66:63 of the word
 
@@ -204,7 +204,9 @@ module rx_word_path (
     always @(posedge clk)
         read_lane <= rst ? 3'd0 : next_lane;
 
+
     reg [71:0] read_word;
+    reg        taking;
     integer    k;
 
     always @(*) begin
@@ -212,10 +214,8 @@ module rx_word_path (
         for (k = 0; k < 8; k = k + 1)
             if (select[k])
                 read_word = read_word | lane_word[72*k +: 72];
-        read_valid = |state_select;
+        taking = |state_select;
     end
-
-    assign read_head = {read_word[71:70], read_word[69:63]};
 
     // LANE STATE
     // 8 x 103 bits of LUT RAM, read in stage 1 (the grant cycle) and written
@@ -235,24 +235,32 @@ module rx_word_path (
     reg  [7:0]            cleared;          // cleared since the lane's word was read
 
     // STAGE 1: STATE READ
+    // The entry is read as it is and its valid bit goes along, so that the
+    // valid bit does not wait for the RAM and fan out to every state bit in
+    // this cycle. Stage 2 registers the initial state in its place.
     reg  [STATE_BITS-1:0] s2_state;
     reg  [71:0]           s2_window;
     reg  [2:0]            s2_lane;
-    reg                   s2_valid, s2_active, s2_clear;
+    reg                   s2_valid, s2_active, s2_clear, s2_entry;
+
+    wire [STATE_BITS-1:0] read_state = lane_state[grant_lane];
+    wire                  read_entry = |(state_select & state_valid);
 
     // The keystream is left out of the hunt, sync and scrambler state words.
     // That choice is made from the state as it is read, because in stage 2
     // it would fan out to the 64 payload bits behind the position compare.
-    wire [STATE_BITS-1:0] read_state = |(state_select & state_valid) ? lane_state[grant_lane] : {STATE_BITS{1'b0}};
-
     always @(posedge clk) begin
-        s2_valid  <= read_valid & ~rst;
+        s2_valid  <= taking & ~rst;
         s2_lane   <= grant_lane;
         s2_window <= read_word;
         s2_active <= |(state_select & lane_trained & lane_word_locked);
         s2_state  <= read_state;
-        s2_clear  <= (read_state[1:0] == HUNT) | (read_state[8:2] == 7'd0) | (read_state[8:2] == 7'd1);
+        s2_entry  <= read_entry;
+        s2_clear  <= ~read_entry | (read_state[1:0] == HUNT) | (read_state[8:2] == 7'd0) | (read_state[8:2] == 7'd1);
     end
+
+    assign read_valid = taking;
+    assign read_head  = {read_word[71:70], read_word[69:63]};
 
     // STAGE 2: WORD SELECT AND DESCRAMBLER
     // The last step of each lane's gearbox, window >> offset, is done here
@@ -293,19 +301,36 @@ module rx_word_path (
         s3_valid        <= s2_valid & ~rst;
         s3_active       <= s2_active;
         s3_lane         <= s2_lane;
-        s3_state        <= s2_state;
         s3_payload      <= s2_word[63:0] ^ {64{s2_word[66]}} ^ (s2_clear ? 64'd0 : s2_key);
-        s3_stepped      <= s2_key[57:0];
-        s3_crc_term     <= s2_crc_term;
         s3_control      <= s2_word[65:64] == 2'b10;
-        s3_hunt         <= s2_frame == HUNT;
-        s3_slot_sync    <= s2_slot == 7'd0;
-        s3_slot_state   <= s2_slot == 7'd1;
-        s3_slot_diag    <= s2_slot == 7'd127;
-        s3_slot_framing <= (s2_slot <= 7'd2) | (s2_slot == 7'd127);
-        s3_first        <= (s2_frame == HUNT) | (s2_slot == 7'd0);
-        s3_last         <= (s2_frame != HUNT) & (s2_slot == 7'd127);
     end
+
+    // An entry without its valid bit gives the terms of the initial state:
+    // hunting at position 0, with no scrambler or CRC state
+    always @(posedge clk)
+        if (!s2_entry) begin
+            s3_state        <= {STATE_BITS{1'b0}};
+            s3_stepped      <= 58'd0;
+            s3_crc_term     <= 32'd0;
+            s3_hunt         <= 1'b1;
+            s3_slot_sync    <= 1'b1;
+            s3_slot_state   <= 1'b0;
+            s3_slot_diag    <= 1'b0;
+            s3_slot_framing <= 1'b1;
+            s3_first        <= 1'b1;
+            s3_last         <= 1'b0;
+        end else begin
+            s3_state        <= s2_state;
+            s3_stepped      <= s2_key[57:0];
+            s3_crc_term     <= s2_crc_term;
+            s3_hunt         <= s2_frame == HUNT;
+            s3_slot_sync    <= s2_slot == 7'd0;
+            s3_slot_state   <= s2_slot == 7'd1;
+            s3_slot_diag    <= s2_slot == 7'd127;
+            s3_slot_framing <= (s2_slot <= 7'd2) | (s2_slot == 7'd127);
+            s3_first        <= (s2_frame == HUNT) | (s2_slot == 7'd0);
+            s3_last         <= (s2_frame != HUNT) & (s2_slot == 7'd127);
+        end
 
     // STAGE 3: WORD TYPE, CRC DATA TERM
     // The CRC update is linear, so the term of the lane's CRC state is formed
@@ -482,21 +507,21 @@ module rx_word_path (
     // $error needs the SystemVerilog keywords
 `begin_keywords "1800-2017"
     reg  [7:0] in_flight;
-    wire       lane_hazard = read_valid & in_flight[read_lane];
+    wire       lane_hazard = taking & in_flight[grant_lane];
     integer    n;
 
     always @(posedge clk)
         for (n = 0; n < 8; n = n + 1)
             if (rst)
                 in_flight[n] <= 1'b0;
-            else if (read_valid && read_lane == n[2:0])
+            else if (taking && grant_lane == n[2:0])
                 in_flight[n] <= 1'b1;
             else if (s4_valid && s4_lane == n[2:0])
                 in_flight[n] <= 1'b0;
 
     always @(posedge clk)
         if (!rst && lane_hazard)
-            $error("rx_word_path %m: lane %0d read again before its previous word was written back", read_lane);
+            $error("rx_word_path %m: lane %0d read again before its previous word was written back", grant_lane);
 `end_keywords
 `endif
 
