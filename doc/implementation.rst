@@ -198,7 +198,7 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - Synthesized EBR
    * - Lanes: gearing, word lock, deskew, meta-framing, lane CDC (link_rx_lanes and link_tx_lanes, 2 links)
      - 9,000
-     - 14,632 with the shared word paths (receive 9,086 on commit 16606af, transmit 5,546 on commit 6bbf4cc), 30,644 before (receive 23,064, transmit 7,580)
+     - 14,818 with the shared word paths (receive 9,272 on commit 866ff3e, transmit 5,546 on commit 6bbf4cc), 30,644 before (receive 23,064, transmit 7,580)
      - 8
      - 12 (receive 4, transmit 8), 8 before
    * - Burst framing, scheduler, deframer, CRC24 (link_core, 2 links)
@@ -270,7 +270,7 @@ Two units are more than 25 % off their forecast.
 Receive lanes with the shared word path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receive lanes were rebuilt so that only the gearbox and word lock stay per lane (see the design notes). The figures below are per link, from ``synth_ecp5 -noflatten`` on link_rx_lanes alone (the sources that flow/ooc/ooc_lane_rx.ys reads) on commit 16606af, counted as above. LUT RAM is listed apart as TRELLIS_DPR16X4 cells, each of which holds 16 × 4 bits. The figure before is the receive half of the table row above, from commit 34505b0.
+The receive lanes were rebuilt so that only the gearbox and word lock stay per lane (see the design notes). The figures below are per link, from ``synth_ecp5 -noflatten`` on link_rx_lanes alone (the sources that flow/ooc/ooc_lane_rx.ys reads) on commit 866ff3e, counted as above. The same count on commit 8477dd3, before the path cuts of run 11, gives 4,550 LUTs and 3,711 flip-flops. LUT RAM is listed apart as TRELLIS_DPR16X4 cells, each of which holds 16 × 4 bits. The figure before is the receive half of the table row above, from commit 34505b0.
 
 .. list-table::
    :header-rows: 1
@@ -280,45 +280,45 @@ The receive lanes were rebuilt so that only the gearbox and word lock stay per l
      - FF
      - DPR16X4
    * - lane_rx × 8 (gearbox window, word lock, DELAYF sequencer, holding flag)
-     - 856
-     - 1,560
+     - 864
+     - 1,600
      - 0
    * - rx_word_path (arbiter, word select, descrambler, meta-frame lock, CRC32, diagnostic word, lane state RAM)
-     - 1,643
-     - 801
+     - 1,628
+     - 862
      - 26
    * - rx_eye_train (shared training controller, state and result RAM)
-     - 634
-     - 353
+     - 721
+     - 490
      - 26
    * - rx_deskew (one 32-word memory)
-     - 391
+     - 392
      - 319
      - 34
    * - rx_regs (33 counters behind one read-modify-write pipeline, register decode)
-     - 826
-     - 390
+     - 832
+     - 457
      - 24
    * - RX CDC FIFO and the rest of link_rx_lanes
-     - 193
-     - 247
+     - 199
+     - 252
      - 0
    * - Total, one link
-     - 4,543
-     - 3,670
+     - 4,636
+     - 3,980
      - 110
    * - Total, two links, against 23,064 before
-     - 9,086
-     - 7,340
+     - 9,272
+     - 7,960
      - 220
 
-The requirements' forecast has no receive-only line. Half of the two lane lines, 3,000 LUTs for 16 lanes and 1,500 for deskew, meta-framing and the lane CDC of one direction, gives 4,500 for the two receive units, so the rebuilt lanes are still 2.0 times their share and more than a quarter over. The cause, from the table:
+The requirements' forecast has no receive-only line. Half of the two lane lines, 3,000 LUTs for 16 lanes and 1,500 for deskew, meta-framing and the lane CDC of one direction, gives 4,500 for the two receive units, so the rebuilt lanes are still 2.1 times their share and more than a quarter over. The cause, from the table:
 
-- The shared pipeline still carries one full 64-bit word path per link. The two CRC32 terms (32 outputs over up to 64 data bits, and 32 over 32 state bits), the keystream (64 outputs over 58 state bits) and the arbiter's 72-bit eight-way multiplexer make up most of rx_word_path's 1,643 LUTs. We did not synthesize them apart. A byte-serial CRC as in the old lanes cannot keep up with one word per cycle, which eight lanes completing together need.
-- The 33 counters cost 826 LUTs although their values sit in LUT RAM: each counter keeps a 3-bit pending count in flip-flops so that events of all eight lanes in one cycle are never lost, and the pipeline has a saturating adder with forwarding. The counter bank could move to one EBR, which the EBR budget of 8 does not leave room for.
-- The training controller keeps its per-lane state in LUT RAM, and its next-state logic (sweep, eye choice, centring, unwind, relock tries) is 634 LUTs, now paid once per link.
-- Per lane, 107 LUTs remain (word lock 46, gearbox counters 22, the DELAYF sequencer and the holding flag), against 1,441 per lane before with everything shared counted in (23,064 over 16 lanes).
+- The shared pipeline still carries one full 64-bit word path per link. The two CRC32 terms (32 outputs over up to 64 data bits, and 32 over 32 state bits), the keystream (64 outputs over 58 state bits) and the arbiter's 72-bit eight-way multiplexer make up most of rx_word_path's 1,628 LUTs. We did not synthesize them apart. A byte-serial CRC as in the old lanes cannot keep up with one word per cycle, which eight lanes completing together need.
+- The 33 counters cost 832 LUTs although their values sit in LUT RAM: each counter keeps a 3-bit pending count in flip-flops so that events of all eight lanes in one cycle are never lost, and the four-stage pipeline has a saturating adder and takes a slot's value from its later stages when the RAM does not hold it yet. The counter bank could move to one EBR, which the EBR budget of 8 does not leave room for.
+- The training controller keeps its per-lane state in LUT RAM, and its next-state logic (sweep, eye choice, centring, unwind, relock tries) is 721 LUTs, now paid once per link. Run 11 added 87 LUTs and 137 flip-flops to it, mostly the registers that write its state RAM and carry its decisions to the lanes a cycle later.
+- Per lane, 108 LUTs remain (word lock 46, gearbox counters 22, the DELAYF sequencer and the holding flag), against 1,441 per lane before with everything shared counted in (23,064 over 16 lanes).
 
-Out of context (``SEED=n sh flow/ooc/ooc_lane_rx.sh``, seeds 1 to 4) one link reaches 169.7, 172.5, 165.4 and 169.6 MHz on rx_clk against the aim of 200 MHz, and 186 to 189 MHz on core_clk against 120 MHz, with 4,592 LUT4 cells in nextpnr's count (carry and LUT RAM cells included). runs/04-rx-lanes-out-of-context.md records the steps and the paths that remain.
+Out of context (``SEED=n sh flow/ooc/ooc_lane_rx.sh``, seeds 1 to 4, commit 866ff3e) one link reaches 191.6, 189.1, 184.0 and 187.9 MHz on rx_clk against the aim of 200 MHz, and 186 to 192 MHz on core_clk against 120 MHz, with 4,735 LUT4 cells in nextpnr's count (carry and LUT RAM cells included). Commit 8477dd3 reached 167.3, 165.3, 169.7 and 166.8 MHz with 4,615. runs/04-rx-lanes-out-of-context.md and runs/11-rx-lanes-paths-ooc.md record the steps and the paths that remain.
 
 The queue's 5 extra EBRs hold the page-link table (3) and the free-page FIFO (2). The port transmit FIFOs grew from 3 to 4 EBRs each because the specification sizes them for one XOFF threshold plus the skid. The management unit keeps its counters in flip-flops and LUT RAM. Its copy of the receive lane registers (lane_copy) came after the run of this table and takes 2 EBRs. With it and the late-outcome registers, mgmt_top synthesized alone (synth_ecp5 of its files in rtl/mgmt and rtl/common) grew from 1,365 to 1,938 LUT4 and from 1,914 to 2,944 flip-flops, commit b18455c against fe83397.
