@@ -8,7 +8,8 @@ module rx_word_path (
     // holding registers
     input  wire [575:0]  lane_word,         // lane l in bits 72l+71:72l, {offset, window}
     input  wire [7:0]    lane_full,
-    input  wire [7:0]    lane_complete,     // the holding register loads now
+    input  wire [7:0]    lane_complete,     // the holding register was loaded
+    input  wire [7:0]    lane_next,         // it loads at the end of this cycle
     output reg  [7:0]    lane_taken,
 
     input  wire [7:0]    lane_word_locked,
@@ -16,7 +17,7 @@ module rx_word_path (
     input  wire [7:0]    lane_trained,
 
     // first stage, for the training controller
-    output reg           read_valid,
+    output wire          read_valid,
     output reg  [2:0]    read_lane,
     output wire [8:0]    read_head,         // {offset, window[69:63]}, for bits 66:63 of the word
 
@@ -125,68 +126,96 @@ module rx_word_path (
     // ARBITER
     // Round robin over the words that complete now or wait in their holding
     // registers: the first request above the last grant, else the first
-    // request. The grant is registered, and in its cycle the word is taken
-    // and its lane state read, so a word waits at most eight cycles.
+    // request. The requests are registered here, away from the lanes. A lane
+    // requests a cycle before its holding register loads, because its
+    // gearbox decides the load a cycle ahead, so the register adds no cycle
+    // to the lane's wait. The grant is registered, and in its cycle the word
+    // is taken and its lane state read, so a word waits at most eight
+    // cycles.
     reg  [7:0] grant;
-    reg  [7:0] above_held;              // lanes above the last grant before this cycle
-    reg  [7:0] above_grant;
+    reg  [7:0] requested;
+    reg  [7:0] above;                   // lanes above the last grant
     integer    j;
 
-    // lanes above the last grant, taken from the grant register itself
-    always @(*)
-        for (j = 0; j < 8; j = j + 1)
-            above_grant[j] = |(grant & ((8'd1 << j) - 8'd1));
+    // A lane's full flag falls only in the cycle after its grant, so each
+    // request is masked by the grant both before and after its register
+    always @(posedge clk)
+        if (rst)
+            requested <= 8'd0;
+        else
+            requested <= (lane_full | lane_complete | lane_next) & ~grant;
 
-    wire [7:0] above    = |grant ? above_grant : above_held;
-    wire [7:0] requests = (lane_full | lane_complete) & ~grant;
-    wire [7:0] upper    = requests & above;
-    reg  [7:0] first_upper, first_any;
-
-    always @(*)
-        for (j = 0; j < 8; j = j + 1) begin
-            first_upper[j] = upper[j] & ~|(upper & ((8'd1 << j) - 8'd1));
-            first_any[j]   = requests[j] & ~|(requests & ((8'd1 << j) - 8'd1));
-        end
-
-    wire [7:0] next_grant = |upper ? first_upper : first_any;
-
-    // The granted lane's number is registered beside the one-hot grant, so
-    // that the state RAM address comes straight from flops
-    reg [2:0] grant_lane;
-    reg [2:0] next_lane;
+    // The lane granted now is the last one the search visits, so it comes
+    // first only when it is the sole request. Its grant is therefore masked
+    // at the very end, which keeps grant out of the search terms, and above
+    // then keeps its value as it must. The lanes above the new grant come
+    // from the same terms, so that above is a register and not a function
+    // of grant.
+    wire [7:0] upper = requested & above;
+    reg  [7:0] upper_below, waiting_below;  // a request in a lower lane
+    reg  [7:0] first, next_grant, next_above;
+    reg  [2:0] next_lane;
 
     always @(*) begin
-        next_lane = 3'd0;
-        for (j = 0; j < 8; j = j + 1)
-            if (next_grant[j])
-                next_lane = next_lane | j[2:0];
+        for (j = 0; j < 8; j = j + 1) begin
+            upper_below[j]   = |(upper & ((8'd1 << j) - 8'd1));
+            waiting_below[j] = |(requested & ((8'd1 << j) - 8'd1));
+        end
+        first      = |upper ? upper & ~upper_below : requested & ~waiting_below;
+        next_grant = first & ~grant;
+        next_above = |upper ? upper_below : |requested ? waiting_below : above;
+        next_lane  = {|(first & 8'hF0), |(first & 8'hCC), |(first & 8'hAA)};
     end
 
+    (* keep *)
     always @(posedge clk)
         if (rst) begin
-            grant      <= 8'd0;
-            grant_lane <= 3'd0;
-            above_held <= 8'hFF;
+            grant <= 8'd0;
+            above <= 8'hFF;
         end else begin
-            grant      <= next_grant;
-            grant_lane <= next_lane;
-            above_held <= above;
+            grant <= next_grant;
+            above <= next_above;
         end
 
+    // GRANT COPIES
+    // The lanes, the word multiplexer and the state read each take the grant
+    // from a copy of their own, so that their fan-out stays off the
+    // arbiter's loop. The keep stops yosys merging the copies.
+    reg [7:0] select, state_select;
+    reg [2:0] grant_lane;
+
+    (* keep *)
+    always @(posedge clk)
+        lane_taken <= rst ? 8'd0 : next_grant;
+
+    (* keep *)
+    always @(posedge clk)
+        select <= rst ? 8'd0 : next_grant;
+
+    (* keep *)
+    always @(posedge clk)
+        state_select <= rst ? 8'd0 : next_grant;
+
+    (* keep *)
+    always @(posedge clk)
+        grant_lane <= rst ? 3'd0 : next_lane;
+
+    (* keep *)
+    always @(posedge clk)
+        read_lane <= rst ? 3'd0 : next_lane;
+
+
     reg [71:0] read_word;
+    reg        taking;
     integer    k;
 
     always @(*) begin
         read_word = 72'd0;
         for (k = 0; k < 8; k = k + 1)
-            if (grant[k])
+            if (select[k])
                 read_word = read_word | lane_word[72*k +: 72];
-        read_lane  = grant_lane;
-        read_valid = |grant;
-        lane_taken = grant;
+        taking = |state_select;
     end
-
-    assign read_head = {read_word[71:70], read_word[69:63]};
 
     // LANE STATE
     // 8 x 103 bits of LUT RAM, read in stage 1 (the grant cycle) and written
@@ -206,18 +235,32 @@ module rx_word_path (
     reg  [7:0]            cleared;          // cleared since the lane's word was read
 
     // STAGE 1: STATE READ
+    // The entry is read as it is and its valid bit goes along, so that the
+    // valid bit does not wait for the RAM and fan out to every state bit in
+    // this cycle. Stage 2 registers the initial state in its place.
     reg  [STATE_BITS-1:0] s2_state;
     reg  [71:0]           s2_window;
     reg  [2:0]            s2_lane;
-    reg                   s2_valid, s2_active;
+    reg                   s2_valid, s2_active, s2_clear, s2_entry;
 
+    wire [STATE_BITS-1:0] read_state = lane_state[grant_lane];
+    wire                  read_entry = |(state_select & state_valid);
+
+    // The keystream is left out of the hunt, sync and scrambler state words.
+    // That choice is made from the state as it is read, because in stage 2
+    // it would fan out to the 64 payload bits behind the position compare.
     always @(posedge clk) begin
-        s2_valid  <= read_valid & ~rst;
-        s2_lane   <= read_lane;
+        s2_valid  <= taking & ~rst;
+        s2_lane   <= grant_lane;
         s2_window <= read_word;
-        s2_active <= |(grant & lane_trained & lane_word_locked);
-        s2_state  <= |(grant & state_valid) ? lane_state[read_lane] : {STATE_BITS{1'b0}};
+        s2_active <= |(state_select & lane_trained & lane_word_locked);
+        s2_state  <= read_state;
+        s2_entry  <= read_entry;
+        s2_clear  <= ~read_entry | (read_state[1:0] == HUNT) | (read_state[8:2] == 7'd0) | (read_state[8:2] == 7'd1);
     end
+
+    assign read_valid = taking;
+    assign read_head  = {read_word[71:70], read_word[69:63]};
 
     // STAGE 2: WORD SELECT AND DESCRAMBLER
     // The last step of each lane's gearbox, window >> offset, is done here
@@ -245,7 +288,6 @@ module rx_word_path (
             assign s2_crc_term[b] = ^(s2_state[101:70] & CRC_STATE_MATRIX[32*b +: 32]);
         end
     endgenerate
-    wire        s2_clear  = (s2_frame == HUNT) | (s2_slot == 7'd0) | (s2_slot == 7'd1);
 
     reg  [STATE_BITS-1:0] s3_state;
     reg  [63:0] s3_payload;
@@ -259,19 +301,36 @@ module rx_word_path (
         s3_valid        <= s2_valid & ~rst;
         s3_active       <= s2_active;
         s3_lane         <= s2_lane;
-        s3_state        <= s2_state;
         s3_payload      <= s2_word[63:0] ^ {64{s2_word[66]}} ^ (s2_clear ? 64'd0 : s2_key);
-        s3_stepped      <= s2_key[57:0];
-        s3_crc_term     <= s2_crc_term;
         s3_control      <= s2_word[65:64] == 2'b10;
-        s3_hunt         <= s2_frame == HUNT;
-        s3_slot_sync    <= s2_slot == 7'd0;
-        s3_slot_state   <= s2_slot == 7'd1;
-        s3_slot_diag    <= s2_slot == 7'd127;
-        s3_slot_framing <= (s2_slot <= 7'd2) | (s2_slot == 7'd127);
-        s3_first        <= (s2_frame == HUNT) | (s2_slot == 7'd0);
-        s3_last         <= (s2_frame != HUNT) & (s2_slot == 7'd127);
     end
+
+    // An entry without its valid bit gives the terms of the initial state:
+    // hunting at position 0, with no scrambler or CRC state
+    always @(posedge clk)
+        if (!s2_entry) begin
+            s3_state        <= {STATE_BITS{1'b0}};
+            s3_stepped      <= 58'd0;
+            s3_crc_term     <= 32'd0;
+            s3_hunt         <= 1'b1;
+            s3_slot_sync    <= 1'b1;
+            s3_slot_state   <= 1'b0;
+            s3_slot_diag    <= 1'b0;
+            s3_slot_framing <= 1'b1;
+            s3_first        <= 1'b1;
+            s3_last         <= 1'b0;
+        end else begin
+            s3_state        <= s2_state;
+            s3_stepped      <= s2_key[57:0];
+            s3_crc_term     <= s2_crc_term;
+            s3_hunt         <= s2_frame == HUNT;
+            s3_slot_sync    <= s2_slot == 7'd0;
+            s3_slot_state   <= s2_slot == 7'd1;
+            s3_slot_diag    <= s2_slot == 7'd127;
+            s3_slot_framing <= (s2_slot <= 7'd2) | (s2_slot == 7'd127);
+            s3_first        <= (s2_frame == HUNT) | (s2_slot == 7'd0);
+            s3_last         <= (s2_frame != HUNT) & (s2_slot == 7'd127);
+        end
 
     // STAGE 3: WORD TYPE, CRC DATA TERM
     // The CRC update is linear, so the term of the lane's CRC state is formed
@@ -401,10 +460,22 @@ module rx_word_path (
         if (s4_valid)
             lane_state[s4_lane] <= state_next;
 
+    // The lock flag follows the write-back a cycle later, from registered
+    // terms, so that the meta-frame decision does not reach the eight flags
+    // in the same cycle. A word lock loss in either cycle still wins.
+    reg  [7:0] s5_write;
+    reg        s5_locked;
+
+    always @(posedge clk) begin
+        s5_locked <= s4_active & locked_after;
+        for (j = 0; j < 8; j = j + 1)
+            s5_write[j] <= write_back & (s4_lane == j[2:0]);
+    end
+
     genvar l;
     generate
         for (l = 0; l < 8; l = l + 1) begin : valid_bits
-            wire read_now  = grant[l];
+            wire read_now  = state_select[l];
             wire write_now = write_back & (s4_lane == l);
 
             always @(posedge clk)
@@ -417,13 +488,14 @@ module rx_word_path (
                         cleared[l] <= 1'b1;
                     else if (read_now)
                         cleared[l] <= 1'b0;
-                    if (lane_lock_lost[l]) begin
-                        state_valid[l]  <= 1'b0;
+                    if (lane_lock_lost[l])
+                        state_valid[l] <= 1'b0;
+                    else if (write_now)
+                        state_valid[l] <= s4_active;
+                    if (lane_lock_lost[l])
                         frame_locked[l] <= 1'b0;
-                    end else if (write_now) begin
-                        state_valid[l]  <= s4_active;
-                        frame_locked[l] <= s4_active & locked_after;
-                    end
+                    else if (s5_write[l] && !cleared[l])
+                        frame_locked[l] <= s5_locked;
                 end
         end
     endgenerate
@@ -435,21 +507,21 @@ module rx_word_path (
     // $error needs the SystemVerilog keywords
 `begin_keywords "1800-2017"
     reg  [7:0] in_flight;
-    wire       lane_hazard = read_valid & in_flight[read_lane];
+    wire       lane_hazard = taking & in_flight[grant_lane];
     integer    n;
 
     always @(posedge clk)
         for (n = 0; n < 8; n = n + 1)
             if (rst)
                 in_flight[n] <= 1'b0;
-            else if (read_valid && read_lane == n[2:0])
+            else if (taking && grant_lane == n[2:0])
                 in_flight[n] <= 1'b1;
             else if (s4_valid && s4_lane == n[2:0])
                 in_flight[n] <= 1'b0;
 
     always @(posedge clk)
         if (!rst && lane_hazard)
-            $error("rx_word_path %m: lane %0d read again before its previous word was written back", read_lane);
+            $error("rx_word_path %m: lane %0d read again before its previous word was written back", grant_lane);
 `end_keywords
 `endif
 
@@ -457,7 +529,7 @@ module rx_word_path (
     reg  [31:0] s5_crc, s5_sent;
     reg  [2:0]  s5_status;
     reg  [2:0]  s5_lane;
-    reg         s5_check, s5_diag;
+    reg         s5_check, s5_diag, s5_mismatch, s5_lost;
 
     always @(posedge clk) begin
         out_valid   <= s4_valid & s4_active & ~rst;
@@ -474,9 +546,14 @@ module rx_word_path (
         s5_status <= s4_payload[34:32];
         s5_lane   <= s4_lane;
 
-        scrambler_mismatch <= (s4_valid & s4_active & ~rst & load_state & scrambler_loaded & |s4_differs) ?
-                              8'd1 << s4_lane : 8'd0;
-        frame_lock_lost    <= (s4_valid & s4_active & ~rst & lost_now) ? 8'd1 << s4_lane : 8'd0;
+        s5_mismatch <= s4_valid & s4_active & ~rst & load_state & scrambler_loaded & |s4_differs;
+        s5_lost     <= s4_valid & s4_active & ~rst & lost_now;
+    end
+
+    // The lane's event pulses are decoded a cycle later, from registered terms
+    always @(posedge clk) begin
+        scrambler_mismatch <= (s5_mismatch & ~rst) ? 8'd1 << s5_lane : 8'd0;
+        frame_lock_lost    <= (s5_lost & ~rst) ? 8'd1 << s5_lane : 8'd0;
     end
 
     // STAGE 6: CRC COMPARE
@@ -497,19 +574,31 @@ module rx_word_path (
                         s5_crc[7:4]   != s5_sent[7:4],   s5_crc[3:0]   != s5_sent[3:0]};
     end
 
-    // STAGE 7: CRC VERDICT AND DIAGNOSTIC STATUS
-    // Only a meta-frame with a good CRC32 updates the far end's status
+    // STAGE 7: CRC VERDICT
     wire s6_bad = ~s6_diag | (|s6_differs);
 
+    reg  [7:0] s7_lane_bit;
+    reg  [2:0] s7_status;
+    reg        s7_bad, s7_good;
+
+    always @(posedge clk) begin
+        s7_bad      <= s6_check & s6_bad & ~rst;
+        s7_good     <= s6_check & ~s6_bad;
+        s7_lane_bit <= s6_lane_bit;
+        s7_status   <= s6_status;
+    end
+
+    // STAGE 8: CRC ERROR AND DIAGNOSTIC STATUS
+    // Only a meta-frame with a good CRC32 updates the far end's status
     integer m;
 
     always @(posedge clk) begin
-        crc_error <= {8{s6_check & s6_bad & ~rst}} & s6_lane_bit;
+        crc_error <= {8{s7_bad & ~rst}} & s7_lane_bit;
         for (m = 0; m < 8; m = m + 1)
             if (rst || !frame_locked[m])
                 far_diag[3*m +: 3] <= 3'b000;
-            else if (s6_check && !s6_bad && s6_lane_bit[m])
-                far_diag[3*m +: 3] <= s6_status;
+            else if (s7_good && s7_lane_bit[m])
+                far_diag[3*m +: 3] <= s7_status;
     end
 
 endmodule
