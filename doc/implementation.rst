@@ -239,9 +239,9 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - 76
      - 81
 
-The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone (RETRANSMIT = 0), counted the same way, on commit 90c8d85: 2,615 LUTs and 4 EBRs per link, against 2,789 on commit 8477dd3 before the word builder's CRC32 update was cut into groups of four (runs/11-tx-crc32-groups-ooc.md), 2,773 on commit 6bbf4cc, and 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole. Placed as a whole, the shipping image of commit 758a864 takes 47,393 TRELLIS_COMB and 87 DP16KD (run 8), and the upgrade image of commit 74d75b6 takes 55,428 TRELLIS_COMB and 115 DP16KD (run 9). Their synthesized figures are 34,089 LUT4 and 3,490 CCU2C, and 39,194 LUT4 and 4,659 CCU2C (``sh flow/synth.sh``).
+The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone (RETRANSMIT = 0), counted the same way, on commit 90c8d85: 2,615 LUTs and 4 EBRs per link, against 2,789 on commit 8477dd3 before the word builder's CRC32 update was cut into groups of four (runs/15-tx-crc32-groups-ooc.md), 2,773 on commit 6bbf4cc, and 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole. Placed as a whole, the shipping image of commit 758a864 takes 47,393 TRELLIS_COMB and 87 DP16KD (run 8), and the upgrade image of commit 74d75b6 takes 55,428 TRELLIS_COMB and 115 DP16KD (run 9). Their synthesized figures are 34,089 LUT4 and 3,490 CCU2C, and 39,194 LUT4 and 4,659 CCU2C (``sh flow/synth.sh``).
 
-Out of context (``SEEDS="1 2" sh flow/ooc/ooc_lane_tx.sh``, then seeds 3 and 4, on commit 90c8d85, runs/11-tx-crc32-groups-ooc.md) the transmit lanes of one link meet the 200 MHz aim on all four seeds:
+Out of context (``SEEDS="1 2" sh flow/ooc/ooc_lane_tx.sh``, then seeds 3 and 4, on commit 90c8d85, runs/15-tx-crc32-groups-ooc.md) the transmit lanes of one link meet the 200 MHz aim on all four seeds:
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +318,9 @@ The requirements' forecast has no receive-only line. Half of the two lane lines,
 
 - The shared pipeline still carries one full 64-bit word path per link. The two CRC32 terms (32 outputs over up to 64 data bits, and 32 over 32 state bits), the keystream (64 outputs over 58 state bits) and the arbiter's 72-bit eight-way multiplexer make up most of rx_word_path's 1,628 LUTs. We did not synthesize them apart. A byte-serial CRC as in the old lanes cannot keep up with one word per cycle, which eight lanes completing together need.
 - The 33 counters cost 832 LUTs although their values sit in LUT RAM: each counter keeps a 3-bit pending count in flip-flops so that events of all eight lanes in one cycle are never lost, and the four-stage pipeline has a saturating adder and takes a slot's value from its later stages when the RAM does not hold it yet. The counter bank could move to one EBR, which the EBR budget of 8 does not leave room for.
-- The training controller keeps its per-lane state in LUT RAM, and its next-state logic (sweep, eye choice, centring, unwind, relock tries) is 721 LUTs, now paid once per link. Run 11 added 87 LUTs and 137 flip-flops to it, mostly the registers that write its state RAM and carry its decisions to the lanes a cycle later.
+- The training controller keeps its per-lane state in LUT RAM, and its next-state logic (sweep, eye choice, centring, unwind, relock tries) is 721 LUTs, now paid once per link. Run 16 added 87 LUTs and 137 flip-flops to it, mostly the registers that write its state RAM and carry its decisions to the lanes a cycle later.
 - Per lane, 108 LUTs remain (word lock 46, gearbox counters 22, the DELAYF sequencer and the holding flag), against 1,441 per lane before with everything shared counted in (23,064 over 16 lanes).
 
-Out of context (``SEED=n sh flow/ooc/ooc_lane_rx.sh``, seeds 1 to 4, commit 866ff3e) one link reaches 191.6, 189.1, 184.0 and 187.9 MHz on rx_clk against the aim of 200 MHz, and 186 to 192 MHz on core_clk against 120 MHz, with 4,735 LUT4 cells in nextpnr's count (carry and LUT RAM cells included). Commit 8477dd3 reached 167.3, 165.3, 169.7 and 166.8 MHz with 4,615. runs/04-rx-lanes-out-of-context.md and runs/11-rx-lanes-paths-ooc.md record the steps and the paths that remain.
+Out of context (``SEED=n sh flow/ooc/ooc_lane_rx.sh``, seeds 1 to 4, commit 866ff3e) one link reaches 191.6, 189.1, 184.0 and 187.9 MHz on rx_clk against the aim of 200 MHz, and 186 to 192 MHz on core_clk against 120 MHz, with 4,735 LUT4 cells in nextpnr's count (carry and LUT RAM cells included). Commit 8477dd3 reached 167.3, 165.3, 169.7 and 166.8 MHz with 4,615. runs/04-rx-lanes-out-of-context.md and runs/16-rx-lanes-paths-ooc.md record the steps and the paths that remain.
 
 The queue's 5 extra EBRs hold the page-link table (3) and the free-page FIFO (2). The port transmit FIFOs grew from 3 to 4 EBRs each because the specification sizes them for one XOFF threshold plus the skid. The management unit keeps its counters in flip-flops and LUT RAM. Its copy of the receive lane registers (lane_copy) came after the run of this table and takes 2 EBRs. With it and the late-outcome registers, mgmt_top synthesized alone (synth_ecp5 of its files in rtl/mgmt and rtl/common) grew from 1,365 to 1,938 LUT4 and from 1,914 to 2,944 flip-flops, commit b18455c against fe83397.

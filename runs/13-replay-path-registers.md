@@ -1,4 +1,4 @@
-# Run 11: the replay path of link_core out of context, registered
+# Run 13: the replay path of link_core out of context, registered
 
 We placed and routed link_core with the replay unit alone, as in run 7 (`RETRANSMIT=1 SEED=n sh flow/ooc/ooc_link.sh`, static placer, clk constrained to 120 MHz), on seeds 1 and 2 after each change to rtl/retx/retx_link.v, up to the RTL of commit b7d3f47. During the steps each change was synthesized once with the script's commands and both seeds were placed from that netlist; seed 2 of commit 8477dd3 was run the same way from that commit's rtl/. The figure is nextpnr's final frequency report for clk. The last row of each image was repeated with the script itself on commit b7d3f47, once per seed, and gave the same figures. We then ran the shipping link core (`RETRANSMIT=0`) on the same two seeds.
 

@@ -1,4 +1,4 @@
-# Run 11: the channel queue's full flags out of context
+# Run 12: the channel queue's full flags out of context
 
 We placed and routed chan_queue alone with `SEED=n sh flow/ooc/ooc_queue.sh` (heap placer, clk constrained to 120 MHz, a third above the 90 MHz core clock), which also routes the classifier. The figures are nextpnr's frequency after routing. The TRELLIS figures are from the packed design, and LUT4 + 2 × CCU2C is counted from the yosys statistics of the same script, as in doc/implementation.rst.
 

@@ -1,4 +1,4 @@
-# Run 11: reset crossings and FIFO holds kept per port, port units out of context
+# Run 14: reset crossings and FIFO holds kept per port, port units out of context
 
 Run 10 showed two reset faults on gtx_clk and the rxc clocks. yosys had merged the reset crossings of the four port TX FIFOs (core_rst_at_gtx, gtx_rst_at_core) into one pair of flops, and with them the read-side hold LUT, so port 1's read logic took its hold from port 0's. Commit 8477dd3 kept the local reset copies apart, but its netlist still has one pair of crossing flops for the four ports and one write-side hold LUT that all four share. The port RX FIFOs' hold LUT took rxc_rst straight from the synchronizer in the clock module, which costs 3.9 to 4.8 ns of routing before the fill counter.
 

@@ -1,4 +1,4 @@
-# Run 11: receive lane paths out of context
+# Run 16: receive lane paths out of context
 
 Run 4 left the receive lanes at 165 to 173 MHz against the 200 MHz aim, with about 6 ns paths that were mostly routing. Each step below was placed and routed with `SEED=n sh flow/ooc/ooc_lane_rx.sh` (rx_clk asked at 200 MHz, core_clk at 120 MHz, static placer), two seeds side by side, and the worst path read from the report's critical path. The start is commit 8477dd3, which keeps the registered reset copies apart.
 

@@ -1,8 +1,8 @@
-# Run 15: both images with the queue flag pipeline, the CRC32 groups, the replay registers and the FIFO holds
+# Run 18: both images with the queue flag pipeline, the CRC32 groups, the replay registers and the FIFO holds
 
-The netlists are both images of commit 133d893, routed with `make pnr SEEDS=1` on a clean checkout (static placer, router2). Against run 14 (commit 82184bc) it adds the queue's three-stage flag pipeline (run 11, queue), the word builder's CRC32 groups and registered holding word (run 11, transmit lanes), the replay unit's registered admission and memory reads (run 11, replay path) and a kept hold flop on each side of every CDC FIFO (run 11, reset copies). Placement took 658 s and 899 s and routing 288 s and 432 s.
+The netlists are both images of commit 133d893, routed with `make pnr SEEDS=1` on a clean checkout (static placer, router2). Against run 17 (commit 82184bc) it adds the queue's three-stage flag pipeline (run 12), the word builder's CRC32 groups and registered holding word (run 15), the replay unit's registered admission and memory reads (run 13) and a kept hold flop on each side of every CDC FIFO (run 14). Placement took 658 s and 899 s and routing 288 s and 432 s.
 
-| Clock (target MHz) | shipping, run 14 | shipping, run 15 | upgrade, run 14 | upgrade, run 15 |
+| Clock (target MHz) | shipping, run 17 | shipping, run 18 | upgrade, run 17 | upgrade, run 18 |
 |---|---|---|---|---|
 | core_clk (90) | 67.5 | 78.4 | 61.7 | 82.3 |
 | txa_clk (150) | 118.0 | 157.5 | 112.1 | 126.4 |
@@ -28,6 +28,6 @@ shipping gtx_clk        8.36 ns  transmit_mac.event_frame -> bytes_counter.value
 upgrade  txa_clk        7.91 ns  lanes[2].transmitter.chunk_index -> transmitter.held
 ```
 
-The free-list path is the one that the queue's later commit c1ebeba shortens (a ring of free pages and the page channel formed beside the arbiter), which this netlist does not carry yet. The rgmii_rxc and gtx_clk paths are the register request from the bridge, decoded in the cycle it arrives, and a MAC counter's increment reaching its adder across the port; commit 2f692af registers both beside the port. The receive lane paths are those that the receive lane changes of run 11 address out of context.
+The free-list path is the one that the queue's later commit c1ebeba shortens (a ring of free pages and the page channel formed beside the arbiter), which this netlist does not carry yet. The rgmii_rxc and gtx_clk paths are the register request from the bridge, decoded in the cycle it arrives, and a MAC counter's increment reaching its adder across the port; commit 2f692af registers both beside the port. The receive lane paths are those that the receive lane changes of run 16 address out of context.
 
 Only seed 1 was routed. mgmt_clk lost 30 MHz in the shipping image (the hub's domain select into its read data, 14.2 ns of routing) and still meets 50 MHz.

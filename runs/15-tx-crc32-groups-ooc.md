@@ -1,4 +1,4 @@
-# Run 11: transmit word builder with the CRC32 update in groups of four, out of context
+# Run 15: transmit word builder with the CRC32 update in groups of four, out of context
 
 Run 10 put txa_clk and txb_clk at 96.0 to 112.4 MHz in the full device, limited by the word builder's CRC32 step (`s3_folded` into the byte terms `s4_term`, 2.73 ns of logic and 7.68 ns of routing). Out of context the same path was the worst on three of four seeds. abc9 had built each byte term with four to seven LUT levels, because it shared the xors of the 32 outputs, so the cone was deep and each folded bit fanned out into a wide web that the placer spread out.
 

@@ -1,4 +1,4 @@
-# Run 14: both images with the core reset copies, and the upgrade image routed at full size
+# Run 17: both images with the core reset copies, and the upgrade image routed at full size
 
 The netlists are both images of commit 82184bc, routed with `make pnr SEEDS=1` on a clean checkout (static placer, router2). Against run 10 this commit adds a kept copy of each unit's registered reset (yosys had merged the copies of each clock into one flop), a kept copy of core_rst for the queue, each link core with its lane CDC sides, each port and each classifier, a register for each port's downstream word beside its FIFO, and a port TX FIFO read multiplexer without select lines.
 
@@ -22,7 +22,7 @@ The port TX FIFO now clears the outputs of the segments it does not select at ea
 
 The upgrade image routed: router2 reached no overused wire at iteration 149 and finished in 495 s, after 554 s of placement.
 
-| Clock (target MHz) | shipping, run 10 seed 1 | shipping, run 14 seed 1 | upgrade, run 14 seed 1 |
+| Clock (target MHz) | shipping, run 10 seed 1 | shipping, run 17 seed 1 | upgrade, run 17 seed 1 |
 |---|---|---|---|
 | core_clk (90) | 61.4 | 67.5 | 61.7 |
 | txa_clk (150) | 96.0 | 118.0 | 112.1 |
@@ -39,7 +39,7 @@ The upgrade image routed: router2 reached no overused wire at iteration 149 and 
 
 The crossing check is the one of commit 46a17e6, which times every register input that a path from another clock reaches, from nextpnr's per-input arrivals. Run 10's seed 1 failure (core_clk into gtx_clk, 10.28 ns) was the assertion of core_rst into an asynchronous reset of a synchronizer, which the check now lists apart. The worst data crossing of these runs is 12.2 ns into mgmt_clk against 20 ns.
 
-The worst paths of run 14:
+The worst paths of run 17:
 
 ```
 shipping core_clk  14.81 ns  queue.free_late_chan -> queue.full              routing 11.32 ns
