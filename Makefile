@@ -169,13 +169,14 @@ mutants: $(PORTS) tb-ci
 RETX_TABLE  := tests/mutants/retx_table.csv
 RETX_MISSED := tests/mutants/retx_missed.csv
 RETX_JOBS   ?= 1
+RETX_BASE_JOBS ?= 2
 
 .PHONY: mutants-retx
 mutants-retx:
 	$(MAKE) -f tb/tb.mk tb-build BUILD=$(BUILD) TB_IMAGE=upgrade
 	python3 flow/mutants.py list --table $(RETX_TABLE) --missed $(RETX_MISSED) > $(BUILD)/retx-mutant-tests.txt
 	python3 tb/run_tests.py --binary $(BUILD)/tb_upgrade/obj/tb_top --list $(BUILD)/retx-mutant-tests.txt \
-	    --logs $(BUILD)/tb_upgrade/retx-baseline --jobs 2 --timeout 2400 > $(BUILD)/retx-baseline.out || true
+	    --logs $(BUILD)/tb_upgrade/retx-baseline --jobs $(RETX_BASE_JOBS) --timeout 2400 > $(BUILD)/retx-baseline.out || true
 	cat $(BUILD)/retx-baseline.out
 	python3 flow/mutants.py run --table $(RETX_TABLE) --missed $(RETX_MISSED) --build $(BUILD)/mutants-retx \
 	    --jobs $(RETX_JOBS) --baseline $(BUILD)/retx-baseline.out --sim false --pins false \

@@ -259,7 +259,7 @@ The register access change (bridges that never take a request back, late outcome
 Review of the retransmit unit
 -----------------------------
 
-The retransmit part of the specification (Retransmission, Capability and fallback, and the retransmit rules of Plane failover and Move back) was read against the requirements, the plan and findings 3 to 10 above, and against doc/protocol_models.rst. rtl/retx/retx_link.v and rtl/link/link_core.v were then read in full against the specification, with the sequence checks of rtl/link/burst_deframer.v, the prefetch buffer of rtl/link/burst_framer.v, the far-end status path of rtl/lane/rx_word_path.v and rtl/lane/link_rx_lanes.v, and the return-to-service latch of rtl/mgmt/plane_failover.v. The memories and the SEC-DED code were not read in detail. Each case below was worked on the RTL and the specification by hand, and none was run in simulation unless its row says so (only row 33 was). Line numbers are those of commit 8477dd3. Rows 32 to 44 are open.
+The retransmit part of the specification (Retransmission, Capability and fallback, and the retransmit rules of Plane failover and Move back) was read against the requirements, the plan and findings 3 to 10 above, and against doc/protocol_models.rst. rtl/retx/retx_link.v and rtl/link/link_core.v were then read in full against the specification, with the sequence checks of rtl/link/burst_deframer.v, the prefetch buffer of rtl/link/burst_framer.v, the far-end status path of rtl/lane/rx_word_path.v and rtl/lane/link_rx_lanes.v, and the return-to-service latch of rtl/mgmt/plane_failover.v. The memories and the SEC-DED code were not read in detail. Each case below was worked on the RTL and the specification by hand, and none was run in simulation unless its row says so (only row 33 was). Line numbers are those of commit 8477dd3. Rows 32 to 44 are open, and rows 45 to 50 come from the planted bugs below.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +334,117 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
      - low
      - Open. Record the arithmetic in the specification, or limit the window to 1,127 words.
      - No test. REPLAY_WORDS = 1,536 is not simulated (README known issue 8).
+
+Planted retransmit bugs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule below was broken alone in a copy of the RTL of commit 8477dd3, with one operator of flow/mutants.py on one line, and the copy's upgrade testbench ran the test named for that rule once, with its seed from tests/cases/tb/upgrade_full.txt and +stop_on_error. The same tests passed on the unchanged RTL. tests/mutants/retx_table.csv holds the rows whose test failed, and tests/mutants/retx_missed.csv the rows whose test passed. make mutants-retx runs both tables outside CI and fails if a row of the first passes or a row of the second is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Rule broken
+     - Test
+     - Outcome
+   * - 2
+     - no restart when retransmission becomes active, so a core reset is not seen as a restart (finding 5)
+     - test_rt_reset_core
+     - caught: the tap saw a renumbered burst 0 taken for a replay of the old burst 0
+   * - 3
+     - no restart at a failover (finding 6)
+     - test_rt_failover_clock
+     - caught, only because plane A never returned to service; the window drop itself was not judged
+   * - 4
+     - no request time-out (case 13)
+     - test_rt_replay_error
+     - caught: the second replay never came
+   * - 6
+     - an uncorrectable data word leaves its burst's EOP as it is (ECC)
+     - test_rt_ecc_data_double
+     - caught: an upstream frame arrived with a wrong byte
+   * - 7
+     - no restart on an uncorrectable descriptor at a burst start (ECC)
+     - test_rt_ecc_descriptor_double
+     - caught by ECC_DESCRIPTOR_FAILS 0
+   * - 8
+     - no retransmit control word on the 1 us timer (finding 3)
+     - test_rt_sparse
+     - caught: a single packet was not delivered within 60 us
+   * - 9
+     - ECC_CORRECTED counts every cycle (ECC)
+     - test_rt_ecc_data_single
+     - caught by ECC_CORRECTED
+   * - 10
+     - ECC_CORRECTED counts every burst start (ECC)
+     - test_rt_ecc_descriptor_single
+     - caught by ECC_CORRECTED
+   * - 11
+     - DUPLICATES_DROPPED counts only during a handshake (scenario 2, finding 10)
+     - test_rt_window_duplicates
+     - caught by DUPLICATES_DROPPED 0
+   * - 1
+     - no abort of open packets at a restart (scenario 4, case 12)
+     - test_rt_restart_open_packet
+     - not caught, row 45
+   * - 5
+     - no hold after an honoured request (finding 8)
+     - test_rt_lost_lock_backlog
+     - not caught, row 46
+   * - 12
+     - a port's window flag follows the other ports' bursts (finding 9)
+     - test_rt_move_back
+     - not caught, row 47
+   * - 13
+     - the transmit pointer takes a descriptor read in the cycle before its burst counts as written (scenario 7)
+     - test_rt_short_bursts
+     - not caught, row 48
+   * - 14
+     - no request when word lock or alignment is lost alone (finding 8)
+     - test_rt_lost_lock_backlog
+     - not caught, row 49
+   * - 15
+     - the failover's window count on every cycle, and no PACKETS_TRUNCATED at other restarts (finding 6)
+     - test_rt_failover_clock
+     - not caught, row 50
+
+Scenario 9 and finding 7 have no row. The descriptor pipeline rereads every cycle whatever tx_ready does, and a burst starts only three cycles after it counts as written, so no single operator brings back a descriptor held over a stall. Finding 7 has no retransmit logic in rtl/retx or link_core.v, and its register bridge has planted faults in make regaccess-check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - test_rt_restart_open_packet does not see a missing abort at a restart. With the abort removed (burst_deframer.v:291, RETRANSMIT != 0 made == 0) the test passes on seed 109. The next SOP of the port still ends the open packet with an error under the one-open-packet rule, so PACKETS_ABORTED rises as the test demands, and the far-end model discards the rest of a packet it had partly sent, so no tail without SOP arrives to be spliced. Downstream accounting is off in the test, and 12 packets were lost against 7 on the unchanged RTL without a failure. Scenario 4 therefore has no test that fails without its rule.
+     - high
+     - Open. Give the far-end model a mode that sends the rest of a truncated packet after the restart, and require in the test that the open packet is aborted at the restart itself and that no more packets are lost than the restart explains.
+     - Weak test: test_rt_restart_open_packet. Row 1 of tests/mutants/retx_missed.csv.
+   * - 46
+     - No test covers the line card's hold after an honoured request. With the hold set only on empty replays (retx_link.v:817) test_rt_lost_lock_backlog passes on seed 131 with the same figures as on the unchanged RTL, because it covers the far-end model's hold, and the taps check only numbers and replay contents, which stay right when new bursts follow the replay.
+     - medium
+     - Open. A test that provokes a replay of the line card's bursts under a backlog and requires that no new burst leaves between the request and the ack above n.
+     - Weak test: test_rt_lost_lock_backlog, for the line card's side of finding 8. Row 5 of tests/mutants/retx_missed.csv. See row 41.
+   * - 47
+     - test_rt_move_back cannot see a move that flips before the port's bursts are acknowledged. With each port's window flag following the other ports' admissions (retx_link.v:975) it passes on seed 132. No error falls during the move, so nothing is replayed on the old plane after the flip.
+     - medium
+     - Open. Corrupt the old plane's bursts of the port during the move and withhold its acks, and require that the flip waits for them.
+     - Weak test: test_rt_move_back. Row 12 of tests/mutants/retx_missed.csv.
+   * - 48
+     - Scenario 7 cannot arise in this RTL. With pointer_written true for the burst being written (retx_link.v:473, < made <=) test_rt_short_bursts passes on seed 113. The descriptor is written with the burst's first word and a burst has at least 8 words, so the read that the pointer uses was made after the descriptor's write. The planted bug is equivalent at any burst of 4 words or more.
+     - low
+     - None needed while bursts have at least 4 words. The row stays listed as equivalent.
+     - Row 13 of tests/mutants/retx_missed.csv.
+   * - 49
+     - No test loses lock without damaged words first. With d1_token taken out of the receive errors (burst_deframer.v:237) test_rt_lost_lock_backlog passes on seed 131 with the same two requests as on the unchanged RTL, because the lost lane's last words fail their CRC24 before word lock is lost, and that error makes the request. A loss of alignment with no damaged word, such as a receive lane reset or a deskew overflow, would make no request until alignment returns, so the far end keeps sending new bursts into the outage.
+     - low
+     - Open. Require in test_rt_reset_rxa that a request leaves within a few microseconds of the reset, before alignment returns.
+     - Weak test: test_rt_lost_lock_backlog. Row 14 of tests/mutants/retx_missed.csv.
+   * - 50
+     - test_rt_failover_clock does not read FAILOVER_DROPS, and no test checks PACKETS_TRUNCATED. With clear_failover stuck high (retx_link.v:288) FAILOVER_DROPS grows by the window's packet count in every cycle and PACKETS_TRUNCATED never counts, yet the test passes on seed 129 with the same output as on the unchanged RTL. The harness reads drop counters only for a direction that lost something, and nothing was lost.
+     - medium
+     - Open. Read FAILOVER_DROPS in the failover tests and require the packets of the dropped window, and check PACKETS_TRUNCATED in test_rt_restart_open_packet.
+     - Weak test: test_rt_failover_clock, test_rt_restart_open_packet. Row 15 of tests/mutants/retx_missed.csv.
