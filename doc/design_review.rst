@@ -338,7 +338,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
 Planted retransmit bugs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each rule below was broken alone in a copy of the RTL of commit 8477dd3, with one operator of flow/mutants.py on one line, and the copy's upgrade testbench ran the test named for that rule once, with its seed from tests/cases/tb/upgrade_full.txt and +stop_on_error. The same tests passed on the unchanged RTL. tests/mutants/retx_table.csv holds the rows whose test failed, and tests/mutants/retx_missed.csv the rows whose test passed. make mutants-retx runs both tables outside CI and fails if a row of the first passes or a row of the second is caught.
+Each rule below was broken alone in a copy of the RTL of commit 8477dd3, with one operator of flow/mutants.py on one line, and the copy's upgrade testbench ran the test named for that rule once, with its seed from tests/cases/tb/upgrade_full.txt and +stop_on_error. The same tests passed on the unchanged RTL. tests/mutants/retx_table.csv holds the rows whose test failed, and tests/mutants/retx_missed.csv the rows whose test passed. make mutants-retx runs both tables outside CI and fails if a row of the first passes or a row of the second is caught. Rows 1 to 12 ran from the tree of commit 20cf9ba and rows 13 to 15 from that of commit 92b2025, whose RTL is that of commit 8477dd3 and whose tests differ from it only by test_rt_relock_capability, through python3 flow/mutants.py run with the test command of make mutants-retx, one copy at a time. make mutants-retx itself ran once on rows 4 and 13 only, and passed.
 
 .. list-table::
    :header-rows: 1
