@@ -1579,12 +1579,12 @@
     // errors through the first two meta-frames after the realignment
     while (now() - aligned_at < 30 * US) begin
       @(posedge dut.core_clk);
-      if (fell_at == 0 && !dut.link_a.replay.retx.active_q) fell_at = now();
+      if (fell_at == 0 && !dut.retx_active[0]) fell_at = now();
     end
     tb_rt_ber(0, RT_DOWN, 3, 0.0);
     while (now() - aligned_at < 80 * US) begin
       @(posedge dut.core_clk);
-      if (fell_at == 0 && !dut.link_a.replay.retx.active_q) fell_at = now();
+      if (fell_at == 0 && !dut.retx_active[0]) fell_at = now();
     end
     if (fell_at != 0)
       fail($sformatf("plane A left the retransmit format %0.1f us after it realigned, with the far end still capable",
