@@ -272,7 +272,7 @@ Two units are more than 25 % off their forecast.
 Receive lanes with the shared word path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receive lanes were rebuilt so that only the gearbox and word lock stay per lane (see the design notes). The figures below are per link, from ``synth_ecp5 -noflatten`` on link_rx_lanes alone (the sources that flow/ooc/ooc_lane_rx.ys reads) on commit 866ff3e, counted as above. The same count on commit 8477dd3, before the path cuts of run 11, gives 4,550 LUTs and 3,711 flip-flops. LUT RAM is listed apart as TRELLIS_DPR16X4 cells, each of which holds 16 × 4 bits. The figure before is the receive half of the table row above, from commit 34505b0.
+The receive lanes were rebuilt so that only the gearbox and word lock stay per lane (see the design notes). The figures below are per link, from ``synth_ecp5 -noflatten`` on link_rx_lanes alone (the sources that flow/ooc/ooc_lane_rx.ys reads) on commit 866ff3e, counted as above. The same count on commit 8477dd3, before the path cuts of run 16, gives 4,550 LUTs and 3,711 flip-flops. LUT RAM is listed apart as TRELLIS_DPR16X4 cells, each of which holds 16 × 4 bits. The figure before is the receive half of the table row above, from commit 34505b0.
 
 .. list-table::
    :header-rows: 1
