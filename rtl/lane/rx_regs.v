@@ -51,14 +51,18 @@ module rx_regs (
     // REQUEST
     // The bridge samples the answer four cycles after reg_req: entry register,
     // decode, counter read or field select, sum and answer.
+    // The counter index is formed from the incoming address, so the gather
+    // stage starts from a register
     reg        request, writing;
     reg [11:0] address;
+    reg [5:0]  count_index;
     reg        control_bit;
 
     always @(posedge clk) begin
         request     <= reg_req & ~rst;
         writing     <= reg_write;
         address     <= reg_addr;
+        count_index <= (reg_addr[5:3] == 3'd0) ? 6'd32 : {1'b0, reg_addr[4:3] ^ 2'b10, reg_addr[2:0]};
         control_bit <= reg_wdata[0];
     end
 
@@ -76,7 +80,6 @@ module rx_regs (
     reg        decoded, decoded_hit;
     reg [2:0]  decoded_lane;
     wire       count_read  = request & ~writing & listed & is_count & ~rst;
-    wire [5:0] count_index = (group == 3'd0) ? 6'd32 : {1'b0, group[1:0] ^ 2'b10, index};
     reg        pick_status, pick_eye, pick_depth;
 
     always @(posedge clk) begin

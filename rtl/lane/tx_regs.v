@@ -64,14 +64,19 @@ module tx_regs (
             skip_count <= skip_sum[31:0];
 
     // CDC PEAK
-    // A clearing read reloads the peak with the fill of the same cycle
+    // The fill is registered on entry, so the compare starts beside the
+    // peak. A clearing read reloads the peak with the fill it has just taken
     reg [5:0] peak;
+    reg [5:0] fill_in;
+
+    always @(posedge clk)
+        fill_in <= rst ? 6'd0 : cdc_fill;
 
     always @(posedge clk)
         if (rst)
             peak <= 6'd0;
-        else if (decoded_read[2] || cdc_fill > peak)
-            peak <= cdc_fill;
+        else if (decoded_read[2] || fill_in > peak)
+            peak <= fill_in;
 
     // READ DATA
     reg [31:0] selected;
