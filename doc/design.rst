@@ -343,7 +343,7 @@ Inside a domain the reg_bridge drives a local register bus. Every unit decodes i
    * - reg_hit
      - high LATENCY cycles after reg_req when the address belongs to the unit
 
-LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 4 is proved in formal/bridge. It is 4 in the four lane domains and 2 in the core, gtx and rxc domains. Every core unit takes the request from a register stage of its own (reg_stage, twelve of them in linecard_top), and each port registers its rxc and gtx requests on entry. A stage loads only on accesses to its unit's range, so synthesis keeps the copies apart and the placer can put each one beside its unit. A core request then never has to cross the device and be decoded in the same cycle, at the cost of one more cycle of LATENCY. A receive lane unit registers the request, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
+LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 5 is proved in formal/bridge. It is 5 in the two receive lane domains, 4 in the two transmit lane domains and 2 in the core, gtx and rxc domains. Every core unit takes the request from a register stage of its own (reg_stage, twelve of them in linecard_top), and each port registers its rxc and gtx requests on entry. A stage loads only on accesses to its unit's range, so synthesis keeps the copies apart and the placer can put each one beside its unit. A core request then never has to cross the device and be decoded in the same cycle, at the cost of one more cycle of LATENCY. A receive lane unit takes the request through one register on the way and one on entry, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ Two windows remain. A reset in the status byte of a read leaves the host 8'h80 a
 Why an access is served at most once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A bridge that realigns its request toggle to the acknowledge after a time-out is not safe. A domain whose clock returns just then can still hold the new toggle in its synchronizer and serve the access after all, and a read-to-clear counter is then cleared while the host has 8'h83. Here the toggle moves only when an access starts and the acknowledge only when the domain ends one, so the two ends agree on every access for any pattern of clock stops and resets. formal/bridge proves this for LATENCY 1 to 4 with abc pdr, with both clocks, both resets and every request left free, except that the domain starts in reset as it does after configuration:
+A bridge that realigns its request toggle to the acknowledge after a time-out is not safe. A domain whose clock returns just then can still hold the new toggle in its synchronizer and serve the access after all, and a read-to-clear counter is then cleared while the host has 8'h83. Here the toggle moves only when an access starts and the acknowledge only when the domain ends one, so the two ends agree on every access for any pattern of clock stops and resets. formal/bridge proves this for LATENCY 1 to 5 with abc pdr, with both clocks, both resets and every request left free, except that the domain starts in reset as it does after configuration:
 
 - a unit sees reg_req only while an access is outstanding, once per access, and with that access's fields,
 - every answer belongs to an outstanding access, and an answer that is not a drop carries exactly the data the unit drove for that access's address, LATENCY domain cycles after reg_req,

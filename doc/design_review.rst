@@ -253,7 +253,7 @@ The register access change (bridges that never take a request back, late outcome
      - A domain reset that rises close to a clock edge reached the bridge's flip-flops in different cycles, because each reset is asserted asynchronously and the bridge used it as a synchronous term. The acknowledge could toggle with part of the answer reset, giving 8'h80 with a wrong value or 8'h81 for a valid register.
      - low
      - The bridge passes its domain reset through two flops and uses only that copy. It acknowledges two cycles after the capture, so a reset that reached the unit before the capture always drops the access. This holds while the spread of the reset's routed delays stays under one domain period.
-     - formal/bridge proves the bridge at LATENCY 1 to 4 with a unit that takes the reset up to one edge ahead of the bridge, and a bridge that acknowledges one cycle after the capture fails it. The split inside the old bridge cannot be expressed in the proof, so commit 550d596 passes it. The routed spread of the resets is not checked.
+     - formal/bridge proves the bridge at LATENCY 1 to 5 with a unit that takes the reset up to one edge ahead of the bridge, and a bridge that acknowledges one cycle after the capture fails it. The split inside the old bridge cannot be expressed in the proof, so commit 550d596 passes it. The routed spread of the resets is not checked.
 
 
 Review of the retransmit unit

@@ -1,7 +1,7 @@
 HERE  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ROOT  := $(HERE)/../..
 BUILD ?= $(ROOT)/build/formal
-TASKS := latency1 latency2 latency3 latency4 reach
+TASKS := latency1 latency2 latency3 latency4 latency5 reach
 
 .PHONY: check broken $(TASKS)
 

@@ -247,9 +247,24 @@ module link_rx_lanes #(
         end
 
     // REGISTERS
+    // The bridge sits with the management unit, across the device from plane
+    // A's lanes, so the request takes one register on the way and the rxa and
+    // rxb bridges wait LATENCY 5
+    reg        stage_req, stage_write;
+    reg [11:0] stage_addr;
+    reg [31:0] stage_wdata;
+
+    (* keep *)
+    always @(posedge rx_clk) begin
+        stage_req   <= reg_req;
+        stage_write <= reg_write;
+        stage_addr  <= reg_addr;
+        stage_wdata <= reg_wdata;
+    end
+
     rx_regs regs (
         .clk(rx_clk), .rst(rx_rst_regs),
-        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_req(stage_req), .reg_write(stage_write), .reg_addr(stage_addr), .reg_wdata(stage_wdata),
         .reg_rdata(reg_rdata), .reg_hit(reg_hit),
         .word_locked_in(word_locked), .frame_locked_in(frame_locked), .trained_in(trained),
         .aligned_in(link_aligned), .depth_in(depth),
