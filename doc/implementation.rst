@@ -188,7 +188,7 @@ nextpnr-ecp5 reports no pin-to-register or register-to-pin figure, so each budge
 Resources
 ---------
 
-The table puts each unit's synthesized figure beside the forecast of the specification. The figures come from ``make synth-units`` (``synth_ecp5 -noflatten`` with wide LUT muxes) on commit 34505b0, counting LUT4 cells plus two per CCU2C carry cell. Wide multiplexers (PFUMX, L6MUX21) and LUT RAM cells are not counted as LUTs here, so nextpnr's TRELLIS_COMB count of the flat design is a few thousand higher.
+The table puts each unit's synthesized figure beside the forecast of the specification. The figures come from ``make synth-units`` (``synth_ecp5 -noflatten`` with wide LUT muxes) on commit 3ebf322, with the figures of commit 34505b0 after them where a unit has changed since, counting LUT4 cells plus two per CCU2C carry cell. Wide multiplexers (PFUMX, L6MUX21) and LUT RAM cells are not counted as LUTs here, so nextpnr's TRELLIS_COMB count of the flat design is a few thousand higher.
 
 .. list-table::
    :header-rows: 1
@@ -200,22 +200,22 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - Synthesized EBR
    * - Lanes: gearing, word lock, deskew, meta-framing, lane CDC (link_rx_lanes and link_tx_lanes, 2 links)
      - 9,000
-     - 14,502 with the shared word paths (receive 9,272 on commit 866ff3e, transmit 5,230 on commit 90c8d85), 30,644 before (receive 23,064, transmit 7,580)
+     - 14,622 with the shared word paths (receive 9,402, transmit 5,220), 30,644 before them on 34505b0 (receive 23,064, transmit 7,580)
      - 8
      - 12 (receive 4, transmit 8), 8 before
    * - Burst framing, scheduler, deframer, CRC24 (link_core, 2 links)
      - 8,000
-     - 8,274
+     - 8,657 (8,274)
      - 4
      - 4
    * - Channel queues (chan_queue)
      - 5,000
-     - 6,110
+     - 6,873 (6,110, a netlist in which yosys had made every full flag constant)
      - 40
      - 45
    * - MACs, port FIFOs, counters (mac_port, 4 ports)
      - 8,000
-     - 9,698
+     - 11,778 (9,698)
      - 16
      - 20
    * - Classifiers (4 ports)
@@ -225,9 +225,9 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - 4
    * - SPI port, registers, clock monitors, failover, clocks (mgmt_top, plane_failover, clock_reset)
      - 4,000
-     - 3,648
+     - 5,118 (3,648)
      - 4
-     - 0
+     - 2
    * - Retransmit
      - 7,000 (upgrade only)
      - not synthesized apart; the upgrade image of commit 74d75b6 is 5,105 LUT4 and 1,169 CCU2C above the shipping image of commit 758a864, with the deeper port TX FIFOs (see below)
@@ -235,11 +235,11 @@ The table puts each unit's synthesized figure beside the forecast of the specifi
      - 12, and 16 more in the port TX FIFOs
    * - Total, shipping image
      - 37,200
-     - 60,679
+     - 49,398 with the 12 core request stages (44), 60,679 on 34505b0
      - 76
-     - 81
+     - 87
 
-The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone (RETRANSMIT = 0), counted the same way, on commit 90c8d85: 2,615 LUTs and 4 EBRs per link, against 2,789 on commit 8477dd3 before the word builder's CRC32 update was cut into groups of four (runs/15-tx-crc32-groups-ooc.md), 2,773 on commit 6bbf4cc, and 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The lane totals and the shipping total above are not resynthesized as a whole. Placed as a whole, the shipping image of commit 758a864 takes 47,393 TRELLIS_COMB and 87 DP16KD (run 8), and the upgrade image of commit 74d75b6 takes 55,428 TRELLIS_COMB and 115 DP16KD (run 9). Their synthesized figures are 34,089 LUT4 and 3,490 CCU2C, and 39,194 LUT4 and 4,659 CCU2C (``sh flow/synth.sh``).
+The transmit lanes have since been rebuilt around one word builder per link (doc/design.rst, Transmit lanes). Their figure comes from ``synth_ecp5 -noflatten`` of link_tx_lanes alone (RETRANSMIT = 0), counted the same way, on commit 90c8d85: 2,615 LUTs and 4 EBRs per link, against 2,789 on commit 8477dd3 before the word builder's CRC32 update was cut into groups of four (runs/15-tx-crc32-groups-ooc.md), 2,773 on commit 6bbf4cc, and 3,790 LUTs and 2 EBRs per link on commit 34505b0. The FIFO's RAM takes four EBRs instead of two because it runs as 1,024 × 18 bits to use the EBR output register (doc/design.rst). The per-link figures in this paragraph come from link_tx_lanes alone, and the lane row of the table from the whole image. Placed as a whole, the shipping image of commit 758a864 takes 47,393 TRELLIS_COMB and 87 DP16KD (run 8), and the upgrade image of commit 74d75b6 takes 55,428 TRELLIS_COMB and 115 DP16KD (run 9). Their synthesized figures are 34,089 LUT4 and 3,490 CCU2C, and 39,194 LUT4 and 4,659 CCU2C (``sh flow/synth.sh``).
 
 Out of context (``SEEDS="1 2" sh flow/ooc/ooc_lane_tx.sh``, then seeds 3 and 4, on commit 90c8d85, runs/15-tx-crc32-groups-ooc.md) the transmit lanes of one link meet the 200 MHz aim on all four seeds:
 
