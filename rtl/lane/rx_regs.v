@@ -53,6 +53,10 @@ module rx_regs (
     // decode, counter read or field select, sum and answer.
     // The counter index is formed from the incoming address, so the gather
     // stage starts from a register
+    function [5:0] counter_of(input [5:0] a);
+        counter_of = (a[5:3] == 3'd0) ? 6'd32 : {1'b0, a[4:3] ^ 2'b10, a[2:0]};
+    endfunction
+
     reg        request, writing;
     reg [11:0] address;
     reg [5:0]  count_index;
@@ -62,7 +66,7 @@ module rx_regs (
         request     <= reg_req & ~rst;
         writing     <= reg_write;
         address     <= reg_addr;
-        count_index <= (reg_addr[5:3] == 3'd0) ? 6'd32 : {1'b0, reg_addr[4:3] ^ 2'b10, reg_addr[2:0]};
+        count_index <= counter_of(reg_addr[5:0]);
         control_bit <= reg_wdata[0];
     end
 
@@ -143,7 +147,11 @@ module rx_regs (
     // The pending counts and valid bits are gathered over two cycles: here
     // within groups of eight by the low index bits, in the read stage across
     // the groups. The slot's pending count is taken at the end of this cycle.
-    wire [5:0]  slot_index = request ? count_index : scan;
+    // The slot, the request's counter or else the scan's, is registered a
+    // cycle ahead from the incoming request, so the gather multiplexers take
+    // their select straight from a flop. The check below holds it to
+    // request ? count_index : scan in every test.
+    reg  [5:0]  slot_index;
     wire [5:0]  scan_next  = (scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1;
 
     always @(posedge clk)
@@ -154,6 +162,22 @@ module rx_regs (
             scan     <= scan_next;
             scan_bit <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
         end
+
+    always @(posedge clk)
+        if (rst)
+            slot_index <= 6'd0;
+        else
+            slot_index <= reg_req ? counter_of(reg_addr[5:0]) : request ? scan : scan_next;
+
+`ifndef SYNTHESIS
+    // $error needs the SystemVerilog keywords
+`begin_keywords "1800-2017"
+    always @(posedge clk)
+        if (!rst && slot_index != (request ? count_index : scan))
+            $error("rx_regs %m: slot %0d where the request or scan gives %0d", slot_index,
+                   request ? count_index : scan);
+`end_keywords
+`endif
 
     reg  [2:0]  gather_add [0:4];
     reg  [4:0]  gather_valid;
