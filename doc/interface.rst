@@ -178,7 +178,7 @@ Plane failover, 16'h1000 to 16'h10FF:
      - FAILOVER_DROPS
      - RC
      - 0
-     - upstream packets dropped because their port moved at a failover: partly sent, or in the upgrade image not fully acknowledged, on the failed plane
+     - upstream packets dropped because their port moved at a failover: partly sent, or in the upgrade image not fully acknowledged, on the failed plane, or granted to its framer and not started there
 
 
 Channel queues, 16'h1100 to 16'h11FF:

@@ -292,6 +292,7 @@ The RTL settles the points that the rules above leave open as follows.
 - Admission also needs fewer than 511 bursts outstanding, so the ring of 512 entries can never alias. This never binds with bursts of 8 words or more.
 - No two bursts are admitted in consecutive cycles, so the window and space checks can use counts registered one cycle earlier and still see every admission. The head of the prefetch queue is registered, so no burst is admitted in the cycle after a pop or after a clear of the sequence state either. Words freed by an ack reach the space check two cycles after A moves.
 - Bursts that are in the buffer but have never been sent count against the framer's limit of two bursts waiting, so the XOFF skid is the same as in the shipping image.
+- A burst at the head of the prefetch queue whose port is not on the plane, or that belongs to the rest of a packet cut by a restart, is taken from the prefetch buffer and written nowhere. It needs neither window nor buffer room, so it goes also during a restart handshake.
 - An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack is applied 5 core_clk cycles after its word reaches the unit, and no burst is admitted in the meantime. An ack of N needs no read. When retransmit control words arrive faster than that, the newest one waits and the older one is lost, which costs nothing because every word carries the whole state of its sender.
 - The transmit pointer cuts a burst at the next word by sending the control word with the cut code in place of the next data word. Words already read out of the buffer are sent before it. The replay starts in a later control word, because the descriptor of burst n needs 4 cycles to be read and corrected.
 - An ack that covers the burst being sent cuts it at the transmit pointer's first slot after A has moved, before any further word of it is read. A freed word is written again no sooner than three cycles after A moves, so no word is read after it has been reused.
@@ -425,10 +426,11 @@ Failover
 When a plane fails while the other is in service, every port on it moves to the other plane in the next core_clk cycle, and FAILOVER_COUNT, LAST_FAILOVER_TIME and LAST_FAILOVER_CAUSE are updated. When a plane returns to service while the other is failed, the ports of the failed plane move to it in the same way. When both planes are failed, no port moves.
 
 - Upstream, a packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS, one count per packet. The surviving plane's scheduler takes the port's channels as soon as the discard is done, and not before, because a burst requested earlier would carry the rest of a packet whose head went out on the failed plane. Packets that have not started stay in their queues and go out on the new plane in order.
+- The failed plane's framer drops every burst of the port that it has been granted and has not started, at most two in its prefetch buffer, whatever the state of its lanes or of its restart handshake. In the upgrade image these are the bursts not yet admitted to the replay buffer. Each packet whose last burst is dropped there is counted in FAILOVER_DROPS, except one that is already counted with the window, so every packet is counted once. Without the drop, a burst held by the handshake (upgrade image) or by a transmit lane in reset (shipping image) would go out on the failed plane once it came back, behind newer packets of its channel that the other plane had delivered.
 - The failed plane's link core starts a restart and drops its window, so nothing sent on it before the failover can arrive after packets sent on the new plane.
 - Downstream, the port takes packets only from the new plane, and the failed plane's open packets of the port are aborted and counted in that link's PACKETS_ABORTED. The new plane's framer sends XON for the port's channels from its next control word.
 
-Every channel therefore moves at a packet boundary, and per-channel order holds. The 1 ms limit closes as follows.
+More generally, a framer never starts, or admits into the replay buffer, a burst of a port that is not on its plane. A move back never meets the rule, because step 1 below waits until the old plane holds no burst of the port. Every channel therefore moves at a packet boundary, and per-channel order holds. The 1 ms limit closes as follows.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +524,7 @@ A frame that the MAC cannot finish must still reach the wire with an error, so t
 Loss accounting
 ---------------
 
-Each end counts a lost packet as a packet only if it saw that packet. The receiver counts a packet that it opened with an accepted SOP burst and does not deliver, and a packet that it refuses at its SOP, in PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS, or at the port in TX_FIFO_DROPS. The sender counts a packet that it stops part way in PACKETS_TRUNCATED or FAILOVER_DROPS. A packet cut short at the sender can therefore be counted at both ends.
+Each end counts a lost packet as a packet only if it saw that packet. The receiver counts a packet that it opened with an accepted SOP burst and does not deliver, and a packet that it refuses at its SOP, in PACKETS_ABORTED, OPEN_PACKET_DROPS, WRONG_PLANE_DROPS or LENGTH_DROPS, or at the port in TX_FIFO_DROPS. The sender counts a packet that it stops part way, or drops whole from a failed plane, in PACKETS_TRUNCATED or FAILOVER_DROPS. A packet cut short at the sender can therefore be counted at both ends.
 
 A packet that is lost before the receiver has accepted its SOP burst is not counted as a packet.
 
