@@ -1468,6 +1468,85 @@
     rt_finish_checks();
   endtask
 
+  // REVIEW ROW 32: GRANTED BURSTS AT A FAILOVER
+  // With plane A's acks withheld, minimum bursts of port 1 fill its window
+  // exactly, so Q, a one-burst packet of channel 3, is granted into plane A's
+  // prefetch buffer and waits there. Plane A's clock then stops, port 0 moves
+  // to plane B and newer packets of channel 3 go out there. Once plane A is
+  // back in service, Q must never leave on plane A, and FAILOVER_DROPS must
+  // count it beside the window's packets.
+  task automatic test_rt_failover_prefetch();
+    int freeze, value, use_value, status, prefetched;
+    longint start, moved_at, returned_at, expected_drops;
+    rt_start();
+    // WINDOW_LOST and FAILOVER_DROPS both count the dropped window, whose
+    // bursts the far end has taken, so the test checks the counts itself
+    tb_set_option("exact_up", 0);
+    freeze = rule_freeze(0, RT_DOWN);
+    tb_up_add(1, REPLAY_WORDS / 8, 60, 60, GOOD, -1);
+    start = now();
+    do begin
+      wait_us(5);
+      reg_read(rt_base(0) + WINDOW_USE, use_value);
+    end while (use_value[15:0] != REPLAY_WORDS && now() - start < 200 * US);
+    if (use_value[15:0] != REPLAY_WORDS || use_value[26:16] != REPLAY_WORDS / 8)
+      fail($sformatf("plane A window holds %0d words in %0d bursts, expected %0d in %0d", use_value[15:0],
+                     use_value[26:16], REPLAY_WORDS, REPLAY_WORDS / 8));
+
+    // Q waits whole in the prefetch buffer
+    tb_up_add_priority(0, 3, 200, 200);
+    start = now();
+    while (dut.link_a.framer.ready_count == 0 && now() - start < 30 * US) @(posedge dut.core_clk);
+    wait_us(2);
+    prefetched = dut.link_a.framer.ready_count;
+    reg_read(rt_base(0) + LINK_STATUS, status);
+    say($sformatf("plane A prefetch holds %0d whole bursts, LINK_STATUS %08x", prefetched, status));
+    if (prefetched != 1) fail($sformatf("plane A prefetch holds %0d whole bursts, expected Q alone", prefetched));
+    if (!status[5]) fail("LINK_STATUS of plane A does not show the window full");
+
+    forwarded_run[0] = 1'b0;
+    moved_at = 0;
+    for (int polls = 0; polls < 130 && moved_at == 0; polls++) begin
+      reg_read(16'h1000, value);
+      if (value[3:0] == 4'b1111) moved_at = now();
+    end
+    if (moved_at == 0) fail("ports did not move to plane B within 1 ms");
+
+    // newer packets of channel 3 on plane B
+    for (int k = 0; k < 3; k++) tb_up_add_priority(0, 3, 200, 200);
+    start = now();
+    while (tb_outstanding(UPSTREAM) > 1 && now() - start < 100 * US) wait_us(2);
+    if (tb_outstanding(UPSTREAM) > 1) fail("the newer packets of channel 3 were not delivered on plane B");
+
+    tb_rt_rule_off(freeze);
+    forwarded_run[0] = 1'b1;
+    returned_at = 0;
+    for (int polls = 0; polls < 200 && returned_at == 0; polls++) begin
+      reg_read(16'h1003, value);
+      if (!value[0] && value[10]) returned_at = now();
+    end
+    if (returned_at == 0) fail("plane A did not return to service");
+    wait_us(40);
+    if (tb_rt_last_sop(0, RT_UP, 3) > moved_at)
+      fail($sformatf("a burst of channel 3 started on plane A at %0.2f us, after port 0 moved to plane B",
+                     real'(tb_rt_last_sop(0, RT_UP, 3)) / 1.0e6));
+
+    rt_account(100);
+    count("FAILOVER_DROPS", 0, 16'h1009);
+    rt_count(0, WINDOW_LOST);
+    expected_drops = REPLAY_WORDS / 8 + 1;
+    say($sformatf("FAILOVER_DROPS %0d, WINDOW_LOST of plane A %0d, %0d upstream frames undelivered",
+                  tb_counter_value("FAILOVER_DROPS", 0), rt_total(0, WINDOW_LOST), tb_undelivered(UPSTREAM)));
+    if (tb_counter_value("FAILOVER_DROPS", 0) != expected_drops)
+      fail($sformatf("FAILOVER_DROPS = %0d for the %0d packets of the window and Q", tb_counter_value("FAILOVER_DROPS", 0),
+                     REPLAY_WORDS / 8));
+    if (rt_total(0, WINDOW_LOST) != REPLAY_WORDS / 8)
+      fail($sformatf("WINDOW_LOST of plane A = %0d, expected %0d", rt_total(0, WINDOW_LOST), REPLAY_WORDS / 8));
+    if (tb_undelivered(UPSTREAM) != 1)
+      fail($sformatf("%0d upstream frames undelivered, expected Q alone", tb_undelivered(UPSTREAM)));
+    rt_finish_checks();
+  endtask
+
   // FINDING 8: LOST LOCK WITH A BACKLOG TOWARD ONE PORT
   // The far end keeps port 0 backlogged. A lane of plane A's downstream is
   // lost for 100 us while the port is in XOFF; after the relock the replay
@@ -1781,6 +1860,7 @@
   `TEST_PROCESS(run_rt_reset_far_core, "test_rt_reset_far_core", test_rt_reset_far_core())
   `TEST_PROCESS(run_rt_failover_clock, "test_rt_failover_clock", test_rt_failover(1'b1))
   `TEST_PROCESS(run_rt_failover_lane, "test_rt_failover_lane", test_rt_failover(1'b0))
+  `TEST_PROCESS(run_rt_failover_prefetch, "test_rt_failover_prefetch", test_rt_failover_prefetch())
   `TEST_PROCESS(run_rt_lost_lock_backlog, "test_rt_lost_lock_backlog", test_rt_lost_lock_backlog())
   `TEST_PROCESS(run_rt_move_back, "test_rt_move_back", test_rt_move_back())
   `TEST_PROCESS(run_rt_error_splice, "test_rt_error_splice", test_rt_error_splice())
