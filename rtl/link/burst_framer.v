@@ -23,6 +23,7 @@ module burst_framer #(
 
     input  wire [31:0] xon_send,
     input  wire [31:0] channel_live,    // port on this plane and channel ready
+    input  wire [3:0]  port_here,       // port on this plane
 
     output reg  [64:0] tx_word,
     output wire        tx_valid,
@@ -30,6 +31,7 @@ module burst_framer #(
 
     output reg  [31:0] up_open,         // packet partly fetched, per channel
     output wire [3:0]  port_up_open,
+    output reg         dropped_packet,  // last burst of a packet dropped, shipping image
 
     // REPLAY BUFFER SIDE (upgrade image)
     input  wire        copy_pop,        // take the head burst
@@ -186,7 +188,14 @@ module burst_framer #(
             reg        p1_control;
             reg [39:0] p1_high;                 // control word bits 63:24
 
-            assign ready_pop = advance && !in_burst && (ready_count != 3'd0);
+            // A burst of a port that has left the plane is dropped unsent, also
+            // while tx_ready is low, so it can never follow newer packets of its
+            // channel that went out on the other plane
+            wire head_here = port_here[head_channel[4:3]];
+            wire drop_next  = !in_burst && (ready_count != 3'd0) && !head_here;
+            wire burst_next = (ready_count != 3'd0) && head_here;
+
+            assign ready_pop = (advance && !in_burst && burst_next) || drop_next;
 
             reg [15:0] xon_field;
             integer k;
@@ -196,7 +205,6 @@ module burst_framer #(
                     xon_field[15 - k] = xon_send[k + 16 * calendar];
             end
 
-            wire        burst_next = ready_count != 3'd0;
             wire [39:0] control_high = {1'b1, burst_next, burst_next & head_sop, eop_format,
                                         ~calendar, xon_field, 3'b000,
                                         burst_next ? head_channel : 5'd0, 8'h00};
@@ -211,35 +219,41 @@ module burst_framer #(
                     send_port  <= 2'd0;
                     p1_control <= 1'b1;
                     p1_high    <= IDLE_ENTRY0[63:24];
-                end else if (advance) begin
-                    if (in_burst) begin
-                        rd_ptr     <= rd_ptr + 10'd1;
-                        words_left <= words_left - 6'd1;
-                        if (words_left == 6'd1)
-                            in_burst <= 1'b0;
-                        p1_control <= 1'b0;
-                    end else begin
-                        p1_control <= 1'b1;
-                        p1_high    <= control_high;
-                        calendar   <= ~calendar;
-                        if (burst_next) begin
-                            in_burst   <= 1'b1;
-                            words_left <= head_length;
-                            send_port  <= head_channel[4:3];
-                            eop_format <= head_eop ? {1'b1, head_bytes} : 4'b0000;
+                end else begin
+                    if (drop_next)
+                        rd_ptr <= rd_ptr + {4'd0, head_length};
+                    if (advance) begin
+                        if (in_burst) begin
+                            rd_ptr     <= rd_ptr + 10'd1;
+                            words_left <= words_left - 6'd1;
+                            if (words_left == 6'd1)
+                                in_burst <= 1'b0;
+                            p1_control <= 1'b0;
                         end else begin
-                            eop_format <= 4'b0000;
+                            p1_control <= 1'b1;
+                            p1_high    <= control_high;
+                            calendar   <= ~calendar;
+                            if (burst_next) begin
+                                in_burst   <= 1'b1;
+                                words_left <= head_length;
+                                send_port  <= head_channel[4:3];
+                                eop_format <= head_eop ? {1'b1, head_bytes} : 4'b0000;
+                            end else begin
+                                eop_format <= 4'b0000;
+                            end
                         end
                     end
                 end
 
             always @(posedge clk)
                 if (rst) begin
-                    start_valid   <= 1'b0;
-                    start_channel <= 5'd0;
+                    start_valid    <= 1'b0;
+                    start_channel  <= 5'd0;
+                    dropped_packet <= 1'b0;
                 end else begin
-                    start_valid   <= ready_pop;
-                    start_channel <= head_channel;
+                    start_valid    <= ready_pop;
+                    start_channel  <= head_channel;
+                    dropped_packet <= drop_next && head_eop;
                 end
 
             // WORD PIPELINE AND CRC24
@@ -287,12 +301,14 @@ module burst_framer #(
                     start_channel <= head_channel;
                 end
 
-            wire unused_head = &{1'b0, xon_send, head_sop, head_eop, head_bytes, head_length};
+            // The replay unit drops the bursts of a port that left the plane
+            wire unused_head = &{1'b0, xon_send, head_sop, head_eop, head_bytes, head_length, port_here};
 
             always @(posedge clk) begin
-                in_burst  <= 1'b0;
-                send_port <= 2'd0;
-                tx_word   <= 65'd0;
+                in_burst       <= 1'b0;
+                send_port      <= 2'd0;
+                tx_word        <= 65'd0;
+                dropped_packet <= 1'b0;
             end
         end
     endgenerate

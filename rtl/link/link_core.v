@@ -163,6 +163,7 @@ module link_core #(
     wire [15:0] head_entry;
     wire [63:0] copy_data;
     wire [3:0]  framer_up_open;
+    wire        framer_dropped;
 
     burst_framer #(
         .RETRANSMIT (RETRANSMIT)
@@ -182,11 +183,13 @@ module link_core #(
         .bq_last       (bq_last_q),
         .xon_send      (near_xon),
         .channel_live  (chan_ready_q & plane_channels),
+        .port_here     (accept_q),
         .tx_word       (framer_word),
         .tx_valid      (framer_valid),
         .tx_ready      (tx_ready),
         .up_open       (up_open),
         .port_up_open  (framer_up_open),
+        .dropped_packet (framer_dropped),
         .copy_pop      (copy_pop),
         .copy_read     (copy_read),
         .copy_waiting  (copy_waiting),
@@ -296,6 +299,7 @@ module link_core #(
                 .far_retransmit (rx_far_retransmit),
                 .rx_aligned     (rx_aligned),
                 .plane_failed   (plane_failed),
+                .port_here      (accept_q),
                 .xon_send       (near_xon),
                 .head_valid     (head_valid),
                 .head_entry     (head_entry),
@@ -353,7 +357,7 @@ module link_core #(
             assign retx_active     = 1'b0;
             assign restart_done    = 1'b0;
             assign ack_timeout     = 1'b0;
-            assign window_packets  = 11'd0;
+            assign window_packets  = {10'd0, framer_dropped};
             assign retx_discarding = 1'b0;
             assign retx_status     = 3'd0;
             assign retx_value      = 32'd0;
@@ -456,7 +460,8 @@ module link_core #(
 
     // The lane error event has no user, because CRC24 and the loss of
     // alignment find every lane error that reaches a burst.
-    wire unused = &{1'b0, reg_wdata, rx_error_event, plane_failed, retx_known, framer_valid, framer_word};
+    wire unused = &{1'b0, reg_wdata, rx_error_event, plane_failed, retx_known, framer_valid, framer_word,
+                    framer_dropped};
 
 endmodule
 

@@ -279,10 +279,11 @@ module plane_failover #(
     wire read_failover_count = reg_req && !reg_write && reg_addr == 12'h005;
     wire read_failover_drops = reg_req && !reg_write && reg_addr == 12'h009;
 
-    // Packets dropped with a failed plane's window, upgrade image only. The
-    // drops of a cycle come from both link cores and are summed into a
-    // register before the count takes them.
-    wire [11:0] window_drops = (RETRANSMIT != 0) ? {1'b0, window_packets_a} + {1'b0, window_packets_b} : 12'd0;
+    // Packets dropped by the link cores at a failover: a failed plane's
+    // window, and the bursts of moved ports in its prefetch buffer. The drops
+    // of a cycle come from both link cores and are summed into a register
+    // before the count takes them.
+    wire [11:0] window_drops = {1'b0, window_packets_a} + {1'b0, window_packets_b};
     reg  [11:0] drops_step;
     wire [32:0] drops_sum    = {1'b0, failover_drops} + {21'd0, drops_step};
 

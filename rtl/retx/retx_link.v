@@ -12,6 +12,7 @@ module retx_link #(
     input  wire        far_retransmit,
     input  wire        rx_aligned,
     input  wire        plane_failed,
+    input  wire [3:0]  port_here,       // port on this plane
     input  wire [31:0] xon_send,
 
     // FRAMER PREFETCH
@@ -48,7 +49,7 @@ module retx_link #(
     output wire        active,
     output reg         restart_done,
     output reg         ack_timeout,
-    output reg  [10:0] window_packets,  // packets dropped with the window at a failure, one-cycle value
+    output reg  [10:0] window_packets,  // packets dropped at a failure, one-cycle value
     output wire        discarding,
 
     // STATUS AND REGISTERS
@@ -312,12 +313,14 @@ module retx_link #(
     reg         head_ready;
     reg  [15:0] head_word;
     reg         head_truncated;
+    reg         head_moved;             // port left the plane
     reg         cleared;
 
     always @(posedge clk) begin
         head_ready     <= !rst && head_valid;
         head_word      <= head_entry;
         head_truncated <= truncating[head_entry[15:11]] && !head_entry[10];
+        head_moved     <= !port_here[head_entry[15:14]];
         cleared        <= !rst && clear;
     end
 
@@ -327,7 +330,7 @@ module retx_link #(
     wire [2:0]  head_bytes   = head_word[8:6];
     wire [5:0]  head_length  = head_word[5:0];
 
-    wire        drop_head = head_truncated;
+    wire        drop_head = head_truncated || head_moved;
     wire        admit     = copy_pop && !drop_head;
 
     reg  [5:0]  copy_left;              // words still to read from the prefetch buffer
@@ -352,8 +355,10 @@ module retx_link #(
     wire fits = {{(WORD_ADDR-5){1'b0}}, head_length} <= free_words;
     wire room = active_q ? (!handshake && !hold && window_room) : 1'b1;
 
-    assign copy_pop  = head_ready && known && copy_left <= 6'd1 && !popped && !cleared && room && ring_room
-                    && fits && ack_state == ACK_IDLE && !pending && !clear && !rst;
+    // A dropped burst writes nothing, so it needs no room and goes also
+    // during the restart handshake that a failover starts
+    assign copy_pop  = head_ready && known && copy_left <= 6'd1 && !popped && !cleared && !clear && !rst
+                    && (drop_head || (room && ring_room && fits && ack_state == ACK_IDLE && !pending));
     assign copy_read = copy_pop || copy_left > 6'd1;
 
     // Copy stage 1: prefetch word on copy_data; stage B: fabric copy of the
@@ -1033,6 +1038,7 @@ module retx_link #(
     reg  [10:0] window_eops;
     reg         truncate_event;
     reg         failover_event;
+    reg         moved_event;            // packet ended in a burst dropped for its port's move
     integer     c;
 
     always @(posedge clk)
@@ -1042,6 +1048,7 @@ module retx_link #(
             window_eops    <= 11'd0;
             truncate_event <= 1'b0;
             failover_event <= 1'b0;
+            moved_event    <= 1'b0;
         end else begin
             for (c = 0; c < 4; c = c + 1) begin
                 open_bytes[4 * c +: 4]    <= ones(admit_open[8 * c +: 8]);
@@ -1050,6 +1057,7 @@ module retx_link #(
             window_eops    <= eop_total - eop_base;
             truncate_event <= clear && !clear_failover;
             failover_event <= clear_failover;
+            moved_event    <= copy_pop && head_moved && !head_truncated && head_eop;
         end
 
     wire [5:0] open_count    = {2'd0, open_bytes[3:0]} + {2'd0, open_bytes[7:4]}
@@ -1066,8 +1074,10 @@ module retx_link #(
             truncating <= truncating | admit_open;
         end else if (copy_pop) begin
             if (drop_head) begin
-                if (head_eop)
+                if (head_eop || head_sop)
                     truncating[head_channel] <= 1'b0;
+                if (head_eop)
+                    admit_open[head_channel] <= 1'b0;
             end else begin
                 admit_open[head_channel] <= !head_eop;
                 truncating[head_channel] <= 1'b0;
@@ -1158,7 +1168,7 @@ module retx_link #(
             ev_ack_timeout <= ack_timeout && !ack_timeout_q;
             restart_done   <= resume && !clear;
             ev_truncated   <= truncate_event ? open_count : 6'd0;
-            window_packets <= failover_event ? window_eops + {5'd0, fetched_count} : 11'd0;
+            window_packets <= (failover_event ? window_eops + {5'd0, fetched_count} : 11'd0) + {10'd0, moved_event};
         end
 
     // REGISTERS

@@ -21,7 +21,7 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make release` | `make test`, the per-unit synthesis figures, and place and route of both images on seeds 1 to 4 side by side (static placer, router2), with a summary of every clock, hold and the routed clock-crossing delays |
-| `make -f tb/tb.mk tb-upgrade-full` | all 40 tests of the upgrade image |
+| `make -f tb/tb.mk tb-upgrade-full` | all 42 tests of the upgrade image |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
 | `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur, about 5 minutes on 4 threads) |
 | `make -C formal/murphi model-broken` | the twelve broken model variants, each of which must be reported |
