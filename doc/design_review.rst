@@ -273,7 +273,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
      - A failover leaves granted bursts in the failed plane's prefetch buffer, and they go out later on that plane. The framer holds up to two granted bursts (burst_framer.v:126 to 167), and nothing empties them when the port moves, because channel_live only clears up_open (burst_framer.v:317). retx_link.v:329 and 331 admit them once the restart that the failover started (line 276) has completed, whatever the port's plane, and that handshake can complete well before the plane returns to service (plane_failover.v:111 to 117 gates only the return). Ports 0 and 1 are on plane A under load, and A's prefetch holds Q, a one-burst packet of channel 3 granted just before A's clock stops. Channel 3 moves to plane B and its next packets go out there. When A's clock returns, A realigns and completes its handshake, and Q goes out on A behind newer packets of channel 3 that B has already delivered. It is not counted in FAILOVER_DROPS or WINDOW_LOST. The SOP burst of a longer packet leaks the same way, while the queue discards and counts the rest, so the far end gets a head that never ends. The specification (Plane failover, Failover) covers packets partly sent, in the window and still in the queue, but not granted bursts that have left the queue and were never sent.
      - high
      - Fixed. The specification (Plane failover, Failover) now has the failed plane drop every granted burst of a moved port that it has not started, and count in FAILOVER_DROPS each packet whose last burst it drops, unless the window already counts it. A framer never starts or admits a burst of a port that is not on its plane. In the upgrade image retx_link.v takes such a burst from the prefetch buffer without writing it and without waiting for room, so it goes during the restart handshake too, and reports its packet through window_packets. The shipping image held granted bursts in the same way only while tx_ready stayed low across the failover (a transmit lane reset long enough for the far end to report its link down), and then sent them as soon as the reset ended. Its sequencer in burst_framer.v now drops them the same way, whatever tx_ready does, and link_core.v passes the count to FAILOVER_DROPS. Both use the port's accept input as its plane, which flips on a move back only after the old plane holds nothing of the port.
-     - test_rt_failover_prefetch (seed 142, in upgrade_ci.txt and upgrade_full.txt) fills plane A's window exactly with its acks withheld, so a one-burst packet Q of channel 3 waits in the prefetch buffer, then stops plane A's clock, sends three newer packets of channel 3 on plane B and brings plane A back. On the RTL before the fix it failed on seeds 1 and 142: Q left on plane A at 591 us, after plane B had delivered the newer packets, and FAILOVER_DROPS was 128. With the fix it passes on seed 142 (FAILOVER_DROPS 129, WINDOW_LOST 128, Q the only frame lost). The shipping case was not simulated.
+     - test_rt_failover_prefetch (seed 142, in upgrade_ci.txt and upgrade_full.txt) fills plane A's window exactly with its acks withheld, so a one-burst packet Q of channel 3 waits in the prefetch buffer, then stops plane A's clock, sends three newer packets of channel 3 on plane B and brings plane A back. On the RTL before the fix it failed on seeds 1 and 142: Q left on plane A at 591 us, after plane B had delivered the newer packets, and FAILOVER_DROPS was 128. With the fix it passes on seed 142 (FAILOVER_DROPS 129, WINDOW_LOST 128, Q the only frame lost). test_failover_tx_reset (seed 57, shipping CI set) holds plane A's transmit lanes in reset until the far end reports its link down. Before the fix plane A's prefetch buffer still held its 2 bursts 2 us after the flip and plane A started 2 packets of the moved ports once the reset ended. With the fix it held none 2 us after the flip, with tx_ready still low, no packet started late and FAILOVER_DROPS was 3 for the 3 frames lost.
    * - 33
      - The far end's capability is sampled once, 22.7 us after each relock, before a lane that took a bit error can report it. retx_link.v:125 to 141 takes rx_far_retransmit 2,048 core_clk cycles after alignment returns and tracks it from then on. A lane that lost meta-frame lock has its far-end status cleared (rx_word_path.v:509 to 512) until a diagnostic word with a good CRC32 arrives, one every 128 words (14.3 us). Lane 3 of plane A loses lock and relocks. One bit error in the 8,576 bits of its first meta-frame after lock (0.9 % at 10^-6, 8 % at 10^-5) fails that CRC32, so its next good diagnostic word comes 28.6 us after lock. The core samples the bit as 0, falls back (line 271), drops the window, aborts every open packet and counts FALLBACKS, and a meta-frame later it activates and restarts. A relock, which the requirements want recovered by replay with nothing lost, loses the window instead. The rule in the specification (Capability and fallback) causes this.
      - medium

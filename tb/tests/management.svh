@@ -686,7 +686,50 @@
     account(2000);
   endtask
 
+  // GRANTED BURSTS HELD BY A TRANSMIT LANE RESET
+  // Plane A's transmit lanes stay in reset until the far end reports its
+  // receive link down and the ports move, so tx_ready is low throughout and
+  // the framer cannot send what it has been granted. It must drop the bursts
+  // of the moved ports at the flip, and none may start on plane A once the
+  // reset ends.
+  task automatic test_failover_tx_reset();
+    longint reset_at, changed_at, start;
+    int held, left;
+    tracker_on = 1'b1;
+    for (int port = 0; port < 2; port++) tb_up_add(port, 12, 1000, 1500, GOOD, -1);
+    wait_us(8);
+    failover_watch = 1'b1;
+    tb_set_option("exact_up", 0);
+    tb_set_option("exact_dn", 0);
+    reset_at = now();
+    force dut.soft_rst = 11'(1 << TXA);
+    wait_domain_reset(TXA, 1'b1);
+
+    start = now();
+    while (dut.port_plane != 4'b1111 && now() - start < 1000 * US) @(posedge dut.core_clk);
+    changed_at = now();
+    held = dut.link_a.framer.ready_count;
+    if (dut.port_plane != 4'b1111) fail("ports did not move to plane B within 1 ms of the transmit lane reset");
+    wait_us(2);
+    left = dut.link_a.framer.ready_count;
+    say($sformatf("plane A prefetch: %0d whole bursts at the flip, %0d 2 us later, tx_ready %0d", held, left,
+                  dut.txa_ready));
+    if (held == 0) fail("no granted burst waited in plane A's prefetch buffer at the flip");
+    if (left != 0) fail($sformatf("plane A's framer still holds %0d bursts of moved ports 2 us after the flip", left));
+    release dut.soft_rst;
+    wait_domain_reset(TXA, 1'b0);
+    tb_excuse(UPSTREAM, 4'b0011, reset_at - 60 * US, changed_at + 5 * US, 1000, "plane A's far end receives nothing");
+    tb_excuse(DOWNSTREAM, 4'b0011, reset_at - 10 * US, now(), 200, "failover of plane A");
+
+    wait_us(100);
+    if (tb_mgmt_failover_late_starts() != 0)
+      fail($sformatf("plane A started %0d packets of a moved port after the failover", tb_mgmt_failover_late_starts()));
+    upstream_mix(2, 60, 800);
+    account(1500);
+  endtask
+
   `TEST_PROCESS(run_far_link_down, "test_far_link_down", test_far_link_down())
+  `TEST_PROCESS(run_failover_tx_reset, "test_failover_tx_reset", test_failover_tx_reset())
   `TEST_PROCESS(run_move_timeout, "test_move_timeout", test_move_timeout())
 
   // BURST-LAYER FAULTS FROM THE FAR END
