@@ -184,7 +184,7 @@ The queue cuts bursts itself, because it knows the rest of each packet. The two 
 Link core
 ~~~~~~~~~
 
-- burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It asserts tx_valid in every cycle that tx_ready is high.
+- burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It asserts tx_valid in every cycle that tx_ready is high. A burst whose port is not on the plane (accept low) is taken from the prefetch buffer unsent, also while tx_ready is low, and a dropped last burst is reported to FAILOVER_DROPS through window_packets. In the upgrade image retx_link drops such a burst instead, at its head stage below.
 - link_scheduler l chooses the next channel among those with chan_ready, whose port is on plane l (port_plane), and that the far end has XON. Strict priority between the eight levels, round robin between ports inside a level, one burst per grant.
 - burst_deframer l takes rx_word, checks the CRC24, takes far-end XON/XOFF from each control word with a good CRC24 (far_xon[31:0], all XOFF while rx_aligned is low), and delivers the packets of every port p with accept_l[p] high to the mac_port TX inputs. It has no back-pressure. A packet for a port that does not accept it, or that breaks the one-open-packet rule, is dropped and counted.
 - At most one plane accepts a port at a time, so the top level ORs the two deframers' per-port outputs into each mac_port TX input (dn_valid, dn_data, dn_sop, dn_eop, dn_bytes, dn_error, no ready). A port TX FIFO that overflows drops the packet and counts it.
@@ -215,7 +215,7 @@ With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the 
    * - Stage
      - Work
    * - head
-     - registered copy of the prefetch queue's head entry and of its channel's truncation bit
+     - registered copy of the prefetch queue's head entry, of its channel's truncation bit and of whether its port is on the plane
    * - admission
      - window, buffer space and handshake checks, number N, descriptor fields
    * - copy 1, copy B, copy 2
