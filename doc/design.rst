@@ -122,9 +122,9 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
    * - rx_aligned
      - link_rx_lanes to core
      - receive link aligned, synchronized to core_clk
-   * - rx_lane_status[7:0], rx_far_lane_status[7:0], rx_far_link_status, rx_far_retransmit
+   * - rx_lane_status[7:0], rx_far_lane_status[7:0], rx_far_link_status, rx_far_retransmit, rx_far_reported
      - link_rx_lanes to core
-     - this end's lane lock, and the far end's diagnostic fields, synchronized to core_clk
+     - this end's lane lock, the far end's diagnostic fields, and whether every lane has delivered a diagnostic word with a good CRC32 since its meta-frame lock, synchronized to core_clk
 
 The core must keep tx_valid high whenever tx_ready is high, sending idle control words when no burst is ready. The core must take rx_word in every cycle that rx_valid is high.
 

@@ -647,6 +647,16 @@ void tb_rt_far_restart(int plane) {
   tb_far_end(plane).force_restart();
 }
 
+// The far end's retransmit-capable bit. The taps stop checking numbers when it
+// clears, since the shipping format numbers nothing, and start again at the
+// restart that follows when it is set.
+void tb_rt_far_capable(int plane, int capable) {
+  tb_report_note("plane %c: far end %s retransmission", 'A' + plane, capable ? "advertises" : "stops advertising");
+  tb_far_end(plane).set_retransmit(capable != 0);
+  if (!capable)
+    for (Stream &stream : streams[plane]) stream.numbering = false;
+}
+
 long long tb_rt_far_counter(int plane, const char *name) {
   const int index = counter_index(name);
   if (index < 0) {

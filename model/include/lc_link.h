@@ -142,6 +142,8 @@ class Endpoint {
 
   void set_advertised_xon(uint32_t mask) { advertised_xon_ = mask; }
   void set_send_downstream(bool obey) { config_.send_downstream = obey; }
+  // retransmit-capable bit, sent from the next diagnostic word
+  void set_retransmit(bool enable) { config_.retransmit = enable; }
   uint32_t advertised_xon() const { return advertised_xon_; }
   uint32_t far_xon() const { return far_xon_; }
 

@@ -26,6 +26,7 @@ module link_rx_lanes #(
     output wire [7:0]  rx_far_lane_status,
     output wire        rx_far_link_status,
     output wire        rx_far_retransmit,
+    output wire        rx_far_reported,     // every lane's far-end fields are from a good diagnostic word since its lock
     output reg         rx_error_event,
 
     input  wire        reg_req,
@@ -106,6 +107,7 @@ module link_rx_lanes #(
     wire [63:0] path_payload;
     wire [7:0]  frame_locked, crc_error, scrambler_mismatch, frame_lock_lost;
     wire [23:0] far_diag;
+    wire [7:0]  far_reported;
 
     rx_word_path word_path (
         .clk(rx_clk), .rst(rx_rst_path),
@@ -115,7 +117,7 @@ module link_rx_lanes #(
         .read_valid(read_valid), .read_lane(read_lane), .read_head(read_head),
         .out_valid(path_valid), .out_lane(path_lane), .out_payload(path_payload),
         .out_control(path_control), .out_sync(path_sync), .out_drop(path_drop),
-        .frame_locked(frame_locked), .far_diag(far_diag),
+        .frame_locked(frame_locked), .far_diag(far_diag), .far_reported(far_reported),
         .crc_error(crc_error), .scrambler_mismatch(scrambler_mismatch), .frame_lock_lost(frame_lock_lost)
     );
 
@@ -180,27 +182,30 @@ module link_rx_lanes #(
     reg [7:0] far_lane;
     reg       far_link;
     reg       far_retransmit;
+    reg       far_all_reported;
 
     always @(posedge rx_clk)
         if (rx_rst_local) begin
-            lane_status    <= 8'd0;
-            far_lane       <= 8'd0;
-            far_link       <= 1'b0;
-            far_retransmit <= 1'b0;
+            lane_status      <= 8'd0;
+            far_lane         <= 8'd0;
+            far_link         <= 1'b0;
+            far_retransmit   <= 1'b0;
+            far_all_reported <= 1'b0;
         end else begin
-            lane_status    <= word_locked & frame_locked;
-            far_lane       <= {far_diag[22], far_diag[19], far_diag[16], far_diag[13],
-                               far_diag[10], far_diag[7],  far_diag[4],  far_diag[1]};
-            far_link       <= &{far_diag[21], far_diag[18], far_diag[15], far_diag[12],
-                                far_diag[9],  far_diag[6],  far_diag[3],  far_diag[0]};
-            far_retransmit <= &{far_diag[23], far_diag[20], far_diag[17], far_diag[14],
-                                far_diag[11], far_diag[8],  far_diag[5],  far_diag[2]};
+            lane_status      <= word_locked & frame_locked;
+            far_lane         <= {far_diag[22], far_diag[19], far_diag[16], far_diag[13],
+                                 far_diag[10], far_diag[7],  far_diag[4],  far_diag[1]};
+            far_link         <= &{far_diag[21], far_diag[18], far_diag[15], far_diag[12],
+                                  far_diag[9],  far_diag[6],  far_diag[3],  far_diag[0]};
+            far_retransmit   <= &{far_diag[23], far_diag[20], far_diag[17], far_diag[14],
+                                  far_diag[11], far_diag[8],  far_diag[5],  far_diag[2]};
+            far_all_reported <= &far_reported;
         end
 
-    sync_level #(.WIDTH(19)) status_sync (
+    sync_level #(.WIDTH(20)) status_sync (
         .clk(core_clk),
-        .in({link_aligned, lane_status, far_lane, far_link, far_retransmit}),
-        .out({rx_aligned, rx_lane_status, rx_far_lane_status, rx_far_link_status, rx_far_retransmit})
+        .in({link_aligned, lane_status, far_lane, far_link, far_retransmit, far_all_reported}),
+        .out({rx_aligned, rx_lane_status, rx_far_lane_status, rx_far_link_status, rx_far_retransmit, rx_far_reported})
     );
 
     // ERROR EVENT

@@ -31,6 +31,7 @@ module rx_word_path (
 
     output reg  [7:0]    frame_locked,
     output reg  [23:0]   far_diag,          // lane l in bits 3l+2:3l, bits 34:32 of its last good diagnostic word
+    output reg  [7:0]    far_reported,      // lane's diagnostic word had a good CRC32 since its lock
 
     // event pulses, one bit per lane
     output reg  [7:0]    crc_error,
@@ -595,10 +596,13 @@ module rx_word_path (
     always @(posedge clk) begin
         crc_error <= {8{s7_bad & ~rst}} & s7_lane_bit;
         for (m = 0; m < 8; m = m + 1)
-            if (rst || !frame_locked[m])
+            if (rst || !frame_locked[m]) begin
                 far_diag[3*m +: 3] <= 3'b000;
-            else if (s7_good && s7_lane_bit[m])
+                far_reported[m]    <= 1'b0;
+            end else if (s7_good && s7_lane_bit[m]) begin
                 far_diag[3*m +: 3] <= s7_status;
+                far_reported[m]    <= 1'b1;
+            end
     end
 
 endmodule

@@ -22,6 +22,7 @@ module link_core #(
     input  wire [7:0]  rx_far_lane_status,
     input  wire        rx_far_link_status,
     input  wire        rx_far_retransmit,
+    input  wire        rx_far_reported,
 
     // CHANNEL QUEUE
     input  wire [31:0] chan_ready,
@@ -294,6 +295,7 @@ module link_core #(
                 .rst            (rst),
                 .enable         (link_control),
                 .far_retransmit (rx_far_retransmit),
+                .far_reported   (rx_far_reported),
                 .rx_aligned     (rx_aligned),
                 .plane_failed   (plane_failed),
                 .xon_send       (near_xon),
@@ -364,7 +366,7 @@ module link_core #(
             assign port_dn_open    = deframer_dn_open;
 
             wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
-                                   duplicate, dropped_words, retx_valid, retx_fields, write_req};
+                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported};
         end
     endgenerate
 

@@ -10,6 +10,7 @@ module retx_link #(
     // FORMAT AND PLANE
     input  wire        enable,          // LINK_CONTROL bit 0, advertised to the far end
     input  wire        far_retransmit,
+    input  wire        far_reported,    // every lane reported since its lock
     input  wire        rx_aligned,
     input  wire        plane_failed,
     input  wire [31:0] xon_send,
@@ -64,7 +65,7 @@ module retx_link #(
     localparam [WORD_ADDR:0] WORDS = REPLAY_WORDS[WORD_ADDR:0];
     localparam [10:0] MAX_OUTSTANDING = 11'd1023;
     localparam [10:0] RING_LIMIT      = 11'd511;
-    localparam [10:0] SETTLE_TIME     = 11'd2047;   // capability settles after 22.7 us aligned
+    localparam [2:0]  STEADY_TIME     = 3'd7;       // far-end bit steady for 8 cycles
     localparam [9:0]  DRAIN_TIME      = 10'd720;    // restart drain after a reset
     localparam [9:0]  REQUEST_TIMEOUT = 10'd720;
     localparam [6:0]  ACK_INTERVAL    = 7'd90;
@@ -115,27 +116,33 @@ module retx_link #(
     endfunction
 
     // FAR-END CAPABILITY
-    // The lanes clear the far end's diagnostic bits while a lane is out of
-    // lock, so the capability is taken only after the link has been aligned
-    // for longer than a meta-frame, and held while it is not.
-    reg [10:0] settle_count;
+    // A lane out of lock, or relocked without a good diagnostic word yet,
+    // reads as a far end that does not advertise, so the bit is taken only
+    // while every lane has reported since its lock. The two bits cross from
+    // the lane domain separately, so they must hold for 8 cycles.
+    reg [2:0]  steady_count;
     reg        known;
     reg        far_capable;
     reg        aligned_q;
+    reg        far_previous;
+
+    wire       far_valid = rx_aligned && far_reported && far_retransmit == far_previous;
 
     always @(posedge clk)
         if (rst) begin
-            settle_count <= 11'd0;
+            steady_count <= 3'd0;
             known        <= 1'b0;
             far_capable  <= 1'b0;
             aligned_q    <= 1'b0;
+            far_previous <= 1'b0;
         end else begin
-            aligned_q <= rx_aligned;
-            if (!rx_aligned)
-                settle_count <= 11'd0;
-            else if (settle_count != SETTLE_TIME)
-                settle_count <= settle_count + 11'd1;
-            if (rx_aligned && settle_count == SETTLE_TIME) begin
+            aligned_q    <= rx_aligned;
+            far_previous <= far_retransmit;
+            if (!far_valid)
+                steady_count <= 3'd0;
+            else if (steady_count != STEADY_TIME)
+                steady_count <= steady_count + 3'd1;
+            if (far_valid && steady_count == STEADY_TIME) begin
                 known       <= 1'b1;
                 far_capable <= far_retransmit;
             end

@@ -136,6 +136,7 @@ module linecard_top #(
     wire [7:0]  rxa_lane_status_core, rxb_lane_status_core;
     wire [7:0]  rxa_far_lane, rxb_far_lane;
     wire        rxa_far_link, rxb_far_link, rxa_far_retransmit, rxb_far_retransmit;
+    wire        rxa_far_reported, rxb_far_reported;
     wire        txa_retransmit, txb_retransmit;                 // LINK_CONTROL bit 0, core_clk
 
     link_rx_lanes rx_lanes_a (
@@ -145,7 +146,7 @@ module linecard_top #(
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
         .rx_far_link_status(rxa_far_link), .rx_far_retransmit(rxa_far_retransmit),
-        .rx_error_event(rxa_error),
+        .rx_far_reported(rxa_far_reported), .rx_error_event(rxa_error),
         `REG_BUS(RXA), .reg_rdata(dom_reg_rdata[RXA*32 +: 32]), .reg_hit(dom_reg_hit[RXA])
     );
 
@@ -156,7 +157,7 @@ module linecard_top #(
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
         .rx_far_link_status(rxb_far_link), .rx_far_retransmit(rxb_far_retransmit),
-        .rx_error_event(rxb_error),
+        .rx_far_reported(rxb_far_reported), .rx_error_event(rxb_error),
         `REG_BUS(RXB), .reg_rdata(dom_reg_rdata[RXB*32 +: 32]), .reg_hit(dom_reg_hit[RXB])
     );
 
@@ -374,6 +375,7 @@ module linecard_top #(
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned), .rx_error_event(rxa_error),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
         .rx_far_link_status(rxa_far_link), .rx_far_retransmit(rxa_far_retransmit),
+        .rx_far_reported(rxa_far_reported),
         .chan_ready(chan_ready & port_mask(sched_a)),
         .burst_req_valid(reqa_valid), .burst_req_channel(reqa_channel), .burst_req_ready(reqa_ready),
         .bq_valid(bqa_valid), .bq_data(bqa_data), .bq_sop(bqa_sop), .bq_eop(bqa_eop),
@@ -393,6 +395,7 @@ module linecard_top #(
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned), .rx_error_event(rxb_error),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
         .rx_far_link_status(rxb_far_link), .rx_far_retransmit(rxb_far_retransmit),
+        .rx_far_reported(rxb_far_reported),
         .chan_ready(chan_ready & port_mask(sched_b)),
         .burst_req_valid(reqb_valid), .burst_req_channel(reqb_channel), .burst_req_ready(reqb_ready),
         .bq_valid(bqb_valid), .bq_data(bqb_data), .bq_sop(bqb_sop), .bq_eop(bqb_eop),

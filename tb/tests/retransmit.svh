@@ -4,6 +4,7 @@
   import "DPI-C" function int tb_rt_image();
   import "DPI-C" function void tb_rt_far_core_reset(input int plane);
   import "DPI-C" function void tb_rt_far_restart(input int plane);
+  import "DPI-C" function void tb_rt_far_capable(input int plane, input int capable);
   import "DPI-C" function longint tb_rt_far_counter(input int plane, input string name);
   import "DPI-C" function int tb_rt_far_state(input int plane);
   import "DPI-C" function int tb_rt_far_outstanding(input int plane);
@@ -1763,6 +1764,67 @@
     rt_finish_checks();
   endtask
 
+  // FALLBACK WHEN THE FAR END STOPS ADVERTISING
+  // Plane A's far end clears its retransmit-capable bit on an idle link. The
+  // line card must fall back within 16.2 us, count it once and carry traffic
+  // in the shipping format, then return through a restart when the bit is set
+  // again. Plane B must not move.
+  task automatic test_rt_far_fallback();
+    longint cleared_at, fell_at, set_at, start;
+    int status;
+    rt_start();
+    tb_set_option("no_loss", 1);
+    tb_up_add(0, 6, 60, 1500, GOOD, -1);
+    tb_dn_add(3, 6, 60, 1500);
+    start = now();
+    while (tb_outstanding(UPSTREAM) + tb_outstanding(DOWNSTREAM) > 0 && now() - start < 200 * US) wait_us(1);
+    if (tb_outstanding(UPSTREAM) + tb_outstanding(DOWNSTREAM) > 0) fail("traffic before the change not delivered");
+    wait_us(5);
+
+    // far end stops advertising
+    cleared_at = now();
+    tb_rt_far_capable(0, 0);
+    fell_at = 0;
+    while (now() - cleared_at < 60 * US) begin
+      @(posedge dut.core_clk);
+      if (fell_at == 0 && !dut.retx_active[0]) fell_at = now();
+    end
+    if (fell_at == 0) fail("plane A still in the retransmit format 60 us after the far end stopped advertising");
+    else tb_measure("plane A fallback after the far end stopped advertising", real'(fell_at - cleared_at) / 1.0e6, 16.2, "us");
+    if (!dut.retx_active[1]) fail("plane B left the retransmit format");
+    reg_read(rt_base(0) + LINK_STATUS, status);
+    if (status[3:2] != 2'b00)
+      fail($sformatf("plane A LINK_STATUS %08x: far end not capable and retransmission not active expected", status));
+    rt_expect(0, FALLBACKS, 1, 1);
+    rt_expect(1, FALLBACKS, 0, 0);
+
+    // shipping format
+    tb_up_add(0, 6, 60, 1500, GOOD, -1);
+    tb_dn_add(3, 6, 60, 1500);
+    start = now();
+    while (tb_outstanding(UPSTREAM) + tb_outstanding(DOWNSTREAM) > 0 && now() - start < 200 * US) wait_us(1);
+    if (tb_outstanding(UPSTREAM) + tb_outstanding(DOWNSTREAM) > 0) fail("traffic in the shipping format not delivered");
+    wait_us(5);
+
+    // far end advertises again
+    set_at = now();
+    tb_rt_far_capable(0, 1);
+    rt_wait_ready(100);
+    say($sformatf("retransmission active again on plane A %0.1f us after the far end set its bit",
+                  real'(now() - set_at) / 1.0e6));
+    reg_read(rt_base(0) + LINK_STATUS, status);
+    if (status[3:2] != 2'b11)
+      fail($sformatf("plane A LINK_STATUS %08x: far end capable and retransmission active expected", status));
+    tb_up_add(0, 6, 60, 1500, GOOD, -1);
+    tb_dn_add(3, 6, 60, 1500);
+    rt_account(500);
+    rt_expect(0, FALLBACKS, 1, 1);
+    rt_expect(0, RESTARTS, 1, 2);
+    rt_expect(1, RESTARTS, 0, 0);
+    rt_expect(0, WINDOW_LOST, 0, 0);
+    rt_finish_checks();
+  endtask
+
   `TEST_PROCESS(run_rt_basic, "test_rt_basic", test_rt_basic())
   `TEST_PROCESS(run_rt_stale_ack, "test_rt_stale_ack", test_rt_stale_ack())
   `TEST_PROCESS(run_rt_stale_ack_far, "test_rt_stale_ack_far", test_rt_stale_ack_far())
@@ -1791,4 +1853,5 @@
   `TEST_PROCESS(run_rt_ecc_descriptor_double, "test_rt_ecc_descriptor_double", test_rt_ecc(3))
   `TEST_PROCESS(run_rt_lane_errors, "test_rt_lane_errors", test_rt_lane_errors(300, 1.0e-5))
   `TEST_PROCESS(run_rt_relock_capability, "test_rt_relock_capability", test_rt_relock_capability())
+  `TEST_PROCESS(run_rt_far_fallback, "test_rt_far_fallback", test_rt_far_fallback())
   `TEST_PROCESS(run_rt_lane_errors_long, "test_rt_lane_errors_long", test_rt_lane_errors(3000, 1.0e-6))
