@@ -259,7 +259,7 @@ The register access change (bridges that never take a request back, late outcome
 Review of the retransmit unit
 -----------------------------
 
-The retransmit part of the specification (Retransmission, Capability and fallback, and the retransmit rules of Plane failover and Move back) was read against the requirements, the plan and findings 3 to 10 above, and against doc/protocol_models.rst. rtl/retx/retx_link.v and rtl/link/link_core.v were then read in full against the specification, with the sequence checks of rtl/link/burst_deframer.v, the prefetch buffer of rtl/link/burst_framer.v, the far-end status path of rtl/lane/rx_word_path.v and rtl/lane/link_rx_lanes.v, and the return-to-service latch of rtl/mgmt/plane_failover.v. The memories and the SEC-DED code were not read in detail. Each case below was worked on the RTL and the specification by hand, and none was run in simulation unless its row says so (only row 33 was). Line numbers are those of commit 8477dd3. Rows 32 to 44 are open, and rows 45 to 50 come from the planted bugs below.
+The retransmit part of the specification (Retransmission, Capability and fallback, and the retransmit rules of Plane failover and Move back) was read against the requirements, the plan and findings 3 to 10 above, and against doc/protocol_models.rst. rtl/retx/retx_link.v and rtl/link/link_core.v were then read in full against the specification, with the sequence checks of rtl/link/burst_deframer.v, the prefetch buffer of rtl/link/burst_framer.v, the far-end status path of rtl/lane/rx_word_path.v and rtl/lane/link_rx_lanes.v, and the return-to-service latch of rtl/mgmt/plane_failover.v. The memories and the SEC-DED code were not read in detail. Each case below was worked on the RTL and the specification by hand, and none was run in simulation unless its row says so (only row 33 was). Line numbers are those of commit 8477dd3. Row 33 has been fixed since and row 37 no longer holds after that fix. The other rows from 32 to 44 are open, and rows 45 to 50 come from the planted bugs below.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +277,8 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
    * - 33
      - The far end's capability is sampled once, 22.7 us after each relock, before a lane that took a bit error can report it. retx_link.v:125 to 141 takes rx_far_retransmit 2,048 core_clk cycles after alignment returns and tracks it from then on. A lane that lost meta-frame lock has its far-end status cleared (rx_word_path.v:509 to 512) until a diagnostic word with a good CRC32 arrives, one every 128 words (14.3 us). Lane 3 of plane A loses lock and relocks. One bit error in the 8,576 bits of its first meta-frame after lock (0.9 % at 10^-6, 8 % at 10^-5) fails that CRC32, so its next good diagnostic word comes 28.6 us after lock. The core samples the bit as 0, falls back (line 271), drops the window, aborts every open packet and counts FALLBACKS, and a meta-frame later it activates and restarts. A relock, which the requirements want recovered by replay with nothing lost, loses the window instead. The rule in the specification (Capability and fallback) causes this.
      - medium
-     - Open. Take the far end's bit only once every lane has delivered a diagnostic word with a good CRC32 since its lock, or fall back only after the bit has been absent for several meta-frames while aligned.
-     - test_rt_relock_capability (seed 141) loses lane 3 of plane A's downstream and brings it back with bit errors at 10^-3 until 30 us after the realignment. It fails on the RTL of commit 8477dd3: the lane's meta-frame lock and the alignment came back in the same poll, plane A left the retransmit format 22.8 us after it realigned, and FALLBACKS 1, RESTARTS 1 and WINDOW_LOST 10 followed, with 5 upstream frames and 1 downstream packet lost. The test is in upgrade_full.txt and not in a CI set.
+     - Fixed in commit f1843d1. rx_word_path keeps a flag per lane that a diagnostic word with a good CRC32 sets and the loss of meta-frame lock clears, and link_rx_lanes passes the AND of the eight flags to the core as rx_far_reported. retx_link (lines 118 to 149) takes the far end's bit only while the link is aligned and every lane has reported, once the bit and both conditions have held for 8 core_clk cycles. The specification (Capability and fallback) states the rule and bounds a real fallback at 16.2 us, well inside the 256 us ack time-out. A core reset no longer waits 22.7 us for the bit, which changes row 37.
+     - test_rt_relock_capability loses lane 3 of plane A's downstream and brings it back with bit errors at 10^-3 until 30 us after the realignment. It passes on commit f1843d1 on seeds 141, 7 and 333, with FALLBACKS, RESTARTS and WINDOW_LOST 0 and nothing lost. It fails on the RTL of commit 22ddd50 on seeds 141 and 7 (seed 141: plane A left the retransmit format 22.8 us after it realigned, FALLBACKS 1, RESTARTS 1, WINDOW_LOST 9), as it did on 8477dd3. test_rt_far_fallback (seed 142) has plane A's far end clear its bit on an idle link. The line card falls back 9.0 us later against the 16.2 us limit, counts FALLBACKS 1, carries traffic in the shipping format, and returns through one restart when the bit is set again, with nothing lost. A copy of the RTL whose far-end bit, once taken as set, never clears fails it (no fallback within 60 us, FALLBACKS 0). Both tests are in upgrade_full.txt and not in a CI set.
    * - 34
      - An honoured request that is still waiting for tx_ready can put the transmit pointer behind A. The specification (Retransmission, Transmitter) moves the pointer to the new A whenever an ack passes it. retx_link.v:823 to 835 sets honour_pending and later loads the pointer from honour_seq. If a request for n is honoured while tx_ready is low, and a later word acks a > n before tx_ready rises (the far end asked for n and then took n from its first sending), the pointer is loaded with n < A. pointer_written (line 473) is then false for good, no burst starts, and the ack time-out (line 984) does not run, because sent_top equals A once the rest is acked. Only idle words go out until a receive error at the far end brings a new request. The two words arrive at least one ack interval (90 cycles) apart, and tx_ready stays low that long only in a transmit lane reset, after which the far end always requests again, so no case was found that stays stuck.
      - low
@@ -297,8 +297,8 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
    * - 37
      - The restart after a core reset comes only with the capability bit, so the drain never applies. The specification lists the core reset as a cause of a restart and gives it the 8 us drain (Retransmission, Restart). After its reset the RTL stays inactive until the far end's bit has settled (2,048 aligned cycles), and raises restart at least 22.7 us after the reset, when since_reset (line 774) has long reached DRAIN_TIME. INIT_DRAIN (line 899) is never entered. The stale acknowledge words of scenario 1 are gone after 4.11 us, so the wait for the capability bit protects the handshake, not the drain, and the specification does not say so.
      - low
-     - Open. State in the specification that the capability wait covers the drain, and remove INIT_DRAIN, or keep it and say why.
-     - README known issue 17 states the test side: test_rt_stale_ack passes with the drain cut to one cycle.
+     - Overtaken by the fix of row 33. The core now takes the far end's bit within about 10 core_clk cycles of the end of its reset, so the restart starts at once and INIT_DRAIN holds it for the drain time, as the specification says.
+     - test_rt_reset_core (seed 117) on commit f1843d1: restart raised 0.51 us and lowered 9.00 us after the reset ended, on both planes. README known issue 17 gives the earlier test side (test_rt_stale_ack passed with the drain cut to one cycle), which was not run again.
    * - 38
      - The specification falls back at the next burst boundary (Capability and fallback). The RTL clears the state in the cycle after fall_back (retx_link.v:278) and cuts the burst in progress at the next word (line 628), so in the shipping format the far end aborts that channel's packet.
      - low
