@@ -298,7 +298,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
      - The restart after a core reset comes only with the capability bit, so the drain never applies. The specification lists the core reset as a cause of a restart and gives it the 8 us drain (Retransmission, Restart). After its reset the RTL stays inactive until the far end's bit has settled (2,048 aligned cycles), and raises restart at least 22.7 us after the reset, when since_reset (line 774) has long reached DRAIN_TIME. INIT_DRAIN (line 899) is never entered. The stale acknowledge words of scenario 1 are gone after 4.11 us, so the wait for the capability bit protects the handshake, not the drain, and the specification does not say so.
      - low
      - Overtaken by the fix of row 33. The core now takes the far end's bit within about 10 core_clk cycles of the end of its reset, so the restart starts at once and INIT_DRAIN holds it for the drain time, as the specification says.
-     - test_rt_reset_core (seed 117) on commit f1843d1: restart raised 0.51 us and lowered 9.00 us after the reset ended, on both planes. README known issue 17 gives the earlier test side (test_rt_stale_ack passed with the drain cut to one cycle), which was not run again.
+     - test_rt_reset_core (seed 117) on commit f1843d1: restart raised 0.51 us and lowered 9.00 us after the reset ended, on both planes. test_rt_stale_ack (seed 103) passed with the drain cut to one cycle before that commit (README known issue 17). On a copy of f1843d1 with DRAIN_TIME 1 it now fails: restart lowered 1.67 to 3.91 us after each reset, and plane B's far end answered one restart for two core resets.
    * - 38
      - The specification falls back at the next burst boundary (Capability and fallback). The RTL clears the state in the cycle after fall_back (retx_link.v:278) and cuts the burst in progress at the next word (line 628), so in the shipping format the far end aborts that channel's packet.
      - low

@@ -390,7 +390,7 @@ ECC_INJECT flips bit 0 of the stored word for a single error and bits 0 and 1 fo
 Capability and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An end advertises the retransmit-capable bit in its diagnostic words while it runs the upgrade image with LINK_CONTROL bit 0 set. Retransmission is active on a link while this end advertises the bit and the far end's diagnostic words on all eight lanes of the last meta-frame carry it.
+An end advertises the retransmit-capable bit in its diagnostic words while it runs the upgrade image with LINK_CONTROL bit 0 set. Retransmission is active on a link while this end advertises the bit and the far end's last diagnostic word with a good CRC32 on each of the eight lanes carries it.
 
 The receive lanes clear a lane's far-end fields when it loses meta-frame lock and fill them again from its first diagnostic word with a good CRC32. A relocked lane therefore reads as a far end that does not advertise until that word arrives, and one bit error in the 8,576 bits of a meta-frame fails its CRC32, so on a marginal lane this can last several meta-frames after the link has realigned. The lanes also report whether every lane has delivered a diagnostic word with a good CRC32 since it last gained meta-frame lock. The core takes the far end's bit only while the link is aligned and every lane has reported in this way, and only after the bit and both conditions have held for 8 core_clk cycles, because they cross into core_clk on separate synchronizers. At all other times it keeps the last value it took. A relock is therefore never taken for a far end that stopped advertising.
 
