@@ -21,7 +21,7 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make release` | `make test`, the per-unit synthesis figures, and place and route of both images on seeds 1 to 4 side by side (static placer, router2), with a summary of every clock, hold and the routed clock-crossing delays |
-| `make -f tb/tb.mk tb-upgrade-full` | all 40 tests of the upgrade image |
+| `make -f tb/tb.mk tb-upgrade-full` | all 42 tests of the upgrade image |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
 | `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur, about 5 minutes on 4 threads) |
 | `make -C formal/murphi model-broken` | the twelve broken model variants, each of which must be reported |
@@ -92,7 +92,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 14. Transmit lanes: the 32-word residence bound is argued from the register stages, not proven, and the two read counts cross to core_clk separately, so a one-cycle skew could admit one or two extra words before the framing words; the testbench's residence check is the only cover. The first payload stripe after a transmit lane reset is always skip words. The 200 ns lane pipeline figure of the one-way path is measured, not derived.
 15. sim/ecp5/DP16KD.v models only the EBR mode the TX CDC FIFO uses and was not compared with a vendor model; the DELAYF model's MOVE edge and DIRECTION sense were written without a table.
 16. Link model: a cut burst in the shipping format aborts every open packet where the specification and the RTL abort only the packet on that channel, and a data word after an idle control word is not a framing error in the model. The specification's sentence that a framing error is treated as a CRC24 error on the control word that reveals it needs to say that this control word still opens the next burst, as RTL and model do. FRAMING_ERRORS also counts an internal burst-store overflow that cannot happen at the link rate.
-17. Retransmission: a request applied in the very cycle in which its burst starts finds that burst not yet sent (retx_link moves sent_top, the first burst never started, one cycle later) and is taken as an empty replay, so the burst goes out whole and no hold follows. A far end that follows the rules gets the burst it asked for, but a request for the burst being started can never cut it before its first data word. An ack lookup takes the descriptor ring's read port from the transmit pointer for one cycle, so it can hold back a burst start by a cycle, and every received retransmit control word holds admission until it has been taken. test_rt_cut_mark's cuts after 0, 1 and 3 words come from requests that the testbench writes over the far end's idle control words, not from the far end's own request logic; one placed trial of seed 23 cut a burst after 31 words where its neighbours cut after 0 or 1, which was not explained. The restart drain cannot be checked by a test, because the RTL raises restart only about 24 us after a core reset. An idle receiver renews its request every 8 us, so REQUEST_TIMEOUTS counts on an idle link. A retransmit control word inside a burst counts as a CRC24 error and a framing error. A restart abort in the cycle the deframer accepts a burst can lose that burst. DISCARDED_WORDS counts only the words of dropped bursts. Of retransmit control words within about 4 cycles of each other only the newest is kept. At a restart the rest of a truncated packet is dropped inside the link core without a queue discard. Scenarios 2, 4, 7 and 9, findings 3 and 5 to 10, review cases 12 and 13 and the ECC tests were not shown to fail on broken RTL. The retransmit unit's decisions in doc/spec.rst have not had an independent review.
+17. Retransmission: a request applied in the very cycle in which its burst starts finds that burst not yet sent (retx_link moves sent_top, the first burst never started, one cycle later) and is taken as an empty replay, so the burst goes out whole and no hold follows. A far end that follows the rules gets the burst it asked for, but a request for the burst being started can never cut it before its first data word. An ack lookup takes the descriptor ring's read port from the transmit pointer for one cycle, so it can hold back a burst start by a cycle, and every received retransmit control word holds admission until it has been taken. test_rt_cut_mark's cuts after 0, 1 and 3 words come from requests that the testbench writes over the far end's idle control words, not from the far end's own request logic; one placed trial of seed 23 cut a burst after 31 words where its neighbours cut after 0 or 1, which was not explained. An idle receiver renews its request every 8 us, so REQUEST_TIMEOUTS counts on an idle link. A retransmit control word inside a burst counts as a CRC24 error and a framing error. A restart abort in the cycle the deframer accepts a burst can lose that burst. DISCARDED_WORDS counts only the words of dropped bursts. Of retransmit control words within about 4 cycles of each other only the newest is kept. At a restart the rest of a truncated packet is dropped inside the link core without a queue discard. Scenarios 2, 4, 7 and 9, findings 3 and 5 to 10, review cases 12 and 13 and the ECC tests were not shown to fail on broken RTL. The retransmit unit's decisions in doc/spec.rst have not had an independent review.
 18. Management: IRQ_STATUS bit 1 rises when a plane fails, also when both fail and no port moves. A loss of the gtx PLL lock can end a frame without TX_ER. rgmii_tx samples the asynchronously asserted gtx reset.
 19. Testbench gaps: no test writes CHANNEL_LIMIT or POOL_SIZE, so the queue's new flag refresh is untested; the clocks that come from a PLL (core, gtx, txa, txb) are never stopped; a move blocked by the far end chaining downstream packets and the return to service after a far-end link-down are not run; the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check, which resets its accounting on an all-zero word; the primitive models are not timing-accurate, so eye training never sees a closing eye.
 20. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
