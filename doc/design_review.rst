@@ -278,7 +278,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
      - The far end's capability is sampled once, 22.7 us after each relock, before a lane that took a bit error can report it. retx_link.v:125 to 141 takes rx_far_retransmit 2,048 core_clk cycles after alignment returns and tracks it from then on. A lane that lost meta-frame lock has its far-end status cleared (rx_word_path.v:509 to 512) until a diagnostic word with a good CRC32 arrives, one every 128 words (14.3 us). Lane 3 of plane A loses lock and relocks. One bit error in the 8,576 bits of its first meta-frame after lock (0.9 % at 10^-6, 8 % at 10^-5) fails that CRC32, so its next good diagnostic word comes 28.6 us after lock. The core samples the bit as 0, falls back (line 271), drops the window, aborts every open packet and counts FALLBACKS, and a meta-frame later it activates and restarts. A relock, which the requirements want recovered by replay with nothing lost, loses the window instead. The rule in the specification (Capability and fallback) causes this.
      - medium
      - Fixed in commit f1843d1. rx_word_path keeps a flag per lane that a diagnostic word with a good CRC32 sets and the loss of meta-frame lock clears, and link_rx_lanes passes the AND of the eight flags to the core as rx_far_reported. retx_link (lines 118 to 149) takes the far end's bit only while the link is aligned and every lane has reported, once the bit and both conditions have held for 8 core_clk cycles. The specification (Capability and fallback) states the rule and bounds a real fallback at 16.2 us, well inside the 256 us ack time-out. A core reset no longer waits 22.7 us for the bit, which changes row 37.
-     - test_rt_relock_capability loses lane 3 of plane A's downstream and brings it back with bit errors at 10^-3 until 30 us after the realignment. It passes on commit f1843d1 on seeds 141, 7 and 333, with FALLBACKS, RESTARTS and WINDOW_LOST 0 and nothing lost. It fails on the RTL of commit 22ddd50 on seeds 141 and 7 (seed 141: plane A left the retransmit format 22.8 us after it realigned, FALLBACKS 1, RESTARTS 1, WINDOW_LOST 9), as it did on 8477dd3. test_rt_far_fallback (seed 142) has plane A's far end clear its bit on an idle link. The line card falls back 9.0 us later against the 16.2 us limit, counts FALLBACKS 1, carries traffic in the shipping format, and returns through one restart when the bit is set again, with nothing lost. A copy of the RTL whose far-end bit, once taken as set, never clears fails it (no fallback within 60 us, FALLBACKS 0). Both tests are in upgrade_full.txt and not in a CI set.
+     - test_rt_relock_capability loses lane 3 of plane A's downstream and brings it back with bit errors at 10^-3 until 30 us after the realignment. It passes on commit f1843d1 on seeds 141, 7 and 333, with FALLBACKS, RESTARTS and WINDOW_LOST 0 and nothing lost. It fails on the RTL of commit 22ddd50 on seeds 141 and 7 (seed 141: plane A left the retransmit format 22.8 us after it realigned, FALLBACKS 1, RESTARTS 1, WINDOW_LOST 9), as it did on 8477dd3. test_rt_far_fallback (seed 142) has plane A's far end clear its bit on an idle link. The line card falls back 9.0 us later against the 16.2 us limit, counts FALLBACKS 1, carries traffic in the shipping format, and returns through one restart when the bit is set again, with nothing lost. A copy of the RTL whose far-end bit, once taken as set, never clears fails it (no fallback within 60 us, FALLBACKS 0). Both tests are in upgrade_full.txt and not in a CI set. On the same commit the upgrade CI set and 31 further tests of upgrade_full.txt passed, every one but test_rt_lane_errors_long, which was not run.
    * - 34
      - An honoured request that is still waiting for tx_ready can put the transmit pointer behind A. The specification (Retransmission, Transmitter) moves the pointer to the new A whenever an ack passes it. retx_link.v:823 to 835 sets honour_pending and later loads the pointer from honour_seq. If a request for n is honoured while tx_ready is low, and a later word acks a > n before tx_ready rises (the far end asked for n and then took n from its first sending), the pointer is loaded with n < A. pointer_written (line 473) is then false for good, no burst starts, and the ack time-out (line 984) does not run, because sent_top equals A once the rest is acked. Only idle words go out until a receive error at the far end brings a new request. The two words arrive at least one ack interval (90 cycles) apart, and tx_ready stays low that long only in a transmit lane reset, after which the far end always requests again, so no case was found that stays stuck.
      - low
