@@ -22,6 +22,7 @@ module link_core #(
     input  wire [7:0]  rx_far_lane_status,
     input  wire        rx_far_link_status,
     input  wire        rx_far_retransmit,
+    input  wire        rx_far_reported,
 
     // CHANNEL QUEUE
     input  wire [31:0] chan_ready,
@@ -297,6 +298,7 @@ module link_core #(
                 .rst            (rst),
                 .enable         (link_control),
                 .far_retransmit (rx_far_retransmit),
+                .far_reported   (rx_far_reported),
                 .rx_aligned     (rx_aligned),
                 .plane_failed   (plane_failed),
                 .port_here      (accept_q),
@@ -368,7 +370,7 @@ module link_core #(
             assign port_dn_open    = deframer_dn_open;
 
             wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
-                                   duplicate, dropped_words, retx_valid, retx_fields, write_req};
+                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported};
         end
     endgenerate
 
