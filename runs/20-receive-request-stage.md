@@ -14,7 +14,7 @@ The netlists are both images of commit 3ebf322, which adds to run 19 one registe
 | mgmt_clk (50) | 104.7 | 92.4 | 85.6 | 79.0 | 91.8 |
 | hold violations | 0 | 0 | 0 | 0 | 0 |
 
-Every routed crossing is within its capture period. TRELLIS_COMB is 48,550. UPGRADE_SENTENCE
+Every routed crossing is within its capture period. TRELLIS_COMB is 48,550. The upgrade image was not placed: on both seeds the static placer was still legalizing after 55 minutes (its overlap stuck at 2.4 % of logic cells on seed 2, against 7 to 15 minutes in runs 17 to 19), and both runs were stopped.
 
 The request stage took the register path off rxa_clk: the lane counters no longer appear among its worst inputs (144 to 173 failing inputs in run 19, 0 to 27 here), and rxa_clk gains 11 to 36 MHz. Seed 3 meets every clock but the two receive lane clocks, which now miss by 11 % and 4 %. The worst paths:
 
