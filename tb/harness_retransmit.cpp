@@ -126,6 +126,10 @@ struct Stream {
   enum class Packet : uint8_t { Unknown, Idle, Open };
   std::array<Packet, lc::kChannels> packet{};
   std::array<std::vector<unsigned>, lc::kChannels> packet_bursts;
+  // the records as the last handshake found them
+  bool handshake = false;
+  std::vector<BurstRecord> before_restart;
+  unsigned before_restart_next = 0;
 };
 
 Stream streams[kPlanes][2];
@@ -475,11 +479,18 @@ void LaneTap::link_word(Lane &lane) {
     stream.retransmit.push_back(RetransmitRecord{time_, payload, acted});
     const lc::RetransmitControl fields = lc::parse_retransmit_control(payload);
     if (fields.restart || fields.restart_ack) {
+      if (!stream.handshake) {
+        stream.before_restart = stream.sent;
+        stream.before_restart_next = stream.next_new;
+      }
+      stream.handshake = true;
       // The sender clears its numbering in a handshake, and numbers from 0 after it
       stream.numbering = true;
       stream.next_new = 0;
       for (BurstRecord &record : stream.sent) record = BurstRecord();
       stream.packet.fill(Stream::Packet::Unknown);
+    } else {
+      stream.handshake = false;
     }
     return;
   }
@@ -537,6 +548,7 @@ void LaneTap::link_word(Lane &lane) {
     stream.packet[fields.channel & 31] = Stream::Packet::Unknown;
     if (((stream.sequence - stream.next_new) & kSequenceMask) < lc::kSequenceSpace / 2)
       stream.next_new = (stream.sequence + 1) & kSequenceMask;
+    stream.new_starts.emplace_back(time_, stream.sequence);
     return;
   }
   if (stream.blind > 0) --stream.blind;
@@ -899,6 +911,58 @@ long long tb_rt_last_sop(int plane, int direction, int channel) {
 }
 
 int tb_rt_wire_ack(int plane, int direction) { return static_cast<int>(streams[plane][direction].wire_ack); }
+
+// New burst starts in [from, to)
+int tb_rt_new_between(int plane, int direction, long long from, long long to) {
+  int count = 0;
+  for (const auto &entry : streams[plane][direction].new_starts)
+    if (entry.first >= static_cast<uint64_t>(from) && (to < 0 || entry.first < static_cast<uint64_t>(to))) ++count;
+  return count;
+}
+
+// Time of the first replay start of burst `sequence` at or after `from`, -1 if none
+long long tb_rt_replay_time(int plane, int direction, int sequence, long long from) {
+  for (const auto &entry : streams[plane][direction].replay_sequences)
+    if (entry.first >= static_cast<uint64_t>(from) && entry.second == static_cast<unsigned>(sequence))
+      return static_cast<long long>(entry.first);
+  return -1;
+}
+
+// Time of the first retransmit control word at or after `from`, outside a
+// handshake and not altered by a rule, whose ack lies past burst `sequence`,
+// -1 if none
+long long tb_rt_ack_past(int plane, int direction, int sequence, long long from) {
+  for (const RetransmitRecord &record : streams[plane][direction].retransmit) {
+    if (record.time < static_cast<uint64_t>(from) || record.altered) continue;
+    const lc::RetransmitControl fields = lc::parse_retransmit_control(record.payload);
+    if (fields.restart || fields.restart_ack) continue;
+    const unsigned ahead = (fields.ack - static_cast<unsigned>(sequence)) & kSequenceMask;
+    if (ahead >= 1 && ahead < lc::kSequenceSpace / 2) return static_cast<long long>(record.time);
+  }
+  return -1;
+}
+
+// Packets with a burst numbered from `first` up to the next new burst: one
+// for each SOP burst, and one for each channel whose first burst there
+// continues a packet. With `before_restart` the records are those that the
+// last restart of the sender cleared.
+int tb_rt_window_packets(int plane, int direction, int first, int before_restart) {
+  const Stream &stream = streams[plane][direction];
+  if (before_restart && stream.before_restart.empty()) return -1;
+  const std::vector<BurstRecord> &sent = before_restart ? stream.before_restart : stream.sent;
+  const unsigned next = before_restart ? stream.before_restart_next : stream.next_new;
+  std::array<bool, lc::kChannels> seen{};
+  int count = 0;
+  for (unsigned number = static_cast<unsigned>(first) & kSequenceMask; number != next;
+       number = (number + 1) & kSequenceMask) {
+    const BurstRecord &record = sent[number];
+    if (!record.known) continue;
+    const unsigned channel = record.channel & 31;
+    if (record.sop || !seen[channel]) ++count;
+    seen[channel] = true;
+  }
+  return count;
+}
 
 // Request number of the last retransmit control word with the request flag, -1 if none
 int tb_rt_last_request_number(int plane, int direction) {

@@ -51,6 +51,14 @@
   import "DPI-C" function longint tb_rt_last_sop(input int plane, input int direction, input int channel);
   import "DPI-C" function int tb_rt_wire_ack(input int plane, input int direction);
   import "DPI-C" function int tb_rt_last_request_number(input int plane, input int direction);
+  import "DPI-C" function int tb_rt_new_between(input int plane, input int direction, input longint from,
+                                                input longint to);
+  import "DPI-C" function longint tb_rt_replay_time(input int plane, input int direction, input int burst_number,
+                                                    input longint from);
+  import "DPI-C" function longint tb_rt_ack_past(input int plane, input int direction, input int burst_number,
+                                                 input longint from);
+  import "DPI-C" function int tb_rt_window_packets(input int plane, input int direction, input int first,
+                                                   input int before_restart);
   import "DPI-C" function void tb_rt_dump(input int plane, input int direction, input string path);
 
   localparam int RT_UP = 0, RT_DOWN = 1;
@@ -1289,6 +1297,14 @@
       read_listed_counters();
     end
 
+    // The receiver must be accepting, so that the loss of lock makes a new request
+    if (domain == RXA || domain == RXB) begin
+      int plane = domain == RXA ? 0 : 1;
+      for (int polls = 0; polls < 50 && tb_rt_last_field(plane, RT_UP, F_REQUEST, -1) != 0; polls++) wait_us(1);
+      if (tb_rt_last_field(plane, RT_UP, F_REQUEST, -1) != 0)
+        fail($sformatf("plane %s: the line card's request stays outstanding before the reset", plane ? "B" : "A"));
+    end
+
     reset_at = now();
     case (domain)
       CORE: ;
@@ -1324,8 +1340,16 @@
       end
       RXA, RXB: begin
         int value;
-        wait_aligned(domain == RXA ? 0 : 1);
+        int plane = domain == RXA ? 0 : 1;
+        longint request_at;
+        wait_aligned(plane);
         tb_measure("relock after the receive lane reset", real'(now() - reset_end) / 1.0e6, 131.0, "us");
+        request_at = tb_rt_first_field(plane, RT_UP, F_REQUEST, 1, reset_at);
+        if (request_at < 0 || request_at > reset_end)
+          fail($sformatf("plane %s: no request left while the receive lanes were in reset (first at %0.3f us, reset %0.3f to %0.3f us)",
+                         plane ? "B" : "A", real'(request_at) / 1.0e6, real'(reset_at) / 1.0e6, real'(reset_end) / 1.0e6));
+        else say($sformatf("plane %s: request %0.3f us after the reset command, before alignment returned", plane ? "B" : "A",
+                           real'(request_at - reset_at) / 1.0e6));
         reg_read(16'h1005, value);
         if (value != 0) fail($sformatf("FAILOVER_COUNT = %0d after a receive lane reset", value));
       end
@@ -1415,7 +1439,8 @@
   // counted; plane A must return to service only through a restart.
   task automatic test_rt_failover(input bit clock);
     longint stop_at, moved_at, returned_at;
-    int value, restarts_before;
+    int value, restarts_before, window_low, window_high;
+    longint failover_drops;
     bit [7:0] status;
     bit [31:0] data;
     rt_start();
@@ -1436,6 +1461,15 @@
     if (moved_at == 0) fail("ports did not move to plane B within 1 ms");
     else tb_measure("loss of plane A to every port on plane B (register poll)", real'(moved_at - stop_at) / 1.0e6,
                     1000.0, "us");
+
+    // Bursts from the last ack seen before the loss are unacknowledged at
+    // the failover. An ack seen 3 us before it has reached the line card.
+    // The failover restarts plane A, which clears the tap's burst records, so
+    // the packets are counted in the records as that restart found them.
+    while (tb_rt_first_field(0, RT_UP, F_RESTART, 1, stop_at) < 0 && now() - moved_at < 20 * US)
+      @(posedge dut.mgmt_clk);
+    window_low = tb_rt_window_packets(0, RT_UP, tb_rt_last_field(0, RT_DOWN, F_ACK, stop_at), 1);
+    window_high = tb_rt_window_packets(0, RT_UP, tb_rt_last_field(0, RT_DOWN, F_ACK, stop_at - 3 * US), 1);
     reg_read(16'h1004, value);
     if (clock ? !value[0] : !value[1]) fail($sformatf("FAIL_CAUSE %08x does not show the cause", value));
     if (clock) begin
@@ -1447,6 +1481,16 @@
     end
     rt_count(0, WINDOW_LOST);
     say($sformatf("WINDOW_LOST of plane A at the failover: %0d", rt_total(0, WINDOW_LOST)));
+
+    // packets of the dropped window in FAILOVER_DROPS
+    count("FAILOVER_DROPS", 0, 16'h1009);
+    failover_drops = tb_counter_value("FAILOVER_DROPS", 0);
+    if (window_high < 0) fail("the tap saw no restart of plane A after the failover, so the window cannot be counted");
+    else if (failover_drops < window_low || failover_drops > window_high)
+      fail($sformatf("FAILOVER_DROPS = %0d, expected %0d to %0d, the packets with a burst not acknowledged at the failover",
+                     failover_drops, window_low, window_high));
+    else say($sformatf("FAILOVER_DROPS = %0d for %0d to %0d packets not fully acknowledged", failover_drops, window_low,
+                       window_high));
 
     // return to service only through a restart
     rt_count(0, RESTARTS);
@@ -1465,6 +1509,11 @@
     downstream_mix(2, 60, 900);
     rt_account(2000);
     for (int plane = 0; plane < 2; plane++) rt_count(plane, WINDOW_LOST);
+    count("FAILOVER_DROPS", 0, 16'h1009);
+    if (tb_counter_value("FAILOVER_DROPS", 0) != failover_drops)
+      fail($sformatf("FAILOVER_DROPS rose by %0d after the failover", tb_counter_value("FAILOVER_DROPS", 0) - failover_drops));
+    if (tb_undelivered(UPSTREAM) > failover_drops)
+      fail($sformatf("%0d upstream frames lost, FAILOVER_DROPS = %0d", tb_undelivered(UPSTREAM), failover_drops));
     rt_finish_checks();
   endtask
 
@@ -1493,15 +1542,116 @@
     if (tb_counter_value("TX_FIFO_DROPS", 0) != 0) fail("port 0 TX FIFO overflowed after the relock");
     rt_expect(0, REQUESTS_SENT, 1, 8);
     rt_expect(0, RESTARTS, 0, 0);
+    replay_hold(0);
+    rt_account(3000);
     rt_finish_checks();
+  endtask
+
+  // The line card's own hold. A far-end XOFF builds a backlog of long
+  // packets on one channel, and once it is released a corrupted upstream data
+  // word makes the far end request a replay. From the replay until an ack
+  // past the requested burst reaches the line card no new burst may leave it.
+  // Under a backlog the replay lasts about as long as the round trip, so the
+  // far end's retransmit control words after the request are frozen for 8
+  // words, which keeps the ack at the requested burst well past the replay.
+  // The tap counts a burst as new when it first sees its number.
+  task automatic replay_hold(input int plane);
+    int channel = 16 * plane + 1;
+    int burst, rule, request_rule, freeze_rule;
+    longint hit_at, request_at, replay_at, ack_at;
+    int fresh, after;
+    for (int k = 0; k < 8; k++) tb_up_add_priority(channel / 8, channel % 8, 1000, 1500);
+    tb_tm_set_xoff(plane, channel, 1, now());
+    wait_us(100);
+    tb_tm_set_xoff(plane, channel, 0, now());
+    wait_upstream_sop(plane, now(), 50);
+    burst = (tb_rt_next_new(plane, RT_UP) + 2) % 2048;
+    request_rule = tb_rt_rule(plane, RT_DOWN, RT_CONTROL,
+                              RT_TYPE_MASK | tb_rt_field_mask(F_REQUEST) | tb_rt_field_mask(F_ACK),
+                              RT_TYPE | field_match(F_REQUEST, 1) | field_match(F_ACK, burst), -1, -1, RT_COUNT, 0, 1,
+                              now(), -1, 0, -1);
+    freeze_rule = tb_rt_rule(plane, RT_DOWN, RT_CONTROL, RT_TYPE_MASK, RT_TYPE, -1, -1, RT_FREEZE, 0, 8, now(), -1, 1,
+                             request_rule);
+    rule = rule_data(plane, RT_UP, burst, 1);
+    rt_wait_hits(rule, 1, 200, "upstream data word to corrupt");
+    hit_at = tb_rt_rule_time(rule);
+    request_at = -1;
+    replay_at = -1;
+    ack_at = -1;
+    for (int polls = 0; polls < 100 && ack_at < 0; polls++) begin
+      wait_us(1);
+      if (request_at < 0)
+        request_at = tb_rt_find(plane, RT_DOWN, RT_TYPE_MASK | tb_rt_field_mask(F_REQUEST) | tb_rt_field_mask(F_ACK),
+                                RT_TYPE | field_match(F_REQUEST, 1) | field_match(F_ACK, burst), hit_at);
+      if (request_at >= 0 && replay_at < 0) replay_at = tb_rt_replay_time(plane, RT_UP, burst, request_at);
+      if (replay_at >= 0) ack_at = tb_rt_ack_past(plane, RT_DOWN, burst, replay_at);
+    end
+    if (ack_at < 0) begin
+      fail($sformatf("plane %s: burst %0d corrupted at %0.3f us, request at %0.3f us, replay at %0.3f us, no ack past it within 100 us",
+                     plane ? "B" : "A", burst, real'(hit_at) / 1.0e6, real'(request_at) / 1.0e6,
+                     real'(replay_at) / 1.0e6));
+      return;
+    end
+    wait_us(3);
+    if (tb_rt_rule_hits(freeze_rule) == 0) fail("the far end's retransmit control words after its request were not frozen");
+    fresh = tb_rt_new_between(plane, RT_UP, replay_at, ack_at);
+    after = tb_rt_new_between(plane, RT_UP, ack_at, ack_at + 3 * US);
+    say($sformatf("plane %s: burst %0d requested at %0.3f us, replayed at %0.3f us, acked past at %0.3f us; new bursts in between %0d, in the 3 us after %0d",
+                  plane ? "B" : "A", burst, real'(request_at) / 1.0e6, real'(replay_at) / 1.0e6, real'(ack_at) / 1.0e6,
+                  fresh, after));
+    // Up to two admitted bursts may wait in the buffer unsent when the request
+    // comes. The replay carries them, and the tap sees them first there.
+    if (fresh > 2) fail($sformatf("plane %s: %0d bursts never sent before left during the hold after the replay of burst %0d, where at most 2 may wait in the buffer",
+                                  plane ? "B" : "A", fresh, burst));
+    if (after == 0) fail($sformatf("plane %s: no new burst waited for the hold to end", plane ? "B" : "A"));
   endtask
 
   // FINDING 9: MOVE BACK UNDER DOWNSTREAM LOAD
   task automatic test_rt_move_back();
     rt_start();
     test_move_back();
+    move_waits_for_acks(1);
     for (int plane = 0; plane < 2; plane++) rt_expect(plane, RESTARTS, 0, 0);
     rt_finish_checks();
+  endtask
+
+  // Step 1 of a move in the upgrade image ends only when every burst of the
+  // port is acknowledged. The port sends on plane A while the far end's acks
+  // are withheld for 40 us, so the flip must wait for the first ack after.
+  task automatic move_waits_for_acks(input int port);
+    int rule, value;
+    longint frozen_at, released_at, moved_at;
+    tb_up_add(port, 6, 1000, 1996, GOOD, -1);
+    wait_upstream_sop(0, now(), 200);
+    rule = rule_freeze(0, RT_DOWN);
+    frozen_at = now();
+    wait_us(2);
+    spi_write(16'h1001, (1 << port) | (1 << (4 + port)));
+    while (now() - frozen_at < 40 * US) begin
+      reg_read(16'h1000, value);
+      if (value[port]) begin
+        fail($sformatf("port %0d moved to plane B %0.1f us after plane A's acks were withheld, with its bursts unacknowledged",
+                       port, real'(now() - frozen_at) / 1.0e6));
+        break;
+      end
+    end
+    tb_rt_rule_off(rule);
+    released_at = now();
+    moved_at = 0;
+    for (int polls = 0; polls < 40 && moved_at == 0; polls++) begin
+      reg_read(16'h1002, value);
+      if (value[port]) moved_at = now();
+      else if (value[4 + port] || value[8 + port] || value[12 + port]) begin
+        fail($sformatf("move of port %0d ended with MOVE_STATUS %08x", port, value));
+        break;
+      end
+    end
+    if (moved_at == 0) fail($sformatf("move of port %0d not complete 300 us after the acks returned", port));
+    else say($sformatf("port %0d moved to plane B %0.1f us after the acks returned, %0.1f us after they were withheld",
+                       port, real'(moved_at - released_at) / 1.0e6, real'(moved_at - frozen_at) / 1.0e6));
+    reg_read(16'h1000, value);
+    if (!value[port]) fail($sformatf("PORT_PLANE %08x after the move of port %0d", value, port));
+    account(2000);
   endtask
 
   // CASE 12: SPLICE AFTER AN ERROR
