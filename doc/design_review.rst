@@ -340,6 +340,8 @@ Planted retransmit bugs
 
 Each rule below was broken alone in a copy of the RTL of commit 8477dd3, with one operator of flow/mutants.py on one line, and the copy's upgrade testbench ran the test named for that rule once, with its seed from tests/cases/tb/upgrade_full.txt and +stop_on_error. The same tests passed on the unchanged RTL. tests/mutants/retx_table.csv holds the rows whose test failed, and tests/mutants/retx_missed.csv the rows whose test passed. make mutants-retx runs both tables outside CI and fails if a row of the first passes or a row of the second is caught. Rows 1 to 12 ran from the tree of commit 20cf9ba and rows 13 to 15 from that of commit 92b2025, whose RTL is that of commit 8477dd3 and whose tests differ from it only by test_rt_relock_capability, through python3 flow/mutants.py run with the test command of make mutants-retx, one copy at a time. make mutants-retx itself ran once on rows 4 and 13 only, and passed.
 
+Rows that a strengthened test now catches moved from the second table to the first. Each ran alone on a copy of the RTL of commit 22ddd50, with the strengthened tests and the listed seeds, through python3 flow/mutants.py run with a table of those rows and the test command of make mutants-retx (objects seeded from the build of the unchanged tree, one copy at a time), and python3 flow/mutants.py judge against the same tests run on the unchanged tree.
+
 .. list-table::
    :header-rows: 1
 
@@ -390,23 +392,23 @@ Each rule below was broken alone in a copy of the RTL of commit 8477dd3, with on
    * - 5
      - no hold after an honoured request (finding 8)
      - test_rt_lost_lock_backlog
-     - not caught, row 46
+     - caught: 11 bursts never sent before left between the replay and the ack past the requested burst, row 46
    * - 12
      - a port's window flag follows the other ports' bursts (finding 9)
      - test_rt_move_back
-     - not caught, row 47
+     - caught: port 1 moved to plane B 22.6 us after plane A's acks were withheld, row 47
    * - 13
      - the transmit pointer takes a descriptor read in the cycle before its burst counts as written (scenario 7)
      - test_rt_short_bursts
      - not caught, row 48
    * - 14
      - no request when word lock or alignment is lost alone (finding 8)
-     - test_rt_lost_lock_backlog
-     - not caught, row 49
+     - test_rt_lost_lock_backlog, test_rt_reset_rxa
+     - caught by test_rt_reset_rxa: the first request left only after alignment returned, row 49
    * - 15
      - the failover's window count on every cycle, and no PACKETS_TRUNCATED at other restarts (finding 6)
      - test_rt_failover_clock
-     - not caught, row 50
+     - caught by FAILOVER_DROPS 40,931 against at most 13 packets not fully acknowledged, row 50
 
 Scenario 9 and finding 7 have no row. The descriptor pipeline rereads every cycle whatever tx_ready does, and a burst starts only three cycles after it counts as written, so no single operator brings back a descriptor held over a stall. Finding 7 has no retransmit logic in rtl/retx or link_core.v, and its register bridge has planted faults in make regaccess-check.
 
@@ -421,30 +423,30 @@ Scenario 9 and finding 7 have no row. The descriptor pipeline rereads every cycl
    * - 45
      - test_rt_restart_open_packet does not see a missing abort at a restart. With the abort removed (burst_deframer.v:291, RETRANSMIT != 0 made == 0) the test passes on seed 109. The next SOP of the port still ends the open packet with an error under the one-open-packet rule, so PACKETS_ABORTED rises as the test demands, and the far-end model discards the rest of a packet it had partly sent, so no tail without SOP arrives to be spliced. Downstream accounting is off in the test, and 12 packets were lost against 7 on the unchanged RTL without a failure. Scenario 4 therefore has no test that fails without its rule.
      - high
-     - Open. Give the far-end model a mode that sends the rest of a truncated packet after the restart, and require in the test that the open packet is aborted at the restart itself and that no more packets are lost than the restart explains.
+     - Open. Give the far-end model a mode that sends the rest of a truncated packet after the restart, and require in the test that the open packet is aborted at the restart itself and that no more packets are lost than the restart explains. A check that OPEN_PACKET_DROPS stays 0 was tried on the RTL of commit 22ddd50 and did not catch the planted bug (seed 109): the next packet of the open packet's channel was lost without any count, and the harness allows for it through the far end's WINDOW_LOST of 58 bursts.
      - Weak test: test_rt_restart_open_packet. Row 1 of tests/mutants/retx_missed.csv.
    * - 46
-     - No test covers the line card's hold after an honoured request. With the hold set only on empty replays (retx_link.v:817) test_rt_lost_lock_backlog passes on seed 131 with the same figures as on the unchanged RTL, because it covers the far-end model's hold, and the taps check only numbers and replay contents, which stay right when new bursts follow the replay.
+     - No test covered the line card's hold after an honoured request. With the hold set only on empty replays (retx_link.v:817) test_rt_lost_lock_backlog passed on seed 131 with the same figures as on the unchanged RTL, because it covers the far-end model's hold, and the taps check only numbers and replay contents, which stay right when new bursts follow the replay.
      - medium
-     - Open. A test that provokes a replay of the line card's bursts under a backlog and requires that no new burst leaves between the request and the ack above n.
-     - Weak test: test_rt_lost_lock_backlog, for the line card's side of finding 8. Row 5 of tests/mutants/retx_missed.csv. See row 41.
+     - test_rt_lost_lock_backlog now ends with the line card's own hold. A far-end XOFF of 100 us builds a backlog of eight long frames on one channel, and after its release a corrupted upstream data word makes the far end request a replay. The far end's next 8 retransmit control words are frozen, so the ack past the requested burst comes about 8 us after the replay starts, where under a backlog it would come before the replay ends. Between the replay and that ack at most 2 bursts that the tap has not seen before may leave (the two that may wait in the buffer unsent), and at least one new burst must follow within 3 us of the ack. On the unchanged RTL of commit 22ddd50 seed 131 gives 1 and 3. With the planted bug 11 left during the hold and the test failed. The first version of the check, without the frozen words, passed on the planted bug, because the ack came while the replay was still running.
+     - test_rt_lost_lock_backlog. Row 5 of tests/mutants/retx_table.csv. See row 41.
    * - 47
-     - test_rt_move_back cannot see a move that flips before the port's bursts are acknowledged. With each port's window flag following the other ports' admissions (retx_link.v:975) it passes on seed 132. No error falls during the move, so nothing is replayed on the old plane after the flip.
+     - test_rt_move_back could not see a move that flips before the port's bursts are acknowledged. With each port's window flag following the other ports' admissions (retx_link.v:975) it passed on seed 132. No error falls during the move, so nothing is replayed on the old plane after the flip.
      - medium
-     - Open. Corrupt the old plane's bursts of the port during the move and withhold its acks, and require that the flip waits for them.
-     - Weak test: test_rt_move_back. Row 12 of tests/mutants/retx_missed.csv.
+     - test_rt_move_back now ends with a move of port 1 from plane A to plane B while port 1 sends long frames on plane A and the far end's retransmit control words are frozen for 40 us, so that its acks are withheld. PORT_PLANE must not flip while they are withheld, and the move must complete once they return. On the unchanged RTL of commit 22ddd50 the move completed 14.8 us after the acks returned (seed 132, register polls of 7.4 us). With the planted bug port 1 flipped 22.6 us after the acks were withheld. The test does not corrupt bursts during the move, so a replay on the old plane after the flip is still not provoked.
+     - test_rt_move_back. Row 12 of tests/mutants/retx_table.csv.
    * - 48
      - Scenario 7 cannot arise in this RTL. With pointer_written true for the burst being written (retx_link.v:473, < made <=) test_rt_short_bursts passes on seed 113. The descriptor is written with the burst's first word and a burst has at least 8 words, so the read that the pointer uses was made after the descriptor's write. The planted bug is equivalent at any burst of 4 words or more.
      - low
      - None needed while bursts have at least 4 words. The row stays listed as equivalent.
      - Row 13 of tests/mutants/retx_missed.csv.
    * - 49
-     - No test loses lock without damaged words first. With d1_token taken out of the receive errors (burst_deframer.v:237) test_rt_lost_lock_backlog passes on seed 131 with the same two requests as on the unchanged RTL, because the lost lane's last words fail their CRC24 before word lock is lost, and that error makes the request. A loss of alignment with no damaged word, such as a receive lane reset or a deskew overflow, would make no request until alignment returns, so the far end keeps sending new bursts into the outage.
+     - No test lost lock without damaged words first. With d1_token taken out of the receive errors (burst_deframer.v:237) test_rt_lost_lock_backlog passes on seed 131 with the same two requests as on the unchanged RTL, because the lost lane's last words fail their CRC24 before word lock is lost, and that error makes the request. A loss of alignment with no damaged word, such as a receive lane reset or a deskew overflow, would make no request until alignment returns, so the far end keeps sending new bursts into the outage.
      - low
-     - Open. Require in test_rt_reset_rxa that a request leaves within a few microseconds of the reset, before alignment returns.
-     - Weak test: test_rt_lost_lock_backlog. Row 14 of tests/mutants/retx_missed.csv.
+     - test_rt_reset_rxa and test_rt_reset_rxb now wait until the line card's receiver is accepting, and require its request on the upstream tap before the reset ends. On the unchanged RTL of commit 22ddd50 it left 6.65 us after the reset command (seed 125), which includes the 5.6 us SPI write. With the planted bug the first request came only after alignment returned, and test_rt_reset_rxa failed.
+     - test_rt_reset_rxa. Row 14 of tests/mutants/retx_table.csv, whose check now runs test_rt_reset_rxa beside test_rt_lost_lock_backlog.
    * - 50
-     - test_rt_failover_clock does not read FAILOVER_DROPS, and no test checks PACKETS_TRUNCATED. With clear_failover stuck high (retx_link.v:288) FAILOVER_DROPS grows by the window's packet count in every cycle and PACKETS_TRUNCATED never counts, yet the test passes on seed 129 with the same output as on the unchanged RTL. The harness reads drop counters only for a direction that lost something, and nothing was lost.
+     - test_rt_failover_clock did not read FAILOVER_DROPS, and no test checks PACKETS_TRUNCATED. With clear_failover stuck high (retx_link.v:288) FAILOVER_DROPS grows by the window's packet count in every cycle and PACKETS_TRUNCATED never counts, yet the test passed on seed 129 with the same output as on the unchanged RTL. The harness reads drop counters only for a direction that lost something, and nothing was lost.
      - medium
-     - Open. Read FAILOVER_DROPS in the failover tests and require the packets of the dropped window, and check PACKETS_TRUNCATED in test_rt_restart_open_packet.
-     - Weak test: test_rt_failover_clock, test_rt_restart_open_packet. Row 15 of tests/mutants/retx_missed.csv.
+     - Partly fixed. test_rt_failover_clock and test_rt_failover_lane read FAILOVER_DROPS after the failover and require it between the packets of plane A's upstream window counted at the tap from the last ack seen before the loss, and those counted from the one 3 us before it plus two for the bursts that may wait in the buffer unsent, no rise afterwards, and at least the upstream frames lost. On the unchanged RTL of commit 22ddd50 seed 129 reads 11 for 11 to 15 packets, and the planted bug reads 40,931 (run with the bound before the two were added, 11 to 13). Without the two, seed 301 read 13 against 10 to 12. PACKETS_TRUNCATED is still checked nowhere, because no test yet knows how many packets a restart leaves partly sent.
+     - test_rt_failover_clock for FAILOVER_DROPS. Row 15 of tests/mutants/retx_table.csv. PACKETS_TRUNCATED open.
