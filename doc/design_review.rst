@@ -448,5 +448,5 @@ Scenario 9 and finding 7 have no row. The descriptor pipeline rereads every cycl
    * - 50
      - test_rt_failover_clock did not read FAILOVER_DROPS, and no test checks PACKETS_TRUNCATED. With clear_failover stuck high (retx_link.v:288) FAILOVER_DROPS grows by the window's packet count in every cycle and PACKETS_TRUNCATED never counts, yet the test passed on seed 129 with the same output as on the unchanged RTL. The harness reads drop counters only for a direction that lost something, and nothing was lost.
      - medium
-     - Partly fixed. test_rt_failover_clock and test_rt_failover_lane read FAILOVER_DROPS after the failover and require it between the packets of plane A's upstream window counted at the tap from the last ack seen before the loss, and those counted from the one 3 us before it plus two for the bursts that may wait in the buffer unsent, no rise afterwards, and at least the upstream frames lost. On the unchanged RTL of commit 22ddd50 seed 129 reads 11 against 11 to 13 before the two were added, and the planted bug reads 40,931 against the same bound. Without the two, seed 301 read 13 against 10 to 12, and with them seeds 129 and 301 pass. On seed 302 the check passes (9 for 9 to 12) but the test then fails on per-channel order (tb/README.rst, Results). PACKETS_TRUNCATED is still checked nowhere, because no test yet knows how many packets a restart leaves partly sent.
+     - Partly fixed. test_rt_failover_clock and test_rt_failover_lane read FAILOVER_DROPS after the failover and require it at most the packets of plane A's upstream window counted at the tap from the ack seen 3 us before the loss, plus two for the bursts that may wait in the buffer unsent, with the clock stopped at least those counted from the last ack before the stop, no rise afterwards, and at least the upstream frames lost. On the unchanged RTL of commit 22ddd50 seed 129 reads 11 against 11 to 13 before the two were added, and the planted bug reads 40,931 against the same bound. Without the two, seed 301 read 13 against 10 to 12, and with them seeds 129 and 301 pass. On seed 302 the check passes (9 for 9 to 12) but the test then fails on per-channel order (tb/README.rst, Results). PACKETS_TRUNCATED is still checked nowhere, because no test yet knows how many packets a restart leaves partly sent.
      - test_rt_failover_clock for FAILOVER_DROPS. Row 15 of tests/mutants/retx_table.csv. PACKETS_TRUNCATED open.

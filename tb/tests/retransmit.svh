@@ -1467,9 +1467,11 @@
     // The failover restarts plane A, which clears the tap's burst records, so
     // the packets are counted in the records as that restart found them. Two
     // admitted bursts may wait in the buffer unsent, each of another packet.
+    // A lost lane leaves the other seven lanes' control words readable until
+    // word lock is lost, so there only the frames lost give a lower bound.
     while (tb_rt_first_field(0, RT_UP, F_RESTART, 1, stop_at) < 0 && now() - moved_at < 20 * US)
       @(posedge dut.mgmt_clk);
-    window_low = tb_rt_window_packets(0, RT_UP, tb_rt_last_field(0, RT_DOWN, F_ACK, stop_at), 1);
+    window_low = clock ? tb_rt_window_packets(0, RT_UP, tb_rt_last_field(0, RT_DOWN, F_ACK, stop_at), 1) : 0;
     window_high = tb_rt_window_packets(0, RT_UP, tb_rt_last_field(0, RT_DOWN, F_ACK, stop_at - 3 * US), 1);
     if (window_high >= 0) window_high += 2;
     reg_read(16'h1004, value);
