@@ -29,4 +29,4 @@ core_clk 10.85 to 11.68 ns ports[n].classify.word_rd -> queue.w_page_chan, queue
 
 The same paths take 5.2 to 5.4 ns out of context (run 16), so about 2 ns of each is the routing of the full device. Cutting them further needs a lane cycle more in the receive pipeline, which the move-back drain of the specification (160 cycles against a one-way path of 1.775 us) has no room for, or the CRC32 data term split over two stages with the state kept one word behind.
 
-Runs 8, 10, 14 and 17 to 21 are the attempts on the clocks of the shipping image, each with a different cause and fix. The best figures are seed 3 of this run for every clock but rxa_clk, which reached 135.6 MHz on seed 4.
+Runs 8, 10 and 17 to 21 are the attempts on the clocks of the shipping image, each with a different cause and fix. The best figures are seed 3 of this run for every clock but rxa_clk, which reached 135.6 MHz on seed 4.
