@@ -102,3 +102,5 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. They were not run again after the round trip moved from 6.61 to 6.78 us.
 24. The testbench line coverage, the smoke test on the synthesized netlist and the long Verilator runs at the stated rates have not been run.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
+26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. In the upgrade image truncated rests are now dropped without waiting for buffer room, so they can go during a handshake or an ack lookup, which only the regression runs cover. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly and probes the framer's ready count. The port check in the shipping framer's ready queue adds logic on core_clk.
+27. Capability (review row 33): LINK_STATUS bit 2 still shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken. The 8-cycle filter assumes the separately synchronized bits differ by at most one cycle, which the router report does not check. test_rt_far_fallback was written together with the fix, changes the capability only on an idle link and turns off the taps' burst-number check at the change. Restart now comes about 0.5 us after a core reset instead of about 24 us, so the 8 us restart drain runs; every reset test that was run passes with it.
