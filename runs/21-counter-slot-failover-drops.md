@@ -14,7 +14,7 @@ The netlists are both images of commit 6a99c6c, which adds to run 20 the receive
 | mgmt_clk (50) | | 93.1 | 95.5 | 85.5 | 83.5 |
 | hold violations | 0 | 0 | 0 | 0 | 0 |
 
-Every routed crossing is within its capture period. TRELLIS_COMB is 48,040. UPGRADE_SENTENCE
+Every routed crossing is within its capture period. TRELLIS_COMB is 48,040. The upgrade image was placed in 543 s, but router2 did not converge: its overused wires fell to 144 at iteration 89 and rose to 657 by iteration 152, when the run was stopped after about 27 minutes of routing. Runs 17 to 19 routed the same image in 382 to 495 s, so its routing at 66 % of the device converges on some placements and not on others.
 
 Seed 3 meets every clock but the two receive lane clocks: rxb_clk misses by 1.2 % and rxa_clk by 11 %. The worst receive paths are now the lane pipeline's own, with no register access among them:
 
