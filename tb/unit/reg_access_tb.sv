@@ -125,9 +125,9 @@ module reg_access_tb #(
                 end
             end
 
-            // Lane units answer LANE_LATENCY cycles after reg_req, core units
-            // two cycles after, behind their request stage
-            localparam DELAY = g >= TXA ? LANE_LATENCY : g == CORE ? 2 : 1;
+            // Lane units answer LANE_LATENCY cycles after reg_req, and core,
+            // gtx and rxc units two cycles after, behind their request stage
+            localparam DELAY = g >= TXA ? LANE_LATENCY : 2;
             reg [31:0] rdata_line [1:4];
             reg [4:1]  hit_line = 4'd0;
 

@@ -49,7 +49,7 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Testbench and check figures come from `make test` on a clean checkout of the commit named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit it routed: run 19 routed commit 07ae513 on four shipping seeds and two upgrade seeds, and run 20 commit 3ebf322, which adds the receive lane register stage and the counter index and CDC fill registers. `.ci/run` on a clean checkout of commit CI_COMMIT passed in CI_TIME.
+Testbench and check figures come from `make test` on a clean checkout of the commit named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit it routed: run 19 routed commit 07ae513 on four shipping seeds and two upgrade seeds, run 20 commit 3ebf322, which adds the receive lane register stage and the counter index and CDC fill registers, and run 21 commit 6a99c6c, which adds the counter slot register and the failover drop of granted bursts. The commits after 6a99c6c change the capability logic (review row 33, with a per-lane flag in the receive word path of both images), the tests and the documents; they were synthesized and packed in CI but not routed. `.ci/run` on a clean checkout of commit CI_COMMIT passed in CI_TIME.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
@@ -60,7 +60,7 @@ Testbench and check figures come from `make test` on a clean checkout of the com
 | 90 MHz core clock | met on two of four seeds in run 21, three in runs 19 and 20 | run 21: 85.6, 91.8, 92.1 and 89.1 MHz on seeds 1 to 4; run 20: 90.8, 88.2, 94.0 and 92.0; upgrade image: 78.0 and 84.7 MHz in run 19 (run 21 stopped in routing) |
 | 125 MHz RGMII and 50 MHz management clocks | met in the shipping image | run 21, seeds 1 to 4: gtx_clk 140.2 to 148.3, rgmii_rxc 125.7 to 167.5, mgmt_clk 83.5 to 95.5 MHz; upgrade image, run 19: rgmii_rxc[0] 119.0 MHz on seed 1 |
 | Upgrade image routed at full size | met | runs 17 to 19 routed it on every seed tried (382 to 495 s of routing) once the congested area of run 9 was cleared (run 17); in run 20 placement did not finish and in run 21 routing did not converge, and both were stopped |
-| Hold | met where analysed | every run from 14 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are not analysed |
+| Hold | met where analysed | every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are not analysed |
 | Routed clock-crossing delays within one receiving period | met | flow/crossing_check.py on every run from 17 on, self-test in CI (`make crossing-selftest`); asynchronous reset assertions are listed apart and not bounded |
 | Every clock crossing listed | met | doc/crossings.rst, 97 instances, generated and checked in CI |
 | Four seeds per image | met for the shipping image, two seeds for the upgrade | runs 19 to 21 routed seeds 1 to 4 of the shipping image side by side, run 19 seeds 1 and 2 of the upgrade image |
@@ -80,7 +80,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 1. The receive lane clocks miss 150 MHz in every full-device route: run 19 (commit 07ae513) reached 94.2 to 109.2 MHz on rxa_clk and 125.7 to 132.9 MHz on rxb_clk over four shipping seeds. On rxa_clk the receive lane counters' register request crossed the device from the bridge and was decoded in one cycle, which the request stage of run 20 removed (rxa_clk 120.8 to 133.9 MHz). In run 21 (commit 6a99c6c) rxa_clk reaches 125.4 to 135.6 MHz and rxb_clk 127.6 to 148.2 MHz, limited by the lane pipeline's own paths with about 2 ns more routing than out of context: the CRC32 data term (a 64-input XOR), the grant to the lanes and the counter RAM read and add. Cutting them needs another lane cycle in the receive pipeline, which the move-back drain (160 cycles against a one-way path of 1.775 us) has no room for, or a two-stage CRC32 data term. The attempts are runs 8, 10 and 17 to 21, each with the cause it found and the fix that followed, and out of context the lanes reach 184.0 to 191.6 MHz against the 200 MHz aim (run 16).
 2. core_clk meets 90 MHz on three of the four shipping seeds of run 19 (92.4, 92.8 and 93.3 MHz) and misses on seed 3 (89.9 MHz, the deframer's store read). In the upgrade image it reaches 78.0 and 84.7 MHz (run 19), set by plane A's deframer spread over the device (deframer.d1_word to far_xon, 11.35 ns of routing) and the queue. Run 21 meets 90 MHz on seeds 2 and 3 only (85.6 to 92.1 MHz), limited by the classifier's output handshake into the queue and the queue's page channel into its free list. The transmit lane clocks meet 150 MHz on seeds 1 to 3 of run 21 and miss on seed 4 (txa_clk 122.8 MHz, plane A's local reset copy into the CDC fill count); the upgrade's rgmii_rxc[0] missed on seed 1 of run 19 (119.0 MHz, the receive MAC's register read decode).
 3. The queue meets its 120 MHz out-of-context aim by 3 to 5 % (123.9 to 125.6 MHz, run 12), with its worst paths spread over the unit. Its figure of 128 to 132 MHz at commit 34505b0 came from a netlist in which yosys had made every full flag constant, so that commit had no channel limits.
-4. nextpnr does not constrain clock-crossing paths, so only placement bounds them. flow/crossing_check.py reads every routed crossing from nextpnr's per-input arrivals and checks it against the capture period; it passed on every run from 14 on. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded (up to 10.4 ns), because the synchronizer takes the release.
+4. nextpnr does not constrain clock-crossing paths, so only placement bounds them. flow/crossing_check.py reads every routed crossing from nextpnr's per-input arrivals and checks it against the capture period; it passed on every run from 17 on. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded (up to 10.4 ns), because the synchronizer takes the release.
 5. The shipping image is 47,947 TRELLIS_COMB (run 19) against 37,200 forecast and 87 EBR against 76, and the upgrade 55,639 against 44,200 with 115 EBR. The receive lanes are still twice their share (9,272 LUTs for both links, run 16): the shared pipeline keeps one full 64-bit word path per link, each of the 33 counters keeps a 3-bit pending count in flip-flops, and the training controller is 721 LUTs a link. The transmit CDC FIFO takes 4 EBR per link instead of 2 to use the EBR output register, and the receive lane register copy takes 2.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths, which the I/O budgets of doc/implementation.rst cover. The external timing of RGMII receive is not closed (IDDRX1F clock insertion delay against the assumed PHY window).
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
