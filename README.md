@@ -49,12 +49,12 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Testbench and check figures come from `make test` on a clean checkout of the commit named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit it routed: run 19 routed commit 07ae513 on four shipping seeds and two upgrade seeds, run 20 commit 3ebf322, which adds the receive lane register stage and the counter index and CDC fill registers, and run 21 commit 6a99c6c, which adds the counter slot register and the failover drop of granted bursts. The commits after 6a99c6c change the capability logic (review row 33, with a per-lane flag in the receive word path of both images), the tests and the documents; they were synthesized and packed in CI but not routed. `.ci/run` on a clean checkout of commit CI_COMMIT passed in CI_TIME.
+Testbench and check figures come from `make test` on a clean checkout of the commit named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit it routed: run 19 routed commit 07ae513 on four shipping seeds and two upgrade seeds, run 20 commit 3ebf322, which adds the receive lane register stage and the counter index and CDC fill registers, and run 21 commit 6a99c6c, which adds the counter slot register and the failover drop of granted bursts. The commits after 6a99c6c change the capability logic (review row 33, with a per-lane flag in the receive word path of both images), the tests and the documents; they were synthesized and packed in CI but not routed. `.ci/run` on a clean checkout of commit d099f39 passed in 13 min 45 s on this 15-core machine with nothing else running (197 core-minutes).
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | CI set on a clean checkout of commit CI_COMMIT: 39 tests and the four-state run pass, none listed as a miss; 7 planted bugs caught |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation | CI set (11 tests) passes on a clean checkout of commit CI_COMMIT; the full set (43 tests) passes on commit c6f0672 (`make -f tb/tb.mk tb-upgrade-full`), with test_rt_cut_mark on 19 of 20 seeds and test_rt_failover_clock failing on seed 302 before the fix of review row 32 (known issues 17 and 22) |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | CI set on a clean checkout of commit d099f39: 39 tests and the four-state run pass, none listed as a miss; 7 planted bugs caught |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation | CI set (11 tests) passes on a clean checkout of commit d099f39; the full set (43 tests) passes on commit c6f0672 (`make -f tb/tb.mk tb-upgrade-full`), with test_rt_cut_mark on 19 of 20 seeds and test_rt_failover_clock failing on seed 302 before the fix of review row 32 (known issues 17 and 22) |
 | 150 MHz receive lane clocks | not met | run 21: rxa_clk 125.4, 133.7, 133.0 and 135.6 MHz, rxb_clk 131.1, 129.1, 148.2 and 127.6 MHz on seeds 1 to 4; out of context 184.0 to 191.6 MHz against the 200 MHz aim (run 16) |
 | 150 MHz transmit lane clocks | met on three of four seeds | run 21: txa_clk 158.4, 159.7, 166.1 and 122.8 MHz, txb_clk 154.2, 152.5, 174.5 and 156.7 MHz on seeds 1 to 4; out of context 213.9 to 219.9 MHz (run 15) |
 | 90 MHz core clock | met on two of four seeds in run 21, three in runs 19 and 20 | run 21: 85.6, 91.8, 92.1 and 89.1 MHz on seeds 1 to 4; run 20: 90.8, 88.2, 94.0 and 92.0; upgrade image: 78.0 and 84.7 MHz in run 19 (run 21 stopped in routing) |
@@ -85,7 +85,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths, which the I/O budgets of doc/implementation.rst cover. The external timing of RGMII receive is not closed (IDDRX1F clock insertion delay against the assumed PHY window).
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
 8. No routed run meets every clock, so no bitstream has been packed from a routed design. The deepened window (REPLAY_WORDS = 1,536) is simulated and linted, and its link core reaches 124.5 and 128.8 MHz out of context (run 13), but the image was not synthesized or routed whole. Review row 44 notes that 1,536 words is half as deep again where the change asks for a tenth more; the specification rounds 1,127 words up to whole EBR pairs.
-9. CI_SENTENCE The test durations in tests/cases/tb/durations.txt come from the run of commit d62ee1d and need regenerating when tests change. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run, and `nproc` counts the whole machine even when it is shared (set JOBS there).
+9. `make test` took 13 min 45 s on a clean checkout of commit d099f39 (28 min 17 s at commit d62ee1d before the schedule of run 11), with the machine otherwise idle; on a shared machine it takes longer, since every step shares one pool of `nproc` job slots. The test durations in tests/cases/tb/durations.txt come from that run of commit d099f39 and need regenerating when tests change. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run, and `nproc` counts the whole machine even when it is shared (set JOBS there).
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. The bridge's drop-or-serve decision assumes the spread of each reset's routed delays is under one domain clock period, which is not checked from the router. The receive lane register copy misses events of the last 20.48 us before an outage, and its entries that do not clear on read can show values from before the domain's last return. The review of the change (doc/design_review.rst, rows 28 to 31) has not been repeated on the fixes, nor on the LATENCY values of this round (5 in the receive lane domains, 2 in gtx and rxc).
 11. Every reset copy, reset crossing, FIFO hold and reset synchronizer now keeps one flop per instance, which `make reset-copies` checks on both synthesized images, but that each copy is placed beside its unit is seen only in the worst paths of runs 17 to 19. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count).
 12. Receive lanes: the holding register is 72 bits (the gearbox's last shift moved into the shared pipeline); DESKEW_DEPTH now reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; the near-tap relock and its fallback to full training are not exercised in CI, and EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the seven-cycle spacing of register requests ensures and nothing checks.

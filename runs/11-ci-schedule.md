@@ -87,3 +87,7 @@ The whole CI was not run on 15 cores: the machine was shared, so the estimate ab
 python3 flow/test_durations.py --source "make test on a clean checkout of commit <commit>, 15 cores" \
     --output tests/cases/tb/durations.txt build/tb-ci-shipping.out build/tb-ci-upgrade.out
 ```
+
+## Measured
+
+`.ci/run` on a clean checkout of commit d099f39, on the same 15-core machine with nothing else running, passed in 13 min 45 s (197 core-minutes of user time), against the estimate of 14.0 minutes. That commit has three more testbench tests than the run above (test_queue_wrap, test_failover_tx_reset and test_rt_failover_prefetch), the reset copy and crossing self-tests and one more bridge proof. tests/cases/tb/durations.txt was regenerated from its runner output with the command above.
