@@ -683,6 +683,8 @@ The core writes only while the FIFO holds fewer than 32 words, judged from the s
 
 A word then takes at most 30 lane cycles (200 ns) from its read to its first bit on the lane, through the word builder, the lane's holding register and the gearbox. The top-level testbench measured at most 302.5 ns from the read to the last bit at the far end's sampler (test_tx_fifo_fill, seed 4, under full load, commit 6bbf4cc, and the same on commit d348492, where the word builder grew from 11 to 12 stages). Less one word of serialization (111.7 ns) that leaves 190.8 ns to the first bit. The one-way path keeps the 286.6 ns by which these two figures undercut the earlier allowance of 946.6 ns as a held margin, so that every figure derived from it below stands.
 
+Each transmit lane registers its nibble once more beside its output cell, because the gearbox and the output cell are placed apart. That adds one lane cycle (6.7 ns) to the 190.8 ns measured to the first bit, and the 197.5 ns stay inside the 30 lane cycles of the table's row.
+
 The lane receive pipeline has since taken two lane cycles (13.3 ns) out of that margin: the grant is registered beside the arbiter before the copies that take the word, and the CRC32 data term is summed over two stages. Its row grows from 15 to 17 lane cycles (100.0 to 113.3 ns), the held margin shrinks from 286.6 to 273.3 ns, and the one-way path stays 1.775 us. The lane state is still written back four cycles after its read, inside the shortest re-entry of 10 cycles.
 
 A retransmit control word waits for a control-word slot behind at most the rest of one burst and the idle control word that ends it, 33 words or 5 stripe slots (558 ns). The ack round trip is:

@@ -76,6 +76,7 @@ module lane_tx (
     reg  [7:0]  chunk_byte;
     reg  [13:0] held;                   // earliest bit at fill - 1
     reg  [3:0]  nibble;                 // bit 3 earliest
+    reg  [3:0]  nibble_out;             // beside the output cell
     reg  [3:0]  earliest;
     integer     position;
 
@@ -103,6 +104,12 @@ module lane_tx (
                 held <= chunk_first ? {held[2:0], sending[66:56]} : {held[5:0], chunk_byte};
             nibble <= earliest;
         end
+
+    // The output cell sits at the pin, away from the gearbox, so the nibble
+    // crosses that distance in a cycle of its own. Every lane adds the same
+    // cycle, so the lane skew does not change.
+    always @(posedge clk)
+        nibble_out <= nibble;
 
 `ifndef SYNTHESIS
     // HOLDING REGISTER TIMING
@@ -140,7 +147,7 @@ module lane_tx (
     // OUTPUT
     ODDRX2F serializer (
         .SCLK(clk), .ECLK(eclk), .RST(1'b0),
-        .D0(nibble[3]), .D1(nibble[2]), .D2(nibble[1]), .D3(nibble[0]),
+        .D0(nibble_out[3]), .D1(nibble_out[2]), .D2(nibble_out[1]), .D3(nibble_out[0]),
         .Q(pad)
     );
 
