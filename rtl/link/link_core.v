@@ -8,6 +8,9 @@ module link_core #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        replay_rst,      // copy of rst beside the replay unit, upgrade only
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // TX AND RX LANES
     output wire [64:0] tx_word,
@@ -335,7 +338,7 @@ module link_core #(
                 .REPLAY_WORDS (REPLAY_WORDS)
             ) retx (
                 .clk            (clk),
-                .rst            (rst),
+                .rst            (replay_rst),
                 .enable         (link_control),
                 .far_retransmit (rx_far_retransmit),
                 .far_reported   (rx_far_reported),
