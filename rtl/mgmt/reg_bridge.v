@@ -122,7 +122,6 @@ module reg_bridge #(
             reg_wdata <= 32'd0;
             if (fresh) begin
                 acknowledge <= ~acknowledge;
-                dom_rdata   <= 32'd0;
                 dom_hit     <= 1'b0;
                 dom_reset   <= 1'b1;
             end
@@ -141,12 +140,19 @@ module reg_bridge #(
             end
             if (settled) begin
                 acknowledge <= ~acknowledge;
-                dom_rdata   <= captured_rdata;
                 dom_hit     <= captured_hit;
                 dom_reset   <= 1'b0;
             end
         end
     end
+
+    // Response data
+    // Its enable must not wait for the handshake compare, which then fans out
+    // to 32 flops and spread them in the routed runs. An answer without
+    // service keeps the old word, and every reader ignores it under resp_reset.
+    always @(posedge clk)
+        if (!rst_sync && settled)
+            dom_rdata <= captured_rdata;
 
 endmodule
 
