@@ -12,6 +12,7 @@ module link_rx_lanes #(
     /* verilator lint_off SYNCASYNCNET */
     input  wire        rx_rst,
     input  wire [7:0]  lane_pad,
+    input  wire        realign,         // core_clk saw rx_clk stop
 
     output reg  [7:0]  lane_status,
     output wire        link_aligned,
@@ -150,7 +151,7 @@ module link_rx_lanes #(
         .clk(rx_clk), .rst(rx_rst_deskew),
         .in_valid(path_valid), .in_lane(path_lane), .in_lane_bit(path_lane_bit), .in_payload(path_payload),
         .in_control(path_control), .in_sync(path_sync), .in_drop(path_drop),
-        .lane_locked(frame_locked), .stop(cdc_overflow),
+        .lane_locked(frame_locked), .stop(cdc_overflow | realign),
         .out_word(stripe_word), .out_valid(stripe_valid),
         .aligned(link_aligned), .fault(align_fault), .stripe_release(), .depth(depth)
     );

@@ -130,7 +130,7 @@ module linecard_top #(
     // LANES
     wire [64:0] txa_word, txb_word, rxa_word, rxb_word;
     wire        txa_valid, txb_valid, txa_ready, txb_ready, rxa_valid, rxb_valid;
-    wire        rxa_aligned, rxb_aligned, rxa_error, rxb_error;
+    wire        rxa_lane_aligned, rxb_lane_aligned, rxa_error, rxb_error;
     wire [7:0]  rxa_lane_status, rxb_lane_status;             // receive lane domains
     wire        rxa_link_aligned, rxb_link_aligned;
     wire [7:0]  rxa_lane_status_core, rxb_lane_status_core;
@@ -138,12 +138,32 @@ module linecard_top #(
     wire        rxa_far_link, rxb_far_link, rxa_far_retransmit, rxb_far_retransmit;
     wire        rxa_far_reported, rxb_far_reported;
     wire        txa_retransmit, txb_retransmit;                 // LINK_CONTROL bit 0, core_clk
+    wire        rxa_realign, rxb_realign;                       // receive lane domains
+    wire        rxa_stopped, rxb_stopped;
+
+    // RECEIVE CLOCK WATCH
+    // The lanes' rx_aligned freezes when their clock stops, and the clock
+    // monitor takes 20.5 us to see it. Every core_clk user of a plane's
+    // alignment therefore takes it as lost while core_clk sees that plane's
+    // receive clock stopped.
+    clock_watch watch_a (
+        .rx_clk(rxa_clk), .realign(rxa_realign),
+        .core_clk(core_clk), .core_rst(link_rst[0]), .lane_aligned(rxa_lane_aligned), .stopped(rxa_stopped)
+    );
+
+    clock_watch watch_b (
+        .rx_clk(rxb_clk), .realign(rxb_realign),
+        .core_clk(core_clk), .core_rst(link_rst[1]), .lane_aligned(rxb_lane_aligned), .stopped(rxb_stopped)
+    );
+
+    wire rxa_aligned = rxa_lane_aligned & ~rxa_stopped;
+    wire rxb_aligned = rxb_lane_aligned & ~rxb_stopped;
 
     link_rx_lanes rx_lanes_a (
-        .rx_eclk(rxa_eclk), .rx_clk(rxa_clk), .rx_rst(rxa_rst), .lane_pad(pa_rx_lane),
+        .rx_eclk(rxa_eclk), .rx_clk(rxa_clk), .rx_rst(rxa_rst), .lane_pad(pa_rx_lane), .realign(rxa_realign),
         .lane_status(rxa_lane_status), .link_aligned(rxa_link_aligned),
         .core_clk(core_clk), .core_rst(link_rst[0]),
-        .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned),
+        .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_lane_aligned),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
         .rx_far_link_status(rxa_far_link), .rx_far_retransmit(rxa_far_retransmit),
         .rx_far_reported(rxa_far_reported), .rx_error_event(rxa_error),
@@ -151,10 +171,10 @@ module linecard_top #(
     );
 
     link_rx_lanes rx_lanes_b (
-        .rx_eclk(rxb_eclk), .rx_clk(rxb_clk), .rx_rst(rxb_rst), .lane_pad(pb_rx_lane),
+        .rx_eclk(rxb_eclk), .rx_clk(rxb_clk), .rx_rst(rxb_rst), .lane_pad(pb_rx_lane), .realign(rxb_realign),
         .lane_status(rxb_lane_status), .link_aligned(rxb_link_aligned),
         .core_clk(core_clk), .core_rst(link_rst[1]),
-        .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned),
+        .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_lane_aligned),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
         .rx_far_link_status(rxb_far_link), .rx_far_retransmit(rxb_far_retransmit),
         .rx_far_reported(rxb_far_reported), .rx_error_event(rxb_error),
