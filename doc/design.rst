@@ -45,6 +45,9 @@ Units and files
    * - Plane failover
      - plane_failover (mgmt/)
      - core
+   * - Receive clock watch, one per plane
+     - clock_watch (mgmt/)
+     - rx 150, core
    * - ECP5 primitive models for simulation
      - IDDRX2F, ODDRX2F, DELAYF, ... (sim/ecp5/)
      - simulation only
@@ -95,6 +98,10 @@ Clock domains and resets
 Every reset is active high, asserted asynchronously and released on the domain's clock by reset_sync in the top level. A unit sees only the resets of the domains it runs in. A clock-domain crossing always uses one of: async_fifo (Gray pointers), sync_level (two flops on a slow level), the register bridge (toggle handshake with held data), reset_sync, or a Gray-coded count that moves by at most one per cycle (the two read counts of the TX CDC FIFO, see Transmit lanes). An async_fifo refuses writes (full asserted) and reads (empty asserted) while either side is in reset, and restarts only after both sides have left reset. It has an input of each side's reset for that reason. Each side holds from a flop of its own, loaded from its reset and the other side's reset crossing, so the hold starts and ends one cycle after the reset (see the specification, Domain resets).
 
 Receive lane domains are also held in reset while their forwarded clock is absent. The clock monitor in mgmt_clk drives that reset request.
+
+The monitor is slow, so core_clk also watches each receive clock. clock_watch (watch_a, watch_b in the top level) divides rx_clk by a free-running 3-bit counter with no reset, whose top bit crosses into core_clk through sync_level. After 12 core_clk cycles with no change of that bit its stopped flag is set, and the top level drives the link core and plane_failover with rx_aligned & ~stopped, so every core_clk user sees one alignment. The flag goes back into rx_clk through a second sync_level (realign), which link_rx_lanes ORs into the deskew's stop input. When the clock returns, the deskew drops its frozen alignment before the watch lets go. The flag clears on the third change after the stop, and only while the lanes' own rx_aligned is low, so the plane comes back only through a fresh alignment. The specification derives the timing.
+
+The watch takes its reset from its link core's copy of core_rst (link_rst). After a core reset it starts with the clock taken as running, so a clock that stopped before the reset is seen again 12 cycles after it, and its frozen alignment and far-end status reach the link core for that long. No word can arrive then, because the RX CDC FIFO stays shut until its stopped write side has seen the core reset end, and far_xon stays all XOFF from its reset.
 
 Internal interfaces
 -------------------
@@ -289,7 +296,7 @@ No burst is admitted in the cycle after a pop of the prefetch queue or after a c
 Plane control
 ~~~~~~~~~~~~~
 
-plane_failover runs in core_clk. It drives accept_a[3:0] and accept_b[3:0] for the deframers. port_plane[3:0] holds each port's current plane (0 for A, 1 for B), reset to 4'b1100. It takes the per-plane failure inputs (clock lost from the clock monitor, rx_aligned, far-end link status), the move-back command from its registers, and the upstream and downstream packet-boundary signals of the link cores, and it drives port_plane, the per-port downstream hold-off, and the drop requests for packets in flight on a failed plane.
+plane_failover runs in core_clk. It drives accept_a[3:0] and accept_b[3:0] for the deframers. port_plane[3:0] holds each port's current plane (0 for A, 1 for B), reset to 4'b1100. It takes the per-plane failure inputs (clock lost from the clock monitor, rx_aligned as gated by the receive clock watch, far-end link status), the move-back command from its registers, and the upstream and downstream packet-boundary signals of the link cores, and it drives port_plane, the per-port downstream hold-off, and the drop requests for packets in flight on a failed plane.
 
 - chan_queue answers a rising drop_port_req[p] by discarding the rest of every partly sent packet of port p's channels, pulses drop_port_packet once for each packet it discards, and raises drop_port_done[p] when the port is clear. plane_failover counts the pulses in FAILOVER_DROPS.
 - The end of every commanded move (any new MOVE_STATUS bit) raises move_ended for 16 core_clk cycles, long enough for the two-flop synchronizer in mgmt_clk, where its rising edge sets IRQ_STATUS bit 3. Move ends less than 16 cycles apart give one edge.

@@ -148,7 +148,7 @@ Plane failover, 16'h1000 to 16'h10FF:
      - PLANE_STATUS
      - R
      -
-     - bit 0 + k for plane k (A = 0, B = 1): 1:0 failed, 3:2 forwarded clock present, 5:4 receive aligned, 7:6 far end reports its receive link up, 9:8 read as 0 (retransmission state is LINK_STATUS bit 3), 11:10 in service (not failed)
+     - bit 0 + k for plane k (A = 0, B = 1): 1:0 failed, 3:2 forwarded clock present, 5:4 receive aligned (low while core_clk sees the plane's receive clock stopped), 7:6 far end reports its receive link up, 9:8 read as 0 (retransmission state is LINK_STATUS bit 3), 11:10 in service (not failed)
    * - 16'h1004
      - FAIL_CAUSE
      - RC
@@ -283,7 +283,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - LINK_STATUS
      - R
      -
-     - 0 receive aligned, 1 far end reports its receive link up, 2 far end retransmit capable, 3 retransmission active, 4 restart handshake in progress, 5 window full, 6 receiver discarding after an error, 15:8 far-end lane status, 23:16 this end's lane status
+     - 0 receive aligned (low while core_clk sees the plane's receive clock stopped), 1 far end reports its receive link up, 2 far end retransmit capable, 3 retransmission active, 4 restart handshake in progress, 5 window full, 6 receiver discarding after an error, 15:8 far-end lane status, 23:16 this end's lane status
    * - 16'h01
      - LINK_CONTROL
      - R/W
@@ -607,7 +607,7 @@ Receive lanes, rxa at 16'h9000 and rxb at 16'hA000:
      - ALIGN_LOSSES
      - RC
      - 0
-     - losses of link alignment
+     - losses of link alignment, including the one forced when rx_clk returns after a stop seen by core_clk
    * - 16'h02
      - RX_CONTROL
      - R/W

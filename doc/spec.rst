@@ -429,6 +429,48 @@ The divider of the forwarded clock is reset only by the board reset, synchronize
 
 The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us and replays in 6.8 us more, and a receive lane reset trains and relocks in 131 us, both well under 256 us.
 
+Receive clock stop
+~~~~~~~~~~~~~~~~~~
+
+The receive lanes report rx_aligned from their own clock, so when a plane's forwarded clock stops the level reaching core_clk freezes, and the far end's XON bits stay as they were. The clock monitor needs up to 20.5 us to call the clock absent, and in that time about 1,430 words would go out with no XOFF heard. core_clk therefore watches each receive clock itself. A flop in the receive domain changes every 4 rxa_clk (or rxb_clk) cycles and passes a two-flop synchronizer into core_clk. When no change has been seen for 12 core_clk cycles, the clock counts as stopped, and every core_clk user of the plane's alignment (deframer, far_xon, the retransmit receiver, plane_failover and the status registers) takes it as lost. The deframer then sets every far_xon bit of the plane to XOFF and ends its open packets as on any loss of alignment, and in the upgrade image the receiver requests a replay.
+
+Changes arrive every 26.7 ns, and sampling and metastability can add two core_clk cycles, so a running clock leaves at most 5 cycles between seen changes. A receive clock down to a third of its rate is still never taken as stopped.
+
+The stop is measured from the last rxa_clk edge, and in the worst case the flop changed on that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - core_clk cycles
+   * - change captured by the first synchronizer flop, one cycle more if it goes metastable
+     - 2
+   * - second synchronizer flop
+     - 1
+   * - change detected, quiet count cleared
+     - 1
+   * - quiet count reaches 12, stop flag set
+     - 12
+   * - deframer's alignment register
+     - 1
+   * - far_xon cleared, no further grant
+     - 1
+   * - Total, stop to XOFF
+     - 18 (200 ns)
+
+After far_xon clears, the framer still sends what it has committed, one burst on the wire and two granted (13 stripe slots, 1.452 us, as in the skid time under Move back). The last of those words then crosses the transmit half of the one-way path: the core transmit pipeline (88.9 ns), the TX CDC synchronizer and residence (480.0 ns), the lane transmit pipeline (200.0 ns), the held margin (273.3 ns) and serialization (111.7 ns), 1.154 us in all. Upstream words therefore stop leaving the plane's lanes within 0.200 + 1.452 + 1.154 = 2.806 us of the stop. At the lane rate of 71.64 M words/s that is at most 202 words after the stop, control words included, against the far end's skid of 435 words.
+
+An XOFF that the stop swallows does not stretch the far end's skid either. The core reads every word that reached the RX CDC FIFO before the stop, so a swallowed XOFF was not yet written when rxa_clk stopped. From its write, the one-way path allows 19 core_clk cycles to far_xon (3 for the pointer synchronizer, 8 of FIFO backlog and 8 for the deframer check). The watch clears far_xon 18 cycles after the stop, which is no later than that, so the far end receives at most its skid of 435 words after its XOFF. With a quiet time of 32 cycles the watch would take 38 cycles, 0.21 us more than the skid time allows, and up to 16 words more than 435 could arrive.
+
+A plane fails over on the clock monitor's verdict, not on the watch, so the failover table below is unchanged.
+
+When the clock returns, alignment is regained only through the lanes' normal path:
+
+- The stop flag crosses back into the receive domain as a level. Within three rxa_clk cycles of the clock's return the deskew drops its alignment (counted in ALIGN_LOSSES if the link was still aligned), so the flag that froze at the stop never reaches the core again.
+- The watch releases the plane on the third change after the return, at least 9 rxa_clk cycles after it, and only while the lanes report no alignment. The deframer then still sees rx_aligned low.
+- A stop too short for the monitor leaves the lane domain out of reset. Lanes that lost word lock relock at their trained taps as after any lost word lock (see Relock and deskew), and the deskew aligns again on the next sync words. rx_aligned rises only then, and the deframer takes nothing until its next good control word.
+- After a longer stop the monitor has called the clock absent, the plane has failed over, and the lane domain stays in reset until the monitor sees the clock present again. The watch releases as soon as the clock returns, because the reset has already cleared the lanes' alignment. Training and relock follow the end of the reset (131 us).
+
 Failover
 ~~~~~~~~
 
@@ -870,6 +912,9 @@ Timing constants
    * - clock monitor window
      - 512 mgmt_clk
      - 10.24 us
+   * - receive clock watch, time without a seen change
+     - 12 core_clk
+     - 0.13 us
    * - port TX FIFO XOFF threshold
      - 576 words
      -
