@@ -5,9 +5,9 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken
 
-check: regaccess regaccess-broken
+check: regaccess regaccess-broken watch watch-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -43,3 +43,30 @@ broken-%:
 	vvp -n $(BUILD)/broken_$*/reg_access.vvp > $(BUILD)/broken_$*/reg_access.log 2>&1 || true
 	grep "FAIL" $(BUILD)/broken_$*/reg_access.log
 	grep -q "^reg_access_tb: FAIL" $(BUILD)/broken_$*/reg_access.log
+
+# RECEIVE CLOCK WATCH
+WATCH_RTL := $(ROOT)/rtl/mgmt/clock_watch.v $(ROOT)/rtl/common/sync_level.v
+
+watch:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/clock_watch.vvp $(HERE)/clock_watch_tb.sv $(WATCH_RTL)
+	vvp -n $(BUILD)/clock_watch.vvp > $(BUILD)/clock_watch.log 2>&1; cat $(BUILD)/clock_watch.log
+	grep -q "^clock_watch_tb: PASS" $(BUILD)/clock_watch.log
+
+# Copies the watch bench must fail: a quiet time of 20 cycles (slow), and a
+# release on the first edge back whatever the lanes report (early)
+EDIT_slow  := s/QUIET = 5'd12/QUIET = 5'd20/
+EDIT_early := s/if (returning != 2'd2)/if (1'b0)/; s/else if (!lane_aligned)/else/
+
+watch-broken: watch-broken-slow watch-broken-early
+
+watch-broken-%:
+	rm -rf $(BUILD)/watch_$*
+	mkdir -p $(BUILD)/watch_$*
+	sed "$(EDIT_$*)" $(ROOT)/rtl/mgmt/clock_watch.v > $(BUILD)/watch_$*/clock_watch.v
+	! cmp -s $(ROOT)/rtl/mgmt/clock_watch.v $(BUILD)/watch_$*/clock_watch.v
+	iverilog -g2012 -o $(BUILD)/watch_$*/clock_watch.vvp $(HERE)/clock_watch_tb.sv \
+	    $(BUILD)/watch_$*/clock_watch.v $(ROOT)/rtl/common/sync_level.v
+	vvp -n $(BUILD)/watch_$*/clock_watch.vvp > $(BUILD)/watch_$*/clock_watch.log 2>&1 || true
+	grep "FAIL" $(BUILD)/watch_$*/clock_watch.log | head -3
+	grep -q "^clock_watch_tb: FAIL" $(BUILD)/watch_$*/clock_watch.log
