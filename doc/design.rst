@@ -99,7 +99,7 @@ Every reset is active high, asserted asynchronously and released on the domain's
 
 Receive lane domains are also held in reset while their forwarded clock is absent. The clock monitor in mgmt_clk drives that reset request.
 
-The monitor is slow, so core_clk also watches each receive clock. clock_watch (watch_a, watch_b in the top level) divides rx_clk by a free-running 3-bit counter with no reset, whose top bit crosses into core_clk through sync_level. After 12 core_clk cycles with no change of that bit its stopped flag is set, and the top level drives the link core and plane_failover with rx_aligned & ~stopped, so every core_clk user sees one alignment. The flag goes back into rx_clk through a second sync_level (realign), which link_rx_lanes ORs into the deskew's stop input. When the clock returns, the deskew drops its frozen alignment before the watch lets go. The flag clears on the third change after the stop, and only while the lanes' own rx_aligned is low, so the plane comes back only through a fresh alignment. The specification derives the timing.
+The monitor is slow, so core_clk also watches each receive clock. clock_watch (watch_a, watch_b in the top level) divides rx_clk by a free-running 3-bit counter with no reset, whose top bit crosses into core_clk through sync_level. After 12 core_clk cycles with no change of that bit its stopped flag is set, and the top level drives the link core and plane_failover with rx_aligned & ~stopped, so every core_clk user sees one alignment. The flag goes back into rx_clk through a second sync_level (realign), which link_rx_lanes ORs into the deskew's stop input. When the clock returns, the deskew drops its frozen alignment before the watch lets go. The flag clears on the third change after the stop, and only while the lanes' own rx_aligned is low, so the plane comes back only through a fresh alignment. The specification derives the timing. The unit testbench tb/unit/clock_watch_tb.sv (make -C tb/unit watch, part of make regaccess-check) stops the receive clock at 40 phases against core_clk and requires the stop flag within 16 core_clk cycles of the last rx_clk edge (it measures 15, since the simulation has no metastability), no stop with the receive clock at a third of its rate, and a release only after the lanes report no alignment, at least nine rx_clk cycles after the return. A copy with a 20-cycle quiet time and one that releases on the first edge back must both fail it.
 
 The watch takes its reset from its link core's copy of core_rst (link_rst). After a core reset it starts with the clock taken as running, so a clock that stopped before the reset is seen again 12 cycles after it, and its frozen alignment and far-end status reach the link core for that long. No word can arrive then, because the RX CDC FIFO stays shut until its stopped write side has seen the core reset end, and far_xon stays all XOFF from its reset.
 

@@ -1,4 +1,4 @@
-// Unit bench of clock_watch: detection time, no false stop, and release only after the lanes drop alignment.
+// Unit testbench of the receive clock watch.
 `timescale 1ps / 1ps
 `default_nettype none
 
