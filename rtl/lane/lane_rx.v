@@ -1,13 +1,15 @@
 // One receive lane: input delay, DDR capture, gearbox, word lock and the holding register of the completed word.
 `default_nettype none
 
-module lane_rx (
+module lane_rx #(
+    parameter integer STAGES = 2        // register stages each way between the lane and the link's shared logic, 1 or 2
+) (
     input  wire        eclk,
     input  wire        clk,
     input  wire        rst,
     input  wire        pad,
 
-    // commands of the training controller
+    // commands of the training controller, staged here on the way in
     input  wire        delay_load,      // pulse: DELAYF back to tap 0
     input  wire        delay_start,     // pulse: move delay_count taps
     input  wire [4:0]  delay_count,
@@ -17,12 +19,9 @@ module lane_rx (
     input  wire        hunt,            // level: the word lock logic runs
     output wire        delay_busy,
 
-    // holding register: the gearbox window and its offset
+    // staged copy of the holding register: the gearbox window and its offset
     output wire [71:0] word,
-    output reg         word_full,
-    output wire        word_complete,   // pulse: the holding register was loaded
-    output wire        word_next,       // pulse: it loads at the end of this cycle
-    input  wire        word_taken,      // pulse: the arbiter took the word
+    output wire        word_load,       // pulse: the staged word changes at the end of this cycle
 
     output wire        word_locked,
     output wire        framing_error,   // pulse
@@ -61,6 +60,36 @@ module lane_rx (
     always @(posedge clk)
         rst_local <= rst;
 
+    // COMMAND STAGES
+    // The controller sits with the link's shared logic, up to half a side
+    // away, so its commands cross in STAGES registers owned by the lane.
+    // They have no reset: the controller's own flops are reset, and the
+    // domain reset lasts longer than the chain.
+    localparam COMMAND_BITS = 11;
+
+    wire [COMMAND_BITS*(STAGES+1)-1:0] command_chain;
+    wire                               command_load, command_start, command_down;
+    wire                               command_forward, command_back, command_hunt;
+    wire [4:0]                         command_count;
+
+    assign command_chain[COMMAND_BITS-1:0] = {delay_load, delay_start, delay_count, delay_down,
+                                              slip_forward, slip_back, hunt};
+
+    genvar s;
+    generate
+        for (s = 1; s <= STAGES; s = s + 1) begin : command_stages
+            reg [COMMAND_BITS-1:0] stage;
+
+            always @(posedge clk)
+                stage <= command_chain[COMMAND_BITS*(s-1) +: COMMAND_BITS];
+
+            assign command_chain[COMMAND_BITS*s +: COMMAND_BITS] = stage;
+        end
+    endgenerate
+
+    assign {command_load, command_start, command_count, command_down,
+            command_forward, command_back, command_hunt} = command_chain[COMMAND_BITS*STAGES +: COMMAND_BITS];
+
     // DELAY SEQUENCER
     // One tap per four cycles: MOVE high for two, low for two. DELAYF takes
     // DIRECTION on the falling edge of MOVE, and LOADN is held low for four.
@@ -82,15 +111,15 @@ module lane_rx (
             if (loading != 3'd0)
                 loading <= loading - 3'd1;
             delay_loadn <= loading == 3'd0;
-            if (delay_load) begin
+            if (command_load) begin
                 loading    <= 3'd4;
                 moving     <= 1'b0;
                 delay_move <= 1'b0;
                 phase      <= 2'd0;
-            end else if (delay_start && delay_count != 5'd0) begin
-                moves           <= delay_count;
+            end else if (command_start && command_count != 5'd0) begin
+                moves           <= command_count;
                 moving          <= 1'b1;
-                delay_direction <= delay_down;
+                delay_direction <= command_down;
                 phase           <= 2'd0;
             end else if (moving) begin
                 phase      <= phase + 2'd1;
@@ -105,7 +134,7 @@ module lane_rx (
             end
         end
 
-    assign delay_busy = moving | (loading != 3'd0) | ~delay_loadn;
+    wire busy_now = moving | (loading != 3'd0) | ~delay_loadn;
 
     // GEARBOX AND WORD LOCK
     wire [69:0] gear_window;
@@ -115,13 +144,14 @@ module lane_rx (
 
     rx_gearbox gearbox (
         .clk(clk), .rst(rst_local), .ddr_q(ddr_q),
-        .slip_forward(slip_lock | slip_forward), .slip_back(slip_back),
+        .slip_forward(slip_lock | command_forward), .slip_back(command_back),
         .window(gear_window), .window_offset(gear_offset), .word_valid(gear_valid),
         .word_next(gear_next)
     );
 
     reg [1:0] framing;
     reg       word_seen, ok_here;
+    wire      locked_now, framing_now, lost_now;
 
     always @(*)
         case (gear_offset)
@@ -137,36 +167,44 @@ module lane_rx (
     end
 
     rx_word_lock word_lock (
-        .clk(clk), .rst(rst_local | ~hunt),
+        .clk(clk), .rst(rst_local | ~command_hunt),
         .word_valid(word_seen), .framing_ok(ok_here),
-        .locked(word_locked), .slip(slip_lock),
-        .framing_error(framing_error), .lost(word_lock_lost)
+        .locked(locked_now), .slip(slip_lock),
+        .framing_error(framing_now), .lost(lost_now)
     );
 
     // HOLDING REGISTER
     // The gearbox output register holds the word until the next one
     // completes, at least 16 cycles later, so it serves as the holding
-    // register and only the full flag is added here.
-    assign word          = {gear_offset, gear_window};
-    assign word_complete = gear_valid & ~rst_local;
-    assign word_next     = gear_next & ~rst_local;
+    // register. Nothing comes back from the word pipeline: the shared side
+    // must take the word before the next load reaches the end of the stages.
 
-    always @(posedge clk) begin
-        if (rst_local)
-            word_full <= 1'b0;
-        else if (word_complete)
-            word_full <= 1'b1;
-        else if (word_taken)
-            word_full <= 1'b0;
-    end
+    // OUTWARD STAGES
+    // Data stages with no enable and no reset, so that they pack densely and
+    // the placer can spread them over the distance to the shared logic. The
+    // load pulse is the gearbox's take, a cycle ahead of the window, and
+    // keeps that lead through the stages. The events and levels travel with
+    // the word, so the shared side sees them in the same order as the lane.
+    localparam OUT_BITS = 77;
 
-`ifndef SYNTHESIS
-`begin_keywords "1800-2017"
-    always @(posedge clk)
-        if (!rst_local && word_complete && word_full && !word_taken)
-            $error("lane_rx %m: word completed while the holding register was still full");
-`end_keywords
-`endif
+    wire [OUT_BITS*(STAGES+1)-1:0] out_chain;
+
+    assign out_chain[OUT_BITS-1:0] = {busy_now, locked_now, framing_now, lost_now,
+                                      gear_next & ~rst_local, gear_offset, gear_window};
+
+    generate
+        for (s = 1; s <= STAGES; s = s + 1) begin : out_stages
+            reg [OUT_BITS-1:0] stage;
+
+            always @(posedge clk)
+                stage <= out_chain[OUT_BITS*(s-1) +: OUT_BITS];
+
+            assign out_chain[OUT_BITS*s +: OUT_BITS] = stage;
+        end
+    endgenerate
+
+    assign {delay_busy, word_locked, framing_error, word_lock_lost, word_load, word} =
+        out_chain[OUT_BITS*STAGES +: OUT_BITS];
 
 endmodule
 

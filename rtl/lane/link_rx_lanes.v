@@ -4,7 +4,8 @@
 module link_rx_lanes #(
     parameter TAP_STEP        = 4,      // eye sweep step in DELAYF taps
     parameter DWELL_WORDS     = 8,      // words checked per sweep step
-    parameter RETRAIN_ON_LOSS = 0       // 1: retrain at once after a word lock loss, not only after a failed relock
+    parameter RETRAIN_ON_LOSS = 0,      // 1: retrain at once after a word lock loss, not only after a failed relock
+    parameter LANE_STAGES     = 16'hAAAA   // register stages each way between lane l and the shared logic, bits 2l+1:2l, 1 or 2
 ) (
     input  wire        rx_eclk,
     input  wire        rx_clk,
@@ -75,7 +76,7 @@ module link_rx_lanes #(
     // LANES
     wire         retrain;
     wire [575:0] lane_word;
-    wire [7:0]   word_full, word_complete, word_next, word_taken;
+    wire [7:0]   word_load, word_overrun;
     wire [7:0]   word_locked, framing_error, word_lock_lost;
     wire [7:0]   delay_load, delay_start, delay_busy, slip_forward, slip_back, hunt, trained;
     wire [4:0]   delay_count;
@@ -84,19 +85,26 @@ module link_rx_lanes #(
     genvar l;
     generate
         for (l = 0; l < 8; l = l + 1) begin : lanes
-            lane_rx lane (
+            lane_rx #(.STAGES({30'd0, LANE_STAGES[2*l +: 2]})) lane (
                 .eclk(rx_eclk), .clk(rx_clk), .rst(rx_rst), .pad(lane_pad[l]),
                 .delay_load(delay_load[l]), .delay_start(delay_start[l]),
                 .delay_count(delay_count), .delay_down(delay_down),
                 .slip_forward(slip_forward[l]), .slip_back(slip_back[l]), .hunt(hunt[l]),
                 .delay_busy(delay_busy[l]),
-                .word(lane_word[72*l +: 72]), .word_full(word_full[l]), .word_complete(word_complete[l]),
-                .word_next(word_next[l]), .word_taken(word_taken[l]),
+                .word(lane_word[72*l +: 72]), .word_load(word_load[l]),
                 .word_locked(word_locked[l]), .framing_error(framing_error[l]),
                 .word_lock_lost(word_lock_lost[l])
             );
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // The cycle in which each lane's staged word changes, for the testbench
+    reg [7:0] word_complete;
+
+    always @(posedge rx_clk)
+        word_complete <= word_load;
+`endif
 
     // WORD PIPELINE
     wire        read_valid;
@@ -112,8 +120,7 @@ module link_rx_lanes #(
 
     rx_word_path word_path (
         .clk(rx_clk), .rst(rx_rst_path),
-        .lane_word(lane_word), .lane_full(word_full), .lane_complete(word_complete), .lane_next(word_next),
-        .lane_taken(word_taken),
+        .lane_word(lane_word), .lane_load(word_load), .overrun(word_overrun),
         .lane_word_locked(word_locked), .lane_lock_lost(word_lock_lost), .lane_trained(trained),
         .read_valid(read_valid), .read_lane(read_lane), .read_head(read_head),
         .out_valid(path_valid), .out_lane(path_lane), .out_lane_bit(path_lane_bit), .out_payload(path_payload),
@@ -127,7 +134,7 @@ module link_rx_lanes #(
     wire [6:0] eye_centre, eye_width;
 
     rx_eye_train #(
-        .TAP_STEP(TAP_STEP), .DWELL_WORDS(DWELL_WORDS)
+        .TAP_STEP(TAP_STEP), .DWELL_WORDS(DWELL_WORDS), .LANE_STAGES(LANE_STAGES)
     ) train (
         .clk(rx_clk), .rst(rx_rst_train),
         .retrain(retrain), .retrain_on_loss(RETRAIN_ON_LOSS != 0),
@@ -277,6 +284,7 @@ module link_rx_lanes #(
         .eye_lane(eye_lane), .eye_centre(eye_centre), .eye_width(eye_width),
         .align_lost(align_fault), .framing_error(framing_error), .crc_error(crc_error),
         .scrambler_mismatch(scrambler_mismatch), .word_lock_lost(word_lock_lost),
+        .word_overrun(word_overrun),
         .retrain(retrain)
     );
 

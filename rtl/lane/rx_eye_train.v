@@ -7,8 +7,12 @@ module rx_eye_train #(
     parameter SETTLE_WORDS  = 1,        // words ignored after a tap move
     parameter HALF_UI_TAPS  = 33,       // 833 ps at 25 ps per tap
     parameter MIN_EYE_TAPS  = 16,       // narrower passing runs are taken as noise
-    parameter HUNT_WORDS    = 511,      // word lock time-out
-    parameter NEAR_TRIES    = 4         // taps around the centre tried by a relock
+    parameter HUNT_WORDS    = 300,      // word lock time-out, the word lock budget
+    parameter NEAR_TRIES    = 4,        // taps around the centre tried by a relock
+    // read only by the simulation check of the busy loop
+    /* verilator lint_off UNUSEDPARAM */
+    parameter LANE_STAGES   = 16'hAAAA  // register stages each way to lane l in bits 2l+1:2l
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -20,10 +24,10 @@ module rx_eye_train #(
     input  wire        word_valid,
     input  wire [2:0]  word_lane,
     input  wire [8:0]  word_head,       // {offset, window[69:63]} of the lane's gearbox
-    input  wire [7:0]  lane_word_locked,
+    input  wire [7:0]  lane_word_locked,    // staged in the lane, like the word
     input  wire [7:0]  lane_delay_busy,
 
-    // lane commands, one bit per lane
+    // lane commands, one bit per lane, staged again in the lane
     output reg  [7:0]  delay_load,
     output reg  [7:0]  delay_start,
     output reg  [4:0]  delay_count,
@@ -494,6 +498,31 @@ module rx_eye_train #(
         t4_count      <= count;
         t4_down       <= down;
     end
+
+`ifndef SYNTHESIS
+    // BUSY LOOP CHECK
+    // A command decided on a lane's word reaches the lane's flops 4 + S
+    // cycles after the read, the lane raises busy a cycle later and the flag
+    // comes back through S stages. Every next read of the lane must come at
+    // least 5 + 2S cycles after the last, or it may miss the move.
+`begin_keywords "1800-2017"
+    reg     [4:0] since_read [0:7];
+    integer       c;
+
+    always @(posedge clk)
+        for (c = 0; c < 8; c = c + 1)
+            if (rst) begin
+                since_read[c] <= 5'd31;
+            end else if (word_valid && word_lane == c[2:0]) begin
+                if (since_read[c] < 5'd5 + 5'd2 * LANE_STAGES[2*c +: 2])
+                    $error("rx_eye_train %m: lane %0d read again %0d cycles after its last read, inside the busy loop of %0d",
+                           c, since_read[c], 5 + 2 * LANE_STAGES[2*c +: 2]);
+                since_read[c] <= 5'd1;
+            end else if (since_read[c] != 5'd31) begin
+                since_read[c] <= since_read[c] + 5'd1;
+            end
+`end_keywords
+`endif
 
     integer l;
 

@@ -30,6 +30,7 @@ module rx_regs (
     input  wire [7:0]   crc_error,
     input  wire [7:0]   scrambler_mismatch,
     input  wire [7:0]   word_lock_lost,
+    input  wire [7:0]   word_overrun,
 
     output reg          retrain
 );
@@ -39,6 +40,7 @@ module rx_regs (
     reg [7:0]  word_locked, frame_locked, trained;
     reg        aligned;
     reg [23:0] depth;
+    reg        overrun_seen;            // sticky until the domain reset
 
     always @(posedge clk) begin
         word_locked  <= word_locked_in;
@@ -47,6 +49,9 @@ module rx_regs (
         aligned      <= aligned_in;
         depth        <= depth_in;
     end
+
+    always @(posedge clk)
+        overrun_seen <= ~rst & (overrun_seen | (|word_overrun));
 
     // REQUEST
     // The bridge samples the answer four cycles after reg_req: entry register,
@@ -105,7 +110,7 @@ module rx_regs (
     always @(posedge clk) begin
         selected       <= decoded & ~rst;
         selected_hit   <= decoded_hit;
-        selected_data  <= ({32{pick_status}} & {trained, 7'd0, aligned, frame_locked, word_locked})
+        selected_data  <= ({32{pick_status}} & {trained, 6'd0, overrun_seen, aligned, frame_locked, word_locked})
                         | ({32{pick_eye}}    & {16'd0, trained[decoded_lane], eye_width, 1'b0, eye_centre})
                         | ({32{pick_depth}}  & {29'd0, depth[3*decoded_lane +: 3]});
     end

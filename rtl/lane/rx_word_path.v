@@ -5,12 +5,10 @@ module rx_word_path (
     input  wire          clk,
     input  wire          rst,
 
-    // holding registers
+    // staged holding registers
     input  wire [575:0]  lane_word,         // lane l in bits 72l+71:72l, {offset, window}
-    input  wire [7:0]    lane_full,
-    input  wire [7:0]    lane_complete,     // the holding register was loaded
-    input  wire [7:0]    lane_next,         // it loads at the end of this cycle
-    output reg  [7:0]    lane_taken,
+    input  wire [7:0]    lane_load,         // the staged word changes at the end of this cycle
+    output reg  [7:0]    overrun,           // pulse: a word arrived before the last one was taken
 
     input  wire [7:0]    lane_word_locked,
     input  wire [7:0]    lane_lock_lost,    // pulses from the word lock logic
@@ -126,32 +124,30 @@ module rx_word_path (
     localparam [31:0]      CRC_OF_ONES      = crc_advance(32'hFFFF_FFFF, 64'd0);
 
     // ARBITER
-    // Round robin over the words that complete now or wait in their holding
-    // registers: the first request above the last grant, else the first
-    // request. The requests are registered here, away from the lanes. A lane
-    // requests a cycle before its holding register loads, because its
-    // gearbox decides the load a cycle ahead, so the register adds no cycle
-    // to the lane's wait. The grant is registered beside the arbiter, and
-    // the lanes and stage 1 take it from copies a cycle later, in which the
-    // word is taken and its lane state read. A word is read at most nine
-    // cycles after it completes, well before the next one, at least 16
-    // cycles later.
+    // Round robin over the pending words: the first request above the last
+    // grant, else the first request. A lane's load pulse sets its pending
+    // bit a cycle before its staged word changes, so the register adds no
+    // cycle to the word's wait. The grant is registered beside the arbiter,
+    // and stage 1 and the state read take it from copies a cycle later, in
+    // which the word is read. A word is read at most nine cycles after it
+    // changes, well before the next one arrives, at least 16 cycles later.
     genvar     b;
     reg  [7:0] grant;
     reg  [2:0] grant_number;
-    reg  [7:0] granted;                 // grant of the cycle before
-    reg  [7:0] requested;
+    reg  [7:0] requested;               // pending bits
     reg  [7:0] above;                   // lanes above the last grant
     integer    j;
 
-    // A lane's full flag falls two cycles after its grant, so its request is
-    // masked by the grant and the grant of the cycle before on its way into
-    // the register, and by the grant again behind it
+    // The grant clears its lane's bit. The bit is still set in the cycle
+    // of the grant, which the search masks at its end.
     always @(posedge clk)
-        if (rst)
+        if (rst) begin
             requested <= 8'd0;
-        else
-            requested <= (lane_full | lane_complete | lane_next) & ~grant & ~granted;
+            overrun   <= 8'd0;
+        end else begin
+            requested <= (requested & ~grant) | lane_load;
+            overrun   <= requested & lane_load;
+        end
 
     // The lane granted now is the last one the search visits, so it comes
     // first only when it is the sole request. Its grant is therefore masked
@@ -189,19 +185,10 @@ module rx_word_path (
 
     // GRANT COPIES
     // Every copy is loaded from the grant register, so the arbiter's search
-    // ends at its own flops and each copy, one bit of it per lane for the
-    // lanes, can be placed beside its load. The keep stops yosys merging the
-    // copies.
+    // ends at its own flops and each copy can be placed beside its load. The
+    // keep stops yosys merging the copies.
     reg [7:0] select, state_select;
     reg [2:0] grant_lane;
-
-    (* keep *)
-    always @(posedge clk)
-        granted <= rst ? 8'd0 : grant;
-
-    (* keep *)
-    always @(posedge clk)
-        lane_taken <= rst ? 8'd0 : grant;
 
     (* keep *)
     always @(posedge clk)
@@ -565,7 +552,7 @@ module rx_word_path (
         end
     endgenerate
 
-    // LANE HAZARD CHECK
+    // LANE CHECKS
     // A lane must not be read again while its previous word is in the
     // pipeline, or the new word would use state that is one word old.
 `ifndef SYNTHESIS
@@ -587,6 +574,12 @@ module rx_word_path (
     always @(posedge clk)
         if (!rst && lane_hazard)
             $error("rx_word_path %m: lane %0d read again before its previous word was written back", grant_lane);
+
+    // A word that arrives while its lane's last word is still pending
+    // replaces that word unread
+    always @(posedge clk)
+        if (!rst && |(requested & lane_load))
+            $error("rx_word_path %m: word overrun on lanes %b", requested & lane_load);
 `end_keywords
 `endif
 
