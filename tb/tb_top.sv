@@ -763,7 +763,7 @@ module tb_top #(
   endfunction
 
   function automatic int probe_reset_value(input int domain);
-    return domain == CORE ? 320 : 0;
+    return domain == CORE ? 704 : 0;
   endfunction
 
   task automatic probe_plant(input int domain);
@@ -1090,7 +1090,7 @@ module tb_top #(
     if (value == 0) fail("XOFF_TIME of plane A stayed 0 while a channel with a whole packet was held");
     tb_tm_set_xoff(0, held_a, 0, now());
     tb_tm_set_xoff(1, held_b, 0, now());
-    spi_write(16'h1100 + held_a, 320);
+    spi_write(16'h1100 + held_a, 704);
 
     // Downstream: one port far past its line rate
     tb_feeder_limit(4);
@@ -1306,7 +1306,7 @@ module tb_top #(
     case (domain)
       CORE: begin
         reg_expect(16'h1000, 4'b1100, 32'hF);
-        reg_expect(16'h1100, 320, 32'h7FF);
+        reg_expect(16'h1100, 704, 32'h7FF);
         program_tables(2);
       end
       RXA, RXB: begin

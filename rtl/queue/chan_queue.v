@@ -848,7 +848,7 @@ module chan_queue (
     endfunction
 
     function [10:0] limit_of(input [4:0] x);
-        limit_of = limit_written[x] ? limit_ram[x] : 11'd320;
+        limit_of = limit_written[x] ? limit_ram[x] : 11'd704;
     endfunction
 
     // A page taken or freed is counted in the cycle after.
@@ -1112,7 +1112,7 @@ module chan_queue (
             for (check_chan = 0; check_chan < 32; check_chan = check_chan + 1) begin
                 check_held[check_chan]  <= 0;
                 check_seen[check_chan]  <= 0;
-                check_limit[check_chan] <= 320;
+                check_limit[check_chan] <= 704;
             end
             check_pool_held <= 0;
             check_pool_seen <= 0;

@@ -1159,7 +1159,7 @@
         tb_excuse(UPSTREAM, 4'hF, 0, stop_end + 60 * US, 1000, "core PLL stop: queues and packets in the core");
         tb_excuse(DOWNSTREAM, 4'hF, stop_at - 30 * US, stop_end + 60 * US, 200, "core PLL stop: packets in flight");
         reg_expect(16'h1000, 4'b1100, 32'hF);
-        reg_expect(16'h1100, 320, 32'h7FF);
+        reg_expect(16'h1100, 704, 32'h7FF);
         program_tables(2);
       end
       GTX: begin
