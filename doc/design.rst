@@ -238,16 +238,66 @@ Link core
 Receive lanes
 ~~~~~~~~~~~~~
 
-Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock) and the holding register of the completed word, which is the gearbox output register with a full flag. The gearbox leaves its last step to the shared pipeline: it holds the 70-bit window that contains the word and the word's offset in it (0 to 3), and only the two framing bits are selected in the lane, for word lock. The rest of the link's word path is shared by its eight lanes:
+Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock), the holding register of the completed word, which is the gearbox output register, and the register stages to and from the link's shared logic (see Lane stages below). The gearbox leaves its last step to the shared pipeline: it holds the 70-bit window that contains the word and the word's offset in it (0 to 3), and only the two framing bits are selected in the lane, for word lock. The rest of the link's word path is shared by its eight lanes:
 
-- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: word select from the window, inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the lanes and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
+- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: word select from the window, inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the word multiplexer and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
 - rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane. The state is written back three cycles after its read, and the lane's commands and flags are set from registers a cycle after the decision. The state is decoded one-hot in stage 2 together with the run and relock conditions, so the next-state choice in stage 3 needs no priority between states.
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forwarding compares and the entry's valid bit are taken in the gather stage and leave one-hot selects, and the forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer.
 
-The arbiter takes the lanes' requests from a register beside it. A lane requests in the cycle before its holding register loads, since its gearbox decides the load a cycle ahead, so the register adds no cycle to a word's wait. The lanes, the word multiplexer, the state RAM and the training controller each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well.
+The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The word multiplexer, the state RAM and the training controller each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well.
 
-A word that completes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word completes 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and lane_rx checks that its holding register is empty when the next word completes. LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
+A staged word that changes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word arrives 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and stops on a load pulse that finds its lane's pending bit still set (word overrun). LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
+
+Lane stages
+^^^^^^^^^^^
+
+A link's eight receive lanes sit at their pins over most of one side, and the word pipeline and the training controller lie 11 to 59 tiles away from them. Each signal between a lane and the shared logic therefore crosses S register stages owned by the lane, so that distance costs latency instead of timing. The stages are data registers with no enable and no reset, so they pack densely and the placer can spread them over the distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Signals
+     - Bits
+   * - lane to shared logic
+     - staged word {offset, window}, load pulse, word lock state, sync header error and word lock loss pulses, delay busy
+     - 77
+   * - shared logic to lane
+     - delay load, delay start, delay count, direction, slip forward, slip back, hunt
+     - 11
+
+Nothing goes back to a lane for the word. The holding register loads at most once in 16 cycles and keeps its word until the next load. The staged word changes S cycles after the holding register, and its load pulse arrives S cycles after the gearbox's decision, a cycle ahead of the staged word. The staged word is thus stable for 16 cycles after its pulse, and the arbiter reads it within 9. A pulse that finds its lane's pending bit still set is an overrun, which sets bit 17 of RX_LANE_STATUS until the domain reset. The sync header error and word lock loss pulses enter the counter pipeline from the stages as before. The reset does not reach the stages, because the domain reset lasts at least 16 cycles and the pulses are gated by the lane's reset before the first stage.
+
+The training controller sees a lane's busy flag and word lock only through the stages, so a command's effect reaches it 2S cycles later than without them. The specification derives the busy loop of 5 + 2S cycles against the shortest re-read of 9 (Relock and deskew, Lane stages). In simulation, rx_eye_train stops on a re-read of a lane within 5 + 2S cycles of its last read.
+
+S is set per lane by LANE_STAGES of link_rx_lanes, two bits per lane. We chose it from the placements of run 28 (commit 7208693, both images, seeds 1 to 4 of the shipping image except seed 2, seeds 1 to 4 of the upgrade), taking the Manhattan distance from each lane's input cell at its pin to the median position of the word pipeline's cells and of the controller's cells. A stage hop of pure routing covers about 22 tiles at 150 MHz (6.05 ns of routing over 25 rows on the worst rxa_clk path of run 25), and the last hop ends in the shared logic's multiplexers, so one stage reaches about 30 tiles. We give a lane one stage only if both of its distances stay within 30 tiles in every placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Pin to word pipeline, worst, tiles
+     - Pin to controller, worst, tiles
+     - S
+   * - plane A, lanes 0 to 6
+     - 39 to 48
+     - 49 to 58
+     - 2
+   * - plane A, lane 7
+     - 27
+     - 34
+     - 2
+   * - plane B, lanes 0 to 6
+     - 49 to 58
+     - 50 to 59
+     - 2
+   * - plane B, lane 7
+     - 22
+     - 35
+     - 2
+
+No lane qualifies, so every lane has S = 2, the most that the busy loop allows. The same S on all eight lanes also keeps the lanes' relative arrival, so deskew and the arbiter's re-entry case (test_lane_reentry) see the lanes as the gearboxes complete them. The placements were made before the stages existed, so a route of the staged design may move the shared logic. The stages add 2 lane cycles to the receive word path.
 
 Replay unit (upgrade image)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

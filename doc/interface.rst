@@ -194,7 +194,7 @@ Channel queues, 16'h1100 to 16'h11FF:
    * - 16'h1100 + c
      - CHANNEL_LIMIT
      - R/W
-     - 320
+     - 704
      - 10:0 page limit of channel c; a value above 1,280 acts as 1,280
    * - 16'h1120 + c
      - CHANNEL_DROPS
@@ -602,7 +602,7 @@ Receive lanes, rxa at 16'h9000 and rxb at 16'hA000:
      - RX_LANE_STATUS
      - R
      - 0
-     - 7:0 word lock, 15:8 meta-frame lock, 16 link aligned, 31:24 eye training done, bit l for lane l
+     - 7:0 word lock, 15:8 meta-frame lock, 16 link aligned, 17 word overrun (a lane's word arrived at the word pipeline before its last word was taken, sticky until the domain reset), 31:24 eye training done, bit l for lane l
    * - 16'h01
      - ALIGN_LOSSES
      - RC

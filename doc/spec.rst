@@ -427,7 +427,7 @@ A failed plane returns to service once its clock is present, it is aligned and t
 
 The divider of the forwarded clock is reset only by the board reset, synchronized to the divided clock, never by the clock-absent hold of its own domain, which would otherwise keep it stopped for good. RXC clocks are monitored in the same way (125 MHz divided by 32, 40 edges per window, absent below 20, present after four windows with 34 to 46) for the register bridges only.
 
-The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us and replays in 6.8 us more, and a receive lane reset trains and relocks in 131 us, both well under 256 us.
+The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us at the trained tap and in 212.1 us at the farthest near tap, and a receive lane reset trains and relocks in 239.6 us at worst (Relock and deskew). A replay takes 6.8 us more, so the longest recovery ends 9.6 us before the 256 us thresholds.
 
 Failover
 ~~~~~~~~
@@ -514,7 +514,7 @@ Each domain has its own reset (see the design notes), asserted asynchronously an
    * - txa, txb
      - The lane transmit logic restarts (scrambler, disparity, meta-frame position). The TX CDC FIFO refuses, tx_ready stays low and the framer holds its next word. Words in the FIFO are lost, and the lanes send all-zero words, so the far end loses word lock and aborts its open packets (shipping) or requests a replay (upgrade, nothing lost). The forwarded clock keeps running, so the far end does not see a clock loss. The far end relocks within 76.4 us of the end of the reset, and a reset longer than about 180 us makes the far end fail the plane.
    * - rxa, rxb
-     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 131 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent. Reads of the listed lane registers answer from mgmt's copy with status 8'h84 during the reset. When the domain is up again every counter entry of the copy reads zero until the domain has refreshed it.
+     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 239.6 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent. Reads of the listed lane registers answer from mgmt's copy with status 8'h84 during the reset. When the domain is up again every counter entry of the copy reads zero until the domain has refreshed it.
    * - gtx
      - A frame on the RGMII wire is ended with one error byte (see RGMII transmit below). The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
    * - rxc p
@@ -647,18 +647,18 @@ The one-way path runs from the framer's output to the far end's acceptance decis
    * - Lane transmit pipeline (word builder, holding register, gearbox), read to first bit
      - 30 lane cycles
      - 200.0 ns
-   * - Held margin of the lane transmit path (see TX CDC FIFO below), less the two lane cycles that the lane receive pipeline took from it
-     - 286.6 ns − 13.3 ns
-     - 273.3 ns
+   * - Held margin of the lane transmit path (see TX CDC FIFO below), less the four lane cycles that the lane receive pipeline took from it
+     - 286.6 ns − 26.7 ns
+     - 260.0 ns
    * - Serialization
      - one word, 111.67 ns
      - 111.7 ns
    * - Flight and DELAYF (assumed backplane figure)
      -
      - 20.0 ns
-   * - Lane receive pipeline (gearbox, arbiter wait of up to 7 cycles, grant register, shared word pipeline)
-     - 15 + 2 lane cycles
-     - 113.3 ns
+   * - Lane receive pipeline (gearbox, 2 lane stages, arbiter wait of up to 7 cycles, grant register, shared word pipeline)
+     - 15 + 2 + 2 lane cycles
+     - 126.7 ns
    * - Deskew
      - 2 words, assumed backplane skew
      - 223.3 ns
@@ -684,6 +684,8 @@ The core writes only while the FIFO holds fewer than 32 words, judged from the s
 A word then takes at most 30 lane cycles (200 ns) from its read to its first bit on the lane, through the word builder, the lane's holding register and the gearbox. The top-level testbench measured at most 302.5 ns from the read to the last bit at the far end's sampler (test_tx_fifo_fill, seed 4, under full load, commit 6bbf4cc, and the same on commit d348492, where the word builder grew from 11 to 12 stages). Less one word of serialization (111.7 ns) that leaves 190.8 ns to the first bit. The one-way path keeps the 286.6 ns by which these two figures undercut the earlier allowance of 946.6 ns as a held margin, so that every figure derived from it below stands.
 
 The lane receive pipeline has since taken two lane cycles (13.3 ns) out of that margin: the grant is registered beside the arbiter before the copies that take the word, and the CRC32 data term is summed over two stages. Its row grows from 15 to 17 lane cycles (100.0 to 113.3 ns), the held margin shrinks from 286.6 to 273.3 ns, and the one-way path stays 1.775 us. The lane state is still written back four cycles after its read, inside the shortest re-entry of 10 cycles.
+
+The two register stages between each receive lane and the word pipeline (Lane stages) take two lane cycles more (13.3 ns) from the same margin. The row grows to 19 lane cycles (126.7 ns), the held margin shrinks to 260.0 ns, and the one-way path stays 1.775 us. The stages on the training commands and the busy flag lengthen training steps but not the path of a word.
 
 A retransmit control word waits for a control-word slot behind at most the rest of one burst and the idle control word that ends it, 33 words or 5 stripe slots (558 ns). The ack round trip is:
 
@@ -768,20 +770,25 @@ Channel queues
    * - Read capacity
      - two words per core_clk cycle
      - 180 M words/s against 2 × 69.40 M (77 %)
-   * - Fill after 100 us with no drain
-     - worst at F = 69 bytes: 9 words take 2 pages, 4 × 1.404 M frames/s × 2 pages × 100 us
-     - 1,124 of 1,280 pages
+   * - Fill after the longest lane recovery, 246.4 us, with no drain
+     - worst at F = 69 bytes: 9 words take 2 pages, 4 × 1.404 M frames/s × 2 pages × 246.4 us
+     - 2,768 pages, of 1,280
+   * - The same for the two ports of one plane
+     - 2 × 1.404 M frames/s × 2 pages × 246.4 us
+     - 1,384 pages, of 1,280
    * - Fill at the worst load size
-     - F = 1,797 bytes, 29 pages, 4 × 68,795 frames/s × 100 us
-     - 798 pages
+     - F = 1,797 bytes, 29 pages, 4 × 68,795 frames/s × 246.4 us (two ports: 983)
+     - 1,966 pages, of 1,280
    * - Catch-up at the worst load
-     - 6,412 link words of backlog at 3.29 M words/s (upgrade) or 5.29 M words/s (shipping)
-     - 1.95 ms, 1.21 ms
+     - a full pool, 44 frames of 225 words, 9,900 link words at 3.29 M words/s (upgrade) or 5.29 M words/s (shipping)
+     - 3.01 ms, 1.87 ms
    * - Catch-up at F = 69 bytes
-     - 5,618 words at 69.40 − 56.18 − 2.00 M words/s (upgrade)
-     - 0.50 ms
+     - a full pool, 1,280 pages of 4.5 words, 5,760 words at 69.40 − 56.18 − 2.00 M words/s (upgrade)
+     - 0.51 ms
 
-CHANNEL_LIMIT resets to 320 pages, more than one port's 281 pages of the 100 us worst case, so a port whose traffic is all of one priority loses nothing in such an outage.
+The outage figure is the longest recovery that does not fail the plane (Relock and deskew): a training with three closed hunt positions and its relock, 239.6 us, and a replay, 6.8 us. The queue does not hold such an outage at the worst load. With four ports on one plane the pool is full after 1,280 / (4 × 1.404 M × 2) = 114 us at 69 bytes, and with the two ports of one plane after 228 us. Packets that then meet the full pool are dropped whole and counted in the channel's drop counter, and every channel keeps its order. At the worst load size the pool holds the outage of two ports (983 pages) but not of four.
+
+CHANNEL_LIMIT resets to 704 pages, more than one port's 1.404 M × 2 × 246.4 us = 692 pages of 69-byte frames in that outage, so a port whose traffic is all of one priority meets the pool before its channel limit.
 
 The queue sits between the two link cores, and every path from it to a link core, to the classifiers and from the deframers to the ports passes register slices (see the design notes, Register slices). They add latency and cost no throughput:
 
@@ -812,6 +819,8 @@ The failed plane's scheduler can be granted a burst of the moved port up to 3 cy
 Relock and deskew
 ~~~~~~~~~~~~~~~~~
 
+A lane word takes 111.67 ns (16.75 lane cycles), and every figure below is counted in words as they pass the word pipeline.
+
 .. list-table::
    :header-rows: 1
 
@@ -827,18 +836,58 @@ Relock and deskew
    * - Deskew, one meta-frame at most
      - 128 words
      - 14.3 us
-   * - Relock after lost word lock
+   * - Relock at the trained tap after lost word lock
      - 684 words
      - 76.4 us
-   * - Eye training after a receive reset or the clock's return, 128 DELAYF taps × 64 lane cycles, lanes in parallel
-     - 8,192 lane cycles
-     - 54.6 us
+   * - Relock that locks only at the fourth near tap
+     - 1,899 words
+     - 212.1 us
+   * - Eye training with three closed hunt positions, then relock
+     - 2,146 words
+     - 239.6 us
 
 Word lock is a budget, not a bound: at a wrong offset the framing field of scrambled data is valid half the time, so 2 words per offset is the mean. New bursts wait during a relock, as the receiver requested a replay when the lock was lost.
 
-One training controller per link trains all eight lanes at once. Each lane's training advances by one step with each of its own words, so the lanes do not wait for each other. A sweep step moves the delay by 4 taps (16 lane cycles), ignores the next word and checks 8, about 10 words or 168 lane cycles in all. That is 42 lane cycles per tap, inside the 64 of the budget. A relock after lost word lock keeps the trained tap. If word lock does not return there within 511 words, the lane tries 4 and 8 taps either side of the centre, 511 words each, and only then trains again in full.
+The word-lock budget is also the controller's time-out (HUNT_WORDS = 300). Every hunt position of a training and every tap tried by a relock is given up after 300 words without word lock, counted from the first read that finds the lane no longer busy.
 
-Each lane has a region of 4 words in the link's deskew memory. A stripe is released once every lane holds its word, and the earliest lane must hold its words until its word of that stripe is read out. Lane word boundaries are at most 2 words (33.5 lane cycles) apart. A lane's word reaches the deskew memory 5 to 12 lane cycles after it completes, because the arbiter can put seven other lanes ahead of it. The release check and the stripe read add at most 10 cycles before the earliest lane's word is read. That lane's word therefore waits at most 33.5 + 7 + 10 = 50.5 lane cycles after it is written, and three more of its words, 16 or 17 cycles apart (50 cycles for three), can arrive in that time, so the region fills to exactly 4 words. A word written in the cycle its lane's oldest word is read is not an overflow. The region sits in LUT RAM.
+Lane stages
+^^^^^^^^^^^
+
+Every signal between a lane and the shared logic of its link crosses S register stages that the lane owns, S = 2 on every lane (doc/design.rst, Receive lanes). The staged word, its load pulse, the word lock state and events and the busy flag all arrive S cycles late, so their order at the shared side is that of the lane. The training controller's commands reach the lane S cycles late as well.
+
+The controller decides on a lane's word in the read cycle r and the command reaches the lane's sequencer at r + 4 + S. The lane raises busy at r + 5 + S, and the controller sees it at r + 5 + 2S. The next read of the same lane comes at least 9 cycles after the last, because a word arrives 16 or 17 cycles after the one before and the arbiter delays it by at most 7. The loop must therefore satisfy 5 + 2S ≤ 9, which holds for S ≤ 2 with no cycle to spare. A simulation check in rx_eye_train stops on a re-read inside 5 + 2S cycles.
+
+A move of n taps keeps the lane busy for 4n cycles, which the controller sees from r + 5 + 2S to r + 4 + 4n + 2S. Reads of one lane fall at most once into any 16 cycles, and the read two after r comes at least 26 cycles after it. A sweep step of 4 taps ends by r + 24 at S = 2, so its busy flag is seen by one read at most. A step therefore still takes 10 words (one busy, one settling, eight measured) and about 168 lane cycles, or 42 lane cycles per tap. Longer moves are seen by at most ⌊(4n + 7) / 16⌋ + 1 reads.
+
+Recovery times
+^^^^^^^^^^^^^^
+
+A relock after lost word lock keeps the trained tap. If word lock does not return there within 300 words, the lane tries 4 and 8 taps either side of the trained tap (+4, −4, +8 and −8 taps, each a move from the last try), 300 words each, and only then trains again in full. The longest relock that stays in service locks only at the fourth near tap:
+
+- the read that finds the lock lost, 1 word
+- the trained tap and three near taps, 4 × 300 = 1,200 words
+- moves of 4, 8, 12 and 16 taps, seen by at most 2, 3, 4 and 5 reads, 14 words
+- word lock, meta-frame lock and deskew at the fourth near tap, 684 words
+
+That is 1,899 words or 212.1 us. A lane that finds no lock at any of the five taps trains again.
+
+A full training runs after a receive lane reset, after the forwarded clock returns and on RX_CONTROL. Each lane advances by one step with each of its own words, so the lanes train in parallel. The worst case that still recovers has three closed hunt positions (taps 0, 16 and 32) and an eye at tap 48:
+
+- the load of tap 0, one read and one busy read, 2 words
+- three closed hunt positions, 3 × 300 = 900 words, and three moves of 16 taps, 3 × 5 = 15 words
+- word lock at the fourth hunt position, 300 words
+- the sweep from tap 48 to tap 124, 20 measurements, 9 words for the first and 10 for each after, 199 words
+- the pick, 1 word
+- the move to the centre, at most 105 taps in four moves of up to 31 taps, with the reads that decide them and the one that finds the centre, 36 words
+- the unwinding of at most 8 slips, 9 words
+- word lock, meta-frame lock and deskew at the centre, 684 words
+
+That is 2,146 words or 239.6 us. Both figures lie under the 256 us thresholds of Plane failover, the training by 16.4 us. A replay after the recovery takes 6.8 us more, so the longest recovery without a failover is 246.4 us, and the queue's outage figure below uses it.
+
+Deskew
+^^^^^^
+
+Each lane has a region of 4 words in the link's deskew memory. A stripe is released once every lane holds its word, and the earliest lane must hold its words until its word of that stripe is read out. Lane word boundaries are at most 2 words (33.5 lane cycles) apart. A lane's word reaches the deskew memory 7 to 14 lane cycles after its holding register loads, because it crosses S = 2 stages and the arbiter can put seven other lanes ahead of it. Every lane has the same S, so the stages add no skew between lanes. The release check and the stripe read add at most 10 cycles before the earliest lane's word is read. That lane's word therefore waits at most 33.5 + 7 + 10 = 50.5 lane cycles after it is written, and three more of its words, 16 or 17 cycles apart (50 cycles for three), can arrive in that time, so the region fills to exactly 4 words. A word written in the cycle its lane's oldest word is read is not an overflow. The region sits in LUT RAM.
 
 Timing constants
 ~~~~~~~~~~~~~~~~
@@ -873,9 +922,12 @@ Timing constants
    * - port TX FIFO XOFF threshold
      - 576 words
      -
-   * - eye training, all lanes
-     - 8,192 lane cycles
-     - 54.6 us
+   * - word lock time-out of a hunt position or relock tap (HUNT_WORDS)
+     - 300 lane words
+     - 33.5 us
+   * - longest eye training with its relock, all lanes
+     - 2,146 lane words
+     - 239.6 us
    * - restart drain after a reset
      - 720 core_clk
      - 8 us
