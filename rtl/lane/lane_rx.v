@@ -173,18 +173,15 @@ module lane_rx #(
         .framing_error(framing_now), .lost(lost_now)
     );
 
-    // HOLDING REGISTER
+    // OUTWARD STAGES
     // The gearbox output register holds the word until the next one
     // completes, at least 16 cycles later, so it serves as the holding
-    // register. Nothing comes back from the word pipeline: the shared side
-    // must take the word before the next load reaches the end of the stages.
-
-    // OUTWARD STAGES
-    // Data stages with no enable and no reset, so that they pack densely and
-    // the placer can spread them over the distance to the shared logic. The
+    // register, and nothing comes back from the word pipeline. Its word
+    // leaves through data stages with no enable and no reset, so that they
+    // pack densely and the placer can spread them over the distance. The
     // load pulse is the gearbox's take, a cycle ahead of the window, and
     // keeps that lead through the stages. The events and levels travel with
-    // the word, so the shared side sees them in the same order as the lane.
+    // the word, so the shared side sees them in the lane's order.
     localparam OUT_BITS = 77;
 
     wire [OUT_BITS*(STAGES+1)-1:0] out_chain;
