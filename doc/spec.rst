@@ -857,7 +857,7 @@ Every signal between a lane and the shared logic of its link crosses S register 
 
 The controller decides on a lane's word in the read cycle r and the command reaches the lane's sequencer at r + 4 + S. The lane raises busy at r + 5 + S, and the controller sees it at r + 5 + 2S. The next read of the same lane comes at least 9 cycles after the last, because a word arrives 16 or 17 cycles after the one before and the arbiter delays it by at most 7. The loop must therefore satisfy 5 + 2S ≤ 9, which holds for S ≤ 2 with no cycle to spare. A simulation check in rx_eye_train stops on a re-read inside 5 + 2S cycles.
 
-A move of n taps keeps the lane busy for 4n cycles, which the controller sees from r + 5 + 2S to r + 4 + 4n + 2S. Reads of one lane fall at most once into any 16 cycles, and the read two after r comes at least 26 cycles after it. A sweep step of 4 taps ends by r + 24 at S = 2, so its busy flag is seen by one read at most. A step therefore still takes 10 words (one busy, one settling, eight measured) and about 168 lane cycles, or 42 lane cycles per tap. Longer moves are seen by at most ⌊(4n + 7) / 16⌋ + 1 reads.
+A move of n taps keeps the lane busy for 4n cycles, which the controller sees from r + 5 + 2S to r + 4 + 4n + 2S. The next read of the lane comes at least 9 cycles after r, and the one after it at least 26 cycles after r, because a lane's words arrive 16 or 17 cycles apart and each waits 2 to 9 cycles for its read. A sweep step of 4 taps ends by r + 24 at S = 2, so its busy flag is seen by one read at most. A step therefore still takes 10 words (one busy, one settling, eight measured) and about 168 lane cycles, or 42 lane cycles per tap. Longer moves are seen by at most ⌊(4n + 7) / 16⌋ + 1 reads.
 
 Recovery times
 ^^^^^^^^^^^^^^
