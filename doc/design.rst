@@ -245,9 +245,9 @@ Link core
 Receive lanes
 ~~~~~~~~~~~~~
 
-Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock), the holding register of the completed word, which is the gearbox output register, and the register stages to and from the link's shared logic (see Lane stages below). The gearbox leaves its last step to the shared pipeline: it holds the 70-bit window that contains the word and the word's offset in it (0 to 3), and only the two framing bits are selected in the lane, for word lock. The rest of the link's word path is shared by its eight lanes:
+Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock), the holding register of the completed word, which is the gearbox output register, and the register stages to and from the link's shared logic (see Lane stages below). The gearbox holds the 70-bit window that contains the word and the word's offset in it (0 to 3). The lane selects the two framing bits from it for word lock, and shifts the word to offset 0 ahead of its first outward stage, so the shared pipeline gets the 67-bit word with a zero offset field. The rest of the link's word path is shared by its eight lanes:
 
-- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: word select from the window, inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the word multiplexer and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
+- rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the word multiplexer and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
 - rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane. The state is written back three cycles after its read, and the lane's commands and flags are set from registers a cycle after the decision. The state is decoded one-hot in stage 2 together with the run and relock conditions, so the next-state choice in stage 3 needs no priority between states.
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forwarding compares and the entry's valid bit are taken in the gather stage and leave one-hot selects, and the forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer.
@@ -268,7 +268,7 @@ A link's eight receive lanes sit at their pins over most of one side, and the wo
      - Signals
      - Bits
    * - lane to shared logic
-     - staged word {offset, window}, load pulse, word lock state, sync header error and word lock loss pulses, delay busy
+     - staged word (67 bits at offset 0), load pulse, word lock state, sync header error and word lock loss pulses, delay busy
      - 77
    * - shared logic to lane
      - delay load, delay start, delay count, direction, slip forward, slip back, hunt

@@ -19,7 +19,7 @@ module lane_rx #(
     input  wire        hunt,            // level: the word lock logic runs
     output wire        delay_busy,
 
-    // staged copy of the holding register: the gearbox window and its offset
+    // staged copy of the holding register, shifted to offset 0
     output wire [71:0] word,
     output wire        word_load,       // pulse: the staged word changes at the end of this cycle
 
@@ -186,8 +186,23 @@ module lane_rx #(
 
     wire [OUT_BITS*(STAGES+1)-1:0] out_chain;
 
+    // The last gearbox step, window >> offset, is done here ahead of the
+    // first stage. In the shared word path the offset fanned out to the 67
+    // multiplexers of every lane's word in one cycle. The word leaves with
+    // offset 0, which is the form the word path and the training controller
+    // already take.
+    reg [66:0] aligned_word;
+
+    always @(*)
+        case (gear_offset)
+            2'd0:    aligned_word = gear_window[66:0];
+            2'd1:    aligned_word = gear_window[67:1];
+            2'd2:    aligned_word = gear_window[68:2];
+            default: aligned_word = gear_window[69:3];
+        endcase
+
     assign out_chain[OUT_BITS-1:0] = {busy_now, locked_now, framing_now, lost_now,
-                                      gear_next & ~rst_local, gear_offset, gear_window};
+                                      gear_next & ~rst_local, 5'd0, aligned_word};
 
     generate
         for (s = 1; s <= STAGES; s = s + 1) begin : out_stages

@@ -240,7 +240,7 @@ module rx_word_path (
     // valid bit does not wait for the RAM and fan out to every state bit in
     // this cycle. Stage 2 registers the initial state in its place.
     reg  [STATE_BITS-1:0] s2_state;
-    reg  [71:0]           s2_window;
+    reg  [66:0]           s2_window;
     reg  [2:0]            s2_lane;
     reg                   s2_valid, s2_active, s2_clear, s2_entry;
 
@@ -253,7 +253,7 @@ module rx_word_path (
     always @(posedge clk) begin
         s2_valid  <= taking & ~rst;
         s2_lane   <= grant_lane;
-        s2_window <= read_word;
+        s2_window <= read_word[66:0];
         s2_active <= |(state_select & lane_trained & lane_word_locked);
         s2_state  <= read_state;
         s2_entry  <= read_entry;
@@ -264,16 +264,8 @@ module rx_word_path (
     assign read_head  = {read_word[71:70], read_word[69:63]};
 
     // STAGE 2: WORD SELECT AND DESCRAMBLER
-    // The last step of each lane's gearbox, window >> offset, is done here
-    reg  [66:0] s2_word;
-
-    always @(*)
-        case (s2_window[71:70])
-            2'd0:    s2_word = s2_window[66:0];
-            2'd1:    s2_word = s2_window[67:1];
-            2'd2:    s2_word = s2_window[68:2];
-            default: s2_word = s2_window[69:3];
-        endcase
+    // Every lane shifts its word to offset 0 before its stages
+    wire [66:0] s2_word = s2_window;
 
     wire [1:0]  s2_frame  = s2_state[1:0];
     wire [6:0]  s2_slot   = s2_state[8:2];
