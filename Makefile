@@ -6,7 +6,7 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps tb-binaries tb-binary-shipping tb-binary-upgrade tb-ci-shipping tb-ci-upgrade mutants-run lint crossings model-test retx-unit ports pins pin-selftest synth synth-units reset-copies pack pack-shipping pack-upgrade images image-selftest hold-selftest crossing-selftest \
+.PHONY: test ci-steps tb-binaries tb-binary-shipping tb-binary-upgrade tb-ci-shipping tb-ci-upgrade mutants-run lint crossings model-test retx-unit mac-unit ports pins pin-selftest synth synth-units reset-copies pack pack-shipping pack-upgrade images image-selftest hold-selftest crossing-selftest \
         reset-spread-selftest floorplan-selftest tb-ci mutants pnr pnr-runs pnr-summary flash release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. Every step runs on
@@ -19,7 +19,7 @@ JOBS ?= $(shell nproc)
 test:
 	$(MAKE) -j$(JOBS) --jobserver-style=fifo --output-sync=target ci-steps
 
-ci-steps: synth tb-binaries mutants-run lint crossings model-test retx-unit regaccess-check pin-selftest pins \
+ci-steps: synth tb-binaries mutants-run lint crossings model-test retx-unit mac-unit regaccess-check pin-selftest pins \
           hold-selftest crossing-selftest reset-spread-selftest logic-print-selftest generated reset-copies pack images \
           image-selftest tb-ci mutants
 
@@ -69,6 +69,21 @@ model-test:
 
 # SEC-DED code of the replay memories, then a copy that leaves data bit 63
 # out of every check bit, which must fail
+# MAC counter bank against a reference model, then with the clear of a read
+# served in the write cycle taken out, which the bench must catch
+mac-unit:
+	mkdir -p $(BUILD)/mac
+	iverilog -g2012 -o $(BUILD)/mac/counter_bank_tb tb/mac/counter_bank_tb.v rtl/mac/mac_counter_bank.v
+	vvp -n $(BUILD)/mac/counter_bank_tb > $(BUILD)/mac/counter_bank.out
+	cat $(BUILD)/mac/counter_bank.out
+	grep -q "^counter_bank_tb: PASS" $(BUILD)/mac/counter_bank.out
+	sed 's/ | (read & (read_slot == entry_slot));$$/;/' rtl/mac/mac_counter_bank.v > $(BUILD)/mac/counter_bank_late.v
+	! cmp -s rtl/mac/mac_counter_bank.v $(BUILD)/mac/counter_bank_late.v
+	iverilog -g2012 -o $(BUILD)/mac/counter_bank_late tb/mac/counter_bank_tb.v $(BUILD)/mac/counter_bank_late.v
+	vvp -n $(BUILD)/mac/counter_bank_late > $(BUILD)/mac/counter_bank_late.out
+	tail -n 2 $(BUILD)/mac/counter_bank_late.out
+	grep -q "^counter_bank_tb: FAIL" $(BUILD)/mac/counter_bank_late.out
+
 retx-unit:
 	mkdir -p $(BUILD)/retx
 	iverilog -g2005 -o $(BUILD)/retx/secded_check tests/retx/secded_check.v rtl/retx/secded_code.v rtl/retx/secded_correct.v

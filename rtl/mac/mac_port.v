@@ -91,8 +91,9 @@ module mac_port #(
     // REGISTER REQUESTS
     // The rxc and gtx requests are registered beside the port, so no register
     // read crosses the device from its bridge and is decoded in the same
-    // cycle. Those bridges wait LATENCY 2. The keep stops yosys merging the
-    // four ports' copies of the shared gtx request.
+    // cycle. The counter banks serve a read one cycle after its decode, so
+    // those bridges wait LATENCY 3. The keep stops yosys merging the four
+    // ports' copies of the shared gtx request.
     reg        rxc_req, rxc_write, gtx_req, gtx_write;
     reg [11:0] rxc_addr, gtx_addr;
     reg [31:0] rxc_wdata, gtx_wdata;

@@ -322,28 +322,39 @@ module mac_rx #(
 `endif
 
     // REGISTER READ
-    // An empty slot clears the read register, so the RAM word passes with
-    // no gate of its own. RX_STATUS has a slot that is never written, which
+    // The bank serves a read in the cycle after its request, so the hit and
+    // the status select wait a cycle with it and the bridge LATENCY is 3. An
+    // empty slot clears the read register, so the RAM word passes with no
+    // gate of its own. RX_STATUS has a slot that is never written, which
     // clears bits 31:4, and its low bits take the in-band status.
-    wire status_read = reg_addr[3:0] == RX_STATUS[3:0];
+    reg read_served;
+    reg status_served;
+    reg hit_due;
 
     always @(posedge clk)
-        if (rst)
-            reg_hit <= 1'b0;
-        else
-            reg_hit <= reg_req & listed;
+        if (rst) begin
+            read_served   <= 1'b0;
+            status_served <= 1'b0;
+            hit_due       <= 1'b0;
+            reg_hit       <= 1'b0;
+        end else begin
+            read_served   <= reg_read;
+            status_served <= reg_read & (reg_addr[3:0] == RX_STATUS[3:0]);
+            hit_due       <= reg_req & listed;
+            reg_hit       <= hit_due;
+        end
 
     always @(posedge clk)
-        if (rst || !reg_read || !count_valid)
+        if (rst || !read_served || !count_valid)
             reg_rdata[31:4] <= 28'd0;
         else
             reg_rdata[31:4] <= count_value[31:4];
 
     always @(posedge clk)
-        if (rst || !reg_read || !(count_valid || status_read))
+        if (rst || !read_served || !(count_valid || status_served))
             reg_rdata[3:0] <= 4'd0;
         else
-            reg_rdata[3:0] <= status_read ? inband_status : count_value[3:0];
+            reg_rdata[3:0] <= status_served ? inband_status : count_value[3:0];
 
     // Every register is read-only, writes are taken and ignored
     wire unused = &{1'b0, reg_wdata};

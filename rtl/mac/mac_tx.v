@@ -225,16 +225,25 @@ module mac_tx #(
 `endif
 
     // REGISTER READ
-    // An empty slot clears the read register, so the RAM word passes with
-    // no gate of its own
-    always @(posedge gtx_clk)
-        if (gtx_rst)
-            reg_hit <= 1'b0;
-        else
-            reg_hit <= reg_req & in_range;
+    // The bank serves a read in the cycle after its request, so the hit
+    // waits a cycle with it and the bridge LATENCY is 3. An empty slot clears
+    // the read register, so the RAM word passes with no gate of its own.
+    reg read_served;
+    reg hit_due;
 
     always @(posedge gtx_clk)
-        if (gtx_rst || !reg_read || !count_valid)
+        if (gtx_rst) begin
+            read_served <= 1'b0;
+            hit_due     <= 1'b0;
+            reg_hit     <= 1'b0;
+        end else begin
+            read_served <= reg_read;
+            hit_due     <= reg_req & in_range;
+            reg_hit     <= hit_due;
+        end
+
+    always @(posedge gtx_clk)
+        if (gtx_rst || !read_served || !count_valid)
             reg_rdata <= 32'd0;
         else
             reg_rdata <= count_value;

@@ -176,7 +176,7 @@ module mgmt_top #(
 
     generate
         for (d = 1; d < DOMAINS; d = d + 1) begin : bridges
-            reg_bridge #(.LATENCY(d >= 9 ? 5 : d >= 7 ? 4 : d >= 1 ? 2 : 1)) bridge (
+            reg_bridge #(.LATENCY(d >= 9 ? 5 : d >= 7 ? 4 : d >= GTX ? 3 : d >= 1 ? 2 : 1)) bridge (
                 .mgmt_clk(mgmt_clk),
                 .start(bridge_start[d]), .start_write(held_write && !peek[d]),
                 .start_addr(peek[d] ? refresh_addr : held_addr), .start_wdata(held_wdata),

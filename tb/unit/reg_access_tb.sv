@@ -125,9 +125,9 @@ module reg_access_tb #(
                 end
             end
 
-            // Lane units answer LANE_LATENCY cycles after reg_req, and core,
-            // gtx and rxc units two cycles after, behind their request stage
-            localparam DELAY = g >= TXA ? LANE_LATENCY : 2;
+            // Lane units answer LANE_LATENCY cycles after reg_req, and core and
+            // gtx and rxc units two and three cycles after, behind their request stages
+            localparam DELAY = g >= TXA ? LANE_LATENCY : g >= GTX ? 3 : 2;
             reg [31:0] rdata_line [1:4];
             reg [4:1]  hit_line = 4'd0;
 
