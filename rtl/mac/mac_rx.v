@@ -89,6 +89,8 @@ module mac_rx #(
 
     reg  room;
     reg  write_held;                    // held word is followed by another byte, write it next cycle
+    reg  store;                         // FIFO entry decided, written in the next cycle
+    reg  [35:0] store_word;
 
     always @(posedge clk)
         room <= ~fifo_full & (fifo_fill < DATA_LIMIT);
@@ -111,7 +113,7 @@ module mac_rx #(
     reg [11:0] good_length;
 
     always @(posedge clk) begin
-        fifo_write     <= 1'b0;
+        store          <= 1'b0;
         write_held     <= 1'b0;
         event_good     <= 1'b0;
         event_fcs      <= 1'b0;
@@ -213,11 +215,11 @@ module mac_rx #(
                 S_CLOSE: begin
                     state <= S_IDLE;
                     if (frame_good) begin
-                        fifo_write <= 1'b1;
-                        fifo_data  <= {KIND_END, partial_count, tail_word};
+                        store      <= 1'b1;
+                        store_word <= {KIND_END, partial_count, tail_word};
                     end else if (opened) begin
-                        fifo_write <= 1'b1;
-                        fifo_data  <= {KIND_ABORT, 2'b00, tail_word};
+                        store      <= 1'b1;
+                        store_word <= {KIND_ABORT, 2'b00, tail_word};
                     end
                 end
 
@@ -231,8 +233,8 @@ module mac_rx #(
             // Data entries, at least three cycles before the end entry
             if (write_held) begin
                 if (room) begin
-                    fifo_write <= 1'b1;
-                    fifo_data  <= {opened ? KIND_MIDDLE : KIND_START, 2'b00, held};
+                    store      <= 1'b1;
+                    store_word <= {opened ? KIND_MIDDLE : KIND_START, 2'b00, held};
                     opened     <= 1'b1;
                 end else begin
                     cut      <= 1'b1;
@@ -240,6 +242,16 @@ module mac_rx #(
                 end
             end
         end
+    end
+
+    // FIFO WRITE STAGE
+    // The entry is decided next to the frame logic and written to the FIFO
+    // one cycle later, so the route to the EBR starts at a flop. Data entries
+    // are at least four cycles apart and the FIFO fill counts a write two
+    // cycles after it, so the room flag still covers every earlier entry.
+    always @(posedge clk) begin
+        fifo_write <= ~rst & store;
+        fifo_data  <= store_word;
     end
 
     // IN-BAND STATUS
