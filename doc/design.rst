@@ -156,6 +156,8 @@ The Ethernet FCS is checked and stripped by mac_rx and added again by mac_tx. Fr
 Port side:
 
 - mac_port p delivers its receive packet stream in core_clk from its port RX FIFO (one EBR). The classifier of port p takes it, looks at up to the first three words, and passes the same packet on with its channel (8 × p + priority), delayed by three words at most.
+- mac_rx decides each RX FIFO entry (start, middle, end or abort, with its word) beside its frame logic and writes it to the FIFO one rxc cycle later from a plain register stage, so the route to the EBR starts at a flop. The room flag is registered from the FIFO fill, which counts a write two cycles after it. Data entries are at least four cycles apart, so the flag still sees every earlier entry, and the FIFO limit of DEPTH − 3 keeps room for the entry, the end entry that follows it and the flag's own lag.
+- mac_rx and mac_tx keep their counters in mac_counter_bank, a LUT RAM with a valid bit per slot in flip-flops. An update passes three stages (entry, RAM read, add and write). A register read is decoded from the port's registered request, registered in the bank and served one cycle later from that register, so the bridges of the gtx and rxc domains wait LATENCY 3. A slot restarts from the increment alone when a read of it is served in any cycle up to the increment's write. The read served in the write cycle is known from its request one cycle earlier, so the RAM write data is chosen from registers only. Updates of one slot in consecutive cycles are not allowed, and a simulation check stops on them. tb/mac/counter_bank_tb.v (make mac-unit) checks every served read against a reference model with random adds, reads and near-full slots, and must fail on a bank without the early term.
 - chan_queue has four write inputs, one per classifier, and writes one word per core_clk cycle, interleaving ports word by word. A packet is linked into its channel only at its end, and a packet with error, or one that meets a full channel or pool, is dropped and counted.
 - chan_queue keeps four level bits per channel in registers, bit k set while the channel's use plus k reaches its limit. The write stage refuses a page on bit 0, or on bit 1 when the channel took a page in the cycle before, and a register per channel holds that choice ready. The register of the next word's channel is read a cycle ahead, for every port beside the write arbiter, so the 32-way channel multiplexer sits in the cycle before the page decision. The read is indexed by the staged word's own channel field, which relies on the classifier holding the packet's channel on every word, and it takes only register bits: the stop register, level bits 2:0, which refresh paths write the channel and whether it took a page. The write stage forms the register's next value from them in two gates. A simulation check compares the result with the channel's register wherever a page is decided. Three refresh paths recompute a channel's bits from the running counts in three register stages (read, margin, write): the channel that took a page, the one that freed a page, and the channel last addressed on the register bus. Each path adds every page the channel took after its read, so the bits always hold every page taken up to the cycle before. A page taken in a cycle in which no path writes the channel shifts its bits down by one place. A freed page counts from the fourth cycle after it is pushed back, and a CHANNEL_LIMIT write from the fourth cycle after the queue takes it, long before the host sees the write complete. The pool flag counts every page taken at once, and a freed page or a POOL_SIZE write from the second cycle after it. A simulation check in chan_queue counts every channel's pages and the pool on its own and stops on a page taken at a limit, or refused below both limits with the latencies above.
 - Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/05-tx-fifo-read-path.md).
@@ -388,7 +390,7 @@ Inside a domain the reg_bridge drives a local register bus. Every unit decodes i
    * - reg_hit
      - high LATENCY cycles after reg_req when the address belongs to the unit
 
-LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 5 is proved in formal/bridge. It is 5 in the two receive lane domains, 4 in the two transmit lane domains and 2 in the core, gtx and rxc domains. Every core unit takes the request from a register stage of its own (reg_stage, twelve of them in linecard_top), and each port registers its rxc and gtx requests on entry. A stage loads only on accesses to its unit's range, so synthesis keeps the copies apart and the placer can put each one beside its unit. A core request then never has to cross the device and be decoded in the same cycle, at the cost of one more cycle of LATENCY. A receive lane unit takes the request through one register on the way and one on entry, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
+LATENCY is a parameter of the bridge, set per domain in mgmt_top, and every value from 1 to 5 is proved in formal/bridge. It is 5 in the two receive lane domains, 4 in the two transmit lane domains, 3 in the gtx and rxc domains and 2 in the core domain. Every core unit takes the request from a register stage of its own (reg_stage, twelve of them in linecard_top), and each port registers its rxc and gtx requests on entry. A stage loads only on accesses to its unit's range, so synthesis keeps the copies apart and the placer can put each one beside its unit. A core request then never has to cross the device and be decoded in the same cycle, at the cost of one more cycle of LATENCY. A receive lane unit takes the request through one register on the way and one on entry, decodes it, reads the counter RAM and sums before it answers, and a transmit lane unit registers the request on entry and answers exactly four cycles later. An access with no reg_hit completes with an address error status. Addresses inside each domain are given to units as follows.
 
 .. list-table::
    :header-rows: 1
