@@ -89,6 +89,8 @@ module mac_rx #(
 
     reg  room;
     reg  write_held;                    // held word is followed by another byte, write it next cycle
+    reg  store;                         // FIFO entry decided, written in the next cycle
+    reg  [35:0] store_word;
 
     always @(posedge clk)
         room <= ~fifo_full & (fifo_fill < DATA_LIMIT);
@@ -111,7 +113,7 @@ module mac_rx #(
     reg [11:0] good_length;
 
     always @(posedge clk) begin
-        fifo_write     <= 1'b0;
+        store          <= 1'b0;
         write_held     <= 1'b0;
         event_good     <= 1'b0;
         event_fcs      <= 1'b0;
@@ -213,11 +215,11 @@ module mac_rx #(
                 S_CLOSE: begin
                     state <= S_IDLE;
                     if (frame_good) begin
-                        fifo_write <= 1'b1;
-                        fifo_data  <= {KIND_END, partial_count, tail_word};
+                        store      <= 1'b1;
+                        store_word <= {KIND_END, partial_count, tail_word};
                     end else if (opened) begin
-                        fifo_write <= 1'b1;
-                        fifo_data  <= {KIND_ABORT, 2'b00, tail_word};
+                        store      <= 1'b1;
+                        store_word <= {KIND_ABORT, 2'b00, tail_word};
                     end
                 end
 
@@ -231,8 +233,8 @@ module mac_rx #(
             // Data entries, at least three cycles before the end entry
             if (write_held) begin
                 if (room) begin
-                    fifo_write <= 1'b1;
-                    fifo_data  <= {opened ? KIND_MIDDLE : KIND_START, 2'b00, held};
+                    store      <= 1'b1;
+                    store_word <= {opened ? KIND_MIDDLE : KIND_START, 2'b00, held};
                     opened     <= 1'b1;
                 end else begin
                     cut      <= 1'b1;
@@ -240,6 +242,16 @@ module mac_rx #(
                 end
             end
         end
+    end
+
+    // FIFO WRITE STAGE
+    // The entry is decided next to the frame logic and written to the FIFO
+    // one cycle later, so the route to the EBR starts at a flop. Data entries
+    // are at least four cycles apart and the FIFO fill counts a write two
+    // cycles after it, so the room flag still covers every earlier entry.
+    always @(posedge clk) begin
+        fifo_write <= ~rst & store;
+        fifo_data  <= store_word;
     end
 
     // IN-BAND STATUS
@@ -322,28 +334,39 @@ module mac_rx #(
 `endif
 
     // REGISTER READ
-    // An empty slot clears the read register, so the RAM word passes with
-    // no gate of its own. RX_STATUS has a slot that is never written, which
+    // The bank serves a read in the cycle after its request, so the hit and
+    // the status select wait a cycle with it and the bridge LATENCY is 3. An
+    // empty slot clears the read register, so the RAM word passes with no
+    // gate of its own. RX_STATUS has a slot that is never written, which
     // clears bits 31:4, and its low bits take the in-band status.
-    wire status_read = reg_addr[3:0] == RX_STATUS[3:0];
+    reg read_served;
+    reg status_served;
+    reg hit_due;
 
     always @(posedge clk)
-        if (rst)
-            reg_hit <= 1'b0;
-        else
-            reg_hit <= reg_req & listed;
+        if (rst) begin
+            read_served   <= 1'b0;
+            status_served <= 1'b0;
+            hit_due       <= 1'b0;
+            reg_hit       <= 1'b0;
+        end else begin
+            read_served   <= reg_read;
+            status_served <= reg_read & (reg_addr[3:0] == RX_STATUS[3:0]);
+            hit_due       <= reg_req & listed;
+            reg_hit       <= hit_due;
+        end
 
     always @(posedge clk)
-        if (rst || !reg_read || !count_valid)
+        if (rst || !read_served || !count_valid)
             reg_rdata[31:4] <= 28'd0;
         else
             reg_rdata[31:4] <= count_value[31:4];
 
     always @(posedge clk)
-        if (rst || !reg_read || !(count_valid || status_read))
+        if (rst || !read_served || !(count_valid || status_served))
             reg_rdata[3:0] <= 4'd0;
         else
-            reg_rdata[3:0] <= status_read ? inband_status : count_value[3:0];
+            reg_rdata[3:0] <= status_served ? inband_status : count_value[3:0];
 
     // Every register is read-only, writes are taken and ignored
     wire unused = &{1'b0, reg_wdata};
