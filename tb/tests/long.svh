@@ -78,6 +78,128 @@
     end
   endfunction
 
+  // SLOT ACCOUNT OF PLANE A
+  // Every transmit lane word of plane A is counted by kind, and every core
+  // cycle in which the framer or the transmit pointer made an idle control
+  // word instead of starting a burst is counted by the first reason that
+  // held it back. The counts run between slot_account_open and
+  // slot_account_print.
+  localparam int SLOT_DATA = 0, SLOT_START = 1, SLOT_CLOSE = 2, SLOT_IDLE = 3, SLOT_RETX = 4;
+  localparam int SLOT_KINDS = 5;
+  localparam int WHY_REPLAY = 0, WHY_DESCRIPTOR = 1, WHY_COPY = 2, WHY_WINDOW = 3, WHY_ACK = 4,
+                 WHY_ADMIT = 5, WHY_PREFETCH = 6, WHY_QUEUE = 7, WHY_ROOM = 8, WHY_NO_DATA = 9;
+  localparam int WHY_KINDS = 10;
+
+  bit     slot_on = 1'b0;
+  longint slot_core_words [SLOT_KINDS];
+  longint slot_why [WHY_KINDS];
+  longint slot_cycles;
+  longint slot_blocked;                 // output buffer full, no word offered
+  longint slot_lane_words;              // words of all eight lanes
+  longint slot_payload;                 // payload positions
+  longint slot_skips;                   // payload positions that found the FIFO empty
+  longint slot_open_time;
+
+  function automatic int slot_kind(input logic [64:0] word);
+    if (!word[64]) return SLOT_DATA;
+    if (word[63:58] == 6'b010010) return SLOT_RETX;
+    if (word[62]) return SLOT_START;
+    if (word[60:57] != 4'b0000) return SLOT_CLOSE;
+    return SLOT_IDLE;
+  endfunction
+
+  task automatic slot_account_open();
+    foreach (slot_core_words[k]) slot_core_words[k] = 0;
+    foreach (slot_why[k]) slot_why[k] = 0;
+    slot_cycles = 0;
+    slot_blocked = 0;
+    slot_lane_words = 0;
+    slot_payload = 0;
+    slot_skips = 0;
+    slot_open_time = now();
+    slot_on = 1'b1;
+  endtask
+
+  // WORDS INTO THE TX CDC FIFO
+  always @(posedge dut.core_clk)
+    if (slot_on && !dut.core_rst) begin
+      slot_cycles++;
+      if (dut.txa_valid && dut.txa_ready) slot_core_words[slot_kind(dut.txa_word)]++;
+      if (!dut.link_a.send_room) slot_blocked++;
+    end
+
+  // LANE SLOTS
+  always @(posedge dut.txa_clk)
+    if (slot_on) begin
+      if (dut.tx_lanes_a.builder.issue) slot_lane_words++;
+      if (dut.tx_lanes_a.builder.issue && dut.tx_lanes_a.builder.fifo_read) slot_payload++;
+      if (dut.tx_lanes_a.builder.issue && dut.tx_lanes_a.builder.skip_word) slot_skips++;
+    end
+
+  // Reasons upstream of the replay buffer, shared by both images
+  function automatic int slot_why_fetch();
+    if (dut.link_a.framer.in_flight != 0) return WHY_PREFETCH;
+    if (dut.link_a.scheduler.burst_req_valid) return WHY_QUEUE;
+    if (!dut.link_a.request_room) return WHY_ROOM;
+    return WHY_NO_DATA;
+  endfunction
+
+  generate
+    if (RETRANSMIT != 0) begin : slot_replay
+      always @(posedge dut.core_clk)
+        if (slot_on && !dut.core_rst && dut.link_a.replay.retx.advance && dut.link_a.replay.retx.slot_burst
+            && !dut.link_a.replay.retx.starting) begin
+          if (dut.link_a.replay.retx.active_q && (dut.link_a.replay.retx.handshake || dut.link_a.replay.retx.hold
+              || dut.link_a.replay.retx.honour_pending || dut.link_a.replay.retx.ack_jump))
+            slot_why[WHY_REPLAY]++;
+          else if (dut.link_a.replay.retx.pointer != dut.link_a.replay.retx.written)
+            slot_why[WHY_DESCRIPTOR]++;
+          else if (dut.link_a.replay.retx.next_seq != dut.link_a.replay.retx.written)
+            slot_why[WHY_COPY]++;
+          else if (dut.link_a.replay.retx.head_ready || dut.link_a.framer.head_valid) begin
+            if (!(dut.link_a.replay.retx.room && dut.link_a.replay.retx.ring_room && dut.link_a.replay.retx.fits))
+              slot_why[WHY_WINDOW]++;
+            else if (dut.link_a.replay.retx.ack_state != 0 || dut.link_a.replay.retx.pending)
+              slot_why[WHY_ACK]++;
+            else
+              slot_why[WHY_ADMIT]++;
+          end else
+            slot_why[slot_why_fetch()]++;
+        end
+    end else begin : slot_shipping
+      always @(posedge dut.core_clk)
+        if (slot_on && !dut.core_rst && dut.link_a.send_room && !dut.link_a.framer.in_burst
+            && !dut.link_a.framer.shipping.burst_next)
+          slot_why[slot_why_fetch()]++;
+    end
+  endgenerate
+
+  task automatic slot_account_print();
+    string kind_names [SLOT_KINDS] = '{"data", "burst start control", "burst end control (no start)",
+                                        "idle control", "retransmit control"};
+    string why_names [WHY_KINDS] = '{"replay or handshake", "descriptor read", "copy into replay buffer",
+                                      "window room", "ack processing", "admission", "prefetch (burst not whole)",
+                                      "queue request", "request room", "flow control or no data"};
+    real seconds = real'(now() - slot_open_time) / 1.0e12;
+    longint core_total = 0;
+    slot_on = 1'b0;
+    foreach (slot_core_words[k]) core_total += slot_core_words[k];
+    say($sformatf("slot account: plane A over %0.1f us, %0d core cycles, %0d with the output buffer full",
+                  seconds * 1.0e6, slot_cycles, slot_blocked));
+    say($sformatf("slot account: lane words %0d (%0.3f M/s), meta-frame words %0d (%0.3f M/s), payload positions %0d (%0.3f M/s), skip words for an empty FIFO %0d",
+                  slot_lane_words, real'(slot_lane_words) / seconds / 1.0e6,
+                  slot_lane_words - slot_payload, real'(slot_lane_words - slot_payload) / seconds / 1.0e6,
+                  slot_payload, real'(slot_payload) / seconds / 1.0e6, slot_skips));
+    for (int k = 0; k < SLOT_KINDS; k++)
+      say($sformatf("slot account: %s words %0d (%0.3f M/s)", kind_names[k], slot_core_words[k],
+                    real'(slot_core_words[k]) / seconds / 1.0e6));
+    say($sformatf("slot account: words into the TX CDC FIFO %0d (%0.3f M/s)", core_total,
+                  real'(core_total) / seconds / 1.0e6));
+    for (int k = 0; k < WHY_KINDS; k++)
+      say($sformatf("slot account: idle word instead of a burst start, %s: %0d (%0.3f M/s)", why_names[k],
+                    slot_why[k], real'(slot_why[k]) / seconds / 1.0e6));
+  endtask
+
   // Both directions at line rate on every port, ports 0 and 1 on plane A and
   // 2 and 3 on plane B, frames of 60 to 1,996 bytes
   task automatic test_long_line_rate();
@@ -115,7 +237,9 @@
     for (int port = 0; port < 4; port++) tb_up_add(port, frames, 1797, 1797, GOOD, -1);
     wait_us(200);
     long_start_window();
+    slot_account_open();
     wait_us(long_window_us);
+    slot_account_print();
     long_check_backlog(1'b1, 1'b0);
     for (int port = 0; port < 4; port++)
       long_rate($sformatf("upstream port %0d wire rate", port), long_wire_rate(METER_UP, 4'b0001 << port), 1.0);
