@@ -158,7 +158,7 @@ module retx_link #(
 
     reg [10:0] base;                    // oldest burst not acknowledged
     reg [10:0] next_seq;                // next burst admitted
-    reg [10:0] written;                 // bursts wholly written
+    reg [10:0] described;               // bursts with descriptor and first word written
     reg [10:0] pointer;                 // next burst to start
     reg [10:0] sent_top;                // first burst never started
     reg [WORD_ADDR-1:0] write_addr;
@@ -404,15 +404,12 @@ module retx_link #(
     // word; stage 2: word and check bits to the buffer. Stage B keeps the
     // prefetch block RAM's clock-to-output off the check-bit tree.
     reg                 c1_valid;
-    reg                 c1_last;
     reg                 c1_void;
     reg [WORD_ADDR-1:0] c1_addr;
     reg                 cb_valid;
-    reg                 cb_last;
     reg [WORD_ADDR-1:0] cb_addr;
     reg [63:0]          cb_word;
     reg                 c2_valid;
-    reg                 c2_last;
     reg [WORD_ADDR-1:0] c2_addr;
     reg [71:0]          c2_word;
     wire [7:0]          copy_check;
@@ -429,15 +426,12 @@ module retx_link #(
             copy_void <= 1'b0;
             copy_addr <= {WORD_ADDR{1'b0}};
             c1_valid  <= 1'b0;
-            c1_last   <= 1'b0;
             c1_void   <= 1'b0;
             c1_addr   <= {WORD_ADDR{1'b0}};
             cb_valid  <= 1'b0;
-            cb_last   <= 1'b0;
             cb_addr   <= {WORD_ADDR{1'b0}};
             cb_word   <= 64'd0;
             c2_valid  <= 1'b0;
-            c2_last   <= 1'b0;
             c2_addr   <= {WORD_ADDR{1'b0}};
             c2_word   <= 72'd0;
         end else begin
@@ -453,15 +447,12 @@ module retx_link #(
                     copy_void <= 1'b1;
             end
             c1_valid <= copy_read;
-            c1_last  <= copy_pop ? head_length == 6'd1 : copy_left == 6'd2;
             c1_void  <= copy_pop ? drop_head : (copy_void || clear);
             c1_addr  <= copy_pop ? write_addr : copy_addr;
             cb_valid <= c1_valid && !c1_void && !clear;
-            cb_last  <= c1_last;
             cb_addr  <= c1_addr;
             cb_word  <= copy_data;
             c2_valid <= cb_valid && !clear;
-            c2_last  <= cb_last;
             c2_addr  <= cb_addr;
             c2_word  <= {copy_check, cb_word} ^ copy_flip;
         end
@@ -560,8 +551,11 @@ module retx_link #(
         .uncorrectable (ring_uncorrectable)
     );
 
-    // A descriptor counts only when it was read after its burst was written
-    wire pointer_written = (pointer - base) < (written - base);
+    // A descriptor counts only when it was read after it was written. The
+    // burst may start while its copy is still running: the copy writes one
+    // word per cycle without a stall, and the first data word is read at
+    // least five cycles after its write, so a read never overtakes the copy.
+    wire pointer_written = (pointer - base) < (described - base);
 
     always @(posedge clk)
         if (rst || clear) begin
@@ -633,7 +627,7 @@ module retx_link #(
     // empty-replay check never misses a burst starting then
     wire may_start = known && (!active_q || !handshake) && !ack_jump && !honour_pending
                   && !leaving && !fallback_wait && !(ack_state == ACK_APPLY && ack_request && empty_replay)
-                  && pointer != written && d_pointer && d_ok && d_seq == pointer;
+                  && pointer != described && d_pointer && d_ok && d_seq == pointer;
 
     reg [15:0] xon_field;
     integer k;
@@ -868,7 +862,7 @@ module retx_link #(
             since_reset     <= 10'd0;
             base            <= 11'd0;
             next_seq        <= 11'd0;
-            written         <= 11'd0;
+            described       <= 11'd0;
             pointer         <= 11'd0;
             sent_top        <= 11'd0;
             write_addr      <= {WORD_ADDR{1'b0}};
@@ -979,8 +973,8 @@ module retx_link #(
                 if (head_eop)
                     eop_total <= eop_total + 11'd1;
             end
-            if (buffer_write && c2_last)
-                written <= written + 11'd1;
+            if (w2_valid)
+                described <= described + 11'd1;
 
             released <= apply_release ? apply_freed : {(WORD_ADDR+1){1'b0}};
             used <= admit ? used_released + {{(WORD_ADDR-5){1'b0}}, head_length} : used_released;
@@ -1038,7 +1032,7 @@ module retx_link #(
             if (clear) begin
                 base            <= 11'd0;
                 next_seq        <= 11'd0;
-                written         <= 11'd0;
+                described       <= 11'd0;
                 pointer         <= 11'd0;
                 sent_top        <= 11'd0;
                 write_addr      <= {WORD_ADDR{1'b0}};

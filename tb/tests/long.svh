@@ -152,9 +152,9 @@
           if (dut.link_a.replay.retx.active_q && (dut.link_a.replay.retx.handshake || dut.link_a.replay.retx.hold
               || dut.link_a.replay.retx.honour_pending || dut.link_a.replay.retx.ack_jump))
             slot_why[WHY_REPLAY]++;
-          else if (dut.link_a.replay.retx.pointer != dut.link_a.replay.retx.written)
+          else if (dut.link_a.replay.retx.pointer != dut.link_a.replay.retx.described)
             slot_why[WHY_DESCRIPTOR]++;
-          else if (dut.link_a.replay.retx.next_seq != dut.link_a.replay.retx.written)
+          else if (dut.link_a.replay.retx.next_seq != dut.link_a.replay.retx.described)
             slot_why[WHY_COPY]++;
           else if (dut.link_a.replay.retx.head_ready || dut.link_a.framer.head_valid) begin
             if (!(dut.link_a.replay.retx.room && dut.link_a.replay.retx.ring_room && dut.link_a.replay.retx.fits))
@@ -269,6 +269,45 @@
     account(4000);
   endtask
 
+  // BACKLOG ON ONE PLANE
+  // A far-end XOFF of 60 us on every channel of plane A builds a backlog of
+  // 1,797-byte frames from ports 0 and 1, about 1,850 words, which the link
+  // drains at its rate less the ports' 32 M words/s for about 50 us after
+  // the XON. Over a 40 us window inside that time the framer must send the
+  // specification's worst one-plane load (w + b of Upstream load) at least:
+  // 64.12 M words/s of data and burst start control words. A saturated link
+  // sends 69.40 M words/s, less about 2 M words/s for retransmit control
+  // words and the idle words before them, so the sum is near 67 M words/s.
+  // The TX CDC FIFO's 32 words of fill move the window's count by 1.2 %.
+  localparam real BACKLOG_LOAD = 64.12;       // M words/s
+
+  task automatic test_one_plane_backlog();
+    real seconds;
+    real carried;
+    // The retransmit counters' baseline is not read, to keep the test short
+    if (RETRANSMIT) rt_wait_ready(300);
+    tb_set_option("no_loss", 1);
+    for (int port = 0; port < 2; port++) tb_up_add(port, 8, 1797, 1797, GOOD, -1);
+    for (int channel = 0; channel < 32; channel++) tb_tm_set_xoff(0, channel, 1, now());
+    wait_us(60);
+    for (int channel = 0; channel < 32; channel++) tb_tm_set_xoff(0, channel, 0, now());
+    wait_us(4);
+    slot_account_open();
+    wait_us(40);
+    seconds = real'(now() - slot_open_time) / 1.0e12;
+    slot_account_print();
+    carried = real'(slot_core_words[SLOT_DATA] + slot_core_words[SLOT_START]) / seconds / 1.0e6;
+    if (slot_why[WHY_NO_DATA] != 0)
+      fail($sformatf("backlog: the queue ran out of data inside the window (%0d idle words)", slot_why[WHY_NO_DATA]));
+    say($sformatf("backlog: plane A carried %0.2f M words/s of data and burst start words, at least %0.2f needed",
+                  carried, BACKLOG_LOAD));
+    if (carried < BACKLOG_LOAD)
+      fail($sformatf("backlog: plane A carried %0.2f M words/s of data and burst start words, below the worst load of %0.2f",
+                     carried, BACKLOG_LOAD));
+    account(400);
+  endtask
+
   `TEST_PROCESS(run_long_line_rate, "test_long_line_rate", test_long_line_rate())
   `TEST_PROCESS(run_long_one_plane, "test_long_one_plane", test_long_one_plane())
   `TEST_PROCESS(run_long_downstream, "test_long_downstream", test_long_downstream())
+  `TEST_PROCESS(run_one_plane_backlog, "test_one_plane_backlog", test_one_plane_backlog())
