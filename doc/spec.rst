@@ -289,7 +289,7 @@ The replay pipeline has no bypass around the descriptor ring or the replay buffe
 
 The RTL settles the points that the rules above leave open as follows.
 
-- A burst is admitted from the framer's prefetch buffer once it is whole there. It takes the number N at admission, its descriptor is written three cycles later together with its first word, and its other words follow one per cycle. The count of written bursts, which the transmit pointer compares with its number when it issues a descriptor read, is a register that follows the last word's write, so no descriptor is used from a read in the cycle of its write.
+- A burst is admitted from the framer's prefetch buffer once it is whole there. It takes the number N at admission, its descriptor is written three cycles later together with its first word, and its other words follow one per cycle. The count of described bursts, which the transmit pointer compares with its number when it issues a descriptor read, is a register that follows the descriptor's write, so no descriptor is used from a read in the cycle of its write. A new burst can therefore start while its copy is still running. The copy never stalls and writes one word per cycle, and the first data word is read at least five cycles after its write, so a read never overtakes the copy. An ack or a request always refers to a burst that the far end has seen, by which time the copy has ended.
 - Admission also needs fewer than 511 bursts outstanding, so the ring of 512 entries can never alias. This never binds with bursts of 8 words or more.
 - No two bursts are admitted in consecutive cycles, so the window and space checks can use counts registered one cycle earlier and still see every admission. The head of the prefetch queue is registered, so no burst is admitted in the cycle after a pop or after a clear of the sequence state either. Words freed by an ack reach the space check two cycles after A moves.
 - Bursts that are in the buffer but have never been sent count against the framer's limit of two bursts waiting, so the XOFF skid is the same as in the shipping image.
@@ -804,6 +804,10 @@ The queue sits between the two link cores, and every path from it to a link core
      - 1
 
 A link holds at most two bursts granted and not yet whole in its prefetch buffer, so burst k + 2 must be whole before burst k + 1 has left the framer, or an idle control word goes out between them. Under a backlog its request is raised in the cycle after burst k starts and granted one cycle later. It reaches the reader 2 cycles after the grant, is set up in the reader's next slot and read from the slot after, and its first word is in the prefetch buffer 13 or 14 cycles after burst k started, depending on the slot. A burst of W words is therefore whole after 14 + W cycles at most. Bursts k and k + 1 take 2 (W + 1) words on the wire, 2 (W + 1) × 90 / 69.40 = 2.594 (W + 1) cycles at the payload rate. 14 + W ≤ 2.594 (W + 1) holds for every W of 8 or more, and no burst is shorter than 8 words. At W = 8 the fetch takes 22 cycles against 23.3. The slices add 3 of the 22.
+
+In the upgrade image a burst that is whole in the prefetch buffer waits 9 cycles more before the transmit pointer can start it. The head of the prefetch queue is registered (1 cycle), the descriptor and first word are written 3 cycles after admission, the count of described bursts follows 1 cycle later, and the descriptor read takes 4 cycles. Burst k + 2 can then start 23 + W cycles after burst k, and 23 + W ≤ 2.594 (W + 1) holds for W of 13 or more. At the worst size the bursts are of 32, 17 and 16 words (39 to 55 cycles against 44 to 86). Bursts of 8 to 12 words come only from packets of at most 12 words. With them the upgrade image starts two bursts every 31 cycles, about 52 M words/s at 64-byte frames against the 53.57 M words/s of four ports, so it does not carry four ports of frames this short on one plane.
+
+Until the start waited only for the descriptor, it waited for the burst's last word, W − 1 cycles more. Burst k + 2 then started 22 + 2 W cycles after burst k, 56 cycles against 44 for bursts of 16 and 17 words, and at the worst size one plane carried 60.2 M words/s of data and burst control words where the load needs 64.12.
 
 A scheduler never requests a channel on a flag that is out of date. The flag falls 2 cycles after a reader takes the channel's last whole packet and reaches the scheduler's pick 4 cycles later, and until then the channel is pending at that scheduler, because it stays pending until the burst has left the prefetch buffer, at least 17 cycles after the take. A port that moves at a failover reaches the new plane's scheduler only once its discard is done (see Failover), at least 8 cycles after the discard took the partly sent packet, when the flag it reads already shows the take.
 

@@ -92,6 +92,8 @@
 
   bit     slot_on = 1'b0;
   longint slot_core_words [SLOT_KINDS];
+  longint slot_rx_words [SLOT_KINDS];   // words from plane A's receive lanes into the link core
+  longint slot_dn_words;                // words from plane A's deframer to the port TX FIFOs
   longint slot_why [WHY_KINDS];
   longint slot_cycles;
   longint slot_blocked;                 // output buffer full, no word offered
@@ -110,8 +112,10 @@
 
   task automatic slot_account_open();
     foreach (slot_core_words[k]) slot_core_words[k] = 0;
+    foreach (slot_rx_words[k]) slot_rx_words[k] = 0;
     foreach (slot_why[k]) slot_why[k] = 0;
     slot_cycles = 0;
+    slot_dn_words = 0;
     slot_blocked = 0;
     slot_lane_words = 0;
     slot_payload = 0;
@@ -125,6 +129,8 @@
     if (slot_on && !dut.core_rst) begin
       slot_cycles++;
       if (dut.txa_valid && dut.txa_ready) slot_core_words[slot_kind(dut.txa_word)]++;
+      if (dut.rxa_valid) slot_rx_words[slot_kind(dut.rxa_word)]++;
+      if (dut.dna_valid) slot_dn_words++;
       if (!dut.link_a.send_room) slot_blocked++;
     end
 
@@ -195,6 +201,11 @@
                     real'(slot_core_words[k]) / seconds / 1.0e6));
     say($sformatf("slot account: words into the TX CDC FIFO %0d (%0.3f M/s)", core_total,
                   real'(core_total) / seconds / 1.0e6));
+    for (int k = 0; k < SLOT_KINDS; k++)
+      say($sformatf("slot account: received %s words %0d (%0.3f M/s)", kind_names[k], slot_rx_words[k],
+                    real'(slot_rx_words[k]) / seconds / 1.0e6));
+    say($sformatf("slot account: deframer words to the port TX FIFOs %0d (%0.3f M/s)", slot_dn_words,
+                  real'(slot_dn_words) / seconds / 1.0e6));
     for (int k = 0; k < WHY_KINDS; k++)
       say($sformatf("slot account: idle word instead of a burst start, %s: %0d (%0.3f M/s)", why_names[k],
                     slot_why[k], real'(slot_why[k]) / seconds / 1.0e6));
@@ -261,7 +272,9 @@
     downstream_mix(packets, 1793, 1793);
     wait_us(200);
     long_start_window();
+    slot_account_open();
     wait_us(long_window_us);
+    slot_account_print();
     long_check_backlog(1'b0, 1'b1);
     for (int port = 0; port < 4; port++)
       long_rate($sformatf("downstream port %0d wire rate", port), long_wire_rate(METER_DOWN, 4'b0001 << port), 1.0);
