@@ -82,7 +82,7 @@ Testbench and check figures come from `.ci/run` on a clean checkout of the commi
 | Error and recovery statistics | met | `make stats` on commit 7208693 regenerated doc/model_results.rst with the one-way path of 1.775 us |
 | Line coverage at least 90 % per image | shipping met, upgrade not met | doc/coverage.rst, commit 0c9610d: shipping 93.5 % of 1,944 lines (39 tests), upgrade 89.6 % of 2,141 lines (43 tests) |
 | Netlist smoke test, four-state runs | met | test_smoke passes on the synthesized netlists of both images of commit 66a6192; the Icarus four-state run passes for both images (tb/README.rst) |
-| Long runs at the stated rates (10 ms) | met but one | 6 runs of 10 ms on the RTL of commit 66a6192: all pass but the upgrade image's one-plane run at the worst load, 3.938 of 4.103 Gb/s (known issue 29) |
+| Long runs at the stated rates (10 ms) | met on the runs made | 6 runs of 10 ms on the RTL of commit 66a6192: all pass but the upgrade image's one-plane run at the worst load, 3.938 of 4.103 Gb/s; on commit f51f0d4 that run passes at 4.0948 Gb/s (known issue 29) |
 | Shipping image frozen, release 1.0 | not done | no routed run of the shipping image meets every clock, so no tag was made; `make shipping-frozen` is ready for the tag |
 
 ## Known issues
@@ -117,6 +117,6 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
 28. ecpmulti takes a golden image only beside two other inputs, so the shipping image is in the flash twice (golden at 0x400000, alternate at 0x800000). doc/implementation.rst, Flash, states from the vendor's dual-boot note that a corrupted primary image makes the device load the golden one; what it does after that is not stated, and no board was used.
-29. The upgrade image does not carry the specification's worst load on one plane: with all four ports on plane A at 1,797-byte frames its framer sends 61.6 M words/s where the load is 64.12 M words/s, so 78 of 2,948 frames were dropped and counted (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). The cause was not traced.
+29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). Open: from a backlog the upgrade image still leaves about 1 M words/s for replay where the specification counts 3.29; by the specification's prefetch arithmetic it cannot start bursts of fewer than 13 words back to back, so four ports of 64-byte frames on one plane (53.57 M words/s) are estimated at about 52 M words/s and were not simulated; the replay pipeline model (formal/murphi/replay_pipeline.m) still advances its written count with a burst's last word and was not changed or rerun for the earlier start.
 30. The classifiers' VLAN_INDEX and VLAN_ENTRY registers are documented in doc/interface.rst since commit 189c9db; the rest of the register map was brought up to the decode in the same change and was not compared again after later RTL changes.
 31. Icarus needs every signal declared before its first use; tb/four_state/hoist.py moves declarations in a copy where a file still has such a use. retx_link.v no longer needs it.
