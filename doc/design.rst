@@ -157,7 +157,9 @@ Port side:
 
 - mac_port p delivers its receive packet stream in core_clk from its port RX FIFO (one EBR). The classifier of port p takes it, looks at up to the first three words, and passes the same packet on with its channel (8 × p + priority), delayed by three words at most.
 - chan_queue has four write inputs, one per classifier, and writes one word per core_clk cycle, interleaving ports word by word. A packet is linked into its channel only at its end, and a packet with error, or one that meets a full channel or pool, is dropped and counted.
-- chan_queue keeps four level bits per channel in registers, bit k set while the channel's use plus k reaches its limit. The write stage refuses a page on bit 0, or on bit 1 when the channel took a page in the cycle before, and a register per channel holds that choice ready. The register of the next word's channel is read a cycle ahead, for every port beside the write arbiter, so the 32-way channel multiplexer sits in the cycle before the page decision. The read is indexed by the staged word's own channel field, which relies on the classifier holding the packet's channel on every word, and it takes only register bits: the stop register, level bits 2:0, which refresh paths write the channel and whether it took a page. The write stage forms the register's next value from them in two gates. A simulation check compares the result with the channel's register wherever a page is decided. Three refresh paths recompute a channel's bits from the running counts in three register stages (read, margin, write): the channel that took a page, the one that freed a page, and the channel last addressed on the register bus. Each path adds every page the channel took after its read, so the bits always hold every page taken up to the cycle before. A page taken in a cycle in which no path writes the channel shifts its bits down by one place. A freed page counts from the fourth cycle after it is pushed back, and a CHANNEL_LIMIT write from the fourth cycle after the queue takes it, long before the host sees the write complete. The pool flag counts every page taken at once, and a freed page or a POOL_SIZE write from the second cycle after it. A simulation check in chan_queue counts every channel's pages and the pool on its own and stops on a page taken at a limit, or refused below both limits with the latencies above.
+- chan_queue keeps four level bits per channel in registers, bit k set while the channel's use plus k reaches its limit. The write stage refuses a page on bit 0, or on bit 1 when the channel took a page in the cycle before. The level bits of the next word's channel are read a cycle ahead, for every port beside the write arbiter, so the 32-way channel multiplexer sits in the cycle before the page decision. The read is indexed by the staged word's own channel field, which relies on the classifier holding the packet's channel on every word, and it takes only register bits: level bits 2:0, which refresh paths write the channel, whether it took a page, and whether the write stage holds the same channel. In the write stage the page that this channel took in the cycle before is forwarded from took_late, so no per-channel register waits on the pool's grant. Three refresh paths recompute a channel's bits from the running counts in three register stages (read, margin, write): the channel that took a page, the one that freed a page, and the channel last addressed on the register bus. Each path adds every page the channel took after its read, so the bits always hold every page taken up to the cycle before. A page taken in a cycle in which no path writes the channel shifts its bits down by one place. A freed page counts from the fourth cycle after it is pushed back, and a CHANNEL_LIMIT write from the fourth cycle after the queue takes it, long before the host sees the write complete. A simulation check in chan_queue counts every channel's pages and the pool on its own and stops on a page taken at a limit, or refused below both limits with the latencies above.
+- The page decision ends at registers. The pool count takes a page one cycle late, and the pool flag is two registers, for the count as it stands and for one page more, between which the page taken in the cycle before chooses. The pool flag therefore still counts every page taken at once, and a freed page or a POOL_SIZE write from the second cycle after it. The free list registers its take, so its state lags one cycle, and its page and availability outputs are forwarded past that take. Simulation checks compare each forwarded value with the value computed without the split, every cycle for the pool flag and the free list and wherever a page is decided for the stop bit: the per-channel stop registers of the earlier design, the earlier pool flag and the earlier free list run beside the RTL in simulation only.
+- The buffer is two banks (even and odd words) of 5,120 × 72 in five groups, each group holding 1,024 words of both banks in eight DP16KD (1,024 × 18, port A writing, port B reading). A word leaves the write stage through one register stage and then the group's input stage, and each group has its own copy of the address, data and enables so that it can sit beside its EBRs. A read passes the group's input stage, the EBR and its output register (REGMODE OUTREG), and the group select follows the output register in the same cycle as the reader's output register. A read therefore takes three cycles, one more than with a central address, and a write reaches its EBR two cycles after the write stage. The reader reads a page only after its packet is linked, and a freed page is written again no sooner than three cycles after its last read, so the order of reads and writes is unchanged.
 - Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/05-tx-fifo-read-path.md).
 
 Queue to link
@@ -232,6 +234,7 @@ Link core
 - burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It asserts tx_valid in every cycle that tx_ready is high. A burst whose port is not on the plane (accept low) is taken from the prefetch buffer unsent, also while tx_ready is low, and a dropped last burst is reported to FAILOVER_DROPS through window_packets. In the upgrade image retx_link drops such a burst instead, at its head stage below.
 - link_scheduler l chooses the next channel among those with chan_ready, whose port is on plane l (port_plane), and that the far end has XON. Strict priority between the eight levels, round robin between ports inside a level, one burst per grant.
 - burst_deframer l takes rx_word, checks the CRC24, takes far-end XON/XOFF from each control word with a good CRC24 (far_xon[31:0], all XOFF while rx_aligned is low), and delivers the packets of every port p with accept_l[p] high to the mac_port TX inputs. It has no back-pressure. A packet for a port that does not accept it, or that breaks the one-open-packet rule, is dropped and counted.
+- The deframer holds each burst in a store of 64 words of 64 bits in LUT RAM until the control word that ends it has been checked. The store is four banks of 16 words, and each bank has its own registered copy of the write and read pointers (bits 5:0), loaded from the same next values as the pointers, and decodes its own write enable and read select from it. No pointer bit then reaches more than the 16 cells of one bank. A simulation check compares every copy with its pointer in every cycle. The store stays in LUT RAM because an EBR would add a read cycle to the delivery path and 2 DP16KD per link, against the shipping image's 87 of 208.
 - At most one plane accepts a port at a time, so the top level ORs the two deframers' per-port outputs into each mac_port TX input (dn_valid, dn_data, dn_sop, dn_eop, dn_bytes, dn_error, no ready). A port TX FIFO that overflows drops the packet and counts it.
 - The XON/XOFF bits that framer l sends for channel c are 1 exactly when port c div 8 takes downstream packets from plane l, port_tx_xoff is low, and no move back holds it off (during a move back the channel with the port's open packet stays XON). The specification gives the reason port_tx_xoff has no exception.
 

@@ -803,7 +803,7 @@ The queue sits between the two link cores, and every path from it to a link core
    * - port_tx_xoff, port to framer
      - 1
 
-A link holds at most two bursts granted and not yet whole in its prefetch buffer, so burst k + 2 must be whole before burst k + 1 has left the framer, or an idle control word goes out between them. Under a backlog its request is raised in the cycle after burst k starts and granted one cycle later. It reaches the reader 2 cycles after the grant, is set up in the reader's next slot and read from the slot after, and its first word is in the prefetch buffer 13 or 14 cycles after burst k started, depending on the slot. A burst of W words is therefore whole after 14 + W cycles at most. Bursts k and k + 1 take 2 (W + 1) words on the wire, 2 (W + 1) × 90 / 69.40 = 2.594 (W + 1) cycles at the payload rate. 14 + W ≤ 2.594 (W + 1) holds for every W of 8 or more, and no burst is shorter than 8 words. At W = 8 the fetch takes 22 cycles against 23.3. The slices add 3 of the 22.
+A link holds at most two bursts granted and not yet whole in its prefetch buffer, so burst k + 2 must be whole before burst k + 1 has left the framer, or an idle control word goes out between them. Under a backlog its request is raised in the cycle after burst k starts and granted one cycle later. It reaches the reader 2 cycles after the grant, is set up in the reader's next slot and read from the slot after. The read passes the input stage of its EBR group, the EBR and the EBR's output register, and the group select follows that register in the same cycle as the reader's output register, so the buffer takes 3 cycles. The first word is in the prefetch buffer 14 or 15 cycles after burst k started, depending on the slot, and a burst of W words is whole after 15 + W cycles at most. Bursts k and k + 1 take 2 (W + 1) words on the wire, 2 (W + 1) × 90 / 69.40 = 2.594 (W + 1) cycles at the payload rate. 15 + W ≤ 2.594 (W + 1) holds for W ≥ 7.8, so for every W of 8 or more, and no burst is shorter than 8 words. At W = 8 the fetch takes 23 cycles against 23.35. The slices add 3 of the 23 cycles and the group input stage 1. A separate register after the group select would make it 16 + W, 24 cycles at W = 8, and a backlog of 64-byte frames would then get an idle control word before every second burst.
 
 A scheduler never requests a channel on a flag that is out of date. The flag falls 2 cycles after a reader takes the channel's last whole packet and reaches the scheduler's pick 4 cycles later, and until then the channel is pending at that scheduler, because it stays pending until the burst has left the prefetch buffer, at least 17 cycles after the take. A port that moves at a failover reaches the new plane's scheduler only once its discard is done (see Failover), at least 8 cycles after the discard took the partly sent packet, when the flag it reads already shows the take.
 

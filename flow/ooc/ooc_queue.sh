@@ -6,16 +6,22 @@ out=$root/build/queue/ooc
 mkdir -p "$out"
 export TMPDIR=/tmp
 
+units=${UNITS:-chan_queue classifier queue_side}
+
 # SYNTHESIS
+case " $units " in *" chan_queue "*)
 yosys -q -l "$out/chan_queue_synth.log" \
     -p "read_verilog -DSYNTHESIS $root/rtl/common/*.v $root/rtl/queue/*.v" \
     -p "synth_ecp5 -top chan_queue -json $out/chan_queue.json" \
     -p "tee -o $out/chan_queue_stat.txt stat"
+;; esac
 
+case " $units " in *" classifier "*)
 yosys -q -l "$out/classifier_synth.log" \
     -p "read_verilog -DSYNTHESIS $root/rtl/common/*.v $root/rtl/classify/*.v" \
     -p "synth_ecp5 -top classifier -json $out/classifier.json" \
     -p "tee -o $out/classifier_stat.txt stat"
+;; esac
 
 # The four classifiers and the queue together, so that the handshake
 # between them is timed as well
@@ -94,10 +100,12 @@ endmodule
 `default_nettype wire
 VERILOG
 
+case " $units " in *" queue_side "*)
 yosys -q -l "$out/queue_side_synth.log" \
     -p "read_verilog -DSYNTHESIS $root/rtl/common/*.v $root/rtl/queue/*.v $root/rtl/classify/*.v $out/queue_side.v" \
     -p "synth_ecp5 -top queue_side -json $out/queue_side.json" \
     -p "tee -o $out/queue_side_stat.txt stat"
+;; esac
 
 # PLACE AND ROUTE
 # Out of context, with failures allowed so that every seed reports its
@@ -107,7 +115,6 @@ freq=${FREQ:-120}
 seeds=${SEEDS:-1 2 3 4}
 placer=${PLACER:-heap}
 jobs=${JOBS:-4}
-units=${UNITS:-chan_queue classifier queue_side}
 
 for unit in $units; do
     for seed in $seeds; do

@@ -133,8 +133,6 @@ module burst_deframer #(
         end
 
     // CHECK AND BURST STORE
-    (* ram_style = "distributed" *)
-    reg  [63:0] store [0:63];
     reg  [6:0]  wr_ptr;
     reg  [6:0]  rd_ptr;
     reg  [6:0]  burst_start;
@@ -171,9 +169,15 @@ module burst_deframer #(
 
     assign discarding = frame_state == FRAME_DISCARD;
 
+    // A kept burst moves burst_start up to wr_ptr, and a dropped one, a lost
+    // alignment or a retransmit word inside a burst take wr_ptr back to it.
+    wire        wr_rewind  = !d1_data && (d1_control ? closing && !keep : d1_token || retx_split);
+    wire [6:0]  wr_ptr_next = rst         ? 7'd0
+                            : store_write ? wr_ptr + 7'd1
+                            : wr_rewind   ? burst_start : wr_ptr;
+
     always @(posedge clk)
-        if (store_write)
-            store[wr_ptr[5:0]] <= d1_word;
+        wr_ptr <= wr_ptr_next;
 
     // The fill rises by at most one word a cycle, so last cycle's fill below
     // 63 leaves room now. The pointer compare then stays out of the store's
@@ -186,7 +190,6 @@ module burst_deframer #(
 
     always @(posedge clk)
         if (rst) begin
-            wr_ptr        <= 7'd0;
             burst_start   <= 7'd0;
             frame_state   <= FRAME_ALIGN;
             frame_channel <= 5'd0;
@@ -196,7 +199,6 @@ module burst_deframer #(
             frame_bad     <= 1'b0;
         end else if (d1_data) begin
             if (store_write) begin
-                wr_ptr       <= wr_ptr + 7'd1;
                 frame_length <= frame_length + 6'd1;
             end else if (frame_state == FRAME_BURST || frame_state == FRAME_IDLE) begin
                 frame_bad    <= 1'b1;
@@ -204,8 +206,6 @@ module burst_deframer #(
         end else if (d1_control) begin
             if (keep)
                 burst_start <= wr_ptr;
-            else if (closing)
-                wr_ptr      <= burst_start;
             frame_channel <= d1_word[36:32];
             frame_seq     <= {d1_word[39:37], d1_word[31:24]};
             frame_sop     <= d1_word[61];
@@ -216,10 +216,8 @@ module burst_deframer #(
             else
                 frame_state <= FRAME_DISCARD;
         end else if (d1_token) begin
-            wr_ptr      <= burst_start;
             frame_state <= FRAME_ALIGN;
         end else if (retx_split) begin
-            wr_ptr      <= burst_start;
             frame_state <= FRAME_DISCARD;
         end
 
@@ -526,13 +524,55 @@ module burst_deframer #(
             end
         end
 
+    wire [6:0] rd_ptr_next = rst     ? 7'd0
+                           : deliver ? rd_ptr + 7'd1
+                           : skip    ? rd_ptr + {1'b0, words_left} : rd_ptr;
+
     always @(posedge clk)
-        if (rst)
-            rd_ptr <= 7'd0;
-        else if (deliver)
-            rd_ptr <= rd_ptr + 7'd1;
-        else if (skip)
-            rd_ptr <= rd_ptr + {1'b0, words_left};
+        rd_ptr <= rd_ptr_next;
+
+    // STORE BANKS
+    // The store is four banks of 16 words in LUT RAM. Each bank has its own
+    // registered copy of the pointers, and decodes its own select from it,
+    // so no pointer bit fans out to all 64 cells. The keep stops yosys
+    // merging the copies with the pointers.
+    wire [255:0] bank_word;
+    wire [3:0]   bank_read;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : store
+            (* ram_style = "distributed" *)
+            reg [63:0] words [0:15];
+            reg [5:0]  write_copy;
+            reg [5:0]  read_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                write_copy <= wr_ptr_next[5:0];
+                read_copy  <= rd_ptr_next[5:0];
+            end
+
+            always @(posedge clk)
+                if (store_write && write_copy[5:4] == bank)
+                    words[write_copy[3:0]] <= d1_word;
+
+            assign bank_word[64 * bank +: 64] = words[read_copy[3:0]];
+            assign bank_read[bank] = read_copy[5:4] == bank;
+
+`ifndef SYNTHESIS
+`begin_keywords "1800-2017"
+            always @(posedge clk)
+                if (write_copy != wr_ptr[5:0] || read_copy != rd_ptr[5:0])
+                    $error("burst_deframer %m: the pointer copies of store bank %0d differ from wr_ptr %0d, rd_ptr %0d",
+                           bank, wr_ptr, rd_ptr);
+`end_keywords
+`endif
+        end
+    endgenerate
+
+    wire [63:0] store_word = ({64{bank_read[0]}} & bank_word[63:0])    | ({64{bank_read[1]}} & bank_word[127:64])
+                           | ({64{bank_read[2]}} & bank_word[191:128]) | ({64{bank_read[3]}} & bank_word[255:192]);
 
     always @(posedge clk)
         if (rst) begin
@@ -564,7 +604,7 @@ module burst_deframer #(
             packet_aborted <= out_open[abort_port];
         end else begin
             dn_valid       <= emit;
-            dn_data        <= emit ? store[rd_ptr[5:0]] : 64'd0;
+            dn_data        <= emit ? store_word : 64'd0;
             dn_sop         <= emit && word_sop;
             dn_eop         <= emit && word_eop;
             dn_bytes       <= (emit && word_eop) ? current_bytes : 3'd0;

@@ -195,8 +195,7 @@ module chan_queue (
     wire        page_avail;
     wire [10:0] alloc_page;
     wire        pool_full;
-    wire [31:0] blocked;                // channel at its limit, counting a page taken just before
-    wire        page_blocked;
+    wire        page_blocked;           // channel at its limit, counting a page taken just before
     reg         took_late;              // page taken in the previous cycle
     reg  [4:0]  took_chan;
 
@@ -212,24 +211,27 @@ module chan_queue (
     wire        want_first = start && !bad_single;
     wire        want_next  = body && cur_off == 3'd7 && !w_eop;
     wire        got_page   = (want_first || want_next) && room_ok;
+`ifndef SYNTHESIS
     wire        pool_grant = (want_first || want_next) && page_avail && !pool_full;
+    wire [31:0] blocked;                // the per-channel stop registers before the split
+`endif
     wire        refused    = (want_first || want_next) && !room_ok;
 
     // STOP OF THE NEXT WORD
-    // The stop register of the next word's channel and the level bits it
-    // loads from are read a cycle ahead, for every port beside the arbiter,
-    // so the 32-way channel multiplexer is off the path from the page
-    // channel into the free list. The read is indexed by the staged word's
-    // own channel, a register: the classifier holds the packet's channel on
-    // every word, so it equals the page channel whenever a page is decided.
-    // The refresh writes and the page taken in the cycle of the read are
-    // kept beside it, and the write stage then forms the register's next
-    // value as the register itself does.
+    // The level bits of the next word's channel are read a cycle ahead, for
+    // every port beside the arbiter, so the 32-way channel multiplexer is
+    // off the path from the page channel into the free list. The read is
+    // indexed by the staged word's own channel, a register: the classifier
+    // holds the packet's channel on every word, so it equals the page
+    // channel whenever a page is decided. The refresh writes and the page
+    // taken in the cycle of the read are kept beside it. A page that the
+    // same channel takes in the write stage of that cycle is forwarded
+    // through took_late, so no per-channel flag waits on the pool's grant.
     wire [95:0] blocked_levels;         // level bits 2:0 of each channel
     wire        refresh_valid;
     wire [14:0] refresh_write_chan;
     wire [5:0]  refresh_levels;         // bits 1:0 of each path's levels
-    wire [35:0] offer_stop;
+    wire [31:0] offer_stop;
 
     generate
         for (offer = 0; offer < 4; offer = offer + 1) begin : offered_stop
@@ -241,30 +243,25 @@ module chan_queue (
             assign written[1] = refresh_valid && refresh_write_chan[9:5] == chan;
             assign written[2] = refresh_valid && refresh_write_chan[14:10] == chan;
 
-            assign offer_stop[9 * offer +: 9] = {blocked[chan], levels, written,
-                                                 took_late && took_chan == chan, chan == page_chan};
+            assign offer_stop[8 * offer +: 8] = {levels, written, took_late && took_chan == chan,
+                                                 chan == page_chan};
         end
     endgenerate
 
-    reg       page_stop;                // stop register of the word's channel, a cycle ago
     reg [2:0] page_levels;              // its level bits 2:0
     reg [2:0] page_written;             // refresh paths that wrote it then
     reg       page_took;                // it took a page then, counted one cycle late
     reg       page_same;                // the write stage held the same channel then
-    reg       page_granted;             // and the pool granted it a page
     reg [5:0] page_refresh;             // bits 1:0 of the three paths' levels then
 
     always @(posedge clk)
         if (rst) begin
-            page_stop    <= 1'b0;
             page_levels  <= 3'd0;
             page_written <= 3'd0;
             page_took    <= 1'b0;
             page_same    <= 1'b0;
-            page_granted <= 1'b0;
         end else begin
-            {page_stop, page_levels, page_written, page_took, page_same} <= offer_stop[9 * pick +: 9];
-            page_granted <= pool_grant;
+            {page_levels, page_written, page_took, page_same} <= offer_stop[8 * pick +: 8];
         end
 
     always @(posedge clk)
@@ -285,7 +282,7 @@ module chan_queue (
             page_next = page_levels[1:0];
     end
 
-    assign page_blocked = (page_granted && page_same && !page_stop) ? page_next[1] : page_next[0];
+    assign page_blocked = (took_late && page_same) ? page_next[1] : page_next[0];
 
     wire        good_end   = body && w_eop && !w_error;
     wire        one_word   = start && got_page && w_eop;
@@ -339,10 +336,10 @@ module chan_queue (
 
     // BUFFER
     // Two banks of 5,120 x 72 hold the even and the odd words of every page,
-    // so one read returns a word pair, two cycles later. A word is written in
-    // the cycle after the write stage, from registers, because every address
-    // bit drives twenty blocks. Its page is read only after the packet is
-    // linked, which comes later still.
+    // so one read returns a word pair, three cycles later. A word leaves the
+    // write stage through bank_*, then through the input stage of its EBR
+    // group, and is written two cycles after the write stage. Its page is
+    // read only after the packet is linked, which comes later still.
     reg         bank_write;
     reg         bank_odd;
     reg  [12:0] bank_addr;
@@ -355,29 +352,19 @@ module chan_queue (
         bank_data  <= word_entry;
     end
 
-    wire        data_read;
-    wire [12:0] data_addr;
-    wire [71:0] even_word;
-    wire [71:0] odd_word;
+    wire         data_read;
+    wire [12:0]  data_addr;
+    wire [143:0] data_pair;
 
-    queue_bank even_bank (
+    queue_buffer buffer (
         .clk     (clk),
-        .wr_en   (bank_write && !bank_odd),
+        .wr_en   (bank_write),
+        .wr_odd  (bank_odd),
         .wr_addr (bank_addr),
         .wr_data (bank_data),
         .rd_en   (data_read),
         .rd_addr (data_addr),
-        .rd_data (even_word)
-    );
-
-    queue_bank odd_bank (
-        .clk     (clk),
-        .wr_en   (bank_write && bank_odd),
-        .wr_addr (bank_addr),
-        .wr_data (bank_data),
-        .rd_en   (data_read),
-        .rd_addr (data_addr),
-        .rd_data (odd_word)
+        .rd_pair (data_pair)
     );
 
     // LINK STAGE
@@ -641,7 +628,7 @@ module chan_queue (
                 .meta_data       (meta_data),
                 .data_read       (r_data_read[l]),
                 .data_addr       (r_data_addr[13 * l +: 13]),
-                .data_pair       ({odd_word, even_word}),
+                .data_pair       (data_pair),
                 .active          (r_active[l]),
                 .active_channel  (r_active_chan[5 * l +: 5]),
                 .queued          (r_queued[2 * l +: 2]),
@@ -1000,16 +987,10 @@ module chan_queue (
         end
     endgenerate
 
-    // The write stage reads one register per channel, loaded with the bit
-    // it needs: bit 1 of the next levels if the channel takes a page now,
-    // else bit 0. A channel takes a page when the pool grants one and its
-    // own register does not stop it, which keeps the channel multiplexer off
-    // this path.
     generate
         for (c = 0; c < 32; c = c + 1) begin : flags
             reg  [3:0] levels;
             reg  [3:0] levels_next;
-            reg        stop;
 
             wire [2:0] written;
 
@@ -1029,35 +1010,47 @@ module chan_queue (
                     levels_next = {1'b1, levels[3:1]};
             end
 
-            wire taking = page_chan == c;
+            always @(posedge clk)
+                if (rst)
+                    levels <= 4'd0;
+                else
+                    levels <= levels_next;
+
+            assign blocked_levels[3 * c +: 3] = levels[2:0];
+
+`ifndef SYNTHESIS
+            // The stop register that the write stage read before the split,
+            // loaded with bit 1 of the next levels when the channel takes a
+            // page in this cycle, else bit 0. Only the check below reads it.
+            reg stop;
 
             always @(posedge clk)
-                if (rst) begin
-                    levels <= 4'd0;
-                    stop   <= 1'b0;
-                end else begin
-                    levels <= levels_next;
-                    stop   <= (pool_grant && taking && !stop) ? levels_next[1] : levels_next[0];
-                end
+                if (rst)
+                    stop <= 1'b0;
+                else
+                    stop <= (pool_grant && page_chan == c && !stop) ? levels_next[1] : levels_next[0];
 
-            assign blocked[c]        = stop;
-            assign blocked_levels[3 * c +: 3] = levels[2:0];
+            assign blocked[c] = stop;
+`endif
         end
     endgenerate
 
     // POOL
+    // The pool count takes a page one cycle late, from took_late, so no
+    // flag waits on the page decision of its own cycle. Both flags for the
+    // count as it stands and for one page more are registered, and the
+    // page taken in the cycle before picks between them.
     reg  [10:0] used;
     reg  [10:0] used_peak;
     reg  [10:0] pool_size;
     reg  [10:0] pool_cap;
-    reg         pool_flag;
+    reg         pool_base;              // used >= pool_cap
+    reg         pool_near;              // used + 1 >= pool_cap
 
-    wire [10:0] used_next = used + {{10{free_late && !got_page}}, free_late ^ got_page};
-    wire [10:0] used_kept = used - {10'd0, free_late};
-    wire [10:0] used_more = used + 11'd1 - {10'd0, free_late};
+    wire [10:0] used_next = used + {{10{free_late && !took_late}}, free_late ^ took_late};
     wire        peak_read = reg_req && !reg_write && reg_unit && reg_offset == 8'h62;
 
-    assign pool_full = pool_flag;
+    assign pool_full = took_late ? pool_near : pool_base;
 
     always @(posedge clk)
         if (rst) begin
@@ -1065,10 +1058,12 @@ module chan_queue (
             used_peak <= 11'd0;
             pool_size <= PAGES;
             pool_cap  <= PAGES;
-            pool_flag <= 1'b0;
+            pool_base <= 1'b0;
+            pool_near <= 1'b0;
         end else begin
             used      <= used_next;
-            pool_flag <= got_page ? used_more >= pool_cap : used_kept >= pool_cap;
+            pool_base <= used_next >= pool_cap;
+            pool_near <= {1'b0, used_next} + 12'd1 >= {1'b0, pool_cap};
             if (peak_read || used > used_peak)
                 used_peak <= used;
             if (reg_store && reg_offset == 8'h60) begin
@@ -1076,6 +1071,23 @@ module chan_queue (
                 pool_cap  <= (reg_wdata[10:0] > PAGES) ? PAGES : reg_wdata[10:0];
             end
         end
+
+`ifndef SYNTHESIS
+    // The pool flag before the split, which took the page decision of its
+    // own cycle. Only the check below reads it.
+    reg  [10:0] reference_used;
+    reg         reference_flag;
+
+    always @(posedge clk)
+        if (rst) begin
+            reference_used <= 11'd0;
+            reference_flag <= 1'b0;
+        end else begin
+            reference_used <= reference_used + {{10{free_late && !got_page}}, free_late ^ got_page};
+            reference_flag <= got_page ? reference_used + 11'd1 - {10'd0, free_late} >= pool_cap
+                                       : reference_used - {10'd0, free_late} >= pool_cap;
+        end
+`endif
 
     // LIMIT CHECK
     // Every page decision is checked against a count of each channel's pages
@@ -1157,8 +1169,11 @@ module chan_queue (
     always @(posedge clk)
         if (!rst) begin
             if ((want_first || want_next) && page_blocked != blocked[page_chan])
-                $error("chan_queue %m: the stop bit read ahead for channel %0d is %0d, its register %0d",
+                $error("chan_queue %m: the forwarded stop bit of channel %0d is %0d, the unsplit register %0d",
                        page_chan, page_blocked, blocked[page_chan]);
+            if (pool_full != reference_flag)
+                $error("chan_queue %m: the forwarded pool flag is %0d, the unsplit flag %0d",
+                       pool_full, reference_flag);
             if (got_page && check_held[page_chan] >= check_limit[page_chan])
                 $error("chan_queue %m: channel %0d took a page holding %0d of its limit of %0d",
                        page_chan, check_held[page_chan], check_limit[page_chan]);

@@ -47,7 +47,7 @@ module queue_reader (
 
     output wire         data_read,
     output wire [12:0]  data_addr,
-    input  wire [143:0] data_pair,          // two cycles after data_read: odd word, even word
+    input  wire [143:0] data_pair,          // three cycles after data_read: odd word, even word
 
     output wire         active,
     output wire [4:0]   active_channel,
@@ -314,12 +314,18 @@ module queue_reader (
     // READ PIPELINE
     // Flags of the pair read in this slot: valid, first of packet, end of
     // packet, end of burst, for the even and the odd word. They follow the
-    // read through the two cycles of the buffer.
+    // read through the three cycles of the buffer.
     reg       read_due;
     reg [1:0] read_valid;
     reg       read_sop;
     reg [1:0] read_eop;
     reg [1:0] read_last;
+
+    reg       fetch_due;
+    reg [1:0] fetch_valid;
+    reg       fetch_sop;
+    reg [1:0] fetch_eop;
+    reg [1:0] fetch_last;
 
     reg       pair_due;
     reg [1:0] pair_valid;
@@ -341,23 +347,29 @@ module queue_reader (
         read_sop   <= sop_next;
         read_eop   <= offset[0] ? {rest == 8'd1, 1'b0} : {rest == 8'd2, rest == 8'd1};
         read_last  <= offset[0] ? {left == 8'd1, 1'b0} : {left == 8'd2, left == 8'd1};
-        pair_valid <= read_valid;
-        pair_sop   <= read_sop;
-        pair_eop   <= read_eop;
-        pair_last  <= read_last;
+        fetch_valid <= read_valid;
+        fetch_sop   <= read_sop;
+        fetch_eop   <= read_eop;
+        fetch_last  <= read_last;
+        pair_valid  <= fetch_valid;
+        pair_sop    <= fetch_sop;
+        pair_eop    <= fetch_eop;
+        pair_last   <= fetch_last;
     end
 
     always @(posedge clk)
         if (rst) begin
             read_due   <= 1'b0;
+            fetch_due  <= 1'b0;
             pair_due   <= 1'b0;
             hold_valid <= 1'b0;
             hold_eop   <= 1'b0;
             hold_last  <= 1'b0;
             bq_valid   <= 1'b0;
         end else begin
-            read_due <= data_read;
-            pair_due <= read_due;
+            read_due  <= data_read;
+            fetch_due <= read_due;
+            pair_due  <= fetch_due;
             if (pair_due) begin
                 bq_valid   <= 1'b1;
                 hold_valid <= pair_valid[0] && pair_valid[1];
