@@ -7,7 +7,7 @@ KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
 .PHONY: test ci-steps tb-binaries tb-binary-shipping tb-binary-upgrade tb-ci-shipping tb-ci-upgrade mutants-run lint crossings model-test retx-unit ports pins pin-selftest synth synth-units reset-copies pack pack-shipping pack-upgrade images image-selftest hold-selftest crossing-selftest \
-        reset-spread-selftest floorplan-selftest tb-ci mutants pnr pnr-runs pnr-summary flash release model stats clean
+        reset-spread-selftest floorplan-selftest ebr-selftest tb-ci mutants pnr pnr-runs pnr-summary flash release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. Every step runs on
 # one make job slot per process, and the testbench runners, the Verilator
@@ -20,7 +20,7 @@ test:
 	$(MAKE) -j$(JOBS) --jobserver-style=fifo --output-sync=target ci-steps
 
 ci-steps: synth tb-binaries mutants-run lint crossings model-test retx-unit regaccess-check pin-selftest pins \
-          hold-selftest crossing-selftest reset-spread-selftest logic-print-selftest generated reset-copies pack images \
+          hold-selftest crossing-selftest reset-spread-selftest ebr-selftest logic-print-selftest generated reset-copies pack images \
           image-selftest tb-ci mutants
 
 include tb/tb.mk
@@ -303,8 +303,10 @@ space         := $(empty) $(empty)
 others         = $(filter-out $(1),$(SEED_POOL))
 RELEASE_SUMMARY := $(BUILD)/release_summary.md
 
-# The plane regions of flow/floorplan.py lost on every routed comparison of
-# run 25, so the release runs place without them
+# Every routed run binds the EBRs with flow/ebr_place.py and fails when the
+# placer moved one. The plane regions of flow/floorplan.py lost on every
+# routed comparison of run 25, so the release runs place without them.
+PNR_EBR_PLACE ?= flow/ebr_place.py
 PNR_FLOORPLAN ?=
 
 pnr-runs: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
@@ -312,7 +314,7 @@ pnr-runs: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	        $(foreach seed,$(call others,$(SHIPPING_SEED)),shipping:$(seed)) \
 	        $(foreach seed,$(call others,$(UPGRADE_SEED)),upgrade:$(seed)); do \
 	    image=$${run%%:*}; seed=$${run#*:}; \
-	    PNR_FLOORPLAN=$(PNR_FLOORPLAN) sh flow/pnr.sh $(BUILD)/$$image/linecard.json $(BUILD)/$$image/seed$$seed $$seed \
+	    PNR_EBR_PLACE=$(PNR_EBR_PLACE) PNR_FLOORPLAN=$(PNR_FLOORPLAN) sh flow/pnr.sh $(BUILD)/$$image/linecard.json $(BUILD)/$$image/seed$$seed $$seed \
 	        > $(BUILD)/$$image/seed$$seed.out 2>&1 & \
 	done; wait
 
@@ -323,6 +325,11 @@ pnr-summary:
 
 pnr: pnr-runs
 	$(MAKE) pnr-summary
+
+# The EBR check must pass a small case placed with bound EBRs and fail it
+# placed freely, with an EBR under no rule, and with a missing or broken input
+ebr-selftest:
+	sh flow/ebr_selftest.sh $(BUILD)/ebr_selftest
 
 # FLASH IMAGE
 # The upgrade is the primary image at 0 and the shipping image the golden one,

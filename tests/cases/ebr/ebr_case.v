@@ -22,7 +22,8 @@ module ebr_case #(
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : ports
-            port_memories mac (.clk(clk), .addr(addr ^ p), .din(din), .we(we), .dout(port_q[p]));
+            localparam [9:0] PORT = p;
+            port_memories mac (.clk(clk), .addr(addr ^ PORT), .din(din), .we(we), .dout(port_q[p]));
         end
     endgenerate
 
@@ -74,7 +75,8 @@ module ebr_group #(
     genvar i;
     generate
         for (i = 0; i < PARTS; i = i + 1) begin : part
-            ebr_ram ram (.clk(clk), .addr(addr + i), .din(din ^ i), .we(we), .dout(part_q[18*i +: 18]));
+            localparam [9:0] OFFSET = i;
+            ebr_ram ram (.clk(clk), .addr(addr + OFFSET), .din(din ^ {8'd0, OFFSET}), .we(we), .dout(part_q[18*i +: 18]));
         end
     endgenerate
 
