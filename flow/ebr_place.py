@@ -39,8 +39,8 @@ ORDERS = {
 RULES = (
     ("plane_a", r"^(link_a|rx_lanes_a|tx_lanes_a)\.", "left"),
     ("plane_b", r"^(link_b|rx_lanes_b|tx_lanes_b)\.", "right"),
-    ("queue_buffer", r"^queue\.(even|odd)_bank\.", "centre"),
     ("queue_tables", r"^queue\.(free_list|link_table)\.", "centre"),
+    ("queue_buffer", r"^queue\.(even|odd)_bank\.", "centre"),
     ("ports_bank0", r"^ports\[[01]\]\.(mac|classify)\.", "top_left"),
     ("ports_bank1", r"^ports\[[23]\]\.(mac|classify)\.", "top_right"),
     ("management", r"^mgmt\.copy\.", "nearest_centre"),
@@ -124,5 +124,23 @@ def apply(ctx):
         write_assignment(path, assignment)
 
 
+def print_map(netlist):
+    import json
+    with open(netlist) as handle:
+        design = json.load(handle)
+    names = [name for module in design["modules"].values()
+             for name, cell in module["cells"].items() if cell["type"] == "DP16KD"]
+    assignment = assign(names)
+    for rule, _, _ in RULES:
+        sites = [(x, y) for member, x, y in assignment.values() if member == rule]
+        columns = sorted({x for x, _ in sites})
+        rows = sorted({y for _, y in sites})
+        print(f"{rule}: {len(sites)} EBRs, columns {' '.join(map(str, columns)) or '-'}, "
+              f"rows {' '.join(map(str, rows)) or '-'}")
+
+
 if "ctx" in globals():
     apply(ctx)
+elif __name__ == "__main__":
+    import sys
+    print_map(sys.argv[1])
