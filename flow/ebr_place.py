@@ -11,6 +11,7 @@ COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 
            96, 98, 100, 102, 105, 107, 109, 111, 114, 116, 118, 120)
 CENTRE = 63     # device columns run from 0 to 126
 TOP_ROW = 22    # nearest the RGMII pins of banks 0 and 1
+INNER = 22      # link cores start this many columns in from the edge
 
 
 def lower_first(x, y):
@@ -26,6 +27,8 @@ def top_first(x, y):
 ORDERS = {
     "left": lambda x, y: (lower_first(x, y), x, y),
     "right": lambda x, y: (lower_first(x, y), -x, y),
+    "left_inner": lambda x, y: (lower_first(x, y), x < INNER, x, y),
+    "right_inner": lambda x, y: (lower_first(x, y), x > 126 - INNER, -x, y),
     "centre": lambda x, y: (lower_first(x, y), abs(x - CENTRE), x, y),
     "top_left": lambda x, y: (top_first(x, y), x > CENTRE, abs(x - CENTRE), y),
     "top_right": lambda x, y: (top_first(x, y), x < CENTRE, abs(x - CENTRE), y),
@@ -35,10 +38,14 @@ ORDERS = {
 # ASSIGNMENT RULES
 # First match wins, and groups take their sites in this order. The patterns
 # stop at the instance that owns the memory, so added register stages and new
-# memory splits inside it keep their rule.
+# memory splits inside it keep their rule. A link core's EBRs stay on its own
+# side but clear of the edge columns, because the upgrade's replay logic
+# packed beside edge EBRs left router2 unable to converge.
 RULES = (
-    ("plane_a", r"^(link_a|rx_lanes_a|tx_lanes_a)\.", "left"),
-    ("plane_b", r"^(link_b|rx_lanes_b|tx_lanes_b)\.", "right"),
+    ("lanes_a", r"^(rx_lanes_a|tx_lanes_a)\.", "left"),
+    ("lanes_b", r"^(rx_lanes_b|tx_lanes_b)\.", "right"),
+    ("link_a", r"^link_a\.", "left_inner"),
+    ("link_b", r"^link_b\.", "right_inner"),
     ("queue_tables", r"^queue\.(free_list|link_table)\.", "centre"),
     ("queue_buffer", r"^queue\.(even|odd)_bank\.", "centre"),
     ("ports_bank0", r"^ports\[[01]\]\.(mac|classify)\.", "top_left"),
