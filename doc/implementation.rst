@@ -146,11 +146,156 @@ yosys merges flops of one clock that have the same inputs (opt_merge), so the co
 Floorplan
 ---------
 
-Plane A's lanes sit at the left edge by banks 6 and 7 and plane B's at the right edge by banks 2 and 3, because their I/O cells fix them there. The queue takes the lower centre and the ports (MACs and classifiers) the upper centre below the top banks, and every 90 MHz path between a link core and the queue is registered at both ends. The release runs leave the rest to the placer, and the picture below is where it put each unit in seed 1 of the shipping image (run 25, commit 66a6192). The placer keeps each plane's lanes on their own side and spreads them up to about column 40, puts link A beside plane A's lanes, and puts link B in the centre next to the queue, far from plane B's lanes.
+Plane A's lanes sit at the left edge by banks 6 and 7 and plane B's at the right edge by banks 2 and 3, because their I/O cells fix them there. The queue takes the lower centre and the ports (MACs and classifiers) the upper centre below the top banks, and every 90 MHz path between a link core and the queue is registered at both ends. Every EBR is bound to its site before placement (see EBR placement below). The release runs leave the rest to the placer, and the picture below is where it put each unit in seed 1 of the shipping image (run 25, commit 66a6192), before the EBRs were bound. The placer keeps each plane's lanes on their own side and spreads them up to about column 40, puts link A beside plane A's lanes, and puts link B in the centre next to the queue, far from plane B's lanes.
 
 .. image:: ../runs/25-placement-free.png
 
 flow/placement_png.py draws it from the placement that flow/dump_placement.py writes before routing, one colour per unit, and with ``--floorplan`` also the outlines of the regions below.
+
+EBR placement
+~~~~~~~~~~~~~
+
+flow/ebr_place.py is a pre-place script that binds every DP16KD cell to one EBR site before the placer starts, and flow/pnr.sh runs it in every routed run. The device has its 208 EBRs in four rows (y = 22, 46, 70 and 82) of 52 columns each, between column 4 and column 120. Row 22 is the one nearest the RGMII pins of banks 0 and 1, and each plane's lane pins run from row 11 to row 92 of its side.
+
+Each cell is matched by the instance path that owns its memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Instance path
+     - Sites, in the order they are taken
+   * - lanes_a
+     - ``rx_lanes_a.``, ``tx_lanes_a.``
+     - rows 46, 70 and 82, column by column from the left edge
+   * - lanes_b
+     - ``rx_lanes_b.``, ``tx_lanes_b.``
+     - rows 46, 70 and 82, column by column from the right edge
+   * - link_a
+     - ``link_a.``
+     - rows 46, 70 and 82, column by column from column 22
+   * - link_b
+     - ``link_b.``
+     - rows 46, 70 and 82, column by column from column 104 down
+   * - queue_tables
+     - ``queue.free_list.``, ``queue.link_table.``
+     - rows 46, 70 and 82, columns nearest the centre (column 63) first
+   * - queue_buffer
+     - ``queue.even_bank.``, ``queue.odd_bank.``
+     - the same order, after the tables
+   * - ports_bank0
+     - ``ports[0].`` and ``ports[1].``, under ``mac.`` or ``classify.``
+     - row 22 left of the centre, nearest the centre first
+   * - ports_bank1
+     - ``ports[2].`` and ``ports[3].``, under ``mac.`` or ``classify.``
+     - row 22 right of the centre, nearest the centre first
+   * - management
+     - ``mgmt.copy.``
+     - the free site nearest the centre column in any row
+
+The first rule that matches a cell sets its group, and the groups take their sites in the order of the table. Within a group the cells are sorted by name, with numbers compared by value, so one netlist always gets one map. The patterns stop at the instance that owns the memory, so register stages or a new memory split inside the queue, a lane unit or a MAC keep their rule when the synthesized cell names change. A DP16KD under no rule stops nextpnr before placement with "no placement rule for EBR" and the cell's name, and so does a group with more cells than free sites. The script also compares its site table with the chip database and stops on any difference.
+
+Two of the rules come from routed runs (runs/29-ebr-placement.md):
+
+- A link core's EBRs (framer store, and in the upgrade the replay buffer and its descriptor ring) stay on their own side but start 22 columns in from the edge. With all 14 of plane B's EBRs in columns 111 to 120, upgrade seed 2 left 70 % of router2's overuse on link B's replay nets in the tiles X 113 to 120, Y 70 to 77, and routing did not converge.
+- The queue's free list and link table take the centre sites ahead of the buffer. Placed after it, they fell into columns 46 and 80, and the worst core_clk path of shipping seed 4 ran from the queue control at column 67 to logic at column 39.
+
+``python3 flow/ebr_place.py NETLIST`` prints the map of a synthesized netlist without nextpnr. For the netlists of commit 7208693 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Shipping
+     - Upgrade
+     - Columns (upgrade)
+     - Rows
+   * - lanes_a
+     - 6
+     - 6
+     - 4 and 6
+     - 46, 70, 82
+   * - lanes_b
+     - 6
+     - 6
+     - 118 and 120
+     - 46, 70, 82
+   * - link_a
+     - 2
+     - 8
+     - 22 to 26
+     - 46, 70, 82
+   * - link_b
+     - 2
+     - 8
+     - 98 to 102
+     - 46, 70, 82
+   * - queue_tables
+     - 5
+     - 5
+     - 62 and 64
+     - 46, 70, 82
+   * - queue_buffer
+     - 40
+     - 40
+     - 46 to 80
+     - 46, 70, 82
+   * - ports_bank0
+     - 12
+     - 20
+     - 19 to 62
+     - 22
+   * - ports_bank1
+     - 12
+     - 20
+     - 64 to 109
+     - 22
+   * - management
+     - 2
+     - 2
+     - 44 and 82
+     - 46
+
+In the shipping image the link cores take column 22 and column 102 alone, and the ports take columns 37 to 91 of row 22. Each lane group holds its receive and transmit CDC FIFOs. The queue's 5 tables and 40 buffer EBRs fill the 15 columns nearest the centre in the three lower rows.
+
+EBR check
+~~~~~~~~~
+
+flow/ebr_place.py writes its assignment to ebr_assignment.csv in the run folder, and after nextpnr flow/pnr.sh runs flow/ebr_check.py on it and on placement.csv (flow/dump_placement.py, before routing). The check prints its result to ebr_check.txt and fails in these cases:
+
+- an EBR is not on its assigned site (exit 1, "moved from")
+- an EBR in either file matches no rule, or the assignment differs from what the rules give for the placed cells (exit 1)
+- an assigned EBR is missing from the placement, or a placed one from the assignment (exit 1)
+- a file is missing, has another header or a line that cannot be parsed, or the placement holds no DP16KD (exit 2)
+
+flow/pnr.sh then returns 1 even where nextpnr passed. ``PNR_EBR_PLACE=`` (empty) leaves the EBRs to the placer, and ebr_check.txt then says that the check was not run.
+
+``make ebr-selftest`` (in CI, about 40 s) synthesizes tests/cases/ebr, a case of 14 EBRs under the instance names of the line card, and places it with the static placer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Expected
+     - Result
+   * - EBRs bound by flow/ebr_place.py
+     - pass
+     - exit 0, 14 placed, 0 moved
+   * - the same case placed freely, against the bound case's assignment
+     - fail
+     - exit 1, 14 moved
+   * - one EBR renamed out of every rule in both files
+     - fail
+     - exit 1, "matches no placement rule"
+   * - the case with an extra EBR under ``spare.`` (``SPARE=1``)
+     - nextpnr stops
+     - "no placement rule for EBR spare.table_ram..."
+   * - a missing placement file
+     - fail
+     - exit 2
+   * - a placement with one line cut short
+     - fail
+     - exit 2, "cannot parse"
 
 Plane regions
 ~~~~~~~~~~~~~
@@ -255,7 +400,7 @@ We judged the regions by routed runs of the same netlists and seeds (run 25), an
 - Regions of 42 columns (0 to 41 and 85 to 126, 42 % full) did no better on seed 1: core_clk 89.7, rxa_clk 113.8 and rxb_clk 124.6 MHz.
 - In the upgrade image the regions let the static placer finish on seeds 1 and 2 (678 iterations), where seed 2 without them stalled with 18.3 % of its EBRs overlapping after 1,927 iterations and was stopped. Routing then did not converge: overused wires fell to about 3,800 by iteration 20 and rose to 5,911 and 6,494 by iteration 32, when both runs were stopped after 39 minutes of routing. Without regions, seed 1 routed in 1,076 s.
 
-The release runs therefore place without the regions (``PNR_FLOORPLAN`` empty in the Makefile), and ``PNR_FLOORPLAN=flow/floorplan.py`` puts them back. Without them nothing keeps each link's replay buffer in the EBRs of its own side. In upgrade seed 1 link B's six replay EBRs sit in columns 35 to 49, on plane A's half, while the cells of link B's core average column 64. The picture of seed 1 with the regions is runs/25-placement-regions.png.
+The release runs therefore place without the regions (``PNR_FLOORPLAN`` empty in the Makefile), and ``PNR_FLOORPLAN=flow/floorplan.py`` puts them back. Before the EBRs were bound, nothing kept each link's replay buffer in the EBRs of its own side. In upgrade seed 1 of run 25 link B's six replay EBRs sat in columns 35 to 49, on plane A's half, while the cells of link B's core averaged column 64. flow/pnr.sh runs flow/ebr_place.py ahead of flow/floorplan.py, and the regions then leave the EBRs already bound to their sites. The picture of seed 1 with the regions is runs/25-placement-regions.png.
 
 Flash image
 -----------
