@@ -35,27 +35,45 @@ cells placed in the box, by unit:
     503 link_b.replay
 ```
 
-Link B's replay logic is drawn into the corner beside its replay EBRs, among plane B's receive lanes and CDC FIFO. The fix splits each plane's rule: the lane CDC FIFOs keep the edge columns, and the link core's EBRs start 22 columns in from the edge on their own side (commit 27d5df4).
+Link B's replay logic is drawn into the corner beside its replay EBRs, among plane B's receive lanes and CDC FIFO. The fix splits each plane's rule: the lane CDC FIFOs keep the edge columns, and the link core's EBRs start 22 columns in from the edge on their own side (commit 27d5df4, which also has the queue change below). With it, upgrade seed 2 placed (564 static iterations, SA 409 s) and routed with no overused wire at iteration 94 (340 s), against 96 iterations for the free route:
+
+| Clock (target MHz) | free, seed 2 (run 28) | bound, seed 2 (27d5df4) |
+|---|---|---|
+| core_clk (90) | 96.6 | 95.8 |
+| rxa_clk (150) | 141.5 | 123.2 |
+| rxb_clk (150) | 144.8 | 142.1 |
+| txa_clk (150) | 141.0 | 177.5 |
+| txb_clk (150) | 141.8 | 145.9 |
+| gtx_clk (125) | 130.9 | 128.5 |
+| rgmii_rxc[0] (125) | 121.9 | 141.0 |
+| rgmii_rxc[1] (125) | 129.1 | 141.4 |
+| rgmii_rxc[2] (125) | 152.3 | 165.2 |
+| rgmii_rxc[3] (125) | 128.4 | 125.0 |
+| mgmt_clk (50) | 90.2 | 100.3 |
+
+Hold is clean. The bound route misses rxa_clk, rxb_clk and txb_clk, and the free one those three, txa_clk and rgmii_rxc[0]. rxa_clk is 18 MHz worse than the free route, and its cause was not looked at. Its worst core_clk path now runs inside link B's deframer at the top right (`link_b.deframer.d0_control` (112,25) to (118,24)).
 
 Shipping seed 4 routed with the first rules, but lost against the free route of run 28:
 
-| Clock (target MHz) | free, seed 4 (run 28) | bound, seed 4 (27ffc12) | bound, seed 4 (f44417c) | bound, seed 2 (27ffc12) |
-|---|---|---|---|---|
-| core_clk (90) | 98.4 | 88.1 | 97.1 | 95.1 |
-| rxa_clk (150) | 127.9 | 122.6 | 133.7 | 145.2 |
-| rxb_clk (150) | 155.4 | 116.5 | 147.3 | 148.2 |
-| txa_clk (150) | 164.3 | 139.1 | 164.4 | 153.9 |
-| txb_clk (150) | 159.0 | 161.2 | 146.2 | 149.4 |
-| gtx_clk (125) | 144.3 | 140.5 | 131.3 | 135.9 |
-| rgmii_rxc[0] (125) | 149.9 | 130.1 | 150.7 | 136.4 |
-| rgmii_rxc[1] (125) | 129.3 | 143.6 | 160.8 | 137.8 |
-| rgmii_rxc[2] (125) | 118.7 | 138.2 | 151.1 | 127.4 |
-| rgmii_rxc[3] (125) | 136.4 | 140.5 | 140.4 | 127.0 |
-| mgmt_clk (50) | 96.5 | 68.7 | 101.1 | 80.4 |
+| Clock (target MHz) | free, seed 4 (run 28) | bound, seed 4 (27ffc12) | bound, seed 4 (f44417c) | bound, seed 4 (27d5df4) | bound, seed 2 (27ffc12) |
+|---|---|---|---|---|---|
+| core_clk (90) | 98.4 | 88.1 | 97.1 | 78.0 | 95.1 |
+| rxa_clk (150) | 127.9 | 122.6 | 133.7 | 122.3 | 145.2 |
+| rxb_clk (150) | 155.4 | 116.5 | 147.3 | 135.5 | 148.2 |
+| txa_clk (150) | 164.3 | 139.1 | 164.4 | 164.9 | 153.9 |
+| txb_clk (150) | 159.0 | 161.2 | 146.2 | 127.1 | 149.4 |
+| gtx_clk (125) | 144.3 | 140.5 | 131.3 | 141.8 | 135.9 |
+| rgmii_rxc[0] (125) | 149.9 | 130.1 | 150.7 | 150.7 | 136.4 |
+| rgmii_rxc[1] (125) | 129.3 | 143.6 | 160.8 | 143.8 | 137.8 |
+| rgmii_rxc[2] (125) | 118.7 | 138.2 | 151.1 | 151.2 | 127.4 |
+| rgmii_rxc[3] (125) | 136.4 | 140.5 | 140.4 | 146.0 | 127.0 |
+| mgmt_clk (50) | 96.5 | 68.7 | 101.1 | 89.1 | 80.4 |
 
-No run has a hold violation. Router2 needed 53 iterations (165 s) for the free route of seed 4, and 166 (350 s) and 80 (460 s) for the two bound ones. Shipping seed 2 has no free figure, since run 28 stopped it in the placer.
+No run has a hold violation. Router2 needed 53 iterations (165 s) for the free route of seed 4, and 166 (350 s), 80 (460 s) and 146 (346 s) for the three bound ones. Shipping seed 2 has no free figure, since run 28 stopped it in the placer.
 
 The worst core_clk path ran from the queue control to the free list's logic across 28 columns (`queue.free_late_chan[0]` (67,72) to (39,73), 3.40 ns of routing), because the free list and link table had been given the leftover sites at columns 46 and 80. Commit f44417c places the two tables at the centre columns ahead of the buffer. On seed 4 it gives back core_clk (97.1 MHz) and mgmt_clk, and its worst core_clk path now stays inside the queue's write side (`queue.w_channel[4]` at (53,43) to (52,56)). It still misses rxb_clk (147.3) and txb_clk (146.2), where the free route missed rxa_clk and rgmii_rxc[2].
+
+The final rules (commit 27d5df4) lost core_clk again on seed 4 (78.0 MHz). The worst path is not in the queue but on the register bus, from `core_addr[75]` at (75,12) to the VLAN table write of port 2's classifier at (74,13), with 3.58 ns of routing on its first net. In the shipping image that commit moves only the two EBRs of each link core. We have not found why the register bus got slower and did not try another seed with these rules.
 
 ## Not done
 
