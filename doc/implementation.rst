@@ -304,7 +304,7 @@ Run 29 routed the netlists of commit 7208693 with the EBRs bound, one seed per c
 
 - Binding ends the static placer's stall. Shipping seed 2, which run 28 stopped after 7,936 iterations at 17.2 % EBR overlap, placed in 557 iterations with none. Every run passed the EBR check with 0 moved.
 - With the final rules (commit 27d5df4) upgrade seed 2 routes in 94 iterations and meets core_clk (95.8 MHz against 96.6 free). It misses rxa_clk (123.2), rxb_clk (142.1) and txb_clk (145.9). With plane B's link EBRs at the edge it did not route.
-- Shipping seed 4 gives core_clk 78.0 MHz with the final rules, 97.1 MHz with the link EBRs at the edge (commit f44417c) and 98.4 MHz free. The final rules' worst path is on the register bus into port 2's classifier, and its cause is open.
+- Shipping seed 4 gives core_clk 78.0 MHz with the final rules, 97.1 MHz with the link EBRs at the edge (commit f44417c) and 98.4 MHz free. The final rules' worst path is on the register bus into port 2's classifier, and its cause is open. Seeds 1 and 2 give core_clk 88.6 and 92.3 MHz and rxa_clk 111.3 and 133.8 MHz, against 99.4 and 151.3 MHz free on seed 1, so the shipping image loses timing with the EBRs bound.
 
 The lane clocks miss in every routed run, bound or free, so binding the EBRs does not close them on its own.
 

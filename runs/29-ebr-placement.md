@@ -73,7 +73,22 @@ No run has a hold violation. Router2 needed 53 iterations (165 s) for the free r
 
 The worst core_clk path ran from the queue control to the free list's logic across 28 columns (`queue.free_late_chan[0]` (67,72) to (39,73), 3.40 ns of routing), because the free list and link table had been given the leftover sites at columns 46 and 80. Commit f44417c places the two tables at the centre columns ahead of the buffer. On seed 4 it gives back core_clk (97.1 MHz) and mgmt_clk, and its worst core_clk path now stays inside the queue's write side (`queue.w_channel[4]` at (53,43) to (52,56)). It still misses rxb_clk (147.3) and txb_clk (146.2), where the free route missed rxa_clk and rgmii_rxc[2].
 
-The final rules (commit 27d5df4) lost core_clk again on seed 4 (78.0 MHz). The worst path is not in the queue but on the register bus, from `core_addr[75]` at (75,12) to the VLAN table write of port 2's classifier at (74,13), with 3.58 ns of routing on its first net. In the shipping image that commit moves only the two EBRs of each link core. We have not found why the register bus got slower and did not try another seed with these rules.
+The final rules (commit 27d5df4) lost core_clk again on seed 4 (78.0 MHz). The worst path is not in the queue but on the register bus, from `core_addr[75]` at (75,12) to the VLAN table write of port 2's classifier at (74,13), with 3.58 ns of routing on its first net. In the shipping image that commit moves only the two EBRs of each link core. We have not found why the register bus got slower.
+
+Shipping seeds 1 and 2 were then routed with the final rules as well (hold clean, EBR check PASS on both):
+
+| Clock (target MHz) | free, seed 1 (run 28) | bound, seed 1 (27d5df4) | bound, seed 2 (27d5df4) |
+|---|---|---|---|
+| core_clk (90) | 99.4 | 88.6 | 92.3 |
+| rxa_clk (150) | 151.3 | 111.3 | 133.8 |
+| rxb_clk (150) | 143.4 | 115.2 | 137.0 |
+| txa_clk (150) | 158.6 | 151.1 | 155.2 |
+| txb_clk (150) | 159.0 | 161.3 | 155.8 |
+| gtx_clk (125) | 134.0 | 129.4 | 144.5 |
+| rgmii_rxc[0] to [3] (125) | 120.1 to 142.9 | 129.3 to 155.1 | 124.4 to 147.2 |
+| mgmt_clk (50) | 95.7 | 97.7 | 94.5 |
+
+On the shipping image the final rules lose core_clk and both receive lane clocks against the free routes of the same seeds (seed 1 by 10.8, 40.0 and 28.2 MHz). Binding the EBRs fixes the placer's stall and the upgrade's routing on seed 2, but as it stands it costs the shipping image timing, and the rules need more work before the release runs use them.
 
 ## Not done
 
