@@ -67,7 +67,7 @@ int random_between(int low, int high) { return low + random_below(high - low + 1
 std::map<std::string, int> options;
 
 // A fault planted on purpose, so that a self-check run shows the scoreboard
-// failing: up_corrupt, up_duplicate, up_drop, dn_corrupt
+// failing: up_corrupt, up_duplicate, up_drop, dn_corrupt, dn_count_moved
 std::string planted_fault;
 bool fault_done = false;
 
@@ -999,6 +999,8 @@ bool retransmit_image();
 void retransmit_tap(int plane, int direction, uint64_t lanes[lc::kLanes], uint64_t time);
 uint64_t retransmit_far_window_lost();
 bool retransmit_sop_accepted(int direction, uint32_t packet);
+void retransmit_lost_downstream(uint32_t packet, int port, int plane);
+void retransmit_check_downstream(uint64_t (*counter)(const char *, int), bool (*read)(const char *), bool moved_count);
 
 lc::Endpoint &tb_far_end(int plane) { return *traffic_manager[plane].endpoint; }
 
@@ -1631,6 +1633,7 @@ int tb_finish() {
     }
     ++dn_lost;
     if (retransmit_sop_accepted(kDownstream, static_cast<uint32_t>(index))) ++dn_lost_accepted;
+    retransmit_lost_downstream(static_cast<uint32_t>(index), port_of(packet.channel), packet.plane);
     if (dn_lost <= 8) note("downstream packet %zu of channel %d (%zu bytes, sent on plane %c at %.3f us) was not "
                            "delivered", index, packet.channel, packet.bytes.size(), 'A' + packet.plane,
                            microseconds(packet.sent));
@@ -1663,6 +1666,7 @@ int tb_finish() {
     error("downstream: %llu lost packets had their SOP burst accepted, but the packet counters account for %llu",
           static_cast<unsigned long long>(dn_lost_accepted),
           static_cast<unsigned long long>(dn_counted - retransmit_far_window_lost()));
+  retransmit_check_downstream(counter_at, counter_read, plant("dn_count_moved"));
   if (counter_read("LENGTH_DROPS") && option("exact_length_drops", 1) &&
       counter_sum("LENGTH_DROPS") != down_bad_length_sent)
     error("downstream: LENGTH_DROPS = %llu for %llu packets of bad length sent",

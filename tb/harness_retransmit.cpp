@@ -3,6 +3,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstring>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -635,6 +636,50 @@ int counter_index(const char *name) {
   return -1;
 }
 
+// DEFRAMER OUTPUT
+// Each downstream packet is followed where the deframer hands it to its
+// port, so that the loss rule can charge a lost packet to the counter of the
+// place where it was lost.
+enum OutputFate : uint8_t { kOutputOpen, kOutputWhole, kOutputErrorEnded };
+
+struct OutputPort {
+  bool open = false;
+  unsigned words = 0;
+  uint64_t tag_words[2] = {};
+  bool tagged = false;
+  uint32_t packet = 0;
+};
+
+struct OutputRecord {
+  int plane;
+  OutputFate fate;
+};
+
+OutputPort deframer_ports[kPlanes][4];
+std::map<uint32_t, OutputRecord> deframer_fates;
+bool deframer_seen = false;
+
+// The downstream tag sits at byte 14, in data words 1 and 2
+bool downstream_tag(const uint64_t words[2], uint32_t &packet) {
+  uint8_t tag[8];
+  for (unsigned i = 0; i < 8; ++i) {
+    const unsigned byte = 14 + i - 8;
+    tag[i] = static_cast<uint8_t>(words[byte / 8] >> (56 - 8 * (byte % 8)));
+  }
+  if (tag[0] != 0xC3 || tag[1] != static_cast<uint8_t>(~0xC3) || tag[3] != static_cast<uint8_t>(~tag[2])) return false;
+  packet = static_cast<uint32_t>(tag[4]) << 24 | tag[5] << 16 | tag[6] << 8 | tag[7];
+  return true;
+}
+
+struct LostPacket {
+  uint32_t packet;
+  int port;
+  int plane;
+  bool accepted;
+};
+
+std::vector<LostPacket> lost_downstream;
+
 }  // namespace
 
 // HOOKS CALLED BY harness.cpp
@@ -702,6 +747,83 @@ bool retransmit_sop_accepted(int direction, uint32_t packet) {
     }
   }
   return false;
+}
+
+void retransmit_lost_downstream(uint32_t packet, int port, int plane) {
+  if (!tap_enabled || !retransmit_image()) return;
+  lost_downstream.push_back(LostPacket{packet, port, plane, retransmit_sop_accepted(1, packet)});
+}
+
+// Every lost downstream packet is charged to the counter of the place where
+// it was lost, so that one counted loss cannot stand for another:
+// - its head left the deframer and ended with an error: PACKETS_ABORTED of
+//   that plane, which counts every such end, acknowledged or not
+// - it left the deframer whole: TX_FIFO_DROPS or TX_UNDERRUNS of its port
+// - its SOP burst was acknowledged but it never left the deframer:
+//   OPEN_PACKET_DROPS or WRONG_PLANE_DROPS of the plane it was sent on
+// A head still open at the end is an error when its SOP burst was
+// acknowledged. Packets never acknowledged and never seen at the deframer
+// stay with the direction's total, where WINDOW_LOST covers them.
+void retransmit_check_downstream(uint64_t (*counter)(const char *, int), bool (*read)(const char *),
+                                 bool moved_count) {
+  if (!tap_enabled || !retransmit_image() || lost_downstream.empty()) return;
+  if (!deframer_seen) {
+    tb_report_error("downstream loss rule: no deframer output was probed");
+    return;
+  }
+  uint64_t aborted[kPlanes] = {}, whole[4] = {}, never[kPlanes] = {};
+  unsigned open = 0;
+  for (const LostPacket &lost : lost_downstream) {
+    auto found = deframer_fates.find(lost.packet);
+    if (found == deframer_fates.end()) {
+      if (lost.accepted && lost.plane >= 0) ++never[lost.plane];
+      continue;
+    }
+    const OutputRecord &record = found->second;
+    if (record.fate == kOutputErrorEnded) {
+      ++aborted[record.plane];
+    } else if (record.fate == kOutputWhole) {
+      ++whole[lost.port];
+    } else if (lost.accepted) {
+      ++open;
+      if (open <= 4) tb_report_error("downstream packet %u: head acknowledged and delivered on plane %c, never ended",
+                                     lost.packet, 'A' + record.plane);
+    }
+  }
+
+  // counts as read, with the planted fault moving one abort of plane A to port 0's underruns
+  uint64_t aborts_counted[kPlanes], port_counted[4];
+  for (int plane = 0; plane < kPlanes; ++plane) aborts_counted[plane] = counter("PACKETS_ABORTED", plane);
+  for (int port = 0; port < 4; ++port) port_counted[port] = counter("TX_FIFO_DROPS", port) + counter("TX_UNDERRUNS", port);
+  if (moved_count && aborts_counted[0] > 0) {
+    --aborts_counted[0];
+    ++port_counted[0];
+  }
+
+  if (!read("PACKETS_ABORTED") || !read("TX_FIFO_DROPS") || !read("OPEN_PACKET_DROPS")) {
+    tb_report_error("downstream loss rule: the packet drop counters were not read");
+    return;
+  }
+  for (int plane = 0; plane < kPlanes; ++plane) {
+    if (aborted[plane] > aborts_counted[plane])
+      tb_report_error("downstream: %llu lost packets of plane %c ended with an error at the deframer, PACKETS_ABORTED counts %llu",
+                      static_cast<unsigned long long>(aborted[plane]), 'A' + plane,
+                      static_cast<unsigned long long>(aborts_counted[plane]));
+    const uint64_t sop_drops = counter("OPEN_PACKET_DROPS", plane) + counter("WRONG_PLANE_DROPS", plane);
+    if (never[plane] > sop_drops)
+      tb_report_error("downstream: %llu lost packets of plane %c had their SOP burst acknowledged and never left the deframer, OPEN_PACKET_DROPS and WRONG_PLANE_DROPS count %llu",
+                      static_cast<unsigned long long>(never[plane]), 'A' + plane,
+                      static_cast<unsigned long long>(sop_drops));
+  }
+  for (int port = 0; port < 4; ++port)
+    if (whole[port] > port_counted[port])
+      tb_report_error("downstream: %llu lost packets of port %d left the deframer whole, TX_FIFO_DROPS and TX_UNDERRUNS count %llu",
+                      static_cast<unsigned long long>(whole[port]), port,
+                      static_cast<unsigned long long>(port_counted[port]));
+  tb_report_note("downstream loss rule: lost packets ended with an error at the deframer %llu and %llu, whole at the deframer %llu, never seen with an acknowledged SOP %llu and %llu",
+                 static_cast<unsigned long long>(aborted[0]), static_cast<unsigned long long>(aborted[1]),
+                 static_cast<unsigned long long>(whole[0] + whole[1] + whole[2] + whole[3]),
+                 static_cast<unsigned long long>(never[0]), static_cast<unsigned long long>(never[1]));
 }
 
 // C INTERFACE
@@ -1066,6 +1188,26 @@ int tb_rt_last_request_number(int plane, int direction) {
     if (fields.request) return static_cast<int>(fields.request_number);
   }
   return -1;
+}
+
+// One word of a deframer's output to the ports
+void tb_rt_deframer_word(int plane, int port, int sop, int eop, int error, long long data) {
+  deframer_seen = true;
+  OutputPort &output = deframer_ports[plane][port & 3];
+  if (sop) {
+    output = OutputPort();
+    output.open = true;
+  }
+  if (!output.open) return;
+  if (output.words >= 1 && output.words <= 2) output.tag_words[output.words - 1] = static_cast<uint64_t>(data);
+  ++output.words;
+  if (output.words == 3 && !output.tagged) {
+    output.tagged = downstream_tag(output.tag_words, output.packet);
+    if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, kOutputOpen};
+  }
+  if (!eop) return;
+  output.open = false;
+  if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, error ? kOutputErrorEnded : kOutputWhole};
 }
 
 }  // extern "C"

@@ -2622,3 +2622,212 @@
   `TEST_PROCESS(run_rt_close_words, "test_rt_close_words", test_rt_close_words())
   `TEST_PROCESS(run_rt_restart_sweep, "test_rt_restart_sweep", test_rt_restart_sweep())
   `TEST_PROCESS(run_rt_idle_renewal, "test_rt_idle_renewal", test_rt_idle_renewal())
+
+  // DEFRAMER OUTPUTS
+  // Each word handed to the ports goes to the downstream loss rule.
+  import "DPI-C" function void tb_rt_deframer_word(input int plane, input int port, input int sop, input int eop,
+                                                   input int error, input longint data);
+
+  always @(posedge dut.core_clk) begin
+    if (dut.dna_valid)
+      tb_rt_deframer_word(0, int'(dut.dna_port), int'(dut.dna_sop), int'(dut.dna_eop), int'(dut.dna_error),
+                          longint'(dut.dna_data));
+    if (dut.dnb_valid)
+      tb_rt_deframer_word(1, int'(dut.dnb_port), int'(dut.dnb_sop), int'(dut.dnb_eop), int'(dut.dnb_error),
+                          longint'(dut.dnb_data));
+  end
+
+  // PROBES OF PLANE A'S TRANSMIT POINTER
+  // The shipping image has no retransmit unit, so they read zero there.
+  logic       retx_a_in_burst;
+  logic [5:0] retx_a_words_left;
+
+  generate
+    if (RETRANSMIT != 0) begin : retx_a_probe
+      assign retx_a_in_burst   = dut.link_a.replay.retx.in_burst;
+      assign retx_a_words_left = dut.link_a.replay.retx.words_left;
+    end else begin : retx_a_probe
+      assign retx_a_in_burst   = 1'b0;
+      assign retx_a_words_left = 6'd0;
+    end
+  endgenerate
+
+  // REVIEW ROW 38: FALLBACK INSIDE A BURST
+  // LINK_CONTROL bit 0 of plane A is forced low in a cycle in which the
+  // transmit pointer is inside an upstream burst with at least 16 data words
+  // left, standing for a host write that lands there. The register is then
+  // written 0 and released. The burst must run to its end with its own EOP,
+  // so the tap may see no cut between the write and the far end's fallback.
+  task automatic test_rt_fallback_burst();
+    longint written_at, fell_at = 0, far_fell_at = 0, start;
+    int left, cuts;
+    rt_start(1);
+    tb_set_option("exact_up", 0);
+    tb_set_option("exact_dn", 0);
+    for (int port = 0; port < 2; port++) begin
+      tb_up_add(port, 20, 1500, 1996, GOOD, -1);
+      tb_dn_add(8 * port + 2, 3, 1000, 1996);
+    end
+    wait_us(20);
+
+    tb_rt_stop_numbering(0);
+    start = now();
+    do @(negedge dut.core_clk);
+    while (!(retx_a_in_burst && retx_a_words_left >= 16) && now() - start < 100 * US);
+    if (!retx_a_in_burst) begin
+      fail("plane A sent no upstream burst with 16 data words left within 100 us");
+      finish_test();
+    end
+    left = int'(retx_a_words_left);
+    written_at = now();
+    force dut.link_a.link_control = 1'b0;
+    spi_write(rt_base(0) + 16'h01, 0);
+    release dut.link_a.link_control;
+
+    while (now() - written_at < 80 * US && (fell_at == 0 || far_fell_at == 0)) begin
+      @(posedge dut.core_clk);
+      if (fell_at == 0 && !dut.retx_active[0]) fell_at = now();
+      if (far_fell_at == 0 && (tb_rt_far_state(0) & 1) == 0) far_fell_at = now();
+    end
+    if (fell_at == 0 || far_fell_at == 0) begin
+      fail("plane A or its far end still in the retransmit format 80 us after the fallback was forced");
+      finish_test();
+    end
+    cuts = tb_rt_cuts_between(0, RT_UP, written_at - US, far_fell_at + 2 * US);
+    say($sformatf("fallback forced with %0d data words of the burst left; plane A fell back %0.2f us later, its far end %0.2f us later; %0d upstream bursts cut",
+                  left, real'(fell_at - written_at) / 1.0e6, real'(far_fell_at - written_at) / 1.0e6, cuts));
+    if (cuts != 0) fail($sformatf("%0d upstream bursts of plane A cut at a fallback forced inside a burst", cuts));
+    rt_expect(0, FALLBACKS, 1, 1);
+    drain(500);
+
+    spi_write(rt_base(0) + 16'h01, 1);
+    rt_wait_ready(200);
+    tb_up_add(0, 4, 60, 1500, GOOD, -1);
+    tb_dn_add(3, 4, 60, 1500);
+    rt_account(1000);
+    rt_finish_checks();
+  endtask
+
+  // ABORT IN THE CYCLE OF AN ACCEPTANCE
+  // A restart raises the receiver's hold in the cycle of its clear, so the
+  // deframer can accept a burst in the cycle of an abort only at a fallback,
+  // which clears the sequence state with the hold low. LINK_CONTROL bit 0 of
+  // plane A is forced low in the cycle before the closing control word of a
+  // downstream burst reaches the check stage, with no upstream burst in
+  // progress, so that the abort and the acceptance meet. Every later packet
+  // must arrive intact.
+  task automatic test_rt_abort_accept();
+    longint start, hit_at = -1, fell_at = 0, far_fell_at = 0;
+    int trials = 0;
+    rt_start(1);
+    tb_set_option("exact_up", 0);
+    tb_set_option("exact_dn", 0);
+    tb_rt_stop_numbering(0);
+
+    while (hit_at < 0 && trials < 8) begin
+      trials++;
+      for (int port = 0; port < 2; port++) tb_dn_add(8 * port + 1, 3, 1000, 1996);
+      wait_us(8);
+      start = now();
+      do @(negedge dut.core_clk);
+      while (!(dut.link_a.deframer.d0_control && dut.link_a.deframer.frame_state == 2'd2
+               && !dut.link_a.deframer.d1_control && !dut.link_a.deframer.d1_token
+               && !dut.link_a.deframer.d1_framing && !retx_a_in_burst)
+             && now() - start < 40 * US);
+      force dut.link_a.link_control = 1'b0;
+      @(negedge dut.core_clk);
+      @(negedge dut.core_clk);
+      if (dut.link_a.deframer.d2_burst && dut.link_a.deframer.d2_abort) hit_at = now();
+      spi_write(rt_base(0) + 16'h01, 0);
+      release dut.link_a.link_control;
+      say($sformatf("trial %0d: fallback forced at %0.3f us, %s", trials, real'(start) / 1.0e6,
+                    hit_at >= 0 ? "abort and acceptance in one cycle" : "no acceptance in the abort cycle"));
+      while (now() - start < 120 * US && (tb_rt_far_state(0) & 1) != 0) wait_us(1);
+      drain(300);
+      if (hit_at < 0) begin
+        spi_write(rt_base(0) + 16'h01, 1);
+        rt_wait_ready(200);
+      end
+    end
+    if (hit_at < 0) begin
+      fail($sformatf("no fallback abort met a burst acceptance in %0d trials", trials));
+      finish_test();
+    end
+
+    // the shipping format first, then retransmission again
+    for (int port = 0; port < 2; port++) tb_dn_add(8 * port + 4, 4, 60, 1500);
+    drain(300);
+    spi_write(rt_base(0) + 16'h01, 1);
+    rt_wait_ready(200);
+    for (int port = 0; port < 2; port++) tb_dn_add(8 * port + 6, 4, 60, 1500);
+    rt_account(1000);
+    rt_finish_checks();
+  endtask
+
+  // MANAGEMENT PATHS ON THE UPGRADE IMAGE
+  // The upgrade set otherwise holds only retransmit tests, so MDIO, the
+  // interrupt enable, preamble faults and the status registers of every unit
+  // are exercised once here with the lane taps in place.
+  task automatic test_rt_management();
+    int value, first, second;
+    rt_start();
+    tb_set_option("no_loss", 1);
+
+    // MDIO and its interrupt
+    reg_write_checked(IRQ_ENABLE, 4'h4);
+    reg_expect(IRQ_ENABLE, 4'h4, 4'hF);
+    reg_read(IRQ_STATUS, value);
+    mdio_transaction(1'b1, 0, 2, 0, 150000);
+    mdio_transaction(1'b0, 1, 9, 16'h5A0F, 1000);
+    mdio_transaction(1'b1, 1, 9, 0, 299000);
+    mdio_transaction(1'b1, 5, 0, 0, 150000);
+    reg_read(IRQ_STATUS, value);
+    if (!value[2]) fail($sformatf("IRQ_STATUS %08x after MDIO transactions, bit 2 expected", value));
+    reg_write_checked(IRQ_ENABLE, 0);
+
+    // status registers
+    reg_expect(16'h0004, 0);
+    reg_read(DOMAIN_EVENTS, value);
+    for (int k = 0; k < 6; k++) begin
+      reg_read(16'h0010 + k, value);
+      if (value[8:0] == 0) fail($sformatf("CLOCK_COUNT %0d reads 0 with every clock running", k));
+    end
+    reg_expect(16'h0022, 0);
+    reg_expect(16'h0030, 0);
+    reg_read(MOVE_COMMAND, value);
+    reg_expect(16'h1006, 0);
+    reg_expect(16'h1007, 0);
+    reg_read(16'h1008, first);
+    wait_us(10);
+    reg_read(16'h1008, second);
+    if (second - first < 10) fail($sformatf("TIME_NOW went from %0d to %0d over 10 us and a register read", first, second));
+    for (int plane = 0; plane < 2; plane++) begin
+      reg_read(rt_base(plane) + 16'h02, value);
+      reg_read(rt_base(plane) + 16'h03, value);
+    end
+    reg_read(16'h1140, value);
+
+    // preamble faults and byte counters
+    for (int port = 0; port < 4; port++) begin
+      tb_up_add(port, 2, 60, 300, GOOD, -1);
+      tb_up_add(port, 1, 60, 300, BAD_PREAMBLE, -1);
+      tb_up_add(port, 1, 60, 300, NO_SFD, -1);
+      tb_up_add(port, 1, 60, 300, PREAMBLE_SYMBOL, -1);
+      tb_up_add(port, 1, 60, 300, GOOD, -1);
+    end
+    for (int port = 0; port < 4; port++) tb_dn_add(8 * port, 2, 60, 300);
+    rt_account(1000);
+    for (int port = 0; port < 4; port++) begin
+      count("RX_PREAMBLE_ERRORS", port, 16'h3007 + 16'h1000 * port);
+      count("RX_SFD_MISSING", port, 16'h3008 + 16'h1000 * port);
+      reg_read(16'h3001 + 16'h1000 * port, value);
+      if (value == 0) fail($sformatf("RX_BYTES of port %0d reads 0 after good frames", port));
+      reg_read(16'h2001 + 16'h40 * port, value);
+      if (value == 0) fail($sformatf("TX_BYTES of port %0d reads 0 after packets", port));
+    end
+    rt_finish_checks();
+  endtask
+
+  `TEST_PROCESS(run_rt_fallback_burst, "test_rt_fallback_burst", test_rt_fallback_burst())
+  `TEST_PROCESS(run_rt_abort_accept, "test_rt_abort_accept", test_rt_abort_accept())
+  `TEST_PROCESS(run_rt_management, "test_rt_management", test_rt_management())
