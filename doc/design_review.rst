@@ -303,7 +303,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
      - The specification falls back at the next burst boundary (Capability and fallback). The RTL clears the state in the cycle after fall_back (retx_link.v:278) and cuts the burst in progress at the next word (line 628), so in the shipping format the far end aborts that channel's packet.
      - low
      - Fixed in the RTL and the specification (Capability and fallback). No burst is admitted or started from the cycle in which retransmission stops being active, the burst in progress runs to its last word, and the state is cleared only once it has been sent, so nothing is cut and the ending control word still goes out with its EOP.
-     - test_rt_fallback_load (seed 203) passes on commit bc82afb with no burst cut at the fallback. On the RTL of commit 66a6192 seed 203 cut no burst either, so the test has not yet been seen to fail on this row.
+     - test_rt_fallback_load (seed 203) passes on commit bc82afb with no burst cut at the fallback. On the RTL of commit 66a6192 seed 203 cut no burst either, because its host write lands at a random cycle and the fault needs a burst in progress. test_rt_fallback_burst (seed 153) therefore forces LINK_CONTROL bit 0 low in a cycle in which an upstream burst of plane A has at least 16 data words left, and then writes the register. On the RTL of commit 6636ab8, which is that of 66a6192, the fallback came with 32 data words left and the burst was cut (1 cut seen on the upstream tap). On commit 10de116 it came with 32 words left too, and nothing was cut.
    * - 39
      - The specification leaves open the time in which this end has fallen back and the far end still runs the retransmit format, up to a meta-frame and the far end's settle time. This end's bursts then carry number 0 and no retransmit control word, the far end drops them as gaps or duplicates, and this end frees each as soon as it is read out (self_release, line 561). The host clears LINK_CONTROL bit 0 under load, and the packets sent in that time are lost, seen only in the far end's DISCARDED_WORDS.
      - low
