@@ -653,11 +653,13 @@ struct OutputPort {
 struct OutputRecord {
   int plane;
   OutputFate fate;
+  uint64_t time;
 };
 
 OutputPort deframer_ports[kPlanes][4];
 std::map<uint32_t, OutputRecord> deframer_fates;
 bool deframer_seen = false;
+uint64_t last_core_reset = 0;   // counts before it may be lost, as the specification allows
 
 // The downstream tag sits at byte 14, in data words 1 and 2
 bool downstream_tag(const uint64_t words[2], uint32_t &packet) {
@@ -762,7 +764,7 @@ void retransmit_lost_downstream(uint32_t packet, int port, int plane) {
 // - its SOP burst was acknowledged but it never left the deframer:
 //   OPEN_PACKET_DROPS or WRONG_PLANE_DROPS of the plane it was sent on
 // A head still open at the end is an error when its SOP burst was
-// acknowledged. Packets never acknowledged and never seen at the deframer
+// acknowledged. A loss seen before the last core reset is not charged. Packets never acknowledged and never seen at the deframer
 // stay with the direction's total, where WINDOW_LOST covers them.
 void retransmit_check_downstream(uint64_t (*counter)(const char *, int), bool (*read)(const char *),
                                  bool moved_count) {
@@ -780,6 +782,7 @@ void retransmit_check_downstream(uint64_t (*counter)(const char *, int), bool (*
       continue;
     }
     const OutputRecord &record = found->second;
+    if (record.fate != kOutputOpen && record.time < last_core_reset) continue;
     if (record.fate == kOutputErrorEnded) {
       ++aborted[record.plane];
     } else if (record.fate == kOutputWhole) {
@@ -1190,8 +1193,12 @@ int tb_rt_last_request_number(int plane, int direction) {
   return -1;
 }
 
+// A core reset clears the link and port counters, so a loss seen before it
+// may have lost its count and is left to the direction's total
+void tb_rt_core_reset(long long time) { last_core_reset = static_cast<uint64_t>(time); }
+
 // One word of a deframer's output to the ports
-void tb_rt_deframer_word(int plane, int port, int sop, int eop, int error, long long data) {
+void tb_rt_deframer_word(int plane, int port, int sop, int eop, int error, long long data, long long time) {
   deframer_seen = true;
   OutputPort &output = deframer_ports[plane][port & 3];
   if (sop) {
@@ -1203,11 +1210,11 @@ void tb_rt_deframer_word(int plane, int port, int sop, int eop, int error, long 
   ++output.words;
   if (output.words == 3 && !output.tagged) {
     output.tagged = downstream_tag(output.tag_words, output.packet);
-    if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, kOutputOpen};
+    if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, kOutputOpen, static_cast<uint64_t>(time)};
   }
   if (!eop) return;
   output.open = false;
-  if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, error ? kOutputErrorEnded : kOutputWhole};
+  if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, error ? kOutputErrorEnded : kOutputWhole, static_cast<uint64_t>(time)};
 }
 
 }  // extern "C"

@@ -2626,15 +2626,17 @@
   // DEFRAMER OUTPUTS
   // Each word handed to the ports goes to the downstream loss rule.
   import "DPI-C" function void tb_rt_deframer_word(input int plane, input int port, input int sop, input int eop,
-                                                   input int error, input longint data);
+                                                   input int error, input longint data, input longint at);
+  import "DPI-C" function void tb_rt_core_reset(input longint at);
 
   always @(posedge dut.core_clk) begin
+    if (dut.core_rst) tb_rt_core_reset(now());
     if (dut.dna_valid)
       tb_rt_deframer_word(0, int'(dut.dna_port), int'(dut.dna_sop), int'(dut.dna_eop), int'(dut.dna_error),
-                          longint'(dut.dna_data));
+                          longint'(dut.dna_data), now());
     if (dut.dnb_valid)
       tb_rt_deframer_word(1, int'(dut.dnb_port), int'(dut.dnb_sop), int'(dut.dnb_eop), int'(dut.dnb_error),
-                          longint'(dut.dnb_data));
+                          longint'(dut.dnb_data), now());
   end
 
   // PROBES OF PLANE A'S TRANSMIT POINTER
