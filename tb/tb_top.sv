@@ -217,6 +217,7 @@ module tb_top #(
       int  bits;
       int  elapsed;
       int  lane;
+      bit  value;
       rx_lane[plane] = 8'h00;
       wait (started);
       edge_time = $realtime;
@@ -230,12 +231,13 @@ module tb_top #(
           elapsed = 0;
           for (int k = 0; k < 8; k++) begin
             lane = lane_order[plane][k];
-            if (rx_lane[plane][lane] == bits[4*lane + 3 - slot]) continue;
+            value = bits[4*lane + 3 - slot] ^ eye_noise(plane, lane);
+            if (rx_lane[plane][lane] == value) continue;
             if (lane_phase[plane][lane] > elapsed) begin
               #(lane_phase[plane][lane] - elapsed);
               elapsed = lane_phase[plane][lane];
             end
-            rx_lane[plane][lane] = bits[4*lane + 3 - slot];
+            rx_lane[plane][lane] = value;
           end
         end
       end
@@ -1556,6 +1558,7 @@ module tb_top #(
   `include "tests/management.svh"
   `include "tests/retransmit.svh"
   `include "tests/long.svh"
+  `include "tests/distance.svh"
 
   initial begin : unknown_test
     @(test_start);
