@@ -249,34 +249,56 @@
       end
     end
 
+  // Fewest core cycles in which 18 words (two bursts of 8 and their control
+  // words) left the framer under the backlog, against 23.35 at 69.40 M words/s
+  longint core_cycle = 0;
+  longint word_cycle [18];
+  int     word_index = 0;
+  longint two_burst_cycles = 0;
+
+  always @(posedge dut.core_clk) begin
+    core_cycle++;
+    if (backlog_watch && backlog_started && !dut.core_rst && dut.txa_valid && dut.txa_ready) begin
+      if (word_cycle[word_index] > 0 &&
+          (two_burst_cycles == 0 || core_cycle - word_cycle[word_index] < two_burst_cycles))
+        two_burst_cycles = core_cycle - word_cycle[word_index];
+      word_cycle[word_index] = core_cycle;
+      word_index = (word_index + 1) % 18;
+    end
+  end
+
   // 64-byte frames (60 bytes with the FCS stripped, one burst of 8 words
-  // each) of ports 0 and 1 pile up behind a far-end XOFF on plane A, then
-  // drain at the link rate once XON returns. Every channel of the two ports
-  // gets 25 frames. The scheduler takes levels in strict priority and the
-  // ports in turn, and a channel has at most one burst granted, so the two
-  // ports' channels of a level drain together and a second channel is
-  // always there to fill the prefetch buffer. A backlog left on one channel
-  // alone would show an idle control word before every burst.
+  // each) of all four ports pile up behind a far-end XOFF on plane A, then
+  // drain at the link rate once XON returns. Every channel gets 12 frames.
+  // The scheduler takes levels in strict priority and ports in turn, and a
+  // channel has at most one burst granted, so four channels of a level are
+  // always there to fill the prefetch buffer. With two ports, two channels
+  // per level alternate, and the channel of the burst just started must
+  // pass the scheduler's registers again before it can be granted.
   task automatic backlog_short_frames(input bit upgrade);
     longint start;
     if (upgrade) rt_start();
-    for (int channel = 0; channel < 16; channel++) tb_tm_set_xoff(0, channel, 1, now());
-    for (int round = 0; round < 25; round++)
+    move_port(2, 0);
+    move_port(3, 0);
+    for (int channel = 0; channel < 32; channel++) tb_tm_set_xoff(0, channel, 1, now());
+    for (int round = 0; round < 12; round++)
       for (int level = 0; level < 8; level++)
-        for (int port = 0; port < 2; port++) tb_up_add_priority(port, level, 60, 60);
+        for (int port = 0; port < 4; port++) tb_up_add_priority(port, level, 60, 60);
     start = now();
-    while (tb_phy_queued(0) + tb_phy_queued(1) > 0 && now() - start < 400 * US) wait_us(5);
+    while (tb_phy_queued(0) + tb_phy_queued(1) + tb_phy_queued(2) + tb_phy_queued(3) > 0 &&
+           now() - start < 400 * US)
+      wait_us(5);
     wait_us(5);
     say($sformatf("%0d frames of 60 bytes wait for plane A", tb_outstanding(UPSTREAM)));
 
     backlog_watch = 1'b1;
-    for (int channel = 0; channel < 16; channel++) tb_tm_set_xoff(0, channel, 0, now());
+    for (int channel = 0; channel < 32; channel++) tb_tm_set_xoff(0, channel, 0, now());
     start = now();
     while (tb_outstanding(UPSTREAM) >= BACKLOG_FRAMES && now() - start < 200 * US) wait_us(1);
     backlog_watch = 1'b0;
-    say($sformatf("plane A under a backlog: %0d bursts, %0d idle control words in %0d gaps", backlog_bursts,
-                  backlog_idles, backlog_gaps));
-    if (backlog_bursts < 200) fail($sformatf("only %0d bursts seen under the backlog", backlog_bursts));
+    say($sformatf("plane A under a backlog: %0d bursts, %0d idle control words in %0d gaps, 18 words in %0d core cycles at the fewest",
+                  backlog_bursts, backlog_idles, backlog_gaps, two_burst_cycles));
+    if (backlog_bursts < 300) fail($sformatf("only %0d bursts seen under the backlog", backlog_bursts));
     tb_measure("idle control words between bursts of 8 words under a backlog, plane A", real'(backlog_idles), 0.0,
                "words");
 
