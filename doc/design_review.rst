@@ -221,6 +221,35 @@ The first synthesis put the lane units at 30,644 LUTs against a forecast of 9,00
      - RTL: rtl/mgmt/lane_copy.v keeps the copy and refreshes it every 20.48 us through the peek alias of rx_regs. Testbench test_lane_counters_clock_stop (every lane register of plane A read twice with status 84 and the counts not yet read, or the values from before the stop, once the clock is declared absent; the peek alias and a write get 82; the counters read zero after the return) and test_access_lane_clock_stop (a lane counter read as the clock stops: its two errors seen exactly once, in the read, the copy or LATE_DATA) pass in the CI set on commit 3405d03. Both failed on the design before the copy existed (commits 14b4649 and b8f2f3f: status 82 and data 0).
 
 
+Review of the distance change
+-----------------------------
+
+The floorplan change makes distance cost latency: every signal between a receive lane and the link's shared logic passes register stages owned by the lane, and the queue buffer gets a register stage per group of EBRs. A reader who had no part in it reviewed the change against the requirements and the design as built, and found the three faults below. Their tests were written from the fixed plan before the RTL fixes, and each ran once with its listed seed on the RTL of commit 54d7488, before the fixes, from the testbench of commit 903ec00 (tb/README.rst, Distance tests).
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - Training and a near-tap relock can outlast the 256 us failover thresholds. A relock whose lane locks only at the fourth near tap waits 511 words at the trained tap and at three near taps, then needs 684 words of lock and deskew, 2,738 words or 305.7 us. A training with three closed hunt positions takes 2,496 words, 278.7 us, against the 131 us stated. The plane fails while its lane recovers, and even a relock that locks at the first try (133.6 us) exceeds the queue's 100 us outage figure.
+     - medium
+     - Each hunt position and each relock tap waits for word lock no longer than the word-lock budget of 300 words. The worst relock is then about 211.5 us and the worst training about 208 us, and the queue's outage figure and the channel limits come from the longer of the two.
+     - test_relock_near_tap (limit 216.5 us) and test_training_closed_hunt (limit 213.0 us), both with no failover. Before the fix the relock took 271.5 us from the loss of alignment and plane A failed over (seed 81), and the training took 238.6 us from the command, with no failover (seed 82). Both are listed in tests/known_misses.txt.
+   * - 52
+     - A stopped forwarded clock leaves alignment and XON stale for 20.6 us. Plane A's forwarded clock stops while its far end still receives. rx_aligned is cleared only by a reset clocked on rxa_clk, and far_xon keeps its last bits until the monitor declares the clock absent after 20.5 us. Up to 1,430 words go out unthrottled and an XOFF is never heard, against a far-end skid of 435 words.
+     - medium
+     - core_clk watches each receive clock through a divided toggle. With no edge for 32 core cycles the plane's alignment is taken as lost, and all its channels turn XOFF within about 0.5 us.
+     - test_xoff_clock_stop (shipping) and test_rt_xoff_clock_stop (upgrade): at most 135 data and burst control words on plane A after the stop. Before the fix plane A sent 1,008 such words (seed 83) and 802 in the upgrade image (seed 153). Both are listed in tests/known_misses.txt.
+   * - 53
+     - Register stages on the queue buffer break the prefetch rule for 8-word bursts. An address stage and a read stage make the fetch 16 + W cycles, 24 at W = 8 against 23.35 for two bursts on the wire, so a backlog of 64-byte frames gets an idle control word before every second burst, and the upgrade loses 3.0 M words/s of replay margin at that size.
+     - low
+     - The read stage is the existing output register of each EBR group, with the select after it. Only the address stage adds a cycle, and 15 + W holds at W = 8.
+     - test_backlog_short_frames (shipping) and test_rt_backlog_short_frames (upgrade): no idle control word between bursts while at least 24 frames of 64 bytes wait for plane A. Before the fix, where the fetch takes 14 + W cycles, the shipping image already sent 13 idle control words in 375 bursts (seed 84), because two bursts of 8 words left the framer in as few as 21 core cycles, not the 23.35 of the rule, which counts the average payload rate. The fix's 15 + W is therefore not expected to pass. The upgrade image sent 2,244 idle control words in 313 gaps over 369 bursts (seed 154), for a cause not yet traced. Both are listed in tests/known_misses.txt.
+
 Review of the register access change
 ------------------------------------
 
