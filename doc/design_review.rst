@@ -238,7 +238,7 @@ The floorplan change makes distance cost latency: every signal between a receive
      - Training and a near-tap relock can outlast the 256 us failover thresholds. A relock whose lane locks only at the fourth near tap waits 511 words at the trained tap and at three near taps, then needs 684 words of lock and deskew, 2,738 words or 305.7 us. A training with three closed hunt positions takes 2,496 words, 278.7 us, against the 131 us stated. The plane fails while its lane recovers, and even a relock that locks at the first try (133.6 us) exceeds the queue's 100 us outage figure.
      - medium
      - Each hunt position and each relock tap waits for word lock no longer than the word-lock budget of 300 words. The worst relock is then about 211.5 us and the worst training about 208 us, and the queue's outage figure and the channel limits come from the longer of the two.
-     - test_relock_near_tap (limit 216.5 us) and test_training_closed_hunt (limit 213.0 us), both with no failover. Before the fix the relock took 271.5 us from the loss of alignment and plane A failed over (seed 81), and the training took 238.6 us from the command, with no failover (seed 82). Both are listed in tests/known_misses.txt.
+     - test_relock_near_tap (limit 216.5 us) and test_training_closed_hunt (limit 213.0 us), both with no failover. Before the fix the relock took 271.5 us from the loss of alignment and plane A failed over (seed 81), and the training took 238.6 us from the command, with no failover (seed 82). Both are listed in tests/known_misses.txt. On a scratch copy with only the 300-word wait (tb/README.rst) they passed at 171.5 and 167.1 us.
    * - 52
      - A stopped forwarded clock leaves alignment and XON stale for 20.6 us. Plane A's forwarded clock stops while its far end still receives. rx_aligned is cleared only by a reset clocked on rxa_clk, and far_xon keeps its last bits until the monitor declares the clock absent after 20.5 us. Up to 1,430 words go out unthrottled and an XOFF is never heard, against a far-end skid of 435 words.
      - medium
