@@ -181,7 +181,7 @@ Each cell is matched by the instance path that owns its memory:
      - ``queue.free_list.``, ``queue.link_table.``
      - rows 46, 70 and 82, columns nearest the centre (column 63) first
    * - queue_buffer
-     - ``queue.even_bank.``, ``queue.odd_bank.``
+     - ``queue.buffer.``
      - the same order, after the tables
    * - ports_bank0
      - ``ports[0].`` and ``ports[1].``, under ``mac.`` or ``classify.``

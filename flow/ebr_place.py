@@ -47,7 +47,7 @@ RULES = (
     ("link_a", r"^link_a\.", "left_inner"),
     ("link_b", r"^link_b\.", "right_inner"),
     ("queue_tables", r"^queue\.(free_list|link_table)\.", "centre"),
-    ("queue_buffer", r"^queue\.(even|odd)_bank\.", "centre"),
+    ("queue_buffer", r"^queue\.buffer\.", "centre"),
     ("ports_bank0", r"^ports\[[01]\]\.(mac|classify)\.", "top_left"),
     ("ports_bank1", r"^ports\[[23]\]\.(mac|classify)\.", "top_right"),
     ("management", r"^mgmt\.copy\.", "nearest_centre"),
