@@ -63,9 +63,9 @@ expect 0 bound "14 EBRs placed, 14 assigned, 0 moved"
 check free "$out/free.placement.csv" "$out/bound.assignment.csv"
 expect 1 free "moved from"
 
-sed 's/^queue\.odd_bank\.part\[2\]/queue.spare_bank.part[2]/; s/,queue\.odd_bank\.part\[2\]/,queue.spare_bank.part[2]/' \
+sed 's/^queue\.buffer\.odd_bank\.part\[2\]/queue.spare_bank.part[2]/; s/,queue\.buffer\.odd_bank\.part\[2\]/,queue.spare_bank.part[2]/' \
     "$out/bound.placement.csv" > "$out/unmatched.placement.csv"
-sed 's/^queue\.odd_bank\.part\[2\]/queue.spare_bank.part[2]/' "$out/bound.assignment.csv" > "$out/unmatched.assignment.csv"
+sed 's/^queue\.buffer\.odd_bank\.part\[2\]/queue.spare_bank.part[2]/' "$out/bound.assignment.csv" > "$out/unmatched.assignment.csv"
 check unmatched "$out/unmatched.placement.csv" "$out/unmatched.assignment.csv"
 expect 1 unmatched "queue.spare_bank.part\[2\].ram.mem.0.0 matches no placement rule"
 

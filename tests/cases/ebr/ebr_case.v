@@ -47,6 +47,17 @@ module queue_banks (
     output [17:0] even_q,
     output [17:0] odd_q
 );
+    buffer_banks buffer (.clk(clk), .addr(addr), .din(din), .we(we), .even_q(even_q), .odd_q(odd_q));
+endmodule
+
+module buffer_banks (
+    input         clk,
+    input  [9:0]  addr,
+    input  [17:0] din,
+    input         we,
+    output [17:0] even_q,
+    output [17:0] odd_q
+);
     ebr_group #(.PARTS(3)) even_bank (.clk(clk), .addr(addr), .din(din), .we(we), .dout(even_q));
     ebr_group #(.PARTS(3)) odd_bank (.clk(clk), .addr(~addr), .din(din), .we(we), .dout(odd_q));
 endmodule
