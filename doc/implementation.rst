@@ -201,10 +201,10 @@ Each cell is matched by the instance path that owns its memory:
 
 The first rule that matches a cell sets its group, and the groups take their sites in the order of the table. Within a group the cells are sorted by name, with numbers compared by value, so one netlist always gets one map. The patterns stop at the instance that owns the memory, so register stages or a new memory split inside the queue, a lane unit or a MAC keep their rule when the synthesized cell names change. A DP16KD under no rule stops nextpnr before placement with "no placement rule for EBR" and the cell's name, and so does a group with more cells than free sites. The script also compares its site table with the chip database and stops on any difference.
 
-Three of the rules come from routed runs (runs/29-ebr-placement.md and run 31):
+Three of the rules come from routed runs (runs/32-ebr-placement.md and run 33):
 
 - A link core's EBRs (framer store, and in the upgrade the replay buffer and its descriptor ring) stay on their own side but start 22 columns in from the edge. With all 14 of plane B's EBRs in columns 111 to 120, upgrade seed 2 left 70 % of router2's overuse on link B's replay nets in the tiles X 113 to 120, Y 70 to 77, and routing did not converge.
-- Each lane block's CDC FIFO takes the EBR rows beside its own pins. With a plane's receive and transmit FIFOs together in rows 46 to 82 of its edge columns, run 31 routed plane B's transmit read pointer from row 40 to its EBR in row 82 and lost txb_clk (147.8 MHz, shipping seed 2).
+- Each lane block's CDC FIFO takes the EBR rows beside its own pins. With a plane's receive and transmit FIFOs together in rows 46 to 82 of its edge columns, run 33 routed plane B's transmit read pointer from row 40 to its EBR in row 82 and lost txb_clk (147.8 MHz, shipping seed 2).
 - The queue's free list and link table take the centre sites ahead of the buffer. Placed after it, they fell into columns 46 and 80, and the worst core_clk path of shipping seed 4 ran from the queue control at column 67 to logic at column 39.
 
 ``python3 flow/ebr_place.py NETLIST`` prints the map of a synthesized netlist without nextpnr. For the netlists of commit 3137ac5 it gives:
@@ -317,7 +317,7 @@ flow/pnr.sh then returns 1 even where nextpnr passed. ``PNR_EBR_PLACE=`` (empty)
 Routed results
 ~~~~~~~~~~~~~~
 
-Run 29 routed the netlists of commit 7208693 with the EBRs bound, one seed per comparison against run 28's free routes:
+Run 32 routed the netlists of commit 7208693 with the EBRs bound, one seed per comparison against run 28's free routes:
 
 - Binding ends the static placer's stall. Shipping seed 2, which run 28 stopped after 7,936 iterations at 17.2 % EBR overlap, placed in 557 iterations with none. Every run passed the EBR check with 0 moved.
 - With the final rules (commit 27d5df4) upgrade seed 2 routes in 94 iterations and meets core_clk (95.8 MHz against 96.6 free). It misses rxa_clk (123.2), rxb_clk (142.1) and txb_clk (145.9). With plane B's link EBRs at the edge it did not route.

@@ -1,4 +1,4 @@
-# Run 29: every EBR bound to its site before placement
+# Run 32: every EBR bound to its site before placement
 
 The netlists are those of run 28 (commit 7208693, both images), read unchanged. Each run is `sh flow/pnr.sh NETLIST OUTDIR SEED` (static placer, router2) from a clean export of the commit named in its column, where flow/ebr_place.py binds every DP16KD before placement and flow/ebr_check.py then compares the placement with the assignment. The free columns are run 28's own routes of the same netlists and seeds, without bound EBRs. Two of our runs went side by side on a machine also running other place-and-route jobs (load 6 to 12).
 

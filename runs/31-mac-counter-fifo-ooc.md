@@ -1,4 +1,4 @@
-# Run 29: MAC counter read stage and receive FIFO write stage, one port out of context
+# Run 31: MAC counter read stage and receive FIFO write stage, one port out of context
 
 Run 28 (shipping image of commit 54d7488) missed 125 MHz on three MAC clocks. The worst paths were all in the MAC register and FIFO write logic:
 

@@ -1,4 +1,4 @@
-# Run 29: queue buffer groups and the page decision split, out of context
+# Run 30: queue buffer groups and the page decision split, out of context
 
 Runs 25 and 26 left core_clk at 71.1 to 84.2 MHz in the upgrade image and 85.6 to 92.1 MHz in the shipping image, limited inside the queue once it spreads over its 40 EBRs. The named path ran from queue.w_page_chan through the channel flags and the pool flag into the free list (14.07 ns, 12.22 ns of routing, run 25) and through the full flags into the write contexts (13.09 ns, 11.29 ns of routing, run 26). Both runs routed netlists older than the stop read-ahead of run 23, so part of that path was already gone, but the page decision still drove 32 stop registers, the pool flag and the free list in its own cycle. Run 26 also named plane A's deframer store, whose pointer bits each reached all 64 of its LUT RAM cells.
 
