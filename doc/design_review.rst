@@ -238,17 +238,17 @@ The floorplan change makes distance cost latency: every signal between a receive
      - Training and a near-tap relock can outlast the 256 us failover thresholds. A relock whose lane locks only at the fourth near tap waits 511 words at the trained tap and at three near taps, then needs 684 words of lock and deskew, 2,738 words or 305.7 us. A training with three closed hunt positions takes 2,496 words, 278.7 us, against the 131 us stated. The plane fails while its lane recovers, and even a relock that locks at the first try (133.6 us) exceeds the queue's 100 us outage figure.
      - medium
      - Each hunt position and each relock tap waits for word lock no longer than the word-lock budget of 300 words. The worst relock is then about 211.5 us and the worst training about 208 us, and the queue's outage figure and the channel limits come from the longer of the two.
-     - test_relock_near_tap (limit 216.5 us) and test_training_closed_hunt (limit 213.0 us), both with no failover. Before the fix the relock took 271.5 us from the loss of alignment and plane A failed over (seed 81), and the training took 238.6 us from the command, with no failover (seed 82). Both are listed in tests/known_misses.txt. On a scratch copy with only the 300-word wait (tb/README.rst) they passed at 171.5 and 167.1 us.
+     - test_relock_near_tap (limit 216.5 us) and test_training_closed_hunt (limit 213.0 us), both with no failover. Before the fix the relock took 271.5 us from the loss of alignment and plane A failed over (seed 81), and the training took 238.6 us from the command, with no failover (seed 82). Both are listed in tests/known_misses.txt. On a scratch copy with only the 300-word wait (tb/README.rst) they passed at 171.5 and 167.1 us. With the fix and the lane stages (commit 692ceea) they pass at 171.5 and 152.8 us with no failover, and are off the list.
    * - 52
      - A stopped forwarded clock leaves alignment and XON stale for 20.6 us. Plane A's forwarded clock stops while its far end still receives. rx_aligned is cleared only by a reset clocked on rxa_clk, and far_xon keeps its last bits until the monitor declares the clock absent after 20.5 us. Up to 1,430 words go out unthrottled and an XOFF is never heard, against a far-end skid of 435 words.
      - medium
      - core_clk watches each receive clock through a divided toggle. With no edge for 32 core cycles the plane's alignment is taken as lost, and all its channels turn XOFF within about 0.5 us.
-     - test_xoff_clock_stop (shipping) and test_rt_xoff_clock_stop (upgrade): at most 135 data and burst control words on plane A after the stop. Before the fix plane A sent 1,008 such words (seed 83) and 802 in the upgrade image (seed 153). Both are listed in tests/known_misses.txt.
+     - test_xoff_clock_stop (shipping) and test_rt_xoff_clock_stop (upgrade): at most 135 data and burst control words on plane A after the stop. Before the fix plane A sent 1,008 such words (seed 83) and 802 in the upgrade image (seed 153). With the watch, which fires after 12 quiet core cycles rather than 32 so that an XOFF cut off by the stop stays inside the far end's skid (doc/spec.rst, Receive clock stop), they send 69 and 91 words on commit 692ceea and pass.
    * - 53
      - Register stages on the queue buffer break the prefetch rule for 8-word bursts. An address stage and a read stage make the fetch 16 + W cycles, 24 at W = 8 against 23.35 for two bursts on the wire, so a backlog of 64-byte frames gets an idle control word before every second burst, and the upgrade loses 3.0 M words/s of replay margin at that size.
      - low
      - The read stage is the existing output register of each EBR group, with the select after it. Only the address stage adds a cycle, and 15 + W holds at W = 8.
-     - test_backlog_short_frames (shipping) and test_rt_backlog_short_frames (upgrade): no idle control word between bursts while at least 24 frames of 64 bytes wait for plane A. Before the fix, where the fetch takes 14 + W cycles, the shipping image already sent 13 idle control words in 375 bursts (seed 84), because two bursts of 8 words left the framer in as few as 21 core cycles, not the 23.35 of the rule, which counts the average payload rate. The fix's 15 + W is therefore not expected to pass. The upgrade image sent 2,244 idle control words in 313 gaps over 369 bursts (seed 154), for a cause not yet traced. Both are listed in tests/known_misses.txt.
+     - test_backlog_short_frames (shipping) and test_rt_backlog_short_frames (upgrade): no idle control word between bursts while at least 24 frames of 64 bytes wait for plane A. Before the fix, where the fetch takes 14 + W cycles, the shipping image already sent 13 idle control words in 375 bursts (seed 84), because two bursts of 8 words left the framer in as few as 21 core cycles, not the 23.35 of the rule, which counts the average payload rate. The fix's 15 + W is therefore not expected to pass. The upgrade image sent 2,244 idle control words in 313 gaps over 369 bursts (seed 154). With the fix and the replay path's earlier burst start (commit 692ceea) the shipping image sends 101 idle control words and the upgrade image 1,367, so both stay listed in tests/known_misses.txt. The fetch of 15 + W cycles does not keep up with bursts that leave in 21 cycles, and the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. The finding is open.
 
 Review of the register access change
 ------------------------------------
