@@ -112,6 +112,15 @@ def summarize(run):
     except (OSError, ValueError) as error:
         if used_floorplan:
             problems.append(f"{run}: floorplan not checked ({error})")
+    # EBR placement check of flow/pnr.sh: a run without its result fails too
+    ebr_path = os.path.join(run, "ebr_check.txt")
+    try:
+        with open(ebr_path) as handle:
+            ebr_result = handle.read()
+        if "ebr_check: PASS" not in ebr_result and "ebr_check: not run" not in ebr_result:
+            problems.append(f"{run}: EBR placement check failed (ebr_check.txt)")
+    except OSError:
+        problems.append(f"{run}: no ebr_check.txt")
     if routed is None:
         problems.append(f"{run}: routing did not complete, so hold and crossings are not known")
     else:
