@@ -58,62 +58,64 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Testbench and check figures come from `.ci/run` on a clean checkout of the commit named in each row. `.ci/run` on a clean checkout of commit 7208693 passed in 16 min 10 s on this 15-core machine while both images were synthesized beside it. Place-and-route figures come from the run records in runs/, each of which names the commit it routed. Run 28 (both images on seeds 1 to 4) was started on commit 7208693, whose RTL is that of this README's commit; its reports were not read into a record before this commit, so the clock rows below give the latest recorded runs, whose RTL is older.
+Testbench and check figures come from the runs named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit whose netlists it routed. Run 33 routed the netlists of commit 3137ac5, whose RTL is that of this README's commit, with the EBR rules of that commit; the lane FIFO rule and the EBR check in the release summary came after it.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | CI set on a clean checkout of commit 7208693: 40 of 40 tests and the four-state run pass, none listed as a miss; the planted bugs of tests/mutants/table.csv are each caught |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (13 tests) passes on a clean checkout of commit 7208693. The tests of review rows 34 to 43 and of the retransmit weaknesses fail on the RTL of commit 66a6192 and pass on that of 9d0f66d (tb/README.rst, Results on the upgrade image); the full set of 53 tests was not run on commit 7208693 |
-| 150 MHz receive lane clocks | not met | run 21 (commit 6a99c6c): rxa_clk 125.4 to 135.6 MHz, rxb_clk 127.6 to 148.2 MHz on seeds 1 to 4; out of context 201.2 to 218.4 MHz (run 22) |
-| 150 MHz transmit lane clocks | met on three of four seeds | run 21: txa_clk 158.4, 159.7, 166.1 and 122.8 MHz, txb_clk 154.2 to 174.5 MHz on seeds 1 to 4 |
-| 90 MHz core clock, both images | not met | run 21: shipping 85.6, 91.8, 92.1 and 89.1 MHz on seeds 1 to 4; upgrade 84.2 MHz on seed 2 of commit 1825d8d (run 26) |
-| 125 MHz RGMII and 50 MHz management clocks | management met; RGMII not met in the upgrade | run 21, shipping seeds 1 to 4: gtx_clk 140.2 to 148.3, rgmii_rxc 125.7 to 167.5, mgmt_clk 83.5 to 95.5 MHz; upgrade rgmii_rxc[0] 111.2 MHz (run 26, seed 2) |
-| Upgrade image routed at full size on every seed | not met | run 26: commit 1825d8d converged on seed 2 and not on seed 1 |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | CI set on commit 692ceea's testbench and RTL (build/tb, 3 jobs): 43 of 44 tests pass, the one failure (test_backlog_short_frames, known issue 33) is listed in tests/known_misses.txt |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (16 tests) on the same commit: 15 pass, test_rt_backlog_short_frames fails and is listed. test_rt_fallback_burst (review row 38) and test_rt_abort_accept fail on the RTL of commit 66a6192 and pass on that of commit 10de116 (tb/README.rst) |
+| Design review findings 16 to 18 (rows 51 to 53) | 16 and 17 met in simulation, 18 not met | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; the short-frame backlog gets 101 and 1,367 idle control words (doc/design_review.rst) |
+| 150 MHz receive lane clocks | not met | run 33 (commit 3137ac5): rxa_clk 115.0 to 147.8 MHz, rxb_clk 132.9 to 157.5 MHz on six routed runs; best figures of all runs: rxa_clk 151.3 MHz and rxb_clk 158.3 MHz (run 28) |
+| 150 MHz transmit lane clocks | not met on every run | run 33: txa_clk 151.8 to 175.0 MHz, txb_clk 115.3 to 162.9 MHz |
+| 90 MHz core clock, both images | shipping met on one run of six, upgrade not met | run 33: shipping 98.6 MHz (seed 2), 89.96 (seed 3), 84.8 and 85.8 (free seeds 1 and 4); upgrade 84.6 and 89.2 MHz (seeds 1 and 3); run 28: upgrade 96.6 MHz on seed 2 |
+| 125 MHz RGMII and 50 MHz management clocks | met on every run 33 route | run 33: gtx_clk 128.5 to 151.9, rgmii_rxc 125.0 to 165.7, mgmt_clk 79.6 to 101.8 MHz |
+| Both images routed at full size on every seed | not met | run 33: shipping seeds 2 and 3 and upgrade seeds 1 and 3 routed with the EBRs bound; shipping seeds 1 and 4 and upgrade seeds 2 and 4 had not converged when stopped after about 50 minutes of routing |
+| EBRs placed before placement, kept by the placer | met | run 33: every bound run's EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input; the static placer's stall at a fixed EBR overlap did not recur with the EBRs bound (runs/32-ebr-placement.md) |
 | Hold | met where analysed | every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
-| Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | flow/crossing_check.py on every run from 17 on; flow/reset_spread.py runs in flow/timing_summary.py; both checks have self-tests that fail on a known-bad case (`make crossing-selftest`, `make reset-spread-selftest`) |
-| Floorplan judged by routed runs | done, not used | run 25: plane regions before placement are honoured by every placer (0 of 735 cells outside in `make floorplan-selftest`), but cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks in the shipping image and left the upgrade unroutable, so the release places without them (doc/implementation.rst, Floorplan) |
+| Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | flow/crossing_check.py and flow/reset_spread.py in flow/timing_summary.py on every run from 17 on, run 33 included; both checks have self-tests that fail on a known-bad case |
+| Floorplan judged by routed runs | plane regions not used, EBR sites used | run 25: plane regions cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks, so the release places without them; the EBR sites of flow/ebr_place.py are bound in every release run (doc/implementation.rst, Floorplan) |
 | Bitstreams and flash image | flow ready, no image meets its clocks | `make release` packs every routed run with ecppack and assembles the flash image with `make flash`; no bitstream of a run that meets every clock exists, and none is committed |
-| Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI |
+| Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI, with the receive clock watch's synchronizers |
 | Every port has its pin, bank and I/O standard; both images share pins and clock plan | met | `make pins`, nine bad constraint files rejected; `make images` compares the packed images of both, and its self-test rejects a changed standard |
-| Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25: every margin positive; RGMII receive closes with the PHY's receive clock delay off (setup 0.245 ns, hold 0.353 ns for an assumed 1.2 to 2.4 ns clock insertion). The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
-| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 46,068 TRELLIS_COMB and 87 DP16KD (nextpnr's utilization of run 28, seed 1); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
-| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,792 TRELLIS_COMB and 115 DP16KD packed for commit 015de43; run 28's figure was not read |
+| Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
+| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 33); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
+| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 33) |
 | Deepened retransmit window (a tenth deeper, 1,536 words) | met in simulation, not synthesized or routed whole | build/tb_upgrade_1536: the CI set and test_rt_window_fill pass on commit f518369; its link core reaches 124.5 and 128.8 MHz out of context (run 13) |
-| Retransmit protocol model-checked | met | `make model` after the round trip moved to 6.78 us (doc/protocol_models.rst); the models hold no timing, so their results stand |
+| Retransmit protocol model-checked | met, with known issue 29 | `make model` after the round trip moved to 6.78 us (doc/protocol_models.rst); the replay pipeline model still counts a burst as written at its last word |
 | Error and recovery statistics | met | `make stats` on commit 7208693 regenerated doc/model_results.rst with the one-way path of 1.775 us |
-| Line coverage at least 90 % per image | shipping met, upgrade not met | doc/coverage.rst, commit 0c9610d: shipping 93.5 % of 1,944 lines (39 tests), upgrade 89.6 % of 2,141 lines (43 tests) |
-| Netlist smoke test, four-state runs | met | test_smoke passes on the synthesized netlists of both images of commit 66a6192; the Icarus four-state run passes for both images (tb/README.rst) |
-| Long runs at the stated rates (10 ms) | met on the runs made | 6 runs of 10 ms on the RTL of commit 66a6192: all pass but the upgrade image's one-plane run at the worst load, 3.938 of 4.103 Gb/s; on commit f51f0d4 that run passes at 4.0948 Gb/s (known issue 29) |
-| Shipping image frozen, release 1.0 | not done | no routed run of the shipping image meets every clock, so no tag was made; `make shipping-frozen` is ready for the tag |
+| Line coverage at least 90 % per image | met on the runs made | doc/coverage.rst: upgrade 92.5 % of 2,302 lines (56 tests, RTL of commit 7208693); shipping 93.5 % of 1,944 lines (39 tests, commit 0c9610d) |
+| Netlist smoke test, four-state runs | met on commit 66a6192 | test_smoke on the synthesized netlists of both images and the Icarus four-state run of both images (tb/README.rst); the four-state run of the shipping image also runs in every CI |
+| Long runs at the stated rates (10 ms) | met on the runs made | test_long_one_plane on commit f51f0d4: upgrade 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, no frame lost; the other long runs on the RTL of commit 66a6192 |
+| Shipping image frozen, release 1.0 | not done | no routed run of the shipping image meets every clock, so the shipping image is not frozen; `make shipping-frozen` is ready for a tag shipping-1.0 |
 
 ## Known issues
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz in every full-device route. The latest recorded full-device figures are run 21's (rxa_clk 125.4 to 135.6 MHz, rxb_clk 127.6 to 148.2 MHz). Out of context the lanes reach 201.2, 205.0, 204.5 and 218.4 MHz on four seeds (run 22, commit 6fe2e0e), so the 4.6 ns aim of about 215 MHz is met on one seed; the worst paths are the counter pipeline's forward stage and the read index into take_read. The cuts of run 21's three path kinds are in: the CRC32 data term over two stages, a registered grant with per-lane copies, the counter RAM read registered with forwarding checked in simulation, one-hot deskew and write-back lanes and the training decode a stage earlier. The receive pipeline took two lane cycles from the held margin of the one-way table (15 to 17 cycles, 113.3 ns, held margin 273.3 ns). The next step is a sixth register stage in the lane register path or a per-value increment in the counter pipeline. The attempts are runs 8, 10, 16 to 22 and 28.
-2. core_clk: in run 21 the shipping image met 90 MHz on two of four seeds (85.6 to 92.1 MHz); the upgrade reached 84.2 MHz on commit 1825d8d (run 26). The paths that runs 21 and 26 named are registered: skid stages from the classifiers into the queue and for burst requests, register slices on the burst words, chan_ready, downstream words and port XOFF, the page channel's stop bit read ahead, the TX two-word output buffer, the deframer's store room flag and a registered far_xon.
-3. The queue meets its 120 MHz out-of-context aim by 3 to 5 % (run 12) and reached 116.9 to 120.9 MHz in run 23 after its interfaces were registered.
+1. The receive lane clocks miss 150 MHz on every routed run but one. Run 33 (commit 3137ac5) gives rxa_clk 115.0 to 147.8 MHz and rxb_clk 132.9 to 157.5 MHz; the best figures are rxa_clk 151.3 and rxb_clk 158.3 MHz, on different runs of run 28. Three distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), and the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0 before its stages, EBRs bound beside the lane pins). The distance paths of run 28 are gone. The limit is now the training controller's stage 3 decision (t3_in to t4_state, 7 to 9 LUT levels, 7.28 to 8.70 ns), which cannot take a cycle more without breaking the busy loop of 5 + 2S cycles inside the 9-cycle re-read, and the distance from the word path's lane number to the training state read (read_lane to t2_state, 22 rows, 7.20 ns). Out of context the staged lane unit reaches 190.6 and 183.8 MHz (run 29), against 204.5 and 205.0 before the stages.
+2. core_clk: run 33 met 90 MHz on shipping seed 2 (98.6 MHz) and missed on the other routed runs (84.6 to 89.96 MHz); the upgrade reached 89.2 MHz (seed 3) and 96.6 MHz in run 28. The limiting paths are the deframer's burst decision (keep, a 24-bit CRC compare with the burst checks) into the store pointer copies and its CRC state, the replay unit's reset copy into its window count (14 LUT levels), and the queue's reset copy over its five inputs. The queue buffer's request stages, the split queue control paths and the bound EBRs took the queue's paths of runs 25 and 26 off the worst list.
+3. The queue misses its 120 MHz out-of-context aim on seed 1 (117.55 MHz, run 30) since the free list's take is registered: took_late drives the free list's push-or-RAM decision into its 11-bit RAM count (8.51 ns). The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh).
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them; flow/crossing_check.py checks every routed crossing against the capture period on every run, and flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release.
-5. Resources: the shipping image is far above its forecast (46,068 TRELLIS_COMB and 87 DP16KD (nextpnr's utilization of run 28, seed 1) against about 37,000 LUTs and 76 EBR) and the upgrade too (56,792 TRELLIS_COMB and 115 DP16KD for commit 015de43). The MAC counters moved to LUT RAM (MACs 11,778 to 7,481 LUTs) and the hub's late outcomes to LUT RAM (management 5,135 to 4,478) on commits 67e3c4d to 1825d8d; the receive lanes remain twice their share. doc/implementation.rst, Resources, gives the measured cause of each unit.
+5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
 8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window (REPLAY_WORDS = 1,536) is simulated and linted, and its link core reaches 124.5 and 128.8 MHz out of context (run 13), but the image was not synthesized or routed whole. Review row 44 notes that 1,536 words is half as deep again where the change asks for a tenth more; the specification rounds 1,127 words up to whole EBR pairs.
 9. `make test` took 16 min 10 s on a clean checkout of commit 7208693 with two full-image syntheses beside it. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
-12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; the near-tap relock and its fallback to full training are not exercised in CI, and EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches.
+12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 2 on all 16 lanes, chosen from the distances of run 28's placements; the per-lane parameter allows 1. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
 13. Finding 12 cannot occur in its literal form: the arbiter serves a lane that completes alone at once. The shortest re-entry this arbiter allows is 10 cycles, which test_lane_reentry reaches. Finding 14 is caught through the relock time only (margin 1.4 us in test_rx_reset_stale).
 14. Transmit lanes: the 32-word residence bound is argued from the register stages, not proven, and the two read counts cross to core_clk separately, so a one-cycle skew could admit one or two extra words before the framing words; the testbench's residence check is the only cover. The first payload stripe after a transmit lane reset is always skip words. The word builder's stage-1 select relies on one kind per stripe, which only a simulation assertion checks.
 15. sim/ecp5/DP16KD.v models only the EBR mode the TX CDC FIFO uses; sim/ecp5/check/dp16kd_check.sh compares it with the DP16KD simulation model yosys installs, outside make test. The DELAYF model follows the vendor simulation library's behaviour; that library's DELAYF holds its delay at 0 or 127 until LOADN, which the model does not reproduce.
 16. Link model and specification agree on the cut burst and the data word after an idle control word, each with a model self-test. FRAMING_ERRORS also counts an internal burst-store overflow that cannot happen at the link rate.
-17. Retransmission: review rows 34 to 43 are fixed in the RTL or in the specification (rows 41 and 43 and the rule for the rest of a truncated packet), each with a test that fails on the old RTL, except row 38 (bursts lost in the fallback transition), whose fault test_rt_fallback_load did not show failing on the old RTL. A restart abort in the cycle in which the deframer accepts a burst is fixed, but test_rt_restart_sweep passes on both RTLs, so that case is covered by reading only. The cut after 31 words on seed 23 came from the test's search, not the RTL. The replay path's added registers were argued, not model-checked (the replay pipeline model treats a descriptor read as one cycle). A relocked lane that never delivers a good diagnostic word keeps the last capability value taken, so a real fallback then comes only through the 256 us ack time-out. The loss rule for acknowledged SOP bursts compares totals per direction, so an uncounted loss can be covered by the count of a packet lost before its SOP burst was acknowledged. The upgrade's failover drop sum and the start's corrected flag are one cycle later since commit 6e3b417 (window_packets and ECC_CORRECTED), and the upgrade CI set passed on it; the full set was not rerun.
+17. Retransmission: review rows 34 to 43 are fixed in the RTL or in the specification, each with a test that fails on the old RTL; row 38 is shown by test_rt_fallback_burst, and the abort in the cycle of an acceptance by test_rt_abort_accept, which forces a fallback there because a restart never meets that cycle (its hold rises with its clear). The replay path's added registers were argued, not model-checked. A relocked lane that never delivers a good diagnostic word keeps the last capability value taken, so a real fallback then comes only through the 256 us ack time-out. The loss rule is per packet downstream (each loss matched to the counter of the place it was lost); two packets lost in one place still share a counter, losses before the last core reset are not checked, and upstream still compares totals per direction.
 18. Planted retransmit bugs (tests/mutants/retx_table.csv and retx_missed.csv, `make mutants-retx`, outside CI): row 1 is now caught by test_rt_restart_open_packet; row 6 was retired because its line was deleted, and row 16 replaced it (caught by test_rt_ecc_data_double on commit 7208693); row 13 is equivalent because bursts are at least 8 words. The rows were run one at a time, not by one `make mutants-retx` on the current tree.
 19. Management: IRQ_STATUS bit 1 rises when a plane fails, also when both fail and no port moves; the interface document states this rule. A loss of the gtx PLL lock ending a frame without TX_ER was not reproduced in test_pll_stop_gtx.
-20. Testbench gaps: the tests of POOL_SIZE, each PLL stop, a chained move and a far-end return are listed in tests/cases/tb/gaps.txt outside CI and were not all run on the current binary; the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the primitive models are not timing-accurate, so eye training never sees a closing eye.
+20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. The outside-CI sets (the full upgrade set, tests/cases/tb/gaps.txt, the failover seeds, make mutants-retx) are rerun on the release candidate in tb/reruns.rst where that record exists; where it does not, they were last run on earlier commits.
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307 failed on the MISO check alone in the runs of tb/README.rst and were not rerun with the falling-edge launch.
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only.
-24. Upgrade line coverage is 89.6 %, 8 lines short of 90 % (doc/coverage.rst, commit 0c9610d).
+24. Line coverage: the upgrade image's 92.5 % was measured on the RTL of commit 7208693, before the distance changes; the shipping image's 93.5 % on commit 0c9610d. `make release` measures both again.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
@@ -121,3 +123,9 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). Open: from a backlog the upgrade image still leaves about 1 M words/s for replay where the specification counts 3.29; by the specification's prefetch arithmetic it cannot start bursts of fewer than 13 words back to back, so four ports of 64-byte frames on one plane (53.57 M words/s) are estimated at about 52 M words/s and were not simulated; the replay pipeline model (formal/murphi/replay_pipeline.m) still advances its written count with a burst's last word and was not changed or rerun for the earlier start.
 30. The classifiers' VLAN_INDEX and VLAN_ENTRY registers are documented in doc/interface.rst since commit 189c9db; the rest of the register map was brought up to the decode in the same change and was not compared again after later RTL changes.
 31. Icarus needs every signal declared before its first use; tb/four_state/hoist.py moves declarations in a copy where a file still has such a use. retx_link.v no longer needs it.
+32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
+33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 101 idle control words between bursts and the upgrade image 1,367 (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
+34. Receive clock watch: the watch fires after 12 quiet core cycles, not the 32 of the plan, so that an XOFF cut off by a clock stop stays inside the far end's skid of 435 words (doc/spec.rst, Receive clock stop). If core_clk resets while a receive clock is already stopped, the link core sees the frozen alignment and far-end status for 12 cycles; no words arrive then and far_xon stays all XOFF, but the retransmit unit could take a stale capability bit. A stop too short for the clock monitor now adds one to ALIGN_LOSSES and makes the lanes realign.
+35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, shipping seeds 1 and 4 and upgrade seeds 2 and 4 did not converge in about 50 minutes of routing in run 33, so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. `make pnr-runs` ignores flow/pnr.sh's exit status; a failed EBR check fails the run in flow/timing_summary.py.
+36. The register bridges keep their last response word when a domain reset answers an access unserved (every reader ignores it under resp_reset), which the bridge proofs at latency 1 to 5 cover. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
+37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.

@@ -16,7 +16,7 @@ The netlists are both images of commit 3137ac5, which adds to run 28 the receive
 
 Every routed crossing is within its capture period and every reset spread within one period (flow/timing_summary.py). Each bound run's EBR check passed with no EBR moved. The MAC clocks, which run 28 lost on the counter and receive FIFO paths, now pass in every run.
 
-Routing did not converge on every run. With the EBRs bound, shipping seeds 1 and 4 were still at 348 and 506 overused wires after iterations 314 and 272, and upgrade seeds 2 and 4 at 30 and 50 after iterations 376 and 343, 40 minutes into routing. Without binding, upgrade seeds 1 and 2 rose above 1,300 overused wires. No shipping seed stalled in the placer.
+Routing did not converge on every run. The six runs below were stopped after about 50 minutes of routing, to free the machine for the release run. With the EBRs bound, shipping seeds 1 and 4 had risen to 622 and 762 overused wires (iterations 357 and 308), and upgrade seeds 2 and 4 stood at 12 and 171 (iterations 560 and 492). Without binding, upgrade seeds 1 and 2 had risen to 2,806 and 2,325. No shipping seed stalled in the placer.
 
 ## Worst paths
 
