@@ -400,10 +400,12 @@ release-sims: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) -j$(RELEASE_JOBS) --jobserver-style=fifo -k \
 	    tb-coverage tb-netlist-smoke tb-four-state-images tb-long-runs
 
+# The release simulations run beside the eight routed runs, which take one
+# core each
 release: test synth-units
-	$(MAKE) pnr-runs
-	status=0; $(MAKE) pnr-summary || status=1; $(MAKE) flash || status=1; \
-	    $(MAKE) release-sims || status=1; exit $$status
+	status=0; $(MAKE) pnr-runs & routes=$$!; \
+	    $(MAKE) release-sims || status=1; wait $$routes; \
+	    $(MAKE) pnr-summary || status=1; $(MAKE) flash || status=1; exit $$status
 
 # Protocol models and link statistics, outside CI
 model:

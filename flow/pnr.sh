@@ -21,7 +21,10 @@ echo "${floorplan:-none}" > "$out/floorplan"
 export PLACEMENT_CSV="$out/placement.csv"
 export EBR_ASSIGNMENT="$out/ebr_assignment.csv"
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+# A placement that router2 cannot converge keeps it iterating without end,
+# so each run has a time limit (PNR_TIME_LIMIT seconds) and a run stopped by
+# it counts as not routed
+timeout "${PNR_TIME_LIMIT:-3000}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf constraints/linecard.lpf \
     --placer static --router router2 --seed "$seed" \
     ${ebr_place:+--pre-place "$ebr_place"} \
