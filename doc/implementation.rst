@@ -165,18 +165,12 @@ Each cell is matched by the instance path that owns its memory:
    * - Rule
      - Instance path
      - Sites, in the order they are taken
-   * - rx_lanes_a
-     - ``rx_lanes_a.``
-     - rows 22 and 46, column by column from the left edge
-   * - tx_lanes_a
-     - ``tx_lanes_a.``
-     - rows 82 and 70, column by column from the left edge
-   * - rx_lanes_b
-     - ``rx_lanes_b.``
-     - rows 82 and 70, column by column from the right edge
-   * - tx_lanes_b
-     - ``tx_lanes_b.``
-     - rows 22 and 46, column by column from the right edge
+   * - lanes_a
+     - ``rx_lanes_a.``, ``tx_lanes_a.``
+     - rows 46, 70 and 82, column by column from the left edge
+   * - lanes_b
+     - ``rx_lanes_b.``, ``tx_lanes_b.``
+     - rows 46, 70 and 82, column by column from the right edge
    * - link_a
      - ``link_a.``
      - rows 46, 70 and 82, column by column from column 22
@@ -201,10 +195,10 @@ Each cell is matched by the instance path that owns its memory:
 
 The first rule that matches a cell sets its group, and the groups take their sites in the order of the table. Within a group the cells are sorted by name, with numbers compared by value, so one netlist always gets one map. The patterns stop at the instance that owns the memory, so register stages or a new memory split inside the queue, a lane unit or a MAC keep their rule when the synthesized cell names change. A DP16KD under no rule stops nextpnr before placement with "no placement rule for EBR" and the cell's name, and so does a group with more cells than free sites. The script also compares its site table with the chip database and stops on any difference.
 
-Three of the rules come from routed runs (runs/32-ebr-placement.md and run 33):
+Three of the rules come from routed runs (runs/32-ebr-placement.md, runs 33 and 34):
 
 - A link core's EBRs (framer store, and in the upgrade the replay buffer and its descriptor ring) stay on their own side but start 22 columns in from the edge. With all 14 of plane B's EBRs in columns 111 to 120, upgrade seed 2 left 70 % of router2's overuse on link B's replay nets in the tiles X 113 to 120, Y 70 to 77, and routing did not converge.
-- Each lane block's CDC FIFO takes the EBR rows beside its own pins. With a plane's receive and transmit FIFOs together in rows 46 to 82 of its edge columns, run 33 routed plane B's transmit read pointer from row 40 to its EBR in row 82 and lost txb_clk (147.8 MHz, shipping seed 2).
+- A plane's receive and transmit CDC FIFOs stay together in rows 46 to 82 of its edge columns. Run 33 routed plane B's transmit read pointer from row 40 to its EBR in row 82 and lost txb_clk (147.8 MHz, shipping seed 2), but with each lane block's FIFO moved beside its own pins (rows 22 and 46 or 70 and 82, commit 5efde80) no shipping seed of run 34 converged in 50 minutes of routing, and seeds 2 and 3 of the same netlist routed again with the earlier rule.
 - The queue's free list and link table take the centre sites ahead of the buffer. Placed after it, they fell into columns 46 and 80, and the worst core_clk path of shipping seed 4 ran from the queue control at column 67 to logic at column 39.
 
 ``python3 flow/ebr_place.py NETLIST`` prints the map of a synthesized netlist without nextpnr. For the netlists of commit 3137ac5 it gives:
@@ -217,26 +211,16 @@ Three of the rules come from routed runs (runs/32-ebr-placement.md and run 33):
      - Upgrade
      - Columns (upgrade)
      - Rows
-   * - rx_lanes_a
-     - 2
-     - 2
-     - 4
-     - 22, 46
-   * - tx_lanes_a
-     - 4
-     - 4
+   * - lanes_a
+     - 6
+     - 6
      - 4 and 6
-     - 70, 82
-   * - rx_lanes_b
-     - 2
-     - 2
-     - 120
-     - 70, 82
-   * - tx_lanes_b
-     - 4
-     - 4
+     - 46, 70, 82
+   * - lanes_b
+     - 6
+     - 6
      - 118 and 120
-     - 22, 46
+     - 46, 70, 82
    * - link_a
      - 2
      - 8
@@ -273,7 +257,7 @@ Three of the rules come from routed runs (runs/32-ebr-placement.md and run 33):
      - 44 and 82
      - 46
 
-In the shipping image the link cores take column 22 and column 102 alone, and the ports take columns 37 to 91 of row 22. Each lane block's CDC FIFO sits in the rows beside its own pins: plane A receives on the upper left and sends on the lower left, plane B the other way round. The queue's 5 tables and 40 buffer EBRs fill the 15 columns nearest the centre in the three lower rows.
+In the shipping image the link cores take column 22 and column 102 alone, and the ports take columns 37 to 91 of row 22. Each lane group holds its receive and transmit CDC FIFOs. The queue's 5 tables and 40 buffer EBRs fill the 15 columns nearest the centre in the three lower rows.
 
 EBR check
 ~~~~~~~~~

@@ -25,10 +25,8 @@ def top_first(x, y):
 # SITE ORDERS
 # Each returns a sort key, and a group takes the free sites in key order
 ORDERS = {
-    "left_upper": lambda x, y: (y not in (22, 46), x, y),
-    "left_lower": lambda x, y: (y not in (70, 82), x, -y),
-    "right_upper": lambda x, y: (y not in (22, 46), -x, y),
-    "right_lower": lambda x, y: (y not in (70, 82), -x, -y),
+    "left": lambda x, y: (lower_first(x, y), x, y),
+    "right": lambda x, y: (lower_first(x, y), -x, y),
     "left_inner": lambda x, y: (lower_first(x, y), x < INNER, x, y),
     "right_inner": lambda x, y: (lower_first(x, y), x > 126 - INNER, -x, y),
     "centre": lambda x, y: (lower_first(x, y), abs(x - CENTRE), x, y),
@@ -38,20 +36,14 @@ ORDERS = {
 }
 
 # ASSIGNMENT RULES
-# Each lane block's CDC FIFO sits in the EBR rows beside its own pins: plane
-# A receives at the upper left and sends at the lower left, plane B the other
-# way round. With both blocks of a plane in one pair of edge columns, run 29
-# routed a transmit FIFO's read pointer 42 rows to its EBR.
 # First match wins, and groups take their sites in this order. The patterns
 # stop at the instance that owns the memory, so added register stages and new
 # memory splits inside it keep their rule. A link core's EBRs stay on its own
 # side but clear of the edge columns, because the upgrade's replay logic
 # packed beside edge EBRs left router2 unable to converge.
 RULES = (
-    ("rx_lanes_a", r"^rx_lanes_a\.", "left_upper"),
-    ("tx_lanes_a", r"^tx_lanes_a\.", "left_lower"),
-    ("rx_lanes_b", r"^rx_lanes_b\.", "right_lower"),
-    ("tx_lanes_b", r"^tx_lanes_b\.", "right_upper"),
+    ("lanes_a", r"^(rx_lanes_a|tx_lanes_a)\.", "left"),
+    ("lanes_b", r"^(rx_lanes_b|tx_lanes_b)\.", "right"),
     ("link_a", r"^link_a\.", "left_inner"),
     ("link_b", r"^link_b\.", "right_inner"),
     ("queue_tables", r"^queue\.(free_list|link_table)\.", "centre"),

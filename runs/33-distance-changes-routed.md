@@ -43,7 +43,7 @@ Routing did not converge on every run. The six runs below were stopped after abo
 
 The lane paths of run 28 are gone: no worst receive path is a word path shift, a counter read or a command from the shared logic to a lane. What limits each clock now:
 - rxa_clk and rxb_clk: the training controller's stage 3 decision (t3_in to t4_state, 7 to 9 LUT levels inside the controller), the distance between the word path's lane number and the training state read (read_lane to t2_state, 22 rows), and in one run lane 7's shift into its first outward stage, which the placer put 16 columns from the gearbox.
-- txb_clk: the transmit gearbox's chunk multiplexer into `held`, which is still placed at the pin although `nibble` now has a register of its own there, and, in ship 2, plane B's transmit read pointer routed 42 rows to its EBR in row 82. Since commit 5efde80 each lane block's CDC FIFO takes the EBR rows beside its own pins.
+- txb_clk: the transmit gearbox's chunk multiplexer into `held`, which is still placed at the pin although `nibble` now has a register of its own there, and, in ship 2, plane B's transmit read pointer routed 42 rows to its EBR in row 82. Commit 5efde80 moved each lane block's CDC FIFO to the EBR rows beside its own pins, which run 34 then showed to leave no shipping seed routable, so the rule is back to that of this run.
 - core_clk: the deframer's burst decision (`keep`, a 24-bit CRC compare and the burst checks) into the store pointer copies, the deframer's CRC state, the replay unit's reset copy into its window count, and the queue reset copy fanned over the five queue inputs.
 
 ![shipping seed 2](33-placement.png)
