@@ -24,7 +24,7 @@ release rule: NOT met
 
 ## Cause of the shipping routes
 
-Run 33 routed shipping seeds 2 and 3 of the same netlist. The only change since is the lane FIFO rule of commit 5efde80. Seeds 2 and 3 were placed and routed again with the rule of run 33 (flow/ebr_place.py of commit 3137ac5, same netlist, beside the release): seed 2 gave exactly run 33's figures (core_clk 98.6, rxa_clk 138.9, txb_clk 147.8 MHz), and seed 3 was at 3 overused wires at iteration 192 when this record was written. Moving plane A's receive FIFO to row 22 and plane B's transmit FIFO to rows 22 and 46 put them among the MAC FIFOs and port logic of the top row, and the top of each side did not route. Commit 54ca995 returns the rule to that of run 33.
+Run 33 routed shipping seeds 2 and 3 of the same netlist. The only change since is the lane FIFO rule of commit 5efde80. Seeds 2 and 3 were placed and routed again with the rule of run 33 (flow/ebr_place.py of commit 3137ac5, same netlist, beside the release): both routed and gave exactly run 33's figures (seed 2: core_clk 98.6, rxa_clk 138.9, txb_clk 147.8 MHz; seed 3: core_clk 89.96, rxa_clk 137.4, rxb_clk 146.8 MHz), so the routes are repeatable and the lane FIFO rule is the cause. That rule put plane A's receive FIFO in row 22 and plane B's transmit FIFO in rows 22 and 46, beside the MAC FIFOs and port logic of the top row. Where the overused wires sat was not measured. Commit 54ca995 returns the rule to that of run 33.
 
 ## Worst paths of the routed runs
 
