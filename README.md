@@ -58,7 +58,7 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Testbench and check figures come from the runs named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit whose netlists it routed. Run 33 routed the netlists of commit 3137ac5, whose RTL is that of this README's commit, with the EBR rules of that commit; the lane FIFO rule and the EBR check in the release summary came after it.
+Testbench and check figures come from the runs named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit whose netlists it routed. Run 33 routed the netlists of commit 3137ac5, whose RTL is that of this README's commit, with the EBR rules that this commit uses again. Run 34 is `make release` on a clean checkout of commit bfa3fc5 (same RTL, a lane FIFO rule since withdrawn): its routes and `make test` finished, its release simulations did not finish within the session, so no release summary of its own was written and no tag was made.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
@@ -67,14 +67,14 @@ Testbench and check figures come from the runs named in each row. Place-and-rout
 | Design review findings 16 to 18 (rows 51 to 53) | 16 and 17 met in simulation, 18 not met | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; the short-frame backlog gets 101 and 1,367 idle control words (doc/design_review.rst) |
 | 150 MHz receive lane clocks | not met | run 33 (commit 3137ac5): rxa_clk 115.0 to 147.8 MHz, rxb_clk 132.9 to 157.5 MHz on six routed runs; best figures of all runs: rxa_clk 151.3 MHz and rxb_clk 158.3 MHz (run 28) |
 | 150 MHz transmit lane clocks | not met on every run | run 33: txa_clk 151.8 to 175.0 MHz, txb_clk 115.3 to 162.9 MHz |
-| 90 MHz core clock, both images | shipping met on one run of six, upgrade not met | run 33: shipping 98.6 MHz (seed 2), 89.96 (seed 3), 84.8 and 85.8 (free seeds 1 and 4); upgrade 84.6 and 89.2 MHz (seeds 1 and 3); run 28: upgrade 96.6 MHz on seed 2 |
+| 90 MHz core clock, both images | shipping met on one run of six, upgrade not met on the current RTL | run 33: shipping 98.6 MHz (seed 2), 89.96 (seed 3), 84.8 and 85.8 (free seeds 1 and 4); upgrade 84.6 and 89.2 MHz (seeds 1 and 3); run 34: upgrade 79.4 and 89.7 MHz (seeds 1 and 2); run 28: upgrade 96.6 MHz on seed 2 of the older RTL |
 | 125 MHz RGMII and 50 MHz management clocks | met on every run 33 route | run 33: gtx_clk 128.5 to 151.9, rgmii_rxc 125.0 to 165.7, mgmt_clk 79.6 to 101.8 MHz |
-| Both images routed at full size on every seed | not met | run 33: shipping seeds 2 and 3 and upgrade seeds 1 and 3 routed with the EBRs bound; shipping seeds 1 and 4 and upgrade seeds 2 and 4 had not converged when stopped after about 50 minutes of routing |
+| Both images routed at full size on every seed | not met | run 33: shipping seeds 2 and 3 and upgrade seeds 1 and 3 routed with the EBRs bound; shipping seeds 1 and 4 and upgrade seeds 2 and 4 had not converged when stopped after about 50 minutes of routing. Run 34 (commit bfa3fc5's lane FIFO rule): upgrade seeds 1 and 2 routed, no shipping seed converged within the 3,000 s limit |
 | EBRs placed before placement, kept by the placer | met | run 33: every bound run's EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input; the static placer's stall at a fixed EBR overlap did not recur with the EBRs bound (runs/32-ebr-placement.md) |
 | Hold | met where analysed | every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
 | Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | flow/crossing_check.py and flow/reset_spread.py in flow/timing_summary.py on every run from 17 on, run 33 included; both checks have self-tests that fail on a known-bad case |
 | Floorplan judged by routed runs | plane regions not used, EBR sites used | run 25: plane regions cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks, so the release places without them; the EBR sites of flow/ebr_place.py are bound in every release run (doc/implementation.rst, Floorplan) |
-| Bitstreams and flash image | flow ready, no image meets its clocks | `make release` packs every routed run with ecppack and assembles the flash image with `make flash`; no bitstream of a run that meets every clock exists, and none is committed |
+| Bitstreams and flash image | flow ready, no image meets its clocks | `make release` packs every routed run with ecppack and assembles the flash image with `make flash`; in run 34 the flash image was not assembled because the committed shipping seed did not route. No bitstream of a run that meets every clock exists, and none is committed |
 | Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI, with the receive clock watch's synchronizers |
 | Every port has its pin, bank and I/O standard; both images share pins and clock plan | met | `make pins`, nine bad constraint files rejected; `make images` compares the packed images of both, and its self-test rejects a changed standard |
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
@@ -86,7 +86,7 @@ Testbench and check figures come from the runs named in each row. Place-and-rout
 | Line coverage at least 90 % per image | met on the runs made | doc/coverage.rst: upgrade 92.5 % of 2,302 lines (56 tests, RTL of commit 7208693); shipping 93.5 % of 1,944 lines (39 tests, commit 0c9610d) |
 | Netlist smoke test, four-state runs | met on commit 66a6192 | test_smoke on the synthesized netlists of both images and the Icarus four-state run of both images (tb/README.rst); the four-state run of the shipping image also runs in every CI |
 | Long runs at the stated rates (10 ms) | met on the runs made | test_long_one_plane on commit f51f0d4: upgrade 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, no frame lost; the other long runs on the RTL of commit 66a6192 |
-| Shipping image frozen, release 1.0 | not done | no routed run of the shipping image meets every clock, so the shipping image is not frozen; `make shipping-frozen` is ready for a tag shipping-1.0 |
+| Shipping image frozen, release 1.0 | not done | no routed run of the shipping image meets every clock, so the shipping image is not frozen and `make shipping-frozen` is not in CI; `make release` on commit bfa3fc5 (run 34) did not finish its release simulations within the session, so v1.0 was not tagged |
 
 ## Known issues
 
@@ -126,6 +126,8 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
 33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 101 idle control words between bursts and the upgrade image 1,367 (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
 34. Receive clock watch: the watch fires after 12 quiet core cycles, not the 32 of the plan, so that an XOFF cut off by a clock stop stays inside the far end's skid of 435 words (doc/spec.rst, Receive clock stop). If core_clk resets while a receive clock is already stopped, the link core sees the frozen alignment and far-end status for 12 cycles; no words arrive then and far_xon stays all XOFF, but the retransmit unit could take a stale capability bit. A stop too short for the clock monitor now adds one to ALIGN_LOSSES and makes the lanes realign.
-35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, shipping seeds 1 and 4 and upgrade seeds 2 and 4 did not converge in about 50 minutes of routing in run 33, so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. `make pnr-runs` ignores flow/pnr.sh's exit status; a failed EBR check fails the run in flow/timing_summary.py.
+35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, shipping seeds 1 and 4 and upgrade seeds 2 and 4 did not converge in about 50 minutes of routing in run 33, so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn. `make pnr-runs` ignores flow/pnr.sh's exit status; a failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
 36. The register bridges keep their last response word when a domain reset answers an access unserved (every reader ignores it under resp_reset), which the bridge proofs at latency 1 to 5 cover. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
 37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.
+38. `make release` takes longer than a session here: in run 34 its release simulations (coverage of both images over 102 tests on 4 slots, the netlist smoke test, the four-state runs, six 10 ms long runs) had finished 36 coverage tests after about 85 minutes, so it was not completed on any commit and no release summary of its own exists.
+39. Run 34's routed upgrade seeds point at three paths left by this round's changes: the replay unit's own reset copy still drives logic 35 columns away inside the replay unit (core_clk 79.4 MHz), the replay unit's ack state takes 17 LUT levels (89.7 MHz), and the register bridge's response enable now waits for the synchronized domain reset, which fans out to 32 response flops (txa_clk 120.7 MHz).
