@@ -129,5 +129,5 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, shipping seeds 1 and 4 and upgrade seeds 2 and 4 did not converge in about 50 minutes of routing in run 33, so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn. `make pnr-runs` ignores flow/pnr.sh's exit status; a failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
 36. The register bridges keep their last response word when a domain reset answers an access unserved (every reader ignores it under resp_reset), which the bridge proofs at latency 1 to 5 cover. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
 37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.
-38. `make release` takes longer than a session here: in run 34 its release simulations (coverage of both images over 102 tests on 4 slots, the netlist smoke test, the four-state runs, six 10 ms long runs) had finished 36 coverage tests after about 85 minutes, so it was not completed on any commit and no release summary of its own exists.
+38. `make release` takes longer than a session here: in run 34 its release simulations (coverage of both images over 102 tests on 4 slots, the netlist smoke test, the four-state runs, six 10 ms long runs) had passed 45 of the 102 coverage tests, with none failed, when the run was stopped after 59 minutes of them to free the machine for CI, so it was not completed on any commit and no release summary of its own exists.
 39. Run 34's routed upgrade seeds point at three paths left by this round's changes: the replay unit's own reset copy still drives logic 35 columns away inside the replay unit (core_clk 79.4 MHz), the replay unit's ack state takes 17 LUT levels (89.7 MHz), and the register bridge's response enable now waits for the synchronized domain reset, which fans out to 32 response flops (txa_clk 120.7 MHz).

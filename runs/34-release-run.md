@@ -45,4 +45,4 @@ Run 33 routed shipping seeds 2 and 3 of the same netlist. The only change since 
 
 ## What was not finished
 
-The release simulations (coverage of both images, the netlist smoke test, the four-state runs and the long runs) were still running when this record was written: 20 of 43 shipping and 16 of 59 upgrade coverage tests had passed, none had failed, and the long runs had not started. At their rate `make release` would not have ended within this session, so its own summary was not written. The summary above was made with the same command (flow/timing_summary.py with the release's seed arguments) after the routes ended. No tag was made.
+The release simulations (coverage of both images, the netlist smoke test, the four-state runs and the long runs) were stopped after 59 minutes, to free the machine for CI: 24 of 43 shipping and 21 of 59 upgrade coverage tests had passed, none had failed, and the long runs had not started. At their rate `make release` would not have ended within this session, so its own summary was not written. The summary above was made with the same command (flow/timing_summary.py with the release's seed arguments) after the routes ended. No tag was made.
