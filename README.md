@@ -25,7 +25,7 @@ Outside CI:
 | `python3 flow/worst_paths.py LABEL=report.json ...` | each missed clock's worst path of nextpnr reports with its coordinates and routing share (`--all` for every clock) |
 | `make flash` | the 128 Mbit flash image with ecpmulti: the upgrade as primary at 0x000000, the shipping image as golden at 0x400000 and again as the alternate at 0x800000, checked by flow/flash_check.py, and a copy whose jump names the primary image that must fail |
 | `make release-sims` | `make coverage` (line coverage of both images, doc/coverage.rst), `make netlist-smoke` (test_smoke on both synthesized netlists), `make four-state-images` and `make long-runs` (10 ms runs at the stated rates) |
-| `make -f tb/tb.mk tb-upgrade-full` | all 53 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
+| `make -f tb/tb.mk tb-upgrade-full` | all 59 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
@@ -109,11 +109,11 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 15. sim/ecp5/DP16KD.v models only the EBR mode the TX CDC FIFO uses; sim/ecp5/check/dp16kd_check.sh compares it with the DP16KD simulation model yosys installs, outside make test. The DELAYF model follows the vendor simulation library's behaviour; that library's DELAYF holds its delay at 0 or 127 until LOADN, which the model does not reproduce.
 16. Link model and specification agree on the cut burst and the data word after an idle control word, each with a model self-test. FRAMING_ERRORS also counts an internal burst-store overflow that cannot happen at the link rate.
 17. Retransmission: review rows 34 to 43 are fixed in the RTL or in the specification, each with a test that fails on the old RTL; row 38 is shown by test_rt_fallback_burst, and the abort in the cycle of an acceptance by test_rt_abort_accept, which forces a fallback there because a restart never meets that cycle (its hold rises with its clear). The replay path's added registers were argued, not model-checked. A relocked lane that never delivers a good diagnostic word keeps the last capability value taken, so a real fallback then comes only through the 256 us ack time-out. The loss rule is per packet downstream (each loss matched to the counter of the place it was lost); two packets lost in one place still share a counter, losses before the last core reset are not checked, and upstream still compares totals per direction.
-18. Planted retransmit bugs (tests/mutants/retx_table.csv and retx_missed.csv, `make mutants-retx`, outside CI): row 1 is now caught by test_rt_restart_open_packet; row 6 was retired because its line was deleted, and row 16 replaced it (caught by test_rt_ecc_data_double on commit 7208693); row 13 is equivalent because bursts are at least 8 words. The rows were run one at a time, not by one `make mutants-retx` on the current tree.
+18. Planted retransmit bugs (tests/mutants/retx_table.csv and retx_missed.csv, `make mutants-retx`, outside CI): one `make mutants-retx` on commit 31615d2 stopped after 1 h 12 min on row 10, whose line commit 6e3b417 had rewritten, so it gave no verdict; its 13 other table rows each made a passing test fail, read from their logs (tb/reruns.rst). Row 10 of the table and row 13 of the misses now follow their rewritten lines (the start's corrected flag and the transmit pointer's described count) and apply cleanly, but were not run again. Row 6 was retired because its line was deleted and row 16 replaced it; row 13 of the table is equivalent because bursts are at least 8 words. flow/mutants.py stops at the first row it cannot plant.
 19. Management: IRQ_STATUS bit 1 rises when a plane fails, also when both fail and no port moves; the interface document states this rule. A loss of the gtx PLL lock ending a frame without TX_ER was not reproduced in test_pll_stop_gtx.
-20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. The outside-CI sets (the full upgrade set, tests/cases/tb/gaps.txt, the failover seeds, make mutants-retx) are rerun on the release candidate in tb/reruns.rst where that record exists; where it does not, they were last run on earlier commits.
+20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. tb/run_tests.py names each log after its test only, so one list with a test on several seeds must not run with more than one job. tb/reruns.rst records the outside-CI sets on commit 31615d2: the full upgrade set 58 of 59 (the listed backlog miss failing), tests/cases/tb/gaps.txt 7 of 7, the shipping failover and move tests 50 of 50 on ten seeds each, test_rt_failover_clock 21 of 21 with seed 302, test_rt_cut_mark on seeds 375 and 307 (known issue 22); test_rt_failover_lane, test_rt_failover_prefetch and test_rt_move_back of upgrade_failover_seeds.txt were not run.
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
-22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307 failed on the MISO check alone in the runs of tb/README.rst and were not rerun with the falling-edge launch.
+22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only.
 24. Line coverage: the upgrade image's 92.5 % was measured on the RTL of commit 7208693, before the distance changes; the shipping image's 93.5 % on commit 0c9610d. `make release` measures both again.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
