@@ -7,7 +7,7 @@ KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
 .PHONY: test ci-steps tb-binaries tb-binary-shipping tb-binary-upgrade tb-ci-shipping tb-ci-upgrade mutants-run lint crossings model-test retx-unit mac-unit ports pins pin-selftest synth synth-units reset-copies pack pack-shipping pack-upgrade images image-selftest hold-selftest crossing-selftest \
-        reset-spread-selftest floorplan-selftest ebr-selftest tb-ci mutants pnr pnr-runs pnr-summary flash release model stats clean
+        reset-spread-selftest floorplan-selftest ebr-selftest stage-selftest tb-ci mutants pnr pnr-runs pnr-summary flash release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. Every step runs on
 # one make job slot per process, and the testbench runners, the Verilator
@@ -20,7 +20,7 @@ test:
 	$(MAKE) -j$(JOBS) --jobserver-style=fifo --output-sync=target ci-steps
 
 ci-steps: synth tb-binaries mutants-run lint crossings model-test retx-unit mac-unit regaccess-check pin-selftest pins \
-          hold-selftest crossing-selftest reset-spread-selftest ebr-selftest logic-print-selftest generated reset-copies pack images \
+          hold-selftest crossing-selftest reset-spread-selftest ebr-selftest stage-selftest logic-print-selftest generated reset-copies pack images \
           image-selftest tb-ci mutants
 
 include tb/tb.mk
@@ -308,8 +308,13 @@ mutants-retx:
 # FULL-SIZE RUNS, outside CI
 # Each image is routed on its committed seed and three others, all eight runs
 # side by side with the committed seeds started first. The summary judges the
-# release rule and is written whole before make stops on it.
-SHIPPING_SEED := 4
+# release rule and is written whole before make stops on it. A committed seed
+# is one that converged in routing with the EBR rules of flow/ebr_place.py:
+# shipping seeds 2 and 3 and upgrade seeds 1 and 3 did in run 33, and upgrade
+# seeds 1 and 2 in run 34. Shipping seed 2 missed the fewest clocks there
+# (rxa_clk and txb_clk), and upgrade seed 1 is the only one that converged in
+# both runs.
+SHIPPING_SEED := 2
 UPGRADE_SEED  := 1
 SEED_POOL     := 1 2 3 4
 comma         := ,
@@ -317,21 +322,35 @@ empty         :=
 space         := $(empty) $(empty)
 others         = $(filter-out $(1),$(SEED_POOL))
 RELEASE_SUMMARY := $(BUILD)/release_summary.md
+PNR_RUNS      := shipping-$(SHIPPING_SEED) upgrade-$(UPGRADE_SEED) \
+                 $(foreach seed,$(call others,$(SHIPPING_SEED)),shipping-$(seed)) \
+                 $(foreach seed,$(call others,$(UPGRADE_SEED)),upgrade-$(seed))
+run_image      = $(word 1,$(subst -, ,$(1)))
+run_seed       = $(word 2,$(subst -, ,$(1)))
 
 # Every routed run binds the EBRs with flow/ebr_place.py and fails when the
 # placer moved one. The plane regions of flow/floorplan.py lost on every
 # routed comparison of run 25, so the release runs place without them.
-PNR_EBR_PLACE ?= flow/ebr_place.py
-PNR_FLOORPLAN ?=
+# A route keeps a stamp of its netlist, constraints, scripts, seed and
+# settings with nextpnr's exit status, so a finished route, also one that
+# missed a clock or reached its time limit, is not run again.
+PNR_EBR_PLACE  ?= flow/ebr_place.py
+PNR_FLOORPLAN  ?=
+PNR_TIME_LIMIT ?= 3000
+PNR_INPUTS     := constraints/linecard.lpf flow/pnr.sh flow/ebr_check.py flow/dump_placement.py flow/placement_png.py \
+                  $(PNR_EBR_PLACE) $(PNR_FLOORPLAN)
 
-pnr-runs: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
-	for run in shipping:$(SHIPPING_SEED) upgrade:$(UPGRADE_SEED) \
-	        $(foreach seed,$(call others,$(SHIPPING_SEED)),shipping:$(seed)) \
-	        $(foreach seed,$(call others,$(UPGRADE_SEED)),upgrade:$(seed)); do \
-	    image=$${run%%:*}; seed=$${run#*:}; \
-	    PNR_EBR_PLACE=$(PNR_EBR_PLACE) PNR_FLOORPLAN=$(PNR_FLOORPLAN) sh flow/pnr.sh $(BUILD)/$$image/linecard.json $(BUILD)/$$image/seed$$seed $$seed \
-	        > $(BUILD)/$$image/seed$$seed.out 2>&1 & \
-	done; wait
+.PHONY: $(addprefix pnr-,$(PNR_RUNS))
+$(addprefix pnr-,$(PNR_RUNS)): pnr-%: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
+	mkdir -p $(BUILD)/$(call run_image,$*)
+	$(STAGE) $(BUILD)/$(call run_image,$*)/seed$(call run_seed,$*).stamp --keep-status \
+	    $(BUILD)/$(call run_image,$*)/linecard.json $(PNR_INPUTS) -- \
+	    env PNR_TIME_LIMIT=$(PNR_TIME_LIMIT) PNR_EBR_PLACE=$(PNR_EBR_PLACE) PNR_FLOORPLAN=$(PNR_FLOORPLAN) \
+	    sh -c 'sh flow/pnr.sh $(BUILD)/$(call run_image,$*)/linecard.json $(BUILD)/$(call run_image,$*)/seed$(call run_seed,$*) \
+	    $(call run_seed,$*) > $(BUILD)/$(call run_image,$*)/seed$(call run_seed,$*).out 2>&1'
+
+pnr-runs:
+	$(MAKE) -j8 $(addprefix pnr-,$(PNR_RUNS))
 
 pnr-summary:
 	python3 flow/timing_summary.py $(BUILD) --output $(RELEASE_SUMMARY) \
@@ -340,6 +359,21 @@ pnr-summary:
 
 pnr: pnr-runs
 	$(MAKE) pnr-summary
+
+# Stamped stages are kept, rerun on changed content and never kept after a
+# signal. A copy that ignores its stamps and one that stamps a stage ended by
+# a signal must each fail.
+stage-selftest:
+	sh flow/stage_selftest.sh $(BUILD)/stage_selftest/good
+	mkdir -p $(BUILD)/stage_selftest
+	sed 's/if recorded == key and/if False and/' flow/stage.py > $(BUILD)/stage_selftest/no_stamp.py
+	sed 's/if code < 0 or code >= 128:/if False:/' flow/stage.py > $(BUILD)/stage_selftest/signal.py
+	for copy in no_stamp signal; do \
+	    ! cmp -s flow/stage.py $(BUILD)/stage_selftest/$$copy.py || exit 1; \
+	    if STAGE_SCRIPT=$(BUILD)/stage_selftest/$$copy.py sh flow/stage_selftest.sh $(BUILD)/stage_selftest/$$copy \
+	            > $(BUILD)/stage_selftest/$$copy.out 2>&1; then \
+	        echo "stage-selftest: the $$copy copy passed"; exit 1; fi; \
+	done
 
 # The EBR check must pass a small case placed with bound EBRs and fail it
 # placed freely, with an EBR under no rule, and with a missing or broken input
@@ -378,11 +412,8 @@ flash:
 
 # Release simulations (tb/tb.mk): line coverage of both images, test_smoke
 # on both synthesized netlists, the four-state run of both images, and the
-# long runs at the stated rates. release-sims runs them side by side on
-# RELEASE_JOBS slots.
-RELEASE_JOBS ?= 4
-
-.PHONY: coverage netlist-smoke four-state-images long-runs release-sims
+# long runs at the stated rates
+.PHONY: coverage netlist-smoke four-state-images long-runs release-sims release-test release-units release-steps
 
 coverage:
 	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) tb-coverage
@@ -396,15 +427,44 @@ four-state-images:
 long-runs:
 	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) tb-long-runs
 
+RELEASE_JOBS ?= $(shell nproc)
+
 release-sims: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
-	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) -j$(RELEASE_JOBS) --jobserver-style=fifo -k \
+	$(MAKE) -j$(RELEASE_JOBS) --jobserver-style=fifo -k TB_JOBS=$(RELEASE_JOBS) \
 	    tb-coverage tb-netlist-smoke tb-four-state-images tb-long-runs
 
-# The release simulations run beside the eight routed runs, which take one
-# core each
-release: test synth-units
-	status=0; $(MAKE) pnr-runs & routes=$$!; \
-	    $(MAKE) release-sims || status=1; wait $$routes; \
+# RELEASE
+# Every step keeps a stamp of the content of its inputs in build/, so a
+# stopped make release goes on from its last finished step, and a changed
+# input redoes only the steps that depend on it. make test is stamped with
+# every committed file that it reads (the documents but doc/crossings.rst are
+# not), the routes as above, the simulations per test.
+RELEASE_DIR := $(BUILD)/release
+
+release-test:
+	mkdir -p $(RELEASE_DIR)
+	git ls-files | grep -v -e "^README.md$$" -e "^runs/" -e "^doc/" -e "^tb/.*\.rst$$" -e "^tb/coverage_reasons.txt$$" \
+	    > $(RELEASE_DIR)/test_inputs.txt
+	echo doc/crossings.rst >> $(RELEASE_DIR)/test_inputs.txt
+	$(STAGE) $(RELEASE_DIR)/test.stamp --inputs-from $(RELEASE_DIR)/test_inputs.txt -- $(MAKE) test
+
+release-units: $(BUILD)/shipping/linecard.json
+	$(STAGE) $(BUILD)/shipping/units.stamp --out $(BUILD)/shipping/units.txt $(RTL) flow/synth_units.sh -- \
+	    sh flow/synth_units.sh shipping $(BUILD)/shipping
+	python3 flow/unit_figures.py $(BUILD)/shipping/units.txt
+
+# The eight routes take one job slot each and start first, the long runs and
+# the netlist builds next, as they are the longest. The rest of the release
+# simulations take every slot that the routes leave, and all of them once the
+# routes end.
+release-steps: $(addprefix pnr-,$(PNR_RUNS)) tb-long-shipping tb-long-upgrade tb-netlist-shipping tb-netlist-upgrade \
+               release-units tb-four-state-images tb-coverage-upgrade tb-coverage-shipping \
+               tb-long-runs tb-netlist-smoke tb-coverage
+
+release: release-test
+	status=0; start=$$(date +%s); \
+	    $(MAKE) -j$(RELEASE_JOBS) --jobserver-style=fifo -k TB_JOBS=$(RELEASE_JOBS) release-steps || status=1; \
+	    echo "release: steps ended after $$(( $$(date +%s) - start )) s"; \
 	    $(MAKE) pnr-summary || status=1; $(MAKE) flash || status=1; exit $$status
 
 # Protocol models and link statistics, outside CI

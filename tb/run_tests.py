@@ -2,6 +2,8 @@
 
 import argparse
 import concurrent.futures
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -16,10 +18,58 @@ RESULT = re.compile(r"^tb_top: (\S+) (PASS|FAIL) \(seed (\d+), sim ([0-9.]+) us"
 FOUR_STATE = re.compile(r"^four_state: (PASS|FAIL)(.*)$")
 
 
+def test_key(name, seed, plant, args):
+    fields = [args.binary_digest, name, str(seed), plant, str(args.timeout), str(args.stop_on_error)] + args.plusargs
+    return hashlib.sha256("\0".join(fields).encode()).hexdigest()
+
+
+def binary_digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def kept_result(name, seed, plant, args):
+    label = f"{name}+{plant}" if plant else name
+    try:
+        with open(os.path.join(args.logs, f"{label}.stamp")) as handle:
+            stamp = json.load(handle)
+    except (FileNotFoundError, ValueError):
+        return None
+    if stamp.get("key") != test_key(name, seed, plant, args) or not os.path.isfile(os.path.join(args.logs, f"{label}.log")):
+        return None
+    return label, stamp["result"], stamp["sim_us"], stamp["wall"], "kept" + (": " + stamp["cause"] if stamp["cause"] else "")
+
+
 def run_one(name, seed, plant, args):
+    if args.resume and name != "four_state" and args.binary_digest:
+        kept = kept_result(name, seed, plant, args)
+        if kept:
+            return kept
+    label, result, sim_us, wall, cause = run_test(name, seed, plant, args)
+
+    # A test that ended with a result of its own, its time-out included, is
+    # recorded for --resume. One ended by a signal from outside is not.
+    if args.resume and name != "four_state" and args.binary_digest and not cause.startswith("ended by signal"):
+        stamp = {"key": test_key(name, seed, plant, args), "result": result, "sim_us": sim_us, "wall": wall,
+                 "cause": cause}
+        path = os.path.join(args.logs, f"{label}.stamp")
+        with open(path + ".tmp", "w") as handle:
+            json.dump(stamp, handle)
+        os.replace(path + ".tmp", path)
+    return label, result, sim_us, wall, cause
+
+
+def run_test(name, seed, plant, args):
     label = f"{name}+{plant}" if plant else name
     log_path = os.path.join(args.logs, f"{label}.log")
     start = time.monotonic()
+    if args.resume:
+        stamp_path = os.path.join(args.logs, f"{label}.stamp")
+        if os.path.isfile(stamp_path):
+            os.remove(stamp_path)
     if name == "four_state":
         command = ["sh", args.four_state, args.four_state_build]
     else:
@@ -40,6 +90,8 @@ def run_one(name, seed, plant, args):
     except subprocess.TimeoutExpired:
         return label, "FAIL", None, time.monotonic() - start, f"killed after {args.timeout} s"
     wall = time.monotonic() - start
+    if returncode < 0 and returncode not in (-6, -11):
+        return label, "FAIL", None, wall, f"ended by signal {-returncode}"
     result, sim_us, cause = None, None, ""
     four_state_cause = ""
     with open(log_path, errors="replace") as log:
@@ -97,7 +149,10 @@ def main():
     parser.add_argument("--only", nargs="*", help="run only these tests")
     parser.add_argument("--stop-on-error", action="store_true", help="end each test at its first reported error")
     parser.add_argument("--plusargs", nargs="*", default=[], help="added to every test's command; {label} is the test")
+    parser.add_argument("--resume", action="store_true",
+                        help="keep the result of a test already run with the same binary, seed and arguments")
     args = parser.parse_args()
+    args.binary_digest = binary_digest(args.binary) if args.resume and os.path.isfile(args.binary) else None
 
     tests = []
     with open(args.list) as listing:

@@ -86,8 +86,12 @@ tb-clean:
 # Outside CI. The images' runs are targets of their own, so that under
 # make -jN they share N slots through the jobserver; without one, each
 # runner starts at most TB_JOBS tests. Every target fails when its check fails.
+# Each test keeps its result beside its log with a stamp of the binary, seed
+# and arguments (tb/run_tests.py --resume), and each build a stamp of its
+# inputs' content (flow/stage.py), so a stopped run goes on where it stopped.
 TB_TIMEOUT_US ?= 16000
 RELEASE_IMAGES := shipping upgrade
+TB_STAGE := python3 flow/stage.py
 
 .PHONY: tb-coverage tb-netlist-smoke tb-four-state-images tb-long-runs \
         $(foreach image,$(RELEASE_IMAGES),tb-coverage-$(image) tb-netlist-$(image) tb-four-state-$(image) tb-long-$(image))
@@ -97,19 +101,22 @@ image_retransmit = $(if $(filter upgrade,$(1)),1,0)
 
 # Line coverage: the shipping CI set and every upgrade test on coverage
 # builds of both images, one coverage file per test, merged per image. A
-# failed test fails the target once the report is written.
+# failed test fails the target once the report is written. A coverage file
+# whose test has no result stamp is removed before the run.
 COVERAGE_DIR     := $(BUILD)/coverage
 COVERAGE_MINIMUM ?= 90
 COVERAGE_LIST_shipping := tests/cases/tb/ci.txt
 COVERAGE_LIST_upgrade  := tests/cases/tb/upgrade_full.txt
 
 tb-coverage-shipping tb-coverage-upgrade: tb-coverage-%:
-	rm -rf $(COVERAGE_DIR)/$*
 	mkdir -p $(COVERAGE_DIR)/$*
 	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_COVERAGE=1 TB_IMAGE=$* tb-build
 	grep -v "^four_state" $(COVERAGE_LIST_$*) > $(COVERAGE_DIR)/$*.txt
+	for data in $(COVERAGE_DIR)/$*/*.dat; do \
+	    test -f "$${data%.dat}.stamp" || rm -f "$$data"; \
+	done
 	+python3 tb/run_tests.py --binary $(BUILD)/tb_coverage$(call image_suffix,$*)/obj/tb_top \
-	    --list $(COVERAGE_DIR)/$*.txt --logs $(COVERAGE_DIR)/$* --jobs $(TB_JOBS) --timeout 3600 \
+	    --list $(COVERAGE_DIR)/$*.txt --logs $(COVERAGE_DIR)/$* --jobs $(TB_JOBS) --timeout 3600 --resume \
 	    --plusargs +verilator+coverage+file+$(abspath $(COVERAGE_DIR))/$*/{label}.dat \
 	    > $(COVERAGE_DIR)/$*.out; echo $$? > $(COVERAGE_DIR)/$*.status
 	cat $(COVERAGE_DIR)/$*.out
@@ -122,57 +129,44 @@ tb-coverage: tb-coverage-shipping tb-coverage-upgrade
 	done
 
 # test_smoke on the synthesized netlist of each image, with yosys's ECP5 cell
-# models and sim/ecp5 for the primitives yosys has none of. yosys declares
-# DP16KD as a blackbox only, so a copy of its models without that module is
-# compiled with tb/netlist/DP16KD.v, which covers the widths yosys maps (4, 9,
-# 18 and 36 bits). tb/netlist_wrapper.py puts the netlist behind a
-# linecard_top that carries the probes the testbench reads. The yosys models
-# do not parse with the 2005 keyword set of the RTL build. As in the RTL
-# build, tb/reuse_objects.sh keeps the objects of unchanged generated files.
-NETLIST_DIR   := $(BUILD)/netlist
-NETLIST_CELLS := /usr/local/share/yosys/ecp5/cells_sim.v
-NETLIST_PRIMS := $(filter-out sim/ecp5/DP16KD.v,$(TB_PRIMS)) tb/netlist/DP16KD.v tb/netlist/tbuf.v
+# models and sim/ecp5 for the primitives yosys has none of, built by
+# tb/netlist/build.sh. yosys declares DP16KD as a blackbox only, so
+# tb/netlist/DP16KD.v covers the widths yosys maps (4, 9, 18 and 36 bits).
+# tb/netlist_wrapper.py puts the netlist behind a linecard_top that carries
+# the probes the testbench reads. The yosys models do not parse with the 2005
+# keyword set of the RTL build. As in the RTL build, tb/reuse_objects.sh keeps
+# the objects of unchanged generated files.
+NETLIST_DIR    := $(BUILD)/netlist
+NETLIST_INPUTS := tb/netlist/build.sh tb/netlist_wrapper.py tb/reuse_objects.sh $(TB_SOURCES) $(TB_CPP) $(TB_PRIMS) \
+                  $(TB_MODEL) $(wildcard model/include/*.h) tb/netlist/DP16KD.v tb/netlist/tbuf.v \
+                  /usr/local/share/yosys/ecp5/cells_sim.v
 # The netlist's 150 MB of generated C++ take about 2 core-hours at the RTL
 # build's -Os and -O1, and a third of that at -O0
 NETLIST_OPT   ?= -O0
 
 tb-netlist-shipping tb-netlist-upgrade: tb-netlist-%:
-	rm -rf $(NETLIST_DIR)/$*/logs $(NETLIST_DIR)/$*/verilated
 	mkdir -p $(NETLIST_DIR)/$*/logs
-	TMPDIR=/tmp yosys -q -p "read_json $(BUILD)/$*/linecard.json; rename linecard_top linecard_netlist; \
-	    write_verilog -noattr $(NETLIST_DIR)/$*/netlist.v"
-	python3 tb/netlist_wrapper.py --netlist $(BUILD)/$*/linecard.json --retransmit $(call image_retransmit,$*) \
-	    --output $(NETLIST_DIR)/$*/wrapper.v tb/tb_top.sv $(sort $(wildcard tb/tests/*.svh))
-	awk '/^\(\* blackbox \*\)$$/ { held = $$0; next } /^module DP16KD\(/ { skip = 1; held = "" } \
-	    { if (held != "") print held; held = "" } !skip { print } /^endmodule/ { skip = 0 }' \
-	    $(NETLIST_CELLS) > $(NETLIST_DIR)/$*/cells_sim.v
-	! grep -q "^module DP16KD" $(NETLIST_DIR)/$*/cells_sim.v
-	date +%s > $(NETLIST_DIR)/$*/start
-	verilator --cc --exe --main --timing -O3 --x-assign fast --x-initial unique --threads 1 \
-	    -Wno-fatal -Wno-lint -Wno-style -GRETRANSMIT=$(call image_retransmit,$*) \
-	    --top-module tb_top -Itb -I/usr/local/share/yosys/ecp5 -Mdir $(NETLIST_DIR)/$*/verilated -o tb_top \
-	    -CFLAGS "-O1 -std=c++17 -I$(abspath model/include)" \
-	    tb/tb_top.sv $(NETLIST_DIR)/$*/wrapper.v $(NETLIST_DIR)/$*/netlist.v $(NETLIST_DIR)/$*/cells_sim.v \
-	    $(NETLIST_PRIMS) $(TB_CPP) $(TB_MODEL) > $(NETLIST_DIR)/$*/build.log 2>&1 \
-	    || { tail -40 $(NETLIST_DIR)/$*/build.log; exit 1; }
-	sh tb/reuse_objects.sh $(NETLIST_DIR)/$*/verilated $(NETLIST_DIR)/$*/obj >> $(NETLIST_DIR)/$*/build.log
-	$(MAKE) -C $(NETLIST_DIR)/$*/obj -f Vtb_top.mk $(if $(findstring jobserver,$(MAKEFLAGS)),,-j$(TB_BUILD_JOBS)) \
-	    OPT_FAST=$(NETLIST_OPT) OPT_SLOW=$(NETLIST_OPT) >> $(NETLIST_DIR)/$*/build.log 2>&1 \
-	    || { tail -40 $(NETLIST_DIR)/$*/build.log; exit 1; }
-	echo "netlist $*: built in $$(( $$(date +%s) - $$(cat $(NETLIST_DIR)/$*/start) )) s"
+	+$(TB_STAGE) $(NETLIST_DIR)/$*/build.stamp --out $(NETLIST_DIR)/$*/obj/tb_top $(BUILD)/$*/linecard.json \
+	    $(NETLIST_INPUTS) -- sh tb/netlist/build.sh $* $(call image_retransmit,$*) $(NETLIST_DIR)/$* \
+	    $(BUILD)/$*/linecard.json $(NETLIST_OPT)
 	+python3 tb/run_tests.py --binary $(NETLIST_DIR)/$*/obj/tb_top --list tests/cases/tb/netlist.txt \
-	    --logs $(NETLIST_DIR)/$*/logs --jobs 1 --timeout 14400 --plusargs +timeout_us=$(TB_TIMEOUT_US) \
+	    --logs $(NETLIST_DIR)/$*/logs --jobs 1 --timeout 14400 --resume --plusargs +timeout_us=$(TB_TIMEOUT_US) \
 	    > $(NETLIST_DIR)/$*/run.out || true
 	cat $(NETLIST_DIR)/$*/run.out
 
 tb-netlist-smoke: tb-netlist-shipping tb-netlist-upgrade
 	python3 tb/netlist_judge.py $(foreach image,$(RELEASE_IMAGES),$(NETLIST_DIR)/$(image))
 
-# The Icarus four-state run of each image
+# The Icarus four-state run of each image, kept while the RTL and its bench
+# are unchanged
+FOUR_STATE_INPUTS := $(TB_RTL) $(TB_PRIMS) $(sort $(wildcard tb/four_state/*))
+
 tb-four-state-shipping tb-four-state-upgrade: tb-four-state-%:
 	mkdir -p $(BUILD)/four_state/$*
-	sh tb/four_state/run.sh $(BUILD)/four_state/$* $(call image_retransmit,$*) > $(BUILD)/four_state/$*/run.out 2>&1; \
-	    cat $(BUILD)/four_state/$*/run.out; grep -q "^four_state: PASS" $(BUILD)/four_state/$*/run.out
+	$(TB_STAGE) $(BUILD)/four_state/$*.stamp --out $(BUILD)/four_state/$*/run.out $(FOUR_STATE_INPUTS) -- \
+	    sh -c 'sh tb/four_state/run.sh $(BUILD)/four_state/$* $(call image_retransmit,$*) > $(BUILD)/four_state/$*/run.out 2>&1; \
+	    grep -q "^four_state: PASS" $(BUILD)/four_state/$*/run.out' || { cat $(BUILD)/four_state/$*/run.out; exit 1; }
+	cat $(BUILD)/four_state/$*/run.out
 
 tb-four-state-images: tb-four-state-shipping tb-four-state-upgrade
 
@@ -181,10 +175,9 @@ LONG_DIR := $(BUILD)/long
 
 tb-long-shipping tb-long-upgrade: tb-long-%:
 	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_IMAGE=$* tb-build
-	rm -rf $(LONG_DIR)/$*
 	mkdir -p $(LONG_DIR)/$*
 	+python3 tb/run_tests.py --binary $(BUILD)/tb$(call image_suffix,$*)/obj/tb_top --list tests/cases/tb/long.txt \
-	    --logs $(LONG_DIR)/$* --jobs $(TB_JOBS) --timeout 14400 --plusargs +timeout_us=$(TB_TIMEOUT_US) \
+	    --logs $(LONG_DIR)/$* --jobs $(TB_JOBS) --timeout 14400 --resume --plusargs +timeout_us=$(TB_TIMEOUT_US) \
 	    > $(LONG_DIR)/$*.out || true
 	cat $(LONG_DIR)/$*.out
 
