@@ -461,9 +461,13 @@ release-steps: $(addprefix pnr-,$(PNR_RUNS)) tb-long-shipping tb-long-upgrade tb
                release-units tb-four-state-images tb-coverage-upgrade tb-coverage-shipping \
                tb-long-runs tb-netlist-smoke tb-coverage
 
+# timeout puts each route in a process group of its own, so the steps run in
+# a session of their own, which a stop of make release ends whole.
 release: release-test
 	status=0; start=$$(date +%s); \
-	    $(MAKE) -j$(RELEASE_JOBS) --jobserver-style=fifo -k TB_JOBS=$(RELEASE_JOBS) release-steps || status=1; \
+	    setsid $(MAKE) -j$(RELEASE_JOBS) --jobserver-style=fifo -k TB_JOBS=$(RELEASE_JOBS) release-steps & steps=$$!; \
+	    trap 'pkill -TERM -s $$steps; exit 1' INT TERM; \
+	    wait $$steps || status=1; \
 	    echo "release: steps ended after $$(( $$(date +%s) - start )) s"; \
 	    $(MAKE) pnr-summary || status=1; $(MAKE) flash || status=1; exit $$status
 

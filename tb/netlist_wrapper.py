@@ -65,7 +65,8 @@ def main():
     required, optional = set(), set()
     for index, path in enumerate(args.sources):
         with open(path) as handle:
-            found = set(re.findall(r"\bdut\.([A-Za-z_][A-Za-z0-9_.]*)", handle.read()))
+            found = set(re.findall(r"\bdut\.((?:[A-Za-z_][A-Za-z0-9_]*(?:\[\d+\])?\.)*[A-Za-z_][A-Za-z0-9_]*)",
+                                   handle.read()))
         (required if index == 0 else optional).update(found)
     optional -= required
 
@@ -95,6 +96,25 @@ def main():
     missing, tied = [], []
     tree = {}
     for probe in sorted(required | optional):
+        # A probe below a generate loop index has no flattened net name that
+        # the wrapper could alias, so it reads 0
+        if "[" in probe:
+            if probe in required:
+                missing.append(probe)
+                continue
+            tied.append(probe)
+            node = tree
+            parts = probe.split(".")
+            for part in parts[:-1]:
+                name, _, index = part.partition("[")
+                if index:
+                    loop = node.setdefault(name, {"[loop]": 0})
+                    loop["[loop]"] = max(loop["[loop]"], int(index.rstrip("]")))
+                    node = loop
+                else:
+                    node = node.setdefault(name, {})
+            node[parts[-1]] = ("", "'0")
+            continue
         expression, entry = resolve(probe, names)
         if expression is None:
             if probe in required:
@@ -110,9 +130,19 @@ def main():
             node = node.setdefault(part, {})
         node[parts[-1]] = (width, expression)
 
+    loops = []
+
     def emit(node, indent):
         for key, value in node.items():
-            if isinstance(value, dict):
+            if key == "[loop]":
+                continue
+            if isinstance(value, dict) and "[loop]" in value:
+                index = f"probe_index{len(loops)}"
+                loops.append(index)
+                lines.append(f"{indent}for ({index} = 0; {index} <= {value['[loop]']}; {index} = {index} + 1) begin : {key}")
+                emit(value, indent + "  ")
+                lines.append(f"{indent}end")
+            elif isinstance(value, dict):
                 lines.append(f"{indent}if (1) begin : {key}")
                 emit(value, indent + "  ")
                 lines.append(f"{indent}end")
@@ -120,7 +150,10 @@ def main():
                 width, expression = value
                 lines.append(f"{indent}wire {width}{key} = {expression};")
 
+    start = len(lines)
     emit(tree, "  ")
+    if loops:
+        lines.insert(start, "  genvar " + ", ".join(loops) + ";")
     lines.append("")
     lines.append("endmodule")
 
