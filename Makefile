@@ -309,13 +309,13 @@ mutants-retx:
 # Each image is routed on its committed seed and three others, all eight runs
 # side by side with the committed seeds started first. The summary judges the
 # release rule and is written whole before make stops on it. A committed seed
-# is one that converged in routing with the EBR rules of flow/ebr_place.py:
-# shipping seeds 2 and 3 and upgrade seeds 1 and 3 did in run 33, and upgrade
-# seeds 1 and 2 in run 34. Shipping seed 2 missed the fewest clocks there
-# (rxa_clk and txb_clk), and upgrade seed 1 is the only one that converged in
-# both runs.
+# is one that converged in routing within the time limit with the EBR rules
+# of flow/ebr_place.py: shipping seeds 2 and 3 and upgrade seed 3 in run 33
+# and in the release run of commit b44473c. Shipping seed 2 missed the fewest
+# clocks in run 33. Upgrade seed 1, which routed in run 33 with no
+# time limit, stood at 568 overused wires when the release run stopped it.
 SHIPPING_SEED := 2
-UPGRADE_SEED  := 1
+UPGRADE_SEED  := 3
 SEED_POOL     := 1 2 3 4
 comma         := ,
 empty         :=

@@ -21,7 +21,7 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make release` | `make test`, then place and route of both images on seeds 1 to 4 side by side (static placer, router2, each run stopped and counted as not routed after PNR_TIME_LIMIT seconds, 3,000 by default), the per-unit synthesis figures and the release simulations on one pool of RELEASE_JOBS job slots (`nproc` by default): the eight routes take a slot each and start first, the long runs and netlist builds next, and the other simulations take every slot the routes leave and all of them once the routes end. Then the summary of every clock, hold, the routed crossing check and each reset's routed spread (flow/timing_summary.py, which judges the release rule), and the flash image. Each step keeps a stamp of the content of its inputs in build/ (flow/stage.py, and per test in tb/run_tests.py `--resume`), so a stopped `make release` goes on from its last finished step and a changed input redoes only what depends on it. `make stage-selftest` (in CI) shows both kinds of stamp failing on broken copies |
-| Committed seeds | SHIPPING_SEED 2 and UPGRADE_SEED 1 in the Makefile. Each converged in routing with the present EBR rules: shipping seeds 2 and 3 and upgrade seeds 1 and 3 routed in run 33, upgrade seeds 1 and 2 in run 34. Shipping seed 2 missed the fewest clocks of those routes, and upgrade seed 1 is the only one that routed in both runs |
+| Committed seeds | SHIPPING_SEED 2 and UPGRADE_SEED 3 in the Makefile. Each converged in routing within the 3,000 s limit with the present EBR rules, in run 33 and in the release run of commit b44473c. Shipping seed 2 missed the fewest clocks of run 33. Upgrade seed 1, committed first because it also routed in run 33 (with no time limit), stood at 568 overused wires at iteration 585 when that release run stopped it, so the committed upgrade seed became 3 and the release resumed with its routes kept |
 | `make pnr-runs`, `make pnr-summary` | the eight routed runs alone, and their summary into build/release_summary.md. Every run binds each EBR to its site before placement (flow/ebr_place.py) and fails if the placer moved one (flow/ebr_check.py, ebr_check.txt in the run folder); `PNR_EBR_PLACE=` leaves the EBRs to the placer |
 | `python3 flow/worst_paths.py LABEL=report.json ...` | each missed clock's worst path of nextpnr reports with its coordinates and routing share (`--all` for every clock) |
 | `make flash` | the 128 Mbit flash image with ecpmulti: the upgrade as primary at 0x000000, the shipping image as golden at 0x400000 and again as the alternate at 0x800000, checked by flow/flash_check.py, and a copy whose jump names the primary image that must fail |
