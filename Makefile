@@ -313,7 +313,7 @@ mutants-retx:
 # of flow/ebr_place.py: shipping seeds 2 and 3 and upgrade seed 3 in run 33
 # and in the release run of commit b44473c. Shipping seed 2 missed the fewest
 # clocks in run 33. Upgrade seed 1, which routed in run 33 with no
-# time limit, stood at 568 overused wires when the release run stopped it.
+# time limit, stood at 579 overused wires when the release run stopped it.
 SHIPPING_SEED := 2
 UPGRADE_SEED  := 3
 SEED_POOL     := 1 2 3 4

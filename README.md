@@ -21,7 +21,7 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make release` | `make test`, then place and route of both images on seeds 1 to 4 side by side (static placer, router2, each run stopped and counted as not routed after PNR_TIME_LIMIT seconds, 3,000 by default), the per-unit synthesis figures and the release simulations on one pool of RELEASE_JOBS job slots (`nproc` by default): the eight routes take a slot each and start first, the long runs and netlist builds next, and the other simulations take every slot the routes leave and all of them once the routes end. Then the summary of every clock, hold, the routed crossing check and each reset's routed spread (flow/timing_summary.py, which judges the release rule), and the flash image. Each step keeps a stamp of the content of its inputs in build/ (flow/stage.py, and per test in tb/run_tests.py `--resume`), so a stopped `make release` goes on from its last finished step and a changed input redoes only what depends on it. `make stage-selftest` (in CI) shows both kinds of stamp failing on broken copies |
-| Committed seeds | SHIPPING_SEED 2 and UPGRADE_SEED 3 in the Makefile. Each converged in routing within the 3,000 s limit with the present EBR rules, in run 33 and in the release run of commit b44473c. Shipping seed 2 missed the fewest clocks of run 33. Upgrade seed 1, committed first because it also routed in run 33 (with no time limit), stood at 568 overused wires at iteration 585 when that release run stopped it, so the committed upgrade seed became 3 and the release resumed with its routes kept |
+| Committed seeds | SHIPPING_SEED 2 and UPGRADE_SEED 3 in the Makefile. Each converged in routing within the 3,000 s limit with the present EBR rules, in run 33 and in the release run of commit b44473c. Shipping seed 2 missed the fewest clocks of run 33. Upgrade seed 1, committed first because it also routed in run 33 (with no time limit), stood at 579 overused wires at iteration 590 when that release run stopped it, so the committed upgrade seed became 3 and the release resumed with its routes kept |
 | `make pnr-runs`, `make pnr-summary` | the eight routed runs alone, and their summary into build/release_summary.md. Every run binds each EBR to its site before placement (flow/ebr_place.py) and fails if the placer moved one (flow/ebr_check.py, ebr_check.txt in the run folder); `PNR_EBR_PLACE=` leaves the EBRs to the placer |
 | `python3 flow/worst_paths.py LABEL=report.json ...` | each missed clock's worst path of nextpnr reports with its coordinates and routing share (`--all` for every clock) |
 | `make flash` | the 128 Mbit flash image with ecpmulti: the upgrade as primary at 0x000000, the shipping image as golden at 0x400000 and again as the alternate at 0x800000, checked by flow/flash_check.py, and a copy whose jump names the primary image that must fail |
@@ -59,42 +59,42 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Testbench and check figures come from the runs named in each row. Place-and-route figures come from the run records in runs/, each of which names the commit whose netlists it routed. Run 33 routed the netlists of commit 3137ac5, whose RTL is that of this README's commit, with the EBR rules that this commit uses again. Run 34 is `make release` on a clean checkout of commit bfa3fc5 (same RTL, a lane FIFO rule since withdrawn): its routes and `make test` finished, its release simulations did not finish within the session, so no release summary of its own was written and no tag was made.
+Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs/36-release-v1.0.md), one `make release` on clean checkouts that resumed over four segments and completed on commit c80bbf9, whose RTL, netlists and testbench are those of commit b44473c. The release rule is not met for either image, so the shipping image is not frozen. Testbench figures of rows not from run 36 name their own run.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
 | Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | `.ci/run` on a clean checkout of commit 5d8b9d5 passed in 18 min 28 s: 43 of 44 shipping tests and the four-state run pass, the one failure (test_backlog_short_frames, known issue 33) is listed in tests/known_misses.txt, and the 7 planted bugs are each caught |
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (16 tests) in the same run: 15 pass, test_rt_backlog_short_frames fails and is listed. test_rt_fallback_burst (review row 38) and test_rt_abort_accept fail on the RTL of commit 66a6192 and pass on that of commit 10de116 (tb/README.rst) |
 | Design review findings 16 to 18 (rows 51 to 53) | 16 and 17 met in simulation, 18 not met | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; the short-frame backlog gets 101 and 1,367 idle control words (doc/design_review.rst) |
-| 150 MHz receive lane clocks | not met | run 33 (commit 3137ac5): rxa_clk 115.0 to 147.8 MHz, rxb_clk 132.9 to 157.5 MHz on six routed runs; best figures of all runs: rxa_clk 151.3 MHz and rxb_clk 158.3 MHz (run 28) |
-| 150 MHz transmit lane clocks | not met on every run | run 33: txa_clk 151.8 to 175.0 MHz, txb_clk 115.3 to 162.9 MHz |
-| 90 MHz core clock, both images | shipping met on one run of six, upgrade not met on the current RTL | run 33: shipping 98.6 MHz (seed 2), 89.96 (seed 3), 84.8 and 85.8 (free seeds 1 and 4); upgrade 84.6 and 89.2 MHz (seeds 1 and 3); run 34: upgrade 79.4 and 89.7 MHz (seeds 1 and 2); run 28: upgrade 96.6 MHz on seed 2 of the older RTL |
-| 125 MHz RGMII and 50 MHz management clocks | met on every run 33 route | run 33: gtx_clk 128.5 to 151.9, rgmii_rxc 125.0 to 165.7, mgmt_clk 79.6 to 101.8 MHz |
-| Both images routed at full size on every seed | not met | run 33: shipping seeds 2 and 3 and upgrade seeds 1 and 3 routed with the EBRs bound; shipping seeds 1 and 4 and upgrade seeds 2 and 4 had not converged when stopped after about 50 minutes of routing. Run 34 (commit bfa3fc5's lane FIFO rule): upgrade seeds 1 and 2 routed, no shipping seed converged within the 3,000 s limit |
-| EBRs placed before placement, kept by the placer | met | run 33: every bound run's EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input; the static placer's stall at a fixed EBR overlap did not recur with the EBRs bound (runs/32-ebr-placement.md) |
-| Hold | met where analysed | every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
-| Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | flow/crossing_check.py and flow/reset_spread.py in flow/timing_summary.py on every run from 17 on, run 33 included; both checks have self-tests that fail on a known-bad case |
+| 150 MHz receive lane clocks | not met | run 36: rxa_clk 138.9 MHz (shipping seed 2, committed), 137.4 (shipping seed 3), 130.5 (upgrade seed 3, committed); rxb_clk 157.5, 146.8 and 154.1 MHz. Best figures of all runs: rxa_clk 151.3 MHz and rxb_clk 158.3 MHz (run 28) |
+| 150 MHz transmit lane clocks | not met on every run | run 36: txa_clk 151.8 to 175.0 MHz; txb_clk 147.8 (shipping seed 2), 155.4 (shipping seed 3), 141.4 MHz (upgrade seed 3) |
+| 90 MHz core clock, both images | not met on both committed seeds | run 36: shipping 98.6 MHz (seed 2, committed) and 89.96 (seed 3); upgrade 89.2 MHz (seed 3, committed); run 28: upgrade 96.6 MHz on seed 2 of the older RTL |
+| 125 MHz RGMII and 50 MHz management clocks | met on every routed run | run 36: gtx_clk 128.5 to 138.2, rgmii_rxc 129.6 to 161.2, mgmt_clk 79.6 to 88.2 MHz |
+| Both images routed at full size on every seed | not met | run 36: shipping seeds 2 and 3 and upgrade seed 3 routed; shipping seeds 1 and 4 and upgrade seeds 1, 2 and 4 were stopped at the 3,000 s limit (83 to 915 overused wires) |
+| EBRs placed before placement, kept by the placer | met | run 36: every EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
+| Hold | met where analysed | run 36 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
+| Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | run 36: worst crossing 12.56 ns of 20.00 into mgmt_clk, worst reset spread 4.99 ns of 6.67; both checks have self-tests that fail on a known-bad case |
 | Floorplan judged by routed runs | plane regions not used, EBR sites used | run 25: plane regions cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks, so the release places without them; the EBR sites of flow/ebr_place.py are bound in every release run (doc/implementation.rst, Floorplan) |
-| Bitstreams and flash image | flow ready, no image meets its clocks | `make release` packs every routed run with ecppack and assembles the flash image with `make flash`; in run 34 the flash image was not assembled because the committed shipping seed did not route. No bitstream of a run that meets every clock exists, and none is committed |
+| Bitstreams and flash image | packed and assembled, no image meets its clocks | run 36: ecppack packed the three routed runs; `make flash` assembled the flash image from upgrade seed 3 and shipping seed 2, flow/flash_check.py passed it and failed its copy with a wrong jump. No bitstream of a run that meets every clock exists, and none is committed |
 | Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI, with the receive clock watch's synchronizers |
 | Every port has its pin, bank and I/O standard; both images share pins and clock plan | met | `make pins`, nine bad constraint files rejected; `make images` compares the packed images of both, and its self-test rejects a changed standard |
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
-| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 33); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
-| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 33) |
+| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 36); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
+| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 36) |
 | Deepened retransmit window (a tenth deeper, 1,536 words) | met in simulation, not synthesized or routed whole | build/tb_upgrade_1536: the CI set and test_rt_window_fill pass on commit f518369; its link core reaches 124.5 and 128.8 MHz out of context (run 13) |
 | Retransmit protocol model-checked | met, with known issue 29 | `make model` after the round trip moved to 6.78 us (doc/protocol_models.rst); the replay pipeline model still counts a burst as written at its last word |
 | Error and recovery statistics | met | `make stats` on commit 7208693 regenerated doc/model_results.rst with the one-way path of 1.775 us |
-| Line coverage at least 90 % per image | met on the runs made | doc/coverage.rst: upgrade 92.5 % of 2,302 lines (56 tests, RTL of commit 7208693); shipping 93.5 % of 1,944 lines (39 tests, commit 0c9610d) |
-| Netlist smoke test, four-state runs | met on commit 66a6192 | test_smoke on the synthesized netlists of both images and the Icarus four-state run of both images (tb/README.rst); the four-state run of the shipping image also runs in every CI |
-| Long runs at the stated rates (10 ms) | met on the runs made | test_long_one_plane on commit f51f0d4: upgrade 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, no frame lost; the other long runs on the RTL of commit 66a6192 |
-| Shipping image frozen, release 1.0 | not done | no routed run of the shipping image meets every clock, so the shipping image is not frozen and `make shipping-frozen` is not in CI; `make release` on commit bfa3fc5 (run 34) did not finish its release simulations within the session, so v1.0 was not tagged |
+| Line coverage at least 90 % per image | met | run 36: shipping 94.1 % of 2,142 lines (43 tests), upgrade 92.6 % of 2,351 lines (59 tests); a reason for each of the 61 uncovered ranges in doc/coverage.rst. Only the two listed misses of known issue 33 failed, so `make coverage` fails |
+| Netlist smoke test, four-state runs | met | run 36: test_smoke on both synthesized netlists (tb/netlist_judge.py passes both) and the Icarus four-state run of both images |
+| Long runs at the stated rates (10 ms) | met | run 36: the six long runs pass; upgrade one plane 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, downstream 4.1038 Gb/s in both, no frame or packet lost (tb/README.rst) |
+| Shipping image frozen, release 1.0 | release 1.0 tagged, shipping not frozen | v1.0 on commit c80bbf9 from run 36. No routed run of the shipping image meets every clock, so it is not frozen and `make shipping-frozen` is not in CI. The tag message lists the unmet targets |
 
 ## Known issues
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz on every routed run but one. Run 33 (commit 3137ac5) gives rxa_clk 115.0 to 147.8 MHz and rxb_clk 132.9 to 157.5 MHz; the best figures are rxa_clk 151.3 and rxb_clk 158.3 MHz, on different runs of run 28. Three distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), and the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0 before its stages, EBRs bound beside the lane pins). The distance paths of run 28 are gone. The limit is now the training controller's stage 3 decision (t3_in to t4_state, 7 to 9 LUT levels, 7.28 to 8.70 ns), which cannot take a cycle more without breaking the busy loop of 5 + 2S cycles inside the 9-cycle re-read, and the distance from the word path's lane number to the training state read (read_lane to t2_state, 22 rows, 7.20 ns). Out of context the staged lane unit reaches 190.6 and 183.8 MHz (run 29), against 204.5 and 205.0 before the stages.
-2. core_clk: run 33 met 90 MHz on shipping seed 2 (98.6 MHz) and missed on the other routed runs (84.6 to 89.96 MHz); the upgrade reached 89.2 MHz (seed 3) and 96.6 MHz in run 28. The limiting paths are the deframer's burst decision (keep, a 24-bit CRC compare with the burst checks) into the store pointer copies and its CRC state, the replay unit's reset copy into its window count (14 LUT levels), and the queue's reset copy over its five inputs. The queue buffer's request stages, the split queue control paths and the bound EBRs took the queue's paths of runs 25 and 26 off the worst list.
+1. The receive lane clocks miss 150 MHz on every routed run but one. Run 36 (release 1.0, netlists of commit b44473c) gives rxa_clk 130.5 to 138.9 MHz and rxb_clk 146.8 to 157.5 MHz on its three routed runs; the best figures are rxa_clk 151.3 and rxb_clk 158.3 MHz, on different runs of run 28. Three distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), and the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0 before its stages, EBRs bound beside the lane pins). The limits in run 36 are the training controller's stage 3 decision (t3_in to t4_state, 7 to 8 LUT levels, 6.81 to 7.28 ns), which cannot take a cycle more without breaking the busy loop of 5 + 2S cycles inside the 9-cycle re-read, the distance from the word path's lane number to the training state read (read_lane to t2_state, 22 rows, 7.20 ns), and lane 7's gearbox offset into its output stage 16 columns away (7.66 ns, upgrade seed 3). Out of context the staged lane unit reaches 190.6 and 183.8 MHz (run 29).
+2. core_clk: run 36 met 90 MHz on shipping seed 2 (98.6 MHz) and missed on shipping seed 3 (89.96 MHz) and on the committed upgrade seed 3 (89.2 MHz); the upgrade reached 96.6 MHz in run 28 on older RTL. The limiting paths are the replay unit's reset copy into its window count (link_b.replay.retx.rst to used, 14 LUT levels, 35 columns), the queue's reset copy over its five inputs (queue_rst to queue.inputs[2], 9.99 ns of routing), and the deframer's burst decision into the store pointer copies and its CRC state (run 33). The queue buffer's request stages, the split queue control paths and the bound EBRs took the queue's paths of runs 25 and 26 off the worst list.
 3. The queue misses its 120 MHz out-of-context aim on seed 1 (117.55 MHz, run 30) since the free list's take is registered: took_late drives the free list's push-or-RAM decision into its 11-bit RAM count (8.51 ns). The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh).
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them; flow/crossing_check.py checks every routed crossing against the capture period on every run, and flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release.
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
@@ -116,7 +116,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only.
-24. Line coverage: the upgrade image's 92.5 % was measured on the RTL of commit 7208693, before the distance changes; the shipping image's 93.5 % on commit 0c9610d. `make release` measures both again.
+24. Line coverage was measured on the RTL of release 1.0 (run 36): shipping 94.1 %, upgrade 92.6 %. Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached, since every lane shifts its word to offset 0 before its stages, and were left in the RTL. doc/coverage.rst was regenerated from the run's coverage files after the reasons file was moved to the present line numbers.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
@@ -127,8 +127,8 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
 33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 101 idle control words between bursts and the upgrade image 1,367 (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
 34. Receive clock watch: the watch fires after 12 quiet core cycles, not the 32 of the plan, so that an XOFF cut off by a clock stop stays inside the far end's skid of 435 words (doc/spec.rst, Receive clock stop). If core_clk resets while a receive clock is already stopped, the link core sees the frozen alignment and far-end status for 12 cycles; no words arrive then and far_xon stays all XOFF, but the retransmit unit could take a stale capability bit. A stop too short for the clock monitor now adds one to ALIGN_LOSSES and makes the lanes realign.
-35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, shipping seeds 1 and 4 and upgrade seeds 2 and 4 did not converge in about 50 minutes of routing in run 33, so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn. `make pnr-runs` ignores flow/pnr.sh's exit status; a failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
+35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, five of eight runs of run 36 did not converge within 3,000 s of routing (shipping seeds 1 and 4, upgrade seeds 1, 2 and 4), so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. Upgrade seed 1 routed in run 33, which had no time limit, but not within the limit in run 36. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn. A failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
 36. The register bridges keep their last response word when a domain reset answers an access unserved (every reader ignores it under resp_reset), which the bridge proofs at latency 1 to 5 cover. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
 37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.
-38. `make release` takes longer than a session here: in run 34 its release simulations (coverage of both images over 102 tests on 4 slots, the netlist smoke test, the four-state runs, six 10 ms long runs) had passed 45 of the 102 coverage tests, with none failed, when the run was stopped after 59 minutes of them to free the machine for CI, so it was not completed on any commit and no release summary of its own exists.
+38. `make release` completed once, as run 36, over four segments on one build folder (runs/36-release-v1.0.md). Its nearest to a whole run from a clean checkout (segment C) took 71.6 min on this 15-core machine, keeping only the syntheses, the unit synthesis and the four-state runs from before. The kernel's per-session scheduling groups, if on, give the release's session one share against other sessions' work: in segment B the routes got a third of a core each until the grouping was turned off. A route stopped at its time limit keeps that result with its stamp, so the same netlist and settings are not routed again by a later `make release`. Each test's stamp holds the digest of its binary, so a rebuild that changes the binary reruns every release test of that image.
 39. Run 34's routed upgrade seeds point at three paths left by this round's changes: the replay unit's own reset copy still drives logic 35 columns away inside the replay unit (core_clk 79.4 MHz), the replay unit's ack state takes 17 LUT levels (89.7 MHz), and the register bridge's response enable now waits for the synchronized domain reset, which fans out to 32 response flops (txa_clk 120.7 MHz).
