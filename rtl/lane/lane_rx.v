@@ -2,7 +2,7 @@
 `default_nettype none
 
 module lane_rx #(
-    parameter integer STAGES = 2        // register stages each way between the lane and the link's shared logic, 1 or 2
+    parameter integer STAGES = 2        // register stages each way between the lane and the link's shared logic, 1 to 3
 ) (
     input  wire        eclk,
     input  wire        clk,

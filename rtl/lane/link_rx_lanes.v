@@ -5,7 +5,7 @@ module link_rx_lanes #(
     parameter TAP_STEP        = 4,      // eye sweep step in DELAYF taps
     parameter DWELL_WORDS     = 8,      // words checked per sweep step
     parameter RETRAIN_ON_LOSS = 0,      // 1: retrain at once after a word lock loss, not only after a failed relock
-    parameter LANE_STAGES     = 16'hAAAA   // register stages each way between lane l and the shared logic, bits 2l+1:2l, 1 or 2
+    parameter LANE_STAGES     = 16'hAAAA   // register stages each way between lane l and the shared logic, bits 2l+1:2l, 1 to 3
 ) (
     input  wire        rx_eclk,
     input  wire        rx_clk,

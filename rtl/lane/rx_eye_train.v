@@ -9,10 +9,7 @@ module rx_eye_train #(
     parameter MIN_EYE_TAPS  = 16,       // narrower passing runs are taken as noise
     parameter HUNT_WORDS    = 300,      // word lock time-out, the word lock budget
     parameter NEAR_TRIES    = 4,        // taps around the centre tried by a relock
-    // read only by the simulation check of the busy loop
-    /* verilator lint_off UNUSEDPARAM */
-    parameter LANE_STAGES   = 16'hAAAA  // register stages each way to lane l in bits 2l+1:2l
-    /* verilator lint_on UNUSEDPARAM */
+    parameter LANE_STAGES   = 16'hAAAA  // register stages each way to lane l in bits 2l+1:2l, 1 to 3
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -61,30 +58,61 @@ module rx_eye_train #(
     localparam [6:0] STEP         = TAP_STEP;
 
     // LANE STATE
-    // 8 x 88 bits of LUT RAM, read with the word in stage 1 and written back
-    // from a register a cycle after stage 3, so three cycles after the read.
-    // A lane's next word is read 9 cycles after its last at the earliest. An
-    // entry without its valid bit reads as zero, which is S_LOAD: a reset or
-    // a retrain command clears the bits.
+    // 8 x 88 bits of LUT RAM, read in stage 1 and written back from the
+    // register of stage 5, so the write lands four cycles after the read. A
+    // lane's next word comes at least 9 cycles after its last. An entry
+    // without its valid bit reads as zero, which is S_LOAD: a reset or a
+    // retrain command clears the bits.
     localparam STATE_BITS = 88;
 
     reg  [STATE_BITS-1:0] lane_state [0:7];
     reg  [7:0]            state_valid;
     reg  [7:0]            cleared;          // cleared since the lane's word was read
 
+    // HOLD-OFF
+    // A command leaves the controller four cycles after stage 1 and reaches
+    // the lane's sequencer through S stages. Busy and word lock come back
+    // through S more, so a word that enters within 6 + 2S cycles of the
+    // commanding word carries flags from before the command. Each lane's
+    // counter is loaded with 2 + 2S when its command leaves, and a word read
+    // while it runs is passed over unjudged, state and commands unchanged.
+    // The retrain command clears hunt on every lane and loads every counter.
+    reg [31:0] holdoff;                 // lane l in bits 4l+3:4l
+
+    function [3:0] hold_cycles(input integer lane);
+        hold_cycles = 4'd2 + 4'd2 * {2'b00, LANE_STAGES[2*lane +: 2]};
+    endfunction
+
+    // STAGE 0: INPUT REGISTERS
+    // The lane number and the staged flags are registered here, beside the
+    // RAM, because the word path's read copy sits with the arbiter
+    reg        t1_valid;
+    reg  [2:0] t1_lane;
+    reg  [8:0] t1_head;
+    reg  [7:0] t1_locked, t1_busy;
+
+    always @(posedge clk) begin
+        t1_valid  <= word_valid & ~rst;
+        t1_lane   <= word_lane;
+        t1_head   <= word_head;
+        t1_locked <= lane_word_locked;
+        t1_busy   <= lane_delay_busy;
+    end
+
     // STAGE 1: STATE READ
     reg  [STATE_BITS-1:0] t2_state;
     reg  [2:0]            t2_lane;
-    reg                   t2_valid, t2_locked, t2_busy;
+    reg                   t2_valid, t2_skip, t2_locked, t2_busy;
     reg  [8:0]            t2_head;
 
     always @(posedge clk) begin
-        t2_valid    <= word_valid & ~rst;
-        t2_lane     <= word_lane;
-        t2_state    <= state_valid[word_lane] ? lane_state[word_lane] : {STATE_BITS{1'b0}};
-        t2_locked   <= lane_word_locked[word_lane];
-        t2_busy     <= lane_delay_busy[word_lane];
-        t2_head     <= word_head;
+        t2_valid  <= t1_valid & ~rst;
+        t2_lane   <= t1_lane;
+        t2_skip   <= holdoff[4*t1_lane +: 4] != 4'd0;
+        t2_state  <= state_valid[t1_lane] ? lane_state[t1_lane] : {STATE_BITS{1'b0}};
+        t2_locked <= t1_locked[t1_lane];
+        t2_busy   <= t1_busy[t1_lane];
+        t2_head   <= t1_head;
     end
 
     // STAGE 2: DERIVED VALUES
@@ -147,25 +175,29 @@ module rx_eye_train #(
 
     reg  [STATE_BITS-1:0] t3_state;
     reg  [2:0]  t3_lane;
-    reg  [7:0]  t3_lane_bit;
+    reg         t3_valid, t3_skip;
     reg         t3_locked, t3_busy, t3_hunt, t3_trained;
     reg         t3_bad_early, t3_bad_here, t3_bad_late;   // measurement including this word
     reg  [7:0]  t3_in;                  // one-hot state, S_LOAD to S_RELOCK
+    reg         t3_done;                // S_DONE
     integer     n;
     reg         t3_count_end, t3_sweep_end, t3_far_tap, t3_at_centre, t3_above_centre;
     reg  [8:0]  t3_remaining_down;
     reg  [6:0]  t3_run_middle, t3_run_end, t3_left_centre, t3_right_centre;
     reg  [4:0]  t3_centre_moves;
-    reg  [3:0]  t3_unwind;
+    reg  [3:0]  t3_unwind, t3_shift_up, t3_shift_down;
+    reg         t3_shift_zero;
     reg  [6:0]  t3_near_tap;
     reg  [6:0]  t3_tap_hunt, t3_tap_step, t3_tap_centre, t3_width_step;
     reg  [4:0]  t3_near_moves;
+    reg  [2:0]  t3_tries_next;
     reg         t3_near_down;
     reg         t3_eye_found, t3_left_open, t3_pick_run, t3_pick_right, t3_tries_done;
 
     always @(posedge clk) begin
+        t3_valid          <= t2_valid & ~rst;
+        t3_skip           <= t2_skip;
         t3_lane           <= t2_lane;
-        t3_lane_bit       <= (t2_valid & ~rst) ? 8'd1 << t2_lane : 8'd0;
         t3_hunt           <= hunt[t2_lane];
         t3_trained        <= trained[t2_lane];
         t3_state          <= t2_state;
@@ -176,6 +208,7 @@ module rx_eye_train #(
         t3_bad_late       <= t2_state[36] | ~t2_ok_late;
         for (n = 0; n < 8; n = n + 1)
             t3_in[n] <= t2_state[3:0] == n[3:0];
+        t3_done           <= t2_state[3];
         t3_count_end      <= remaining == 9'd0;
         t3_remaining_down <= remaining - 9'd1;
         t3_sweep_end      <= tap > LAST_TAP - STEP;
@@ -188,6 +221,9 @@ module rx_eye_train #(
         t3_above_centre   <= above;
         t3_centre_moves   <= far ? 5'd31 : distance[4:0];
         t3_unwind         <= shift - target;
+        t3_shift_up       <= shift + 4'd1;
+        t3_shift_down     <= shift - 4'd1;
+        t3_shift_zero     <= shift == 4'd0;
         t3_near_tap       <= near_tap;
         t3_tap_hunt       <= tap + 7'd16;
         t3_tap_step       <= tap + STEP;
@@ -195,6 +231,7 @@ module rx_eye_train #(
         t3_width_step     <= run_width + STEP;
         t3_near_down      <= near_down;
         t3_near_moves     <= near_moves;
+        t3_tries_next     <= tries_next;
         t3_eye_found      <= t2_state[38] & t2_state[39] & (run_width >= MIN_EYE_TAPS);
         t3_left_open      <= t2_state[38] & ~t2_state[39] & ~t2_state[40];
         t3_pick_run       <= t2_state[38] & ~t2_state[39];
@@ -202,268 +239,264 @@ module rx_eye_train #(
         t3_tries_done     <= tries == NEAR_TRIES;
     end
 
-    // STAGE 3: NEXT STATE, COMMANDS, WRITE-BACK
-    wire [8:0] s_rem     = t3_state[12:4];
-    wire [6:0] s_tap     = t3_state[19:13];
-    wire       s_edge    = t3_state[37];
+    // STAGE 3: DECISION
+    // Each branch of the state machine becomes one action term, and every
+    // field and command of the next step gets its select from an OR of those
+    // terms. The fields themselves are built in stage 4 from the selects.
     wire       s_in_run  = t3_state[38];
     wire       s_left    = t3_state[40];
-    wire [6:0] s_width   = t3_state[54:48];
-    wire [3:0] s_shift   = t3_state[72:69];
+    wire       s_shift3  = t3_state[72];
 
-    wire bad_early = t3_bad_early;
-    wire bad_here  = t3_bad_here;
-    wire bad_late  = t3_bad_late;
+    wire       busy      = t3_busy;
+    wire       locked    = t3_locked;
+    wire       count_end = t3_count_end;
+    wire       bad_here  = t3_bad_here;
+    wire       in_load   = t3_in[S_LOAD[2:0]];
+    wire       in_hunt   = t3_in[S_HUNT[2:0]];
+    wire       in_settle = t3_in[S_SETTLE[2:0]];
+    wire       in_dwell  = t3_in[S_DWELL[2:0]];
+    wire       in_pick   = t3_in[S_PICK[2:0]];
+    wire       in_centre = t3_in[S_CENTRE[2:0]];
+    wire       in_unwind = t3_in[S_UNWIND[2:0]];
+    wire       in_relock = t3_in[S_RELOCK[2:0]];
 
-    reg [STATE_BITS-1:0] next;
-    reg       next_hunt, next_trained;
-    reg       load, start, down, forward, back;
-    reg [4:0] count;
+    // Load: DELAYF back to tap 0, then word lock there
+    wire hunt_busy    = in_hunt & busy;
+    wire hunt_locked  = in_hunt & ~busy & locked;
+    // Without lock the sweep starts further up, in case the first tap sits
+    // on an edge
+    wire hunt_restart = in_hunt & ~busy & ~locked & count_end & t3_far_tap;
+    wire hunt_move    = in_hunt & ~busy & ~locked & count_end & ~t3_far_tap;
 
-    // next-state fields
-    `define T_STATE   next[3:0]
-    `define T_REM     next[12:4]
-    `define T_TAP     next[19:13]
-    `define T_CENTRE  next[26:20]
-    `define T_WIDTH   next[33:27]
-    `define T_BAD     next[36:34]
-    `define T_EDGE    next[37]
-    `define T_IN_RUN  next[38]
-    `define T_BOUNDED next[39]
-    `define T_LEFT    next[40]
-    `define T_RSTART  next[47:41]
-    `define T_RWIDTH  next[54:48]
-    `define T_LEND    next[61:55]
-    `define T_LWIDTH  next[68:62]
-    `define T_SHIFT   next[72:69]
-    `define T_RSHIFT  next[76:73]
-    `define T_LSHIFT  next[80:77]
-    `define T_TARGET  next[84:81]
-    `define T_TRIES   next[87:85]
+    wire settle_busy  = in_settle & busy;
+    wire settle_end   = in_settle & ~busy & count_end;
 
-    always @(*) begin
-        next         = t3_state;
-        `T_REM       = t3_count_end ? s_rem : t3_remaining_down;
-        next_hunt    = t3_hunt;
-        next_trained = t3_trained;
-        load         = 1'b0;
-        start        = 1'b0;
-        down         = 1'b0;
-        count        = 5'd0;
-        forward      = 1'b0;
-        back         = 1'b0;
+    // A tap passes when the current alignment saw no invalid field. When
+    // only a neighbouring alignment is clean the sampling point has crossed
+    // a data edge: follow it and count the tap as an edge.
+    wire dwell_end    = in_dwell & count_end;
+    wire run_extend   = dwell_end & ~bad_here & s_in_run;
+    wire run_begin    = dwell_end & ~bad_here & ~s_in_run;
+    wire edge_seen    = dwell_end & bad_here;
+    wire edge_forward = edge_seen & ~t3_bad_late;
+    wire edge_back    = edge_seen & t3_bad_late & ~t3_bad_early;
+    wire eye_found    = edge_seen & t3_eye_found;
+    wire left_found   = edge_seen & ~t3_eye_found & t3_left_open;
+    wire dwell_pick   = dwell_end & ~(bad_here & t3_eye_found) & t3_sweep_end;
+    wire dwell_step   = dwell_end & ~(bad_here & t3_eye_found) & ~t3_sweep_end;
 
-        // One-hot state flags decoded in stage 2, so no branch needs the
-        // priority of the one before it. S_DONE takes the default.
-        (* parallel_case *)
-        case (1'b1)
-            t3_in[S_LOAD[2:0]]: begin
-                // DELAYF back to tap 0, then word lock there
-                load         = 1'b1;
-                next_hunt    = 1'b1;
-                next_trained = 1'b0;
-                `T_TAP       = 7'd0;
-                `T_SHIFT     = 4'd0;
-                `T_EDGE      = 1'b0;
-                `T_IN_RUN    = 1'b0;
-                `T_LEFT      = 1'b0;
-                `T_TRIES     = 3'd0;
-                `T_REM       = HUNT_COUNT;
-                `T_STATE     = S_HUNT;
-            end
+    // No complete eye: take the wider run at either end
+    wire pick_run     = in_pick & t3_pick_run;
+    wire pick_right   = in_pick & ~t3_pick_run & t3_pick_right;
+    wire pick_left    = in_pick & ~t3_pick_run & ~t3_pick_right & s_left;
+    wire pick_none    = in_pick & ~t3_pick_run & ~t3_pick_right & ~s_left;
 
-            t3_in[S_HUNT[2:0]]:
-                // Without lock the sweep starts further up, in case the first
-                // tap sits on an edge
-                if (t3_busy) begin
-                    `T_REM = HUNT_COUNT;
-                end else if (t3_locked) begin
-                    next_hunt = 1'b0;
-                    `T_REM    = SETTLE_COUNT;
-                    `T_STATE  = S_SETTLE;
-                end else if (t3_count_end) begin
-                    if (t3_far_tap) begin
-                        `T_STATE = S_LOAD;
-                    end else begin
-                        start  = 1'b1;
-                        count  = 5'd16;
-                        `T_TAP = t3_tap_hunt;
-                        `T_REM = HUNT_COUNT;
-                    end
-                end
+    wire centre_done  = in_centre & ~busy & t3_at_centre;
+    wire centre_move  = in_centre & ~busy & ~t3_at_centre;
 
-            t3_in[S_SETTLE[2:0]]:
-                if (t3_busy) begin
-                    `T_REM = SETTLE_COUNT;
-                end else if (t3_count_end) begin
-                    `T_REM   = DWELL_COUNT;
-                    `T_BAD   = 3'b000;
-                    `T_STATE = S_DWELL;
-                end
+    // Undo the slips made since the chosen run began, one per word, so that
+    // the relock finds the word boundary at once
+    wire unwind_done  = in_unwind & t3_shift_zero;
+    wire unwind_up    = in_unwind & ~t3_shift_zero & s_shift3;
+    wire unwind_down  = in_unwind & ~t3_shift_zero & ~s_shift3;
 
-            t3_in[S_DWELL[2:0]]: begin
-                `T_BAD = {bad_late, bad_here, bad_early};
-                if (t3_count_end) begin
-                    // A tap passes when the current alignment saw no invalid
-                    // field. When only a neighbouring alignment is clean the
-                    // sampling point has crossed a data edge: follow it and
-                    // count the tap as an edge.
-                    if (!bad_here) begin
-                        `T_RWIDTH = t3_width_step;
-                        if (!s_in_run) begin
-                            `T_IN_RUN  = 1'b1;
-                            `T_RSTART  = s_tap;
-                            `T_RWIDTH  = 7'd0;
-                            `T_BOUNDED = s_edge;
-                            `T_RSHIFT  = s_shift;
-                        end
-                    end else begin
-                        forward   = ~bad_late;
-                        back      = bad_late & ~bad_early;
-                        if (!bad_late)
-                            `T_SHIFT = s_shift + 4'd1;
-                        else if (!bad_early)
-                            `T_SHIFT = s_shift - 4'd1;
-                        `T_EDGE   = 1'b1;
-                        `T_IN_RUN = 1'b0;
-                        if (t3_eye_found) begin
-                            `T_CENTRE = t3_run_middle;
-                            `T_WIDTH  = s_width;
-                            `T_TARGET = t3_state[76:73];
-                        end else if (t3_left_open) begin
-                            `T_LEFT   = 1'b1;
-                            `T_LEND   = t3_run_end;
-                            `T_LWIDTH = s_width;
-                            `T_LSHIFT = t3_state[76:73];
-                        end
-                    end
-                    if (bad_here && t3_eye_found) begin
-                        `T_STATE = S_CENTRE;
-                    end else if (t3_sweep_end) begin
-                        `T_STATE = S_PICK;
-                    end else begin
-                        start    = 1'b1;
-                        count    = STEP[4:0];
-                        `T_TAP   = t3_tap_step;
-                        `T_REM   = SETTLE_COUNT;
-                        `T_STATE = S_SETTLE;
-                    end
-                end
-            end
+    // Word lock at the trained tap, then at taps near it, before a full
+    // training
+    wire relock_busy  = in_relock & busy;
+    wire relock_found = in_relock & ~busy & locked;
+    wire relock_fail  = in_relock & ~busy & ~locked & count_end & t3_tries_done;
+    wire relock_move  = in_relock & ~busy & ~locked & count_end & ~t3_tries_done;
 
-            t3_in[S_PICK[2:0]]: begin
-                // No complete eye: take the wider run at either end
-                `T_STATE = S_CENTRE;
-                `T_TARGET = t3_state[76:73];
-                if (t3_pick_run) begin
-                    `T_CENTRE = t3_run_middle;
-                    `T_WIDTH  = s_width;
-                end else if (t3_pick_right) begin
-                    `T_CENTRE = t3_right_centre;
-                    `T_WIDTH  = s_width;
-                end else if (s_left) begin
-                    `T_CENTRE = t3_left_centre;
-                    `T_WIDTH  = t3_state[68:62];
-                    `T_TARGET = t3_state[80:77];
-                end else begin
-                    `T_STATE = S_LOAD;
-                end
-            end
+    wire lock_lost    = t3_done & ~locked;
 
-            t3_in[S_CENTRE[2:0]]:
-                if (!t3_busy) begin
-                    if (t3_at_centre) begin
-                        `T_SHIFT = t3_unwind;
-                        `T_STATE = S_UNWIND;
-                    end else begin
-                        start  = 1'b1;
-                        count  = t3_centre_moves;
-                        down   = t3_above_centre;
-                        `T_TAP = t3_tap_centre;
-                    end
-                end
+    wire to_load      = hunt_restart | pick_none | relock_fail | (lock_lost & retrain_on_loss);
+    wire to_hunt      = in_load;
+    wire to_settle    = hunt_locked | dwell_step;
+    wire to_dwell     = settle_end;
+    wire to_pick      = dwell_pick;
+    wire to_centre    = eye_found | (in_pick & ~pick_none);
+    wire to_unwind    = centre_done;
+    wire to_relock    = unwind_done | (lock_lost & ~retrain_on_loss);
+    wire to_done      = relock_found;
 
-            t3_in[S_UNWIND[2:0]]:
-                // Undo the slips made since the chosen run began, one per
-                // word, so that the relock finds the word boundary at once
-                if (s_shift == 4'd0) begin
-                    next_hunt = 1'b1;
-                    `T_REM    = HUNT_COUNT;
-                    `T_TRIES  = 3'd0;
-                    `T_STATE  = S_RELOCK;
-                end else begin
-                    back     = ~s_shift[3];
-                    forward  = s_shift[3];
-                    `T_SHIFT = s_shift[3] ? s_shift + 4'd1 : s_shift - 4'd1;
-                end
-
-            t3_in[S_RELOCK[2:0]]:
-                // Word lock at the trained tap, then at taps near it, before
-                // a full training
-                if (t3_busy) begin
-                    `T_REM = HUNT_COUNT;
-                end else if (t3_locked) begin
-                    next_trained = 1'b1;
-                    `T_STATE     = S_DONE;
-                end else if (t3_count_end) begin
-                    if (t3_tries_done) begin
-                        `T_STATE = S_LOAD;
-                    end else begin
-                        start    = 1'b1;
-                        count    = t3_near_moves;
-                        down     = t3_near_down;
-                        `T_TAP   = t3_near_tap;
-                        `T_TRIES = t3_state[87:85] + 3'd1;
-                        `T_REM   = HUNT_COUNT;
-                    end
-                end
-
-            default:
-                if (!t3_locked) begin
-                    next_trained = 1'b0;
-                    `T_REM       = HUNT_COUNT;
-                    `T_TRIES     = 3'd0;
-                    `T_STATE     = retrain_on_loss ? S_LOAD : S_RELOCK;
-                end
-        endcase
-    end
-
-    `undef T_STATE
-    `undef T_REM
-    `undef T_TAP
-    `undef T_CENTRE
-    `undef T_WIDTH
-    `undef T_BAD
-    `undef T_EDGE
-    `undef T_IN_RUN
-    `undef T_BOUNDED
-    `undef T_LEFT
-    `undef T_RSTART
-    `undef T_RWIDTH
-    `undef T_LEND
-    `undef T_LWIDTH
-    `undef T_SHIFT
-    `undef T_RSHIFT
-    `undef T_LSHIFT
-    `undef T_TARGET
-    `undef T_TRIES
-
-    // The lane's own bits decide its write-back, so the command flops do not
-    // wait on a multiplexer of the cleared bits
-    wire [7:0] write_lane = t3_lane_bit & ~cleared;
-    wire       write_back = |write_lane;
+    wire rem_hunt     = in_load | hunt_busy | hunt_move | unwind_done | relock_busy | relock_move | lock_lost;
+    wire rem_settle   = hunt_locked | settle_busy | dwell_step;
 
     reg  [STATE_BITS-1:0] t4_state;
-    reg  [2:0]            t4_lane;
-    reg                   t4_write;
+    reg  [2:0]  t4_lane;
+    reg  [7:0]  t4_lane_bit;
+    reg         t4_state_write;
+    reg  [3:0]  t4_state_value;
+    reg         t4_rem_hunt, t4_rem_settle, t4_rem_dwell, t4_rem_keep, t4_rem_down;
+    reg  [8:0]  t4_remaining_down;
+    reg         t4_tap_keep, t4_tap_hunt_sel, t4_tap_step_sel, t4_tap_centre_sel, t4_tap_near_sel;
+    reg  [6:0]  t4_tap_hunt, t4_tap_step, t4_tap_centre, t4_near_tap;
+    reg         t4_centre_middle, t4_centre_right, t4_centre_left;
+    reg  [6:0]  t4_run_middle, t4_right_centre, t4_left_centre, t4_run_end, t4_width_step;
+    reg         t4_width_run, t4_width_left;
+    reg         t4_bad_write, t4_bad_keep;
+    reg  [2:0]  t4_bad;
+    reg         t4_edge_set, t4_edge_keep, t4_run_set, t4_run_keep, t4_left_set, t4_left_keep;
+    reg         t4_run_begin, t4_run_extend, t4_left_found;
+    reg         t4_shift_up_sel, t4_shift_down_sel, t4_shift_unwind_sel, t4_shift_keep;
+    reg  [3:0]  t4_shift_up, t4_shift_down, t4_unwind;
+    reg         t4_target_run, t4_target_left;
+    reg         t4_tries_up, t4_tries_keep;
+    reg  [2:0]  t4_tries_next;
+    reg         t4_count_hunt, t4_count_step, t4_count_centre, t4_count_near;
+    reg  [4:0]  t4_centre_moves, t4_near_moves;
+    reg         t4_hunt, t4_hunt_change, t4_trained;
+    reg         t4_load, t4_start, t4_down, t4_forward, t4_back;
 
     always @(posedge clk) begin
-        t4_state <= next;
-        t4_lane  <= t3_lane;
-        t4_write <= write_back;
-        if (t4_write)
-            lane_state[t4_lane] <= t4_state;
+        t4_state            <= t3_state;
+        t4_lane             <= t3_lane;
+        t4_lane_bit         <= (t3_valid & ~t3_skip & ~rst) ? 8'd1 << t3_lane : 8'd0;
+
+        t4_state_write      <= to_load | to_hunt | to_settle | to_dwell | to_pick |
+                               to_centre | to_unwind | to_relock | to_done;
+        t4_state_value      <= ({4{to_hunt}}   & S_HUNT)   | ({4{to_settle}} & S_SETTLE) |
+                               ({4{to_dwell}}  & S_DWELL)  | ({4{to_pick}}   & S_PICK)   |
+                               ({4{to_centre}} & S_CENTRE) | ({4{to_unwind}} & S_UNWIND) |
+                               ({4{to_relock}} & S_RELOCK) | ({4{to_done}}   & S_DONE);
+
+        t4_rem_hunt         <= rem_hunt;
+        t4_rem_settle       <= rem_settle;
+        t4_rem_dwell        <= settle_end;
+        t4_rem_keep         <= count_end & ~(rem_hunt | rem_settle | settle_end);
+        t4_rem_down         <= ~count_end & ~(rem_hunt | rem_settle | settle_end);
+        t4_remaining_down   <= t3_remaining_down;
+
+        t4_tap_keep         <= ~(in_load | hunt_move | dwell_step | centre_move | relock_move);
+        t4_tap_hunt_sel     <= hunt_move;
+        t4_tap_step_sel     <= dwell_step;
+        t4_tap_centre_sel   <= centre_move;
+        t4_tap_near_sel     <= relock_move;
+        t4_tap_hunt         <= t3_tap_hunt;
+        t4_tap_step         <= t3_tap_step;
+        t4_tap_centre       <= t3_tap_centre;
+        t4_near_tap         <= t3_near_tap;
+
+        t4_centre_middle    <= eye_found | pick_run;
+        t4_centre_right     <= pick_right;
+        t4_centre_left      <= pick_left;
+        t4_width_run        <= eye_found | pick_run | pick_right;
+        t4_width_left       <= pick_left;
+        t4_run_middle       <= t3_run_middle;
+        t4_right_centre     <= t3_right_centre;
+        t4_left_centre      <= t3_left_centre;
+        t4_run_end          <= t3_run_end;
+        t4_width_step       <= t3_width_step;
+
+        t4_bad_write        <= in_dwell;
+        t4_bad_keep         <= ~in_dwell & ~settle_end;
+        t4_bad              <= {t3_bad_late, t3_bad_here, t3_bad_early};
+
+        t4_edge_set         <= edge_seen;
+        t4_edge_keep        <= ~in_load;
+        t4_run_set          <= run_begin;
+        t4_run_keep         <= ~in_load & ~edge_seen;
+        t4_left_set         <= left_found;
+        t4_left_keep        <= ~in_load;
+        t4_run_begin        <= run_begin;
+        t4_run_extend       <= run_extend;
+        t4_left_found       <= left_found;
+
+        t4_shift_up_sel     <= edge_forward | unwind_up;
+        t4_shift_down_sel   <= edge_back | unwind_down;
+        t4_shift_unwind_sel <= centre_done;
+        t4_shift_keep       <= ~(in_load | edge_forward | unwind_up | edge_back | unwind_down | centre_done);
+        t4_shift_up         <= t3_shift_up;
+        t4_shift_down       <= t3_shift_down;
+        t4_unwind           <= t3_unwind;
+
+        t4_target_run       <= eye_found | (in_pick & ~pick_left);
+        t4_target_left      <= pick_left;
+
+        t4_tries_up         <= relock_move;
+        t4_tries_keep       <= ~(in_load | unwind_done | lock_lost | relock_move);
+        t4_tries_next       <= t3_tries_next;
+
+        t4_count_hunt       <= hunt_move;
+        t4_count_step       <= dwell_step;
+        t4_count_centre     <= centre_move;
+        t4_count_near       <= relock_move;
+        t4_centre_moves     <= t3_centre_moves;
+        t4_near_moves       <= t3_near_moves;
+
+        t4_hunt             <= in_load | unwind_done | (t3_hunt & ~hunt_locked);
+        t4_hunt_change      <= (in_load | unwind_done) & ~t3_hunt | hunt_locked & t3_hunt;
+        t4_trained          <= relock_found | (t3_trained & ~in_load & ~lock_lost);
+        t4_load             <= in_load;
+        t4_start            <= hunt_move | dwell_step | centre_move | relock_move;
+        t4_down             <= (centre_move & t3_above_centre) | (relock_move & t3_near_down);
+        t4_forward          <= edge_forward | unwind_up;
+        t4_back             <= edge_back | unwind_down;
     end
+
+    // STAGE 4: NEXT STATE
+    // Every field is an AND-OR of its selects, which are exclusive
+    wire [STATE_BITS-1:0] old = t4_state;
+    reg  [STATE_BITS-1:0] next;
+    reg  [4:0]            count;
+
+    always @(*) begin
+        next = old;
+
+        next[3:0]   = t4_state_write ? t4_state_value : old[3:0];
+        next[12:4]  = ({9{t4_rem_hunt}}   & HUNT_COUNT)   | ({9{t4_rem_settle}} & SETTLE_COUNT) |
+                      ({9{t4_rem_dwell}}  & DWELL_COUNT)  | ({9{t4_rem_keep}}   & old[12:4]) |
+                      ({9{t4_rem_down}}   & t4_remaining_down);
+        next[19:13] = ({7{t4_tap_hunt_sel}}   & t4_tap_hunt)   | ({7{t4_tap_step_sel}} & t4_tap_step) |
+                      ({7{t4_tap_centre_sel}} & t4_tap_centre) | ({7{t4_tap_near_sel}} & t4_near_tap) |
+                      ({7{t4_tap_keep}}       & old[19:13]);
+        next[26:20] = ({7{t4_centre_middle}} & t4_run_middle) | ({7{t4_centre_right}} & t4_right_centre) |
+                      ({7{t4_centre_left}}   & t4_left_centre) |
+                      ({7{~(t4_centre_middle | t4_centre_right | t4_centre_left)}} & old[26:20]);
+        next[33:27] = ({7{t4_width_run}} & old[54:48]) | ({7{t4_width_left}} & old[68:62]) |
+                      ({7{~(t4_width_run | t4_width_left)}} & old[33:27]);
+        next[36:34] = ({3{t4_bad_write}} & t4_bad) | ({3{t4_bad_keep}} & old[36:34]);
+        next[37]    = t4_edge_set | (t4_edge_keep & old[37]);
+        next[38]    = t4_run_set  | (t4_run_keep & old[38]);
+        next[39]    = t4_run_begin ? old[37] : old[39];
+        next[40]    = t4_left_set | (t4_left_keep & old[40]);
+        next[47:41] = t4_run_begin ? old[19:13] : old[47:41];
+        next[54:48] = ({7{t4_run_extend}} & t4_width_step) | ({7{~t4_run_extend & ~t4_run_begin}} & old[54:48]);
+        next[61:55] = t4_left_found ? t4_run_end : old[61:55];
+        next[68:62] = t4_left_found ? old[54:48] : old[68:62];
+        next[72:69] = ({4{t4_shift_up_sel}}     & t4_shift_up)   | ({4{t4_shift_down_sel}} & t4_shift_down) |
+                      ({4{t4_shift_unwind_sel}} & t4_unwind)     | ({4{t4_shift_keep}}     & old[72:69]);
+        next[76:73] = t4_run_begin ? old[72:69] : old[76:73];
+        next[80:77] = t4_left_found ? old[76:73] : old[80:77];
+        next[84:81] = ({4{t4_target_run}} & old[76:73]) | ({4{t4_target_left}} & old[80:77]) |
+                      ({4{~(t4_target_run | t4_target_left)}} & old[84:81]);
+        next[87:85] = ({3{t4_tries_up}} & t4_tries_next) | ({3{t4_tries_keep}} & old[87:85]);
+
+        count = ({5{t4_count_hunt}}   & 5'd16)           | ({5{t4_count_step}} & STEP[4:0]) |
+                ({5{t4_count_centre}} & t4_centre_moves) | ({5{t4_count_near}} & t4_near_moves);
+    end
+
+    // The lane's own bits decide its write-back, so the command flops do not
+    // wait on a multiplexer of the cleared bits. A word passed over by the
+    // hold-off has no lane bit.
+    wire [7:0] write_lane = t4_lane_bit & ~cleared;
+    wire       write_back = |write_lane;
+    wire       command    = t4_load | t4_start | t4_forward | t4_back | t4_hunt_change;
+
+    reg  [STATE_BITS-1:0] t5_state;
+    reg  [2:0]            t5_lane;
+    reg                   t5_write;
+
+    always @(posedge clk) begin
+        t5_state <= next;
+        t5_lane  <= t4_lane;
+        t5_write <= write_back;
+    end
+
+    // STATE WRITE-BACK
+    always @(posedge clk)
+        if (t5_write)
+            lane_state[t5_lane] <= t5_state;
 
     // RESULTS
     // Centre and width per lane in a RAM of their own, for register reads,
@@ -472,8 +505,8 @@ module rx_eye_train #(
     reg [7:0]  results_valid;
 
     always @(posedge clk)
-        if (t4_write)
-            results[t4_lane] <= {t4_state[33:27], t4_state[26:20]};
+        if (t5_write)
+            results[t5_lane] <= {t5_state[33:27], t5_state[26:20]};
 
     assign eye_centre = results_valid[eye_lane] ? results[eye_lane][6:0]  : 7'd0;
     assign eye_width  = results_valid[eye_lane] ? results[eye_lane][13:7] : 7'd0;
@@ -483,46 +516,22 @@ module rx_eye_train #(
     // flags and commands a cycle later, because the lanes sit far apart. A
     // retrain or reset in that cycle still wins, and the cleared bit shows
     // one in the cycle before.
-    reg  [7:0] t4_lane_write;
-    reg        t4_hunt, t4_trained, t4_load, t4_start, t4_forward, t4_back, t4_down;
-    reg  [4:0] t4_count;
+    reg  [7:0] t5_lane_write;
+    reg        t5_hunt, t5_trained, t5_load, t5_start, t5_forward, t5_back, t5_down, t5_command;
+    reg  [4:0] t5_count;
 
     always @(posedge clk) begin
-        t4_lane_write <= write_lane;
-        t4_hunt       <= next_hunt;
-        t4_trained    <= next_trained;
-        t4_load       <= load;
-        t4_start      <= start;
-        t4_forward    <= forward;
-        t4_back       <= back;
-        t4_count      <= count;
-        t4_down       <= down;
+        t5_lane_write <= write_lane;
+        t5_hunt       <= t4_hunt;
+        t5_trained    <= t4_trained;
+        t5_load       <= t4_load;
+        t5_start      <= t4_start;
+        t5_forward    <= t4_forward;
+        t5_back       <= t4_back;
+        t5_count      <= count;
+        t5_down       <= t4_down;
+        t5_command    <= command;
     end
-
-`ifndef SYNTHESIS
-    // BUSY LOOP CHECK
-    // A command decided on a lane's word reaches the lane's flops 4 + S
-    // cycles after the read, the lane raises busy a cycle later and the flag
-    // comes back through S stages. Every next read of the lane must come at
-    // least 5 + 2S cycles after the last, or it may miss the move.
-`begin_keywords "1800-2017"
-    reg     [4:0] since_read [0:7];
-    integer       c;
-
-    always @(posedge clk)
-        for (c = 0; c < 8; c = c + 1)
-            if (rst) begin
-                since_read[c] <= 5'd31;
-            end else if (word_valid && word_lane == c[2:0]) begin
-                if (since_read[c] < 5'd5 + 5'd2 * LANE_STAGES[2*c +: 2])
-                    $error("rx_eye_train %m: lane %0d read again %0d cycles after its last read, inside the busy loop of %0d",
-                           c, since_read[c], 5 + 2 * LANE_STAGES[2*c +: 2]);
-                since_read[c] <= 5'd1;
-            end else if (since_read[c] != 5'd31) begin
-                since_read[c] <= since_read[c] + 5'd1;
-            end
-`end_keywords
-`endif
 
     integer l;
 
@@ -531,31 +540,101 @@ module rx_eye_train #(
         delay_start  <= 8'd0;
         slip_forward <= 8'd0;
         slip_back    <= 8'd0;
-        delay_count  <= t4_count;
-        delay_down   <= t4_down;
+        delay_count  <= t5_count;
+        delay_down   <= t5_down;
         for (l = 0; l < 8; l = l + 1)
-            if (rst || retrain) begin
+            if (rst) begin
                 state_valid[l]   <= 1'b0;
                 results_valid[l] <= 1'b0;
                 cleared[l]       <= 1'b1;
                 hunt[l]          <= 1'b0;
                 trained[l]       <= 1'b0;
+                holdoff[4*l +: 4] <= 4'd0;
+            end else if (retrain) begin
+                state_valid[l]   <= 1'b0;
+                results_valid[l] <= 1'b0;
+                cleared[l]       <= 1'b1;
+                hunt[l]          <= 1'b0;
+                trained[l]       <= 1'b0;
+                holdoff[4*l +: 4] <= hold_cycles(l);
             end else begin
-                if (word_valid && word_lane == l[2:0])
+                if (t1_valid && t1_lane == l[2:0])
                     cleared[l] <= 1'b0;
                 if (write_lane[l])
                     state_valid[l] <= 1'b1;
-                if (t4_lane_write[l] && !cleared[l]) begin
+                if (t5_lane_write[l] && !cleared[l] && t5_command)
+                    holdoff[4*l +: 4] <= hold_cycles(l);
+                else if (holdoff[4*l +: 4] != 4'd0)
+                    holdoff[4*l +: 4] <= holdoff[4*l +: 4] - 4'd1;
+                if (t5_lane_write[l] && !cleared[l]) begin
                     results_valid[l] <= 1'b1;
-                    hunt[l]          <= t4_hunt;
-                    trained[l]       <= t4_trained;
-                    delay_load[l]    <= t4_load;
-                    delay_start[l]   <= t4_start;
-                    slip_forward[l]  <= t4_forward;
-                    slip_back[l]     <= t4_back;
+                    hunt[l]          <= t5_hunt;
+                    trained[l]       <= t5_trained;
+                    delay_load[l]    <= t5_load;
+                    delay_start[l]   <= t5_start;
+                    slip_forward[l]  <= t5_forward;
+                    slip_back[l]     <= t5_back;
                 end
             end
     end
+
+`ifndef SYNTHESIS
+`begin_keywords "1800-2017"
+    // STATE AND LOOP CHECKS
+    // A lane's entry must be written back before the lane's next read, and a
+    // word that entered within 1 + 2S cycles of a command leaving for its
+    // lane must not be judged. Both are watched from the RAM's own read and
+    // write and from the command outputs, not from the hold-off counters.
+    reg        t4_valid, t5_valid;      // write-back slot of every word, judged or not
+    reg  [7:0] in_flight;               // read, write-back slot not yet passed
+    reg  [7:0] inside_loop;             // last word entered inside a command's loop
+    reg  [4:0] since_command [0:7];
+    reg  [4:0] entered_after [0:7];
+    reg  [7:0] hunt_before;
+    integer    c;
+
+    initial
+        for (c = 0; c < 8; c = c + 1)
+            if (LANE_STAGES[2*c +: 2] == 2'd0)
+                $error("rx_eye_train %m: lane %0d has no register stages", c);
+
+    always @(posedge clk) begin
+        t4_valid <= t3_valid & ~rst;
+        t5_valid <= t4_valid & ~rst;
+    end
+
+    always @(posedge clk) begin
+        hunt_before <= hunt;
+        for (c = 0; c < 8; c = c + 1)
+            if (rst) begin
+                in_flight[c]     <= 1'b0;
+                inside_loop[c]   <= 1'b0;
+                since_command[c] <= 5'd31;
+            end else begin
+                if (t1_valid && t1_lane == c[2:0]) begin
+                    if (in_flight[c])
+                        $error("rx_eye_train %m: lane %0d read again before its last state was written back", c);
+                    in_flight[c] <= 1'b1;
+                end else if (t5_valid && t5_lane == c[2:0]) begin
+                    in_flight[c] <= 1'b0;
+                end
+
+                if (word_valid && word_lane == c[2:0]) begin
+                    inside_loop[c]   <= since_command[c] < 5'd1 + 5'd2 * {3'b000, LANE_STAGES[2*c +: 2]};
+                    entered_after[c] <= since_command[c];
+                end
+                if (t5_write && t5_lane == c[2:0] && inside_loop[c])
+                    $error("rx_eye_train %m: lane %0d judged a word that entered %0d cycles after a command, inside the loop of %0d",
+                           c, entered_after[c], 1 + 2 * LANE_STAGES[2*c +: 2]);
+
+                if (delay_load[c] || delay_start[c] || slip_forward[c] || slip_back[c] || hunt[c] != hunt_before[c])
+                    since_command[c] <= 5'd1;
+                else if (since_command[c] != 5'd31)
+                    since_command[c] <= since_command[c] + 5'd1;
+            end
+    end
+`end_keywords
+`endif
 
 endmodule
 
