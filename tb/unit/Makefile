@@ -5,9 +5,9 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken
 
-check: regaccess regaccess-broken watch watch-broken
+check: regaccess regaccess-broken watch watch-broken train train-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -70,3 +70,29 @@ watch-broken-%:
 	vvp -n $(BUILD)/watch_$*/clock_watch.vvp > $(BUILD)/watch_$*/clock_watch.log 2>&1 || true
 	grep "FAIL" $(BUILD)/watch_$*/clock_watch.log | head -3
 	grep -q "^clock_watch_tb: FAIL" $(BUILD)/watch_$*/clock_watch.log
+
+# EYE TRAINING CONTROLLER
+TRAIN_RTL := $(ROOT)/rtl/lane/rx_eye_train.v
+
+train:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/eye_train.vvp $(HERE)/eye_train_tb.sv $(TRAIN_RTL)
+	vvp -n $(BUILD)/eye_train.vvp > $(BUILD)/eye_train.log 2>&1; cat $(BUILD)/eye_train.log
+	! grep -q "ERROR" $(BUILD)/eye_train.log
+	grep -q "^eye_train_tb: PASS" $(BUILD)/eye_train.log
+
+# Copies whose simulation checks must stop: the state written back 10 cycles
+# after its read (late), and every hold-off a cycle short of the loop (short)
+EXPECT_late  := read again before its last state was written back
+EXPECT_short := judged a word that entered
+
+train-broken: train-broken-late train-broken-short
+
+train-broken-%:
+	rm -rf $(BUILD)/train_$*
+	mkdir -p $(BUILD)/train_$*
+	python3 $(HERE)/eye_train_copy.py $* $(TRAIN_RTL) $(BUILD)/train_$*/rx_eye_train.v
+	iverilog -g2012 -o $(BUILD)/train_$*/eye_train.vvp $(HERE)/eye_train_tb.sv $(BUILD)/train_$*/rx_eye_train.v
+	vvp -n $(BUILD)/train_$*/eye_train.vvp > $(BUILD)/train_$*/eye_train.log 2>&1 || true
+	grep -m 3 "ERROR" $(BUILD)/train_$*/eye_train.log
+	grep -q "$(EXPECT_$*)" $(BUILD)/train_$*/eye_train.log
