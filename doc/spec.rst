@@ -427,7 +427,7 @@ A failed plane returns to service once its clock is present, it is aligned and t
 
 The divider of the forwarded clock is reset only by the board reset, synchronized to the divided clock, never by the clock-absent hold of its own domain, which would otherwise keep it stopped for good. RXC clocks are monitored in the same way (125 MHz divided by 32, 40 edges per window, absent below 20, present after four windows with 34 to 46) for the register bridges only.
 
-The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us at the trained tap and in 212.1 us at the farthest near tap, and a receive lane reset trains and relocks in 239.6 us at worst (Relock and deskew). A replay takes 6.8 us more, so the longest recovery ends 9.6 us before the 256 us thresholds.
+The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us at the trained tap and in 212.1 us at the farthest near tap, and a receive lane reset trains and relocks in 242.7 us at worst (Relock and deskew). A replay takes 6.8 us more, so the longest recovery ends 6.5 us before the 256 us thresholds.
 
 Receive clock stop
 ~~~~~~~~~~~~~~~~~~
@@ -556,7 +556,7 @@ Each domain has its own reset (see the design notes), asserted asynchronously an
    * - txa, txb
      - The lane transmit logic restarts (scrambler, disparity, meta-frame position). The TX CDC FIFO refuses, tx_ready stays low and the framer holds its next word. Words in the FIFO are lost, and the lanes send all-zero words, so the far end loses word lock and aborts its open packets (shipping) or requests a replay (upgrade, nothing lost). The forwarded clock keeps running, so the far end does not see a clock loss. The far end relocks within 76.4 us of the end of the reset, and a reset longer than about 180 us makes the far end fail the plane.
    * - rxa, rxb
-     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 239.6 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent. Reads of the listed lane registers answer from mgmt's copy with status 8'h84 during the reset. When the domain is up again every counter entry of the copy reads zero until the domain has refreshed it.
+     - Lock, deskew, eye training results and the lane counters are cleared. rx_aligned falls, so every channel of the plane is XOFF for our scheduler, and the deframer aborts open packets (shipping) or requests a replay (upgrade). The lanes retrain and relock within 242.7 us of the end of the reset, under the failover threshold. The same hold applies while the forwarded clock is absent. Reads of the listed lane registers answer from mgmt's copy with status 8'h84 during the reset. When the domain is up again every counter entry of the copy reads zero until the domain has refreshed it.
    * - gtx
      - A frame on the RGMII wire is ended with one error byte (see RGMII transmit below). The port TX FIFOs refuse and restart empty, and the packets they held are lost and not counted. port_tx_xoff is high for every port, and a downstream packet that arrives anyway is dropped and counted in TX_FIFO_DROPS. The MAC transmit counters are cleared.
    * - rxc p
@@ -814,15 +814,15 @@ Channel queues
    * - Read capacity
      - two words per core_clk cycle
      - 180 M words/s against 2 × 69.40 M (77 %)
-   * - Fill after the longest lane recovery, 246.4 us, with no drain
-     - worst at F = 69 bytes: 9 words take 2 pages, 4 × 1.404 M frames/s × 2 pages × 246.4 us
-     - 2,768 pages, of 1,280
+   * - Fill after the longest lane recovery, 249.5 us, with no drain
+     - worst at F = 69 bytes: 9 words take 2 pages, 4 × 1.404 M frames/s × 2 pages × 249.5 us
+     - 2,803 pages, of 1,280
    * - The same for the two ports of one plane
-     - 2 × 1.404 M frames/s × 2 pages × 246.4 us
-     - 1,384 pages, of 1,280
+     - 2 × 1.404 M frames/s × 2 pages × 249.5 us
+     - 1,402 pages, of 1,280
    * - Fill at the worst load size
-     - F = 1,797 bytes, 29 pages, 4 × 68,795 frames/s × 246.4 us (two ports: 983)
-     - 1,966 pages, of 1,280
+     - F = 1,797 bytes, 29 pages, 4 × 68,795 frames/s × 249.5 us (two ports: 996)
+     - 1,991 pages, of 1,280
    * - Catch-up at the worst load
      - a full pool, 44 frames of 225 words, 9,900 link words at 3.29 M words/s (upgrade) or 5.29 M words/s (shipping)
      - 3.01 ms, 1.87 ms
@@ -830,9 +830,9 @@ Channel queues
      - a full pool, 1,280 pages of 4.5 words, 5,760 words at 69.40 − 56.18 − 2.00 M words/s (upgrade)
      - 0.51 ms
 
-The outage figure is the longest recovery that does not fail the plane (Relock and deskew): a training with three closed hunt positions and its relock, 239.6 us, and a replay, 6.8 us. The queue does not hold such an outage at the worst load. With four ports on one plane the pool is full after 1,280 / (4 × 1.404 M × 2) = 114 us at 69 bytes, and with the two ports of one plane after 228 us. Packets that then meet the full pool are dropped whole and counted in the channel's drop counter, and every channel keeps its order. At the worst load size the pool holds the outage of two ports (983 pages) but not of four.
+The outage figure is the longest recovery that does not fail the plane (Relock and deskew): a training with three closed hunt positions and its relock, 242.7 us, and a replay, 6.8 us. The queue does not hold such an outage at the worst load. With four ports on one plane the pool is full after 1,280 / (4 × 1.404 M × 2) = 114 us at 69 bytes, and with the two ports of one plane after 228 us. Packets that then meet the full pool are dropped whole and counted in the channel's drop counter, and every channel keeps its order. At the worst load size the pool holds the outage of two ports (996 pages) but not of four.
 
-CHANNEL_LIMIT resets to 704 pages, more than one port's 1.404 M × 2 × 246.4 us = 692 pages of 69-byte frames in that outage, so a port whose traffic is all of one priority meets the pool before its channel limit.
+CHANNEL_LIMIT resets to 704 pages, more than one port's 1.404 M × 2 × 249.5 us = 701 pages of 69-byte frames in that outage, so a port whose traffic is all of one priority meets the pool before its channel limit. The 704 pages cover an outage of up to 250.6 us, so a recount that lengthens the recovery by more than 1.1 us (10 lane words) must raise the reset value.
 
 The queue sits between the two link cores, and every path from it to a link core, to the classifiers and from the deframers to the ports passes register slices (see the design notes, Register slices). They add latency and cost no throughput:
 
@@ -891,21 +891,23 @@ A lane word takes 111.67 ns (16.75 lane cycles), and every figure below is count
      - 1,899 words
      - 212.1 us
    * - Eye training with three closed hunt positions, then relock
-     - 2,146 words
-     - 239.6 us
+     - 2,173 words
+     - 242.7 us
 
 Word lock is a budget, not a bound: at a wrong offset the framing field of scrambled data is valid half the time, so 2 words per offset is the mean. New bursts wait during a relock, as the receiver requested a replay when the lock was lost.
 
-The word-lock budget is also the controller's time-out (HUNT_WORDS = 300). Every hunt position of a training and every tap tried by a relock is given up after 300 words without word lock, counted from the first read that finds the lane no longer busy.
+The word-lock budget is also the controller's time-out (HUNT_WORDS = 300). Every hunt position of a training and every tap tried by a relock is given up after 300 words without word lock, counted from the first judged read that finds the lane no longer busy.
 
 Lane stages
 ^^^^^^^^^^^
 
 Every signal between a lane and the shared logic of its link crosses S register stages that the lane owns, S = 2 on every lane (doc/design.rst, Receive lanes). The staged word, its load pulse, the word lock state and events and the busy flag all arrive S cycles late, so their order at the shared side is that of the lane. The training controller's commands reach the lane S cycles late as well.
 
-The controller decides on a lane's word in the read cycle r and the command reaches the lane's sequencer at r + 4 + S. The lane raises busy at r + 5 + S, and the controller sees it at r + 5 + 2S. The next read of the same lane comes at least 9 cycles after the last, because a word arrives 16 or 17 cycles after the one before and the arbiter delays it by at most 7. The loop must therefore satisfy 5 + 2S ≤ 9, which holds for S ≤ 2 with no cycle to spare. A simulation check in rx_eye_train stops on a re-read inside 5 + 2S cycles.
+A lane's word enters the training controller in cycle r, where the lane number and the staged busy and word lock flags are registered beside the controller. The lane's state is read in r + 1, the decision takes r + 3 and r + 4, and the state is written back at the end of r + 5, four cycles after its read. The next word of the same lane enters at least 9 cycles after the last, because a word arrives 16 or 17 cycles after the one before and the arbiter delays it by at most 7, so its read always finds the state written and needs no forwarding. A simulation check in rx_eye_train stops on a read of a lane whose last state has not been written back.
 
-A move of n taps keeps the lane busy for 4n cycles, which the controller sees from r + 5 + 2S to r + 4 + 4n + 2S. The next read of the lane comes at least 9 cycles after r, and the one after it at least 26 cycles after r, because a lane's words arrive 16 or 17 cycles apart and each waits 2 to 9 cycles for its read. A sweep step of 4 taps ends by r + 24 at S = 2, so its busy flag is seen by one read at most. A step therefore still takes 10 words (one busy, one settling, eight measured) and about 168 lane cycles, or 42 lane cycles per tap. Longer moves are seen by at most ⌊(4n + 7) / 16⌋ + 1 reads.
+A command leaves the controller at the end of r + 5 and reaches the lane's sequencer at r + 6 + S. The lane raises busy, or drops word lock when hunt falls, at r + 7 + S, and the first word that shows it enters the controller at r + 7 + 2S. This loop is 11 cycles at S = 2 and 13 at S = 3, longer than the shortest re-read. Each lane therefore has a hold-off counter in the controller, loaded with 2 + 2S as a command leaves for the lane (a delay load or move, a slip, or a change of hunt). RX_CONTROL's retrain clears hunt on every lane and loads every counter. A word whose lane's counter still runs when its state is read is not judged: its state is not written and it sends no command, and the controller waits for the lane's next word. At S = 1 the loop is 9 cycles and no word is passed over. A simulation check in rx_eye_train stops on a judged word that entered within 1 + 2S cycles of a command leaving for its lane. It watches the command outputs, not the counters.
+
+The k-th word of a lane after the one entering in cycle r enters no earlier than r + ⌊16.75 k⌋ − 7, because the lane's words are 16 or 17 cycles apart, 16.75 on average, and each waits 2 to 9 cycles for its read. A command keeps the lane busy for B cycles (4n for a move of n taps, 5 for a load, none for a slip or a change of hunt), and every word that enters up to r + 6 + 2S + B is passed over or finds the lane busy. A command therefore costs every word k with ⌊16.75 k⌋ ≤ 13 + 2S + B. For S of 2 or 3 that is one word for a slip, a change of hunt or a load, at most 2, 3, 4 and 5 words for moves of 4, 8, 12 and 16 taps, and at most 8 for a move of 31 taps. A loop of up to 16 cycles passes over at most one word per command. A sweep step of 4 taps takes 11 words (two passed over or busy, one settling, eight measured) and about 184 lane cycles, or 46 lane cycles per tap.
 
 Recovery times
 ^^^^^^^^^^^^^^
@@ -914,23 +916,24 @@ A relock after lost word lock keeps the trained tap. If word lock does not retur
 
 - the read that finds the lock lost, 1 word
 - the trained tap and three near taps, 4 × 300 = 1,200 words
-- moves of 4, 8, 12 and 16 taps, seen by at most 2, 3, 4 and 5 reads, 14 words
+- moves of 4, 8, 12 and 16 taps, each passing over or finding busy at most 2, 3, 4 and 5 words, 14 words
 - word lock, meta-frame lock and deskew at the fourth near tap, 684 words
 
 That is 1,899 words or 212.1 us. A lane that finds no lock at any of the five taps trains again.
 
 A full training runs after a receive lane reset, after the forwarded clock returns and on RX_CONTROL. Each lane advances by one step with each of its own words, so the lanes train in parallel. The worst case that still recovers has three closed hunt positions (taps 0, 16 and 32) and an eye at tap 48:
 
-- the load of tap 0, one read and one busy read, 2 words
+- the load of tap 0, its read and one word passed over or busy, 2 words
 - three closed hunt positions, 3 × 300 = 900 words, and three moves of 16 taps, 3 × 5 = 15 words
-- word lock at the fourth hunt position, 300 words
-- the sweep from tap 48 to tap 124, 20 measurements, 9 words for the first and 10 for each after, 199 words
+- word lock at the fourth hunt position, 300 words, and the word passed over after hunt falls, 1 word
+- the sweep from tap 48 to tap 124, 20 measurements, 9 words for the first and 11 for each after, 218 words
+- a slip at the last measurement, 1 word
 - the pick, 1 word
-- the move to the centre, at most 105 taps in four moves of up to 31 taps, with the reads that decide them and the one that finds the centre, 36 words
-- the unwinding of at most 8 slips, 9 words
+- the move to the centre, at most 105 taps in four moves of up to 31 taps: the four reads that decide them, 8, 8, 8 and 4 words passed over or busy, and the read that finds the centre, 33 words
+- the unwinding of at most 8 slips, each a read and a word passed over, and the read that raises hunt with the word passed over after it, 18 words
 - word lock, meta-frame lock and deskew at the centre, 684 words
 
-That is 2,146 words or 239.6 us. Both figures lie under the 256 us thresholds of Plane failover, the training by 16.4 us. A replay after the recovery takes 6.8 us more, so the longest recovery without a failover is 246.4 us, and the queue's outage figure below uses it.
+That is 2,173 words or 242.7 us. Each of the training's 38 commands is counted with the words it costs: the load, which also raises hunt, three hunt moves, the fall of hunt at lock, 19 sweep steps, a slip at the last measurement, four centring moves, eight unwinding slips and the final rise of hunt. Both figures lie under the 256 us thresholds of Plane failover, the training by 13.3 us. A replay after the recovery takes 6.8 us more, so the longest recovery without a failover is 249.5 us, and the queue's outage figure below uses it.
 
 Deskew
 ^^^^^^
@@ -977,8 +980,8 @@ Timing constants
      - 300 lane words
      - 33.5 us
    * - longest eye training with its relock, all lanes
-     - 2,146 lane words
-     - 239.6 us
+     - 2,173 lane words
+     - 242.7 us
    * - restart drain after a reset
      - 720 core_clk
      - 8 us

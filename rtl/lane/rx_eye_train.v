@@ -70,13 +70,12 @@ module rx_eye_train #(
     reg  [7:0]            cleared;          // cleared since the lane's word was read
 
     // HOLD-OFF
-    // A command leaves the controller four cycles after stage 1 and reaches
-    // the lane's sequencer through S stages. Busy and word lock come back
-    // through S more, so a word that enters within 6 + 2S cycles of the
-    // commanding word carries flags from before the command. Each lane's
-    // counter is loaded with 2 + 2S when its command leaves, and a word read
-    // while it runs is passed over unjudged, state and commands unchanged.
-    // The retrain command clears hunt on every lane and loads every counter.
+    // A command's effect comes back through the lane's stages 7 + 2S cycles
+    // after its word entered, later than the lane's next word can. Each
+    // lane's counter is loaded with 2 + 2S as its command leaves, and a word
+    // whose counter still runs at the state read is passed over, with no
+    // write-back and no command. A retrain clears hunt on every lane, so it
+    // loads every counter.
     reg [31:0] holdoff;                 // lane l in bits 4l+3:4l
 
     function [3:0] hold_cycles(input integer lane);
