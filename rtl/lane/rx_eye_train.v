@@ -169,8 +169,6 @@ module rx_eye_train #(
                              tries_next == 3'd3 ? 5'd3 * STEP[4:0] : 5'd4 * STEP[4:0];
     wire [7:0] near_up     = {1'b0, tap} + {3'b000, near_moves};
     wire [7:0] near_below  = {1'b0, tap} - {3'b000, near_moves};
-    wire [6:0] near_tap    = near_down ? (near_below[7] ? 7'd0 : near_below[6:0])
-                                       : (near_up[7] ? LAST_TAP : near_up[6:0]);
 
     reg  [STATE_BITS-1:0] t3_state;
     reg  [2:0]  t3_lane;
@@ -183,11 +181,12 @@ module rx_eye_train #(
     reg         t3_count_end, t3_sweep_end, t3_far_tap, t3_at_centre, t3_above_centre;
     reg  [8:0]  t3_remaining_down;
     reg  [6:0]  t3_run_middle, t3_run_end, t3_left_centre, t3_right_centre;
-    reg  [4:0]  t3_centre_moves;
+    reg  [4:0]  t3_distance;
+    reg         t3_far;
     reg  [3:0]  t3_unwind, t3_shift_up, t3_shift_down;
     reg         t3_shift_zero;
-    reg  [6:0]  t3_near_tap;
-    reg  [6:0]  t3_tap_hunt, t3_tap_step, t3_tap_centre, t3_width_step;
+    reg  [7:0]  t3_near_up, t3_near_below;
+    reg  [6:0]  t3_tap_hunt, t3_tap_step, t3_tap_back, t3_tap_ahead, t3_width_step;
     reg  [4:0]  t3_near_moves;
     reg  [2:0]  t3_tries_next;
     reg         t3_near_down;
@@ -218,15 +217,18 @@ module rx_eye_train #(
         t3_right_centre   <= right_sum[7] ? LAST_TAP : right_sum[6:0];
         t3_at_centre      <= tap == centre;
         t3_above_centre   <= above;
-        t3_centre_moves   <= far ? 5'd31 : distance[4:0];
+        t3_distance       <= distance[4:0];
+        t3_far            <= far;
         t3_unwind         <= shift - target;
         t3_shift_up       <= shift + 4'd1;
         t3_shift_down     <= shift - 4'd1;
         t3_shift_zero     <= shift == 4'd0;
-        t3_near_tap       <= near_tap;
+        t3_near_up        <= near_up;
+        t3_near_below     <= near_below;
         t3_tap_hunt       <= tap + 7'd16;
         t3_tap_step       <= tap + STEP;
-        t3_tap_centre     <= !far ? centre : above ? tap - 7'd31 : tap + 7'd31;
+        t3_tap_back       <= tap - 7'd31;
+        t3_tap_ahead      <= tap + 7'd31;
         t3_width_step     <= run_width + STEP;
         t3_near_down      <= near_down;
         t3_near_moves     <= near_moves;
@@ -326,7 +328,7 @@ module rx_eye_train #(
     reg  [7:0]  t4_lane_bit;
     reg         t4_state_write;
     reg  [3:0]  t4_state_value;
-    reg         t4_rem_hunt, t4_rem_settle, t4_rem_dwell, t4_rem_keep, t4_rem_down;
+    reg         t4_rem_hunt, t4_rem_settle, t4_rem_dwell, t4_count_end;
     reg  [8:0]  t4_remaining_down;
     reg         t4_tap_keep, t4_tap_hunt_sel, t4_tap_step_sel, t4_tap_centre_sel, t4_tap_near_sel;
     reg  [6:0]  t4_tap_hunt, t4_tap_step, t4_tap_centre, t4_near_tap;
@@ -362,8 +364,7 @@ module rx_eye_train #(
         t4_rem_hunt         <= rem_hunt;
         t4_rem_settle       <= rem_settle;
         t4_rem_dwell        <= settle_end;
-        t4_rem_keep         <= count_end & ~(rem_hunt | rem_settle | settle_end);
-        t4_rem_down         <= ~count_end & ~(rem_hunt | rem_settle | settle_end);
+        t4_count_end        <= count_end;
         t4_remaining_down   <= t3_remaining_down;
 
         t4_tap_keep         <= ~(in_load | hunt_move | dwell_step | centre_move | relock_move);
@@ -373,8 +374,9 @@ module rx_eye_train #(
         t4_tap_near_sel     <= relock_move;
         t4_tap_hunt         <= t3_tap_hunt;
         t4_tap_step         <= t3_tap_step;
-        t4_tap_centre       <= t3_tap_centre;
-        t4_near_tap         <= t3_near_tap;
+        t4_tap_centre       <= !t3_far ? t3_state[26:20] : t3_above_centre ? t3_tap_back : t3_tap_ahead;
+        t4_near_tap         <= t3_near_down ? (t3_near_below[7] ? 7'd0 : t3_near_below[6:0])
+                                            : (t3_near_up[7] ? LAST_TAP : t3_near_up[6:0]);
 
         t4_centre_middle    <= eye_found | pick_run;
         t4_centre_right     <= pick_right;
@@ -420,7 +422,7 @@ module rx_eye_train #(
         t4_count_step       <= dwell_step;
         t4_count_centre     <= centre_move;
         t4_count_near       <= relock_move;
-        t4_centre_moves     <= t3_centre_moves;
+        t4_centre_moves     <= t3_far ? 5'd31 : t3_distance;
         t4_near_moves       <= t3_near_moves;
 
         t4_hunt             <= in_load | unwind_done | (t3_hunt & ~hunt_locked);
@@ -436,6 +438,7 @@ module rx_eye_train #(
     // STAGE 4: NEXT STATE
     // Every field is an AND-OR of its selects, which are exclusive
     wire [STATE_BITS-1:0] old = t4_state;
+    wire                  rem_default = ~(t4_rem_hunt | t4_rem_settle | t4_rem_dwell);
     reg  [STATE_BITS-1:0] next;
     reg  [4:0]            count;
 
@@ -444,8 +447,8 @@ module rx_eye_train #(
 
         next[3:0]   = t4_state_write ? t4_state_value : old[3:0];
         next[12:4]  = ({9{t4_rem_hunt}}   & HUNT_COUNT)   | ({9{t4_rem_settle}} & SETTLE_COUNT) |
-                      ({9{t4_rem_dwell}}  & DWELL_COUNT)  | ({9{t4_rem_keep}}   & old[12:4]) |
-                      ({9{t4_rem_down}}   & t4_remaining_down);
+                      ({9{t4_rem_dwell}}  & DWELL_COUNT)  |
+                      ({9{rem_default}}   & (t4_count_end ? old[12:4] : t4_remaining_down));
         next[19:13] = ({7{t4_tap_hunt_sel}}   & t4_tap_hunt)   | ({7{t4_tap_step_sel}} & t4_tap_step) |
                       ({7{t4_tap_centre_sel}} & t4_tap_centre) | ({7{t4_tap_near_sel}} & t4_near_tap) |
                       ({7{t4_tap_keep}}       & old[19:13]);
