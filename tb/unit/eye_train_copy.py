@@ -32,7 +32,8 @@ FAULTS = {
         if (t5_write)
             lane_state[t5_lane] <= t5_state;
 """, LATE_DECLARE),
-        ("reg        t4_valid, t5_valid;", "reg        t4_valid, t5_valid;\n    reg  [5:0] late_slot;"),
+        ("    reg        t4_valid, t5_valid;      // write-back slot of every word, judged or not\n",
+         "    reg        t4_valid, t5_valid;      // write-back slot of every word, judged or not\n    reg  [5:0] late_slot;\n"),
         ("        t5_valid <= t4_valid & ~rst;\n",
          "        t5_valid <= t4_valid & ~rst;\n        late_slot <= {late_slot[4:0], t5_valid};\n"),
         ("end else if (t5_valid && t5_lane == c[2:0]) begin",
