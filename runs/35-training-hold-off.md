@@ -71,3 +71,4 @@ The decision that routed runs 33 and 34 named now spans two registers, and neith
 - `make test` as a whole, the rest of the CI sets, the full upgrade set and `make mutants`. `make lint` and `make crossings` (101 instances, doc/crossings.rst unchanged) passed on commit 86d0b8b.
 - A formal equivalence check of the split decision against the single-stage one. Equality is shown only by the simulations above.
 - The finding-19 top-level test (lanes re-read at the shortest spacing during a sweep and a hunt), which is written separately.
+- The late write-back copy in the full testbench (test_lane_reentry on a copy of commit 86d0b8b made with tb/unit/eye_train_copy.py). Its Verilator build was stopped unfinished on the loaded machine, so the re-read check was seen to stop only in the unit bench.
