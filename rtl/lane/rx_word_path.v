@@ -135,68 +135,90 @@ module rx_word_path (
     reg  [7:0] grant;
     reg  [2:0] grant_number;
     reg  [7:0] requested;               // pending bits
-    reg  [7:0] above;                   // lanes above the last grant
     integer    j;
 
     // The grant clears its lane's bit. The bit is still set in the cycle
-    // of the grant, which the search masks at its end.
+    // of the grant, which the decision masks at its end.
+    wire [7:0] requested_next = (requested & ~grant) | lane_load;
+
     always @(posedge clk)
         if (rst) begin
             requested <= 8'd0;
             overrun   <= 8'd0;
         end else begin
-            requested <= (requested & ~grant) | lane_load;
+            requested <= requested_next;
             overrun   <= requested & lane_load;
         end
 
-    // The lane granted now is the last one the search visits, so it comes
-    // first only when it is the sole request. Its grant is therefore masked
-    // at the very end, which keeps grant out of the search terms, and above
-    // then keeps its value as it must. The lanes above the new grant come
-    // from the same terms, so that above is a register and not a function
-    // of grant.
-    wire [7:0] upper = requested & above;
-    reg  [7:0] upper_below, waiting_below;  // a request in a lower lane
-    reg  [7:0] first, next_grant, next_above;
-    reg  [2:0] next_lane;
-
-    always @(*) begin
-        for (j = 0; j < 8; j = j + 1) begin
-            upper_below[j]   = |(upper & ((8'd1 << j) - 8'd1));
-            waiting_below[j] = |(requested & ((8'd1 << j) - 8'd1));
+    // SEARCH A CYCLE AHEAD
+    // The next cycle's pending bits come from registers and the load pulses
+    // alone, so the search runs on them a cycle early for every lane that
+    // may be the last grant, and the grant only picks the entry of the last
+    // one. The order after lane h ends with h, so the lane granted now comes
+    // first only as the sole request, and the mask on grant drops it.
+    function [2:0] first_after(input [7:0] pending, input [2:0] last);
+        integer   i;
+        reg [2:0] lane;
+        reg       found;
+        begin
+            first_after = 3'd0;
+            found       = 1'b0;
+            for (i = 1; i <= 8; i = i + 1) begin
+                lane = last + i[2:0];
+                if (!found && pending[lane]) begin
+                    first_after = lane;
+                    found       = 1'b1;
+                end
+            end
         end
-        first      = |upper ? upper & ~upper_below : requested & ~waiting_below;
-        next_grant = first & ~grant;
-        next_above = |upper ? upper_below : |requested ? waiting_below : above;
-        next_lane  = {|(first & 8'hF0), |(first & 8'hCC), |(first & 8'hAA)};
-    end
+    endfunction
 
+    reg  [23:0] choice;                 // lane the search picks after a grant of lane h, bits 3h+2:3h
+    reg         waiting;                // a word is pending
+    reg  [2:0]  last_lane;              // lane of the last grant
+
+    wire [2:0]  next_lane  = choice[3*last_lane +: 3];
+    wire [7:0]  next_grant = {8{waiting}} & (8'd1 << next_lane) & ~grant;
+
+    always @(posedge clk)
+        if (rst) begin
+            choice  <= 24'd0;
+            waiting <= 1'b0;
+        end else begin
+            for (j = 0; j < 8; j = j + 1)
+                choice[3*j +: 3] <= first_after(requested_next, j[2:0]);
+            waiting <= |requested_next;
+        end
+
+    // Lane 7 as the last grant after reset puts lane 0 first, as the
+    // round robin must
     (* keep *)
     always @(posedge clk)
         if (rst) begin
             grant        <= 8'd0;
             grant_number <= 3'd0;
-            above        <= 8'hFF;
+            last_lane    <= 3'd7;
         end else begin
             grant        <= next_grant;
             grant_number <= next_lane;
-            above        <= next_above;
+            if (waiting)
+                last_lane <= next_lane;
         end
 
     // GRANT COPIES
-    // Every copy is loaded from the grant register, so the arbiter's search
+    // Every copy is loaded from the grant register, so the arbiter's decision
     // ends at its own flops and each copy can be placed beside its load. The
     // keep stops yosys merging the copies.
-    reg [7:0] select, state_select;
+    reg [7:0] state_select, head_select;
     reg [2:0] grant_lane;
 
     (* keep *)
     always @(posedge clk)
-        select <= rst ? 8'd0 : grant;
+        state_select <= rst ? 8'd0 : grant;
 
     (* keep *)
     always @(posedge clk)
-        state_select <= rst ? 8'd0 : grant;
+        head_select <= rst ? 8'd0 : grant;
 
     (* keep *)
     always @(posedge clk)
@@ -206,15 +228,40 @@ module rx_word_path (
     always @(posedge clk)
         read_lane <= rst ? 3'd0 : grant_number;
 
-    reg [71:0] read_word;
-    reg        taking;
-    integer    k;
+    // PAIR SELECTS
+    // Each pair of lanes has a select copy and a window register of its own,
+    // placed beside its two staged words, and stage 2 takes the OR of the
+    // four windows. No select then spans the side, and the word crosses to
+    // the pipeline from a register beside its lanes.
+    wire [4*67-1:0] pair_window;
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : pairs
+            reg [1:0]  select;
+            reg [66:0] window;
+
+            (* keep *)
+            always @(posedge clk)
+                select <= rst ? 2'd0 : grant[2*p +: 2];
+
+            always @(posedge clk)
+                window <= ({67{select[0]}} & lane_word[72*(2*p) +: 67])
+                        | ({67{select[1]}} & lane_word[72*(2*p+1) +: 67]);
+
+            assign pair_window[67*p +: 67] = window;
+        end
+    endgenerate
+
+    reg [8:0] head;
+    reg       taking;
+    integer   k;
 
     always @(*) begin
-        read_word = 72'd0;
+        head = 9'd0;
         for (k = 0; k < 8; k = k + 1)
-            if (select[k])
-                read_word = read_word | lane_word[72*k +: 72];
+            if (head_select[k])
+                head = head | lane_word[72*k+63 +: 9];
         taking = |state_select;
     end
 
@@ -240,7 +287,6 @@ module rx_word_path (
     // valid bit does not wait for the RAM and fan out to every state bit in
     // this cycle. Stage 2 registers the initial state in its place.
     reg  [STATE_BITS-1:0] s2_state;
-    reg  [66:0]           s2_window;
     reg  [2:0]            s2_lane;
     reg                   s2_valid, s2_active, s2_clear, s2_entry;
 
@@ -253,7 +299,6 @@ module rx_word_path (
     always @(posedge clk) begin
         s2_valid  <= taking & ~rst;
         s2_lane   <= grant_lane;
-        s2_window <= read_word[66:0];
         s2_active <= |(state_select & lane_trained & lane_word_locked);
         s2_state  <= read_state;
         s2_entry  <= read_entry;
@@ -261,11 +306,12 @@ module rx_word_path (
     end
 
     assign read_valid = taking;
-    assign read_head  = {read_word[71:70], read_word[69:63]};
+    assign read_head  = head;
 
     // STAGE 2: WORD SELECT AND DESCRAMBLER
-    // Every lane shifts its word to offset 0 before its stages
-    wire [66:0] s2_word = s2_window;
+    // Every lane shifts its word to offset 0 before its stages, and only the
+    // granted lane's pair window holds a word
+    wire [66:0] s2_word = pair_window[0 +: 67] | pair_window[67 +: 67] | pair_window[134 +: 67] | pair_window[201 +: 67];
 
     wire [1:0]  s2_frame  = s2_state[1:0];
     wire [6:0]  s2_slot   = s2_state[8:2];

@@ -5,9 +5,9 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken word-path word-path-broken
 
-check: regaccess regaccess-broken watch watch-broken
+check: regaccess regaccess-broken watch watch-broken word-path word-path-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -70,3 +70,32 @@ watch-broken-%:
 	vvp -n $(BUILD)/watch_$*/clock_watch.vvp > $(BUILD)/watch_$*/clock_watch.log 2>&1 || true
 	grep "FAIL" $(BUILD)/watch_$*/clock_watch.log | head -3
 	grep -q "^clock_watch_tb: FAIL" $(BUILD)/watch_$*/clock_watch.log
+
+# RECEIVE WORD PATH
+# The arbiter and the pair selects against the single-cycle round robin and
+# one select register, cycle by cycle
+WORD_RTL := $(ROOT)/rtl/lane/rx_word_path.v
+
+word-path:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/word_path.vvp $(HERE)/word_path_tb.sv $(WORD_RTL)
+	vvp -n $(BUILD)/word_path.vvp > $(BUILD)/word_path.log 2>&1; cat $(BUILD)/word_path.log
+	grep -q "^word_path_tb: PASS" $(BUILD)/word_path.log
+
+# Copies the bench must fail: a search on this cycle's pending bits instead
+# of the next cycle's (stale), and a pair whose select copy reads its lanes
+# crossed (crossed)
+EDIT_word_stale   := s/choice\[3\*j +: 3\] <= first_after(requested_next, j\[2:0\]);/choice[3*j +: 3] <= first_after(requested, j[2:0]);/
+EDIT_word_crossed := s/({67{select\[0\]}} \& lane_word/({67{select[1]}} \& lane_word/
+
+word-path-broken: word-path-broken-stale word-path-broken-crossed
+
+word-path-broken-%:
+	rm -rf $(BUILD)/word_path_$*
+	mkdir -p $(BUILD)/word_path_$*
+	sed '$(EDIT_word_$*)' $(WORD_RTL) > $(BUILD)/word_path_$*/rx_word_path.v
+	! cmp -s $(WORD_RTL) $(BUILD)/word_path_$*/rx_word_path.v
+	iverilog -g2012 -o $(BUILD)/word_path_$*/word_path.vvp $(HERE)/word_path_tb.sv $(BUILD)/word_path_$*/rx_word_path.v
+	vvp -n $(BUILD)/word_path_$*/word_path.vvp > $(BUILD)/word_path_$*/word_path.log 2>&1 || true
+	grep "FAIL" $(BUILD)/word_path_$*/word_path.log | head -3
+	grep -q "^word_path_tb: FAIL" $(BUILD)/word_path_$*/word_path.log
