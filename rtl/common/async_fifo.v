@@ -5,7 +5,8 @@ module async_fifo #(
     parameter WIDTH      = 72,
     parameter DEPTH_LOG2 = 9,
     parameter FILL_FROM_OUTPUT = 0,     // writer's fill counts the words in the output registers too
-    parameter EBR_OUTPUT_REGISTER = 0   // 512 words in DP16KD with their output registers
+    parameter EBR_OUTPUT_REGISTER = 0,  // 512 words in DP16KD with their output registers
+    parameter READ_POINTER_STEPS = 1    // registered steps of the writer's Gray-to-binary conversion, 1 or 2
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -84,10 +85,41 @@ module async_fifo #(
     reg  [P-1:0] wr_ptr;
     (* async_reg = "true" *) reg [P-1:0] rd_gray_meta;
     (* async_reg = "true" *) reg [P-1:0] rd_gray_sync;
+    wire [P-1:0] rd_ptr_converted;
     reg  [P-1:0] rd_ptr_at_wr;
     reg  [P-1:0] wr_used;
 
     wire wr_accept = wr_en & ~wr_full;
+
+    // With two steps the upper half of the read pointer is converted in the
+    // first and the lower half in the second. The writer then sees each read
+    // a cycle later, so its fill can only read high.
+    generate
+        if (READ_POINTER_STEPS == 1) begin : one_step
+            assign rd_ptr_converted = from_gray(rd_gray_sync);
+        end else begin : two_steps
+            localparam HALF = P / 2;
+
+            reg [P-1:0] upper_done;     // bits below HALF still Gray
+            reg [P-1:0] upper;
+            reg [P-1:0] lower;
+            integer     i;
+
+            always @(*) begin
+                upper = rd_gray_sync;
+                for (i = P - 2; i >= HALF; i = i - 1)
+                    upper[i] = upper[i+1] ^ rd_gray_sync[i];
+                lower = upper_done;
+                for (i = HALF - 1; i >= 0; i = i - 1)
+                    lower[i] = lower[i+1] ^ upper_done[i];
+            end
+
+            always @(posedge wr_clk)
+                upper_done <= wr_hold ? {P{1'b0}} : upper;
+
+            assign rd_ptr_converted = lower;
+        end
+    endgenerate
 
     always @(posedge wr_clk) begin
         if (wr_hold) begin
@@ -104,7 +136,7 @@ module async_fifo #(
             end
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
-            rd_ptr_at_wr <= from_gray(rd_gray_sync);
+            rd_ptr_at_wr <= rd_ptr_converted;
             wr_used      <= wr_ptr + {{(P-1){1'b0}}, wr_accept} - rd_ptr_at_wr;
         end
     end

@@ -173,7 +173,7 @@ module link_rx_lanes #(
     wire [9:0] cdc_fill;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(65), .DEPTH_LOG2(9)) cdc (
+    async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .READ_POINTER_STEPS(2)) cdc (
         .wr_clk(rx_clk), .wr_rst(rx_rst),
         .wr_en(stripe_valid), .wr_data(stripe_word),
         .wr_full(), .wr_fill(cdc_fill),

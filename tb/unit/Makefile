@@ -5,9 +5,9 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken word-path word-path-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken word-path word-path-broken fifo fifo-broken
 
-check: regaccess regaccess-broken watch watch-broken word-path word-path-broken
+check: regaccess regaccess-broken watch watch-broken word-path word-path-broken fifo fifo-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -99,3 +99,28 @@ word-path-broken-%:
 	vvp -n $(BUILD)/word_path_$*/word_path.vvp > $(BUILD)/word_path_$*/word_path.log 2>&1 || true
 	grep "FAIL" $(BUILD)/word_path_$*/word_path.log | head -3
 	grep -q "^word_path_tb: FAIL" $(BUILD)/word_path_$*/word_path.log
+
+# RECEIVE LANE FIFO
+# The read pointer converted in two steps against the one-step conversion
+FIFO_RTL := $(ROOT)/rtl/common/async_fifo.v
+
+fifo:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/async_fifo.vvp $(HERE)/async_fifo_tb.sv $(FIFO_RTL)
+	vvp -n $(BUILD)/async_fifo.vvp > $(BUILD)/async_fifo.log 2>&1; cat $(BUILD)/async_fifo.log
+	grep -q "^async_fifo_tb: PASS" $(BUILD)/async_fifo.log
+
+# A copy whose second step restarts the chain at each bit (chain)
+EDIT_fifo_chain := s/lower\[i\] = lower\[i+1\] ^ upper_done\[i\];/lower[i] = upper_done[i+1] ^ upper_done[i];/
+
+fifo-broken: fifo-broken-chain
+
+fifo-broken-%:
+	rm -rf $(BUILD)/fifo_$*
+	mkdir -p $(BUILD)/fifo_$*
+	sed '$(EDIT_fifo_$*)' $(FIFO_RTL) > $(BUILD)/fifo_$*/async_fifo.v
+	! cmp -s $(FIFO_RTL) $(BUILD)/fifo_$*/async_fifo.v
+	iverilog -g2012 -o $(BUILD)/fifo_$*/async_fifo.vvp $(HERE)/async_fifo_tb.sv $(BUILD)/fifo_$*/async_fifo.v
+	vvp -n $(BUILD)/fifo_$*/async_fifo.vvp > $(BUILD)/fifo_$*/async_fifo.log 2>&1 || true
+	grep "FAIL" $(BUILD)/fifo_$*/async_fifo.log | head -3
+	grep -q "^async_fifo_tb: FAIL" $(BUILD)/fifo_$*/async_fifo.log
