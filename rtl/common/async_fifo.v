@@ -91,33 +91,37 @@ module async_fifo #(
 
     wire wr_accept = wr_en & ~wr_full;
 
-    // With two steps the upper half of the read pointer is converted in the
-    // first and the lower half in the second. The writer then sees each read
-    // a cycle later, so its fill can only read high.
+    // TWO-STEP CONVERSION
+    // Each binary bit is the parity of its Gray bit and all above it. The
+    // first step registers that parity inside each block of three bits, and
+    // the second adds the parities of the whole blocks above. No bit then
+    // has more than four inputs in either step at 10 bits, so abc cannot
+    // build the chain of one gate per bit that it otherwise prefers for
+    // area. The writer sees each read a cycle later, so its fill can only
+    // read high.
     generate
         if (READ_POINTER_STEPS == 1) begin : one_step
             assign rd_ptr_converted = from_gray(rd_gray_sync);
         end else begin : two_steps
-            localparam HALF = P / 2;
+            reg [P-1:0] block_parity;
+            reg [P-1:0] parity_now;
+            reg [P-1:0] converted;
+            integer     i, n;
 
-            reg [P-1:0] upper_done;     // bits below HALF still Gray
-            reg [P-1:0] upper;
-            reg [P-1:0] lower;
-            integer     i;
-
-            always @(*) begin
-                upper = rd_gray_sync;
-                for (i = P - 2; i >= HALF; i = i - 1)
-                    upper[i] = upper[i+1] ^ rd_gray_sync[i];
-                lower = upper_done;
-                for (i = HALF - 1; i >= 0; i = i - 1)
-                    lower[i] = lower[i+1] ^ upper_done[i];
-            end
+            always @(*)
+                for (i = 0; i < P; i = i + 1) begin
+                    parity_now[i] = 1'b0;
+                    for (n = i; n <= P - 1 - 3 * ((P - 1 - i) / 3); n = n + 1)
+                        parity_now[i] = parity_now[i] ^ rd_gray_sync[n];
+                    converted[i] = block_parity[i];
+                    for (n = P - 3 * ((P - 1 - i) / 3); n < P; n = n + 3)
+                        converted[i] = converted[i] ^ block_parity[n];
+                end
 
             always @(posedge wr_clk)
-                upper_done <= wr_hold ? {P{1'b0}} : upper;
+                block_parity <= wr_hold ? {P{1'b0}} : parity_now;
 
-            assign rd_ptr_converted = lower;
+            assign rd_ptr_converted = converted;
         end
     endgenerate
 

@@ -138,7 +138,10 @@ module rx_word_path (
     integer    j;
 
     // The grant clears its lane's bit. The bit is still set in the cycle
-    // of the grant, which the decision masks at its end.
+    // of the grant, which the decision masks at its end. The keep holds the
+    // next pending bits in LUTs of their own, so that abc does not fold them
+    // into a deeper search to save area.
+    (* keep *)
     wire [7:0] requested_next = (requested & ~grant) | lane_load;
 
     always @(posedge clk)
@@ -155,38 +158,40 @@ module rx_word_path (
     // alone, so the search runs on them a cycle early for every lane that
     // may be the last grant, and the grant only picks the entry of the last
     // one. The order after lane h ends with h, so the lane granted now comes
-    // first only as the sole request, and the mask on grant drops it.
-    function [2:0] first_after(input [7:0] pending, input [2:0] last);
-        integer   i;
-        reg [2:0] lane;
-        reg       found;
-        begin
-            first_after = 3'd0;
-            found       = 1'b0;
-            for (i = 1; i <= 8; i = i + 1) begin
-                lane = last + i[2:0];
-                if (!found && pending[lane]) begin
-                    first_after = lane;
-                    found       = 1'b1;
-                end
-            end
-        end
-    endfunction
-
-    reg  [23:0] choice;                 // lane the search picks after a grant of lane h, bits 3h+2:3h
+    // first only as the sole request, and the mask on grant drops it. With
+    // nothing pending every entry names lane 0, as the one-cycle search did.
+    reg  [63:0] choice;                 // one-hot lane picked after a grant of lane h, bits 8h+7:8h
+    reg  [63:0] choice_next;
     reg         waiting;                // a word is pending
-    reg  [2:0]  last_lane;              // lane of the last grant
+    reg  [7:0]  last_grant;             // one-hot lane of the last grant
+    reg  [7:0]  next_bit;
+    integer     from, to, step, row;
 
-    wire [2:0]  next_lane  = choice[3*last_lane +: 3];
-    wire [7:0]  next_grant = {8{waiting}} & (8'd1 << next_lane) & ~grant;
+    always @(*)
+        for (from = 0; from < 8; from = from + 1)
+            for (to = 0; to < 8; to = to + 1) begin
+                choice_next[8*from + to] = requested_next[to];
+                for (step = 1; step < (to - from + 7) % 8 + 1; step = step + 1)
+                    choice_next[8*from + to] = choice_next[8*from + to] & ~requested_next[(from + step) % 8];
+                if (to == 0)
+                    choice_next[8*from + to] = choice_next[8*from + to] | ~|requested_next;
+            end
+
+    always @(*) begin
+        next_bit = 8'd0;
+        for (row = 0; row < 8; row = row + 1)
+            next_bit = next_bit | ({8{last_grant[row]}} & choice[8*row +: 8]);
+    end
+
+    wire [2:0] next_lane  = {|(next_bit & 8'hF0), |(next_bit & 8'hCC), |(next_bit & 8'hAA)};
+    wire [7:0] next_grant = {8{waiting}} & next_bit & ~grant;
 
     always @(posedge clk)
         if (rst) begin
-            choice  <= 24'd0;
+            choice  <= {8{8'd1}};
             waiting <= 1'b0;
         end else begin
-            for (j = 0; j < 8; j = j + 1)
-                choice[3*j +: 3] <= first_after(requested_next, j[2:0]);
+            choice  <= choice_next;
             waiting <= |requested_next;
         end
 
@@ -197,12 +202,12 @@ module rx_word_path (
         if (rst) begin
             grant        <= 8'd0;
             grant_number <= 3'd0;
-            last_lane    <= 3'd7;
+            last_grant   <= 8'h80;
         end else begin
             grant        <= next_grant;
             grant_number <= next_lane;
             if (waiting)
-                last_lane <= next_lane;
+                last_grant <= next_bit;
         end
 
     // GRANT COPIES

@@ -85,7 +85,7 @@ word-path:
 # Copies the bench must fail: a search on this cycle's pending bits instead
 # of the next cycle's (stale), and a pair whose select copy reads its lanes
 # crossed (crossed)
-EDIT_word_stale   := s/choice\[3\*j +: 3\] <= first_after(requested_next, j\[2:0\]);/choice[3*j +: 3] <= first_after(requested, j[2:0]);/
+EDIT_word_stale   := s/requested_next\[/requested[/g
 EDIT_word_crossed := s/({67{select\[0\]}} \& lane_word/({67{select[1]}} \& lane_word/
 
 word-path-broken: word-path-broken-stale word-path-broken-crossed
@@ -110,10 +110,10 @@ fifo:
 	vvp -n $(BUILD)/async_fifo.vvp > $(BUILD)/async_fifo.log 2>&1; cat $(BUILD)/async_fifo.log
 	grep -q "^async_fifo_tb: PASS" $(BUILD)/async_fifo.log
 
-# A copy whose second step restarts the chain at each bit (chain)
-EDIT_fifo_chain := s/lower\[i\] = lower\[i+1\] ^ upper_done\[i\];/lower[i] = upper_done[i+1] ^ upper_done[i];/
+# A copy whose second step keeps only the last block parity above each bit (blocks)
+EDIT_fifo_blocks := s/converted\[i\] = converted\[i\] ^ block_parity\[n\];/converted[i] = block_parity[n];/
 
-fifo-broken: fifo-broken-chain
+fifo-broken: fifo-broken-blocks
 
 fifo-broken-%:
 	rm -rf $(BUILD)/fifo_$*
