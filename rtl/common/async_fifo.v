@@ -94,11 +94,10 @@ module async_fifo #(
     // TWO-STEP CONVERSION
     // Each binary bit is the parity of its Gray bit and all above it. The
     // first step registers that parity inside each block of three bits, and
-    // the second adds the parities of the whole blocks above. No bit then
-    // has more than four inputs in either step at 10 bits, so abc cannot
-    // build the chain of one gate per bit that it otherwise prefers for
-    // area. The writer sees each read a cycle later, so its fill can only
-    // read high.
+    // the second adds the parities of the whole blocks above, so no bit has
+    // more than four inputs in either step at 10 bits. Split into two plain
+    // halves, abc built each half as a chain of one gate per bit. The
+    // writer sees each read a cycle later, so its fill can only read high.
     generate
         if (READ_POINTER_STEPS == 1) begin : one_step
             assign rd_ptr_converted = from_gray(rd_gray_sync);
