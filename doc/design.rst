@@ -257,7 +257,13 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forwarding compares and the entry's valid bit are taken in the gather stage and leave one-hot selects, and the forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer.
 
-The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The word multiplexer, the state RAM and the training controller each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well.
+The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well.
+
+The round robin search runs a cycle ahead of the grant. The next cycle's pending bits follow from the present ones, the grant register and the load pulses, so for each lane that may be the last one granted the arbiter registers, one-hot, the lane that the search picks after it. The grant then only selects the entry of the last granted lane (also held one-hot) and masks the lane granted in the cycle before. This gives in every cycle the grant of the one-cycle search it replaces. The next pending bits carry a keep, so abc cannot fold them into a deeper search to save area. With rx_word_path synthesized alone (synth_ecp5, counted by flow/logic_depth.py), the search register is 5 logic cells from the pending bits and the grant 4 from the search register, where the one-cycle search of commit 703bd1b took 7 from the pending bits to the grant's lane number.
+
+The word multiplexer is split by lane pairs. Each pair has a select copy of its own, loaded from the grant, and reads its two staged words into a 67-bit window register beside them. Stage 2 takes the OR of the four windows, so no select spans the side and the word crosses to the pipeline from a register beside its lanes. The word still reaches stage 2 in the cycle after the select, so the split adds no cycle. The 9-bit head for the training controller keeps a select copy of its own and is read in the select cycle as before. A unit bench (tb/unit/word_path_tb.sv, make -C tb/unit word-path, part of make regaccess-check) compares the grant, the lane number, the head and the stage 2 word with the one-cycle search and a single select register in every cycle, and checks that every word is granted within 8 cycles of its pending bit. Copies with the search run on the present pending bits, or with one pair's select crossed, must fail it. make reset-copies checks that the grant copies and the four select copies of each link survive synthesis as separate flops.
+
+The RX CDC FIFO sets READ_POINTER_STEPS = 2 in async_fifo, so its write side converts the synchronized read pointer from Gray code in two registered steps. A binary bit is the parity of its Gray bit and all bits above it: the first step registers that parity inside each block of three bits, and the second adds the parities of the whole blocks above, so no bit has more than four inputs in either step. In the lane unit's out-of-context netlist the steps take 2 and 3 logic cells, against 5 for the one-step conversion (runs/35-word-path-splits.md). The write side's fill then follows the reads one lane cycle later, so it can read one word high but never low. The read side, and with it a word's residence, is unchanged, and the other async_fifo instances convert in one step. A unit bench (tb/unit/async_fifo_tb.sv, make -C tb/unit fifo) runs both conversions side by side on the same traffic, with resets of either side, and requires the two-step pointer to equal the one-step pointer of the cycle before, the two fills to differ by at most one word, and the read sides to match. A copy with a broken second step must fail it.
 
 A staged word that changes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word arrives 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and stops on a load pulse that finds its lane's pending bit still set (word overrun). LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
 

@@ -727,9 +727,11 @@ A word then takes at most 30 lane cycles (200 ns) from its read to its first bit
 
 Each transmit lane registers its nibble once more beside its output cell, because the gearbox and the output cell are placed apart. That adds one lane cycle (6.7 ns) to the 190.8 ns measured to the first bit, and the 197.5 ns stay inside the 30 lane cycles of the table's row.
 
-The lane receive pipeline has since taken two lane cycles (13.3 ns) out of that margin: the grant is registered beside the arbiter before the copies that take the word, and the CRC32 data term is summed over two stages. Its row grows from 15 to 17 lane cycles (100.0 to 113.3 ns), the held margin shrinks from 286.6 to 273.3 ns, and the one-way path stays 1.775 us. The lane state is still written back four cycles after its read, inside the shortest re-entry of 10 cycles.
+The lane receive pipeline has since taken two lane cycles (13.3 ns) out of that margin: the grant is registered beside the arbiter before the copies that take the word, and the CRC32 data term is summed over two stages. Its row grows from 15 to 17 lane cycles (100.0 to 113.3 ns), the held margin shrinks from 286.6 to 273.3 ns, and the one-way path stays 1.775 us. The lane state is still written back four cycles after its read, inside the shortest re-entry of 9 cycles.
 
 The two register stages between each receive lane and the word pipeline (Lane stages) take two lane cycles more (13.3 ns) from the same margin. The row grows to 19 lane cycles (126.7 ns), the held margin shrinks to 260.0 ns, and the one-way path stays 1.775 us. The stages on the training commands and the busy flag lengthen training steps but not the path of a word.
+
+The word pipeline's arbiter searches a cycle ahead of its grant, and each lane pair reads its words into a register of its own ahead of stage 2 (design notes, Receive lanes). Both give the grants and the stage 2 word in the same cycles as before, so the row stays at 19 lane cycles. The write side of the RX CDC FIFO converts the read pointer in two steps, which delays only its own fill by a lane cycle. The RX CDC row counts the write pointer's way to the core side, which is unchanged, so the one-way path stays 1.775 us. The fill that the lane side compares with 511 words for an overflow can read one word more than with a one-step conversion and never less, and it stays a few words because the core reads every word at once.
 
 A retransmit control word waits for a control-word slot behind at most the rest of one burst and the idle control word that ends it, 33 words or 5 stripe slots (558 ns). The ack round trip is:
 
