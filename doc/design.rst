@@ -261,7 +261,7 @@ The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse
 
 The round robin search runs a cycle ahead of the grant. The next cycle's pending bits follow from the present ones, the grant register and the load pulses, so for each lane that may be the last one granted the arbiter registers, one-hot, the lane that the search picks after it. The grant then only selects the entry of the last granted lane (also held one-hot) and masks the lane granted in the cycle before. This gives in every cycle the grant of the one-cycle search it replaces. The next pending bits carry a keep, so abc cannot fold them into a deeper search to save area. With rx_word_path synthesized alone (synth_ecp5, counted by flow/logic_depth.py), the search register is 5 logic cells from the pending bits and the grant 4 from the search register, where the one-cycle search of commit 703bd1b took 7 from the pending bits to the grant's lane number.
 
-The word multiplexer is split by lane pairs. Each pair has a select copy of its own, loaded from the grant, and reads its two staged words into a 67-bit window register beside them. Stage 2 takes the OR of the four windows, so no select spans the side and the word crosses to the pipeline from a register beside its lanes. The word still reaches stage 2 in the cycle after the select, so the split adds no cycle. The 9-bit head for the training controller keeps a select copy of its own and is read in the select cycle as before. A unit bench (tb/unit/word_path_tb.sv, make -C tb/unit word-path, part of make regaccess-check) compares the grant, the lane number, the head and the stage 2 word with the one-cycle search and a single select register in every cycle, and checks that every word is granted within 8 cycles of its pending bit. Copies with the search run on the present pending bits, or with one pair's select crossed, must fail it. make reset-copies checks that the grant copies and the four select copies of each link survive synthesis as separate flops.
+The word multiplexer is split by lane pairs. Each pair has a select copy of its own, loaded from the grant, and reads its two staged words into a 67-bit window register beside them. Stage 2 takes the OR of the four windows, so no select spans the side and the word crosses to the pipeline from a register beside its lanes. The word still reaches stage 2 in the cycle after the select, so the split adds no cycle. The 9-bit head for the training controller keeps a select copy of its own and is read in the select cycle as before. A unit bench (tb/unit/word_path_tb.sv, make -C tb/unit word-path, part of make regaccess-check) compares the grant, the lane number, the head and the stage 2 word with the one-cycle search and a single select register in every cycle, and checks that every word is granted within 8 cycles of its pending bit. Copies with the search run on the present pending bits, or with one pair's select crossed, must fail it. Every copy carries a keep, but that the copies survive synthesis as separate flops has not been checked in a synthesized netlist.
 
 The RX CDC FIFO sets READ_POINTER_STEPS = 2 in async_fifo, so its write side converts the synchronized read pointer from Gray code in two registered steps. A binary bit is the parity of its Gray bit and all bits above it: the first step registers that parity inside each block of three bits, and the second adds the parities of the whole blocks above, so no bit has more than four inputs in either step. In the lane unit's out-of-context netlist the steps take 2 and 3 logic cells, against 5 for the one-step conversion (runs/35-word-path-splits.md). The write side's fill then follows the reads one lane cycle later, so it can read one word high but never low. The read side, and with it a word's residence, is unchanged, and the other async_fifo instances convert in one step. A unit bench (tb/unit/async_fifo_tb.sv, make -C tb/unit fifo) runs both conversions side by side on the same traffic, with resets of either side, and requires the two-step pointer to equal the one-step pointer of the cycle before, the two fills to differ by at most one word, and the read sides to match. A copy with a broken second step must fail it.
 
