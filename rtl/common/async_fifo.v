@@ -5,7 +5,8 @@ module async_fifo #(
     parameter WIDTH      = 72,
     parameter DEPTH_LOG2 = 9,
     parameter FILL_FROM_OUTPUT = 0,     // writer's fill counts the words in the output registers too
-    parameter EBR_OUTPUT_REGISTER = 0   // 512 words in DP16KD with their output registers
+    parameter EBR_OUTPUT_REGISTER = 0,  // 512 words in DP16KD with their output registers
+    parameter READ_POINTER_STEPS = 1    // registered steps of the writer's Gray-to-binary conversion, 1 or 2
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -84,10 +85,44 @@ module async_fifo #(
     reg  [P-1:0] wr_ptr;
     (* async_reg = "true" *) reg [P-1:0] rd_gray_meta;
     (* async_reg = "true" *) reg [P-1:0] rd_gray_sync;
+    wire [P-1:0] rd_ptr_converted;
     reg  [P-1:0] rd_ptr_at_wr;
     reg  [P-1:0] wr_used;
 
     wire wr_accept = wr_en & ~wr_full;
+
+    // TWO-STEP CONVERSION
+    // Each binary bit is the parity of its Gray bit and all above it. The
+    // first step registers that parity inside each block of three bits, and
+    // the second adds the parities of the whole blocks above, so no bit has
+    // more than four inputs in either step at 10 bits. Split into two plain
+    // halves, abc built each half as a chain of one gate per bit. The
+    // writer sees each read a cycle later, so its fill can only read high.
+    generate
+        if (READ_POINTER_STEPS == 1) begin : one_step
+            assign rd_ptr_converted = from_gray(rd_gray_sync);
+        end else begin : two_steps
+            reg [P-1:0] block_parity;
+            reg [P-1:0] parity_now;
+            reg [P-1:0] converted;
+            integer     i, n;
+
+            always @(*)
+                for (i = 0; i < P; i = i + 1) begin
+                    parity_now[i] = 1'b0;
+                    for (n = i; n <= P - 1 - 3 * ((P - 1 - i) / 3); n = n + 1)
+                        parity_now[i] = parity_now[i] ^ rd_gray_sync[n];
+                    converted[i] = block_parity[i];
+                    for (n = P - 3 * ((P - 1 - i) / 3); n < P; n = n + 3)
+                        converted[i] = converted[i] ^ block_parity[n];
+                end
+
+            always @(posedge wr_clk)
+                block_parity <= wr_hold ? {P{1'b0}} : parity_now;
+
+            assign rd_ptr_converted = converted;
+        end
+    endgenerate
 
     always @(posedge wr_clk) begin
         if (wr_hold) begin
@@ -104,7 +139,7 @@ module async_fifo #(
             end
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
-            rd_ptr_at_wr <= from_gray(rd_gray_sync);
+            rd_ptr_at_wr <= rd_ptr_converted;
             wr_used      <= wr_ptr + {{(P-1){1'b0}}, wr_accept} - rd_ptr_at_wr;
         end
     end

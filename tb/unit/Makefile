@@ -5,9 +5,9 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
 
-check: regaccess regaccess-broken watch watch-broken train train-broken
+check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -96,3 +96,57 @@ train-broken-%:
 	vvp -n $(BUILD)/train_$*/eye_train.vvp > $(BUILD)/train_$*/eye_train.log 2>&1 || true
 	grep -m 3 "ERROR" $(BUILD)/train_$*/eye_train.log
 	grep -q "$(EXPECT_$*)" $(BUILD)/train_$*/eye_train.log
+
+# RECEIVE WORD PATH
+# The arbiter and the pair selects against the single-cycle round robin and
+# one select register, cycle by cycle
+WORD_RTL := $(ROOT)/rtl/lane/rx_word_path.v
+
+word-path:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/word_path.vvp $(HERE)/word_path_tb.sv $(WORD_RTL)
+	vvp -n $(BUILD)/word_path.vvp > $(BUILD)/word_path.log 2>&1; cat $(BUILD)/word_path.log
+	grep -q "^word_path_tb: PASS" $(BUILD)/word_path.log
+
+# Copies the bench must fail: a search on this cycle's pending bits instead
+# of the next cycle's (stale), and a pair whose select copy reads its lanes
+# crossed (crossed)
+EDIT_word_stale   := s/requested_next\[/requested[/g
+EDIT_word_crossed := s/({67{select\[0\]}} \& lane_word/({67{select[1]}} \& lane_word/
+
+word-path-broken: word-path-broken-stale word-path-broken-crossed
+
+word-path-broken-%:
+	rm -rf $(BUILD)/word_path_$*
+	mkdir -p $(BUILD)/word_path_$*
+	sed '$(EDIT_word_$*)' $(WORD_RTL) > $(BUILD)/word_path_$*/rx_word_path.v
+	! cmp -s $(WORD_RTL) $(BUILD)/word_path_$*/rx_word_path.v
+	iverilog -g2012 -o $(BUILD)/word_path_$*/word_path.vvp $(HERE)/word_path_tb.sv $(BUILD)/word_path_$*/rx_word_path.v
+	vvp -n $(BUILD)/word_path_$*/word_path.vvp > $(BUILD)/word_path_$*/word_path.log 2>&1 || true
+	grep "FAIL" $(BUILD)/word_path_$*/word_path.log | head -3
+	grep -q "^word_path_tb: FAIL" $(BUILD)/word_path_$*/word_path.log
+
+# RECEIVE LANE FIFO
+# The read pointer converted in two steps against the one-step conversion
+FIFO_RTL := $(ROOT)/rtl/common/async_fifo.v
+
+fifo:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/async_fifo.vvp $(HERE)/async_fifo_tb.sv $(FIFO_RTL)
+	vvp -n $(BUILD)/async_fifo.vvp > $(BUILD)/async_fifo.log 2>&1; cat $(BUILD)/async_fifo.log
+	grep -q "^async_fifo_tb: PASS" $(BUILD)/async_fifo.log
+
+# A copy whose second step keeps only the last block parity above each bit (blocks)
+EDIT_fifo_blocks := s/converted\[i\] = converted\[i\] ^ block_parity\[n\];/converted[i] = block_parity[n];/
+
+fifo-broken: fifo-broken-blocks
+
+fifo-broken-%:
+	rm -rf $(BUILD)/fifo_$*
+	mkdir -p $(BUILD)/fifo_$*
+	sed '$(EDIT_fifo_$*)' $(FIFO_RTL) > $(BUILD)/fifo_$*/async_fifo.v
+	! cmp -s $(FIFO_RTL) $(BUILD)/fifo_$*/async_fifo.v
+	iverilog -g2012 -o $(BUILD)/fifo_$*/async_fifo.vvp $(HERE)/async_fifo_tb.sv $(BUILD)/fifo_$*/async_fifo.v
+	vvp -n $(BUILD)/fifo_$*/async_fifo.vvp > $(BUILD)/fifo_$*/async_fifo.log 2>&1 || true
+	grep "FAIL" $(BUILD)/fifo_$*/async_fifo.log | head -3
+	grep -q "^async_fifo_tb: FAIL" $(BUILD)/fifo_$*/async_fifo.log
