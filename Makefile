@@ -146,7 +146,7 @@ reset-copies: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	    echo "reset copy check missed the merged flops of the case without keep"; exit 1; fi
 	grep -q "WRONG  rtl/common/async_fifo.v:[0-9]* rd_rst_at_wr" $(RESET_CASE)/strip.out
 	for image in $(IMAGES); do \
-	    python3 flow/reset_copies.py $(BUILD)/$$image/linecard.json tests/cases/reset_copies/linecard.txt || exit 1; \
+	    python3 flow/reset_copies.py --image $$image $(BUILD)/$$image/linecard.json tests/cases/reset_copies/linecard.txt || exit 1; \
 	done
 
 # Pack only, no placement: every primitive and pin must be legal. The packed

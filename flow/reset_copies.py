@@ -30,7 +30,9 @@ def block_line(path, register):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="yosys JSON of the flattened design")
-    parser.add_argument("rules", help="lines of: source file, register, flops the netlist must hold for its block")
+    parser.add_argument("rules", help="lines of: source file, register, flops the netlist must hold for its block, "
+                                      "and optionally the one image the line holds for")
+    parser.add_argument("--image", help="image of the netlist, which selects the lines that name an image")
     args = parser.parse_args()
 
     rules = []
@@ -40,10 +42,16 @@ def main():
             if not line:
                 continue
             fields = line.split()
-            if len(fields) != 3 or not fields[2].isdigit():
-                sys.exit(f"{args.rules}:{number}: expected a file, a register and a flop count, got '{line}'")
+            if len(fields) not in (3, 4) or not fields[2].isdigit():
+                sys.exit(f"{args.rules}:{number}: expected a file, a register, a flop count and an optional image, "
+                         f"got '{line}'")
             if not os.path.exists(fields[0]):
                 sys.exit(f"{args.rules}:{number}: no file {fields[0]}")
+            if len(fields) == 4:
+                if args.image is None:
+                    sys.exit(f"{args.rules}:{number}: the line holds for image {fields[3]}, and no --image was given")
+                if fields[3] != args.image:
+                    continue
             rules.append((fields[0], fields[1], int(fields[2])))
     if not rules:
         sys.exit(f"reset_copies: no rules in {args.rules}")
