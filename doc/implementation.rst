@@ -141,6 +141,8 @@ Every release is held for 16 cycles of the domain's own clock (reset_sync), so t
 
 The synchronizers sit with the clock module, far from most of their loads. The receive and transmit lane units and the ports therefore take the synchronous reset of their lane, gtx_clk and rxc domains from a flop of their own, one cycle behind the synchronizer's output. Each side of a CDC FIFO (async_fifo, the port TX FIFO) likewise holds its pointers from a flop of its own, set from its domain reset and the other side's reset crossing, so the synchronizer's output reaches only flop inputs there. The DDR cells and the asynchronous presets of the reset crossings keep the synchronizer's output. The extra cycle of reset is hidden from register accesses, because reg_bridge synchronizes the domain reset through two flops before it issues a request, so its first request after a release comes two cycles after every local copy and FIFO hold of that domain has fallen. core_rst keeps its direct fan-out in the core, except at the FIFO holds.
 
+The replay unit of each upgrade link core spans many columns, and one copy of core_rst placed beside it still reached flops 35 columns away (run 34). It therefore takes core_rst itself and makes five kept copies of it, one per group of its loads (doc/design.rst, Replay unit). Like every other copy they fall one cycle after core_rst, so the replay unit leaves reset in the same cycle as the rest of its link core, and the register bridge's margin above holds for them too. In the routed reports these copies are link_a.replay.retx.pointer_rst and its siblings, and replay_rst no longer exists.
+
 yosys merges flops of one clock that have the same inputs (opt_merge), so the copies of all units would become one flop placed far from most of them, and the reset crossings and holds of the four ports one set shared by all. Every local copy, reset crossing, FIFO hold and reset synchronizer therefore has a keep attribute on its always block. A keep on the register alone does not stop the merge. ``make reset-copies`` counts the flops of each of these blocks in both synthesized images (flow/reset_copies.py, rules in tests/cases/reset_copies/linecard.txt) and fails unless each holds one flop per instance and bit. It also synthesizes a small case of two FIFOs on shared resets, which must pass, and the same case with the keep attributes removed, which must fail.
 
 Floorplan

@@ -9,7 +9,7 @@ module link_core #(
     input  wire        clk,
     input  wire        rst,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire        replay_rst,      // copy of rst beside the replay unit, upgrade only
+    input  wire        core_rst,        // copied per sub-block in the replay unit, upgrade only
     /* verilator lint_on UNUSEDSIGNAL */
 
     // TX AND RX LANES
@@ -338,7 +338,7 @@ module link_core #(
                 .REPLAY_WORDS (REPLAY_WORDS)
             ) retx (
                 .clk            (clk),
-                .rst            (replay_rst),
+                .rst            (core_rst),
                 .enable         (link_control),
                 .far_retransmit (rx_far_retransmit),
                 .far_reported   (rx_far_reported),

@@ -5,7 +5,7 @@ module retx_link #(
     parameter REPLAY_WORDS = 1024       // replay buffer words
 ) (
     input  wire        clk,
-    input  wire        rst,
+    input  wire        rst,             // core_rst itself, see RESET COPIES
 
     // FORMAT AND PLANE
     input  wire        enable,          // LINK_CONTROL bit 0, advertised to the far end
@@ -86,14 +86,45 @@ module retx_link #(
     localparam [1:0] KIND_RETX  = 2'd2;
 
     localparam [2:0] ACK_IDLE   = 3'd0;
-    localparam [2:0] ACK_LOOKUP = 3'd1;
+    localparam [2:0] ACK_CHECK  = 3'd1;     // window check, and the ring read of a lookup
     localparam [2:0] ACK_WAIT1  = 3'd2;
     localparam [2:0] ACK_WAIT2  = 3'd3;
     localparam [2:0] ACK_APPLY  = 3'd4;
     localparam [2:0] ACK_WAIT3  = 3'd5;
 
-    wire advance = tx_ready && !rst;
-    assign tx_valid = ~rst;
+    // RESET COPIES
+    // The unit spans many columns, so each sub-block takes its own copy of
+    // the domain reset, kept apart so that the placer can put it beside its
+    // loads. Each copy falls one cycle after core_rst, like the link core's
+    // own copy, so the whole link core leaves reset in one cycle.
+    reg pointer_rst;                    // transmit pointer and word pipeline
+    reg window_rst;                     // capability, admission, window and acks
+    reg request_rst;                    // receiver requests
+    reg memory_rst;                     // buffer copy, descriptor write and read
+    reg count_rst;                      // events and counters
+
+    (* keep *)
+    always @(posedge clk)
+        pointer_rst <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        window_rst <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        request_rst <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        memory_rst <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        count_rst <= rst;
+
+    wire advance = tx_ready && !pointer_rst;
+    assign tx_valid = ~pointer_rst;
 
     function [WORD_ADDR-1:0] word_add;
         input [WORD_ADDR-1:0] address;
@@ -130,7 +161,7 @@ module retx_link #(
     wire       far_valid = rx_aligned && far_reported && far_retransmit == far_previous;
 
     always @(posedge clk)
-        if (rst) begin
+        if (window_rst) begin
             steady_count <= 3'd0;
             known        <= 1'b0;
             far_capable  <= 1'b0;
@@ -248,8 +279,15 @@ module retx_link #(
     wire responder_clear = take_word && field_restart && !ack_out;
     wire resume          = take_word && handshake && !still_handshake;
     wire word_ack        = take_word && !still_handshake && !field_restart && !field_restack;
-    wire ack_in_window   = (field_ack - base) <= sent_span;
-    wire ack_outside     = word_ack && !ack_in_window;
+
+    // The window check of an ack runs in the cycle after its take, on the
+    // distances from A registered at the take, which keeps the subtractions
+    // off the ack state decision. An ack outside the window starts its
+    // restart from that cycle.
+    reg  [10:0] ack_offset;             // ack less A
+    reg  [10:0] ack_span;               // N less A
+    wire ack_in_window   = ack_offset <= ack_span;
+    wire ack_outside     = ack_state == ACK_CHECK && !ack_in_window && !clear;
 
     // DESCRIPTOR READ PIPELINE
     // Stage rb copies the ring's read register into the fabric, so the block
@@ -312,9 +350,9 @@ module retx_link #(
     reg         clear_inactive;         // the receiver is not affected
 
     always @(posedge clk) begin
-        clear          <= !rst && clear_now;
-        clear_failover <= !rst && plane_fail;
-        clear_inactive <= !rst && drop_inactive && !local_restart && !responder_clear && !fall_back;
+        clear          <= !window_rst && clear_now;
+        clear_failover <= !window_rst && plane_fail;
+        clear_inactive <= !window_rst && drop_inactive && !local_restart && !responder_clear && !fall_back;
     end
 
     assign seq_clear = clear;
@@ -325,7 +363,7 @@ module retx_link #(
     reg [8:0] quiet_count;                   // cycles since the far end's last retransmit control word
 
     always @(posedge clk)
-        if (rst) begin
+        if (window_rst) begin
             quiet_count   <= 9'd0;
             fallback_wait <= 1'b0;
         end else begin
@@ -340,7 +378,7 @@ module retx_link #(
         end
 
     always @(posedge clk)
-        failed_q <= !rst && plane_failed;
+        failed_q <= !window_rst && plane_failed;
 
     // ADMISSION INTO THE REPLAY BUFFER
     // The head of the prefetch queue and its truncation bit are registered,
@@ -356,11 +394,11 @@ module retx_link #(
     reg         cleared;
 
     always @(posedge clk) begin
-        head_ready     <= !rst && head_valid;
+        head_ready     <= !window_rst && head_valid;
         head_word      <= head_entry;
         head_truncated <= truncating[head_entry[15:11]] && !head_entry[10];
         head_moved     <= !port_here[head_entry[15:14]];
-        cleared        <= !rst && clear;
+        cleared        <= !window_rst && clear;
     end
 
     wire [4:0]  head_channel = head_word[15:11];
@@ -396,7 +434,7 @@ module retx_link #(
 
     // A dropped burst writes nothing, so it needs no room and goes also
     // during the restart handshake that a failover starts
-    assign copy_pop  = head_ready && known && copy_left <= 6'd1 && !popped && !cleared && !clear && !rst
+    assign copy_pop  = head_ready && known && copy_left <= 6'd1 && !popped && !cleared && !clear && !window_rst
                     && (drop_head || (room && ring_room && fits && ack_state == ACK_IDLE && !pending));
     assign copy_read = copy_pop || copy_left > 6'd1;
 
@@ -421,7 +459,7 @@ module retx_link #(
     wire [71:0] copy_flip = inject_data[1] ? 72'h3 : inject_data[0] ? 72'h1 : 72'h0;
 
     always @(posedge clk)
-        if (rst) begin
+        if (memory_rst) begin
             copy_left <= 6'd0;
             copy_void <= 1'b0;
             copy_addr <= {WORD_ADDR{1'b0}};
@@ -477,7 +515,7 @@ module retx_link #(
     assign desc_writing = w1_valid || wb_valid || w2_valid;
 
     always @(posedge clk)
-        if (rst) begin
+        if (memory_rst) begin
             w1_valid  <= 1'b0;
             w1_fields <= 64'd0;
             w1_index  <= 9'd0;
@@ -503,7 +541,7 @@ module retx_link #(
 
     // ECC test injection
     always @(posedge clk)
-        if (rst) begin
+        if (memory_rst) begin
             inject_data <= 2'd0;
             inject_desc <= 2'd0;
         end else begin
@@ -558,7 +596,7 @@ module retx_link #(
     wire pointer_written = (pointer - base) < (described - base);
 
     always @(posedge clk)
-        if (rst || clear) begin
+        if (memory_rst || clear) begin
             r1_pointer  <= 1'b0;
             r1_ok       <= 1'b0;
             r1_seq      <= 11'd0;
@@ -663,7 +701,7 @@ module retx_link #(
     reg        s1_ends;                 // control word ends a burst with an EOP that ECC may turn to error
 
     always @(posedge clk)
-        if (rst) begin
+        if (pointer_rst) begin
             in_burst       <= 1'b0;
             current_seq    <= 11'd0;
             current_end    <= {WORD_ADDR{1'b0}};
@@ -722,13 +760,13 @@ module retx_link #(
     // The first data word is read in the slot after its control word, from
     // the start address loaded there
     always @(posedge clk)
-        if (rst || clear)
+        if (pointer_rst || clear)
             cut_pending <= clear && in_burst;
         else if (advance && slot_cut)
             cut_pending <= 1'b0;
 
     always @(posedge clk)
-        if (rst || clear) begin
+        if (pointer_rst || clear) begin
             ack_cut  <= 1'b0;
             ack_jump <= 1'b0;
             jump_seq <= 11'd0;
@@ -789,7 +827,7 @@ module retx_link #(
     wire [3:0] s2_eop       = (s2_ends && ecc_failed) ? 4'b0001 : s2_high[36:33];
 
     always @(posedge clk)
-        if (rst) begin
+        if (pointer_rst) begin
             sb_kind     <= KIND_BURST;
             sb_high     <= IDLE_ENTRY1[63:24];
             sb_ends     <= 1'b0;
@@ -841,12 +879,13 @@ module retx_link #(
     wire [WORD_ADDR:0] apply_freed = (ack_lookup ? word_distance(free_addr, apply_free) : used);
 
     // Words freed by an ack leave the used count one cycle after A moves,
-    // which keeps the ring read out of the count's adders. A late release
-    // only makes the space check more cautious. Admission selects last,
-    // because it arrives late.
+    // which keeps the ring read out of the count's adders, and so do the
+    // words of the shipping format's release, which keeps the transmit
+    // pointer out of them. The two never meet, because an ack moves A only
+    // while retransmission is active. A late release only makes the space
+    // check more cautious. Admission selects last, because it arrives late.
     reg  [WORD_ADDR:0] released;
-    wire [WORD_ADDR:0] used_released = used - released
-                         - (self_release ? {{(WORD_ADDR-5){1'b0}}, current_length} : {(WORD_ADDR+1){1'b0}});
+    wire [WORD_ADDR:0] used_released = used - released;
 
     wire new_request_fault = rx_fault || seq_gap;
     wire align_rise        = rx_aligned && !aligned_q;
@@ -855,7 +894,7 @@ module retx_link #(
                           && (resume || (!handshake && ((new_request_fault && !discarding_q) || align_rise || timeout)));
 
     always @(posedge clk)
-        if (rst) begin
+        if (window_rst) begin
             active_q        <= 1'b0;
             initiator       <= INIT_IDLE;
             ack_out         <= 1'b0;
@@ -883,15 +922,10 @@ module retx_link #(
             ack_number      <= 2'd0;
             ack_lookup      <= 1'b0;
             ack_moves       <= 1'b0;
+            ack_offset      <= 11'd0;
+            ack_span        <= 11'd0;
             released        <= {(WORD_ADDR+1){1'b0}};
             lookup_req      <= 1'b0;
-            discarding_q    <= 1'b0;
-            request_number  <= 2'd0;
-            request_sent    <= 1'b0;
-            request_timer   <= 10'd0;
-            accepted_since  <= 5'd0;
-            ack_timer       <= 7'd0;
-            urgent          <= 1'b0;
         end else begin
             if (since_reset != DRAIN_TIME)
                 since_reset <= since_reset + 10'd1;
@@ -914,17 +948,23 @@ module retx_link #(
                         ack_request <= field_request;
                         ack_number  <= field_number;
                         ack_moves   <= field_ack != base;
-                        if (word_ack && ack_in_window) begin
-                            ack_lookup <= !release_all && field_ack != base;
-                            if (release_all || field_ack == base) begin
-                                ack_state <= ACK_APPLY;
-                            end else begin
-                                ack_state  <= ACK_LOOKUP;
-                                lookup_req <= 1'b1;
-                            end
+                        ack_lookup  <= !release_all && field_ack != base;
+                        ack_offset  <= field_ack - base;
+                        ack_span    <= sent_span;
+                        // The ring read of a lookup starts with the check
+                        // and is dropped if the ack lies outside
+                        if (word_ack) begin
+                            ack_state  <= ACK_CHECK;
+                            lookup_req <= !release_all && field_ack != base;
                         end
                     end
-                ACK_LOOKUP: ack_state <= ACK_WAIT1;
+                ACK_CHECK:
+                    if (!ack_in_window)
+                        ack_state <= ACK_IDLE;
+                    else if (ack_lookup)
+                        ack_state <= ACK_WAIT1;
+                    else
+                        ack_state <= ACK_APPLY;
                 ACK_WAIT1:  ack_state <= ACK_WAIT2;
                 ACK_WAIT2:  ack_state <= ACK_WAIT3;
                 ACK_WAIT3:  ack_state <= ACK_APPLY;
@@ -976,41 +1016,15 @@ module retx_link #(
             if (w2_valid)
                 described <= described + 11'd1;
 
-            released <= apply_release ? apply_freed : {(WORD_ADDR+1){1'b0}};
+            released <= apply_release ? apply_freed
+                      : (self_release && !clear) ? {{(WORD_ADDR-5){1'b0}}, current_length}
+                      : {(WORD_ADDR+1){1'b0}};
             used <= admit ? used_released + {{(WORD_ADDR-5){1'b0}}, head_length} : used_released;
             if (self_release) begin
                 base      <= current_seq + 11'd1;
                 free_addr <= current_end;
                 if (current_eop != 4'b0000)
                     eop_base <= eop_base + 11'd1;
-            end
-
-            // receiver requests
-            if (request_sent && rx_aligned && request_timer != 10'h3FF)
-                request_timer <= request_timer + 10'd1;
-            if (advance && slot_retx) begin
-                urgent         <= 1'b0;
-                accepted_since <= 5'd0;
-                ack_timer      <= 7'd0;
-                if (discarding_q && !handshake && !request_sent) begin
-                    request_sent  <= 1'b1;
-                    request_timer <= 10'd0;
-                end
-            end else begin
-                if (ack_timer != 7'h7F)
-                    ack_timer <= ack_timer + 7'd1;
-                if (burst_accepted && active_q && accepted_since != 5'd16)
-                    accepted_since <= accepted_since + 5'd1;
-            end
-            if (new_request || local_restart || flags_change)
-                urgent <= 1'b1;
-            if (new_request) begin
-                discarding_q   <= 1'b1;
-                request_number <= request_number + 2'd1;
-                request_sent   <= 1'b0;
-            end else if (burst_accepted && active_q) begin
-                discarding_q   <= 1'b0;
-                request_sent   <= 1'b0;
             end
 
             // format
@@ -1044,12 +1058,124 @@ module retx_link #(
                 honoured_number <= 2'd0;
                 honour_pending  <= 1'b0;
                 ack_state       <= ACK_IDLE;
+            end
+        end
+
+    // RECEIVER REQUESTS
+    always @(posedge clk)
+        if (request_rst) begin
+            discarding_q    <= 1'b0;
+            request_number  <= 2'd0;
+            request_sent    <= 1'b0;
+            request_timer   <= 10'd0;
+            accepted_since  <= 5'd0;
+            ack_timer       <= 7'd0;
+            urgent          <= 1'b0;
+        end else begin
+            if (request_sent && rx_aligned && request_timer != 10'h3FF)
+                request_timer <= request_timer + 10'd1;
+            if (advance && slot_retx) begin
+                urgent         <= 1'b0;
+                accepted_since <= 5'd0;
+                ack_timer      <= 7'd0;
+                if (discarding_q && !handshake && !request_sent) begin
+                    request_sent  <= 1'b1;
+                    request_timer <= 10'd0;
+                end
+            end else begin
+                if (ack_timer != 7'h7F)
+                    ack_timer <= ack_timer + 7'd1;
+                if (burst_accepted && active_q && accepted_since != 5'd16)
+                    accepted_since <= accepted_since + 5'd1;
+            end
+            if (new_request || local_restart || flags_change)
+                urgent <= 1'b1;
+            if (new_request) begin
+                discarding_q   <= 1'b1;
+                request_number <= request_number + 2'd1;
+                request_sent   <= 1'b0;
+            end else if (burst_accepted && active_q) begin
+                discarding_q   <= 1'b0;
+                request_sent   <= 1'b0;
+            end
+
+            if (clear) begin
                 discarding_q    <= 1'b0;
                 request_number  <= 2'd0;
                 request_sent    <= 1'b0;
                 accepted_since  <= 5'd0;
             end
         end
+
+`ifndef SYNTHESIS
+    // SPLIT CHECKS
+    // The ack decision is compared with the unsplit one, taken from A and N
+    // in the cycle of the take: an ack outside the window restarts one cycle
+    // later, an ack that needs no read is applied two cycles later, and one
+    // that needs a read five cycles later, as before the split. The used
+    // count must equal the unsplit count, which takes the shipping format's
+    // release in the cycle of its last read, plus that release until it
+    // arrives.
+`begin_keywords "1800-2017"
+    reg [2:0]          check_wait;      // cycles to the outcome of the last ack taken
+    reg                check_outside;
+    reg [10:0]         check_ack;
+    reg                check_cleared;
+    reg [WORD_ADDR:0]  check_used;
+    reg [WORD_ADDR:0]  check_ack_freed;
+    reg [WORD_ADDR:0]  check_self_freed;
+
+    wire check_in_window = (field_ack - base) <= sent_span;
+    wire check_now       = check_wait == 3'd1 && !check_cleared && !clear;
+
+    always @(posedge clk)
+        if (window_rst) begin
+            check_wait       <= 3'd0;
+            check_outside    <= 1'b0;
+            check_ack        <= 11'd0;
+            check_cleared    <= 1'b0;
+            check_used       <= {(WORD_ADDR+1){1'b0}};
+            check_ack_freed  <= {(WORD_ADDR+1){1'b0}};
+            check_self_freed <= {(WORD_ADDR+1){1'b0}};
+        end else begin
+            if (take_word && word_ack) begin
+                check_wait    <= !check_in_window ? 3'd1 : (release_all || field_ack == base) ? 3'd2 : 3'd5;
+                check_outside <= !check_in_window;
+                check_ack     <= field_ack;
+                check_cleared <= 1'b0;
+            end else if (check_wait != 3'd0) begin
+                check_wait <= check_wait - 3'd1;
+                if (clear)
+                    check_cleared <= 1'b1;
+            end
+
+            check_ack_freed  <= apply_release ? apply_freed : {(WORD_ADDR+1){1'b0}};
+            check_self_freed <= (self_release && !clear) ? {{(WORD_ADDR-5){1'b0}}, current_length}
+                                                         : {(WORD_ADDR+1){1'b0}};
+            if (clear)
+                check_used <= {(WORD_ADDR+1){1'b0}};
+            else
+                check_used <= check_used - check_ack_freed
+                            - (self_release ? {{(WORD_ADDR-5){1'b0}}, current_length} : {(WORD_ADDR+1){1'b0}})
+                            + (admit ? {{(WORD_ADDR-5){1'b0}}, head_length} : {(WORD_ADDR+1){1'b0}});
+        end
+
+    always @(posedge clk)
+        if (!window_rst) begin
+            if (check_now && check_outside && !ack_outside)
+                $error("retx_link %m: ack %0d lay outside the window at its take and started no restart", check_ack);
+            if (ack_outside && !(check_now && check_outside))
+                $error("retx_link %m: ack %0d started a restart that the unsplit check did not", ack_value);
+            if (check_now && !check_outside && !(ack_state == ACK_APPLY && ack_value == check_ack))
+                $error("retx_link %m: ack %0d was not applied when the unsplit decision applies it", check_ack);
+            if (ack_state == ACK_APPLY && !clear && !(check_now && !check_outside))
+                $error("retx_link %m: ack %0d applied in a cycle where the unsplit decision applies none", ack_value);
+            if (used != check_used + check_self_freed)
+                $error("retx_link %m: used count %0d, the unsplit count %0d with %0d words still to leave",
+                       used, check_used, check_self_freed);
+        end
+`end_keywords
+`endif
 
     // TRUNCATION
     // A restart drops the window, so a packet whose first bursts were in it
@@ -1077,7 +1203,7 @@ module retx_link #(
     integer     c;
 
     always @(posedge clk)
-        if (rst) begin
+        if (count_rst) begin
             open_bytes     <= 16'd0;
             fetched_bytes  <= 16'd0;
             window_eops    <= 11'd0;
@@ -1107,7 +1233,7 @@ module retx_link #(
     reg  [5:0]  drop_extra;
 
     always @(posedge clk)
-        if (rst) begin
+        if (count_rst) begin
             drop_window <= 11'd0;
             drop_extra  <= 6'd0;
         end else begin
@@ -1116,7 +1242,7 @@ module retx_link #(
         end
 
     always @(posedge clk)
-        if (rst) begin
+        if (window_rst) begin
             admit_open <= 32'd0;
             truncating <= 32'd0;
         end else if (clear) begin
@@ -1143,7 +1269,7 @@ module retx_link #(
 
     always @(posedge clk)
         for (p = 0; p < 4; p = p + 1)
-            if (rst || clear) begin
+            if (window_rst || clear) begin
                 port_last[p]   <= 11'd0;
                 port_live[p]   <= 1'b0;
                 port_window[p] <= 1'b0;
@@ -1161,7 +1287,7 @@ module retx_link #(
     reg [14:0] stall_count;
 
     always @(posedge clk)
-        if (rst || !(active_q || fallback_wait) || next_seq == base || apply_release) begin
+        if (window_rst || !(active_q || fallback_wait) || next_seq == base || apply_release) begin
             stall_count <= 15'd0;
             ack_timeout <= 1'b0;
         end else begin
@@ -1190,7 +1316,7 @@ module retx_link #(
     reg        ack_timeout_q;
 
     always @(posedge clk)
-        if (rst) begin
+        if (count_rst) begin
             ev_request     <= 1'b0;
             ev_honoured    <= 1'b0;
             ev_replayed    <= 1'b0;
@@ -1253,7 +1379,7 @@ module retx_link #(
             wire [32:0] sum = {1'b0, count} + {22'd0, add};
 
             always @(posedge clk)
-                if (rst)
+                if (count_rst)
                     count <= 32'd0;
                 else if (reg_read && reg_offset == ((n == 14) ? 8'h19 : 8'h20 + n))
                     count <= {21'd0, add};

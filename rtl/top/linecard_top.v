@@ -60,8 +60,8 @@ module linecard_top #(
     // CORE RESET COPIES
     // The queue, each link core, each port and each classifier take a
     // registered copy of core_rst, kept apart so that each copy is placed
-    // beside its unit. Each upgrade link core's replay unit has a copy of
-    // its own, as it is placed apart from the deframer that shares link_rst.
+    // beside its unit. Each upgrade link core's replay unit spans many
+    // columns and takes core_rst itself, to copy it once per sub-block.
     // A copy falls one cycle after core_rst, and the core
     // register bridge raises its first request two cycles after core_rst
     // falls, one more through the request stage, so no access meets a unit
@@ -69,7 +69,6 @@ module linecard_top #(
     // copy, and the failover unit and the request stages keep core_rst.
     reg       queue_rst;
     reg [1:0] link_rst;
-    reg [1:0] replay_rst;       // the replay unit's own copy, upgrade only
     reg [3:0] classify_rst;
     /* verilator lint_off SYNCASYNCNET */
     reg [3:0] port_core_rst;    // also resets the port FIFOs' gtx synchronizers
@@ -85,10 +84,6 @@ module linecard_top #(
             (* keep *)
             always @(posedge core_clk)
                 link_rst[copy] <= core_rst;
-
-            (* keep *)
-            always @(posedge core_clk)
-                replay_rst[copy] <= core_rst;
         end
         for (copy = 0; copy < 4; copy = copy + 1) begin : port_reset_copies
             (* keep *)
@@ -500,7 +495,7 @@ module linecard_top #(
     endfunction
 
     link_core #(.PLANE(0), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_a (
-        .clk(core_clk), .rst(link_rst[0]), .replay_rst(replay_rst[0]),
+        .clk(core_clk), .rst(link_rst[0]), .core_rst(core_rst),
         .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready),
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned), .rx_error_event(rxa_error),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
@@ -520,7 +515,7 @@ module linecard_top #(
     );
 
     link_core #(.PLANE(1), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_b (
-        .clk(core_clk), .rst(link_rst[1]), .replay_rst(replay_rst[1]),
+        .clk(core_clk), .rst(link_rst[1]), .core_rst(core_rst),
         .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready),
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned), .rx_error_event(rxb_error),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
