@@ -346,7 +346,7 @@ Every stage from S0 on moves only when the link core's two-word output buffer ha
 
 A word chosen in S0 in cycle t is in tx_word in cycle t + 5, passes that buffer, and is written into the TX CDC FIFO at the end of cycle t + 6, 7 cycles in all. Stages SB and copy B and the fabric copy in the descriptor read exist for timing: the block RAM's clock-to-output delay (about 4.2 ns) leaves no room for a check-bit or syndrome tree in the same cycle at the out-of-context target. The descriptor passes one extra register as well, so that it is still written in the cycle of the burst's first data word, three cycles after admission.
 
-No burst is admitted in the cycle after a pop of the prefetch queue or after a clear of the sequence state, the two events that change the registered head or its truncation bit. The words freed by an ack leave the used count one cycle after A moves, and the space check sees them one cycle after that. A burst freed in the shipping format leaves the count one cycle after its last read, for the same reason.
+No burst is admitted in the cycle after a pop of the prefetch queue or after a clear of the sequence state, the two events that change the registered head or its truncation bit. The words freed by an ack leave the used count one cycle after A moves, and the space check sees them one cycle after that. A burst freed in the shipping format leaves the count one cycle after its last read, which keeps the transmit pointer's slot choice out of the count's adders.
 
 A retransmit control word is taken in one cycle, which registers its ack's distances from A and N, and its window check follows in the next cycle, in which the ring read of a lookup already runs. An ack that needs a read therefore moves A five cycles after its take, and one that needs none two cycles after. In simulation retx_link follows every taken ack with the decision of the unsplit logic, made from A and N in the cycle of the take, and reports an error on a restart, an apply or an ack value that differs from it. It also keeps the used count with the shipping format's release taken at once, and reports an error when the two counts differ by anything but that release.
 

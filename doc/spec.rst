@@ -294,7 +294,7 @@ The RTL settles the points that the rules above leave open as follows.
 - No two bursts are admitted in consecutive cycles, so the window and space checks can use counts registered one cycle earlier and still see every admission. The head of the prefetch queue is registered, so no burst is admitted in the cycle after a pop or after a clear of the sequence state either. Words freed by an ack reach the space check two cycles after A moves.
 - Bursts that are in the buffer but have never been sent count against the framer's limit of two bursts waiting, so the XOFF skid is the same as in the shipping image.
 - A burst at the head of the prefetch queue whose port is not on the plane, or that belongs to the rest of a packet cut by a restart, is taken from the prefetch buffer and written nowhere. It needs neither window nor buffer room, so it goes also during a restart handshake.
-- An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack's window check takes the cycle after the word is taken, on its distances from A and N registered at the take, and the ring read runs in that same cycle, so the ack is applied 5 core_clk cycles after its word reaches the unit. An ack of N, or one equal to A, needs no read and is applied 2 cycles after. No burst is admitted in the meantime. An ack outside the window starts its restart in the cycle of its check. While one word is being taken, one more can wait. A newer word replaces the waiting one, except that a waiting word with the request flag set is replaced only by a word with the request flag or a restart flag set. A word dropped in this way carries only an ack, which comes again in the sender's next word within 1 us, so no request is ever lost to a later word that does not carry one.
+- An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack's window check takes the cycle after the word is taken, on its distances from A and N registered at the take, and the ring read runs in that same cycle, so the ack is applied 5 core_clk cycles after its word reaches the unit. An ack of N, or one equal to A, needs no read and is applied 2 cycles after its word reaches the unit. No burst is admitted in the meantime. An ack outside the window starts its restart in the cycle of its check. While one word is being taken, one more can wait. A newer word replaces the waiting one, except that a waiting word with the request flag set is replaced only by a word with the request flag or a restart flag set. A word dropped in this way carries only an ack, which comes again in the sender's next word within 1 us, so no request is ever lost to a later word that does not carry one.
 - No burst starts in the cycle in which a request for n = N is applied. The count of bursts sent moves one cycle after a start, so such a request would find burst N not yet sent while it was starting. The request is then an empty replay, and burst N starts in the next cycle as a first sending. A request for n < N may meet a start in the same cycle, and the burst that starts is cut after 0 data words.
 - The transmit pointer cuts a burst at the next word by sending the control word with the cut code in place of the next data word. Words already read out of the buffer are sent before it. The replay starts in a later control word, because the descriptor of burst n needs 4 cycles to be read and corrected.
 - An ack that covers the burst being sent cuts it at the transmit pointer's first slot after A has moved, before any further word of it is read. A freed word is written again no sooner than three cycles after A moves, so no word is read after it has been reused.
