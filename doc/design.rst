@@ -263,7 +263,7 @@ The round robin search runs a cycle ahead of the grant. The next cycle's pending
 
 The word multiplexer is split by lane pairs. Each pair has a select copy of its own, loaded from the grant, and reads its two staged words into a 67-bit window register beside them. Stage 2 takes the OR of the four windows, so no select spans the side and the word crosses to the pipeline from a register beside its lanes. The word still reaches stage 2 in the cycle after the select, so the split adds no cycle. The 9-bit head for the training controller keeps a select copy of its own and is read in the select cycle as before. A unit bench (tb/unit/word_path_tb.sv, make -C tb/unit word-path, part of make regaccess-check) compares the grant, the lane number, the head and the stage 2 word with the one-cycle search and a single select register in every cycle, and checks that every word is granted within 8 cycles of its pending bit. Copies with the search run on the present pending bits, or with one pair's select crossed, must fail it. Every copy carries a keep, but that the copies survive synthesis as separate flops has not been checked in a synthesized netlist.
 
-The RX CDC FIFO sets READ_POINTER_STEPS = 2 in async_fifo, so its write side converts the synchronized read pointer from Gray code in two registered steps. A binary bit is the parity of its Gray bit and all bits above it: the first step registers that parity inside each block of three bits, and the second adds the parities of the whole blocks above, so no bit has more than four inputs in either step. In the lane unit's out-of-context netlist the steps take 2 and 3 logic cells, against 5 for the one-step conversion (runs/35-word-path-splits.md). The write side's fill then follows the reads one lane cycle later, so it can read one word high but never low. The read side, and with it a word's residence, is unchanged, and the other async_fifo instances convert in one step. A unit bench (tb/unit/async_fifo_tb.sv, make -C tb/unit fifo) runs both conversions side by side on the same traffic, with resets of either side, and requires the two-step pointer to equal the one-step pointer of the cycle before, the two fills to differ by at most one word, and the read sides to match. A copy with a broken second step must fail it.
+The RX CDC FIFO sets READ_POINTER_STEPS = 2 in async_fifo, so its write side converts the synchronized read pointer from Gray code in two registered steps. A binary bit is the parity of its Gray bit and all bits above it: the first step registers that parity inside each block of three bits, and the second adds the parities of the whole blocks above, so no bit has more than four inputs in either step. In the lane unit's out-of-context netlist the steps take 2 and 3 logic cells, against 5 for the one-step conversion (runs/38-word-path-splits.md). The write side's fill then follows the reads one lane cycle later, so it can read one word high but never low. The read side, and with it a word's residence, is unchanged, and the other async_fifo instances convert in one step. A unit bench (tb/unit/async_fifo_tb.sv, make -C tb/unit fifo) runs both conversions side by side on the same traffic, with resets of either side, and requires the two-step pointer to equal the one-step pointer of the cycle before, the two fills to differ by at most one word, and the read sides to match. A copy with a broken second step must fail it.
 
 A staged word that changes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word arrives 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and stops on a load pulse that finds its lane's pending bit still set (word overrun). LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
 

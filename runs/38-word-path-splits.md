@@ -1,4 +1,4 @@
-# Run 35: receive word path splits, out of context
+# Run 38: receive word path splits, out of context
 
 Runs 33 and 34 left three of the receive lane clock's worst device paths inside the link's shared word path: the lane select into the staged word copy (`word_path.select` to `s2_window`, 21 rows, 7.35 and 7.40 ns in run 34), the arbiter's search (`word_path.requested` to `above`, 8 LUT levels, 7.34 ns in run 33) and the RX CDC FIFO's read pointer conversion (`cdc.rd_gray_sync` to `rd_ptr_at_wr`, 8 LUT levels, 6.77 ns in run 33). This branch splits each of them without moving a grant or a word by a cycle (doc/design.rst, Receive lanes):
 
@@ -10,7 +10,7 @@ Two paths of those runs are not touched here: `word_path.read_lane` to `train.t2
 
 ## Logic depth
 
-flow/logic_depth.py counts the logic cells (LUT4, PFUMX, L6MUX21, CCU2C) on the longest chain between two groups of flops of a synthesized netlist. The lane unit's figures are from the out-of-context netlists below (seed 1, commit 703bd1b before, the final commit of this branch after). The arbiter's figures are also given for rx_word_path synthesized alone with `synth_ecp5`, because abc fills any path that is shorter than the netlist's deepest one up to that depth when it saves area.
+The logic cells (LUT4, PFUMX, L6MUX21, CCU2C) on the longest chain between two groups of flops of a synthesized netlist were counted by a first version of flow/logic_depth.py, which took the two name patterns as positional arguments and did not follow LUT RAM reads; the script now in the repository counts the same cells and also passes through LUT RAM reads. The lane unit's figures are from the out-of-context netlists below (seed 1, commit 703bd1b before, the final commit of this branch after). The arbiter's figures are also given for rx_word_path synthesized alone with `synth_ecp5`, because abc fills any path that is shorter than the netlist's deepest one up to that depth when it saves area.
 
 | Path | Before | After |
 |---|---|---|

@@ -1,4 +1,4 @@
-# Run 35: reset copies and ack split in the replay unit, link core out of context
+# Run 39: reset copies and ack split in the replay unit, link core out of context
 
 Run 34's two routed upgrade seeds missed core_clk in the replay unit. On seed 1 the unit's single reset copy (link_b.replay.retx.rst, the top level's replay_rst) reached words_left 35 columns away: 12.59 ns, 10.74 ns of it routing, 79.4 MHz. On seed 2 the ack state decision took 17 logic steps from A (link_a.replay.retx.base to ack_state, 11.14 ns, 89.7 MHz). Run 33's upgrade seed 3 named a third path, from the same reset copy into the used count (14 logic steps, 11.21 ns).
 

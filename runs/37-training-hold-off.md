@@ -1,4 +1,4 @@
-# Run 35: training controller hold-off
+# Run 37: training controller hold-off
 
 Runs 33 and 34 left the receive lane clocks limited by the training controller's stage 3 decision (t3_in to t4_state, 7 to 9 LUT levels, 7.28 to 8.70 ns) and by the word path's lane number reaching the state read (read_lane to t2_state, 22 rows, 7.20 ns). The decision could not take another cycle, because the busy loop of 5 + 2S cycles had to fit inside the 9-cycle re-read of a lane.
 
