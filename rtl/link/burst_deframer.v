@@ -73,6 +73,7 @@ module burst_deframer #(
     reg        d0_framing;
     reg        d0_token;
     reg [63:0] d0_word;
+    reg [23:0] d0_crc_low;              // a control word's CRC field reads as zero
 
     always @(posedge clk)
         if (rst) begin
@@ -82,6 +83,7 @@ module burst_deframer #(
             d0_framing <= 1'b0;
             d0_token   <= 1'b0;
             d0_word    <= 64'd0;
+            d0_crc_low <= 24'd0;
         end else begin
             aligned_q  <= rx_aligned;
             d0_data    <= rx_valid & rx_aligned & ~rx_word[64];
@@ -89,12 +91,15 @@ module burst_deframer #(
             d0_framing <= rx_valid & rx_aligned & rx_word[64] & ~rx_word[63];
             d0_token   <= aligned_q & ~rx_aligned;
             d0_word    <= rx_word[63:0];
+            d0_crc_low <= rx_word[64] ? 24'h000000 : rx_word[23:0];
         end
 
     // CRC24
     // A retransmit control word (bit 63 clear) stands right after a control
     // word, where the running CRC is at its initial value, so the same
     // network checks it over the word alone. It leaves the burst CRC as is.
+    // The CRC field of a control word is cleared at the input register, so
+    // no word-type select sits inside the CRC loop.
     reg        d1_data;
     reg        d1_control;
     reg        d1_framing;
@@ -106,7 +111,7 @@ module burst_deframer #(
 
     crc24 word_crc (
         .crc_in  (crc_state),
-        .data    ((d0_control || d0_framing) ? {d0_word[63:24], 24'h000000} : d0_word),
+        .data    ({d0_word[63:24], d0_crc_low}),
         .crc_out (crc_next)
     );
 
@@ -137,7 +142,7 @@ module burst_deframer #(
     reg  [6:0]  rd_ptr;
     reg  [6:0]  burst_start;
     wire [6:0]  store_fill = wr_ptr - rd_ptr;
-    reg         store_room;             // a write this cycle cannot overflow
+    reg         store_room;             // the word checked this cycle fits
 
     reg  [1:0]  frame_state;
     reg  [10:0] frame_seq;
@@ -169,28 +174,59 @@ module burst_deframer #(
 
     assign discarding = frame_state == FRAME_DISCARD;
 
-    // A kept burst moves burst_start up to wr_ptr, and a dropped one, a lost
-    // alignment or a retransmit word inside a burst take wr_ptr back to it.
-    wire        wr_rewind  = !d1_data && (d1_control ? closing && !keep : d1_token || retx_split);
-    wire [6:0]  wr_ptr_next = rst         ? 7'd0
-                            : store_write ? wr_ptr + 7'd1
-                            : wr_rewind   ? burst_start : wr_ptr;
+    // STORE POINTERS
+    // The burst decision is registered before it moves the pointers, so the
+    // CRC compare and the burst checks have a cycle of their own. Each data
+    // word is written a cycle after its check as well, which keeps the words
+    // and the pointer moves in order. A kept burst moves burst_start up to
+    // wr_ptr, and a dropped one, a lost alignment or a retransmit word inside
+    // a burst take wr_ptr back to it.
+    wire        wr_rewind = !d1_data && (d1_control ? closing && !keep : d1_token || retx_split);
+
+    reg         write_now;
+    reg         rewind_now;
+    reg         keep_now;
+    reg  [63:0] write_word;
+
+    always @(posedge clk)
+        if (rst) begin
+            write_now  <= 1'b0;
+            rewind_now <= 1'b0;
+            keep_now   <= 1'b0;
+        end else begin
+            write_now  <= store_write;
+            rewind_now <= wr_rewind;
+            keep_now   <= keep;
+        end
+
+    always @(posedge clk)
+        write_word <= d1_word;
+
+    wire [6:0]  wr_ptr_next = rst        ? 7'd0
+                            : write_now  ? wr_ptr + 7'd1
+                            : rewind_now ? burst_start : wr_ptr;
 
     always @(posedge clk)
         wr_ptr <= wr_ptr_next;
 
-    // The fill rises by at most one word a cycle, so last cycle's fill below
-    // 63 leaves room now. The pointer compare then stays out of the store's
-    // write enable, at the cost of one word of a store that never fills.
+    always @(posedge clk)
+        if (rst)
+            burst_start <= 7'd0;
+        else if (keep_now)
+            burst_start <= wr_ptr;
+
+    // The fill rises by at most one word a cycle, and wr_ptr counts a checked
+    // word two cycles late, so last cycle's fill below 62 leaves room for the
+    // word checked now. The pointer compare then stays out of the store's
+    // write enable, at the cost of two words of a store that never fills.
     always @(posedge clk)
         if (rst)
             store_room <= 1'b1;
         else
-            store_room <= store_fill < 7'd63;
+            store_room <= store_fill < 7'd62;
 
     always @(posedge clk)
         if (rst) begin
-            burst_start   <= 7'd0;
             frame_state   <= FRAME_ALIGN;
             frame_channel <= 5'd0;
             frame_seq     <= 11'd0;
@@ -204,8 +240,6 @@ module burst_deframer #(
                 frame_bad    <= 1'b1;
             end
         end else if (d1_control) begin
-            if (keep)
-                burst_start <= wr_ptr;
             frame_channel <= d1_word[36:32];
             frame_seq     <= {d1_word[39:37], d1_word[31:24]};
             frame_sop     <= d1_word[61];
@@ -554,8 +588,8 @@ module burst_deframer #(
             end
 
             always @(posedge clk)
-                if (store_write && write_copy[5:4] == bank)
-                    words[write_copy[3:0]] <= d1_word;
+                if (write_now && write_copy[5:4] == bank)
+                    words[write_copy[3:0]] <= write_word;
 
             assign bank_word[64 * bank +: 64] = words[read_copy[3:0]];
             assign bank_read[bank] = read_copy[5:4] == bank;
