@@ -50,6 +50,7 @@ module reg_bridge #(
     reg [31:0] dom_rdata    = 32'd0;
     reg        dom_hit      = 1'b0;
     reg        dom_reset    = 1'b0;
+    reg [3:0]  rdata_load   = 4'd0;     // settled, one copy per byte of dom_rdata
     /* verilator lint_on PROCASSINIT */
 
     // MGMT SIDE
@@ -147,12 +148,33 @@ module reg_bridge #(
     end
 
     // Response data
-    // Its enable must not wait for the handshake compare, which then fans out
-    // to 32 flops and spread them in the routed runs. An answer without
-    // service keeps the old word, and every reader ignores it under resp_reset.
+    // Each byte loads on its own registered copy of settled, so neither the
+    // handshake compare nor rst_sync fans out to all 32 flops. A reset that
+    // meets settled answers the access unserved in that same cycle, so the
+    // word still changes only with the acknowledge, and every reader ignores
+    // it under resp_reset.
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : response
+            (* keep *)
+            always @(posedge clk)
+                rdata_load[byte_index] <= !rst_sync && settling[0];
+
+            always @(posedge clk)
+                if (rdata_load[byte_index])
+                    dom_rdata[8 * byte_index +: 8] <= captured_rdata[8 * byte_index +: 8];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+`ifndef FORMAL
     always @(posedge clk)
-        if (!rst_sync && settled)
-            dom_rdata <= captured_rdata;
+        if (rdata_load != {4{settled}}) begin
+            $display("reg_bridge %m: response load copies %b differ from settled %b", rdata_load, settled);
+            $stop;
+        end
+`endif
+`endif
 
 endmodule
 
