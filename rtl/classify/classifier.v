@@ -32,6 +32,26 @@ module classifier #(
     output reg         reg_hit
 );
 
+    // RESET COPIES
+    // in_ready reaches the port's receive FIFO and the output slice reaches
+    // the queue, which are placed apart, so each side and the registers take
+    // a copy of their own. All three are released in the same cycle.
+    reg input_rst;
+    reg output_rst;
+    reg register_rst;
+
+    (* keep *)
+    always @(posedge clk)
+        input_rst <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        output_rst <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        register_rst <= rst;
+
     // REGISTERS
     reg [23:0] pcp_map;
     reg [2:0]  default_priority;
@@ -47,7 +67,7 @@ module classifier #(
     wire       vlan_write = reg_store && reg_offset == 7'h04;
 
     always @(posedge clk)
-        if (rst) begin
+        if (register_rst) begin
             pcp_map          <= 24'hFAC688;
             default_priority <= 3'd0;
             control          <= 2'b11;
@@ -75,7 +95,7 @@ module classifier #(
             dscp_ram[reg_offset[5:0]] <= reg_wdata[2:0];
 
     always @(posedge clk)
-        if (rst)
+        if (register_rst)
             dscp_written <= 64'd0;
         else if (dscp_write)
             dscp_written[reg_offset[5:0]] <= 1'b1;
@@ -108,7 +128,7 @@ module classifier #(
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (register_rst) begin
             reg_hit   <= 1'b0;
             reg_rdata <= 32'd0;
         end else begin
@@ -138,7 +158,7 @@ module classifier #(
     wire [69:0] head = word_fifo[word_rd];
     wire       head_sop = head[5];
 
-    assign in_ready = !rst && word_count != 3'd4;
+    assign in_ready = !input_rst && word_count != 3'd4;
 
     // CLASSIFY EVENTS
     // A packet is decided by its second word, or at once when it has only one.
@@ -153,7 +173,7 @@ module classifier #(
     wire [15:0] ethertype = in_data[31:16];
 
     always @(posedge clk)
-        if (rst)
+        if (input_rst)
             expect_second <= 1'b0;
         else if (push)
             expect_second <= in_sop && !in_eop;
@@ -167,7 +187,7 @@ module classifier #(
     reg [5:0] stage_dscp;
 
     always @(posedge clk)
-        if (rst) begin
+        if (input_rst) begin
             stage_lookup   <= 1'b0;
             stage_defaults <= 2'd0;
         end else begin
@@ -225,7 +245,7 @@ module classifier #(
         .WIDTH (75)
     ) out_stage (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (output_rst),
         .in_valid  (word_valid),
         .in_ready  (word_ready),
         .in_data   ({head[69:6], nonempty && head_sop, nonempty && head[4], head[3:1],
@@ -247,7 +267,7 @@ module classifier #(
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (input_rst) begin
             word_wr      <= 2'd0;
             word_rd      <= 2'd0;
             word_count   <= 3'd0;
