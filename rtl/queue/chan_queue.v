@@ -43,6 +43,39 @@ module chan_queue (
     integer mark;
     integer port;
 
+    // RESET COPIES
+    // The loads of rst spread over much of the queue, so each input slice,
+    // each link's request slice and reader, the write side and the control
+    // logic take a copy of rst of their own. Every copy is released in the
+    // same cycle, one after rst.
+    reg [3:0] input_rst;
+    reg [1:0] reader_rst;
+    reg       write_rst;                // arbiter, write stage, buffer writes, walker, free list, pool
+    reg       control_rst;              // slot, counts, flags, discards, registers
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : input_reset
+            (* keep *)
+            always @(posedge clk)
+                input_rst[copy] <= rst;
+        end
+
+        for (copy = 0; copy < 2; copy = copy + 1) begin : reader_reset
+            (* keep *)
+            always @(posedge clk)
+                reader_rst[copy] <= rst;
+        end
+    endgenerate
+
+    (* keep *)
+    always @(posedge clk)
+        write_rst <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        control_rst <= rst;
+
     // SHARED PORT SLOTS
     // Reader A owns the buffer read port, the link read port and the free
     // push in even cycles, reader B in odd cycles. The walker takes any of
@@ -50,7 +83,7 @@ module chan_queue (
     reg slot;
 
     always @(posedge clk)
-        if (rst)
+        if (control_rst)
             slot <= 1'b0;
         else
             slot <= !slot;
@@ -74,7 +107,7 @@ module chan_queue (
                 .WIDTH (75)
             ) stage (
                 .clk       (clk),
-                .rst       (rst),
+                .rst       (input_rst[input_port]),
                 .in_valid  (in_valid[input_port]),
                 .in_ready  (in_ready[input_port]),
                 .in_data   ({in_data[64 * input_port +: 64], in_sop[input_port], in_eop[input_port],
@@ -113,7 +146,7 @@ module chan_queue (
             default: step = 2'd3;
         endcase
         pick       = last_port + 2'd1 + step;
-        pick_valid = staged_valid != 4'd0 && !rst && walker_room;
+        pick_valid = staged_valid != 4'd0 && !write_rst && walker_room;
     end
 
     assign staged_ready = {4{pick_valid}} & (4'b0001 << pick);
@@ -129,7 +162,7 @@ module chan_queue (
     reg [4:0]  w_page_chan;             // channel of the packet the word belongs to
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (write_rst) begin
             w_valid   <= 1'b0;
             last_port <= 2'd0;
         end else begin
@@ -172,7 +205,7 @@ module chan_queue (
     endgenerate
 
     always @(posedge clk)
-        if (rst)
+        if (write_rst)
             w_page_chan <= 5'd0;
         else
             w_page_chan <= offer_chan[5 * pick +: 5];
@@ -255,7 +288,7 @@ module chan_queue (
     reg [5:0] page_refresh;             // bits 1:0 of the three paths' levels then
 
     always @(posedge clk)
-        if (rst) begin
+        if (write_rst) begin
             page_levels  <= 3'd0;
             page_written <= 3'd0;
             page_took    <= 1'b0;
@@ -297,7 +330,7 @@ module chan_queue (
     wire [71:0] word_entry = {w_sop, w_eop, w_eop ? w_bytes : 3'd0, 3'd0, w_data};
 
     always @(posedge clk)
-        if (rst) begin
+        if (write_rst) begin
             ctx_open <= 4'd0;
             ctx_drop <= 4'd0;
         end else if (start) begin
@@ -346,7 +379,7 @@ module chan_queue (
     reg  [71:0] bank_data;
 
     always @(posedge clk) begin
-        bank_write <= !rst && write_word;
+        bank_write <= !write_rst && write_word;
         bank_odd   <= word_off[0];
         bank_addr  <= {word_page, word_off[2:1]};
         bank_data  <= word_entry;
@@ -381,14 +414,14 @@ module chan_queue (
     reg  [10:0] page_to;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (write_rst) begin
             link_valid <= 1'b0;
             page_link  <= 1'b0;
         end else begin
             link_valid <= good_end || one_word;
             page_link  <= chain_link;
         end
-        link_chan  <= rst ? 5'd0 : w_page_chan;
+        link_chan  <= write_rst ? 5'd0 : w_page_chan;
         link_first <= start ? alloc_page : first;
         link_last  <= start ? alloc_page : cur_page;
         link_len   <= start ? 8'd1 : cur_len + 8'd1;
@@ -528,7 +561,7 @@ module chan_queue (
     reg  [31:0] discard_mark;           // channels whose head packet waits to be dropped
 
     always @(posedge clk)
-        if (rst)
+        if (control_rst)
             discard_offer <= 1'b0;
         else
             discard_offer <= discard_mark != 32'd0 && lowest_set(discard_mark) == discard_chan
@@ -572,7 +605,7 @@ module chan_queue (
                 .WIDTH (5)
             ) stage (
                 .clk       (clk),
-                .rst       (rst),
+                .rst       (reader_rst[l]),
                 .in_valid  (burst_req_valid[l]),
                 .in_ready  (burst_req_ready[l]),
                 .in_data   (burst_req_channel[5 * l +: 5]),
@@ -592,7 +625,7 @@ module chan_queue (
 
             queue_reader engine (
                 .clk             (clk),
-                .rst             (rst),
+                .rst             (reader_rst[l]),
                 .slot            (slot == l[0]),
                 .req_valid       (request_valid[l]),
                 .req_channel     (request_channel[5 * l +: 5]),
@@ -669,7 +702,7 @@ module chan_queue (
 
     queue_walker walker (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (write_rst),
         .chain_valid   (chain_valid),
         .chain_first   (first),
         .chain_pages   (cur_pages),
@@ -699,7 +732,7 @@ module chan_queue (
         .PAGES (PAGES)
     ) free_list (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (write_rst),
         .push      (free_push),
         .push_page (free_page),
         .take      (got_page),
@@ -708,7 +741,7 @@ module chan_queue (
     );
 
     always @(posedge clk)
-        if (rst) begin
+        if (write_rst) begin
             free_late      <= 1'b0;
             free_late_chan <= 5'd0;
         end else begin
@@ -727,7 +760,7 @@ module chan_queue (
     wire       limit_store = reg_store && reg_offset[7:5] == 3'd0;
 
     always @(posedge clk)
-        if (rst) begin
+        if (control_rst) begin
             take_late  <= 1'b0;
             fresh_late <= 1'b0;
         end else begin
@@ -736,7 +769,7 @@ module chan_queue (
         end
 
     always @(posedge clk)
-        if (rst)
+        if (control_rst)
             take_chan <= 5'd0;
         else
             take_chan <= own_setup;
@@ -765,7 +798,7 @@ module chan_queue (
                                  : (taken_here && !link_here) ? packets == 11'd2 : one_flag;
 
             always @(posedge clk)
-                if (rst) begin
+                if (control_rst) begin
                     packets    <= 11'd0;
                     whole_flag <= 1'b0;
                     one_flag   <= 1'b0;
@@ -800,7 +833,7 @@ module chan_queue (
 
     queue_tally linked_tally (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (control_rst),
         .count         (link_valid),
         .count_channel (link_chan),
         .read_channel  (reg_chan),
@@ -809,7 +842,7 @@ module chan_queue (
 
     queue_tally sent_tally (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (control_rst),
         .count         (take_late),
         .count_channel (take_chan),
         .read_channel  (reg_chan),
@@ -842,7 +875,7 @@ module chan_queue (
     // took_chan resets to 31, not 0, only so that synthesis keeps it apart
     // from link_chan, which holds the same value; the two drive many loads.
     always @(posedge clk)
-        if (rst) begin
+        if (write_rst) begin
             took_late <= 1'b0;
             took_chan <= 5'd31;
         end else begin
@@ -858,7 +891,7 @@ module chan_queue (
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (control_rst) begin
             taken_stale   <= 32'hFFFF_FFFF;
             freed_stale   <= 32'hFFFF_FFFF;
             limit_written <= 32'd0;
@@ -906,7 +939,7 @@ module chan_queue (
     assign refresh_levels     = {path_levels[9:8], path_levels[5:4], path_levels[1:0]};
 
     always @(posedge clk)
-        if (rst) begin
+        if (control_rst) begin
             refresh_chan <= 5'd0;
             refresh_live <= 2'd0;
         end else begin
@@ -1011,7 +1044,7 @@ module chan_queue (
             end
 
             always @(posedge clk)
-                if (rst)
+                if (control_rst)
                     levels <= 4'd0;
                 else
                     levels <= levels_next;
@@ -1025,7 +1058,7 @@ module chan_queue (
             reg stop;
 
             always @(posedge clk)
-                if (rst)
+                if (control_rst)
                     stop <= 1'b0;
                 else
                     stop <= (pool_grant && page_chan == c && !stop) ? levels_next[1] : levels_next[0];
@@ -1053,7 +1086,7 @@ module chan_queue (
     assign pool_full = took_late ? pool_near : pool_base;
 
     always @(posedge clk)
-        if (rst) begin
+        if (write_rst) begin
             used      <= 11'd0;
             used_peak <= 11'd0;
             pool_size <= PAGES;
@@ -1079,7 +1112,7 @@ module chan_queue (
     reg         reference_flag;
 
     always @(posedge clk)
-        if (rst) begin
+        if (write_rst) begin
             reference_used <= 11'd0;
             reference_flag <= 1'b0;
         end else begin
@@ -1120,7 +1153,7 @@ module chan_queue (
     wire check_cap_store = reg_store && reg_offset == 8'h60;
 
     always @(posedge clk)
-        if (rst) begin
+        if (control_rst) begin
             for (check_chan = 0; check_chan < 32; check_chan = check_chan + 1) begin
                 check_held[check_chan]  <= 0;
                 check_seen[check_chan]  <= 0;
@@ -1167,7 +1200,7 @@ module chan_queue (
     end
 
     always @(posedge clk)
-        if (!rst) begin
+        if (!control_rst) begin
             if ((want_first || want_next) && page_blocked != blocked[page_chan])
                 $error("chan_queue %m: the forwarded stop bit of channel %0d is %0d, the unsplit register %0d",
                        page_chan, page_blocked, blocked[page_chan]);
@@ -1245,7 +1278,7 @@ module chan_queue (
     assign discard_chan = discard_first;
 
     always @(posedge clk)
-        if (rst) begin
+        if (control_rst) begin
             drop_req_delay[0] <= 4'd0;
             drop_req_delay[1] <= 4'd0;
             drop_req_delay[2] <= 4'd0;
@@ -1276,7 +1309,7 @@ module chan_queue (
     // from the next values of the whole flags and the marks, so they cost
     // no cycle.
     always @(posedge clk)
-        if (rst)
+        if (control_rst)
             chan_ready <= 32'd0;
         else
             chan_ready <= whole_next & ~mark_next;
@@ -1292,14 +1325,14 @@ module chan_queue (
     wire [31:0] check_dropped = {{8{drop_rise[3]}}, {8{drop_rise[2]}}, {8{drop_rise[1]}}, {8{drop_rise[0]}}};
 
     always @(posedge clk)
-        if (rst)
+        if (control_rst)
             check_discarded <= 32'd0;
         else
             check_discarded <= (check_discarded & ~check_dropped)
                              | (r_discard_start[0] ? 32'd1 << r_setup_chan[4:0] : 32'd0);
 
     always @(posedge clk)
-        if (!rst)
+        if (!control_rst)
             for (check_link = 0; check_link < 2; check_link = check_link + 1)
                 if (request_valid[check_link] && request_ready[check_link]) begin
                     check_bit = {27'd0, request_channel[5 * check_link +: 5]};
@@ -1320,7 +1353,7 @@ module chan_queue (
 
     queue_drop_counters drop_counters (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (control_rst),
         .event_valid   (refused),
         .event_channel (page_chan),
         .read          (drops_read),
@@ -1333,7 +1366,7 @@ module chan_queue (
     wire       reg_known = reg_unit && reg_offset <= 8'h62;
 
     always @(posedge clk)
-        if (rst) begin
+        if (control_rst) begin
             reg_hit     <= 1'b0;
             local_rdata <= 32'd0;
         end else begin
