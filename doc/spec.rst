@@ -716,7 +716,7 @@ The one-way path runs from the framer's output to the far end's acceptance decis
 
 The core transmit pipeline of the upgrade image takes 7 core_clk cycles from the slot choice to the TX CDC FIFO write, and that of the shipping image 5, counted in cycles in which tx_ready is high. One of them is the link core's two-word output buffer, which alone takes tx_ready from the lane block and puts one word more ahead of every word. Both stay within the allowance, so the one-way path and the skid time built on it stand.
 
-The deframer registers each word twice before its check, so it decides on a burst in the third cycle after the closing control word leaves the RX CDC FIFO. The far end's XON/XOFF bits of a control word pass one more register and reach far_xon in the fourth cycle. Both stay within the deframer check of 8 cycles.
+The deframer registers each word twice before its check, so it decides on a burst in the third cycle after the closing control word leaves the RX CDC FIFO. The far end's XON/XOFF bits of a control word pass one more register and reach far_xon in the fourth cycle. Both stay within the deframer check of 8 cycles. The decision is registered before it moves the burst store's pointers, and each data word is written to the store in that same later cycle. The delivery record is still written in the cycle after the decision and read at least one cycle later, after the burst's last word is in the store, so the decision, far_xon and the words to the port keep their cycles and the tables above stand.
 
 TX CDC FIFO
 ^^^^^^^^^^^
