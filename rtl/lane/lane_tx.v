@@ -9,7 +9,7 @@ module lane_tx (
     // shared gearbox schedule, one cycle ahead of this lane
     input  wire         ahead_take,         // a chunk is taken
     input  wire         ahead_chunk_first,  // the chunk is bits 66:56, later ones a byte each
-    input  wire [2:0]   ahead_chunk_index,  // byte 1 to 7 of the word for the later chunks
+    input  wire [2:0]   ahead_chunk_index,  // chunk 0 to 7 of the word
     input  wire [10:0]  ahead_fill_select,  // one-hot, bits held by the gearbox less 4
     input  wire         ahead_load,         // last chunk taken, holding register copied
 
@@ -70,10 +70,30 @@ module lane_tx (
         else if (load)
             sending <= holding;
 
+    // CHUNK SELECT
+    // The chunk is chosen a cycle before it is taken, so that held takes it
+    // from a flop. A take never follows a take, and a load comes with a
+    // take, so neither chunk_index nor sending changes between the choice
+    // and the take.
+    reg [10:0] chunk;                   // 10:8 used by the first chunk only
+
+    always @(posedge clk) begin
+        chunk[10:8] <= sending[66:64];
+        case (chunk_index)
+            3'd0:    chunk[7:0] <= sending[63:56];
+            3'd1:    chunk[7:0] <= sending[55:48];
+            3'd2:    chunk[7:0] <= sending[47:40];
+            3'd3:    chunk[7:0] <= sending[39:32];
+            3'd4:    chunk[7:0] <= sending[31:24];
+            3'd5:    chunk[7:0] <= sending[23:16];
+            3'd6:    chunk[7:0] <= sending[15:8];
+            default: chunk[7:0] <= sending[7:0];
+        endcase
+    end
+
     // GEARBOX
     // Chunks are bits 66:56 first, then one byte at a time. The gearbox
     // keeps at least four bits and sends the earliest four each cycle.
-    reg  [7:0]  chunk_byte;
     reg  [13:0] held;                   // earliest bit at fill - 1
     reg  [3:0]  nibble;                 // bit 3 earliest
     reg  [3:0]  nibble_out;             // beside the output cell
@@ -81,15 +101,6 @@ module lane_tx (
     integer     position;
 
     always @(*) begin
-        case (chunk_index)
-            3'd1:    chunk_byte = sending[55:48];
-            3'd2:    chunk_byte = sending[47:40];
-            3'd3:    chunk_byte = sending[39:32];
-            3'd4:    chunk_byte = sending[31:24];
-            3'd5:    chunk_byte = sending[23:16];
-            3'd6:    chunk_byte = sending[15:8];
-            default: chunk_byte = sending[7:0];
-        endcase
         earliest = 4'd0;
         for (position = 0; position < 11; position = position + 1)
             earliest = earliest | (held[position +: 4] & {4{fill_select[position]}});
@@ -101,7 +112,7 @@ module lane_tx (
             nibble <= 4'd0;
         end else begin
             if (take)
-                held <= chunk_first ? {held[2:0], sending[66:56]} : {held[5:0], chunk_byte};
+                held <= chunk_first ? {held[2:0], chunk} : {held[5:0], chunk[7:0]};
             nibble <= earliest;
         end
 
@@ -141,6 +152,22 @@ module lane_tx (
             end else if (holding_write) begin
                 filled <= 1'b1;
             end
+        end
+
+    // CHUNK TIMING
+    // A chunk taken right after a take or a load would have been chosen
+    // before the index or the word moved on
+    reg moved_before;
+
+    always @(posedge clk)
+        if (rst_local) begin
+            moved_before <= 1'b0;
+        end else begin
+            if (take && moved_before) begin
+                $display("%m: chunk taken in the cycle after a take or a load");
+                $stop;
+            end
+            moved_before <= take | load;
         end
 `endif
 
