@@ -54,6 +54,7 @@ module tx_word_builder (
     reg [31:0]       crc_ram [0:7];
     reg signed [7:0] disparity_ram [0:7];
     reg [7:0]        lane_written;
+    reg              lane_fresh;        // the lane issued now has no entry yet
 
     // ISSUE
     reg [2:0]  issue_lane;
@@ -92,6 +93,21 @@ module tx_word_builder (
                         start_skip  ? SKIP :
                         start_diag  ? {6'b011001, 58'd0} : SKIP;
 
+    // LANE SELECTS A CYCLE AHEAD
+    // The diagnostic status and the lane's written flag (below) are chosen
+    // for the lane issued next, to keep the lane multiplexers out of stage
+    // 1. The three status levels are synchronized, so sampling them a cycle
+    // early only adds a cycle to their synchronizer.
+    reg  [2:0] diag_status;             // retransmit, lane, link
+    wire [2:0] lane_next = start ? 3'd0 : issue ? issue_lane + 3'd1 : issue_lane;
+    wire       diag_next = start ? start_diag : kind_diag;
+
+    always @(posedge clk)
+        if (rst)
+            diag_status <= 3'd0;
+        else
+            diag_status <= {3{diag_next}} & {retransmit_sent, lane_status[lane_next], link_status};
+
     // The read enable is a register and a word is taken whenever it meets a
     // non-empty FIFO. A payload position without a word gets a skip word.
     wire accept = fifo_read & ~fifo_empty;
@@ -101,9 +117,7 @@ module tx_word_builder (
     // STAGE 1: LANE STATE AND PLAIN PAYLOAD
     // The kinds are exclusive and only a payload stripe reads the FIFO, so
     // the FIFO word and the stripe's own word need one select per bit
-    wire [63:0] diag_status = {29'd0, kind_diag & retransmit_sent, kind_diag & lane_status[issue_lane],
-                               kind_diag & link_status, 32'd0};
-    wire [63:0] plain       = accept ? fifo_data[63:0] : fallback | diag_status;
+    wire [63:0] plain     = accept ? fifo_data[63:0] : fallback | {29'd0, diag_status, 32'd0};
     wire [57:0] lane_seed = SEED ^ {54'd0, {1'b0, issue_lane} + 4'd1};
 
     reg        s1_valid;
@@ -127,7 +141,7 @@ module tx_word_builder (
         s1_diag      <= kind_diag;
         s1_control   <= ~accept | fifo_data[64];
         s1_plain     <= plain;
-        s1_scrambler <= lane_written[issue_lane] ? scrambler_ram[issue_lane] : lane_seed;
+        s1_scrambler <= lane_fresh ? lane_seed : scrambler_ram[issue_lane];
         s1_crc       <= kind_sync ? 32'hFFFF_FFFF : crc_ram[issue_lane];
     end
 
@@ -369,6 +383,13 @@ module tx_word_builder (
             lane_written <= 8'd0;
         else if (s10_valid)
             lane_written[s10_lane] <= 1'b1;
+
+    // A flag set in this cycle is forwarded to the lane issued next
+    always @(posedge clk)
+        if (rst)
+            lane_fresh <= 1'b1;
+        else
+            lane_fresh <= ~lane_written[lane_next] & ~(s10_valid & (s10_lane == lane_next));
 
     // The word and its one-hot write are registered here, so every input of
     // the eight holding registers comes straight from a flop
