@@ -58,6 +58,7 @@ module tx_word_builder (
 
     // ISSUE
     reg [2:0]  issue_lane;
+    reg [3:0]  lane_after;              // issue_lane + 1
     reg        kind_sync;
     reg        kind_state;
     reg        kind_diag;
@@ -67,6 +68,7 @@ module tx_word_builder (
         if (rst) begin
             issue      <= 1'b0;
             issue_lane <= 3'd0;
+            lane_after <= 4'd1;
             fifo_read  <= 1'b0;
             kind_sync  <= 1'b0;
             kind_state <= 1'b0;
@@ -74,12 +76,14 @@ module tx_word_builder (
         end else if (start) begin
             issue      <= 1'b1;
             issue_lane <= 3'd0;
+            lane_after <= 4'd1;
             fifo_read  <= start_payload;
             kind_sync  <= start_sync;
             kind_state <= start_state;
             kind_diag  <= start_diag;
         end else if (issue) begin
             issue_lane <= issue_lane + 3'd1;
+            lane_after <= {1'b0, issue_lane + 3'd1} + 4'd1;
             if (issue_lane == 3'd7) begin
                 issue     <= 1'b0;
                 fifo_read <= 1'b0;
@@ -94,19 +98,23 @@ module tx_word_builder (
                         start_diag  ? {6'b011001, 58'd0} : SKIP;
 
     // LANE SELECTS A CYCLE AHEAD
-    // The diagnostic status and the lane's written flag (below) are chosen
-    // for the lane issued next, to keep the lane multiplexers out of stage
-    // 1. The three status levels are synchronized, so sampling them a cycle
-    // early only adds a cycle to their synchronizer.
+    // The diagnostic status and the lane's written flag are chosen for the
+    // lane issued in the next cycle, to keep the lane multiplexers out of
+    // stage 1. The three status levels are synchronized, so sampling them a
+    // cycle early only adds a cycle to their synchronizer. The written flag
+    // is read a cycle before the issue, which the spacing check below covers.
     reg  [2:0] diag_status;             // retransmit, lane, link
-    wire [2:0] lane_next = start ? 3'd0 : issue ? issue_lane + 3'd1 : issue_lane;
+    wire [2:0] lane_next = start ? 3'd0 : lane_after[2:0];
     wire       diag_next = start ? start_diag : kind_diag;
 
     always @(posedge clk)
-        if (rst)
+        if (rst) begin
             diag_status <= 3'd0;
-        else
+            lane_fresh  <= 1'b1;
+        end else begin
             diag_status <= {3{diag_next}} & {retransmit_sent, lane_status[lane_next], link_status};
+            lane_fresh  <= ~lane_written[lane_next];
+        end
 
     // The read enable is a register and a word is taken whenever it meets a
     // non-empty FIFO. A payload position without a word gets a skip word.
@@ -118,7 +126,7 @@ module tx_word_builder (
     // The kinds are exclusive and only a payload stripe reads the FIFO, so
     // the FIFO word and the stripe's own word need one select per bit
     wire [63:0] plain     = accept ? fifo_data[63:0] : fallback | {29'd0, diag_status, 32'd0};
-    wire [57:0] lane_seed = SEED ^ {54'd0, {1'b0, issue_lane} + 4'd1};
+    wire [57:0] lane_seed = SEED ^ {54'd0, lane_after};
 
     reg        s1_valid;
     reg [2:0]  s1_lane;
@@ -384,13 +392,6 @@ module tx_word_builder (
         else if (s10_valid)
             lane_written[s10_lane] <= 1'b1;
 
-    // A flag set in this cycle is forwarded to the lane issued next
-    always @(posedge clk)
-        if (rst)
-            lane_fresh <= 1'b1;
-        else
-            lane_fresh <= ~lane_written[lane_next] & ~(s10_valid & (s10_lane == lane_next));
-
     // The word and its one-hot write are registered here, so every input of
     // the eight holding registers comes straight from a flop
     reg [7:0]  s11_write;
@@ -420,8 +421,10 @@ module tx_word_builder (
         end
 
     // STATE WRITE-BACK SPACING
-    // A lane's disparity is written back ten cycles after its scrambler
-    // state is read, so the same lane may not be issued again within eleven
+    // A lane's disparity and written flag are set ten cycles after its
+    // scrambler state is read, and the flag is read a cycle before the
+    // lane's next issue, so the same lane may not be issued again within
+    // twelve
     integer issued_at [0:7];
     integer cycle;
     integer lane;
@@ -438,7 +441,7 @@ module tx_word_builder (
         end else begin
             cycle = cycle + 1;
             if (issue) begin
-                if (cycle - issued_at[issue_lane] < 11) begin
+                if (cycle - issued_at[issue_lane] < 12) begin
                     $display("%m: lane %0d issued %0d cycles after its previous word", issue_lane,
                              cycle - issued_at[issue_lane]);
                     $stop;
