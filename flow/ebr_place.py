@@ -27,6 +27,7 @@ def top_first(x, y):
 ORDERS = {
     "left": lambda x, y: (lower_first(x, y), x, y),
     "right": lambda x, y: (lower_first(x, y), -x, y),
+    "right_row46": lambda x, y: (y != 46, lower_first(x, y), -x, y),
     "left_inner": lambda x, y: (lower_first(x, y), x < INNER, x, y),
     "right_inner": lambda x, y: (lower_first(x, y), x > 126 - INNER, -x, y),
     "centre": lambda x, y: (lower_first(x, y), abs(x - CENTRE), x, y),
@@ -41,9 +42,14 @@ ORDERS = {
 # memory splits inside it keep their rule. A link core's EBRs stay on its own
 # side but clear of the edge columns, because the upgrade's replay logic
 # packed beside edge EBRs left router2 unable to converge.
+# Plane B's transmit FIFO takes row 46 alone, the EBR row nearest its pins
+# below the ports' row 22, so that its read address reaches all four EBRs
+# within a few columns. Spread over rows 46 to 82, the address was routed 42
+# rows to the farthest one.
 RULES = (
     ("lanes_a", r"^(rx_lanes_a|tx_lanes_a)\.", "left"),
-    ("lanes_b", r"^(rx_lanes_b|tx_lanes_b)\.", "right"),
+    ("tx_lanes_b", r"^tx_lanes_b\.", "right_row46"),
+    ("lanes_b", r"^rx_lanes_b\.", "right"),
     ("link_a", r"^link_a\.", "left_inner"),
     ("link_b", r"^link_b\.", "right_inner"),
     ("queue_tables", r"^queue\.(free_list|link_table)\.", "centre"),

@@ -3,6 +3,7 @@
 # The EBRs of tests/cases/ebr must stay on the sites that flow/ebr_place.py
 # binds, and flow/ebr_check.py must fail the same case placed freely, a
 # placement with an EBR that no rule names, and a missing or broken input.
+# Plane B's transmit FIFO must take row 46.
 set -u
 out=${1:-build/ebr_selftest}
 case=tests/cases/ebr
@@ -75,6 +76,26 @@ expect 2 missing "is missing"
 sed '3s/,[^,]*$//' "$out/bound.placement.csv" > "$out/short.placement.csv"
 check short "$out/short.placement.csv" "$out/bound.assignment.csv"
 expect 2 short "cannot parse"
+
+# PLANE B TRANSMIT ROW
+# The four EBRs of plane B's transmit FIFO must share row 46 within four EBR
+# columns of the edge, ahead of the receive FIFO. The names are those of the
+# synthesized line card.
+rc=0
+python3 - > "$out/rows.check" 2>&1 <<'PY' || rc=$?
+import sys
+sys.path.insert(0, "flow")
+from ebr_place import assign
+names = [f"rx_lanes_b.cdc.inferred.mem.0.{n}" for n in range(2)]
+names += [f"tx_lanes_b.cdc.block_ram.blocks[{n}].ram" for n in range(4)]
+transmit = sorted((x, y) for name, (_, x, y) in assign(names).items() if name.startswith("tx_lanes_b."))
+print("plane B transmit FIFO at " + " ".join(f"({x},{y})" for x, y in transmit))
+columns = [x for x, _ in transmit]
+if {y for _, y in transmit} != {46} or max(columns) - min(columns) > 6:
+    sys.exit("plane B transmit FIFO not kept in row 46")
+print("plane B transmit FIFO in row 46")
+PY
+expect 0 rows "transmit FIFO in row 46"
 
 [ "$status" -eq 0 ] && echo "ebr_selftest: PASS" || echo "ebr_selftest: FAIL"
 exit "$status"
