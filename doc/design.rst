@@ -392,7 +392,9 @@ At each word load the builder starts the next stripe and issues one lane word pe
 
 Each stripe's own word (sync, scrambler state, skip or diagnostic) is registered at the word load, so stage 1 makes one select per bit between it and the FIFO word. That select relies on every stripe having at most one kind and on FIFO reads only in payload stripes, which a simulation assertion checks. The eight holding registers take the word and their write enables straight from flops. The CRC32 update is cut into fixed groups of four folded bits because abc9, given the update as eight byte terms, shared their xors across the 32 outputs and built four to seven LUT levels. flow/gen_crc32_groups.py writes tx_crc32_groups.v from the polynomial.
 
-A lane's state is read in stage 1 and its last write-back is in stage 11, while the same lane is issued again only at the next stripe, at least 16 cycles later. A simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
+The diagnostic word's three status bits and the flag that says whether the issued lane's state entry has been written since the reset are chosen in the cycle before the issue, for the lane issued next, so stage 1 holds no eight-way lane select. The status levels come from synchronizers, so the earlier sample only adds a cycle to them. A lane's state is read in stage 1 and its last write-back, with its written flag, is in stage 11, and the flag is read a cycle before the issue, so a lane must not be issued again within 12 cycles. It is issued again only at the next stripe, at least 16 cycles later, and a simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
+
+Each gearbox chooses its next chunk (bits 66:56, or one byte) a cycle before it takes it and holds it in a register of its own. The bits that enter the gearbox, its output nibble and the copy of the nibble beside the output cell therefore all come from flops of the lane, and only that last register drives the ODDRX2F. A take never follows another take, and a word moves to the gearbox only together with a take, so neither the chunk index nor the word changes between the choice and the take. A simulation assertion in lane_tx stops on a take in the cycle after a take or a load.
 
 The lane gearboxes copy their holding registers 7 cycles after the schedule's word load, and the builder writes lane l's holding register 12 + l cycles after it, so every write lands between two copies with at least 4 cycles to spare. The time from a FIFO read to the lane's first bit is set by these copies, not by the depth of the builder, so it does not change as long as every write lands before the next copy. A simulation assertion in lane_tx checks that each copy takes a word written since the previous one.
 
