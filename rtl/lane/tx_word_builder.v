@@ -54,9 +54,11 @@ module tx_word_builder (
     reg [31:0]       crc_ram [0:7];
     reg signed [7:0] disparity_ram [0:7];
     reg [7:0]        lane_written;
+    reg              lane_fresh;        // the lane issued now has no entry yet
 
     // ISSUE
     reg [2:0]  issue_lane;
+    reg [3:0]  lane_after;              // issue_lane + 1
     reg        kind_sync;
     reg        kind_state;
     reg        kind_diag;
@@ -66,6 +68,7 @@ module tx_word_builder (
         if (rst) begin
             issue      <= 1'b0;
             issue_lane <= 3'd0;
+            lane_after <= 4'd1;
             fifo_read  <= 1'b0;
             kind_sync  <= 1'b0;
             kind_state <= 1'b0;
@@ -73,12 +76,14 @@ module tx_word_builder (
         end else if (start) begin
             issue      <= 1'b1;
             issue_lane <= 3'd0;
+            lane_after <= 4'd1;
             fifo_read  <= start_payload;
             kind_sync  <= start_sync;
             kind_state <= start_state;
             kind_diag  <= start_diag;
         end else if (issue) begin
             issue_lane <= issue_lane + 3'd1;
+            lane_after <= {1'b0, issue_lane + 3'd1} + 4'd1;
             if (issue_lane == 3'd7) begin
                 issue     <= 1'b0;
                 fifo_read <= 1'b0;
@@ -92,6 +97,25 @@ module tx_word_builder (
                         start_skip  ? SKIP :
                         start_diag  ? {6'b011001, 58'd0} : SKIP;
 
+    // LANE SELECTS A CYCLE AHEAD
+    // The diagnostic status and the lane's written flag are chosen for the
+    // lane issued in the next cycle, to keep the lane multiplexers out of
+    // stage 1. The three status levels are synchronized, so sampling them a
+    // cycle early only adds a cycle to their synchronizer. The written flag
+    // is read a cycle before the issue, which the spacing check below covers.
+    reg  [2:0] diag_status;             // retransmit, lane, link
+    wire [2:0] lane_next = start ? 3'd0 : lane_after[2:0];
+    wire       diag_next = start ? start_diag : kind_diag;
+
+    always @(posedge clk)
+        if (rst) begin
+            diag_status <= 3'd0;
+            lane_fresh  <= 1'b1;
+        end else begin
+            diag_status <= {3{diag_next}} & {retransmit_sent, lane_status[lane_next], link_status};
+            lane_fresh  <= ~lane_written[lane_next];
+        end
+
     // The read enable is a register and a word is taken whenever it meets a
     // non-empty FIFO. A payload position without a word gets a skip word.
     wire accept = fifo_read & ~fifo_empty;
@@ -101,10 +125,8 @@ module tx_word_builder (
     // STAGE 1: LANE STATE AND PLAIN PAYLOAD
     // The kinds are exclusive and only a payload stripe reads the FIFO, so
     // the FIFO word and the stripe's own word need one select per bit
-    wire [63:0] diag_status = {29'd0, kind_diag & retransmit_sent, kind_diag & lane_status[issue_lane],
-                               kind_diag & link_status, 32'd0};
-    wire [63:0] plain       = accept ? fifo_data[63:0] : fallback | diag_status;
-    wire [57:0] lane_seed = SEED ^ {54'd0, {1'b0, issue_lane} + 4'd1};
+    wire [63:0] plain     = accept ? fifo_data[63:0] : fallback | {29'd0, diag_status, 32'd0};
+    wire [57:0] lane_seed = SEED ^ {54'd0, lane_after};
 
     reg        s1_valid;
     reg [2:0]  s1_lane;
@@ -127,7 +149,7 @@ module tx_word_builder (
         s1_diag      <= kind_diag;
         s1_control   <= ~accept | fifo_data[64];
         s1_plain     <= plain;
-        s1_scrambler <= lane_written[issue_lane] ? scrambler_ram[issue_lane] : lane_seed;
+        s1_scrambler <= lane_fresh ? lane_seed : scrambler_ram[issue_lane];
         s1_crc       <= kind_sync ? 32'hFFFF_FFFF : crc_ram[issue_lane];
     end
 
@@ -399,8 +421,10 @@ module tx_word_builder (
         end
 
     // STATE WRITE-BACK SPACING
-    // A lane's disparity is written back ten cycles after its scrambler
-    // state is read, so the same lane may not be issued again within eleven
+    // A lane's disparity and written flag are set ten cycles after its
+    // scrambler state is read, and the flag is read a cycle before the
+    // lane's next issue, so the same lane may not be issued again within
+    // twelve
     integer issued_at [0:7];
     integer cycle;
     integer lane;
@@ -417,7 +441,7 @@ module tx_word_builder (
         end else begin
             cycle = cycle + 1;
             if (issue) begin
-                if (cycle - issued_at[issue_lane] < 11) begin
+                if (cycle - issued_at[issue_lane] < 12) begin
                     $display("%m: lane %0d issued %0d cycles after its previous word", issue_lane,
                              cycle - issued_at[issue_lane]);
                     $stop;
