@@ -79,7 +79,7 @@ module reg_hub #(
     wire        target_down     = dom_down[domain];
     wire        target_busy     = bridge_busy[domain];
     wire        target_answered = bridge_answered[domain];
-    wire [31:0] target_rdata    = bridge_rdata[32 * domain +: 32];
+    wire [31:0] target_rdata;
     wire        target_hit      = bridge_hit[domain];
     wire        target_reset    = bridge_reset[domain] | went_down[domain];
     wire        target_copied   = COPIED[domain];
@@ -236,7 +236,56 @@ module reg_hub #(
 
     assign land_taken[0] = 1'b0;
 
-    wire [31:0] land_rdata = bridge_rdata[32 * land_index +: 32];
+    // PICK COPIES
+    // The domain and the landing pick each select 32 bits of eleven bridges
+    // over the middle of the device, so each byte of the read data has its
+    // own kept copy of both, and lane_copy one of the domain.
+    wire [31:0] land_rdata;
+    /* verilator lint_off PROCASSINIT */
+    (* keep *) reg [3:0] copy_domain = 4'd0;
+    /* verilator lint_on PROCASSINIT */
+`ifndef SYNTHESIS
+    reg copies_reset = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            copies_reset <= 1'b1;
+`endif
+
+    always @(posedge clk)
+        if (rst)
+            copy_domain <= 4'd0;
+        else if (state == IDLE && req)
+            copy_domain <= req_domain;
+
+    generate
+        for (d = 0; d < 4; d = d + 1) begin : bytes
+            /* verilator lint_off PROCASSINIT */
+            (* keep *) reg [3:0] target = 4'd0;
+            (* keep *) reg [3:0] landing_pick = 4'd0;
+            /* verilator lint_on PROCASSINIT */
+            integer j;
+
+            always @(posedge clk) begin
+                if (rst)
+                    target <= 4'd0;
+                else if (state == IDLE && req)
+                    target <= req_domain;
+                for (j = DOMAINS - 1; j > 0; j = j - 1)
+                    if (land_due[j])
+                        landing_pick <= j[3:0];
+            end
+
+            assign target_rdata[8 * d +: 8] = bridge_rdata[32 * target + 8 * d +: 8];
+            assign land_rdata[8 * d +: 8]   = bridge_rdata[32 * landing_pick + 8 * d +: 8];
+
+`ifndef SYNTHESIS
+            always @(posedge clk)
+                if (copies_reset && !rst && (target != domain || landing_pick != land_index))
+                    $error("reg_hub: byte %0d's pick copies differ from domain and land_index", d);
+`endif
+        end
+    endgenerate
 
     always @(posedge clk)
         if (land_move)
@@ -387,7 +436,13 @@ module reg_hub #(
     end
 
     assign busy        = state != IDLE;
-    assign access_domain = domain;
+    assign access_domain = copy_domain;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (copies_reset && !rst && copy_domain != domain)
+            $error("reg_hub: the lane copy's domain differs from domain");
+`endif
 
     generate
         for (d = 0; d < DOMAINS; d = d + 1) begin : claims
