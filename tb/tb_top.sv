@@ -1559,6 +1559,11 @@ module tb_top #(
   `include "tests/retransmit.svh"
   `include "tests/long.svh"
   `include "tests/distance.svh"
+  `include "tests/reread.svh"
+  `include "tests/backlog_mixed.svh"
+  `include "tests/three_grants.svh"
+  `include "tests/skid.svh"
+  `include "tests/long_short.svh"
 
   initial begin : unknown_test
     @(test_start);
