@@ -18,8 +18,9 @@
   localparam real SKID_HOLD_US = 0.03 + 1.01 + 1.78 + 1.44;
 
   // The skid must come close to its figure, or the test did not reach the
-  // worst case
-  localparam int  SKID_REACHED = 400;
+  // worst case. The model's one-way path is shorter than the budget's, and
+  // in the upgrade image retransmit control words take some of the slots.
+  localparam int  SKID_REACHED = 370;
 
   function automatic int port_fill(input int port);
     case (port)
