@@ -91,11 +91,12 @@
     wait_us(20);
     grant_probe = 1'b0;
     first_grant = grant_at[0] < 0 ? -1 : int'(grant_at[0] - grant_xon_cycle);
-    // The case of the finding: the three grants fall within 2 cycles before
-    // and 3 after the flip, and at least one of them with the stale mask
+    // The case of the finding: the scheduler grants every third cycle, so
+    // the three grants fall within 6 cycles before and 3 after the flip, and
+    // at least the last of them with the stale mask
     hit = grant_flip_cycle >= 0 && grant_near_flip > 0;
     for (int k = 0; k < 3; k++)
-      if (grant_at[k] < 0 || grant_at[k] < grant_flip_cycle - 2 || grant_at[k] > grant_flip_cycle + 3) hit = 1'b0;
+      if (grant_at[k] < 0 || grant_at[k] < grant_flip_cycle - 6 || grant_at[k] > grant_flip_cycle + 3) hit = 1'b0;
     say($sformatf("three grants, offset %0d: grants after XON at %0d, %0d, %0d cycles (channels %0d, %0d, %0d), port 0 left plane A at %0d, %0d grants within 3 cycles of it%s",
                   offset, grant_at[0] < 0 ? -1 : grant_at[0] - grant_xon_cycle,
                   grant_at[1] < 0 ? -1 : grant_at[1] - grant_xon_cycle, grant_at[2] < 0 ? -1 : grant_at[2] - grant_xon_cycle,
