@@ -349,12 +349,13 @@ def report(args):
         persistence.update(nets[number].keys())
     ranked = [name for name, _ in summed.most_common(args.top)]
     ranked += [name for name, _ in persistence.most_common(args.top) if name not in ranked]
+    candidates = list(dict.fromkeys(ranked + [name for name, _ in summed.most_common(400)]))
     extent = {}
     if args.netlist:
         locations = {}
         for x, y, cell, _ in cells:
             locations.setdefault(PLACEMENT_SUFFIX.sub("", cell), (x, y))
-        extent = read_netlist(args.netlist, ranked, locations)
+        extent = read_netlist(args.netlist, candidates, locations)
     print()
     print(f"nets with the most overused wires in the window (overuse summed, iterations with overuse of {len(window)})")
     for name in ranked:
@@ -368,6 +369,23 @@ def report(args):
                 where = f"X {box[0]}..{box[2]} Y {box[1]}..{box[3]}" if box else "not placed"
                 line += f"  sinks {entry['sinks']}, {where}"
         print(line)
+
+    # Without per-wire net data, a net is taken to pass a tile when the tile
+    # lies inside the box of its placed pins
+    if args.netlist:
+        print()
+        print("overused nets whose placed pins enclose each persistent tile (overuse summed in the window)")
+        for _, _, x, y in hot:
+            passing = [name for name in candidates if extent.get(name) and extent[name]["box"]
+                       and extent[name]["box"][0] <= x <= extent[name]["box"][2]
+                       and extent[name]["box"][1] <= y <= extent[name]["box"][3]]
+            units = collections.Counter()
+            for name in passing:
+                units[unit_of(name, args.depth)] += summed[name]
+            print(f"  ({x}, {y}): " + (", ".join(f"{unit} {value}" for unit, value in units.most_common(4))
+                                      or "no listed net"))
+            for name in passing[:3]:
+                print(f"      {summed[name]:5d} {name} (sinks {extent[name]['sinks']})")
 
     # PICTURE
     if args.picture:
