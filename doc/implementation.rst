@@ -170,8 +170,11 @@ Each cell is matched by the instance path that owns its memory:
    * - lanes_a
      - ``rx_lanes_a.``, ``tx_lanes_a.``
      - rows 46, 70 and 82, column by column from the left edge
+   * - tx_lanes_b
+     - ``tx_lanes_b.``
+     - row 46 from the right edge, then rows 70 and 82
    * - lanes_b
-     - ``rx_lanes_b.``, ``tx_lanes_b.``
+     - ``rx_lanes_b.``
      - rows 46, 70 and 82, column by column from the right edge
    * - link_a
      - ``link_a.``
@@ -201,9 +204,10 @@ Three of the rules come from routed runs (runs/32-ebr-placement.md, runs 33 and 
 
 - A link core's EBRs (framer store, and in the upgrade the replay buffer and its descriptor ring) stay on their own side but start 22 columns in from the edge. With all 14 of plane B's EBRs in columns 111 to 120, upgrade seed 2 left 70 % of router2's overuse on link B's replay nets in the tiles X 113 to 120, Y 70 to 77, and routing did not converge.
 - A plane's receive and transmit CDC FIFOs stay together in rows 46 to 82 of its edge columns. Run 33 routed plane B's transmit read pointer from row 40 to its EBR in row 82 and lost txb_clk (147.8 MHz, shipping seed 2), but with each lane block's FIFO moved beside its own pins (rows 22 and 46 or 70 and 82, commit 5efde80) no shipping seed of run 34 converged in 50 minutes of routing, and seeds 2 and 3 of the same netlist routed again with the earlier rule.
+- Plane B's transmit FIFO takes row 46 alone (columns 114 to 120), the EBR row nearest its pins below the ports' row 22, and its receive FIFO the rows below (rows 70 and 82 of column 120). With both spread over rows 46 to 82, run 36 routed the transmit read pointer 42 rows to its farthest EBR (txb_clk 147.8 MHz, shipping seed 2). Plane A's transmit FIFO is still spread over rows 46 to 82 of columns 4 and 6.
 - The queue's free list and link table take the centre sites ahead of the buffer. Placed after it, they fell into columns 46 and 80, and the worst core_clk path of shipping seed 4 ran from the queue control at column 67 to logic at column 39.
 
-``python3 flow/ebr_place.py NETLIST`` prints the map of a synthesized netlist without nextpnr. For the netlists of commit 3137ac5 it gives:
+``python3 flow/ebr_place.py NETLIST`` prints the map of a synthesized netlist without nextpnr. For the netlists of commit 3137ac5, before plane B's transmit FIFO took row 46 alone, it gives:
 
 .. list-table::
    :header-rows: 1
