@@ -242,7 +242,7 @@ module reg_hub #(
     // own kept copy of both, and lane_copy one of the domain.
     wire [31:0] land_rdata;
     /* verilator lint_off PROCASSINIT */
-    (* keep *) reg [3:0] copy_domain = 4'd0;
+    reg [3:0] copy_domain = 4'd0;
     /* verilator lint_on PROCASSINIT */
 `ifndef SYNTHESIS
     reg copies_reset = 1'b0;
@@ -252,6 +252,7 @@ module reg_hub #(
             copies_reset <= 1'b1;
 `endif
 
+    (* keep *)
     always @(posedge clk)
         if (rst)
             copy_domain <= 4'd0;
@@ -261,20 +262,23 @@ module reg_hub #(
     generate
         for (d = 0; d < 4; d = d + 1) begin : bytes
             /* verilator lint_off PROCASSINIT */
-            (* keep *) reg [3:0] target = 4'd0;
-            (* keep *) reg [3:0] landing_pick = 4'd0;
+            reg [3:0] target = 4'd0;
+            reg [3:0] landing_pick = 4'd0;
             /* verilator lint_on PROCASSINIT */
             integer j;
 
-            always @(posedge clk) begin
+            (* keep *)
+            always @(posedge clk)
                 if (rst)
                     target <= 4'd0;
                 else if (state == IDLE && req)
                     target <= req_domain;
+
+            (* keep *)
+            always @(posedge clk)
                 for (j = DOMAINS - 1; j > 0; j = j - 1)
                     if (land_due[j])
                         landing_pick <= j[3:0];
-            end
 
             assign target_rdata[8 * d +: 8] = bridge_rdata[32 * target + 8 * d +: 8];
             assign land_rdata[8 * d +: 8]   = bridge_rdata[32 * landing_pick + 8 * d +: 8];
