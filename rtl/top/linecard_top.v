@@ -62,10 +62,11 @@ module linecard_top #(
     // registered copy of core_rst, kept apart so that each copy is placed
     // beside its unit. Each upgrade link core's replay unit spans many
     // columns and takes core_rst itself, to copy it once per sub-block.
-    // A copy falls one cycle after core_rst, and the core
-    // register bridge raises its first request two cycles after core_rst
-    // falls, one more through the request stage, so no access meets a unit
-    // still in reset. Each link's lane CDC FIFOs share their link core's
+    // A copy falls one cycle after core_rst, and the copies that the queue
+    // and each classifier make of theirs a cycle later. The core register
+    // bridge raises its first request two cycles after core_rst falls, one
+    // more through the request stage, so no access meets a unit still in
+    // reset. Each link's lane CDC FIFOs share their link core's
     // copy, and the failover unit and the request stages keep core_rst.
     reg       queue_rst;
     reg [1:0] link_rst;
