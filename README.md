@@ -105,14 +105,14 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
 12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 2 on all 16 lanes, chosen from the distances of run 28's placements; the per-lane parameter allows 1. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
-13. Finding 12 cannot occur in its literal form: the arbiter serves a lane that completes alone at once. The shortest re-entry this arbiter allows is 10 cycles, which test_lane_reentry reaches. Finding 14 is caught through the relock time only (margin 1.4 us in test_rx_reset_stale).
+13. Finding 12 cannot occur in its literal form: the arbiter serves a lane that completes alone at once. test_lane_reentry reaches a re-entry of 10 cycles; the word path's unit bench reaches 9 when other lanes pause, which the training controller's write-back 4 cycles after its read still covers. Finding 14 is caught through the relock time only (margin 1.4 us in test_rx_reset_stale).
 14. Transmit lanes: the 32-word residence bound is argued from the register stages, not proven, and the two read counts cross to core_clk separately, so a one-cycle skew could admit one or two extra words before the framing words; the testbench's residence check is the only cover. The first payload stripe after a transmit lane reset is always skip words. The word builder's stage-1 select relies on one kind per stripe, which only a simulation assertion checks.
 15. sim/ecp5/DP16KD.v models only the EBR mode the TX CDC FIFO uses; sim/ecp5/check/dp16kd_check.sh compares it with the DP16KD simulation model yosys installs, outside make test. The DELAYF model follows the vendor simulation library's behaviour; that library's DELAYF holds its delay at 0 or 127 until LOADN, which the model does not reproduce.
 16. Link model and specification agree on the cut burst and the data word after an idle control word, each with a model self-test. FRAMING_ERRORS also counts an internal burst-store overflow that cannot happen at the link rate.
 17. Retransmission: review rows 34 to 43 are fixed in the RTL or in the specification, each with a test that fails on the old RTL; row 38 is shown by test_rt_fallback_burst, and the abort in the cycle of an acceptance by test_rt_abort_accept, which forces a fallback there because a restart never meets that cycle (its hold rises with its clear). The replay path's added registers were argued, not model-checked. A relocked lane that never delivers a good diagnostic word keeps the last capability value taken, so a real fallback then comes only through the 256 us ack time-out. The loss rule is per packet downstream (each loss matched to the counter of the place it was lost); two packets lost in one place still share a counter, losses before the last core reset are not checked, and upstream still compares totals per direction.
-18. Planted retransmit bugs (tests/mutants/retx_table.csv and retx_missed.csv, `make mutants-retx`, outside CI): one `make mutants-retx` on commit 31615d2 stopped after 1 h 12 min on row 10, whose line commit 6e3b417 had rewritten, so it gave no verdict; its 13 other table rows each made a passing test fail, read from their logs (tb/reruns.rst). Row 10 of the table and row 13 of the misses now follow their rewritten lines (the start's corrected flag and the transmit pointer's described count) and apply cleanly, but were not run again. Row 6 was retired because its line was deleted and row 16 replaced it; row 13 of the table is equivalent because bursts are at least 8 words. flow/mutants.py stops at the first row it cannot plant.
+18. Planted retransmit bugs (tests/mutants/retx_table.csv, `make mutants-retx`, outside CI): on the release commit c80bbf9 every one of the 14 table rows, rows 10 and 13 of the earlier run included, made a passing test fail (tb/reruns.rst). The one listed miss, formerly held equivalent, was caught by test_rt_short_bursts since its line compares with the transmit pointer's described count, so it moved to the table, which now has 15 rows and no listed miss. Rows 3 and 15 follow lines that the replay unit's reset copies rewrote after that run and were not run again. Row 6 was retired because its line was deleted and row 16 replaced it. flow/mutants.py stops at the first row it cannot plant.
 19. Management: IRQ_STATUS bit 1 rises when a plane fails, also when both fail and no port moves; the interface document states this rule. A loss of the gtx PLL lock ending a frame without TX_ER was not reproduced in test_pll_stop_gtx.
-20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. tb/run_tests.py names each log after its test only, so one list with a test on several seeds must not run with more than one job. tb/reruns.rst records the outside-CI sets on commit 31615d2: the full upgrade set 58 of 59 (the listed backlog miss failing), tests/cases/tb/gaps.txt 7 of 7, the shipping failover and move tests 50 of 50 on ten seeds each, test_rt_failover_clock 21 of 21 with seed 302, test_rt_cut_mark on seeds 375 and 307 (known issue 22); test_rt_failover_lane, test_rt_failover_prefetch and test_rt_move_back of upgrade_failover_seeds.txt were not run.
+20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. tb/run_tests.py names each log after its test only, so one list with a test on several seeds must not run with more than one job. tb/reruns.rst records the outside-CI sets on commit 31615d2: the full upgrade set 58 of 59 (the listed backlog miss failing), tests/cases/tb/gaps.txt 7 of 7, the shipping failover and move tests 50 of 50 on ten seeds each, test_rt_failover_clock 21 of 21 with seed 302, test_rt_cut_mark on seeds 375 and 307 (known issue 22); test_rt_failover_lane, test_rt_failover_prefetch and test_rt_move_back of upgrade_failover_seeds.txt were not run. On the release commit c80bbf9 upgrade_failover_seeds.txt ran in full: 50 of 51 pass, and test_rt_move_back fails on seed 401 (known issue 47).
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only.
@@ -128,7 +128,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 101 idle control words between bursts and the upgrade image 1,367 (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
 34. Receive clock watch: the watch fires after 12 quiet core cycles, not the 32 of the plan, so that an XOFF cut off by a clock stop stays inside the far end's skid of 435 words (doc/spec.rst, Receive clock stop). If core_clk resets while a receive clock is already stopped, the link core sees the frozen alignment and far-end status for 12 cycles; no words arrive then and far_xon stays all XOFF, but the retransmit unit could take a stale capability bit. A stop too short for the clock monitor now adds one to ALIGN_LOSSES and makes the lanes realign.
 35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, five of eight runs of run 36 did not converge within 3,000 s of routing (shipping seeds 1 and 4, upgrade seeds 1, 2 and 4), so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. Upgrade seed 1 routed in run 33, which had no time limit, but not within the limit in run 36. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn. A failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
-36. The register bridges keep their last response word when a domain reset answers an access unserved (every reader ignores it under resp_reset), which the bridge proofs at latency 1 to 5 cover. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
+36. Since the response enable was copied per byte (rdata_load, a kept copy of settled for each byte), a bridge whose domain reset meets settled takes the captured word into its response register instead of keeping the last one; every reader ignores it under resp_reset (reg_hub and lane_copy, read but not proved), and the bridge proofs at latency 1 to 5 pass. A simulation check stops if a copy differs from settled, and it was not seen to fail. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
 37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.
 38. `make release` completed once, as run 36, over four segments on one build folder (runs/36-release-v1.0.md). Its nearest to a whole run from a clean checkout (segment C) took 71.6 min on this 15-core machine, keeping only the syntheses, the unit synthesis and the four-state runs from before. The kernel's per-session scheduling groups, if on, give the release's session one share against other sessions' work: in segment B the routes got a third of a core each until the grouping was turned off. A route stopped at its time limit keeps that result with its stamp, so the same netlist and settings are not routed again by a later `make release`. Each test's stamp holds the digest of its binary, so a rebuild that changes the binary reruns every release test of that image.
 39. Run 34's routed upgrade seeds point at three paths left by this round's changes: the replay unit's own reset copy still drives logic 35 columns away inside the replay unit (core_clk 79.4 MHz), the replay unit's ack state takes 17 LUT levels (89.7 MHz), and the register bridge's response enable now waits for the synchronized domain reset, which fans out to 32 response flops (txa_clk 120.7 MHz).
