@@ -285,8 +285,10 @@ module reg_hub #(
 
 `ifndef SYNTHESIS
             always @(posedge clk)
-                if (copies_reset && !rst && (target != domain || landing_pick != land_index))
-                    $error("reg_hub: byte %0d's pick copies differ from domain and land_index", d);
+                if (copies_reset && !rst && (target != domain || landing_pick != land_index)) begin
+                    $display("reg_hub: byte %0d's pick copies differ from domain and land_index", d);
+                    $stop;
+                end
 `endif
         end
     endgenerate
@@ -444,8 +446,10 @@ module reg_hub #(
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (copies_reset && !rst && copy_domain != domain)
-            $error("reg_hub: the lane copy's domain differs from domain");
+        if (copies_reset && !rst && copy_domain != domain) begin
+            $display("reg_hub: the lane copy's domain differs from domain");
+            $stop;
+        end
 `endif
 
     generate
