@@ -272,17 +272,17 @@ The routed runs of the distance change left the receive lanes limited by the tra
      - A third granted request can escape the failover discard. Three packets become ready together on plane A. Port 0 leaves A in cycle 0, and A's scheduler, with a port mask up to 3 cycles old, grants channels 8 and 9 in cycles 0 and 1 and channel 0 in cycle 2. The reader's two-entry request FIFO holds 8 and 9, so channel 0's request waits in a slice. The discard looks at cycle 5, finds nothing of port 0 and ends. Plane B sends the first burst of channel 0's packet, A's held request later takes the second burst and A's framer drops it, so the packet is delivered 256 bytes short with good CRCs and no count.
      - high
      - The reader's request FIFO takes three requests, and the discard's delay is checked again against the longest path from a grant to its reader.
-     - test_failover_three_grants (gaps.txt, seed 87) and test_rt_failover_three_grants (upgrade_full.txt, seed 158): one packet each on channels 10, 9 and 0 behind a far-end XOFF on plane A, then a failover forced for one cycle (plane A's far-end link-down cause) at ten offsets around the grants; one trial must put the three grants within 6 cycles before and 3 after the flip with one at or after it, and every frame must be delivered whole or counted. On commit 703bd1b both fail for want of the case, since the third grant waits for a burst to leave (144 and 330 cycles after the XON word), and their accounting holds (11 and 15 frames lost, all in FAILOVER_DROPS). On the three-burst RTL of commit 05707ff with a two-entry request FIFO (the edit of its tb/rule_variant.sh) the grants came every third cycle, and four trials put the last of them 1 to 4 cycles after the flip, the finding's case, yet every lost frame was counted (15 of 15) and none came short, so the test did not catch the two-entry FIFO. It failed only on its stimulus check, whose window was then too narrow for grants three cycles apart and has since been widened without a new run. The fixed RTL of commit 05707ff gave the same cycles and the same 15 lost and counted frames. The row is open: no test yet fails on the two-entry FIFO. test_rt_failover_three_grants was not run on that RTL.
+     - test_failover_three_grants (gaps.txt, seed 87) and test_rt_failover_three_grants (upgrade_full.txt, seed 158): one packet each on channels 10, 9 and 0 behind a far-end XOFF on plane A, then a failover forced for one cycle (plane A's far-end link-down cause) at ten offsets around the grants; one trial must put the three grants within 6 cycles before and 3 after the flip with one at or after it, and every frame must be delivered whole or counted. On commit 703bd1b both fail for want of the case, since the third grant waits for a burst to leave (144 and 330 cycles after the XON word), and their accounting holds (11 and 15 frames lost, all in FAILOVER_DROPS). On a trial version of the three-burst RTL, which the design does not contain, with a two-entry request FIFO the grants came every third cycle, and four trials put the last of them 1 to 4 cycles after the flip, the finding's case, yet every lost frame was counted (15 of 15) and none came short, so the test did not catch the two-entry FIFO. It failed only on its stimulus check, whose window was then too narrow for grants three cycles apart and has since been widened without a new run. The trial version with three entries gave the same cycles and the same 15 lost and counted frames. The row is open: no test yet fails on the two-entry FIFO. test_rt_failover_three_grants was not run on that RTL.
    * - 56
      - One more granted burst breaks the port TX FIFO's depth rule. The far end's committed bursts become one on the wire and three granted (136 words, 1.898 us), so the skid time grows to 584 core cycles and the skid to 467 words. D − X then falls 19 words short of S + W in every image (shipping 448 against 467).
      - medium
      - The skid time, the XOFF threshold, the move-back skid time and the far end's figure are derived again in the specification.
-     - test_skid_worst (ci.txt, seed 88, listed miss) and test_rt_skid_worst (upgrade_full.txt and upgrade_window.txt, seed 156): port 1 offered long packets far past its line rate, and at each rise of port_tx_xoff the far end sends on for the time that one burst on the wire and three granted allow. The threshold X applied (the fill before each rise), the words after a rise against S = 467, the fill at the rise plus those words, X + S + W and the TX_FIFO_PEAK high-water mark are each judged against D = 1,024 + W. On commit 703bd1b both fail on X + S + W: 1,043 against 1,024 and 2,067 against 2,048, with at most 405 and 389 words after a rise and high-water marks of 893 and 873. On the three-burst RTL of commit 05707ff test_skid_worst met every check it made before its final accounting (threshold 544 words, X + S = 1,011 against 1,024, at most 412 words after a rise, skid time 6.00 us against 6.511 us), and the run was cut off there by the runner's 900 s limit on a loaded machine, so it has no verdict. The copy of that RTL with the 576-word threshold, test_rt_skid_worst on that RTL and the deepened window on it were not run.
+     - test_skid_worst (ci.txt, seed 88, listed miss) and test_rt_skid_worst (upgrade_full.txt and upgrade_window.txt, seed 156): port 1 offered long packets far past its line rate, and at each rise of port_tx_xoff the far end sends on for the time that one burst on the wire and three granted allow. The threshold X applied (the fill before each rise), the words after a rise against S = 467, the fill at the rise plus those words, X + S + W and the TX_FIFO_PEAK high-water mark are each judged against D = 1,024 + W. On commit 703bd1b both fail on X + S + W: 1,043 against 1,024 and 2,067 against 2,048, with at most 405 and 389 words after a rise and high-water marks of 893 and 873. On the trial version of the three-burst RTL test_skid_worst met every check it made before its final accounting (threshold 544 words, X + S = 1,011 against 1,024, at most 412 words after a rise, skid time 6.00 us against 6.511 us), and the run was cut off there by the runner's 900 s limit on a loaded machine, so it has no verdict. The copy of that RTL with the 576-word threshold, test_rt_skid_worst on that RTL and the deepened window on it were not run.
    * - 57
      - The three-burst prefetch rule fails for mixed burst sizes. A 32-word burst behind three 8-word bursts needs 47 cycles (shipping) or 55 (upgrade) to be whole or startable, while the three bursts leave in 35.0. The framer waits 12 or 20 cycles while the FIFO drains 9.3 or 15.4 words, so an idle word goes out unless the fill stays that far above the low mark, and the fill limit is 32 words.
      - medium
      - The rule is stated over the sizes of the three bursts ahead. The low mark and the fill limit are derived from the decision latency and this longest wait, and the round trip and skids are derived again if the fill limit rises.
-     - test_backlog_mixed_frames (ci.txt, seed 85, listed miss) and test_rt_backlog_mixed_frames (upgrade_full.txt, seed 157): at each level one port with a 1,518-byte frame and three with six 64-byte frames behind a far-end XOFF on plane A, then no idle control word between bursts while at least 24 frames wait, with at least one 32-word burst behind three of 8 words. On commit 703bd1b they count 820 and 1,156 idle control words (170 and 169 bursts). test_long_one_plane_short (long.txt, seed 204) runs four ports of 64-byte frames on plane A for 10 ms against 53.57 M words/s; on the upgrade image of commit 703bd1b plane A carried 48.4 M words/s (90.4 %) and 5,397 of 62,428 frames were dropped and counted, and the shipping image was not run. On the three-burst RTL of commit 05707ff test_backlog_mixed_frames still counts 96 idle control words in 168 bursts, so the finding is not met there, and where the idle words fall was not traced. test_rt_backlog_mixed_frames and the 10 ms run were not run on that RTL.
+     - test_backlog_mixed_frames (ci.txt, seed 85, listed miss) and test_rt_backlog_mixed_frames (upgrade_full.txt, seed 157): at each level one port with a 1,518-byte frame and three with six 64-byte frames behind a far-end XOFF on plane A, then no idle control word between bursts while at least 24 frames wait, with at least one 32-word burst behind three of 8 words. On commit 703bd1b they count 820 and 1,156 idle control words (170 and 169 bursts). test_long_one_plane_short (long.txt, seed 204) runs four ports of 64-byte frames on plane A for 10 ms against 53.57 M words/s; on the upgrade image of commit 703bd1b plane A carried 48.4 M words/s (90.4 %) and 5,397 of 62,428 frames were dropped and counted, and the shipping image was not run. On the trial version of the three-burst RTL test_backlog_mixed_frames still counts 96 idle control words in 168 bursts, so the finding is not met there, and where the idle words fall was not traced. test_rt_backlog_mixed_frames and the 10 ms run were not run on that RTL.
 
 Review of the register access change
 ------------------------------------
