@@ -66,7 +66,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | `.ci/run` on a clean checkout of commit 5d8b9d5 passed in 18 min 28 s: 43 of 44 shipping tests and the four-state run pass, the one failure (test_backlog_short_frames, known issue 33) is listed in tests/known_misses.txt, and the 7 planted bugs are each caught |
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (16 tests) in the same run: 15 pass, test_rt_backlog_short_frames fails and is listed. test_rt_fallback_burst (review row 38) and test_rt_abort_accept fail on the RTL of commit 66a6192 and pass on that of commit 10de116 (tb/README.rst) |
 | Design review findings 16 to 18 (rows 51 to 53) | 16 and 17 met in simulation, 18 not met | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; the short-frame backlog gets 101 and 1,367 idle control words (doc/design_review.rst) |
-| Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 to 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passes on the present RTL; the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so the tests of findings 20 to 22 fail (known issue 46) |
+| Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 to 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so the tests of findings 20 to 22 fail (known issue 46) |
 | 150 MHz receive lane clocks | not met | run 36: rxa_clk 138.9 MHz (shipping seed 2, committed), 137.4 (shipping seed 3), 130.5 (upgrade seed 3, committed); rxb_clk 157.5, 146.8 and 154.1 MHz. Best figures of all runs: rxa_clk 151.3 MHz and rxb_clk 158.3 MHz (run 28) |
 | 150 MHz transmit lane clocks | not met on every run | run 36: txa_clk 151.8 to 175.0 MHz; txb_clk 147.8 (shipping seed 2), 155.4 (shipping seed 3), 141.4 MHz (upgrade seed 3) |
 | 90 MHz core clock, both images | not met on both committed seeds | run 36: shipping 98.6 MHz (seed 2, committed) and 89.96 (seed 3); upgrade 89.2 MHz (seed 3, committed); run 28: upgrade 96.6 MHz on seed 2 of the older RTL |
