@@ -59,7 +59,7 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs/36-release-v1.0.md), one `make release` on clean checkouts that resumed over four segments and completed on commit c80bbf9, whose RTL, netlists and testbench are those of commit b44473c. The release rule is not met for either image, so the shipping image is not frozen. Testbench figures of rows not from run 36 name their own run.
+Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs/36-release-v1.0.md), one `make release` on clean checkouts that resumed over four segments and completed on commit c80bbf9, whose RTL, netlists and testbench are those of commit b44473c. The release rule is not met for either image, so the shipping image is not frozen. Testbench figures of rows not from run 36 name their own run. Run 40 (runs/40-closure-routes.md) routed the netlists of commit 542e28a, whose RTL is that of this README's commit apart from simulation checks and comments, with the closure changes made after the release: every one of its eight runs converged and upgrade seed 1 met every clock, but no release was made from it.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
@@ -67,11 +67,12 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (16 tests) in the same run: 15 pass, test_rt_backlog_short_frames fails and is listed. test_rt_fallback_burst (review row 38) and test_rt_abort_accept fail on the RTL of commit 66a6192 and pass on that of commit 10de116 (tb/README.rst) |
 | Design review findings 16 to 18 (rows 51 to 53) | 16 and 17 met in simulation, 18 not met | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; the short-frame backlog gets 101 and 1,367 idle control words (doc/design_review.rst) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 to 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so the tests of findings 20 to 22 fail (known issue 46) |
-| 150 MHz receive lane clocks | not met | run 36: rxa_clk 138.9 MHz (shipping seed 2, committed), 137.4 (shipping seed 3), 130.5 (upgrade seed 3, committed); rxb_clk 157.5, 146.8 and 154.1 MHz. Best figures of all runs: rxa_clk 151.3 MHz and rxb_clk 158.3 MHz (run 28) |
-| 150 MHz transmit lane clocks | not met on every run | run 36: txa_clk 151.8 to 175.0 MHz; txb_clk 147.8 (shipping seed 2), 155.4 (shipping seed 3), 141.4 MHz (upgrade seed 3) |
-| 90 MHz core clock, both images | not met on both committed seeds | run 36: shipping 98.6 MHz (seed 2, committed) and 89.96 (seed 3); upgrade 89.2 MHz (seed 3, committed); run 28: upgrade 96.6 MHz on seed 2 of the older RTL |
-| 125 MHz RGMII and 50 MHz management clocks | met on every routed run | run 36: gtx_clk 128.5 to 138.2, rgmii_rxc 129.6 to 161.2, mgmt_clk 79.6 to 88.2 MHz |
-| Both images routed at full size on every seed | not met | run 36: shipping seeds 2 and 3 and upgrade seed 3 routed; shipping seeds 1 and 4 and upgrade seeds 1, 2 and 4 were stopped at the 3,000 s limit (83 to 915 overused wires) |
+| 150 MHz receive lane clocks | not met on the committed seeds | run 40 (commit 542e28a): rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs, both met on shipping seed 1 and upgrade seeds 1 and 4 (rxb_clk not on 4); committed seeds: rxa_clk 131.4 (shipping 2) and 142.0 MHz (upgrade 3), rxb_clk 132.5 MHz (upgrade 3). Run 36 (release 1.0): rxa_clk 130.5 to 138.9, rxb_clk 146.8 to 157.5 MHz |
+| 150 MHz transmit lane clocks | met on six of eight runs | run 40: txa_clk 133.2 to 178.0 MHz, txb_clk 129.7 to 182.8 MHz, both missed only on shipping seed 3 (txa_clk 145.5) and upgrade seed 4; run 36: txb_clk 141.4 to 155.4 MHz |
+| 90 MHz core clock, both images | not met on every run | run 40: shipping 82.7 to 99.3 MHz (92.4 on the committed seed 2), upgrade 83.4 to 94.1 MHz (88.9 on the committed seed 3); run 36: shipping 98.6 and 89.96, upgrade 89.2 MHz |
+| 125 MHz RGMII and 50 MHz management clocks | met on every routed run | run 40: gtx_clk 133.0 to 150.5, rgmii_rxc 129.2 to 174.6, mgmt_clk 68.9 to 97.8 MHz |
+| Both images routed at full size on every seed | met in run 40 | run 40: all eight runs converged, router2 238 to 368 s; run 36 (release 1.0): shipping seeds 1 and 4 and upgrade seeds 1, 2 and 4 stopped at the 3,000 s limit |
+| Release rule (every clock and hold on the committed seed and one other) | not met | run 40: upgrade seed 1 is clean (every clock, hold, crossings, reset spreads, EBR check), the first run to be so; the committed upgrade seed 3 misses core_clk (88.9), rxa_clk and rxb_clk, and no shipping run is clean |
 | EBRs placed before placement, kept by the placer | met | run 36: every EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
 | Hold | met where analysed | run 36 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
 | Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | run 36: worst crossing 12.56 ns of 20.00 into mgmt_clk, worst reset spread 4.99 ns of 6.67; both checks have self-tests that fail on a known-bad case |
