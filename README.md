@@ -2,7 +2,7 @@
 
 This is the FPGA of the access-shelf line card, for the LFE5U-85F in CABGA381, speed grade 8, written in Verilog. It takes four RGMII gigabit ports, sorts their frames into 32 channels by port and priority, and carries them to the two traffic-manager cards over two backplane links (plane A on the left, plane B on the right). Each link has eight LVDS lanes per direction at 600 Mb/s with a forwarded clock and keeps Interlaken's structure: 64b/67b words striped over the lanes, meta-frames, and bursts delimited by control words with CRC24 and in-band XON/XOFF. Downstream, bursts from the traffic managers go back out of the ports. A host microcontroller reaches every register and counter over an SPI port.
 
-Two images are built from one source and share one pinout and clock plan. The shipping image carries traffic in the link format of the specification. The upgrade image (RETRANSMIT = 1) adds burst retransmission: every burst is numbered, kept in an ECC-protected replay buffer and resent on request from the far end. Neither image meets its clocks in a full-device route yet (see Status).
+Two images are built from one source and share one pinout and clock plan. The shipping image carries traffic in the link format of the specification. The upgrade image (RETRANSMIT = 1) adds burst retransmission: every burst is numbered, kept in an ECC-protected replay buffer and resent on request from the far end. Neither image meets its clocks on its committed seed yet (see Status).
 
 ## Building and testing
 
@@ -95,8 +95,8 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz on every routed run but one. Run 36 (release 1.0, netlists of commit b44473c) gives rxa_clk 130.5 to 138.9 MHz and rxb_clk 146.8 to 157.5 MHz on its three routed runs; the best figures are rxa_clk 151.3 and rxb_clk 158.3 MHz, on different runs of run 28. Three distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), and the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0 before its stages, EBRs bound beside the lane pins). The limits in run 36 are the training controller's stage 3 decision (t3_in to t4_state, 7 to 8 LUT levels, 6.81 to 7.28 ns), which cannot take a cycle more without breaking the busy loop of 5 + 2S cycles inside the 9-cycle re-read, the distance from the word path's lane number to the training state read (read_lane to t2_state, 22 rows, 7.20 ns), and lane 7's gearbox offset into its output stage 16 columns away (7.66 ns, upgrade seed 3). Out of context the staged lane unit reaches 190.6 and 183.8 MHz (run 29).
-2. core_clk: run 36 met 90 MHz on shipping seed 2 (98.6 MHz) and missed on shipping seed 3 (89.96 MHz) and on the committed upgrade seed 3 (89.2 MHz); the upgrade reached 96.6 MHz in run 28 on older RTL. The limiting paths are the replay unit's reset copy into its window count (link_b.replay.retx.rst to used, 14 LUT levels, 35 columns), the queue's reset copy over its five inputs (queue_rst to queue.inputs[2], 9.99 ns of routing), and the deframer's burst decision into the store pointer copies and its CRC state (run 33). The queue buffer's request stages, the split queue control paths and the bound EBRs took the queue's paths of runs 25 and 26 off the worst list.
+1. The receive lane clocks miss 150 MHz on the committed seeds. Run 40 (commit 542e28a) gives rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs and meets both on shipping seed 1 and upgrade seed 1; run 36 (release 1.0) gave rxa_clk 130.5 to 138.9 MHz. Four distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0, EBRs bound beside the lane pins), and the closure changes of run 40 (the training controller's hold-off and two-stage decision, the word path's search a cycle ahead with a select copy per lane pair, the RX CDC FIFO's two-step pointer conversion). The training controller's stage 3 decision is gone from the worst paths. The limits in run 40 are the lane register block's counter read (regs.read_index to gather_add and take_read, 5 to 6 LUT levels, 7.04 to 7.64 ns), the word path's grant into its choice (8 levels, 7.61 ns), the RX CDC FIFO's write-side fill count (a 21-level carry chain, 7.43 ns), and the controller's lane number into its state read across 11 to 34 columns (t1_lane to t2_state, 6.90 to 7.40 ns).
+2. core_clk misses 90 MHz on the committed upgrade seed (88.9 MHz in run 40) and on three other runs of run 40 (82.7 to 89.0 MHz); the committed shipping seed meets it (92.4 MHz). The limits in run 40 are all in the queue: took_late into the walker's chain count (6 LUT levels, 11.24 to 11.99 ns), the chain count into an input slice 63 rows away, and the buffer's output group into a reader's data. The replay unit's reset and ack paths and the deframer's burst decision, the limits of runs 33 to 36, are gone from the worst paths.
 3. The queue misses its 120 MHz out-of-context aim on seed 1 (117.55 MHz, run 30) since the free list's take is registered: took_late drives the free list's push-or-RAM decision into its 11-bit RAM count (8.51 ns). The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh).
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them; flow/crossing_check.py checks every routed crossing against the capture period on every run, and flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release.
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
@@ -129,11 +129,11 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
 33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 101 idle control words between bursts and the upgrade image 1,367 (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
 34. Receive clock watch: the watch fires after 12 quiet core cycles, not the 32 of the plan, so that an XOFF cut off by a clock stop stays inside the far end's skid of 435 words (doc/spec.rst, Receive clock stop). If core_clk resets while a receive clock is already stopped, the link core sees the frozen alignment and far-end status for 12 cycles; no words arrive then and far_xon stays all XOFF, but the retransmit unit could take a stale capability bit. A stop too short for the clock monitor now adds one to ALIGN_LOSSES and makes the lanes realign.
-35. EBR placement: each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. On commit 7208693's netlists binding cost the shipping image core_clk and the receive clocks on seeds 1 and 4 (runs/32-ebr-placement.md); on commit 3137ac5's netlists the bound runs were the better ones. With the EBRs bound, five of eight runs of run 36 did not converge within 3,000 s of routing (shipping seeds 1 and 4, upgrade seeds 1, 2 and 4), so routing congestion at 58 % (shipping) and 68 % (upgrade) of the device remains a limit. Upgrade seed 1 routed in run 33, which had no time limit, but not within the limit in run 36. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn. A failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
+35. EBR placement and routing convergence: with the EBRs bound, five of eight runs of run 36 did not converge within 3,000 s of routing; the heat maps of run 35 put the lasting overuse on four select nets of the register hub at the centre (128 to 142 loads), and in run 40, with those nets copied and the other closure changes, all eight runs converged in 238 to 368 s of router2. Run 40 changed much at once, so which change brought the convergence is not shown, and no heat map was read on it. Each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn; plane B's transmit FIFO alone now takes row 46. A failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
 36. Since the response enable was copied per byte (rdata_load, a kept copy of settled for each byte), a bridge whose domain reset meets settled takes the captured word into its response register instead of keeping the last one; every reader ignores it under resp_reset (reg_hub and lane_copy, read but not proved), and the bridge proofs at latency 1 to 5 pass. A simulation check stops if a copy differs from settled, and it was not seen to fail. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
 37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.
 38. `make release` completed once, as run 36, over four segments on one build folder (runs/36-release-v1.0.md). Its nearest to a whole run from a clean checkout (segment C) took 71.6 min on this 15-core machine, keeping only the syntheses, the unit synthesis and the four-state runs from before. The kernel's per-session scheduling groups, if on, give the release's session one share against other sessions' work: in segment B the routes got a third of a core each until the grouping was turned off. A route stopped at its time limit keeps that result with its stamp, so the same netlist and settings are not routed again by a later `make release`. Each test's stamp holds the digest of its binary, so a rebuild that changes the binary reruns every release test of that image.
-39. Run 34's routed upgrade seeds point at three paths left by this round's changes: the replay unit's own reset copy still drives logic 35 columns away inside the replay unit (core_clk 79.4 MHz), the replay unit's ack state takes 17 LUT levels (89.7 MHz), and the register bridge's response enable now waits for the synchronized domain reset, which fans out to 32 response flops (txa_clk 120.7 MHz).
+39. Run 40's other misses: transmit lanes on upgrade seed 4 (a lane's chunk index 6 rows from its chunk register, 133.2 MHz, and a bridge's response load copy 17 rows from its settling flop, 129.7 MHz) and shipping seed 3 (the word builder's ones count, 145.5 MHz). The committed seeds stay shipping 2 and upgrade 3, which run 40 does not change, since a seed is not chosen by its timing.
 40. Training controller: each lane has a hold-off counter (2 + 2S cycles from a command, a loop of 7 + 2S) and the decision takes two stages; the state is written back 4 cycles after its read. The checks that stop on a re-read before the write-back and on a word judged inside a hold-off were seen to fail on copies in the controller's unit bench (make -C tb/unit train-broken), not in the top-level testbench. The two-stage decision is compared with the old one in simulation only. The recount gives the longest training 242.7 us and the longest recovery 249.5 us, and CHANNEL_LIMIT's 704 pages cover 250.6 us, 1.1 us more. The testbench's LANE_TRAINING_US limit (42 lane cycles a tap) is below the specification's 46. Stage 2's carry arithmetic is still 5 cells deep. test_train_reread (finding 19) is in tests/cases/tb/gaps.txt, not in CI.
 41. Receive word path: the round robin searches a cycle ahead and each lane pair reads through its own select copy, and the RX CDC FIFO converts its read pointer in two registered steps; unit benches compare each with the old logic (make -C tb/unit word-path fifo, with broken copies). Lane pairs go by index, not by pin position (plane A's lanes 2 and 3 are five ball rows apart). The 9-bit head select to the training controller still crosses the side in one cycle, and the four pair windows put a 4-input OR into stage 2. The RX CDC overflow fill can read one word higher than before.
 42. Replay unit: five kept copies of core_rst (one per sub-block) and the ack window check a cycle after the take. An ack that needs no ring read is applied a cycle later than before, and an ack outside the window reads the ring once to no purpose before its restart. The deepest path into words_left's enable grew from 8 to 11 cells in synthesis. A simulation check compares each ack's decision and the used count with the unsplit logic. On this change 26 of the 59 tests of upgrade_full.txt and the upgrade CI set on both window depths ran; the Murphi replay pipeline model was not rerun.
