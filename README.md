@@ -127,7 +127,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 30. The classifiers' VLAN_INDEX and VLAN_ENTRY registers are documented in doc/interface.rst since commit 189c9db; the rest of the register map was brought up to the decode in the same change and was not compared again after later RTL changes.
 31. Icarus needs every signal declared before its first use; tb/four_state/hoist.py moves declarations in a copy where a file still has such a use. retx_link.v no longer needs it.
 32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
-33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 101 idle control words between bursts and the upgrade image 1,367 (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
+33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 103 idle control words between bursts and the upgrade image 1,359 (101 and 1,367 before the deframer's registered burst decision) (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
 34. Receive clock watch: the watch fires after 12 quiet core cycles, not the 32 of the plan, so that an XOFF cut off by a clock stop stays inside the far end's skid of 435 words (doc/spec.rst, Receive clock stop). If core_clk resets while a receive clock is already stopped, the link core sees the frozen alignment and far-end status for 12 cycles; no words arrive then and far_xon stays all XOFF, but the retransmit unit could take a stale capability bit. A stop too short for the clock monitor now adds one to ALIGN_LOSSES and makes the lanes realign.
 35. EBR placement and routing convergence: with the EBRs bound, five of eight runs of run 36 did not converge within 3,000 s of routing; the heat maps of run 35 put the lasting overuse on four select nets of the register hub at the centre (128 to 142 loads), and in run 40, with those nets copied and the other closure changes, all eight runs converged in 238 to 368 s of router2. Run 40 changed much at once, so which change brought the convergence is not shown, and no heat map was read on it. Each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn; plane B's transmit FIFO alone now takes row 46. A failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
 36. Since the response enable was copied per byte (rdata_load, a kept copy of settled for each byte), a bridge whose domain reset meets settled takes the captured word into its response register instead of keeping the last one; every reader ignores it under resp_reset (reg_hub and lane_copy, read but not proved), and the bridge proofs at latency 1 to 5 pass. A simulation check stops if a copy differs from settled, and it was not seen to fail. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
