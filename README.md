@@ -63,7 +63,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | `.ci/run` on a clean checkout of commit dc472f3 (JOBS=7, beside the eight routes of run 40) passed in 31 min 31 s: 43 of 46 shipping runs pass with the four-state run, the three failures (test_backlog_short_frames, test_backlog_mixed_frames, test_skid_worst, known issues 33 and 46) are listed in tests/known_misses.txt, and the 7 planted bugs are each caught |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | `.ci/run` on a clean checkout of commit 765d672 passed in 13 min 41 s with nothing else running (and on commit dc472f3, same code, in 31 min 31 s with JOBS=7 beside the eight routes of run 40): 43 of 46 shipping runs pass with the four-state run, the three failures (test_backlog_short_frames, test_backlog_mixed_frames, test_skid_worst, known issues 33 and 46) are listed in tests/known_misses.txt, and the 7 planted bugs are each caught |
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (16 tests) in the same run: 15 pass, test_rt_backlog_short_frames fails and is listed. On the release commit c80bbf9 all 59 tests of upgrade_full.txt ran in the coverage build (58 pass, the same listed miss) |
 | Design review findings 16 to 18 (rows 51 to 53) | 16 and 17 met in simulation, 18 not met | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; the short-frame backlog gets 101 and 1,367 idle control words (doc/design_review.rst) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 to 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so the tests of findings 20 to 22 fail (known issue 46) |
@@ -103,7 +103,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
 8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window (REPLAY_WORDS = 1,536) is simulated and linted, and its link core reaches 124.5 and 128.8 MHz out of context (run 13), but the image was not synthesized or routed whole. Review row 44 notes that 1,536 words is half as deep again where the change asks for a tenth more; the specification rounds 1,127 words up to whole EBR pairs.
-9. `.ci/run` took 18 min 28 s on a clean checkout of commit 5d8b9d5 on this 15-core machine with nothing else running. On commit dc472f3, which adds the unit benches of the training controller, word path and RX CDC FIFO, `make stage-selftest` and two short listed-miss tests, it took 31 min 31 s with JOBS=7 beside eight routes, so its time alone on the machine was not measured. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
+9. `.ci/run` took 13 min 41 s on a clean checkout of commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
 12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 2 on all 16 lanes, chosen from the distances of run 28's placements; the per-lane parameter allows 1. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
