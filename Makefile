@@ -20,7 +20,7 @@ test:
 	$(MAKE) -j$(JOBS) --jobserver-style=fifo --output-sync=target ci-steps
 
 ci-steps: synth tb-binaries mutants-run lint crossings model-test retx-unit mac-unit regaccess-check pin-selftest pins \
-          hold-selftest crossing-selftest reset-spread-selftest ebr-selftest stage-selftest logic-print-selftest generated reset-copies pack images \
+          hold-selftest crossing-selftest reset-spread-selftest ebr-selftest stage-selftest logic-print-selftest freeze-selftest generated reset-copies pack images \
           image-selftest tb-ci mutants
 
 include tb/tb.mk
@@ -185,24 +185,20 @@ image-selftest: pack-shipping
 	grep -q "clocks.rxb_div at X126/Y46/CLKDIV0" $(BUILD)/image_selftest/clocks.out
 
 # SHIPPING FREEZE
-# The shipping image's elaborated logic and constraints must equal those of
-# its frozen tag. The digest leaves out source positions only, so any change
-# of the shipping logic fails, and a change inside the upgrade's own
-# generate branches or in a comment passes.
-FREEZE_TAG ?= shipping-1.0
+# The shipping image's elaborated logic and constraints must equal the digest
+# in the committed freeze file. The digest leaves out source positions only,
+# so any change of the shipping logic fails, and a change inside the
+# upgrade's own generate branches or in a comment passes.
+FREEZE_FILE ?= flow/shipping_freeze.txt
 
-.PHONY: shipping-frozen logic-print-selftest
+.PHONY: shipping-frozen freeze-selftest logic-print-selftest
 shipping-frozen:
 	rm -rf $(BUILD)/freeze
-	mkdir -p $(BUILD)/freeze/tag
-	git archive $(FREEZE_TAG) rtl constraints | tar -x -C $(BUILD)/freeze/tag
-	sh flow/logic_print.sh $(BUILD)/freeze/tag $(abspath $(BUILD))/freeze/tag_out > $(BUILD)/freeze/tag.digest & \
-	sh flow/logic_print.sh . $(abspath $(BUILD))/freeze/head_out > $(BUILD)/freeze/head.digest; \
-	head=$$?; wait $$! || exit 1; exit $$head
-	@echo "shipping image at $(FREEZE_TAG): $$(cat $(BUILD)/freeze/tag.digest)"
-	@echo "shipping image here:        $$(cat $(BUILD)/freeze/head.digest)"
-	cmp -s $(BUILD)/freeze/tag.digest $(BUILD)/freeze/head.digest || \
-	    { echo "the shipping image's logic differs from $(FREEZE_TAG)"; exit 1; }
+	sh flow/freeze_check.sh $(FREEZE_FILE) . $(BUILD)/freeze
+
+# The freeze check must pass an unchanged case and fail a changed one
+freeze-selftest:
+	sh flow/freeze_selftest.sh $(BUILD)/freeze_selftest
 
 # GENERATED FILES
 # Each generated RTL file must match its generator, and a committed copy with

@@ -33,7 +33,7 @@ Outside CI:
 | `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur, about 5 minutes on 4 threads) |
 | `make -C formal/murphi model-broken` | the twelve broken model variants, each of which must be reported |
 | `make stats` | the link model's error and recovery statistics into doc/model_results.rst (4 min 9 s on 3 threads on commit 7208693) |
-| `make shipping-frozen` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh) against that of the tag shipping-1.0; not in CI while no such tag exists |
+| `make shipping-frozen`, `make freeze-selftest` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh) against the committed freeze file flow/shipping_freeze.txt, which flow/freeze_write.sh writes from a commit and which names that commit and the yosys version; no tag is needed. It fails while no freeze file is committed. The self-test (in CI) passes an unchanged small case and fails a changed constraint, a changed cell, a freeze file from another yosys version and a missing freeze file |
 | `make generated` | the generated CRC files against their generators (in CI), with a changed copy that must fail |
 | `make floorplan-selftest`, `make reset-spread-selftest` | the placers keep cells in a region; the routed reset spread check fails on a known-bad case (the second is in CI) |
 | `sh flow/ooc/ooc_<unit>.sh` | one unit placed and routed out of context |
@@ -90,6 +90,12 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Netlist smoke test, four-state runs | met | run 36: test_smoke on both synthesized netlists (tb/netlist_judge.py passes both) and the Icarus four-state run of both images |
 | Long runs at the stated rates (10 ms) | met | run 36: the six long runs pass; upgrade one plane 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, downstream 4.1038 Gb/s in both, no frame or packet lost (tb/README.rst) |
 | Shipping image frozen, release 1.0 | release 1.0 tagged, shipping not frozen | v1.0 on commit c80bbf9 from run 36. No routed run of the shipping image meets every clock, so it is not frozen and `make shipping-frozen` is not in CI. The tag message lists the unmet targets |
+
+## Releases
+
+| Version | Commit | Run record | Unmet targets |
+|---|---|---|---|
+| 1.0 | c80bbf9 | runs/36-release-v1.0.md | release rule (no committed seed meets every clock: shipping 2 misses rxa_clk, upgrade 3 misses core_clk and both receive lane clocks), design review finding 18 (short-frame backlog), LUT and EBR forecasts, shipping image not frozen |
 
 ## Known issues
 
