@@ -230,6 +230,10 @@ module chan_queue (
     wire        pool_full;
     wire        page_blocked;           // channel at its limit, counting a page taken just before
     reg         took_late;              // page taken in the previous cycle
+    reg         took_decide;            // copies of took_late: page decision
+    reg         took_offer;             // offers beside the arbiter
+    reg         took_refresh;           // refresh paths
+    reg         took_flags;             // channel flags
     reg  [4:0]  took_chan;
 
     wire        start      = w_valid && w_sop;
@@ -276,7 +280,7 @@ module chan_queue (
             assign written[1] = refresh_valid && refresh_write_chan[9:5] == chan;
             assign written[2] = refresh_valid && refresh_write_chan[14:10] == chan;
 
-            assign offer_stop[8 * offer +: 8] = {levels, written, took_late && took_chan == chan,
+            assign offer_stop[8 * offer +: 8] = {levels, written, took_offer && took_chan == chan,
                                                  chan == page_chan};
         end
     endgenerate
@@ -315,7 +319,7 @@ module chan_queue (
             page_next = page_levels[1:0];
     end
 
-    assign page_blocked = (took_late && page_same) ? page_next[1] : page_next[0];
+    assign page_blocked = (took_decide && page_same) ? page_next[1] : page_next[0];
 
     wire        good_end   = body && w_eop && !w_error;
     wire        one_word   = start && got_page && w_eop;
@@ -875,13 +879,63 @@ module chan_queue (
     // took_chan resets to 31, not 0, only so that synthesis keeps it apart
     // from link_chan, which holds the same value; the two drive many loads.
     always @(posedge clk)
-        if (write_rst) begin
-            took_late <= 1'b0;
+        if (write_rst)
             took_chan <= 5'd31;
-        end else begin
-            took_late <= got_page;
+        else
             took_chan <= page_chan;
+
+    // The loads of took_late lie far apart: the counts and the pool, the
+    // page decision of the write stage, the offers beside the arbiter, the
+    // refresh paths and the 32 channel flags. Each group reads a kept copy
+    // of its own.
+    (* keep *)
+    always @(posedge clk)
+        if (write_rst)
+            took_late <= 1'b0;
+        else
+            took_late <= got_page;
+
+    (* keep *)
+    always @(posedge clk)
+        if (write_rst)
+            took_decide <= 1'b0;
+        else
+            took_decide <= got_page;
+
+    (* keep *)
+    always @(posedge clk)
+        if (write_rst)
+            took_offer <= 1'b0;
+        else
+            took_offer <= got_page;
+
+    (* keep *)
+    always @(posedge clk)
+        if (write_rst)
+            took_refresh <= 1'b0;
+        else
+            took_refresh <= got_page;
+
+    (* keep *)
+    always @(posedge clk)
+        if (write_rst)
+            took_flags <= 1'b0;
+        else
+            took_flags <= got_page;
+
+`ifndef SYNTHESIS
+    reg took_checked = 1'b0;
+
+    always @(posedge clk)
+        if (write_rst)
+            took_checked <= 1'b1;
+
+    always @(posedge clk)
+        if (took_checked && {took_decide, took_offer, took_refresh, took_flags} != {4{took_late}}) begin
+            $display("chan_queue: the took_late copies differ from took_late");
+            $stop;
         end
+`endif
 
     always @(posedge clk) begin
         if (took_late)
@@ -996,13 +1050,13 @@ module chan_queue (
                 use1   <= taken_of(read_chan) - freed_of(read_chan);
                 limit1 <= limit_of(read_chan);
                 chan1  <= read_chan;
-                took1  <= took_late && took_chan == read_chan;
+                took1  <= took_refresh && took_chan == read_chan;
                 freed1 <= free_late && free_late_chan == read_chan;
             end
 
             // STAGE 2: MARGIN
             wire [11:0] margin = {1'b0, use1} - {1'b0, limit1};
-            wire        took2  = took_late && took_chan == chan1;
+            wire        took2  = took_refresh && took_chan == chan1;
             wire [1:0]  bias   = 2'd1 + {1'b0, took1} + {1'b0, took2} - {1'b0, freed1};
             reg  [4:0]  levels2;
             reg  [4:0]  chan2;
@@ -1013,7 +1067,7 @@ module chan_queue (
             end
 
             // STAGE 3: LEVELS
-            wire took3 = took_late && took_chan == chan2;
+            wire took3 = took_refresh && took_chan == chan2;
 
             assign path_levels[4 * path +: 4]   = took3 ? levels2[4:1] : levels2[3:0];
             assign path_write_chan[5 * path +: 5] = chan2;
@@ -1039,7 +1093,7 @@ module chan_queue (
                     levels_next = path_levels[7:4];
                 else if (written[0])
                     levels_next = path_levels[3:0];
-                else if (took_late && took_chan == c)
+                else if (took_flags && took_chan == c)
                     levels_next = {1'b1, levels[3:1]};
             end
 
@@ -1083,7 +1137,7 @@ module chan_queue (
     wire [10:0] used_next = used + {{10{free_late && !took_late}}, free_late ^ took_late};
     wire        peak_read = reg_req && !reg_write && reg_unit && reg_offset == 8'h62;
 
-    assign pool_full = took_late ? pool_near : pool_base;
+    assign pool_full = took_decide ? pool_near : pool_base;
 
     always @(posedge clk)
         if (write_rst) begin
