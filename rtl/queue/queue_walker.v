@@ -9,7 +9,7 @@ module queue_walker (
     input  wire [10:0] chain_first,
     input  wire [5:0]  chain_pages,
     input  wire [4:0]  chain_channel,
-    output wire        room,            // one more chain can follow the one in flight
+    output reg         room,            // one more chain can follow the one in flight, registered
 
     output wire        meta_req,
     output wire [10:0] meta_addr,
@@ -28,7 +28,10 @@ module queue_walker (
     reg [1:0]  chain_rd;
     reg [2:0]  chain_count;
 
-    assign room = chain_count <= 3'd2;
+    // The room goes to the write arbiter beside the input slices, far from
+    // here, so it is registered. It is taken from the count of the cycle
+    // before, which can have grown by one since, so it needs one free entry
+    // more than a room of the same cycle would.
 
     // WALK
     localparam IDLE = 2'd0, LINK = 2'd1, CATCH = 2'd2, FREE = 2'd3;
@@ -57,6 +60,7 @@ module queue_walker (
             chain_wr    <= 2'd0;
             chain_rd    <= 2'd0;
             chain_count <= 3'd0;
+            room        <= 1'b1;
             state       <= IDLE;
         end else begin
             if (chain_valid)
@@ -64,6 +68,7 @@ module queue_walker (
             if (start)
                 chain_rd <= chain_rd + 2'd1;
             chain_count <= chain_count + {2'd0, chain_valid} - {2'd0, start};
+            room        <= chain_count <= 3'd1;
 
             case (state)
                 IDLE:
@@ -95,6 +100,23 @@ module queue_walker (
             left <= left - 6'd1;
         end
     end
+
+`ifndef SYNTHESIS
+    // ROOM CHECK
+    // The registered room never lets a word in where the count of its own
+    // cycle would not, and the chain queue never overflows
+    always @(posedge clk)
+        if (!rst) begin
+            if (room && chain_count > 3'd2) begin
+                $display("%m: room given with %0d chains queued", chain_count);
+                $stop;
+            end
+            if (chain_valid && !start && chain_count == 3'd4) begin
+                $display("%m: chain queue overflow");
+                $stop;
+            end
+        end
+`endif
 
 endmodule
 
