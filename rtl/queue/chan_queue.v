@@ -391,7 +391,7 @@ module chan_queue (
 
     wire         data_read;
     wire [12:0]  data_addr;
-    wire [143:0] data_pair;
+    wire [287:0] data_pair;             // one pair per reader
 
     queue_buffer buffer (
         .clk     (clk),
@@ -665,7 +665,7 @@ module chan_queue (
                 .meta_data       (meta_data),
                 .data_read       (r_data_read[l]),
                 .data_addr       (r_data_addr[13 * l +: 13]),
-                .data_pair       (data_pair),
+                .data_pair       (data_pair[144 * l +: 144]),
                 .active          (r_active[l]),
                 .active_channel  (r_active_chan[5 * l +: 5]),
                 .queued          (r_queued[2 * l +: 2]),
