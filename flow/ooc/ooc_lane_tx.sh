@@ -47,7 +47,7 @@ import json, sys
 module = json.load(open(sys.argv[1]))["modules"]["link_tx_lanes"]
 flop_outputs = {bit for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF"
                 for bit in cell["connections"]["Q"] if isinstance(bit, int)}
-copies = ["take", "chunk_first", "chunk_index", "fill_select", "load"]
+copies = ["take", "chunk_first", "fill_select", "load"]
 merged = []
 for name in copies:
     lanes = []

@@ -32,7 +32,6 @@ module lane_tx (
     // one lane. keep stops yosys from merging the copies.
     reg        take;
     reg        chunk_first;
-    reg [2:0]  chunk_index;
     reg [10:0] fill_select;
     reg        load;
 
@@ -41,13 +40,11 @@ module lane_tx (
         if (rst_local) begin
             take        <= 1'b0;
             chunk_first <= 1'b0;
-            chunk_index <= 3'd0;
             fill_select <= 11'd0;
             load        <= 1'b0;
         end else begin
             take        <= ahead_take;
             chunk_first <= ahead_chunk_first;
-            chunk_index <= ahead_chunk_index;
             fill_select <= ahead_fill_select;
             load        <= ahead_load;
         end
@@ -56,7 +53,8 @@ module lane_tx (
     // The builder fills holding while the gearbox still sends the previous
     // word from sending. Bits before the first load are zero.
     reg [66:0] holding;
-    reg [66:0] sending;
+    reg [66:64] sending;                // header of the word being sent
+    reg [63:0] remaining;               // its payload, the next chunk's byte in 63:56
 
     always @(posedge clk)
         if (rst_local)
@@ -64,32 +62,31 @@ module lane_tx (
         else if (holding_write)
             holding <= holding_word;
 
+    // The payload moves up a byte with every take, so the next chunk's byte
+    // is always in the top byte and no chunk index is needed. A load comes
+    // with the take of the last chunk, chunk 7, so it restarts at chunk 0.
     always @(posedge clk)
-        if (rst_local)
-            sending <= 67'd0;
-        else if (load)
-            sending <= holding;
+        if (rst_local) begin
+            sending   <= 3'd0;
+            remaining <= 64'd0;
+        end else if (load) begin
+            sending   <= holding[66:64];
+            remaining <= holding[63:0];
+        end else if (take) begin
+            remaining <= {remaining[55:0], 8'd0};
+        end
+
+    // The schedule's chunk index is read only by the chunk order check below
+    wire unused = &{1'b0, ahead_chunk_index};
 
     // CHUNK SELECT
     // The chunk is chosen a cycle before it is taken, so that held takes it
-    // from a flop. A take never follows a take, and a load comes with a
-    // take, so neither chunk_index nor sending changes between the choice
-    // and the take.
+    // from a flop. A take never follows a take, so the word does not move
+    // between the choice and the take.
     reg [10:0] chunk;                   // 10:8 used by the first chunk only
 
-    always @(posedge clk) begin
-        chunk[10:8] <= sending[66:64];
-        case (chunk_index)
-            3'd0:    chunk[7:0] <= sending[63:56];
-            3'd1:    chunk[7:0] <= sending[55:48];
-            3'd2:    chunk[7:0] <= sending[47:40];
-            3'd3:    chunk[7:0] <= sending[39:32];
-            3'd4:    chunk[7:0] <= sending[31:24];
-            3'd5:    chunk[7:0] <= sending[23:16];
-            3'd6:    chunk[7:0] <= sending[15:8];
-            default: chunk[7:0] <= sending[7:0];
-        endcase
-    end
+    always @(posedge clk)
+        chunk <= {sending, remaining[63:56]};
 
     // GEARBOX
     // Chunks are bits 66:56 first, then one byte at a time. The gearbox
@@ -156,7 +153,7 @@ module lane_tx (
 
     // CHUNK TIMING
     // A chunk taken right after a take or a load would have been chosen
-    // before the index or the word moved on
+    // before the word moved on
     reg moved_before;
 
     always @(posedge clk)
@@ -168,6 +165,32 @@ module lane_tx (
                 $stop;
             end
             moved_before <= take | load;
+        end
+
+    // CHUNK ORDER
+    // The shifted payload against the byte that the schedule's chunk index
+    // selects from the whole word, as the chunk select did before the shift
+    reg [2:0]  chunk_index;
+    reg [63:0] sent_word;
+    reg [7:0]  chunk_reference;
+
+    always @(posedge clk)
+        if (rst_local) begin
+            chunk_index <= 3'd0;
+            sent_word   <= 64'd0;
+        end else begin
+            chunk_index <= ahead_chunk_index;
+            if (load)
+                sent_word <= holding[63:0];
+        end
+
+    always @(posedge clk)
+        chunk_reference <= sent_word[8 * (7 - chunk_index) +: 8];
+
+    always @(posedge clk)
+        if (!rst_local && take && chunk[7:0] !== chunk_reference) begin
+            $display("%m: chunk %h where the chunk index selects %h", chunk[7:0], chunk_reference);
+            $stop;
         end
 `endif
 
