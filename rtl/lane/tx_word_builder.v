@@ -332,11 +332,18 @@ module tx_word_builder (
                                    {2'd0, s7_nibble[4 * quarter + 2]} + {2'd0, s7_nibble[4 * quarter + 3]};
     end
 
-    reg        s9_valid;
-    reg [2:0]  s9_lane;
-    reg        s9_control;
-    reg [63:0] s9_sent;
-    reg [6:0]  s9_ones;
+    // The lane's running disparity is read here, a stage ahead of its use,
+    // so the LUT RAM read and the written flag's select have a cycle of
+    // their own. It is written back two cycles later, long before the
+    // lane's next word reaches this stage.
+    wire signed [7:0] disparity_read = lane_written[s8_lane] ? disparity_ram[s8_lane] : 8'sd0;
+
+    reg              s9_valid;
+    reg [2:0]        s9_lane;
+    reg              s9_control;
+    reg [63:0]       s9_sent;
+    reg [6:0]        s9_ones;
+    reg signed [7:0] s9_sum;
 
     always @(posedge clk) begin
         if (rst)
@@ -347,13 +354,12 @@ module tx_word_builder (
         s9_control <= s8_control;
         s9_sent    <= s8_sent;
         s9_ones    <= {2'd0, s8_quarter[0]} + {2'd0, s8_quarter[1]} + {2'd0, s8_quarter[2]} + {2'd0, s8_quarter[3]};
+        s9_sum     <= disparity_read;
     end
 
-    // STAGE 10: RUNNING DISPARITY READ
+    // STAGE 10: RUNNING DISPARITY
     // With bit 66 clear a word of p payload ones has disparity 2p - 65, odd
     // and never zero, and inverting it gives the negative
-    wire signed [7:0] disparity_read = lane_written[s9_lane] ? disparity_ram[s9_lane] : 8'sd0;
-
     reg              s10_valid;
     reg [2:0]        s10_lane;
     reg              s10_control;
@@ -372,9 +378,9 @@ module tx_word_builder (
         s10_lane          <= s9_lane;
         s10_control       <= s9_control;
         s10_sent          <= s9_sent;
-        s10_sum           <= disparity_read;
-        s10_sum_nonzero   <= disparity_read != 8'sd0;
-        s10_sum_positive  <= disparity_read > 8'sd0;
+        s10_sum           <= s9_sum;
+        s10_sum_nonzero   <= s9_sum != 8'sd0;
+        s10_sum_positive  <= s9_sum > 8'sd0;
         s10_word          <= $signed({s9_ones, 1'b0}) - 8'sd65;
         s10_word_positive <= s9_ones >= 7'd33;
     end
