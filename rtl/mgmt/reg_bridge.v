@@ -50,7 +50,8 @@ module reg_bridge #(
     reg [31:0] dom_rdata    = 32'd0;
     reg        dom_hit      = 1'b0;
     reg        dom_reset    = 1'b0;
-    reg [3:0]  rdata_load   = 4'd0;     // settled, one copy per byte of dom_rdata
+    reg [3:0]  load_ahead   = 4'd0;     // settling[0], one copy per byte of dom_rdata
+    reg [3:0]  rdata_load   = 4'd0;     // load_ahead a cycle later
     /* verilator lint_on PROCASSINIT */
 
     // MGMT SIDE
@@ -148,17 +149,22 @@ module reg_bridge #(
     end
 
     // Response data
-    // Each byte loads on its own registered copy of settled, so neither the
-    // handshake compare nor rst_sync fans out to all 32 flops. A reset that
-    // meets settled answers the access unserved in that same cycle, so the
-    // word still changes only with the acknowledge, and every reader ignores
-    // it under resp_reset.
+    // Each byte loads on a chain of two kept copies of its own, so neither
+    // the handshake compare nor rst_sync fans out to all 32 flops, and the
+    // response register, which sits towards the mgmt side, is reached from
+    // a flop beside it. The second copy takes no reset, so a reset that meets
+    // settling[1] loads the captured word a cycle after the access was
+    // answered unserved. Every reader ignores the word under resp_reset.
     genvar byte_index;
     generate
         for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : response
             (* keep *)
             always @(posedge clk)
-                rdata_load[byte_index] <= !rst_sync && settling[0];
+                load_ahead[byte_index] <= !rst_sync && collect;
+
+            (* keep *)
+            always @(posedge clk)
+                rdata_load[byte_index] <= load_ahead[byte_index];
 
             always @(posedge clk)
                 if (rdata_load[byte_index])
@@ -168,11 +174,24 @@ module reg_bridge #(
 
 `ifndef SYNTHESIS
 `ifndef FORMAL
+    // The copies against settling, and a load apart from settled only where
+    // the access was answered unserved in the cycle before
+    reg settling_last = 1'b0;
+
     always @(posedge clk)
-        if (rdata_load != {4{settled}}) begin
-            $display("reg_bridge %m: response load copies %b differ from settled %b", rdata_load, settled);
+        settling_last <= settling[0];
+
+    always @(posedge clk) begin
+        if (load_ahead != {4{settling[0]}} || rdata_load != {4{settling_last}}) begin
+            $display("reg_bridge %m: response load copies %b %b differ from settling %b", load_ahead, rdata_load,
+                     settling);
             $stop;
         end
+        if (rdata_load != {4{settled}} && !(dom_reset && !settled)) begin
+            $display("reg_bridge %m: response loaded apart from settled with no unserved answer");
+            $stop;
+        end
+    end
 `endif
 `endif
 
