@@ -12,7 +12,7 @@ export TMPDIR=/tmp
 # SYNTHESIS
 common="rtl/common/sync_level.v"
 mgmt="rtl/mgmt/mgmt_top.v rtl/mgmt/spi_slave.v rtl/mgmt/reg_hub.v rtl/mgmt/reg_bridge.v"
-mgmt="$mgmt rtl/mgmt/clock_monitor.v rtl/mgmt/mdio_master.v"
+mgmt="$mgmt rtl/mgmt/clock_monitor.v rtl/mgmt/mdio_master.v rtl/mgmt/lane_copy.v"
 
 yosys -q -l "$build/mgmt_top_synth.log" \
     -p "read_verilog -DSYNTHESIS $common $mgmt" \
