@@ -18,9 +18,12 @@ module queue_free_list #(
     // The take is registered before it moves the list, so the write stage's
     // page decision ends at one flop here. The list then shows the state
     // before the take of the cycle before, and avail and page are forwarded
-    // past that take.
+    // past that take. taken holds the same value as the queue's took_late,
+    // and the keep holds it apart so the list's own logic reads a flop
+    // beside it.
     reg taken;
 
+    (* keep *)
     always @(posedge clk)
         if (rst)
             taken <= 1'b0;
