@@ -168,7 +168,9 @@ Port side:
 - chan_queue has four write inputs, one per classifier, and writes one word per core_clk cycle, interleaving ports word by word. A packet is linked into its channel only at its end, and a packet with error, or one that meets a full channel or pool, is dropped and counted.
 - chan_queue keeps four level bits per channel in registers, bit k set while the channel's use plus k reaches its limit. The write stage refuses a page on bit 0, or on bit 1 when the channel took a page in the cycle before. The level bits of the next word's channel are read a cycle ahead, for every port beside the write arbiter, so the 32-way channel multiplexer sits in the cycle before the page decision. The read is indexed by the staged word's own channel field, which relies on the classifier holding the packet's channel on every word, and it takes only register bits: level bits 2:0, which refresh paths write the channel, whether it took a page, and whether the write stage holds the same channel. In the write stage the page that this channel took in the cycle before is forwarded from took_late, so no per-channel register waits on the pool's grant. Three refresh paths recompute a channel's bits from the running counts in three register stages (read, margin, write): the channel that took a page, the one that freed a page, and the channel last addressed on the register bus. Each path adds every page the channel took after its read, so the bits always hold every page taken up to the cycle before. A page taken in a cycle in which no path writes the channel shifts its bits down by one place. A freed page counts from the fourth cycle after it is pushed back, and a CHANNEL_LIMIT write from the fourth cycle after the queue takes it, long before the host sees the write complete. A simulation check in chan_queue counts every channel's pages and the pool on its own and stops on a page taken at a limit, or refused below both limits with the latencies above.
 - The page decision ends at registers. The pool count takes a page one cycle late, and the pool flag is two registers, for the count as it stands and for one page more, between which the page taken in the cycle before chooses. The pool flag therefore still counts every page taken at once, and a freed page or a POOL_SIZE write from the second cycle after it. The free list registers its take, so its state lags one cycle, and its page and availability outputs are forwarded past that take. Simulation checks compare each forwarded value with the value computed without the split, every cycle for the pool flag and the free list and wherever a page is decided for the stop bit: the per-channel stop registers of the earlier design, the earlier pool flag and the earlier free list run beside the RTL in simulation only.
-- The buffer is two banks (even and odd words) of 5,120 × 72 in five groups, each group holding 1,024 words of both banks in eight DP16KD (1,024 × 18, port A writing, port B reading). A word leaves the write stage through one register stage and then the group's input stage, and each group has its own copy of the address, data and enables so that it can sit beside its EBRs. A read passes the group's input stage, the EBR and its output register (REGMODE OUTREG), and the group select follows the output register in the same cycle as the reader's output register. A read therefore takes three cycles, one more than with a central address, and a write reaches its EBR two cycles after the write stage. The reader reads a page only after its packet is linked, and a freed page is written again no sooner than three cycles after its last read, so the order of reads and writes is unchanged.
+- took_late, the page taken in the cycle before, has loads in four places that lie far apart: the page decision (the stop bit and the pool flag), the offers beside the write arbiter, the three refresh paths and the 32 channel flags. Each of these groups reads a kept copy of its own (took_decide, took_offer, took_refresh, took_flags), and took_late itself is left with the page counts and the pool count. The free list's registered take holds the same value and is kept apart from them as well. All six are loaded from the same value under the same reset, and a simulation check stops if one of the four copies differs from took_late.
+- A bad, refused or cut packet is handed to queue_walker as a chain of pages, which it returns to the free list. Its chain queue holds four chains, and the write arbiter takes a word only while the walker has room. The room goes to the arbiter beside the input slices, so it is a register, taken from the chain count of the cycle before. That count can have grown by one since, so the room is given at two chains or fewer where the unregistered room allowed three. It therefore never admits a word that the unregistered room would have refused, and it holds the inputs back only while two chains wait, which takes a burst of drops. A simulation check in queue_walker stops on a room given with more than two chains queued and on a chain queue overflow.
+- The buffer is two banks (even and odd words) of 5,120 × 72 in five groups, each group holding 1,024 words of both banks in eight DP16KD (1,024 × 18, port A writing, port B reading). A word leaves the write stage through one register stage and then the group's input stage, and each group has its own copy of the address, data and enables so that it can sit beside its EBRs. A read passes the group's input stage, the EBR and its output register (REGMODE OUTREG), and the group select follows the output register in the same cycle as the reader's output register. A read therefore takes three cycles, one more than with a central address, and a write reaches its EBR two cycles after the write stage. The reader reads a page only after its packet is linked, and a freed page is written again no sooner than three cycles after its last read, so the order of reads and writes is unchanged. Each reader has a kept copy of the one-hot group select and a select of its own, so the select sits beside that reader's data registers and not between the five groups, and no cycle is added. A simulation check compares each copy with the select computed once.
 - Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/05-tx-fifo-read-path.md).
 
 Queue to link
@@ -392,9 +394,9 @@ At each word load the builder starts the next stripe and issues one lane word pe
    * - 6
      - the CRC32 written back, and the diagnostic word's field
    * - 7 to 9
-     - the ones in the sent payload
+     - the ones in the sent payload, and in stage 9 the lane's running disparity from LUT RAM
    * - 10
-     - the lane's running disparity from LUT RAM
+     - the disparity word, and whether the running disparity is zero or positive
    * - 11
      - the inversion decision, the disparity written back, the 67-bit word and its one-hot lane write registered
    * - 12
@@ -402,9 +404,9 @@ At each word load the builder starts the next stripe and issues one lane word pe
 
 Each stripe's own word (sync, scrambler state, skip or diagnostic) is registered at the word load, so stage 1 makes one select per bit between it and the FIFO word. That select relies on every stripe having at most one kind and on FIFO reads only in payload stripes, which a simulation assertion checks. The eight holding registers take the word and their write enables straight from flops. The CRC32 update is cut into fixed groups of four folded bits because abc9, given the update as eight byte terms, shared their xors across the 32 outputs and built four to seven LUT levels. flow/gen_crc32_groups.py writes tx_crc32_groups.v from the polynomial.
 
-The diagnostic word's three status bits and the flag that says whether the issued lane's state entry has been written since the reset are chosen in the cycle before the issue, for the lane issued next, so stage 1 holds no eight-way lane select. The status levels come from synchronizers, so the earlier sample only adds a cycle to them. A lane's state is read in stage 1 and its last write-back, with its written flag, is in stage 11, and the flag is read a cycle before the issue, so a lane must not be issued again within 12 cycles. It is issued again only at the next stripe, at least 16 cycles later, and a simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
+The diagnostic word's three status bits and the flag that says whether the issued lane's state entry has been written since the reset are chosen in the cycle before the issue, for the lane issued next, so stage 1 holds no eight-way lane select. The status levels come from synchronizers, so the earlier sample only adds a cycle to them. A lane's state is read in stage 1 and its last write-back, with its written flag, is in stage 11, and the flag is read a cycle before the issue, so a lane must not be issued again within 12 cycles. It is issued again only at the next stripe, at least 16 cycles later, and a simulation assertion checks the spacing. The running disparity is read in stage 9, so the LUT RAM read and the written flag's select have a cycle of their own ahead of the zero and sign compares, and it is written back in stage 11, two cycles later, far inside the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
 
-Each gearbox chooses its next chunk (bits 66:56, or one byte) a cycle before it takes it and holds it in a register of its own. The bits that enter the gearbox, its output nibble and the copy of the nibble beside the output cell therefore all come from flops of the lane, and only that last register drives the ODDRX2F. A take never follows another take, and a word moves to the gearbox only together with a take, so neither the chunk index nor the word changes between the choice and the take. A simulation assertion in lane_tx stops on a take in the cycle after a take or a load.
+Each gearbox chooses its next chunk (bits 66:56, or one byte) a cycle before it takes it and holds it in a register of its own. The bits that enter the gearbox, its output nibble and the copy of the nibble beside the output cell therefore all come from flops of the lane, and only that last register drives the ODDRX2F. The payload of the word being sent moves up a byte at every take, so the next chunk's byte is always the top byte and the chunk register loads from flops with no select. A load comes only with the take of chunk 7 and restarts the payload at chunk 0, so the schedule's chunk index is not needed in the lane. A take never follows another take, and a word moves to the gearbox only together with a take, so the payload does not move between the choice and the take. Simulation assertions in lane_tx stop on a take in the cycle after a take or a load, and on a chunk that differs from the byte that the schedule's chunk index selects from the whole word.
 
 The lane gearboxes copy their holding registers 7 cycles after the schedule's word load, and the builder writes lane l's holding register 12 + l cycles after it, so every write lands between two copies with at least 4 cycles to spare. The time from a FIFO read to the lane's first bit is set by these copies, not by the depth of the builder, so it does not change as long as every write lands before the next copy. A simulation assertion in lane_tx checks that each copy takes a word written since the previous one.
 
@@ -556,7 +558,7 @@ linecard_top has two parameters: RETRANSMIT (0 for the shipping image, 1 for the
 Register bridge
 ---------------
 
-reg_hub in mgmt_clk turns each SPI access into a request to one domain, and a reg_bridge per domain other than mgmt carries it over a toggle handshake. At the start of an access the mgmt side stores the write flag, address and write data in its own registers and toggles its request bit. The domain side sees the toggle through two flops, issues reg_req with the stored fields, captures reg_rdata and reg_hit LATENCY cycles later and toggles its acknowledge two cycles after the capture, which the mgmt side takes through two flops. The answer (read data, hit and a dropped flag) changes only in the cycle in which the acknowledge toggles, so it crosses as held data, like the stored fields in the other direction.
+reg_hub in mgmt_clk turns each SPI access into a request to one domain, and a reg_bridge per domain other than mgmt carries it over a toggle handshake. At the start of an access the mgmt side stores the write flag, address and write data in its own registers and toggles its request bit. The domain side sees the toggle through two flops, issues reg_req with the stored fields, captures reg_rdata and reg_hit LATENCY cycles later and toggles its acknowledge two cycles after the capture, which the mgmt side takes through two flops. The answer (read data, hit and a dropped flag) changes only in the cycle in which the acknowledge toggles, so it crosses as held data, like the stored fields in the other direction. The read data register sits towards the mgmt side, so each byte loads on a chain of two kept copies of its own (load_ahead, then rdata_load), which follows the acknowledge's own two cycles after the capture. The second copy takes no reset. A domain reset in the cycle before the acknowledge drops the access and toggles the acknowledge, and the byte copies still load the captured word one domain cycle later. The word is then marked dropped, and every reader ignores it. A simulation check compares the copies with the handshake's own stages and stops on a load apart from the acknowledge that is not of a dropped access.
 
 An access ends in exactly one of two ways:
 
