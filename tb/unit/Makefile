@@ -127,7 +127,8 @@ word-path-broken-%:
 	grep -q "^word_path_tb: FAIL" $(BUILD)/word_path_$*/word_path.log
 
 # RECEIVE LANE FIFO
-# The read pointer converted in two steps against the one-step conversion
+# The read pointer converted in two steps and the fill formed from registered
+# pointers, against the one-step forms
 FIFO_RTL := $(ROOT)/rtl/common/async_fifo.v
 
 fifo:
@@ -136,10 +137,13 @@ fifo:
 	vvp -n $(BUILD)/async_fifo.vvp > $(BUILD)/async_fifo.log 2>&1; cat $(BUILD)/async_fifo.log
 	grep -q "^async_fifo_tb: PASS" $(BUILD)/async_fifo.log
 
-# A copy whose second step keeps only the last block parity above each bit (blocks)
+# Copies the bench must fail: a second step that keeps only the last block
+# parity above each bit (blocks), and a full flag that ignores the word
+# written in this cycle (full)
 EDIT_fifo_blocks := s/converted\[i\] = converted\[i\] ^ block_parity\[n\];/converted[i] = block_parity[n];/
+EDIT_fifo_full   := s/used_full    <= write_full;/used_full    <= idle_full;/
 
-fifo-broken: fifo-broken-blocks
+fifo-broken: fifo-broken-blocks fifo-broken-full
 
 fifo-broken-%:
 	rm -rf $(BUILD)/fifo_$*

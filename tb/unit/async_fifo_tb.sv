@@ -1,4 +1,4 @@
-// Receive lane FIFO with the read pointer converted in two steps, against the one-step conversion.
+// Receive lane FIFO with the read pointer converted in two steps and its fill from registered pointers, against the one-step forms.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -72,6 +72,28 @@ module async_fifo_tb;
         held_last    = two.wr_hold;
     end
 
+    // WRITE-SIDE FILL
+    // The two-step FIFO forms its fill and full flag from registered
+    // pointers. Both must equal the one-cycle sum of its own pointers.
+    reg  [9:0] sum_used = 10'd0;
+    reg        sum_known = 1'b0;
+    integer    full_cycles = 0;
+
+    always @(posedge wr_clk) begin
+        sum_used  <= two.wr_hold ? 10'd0 : two.wr_ptr + {9'd0, wr_en & ~full_two} - two.rd_ptr_at_wr;
+        sum_known <= sum_known | two.wr_hold;
+    end
+
+    always @(negedge wr_clk)
+        if (sum_known) begin
+            if (fill_two !== sum_used)
+                fail("two-step fill is not the sum of its own pointers");
+            if (full_two !== (two.wr_hold | (sum_used >= 10'd511)))
+                fail("two-step full flag does not follow its fill");
+            if (!two.wr_hold && full_two)
+                full_cycles = full_cycles + 1;
+        end
+
     // SCOREBOARD
     // Both FIFOs take the same writes while neither reads full, and must
     // give the same words in the same cycles
@@ -142,9 +164,9 @@ module async_fifo_tb;
         rd_rst <= 1'b0;
         wait (count >= WORDS);
         repeat (20) @(posedge rd_clk);
-        $display("async_fifo_tb: %0d words written, widest fill %0d, %0d write cycles with the fills one apart",
-                 count, widest, steps_apart);
-        if (widest < 100 || steps_apart == 0)
+        $display("async_fifo_tb: %0d words written, widest fill %0d, %0d write cycles with the fills one apart, %0d full",
+                 count, widest, steps_apart, full_cycles);
+        if (widest < 100 || steps_apart == 0 || full_cycles == 0)
             fail("the fill never rose far enough to judge");
         if (errors == 0)
             $display("async_fifo_tb: PASS");
