@@ -165,16 +165,41 @@ module rx_word_path (
     reg         waiting;                // a word is pending
     reg  [7:0]  last_grant;             // one-hot lane of the last grant
     reg  [7:0]  next_bit;
-    integer     from, to, step, row;
+    integer     from, to, place, row;
 
+    // Four-lane windows
+    // Each row's order is two windows of four lanes, and each window has
+    // its first request and its any-request in LUTs of their own. Every
+    // entry is then one LUT on top of at most three window terms, so the
+    // search is two LUTs deep behind the next pending bits. Left to itself,
+    // abc shared the masks along each row and built chains of six LUTs.
+    (* keep *) wire [31:0] window_first;   // window from lane s, first request at place j in bit 4s+j
+    (* keep *) wire [7:0]  window_any;
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : windows
+            wire [3:0] bits = {requested_next[(b + 3) % 8], requested_next[(b + 2) % 8],
+                               requested_next[(b + 1) % 8], requested_next[b]};
+
+            assign window_first[4*b +: 4] = bits & ~{bits[2:0], 1'b0} & ~{bits[1:0], 2'b0} & ~{bits[0], 3'b0};
+            assign window_any[b]          = |bits;
+        end
+    endgenerate
+
+    // Row h searches the window from h + 1, then the window from h + 5,
+    // which ends with h itself
     always @(*)
         for (from = 0; from < 8; from = from + 1)
             for (to = 0; to < 8; to = to + 1) begin
-                choice_next[8*from + to] = requested_next[to];
-                for (step = 1; step < (to - from + 7) % 8 + 1; step = step + 1)
-                    choice_next[8*from + to] = choice_next[8*from + to] & ~requested_next[(from + step) % 8];
+                place = (to - from + 7) % 8;
+                if (place < 4)
+                    choice_next[8*from + to] = window_first[4*((from + 1) % 8) + place];
+                else
+                    choice_next[8*from + to] = window_first[4*((from + 5) % 8) + place - 4]
+                                             & ~window_any[(from + 1) % 8];
                 if (to == 0)
-                    choice_next[8*from + to] = choice_next[8*from + to] | ~|requested_next;
+                    choice_next[8*from + to] = choice_next[8*from + to]
+                                             | ~(window_any[(from + 1) % 8] | window_any[(from + 5) % 8]);
             end
 
     always @(*) begin
