@@ -170,15 +170,23 @@ module rx_regs (
 
     wire [5:0]  slot_next = reg_req ? counter_of(reg_addr[5:0]) : request ? scan : scan_next;
 
+    // The slot index has three copies with the same value: the gather
+    // select, the RAM address and the valid bit select. Each block is kept,
+    // because yosys merged an unkept copy into the RAM address and every
+    // gather and compare then hung on that net (run 40).
+    reg  [5:0]  read_index, valid_index;
+
+    (* keep *)
     always @(posedge clk)
         slot_index <= rst ? 6'd0 : slot_next;
-
-    // RAM address, kept apart from the gather select
-    reg  [5:0]  read_index;
 
     (* keep *)
     always @(posedge clk)
         read_index <= rst ? 6'd0 : slot_next;
+
+    (* keep *)
+    always @(posedge clk)
+        valid_index <= rst ? 6'd0 : slot_next;
 
 `ifndef SYNTHESIS
     // $error needs the SystemVerilog keywords
@@ -248,10 +256,31 @@ module rx_regs (
     (* keep *)
     reg  [5:0]  compare_index;
 
-    wire near_hit   = read_slot & ~rst & (compare_index == slot_index);
-    wire far_hit    = sum_slot & ~rst & (sum_index == slot_index);
-    wire landed_hit = write_slot & ~rst & (write_index == slot_index);
-    wire entry_hit  = counter_valid[slot_index];
+    // The three compares are made a cycle early, on the next slot against
+    // the slots then one stage nearer, so that stage 1 starts from flops.
+    // The check below holds them to the compares of this cycle.
+    reg         near_early, far_early, landed_early;
+
+    always @(posedge clk) begin
+        near_early   <= ~rst & (slot_next == slot_index);
+        far_early    <= ~rst & read_slot & (slot_next == compare_index);
+        landed_early <= ~rst & sum_slot & (slot_next == sum_index);
+    end
+
+    wire near_hit   = near_early & ~rst;
+    wire far_hit    = far_early & ~rst;
+    wire landed_hit = landed_early & ~rst;
+    wire entry_hit  = counter_valid[valid_index];
+
+`ifndef SYNTHESIS
+`begin_keywords "1800-2017"
+    always @(posedge clk)
+        if (!rst && {near_hit, far_hit, landed_hit} !=
+                    {read_slot & (compare_index == slot_index), sum_slot & (sum_index == slot_index),
+                     write_slot & (write_index == slot_index)})
+            $error("rx_regs %m: early slot compares %b differ from this cycle's", {near_hit, far_hit, landed_hit});
+`end_keywords
+`endif
 
     always @(posedge clk) begin
         compare_index <= slot_index;

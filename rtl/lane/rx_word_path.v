@@ -138,11 +138,13 @@ module rx_word_path (
     integer    j;
 
     // The grant clears its lane's bit. The bit is still set in the cycle
-    // of the grant, which the decision masks at its end. The keep holds the
-    // next pending bits in LUTs of their own, so that abc does not fold them
-    // into a deeper search to save area.
+    // of the grant, which the decision masks at its end. The clear takes a
+    // copy of the grant of its own, placed with the search, and the keep
+    // holds the next pending bits in LUTs of their own.
+    reg  [7:0] grant_clear;
+
     (* keep *)
-    wire [7:0] requested_next = (requested & ~grant) | lane_load;
+    wire [7:0] requested_next = (requested & ~grant_clear) | lane_load;
 
     always @(posedge clk)
         if (rst) begin
@@ -249,6 +251,10 @@ module rx_word_path (
     (* keep *)
     always @(posedge clk)
         head_select <= rst ? 8'd0 : grant;
+
+    (* keep *)
+    always @(posedge clk)
+        grant_clear <= rst ? 8'd0 : next_grant;
 
     (* keep *)
     always @(posedge clk)
@@ -648,6 +654,10 @@ module rx_word_path (
     always @(posedge clk)
         if (!rst && |(requested & lane_load))
             $error("rx_word_path %m: word overrun on lanes %b", requested & lane_load);
+
+    always @(posedge clk)
+        if (grant_clear != grant)
+            $error("rx_word_path %m: pending clear copy %b differs from the grant %b", grant_clear, grant);
 `end_keywords
 `endif
 

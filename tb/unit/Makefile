@@ -5,9 +5,11 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken \
+        lane-regs lane-regs-broken
 
-check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
+check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken \
+       lane-regs lane-regs-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -154,3 +156,32 @@ fifo-broken-%:
 	vvp -n $(BUILD)/fifo_$*/async_fifo.vvp > $(BUILD)/fifo_$*/async_fifo.log 2>&1 || true
 	grep "FAIL" $(BUILD)/fifo_$*/async_fifo.log | head -3
 	grep -q "^async_fifo_tb: FAIL" $(BUILD)/fifo_$*/async_fifo.log
+
+# LANE REGISTER BLOCK
+# Random events and register accesses, with every event read back exactly once
+REGS_RTL := $(ROOT)/rtl/lane/rx_regs.v
+
+lane-regs:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/lane_regs.vvp $(HERE)/lane_regs_tb.sv $(REGS_RTL)
+	vvp -n $(BUILD)/lane_regs.vvp > $(BUILD)/lane_regs.log 2>&1; grep "^lane_regs_tb" $(BUILD)/lane_regs.log
+	! grep -q "ERROR" $(BUILD)/lane_regs.log
+	grep -q "^lane_regs_tb: PASS" $(BUILD)/lane_regs.log
+
+# Copies the bench must fail: the early forwarding compare of the slot two
+# ahead made against the slot one ahead (far), and that of the slot three
+# ahead against the slot four ahead (landed)
+EDIT_regs_far    := s/(slot_next == compare_index)/(slot_next == slot_index)/
+EDIT_regs_landed := s/(slot_next == sum_index)/(slot_next == write_index)/
+
+lane-regs-broken: lane-regs-broken-far lane-regs-broken-landed
+
+lane-regs-broken-%:
+	rm -rf $(BUILD)/lane_regs_$*
+	mkdir -p $(BUILD)/lane_regs_$*
+	sed '$(EDIT_regs_$*)' $(REGS_RTL) > $(BUILD)/lane_regs_$*/rx_regs.v
+	! cmp -s $(REGS_RTL) $(BUILD)/lane_regs_$*/rx_regs.v
+	iverilog -g2012 -o $(BUILD)/lane_regs_$*/lane_regs.vvp $(HERE)/lane_regs_tb.sv $(BUILD)/lane_regs_$*/rx_regs.v
+	vvp -n $(BUILD)/lane_regs_$*/lane_regs.vvp > $(BUILD)/lane_regs_$*/lane_regs.log 2>&1 || true
+	grep "FAIL" $(BUILD)/lane_regs_$*/lane_regs.log | head -3
+	grep -q "^lane_regs_tb: FAIL" $(BUILD)/lane_regs_$*/lane_regs.log
