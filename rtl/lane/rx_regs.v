@@ -156,16 +156,20 @@ module rx_regs (
     // cycle ahead from the incoming request, so the gather multiplexers take
     // their select straight from a flop. The check below holds it to
     // request ? count_index : scan in every test.
+    // The scan's next counter is kept in a register of its own, so that the
+    // next slot and its early compares below have no increment in front.
     reg  [5:0]  slot_index;
-    wire [5:0]  scan_next  = (scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1;
+    reg  [5:0]  scan_next;
 
     always @(posedge clk)
         if (rst) begin
-            scan     <= 6'd0;
-            scan_bit <= {{(COUNTERS-1){1'b0}}, 1'b1};
+            scan      <= 6'd0;
+            scan_next <= 6'd1;
+            scan_bit  <= {{(COUNTERS-1){1'b0}}, 1'b1};
         end else if (!request) begin
-            scan     <= scan_next;
-            scan_bit <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
+            scan      <= scan_next;
+            scan_next <= (scan_next == COUNTERS - 1) ? 6'd0 : scan_next + 6'd1;
+            scan_bit  <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
         end
 
     wire [5:0]  slot_next = reg_req ? counter_of(reg_addr[5:0]) : request ? scan : scan_next;
@@ -195,12 +199,15 @@ module rx_regs (
         if (!rst && slot_index != (request ? count_index : scan))
             $error("rx_regs %m: slot %0d where the request or scan gives %0d", slot_index,
                    request ? count_index : scan);
+
+    always @(posedge clk)
+        if (!rst && scan_next != ((scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1))
+            $error("rx_regs %m: next scan %0d does not follow scan %0d", scan_next, scan);
 `end_keywords
 `endif
 
     reg  [2:0]  gather_add [0:4];
     reg  [2:0]  gather_group;
-    reg  [31:0] read_value;
     reg         read_slot, read_host, read_clear;
     integer     g;
 
@@ -213,10 +220,6 @@ module rx_regs (
         read_host       <= count_read;
         read_clear      <= count_read & ~peek;
     end
-
-    // The RAM is read in this stage, a cycle ahead of the forwarding choice
-    always @(posedge clk)
-        read_value <= counter_ram[read_index];
 
     genvar k;
     generate
@@ -237,21 +240,22 @@ module rx_regs (
     // A slot's write lands at the end of stage 4, three cycles after the RAM
     // read of the next slot, so a slot of the same counter one, two or three
     // slots behind it misses the write in the RAM. Three behind, it takes the
-    // value just written from the landed register, and two behind, the value
-    // about to be written from the write register. One behind, it takes the
+    // value written in its stage 1 cycle, and two behind, the value about to
+    // be written from the write register. One behind, it takes the
     // other slot's value and pending count as they enter stage 3 and adds its
     // own count to them, so that stage 3 has no forwarding multiplexer in
     // front of its adder. The entry's valid bit misses the same writes, but
     // every slot that misses one forwards instead. The counter compares and
     // the valid bit are taken in stage 1, against the slots then one stage
     // further on, and leave one-hot selects, so this stage is an AND-OR
-    // behind registers.
-    reg  [31:0] sum_value, write_value, landed_value;
+    // behind registers. The landed value and the RAM entry are chosen
+    // between in stage 1 already, into one register with the RAM read.
+    reg  [31:0] sum_value, write_value, stored_value;
     reg  [3:0]  sum_add;
     reg  [5:0]  sum_index, write_index;
     reg         sum_slot, sum_host, sum_clear;
     reg         write_slot;
-    reg         take_sum, take_write, take_landed, take_read;
+    reg         take_sum, take_write;
 
     (* keep *)
     reg  [5:0]  compare_index;
@@ -282,28 +286,32 @@ module rx_regs (
 `end_keywords
 `endif
 
+    wire take_landed = ~near_hit & ~far_hit & landed_hit;
+    wire take_read   = ~near_hit & ~far_hit & ~landed_hit & entry_hit;
+
+    // The value written last cycle is the landed value of the next
     always @(posedge clk) begin
         compare_index <= slot_index;
         take_sum      <= near_hit & ~(read_host & read_clear);
         take_write    <= ~near_hit & far_hit;
-        take_landed   <= ~near_hit & ~far_hit & landed_hit;
-        take_read     <= ~near_hit & ~far_hit & ~landed_hit & entry_hit;
+        stored_value  <= take_landed ? write_value : take_read ? counter_ram[read_index] : 32'd0;
     end
 
-    wire [31:0] start_value = ({32{take_sum}}    & sum_value)
-                            | ({32{take_write}}  & write_value)
-                            | ({32{take_landed}} & landed_value)
-                            | ({32{take_read}}   & read_value);
+    wire [31:0] start_value = ({32{take_sum}}   & sum_value)
+                            | ({32{take_write}} & write_value)
+                            | stored_value;
 
     // The upper 28 bits are also incremented here, so that stage 3 only
-    // picks them by the carry of a 4-bit add. Their carry out is the
-    // saturation term.
-    reg  [27:0] sum_upper_next;
-    reg         sum_upper_full;
+    // picks them by the carry of a 4-bit add. The increment is made in two
+    // halves of 14 bits side by side, and stage 3 joins them by the low
+    // half's carry. The high half's carry out is the saturation term.
+    reg  [13:0] upper_low_next, upper_high_next;
+    reg         upper_low_carry, upper_high_full;
 
     always @(posedge clk) begin
         sum_value <= start_value;
-        {sum_upper_full, sum_upper_next} <= {1'b0, start_value[31:4]} + 29'd1;
+        {upper_low_carry, upper_low_next}  <= {1'b0, start_value[17:4]} + 15'd1;
+        {upper_high_full, upper_high_next} <= {1'b0, start_value[31:18]} + 15'd1;
         sum_add   <= {1'b0, gather_add[gather_group]} + (take_sum ? sum_add : 4'd0);
         sum_index <= compare_index;
         sum_slot  <= read_slot & ~rst;
@@ -312,6 +320,8 @@ module rx_regs (
     end
 
     // STAGE 3: SUM AND ANSWER
+    wire [27:0] sum_upper_next = {upper_low_carry ? upper_high_next : sum_value[31:18], upper_low_next};
+    wire        sum_upper_full = upper_low_carry & upper_high_full;
     wire [4:0]  sum_low   = {1'b0, sum_value[3:0]} + {1'b0, sum_add};
     wire        saturate  = sum_upper_full & sum_low[4];
     wire [31:0] sum       = {sum_low[4] ? sum_upper_next : sum_value[31:4], sum_low[3:0]};
@@ -360,7 +370,6 @@ module rx_regs (
     always @(posedge clk) begin
         if (write_slot)
             counter_ram[write_index] <= write_value;
-        landed_value <= write_value;
     end
 
     always @(posedge clk)

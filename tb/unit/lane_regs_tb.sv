@@ -6,6 +6,7 @@ module lane_regs_tb;
 
     localparam integer CYCLES  = 80000;
     localparam integer LATENCY = 4;         // reg_req to reg_rdata
+    localparam integer SATURATED = 20;      // counter that starts near saturation
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -56,10 +57,11 @@ module lane_regs_tb;
     // Each counter gets a pulse at most every 16 cycles, as a lane's word
     // events do, and the bench counts what it sent
     integer sent [0:32];
-    integer taken [0:32];
+    longint taken [0:32];
+    longint base [0:32];
     integer quiet [0:32];
     integer total_sent = 0;
-    integer total_taken = 0;
+    longint total_taken = 0;
     reg     sending = 1'b1;
     reg     [32:0] pulse;
     integer c, seed = 11;
@@ -68,6 +70,7 @@ module lane_regs_tb;
         for (c = 0; c < 33; c = c + 1) begin
             sent[c]  = 0;
             taken[c] = 0;
+            base[c]  = 0;
             quiet[c] = 0;
         end
 
@@ -141,9 +144,9 @@ module lane_regs_tb;
                 2:
                     reg_addr = 12'h000;
                 default: begin
-                    reg_addr   = address_of(counter_asked, 1'b0);
+                    reg_addr   = address_of(counter_asked, counter_asked == SATURATED);
                     asked[0]   = counter_asked;
-                    cleared[0] = 1'b1;
+                    cleared[0] = counter_asked != SATURATED;
                 end
             endcase
         end
@@ -159,15 +162,39 @@ module lane_regs_tb;
             if (cleared[LATENCY]) begin
                 taken[asked[LATENCY]] = taken[asked[LATENCY]] + reg_rdata;
                 total_taken = total_taken + reg_rdata;
-            end else if (reg_rdata + taken[asked[LATENCY]] > sent[asked[LATENCY]])
+            end else if (asked[LATENCY] != SATURATED &&
+                         reg_rdata + taken[asked[LATENCY]] > base[asked[LATENCY]] + sent[asked[LATENCY]])
                 fail("a peek shows more events than were sent");
             reads = reads + 1;
         end
+
+    // START VALUES
+    // A few counters start near a carry of the upper increment's halves or
+    // near saturation, loaded into the RAM, its valid bits and the block's
+    // own forwarding model while the reset ends. The saturating counter is
+    // only peeked until the final read, which must find it saturated.
+    task preload(input integer counter, input [31:0] value);
+        begin
+            dut.counter_ram[counter] = value;
+`ifndef SYNTHESIS
+            dut.model_value[counter] = value;
+`endif
+            base[counter] = value;
+        end
+    endtask
 
     initial begin
         $timeformat(-9, 1, " ns", 0);
         repeat (4) @(posedge clk);
         rst <= 1'b0;
+        @(negedge clk);
+        for (c = 0; c < 33; c = c + 1)
+            preload(c, 32'd0);
+        preload(5, 32'h0003_FFF0);
+        preload(13, 32'hFFFB_FFF0);
+        preload(27, 32'h7FFF_FFF8);
+        preload(SATURATED, 32'hFFFF_FFE8);
+        dut.counter_valid = {33{1'b1}};
         repeat (CYCLES) @(posedge clk);
         sending <= 1'b0;
         repeat (200) @(posedge clk);
@@ -178,8 +205,8 @@ module lane_regs_tb;
         repeat (20) @(posedge clk);
 
         for (c = 0; c < 33; c = c + 1)
-            if (taken[c] != sent[c]) begin
-                $display("lane_regs_tb: counter %0d read back %0d events of %0d", c, taken[c], sent[c]);
+            if (c == SATURATED ? taken[c] != 64'hFFFF_FFFF : taken[c] != base[c] + sent[c]) begin
+                $display("lane_regs_tb: counter %0d read back %0d from %0d and %0d events", c, taken[c], base[c], sent[c]);
                 fail("events lost or counted twice");
             end
         $display("lane_regs_tb: %0d events sent, %0d read back, %0d counter reads", total_sent, total_taken, reads);
