@@ -255,15 +255,19 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the word multiplexer and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
 - rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane. It registers the word path's lane number and the lanes' staged flags on its own side before the state read. The state is decoded one-hot in stage 2 together with the run and relock conditions. Stage 3 turns each branch of the state machine into an action term and registers a select per field and the commands, and stage 4 builds every field as an AND-OR of its selects, so neither stage has a priority chain. The state is written back four cycles after its read, and the lane's commands and flags are set from registers a cycle after stage 4. A per-lane hold-off counter, loaded as a command leaves, passes over a word of the lane that enters before the command's effect can come back through the stages.
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
-- rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forwarding compares and the entry's valid bit are taken in the gather stage and leave one-hot selects, and the forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer.
+- rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
+
+The counter read's own paths were the worst receive lane paths of run 40 (regs.read_index into gather_add and take_read, 5 to 6 LUT levels with 5.6 to 6.4 ns of routing). yosys had merged the gather select slot_index into the kept RAM address copy read_index, so the gathers, the forwarding compares and the valid select all hung on the net that addresses 33 words of LUT RAM. The block now keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block. The compares of the next slot against the slots one, two and three stages on are made a cycle early from slot_next and registered, so stage 1 decides the forwarding from flops. The scan's next counter is a register of its own, so slot_next has no increment in it. Stage 1 also picks between the value written in its cycle (a slot three behind) and the RAM entry, into one register with the RAM read, so stage 2 is a three-term AND-OR in front of the upper increment. None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the far or the landed early compare made against the wrong stage, with the top bit left out of the upper increment, or without saturation must fail it. An upper increment in two 14-bit halves, joined in stage 3, was tried and dropped: stage 3 became the worst path of the unit (168.4 MHz out of context, seed 1).
 
 The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well.
 
-The round robin search runs a cycle ahead of the grant. The next cycle's pending bits follow from the present ones, the grant register and the load pulses, so for each lane that may be the last one granted the arbiter registers, one-hot, the lane that the search picks after it. The grant then only selects the entry of the last granted lane (also held one-hot) and masks the lane granted in the cycle before. This gives in every cycle the grant of the one-cycle search it replaces. The next pending bits carry a keep, so abc cannot fold them into a deeper search to save area. With rx_word_path synthesized alone (synth_ecp5, counted by flow/logic_depth.py), the search register is 5 logic cells from the pending bits and the grant 4 from the search register, where the one-cycle search of commit 703bd1b took 7 from the pending bits to the grant's lane number.
+The round robin search runs a cycle ahead of the grant. The next cycle's pending bits follow from the present ones, the grant register and the load pulses, so for each lane that may be the last one granted the arbiter registers, one-hot, the lane that the search picks after it. The grant then only selects the entry of the last granted lane (also held one-hot) and masks the lane granted in the cycle before. This gives in every cycle the grant of the one-cycle search it replaces. Each row's order after lane h is two windows of four lanes, the one from h + 1 and the one from h + 5, which ends with h. Each of the eight windows has its first request and its any-request as kept terms, and each entry is one function of at most three of them. The pending clear takes a grant copy of its own (grant_clear), so the search does not share the grant net with the selects, and a simulation check compares the copy with the grant. In run 40 abc had shared the masks along each row into chains, 8 LUT levels from the grant to the search register in the shipping image (7.61 ns, shipping seed 2). The keeps are not a hard boundary for abc, which still duplicates a next pending bit into a window term where that saves area. With rx_word_path synthesized alone (synth_ecp5, counted by flow/logic_depth.py) the search register is now 4 logic cells from the grant, against 5 before. In the lane unit's out-of-context netlist it stays 5 (runs/draft-rx-ooc.md), so the gain in the device is known only from a whole-device route.
 
 The word multiplexer is split by lane pairs. Each pair has a select copy of its own, loaded from the grant, and reads its two staged words into a 67-bit window register beside them. Stage 2 takes the OR of the four windows, so no select spans the side and the word crosses to the pipeline from a register beside its lanes. The word still reaches stage 2 in the cycle after the select, so the split adds no cycle. The 9-bit head for the training controller keeps a select copy of its own and is read in the select cycle as before. A unit bench (tb/unit/word_path_tb.sv, make -C tb/unit word-path, part of make regaccess-check) compares the grant, the lane number, the head and the stage 2 word with the one-cycle search and a single select register in every cycle, and checks that every word is granted within 8 cycles of its pending bit. Copies with the search run on the present pending bits, or with one pair's select crossed, must fail it. Every copy carries a keep, but that the copies survive synthesis as separate flops has not been checked in a synthesized netlist.
 
 The RX CDC FIFO sets READ_POINTER_STEPS = 2 in async_fifo, so its write side converts the synchronized read pointer from Gray code in two registered steps. A binary bit is the parity of its Gray bit and all bits above it: the first step registers that parity inside each block of three bits, and the second adds the parities of the whole blocks above, so no bit has more than four inputs in either step. In the lane unit's out-of-context netlist the steps take 2 and 3 logic cells, against 5 for the one-step conversion (runs/38-word-path-splits.md). The write side's fill then follows the reads one lane cycle later, so it can read one word high but never low. The read side, and with it a word's residence, is unchanged, and the other async_fifo instances convert in one step. A unit bench (tb/unit/async_fifo_tb.sv, make -C tb/unit fifo) runs both conversions side by side on the same traffic, with resets of either side, and requires the two-step pointer to equal the one-step pointer of the cycle before, the two fills to differ by at most one word, and the read sides to match. A copy with a broken second step must fail it.
+
+The write side's fill and full flag in this FIFO are formed from registered pointers only. Both the fill with a write in this cycle (from a registered wr_ptr + 1) and the fill without one are subtracted from rd_ptr_at_wr in parallel, each full compare is made on bits (DEPTH − 1 or more), and wr_accept only selects which pair is registered. In run 40 the one-step form closed a loop from wr_used through the carry chain of its full compare, wr_accept and the carry chain of the add back to wr_used (21 cells, 7.43 ns, shipping seed 4). Now wr_accept is one LUT from the registered full flag and drives only selects and enables. The fill and the full flag keep the values of the one-step form in every cycle, so nothing that reads them sees a change and no cycle of staleness is added. The fill feeds only the overflow flag of link_rx_lanes (a write offered at a fill of 511 stops deskew and realigns), which therefore fires in the same cycles as before. The bench requires the fill to equal the one-cycle sum of the FIFO's own pointers and the full flag to follow it in every cycle, and a copy whose full flag ignores the word written in this cycle must fail it. The other async_fifo instances keep the one-step logic.
 
 A staged word that changes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word arrives 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and stops on a load pulse that finds its lane's pending bit still set (word overrun). LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
 

@@ -302,16 +302,14 @@ module rx_regs (
                             | stored_value;
 
     // The upper 28 bits are also incremented here, so that stage 3 only
-    // picks them by the carry of a 4-bit add. The increment is made in two
-    // halves of 14 bits side by side, and stage 3 joins them by the low
-    // half's carry. The high half's carry out is the saturation term.
-    reg  [13:0] upper_low_next, upper_high_next;
-    reg         upper_low_carry, upper_high_full;
+    // picks them by the carry of a 4-bit add. Their carry out is the
+    // saturation term.
+    reg  [27:0] sum_upper_next;
+    reg         sum_upper_full;
 
     always @(posedge clk) begin
         sum_value <= start_value;
-        {upper_low_carry, upper_low_next}  <= {1'b0, start_value[17:4]} + 15'd1;
-        {upper_high_full, upper_high_next} <= {1'b0, start_value[31:18]} + 15'd1;
+        {sum_upper_full, sum_upper_next} <= {1'b0, start_value[31:4]} + 29'd1;
         sum_add   <= {1'b0, gather_add[gather_group]} + (take_sum ? sum_add : 4'd0);
         sum_index <= compare_index;
         sum_slot  <= read_slot & ~rst;
@@ -320,8 +318,6 @@ module rx_regs (
     end
 
     // STAGE 3: SUM AND ANSWER
-    wire [27:0] sum_upper_next = {upper_low_carry ? upper_high_next : sum_value[31:18], upper_low_next};
-    wire        sum_upper_full = upper_low_carry & upper_high_full;
     wire [4:0]  sum_low   = {1'b0, sum_value[3:0]} + {1'b0, sum_add};
     wire        saturate  = sum_upper_full & sum_low[4];
     wire [31:0] sum       = {sum_low[4] ? sum_upper_next : sum_value[31:4], sum_low[3:0]};

@@ -170,14 +170,14 @@ lane-regs:
 
 # Copies the bench must fail: the early forwarding compare of the slot two
 # ahead made against the slot one ahead (far), that of the slot three ahead
-# against the slot four ahead (landed), the upper increment's halves joined
-# without the low half's carry (join), and no saturation (saturate)
+# against the slot four ahead (landed), an upper increment that loses its
+# top carry (carry), and no saturation (saturate)
 EDIT_regs_far      := s/(slot_next == compare_index)/(slot_next == slot_index)/
 EDIT_regs_landed   := s/(slot_next == sum_index)/(slot_next == write_index)/
-EDIT_regs_join     := s/{upper_low_carry ? upper_high_next : sum_value\[31:18\], upper_low_next}/{sum_value[31:18], upper_low_next}/
+EDIT_regs_carry    := s/start_value\[31:4\]} + 29/start_value[30:4]} + 29/
 EDIT_regs_saturate := s/saturate ? 32.hFFFF_FFFF : sum/sum/
 
-lane-regs-broken: lane-regs-broken-far lane-regs-broken-landed lane-regs-broken-join lane-regs-broken-saturate
+lane-regs-broken: lane-regs-broken-far lane-regs-broken-landed lane-regs-broken-carry lane-regs-broken-saturate
 
 lane-regs-broken-%:
 	rm -rf $(BUILD)/lane_regs_$*

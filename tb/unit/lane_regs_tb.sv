@@ -169,7 +169,7 @@ module lane_regs_tb;
         end
 
     // START VALUES
-    // A few counters start near a carry of the upper increment's halves or
+    // A few counters start below a long carry of the upper increment or
     // near saturation, loaded into the RAM, its valid bits and the block's
     // own forwarding model while the reset ends. The saturating counter is
     // only peeked until the final read, which must find it saturated.
