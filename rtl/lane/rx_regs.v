@@ -255,7 +255,7 @@ module rx_regs (
     reg  [5:0]  sum_index, write_index;
     reg         sum_slot, sum_host, sum_clear;
     reg         write_slot;
-    reg         take_sum, take_write;
+    reg         take_sum, take_write, take_stored;
 
     (* keep *)
     reg  [5:0]  compare_index;
@@ -289,17 +289,20 @@ module rx_regs (
     wire take_landed = ~near_hit & ~far_hit & landed_hit;
     wire take_read   = ~near_hit & ~far_hit & ~landed_hit & entry_hit;
 
-    // The value written last cycle is the landed value of the next
+    // The value written last cycle is the landed value of the next. The
+    // valid bit's select is too deep to steer 32 bits, so it only joins the
+    // one-bit take.
     always @(posedge clk) begin
         compare_index <= slot_index;
         take_sum      <= near_hit & ~(read_host & read_clear);
         take_write    <= ~near_hit & far_hit;
-        stored_value  <= take_landed ? write_value : take_read ? counter_ram[read_index] : 32'd0;
+        take_stored   <= take_landed | take_read;
+        stored_value  <= take_landed ? write_value : counter_ram[read_index];
     end
 
-    wire [31:0] start_value = ({32{take_sum}}   & sum_value)
-                            | ({32{take_write}} & write_value)
-                            | stored_value;
+    wire [31:0] start_value = ({32{take_sum}}    & sum_value)
+                            | ({32{take_write}}  & write_value)
+                            | ({32{take_stored}} & stored_value);
 
     // The upper 28 bits are also incremented here, so that stage 3 only
     // picks them by the carry of a 4-bit add. Their carry out is the
