@@ -208,6 +208,7 @@ module rx_regs (
 
     reg  [2:0]  gather_add [0:4];
     reg  [2:0]  gather_group;
+    reg  [31:0] read_value;
     reg         read_slot, read_host, read_clear;
     integer     g;
 
@@ -220,6 +221,10 @@ module rx_regs (
         read_host       <= count_read;
         read_clear      <= count_read & ~peek;
     end
+
+    // The RAM is read in this stage, a cycle ahead of the forwarding choice
+    always @(posedge clk)
+        read_value <= counter_ram[read_index];
 
     genvar k;
     generate
@@ -240,22 +245,21 @@ module rx_regs (
     // A slot's write lands at the end of stage 4, three cycles after the RAM
     // read of the next slot, so a slot of the same counter one, two or three
     // slots behind it misses the write in the RAM. Three behind, it takes the
-    // value written in its stage 1 cycle, and two behind, the value about to
-    // be written from the write register. One behind, it takes the
+    // value just written from the landed register, and two behind, the value
+    // about to be written from the write register. One behind, it takes the
     // other slot's value and pending count as they enter stage 3 and adds its
     // own count to them, so that stage 3 has no forwarding multiplexer in
     // front of its adder. The entry's valid bit misses the same writes, but
     // every slot that misses one forwards instead. The counter compares and
     // the valid bit are taken in stage 1, against the slots then one stage
     // further on, and leave one-hot selects, so this stage is an AND-OR
-    // behind registers. The landed value and the RAM entry are chosen
-    // between in stage 1 already, into one register with the RAM read.
-    reg  [31:0] sum_value, write_value, stored_value;
+    // behind registers.
+    reg  [31:0] sum_value, write_value, landed_value;
     reg  [3:0]  sum_add;
     reg  [5:0]  sum_index, write_index;
     reg         sum_slot, sum_host, sum_clear;
     reg         write_slot;
-    reg         take_sum, take_write, take_stored;
+    reg         take_sum, take_write, take_landed, take_read;
 
     (* keep *)
     reg  [5:0]  compare_index;
@@ -286,23 +290,18 @@ module rx_regs (
 `end_keywords
 `endif
 
-    wire take_landed = ~near_hit & ~far_hit & landed_hit;
-    wire take_read   = ~near_hit & ~far_hit & ~landed_hit & entry_hit;
-
-    // The value written last cycle is the landed value of the next. The
-    // valid bit's select is too deep to steer 32 bits, so it only joins the
-    // one-bit take.
     always @(posedge clk) begin
         compare_index <= slot_index;
         take_sum      <= near_hit & ~(read_host & read_clear);
         take_write    <= ~near_hit & far_hit;
-        take_stored   <= take_landed | take_read;
-        stored_value  <= take_landed ? write_value : counter_ram[read_index];
+        take_landed   <= ~near_hit & ~far_hit & landed_hit;
+        take_read     <= ~near_hit & ~far_hit & ~landed_hit & entry_hit;
     end
 
     wire [31:0] start_value = ({32{take_sum}}    & sum_value)
                             | ({32{take_write}}  & write_value)
-                            | ({32{take_stored}} & stored_value);
+                            | ({32{take_landed}} & landed_value)
+                            | ({32{take_read}}   & read_value);
 
     // The upper 28 bits are also incremented here, so that stage 3 only
     // picks them by the carry of a 4-bit add. Their carry out is the
@@ -369,6 +368,7 @@ module rx_regs (
     always @(posedge clk) begin
         if (write_slot)
             counter_ram[write_index] <= write_value;
+        landed_value <= write_value;
     end
 
     always @(posedge clk)
