@@ -257,7 +257,7 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
 
-The counter read's own paths were the worst receive lane paths of run 40 (regs.read_index into gather_add and take_read, 5 to 6 LUT levels with 5.6 to 6.4 ns of routing). yosys had merged the gather select slot_index into the kept RAM address copy read_index, so the gathers, the forwarding compares and the valid select all hung on the net that addresses 33 words of LUT RAM. The block now keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block. The compares of the next slot against the slots one, two and three stages on are made a cycle early from slot_next and registered, so stage 1 decides the forwarding from flops. The scan's next counter is a register of its own, so slot_next has no increment in it. None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the far or the landed early compare made against the wrong stage, with the top bit left out of the upper increment, or without saturation must fail it. Two further changes were tried out of context and dropped: an upper increment in two 14-bit halves joined in stage 3 (stage 3 became the unit's worst path, 168.4 MHz on seed 1), and the landed value and the RAM entry chosen in stage 1 into one register (no gain in stage 2, whose AND-OR stayed three cells, and 191.3 MHz on seed 1).
+The counter read's own paths were the worst receive lane paths of run 40 (regs.read_index into gather_add and take_read, 5 to 6 LUT levels with 5.6 to 6.4 ns of routing). yosys had merged the gather select slot_index into the kept RAM address copy read_index, so the gathers, the forwarding compares and the valid select all hung on the net that addresses 33 words of LUT RAM. The block now keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block. For a scan slot, the compares against the slots one, two and three stages on are made a cycle early from the scan's next counter, which is a register of its own, and registered. A request slot compares its registered counter index in its own cycle, so no compare hangs on the request stage of link_rx_lanes, whose flops the placer may put anywhere between the bridge and the block. None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top bit left out of the upper increment, or without saturation must fail it. Two further changes were tried out of context and dropped: an upper increment in two 14-bit halves joined in stage 3 (stage 3 became the unit's worst path, 168.4 MHz on seed 1), and the landed value and the RAM entry chosen in stage 1 into one register (no gain in stage 2, whose AND-OR stayed three cells, and 191.3 MHz on seed 1).
 
 The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well.
 

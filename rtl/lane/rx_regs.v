@@ -264,20 +264,24 @@ module rx_regs (
     (* keep *)
     reg  [5:0]  compare_index;
 
-    // The three compares are made a cycle early, on the next slot against
-    // the slots then one stage nearer, so that stage 1 starts from flops.
-    // The check below holds them to the compares of this cycle.
+    // For a scan slot the three compares are made a cycle early, on the
+    // scan's next slot against the slots then one stage nearer, so they
+    // start from flops. A request slot compares its registered counter
+    // index in this cycle instead, so that no compare hangs on the request
+    // stage in front of the block. The check below holds both to the
+    // compares of the slot index.
+    wire [5:0]  scan_slot_next = request ? scan : scan_next;
     reg         near_early, far_early, landed_early;
 
     always @(posedge clk) begin
-        near_early   <= ~rst & (slot_next == slot_index);
-        far_early    <= ~rst & read_slot & (slot_next == compare_index);
-        landed_early <= ~rst & sum_slot & (slot_next == sum_index);
+        near_early   <= ~rst & (scan_slot_next == slot_index);
+        far_early    <= ~rst & read_slot & (scan_slot_next == compare_index);
+        landed_early <= ~rst & sum_slot & (scan_slot_next == sum_index);
     end
 
-    wire near_hit   = near_early & ~rst;
-    wire far_hit    = far_early & ~rst;
-    wire landed_hit = landed_early & ~rst;
+    wire near_hit   = ~rst & (request ? read_slot & (count_index == compare_index) : near_early);
+    wire far_hit    = ~rst & (request ? sum_slot & (count_index == sum_index) : far_early);
+    wire landed_hit = ~rst & (request ? write_slot & (count_index == write_index) : landed_early);
     wire entry_hit  = counter_valid[valid_index];
 
 `ifndef SYNTHESIS

@@ -168,12 +168,13 @@ lane-regs:
 	! grep -q "ERROR" $(BUILD)/lane_regs.log
 	grep -q "^lane_regs_tb: PASS" $(BUILD)/lane_regs.log
 
-# Copies the bench must fail: the early forwarding compare of the slot two
-# ahead made against the slot one ahead (far), that of the slot three ahead
-# against the slot four ahead (landed), an upper increment that loses its
-# top carry (carry), and no saturation (saturate)
-EDIT_regs_far      := s/(slot_next == compare_index)/(slot_next == slot_index)/
-EDIT_regs_landed   := s/(slot_next == sum_index)/(slot_next == write_index)/
+# Copies the bench must fail: the scan slot's early forwarding compare of
+# the slot two ahead made against the slot one ahead (far), the request
+# slot's compare of the slot three ahead made against the slot two ahead
+# (landed), an upper increment that loses its top carry (carry), and no
+# saturation (saturate)
+EDIT_regs_far      := s/(scan_slot_next == compare_index)/(scan_slot_next == slot_index)/
+EDIT_regs_landed   := s/(count_index == write_index)/(count_index == sum_index)/
 EDIT_regs_carry    := s/start_value\[31:4\]} + 29/start_value[30:4]} + 29/
 EDIT_regs_saturate := s/saturate ? 32.hFFFF_FFFF : sum/sum/
 
