@@ -177,7 +177,7 @@ module rx_regs (
     // The slot index has three copies with the same value: the gather
     // select, the RAM address and the valid bit select. Each block is kept,
     // because yosys merged an unkept copy into the RAM address and every
-    // gather and compare then hung on that net (run 40).
+    // gather and compare then hung on that net.
     reg  [5:0]  read_index, valid_index;
 
     (* keep *)

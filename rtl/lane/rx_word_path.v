@@ -171,10 +171,10 @@ module rx_word_path (
 
     // Four-lane windows
     // Each row's order is two windows of four lanes, and each window has
-    // its first request and its any-request in LUTs of their own. Every
-    // entry is then one LUT on top of at most three window terms, so the
-    // search is two LUTs deep behind the next pending bits. Left to itself,
-    // abc shared the masks along each row and built chains of six LUTs.
+    // its first request and its any-request as kept terms. Every entry is
+    // one function of at most three window terms. Written as masks along
+    // each row, the search was shared by abc into chains of six LUTs. The
+    // keeps do not stop abc from folding a pending bit into a window term.
     (* keep *) wire [31:0] window_first;   // window from lane s, first request at place j in bit 4s+j
     (* keep *) wire [7:0]  window_any;
 
