@@ -200,8 +200,14 @@ module rx_regs (
             $error("rx_regs %m: slot %0d where the request or scan gives %0d", slot_index,
                    request ? count_index : scan);
 
+    // The registered next scan counter is defined only from the first reset
+    reg reset_seen = 1'b0;
+
     always @(posedge clk)
-        if (!rst && scan_next != ((scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1))
+        reset_seen <= reset_seen | rst;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && scan_next != ((scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1))
             $error("rx_regs %m: next scan %0d does not follow scan %0d", scan_next, scan);
 `end_keywords
 `endif
@@ -287,7 +293,7 @@ module rx_regs (
 `ifndef SYNTHESIS
 `begin_keywords "1800-2017"
     always @(posedge clk)
-        if (!rst && {near_hit, far_hit, landed_hit} !=
+        if (reset_seen && !rst && {near_hit, far_hit, landed_hit} !=
                     {read_slot & (compare_index == slot_index), sum_slot & (sum_index == slot_index),
                      write_slot & (write_index == slot_index)})
             $error("rx_regs %m: early slot compares %b differ from this cycle's", {near_hit, far_hit, landed_hit});
