@@ -34,7 +34,7 @@ Command: `SEED=n sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, one run at a ti
 | 3bab945 (after) | 1 | 185.0 | 179.4 | 5,929 | 5,403 | regs.landed_value to regs.sum_upper_full | 5.41 | 3.05 |
 | 3bab945 (after) | 2 | 187.8 | 172.0 | 5,929 | 5,403 | regs.take_landed to regs.sum_upper_full | 5.33 | 2.97 |
 
-Commits 6a88a73 (the counter's upper increment in two halves joined in stage 3), eecd6ac and 3601aa4 (the landed value and the RAM entry chosen in stage 1) were tried and taken back. Blank cells were not read from the report.
+Commits 6a88a73 (the counter's upper increment in two halves joined in stage 3), eecd6ac and 3601aa4 (the landed value and the RAM entry chosen in stage 1) were tried and taken back. Blank cells were not read from the report. The commits after 3bab945 change comments and simulation checks only, so its netlist is that of the branch's last commit.
 
 The unit does not reach its aim of about 200 MHz on the final commit. From commit a4180e7 on, every worst path is the counter sum of the register block: the four-way forwarding AND-OR (three cells, which abc would not build in two) in front of the 28-bit increment's carry chain, 5.05 to 5.41 ns with 2.7 to 3.1 ns of routing. The same path limited seed 1 before, and run 38's after runs. The spread between 1a3f15d and 3bab945, whose difference is the request slot's compare, is placement of that one path. Moving the increment off the forwarding path needs an incremented copy of every source, the RAM entry included, and was not done.
 
@@ -56,6 +56,8 @@ The unit does not reach its aim of about 200 MHz on the final commit. From commi
 Every start point now has a small, local fan-out, where the RAM address net had some 40 loads and 6.3 ns of routing in the device, but abc still maps take_read 6 to 8 cells deep, because the counter sum's carry chain sets its depth budget. rx_word_path synthesized alone goes from 5 to 4 cells from the grant to the search register; in the lane unit it stays at 4 to 5. Only a whole-device route shows whether these paths leave the worst list.
 
 ## Simulation
+
+Unit benches on commit 3bab945, the lane register bench again on f45d3e4:
 
 | Check | Commit | Result |
 |---|---|---|
