@@ -156,29 +156,41 @@ module rx_regs (
     // cycle ahead from the incoming request, so the gather multiplexers take
     // their select straight from a flop. The check below holds it to
     // request ? count_index : scan in every test.
+    // The scan's next counter is kept in a register of its own, so that the
+    // next slot and its early compares below have no increment in front.
     reg  [5:0]  slot_index;
-    wire [5:0]  scan_next  = (scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1;
+    reg  [5:0]  scan_next;
 
     always @(posedge clk)
         if (rst) begin
-            scan     <= 6'd0;
-            scan_bit <= {{(COUNTERS-1){1'b0}}, 1'b1};
+            scan      <= 6'd0;
+            scan_next <= 6'd1;
+            scan_bit  <= {{(COUNTERS-1){1'b0}}, 1'b1};
         end else if (!request) begin
-            scan     <= scan_next;
-            scan_bit <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
+            scan      <= scan_next;
+            scan_next <= (scan_next == COUNTERS - 1) ? 6'd0 : scan_next + 6'd1;
+            scan_bit  <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
         end
 
     wire [5:0]  slot_next = reg_req ? counter_of(reg_addr[5:0]) : request ? scan : scan_next;
 
+    // The slot index has three copies with the same value: the gather
+    // select, the RAM address and the valid bit select. Each block is kept,
+    // because yosys merged an unkept copy into the RAM address and every
+    // gather and compare then hung on that net.
+    reg  [5:0]  read_index, valid_index;
+
+    (* keep *)
     always @(posedge clk)
         slot_index <= rst ? 6'd0 : slot_next;
-
-    // RAM address, kept apart from the gather select
-    reg  [5:0]  read_index;
 
     (* keep *)
     always @(posedge clk)
         read_index <= rst ? 6'd0 : slot_next;
+
+    (* keep *)
+    always @(posedge clk)
+        valid_index <= rst ? 6'd0 : slot_next;
 
 `ifndef SYNTHESIS
     // $error needs the SystemVerilog keywords
@@ -187,6 +199,16 @@ module rx_regs (
         if (!rst && slot_index != (request ? count_index : scan))
             $error("rx_regs %m: slot %0d where the request or scan gives %0d", slot_index,
                    request ? count_index : scan);
+
+    // The registered next scan counter is defined only from the first reset
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        reset_seen <= reset_seen | rst;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && scan_next != ((scan == COUNTERS - 1) ? 6'd0 : scan + 6'd1))
+            $error("rx_regs %m: next scan %0d does not follow scan %0d", scan_next, scan);
 `end_keywords
 `endif
 
@@ -248,10 +270,35 @@ module rx_regs (
     (* keep *)
     reg  [5:0]  compare_index;
 
-    wire near_hit   = read_slot & ~rst & (compare_index == slot_index);
-    wire far_hit    = sum_slot & ~rst & (sum_index == slot_index);
-    wire landed_hit = write_slot & ~rst & (write_index == slot_index);
-    wire entry_hit  = counter_valid[slot_index];
+    // For a scan slot the three compares are made a cycle early, on the
+    // scan's next slot against the slots then one stage nearer, so they
+    // start from flops. A request slot compares its registered counter
+    // index in this cycle instead, so that no compare hangs on the request
+    // stage in front of the block. The check below holds both to the
+    // compares of the slot index.
+    wire [5:0]  scan_slot_next = request ? scan : scan_next;
+    reg         near_early, far_early, landed_early;
+
+    always @(posedge clk) begin
+        near_early   <= ~rst & (scan_slot_next == slot_index);
+        far_early    <= ~rst & read_slot & (scan_slot_next == compare_index);
+        landed_early <= ~rst & sum_slot & (scan_slot_next == sum_index);
+    end
+
+    wire near_hit   = ~rst & (request ? read_slot & (count_index == compare_index) : near_early);
+    wire far_hit    = ~rst & (request ? sum_slot & (count_index == sum_index) : far_early);
+    wire landed_hit = ~rst & (request ? write_slot & (count_index == write_index) : landed_early);
+    wire entry_hit  = counter_valid[valid_index];
+
+`ifndef SYNTHESIS
+`begin_keywords "1800-2017"
+    always @(posedge clk)
+        if (reset_seen && !rst && {near_hit, far_hit, landed_hit} !=
+                    {read_slot & (compare_index == slot_index), sum_slot & (sum_index == slot_index),
+                     write_slot & (write_index == slot_index)})
+            $error("rx_regs %m: early slot compares %b differ from this cycle's", {near_hit, far_hit, landed_hit});
+`end_keywords
+`endif
 
     always @(posedge clk) begin
         compare_index <= slot_index;

@@ -5,9 +5,11 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken \
+        lane-regs lane-regs-broken
 
-check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
+check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken \
+       lane-regs lane-regs-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -127,7 +129,8 @@ word-path-broken-%:
 	grep -q "^word_path_tb: FAIL" $(BUILD)/word_path_$*/word_path.log
 
 # RECEIVE LANE FIFO
-# The read pointer converted in two steps against the one-step conversion
+# The read pointer converted in two steps and the fill formed from registered
+# pointers, against the one-step forms
 FIFO_RTL := $(ROOT)/rtl/common/async_fifo.v
 
 fifo:
@@ -136,10 +139,13 @@ fifo:
 	vvp -n $(BUILD)/async_fifo.vvp > $(BUILD)/async_fifo.log 2>&1; cat $(BUILD)/async_fifo.log
 	grep -q "^async_fifo_tb: PASS" $(BUILD)/async_fifo.log
 
-# A copy whose second step keeps only the last block parity above each bit (blocks)
+# Copies the bench must fail: a second step that keeps only the last block
+# parity above each bit (blocks), and a full flag that ignores the word
+# written in this cycle (full)
 EDIT_fifo_blocks := s/converted\[i\] = converted\[i\] ^ block_parity\[n\];/converted[i] = block_parity[n];/
+EDIT_fifo_full   := s/used_full    <= write_full;/used_full    <= idle_full;/
 
-fifo-broken: fifo-broken-blocks
+fifo-broken: fifo-broken-blocks fifo-broken-full
 
 fifo-broken-%:
 	rm -rf $(BUILD)/fifo_$*
@@ -150,3 +156,36 @@ fifo-broken-%:
 	vvp -n $(BUILD)/fifo_$*/async_fifo.vvp > $(BUILD)/fifo_$*/async_fifo.log 2>&1 || true
 	grep "FAIL" $(BUILD)/fifo_$*/async_fifo.log | head -3
 	grep -q "^async_fifo_tb: FAIL" $(BUILD)/fifo_$*/async_fifo.log
+
+# LANE REGISTER BLOCK
+# Random events and register accesses, with every event read back exactly once
+REGS_RTL := $(ROOT)/rtl/lane/rx_regs.v
+
+lane-regs:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/lane_regs.vvp $(HERE)/lane_regs_tb.sv $(REGS_RTL)
+	vvp -n $(BUILD)/lane_regs.vvp > $(BUILD)/lane_regs.log 2>&1; grep "^lane_regs_tb" $(BUILD)/lane_regs.log
+	! grep -q "ERROR" $(BUILD)/lane_regs.log
+	grep -q "^lane_regs_tb: PASS" $(BUILD)/lane_regs.log
+
+# Copies the bench must fail: the scan slot's early forwarding compare of
+# the slot two ahead made against the slot one ahead (far), the request
+# slot's compare of the slot three ahead made against the slot two ahead
+# (landed), an upper increment that loses its top carry (carry), and no
+# saturation (saturate)
+EDIT_regs_far      := s/(scan_slot_next == compare_index)/(scan_slot_next == slot_index)/
+EDIT_regs_landed   := s/(count_index == write_index)/(count_index == sum_index)/
+EDIT_regs_carry    := s/start_value\[31:4\]} + 29/start_value[30:4]} + 29/
+EDIT_regs_saturate := s/saturate ? 32.hFFFF_FFFF : sum/sum/
+
+lane-regs-broken: lane-regs-broken-far lane-regs-broken-landed lane-regs-broken-carry lane-regs-broken-saturate
+
+lane-regs-broken-%:
+	rm -rf $(BUILD)/lane_regs_$*
+	mkdir -p $(BUILD)/lane_regs_$*
+	sed '$(EDIT_regs_$*)' $(REGS_RTL) > $(BUILD)/lane_regs_$*/rx_regs.v
+	! cmp -s $(REGS_RTL) $(BUILD)/lane_regs_$*/rx_regs.v
+	iverilog -g2012 -o $(BUILD)/lane_regs_$*/lane_regs.vvp $(HERE)/lane_regs_tb.sv $(BUILD)/lane_regs_$*/rx_regs.v
+	vvp -n $(BUILD)/lane_regs_$*/lane_regs.vvp > $(BUILD)/lane_regs_$*/lane_regs.log 2>&1 || true
+	grep "FAIL" $(BUILD)/lane_regs_$*/lane_regs.log | head -3
+	grep -q "^lane_regs_tb: FAIL" $(BUILD)/lane_regs_$*/lane_regs.log
