@@ -6,7 +6,7 @@ STAGE       := python3 flow/stage.py
 KAT         := $(BUILD)/kat
 PORTS       := $(BUILD)/ports.json
 
-.PHONY: test ci-steps tb-binaries tb-binary-shipping tb-binary-upgrade tb-ci-shipping tb-ci-upgrade mutants-run lint crossings model-test retx-unit mac-unit ports pins pin-selftest synth synth-units reset-copies pack pack-shipping pack-upgrade images image-selftest hold-selftest crossing-selftest \
+.PHONY: test ci-steps tb-binaries tb-binary-shipping tb-binary-upgrade tb-ci-shipping tb-ci-upgrade mutants-run lint crossings model-test retx-unit mac-unit ports pins pin-selftest synth synth-units reset-copies lane-stages pack pack-shipping pack-upgrade images image-selftest hold-selftest crossing-selftest \
         reset-spread-selftest floorplan-selftest ebr-selftest stage-selftest tb-ci mutants pnr pnr-runs pnr-summary flash release model stats clean
 
 # CI entry: everything that fits in about twenty minutes. Every step runs on
@@ -20,7 +20,7 @@ test:
 	$(MAKE) -j$(JOBS) --jobserver-style=fifo --output-sync=target ci-steps
 
 ci-steps: synth tb-binaries mutants-run lint crossings model-test retx-unit mac-unit regaccess-check pin-selftest pins \
-          hold-selftest crossing-selftest reset-spread-selftest ebr-selftest stage-selftest logic-print-selftest generated reset-copies pack images \
+          hold-selftest crossing-selftest reset-spread-selftest ebr-selftest stage-selftest logic-print-selftest generated reset-copies lane-stages pack images \
           image-selftest tb-ci mutants
 
 include tb/tb.mk
@@ -147,6 +147,35 @@ reset-copies: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	grep -q "WRONG  rtl/common/async_fifo.v:[0-9]* rd_rst_at_wr" $(RESET_CASE)/strip.out
 	for image in $(IMAGES); do \
 	    python3 flow/reset_copies.py --image $$image $(BUILD)/$$image/linecard.json tests/cases/reset_copies/linecard.txt || exit 1; \
+	done
+
+# Every receive lane must keep its own flops for each of its command and
+# outward stages, and each training controller its own lane copies, in both
+# images. The small case of two lanes and a controller must pass, and the
+# same case with its keep attributes removed must fail. The stage counts are
+# the LANE_STAGES of the two links in linecard_top.
+LANE_CASE   := $(BUILD)/lane_stages
+LANE_SOURCE := rtl/lane/rx_gearbox.v rtl/lane/rx_word_lock.v tests/cases/lane_stages/two_lanes.v
+LANE_UNITS  := --unit rx_lanes_a=2,2,2,2,2,2,2,2 --unit rx_lanes_b=2,2,2,2,2,2,2,2
+
+lane-stages: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
+	rm -rf $(LANE_CASE)
+	mkdir -p $(LANE_CASE)/strip
+	TMPDIR=/tmp yosys -q -l $(LANE_CASE)/keep.log -p "read_verilog -DSYNTHESIS rtl/lane/lane_rx.v rtl/lane/rx_eye_train.v \
+	    $(LANE_SOURCE); synth_ecp5 -top lane_case -json $(LANE_CASE)/keep.json"
+	python3 flow/lane_stage_check.py $(LANE_CASE)/keep.json --top lane_case --unit unit=2,2 --train
+	for file in lane_rx rx_eye_train; do \
+	    sed 's/(\* keep \*)//' rtl/lane/$$file.v > $(LANE_CASE)/strip/$$file.v; \
+	    ! cmp -s rtl/lane/$$file.v $(LANE_CASE)/strip/$$file.v || exit 1; \
+	done
+	TMPDIR=/tmp yosys -q -l $(LANE_CASE)/strip.log -p "read_verilog -DSYNTHESIS $(LANE_CASE)/strip/lane_rx.v \
+	    $(LANE_CASE)/strip/rx_eye_train.v $(LANE_SOURCE); synth_ecp5 -top lane_case -json $(LANE_CASE)/strip.json"
+	if python3 flow/lane_stage_check.py $(LANE_CASE)/strip.json --top lane_case --unit unit=2,2 --train > $(LANE_CASE)/strip.out; then \
+	    echo "lane stage check missed the merged stages of the case without keep"; exit 1; fi
+	grep -q "WRONG  unit.lanes.1..lane.command_stages.1..stage.3.: shares flop" $(LANE_CASE)/strip.out
+	grep -q "WRONG  unit.train.state_groups.1..read_address.0.: shares flop" $(LANE_CASE)/strip.out
+	for image in $(IMAGES); do \
+	    python3 flow/lane_stage_check.py $(BUILD)/$$image/linecard.json --top linecard_top $(LANE_UNITS) --train || exit 1; \
 	done
 
 # Pack only, no placement: every primitive and pin must be legal. The packed

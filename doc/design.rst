@@ -253,7 +253,7 @@ Receive lanes
 Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequencer, the IDDRX2F, the 4:67 gearbox with bit slip, the word lock logic (rx_word_lock), the holding register of the completed word, which is the gearbox output register, and the register stages to and from the link's shared logic (see Lane stages below). The gearbox holds the 70-bit window that contains the word and the word's offset in it (0 to 3). The lane selects the two framing bits from it for word lock, and shifts the word to offset 0 ahead of its first outward stage, so the shared pipeline gets the 67-bit word with a zero offset field. The rest of the link's word path is shared by its eight lanes:
 
 - rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the word multiplexer and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
-- rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane. It registers the word path's lane number and the lanes' staged flags on its own side before the state read. The state is decoded one-hot in stage 2 together with the run and relock conditions. Stage 3 turns each branch of the state machine into an action term and registers a select per field and the commands, and stage 4 builds every field as an AND-OR of its selects, so neither stage has a priority chain. The state is written back four cycles after its read, and the lane's commands and flags are set from registers a cycle after stage 4. A per-lane hold-off counter, loaded as a command leaves, passes over a word of the lane that enters before the command's effect can come back through the stages.
+- rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane. It registers the word path's lane number and the lanes' staged flags on its own side before the state read. The state RAM is split into four groups of 22 bits, and each group reads with its own registered copy of the lane number and writes with its own copies of the write-back lane and enable, while the valid bits, the hold-off counters and the staged flags read a fifth copy. Routed runs had shown the single lane register driving the addresses of all 88 bits over 11 to 34 columns. The state is decoded one-hot in stage 2 together with the run and relock conditions. Stage 3 turns each branch of the state machine into an action term and registers a select per field and the commands, and stage 4 builds every field as an AND-OR of its selects, so neither stage has a priority chain. The state is written back four cycles after its read, and the lane's commands and flags are set from registers a cycle after stage 4. A per-lane hold-off counter, loaded as a command leaves, passes over a word of the lane that enters before the command's effect can come back through the stages.
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forwarding compares and the entry's valid bit are taken in the gather stage and leave one-hot selects, and the forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer.
 
@@ -280,12 +280,14 @@ A link's eight receive lanes sit at their pins over most of one side, and the wo
      - Bits
    * - lane to shared logic
      - staged word (67 bits at offset 0), load pulse, word lock state, sync header error and word lock loss pulses, delay busy
-     - 77
+     - 72
    * - shared logic to lane
      - delay load, delay start, delay count, direction, slip forward, slip back, hunt
      - 11
 
 Nothing goes back to a lane for the word. The holding register loads at most once in 16 cycles and keeps its word until the next load. The staged word changes S cycles after the holding register, and its load pulse arrives S cycles after the gearbox's decision, a cycle ahead of the staged word. The staged word is thus stable for 16 cycles after its pulse, and the arbiter reads it within 9. A pulse that finds its lane's pending bit still set is an overrun, which sets bit 17 of RX_LANE_STATUS until the domain reset. The sync header error and word lock loss pulses enter the counter pipeline from the stages as before. The reset does not reach the stages, because the domain reset lasts at least 16 cycles and the pulses are gated by the lane's reset before the first stage.
+
+The delay count and direction are one bus from the controller to every lane, so yosys merged the stages of those six bits of all lanes with the same S into one flop each (opt_merge), and one lane's stage drove the delay sequencers of the other seven across the side. Every command and outward stage therefore has a keep on its always block, and so do the controller's lane copies. ``make lane-stages`` checks both synthesized images with flow/lane_stage_check.py: every bit of every lane's stages and of each controller's copies must come from a flop that no other checked bit shares, with exactly S stages per lane. It also synthesizes a small case of two lanes and a controller (tests/cases/lane_stages/two_lanes.v), which must pass, and the same case with the keep attributes removed, which must fail on the shared stage and copy flops. The word's five upper bits are zero and are added after the stages, so the outward stages are 72 bits wide.
 
 The training controller sees a lane's busy flag and word lock only through the stages, so a command's effect reaches it 2S cycles later than without them. The loop from a word to the first word that shows its command's effect is 7 + 2S cycles, and the lane's hold-off counter passes over any word inside it (Relock and deskew, Lane stages, in the specification). In simulation, rx_eye_train stops on a read of a lane before its last state is written back and on a word judged inside a command's loop. The controller alone is benched by make -C tb/unit train, with copies that break each check.
 

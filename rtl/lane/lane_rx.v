@@ -64,7 +64,10 @@ module lane_rx #(
     // The controller sits with the link's shared logic, up to half a side
     // away, so its commands cross in STAGES registers owned by the lane.
     // They have no reset: the controller's own flops are reset, and the
-    // domain reset lasts longer than the chain.
+    // domain reset lasts longer than the chain. The delay count and
+    // direction go to every lane alike, so without the keep yosys merges
+    // those stages of all lanes with the same S into one flop each, and one
+    // lane's stage then drives the sequencers of the others across the side.
     localparam COMMAND_BITS = 11;
 
     wire [COMMAND_BITS*(STAGES+1)-1:0] command_chain;
@@ -80,6 +83,7 @@ module lane_rx #(
         for (s = 1; s <= STAGES; s = s + 1) begin : command_stages
             reg [COMMAND_BITS-1:0] stage;
 
+            (* keep *)
             always @(posedge clk)
                 stage <= command_chain[COMMAND_BITS*(s-1) +: COMMAND_BITS];
 
@@ -182,10 +186,14 @@ module lane_rx #(
     // load pulse is the gearbox's take, a cycle ahead of the window, and
     // keeps that lead through the stages. The events and levels travel with
     // the word, so the shared side sees them in the lane's order.
-    localparam OUT_BITS = 77;
+    localparam OUT_BITS = 72;
 
     wire [OUT_BITS*(STAGES+1)-1:0] out_chain;
 
+    // The stages are kept as well, so that no stage is shared between lanes
+    // whatever their inputs. The word's five upper bits are zero and do not
+    // pass through them.
+    //
     // The last gearbox step, window >> offset, is done here ahead of the
     // first stage. In the shared word path the offset fanned out to the 67
     // multiplexers of every lane's word in one cycle. The word leaves with
@@ -202,12 +210,13 @@ module lane_rx #(
         endcase
 
     assign out_chain[OUT_BITS-1:0] = {busy_now, locked_now, framing_now, lost_now,
-                                      gear_next & ~rst_local, 5'd0, aligned_word};
+                                      gear_next & ~rst_local, aligned_word};
 
     generate
         for (s = 1; s <= STAGES; s = s + 1) begin : out_stages
             reg [OUT_BITS-1:0] stage;
 
+            (* keep *)
             always @(posedge clk)
                 stage <= out_chain[OUT_BITS*(s-1) +: OUT_BITS];
 
@@ -215,8 +224,9 @@ module lane_rx #(
         end
     endgenerate
 
-    assign {delay_busy, word_locked, framing_error, word_lock_lost, word_load, word} =
-        out_chain[OUT_BITS*STAGES +: OUT_BITS];
+    assign {delay_busy, word_locked, framing_error, word_lock_lost, word_load} =
+        out_chain[OUT_BITS*STAGES + 67 +: 5];
+    assign word = {5'd0, out_chain[OUT_BITS*STAGES +: 67]};
 
 endmodule
 

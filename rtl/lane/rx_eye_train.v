@@ -62,10 +62,12 @@ module rx_eye_train #(
     // register of stage 5, so the write lands four cycles after the read. A
     // lane's next word comes at least 9 cycles after its last. An entry
     // without its valid bit reads as zero, which is S_LOAD: a reset or a
-    // retrain command clears the bits.
+    // retrain command clears the bits. The RAM is split into four groups of
+    // 22 bits, each with its own copies of the read and write addresses.
     localparam STATE_BITS = 88;
+    localparam GROUPS     = 4;
+    localparam GROUP_BITS = STATE_BITS / GROUPS;
 
-    reg  [STATE_BITS-1:0] lane_state [0:7];
     reg  [7:0]            state_valid;
     reg  [7:0]            cleared;          // cleared since the lane's word was read
 
@@ -84,7 +86,11 @@ module rx_eye_train #(
 
     // STAGE 0: INPUT REGISTERS
     // The lane number and the staged flags are registered here, beside the
-    // RAM, because the word path's read copy sits with the arbiter
+    // RAM, because the word path's read copy sits with the arbiter. t1_lane
+    // serves the flags, the hold-off counters and the lanes carried on, and
+    // each RAM group reads with a lane copy of its own. The copies are kept
+    // so that yosys does not merge them back into one flop that drives the
+    // address of every RAM cell.
     reg        t1_valid;
     reg  [2:0] t1_lane;
     reg  [8:0] t1_head;
@@ -92,14 +98,17 @@ module rx_eye_train #(
 
     always @(posedge clk) begin
         t1_valid  <= word_valid & ~rst;
-        t1_lane   <= word_lane;
         t1_head   <= word_head;
         t1_locked <= lane_word_locked;
         t1_busy   <= lane_delay_busy;
     end
 
+    (* keep *)
+    always @(posedge clk)
+        t1_lane <= word_lane;
+
     // STAGE 1: STATE READ
-    reg  [STATE_BITS-1:0] t2_state;
+    wire [STATE_BITS-1:0] t2_state;
     reg  [2:0]            t2_lane;
     reg                   t2_valid, t2_skip, t2_locked, t2_busy;
     reg  [8:0]            t2_head;
@@ -108,7 +117,6 @@ module rx_eye_train #(
         t2_valid  <= t1_valid & ~rst;
         t2_lane   <= t1_lane;
         t2_skip   <= holdoff[4*t1_lane +: 4] != 4'd0;
-        t2_state  <= state_valid[t1_lane] ? lane_state[t1_lane] : {STATE_BITS{1'b0}};
         t2_locked <= t1_locked[t1_lane];
         t2_busy   <= t1_busy[t1_lane];
         t2_head   <= t1_head;
@@ -495,10 +503,36 @@ module rx_eye_train #(
         t5_write <= write_back;
     end
 
-    // STATE WRITE-BACK
-    always @(posedge clk)
-        if (t5_write)
-            lane_state[t5_lane] <= t5_state;
+    // STATE RAM GROUPS
+    // Each group reads with its own copy of the stage 0 lane and writes with
+    // its own copies of the stage 5 lane and write enable. The copies are
+    // kept for the same reason as t1_lane.
+    genvar g;
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : state_groups
+            reg [GROUP_BITS-1:0] lane_state [0:7];
+            reg [2:0]            read_address, write_address;
+            reg                  write_enable;
+            reg [GROUP_BITS-1:0] read_data;
+
+            (* keep *)
+            always @(posedge clk) begin
+                read_address  <= word_lane;
+                write_address <= t4_lane;
+                write_enable  <= write_back;
+            end
+
+            always @(posedge clk)
+                read_data <= state_valid[read_address] ? lane_state[read_address] : {GROUP_BITS{1'b0}};
+
+            always @(posedge clk)
+                if (write_enable)
+                    lane_state[write_address] <= t5_state[GROUP_BITS*g +: GROUP_BITS];
+
+            assign t2_state[GROUP_BITS*g +: GROUP_BITS] = read_data;
+        end
+    endgenerate
 
     // RESULTS
     // Centre and width per lane in a RAM of their own, for register reads,

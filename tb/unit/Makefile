@@ -5,7 +5,7 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
+.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken train-equiv word-path word-path-broken fifo fifo-broken
 
 check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken
 
@@ -96,6 +96,33 @@ train-broken-%:
 	vvp -n $(BUILD)/train_$*/eye_train.vvp > $(BUILD)/train_$*/eye_train.log 2>&1 || true
 	grep -m 3 "ERROR" $(BUILD)/train_$*/eye_train.log
 	grep -q "$(EXPECT_$*)" $(BUILD)/train_$*/eye_train.log
+
+# The controller against the one of TRAIN_REFERENCE (by default the last one
+# with a single state RAM address), output by output in every cycle of the
+# bench, and a copy with one RAM group written to the wrong lane, which the
+# comparison must catch while the bench's own checks pass it. Needs the git
+# history. Not part of check.
+TRAIN_REFERENCE ?= 7426535
+EDIT_equiv      := s/write_address <= t4_lane;/write_address <= t4_lane ^ {2'b00, g == 3};/
+
+train-equiv:
+	rm -rf $(BUILD)/train_equiv
+	mkdir -p $(BUILD)/train_equiv
+	git -C $(ROOT) show $(TRAIN_REFERENCE):rtl/lane/rx_eye_train.v > $(BUILD)/train_equiv/reference_source.v
+	python3 $(HERE)/eye_train_equiv.py $(HERE)/eye_train_tb.sv $(BUILD)/train_equiv/reference_source.v \
+	    $(BUILD)/train_equiv/eye_train_equiv_tb.sv $(BUILD)/train_equiv/reference.v
+	iverilog -g2012 -o $(BUILD)/train_equiv/equiv.vvp $(BUILD)/train_equiv/eye_train_equiv_tb.sv \
+	    $(TRAIN_RTL) $(BUILD)/train_equiv/reference.v
+	vvp -n $(BUILD)/train_equiv/equiv.vvp > $(BUILD)/train_equiv/equiv.log 2>&1
+	grep "^eye_train" $(BUILD)/train_equiv/equiv.log
+	grep -q "^eye_train_equiv: PASS" $(BUILD)/train_equiv/equiv.log
+	sed "$(EDIT_equiv)" $(TRAIN_RTL) > $(BUILD)/train_equiv/rx_eye_train_broken.v
+	! cmp -s $(TRAIN_RTL) $(BUILD)/train_equiv/rx_eye_train_broken.v
+	iverilog -g2012 -o $(BUILD)/train_equiv/broken.vvp $(BUILD)/train_equiv/eye_train_equiv_tb.sv \
+	    $(BUILD)/train_equiv/rx_eye_train_broken.v $(BUILD)/train_equiv/reference.v
+	vvp -n $(BUILD)/train_equiv/broken.vvp > $(BUILD)/train_equiv/broken.log 2>&1
+	grep "^eye_train" $(BUILD)/train_equiv/broken.log
+	grep -q "^eye_train_equiv: FAIL" $(BUILD)/train_equiv/broken.log
 
 # RECEIVE WORD PATH
 # The arbiter and the pair selects against the single-cycle round robin and

@@ -3,7 +3,7 @@
 import sys
 
 # late: the state write-back and its slot 6 cycles later, 10 cycles after the read
-LATE_DECLARE = """    // STATE WRITE-BACK
+LATE_DECLARE = """    // LATE WRITE-BACK
     reg  [STATE_BITS-1:0] late_state [0:5];
     reg  [2:0]            late_lane [0:5];
     reg  [5:0]            late_write;
@@ -20,18 +20,16 @@ LATE_DECLARE = """    // STATE WRITE-BACK
         end
     end
 
-    always @(posedge clk)
-        if (late_write[5])
-            lane_state[late_lane[5]] <= late_state[5];
 """
 
 FAULTS = {
     "late": [
-        ("""    // STATE WRITE-BACK
-    always @(posedge clk)
-        if (t5_write)
-            lane_state[t5_lane] <= t5_state;
-""", LATE_DECLARE),
+        ("    // STATE RAM GROUPS\n", LATE_DECLARE + "    // STATE RAM GROUPS\n"),
+        ("""                if (write_enable)
+                    lane_state[write_address] <= t5_state[GROUP_BITS*g +: GROUP_BITS];
+""", """                if (late_write[5])
+                    lane_state[late_lane[5]] <= late_state[5][GROUP_BITS*g +: GROUP_BITS];
+"""),
         ("    reg        t4_valid, t5_valid;      // write-back slot of every word, judged or not\n",
          "    reg        t4_valid, t5_valid;      // write-back slot of every word, judged or not\n    reg  [5:0] late_slot;\n"),
         ("        t5_valid <= t4_valid & ~rst;\n",

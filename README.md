@@ -12,7 +12,7 @@ The test command is
 make test
 ```
 
-It runs its steps side by side on as many job slots as `nproc` reports (make -j with a jobserver, whose slots the testbench runners, the Verilator compiles and the planted-bug copies share): Verilator lint of both images; the check that doc/crossings.rst still lists every clock-domain crossing of the RTL; the link model's self-tests and known-answer tests, each with copies of the model that must fail; the SEC-DED check of the replay memories with a broken encoder that must fail; the MAC counter bank bench against its reference model, with a bank that must fail (make mac-unit); the register bridge proofs at latency 1 to 5, the register access unit bench and the receive clock watch bench, each with planted faults that must fail (make regaccess-check); the EBR placement check on a small case, which must fail where the case is placed freely, where an EBR is under no rule and where an input is missing or broken (make ebr-selftest); the pin check and its nine bad constraint files; nextpnr's hold analysis on a known-good and a known-bad case; the routed crossing check on a known-good and a known-bad case (make crossing-selftest); the check that every reset copy, reset crossing, FIFO hold and reset synchronizer keeps one flop per instance in both synthesized images, with a small case that must fail once its keep attributes are removed (make reset-copies); synthesis of both images with `synth_ecp5`; nextpnr's pack step for both, with the check of every edge clock and clock cell site; the comparison of the two packed images (pins, standards, banks, PLL and clock cells, clock constraints) and its self-test on a changed I/O standard; the top-level testbench's CI sets of both images in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test that passes on the design fail (shipping rows with tests/cases/tb/mutants.txt, the retransmit row with tests/cases/tb/mutants_upgrade.txt), and the planted constraint bug must make the pin check fail. The planted-bug copies run beside the testbench sets and are judged against them at the end. The start order and the estimate of the wall time are in runs/11-ci-schedule.md. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, sby), and calls `make test` with an empty HOME.
+It runs its steps side by side on as many job slots as `nproc` reports (make -j with a jobserver, whose slots the testbench runners, the Verilator compiles and the planted-bug copies share): Verilator lint of both images; the check that doc/crossings.rst still lists every clock-domain crossing of the RTL; the link model's self-tests and known-answer tests, each with copies of the model that must fail; the SEC-DED check of the replay memories with a broken encoder that must fail; the MAC counter bank bench against its reference model, with a bank that must fail (make mac-unit); the register bridge proofs at latency 1 to 5, the register access unit bench and the receive clock watch bench, each with planted faults that must fail (make regaccess-check); the EBR placement check on a small case, which must fail where the case is placed freely, where an EBR is under no rule and where an input is missing or broken (make ebr-selftest); the pin check and its nine bad constraint files; nextpnr's hold analysis on a known-good and a known-bad case; the routed crossing check on a known-good and a known-bad case (make crossing-selftest); the check that every reset copy, reset crossing, FIFO hold and reset synchronizer keeps one flop per instance in both synthesized images, with a small case that must fail once its keep attributes are removed (make reset-copies); the check that every receive lane keeps its own flops for each command and outward stage and each training controller its lane copies in both synthesized images, with a small case of two lanes that must fail once its keep attributes are removed (make lane-stages); synthesis of both images with `synth_ecp5`; nextpnr's pack step for both, with the check of every edge clock and clock cell site; the comparison of the two packed images (pins, standards, banks, PLL and clock cells, clock constraints) and its self-test on a changed I/O standard; the top-level testbench's CI sets of both images in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test that passes on the design fail (shipping rows with tests/cases/tb/mutants.txt, the retransmit row with tests/cases/tb/mutants_upgrade.txt), and the planted constraint bug must make the pin check fail. The planted-bug copies run beside the testbench sets and are judged against them at the end. The start order and the estimate of the wall time are in runs/11-ci-schedule.md. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, sby), and calls `make test` with an empty HOME.
 
 A failing testbench test passes CI only while it is listed, with its reason, in tests/known_misses.txt; a listed test that starts to pass, or a failure that is not listed, fails CI.
 
@@ -134,7 +134,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.
 38. `make release` completed once, as run 36, over four segments on one build folder (runs/36-release-v1.0.md). Its nearest to a whole run from a clean checkout (segment C) took 71.6 min on this 15-core machine, keeping only the syntheses, the unit synthesis and the four-state runs from before. The kernel's per-session scheduling groups, if on, give the release's session one share against other sessions' work: in segment B the routes got a third of a core each until the grouping was turned off. A route stopped at its time limit keeps that result with its stamp, so the same netlist and settings are not routed again by a later `make release`. Each test's stamp holds the digest of its binary, so a rebuild that changes the binary reruns every release test of that image.
 39. Run 40's other misses: transmit lanes on upgrade seed 4 (a lane's chunk index 6 rows from its chunk register, 133.2 MHz, and a bridge's response load copy 17 rows from its settling flop, 129.7 MHz) and shipping seed 3 (the word builder's ones count, 145.5 MHz). The committed seeds stay shipping 2 and upgrade 3, which run 40 does not change, since a seed is not chosen by its timing.
-40. Training controller: each lane has a hold-off counter (2 + 2S cycles from a command, a loop of 7 + 2S) and the decision takes two stages; the state is written back 4 cycles after its read. The checks that stop on a re-read before the write-back and on a word judged inside a hold-off were seen to fail on copies in the controller's unit bench (make -C tb/unit train-broken), not in the top-level testbench. The two-stage decision is compared with the old one in simulation only. The recount gives the longest training 242.7 us and the longest recovery 249.5 us, and CHANNEL_LIMIT's 704 pages cover 250.6 us, 1.1 us more. The testbench's LANE_TRAINING_US limit (42 lane cycles a tap) is below the specification's 46. Stage 2's carry arithmetic is still 5 cells deep. test_train_reread (finding 19) is in tests/cases/tb/gaps.txt, not in CI.
+40. Training controller: each lane has a hold-off counter (2 + 2S cycles from a command, a loop of 7 + 2S) and the decision takes two stages; the state is written back 4 cycles after its read. The checks that stop on a re-read before the write-back and on a word judged inside a hold-off were seen to fail on copies in the controller's unit bench (make -C tb/unit train-broken), not in the top-level testbench. The two-stage decision is compared with the old one in simulation only. The recount gives the longest training 242.7 us and the longest recovery 249.5 us, and CHANNEL_LIMIT's 704 pages cover 250.6 us, 1.1 us more. The testbench's LANE_TRAINING_US limit (42 lane cycles a tap) is below the specification's 46. Stage 2's carry arithmetic is still 5 cells deep. test_train_reread (finding 19) is in tests/cases/tb/gaps.txt, not in CI. The state RAM reads and writes in four groups of 22 bits, each with kept copies of the lane number, the write-back lane and the enable (run 40's t1_lane to t2_state over 11 to 34 columns). `make -C tb/unit train-equiv` (outside CI, it takes the reference from the git history) runs the single-address controller of commit 7426535 beside it in the unit bench and requires equal outputs in every cycle, and a copy with one RAM group written to the wrong lane must fail it; that copy passes the bench's own checks.
 41. Receive word path: the round robin searches a cycle ahead and each lane pair reads through its own select copy, and the RX CDC FIFO converts its read pointer in two registered steps; unit benches compare each with the old logic (make -C tb/unit word-path fifo, with broken copies). Lane pairs go by index, not by pin position (plane A's lanes 2 and 3 are five ball rows apart). The 9-bit head select to the training controller still crosses the side in one cycle, and the four pair windows put a 4-input OR into stage 2. The RX CDC overflow fill can read one word higher than before.
 42. Replay unit: five kept copies of core_rst (one per sub-block) and the ack window check a cycle after the take. An ack that needs no ring read is applied a cycle later than before, and an ack outside the window reads the ring once to no purpose before its restart. The deepest path into words_left's enable grew from 8 to 11 cells in synthesis. A simulation check compares each ack's decision and the used count with the unsplit logic. On this change 26 of the 59 tests of upgrade_full.txt and the upgrade CI set on both window depths ran; the Murphi replay pipeline model was not rerun.
 43. Deframer, queue, classifiers and bridges: the burst decision is registered ahead of the store pointers and the store refuses a word with two places free (was one), which no test reaches. The CRC loop (64 data bits into crc_state) is still one cycle. The queue's and classifiers' own reset copies release two cycles after core_rst, one cycle before the first register request can reach them. Their splits were compared with the unsplit units in benches outside the repository; the top-level CI sets pass. flow/reset_copies.py counts flops per always block, so two single-flop copy blocks of one instance that yosys merged into one flop would pass.
