@@ -156,7 +156,7 @@ reset-copies: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 # the LANE_STAGES of the two links in linecard_top.
 LANE_CASE   := $(BUILD)/lane_stages
 LANE_SOURCE := rtl/lane/rx_gearbox.v rtl/lane/rx_word_lock.v tests/cases/lane_stages/two_lanes.v
-LANE_UNITS  := --unit rx_lanes_a=2,2,2,2,2,2,2,2 --unit rx_lanes_b=2,2,2,2,2,2,2,2
+LANE_UNITS  := --unit rx_lanes_a=1,1,1,1,1,1,1,1 --unit rx_lanes_b=2,2,2,2,2,2,2,2
 
 lane-stages: $(foreach image,$(IMAGES),$(BUILD)/$(image)/linecard.json)
 	rm -rf $(LANE_CASE)

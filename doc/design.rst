@@ -270,7 +270,7 @@ A staged word that changes in cycle c is granted between c + 1 and c + 8, since 
 Lane stages
 ^^^^^^^^^^^
 
-A link's eight receive lanes sit at their pins over most of one side, and the word pipeline and the training controller lie 11 to 59 tiles away from them. Each signal between a lane and the shared logic therefore crosses S register stages owned by the lane, so that distance costs latency instead of timing. The stages are data registers with no enable and no reset, so they pack densely and the placer can spread them over the distance.
+A link's eight receive lanes sit at their pins over most of one side, and the word pipeline and the training controller lie 20 to 81 tiles away from them (run 40). Each signal between a lane and the shared logic therefore crosses S register stages owned by the lane, so that distance costs latency instead of timing. The stages are data registers with no enable and no reset, so they pack densely and the placer can spread them over the distance.
 
 .. list-table::
    :header-rows: 1
@@ -291,33 +291,39 @@ The delay count and direction are one bus from the controller to every lane, so 
 
 The training controller sees a lane's busy flag and word lock only through the stages, so a command's effect reaches it 2S cycles later than without them. The loop from a word to the first word that shows its command's effect is 7 + 2S cycles, and the lane's hold-off counter passes over any word inside it (Relock and deskew, Lane stages, in the specification). In simulation, rx_eye_train stops on a read of a lane before its last state is written back and on a word judged inside a command's loop. The controller alone is benched by make -C tb/unit train, with copies that break each check.
 
-S is set per lane by LANE_STAGES of link_rx_lanes, two bits per lane. We chose it from the placements of run 28 (commit 7208693, both images, seeds 1 to 4 of the shipping image except seed 2, seeds 1 to 4 of the upgrade), taking the Manhattan distance from each lane's input cell at its pin to the median position of the word pipeline's cells and of the controller's cells. A stage hop of pure routing covers about 22 tiles at 150 MHz (6.05 ns of routing over 25 rows on the worst rxa_clk path of run 25), and the last hop ends in the shared logic's multiplexers, so one stage reaches about 30 tiles. We give a lane one stage only if both of its distances stay within 30 tiles in every placement.
+S is set per lane by LANE_STAGES of link_rx_lanes, two bits per lane, and linecard_top gives plane A one stage on every lane (16'h5555) and plane B two (16'hAAAA). We chose it from the eight placements of run 40 (commit 542e28a, both images, seeds 1 to 4), which were made with S = 2 on every lane. flow/lane_stage_distance.py reads their placement.csv files and prints the table below. For each lane it takes the worst Manhattan distance over the eight runs from the lane's input cell at its pin to the median position of its word path pair (the pair's select and window register, which take the staged word) and to the median of the training controller's cells, and the same distances from the median of the lane's gearbox cells.
+
+The pin is the only fixed end, because the placer moves the gearbox and the stages with the shared logic. Between the pin and a shared register a signal takes S + 2 register hops: between the I/O cell and the lane's first or last flop (the gearbox input or the delay sequencer), the S stages, and into the shared unit. A hop of routing covers about 22 tiles at 150 MHz (6.05 ns of routing over 25 rows on the worst rxa_clk path of run 25). A lane therefore takes the least S from 1 to 3 for which both of its pin distances stay within 22 (S + 2) tiles, and each link takes the largest S of its lanes.
 
 .. list-table::
    :header-rows: 1
 
    * - Lanes
-     - Pin to word pipeline, worst, tiles
-     - Pin to controller, worst, tiles
-     - S
-   * - plane A, lanes 0 to 6
-     - 39 to 48
-     - 49 to 58
-     - 2
-   * - plane A, lane 7
-     - 27
-     - 34
-     - 2
+     - Pin to word path pair, tiles
+     - Pin to controller, tiles
+     - Gearbox to pair, tiles
+     - Gearbox to controller, tiles
+     - S for the lane
+   * - plane A, lanes 0 to 7
+     - 20 to 30
+     - 41 to 50
+     - 6 to 12
+     - 22 to 37
+     - 1
    * - plane B, lanes 0 to 6
-     - 49 to 58
-     - 50 to 59
+     - 48 to 53
+     - 72 to 81
+     - 7 to 14
+     - 36 to 39
      - 2
    * - plane B, lane 7
-     - 22
+     - 26
+     - 46
+     - 5
      - 35
-     - 2
+     - 1
 
-No lane qualifies, so every lane has S = 2. The hold-off allows up to 3. The same S on all eight lanes also keeps the lanes' relative arrival, so deskew and the arbiter's re-entry case (test_lane_reentry) see the lanes as the gearboxes complete them. The placements were made before the stages existed, so a route of the staged design may move the shared logic. The stages add 2 lane cycles to the receive word path.
+On both planes the controller, not the word path, sets S. Plane A stays within the 66 tiles of one stage with 16 to spare, and plane B within the 88 tiles of two stages with 7 to spare. Plane B's lane 7 alone would take one stage, but it keeps the link's two, so that the lanes of a link reach the shared side in the order in which their gearboxes complete, which the deskew region count and the arbiter's re-entry case (test_lane_reentry) were worked for. The gearboxes sit 5 to 14 tiles from their pair windows, so the placer pulls each lane's logic toward the word path and leaves the long hop at the pin. The placements were made with two stages on plane A, so a route with one may place plane A's shared logic differently, and only whole-device routes show the result. The earlier choice, from run 28's placements with one stage allowed only within 30 tiles of the pin, gave S = 2 on every lane. The stages add S lane cycles each way.
 
 Replay unit (upgrade image)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

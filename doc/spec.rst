@@ -729,7 +729,7 @@ Each transmit lane registers its nibble once more beside its output cell, becaus
 
 The lane receive pipeline has since taken two lane cycles (13.3 ns) out of that margin: the grant is registered beside the arbiter before the copies that take the word, and the CRC32 data term is summed over two stages. Its row grows from 15 to 17 lane cycles (100.0 to 113.3 ns), the held margin shrinks from 286.6 to 273.3 ns, and the one-way path stays 1.775 us. The lane state is still written back four cycles after its read, inside the shortest re-entry of 9 cycles.
 
-The two register stages between each receive lane and the word pipeline (Lane stages) take two lane cycles more (13.3 ns) from the same margin. The row grows to 19 lane cycles (126.7 ns), the held margin shrinks to 260.0 ns, and the one-way path stays 1.775 us. The stages on the training commands and the busy flag lengthen training steps but not the path of a word.
+The two register stages between each receive lane and the word pipeline (Lane stages) take two lane cycles more (13.3 ns) from the same margin. The row grows to 19 lane cycles (126.7 ns), the held margin shrinks to 260.0 ns, and the one-way path stays 1.775 us. The stages on the training commands and the busy flag lengthen training steps but not the path of a word. Plane A's lanes have since taken one stage (Lane stages), so its words arrive a lane cycle earlier, and the row keeps plane B's two.
 
 The word pipeline's arbiter searches a cycle ahead of its grant, and each lane pair reads its words into a register of its own ahead of stage 2 (design notes, Receive lanes). Both give the grants and the stage 2 word in the same cycles as before, so the row stays at 19 lane cycles. The write side of the RX CDC FIFO converts the read pointer in two steps, which delays only its own fill by a lane cycle. The RX CDC row counts the write pointer's way to the core side, which is unchanged, so the one-way path stays 1.775 us. The fill that the lane side compares with 511 words for an overflow can read one word more than with a one-step conversion and never less, and it stays a few words because the core reads every word at once.
 
@@ -903,13 +903,15 @@ The word-lock budget is also the controller's time-out (HUNT_WORDS = 300). Every
 Lane stages
 ^^^^^^^^^^^
 
-Every signal between a lane and the shared logic of its link crosses S register stages that the lane owns, S = 2 on every lane (doc/design.rst, Receive lanes). The staged word, its load pulse, the word lock state and events and the busy flag all arrive S cycles late, so their order at the shared side is that of the lane. The training controller's commands reach the lane S cycles late as well.
+Every signal between a lane and the shared logic of its link crosses S register stages that the lane owns. S is chosen per lane from the routed distances and set by LANE_STAGES of link_rx_lanes (doc/design.rst, Receive lanes). Every lane of a link takes the same S, 1 on plane A and 2 on plane B. The staged word, its load pulse, the word lock state and events and the busy flag all arrive S cycles late, so their order at the shared side is that of the lane, and with one S per link the lanes of a link reach the shared side in the order in which their gearboxes complete. The training controller's commands reach the lane S cycles late as well.
+
+The arguments below that involve S hold lane by lane (the hold-off, the training loop and the re-read spacing) or link by link (deskew and the arrival order). Where a figure is needed for both links it is counted at the larger S, 2.
 
 A lane's word enters the training controller in cycle r, where the lane number and the staged busy and word lock flags are registered beside the controller. The lane's state is read in r + 1, the decision takes r + 3 and r + 4, and the state is written back at the end of r + 5, four cycles after its read. The next word of the same lane enters at least 9 cycles after the last, because a word arrives 16 or 17 cycles after the one before and the arbiter delays it by at most 7, so its read always finds the state written and needs no forwarding. A simulation check in rx_eye_train stops on a read of a lane whose last state has not been written back.
 
-A command leaves the controller at the end of r + 5 and reaches the lane's sequencer at r + 6 + S. The lane raises busy, or drops word lock when hunt falls, at r + 7 + S, and the first word that shows it enters the controller at r + 7 + 2S. This loop is 11 cycles at S = 2 and 13 at S = 3, longer than the shortest re-read. Each lane therefore has a hold-off counter in the controller, loaded with 2 + 2S as a command leaves for the lane (a delay load or move, a slip, or a change of hunt). RX_CONTROL's retrain clears hunt on every lane and loads every counter. A word whose lane's counter still runs when its state is read is not judged: its state is not written and it sends no command, and the controller waits for the lane's next word. At S = 1 the loop is 9 cycles and no word is passed over. A simulation check in rx_eye_train stops on a judged word that entered within 1 + 2S cycles of a command leaving for its lane. It watches the command outputs, not the counters.
+A command leaves the controller at the end of r + 5 and reaches the lane's sequencer at r + 6 + S. The lane raises busy, or drops word lock when hunt falls, at r + 7 + S, and the first word that shows it enters the controller at r + 7 + 2S. This loop is 9 cycles at S = 1, 11 at S = 2 and 13 at S = 3, so from S = 2 it is longer than the shortest re-read of 9 cycles. Each lane therefore has a hold-off counter in the controller, loaded with 2 + 2S as a command leaves for the lane (a delay load or move, a slip, or a change of hunt). RX_CONTROL's retrain clears hunt on every lane and loads every counter. A word whose lane's counter still runs when its state is read is not judged: its state is not written and it sends no command, and the controller waits for the lane's next word. At S = 1 the counter is loaded with 4, but the lane's next word enters 9 cycles after the last at the earliest, so no word is passed over. A simulation check in rx_eye_train stops on a judged word that entered within 1 + 2S cycles of a command leaving for its lane. It watches the command outputs, not the counters.
 
-The k-th word of a lane after the one entering in cycle r enters no earlier than r + ⌊16.75 k⌋ − 7, because the lane's words are 16 or 17 cycles apart, 16.75 on average, and each waits 2 to 9 cycles for its read. A command keeps the lane busy for B cycles (4n for a move of n taps, 5 for a load, none for a slip or a change of hunt), and every word that enters up to r + 6 + 2S + B is passed over or finds the lane busy. A command therefore costs every word k with ⌊16.75 k⌋ ≤ 13 + 2S + B. For S of 2 or 3 that is one word for a slip, a change of hunt or a load, at most 2, 3, 4 and 5 words for moves of 4, 8, 12 and 16 taps, and at most 8 for a move of 31 taps. A loop of up to 16 cycles passes over at most one word per command. A sweep step of 4 taps takes 11 words (two passed over or busy, one settling, eight measured) and about 184 lane cycles, or 46 lane cycles per tap.
+The k-th word of a lane after the one entering in cycle r enters no earlier than r + ⌊16.75 k⌋ − 7, because the lane's words are 16 or 17 cycles apart, 16.75 on average, and each waits 2 to 9 cycles for its read. A command keeps the lane busy for B cycles (4n for a move of n taps, 5 for a load, none for a slip or a change of hunt), and every word that enters up to r + 6 + 2S + B is passed over or finds the lane busy. A command therefore costs every word k with ⌊16.75 k⌋ ≤ 13 + 2S + B. At S = 1 each command costs the same words or fewer, so the figures below, counted at S of 2 or 3, bound plane A as well. For S of 2 or 3 that is one word for a slip, a change of hunt or a load, at most 2, 3, 4 and 5 words for moves of 4, 8, 12 and 16 taps, and at most 8 for a move of 31 taps. A loop of up to 16 cycles passes over at most one word per command. A sweep step of 4 taps takes 11 words (two passed over or busy, one settling, eight measured) and about 184 lane cycles, or 46 lane cycles per tap.
 
 Recovery times
 ^^^^^^^^^^^^^^
@@ -940,7 +942,7 @@ That is 2,173 words or 242.7 us. Each of the training's 38 commands is counted w
 Deskew
 ^^^^^^
 
-Each lane has a region of 4 words in the link's deskew memory. A stripe is released once every lane holds its word, and the earliest lane must hold its words until its word of that stripe is read out. Lane word boundaries are at most 2 words (33.5 lane cycles) apart. A lane's word reaches the deskew memory 7 to 14 lane cycles after its holding register loads, because it crosses S = 2 stages and the arbiter can put seven other lanes ahead of it. Every lane has the same S, so the stages add no skew between lanes. The release check and the stripe read add at most 10 cycles before the earliest lane's word is read. That lane's word therefore waits at most 33.5 + 7 + 10 = 50.5 lane cycles after it is written, and three more of its words, 16 or 17 cycles apart (50 cycles for three), can arrive in that time, so the region fills to exactly 4 words. A word written in the cycle its lane's oldest word is read is not an overflow. The region sits in LUT RAM.
+Each lane has a region of 4 words in the link's deskew memory. A stripe is released once every lane holds its word, and the earliest lane must hold its words until its word of that stripe is read out. Lane word boundaries are at most 2 words (33.5 lane cycles) apart. A lane's word reaches the deskew memory 5 + S to 12 + S lane cycles after its holding register loads (7 to 14 on plane B, 6 to 13 on plane A), because it crosses S stages and the arbiter can put seven other lanes ahead of it. Every lane of a link has the same S, so the stages add no skew between the lanes of a link. A link whose lanes had different S would see its lane skew grow by the largest difference, up to 2 cycles at S of 1 to 3, and the wait below would grow by as much; this region was not recounted for that case. The release check and the stripe read add at most 10 cycles before the earliest lane's word is read. That lane's word therefore waits at most 33.5 + 7 + 10 = 50.5 lane cycles after it is written, and three more of its words, 16 or 17 cycles apart (50 cycles for three), can arrive in that time, so the region fills to exactly 4 words. A word written in the cycle its lane's oldest word is read is not an overflow. The region sits in LUT RAM.
 
 Timing constants
 ~~~~~~~~~~~~~~~~

@@ -162,7 +162,9 @@ module linecard_top #(
     wire rxa_aligned = rxa_lane_aligned & ~rxa_stopped;
     wire rxb_aligned = rxb_lane_aligned & ~rxb_stopped;
 
-    link_rx_lanes rx_lanes_a (
+    // One lane stage each way on plane A and two on plane B, from the routed
+    // distances between each lane's pin and its link's shared logic
+    link_rx_lanes #(.LANE_STAGES(16'h5555)) rx_lanes_a (
         .rx_eclk(rxa_eclk), .rx_clk(rxa_clk), .rx_rst(rxa_rst), .lane_pad(pa_rx_lane), .realign(rxa_realign),
         .lane_status(rxa_lane_status), .link_aligned(rxa_link_aligned),
         .core_clk(core_clk), .core_rst(link_rst[0]),
@@ -173,7 +175,7 @@ module linecard_top #(
         `REG_BUS(RXA), .reg_rdata(dom_reg_rdata[RXA*32 +: 32]), .reg_hit(dom_reg_hit[RXA])
     );
 
-    link_rx_lanes rx_lanes_b (
+    link_rx_lanes #(.LANE_STAGES(16'hAAAA)) rx_lanes_b (
         .rx_eclk(rxb_eclk), .rx_clk(rxb_clk), .rx_rst(rxb_rst), .lane_pad(pb_rx_lane), .realign(rxb_realign),
         .lane_status(rxb_lane_status), .link_aligned(rxb_link_aligned),
         .core_clk(core_clk), .core_rst(link_rst[1]),

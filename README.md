@@ -95,7 +95,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz on the committed seeds. Run 40 (commit 542e28a) gives rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs and meets both on shipping seed 1 and upgrade seed 1; run 36 (release 1.0) gave rxa_clk 130.5 to 138.9 MHz. Four distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0, EBRs bound beside the lane pins), and the closure changes of run 40 (the training controller's hold-off and two-stage decision, the word path's search a cycle ahead with a select copy per lane pair, the RX CDC FIFO's two-step pointer conversion). The training controller's stage 3 decision is gone from the worst paths. The limits in run 40 are the lane register block's counter read (regs.read_index to gather_add and take_read, 5 to 6 LUT levels, 7.04 to 7.64 ns), the word path's grant into its choice (8 levels, 7.61 ns), the RX CDC FIFO's write-side fill count (a 21-level carry chain, 7.43 ns), and the controller's lane number into its state read across 11 to 34 columns (t1_lane to t2_state, 6.90 to 7.40 ns).
+1. The receive lane clocks miss 150 MHz on the committed seeds. Run 40 (commit 542e28a) gives rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs and meets both on shipping seed 1 and upgrade seed 1; run 36 (release 1.0) gave rxa_clk 130.5 to 138.9 MHz. Four distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0, EBRs bound beside the lane pins), and the closure changes of run 40 (the training controller's hold-off and two-stage decision, the word path's search a cycle ahead with a select copy per lane pair, the RX CDC FIFO's two-step pointer conversion). The training controller's stage 3 decision is gone from the worst paths. The limits in run 40 are the lane register block's counter read (regs.read_index to gather_add and take_read, 5 to 6 LUT levels, 7.04 to 7.64 ns), the word path's grant into its choice (8 levels, 7.61 ns), the RX CDC FIFO's write-side fill count (a 21-level carry chain, 7.43 ns), and the controller's lane number into its state read across 11 to 34 columns (t1_lane to t2_state, 6.90 to 7.40 ns). Since run 40 the controller's state RAM reads through four lane copies, every lane stage is kept from merging across lanes (lane 0's command stage drove lane 5's sequencer on upgrade seed 2, 136.1 MHz), and plane A has one lane stage instead of two; none of this has been routed whole (runs/draft-train-ooc.md).
 2. core_clk misses 90 MHz on the committed upgrade seed (88.9 MHz in run 40) and on three other runs of run 40 (82.7 to 89.0 MHz); the committed shipping seed meets it (92.4 MHz). The limits in run 40 are all in the queue: took_late into the walker's chain count (6 LUT levels, 11.24 to 11.99 ns), the chain count into an input slice 63 rows away, and the buffer's output group into a reader's data. The replay unit's reset and ack paths and the deframer's burst decision, the limits of runs 33 to 36, are gone from the worst paths.
 3. The queue misses its 120 MHz out-of-context aim on seed 1 (117.55 MHz, run 30) since the free list's take is registered: took_late drives the free list's push-or-RAM decision into its 11-bit RAM count (8.51 ns). The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh).
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them; flow/crossing_check.py checks every routed crossing against the capture period on every run, and flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release.
@@ -106,7 +106,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 9. `.ci/run` took 13 min 41 s on a clean checkout of commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
-12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 2 on all 16 lanes, chosen from the distances of run 28's placements; the per-lane parameter allows 1. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
+12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 1 on plane A's lanes and 2 on plane B's, chosen from the pin distances of run 40's eight placements (flow/lane_stage_distance.py, doc/design.rst, Receive lanes), which were made with S = 2 everywhere, so plane A's single stage has not been routed whole yet. Plane B's lane 7 would take 1 by the rule and keeps the link's 2; the deskew region was not recounted for lanes of one link with different S. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
 13. Finding 12 cannot occur in its literal form: the arbiter serves a lane that completes alone at once. test_lane_reentry reaches a re-entry of 10 cycles; the word path's unit bench reaches 9 when other lanes pause, which the training controller's write-back 4 cycles after its read still covers. Finding 14 is caught through the relock time only (margin 1.4 us in test_rx_reset_stale).
 14. Transmit lanes: the 32-word residence bound is argued from the register stages, not proven, and the two read counts cross to core_clk separately, so a one-cycle skew could admit one or two extra words before the framing words; the testbench's residence check is the only cover. The first payload stripe after a transmit lane reset is always skip words. The word builder's stage-1 select relies on one kind per stripe, which only a simulation assertion checks.
 15. sim/ecp5/DP16KD.v models only the EBR mode the TX CDC FIFO uses; sim/ecp5/check/dp16kd_check.sh compares it with the DP16KD simulation model yosys installs, outside make test. The DELAYF model follows the vendor simulation library's behaviour; that library's DELAYF holds its delay at 0 or 127 until LOADN, which the model does not reproduce.
