@@ -12,7 +12,7 @@ The test command is
 make test
 ```
 
-It runs its steps side by side on as many job slots as `nproc` reports (make -j with a jobserver, whose slots the testbench runners, the Verilator compiles and the planted-bug copies share): Verilator lint of both images; the check that doc/crossings.rst still lists every clock-domain crossing of the RTL; the link model's self-tests and known-answer tests, each with copies of the model that must fail; the SEC-DED check of the replay memories with a broken encoder that must fail; the MAC counter bank bench against its reference model, with a bank that must fail (make mac-unit); the register bridge proofs at latency 1 to 5, the register access unit bench and the receive clock watch bench, each with planted faults that must fail (make regaccess-check); the EBR placement check on a small case, which must fail where the case is placed freely, where an EBR is under no rule and where an input is missing or broken (make ebr-selftest); the pin check and its nine bad constraint files; nextpnr's hold analysis on a known-good and a known-bad case; the routed crossing check on a known-good and a known-bad case (make crossing-selftest); the check that every reset copy, reset crossing, FIFO hold and reset synchronizer keeps one flop per instance in both synthesized images, with a small case that must fail once its keep attributes are removed (make reset-copies); synthesis of both images with `synth_ecp5`; nextpnr's pack step for both, with the check of every edge clock and clock cell site; the comparison of the two packed images (pins, standards, banks, PLL and clock cells, clock constraints) and its self-test on a changed I/O standard; the top-level testbench's CI sets of both images in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test that passes on the design fail (shipping rows with tests/cases/tb/mutants.txt, the retransmit row with tests/cases/tb/mutants_upgrade.txt), and the planted constraint bug must make the pin check fail. The planted-bug copies run beside the testbench sets and are judged against them at the end. The start order and the estimate of the wall time are in runs/11-ci-schedule.md. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, sby), and calls `make test` with an empty HOME.
+It runs its steps side by side on as many job slots as `nproc` reports (make -j with a jobserver, whose slots the testbench runners, the Verilator compiles and the planted-bug copies share): Verilator lint of both images; the check that doc/crossings.rst still lists every clock-domain crossing of the RTL; the link model's self-tests and known-answer tests, each with copies of the model that must fail; the SEC-DED check of the replay memories with a broken encoder that must fail; the MAC counter bank bench against its reference model, with a bank that must fail (make mac-unit); the register bridge proofs at latency 1 to 5, the register access unit bench and the receive clock watch bench, each with planted faults that must fail (make regaccess-check); the EBR placement check on a small case, which must fail where the case is placed freely, where an EBR is under no rule and where an input is missing or broken (make ebr-selftest); the pin check and its nine bad constraint files; nextpnr's hold analysis on a known-good and a known-bad case; the routed crossing check on a known-good and a known-bad case (make crossing-selftest); the check that every reset copy, reset crossing, FIFO hold and reset synchronizer keeps one flop per instance in both synthesized images, with a small case that must fail once its keep attributes are removed (make reset-copies); the check that every receive lane keeps its own flops for each command and outward stage and each training controller its lane copies in both synthesized images, with a small case of two lanes that must fail once its keep attributes are removed (make lane-stages); synthesis of both images with `synth_ecp5`; nextpnr's pack step for both, with the check of every edge clock and clock cell site; the comparison of the two packed images (pins, standards, banks, PLL and clock cells, clock constraints) and its self-test on a changed I/O standard; the top-level testbench's CI sets of both images in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test that passes on the design fail (shipping rows with tests/cases/tb/mutants.txt, the retransmit row with tests/cases/tb/mutants_upgrade.txt), and the planted constraint bug must make the pin check fail. The planted-bug copies run beside the testbench sets and are judged against them at the end. The start order and the estimate of the wall time are in runs/11-ci-schedule.md. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, sby), and calls `make test` with an empty HOME.
 
 A failing testbench test passes CI only while it is listed, with its reason, in tests/known_misses.txt; a listed test that starts to pass, or a failure that is not listed, fails CI.
 
@@ -101,7 +101,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz on the committed seeds. Run 40 (commit 542e28a) gives rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs and meets both on shipping seed 1 and upgrade seed 1; run 36 (release 1.0) gave rxa_clk 130.5 to 138.9 MHz. Four distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0, EBRs bound beside the lane pins), and the closure changes of run 40 (the training controller's hold-off and two-stage decision, the word path's search a cycle ahead with a select copy per lane pair, the RX CDC FIFO's two-step pointer conversion). The training controller's stage 3 decision is gone from the worst paths. The limits in run 40 are the lane register block's counter read (regs.read_index to gather_add and take_read, 5 to 6 LUT levels, 7.04 to 7.64 ns), the word path's grant into its choice (8 levels, 7.61 ns), the RX CDC FIFO's write-side fill count (a 21-level carry chain, 7.43 ns), and the controller's lane number into its state read across 11 to 34 columns (t1_lane to t2_state, 6.90 to 7.40 ns).
+1. The receive lane clocks miss 150 MHz on the committed seeds. Run 40 (commit 542e28a) gives rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs and meets both on shipping seed 1 and upgrade seed 1; run 36 (release 1.0) gave rxa_clk 130.5 to 138.9 MHz. Four distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0, EBRs bound beside the lane pins), and the closure changes of run 40 (the training controller's hold-off and two-stage decision, the word path's search a cycle ahead with a select copy per lane pair, the RX CDC FIFO's two-step pointer conversion). The training controller's stage 3 decision is gone from the worst paths. The limits in run 40 are the lane register block's counter read (regs.read_index to gather_add and take_read, 5 to 6 LUT levels, 7.04 to 7.64 ns), the word path's grant into its choice (8 levels, 7.61 ns), the RX CDC FIFO's write-side fill count (a 21-level carry chain, 7.43 ns), and the controller's lane number into its state read across 11 to 34 columns (t1_lane to t2_state, 6.90 to 7.40 ns). Since run 40 the controller's state RAM reads through four lane copies, every lane stage is kept from merging across lanes (lane 0's command stage drove lane 5's sequencer on upgrade seed 2, 136.1 MHz), and plane A has one lane stage instead of two; none of this has been routed whole (runs/draft-train-ooc.md).
 2. core_clk misses 90 MHz on the committed upgrade seed (88.9 MHz in run 40) and on three other runs of run 40 (82.7 to 89.0 MHz); the committed shipping seed meets it (92.4 MHz). The limits in run 40 are all in the queue: took_late into the walker's chain count (6 LUT levels, 11.24 to 11.99 ns), the chain count into an input slice 63 rows away, and the buffer's output group into a reader's data. The replay unit's reset and ack paths and the deframer's burst decision, the limits of runs 33 to 36, are gone from the worst paths.
 3. The queue misses its 120 MHz out-of-context aim on seed 1 (117.55 MHz, run 30) since the free list's take is registered: took_late drives the free list's push-or-RAM decision into its 11-bit RAM count (8.51 ns). The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh).
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them; flow/crossing_check.py checks every routed crossing against the capture period on every run, and flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release.
@@ -112,7 +112,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 9. `.ci/run` took 13 min 41 s on a clean checkout of commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
-12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 2 on all 16 lanes, chosen from the distances of run 28's placements; the per-lane parameter allows 1. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
+12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 1 on plane A's lanes and 2 on plane B's, chosen from the pin distances of run 40's eight placements (flow/lane_stage_distance.py, doc/design.rst, Receive lanes), which were made with S = 2 everywhere, so plane A's single stage has not been routed whole yet. Plane B's lane 7 would take 1 by the rule and keeps the link's 2; the deskew region was not recounted for lanes of one link with different S. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
 13. Finding 12 cannot occur in its literal form: the arbiter serves a lane that completes alone at once. test_lane_reentry reaches a re-entry of 10 cycles; the word path's unit bench reaches 9 when other lanes pause, which the training controller's write-back 4 cycles after its read still covers. Finding 14 is caught through the relock time only (margin 1.4 us in test_rx_reset_stale).
 14. Transmit lanes: the 32-word residence bound is argued from the register stages, not proven, and the two read counts cross to core_clk separately, so a one-cycle skew could admit one or two extra words before the framing words; the testbench's residence check is the only cover. The first payload stripe after a transmit lane reset is always skip words. The word builder's stage-1 select relies on one kind per stripe, which only a simulation assertion checks.
 15. sim/ecp5/DP16KD.v models only the EBR mode the TX CDC FIFO uses; sim/ecp5/check/dp16kd_check.sh compares it with the DP16KD simulation model yosys installs, outside make test. The DELAYF model follows the vendor simulation library's behaviour; that library's DELAYF holds its delay at 0 or 127 until LOADN, which the model does not reproduce.
@@ -140,7 +140,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 37. The six distance tests take 40 to 115 s of wall time each and add about 5 minutes to the CI sets; tests/cases/tb/durations.txt is generated and was not regenerated for them.
 38. `make release` completed once, as run 36, over four segments on one build folder (runs/36-release-v1.0.md). Its nearest to a whole run from a clean checkout (segment C) took 71.6 min on this 15-core machine, keeping only the syntheses, the unit synthesis and the four-state runs from before. The kernel's per-session scheduling groups, if on, give the release's session one share against other sessions' work: in segment B the routes got a third of a core each until the grouping was turned off. A route stopped at its time limit keeps that result with its stamp, so the same netlist and settings are not routed again by a later `make release`. Each test's stamp holds the digest of its binary, so a rebuild that changes the binary reruns every release test of that image.
 39. Run 40's other misses: transmit lanes on upgrade seed 4 (a lane's chunk index 6 rows from its chunk register, 133.2 MHz, and a bridge's response load copy 17 rows from its settling flop, 129.7 MHz) and shipping seed 3 (the word builder's ones count, 145.5 MHz). The committed seeds stay shipping 2 and upgrade 3, which run 40 does not change, since a seed is not chosen by its timing.
-40. Training controller: each lane has a hold-off counter (2 + 2S cycles from a command, a loop of 7 + 2S) and the decision takes two stages; the state is written back 4 cycles after its read. The checks that stop on a re-read before the write-back and on a word judged inside a hold-off were seen to fail on copies in the controller's unit bench (make -C tb/unit train-broken), not in the top-level testbench. The two-stage decision is compared with the old one in simulation only. The recount gives the longest training 242.7 us and the longest recovery 249.5 us, and CHANNEL_LIMIT's 704 pages cover 250.6 us, 1.1 us more. The testbench's LANE_TRAINING_US limit (42 lane cycles a tap) is below the specification's 46. Stage 2's carry arithmetic is still 5 cells deep. test_train_reread (finding 19) is in tests/cases/tb/gaps.txt, not in CI.
+40. Training controller: each lane has a hold-off counter (2 + 2S cycles from a command, a loop of 7 + 2S) and the decision takes two stages; the state is written back 4 cycles after its read. The checks that stop on a re-read before the write-back and on a word judged inside a hold-off were seen to fail on copies in the controller's unit bench (make -C tb/unit train-broken), not in the top-level testbench. The two-stage decision is compared with the old one in simulation only. The recount gives the longest training 242.7 us and the longest recovery 249.5 us, and CHANNEL_LIMIT's 704 pages cover 250.6 us, 1.1 us more. The testbench's LANE_TRAINING_US limit (42 lane cycles a tap) is below the specification's 46. Stage 2's carry arithmetic is still 5 cells deep. test_train_reread (finding 19) is in tests/cases/tb/gaps.txt, not in CI. The state RAM reads and writes in four groups of 22 bits, each with kept copies of the lane number, the write-back lane and the enable (run 40's t1_lane to t2_state over 11 to 34 columns). `make -C tb/unit train-equiv` (outside CI, it takes the reference from the git history) runs the single-address controller of commit 7426535 beside it in the unit bench and requires equal outputs in every cycle, and a copy with one RAM group written to the wrong lane must fail it; that copy passes the bench's own checks.
 41. Receive word path: the round robin searches a cycle ahead and each lane pair reads through its own select copy, and the RX CDC FIFO converts its read pointer in two registered steps; unit benches compare each with the old logic (make -C tb/unit word-path fifo, with broken copies). Lane pairs go by index, not by pin position (plane A's lanes 2 and 3 are five ball rows apart). The 9-bit head select to the training controller still crosses the side in one cycle, and the four pair windows put a 4-input OR into stage 2. The RX CDC overflow fill can read one word higher than before.
 42. Replay unit: five kept copies of core_rst (one per sub-block) and the ack window check a cycle after the take. An ack that needs no ring read is applied a cycle later than before, and an ack outside the window reads the ring once to no purpose before its restart. The deepest path into words_left's enable grew from 8 to 11 cells in synthesis. A simulation check compares each ack's decision and the used count with the unsplit logic. On this change 26 of the 59 tests of upgrade_full.txt and the upgrade CI set on both window depths ran; the Murphi replay pipeline model was not rerun.
 43. Deframer, queue, classifiers and bridges: the burst decision is registered ahead of the store pointers and the store refuses a word with two places free (was one), which no test reaches. The CRC loop (64 data bits into crc_state) is still one cycle. The queue's and classifiers' own reset copies release two cycles after core_rst, one cycle before the first register request can reach them. Their splits were compared with the unsplit units in benches outside the repository; the top-level CI sets pass. flow/reset_copies.py counts flops per always block, so two single-flop copy blocks of one instance that yosys merged into one flop would pass.
