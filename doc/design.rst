@@ -123,6 +123,9 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
    * - tx_ready
      - link_tx_lanes to core
      - the TX CDC FIFO holds fewer than 32 words and fewer than the lane side's read counts allow, both judged from synchronized values (see Transmit lanes)
+   * - tx_fill[9:0]
+     - link_tx_lanes to core
+     - the TX CDC FIFO's fill as its write side judges it, words until they leave the FIFO's output register
    * - rx_word[64:0], rx_valid
      - link_rx_lanes to core
      - received word, one per cycle at most, with no back-pressure
@@ -133,7 +136,7 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
      - link_rx_lanes to core
      - this end's lane lock, the far end's diagnostic fields, and whether every lane has delivered a diagnostic word with a good CRC32 since its meta-frame lock, synchronized to core_clk
 
-The core must keep tx_valid high whenever tx_ready is high, sending idle control words when no burst is ready. The core must take rx_word in every cycle that rx_valid is high.
+The core may leave tx_valid low while tx_ready is high only while the TX CDC FIFO (tx_fill, the fill judged at the write side) and its own output buffer hold the low mark of 13 words or more. Below that it sends idle control words when no burst is ready. The core must take rx_word in every cycle that rx_valid is high.
 
 Packet stream
 ~~~~~~~~~~~~~
@@ -190,7 +193,7 @@ Queue to link
      - chan_queue to link l
      - the words of one burst, cut by the burst rule, last on its final word
 
-The queue cuts bursts itself, because it knows the rest of each packet. The two links share the queue's read port: each link has its own request and burst signals, and the queue serves the requests in turn. A link keeps at most two requests outstanding and places the words in its prefetch buffer. It starts a burst on the wire only when all of its words are there.
+The queue cuts bursts itself, because it knows the rest of each packet. The two links share the queue's read port: each link has its own request and burst signals, and the queue serves the requests in turn. A link keeps at most three requests outstanding and places the words in its prefetch buffer. It starts a burst on the wire only when all of its words are there.
 
 Register slices
 ~~~~~~~~~~~~~~~
@@ -231,7 +234,7 @@ The queue and the classifiers sit in the centre of the device, the link cores at
 
 The slices cost latency only, and the specification (Channel queues, Port transmit FIFO) counts it. Three rules depend on it:
 
-- A link grants at most two bursts that are not yet whole, and the reader's request FIFO takes two, so neither request slice ever holds a request back and a scheduler sees ready high whenever it asks.
+- A link grants at most three bursts that are not yet started, and the reader's request FIFO takes three, so neither request slice ever holds a request back and a scheduler sees ready high whenever it asks.
 - The port mask of each plane's scheduler is applied after the chan_ready slice, so a port leaves a plane's scheduler in the same cycle as it did without the slice.
 - chan_queue takes drop_port_req three cycles late, so a request granted before a port's channels left the plane is queued at its reader before the discard looks for it.
 
@@ -240,7 +243,7 @@ The plane control signals from plane_failover (sched, accept, holdoff) and the r
 Link core
 ~~~~~~~~~
 
-- burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It asserts tx_valid in every cycle that tx_ready is high. A burst whose port is not on the plane (accept low) is taken from the prefetch buffer unsent, also while tx_ready is low, and a dropped last burst is reported to FAILOVER_DROPS through window_packets. In the upgrade image retx_link drops such a burst instead, at its head stage below.
+- burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It holds up to three granted bursts and raises the request for burst k + 3 when burst k starts. Where no whole burst is ready it waits while tx_fill and the output buffer hold 13 words or more (lanes_supplied), with its whole pipeline held, and writes an idle control word only below that. In the upgrade image the transmit pointer of retx_link follows the same rule. A burst whose port is not on the plane (accept low) is taken from the prefetch buffer unsent, also while tx_ready is low, and a dropped last burst is reported to FAILOVER_DROPS through window_packets. In the upgrade image retx_link drops such a burst instead, at its head stage below.
 - link_scheduler l chooses the next channel among those with chan_ready, whose port is on plane l (port_plane), and that the far end has XON. Strict priority between the eight levels, round robin between ports inside a level, one burst per grant.
 - burst_deframer l takes rx_word, checks the CRC24, takes far-end XON/XOFF from each control word with a good CRC24 (far_xon[31:0], all XOFF while rx_aligned is low), and delivers the packets of every port p with accept_l[p] high to the mac_port TX inputs. It has no back-pressure. A packet for a port that does not accept it, or that breaks the one-open-packet rule, is dropped and counted.
 - The deframer holds each burst in a store of 64 words of 64 bits in LUT RAM until the control word that ends it has been checked. The store is four banks of 16 words, and each bank has its own registered copy of the write and read pointers (bits 5:0), loaded from the same next values as the pointers, and decodes its own write enable and read select from it. No pointer bit then reaches more than the 16 cells of one bank. A simulation check compares every copy with its pointer in every cycle. The burst decision (the CRC compare and the burst checks) is registered before it moves the pointers, and the data word is written a cycle later with it, so the compare and the pointer copies are a cycle apart. The store's room check therefore refuses a word while two places are free. The store stays in LUT RAM because an EBR would add a read cycle to the delivery path and 2 DP16KD per link, against the shipping image's 87 of 208.

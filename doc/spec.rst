@@ -251,11 +251,11 @@ The XON/XOFF bit that framer l sends for channel c of port p is 1 exactly when a
 - port_tx_xoff[p] is low,
 - no move back holds the port off, or channel c holds the port's open packet during a move back.
 
-port_tx_xoff[p] is high while the port TX FIFO holds 576 words or more, judged in core_clk from the write pointer and the synchronized read pointer, and while the FIFO's gtx side is in reset. It applies to the channel of the open packet as well. The threshold exceeds one maximum frame (250 words), so whenever XOFF is asserted the FIFO holds at least one whole frame, the MAC is sending, and XOFF will clear. A packet stopped halfway by XOFF therefore always completes.
+port_tx_xoff[p] is high while the port TX FIFO holds 544 words or more, judged in core_clk from the write pointer and the synchronized read pointer, and while the FIFO's gtx side is in reset. It applies to the channel of the open packet as well. The threshold exceeds one maximum frame (250 words), so whenever XOFF is asserted the FIFO holds at least one whole frame, the MAC is sending, and XOFF will clear. A packet stopped halfway by XOFF therefore always completes.
 
 This is stricter than the XON rule in the design notes, which also exempts the open packet's channel from port_tx_xoff. We drop that exemption because the far end may start the channel's next packet before it sees the XOFF that follows the end of the open one. That packet is then open in turn and keeps the channel XON, so a backlogged channel would never stop and the port FIFO would overflow.
 
-The transmitter acts on a channel's bit at the next burst boundary. It checks the bit when it grants a burst, and at most two granted bursts may wait in the prefetch buffer behind the burst on the wire. The FIFO depth, the threshold and the skid are derived under Budgets.
+The transmitter acts on a channel's bit at the next burst boundary. It checks the bit when it grants a burst, and at most three granted bursts may wait in the prefetch buffer behind the burst on the wire. The FIFO depth, the threshold and the skid are derived under Budgets.
 
 Retransmission
 --------------
@@ -272,7 +272,7 @@ The framer writes the data words of every burst into the replay buffer and a des
 - A new burst is admitted only while (M − A) mod 2,048 < 1,023 and all of its words fit in the free buffer words. It also waits during a restart handshake and during the hold that follows an honoured request. Idle control words keep flowing meanwhile, with flow control and acks.
 - Each retransmit control word received is taken in two steps, the ack first. Its ack field a is valid when (a − A) mod 2,048 ≤ (N − A) mod 2,048. A burst admitted but never sent lies outside this range, because the far end cannot have received it. A then becomes a, the descriptors and buffer words of the bursts before it are freed, and a hold ends once A has moved past the requested burst. An ack outside this range starts a restart.
 - Then, if the request flag is set, the request is for n = a, the value just taken as the ack. The transmitter records the 2-bit request number of every request it honours. A request whose number differs from the recorded one is honoured, and one with the same number is a repeat, which contributes only its ack.
-- To honour a request for n < N, the transmitter stops the burst in progress at the next word, even mid-burst and mid-stripe, and the next control word ends it with the cut EOP code. Without the mark, that control word would carry a good CRC24 over exactly the words sent, and the short burst would be accepted (retransmit_link.m, scenario 3). Burst n starts in the control word that carries the cut, or in a later one if its descriptor is not yet read. Bursts n to N − 1 follow in order with their original channel, SOP and EOP, and the hold keeps new bursts back until an ack above n arrives. The hold acts on admission: from the honoured request until A passes n, no burst is admitted. Bursts admitted before the request and not yet sent (N to M − 1, at most two) go out behind the replay in order. They were granted under XON and are the two granted bursts that the XOFF skid already counts (Downstream flow control), so the hold still keeps every later burst in the channel queues, where XOFF acts. The hold stops only new bursts, since holding the replay as well deadlocks the link (replay_pipeline.m, copy hold_all).
+- To honour a request for n < N, the transmitter stops the burst in progress at the next word, even mid-burst and mid-stripe, and the next control word ends it with the cut EOP code. Without the mark, that control word would carry a good CRC24 over exactly the words sent, and the short burst would be accepted (retransmit_link.m, scenario 3). Burst n starts in the control word that carries the cut, or in a later one if its descriptor is not yet read. Bursts n to N − 1 follow in order with their original channel, SOP and EOP, and the hold keeps new bursts back until an ack above n arrives. The hold acts on admission: from the honoured request until A passes n, no burst is admitted. Bursts admitted before the request and not yet sent (N to M − 1, at most three) go out behind the replay in order. They were granted under XON and are the three granted bursts that the XOFF skid already counts (Downstream flow control), so the hold still keeps every later burst in the channel queues, where XOFF acts. The hold stops only new bursts, since holding the replay as well deadlocks the link (replay_pipeline.m, copy hold_all).
 - A request for n = N is an empty replay: nothing has been sent from n on, and bursts N to M − 1 go out as they are. It is honoured and counted in REQUESTS_HONOURED, nothing is cut or resent, no hold follows, and new bursts may start at once. It arises from an error on an idle link, after a relock, and on a resume from a restart before the far end has sent a burst. It must not start a restart.
 - A new request that arrives during a replay is honoured in the same way, from its own n.
 - When an ack passes the transmit pointer, the pointer moves to the new A. This holds also for an honoured replay that has not started yet, for example while tx_ready is low: when an ack passes its burst n before it starts, the replay starts from the new A. When the ack covers the burst being sent, which can only be a replay of a burst that the far end already holds, that burst is cut at the next word, so its buffer words can be allocated again from the next cycle. Otherwise the pointer sends the rest of the burst from freed words (replay_pipeline.m, scenario 8).
@@ -292,7 +292,7 @@ The RTL settles the points that the rules above leave open as follows.
 - A burst is admitted from the framer's prefetch buffer once it is whole there. It takes the number N at admission, its descriptor is written three cycles later together with its first word, and its other words follow one per cycle. The count of described bursts, which the transmit pointer compares with its number when it issues a descriptor read, is a register that follows the descriptor's write, so no descriptor is used from a read in the cycle of its write. A new burst can therefore start while its copy is still running. The copy never stalls and writes one word per cycle, and the first data word is read at least five cycles after its write, so a read never overtakes the copy. An ack or a request always refers to a burst that the far end has seen, by which time the copy has ended.
 - Admission also needs fewer than 511 bursts outstanding, so the ring of 512 entries can never alias. This never binds with bursts of 8 words or more.
 - No two bursts are admitted in consecutive cycles, so the window and space checks can use counts registered one cycle earlier and still see every admission. The head of the prefetch queue is registered, so no burst is admitted in the cycle after a pop or after a clear of the sequence state either. Words freed by an ack reach the space check two cycles after A moves.
-- Bursts that are in the buffer but have never been sent count against the framer's limit of two bursts waiting, so the XOFF skid is the same as in the shipping image.
+- Bursts that are in the buffer but have never been sent count against the framer's limit of three bursts waiting, so the XOFF skid is the same as in the shipping image.
 - A burst at the head of the prefetch queue whose port is not on the plane, or that belongs to the rest of a packet cut by a restart, is taken from the prefetch buffer and written nowhere. It needs neither window nor buffer room, so it goes also during a restart handshake.
 - An ack that moves A needs the start address of burst a, which is read from the descriptor ring through the transmit pointer's read port. The ack's window check takes the cycle after the word is taken, on its distances from A and N registered at the take, and the ring read runs in that same cycle, so the ack is applied 5 core_clk cycles after its word reaches the unit. An ack of N, or one equal to A, needs no read and is applied 2 cycles after its word reaches the unit. No burst is admitted in the meantime. An ack outside the window starts its restart in the cycle of its check. While one word is being taken, one more can wait. A newer word replaces the waiting one, except that a waiting word with the request flag set is replaced only by a word with the request flag or a restart flag set. A word dropped in this way carries only an ack, which comes again in the sender's next word within 1 us, so no request is ever lost to a later word that does not carry one.
 - No burst starts in the cycle in which a request for n = N is applied. The count of bursts sent moves one cycle after a start, so such a request would find burst N not yet sent while it was starting. The request is then an empty replay, and burst N starts in the next cycle as a first sending. A request for n < N may meet a start in the same cycle, and the burst that starts is cut after 0 data words.
@@ -342,7 +342,7 @@ A restart clears the sequence state of both directions at both ends. An end star
 - on an ack or request outside its window,
 - when its plane fails, so that the plane can return to service only through a restart.
 
-An end that clears its state drops its window and counts the outstanding bursts in WINDOW_LOST. It sets M = N = A = 0 and E = 0, sets both its recorded request number and its own request number to 0, and withdraws any outstanding request. A request numbered 0 that arrives after the restart is therefore a repeat and contributes only its ack. The first request that can be honoured is the one numbered 1 that the far end makes when it resumes. A burst in progress is ended with the cut code. It aborts every packet open at its receiver and ignores each channel until its next SOP. Without that abort, the tail of a packet sent after the restart joins the head of an older packet that was open (retransmit_link.m, scenario 4). A burst that the receiver accepts in the cycle of the abort is handled after it, as on a channel with no open packet: with SOP it is delivered and opens its packet, without SOP it is ignored. Every burst accepted is therefore either delivered or counted, and the burst store stays in step with its delivery records. It also drops the rest of every packet it had partly admitted to the window, and counts those packets in PACKETS_TRUNCATED in the cycle after the restart. The rest still leaves the queue through the scheduler as usual and is dropped at the transmitter, as it comes to the head of the prefetch buffer, up to and including the channel's next burst with EOP, so it needs no window or buffer room. The queue itself discards only at a failover (Plane failover, Failover). A receiver must not rely on that drop, because a far end may send such a rest after the restart. The rest has no SOP and is dropped as above.
+An end that clears its state drops its window and counts the outstanding bursts in WINDOW_LOST. It sets M = N = A = 0 and E = 0, sets both its recorded request number and its own request number to 0, and withdraws any outstanding request. A request numbered 0 that arrives after the restart is therefore a repeat and contributes only its ack. The first request that can be honoured is the one numbered 1 that the far end makes when it resumes. A burst in progress is ended with the cut code. It aborts every packet open at its receiver and ignores each channel until its next SOP. Without that abort, the tail of a packet sent after the restart joins the head of an older packet that was open (retransmit_link.m, scenario 4). A burst that the receiver accepts in the cycle of the abort is handled after it, as on a channel with no open packet: with SOP it is delivered and opens its packet, without SOP it is ignored. Every burst accepted is therefore either delivered or counted, and the burst store stays in step with its delivery records. It also drops the rest of every packet it had partly admitted to the window, and counts those packets in PACKETS_TRUNCATED in the cycle after the restart. The rest still leaves the queue through the scheduler as usual and is dropped at the transmitter, as it comes to the head of the prefetch buffer, up to and including the channel's next burst with EOP, so it needs no window or buffer room. This covers the up to three bursts of the rest that were granted before the restart. The queue itself discards only at a failover (Plane failover, Failover). A receiver must not rely on that drop, because a far end may send such a rest after the restart. The rest has no SOP and is dropped as above.
 
 Each end owns the restart flag (bit 43) and the restart acknowledge flag (bit 42) of its own retransmit control words, and the two ends' restarts run as two independent four-phase handshakes.
 
@@ -458,9 +458,9 @@ The stop is measured from the last rxa_clk edge, and in the worst case the flop 
    * - Total, stop to XOFF
      - 18 (200 ns)
 
-After far_xon clears, the framer still sends what it has committed, one burst on the wire and two granted (13 stripe slots, 1.452 us, as in the skid time under Move back). The last of those words then crosses the transmit half of the one-way path: the core transmit pipeline (88.9 ns), the TX CDC synchronizer and residence (480.0 ns), the lane transmit pipeline (200.0 ns), the held margin (273.3 ns) and serialization (111.7 ns), 1.154 us in all. Upstream words therefore stop leaving the plane's lanes within 0.200 + 1.452 + 1.154 = 2.806 us of the stop. At the lane rate of 71.64 M words/s that is at most 202 words after the stop, control words included, against the far end's skid of 435 words.
+After far_xon clears, the framer still sends what it has committed, one burst on the wire and three granted (17 stripe slots, 1.898 us, as in the skid time under Move back). The last of those words then crosses the transmit half of the one-way path: the core transmit pipeline (88.9 ns), the TX CDC synchronizer and residence (480.0 ns), the lane transmit pipeline (200.0 ns), the held margin (273.3 ns) and serialization (111.7 ns), 1.154 us in all. Upstream words therefore stop leaving the plane's lanes within 0.200 + 1.898 + 1.154 = 3.252 us of the stop. At the lane rate of 71.64 M words/s that is at most 233 words after the stop, control words included, against the far end's skid of 467 words.
 
-An XOFF that the stop swallows does not stretch the far end's skid either. The core reads every word that reached the RX CDC FIFO before the stop, so a swallowed XOFF was not yet written when rxa_clk stopped. From its write, the one-way path allows 19 core_clk cycles to far_xon (3 for the pointer synchronizer, 8 of FIFO backlog and 8 for the deframer check). The watch clears far_xon 18 cycles after the stop, which is no later than that, so the far end receives at most its skid of 435 words after its XOFF. With a quiet time of 32 cycles the watch would take 38 cycles, 0.21 us more than the skid time allows, and up to 16 words more than 435 could arrive.
+An XOFF that the stop swallows does not stretch the far end's skid either. The core reads every word that reached the RX CDC FIFO before the stop, so a swallowed XOFF was not yet written when rxa_clk stopped. From its write, the one-way path allows 19 core_clk cycles to far_xon (3 for the pointer synchronizer, 8 of FIFO backlog and 8 for the deframer check). The watch clears far_xon 18 cycles after the stop, which is no later than that, so the far end receives at most its skid of 467 words after its XOFF. With a quiet time of 32 cycles the watch would take 38 cycles, 0.21 us more than the skid time allows, and up to 16 words more than 467 could arrive.
 
 A plane fails over on the clock monitor's verdict, not on the watch, so the failover table below is unchanged.
 
@@ -477,7 +477,7 @@ Failover
 When a plane fails while the other is in service, every port on it moves to the other plane in the next core_clk cycle, and FAILOVER_COUNT, LAST_FAILOVER_TIME and LAST_FAILOVER_CAUSE are updated. When a plane returns to service while the other is failed, the ports of the failed plane move to it in the same way. When both planes are failed, no port moves.
 
 - Upstream, a packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS, one count per packet. The surviving plane's scheduler takes the port's channels as soon as the discard is done, and not before, because a burst requested earlier would carry the rest of a packet whose head went out on the failed plane. Packets that have not started stay in their queues and go out on the new plane in order.
-- The failed plane's framer drops every burst of the port that it has been granted and has not started, at most two in its prefetch buffer, whatever the state of its lanes or of its restart handshake. In the upgrade image these are the bursts not yet admitted to the replay buffer. Each packet whose last burst is dropped there is counted in FAILOVER_DROPS, except one that is already counted with the window, so every packet is counted once. Without the drop, a burst held by the handshake (upgrade image) or by a transmit lane in reset (shipping image) would go out on the failed plane once it came back, behind newer packets of its channel that the other plane had delivered.
+- The failed plane's framer drops every burst of the port that it has been granted and has not started, at most three in its prefetch buffer, whatever the state of its lanes or of its restart handshake. In the upgrade image these are the bursts not yet admitted to the replay buffer. Each packet whose last burst is dropped there is counted in FAILOVER_DROPS, except one that is already counted with the window, so every packet is counted once. Without the drop, a burst held by the handshake (upgrade image) or by a transmit lane in reset (shipping image) would go out on the failed plane once it came back, behind newer packets of its channel that the other plane had delivered.
 - The failed plane's link core starts a restart and drops its window, so nothing sent on it before the failover can arrive after packets sent on the new plane.
 - Downstream, the port takes packets only from the new plane, and the failed plane's open packets of the port are aborted and counted in that link's PACKETS_ABORTED. The new plane's framer sends XON for the port's channels from its next control word.
 
@@ -511,7 +511,7 @@ Move back
 A write to MOVE_COMMAND moves a port to a plane in service without losing a packet. Steps 1 and 2 start together.
 
 1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 160 core_clk cycles (1.8 us, more than the one-way path) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged.
-2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (544 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
+2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (584 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
 
 A far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, since each new packet can start before the XOFF after the last one arrives. A move that has not reached step 3 within 90,000 core_clk cycles (1 ms) of its command is therefore abandoned. The port stays on its plane, its channels return to normal, and MOVE_STATUS reports the abandon, so no packet is lost and the host can try again. A failover cancels every move in progress.
@@ -529,12 +529,12 @@ The skid time is the worst time from the XON-to-XOFF change in our framer to the
      - 1.01 us
    * - one-way path to the far end's deframer
      - 1.78 us
-   * - far end's committed bursts: one on the wire and two granted, 99 words, or 103 with the two idle and retransmit control word pairs that can fall in that time, 13 stripe slots
-     - 1.45 us
+   * - far end's committed bursts: one on the wire and three granted, 132 words, or 136 with the two idle and retransmit control word pairs that can fall in that time, 17 stripe slots
+     - 1.90 us
    * - one-way path back
      - 1.78 us
-   * - Total, rounded up to 544 core_clk cycles (6.04 us)
-     - 6.04 us
+   * - Total, rounded up to 584 core_clk cycles (6.49 us)
+     - 6.49 us
 
 Domain resets
 -------------
@@ -766,7 +766,7 @@ The request time-out must exceed the replay round trip with one lost request: a 
 Port transmit FIFO
 ~~~~~~~~~~~~~~~~~~
 
-The skid S is the most data that can arrive after port_tx_xoff rises and before the far end stops. The far end sends for the skid time less the path back plus the words already in flight on that path. port_tx_xoff passes a register slice between the ports and each link core, so it reaches the framer one cycle later than a hold-off does, and a word that the deframer accepts passes a slice on its way to the port TX FIFO. S therefore lasts the skid time and 2 core_clk cycles, 6.040 + 0.022 = 6.062 us, which at the peak rate of 71.64 M words/s is 435 words. In the upgrade image a whole replay window of the far end may also still be due: bursts sent under XON before the error that were discarded, and that the replay brings after the XOFF. The FIFO depth D, in 72-bit words, must satisfy D ≥ X + S + W, where X is the XOFF threshold and W the far end's window, and X must exceed one maximum frame of 250 words.
+The skid S is the most data that can arrive after port_tx_xoff rises and before the far end stops. The far end sends for the skid time less the path back plus the words already in flight on that path. port_tx_xoff passes a register slice between the ports and each link core, so it reaches the framer one cycle later than a hold-off does, and a word that the deframer accepts passes a slice on its way to the port TX FIFO. S therefore lasts the skid time and 2 core_clk cycles, 6.489 + 0.022 = 6.511 us, which at the peak rate of 71.64 M words/s is 467 words. In the upgrade image a whole replay window of the far end may also still be due: bursts sent under XON before the error that were discarded, and that the replay brings after the XOFF. The FIFO depth D, in 72-bit words, must satisfy D ≥ X + S + W, where X is the XOFF threshold and W the far end's window, and X must exceed one maximum frame of 250 words.
 
 .. list-table::
    :header-rows: 1
@@ -774,29 +774,29 @@ The skid S is the most data that can arrive after port_tx_xoff rises and before 
    * - Image
      - W (words)
      - D (words)
-     - D − X with X = 576
+     - D − X with X = 544
      - S + W
      - EBR per port
    * - shipping
      - 0
      - 1,024
-     - 448
-     - 435
+     - 480
+     - 467
      - 4
    * - upgrade
      - 1,024
      - 2,048
-     - 1,472
-     - 1,459
+     - 1,504
+     - 1,491
      - 8
    * - upgrade after the tenth
      - 1,536
      - 2,560
-     - 1,984
-     - 1,971
+     - 2,016
+     - 2,003
      - 10
 
-The plan's 6 KB (768 words) cannot be built from 72-bit EBR pairs and does not hold the window, so every image grows the FIFO, and D = 1,024 + W. The figures leave the MAC's own drain out (15.6 M words/s, another 90 words in the skid time) as unclaimed margin. The 2,560-word FIFO needs pointers for a depth that is not a power of two.
+The plan's 6 KB (768 words) cannot be built from 72-bit EBR pairs and does not hold the window, so every image grows the FIFO, and D = 1,024 + W. With three granted bursts the skid grew from 435 to 467 words, and the threshold came down from 576 to 544 words, so each image keeps 13 words in hand. X stays above one maximum frame by 294 words. The figures leave the MAC's own drain out (15.6 M words/s, another 90 words in the skid time) as unclaimed margin. The 2,560-word FIFO needs pointers for a depth that is not a power of two.
 
 Channel queues
 ~~~~~~~~~~~~~~
@@ -856,15 +856,172 @@ The queue sits between the two link cores, and every path from it to a link core
    * - port_tx_xoff, port to framer
      - 1
 
-A link holds at most two bursts granted and not yet whole in its prefetch buffer, so burst k + 2 must be whole before burst k + 1 has left the framer, or an idle control word goes out between them. Under a backlog its request is raised in the cycle after burst k starts and granted one cycle later. It reaches the reader 2 cycles after the grant, is set up in the reader's next slot and read from the slot after. The read passes the input stage of its EBR group, the EBR and the EBR's output register, and the group select follows that register in the same cycle as the reader's output register, so the buffer takes 3 cycles. The first word is in the prefetch buffer 14 or 15 cycles after burst k started, depending on the slot, and a burst of W words is whole after 15 + W cycles at most. Bursts k and k + 1 take 2 (W + 1) words on the wire, 2 (W + 1) × 90 / 69.40 = 2.594 (W + 1) cycles at the payload rate. 15 + W ≤ 2.594 (W + 1) holds for W ≥ 7.8, so for every W of 8 or more, and no burst is shorter than 8 words. At W = 8 the fetch takes 23 cycles against 23.35. The slices add 3 of the 23 cycles and the group input stage 1. A separate register after the group select would make it 16 + W, 24 cycles at W = 8, and a backlog of 64-byte frames would then get an idle control word before every second burst.
-
-In the upgrade image a burst that is whole in the prefetch buffer waits 9 cycles more before the transmit pointer can start it. The head of the prefetch queue is registered (1 cycle), the descriptor and first word are written 3 cycles after admission, the count of described bursts follows 1 cycle later, and the descriptor read takes 4 cycles. Burst k + 2 can then start 23 + W cycles after burst k, and 23 + W ≤ 2.594 (W + 1) holds for W of 13 or more. At the worst size the bursts are of 32, 17 and 16 words (39 to 55 cycles against 44 to 86). Bursts of 8 to 12 words come only from packets of at most 12 words. With them the upgrade image starts two bursts every 31 cycles, about 52 M words/s at 64-byte frames against the 53.57 M words/s of four ports, so it does not carry four ports of frames this short on one plane.
-
-Until the start waited only for the descriptor, it waited for the burst's last word, W − 1 cycles more. Burst k + 2 then started 22 + 2 W cycles after burst k, 56 cycles against 44 for bursts of 16 and 17 words, and at the worst size one plane carried 60.2 M words/s of data and burst control words where the load needs 64.12.
-
 A scheduler never requests a channel on a flag that is out of date. The flag falls 2 cycles after a reader takes the channel's last whole packet and reaches the scheduler's pick 4 cycles later, and until then the channel is pending at that scheduler, because it stays pending until the burst has left the prefetch buffer, at least 17 cycles after the take. A port that moves at a failover reaches the new plane's scheduler only once its discard is done (see Failover), at least 8 cycles after the discard took the partly sent packet, when the flag it reads already shows the take.
 
-The failed plane's scheduler can be granted a burst of the moved port up to 3 cycles after the port left it, because its view of the port mask is that old. The request then takes 2 cycles through the slices to its reader. The queue therefore takes drop_port_req 3 cycles late, so the discard finds such a request queued and waits for it, with a cycle in hand. Otherwise the request could take its burst from the packet behind the discarded one and leave the rest of that packet to the new plane. A simulation check in chan_queue stops on a request that reaches its reader after a discard of its channel was set up, or for a channel that holds no whole packet.
+The failed plane's scheduler can be granted a burst of the moved port up to 3 cycles after the port left it, because its view of the port mask is that old. The request then takes 2 cycles through the slices to its reader. The queue therefore takes drop_port_req 3 cycles late, so the discard finds such a request queued and waits for it, with a cycle in hand. This holds only if no granted request waits in a slice. A link has at most three bursts granted and not yet received, and a request leaves its reader's FIFO no earlier than its burst is read, so the FIFO holds three requests and never refuses one. With two entries, three grants in cycles 0, 1 and 2 of a failover would leave the third request in a slice, out of the discard's sight. Otherwise the request could take its burst from the packet behind the discarded one and leave the rest of that packet to the new plane. A simulation check in chan_queue stops on a request that reaches its reader after a discard of its channel was set up, or for a channel that holds no whole packet.
+
+Prefetch and the low mark
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link holds at most three bursts granted and not yet started in its prefetch buffer. Under a backlog the request for burst k + 3 is raised in the cycle after burst k starts and granted one cycle later. It reaches the reader 2 cycles after the grant, is set up in the reader's next slot and read from the slot after. The read passes the input stage of its EBR group, the EBR and the EBR's output register, and the group select follows that register in the same cycle as the reader's output register, so the buffer takes 3 cycles. The first word is in the prefetch buffer 14 or 15 cycles after burst k started, depending on the slot, and a burst of W words is whole after 15 + W cycles at most. The slices add 3 of these cycles and the group input stage 1. A separate register after the group select would add one more.
+
+In the upgrade image a burst that is whole in the prefetch buffer waits 9 cycles more before the transmit pointer can start it. The head of the prefetch queue is registered (1 cycle), the descriptor and first word are written 3 cycles after admission, the count of described bursts follows 1 cycle later, and the descriptor read takes 4 cycles. Burst k + 3 can then start 23 + W cycles after burst k. Until the start waited only for the descriptor, it waited for the burst's last word, W − 1 cycles more.
+
+We write D for these times, 15 cycles in the shipping image (whole) and 23 in the upgrade image (startable). Between the framing words of a meta-frame the lanes take 71.64 M words/s, 0.796 words per core_clk cycle, and averaged over a meta-frame 69.40 M words/s, 0.771 words per cycle. The rules below use the faster rate.
+
+Bursts k to k + 2 and their three control words leave in 1.256 (Wk + Wk+1 + Wk+2 + 3) cycles. Burst k + 3 is ready in time if
+
+  D + Wk+3 ≤ 1.256 (Wk + Wk+1 + Wk+2 + 3).
+
+Otherwise the framer waits for it, and the TX CDC FIFO must hold 0.796 (D + Wk+3) − (Wk + Wk+1 + Wk+2 + 3) words of credit above the low mark when the wait starts. For equal sizes the margin is 2.77 W + 3.77 − D cycles, so it is least at W = 8 and holds for every W from 8 to 32 in both images. Mixed sizes need credit when a long burst follows short ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts k to k + 2, then k + 3 (words)
+     - Leave in (cycles)
+     - Shipping, D + W and margin (cycles)
+     - Upgrade, D + W and margin (cycles)
+     - Credit needed, shipping and upgrade (words)
+   * - 8, 8, 8, then 8
+     - 33.9
+     - 23, +10.9
+     - 31, +2.9
+     - 0, 0
+   * - 16, 16, 16, then 16
+     - 64.1
+     - 31, +33.1
+     - 39, +25.1
+     - 0, 0
+   * - 32, 32, 32, then 32
+     - 124.4
+     - 47, +77.4
+     - 55, +69.4
+     - 0, 0
+   * - 8, 8, 8, then 16
+     - 33.9
+     - 31, +2.9
+     - 39, −5.1
+     - 0, 4.1
+   * - 8, 8, 16, then 32
+     - 44.0
+     - 47, −3.0
+     - 55, −11.0
+     - 2.4, 8.8
+   * - 8, 8, 8, then 32
+     - 33.9
+     - 47, −13.1
+     - 55, −21.1
+     - 10.4, 16.8
+   * - 32, 8, 8, then 32
+     - 64.1
+     - 47, +17.1
+     - 55, +9.1
+     - 0, 0
+
+At the average rate the three 8-word bursts leave in 35.0 cycles, which gives margins of 12.0 and 4.0 cycles at W = 8.
+
+Low mark
+^^^^^^^^
+
+The framer writes an idle control word only while the TX CDC FIFO and the link core's output buffer together hold fewer than L = 13 words, counting the FIFO's fill as its write side judges it. In the upgrade image the transmit pointer follows the same rule. Otherwise it waits: its pipeline holds, no word is offered to the output buffer, and the next word it writes is the control word that starts the next burst, or an idle control word once the count is below L. A retransmit control word that falls due, a cut and the start of an honoured replay are never held. The count only falls during a wait, because the output buffer drains into the FIFO and nothing refills it.
+
+L covers the framer's own latency from the decision to the lanes. In the worst case:
+
+- the fill misses the lanes' reads of the last 3 core_clk cycles (the read pointer's two synchronizer flops, the binary pointer and the fill register), or 4 when the first synchronizer flop goes metastable,
+- the first word after the wait reaches the FIFO 2 cycles after the decision, through the output buffer,
+- it can be read from the sixth lane clock edge after its write, or the seventh when the write pointer's first synchronizer flop goes metastable (two synchronizer flops, the binary pointer, the read into the EBR's output register and the move into the FIFO's output register),
+- the lanes meanwhile read stripes of 8 words in 8 consecutive lane cycles, 16 or 17 cycles apart, while the framer refills at one word per core_clk cycle.
+
+We checked this with a cycle model of the framer, the output buffer, the FIFO's pointers and the lanes' read schedule (flow/backlog_model.py on commit 468daf5, table low-mark). With both synchronizers a cycle slow on every crossing and bursts that come too late to fill the FIFO, a payload read first finds the FIFO empty at L = 11 and never at 12. L = 13 keeps one word in hand.
+
+The fill limit stays 32 words. A wait that starts with the FIFO at its limit and the output buffer full lasts until the lanes have read 34 − 12 = 22 words, 27.6 cycles at the lane rate. That credit covers the worst case of the table above, 10.4 words in the shipping image and 16.8 in the upgrade image, with 11.6 and 5.2 words to spare. The residence bound of 32 words, the one-way path, the round trip and the skids therefore stand. A word that is already in the framer's pipeline when a wait starts waits with it, but the lanes keep reading the 13 or more words ahead of it, so it leaves the lanes no later than if it had joined the FIFO at once. XON/XOFF bits, acks, the cut code and the closing word of a fallback are carried by the word chosen after the wait, so they are no older than before.
+
+The credit comes back only while the framer writes faster than the lanes read, at most 1 − 0.796 = 0.204 words per cycle, and during the four framing words of each meta-frame, when the lanes read nothing for 40 cycles. After a 32-word burst behind three 8-word bursts it is whole again 51 cycles later in the shipping image and 82 in the upgrade image. A backlog that repeats such a group sooner runs out of credit and sends idle control words. One that alternates three 8-word bursts and a 32-word burst without end is carried at about 60 M words/s (shipping) and 55 M words/s (upgrade). Four ports at line rate do not keep such a backlog: the port of the long bursts is served one burst in four, which drains its backlog far faster than its line rate fills it, and the mix returns to the proportions of the line rates.
+
+An idle control word that ends a burst before a retransmit control word is part of the ack (see Acks) and is not written for want of a burst. A backlog that meets an empty prefetch buffer, as after an XOFF of every channel, starts with no credit: the first three bursts are granted together and read one after another, about one word per cycle each, while the FIFO holds only the low mark, so an idle control word can fall before the second or the third burst. From the fourth burst on, each burst is requested when the burst three ahead of it starts, and no idle control word goes out between bursts while every burst meets the rule above with the credit in hand. No payload position gets a skip word.
+
+One plane carries four ports at line rate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From a backlog the framer carries the lanes' rate unless the prefetch rule holds it back. For the upgrade image that rate is 67.40 M words/s, because under a backlog each retransmit control word takes an idle control word with it, 2.00 M words/s (see Upstream load). We computed what the framer carries for four ports at line rate, with the bursts of the ports spread in proportion to their burst rates, in two ways (flow/backlog_model.py on commit 468daf5, table capacity):
+
+- with no credit, a lower bound: burst k + 1 starts when burst k and its control word have left at the lanes' rate, and no sooner than D + Wk+1 cycles after burst k − 2,
+- with the credit of 22 words: the framer writes at most one word per cycle and runs at most 22 words ahead of the lanes, and every slot in which the lanes find no word is lost to an idle control word.
+
+The load is that of Upstream load, data words and burst control words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - F (bytes), four ports
+     - Load (M words/s)
+     - Shipping, no credit
+     - Shipping, credit
+     - Upgrade, no credit
+     - Upgrade, credit
+   * - 64
+     - 53.57
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 69
+     - 56.18
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 72
+     - 54.35
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 128
+     - 57.43
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 317
+     - 62.31
+     - 65.91
+     - 69.40
+     - 62.34
+     - 67.40
+   * - 512
+     - 62.03
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 1,024
+     - 63.22
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 1,518
+     - 63.72
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 1,797
+     - 64.12
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+   * - 2,000
+     - 63.86
+     - 69.40
+     - 69.40
+     - 67.40
+     - 67.40
+
+Over every frame size from 64 to 2,000 bytes, all four ports alike, the least margin with the credit is 5.28 M words/s in the shipping image and 3.28 M words/s in the upgrade image, both at 1,797 bytes, where the load is highest and the lanes' rate binds. With no credit the margin falls to 3.60 and 0.02 M words/s at 317 bytes, whose 40 words make a 32-word and an 8-word burst, so that the four ports' 8-word bursts come three in a row before a 32-word burst. Over every mix of four ports drawn from the sizes at which the burst pattern changes (64, 65, 69, 72, 73, 100, 128, 264, 272, 317, 325, 333, 576, 581, 1,024, 1,518, 1,797 and 2,000 bytes) the least margin with the credit is again that of four ports of 1,797 bytes. With no credit the worst mix is three ports of 317 bytes and one of 2,000 bytes in the shipping image (65.88 against 62.70 M words/s), and one port of 64 bytes and three of 2,000 bytes in the upgrade image (60.68 against 61.29 M words/s), so the upgrade image needs the credit to carry that mix. These figures come from the model, not from a simulation of the RTL.
 
 Relock and deskew
 ~~~~~~~~~~~~~~~~~
@@ -958,8 +1115,8 @@ Timing constants
      - 720 core_clk
      - 8 us
    * - skid time of a move back
-     - 544 core_clk
-     - 6.04 us
+     - 584 core_clk
+     - 6.49 us
    * - upstream drain of a move back, shipping image
      - 160 core_clk
      - 1.8 us
@@ -976,7 +1133,10 @@ Timing constants
      - 12 core_clk
      - 0.13 us
    * - port TX FIFO XOFF threshold
-     - 576 words
+     - 544 words
+     -
+   * - TX CDC FIFO low mark, with the link core's output buffer
+     - 13 words
      -
    * - word lock time-out of a hunt position or relock tap (HUNT_WORDS)
      - 300 lane words
