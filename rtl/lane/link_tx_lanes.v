@@ -21,6 +21,7 @@ module link_tx_lanes #(
     input  wire [64:0]  tx_word,
     input  wire         tx_valid,
     output wire         tx_ready,
+    output wire [9:0]   tx_fill,            // fill judged at the write side
 
     input  wire         reg_req,
     input  wire         reg_write,
@@ -47,6 +48,7 @@ module link_tx_lanes #(
     reg  [9:0]  cdc_fill_raw;           // fill at the lane side, registered
 
     assign tx_ready = ~fifo_full & (fifo_wr_fill < 10'd32) & fill_allowed;
+    assign tx_fill  = fifo_wr_fill;
 
     async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .FILL_FROM_OUTPUT(1), .EBR_OUTPUT_REGISTER(1)) cdc (
         .wr_clk(core_clk), .wr_rst(core_rst),

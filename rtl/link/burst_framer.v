@@ -2,7 +2,7 @@
 `default_nettype none
 
 module burst_framer #(
-    parameter PREFETCH_BURSTS = 2,      // bursts granted and not yet started
+    parameter PREFETCH_BURSTS = 3,      // bursts granted and not yet started
     parameter RETRANSMIT      = 0       // 1: bursts leave through the replay buffer
 ) (
     input  wire        clk,
@@ -28,6 +28,7 @@ module burst_framer #(
     output reg  [64:0] tx_word,
     output wire        tx_valid,
     input  wire        tx_ready,
+    input  wire        lanes_supplied,  // TX CDC FIFO and output buffer at or above the low mark
 
     output reg  [31:0] up_open,         // packet partly fetched, per channel
     output wire [3:0]  port_up_open,
@@ -48,33 +49,39 @@ module burst_framer #(
     localparam [63:0] IDLE_ENTRY0 = 64'h8100_0000_0000_0000;
     localparam [63:0] IDLE_ENTRY1 = 64'h8000_0000_0000_0000;
 
-    assign tx_valid = ~rst;
-    wire advance = tx_ready & ~rst;
+    // Where no whole burst is ready, the sequencer waits instead of writing
+    // an idle control word while the lanes hold enough words. The whole
+    // pipeline holds, so no word is written then.
+    wire idle_wait;
+
+    assign tx_valid = ~rst & ~idle_wait;
+    wire advance = tx_ready & ~rst & ~idle_wait;
 
     // BURSTS IN FLIGHT FROM THE QUEUE
-    reg [4:0] flight_head;
-    reg [4:0] flight_tail;
-    reg [1:0] in_flight;
+    reg [4:0] flight_channel [0:3];
+    reg [1:0] flight_wr;
+    reg [1:0] flight_rd;
+    reg [2:0] in_flight;
 
-    wire       word_in     = bq_valid & (in_flight != 2'd0);
+    wire       word_in     = bq_valid & (in_flight != 3'd0);
     wire       flight_pop  = word_in & bq_last;
-    wire [1:0] flight_kept = in_flight - {1'b0, flight_pop};
+    wire [4:0] flight_head = flight_channel[flight_rd];
+
+    always @(posedge clk)
+        if (grant_valid)
+            flight_channel[flight_wr] <= grant_channel;
 
     always @(posedge clk)
         if (rst) begin
-            in_flight   <= 2'd0;
-            flight_head <= 5'd0;
-            flight_tail <= 5'd0;
+            in_flight <= 3'd0;
+            flight_wr <= 2'd0;
+            flight_rd <= 2'd0;
         end else begin
+            if (grant_valid)
+                flight_wr <= flight_wr + 2'd1;
             if (flight_pop)
-                flight_head <= flight_tail;
-            if (grant_valid) begin
-                if (flight_kept == 2'd0)
-                    flight_head <= grant_channel;
-                else
-                    flight_tail <= grant_channel;
-            end
-            in_flight <= flight_kept + {1'b0, grant_valid};
+                flight_rd <= flight_rd + 2'd1;
+            in_flight <= in_flight + {2'd0, grant_valid} - {2'd0, flight_pop};
         end
 
     // PREFETCH WRITE
@@ -153,14 +160,14 @@ module burst_framer #(
     wire [5:0]  head_length  = head[5:0];
 
     // REQUEST ROOM
-    // Room for two whole bursts, two requests at the queue at most, and a
-    // bounded number of bursts waiting, which bounds the XOFF skid.
+    // Bursts granted and not yet started are bounded, which bounds the XOFF
+    // skid and the requests at the queue. The buffer keeps room for the
+    // burst being sent and every granted burst at their longest.
     wire [9:0] fill = wr_ptr - rd_ptr;
-    wire [3:0] waiting = {2'd0, in_flight} + {1'b0, ready_count}
+    wire [3:0] waiting = {1'b0, in_flight} + {1'b0, ready_count}
                        + ((RETRANSMIT != 0) ? {2'd0, copy_waiting} : 4'd0);
 
-    assign request_room = (in_flight != 2'd2) && (waiting < PREFETCH_BURSTS)
-                       && (fill <= 10'd448);
+    assign request_room = (waiting < PREFETCH_BURSTS) && (fill <= 10'd448);
 
     // SEQUENCER
     reg        in_burst;
@@ -196,6 +203,7 @@ module burst_framer #(
             wire burst_next = (ready_count != 3'd0) && head_here;
 
             assign ready_pop = (advance && !in_burst && burst_next) || drop_next;
+            assign idle_wait = lanes_supplied && !in_burst && !burst_next;
 
             reg [15:0] xon_field;
             integer k;
@@ -285,6 +293,7 @@ module burst_framer #(
         end else begin : replay
             // The transmit pointer of the replay unit frames the bursts
             assign ready_pop = copy_pop;
+            assign idle_wait = 1'b0;
 
             always @(posedge clk)
                 if (rst)
@@ -302,7 +311,8 @@ module burst_framer #(
                 end
 
             // The replay unit drops the bursts of a port that left the plane
-            wire unused_head = &{1'b0, xon_send, head_sop, head_eop, head_bytes, head_length, port_here};
+            wire unused_head = &{1'b0, xon_send, head_sop, head_eop, head_bytes, head_length, port_here,
+                                 lanes_supplied};
 
             always @(posedge clk) begin
                 in_burst       <= 1'b0;

@@ -16,6 +16,7 @@ module link_core #(
     output wire [64:0] tx_word,
     output wire        tx_valid,
     input  wire        tx_ready,
+    input  wire [9:0]  tx_fill,         // TX CDC FIFO fill at the write side
 
     input  wire [64:0] rx_word,
     input  wire        rx_valid,
@@ -197,6 +198,16 @@ module link_core #(
     assign tx_word  = skid_read ? skid_odd : skid_even;
     assign tx_valid = skid_count != 2'd0;
 
+    // LOW MARK
+    // The framer writes an idle control word only below this many words in
+    // the TX CDC FIFO and this buffer. The fill lags the lanes' reads, and a
+    // word written after the wait needs a few lane cycles to become
+    // readable, which the mark covers.
+    localparam [9:0] LOW_MARK = 10'd13;
+
+    wire [9:0] lane_words     = tx_fill + {8'd0, skid_count};
+    wire       lanes_supplied = lane_words >= LOW_MARK;
+
     // FRAMER
     wire [64:0] framer_word;
     wire        framer_valid;
@@ -231,6 +242,7 @@ module link_core #(
         .tx_word       (framer_word),
         .tx_valid      (framer_valid),
         .tx_ready      (send_room),
+        .lanes_supplied (lanes_supplied),
         .up_open       (up_open),
         .port_up_open  (framer_up_open),
         .dropped_packet (framer_dropped),
@@ -369,6 +381,7 @@ module link_core #(
                 .tx_word        (retx_word),
                 .tx_valid       (retx_word_valid),
                 .tx_ready       (send_room),
+                .lanes_supplied (lanes_supplied),
                 .port_window    (port_window),
                 .active         (retx_active),
                 .restart_done   (restart_done),

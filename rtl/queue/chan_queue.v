@@ -514,8 +514,8 @@ module chan_queue (
 
     // READERS
     wire [1:0]   r_active;
-    wire [3:0]   r_queued;
-    wire [19:0]  r_queued_chan;
+    wire [5:0]   r_queued;
+    wire [29:0]  r_queued_chan;
     wire [9:0]   r_active_chan;
     wire [1:0]   r_pick_discard;
     wire [9:0]   r_want_chan;
@@ -545,7 +545,7 @@ module chan_queue (
         begin
             held_anywhere = (r_active[0] && r_active_chan[4:0] == x)
                          || (r_active[1] && r_active_chan[9:5] == x);
-            for (q = 0; q < 4; q = q + 1)
+            for (q = 0; q < 6; q = q + 1)
                 if (r_queued[q] && r_queued_chan[5 * q +: 5] == x)
                     held_anywhere = 1'b1;
         end
@@ -591,9 +591,9 @@ module chan_queue (
             head_ram[own_finish] <= own_head_data;
 
     // Each link's requests enter through a register slice of their own, so
-    // burst_req_ready is registered. A link holds at most two bursts
+    // burst_req_ready is registered. A link holds at most three bursts
     // granted and not yet received, and the request FIFO of its reader takes
-    // two, so the slice never holds a request back.
+    // three, so the slice never holds a request back.
     wire [1:0] request_valid;
     wire [1:0] request_ready;
     wire [9:0] request_channel;
@@ -664,8 +664,8 @@ module chan_queue (
                 .data_pair       (data_pair),
                 .active          (r_active[l]),
                 .active_channel  (r_active_chan[5 * l +: 5]),
-                .queued          (r_queued[2 * l +: 2]),
-                .queued_channel  (r_queued_chan[10 * l +: 10]),
+                .queued          (r_queued[3 * l +: 3]),
+                .queued_channel  (r_queued_chan[15 * l +: 15]),
                 .bq_valid        (bq_valid[l]),
                 .bq_data         (bq_data[64 * l +: 64]),
                 .bq_sop          (bq_sop[l]),

@@ -1,7 +1,9 @@
 // Burst reader of one link: cuts the next burst of a channel and reads it from the queue buffer.
 `default_nettype none
 
-module queue_reader (
+module queue_reader #(
+    parameter REQUEST_DEPTH = 3         // requests queued, up to three
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         slot,               // the shared ports belong to this reader in this cycle
@@ -51,8 +53,8 @@ module queue_reader (
 
     output wire         active,
     output wire [4:0]   active_channel,
-    output wire [1:0]   queued,             // request FIFO entries in use
-    output wire [9:0]   queued_channel,
+    output wire [2:0]   queued,             // request FIFO entries in use, oldest in bit 0
+    output wire [14:0]  queued_channel,
 
     output reg          bq_valid,
     output reg  [63:0]  bq_data,
@@ -63,15 +65,21 @@ module queue_reader (
 );
 
     // REQUEST FIFO
-    reg  [4:0] req_fifo [0:1];
-    reg        req_wr;
-    reg        req_rd;
+    // A link has at most three bursts granted and not yet received, so with
+    // three entries the register slice before the reader never holds a
+    // granted request back, and a late grant is always queued here. The
+    // oldest request sits in entry 0 and the others move up as it is taken.
+    localparam [1:0] REQUEST_LIMIT = REQUEST_DEPTH;
+
+    reg  [4:0] req_fifo [0:2];
     reg  [1:0] req_count;
 
     wire       req_push = req_valid && req_ready;
+    wire       take_request;
+    wire [1:0] req_slot = req_count - {1'b0, take_request};
 
-    assign want_channel = req_fifo[req_rd];
-    assign req_ready    = !rst && req_count != 2'd2;
+    assign want_channel = req_fifo[0];
+    assign req_ready    = !rst && req_count != REQUEST_LIMIT;
 
     // BURST STATE
     reg        running;
@@ -92,8 +100,8 @@ module queue_reader (
     assign active_channel = channel;
     assign finish_channel = channel;
 
-    assign queued         = {req_count == 2'd2, req_count != 2'd0};
-    assign queued_channel = {req_fifo[!req_rd], want_channel};
+    assign queued         = {req_count > 2'd2, req_count > 2'd1, req_count != 2'd0};
+    assign queued_channel = {req_fifo[2], req_fifo[1], req_fifo[0]};
 
     // SETUP
     // The cycle before the slot picks what the slot may set up and reads the
@@ -144,8 +152,8 @@ module queue_reader (
     wire own_setup   = finishing && channel == setup_channel;
 
     wire take_discard = idle_slot && pick_discard && setup_free && !finishing;
-    wire take_request = idle_slot && !pick_discard && pick_request && setup_free
-                        && !own_setup && setup_whole;
+    assign take_request = idle_slot && !pick_discard && pick_request && setup_free
+                          && !own_setup && setup_whole;
 
     wire        head_started = head_entry[0];
     wire        partly_sent  = setup_whole && !setup_fresh && head_started;
@@ -249,23 +257,22 @@ module queue_reader (
     assign data_read = step && !discarding;
     assign data_addr = {page, offset[2:1]};
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        if (take_request) begin
+            req_fifo[0] <= req_fifo[1];
+            req_fifo[1] <= req_fifo[2];
+        end
         if (req_push)
-            req_fifo[req_wr] <= req_channel;
+            req_fifo[req_slot] <= req_channel;
+    end
 
     always @(posedge clk)
         if (rst) begin
-            req_wr    <= 1'b0;
-            req_rd    <= 1'b0;
             req_count <= 2'd0;
             running   <= 1'b0;
             finishing <= 1'b0;
             link_due  <= 1'b0;
         end else begin
-            if (req_push)
-                req_wr <= !req_wr;
-            if (take_request)
-                req_rd <= !req_rd;
             req_count <= req_count + {1'b0, req_push} - {1'b0, take_request};
 
             link_due <= meta_read;

@@ -44,6 +44,7 @@ module retx_link #(
     output reg  [64:0] tx_word,
     output wire        tx_valid,
     input  wire        tx_ready,
+    input  wire        lanes_supplied,  // TX CDC FIFO and output buffer at or above the low mark
 
     // PLANE CONTROL
     output reg  [3:0]  port_window,     // port has bursts in the window
@@ -123,8 +124,12 @@ module retx_link #(
     always @(posedge clk)
         count_rst <= rst;
 
-    wire advance = tx_ready && !pointer_rst;
-    assign tx_valid = ~pointer_rst;
+    // The transmit pointer waits for a startable burst instead of writing an
+    // idle control word while the lanes hold enough words. The whole
+    // pipeline holds, so no word is written then.
+    wire idle_wait;
+    wire advance = tx_ready && !pointer_rst && !idle_wait;
+    assign tx_valid = ~pointer_rst & ~idle_wait;
 
     function [WORD_ADDR-1:0] word_add;
         input [WORD_ADDR-1:0] address;
@@ -682,6 +687,8 @@ module retx_link #(
     wire slot_retx  = !in_burst && !need_end && due;
     wire slot_burst = !in_burst && !slot_close && !slot_retx;
     wire starting   = advance && slot_burst && may_start && !d_fail && !clear;
+    // A replay start moves the pointer at once, then waits for its descriptor
+    assign idle_wait = lanes_supplied && slot_burst && !may_start && !honour_pending;
     assign start_fail = advance && slot_burst && may_start && d_fail && !clear;
 
     wire [3:0]  slot_eop   = slot_cut ? 4'b0010 : need_end ? pending_eop : 4'b0000;
