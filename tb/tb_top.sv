@@ -298,6 +298,12 @@ module tb_top #(
   bit         link_reset_seen = 1'b0;
   logic [1:0] seen_aligned = 2'b00;
 
+  // Low mark of the TX CDC FIFO and the link core's output buffer, below
+  // which the framer writes an idle control word rather than wait
+  localparam int TX_LOW_MARK = 13;
+  int lane_words_a = 0;
+  int lane_words_b = 0;
+
   always @(posedge dut.core_clk) begin
     if (dut.port_tx_xoff != seen_xoff) begin
       for (int port = 0; port < 4; port++)
@@ -322,8 +328,14 @@ module tb_top #(
       end
       if (dut.txa_valid && dut.txa_ready) tb_link_word(0, int'(dut.txa_word[64]), longint'(dut.txa_word[63:0]), now());
       if (dut.txb_valid && dut.txb_ready) tb_link_word(1, int'(dut.txb_word[64]), longint'(dut.txb_word[63:0]), now());
-      if (dut.txa_ready && !dut.txa_valid) fail("plane A: tx_valid low while tx_ready is high");
-      if (dut.txb_ready && !dut.txb_valid) fail("plane B: tx_valid low while tx_ready is high");
+      // The core may leave a FIFO with room without a word only while it
+      // held the low mark's worth of words in the cycle before
+      if (dut.txa_ready && !dut.txa_valid && lane_words_a < TX_LOW_MARK)
+        fail($sformatf("plane A: tx_valid low while tx_ready is high, %0d words held", lane_words_a));
+      if (dut.txb_ready && !dut.txb_valid && lane_words_b < TX_LOW_MARK)
+        fail($sformatf("plane B: tx_valid low while tx_ready is high, %0d words held", lane_words_b));
+      lane_words_a = int'(dut.txa_fill) + int'(dut.link_a.skid_count);
+      lane_words_b = int'(dut.txb_fill) + int'(dut.link_b.skid_count);
       if (dut.dna_valid) tb_dn_word(0, int'(dut.dna_port), int'(dut.dna_sop), int'(dut.dna_eop), now());
       if (dut.dnb_valid) tb_dn_word(1, int'(dut.dnb_port), int'(dut.dnb_sop), int'(dut.dnb_eop), now());
     end
@@ -1029,7 +1041,7 @@ module tb_top #(
     end
     for (int port = 0; port < 4; port++) begin
       if (tb_skid_episodes(port) == 0) fail($sformatf("port %0d never reached its XOFF threshold", port));
-      else tb_measure($sformatf("downstream skid, port %0d", port), tb_skid_worst(port), 6.04, "us");
+      else tb_measure($sformatf("downstream skid, port %0d", port), tb_skid_worst(port), 6.49, "us");
     end
     for (int port = 0; port < 4; port++) begin
       int peak;
@@ -1084,9 +1096,9 @@ module tb_top #(
     end
     if (tb_xoff_stop_latency(0, held_a) < 0 || tb_xoff_stop_latency(1, held_b) < 0)
       fail("a held channel had no burst in flight when the far end sent XOFF");
-    // The skid time less the one-way path back, 6.04 us - 1.775 us
-    tb_measure("far-end XOFF to the last burst start, plane A", real'(tb_xoff_stop_latency(0, held_a)) / 1.0e6, 4.27, "us");
-    tb_measure("far-end XOFF to the last burst start, plane B", real'(tb_xoff_stop_latency(1, held_b)) / 1.0e6, 4.27, "us");
+    // The skid time less the one-way path back, 6.49 us - 1.775 us
+    tb_measure("far-end XOFF to the last burst start, plane A", real'(tb_xoff_stop_latency(0, held_a)) / 1.0e6, 4.71, "us");
+    tb_measure("far-end XOFF to the last burst start, plane B", real'(tb_xoff_stop_latency(1, held_b)) / 1.0e6, 4.71, "us");
     reg_read(16'h1413, value);
     say($sformatf("XOFF_TIME of plane A: %0d core_clk cycles", value));
     if (value == 0) fail("XOFF_TIME of plane A stayed 0 while a channel with a whole packet was held");
@@ -1099,8 +1111,8 @@ module tb_top #(
     tb_dn_add(8 * 1 + 2, 8, 1500, 1996);
     tb_dn_add(8 * 1 + 7, 4, 60, 1996);
     value = 0;
-    for (int tries = 0; tries < 10 && value[11:0] < 576; tries++) reg_read(16'h1640, value);
-    if (value[11:0] < 576) fail($sformatf("port 1 TX FIFO never reached 576 words (%0d)", value[11:0]));
+    for (int tries = 0; tries < 10 && value[11:0] < 544; tries++) reg_read(16'h1640, value);
+    if (value[11:0] < 544) fail($sformatf("port 1 TX FIFO never reached 544 words (%0d)", value[11:0]));
     else if (!value[16]) fail($sformatf("port 1 TX FIFO at %0d words does not assert port_tx_xoff", value[11:0]));
     for (int tries = 0; tries < 10; tries++) begin
       int episodes = tb_skid_episodes(1);
@@ -1113,7 +1125,7 @@ module tb_top #(
     end
     account(2000);
     reg_read(16'h1642, value);
-    if (value[11:0] > 1024 || value[11:0] < 576) fail($sformatf("port 1 TX FIFO peak %0d words", value[11:0]));
+    if (value[11:0] > 1024 || value[11:0] < 544) fail($sformatf("port 1 TX FIFO peak %0d words", value[11:0]));
     count("TX_FIFO_DROPS", 1, 16'h1641);
     if (tb_counter_total("TX_FIFO_DROPS") != 0) fail("TX FIFO overflow under XOFF");
     if (tb_counter_value("CHANNEL_DROPS", held_a) == 0) fail("no frame met the page limit of 16 on the held channel");

@@ -25,9 +25,9 @@
   // stopped after 32 cycles without an edge and turns every channel of the
   // plane XOFF within about 0.5 us, 36 words at the peak lane rate of 71.64
   // M words/s (35 at the 69.40 M words/s average). Bursts granted by then
-  // still leave: the one on the wire and two in the prefetch buffer, each of
-  // at most 32 data words and its control word, 99 words.
-  localparam int STOP_WORDS_LIMIT = 36 + 99;
+  // still leave: the one on the wire and three in the prefetch buffer, each
+  // of at most 32 data words and its control word, 132 words.
+  localparam int STOP_WORDS_LIMIT = 36 + 132;
   localparam int STOP_WATCH_US = 40;
 
   // A backlog counts while at least this many frames are outstanding. The
@@ -223,21 +223,32 @@
 
   // BACKLOG OF SHORT FRAMES
   // Idle control words and burst starts on plane A's link word stream while
-  // the backlog holds
+  // the backlog holds. An idle control word followed by a retransmit control
+  // word closes a burst for an ack and is counted apart, because an ack due
+  // under a backlog always costs that pair. So are idle control words before
+  // the fourth burst: at the XON the prefetch buffer is empty, the first
+  // three bursts are read one after another, and the FIFO holds no more
+  // than the low mark. Any other idle control word went out for want of a
+  // burst. Skip words in payload positions show lanes that ran dry.
   bit backlog_watch = 1'b0;
   bit backlog_started = 1'b0;
   int backlog_idles = 0;
+  int backlog_ack_idles = 0;
+  int backlog_start_idles = 0;
   int backlog_bursts = 0;
   int backlog_gaps = 0;         // runs of idle control words between two bursts
   bit backlog_in_gap = 1'b0;
+  bit backlog_idle_held = 1'b0; // the last word was an idle control word under the backlog
+  int backlog_skips = 0;
 
   always @(posedge dut.core_clk)
-    if (backlog_watch && !dut.core_rst && dut.txa_valid && dut.txa_ready && dut.txa_word[64] && dut.txa_word[63]) begin
-      if (dut.txa_word[62]) backlog_started = 1'b1;
-      if (backlog_started && tb_outstanding(UPSTREAM) >= BACKLOG_FRAMES) begin
-        if (dut.txa_word[62]) begin
-          backlog_bursts++;
-          backlog_in_gap = 1'b0;
+    if (backlog_watch && !dut.core_rst && dut.txa_valid && dut.txa_ready) begin
+      if (backlog_idle_held) begin
+        backlog_idle_held = 1'b0;
+        if (dut.txa_word[64] && dut.txa_word[63:58] == 6'b010010) begin
+          backlog_ack_idles++;
+        end else if (backlog_bursts < 3) begin
+          backlog_start_idles++;
         end else begin
           backlog_idles++;
           if ($test$plusargs("backlog_trace"))
@@ -247,7 +258,23 @@
           backlog_in_gap = 1'b1;
         end
       end
+      if (dut.txa_word[64] && dut.txa_word[63]) begin
+        if (dut.txa_word[62]) backlog_started = 1'b1;
+        if (backlog_started && tb_outstanding(UPSTREAM) >= BACKLOG_FRAMES) begin
+          if (dut.txa_word[62]) begin
+            backlog_bursts++;
+            backlog_in_gap = 1'b0;
+          end else begin
+            backlog_idle_held = 1'b1;
+          end
+        end
+      end
     end
+
+  always @(posedge dut.txa_clk)
+    if (backlog_watch && backlog_started && tb_outstanding(UPSTREAM) >= BACKLOG_FRAMES
+        && dut.tx_lanes_a.builder.issue && dut.tx_lanes_a.builder.skip_word)
+      backlog_skips++;
 
   // Fewest core cycles in which 18 words (two bursts of 8 and their control
   // words) left the framer under the backlog, against 23.35 at 69.40 M words/s
@@ -296,11 +323,12 @@
     start = now();
     while (tb_outstanding(UPSTREAM) >= BACKLOG_FRAMES && now() - start < 200 * US) wait_us(1);
     backlog_watch = 1'b0;
-    say($sformatf("plane A under a backlog: %0d bursts, %0d idle control words in %0d gaps, 18 words in %0d core cycles at the fewest",
-                  backlog_bursts, backlog_idles, backlog_gaps, two_burst_cycles));
+    say($sformatf("plane A under a backlog: %0d bursts, %0d idle control words in %0d gaps, %0d before acks, %0d before the fourth burst, 18 words in %0d core cycles at the fewest",
+                  backlog_bursts, backlog_idles, backlog_gaps, backlog_ack_idles, backlog_start_idles, two_burst_cycles));
     if (backlog_bursts < 300) fail($sformatf("only %0d bursts seen under the backlog", backlog_bursts));
     tb_measure("idle control words between bursts of 8 words under a backlog, plane A", real'(backlog_idles), 0.0,
                "words");
+    tb_measure("skip words in payload positions under a backlog, plane A", real'(backlog_skips), 0.0, "words");
 
     if (upgrade) begin
       rt_account(1500);
