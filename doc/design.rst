@@ -126,6 +126,9 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
    * - tx_fill[9:0]
      - link_tx_lanes to core
      - the TX CDC FIFO's fill as its write side judges it, words until they leave the FIFO's output register
+   * - tx_limit[9:0]
+     - link_tx_lanes to core
+     - the fill limit of tx_ready, the lane side's reads of the next 67 lane cycles
    * - rx_word[64:0], rx_valid
      - link_rx_lanes to core
      - received word, one per cycle at most, with no back-pressure
@@ -136,7 +139,7 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
      - link_rx_lanes to core
      - this end's lane lock, the far end's diagnostic fields, and whether every lane has delivered a diagnostic word with a good CRC32 since its meta-frame lock, synchronized to core_clk
 
-The core may leave tx_valid low while tx_ready is high only while the TX CDC FIFO (tx_fill, the fill judged at the write side) and its own output buffer hold the low mark of 13 words or more. Below that it sends idle control words when no burst is ready. The core must take rx_word in every cycle that rx_valid is high.
+The core may leave tx_valid low while tx_ready is high only while the TX CDC FIFO (tx_fill, the fill judged at the write side) and its own output buffer hold the low mark of 13 words or more and tx_limit is 32 words. Below that it sends idle control words when no burst is ready. The core must take rx_word in every cycle that rx_valid is high.
 
 Packet stream
 ~~~~~~~~~~~~~
@@ -243,7 +246,7 @@ The plane control signals from plane_failover (sched, accept, holdoff) and the r
 Link core
 ~~~~~~~~~
 
-- burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It holds up to three granted bursts and raises the request for burst k + 3 when burst k starts. Where no whole burst is ready it waits while tx_fill and the output buffer hold 13 words or more (lanes_supplied), with its whole pipeline held, and writes an idle control word only below that. In the upgrade image the transmit pointer of retx_link follows the same rule. A burst whose port is not on the plane (accept low) is taken from the prefetch buffer unsent, also while tx_ready is low, and a dropped last burst is reported to FAILOVER_DROPS through window_packets. In the upgrade image retx_link drops such a burst instead, at its head stage below.
+- burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It holds up to three granted bursts and raises the request for burst k + 3 when burst k starts. Where no whole burst is ready it waits while tx_fill and the output buffer hold 13 words or more and tx_limit is 32 (lanes_supplied), with its whole pipeline held, and writes an idle control word only below that. In the upgrade image the transmit pointer of retx_link follows the same rule. A burst whose port is not on the plane (accept low) is taken from the prefetch buffer unsent, also while tx_ready is low, and a dropped last burst is reported to FAILOVER_DROPS through window_packets. In the upgrade image retx_link drops such a burst instead, at its head stage below.
 - link_scheduler l chooses the next channel among those with chan_ready, whose port is on plane l (port_plane), and that the far end has XON. Strict priority between the eight levels, round robin between ports inside a level, one burst per grant.
 - burst_deframer l takes rx_word, checks the CRC24, takes far-end XON/XOFF from each control word with a good CRC24 (far_xon[31:0], all XOFF while rx_aligned is low), and delivers the packets of every port p with accept_l[p] high to the mac_port TX inputs. It has no back-pressure. A packet for a port that does not accept it, or that breaks the one-open-packet rule, is dropped and counted.
 - The deframer holds each burst in a store of 64 words of 64 bits in LUT RAM until the control word that ends it has been checked. The store is four banks of 16 words, and each bank has its own registered copy of the write and read pointers (bits 5:0), loaded from the same next values as the pointers, and decodes its own write enable and read select from it. No pointer bit then reaches more than the 16 cells of one bank. A simulation check compares every copy with its pointer in every cycle. The burst decision (the CRC compare and the burst checks) is registered before it moves the pointers, and the data word is written a cycle later with it, so the compare and the pointer copies are a cycle apart. The store's room check therefore refuses a word while two places are free. The store stays in LUT RAM because an EBR would add a read cycle to the delivery path and 2 DP16KD per link, against the shipping image's 87 of 208.

@@ -926,6 +926,8 @@ Low mark
 
 The framer writes an idle control word only while the TX CDC FIFO and the link core's output buffer together hold fewer than L = 13 words, counting the FIFO's fill as its write side judges it. In the upgrade image the transmit pointer follows the same rule. Otherwise it waits: its pipeline holds, no word is offered to the output buffer, and the next word it writes is the control word that starts the next burst, or an idle control word once the count is below L. A retransmit control word that falls due, a cut and the start of an honoured replay are never held. The count only falls during a wait, because the output buffer drains into the FIFO and nothing refills it.
 
+The framer also waits only while the FIFO's fill limit (see TX CDC FIFO) is a full 32 words. The limit counts the reads of the next 67 lane cycles, and those less than 16 lane cycles ahead only as far as their words are already in the FIFO, so a limit of 32 means that no framing word falls in the next 67 lane cycles and that every read of the next 16 lane cycles has its word in the FIFO. A word written after the wait then serves a read 16 or more lane cycles ahead, which it reaches in time. The limit is below 32 from 67 lane cycles before the four framing words of a meta-frame until shortly before their end, and whenever the FIFO holds fewer words than the lanes will read in the next 16 lane cycles. There the FIFO takes words only for the reads 16 or more lane cycles ahead, so a word held back at the low mark could come too late for the reads before the framing words, and the lanes would send skip words. Below 32 the framer therefore writes an idle control word whenever the FIFO takes a word and no burst is ready, as it did before the low mark. Under a backlog the FIFO is already at its limit there and takes no word, so no idle control word results. The two counts that make up the limit cross into core_clk apart, so the sum can read one low for a cycle, which only ends a wait early.
+
 L covers the framer's own latency from the decision to the lanes. In the worst case:
 
 - the fill misses the lanes' reads of the last 3 core_clk cycles (the read pointer's two synchronizer flops, the binary pointer and the fill register), or 4 when the first synchronizer flop goes metastable,
@@ -933,7 +935,7 @@ L covers the framer's own latency from the decision to the lanes. In the worst c
 - it can be read from the sixth lane clock edge after its write, or the seventh when the write pointer's first synchronizer flop goes metastable (two synchronizer flops, the binary pointer, the read into the EBR's output register and the move into the FIFO's output register),
 - the lanes meanwhile read stripes of 8 words in 8 consecutive lane cycles, 16 or 17 cycles apart, while the framer refills at one word per core_clk cycle.
 
-We checked this with a cycle model of the framer, the output buffer, the FIFO's pointers and the lanes' read schedule (flow/backlog_model.py on commit 468daf5, table low-mark). With both synchronizers a cycle slow on every crossing and bursts that come too late to fill the FIFO, a payload read first finds the FIFO empty at L = 11 and never at 12. L = 13 keeps one word in hand.
+We checked this with a cycle model of the framer, the output buffer, the FIFO's pointers and the lanes' read schedule (flow/backlog_model.py on commit 468daf5, table low-mark). With both synchronizers a cycle slow on every crossing and bursts that come too late to fill the FIFO, a payload read first finds the FIFO empty at L = 11 and never at 12. L = 13 keeps one word in hand. The model caps the fill at the reads of the next 67 lane cycles but leaves out the rule that near reads count only for words already in the FIFO. With that rule and no condition on the limit, test_tx_fifo_fill found 8 to 19 skip words in each 40 us window on each plane under full load, and 7 with the framer waiting at limits of 28 or more. The condition of a full limit is what the tests below ran with.
 
 The fill limit stays 32 words. A wait that starts with the FIFO at its limit and the output buffer full lasts until the lanes have read 34 − 12 = 22 words, 27.6 cycles at the lane rate. That credit covers the worst case of the table above, 10.4 words in the shipping image and 16.8 in the upgrade image, with 11.6 and 5.2 words to spare. The residence bound of 32 words, the one-way path, the round trip and the skids therefore stand. A word that is already in the framer's pipeline when a wait starts waits with it, but the lanes keep reading the 13 or more words ahead of it, so it leaves the lanes no later than if it had joined the FIFO at once. XON/XOFF bits, acks, the cut code and the closing word of a fallback are carried by the word chosen after the wait, so they are no older than before.
 
@@ -1137,6 +1139,9 @@ Timing constants
      -
    * - TX CDC FIFO low mark, with the link core's output buffer
      - 13 words
+     -
+   * - TX CDC FIFO fill limit at which the framer may wait
+     - 32 words
      -
    * - word lock time-out of a hunt position or relock tap (HUNT_WORDS)
      - 300 lane words

@@ -17,6 +17,7 @@ module link_core #(
     output wire        tx_valid,
     input  wire        tx_ready,
     input  wire [9:0]  tx_fill,         // TX CDC FIFO fill at the write side
+    input  wire [9:0]  tx_limit,        // TX CDC FIFO fill limit
 
     input  wire [64:0] rx_word,
     input  wire        rx_valid,
@@ -203,10 +204,16 @@ module link_core #(
     // the TX CDC FIFO and this buffer. The fill lags the lanes' reads, and a
     // word written after the wait needs a few lane cycles to become
     // readable, which the mark covers.
-    localparam [9:0] LOW_MARK = 10'd13;
+    //
+    // It never waits while the fill limit is short of a full window. Ahead
+    // of a meta-frame's framing words, and while a near read has no word,
+    // the FIFO takes words only for reads 16 or more lane cycles away, so
+    // a word held back could miss the reads before the framing words.
+    localparam [9:0] LOW_MARK   = 10'd13;
+    localparam [9:0] FULL_LIMIT = 10'd32;
 
     wire [9:0] lane_words     = tx_fill + {8'd0, skid_count};
-    wire       lanes_supplied = lane_words >= LOW_MARK;
+    wire       lanes_supplied = lane_words >= LOW_MARK && tx_limit >= FULL_LIMIT;
 
     // FRAMER
     wire [64:0] framer_word;
