@@ -69,7 +69,9 @@ def capacity(order, image):
 # word per cycle and runs at most CREDIT words ahead of the lanes, which take
 # one word every 1 / rate cycles and lose a slot whenever the next word is
 # late. Idle control words written for want of a burst are those lost slots.
-CREDIT = 22
+# A wait from a full FIFO and output buffer ends once the lanes have read
+# 34 - 21 words, where the count first falls below the low mark of 22.
+CREDIT = 13
 
 
 def capacity_with_credit(order, image):
@@ -110,6 +112,15 @@ def capacity_table():
     for (image, model), (margin, frame) in worst.items():
         print(f"{image}, {('no credit', 'credit')[model]}: least margin {margin:.2f} M words/s at {frame} bytes")
 
+    # A backlog that repeats a 32-word burst behind three 8-word bursts, as
+    # test_backlog_mixed_frames builds it. Burst k + 3 waits for the start of
+    # burst k, which waits for the 33 words of the long burst before it.
+    order = [32, 8, 8, 8] * 200
+    for image in FETCH_CYCLES:
+        print(f"{image}, repeated 32, 8, 8, 8: capacity {capacity(order, image):.2f} with no credit, "
+              f"{capacity_with_credit(order, image):.2f} with the credit, "
+              f"against {BURST_RATE[image]:.2f} M words/s")
+
     # Mixes of the sizes where the burst pattern changes, four ports each
     sizes = [64, 65, 69, 72, 73, 100, 128, 264, 272, 317, 325, 333, 576, 581, 1024, 1518, 1797, 2000]
     for image in FETCH_CYCLES:
@@ -148,7 +159,7 @@ def lane_reads(lane_cycles):
     return reads
 
 
-def run(low_mark, fetch, order, seed=1, slowest=False, counted_from=12):
+def run(low_mark, fetch, order, seed=1, slowest=False, counted_from=12, near_rule=False, wait_limit=32):
     rng = random.Random(seed)
     core_cycles = 100 * len(order) + 2000
     schedule = lane_reads(core_cycles * 5 // 3 + 100)
@@ -183,7 +194,16 @@ def run(low_mark, fetch, order, seed=1, slowest=False, counted_from=12):
         lag = 4 if slowest else 3 + rng.choice([0, 1])
         fill = written - bisect.bisect_left(read_ticks, tick - 5 * lag)
         lane_ahead = tick // 3 - (5 * lag) // 3
-        limit = min(32, bisect.bisect_left(schedule, lane_ahead + 67) - bisect.bisect_left(schedule, lane_ahead))
+        if near_rule:
+            # Reads less than 16 lane cycles ahead count only for words the
+            # lane side already sees, less the three it does not take as
+            # readable. The framer then waits only under a full limit.
+            near = bisect.bisect_left(schedule, lane_ahead + 16) - bisect.bisect_left(schedule, lane_ahead)
+            far = bisect.bisect_left(schedule, lane_ahead + 67) - bisect.bisect_left(schedule, lane_ahead + 16)
+            visible = sum(1 for ready in fifo if ready <= lane_ahead + 1)
+            limit = min(32, far + min(near, max(0, visible - 3)))
+        else:
+            limit = min(32, bisect.bisect_left(schedule, lane_ahead + 67) - bisect.bisect_left(schedule, lane_ahead))
         held = fill + buffered
         if buffered and fill < 32 and fill < limit:
             buffered -= 1
@@ -201,7 +221,7 @@ def run(low_mark, fetch, order, seed=1, slowest=False, counted_from=12):
                     startable[index + 3] = core + fetch + order[index + 3]
                 in_burst, left = True, order[index]
                 index += 1
-            elif held >= low_mark and started:
+            elif held >= low_mark and started and (limit >= wait_limit or not near_rule):
                 advance = False
             elif counted_from < index < len(order):
                 idles += 1
@@ -223,8 +243,22 @@ def low_mark_table():
     for low_mark in range(10, 16):
         dry = [run(low_mark, fetch, [8] * 300, slowest=True)[1] for fetch in (40, 47, 55, 70)]
         print(f"{low_mark}, {sum(dry)}")
+
+    # The same with the rule for near reads, late bursts 24 to 80 cycles,
+    # the framer waiting whatever the limit or only under a full limit
+    print("low mark, empty reads with the near-read rule: both synchronizers slow, then random,"
+          " waiting whatever the limit; the same waiting only under a limit of 32")
+    for low_mark in (13, 16, 18, 19, 20, 22, 24):
+        counts = []
+        for wait_limit in (0, 32):
+            counts.append(sum(run(low_mark, fetch, [8] * 150, slowest=True, near_rule=True,
+                                  wait_limit=wait_limit)[1] for fetch in range(24, 80, 4)))
+            counts.append(sum(run(low_mark, fetch, [8] * 150, seed=seed, near_rule=True,
+                                  wait_limit=wait_limit)[1] for fetch in range(24, 80, 8) for seed in range(2)))
+        print(f"{low_mark}, " + ", ".join(str(count) for count in counts))
+
     print("low mark, image, idle control words in four backlogs of 600 bursts, 10 % from 1,518-byte frames")
-    for low_mark in range(11, 16):
+    for low_mark in (13, 20, 22, 24):
         for image, fetch in FETCH_CYCLES.items():
             idles = [run(low_mark, fetch, mixed(seed, 600, 0.1), seed=seed)[0] for seed in range(4)]
             print(f"{low_mark}, {image}, {idles}")

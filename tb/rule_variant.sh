@@ -19,7 +19,7 @@ two-requests)
     ;;
 xoff-576)
     file=rtl/mac/mac_port.v
-    sed -i 's/parameter XOFF_WORDS    = 544/parameter XOFF_WORDS    = 576/' "$out/$file"
+    sed -i 's/parameter XOFF_WORDS    = 464/parameter XOFF_WORDS    = 576/' "$out/$file"
     changed='parameter XOFF_WORDS    = 576'
     ;;
 *)

@@ -300,12 +300,9 @@ module tb_top #(
 
   // Low mark of the TX CDC FIFO and the link core's output buffer, below
   // which the framer writes an idle control word rather than wait
-  localparam int TX_LOW_MARK = 13;
-  localparam int TX_FULL_LIMIT = 32;
+  localparam int TX_LOW_MARK = 22;
   int lane_words_a = 0;
   int lane_words_b = 0;
-  int fill_limit_a = 32;
-  int fill_limit_b = 32;
 
   always @(posedge dut.core_clk) begin
     if (dut.port_tx_xoff != seen_xoff) begin
@@ -332,18 +329,13 @@ module tb_top #(
       if (dut.txa_valid && dut.txa_ready) tb_link_word(0, int'(dut.txa_word[64]), longint'(dut.txa_word[63:0]), now());
       if (dut.txb_valid && dut.txb_ready) tb_link_word(1, int'(dut.txb_word[64]), longint'(dut.txb_word[63:0]), now());
       // The core may leave a FIFO with room without a word only while it
-      // held the low mark's worth of words in the cycle before, under a
-      // fill limit of a full window
-      if (dut.txa_ready && !dut.txa_valid && (lane_words_a < TX_LOW_MARK || fill_limit_a < TX_FULL_LIMIT))
-        fail($sformatf("plane A: tx_valid low while tx_ready is high, %0d words held, fill limit %0d",
-                       lane_words_a, fill_limit_a));
-      if (dut.txb_ready && !dut.txb_valid && (lane_words_b < TX_LOW_MARK || fill_limit_b < TX_FULL_LIMIT))
-        fail($sformatf("plane B: tx_valid low while tx_ready is high, %0d words held, fill limit %0d",
-                       lane_words_b, fill_limit_b));
+      // held the low mark's worth of words in the cycle before
+      if (dut.txa_ready && !dut.txa_valid && lane_words_a < TX_LOW_MARK)
+        fail($sformatf("plane A: tx_valid low while tx_ready is high, %0d words held", lane_words_a));
+      if (dut.txb_ready && !dut.txb_valid && lane_words_b < TX_LOW_MARK)
+        fail($sformatf("plane B: tx_valid low while tx_ready is high, %0d words held", lane_words_b));
       lane_words_a = int'(dut.txa_fill) + int'(dut.link_a.skid_count);
       lane_words_b = int'(dut.txb_fill) + int'(dut.link_b.skid_count);
-      fill_limit_a = int'(dut.txa_limit);
-      fill_limit_b = int'(dut.txb_limit);
       if (dut.dna_valid) tb_dn_word(0, int'(dut.dna_port), int'(dut.dna_sop), int'(dut.dna_eop), now());
       if (dut.dnb_valid) tb_dn_word(1, int'(dut.dnb_port), int'(dut.dnb_sop), int'(dut.dnb_eop), now());
     end
@@ -1119,8 +1111,8 @@ module tb_top #(
     tb_dn_add(8 * 1 + 2, 8, 1500, 1996);
     tb_dn_add(8 * 1 + 7, 4, 60, 1996);
     value = 0;
-    for (int tries = 0; tries < 10 && value[11:0] < 544; tries++) reg_read(16'h1640, value);
-    if (value[11:0] < 544) fail($sformatf("port 1 TX FIFO never reached 544 words (%0d)", value[11:0]));
+    for (int tries = 0; tries < 10 && value[11:0] < 464; tries++) reg_read(16'h1640, value);
+    if (value[11:0] < 464) fail($sformatf("port 1 TX FIFO never reached 464 words (%0d)", value[11:0]));
     else if (!value[16]) fail($sformatf("port 1 TX FIFO at %0d words does not assert port_tx_xoff", value[11:0]));
     for (int tries = 0; tries < 10; tries++) begin
       int episodes = tb_skid_episodes(1);
@@ -1133,7 +1125,7 @@ module tb_top #(
     end
     account(2000);
     reg_read(16'h1642, value);
-    if (value[11:0] > 1024 || value[11:0] < 544) fail($sformatf("port 1 TX FIFO peak %0d words", value[11:0]));
+    if (value[11:0] > 1024 || value[11:0] < 464) fail($sformatf("port 1 TX FIFO peak %0d words", value[11:0]));
     count("TX_FIFO_DROPS", 1, 16'h1641);
     if (tb_counter_total("TX_FIFO_DROPS") != 0) fail("TX FIFO overflow under XOFF");
     if (tb_counter_value("CHANNEL_DROPS", held_a) == 0) fail("no frame met the page limit of 16 on the held channel");

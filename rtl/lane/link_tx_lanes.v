@@ -22,7 +22,6 @@ module link_tx_lanes #(
     input  wire         tx_valid,
     output wire         tx_ready,
     output wire [9:0]   tx_fill,            // fill judged at the write side
-    output wire [9:0]   tx_limit,           // fill limit from the reads of the next 67 lane cycles
 
     input  wire         reg_req,
     input  wire         reg_write,
@@ -50,7 +49,6 @@ module link_tx_lanes #(
 
     assign tx_ready = ~fifo_full & (fifo_wr_fill < 10'd32) & fill_allowed;
     assign tx_fill  = fifo_wr_fill;
-    assign tx_limit = fill_limit;
 
     async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .FILL_FROM_OUTPUT(1), .EBR_OUTPUT_REGISTER(1)) cdc (
         .wr_clk(core_clk), .wr_rst(core_rst),

@@ -38,6 +38,7 @@ module burst_framer #(
     input  wire        copy_pop,        // take the head burst
     input  wire        copy_read,       // read its next word, data one cycle later
     input  wire [1:0]  copy_waiting,    // bursts in the replay buffer never sent
+    output wire        bursts_coming,   // bursts granted and not yet taken from the prefetch buffer
     output wire        head_valid,
     output wire [15:0] head_entry,      // channel, SOP, EOP, bytes, length
     output wire [63:0] copy_data
@@ -49,9 +50,11 @@ module burst_framer #(
     localparam [63:0] IDLE_ENTRY0 = 64'h8100_0000_0000_0000;
     localparam [63:0] IDLE_ENTRY1 = 64'h8000_0000_0000_0000;
 
-    // Where no whole burst is ready, the sequencer waits instead of writing
-    // an idle control word while the lanes hold enough words. The whole
-    // pipeline holds, so no word is written then.
+    // Where no whole burst is ready but one is on its way, the sequencer
+    // waits instead of writing an idle control word while the lanes hold
+    // enough words. The whole pipeline holds, so no word is written then.
+    // With nothing granted it writes idle control words up to the FIFO's
+    // limit, so that a backlog starts from a full FIFO.
     wire idle_wait;
 
     assign tx_valid = ~rst & ~idle_wait;
@@ -168,6 +171,7 @@ module burst_framer #(
                        + ((RETRANSMIT != 0) ? {2'd0, copy_waiting} : 4'd0);
 
     assign request_room = (waiting < PREFETCH_BURSTS) && (fill <= 10'd448);
+    assign bursts_coming = (in_flight != 3'd0) || (ready_count != 3'd0);
 
     // SEQUENCER
     reg        in_burst;
@@ -203,7 +207,7 @@ module burst_framer #(
             wire burst_next = (ready_count != 3'd0) && head_here;
 
             assign ready_pop = (advance && !in_burst && burst_next) || drop_next;
-            assign idle_wait = lanes_supplied && !in_burst && !burst_next;
+            assign idle_wait = lanes_supplied && bursts_coming && !in_burst && !burst_next;
 
             reg [15:0] xon_field;
             integer k;

@@ -17,7 +17,6 @@ module link_core #(
     output wire        tx_valid,
     input  wire        tx_ready,
     input  wire [9:0]  tx_fill,         // TX CDC FIFO fill at the write side
-    input  wire [9:0]  tx_limit,        // TX CDC FIFO fill limit
 
     input  wire [64:0] rx_word,
     input  wire        rx_valid,
@@ -205,15 +204,15 @@ module link_core #(
     // word written after the wait needs a few lane cycles to become
     // readable, which the mark covers.
     //
-    // It never waits while the fill limit is short of a full window. Ahead
-    // of a meta-frame's framing words, and while a near read has no word,
-    // the FIFO takes words only for reads 16 or more lane cycles away, so
-    // a word held back could miss the reads before the framing words.
-    localparam [9:0] LOW_MARK   = 10'd13;
-    localparam [9:0] FULL_LIMIT = 10'd32;
+    // The mark is set for the meta-frame's framing words, not for that
+    // latency alone. Ahead of them the FIFO takes words only for reads 16 or
+    // more lane cycles away, so the words of the last stripes must already be
+    // in it when its limit starts to fall. At 13 words the lanes ran dry
+    // there once in a while.
+    localparam [9:0] LOW_MARK = 10'd22;
 
     wire [9:0] lane_words     = tx_fill + {8'd0, skid_count};
-    wire       lanes_supplied = lane_words >= LOW_MARK && tx_limit >= FULL_LIMIT;
+    wire       lanes_supplied = lane_words >= LOW_MARK;
 
     // FRAMER
     wire [64:0] framer_word;
@@ -221,6 +220,7 @@ module link_core #(
     wire        copy_pop;
     wire        copy_read;
     wire [1:0]  copy_waiting;
+    wire        bursts_coming;
     wire        head_valid;
     wire [15:0] head_entry;
     wire [63:0] copy_data;
@@ -256,6 +256,7 @@ module link_core #(
         .copy_pop      (copy_pop),
         .copy_read     (copy_read),
         .copy_waiting  (copy_waiting),
+        .bursts_coming (bursts_coming),
         .head_valid    (head_valid),
         .head_entry    (head_entry),
         .copy_data     (copy_data)
@@ -372,6 +373,7 @@ module link_core #(
                 .copy_pop       (copy_pop),
                 .copy_read      (copy_read),
                 .copy_waiting   (copy_waiting),
+                .bursts_coming  (bursts_coming),
                 .burst_start    (burst_sent),
                 .expected       (expected),
                 .rx_fault       (rx_fault),
@@ -433,7 +435,8 @@ module link_core #(
             assign port_dn_open    = deframer_dn_open;
 
             wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
-                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported};
+                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported,
+                                   bursts_coming};
         end
     endgenerate
 

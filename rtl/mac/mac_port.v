@@ -4,7 +4,7 @@
 module mac_port #(
     parameter PORT          = 0,
     parameter TX_FIFO_BYTES = 8192,     // 1,024 words, grown by the replay window in the upgrade image
-    parameter XOFF_WORDS    = 544
+    parameter XOFF_WORDS    = 464
 ) (
     // RGMII
     input  wire        rxc,

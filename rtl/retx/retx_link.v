@@ -45,6 +45,7 @@ module retx_link #(
     output wire        tx_valid,
     input  wire        tx_ready,
     input  wire        lanes_supplied,  // TX CDC FIFO and output buffer at or above the low mark
+    input  wire        bursts_coming,   // bursts granted and not yet admitted
 
     // PLANE CONTROL
     output reg  [3:0]  port_window,     // port has bursts in the window
@@ -688,7 +689,8 @@ module retx_link #(
     wire slot_burst = !in_burst && !slot_close && !slot_retx;
     wire starting   = advance && slot_burst && may_start && !d_fail && !clear;
     // A replay start moves the pointer at once, then waits for its descriptor
-    assign idle_wait = lanes_supplied && slot_burst && !may_start && !honour_pending;
+    assign idle_wait = lanes_supplied && (bursts_coming || pointer != next_seq) && slot_burst && !may_start
+                       && !honour_pending;
     assign start_fail = advance && slot_burst && may_start && d_fail && !clear;
 
     wire [3:0]  slot_eop   = slot_cut ? 4'b0010 : need_end ? pending_eop : 4'b0000;

@@ -133,7 +133,7 @@ module linecard_top #(
     // LANES
     wire [64:0] txa_word, txb_word, rxa_word, rxb_word;
     wire        txa_valid, txb_valid, txa_ready, txb_ready, rxa_valid, rxb_valid;
-    wire [9:0]  txa_fill, txb_fill, txa_limit, txb_limit;
+    wire [9:0]  txa_fill, txb_fill;
     wire        rxa_lane_aligned, rxb_lane_aligned, rxa_error, rxb_error;
     wire [7:0]  rxa_lane_status, rxb_lane_status;             // receive lane domains
     wire        rxa_link_aligned, rxb_link_aligned;
@@ -191,7 +191,7 @@ module linecard_top #(
         .rx_lane_status(rxa_lane_status), .rx_link_aligned(rxa_link_aligned),
         .retransmit_enable(txa_retransmit),
         .core_clk(core_clk), .core_rst(link_rst[0]),
-        .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready), .tx_fill(txa_fill), .tx_limit(txa_limit),
+        .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready), .tx_fill(txa_fill),
         `REG_BUS(TXA), .reg_rdata(dom_reg_rdata[TXA*32 +: 32]), .reg_hit(dom_reg_hit[TXA])
     );
 
@@ -201,7 +201,7 @@ module linecard_top #(
         .rx_lane_status(rxb_lane_status), .rx_link_aligned(rxb_link_aligned),
         .retransmit_enable(txb_retransmit),
         .core_clk(core_clk), .core_rst(link_rst[1]),
-        .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready), .tx_fill(txb_fill), .tx_limit(txb_limit),
+        .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready), .tx_fill(txb_fill),
         `REG_BUS(TXB), .reg_rdata(dom_reg_rdata[TXB*32 +: 32]), .reg_hit(dom_reg_hit[TXB])
     );
 
@@ -498,7 +498,7 @@ module linecard_top #(
 
     link_core #(.PLANE(0), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_a (
         .clk(core_clk), .rst(link_rst[0]), .core_rst(core_rst),
-        .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready), .tx_fill(txa_fill), .tx_limit(txa_limit),
+        .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready), .tx_fill(txa_fill),
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned), .rx_error_event(rxa_error),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
         .rx_far_link_status(rxa_far_link), .rx_far_retransmit(rxa_far_retransmit),
@@ -518,7 +518,7 @@ module linecard_top #(
 
     link_core #(.PLANE(1), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_b (
         .clk(core_clk), .rst(link_rst[1]), .core_rst(core_rst),
-        .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready), .tx_fill(txb_fill), .tx_limit(txb_limit),
+        .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready), .tx_fill(txb_fill),
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned), .rx_error_event(rxb_error),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
         .rx_far_link_status(rxb_far_link), .rx_far_retransmit(rxb_far_retransmit),
