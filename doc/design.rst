@@ -126,9 +126,6 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
    * - tx_fill[9:0]
      - link_tx_lanes to core
      - the TX CDC FIFO's fill as its write side judges it, words until they leave the FIFO's output register
-   * - tx_limit[9:0]
-     - link_tx_lanes to core
-     - the fill limit of tx_ready, the lane side's reads of the next 67 lane cycles
    * - rx_word[64:0], rx_valid
      - link_rx_lanes to core
      - received word, one per cycle at most, with no back-pressure
@@ -139,7 +136,7 @@ Between the core and the lane units each link carries 65-bit words in core_clk: 
      - link_rx_lanes to core
      - this end's lane lock, the far end's diagnostic fields, and whether every lane has delivered a diagnostic word with a good CRC32 since its meta-frame lock, synchronized to core_clk
 
-The core may leave tx_valid low while tx_ready is high only while the TX CDC FIFO (tx_fill, the fill judged at the write side) and its own output buffer hold the low mark of 13 words or more and tx_limit is 32 words. Below that it sends idle control words when no burst is ready. The core must take rx_word in every cycle that rx_valid is high.
+The core may leave tx_valid low while tx_ready is high only while the TX CDC FIFO (tx_fill, the fill judged at the write side) and its own output buffer hold the low mark of 22 words or more. Below that it sends idle control words when no burst is ready. The core must take rx_word in every cycle that rx_valid is high.
 
 Packet stream
 ~~~~~~~~~~~~~

@@ -251,7 +251,7 @@ The XON/XOFF bit that framer l sends for channel c of port p is 1 exactly when a
 - port_tx_xoff[p] is low,
 - no move back holds the port off, or channel c holds the port's open packet during a move back.
 
-port_tx_xoff[p] is high while the port TX FIFO holds 544 words or more, judged in core_clk from the write pointer and the synchronized read pointer, and while the FIFO's gtx side is in reset. It applies to the channel of the open packet as well. The threshold exceeds one maximum frame (250 words), so whenever XOFF is asserted the FIFO holds at least one whole frame, the MAC is sending, and XOFF will clear. A packet stopped halfway by XOFF therefore always completes.
+port_tx_xoff[p] is high while the port TX FIFO holds 464 words or more, judged in core_clk from the write pointer and the synchronized read pointer, and while the FIFO's gtx side is in reset. It applies to the channel of the open packet as well. The threshold exceeds one maximum frame (250 words), so whenever XOFF is asserted the FIFO holds at least one whole frame, the MAC is sending, and XOFF will clear. A packet stopped halfway by XOFF therefore always completes.
 
 This is stricter than the XON rule in the design notes, which also exempts the open packet's channel from port_tx_xoff. We drop that exemption because the far end may start the channel's next packet before it sees the XOFF that follows the end of the open one. That packet is then open in turn and keeps the channel XON, so a backlogged channel would never stop and the port FIFO would overflow.
 
@@ -458,9 +458,9 @@ The stop is measured from the last rxa_clk edge, and in the worst case the flop 
    * - Total, stop to XOFF
      - 18 (200 ns)
 
-After far_xon clears, the framer still sends what it has committed, one burst on the wire and three granted (17 stripe slots, 1.898 us, as in the skid time under Move back). The last of those words then crosses the transmit half of the one-way path: the core transmit pipeline (88.9 ns), the TX CDC synchronizer and residence (480.0 ns), the lane transmit pipeline (200.0 ns), the held margin (273.3 ns) and serialization (111.7 ns), 1.154 us in all. Upstream words therefore stop leaving the plane's lanes within 0.200 + 1.898 + 1.154 = 3.252 us of the stop. At the lane rate of 71.64 M words/s that is at most 233 words after the stop, control words included, against the far end's skid of 467 words.
+After far_xon clears, the framer still sends what it has committed, one burst on the wire and three granted (17 stripe slots, 1.898 us, as in the skid time under Move back). The last of those words then crosses the transmit half of the one-way path: the core transmit pipeline (88.9 ns), the TX CDC synchronizer and residence (480.0 ns), the lane transmit pipeline (200.0 ns), the held margin (273.3 ns) and serialization (111.7 ns), 1.154 us in all. Upstream words therefore stop leaving the plane's lanes within 0.200 + 1.898 + 1.154 = 3.252 us of the stop. At the lane rate of 71.64 M words/s that is at most 233 words after the stop, control words included, against the far end's skid of 467 words (545 on the longer backplane).
 
-An XOFF that the stop swallows does not stretch the far end's skid either. The core reads every word that reached the RX CDC FIFO before the stop, so a swallowed XOFF was not yet written when rxa_clk stopped. From its write, the one-way path allows 19 core_clk cycles to far_xon (3 for the pointer synchronizer, 8 of FIFO backlog and 8 for the deframer check). The watch clears far_xon 18 cycles after the stop, which is no later than that, so the far end receives at most its skid of 467 words after its XOFF. With a quiet time of 32 cycles the watch would take 38 cycles, 0.21 us more than the skid time allows, and up to 16 words more than 467 could arrive.
+An XOFF that the stop swallows does not stretch the far end's skid either. The core reads every word that reached the RX CDC FIFO before the stop, so a swallowed XOFF was not yet written when rxa_clk stopped. From its write, the one-way path allows 19 core_clk cycles to far_xon (3 for the pointer synchronizer, 8 of FIFO backlog and 8 for the deframer check). The watch clears far_xon 18 cycles after the stop, which is no later than that, so the far end receives at most its skid after its XOFF. With a quiet time of 32 cycles the watch would take 38 cycles, 0.21 us more than the skid time allows, and up to 16 words more than the skid could arrive.
 
 A plane fails over on the clock monitor's verdict, not on the watch, so the failover table below is unchanged.
 
@@ -511,30 +511,39 @@ Move back
 A write to MOVE_COMMAND moves a port to a plane in service without losing a packet. Steps 1 and 2 start together.
 
 1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 160 core_clk cycles (1.8 us, more than the one-way path) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged.
-2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (584 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
+2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
 
 A far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, since each new packet can start before the XOFF after the last one arrives. A move that has not reached step 3 within 90,000 core_clk cycles (1 ms) of its command is therefore abandoned. The port stays on its plane, its channels return to normal, and MOVE_STATUS reports the abandon, so no packet is lost and the host can try again. A failover cancels every move in progress.
 
-The skid time is the worst time from the XON-to-XOFF change in our framer to the arrival of the last word that the far end sent under XON.
+The skid time is the worst time from the XON-to-XOFF change in our framer to the arrival of the last word that the far end sent under XON. Both images are built for the longer backplane of the deepened window, whose flight is 0.543 us longer each way (Round trip and replay window), because the shipping image is frozen before that backplane is served and is the fallback on it. The constant is taken from the longer backplane's column.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Time
+     - Present backplane
+     - Longer backplane
    * - decision to framer, 3 core_clk cycles
-     - 0.03 us
+     - 0.033 us
+     - 0.033 us
    * - wait for a control word with the channel's calendar entry: 67 words, 9 stripe slots
-     - 1.01 us
+     - 1.005 us
+     - 1.005 us
    * - one-way path to the far end's deframer
-     - 1.78 us
+     - 1.775 us
+     - 2.318 us
    * - far end's committed bursts: one on the wire and three granted, 132 words, or 136 with the two idle and retransmit control word pairs that can fall in that time, 17 stripe slots
-     - 1.90 us
+     - 1.898 us
+     - 1.898 us
    * - one-way path back
-     - 1.78 us
-   * - Total, rounded up to 584 core_clk cycles (6.49 us)
-     - 6.49 us
+     - 1.775 us
+     - 2.318 us
+   * - Total
+     - 6.487 us, 584 core_clk cycles
+     - 7.573 us, 682 core_clk cycles
+
+The skid time is 682 core_clk cycles (7.58 us). On the present backplane a move back therefore waits 98 cycles (1.09 us) longer than it must.
 
 Domain resets
 -------------
@@ -761,12 +770,14 @@ The ack processing runs from the retransmit control word at the deframer's outpu
 
 The later change deepens the window by a tenth, to at least 1,127 words, which in whole pairs is 1,536 words (3 pairs, 6 EBR per link) and covers a round trip of 10.7 us. The ring stays at 512 entries, against at most 192 bursts outstanding.
 
+The window limit of 1,127 words covers a round trip of 1,127 / (2 × 71.64 M words/s) = 7.866 us, 1.086 us more than the present 6.78 us. We call the backplane with 0.543 us more flight in each direction the longer backplane. The skid time, the skid and the port TX FIFO's XOFF threshold of both images are set for it (Move back, Port transmit FIFO).
+
 The request time-out must exceed the replay round trip with one lost request: a control-word slot (0.56 us), the one-way path (1.78 us), the request's processing at the far end (0.10 us), the cut and the replayed burst (0.56 us), the way back (1.78 us), and a lost request with its repeat (1.56 us), 6.32 us in all. We use 720 core_clk cycles (8 us).
 
 Port transmit FIFO
 ~~~~~~~~~~~~~~~~~~
 
-The skid S is the most data that can arrive after port_tx_xoff rises and before the far end stops. The far end sends for the skid time less the path back plus the words already in flight on that path. port_tx_xoff passes a register slice between the ports and each link core, so it reaches the framer one cycle later than a hold-off does, and a word that the deframer accepts passes a slice on its way to the port TX FIFO. S therefore lasts the skid time and 2 core_clk cycles, 6.489 + 0.022 = 6.511 us, which at the peak rate of 71.64 M words/s is 467 words. In the upgrade image a whole replay window of the far end may also still be due: bursts sent under XON before the error that were discarded, and that the replay brings after the XOFF. The FIFO depth D, in 72-bit words, must satisfy D ≥ X + S + W, where X is the XOFF threshold and W the far end's window, and X must exceed one maximum frame of 250 words.
+The skid S is the most data that can arrive after port_tx_xoff rises and before the far end stops. The far end sends for the skid time less the path back plus the words already in flight on that path. port_tx_xoff passes a register slice between the ports and each link core, so it reaches the framer one cycle later than a hold-off does, and a word that the deframer accepts passes a slice on its way to the port TX FIFO. S therefore lasts the skid time and 2 core_clk cycles. On the longer backplane that is 7.573 + 0.022 = 7.595 us, which at the peak rate of 71.64 M words/s is 545 words (544.1 rounded up), and on the present backplane 6.509 us and 467 words. Every image is sized for the longer backplane. In the upgrade image a whole replay window of the far end may also still be due: bursts sent under XON before the error that were discarded, and that the replay brings after the XOFF. The FIFO depth D, in 72-bit words, must satisfy D ≥ X + S + W, where X is the XOFF threshold and W the far end's window, and X must exceed one maximum frame of 250 words.
 
 .. list-table::
    :header-rows: 1
@@ -774,29 +785,29 @@ The skid S is the most data that can arrive after port_tx_xoff rises and before 
    * - Image
      - W (words)
      - D (words)
-     - D − X with X = 544
-     - S + W
+     - D − X with X = 464
+     - S + W, S = 545
      - EBR per port
    * - shipping
      - 0
      - 1,024
-     - 480
-     - 467
+     - 560
+     - 545
      - 4
    * - upgrade
      - 1,024
      - 2,048
-     - 1,504
-     - 1,491
+     - 1,584
+     - 1,569
      - 8
    * - upgrade after the tenth
      - 1,536
      - 2,560
-     - 2,016
-     - 2,003
+     - 2,096
+     - 2,081
      - 10
 
-The plan's 6 KB (768 words) cannot be built from 72-bit EBR pairs and does not hold the window, so every image grows the FIFO, and D = 1,024 + W. With three granted bursts the skid grew from 435 to 467 words, and the threshold came down from 576 to 544 words, so each image keeps 13 words in hand. X stays above one maximum frame by 294 words. The figures leave the MAC's own drain out (15.6 M words/s, another 90 words in the skid time) as unclaimed margin. The 2,560-word FIFO needs pointers for a depth that is not a power of two.
+The plan's 6 KB (768 words) cannot be built from 72-bit EBR pairs and does not hold the window, so every image grows the FIFO, and D = 1,024 + W. D − S − W is then 1,024 − 545 = 479 words in every image, so X must be at most 479. We set X = 464 in both images (XOFF_WORDS of mac_port), which keeps 15 words in hand, and 93 on the present backplane. X stays above one maximum frame by 214 words. The threshold was 576 words for two granted bursts (skid 435) and 544 for three on the present backplane (skid 467). At 544 the shipping FIFO would overflow by 65 words under the worst skid of the longer backplane. The figures leave the MAC's own drain out (15.6 M words/s, another 118 words in the skid time) as unclaimed margin. The 2,560-word FIFO needs pointers for a depth that is not a power of two.
 
 Channel queues
 ~~~~~~~~~~~~~~
@@ -858,7 +869,7 @@ The queue sits between the two link cores, and every path from it to a link core
 
 A scheduler never requests a channel on a flag that is out of date. The flag falls 2 cycles after a reader takes the channel's last whole packet and reaches the scheduler's pick 4 cycles later, and until then the channel is pending at that scheduler, because it stays pending until the burst has left the prefetch buffer, at least 17 cycles after the take. A port that moves at a failover reaches the new plane's scheduler only once its discard is done (see Failover), at least 8 cycles after the discard took the partly sent packet, when the flag it reads already shows the take.
 
-The failed plane's scheduler can be granted a burst of the moved port up to 3 cycles after the port left it, because its view of the port mask is that old. The request then takes 2 cycles through the slices to its reader. The queue therefore takes drop_port_req 3 cycles late, so the discard finds such a request queued and waits for it, with a cycle in hand. This holds only if no granted request waits in a slice. A link has at most three bursts granted and not yet received, and a request leaves its reader's FIFO no earlier than its burst is read, so the FIFO holds three requests and never refuses one. With two entries, three grants in cycles 0, 1 and 2 of a failover would leave the third request in a slice, out of the discard's sight. Otherwise the request could take its burst from the packet behind the discarded one and leave the rest of that packet to the new plane. A simulation check in chan_queue stops on a request that reaches its reader after a discard of its channel was set up, or for a channel that holds no whole packet.
+The failed plane's scheduler can be granted a burst of the moved port up to 3 cycles after the port left it, because its view of the port mask is that old. The request then takes 2 cycles through the slices to its reader. The queue therefore takes drop_port_req 3 cycles late, so the discard finds such a request queued and waits for it, with a cycle in hand. This holds only if no granted request waits in a slice, so that 2 cycles is the longest path from a grant to its reader as well as the shortest. A link has at most three bursts granted and not yet received (the framer counts a burst in flight until its last word arrives), and a request leaves its reader's FIFO when its burst is set up, before its last word is read, so the FIFO holds at most three requests. It has three entries and never refuses one, and neither slice ever holds a request back. With two entries, three grants in cycles 0, 1 and 2 of a failover would leave the third request in the queue's slice until the reader had set up the first, which takes up to a whole burst read, out of the discard's sight. Otherwise the request could take its burst from the packet behind the discarded one and leave the rest of that packet to the new plane. A simulation check in chan_queue stops on a request that reaches its reader after a discard of its channel was set up, or for a channel that holds no whole packet.
 
 Prefetch and the low mark
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -921,12 +932,12 @@ Otherwise the framer waits for it, and the TX CDC FIFO must hold 0.796 (D + Wk+3
 
 At the average rate the three 8-word bursts leave in 35.0 cycles, which gives margins of 12.0 and 4.0 cycles at W = 8.
 
+The credit bridges one late burst, but a backlog that repeats the pattern cannot be carried whole. Two bounds chain: burst k + 1 starts no sooner than Wk + 1 cycles after burst k, because the framer writes one word per cycle, and burst k + 3 no sooner than D + Wk+3 cycles after burst k. In a backlog that repeats a 32-word burst and three 8-word bursts (L0, S1, S2, S3, L4, ...), L4 starts at least 33 cycles (L0 and its control word) plus D + 32 cycles (L4 requested at the start of S1) after L0. The group of 60 words then takes at least 80 cycles in the shipping image and 88 in the upgrade image, 67.5 and 61.4 M words/s, while the lanes take 69.40 and, less the acks, 67.40 M words/s. The FIFO drains by about 1.7 words in every group in the shipping image and 6 in the upgrade image, and once the credit is spent an idle control word goes out in each group. No FIFO depth or low mark changes this, because the bound does not involve the FIFO. Only a shorter D or a request raised before burst k starts (a fourth granted burst, which the skid and the failover drop do not allow) would. test_backlog_mixed_frames builds exactly this backlog: the shipping image measured 80 cycles from L0 to L4 in every group and 95 idle control words in 168 bursts (seed 85, the RTL of this section before the low mark rose to 22 words). The test stays a listed miss. flow/backlog_model.py (table capacity) gives 67.52 and 61.42 M words/s for the repeated group.
+
 Low mark
 ^^^^^^^^
 
-The framer writes an idle control word only while the TX CDC FIFO and the link core's output buffer together hold fewer than L = 13 words, counting the FIFO's fill as its write side judges it. In the upgrade image the transmit pointer follows the same rule. Otherwise it waits: its pipeline holds, no word is offered to the output buffer, and the next word it writes is the control word that starts the next burst, or an idle control word once the count is below L. A retransmit control word that falls due, a cut and the start of an honoured replay are never held. The count only falls during a wait, because the output buffer drains into the FIFO and nothing refills it.
-
-The framer also waits only while the FIFO's fill limit (see TX CDC FIFO) is a full 32 words. The limit counts the reads of the next 67 lane cycles, and those less than 16 lane cycles ahead only as far as their words are already in the FIFO, so a limit of 32 means that no framing word falls in the next 67 lane cycles and that every read of the next 16 lane cycles has its word in the FIFO. A word written after the wait then serves a read 16 or more lane cycles ahead, which it reaches in time. The limit is below 32 from 67 lane cycles before the four framing words of a meta-frame until shortly before their end, and whenever the FIFO holds fewer words than the lanes will read in the next 16 lane cycles. There the FIFO takes words only for the reads 16 or more lane cycles ahead, so a word held back at the low mark could come too late for the reads before the framing words, and the lanes would send skip words. Below 32 the framer therefore writes an idle control word whenever the FIFO takes a word and no burst is ready, as it did before the low mark. Under a backlog the FIFO is already at its limit there and takes no word, so no idle control word results. The two counts that make up the limit cross into core_clk apart, so the sum can read one low for a cycle, which only ends a wait early.
+While a burst is on its way, the framer writes an idle control word only while the TX CDC FIFO and the link core's output buffer together hold fewer than L = 22 words, counting the FIFO's fill as its write side judges it. A burst is on its way from its grant until the framer starts it, and in the upgrade image until the transmit pointer starts it, replays included, and the transmit pointer follows the same rule. Otherwise it waits: its pipeline holds, no word is offered to the output buffer, and the next word it writes is the control word that starts the next burst, or an idle control word once the count is below L. A retransmit control word that falls due, a cut and the start of an honoured replay are never held. The count only falls during a wait, because the output buffer drains into the FIFO and nothing refills it. With no burst on its way the framer writes idle control words whenever the FIFO takes them, as it did before the low mark, so that a backlog starts from a full FIFO and with the whole credit below.
 
 L covers the framer's own latency from the decision to the lanes. In the worst case:
 
@@ -935,13 +946,17 @@ L covers the framer's own latency from the decision to the lanes. In the worst c
 - it can be read from the sixth lane clock edge after its write, or the seventh when the write pointer's first synchronizer flop goes metastable (two synchronizer flops, the binary pointer, the read into the EBR's output register and the move into the FIFO's output register),
 - the lanes meanwhile read stripes of 8 words in 8 consecutive lane cycles, 16 or 17 cycles apart, while the framer refills at one word per core_clk cycle.
 
-We checked this with a cycle model of the framer, the output buffer, the FIFO's pointers and the lanes' read schedule (flow/backlog_model.py on commit 468daf5, table low-mark). With both synchronizers a cycle slow on every crossing and bursts that come too late to fill the FIFO, a payload read first finds the FIFO empty at L = 11 and never at 12. L = 13 keeps one word in hand. The model caps the fill at the reads of the next 67 lane cycles but leaves out the rule that near reads count only for words already in the FIFO. With that rule and no condition on the limit, test_tx_fifo_fill found 8 to 19 skip words in each 40 us window on each plane under full load, and 7 with the framer waiting at limits of 28 or more. The condition of a full limit is what the tests below ran with.
+For this latency alone 12 words would do. L must also carry the lanes over the four framing words of each meta-frame. From 67 lane cycles before them the FIFO's fill limit (see TX CDC FIFO) falls as the reads end, and reads less than 16 lane cycles ahead count only for words already in the FIFO. The words of the last stripes before the framing words must therefore be in the FIFO, or be written while their reads are still 16 or more lane cycles away. A wait that ends as the limit starts to fall leaves the FIFO near the low mark, and from there the framer cannot catch up, because the FIFO refuses every word that only a near read could use. With L = 13 this sent a skip word on each plane in test_tx_fifo_fill (seed 4, commit c598290). We traced plane A's skip word at 274.68 us: the framer waited while the fill fell from 27 to 13 words under a limit of 32, the limit then fell from 30 to 2 within 25 core_clk cycles while the framer wrote idle control words, the FIFO refused every word from a fill of 11 on, and the next stripe found 7 of its 8 words.
 
-The fill limit stays 32 words. A wait that starts with the FIFO at its limit and the output buffer full lasts until the lanes have read 34 − 12 = 22 words, 27.6 cycles at the lane rate. That credit covers the worst case of the table above, 10.4 words in the shipping image and 16.8 in the upgrade image, with 11.6 and 5.2 words to spare. The residence bound of 32 words, the one-way path, the round trip and the skids therefore stand. A word that is already in the framer's pipeline when a wait starts waits with it, but the lanes keep reading the 13 or more words ahead of it, so it leaves the lanes no later than if it had joined the FIFO at once. XON/XOFF bits, acks, the cut code and the closing word of a fallback are carried by the word chosen after the wait, so they are no older than before.
+We checked L with a cycle model of the framer, the output buffer, the FIFO's pointers, its fill limit with the rule for near reads, and the lanes' read schedule (flow/backlog_model.py, table low-mark). With both synchronizers a cycle slow on every crossing and bursts 24 to 80 cycles late, a payload read finds the FIFO empty at L = 18 and never from L = 20. L = 22 keeps two words in hand. The model also reproduces the skip words at L = 13.
 
-The credit comes back only while the framer writes faster than the lanes read, at most 1 − 0.796 = 0.204 words per cycle, and during the four framing words of each meta-frame, when the lanes read nothing for 40 cycles. After a 32-word burst behind three 8-word bursts it is whole again 51 cycles later in the shipping image and 82 in the upgrade image. A backlog that repeats such a group sooner runs out of credit and sends idle control words. One that alternates three 8-word bursts and a 32-word burst without end is carried at about 60 M words/s (shipping) and 55 M words/s (upgrade). Four ports at line rate do not keep such a backlog: the port of the long bursts is served one burst in four, which drains its backlog far faster than its line rate fills it, and the mix returns to the proportions of the line rates.
+The framer waits whatever the fill limit. An earlier version waited only while the limit was a full 32 words, to stay clear of the framing words, and that condition caused the idle control words of the upgrade image under a backlog of 64-byte frames (8 in 374 bursts, test_rt_backlog_short_frames, seed 154, commit c598290). There the transmit pointer reaches each burst boundary 1 to 3 cycles before the next burst can start. The two counts that make up the limit cross into core_clk apart, so the limit reads 31 or 33 for single cycles, and a boundary that met such a cycle wrote an idle control word one cycle before the burst could start (445.55 us). The real fall of the limit ahead of the framing words did the same (446.37 us, limit 24, the FIFO refusing words in the next cycle anyway). With L = 22 the FIFO holds the words of the last stripes without the condition.
 
-An idle control word that ends a burst before a retransmit control word is part of the ack (see Acks) and is not written for want of a burst. A backlog that meets an empty prefetch buffer, as after an XOFF of every channel, starts with no credit: the first three bursts are granted together and read one after another, about one word per cycle each, while the FIFO holds only the low mark, so an idle control word can fall before the second or the third burst. From the fourth burst on, each burst is requested when the burst three ahead of it starts, and no idle control word goes out between bursts while every burst meets the rule above with the credit in hand. No payload position gets a skip word.
+The fill limit stays 32 words. A wait that starts with the FIFO at its limit and the output buffer full lasts until the lanes have read 34 − 21 = 13 words, 16.3 cycles at the lane rate. That credit covers every case of the table above in the shipping image, the worst (10.4 words) with 2.6 to spare, and in the upgrade image every case but three 8-word bursts followed by a 32-word burst, which needs 16.8 words and can cost up to 4 idle control words. The residence bound of 32 words, the one-way path, the round trip and the skids therefore stand. A word that is already in the framer's pipeline when a wait starts waits with it, but the lanes keep reading the 22 or more words ahead of it, so it leaves the lanes no later than if it had joined the FIFO at once. XON/XOFF bits, acks, the cut code and the closing word of a fallback are carried by the word chosen after the wait, so they are no older than before.
+
+The credit comes back only while the framer writes faster than the lanes read, at most 1 − 0.796 = 0.204 words per cycle, and during the four framing words of each meta-frame, when the lanes read nothing for 40 cycles. Four ports at line rate do not keep up a repeated group of a long burst behind three short ones (Prefetch and the low mark): the port of the long bursts is served one burst in four, which drains its backlog far faster than its line rate fills it, and the mix returns to the proportions of the line rates.
+
+An idle control word that ends a burst before a retransmit control word is part of the ack (see Acks) and is not written for want of a burst. A backlog that meets an empty prefetch buffer, as after an XOFF of every channel, starts from a FIFO at its limit. The first three bursts are granted together and read one after another, about one word per cycle each, so the FIFO drains while they are fetched, and an idle control word can fall before the second or the third burst. When the framer waited at the low mark with nothing granted, the backlog started with the FIFO at L and no credit, and in the upgrade image an idle control word fell before the fourth burst too (test_rt_backlog_short_frames, seed 154, 445.20 us, low mark of 22 words). From the fourth burst on, each burst is requested when the burst three ahead of it starts, and no idle control word goes out between bursts while every burst meets the rule above with the credit in hand. No payload position gets a skip word.
 
 One plane carries four ports at line rate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1117,8 +1132,8 @@ Timing constants
      - 720 core_clk
      - 8 us
    * - skid time of a move back
-     - 584 core_clk
-     - 6.49 us
+     - 682 core_clk
+     - 7.58 us
    * - upstream drain of a move back, shipping image
      - 160 core_clk
      - 1.8 us
@@ -1134,14 +1149,11 @@ Timing constants
    * - receive clock watch, time without a seen change
      - 12 core_clk
      - 0.13 us
-   * - port TX FIFO XOFF threshold
-     - 544 words
+   * - port TX FIFO XOFF threshold, both images
+     - 464 words
      -
    * - TX CDC FIFO low mark, with the link core's output buffer
-     - 13 words
-     -
-   * - TX CDC FIFO fill limit at which the framer may wait
-     - 32 words
+     - 22 words
      -
    * - word lock time-out of a hunt position or relock tap (HUNT_WORDS)
      - 300 lane words

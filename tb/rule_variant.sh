@@ -22,6 +22,11 @@ xoff-576)
     sed -i 's/parameter XOFF_WORDS    = 464/parameter XOFF_WORDS    = 576/' "$out/$file"
     changed='parameter XOFF_WORDS    = 576'
     ;;
+low-mark-13)
+    file=rtl/link/link_core.v
+    sed -i "s/localparam \[9:0\] LOW_MARK = 10'd22;/localparam [9:0] LOW_MARK = 10'd13;/" "$out/$file"
+    changed="localparam \[9:0\] LOW_MARK = 10'd13;"
+    ;;
 *)
     echo "rule_variant: unknown variant $variant" >&2
     exit 1
