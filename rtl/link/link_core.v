@@ -16,6 +16,7 @@ module link_core #(
     output wire [64:0] tx_word,
     output wire        tx_valid,
     input  wire        tx_ready,
+    input  wire [9:0]  tx_fill,         // TX CDC FIFO fill at the write side
 
     input  wire [64:0] rx_word,
     input  wire        rx_valid,
@@ -197,12 +198,29 @@ module link_core #(
     assign tx_word  = skid_read ? skid_odd : skid_even;
     assign tx_valid = skid_count != 2'd0;
 
+    // LOW MARK
+    // The framer writes an idle control word only below this many words in
+    // the TX CDC FIFO and this buffer. The fill lags the lanes' reads, and a
+    // word written after the wait needs a few lane cycles to become
+    // readable, which the mark covers.
+    //
+    // The mark is set for the meta-frame's framing words, not for that
+    // latency alone. Ahead of them the FIFO takes words only for reads 16 or
+    // more lane cycles away, so the words of the last stripes must already be
+    // in it when its limit starts to fall. At 13 words the lanes ran dry
+    // there once in a while.
+    localparam [9:0] LOW_MARK = 10'd22;
+
+    wire [9:0] lane_words     = tx_fill + {8'd0, skid_count};
+    wire       lanes_supplied = lane_words >= LOW_MARK;
+
     // FRAMER
     wire [64:0] framer_word;
     wire        framer_valid;
     wire        copy_pop;
     wire        copy_read;
     wire [1:0]  copy_waiting;
+    wire        bursts_coming;
     wire        head_valid;
     wire [15:0] head_entry;
     wire [63:0] copy_data;
@@ -231,12 +249,14 @@ module link_core #(
         .tx_word       (framer_word),
         .tx_valid      (framer_valid),
         .tx_ready      (send_room),
+        .lanes_supplied (lanes_supplied),
         .up_open       (up_open),
         .port_up_open  (framer_up_open),
         .dropped_packet (framer_dropped),
         .copy_pop      (copy_pop),
         .copy_read     (copy_read),
         .copy_waiting  (copy_waiting),
+        .bursts_coming (bursts_coming),
         .head_valid    (head_valid),
         .head_entry    (head_entry),
         .copy_data     (copy_data)
@@ -353,6 +373,7 @@ module link_core #(
                 .copy_pop       (copy_pop),
                 .copy_read      (copy_read),
                 .copy_waiting   (copy_waiting),
+                .bursts_coming  (bursts_coming),
                 .burst_start    (burst_sent),
                 .expected       (expected),
                 .rx_fault       (rx_fault),
@@ -369,6 +390,7 @@ module link_core #(
                 .tx_word        (retx_word),
                 .tx_valid       (retx_word_valid),
                 .tx_ready       (send_room),
+                .lanes_supplied (lanes_supplied),
                 .port_window    (port_window),
                 .active         (retx_active),
                 .restart_done   (restart_done),
@@ -413,7 +435,8 @@ module link_core #(
             assign port_dn_open    = deframer_dn_open;
 
             wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
-                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported};
+                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported,
+                                   bursts_coming};
         end
     endgenerate
 
