@@ -964,7 +964,7 @@ One plane carries four ports at line rate
 From a backlog the framer carries the lanes' rate unless the prefetch rule holds it back. For the upgrade image that rate is 67.40 M words/s, because under a backlog each retransmit control word takes an idle control word with it, 2.00 M words/s (see Upstream load). We computed what the framer carries for four ports at line rate, with the bursts of the ports spread in proportion to their burst rates, in two ways (flow/backlog_model.py on commit 468daf5, table capacity):
 
 - with no credit, a lower bound: burst k + 1 starts when burst k and its control word have left at the lanes' rate, and no sooner than D + Wk+1 cycles after burst k − 2,
-- with the credit of 22 words: the framer writes at most one word per cycle and runs at most 22 words ahead of the lanes, and every slot in which the lanes find no word is lost to an idle control word.
+- with a credit of 22 words: the framer writes at most one word per cycle and runs at most 22 words ahead of the lanes, and every slot in which the lanes find no word is lost to an idle control word. The credit is now 13 words (Low mark), and the model (CREDIT in flow/backlog_model.py) has been set to 13, but the columns below were not recomputed with it.
 
 The load is that of Upstream load, data words and burst control words.
 
@@ -1038,7 +1038,7 @@ The load is that of Upstream load, data words and burst control words.
      - 67.40
      - 67.40
 
-Over every frame size from 64 to 2,000 bytes, all four ports alike, the least margin with the credit is 5.28 M words/s in the shipping image and 3.28 M words/s in the upgrade image, both at 1,797 bytes, where the load is highest and the lanes' rate binds. With no credit the margin falls to 3.60 and 0.02 M words/s at 317 bytes, whose 40 words make a 32-word and an 8-word burst, so that the four ports' 8-word bursts come three in a row before a 32-word burst. Over every mix of four ports drawn from the sizes at which the burst pattern changes (64, 65, 69, 72, 73, 100, 128, 264, 272, 317, 325, 333, 576, 581, 1,024, 1,518, 1,797 and 2,000 bytes) the least margin with the credit is again that of four ports of 1,797 bytes. With no credit the worst mix is three ports of 317 bytes and one of 2,000 bytes in the shipping image (65.88 against 62.70 M words/s), and one port of 64 bytes and three of 2,000 bytes in the upgrade image (60.68 against 61.29 M words/s), so the upgrade image needs the credit to carry that mix. These figures come from the model, not from a simulation of the RTL.
+Over every frame size from 64 to 2,000 bytes, all four ports alike, the least margin with the credit is 5.28 M words/s in the shipping image and 3.28 M words/s in the upgrade image, both at 1,797 bytes, where the load is highest and the lanes' rate binds. With no credit the margin falls to 3.60 and 0.02 M words/s at 317 bytes, whose 40 words make a 32-word and an 8-word burst, so that the four ports' 8-word bursts come three in a row before a 32-word burst. Over every mix of four ports drawn from the sizes at which the burst pattern changes (64, 65, 69, 72, 73, 100, 128, 264, 272, 317, 325, 333, 576, 581, 1,024, 1,518, 1,797 and 2,000 bytes) the least margin with the credit is again that of four ports of 1,797 bytes. With no credit the worst mix is three ports of 317 bytes and one of 2,000 bytes in the shipping image (65.88 against 62.70 M words/s), and one port of 64 bytes and three of 2,000 bytes in the upgrade image (60.68 against 61.29 M words/s), so the upgrade image needs the credit to carry that mix. These figures come from the model, not from a simulation of the RTL. In simulation the upgrade image carried 66.65 M words/s of data and burst start words from a backlog of 1,797-byte frames (test_one_plane_backlog, seed 150, commit 25d18a2, one 40 us window), 2.53 M words/s above the load where the model gives 3.28. The difference is idle control words written while the transmit pointer waited with the FIFO below the low mark, about 1.1 M words/s, mostly for the descriptor read and the copy into the replay buffer.
 
 Relock and deskew
 ~~~~~~~~~~~~~~~~~
