@@ -63,10 +63,10 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | `.ci/run` on a clean checkout of commit 765d672 passed in 13 min 41 s with nothing else running (and on commit dc472f3, same code, in 31 min 31 s with JOBS=7 beside the eight routes of run 40): 43 of 46 shipping runs pass with the four-state run, the three failures (test_backlog_short_frames, test_backlog_mixed_frames, test_skid_worst, known issues 33 and 46) are listed in tests/known_misses.txt, and the 7 planted bugs are each caught |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | the shipping CI set on commit 25d18a2 (tb/run_tests.py --jobs 2 beside other work, 41 min): 45 of 46 runs pass with the four-state run, and the one failure, test_backlog_mixed_frames (known issue 46), is listed in tests/known_misses.txt; `.ci/run`, the planted-bug check and synthesis were not run on this change. Before it, `.ci/run` on a clean checkout of commit 765d672 passed in 13 min 41 s, with 43 of 46 passing, three listed misses, and the 7 planted bugs each caught |
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (16 tests) in the same run: 15 pass, test_rt_backlog_short_frames fails and is listed. On the release commit c80bbf9 all 59 tests of upgrade_full.txt ran in the coverage build (58 pass, the same listed miss) |
-| Design review findings 16 to 18 (rows 51 to 53) | 16 and 17 met in simulation, 18 not met | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; the short-frame backlog gets 101 and 1,367 idle control words (doc/design_review.rst) |
-| Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 to 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so the tests of findings 20 to 22 fail (known issue 46) |
+| Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
+| Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
 | 150 MHz receive lane clocks | not met on the committed seeds | run 40 (commit 542e28a): rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs, both met on shipping seed 1 and upgrade seeds 1 and 4 (rxb_clk not on 4); committed seeds: rxa_clk 131.4 (shipping 2) and 142.0 MHz (upgrade 3), rxb_clk 132.5 MHz (upgrade 3). Run 36 (release 1.0): rxa_clk 130.5 to 138.9, rxb_clk 146.8 to 157.5 MHz |
 | 150 MHz transmit lane clocks | met on six of eight runs | run 40: txa_clk 133.2 to 178.0 MHz, txb_clk 129.7 to 182.8 MHz, both missed only on shipping seed 3 (txa_clk 145.5) and upgrade seed 4; run 36: txb_clk 141.4 to 155.4 MHz |
 | 90 MHz core clock, both images | not met on every run | run 40: shipping 82.7 to 99.3 MHz (92.4 on the committed seed 2), upgrade 83.4 to 94.1 MHz (88.9 on the committed seed 3); run 36: shipping 98.6 and 89.96, upgrade 89.2 MHz |
@@ -123,11 +123,11 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
 28. ecpmulti takes a golden image only beside two other inputs, so the shipping image is in the flash twice (golden at 0x400000, alternate at 0x800000). doc/implementation.rst, Flash, states from the vendor's dual-boot note that a corrupted primary image makes the device load the golden one; what it does after that is not stated, and no board was used.
-29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). Open: from a backlog the upgrade image still leaves about 1 M words/s for replay where the specification counts 3.29; by the specification's prefetch arithmetic it cannot start bursts of fewer than 13 words back to back, so four ports of 64-byte frames on one plane (53.57 M words/s) are estimated at about 52 M words/s and were not simulated; the replay pipeline model (formal/murphi/replay_pipeline.m) still advances its written count with a burst's last word and was not changed or rerun for the earlier start.
+29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). From a backlog the upgrade image now leaves 2.53 M words/s for replay where the specification counts 3.29 (test_one_plane_backlog, seed 150, commit 25d18a2: 66.65 M words/s of data and burst start words against the 64.12 needed, in one 40 us window; about 1 M words/s before the three granted bursts and the low mark). In that window 2.65 M words/s of the 69.30 M words/s of payload positions carried no data or burst start: 0.75 M words/s of retransmit control words and about 0.68 of idle control words before them (the specification counts 2.00 for both), and 1.10 M words/s of idle control words written while the transmit pointer waited for a burst with the TX CDC FIFO below its low mark, for the descriptor read (0.53), the copy into the replay buffer (0.35), admission, ack processing and the prefetch (0.23). The cause is the replay path's start latency of 23 + W cycles, which the 13 words of credit above the low mark do not always bridge between bursts of 1,797-byte frames; the specification's replay margin counts none of it. Four ports of 64-byte frames on one plane (test_long_one_plane_short) were not simulated on this change. The replay pipeline model (formal/murphi/replay_pipeline.m) still advances its written count with a burst's last word and was not changed or rerun for the earlier start.
 30. The classifiers' VLAN_INDEX and VLAN_ENTRY registers are documented in doc/interface.rst since commit 189c9db; the rest of the register map was brought up to the decode in the same change and was not compared again after later RTL changes.
 31. Icarus needs every signal declared before its first use; tb/four_state/hoist.py moves declarations in a copy where a file still has such a use. retx_link.v no longer needs it.
 32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
-33. Design review finding 18 (row 53) is not met: under a backlog of 64-byte frames on one plane the shipping image sends 103 idle control words between bursts and the upgrade image 1,359 (101 and 1,367 before the deframer's registered burst decision) (test_backlog_short_frames, test_rt_backlog_short_frames, listed misses). Two 8-word bursts leave the framer in as few as 21 core cycles while the fetch takes 15 + W = 23, because the prefetch rule's 23.35 cycles counts the average payload rate; the replay path's start rule (23 + W cycles) holds only for bursts of 13 words or more. Four ports of 64-byte frames on one plane are estimated at about 52 M words/s of the 53.57 needed in the upgrade image, not simulated.
+33. Design review finding 18 (row 53) is met in simulation since commit 25d18a2: under a backlog of 64-byte frames on one plane test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts (103 and 1,359 on commit dc472f3) and 0 skip words. The framer holds three granted bursts and waits at a TX CDC FIFO low mark of 22 words instead of writing idle control words while a burst is on its way (doc/spec.rst, Prefetch and the low mark). A low mark of 13 words let the lanes run dry ahead of the meta-frame's framing words (one skip word per plane in test_tx_fifo_fill), and waiting only under a full fill limit left 8 idle control words in the upgrade image; both were traced (tb/README.rst, Three granted bursts and the low mark). test_long_one_plane_short, four ports of 64-byte frames on one plane, was not run on this change.
 34. Receive clock watch: the watch fires after 12 quiet core cycles, not the 32 of the plan, so that an XOFF cut off by a clock stop stays inside the far end's skid of 435 words (doc/spec.rst, Receive clock stop). If core_clk resets while a receive clock is already stopped, the link core sees the frozen alignment and far-end status for 12 cycles; no words arrive then and far_xon stays all XOFF, but the retransmit unit could take a stale capability bit. A stop too short for the clock monitor now adds one to ALIGN_LOSSES and makes the lanes realign.
 35. EBR placement and routing convergence: with the EBRs bound, five of eight runs of run 36 did not converge within 3,000 s of routing; the heat maps of run 35 put the lasting overuse on four select nets of the register hub at the centre (128 to 142 loads), and in run 40, with those nets copied and the other closure changes, all eight runs converged in 238 to 368 s of router2. Run 40 changed much at once, so which change brought the convergence is not shown, and no heat map was read on it. Each comparison of bound and free placements in runs 32 and 33 is one seed against one seed. Moving each lane block's CDC FIFO beside its own pins (commit 5efde80) left no shipping seed routable in run 34 and was withdrawn; plane B's transmit FIFO alone now takes row 46. A failed EBR check or a run stopped at PNR_TIME_LIMIT fails the run in flow/timing_summary.py.
 36. Since the response enable was copied per byte (rdata_load, a kept copy of settled for each byte), a bridge whose domain reset meets settled takes the captured word into its response register instead of keeping the last one; every reader ignores it under resp_reset (reg_hub and lane_copy, read but not proved), and the bridge proofs at latency 1 to 5 pass. A simulation check stops if a copy differs from settled, and it was not seen to fail. The MAC counter read is served a cycle after its decode (gtx and rxc bridges at LATENCY 3), with a bench against a reference model (make mac-unit); the receive MAC's FIFO write stage has no bench of its own and is covered by the top-level tests only.
@@ -140,5 +140,5 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 43. Deframer, queue, classifiers and bridges: the burst decision is registered ahead of the store pointers and the store refuses a word with two places free (was one), which no test reaches. The CRC loop (64 data bits into crc_state) is still one cycle. The queue's and classifiers' own reset copies release two cycles after core_rst, one cycle before the first register request can reach them. Their splits were compared with the unsplit units in benches outside the repository; the top-level CI sets pass. flow/reset_copies.py counts flops per always block, so two single-flop copy blocks of one instance that yosys merged into one flop would pass.
 44. Transmit lanes: each lane's chunk is chosen a cycle ahead, so only a flop feeds held and the pin, and the word builder's selects and each lane's written flag are decided a cycle before the issue. The written flag is read with no forwarding, correct while a lane is issued 12 cycles or more after its previous issue (16 or 17 in operation), which only a simulation assertion checks; the diagnostic status bits are sampled one transmit cycle earlier. The comparison with the old lane logic was made with a bench outside the repository. Plane A's transmit FIFO is still spread over rows 46 to 82.
 45. Register hub: the access domain and the landing pick each have a kept copy per byte of the read data and the domain one for the lane register copy, from router2's heat maps of shipping seed 1 and upgrade seed 2 (runs/35-routing-heatmap.md), which put 79 to 90 % of the lasting overuse at the centre on those four nets of 128 to 142 loads. The heat maps were read over 11 minutes of routing each. Simulation checks compare every copy with its original.
-46. Findings 19 to 22 (doc/design_review.rst rows 54 to 57): the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so test_backlog_mixed_frames (820 idle words) and test_skid_worst (576 + 467 words above the 1,024-word FIFO) are listed misses in CI, test_rt_backlog_mixed_frames and test_rt_skid_worst fail outside CI, and test_long_one_plane_short carries 48.4 of 53.57 M words/s of 64-byte frames on one plane in the upgrade image (90.4 %, 5,397 of 62,428 frames dropped and counted). test_failover_three_grants fails its stimulus check (the third grant comes 46 cycles late) and did not tell a two-entry request FIFO from a three-entry one. The skid test's far end sends about 40 words short of the 467-word skid, so only its X + S + W <= D check catches the old threshold. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
+46. Findings 20 to 22 (doc/design_review.rst rows 55 to 57): the reader's request FIFO takes three requests and the framer holds three granted bursts (commit 25d18a2). The port TX FIFO's XOFF threshold is 464 words in both images and the move-back skid time 682 cycles, both set for the longer backplane of finding 23; test_skid_worst passes (404 words after a rise, 931 of 1,024 words for X + S + W). Finding 22 is not met: a backlog that repeats a 32-word burst behind three 8-word bursts takes at least 80 core cycles per group of 60 words (88 in the upgrade image) because the long burst is requested only when the first short burst starts, against 77.8 at the lanes' rate, so test_backlog_mixed_frames (118 idle control words in 169 bursts, seed 85) stays a listed miss and test_rt_backlog_mixed_frames (312 idle control words in 168 bursts, seed 157, counting the idle control words of acks, which the test does not set apart) fails outside CI. A shorter fetch or a fourth granted burst would change the skid, the failover drop and the request FIFO and needs a review of its own. The low mark of 22 words leaves 13 words of credit, which bridges a single such burst in the shipping image and not in the upgrade image. test_failover_three_grants and test_rt_failover_three_grants were not run on this change. The upstream drain of a move back (160 core cycles, 1.8 us) is shorter than the longer backplane's one-way path (2.32 us) and was not changed. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
 47. test_rt_move_back fails on seed 401 of the release commit: a downstream packet of channel 12 arrives out of order 46 us after port 1 moved back to plane A, with every drop counter at 0 (tb/reruns.rst). Its 9 other seeds pass. The cause was not traced.
