@@ -64,7 +64,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Target | State | Figure and where it comes from |
 |---|---|---|
 | Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | the shipping CI set on commit 25d18a2 (tb/run_tests.py --jobs 2 beside other work, 41 min): 45 of 46 runs pass with the four-state run, and the one failure, test_backlog_mixed_frames (known issue 46), is listed in tests/known_misses.txt; `.ci/run`, the planted-bug check and synthesis were not run on this change. Before it, `.ci/run` on a clean checkout of commit 765d672 passed in 13 min 41 s, with 43 of 46 passing, three listed misses, and the 7 planted bugs each caught |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 | CI set (16 tests) in the same run: 15 pass, test_rt_backlog_short_frames fails and is listed. On the release commit c80bbf9 all 59 tests of upgrade_full.txt ran in the coverage build (58 pass, the same listed miss) |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 and the miss of known issue 48 | the upgrade CI set (16 tests) on commit 25d18a2 with tb/run_tests.py --jobs 2: 15 pass, test_rt_backlog_short_frames among them; test_rt_cut_mark fails (known issue 48) and is listed. Before it, in the `.ci/run` of commit 765d672, 15 passed and test_rt_backlog_short_frames failed. On the release commit c80bbf9 all 59 tests of upgrade_full.txt ran in the coverage build (58 pass); upgrade_full.txt was not run on this change |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
 | 150 MHz receive lane clocks | not met on the committed seeds | run 40 (commit 542e28a): rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs, both met on shipping seed 1 and upgrade seeds 1 and 4 (rxb_clk not on 4); committed seeds: rxa_clk 131.4 (shipping 2) and 142.0 MHz (upgrade 3), rxb_clk 132.5 MHz (upgrade 3). Run 36 (release 1.0): rxa_clk 130.5 to 138.9, rxb_clk 146.8 to 157.5 MHz |
@@ -142,3 +142,4 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 45. Register hub: the access domain and the landing pick each have a kept copy per byte of the read data and the domain one for the lane register copy, from router2's heat maps of shipping seed 1 and upgrade seed 2 (runs/35-routing-heatmap.md), which put 79 to 90 % of the lasting overuse at the centre on those four nets of 128 to 142 loads. The heat maps were read over 11 minutes of routing each. Simulation checks compare every copy with its original.
 46. Findings 20 to 22 (doc/design_review.rst rows 55 to 57): the reader's request FIFO takes three requests and the framer holds three granted bursts (commit 25d18a2). The port TX FIFO's XOFF threshold is 464 words in both images and the move-back skid time 682 cycles, both set for the longer backplane of finding 23; test_skid_worst passes (404 words after a rise, 931 of 1,024 words for X + S + W). Finding 22 is not met: a backlog that repeats a 32-word burst behind three 8-word bursts takes at least 80 core cycles per group of 60 words (88 in the upgrade image) because the long burst is requested only when the first short burst starts, against 77.8 at the lanes' rate, so test_backlog_mixed_frames (118 idle control words in 169 bursts, seed 85) stays a listed miss and test_rt_backlog_mixed_frames (312 idle control words in 168 bursts, seed 157, counting the idle control words of acks, which the test does not set apart) fails outside CI. A shorter fetch or a fourth granted burst would change the skid, the failover drop and the request FIFO and needs a review of its own. The low mark of 22 words leaves 13 words of credit, which bridges a single such burst in the shipping image and not in the upgrade image. test_failover_three_grants and test_rt_failover_three_grants were not run on this change. The upstream drain of a move back (160 core cycles, 1.8 us) is shorter than the longer backplane's one-way path (2.32 us) and was not changed. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
 47. test_rt_move_back fails on seed 401 of the release commit: a downstream packet of channel 12 arrives out of order 46 us after port 1 moved back to plane A, with every drop counter at 0 (tb/reruns.rst). Its 9 other seeds pass. The cause was not traced.
+48. test_rt_cut_mark (upgrade CI set, seed 107) fails on commit 25d18a2: on plane A no placed request met a burst start, so no burst was cut after 0 data words (0 of 45 trials, 1 of 48 on plane B), and 15 upstream frames were dropped at the channel limit and counted in CHANNEL_DROPS where the test allows no loss. It passed before the three granted bursts and the low mark, and fails the same way on the three-burst RTL of commit c598290 (low mark 13 words under a full fill limit: 0 of 51 on plane A, 17 frames dropped) and on an intermediate binary with the low mark of 22 and no burst-on-its-way condition (15 dropped), so it came with the three granted bursts and the waits, not with the value of the mark. The test places each request a number of idle control words after the far end's word, and under the low mark the link writes idle control words only below 22 words or with no burst on its way, which may move those places; this was not confirmed, and the channel drops were not traced. It is a listed miss.
