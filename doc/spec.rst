@@ -952,6 +952,8 @@ We checked L with a cycle model of the framer, the output buffer, the FIFO's poi
 
 The framer waits whatever the fill limit. An earlier version waited only while the limit was a full 32 words, to stay clear of the framing words, and that condition caused the idle control words of the upgrade image under a backlog of 64-byte frames (8 in 374 bursts, test_rt_backlog_short_frames, seed 154, commit c598290). There the transmit pointer reaches each burst boundary 1 to 3 cycles before the next burst can start. The two counts that make up the limit cross into core_clk apart, so the limit reads 31 or 33 for single cycles, and a boundary that met such a cycle wrote an idle control word one cycle before the burst could start (445.55 us). The real fall of the limit ahead of the framing words did the same (446.37 us, limit 24, the FIFO refusing words in the next cycle anyway). With L = 22 the FIFO holds the words of the last stripes without the condition.
 
+The smaller credit costs idle control words where long bursts follow short ones at random. In four backlogs of 600 bursts with a tenth from 1,518-byte frames (flow/backlog_model.py, table low-mark, without the near-read rule) the model gives none at L = 13 and 20 in the shipping image, 6 to 9 at L = 22, and 86 to 97 (L = 20) and 117 to 148 (L = 22) in the upgrade image, where the fetch takes 8 cycles longer. L = 22 trades these for the skip words that a lower mark lets through ahead of the framing words.
+
 The fill limit stays 32 words. A wait that starts with the FIFO at its limit and the output buffer full lasts until the lanes have read 34 − 21 = 13 words, 16.3 cycles at the lane rate. That credit covers every case of the table above in the shipping image, the worst (10.4 words) with 2.6 to spare, and in the upgrade image every case but three 8-word bursts followed by a 32-word burst, which needs 16.8 words and can cost up to 4 idle control words. The residence bound of 32 words, the one-way path, the round trip and the skids therefore stand. A word that is already in the framer's pipeline when a wait starts waits with it, but the lanes keep reading the 22 or more words ahead of it, so it leaves the lanes no later than if it had joined the FIFO at once. XON/XOFF bits, acks, the cut code and the closing word of a fallback are carried by the word chosen after the wait, so they are no older than before.
 
 The credit comes back only while the framer writes faster than the lanes read, at most 1 − 0.796 = 0.204 words per cycle, and during the four framing words of each meta-frame, when the lanes read nothing for 40 cycles. Four ports at line rate do not keep up a repeated group of a long burst behind three short ones (Prefetch and the low mark): the port of the long bursts is served one burst in four, which drains its backlog far faster than its line rate fills it, and the mix returns to the proportions of the line rates.
@@ -964,7 +966,7 @@ One plane carries four ports at line rate
 From a backlog the framer carries the lanes' rate unless the prefetch rule holds it back. For the upgrade image that rate is 67.40 M words/s, because under a backlog each retransmit control word takes an idle control word with it, 2.00 M words/s (see Upstream load). We computed what the framer carries for four ports at line rate, with the bursts of the ports spread in proportion to their burst rates, in two ways (flow/backlog_model.py on commit 468daf5, table capacity):
 
 - with no credit, a lower bound: burst k + 1 starts when burst k and its control word have left at the lanes' rate, and no sooner than D + Wk+1 cycles after burst k − 2,
-- with a credit of 22 words: the framer writes at most one word per cycle and runs at most 22 words ahead of the lanes, and every slot in which the lanes find no word is lost to an idle control word. The credit is now 13 words (Low mark), and the model (CREDIT in flow/backlog_model.py) has been set to 13, but the columns below were not recomputed with it.
+- with the credit of 13 words (Low mark): the framer writes at most one word per cycle and runs at most 13 words ahead of the lanes, and every slot in which the lanes find no word is lost to an idle control word.
 
 The load is that of Upstream load, data words and burst control words.
 
@@ -1006,7 +1008,7 @@ The load is that of Upstream load, data words and burst control words.
      - 65.91
      - 69.40
      - 62.34
-     - 67.40
+     - 66.95
    * - 512
      - 62.03
      - 69.40
@@ -1038,7 +1040,7 @@ The load is that of Upstream load, data words and burst control words.
      - 67.40
      - 67.40
 
-Over every frame size from 64 to 2,000 bytes, all four ports alike, the least margin with the credit is 5.28 M words/s in the shipping image and 3.28 M words/s in the upgrade image, both at 1,797 bytes, where the load is highest and the lanes' rate binds. With no credit the margin falls to 3.60 and 0.02 M words/s at 317 bytes, whose 40 words make a 32-word and an 8-word burst, so that the four ports' 8-word bursts come three in a row before a 32-word burst. Over every mix of four ports drawn from the sizes at which the burst pattern changes (64, 65, 69, 72, 73, 100, 128, 264, 272, 317, 325, 333, 576, 581, 1,024, 1,518, 1,797 and 2,000 bytes) the least margin with the credit is again that of four ports of 1,797 bytes. With no credit the worst mix is three ports of 317 bytes and one of 2,000 bytes in the shipping image (65.88 against 62.70 M words/s), and one port of 64 bytes and three of 2,000 bytes in the upgrade image (60.68 against 61.29 M words/s), so the upgrade image needs the credit to carry that mix. These figures come from the model, not from a simulation of the RTL. In simulation the upgrade image carried 66.65 M words/s of data and burst start words from a backlog of 1,797-byte frames (test_one_plane_backlog, seed 150, commit 25d18a2, one 40 us window), 2.53 M words/s above the load where the model gives 3.28. The difference is idle control words written while the transmit pointer waited with the FIFO below the low mark, about 1.1 M words/s, mostly for the descriptor read and the copy into the replay buffer.
+The credit columns were computed for the credit of 13 words with the model of commit 25d18a2, the others with that of commit 468daf5. Over every frame size from 64 to 2,000 bytes, all four ports alike, the least margin with the credit is 5.28 M words/s in the shipping image at 1,797 bytes, where the load is highest and the lanes' rate binds, and 3.25 M words/s in the upgrade image at 1,853 bytes (3.28 with a credit of 22 words). With no credit the margin falls to 3.60 and 0.02 M words/s at 317 bytes, whose 40 words make a 32-word and an 8-word burst, so that the four ports' 8-word bursts come three in a row before a 32-word burst. Over every mix of four ports drawn from the sizes at which the burst pattern changes (64, 65, 69, 72, 73, 100, 128, 264, 272, 317, 325, 333, 576, 581, 1,024, 1,518, 1,797 and 2,000 bytes) the least margin with the credit is again that of four ports of 1,797 bytes in both images (5.28 and 3.28 M words/s). With no credit the worst mix is three ports of 317 bytes and one of 2,000 bytes in the shipping image (65.88 against 62.70 M words/s), and one port of 64 bytes and three of 2,000 bytes in the upgrade image (60.68 against 61.29 M words/s), so the upgrade image needs the credit to carry that mix. These figures come from the model, not from a simulation of the RTL. In simulation the upgrade image carried 66.65 M words/s of data and burst start words from a backlog of 1,797-byte frames (test_one_plane_backlog, seed 150, commit 25d18a2, one 40 us window), 2.53 M words/s above the load where the model gives 3.28. The difference is idle control words written while the transmit pointer waited with the FIFO below the low mark, about 1.1 M words/s, mostly for the descriptor read and the copy into the replay buffer.
 
 Relock and deskew
 ~~~~~~~~~~~~~~~~~
