@@ -513,6 +513,27 @@ struct TrafficManager {
 
 TrafficManager traffic_manager[kPlanes];
 
+// BACKPLANE FLIGHT
+// Added one-way delay between the design's lane pins and the far ends, the
+// same in both directions of both planes. Toward the design it is a whole
+// number of the far end's 4-bit lane steps (6.667 ns each); toward the far end
+// every step keeps its time and is handed over once its flight has passed.
+struct Flight {
+  uint64_t delay_ps = 0;
+  size_t steps = 0;
+  std::deque<unsigned> to_design[kPlanes];
+  std::deque<std::pair<uint64_t, unsigned>> to_far_end[kPlanes];
+};
+
+Flight flight;
+
+void flight_setup(int nanoseconds) {
+  if (nanoseconds <= 0) return;
+  flight.steps = static_cast<size_t>(std::llround(nanoseconds * 1000.0 / (4 * 1666.6667)));
+  flight.delay_ps = static_cast<uint64_t>(nanoseconds) * 1000;
+  note("backplane flight of %d ns added each way: %zu lane steps toward the design", nanoseconds, flight.steps);
+}
+
 void feeder_update(int plane) {
   TrafficManager &tm = traffic_manager[plane];
   for (int channel = 0; channel < kChannels; ++channel) {
@@ -1032,6 +1053,7 @@ void tb_init(int seed, const char *name) {
   test_name = name;
   random_engine.seed(0x4C43000000ull ^ static_cast<uint64_t>(seed));
   fcs_init();
+  flight_setup(option("flight_ns", 0));
   for (int plane = 0; plane < kPlanes; ++plane) {
     lc::EndpointConfig config;
     config.retransmit = option("retransmit", 0) != 0;
@@ -1224,19 +1246,48 @@ int tb_tm_tx(int plane) {
   unsigned result = 0;
   for (int lane = 0; lane < kLanes; ++lane) result |= static_cast<unsigned>(sent[lane] & 0xF) << (4 * lane);
   if ((++tm.steps & 15) == 0) feeder_update(plane);
+
+  // The lanes stay low until the first step has crossed the flight
+  if (flight.steps != 0) {
+    std::deque<unsigned> &line = flight.to_design[plane];
+    line.push_back(result);
+    if (line.size() <= flight.steps) return 0;
+    result = line.front();
+    line.pop_front();
+  }
   return static_cast<int>(result);
+}
+
+void far_end_receive(int plane, unsigned bits, uint64_t time) {
+  now_ps = time;
+  TrafficManager &tm = traffic_manager[plane];
+  uint64_t in[kLanes];
+  for (int lane = 0; lane < kLanes; ++lane) in[lane] = (bits >> (4 * lane)) & 0xF;
+  retransmit_tap(plane, 0, in, now_ps);
+  tm.endpoint->receive(4, in, true);
+  if ((tm.steps & 255) == 0) check_far_xon(plane);
 }
 
 void tb_tm_rx(int plane, int bits, long long time) {
   now_ps = static_cast<uint64_t>(time);
-  TrafficManager &tm = traffic_manager[plane];
   uint64_t in[kLanes];
   for (int lane = 0; lane < kLanes; ++lane) in[lane] = (static_cast<unsigned>(bits) >> (4 * lane)) & 0xF;
-  // The bit-exact check sees the design's own lanes, before a tap changes them
+  // The bit-exact check sees the design's own lanes at its pins, before the
+  // flight and before a tap changes them
   if (option(plane ? "lane_check_b" : "lane_check_a", 1)) lane_check_bits(plane, in);
-  retransmit_tap(plane, 0, in, now_ps);
-  tm.endpoint->receive(4, in, true);
-  if ((tm.steps & 255) == 0) check_far_xon(plane);
+  if (flight.delay_ps == 0) {
+    far_end_receive(plane, static_cast<unsigned>(bits), now_ps);
+    return;
+  }
+  auto &line = flight.to_far_end[plane];
+  line.emplace_back(now_ps + flight.delay_ps, static_cast<unsigned>(bits));
+  const uint64_t time_now = now_ps;
+  while (!line.empty() && line.front().first <= time_now) {
+    const auto step = line.front();
+    line.pop_front();
+    far_end_receive(plane, step.second, step.first);
+  }
+  now_ps = time_now;
 }
 
 void tb_cdc_read(int plane, long long time) { link_check[plane].read_times.push_back(static_cast<uint64_t>(time)); }

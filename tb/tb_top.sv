@@ -116,6 +116,12 @@ module tb_top #(
   longint timeout_us = 4000;
   bit    started = 1'b0;
 
+  // Backplane flight added each way between the lane pins and the far ends
+  // (+flight_ns=N). A test whose name ends in _flight runs at the longer
+  // backplane's 0.54 us unless the plusarg says otherwise.
+  localparam int LONGER_BACKPLANE_NS = 540;
+  int    flight_ns = 0;
+
   function automatic longint now();
     return longint'($time);
   endfunction
@@ -1487,6 +1493,9 @@ module tb_top #(
     if ($value$plusargs("test=%s", name)) test = name;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("timeout_us=%d", limit)) timeout_us = limit;
+    if (!$value$plusargs("flight_ns=%d", flight_ns) && test.len() > 7 && test.substr(test.len() - 7, test.len() - 1) == "_flight")
+      flight_ns = LONGER_BACKPLANE_NS;
+    tb_set_option("flight_ns", flight_ns);
     tb_set_option("retransmit", RETRANSMIT);
     tb_set_option("replay_words", REPLAY_WORDS);
     tb_init(seed, test);
@@ -1563,6 +1572,7 @@ module tb_top #(
   `include "tests/backlog_mixed.svh"
   `include "tests/three_grants.svh"
   `include "tests/skid.svh"
+  `include "tests/flight.svh"
   `include "tests/long_short.svh"
 
   initial begin : unknown_test

@@ -17,16 +17,37 @@
   // prefetch buffer.
   localparam int MIXED_BACKLOG_FRAMES = 24;
 
+  // An idle control word followed by a retransmit control word closes a
+  // burst for an ack and is counted apart, as are idle control words before
+  // the fourth burst, when the prefetch buffer fills from empty after the
+  // XON. Any other idle control word went out for want of a whole burst.
+  // Skip words in payload positions show lanes that ran dry.
   bit mixed_watch = 1'b0;
   bit mixed_started = 1'b0;
   int mixed_idles = 0;
+  int mixed_ack_idles = 0;
+  int mixed_start_idles = 0;
+  int mixed_skips = 0;
   int mixed_bursts = 0;
+  bit mixed_idle_held = 1'b0;       // the last word was an idle control word under the backlog
   int mixed_long_behind_short = 0;  // bursts of 24 words or more right behind three of 8
   int mixed_burst_words = 0;
   int mixed_sizes [4] = '{0, 0, 0, 0};
 
   always @(posedge dut.core_clk)
     if (mixed_watch && !dut.core_rst && dut.txa_valid && dut.txa_ready) begin
+      if (mixed_idle_held) begin
+        mixed_idle_held = 1'b0;
+        if (dut.txa_word[64] && dut.txa_word[63:58] == 6'b010010) mixed_ack_idles++;
+        else if (mixed_bursts < 3) mixed_start_idles++;
+        else begin
+          mixed_idles++;
+          if ($test$plusargs("backlog_trace"))
+            $display("mixed backlog idle at %0t ps, bursts %0d, last sizes %0d %0d %0d %0d, outstanding %0d", $time,
+                     mixed_bursts, mixed_sizes[0], mixed_sizes[1], mixed_sizes[2], mixed_sizes[3],
+                     tb_outstanding(UPSTREAM));
+        end
+      end
       if (!dut.txa_word[64]) mixed_burst_words++;
       else if (dut.txa_word[63]) begin
         // Burst sizes, the newest in mixed_sizes[0]
@@ -41,16 +62,15 @@
         if (dut.txa_word[62]) mixed_started = 1'b1;
         if (mixed_started && tb_outstanding(UPSTREAM) >= MIXED_BACKLOG_FRAMES) begin
           if (dut.txa_word[62]) mixed_bursts++;
-          else begin
-            mixed_idles++;
-            if ($test$plusargs("backlog_trace"))
-              $display("mixed backlog idle at %0t ps, bursts %0d, last sizes %0d %0d %0d %0d, outstanding %0d", $time,
-                       mixed_bursts, mixed_sizes[0], mixed_sizes[1], mixed_sizes[2], mixed_sizes[3],
-                       tb_outstanding(UPSTREAM));
-          end
+          else mixed_idle_held = 1'b1;
         end
       end
     end
+
+  always @(posedge dut.txa_clk)
+    if (mixed_watch && mixed_started && tb_outstanding(UPSTREAM) >= MIXED_BACKLOG_FRAMES
+        && dut.tx_lanes_a.builder.issue && dut.tx_lanes_a.builder.skip_word)
+      mixed_skips++;
 
   // Ports 2 and 3 move to plane A, the frames of all four ports wait behind
   // a far-end XOFF on every channel of plane A, and XON releases them
@@ -80,12 +100,13 @@
     start = now();
     while (tb_outstanding(UPSTREAM) >= MIXED_BACKLOG_FRAMES && now() - start < 300 * US) wait_us(1);
     mixed_watch = 1'b0;
-    say($sformatf("plane A under a mixed backlog: %0d bursts, %0d idle control words, %0d long bursts right behind three of 8 words",
-                  mixed_bursts, mixed_idles, mixed_long_behind_short));
+    say($sformatf("plane A under a mixed backlog: %0d bursts, %0d idle control words, %0d before acks, %0d before the fourth burst, %0d long bursts right behind three of 8 words",
+                  mixed_bursts, mixed_idles, mixed_ack_idles, mixed_start_idles, mixed_long_behind_short));
     if (mixed_bursts < 120) fail($sformatf("only %0d bursts seen under the mixed backlog", mixed_bursts));
     if (mixed_long_behind_short == 0) fail("no long burst followed three bursts of 8 words under the mixed backlog");
     tb_measure("idle control words between bursts under a backlog of 64- and 1,518-byte frames, plane A",
                real'(mixed_idles), 0.0, "words");
+    tb_measure("skip words in payload positions under a mixed backlog, plane A", real'(mixed_skips), 0.0, "words");
 
     if (upgrade) begin
       rt_account(1500);
