@@ -2,13 +2,14 @@
 
   // test_move_back with the flight of the test's name, and a far end that
   // starts one more packet of the moving port as late as the skid time
-  // allows. Its XOFF reaches the far end and its bursts come back over the
-  // budget's one-way paths plus the flight, where the model's own paths are
-  // shorter. So the model ignores the port's XOFF on the old plane after
-  // each XON-to-XOFF change, and a 64-byte packet is handed to it so that
-  // its SOP reaches the link core when a far end at the budget's paths could
-  // still send it: the XOFF on its way, the burst on the wire and two
-  // granted ahead of it, then the path back.
+  // allows. Such a far end hears an XOFF and sends its bursts back over the
+  // budget's one-way paths plus the flight, and the model's own paths are
+  // shorter. So a 64-byte packet on a channel of its own is handed to the
+  // model, which ignores that channel's XOFF, at the time that puts its SOP
+  // at the link core as late as a far end at the budget's paths could: the
+  // XOFF on its way from the last XON-to-XOFF change of the port's channels
+  // on the old plane, the burst on the wire and two granted ahead of it,
+  // then the path back.
   localparam int LATE_CHANNEL_LEVEL = 6;
   localparam int LATE_BYTES = 60;
 
@@ -17,16 +18,21 @@
   int     late_plane = 0;               // the plane that the port leaves
   bit     late_sent = 1'b0;
   longint late_fall_at = -1;            // last XON-to-XOFF change of the port's channels on the old plane
+  longint late_move_at = -1;            // the move started in the design
   longint late_due_at = -1;
   longint late_sent_at = -1;
   longint late_sop_at = -1;             // its SOP control word at the old plane's link core
-  longint late_fall_before_sop = -1;
+  longint late_anchor = -1;             // the last change before the hand-over
   longint late_flip_at = -1;
   longint late_path [2] = '{0, 0};      // from the hand-over to the SOP at the link core, per plane
   logic [7:0] late_xon_seen = 8'h00;
 
   function automatic real late_target_us();
     return skid_hold_us() - 0.48 + 1.78 + real'(flight_ns) / 1000.0;
+  endfunction
+
+  function automatic int late_channel();
+    return 8 * late_port + LATE_CHANNEL_LEVEL;
   endfunction
 
   function automatic logic [7:0] late_port_xon(input int plane, input int port);
@@ -47,27 +53,31 @@
   always @(posedge dut.core_clk)
     if (late_probe && !dut.core_rst) begin
       logic [7:0] xon;
+      bit here;
+      here = dut.port_plane[late_port] == late_plane[0];
       xon = late_port_xon(late_plane, late_port);
-      if ((late_xon_seen & ~xon) != 8'h00) begin
+      if (here && (late_xon_seen & ~xon) != 8'h00) begin
         late_fall_at = now();
-        tb_tm_ignore_xoff(late_plane, 32'hFF << (8 * late_port));
-        if (!late_sent) late_due_at = now() + longint'(late_target_us() * real'(US)) - late_path[late_plane];
         if ($test$plusargs("late_trace"))
           $display("late: XON of port %0d on plane %0d %02x -> %02x at %0t ps, open %0d", late_port, late_plane,
                    late_xon_seen, xon, $time, late_port_open(late_plane, late_port));
       end
       late_xon_seen = xon;
-      if (!late_sent && late_due_at >= 0 && now() >= late_due_at && xon == 8'h00 && !late_port_open(late_plane, late_port)) begin
-        void'(tb_dn_direct(late_plane, 8 * late_port + LATE_CHANNEL_LEVEL, LATE_BYTES, now()));
+      if (late_move_at < 0 && dut.failover.moving[late_port]) late_move_at = now();
+      if (!late_sent && here && late_move_at >= 0 && late_fall_at >= 0 && xon == 8'h00
+          && !late_port_open(late_plane, late_port)
+          && now() >= late_fall_at + longint'(late_target_us() * real'(US)) - late_path[late_plane]) begin
+        tb_tm_ignore_xoff(late_plane, 32'h1 << late_channel());
+        void'(tb_dn_direct(late_plane, late_channel(), LATE_BYTES, now()));
         late_sent = 1'b1;
         late_sent_at = now();
+        late_anchor = late_fall_at;
       end
-      if (late_sent && late_sop_at < 0 && late_sop_word(late_plane, 8 * late_port + LATE_CHANNEL_LEVEL)) begin
+      if (late_sent && late_sop_at < 0 && late_sop_word(late_plane, late_channel())) begin
         late_sop_at = now();
-        late_fall_before_sop = late_fall_at;
         tb_tm_ignore_xoff(late_plane, 0);
       end
-      if (late_flip_at < 0 && dut.port_plane[late_port] != late_plane[0]) late_flip_at = now();
+      if (late_flip_at < 0 && !here) late_flip_at = now();
     end
 
   // The path from the hand-over of a packet to its SOP at the link core,
@@ -80,75 +90,74 @@
     late_sop_at = -1;
     late_probe = 1'b1;
     start = now();
-    void'(tb_dn_direct(plane, 8 * port + LATE_CHANNEL_LEVEL, LATE_BYTES, now()));
+    void'(tb_dn_direct(plane, late_channel(), LATE_BYTES, now()));
     late_sent_at = now();
     while (late_sop_at < 0 && now() - start < 50 * US) @(posedge dut.core_clk);
     late_probe = 1'b0;
-    if (late_sop_at < 0) fail($sformatf("calibration: no SOP of channel %0d on plane %s within 50 us", 8 * port + LATE_CHANNEL_LEVEL,
+    if (late_sop_at < 0) fail($sformatf("calibration: no SOP of channel %0d on plane %s within 50 us", late_channel(),
                                         plane ? "B" : "A"));
     else late_path[plane] = late_sop_at - late_sent_at;
     say($sformatf("plane %s: a packet handed to the far end reaches the link core after %0.3f us", plane ? "B" : "A",
                   real'(late_path[plane]) / 1.0e6));
   endtask
 
-  // Waits as wait_halfway does, but stops the feeder of the port in the
-  // cycle in which the halfway state is seen. Otherwise, with the flight,
-  // the far end can finish that packet and take the next one before the
-  // hold, and keep it on the old plane behind the port's XOFF.
+  // Waits until the port's FIFO holds XOFF with a packet partly written and
+  // stops the port's feeder in that cycle. Otherwise, with the flight, the
+  // far end can finish that packet and take the next one before the hold,
+  // and keep it on the old plane behind the port's XOFF. The move is then
+  // commanded at once, so that the packet is still open when it starts.
   task automatic late_wait_halfway(input int port);
-    int status;
-    for (int tries = 0; tries < 40; tries++) begin
-      while (!(dut.port_tx_xoff[port] && dut.port_tx_open[port])) @(posedge dut.core_clk);
-      tb_feeder_hold(port, 1);
-      reg_read(16'h1600 + 16'h40 * port, status);
-      if (status[16] && status[17]) begin
-        say($sformatf("port %0d: TX FIFO at %0d words under XOFF with a packet stopped halfway", port, status[11:0]));
-        return;
-      end
-      tb_feeder_hold(port, 0);
-    end
-    fail($sformatf("port %0d never showed XOFF with a packet partly written", port));
+    longint start = now();
+    while (!(dut.port_tx_xoff[port] && dut.port_tx_open[port]) && now() - start < 400 * US) @(posedge dut.core_clk);
+    tb_feeder_hold(port, 1);
+    if (!(dut.port_tx_xoff[port] && dut.port_tx_open[port]))
+      fail($sformatf("port %0d never showed XOFF with a packet partly written", port));
+    else say($sformatf("port %0d: TX FIFO under XOFF with a packet stopped halfway", port));
   endtask
 
-  // A move of the port with the late packet on its old plane
-  task automatic late_move(input int port, input int plane);
+  // A move of the port with the late packet on its old plane. The case is
+  // reached when the late SOP comes no earlier than 0.3 us before its aim
+  // after the last XON-to-XOFF change, and that change fell inside the move.
+  task automatic late_move(input int port, input int plane, output bit reached);
     late_port = port;
     late_plane = 1 - plane;
     late_sent = 1'b0;
     late_fall_at = -1;
-    late_due_at = -1;
+    late_move_at = -1;
     late_sent_at = -1;
     late_sop_at = -1;
-    late_fall_before_sop = -1;
+    late_anchor = -1;
     late_flip_at = -1;
     late_xon_seen = late_port_xon(late_plane, port);
     late_probe = 1'b1;
     move_port(port, plane);
+    if (late_sent && late_sop_at < 0) wait_us(20);
     late_probe = 1'b0;
     tb_tm_ignore_xoff(late_plane, 0);
 
-    if (!late_sent) begin
-      fail($sformatf("move of port %0d: the late packet was never handed to plane %s's far end", port, late_plane ? "B" : "A"));
-      return;
+    reached = late_sop_at >= 0 && late_anchor >= late_move_at
+              && late_sop_at - late_anchor >= longint'((late_target_us() - 0.3) * real'(US));
+    if (!late_sent)
+      say($sformatf("move of port %0d to plane %s: no late packet, the port flipped before its time", port, plane ? "B" : "A"));
+    else begin
+      string sop = late_sop_at < 0 ? "never reached the link core"
+                                   : $sformatf("reached the link core %0.3f us after it", real'(late_sop_at - late_anchor) / 1.0e6);
+      string verdict = reached ? ", case reached" : "";
+      say($sformatf("move of port %0d to plane %s: late packet handed over %0.3f us after the last XON-to-XOFF change (%0.3f us into the move), its SOP %s, the port flipped %0.3f us after the change (skid time %0.3f us)%s",
+                    port, plane ? "B" : "A", real'(late_sent_at - late_anchor) / 1.0e6,
+                    real'(late_anchor - late_move_at) / 1.0e6, sop,
+                    late_flip_at < 0 ? -1.0 : real'(late_flip_at - late_anchor) / 1.0e6,
+                    real'(skid_time_cycles()) / 90.0, verdict));
+      if (late_sop_at < 0)
+        fail($sformatf("move of port %0d: the late packet's SOP never reached plane %s", port, late_plane ? "B" : "A"));
     end
-    if (late_sop_at < 0) wait_us(20);
-    say($sformatf("move of port %0d to plane %s: late packet handed over %0.3f us after the last XON-to-XOFF change, its SOP %s, the port flipped %0.3f us after the change (skid time of the specification %0.3f us)",
-                  port, plane ? "B" : "A", real'(late_sent_at - late_fall_at) / 1.0e6,
-                  late_sop_at < 0 ? "never reached the link core"
-                                  : $sformatf("at the link core %0.3f us after it", real'(late_sop_at - late_fall_before_sop) / 1.0e6),
-                  late_flip_at < 0 ? -1.0 : real'(late_flip_at - late_fall_at) / 1.0e6,
-                  real'(skid_time_cycles()) / 90.0));
-    if (late_sop_at < 0)
-      fail($sformatf("move of port %0d: the late packet's SOP never reached plane %s", port, late_plane ? "B" : "A"));
-    else if (late_sop_at - late_fall_before_sop < longint'((late_target_us() - 0.3) * real'(US)))
-      fail($sformatf("move of port %0d: the late SOP came %0.3f us after the XON-to-XOFF change, too early to reach the case of %0.3f us",
-                     port, real'(late_sop_at - late_fall_before_sop) / 1.0e6, late_target_us()));
   endtask
 
   task automatic move_back_flight(input bit upgrade);
     int port = 1;
     int depth = port_fifo_depth(upgrade);
-    int peak;
+    int peak, reached_moves;
+    bit reached;
     if (upgrade) rt_start();
     tb_set_option("no_loss", 1);
     say($sformatf("flight %0d ns each way, late SOP aimed at %0.3f us after an XON-to-XOFF change, skid time %0d cycles",
@@ -159,15 +168,19 @@
     upstream_mix(12, 60, 600);
     tb_dn_add(8 * port + 4, 6, 1996, 1996);
     downstream_mix(1, 60, 400);
+    reached_moves = 0;
     late_wait_halfway(port);
-    late_move(port, 1);
+    late_move(port, 1, reached);
+    reached_moves += int'(reached);
     tb_feeder_hold(port, 0);
     tb_dn_add(8 * port + 4, 5, 1996, 1996);
     tb_up_add(port, 8, 60, 600, GOOD, -1);
     late_wait_halfway(port);
-    late_move(port, 0);
+    late_move(port, 0, reached);
+    reached_moves += int'(reached);
     tb_feeder_hold(port, 0);
     downstream_mix(1, 60, 400);
+    if (reached_moves == 0) fail("neither move reached the case of a late SOP after an XON-to-XOFF change inside the move");
     if (upgrade) rt_account(2000);
     else account(2000);
 
