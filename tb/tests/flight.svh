@@ -101,17 +101,30 @@
                   real'(late_path[plane]) / 1.0e6));
   endtask
 
-  // Waits until the port's FIFO holds XOFF with a packet partly written and
-  // stops the port's feeder in that cycle. Otherwise, with the flight, the
-  // far end can finish that packet and take the next one before the hold,
-  // and keep it on the old plane behind the port's XOFF. The move is then
-  // commanded at once, so that the packet is still open when it starts.
+  // Waits until the port's FIFO holds XOFF with a packet partly written for
+  // longer than the skid time, so that the far end has stopped and the
+  // packet stays open until the FIFO drains below its threshold. The
+  // port's feeder is stopped when the state is first seen. Otherwise, with
+  // the flight, the far end can finish that packet and take the next one
+  // before the hold, and keep it on the old plane behind the port's XOFF.
+  // The move is then commanded at once, so that it starts while the packet
+  // is open and the packet's end is the last XON-to-XOFF change.
   task automatic late_wait_halfway(input int port);
     longint start = now();
-    while (!(dut.port_tx_xoff[port] && dut.port_tx_open[port]) && now() - start < 400 * US) @(posedge dut.core_clk);
-    tb_feeder_hold(port, 1);
-    if (!(dut.port_tx_xoff[port] && dut.port_tx_open[port]))
-      fail($sformatf("port %0d never showed XOFF with a packet partly written", port));
+    longint seen;
+    bit held = 1'b0;
+    while (!held && now() - start < 400 * US) begin
+      while (!(dut.port_tx_xoff[port] && dut.port_tx_open[port]) && now() - start < 400 * US) @(posedge dut.core_clk);
+      tb_feeder_hold(port, 1);
+      seen = now();
+      held = 1'b1;
+      while (held && now() - seen < longint'(skid_time_us() * real'(US)) + US) begin
+        @(posedge dut.core_clk);
+        held = dut.port_tx_xoff[port] && dut.port_tx_open[port];
+      end
+      if (!held) tb_feeder_hold(port, 0);
+    end
+    if (!held) fail($sformatf("port %0d never held XOFF with a packet partly written for the skid time", port));
     else say($sformatf("port %0d: TX FIFO under XOFF with a packet stopped halfway", port));
   endtask
 
