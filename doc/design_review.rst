@@ -272,17 +272,17 @@ The routed runs of the distance change left the receive lanes limited by the tra
      - A third granted request can escape the failover discard. Three packets become ready together on plane A. Port 0 leaves A in cycle 0, and A's scheduler, with a port mask up to 3 cycles old, grants channels 8 and 9 in cycles 0 and 1 and channel 0 in cycle 2. The reader's two-entry request FIFO holds 8 and 9, so channel 0's request waits in a slice. The discard looks at cycle 5, finds nothing of port 0 and ends. Plane B sends the first burst of channel 0's packet, A's held request later takes the second burst and A's framer drops it, so the packet is delivered 256 bytes short with good CRCs and no count.
      - high
      - The reader's request FIFO takes three requests, and the discard's delay is checked again against the longest path from a grant to its reader.
-     - test_failover_three_grants (gaps.txt, seed 87) and test_rt_failover_three_grants (upgrade_full.txt, seed 158): one 600-byte packet each on channels 10, 9 and 0 behind a far-end XOFF on plane A. Reader A's pick of requests (not its discard pick) is forced off from the XON until 12 cycles after the discard has looked, as when its slots are taken, so every granted request waits between the scheduler and the reader. Plane A's far-end link-down cause is forced for one cycle 0, 2 and 5 cycles after the first grant, so that the ports leave plane A 2 cycles before the third grant, in its cycle, or after it. A trial reaches the case when the discard looks while all three granted requests wait, the last for port 0, and the probe reports where channel 0's request waits (top slice, queue slice or request FIFO entry). One trial must reach it, and every frame must be delivered whole or counted. On the RTL of commit 7426535 both fail for want of the case: the framer grants two bursts ahead, so channel 0 is never granted while reader A is held (0 of 3 trials), and 6 frames are lost and 6 counted in FAILOVER_DROPS in each image. On the RTL of commits c598290 and 25d18a2 (three granted bursts, three-entry request FIFO, not yet in the design) test_failover_three_grants passes: 3 of 3 trials reach the case, channel 0's request waits in the top slice when the discard looks 1 cycle after its grant and in FIFO entry 2 in the other trials, and 9 frames are lost and 9 counted. On a copy of that RTL with REQUEST_DEPTH 2 it fails: chan_queue's simulation check stops the run in the first trial (a request of link 0 reached its reader for channel 0 after its discard was set up), and with that stop turned off (+verilator+error+limit+50) the test's own checks report plane B continuing a packet of channel 0 that it never started in every trial and 9 frames lost against FAILOVER_DROPS 6. The copy was made of commit c598290 only. test_rt_failover_three_grants was not run on these RTLs. The row stays open until that RTL is in the design.
+     - test_failover_three_grants (gaps.txt, seed 87) and test_rt_failover_three_grants (upgrade_full.txt, seed 158): one 600-byte packet each on channels 10, 9 and 0 behind a far-end XOFF on plane A. Reader A's pick of requests (not its discard pick) is forced off from the XON until 12 cycles after the discard has looked, as when its slots are taken, so every granted request waits between the scheduler and the reader. Plane A's far-end link-down cause is forced for one cycle 0, 2 and 5 cycles after the first grant, so that the ports leave plane A 2 cycles before the third grant, in its cycle, or after it. A trial reaches the case when the discard looks while all three granted requests wait, the last for port 0, and the probe reports where channel 0's request waits (top slice, queue slice or request FIFO entry). One trial must reach it, and every frame must be delivered whole or counted. On the RTL of commit 7426535 both fail for want of the case: the framer grants two bursts ahead, so channel 0 is never granted while reader A is held (0 of 3 trials), and 6 frames are lost and 6 counted in FAILOVER_DROPS in each image. On the RTL of commits c598290 and 25d18a2 (three granted bursts, three-entry request FIFO, not yet in the design) test_failover_three_grants passes: 3 of 3 trials reach the case, channel 0's request waits in the top slice when the discard looks 1 cycle after its grant and in FIFO entry 2 in the other trials, and 9 frames are lost and 9 counted. On a copy of that RTL with REQUEST_DEPTH 2 it fails: chan_queue's simulation check stops the run in the first trial (a request of link 0 reached its reader for channel 0 after its discard was set up), and with that stop turned off (+verilator+error+limit+50) the test's own checks report plane B continuing a packet of channel 0 that it never started in every trial and 9 frames lost against FAILOVER_DROPS 6. The copy was made of commit c598290 only. test_rt_failover_three_grants passes on the RTL of commit 25d18a2 in the same way (9 frames lost and 9 counted) and was not run on the copy. The row stays open until that RTL is in the design.
    * - 56
      - One more granted burst breaks the port TX FIFO's depth rule. The far end's committed bursts become one on the wire and three granted (136 words, 1.898 us), so the skid time grows to 584 core cycles and the skid to 467 words. D − X then falls 19 words short of S + W in every image (shipping 448 against 467).
      - medium
      - The skid time, the XOFF threshold, the move-back skid time and the far end's figure are derived again in the specification.
-     - test_skid_worst (ci.txt, seed 88, listed miss) and test_rt_skid_worst (upgrade_full.txt and upgrade_window.txt, seed 156): port 1 offered long packets far past its line rate, and at each rise of port_tx_xoff the far end sends on for the time that one burst on the wire and three granted allow (4.26 us). The limits follow from the specification's arithmetic in the test, not from the design's constants: S = 467 words from a skid time of 584 cycles, W the far end's window (1,024, or the limit of 1,127 on the 1,536-word buffer), D = 1,024 + the replay buffer, so the threshold X applied (the fill before each rise) must be at most D − S − W = 557. The words after a rise against S, the fill at the rise plus those words against D and the TX_FIFO_PEAK high-water mark against D are judged as well, with no TX_FIFO_DROPS or WRONG_PLANE_DROPS, and at least S − 97 words must follow some rise. On the RTL of commit 7426535 both fail on X = 576 against 557, with at most 405 and 389 words after a rise, fill plus words 981 and 965, high-water marks 893 and 873. On the RTL of commit c598290 (threshold 544) test_skid_worst passes: X 544, at most 412 words after a rise, fill plus words 956, high-water mark 864, skid time 6.00 us against 6.511. On that of commit 25d18a2 (threshold 464) it passes with X 464, 404 words and a high-water mark of 780. Neither RTL is in the design yet. test_rt_skid_worst was not run on those RTLs, nor on the deepened window.
+     - test_skid_worst (ci.txt, seed 88, listed miss) and test_rt_skid_worst (upgrade_full.txt and upgrade_window.txt, seed 156): port 1 offered long packets far past its line rate, and at each rise of port_tx_xoff the far end sends on for the time that one burst on the wire and three granted allow (4.26 us). The limits follow from the specification's arithmetic in the test, not from the design's constants: S = 467 words from a skid time of 584 cycles, W the far end's window (1,024, or the limit of 1,127 on the 1,536-word buffer), D = 1,024 + the replay buffer, so the threshold X applied (the fill before each rise) must be at most D − S − W = 557. The words after a rise against S, the fill at the rise plus those words against D and the TX_FIFO_PEAK high-water mark against D are judged as well, with no TX_FIFO_DROPS or WRONG_PLANE_DROPS, and at least S − 97 words must follow some rise. On the RTL of commit 7426535 both fail on X = 576 against 557, with at most 405 and 389 words after a rise, fill plus words 981 and 965, high-water marks 893 and 873. On the RTL of commit c598290 (threshold 544) test_skid_worst passes: X 544, at most 412 words after a rise, fill plus words 956, high-water mark 864, skid time 6.00 us against 6.511. On that of commit 25d18a2 (threshold 464) it passes with X 464, 404 words and a high-water mark of 780. Neither RTL is in the design yet. test_rt_skid_worst passes on the RTL of commit 25d18a2 (X 464, high-water mark 760). Neither test was run on the deepened window.
    * - 57
      - The three-burst prefetch rule fails for mixed burst sizes. A 32-word burst behind three 8-word bursts needs 47 cycles (shipping) or 55 (upgrade) to be whole or startable, while the three bursts leave in 35.0. The framer waits 12 or 20 cycles while the FIFO drains 9.3 or 15.4 words, so an idle word goes out unless the fill stays that far above the low mark, and the fill limit is 32 words.
      - medium
      - The rule is stated over the sizes of the three bursts ahead. The low mark and the fill limit are derived from the decision latency and this longest wait, and the round trip and skids are derived again if the fill limit rises.
-     - test_backlog_mixed_frames (ci.txt, seed 85, listed miss) and test_rt_backlog_mixed_frames (upgrade_full.txt, seed 157): at each level one port with a 1,518-byte frame and three with six 64-byte frames behind a far-end XOFF on plane A, then no idle control word between bursts while at least 24 frames wait, with at least one 32-word burst behind three of 8 words, and no skip word in a payload position. As in test_backlog_short_frames, an idle control word followed by a retransmit control word (the close of a burst for an ack) and idle control words before the fourth burst are counted apart. On the RTL of commit 7426535 they count 803 idle control words in 170 bursts (17 before the fourth burst) and 1,063 in 170 (45 before acks, 26 before the fourth burst), with no skip word. On the RTL of commit c598290 test_backlog_mixed_frames counts 77 idle control words in 168 bursts (18 before the fourth burst), in runs of two to five after every third 8-word burst ahead of a 32-word burst (+backlog_trace), which is the finding's case, and on that of commit 25d18a2 it counts 101 in 169, so the finding is not met there either. test_long_one_plane_short (long.txt, seed 204) was not run again. The row is open.
+     - test_backlog_mixed_frames (ci.txt, seed 85, listed miss) and test_rt_backlog_mixed_frames (upgrade_full.txt, seed 157): at each level one port with a 1,518-byte frame and three with six 64-byte frames behind a far-end XOFF on plane A, then no idle control word between bursts while at least 24 frames wait, with at least one 32-word burst behind three of 8 words, and no skip word in a payload position. As in test_backlog_short_frames, an idle control word followed by a retransmit control word (the close of a burst for an ack) and idle control words before the fourth burst are counted apart. On the RTL of commit 7426535 they count 803 idle control words in 170 bursts (17 before the fourth burst) and 1,063 in 170 (45 before acks, 26 before the fourth burst), with no skip word. On the RTL of commit c598290 test_backlog_mixed_frames counts 77 idle control words in 168 bursts (18 before the fourth burst), in runs of two to five after every third 8-word burst ahead of a 32-word burst (+backlog_trace), which is the finding's case, and on that of commit 25d18a2 it counts 101 in 169 and test_rt_backlog_mixed_frames 257 in 168 (39 before acks), so the finding is not met there either. test_long_one_plane_short (long.txt, seed 204) was not run again. The row is open.
 
 Review of the window change
 ---------------------------
@@ -301,7 +301,7 @@ The plan gained its last change, the retransmit window deepened by a tenth for a
      - The shipping image overflows its port TX FIFO at the longer backplane. The deeper window covers 0.54 us more flight each way, so the skid time with three granted bursts becomes 682 core cycles and the skid 545 words. The shipping port TX FIFO of 1,024 words with its XOFF threshold at 544 has 480 words above it and overflows by 65 under the worst skid. A move back flips after 584 cycles while bursts sent under XON arrive until 7.58 us, so up to 78 words are dropped at SOP. The shipping image is the fallback on that backplane.
      - medium
      - The shared constants are set for the longer backplane before the shipping image is frozen: the XOFF threshold at or below 479 words and the move-back skid time about 682 cycles.
-     - test_skid_worst_flight (ci.txt, seed 89, listed miss), test_rt_skid_worst_flight (upgrade_full.txt and upgrade_window.txt, seed 159), test_move_back_flight (ci.txt, seed 90, listed miss) and test_rt_move_back_flight (upgrade_full.txt, seed 160), all at 540 ns of added flight each way. The skid tests are those of row 56 with S = 545 words from a skid time of 682 cycles and the far end's XOFF hold lengthened by the flight, so X must be at most 479. The move tests move port 1 to plane B and back, each time with a packet stopped halfway by XOFF, and hand the old plane's far end one 64-byte packet on a channel of its own, timed from the last XON-to-XOFF change of the port's channels on the old plane so that its SOP reaches the link core as late as a far end at the budget's paths could send it (6.64 us after the change, from a measured hand-over path); one move must reach that case, and WRONG_PLANE_DROPS must stay 0, the TX_FIFO_PEAK high-water mark within D and nothing lost. On the RTL of commit 7426535 all four fail. The skid tests fail on X = 576 against 479, and the shipping one also on the fill at the rise plus the words after it, 1,071 against 1,024 (495 words after a rise). The move tests reach the case, and each late packet that does is dropped in WRONG_PLANE_DROPS: in the shipping image both moves, with the late SOP 7.02 and 6.58 us after the change and the port flipped at 6.33 us, and in the upgrade image both moves, 6.69 and 6.66 us against 6.33 us. On the RTL of commit 25d18a2 (XOFF threshold 464 words, move-back skid time 682 cycles, not yet in the design) test_skid_worst_flight passes (X 464, fill plus words 951, high-water mark 843) and so does test_move_back_flight, whose late packets arrive 6.68 and 6.67 us after the change, open on the old plane, and hold the flip until they have ended, with WRONG_PLANE_DROPS 0. FIX2_ROW. On the RTL of commit c598290 (threshold 544, skid time 584) test_skid_worst_flight fails on X. The row stays open until that RTL is in the design.
+     - test_skid_worst_flight (ci.txt, seed 89, listed miss), test_rt_skid_worst_flight (upgrade_full.txt and upgrade_window.txt, seed 159), test_move_back_flight (ci.txt, seed 90, listed miss) and test_rt_move_back_flight (upgrade_full.txt, seed 160), all at 540 ns of added flight each way. The skid tests are those of row 56 with S = 545 words from a skid time of 682 cycles and the far end's XOFF hold lengthened by the flight, so X must be at most 479. The move tests move port 1 to plane B and back, each time with a packet stopped halfway by XOFF, and hand the old plane's far end one 64-byte packet on a channel of its own, timed from the last XON-to-XOFF change of the port's channels on the old plane so that its SOP reaches the link core as late as a far end at the budget's paths could send it (6.64 us after the change, from a measured hand-over path); one move must reach that case, and WRONG_PLANE_DROPS must stay 0, the TX_FIFO_PEAK high-water mark within D and nothing lost. On the RTL of commit 7426535 all four fail. The skid tests fail on X = 576 against 479, and the shipping one also on the fill at the rise plus the words after it, 1,071 against 1,024 (495 words after a rise). The move tests reach the case, and each late packet that does is dropped in WRONG_PLANE_DROPS: in the shipping image both moves, with the late SOP 7.02 and 6.58 us after the change and the port flipped at 6.33 us, and in the upgrade image both moves, 6.69 and 6.66 us against 6.33 us. On the RTL of commit 25d18a2 (XOFF threshold 464 words, move-back skid time 682 cycles, not yet in the design) test_skid_worst_flight passes (X 464, fill plus words 951, high-water mark 843) and so does test_move_back_flight, whose late packets arrive 6.68 and 6.67 us after the change, open on the old plane, and hold the flip until they have ended, with WRONG_PLANE_DROPS 0. In the upgrade image test_rt_skid_worst_flight (X 464, high-water mark 850) and test_rt_move_back_flight (late SOPs 6.69 us after the change in both moves, WRONG_PLANE_DROPS 0) pass on that RTL as well. On the RTL of commit c598290 (threshold 544, skid time 584) test_skid_worst_flight fails on X. The row stays open until that RTL is in the design.
    * - 59
      - A receive error early in a move back lets the port flip before the far end's held bursts arrive. In the upgrade image, port 1 backlogged with 64-byte packets, XOFF goes out at 0 and a CRC24 error at 0.2 us restarts the skid time, which ends at 6.69 us. The far end honours the replay request at 2.63 us, before our XOFF reaches it, so up to three port-1 bursts that it granted under XON wait behind its hold. The hold ends at 8.40 us, those bursts arrive from about 10.2 us, after the port flipped, and are dropped at SOP. Raising the constant for the longer backplane does not close it.
      - medium
