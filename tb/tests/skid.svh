@@ -6,8 +6,8 @@
   // backplane's 0.54 us). With the two slices of port_tx_xoff and the
   // deframer's words the skid S lasts 2 cycles more at the peak lane rate of
   // 71.64 M words/s: 467 words, or 545 at the longer backplane. Every port TX
-  // FIFO must hold D >= X + S + W words, D = 1,024 + W, where W is the far
-  // end's window.
+  // FIFO must hold D >= X + S + W words, where D is 1,024 words plus the
+  // replay buffer and W the far end's window.
   localparam int  SKID_TIME_BASE = 584;
   localparam real LANE_PEAK_WORDS_PER_US = 71.64;
   localparam int  SKID_PORT = 1;
