@@ -277,7 +277,7 @@ The routed runs of the distance change left the receive lanes limited by the tra
      - One more granted burst breaks the port TX FIFO's depth rule. The far end's committed bursts become one on the wire and three granted (136 words, 1.898 us), so the skid time grows to 584 core cycles and the skid to 467 words. D − X then falls 19 words short of S + W in every image (shipping 448 against 467).
      - medium
      - The skid time, the XOFF threshold, the move-back skid time and the far end's figure are derived again in the specification.
-     - test_skid_worst (ci.txt, seed 88, listed miss) and test_rt_skid_worst (upgrade_full.txt and upgrade_window.txt, seed 156): port 1 offered long packets far past its line rate, and at each rise of port_tx_xoff the far end sends on for the time that one burst on the wire and three granted allow (4.26 us). The limits follow from the specification's arithmetic in the test, not from the design's constants: S = 467 words from a skid time of 584 cycles, W the far end's window (1,024, or the limit of 1,127 on the 1,536-word buffer), D = 1,024 + the replay buffer, so the threshold X applied (the fill before each rise) must be at most D − S − W = 557. The words after a rise against S, the fill at the rise plus those words against D and the TX_FIFO_PEAK high-water mark against D are judged as well, with no TX_FIFO_DROPS or WRONG_PLANE_DROPS, and at least S − 97 words must follow some rise. On the RTL of commit 7426535 both fail on X = 576 against 557, with at most 405 and 389 words after a rise, fill plus words 981 and 965, high-water marks 893 and 873. On the RTL of commit c598290 (threshold 544) test_skid_worst passes: X 544, at most 412 words after a rise, fill plus words 956, high-water mark 864, skid time 6.00 us against 6.511. On that of commit 25d18a2 (threshold 464) it passes with X 464, 404 words and a high-water mark of 780. Neither RTL is in the design yet. test_rt_skid_worst passes on the RTL of commit 25d18a2 (X 464, high-water mark 760). Neither test was run on the deepened window.
+     - test_skid_worst (ci.txt, seed 88, listed miss) and test_rt_skid_worst (upgrade_full.txt and upgrade_window.txt, seed 156): port 1 offered long packets far past its line rate, and at each rise of port_tx_xoff the far end sends on for the time that one burst on the wire and three granted allow (4.26 us). The limits follow from the specification's arithmetic in the test, not from the design's constants: S = 467 words from a skid time of 584 cycles, W the far end's window (1,024, or the limit of 1,127 on the 1,536-word buffer), D = 1,024 + the replay buffer, so the threshold X applied (the fill before each rise) must be at most D − S − W = 557. The words after a rise against S, the fill at the rise plus those words against D and the TX_FIFO_PEAK high-water mark against D are judged as well, with no TX_FIFO_DROPS or WRONG_PLANE_DROPS, and at least S − 97 words must follow some rise. On the RTL of commit 7426535 both fail on X = 576 against 557, with at most 405 and 389 words after a rise, fill plus words 981 and 965, high-water marks 893 and 873. On the RTL of commit c598290 (threshold 544) test_skid_worst passes: X 544, at most 412 words after a rise, fill plus words 956, high-water mark 864, skid time 6.00 us against 6.511. On that of commit 25d18a2 (threshold 464) it passes with X 464, 404 words and a high-water mark of 780. Neither RTL is in the design yet. test_rt_skid_worst passes on the RTL of commit 25d18a2 (X 464, high-water mark 760). On the deepened window of commit 7426535 it passes, since D = 2,560 and W = 1,127 leave X ≤ 966 (X 576, high-water mark 873), and so does its flight twin (X ≤ 888).
    * - 57
      - The three-burst prefetch rule fails for mixed burst sizes. A 32-word burst behind three 8-word bursts needs 47 cycles (shipping) or 55 (upgrade) to be whole or startable, while the three bursts leave in 35.0. The framer waits 12 or 20 cycles while the FIFO drains 9.3 or 15.4 words, so an idle word goes out unless the fill stays that far above the low mark, and the fill limit is 32 words.
      - medium
