@@ -214,10 +214,13 @@ image-selftest: pack-shipping
 	grep -q "clocks.rxb_div at X126/Y46/CLKDIV0" $(BUILD)/image_selftest/clocks.out
 
 # SHIPPING FREEZE
+# SHIPPING FREEZE
 # The shipping image's elaborated logic and constraints must equal the digest
-# in the committed freeze file. The digest leaves out source positions only,
-# so any change of the shipping logic fails, and a change inside the
-# upgrade's own generate branches or in a comment passes.
+# in the committed freeze file. The digest labels the netlist by its structure
+# and public names and leaves out source positions and the names and order of
+# yosys's own objects, so any change of the shipping logic fails, and a change
+# inside the upgrade's own generate branches or modules, dead logic or a
+# comment passes.
 FREEZE_FILE ?= flow/shipping_freeze.txt
 
 .PHONY: shipping-frozen freeze-selftest logic-print-selftest
