@@ -214,7 +214,6 @@ image-selftest: pack-shipping
 	grep -q "clocks.rxb_div at X126/Y46/CLKDIV0" $(BUILD)/image_selftest/clocks.out
 
 # SHIPPING FREEZE
-# SHIPPING FREEZE
 # The shipping image's elaborated logic and constraints must equal the digest
 # in the committed freeze file. The digest labels the netlist by its structure
 # and public names and leaves out source positions and the names and order of
