@@ -62,6 +62,8 @@ module rx_regs (
         counter_of = (a[5:3] == 3'd0) ? 6'd32 : {1'b0, a[4:3] ^ 2'b10, a[2:0]};
     endfunction
 
+    wire [5:0] request_next = counter_of(reg_addr[5:0]);
+
     reg        request, writing;
     reg [11:0] address;
     reg [5:0]  count_index;
@@ -71,7 +73,7 @@ module rx_regs (
         request     <= reg_req & ~rst;
         writing     <= reg_write;
         address     <= reg_addr;
-        count_index <= counter_of(reg_addr[5:0]);
+        count_index <= request_next;
         control_bit <= reg_wdata[0];
     end
 
@@ -172,7 +174,7 @@ module rx_regs (
             scan_bit  <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
         end
 
-    wire [5:0]  slot_next = reg_req ? counter_of(reg_addr[5:0]) : request ? scan : scan_next;
+    wire [5:0]  slot_next = reg_req ? request_next : request ? scan : scan_next;
 
     // The slot index has three copies with the same value: the gather
     // select, the RAM address and the valid bit select. Each block is kept,
@@ -228,9 +230,11 @@ module rx_regs (
         read_clear      <= count_read & ~peek;
     end
 
-    // The RAM is read in this stage, a cycle ahead of the forwarding choice
+    // The RAM is read in this stage, a cycle ahead of the forwarding choice.
+    // An entry without its valid bit is read as zero here, so the choice
+    // below has no valid select in front of it.
     always @(posedge clk)
-        read_value <= counter_ram[read_index];
+        read_value <= counter_valid[valid_index] ? counter_ram[read_index] : 32'd0;
 
     genvar k;
     generate
@@ -260,35 +264,42 @@ module rx_regs (
     // the valid bit are taken in stage 1, against the slots then one stage
     // further on, and leave one-hot selects, so this stage is an AND-OR
     // behind registers.
+    // Each byte of the AND-OR takes its selects from kept copies of its own.
+    // One set of selects reached all 32 bits and the increment across 8 to
+    // 10 columns, and its routing alone took 3.3 ns in the device.
     reg  [31:0] sum_value, write_value, landed_value;
     reg  [3:0]  sum_add;
     reg  [5:0]  sum_index, write_index;
     reg         sum_slot, sum_host, sum_clear;
     reg         write_slot;
-    reg         take_sum, take_write, take_landed, take_read;
+    reg         add_forward;
 
     (* keep *)
     reg  [5:0]  compare_index;
 
-    // For a scan slot the three compares are made a cycle early, on the
-    // scan's next slot against the slots then one stage nearer, so they
-    // start from flops. A request slot compares its registered counter
-    // index in this cycle instead, so that no compare hangs on the request
-    // stage in front of the block. The check below holds both to the
-    // compares of the slot index.
+    // Every slot's three compares are made a cycle early against the slots
+    // then one stage nearer and registered, so the selects start from flops
+    // with no compare or valid select in front. A scan slot compares the
+    // scan's next counter, a request slot the counter of the incoming
+    // address, both kept apart so that the request's compares do not wait
+    // for the scan choice. The check below holds them to the compares of the
+    // slot index.
     wire [5:0]  scan_slot_next = request ? scan : scan_next;
-    reg         near_early, far_early, landed_early;
+    reg         near_scan, far_scan, landed_scan;
+    reg         near_request, far_request, landed_request;
 
     always @(posedge clk) begin
-        near_early   <= ~rst & (scan_slot_next == slot_index);
-        far_early    <= ~rst & read_slot & (scan_slot_next == compare_index);
-        landed_early <= ~rst & sum_slot & (scan_slot_next == sum_index);
+        near_scan      <= ~rst & (scan_slot_next == slot_index);
+        far_scan       <= ~rst & read_slot & (scan_slot_next == compare_index);
+        landed_scan    <= ~rst & sum_slot & (scan_slot_next == sum_index);
+        near_request   <= ~rst & (request_next == slot_index);
+        far_request    <= ~rst & read_slot & (request_next == compare_index);
+        landed_request <= ~rst & sum_slot & (request_next == sum_index);
     end
 
-    wire near_hit   = ~rst & (request ? read_slot & (count_index == compare_index) : near_early);
-    wire far_hit    = ~rst & (request ? sum_slot & (count_index == sum_index) : far_early);
-    wire landed_hit = ~rst & (request ? write_slot & (count_index == write_index) : landed_early);
-    wire entry_hit  = counter_valid[valid_index];
+    wire near_hit   = ~rst & (request ? near_request : near_scan);
+    wire far_hit    = ~rst & (request ? far_request : far_scan);
+    wire landed_hit = ~rst & (request ? landed_request : landed_scan);
 
 `ifndef SYNTHESIS
 `begin_keywords "1800-2017"
@@ -300,18 +311,34 @@ module rx_regs (
 `end_keywords
 `endif
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         compare_index <= slot_index;
-        take_sum      <= near_hit & ~(read_host & read_clear);
-        take_write    <= ~near_hit & far_hit;
-        take_landed   <= ~near_hit & ~far_hit & landed_hit;
-        take_read     <= ~near_hit & ~far_hit & ~landed_hit & entry_hit;
-    end
 
-    wire [31:0] start_value = ({32{take_sum}}    & sum_value)
-                            | ({32{take_write}}  & write_value)
-                            | ({32{take_landed}} & landed_value)
-                            | ({32{take_read}}   & read_value);
+    (* keep *)
+    always @(posedge clk)
+        add_forward <= near_hit & ~(read_host & read_clear);
+
+    wire [31:0] start_value;
+    genvar b;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : bytes
+            reg take_sum, take_write, take_landed, take_read;
+
+            (* keep *)
+            always @(posedge clk) begin
+                take_sum    <= near_hit & ~(read_host & read_clear);
+                take_write  <= ~near_hit & far_hit;
+                take_landed <= ~near_hit & ~far_hit & landed_hit;
+                take_read   <= ~near_hit & ~far_hit & ~landed_hit;
+            end
+
+            assign start_value[8*b +: 8] = ({8{take_sum}}    & sum_value[8*b +: 8])
+                                         | ({8{take_write}}  & write_value[8*b +: 8])
+                                         | ({8{take_landed}} & landed_value[8*b +: 8])
+                                         | ({8{take_read}}   & read_value[8*b +: 8]);
+        end
+    endgenerate
 
     // The upper 28 bits are also incremented here, so that stage 3 only
     // picks them by the carry of a 4-bit add. Their carry out is the
@@ -322,7 +349,7 @@ module rx_regs (
     always @(posedge clk) begin
         sum_value <= start_value;
         {sum_upper_full, sum_upper_next} <= {1'b0, start_value[31:4]} + 29'd1;
-        sum_add   <= {1'b0, gather_add[gather_group]} + (take_sum ? sum_add : 4'd0);
+        sum_add   <= {1'b0, gather_add[gather_group]} + (add_forward ? sum_add : 4'd0);
         sum_index <= compare_index;
         sum_slot  <= read_slot & ~rst;
         sum_host  <= read_host;

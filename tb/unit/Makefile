@@ -201,7 +201,7 @@ lane-regs:
 # (landed), an upper increment that loses its top carry (carry), and no
 # saturation (saturate)
 EDIT_regs_far      := s/(scan_slot_next == compare_index)/(scan_slot_next == slot_index)/
-EDIT_regs_landed   := s/(count_index == write_index)/(count_index == sum_index)/
+EDIT_regs_landed   := s/(request_next == sum_index)/(request_next == compare_index)/
 EDIT_regs_carry    := s/start_value\[31:4\]} + 29/start_value[30:4]} + 29/
 EDIT_regs_saturate := s/saturate ? 32.hFFFF_FFFF : sum/sum/
 
