@@ -9,8 +9,6 @@ module link_rx_lanes #(
 ) (
     input  wire        rx_eclk,
     input  wire        rx_clk,
-    // async_fifo takes both resets asynchronously for its reset crossing
-    /* verilator lint_off SYNCASYNCNET */
     input  wire        rx_rst,
     input  wire [7:0]  lane_pad,
     input  wire        realign,         // core_clk saw rx_clk stop
@@ -19,6 +17,8 @@ module link_rx_lanes #(
     output wire        link_aligned,
 
     input  wire        core_clk,
+    // async_fifo takes both resets asynchronously for its reset crossing
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        core_rst,
     /* verilator lint_on SYNCASYNCNET */
     output wire [64:0] rx_word,
@@ -41,38 +41,61 @@ module link_rx_lanes #(
 
     // LOCAL RESET
     // The synchronous logic here, in each lane and in each shared unit runs
-    // from a registered copy of rx_rst of its own, so the synchronizer far
-    // away drives flop inputs only and each copy can be placed beside its
-    // unit. The keep on each copy stops yosys merging the copies of one clock
-    // into a single flop. The DDR cells keep rx_rst, and the CDC FIFO takes
-    // it for its reset crossing and a hold flop of its own.
-    // Register accesses cannot see the extra cycle of reset at either edge.
-    // reg_bridge passes rx_rst through two flops before it raises reg_req, so
-    // its first request after a release comes two cycles after the copy falls.
-    // An access taken in the extra cycle at assertion is undone by the reset,
-    // and the bridge answers it as dropped.
+    // from a registered copy of rx_rst of its own, so each copy can be placed
+    // beside its unit. The keep on each copy stops yosys merging the copies
+    // of one clock into a single flop.
+    // The synchronizer sits with the clock module, up to 61 columns from the
+    // lanes, so rx_rst first passes one stage of kept copies, one for each
+    // half of the lanes and one for the shared units, and the placer puts
+    // each on the way to its own group. Everything here, the DDR cells and
+    // the CDC FIFO's write side included, takes its reset from that stage,
+    // so the order of release inside the link is that of rx_rst.
+    // Register accesses cannot see the two cycles of reset at either edge.
+    // reg_bridge also passes rx_rst through two flops before it raises
+    // reg_req, and the request takes a register on the way, so its first
+    // request after a release comes after every copy has fallen. At
+    // assertion the bridge and the copies see the reset in the same cycle,
+    // and an access already on the bus is dropped by both.
+    reg [1:0] rx_rst_lanes;             // lanes 0 to 3 and lanes 4 to 7
+    /* verilator lint_off SYNCASYNCNET */
+    reg       rx_rst_shared;            // shared units and the CDC FIFO's write side
+    /* verilator lint_on SYNCASYNCNET */
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : lane_resets
+            (* keep *)
+            always @(posedge rx_clk)
+                rx_rst_lanes[half] <= rx_rst;
+        end
+    endgenerate
+
+    (* keep *)
+    always @(posedge rx_clk)
+        rx_rst_shared <= rx_rst;
+
     reg rx_rst_local;                   // status and error event
     reg rx_rst_path, rx_rst_train, rx_rst_deskew, rx_rst_regs;
 
     (* keep *)
     always @(posedge rx_clk)
-        rx_rst_local <= rx_rst;
+        rx_rst_local <= rx_rst_shared;
 
     (* keep *)
     always @(posedge rx_clk)
-        rx_rst_path <= rx_rst;
+        rx_rst_path <= rx_rst_shared;
 
     (* keep *)
     always @(posedge rx_clk)
-        rx_rst_train <= rx_rst;
+        rx_rst_train <= rx_rst_shared;
 
     (* keep *)
     always @(posedge rx_clk)
-        rx_rst_deskew <= rx_rst;
+        rx_rst_deskew <= rx_rst_shared;
 
     (* keep *)
     always @(posedge rx_clk)
-        rx_rst_regs <= rx_rst;
+        rx_rst_regs <= rx_rst_shared;
 
     // LANES
     wire         retrain;
@@ -87,7 +110,7 @@ module link_rx_lanes #(
     generate
         for (l = 0; l < 8; l = l + 1) begin : lanes
             lane_rx #(.STAGES({30'd0, LANE_STAGES[2*l +: 2]})) lane (
-                .eclk(rx_eclk), .clk(rx_clk), .rst(rx_rst), .pad(lane_pad[l]),
+                .eclk(rx_eclk), .clk(rx_clk), .rst(rx_rst_lanes[l / 4]), .pad(lane_pad[l]),
                 .delay_load(delay_load[l]), .delay_start(delay_start[l]),
                 .delay_count(delay_count), .delay_down(delay_down),
                 .slip_forward(slip_forward[l]), .slip_back(slip_back[l]), .hunt(hunt[l]),
@@ -174,7 +197,7 @@ module link_rx_lanes #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .READ_POINTER_STEPS(2)) cdc (
-        .wr_clk(rx_clk), .wr_rst(rx_rst),
+        .wr_clk(rx_clk), .wr_rst(rx_rst_shared),
         .wr_en(stripe_valid), .wr_data(stripe_word),
         .wr_full(), .wr_fill(cdc_fill),
         .rd_clk(core_clk), .rd_rst(core_rst),
