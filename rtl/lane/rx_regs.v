@@ -230,11 +230,9 @@ module rx_regs (
         read_clear      <= count_read & ~peek;
     end
 
-    // The RAM is read in this stage, a cycle ahead of the forwarding choice.
-    // An entry without its valid bit is read as zero here, so the choice
-    // below has no valid select in front of it.
+    // The RAM is read in this stage, a cycle ahead of the forwarding choice
     always @(posedge clk)
-        read_value <= counter_valid[valid_index] ? counter_ram[read_index] : 32'd0;
+        read_value <= counter_ram[read_index];
 
     genvar k;
     generate
@@ -278,8 +276,8 @@ module rx_regs (
     reg  [5:0]  compare_index;
 
     // Every slot's three compares are made a cycle early against the slots
-    // then one stage nearer and registered, so the selects start from flops
-    // with no compare or valid select in front. A scan slot compares the
+    // then one stage nearer and registered, so only the valid select stands
+    // in front of the selects. A scan slot compares the
     // scan's next counter, a request slot the counter of the incoming
     // address, both kept apart so that the request's compares do not wait
     // for the scan choice. The check below holds them to the compares of the
@@ -300,6 +298,7 @@ module rx_regs (
     wire near_hit   = ~rst & (request ? near_request : near_scan);
     wire far_hit    = ~rst & (request ? far_request : far_scan);
     wire landed_hit = ~rst & (request ? landed_request : landed_scan);
+    wire entry_hit  = counter_valid[valid_index];
 
 `ifndef SYNTHESIS
 `begin_keywords "1800-2017"
@@ -330,7 +329,7 @@ module rx_regs (
                 take_sum    <= near_hit & ~(read_host & read_clear);
                 take_write  <= ~near_hit & far_hit;
                 take_landed <= ~near_hit & ~far_hit & landed_hit;
-                take_read   <= ~near_hit & ~far_hit & ~landed_hit;
+                take_read   <= ~near_hit & ~far_hit & ~landed_hit & entry_hit;
             end
 
             assign start_value[8*b +: 8] = ({8{take_sum}}    & sum_value[8*b +: 8])
@@ -340,15 +339,26 @@ module rx_regs (
         end
     endgenerate
 
-    // The upper 28 bits are also incremented here, so that stage 3 only
-    // picks them by the carry of a 4-bit add. Their carry out is the
-    // saturation term.
+    // The upper 28 bits are also incremented here, in four blocks of seven,
+    // so that stage 3 only picks each block by the carry of a 4-bit add and
+    // the carry outs of the blocks below it, which are registered as one
+    // flag per block. All four carry outs together are the saturation term.
+    // One 28-bit increment behind the AND-OR was 14 carry cells long.
+    wire [27:0] upper_next;
+    wire [3:0]  block_full;
     reg  [27:0] sum_upper_next;
-    reg         sum_upper_full;
+    reg  [4:0]  sum_upper_below;        // bit j: every block below block j is all ones
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : blocks
+            assign {block_full[b], upper_next[7*b +: 7]} = {1'b0, start_value[4 + 7*b +: 7]} + 8'd1;
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        sum_value <= start_value;
-        {sum_upper_full, sum_upper_next} <= {1'b0, start_value[31:4]} + 29'd1;
+        sum_value       <= start_value;
+        sum_upper_next  <= upper_next;
+        sum_upper_below <= {&block_full[3:0], &block_full[2:0], &block_full[1:0], block_full[0], 1'b1};
         sum_add   <= {1'b0, gather_add[gather_group]} + (add_forward ? sum_add : 4'd0);
         sum_index <= compare_index;
         sum_slot  <= read_slot & ~rst;
@@ -358,8 +368,17 @@ module rx_regs (
 
     // STAGE 3: SUM AND ANSWER
     wire [4:0]  sum_low   = {1'b0, sum_value[3:0]} + {1'b0, sum_add};
-    wire        saturate  = sum_upper_full & sum_low[4];
-    wire [31:0] sum       = {sum_low[4] ? sum_upper_next : sum_value[31:4], sum_low[3:0]};
+    wire        saturate  = sum_low[4] & sum_upper_below[4];
+    wire [27:0] sum_upper;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : picks
+            assign sum_upper[7*b +: 7] = (sum_low[4] & sum_upper_below[b]) ? sum_upper_next[7*b +: 7]
+                                                                           : sum_value[4 + 7*b +: 7];
+        end
+    endgenerate
+
+    wire [31:0] sum       = {sum_upper, sum_low[3:0]};
     wire [31:0] total     = saturate ? 32'hFFFF_FFFF : sum;
 
     always @(posedge clk) begin

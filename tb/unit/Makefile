@@ -198,11 +198,11 @@ lane-regs:
 # Copies the bench must fail: the scan slot's early forwarding compare of
 # the slot two ahead made against the slot one ahead (far), the request
 # slot's compare of the slot three ahead made against the slot two ahead
-# (landed), an upper increment that loses its top carry (carry), and no
-# saturation (saturate)
+# (landed), the top block of the upper increment picked without the carry
+# out of the block below it (carry), and no saturation (saturate)
 EDIT_regs_far      := s/(scan_slot_next == compare_index)/(scan_slot_next == slot_index)/
 EDIT_regs_landed   := s/(request_next == sum_index)/(request_next == compare_index)/
-EDIT_regs_carry    := s/start_value\[31:4\]} + 29/start_value[30:4]} + 29/
+EDIT_regs_carry    := s/&block_full\[2:0\]/\&block_full[1:0]/
 EDIT_regs_saturate := s/saturate ? 32.hFFFF_FFFF : sum/sum/
 
 lane-regs-broken: lane-regs-broken-far lane-regs-broken-landed lane-regs-broken-carry lane-regs-broken-saturate
