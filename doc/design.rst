@@ -260,11 +260,11 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the word multiplexer and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
 - rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane. It registers the word path's lane number and the lanes' staged flags on its own side before the state read. The state RAM is split into four groups of 22 bits, and each group reads with its own registered copy of the lane number and writes with its own copies of the write-back lane and enable, while the valid bits, the hold-off counters and the staged flags read a fifth copy. Routed runs had shown the single lane register driving the addresses of all 88 bits over 11 to 34 columns. The state is decoded one-hot in stage 2 together with the run and relock conditions. Stage 3 turns each branch of the state machine into an action term and registers a select per field and the commands, and stage 4 builds every field as an AND-OR of its selects, so neither stage has a priority chain. The state is written back four cycles after its read, and the lane's commands and flags are set from registers a cycle after stage 4. A per-lane hold-off counter, loaded as a command leaves, passes over a word of the lane that enters before the command's effect can come back through the stages.
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
-- rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, so the sum stage adds only 4 bits and picks the upper bits by that carry before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
+- rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, in four blocks of seven, and for each block whether every block below it is all ones, so the sum stage adds only 4 bits and picks each block by that carry and its flag before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
 
 The counter read's own paths were the worst receive lane paths of run 40 (regs.read_index into gather_add and take_read, 5 to 6 LUT levels with 5.6 to 6.4 ns of routing). yosys had merged the gather select slot_index into the kept RAM address copy read_index, so the gathers, the forwarding compares and the valid select all hung on the net that addresses 33 words of LUT RAM. The block now keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block. For a scan slot, the compares against the slots one, two and three stages on are made a cycle early from the scan's next counter, which is a register of its own, and registered. A request slot compares its registered counter index in its own cycle, so no compare hangs on the request stage of link_rx_lanes, whose flops the placer may put anywhere between the bridge and the block. None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top bit left out of the upper increment, or without saturation must fail it. Every start point of these paths now has a small, local fan-out, but abc still maps take_read 6 to 8 cells deep, because the counter sum's carry chain (18 cells) sets its depth budget. Out of context the unit reaches 185.0 and 187.8 MHz on seeds 1 and 2 (commit 3bab945, against 184.6 and 183.7 on commit 7426535), short of its aim of about 200 MHz, and every worst path is the counter sum: the four-way forwarding AND-OR in front of the 28-bit increment (5.33 and 5.41 ns). Two further changes were tried out of context and dropped: an upper increment in two 14-bit halves joined in stage 3 (stage 3 became the unit's worst path, 168.4 MHz on seed 1), and the landed value and the RAM entry chosen in stage 1 into one register (no gain in stage 2, whose AND-OR stayed three cells, and 191.3 MHz on seed 1).
 
-The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well.
+The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well. These flops and the lanes load from a first stage of kept copies of rx_rst (one per half of the lanes, one for the shared units), because the synchronizer sits with the clock module (doc/implementation.rst, Clock and reset plan).
 
 The round robin search runs a cycle ahead of the grant. The next cycle's pending bits follow from the present ones, the grant register and the load pulses, so for each lane that may be the last one granted the arbiter registers, one-hot, the lane that the search picks after it. The grant then only selects the entry of the last granted lane (also held one-hot) and masks the lane granted in the cycle before. This gives in every cycle the grant of the one-cycle search it replaces. Each row's order after lane h is two windows of four lanes, the one from h + 1 and the one from h + 5, which ends with h. Each of the eight windows has its first request and its any-request as kept terms, and each entry is one function of at most three of them. The pending clear takes a grant copy of its own (grant_clear), so the search does not share the grant net with the selects, and a simulation check compares the copy with the grant. In run 40 abc had shared the masks along each row into chains, 8 LUT levels from the grant to the search register in the shipping image (7.61 ns, shipping seed 2). The keeps are not a hard boundary for abc, which still duplicates a next pending bit into a window term where that saves area. With rx_word_path synthesized alone (synth_ecp5, counted by flow/logic_depth.py) the search register is now 4 logic cells from the grant, against 5 before. In the lane unit's out-of-context netlist it is 4 to 5 cells (commits 1a3f15d and 3bab945), against 5 before, so the gain in the device is known only from a whole-device route.
 

@@ -262,9 +262,9 @@ module rx_regs (
     // the valid bit are taken in stage 1, against the slots then one stage
     // further on, and leave one-hot selects, so this stage is an AND-OR
     // behind registers.
-    // Each byte of the AND-OR takes its selects from kept copies of its own.
-    // One set of selects reached all 32 bits and the increment across 8 to
-    // 10 columns, and its routing alone took 3.3 ns in the device.
+    // Each byte of the AND-OR takes its selects from kept copies of its own,
+    // because one set of selects for all 32 bits spread over 8 to 10 columns
+    // and took 3.3 ns of routing in a whole-device route.
     reg  [31:0] sum_value, write_value, landed_value;
     reg  [3:0]  sum_add;
     reg  [5:0]  sum_index, write_index;
@@ -277,11 +277,10 @@ module rx_regs (
 
     // Every slot's three compares are made a cycle early against the slots
     // then one stage nearer and registered, so only the valid select stands
-    // in front of the selects. A scan slot compares the
-    // scan's next counter, a request slot the counter of the incoming
-    // address, both kept apart so that the request's compares do not wait
-    // for the scan choice. The check below holds them to the compares of the
-    // slot index.
+    // in front of the selects. A scan slot compares the scan's next counter
+    // and a request slot the counter of the incoming address, in flops of
+    // their own, so the request's compares do not wait for the scan choice.
+    // The check below holds them to the compares of the slot index.
     wire [5:0]  scan_slot_next = request ? scan : scan_next;
     reg         near_scan, far_scan, landed_scan;
     reg         near_request, far_request, landed_request;
@@ -343,7 +342,6 @@ module rx_regs (
     // so that stage 3 only picks each block by the carry of a 4-bit add and
     // the carry outs of the blocks below it, which are registered as one
     // flag per block. All four carry outs together are the saturation term.
-    // One 28-bit increment behind the AND-OR was 14 carry cells long.
     wire [27:0] upper_next;
     wire [3:0]  block_full;
     reg  [27:0] sum_upper_next;
@@ -359,11 +357,11 @@ module rx_regs (
         sum_value       <= start_value;
         sum_upper_next  <= upper_next;
         sum_upper_below <= {&block_full[3:0], &block_full[2:0], &block_full[1:0], block_full[0], 1'b1};
-        sum_add   <= {1'b0, gather_add[gather_group]} + (add_forward ? sum_add : 4'd0);
-        sum_index <= compare_index;
-        sum_slot  <= read_slot & ~rst;
-        sum_host  <= read_host;
-        sum_clear <= read_clear;
+        sum_add         <= {1'b0, gather_add[gather_group]} + (add_forward ? sum_add : 4'd0);
+        sum_index       <= compare_index;
+        sum_slot        <= read_slot & ~rst;
+        sum_host        <= read_host;
+        sum_clear       <= read_clear;
     end
 
     // STAGE 3: SUM AND ANSWER
