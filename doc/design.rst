@@ -262,7 +262,7 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, in four blocks of seven, and for each block whether every block below it is all ones, so the sum stage adds only 4 bits and picks each block by that carry and its flag before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
 
-The counter read's own paths were the worst receive lane paths of run 40 (regs.read_index into gather_add and take_read, 5 to 6 LUT levels with 5.6 to 6.4 ns of routing). yosys had merged the gather select slot_index into the kept RAM address copy read_index, so the gathers, the forwarding compares and the valid select all hung on the net that addresses 33 words of LUT RAM. The block now keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block. For a scan slot, the compares against the slots one, two and three stages on are made a cycle early from the scan's next counter, which is a register of its own, and registered. A request slot compares its registered counter index in its own cycle, so no compare hangs on the request stage of link_rx_lanes, whose flops the placer may put anywhere between the bridge and the block. None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top bit left out of the upper increment, or without saturation must fail it. Every start point of these paths now has a small, local fan-out, but abc still maps take_read 6 to 8 cells deep, because the counter sum's carry chain (18 cells) sets its depth budget. Out of context the unit reaches 185.0 and 187.8 MHz on seeds 1 and 2 (commit 3bab945, against 184.6 and 183.7 on commit 7426535), short of its aim of about 200 MHz, and every worst path is the counter sum: the four-way forwarding AND-OR in front of the 28-bit increment (5.33 and 5.41 ns). Two further changes were tried out of context and dropped: an upper increment in two 14-bit halves joined in stage 3 (stage 3 became the unit's worst path, 168.4 MHz on seed 1), and the landed value and the RAM entry chosen in stage 1 into one register (no gain in stage 2, whose AND-OR stayed three cells, and 191.3 MHz on seed 1).
+The counter pipeline's selects and compares all start from flops. The block keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block, because yosys had merged the gather select into the RAM address copy and hung the gathers, the compares and the valid select on the net that addresses 33 words of LUT RAM. Every slot's compares against the slots one, two and three stages on are made a cycle early and registered: a scan slot's from the scan's next counter, which is a register of its own, and a request slot's from the counter of the address at the block's input, in separate flops, so that take_read has only the valid select in front of it. Each byte of the forwarding AND-OR takes its four selects from kept copies of its own, because one select flop for all 32 bits spread over 8 to 10 columns with 3.3 ns of routing in the route of shipping seed 1. The upper increment is split into four 7-bit blocks, so the longest carry behind the AND-OR is 4 cells (rx_regs alone: 10 cells from a select to sum_upper_below, where 18 reached sum_upper_full). None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top block of the upper increment picked without the carry of the block below it, or without saturation must fail it. Out of context (seed 1) the lane unit reaches 185.6 MHz, against 201.6 MHz on the netlist before the change, whose worst path was in the deskew. Its worst path is now the counter sum from sum_value through the AND-OR and a 4-cell carry into sum_upper_below (5.39 ns, 3.44 ns of it routing), which abc maps with three cells for the AND-OR and three for the flag of the blocks below. Earlier out-of-context trials of an increment in two 14-bit halves joined in stage 3 (168.4 MHz on seed 1) and of the landed value and the RAM entry chosen in stage 1 (191.3 MHz) were dropped. Only a whole-device route shows whether the select copies take these paths off the worst list.
 
 The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well. These flops and the lanes load from a first stage of kept copies of rx_rst (one per half of the lanes, one for the shared units), because the synchronizer sits with the clock module (doc/implementation.rst, Clock and reset plan).
 
