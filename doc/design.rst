@@ -262,9 +262,9 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, in four blocks of seven, and for each block whether every block below it is all ones, so the sum stage adds only 4 bits and picks each block by that carry and its flag before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
 
-The counter pipeline's selects and compares all start from flops. The block keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block, because yosys had merged the gather select into the RAM address copy and hung the gathers, the compares and the valid select on the net that addresses 33 words of LUT RAM. Every slot's compares against the slots one, two and three stages on are made a cycle early and registered: a scan slot's from the scan's next counter, which is a register of its own, and a request slot's from the counter of the address at the block's input, in separate flops, so that take_read has only the valid select in front of it. Each byte of the forwarding AND-OR takes its four selects from kept copies of its own, because one select flop for all 32 bits spread over 8 to 10 columns with 3.3 ns of routing in the route of shipping seed 1. The upper increment is split into four 7-bit blocks, so the longest carry behind the AND-OR is 4 cells (rx_regs alone: 10 cells from a select to sum_upper_below, where 18 reached sum_upper_full). None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top block of the upper increment picked without the carry of the block below it, or without saturation must fail it. Out of context (seed 1) the lane unit reaches 185.6 MHz, against 201.6 MHz on the netlist before the change, whose worst path was in the deskew. Its worst path is now the counter sum from sum_value through the AND-OR and a 4-cell carry into sum_upper_below (5.39 ns, 3.44 ns of it routing), which abc maps with three cells for the AND-OR and three for the flag of the blocks below. Earlier out-of-context trials of an increment in two 14-bit halves joined in stage 3 (168.4 MHz on seed 1) and of the landed value and the RAM entry chosen in stage 1 (191.3 MHz) were dropped. Only a whole-device route shows whether the select copies take these paths off the worst list.
+The counter pipeline's selects and compares all start from flops. The block keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block, because yosys had merged the gather select into the RAM address copy and hung the gathers, the compares and the valid select on the net that addresses 33 words of LUT RAM. Every slot's compares against the slots one, two and three stages on are made a cycle early and registered: a scan slot's from the scan's next counter, which is a register of its own, and a request slot's from the counter of the address at the block's input, in separate flops, so that take_read has only the valid select in front of it. Each byte of the forwarding AND-OR takes its four selects from kept copies of its own, because one select flop for all 32 bits spread over 8 to 10 columns with 3.3 ns of routing in the route of shipping seed 1 on commit 2d1df61. The upper increment is split into four 7-bit blocks, so the longest carry behind the AND-OR is 4 cells (in the shipping netlist of commit c93361d 10 cells from a select copy to sum_upper_below, where 18 reached sum_upper_full on commit 2d1df61). None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top block of the upper increment picked without the carry of the block below it, or without saturation must fail it. Out of context on seed 1 the lane unit reaches 185.6 MHz on commit c93361d, against 201.6 MHz on commit 2d1df61, whose worst path was in the deskew (runs/draft-rx2.md). Its worst path is now the counter sum from sum_value through the AND-OR and a 4-cell carry into sum_upper_below (5.39 ns, 3.44 ns of it routing), which abc maps with three cells for the AND-OR and three for the flag of the blocks below. Earlier out-of-context trials of an increment in two 14-bit halves joined in stage 3 (168.4 MHz on seed 1) and of the landed value and the RAM entry chosen in stage 1 (191.3 MHz) were dropped. Only a whole-device route shows whether the select copies take these paths off the worst list.
 
-The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well. These flops and the lanes load from a first stage of kept copies of rx_rst (one per half of the lanes, one for the shared units), because the synchronizer sits with the clock module (doc/implementation.rst, Clock and reset plan).
+The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well. These flops and the lanes load from a first stage of kept copies of rx_rst (one per half of the lanes, one for the shared units), because the synchronizer sits with the clock module, 61 columns from plane A's register block in the route of upgrade seed 2 on commit 2d1df61 (doc/implementation.rst, Clock and reset plan).
 
 The round robin search runs a cycle ahead of the grant. The next cycle's pending bits follow from the present ones, the grant register and the load pulses, so for each lane that may be the last one granted the arbiter registers, one-hot, the lane that the search picks after it. The grant then only selects the entry of the last granted lane (also held one-hot) and masks the lane granted in the cycle before. This gives in every cycle the grant of the one-cycle search it replaces. Each row's order after lane h is two windows of four lanes, the one from h + 1 and the one from h + 5, which ends with h. Each of the eight windows has its first request and its any-request as kept terms, and each entry is one function of at most three of them. The pending clear takes a grant copy of its own (grant_clear), so the search does not share the grant net with the selects, and a simulation check compares the copy with the grant. In run 40 abc had shared the masks along each row into chains, 8 LUT levels from the grant to the search register in the shipping image (7.61 ns, shipping seed 2). The keeps are not a hard boundary for abc, which still duplicates a next pending bit into a window term where that saves area. With rx_word_path synthesized alone (synth_ecp5, counted by flow/logic_depth.py) the search register is now 4 logic cells from the grant, against 5 before. In the lane unit's out-of-context netlist it is 4 to 5 cells (commits 1a3f15d and 3bab945), against 5 before, so the gain in the device is known only from a whole-device route.
 

@@ -63,7 +63,8 @@ The lane unit is slower out of context on seed 1 after the change. Its worst pat
 - `make -C tb/unit lane-regs lane-regs-broken` on commit c93361d: the bench passes (105,650 events, 5,074 counter reads), and the far, landed, carry and saturate copies fail with 884, 31, 31 and 1 errors. The landed copy now edits the early request compare, and the carry copy drops the flag of block 2 from the top block's select.
 - `make -C tb/unit fifo word-path train` on commit 5ebea4a (rx_regs and link_rx_lanes are not in these benches): all pass.
 - `make lint`: clean on commit 5ebea4a.
-- `python3 flow/reset_copies.py build/shipping/linecard.json tests/cases/reset_copies/linecard.txt --image shipping` on commit c93361d: all 46 blocks hold one flop per instance and bit, with rx_rst_lanes at 4 and rx_rst_shared at 2 flops. A copy of the rules asking 6 flops of rx_rst_lanes fails.
+- `python3 flow/reset_copies.py build/IMAGE/linecard.json tests/cases/reset_copies/linecard.txt --image IMAGE` on the netlists of commit c93361d: all 46 (shipping) and 51 (upgrade) blocks hold one flop per instance and bit, with rx_rst_lanes at 4 and rx_rst_shared at 2 flops. A copy of the rules asking 6 flops of rx_rst_lanes fails on the shipping netlist. The whole `make reset-copies` target, with its small case, was not run.
+- In both netlists every link keeps four flops of each of take_sum, take_write, take_landed and take_read and one add_forward.
 
 ## Not run
 
