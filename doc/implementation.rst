@@ -139,7 +139,7 @@ lane_clock_start brings up each lane domain on mgmt_clk: the edge clock is stopp
 
 Every release is held for 16 cycles of the domain's own clock (reset_sync), so that the far side of each FIFO sees the reset through its two-flop synchronizer even from a faster clock.
 
-The synchronizers sit with the clock module, far from most of their loads. The receive and transmit lane units and the ports therefore take the synchronous reset of their lane, gtx_clk and rxc domains from a flop of their own, one cycle behind the synchronizer's output. Each side of a CDC FIFO (async_fifo, the port TX FIFO) likewise holds its pointers from a flop of its own, set from its domain reset and the other side's reset crossing, so the synchronizer's output reaches only flop inputs there. The DDR cells and the asynchronous presets of the reset crossings keep the synchronizer's output. The extra cycle of reset is hidden from register accesses, because reg_bridge synchronizes the domain reset through two flops before it issues a request, so its first request after a release comes two cycles after every local copy and FIFO hold of that domain has fallen. The receive lanes sit up to 61 columns from their synchronizer (upgrade seed 2 on commit 2d1df61), so link_rx_lanes passes rx_rst through a second stage of kept copies first (one per half of the lanes and one for the shared units and the CDC FIFO's write side), and everything in the link, the DDR cells included, takes its reset from that stage. Their local copies fall two cycles after the synchronizer, the order of release inside the link is unchanged, and the bridge's first request still reaches the register block after every copy has fallen, because it passes the request stage of link_rx_lanes on the way. core_rst keeps its direct fan-out in the core, except at the FIFO holds.
+The synchronizers sit with the clock module, far from most of their loads. The receive and transmit lane units and the ports therefore take the synchronous reset of their lane, gtx_clk and rxc domains from a flop of their own, one cycle behind the synchronizer's output. Each side of a CDC FIFO (async_fifo, the port TX FIFO) likewise holds its pointers from a flop of its own, set from its domain reset and the other side's reset crossing, so the synchronizer's output reaches only flop inputs there. The DDR cells and the asynchronous presets of the reset crossings keep the synchronizer's output. The extra cycle of reset is hidden from register accesses, because reg_bridge synchronizes the domain reset through two flops before it issues a request, so its first request after a release comes two cycles after every local copy and FIFO hold of that domain has fallen. The receive lanes sit up to 61 columns from their synchronizer (upgrade seed 2 on commit 2d1df61), so link_rx_lanes passes rx_rst through a second stage of kept copies first (one per half of the lanes and one for the shared units and the CDC FIFO's write side), and everything in the link, the DDR cells included, takes its reset from that stage. Their local copies fall two cycles after the synchronizer, the order of release inside the link is unchanged (the RX CDC FIFO's write side holds from the third cycle of rx_rst, together with the deskew that writes it), and the bridge's first request still reaches the register block after every copy has fallen, because it passes the request stage of link_rx_lanes on the way. core_rst keeps its direct fan-out in the core, except at the FIFO holds.
 
 The replay unit of each upgrade link core spans many columns, and one copy of core_rst placed beside it still reached flops 35 columns away (run 34). It therefore takes core_rst itself and makes five kept copies of it, one per group of its loads (doc/design.rst, Replay unit). Like every other copy they fall one cycle after core_rst, so the replay unit leaves reset in the same cycle as the rest of its link core, and the register bridge's margin above holds for them too. In the routed reports these copies are link_a.replay.retx.pointer_rst and its siblings, and replay_rst no longer exists.
 
