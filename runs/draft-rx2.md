@@ -63,9 +63,13 @@ The lane unit is slower out of context on seed 1 after the change. Its worst pat
 - `make -C tb/unit lane-regs lane-regs-broken` on commit c93361d: the bench passes (105,650 events, 5,074 counter reads), and the far, landed, carry and saturate copies fail with 884, 31, 31 and 1 errors. The landed copy now edits the early request compare, and the carry copy drops the flag of block 2 from the top block's select.
 - `make -C tb/unit fifo word-path train` on commit 5ebea4a (rx_regs and link_rx_lanes are not in these benches): all pass.
 - `make lint`: clean on commit 5ebea4a.
+- Shipping CI tests of the receive lanes, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/ci.txt --only ...` on the testbench of commit a5b3603 (rx_regs logic of c93361d), one and then two jobs: test_relock_error_burst, test_lane_counters_clock_stop, test_access_clock_race, test_rx_reset_stale, test_relock_clock_stop, test_access_lane_clock_stop, test_lane_word_slip, test_lane_loss, test_errors, test_smoke, test_reset_rxa and test_reset_rxb all pass. The other tests of the set, the upgrade set and the planted-bug check were not run.
+- `make crossings` passes (101 instances, doc/crossings.rst unchanged), and flow/lane_stage_check.py passes both netlists of commit c93361d (74 signals).
 - `python3 flow/reset_copies.py build/IMAGE/linecard.json tests/cases/reset_copies/linecard.txt --image IMAGE` on the netlists of commit c93361d: all 46 (shipping) and 51 (upgrade) blocks hold one flop per instance and bit, with rx_rst_lanes at 4 and rx_rst_shared at 2 flops. A copy of the rules asking 6 flops of rx_rst_lanes fails on the shipping netlist. The whole `make reset-copies` target, with its small case, was not run.
 - In both netlists every link keeps four flops of each of take_sum, take_write, take_landed and take_read and one add_forward.
 
 ## Not run
+
+The RX CDC FIFO's write side now holds from the third cycle of rx_rst, with the deskew that writes it, where the specification's rule for CDC FIFOs (Domain resets) names the second cycle of a reset. The order inside the link is that of before, one cycle later, and the specification's sentence was not changed here.
 
 No whole-device route was made of this change. The routed reset spread rule (flow/reset_spread.py) therefore has not judged the new reset nets, and none of the eight paths above is shown fixed in the device. make regaccess-check was not run whole. The bridge is not changed.
