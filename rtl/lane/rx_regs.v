@@ -62,6 +62,8 @@ module rx_regs (
         counter_of = (a[5:3] == 3'd0) ? 6'd32 : {1'b0, a[4:3] ^ 2'b10, a[2:0]};
     endfunction
 
+    wire [5:0] request_next = counter_of(reg_addr[5:0]);
+
     reg        request, writing;
     reg [11:0] address;
     reg [5:0]  count_index;
@@ -71,7 +73,7 @@ module rx_regs (
         request     <= reg_req & ~rst;
         writing     <= reg_write;
         address     <= reg_addr;
-        count_index <= counter_of(reg_addr[5:0]);
+        count_index <= request_next;
         control_bit <= reg_wdata[0];
     end
 
@@ -172,7 +174,7 @@ module rx_regs (
             scan_bit  <= {scan_bit[COUNTERS-2:0], scan_bit[COUNTERS-1]};
         end
 
-    wire [5:0]  slot_next = reg_req ? counter_of(reg_addr[5:0]) : request ? scan : scan_next;
+    wire [5:0]  slot_next = reg_req ? request_next : request ? scan : scan_next;
 
     // The slot index has three copies with the same value: the gather
     // select, the RAM address and the valid bit select. Each block is kept,
@@ -260,34 +262,41 @@ module rx_regs (
     // the valid bit are taken in stage 1, against the slots then one stage
     // further on, and leave one-hot selects, so this stage is an AND-OR
     // behind registers.
+    // Each byte of the AND-OR takes its selects from kept copies of its own,
+    // because one set of selects for all 32 bits spread over 8 to 10 columns
+    // and took 3.3 ns of routing in a whole-device route.
     reg  [31:0] sum_value, write_value, landed_value;
     reg  [3:0]  sum_add;
     reg  [5:0]  sum_index, write_index;
     reg         sum_slot, sum_host, sum_clear;
     reg         write_slot;
-    reg         take_sum, take_write, take_landed, take_read;
+    reg         add_forward;
 
     (* keep *)
     reg  [5:0]  compare_index;
 
-    // For a scan slot the three compares are made a cycle early, on the
-    // scan's next slot against the slots then one stage nearer, so they
-    // start from flops. A request slot compares its registered counter
-    // index in this cycle instead, so that no compare hangs on the request
-    // stage in front of the block. The check below holds both to the
-    // compares of the slot index.
+    // Every slot's three compares are made a cycle early against the slots
+    // then one stage nearer and registered, so only the valid select stands
+    // in front of the selects. A scan slot compares the scan's next counter
+    // and a request slot the counter of the incoming address, in flops of
+    // their own, so the request's compares do not wait for the scan choice.
+    // The check below holds them to the compares of the slot index.
     wire [5:0]  scan_slot_next = request ? scan : scan_next;
-    reg         near_early, far_early, landed_early;
+    reg         near_scan, far_scan, landed_scan;
+    reg         near_request, far_request, landed_request;
 
     always @(posedge clk) begin
-        near_early   <= ~rst & (scan_slot_next == slot_index);
-        far_early    <= ~rst & read_slot & (scan_slot_next == compare_index);
-        landed_early <= ~rst & sum_slot & (scan_slot_next == sum_index);
+        near_scan      <= ~rst & (scan_slot_next == slot_index);
+        far_scan       <= ~rst & read_slot & (scan_slot_next == compare_index);
+        landed_scan    <= ~rst & sum_slot & (scan_slot_next == sum_index);
+        near_request   <= ~rst & (request_next == slot_index);
+        far_request    <= ~rst & read_slot & (request_next == compare_index);
+        landed_request <= ~rst & sum_slot & (request_next == sum_index);
     end
 
-    wire near_hit   = ~rst & (request ? read_slot & (count_index == compare_index) : near_early);
-    wire far_hit    = ~rst & (request ? sum_slot & (count_index == sum_index) : far_early);
-    wire landed_hit = ~rst & (request ? write_slot & (count_index == write_index) : landed_early);
+    wire near_hit   = ~rst & (request ? near_request : near_scan);
+    wire far_hit    = ~rst & (request ? far_request : far_scan);
+    wire landed_hit = ~rst & (request ? landed_request : landed_scan);
     wire entry_hit  = counter_valid[valid_index];
 
 `ifndef SYNTHESIS
@@ -300,39 +309,74 @@ module rx_regs (
 `end_keywords
 `endif
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         compare_index <= slot_index;
-        take_sum      <= near_hit & ~(read_host & read_clear);
-        take_write    <= ~near_hit & far_hit;
-        take_landed   <= ~near_hit & ~far_hit & landed_hit;
-        take_read     <= ~near_hit & ~far_hit & ~landed_hit & entry_hit;
-    end
 
-    wire [31:0] start_value = ({32{take_sum}}    & sum_value)
-                            | ({32{take_write}}  & write_value)
-                            | ({32{take_landed}} & landed_value)
-                            | ({32{take_read}}   & read_value);
+    (* keep *)
+    always @(posedge clk)
+        add_forward <= near_hit & ~(read_host & read_clear);
 
-    // The upper 28 bits are also incremented here, so that stage 3 only
-    // picks them by the carry of a 4-bit add. Their carry out is the
-    // saturation term.
+    wire [31:0] start_value;
+    genvar b;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : bytes
+            reg take_sum, take_write, take_landed, take_read;
+
+            (* keep *)
+            always @(posedge clk) begin
+                take_sum    <= near_hit & ~(read_host & read_clear);
+                take_write  <= ~near_hit & far_hit;
+                take_landed <= ~near_hit & ~far_hit & landed_hit;
+                take_read   <= ~near_hit & ~far_hit & ~landed_hit & entry_hit;
+            end
+
+            assign start_value[8*b +: 8] = ({8{take_sum}}    & sum_value[8*b +: 8])
+                                         | ({8{take_write}}  & write_value[8*b +: 8])
+                                         | ({8{take_landed}} & landed_value[8*b +: 8])
+                                         | ({8{take_read}}   & read_value[8*b +: 8]);
+        end
+    endgenerate
+
+    // The upper 28 bits are also incremented here, in four blocks of seven,
+    // so that stage 3 only picks each block by the carry of a 4-bit add and
+    // the carry outs of the blocks below it, which are registered as one
+    // flag per block. All four carry outs together are the saturation term.
+    wire [27:0] upper_next;
+    wire [3:0]  block_full;
     reg  [27:0] sum_upper_next;
-    reg         sum_upper_full;
+    reg  [4:0]  sum_upper_below;        // bit j: every block below block j is all ones
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : blocks
+            assign {block_full[b], upper_next[7*b +: 7]} = {1'b0, start_value[4 + 7*b +: 7]} + 8'd1;
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        sum_value <= start_value;
-        {sum_upper_full, sum_upper_next} <= {1'b0, start_value[31:4]} + 29'd1;
-        sum_add   <= {1'b0, gather_add[gather_group]} + (take_sum ? sum_add : 4'd0);
-        sum_index <= compare_index;
-        sum_slot  <= read_slot & ~rst;
-        sum_host  <= read_host;
-        sum_clear <= read_clear;
+        sum_value       <= start_value;
+        sum_upper_next  <= upper_next;
+        sum_upper_below <= {&block_full[3:0], &block_full[2:0], &block_full[1:0], block_full[0], 1'b1};
+        sum_add         <= {1'b0, gather_add[gather_group]} + (add_forward ? sum_add : 4'd0);
+        sum_index       <= compare_index;
+        sum_slot        <= read_slot & ~rst;
+        sum_host        <= read_host;
+        sum_clear       <= read_clear;
     end
 
     // STAGE 3: SUM AND ANSWER
     wire [4:0]  sum_low   = {1'b0, sum_value[3:0]} + {1'b0, sum_add};
-    wire        saturate  = sum_upper_full & sum_low[4];
-    wire [31:0] sum       = {sum_low[4] ? sum_upper_next : sum_value[31:4], sum_low[3:0]};
+    wire        saturate  = sum_low[4] & sum_upper_below[4];
+    wire [27:0] sum_upper;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : picks
+            assign sum_upper[7*b +: 7] = (sum_low[4] & sum_upper_below[b]) ? sum_upper_next[7*b +: 7]
+                                                                           : sum_value[4 + 7*b +: 7];
+        end
+    endgenerate
+
+    wire [31:0] sum       = {sum_upper, sum_low[3:0]};
     wire [31:0] total     = saturate ? 32'hFFFF_FFFF : sum;
 
     always @(posedge clk) begin
