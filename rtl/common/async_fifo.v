@@ -151,36 +151,30 @@ module async_fifo #(
 
             assign wr_full = wr_hold | (wr_used >= DEPTH - 1);
         end else begin : fill_from_registers
-            // The fill and its full flag are both formed from registered
-            // pointers, once for a write in this cycle and once without, and
-            // wr_accept only picks one, so the compare, the accept and the
-            // add no longer close one loop through two carry chains. wr_used
-            // and wr_full keep the values of the one-step form in every cycle.
+            // Both fills, with a write in this cycle (from a registered
+            // wr_ptr + 1) and without, are subtracted in parallel, and
+            // wr_accept only picks one. The full flag is decoded from the
+            // registered fill on bits, with no carry, so no loop passes
+            // through a carry chain. It has the value of the one-step form's
+            // flag in every cycle and adds no staleness.
             reg  [P-1:0] wr_ptr_ahead;  // wr_ptr + 1
-            reg          used_full;
 
             wire [P-1:0] used_idle  = wr_ptr - rd_ptr_at_wr;
             wire [P-1:0] used_write = wr_ptr_ahead - rd_ptr_at_wr;
-
-            // DEPTH - 1 or more, as bits, so that no carry chain follows the subtraction
-            wire idle_full  = used_idle[P-1]  | (&used_idle[P-2:0]);
-            wire write_full = used_write[P-1] | (&used_write[P-2:0]);
 
             always @(posedge wr_clk)
                 if (wr_hold) begin
                     wr_ptr_ahead <= {{(P-1){1'b0}}, 1'b1};
                     wr_used      <= {P{1'b0}};
-                    used_full    <= 1'b0;
                 end else if (wr_accept) begin
                     wr_ptr_ahead <= wr_ptr_ahead + 1'b1;
                     wr_used      <= used_write;
-                    used_full    <= write_full;
                 end else begin
                     wr_used      <= used_idle;
-                    used_full    <= idle_full;
                 end
 
-            assign wr_full = wr_hold | used_full;
+            // DEPTH - 1 or more
+            assign wr_full = wr_hold | wr_used[P-1] | (&wr_used[P-2:0]);
         end
     endgenerate
 

@@ -167,10 +167,10 @@ fifo:
 	grep -q "^async_fifo_tb: PASS" $(BUILD)/async_fifo.log
 
 # Copies the bench must fail: a second step that keeps only the last block
-# parity above each bit (blocks), and a full flag that ignores the word
-# written in this cycle (full)
+# parity above each bit (blocks), and a full flag that is raised only at a
+# fill of DEPTH, one word late (full)
 EDIT_fifo_blocks := s/converted\[i\] = converted\[i\] ^ block_parity\[n\];/converted[i] = block_parity[n];/
-EDIT_fifo_full   := s/used_full    <= write_full;/used_full    <= idle_full;/
+EDIT_fifo_full   := s/assign wr_full = wr_hold | wr_used\[P-1\] | (&wr_used\[P-2:0\]);/assign wr_full = wr_hold | wr_used[P-1];/
 
 fifo-broken: fifo-broken-blocks fifo-broken-full
 
