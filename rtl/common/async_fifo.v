@@ -173,8 +173,12 @@ module async_fifo #(
                     wr_used      <= used_idle;
                 end
 
-            // DEPTH - 1 or more
-            assign wr_full = wr_hold | wr_used[P-1] | (&wr_used[P-2:0]);
+            // DEPTH - 1 or more. The two kept terms stop abc chaining the
+            // AND of the nine low bits into four LUTs in a row.
+            (* keep *) wire ones_low  = &wr_used[3:0];
+            (* keep *) wire ones_high = &wr_used[P-3:4];
+
+            assign wr_full = wr_hold | wr_used[P-1] | (wr_used[P-2] & ones_low & ones_high);
         end
     endgenerate
 

@@ -170,7 +170,7 @@ fifo:
 # parity above each bit (blocks), and a full flag that is raised only at a
 # fill of DEPTH, one word late (full)
 EDIT_fifo_blocks := s/converted\[i\] = converted\[i\] ^ block_parity\[n\];/converted[i] = block_parity[n];/
-EDIT_fifo_full   := s/assign wr_full = wr_hold | wr_used\[P-1\] | (&wr_used\[P-2:0\]);/assign wr_full = wr_hold | wr_used[P-1];/
+EDIT_fifo_full   := s/assign wr_full = wr_hold | wr_used\[P-1\] | (wr_used\[P-2\] & ones_low & ones_high);/assign wr_full = wr_hold | wr_used[P-1];/
 
 fifo-broken: fifo-broken-blocks fifo-broken-full
 

@@ -73,8 +73,9 @@ module async_fifo_tb;
     end
 
     // WRITE-SIDE FILL
-    // The two-step FIFO forms its fill and full flag from registered
-    // pointers. Both must equal the one-cycle sum of its own pointers.
+    // The two-step FIFO forms its fill from registered pointers and decodes
+    // its full flag from the fill. Both must follow the one-cycle sum of its
+    // own pointers.
     reg  [9:0] sum_used = 10'd0;
     reg        sum_known = 1'b0;
     integer    full_cycles = 0;
