@@ -272,7 +272,9 @@ The word multiplexer is split by lane pairs. Each pair has a select copy of its 
 
 The RX CDC FIFO sets READ_POINTER_STEPS = 2 in async_fifo, so its write side converts the synchronized read pointer from Gray code in two registered steps. A binary bit is the parity of its Gray bit and all bits above it: the first step registers that parity inside each block of three bits, and the second adds the parities of the whole blocks above, so no bit has more than four inputs in either step. In the lane unit's out-of-context netlist the steps take 2 and 3 logic cells, against 5 for the one-step conversion (runs/38-word-path-splits.md). The write side's fill then follows the reads one lane cycle later, so it can read one word high but never low. The read side, and with it a word's residence, is unchanged, and the other async_fifo instances convert in one step. A unit bench (tb/unit/async_fifo_tb.sv, make -C tb/unit fifo) runs both conversions side by side on the same traffic, with resets of either side, and requires the two-step pointer to equal the one-step pointer of the cycle before, the two fills to differ by at most one word, and the read sides to match. A copy with a broken second step must fail it.
 
-The write side's fill and full flag in this FIFO are formed from registered pointers only. Both the fill with a write in this cycle (from a registered wr_ptr + 1) and the fill without one are subtracted from rd_ptr_at_wr in parallel, each full compare is made on bits (DEPTH − 1 or more), and wr_accept only selects which pair is registered. In run 40 the one-step form closed a loop from wr_used through the carry chain of its full compare, wr_accept and the carry chain of the add back to wr_used (21 cells, 7.43 ns, shipping seed 4). Now wr_accept is one LUT from the registered full flag and drives only selects and enables. The fill and the full flag keep the values of the one-step form in every cycle, so nothing that reads them sees a change and no cycle of staleness is added. The fill feeds only the overflow flag of link_rx_lanes (a write offered at a fill of 511 stops deskew and realigns), which therefore fires in the same cycles as before. The bench requires the fill to equal the one-cycle sum of the FIFO's own pointers and the full flag to follow it in every cycle, and a copy whose full flag ignores the word written in this cycle must fail it. The other async_fifo instances keep the one-step logic.
+The write side's fill in this FIFO is formed from registered pointers only. Both the fill with a write in this cycle (from a registered wr_ptr + 1) and the fill without one are subtracted from rd_ptr_at_wr in parallel, and wr_accept only selects which one wr_used takes, so wr_used sits behind one 10-bit carry chain and one LUT. The full flag is decoded from the registered wr_used on bits (bit 9, or bits 8 to 0 all set, for DEPTH − 1 or more), with no carry. In run 40 the one-step form closed a loop from wr_used through the carry chain of its full compare, wr_accept and the carry chain of the add back to wr_used (21 cells, 7.43 ns, shipping seed 4). The first split registered the full flag from the two subtractions, so the flag's input still passed a carry chain and a 9-input AND (11 levels with 5.28 ns of routing, upgrade seed 1 of the routes of commit 2d1df61, rxa_clk 142.3 MHz). Now the only loop runs from wr_used through the full decode and wr_accept into the select of wr_used. In the lane unit's out-of-context netlist of commit a35bfcd it takes three LUT levels, and wr_ptr or rd_ptr_at_wr reaches wr_used through five carry cells and one LUT (flow/logic_depth.py). abc first chained the AND of the nine low bits into four LUTs in a row (five levels round the loop), so the decode keeps two partial ANDs (bits 3 to 0 and 7 to 4) as kept nets.
+
+The decoded flag has the value of the registered one in every cycle, because that register was loaded with the same decode of the value that wr_used took in the same edge. The fill and the full flag therefore keep the values of the one-step form, and no cycle of staleness is added. wr_used is wr_ptr less the read pointer of the cycle before, so it counts every word written up to this cycle and can read at most one word high, as stated above. The two readers see this as follows. The write gate (wr_accept) refuses a word at a fill of 511, so a fill that reads one high can refuse a word one cycle early and never takes a word into a full memory. The overflow flag of link_rx_lanes (a write offered at a fill of 511 stops deskew and realigns) fires in the same cycles as before. The stripe rate is at most 71.64 M words/s against 90 M reads, so neither fires in operation. The bench requires the fill to equal the one-cycle sum of the FIFO's own pointers and the full flag to follow it in every cycle. A copy whose full flag rises only at a fill of 512 must fail it.
 
 A staged word that changes in cycle c is granted between c + 1 and c + 8, since at most seven other lanes can be ahead of it. A lane's next word arrives 16 or 17 cycles after its last, so it can be granted again 9 cycles after its previous grant at the earliest, and its state is written back well before. In simulation, rx_word_path checks this on every grant (lane_hazard) and stops on a load pulse that finds its lane's pending bit still set (word overrun). LUT RAM has no reset, so each lane has a valid bit in flip-flops for its word path state (state_valid) and for its training state. An entry without its valid bit reads as the initial state. The word path bit is cleared by the domain reset and by the lane's word lock loss, and the training bit by the domain reset and by RX_CONTROL. A write-back of a word read before such a clear is dropped.
 
@@ -300,7 +302,7 @@ The delay count and direction are one bus from the controller to every lane, so 
 
 The training controller sees a lane's busy flag and word lock only through the stages, so a command's effect reaches it 2S cycles later than without them. The loop from a word to the first word that shows its command's effect is 7 + 2S cycles, and the lane's hold-off counter passes over any word inside it (Relock and deskew, Lane stages, in the specification). In simulation, rx_eye_train stops on a read of a lane before its last state is written back and on a word judged inside a command's loop. The controller alone is benched by make -C tb/unit train, with copies that break each check.
 
-S is set per lane by LANE_STAGES of link_rx_lanes, two bits per lane, and linecard_top gives plane A one stage on every lane (16'h5555) and plane B two (16'hAAAA). We chose it from the eight placements of run 40 (commit 542e28a, both images, seeds 1 to 4), which were made with S = 2 on every lane. flow/lane_stage_distance.py reads their placement.csv files and prints the table below. For each lane it takes the worst Manhattan distance over the eight runs from the lane's input cell at its pin to the median position of its word path pair (the pair's select and window register, which take the staged word) and to the median of the training controller's cells, and the same distances from the median of the lane's gearbox cells.
+S is set per lane by LANE_STAGES of link_rx_lanes, two bits per lane, and linecard_top gives plane A one stage on every lane (16'h5555) and plane B two (16'hAAAA). We chose it from sixteen routed placements: the eight of run 40 (commit 542e28a, both images, seeds 1 to 4, S = 2 on every lane) and the eight of commit 2d1df61 (the same images and seeds, S = 1 on plane A and 2 on plane B). flow/lane_stage_distance.py reads their placement.csv files and prints the table below. For each lane it takes the worst Manhattan distance over the runs from the lane's input cell at its pin to the median position of its word path pair (the pair's select and window register, which take the staged word) and to the median of the training controller's cells, and the same distances from the median of the lane's gearbox cells. It also gives the widest span from a flop of the gearbox's word offset to a flop of the lane's first outward stage.
 
 The pin is the only fixed end, because the placer moves the gearbox and the stages with the shared logic. Between the pin and a shared register a signal takes S + 2 register hops: between the I/O cell and the lane's first or last flop (the gearbox input or the delay sequencer), the S stages, and into the shared unit. A hop of routing covers about 22 tiles at 150 MHz (6.05 ns of routing over 25 rows on the worst rxa_clk path of run 25). A lane therefore takes the least S from 1 to 3 for which both of its pin distances stay within 22 (S + 2) tiles, and each link takes the largest S of its lanes.
 
@@ -312,27 +314,33 @@ The pin is the only fixed end, because the placer moves the gearbox and the stag
      - Pin to controller, tiles
      - Gearbox to pair, tiles
      - Gearbox to controller, tiles
+     - Offset to first stage, tiles
      - S for the lane
    * - plane A, lanes 0 to 7
-     - 20 to 30
+     - 20 to 41
      - 41 to 50
      - 6 to 12
      - 22 to 37
+     - 34 to 53
      - 1
    * - plane B, lanes 0 to 6
      - 48 to 53
-     - 72 to 81
+     - 78 to 87
      - 7 to 14
-     - 36 to 39
+     - 40 to 45
+     - 35 to 48
      - 2
    * - plane B, lane 7
      - 26
-     - 46
+     - 51
      - 5
-     - 35
+     - 40
+     - 45
      - 1
 
-On both planes the controller, not the word path, sets S. Plane A stays within the 66 tiles of one stage with 16 to spare, and plane B within the 88 tiles of two stages with 7 to spare. Plane B's lane 7 alone would take one stage, but it keeps the link's two, so that the lanes of a link reach the shared side in the order in which their gearboxes complete, which the deskew region count and the arbiter's re-entry case (test_lane_reentry) were worked for. The gearboxes sit 5 to 14 tiles from their pair windows, so the placer pulls each lane's logic toward the word path and leaves the long hop at the pin. The placements were made with two stages on plane A, so a route with one may place plane A's shared logic differently, and only whole-device routes show the result. The earlier choice, from run 28's placements with one stage allowed only within 30 tiles of the pin, gave S = 2 on every lane. The stages add S lane cycles each way.
+On both planes the controller, not the word path, sets S. Plane A stays within the 66 tiles of one stage with 16 to spare, and plane B within the 88 tiles of two stages with 1 to spare (lane 0 on upgrade seed 3 of commit 2d1df61, 81 in run 40). Plane B's lane 7 alone would take one stage, but it keeps the link's two, so that the lanes of a link reach the shared side in the order in which their gearboxes complete, which the deskew region count and the arbiter's re-entry case (test_lane_reentry) were worked for. The earlier choice, from run 28's placements with one stage allowed only within 30 tiles of the pin, gave S = 2 on every lane. The stages add S lane cycles each way.
+
+The one lane path among the worst paths of those routes does not depend on S. On upgrade seed 3 (rxa_clk 146.2 MHz) lane 7's word offset at (22,7) selects a bit of the word into its first stage at (3,11), two LUT levels with 6.07 ns of routing. The gearbox's shift and window registers and the first stage sit along the pin, while the offset sits with the gearbox's control 15 to 20 columns in, and its two flops reach all 67 word multiplexers. That span is 28 to 40 tiles with one stage on plane A and was 34 to 53 tiles with two in run 40, because the multiplexers lie ahead of the first stage whatever S is. A second stage on plane A would therefore add a lane cycle each way and leave the path as it is, so S stays as it was. The path needs the offset copied per group of word bits beside the multiplexers, loaded with the take in the same cycle as the offset itself. rx_gearbox does not yet present its next offset for that, so the copies are not in the design.
 
 Replay unit (upgrade image)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,6 +39,13 @@ def group(cells, prefix, path):
     return median_point(points)
 
 
+def cells_under(cells, prefix, path):
+    points = [point for name, point in cells.items() if name.startswith(prefix)]
+    if not points:
+        sys.exit(f"lane_stage_distance: {path} has no cell under {prefix}")
+    return points
+
+
 def measure(cells, path):
     """Per plane and lane: pin and gearbox distances to the word path's lane pair and to the controller."""
     result = {}
@@ -52,11 +59,16 @@ def measure(cells, path):
             pin = cells[pin_name]
             gearbox = group(cells, unit + f"lanes[{lane}].lane.gearbox.", path)
             pair = group(cells, unit + f"word_path.pairs[{lane // 2}].", path)
+            # The word offset selects every bit of the word ahead of the
+            # first stage, so its flops reach every first stage flop
+            offset = cells_under(cells, unit + f"lanes[{lane}].lane.gearbox.window_offset", path)
+            first = cells_under(cells, unit + f"lanes[{lane}].lane.out_stages[1].stage", path)
             result[plane, lane] = {
                 "gearbox_path": distance(gearbox, pair),
                 "gearbox_train": distance(gearbox, controller),
                 "pin_path": distance(pin, pair),
                 "pin_train": distance(pin, controller),
+                "offset_stage": max(distance(a, b) for a in offset for b in first),
             }
     return result
 
@@ -92,8 +104,8 @@ def main():
 
     print(f"Worst of {len(runs)} placements, Manhattan tiles, {HOP_TILES} tiles a hop")
     print()
-    print("| Plane | Lane | Pin to word path pair | Pin to controller | Gearbox to word path pair | Gearbox to controller | S for the lane | S for the link |")
-    print("|---|---|---|---|---|---|---|---|")
+    print("| Plane | Lane | Pin to word path pair | Pin to controller | Gearbox to word path pair | Gearbox to controller | Offset to first stage | S for the lane | S for the link |")
+    print("|---|---|---|---|---|---|---|---|---|")
     for plane in PLANES:
         worst = {}
         for lane in range(8):
@@ -103,7 +115,8 @@ def main():
         link_stages = max(lane_stages.values())
         for lane, w in worst.items():
             print(f"| {plane.upper()} | {lane} | {w['pin_path']:.0f} | {w['pin_train']:.0f} | "
-                  f"{w['gearbox_path']:.0f} | {w['gearbox_train']:.0f} | {lane_stages[lane]} | {link_stages} |")
+                  f"{w['gearbox_path']:.0f} | {w['gearbox_train']:.0f} | {w['offset_stage']:.0f} | "
+                  f"{lane_stages[lane]} | {link_stages} |")
 
 
 if __name__ == "__main__":
