@@ -740,7 +740,7 @@ The lane receive pipeline has since taken two lane cycles (13.3 ns) out of that 
 
 The two register stages between each receive lane and the word pipeline (Lane stages) take two lane cycles more (13.3 ns) from the same margin. The row grows to 19 lane cycles (126.7 ns), the held margin shrinks to 260.0 ns, and the one-way path stays 1.775 us. The stages on the training commands and the busy flag lengthen training steps but not the path of a word. Plane A's lanes have since taken one stage (Lane stages), so its words arrive a lane cycle earlier, and the row keeps plane B's two.
 
-The word pipeline's arbiter searches a cycle ahead of its grant, and each lane pair reads its words into a register of its own ahead of stage 2 (design notes, Receive lanes). Both give the grants and the stage 2 word in the same cycles as before, so the row stays at 19 lane cycles. The write side of the RX CDC FIFO converts the read pointer in two steps, which delays only its own fill by a lane cycle. The RX CDC row counts the write pointer's way to the core side, which is unchanged, so the one-way path stays 1.775 us. The fill that the lane side compares with 511 words for an overflow can read one word more than with a one-step conversion and never less, and it stays a few words because the core reads every word at once.
+The word pipeline's arbiter searches a cycle ahead of its grant, and each lane pair reads its words into a register of its own ahead of stage 2 (design notes, Receive lanes). Both give the grants and the stage 2 word in the same cycles as before, so the row stays at 19 lane cycles. The write side of the RX CDC FIFO converts the read pointer in two steps, which delays only its own fill by a lane cycle. The RX CDC row counts the write pointer's way to the core side, which is unchanged, so the one-way path stays 1.775 us. The fill that the lane side compares with 511 words for an overflow can read one word more than with a one-step conversion and never less, and it stays a few words because the core reads every word at once. The write gate's full flag is decoded from the same fill in the same cycle, so it refuses a word at most one cycle early and never lets one into a full memory.
 
 A retransmit control word waits for a control-word slot behind at most the rest of one burst and the idle control word that ends it, 33 words or 5 stripe slots (558 ns). The ack round trip is:
 
