@@ -6,7 +6,7 @@ module async_fifo #(
     parameter DEPTH_LOG2 = 9,
     parameter FILL_FROM_OUTPUT = 0,     // writer's fill counts the words in the output registers too
     parameter EBR_OUTPUT_REGISTER = 0,  // 512 words in DP16KD with their output registers
-    parameter READ_POINTER_STEPS = 1    // registered steps of the writer's Gray-to-binary conversion, 1 or 2
+    parameter READ_POINTER_STEPS = 1    // registered steps of the writer's Gray-to-binary conversion, 1 or 2 (2 needs DEPTH_LOG2 of 6 or more)
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
