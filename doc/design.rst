@@ -340,7 +340,7 @@ The pin is the only fixed end, because the placer moves the gearbox and the stag
 
 On both planes the controller, not the word path, sets S. Plane A stays within the 66 tiles of one stage with 16 to spare, and plane B within the 88 tiles of two stages with 1 to spare (lane 0 on upgrade seed 3 of commit 2d1df61, 81 in run 40). Plane B's lane 7 alone would take one stage, but it keeps the link's two, so that the lanes of a link reach the shared side in the order in which their gearboxes complete, which the deskew region count and the arbiter's re-entry case (test_lane_reentry) were worked for. The earlier choice, from run 28's placements with one stage allowed only within 30 tiles of the pin, gave S = 2 on every lane. The stages add S lane cycles each way.
 
-The one lane path among the worst paths of those routes does not depend on S. On upgrade seed 3 (rxa_clk 146.2 MHz) lane 7's word offset at (22,7) selects a bit of the word into its first stage at (3,11), two LUT levels with 6.07 ns of routing. The gearbox's shift and window registers and the first stage sit along the pin, while the offset sits with the gearbox's control 15 to 20 columns in, and its two flops reach all 67 word multiplexers. That span is 28 to 40 tiles with one stage on plane A and was 34 to 53 tiles with two in run 40, because the multiplexers lie ahead of the first stage whatever S is. The same path, lane 7's offset at (18,23) to its first stage at (2,20), was already the worst rxa_clk path of upgrade seed 3 in run 33 with two stages on every lane (130.5 MHz, 6.78 ns of routing). A second stage on plane A would therefore add a lane cycle each way and leave the path as it is, so S stays as it was. The path needs the offset copied per group of word bits beside the multiplexers, loaded with the take in the same cycle as the offset itself. rx_gearbox does not yet present its next offset for that, so the copies are not in the design.
+The one lane path among the worst paths of those routes does not depend on S. On upgrade seed 3 (rxa_clk 146.2 MHz) lane 7's word offset at (22,7) selects a bit of the word into its first stage at (3,11), two LUT levels with 6.07 ns of routing. In that run lane 7's shift and window registers and its first stage sit along the pin (columns 2 to 22, median 3), while the offset sits with the gearbox's control 15 to 20 columns in, and its two flops reach all 67 word multiplexers. That span is 28 to 40 tiles with one stage on plane A and was 34 to 53 tiles with two in run 40, because the multiplexers lie ahead of the first stage whatever S is. The same path, lane 7's offset at (18,23) to its first stage at (2,20), was already the worst rxa_clk path of upgrade seed 3 in run 33 with two stages on every lane (130.5 MHz, 6.78 ns of routing). A second stage on plane A would therefore add a lane cycle each way and leave the path as it is, so S stays as it was. The path needs the offset copied per group of word bits beside the multiplexers, loaded with the take in the same cycle as the offset itself. rx_gearbox does not yet present its next offset for that, so the copies are not in the design.
 
 Replay unit (upgrade image)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ flow/lane_stage_distance.py now also prints the widest span from a lane's word o
 
 The pin columns are the worst of all sixteen placements. The pin rule of doc/design.rst still gives S = 1 on plane A (50 of 66 tiles) and S = 2 on plane B (87 of 88 tiles, lane 0 on upgrade seed 3, against 81 in run 40). LANE_STAGES stays 16'h5555 on plane A and 16'hAAAA on plane B, and LANE_UNITS in the Makefile stays as it was.
 
-The upgrade seed 3 path does not depend on S. The gearbox's shift and window registers and the first stage are placed along the pin, and the offset with the gearbox's control 15 to 20 columns in. The offset's two flops select all 67 bits of the word ahead of the first stage, whatever S is, and the span was wider with two stages in run 40. The same path was the worst rxa_clk path of upgrade seed 3 in run 33, with S = 2 on every lane (lane 7, (18,23) to (2,20), 130.5 MHz, 6.78 ns of routing). A second stage on plane A would add a lane cycle each way and leave the path in place.
+The upgrade seed 3 path does not depend on S. On upgrade seed 3 lane 7's shift and window registers and its first stage are placed along the pin (columns 2 to 22, median 3), and the offset with the gearbox's control 15 to 20 columns in. The offset's two flops select all 67 bits of the word ahead of the first stage, whatever S is, and the span was wider with two stages in run 40. The same path was the worst rxa_clk path of upgrade seed 3 in run 33, with S = 2 on every lane (lane 7, (18,23) to (2,20), 130.5 MHz, 6.78 ns of routing). A second stage on plane A would add a lane cycle each way and leave the path in place.
 
 The path needs copies of the offset, one per group of word bits beside its multiplexers, each loaded on the take in the same cycle as window_offset. rx_gearbox holds the next offset in its `offset` register but does not present it, and lane_rx cannot rebuild it. A copy loaded a cycle late would need the word, its pulse and the lane state delayed by a cycle too, which lengthens the training loop past the hold-off that rx_eye_train derives from LANE_STAGES. Neither change was made, so the path stays.
 
