@@ -32,6 +32,8 @@ wr_accept is now two LUTs from a flop where it was one. It drives the enables of
 | make -C tb/unit fifo-broken | a35bfcd | both copies FAIL: blocks (686,714 errors), full (112,210 errors, the flag raised only at a fill of 512: "two-step full flag does not follow its fill") |
 | make lint | a35bfcd | passes |
 
+The sixteen lane tests of the shipping CI set (run 37's list) ran on commit cf56ac6 with their CI seeds, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list <the sixteen tests and seeds of tests/cases/tb/ci.txt> --logs build/tb/lane_logs --jobs 2`, 25 min 35 s of wall time: 16 passed, 0 failed. Every measurement, drop counter line and result line is the same as in the integration's own CI logs of those tests, which ran the RTL of commit 2d1df61 with a later testbench (commit 1126088, whose RTL is that of 2d1df61). Among them are test_relock_near_tap 171.519 us, test_training_closed_hunt 152.802 us, test_lane_reentry 10 cycles and test_xoff_clock_stop 80 words against a limit of 168 (runs/draft-train-ooc.md gives 68 words against 135, measured before the integration).
+
 ## Lane stages
 
 flow/lane_stage_distance.py now also prints the widest span from a lane's word offset flops to the flops of its first outward stage. We ran it on the eight placements of commit 2d1df61 (S = 1 on plane A, 2 on plane B) and on the eight of run 40 (S = 2 on every lane).
@@ -67,4 +69,4 @@ No FIFO path is the worst rx_clk path in any of these runs, before or after. The
 
 - Whole-device place and route of these commits.
 - `make lane-stages` and the other synthesized-image checks (`make reset-copies`, `make crossings`). The lane stages and LANE_UNITS did not change. The FIFO's two kept nets are plain wires, not flops.
-- Top-level tests other than those listed in the commit that records them.
+- The rest of the shipping CI set, the upgrade CI set and `make test` as a whole.
