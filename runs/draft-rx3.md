@@ -50,6 +50,13 @@ The upgrade seed 3 path does not depend on S. On upgrade seed 3 lane 7's shift a
 
 The path needs copies of the offset, one per group of word bits beside its multiplexers, each loaded on the take in the same cycle as window_offset. rx_gearbox holds the next offset in its `offset` register but does not present it, and lane_rx cannot rebuild it. A copy loaded a cycle late would need the word, its pulse and the lane state delayed by a cycle too, which lengthens the training loop past the hold-off that rx_eye_train derives from LANE_STAGES. Neither change was made, so the path stays.
 
+`make -j2 lane-stages` on commit 8810be3 (RTL of cf56ac6) synthesized both images and passed: 83 own stage flops on every plane A lane, 166 on every plane B lane and 31 own copy flops in each controller, with the two-lane case passing with its keeps and failing without them (36 shared bits). It took 13 min 36 s. Against the integration's netlists of commit 2d1df61:
+
+| Cells | shipping 2d1df61 | shipping 8810be3 | upgrade 2d1df61 | upgrade 8810be3 |
+|---|---|---|---|---|
+| LUT4 | 36,465 | 36,482 | 41,439 | 41,392 |
+| TRELLIS_FF | 37,179 | 37,177 | 41,727 | 41,725 |
+
 ## Out of context
 
 Command: `SEED=n sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, two runs at a time, each on a clean `git archive` export of the commit named, with other engineers' jobs on the machine. rx_clk is asked at 217.4 MHz. Wall time is that of the whole script (synthesis, placement, routing).
@@ -68,5 +75,7 @@ No FIFO path is the worst rx_clk path in any of these runs, before or after. The
 ## Not run
 
 - Whole-device place and route of these commits.
-- `make lane-stages` and the other synthesized-image checks (`make reset-copies`, `make crossings`). The lane stages and LANE_UNITS did not change. The FIFO's two kept nets are plain wires, not flops.
+- The other synthesized-image checks (`make reset-copies`, `make crossings`). The FIFO's two kept nets are plain wires, not flops, and no crossing was added or removed.
 - The rest of the shipping CI set, the upgrade CI set and `make test` as a whole.
+
+The two flops fewer in each image are the full flag register that the decode replaced, one per link. The LUT counts move by less than 0.2 %, which is within what abc gives for an unrelated change.
