@@ -57,6 +57,8 @@ The path needs copies of the offset, one per group of word bits beside its multi
 | LUT4 | 36,465 | 36,482 | 41,439 | 41,392 |
 | TRELLIS_FF | 37,179 | 37,177 | 41,727 | 41,725 |
 
+The two flops fewer in each image are the full flag registers that the decode replaced, one per link. The LUT counts move by 17 and −47 cells.
+
 ## Out of context
 
 Command: `SEED=n sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, two runs at a time, each on a clean `git archive` export of the commit named, with other engineers' jobs on the machine. rx_clk is asked at 217.4 MHz. Wall time is that of the whole script (synthesis, placement, routing).
@@ -77,5 +79,3 @@ No FIFO path is the worst rx_clk path in any of these runs, before or after. The
 - Whole-device place and route of these commits.
 - The other synthesized-image checks (`make reset-copies`, `make crossings`). The FIFO's two kept nets are plain wires, not flops, and no crossing was added or removed.
 - The rest of the shipping CI set, the upgrade CI set and `make test` as a whole.
-
-The two flops fewer in each image are the full flag register that the decode replaced, one per link. The LUT counts move by less than 0.2 %, which is within what abc gives for an unrelated change.
