@@ -773,7 +773,7 @@
   // Cuts after 0, 1 and 3 data words in turn, on one plane. Every placed
   // request asks for a burst already sent, so it leaves a hold for the next
   // trial; a trial that finds none starts one again. A step of the spacing
-  // is at most 3 idle words, and the spacing stays at 12 or more, so that an
+  // is at most 3 idle words, and the spacing stays at 8 or more, so that an
   // odd trial cannot throw it far or put the request within 4 cycles of the
   // ack, where only the newer word is kept. Within 3 words of the target the
   // spacing moves by one idle word only, because one idle word there can
@@ -782,6 +782,10 @@
   // one idle word (lead, 0 to 3). That moves the ack's place in its stripe,
   // and with it the new burst's start against the request, so that the
   // cuts between those jumps can be reached.
+  // The released burst starts 9 cycles after the ack with the lanes held at
+  // the low mark, so its words go out one per cycle and only a request
+  // applied in its start cycle cuts it after 0 words. That request comes
+  // fewer than 12 idle words after the ack.
   task automatic placed_cuts(input int plane, output int trials);
     int targets [3] = '{0, 1, 3};
     int spacing = 32;
@@ -816,7 +820,7 @@
         miss = targets[t] - outcome;
         step = outcome == -1 ? 1 : outcome == -2 ? -3 : miss > 3 ? 3 : miss < -3 ? -3 : miss > 0 ? 1 : miss < 0 ? -1 : 0;
         spacing += step;
-        if (spacing < 12) spacing = 12;
+        if (spacing < 8) spacing = 8;
         if (!hit && outcome >= 0 && miss <= 3 && miss >= -3) lead = (lead + 1) % 4;
       end
       if (!hit)
