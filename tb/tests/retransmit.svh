@@ -689,6 +689,7 @@
   // The cut seen on the upstream lanes moves the number of idle words until
   // the cut falls after the wanted count of data words.
   localparam int CUT_TRIALS = 40;
+  localparam int PLACED_BACKLOG = 24;   // upstream frames not yet delivered
 
   int placed_honoured [2];
 
@@ -802,8 +803,13 @@
     foreach (targets[t]) begin
       bit hit = 1'b0;
       for (int trial = 0; trial < CUT_TRIALS && !hit; trial++) begin
+        // The holds keep the link nearly shut while the ports send at line
+        // rate, so a port is topped up only while few frames wait upstream or
+        // its plane has no burst ready. A long search then cannot fill the pool.
         for (int port = 2 * plane; port < 2 * plane + 2; port++)
-          if (tb_phy_queued(port) < 2) tb_up_add(port, 2, 1024, 1024, GOOD, -1);
+          if (tb_phy_queued(port) < 2 && (tb_outstanding(UPSTREAM) < PLACED_BACKLOG ||
+                                          !(plane ? dut.link_b.head_valid : dut.link_a.head_valid)))
+            tb_up_add(port, 2, 1024, 1024, GOOD, -1);
         placed_cut(plane, spacing, lead, number, outcome);
         if (outcome == -3) begin
           placed_hold(plane, number);
