@@ -689,6 +689,7 @@
   // The cut seen on the upstream lanes moves the number of idle words until
   // the cut falls after the wanted count of data words.
   localparam int CUT_TRIALS = 40;
+  localparam int PLACED_BACKLOG = 24;   // upstream frames not yet delivered
 
   int placed_honoured [2];
 
@@ -773,7 +774,7 @@
   // Cuts after 0, 1 and 3 data words in turn, on one plane. Every placed
   // request asks for a burst already sent, so it leaves a hold for the next
   // trial; a trial that finds none starts one again. A step of the spacing
-  // is at most 3 idle words, and the spacing stays at 12 or more, so that an
+  // is at most 3 idle words, and the spacing stays at 8 or more, so that an
   // odd trial cannot throw it far or put the request within 4 cycles of the
   // ack, where only the newer word is kept. Within 3 words of the target the
   // spacing moves by one idle word only, because one idle word there can
@@ -782,6 +783,10 @@
   // one idle word (lead, 0 to 3). That moves the ack's place in its stripe,
   // and with it the new burst's start against the request, so that the
   // cuts between those jumps can be reached.
+  // The released burst starts 9 cycles after the ack with the lanes held at
+  // the low mark, so its words go out one per cycle and only a request
+  // applied in its start cycle cuts it after 0 words. That request comes
+  // fewer than 12 idle words after the ack.
   task automatic placed_cuts(input int plane, output int trials);
     int targets [3] = '{0, 1, 3};
     int spacing = 32;
@@ -798,8 +803,13 @@
     foreach (targets[t]) begin
       bit hit = 1'b0;
       for (int trial = 0; trial < CUT_TRIALS && !hit; trial++) begin
+        // The holds keep the link nearly shut while the ports send at line
+        // rate, so a port is topped up only while few frames wait upstream or
+        // its plane has no burst ready. A long search then cannot fill the pool.
         for (int port = 2 * plane; port < 2 * plane + 2; port++)
-          if (tb_phy_queued(port) < 2) tb_up_add(port, 2, 1024, 1024, GOOD, -1);
+          if (tb_phy_queued(port) < 2 && (tb_outstanding(UPSTREAM) < PLACED_BACKLOG ||
+                                          !(plane ? dut.link_b.head_valid : dut.link_a.head_valid)))
+            tb_up_add(port, 2, 1024, 1024, GOOD, -1);
         placed_cut(plane, spacing, lead, number, outcome);
         if (outcome == -3) begin
           placed_hold(plane, number);
@@ -816,7 +826,7 @@
         miss = targets[t] - outcome;
         step = outcome == -1 ? 1 : outcome == -2 ? -3 : miss > 3 ? 3 : miss < -3 ? -3 : miss > 0 ? 1 : miss < 0 ? -1 : 0;
         spacing += step;
-        if (spacing < 12) spacing = 12;
+        if (spacing < 8) spacing = 8;
         if (!hit && outcome >= 0 && miss <= 3 && miss >= -3) lead = (lead + 1) % 4;
       end
       if (!hit)
