@@ -361,6 +361,22 @@ A retransmit control word is taken in one cycle, which registers its ack's dista
 
 retx_link takes core_rst itself and has five copies of it, one for each group of its loads: the transmit pointer with the word pipeline, the capability, admission, window and ack state, the receiver requests, the buffer copy with the descriptor write and read, and the events with the counters. Each copy is a kept flop, so all of them leave reset in the same cycle as the link core's own copy (Clock and reset plan in doc/implementation.rst).
 
+Transmit pointer wait
+^^^^^^^^^^^^^^^^^^^^^
+
+S0 waits at the low mark instead of choosing an idle control word (specification, Low mark). The whole pipeline from S0 on holds during the wait, so the wait decision is part of the pipeline enable. Whether a slot is stuck (a burst slot in which no burst may start) takes the due check, the descriptor compare and the ack state, and decided in the same cycle that logic sat in front of the enable's whole fan-out. S0 therefore registers a cycle ahead whether the next slot will be stuck (slot_blocked). The pipeline holds when slot_blocked is set, the lanes hold the low mark, a burst is granted or admitted and not yet started, and no honoured request is pending. The enable is then a function of the output buffer's room, that register, the fill compare and a few flops.
+
+slot_blocked is loaded from the terms that will hold in the next cycle:
+
+- whether a burst runs then, from S0's own move in this cycle
+- the due terms (urgent, the accepted count, the ack timer one below its limit), which stay set unless a retransmit control word goes out now
+- the descriptor read's stage before d_*, compared with the pointer, which moves only with a start, a jump or an honoured request
+- the descriptor count with this cycle's write
+
+A term that can change within the cycle is taken toward blocked: an ack in its apply cycle, an ack one step before its apply with a request for sent_top, a pending jump, a pending honour and a clear. A guess toward blocked holds one cycle in which the pipeline could have moved, and the next load sees the real state.
+
+The guess can miss a stuck slot only where a term of may_start changes by itself in the cycle: the capability bit falls, a handshake, a leave or a fallback wait starts, the active format changes, or the sequence state is cleared. may_start then stays low for much longer than a cycle, and no burst could start in it anyway, so at most one idle control word goes out at the start of such a change and the wait begins a cycle later. In simulation retx_link compares slot_blocked with the present stuck slot in every cycle where tx_ready is high and the wait is wanted, reports an error where the slot is stuck and slot_blocked is clear outside those changes, and prints at the end the number of cycles it held where the present slot could have moved.
+
 Plane control
 ~~~~~~~~~~~~~
 

@@ -510,7 +510,7 @@ Move back
 
 A write to MOVE_COMMAND moves a port to a plane in service without losing a packet. Steps 1 and 2 start together.
 
-1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 160 core_clk cycles (1.8 us, more than the one-way path) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged.
+1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 224 core_clk cycles (2.49 us) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged. The drain must outlast the one-way path of the longer backplane (2.318 us, 208.6 cycles), so that the port's last burst has reached the far end's deframer before the port can flip. We add 15 cycles (0.17 us) of margin. The drain was 160 cycles (1.8 us) when it was set for the present backplane's 1.775 us.
 2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
 
@@ -1137,8 +1137,8 @@ Timing constants
      - 682 core_clk
      - 7.58 us
    * - upstream drain of a move back, shipping image
-     - 160 core_clk
-     - 1.8 us
+     - 224 core_clk
+     - 2.49 us
    * - move time-out
      - 90,000 core_clk
      - 1 ms

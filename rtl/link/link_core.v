@@ -211,8 +211,11 @@ module link_core #(
     // there once in a while.
     localparam [9:0] LOW_MARK = 10'd22;
 
-    wire [9:0] lane_words     = tx_fill + {8'd0, skid_count};
-    wire       lanes_supplied = lane_words >= LOW_MARK;
+    // tx_fill + skid_count >= LOW_MARK, as a select of three compares on the
+    // fill so that no adder sits in front of the pipeline enables
+    wire lanes_supplied = skid_count[1] ? tx_fill >= LOW_MARK - 10'd2
+                        : skid_count[0] ? tx_fill >= LOW_MARK - 10'd1
+                        : tx_fill >= LOW_MARK;
 
     // FRAMER
     wire [64:0] framer_word;

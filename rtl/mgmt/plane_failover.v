@@ -44,7 +44,7 @@ module plane_failover #(
 
     localparam [14:0] THRESHOLD    = 15'd23040;     // 256 us
     localparam [9:0]  SKID_TIME    = 10'd682;     // 7.58 us, longer backplane
-    localparam [7:0]  DRAIN_TIME   = 8'd160;
+    localparam [7:0]  DRAIN_TIME   = 8'd224;      // 2.49 us, longer backplane
     localparam [16:0] MOVE_TIMEOUT = 17'd90000;     // 1 ms
     localparam [6:0]  US_CYCLES    = 7'd90;
     localparam [3:0]  EVENT_HOLD   = 4'd15;

@@ -127,7 +127,9 @@ module retx_link #(
 
     // The transmit pointer waits for a startable burst instead of writing an
     // idle control word while the lanes hold enough words. The whole
-    // pipeline holds, so no word is written then.
+    // pipeline holds, so no word is written then. Whether the slot is blocked
+    // is registered a cycle ahead (slot_blocked), so only the fill and a few
+    // flops sit in front of the pipeline enable.
     wire idle_wait;
     wire advance = tx_ready && !pointer_rst && !idle_wait;
     assign tx_valid = ~pointer_rst & ~idle_wait;
@@ -689,9 +691,73 @@ module retx_link #(
     wire slot_burst = !in_burst && !slot_close && !slot_retx;
     wire starting   = advance && slot_burst && may_start && !d_fail && !clear;
     // A replay start moves the pointer at once, then waits for its descriptor
-    assign idle_wait = lanes_supplied && (bursts_coming || pointer != next_seq) && slot_burst && !may_start
-                       && !honour_pending;
+    wire wait_wanted = lanes_supplied && (bursts_coming || pointer != next_seq) && !honour_pending;
+    wire slot_stuck  = slot_burst && !may_start;
+
+    // SLOT BLOCKED A CYCLE AHEAD
+    // The next cycle's due and startability are taken from terms that are
+    // sure to hold then. Where a term may change, the guess leans to
+    // blocked, which costs one held cycle and never an idle control word.
+    // The few cycles where it can lean the other way are listed in the
+    // design notes (Transmit pointer wait).
+    reg         slot_blocked;
+    wire        retx_sent      = advance && slot_retx;
+    wire        burst_next     = advance ? (slot_data && words_left != 6'd1) || starting : in_burst;
+    wire        due_next       = active_q && !retx_sent
+                              && (urgent || accepted_since >= 5'd16 || ack_timer >= ACK_INTERVAL - 7'd2);
+    wire [10:0] described_next = described + {10'd0, w2_valid};
+    wire        start_next     = known && (!active_q || !handshake) && !ack_jump && !honour_pending
+                              && !leaving && !fallback_wait && !clear
+                              && !(ack_state == ACK_APPLY && ack_moves)
+                              && !((ack_state == ACK_CHECK || ack_state == ACK_WAIT3) && ack_request && empty_replay)
+                              && pointer != described_next && r2_pointer && r2_ok && r2_seq == pointer;
+
+    always @(posedge clk)
+        if (pointer_rst)
+            slot_blocked <= 1'b0;
+        else
+            slot_blocked <= !burst_next && !due_next && !start_next;
+
+    assign idle_wait = wait_wanted && slot_blocked;
     assign start_fail = advance && slot_burst && may_start && d_fail && !clear;
+
+`ifndef SYNTHESIS
+`begin_keywords "1800-2017"
+    // REGISTERED WAIT AGAINST THE PRESENT SLOT
+    // The guess may miss a stuck slot only in the cycle where a term of
+    // may_start changes by itself: the capability falls, a handshake,
+    // leave or fallback starts, the format changes, or the state is cleared.
+    reg     check_known;
+    reg     check_handshake;
+    reg     check_leaving;
+    reg     check_fallback;
+    reg     check_active;
+    integer check_held;                 // held cycles the present slot could have moved in
+
+    wire check_changed = (check_known && !known) || (!check_handshake && handshake)
+                      || (!check_leaving && leaving) || (!check_fallback && fallback_wait)
+                      || check_active != active_q || clear;
+
+    always @(posedge clk) begin
+        check_known     <= known;
+        check_handshake <= handshake;
+        check_leaving   <= leaving;
+        check_fallback  <= fallback_wait;
+        check_active    <= active_q;
+        if (pointer_rst)
+            check_held <= 0;
+        else if (tx_ready && wait_wanted) begin
+            if (slot_stuck && !slot_blocked && !check_changed)
+                $error("retx_link %m: slot stuck while slot_blocked is clear, an idle control word at the low mark");
+            if (!slot_stuck && slot_blocked)
+                check_held <= check_held + 1;
+        end
+    end
+
+    final
+        $display("retx_link %m: %0d cycles held by slot_blocked where the present slot could move", check_held);
+`end_keywords
+`endif
 
     wire [3:0]  slot_eop   = slot_cut ? 4'b0010 : need_end ? pending_eop : 4'b0000;
     wire [10:0] start_seq  = active_q ? pointer : 11'd0;
