@@ -38,8 +38,28 @@ The deep logic now ends in slot_blocked, one flop, where it ended in the enable 
 
 ## Simulation
 
-PLACEHOLDER
+The upgrade testbench was built from commit 87b3378 (`make -f tb/tb.mk TB_IMAGE=upgrade tb-build`) and the tests ran with `tb/run_tests.py --jobs 1` beside other work.
+
+| Test (seed) | Base, commit 25d18a2 | Commit 87b3378 | Cycles held by slot_blocked where the slot could move (A, B) |
+|---|---|---|---|
+| test_rt_backlog_short_frames (154) | pass, 0 idle control words, 0 skip words | pass, 0 idle control words, 0 skip words | 10, 0 |
+| test_rt_backlog_mixed_frames (157) | fails outside CI, 312 idle control words in 168 bursts | fails the same way, 312 idle control words | measured on an earlier build, see below |
+| test_rt_cut_mark (107) | listed miss: 0 of 45 placed cuts after 0 words on plane A, 1 of 48 on B, 15 frames dropped | the same: 0 of 45, 1 of 48, 15 frames dropped | 15, 13 |
+
+The other 14 tests of the upgrade CI set passed (test_rt_tap_check, test_rt_basic, test_rt_stale_ack, test_rt_handshake_drop, test_rt_request_timeout, test_rt_empty_replay, test_rt_failover_prefetch, test_rt_ecc_data_double, test_rt_ecc_descriptor_double, test_rt_lane_errors, test_rt_request_zero, test_rt_close_words, test_one_plane_backlog, test_rt_xoff_clock_stop), so the set gives 15 of 16 with the listed miss, as on the base. No run reported the slot_blocked error, and no run held more than 15 cycles where the slot could have moved.
+
+test_rt_backlog_mixed_frames ran on a build of the same retx_link logic that printed every cycle instead of counting, with the low-mark compare still written as an adder (same value); it gave the same 312 idle control words and 4 held cycles. It was not rerun on the final build.
+
+The check was seen to fail on a copy of commit 87b3378 whose guess compares the pointer with d_* instead of the stage before it (`d_pointer && d_ok && d_seq == pointer` for `r2_pointer && r2_ok && r2_seq == pointer`), so it misses the cycle in which an ack's ring lookup takes the descriptor read. Built into its own folder and run with `tb/run_tests.py --stop-on-error`, test_rt_backlog_short_frames (seed 154) stopped at 458.89 us with `retx_link tb_top.dut.link_a.replay.retx: slot stuck while slot_blocked is clear, an idle control word at the low mark`.
+
+## Move-back drain
+
+The shipping image's upstream drain of a move back (DRAIN_TIME in plane_failover) was 160 core cycles (1.8 us), set for the present backplane's one-way path of 1.775 us. On the longer backplane the one-way path is 2.318 us (208.6 cycles), so the drain is now 224 cycles (2.49 us), 15 cycles above it (doc/spec.rst, Move back). The counter stays 8 bits wide. SHIP_PLACEHOLDER
 
 ## Not done or not run
 
-PLACEHOLDER
+- burst_framer.v was not changed. Its wait reads the head entry's port from the four-entry ready queue and port_here in the same cycle, and a registered guess would need the next head after a pop or a first write and the next port mask. The shipping CI set (46 runs, about 41 min) could not have been rerun on such a change before the release routes. The framer's enable only gains the low-mark compare without an adder, whose value is unchanged.
+- The shipping link core was not routed out of context after the change, and neither image was routed whole.
+- The shipping CI set, upgrade_full.txt (test_rt_move_back among them), `make lint` and the planted-bug sets were not run. Only the part of the link core and retx_link lint with -Wall was checked by hand.
+- The cycles in which slot_blocked may miss a stuck slot (a capability fall, the start of a handshake, a leave or a fallback wait, a format change, a clear) are argued in doc/design.rst and excluded from the check. No test counts how often they occur or shows the idle control word that they allow.
+- The README's status line on finding 46 and the review table still give the drain as 160 cycles.
