@@ -20,8 +20,9 @@ Command: `RETRANSMIT=1 OUT=... sh flow/ooc/ooc_link.sh` (seed 1, static placer, 
 | upgrade | 444f5eb | 110.9 MHz | 8,110 | 3,672 | retx.accepted_since to skid_odd through advance, 11 cells, 2.06 ns logic, 6.56 ns routing |
 | upgrade | 87b3378 | 127.4 MHz | 8,202 | 3,673 | framer.wr_ptr to scheduler.burst_req_channel, 10 cells, 1.92 ns logic, 5.53 ns routing |
 | shipping | 444f5eb | 149.0 MHz | 4,331 | 1,742 | |
+| shipping | 783363e | 157.8 MHz | 4,371 | 1,742 | |
 
-The wait is gone from the worst out-of-context path. The upgrade link core grows by 92 LUTs.
+The wait is gone from the worst out-of-context path. The upgrade link core grows by 92 LUTs and the shipping link core by 40. The shipping worst paths were not compared.
 
 ## Logic depth
 
@@ -54,12 +55,12 @@ The check was seen to fail on a copy of commit 87b3378 whose guess compares the 
 
 ## Move-back drain
 
-The shipping image's upstream drain of a move back (DRAIN_TIME in plane_failover) was 160 core cycles (1.8 us), set for the present backplane's one-way path of 1.775 us. On the longer backplane the one-way path is 2.318 us (208.6 cycles), so the drain is now 224 cycles (2.49 us), 15 cycles above it (doc/spec.rst, Move back). The counter stays 8 bits wide. SHIP_PLACEHOLDER
+The shipping image's upstream drain of a move back (DRAIN_TIME in plane_failover) was 160 core cycles (1.8 us), set for the present backplane's one-way path of 1.775 us. On the longer backplane the one-way path is 2.318 us (208.6 cycles), so the drain is now 224 cycles (2.49 us), 15 cycles above it (doc/spec.rst, Move back). The counter stays 8 bits wide. On a shipping testbench built from commit 783363e, test_move_back (seed 19) and test_backlog_short_frames (seed 84, 0 idle control words and 0 skip words under the backlog) passed. test_tx_fifo_fill, test_move_timeout and test_backlog_mixed_frames were started after them and had not ended when this record was written.
 
 ## Not done or not run
 
 - burst_framer.v was not changed. Its wait reads the head entry's port from the four-entry ready queue and port_here in the same cycle, and a registered guess would need the next head after a pop or a first write and the next port mask. The shipping CI set (46 runs, about 41 min) could not have been rerun on such a change before the release routes. The framer's enable only gains the low-mark compare without an adder, whose value is unchanged.
-- The shipping link core was not routed out of context after the change, and neither image was routed whole.
+- Neither image was routed whole.
 - The shipping CI set, upgrade_full.txt (test_rt_move_back among them), `make lint` and the planted-bug sets were not run. Only the part of the link core and retx_link lint with -Wall was checked by hand.
 - The cycles in which slot_blocked may miss a stuck slot (a capability fall, the start of a handshake, a leave or a fallback wait, a format change, a clear) are argued in doc/design.rst and excluded from the check. No test counts how often they occur or shows the idle control word that they allow.
 - The README's status line on finding 46 and the review table still give the drain as 160 cycles.
