@@ -55,7 +55,7 @@ The check was seen to fail on a copy of commit 87b3378 whose guess compares the 
 
 ## Move-back drain
 
-The shipping image's upstream drain of a move back (DRAIN_TIME in plane_failover) was 160 core cycles (1.8 us), set for the present backplane's one-way path of 1.775 us. On the longer backplane the one-way path is 2.318 us (208.6 cycles), so the drain is now 224 cycles (2.49 us), 15 cycles above it (doc/spec.rst, Move back). The counter stays 8 bits wide. On a shipping testbench built from commit 783363e, test_move_back (seed 19), test_backlog_short_frames (seed 84, 0 idle control words and 0 skip words under the backlog) and test_tx_fifo_fill (seed 4) passed. test_move_timeout and test_backlog_mixed_frames were started after them and had not ended when this record was written, and test_tx_fifo_fill was not run on the upgrade build.
+The shipping image's upstream drain of a move back (DRAIN_TIME in plane_failover) was 160 core cycles (1.8 us), set for the present backplane's one-way path of 1.775 us. On the longer backplane the one-way path is 2.318 us (208.6 cycles), so the drain is now 224 cycles (2.49 us), 15 cycles above it (doc/spec.rst, Move back). The counter stays 8 bits wide. On a shipping testbench built from commit 783363e, test_move_back (seed 19), test_backlog_short_frames (seed 84, 0 idle control words and 0 skip words under the backlog) and test_tx_fifo_fill (seed 4) passed. test_move_timeout and test_backlog_mixed_frames were started after them and stopped unfinished at the end of the session, and test_tx_fifo_fill was not run on the upgrade build.
 
 ## Not done or not run
 
