@@ -38,57 +38,47 @@ module queue_buffer #(
         end
     endgenerate
 
-    // GROUP SELECT
-    // The select follows the read through the group's input stage and its
-    // two EBR registers, and is one-hot when it meets the outputs. Each
-    // reader has a kept copy of out_group and a select of its own, so the
-    // select sits beside that reader's data registers and not between the
-    // groups.
-    reg [2:0] read_group;
-    reg [2:0] latch_group;
-
-    always @(posedge clk) begin
-        read_group  <= rd_addr[12:10];
-        latch_group <= read_group;
-    end
-
+    // READ DATA
+    // Only the group whose address came last drives its outputs, so each
+    // reader ORs the five groups with no select of its own.
     genvar r;
     generate
         for (r = 0; r < READERS; r = r + 1) begin : reader
-            reg [GROUPS-1:0] out_group;
-            reg [143:0]      pair;
-            integer          i;
-
-            (* keep *)
-            always @(posedge clk)
-                out_group <= {{(GROUPS-1){1'b0}}, 1'b1} << latch_group;
-
-            always @* begin
-                pair = 144'd0;
-                for (i = 0; i < GROUPS; i = i + 1)
-                    if (out_group[i])
-                        pair = pair | group_pair[i];
-            end
-
-            assign rd_pair[144 * r +: 144] = pair;
-
-`ifndef SYNTHESIS
-            reg [GROUPS-1:0] out_group_reference;
-            reg              reference_valid = 1'b0;
-
-            always @(posedge clk) begin
-                out_group_reference <= {{(GROUPS-1){1'b0}}, 1'b1} << latch_group;
-                reference_valid     <= 1'b1;
-            end
-
-            always @(posedge clk)
-                if (reference_valid && out_group !== out_group_reference) begin
-                    $display("%m: the out_group copy differs from its reference");
-                    $stop;
-                end
-`endif
+            assign rd_pair[144 * r +: 144] = group_pair[0] | group_pair[1] | group_pair[2]
+                                           | group_pair[3] | group_pair[4];
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // The multiplexer that the gates replace, from the groups' raw outputs
+    reg [2:0]        read_group;
+    reg [2:0]        latch_group;
+    reg [GROUPS-1:0] out_group;
+    reg [2:0]        reference_valid = 3'd0;
+    reg [143:0]      reference_pair;
+
+    always @(posedge clk) begin
+        read_group      <= rd_addr[12:10];
+        latch_group     <= read_group;
+        out_group       <= {{(GROUPS-1){1'b0}}, 1'b1} << latch_group;
+        reference_valid <= {reference_valid[1:0], 1'b1};
+    end
+
+    always @* begin
+        reference_pair = 144'd0;
+        if (out_group[0]) reference_pair = reference_pair | group[0].ram.raw_pair;
+        if (out_group[1]) reference_pair = reference_pair | group[1].ram.raw_pair;
+        if (out_group[2]) reference_pair = reference_pair | group[2].ram.raw_pair;
+        if (out_group[3]) reference_pair = reference_pair | group[3].ram.raw_pair;
+        if (out_group[4]) reference_pair = reference_pair | group[4].ram.raw_pair;
+    end
+
+    always @(posedge clk)
+        if (reference_valid[2] && ^out_group !== 1'bx && rd_pair[143:0] !== reference_pair) begin
+            $display("%m: the gated read data differs from the group multiplexer");
+            $stop;
+        end
+`endif
 
 endmodule
 

@@ -13,7 +13,7 @@ module queue_group #(
 
     input  wire         rd_en,
     input  wire [12:0]  rd_addr,
-    output wire [143:0] rd_pair         // odd word, even word, three cycles after rd_en
+    output wire [143:0] rd_pair         // odd word, even word, three cycles after rd_en, zero unless this group was read
 );
 
     // INPUT STAGE
@@ -29,6 +29,7 @@ module queue_group #(
     reg [71:0] write_word;
     reg        read_enable;
     reg [9:0]  read_address;
+    reg        read_hit;
 
     (* keep *)
     always @(posedge clk) begin
@@ -38,9 +39,24 @@ module queue_group #(
         write_word    <= wr_data;
         read_enable   <= rd_en && hit_read;
         read_address  <= rd_addr[9:0];
+        read_hit      <= hit_read;
     end
 
+    // GROUP SELECT
+    // The select follows every address, read or not, as the buffer's one
+    // did. It reaches the outputs as a kept flop per EBR, whose kept gates
+    // zero the EBR's outputs while another group is selected, so no select
+    // net leaves an EBR and the readers only OR the five groups.
+    reg latch_hit;
+
+    always @(posedge clk)
+        latch_hit <= read_hit;
+
     // BLOCKS
+`ifndef SYNTHESIS
+    wire [143:0] raw_pair;              // ungated outputs, for the buffer's simulation check
+`endif
+
     // yosys infers no EBR output register, so the blocks are placed by hand
     // as 1,024 x 18 with port A writing and port B reading, as in
     // async_fifo. The output register is the group's read stage, so no
@@ -51,6 +67,13 @@ module queue_group #(
             wire        enable = block < 4 ? write_even : write_odd;
             wire [17:0] din    = write_word[18 * (block % 4) +: 18];
             wire [17:0] dout;
+            reg         out_hit;
+
+            (* keep *)
+            always @(posedge clk)
+                out_hit <= latch_hit;
+
+            (* keep *) wire [17:0] gated = dout & {18{out_hit}};
 
             DP16KD #(
                 .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
@@ -87,7 +110,25 @@ module queue_group #(
                 .DOB2(dout[2]), .DOB1(dout[1]), .DOB0(dout[0])
             );
 
-            assign rd_pair[18 * block +: 18] = dout;
+            assign rd_pair[18 * block +: 18] = gated;
+
+`ifndef SYNTHESIS
+            assign raw_pair[18 * block +: 18] = dout;
+
+            reg out_reference;
+            reg reference_valid = 1'b0;
+
+            always @(posedge clk) begin
+                out_reference   <= latch_hit;
+                reference_valid <= 1'b1;
+            end
+
+            always @(posedge clk)
+                if (reference_valid && out_hit !== out_reference) begin
+                    $display("%m: the out_hit copy differs from its reference");
+                    $stop;
+                end
+`endif
         end
     endgenerate
 
