@@ -81,6 +81,15 @@ module queue_side (
         end
     endgenerate
 
+    wire        queue_req, queue_write;
+    wire [11:0] queue_addr;
+    wire [31:0] queue_wdata;
+
+    reg_stage #(.BASE(12'h100), .LOW(8)) queue_stage (
+        .clk(clk), .rst(rst), .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata), .unit_req(queue_req), .unit_write(queue_write),
+        .unit_addr(queue_addr), .unit_wdata(queue_wdata));
+
     chan_queue queue (
         .clk(clk), .rst(rst),
         .in_valid(cl_valid), .in_ready(cl_ready), .in_data(cl_data), .in_sop(cl_sop), .in_eop(cl_eop),
@@ -91,8 +100,8 @@ module queue_side (
         .bq_valid(bq_valid), .bq_data(bq_data), .bq_sop(bq_sop), .bq_eop(bq_eop),
         .bq_bytes(bq_bytes), .bq_last(bq_last),
         .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .drop_port_packet(drop_port_packet),
-        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
-        .reg_rdata(queue_rdata), .reg_hit(queue_hit));
+        .reg_req(queue_req), .reg_write(queue_write), .reg_addr(queue_addr), .reg_wdata(queue_wdata),
+        .reg_rdata(queue_rdata), .reg_hit(queue_hit), .bus_req(reg_req), .bus_addr(reg_addr));
 
     assign reg_rdata = queue_rdata | cl_rdata[0 +: 32] | cl_rdata[32 +: 32] | cl_rdata[64 +: 32] | cl_rdata[96 +: 32];
     assign reg_hit   = queue_hit | (|cl_hit);

@@ -35,7 +35,10 @@ module chan_queue (
     input  wire [11:0]  reg_addr,
     input  wire [31:0]  reg_wdata,
     output wire [31:0]  reg_rdata,
-    output reg          reg_hit
+    output reg          reg_hit,
+
+    input  wire         bus_req,            // core bus ahead of the unit's register stage
+    input  wire [11:0]  bus_addr
 );
 
     localparam PAGES = 1280;
@@ -153,6 +156,7 @@ module chan_queue (
 
     reg        w_valid;
     reg [1:0]  w_port;
+    reg [1:0]  ctx_port;                // copy of w_port for the port contexts
     reg [63:0] w_data;
     reg        w_sop;
     reg        w_eop;
@@ -178,6 +182,21 @@ module chan_queue (
         w_error   <= staged_error[pick];
         w_channel <= staged_channel[5 * pick +: 5];
     end
+
+    // The port contexts lie beside the buffer writes and the page decision,
+    // far from the offers that w_port also feeds, so they read a kept copy
+    // and the long hop lands in a flop instead of ahead of the decision.
+    (* keep *)
+    always @(posedge clk)
+        ctx_port <= pick;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (ctx_port !== w_port) begin
+            $display("%m: ctx_port differs from w_port");
+            $stop;
+        end
+`endif
 
     // PORT WRITE CONTEXTS
     reg [3:0]  ctx_open;                // a packet is being written
@@ -210,14 +229,14 @@ module chan_queue (
         else
             w_page_chan <= offer_chan[5 * pick +: 5];
 
-    wire        open      = ctx_open[w_port];
-    wire        dropping  = ctx_drop[w_port];
-    wire [4:0]  cur_chan  = ctx_channel[w_port];
-    wire [10:0] first     = ctx_first[w_port];
-    wire [10:0] cur_page  = ctx_page[w_port];
-    wire [2:0]  cur_off   = ctx_offset[w_port];
-    wire [7:0]  cur_len   = ctx_length[w_port];
-    wire [5:0]  cur_pages = ctx_pages[w_port];
+    wire        open      = ctx_open[ctx_port];
+    wire        dropping  = ctx_drop[ctx_port];
+    wire [4:0]  cur_chan  = ctx_channel[ctx_port];
+    wire [10:0] first     = ctx_first[ctx_port];
+    wire [10:0] cur_page  = ctx_page[ctx_port];
+    wire [2:0]  cur_off   = ctx_offset[ctx_port];
+    wire [7:0]  cur_len   = ctx_length[ctx_port];
+    wire [5:0]  cur_pages = ctx_pages[ctx_port];
 
     // WRITE STAGE
     // A page is taken at the first word of a packet, and at every word that
@@ -338,36 +357,36 @@ module chan_queue (
             ctx_open <= 4'd0;
             ctx_drop <= 4'd0;
         end else if (start) begin
-            ctx_open[w_port] <= got_page && !w_eop;
-            ctx_drop[w_port] <= !got_page && !w_eop;
+            ctx_open[ctx_port] <= got_page && !w_eop;
+            ctx_drop[ctx_port] <= !got_page && !w_eop;
         end else if (w_valid) begin
             if (dropping) begin
                 if (w_eop)
-                    ctx_drop[w_port] <= 1'b0;
+                    ctx_drop[ctx_port] <= 1'b0;
             end else if (open) begin
                 if (w_eop)
-                    ctx_open[w_port] <= 1'b0;
+                    ctx_open[ctx_port] <= 1'b0;
                 else if (refused || too_long) begin
-                    ctx_open[w_port] <= 1'b0;
-                    ctx_drop[w_port] <= 1'b1;
+                    ctx_open[ctx_port] <= 1'b0;
+                    ctx_drop[ctx_port] <= 1'b1;
                 end
             end
         end
 
     always @(posedge clk)
         if (start) begin
-            ctx_channel[w_port] <= w_channel;
-            ctx_first[w_port]   <= alloc_page;
-            ctx_page[w_port]    <= alloc_page;
-            ctx_offset[w_port]  <= 3'd1;
-            ctx_length[w_port]  <= 8'd1;
-            ctx_pages[w_port]   <= 6'd1;
+            ctx_channel[ctx_port] <= w_channel;
+            ctx_first[ctx_port]   <= alloc_page;
+            ctx_page[ctx_port]    <= alloc_page;
+            ctx_offset[ctx_port]  <= 3'd1;
+            ctx_length[ctx_port]  <= 8'd1;
+            ctx_pages[ctx_port]   <= 6'd1;
         end else if (body) begin
-            ctx_length[w_port] <= cur_len + 8'd1;
-            ctx_offset[w_port] <= cur_off + 3'd1;
+            ctx_length[ctx_port] <= cur_len + 8'd1;
+            ctx_offset[ctx_port] <= cur_off + 3'd1;
             if (want_next) begin
-                ctx_page[w_port]  <= alloc_page;
-                ctx_pages[w_port] <= cur_pages + 6'd1;
+                ctx_page[ctx_port]  <= alloc_page;
+                ctx_pages[ctx_port] <= cur_pages + 6'd1;
             end
         end
 
@@ -763,6 +782,25 @@ module chan_queue (
     wire       reg_store   = reg_req && reg_write && reg_unit;
     wire       limit_store = reg_store && reg_offset[7:5] == 3'd0;
 
+    // READ CHANNEL
+    // The LUT RAMs that a register read takes are addressed from a kept copy
+    // of the stage's channel field, loaded from the bus like the stage, so
+    // the read starts from a flop beside the RAMs and not from the stage.
+    reg [4:0] bus_chan;
+
+    (* keep *)
+    always @(posedge clk)
+        if (bus_req && bus_addr[11:8] == 4'h1)
+            bus_chan <= bus_addr[4:0];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (bus_chan !== reg_chan && ^reg_chan !== 1'bx) begin
+            $display("%m: bus_chan differs from the stage's channel");
+            $stop;
+        end
+`endif
+
     always @(posedge clk)
         if (control_rst) begin
             take_late  <= 1'b0;
@@ -840,7 +878,7 @@ module chan_queue (
         .rst           (control_rst),
         .count         (link_valid),
         .count_channel (link_chan),
-        .read_channel  (reg_chan),
+        .read_channel  (bus_chan),
         .read_value    (r_linked)
     );
 
@@ -849,7 +887,7 @@ module chan_queue (
         .rst           (control_rst),
         .count         (take_late),
         .count_channel (take_chan),
-        .read_channel  (reg_chan),
+        .read_channel  (bus_chan),
         .read_value    (r_sent)
     );
 
@@ -958,8 +996,8 @@ module chan_queue (
                 limit_written[reg_chan] <= 1'b1;
         end
 
-    wire [10:0] r_use   = taken_of(reg_chan) - freed_of(reg_chan);
-    wire [10:0] r_limit = limit_of(reg_chan);
+    wire [10:0] r_use   = taken_of(bus_chan) - freed_of(bus_chan);
+    wire [10:0] r_limit = limit_of(bus_chan);
 
     // FULL FLAGS
     // Each channel keeps four level bits in registers: bit k is set when its
@@ -1411,7 +1449,7 @@ module chan_queue (
         .event_valid   (refused),
         .event_channel (page_chan),
         .read          (drops_read),
-        .read_channel  (reg_offset[4:0]),
+        .read_channel  (bus_chan),
         .read_value    (drops_value)
     );
 
@@ -1443,7 +1481,7 @@ module chan_queue (
     assign reg_rdata = local_rdata | drops_value;
 
     // Reader B never discards.
-    wire unused = &{1'b0, reg_wdata[31:11], r_discard_done[1], r_discard_done_chan[9:5],
+    wire unused = &{1'b0, reg_wdata[31:11], bus_addr[7:5], r_discard_done[1], r_discard_done_chan[9:5],
                     r_discard_packet[1], r_discard_start};
 
 endmodule

@@ -428,7 +428,8 @@ module linecard_top #(
         .bq_valid({bqb_valid, bqa_valid}), .bq_data({bqb_data, bqa_data}), .bq_sop({bqb_sop, bqa_sop}),
         .bq_eop({bqb_eop, bqa_eop}), .bq_bytes({bqb_bytes, bqa_bytes}), .bq_last({bqb_last, bqa_last}),
         .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .drop_port_packet(drop_port_packet),
-        `CORE_BUS(QUEUE_STAGE), .reg_rdata(queue_rdata), .reg_hit(queue_hit)
+        `CORE_BUS(QUEUE_STAGE), .reg_rdata(queue_rdata), .reg_hit(queue_hit),
+        .bus_req(dom_reg_req[CORE]), .bus_addr(dom_reg_addr[CORE*12 +: 12])
     );
 
     // UPSTREAM SLICES
