@@ -168,12 +168,13 @@ Port side:
 - mac_port p delivers its receive packet stream in core_clk from its port RX FIFO (one EBR). The classifier of port p takes it, looks at up to the first three words, and passes the same packet on with its channel (8 × p + priority), delayed by three words at most.
 - mac_rx decides each RX FIFO entry (start, middle, end or abort, with its word) beside its frame logic and writes it to the FIFO one rxc cycle later from a plain register stage, so the route to the EBR starts at a flop. The room flag is registered from the FIFO fill, which counts a write two cycles after it. Data entries are at least four cycles apart, so the flag still sees every earlier entry, and the FIFO limit of DEPTH − 3 keeps room for the entry, the end entry that follows it and the flag's own lag.
 - mac_rx and mac_tx keep their counters in mac_counter_bank, a LUT RAM with a valid bit per slot in flip-flops. An update passes three stages (entry, RAM read, add and write). A register read is decoded from the port's registered request, registered in the bank and served one cycle later from that register, so the bridges of the gtx and rxc domains wait LATENCY 3. A slot restarts from the increment alone when a read of it is served in any cycle up to the increment's write. The read served in the write cycle is known from its request one cycle earlier, so the RAM write data is chosen from registers only. Updates of one slot in consecutive cycles are not allowed, and a simulation check stops on them. tb/mac/counter_bank_tb.v (make mac-unit) checks every served read against a reference model with random adds, reads and near-full slots, and must fail on a bank without the early term.
-- chan_queue has four write inputs, one per classifier, and writes one word per core_clk cycle, interleaving ports word by word. A packet is linked into its channel only at its end, and a packet with error, or one that meets a full channel or pool, is dropped and counted.
+- chan_queue has four write inputs, one per classifier, and writes one word per core_clk cycle, interleaving ports word by word. A packet is linked into its channel only at its end, and a packet with error, or one that meets a full channel or pool, is dropped and counted. The write stage reads and writes the port contexts through ctx_port, a kept copy of its port number w_port. w_port stays beside the write arbiter for the offers, and the copy can sit beside the contexts, so the hop from the arbiter lands in a flop and not ahead of the page decision. A simulation check compares the two.
 - chan_queue keeps four level bits per channel in registers, bit k set while the channel's use plus k reaches its limit. The write stage refuses a page on bit 0, or on bit 1 when the channel took a page in the cycle before. The level bits of the next word's channel are read a cycle ahead, for every port beside the write arbiter, so the 32-way channel multiplexer sits in the cycle before the page decision. The read is indexed by the staged word's own channel field, which relies on the classifier holding the packet's channel on every word, and it takes only register bits: level bits 2:0, which refresh paths write the channel, whether it took a page, and whether the write stage holds the same channel. In the write stage the page that this channel took in the cycle before is forwarded from took_late, so no per-channel register waits on the pool's grant. Three refresh paths recompute a channel's bits from the running counts in three register stages (read, margin, write): the channel that took a page, the one that freed a page, and the channel last addressed on the register bus. Each path adds every page the channel took after its read, so the bits always hold every page taken up to the cycle before. A page taken in a cycle in which no path writes the channel shifts its bits down by one place. A freed page counts from the fourth cycle after it is pushed back, and a CHANNEL_LIMIT write from the fourth cycle after the queue takes it, long before the host sees the write complete. A simulation check in chan_queue counts every channel's pages and the pool on its own and stops on a page taken at a limit, or refused below both limits with the latencies above.
 - The page decision ends at registers. The pool count takes a page one cycle late, and the pool flag is two registers, for the count as it stands and for one page more, between which the page taken in the cycle before chooses. The pool flag therefore still counts every page taken at once, and a freed page or a POOL_SIZE write from the second cycle after it. The free list registers its take, so its state lags one cycle, and its page and availability outputs are forwarded past that take. Simulation checks compare each forwarded value with the value computed without the split, every cycle for the pool flag and the free list and wherever a page is decided for the stop bit: the per-channel stop registers of the earlier design, the earlier pool flag and the earlier free list run beside the RTL in simulation only.
 - took_late, the page taken in the cycle before, has loads in four places that lie far apart: the page decision (the stop bit and the pool flag), the offers beside the write arbiter, the three refresh paths and the 32 channel flags. Each of these groups reads a kept copy of its own (took_decide, took_offer, took_refresh, took_flags), and took_late itself is left with the page counts and the pool count. The free list's registered take holds the same value and is kept apart from them as well. All six are loaded from the same value under the same reset, and a simulation check stops if one of the four copies differs from took_late.
 - A bad, refused or cut packet is handed to queue_walker as a chain of pages, which it returns to the free list. Its chain queue holds four chains, and the write arbiter takes a word only while the walker has room. The room goes to the arbiter beside the input slices, so it is a register, taken from the chain count of the cycle before. That count can have grown by one since, so the room is given at two chains or fewer where the unregistered room allowed three. It therefore never admits a word that the unregistered room would have refused, and it holds the inputs back only while two chains wait, which takes a burst of drops. A simulation check in queue_walker stops on a room given with more than two chains queued and on a chain queue overflow.
-- The buffer is two banks (even and odd words) of 5,120 × 72 in five groups, each group holding 1,024 words of both banks in eight DP16KD (1,024 × 18, port A writing, port B reading). A word leaves the write stage through one register stage and then the group's input stage, and each group has its own copy of the address, data and enables so that it can sit beside its EBRs. A read passes the group's input stage, the EBR and its output register (REGMODE OUTREG), and the group select follows the output register in the same cycle as the reader's output register. A read therefore takes three cycles, one more than with a central address, and a write reaches its EBR two cycles after the write stage. The reader reads a page only after its packet is linked, and a freed page is written again no sooner than three cycles after its last read, so the order of reads and writes is unchanged. Each reader has a kept copy of the one-hot group select and a select of its own, so the select sits beside that reader's data registers and not between the five groups, and no cycle is added. A simulation check compares each copy with the select computed once.
+- A register read of the queue addresses its LUT RAMs (limits, the page counts and the packet tallies, the drop counters) from bus_chan, a kept copy of the channel field of the queue's register stage. It loads from the core bus under the same condition as the stage, so it holds the same value, and the placer can put it beside the RAMs while the stage serves the decode and the writes. The read, the tally differences and the answer multiplexer then fit in the one cycle that the core LATENCY of 2 leaves the unit, with no added cycle. A simulation check stops when bus_chan differs from the stage's field.
+- The buffer is two banks (even and odd words) of 5,120 × 72 in five groups, each group holding 1,024 words of both banks in eight DP16KD (1,024 × 18, port A writing, port B reading). A word leaves the write stage through one register stage and then the group's input stage, and each group has its own copy of the address, data and enables so that it can sit beside its EBRs. A read passes the group's input stage, the EBR and its output register (REGMODE OUTREG), and the group select follows the output register in the same cycle as the reader's output register. A read therefore takes three cycles, one more than with a central address, and a write reaches its EBR two cycles after the write stage. The reader reads a page only after its packet is linked, and a freed page is written again no sooner than three cycles after its last read, so the order of reads and writes is unchanged. The placement of flow/ebr_place.py spreads every group's eight EBRs over the queue's EBR columns, so a select in front of the readers fanned out over 34 columns and 36 rows (7.17 ns of routing on its first hop in the routes of runs/draft-queue2.md). Each EBR now has a kept flop of its group's select, and its 18 outputs are gated by that flop in kept LUTs beside it. A group that is not selected drives zero, so each reader only ORs the five groups, and no select net leaves an EBR. The select still follows the last address, read or not, the gates take the cycle of the reader's output register as before, and no cycle is added. Simulation checks compare every select flop with the group select computed once, and each reader's data with the old multiplexer over the raw EBR outputs.
 - Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/05-tx-fifo-read-path.md).
 
 Queue to link
