@@ -174,7 +174,6 @@ module chan_queue (
             if (pick_valid)
                 last_port <= pick;
         end
-        w_port    <= pick;
         w_data    <= staged_data[64 * pick +: 64];
         w_sop     <= staged_sop[pick];
         w_eop     <= staged_eop[pick];
@@ -186,6 +185,11 @@ module chan_queue (
     // The port contexts lie beside the buffer writes and the page decision,
     // far from the offers that w_port also feeds, so they read a kept copy
     // and the long hop lands in a flop instead of ahead of the decision.
+    // Both flops are kept, or yosys merges them into the kept one.
+    (* keep *)
+    always @(posedge clk)
+        w_port <= pick;
+
     (* keep *)
     always @(posedge clk)
         ctx_port <= pick;
