@@ -692,7 +692,6 @@ module retx_link #(
     wire starting   = advance && slot_burst && may_start && !d_fail && !clear;
     // A replay start moves the pointer at once, then waits for its descriptor
     wire wait_wanted = lanes_supplied && (bursts_coming || pointer != next_seq) && !honour_pending;
-    wire slot_stuck  = slot_burst && !may_start;
 
     // SLOT BLOCKED A CYCLE AHEAD
     // The next cycle's due and startability are taken from terms that are
@@ -734,6 +733,7 @@ module retx_link #(
     reg     check_active;
     integer check_held;                 // held cycles the present slot could have moved in
 
+    wire slot_stuck = slot_burst && !may_start;
     wire check_changed = (check_known && !known) || (!check_handshake && handshake)
                       || (!check_leaving && leaving) || (!check_fallback && fallback_wait)
                       || check_active != active_q || clear;
