@@ -13,7 +13,7 @@ Run 40 (netlists of commit 542e28a) left core_clk at 82.7 to 89.0 MHz on four ru
 
 ## Out of context
 
-Before is the RTL of commit 7426535 (from `git archive`), after the RTL of this branch's head. Commands, each with `nice -n 19`:
+Before is the RTL of commit 7426535 (from `git archive`). After is the branch's RTL: the lane and bridge files as at its head, the queue as at commit c2bce7e. Commands, each with `nice -n 19`:
 
 - `UNITS=chan_queue SEEDS="1 2" JOBS=2 bash flow/ooc/ooc_queue.sh` (heap placer, clk against 120 MHz)
 - `SEEDS="1 2" sh flow/ooc/ooc_lane_tx.sh` (static placer, tx_clk against 200 MHz, core_clk against 120 MHz, RETRANSMIT = 1)
@@ -21,10 +21,10 @@ Before is the RTL of commit 7426535 (from `git archive`), after the RTL of this 
 
 | Unit | Clock (aim MHz) | Seed | Before MHz | After MHz | Before worst path | After worst path |
 |---|---|---|---|---|---|---|
-| chan_queue | clk (120) | 1 | 127.55 | 120.37 | took_chan to pages_taken, 7.84 ns, 11 cells | w_port to ctx_open, 8.31 ns, 8 cells |
-| chan_queue | clk (120) | 2 | 126.26 | 124.50 | discard_mark to discard_offer, 7.92 ns, 8 cells | take_chan to link_one, 8.03 ns, 10 cells |
+| chan_queue | clk (120) | 1 | 127.55 | 131.44 | took_chan to pages_taken, 7.84 ns, 11 cells | take_chan to link_whole, 7.61 ns, 8 cells |
+| chan_queue | clk (120) | 2 | 126.26 | 121.58 | discard_mark to discard_offer, 7.92 ns, 8 cells | free_late_chan to pages_freed, 8.23 ns, 17 cells |
 
-chan_queue grows from 7,898 to 8,434 TRELLIS_COMB and from 3,410 to 3,420 TRELLIS_FF. The queue keeps its 120 MHz aim on both seeds but loses 2 to 7 MHz. Its worst paths after the change are in the write contexts and the link stage, which the change does not touch, so the loss is placement of the larger unit; none of the named paths is worst in either run. These after figures are of the queue RTL before commit c2bce7e kept the free list's take apart.
+The after rows are the queue RTL of commit c2bce7e. An earlier after run on commit 007ace4, before the free list's take was kept apart, gave 120.37 and 124.50 MHz (w_port to ctx_open, take_chan to link_one). chan_queue grows from 7,898 to 8,443 TRELLIS_COMB and from 3,410 to 3,421 TRELLIS_FF. The queue keeps its 120 MHz aim on both seeds. Its worst paths after the change are in the link stage and the freed-page count, which the change does not touch, so the spread between the seeds is placement; none of the named paths is worst in any run.
 
 | Unit | Clock (aim MHz) | Seed | Before MHz | After MHz | Before worst path | After worst path |
 |---|---|---|---|---|---|---|
@@ -47,14 +47,14 @@ The units are placed compactly out of context, so none of the named paths is the
 
 | Path | Before | After |
 |---|---|---|
-| took_late to walker.chain_count | 6, took_late with 67 loads | 5 from took_decide; took_late (counts, pool) reaches it in 7 through the free list's take, which yosys had merged into it (before the free list's own keep) |
+| took_late to walker.chain_count | 6, took_late with 67 loads | 5 from took_decide; no path from took_late, which keeps the counts and the pool; 7 from the free list's own take |
 | walker.chain_count to inputs[2].stage.spare_data | 4 | 3 from the registered room; chain_count's deepest path now ends in the walker's own state (5) |
 | buffer.out_group to bq_data | 4, one copy, 134 loads per bit | 4, one copy per reader, 134 loads per bit each |
 | lanes[0].transmitter.chunk_index to chunk | 3 | no path; remaining to chunk 0, holding to remaining 1 |
 | builder.s9_lane to s10_sum_nonzero and s10_sum_positive | 6 | s8_lane to s9_sum 3, s9_sum to s10_sum_positive 3 |
 | bridges[8].bridge.settling and rst_sync to rdata_load | 1 | collect to load_ahead 1, load_ahead to rdata_load 0 |
 
-The queue figures come from the after netlist before the free list's keep was added. The depth of the took_late and out_group paths does not change by design: the copies shorten the first hop and its fan-out, which only a route of the device shows. The after queue netlist has 6,274 LUT4 against 5,740 before, most of it the second reader's select (134 cells per group bit).
+The queue figures come from the after netlist of commit c2bce7e. The depth of the took_late and out_group paths does not change by design: the copies shorten the first hop and its fan-out, which only a route of the device shows. Most of the queue's 545 added TRELLIS_COMB are the second reader's select (134 loads per group bit).
 
 ## Checks
 
@@ -62,7 +62,7 @@ The queue figures come from the after netlist before the free list's keep was ad
 - make lint passes on all three image configurations.
 - make -C tb/unit regaccess passes at lane latency 1 and 4 with the bridge change.
 - `make -C formal/bridge check` (the bridge proofs at latency 1 to 5, the cover task and the two planted faults, part of make regaccess-check) passes with the bridge change.
-- The new copies were checked with flow/reset_copies.py on the unit netlists: the five took_late blocks one flop each and the ten out_group flops in chan_queue (before the free list's keep), and 40 load_ahead and 40 rdata_load flops in mgmt_top. make reset-copies on both synthesized images was not run for this draft.
+- The new copies were checked with flow/reset_copies.py on the unit netlists: the five took_late blocks and the free list's take one flop each and the ten out_group flops in chan_queue (commit c2bce7e), and 40 load_ahead and 40 rdata_load flops in mgmt_top. make reset-copies on both synthesized images was not run for this draft.
 - Each new simulation check was seen to fail on a broken copy, in small Icarus benches kept outside the repository: the walker with its room at three chains (room check) and at four with that check off (overflow check), a lane whose payload moves four bits per take (chunk check), a buffer whose second reader loads its select a cycle early (select copy check), and a queue whose offer copy skips the first page of a packet (took_late copy check). The bridge's check stopped in tb/unit/reg_access_tb.sv at lane latency 1 on a copy whose rdata_load loads from settling[1], a cycle late.
 
 ## Not done
