@@ -1,6 +1,6 @@
 # Run draft: core_clk and transmit lane paths of run 40, out of context
 
-Run 40 (netlists of commit 542e28a) left core_clk at 82.7 to 89.0 MHz on four runs and the transmit lane clocks at 129.7 to 145.5 MHz on two. We read each worst path in the run's report.json and placement.csv (/var/cache/linecard/integ2-build, read only) and in the unit's synthesized netlist, and changed the cause. No full-device route was made for this draft. The figures below are out of context and logic depth only, so they say nothing yet about the device.
+Run 40 (netlists of commit 542e28a) left core_clk at 82.7 to 89.0 MHz on four runs and the transmit lane clocks at 129.7 to 145.5 MHz on two. We read each worst path in the run's report.json and placement.csv and in the unit's synthesized netlist, and changed the cause. No full-device route was made for this draft. The figures below are out of context and logic depth only, so they say nothing yet about the device.
 
 ## Causes and changes
 
@@ -63,7 +63,7 @@ The queue figures come from the after netlist of commit c2bce7e. The depth of th
 - make -C tb/unit regaccess passes at lane latency 1 and 4 with the bridge change.
 - `make -C formal/bridge check` (the bridge proofs at latency 1 to 5, the cover task and the two planted faults, part of make regaccess-check) passes with the bridge change.
 - The new copies were checked with flow/reset_copies.py on the unit netlists: the five took_late blocks and the free list's take one flop each and the ten out_group flops in chan_queue (commit c2bce7e), and 40 load_ahead and 40 rdata_load flops in mgmt_top. make reset-copies on both synthesized images was not run for this draft.
-- Each new simulation check was seen to fail on a broken copy, in small Icarus benches kept outside the repository: the walker with its room at three chains (room check) and at four with that check off (overflow check), a lane whose payload moves four bits per take (chunk check), a buffer whose second reader loads its select a cycle early (select copy check), and a queue whose offer copy skips the first page of a packet (took_late copy check). The bridge's check stopped in tb/unit/reg_access_tb.sv at lane latency 1 on a copy whose rdata_load loads from settling[1], a cycle late.
+- Each new simulation check was seen to fail on a broken copy, in small Icarus benches kept outside the repository: a walker that gives room from a count of two in the cycle before (room check), and from three with the room check removed (overflow check), a lane whose payload moves four bits per take (chunk check), a buffer whose second reader loads its select a cycle early (select copy check), and a queue whose offer copy skips the first page of a packet (took_late copy check). The bridge's check stopped in tb/unit/reg_access_tb.sv at lane latency 1 on a copy whose rdata_load loads from settling[1], a cycle late.
 
 ## Not done
 
