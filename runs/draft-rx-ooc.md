@@ -68,7 +68,7 @@ Unit benches on commit 3bab945, the lane register bench again on f45d3e4:
 | make -C tb/unit lane-regs | 3bab945 | PASS: 105,650 events, every one read back once, saturating counter reads all ones |
 | make -C tb/unit lane-regs-broken | 3bab945 | far, landed, carry and saturate copies FAIL |
 
-Top-level testbench, shipping image, commit f45d3e4 (RTL of 3bab945 with the new simulation checks): `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/ci.txt --logs build/tb/logs --jobs 2 --durations tests/cases/tb/durations.txt --timeout 2400` under `nice -n 19`, with the machine at a load of 11 to 13. It started at 07:02 UTC and had not finished at 07:51, when this record was written: 38 of the 46 entries had run, 35 passed, and the 3 failures are the three listed misses of tests/known_misses.txt with their recorded figures (103 and 820 idle control words, 1,043 words above the XOFF threshold). The lane tests that had run all passed: test_lane_counters_clock_stop, test_access_lane_clock_stop, test_rx_reset_stale, test_relock_error_burst, test_relock_clock_stop, test_lane_word_slip, test_lane_loss, test_errors, test_reset_rxa, test_reset_rxb and test_clock_loss; test_lane_reentry had not run yet. Not yet run at that time: test_interleave_ports, test_xoff, test_move_back, test_lane_reentry, test_irq_open_drain, test_gtx_reset_txer, test_mac_preamble, four_state.
+Top-level testbench, shipping image, commit f45d3e4 (RTL of 3bab945 with the new simulation checks): `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/ci.txt --logs build/tb/logs --jobs 2 --durations tests/cases/tb/durations.txt --timeout 2400` under `nice -n 19`, with the machine at a load of 11 to 13. It started at 07:02 UTC and was stopped at 07:52 for the deadline: 39 of the 46 entries had run, 36 passed (test_xoff last), and the 3 failures are the three listed misses of tests/known_misses.txt with their recorded figures (103 and 820 idle control words, 1,043 words above the XOFF threshold). The lane tests that had run all passed: test_lane_counters_clock_stop, test_access_lane_clock_stop, test_rx_reset_stale, test_relock_error_burst, test_relock_clock_stop, test_lane_word_slip, test_lane_loss, test_errors, test_reset_rxa, test_reset_rxb and test_clock_loss; test_lane_reentry had not run yet. Not run, or stopped unfinished (test_gtx_reset_txer, test_lane_reentry, test_mac_preamble): test_interleave_ports, test_move_back, test_lane_reentry, test_irq_open_drain, test_gtx_reset_txer, test_mac_preamble, four_state.
 
 A first run of the set on commit 3bab945 stopped every test at once: the check of the registered next scan counter fired in the rx_clk cycles before the domain's first reset, where every flop is zero. Commit f45d3e4 starts both new checks at the first reset.
 
