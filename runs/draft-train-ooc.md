@@ -81,10 +81,33 @@ Both images were synthesized again with the change and `make lane-stages` passed
 
 ## Out of context
 
-Not yet run.
+`SEED=n nice -n 19 sh flow/ooc/ooc_lane_rx.sh`, seeds 1 and 2, on a clean export of commit 7426535 (before) and on commit c45c270 (after). The unit's LANE_STAGES default of two stages on every lane is unchanged, so this compares the controller copies and the kept stages only. rx_clk is asked at 217.4 MHz and missed on every run, as in runs 37 and 38.
+
+| Seed | rx_clk before (MHz) | rx_clk after (MHz) | core_clk before, after (MHz) |
+|---|---|---|---|
+| 1 | 184.6 | 198.6 | 182.8, 187.8 |
+| 2 | 183.7 | 187.1 | 166.4, 186.7 |
+
+| Resource (nextpnr, per link) | 7426535 | c45c270 |
+|---|---|---|
+| LUT4 | 5,871 | 5,899 |
+| Flip-flops | 5,363 | 5,476 |
+
+The worst rx_clk path of each run is outside the controller and the stages:
+
+```
+before seed 1  5.42 ns  regs.sum_value -> regs.sum_upper_full, the counter sum's carry chain, 3.06 ns routing
+before seed 2  5.44 ns  deskew.read_ptr -> deskew.overflow, 6 cells, 4.02 ns routing
+after seed 1   5.04 ns  regs.write_value -> regs.sum_upper_full, the counter sum's carry chain, 2.68 ns routing
+after seed 2   5.34 ns  regs.take_write -> regs.sum_upper_full, the counter sum's carry chain, 2.99 ns routing
+```
+
+In the unit's netlist each bit of the controller's single lane register drove 39 to 54 cell inputs and each write-back lane bit 26. Each read copy now drives 7 to 11 and each write copy 6 (10 for the copy that yosys shares with t5_lane, which also addresses the results RAM). The logic between the lane copies and t2_state stays 3 cells (the valid select into the flops' reset input, flow/logic_depth.py). The out-of-context unit places the lanes freely, so it cannot show the 11 to 34 columns of the device route, and a third above 150 MHz (200 MHz) is reached on neither seed, by 1.4 and 12.9 MHz, on the counter sum and the deskew read of units outside this change.
 
 ## Not run
 
-- Whole-device place and route, so neither path is shown gone and plane A's single stage is not routed.
-- The rest of the CI sets, the upgrade set and `make test` as a whole.
+- Whole-device place and route, so neither path is shown gone, and plane A's single stage has not been routed.
+- The rest of the shipping CI set, the upgrade set and `make test` as a whole.
+- The lane tests on commit 7426535, which would show where test_xoff_clock_stop's one word comes from.
 - A recount of the deskew region for lanes of one link with different S.
+- The out-of-context unit with plane A's single stage.
