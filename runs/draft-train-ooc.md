@@ -36,7 +36,7 @@ The 216 added flops are the 168 unmerged stage bits and 48 controller copies. Ea
 
 `make -C tb/unit train train-broken` passes with the same figures as before the change: every lane trained 17,248 cycles after reset, 96 after lane 5's lock loss and 17,660 after the retrain, shortest re-read 9 cycles, 98 words passed over. The late and short copies still stop on their checks. `make -C tb/unit train-equiv` runs the controller of commit 7426535 beside the new one on the same inputs and compares every output in all 35,133 cycles of the bench, with no difference. A copy with group 3 written to the wrong lane differs in 8,307 cycles and is caught, although it passes the bench's own checks.
 
-The sixteen lane tests of the shipping CI set (the list of run 37) ran on commit 4e5cf7d, one at a time with their CI seeds, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list <the sixteen tests and their seeds from tests/cases/tb/ci.txt> --logs build/tb/lane_logs --jobs 1`. All sixteen pass, and every figure that run 37 gives is the same to its last digit except one word in test_xoff_clock_stop, whose run-37 figure was taken on an older commit.
+The sixteen lane tests of the shipping CI set (the list of run 37) ran on commit 4e5cf7d, one at a time with their CI seeds, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list <the sixteen tests and their seeds from tests/cases/tb/ci.txt> --logs build/tb/lane_logs --jobs 1`. All sixteen pass, and every figure that run 37 gives is the same to its last digit except one word in test_xoff_clock_stop.
 
 | Test | Commit 4e5cf7d | Run 37 (commit 86d0b8b) |
 |---|---|---|
@@ -51,7 +51,7 @@ The sixteen lane tests of the shipping CI set (the list of run 37) ran on commit
 | test_xoff_clock_stop | 68 words | 69 words |
 | test_lane_loss, test_clock_loss, test_lane_counters_clock_stop, test_access_lane_clock_stop, test_errors, test_smoke | pass | pass |
 
-The lane tests were not run on commit 7426535 itself, so whether the one word comes from this change or from the commits between run 37 and it is not shown. The controller's outputs are equal in the unit bench and the keeps change no simulated value. One possible cause, not checked, is that the word's five zero bits no longer pass through flops, so Verilator's random initial values fall on the model differently.
+test_xoff_clock_stop on a clean export of commit 7426535 also measures 68 words, so the one word comes from the commits between run 37 and that commit, not from this change.
 
 ## Stages per lane
 
@@ -108,6 +108,6 @@ In the unit's netlist each bit of the controller's single lane register drove 39
 
 - Whole-device place and route, so neither path is shown gone, and plane A's single stage has not been routed.
 - The rest of the shipping CI set, the upgrade set and `make test` as a whole.
-- The lane tests on commit 7426535, which would show where test_xoff_clock_stop's one word comes from.
+- The other lane tests on commit 7426535 itself (their figures are compared with run 37's).
 - A recount of the deskew region for lanes of one link with different S.
 - The out-of-context unit with plane A's single stage.
