@@ -77,6 +77,8 @@ The same sixteen tests ran on the change (`--binary build/s1/tb/obj/tb_top`), an
 | test_lane_reentry | 10 cycles | 10 cycles |
 | test_xoff_clock_stop | 68 words | 68 words |
 
+Two upgrade lane tests ran on the change as well (`--binary build/s1/tb_upgrade/obj/tb_top`) and pass: test_rt_lane_errors with mean recoveries of 3.97 and 4.23 us and longest 6.03 and 12.39 us (run 37: 3.99, 4.22, 6.03, 12.29 us, on an older commit), and test_rt_xoff_clock_stop with 73 words after the stop (run 37: 74). Neither was run on the upgrade image without the change.
+
 Both images were synthesized again with the change and `make lane-stages` passed with one stage expected on plane A (83 own stage flops per lane). Given two stages for plane A instead, the check fails on the 16 missing second stages. Plane A has 664 flops fewer (8 lanes of 83 bits): 41,666 TRELLIS_FF in the upgrade image and 37,118 in the shipping image.
 
 ## Out of context
