@@ -36,7 +36,7 @@ The 216 added flops are the 168 unmerged stage bits and 48 controller copies. Ea
 
 `make -C tb/unit train train-broken` passes with the same figures as before the change: every lane trained 17,248 cycles after reset, 96 after lane 5's lock loss and 17,660 after the retrain, shortest re-read 9 cycles, 98 words passed over. The late and short copies still stop on their checks. `make -C tb/unit train-equiv` runs the controller of commit 7426535 beside the new one on the same inputs and compares every output in all 35,133 cycles of the bench, with no difference. A copy with group 3 written to the wrong lane differs in 8,307 cycles and is caught, although it passes the bench's own checks.
 
-The sixteen lane tests of the shipping CI set (the list of run 37) ran on commit 4e5cf7d, one at a time with their CI seeds, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list <the sixteen tests and their seeds from tests/cases/tb/ci.txt> --logs build/tb/lane_logs --jobs 1`. All sixteen pass, and every figure that run 37 gives is the same to its last digit except one word in test_xoff_clock_stop, whose run-37 figure was taken on an older commit.
+The sixteen lane tests of the shipping CI set (the list of run 37) ran on commit 4e5cf7d, one at a time with their CI seeds, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list <the sixteen tests and their seeds from tests/cases/tb/ci.txt> --logs build/tb/lane_logs --jobs 1`. All sixteen pass, and every figure that run 37 gives is the same to its last digit except one word in test_xoff_clock_stop.
 
 | Test | Commit 4e5cf7d | Run 37 (commit 86d0b8b) |
 |---|---|---|
@@ -51,7 +51,7 @@ The sixteen lane tests of the shipping CI set (the list of run 37) ran on commit
 | test_xoff_clock_stop | 68 words | 69 words |
 | test_lane_loss, test_clock_loss, test_lane_counters_clock_stop, test_access_lane_clock_stop, test_errors, test_smoke | pass | pass |
 
-The lane tests were not run on commit 7426535 itself, so whether the one word comes from this change or from the commits between run 37 and it is not shown. The controller's outputs are equal in the unit bench and the keeps change no simulated value. One possible cause, not checked, is that the word's five zero bits no longer pass through flops, so Verilator's random initial values fall on the model differently.
+test_xoff_clock_stop on a clean export of commit 7426535 also measures 68 words, so the one word comes from the commits between run 37 and that commit, not from this change.
 
 ## Stages per lane
 
@@ -77,14 +77,39 @@ The same sixteen tests ran on the change (`--binary build/s1/tb/obj/tb_top`), an
 | test_lane_reentry | 10 cycles | 10 cycles |
 | test_xoff_clock_stop | 68 words | 68 words |
 
+Two upgrade lane tests ran on the change as well (`--binary build/s1/tb_upgrade/obj/tb_top`) and pass: test_rt_lane_errors with mean recoveries of 3.97 and 4.23 us and longest 6.03 and 12.39 us (run 37: 3.99, 4.22, 6.03, 12.29 us, on an older commit), and test_rt_xoff_clock_stop with 73 words after the stop (run 37: 74). Neither was run on the upgrade image without the change.
+
 Both images were synthesized again with the change and `make lane-stages` passed with one stage expected on plane A (83 own stage flops per lane). Given two stages for plane A instead, the check fails on the 16 missing second stages. Plane A has 664 flops fewer (8 lanes of 83 bits): 41,666 TRELLIS_FF in the upgrade image and 37,118 in the shipping image.
 
 ## Out of context
 
-Not yet run.
+`SEED=n nice -n 19 sh flow/ooc/ooc_lane_rx.sh`, seeds 1 and 2, on a clean export of commit 7426535 (before) and on commit c45c270 (after). The unit's LANE_STAGES default of two stages on every lane is unchanged, so this compares the controller copies and the kept stages only. rx_clk is asked at 217.4 MHz and missed on every run, as in runs 37 and 38.
+
+| Seed | rx_clk before (MHz) | rx_clk after (MHz) | core_clk before, after (MHz) |
+|---|---|---|---|
+| 1 | 184.6 | 198.6 | 182.8, 187.8 |
+| 2 | 183.7 | 187.1 | 166.4, 186.7 |
+
+| Resource (nextpnr, per link) | 7426535 | c45c270 |
+|---|---|---|
+| LUT4 | 5,871 | 5,899 |
+| Flip-flops | 5,363 | 5,476 |
+
+The worst rx_clk path of each run is outside the controller and the stages:
+
+```
+before seed 1  5.42 ns  regs.sum_value -> regs.sum_upper_full, the counter sum's carry chain, 3.06 ns routing
+before seed 2  5.44 ns  deskew.read_ptr -> deskew.overflow, 6 cells, 4.02 ns routing
+after seed 1   5.04 ns  regs.write_value -> regs.sum_upper_full, the counter sum's carry chain, 2.68 ns routing
+after seed 2   5.34 ns  regs.take_write -> regs.sum_upper_full, the counter sum's carry chain, 2.99 ns routing
+```
+
+In the unit's netlist each bit of the controller's single lane register drove 39 to 54 cell inputs and each write-back lane bit 26. Each read copy now drives 7 to 11 and each write copy 6 (10 for the copy that yosys shares with t5_lane, which also addresses the results RAM). The logic between the lane copies and t2_state stays 3 cells (the valid select into the flops' reset input, flow/logic_depth.py). The out-of-context unit places the lanes freely, so it cannot show the 11 to 34 columns of the device route, and a third above 150 MHz (200 MHz) is reached on neither seed, by 1.4 and 12.9 MHz, on the counter sum and the deskew read of units outside this change.
 
 ## Not run
 
-- Whole-device place and route, so neither path is shown gone and plane A's single stage is not routed.
-- The rest of the CI sets, the upgrade set and `make test` as a whole.
+- Whole-device place and route, so neither path is shown gone, and plane A's single stage has not been routed.
+- The rest of the shipping CI set, the upgrade set and `make test` as a whole.
+- The other lane tests on commit 7426535 itself (their figures are compared with run 37's).
 - A recount of the deskew region for lanes of one link with different S.
+- The out-of-context unit with plane A's single stage.
