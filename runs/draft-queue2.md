@@ -27,9 +27,9 @@ Out of context, `UNITS=chan_queue SEEDS="1 2" JOBS=2 bash flow/ooc/ooc_queue.sh`
 | 2d1df61 (before) | 116.71 | 117.26 | 6,347 | 917 | 3,425 | free_late_chan to pages_freed (8.57 ns) | free_late_chan to pages_freed (8.53 ns) |
 | 8e2e718 less ctx_port (working tree) | 120.00 | 119.27 | 6,356 | 892 | 3,469 | link_valid to link_one (8.33 ns) | bus_chan to local_rdata (8.38 ns) |
 | 8f190a5 (RTL of 8e2e718), ctx_port merged into w_port by yosys | 116.78 | 122.10 | 6,349 | 904 | 3,469 | link_valid to link_one (8.56 ns) | link_valid to link_one (8.19 ns) |
-| c21bf85 (after) | not read | not read | 6,388 | 901 | 3,471 | | |
+| c21bf85 (after) | 119.36 | 121.82 | 6,388 | 901 | 3,471 | link_chan to link_one (8.38 ns) | bus_chan to local_rdata (8.21 ns) |
 
-The ooc_queue.sh wall time was 152.7 s before and 160.7 s on the working tree of commit 8e2e718 before ctx_port was added (185.6 s on commit 8f190a5; the place and route of commit c21bf85 did not finish before this record was written), with both seeds side by side and other jobs on the machine.
+The ooc_queue.sh wall time was 152.7 s before and 160.7 s on the working tree of commit 8e2e718 before ctx_port was added (185.6 s on commit 8f190a5, 218.1 s on commit c21bf85), with both seeds side by side and other jobs on the machine.
 
 flow/logic_depth.py on the out-of-context netlists, before and after:
 
