@@ -174,7 +174,7 @@ Port side:
 - took_late, the page taken in the cycle before, has loads in four places that lie far apart: the page decision (the stop bit and the pool flag), the offers beside the write arbiter, the three refresh paths and the 32 channel flags. Each of these groups reads a kept copy of its own (took_decide, took_offer, took_refresh, took_flags), and took_late itself is left with the page counts and the pool count. The free list's registered take holds the same value and is kept apart from them as well. All six are loaded from the same value under the same reset, and a simulation check stops if one of the four copies differs from took_late.
 - A bad, refused or cut packet is handed to queue_walker as a chain of pages, which it returns to the free list. Its chain queue holds four chains, and the write arbiter takes a word only while the walker has room. The room goes to the arbiter beside the input slices, so it is a register, taken from the chain count of the cycle before. That count can have grown by one since, so the room is given at two chains or fewer where the unregistered room allowed three. It therefore never admits a word that the unregistered room would have refused, and it holds the inputs back only while two chains wait, which takes a burst of drops. A simulation check in queue_walker stops on a room given with more than two chains queued and on a chain queue overflow.
 - A register read of the queue addresses its LUT RAMs (limits, the page counts and the packet tallies, the drop counters) from bus_chan, a kept copy of the channel field of the queue's register stage. It loads from the core bus under the same condition as the stage, so it holds the same value, and the placer can put it beside the RAMs while the stage serves the decode and the writes. The read, the tally differences and the answer multiplexer then fit in the one cycle that the core LATENCY of 2 leaves the unit, with no added cycle. A simulation check stops when bus_chan differs from the stage's field.
-- The buffer is two banks (even and odd words) of 5,120 × 72 in five groups, each group holding 1,024 words of both banks in eight DP16KD (1,024 × 18, port A writing, port B reading). A word leaves the write stage through one register stage and then the group's input stage, and each group has its own copy of the address, data and enables so that it can sit beside its EBRs. A read passes the group's input stage, the EBR and its output register (REGMODE OUTREG), and the group select follows the output register in the same cycle as the reader's output register. A read therefore takes three cycles, one more than with a central address, and a write reaches its EBR two cycles after the write stage. The reader reads a page only after its packet is linked, and a freed page is written again no sooner than three cycles after its last read, so the order of reads and writes is unchanged. The placement of flow/ebr_place.py spreads every group's eight EBRs over the queue's EBR columns, so a select in front of the readers fanned out over 34 columns and 36 rows (7.17 ns of routing on its first hop in the routes of runs/draft-queue2.md). Each EBR now has a kept flop of its group's select, and its 18 outputs are gated by that flop in kept LUTs beside it. A group that is not selected drives zero, so each reader only ORs the five groups, and no select net leaves an EBR. The select still follows the last address, read or not, the gates take the cycle of the reader's output register as before, and no cycle is added. Simulation checks compare every select flop with the group select computed once, and each reader's data with the old multiplexer over the raw EBR outputs.
+- The buffer is two banks (even and odd words) of 5,120 × 72 in five groups, each group holding 1,024 words of both banks in eight DP16KD (1,024 × 18, port A writing, port B reading). A word leaves the write stage through one register stage and then the group's input stage, and each group has its own copy of the address, data and enables so that it can sit beside its EBRs. A read passes the group's input stage, the EBR and its output register (REGMODE OUTREG), and the group select follows the output register in the same cycle as the reader's output register. A read therefore takes three cycles, one more than with a central address, and a write reaches its EBR two cycles after the write stage. The reader reads a page only after its packet is linked, and a freed page is written again no sooner than three cycles after its last read, so the order of reads and writes is unchanged. The placement of flow/ebr_place.py spreads every group's eight EBRs over the queue's EBR columns, so a select in front of the readers fanned out over 34 columns and 36 rows (7.17 ns of routing on its first hop in the routes of run 44, runs/45-queue-select-ooc.md). Each EBR now has a kept flop of its group's select, and its 18 outputs are gated by that flop in kept LUTs beside it. A group that is not selected drives zero, so each reader only ORs the five groups, and no select net leaves an EBR. The select still follows the last address, read or not, the gates take the cycle of the reader's output register as before, and no cycle is added. Simulation checks compare every select flop with the group select computed once, and each reader's data with the old multiplexer over the raw EBR outputs.
 - Downstream, mac_port p accepts a packet stream in core_clk into its port TX FIFO (store and forward). It asserts port_tx_xoff[p] when the FIFO fill passes the threshold of the specification, and port_tx_open[p] while a packet is partly written. The FIFO memory is built from segments of one EBR depth (512 rows of 35 bits), and each EBR output is registered before the multiplexer that selects the segment, so the gtx_clk read path runs from an EBR straight into a register at every depth (runs/05-tx-fifo-read-path.md).
 
 Queue to link
@@ -263,7 +263,7 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 - rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, in four blocks of seven, and for each block whether every block below it is all ones, so the sum stage adds only 4 bits and picks each block by that carry and its flag before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
 
-The counter pipeline's selects and compares all start from flops. The block keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block, because yosys had merged the gather select into the RAM address copy and hung the gathers, the compares and the valid select on the net that addresses 33 words of LUT RAM. Every slot's compares against the slots one, two and three stages on are made a cycle early and registered: a scan slot's from the scan's next counter, which is a register of its own, and a request slot's from the counter of the address at the block's input, in separate flops, so that take_read has only the valid select in front of it. Each byte of the forwarding AND-OR takes its four selects from kept copies of its own, because one select flop for all 32 bits spread over 8 to 10 columns with 3.3 ns of routing in the route of shipping seed 1 on commit 2d1df61. The upper increment is split into four 7-bit blocks, so the longest carry behind the AND-OR is 4 cells (in the shipping netlist of commit c93361d 10 cells from a select copy to sum_upper_below, where 18 reached sum_upper_full on commit 2d1df61). None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top block of the upper increment picked without the carry of the block below it, or without saturation must fail it. Out of context on seed 1 the lane unit reaches 185.6 MHz on commit c93361d, against 201.6 MHz on commit 2d1df61, whose worst path was in the deskew (runs/draft-rx2.md). Its worst path is now the counter sum from sum_value through the AND-OR and a 4-cell carry into sum_upper_below (5.39 ns, 3.44 ns of it routing), which abc maps with three cells for the AND-OR and three for the flag of the blocks below. Earlier out-of-context trials of an increment in two 14-bit halves joined in stage 3 (168.4 MHz on seed 1) and of the landed value and the RAM entry chosen in stage 1 (191.3 MHz) were dropped. Only a whole-device route shows whether the select copies take these paths off the worst list.
+The counter pipeline's selects and compares all start from flops. The block keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block, because yosys had merged the gather select into the RAM address copy and hung the gathers, the compares and the valid select on the net that addresses 33 words of LUT RAM. Every slot's compares against the slots one, two and three stages on are made a cycle early and registered: a scan slot's from the scan's next counter, which is a register of its own, and a request slot's from the counter of the address at the block's input, in separate flops, so that take_read has only the valid select in front of it. Each byte of the forwarding AND-OR takes its four selects from kept copies of its own, because one select flop for all 32 bits spread over 8 to 10 columns with 3.3 ns of routing in the route of shipping seed 1 on commit 2d1df61. The upper increment is split into four 7-bit blocks, so the longest carry behind the AND-OR is 4 cells (in the shipping netlist of commit c93361d 10 cells from a select copy to sum_upper_below, where 18 reached sum_upper_full on commit 2d1df61). None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top block of the upper increment picked without the carry of the block below it, or without saturation must fail it. Out of context on seed 1 the lane unit reaches 185.6 MHz on commit c93361d, against 201.6 MHz on commit 2d1df61, whose worst path was in the deskew (runs/46-rx-counter-reset.md). Its worst path is now the counter sum from sum_value through the AND-OR and a 4-cell carry into sum_upper_below (5.39 ns, 3.44 ns of it routing), which abc maps with three cells for the AND-OR and three for the flag of the blocks below. Earlier out-of-context trials of an increment in two 14-bit halves joined in stage 3 (168.4 MHz on seed 1) and of the landed value and the RAM entry chosen in stage 1 (191.3 MHz) were dropped. Only a whole-device route shows whether the select copies take these paths off the worst list.
 
 The arbiter keeps one pending bit per lane beside it. A lane's staged load pulse sets the bit in the cycle before its staged word changes, since the gearbox decides the load a cycle ahead, so the bit adds no cycle to a word's wait. The grant clears the bit. The state RAM, the training controller and the word multiplexer each take the grant from a copy of their own. Each shared unit, and the status logic of link_rx_lanes, takes the domain reset from a flop of its own as well. These flops and the lanes load from a first stage of kept copies of rx_rst (one per half of the lanes, one for the shared units), because the synchronizer sits with the clock module, 61 columns from plane A's register block in the route of upgrade seed 2 on commit 2d1df61 (doc/implementation.rst, Clock and reset plan).
 

@@ -1,6 +1,6 @@
-# Run draft: core_clk and transmit lane paths of run 40, out of context
+# Run 41: core_clk and transmit lane paths of run 40, out of context
 
-Run 40 (netlists of commit 542e28a) left core_clk at 82.7 to 89.0 MHz on four runs and the transmit lane clocks at 129.7 to 145.5 MHz on two. We read each worst path in the run's report.json and placement.csv and in the unit's synthesized netlist, and changed the cause. No full-device route was made for this draft. The figures below are out of context and logic depth only, so they say nothing yet about the device.
+Run 40 (netlists of commit 542e28a) left core_clk at 82.7 to 89.0 MHz on four runs and the transmit lane clocks at 129.7 to 145.5 MHz on two. We read each worst path in the run's report.json and placement.csv and in the unit's synthesized netlist, and changed the cause. No full-device route was made for this record; run 44 routes these changes. The figures below are out of context and logic depth only, so they say nothing yet about the device.
 
 ## Causes and changes
 
@@ -13,7 +13,7 @@ Run 40 (netlists of commit 542e28a) left core_clk at 82.7 to 89.0 MHz on four ru
 
 ## Out of context
 
-Before is the RTL of commit 7426535 (from `git archive`). After is the branch's RTL: the lane and bridge files as at its head, the queue as at commit c2bce7e. Commands, each with `nice -n 19`:
+Before is the RTL of commit 7426535 (from `git archive`). After is the changed RTL: the lane and bridge files as at commit f7fa65b, the queue as at commit c2bce7e. Commands, each with `nice -n 19`:
 
 - `UNITS=chan_queue SEEDS="1 2" JOBS=2 bash flow/ooc/ooc_queue.sh` (heap placer, clk against 120 MHz)
 - `SEEDS="1 2" sh flow/ooc/ooc_lane_tx.sh` (static placer, tx_clk against 200 MHz, core_clk against 120 MHz, RETRANSMIT = 1)

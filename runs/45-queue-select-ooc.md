@@ -1,6 +1,6 @@
-# Queue paths of the whole-device routes of commit 2d1df61
+# Run 45: queue paths of run 44, out of context
 
-The whole-device routes of commit 2d1df61 (both images, seeds 1 to 4, static placer, router2) left shipping core_clk at 86.0, 84.9, 92.1 and 93.2 MHz on seeds 1 to 4, against 90 MHz. The upgrade image's core_clk is limited by the replay unit, which this record does not cover. Three of the shipping limits are in the queue:
+The whole-device routes of run 44 (commit 2d1df61, both images, seeds 1 to 4, static placer, router2) left shipping core_clk at 86.0, 84.9, 92.1 and 93.2 MHz on seeds 1 to 4, against 90 MHz. The upgrade image's core_clk is limited by the replay unit, which this record does not cover. Three of the shipping limits are in the queue:
 
 | Seed | MHz | From | At | To | At | Routing on the first hop | Cells after it |
 |---|---|---|---|---|---|---|---|

@@ -1,4 +1,4 @@
-# core_clk closure: the transmit pointer's low-mark wait out of the pipeline enable
+# Run 48: the transmit pointer's low-mark wait out of the pipeline enable
 
 The whole-device routes of the three-granted-burst RTL (commit 25d18a2, whose RTL is that of commit 444f5eb) put the upgrade image's core_clk at 72.6 to 77.6 MHz, against 83.4 to 94.1 MHz in run 40. Every worst path ran through the replay unit's new low-mark wait. `idle_wait` needed the slot choice (due, from the ack timer, urgent and the accepted count) and may_start (the descriptor compare and the ack state), and it gated `advance`, which enables every stage of the transmit pipeline, the replay buffer's read and, in the shipping format, the release into base and eop_base. The out-of-context route of the base shows the same chain: accepted_since through urgent, the framer's word_in term, cut_pending's carry chain and advance into the output buffer's skid_odd, 11 logic cells and 6.56 ns of routing.
 

@@ -1,4 +1,4 @@
-# Receive lane paths of run 40, out of context
+# Run 42: receive lane paths of run 40, out of context
 
 Run 40 left three of the receive lane clocks' worst device paths in units that the training controller does not own:
 
@@ -16,7 +16,7 @@ RX CDC FIFO. The fill and the full flag closed one loop through the full compare
 
 ## Out of context
 
-Command: `SEED=n sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, one run at a time, each on a clean `git archive` export of the commit named, with other engineers' jobs on the machine. rx_clk is asked at 217.4 MHz.
+Command: `SEED=n sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, one run at a time, each on a clean `git archive` export of the commit named, with other jobs on the machine. rx_clk is asked at 217.4 MHz.
 
 | Commit | Seed | rx_clk MHz | core_clk MHz | LUT4 | FF | Worst rx_clk path | ns | Routing ns |
 |---|---|---|---|---|---|---|---|---|

@@ -1,4 +1,4 @@
-# Training controller copies, lane stages kept per lane, S per link
+# Run 43: training controller copies, lane stages kept per lane, S per link
 
 Run 40 left two rxb_clk paths that end in the training controller or in a lane's command stages:
 

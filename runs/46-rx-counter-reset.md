@@ -1,6 +1,6 @@
-# Receive lane paths of the eight routes after run 40's closure changes
+# Run 46: receive lane paths of run 44
 
-The eight whole-device routes of the integration this work starts from (commit 2d1df61, both images, seeds 1 to 4) left these receive lane paths below 150 MHz:
+The eight whole-device routes of run 44 (commit 2d1df61, both images, seeds 1 to 4) left these receive lane paths below 150 MHz:
 
 ```
 rxa_clk ship 1  148.6 MHz  6.73 ns  4.94 routing  rx_lanes_a.regs.take_write (26,52) -> regs.sum_upper_full (34,47), 2 LUTs and 14 carry cells
@@ -46,7 +46,7 @@ The deskew and training paths are not changed here. Their depth moved with abc's
 
 ## Out of context
 
-`sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, one run at a time beside other engineers' jobs. rx_clk is asked at 217.4 MHz.
+`sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, one run at a time beside other jobs. rx_clk is asked at 217.4 MHz.
 
 | Commit | Seed | rx_clk MHz | core_clk MHz | LUT4 | FF | Worst rx_clk path | ns | Routing ns |
 |---|---|---|---|---|---|---|---|---|
@@ -56,7 +56,7 @@ The deskew and training paths are not changed here. Their depth moved with abc's
 
 Commit a5b3603 changes comments and documents only, so its netlist is that of c93361d.
 
-The lane unit is slower out of context on seed 1 after the change. Its worst path is again the counter sum: sum_value through the AND-OR (three cells) and the 4-cell carry into the flag of the blocks below (three cells), with 3.44 ns of routing. The out-of-context figure has spread by 10 to 20 MHz between seeds of one netlist before (runs 38 and the draft on the receive lane paths of run 40), and only one seed of each netlist was run here, so it does not show whether the device paths above are fixed. Only a whole-device route does.
+The lane unit is slower out of context on seed 1 after the change. Its worst path is again the counter sum: sum_value through the AND-OR (three cells) and the 4-cell carry into the flag of the blocks below (three cells), with 3.44 ns of routing. The out-of-context figure has spread by 10 to 20 MHz between seeds of one netlist before (runs 38 and 42), and only one seed of each netlist was run here, so it does not show whether the device paths above are fixed. Only a whole-device route does.
 
 ## Checks
 

@@ -1,6 +1,6 @@
-# RX CDC full flag and lane stages on the routes of commit 2d1df61
+# Run 47: RX CDC full flag and lane stages on the routes of run 44
 
-The eight whole-device routes of commit 2d1df61 (both images, seeds 1 to 4) left two rxa_clk paths in the receive lanes that the lane register block does not own:
+The eight whole-device routes of run 44 (commit 2d1df61, both images, seeds 1 to 4) left two rxa_clk paths in the receive lanes that the lane register block does not own:
 
 ```
 rxa_clk upg 1  142.3 MHz  7.03 ns  5.28 routing  11 levels  rx_lanes_a.cdc.wr_ptr (4,56) -> rx_lanes_a.cdc.fill_from_registers.used_full (3,63)
@@ -32,7 +32,7 @@ wr_accept is now two LUTs from a flop where it was one. It drives the enables of
 | make -C tb/unit fifo-broken | a35bfcd | both copies FAIL: blocks (686,714 errors), full (112,210 errors, the flag raised only at a fill of 512: "two-step full flag does not follow its fill") |
 | make lint | a35bfcd | passes |
 
-The sixteen lane tests of the shipping CI set (run 37's list) ran on commit cf56ac6 with their CI seeds, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list <the sixteen tests and seeds of tests/cases/tb/ci.txt> --logs build/tb/lane_logs --jobs 2`, 25 min 35 s of wall time: 16 passed, 0 failed. Every measurement, drop counter line and result line is the same as in the integration's own CI logs of those tests, which ran the RTL of commit 2d1df61 with a later testbench (commit 1126088, whose RTL is that of 2d1df61). Among them are test_relock_near_tap 171.519 us, test_training_closed_hunt 152.802 us, test_lane_reentry 10 cycles and test_xoff_clock_stop 80 words against a limit of 168 (runs/draft-train-ooc.md gives 68 words against 135, measured before the integration).
+The sixteen lane tests of the shipping CI set (run 37's list) ran on commit cf56ac6 with their CI seeds, `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list <the sixteen tests and seeds of tests/cases/tb/ci.txt> --logs build/tb/lane_logs --jobs 2`, 25 min 35 s of wall time: 16 passed, 0 failed. Every measurement, drop counter line and result line is the same as in the integration's own CI logs of those tests, which ran the RTL of commit 2d1df61 with a later testbench (commit 1126088, whose RTL is that of 2d1df61). Among them are test_relock_near_tap 171.519 us, test_training_closed_hunt 152.802 us, test_lane_reentry 10 cycles and test_xoff_clock_stop 80 words against a limit of 168 (run 43 gives 68 words against 135, measured before the integration).
 
 ## Lane stages
 
@@ -61,7 +61,7 @@ The two flops fewer in each image are the full flag registers that the decode re
 
 ## Out of context
 
-Command: `SEED=n sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, two runs at a time, each on a clean `git archive` export of the commit named, with other engineers' jobs on the machine. rx_clk is asked at 217.4 MHz. Wall time is that of the whole script (synthesis, placement, routing).
+Command: `SEED=n sh flow/ooc/ooc_lane_rx.sh` under `nice -n 19`, two runs at a time, each on a clean `git archive` export of the commit named, with other jobs on the machine. rx_clk is asked at 217.4 MHz. Wall time is that of the whole script (synthesis, placement, routing).
 
 | Commit | Seed | rx_clk MHz | core_clk MHz | LUT4 | FF | Worst rx_clk path | ns | Routing ns | Wall time |
 |---|---|---|---|---|---|---|---|---|---|
