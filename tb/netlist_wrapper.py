@@ -26,6 +26,11 @@ ALIASES = {
 }
 
 
+# A probe that the netlist lacks reads 0, wide enough for any bit or part
+# select that a test makes of it
+TIED_WIDTH = "[255:0] "
+
+
 def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
@@ -113,7 +118,7 @@ def main():
                     node = loop
                 else:
                     node = node.setdefault(name, {})
-            node[parts[-1]] = ("", "'0")
+            node[parts[-1]] = (TIED_WIDTH, "'0")
             continue
         expression, entry = resolve(probe, names)
         if expression is None:
@@ -121,7 +126,7 @@ def main():
                 missing.append(probe)
                 continue
             tied.append(probe)
-            expression, width = "'0", ""
+            expression, width = "'0", TIED_WIDTH
         else:
             width = declaration(entry) if entry else ""
         parts = probe.split(".")
