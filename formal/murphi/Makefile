@@ -7,7 +7,7 @@ PIPELINE := $(HERE)/replay_pipeline.m
 .PHONY: model model-broken link link-progress pipeline \
         broken-window broken-drain broken-abort broken-cut broken-resume \
         broken-time-out broken-coupling broken-seen broken-overtake broken-reread \
-        broken-hold broken-hold-progress
+        broken-hold broken-hold-progress broken-window-buffer broken-window-length broken-copy-stall
 
 # MODELS
 model: link link-progress pipeline
@@ -24,7 +24,8 @@ pipeline:
 # BROKEN VARIANTS, each must be reported
 model-broken: broken-window broken-drain broken-abort broken-cut broken-resume \
               broken-time-out broken-coupling broken-seen broken-overtake broken-reread \
-              broken-hold broken-hold-progress
+              broken-hold broken-hold-progress broken-window-buffer broken-window-length \
+              broken-copy-stall
 
 broken-window:
 	$(RUN) $(LINK) $(BUILD)/broken window_half expect-error WINDOW=4
@@ -71,3 +72,14 @@ broken-hold:
 
 broken-hold-progress:
 	DEADLOCK=off $(RUN) $(PIPELINE) $(BUILD)/broken hold_all_progress expect-error $(HOLD_ALL)
+
+broken-window-buffer:
+	$(RUN) $(PIPELINE) $(BUILD)/broken window_buffer expect-error \
+	  's/o.used + offer <= WINDOW_WORDS then$$/o.used + offer <= BUFFER then/'
+
+broken-window-length:
+	$(RUN) $(PIPELINE) $(BUILD)/broken window_length expect-error \
+	  's/o.used + offer <= WINDOW_WORDS then$$/o.used < WINDOW_WORDS then/'
+
+broken-copy-stall:
+	$(RUN) $(PIPELINE) $(BUILD)/broken copy_stall expect-error COPY_STALLS=true

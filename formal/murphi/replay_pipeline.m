@@ -4,11 +4,13 @@ const
   SEQ_SPACE: 8;
   WINDOW: 3;              -- bursts outstanding, at most SEQ_SPACE / 2 - 1
   RING: 4;                -- descriptor entries, indexed by sequence number
-  BUFFER: 4;              -- replay buffer words
+  BUFFER: 6;              -- replay buffer words
+  WINDOW_WORDS: 4;        -- words written and not acked, below BUFFER
   LONGEST: 2;             -- data words in a burst
   SEEN_DELAY: true;       -- the transmit pointer sees a completed burst one cycle late
   CUT_OVERTAKEN: true;    -- an ack past the burst being sent cuts it
   REREAD_STALLED: true;   -- the descriptor is read again in every cycle, stalled or not
+  COPY_STALLS: false;     -- the framer's copy may pause between the words of a burst
 
 type
   seq_t: 0..SEQ_SPACE - 1;
@@ -38,7 +40,7 @@ type
   state_t: record
     -- WINDOW
     base: seq_t;
-    next: seq_t;            -- bursts written in full
+    next: seq_t;            -- bursts with descriptor and first word written
     next_seen: seq_t;       -- next, one cycle later
     sent_top: seq_t;        -- one past the newest burst ever started
     hold: boolean;
@@ -114,9 +116,6 @@ function LiveWords(): 0..BUFFER + RING * LONGEST;
 var total: 0..BUFFER + RING * LONGEST;
 begin
   total := 0;
-  if s.writing then
-    total := s.write_length;
-  end;
   for k := 0 to SEQ_SPACE - 1 do
     if k < Distance(s.base, s.next) then
       total := total + s.ring[Entry(Plus(s.base, k))].length;
@@ -150,6 +149,7 @@ procedure Cycle(ready: boolean; event: event_t; value: seq_t; offer: offer_t; da
 var
   o: state_t;
   acked: seq_t;
+  writing_seq: seq_t;
   seen: seq_t;
   x: seq_t;
   a: address_t;
@@ -236,21 +236,23 @@ begin
   s.next_seen := o.next;
 
   -- FRAMER WRITE
-  if o.writing then
+  -- A burst counts as written once its descriptor and first word are in.
+  -- The rest follows one word per cycle, which the reads must never overtake.
+  writing_seq := (o.next + SEQ_SPACE - 1) % SEQ_SPACE;
+  if o.writing & offer > 0 then
     a := Address(o.write_start, o.write_index);
     assert isundefined(o.buffer[a].seq) "buffer word reused before its ack";
-    s.buffer[a].seq := o.next;
+    s.buffer[a].seq := writing_seq;
     s.buffer[a].index := o.write_index;
     if o.write_index + 1 = o.write_length then
       s.writing := false;
       undefine s.write_index;
       undefine s.write_length;
       undefine s.write_start;
-      s.next := Successor(o.next);
     else
       s.write_index := o.write_index + 1;
     end;
-  elsif offer > 0 & Distance(o.base, o.next) < WINDOW & o.used + offer <= BUFFER then
+  elsif !o.writing & offer > 0 & Distance(o.base, o.next) < WINDOW & o.used + offer <= WINDOW_WORDS then
     assert isundefined(o.ring[Entry(o.next)].seq) "descriptor reused before its ack";
     s.ring[Entry(o.next)].start := o.allocate;
     s.ring[Entry(o.next)].length := offer;
@@ -260,9 +262,8 @@ begin
     s.buffer[o.allocate].index := 0;
     s.allocate := Address(o.allocate, offer);
     s.used := s.used + offer;
-    if offer = 1 then
-      s.next := Successor(o.next);
-    else
+    s.next := Successor(o.next);
+    if offer > 1 then
       s.writing := true;
       s.write_index := 1;
       s.write_length := offer;
@@ -276,6 +277,7 @@ begin
     acked := value;
   end;
   if acked != o.base then
+    assert !(o.writing & Between(o.base, writing_seq, acked)) "burst acked while its copy runs";
     s.base := acked;
     s.hold := false;
     for k := 0 to SEQ_SPACE - 1 do
@@ -310,9 +312,11 @@ begin
   end;
 end;
 
+-- While a copy runs, offer 1 is its next word and offer 0 a pause.
 ruleset ready: boolean; event: event_t; value: seq_t; offer: offer_t; damage: boolean do
   rule "core cycle"
     EventValid(event, value) & (damage -> ready)
+    & (s.writing -> offer = 1 | COPY_STALLS & offer = 0)
   ==>
   begin
     Cycle(ready, event, value, offer, damage);
@@ -343,8 +347,11 @@ end;
 
 -- PROPERTIES
 
-invariant "window within its limit"
+invariant "bursts outstanding within the limit"
   Distance(s.base, s.next) <= WINDOW;
+
+invariant "words outstanding within the window"
+  s.used <= WINDOW_WORDS;
 
 invariant "transmit pointer inside the window"
   Distance(s.base, s.pointer) <= Distance(s.base, s.next);
