@@ -514,6 +514,8 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
 2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (544 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
 
+A packet belongs to a plane only once the far end has started it. A packet that the far end queued toward the old plane and had not started by the flip goes out on the new plane, in order with the rest of its channel. Kept back for the old plane, it would wait there under XOFF and go out when the port next moves back, after newer packets of its channel sent on the other plane. The line card takes it then from the port's current plane, so the reorder would pass every drop counter. The traffic-manager model of the testbench takes such packets back once the port has flipped.
+
 A far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, since each new packet can start before the XOFF after the last one arrives. A move that has not reached step 3 within 90,000 core_clk cycles (1 ms) of its command is therefore abandoned. The port stays on its plane, its channels return to normal, and MOVE_STATUS reports the abandon, so no packet is lost and the host can try again. A failover cancels every move in progress.
 
 The skid time is the worst time from the XON-to-XOFF change in our framer to the arrival of the last word that the far end sent under XON.

@@ -513,24 +513,27 @@ struct TrafficManager {
 
 TrafficManager traffic_manager[kPlanes];
 
+// Packets that have left the traffic manager's queue count as sent
+void feeder_settle(TrafficManager &tm, int channel) {
+  auto &list = tm.at_endpoint[channel];
+  if (list.empty()) return;
+  size_t remaining = tm.endpoint->queued_bytes(channel);
+  size_t total = 0;
+  for (uint32_t index : list) total += down_packets[index].bytes.size();
+  while (!list.empty() && total > remaining) {
+    DownPacket &packet = down_packets[list.front()];
+    total -= packet.bytes.size();
+    if (packet.state == kAtTrafficManager) {
+      packet.state = kSent;
+      packet.sent = now_ps;
+    }
+    list.pop_front();
+  }
+}
+
 void feeder_update(int plane) {
   TrafficManager &tm = traffic_manager[plane];
-  for (int channel = 0; channel < kChannels; ++channel) {
-    auto &list = tm.at_endpoint[channel];
-    if (list.empty()) continue;
-    size_t remaining = tm.endpoint->queued_bytes(channel);
-    size_t total = 0;
-    for (uint32_t index : list) total += down_packets[index].bytes.size();
-    while (!list.empty() && total > remaining) {
-      DownPacket &packet = down_packets[list.front()];
-      total -= packet.bytes.size();
-      if (packet.state == kAtTrafficManager) {
-        packet.state = kSent;
-        packet.sent = now_ps;
-      }
-      list.pop_front();
-    }
-  }
+  for (int channel = 0; channel < kChannels; ++channel) feeder_settle(tm, channel);
   for (int channel = 0; channel < kChannels; ++channel) {
     const int port = port_of(channel);
     if (feeder_hold[port] || down_pending[channel].empty()) continue;
@@ -545,6 +548,36 @@ void feeder_update(int plane) {
     packet.queued = now_ps;
     if (!packet.good) ++down_bad_length_sent;
     tm.at_endpoint[channel].push_back(index);
+  }
+}
+
+// The far end picks a packet's plane when the packet starts. When a port
+// moves, the packets of its channels that the old plane holds and has not
+// started go back to the head of the feeder's queue, so they follow the port
+// in order. Kept there, they went out once the port moved back, behind newer
+// packets sent on the other plane. A channel whose packet has started stays
+// as it is, or its rest would follow newer packets.
+void follow_port(int port, int plane) {
+  TrafficManager &old_tm = traffic_manager[1 - plane];
+  if (!old_tm.endpoint) return;
+  for (int channel = 8 * port; channel < 8 * port + 8; ++channel) {
+    feeder_settle(old_tm, channel);
+    auto &list = old_tm.at_endpoint[channel];
+    const size_t taken = old_tm.endpoint->withdraw_unstarted(channel);
+    if (taken == 0) continue;
+    if (taken != list.size())
+      error("plane %c traffic manager: %zu packets of channel %d taken back, %zu expected", 'B' - plane, taken,
+            channel, list.size());
+    note("plane %c traffic manager: %zu unstarted packets of channel %d follow port %d to plane %c", 'B' - plane,
+         taken, channel, port, 'A' + plane);
+    for (auto index = list.rbegin(); index != list.rend(); ++index) {
+      DownPacket &packet = down_packets[*index];
+      if (!packet.good) --down_bad_length_sent;
+      packet.state = kPending;
+      packet.plane = -1;
+      down_pending[channel].push_front(*index);
+    }
+    list.clear();
   }
 }
 
@@ -1348,7 +1381,10 @@ void tb_port_plane(int planes, long long time) {
   now_ps = static_cast<uint64_t>(time);
   if (static_cast<unsigned>(planes) == current_planes()) return;
   note("port planes change from 0x%x to 0x%x", current_planes(), planes);
+  const unsigned moved = (current_planes() ^ static_cast<unsigned>(planes)) & 0xF;
   plane_history.push_back(PlaneChange{now_ps, static_cast<unsigned>(planes) & 0xF});
+  for (int port = 0; port < kPorts; ++port)
+    if ((moved >> port) & 1) follow_port(port, (planes >> port) & 1);
 }
 
 int tb_planes() { return static_cast<int>(current_planes()); }

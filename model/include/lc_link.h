@@ -138,6 +138,9 @@ class Endpoint {
 
   // A packet queued with end_with_error ends with the error EOP code.
   bool enqueue(int channel, const uint8_t *bytes, size_t length, bool end_with_error = false);
+  // Takes back every packet of the channel while none has started, and
+  // returns how many; with the front packet started it takes none.
+  size_t withdraw_unstarted(int channel);
   bool fetch(DeliveredPacket &packet);
   void set_delivery(std::function<void(DeliveredPacket &)> callback);
 

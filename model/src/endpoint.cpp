@@ -86,6 +86,16 @@ bool Endpoint::enqueue(int channel, const uint8_t *bytes, size_t length, bool en
   return true;
 }
 
+size_t Endpoint::withdraw_unstarted(int channel) {
+  if (channel < 0 || channel >= kChannels) return 0;
+  ChannelQueue &queue = queue_[channel];
+  if (queue.offset != 0) return 0;
+  const size_t count = queue.packets.size();
+  queue.packets.clear();
+  queue.bytes = 0;
+  return count;
+}
+
 bool Endpoint::fetch(DeliveredPacket &packet) {
   if (delivered_.empty()) return false;
   packet = std::move(delivered_.front());
