@@ -4,9 +4,9 @@ Retransmit protocol models
 The retransmit protocol of the upgrade image is checked in two Murphi models, run with Rumur before the retransmit RTL is written.
 
 - ``formal/murphi/retransmit_link.m`` holds the messages of one link direction pair: bursts, cut marks and restart words forward, acks, requests and restart words back, with corruption, loss, lost lock and resets.
-- ``formal/murphi/replay_pipeline.m`` holds the transmitter's replay pipeline in core_clk, cycle by cycle: descriptor ring, replay buffer allocation, transmit pointer and request handling.
+- ``formal/murphi/replay_pipeline.m`` holds the transmitter's replay pipeline in core_clk, cycle by cycle: descriptor ring, replay buffer allocation under the window limit, transmit pointer and request handling.
 
-Both models check data, order and deadlock, and the pipeline model also checks the ownership of every buffer word and descriptor, each at the smallest size at which requests collide. A message that a state does not expect is an error in both. The rules that these runs forced on the design are stated once, in the Retransmission section of the specification. This note keeps what the models contain, their sizes, results and omissions, a table that points from each decision to the specification, and every counterexample we met, written up as a test scenario.
+Both models check data, order and deadlock, and the pipeline model also checks the ownership of every buffer word and descriptor and the window limit, each at the smallest size at which requests collide. A message that a state does not expect is an error in both. The rules that these runs forced on the design are stated once, in the Retransmission section of the specification. This note keeps what the models contain, their sizes, results and omissions, a table that points from each decision to the specification, and every counterexample we met, written up as a test scenario.
 
 Message model
 -------------
@@ -101,21 +101,22 @@ Contents
 
 One rule firing is one core_clk cycle. Every register takes its next value from the values at the start of the cycle, and a memory read in the cycle of a write to the same location returns the old contents, because neither memory has a bypass. The inputs of each cycle are free: tx_ready, an ack or an honoured request from the reverse deframer, a burst offered by the framer's prefetch (one or two words), and damage to the word sent (the far end drops that burst).
 
-- Framer write. A burst is admitted when fewer than W bursts are outstanding and all of its words fit in the free buffer words. Its descriptor (start address, length) is written into ring entry seq mod 4 in the first cycle, and one data word is written per cycle. ``next`` advances with the last word.
+- Framer write. A burst is admitted when fewer than W bursts are outstanding and the used words plus its own length stay within the window limit. The limit is a constant of its own, below the buffer size, so the allocation wraps at the buffer's end and a burst can straddle it. The descriptor (start address, length) is written into ring entry seq mod 4 in the first cycle together with the first data word, and ``next`` advances in that cycle, as the RTL's count of described bursts does. The other words follow one per cycle, so the transmit pointer can start a burst whose copy is still running.
 - Window. base, next, next as the transmit pointer sees it (one cycle later), sent_top (one past the newest burst ever started), the hold and the count of used buffer words. An ack frees the descriptors and words of every burst it covers.
 - Transmit pointer. It sends exactly one word in every cycle with tx_ready high, an idle control word when it has nothing to start. The descriptor of the pointer's burst is read in every cycle into a register tagged with its sequence number. Data words are read one cycle ahead into the buffer output register, which holds while tx_ready is low.
 - Far end. A ghost receiver accepts a burst only with the expected number, all its data words, no cut and no damage. Acks and requests name only numbers it has reached.
 
 The checks are the following.
 
-- Ownership: a descriptor or buffer word is written only where an ack has freed it.
-- Data: every data word sent is the word of the open burst at that position, never a freed location.
+- Ownership: a descriptor or buffer word is written only where an ack has freed it, and no ack covers a burst whose copy is still running.
+- Window: the words written and not acknowledged never exceed the window limit.
+- Data: every data word sent is the word of the open burst at that position, never a freed location or one that the copy has not written yet.
 - Descriptor: a burst starts only from the descriptor written for that sequence number.
 - Order: a burst starts only inside the window, and the far end accepts whole bursts in order.
 - Deadlock: Rumur's stuttering check.
 - Progress: from every state the window can drain and the buffer empty (liveness).
 
-The stalls are those that the specification and the architecture give: tx_ready low, the window full, the buffer full, the hold after a request, and a prefetch that is not ready. There is no bypass.
+The stalls are those that the specification and the architecture give: tx_ready low, the window full in bursts or in words, the hold after a request, and a prefetch that is not ready. A copy that has started never pauses. There is no bypass.
 
 Sizes
 ~~~~~
@@ -136,24 +137,32 @@ Sizes
      - 512 (sequence bits 8:0)
      - 4
    * - Replay buffer words
-     - 1,024, or 1,536 after the tenth
+     - 1,536
+     - 6
+   * - Window limit in words
+     - 1,127
      - 4
    * - Data words per burst
      - 8 to 32
      - 1 or 2
+
+The buffer scales as before, 4 words for 1,024, so the 1,536 words of the deeper window become 6. The limit of 1,127 words scales to 4.4 and is taken as 4. That lies below the buffer size, as the limit must, and still holds two bursts of two words, so every collision of the earlier 4-word model is still reachable. A limit equal to the buffer size would make the two comparisons one, and the broken copy window_buffer could not be told from the model.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 - The contents of control words (CRC24, XON/XOFF, channel) and the retransmit words that the transmit pointer places between bursts, which behave like idle control words here.
 - ECC, the TX CDC FIFO (only its tx_ready is modelled), the request-number filter (the model receives honoured requests only) and the restart handshake, which are all in the message model.
+- The RTL's three-stage copy and descriptor pipelines. Admission, the descriptor and the first data word fall in one model cycle, so the RTL's margin of five cycles between a first word's write and its read is not checked in cycles. The model checks the order that the margin protects: the pointer sees a burst one cycle after its first word, reads one word per cycle, and the copy never pauses.
+- The registered counts of the admission check. The RTL admits no two bursts in consecutive cycles and compares counts a cycle old, which can only admit later than the model does.
+- The deep-window bit. The model runs one fixed limit, so a sender that falls back to 1,024 words for a far end without the bit is not modelled.
 
 Runs
 ----
 
 ``make model`` (``make -C formal/murphi model`` from the top of the tree) runs the three checks below. It fails if any of them reports an error, runs past 300 s, or leaves a log that cannot be parsed. The verifiers are generated by ``rumur --threads 4 --deadlock-detection stuttering`` and compiled with ``cc -O2 -mcx16``. ``run_model.sh`` does this for every check and writes the logs to ``build/murphi``. Times are wall-clock, and most of the pipeline's time goes to the liveness pass.
 
-Neither model has a clock or a delay. The round trip enters them only as the words that can be in flight at once (three forward, two back), so the move of the specification's ack round trip from 6.61 to 6.78 us changes no figure of either model. We ran them again after that change, with ``THREADS=3 make model`` from a clean checkout of commit 18f82de on a shared 15-core machine with a load of about 25, and the figures below come from that run. The state and rule counts equal those of the earlier four-thread run, and every check stayed within its 300 s.
+Neither model has a clock or a delay. The round trip enters them only as the words that can be in flight at once (three forward, two back), so neither the move of the specification's ack round trip from 6.61 to 6.78 us nor the longer backplane's flight changes a figure of either model. The replay pipeline model changed for the burst start at the first word and for the window limit. We ran every check with ``THREADS=2 TIME_LIMIT=600 make model`` in a working tree at commit f55e019, whose model files are those of commit 581e7c0, on a shared 15-core machine with a load of about 14, and the figures below come from that run. Every check stayed within 300 s on two threads, so the limit that ``make model`` sets was met, but the run passed TIME_LIMIT=600 and did not test that limit itself. The message model's counts equal those of the earlier runs on three and four threads.
 
 .. list-table::
    :header-rows: 1
@@ -168,20 +177,22 @@ Neither model has a clock or a delay. The round trip enters them only as the wor
      - two faults, safety and deadlock
      - 40,848,132
      - 149,204,118
-     - 258 s
+     - 273 s
      - no error
    * - link_progress
      - one fault, safety, deadlock and liveness
      - 2,986,967
      - 9,354,611
-     - 60 s
+     - 55 s
      - no error
    * - pipeline
-     - safety, deadlock and liveness
-     - 201,600
-     - 5,861,376
-     - 109 s
+     - safety, deadlock and liveness, first-word start, 4-word window in a 6-word buffer
+     - 273,168
+     - 7,524,864
+     - 158 s
      - no error
+
+The pipeline model before these changes (a burst counted at its last word, no limit apart from a 4-word buffer) had 201,600 states and 5,861,376 rules fired. With one thread the changed model took 218 s for the same counts.
 
 ``make model-broken`` runs copies with one rule broken, by a constant or a sed edit applied to a copy in ``build/murphi/broken``. It passes only if Rumur reports the error in every copy, and an edit that changes nothing fails the target.
 
@@ -227,10 +238,19 @@ Neither model has a clock or a delay. The round trip enters them only as the wor
    * - hold_all_progress
      - the same, with Rumur's deadlock check off
      - liveness violated
+   * - window_buffer
+     - the window limit compared with the buffer size
+     - words outstanding above the window limit
+   * - window_length
+     - the window limit compared with the used words alone, without the new burst's length
+     - words outstanding above the window limit
+   * - copy_stall
+     - the copy may pause between the words of a burst (COPY_STALLS)
+     - data word read from a free location, here a word not yet written
 
-All twelve were reported, none taking longer than 92 s (``THREADS=3 make -C formal/murphi model-broken`` on a clean checkout of commit c213185, which has the same model files).
+All fifteen were reported (``THREADS=2 TIME_LIMIT=600 make -C formal/murphi model-broken`` in the same working tree, 325 s in all). hold_all_progress took 151 s and no_resume_request 55 s, and every other copy less than 12 s. The three new copies fail within 40 to 606 states: window_buffer and window_length admit bursts of 1, 2 and 2 words, five words against the limit of 4, and copy_stall starts a two-word burst at its first word while the copy pauses, so the second word is read before it is written.
 
-We ran every check and every copy a second time with two threads (THREADS=2, and TIME_LIMIT=600 for the two-fault check). The verdicts and state counts of the passing checks were the same. The two-fault check took 363 s, past the 300 s limit of ``make model``, so that target relies on four threads. Copy no_abort reported "packet start while a packet is open" instead of the splice, because the search order of a parallel run decides which of the two errors of that copy is found first.
+An earlier two-thread run of the same message model took 363 s for the two-fault check on a busier machine, so on two threads that check sits near the 300 s limit of ``make model``, which is set for four. Copy no_abort reports either "packet start while a packet is open" (this run) or the splice, because the search order of a parallel run decides which of the two errors of that copy is found first.
 
 Honouring a request number twice is not on this list. With the cut mark in place the two-fault run finds no error (40,844,744 states) when the transmitter honours every request word, because the second replay only brings duplicates. The honour-once rule therefore saves link bandwidth but does not guard delivery. A relock that takes no new request number passes the one-fault liveness run too (2,349,637 states), because the time-out recovers the lost replay.
 
@@ -296,9 +316,15 @@ The plan left the decisions below open. The models pass with all of them, and th
    * - pointer moved by an ack that passes it, covered burst cut at the next word
      - Retransmission, Transmitter
      - scenario 8, no_overtake_cut
-   * - descriptor written with the first data word, new N seen one cycle after the last
+   * - descriptor written with the first data word, burst counted as written from then, new N seen one cycle later
      - Retransmission, Transmitter (replay pipeline)
      - scenario 7, no_seen_delay
+   * - data words copied one per cycle with no pause behind the first
+     - Retransmission, Transmitter (replay pipeline)
+     - pipeline, copy_stall
+   * - window limit of its own in words, compared with the used words plus the new burst's length before each burst
+     - Retransmission, Transmitter (replay pipeline)
+     - pipeline, window_buffer, window_length
    * - descriptor read in every cycle, also under a stall, and matched to its sequence number
      - Retransmission, Transmitter (replay pipeline)
      - scenario 9, no_stall_reread
@@ -386,11 +412,11 @@ Test: corrupt the replayed burst itself, and separately the first burst after a 
 Scenario 7: descriptor read in the cycle it is written
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. The transmit pointer has caught up (pointer = next = 0). In cycle 1 the framer writes a one-word burst 0, both its descriptor and its data word, and next becomes 1.
+1. The transmit pointer has caught up (pointer = next = 0). In cycle 1 the framer writes the descriptor and first data word of burst 0, and next becomes 1.
 2. The descriptor read of cycle 1 returns the entry's old contents.
 3. In cycle 2 the pointer sees next = 1 and starts burst 0 with that old descriptor.
 
-At full size a burst has at least eight words, so this appears only if the descriptor is written with the burst's last word. Test: send back-to-back short packets on an idle link, so that each burst starts as early as the pipeline allows. The sequence number, SOP and channel in every starting control word must match the burst, and the EOP byte count must match at its end.
+Because a burst counts as written at its first word, this needs no short burst: at full size it meets every burst that starts as early as the pipeline allows. Test: send back-to-back short packets on an idle link, so that each burst starts as early as the pipeline allows. The sequence number, SOP and channel in every starting control word must match the burst, and the EOP byte count must match at its end.
 
 Scenario 8: ack during the replay of the acked burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

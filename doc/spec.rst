@@ -281,11 +281,13 @@ Between two ends that follow these rules every ack and request lies in [A, N]. T
 
 The replay pipeline has no bypass around the descriptor ring or the replay buffer, so a read in the cycle of a write to the same entry returns the old contents. It follows these rules:
 
-- The descriptor is written in the cycle in which the burst's first data word is written. The burst counts as written when its last word is written, and the transmit pointer sees the new count one cycle later. A pointer that sees N at once reads the descriptor in the cycle of its write and starts the burst from the old entry (replay_pipeline.m, scenario 7).
+- The descriptor is written in the cycle in which the burst's first data word is written, and the burst counts as written from that cycle. The transmit pointer sees the new count one cycle later. A pointer that sees N at once reads the descriptor in the cycle of its write and starts the burst from the old entry (replay_pipeline.m, scenario 7).
+- The other data words follow one per cycle with no pause, so the transmit pointer, which reads at most one word per cycle, never reads a word before it is written. A copy that pauses lets a burst that started at its first word read an unwritten word (replay_pipeline.m, broken copy copy_stall).
 - The transmit pointer reads the descriptor of its burst in every cycle, also while tx_ready is low, and starts a burst only from a descriptor read for that same sequence number. A descriptor register held over a stall may have been read before the descriptor was written (replay_pipeline.m, scenario 9).
 - Each data word is read one cycle before it is sent, into a buffer output register that holds while tx_ready is low.
 - An honoured request, or an ack that covers the burst being sent, empties the output register, and the next word sent is the control word that carries the cut.
 - Buffer words freed by an ack can be allocated from the next cycle.
+- The window limit is a count of its own, below the buffer's size. Before each burst the used words plus the burst's length are compared with the limit. A comparison with the buffer's size, or one that leaves out the new burst's length, lets more words out than the far end holds (replay_pipeline.m, broken copies window_buffer and window_length).
 
 The RTL settles the points that the rules above leave open as follows.
 

@@ -30,8 +30,8 @@ Outside CI:
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
-| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur, about 5 minutes on 4 threads) |
-| `make -C formal/murphi model-broken` | the twelve broken model variants, each of which must be reported |
+| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur; 8 min 25 s on 2 threads in a working tree at commit f55e019, each check under its 300 s limit) |
+| `make -C formal/murphi model-broken` | the fifteen broken model variants, each of which must be reported |
 | `make stats` | the link model's error and recovery statistics into doc/model_results.rst (4 min 9 s on 3 threads on commit 7208693) |
 | `make shipping-frozen` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh) against that of the tag shipping-1.0; not in CI while no such tag exists |
 | `make generated` | the generated CRC files against their generators (in CI), with a changed copy that must fail |
@@ -84,7 +84,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 36); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 36) |
 | Deepened retransmit window (a tenth deeper, 1,536 words) | met in simulation, not synthesized or routed whole | build/tb_upgrade_1536: the CI set and test_rt_window_fill pass on commit f518369; its link core reaches 124.5 and 128.8 MHz out of context (run 13) |
-| Retransmit protocol model-checked | met, with known issue 29 | `make model` after the round trip moved to 6.78 us (doc/protocol_models.rst); the replay pipeline model still counts a burst as written at its last word |
+| Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
 | Error and recovery statistics | met | `make stats` on commit 7208693 regenerated doc/model_results.rst with the one-way path of 1.775 us |
 | Line coverage at least 90 % per image | met | run 36: shipping 94.1 % of 2,142 lines (43 tests), upgrade 92.6 % of 2,351 lines (59 tests); a reason for each of the 61 uncovered ranges in doc/coverage.rst. Only the two listed misses of known issue 33 failed, so `make coverage` fails |
 | Netlist smoke test, four-state runs | met | run 36: test_smoke on both synthesized netlists (tb/netlist_judge.py passes both) and the Icarus four-state run of both images |
@@ -117,13 +117,13 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. tb/run_tests.py names each log after its test only, so one list with a test on several seeds must not run with more than one job. tb/reruns.rst records the outside-CI sets on commit 31615d2: the full upgrade set 58 of 59 (the listed backlog miss failing), tests/cases/tb/gaps.txt 7 of 7, the shipping failover and move tests 50 of 50 on ten seeds each, test_rt_failover_clock 21 of 21 with seed 302, test_rt_cut_mark on seeds 375 and 307 (known issue 22); test_rt_failover_lane, test_rt_failover_prefetch and test_rt_move_back of upgrade_failover_seeds.txt were not run. On the release commit c80bbf9 upgrade_failover_seeds.txt ran in full: 50 of 51 pass, and test_rt_move_back fails on seed 401 (known issue 47, since passed on seeds 401 to 420 with the testbench of commit f55e019).
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
-23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only.
+23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. The replay pipeline model collapses the RTL's three-stage copy and descriptor pipelines into one cycle, admits from current counts where the RTL uses counts a cycle old, and runs one fixed window limit, so the deep-window bit of review finding 25 is not in it. The window limit is in the model and in the specification's replay pipeline rules; whether the RTL compares it before each burst is not checked by the model.
 24. Line coverage was measured on the RTL of release 1.0 (run 36): shipping 94.1 %, upgrade 92.6 %. Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached, since every lane shifts its word to offset 0 before its stages, and were left in the RTL. doc/coverage.rst was regenerated from the run's coverage files after the reasons file was moved to the present line numbers.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
 28. ecpmulti takes a golden image only beside two other inputs, so the shipping image is in the flash twice (golden at 0x400000, alternate at 0x800000). doc/implementation.rst, Flash, states from the vendor's dual-boot note that a corrupted primary image makes the device load the golden one; what it does after that is not stated, and no board was used.
-29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). Open: from a backlog the upgrade image still leaves about 1 M words/s for replay where the specification counts 3.29; by the specification's prefetch arithmetic it cannot start bursts of fewer than 13 words back to back, so four ports of 64-byte frames on one plane (53.57 M words/s) are estimated at about 52 M words/s and were not simulated; the replay pipeline model (formal/murphi/replay_pipeline.m) still advances its written count with a burst's last word and was not changed or rerun for the earlier start.
+29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). Open: from a backlog the upgrade image still leaves about 1 M words/s for replay where the specification counts 3.29; by the specification's prefetch arithmetic it cannot start bursts of fewer than 13 words back to back, so four ports of 64-byte frames on one plane (53.57 M words/s) are estimated at about 52 M words/s and were not simulated; the replay pipeline model (formal/murphi/replay_pipeline.m) counts a burst as written at its first word since commit 581e7c0 and passes (doc/protocol_models.rst).
 30. The classifiers' VLAN_INDEX and VLAN_ENTRY registers are documented in doc/interface.rst since commit 189c9db; the rest of the register map was brought up to the decode in the same change and was not compared again after later RTL changes.
 31. Icarus needs every signal declared before its first use; tb/four_state/hoist.py moves declarations in a copy where a file still has such a use. retx_link.v no longer needs it.
 32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
@@ -136,7 +136,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 39. Run 40's other misses: transmit lanes on upgrade seed 4 (a lane's chunk index 6 rows from its chunk register, 133.2 MHz, and a bridge's response load copy 17 rows from its settling flop, 129.7 MHz) and shipping seed 3 (the word builder's ones count, 145.5 MHz). The committed seeds stay shipping 2 and upgrade 3, which run 40 does not change, since a seed is not chosen by its timing.
 40. Training controller: each lane has a hold-off counter (2 + 2S cycles from a command, a loop of 7 + 2S) and the decision takes two stages; the state is written back 4 cycles after its read. The checks that stop on a re-read before the write-back and on a word judged inside a hold-off were seen to fail on copies in the controller's unit bench (make -C tb/unit train-broken), not in the top-level testbench. The two-stage decision is compared with the old one in simulation only. The recount gives the longest training 242.7 us and the longest recovery 249.5 us, and CHANNEL_LIMIT's 704 pages cover 250.6 us, 1.1 us more. The testbench's LANE_TRAINING_US limit (42 lane cycles a tap) is below the specification's 46. Stage 2's carry arithmetic is still 5 cells deep. test_train_reread (finding 19) is in tests/cases/tb/gaps.txt, not in CI.
 41. Receive word path: the round robin searches a cycle ahead and each lane pair reads through its own select copy, and the RX CDC FIFO converts its read pointer in two registered steps; unit benches compare each with the old logic (make -C tb/unit word-path fifo, with broken copies). Lane pairs go by index, not by pin position (plane A's lanes 2 and 3 are five ball rows apart). The 9-bit head select to the training controller still crosses the side in one cycle, and the four pair windows put a 4-input OR into stage 2. The RX CDC overflow fill can read one word higher than before.
-42. Replay unit: five kept copies of core_rst (one per sub-block) and the ack window check a cycle after the take. An ack that needs no ring read is applied a cycle later than before, and an ack outside the window reads the ring once to no purpose before its restart. The deepest path into words_left's enable grew from 8 to 11 cells in synthesis. A simulation check compares each ack's decision and the used count with the unsplit logic. On this change 26 of the 59 tests of upgrade_full.txt and the upgrade CI set on both window depths ran; the Murphi replay pipeline model was not rerun.
+42. Replay unit: five kept copies of core_rst (one per sub-block) and the ack window check a cycle after the take. An ack that needs no ring read is applied a cycle later than before, and an ack outside the window reads the ring once to no purpose before its restart. The deepest path into words_left's enable grew from 8 to 11 cells in synthesis. A simulation check compares each ack's decision and the used count with the unsplit logic. On this change 26 of the 59 tests of upgrade_full.txt and the upgrade CI set on both window depths ran. The Murphi replay pipeline model was rerun for the first-word start and the window limit (commit 581e7c0), but it applies an ack in one cycle, so the split is not in it.
 43. Deframer, queue, classifiers and bridges: the burst decision is registered ahead of the store pointers and the store refuses a word with two places free (was one), which no test reaches. The CRC loop (64 data bits into crc_state) is still one cycle. The queue's and classifiers' own reset copies release two cycles after core_rst, one cycle before the first register request can reach them. Their splits were compared with the unsplit units in benches outside the repository; the top-level CI sets pass. flow/reset_copies.py counts flops per always block, so two single-flop copy blocks of one instance that yosys merged into one flop would pass.
 44. Transmit lanes: each lane's chunk is chosen a cycle ahead, so only a flop feeds held and the pin, and the word builder's selects and each lane's written flag are decided a cycle before the issue. The written flag is read with no forwarding, correct while a lane is issued 12 cycles or more after its previous issue (16 or 17 in operation), which only a simulation assertion checks; the diagnostic status bits are sampled one transmit cycle earlier. The comparison with the old lane logic was made with a bench outside the repository. Plane A's transmit FIFO is still spread over rows 46 to 82.
 45. Register hub: the access domain and the landing pick each have a kept copy per byte of the read data and the domain one for the lane register copy, from router2's heat maps of shipping seed 1 and upgrade seed 2 (runs/35-routing-heatmap.md), which put 79 to 90 % of the lasting overuse at the centre on those four nets of 128 to 142 loads. The heat maps were read over 11 minutes of routing each. Simulation checks compare every copy with its original.
