@@ -31,9 +31,11 @@ test: $(BUILD)/selftest
 	$(BUILD)/selftest
 
 STATS_THREADS ?= 4
+# For example --extra-flight-us 0.54 --longer-window 1127, the defaults
+STATS_ARGS ?=
 
 stats: $(BUILD)/stats
-	$(BUILD)/stats --threads $(STATS_THREADS) --output $(RESULTS)
+	$(BUILD)/stats --threads $(STATS_THREADS) $(STATS_ARGS) --output $(RESULTS)
 
 # The SystemVerilog side of the C interface, compiled and run by Verilator.
 dpi-smoke: $(BUILD)/liblcmodel.a sv/tm_dpi_pkg.sv sv/tm_dpi_smoke.sv

@@ -29,11 +29,23 @@ constexpr double kOfferedGbps = 4 * kPacketBytes * 8.0 / kFrameBits;
 constexpr uint64_t kSlice = 6 * kBitsPerMicrosecond;
 constexpr int kScaleLane = 0;
 
+// BACKPLANES
+
+// The longer backplane adds flight to each direction of the one-way path,
+// and the upgrade image then runs the deeper window.
+struct Backplane {
+  double extra_flight_us;
+  unsigned window_words;
+};
+
+constexpr Backplane kPresent = {0.0, 1024};
+
 struct Run {
   bool retransmit;
   double ber;
   bool all_lanes;
   double seconds;
+  Backplane backplane;
 };
 
 struct Outcome {
@@ -56,23 +68,39 @@ struct Outcome {
   double cpu_seconds = 0;
 };
 
-EndpointConfig line_card(bool retransmit) {
+unsigned flight_bits(const Backplane &backplane) {
+  return static_cast<unsigned>(std::lround(backplane.extra_flight_us * kBitsPerMicrosecond));
+}
+
+EndpointConfig end_config(bool retransmit, const Backplane &backplane) {
   EndpointConfig config;
   config.retransmit = retransmit;
+  config.rx_latency_bits += flight_bits(backplane);
+  config.replay_words = backplane.window_words;
+  return config;
+}
+
+EndpointConfig line_card(bool retransmit, const Backplane &backplane) {
+  EndpointConfig config = end_config(retransmit, backplane);
   config.receive_downstream = true;
   return config;
 }
 
-EndpointConfig traffic_manager(bool retransmit) {
-  EndpointConfig config;
-  config.retransmit = retransmit;
+EndpointConfig traffic_manager(bool retransmit, const Backplane &backplane) {
+  EndpointConfig config = end_config(retransmit, backplane);
   config.send_downstream = true;
   return config;
 }
 
+double one_way_us(const Backplane &backplane) {
+  const EndpointConfig config = end_config(true, backplane);
+  const EndpointConfig present = end_config(true, kPresent);
+  return 1.775 + (config.rx_latency_bits - present.rx_latency_bits) / 600.0;
+}
+
 Outcome simulate(const Run &run, uint64_t seed) {
   const auto start_clock = std::chrono::steady_clock::now();
-  Loopback loop(line_card(run.retransmit), traffic_manager(run.retransmit), seed);
+  Loopback loop(line_card(run.retransmit, run.backplane), traffic_manager(run.retransmit, run.backplane), seed);
   PacketChecker upstream;
   PacketChecker downstream;
   loop.traffic_manager.set_delivery([&](DeliveredPacket &packet) { upstream.received(packet); });
@@ -267,25 +295,40 @@ int main(int argc, char **argv) {
   const char *output = nullptr;
   int threads = 2;
   double scale = 1.0;
+  Backplane longer = {0.54, 1127};
   for (int i = 1; i < argc; ++i) {
     if (!std::strcmp(argv[i], "--output") && i + 1 < argc) output = argv[++i];
     else if (!std::strcmp(argv[i], "--threads") && i + 1 < argc) threads = std::atoi(argv[++i]);
     else if (!std::strcmp(argv[i], "--scale") && i + 1 < argc) scale = std::atof(argv[++i]);
+    else if (!std::strcmp(argv[i], "--extra-flight-us") && i + 1 < argc) longer.extra_flight_us = std::atof(argv[++i]);
+    else if (!std::strcmp(argv[i], "--longer-window") && i + 1 < argc) longer.window_words = std::atoi(argv[++i]);
     else {
-      fprintf(stderr, "usage: %s [--output FILE] [--threads N] [--scale FACTOR]\n", argv[0]);
+      fprintf(stderr,
+              "usage: %s [--output FILE] [--threads N] [--scale FACTOR] [--extra-flight-us US] "
+              "[--longer-window WORDS]\n",
+              argv[0]);
       return 2;
     }
   }
   threads = std::max(1, threads);
+  if (!(longer.extra_flight_us > 0) || longer.window_words < 256 || longer.window_words > 8192) {
+    fprintf(stderr, "stats: the longer backplane needs a flight above 0 us and a window of 256 to 8192 words\n");
+    return 2;
+  }
 
   // SIMULATED RUNS
+  // The present backplane keeps row indices 0 to 9, and so its seeds.
+  const Backplane backplanes[2] = {kPresent, longer};
+  constexpr int kRunsPerBackplane = 10;
   std::vector<Run> runs;
-  for (bool retransmit : {false, true}) {
-    runs.push_back({retransmit, 0.0, true, 0.2 * scale});
-    runs.push_back({retransmit, 1e-6, false, 1.0 * scale});
-    runs.push_back({retransmit, 1e-6, true, 1.0 * scale});
-    runs.push_back({retransmit, 1e-8, false, 6.0 * scale});
-    runs.push_back({retransmit, 1e-8, true, 2.0 * scale});
+  for (const Backplane &backplane : backplanes) {
+    for (bool retransmit : {false, true}) {
+      runs.push_back({retransmit, 0.0, true, 0.2 * scale, backplane});
+      runs.push_back({retransmit, 1e-6, false, 1.0 * scale, backplane});
+      runs.push_back({retransmit, 1e-6, true, 1.0 * scale, backplane});
+      runs.push_back({retransmit, 1e-8, false, 6.0 * scale, backplane});
+      runs.push_back({retransmit, 1e-8, true, 2.0 * scale, backplane});
+    }
   }
   std::vector<Outcome> outcomes(runs.size());
   std::vector<size_t> order(runs.size());
@@ -300,8 +343,11 @@ int main(int argc, char **argv) {
         outcomes[index] = simulate(runs[index], 1000 + index);
         const Run &run = runs[index];
         const Outcome &out = outcomes[index];
-        fprintf(stderr, "%s ber %g %s: %.2f s simulated in %.0f s, %llu bit errors, %llu lost, %llu checker errors\n",
-                run.retransmit ? "upgrade" : "shipping", run.ber, run.all_lanes ? "all lanes" : "lane 0", out.seconds,
+        fprintf(stderr,
+                "%s ber %g %s, one-way path %.3f us: %.2f s simulated in %.0f s, %llu bit errors, %llu lost, "
+                "%llu checker errors\n",
+                run.retransmit ? "upgrade" : "shipping", run.ber, run.all_lanes ? "all lanes" : "lane 0",
+                one_way_us(run.backplane), out.seconds,
                 out.cpu_seconds, static_cast<unsigned long long>(out.bit_errors),
                 static_cast<unsigned long long>(out.lost_packets),
                 static_cast<unsigned long long>(out.checker_errors));
@@ -350,7 +396,8 @@ int main(int argc, char **argv) {
           "control word first to end that burst, so under a backlog each ack costs two words, not one.\n\n"
           "The model leaves out the ECC of the replay buffer, plane failover and the move back, the port TX FIFOs "
           "and their XOFF threshold, eye training, and the clock-domain crossings other than the fixed delays "
-          "below.\n\n");
+          "below. Its replay buffer is exactly as deep as the window, so the deeper window's buffer words above "
+          "the window limit are not modelled, and both ends always use the same window.\n\n");
 
   fprintf(file, "Settings\n--------\n\n");
   fprintf(file, "The run is made by ``make -C model stats`` with these settings, which are fixed in the model "
@@ -359,19 +406,22 @@ int main(int argc, char **argv) {
           ".. list-table::\n   :header-rows: 1\n\n   * - Setting\n     - Value\n"
           "   * - Offered load, each direction\n     - 4 ports at line rate, %d-byte frames (%d bytes on the link), "
           "%.3f Gb/s of packets, priority drawn at random per packet\n"
-          "   * - Replay window\n     - %u words per link\n"
+          "   * - Replay window\n     - %u words per link on the present backplane, %u on the longer one\n"
           "   * - Outstanding bursts\n     - at most %u\n"
           "   * - TX CDC FIFO\n     - %u words\n"
           "   * - Fixed delay of one direction after the TX CDC FIFO and serialization\n     - %.2f us, so "
-          "that a word takes the one-way path of 1.775 us\n"
+          "that a word takes the one-way path of %.3f us, and %.2f us (%.3f us) on the longer backplane, "
+          "%.2f us more flight each way\n"
           "   * - Ack processing before the freed words count\n     - %.2f us\n"
           "   * - Ack interval\n     - %u bursts or %.1f us\n"
           "   * - Request time-out\n     - %.1f us\n"
           "   * - Deskew FIFO\n     - %u words, no lane skew\n"
           "   * - Errors\n     - independent bit errors on lane 0 or on every lane, both directions at the same BER\n"
           "   * - Random seeds\n     - 1000 + row index, fixed\n\n",
-          kFrameBytes, kPacketBytes, kOfferedGbps, EndpointConfig().replay_words, EndpointConfig().max_outstanding,
-          EndpointConfig().tx_fifo_words, EndpointConfig().rx_latency_bits / 600.0,
+          kFrameBytes, kPacketBytes, kOfferedGbps, end_config(true, kPresent).replay_words,
+          end_config(true, longer).replay_words, EndpointConfig().max_outstanding, EndpointConfig().tx_fifo_words,
+          end_config(true, kPresent).rx_latency_bits / 600.0, one_way_us(kPresent),
+          end_config(true, longer).rx_latency_bits / 600.0, one_way_us(longer), flight_bits(longer) / 600.0,
           EndpointConfig().ack_release_bits / 600.0, EndpointConfig().ack_bursts,
           EndpointConfig().ack_interval_bits / 600.0, EndpointConfig().replay_timeout_bits / 600.0,
           EndpointConfig().deskew_words);
@@ -394,42 +444,60 @@ int main(int argc, char **argv) {
           "Recovery runs from the first error that the receiver detects to the next burst it accepts.\n\n",
           kOfferedGbps);
 
-  const int reference_index[2] = {1, 6};
-  for (int image = 0; image < 2; ++image) {
-    const bool retransmit = image == 1;
-    fprintf(file, "%s\n%s\n\n", retransmit ? "Upgrade image, retransmit format" : "Shipping image",
-            retransmit ? "--------------------------------" : "--------------");
-    table_header(file);
-    for (double ber : {1e-12, 1e-10}) {
-      for (bool all : {false, true})
-        table_row(file, scaled_row(retransmit, ber, all, outcomes[reference_index[image]], 1e-6,
-                                   outcomes[reference_index[image] - 1].offered_gbps));
+  for (int b = 0; b < 2; ++b) {
+    const Backplane &backplane = backplanes[b];
+    if (b == 0) {
+      fprintf(file, "Present backplane\n-----------------\n\n");
+      fprintf(file, "These rows take the one-way path of %.3f us and the replay window of %u words.\n\n",
+              one_way_us(backplane), backplane.window_words);
+    } else {
+      fprintf(file, "Longer backplane\n----------------\n\n");
+      fprintf(file,
+              "These rows add %.2f us of flight to each direction, so a word takes the one-way path of %.3f us, "
+              "and the upgrade image runs the deeper window of %u words. The random seeds are those of the "
+              "present backplane's rows plus %d.\n\n",
+              flight_bits(backplane) / 600.0, one_way_us(backplane), backplane.window_words, kRunsPerBackplane);
     }
-    for (size_t i = 0; i < runs.size(); ++i) {
-      if (runs[i].retransmit != retransmit || runs[i].ber == 0 || runs[i].ber > 1e-7) continue;
-      table_row(file, measured_row(runs[i], outcomes[i]));
+    const int first = b * kRunsPerBackplane;
+    const int reference_index[2] = {first + 1, first + 6};
+    for (int image = 0; image < 2; ++image) {
+      const bool retransmit = image == 1;
+      fprintf(file, "%s\n%s\n\n", retransmit ? "Upgrade image, retransmit format" : "Shipping image",
+              retransmit ? "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~" : "~~~~~~~~~~~~~~");
+      table_header(file);
+      for (double ber : {1e-12, 1e-10}) {
+        for (bool all : {false, true})
+          table_row(file, scaled_row(retransmit, ber, all, outcomes[reference_index[image]], 1e-6,
+                                     outcomes[reference_index[image] - 1].offered_gbps));
+      }
+      for (int i = first; i < first + kRunsPerBackplane; ++i) {
+        if (runs[i].retransmit != retransmit || runs[i].ber == 0 || runs[i].ber > 1e-7) continue;
+        table_row(file, measured_row(runs[i], outcomes[i]));
+      }
+      for (int i = first; i < first + kRunsPerBackplane; ++i) {
+        if (runs[i].retransmit != retransmit || runs[i].ber < 1e-7) continue;
+        table_row(file, measured_row(runs[i], outcomes[i]));
+      }
+      const Outcome &clean = outcomes[reference_index[image] - 1];
+      fprintf(file,
+              "\nWithout errors (simulated, %s s) the goodput was %s Gb/s of %s Gb/s offered, and the line card's "
+              "queues held at most %zu bytes.",
+              figure(clean.seconds).c_str(), figure(clean.goodput_gbps, 4).c_str(),
+              figure(clean.offered_gbps, 4).c_str(), clean.peak_queue_bytes);
+      size_t worst_queue = 0;
+      uint64_t restarts = 0;
+      for (int i = first; i < first + kRunsPerBackplane; ++i) {
+        if (runs[i].retransmit != retransmit) continue;
+        worst_queue = std::max(worst_queue, outcomes[i].peak_queue_bytes);
+        restarts += outcomes[i].restarts;
+      }
+      fprintf(file, " With errors the queues held at most %zu bytes", worst_queue);
+      if (retransmit)
+        fprintf(file, ", and %llu restarts occurred after the start.", static_cast<unsigned long long>(restarts));
+      else
+        fprintf(file, ".");
+      fprintf(file, "\n\n");
     }
-    for (size_t i = 0; i < runs.size(); ++i) {
-      if (runs[i].retransmit != retransmit || runs[i].ber < 1e-7) continue;
-      table_row(file, measured_row(runs[i], outcomes[i]));
-    }
-    const Outcome &clean = outcomes[reference_index[image] - 1];
-    fprintf(file,
-            "\nWithout errors (simulated, %s s) the goodput was %s Gb/s of %s Gb/s offered, and the line card's "
-            "queues held at most %zu bytes.",
-            figure(clean.seconds).c_str(), figure(clean.goodput_gbps, 4).c_str(),
-            figure(clean.offered_gbps, 4).c_str(), clean.peak_queue_bytes);
-    size_t worst_queue = 0;
-    uint64_t restarts = 0;
-    for (size_t i = 0; i < runs.size(); ++i) {
-      if (runs[i].retransmit != retransmit) continue;
-      worst_queue = std::max(worst_queue, outcomes[i].peak_queue_bytes);
-      restarts += outcomes[i].restarts;
-    }
-    fprintf(file, " With errors the queues held at most %zu bytes", worst_queue);
-    if (retransmit) fprintf(file, ", and %llu restarts occurred after the start.", static_cast<unsigned long long>(restarts));
-    else fprintf(file, ".");
-    fprintf(file, "\n\n");
   }
 
   fprintf(file, "Checks\n------\n\n");
