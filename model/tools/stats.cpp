@@ -400,7 +400,7 @@ int main(int argc, char **argv) {
           "the window limit are not modelled, and both ends always use the same window.\n\n");
 
   fprintf(file, "Settings\n--------\n\n");
-  fprintf(file, "The run is made by ``make -C model stats`` with these settings, which are fixed in the model "
+  fprintf(file, "The run is made by ``make -C model stats`` with these settings, which are the defaults of the model "
                 "and its statistics tool.\n\n");
   fprintf(file,
           ".. list-table::\n   :header-rows: 1\n\n   * - Setting\n     - Value\n"
