@@ -194,6 +194,11 @@ Neither model has a clock or a delay. The round trip enters them only as the wor
 
 The pipeline model before these changes (a burst counted at its last word, no limit apart from a 4-word buffer) had 201,600 states and 5,861,376 rules fired. With one thread the changed model took 218 s for the same counts.
 
+Two more configurations of the changed pipeline model ran once with ``run_model.sh`` and two threads, outside ``make model``. Both passed:
+
+- BUFFER=4, so the 4-word limit equals the buffer, as in the present window of 1,024 words in a 1,024-word buffer: 182,112 states, 5,016,576 rules fired, 97 s.
+- WINDOW_WORDS=5, the deeper limit rounded up instead of down: 457,104 states, 12,352,032 rules fired, 288 s. That is close to the 300 s limit on two threads, which is why the committed limit stays at 4.
+
 ``make model-broken`` runs copies with one rule broken, by a constant or a sed edit applied to a copy in ``build/murphi/broken``. It passes only if Rumur reports the error in every copy, and an edit that changes nothing fails the target.
 
 .. list-table::
