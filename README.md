@@ -141,4 +141,4 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 44. Transmit lanes: each lane's chunk is chosen a cycle ahead, so only a flop feeds held and the pin, and the word builder's selects and each lane's written flag are decided a cycle before the issue. The written flag is read with no forwarding, correct while a lane is issued 12 cycles or more after its previous issue (16 or 17 in operation), which only a simulation assertion checks; the diagnostic status bits are sampled one transmit cycle earlier. The comparison with the old lane logic was made with a bench outside the repository. Plane A's transmit FIFO is still spread over rows 46 to 82.
 45. Register hub: the access domain and the landing pick each have a kept copy per byte of the read data and the domain one for the lane register copy, from router2's heat maps of shipping seed 1 and upgrade seed 2 (runs/35-routing-heatmap.md), which put 79 to 90 % of the lasting overuse at the centre on those four nets of 128 to 142 loads. The heat maps were read over 11 minutes of routing each. Simulation checks compare every copy with its original.
 46. Findings 19 to 22 (doc/design_review.rst rows 54 to 57): the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so test_backlog_mixed_frames (820 idle words) and test_skid_worst (576 + 467 words above the 1,024-word FIFO) are listed misses in CI, test_rt_backlog_mixed_frames and test_rt_skid_worst fail outside CI, and test_long_one_plane_short carries 48.4 of 53.57 M words/s of 64-byte frames on one plane in the upgrade image (90.4 %, 5,397 of 62,428 frames dropped and counted). test_failover_three_grants fails its stimulus check (the third grant comes 46 cycles late) and did not tell a two-entry request FIFO from a three-entry one. The skid test's far end sends about 40 words short of the 467-word skid, so only its X + S + W <= D check catches the old threshold. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
-47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench the upgrade CI set passed but for its listed miss; the shipping CI set as a whole and the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
+47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench both CI sets passed but for their listed misses; the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
