@@ -30,9 +30,9 @@ Outside CI:
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
-| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur; 8 min 25 s on 2 threads in a working tree at commit f55e019, each check under its 300 s limit) |
+| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur; 8 min 25 s on 2 threads on commit f55e019, each check under its 300 s limit) |
 | `make -C formal/murphi model-broken` | the fifteen broken model variants, each of which must be reported |
-| `make stats` | the link model's error and recovery statistics into doc/model_results.rst, at the present one-way path of 1.775 us and at the longer backplane's 2.315 us with the 1,127-word window (25 min 39 s on 2 threads in a working tree at commit 3681959; STATS_ARGS takes other values) |
+| `make stats` | the link model's error and recovery statistics into doc/model_results.rst, at the present one-way path of 1.775 us and at the longer backplane's 2.315 us with the 1,127-word window (25 min 39 s on 2 threads with the tool of commit 5cd9fbf; STATS_ARGS takes other values) |
 | `make shipping-frozen` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh) against that of the tag shipping-1.0; not in CI while no such tag exists |
 | `make generated` | the generated CRC files against their generators (in CI), with a changed copy that must fail |
 | `make floorplan-selftest`, `make reset-spread-selftest` | the placers keep cells in a region; the routed reset spread check fails on a known-bad case (the second is in CI) |
@@ -85,7 +85,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 36) |
 | Deepened retransmit window (a tenth deeper, 1,536 words) | met in simulation, not synthesized or routed whole | build/tb_upgrade_1536: the CI set and test_rt_window_fill pass on commit f518369; its link core reaches 124.5 and 128.8 MHz out of context (run 13) |
 | Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
-| Error and recovery statistics | met | `make stats` in a working tree at commit 3681959 regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
+| Error and recovery statistics | met | `make stats` with the tool of commit 5cd9fbf regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
 | Line coverage at least 90 % per image | met | run 36: shipping 94.1 % of 2,142 lines (43 tests), upgrade 92.6 % of 2,351 lines (59 tests); a reason for each of the 61 uncovered ranges in doc/coverage.rst. Only the two listed misses of known issue 33 failed, so `make coverage` fails |
 | Netlist smoke test, four-state runs | met | run 36: test_smoke on both synthesized netlists (tb/netlist_judge.py passes both) and the Icarus four-state run of both images |
 | Long runs at the stated rates (10 ms) | met | run 36: the six long runs pass; upgrade one plane 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, downstream 4.1038 Gb/s in both, no frame or packet lost (tb/README.rst) |
