@@ -281,11 +281,13 @@ Between two ends that follow these rules every ack and request lies in [A, N]. T
 
 The replay pipeline has no bypass around the descriptor ring or the replay buffer, so a read in the cycle of a write to the same entry returns the old contents. It follows these rules:
 
-- The descriptor is written in the cycle in which the burst's first data word is written. The burst counts as written when its last word is written, and the transmit pointer sees the new count one cycle later. A pointer that sees N at once reads the descriptor in the cycle of its write and starts the burst from the old entry (replay_pipeline.m, scenario 7).
+- The descriptor is written in the cycle in which the burst's first data word is written, and the burst counts as written from that cycle. The transmit pointer sees the new count one cycle later. A pointer that sees N at once reads the descriptor in the cycle of its write and starts the burst from the old entry (replay_pipeline.m, scenario 7).
+- The other data words follow one per cycle with no pause, so the transmit pointer, which reads at most one word per cycle, never reads a word before it is written. A copy that pauses lets a burst that started at its first word read an unwritten word (replay_pipeline.m, broken copy copy_stall).
 - The transmit pointer reads the descriptor of its burst in every cycle, also while tx_ready is low, and starts a burst only from a descriptor read for that same sequence number. A descriptor register held over a stall may have been read before the descriptor was written (replay_pipeline.m, scenario 9).
 - Each data word is read one cycle before it is sent, into a buffer output register that holds while tx_ready is low.
 - An honoured request, or an ack that covers the burst being sent, empties the output register, and the next word sent is the control word that carries the cut.
 - Buffer words freed by an ack can be allocated from the next cycle.
+- The window limit is a count of its own, below the buffer's size. Before each burst the used words plus the burst's length are compared with the limit. A comparison with the buffer's size, or one that leaves out the new burst's length, lets more words out than the far end holds (replay_pipeline.m, broken copies window_buffer and window_length).
 
 The RTL settles the points that the rules above leave open as follows.
 
@@ -513,6 +515,8 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
 1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 224 core_clk cycles (2.49 us) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged. The drain must outlast the one-way path of the longer backplane (2.318 us, 208.6 cycles), so that the port's last burst has reached the far end's deframer before the port can flip. We add 15 cycles (0.17 us) of margin. The drain was 160 cycles (1.8 us) when it was set for the present backplane's 1.775 us.
 2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
+
+A packet belongs to a plane only once the far end has started it. A packet that the far end queued toward the old plane and had not started by the flip goes out on the new plane, in order with the rest of its channel. Kept back for the old plane, it would wait there under XOFF and go out when the port next moves back, after newer packets of its channel sent on the other plane. The line card takes it then from the port's current plane, so the reorder would pass every drop counter. The traffic-manager model of the testbench takes such packets back once the port has flipped.
 
 A far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, since each new packet can start before the XOFF after the last one arrives. A move that has not reached step 3 within 90,000 core_clk cycles (1 ms) of its command is therefore abandoned. The port stays on its plane, its channels return to normal, and MOVE_STATUS reports the abandon, so no packet is lost and the host can try again. A failover cancels every move in progress.
 
