@@ -186,9 +186,11 @@ image-selftest: pack-shipping
 
 # SHIPPING FREEZE
 # The shipping image's elaborated logic and constraints must equal those of
-# its frozen tag. The digest leaves out source positions only, so any change
-# of the shipping logic fails, and a change inside the upgrade's own
-# generate branches or in a comment passes.
+# its frozen tag. The digest labels the netlist by its structure and public
+# names and leaves out source positions and the names and order of yosys's
+# own objects, so any change of the shipping logic fails, and a change inside
+# the upgrade's own generate branches or modules, dead logic or a comment
+# passes.
 FREEZE_TAG ?= shipping-1.0
 
 .PHONY: shipping-frozen logic-print-selftest

@@ -4,6 +4,9 @@
 # the constraint file. Source positions and the names yosys derives from them
 # are left out, so moved lines and comments keep the digest, and any change
 # of a cell, connection, parameter, initial value or pin constraint changes it.
+# The names and the order that yosys gives its own objects depend on every
+# file it reads, upgrade-only modules and dead logic included, so
+# flow/logic_canon.py labels the netlist by its structure and public names.
 set -eu
 root=$1
 out=$2
@@ -24,15 +27,15 @@ sources=$(cd "$root" && ls rtl/*/*.v | sort | tr '\n' ' ')
     attrmap -remove src
     rename -hide w:*\$func\$*
     rename -enumerate
-    write_rtlil $out/logic.il
+    write_json $out/logic.json
 " ) > /dev/null 2> "$out/elaborate.err" || { tail -20 "$out/elaborate.err" >&2; exit 1; }
 
-grep -q "^module " "$out/logic.il"
-grep -v -E '^ *attribute \\(src|hdlname) ' "$out/logic.il" > "$out/logic.stripped.il"
-if grep -q "\.v:[0-9]" "$out/logic.stripped.il"; then
-    echo "logic_print: a source position is left in $out/logic.stripped.il" >&2
+grep -q '"modules"' "$out/logic.json"
+grep -v -E '"(src|hdlname)":' "$out/logic.json" > "$out/logic.stripped.json"
+if grep -q "\.v:[0-9]" "$out/logic.stripped.json"; then
+    echo "logic_print: a source position is left in $out/logic.stripped.json" >&2
     exit 1
 fi
 lpf=$root/constraints/linecard.lpf
 [ -f "$lpf" ] || lpf=/dev/null
-cat "$out/logic.stripped.il" "$lpf" | sha256sum | cut -d' ' -f1
+python3 "$(dirname "$0")/logic_canon.py" "$out/logic.json" "$top" "$lpf"
