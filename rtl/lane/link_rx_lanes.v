@@ -28,6 +28,7 @@ module link_rx_lanes #(
     output wire [7:0]  rx_far_lane_status,
     output wire        rx_far_link_status,
     output wire        rx_far_retransmit,
+    output wire        rx_far_deep,         // far end's deep-window bit on every lane
     output wire        rx_far_reported,     // every lane's far-end fields are from a good diagnostic word since its lock
     output reg         rx_error_event,
 
@@ -118,6 +119,7 @@ module link_rx_lanes #(
     wire [7:0]  frame_locked, crc_error, scrambler_mismatch, frame_lock_lost;
     wire [23:0] far_diag;
     wire [7:0]  far_reported;
+    wire [7:0]  far_deep;
 
     rx_word_path word_path (
         .clk(rx_clk), .rst(rx_rst_path),
@@ -126,7 +128,7 @@ module link_rx_lanes #(
         .read_valid(read_valid), .read_lane(read_lane), .read_head(read_head),
         .out_valid(path_valid), .out_lane(path_lane), .out_lane_bit(path_lane_bit), .out_payload(path_payload),
         .out_control(path_control), .out_sync(path_sync), .out_drop(path_drop),
-        .frame_locked(frame_locked), .far_diag(far_diag), .far_reported(far_reported),
+        .frame_locked(frame_locked), .far_diag(far_diag), .far_reported(far_reported), .far_deep(far_deep),
         .crc_error(crc_error), .scrambler_mismatch(scrambler_mismatch), .frame_lock_lost(frame_lock_lost)
     );
 
@@ -216,6 +218,18 @@ module link_rx_lanes #(
         .in({link_aligned, lane_status, far_lane, far_link, far_retransmit, far_all_reported}),
         .out({rx_aligned, rx_lane_status, rx_far_lane_status, rx_far_link_status, rx_far_retransmit, rx_far_reported})
     );
+
+    // The deep-window bit has its own synchronizer, which the shipping image
+    // leaves unconnected. The core takes it under the same 8-cycle rule.
+    reg far_deep_all;
+
+    always @(posedge rx_clk)
+        if (rx_rst_local)
+            far_deep_all <= 1'b0;
+        else
+            far_deep_all <= &far_deep;
+
+    sync_level deep_sync (.clk(core_clk), .in(far_deep_all), .out(rx_far_deep));
 
     // ERROR EVENT
     // Events become toggles at least 16 rx_clk cycles apart, so each toggle

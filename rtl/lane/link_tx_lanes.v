@@ -2,7 +2,8 @@
 `default_nettype none
 
 module link_tx_lanes #(
-    parameter RETRANSMIT = 0
+    parameter RETRANSMIT  = 0,
+    parameter DEEP_WINDOW = 0           // upgrade image with the 1,127-word window
 ) (
     input  wire         tx_eclk,
     input  wire         tx_clk,
@@ -97,6 +98,7 @@ module link_tx_lanes #(
     );
 
     wire retransmit_sent = (RETRANSMIT != 0) & retransmit_level;
+    wire deep_window_sent = (RETRANSMIT != 0 && DEEP_WINDOW != 0) & retransmit_level;
 
     // GEARBOX SCHEDULE
     // Every lane's gearbox holds the same number of bits. It takes a chunk
@@ -216,7 +218,7 @@ module link_tx_lanes #(
     wire [66:0] holding_word;
     wire        skip_word;
 
-    tx_word_builder builder (
+    tx_word_builder #(.DEEP_WINDOW(RETRANSMIT != 0 && DEEP_WINDOW != 0)) builder (
         .clk(tx_clk), .rst(tx_rst_local),
         .start(word_load),
         .start_sync(upcoming_sync), .start_state(upcoming_state), .start_skip(upcoming_skip),
@@ -224,6 +226,7 @@ module link_tx_lanes #(
         .issue(builder_issue), .fifo_read(fifo_read), .fifo_empty(fifo_empty), .fifo_data(fifo_data),
         .skip_word(skip_word),
         .lane_status(lane_status), .link_status(link_status), .retransmit_sent(retransmit_sent),
+        .deep_window_sent(deep_window_sent),
         .holding_write(holding_write), .holding_word(holding_word)
     );
 

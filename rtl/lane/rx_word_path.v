@@ -31,6 +31,7 @@ module rx_word_path (
     output reg  [7:0]    frame_locked,
     output reg  [23:0]   far_diag,          // lane l in bits 3l+2:3l, bits 34:32 of its last good diagnostic word
     output reg  [7:0]    far_reported,      // lane's diagnostic word had a good CRC32 since its lock
+    output reg  [7:0]    far_deep,          // bit 35 of the lane's last good diagnostic word
 
     // event pulses, one bit per lane
     output reg  [7:0]    crc_error,
@@ -704,6 +705,23 @@ module rx_word_path (
                 far_diag[3*m +: 3] <= s8_status;
                 far_reported[m]    <= 1'b1;
             end
+    end
+
+    // FAR-END DEEP-WINDOW BIT
+    // Bit 35 follows the other status bits through stages 6 to 9 in
+    // registers of its own, with the same lock and CRC32 rules
+    reg s6_deep, s7_deep, s8_deep;
+    integer d;
+
+    always @(posedge clk) begin
+        s6_deep <= s5_payload[35];
+        s7_deep <= s6_deep;
+        s8_deep <= s7_deep;
+        for (d = 0; d < 8; d = d + 1)
+            if (rst || !frame_locked[d])
+                far_deep[d] <= 1'b0;
+            else if (s8_good && s8_lane_bit[d])
+                far_deep[d] <= s8_deep;
     end
 
 endmodule

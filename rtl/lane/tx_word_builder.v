@@ -1,7 +1,9 @@
 // Word builder shared by the eight transmit lanes of a link, one lane word per cycle.
 `default_nettype none
 
-module tx_word_builder (
+module tx_word_builder #(
+    parameter DEEP_WINDOW = 0           // diagnostic word carries the deep-window bit
+) (
     input  wire         clk,
     input  wire         rst,
 
@@ -22,6 +24,7 @@ module tx_word_builder (
     input  wire [7:0]   lane_status,
     input  wire         link_status,
     input  wire         retransmit_sent,
+    input  wire         deep_window_sent,
 
     output wire [7:0]   holding_write,      // one-hot lane
     output wire [66:0]  holding_word
@@ -116,6 +119,27 @@ module tx_word_builder (
             lane_fresh  <= ~lane_written[lane_next];
         end
 
+    // DEEP-WINDOW BIT
+    // Kept apart from the other status bits, so an image without the deep
+    // window builds the diagnostic word exactly as before
+    generate
+        if (DEEP_WINDOW != 0) begin : deep
+            reg diag_deep;
+
+            always @(posedge clk)
+                if (rst)
+                    diag_deep <= 1'b0;
+                else
+                    diag_deep <= diag_next & deep_window_sent;
+
+            assign diag_fields = {28'd0, diag_deep, diag_status, 32'd0};
+        end else begin : plain_window
+            assign diag_fields = {29'd0, diag_status, 32'd0};
+
+            wire unused_deep = &{1'b0, deep_window_sent};
+        end
+    endgenerate
+
     // The read enable is a register and a word is taken whenever it meets a
     // non-empty FIFO. A payload position without a word gets a skip word.
     wire accept = fifo_read & ~fifo_empty;
@@ -125,7 +149,8 @@ module tx_word_builder (
     // STAGE 1: LANE STATE AND PLAIN PAYLOAD
     // The kinds are exclusive and only a payload stripe reads the FIFO, so
     // the FIFO word and the stripe's own word need one select per bit
-    wire [63:0] plain     = accept ? fifo_data[63:0] : fallback | {29'd0, diag_status, 32'd0};
+    wire [63:0] diag_fields;
+    wire [63:0] plain     = accept ? fifo_data[63:0] : fallback | diag_fields;
     wire [57:0] lane_seed = SEED ^ {54'd0, lane_after};
 
     reg        s1_valid;

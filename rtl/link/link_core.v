@@ -4,7 +4,8 @@
 module link_core #(
     parameter PLANE        = 0,         // 0 plane A, 1 plane B
     parameter RETRANSMIT   = 0,         // 1 for the upgrade image
-    parameter REPLAY_WORDS = 1024
+    parameter REPLAY_WORDS = 1024,
+    parameter WINDOW_WORDS = 1024
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -25,6 +26,7 @@ module link_core #(
     input  wire [7:0]  rx_far_lane_status,
     input  wire        rx_far_link_status,
     input  wire        rx_far_retransmit,
+    input  wire        rx_far_deep,
     input  wire        rx_far_reported,
 
     // CHANNEL QUEUE
@@ -327,6 +329,7 @@ module link_core #(
             wire [64:0] retx_word;
             wire        retx_word_valid;
             wire [3:0]  port_window;
+            wire        hold_release;
 
             always @(posedge clk)
                 if (rst)
@@ -335,12 +338,14 @@ module link_core #(
                     link_control <= reg_wdata[0];
 
             retx_link #(
-                .REPLAY_WORDS (REPLAY_WORDS)
+                .REPLAY_WORDS (REPLAY_WORDS),
+                .WINDOW_WORDS (WINDOW_WORDS)
             ) retx (
                 .clk            (clk),
                 .rst            (core_rst),
                 .enable         (link_control),
                 .far_retransmit (rx_far_retransmit),
+                .far_deep       (rx_far_deep),
                 .far_reported   (rx_far_reported),
                 .rx_aligned     (rx_aligned),
                 .plane_failed   (plane_failed),
@@ -375,6 +380,7 @@ module link_core #(
                 .ack_timeout    (ack_timeout),
                 .window_packets (window_packets),
                 .discarding     (retx_discarding),
+                .hold_release   (hold_release),
                 .status         (retx_status),
                 .ecc_inject     ((write_req && offset == 8'h05) ? reg_wdata[3:0] : 4'd0),
                 .reg_read       (read_req),
@@ -386,7 +392,7 @@ module link_core #(
             assign send_word    = retx_word;
             assign send_valid   = retx_word_valid;
             assign port_up_open = framer_up_open | port_window;
-            assign port_dn_open = deframer_dn_open | {4{retx_discarding | rx_fault}};
+            assign port_dn_open = deframer_dn_open | {4{retx_discarding | rx_fault | hold_release}};
         end else begin : shipping
             always @(posedge clk)
                 link_control <= 1'b0;
@@ -413,7 +419,8 @@ module link_core #(
             assign port_dn_open    = deframer_dn_open;
 
             wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
-                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported};
+                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported,
+                                   rx_far_deep};
         end
     endgenerate
 

@@ -4,7 +4,8 @@
 module mac_port #(
     parameter PORT          = 0,
     parameter TX_FIFO_BYTES = 8192,     // 1,024 words, grown by the replay window in the upgrade image
-    parameter XOFF_WORDS    = 576
+    parameter XOFF_WORDS    = 576,
+    parameter WINDOW_WORDS  = 0         // far end's window held in the FIFO
 ) (
     // RGMII
     input  wire        rxc,
@@ -63,7 +64,9 @@ module mac_port #(
 );
 
     localparam                  FILL_WIDTH = $clog2(TX_FIFO_BYTES / 8 + 1);
-    localparam integer          XOFF_VALUE = XOFF_WORDS;
+    // XOFF_WORDS is the threshold of a 1,024-word FIFO with no window. The
+    // room that whole EBR pairs add above 1,024 words and the window raises it.
+    localparam integer          XOFF_VALUE = XOFF_WORDS + TX_FIFO_BYTES / 8 - 1024 - WINDOW_WORDS;
     localparam [FILL_WIDTH-1:0] XOFF_FILL  = XOFF_VALUE[FILL_WIDTH-1:0];
 
     // LOCAL RESETS

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module retx_link #(
-    parameter REPLAY_WORDS = 1024       // replay buffer words
+    parameter REPLAY_WORDS = 1024,      // replay buffer words
+    parameter WINDOW_WORDS = 1024       // window limit against a far end with the deep-window bit
 ) (
     input  wire        clk,
     input  wire        rst,             // core_rst itself, see RESET COPIES
@@ -10,6 +11,7 @@ module retx_link #(
     // FORMAT AND PLANE
     input  wire        enable,          // LINK_CONTROL bit 0, advertised to the far end
     input  wire        far_retransmit,
+    input  wire        far_deep,        // far end's deep-window bit
     input  wire        far_reported,    // every lane reported since its lock
     input  wire        rx_aligned,
     input  wire        plane_failed,
@@ -52,6 +54,7 @@ module retx_link #(
     output reg         ack_timeout,
     output reg  [10:0] window_packets,  // packets dropped at a failure, one-cycle value
     output wire        discarding,
+    output wire        hold_release,    // far end's replay hold may not have ended yet
 
     // STATUS AND REGISTERS
     output wire [2:0]  status,          // window full, in handshake, active
@@ -65,6 +68,9 @@ module retx_link #(
     localparam WORD_ADDR = (REPLAY_WORDS > 1024) ? 11 : 10;
     localparam [WORD_ADDR:0] WORDS = REPLAY_WORDS[WORD_ADDR:0];
     localparam [10:0] MAX_OUTSTANDING = 11'd1023;
+    localparam [10:0] DEEP_LIMIT      = WINDOW_WORDS[10:0];
+    localparam [10:0] PLAIN_LIMIT     = (WINDOW_WORDS > 1024) ? 11'd1024 : WINDOW_WORDS[10:0];
+    localparam        LIMITED         = WINDOW_WORDS < REPLAY_WORDS;
     localparam [10:0] RING_LIMIT      = 11'd511;
     localparam [2:0]  STEADY_TIME     = 3'd7;       // far-end bit steady for 8 cycles
     localparam [9:0]  DRAIN_TIME      = 10'd720;    // restart drain after a reset
@@ -150,33 +156,40 @@ module retx_link #(
     // FAR-END CAPABILITY
     // A lane out of lock, or relocked without a good diagnostic word yet,
     // reads as a far end that does not advertise, so the bit is taken only
-    // while every lane has reported since its lock. The two bits cross from
+    // while every lane has reported since its lock. The bits cross from
     // the lane domain separately, so they must hold for 8 cycles.
     reg [2:0]  steady_count;
     reg        known;
     reg        far_capable;
+    reg        far_deep_taken;
     reg        aligned_q;
     reg        far_previous;
+    reg        deep_previous;
 
-    wire       far_valid = rx_aligned && far_reported && far_retransmit == far_previous;
+    wire       far_valid = rx_aligned && far_reported && far_retransmit == far_previous
+                        && far_deep == deep_previous;
 
     always @(posedge clk)
         if (window_rst) begin
-            steady_count <= 3'd0;
-            known        <= 1'b0;
-            far_capable  <= 1'b0;
-            aligned_q    <= 1'b0;
-            far_previous <= 1'b0;
+            steady_count   <= 3'd0;
+            known          <= 1'b0;
+            far_capable    <= 1'b0;
+            far_deep_taken <= 1'b0;
+            aligned_q      <= 1'b0;
+            far_previous   <= 1'b0;
+            deep_previous  <= 1'b0;
         end else begin
-            aligned_q    <= rx_aligned;
-            far_previous <= far_retransmit;
+            aligned_q      <= rx_aligned;
+            far_previous   <= far_retransmit;
+            deep_previous  <= far_deep;
             if (!far_valid)
                 steady_count <= 3'd0;
             else if (steady_count != STEADY_TIME)
                 steady_count <= steady_count + 3'd1;
             if (far_valid && steady_count == STEADY_TIME) begin
-                known       <= 1'b1;
-                far_capable <= far_retransmit;
+                known          <= 1'b1;
+                far_capable    <= far_retransmit;
+                far_deep_taken <= far_deep;
             end
         end
 
@@ -429,7 +442,27 @@ module retx_link #(
         free_words  <= WORDS - used;
     end
 
-    wire fits = {{(WORD_ADDR-5){1'b0}}, head_length} <= free_words;
+    // WINDOW LIMIT
+    // The window, the words written and not yet acked, has a limit of its
+    // own below the buffer's size. The deep limit applies only while the far
+    // end advertises the deep-window bit, and it is raised only when the
+    // sequence state is cleared, with the window empty. A far end that stops
+    // advertising lowers it at once.
+    reg                 window_deep;
+    reg  [10:0]         window_free;
+    wire [10:0]         window_limit = window_deep ? DEEP_LIMIT : PLAIN_LIMIT;
+    wire [11:0]         used_wide    = {{(11-WORD_ADDR){1'b0}}, used};
+
+    always @(posedge clk) begin
+        if (window_rst || !far_deep_taken || WINDOW_WORDS <= 1024)
+            window_deep <= 1'b0;
+        else if (clear)
+            window_deep <= 1'b1;
+        window_free <= (used_wide > {1'b0, window_limit}) ? 11'd0 : window_limit - used_wide[10:0];
+    end
+
+    wire in_window = !LIMITED || !active_q || {5'd0, head_length} <= window_free;
+    wire fits      = {{(WORD_ADDR-5){1'b0}}, head_length} <= free_words && in_window;
     wire room = active_q ? (!leaving && !handshake && !hold && window_room) : 1'b1;
 
     // A dropped burst writes nothing, so it needs no room and goes also
@@ -1107,6 +1140,25 @@ module retx_link #(
             end
         end
 
+    // FAR-END HOLD RELEASE
+    // The far end starts no new burst from our request until our ack of the
+    // replayed burst reaches it, so bursts that it granted under XON before
+    // our XOFF can still come after the replay. A move back therefore holds
+    // its skid time for the ack interval, a control-word slot, the one-way
+    // path and the far end's ack processing after the return to accepting.
+    localparam [8:0] RELEASE_TIME = 9'd360;     // 4.0 us
+    reg [8:0] release_count;
+
+    always @(posedge clk)
+        if (request_rst)
+            release_count <= 9'd0;
+        else if (discarding_q)
+            release_count <= RELEASE_TIME;
+        else if (release_count != 9'd0)
+            release_count <= release_count - 9'd1;
+
+    assign hold_release = release_count != 9'd0;
+
 `ifndef SYNTHESIS
     // SPLIT CHECKS
     // The ack decision is compared with the unsplit one, taken from A and N
@@ -1397,7 +1449,7 @@ module retx_link #(
         reg_known = 1'b1;
         reg_value = 32'd0;
         case (reg_offset)
-            8'h04: reg_value = {5'd0, outstanding, {(16-WORD_ADDR-1){1'b0}}, used};
+            8'h04: reg_value = {window_deep, far_deep_taken, 3'd0, outstanding, {(16-WORD_ADDR-1){1'b0}}, used};
             8'h05: reg_value = {28'd0, inject_desc, inject_data};
             8'h19: reg_value = count_value[32 * 14 +: 32];
             8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26,

@@ -3,7 +3,8 @@
 
 module linecard_top #(
     parameter RETRANSMIT   = 0,         // 1 for the upgrade image
-    parameter REPLAY_WORDS = 1024       // replay window per link, 64-bit words
+    parameter REPLAY_WORDS = 1024,      // replay buffer per link, 64-bit words
+    parameter WINDOW_WORDS = (REPLAY_WORDS > 1024) ? 1127 : REPLAY_WORDS    // window limit per link
 ) (
     input  wire        ref_clk,
     input  wire        reset_n,
@@ -140,6 +141,7 @@ module linecard_top #(
     wire [7:0]  rxa_far_lane, rxb_far_lane;
     wire        rxa_far_link, rxb_far_link, rxa_far_retransmit, rxb_far_retransmit;
     wire        rxa_far_reported, rxb_far_reported;
+    wire        rxa_far_deep, rxb_far_deep;
     wire        txa_retransmit, txb_retransmit;                 // LINK_CONTROL bit 0, core_clk
     wire        rxa_realign, rxb_realign;                       // receive lane domains
     wire        rxa_stopped, rxb_stopped;
@@ -169,7 +171,7 @@ module linecard_top #(
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_lane_aligned),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
         .rx_far_link_status(rxa_far_link), .rx_far_retransmit(rxa_far_retransmit),
-        .rx_far_reported(rxa_far_reported), .rx_error_event(rxa_error),
+        .rx_far_reported(rxa_far_reported), .rx_far_deep(rxa_far_deep), .rx_error_event(rxa_error),
         `REG_BUS(RXA), .reg_rdata(dom_reg_rdata[RXA*32 +: 32]), .reg_hit(dom_reg_hit[RXA])
     );
 
@@ -180,11 +182,11 @@ module linecard_top #(
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_lane_aligned),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
         .rx_far_link_status(rxb_far_link), .rx_far_retransmit(rxb_far_retransmit),
-        .rx_far_reported(rxb_far_reported), .rx_error_event(rxb_error),
+        .rx_far_reported(rxb_far_reported), .rx_far_deep(rxb_far_deep), .rx_error_event(rxb_error),
         `REG_BUS(RXB), .reg_rdata(dom_reg_rdata[RXB*32 +: 32]), .reg_hit(dom_reg_hit[RXB])
     );
 
-    link_tx_lanes #(.RETRANSMIT(RETRANSMIT)) tx_lanes_a (
+    link_tx_lanes #(.RETRANSMIT(RETRANSMIT), .DEEP_WINDOW(WINDOW_WORDS > 1024)) tx_lanes_a (
         .tx_eclk(txa_eclk), .tx_clk(txa_clk), .tx_rst(txa_rst),
         .lane_pad(pa_tx_lane), .clk_pad(pa_tx_clk),
         .rx_lane_status(rxa_lane_status), .rx_link_aligned(rxa_link_aligned),
@@ -194,7 +196,7 @@ module linecard_top #(
         `REG_BUS(TXA), .reg_rdata(dom_reg_rdata[TXA*32 +: 32]), .reg_hit(dom_reg_hit[TXA])
     );
 
-    link_tx_lanes #(.RETRANSMIT(RETRANSMIT)) tx_lanes_b (
+    link_tx_lanes #(.RETRANSMIT(RETRANSMIT), .DEEP_WINDOW(WINDOW_WORDS > 1024)) tx_lanes_b (
         .tx_eclk(txb_eclk), .tx_clk(txb_clk), .tx_rst(txb_rst),
         .lane_pad(pb_tx_lane), .clk_pad(pb_tx_clk),
         .rx_lane_status(rxb_lane_status), .rx_link_aligned(rxb_link_aligned),
@@ -347,6 +349,10 @@ module linecard_top #(
         dnb_mid_port  <= dnb_port;
     end
 
+    // PORT TX FIFO DEPTH
+    localparam integer PORT_WINDOW     = (RETRANSMIT != 0) ? WINDOW_WORDS : 0;
+    localparam integer PORT_FIFO_WORDS = (1024 + PORT_WINDOW + 511) / 512 * 512;
+
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : ports
@@ -370,8 +376,9 @@ module linecard_top #(
                 dn_error <= take_a ? dna_mid_error : dnb_mid_error;
             end
 
-            // The port FIFO holds one threshold and skid, plus a whole replay window in the upgrade
-            mac_port #(.PORT(port), .TX_FIFO_BYTES(8 * (1024 + (RETRANSMIT != 0 ? REPLAY_WORDS : 0)))) mac (
+            // The port FIFO holds one threshold and skid, plus the far end's window in the
+            // upgrade, in whole EBR pairs of 512 words
+            mac_port #(.PORT(port), .TX_FIFO_BYTES(8 * PORT_FIFO_WORDS), .WINDOW_WORDS(PORT_WINDOW)) mac (
                 .rxc(rgmii_rxc[port]), .rxc_rst(rxc_rst[port]),
                 .rgmii_rxd(rgmii_rxd[4*port +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[port]),
                 .rgmii_txc(rgmii_txc[port]), .rgmii_txd(rgmii_txd[4*port +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[port]),
@@ -495,13 +502,13 @@ module linecard_top #(
             port_mask[channel] = enabled[channel / 8];
     endfunction
 
-    link_core #(.PLANE(0), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_a (
+    link_core #(.PLANE(0), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS), .WINDOW_WORDS(WINDOW_WORDS)) link_a (
         .clk(core_clk), .rst(link_rst[0]), .core_rst(core_rst),
         .tx_word(txa_word), .tx_valid(txa_valid), .tx_ready(txa_ready),
         .rx_word(rxa_word), .rx_valid(rxa_valid), .rx_aligned(rxa_aligned), .rx_error_event(rxa_error),
         .rx_lane_status(rxa_lane_status_core), .rx_far_lane_status(rxa_far_lane),
         .rx_far_link_status(rxa_far_link), .rx_far_retransmit(rxa_far_retransmit),
-        .rx_far_reported(rxa_far_reported),
+        .rx_far_reported(rxa_far_reported), .rx_far_deep(rxa_far_deep),
         .chan_ready(ready_mid_a & port_mask(sched_a)),
         .burst_req_valid(sched_req_a), .burst_req_channel(sched_channel_a), .burst_req_ready(sched_ready_a),
         .bq_valid(bqa_mid_valid), .bq_data(bqa_mid_data), .bq_sop(bqa_mid_sop), .bq_eop(bqa_mid_eop),
@@ -515,13 +522,13 @@ module linecard_top #(
         `CORE_BUS(LINK_A_STAGE), .reg_rdata(link_a_rdata), .reg_hit(link_a_hit)
     );
 
-    link_core #(.PLANE(1), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) link_b (
+    link_core #(.PLANE(1), .RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS), .WINDOW_WORDS(WINDOW_WORDS)) link_b (
         .clk(core_clk), .rst(link_rst[1]), .core_rst(core_rst),
         .tx_word(txb_word), .tx_valid(txb_valid), .tx_ready(txb_ready),
         .rx_word(rxb_word), .rx_valid(rxb_valid), .rx_aligned(rxb_aligned), .rx_error_event(rxb_error),
         .rx_lane_status(rxb_lane_status_core), .rx_far_lane_status(rxb_far_lane),
         .rx_far_link_status(rxb_far_link), .rx_far_retransmit(rxb_far_retransmit),
-        .rx_far_reported(rxb_far_reported),
+        .rx_far_reported(rxb_far_reported), .rx_far_deep(rxb_far_deep),
         .chan_ready(ready_mid_b & port_mask(sched_b)),
         .burst_req_valid(sched_req_b), .burst_req_channel(sched_channel_b), .burst_req_ready(sched_ready_b),
         .bq_valid(bqb_mid_valid), .bq_data(bqb_mid_data), .bq_sop(bqb_mid_sop), .bq_eop(bqb_mid_eop),
