@@ -908,7 +908,16 @@ void lane_check_word(int plane, int lane_index, unsigned __int128 word) {
     lane.crc = lc::crc32c_update(lane.crc, payload);
     sent = lc::scramble_word(lane.scrambler, payload);
   } else if (position == lc::kMetaFrameWords - 1) {
-    payload = static_cast<uint64_t>(lc::kBlockDiagnostic) << 58 | (clear_received & (7ull << 32));
+    // The status bits are taken as sent, and the deep-window bit must follow
+    // the retransmit-capable bit in an image with the deepened window
+    const bool capable = (clear_received >> 34) & 1;
+    const bool deep = (clear_received >> 35) & 1;
+    if (deep != (capable && option("deep_window", 0) != 0)) {
+      error("plane %c lane %d: diagnostic word has the deep-window bit %d with the retransmit-capable bit %d",
+            'A' + plane, lane_index, deep, capable);
+      ++link.errors;
+    }
+    payload = static_cast<uint64_t>(lc::kBlockDiagnostic) << 58 | (clear_received & (15ull << 32));
     lane.crc = lc::crc32c_update(lane.crc, payload);
     payload |= ~lane.crc & 0xFFFFFFFFull;
     sent = lc::scramble_word(lane.scrambler, payload);

@@ -1,12 +1,15 @@
 BUILD       ?= build
 TB_IMAGE    ?= shipping
-# Replay window of the upgrade image, empty for the design's default
+# Replay buffer and window limit of the upgrade image, empty for the
+# design's defaults (a 1,536-word buffer takes the 1,127-word window)
 TB_REPLAY_WORDS ?=
-TB_WINDOW   := $(if $(TB_REPLAY_WORDS),_$(TB_REPLAY_WORDS))
+TB_WINDOW_WORDS ?=
+TB_WINDOW   := $(if $(TB_REPLAY_WORDS),_$(TB_REPLAY_WORDS))$(if $(TB_WINDOW_WORDS),_w$(TB_WINDOW_WORDS))
 # TB_COVERAGE=1 builds the line-coverage testbench into its own folder
 TB_COVERAGE ?=
 TB_BUILD    ?= $(BUILD)/tb$(if $(TB_COVERAGE),_coverage)$(if $(filter upgrade,$(TB_IMAGE)),_upgrade$(TB_WINDOW))
-TB_PARAMS   := $(if $(filter upgrade,$(TB_IMAGE)),-GRETRANSMIT=1 $(if $(TB_REPLAY_WORDS),-GREPLAY_WORDS=$(TB_REPLAY_WORDS)))
+TB_PARAMS   := $(if $(filter upgrade,$(TB_IMAGE)),-GRETRANSMIT=1 $(if $(TB_REPLAY_WORDS),-GREPLAY_WORDS=$(TB_REPLAY_WORDS)) \
+                   $(if $(TB_WINDOW_WORDS),-GWINDOW_WORDS=$(TB_WINDOW_WORDS)))
 TB_SOURCES  := tb/tb_top.sv $(sort $(wildcard tb/tests/*.svh))
 TB_CPP      := $(sort $(wildcard tb/*.cpp))
 TB_JOBS     ?= 4
@@ -48,7 +51,8 @@ $(TB_BINARY): $(TB_SOURCES) $(TB_CPP) $(TB_RTL) $(TB_PRIMS) $(TB_MODEL) $(wildca
 
 tb-build:
 	@mkdir -p $(TB_BUILD)
-	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_REPLAY_WORDS=$(TB_REPLAY_WORDS) TB_COVERAGE=$(TB_COVERAGE) $(TB_BINARY)
+	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_REPLAY_WORDS=$(TB_REPLAY_WORDS) TB_WINDOW_WORDS=$(TB_WINDOW_WORDS) \
+	    TB_COVERAGE=$(TB_COVERAGE) $(TB_BINARY)
 
 # A build failure does not stop the run: every test then fails on its own line.
 tb-test:
@@ -71,7 +75,8 @@ TB_UPGRADE := $(BUILD)/tb_upgrade$(TB_WINDOW)
 
 tb-upgrade-ci tb-upgrade-full tb-upgrade-window:
 	@mkdir -p $(TB_UPGRADE)
-	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_IMAGE=upgrade TB_REPLAY_WORDS=$(TB_REPLAY_WORDS) tb-build
+	-$(MAKE) -f tb/tb.mk BUILD=$(BUILD) TB_IMAGE=upgrade TB_REPLAY_WORDS=$(TB_REPLAY_WORDS) \
+	    TB_WINDOW_WORDS=$(TB_WINDOW_WORDS) tb-build
 	python3 tb/run_tests.py --binary $(TB_UPGRADE)/obj/tb_top \
 	    --list tests/cases/tb/upgrade_$(subst tb-upgrade-,,$@).txt \
 	    --logs $(TB_UPGRADE)/logs --jobs $(TB_JOBS) --timeout 2400
@@ -143,12 +148,15 @@ NETLIST_INPUTS := tb/netlist/build.sh tb/netlist_wrapper.py tb/reuse_objects.sh 
 # The netlist's 150 MB of generated C++ take about 2 core-hours at the RTL
 # build's -Os and -O1, and a third of that at -O0
 NETLIST_OPT   ?= -O0
+# Replay buffer of each image as flow/synth.sh builds it
+NETLIST_REPLAY_WORDS_shipping := 1024
+NETLIST_REPLAY_WORDS_upgrade  := 1536
 
 tb-netlist-shipping tb-netlist-upgrade: tb-netlist-%:
 	mkdir -p $(NETLIST_DIR)/$*/logs
 	+$(TB_STAGE) $(NETLIST_DIR)/$*/build.stamp --out $(NETLIST_DIR)/$*/obj/tb_top $(BUILD)/$*/linecard.json \
 	    $(NETLIST_INPUTS) -- sh tb/netlist/build.sh $* $(call image_retransmit,$*) $(NETLIST_DIR)/$* \
-	    $(BUILD)/$*/linecard.json $(NETLIST_OPT)
+	    $(BUILD)/$*/linecard.json $(NETLIST_OPT) $(NETLIST_REPLAY_WORDS_$*)
 	+python3 tb/run_tests.py --binary $(NETLIST_DIR)/$*/obj/tb_top --list tests/cases/tb/netlist.txt \
 	    --logs $(NETLIST_DIR)/$*/logs --jobs 1 --timeout 14400 --resume --plusargs +timeout_us=$(TB_TIMEOUT_US) \
 	    > $(NETLIST_DIR)/$*/run.out || true

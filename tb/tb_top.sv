@@ -2,7 +2,8 @@
 
 module tb_top #(
   parameter RETRANSMIT   = 0,
-  parameter REPLAY_WORDS = 1024
+  parameter REPLAY_WORDS = 1024,
+  parameter WINDOW_WORDS = (REPLAY_WORDS > 1024) ? 1127 : REPLAY_WORDS
 );
 
   // C INTERFACE (tb/harness.cpp)
@@ -100,7 +101,7 @@ module tb_top #(
   pullup (mdio);
   pullup (irq_n);
 
-  linecard_top #(.RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) dut (
+  linecard_top #(.RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS), .WINDOW_WORDS(WINDOW_WORDS)) dut (
     .ref_clk(ref_clk), .reset_n(reset_n),
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
@@ -115,6 +116,19 @@ module tb_top #(
   int    seed = 1;
   longint timeout_us = 4000;
   bit    started = 1'b0;
+
+  // WINDOW DEPTHS
+  // +far_window=1024 or 1127 gives the far-end model's window. This end
+  // uses its deep limit only toward a far end that sends the deep-window
+  // bit, which the link model does not do, so only +far_deep_forced=1, which
+  // forces the far end's bit at this end's receive lanes, gives it.
+  int far_window = (WINDOW_WORDS > 1024) ? 1127 : 1024;
+  bit far_deep_forced = 1'b0;
+
+  function automatic int near_window();
+    if (WINDOW_WORDS <= 1024) return WINDOW_WORDS;
+    return far_deep_forced ? WINDOW_WORDS : 1024;
+  endfunction
 
   function automatic longint now();
     return longint'($time);
@@ -1487,8 +1501,16 @@ module tb_top #(
     if ($value$plusargs("test=%s", name)) test = name;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("timeout_us=%d", limit)) timeout_us = limit;
+    if ($value$plusargs("far_window=%d", far_window)) ;
+    if ($value$plusargs("far_deep_forced=%d", far_deep_forced)) ;
     tb_set_option("retransmit", RETRANSMIT);
-    tb_set_option("replay_words", REPLAY_WORDS);
+    tb_set_option("replay_words", far_window);
+    tb_set_option("far_window", far_window);
+    tb_set_option("deep_window", RETRANSMIT != 0 && WINDOW_WORDS > 1024);
+    if (far_deep_forced) begin
+      force dut.rx_lanes_a.far_deep_all = 1'b1;
+      force dut.rx_lanes_b.far_deep_all = 1'b1;
+    end
     tb_init(seed, test);
     if ($value$plusargs("plant=%s", name)) tb_plant_fault(name);
     ref_offset = real'(tb_random(7)) - 3.0;

@@ -1,11 +1,12 @@
 #!/bin/sh
-# usage: tb/netlist/build.sh IMAGE RETRANSMIT OUTDIR NETLIST_JSON OPT
+# usage: tb/netlist/build.sh IMAGE RETRANSMIT OUTDIR NETLIST_JSON OPT [REPLAY_WORDS]
 set -eu
 image=$1
 retransmit=$2
 out=$3
 json=$4
 opt=$5
+replay_words=${6:-1024}
 cells=/usr/local/share/yosys/ecp5/cells_sim.v
 rm -rf "$out/verilated"
 mkdir -p "$out"
@@ -26,7 +27,7 @@ awk '/^\(\* blackbox \*\)$/ { held = $0; next } /^module DP16KD\(/ { skip = 1; h
 start=$(date +%s)
 prims=$(ls sim/ecp5/*.v | grep -v "sim/ecp5/DP16KD.v" | sort)
 verilator --cc --exe --main --timing -O3 --x-assign fast --x-initial unique --threads 1 \
-    -Wno-fatal -Wno-lint -Wno-style -GRETRANSMIT="$retransmit" \
+    -Wno-fatal -Wno-lint -Wno-style -GRETRANSMIT="$retransmit" -GREPLAY_WORDS="$replay_words" \
     --top-module tb_top -Itb -I/usr/local/share/yosys/ecp5 -Mdir "$out/verilated" -o tb_top \
     -CFLAGS "-O1 -std=c++17 -I$(pwd)/model/include" \
     tb/tb_top.sv "$out/wrapper.v" "$out/netlist.v" "$out/cells_sim.v" \

@@ -638,26 +638,31 @@
 
   // FINDING 10: THE WINDOW FILLED WITH MINIMUM BURSTS
   // The far end's acks are withheld while the line card sends minimum
-  // bursts. The window must stop at its depth, and never above 1,023 bursts.
+  // bursts. The window must stop at its limit, which is below the buffer's
+  // depth on the deepened window, and never above 1,023 bursts.
   task automatic test_rt_window_fill();
     int freeze;
     int use_value, status;
+    int limit = near_window();
     longint new_before, new_after;
     rt_start(1);
     tb_set_option("no_loss", 1);
     freeze = rule_freeze(0, RT_DOWN);
     // Each port sends a 60-byte frame, one minimum burst, every 0.672 us, so
-    // the window fills in REPLAY_WORDS / 16 of them
-    for (int port = 0; port < 2; port++) tb_up_add(port, REPLAY_WORDS / 16 + 56, 60, 60, GOOD, -1);
-    wait_us(longint'(REPLAY_WORDS / 16) * 672 / 1000 + 20);
+    // the window fills in limit / 16 of them
+    for (int port = 0; port < 2; port++) tb_up_add(port, limit / 16 + 56, 60, 60, GOOD, -1);
+    wait_us(longint'(limit / 16) * 672 / 1000 + 20);
     reg_read(rt_base(0) + WINDOW_USE, use_value);
     reg_read(rt_base(0) + LINK_STATUS, status);
     new_before = tb_rt_stream_count(0, RT_UP, S_NEW);
-    say($sformatf("WINDOW_USE %08x: %0d words, %0d bursts; LINK_STATUS %08x", use_value, use_value[15:0],
-                  use_value[26:16], status));
-    if (use_value[15:0] > REPLAY_WORDS) fail($sformatf("replay buffer holds %0d words of %0d", use_value[15:0], REPLAY_WORDS));
+    say($sformatf("WINDOW_USE %08x: %0d words, %0d bursts, deep window %0d, far end deep %0d; limit %0d of %0d; LINK_STATUS %08x",
+                  use_value, use_value[15:0], use_value[26:16], use_value[31], use_value[30], limit, REPLAY_WORDS,
+                  status));
+    if (use_value[31] != (limit > 1024))
+      fail($sformatf("WINDOW_USE shows the deep window %0d where the limit is %0d words", use_value[31], limit));
+    if (use_value[15:0] > limit) fail($sformatf("window holds %0d words, limit %0d", use_value[15:0], limit));
     if (use_value[26:16] > 1023) fail($sformatf("%0d bursts outstanding", use_value[26:16]));
-    if (use_value[26:16] < (REPLAY_WORDS / 8) - 1)
+    if (use_value[26:16] < (limit / 8) - 1)
       fail($sformatf("only %0d bursts outstanding with every ack withheld", use_value[26:16]));
     if (!status[5]) fail("LINK_STATUS does not show the window full");
     wait_us(20);
@@ -1545,22 +1550,23 @@
   // back in service, Q must never leave on plane A, and FAILOVER_DROPS must
   // count it beside the window's packets.
   task automatic test_rt_failover_prefetch();
-    int freeze, value, use_value, status, prefetched;
+    int freeze, value, use_value, status, prefetched, window_bursts;
     longint start, moved_at, returned_at, expected_drops;
     rt_start();
     // WINDOW_LOST and FAILOVER_DROPS both count the dropped window, whose
     // bursts the far end has taken, so the test checks the counts itself
     tb_set_option("exact_up", 0);
     freeze = rule_freeze(0, RT_DOWN);
-    tb_up_add(1, REPLAY_WORDS / 8, 60, 60, GOOD, -1);
+    window_bursts = near_window() / 8;
+    tb_up_add(1, window_bursts, 60, 60, GOOD, -1);
     start = now();
     do begin
       wait_us(5);
       reg_read(rt_base(0) + WINDOW_USE, use_value);
-    end while (use_value[15:0] != REPLAY_WORDS && now() - start < 200 * US);
-    if (use_value[15:0] != REPLAY_WORDS || use_value[26:16] != REPLAY_WORDS / 8)
+    end while (use_value[15:0] != 8 * window_bursts && now() - start < 200 * US);
+    if (use_value[15:0] != 8 * window_bursts || use_value[26:16] != window_bursts)
       fail($sformatf("plane A window holds %0d words in %0d bursts, expected %0d in %0d", use_value[15:0],
-                     use_value[26:16], REPLAY_WORDS, REPLAY_WORDS / 8));
+                     use_value[26:16], 8 * window_bursts, window_bursts));
 
     // Q waits whole in the prefetch buffer
     tb_up_add_priority(0, 3, 200, 200);
@@ -1603,14 +1609,14 @@
     rt_account(100);
     count("FAILOVER_DROPS", 0, 16'h1009);
     rt_count(0, WINDOW_LOST);
-    expected_drops = REPLAY_WORDS / 8 + 1;
+    expected_drops = window_bursts + 1;
     say($sformatf("FAILOVER_DROPS %0d, WINDOW_LOST of plane A %0d, %0d upstream frames undelivered",
                   tb_counter_value("FAILOVER_DROPS", 0), rt_total(0, WINDOW_LOST), tb_undelivered(UPSTREAM)));
     if (tb_counter_value("FAILOVER_DROPS", 0) != expected_drops)
       fail($sformatf("FAILOVER_DROPS = %0d for the %0d packets of the window and Q", tb_counter_value("FAILOVER_DROPS", 0),
-                     REPLAY_WORDS / 8));
-    if (rt_total(0, WINDOW_LOST) != REPLAY_WORDS / 8)
-      fail($sformatf("WINDOW_LOST of plane A = %0d, expected %0d", rt_total(0, WINDOW_LOST), REPLAY_WORDS / 8));
+                     window_bursts));
+    if (rt_total(0, WINDOW_LOST) != window_bursts)
+      fail($sformatf("WINDOW_LOST of plane A = %0d, expected %0d", rt_total(0, WINDOW_LOST), window_bursts));
     if (tb_undelivered(UPSTREAM) != 1)
       fail($sformatf("%0d upstream frames undelivered, expected Q alone", tb_undelivered(UPSTREAM)));
     rt_finish_checks();
@@ -1636,7 +1642,8 @@
     wait_aligned(0);
     rt_account(3000);
     reg_read(16'h1602, peak);
-    tb_measure("port 0 TX FIFO peak after the relock", real'(peak[11:0]), real'(1024 + REPLAY_WORDS), "words");
+    tb_measure("port 0 TX FIFO peak after the relock", real'(peak[11:0]), real'((1024 + WINDOW_WORDS + 511) / 512 * 512),
+               "words");
     count("TX_FIFO_DROPS", 0, 16'h1601);
     if (tb_counter_value("TX_FIFO_DROPS", 0) != 0) fail("port 0 TX FIFO overflowed after the relock");
     rt_expect(0, REQUESTS_SENT, 1, 8);

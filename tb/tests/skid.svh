@@ -85,8 +85,8 @@
   // TX FIFO reaches the XOFF threshold again and again, and each time the far
   // end sends the most that the skid time allows.
   task automatic skid_worst(input bit upgrade);
-    int window = upgrade ? REPLAY_WORDS : 0;
-    int depth = 1024 + window;
+    int window = upgrade ? far_window : 0;
+    int depth = upgrade ? (1024 + WINDOW_WORDS + 511) / 512 * 512 : 1024;
     int peak, drops;
     longint start;
     if (upgrade) rt_start();
