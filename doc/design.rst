@@ -320,7 +320,7 @@ No lane qualifies, so every lane has S = 2. The hold-off allows up to 3. The sam
 Replay unit (upgrade image)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the transmit lanes. The framer then only prefetches bursts. retx_link admits a whole burst from the prefetch buffer, writes its words with check bits into the replay buffer (1,024 × 72 bits) and its descriptor into the ring (512 × 72 bits, indexed by sequence bits 8:0), and frames every word that goes to tx_word. The deframer keeps the expected number and drops what it may not accept, and retx_link holds the request state, the restart handshake and the ack processing.
+With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the transmit lanes. The framer then only prefetches bursts. retx_link admits a whole burst from the prefetch buffer, writes its words with check bits into the replay buffer (REPLAY_WORDS × 72 bits, 1,024 or 1,536) and its descriptor into the ring (512 × 72 bits, indexed by sequence bits 8:0), and frames every word that goes to tx_word. The deframer keeps the expected number and drops what it may not accept, and retx_link holds the request state, the restart handshake and the ack processing.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +355,10 @@ A word chosen in S0 in cycle t is in tx_word in cycle t + 5, passes that buffer,
 No burst is admitted in the cycle after a pop of the prefetch queue or after a clear of the sequence state, the two events that change the registered head or its truncation bit. The words freed by an ack leave the used count one cycle after A moves, and the space check sees them one cycle after that. A burst freed in the shipping format leaves the count one cycle after its last read, which keeps the transmit pointer's slot choice out of the count's adders.
 
 A retransmit control word is taken in one cycle, which registers its ack's distances from A and N, and its window check follows in the next cycle, in which the ring read of a lookup already runs. An ack that needs a read therefore moves A five cycles after its take, and one that needs none two cycles after. In simulation retx_link follows every taken ack with the decision of the unsplit logic, made from A and N in the cycle of the take, and reports an error on a restart, an apply or an ack value that differs from it. It also keeps the used count with the shipping format's release taken at once, and reports an error when the two counts differ by anything but that release.
+
+linecard_top sets WINDOW_WORDS from REPLAY_WORDS: 1,024 in the 1,024-word buffer, 1,127 in the 1,536-word buffer of the deepened window. With a limit below the buffer, admission also compares the burst's length with a registered count of the words left under the limit, which is the limit less the used count, taken in the cycle before like the free-word count. The limit is 1,127 words only while a register (window_deep) is set, which is loaded from the far end's deep-window bit when the sequence state is cleared and falls as soon as the bit is taken as clear. The bit arrives with the other far-end fields: rx_word_path carries bit 35 of each good diagnostic word through stages 6 to 9 in registers of its own, link_rx_lanes ANDs the eight lanes and passes the result through a synchronizer of its own, and retx_link takes it under the 8-cycle rule of the retransmit-capable bit. On the transmit side tx_word_builder, built with DEEP_WINDOW = 1, adds a diagnostic bit register that follows the retransmit-capable bit, and with DEEP_WINDOW = 0 it builds the diagnostic word as before.
+
+After the receiver returns to accepting, retx_link keeps hold_release high for 360 cycles, and the link core ORs it into port_dn_open with the receive fault and discarding flags, so a move back starts its skid time only after the far end's replay hold can have ended.
 
 retx_link takes core_rst itself and has five copies of it, one for each group of its loads: the transmit pointer with the word pipeline, the capability, admission, window and ack state, the receiver requests, the buffer copy with the descriptor write and read, and the events with the counters. Each copy is a kept flop, so all of them leave reset in the same cycle as the link core's own copy (Clock and reset plan in doc/implementation.rst).
 
@@ -402,7 +406,7 @@ At each word load the builder starts the next stripe and issues one lane word pe
 
 Each stripe's own word (sync, scrambler state, skip or diagnostic) is registered at the word load, so stage 1 makes one select per bit between it and the FIFO word. That select relies on every stripe having at most one kind and on FIFO reads only in payload stripes, which a simulation assertion checks. The eight holding registers take the word and their write enables straight from flops. The CRC32 update is cut into fixed groups of four folded bits because abc9, given the update as eight byte terms, shared their xors across the 32 outputs and built four to seven LUT levels. flow/gen_crc32_groups.py writes tx_crc32_groups.v from the polynomial.
 
-The diagnostic word's three status bits and the flag that says whether the issued lane's state entry has been written since the reset are chosen in the cycle before the issue, for the lane issued next, so stage 1 holds no eight-way lane select. The status levels come from synchronizers, so the earlier sample only adds a cycle to them. A lane's state is read in stage 1 and its last write-back, with its written flag, is in stage 11, and the flag is read a cycle before the issue, so a lane must not be issued again within 12 cycles. It is issued again only at the next stripe, at least 16 cycles later, and a simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
+The diagnostic word's three status bits (four with the deep-window bit) and the flag that says whether the issued lane's state entry has been written since the reset are chosen in the cycle before the issue, for the lane issued next, so stage 1 holds no eight-way lane select. The status levels come from synchronizers, so the earlier sample only adds a cycle to them. A lane's state is read in stage 1 and its last write-back, with its written flag, is in stage 11, and the flag is read a cycle before the issue, so a lane must not be issued again within 12 cycles. It is issued again only at the next stripe, at least 16 cycles later, and a simulation assertion checks the spacing. LUT RAM has no reset, so a per-lane flag in flip-flops, cleared by the tx reset, makes an entry read as the seed and zero disparity until the lane's first word has passed. The first word after a reset is a sync word, which restarts the CRC32.
 
 Each gearbox chooses its next chunk (bits 66:56, or one byte) a cycle before it takes it and holds it in a register of its own. The bits that enter the gearbox, its output nibble and the copy of the nibble beside the output cell therefore all come from flops of the lane, and only that last register drives the ODDRX2F. A take never follows another take, and a word moves to the gearbox only together with a take, so neither the chunk index nor the word changes between the choice and the take. A simulation assertion in lane_tx stops on a take in the cycle after a take or a load.
 

@@ -34,7 +34,7 @@ Management domain
      - IMAGE
      - R
      - per image
-     - 0 retransmit image (RETRANSMIT), 31:16 replay window per link in words (REPLAY_WORDS, 0 in the shipping image)
+     - 0 retransmit image (RETRANSMIT), 31:16 replay buffer per link in words (REPLAY_WORDS, 0 in the shipping image); a 1,536-word buffer holds the deepened window of 1,127 words
    * - 16'h0002
      - SCRATCH
      - R/W
@@ -303,7 +303,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - WINDOW_USE
      - R
      - 0
-     - 15:0 replay buffer words held, 26:16 bursts outstanding
+     - 15:0 replay buffer words held, 26:16 bursts outstanding, 30 far end's deep-window bit as taken, 31 window limit of 1,127 words in use
    * - 16'h05
      - ECC_INJECT
      - R/W

@@ -74,8 +74,10 @@ The diagnostic word holds:
      - Field
    * - 63:58
      - 6'b011001
-   * - 57:35
+   * - 57:36
      - zero
+   * - 35
+     - deep window (1 in the upgrade image with the 1,127-word window while retransmission is enabled, else 0)
    * - 34
      - retransmit capable (1 in the upgrade image while retransmission is enabled, else 0)
    * - 33
@@ -269,7 +271,7 @@ The framer writes the data words of every burst into the replay buffer and a des
 
 - Sequence numbers are 11 bits and wrap. A burst control word carries bits 10:8 in its bits 39:37 and bits 7:0 in its bits 31:24. An idle control word carries zero there.
 - The transmitter keeps A, the oldest burst not yet acknowledged, N, the first burst that has never been sent, and M, the number that the next admitted burst takes. A burst counts as sent from the cycle in which its burst control word is sent. Bursts N to M − 1 are in the buffer and wait for their first sending. At most 1,023 bursts are admitted and not acknowledged ((M − A) mod 2,048 ≤ 1,023), whatever the window depth. With 1,024 outstanding, a replay that arrives after the receiver has accepted the whole window lies exactly half the sequence space from the expected number, where a duplicate cannot be told from a gap (retransmit_link.m, scenario 2).
-- A new burst is admitted only while (M − A) mod 2,048 < 1,023 and all of its words fit in the free buffer words. It also waits during a restart handshake and during the hold that follows an honoured request. Idle control words keep flowing meanwhile, with flow control and acks.
+- A new burst is admitted only while (M − A) mod 2,048 < 1,023, all of its words fit in the free buffer words, and the window with them stays within its limit (see Window limit below). It also waits during a restart handshake and during the hold that follows an honoured request. Idle control words keep flowing meanwhile, with flow control and acks.
 - Each retransmit control word received is taken in two steps, the ack first. Its ack field a is valid when (a − A) mod 2,048 ≤ (N − A) mod 2,048. A burst admitted but never sent lies outside this range, because the far end cannot have received it. A then becomes a, the descriptors and buffer words of the bursts before it are freed, and a hold ends once A has moved past the requested burst. An ack outside this range starts a restart.
 - Then, if the request flag is set, the request is for n = a, the value just taken as the ack. The transmitter records the 2-bit request number of every request it honours. A request whose number differs from the recorded one is honoured, and one with the same number is a repeat, which contributes only its ack.
 - To honour a request for n < N, the transmitter stops the burst in progress at the next word, even mid-burst and mid-stripe, and the next control word ends it with the cut EOP code. Without the mark, that control word would carry a good CRC24 over exactly the words sent, and the short burst would be accepted (retransmit_link.m, scenario 3). Burst n starts in the control word that carries the cut, or in a later one if its descriptor is not yet read. Bursts n to N − 1 follow in order with their original channel, SOP and EOP, and the hold keeps new bursts back until an ack above n arrives. The hold acts on admission: from the honoured request until A passes n, no burst is admitted. Bursts admitted before the request and not yet sent (N to M − 1, at most two) go out behind the replay in order. They were granted under XON and are the two granted bursts that the XOFF skid already counts (Downstream flow control), so the hold still keeps every later burst in the channel queues, where XOFF acts. The hold stops only new bursts, since holding the replay as well deadlocks the link (replay_pipeline.m, copy hold_all).
@@ -404,6 +406,33 @@ After a fallback the end starts no burst until no retransmit control word with a
 
 Once the far end stops advertising, this end falls back within 16.2 us: up to one meta-frame to the far end's next diagnostic word on each lane (14.3 us), the one-way path (1.78 us) and the 8 cycles (0.09 us). One lane's good diagnostic word with the bit clear is enough. Each meta-frame in which every lane fails its CRC32 adds 14.3 us, and while a relocked lane has not yet reported the bit is not taken at all. The ack time-out (23,040 core_clk cycles, 256 us) is the only cause of Plane failover that a far end which stopped advertising sets off, because it stops sending acks. It is more than 15 times the fallback time, so a fallback on a link with working diagnostic words comes first and the plane stays in service.
 
+Window limit
+~~~~~~~~~~~~
+
+The window is the words written to the replay buffer and not yet acknowledged, including those of bursts that wait for their first sending. It has a limit L of its own, at most the buffer's size. The admission check compares it before every burst, so a burst of W words is admitted only while the window holds at most L − W words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Replay buffer (REPLAY_WORDS)
+     - L toward a far end with the deep-window bit
+     - L toward a far end without it
+   * - upgrade
+     - 1,024 words
+     - 1,024
+     - 1,024
+   * - upgrade, deepened window
+     - 1,536 words
+     - 1,127
+     - 1,024
+
+An end that runs the deepened window sets the deep-window bit (bit 35) of its diagnostic words while it sets the retransmit-capable bit. The receive lanes keep the far end's bit per lane under the rules of bit 34: a lane's bit is cleared when the lane loses meta-frame lock and set again only from a diagnostic word with a good CRC32, and the core takes the AND over the eight lanes together with bit 34, under the same 8-cycle rule and only while every lane has reported. A far end without the bit, such as an upgrade image with the 1,024-word window, therefore counts as 1,024 words.
+
+The limit rises to 1,127 words only in the cycle after this end clears its sequence state, when the window is empty. The first such clear is the restart that activation runs, and every later restart, responder clear, fallback and failover takes the bit afresh. The limit falls back to 1,024 words as soon as the far end's bit is taken as clear, and a window that then holds more than 1,024 words admits nothing until acks bring it under the limit. A far end stops advertising only when its image changes, and the core reset that follows starts a restart there, which drops this end's window as well. A far end whose bit is taken after its restart word has already cleared this end's state gets the deep limit only at the next clear, which is the cautious side.
+
+WINDOW_USE bit 31 shows the deep limit in use and bit 30 the far end's bit as taken. Each port TX FIFO holds one far-end window, and a far end uses its deep limit only toward an end that advertises the bit, so each end sizes its FIFOs from its own depth (see Port transmit FIFO).
+
 Plane failover
 --------------
 
@@ -427,7 +456,7 @@ A failed plane returns to service once its clock is present, it is aligned and t
 
 The divider of the forwarded clock is reset only by the board reset, synchronized to the divided clock, never by the clock-absent hold of its own domain, which would otherwise keep it stopped for good. RXC clocks are monitored in the same way (125 MHz divided by 32, 40 edges per window, absent below 20, present after four windows with 34 to 46) for the register bridges only.
 
-The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us at the trained tap and in 212.1 us at the farthest near tap, and a receive lane reset trains and relocks in 242.7 us at worst (Relock and deskew). A replay takes 6.8 us more, so the longest recovery ends 6.5 us before the 256 us thresholds.
+The three time thresholds are longer than any recovery that should not move traffic. A lost word lock relocks in 76.4 us at the trained tap and in 212.1 us at the farthest near tap, and a receive lane reset trains and relocks in 242.7 us at worst (Relock and deskew). A replay takes 7.9 us more, the ack round trip on the longer backplane of the deepened window (see Round trip and replay window), so the longest recovery ends 5.4 us before the 256 us thresholds.
 
 Receive clock stop
 ~~~~~~~~~~~~~~~~~~
@@ -476,7 +505,7 @@ Failover
 
 When a plane fails while the other is in service, every port on it moves to the other plane in the next core_clk cycle, and FAILOVER_COUNT, LAST_FAILOVER_TIME and LAST_FAILOVER_CAUSE are updated. When a plane returns to service while the other is failed, the ports of the failed plane move to it in the same way. When both planes are failed, no port moves.
 
-- Upstream, a packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS, one count per packet. The surviving plane's scheduler takes the port's channels as soon as the discard is done, and not before, because a burst requested earlier would carry the rest of a packet whose head went out on the failed plane. Packets that have not started stay in their queues and go out on the new plane in order.
+- Upstream, a packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS, one count per packet. The dropped window holds at most 1,127 words with the deepened window (1,024 with the present one), so at most 140 bursts of 8 words (128) and as many packets, which the link core reports in one cycle on its 11-bit count. The surviving plane's scheduler takes the port's channels as soon as the discard is done, and not before, because a burst requested earlier would carry the rest of a packet whose head went out on the failed plane. Packets that have not started stay in their queues and go out on the new plane in order.
 - The failed plane's framer drops every burst of the port that it has been granted and has not started, at most two in its prefetch buffer, whatever the state of its lanes or of its restart handshake. In the upgrade image these are the bursts not yet admitted to the replay buffer. Each packet whose last burst is dropped there is counted in FAILOVER_DROPS, except one that is already counted with the window, so every packet is counted once. Without the drop, a burst held by the handshake (upgrade image) or by a transmit lane in reset (shipping image) would go out on the failed plane once it came back, behind newer packets of its channel that the other plane had delivered.
 - The failed plane's link core starts a restart and drops its window, so nothing sent on it before the failover can arrive after packets sent on the new plane.
 - Downstream, the port takes packets only from the new plane, and the failed plane's open packets of the port are aborted and counted in that link's PACKETS_ABORTED. The new plane's framer sends XON for the port's channels from its next control word.
@@ -511,7 +540,7 @@ Move back
 A write to MOVE_COMMAND moves a port to a plane in service without losing a packet. Steps 1 and 2 start together.
 
 1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 160 core_clk cycles (1.8 us, more than the one-way path) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged.
-2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (544 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay.
+2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (544 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay. After a receive error the skid time starts only once the far end's replay hold can have ended, 360 core_clk cycles after the return to accepting (see Hold release below).
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
 
 A far end that keeps one channel backlogged can chain packets on it for as long as the backlog lasts, since each new packet can start before the XOFF after the last one arrives. A move that has not reached step 3 within 90,000 core_clk cycles (1 ms) of its command is therefore abandoned. The port stays on its plane, its channels return to normal, and MOVE_STATUS reports the abandon, so no packet is lost and the host can try again. A failover cancels every move in progress.
@@ -535,6 +564,29 @@ The skid time is the worst time from the XON-to-XOFF change in our framer to the
      - 1.78 us
    * - Total, rounded up to 544 core_clk cycles (6.04 us)
      - 6.04 us
+
+Hold release
+^^^^^^^^^^^^
+
+A far end that honours our request starts no new burst until an ack above the requested burst reaches it (see Transmitter). Bursts of the moving port that it granted under XON before our XOFF arrived, up to one on the wire and three granted, wait behind that hold and leave only when it ends. A skid time counted from the return to accepting would end before they arrive, and they would be dropped at SOP once the port had flipped (design review finding 24). In the upgrade image the link core therefore keeps the port's downstream open flag, which holds the skid time at zero, for a hold release after the receiver returns to accepting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - the first ack after the accepted burst, at most one ack interval, 90 core_clk cycles
+     - 1.000 us
+   * - control-word slot
+     - 0.558 us
+   * - one-way path to the far end, on the longer backplane
+     - 2.315 us
+   * - far end's ack processing and window release, 9 core_clk cycles
+     - 0.100 us
+   * - Total, rounded up to 360 core_clk cycles
+     - 4.00 us
+
+The skid time that follows covers the held bursts as it covers any committed bursts, since they leave the far end after the release and arrive within the committed bursts' time and the one-way path back. Its decision, calendar wait and one-way path out count as margin after an error, because the XOFF has reached the far end by then: the receiver returns to accepting only after its request has crossed to the far end and the replay has come back, two one-way paths after the error, and the XOFF went out no later than the error. A move back that meets a receive error therefore waits 360 + 544 = 904 core_clk cycles (10.0 us) after the return to accepting, or 360 + 682 = 1,042 cycles (11.6 us) with the skid time of the longer backplane. A lost ack is not counted: it is an error on the other direction of the link, which this end cannot see.
 
 Domain resets
 -------------
@@ -664,7 +716,7 @@ A frame of F bytes occupies F + 20 byte times on the wire, so each port sends 10
      - 63.86
      - 4.087
 
-At the worst size the link has 69.40 − 64.12 = 5.29 M words/s left, 7.6 % of its payload rate. In the upgrade image one retransmit control word goes out per microsecond, because at this load 16 bursts take 7.3 us and the timer fires first. Under a backlog each one needs an idle control word before it (see Acks), so acks take 2 × 1.00 = 2.00 M words/s (2.88 %), not the 1.00 M words/s of one word each. That leaves 3.29 M words/s (4.7 %) for replay. A replay resends at most one round trip of words, 6.78 us × 71.64 M words/s = 486 words, and the margin takes 148 us to recover it. The link carrying all four ports at the worst load can therefore absorb about 6,800 replays per second, one error in about 7 × 10^5 bits on the link.
+At the worst size the link has 69.40 − 64.12 = 5.29 M words/s left, 7.6 % of its payload rate. In the upgrade image one retransmit control word goes out per microsecond, because at this load 16 bursts take 7.3 us and the timer fires first. Under a backlog each one needs an idle control word before it (see Acks), so acks take 2 × 1.00 = 2.00 M words/s (2.88 %), not the 1.00 M words/s of one word each. That leaves 3.29 M words/s (4.7 %) for replay. A replay resends at most one round trip of words, 6.78 us × 71.64 M words/s = 486 words, and the margin takes 148 us to recover it. The link carrying all four ports at the worst load can therefore absorb about 6,800 replays per second, one error in about 7 × 10^5 bits on the link. On the longer backplane of the deepened window a replay resends up to 7.86 us × 71.64 M words/s = 563 words, recovered in 171 us, so the link absorbs about 5,800 replays per second, one error in about 8 × 10^5 bits.
 
 Round trip and replay window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,9 +811,42 @@ A retransmit control word waits for a control-word slot behind at most the rest 
 
 The ack processing runs from the retransmit control word at the deframer's output to the admission check that sees the freed words. The word is taken in the next cycle, the descriptor of the new A is read and corrected in the four after (the first of them also holds the ack's window check), A moves in the cycle after that, and the used count and the space check take one cycle each, so the check sees the freed words 9 cycles after the word. The window must hold at least twice the round trip at the peak rate: 2 × 6.78 us × 71.64 M words/s = 972 words, rounded up to whole EBR pairs of 512 × 72 bits. That gives 1,024 words per link (2 pairs, 4 EBR), which covers a round trip of up to 7.1 us. The plan's 2,048 words do not follow from its own 6 us. Bursts are never shorter than 8 words, so at most 128 bursts are outstanding, and the descriptor ring of 512 entries × 72 bits (2 EBR per link, indexed by sequence bits 8:0) never fills before the words do.
 
-The later change deepens the window by a tenth, to at least 1,127 words, which in whole pairs is 1,536 words (3 pairs, 6 EBR per link) and covers a round trip of 10.7 us. The ring stays at 512 entries, against at most 192 bursts outstanding.
-
 The request time-out must exceed the replay round trip with one lost request: a control-word slot (0.56 us), the one-way path (1.78 us), the request's processing at the far end (0.10 us), the cut and the replayed burst (0.56 us), the way back (1.78 us), and a lost request with its repeat (1.56 us), 6.32 us in all. We use 720 core_clk cycles (8 us).
+
+Deepened window
+^^^^^^^^^^^^^^^
+
+The deepened window is sized for a longer backplane with 0.54 us more flight in each direction, so the one-way path becomes 1.775 + 0.54 = 2.315 us. Every other part of the round trip stays as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Present backplane
+     - Longer backplane
+   * - one-way path
+     - 1.775 us
+     - 2.315 us
+   * - ack round trip (burst n reaches the far end, ack interval, slot, ack back, lost ack and its repeat, processing)
+     - 6.78 us
+     - 7.86 us
+   * - twice the round trip at 71.64 M words/s
+     - 972 words
+     - 1,126 words
+   * - window limit, and the round trip it covers
+     - 1,024 words, 7.15 us
+     - 1,127 words, 7.87 us
+   * - replay buffer in whole EBR pairs
+     - 1,024 words, 4 EBR
+     - 1,536 words, 6 EBR
+   * - request time-out needed, against 720 core_clk cycles (8 us)
+     - 6.32 us
+     - 7.41 us
+   * - restart drain needed, against 720 core_clk cycles (8 us)
+     - 4.11 us
+     - 5.19 us
+
+The window is the limit of 1,127 words (see Window limit), not the buffer, so the 409 words that whole EBR pairs add above it hold no window. The ring stays at 512 entries, against at most 140 bursts of 8 words in 1,127 words. The ack interval (90 core_clk cycles) is an input to the round trip, not a result of it, and stays as it is. The request time-out and the restart drain keep their 720 cycles, with 0.59 us and 2.81 us to spare. The ack time-out and the other failover thresholds of 256 us do not depend on the flight.
 
 Port transmit FIFO
 ~~~~~~~~~~~~~~~~~~
@@ -789,14 +874,18 @@ The skid S is the most data that can arrive after port_tx_xoff rises and before 
      - 1,472
      - 1,459
      - 8
-   * - upgrade after the tenth
-     - 1,536
+   * - upgrade, deepened window, X = 985 (below)
+     - 1,127
      - 2,560
-     - 1,984
-     - 1,971
+     - 1,575
+     - 1,562
      - 10
 
-The plan's 6 KB (768 words) cannot be built from 72-bit EBR pairs and does not hold the window, so every image grows the FIFO, and D = 1,024 + W. The figures leave the MAC's own drain out (15.6 M words/s, another 90 words in the skid time) as unclaimed margin. The 2,560-word FIFO needs pointers for a depth that is not a power of two.
+The plan's 6 KB (768 words) cannot be built from 72-bit EBR pairs and does not hold the window, so every image grows the FIFO to 1,024 + W words rounded up to whole EBR pairs of 512 words. The figures leave the MAC's own drain out (15.6 M words/s, another 90 words in the skid time) as unclaimed margin. The 2,560-word FIFO needs pointers for a depth that is not a power of two.
+
+With the deepened window the far end's window is 1,127 words, so the FIFO holds 2,151 words, 2,560 in whole pairs. Its XOFF threshold is its own: the shared threshold X raised by the 409 words that the pairs add above 1,024 + 1,127, so D − X_deep = (1,024 − X) + 1,127, the room of a 1,024-word FIFO plus the window. With X = 576 it is 985 words.
+
+On the longer backplane the skid time with one burst on the wire and three granted is about 682 core_clk cycles (7.58 us), and S = (682 + 2) / 90 us × 71.64 M words/s = 545 words. The shipping image and the upgrade with the 1,024-word window then need X ≤ 1,024 − 545 = 479 words, and the deepened window needs X_deep ≤ 2,560 − 1,127 − 545 = 888 words, which the rule above gives exactly when X ≤ 479. At X = 576 every image is 97 words short on the longer backplane (design review finding 23), and a shared threshold at or below 479 words closes all three.
 
 Channel queues
 ~~~~~~~~~~~~~~
@@ -816,15 +905,15 @@ Channel queues
    * - Read capacity
      - two words per core_clk cycle
      - 180 M words/s against 2 × 69.40 M (77 %)
-   * - Fill after the longest lane recovery, 249.5 us, with no drain
-     - worst at F = 69 bytes: 9 words take 2 pages, 4 × 1.404 M frames/s × 2 pages × 249.5 us
-     - 2,803 pages, of 1,280
+   * - Fill after the longest lane recovery, 250.6 us, with no drain
+     - worst at F = 69 bytes: 9 words take 2 pages, 4 × 1.404 M frames/s × 2 pages × 250.6 us
+     - 2,815 pages, of 1,280
    * - The same for the two ports of one plane
-     - 2 × 1.404 M frames/s × 2 pages × 249.5 us
-     - 1,402 pages, of 1,280
+     - 2 × 1.404 M frames/s × 2 pages × 250.6 us
+     - 1,408 pages, of 1,280
    * - Fill at the worst load size
-     - F = 1,797 bytes, 29 pages, 4 × 68,795 frames/s × 249.5 us (two ports: 996)
-     - 1,991 pages, of 1,280
+     - F = 1,797 bytes, 29 pages, 4 × 68,795 frames/s × 250.6 us (two ports: 1,000)
+     - 2,000 pages, of 1,280
    * - Catch-up at the worst load
      - a full pool, 44 frames of 225 words, 9,900 link words at 3.29 M words/s (upgrade) or 5.29 M words/s (shipping)
      - 3.01 ms, 1.87 ms
@@ -832,9 +921,9 @@ Channel queues
      - a full pool, 1,280 pages of 4.5 words, 5,760 words at 69.40 − 56.18 − 2.00 M words/s (upgrade)
      - 0.51 ms
 
-The outage figure is the longest recovery that does not fail the plane (Relock and deskew): a training with three closed hunt positions and its relock, 242.7 us, and a replay, 6.8 us. The queue does not hold such an outage at the worst load. With four ports on one plane the pool is full after 1,280 / (4 × 1.404 M × 2) = 114 us at 69 bytes, and with the two ports of one plane after 228 us. Packets that then meet the full pool are dropped whole and counted in the channel's drop counter, and every channel keeps its order. At the worst load size the pool holds the outage of two ports (996 pages) but not of four.
+The outage figure is the longest recovery that does not fail the plane (Relock and deskew): a training with three closed hunt positions and its relock, 242.7 us, and a replay, 7.9 us on the longer backplane. The queue does not hold such an outage at the worst load. With four ports on one plane the pool is full after 1,280 / (4 × 1.404 M × 2) = 114 us at 69 bytes, and with the two ports of one plane after 228 us. Packets that then meet the full pool are dropped whole and counted in the channel's drop counter, and every channel keeps its order. At the worst load size the pool holds the outage of two ports (1,000 pages) but not of four.
 
-CHANNEL_LIMIT resets to 704 pages, more than one port's 1.404 M × 2 × 249.5 us = 701 pages of 69-byte frames in that outage, so a port whose traffic is all of one priority meets the pool before its channel limit. The 704 pages cover an outage of up to 250.6 us, so a recount that lengthens the recovery by more than 1.1 us (10 lane words) must raise the reset value.
+CHANNEL_LIMIT resets to 704 pages, at least one port's 1.404 M × 2 × 250.6 us = 703.8 pages of 69-byte frames in that outage, so a port whose traffic is all of one priority meets the pool before its channel limit. The 704 pages cover an outage of up to 250.62 us, 0.06 us more than the figure, so any recount that lengthens the recovery must raise the reset value. The shipping image has no replay, so its outage is 242.7 us and the same reset value leaves it 7.9 us.
 
 The queue sits between the two link cores, and every path from it to a link core, to the classifiers and from the deframers to the ports passes register slices (see the design notes, Register slices). They add latency and cost no throughput:
 
@@ -935,7 +1024,7 @@ A full training runs after a receive lane reset, after the forwarded clock retur
 - the unwinding of at most 8 slips, each a read and a word passed over, and the read that raises hunt with the word passed over after it, 18 words
 - word lock, meta-frame lock and deskew at the centre, 684 words
 
-That is 2,173 words or 242.7 us. Each of the training's 38 commands is counted with the words it costs: the load, which also raises hunt, three hunt moves, the fall of hunt at lock, 19 sweep steps, a slip at the last measurement, four centring moves, eight unwinding slips and the final rise of hunt. Both figures lie under the 256 us thresholds of Plane failover, the training by 13.3 us. A replay after the recovery takes 6.8 us more, so the longest recovery without a failover is 249.5 us, and the queue's outage figure below uses it.
+That is 2,173 words or 242.7 us. Each of the training's 38 commands is counted with the words it costs: the load, which also raises hunt, three hunt moves, the fall of hunt at lock, 19 sweep steps, a slip at the last measurement, four centring moves, eight unwinding slips and the final rise of hunt. Both figures lie under the 256 us thresholds of Plane failover, the training by 13.3 us. A replay after the recovery takes one ack round trip more, 7.9 us on the longer backplane of the deepened window (6.8 us on the present one), so the longest recovery without a failover is 250.6 us, and the queue's outage figure below uses it.
 
 Deskew
 ^^^^^^
@@ -960,6 +1049,9 @@ Timing constants
    * - skid time of a move back
      - 544 core_clk
      - 6.04 us
+   * - hold release of a move back after a receive error, upgrade image
+     - 360 core_clk
+     - 4.00 us
    * - upstream drain of a move back, shipping image
      - 160 core_clk
      - 1.8 us
@@ -977,6 +1069,9 @@ Timing constants
      - 0.13 us
    * - port TX FIFO XOFF threshold
      - 576 words
+     -
+   * - port TX FIFO XOFF threshold, deepened window (576 + 409)
+     - 985 words
      -
    * - word lock time-out of a hunt position or relock tap (HUNT_WORDS)
      - 300 lane words
