@@ -671,7 +671,7 @@
     tb_rt_rule_off(freeze);
     rt_account(2000);
     reg_read(rt_base(0) + WINDOW_USE, use_value);
-    if (use_value != 0) fail($sformatf("WINDOW_USE %08x after everything was acked", use_value));
+    if (use_value[26:0] != 0) fail($sformatf("WINDOW_USE %08x after everything was acked", use_value));
     rt_expect(0, RESTARTS, 0, 0);
     rt_finish_checks();
   endtask
@@ -1290,7 +1290,7 @@
       wait_us(20 + tb_random(40));
       if (k % 6 == 5) begin
         reg_read(rt_base(0) + WINDOW_USE, use_value);
-        if (use_value != 0) fail($sformatf("WINDOW_USE %08x on an idle link", use_value));
+        if (use_value[26:0] != 0) fail($sformatf("WINDOW_USE %08x on an idle link", use_value));
       end
     end
     rt_account(500);

@@ -29,11 +29,11 @@ Outside CI:
 | `make -f tb/tb.mk tb-upgrade-full` | all 59 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
-| `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
+| `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window (a 1,127-word limit in a 1,536-word buffer), built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt. `+far_window=1024` or `1127` sets the far-end model's window, and `+far_deep_forced=1` forces the far end's deep-window bit at the line card (tb/README.rst) |
 | `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur, about 5 minutes on 4 threads) |
 | `make -C formal/murphi model-broken` | the twelve broken model variants, each of which must be reported |
 | `make stats` | the link model's error and recovery statistics into doc/model_results.rst (4 min 9 s on 3 threads on commit 7208693) |
-| `make shipping-frozen` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh) against that of the tag shipping-1.0; not in CI while no such tag exists |
+| `make shipping-frozen` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh, which labels the flattened netlist by its structure and public names in flow/logic_canon.py) against that of the tag shipping-1.0; not in CI while no such tag exists |
 | `make generated` | the generated CRC files against their generators (in CI), with a changed copy that must fail |
 | `make floorplan-selftest`, `make reset-spread-selftest` | the placers keep cells in a region; the routed reset spread check fails on a known-bad case (the second is in CI) |
 | `sh flow/ooc/ooc_<unit>.sh` | one unit placed and routed out of context |
@@ -83,7 +83,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
 | Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 36); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 36) |
-| Deepened retransmit window (a tenth deeper, 1,536 words) | met in simulation, not synthesized or routed whole | build/tb_upgrade_1536: the CI set and test_rt_window_fill pass on commit f518369; its link core reaches 124.5 and 128.8 MHz out of context (run 13) |
+| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation against a forced far-end bit, synthesized once, not routed; known issue 48 | RTL of commit 14faec2, testbench of commit 2d40d64: the upgrade CI set passes 15 of 16 at both depths (build/tb_upgrade and build/tb_upgrade_1536, the listed test_rt_backlog_short_frames failing with 1,359 idle words at both); with +far_deep_forced=1 test_rt_window_fill stops at 1,120 words in 140 bursts with the 1,127-word limit in use, and test_rt_failover_prefetch passes on that window. flow/synth.sh upgrade: 127 DP16KD of 208 (8 per link for replay, 10 per port TX FIFO), 41,250 LUT4, 4,205 CCU2C, 42,580 TRELLIS_FF |
 | Retransmit protocol model-checked | met, with known issue 29 | `make model` after the round trip moved to 6.78 us (doc/protocol_models.rst); the replay pipeline model still counts a burst as written at its last word |
 | Error and recovery statistics | met | `make stats` on commit 7208693 regenerated doc/model_results.rst with the one-way path of 1.775 us |
 | Line coverage at least 90 % per image | met | run 36: shipping 94.1 % of 2,142 lines (43 tests), upgrade 92.6 % of 2,351 lines (59 tests); a reason for each of the 61 uncovered ranges in doc/coverage.rst. Only the two listed misses of known issue 33 failed, so `make coverage` fails |
@@ -102,7 +102,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
-8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window (REPLAY_WORDS = 1,536) is simulated and linted, and its link core reaches 124.5 and 128.8 MHz out of context (run 13), but the image was not synthesized or routed whole. Review row 44 notes that 1,536 words is half as deep again where the change asks for a tenth more; the specification rounds 1,127 words up to whole EBR pairs.
+8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window, a limit of 1,127 words in the 1,536-word buffer, is now the default of the upgrade image that flow/synth.sh builds. It was synthesized once (commit 14faec2 RTL, 127 DP16KD, below) and not placed or routed whole; its link core reached 124.5 and 128.8 MHz out of context in run 13, before the window had a limit of its own.
 9. `.ci/run` took 13 min 41 s on a clean checkout of commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
@@ -142,3 +142,14 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 45. Register hub: the access domain and the landing pick each have a kept copy per byte of the read data and the domain one for the lane register copy, from router2's heat maps of shipping seed 1 and upgrade seed 2 (runs/35-routing-heatmap.md), which put 79 to 90 % of the lasting overuse at the centre on those four nets of 128 to 142 loads. The heat maps were read over 11 minutes of routing each. Simulation checks compare every copy with its original.
 46. Findings 19 to 22 (doc/design_review.rst rows 54 to 57): the three granted bursts, the TX CDC FIFO's low mark and the 544-word XOFF threshold are not in the design, so test_backlog_mixed_frames (820 idle words) and test_skid_worst (576 + 467 words above the 1,024-word FIFO) are listed misses in CI, test_rt_backlog_mixed_frames and test_rt_skid_worst fail outside CI, and test_long_one_plane_short carries 48.4 of 53.57 M words/s of 64-byte frames on one plane in the upgrade image (90.4 %, 5,397 of 62,428 frames dropped and counted). test_failover_three_grants fails its stimulus check (the third grant comes 46 cycles late) and did not tell a two-entry request FIFO from a three-entry one. The skid test's far end sends about 40 words short of the 467-word skid, so only its X + S + W <= D check catches the old threshold. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
 47. test_rt_move_back fails on seed 401 of the release commit: a downstream packet of channel 12 arrives out of order 46 us after port 1 moved back to plane A, with every drop counter at 0 (tb/reruns.rst). Its 9 other seeds pass. The cause was not traced.
+48. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
+    - The link model neither sends the deep-window bit nor picks its window from the line card's bit, so the line card runs its 1,024-word limit against it, and the deep limit ran only with the far end's bit forced at the receive lanes (+far_deep_forced=1). The capture of the far end's bit 35 in rx_word_path and link_rx_lanes is covered by no test. The harness checks the bit that the line card sends in every diagnostic word.
+    - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
+    - The hold release of a move back after a receive error (360 cycles) counts no lost ack, since that is an error on the other direction that this end cannot see. No test of finding 24 ran on this change.
+    - The deepened image's XOFF threshold is the shared one plus 409 words, 985 with the shared 576, so on the longer backplane it is 97 words short like every image (finding 23) until the shared threshold is at or below 479 words.
+    - CHANNEL_LIMIT's 704 pages cover the upgrade's outage of 250.6 us by 0.06 us.
+    - Coverage, the long runs and the four-state run still build the upgrade RTL at its top-level default, the 1,024-word window, while make synth and the netlist smoke test take the 1,536-word image; none of them, no route and no `make test` ran on this change. The Murphi models, which have no window limit apart from the buffer, and `make stats` were not rerun.
+    - IMAGE (16'h0001) reports the buffer, 1,536 words, not the limit.
+    - test_rt_failover_prefetch (known issue 26) fills the window in use with 8-word bursts, which on the deep limit is 1,120 of 1,127 words, so a 200-byte frame still waits.
+    - The failover table and the receive clock stop figures are shared by both images and still use the present flight.
+    - flow/logic_print.sh now digests the netlist by structure, so a digest that the old script wrote must be made again. On the old script the shipping digest of commit 7426535 and of this change differed (c8bed34c... against 5369974e...) only through yosys's object counter and order; on the new one both are 9314b273....
