@@ -122,6 +122,8 @@ module tx_word_builder #(
     // DEEP-WINDOW BIT
     // Kept apart from the other status bits, so an image without the deep
     // window builds the diagnostic word exactly as before
+    wire [63:0] diag_fields;
+
     generate
         if (DEEP_WINDOW != 0) begin : deep
             reg diag_deep;
@@ -149,7 +151,6 @@ module tx_word_builder #(
     // STAGE 1: LANE STATE AND PLAIN PAYLOAD
     // The kinds are exclusive and only a payload stripe reads the FIFO, so
     // the FIFO word and the stripe's own word need one select per bit
-    wire [63:0] diag_fields;
     wire [63:0] plain     = accept ? fifo_data[63:0] : fallback | diag_fields;
     wire [57:0] lane_seed = SEED ^ {54'd0, lane_after};
 
