@@ -83,7 +83,7 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
 | Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 36); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 36) |
-| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation against a forced far-end bit, synthesized once, not routed; known issue 48 | RTL of commit 14faec2, testbench of commit 2d40d64: the upgrade CI set passes 15 of 16 at both depths (build/tb_upgrade and build/tb_upgrade_1536, the listed test_rt_backlog_short_frames failing with 1,359 idle words at both); with +far_deep_forced=1 test_rt_window_fill stops at 1,120 words in 140 bursts with the 1,127-word limit in use, and test_rt_failover_prefetch passes on that window. Testbench of commit 2b77700: test_rt_window_fill passes at both depths and forced (1,024 words in 128 bursts without the far end's bit), and test_rt_lost_lock_backlog (port 0 TX FIFO peak 1,214 of 2,560 words on the deepened window) and test_rt_move_back pass at both depths. The Icarus four-state runs of both images pass on commit d7612fe. flow/synth.sh upgrade: 127 DP16KD of 208 (8 per link for replay, 10 per port TX FIFO), 41,250 LUT4, 4,205 CCU2C, 42,580 TRELLIS_FF |
+| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation against a forced far-end bit, synthesized once, not routed; known issue 48 | RTL of commit 14faec2, testbench of commit 2d40d64: the upgrade CI set passes 15 of 16 at both depths (build/tb_upgrade and build/tb_upgrade_1536, the listed test_rt_backlog_short_frames failing with 1,359 idle words at both); with +far_deep_forced=1 test_rt_window_fill stops at 1,120 words in 140 bursts with the 1,127-word limit in use, and test_rt_failover_prefetch passes on that window. Testbench of commit 2b77700: test_rt_window_fill passes at both depths and forced (1,024 words in 128 bursts without the far end's bit), and test_rt_lost_lock_backlog (port 0 TX FIFO peak 1,214 of 2,560 words on the deepened window) and test_rt_move_back pass at both depths. The Icarus four-state runs of both images pass on commit d7612fe. flow/synth.sh upgrade: 127 DP16KD of 208 (8 per link for replay, 10 per port TX FIFO), 41,250 LUT4, 4,205 CCU2C, 42,580 TRELLIS_FF, against 115, 40,543, 4,089 and 42,160 for the same flow with REPLAY_WORDS=1024 on commit d7612fe. Shipping test_smoke, test_xoff and test_move_back pass with the testbench of commit d7612fe |
 | Retransmit protocol model-checked | met, with known issue 29 | `make model` after the round trip moved to 6.78 us (doc/protocol_models.rst); the replay pipeline model still counts a burst as written at its last word |
 | Error and recovery statistics | met | `make stats` on commit 7208693 regenerated doc/model_results.rst with the one-way path of 1.775 us |
 | Line coverage at least 90 % per image | met | run 36: shipping 94.1 % of 2,142 lines (43 tests), upgrade 92.6 % of 2,351 lines (59 tests); a reason for each of the 61 uncovered ranges in doc/coverage.rst. Only the two listed misses of known issue 33 failed, so `make coverage` fails |
