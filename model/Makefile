@@ -29,6 +29,16 @@ $(BUILD)/stats: tools/stats.cpp $(BUILD)/liblcmodel.a $(HEADERS)
 
 test: $(BUILD)/selftest
 	$(BUILD)/selftest
+	# A sender that runs its own deep window whatever the far end advertises
+	# must fail the agreement test
+	sed 's|config_.deep_window && far_deep_ == 1 ? kDeepWindowWords|config_.deep_window ? kDeepWindowWords|' \
+	    src/endpoint.cpp > $(BUILD)/endpoint_own_window.cpp
+	! cmp -s src/endpoint.cpp $(BUILD)/endpoint_own_window.cpp
+	$(CXX) $(CPPFLAGS) $(CXXFLAGS) test/selftest.cpp $(BUILD)/endpoint_own_window.cpp \
+	    $(filter-out src/endpoint.cpp,$(LIBRARY_SOURCES)) -o $(BUILD)/selftest_own_window
+	if $(BUILD)/selftest_own_window deep_window_agreement > $(BUILD)/selftest_own_window.out; then \
+	    echo "self-test deep_window_agreement missed a sender that ignores the far end's deep-window bit"; exit 1; fi
+	grep -q "^deep_window_agreement *FAIL" $(BUILD)/selftest_own_window.out
 
 STATS_THREADS ?= 4
 

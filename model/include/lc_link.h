@@ -96,7 +96,9 @@ struct EndpointConfig {
   bool retransmit = false;          // upgrade image with retransmission enabled
   bool send_downstream = false;     // sender keeps one open packet per port (traffic-manager side)
   bool receive_downstream = false;  // receiver enforces that rule (line card side)
-  unsigned replay_words = 1024;
+  unsigned replay_words = 1024;     // replay buffer, at least the window
+  bool deep_window = false;         // runs the 1,127-word window and advertises it in the diagnostic word
+  unsigned fixed_window_words = 0;  // test hook: a window of its own whatever the far end advertises
   unsigned max_outstanding = 1023;
   unsigned tx_fifo_words = 32;
   unsigned rx_latency_bits = 785;   // the rest of the one-way path of 1.775 us after the TX FIFO and serialization
@@ -147,6 +149,16 @@ class Endpoint {
   void ignore_far_xoff(uint32_t channels) { ignored_xoff_ = channels; }
   // retransmit-capable bit, sent from the next diagnostic word
   void set_retransmit(bool enable) { config_.retransmit = enable; }
+  // deep-window bit, sent from the next diagnostic word; either end takes a
+  // change only at its next restart
+  void set_deep_window(bool deep) { config_.deep_window = deep; }
+  // Test hook for a far end whose prefetch holds granted bursts: at its next
+  // honoured request it notes which of these channels it heard XON in the
+  // last kGrantBits, and once the hold of that replay ends it sends up to
+  // `bursts` bursts of them whatever their XON then says, as bursts granted
+  // before the request would be.
+  void stale_grants_after_hold(uint32_t channels, unsigned bursts);
+  static constexpr uint64_t kGrantBits = 1139;  // one burst on the wire and three granted, 136 words
   uint32_t advertised_xon() const { return advertised_xon_; }
   uint32_t far_xon() const { return far_xon_; }
 
@@ -172,6 +184,15 @@ class Endpoint {
   bool retransmit_ready() const { return retransmit_active_ && !in_handshake(); }
   bool far_link_status() const { return far_link_status_; }
   bool far_retransmit() const { return far_retransmit_ == 1; }
+  bool far_deep_window() const { return far_deep_ == 1; }
+  bool advertises_deep_window() const { return config_.retransmit && config_.deep_window; }
+  // window in use as a sender, taken at the last restart, and the words
+  // written to the replay buffer and not yet acknowledged
+  unsigned window_limit() const { return window_limit_; }
+  unsigned window_words() const { return replay_used_; }
+  unsigned window_peak() const { return window_peak_; }
+  void clear_window_peak() { window_peak_ = replay_used_; }
+  uint64_t stale_bursts_sent() const { return stale_sent_; }
   bool restart_ack_out() const { return restart_ack_out_; }
   unsigned expected_sequence() const { return rx_expected_; }
   uint8_t lane_status() const;
@@ -297,6 +318,7 @@ class Endpoint {
   uint16_t calendar_bits(bool low) const;
 
   // sequence state
+  unsigned agreed_window() const;
   unsigned window_bursts() const { return (next_sequence_ - base_) & (kSequenceSpace - 1); }
   bool in_window(unsigned sequence) const;
   void release_to(unsigned ack);
@@ -381,6 +403,14 @@ class Endpoint {
   unsigned transmit_pointer_ = 0;
   bool hold_ = false;
   unsigned hold_sequence_ = 0;
+  unsigned window_limit_ = kPresentWindowWords;
+  unsigned window_peak_ = 0;
+  uint32_t stale_armed_ = 0;          // channels of the hook, until a request is honoured
+  unsigned stale_bursts_ = 0;
+  uint32_t stale_noted_ = 0;          // channels noted at the request, sent once the hold ends
+  uint32_t stale_channels_ = 0;       // channels sent now whatever their XON
+  unsigned stale_left_ = 0;
+  uint64_t stale_sent_ = 0;
   int last_honoured_ = -1;
   bool release_pending_ = false;
   unsigned release_ack_ = 0;
@@ -405,11 +435,14 @@ class Endpoint {
   int far_retransmit_ = -1;  // -1 until every lane has sent a good diagnostic word
   uint8_t far_retransmit_lanes_ = 0;
   uint8_t far_reported_lanes_ = 0;
+  int far_deep_ = -1;
+  uint8_t far_deep_lanes_ = 0;
 
   // deframer
   bool core_aligned_ = false;
   uint32_t far_xon_ = 0;
   uint32_t ignored_xoff_ = 0;
+  std::array<uint64_t, kChannels> xon_heard_{};  // last time each channel was heard XON
   uint32_t rx_crc_ = kCrc24Init;
   bool rx_in_burst_ = false;
   unsigned rx_stray_words_ = 0;

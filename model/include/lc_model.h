@@ -14,6 +14,12 @@ constexpr int kWordBits = 67;
 constexpr int kMaxBurstWords = 32;
 constexpr unsigned kSequenceSpace = 2048;
 
+// Retransmit window limits in words. An end with the deep window advertises
+// it in bit 35 of its diagnostic words, and a sender uses it only while the
+// far end does too.
+constexpr unsigned kPresentWindowWords = 1024;
+constexpr unsigned kDeepWindowWords = 1127;
+
 constexpr uint64_t kSyncWord = 0x78F678F678F678F6ull;
 constexpr uint64_t kSkipWord = 0x1E1E1E1E1E1E1E1Eull;
 constexpr uint64_t kScramblerSeed = 0x2DA5A5A5A5A5A5Aull;
@@ -105,7 +111,7 @@ bool is_burst_control(uint64_t payload);  // bit 63 set
 unsigned block_type(uint64_t payload);     // bits 63:58
 
 // Diagnostic word payload with bits 31:0 zero.
-uint64_t diagnostic_fields(bool retransmit_capable, bool lane_status, bool link_status);
+uint64_t diagnostic_fields(bool retransmit_capable, bool lane_status, bool link_status, bool deep_window = false);
 
 // Scrambler state word payload.
 uint64_t scrambler_state_word(uint64_t state);

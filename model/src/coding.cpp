@@ -183,8 +183,9 @@ bool is_burst_control(uint64_t payload) { return (payload >> 63) & 1; }
 
 unsigned block_type(uint64_t payload) { return static_cast<unsigned>(payload >> 58); }
 
-uint64_t diagnostic_fields(bool retransmit_capable, bool lane_status, bool link_status) {
+uint64_t diagnostic_fields(bool retransmit_capable, bool lane_status, bool link_status, bool deep_window) {
   return static_cast<uint64_t>(kBlockDiagnostic) << 58 |
+         static_cast<uint64_t>(deep_window) << 35 |
          static_cast<uint64_t>(retransmit_capable) << 34 |
          static_cast<uint64_t>(lane_status) << 33 |
          static_cast<uint64_t>(link_status) << 32;

@@ -61,6 +61,7 @@ Endpoint::Endpoint(const EndpointConfig &config) : config_(config) {
   round_robin_.fill(kPorts - 1);
   replay_buffer_.resize(config_.replay_words);
   descriptors_.resize(kSequenceSpace);
+  window_limit_ = agreed_window();
 }
 
 bool Endpoint::enqueue(int channel, const uint8_t *bytes, size_t length, bool end_with_error) {
@@ -188,7 +189,7 @@ void Endpoint::next_stripe() {
     } else if (position == 2) {
       payload = kSkipWord;
     } else if (position == kMetaFrameWords - 1) {
-      payload = diagnostic_fields(config_.retransmit, (status >> lane) & 1, aligned_);
+      payload = diagnostic_fields(config_.retransmit, (status >> lane) & 1, aligned_, advertises_deep_window());
     } else if (config_.tx_fifo_words == 0) {
       payload = kSkipWord;
       ++counters_.tx_skip_words;
@@ -396,7 +397,8 @@ int Endpoint::schedule_channel() const {
       const int port = (round_robin_[priority] + step) % kPorts;
       const int channel = port * 8 + priority;
       if (queue_[channel].packets.empty()) continue;
-      if (!(((far_xon_ | ignored_xoff_) >> channel) & 1)) continue;
+      const uint32_t stale = stale_left_ ? stale_channels_ : 0;
+      if (!(((far_xon_ | ignored_xoff_ | stale) >> channel) & 1)) continue;
       if (config_.send_downstream && tx_port_open_[port] >= 0 && tx_port_open_[port] != channel) continue;
       return channel;
     }
@@ -434,9 +436,13 @@ bool Endpoint::select_burst() {
   if (channel < 0) return false;
   ChannelQueue &queue = queue_[channel];
   const unsigned length = burst_length(queue);
-  if (retransmit_active_ && replay_used_ + length > config_.replay_words) {
+  if (retransmit_active_ && replay_used_ + length > std::min(window_limit_, config_.replay_words)) {
     ++counters_.tx_window_stalls;
     return false;
+  }
+  if (stale_left_ && !(((far_xon_ | ignored_xoff_) >> channel) & 1)) {
+    ++stale_sent_;
+    if (--stale_left_ == 0) stale_channels_ = 0;
   }
 
   round_robin_[priority_of(channel)] = port_of(channel);
@@ -473,6 +479,7 @@ bool Endpoint::select_burst() {
       replay_buffer_[(replay_write_ + i) % config_.replay_words] = tx_burst_data_[i];
     replay_write_ = (replay_write_ + length) % config_.replay_words;
     replay_used_ += length;
+    window_peak_ = std::max(window_peak_, replay_used_);
     tx_burst_sequence_ = next_sequence_;
     next_sequence_ = (next_sequence_ + 1) & kSequenceMask;
     transmit_pointer_ = next_sequence_;
@@ -481,6 +488,18 @@ bool Endpoint::select_burst() {
 }
 
 // SEQUENCE STATE
+
+// The far end's deep-window bit is taken at every restart, which is also how
+// retransmission starts, so the window never changes under bursts in flight.
+unsigned Endpoint::agreed_window() const {
+  if (config_.fixed_window_words) return config_.fixed_window_words;
+  return config_.deep_window && far_deep_ == 1 ? kDeepWindowWords : kPresentWindowWords;
+}
+
+void Endpoint::stale_grants_after_hold(uint32_t channels, unsigned bursts) {
+  stale_armed_ = channels;
+  stale_bursts_ = bursts;
+}
 
 bool Endpoint::in_window(unsigned sequence) const {
   return ((sequence - base_) & kSequenceMask) < window_bursts();
@@ -492,7 +511,14 @@ void Endpoint::release_to(unsigned ack) {
     base_ = (base_ + 1) & kSequenceMask;
   }
   if (((transmit_pointer_ - base_) & kSequenceMask) > window_bursts()) transmit_pointer_ = base_;
-  if (hold_ && !in_window(hold_sequence_)) hold_ = false;
+  if (hold_ && !in_window(hold_sequence_)) {
+    hold_ = false;
+    if (stale_noted_) {
+      stale_channels_ = stale_noted_;
+      stale_left_ = stale_bursts_;
+      stale_noted_ = 0;
+    }
+  }
 }
 
 void Endpoint::apply_release() {
@@ -508,6 +534,12 @@ void Endpoint::honour_request(unsigned ack, unsigned number) {
     return;
   }
   ++counters_.tx_replays;
+  if (stale_armed_) {
+    for (int channel = 0; channel < kChannels; ++channel)
+      if (((stale_armed_ >> channel) & 1) && xon_heard_[channel] && now_ - xon_heard_[channel] <= kGrantBits)
+        stale_noted_ |= 1u << channel;
+    stale_armed_ = 0;
+  }
   transmit_pointer_ = ack;
   hold_ = true;
   hold_sequence_ = ack;
@@ -555,7 +587,10 @@ void Endpoint::clear_sequence_state() {
   tx_port_open_.fill(-1);
   base_ = next_sequence_ = transmit_pointer_ = 0;
   replay_used_ = replay_write_ = 0;
+  window_limit_ = agreed_window();
   hold_ = false;
+  stale_noted_ = stale_channels_ = 0;
+  stale_left_ = 0;
   release_pending_ = false;
   last_honoured_ = -1;
 
@@ -705,8 +740,13 @@ void Endpoint::lane_word(int lane, uint64_t high, uint64_t low) {
         far_link_status_ = (value >> 32) & 1;
         if ((value >> 34) & 1) far_retransmit_lanes_ |= 1 << lane;
         else far_retransmit_lanes_ &= ~(1 << lane);
+        if ((value >> 35) & 1) far_deep_lanes_ |= 1 << lane;
+        else far_deep_lanes_ &= ~(1 << lane);
         far_reported_lanes_ |= 1 << lane;
-        if (far_reported_lanes_ == 0xFF) far_retransmit_ = far_retransmit_lanes_ == 0xFF;
+        if (far_reported_lanes_ == 0xFF) {
+          far_retransmit_ = far_retransmit_lanes_ == 0xFF;
+          far_deep_ = far_deep_lanes_ == 0xFF;
+        }
       }
     } else {
       r.crc = crc32c_update(r.crc, value);
@@ -875,6 +915,8 @@ void Endpoint::core_word(uint64_t payload, bool control) {
   for (int k = 0; k < 16; ++k)
     if ((fields.xon >> (15 - k)) & 1) xon |= 1u << (first + k);
   far_xon_ = (far_xon_ & ~(0xFFFFu << first)) | xon;
+  for (int k = 0; k < 16; ++k)
+    if ((xon >> (first + k)) & 1) xon_heard_[first + k] = now_;
 
   if (rx_in_burst_) end_burst(fields.eop);
   if (fields.burst) {

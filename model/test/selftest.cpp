@@ -576,6 +576,96 @@ Result test_window_limits() {
   return result;
 }
 
+// DEEP WINDOW
+
+EndpointConfig with_window(EndpointConfig config, bool deep) {
+  config.deep_window = deep;
+  config.replay_words = deep ? 1536 : 1024;
+  return config;
+}
+
+// Each pairing of window depths. A sender runs the deep window only while
+// both ends advertise it. Each end in turn sends on, XOFF ignored, while
+// every lane towards it is lost, so that no ack comes back and its window
+// fills to its limit. The other direction stays clean, so no request holds
+// the sender.
+Result test_deep_window_agreement() {
+  Result result;
+  for (int pairing = 0; pairing < 4; ++pairing) {
+    const bool line_card_deep = pairing & 1;
+    const bool traffic_manager_deep = pairing & 2;
+    const unsigned agreed = line_card_deep && traffic_manager_deep ? kDeepWindowWords : kPresentWindowWords;
+    Bench bench(with_window(line_card_config(true), line_card_deep),
+                with_window(traffic_manager_config(true), traffic_manager_deep), 71 + pairing);
+    Endpoint &a = bench.loop.line_card;
+    Endpoint &b = bench.loop.traffic_manager;
+    EXPECT(bench.wait_ready(), "pairing %d: link did not come up", pairing);
+    EXPECT(a.far_deep_window() == traffic_manager_deep && b.far_deep_window() == line_card_deep,
+           "pairing %d: deep-window bits heard %d %d", pairing, a.far_deep_window(), b.far_deep_window());
+    EXPECT(a.window_limit() == agreed && b.window_limit() == agreed, "pairing %d: windows %u and %u, agreed %u",
+           pairing, a.window_limit(), b.window_limit(), agreed);
+
+    for (Endpoint *sender : {&a, &b}) {
+      const bool up = sender == &a;
+      LaneChannel &back = up ? bench.loop.downstream : bench.loop.upstream;
+      sender->ignore_far_xoff(0xFFFFFFFF);
+      sender->clear_window_peak();
+      const uint64_t stalls = sender->counters().tx_window_stalls;
+      for (int index = 0; index < 200; ++index) {
+        if (up) bench.send_up(index % 4, 60);
+        else bench.send_down(8 * (index % 4), 60);
+      }
+      bench.loop.run(2 * kMicrosecond);
+      back.set_lane_lost(5, true);
+      bench.loop.run(60 * kMicrosecond);
+      EXPECT(sender->window_peak() <= agreed && sender->window_peak() + 8 > agreed,
+             "pairing %d: %s window reached %u words, agreed %u", pairing, up ? "line card" : "traffic manager",
+             sender->window_peak(), agreed);
+      EXPECT(sender->counters().tx_window_stalls > stalls, "pairing %d: %s never waited for window room", pairing,
+             up ? "line card" : "traffic manager");
+      back.set_lane_lost(5, false);
+      sender->ignore_far_xoff(0);
+      EXPECT(bench.drain(20 * kMillisecond), "pairing %d: not drained", pairing);
+    }
+    expect_clean(result, bench);
+  }
+  return result;
+}
+
+// A change of the far end's bit is taken only at the next restart.
+Result test_deep_window_at_restart() {
+  Result result;
+  Bench bench(with_window(line_card_config(true), true), with_window(traffic_manager_config(true), true), 79);
+  Endpoint &a = bench.loop.line_card;
+  Endpoint &b = bench.loop.traffic_manager;
+  EXPECT(bench.wait_ready(), "link did not come up");
+  EXPECT(a.window_limit() == kDeepWindowWords && b.window_limit() == kDeepWindowWords, "windows %u and %u",
+         a.window_limit(), b.window_limit());
+  b.set_deep_window(false);
+  bench.loop.run(100 * kMicrosecond);
+  EXPECT(!a.far_deep_window(), "the cleared bit was not heard");
+  EXPECT(a.window_limit() == kDeepWindowWords, "window changed to %u without a restart", a.window_limit());
+  b.force_restart();
+  EXPECT(bench.loop.run_until([&] { return b.counters().restarts == 2 && a.counters().restarts == 2; },
+                              2 * kMillisecond),
+         "restart not completed");
+  EXPECT(a.window_limit() == kPresentWindowWords && b.window_limit() == kPresentWindowWords,
+         "windows %u and %u after the restart", a.window_limit(), b.window_limit());
+  b.set_deep_window(true);
+  bench.loop.run(100 * kMicrosecond);
+  a.force_restart();
+  EXPECT(bench.loop.run_until([&] { return b.counters().restarts == 3 && a.counters().restarts == 3; },
+                              2 * kMillisecond),
+         "second restart not completed");
+  EXPECT(a.window_limit() == kDeepWindowWords && b.window_limit() == kDeepWindowWords,
+         "windows %u and %u after the second restart", a.window_limit(), b.window_limit());
+  load_all_sizes(bench, 97);
+  EXPECT(bench.drain(50 * kMillisecond), "not drained");
+  for (const PacketChecker *checker : {&bench.upstream, &bench.downstream})
+    EXPECT(checker->errors() == 0 && checker->lost() == 0, "%s", checker->first_error().c_str());
+  return result;
+}
+
 // A packet ending with the error EOP code is dropped and counted, and its
 // channel goes on with the next packet. A restart without a reset follows.
 Result test_error_eop_and_forced_restart() {
@@ -919,6 +1009,8 @@ const Test kTests[] = {
     {"xoff", test_xoff},
     {"fallback", test_fallback},
     {"window_limits", test_window_limits},
+    {"deep_window_agreement", test_deep_window_agreement},
+    {"deep_window_at_restart", test_deep_window_at_restart},
     {"empty_replay", test_empty_replay},
     {"empty_burst_rejected", test_empty_burst_rejected},
     {"sequence_distance_half", test_sequence_distance_half},
