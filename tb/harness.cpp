@@ -833,7 +833,7 @@ std::vector<std::string> measurements;
 // A lane is followed from the first sync word after at least 67 zero bits,
 // which is how a lane starts after its reset. Payload positions carry link
 // words that the scoreboard checks, so only their coding is checked here;
-// the status bits of the diagnostic word are taken as received.
+// the status bits of the diagnostic word (35:32) are taken as received.
 struct LaneCheck {
   unsigned __int128 window = 0;  // the last 67 bits, latest in bit 0
   uint64_t zero_bits = 0;        // zero bits just before the window
@@ -908,7 +908,7 @@ void lane_check_word(int plane, int lane_index, unsigned __int128 word) {
     lane.crc = lc::crc32c_update(lane.crc, payload);
     sent = lc::scramble_word(lane.scrambler, payload);
   } else if (position == lc::kMetaFrameWords - 1) {
-    payload = static_cast<uint64_t>(lc::kBlockDiagnostic) << 58 | (clear_received & (7ull << 32));
+    payload = static_cast<uint64_t>(lc::kBlockDiagnostic) << 58 | (clear_received & (15ull << 32));
     lane.crc = lc::crc32c_update(lane.crc, payload);
     payload |= ~lane.crc & 0xFFFFFFFFull;
     sent = lc::scramble_word(lane.scrambler, payload);

@@ -2,6 +2,7 @@
 #include <array>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <map>
 #include <memory>
@@ -9,6 +10,7 @@
 #include <vector>
 
 #include "lc_link.h"
+#include "verilated.h"
 
 // harness.cpp
 lc::Endpoint &tb_far_end(int plane);
@@ -81,6 +83,7 @@ struct BurstRecord {
   unsigned words = 0;
   unsigned eop = 0;
   bool ended = false;
+  unsigned first_words = 0;  // data words of its first sending, also without a reference
 };
 
 // Per plane and direction: what the sender put on the lanes, and the checks
@@ -142,6 +145,8 @@ struct Stream {
   };
   std::vector<Sop> sops;
   uint64_t tag_words[2] = {};
+  // most data words sent and not yet acknowledged by the other stream's acks
+  unsigned window_peak = 0;
   // the records as the last handshake found them
   bool handshake = false;
   std::vector<BurstRecord> before_restart;
@@ -331,6 +336,23 @@ class LaneTap {
 
 LaneTap taps[kPlanes][2];
 bool tap_enabled = false;
+int far_window = lc::kPresentWindowWords;
+
+// Data words of the bursts from the last ack that went out on the other
+// direction's wire to the next new burst, as the tap has seen them. The
+// sender's own count is never lower, as its words leave after they count
+// and acks reach it after the tap.
+unsigned window_words_seen(int plane, int direction) {
+  const Stream &stream = streams[plane][direction];
+  unsigned words = 0;
+  for (unsigned number = static_cast<unsigned>(streams[plane][1 - direction].wire_ack) & kSequenceMask;
+       number != stream.next_new; number = (number + 1) & kSequenceMask) {
+    const BurstRecord &record = stream.sent[number];
+    if (record.first_words) words += record.first_words;
+    else if (stream.in_burst && number == stream.sequence) words += stream.data_index;
+  }
+  return words;
+}
 
 void stream_error(Stream &stream, int plane, int direction, const char *what, unsigned sequence) {
   ++stream.errors;
@@ -558,6 +580,11 @@ void LaneTap::link_word(Lane &lane) {
       }
     }
   }
+  if (stream.in_burst && fields.eop != lc::kEopCut && stream.numbering && !stream.replay &&
+      stream.sent[stream.sequence].known && stream.sent[stream.sequence].first_words == 0) {
+    stream.sent[stream.sequence].first_words = stream.data_index;
+    stream.window_peak = std::max(stream.window_peak, window_words_seen(plane_, direction_));
+  }
   stream.in_burst = fields.burst;
   if (!fields.burst) return;
   stream.sequence = fields.sequence & kSequenceMask;
@@ -693,11 +720,24 @@ void retransmit_setup(int seed, const char *test, lc::EndpointConfig &config) {
   tap_enabled = retransmit || std::strcmp(test, "test_rt_tap_check") == 0;
   if (!tap_enabled) return;
   config.retransmit = retransmit;
-  // Both ends of a link keep windows of one depth, except that the far end
-  // as sender of a full window of 1,023 minimum bursts needs a window far
-  // deeper than the design's own
-  config.replay_words = static_cast<unsigned>(tb_option("replay_words", 1024));
-  if (std::strcmp(test, "test_rt_window_duplicates") == 0) config.replay_words = 16384;
+  // The image with the 1,536-word buffer runs the 1,127-word window. The far
+  // end runs the same window unless +far_window gives one, or the test pairs
+  // the two depths, and advertises the deep-window bit with the deep one.
+  // As sender of a full window of 1,023 minimum bursts it needs a window far
+  // deeper than either.
+  const int line_window = tb_option("replay_words", 1024) > 1024 ? lc::kDeepWindowWords : lc::kPresentWindowWords;
+  far_window = line_window;
+  if (std::strcmp(test, "test_rt_skid_window_cross") == 0)
+    far_window = line_window == lc::kDeepWindowWords ? lc::kPresentWindowWords : lc::kDeepWindowWords;
+  const std::string given = Verilated::commandArgsPlusMatch("far_window=");
+  if (!given.empty()) {
+    far_window = std::atoi(given.c_str() + std::strlen("+far_window="));
+    if (far_window != static_cast<int>(lc::kPresentWindowWords) && far_window != static_cast<int>(lc::kDeepWindowWords))
+      tb_report_error("+far_window=%d: the far end runs 1024 or 1127 words", far_window);
+  }
+  config.deep_window = far_window == static_cast<int>(lc::kDeepWindowWords);
+  config.replay_words = config.deep_window ? 1536 : 1024;
+  if (std::strcmp(test, "test_rt_window_duplicates") == 0) config.replay_words = config.fixed_window_words = 16384;
   for (int plane = 0; plane < kPlanes; ++plane)
     for (int direction = 0; direction < 2; ++direction)
       taps[plane][direction].set_identity(plane, direction,
@@ -875,6 +915,36 @@ int tb_rt_far_state(int plane) {
 }
 
 int tb_rt_far_outstanding(int plane) { return static_cast<int>(tb_far_end(plane).outstanding_bursts()); }
+
+// Window depths: the far end's own, whether it heard the line card's
+// deep-window bit, the window it runs as sender and its fill
+int tb_rt_far_window() { return far_window; }
+int tb_rt_far_heard_deep(int plane) { return tb_far_end(plane).far_deep_window() ? 1 : 0; }
+int tb_rt_far_window_limit(int plane) { return static_cast<int>(tb_far_end(plane).window_limit()); }
+int tb_rt_far_window_peak(int plane) { return static_cast<int>(tb_far_end(plane).window_peak()); }
+void tb_rt_far_window_peak_clear(int plane) { tb_far_end(plane).clear_window_peak(); }
+
+// Most data words of one direction sent and not acknowledged as the taps see
+// them, since the last clear
+int tb_rt_window_peak(int plane, int direction) { return static_cast<int>(streams[plane][direction].window_peak); }
+int tb_rt_window_now(int plane, int direction) { return static_cast<int>(window_words_seen(plane, direction)); }
+void tb_rt_window_peak_clear(int plane, int direction) {
+  streams[plane][direction].window_peak = window_words_seen(plane, direction);
+}
+
+// Bursts granted before a request that the far end sends after its hold
+void tb_rt_far_stale_grants(int plane, int channels, int bursts) {
+  tb_far_end(plane).stale_grants_after_hold(static_cast<uint32_t>(channels), static_cast<unsigned>(bursts));
+}
+long long tb_rt_far_stale_sent(int plane) { return static_cast<long long>(tb_far_end(plane).stale_bursts_sent()); }
+
+// Bytes queued at the far end for the channels of the mask
+long long tb_rt_far_queued(int plane, int channels) {
+  size_t bytes = 0;
+  for (int channel = 0; channel < lc::kChannels; ++channel)
+    if ((static_cast<uint32_t>(channels) >> channel) & 1) bytes += tb_far_end(plane).queued_bytes(channel);
+  return static_cast<long long>(bytes);
+}
 
 int tb_rt_far_expected(int plane) { return static_cast<int>(tb_far_end(plane).expected_sequence()); }
 

@@ -364,6 +364,9 @@
         if (!tb_rt_tap_locked(plane, direction))
           fail($sformatf("plane %s %s lane tap never found the meta-frame", plane ? "B" : "A",
                          direction ? "downstream" : "upstream"));
+    say($sformatf("core_clk cycles with the window full: plane A %0d, plane B %0d", window_full_cycles[0],
+                  window_full_cycles[1]));
+    check_flight();
   endtask
 
   // HARNESS SELF-CHECK
@@ -633,41 +636,6 @@
     rt_expect(0, DUPLICATES_DROPPED, 1, 1023);
     rt_expect(0, SEQUENCE_GAPS, 0, 0);
     rt_expect(0, RESTARTS, 1, 1);
-    rt_finish_checks();
-  endtask
-
-  // FINDING 10: THE WINDOW FILLED WITH MINIMUM BURSTS
-  // The far end's acks are withheld while the line card sends minimum
-  // bursts. The window must stop at its depth, and never above 1,023 bursts.
-  task automatic test_rt_window_fill();
-    int freeze;
-    int use_value, status;
-    longint new_before, new_after;
-    rt_start(1);
-    tb_set_option("no_loss", 1);
-    freeze = rule_freeze(0, RT_DOWN);
-    // Each port sends a 60-byte frame, one minimum burst, every 0.672 us, so
-    // the window fills in REPLAY_WORDS / 16 of them
-    for (int port = 0; port < 2; port++) tb_up_add(port, REPLAY_WORDS / 16 + 56, 60, 60, GOOD, -1);
-    wait_us(longint'(REPLAY_WORDS / 16) * 672 / 1000 + 20);
-    reg_read(rt_base(0) + WINDOW_USE, use_value);
-    reg_read(rt_base(0) + LINK_STATUS, status);
-    new_before = tb_rt_stream_count(0, RT_UP, S_NEW);
-    say($sformatf("WINDOW_USE %08x: %0d words, %0d bursts; LINK_STATUS %08x", use_value, use_value[15:0],
-                  use_value[26:16], status));
-    if (use_value[15:0] > REPLAY_WORDS) fail($sformatf("replay buffer holds %0d words of %0d", use_value[15:0], REPLAY_WORDS));
-    if (use_value[26:16] > 1023) fail($sformatf("%0d bursts outstanding", use_value[26:16]));
-    if (use_value[26:16] < (REPLAY_WORDS / 8) - 1)
-      fail($sformatf("only %0d bursts outstanding with every ack withheld", use_value[26:16]));
-    if (!status[5]) fail("LINK_STATUS does not show the window full");
-    wait_us(20);
-    new_after = tb_rt_stream_count(0, RT_UP, S_NEW);
-    if (new_after != new_before) fail($sformatf("%0d new bursts left while the window was full", new_after - new_before));
-    tb_rt_rule_off(freeze);
-    rt_account(2000);
-    reg_read(rt_base(0) + WINDOW_USE, use_value);
-    if (use_value != 0) fail($sformatf("WINDOW_USE %08x after everything was acked", use_value));
-    rt_expect(0, RESTARTS, 0, 0);
     rt_finish_checks();
   endtask
 
@@ -2585,7 +2553,6 @@
   `TEST_PROCESS(run_rt_stale_ack, "test_rt_stale_ack", test_rt_stale_ack())
   `TEST_PROCESS(run_rt_stale_ack_far, "test_rt_stale_ack_far", test_rt_stale_ack_far())
   `TEST_PROCESS(run_rt_window_duplicates, "test_rt_window_duplicates", test_rt_window_duplicates())
-  `TEST_PROCESS(run_rt_window_fill, "test_rt_window_fill", test_rt_window_fill())
   `TEST_PROCESS(run_rt_cut_mark, "test_rt_cut_mark", test_rt_cut_mark())
   `TEST_PROCESS(run_rt_repeat_request, "test_rt_repeat_request", test_rt_repeat_request())
   `TEST_PROCESS(run_rt_restart_open_packet, "test_rt_restart_open_packet", test_rt_restart_open_packet())
@@ -2833,3 +2800,5 @@
   `TEST_PROCESS(run_rt_fallback_burst, "test_rt_fallback_burst", test_rt_fallback_burst())
   `TEST_PROCESS(run_rt_abort_accept, "test_rt_abort_accept", test_rt_abort_accept())
   `TEST_PROCESS(run_rt_management, "test_rt_management", test_rt_management())
+
+  `include "tests/window_depth.svh"
