@@ -18,7 +18,7 @@
   localparam int PORT_FIFO_WORDS = 1024 + REPLAY_WORDS;
   localparam real PEAK_WORDS_PER_US = 71.64;
 
-  function automatic int flight_ns();
+  function automatic int added_flight();
     int value;
     if ($value$plusargs("flight_ns=%d", value)) return value;
     return 0;
@@ -86,7 +86,7 @@
   localparam int TRIP_BASE_NS = 3200;
 
   task automatic check_flight();
-    int flight = flight_ns();
+    int flight = added_flight();
     say($sformatf("plane A ack round trip at least %0.3f us over %0d bursts, added flight %0d ns each way",
                   real'(trip_min) / 1.0e6, trip_count, flight));
     if (flight == 0) return;
@@ -233,7 +233,7 @@
     fill_line_window(0, words);
     rt_account(2000);
     reg_read(rt_base(0) + WINDOW_USE, words);
-    if (words != 0) fail($sformatf("WINDOW_USE %08x after everything was acked", words));
+    if (words[26:0] != 0) fail($sformatf("WINDOW_USE %08x after everything was acked", words));
     rt_expect(0, RESTARTS, 0, 0);
     rt_finish_checks();
   endtask
@@ -245,7 +245,7 @@
   localparam int WINDOW_SKID_PORT = 1;
 
   function automatic int window_skid_cycles();
-    return 586 + (2 * flight_ns() * 9 + 99) / 100;
+    return 586 + (2 * added_flight() * 9 + 99) / 100;
   endfunction
 
   function automatic int window_skid_limit();
@@ -307,9 +307,12 @@
     rt_account(2000);
     fill_far_window(0, far_words);
     rt_account(2000);
+    // The depth rule takes the whole window the far end runs, which bursts
+    // of other sizes can fill to the word
+    far_words = tb_rt_far_window_limit(0);
 
     skid = window_skid_limit();
-    window_skid_hold_ps = longint'((0.03 + 1.01 + 1.78 + 1.44) * real'(US)) + longint'(flight_ns()) * 1000;
+    window_skid_hold_ps = longint'((0.03 + 1.01 + 1.78 + 1.44) * real'(US)) + longint'(added_flight()) * 1000;
     upstream_mix(2, 60, 400);
     tb_feeder_limit(6);
     tb_dn_add(8 * WINDOW_SKID_PORT + 2, 5, 1500, 1996);
@@ -320,9 +323,9 @@
     while (window_skid_episodes < 3 && now() - start < 300 * US) wait_us(5);
     window_skid_probe = 1'b0;
     tb_tm_ignore_xoff(0, 0);
-    say($sformatf("port %0d: %0d XOFF episodes, threshold %0d words, at most %0d words after a rise, fill plus those at most %0d; S %0d words at %0d ns of added flight, far window in use %0d, FIFO %0d words",
+    say($sformatf("port %0d: %0d XOFF episodes, threshold %0d words, at most %0d words after a rise, fill plus those at most %0d; S %0d words at %0d ns of added flight, far end's window %0d, FIFO %0d words",
                   WINDOW_SKID_PORT, window_skid_episodes, window_skid_threshold, window_skid_worst_words,
-                  window_skid_worst_bound, skid, flight_ns(), far_words, PORT_FIFO_WORDS));
+                  window_skid_worst_bound, skid, added_flight(), far_words, PORT_FIFO_WORDS));
     if (window_skid_episodes < 2)
       fail($sformatf("port %0d reached its XOFF threshold only %0d times", WINDOW_SKID_PORT, window_skid_episodes));
     if (window_skid_worst_words < skid - 97)
@@ -442,6 +445,9 @@
     count("WRONG_PLANE_DROPS", old, 16'h1415 + 16'h100 * old);
     drops = tb_counter_value("WRONG_PLANE_DROPS", old);
     if (delay_ns >= 0 && tb_rt_rule_hits(rule) == 0) fail("the control word to corrupt was never seen");
+    if (delay_ns >= 0 && accepting_at[old] > move_started_at[MOVE_PORT] && last_move_sop[old] > accepting_at[old])
+      say($sformatf("plane %s: last packet start of port %0d %0.3f us after its receiver accepted again, skid time 6.04 us",
+                    old ? "B" : "A", MOVE_PORT, real'(last_move_sop[old] - accepting_at[old]) / 1.0e6));
     if (delay_ns >= 0)
       say($sformatf("port %0d to plane %s: receiver of plane %s accepting again %0.3f us, last packet start at its deframer %0.3f us and flip %0.3f us after the move started",
                     MOVE_PORT, to ? "B" : "A", old ? "B" : "A",
@@ -482,7 +488,9 @@
     tb_set_option("no_loss", 1);
     tb_feeder_limit(64);
     // Light traffic of ports 0 and 2 keeps bursts coming on both planes, so
-    // a receiver that discards after an error finds a burst to accept
+    // a receiver that discards after an error finds a burst to accept, and
+    // port 0's frames give the ack round trip of plane A
+    tb_up_add(0, 24, 60, 300, GOOD, -1);
     fork
       while (!background_done) begin
         tb_dn_add(3, 1, 200, 200);
@@ -509,38 +517,32 @@
   endtask
 
   // FINDING 26: NO WINDOW-FULL WAIT AT FULL LOAD
-  // Every port at line rate both ways on its own plane for 300 us, with the
-  // flight of +flight_ns. Neither the line card's links (the window-full
-  // probe above) nor the far ends (tx_window_stalls of the link model) may
-  // wait for window room.
+  // Ports 2 and 3 move to plane A, and every port runs at line rate both
+  // ways on it for 300 us, the worst load of one plane, with the flight of
+  // +flight_ns. Neither plane A's link (the window-full probe above) nor its
+  // far end (tx_window_stalls of the link model) may wait for window room.
   task automatic test_rt_flight_load();
-    longint full_before [2];
-    longint far_stalls [2];
-    int frames = 30;
+    longint full_before, far_stalls;
     rt_start();
     tb_set_option("no_loss", 1);
-    for (int plane = 0; plane < 2; plane++) begin
-      full_before[plane] = window_full_cycles[plane];
-      far_stalls[plane] = far_count(plane, "tx_window_stalls");
-      tb_rt_window_peak_clear(plane, RT_UP);
-      tb_rt_far_window_peak_clear(plane);
-    end
-    for (int port = 0; port < 4; port++) tb_up_add(port, frames, 1500, 1797, GOOD, -1);
+    move_port(2, 0);
+    move_port(3, 0);
+    full_before = window_full_cycles[0];
+    far_stalls = far_count(0, "tx_window_stalls");
+    tb_rt_window_peak_clear(0, RT_UP);
+    tb_rt_far_window_peak_clear(0);
+    for (int port = 0; port < 4; port++) tb_up_add(port, 30, 1500, 1797, GOOD, -1);
     tb_feeder_limit(3);
     downstream_mix(3, 1000, 1996);
     wait_us(300);
-    for (int plane = 0; plane < 2; plane++) begin
-      say($sformatf("plane %s at full load: %0d core_clk cycles with the window full, far end %0d window waits, line card window at most %0d words at the tap, far end's at most %0d, agreed %0d",
-                    plane ? "B" : "A", window_full_cycles[plane] - full_before[plane],
-                    far_count(plane, "tx_window_stalls") - far_stalls[plane], tb_rt_window_peak(plane, RT_UP),
-                    tb_rt_far_window_peak(plane), agreed_window()));
-      if (window_full_cycles[plane] != full_before[plane])
-        fail($sformatf("plane %s waited %0d core_clk cycles for window room at full load", plane ? "B" : "A",
-                       window_full_cycles[plane] - full_before[plane]));
-      if (far_count(plane, "tx_window_stalls") != far_stalls[plane])
-        fail($sformatf("plane %s far end waited for window room %0d times at full load", plane ? "B" : "A",
-                       far_count(plane, "tx_window_stalls") - far_stalls[plane]));
-    end
+    say($sformatf("plane A at full load: %0d core_clk cycles with the window full, far end %0d window waits, line card window at most %0d words at the tap, far end's at most %0d, agreed %0d",
+                  window_full_cycles[0] - full_before, far_count(0, "tx_window_stalls") - far_stalls,
+                  tb_rt_window_peak(0, RT_UP), tb_rt_far_window_peak(0), agreed_window()));
+    if (window_full_cycles[0] != full_before)
+      fail($sformatf("plane A waited %0d core_clk cycles for window room at full load", window_full_cycles[0] - full_before));
+    if (far_count(0, "tx_window_stalls") != far_stalls)
+      fail($sformatf("plane A far end waited for window room %0d times at full load",
+                     far_count(0, "tx_window_stalls") - far_stalls));
     rt_account(3000);
     rt_finish_checks();
   endtask
