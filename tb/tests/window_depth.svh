@@ -100,7 +100,7 @@
 
   // WINDOW-FULL WAITS
   // core_clk cycles in which the retransmit unit reports its window full
-  // (LINK_STATUS bit 5, status[2] of retx_link): a whole burst waits for
+  // (window_full of retx_link, LINK_STATUS bit 5): a whole burst waits for
   // window or buffer room.
   longint window_full_cycles [2];
 
@@ -108,8 +108,8 @@
     if (RETRANSMIT != 0) begin : window_full_probe
       always @(posedge dut.core_clk)
         if (!dut.core_rst) begin
-          if (dut.link_a.replay.retx.status[2]) window_full_cycles[0]++;
-          if (dut.link_b.replay.retx.status[2]) window_full_cycles[1]++;
+          if (dut.link_a.replay.retx.window_full) window_full_cycles[0]++;
+          if (dut.link_b.replay.retx.window_full) window_full_cycles[1]++;
         end
     end
   endgenerate
