@@ -887,7 +887,7 @@ std::vector<std::string> measurements;
 // A lane is followed from the first sync word after at least 67 zero bits,
 // which is how a lane starts after its reset. Payload positions carry link
 // words that the scoreboard checks, so only their coding is checked here;
-// the status bits of the diagnostic word are taken as received.
+// the status bits of the diagnostic word (35:32) are taken as received.
 struct LaneCheck {
   unsigned __int128 window = 0;  // the last 67 bits, latest in bit 0
   uint64_t zero_bits = 0;        // zero bits just before the window

@@ -123,19 +123,6 @@ module tb_top #(
   localparam int LONGER_BACKPLANE_NS = 540;
   int    flight_ns = 0;
 
-  // WINDOW DEPTHS
-  // +far_window=1024 or 1127 gives the far-end model's window. This end
-  // uses its deep limit only toward a far end that sends the deep-window
-  // bit, which the link model does not do, so only +far_deep_forced=1, which
-  // forces the far end's bit at this end's receive lanes, gives it.
-  int far_window = (WINDOW_WORDS > 1024) ? 1127 : 1024;
-  bit far_deep_forced = 1'b0;
-
-  function automatic int near_window();
-    if (WINDOW_WORDS <= 1024) return WINDOW_WORDS;
-    return far_deep_forced ? WINDOW_WORDS : 1024;
-  endfunction
-
   function automatic longint now();
     return longint'($time);
   endfunction
@@ -1522,16 +1509,9 @@ module tb_top #(
     if (!$value$plusargs("flight_ns=%d", flight_ns) && test.len() > 7 && test.substr(test.len() - 7, test.len() - 1) == "_flight")
       flight_ns = LONGER_BACKPLANE_NS;
     tb_set_option("flight_ns", flight_ns);
-    if ($value$plusargs("far_window=%d", far_window)) ;
-    if ($value$plusargs("far_deep_forced=%d", far_deep_forced)) ;
     tb_set_option("retransmit", RETRANSMIT);
-    tb_set_option("replay_words", far_window);
-    tb_set_option("far_window", far_window);
+    tb_set_option("window_words", WINDOW_WORDS);
     tb_set_option("deep_window", RETRANSMIT != 0 && WINDOW_WORDS > 1024);
-    if (far_deep_forced) begin
-      force dut.rx_lanes_a.far_deep_all = 1'b1;
-      force dut.rx_lanes_b.far_deep_all = 1'b1;
-    end
     tb_init(seed, test);
     if ($value$plusargs("plant=%s", name)) tb_plant_fault(name);
     ref_offset = real'(tb_random(7)) - 3.0;

@@ -24,11 +24,11 @@
     return int'($ceil(skid_time_us() * LANE_PEAK_WORDS_PER_US));
   endfunction
 
-  // The window that the far end may still owe after an XOFF is its own
-  // window, +far_window. The port TX FIFO holds 1,024 words plus the
+  // The window that the far end may still owe after an XOFF is the one it
+  // agreed with the line card. The port TX FIFO holds 1,024 words plus the
   // design's window limit in whole EBR pairs of 512 words.
   function automatic int owed_window(input bit upgrade);
-    return upgrade ? far_window : 0;
+    return upgrade ? agreed_window() : 0;
   endfunction
 
   function automatic int port_fifo_depth(input bit upgrade);
