@@ -2,7 +2,8 @@
 
 module tb_top #(
   parameter RETRANSMIT   = 0,
-  parameter REPLAY_WORDS = 1024
+  parameter REPLAY_WORDS = 1024,
+  parameter WINDOW_WORDS = (REPLAY_WORDS > 1024) ? 1127 : REPLAY_WORDS
 );
 
   // C INTERFACE (tb/harness.cpp)
@@ -100,7 +101,7 @@ module tb_top #(
   pullup (mdio);
   pullup (irq_n);
 
-  linecard_top #(.RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS)) dut (
+  linecard_top #(.RETRANSMIT(RETRANSMIT), .REPLAY_WORDS(REPLAY_WORDS), .WINDOW_WORDS(WINDOW_WORDS)) dut (
     .ref_clk(ref_clk), .reset_n(reset_n),
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
@@ -1509,7 +1510,8 @@ module tb_top #(
       flight_ns = LONGER_BACKPLANE_NS;
     tb_set_option("flight_ns", flight_ns);
     tb_set_option("retransmit", RETRANSMIT);
-    tb_set_option("replay_words", REPLAY_WORDS);
+    tb_set_option("window_words", WINDOW_WORDS);
+    tb_set_option("deep_window", RETRANSMIT != 0 && WINDOW_WORDS > 1024);
     tb_init(seed, test);
     if ($value$plusargs("plant=%s", name)) tb_plant_fault(name);
     ref_offset = real'(tb_random(7)) - 3.0;

@@ -364,6 +364,9 @@
         if (!tb_rt_tap_locked(plane, direction))
           fail($sformatf("plane %s %s lane tap never found the meta-frame", plane ? "B" : "A",
                          direction ? "downstream" : "upstream"));
+    say($sformatf("core_clk cycles with the window full: plane A %0d, plane B %0d", window_full_cycles[0],
+                  window_full_cycles[1]));
+    check_flight();
   endtask
 
   // HARNESS SELF-CHECK
@@ -633,41 +636,6 @@
     rt_expect(0, DUPLICATES_DROPPED, 1, 1023);
     rt_expect(0, SEQUENCE_GAPS, 0, 0);
     rt_expect(0, RESTARTS, 1, 1);
-    rt_finish_checks();
-  endtask
-
-  // FINDING 10: THE WINDOW FILLED WITH MINIMUM BURSTS
-  // The far end's acks are withheld while the line card sends minimum
-  // bursts. The window must stop at its depth, and never above 1,023 bursts.
-  task automatic test_rt_window_fill();
-    int freeze;
-    int use_value, status;
-    longint new_before, new_after;
-    rt_start(1);
-    tb_set_option("no_loss", 1);
-    freeze = rule_freeze(0, RT_DOWN);
-    // Each port sends a 60-byte frame, one minimum burst, every 0.672 us, so
-    // the window fills in REPLAY_WORDS / 16 of them
-    for (int port = 0; port < 2; port++) tb_up_add(port, REPLAY_WORDS / 16 + 56, 60, 60, GOOD, -1);
-    wait_us(longint'(REPLAY_WORDS / 16) * 672 / 1000 + 20);
-    reg_read(rt_base(0) + WINDOW_USE, use_value);
-    reg_read(rt_base(0) + LINK_STATUS, status);
-    new_before = tb_rt_stream_count(0, RT_UP, S_NEW);
-    say($sformatf("WINDOW_USE %08x: %0d words, %0d bursts; LINK_STATUS %08x", use_value, use_value[15:0],
-                  use_value[26:16], status));
-    if (use_value[15:0] > REPLAY_WORDS) fail($sformatf("replay buffer holds %0d words of %0d", use_value[15:0], REPLAY_WORDS));
-    if (use_value[26:16] > 1023) fail($sformatf("%0d bursts outstanding", use_value[26:16]));
-    if (use_value[26:16] < (REPLAY_WORDS / 8) - 1)
-      fail($sformatf("only %0d bursts outstanding with every ack withheld", use_value[26:16]));
-    if (!status[5]) fail("LINK_STATUS does not show the window full");
-    wait_us(20);
-    new_after = tb_rt_stream_count(0, RT_UP, S_NEW);
-    if (new_after != new_before) fail($sformatf("%0d new bursts left while the window was full", new_after - new_before));
-    tb_rt_rule_off(freeze);
-    rt_account(2000);
-    reg_read(rt_base(0) + WINDOW_USE, use_value);
-    if (use_value != 0) fail($sformatf("WINDOW_USE %08x after everything was acked", use_value));
-    rt_expect(0, RESTARTS, 0, 0);
     rt_finish_checks();
   endtask
 
@@ -1295,7 +1263,7 @@
       wait_us(20 + tb_random(40));
       if (k % 6 == 5) begin
         reg_read(rt_base(0) + WINDOW_USE, use_value);
-        if (use_value != 0) fail($sformatf("WINDOW_USE %08x on an idle link", use_value));
+        if (use_value[26:0] != 0) fail($sformatf("WINDOW_USE %08x on an idle link", use_value));
       end
     end
     rt_account(500);
@@ -1555,22 +1523,23 @@
   // back in service, Q must never leave on plane A, and FAILOVER_DROPS must
   // count it beside the window's packets.
   task automatic test_rt_failover_prefetch();
-    int freeze, value, use_value, status, prefetched;
+    int freeze, value, use_value, status, prefetched, window_bursts;
     longint start, moved_at, returned_at, expected_drops;
     rt_start();
     // WINDOW_LOST and FAILOVER_DROPS both count the dropped window, whose
     // bursts the far end has taken, so the test checks the counts itself
     tb_set_option("exact_up", 0);
     freeze = rule_freeze(0, RT_DOWN);
-    tb_up_add(1, REPLAY_WORDS / 8, 60, 60, GOOD, -1);
+    window_bursts = agreed_window() / 8;
+    tb_up_add(1, window_bursts, 60, 60, GOOD, -1);
     start = now();
     do begin
       wait_us(5);
       reg_read(rt_base(0) + WINDOW_USE, use_value);
-    end while (use_value[15:0] != REPLAY_WORDS && now() - start < 200 * US);
-    if (use_value[15:0] != REPLAY_WORDS || use_value[26:16] != REPLAY_WORDS / 8)
+    end while (use_value[15:0] != 8 * window_bursts && now() - start < 200 * US);
+    if (use_value[15:0] != 8 * window_bursts || use_value[26:16] != window_bursts)
       fail($sformatf("plane A window holds %0d words in %0d bursts, expected %0d in %0d", use_value[15:0],
-                     use_value[26:16], REPLAY_WORDS, REPLAY_WORDS / 8));
+                     use_value[26:16], 8 * window_bursts, window_bursts));
 
     // Q waits whole in the prefetch buffer
     tb_up_add_priority(0, 3, 200, 200);
@@ -1613,14 +1582,14 @@
     rt_account(100);
     count("FAILOVER_DROPS", 0, 16'h1009);
     rt_count(0, WINDOW_LOST);
-    expected_drops = REPLAY_WORDS / 8 + 1;
+    expected_drops = window_bursts + 1;
     say($sformatf("FAILOVER_DROPS %0d, WINDOW_LOST of plane A %0d, %0d upstream frames undelivered",
                   tb_counter_value("FAILOVER_DROPS", 0), rt_total(0, WINDOW_LOST), tb_undelivered(UPSTREAM)));
     if (tb_counter_value("FAILOVER_DROPS", 0) != expected_drops)
       fail($sformatf("FAILOVER_DROPS = %0d for the %0d packets of the window and Q", tb_counter_value("FAILOVER_DROPS", 0),
-                     REPLAY_WORDS / 8));
-    if (rt_total(0, WINDOW_LOST) != REPLAY_WORDS / 8)
-      fail($sformatf("WINDOW_LOST of plane A = %0d, expected %0d", rt_total(0, WINDOW_LOST), REPLAY_WORDS / 8));
+                     window_bursts));
+    if (rt_total(0, WINDOW_LOST) != window_bursts)
+      fail($sformatf("WINDOW_LOST of plane A = %0d, expected %0d", rt_total(0, WINDOW_LOST), window_bursts));
     if (tb_undelivered(UPSTREAM) != 1)
       fail($sformatf("%0d upstream frames undelivered, expected Q alone", tb_undelivered(UPSTREAM)));
     rt_finish_checks();
@@ -1646,7 +1615,8 @@
     wait_aligned(0);
     rt_account(3000);
     reg_read(16'h1602, peak);
-    tb_measure("port 0 TX FIFO peak after the relock", real'(peak[11:0]), real'(1024 + REPLAY_WORDS), "words");
+    tb_measure("port 0 TX FIFO peak after the relock", real'(peak[11:0]), real'((1024 + WINDOW_WORDS + 511) / 512 * 512),
+               "words");
     count("TX_FIFO_DROPS", 0, 16'h1601);
     if (tb_counter_value("TX_FIFO_DROPS", 0) != 0) fail("port 0 TX FIFO overflowed after the relock");
     rt_expect(0, REQUESTS_SENT, 1, 8);
@@ -2595,7 +2565,6 @@
   `TEST_PROCESS(run_rt_stale_ack, "test_rt_stale_ack", test_rt_stale_ack())
   `TEST_PROCESS(run_rt_stale_ack_far, "test_rt_stale_ack_far", test_rt_stale_ack_far())
   `TEST_PROCESS(run_rt_window_duplicates, "test_rt_window_duplicates", test_rt_window_duplicates())
-  `TEST_PROCESS(run_rt_window_fill, "test_rt_window_fill", test_rt_window_fill())
   `TEST_PROCESS(run_rt_cut_mark, "test_rt_cut_mark", test_rt_cut_mark())
   `TEST_PROCESS(run_rt_repeat_request, "test_rt_repeat_request", test_rt_repeat_request())
   `TEST_PROCESS(run_rt_restart_open_packet, "test_rt_restart_open_packet", test_rt_restart_open_packet())
@@ -2843,3 +2812,5 @@
   `TEST_PROCESS(run_rt_fallback_burst, "test_rt_fallback_burst", test_rt_fallback_burst())
   `TEST_PROCESS(run_rt_abort_accept, "test_rt_abort_accept", test_rt_abort_accept())
   `TEST_PROCESS(run_rt_management, "test_rt_management", test_rt_management())
+
+  `include "tests/window_depth.svh"

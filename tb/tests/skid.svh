@@ -24,15 +24,15 @@
     return int'($ceil(skid_time_us() * LANE_PEAK_WORDS_PER_US));
   endfunction
 
-  // The window that the far end may still owe after an XOFF. The deepened
-  // window is a limit of 1,127 words inside a 1,536-word buffer.
-  function automatic int far_window(input bit upgrade);
-    if (!upgrade) return 0;
-    return REPLAY_WORDS > 1024 ? 1127 : REPLAY_WORDS;
+  // The window that the far end may still owe after an XOFF is the one it
+  // agreed with the line card. The port TX FIFO holds 1,024 words plus the
+  // design's window limit in whole EBR pairs of 512 words.
+  function automatic int owed_window(input bit upgrade);
+    return upgrade ? agreed_window() : 0;
   endfunction
 
   function automatic int port_fifo_depth(input bit upgrade);
-    return 1024 + (upgrade ? REPLAY_WORDS : 0);
+    return upgrade ? (1024 + WINDOW_WORDS + 511) / 512 * 512 : 1024;
   endfunction
 
   // The far-end model checks XON only when it starts a burst. To send what
@@ -115,7 +115,7 @@
   // design applies is read at each rise, and it is judged against the
   // specification's depth rule, not against the design's own constant.
   task automatic skid_worst(input bit upgrade);
-    int window = far_window(upgrade);
+    int window = owed_window(upgrade);
     int depth = port_fifo_depth(upgrade);
     int skid = skid_limit_words();
     int threshold_limit = depth - skid - window;

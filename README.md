@@ -29,10 +29,10 @@ Outside CI:
 | `make -f tb/tb.mk tb-upgrade-full` | all 59 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
-| `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window, built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt |
-| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur, about 5 minutes on 4 threads) |
-| `make -C formal/murphi model-broken` | the twelve broken model variants, each of which must be reported |
-| `make stats` | the link model's error and recovery statistics into doc/model_results.rst (4 min 9 s on 3 threads on commit 7208693) |
+| `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window (a 1,127-word limit in a 1,536-word buffer), built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt. `+far_window=1024` or `1127` sets the far-end model's window, and `+far_deep_forced=1` forces the far end's deep-window bit at the line card (tb/README.rst) |
+| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur; 8 min 25 s on 2 threads on commit f55e019, each check under its 300 s limit) |
+| `make -C formal/murphi model-broken` | the fifteen broken model variants, each of which must be reported |
+| `make stats` | the link model's error and recovery statistics into doc/model_results.rst, at the present one-way path of 1.775 us and at the longer backplane's 2.315 us with the 1,127-word window (25 min 39 s on 2 threads with the tool of commit 5cd9fbf; STATS_ARGS takes other values) |
 | `make shipping-frozen`, `make freeze-selftest` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh) against the committed freeze file flow/shipping_freeze.txt, which flow/freeze_write.sh writes from a commit and which names that commit and the yosys version; no tag is needed. It fails while no freeze file is committed. The self-test (in CI) passes an unchanged small case and fails a changed constraint, a changed cell, a freeze file from another yosys version and a missing freeze file |
 | `make generated` | the generated CRC files against their generators (in CI), with a changed copy that must fail |
 | `make floorplan-selftest`, `make reset-spread-selftest` | the placers keep cells in a region; the routed reset spread check fails on a known-bad case (the second is in CI) |
@@ -83,9 +83,9 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
 | Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 36); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 36) |
-| Deepened retransmit window (a tenth deeper, 1,536 words) | met in simulation, not synthesized or routed whole | build/tb_upgrade_1536: the CI set and test_rt_window_fill pass on commit f518369; its link core reaches 124.5 and 128.8 MHz out of context (run 13) |
-| Retransmit protocol model-checked | met, with known issue 29 | `make model` after the round trip moved to 6.78 us (doc/protocol_models.rst); the replay pipeline model still counts a burst as written at its last word |
-| Error and recovery statistics | met | `make stats` on commit 7208693 regenerated doc/model_results.rst with the one-way path of 1.775 us |
+| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation against a forced far-end bit, synthesized once, not routed; known issue 48 | RTL of commit 14faec2, testbench of commit 2d40d64: the upgrade CI set passes 15 of 16 at both depths (build/tb_upgrade and build/tb_upgrade_1536, the listed test_rt_backlog_short_frames failing with 1,359 idle words at both); with +far_deep_forced=1 test_rt_window_fill stops at 1,120 words in 140 bursts with the 1,127-word limit in use, and test_rt_failover_prefetch passes on that window. Testbench of commit 2b77700: test_rt_window_fill passes at both depths and forced (1,024 words in 128 bursts without the far end's bit), and test_rt_lost_lock_backlog (port 0 TX FIFO peak 1,214 of 2,560 words on the deepened window) and test_rt_move_back pass at both depths. The Icarus four-state runs of both images pass on commit d7612fe. flow/synth.sh upgrade: 127 DP16KD of 208 (8 per link for replay, 10 per port TX FIFO), 41,250 LUT4, 4,205 CCU2C, 42,580 TRELLIS_FF, against 115, 40,543, 4,089 and 42,160 for the same flow with REPLAY_WORDS=1024 on commit d7612fe. Shipping test_smoke, test_xoff and test_move_back pass with the testbench of commit d7612fe |
+| Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
+| Error and recovery statistics | met | `make stats` with the tool of commit 5cd9fbf regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
 | Line coverage at least 90 % per image | met | run 36: shipping 94.1 % of 2,142 lines (43 tests), upgrade 92.6 % of 2,351 lines (59 tests); a reason for each of the 61 uncovered ranges in doc/coverage.rst. Only the two listed misses of known issue 33 failed, so `make coverage` fails |
 | Netlist smoke test, four-state runs | met | run 36: test_smoke on both synthesized netlists (tb/netlist_judge.py passes both) and the Icarus four-state run of both images |
 | Long runs at the stated rates (10 ms) | met | run 36: the six long runs pass; upgrade one plane 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, downstream 4.1038 Gb/s in both, no frame or packet lost (tb/README.rst) |
@@ -108,7 +108,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
-8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window (REPLAY_WORDS = 1,536) is simulated and linted, and its link core reaches 124.5 and 128.8 MHz out of context (run 13), but the image was not synthesized or routed whole. Review row 44 notes that 1,536 words is half as deep again where the change asks for a tenth more; the specification rounds 1,127 words up to whole EBR pairs.
+8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window, a limit of 1,127 words in the 1,536-word buffer, is now the default of the upgrade image that flow/synth.sh builds. It was synthesized once (commit 14faec2 RTL, 127 DP16KD, below) and not placed or routed whole; its link core reached 124.5 and 128.8 MHz out of context in run 13, before the window had a limit of its own.
 9. `.ci/run` took 13 min 41 s on a clean checkout of commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
@@ -120,16 +120,16 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 17. Retransmission: review rows 34 to 43 are fixed in the RTL or in the specification, each with a test that fails on the old RTL; row 38 is shown by test_rt_fallback_burst, and the abort in the cycle of an acceptance by test_rt_abort_accept, which forces a fallback there because a restart never meets that cycle (its hold rises with its clear). The replay path's added registers were argued, not model-checked. A relocked lane that never delivers a good diagnostic word keeps the last capability value taken, so a real fallback then comes only through the 256 us ack time-out. The loss rule is per packet downstream (each loss matched to the counter of the place it was lost); two packets lost in one place still share a counter, losses before the last core reset are not checked, and upstream still compares totals per direction.
 18. Planted retransmit bugs (tests/mutants/retx_table.csv, `make mutants-retx`, outside CI): on the release commit c80bbf9 every one of the 14 table rows, rows 10 and 13 of the earlier run included, made a passing test fail (tb/reruns.rst). The one listed miss, formerly held equivalent, was caught by test_rt_short_bursts since its line compares with the transmit pointer's described count, so it moved to the table, which now has 15 rows and no listed miss. Rows 3 and 15 follow lines that the replay unit's reset copies rewrote after that run and were not run again. Row 6 was retired because its line was deleted and row 16 replaced it. flow/mutants.py stops at the first row it cannot plant.
 19. Management: IRQ_STATUS bit 1 rises when a plane fails, also when both fail and no port moves; the interface document states this rule. A loss of the gtx PLL lock ending a frame without TX_ER was not reproduced in test_pll_stop_gtx.
-20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. tb/run_tests.py names each log after its test only, so one list with a test on several seeds must not run with more than one job. tb/reruns.rst records the outside-CI sets on commit 31615d2: the full upgrade set 58 of 59 (the listed backlog miss failing), tests/cases/tb/gaps.txt 7 of 7, the shipping failover and move tests 50 of 50 on ten seeds each, test_rt_failover_clock 21 of 21 with seed 302, test_rt_cut_mark on seeds 375 and 307 (known issue 22); test_rt_failover_lane, test_rt_failover_prefetch and test_rt_move_back of upgrade_failover_seeds.txt were not run. On the release commit c80bbf9 upgrade_failover_seeds.txt ran in full: 50 of 51 pass, and test_rt_move_back fails on seed 401 (known issue 47).
+20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. tb/run_tests.py names each log after its test only, so one list with a test on several seeds must not run with more than one job. tb/reruns.rst records the outside-CI sets on commit 31615d2: the full upgrade set 58 of 59 (the listed backlog miss failing), tests/cases/tb/gaps.txt 7 of 7, the shipping failover and move tests 50 of 50 on ten seeds each, test_rt_failover_clock 21 of 21 with seed 302, test_rt_cut_mark on seeds 375 and 307 (known issue 22); test_rt_failover_lane, test_rt_failover_prefetch and test_rt_move_back of upgrade_failover_seeds.txt were not run. On the release commit c80bbf9 upgrade_failover_seeds.txt ran in full: 50 of 51 pass, and test_rt_move_back fails on seed 401 (known issue 47, since passed on seeds 401 to 420 with the testbench of commit f55e019).
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
-23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only.
+23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. The replay pipeline model collapses the RTL's three-stage copy and descriptor pipelines into one cycle, admits from current counts where the RTL uses counts a cycle old, and runs one fixed window limit, so the deep-window bit of review finding 25 is not in it. The window limit is in the model and in the specification's replay pipeline rules; whether the RTL compares it before each burst is not checked by the model.
 24. Line coverage was measured on the RTL of release 1.0 (run 36): shipping 94.1 %, upgrade 92.6 %. Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached, since every lane shifts its word to offset 0 before its stages, and were left in the RTL. doc/coverage.rst was regenerated from the run's coverage files after the reasons file was moved to the present line numbers.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
 28. ecpmulti takes a golden image only beside two other inputs, so the shipping image is in the flash twice (golden at 0x400000, alternate at 0x800000). doc/implementation.rst, Flash, states from the vendor's dual-boot note that a corrupted primary image makes the device load the golden one; what it does after that is not stated, and no board was used.
-29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). From a backlog the upgrade image now leaves 2.53 M words/s for replay where the specification counts 3.29 (test_one_plane_backlog, seed 150, commit 25d18a2: 66.65 M words/s of data and burst start words against the 64.12 needed, in one 40 us window; about 1 M words/s before the three granted bursts and the low mark). In that window 2.65 M words/s of the 69.30 M words/s of payload positions carried no data or burst start: 0.75 M words/s of retransmit control words and about 0.68 of idle control words before them (the specification counts 2.00 for both), and 1.10 M words/s of idle control words written while the transmit pointer waited for a burst with the TX CDC FIFO below its low mark, for the descriptor read (0.53), the copy into the replay buffer (0.35), admission, ack processing and the prefetch (0.23). The cause is the replay path's start latency of 23 + W cycles, which the 13 words of credit above the low mark do not always bridge between bursts of 1,797-byte frames; the specification's replay margin counts none of it. Four ports of 64-byte frames on one plane (test_long_one_plane_short) were not simulated on this change. The replay pipeline model (formal/murphi/replay_pipeline.m) still advances its written count with a burst's last word and was not changed or rerun for the earlier start.
+29. The upgrade image started a burst only once its last word was in the replay buffer, so at the worst one-plane load (1,797-byte frames) 7.7 M words/s of plane A went out as idle control words and 78 of 2,948 frames were dropped (test_long_one_plane, 3.938 of 4.103 Gb/s, commit 66a6192). Since commit f51f0d4 a burst starts once its descriptor and first word are written, and the 10 ms run carries 4.0948 Gb/s (99.80 %) with no frame lost (tb/README.rst, Worst load on one plane). From a backlog the upgrade image now leaves 2.53 M words/s for replay where the specification counts 3.29 (test_one_plane_backlog, seed 150, commit 25d18a2: 66.65 M words/s of data and burst start words against the 64.12 needed, in one 40 us window; about 1 M words/s before the three granted bursts and the low mark). In that window 2.65 M words/s of the 69.30 M words/s of payload positions carried no data or burst start: 0.75 M words/s of retransmit control words and about 0.68 of idle control words before them (the specification counts 2.00 for both), and 1.10 M words/s of idle control words written while the transmit pointer waited for a burst with the TX CDC FIFO below its low mark, for the descriptor read (0.53), the copy into the replay buffer (0.35), admission, ack processing and the prefetch (0.23). The cause is the replay path's start latency of 23 + W cycles, which the 13 words of credit above the low mark do not always bridge between bursts of 1,797-byte frames; the specification's replay margin counts none of it. Four ports of 64-byte frames on one plane (test_long_one_plane_short) were not simulated on this change. The replay pipeline model (formal/murphi/replay_pipeline.m) counts a burst as written at its first word since commit 581e7c0 and passes (doc/protocol_models.rst).
 30. The classifiers' VLAN_INDEX and VLAN_ENTRY registers are documented in doc/interface.rst since commit 189c9db; the rest of the register map was brought up to the decode in the same change and was not compared again after later RTL changes.
 31. Icarus needs every signal declared before its first use; tb/four_state/hoist.py moves declarations in a copy where a file still has such a use. retx_link.v no longer needs it.
 32. The queue's outage figure is now the longest lane recovery, 246.4 us, against 100 us before. At the worst load the pool does not hold it: four ports of 69-byte frames need 2,768 pages of 1,280 and fill the pool after 114 us, and at 1,797-byte frames two ports fit (983 pages) and four do not. Packets that meet the full pool are dropped and counted. CHANNEL_LIMIT's reset value went from 320 to 704 pages, above one port's 692 pages over the outage.
@@ -142,10 +142,22 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 39. Run 40's other misses: transmit lanes on upgrade seed 4 (a lane's chunk index 6 rows from its chunk register, 133.2 MHz, and a bridge's response load copy 17 rows from its settling flop, 129.7 MHz) and shipping seed 3 (the word builder's ones count, 145.5 MHz). The committed seeds stay shipping 2 and upgrade 3, which run 40 does not change, since a seed is not chosen by its timing.
 40. Training controller: each lane has a hold-off counter (2 + 2S cycles from a command, a loop of 7 + 2S) and the decision takes two stages; the state is written back 4 cycles after its read. The checks that stop on a re-read before the write-back and on a word judged inside a hold-off were seen to fail on copies in the controller's unit bench (make -C tb/unit train-broken), not in the top-level testbench. The two-stage decision is compared with the old one in simulation only. The recount gives the longest training 242.7 us and the longest recovery 249.5 us, and CHANNEL_LIMIT's 704 pages cover 250.6 us, 1.1 us more. The testbench's LANE_TRAINING_US limit (42 lane cycles a tap) is below the specification's 46. Stage 2's carry arithmetic is still 5 cells deep. test_train_reread (finding 19) is in tests/cases/tb/gaps.txt, not in CI. The state RAM reads and writes in four groups of 22 bits, each with kept copies of the lane number, the write-back lane and the enable (run 40's t1_lane to t2_state over 11 to 34 columns). `make -C tb/unit train-equiv` (outside CI, it takes the reference from the git history) runs the single-address controller of commit 7426535 beside it in the unit bench and requires equal outputs in every cycle, and a copy with one RAM group written to the wrong lane must fail it; that copy passes the bench's own checks.
 41. Receive word path: the round robin searches a cycle ahead and each lane pair reads through its own select copy, and the RX CDC FIFO converts its read pointer in two registered steps; unit benches compare each with the old logic (make -C tb/unit word-path fifo, with broken copies). Lane pairs go by index, not by pin position (plane A's lanes 2 and 3 are five ball rows apart). The 9-bit head select to the training controller still crosses the side in one cycle, and the four pair windows put a 4-input OR into stage 2. The RX CDC overflow fill can read one word higher than before.
-42. Replay unit: five kept copies of core_rst (one per sub-block) and the ack window check a cycle after the take. An ack that needs no ring read is applied a cycle later than before, and an ack outside the window reads the ring once to no purpose before its restart. The deepest path into words_left's enable grew from 8 to 11 cells in synthesis. A simulation check compares each ack's decision and the used count with the unsplit logic. On this change 26 of the 59 tests of upgrade_full.txt and the upgrade CI set on both window depths ran; the Murphi replay pipeline model was not rerun.
+42. Replay unit: five kept copies of core_rst (one per sub-block) and the ack window check a cycle after the take. An ack that needs no ring read is applied a cycle later than before, and an ack outside the window reads the ring once to no purpose before its restart. The deepest path into words_left's enable grew from 8 to 11 cells in synthesis. A simulation check compares each ack's decision and the used count with the unsplit logic. On this change 26 of the 59 tests of upgrade_full.txt and the upgrade CI set on both window depths ran. The Murphi replay pipeline model was rerun for the first-word start and the window limit (commit 581e7c0), but it applies an ack in one cycle, so the split is not in it.
 43. Deframer, queue, classifiers and bridges: the burst decision is registered ahead of the store pointers and the store refuses a word with two places free (was one), which no test reaches. The CRC loop (64 data bits into crc_state) is still one cycle. The queue's and classifiers' own reset copies release two cycles after core_rst, one cycle before the first register request can reach them. Their splits were compared with the unsplit units in benches outside the repository; the top-level CI sets pass. flow/reset_copies.py counts flops per always block, so two single-flop copy blocks of one instance that yosys merged into one flop would pass.
 44. Transmit lanes: each lane's chunk is chosen a cycle ahead, so only a flop feeds held and the pin, and the word builder's selects and each lane's written flag are decided a cycle before the issue. The written flag is read with no forwarding, correct while a lane is issued 12 cycles or more after its previous issue (16 or 17 in operation), which only a simulation assertion checks; the diagnostic status bits are sampled one transmit cycle earlier. The comparison with the old lane logic was made with a bench outside the repository. Plane A's transmit FIFO is still spread over rows 46 to 82.
 45. Register hub: the access domain and the landing pick each have a kept copy per byte of the read data and the domain one for the lane register copy, from router2's heat maps of shipping seed 1 and upgrade seed 2 (runs/35-routing-heatmap.md), which put 79 to 90 % of the lasting overuse at the centre on those four nets of 128 to 142 loads. The heat maps were read over 11 minutes of routing each. Simulation checks compare every copy with its original.
 46. Findings 20 to 22 (doc/design_review.rst rows 55 to 57): the reader's request FIFO takes three requests and the framer holds three granted bursts (commit 25d18a2). The port TX FIFO's XOFF threshold is 464 words in both images and the move-back skid time 682 cycles, both set for the longer backplane of finding 23; test_skid_worst passes (404 words after a rise, 931 of 1,024 words for X + S + W). Finding 22 is not met: a backlog that repeats a 32-word burst behind three 8-word bursts takes at least 80 core cycles per group of 60 words (88 in the upgrade image) because the long burst is requested only when the first short burst starts, against 77.8 at the lanes' rate, so test_backlog_mixed_frames (118 idle control words in 169 bursts, seed 85) stays a listed miss and test_rt_backlog_mixed_frames (312 idle control words in 168 bursts, seed 157, counting the idle control words of acks, which the test does not set apart) fails outside CI. A shorter fetch or a fourth granted burst would change the skid, the failover drop and the request FIFO and needs a review of its own. The low mark of 22 words leaves 13 words of credit, which bridges a single such burst in the shipping image and not in the upgrade image; in the cycle model, backlogs with a tenth of their bursts from 1,518-byte frames get 6 to 9 idle control words per 600 bursts in the shipping image and 117 to 148 in the upgrade image at this mark, none at 13 words (doc/spec.rst, Low mark). These mixes were not simulated on the RTL. test_failover_three_grants and test_rt_failover_three_grants were not run on this change. The upstream drain of a move back (160 core cycles, 1.8 us) is shorter than the longer backplane's one-way path (2.32 us) and was not changed. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
-47. test_rt_move_back fails on seed 401 of the release commit: a downstream packet of channel 12 arrives out of order 46 us after port 1 moved back to plane A, with every drop counter at 0 (tb/reruns.rst). Its 9 other seeds pass. The cause was not traced.
+47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench both CI sets passed but for their listed misses; the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
 48. test_rt_cut_mark (upgrade CI set, seed 107) fails on commit 25d18a2: on plane A no placed request met a burst start, so no burst was cut after 0 data words (0 of 45 trials, 1 of 48 on plane B), and 15 upstream frames were dropped at the channel limit and counted in CHANNEL_DROPS where the test allows no loss. It passed before the three granted bursts and the low mark, and fails the same way on the three-burst RTL of commit c598290 (low mark 13 words under a full fill limit: 0 of 51 on plane A, 17 frames dropped) and on an intermediate binary with the low mark of 22 and no burst-on-its-way condition (15 dropped), so it came with the three granted bursts and the waits, not with the value of the mark. The test places each request a number of idle control words after the far end's word, and under the low mark the link writes idle control words only below 22 words or with no burst on its way, which may move those places; this was not confirmed, and the channel drops were not traced. It is a listed miss.
+47. test_rt_move_back fails on seed 401 of the release commit: a downstream packet of channel 12 arrives out of order 46 us after port 1 moved back to plane A, with every drop counter at 0 (tb/reruns.rst). Its 9 other seeds pass. The cause was not traced.
+49. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
+    - The link model neither sends the deep-window bit nor picks its window from the line card's bit, so the line card runs its 1,024-word limit against it, and the deep limit ran only with the far end's bit forced at the receive lanes (+far_deep_forced=1). The capture of the far end's bit 35 in rx_word_path and link_rx_lanes is covered by no test. The harness checks the bit that the line card sends in every diagnostic word.
+    - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
+    - The hold release of a move back after a receive error (360 cycles) counts no lost ack, since that is an error on the other direction that this end cannot see. No test of finding 24 ran on this change.
+    - The deepened image's XOFF threshold is the shared one plus 409 words, 985 with the shared 576, so on the longer backplane it is 97 words short like every image (finding 23) until the shared threshold is at or below 479 words.
+    - CHANNEL_LIMIT's 704 pages cover the upgrade's outage of 250.6 us by 0.06 us.
+    - Coverage, the long runs and the four-state run still build the upgrade RTL at its top-level default, the 1,024-word window, while make synth and the netlist smoke test take the 1,536-word image. Of these only the four-state runs ran on this change, and no route, no `make test` and none of the rest of upgrade_full.txt. The Murphi models, which have no window limit apart from the buffer, and `make stats` were not rerun.
+    - IMAGE (16'h0001) reports the buffer, 1,536 words, not the limit.
+    - test_rt_failover_prefetch (known issue 26) fills the window in use with 8-word bursts, which on the deep limit is 1,120 of 1,127 words, so a 200-byte frame still waits.
+    - The failover table and the receive clock stop figures are shared by both images and still use the present flight.
+    - flow/logic_print.sh now digests the netlist by structure, so a digest that the old script wrote must be made again. On the old script the shipping digest of commit 7426535 and of this change differed (c8bed34c... against 5369974e...) only through yosys's object counter and order; on the new one both are 9314b273....
