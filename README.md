@@ -59,7 +59,7 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs/36-release-v1.0.md), one `make release` on clean checkouts that resumed over four segments and completed on commit c80bbf9, whose RTL, netlists and testbench are those of commit b44473c. The release rule is not met for either image, so the shipping image is not frozen. Testbench figures of rows not from run 36 name their own run. Run 40 (runs/40-closure-routes.md) routed the netlists of commit 542e28a, whose RTL is that of this README's commit apart from simulation checks and comments, with the closure changes made after the release: every one of its eight runs converged and upgrade seed 1 met every clock, but no release was made from it.
+Release 1.1 is run 49 (runs/49-release-v1.1.md): one `make release` on a clean checkout that was stopped in its `make test` on a stale reset copy rule and resumed on commit 1e6a02a, whose RTL is that of commit 2ac10fc; its netlist smoke runs were made on commit 8cf156e, whose change is the netlist wrapper only. No run of either image meets every clock, so the release rule is not met and the shipping image is not frozen. This README's commit adds the deepened window of the later change to the upgrade image (known issue 49) after the release; its shipping image digest (flow/logic_print.sh, cb06d364...) equals that of commit 8cf156e. Release 1.0 is run 36 on commit c80bbf9. Figures of rows not from run 49 name their own run.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
@@ -67,43 +67,44 @@ Release 1.0 is tagged v1.0 on commit c80bbf9. Its figures come from run 36 (runs
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 and the miss of known issue 48 | the upgrade CI set (16 tests) on commit 25d18a2 with tb/run_tests.py --jobs 2: 15 pass, test_rt_backlog_short_frames among them; test_rt_cut_mark fails (known issue 48) and is listed. Before it, in the `.ci/run` of commit 765d672, 15 passed and test_rt_backlog_short_frames failed. On the release commit c80bbf9 all 59 tests of upgrade_full.txt ran in the coverage build (58 pass); upgrade_full.txt was not run on this change |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
-| 150 MHz receive lane clocks | not met on the committed seeds | run 40 (commit 542e28a): rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs, both met on shipping seed 1 and upgrade seeds 1 and 4 (rxb_clk not on 4); committed seeds: rxa_clk 131.4 (shipping 2) and 142.0 MHz (upgrade 3), rxb_clk 132.5 MHz (upgrade 3). Run 36 (release 1.0): rxa_clk 130.5 to 138.9, rxb_clk 146.8 to 157.5 MHz |
-| 150 MHz transmit lane clocks | met on six of eight runs | run 40: txa_clk 133.2 to 178.0 MHz, txb_clk 129.7 to 182.8 MHz, both missed only on shipping seed 3 (txa_clk 145.5) and upgrade seed 4; run 36: txb_clk 141.4 to 155.4 MHz |
-| 90 MHz core clock, both images | not met on every run | run 40: shipping 82.7 to 99.3 MHz (92.4 on the committed seed 2), upgrade 83.4 to 94.1 MHz (88.9 on the committed seed 3); run 36: shipping 98.6 and 89.96, upgrade 89.2 MHz |
-| 125 MHz RGMII and 50 MHz management clocks | met on every routed run | run 40: gtx_clk 133.0 to 150.5, rgmii_rxc 129.2 to 174.6, mgmt_clk 68.9 to 97.8 MHz |
-| Both images routed at full size on every seed | met in run 40 | run 40: all eight runs converged, router2 238 to 368 s; run 36 (release 1.0): shipping seeds 1 and 4 and upgrade seeds 1, 2 and 4 stopped at the 3,000 s limit |
-| Release rule (every clock and hold on the committed seed and one other) | not met | run 40: upgrade seed 1 is clean (every clock, hold, crossings, reset spreads, EBR check), the first run to be so; the committed upgrade seed 3 misses core_clk (88.9), rxa_clk and rxb_clk, and no shipping run is clean |
+| 150 MHz receive lane clocks | not met | run 49 (release 1.1): rxa_clk 129.7 to 154.4 MHz, rxb_clk 130.0 to 150.0 MHz, both met on no run; committed seeds: shipping 2 at 142.9 and 143.0, upgrade 3 at 154.4 and 149.5. Run 44 (commit 2d1df61): rxa_clk 141.8 to 160.5, rxb_clk 137.0 to 157.4 MHz, both met on shipping seeds 2 and 3 |
+| 150 MHz transmit lane clocks | met on seven of eight runs | run 49: txa_clk 144.0 to 177.2 MHz (missed on shipping seed 4), txb_clk 168.2 to 188.1 MHz |
+| 90 MHz core clock, both images | shipping met on the committed seed, upgrade not | run 49: shipping 88.4 to 93.7 MHz (93.0 on the committed seed 2), upgrade 84.4 to 90.4 MHz (84.7 on the committed seed 3); run 44: upgrade 72.6 to 77.6 MHz before the transmit pointer's wait was decided a cycle ahead |
+| 125 MHz RGMII and 50 MHz management clocks | met on every run but one | run 49: gtx_clk 135.7 to 148.0, mgmt_clk 91.6 to 102.0 MHz, rgmii_rxc 132.8 to 179.3 MHz apart from rgmii_rxc[2] at 117.3 MHz on upgrade seed 3 (receive MAC state to its held byte over 8 columns) |
+| Both images routed at full size on every seed | met | run 49: all eight runs converged, router2 275 to 370 s; run 44: all eight, 236 to 322 s |
+| Release rule (every clock and hold on the committed seed and one other) | not met | run 49: no run is clean. Run 44 (commit 2d1df61) had shipping seed 3 clean, the first clean shipping run, and no clean upgrade run |
 | EBRs placed before placement, kept by the placer | met | run 36: every EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
 | Hold | met where analysed | run 36 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
 | Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | run 36: worst crossing 12.56 ns of 20.00 into mgmt_clk, worst reset spread 4.99 ns of 6.67; both checks have self-tests that fail on a known-bad case |
 | Floorplan judged by routed runs | plane regions not used, EBR sites used | run 25: plane regions cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks, so the release places without them; the EBR sites of flow/ebr_place.py are bound in every release run (doc/implementation.rst, Floorplan) |
-| Bitstreams and flash image | packed and assembled, no image meets its clocks | run 36: ecppack packed the three routed runs; `make flash` assembled the flash image from upgrade seed 3 and shipping seed 2, flow/flash_check.py passed it and failed its copy with a wrong jump. No bitstream of a run that meets every clock exists, and none is committed |
+| Bitstreams and flash image | packed and assembled, no image meets its clocks | run 49: ecppack packed all eight routed runs; `make flash` assembled the flash image from shipping seed 2 and upgrade seed 3, and flow/flash_check.py passed it and failed its copy with a wrong jump. No bitstream of a run that meets every clock exists, and none is committed |
 | Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI, with the receive clock watch's synchronizers |
 | Every port has its pin, bank and I/O standard; both images share pins and clock plan | met | `make pins`, nine bad constraint files rejected; `make images` compares the packed images of both, and its self-test rejects a changed standard |
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
-| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 48,623 TRELLIS_COMB and 87 DP16KD (run 36); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
-| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 56,626 TRELLIS_COMB and 115 DP16KD (run 36) |
+| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,714 TRELLIS_COMB and 87 DP16KD (run 49); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
+| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 57,700 TRELLIS_COMB and 115 DP16KD (run 49, present window); the deepened window synthesizes to 127 DP16KD (known issue 49) |
 | Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation against a forced far-end bit, synthesized once, not routed; known issue 48 | RTL of commit 14faec2, testbench of commit 2d40d64: the upgrade CI set passes 15 of 16 at both depths (build/tb_upgrade and build/tb_upgrade_1536, the listed test_rt_backlog_short_frames failing with 1,359 idle words at both); with +far_deep_forced=1 test_rt_window_fill stops at 1,120 words in 140 bursts with the 1,127-word limit in use, and test_rt_failover_prefetch passes on that window. Testbench of commit 2b77700: test_rt_window_fill passes at both depths and forced (1,024 words in 128 bursts without the far end's bit), and test_rt_lost_lock_backlog (port 0 TX FIFO peak 1,214 of 2,560 words on the deepened window) and test_rt_move_back pass at both depths. The Icarus four-state runs of both images pass on commit d7612fe. flow/synth.sh upgrade: 127 DP16KD of 208 (8 per link for replay, 10 per port TX FIFO), 41,250 LUT4, 4,205 CCU2C, 42,580 TRELLIS_FF, against 115, 40,543, 4,089 and 42,160 for the same flow with REPLAY_WORDS=1024 on commit d7612fe. Shipping test_smoke, test_xoff and test_move_back pass with the testbench of commit d7612fe |
 | Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
 | Error and recovery statistics | met | `make stats` with the tool of commit 5cd9fbf regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
-| Line coverage at least 90 % per image | met | run 36: shipping 94.1 % of 2,142 lines (43 tests), upgrade 92.6 % of 2,351 lines (59 tests); a reason for each of the 61 uncovered ranges in doc/coverage.rst. Only the two listed misses of known issue 33 failed, so `make coverage` fails |
-| Netlist smoke test, four-state runs | met | run 36: test_smoke on both synthesized netlists (tb/netlist_judge.py passes both) and the Icarus four-state run of both images |
-| Long runs at the stated rates (10 ms) | met | run 36: the six long runs pass; upgrade one plane 4.0948 Gb/s (99.80 %), shipping 4.0978 Gb/s, downstream 4.1038 Gb/s in both, no frame or packet lost (tb/README.rst) |
-| Shipping image frozen, release 1.0 | release 1.0 tagged, shipping not frozen | v1.0 on commit c80bbf9 from run 36. No routed run of the shipping image meets every clock, so it is not frozen and `make shipping-frozen` is not in CI. The tag message lists the unmet targets |
+| Line coverage at least 90 % per image | figures met, reasons not complete | run 49: shipping 94.8 % of 2,363 lines (47 tests), upgrade 93.2 % of 2,612 lines (64 tests); 23 of the 61 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
+| Netlist smoke test, four-state runs | met | run 49: test_smoke on both synthesized netlists (wrapper of commit 8cf156e) and the Icarus four-state run of both images |
+| Long runs at the stated rates (10 ms) | met | run 49: all eight pass; one plane 4.0978 Gb/s (shipping) and 4.0963 (upgrade), four ports of 64-byte frames on one plane 3.4698 Gb/s, 101.20 % of the offered load, in both images with no frame lost, downstream 4.1038 Gb/s in both (present window; not run on the deepened window) |
+| Shipping image frozen, releases 1.0 and 1.1 | releases made, shipping not frozen | release 1.1 is run 49, release 1.0 run 36 (Releases below). No shipping run of the final RTL meets every clock, so flow/shipping_freeze.txt is not committed and `make shipping-frozen` is not in CI; `make freeze-selftest` (in CI) fails a changed constraint, a changed cell, another yosys version and a missing freeze file |
 
 ## Releases
 
 | Version | Commit | Run record | Unmet targets |
 |---|---|---|---|
 | 1.0 | c80bbf9 | runs/36-release-v1.0.md | release rule (no committed seed meets every clock: shipping 2 misses rxa_clk, upgrade 3 misses core_clk and both receive lane clocks), design review finding 18 (short-frame backlog), LUT and EBR forecasts, shipping image not frozen |
+| 1.1 | 1e6a02a | runs/49-release-v1.1.md | release rule (no run meets every clock: receive lane clocks on every run, upgrade core_clk), design review finding 22 (mixed backlog), coverage reasons for 23 ranges, LUT and EBR forecasts, shipping image not frozen |
 
 ## Known issues
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz on the committed seeds. Run 40 (commit 542e28a) gives rxa_clk 130.9 to 159.7 MHz and rxb_clk 132.5 to 156.5 MHz over eight runs and meets both on shipping seed 1 and upgrade seed 1; run 36 (release 1.0) gave rxa_clk 130.5 to 138.9 MHz. Four distinct attempts were made: the shared word path with its pipeline cuts (runs 8, 10, 16 to 22), the plane regions (run 25), the distance changes of run 33 (lane-owned stages with S = 2 and pending bits beside the arbiter, staged training commands, each lane's word shifted to offset 0, EBRs bound beside the lane pins), and the closure changes of run 40 (the training controller's hold-off and two-stage decision, the word path's search a cycle ahead with a select copy per lane pair, the RX CDC FIFO's two-step pointer conversion). The training controller's stage 3 decision is gone from the worst paths. The limits in run 40 are the lane register block's counter read (regs.read_index to gather_add and take_read, 5 to 6 LUT levels, 7.04 to 7.64 ns), the word path's grant into its choice (8 levels, 7.61 ns), the RX CDC FIFO's write-side fill count (a 21-level carry chain, 7.43 ns), and the controller's lane number into its state read across 11 to 34 columns (t1_lane to t2_state, 6.90 to 7.40 ns). Since run 40 the controller's state RAM reads through four lane copies, every lane stage is kept from merging across lanes (lane 0's command stage drove lane 5's sequencer on upgrade seed 2, 136.1 MHz), and plane A has one lane stage instead of two; none of this has been routed whole (runs/draft-train-ooc.md).
-2. core_clk misses 90 MHz on the committed upgrade seed (88.9 MHz in run 40) and on three other runs of run 40 (82.7 to 89.0 MHz); the committed shipping seed meets it (92.4 MHz). The limits in run 40 are all in the queue: took_late into the walker's chain count (6 LUT levels, 11.24 to 11.99 ns), the chain count into an input slice 63 rows away, and the buffer's output group into a reader's data. The replay unit's reset and ack paths and the deframer's burst decision, the limits of runs 33 to 36, are gone from the worst paths.
-3. The queue misses its 120 MHz out-of-context aim on seed 1 (117.55 MHz, run 30) since the free list's take is registered: took_late drives the free list's push-or-RAM decision into its 11-bit RAM count (8.51 ns). The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh).
+1. The receive lane clocks miss 150 MHz. Run 49 (release 1.1) gives rxa_clk 129.7 to 154.4 MHz and rxb_clk 130.0 to 150.0 MHz, below run 44 (141.8 to 160.5 and 137.0 to 157.4 MHz, both met on shipping seeds 2 and 3). Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
+2. core_clk misses 90 MHz on the upgrade image's committed seed (84.7 MHz in run 49, 84.4 to 90.4 over four runs) and on shipping seed 1 (88.4); the committed shipping seed meets it (93.0). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back. The limit is now the TX CDC FIFO's write-side fill (cdc.wr_used) through the low-mark compare into the transmit pointer's read address, accepted_since and the framer's port_pending, 12 to 15 levels; the queue's context copy into took_decide (8 levels, upgrade seed 2) is next. The queue's took_late, walker and group select paths of run 40 are gone from the worst paths.
+3. The queue reaches 119.36 and 121.82 MHz out of context on seeds 1 and 2 (run 45), against its 120 MHz aim; seed 1 stops at link_chan to link_one. The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh). The copy checks of run 45 were seen to fail in a bench outside the repository.
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them; flow/crossing_check.py checks every routed crossing against the capture period on every run, and flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release.
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
@@ -149,7 +150,6 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 46. Findings 20 to 22 (doc/design_review.rst rows 55 to 57): the reader's request FIFO takes three requests and the framer holds three granted bursts (commit 25d18a2). The port TX FIFO's XOFF threshold is 464 words in both images and the move-back skid time 682 cycles, both set for the longer backplane of finding 23; test_skid_worst passes (404 words after a rise, 931 of 1,024 words for X + S + W). Finding 22 is not met: a backlog that repeats a 32-word burst behind three 8-word bursts takes at least 80 core cycles per group of 60 words (88 in the upgrade image) because the long burst is requested only when the first short burst starts, against 77.8 at the lanes' rate, so test_backlog_mixed_frames (118 idle control words in 169 bursts, seed 85) stays a listed miss and test_rt_backlog_mixed_frames (312 idle control words in 168 bursts, seed 157, counting the idle control words of acks, which the test does not set apart) fails outside CI. A shorter fetch or a fourth granted burst would change the skid, the failover drop and the request FIFO and needs a review of its own. The low mark of 22 words leaves 13 words of credit, which bridges a single such burst in the shipping image and not in the upgrade image; in the cycle model, backlogs with a tenth of their bursts from 1,518-byte frames get 6 to 9 idle control words per 600 bursts in the shipping image and 117 to 148 in the upgrade image at this mark, none at 13 words (doc/spec.rst, Low mark). These mixes were not simulated on the RTL. test_failover_three_grants and test_rt_failover_three_grants were not run on this change. The upstream drain of a move back (160 core cycles, 1.8 us) is shorter than the longer backplane's one-way path (2.32 us) and was not changed. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
 47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench both CI sets passed but for their listed misses; the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
 48. test_rt_cut_mark (upgrade CI set, seed 107) fails on commit 25d18a2: on plane A no placed request met a burst start, so no burst was cut after 0 data words (0 of 45 trials, 1 of 48 on plane B), and 15 upstream frames were dropped at the channel limit and counted in CHANNEL_DROPS where the test allows no loss. It passed before the three granted bursts and the low mark, and fails the same way on the three-burst RTL of commit c598290 (low mark 13 words under a full fill limit: 0 of 51 on plane A, 17 frames dropped) and on an intermediate binary with the low mark of 22 and no burst-on-its-way condition (15 dropped), so it came with the three granted bursts and the waits, not with the value of the mark. The test places each request a number of idle control words after the far end's word, and under the low mark the link writes idle control words only below 22 words or with no burst on its way, which may move those places; this was not confirmed, and the channel drops were not traced. It is a listed miss.
-47. test_rt_move_back fails on seed 401 of the release commit: a downstream packet of channel 12 arrives out of order 46 us after port 1 moved back to plane A, with every drop counter at 0 (tb/reruns.rst). Its 9 other seeds pass. The cause was not traced.
 49. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
     - The link model neither sends the deep-window bit nor picks its window from the line card's bit, so the line card runs its 1,024-word limit against it, and the deep limit ran only with the far end's bit forced at the receive lanes (+far_deep_forced=1). The capture of the far end's bit 35 in rx_word_path and link_rx_lanes is covered by no test. The harness checks the bit that the line card sends in every diagnostic word.
     - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
