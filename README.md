@@ -29,7 +29,7 @@ Outside CI:
 | `make -f tb/tb.mk tb-upgrade-full` | all 59 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
-| `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window (a 1,127-word limit in a 1,536-word buffer), built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt. `+far_window=1024` or `1127` sets the far-end model's window, and `+far_deep_forced=1` forces the far end's deep-window bit at the line card (tb/README.rst) |
+| `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window (a 1,127-word limit in a 1,536-word buffer), built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt. `+far_window=1024` or `1127` sets the far-end model's window, which the model advertises with the deep-window bit (tb/README.rst) |
 | `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur; 8 min 25 s on 2 threads on commit f55e019, each check under its 300 s limit) |
 | `make -C formal/murphi model-broken` | the fifteen broken model variants, each of which must be reported |
 | `make stats` | the link model's error and recovery statistics into doc/model_results.rst, at the present one-way path of 1.775 us and at the longer backplane's 2.315 us with the 1,127-word window (25 min 39 s on 2 threads with the tool of commit 5cd9fbf; STATS_ARGS takes other values) |
@@ -151,10 +151,10 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 48. test_rt_cut_mark (upgrade CI set, seed 107) fails on commit 25d18a2: on plane A no placed request met a burst start, so no burst was cut after 0 data words (0 of 45 trials, 1 of 48 on plane B), and 15 upstream frames were dropped at the channel limit and counted in CHANNEL_DROPS where the test allows no loss. It passed before the three granted bursts and the low mark, and fails the same way on the three-burst RTL of commit c598290 (low mark 13 words under a full fill limit: 0 of 51 on plane A, 17 frames dropped) and on an intermediate binary with the low mark of 22 and no burst-on-its-way condition (15 dropped), so it came with the three granted bursts and the waits, not with the value of the mark. The test places each request a number of idle control words after the far end's word, and under the low mark the link writes idle control words only below 22 words or with no burst on its way, which may move those places; this was not confirmed, and the channel drops were not traced. It is a listed miss.
 47. test_rt_move_back fails on seed 401 of the release commit: a downstream packet of channel 12 arrives out of order 46 us after port 1 moved back to plane A, with every drop counter at 0 (tb/reruns.rst). Its 9 other seeds pass. The cause was not traced.
 49. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
-    - The link model neither sends the deep-window bit nor picks its window from the line card's bit, so the line card runs its 1,024-word limit against it, and the deep limit ran only with the far end's bit forced at the receive lanes (+far_deep_forced=1). The capture of the far end's bit 35 in rx_word_path and link_rx_lanes is covered by no test. The harness checks the bit that the line card sends in every diagnostic word.
+    - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. None of the window tests (test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross, test_rt_move_back_rx_error, test_rt_flight_load) has run on the RTL of the deepened window: the three testbenches of this tree built, and no test of the upgrade CI set, upgrade_window.txt or the shipping CI set was run on it. The figures of the status row above come from earlier commits.
     - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
     - The hold release of a move back after a receive error (360 cycles) counts no lost ack, since that is an error on the other direction that this end cannot see. No test of finding 24 ran on this change.
-    - The deepened image's XOFF threshold is the shared one plus 409 words, 985 with the shared 576, so on the longer backplane it is 97 words short like every image (finding 23) until the shared threshold is at or below 479 words.
+    - The deepened image's XOFF threshold is the shared one plus 409 words, 873 with the shared 464, against the 888 that D - S - W allows on the longer backplane. No test has measured it.
     - CHANNEL_LIMIT's 704 pages cover the upgrade's outage of 250.6 us by 0.06 us.
     - Coverage, the long runs and the four-state run still build the upgrade RTL at its top-level default, the 1,024-word window, while make synth and the netlist smoke test take the 1,536-word image. Of these only the four-state runs ran on this change, and no route, no `make test` and none of the rest of upgrade_full.txt. The Murphi models, which have no window limit apart from the buffer, and `make stats` were not rerun.
     - IMAGE (16'h0001) reports the buffer, 1,536 words, not the limit.
