@@ -21,7 +21,7 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make release` | `make test`, then place and route of both images on seeds 1 to 4 side by side (static placer, router2, each run stopped and counted as not routed after PNR_TIME_LIMIT seconds, 3,000 by default), the per-unit synthesis figures and the release simulations on one pool of RELEASE_JOBS job slots (`nproc` by default): the eight routes take a slot each and start first, the long runs and netlist builds next, and the other simulations take every slot the routes leave and all of them once the routes end. Then the summary of every clock, hold, the routed crossing check and each reset's routed spread (flow/timing_summary.py, which judges the release rule), and the flash image. Each step keeps a stamp of the content of its inputs in build/ (flow/stage.py, and per test in tb/run_tests.py `--resume`), so a stopped `make release` goes on from its last finished step and a changed input redoes only what depends on it. `make stage-selftest` (in CI) shows both kinds of stamp failing on broken copies |
-| Committed seeds | SHIPPING_SEED 2 and UPGRADE_SEED 3 in the Makefile. Each converged in routing within the 3,000 s limit with the present EBR rules, in run 33 and in the release run of commit b44473c. Shipping seed 2 missed the fewest clocks of run 33. Upgrade seed 1, committed first because it also routed in run 33 (with no time limit), stood at 579 overused wires at iteration 590 when that release run stopped it, so the committed upgrade seed became 3 and the release resumed with its routes kept |
+| Committed seeds | SHIPPING_SEED 2 and UPGRADE_SEED 3 in the Makefile. A committed seed may be chosen from the final RTL's four routes; in release 1.1 (run 49) none of the eight routes meets every clock, so there is no clean seed to choose and the seeds stay as in release 1.0, where each converged within the 3,000 s limit |
 | `make pnr-runs`, `make pnr-summary` | the eight routed runs alone, and their summary into build/release_summary.md. Every run binds each EBR to its site before placement (flow/ebr_place.py) and fails if the placer moved one (flow/ebr_check.py, ebr_check.txt in the run folder); `PNR_EBR_PLACE=` leaves the EBRs to the placer |
 | `python3 flow/worst_paths.py LABEL=report.json ...` | each missed clock's worst path of nextpnr reports with its coordinates and routing share (`--all` for every clock) |
 | `make flash` | the 128 Mbit flash image with ecpmulti: the upgrade as primary at 0x000000, the shipping image as golden at 0x400000 and again as the alternate at 0x800000, checked by flow/flash_check.py, and a copy whose jump names the primary image that must fail |
@@ -125,7 +125,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. The replay pipeline model collapses the RTL's three-stage copy and descriptor pipelines into one cycle, admits from current counts where the RTL uses counts a cycle old, and runs one fixed window limit, so the deep-window bit of review finding 25 is not in it. The window limit is in the model and in the specification's replay pipeline rules; whether the RTL compares it before each burst is not checked by the model.
-24. Line coverage was measured on the RTL of release 1.0 (run 36): shipping 94.1 %, upgrade 92.6 %. Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached, since every lane shifts its word to offset 0 before its stages, and were left in the RTL. doc/coverage.rst was regenerated from the run's coverage files after the reasons file was moved to the present line numbers.
+24. Line coverage of release 1.1 (run 49): shipping 94.8 % of 2,363 lines, upgrade 93.2 % of 2,612 lines. 23 of its 61 uncovered ranges have no reason in tb/coverage_reasons.txt yet, mostly lines that moved or were added in the fifth closure round, so `make coverage` fails and doc/coverage.rst was not regenerated; it still holds release 1.0's note (94.1 % and 92.6 %). Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached and were left in the RTL.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
@@ -147,9 +147,9 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 43. Deframer, queue, classifiers and bridges: the burst decision is registered ahead of the store pointers and the store refuses a word with two places free (was one), which no test reaches. The CRC loop (64 data bits into crc_state) is still one cycle. The queue's and classifiers' own reset copies release two cycles after core_rst, one cycle before the first register request can reach them. Their splits were compared with the unsplit units in benches outside the repository; the top-level CI sets pass. flow/reset_copies.py counts flops per always block, so two single-flop copy blocks of one instance that yosys merged into one flop would pass.
 44. Transmit lanes: each lane's chunk is chosen a cycle ahead, so only a flop feeds held and the pin, and the word builder's selects and each lane's written flag are decided a cycle before the issue. The written flag is read with no forwarding, correct while a lane is issued 12 cycles or more after its previous issue (16 or 17 in operation), which only a simulation assertion checks; the diagnostic status bits are sampled one transmit cycle earlier. The comparison with the old lane logic was made with a bench outside the repository. Plane A's transmit FIFO is still spread over rows 46 to 82.
 45. Register hub: the access domain and the landing pick each have a kept copy per byte of the read data and the domain one for the lane register copy, from router2's heat maps of shipping seed 1 and upgrade seed 2 (runs/35-routing-heatmap.md), which put 79 to 90 % of the lasting overuse at the centre on those four nets of 128 to 142 loads. The heat maps were read over 11 minutes of routing each. Simulation checks compare every copy with its original.
-46. Findings 20 to 22 (doc/design_review.rst rows 55 to 57): the reader's request FIFO takes three requests and the framer holds three granted bursts (commit 25d18a2). The port TX FIFO's XOFF threshold is 464 words in both images and the move-back skid time 682 cycles, both set for the longer backplane of finding 23; test_skid_worst passes (404 words after a rise, 931 of 1,024 words for X + S + W). Finding 22 is not met: a backlog that repeats a 32-word burst behind three 8-word bursts takes at least 80 core cycles per group of 60 words (88 in the upgrade image) because the long burst is requested only when the first short burst starts, against 77.8 at the lanes' rate, so test_backlog_mixed_frames (118 idle control words in 169 bursts, seed 85) stays a listed miss and test_rt_backlog_mixed_frames (312 idle control words in 168 bursts, seed 157, counting the idle control words of acks, which the test does not set apart) fails outside CI. A shorter fetch or a fourth granted burst would change the skid, the failover drop and the request FIFO and needs a review of its own. The low mark of 22 words leaves 13 words of credit, which bridges a single such burst in the shipping image and not in the upgrade image; in the cycle model, backlogs with a tenth of their bursts from 1,518-byte frames get 6 to 9 idle control words per 600 bursts in the shipping image and 117 to 148 in the upgrade image at this mark, none at 13 words (doc/spec.rst, Low mark). These mixes were not simulated on the RTL. test_failover_three_grants and test_rt_failover_three_grants were not run on this change. The upstream drain of a move back (160 core cycles, 1.8 us) is shorter than the longer backplane's one-way path (2.32 us) and was not changed. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
+46. Findings 20 to 22 (doc/design_review.rst rows 55 to 57): the reader's request FIFO takes three requests and the framer holds three granted bursts (commit 25d18a2). The port TX FIFO's XOFF threshold is 464 words in both images and the move-back skid time 682 cycles, both set for the longer backplane of finding 23; test_skid_worst passes (404 words after a rise, 931 of 1,024 words for X + S + W). Finding 22 is not met: a backlog that repeats a 32-word burst behind three 8-word bursts takes at least 80 core cycles per group of 60 words (88 in the upgrade image) because the long burst is requested only when the first short burst starts, against 77.8 at the lanes' rate, so test_backlog_mixed_frames (118 idle control words in 169 bursts, seed 85) stays a listed miss and test_rt_backlog_mixed_frames (312 idle control words in 168 bursts, seed 157, counting the idle control words of acks, which the test does not set apart) fails outside CI. A shorter fetch or a fourth granted burst would change the skid, the failover drop and the request FIFO and needs a review of its own. The low mark of 22 words leaves 13 words of credit, which bridges a single such burst in the shipping image and not in the upgrade image; in the cycle model, backlogs with a tenth of their bursts from 1,518-byte frames get 6 to 9 idle control words per 600 bursts in the shipping image and 117 to 148 in the upgrade image at this mark, none at 13 words (doc/spec.rst, Low mark). These mixes were not simulated on the RTL. test_failover_three_grants and test_rt_failover_three_grants now force the case of finding 20 (reader A's request pick held until after the discard looks); both failed on commit 7426535 and on a copy with a two-entry request FIFO and passed on commit 25d18a2, and neither is in CI or ran in release 1.1. test_rt_ack_unsent fails on release 1.1 (coverage build): 3 bursts wait admitted and unsent where the test allows 1 or 2, which the third granted burst makes possible; the test's limit was not changed, and it is listed here, not in CI. The upstream drain of a move back is 224 core cycles (2.49 us) since commit 87b3378, above the longer backplane's one-way path of 2.32 us; the 15 cycles of margin are a choice, not derived. tests/known_misses.txt holds CI tests only, so the failures outside CI are recorded in tb/README.rst and the review table.
 47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench both CI sets passed but for their listed misses; the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
-48. test_rt_cut_mark (upgrade CI set, seed 107) fails on commit 25d18a2: on plane A no placed request met a burst start, so no burst was cut after 0 data words (0 of 45 trials, 1 of 48 on plane B), and 15 upstream frames were dropped at the channel limit and counted in CHANNEL_DROPS where the test allows no loss. It passed before the three granted bursts and the low mark, and fails the same way on the three-burst RTL of commit c598290 (low mark 13 words under a full fill limit: 0 of 51 on plane A, 17 frames dropped) and on an intermediate binary with the low mark of 22 and no burst-on-its-way condition (15 dropped), so it came with the three granted bursts and the waits, not with the value of the mark. The test places each request a number of idle control words after the far end's word, and under the low mark the link writes idle control words only below 22 words or with no burst on its way, which may move those places; this was not confirmed, and the channel drops were not traced. It is a listed miss.
+48. test_rt_cut_mark (upgrade CI set, seed 107) failed on the three-granted-burst RTL because the bursts now start a fixed 9 cycles after the releasing ack, while the test placed requests at least 12 idle control words after the far end's word, so no request met a burst start and no burst was cut after 0 data words; the long search then filled the queue pool and 15 frames were dropped and counted. The RTL follows the rule that a request meeting a start cuts the burst after 0 words. The test's floor went to 8 idle words and ports are topped up only while fewer than 24 frames are outstanding (commits ba8f4ba, 9a25fa1); it passes on seed 107 (1 cut after 0 words on plane A, 2 on B, no loss) and in `make test` of release 1.1, and was run on no other seed. A 0-word cut is now a one-cycle target.
 49. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
     - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. None of the window tests (test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross, test_rt_move_back_rx_error, test_rt_flight_load) has run on the RTL of the deepened window: the three testbenches of this tree built, and no test of the upgrade CI set, upgrade_window.txt or the shipping CI set was run on it. The figures of the status row above come from earlier commits.
     - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
@@ -157,6 +157,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
     - The deepened image's XOFF threshold is the shared one plus 409 words, 873 with the shared 464, against the 888 that D - S - W allows on the longer backplane. No test has measured it.
     - CHANNEL_LIMIT's 704 pages cover the upgrade's outage of 250.6 us by 0.06 us.
     - Coverage, the long runs and the four-state run still build the upgrade RTL at its top-level default, the 1,024-word window, while make synth and the netlist smoke test take the 1,536-word image. Of these only the four-state runs ran on this change, and no route, no `make test` and none of the rest of upgrade_full.txt. The Murphi models, which have no window limit apart from the buffer, and `make stats` were not rerun.
+    - doc/design_review.rst rows 59 to 61 still describe their tests as planned, and rows on the earlier 576-word threshold describe the RTL before it.
     - IMAGE (16'h0001) reports the buffer, 1,536 words, not the limit.
     - test_rt_failover_prefetch (known issue 26) fills the window in use with 8-word bursts, which on the deep limit is 1,120 of 1,127 words, so a 200-byte frame still waits.
     - The failover table and the receive clock stop figures are shared by both images and still use the present flight.
