@@ -63,8 +63,8 @@ Release 1.1 is run 49 (runs/49-release-v1.1.md): one `make release` on a clean c
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | the shipping CI set on commit 25d18a2 (tb/run_tests.py --jobs 2 beside other work, 41 min): 45 of 46 runs pass with the four-state run, and the one failure, test_backlog_mixed_frames (known issue 46), is listed in tests/known_misses.txt; `.ci/run`, the planted-bug check and synthesis were not run on this change. Before it, `.ci/run` on a clean checkout of commit 765d672 passed in 13 min 41 s, with 43 of 46 passing, three listed misses, and the 7 planted bugs each caught |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issue 17 and the miss of known issue 48 | the upgrade CI set (16 tests) on commit 25d18a2 with tb/run_tests.py --jobs 2: 15 pass, test_rt_backlog_short_frames among them; test_rt_cut_mark fails (known issue 48) and is listed. Before it, in the `.ci/run` of commit 765d672, 15 passed and test_rt_backlog_short_frames failed. On the release commit c80bbf9 all 59 tests of upgrade_full.txt ran in the coverage build (58 pass); upgrade_full.txt was not run on this change |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | `.ci/run` on a clean checkout of commit eca651d (the code of this README's commit) passed in 36 min 39 s beside another CI run: the shipping CI set with the four-state run passes apart from test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught; release 1.1's `make test` gave 63 of 64 with the same listed miss |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17 and 49 | the upgrade CI set (18 tests, test_rt_move_back seed 401 and test_rt_move_back_rx_error among them) passes 18 of 18 in the same `.ci/run`; the rest of upgrade_full.txt ran in release 1.1's coverage build on the present window, where test_rt_backlog_mixed_frames and test_rt_ack_unsent failed (known issue 46) |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
 | 150 MHz receive lane clocks | not met | run 49 (release 1.1): rxa_clk 129.7 to 154.4 MHz, rxb_clk 130.0 to 150.0 MHz, both met on no run; committed seeds: shipping 2 at 142.9 and 143.0, upgrade 3 at 154.4 and 149.5. Run 44 (commit 2d1df61): rxa_clk 141.8 to 160.5, rxb_clk 137.0 to 157.4 MHz, both met on shipping seeds 2 and 3 |
@@ -151,7 +151,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench both CI sets passed but for their listed misses; the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
 48. test_rt_cut_mark (upgrade CI set, seed 107) failed on the three-granted-burst RTL because the bursts now start a fixed 9 cycles after the releasing ack, while the test placed requests at least 12 idle control words after the far end's word, so no request met a burst start and no burst was cut after 0 data words; the long search then filled the queue pool and 15 frames were dropped and counted. The RTL follows the rule that a request meeting a start cuts the burst after 0 words. The test's floor went to 8 idle words and ports are topped up only while fewer than 24 frames are outstanding (commits ba8f4ba, 9a25fa1); it passes on seed 107 (1 cut after 0 words on plane A, 2 on B, no loss) and in `make test` of release 1.1, and was run on no other seed. A 0-word cut is now a one-cycle target.
 49. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
-    - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. None of the window tests (test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross, test_rt_move_back_rx_error, test_rt_flight_load) has run on the RTL of the deepened window: the three testbenches of this tree built, and no test of the upgrade CI set, upgrade_window.txt or the shipping CI set was run on it. The figures of the status row above come from earlier commits.
+    - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. Of the window tests only test_rt_move_back_rx_error ran on the merged RTL, in the upgrade CI set of the `.ci/run` of commit eca651d, where it passed; test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load have not run on the merged RTL, and neither has upgrade_window.txt or the upgrade CI set at the 1,536-word depth. The shipping CI set (47 of 48, the listed miss failing) and the upgrade CI set at the present depth (18 of 18) passed in that `.ci/run`. The figures of the status row above come from earlier commits.
     - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
     - The hold release of a move back after a receive error (360 cycles) counts no lost ack, since that is an error on the other direction that this end cannot see. No test of finding 24 ran on this change.
     - The deepened image's XOFF threshold is the shared one plus 409 words, 873 with the shared 464, against the 888 that D - S - W allows on the longer backplane. No test has measured it.
