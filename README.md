@@ -151,7 +151,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench both CI sets passed but for their listed misses; the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
 48. test_rt_cut_mark (upgrade CI set, seed 107) failed on the three-granted-burst RTL because the bursts now start a fixed 9 cycles after the releasing ack, while the test placed requests at least 12 idle control words after the far end's word, so no request met a burst start and no burst was cut after 0 data words; the long search then filled the queue pool and 15 frames were dropped and counted. The RTL follows the rule that a request meeting a start cuts the burst after 0 words. The test's floor went to 8 idle words and ports are topped up only while fewer than 24 frames are outstanding (commits ba8f4ba, 9a25fa1); it passes on seed 107 (1 cut after 0 words on plane A, 2 on B, no loss) and in `make test` of release 1.1, and was run on no other seed. A 0-word cut is now a one-cycle target.
 49. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
-    - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. Of the window tests only test_rt_move_back_rx_error ran on the merged RTL, in the upgrade CI set of the `.ci/run` of commit eca651d, where it passed; test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load have not run on the merged RTL, and neither has upgrade_window.txt or the upgrade CI set at the 1,536-word depth. The shipping CI set (47 of 48, the listed miss failing) and the upgrade CI set at the present depth (18 of 18) passed in that `.ci/run`. The figures of the status row above come from earlier commits.
+    - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. Of the window tests only test_rt_move_back_rx_error ran on the merged RTL, in the upgrade CI set of the `.ci/run` of commit eca651d, where it passed; test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load have not run on the merged RTL, and neither has upgrade_window.txt or the upgrade CI set at the 1,536-word depth. The shipping CI set (47 of 48, the listed miss failing) and the upgrade CI set (18 of 18) passed in that `.ci/run`. The figures of the status row above come from earlier commits.
     - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
     - The hold release of a move back after a receive error (360 cycles) counts no lost ack, since that is an error on the other direction that this end cannot see. No test of finding 24 ran on this change.
     - The deepened image's XOFF threshold is the shared one plus 409 words, 873 with the shared 464, against the 888 that D - S - W allows on the longer backplane. No test has measured it.

@@ -49,7 +49,7 @@ The RGMII receive clocks are 132.8 to 179.3 MHz, apart from rgmii_rxc[2] at 117.
 
 | Step | Result |
 |---|---|
-| Long runs, 10 ms | all eight pass: one plane 4.0978 Gb/s (shipping) and 4.0963 (upgrade); four ports of 64-byte frames on one plane 3.4698 Gb/s of 3.429 offered (101.20 %, 53.57 M words/s carried) in both images with no frame lost; downstream 4.1038 in both |
+| Long runs, 10 ms | all eight pass: one plane 4.0978 Gb/s (shipping) and 4.0963 (upgrade); four ports of 64-byte frames on one plane 3.4698 Gb/s of 3.429 offered (101.20 % of the offered load) in both images with no frame lost; downstream 4.1038 in both |
 | Four-state runs | pass on both images |
 | Netlist smoke | test_smoke passes on both synthesized netlists (commit 8cf156e wrapper) |
 | Coverage | shipping 2,241 of 2,363 lines (94.8 %, 47 tests), upgrade 2,435 of 2,612 (93.2 %, 64 tests); 61 uncovered ranges, 23 of them without a reason, so `make coverage` fails; failing tests in the coverage builds: test_backlog_mixed_frames (101 idle words), test_rt_backlog_mixed_frames (256) and test_rt_ack_unsent (3 bursts admitted and unsent where the test expects 1 or 2, which the third granted burst allows) |
