@@ -457,7 +457,7 @@ Port FIFOs, core side, port p at 16'h1600 + 16'h40 × p:
      - TX_FIFO_STATUS
      - R
      - 0
-     - 11:0 fill in words, 16 port_tx_xoff (also set while either side of the FIFO is in reset), 17 a packet is partly written
+     - 11:0 fill in words, 16 port_tx_xoff (also set while either side of the FIFO is in reset), the flag of the core_clk cycle before the fill of bits 11:0, 17 a packet is partly written
    * - 16'h01
      - TX_FIFO_DROPS
      - RC

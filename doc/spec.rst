@@ -107,7 +107,7 @@ Lock
      - Lost after
    * - Word lock (per lane)
      - 32 consecutive words with a valid framing field
-     - 16 invalid framing fields within 64 words
+     - 16 invalid framing fields in one block of 64 words, the blocks counted from lock
    * - Meta-frame lock (per lane)
      - 2 consecutive sync words 128 words apart
      - 4 consecutive sync positions without a good sync word
@@ -645,7 +645,7 @@ Each end counts a lost packet as a packet only if it saw that packet. The receiv
 A packet that is lost before the receiver has accepted its SOP burst is not counted as a packet.
 
 - In the shipping format a link error loses every burst that ends after the last control word that the receiver found good before the error, up to and including the first one that it finds good after it. The later bursts of a packet whose SOP burst was among them arrive without an open packet and are counted one by one in BURSTS_IGNORED. A packet whose bursts were all among them, such as a packet of one burst, leaves only the count of the error that lost it, in CRC24_ERRORS, FRAMING_ERRORS or ALIGN_LOSSES.
-- In the retransmit format the link loses nothing outside a restart, fallback or failover. The sender then counts the dropped window as bursts in WINDOW_LOST, so a packet whose bursts were all in the window shows only there.
+- In the retransmit format the link loses nothing outside a restart, fallback or failover. The sender then counts the dropped window as bursts in WINDOW_LOST, so a packet whose bursts were all in the window shows only there. At an activation or a fallback, the packets whose bursts cross the link between the two ends' changes of format may be lost, uncounted where their SOP burst was not accepted.
 - A reset of the core or gtx domain loses the packets held there without a count (see Domain resets).
 
 A testbench can therefore demand a packet count for every lost packet whose SOP burst was accepted. A packet whose SOP burst lies in the span of an injected link error, or in a dropped window, may be lost with only the counts above.

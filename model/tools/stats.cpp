@@ -384,7 +384,6 @@ int main(int argc, char **argv) {
           "The model follows the link format, the receive rules and the retransmission rules of the specification. "
           "Where the specification leaves a choice open, the model takes these:\n\n"
           "- Priority level 7 (channel mod 8) is the highest in the strict-priority scheduler.\n"
-          "- Word lock counts invalid framing fields in fixed blocks of 64 words from the moment of lock.\n"
           "- The receiver loads the scrambler state word after meta-frame lock and reloads it only after two "
           "mismatches in a row, so one bit error in a state word costs no meta-frame.\n"
           "- The deskew FIFOs are read whenever all eight hold a word, and a depth above 4 words loses alignment.\n"
