@@ -13,6 +13,7 @@ module burst_deframer #(
     input  wire        rx_aligned,
 
     input  wire [3:0]  accept,
+    output wire [3:0]  port_taken,      // accept after the guard
 
     output reg  [31:0] far_xon,
 
@@ -355,8 +356,8 @@ module burst_deframer #(
     // COMMIT
     // The guard keeps a newly accepted port silent until the other plane has
     // emptied its store, so the two planes never drive one port together.
-    // XON for the port goes out at once, since no answer to it can arrive
-    // within the guard time.
+    // The far end may answer XON at once, so the link core sends XON for the
+    // port only from port_taken, once the guard has ended.
     reg [7:0] guard_count [0:3];
     reg [3:0] accept_q;
     integer g;
@@ -371,6 +372,8 @@ module burst_deframer #(
             end else begin
                 accept_q[g]    <= 1'b1;
             end
+
+    assign port_taken = accept_q;
 
     reg [3:0] open_valid;
     reg [2:0] open_sub [0:3];

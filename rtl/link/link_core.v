@@ -151,13 +151,18 @@ module link_core #(
     // FLOW CONTROL SENT
     // Under hold-off the channel of the port's open packet stays XON, so a
     // move back always sees that packet end. FIFO XOFF has no such exception.
+    // XON waits for the deframer's guarded accept (port_taken), because a far
+    // end may start a packet as soon as it hears XON and the deframer refuses
+    // the port until its guard ends. accept_q still turns XON off in the
+    // cycle after a port leaves, as port_taken follows it a cycle late.
     wire [31:0] open_channel;
+    wire [3:0]  port_taken;
     reg  [31:0] near_xon;
     integer c;
 
     always @(posedge clk)
         for (c = 0; c < 32; c = c + 1)
-            near_xon[c] <= !rst && accept_q[c / 8] && !port_tx_xoff_q[c / 8]
+            near_xon[c] <= !rst && accept_q[c / 8] && port_taken[c / 8] && !port_tx_xoff_q[c / 8]
                          && (!holdoff_q[c / 8] || open_channel[c]);
 
     // OUTPUT BUFFER
@@ -301,6 +306,7 @@ module link_core #(
         .rx_valid         (rx_valid),
         .rx_aligned       (rx_aligned),
         .accept           (accept_q),
+        .port_taken       (port_taken),
         .far_xon          (far_xon),
         .dn_valid         (dn_valid),
         .dn_data          (dn_data),
