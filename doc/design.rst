@@ -248,10 +248,10 @@ Link core
 
 - burst_framer l takes bursts from its prefetch buffer and produces the link word stream, adding burst and idle control words with the CRC24 and the XON/XOFF calendar. It holds up to three granted bursts and raises the request for burst k + 3 when burst k starts. Where no whole burst is ready it waits while tx_fill and the output buffer hold 13 words or more and tx_limit is 32 (lanes_supplied), with its whole pipeline held, and writes an idle control word only below that. In the upgrade image the transmit pointer of retx_link follows the same rule. A burst whose port is not on the plane (accept low) is taken from the prefetch buffer unsent, also while tx_ready is low, and a dropped last burst is reported to FAILOVER_DROPS through window_packets. In the upgrade image retx_link drops such a burst instead, at its head stage below.
 - link_scheduler l chooses the next channel among those with chan_ready, whose port is on plane l (port_plane), and that the far end has XON. Strict priority between the eight levels, round robin between ports inside a level, one burst per grant.
-- burst_deframer l takes rx_word, checks the CRC24, takes far-end XON/XOFF from each control word with a good CRC24 (far_xon[31:0], all XOFF while rx_aligned is low), and delivers the packets of every port p with accept_l[p] high to the mac_port TX inputs. It has no back-pressure. A packet for a port that does not accept it, or that breaks the one-open-packet rule, is dropped and counted.
+- burst_deframer l takes rx_word, checks the CRC24, takes far-end XON/XOFF from each control word with a good CRC24 (far_xon[31:0], all XOFF while rx_aligned is low), and delivers the packets of every port p that it takes to the mac_port TX inputs. It takes port p once accept_l[p] has been high for 128 core_clk cycles (ACCEPT_GUARD) and shows it on port_taken[p]. It has no back-pressure. A packet for a port that does not accept it, or that breaks the one-open-packet rule, is dropped and counted.
 - The deframer holds each burst in a store of 64 words of 64 bits in LUT RAM until the control word that ends it has been checked. The store is four banks of 16 words, and each bank has its own registered copy of the write and read pointers (bits 5:0), loaded from the same next values as the pointers, and decodes its own write enable and read select from it. No pointer bit then reaches more than the 16 cells of one bank. A simulation check compares every copy with its pointer in every cycle. The burst decision (the CRC compare and the burst checks) is registered before it moves the pointers, and the data word is written a cycle later with it, so the compare and the pointer copies are a cycle apart. The store's room check therefore refuses a word while two places are free. The store stays in LUT RAM because an EBR would add a read cycle to the delivery path and 2 DP16KD per link, against the shipping image's 87 of 208.
 - At most one plane accepts a port at a time, so the top level ORs the two deframers' per-port outputs into each mac_port TX input (dn_valid, dn_data, dn_sop, dn_eop, dn_bytes, dn_error, no ready). A port TX FIFO that overflows drops the packet and counts it.
-- The XON/XOFF bits that framer l sends for channel c are 1 exactly when port c div 8 takes downstream packets from plane l, port_tx_xoff is low, and no move back holds it off (during a move back the channel with the port's open packet stays XON). The specification gives the reason port_tx_xoff has no exception.
+- The XON/XOFF bits that framer l sends for channel c are 1 exactly when port c div 8 takes downstream packets from plane l (accept and port_taken both high), port_tx_xoff is low, and no move back holds it off (during a move back the channel with the port's open packet stays XON). The specification gives the reason port_tx_xoff has no exception.
 
 Receive lanes
 ~~~~~~~~~~~~~

@@ -876,7 +876,7 @@ Where requests meet
      - They are summed into one step before the count takes them, so none is lost. A read in that cycle returns the count before them and the count keeps them.
    * - Port TX FIFO
      - words of both planes for one port
-     - Never in one cycle. A port is accepted by one plane at a time, and a newly accepting deframer keeps the port silent for 128 core_clk cycles (ACCEPT_GUARD) so that the other plane's store has emptied.
+     - Never in one cycle. A port is accepted by one plane at a time, and a newly accepting deframer keeps the port silent for 128 core_clk cycles (ACCEPT_GUARD) so that the other plane's store has emptied. The new plane sends XON for the port's channels only after that guard, 130 core_clk cycles after the move, and NEAR_XON shows them XOFF until then, so no packet sent under XON reaches the deframer inside the guard.
    * - ECC_INJECT
      - host write in the cycle in which an earlier injection is applied
      - The new injection is kept for the next write, and the applied one clears.

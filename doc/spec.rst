@@ -222,6 +222,8 @@ The deframer holds each burst until the control word that ends it has been check
 - A downstream packet shorter than 60 bytes or longer than 1,996 bytes is dropped and counted in LENGTH_DROPS.
 - Packets of a port that does not take packets from this plane are dropped at their SOP and counted in WRONG_PLANE_DROPS.
 
+A plane takes a port's packets only 128 core_clk cycles (ACCEPT_GUARD) after the port has moved to it, and stops within two core_clk cycles of the port leaving. The guard keeps the port silent until the other plane's deframer has delivered or dropped what it holds, so the two planes never write one port TX FIFO in the same cycle. A traffic manager may start a packet as soon as it hears XON, so the framer sends XON for the port's channels only once the guard has ended (see Downstream flow control).
+
 The traffic manager's receiver follows the same rules, without the one-open-packet rule, since upstream bursts of different channels interleave freely.
 
 Burst boundaries
@@ -249,7 +251,7 @@ Downstream flow control
 
 The XON/XOFF bit that framer l sends for channel c of port p is 1 exactly when all of these hold:
 
-- port p takes downstream packets from plane l,
+- port p takes downstream packets from plane l, that is, p is on plane l and the deframer's guard since the move has ended (see Receiving packets),
 - port_tx_xoff[p] is low,
 - no move back holds the port off, or channel c holds the port's open packet during a move back.
 
@@ -510,7 +512,7 @@ When a plane fails while the other is in service, every port on it moves to the 
 - Upstream, a packet of the port that is partly sent on the failed plane has its rest discarded from the queue, and in the upgrade image every packet not fully acknowledged on the failed plane is dropped with the window. Both are counted in FAILOVER_DROPS, one count per packet. The dropped window holds at most 1,127 words with the deepened window (1,024 with the present one), so at most 140 bursts of 8 words (128) and as many packets, which the link core reports in one cycle on its 11-bit count. The surviving plane's scheduler takes the port's channels as soon as the discard is done, and not before, because a burst requested earlier would carry the rest of a packet whose head went out on the failed plane. Packets that have not started stay in their queues and go out on the new plane in order.
 - The failed plane's framer drops every burst of the port that it has been granted and has not started, at most three in its prefetch buffer, whatever the state of its lanes or of its restart handshake. In the upgrade image these are the bursts not yet admitted to the replay buffer. Each packet whose last burst is dropped there is counted in FAILOVER_DROPS, except one that is already counted with the window, so every packet is counted once. Without the drop, a burst held by the handshake (upgrade image) or by a transmit lane in reset (shipping image) would go out on the failed plane once it came back, behind newer packets of its channel that the other plane had delivered.
 - The failed plane's link core starts a restart and drops its window, so nothing sent on it before the failover can arrive after packets sent on the new plane.
-- Downstream, the port takes packets only from the new plane, and the failed plane's open packets of the port are aborted and counted in that link's PACKETS_ABORTED. The new plane's framer sends XON for the port's channels from its next control word.
+- Downstream, the port takes packets only from the new plane, and the failed plane's open packets of the port are aborted and counted in that link's PACKETS_ABORTED. The new plane's deframer takes the port's packets once its guard of 128 core_clk cycles has ended, and its framer sends XON for the port's channels from the next control word after that.
 
 More generally, a framer never starts, or admits into the replay buffer, a burst of a port that is not on its plane. A move back never meets the rule, because step 1 below waits until the old plane holds no burst of the port. Every channel therefore moves at a packet boundary, and per-channel order holds. The 1 ms limit closes as follows.
 
@@ -529,12 +531,14 @@ More generally, a framer never starts, or admits into the replay buffer, a burst
      - 0.1 us
    * - discard of partly sent packets, one page per cycle for at most 32 channels of 32 pages, 1,024 core_clk cycles
      - 11.4 us
+   * - the new plane's guard and XON set, 130 core_clk cycles from the move
+     - 1.4 us
    * - XON on the new plane reaches the far end: 67 words to the right calendar entry (1.0 us) and the one-way path (1.7 us)
      - 2.7 us
    * - Total, far-end link down, the slowest cause
-     - 341.7 us
+     - 343.1 us
 
-A lost clock is seen within two monitor windows (1,024 mgmt_clk cycles, 20.5 us), lost alignment within 57.2 us plus 256 us, and an ack time-out within 256 us of the last ack, so every cause closes within 1 ms with at least 658 us to spare.
+A lost clock is seen within two monitor windows (1,024 mgmt_clk cycles, 20.5 us), lost alignment within 57.2 us plus 256 us, and an ack time-out within 256 us of the last ack, so every cause closes within 1 ms with at least 656 us to spare.
 
 Move back
 ~~~~~~~~~
@@ -543,7 +547,7 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
 
 1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 224 core_clk cycles (2.49 us) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged. The drain must outlast the one-way path of the longer backplane (2.318 us, 208.6 cycles), so that the port's last burst has reached the far end's deframer before the port can flip. We add 15 cycles (0.17 us) of margin. The drain was 160 cycles (1.8 us) when it was set for the present backplane's 1.775 us.
 2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay. After a receive error the skid time starts only once the far end's replay hold can have ended, 360 core_clk cycles after the return to accepting (see Hold release below).
-3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
+3. The port's plane then flips in one cycle, and the new plane's scheduler takes the port's channels. Its framer sends XON for them once its deframer takes the port, 130 core_clk cycles after the flip.
 
 A packet belongs to a plane only once the far end has started it. A packet that the far end queued toward the old plane and had not started by the flip goes out on the new plane, in order with the rest of its channel. Kept back for the old plane, it would wait there under XOFF and go out when the port next moves back, after newer packets of its channel sent on the other plane. The line card takes it then from the port's current plane, so the reorder would pass every drop counter. The traffic-manager model of the testbench takes such packets back once the port has flipped.
 
