@@ -352,7 +352,7 @@ module link_core #(
             wire [64:0] retx_word;
             wire        retx_word_valid;
             wire [3:0]  port_window;
-            wire        hold_release;
+            wire        replay_due;
 
             always @(posedge clk)
                 if (rst)
@@ -389,6 +389,7 @@ module link_core #(
                 .duplicate      (duplicate),
                 .dropped_words  (dropped_words),
                 .burst_accepted (burst_accepted),
+                .cut_burst      (cut_burst),
                 .retx_valid     (retx_valid),
                 .retx_fields    (retx_fields),
                 .seq_active     (seq_active),
@@ -405,7 +406,7 @@ module link_core #(
                 .ack_timeout    (ack_timeout),
                 .window_packets (window_packets),
                 .discarding     (retx_discarding),
-                .hold_release   (hold_release),
+                .replay_due     (replay_due),
                 .status         (retx_status),
                 .ecc_inject     ((write_req && offset == 8'h05) ? reg_wdata[3:0] : 4'd0),
                 .reg_read       (read_req),
@@ -417,7 +418,7 @@ module link_core #(
             assign send_word    = retx_word;
             assign send_valid   = retx_word_valid;
             assign port_up_open = framer_up_open | port_window;
-            assign port_dn_open = deframer_dn_open | {4{retx_discarding | rx_fault | hold_release}};
+            assign port_dn_open = deframer_dn_open | {4{rx_fault | replay_due}};
         end else begin : shipping
             always @(posedge clk)
                 link_control <= 1'b0;

@@ -35,6 +35,7 @@ module retx_link #(
     input  wire        duplicate,
     input  wire [5:0]  dropped_words,
     input  wire        burst_accepted,
+    input  wire        cut_burst,
     input  wire        retx_valid,
     input  wire [15:0] retx_fields,
     output wire        seq_active,
@@ -56,7 +57,7 @@ module retx_link #(
     output reg         ack_timeout,
     output reg  [10:0] window_packets,  // packets dropped at a failure, one-cycle value
     output wire        discarding,
-    output wire        hold_release,    // far end's replay hold may not have ended yet
+    output wire        replay_due,      // a replay or the far end's held bursts may still come
 
     // STATUS AND REGISTERS
     output wire [2:0]  status,          // window full, in handshake, active
@@ -1215,6 +1216,35 @@ module retx_link #(
             end
         end
 
+    // REPLAY WATCH
+    // A replay starts at burst E once the far end honours a request, so a
+    // request made on a receive error, a return of alignment or a resume is
+    // watched until E is accepted or its answer time passes with no loss,
+    // which on an idle link means an empty replay. A renewal after a clean
+    // answer is not watched, since a replay that it starts follows a cut.
+    localparam [9:0] ANSWER_TIME = 10'd620;     // 6.89 us, below REQUEST_TIMEOUT
+    reg  answer_wait;                   // watched request not yet answered
+    reg  loss_seen;                     // receive error or cut since the watched request
+    reg  replay_doubt;
+
+    wire loss          = active_q && (rx_fault || seq_gap || cut_burst);
+    wire renewal       = timeout && !align_rise && !resume;
+    wire answer_next   = new_request ? !renewal || answer_wait || loss_seen || loss
+                       : answer_wait && !(request_sent && request_timer >= ANSWER_TIME);
+    wire loss_next     = !new_request && (loss_seen || (loss && discarding_q));
+    wire watch_ends    = clear || (!new_request && burst_accepted && active_q);
+
+    always @(posedge clk)
+        if (request_rst || watch_ends) begin
+            answer_wait  <= 1'b0;
+            loss_seen    <= 1'b0;
+            replay_doubt <= 1'b0;
+        end else begin
+            answer_wait  <= answer_next;
+            loss_seen    <= loss_next;
+            replay_doubt <= answer_next || loss_next;
+        end
+
     // FAR-END HOLD RELEASE
     // The far end starts no new burst from our request until our ack of the
     // replayed burst reaches it, so bursts that it granted under XON before
@@ -1223,16 +1253,21 @@ module retx_link #(
     // path and the far end's ack processing after the return to accepting.
     localparam [8:0] RELEASE_TIME = 9'd360;     // 4.0 us
     reg [8:0] release_count;
+    reg       release_busy;
 
     always @(posedge clk)
-        if (request_rst)
+        if (request_rst) begin
             release_count <= 9'd0;
-        else if (discarding_q)
+            release_busy  <= 1'b0;
+        end else if (discarding_q) begin
             release_count <= RELEASE_TIME;
-        else if (release_count != 9'd0)
+            release_busy  <= 1'b1;
+        end else if (release_count != 9'd0) begin
             release_count <= release_count - 9'd1;
+            release_busy  <= release_count != 9'd1;
+        end
 
-    assign hold_release = release_count != 9'd0;
+    assign replay_due = discarding_q ? replay_doubt : release_busy;
 
 `ifndef SYNTHESIS
     // SPLIT CHECKS
