@@ -384,7 +384,7 @@ A retransmit control word is taken in one cycle, which registers its ack's dista
 
 linecard_top sets WINDOW_WORDS from REPLAY_WORDS: 1,024 in the 1,024-word buffer, 1,127 in the 1,536-word buffer of the deepened window. With a limit below the buffer, admission also compares the burst's length with a registered count of the words left under the limit, which is the limit less the used count, taken in the cycle before like the free-word count. The limit is 1,127 words only while a register (window_deep) is set, which is loaded from the far end's deep-window bit when the sequence state is cleared and falls as soon as the bit is taken as clear. The bit arrives with the other far-end fields: rx_word_path carries bit 35 of each good diagnostic word through stages 6 to 9 in registers of its own, link_rx_lanes ANDs the eight lanes and passes the result through a synchronizer of its own, and retx_link takes it under the 8-cycle rule of the retransmit-capable bit. On the transmit side tx_word_builder, built with DEEP_WINDOW = 1, adds a diagnostic bit register that follows the retransmit-capable bit, and with DEEP_WINDOW = 0 it builds the diagnostic word as before.
 
-After the receiver returns to accepting, retx_link keeps hold_release high for 360 cycles, and the link core ORs it into port_dn_open with the receive fault and discarding flags, so a move back starts its skid time only after the far end's replay hold can have ended.
+retx_link raises replay_due while a replay can still bring a burst sent before a move's XOFF (specification, Replay watch), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, or by a receive error or a cut burst during the discard. It clears when the request has been out for 620 cycles with no such event, counted on the request time-out's timer, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release, so port_dn_open gains only a select between flops.
 
 retx_link takes core_rst itself and has five copies of it, one for each group of its loads: the transmit pointer with the word pipeline, the capability, admission, window and ack state, the receiver requests, the buffer copy with the descriptor write and read, and the events with the counters. Each copy is a kept flop, so all of them leave reset in the same cycle as the link core's own copy (Clock and reset plan in doc/implementation.rst).
 

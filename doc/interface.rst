@@ -283,7 +283,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - LINK_STATUS
      - R
      -
-     - 0 receive aligned (low while core_clk sees the plane's receive clock stopped), 1 far end reports its receive link up, 2 far end retransmit capable, 3 retransmission active, 4 restart handshake in progress, 5 window full, 6 receiver discarding after an error, 15:8 far-end lane status, 23:16 this end's lane status
+     - 0 receive aligned (low while core_clk sees the plane's receive clock stopped), 1 far end reports its receive link up, 2 far end retransmit capable, 3 retransmission active, 4 restart handshake in progress, 5 window full, 6 receiver discarding (a request of its own outstanding, also on an idle link after a resume or an error), 15:8 far-end lane status, 23:16 this end's lane status
    * - 16'h01
      - LINK_CONTROL
      - R/W

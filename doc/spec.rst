@@ -317,7 +317,7 @@ The receiver keeps E, the number of the burst it expects, and is either acceptin
 - The request stays outstanding until burst E is accepted, and every retransmit control word sent meanwhile carries the request flag, the same request number and ack field E. A new request number is taken only on a receive error while accepting, on the return of alignment, on the request time-out and on resuming from a restart.
 - The return of alignment always makes a new request, even while one is outstanding, because the replay asked for before may have been lost in the outage. The request made when the lock was lost stops the far end sending new bursts into the outage.
 - The request time-out is 720 core_clk cycles (8 us), counted from the first retransmit control word that carries the current request number. If burst E has not been accepted by then, the receiver makes a new request with the next number. This is the only way out of an error that arrives while a request is outstanding, such as a second error on the replayed burst or an error on the first burst after a resume. Without it the link hangs (retransmit_link.m, scenario 6). The timer stops while alignment is lost.
-- On an idle link the far end answers a request with an empty replay and sends nothing, so the request stays outstanding and the time-out renews it every 8 us until the next burst is accepted. Each renewal costs one retransmit control word sent at once, one count in REQUESTS_SENT and REQUEST_TIMEOUTS here and one in REQUESTS_HONOURED at the far end. It moves no data and starts no hold. On a link that stays idle after an error REQUEST_TIMEOUTS therefore rises by 125 per millisecond, which by itself shows no fault.
+- On an idle link the far end answers a request with an empty replay and sends nothing, so the request stays outstanding and the time-out renews it every 8 us until the next burst is accepted. Each renewal costs one retransmit control word sent at once, one count in REQUESTS_SENT and REQUEST_TIMEOUTS here and one in REQUESTS_HONOURED at the far end. It moves no data and starts no hold. On a link that stays idle after an error REQUEST_TIMEOUTS therefore rises by 125 per millisecond, which by itself shows no fault. A move back waits for such a request only until its answer time has passed (see Replay watch).
 - XON/XOFF bits are taken from every burst and idle control word with a good CRC24, also while discarding, and retransmit control words are acted on in every state.
 
 The 2-bit request number wraps, so a request can meet the number that the far end recorded only after three newer ones have all been lost, and then the next time-out moves past it. That costs time, not correctness, because the cut mark keeps a stale replay from being accepted.
@@ -542,7 +542,15 @@ Move back
 A write to MOVE_COMMAND moves a port to a plane in service without losing a packet. Steps 1 and 2 start together.
 
 1. Upstream, the port's channels get no new packet on the old plane, and packets already started there finish. The step is done in the shipping image 224 core_clk cycles (2.49 us) after the port's last burst left the framer, and in the upgrade image when every burst of the port is acknowledged. The drain must outlast the one-way path of the longer backplane (2.318 us, 208.6 cycles), so that the port's last burst has reached the far end's deframer before the port can flip. We add 15 cycles (0.17 us) of margin. The drain was 160 cycles (1.8 us) when it was set for the present backplane's 1.775 us.
-2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image the receiver must also be accepting, and every receive error on the old plane starts the skid time again, because a burst sent before the XOFF may still come as a replay. After a receive error the skid time starts only once the far end's replay hold can have ended, 360 core_clk cycles after the return to accepting (see Hold release below).
+2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image a burst sent before the XOFF may still come as a replay, so the old plane's receiver also holds the skid time at zero while a replay can still bring one (see Replay watch below):
+
+   - in the cycle of every receive error,
+   - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the request's answer time (620 core_clk cycles) has passed since its first retransmit control word with no receive error and no cut burst since the request,
+   - while it discards after a receive error or a cut burst that came later, until the next request has been answered in the same way,
+   - for the hold release of 360 core_clk cycles after it returns to accepting (see Hold release below).
+
+   A renewal by the request time-out after such an answer is not waited for. On an idle link, where the receiver keeps discarding with its request outstanding, the step is therefore done at most one answer time and one skid time after the last request that is waited for.
+
 3. The port's plane then flips in one cycle. The new plane's framer sends XON for the port's channels and its scheduler takes them.
 
 A packet belongs to a plane only once the far end has started it. A packet that the far end queued toward the old plane and had not started by the flip goes out on the new plane, in order with the rest of its channel. Kept back for the old plane, it would wait there under XOFF and go out when the port next moves back, after newer packets of its channel sent on the other plane. The line card takes it then from the port's current plane, so the reorder would pass every drop counter. The traffic-manager model of the testbench takes such packets back once the port has flipped.
@@ -577,6 +585,33 @@ The skid time is the worst time from the XON-to-XOFF change in our framer to the
      - 7.573 us, 682 core_clk cycles
 
 The skid time is 682 core_clk cycles (7.58 us). On the present backplane a move back therefore waits 98 cycles (1.09 us) longer than it must.
+
+Replay watch
+^^^^^^^^^^^^
+
+A replay starts at the receiver's expected burst E, and only when the far end honours a request. A far end that has sent burst E or later cuts its stream at the next word and resends from E, so the replay's first burst reaches this end within the answer time of the request's first retransmit control word. That burst is then accepted, or it arrives broken, which is a receive error (a loss of alignment included), or it is cut. When the answer time passes with none of these while the receiver still discards, the far end had nothing from E on to resend, because the request was an empty replay. It resends nothing later without a new request, so no burst sent before the XOFF can still come from it. This is the state of an idle link after a receive error or a resume (see Receiver).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - one-way path to the far end's deframer, on the longer backplane
+     - 2.318 us
+   * - far end's processing of the request, 9 core_clk cycles
+     - 0.100 us
+   * - the cut and the replayed burst, 5 stripe slots
+     - 0.558 us
+   * - one-way path back to the acceptance decision
+     - 2.318 us
+   * - a lost request and its repeat, an ack interval and a control-word slot
+     - 1.558 us
+   * - Total, rounded up to 620 core_clk cycles
+     - 6.89 us
+
+A renewal by the request time-out asks again for the same E. If the last request that was waited for was answered with no receive error and no cut burst since, nothing has been lost in between, so the far end answers the renewal with an empty replay or finds burst E already sent. A burst E that has left the far end whole arrives as a first sending and is accepted, which starts the hold release. A burst E still on its way out is cut, and the receiver then waits as after a receive error, until burst E is accepted or the next request has been answered. The renewal itself is not waited for, because a wait of 620 cycles and the skid time of 682 after it would not fit between two renewals 720 cycles apart, and the step would never be done on an idle link. For the same reason the answer time must stay below the request time-out.
+
+The skid time that follows the answer time is margin for it. A replayed burst E that arrives up to 682 cycles after the answer time still reaches the deframer before the flip, and its acceptance starts the hold release, so up to four more lost request words are covered. The wait ends at the answer time only while the receiver discards. A receiver that accepts burst E waits out the hold release instead.
 
 Hold release
 ^^^^^^^^^^^^
@@ -1229,6 +1264,9 @@ Timing constants
    * - skid time of a move back
      - 682 core_clk
      - 7.58 us
+   * - answer time of a request watched by a move back, upgrade image
+     - 620 core_clk
+     - 6.89 us
    * - hold release of a move back after a receive error, upgrade image
      - 360 core_clk
      - 4.00 us
