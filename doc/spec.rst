@@ -609,7 +609,7 @@ A replay starts at the receiver's expected burst E, and only when the far end ho
    * - Total, rounded up to 620 core_clk cycles
      - 6.89 us
 
-A renewal by the request time-out asks again for the same E. If the last request that was waited for was answered with no receive error and no cut burst since, nothing has been lost in between, so the far end answers the renewal with an empty replay or finds burst E already sent. A burst E that has left the far end whole arrives as a first sending and is accepted, which starts the hold release. A burst E still on its way out is cut, and the receiver then waits as after a receive error, until burst E is accepted or the next request has been answered. The renewal itself is not waited for, because a wait of 620 cycles and the skid time of 682 after it would not fit between two renewals 720 cycles apart, and the step would never be done on an idle link. For the same reason the answer time must stay below the request time-out.
+A renewal by the request time-out asks again for the same E. If the last request that was waited for was answered with no receive error and no cut burst since, nothing has been lost in between, so the far end answers the renewal with an empty replay or finds burst E already sent. A burst E that has left the far end whole arrives as a first sending and is accepted, which starts the hold release. A burst E still on its way out is cut, and the receiver then waits as after a receive error, until burst E is accepted or the next request has been answered. The renewal itself is not waited for, because a wait of 620 cycles and the skid time of 682 after it would not fit between two renewals 720 cycles apart, and the step would never be done on an idle link. The answer time must also stay below the request time-out, so that a renewal always finds the watched request answered and does not carry the wait on.
 
 The skid time that follows the answer time is margin for it. A replayed burst E that arrives up to 682 cycles after the answer time still reaches the deframer before the flip, and its acceptance starts the hold release, so up to four more lost request words are covered. The wait ends at the answer time only while the receiver discards. A receiver that accepts burst E waits out the hold release instead. The watch relies on the far end hearing the request, so a longer outage of the other direction of the link, which loses every repeat of the request and which this end cannot see, is not covered, in the same way as a lost ack is not counted for the hold release.
 
