@@ -260,7 +260,7 @@ Only the gearbox is per lane. Each lane_rx holds the DELAYF and its move sequenc
 
 - rx_word_path takes completed words round robin, one per cycle, and runs one pipeline for the link: inversion and descrambling, word type, meta-frame lock, the scrambler state check, CRC32 over the meta-frame and the diagnostic word. Each lane's state (lock state, position, missed sync words, scrambler state, CRC32) sits in an 8-entry LUT RAM, read in the cycle after the grant (the word multiplexer and the state read take the grant from registered copies) and written back four cycles later. The write-back stage carries the lane one-hot as well, so each lane's valid bit is set from its own bit and its own cleared flag.
 - rx_eye_train advances each lane's training state (8-entry LUT RAM) by one step as the lane's word passes the first stage, and sends DELAYF moves, bit slips and the hunt level back to the lane. It registers the word path's lane number and the lanes' staged flags on its own side before the state read. The state RAM is split into four groups of 22 bits, and each group reads with its own registered copy of the lane number and writes with its own copies of the write-back lane and enable, while the valid bits, the hold-off counters and the staged flags read a fifth copy. Routed runs had shown the single lane register driving the addresses of all 88 bits over 11 to 34 columns. The state is decoded one-hot in stage 2 together with the run and relock conditions. Stage 3 turns each branch of the state machine into an action term and registers a select per field and the commands, and stage 4 builds every field as an AND-OR of its selects, so neither stage has a priority chain. The state is written back four cycles after its read, and the lane's commands and flags are set from registers a cycle after stage 4. A per-lane hold-off counter, loaded as a command leaves, passes over a word of the lane that enters before the command's effect can come back through the stages.
-- rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
+- rx_deskew writes the words into one 32-entry LUT RAM, four words per lane, and reads a stripe in lane order once every lane holds a word. The sync flag that each entry keeps comes from rx_word_path, which sets it at a locked lane's sync position from the lane's count and, before lock, on a word that matches the sync word. Each lane's pointers, sync flags and arming take that lane's bit of a one-hot lane number, which rx_word_path registers beside the binary one, so no write decision decodes the lane. The stripe read keeps the lane read now one-hot and the next lane in a register of its own.
 - rx_regs keeps the 33 event counters in LUT RAM behind one read-modify-write pipeline of four stages (gather and RAM read, forward, sum, write), which a register read enters. A slot of the same counter one, two or three slots behind another takes the value from the pipeline, because the RAM does not hold it yet, and a simulation check compares every sum with a plain copy of the counters. The forward stage also registers the counter's upper 28 bits plus one, in four blocks of seven, and for each block whether every block below it is all ones, so the sum stage adds only 4 bits and picks each block by that carry and its flag before the answer multiplexer. The register latency is four rx_clk cycles from the block's input, plus the request stage in link_rx_lanes.
 
 The counter pipeline's selects and compares all start from flops. The block keeps three copies of the slot index (gather select, RAM address, valid select), each in a kept block, because yosys had merged the gather select into the RAM address copy and hung the gathers, the compares and the valid select on the net that addresses 33 words of LUT RAM. Every slot's compares against the slots one, two and three stages on are made a cycle early and registered: a scan slot's from the scan's next counter, which is a register of its own, and a request slot's from the counter of the address at the block's input, in separate flops, so that take_read has only the valid select in front of it. Each byte of the forwarding AND-OR takes its four selects from kept copies of its own, because one select flop for all 32 bits spread over 8 to 10 columns with 3.3 ns of routing in the route of shipping seed 1 on commit 2d1df61. The upper increment is split into four 7-bit blocks, so the longest carry behind the AND-OR is 4 cells (in the shipping netlist of commit c93361d 10 cells from a select copy to sum_upper_below, where 18 reached sum_upper_full on commit 2d1df61). None of this moves a slot, an answer or the latency. A simulation check holds the early compares to the compares of their own cycle. The unit bench tb/unit/lane_regs_tb.sv (make -C tb/unit lane-regs, part of make regaccess-check) drives random events (each counter at most once in 16 cycles), clearing reads, peeks and other accesses at least seven cycles apart, starts four counters below a long carry of the upper increment or near saturation, and requires every event to be read back exactly once and the saturating counter to read all ones. Copies with the scan slot's far compare or the request slot's landed compare made against the wrong stage, with the top block of the upper increment picked without the carry of the block below it, or without saturation must fail it. Out of context on seed 1 the lane unit reaches 185.6 MHz on commit c93361d, against 201.6 MHz on commit 2d1df61, whose worst path was in the deskew (runs/46-rx-counter-reset.md). Its worst path is now the counter sum from sum_value through the AND-OR and a 4-cell carry into sum_upper_below (5.39 ns, 3.44 ns of it routing), which abc maps with three cells for the AND-OR and three for the flag of the blocks below. Earlier out-of-context trials of an increment in two 14-bit halves joined in stage 3 (168.4 MHz on seed 1) and of the landed value and the RAM entry chosen in stage 1 (191.3 MHz) were dropped. Only a whole-device route shows whether the select copies take these paths off the worst list.

@@ -1209,6 +1209,8 @@ That is 2,173 words or 242.7 us. Each of the training's 38 commands is counted w
 Deskew
 ^^^^^^
 
+The lanes are aligned on their sync positions. A meta-frame-locked lane marks its sync position from its own word count, whatever word arrives there, and a lane that is not yet locked marks each word that matches the sync word. A damaged sync word on a locked lane therefore costs only that meta-frame's CRC32, one count in the lane's CRC32_ERRORS, and counts toward the 4 consecutive misses of Lock. It costs neither meta-frame lock nor alignment.
+
 Each lane has a region of 4 words in the link's deskew memory. A stripe is released once every lane holds its word, and the earliest lane must hold its words until its word of that stripe is read out. Lane word boundaries are at most 2 words (33.5 lane cycles) apart. A lane's word reaches the deskew memory 5 + S to 12 + S lane cycles after its holding register loads (7 to 14 on plane B, 6 to 13 on plane A), because it crosses S stages and the arbiter can put seven other lanes ahead of it. Every lane of a link has the same S, so the stages add no skew between the lanes of a link. A link whose lanes had different S would see its lane skew grow by the largest difference, up to 2 cycles at S of 1 to 3, and the wait below would grow by as much; this region was not recounted for that case. The release check and the stripe read add at most 10 cycles before the earliest lane's word is read. That lane's word therefore waits at most 33.5 + 7 + 10 = 50.5 lane cycles after it is written, and three more of its words, 16 or 17 cycles apart (50 cycles for three), can arrive in that time, so the region fills to exactly 4 words. A word written in the cycle its lane's oldest word is read is not an overflow. The region sits in LUT RAM.
 
 Timing constants

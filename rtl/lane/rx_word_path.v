@@ -303,7 +303,7 @@ module rx_word_path (
     end
 
     // LANE STATE
-    // 8 x 103 bits of LUT RAM, read in stage 1 (the cycle after the grant)
+    // 8 x 102 bits of LUT RAM, read in stage 1 (the cycle after the grant)
     // and written back at the end of stage 5, four cycles later. A lane's
     // words are 16 or 17 cycles apart and the arbiter can delay one by up to
     // 7, so a lane returns after 9 cycles at the earliest (10 with this
@@ -313,7 +313,7 @@ module rx_word_path (
     // entry without it reads as zero, which is the initial state (hunting, no
     // scrambler state). The bit is cleared by reset and by word lock loss, and a
     // write-back of a word read before such a clear is dropped.
-    localparam STATE_BITS = 103;
+    localparam STATE_BITS = 102;
 
     reg  [STATE_BITS-1:0] lane_state [0:7];
     reg  [7:0]            state_valid;
@@ -432,6 +432,7 @@ module rx_word_path (
     reg          s4_valid, s4_active, s4_control;
     reg          s4_hunt, s4_slot_sync, s4_slot_state, s4_slot_diag, s4_slot_framing, s4_first, s4_last;
     reg          s4_state_word, s4_diag;
+    reg          s4_locked_sync, s4_search_control;
 
     always @(posedge clk) begin
         s4_valid        <= s3_valid & ~rst;
@@ -452,6 +453,8 @@ module rx_word_path (
         s4_last         <= s3_last;
         s4_state_word   <= s3_control & (s3_payload[63:58] == STATE_TYPE);
         s4_diag         <= s3_control & (s3_payload[63:58] == DIAG_TYPE);
+        s4_locked_sync  <= (s3_state[1:0] == LOCK) & s3_slot_sync;
+        s4_search_control <= (s3_state[1:0] != LOCK) & s3_control;
         for (j = 0; j < 8; j = j + 1) begin
             s4_sync_bytes[j] <= s3_payload[8*j +: 8] == SYNC_WORD[8*j +: 8];
             s4_skip_bytes[j] <= s3_payload[8*j +: 8] == SKIP_WORD[8*j +: 8];
@@ -483,8 +486,14 @@ module rx_word_path (
     reg  [2:0]  s5_lane;
     reg  [7:0]  s5_lane_bit;
     reg         s5_valid, s5_active, s5_control;
-    reg         s5_hunt, s5_slot_sync, s5_slot_state, s5_slot_diag, s5_slot_framing, s5_first, s5_last;
+    reg         s5_hunt, s5_slot_sync, s5_slot_state, s5_slot_diag, s5_slot_framing, s5_last;
     reg         s5_sync, s5_skip, s5_state_word, s5_diag;
+
+    // Deskew aligns the lanes on out_sync. A locked lane takes it from its
+    // sync position, whatever word stands there, so that a damaged sync word
+    // fails only its meta-frame's CRC32 and cannot split a stripe. A lane not
+    // yet locked takes it from the sync word match.
+    reg         s5_sync_mark;
 
     always @(posedge clk) begin
         s5_valid        <= s4_valid & ~rst;
@@ -502,9 +511,9 @@ module rx_word_path (
         s5_slot_state   <= s4_slot_state;
         s5_slot_diag    <= s4_slot_diag;
         s5_slot_framing <= s4_slot_framing;
-        s5_first        <= s4_first;
         s5_last         <= s4_last;
         s5_sync         <= s4_control & (&s4_sync_bytes);
+        s5_sync_mark    <= s4_locked_sync | (s4_search_control & (&s4_sync_bytes));
         s5_skip         <= s4_control & (&s4_skip_bytes);
         s5_state_word   <= s4_state_word;
         s5_diag         <= s4_diag;
@@ -513,14 +522,12 @@ module rx_word_path (
     // STAGE 5: META-FRAME LOCK, SCRAMBLER STATE, CRC, WRITE-BACK
     // State fields: 1:0 lock state, 8:2 position of the next word, 10:9 missed
     // sync words, 68:11 scrambler state for the next word's keystream, 69 a
-    // scrambler state word was loaded, 101:70 CRC32, 102 the CRC started on a
-    // good sync word. The scrambler and CRC fields reach this stage already
-    // advanced over the word.
+    // scrambler state word was loaded, 101:70 CRC32. The scrambler and CRC
+    // fields reach this stage already advanced over the word.
     wire [1:0]  frame     = s5_state[1:0];
     wire [6:0]  slot      = s5_state[8:2];
     wire [1:0]  misses    = s5_state[10:9];
     wire        scrambler_loaded = s5_state[69];
-    wire        framed    = s5_state[102];
     wire        at_sync   = (frame == HUNT) ? s5_sync : s5_slot_sync;
     wire        load_state = (frame == LOCK) & s5_slot_state & s5_state_word;
 
@@ -568,14 +575,13 @@ module rx_word_path (
         endcase
     end
 
-    // The CRC runs only while the lane is meta-frame-locked after this word,
-    // and a meta-frame is checked only when it started on a good sync word
+    // Lock is gained only on a sync position, where the CRC restarts, so a
+    // meta-frame that ends while the lane is locked was covered whole and is
+    // checked, whether its sync word was good or not
     wire        locked_after = frame_next == LOCK;
     wire [31:0] crc_next     = s5_crc;
-    wire        framed_start = s5_first ? s5_sync : framed;
-    wire        framed_next  = locked_after & framed_start & ~s5_last;
 
-    wire [STATE_BITS-1:0] state_next = {framed_next, crc_next,
+    wire [STATE_BITS-1:0] state_next = {crc_next,
                                         load_state | scrambler_loaded,
                                         load_state ? s5_payload[57:0] : s5_stepped,
                                         misses_next, slot_next, frame_next};
@@ -674,10 +680,10 @@ module rx_word_path (
         out_lane_bit <= (s5_valid & s5_active & ~rst) ? 8'd1 << s5_lane : 8'd0;
         out_payload <= s5_payload;
         out_control <= s5_control;
-        out_sync    <= s5_sync;
+        out_sync    <= s5_sync_mark;
         out_drop    <= s5_skip | s5_hunt | s5_slot_framing;
 
-        s6_check  <= s5_valid & s5_active & ~rst & locked_after & framed_start & s5_last;
+        s6_check  <= s5_valid & s5_active & ~rst & locked_after & s5_last;
         s6_diag   <= (frame == LOCK) & s5_slot_diag & s5_diag;
         s6_crc    <= ~crc_next;
         s6_sent   <= s5_payload[31:0];

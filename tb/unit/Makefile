@@ -6,10 +6,10 @@ RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/
 BENCH   := $(HERE)/reg_access_tb.sv
 
 .PHONY: check regaccess regaccess-broken watch watch-broken train train-broken train-equiv word-path word-path-broken fifo fifo-broken \
-        lane-regs lane-regs-broken
+        lane-regs lane-regs-broken sync-damage sync-damage-broken
 
 check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken \
-       lane-regs lane-regs-broken
+       lane-regs lane-regs-broken sync-damage sync-damage-broken
 
 # Lane register buses at latency 1 and at 4
 regaccess:
@@ -154,6 +154,40 @@ word-path-broken-%:
 	vvp -n $(BUILD)/word_path_$*/word_path.vvp > $(BUILD)/word_path_$*/word_path.log 2>&1 || true
 	grep "FAIL" $(BUILD)/word_path_$*/word_path.log | head -3
 	grep -q "^word_path_tb: FAIL" $(BUILD)/word_path_$*/word_path.log
+
+# DAMAGED SYNC WORDS
+# Word path and deskew with lane 3's sync word damaged in 1, 2, 3 and 4
+# meta-frames in a row, lane 3 the latest lane (skew 33) and the earliest (0)
+SYNC_RTL := $(ROOT)/rtl/lane/rx_deskew.v
+
+sync-damage: sync-damage-skew-33 sync-damage-skew-0
+
+sync-damage-skew-%:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -P sync_damage_tb.DAMAGED_SKEW=$* -o $(BUILD)/sync_damage_$*.vvp \
+	    $(HERE)/sync_damage_tb.sv $(WORD_RTL) $(SYNC_RTL)
+	vvp -n $(BUILD)/sync_damage_$*.vvp > $(BUILD)/sync_damage_$*.log 2>&1; grep "^sync_damage_tb" $(BUILD)/sync_damage_$*.log
+	! grep -q "ERROR" $(BUILD)/sync_damage_$*.log
+	grep -q "^sync_damage_tb: PASS" $(BUILD)/sync_damage_$*.log
+
+# Copies the bench must fail: the sync flag taken from the sync word match
+# alone (match), and a meta-frame checked only when its sync word was good
+# (framed)
+EDIT_sync_match  := s/out_sync    <= s5_sync_mark;/out_sync    <= s5_sync;/
+EDIT_sync_framed := s/locked_after \& s5_last;/locked_after \& s5_last \& ~|misses;/
+
+sync-damage-broken: sync-damage-broken-match sync-damage-broken-framed
+
+sync-damage-broken-%:
+	rm -rf $(BUILD)/sync_damage_$*
+	mkdir -p $(BUILD)/sync_damage_$*
+	sed '$(EDIT_sync_$*)' $(WORD_RTL) > $(BUILD)/sync_damage_$*/rx_word_path.v
+	! cmp -s $(WORD_RTL) $(BUILD)/sync_damage_$*/rx_word_path.v
+	iverilog -g2012 -o $(BUILD)/sync_damage_$*/sync_damage.vvp $(HERE)/sync_damage_tb.sv \
+	    $(BUILD)/sync_damage_$*/rx_word_path.v $(SYNC_RTL)
+	vvp -n $(BUILD)/sync_damage_$*/sync_damage.vvp > $(BUILD)/sync_damage_$*/sync_damage.log 2>&1 || true
+	grep "FAIL" $(BUILD)/sync_damage_$*/sync_damage.log | head -3
+	grep -q "^sync_damage_tb: FAIL" $(BUILD)/sync_damage_$*/sync_damage.log
 
 # RECEIVE LANE FIFO
 # The read pointer converted in two steps and the fill formed from registered
