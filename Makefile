@@ -254,8 +254,10 @@ logic-print-selftest:
 hold-selftest:
 	sh flow/hold_selftest.sh $(BUILD)/hold
 
-# The routed crossing check must fail a capture through deep logic and pass a
-# registered crossing beside a deep asynchronous reset
+# The routed crossing check must fail a capture through deep logic and a fast
+# Gray count placed far from its slow synchronizer, pass a registered crossing
+# beside a deep asynchronous reset and the same count placed near, and refuse
+# a launching flop that it cannot trace
 crossing-selftest:
 	sh flow/crossing_selftest.sh $(BUILD)/crossing
 

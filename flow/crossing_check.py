@@ -7,7 +7,122 @@ import re
 import sys
 
 
+# SOURCES OF A NETLIST BIT
+# Output port of a clocked cell and the port of the clock that launches it
+CLOCKED_OUTPUTS = {
+    "TRELLIS_FF": lambda port: ("CLK", "CLKMUX"),
+    "DP16KD": lambda port: ("CLKA", "CLKAMUX") if port.startswith("DOA") else
+                           ("CLKB", "CLKBMUX") if port.startswith("DOB") else None,
+    "PDPW16KD": lambda port: ("CLKR", "CLKRMUX") if port.startswith("DO") else None,
+    "IDDRX1F": lambda port: ("SCLK", None) if port.startswith("Q") else None,
+    "IDDRX2F": lambda port: ("SCLK", None) if port.startswith("Q") else None,
+}
+COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "CCU2D", "INV", "$_TBUF_"}
+# Status outputs that no clock launches
+ASYNCHRONOUS_OUTPUTS = {("EHXPLLL", "LOCK"), ("EHXPLLL", "INTLOCK"), ("DELAYF", "CFLAG"), ("DELAYG", "CFLAG")}
+CONSTANTS = {"0", "1", "x", "z"}
 
+
+class Netlist:
+    def __init__(self, data):
+        tops = [module for module in data["modules"].values()
+                if int(str(module.get("attributes", {}).get("top", "0")), 2)]
+        if len(tops) != 1:
+            raise ValueError(f"{len(tops)} top modules")
+        self.module = tops[0]
+        self.cells = self.module["cells"]
+        self.drivers = {}
+        for name, port in self.module["ports"].items():
+            if port["direction"] in ("input", "inout"):
+                for bit in port["bits"]:
+                    self.drivers[bit] = ("pin", name)
+        for name, cell in self.cells.items():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for index, bit in enumerate(cell["connections"].get(port, [])):
+                        self.drivers[bit] = ("cell", name, port, index)
+        self.memo = {}
+
+    def port_bit(self, cell_name, port):
+        """The netlist bit at a routed cell's input, or None."""
+        cell = self.cells.get(cell_name)
+        if cell is None:
+            return None
+        connections = cell["connections"]
+        # nextpnr moves a flop's data input to the M pin when no LUT of its
+        # slice feeds it
+        if cell["type"] == "TRELLIS_FF" and port == "M" and "M" not in connections:
+            port = "DI"
+        match = re.fullmatch(r"(\D+)(\d+)", port)
+        if port in connections and len(connections[port]) == 1:
+            return connections[port][0]
+        if match and match.group(1) in connections:
+            bits = connections[match.group(1)]
+            if int(match.group(2)) < len(bits):
+                return bits[int(match.group(2))]
+        return None
+
+    def cell_edge(self, cell, mux):
+        return "negedge" if mux and cell["parameters"].get(mux, "").strip() == "INV" else "posedge"
+
+    def step(self, bit):
+        """The sources a bit reaches at once, and the bits whose sources it takes."""
+        if isinstance(bit, str) and bit in CONSTANTS:
+            return set(), []
+        driver = self.drivers.get(bit)
+        if driver is None:
+            return {("unknown", f"bit {bit} has no driver")}, []
+        if driver[0] == "pin":
+            return {("pin", driver[1])}, []
+        _, name, port, _ = driver
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind in CLOCKED_OUTPUTS:
+            clock = CLOCKED_OUTPUTS[kind](port)
+            if clock is None or clock[0] not in cell["connections"]:
+                return {("unknown", f"{kind} output {port} of {name}")}, []
+            return {("clock", cell["connections"][clock[0]][0], self.cell_edge(cell, clock[1]))}, []
+        inputs = [(input_port, bits) for input_port, bits in cell["connections"].items()
+                  if cell.get("port_directions", {}).get(input_port) == "input"]
+        if (kind, port) in ASYNCHRONOUS_OUTPUTS:
+            return {("pin", f"{name}.{port}")}, []
+        if kind in COMBINATIONAL:
+            return set(), [bit for _, bits in inputs for bit in bits]
+        if kind == "TRELLIS_DPR16X4" and port.startswith("DO"):
+            # The read is asynchronous, so the word comes from the write clock
+            # and the read address from its own source
+            write_clock = ("clock", cell["connections"]["WCK"][0], self.cell_edge(cell, "WCKMUX"))
+            return {write_clock}, [bit for input_port, bits in inputs if input_port.startswith("RAD") for bit in bits]
+        if kind in ("DELAYF", "DELAYG") and port == "Z":
+            return set(), list(cell["connections"]["A"])
+        return {("unknown", f"{kind} output {port} of {name}")}, []
+
+    def sources(self, bit):
+        """Every clock, pin or unknown driver whose paths reach a bit."""
+        stack = [(bit, False)]
+        pending = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.memo:
+                continue
+            leaves, inputs = self.step(current)
+            if not expanded and inputs:
+                pending.add(current)
+                stack.append((current, True))
+                stack.extend((item, False) for item in inputs if item not in self.memo and item not in pending)
+                continue
+            result = set(leaves)
+            for item in inputs:
+                if item in self.memo:
+                    result |= self.memo[item]
+                else:
+                    result.add(("unknown", f"combinational loop through bit {item}"))
+            self.memo[current] = frozenset(result)
+            pending.discard(current)
+        return self.memo[bit]
+
+
+# CROSSINGS OF THE REPORT
 def async_reset_flops(netlist):
     flops = set()
     for module in netlist["modules"].values():
@@ -17,90 +132,144 @@ def async_reset_flops(netlist):
     return flops
 
 
-def crossing_endpoints(report):
-    """Each register input that a path from another clock reaches.
+def register_inputs(report):
+    """Every timed register input with its arrivals.
 
-    nextpnr lists, for every register input, the arrival from each launching
-    clock, but names only the first launching clock of each net. An input
-    with more than one arrival, or whose one arrival comes from another clock,
-    takes a crossing. Its worst arrival is checked against the capture period,
-    which also bounds any same-clock arrival at that input.
+    nextpnr lists one arrival at a register input for each launching clock,
+    and names only the first launching clock of each net, so the launching
+    clocks are traced in the netlist and checked against these counts.
     """
     arrivals = {}
     for net in report["detailed_net_timings"]:
-        first_launch = net["event"]
         for end in net["endpoints"]:
             key = (end["cell"], end["port"])
-            entry = arrivals.setdefault(key, {"capture": end["event"], "launch": first_launch,
-                                              "count": 0, "worst": 0.0, "driver": net["driver"]})
+            entry = arrivals.setdefault(key, {"capture": end["event"], "first_launch": net["event"],
+                                              "captures": set(), "count": 0, "worst": 0.0,
+                                              "driver": net["driver"], "net": net["net"]})
+            entry["captures"].add(end["event"])
             entry["count"] += 1
             entry["worst"] = max(entry["worst"], max(end["delay"]))
-    crossing = {}
-    for key, entry in arrivals.items():
-        if entry["count"] > 1 or entry["launch"] != entry["capture"]:
-            crossing[key] = entry
-    return crossing
+    return arrivals
+
+
+def clock_names(report, netlist):
+    """The routed clock net of each netlist clock bit, from the timed flops."""
+    names, conflicts = {}, set()
+
+    def record(cell_name, event):
+        cell = netlist.cells.get(cell_name)
+        if event == "<async>" or cell is None or cell["type"] != "TRELLIS_FF":
+            return
+        bit = cell["connections"]["CLK"][0]
+        clock = event.split(" ", 1)[1]
+        if names.setdefault(bit, clock) != clock:
+            conflicts.add(bit)
+
+    for net in report["detailed_net_timings"]:
+        record(net["driver"], net["event"])
+        for end in net["endpoints"]:
+            record(end["cell"], end["event"])
+    return names, conflicts
+
+
+def launching_clocks(entry, cell, port, netlist, names, conflicts):
+    """The launch events of a register input, or the reason they are not known."""
+    bit = netlist.port_bit(cell, port)
+    if bit is None:
+        return None, f"{cell}.{port} is not in the netlist"
+    events = set()
+    for source in netlist.sources(bit):
+        if source[0] == "unknown":
+            return None, source[1]
+        if source[0] == "pin":
+            events.add("<async>")
+        elif source[1] in conflicts or source[1] not in names:
+            return None, f"clock bit {source[1]} has no single routed clock net"
+        else:
+            events.add(f"{source[2]} {names[source[1]]}")
+    first = entry["first_launch"]
+    if first not in events:
+        return None, f"the report launches it from {first}, which the netlist does not reach"
+    if entry["count"] > len(events) * len(entry["captures"]):
+        return None, f"{entry['count']} arrivals in the report against {len(events)} launching clocks traced"
+    return events, None
 
 
 def check(report_path, netlist_path, periods, clock_name, output):
     with open(report_path) as handle:
         report = json.load(handle)
     with open(netlist_path) as handle:
-        netlist = json.load(handle)
+        data = json.load(handle)
     if "detailed_net_timings" not in report:
         return [f"{report_path} has no detailed net timings"], []
-    resets = async_reset_flops(netlist)
-    cells = set()
-    for module in netlist["modules"].values():
-        cells.update(module["cells"])
+    try:
+        netlist = Netlist(data)
+    except (KeyError, ValueError) as error:
+        return [f"{netlist_path} is not a usable netlist ({error})"], []
+    resets = async_reset_flops(data)
     flops = {end["cell"] for net in report["detailed_net_timings"] for end in net["endpoints"]
              if re.search(r"_TRELLIS_FF_Q(_\d+)?$", end["cell"])}
-    missing = flops - cells
+    missing = {flop for flop in flops if flop not in netlist.cells}
     if not flops or missing:
         return [f"{netlist_path} does not match the routed design ({len(missing)} of {len(flops)} flip-flops missing)"], []
-    worst = {}
-    for (cell, port), entry in crossing_endpoints(report).items():
-        capture, launch = entry["capture"], entry["launch"]
-        if launch == capture:
-            launch = "several clocks"
-        if "<async>" in capture:
-            kind = "to a pin"
-        elif port == "LSR" and cell in resets:
-            kind = "reset assertion"
-        elif "<async>" in launch and entry["count"] == 1:
-            kind = "from a pin"
-        else:
-            kind = "data"
-        key = (kind, capture)
-        if entry["worst"] > worst.get(key, (0.0,))[0]:
-            worst[key] = (entry["worst"], launch, entry["driver"], cell, port)
+    names, conflicts = clock_names(report, netlist)
+
+    def period(event):
+        return periods.get(clock_name(event.split(" ", 1)[1]))
+
     def label(event):
-        if " " not in event or event == "several clocks":
+        if " " not in event:
             return event
         return f"{event.split(' ', 1)[0]} {clock_name(event.split(' ', 1)[1])}"
 
-    problems, rows = [], []
-    if not any(kind == "data" for kind, _ in worst):
+    problems, worst = [], {}
+    for (cell, port), entry in register_inputs(report).items():
+        capture = entry["capture"]
+        where = f"{entry['driver']} -> {cell}.{port}, net {entry['net']}"
+        if entry["count"] == 1 and entry["first_launch"] == capture:
+            continue
+        if "<async>" in capture:
+            kind, launch, bound = "to a pin", label(entry["first_launch"]), None
+        elif port == "LSR" and cell in resets:
+            kind, launch, bound = "reset assertion", label(entry["first_launch"]), None
+        else:
+            events, reason = launching_clocks(entry, cell, port, netlist, names, conflicts)
+            if events is None:
+                problems.append(f"crossing into {label(capture)} at {cell}.{port}: launching clock not "
+                                f"determined ({reason})")
+                kind, launch, bound = "undetermined", label(entry["first_launch"]), None
+            elif events == {"<async>"} and entry["count"] == 1:
+                kind, launch, bound = "from a pin", "<async>", None
+            else:
+                kind, bound = "data", None
+                launch = ", ".join(sorted(label(event) for event in events))
+                clocked = [event for event in events if event != "<async>"] + [capture]
+                unknown = [label(event) for event in clocked if period(event) is None]
+                if unknown:
+                    problems.append(f"crossing into {label(capture)} at {cell}.{port}: "
+                                    f"{', '.join(sorted(set(unknown)))} has no known period")
+                else:
+                    bound = min(period(event) for event in clocked)
+                    if entry["worst"] > bound:
+                        problems.append(f"crossing into {label(capture)}: {entry['worst']:.2f} ns "
+                                        f"exceeds the {bound:.2f} ns bound ({where}, from {launch})")
+        key = (kind, capture, launch)
+        if key not in worst or entry["worst"] > worst[key][0]:
+            worst[key] = (entry["worst"], bound, where)
+
+    if not any(kind == "data" for kind, _, _ in worst):
         problems.append("no clock-domain crossing found in the net timings")
-    for (kind, capture), (delay, launch, driver, cell, port) in sorted(worst.items()):
-        bound = None
-        if kind == "data":
-            clock = clock_name(capture.split(" ", 1)[1])
-            bound = periods.get(clock)
-            if bound is None:
-                problems.append(f"crossing into {capture}: capture clock {clock} has no known period")
-            elif delay > bound:
-                problems.append(f"crossing into {clock}: {delay:.2f} ns exceeds the {bound:.2f} ns period "
-                                f"({driver} -> {cell}.{port}, from {label(launch)})")
-        rows.append((kind, launch, capture, delay, bound, f"{driver} -> {cell}.{port}"))
+    rows = [(kind, launch, capture, delay, bound, where)
+            for (kind, capture, launch), (delay, bound, where) in sorted(worst.items())]
     with open(output, "w") as handle:
         for kind, launch, capture, delay, bound, where in rows:
             if kind == "data":
                 limit = f"{bound:.2f} ns" if bound else "unknown"
+            elif kind == "undetermined":
+                limit = "unknown, launching clock not determined"
             else:
                 limit = "none, asynchronous" if kind == "reset assertion" else "I/O budget"
-            handle.write(f"{kind} into {label(capture)}: {delay:.2f} ns from {label(launch)}, "
-                         f"bound {limit}, {where}\n")
+            handle.write(f"{kind} into {label(capture)}: {delay:.2f} ns from {launch}, bound {limit}, {where}\n")
     return problems, rows
 
 

@@ -222,8 +222,9 @@ def main():
         lines.append("")
     lines += [f"timing_summary: {problem}" for problem in all_problems]
     met = all(verdicts)
-    lines.append(f"release rule: {'met' if met else 'NOT met'} (every clock met, hold clean, crossings and reset "
-                 f"spreads within one period, on the committed seed and on at least one other, for every image)")
+    lines.append(f"release rule: {'met' if met else 'NOT met'} (every clock met, hold clean, crossings within the "
+                 f"smaller of their launch and capture periods, reset spreads within one period, on the "
+                 f"committed seed and on at least one other, for every image)")
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
         handle.write(text)
