@@ -32,21 +32,30 @@ class Netlist:
         self.module = tops[0]
         self.cells = self.module["cells"]
         self.drivers = {}
-        for name, port in self.module["ports"].items():
-            if port["direction"] in ("input", "inout"):
-                for bit in port["bits"]:
-                    self.drivers[bit] = ("pin", name)
         for name, cell in self.cells.items():
             for port, direction in cell.get("port_directions", {}).items():
                 if direction == "output":
                     for index, bit in enumerate(cell["connections"].get(port, [])):
                         self.drivers[bit] = ("cell", name, port, index)
+        # The input buffer of a bidirectional pin reads the pad, not the
+        # tristate driver that shares its netlist bit
+        for name, port in self.module["ports"].items():
+            if port["direction"] in ("input", "inout"):
+                for bit in port["bits"]:
+                    self.drivers[bit] = ("pin", name)
         self.memo = {}
 
     def port_bit(self, cell_name, port):
         """The netlist bit at a routed cell's input, or None."""
+        # nextpnr splits a LUT RAM into one cell per bit, whose WD input
+        # takes that bit of the word
+        ram = re.fullmatch(r"(.*)\$DPRAM_COMB(\d)", cell_name)
+        if ram and port == "WD":
+            cell_name, port = ram.group(1), f"DI{ram.group(2)}"
+        elif ram:
+            cell_name = ram.group(1)
         cell = self.cells.get(cell_name)
-        if cell is None:
+        if cell is None or (ram and cell["type"] != "TRELLIS_DPR16X4"):
             return None
         connections = cell["connections"]
         # nextpnr moves a flop's data input to the M pin when no LUT of its
@@ -136,19 +145,23 @@ def register_inputs(report):
     """Every timed register input with its arrivals.
 
     nextpnr lists one arrival at a register input for each launching clock,
-    and names only the first launching clock of each net, so the launching
-    clocks are traced in the netlist and checked against these counts.
+    but names only the launching clock of the first arrival of each net. The
+    other launching clocks are traced in the netlist and checked against
+    these counts.
     """
     arrivals = {}
     for net in report["detailed_net_timings"]:
-        for end in net["endpoints"]:
+        for index, end in enumerate(net["endpoints"]):
             key = (end["cell"], end["port"])
             entry = arrivals.setdefault(key, {"capture": end["event"], "first_launch": net["event"],
-                                              "captures": set(), "count": 0, "worst": 0.0,
+                                              "captures": set(), "delays": [], "named": None,
                                               "driver": net["driver"], "net": net["net"]})
             entry["captures"].add(end["event"])
-            entry["count"] += 1
-            entry["worst"] = max(entry["worst"], max(end["delay"]))
+            entry["delays"].append(max(end["delay"]))
+            if index == 0:
+                entry["named"] = max(end["delay"])
+    for entry in arrivals.values():
+        entry["count"] = len(entry["delays"])
     return arrivals
 
 
@@ -223,39 +236,58 @@ def check(report_path, netlist_path, periods, clock_name, output):
         return f"{event.split(' ', 1)[0]} {clock_name(event.split(' ', 1)[1])}"
 
     problems, worst = [], {}
+
+    def record(kind, capture, launch, delay, bound, where):
+        key = (kind, capture, launch)
+        if key not in worst or delay > worst[key][0]:
+            worst[key] = (delay, bound, where)
+
     for (cell, port), entry in register_inputs(report).items():
-        capture = entry["capture"]
+        capture, delays = entry["capture"], entry["delays"]
         where = f"{entry['driver']} -> {cell}.{port}, net {entry['net']}"
         if entry["count"] == 1 and entry["first_launch"] == capture:
             continue
         if "<async>" in capture:
-            kind, launch, bound = "to a pin", label(entry["first_launch"]), None
-        elif port == "LSR" and cell in resets:
-            kind, launch, bound = "reset assertion", label(entry["first_launch"]), None
-        else:
-            events, reason = launching_clocks(entry, cell, port, netlist, names, conflicts)
-            if events is None:
-                problems.append(f"crossing into {label(capture)} at {cell}.{port}: launching clock not "
-                                f"determined ({reason})")
-                kind, launch, bound = "undetermined", label(entry["first_launch"]), None
-            elif events == {"<async>"} and entry["count"] == 1:
-                kind, launch, bound = "from a pin", "<async>", None
-            else:
-                kind, bound = "data", None
-                launch = ", ".join(sorted(label(event) for event in events))
-                clocked = [event for event in events if event != "<async>"] + [capture]
-                unknown = [label(event) for event in clocked if period(event) is None]
-                if unknown:
-                    problems.append(f"crossing into {label(capture)} at {cell}.{port}: "
-                                    f"{', '.join(sorted(set(unknown)))} has no known period")
-                else:
-                    bound = min(period(event) for event in clocked)
-                    if entry["worst"] > bound:
-                        problems.append(f"crossing into {label(capture)}: {entry['worst']:.2f} ns "
-                                        f"exceeds the {bound:.2f} ns bound ({where}, from {launch})")
-        key = (kind, capture, launch)
-        if key not in worst or entry["worst"] > worst[key][0]:
-            worst[key] = (entry["worst"], bound, where)
+            record("to a pin", capture, label(entry["first_launch"]), max(delays), None, where)
+            continue
+        if port == "LSR" and cell in resets:
+            record("reset assertion", capture, label(entry["first_launch"]), max(delays), None, where)
+            continue
+        events, reason = launching_clocks(entry, cell, port, netlist, names, conflicts)
+        if events is None:
+            problems.append(f"crossing into {label(capture)} at {cell}.{port}: launching clock not "
+                            f"determined ({reason})")
+            record("undetermined", capture, label(entry["first_launch"]), max(delays), None, where)
+            continue
+
+        # The arrival that the report names is judged on its own clock, and
+        # the others together on the fastest of the clocks that remain
+        groups = [(events, delays)]
+        if entry["named"] is not None:
+            rest = list(delays)
+            rest.remove(entry["named"])
+            groups = [({entry["first_launch"]}, [entry["named"]])]
+            if rest:
+                groups.append((events - {entry["first_launch"]}, rest))
+        for launches, group in groups:
+            if launches == {capture}:
+                continue
+            if launches == {"<async>"} and len(group) == 1:
+                record("from a pin", capture, "<async>", group[0], None, where)
+                continue
+            launch = ", ".join(sorted(label(event) for event in launches))
+            clocked = [event for event in launches if event != "<async>"] + [capture]
+            unknown = sorted({label(event) for event in clocked if period(event) is None})
+            if unknown:
+                problems.append(f"crossing into {label(capture)} at {cell}.{port}: "
+                                f"{', '.join(unknown)} has no known period")
+                record("data", capture, launch, max(group), None, where)
+                continue
+            bound = min(period(event) for event in clocked)
+            if max(group) > bound:
+                problems.append(f"crossing into {label(capture)}: {max(group):.2f} ns "
+                                f"exceeds the {bound:.2f} ns bound ({where}, from {launch})")
+            record("data", capture, launch, max(group), bound, where)
 
     if not any(kind == "data" for kind, _, _ in worst):
         problems.append("no clock-domain crossing found in the net timings")

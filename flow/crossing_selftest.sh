@@ -3,9 +3,10 @@
 # The crossing check must fail on a capture through deep logic and pass on a
 # registered crossing whose deep logic only reaches an asynchronous reset. It
 # must fail on a Gray count from a fast clock whose bits arrive later than the
-# fast period but within the slow one, pass on the same count placed close to
-# its synchronizer, and refuse a crossing whose launching flop it cannot
-# trace. CROSSING_CHECK names another copy of the check to run instead.
+# fast period but within the slow one, also where the synchronizer mixes in a
+# value of its own clock, pass on the same count placed close to its
+# synchronizer, and refuse a crossing whose launching flop it cannot trace.
+# CROSSING_CHECK names another copy of the check to run instead.
 set -u
 out=${1:-build/crossing}
 check=${CROSSING_CHECK:-flow/crossing_check.py}
@@ -21,8 +22,9 @@ synthesize() {
     fi
 }
 
+# The static placer can stall on a small case, so each route has a time limit
 route() {
-    FLOORPLAN=$4 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$2.json" \
+    FLOORPLAN=$4 timeout 300 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$2.json" \
         --lpf $cases/$1.lpf --lpf-allow-unconstrained --placer static --seed 1 \
         --timing-allow-fail --report "$out/$3.report.json" --detailed-timing-report \
         ${4:+--pre-place flow/floorplan.py} --log "$out/$3.log" > /dev/null 2>&1
@@ -57,7 +59,7 @@ judge bad bad 1 "--period clk_a=20.0 --period clk_b=5.0"
 
 # FAST GRAY COUNT INTO A SLOW CLOCK
 # The same netlist placed twice: its synchronizer beside the count, and in the
-# far corner of the device, where the bits arrive in about 8.6 ns
+# far corner of the device, where the bits arrive in about 8.8 ns
 gray_periods="--period clk_fast=6.667 --period clk_slow=11.111"
 synthesize gray_pair gray ""
 for placement in near far; do
@@ -76,6 +78,21 @@ if [ -z "$far" ] || ! awk -v delay="$far" 'BEGIN { exit !(delay > 6.667 && delay
     echo "crossing_selftest: the far Gray count arrives in '${far}' ns, not between 6.67 and 11.11 ns"
     status=1
 fi
+
+# TWO LAUNCHING CLOCKS AT ONE INPUT
+# The first stage selects between the count and its own later stage. Placed
+# far, the count's arrival must fail on the fast period. Placed with the
+# count beside the first stage and the later stage far, only the slow
+# clock's own arrivals are long, and those nextpnr times against its period.
+synthesize gray_pair gray_select -DGRAY_SELECT
+route gray_pair gray_select gray_select_far $cases/gray_far.json
+route gray_pair gray_select gray_select_split $cases/gray_select_split.json
+judge gray_select gray_select_far 1 "$gray_periods"
+if ! grep -q "exceeds the 6.67 ns bound" "$out/gray_select_far.check.log"; then
+    echo "crossing_selftest: the far selected Gray count is not held to the 6.67 ns fast period"
+    status=1
+fi
+judge gray_select gray_select_split 0 "$gray_periods"
 
 # UNTRACEABLE LAUNCH
 # The Gray flops become a cell type that the check does not know
