@@ -475,7 +475,24 @@ nextpnr-ecp5 (0.11.1) analyses setup and hold between registers inside the devic
 
 nextpnr also times the I/O registers on their divided or fabric clock, as it times any flop: a small case of an IDDRX1F and an ODDRX1F on one pin clock reported the path from RXDATA1 into a fabric flop (0.50 ns clock-to-out, 0.88 ns routing) and from a fabric flop into TXDATA0 (0.10 ns setup). It does not analyse the pin side of an I/O register, the edge clock side of IDDRX2F and ODDRX2F, or the skew of one global clock between an I/O register and a fabric flop. The budgets below cover these.
 
-Every clock-domain crossing is one of the four kinds of the design notes. flow/crossing_check.py, which flow/timing_summary.py calls on every routed run, takes from nextpnr's detailed net timings every register input that a path from another clock reaches, and fails the run where the latest routed arrival exceeds the capture clock's period. This bounds every Gray pointer bit, synchronizer input and held bus. It writes the worst arrival into each clock to the run's crossings.txt. Paths from and to pins are marked there and left to the I/O budgets, and the assertion of an asynchronous reset is listed without a bound, because the synchronizer takes its release.
+Every clock-domain crossing is one of the four kinds of the design notes. flow/crossing_check.py, which flow/timing_summary.py calls on every routed run, takes from nextpnr's detailed net timings every register input that a path from another clock reaches. The bound of an arrival is the smallest period among the clocks that launch it and the clock that captures it. A Gray count stays safe only while the skew between its bits is below the period of the clock that steps it, so a pointer from a lane clock into core_clk is held to 6.67 ns and not to 11.11 ns. The check fails the run where a routed arrival exceeds its bound, and lists every such input with its nets.
+
+nextpnr gives one arrival at a register input for each launching clock, but it names the launching clock of only the first arrival of each net. The check therefore traces each input back through the synthesized netlist, across LUTs, carry and mux cells and the asynchronous read of LUT RAM, to the flip-flops, EBR ports, DDR input cells and pins that launch it. Each clock bit gets its routed clock net from the timed flip-flops on it. The arrivals are then judged as follows:
+
+- The arrival that nextpnr names is judged on its own clock and the capture clock. Where it is launched by the capture clock itself, it is left to nextpnr's own timing.
+- The other arrivals at that input are judged together on the fastest of the remaining launching clocks and the capture clock.
+- At an input that does not hold the named arrival of its net, every arrival is judged on the fastest of all its launching clocks and the capture clock.
+
+An input whose launching clocks cannot be determined fails the run. This covers a cell type or output that the trace does not know, a clock bit that no timed flip-flop names, and a report that names a launching clock or counts more arrivals than the trace finds. Note that a held bus gathered from several domains, such as the register hub's answer, is held to the fastest of them, which is stricter than its handshake needs.
+
+The check writes the worst arrival for each capture clock and set of launching clocks to the run's crossings.txt. Paths from and to pins are marked there and left to the I/O budgets, and the assertion of an asynchronous reset is listed without a bound, because the synchronizer takes its release.
+
+``make crossing-selftest`` (in CI, about 50 s) routes small cases, each placed by regions of flow/floorplan.py where its placement matters:
+
+- A capture through a multiplier must fail, and the same crossing registered first must pass.
+- A 4-bit Gray count on 150 MHz synchronized into 90 MHz must pass with its synchronizer beside it (0.92 ns). With the synchronizer in the far corner its bits arrive in 8.5 to 8.8 ns, within the 11.11 ns capture period but beyond the 6.67 ns launch period, and the check must fail.
+- The same count with a first stage that selects between the count and its own later stage must fail when placed far. Placed with the count beside the first stage and the later stage far, it must pass, because only the slow clock's own arrivals are long.
+- A copy of the netlist whose Gray flip-flops have a cell type the trace does not know must be refused as undetermined.
 
 Reset spread
 ~~~~~~~~~~~~
@@ -490,53 +507,80 @@ The register bridge drops or serves an access from its own two-flop copy of the 
 Routed crossings
 ----------------
 
-doc/crossings.rst lists the 97 crossing instances of the RTL: 11 reset synchronizers, 10 two-flop level synchronizers, 10 register bridges (toggle handshake with held data), 8 Gray-pointer FIFOs and 58 synchronizer registers inside units. No release run exists yet, so the routed figures below come from run 25 (runs/25-floorplan.md, commit 66a6192, free placement), on the committed seed of each image. They are the worst arrival into each capture clock that flow/crossing_check.py found, against one period of that clock.
+doc/crossings.rst lists the 97 crossing instances of the RTL: 11 reset synchronizers, 10 two-flop level synchronizers, 10 register bridges (toggle handshake with held data), 8 Gray-pointer FIFOs and 58 synchronizer registers inside units. The routed figures below come from run 50 (runs/50-crossing-bound.md), the RTL of commit eaf55bc on the committed seed of each image, with the EBRs bound and the rest placed freely. Each is the worst arrival into the capture clock that flow/crossing_check.py found, with the bound that it applies.
 
 .. list-table::
    :header-rows: 1
 
    * - Into
      - Bound (ns)
-     - Shipping seed 4 (ns)
-     - Upgrade seed 1 (ns)
-     - Worst path of shipping seed 4
-   * - core_clk
-     - 11.11
-     - 4.51 from gtx_clk
-     - 6.71 from gtx_clk
+     - Shipping seed 2 (ns)
+     - Upgrade seed 3 (ns)
+     - Worst path of shipping seed 2
+   * - core_clk from txa_clk, txb_clk
+     - 6.67
+     - 1.38, 1.38
+     - 1.55, 1.39
+     - TX CDC FIFO read pointer into its synchronizer
+   * - core_clk from rxa_clk, rxb_clk
+     - 6.67
+     - 1.75, 1.74
+     - 1.99, 2.38
+     - receive alignment into the status synchronizer
+   * - core_clk from gtx_clk
+     - 8.00
+     - 4.80
+     - 6.26
      - reset of a port TX FIFO bank into the EBR's RSTB
-   * - mgmt_clk
-     - 20.00
-     - 10.51
-     - 12.57
-     - held read data of the core's register bridge into the hub
+   * - core_clk from rgmii_rxc[0] to [3]
+     - 8.00
+     - 1.11 to 1.37
+     - 1.13 to 1.38
+     - RGMII RX FIFO write pointer into its synchronizer
+   * - core_clk from mgmt_clk
+     - 11.11
+     - 2.35
+     - 2.80
+     - register bridge write data into the domain
+   * - mgmt_clk from the register hub's answer
+     - 6.67
+     - 8.72
+     - 11.10
+     - answer select of the ten bridges into done_status
+   * - mgmt_clk, every other crossing
+     - 6.67 to 11.11
+     - within
+     - within
+     - lane copy and outcome flags of the hub
    * - gtx_clk
      - 8.00
-     - 2.19 from core_clk
-     - 2.05 from mgmt_clk
-     - Gray pointer of port 0's TX FIFO into its synchronizer
+     - 1.61 from mgmt_clk
+     - 2.07 from mgmt_clk
+     - register bridge address into the domain
    * - rgmii_rxc[0] to [3]
      - 8.00
-     - 1.42 to 1.85 from mgmt_clk
-     - 1.61 to 2.08
-     - register bridge address into the domain
+     - 1.34 to 1.65
+     - 1.60 to 2.44
+     - register bridge address and RX FIFO read pointer
    * - txa_clk, txb_clk
      - 6.67
-     - 1.97, 1.66 from rxa_clk, rxb_clk
-     - 2.12, 2.18
-     - receive lane status into the transmit lanes' synchronizer
+     - 1.99, 1.55 from mgmt_clk
+     - 1.69, 2.18 from rxa_clk, rxb_clk
+     - register bridge address into the domain
    * - rxa_clk, rxb_clk
      - 6.67
-     - 3.25, 2.10 from mgmt_clk
-     - 1.79, 2.48
+     - 2.25, 2.37 from mgmt_clk
+     - 2.28, 1.94 from mgmt_clk
      - register bridge address into the domain
 
-Seeds 1 to 3 of the shipping image stay within the same bounds (worst 9.75 to 11.40 ns into mgmt_clk). Two paths of crossings.txt touch pins: mdio into its synchronizer (3.02 ns) and the level that drives phy_reset_n (8.17 ns), which the MDIO budget and the static nature of the PHY reset cover. The assertion of every reset into another domain arrives within 3.56 to 6.87 ns in these two runs and is not bounded.
+Every Gray pointer meets its bound in both images with at least 5.0 ns to spare. The closest is plane B's RX CDC FIFO write pointer in the shipping image, 1.64 ns against 6.67 ns. The register hub's answer path does not. Each bridge holds its answer on its own clock, and the hub selects the answer of the domain it serves, byte by byte, into done_rdata, done_status and the late-data RAM on mgmt_clk. The bound of these inputs is the fastest bridge clock, 6.67 ns, and their arrivals reach 8.32 ns (32 inputs, shipping) and 7.53 ns where nextpnr names the clock (rxb_clk, upgrade). Where the hub's own mgmt_clk state shares the arrivals they reach 8.72 ns (shipping) and 11.10 ns (upgrade). In shipping seed 2 the bridges' answer flops lie within 25 columns and 20 rows of the capture flops, and their arrivals pass 3 to 8 LUT levels of the select. Where the hub's own state shares an input, nextpnr names only one arrival, so the hub's own 20 ns paths can be held to 6.67 ns with the others, and those figures bound the crossing arrivals from above.
+
+Three paths of crossings.txt touch pins: mdio into its synchronizer (3.52 and 3.71 ns), miso (3.91 and 4.39 ns) and the level that drives phy_reset_n (8.36 and 6.95 ns), which are left to the SPI and MDIO budgets below (computed on run 25, not on these runs) and to the static nature of the PHY reset. The assertion of every reset into another domain arrives within 0.69 to 8.14 ns in these two runs and is not bounded.
 
 External timing budgets
 -----------------------
 
-nextpnr-ecp5 reports no pin-to-register or register-to-pin figure, so each budget below is arithmetic. The device figures come from the Trellis database, ECP5 speed 8 (cells.json), by cell type. The routed figures come from run 25 as above. ``python3 flow/io_budget.py --report REPORT`` prints every table of this section from those sources and exits non-zero when a margin is negative. The figures below come from the reports of run 25 (build/free/shipping/seed1 to seed4 and build/free/upgrade/seed1, report.json), on commit 189c9db of the script, and every margin was positive in all five. It stops with "missing figure" when the database or the report lacks a figure it needs, and ``python3 flow/io_budget.py --self-test`` removes three cell types in turn from a copy of the database and checks that each copy is refused. It was refused all three times.
+nextpnr-ecp5 reports no pin-to-register or register-to-pin figure, so each budget below is arithmetic. The device figures come from the Trellis database, ECP5 speed 8 (cells.json), by cell type. The routed figures come from run 25 (runs/25-floorplan.md, commit 66a6192, free placement). ``python3 flow/io_budget.py --report REPORT`` prints every table of this section from those sources and exits non-zero when a margin is negative. The figures below come from the reports of run 25 (build/free/shipping/seed1 to seed4 and build/free/upgrade/seed1, report.json), on commit 189c9db of the script, and every margin was positive in all five. It stops with "missing figure" when the database or the report lacks a figure it needs, and ``python3 flow/io_budget.py --self-test`` removes three cell types in turn from a copy of the database and checks that each copy is refused. It was refused all three times.
 
 Device figures
 ~~~~~~~~~~~~~~
