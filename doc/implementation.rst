@@ -492,7 +492,7 @@ The check writes the worst arrival for each capture clock and set of launching c
 - A capture through a multiplier must fail, and the same crossing registered first must pass.
 - A 4-bit Gray count on 150 MHz synchronized into 90 MHz must pass with its synchronizer beside it (0.92 ns). With the synchronizer in the far corner its bits arrive in 8.5 to 8.8 ns, within the 11.11 ns capture period but beyond the 6.67 ns launch period, and the check must fail.
 - The same count with a first stage that selects between the count and its own later stage must fail when placed far. Placed with the count beside the first stage and the later stage far, it must pass, because only the slow clock's own arrivals are long.
-- A copy of the netlist whose Gray flip-flops have a cell type the trace does not know must be refused as undetermined.
+- Two copies of the netlist must be refused as undetermined: one whose Gray flip-flops have a cell type the trace does not know, and one whose Gray flip-flops are moved to the slow clock, so that the netlist disagrees with the clock that the report names.
 
 Reset spread
 ~~~~~~~~~~~~

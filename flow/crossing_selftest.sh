@@ -5,7 +5,8 @@
 # must fail on a Gray count from a fast clock whose bits arrive later than the
 # fast period but within the slow one, also where the synchronizer mixes in a
 # value of its own clock, pass on the same count placed close to its
-# synchronizer, and refuse a crossing whose launching flop it cannot trace.
+# synchronizer, and refuse a crossing whose launching flop it cannot trace or
+# whose netlist disagrees with the clock that the report names.
 # CROSSING_CHECK names another copy of the check to run instead.
 set -u
 out=${1:-build/crossing}
@@ -108,6 +109,25 @@ cp "$out/gray_near.report.json" "$out/gray_unknown.report.json"
 judge gray_unknown gray_unknown 1 "$gray_periods"
 if ! grep -q "launching clock not determined" "$out/gray_unknown.check.log"; then
     echo "crossing_selftest: the untraceable launch was not refused as undetermined"
+    status=1
+fi
+
+# The Gray flops move to the slow clock, so the netlist no longer agrees
+# with the clock that the report names
+python3 -c "
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+cells = netlist['modules']['gray_pair']['cells']
+slow = cells['seen_TRELLIS_FF_Q']['connections']['CLK']
+for cell_name, cell in cells.items():
+    if cell_name.startswith('gray_TRELLIS_FF'):
+        cell['connections']['CLK'] = slow
+json.dump(netlist, open(sys.argv[2], 'w'))
+" "$out/gray.json" "$out/gray_moved.json"
+cp "$out/gray_near.report.json" "$out/gray_moved.report.json"
+judge gray_moved gray_moved 1 "$gray_periods"
+if ! grep -q "launching clock not determined" "$out/gray_moved.check.log"; then
+    echo "crossing_selftest: the netlist that disagrees with the report was not refused"
     status=1
 fi
 
