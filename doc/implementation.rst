@@ -483,7 +483,7 @@ nextpnr gives one arrival at a register input for each launching clock, but it n
 - The other arrivals at that input are judged together on the fastest of the remaining launching clocks and the capture clock.
 - At an input that does not hold the named arrival of its net, every arrival is judged on the fastest of all its launching clocks and the capture clock.
 
-An input whose launching clocks cannot be determined fails the run. This covers a cell type or output that the trace does not know, a clock bit that no timed flip-flop names, and a report that names a launching clock or counts more arrivals than the trace finds. Note that a held bus gathered from several domains, such as the register hub's answer, is held to the fastest of them, which is stricter than its handshake needs.
+An input whose launching clocks cannot be determined fails the run. This covers a cell type or output that the trace does not know, a clock bit that no timed flip-flop names, and a report that names a launching clock or counts more arrivals than the trace finds. Every input that nextpnr times from its own clock alone is traced as well, and one whose trace reaches another clock fails the run, because it would be a crossing that nextpnr does not time. In run 50 the trace agreed with nextpnr on every such input that it could map, about 89,000 in the shipping image and 102,000 in the upgrade image. It cannot map the 184 inputs of the I/O registers, which nextpnr renames, so these are taken as the report gives them and their count is written to crossings.txt. Note that a held bus gathered from several domains, such as the register hub's answer, is held to the fastest of them, which is stricter than its handshake needs.
 
 The check writes the worst arrival for each capture clock and set of launching clocks to the run's crossings.txt. Paths from and to pins are marked there and left to the I/O budgets, and the assertion of an asynchronous reset is listed without a bound, because the synchronizer takes its release.
 
@@ -492,7 +492,7 @@ The check writes the worst arrival for each capture clock and set of launching c
 - A capture through a multiplier must fail, and the same crossing registered first must pass.
 - A 4-bit Gray count on 150 MHz synchronized into 90 MHz must pass with its synchronizer beside it (0.92 ns). With the synchronizer in the far corner its bits arrive in 8.5 to 8.8 ns, within the 11.11 ns capture period but beyond the 6.67 ns launch period, and the check must fail.
 - The same count with a first stage that selects between the count and its own later stage must fail when placed far. Placed with the count beside the first stage and the later stage far, it must pass, because only the slow clock's own arrivals are long.
-- Two copies of the netlist must be refused as undetermined: one whose Gray flip-flops have a cell type the trace does not know, and one whose Gray flip-flops are moved to the slow clock, so that the netlist disagrees with the clock that the report names.
+- Three copies of the netlist must be refused: one whose Gray flip-flops have a cell type the trace does not know, one whose Gray flip-flops are moved to the slow clock, so that the netlist disagrees with the clock that the report names, and one in which a later synchronizer stage takes its input from the count, a crossing that the report does not time.
 
 Reset spread
 ~~~~~~~~~~~~

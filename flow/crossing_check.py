@@ -13,6 +13,8 @@ CLOCKED_OUTPUTS = {
     "TRELLIS_FF": lambda port: ("CLK", "CLKMUX"),
     "DP16KD": lambda port: ("CLKA", "CLKAMUX") if port.startswith("DOA") else
                            ("CLKB", "CLKBMUX") if port.startswith("DOB") else None,
+    # 36 bits wide, port A only writes and every output bit is read on port B
+    "DP16KD_36": lambda port: ("CLKB", "CLKBMUX") if port.startswith("DO") else None,
     "PDPW16KD": lambda port: ("CLKR", "CLKRMUX") if port.startswith("DO") else None,
     "IDDRX1F": lambda port: ("SCLK", None) if port.startswith("Q") else None,
     "IDDRX2F": lambda port: ("SCLK", None) if port.startswith("Q") else None,
@@ -86,6 +88,8 @@ class Netlist:
         _, name, port, _ = driver
         cell = self.cells[name]
         kind = cell["type"]
+        if kind == "DP16KD" and int(str(cell["parameters"].get("DATA_WIDTH_B", "0")), 2) == 36:
+            kind = "DP16KD_36"
         if kind in CLOCKED_OUTPUTS:
             clock = CLOCKED_OUTPUTS[kind](port)
             if clock is None or clock[0] not in cell["connections"]:
@@ -185,11 +189,8 @@ def clock_names(report, netlist):
     return names, conflicts
 
 
-def launching_clocks(entry, cell, port, netlist, names, conflicts):
-    """The launch events of a register input, or the reason they are not known."""
-    bit = netlist.port_bit(cell, port)
-    if bit is None:
-        return None, f"{cell}.{port} is not in the netlist"
+def traced_events(bit, netlist, names, conflicts):
+    """The launch events that reach a netlist bit, or the reason they are not known."""
     events = set()
     for source in netlist.sources(bit):
         if source[0] == "unknown":
@@ -200,6 +201,17 @@ def launching_clocks(entry, cell, port, netlist, names, conflicts):
             return None, f"clock bit {source[1]} has no single routed clock net"
         else:
             events.add(f"{source[2]} {names[source[1]]}")
+    return events, None
+
+
+def launching_clocks(entry, cell, port, netlist, names, conflicts):
+    """The launch events of a register input, or the reason they are not known."""
+    bit = netlist.port_bit(cell, port)
+    if bit is None:
+        return None, f"{cell}.{port} is not in the netlist"
+    events, reason = traced_events(bit, netlist, names, conflicts)
+    if events is None:
+        return None, reason
     first = entry["first_launch"]
     if first not in events:
         return None, f"the report launches it from {first}, which the netlist does not reach"
@@ -235,7 +247,7 @@ def check(report_path, netlist_path, periods, clock_name, output):
             return event
         return f"{event.split(' ', 1)[0]} {clock_name(event.split(' ', 1)[1])}"
 
-    problems, worst = [], {}
+    problems, worst, untraced = [], {}, 0
 
     def record(kind, capture, launch, delay, bound, where):
         key = (kind, capture, launch)
@@ -245,7 +257,19 @@ def check(report_path, netlist_path, periods, clock_name, output):
     for (cell, port), entry in register_inputs(report).items():
         capture, delays = entry["capture"], entry["delays"]
         where = f"{entry['driver']} -> {cell}.{port}, net {entry['net']}"
+        # An input that nextpnr times from its own clock alone must trace to
+        # that clock, or the netlist holds a crossing that nextpnr does not time
         if entry["count"] == 1 and entry["first_launch"] == capture:
+            bit = netlist.port_bit(cell, port)
+            if bit is None:
+                untraced += 1
+                continue
+            events, reason = traced_events(bit, netlist, names, conflicts)
+            if events is None or events - {capture}:
+                reached = reason or ", ".join(sorted(label(event) for event in events - {capture}))
+                problems.append(f"input {cell}.{port} on {label(capture)} is timed from its own clock only, "
+                                f"but its netlist trace gives {reached}")
+                record("untimed", capture, reached, max(delays), None, where)
             continue
         if "<async>" in capture:
             record("to a pin", capture, label(entry["first_launch"]), max(delays), None, where)
@@ -299,9 +323,13 @@ def check(report_path, netlist_path, periods, clock_name, output):
                 limit = f"{bound:.2f} ns" if bound else "unknown"
             elif kind == "undetermined":
                 limit = "unknown, launching clock not determined"
+            elif kind == "untimed":
+                limit = "unknown, not timed by nextpnr"
             else:
                 limit = "none, asynchronous" if kind == "reset assertion" else "I/O budget"
             handle.write(f"{kind} into {label(capture)}: {delay:.2f} ns from {launch}, bound {limit}, {where}\n")
+        handle.write(f"{untraced} inputs timed from their own clock alone are not in the netlist and were "
+                     f"taken as the report gives them\n")
     return problems, rows
 
 

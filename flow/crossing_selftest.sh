@@ -5,8 +5,9 @@
 # must fail on a Gray count from a fast clock whose bits arrive later than the
 # fast period but within the slow one, also where the synchronizer mixes in a
 # value of its own clock, pass on the same count placed close to its
-# synchronizer, and refuse a crossing whose launching flop it cannot trace or
-# whose netlist disagrees with the clock that the report names.
+# synchronizer, and refuse a crossing whose launching flop it cannot trace,
+# whose netlist disagrees with the clock that the report names, or that the
+# report does not time at all.
 # CROSSING_CHECK names another copy of the check to run instead.
 set -u
 out=${1:-build/crossing}
@@ -128,6 +129,23 @@ cp "$out/gray_near.report.json" "$out/gray_moved.report.json"
 judge gray_moved gray_moved 1 "$gray_periods"
 if ! grep -q "launching clock not determined" "$out/gray_moved.check.log"; then
     echo "crossing_selftest: the netlist that disagrees with the report was not refused"
+    status=1
+fi
+
+# One synchronizer output flop takes its input from the Gray count in the
+# netlist only, so the netlist holds a crossing that the report does not time
+python3 -c "
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+cells = netlist['modules']['gray_pair']['cells']
+cells['gray_sync_TRELLIS_FF_Q']['connections']['DI'] = cells['gray_TRELLIS_FF_Q']['connections']['Q']
+json.dump(netlist, open(sys.argv[2], 'w'))
+" "$out/gray.json" "$out/gray_untimed.json"
+cp "$out/gray_near.report.json" "$out/gray_untimed.report.json"
+judge gray_untimed gray_untimed 1 "$gray_periods"
+if ! grep -q "is timed from its own clock only, but its netlist trace gives posedge clk_fast" \
+        "$out/gray_untimed.check.log"; then
+    echo "crossing_selftest: the crossing that the report does not time was not found"
     status=1
 fi
 
