@@ -53,6 +53,8 @@ A mend that adds no feature is a kept mgmt_clk register per bridge beside the hu
 
 The first version of the traced bound refused 33 inputs per image as undetermined. nextpnr splits a LUT RAM into one cell per bit (late_store...$DPRAM_COMB0 to 3, input WD), which the trace did not map, and the trace reached mdio's synchronizer through the pin's own tristate driver while nextpnr launches it from the pad. It also judged every arrival at an input on the fastest launching clock, so a held outcome flag one LUT from its gtx_clk bridge (1.92 ns) failed on the hub's own 9.17 ns mgmt_clk path. The check now maps the LUT RAM bits, reads a bidirectional pin from its pad and judges the arrival that nextpnr names on its own clock, which left no input undetermined and the 34 and 32 misses above.
 
+We then traced every input that nextpnr times from its own clock alone, about 89,000 (shipping) and 102,000 (upgrade). The trace reached another clock at 432 and 864 of them, the output registers of the RX CDC, RGMII RX and port TX FIFOs. Their EBRs are 36 bits wide, where every output bit is read on CLKB, and the trace had taken DOA from CLKA, the write clock. With that mended the trace agrees with nextpnr on every input it can map, so the check now fails any such input whose trace leaves its clock. The 184 inputs of the I/O registers cannot be mapped and are counted in crossings.txt. The final check gives the same 34 and 32 misses, in 4.5 and 5.4 s per run.
+
 ## Not run
 
 Seeds other than the committed ones, `make pnr-summary` over four seeds, the I/O budgets, the flash image and any simulation were not run. flow/timing_summary.py was run on these two runs with the other seeds absent, and it judged both images as failing.
