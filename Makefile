@@ -257,7 +257,7 @@ hold-selftest:
 # The routed crossing check must fail a capture through deep logic and a fast
 # Gray count placed far from its slow synchronizer, pass a registered crossing
 # beside a deep asynchronous reset and the same count placed near, and refuse
-# a launching flop that it cannot trace
+# a launch that it cannot trace or that nextpnr does not time
 crossing-selftest:
 	sh flow/crossing_selftest.sh $(BUILD)/crossing
 
