@@ -1594,6 +1594,19 @@ long long tb_throughput(int kind, int port, int field) {
 
 long long tb_link_load_words(int plane) { return static_cast<long long>(link_load_words[plane]); }
 
+// Downstream packet records by index: their number, state (0 pending, 1 at
+// the traffic manager, 2 sent, 3 delivered, -1 of bad length), channel and plane
+int tb_dn_packets() { return static_cast<int>(down_packets.size()); }
+
+int tb_dn_packet_state(int index) {
+  const DownPacket &packet = down_packets.at(static_cast<size_t>(index));
+  return packet.good ? packet.state : -1;
+}
+
+int tb_dn_packet_channel(int index) { return down_packets.at(static_cast<size_t>(index)).channel; }
+
+int tb_dn_packet_plane(int index) { return down_packets.at(static_cast<size_t>(index)).plane; }
+
 int tb_dn_pending(int port) {
   int count = 0;
   for (int channel = 8 * port; channel < 8 * port + 8; ++channel) count += static_cast<int>(down_pending[channel].size());

@@ -681,6 +681,7 @@ struct OutputRecord {
   int plane;
   OutputFate fate;
   uint64_t time;
+  uint64_t opened;  // its third word, which carries the tag
 };
 
 OutputPort deframer_ports[kPlanes][4];
@@ -896,6 +897,15 @@ void tb_rt_far_capable(int plane, int capable) {
   if (!capable)
     for (Stream &stream : streams[plane]) stream.numbering = false;
 }
+
+// The far end keeps the line card's capable bit as it took it for a while,
+// as when the diagnostic words of every lane are damaged
+void tb_rt_far_hold_capable(int plane, int nanoseconds) {
+  tb_report_note("plane %c: far end takes no capable bit for %.1f us", 'A' + plane, nanoseconds / 1000.0);
+  tb_far_end(plane).hold_far_retransmit(static_cast<uint64_t>(nanoseconds) * lc::kBitsPerMicrosecond / 1000);
+}
+
+void tb_rt_far_wait_after_fallback(int plane, int wait) { tb_far_end(plane).wait_after_fallback(wait != 0); }
 
 long long tb_rt_far_counter(int plane, const char *name) {
   const int index = counter_index(name);
@@ -1280,11 +1290,36 @@ void tb_rt_deframer_word(int plane, int port, int sop, int eop, int error, long 
   ++output.words;
   if (output.words == 3 && !output.tagged) {
     output.tagged = downstream_tag(output.tag_words, output.packet);
-    if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, kOutputOpen, static_cast<uint64_t>(time)};
+    if (output.tagged)
+      deframer_fates[output.packet] =
+          OutputRecord{plane, kOutputOpen, static_cast<uint64_t>(time), static_cast<uint64_t>(time)};
   }
   if (!eop) return;
   output.open = false;
-  if (output.tagged) deframer_fates[output.packet] = OutputRecord{plane, error ? kOutputErrorEnded : kOutputWhole, static_cast<uint64_t>(time)};
+  if (output.tagged) {
+    OutputRecord &record = deframer_fates[output.packet];
+    record = OutputRecord{plane, error ? kOutputErrorEnded : kOutputWhole, static_cast<uint64_t>(time), record.opened};
+  }
+}
+
+// Fate of a downstream packet at the deframer outputs: -1 never seen, 0 open,
+// 1 whole, 2 ended with an error
+int tb_rt_deframer_fate(int packet) {
+  auto found = deframer_fates.find(static_cast<uint32_t>(packet));
+  return found == deframer_fates.end() ? -1 : static_cast<int>(found->second.fate);
+}
+
+// Times at which the packet's head left the deframer and at which it ended
+// there, -1 if never
+long long tb_rt_deframer_opened(int packet) {
+  auto found = deframer_fates.find(static_cast<uint32_t>(packet));
+  return found == deframer_fates.end() ? -1 : static_cast<long long>(found->second.opened);
+}
+
+long long tb_rt_deframer_ended(int packet) {
+  auto found = deframer_fates.find(static_cast<uint32_t>(packet));
+  if (found == deframer_fates.end() || found->second.fate == kOutputOpen) return -1;
+  return static_cast<long long>(found->second.time);
 }
 
 }  // extern "C"

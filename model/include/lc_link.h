@@ -162,6 +162,15 @@ class Endpoint {
   // before the request would be.
   void stale_grants_after_hold(uint32_t channels, unsigned bursts);
   static constexpr uint64_t kGrantBits = 1139;  // one burst on the wire and three granted, 136 words
+  // Test hook: the far end's retransmit-capable bit is taken from no
+  // diagnostic word for the next `bits` bit times, as when a damaged word on
+  // every lane keeps the old value
+  void hold_far_retransmit(uint64_t bits) { far_retransmit_hold_ = now_ + bits; }
+  // Test hook: after a fallback no burst starts until no retransmit control
+  // word with a good CRC24 has arrived for kFallbackQuietBits, as the line
+  // card waits
+  void wait_after_fallback(bool wait) { fallback_wait_ = wait; }
+  static constexpr uint64_t kFallbackQuietBits = 1800;  // 270 core_clk cycles, 3 us
   uint32_t advertised_xon() const { return advertised_xon_; }
   uint32_t far_xon() const { return far_xon_; }
 
@@ -415,6 +424,9 @@ class Endpoint {
   unsigned stale_left_ = 0;
   uint64_t stale_sent_ = 0;
   int last_honoured_ = -1;
+  bool fallback_wait_ = false;
+  bool fallback_quiet_ = false;       // a fallback waits for the far end's retransmit control words to stop
+  uint64_t last_retransmit_heard_ = 0;
   bool release_pending_ = false;
   unsigned release_ack_ = 0;
   uint64_t release_due_ = 0;
@@ -436,6 +448,7 @@ class Endpoint {
   uint8_t far_lane_status_ = 0;
   bool far_link_status_ = false;
   int far_retransmit_ = -1;  // -1 until every lane has sent a good diagnostic word
+  uint64_t far_retransmit_hold_ = 0;
   uint8_t far_retransmit_lanes_ = 0;
   uint8_t far_reported_lanes_ = 0;
   int far_deep_ = -1;

@@ -328,9 +328,11 @@ void Endpoint::update_format() {
   if (want == retransmit_active_) return;
   if (want) {
     retransmit_active_ = true;
+    fallback_quiet_ = false;
     local_restart();
   } else {
     ++counters_.fallbacks;
+    fallback_quiet_ = fallback_wait_;
     clear_sequence_state();
     retransmit_active_ = false;
     initiator_ = Initiator::Idle;
@@ -419,6 +421,10 @@ int Endpoint::schedule_channel() const {
 bool Endpoint::select_burst() {
   // The format waits for the far end's first diagnostic word.
   if (config_.retransmit && far_retransmit_ < 0) return false;
+  if (fallback_quiet_) {
+    if (now_ - last_retransmit_heard_ < kFallbackQuietBits) return false;
+    fallback_quiet_ = false;
+  }
   if (retransmit_active_) {
     if (in_handshake()) return false;
     if (transmit_pointer_ != next_sequence_) {
@@ -754,7 +760,7 @@ void Endpoint::lane_word(int lane, uint64_t high, uint64_t low) {
         else far_deep_lanes_ &= ~(1 << lane);
         far_reported_lanes_ |= 1 << lane;
         if (far_reported_lanes_ == 0xFF) {
-          far_retransmit_ = far_retransmit_lanes_ == 0xFF;
+          if (now_ >= far_retransmit_hold_) far_retransmit_ = far_retransmit_lanes_ == 0xFF;
           far_deep_ = far_deep_lanes_ == 0xFF;
         }
       }
@@ -915,6 +921,7 @@ void Endpoint::core_word(uint64_t payload, bool control) {
       drop_burst();
       link_error(LinkError::Protocol);
     }
+    last_retransmit_heard_ = now_;
     handle_retransmit_control(payload);
     return;
   }
