@@ -1588,6 +1588,7 @@ module tb_top #(
   `include "tests/skid.svh"
   `include "tests/flight.svh"
   `include "tests/long_short.svh"
+  `include "tests/idle_fallback.svh"
 
   initial begin : unknown_test
     @(test_start);
