@@ -775,7 +775,7 @@ void Endpoint::lane_word(int lane, uint64_t high, uint64_t low) {
         else far_deep_lanes_ &= ~(1 << lane);
         far_reported_lanes_ |= 1 << lane;
         if (far_reported_lanes_ == 0xFF) {
-          far_retransmit_ = far_retransmit_lanes_ == 0xFF;
+          if (now_ >= far_retransmit_hold_) far_retransmit_ = far_retransmit_lanes_ == 0xFF;
           far_deep_ = far_deep_lanes_ == 0xFF;
         }
       }
