@@ -495,7 +495,9 @@ void down_add(int channel, int length, bool queue_at_tb) {
 // TRAFFIC MANAGERS
 
 struct Injection {
-  int kind = -1;  // 0 payload bit of a payload-slot word, 1 framing bit 64
+  int kind = -1;  // 0 payload bit of a payload-slot word, 1 framing bit 64, 2 payload bit of sync words
+  int words = 0;  // sync words still to damage, one a meta-frame
+  int bit = 0;    // payload bit flipped in each of them
 };
 
 struct TrafficManager {
@@ -504,7 +506,7 @@ struct TrafficManager {
   uint64_t tx_bits = 0;
   std::deque<uint32_t> at_endpoint[kChannels];
   Injection injection[kLanes];
-  uint64_t injected[kLanes][2][2];  // lane, kind, data word (1) or control word (0)
+  uint64_t injected[kLanes][3][2];  // lane, kind, data word (1) or control word (0)
   uint64_t last_header[kLanes];
   unsigned steps = 0;
   uint32_t xon = 0xFFFFFFFF;
@@ -1273,6 +1275,13 @@ int tb_tm_tx(int plane) {
       const uint64_t mask = 1ull << (3 - i);
       if (bit == 66) tm.last_header[lane] = 0;
       if (bit >= 64) tm.last_header[lane] = tm.last_header[lane] << 1 | ((out[lane] & mask) ? 1 : 0);
+      if (injection.kind == 2) {
+        if (position != 0 || bit != injection.bit) continue;
+        out[lane] ^= mask;
+        ++tm.injected[lane][2][0];
+        if (--injection.words == 0) injection.kind = -1;
+        continue;
+      }
       if (injection.kind < 0 || position < 3 || position > 126) continue;
       const bool data_word = (tm.last_header[lane] & 3) == 1;
       if ((injection.kind == 0 && bit < 64) || (injection.kind == 1 && bit == 64)) {
@@ -1379,8 +1388,23 @@ void tb_tm_open_rule(int plane, int obey) { traffic_manager[plane].endpoint->set
 
 void tb_tm_inject(int plane, int lane, int kind) { traffic_manager[plane].injection[lane].kind = kind; }
 
-// Injected errors on one lane: kind 0 payload bits, kind 1 framing bits;
-// word 1 data words, 0 control words, -1 both
+// One payload bit of each of the lane's next sync words, which stay control
+// words with a good framing field
+void tb_tm_inject_sync(int plane, int lane, int words) {
+  Injection &injection = traffic_manager[plane].injection[lane];
+  injection.kind = words > 0 ? 2 : -1;
+  injection.words = words;
+  injection.bit = random_below(64);
+}
+
+// A far end that answers XON sooner than the model's one-way path
+void tb_tm_answer_latency(int plane, int rx_latency_bits, int tx_fifo_words) {
+  traffic_manager[plane].endpoint->set_answer_latency(static_cast<unsigned>(rx_latency_bits),
+                                                      static_cast<unsigned>(tx_fifo_words));
+}
+
+// Injected errors on one lane: kind 0 payload bits, kind 1 framing bits,
+// kind 2 sync word bits; word 1 data words, 0 control words, -1 both
 long long tb_tm_injected(int plane, int lane, int kind, int word) {
   const TrafficManager &tm = traffic_manager[plane];
   uint64_t total = 0;
@@ -1564,6 +1588,16 @@ int tb_undelivered(int direction) {
     for (const DownPacket &packet : down_packets)
       if (packet.good && packet.state == kSent) ++count;
   }
+  return count;
+}
+
+// Good packets of the ports in the mask that left the traffic manager of
+// the plane and never reached their port
+int tb_dn_undelivered_from(int plane, int ports) {
+  int count = 0;
+  for (const DownPacket &packet : down_packets)
+    if (packet.good && packet.state == kSent && packet.plane == plane && ((ports >> port_of(packet.channel)) & 1))
+      ++count;
   return count;
 }
 

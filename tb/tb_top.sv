@@ -1525,6 +1525,7 @@ module tb_top #(
       end
     end
     lanes_stimulus();
+    sync_xon_stimulus();
     for (int plane = 0; plane < 2; plane++) lanes_apply(plane, 8'hFF);
     say($sformatf("%s, seed %0d: ref_clk %0.1f ppm, RXC %0.0f %0.0f %0.0f %0.0f ppm, far ends %0.0f %0.0f ppm", test,
                   seed, ref_offset, rxc_offset[0], rxc_offset[1], rxc_offset[2], rxc_offset[3], link_offset[0],
@@ -1588,6 +1589,7 @@ module tb_top #(
   `include "tests/skid.svh"
   `include "tests/flight.svh"
   `include "tests/long_short.svh"
+  `include "tests/sync_xon.svh"
 
   initial begin : unknown_test
     @(test_start);

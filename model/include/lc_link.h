@@ -1,6 +1,7 @@
 #ifndef LC_LINK_H
 #define LC_LINK_H
 
+#include <algorithm>
 #include <array>
 #include <cstddef>
 #include <cstdint>
@@ -155,6 +156,15 @@ class Endpoint {
   // deep-window bit, sent from the next diagnostic word; either end takes a
   // change only at its next restart
   void set_deep_window(bool deep) { config_.deep_window = deep; }
+  // Test hook for a far end that answers sooner than the budget's one-way
+  // path: its receive latency and the words its transmit FIFO keeps ahead of
+  // a new burst. The FIFO keeps at least one word and never grows past the
+  // size it was built for.
+  void set_answer_latency(unsigned rx_latency_bits, unsigned tx_fifo_words) {
+    config_.rx_latency_bits = rx_latency_bits;
+    const size_t room = tx_fifo_.size() - kLanes;
+    config_.tx_fifo_words = static_cast<unsigned>(std::max<size_t>(1, std::min<size_t>(tx_fifo_words, room)));
+  }
   // Test hook for a far end whose prefetch holds granted bursts: at its next
   // honoured request it notes which of these channels it heard XON in the
   // last kGrantBits, and once the hold of that replay ends it sends up to
