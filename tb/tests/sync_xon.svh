@@ -93,13 +93,14 @@
     bit [3:0] plane_ports = plane ? 4'b1100 : 4'b0011;
     int injected = 0, hits_before, falls, status;
     bit open_at_hit = 1'b0;
+    string traffic = in_flight ? " with a long packet open" : ", link idle";
     longint start;
     if (upgrade) rt_start();
     tb_set_option("no_loss", 1);
     say($sformatf("plane %s skews %0d %0d %0d %0d %0d %0d %0d %0d bits, %0d damaged sync words on lane %0d%s",
                   plane_name(plane), lane_skew[plane][0], lane_skew[plane][1], lane_skew[plane][2],
                   lane_skew[plane][3], lane_skew[plane][4], lane_skew[plane][5], lane_skew[plane][6],
-                  lane_skew[plane][7], words, SYNC_LANE, in_flight ? " with a long packet open" : ", link idle"));
+                  lane_skew[plane][7], words, SYNC_LANE, traffic));
     if (in_flight) begin
       tb_feeder_limit(3);
       tb_dn_add(16, 6, 1900, 1996);

@@ -26,7 +26,7 @@ Outside CI:
 | `python3 flow/worst_paths.py LABEL=report.json ...` | each missed clock's worst path of nextpnr reports with its coordinates and routing share (`--all` for every clock) |
 | `make flash` | the 128 Mbit flash image with ecpmulti: the upgrade as primary at 0x000000, the shipping image as golden at 0x400000 and again as the alternate at 0x800000, checked by flow/flash_check.py, and a copy whose jump names the primary image that must fail |
 | `make release-sims` | `make coverage` (line coverage of both images, doc/coverage.rst), `make netlist-smoke` (test_smoke on both synthesized netlists), `make four-state-images` and `make long-runs` (10 ms runs at the stated rates) |
-| `make -f tb/tb.mk tb-upgrade-full` | all 59 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
+| `make -f tb/tb.mk tb-upgrade-full` | all 74 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window (a 1,127-word limit in a 1,536-word buffer), built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt. `+far_window=1024` or `1127` sets the far-end model's window, which the model advertises with the deep-window bit (tb/README.rst) |
