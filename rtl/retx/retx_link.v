@@ -376,27 +376,63 @@ module retx_link #(
         clear_inactive <= !window_rst && drop_inactive && !local_restart && !responder_clear && !fall_back;
     end
 
-    assign seq_clear = clear;
-    assign abort_all = clear && !clear_inactive;
-
     // FALLBACK WAIT
-    localparam [8:0] QUIET_TIME = 9'd270;    // three ack intervals
-    reg [8:0] quiet_count;                   // cycles since the far end's last retransmit control word
+    // The far end counts as fallen back once it has sent no retransmit
+    // control word for 540 cycles. Packets still open then were opened before
+    // its fallback, which dropped their rest, so every open packet is ended
+    // once more (wait_abort). A far end quiet that long at this end's own
+    // fallback has nothing left in flight, and the fallback's abort is the
+    // cut. Bursts wait for the far end's fallback and for 540 cycles from
+    // this end's own, so that the far end makes the same cut before any new
+    // burst reaches it.
+    localparam [9:0] QUIET_TIME = 10'd540;   // six ack intervals
+    reg [9:0] quiet_count;                   // cycles since the far end's last retransmit control word
+    reg       far_quiet;
+    reg [9:0] fallback_age;                  // cycles since this end's fallback
+    reg       fallback_aged;
+    reg       open_ended;                    // open packets ended since the far end fell quiet
+    reg       wait_abort;
 
     always @(posedge clk)
         if (window_rst) begin
-            quiet_count   <= 9'd0;
+            quiet_count   <= 10'd0;
+            far_quiet     <= 1'b0;
+            fallback_age  <= 10'd0;
+            fallback_aged <= 1'b0;
             fallback_wait <= 1'b0;
+            open_ended    <= 1'b0;
+            wait_abort    <= 1'b0;
         end else begin
-            if (retx_valid)
-                quiet_count <= 9'd0;
-            else if (quiet_count != QUIET_TIME)
-                quiet_count <= quiet_count + 9'd1;
-            if (fall_back)
+            if (retx_valid) begin
+                quiet_count <= 10'd0;
+                far_quiet   <= 1'b0;
+            end else if (!far_quiet) begin
+                quiet_count <= quiet_count + 10'd1;
+                far_quiet   <= quiet_count == QUIET_TIME - 10'd1;
+            end
+
+            if (fall_back) begin
+                fallback_age  <= 10'd0;
+                fallback_aged <= 1'b0;
+            end else if (!fallback_aged) begin
+                fallback_age  <= fallback_age + 10'd1;
+                fallback_aged <= fallback_age == QUIET_TIME - 10'd1;
+            end
+
+            wait_abort <= fallback_wait && far_quiet && !open_ended;
+            if (fall_back) begin
                 fallback_wait <= 1'b1;
-            else if (active_q || quiet_count == QUIET_TIME)
-                fallback_wait <= 1'b0;
+                open_ended    <= far_quiet;
+            end else begin
+                if (fallback_wait && far_quiet)
+                    open_ended <= 1'b1;
+                if (active_q || (far_quiet && fallback_aged))
+                    fallback_wait <= 1'b0;
+            end
         end
+
+    assign seq_clear = clear;
+    assign abort_all = (clear && !clear_inactive) || wait_abort;
 
     always @(posedge clk)
         failed_q <= !window_rst && plane_failed;
