@@ -39,6 +39,15 @@ test: $(BUILD)/selftest
 	if $(BUILD)/selftest_own_window deep_window_agreement > $(BUILD)/selftest_own_window.out; then \
 	    echo "self-test deep_window_agreement missed a sender that ignores the far end's deep-window bit"; exit 1; fi
 	grep -q "^deep_window_agreement *FAIL" $(BUILD)/selftest_own_window.out
+	# A receiver that never ends the far end's open packets after a fallback
+	# must fail the fallback test
+	sed 's|if (!open_ended_) {|if (false) {|' src/endpoint.cpp > $(BUILD)/endpoint_no_cut.cpp
+	! cmp -s src/endpoint.cpp $(BUILD)/endpoint_no_cut.cpp
+	$(CXX) $(CPPFLAGS) $(CXXFLAGS) test/selftest.cpp $(BUILD)/endpoint_no_cut.cpp \
+	    $(filter-out src/endpoint.cpp,$(LIBRARY_SOURCES)) -o $(BUILD)/selftest_no_cut
+	if $(BUILD)/selftest_no_cut fallback_open_packets > $(BUILD)/selftest_no_cut.out; then \
+	    echo "self-test fallback_open_packets missed a receiver that keeps the far end's cut packets open"; exit 1; fi
+	grep -q "^fallback_open_packets *FAIL" $(BUILD)/selftest_no_cut.out
 
 STATS_THREADS ?= 4
 # For example --extra-flight-us 0.54 --longer-window 1127, the defaults

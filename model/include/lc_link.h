@@ -108,6 +108,7 @@ struct EndpointConfig {
   unsigned ack_release_bits = 60;   // ack processing and window release, 9 core_clk cycles
   unsigned replay_timeout_bits = 4800;  // request time-out, 720 core_clk cycles
   unsigned restart_drain_bits = 4800;   // restart drain after a reset, 720 core_clk cycles
+  unsigned fallback_quiet_bits = 3600;  // fallback wait, 540 core_clk cycles
   unsigned min_packet_bytes = 60;
   unsigned max_packet_bytes = 1996;
   size_t queue_limit_bytes = 0;     // per channel, 0 for no limit
@@ -358,6 +359,7 @@ class Endpoint {
   void end_recovery();
   void handle_retransmit_control(uint64_t payload);
   void check_timeouts();
+  void check_fallback_wait();
   void apply_release();
 
   EndpointConfig config_;
@@ -425,6 +427,12 @@ class Endpoint {
   bool retransmit_urgent_ = false;
   uint64_t last_retransmit_time_ = 0;
   bool request_sent_ = false;
+
+  // fallback wait
+  bool fallback_wait_ = false;
+  bool open_ended_ = false;           // open packets ended once the far end fell quiet
+  uint64_t fallback_time_ = 0;
+  uint64_t retransmit_heard_ = 0;     // last retransmit control word with a good CRC24
 
   // receive lanes
   std::array<LaneReceiver, kLanes> rx_lane_;

@@ -328,6 +328,7 @@ void Endpoint::update_format() {
   if (want == retransmit_active_) return;
   if (want) {
     retransmit_active_ = true;
+    fallback_wait_ = false;
     local_restart();
   } else {
     ++counters_.fallbacks;
@@ -335,7 +336,26 @@ void Endpoint::update_format() {
     retransmit_active_ = false;
     initiator_ = Initiator::Idle;
     restart_ack_out_ = false;
+    fallback_wait_ = true;
+    open_ended_ = now_ - retransmit_heard_ >= config_.fallback_quiet_bits;
+    fallback_time_ = now_;
   }
+}
+
+// After a fallback the far end counts as fallen back once it has sent no
+// retransmit control word for the quiet time. Its fallback dropped the rest
+// of every packet it had open, so the packets still open here are ended
+// then. A far end that was quiet that long at this end's fallback has
+// nothing left in flight, so the fallback's own abort is the cut. Bursts
+// wait for the far end's fallback and for the quiet time from this end's
+// own, so that the far end makes the same cut before any new burst arrives.
+void Endpoint::check_fallback_wait() {
+  if (!fallback_wait_ || now_ - retransmit_heard_ < config_.fallback_quiet_bits) return;
+  if (!open_ended_) {
+    open_ended_ = true;
+    abort_open_packets();
+  }
+  if (now_ - fallback_time_ >= config_.fallback_quiet_bits) fallback_wait_ = false;
 }
 
 bool Endpoint::retransmit_due() const {
@@ -419,6 +439,7 @@ int Endpoint::schedule_channel() const {
 bool Endpoint::select_burst() {
   // The format waits for the far end's first diagnostic word.
   if (config_.retransmit && far_retransmit_ < 0) return false;
+  if (fallback_wait_) return false;
   if (retransmit_active_) {
     if (in_handshake()) return false;
     if (transmit_pointer_ != next_sequence_) {
@@ -1158,6 +1179,7 @@ void Endpoint::end_recovery() {
 }
 
 void Endpoint::check_timeouts() {
+  check_fallback_wait();
   if (initiator_ == Initiator::Draining && now_ >= drain_end_) initiator_ = Initiator::Raised;
   if (release_pending_ && now_ >= release_due_) apply_release();
   if (!retransmit_active_ || !rx_discarding_ || in_handshake() || !core_aligned_) return;
@@ -1167,6 +1189,7 @@ void Endpoint::check_timeouts() {
 }
 
 void Endpoint::handle_retransmit_control(uint64_t payload) {
+  retransmit_heard_ = now_;
   if (!retransmit_active_) {
     ++counters_.rx_retransmit_ignored;
     return;

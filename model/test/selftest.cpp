@@ -556,6 +556,46 @@ Result test_fallback() {
   return result;
 }
 
+// One end's retransmit bit is cleared under a downstream backlog of long
+// packets to two ports. Each end falls back on its own view of the other's
+// bit, and the traffic manager drops the rest of the packets it had open.
+// It is then sent one packet to each port on a channel of its own. The line
+// card must have ended the cut packets by the time these arrive, so both
+// are delivered and none is refused under the one-open-packet rule.
+Result test_fallback_open_packets() {
+  Result result;
+  for (int first = 0; first < 2; ++first) {
+    Bench bench(true, true, 53 + first);
+    Endpoint &line_card = bench.loop.line_card;
+    Endpoint &traffic_manager = bench.loop.traffic_manager;
+    const char *order = first ? "traffic manager" : "line card";
+    EXPECT(bench.wait_ready(), "link did not come up");
+    for (int index = 0; index < 30; ++index)
+      for (int channel : {2, 10}) bench.send_down(channel, 1500 + static_cast<size_t>(index * 37 + channel * 11) % 497);
+    bench.loop.run(40 * kMicrosecond);
+    (first ? traffic_manager : line_card).set_retransmit(false);
+    EXPECT(bench.loop.run_until([&] { return !traffic_manager.retransmit_active(); }, kMillisecond),
+           "traffic manager still in the retransmit format after 1 ms");
+    for (int channel : {2, 10}) traffic_manager.withdraw_unstarted(channel);
+    int late_delivered = 0;
+    line_card.set_delivery([&](DeliveredPacket &packet) {
+      if (packet.channel == 4 || packet.channel == 12) ++late_delivered;
+      bench.downstream.received(packet);
+    });
+    EXPECT(bench.loop.run_until([&] { return !line_card.retransmit_active(); }, kMillisecond),
+           "line card still in the retransmit format after 1 ms");
+    bench.loop.run(10 * kMicrosecond);
+    for (int channel : {4, 12}) bench.send_down(channel, 1614);
+    bench.loop.run(200 * kMicrosecond);
+    EXPECT(late_delivered == 2, "%s falling back first: %d of 2 packets sent after the fallbacks delivered", order,
+           late_delivered);
+    EXPECT(line_card.counters().open_packet_drops == 0, "%s falling back first: %llu packets refused at their SOP",
+           order, static_cast<unsigned long long>(line_card.counters().open_packet_drops));
+    EXPECT(bench.downstream.errors() == 0, "downstream: %s", bench.downstream.first_error().c_str());
+  }
+  return result;
+}
+
 Result test_window_limits() {
   Result result;
   EndpointConfig line_card = line_card_config(true);
@@ -1008,6 +1048,7 @@ const Test kTests[] = {
     {"port_rule_obeyed", test_port_rule_obeyed},
     {"xoff", test_xoff},
     {"fallback", test_fallback},
+    {"fallback_open_packets", test_fallback_open_packets},
     {"window_limits", test_window_limits},
     {"deep_window_agreement", test_deep_window_agreement},
     {"deep_window_at_restart", test_deep_window_at_restart},
