@@ -374,7 +374,7 @@ With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the 
    * - S4
      - CRC24 over the registered word into tx_word
 
-Every stage from S0 on moves only when the link core's two-word output buffer has room, and the replay buffer's read enable is that room signal, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. The buffer address comes only from descriptors and S0's own counter.
+Every stage from S0 on moves only when the link core's two-word output buffer has room, and the replay buffer's read enable is that room signal, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. After a fallback, abort_all is raised once more for one cycle (wait_abort) when the far end has sent no retransmit control word for 540 cycles. The buffer address comes only from descriptors and S0's own counter.
 
 A word chosen in S0 in cycle t is in tx_word in cycle t + 5, passes that buffer, and is written into the TX CDC FIFO at the end of cycle t + 6, 7 cycles in all. Stages SB and copy B and the fabric copy in the descriptor read exist for timing: the block RAM's clock-to-output delay (about 4.2 ns) leaves no room for a check-bit or syndrome tree in the same cycle at the out-of-context target. The descriptor passes one extra register as well, so that it is still written in the cycle of the burst's first data word, three cycles after admission.
 

@@ -404,7 +404,7 @@ The retransmit part of the specification (Retransmission, Capability and fallbac
    * - 39
      - The specification leaves open the time in which this end has fallen back and the far end still runs the retransmit format, up to a meta-frame and the far end's settle time. This end's bursts then carry number 0 and no retransmit control word, the far end drops them as gaps or duplicates, and this end frees each as soon as it is read out (self_release, line 561). The host clears LINK_CONTROL bit 0 under load, and the packets sent in that time are lost, seen only in the far end's DISCARDED_WORDS.
      - low
-     - Fixed in the RTL and the specification (Capability and fallback). After a fallback no burst starts until no retransmit control word with a good CRC24 has arrived for 270 core_clk cycles (3 us, three ack intervals), which shows that the far end has left the retransmit format too. Bursts are still admitted during the wait, the ack time-out runs for them, and a plane failure during the wait drops them with the window, so a far end that never falls back fails the plane instead of stalling it. A far end that does not follow the same rule still loses its own bursts sent in the transition.
+     - Fixed in the RTL and the specification (Capability and fallback). After a fallback no burst starts until no retransmit control word with a good CRC24 has arrived for the quiet time of the specification (Capability and fallback), which shows that the far end has left the retransmit format too. Bursts are still admitted during the wait, the ack time-out runs for them, and a plane failure during the wait drops them with the window, so a far end that never falls back fails the plane instead of stalling it. A far end that does not follow the same rule still loses its own bursts sent in the transition.
      - test_rt_fallback_load (seed 203) passes on commit bc82afb: plane A fell back 5.79 us after the write and its far end 9.11 us after, and in between plane A started no burst and the far end discarded nothing. On the RTL of commit 66a6192 plane A started 2 bursts in that time and the far end discarded their 32 words.
    * - 40
      - The ports-in-window flags alias after a wrap. retx_link.v:975 to 977 keeps the number of each port's last admitted burst and flags the port while (port_last − base) < outstanding. After about 1,920 later bursts of other ports the 11-bit distance wraps, and a port with nothing outstanding is flagged for up to a window of bursts. Step 1 of a move back (Plane failover, Move back) waits for it. This delays the move and loses nothing.
