@@ -747,8 +747,17 @@ void retransmit_setup(int seed, const char *test, lc::EndpointConfig &config) {
 
 bool retransmit_image() { return tb_option("retransmit", 0) != 0; }
 
+// With tap_watch_only the taps see a copy of the lanes and add no delay, so
+// that the far end's round trip is that of the shipping image. No rule can
+// change a word then. The option must be set before the links come up.
 void retransmit_tap(int plane, int direction, uint64_t lanes[lc::kLanes], uint64_t time) {
   if (!tap_enabled) return;
+  if (tb_option("tap_watch_only", 0)) {
+    uint64_t copy[lc::kLanes];
+    std::copy(lanes, lanes + lc::kLanes, copy);
+    taps[plane][direction].pass(copy, time);
+    return;
+  }
   taps[plane][direction].pass(lanes, time);
 }
 

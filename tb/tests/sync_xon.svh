@@ -28,7 +28,8 @@
 
   // Set before the links come up. The damaged lane is two words behind the
   // other seven, two words ahead of them, or every lane keeps its random
-  // skew, by seed. The early XON tests run with no skew.
+  // skew, by seed. The early XON tests run with no skew, and in the upgrade
+  // image with lane taps that add no delay to the far end's round trip.
   function automatic void sync_xon_stimulus();
     if (sync_word_test()) begin
       int plane = sync_plane();
@@ -38,9 +39,11 @@
         default: ;
       endcase
     end
-    if (fast_answer_test())
+    if (fast_answer_test()) begin
       for (int plane = 0; plane < 2; plane++)
         for (int lane = 0; lane < 8; lane++) lane_skew[plane][lane] = 0;
+      tb_set_option("tap_watch_only", RETRANSMIT != 0);
+    end
   endfunction
 
   // LANE COUNTERS
