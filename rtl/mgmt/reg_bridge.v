@@ -41,6 +41,9 @@ module reg_bridge #(
     (* async_reg = "true" *) reg ack_meta = 1'b0;
     (* async_reg = "true" *) reg ack_sync = 1'b0;
     reg        ack_last     = 1'b0;
+    reg [31:0] mgmt_rdata   = 32'd0;    // answer copies
+    reg        mgmt_hit     = 1'b0;
+    reg        mgmt_reset   = 1'b0;
 
     reg        acknowledge  = 1'b0;
     (* async_reg = "true" *) reg req_meta = 1'b0;
@@ -73,12 +76,26 @@ module reg_bridge #(
     assign held_write = request_write;
     assign held_addr  = request_addr;
 
-    // The response crosses as held data: it changes only in the cycle in
-    // which the acknowledge toggles, and is read in the cycle after the
-    // toggle has passed both synchronizer flops
-    assign resp_rdata = dom_rdata;
-    assign resp_hit   = dom_hit;
-    assign resp_reset = dom_reset;
+    // Answer copies
+    // The response is read only from these mgmt_clk copies, each loaded on
+    // every edge straight from its domain flop, so every answer route into
+    // mgmt_clk is one route into one flop. The held answer changes with the
+    // acknowledge toggle, so it has settled before the edge at which ack_sync
+    // takes the toggle whenever its route is less than a mgmt_clk period
+    // longer than that of the toggle. The copy taken at that edge is read in
+    // the answered cycle that follows, with no added latency. When a domain
+    // reset takes an access unserved the word loads a domain cycle later and
+    // its copy can catch it changing, so readers ignore it under resp_reset.
+    (* keep *)
+    always @(posedge mgmt_clk) begin
+        mgmt_rdata <= dom_rdata;
+        mgmt_hit   <= dom_hit;
+        mgmt_reset <= dom_reset;
+    end
+
+    assign resp_rdata = mgmt_rdata;
+    assign resp_hit   = mgmt_hit;
+    assign resp_reset = mgmt_reset;
 
     // DOMAIN SIDE
     // The top bit only gives the shift a fixed form for every latency
@@ -189,6 +206,28 @@ module reg_bridge #(
         end
         if (rdata_load != {4{settled}} && !(dom_reset && !settled)) begin
             $display("reg_bridge %m: response loaded apart from settled with no unserved answer");
+            $stop;
+        end
+    end
+
+    // The copies against the held answer whenever they can be read, that is
+    // in the answered cycle and while no access is outstanding. The answer
+    // must also have been the same one mgmt edge before the copy took it,
+    // which is the margin that the ack synchronizer gives the answer route.
+    reg [33:0] answer_last    = 34'd0;
+    reg [33:0] answer_earlier = 34'd0;
+
+    wire [33:0] answer_now  = {dom_reset, dom_hit, dom_rdata};
+    wire [33:0] answer_copy = {mgmt_reset, mgmt_hit, mgmt_rdata};
+    wire [33:0] answer_mask = {2'b11, {32{!dom_reset}}};
+
+    always @(posedge mgmt_clk) begin
+        answer_last    <= answer_now;
+        answer_earlier <= answer_last;
+        if ((answered || !busy)
+            && (((answer_copy ^ answer_now) & answer_mask) != 34'd0
+                || ((answer_earlier ^ answer_now) & answer_mask) != 34'd0)) begin
+            $display("reg_bridge %m: answer copy read before it holds the settled answer");
             $stop;
         end
     end
