@@ -5,10 +5,10 @@ MGMT    := mgmt_top reg_bridge lane_copy spi_slave clock_monitor mdio_master reg
 RTL     := $(addprefix $(ROOT)/rtl/mgmt/, $(addsuffix .v, $(MGMT))) $(ROOT)/rtl/common/sync_level.v
 BENCH   := $(HERE)/reg_access_tb.sv
 
-.PHONY: check regaccess regaccess-broken watch watch-broken train train-broken train-equiv word-path word-path-broken fifo fifo-broken \
+.PHONY: check regaccess regaccess-broken regaccess-early watch watch-broken train train-broken train-equiv word-path word-path-broken fifo fifo-broken \
         lane-regs lane-regs-broken
 
-check: regaccess regaccess-broken watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken \
+check: regaccess regaccess-broken regaccess-early watch watch-broken train train-broken word-path word-path-broken fifo fifo-broken \
        lane-regs lane-regs-broken
 
 # Lane register buses at latency 1 and at 4
@@ -45,6 +45,21 @@ broken-%:
 	vvp -n $(BUILD)/broken_$*/reg_access.vvp > $(BUILD)/broken_$*/reg_access.log 2>&1 || true
 	grep "FAIL" $(BUILD)/broken_$*/reg_access.log
 	grep -q "^reg_access_tb: FAIL" $(BUILD)/broken_$*/reg_access.log
+
+# A bridge that answers a cycle early, when its answer copy may have been
+# taken from an answer still in flight, must stop the bridge's copy check
+EDIT_answer_early := s/^    assign answered = ack_sync != ack_last;$$/    assign answered = ack_meta != ack_sync;/
+
+regaccess-early:
+	rm -rf $(BUILD)/broken_early
+	mkdir -p $(BUILD)/broken_early
+	sed '$(EDIT_answer_early)' $(ROOT)/rtl/mgmt/reg_bridge.v > $(BUILD)/broken_early/reg_bridge.v
+	! cmp -s $(ROOT)/rtl/mgmt/reg_bridge.v $(BUILD)/broken_early/reg_bridge.v
+	iverilog -g2012 -o $(BUILD)/broken_early/reg_access.vvp $(BENCH) \
+	    $(filter-out %/reg_bridge.v, $(RTL)) $(BUILD)/broken_early/reg_bridge.v
+	vvp -n $(BUILD)/broken_early/reg_access.vvp > $(BUILD)/broken_early/reg_access.log 2>&1 || true
+	grep -m 3 "reg_bridge" $(BUILD)/broken_early/reg_access.log
+	grep -q "answer copy read before it holds the settled answer" $(BUILD)/broken_early/reg_access.log
 
 # RECEIVE CLOCK WATCH
 WATCH_RTL := $(ROOT)/rtl/mgmt/clock_watch.v $(ROOT)/rtl/common/sync_level.v
