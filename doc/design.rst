@@ -602,7 +602,7 @@ linecard_top has two parameters: RETRANSMIT (0 for the shipping image, 1 for the
 Register bridge
 ---------------
 
-reg_hub in mgmt_clk turns each SPI access into a request to one domain, and a reg_bridge per domain other than mgmt carries it over a toggle handshake. At the start of an access the mgmt side stores the write flag, address and write data in its own registers and toggles its request bit. The domain side sees the toggle through two flops, issues reg_req with the stored fields, captures reg_rdata and reg_hit LATENCY cycles later and toggles its acknowledge two cycles after the capture, which the mgmt side takes through two flops. The answer (read data, hit and a dropped flag) changes only in the cycle in which the acknowledge toggles, so it crosses as held data, like the stored fields in the other direction. The read data register sits towards the mgmt side, so each byte loads on a chain of two kept copies of its own (load_ahead, then rdata_load), which follows the acknowledge's own two cycles after the capture. The second copy takes no reset. A domain reset in the cycle before the acknowledge drops the access and toggles the acknowledge, and the byte copies still load the captured word one domain cycle later. The word is then marked dropped, and every reader ignores it. A simulation check compares the copies with the handshake's own stages and stops on a load apart from the acknowledge that is not of a dropped access.
+reg_hub in mgmt_clk turns each SPI access into a request to one domain, and a reg_bridge per domain other than mgmt carries it over a toggle handshake. At the start of an access the mgmt side stores the write flag, address and write data in its own registers and toggles its request bit. The domain side sees the toggle through two flops, issues reg_req with the stored fields, captures reg_rdata and reg_hit LATENCY cycles later and toggles its acknowledge two cycles after the capture, which the mgmt side takes through two flops. The answer (read data, hit and a dropped flag) changes only in the cycle in which the acknowledge toggles, so it crosses as held data, like the stored fields in the other direction. The mgmt side copies the held answer into flops of its own on every mgmt_clk edge, each copy loaded straight from its domain flop, and the hub and lane_copy read only the copies. Each answer bit then reaches mgmt_clk over one route into one flop, and the hub's selects and the late data write start from mgmt_clk flops. The acknowledge takes two mgmt_clk edges to pass its synchronizer, and the answer has settled by the second of them as long as its route is less than one mgmt_clk period longer than the acknowledge's. The copy taken at that edge is read in the answered cycle that follows, so the copies add no read latency. The read data register sits towards the mgmt side, so each byte loads on a chain of two kept copies of its own (load_ahead, then rdata_load), which follows the acknowledge's own two cycles after the capture. The second copy takes no reset. A domain reset in the cycle before the acknowledge drops the access and toggles the acknowledge, and the byte copies still load the captured word one domain cycle later. The word is then marked dropped, and every reader ignores it. A simulation check compares the copies with the handshake's own stages and stops on a load apart from the acknowledge that is not of a dropped access. A second check stops when an answer copy differs from the held answer in the answered cycle or while the bridge is idle, or when the held answer changed in the mgmt_clk cycle before its copy was taken, with the read data ignored under the dropped flag. A copy of the bridge that answers one mgmt_clk cycle early must stop it (make -C tb/unit regaccess-early).
 
 An access ends in exactly one of two ways:
 
@@ -673,4 +673,4 @@ lane_copy keeps the copy that the interface document describes, in one EBR per r
 Crossings
 ~~~~~~~~~
 
-Per bridge, the request toggle and the acknowledge each pass two flops. The domain reset passes two more in the domain clock, which only delays its assertion, since its release is already synchronous. The stored fields (45 bits) and the answer (34 bits) are held buses, and the routed delay of each bit must stay under one period of the receiving clock, like every other held bus.
+Per bridge, the request toggle and the acknowledge each pass two flops. The domain reset passes two more in the domain clock, which only delays its assertion, since its release is already synchronous. The stored fields (45 bits) and the answer (34 bits) are held buses, and the routed delay of each bit must stay under one period of the receiving clock, like every other held bus. Each answer bit has a single route, from its domain flop into its copy in the bridge.

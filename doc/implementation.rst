@@ -533,6 +533,8 @@ doc/crossings.rst lists the 97 crossing instances of the RTL: 11 reset synchroni
 
 Seeds 1 to 3 of the shipping image stay within the same bounds (worst 9.75 to 11.40 ns into mgmt_clk). Two paths of crossings.txt touch pins: mdio into its synchronizer (3.02 ns) and the level that drives phy_reset_n (8.17 ns), which the MDIO budget and the static nature of the PHY reset cover. The assertion of every reset into another domain arrives within 3.56 to 6.87 ns in these two runs and is not bounded.
 
+The register answer now enters mgmt_clk only at the answer copies in each register bridge (design notes, Register bridge), each bit over one route from its domain flop into one flop. The mgmt_clk row above, whose worst path ran through the hub's select, comes from the RTL before the copies.
+
 External timing budgets
 -----------------------
 
