@@ -577,6 +577,8 @@ Every Gray pointer meets its bound in both images with at least 5.0 ns to spare.
 
 Three paths of crossings.txt touch pins: mdio into its synchronizer (3.52 and 3.71 ns), miso (3.91 and 4.39 ns) and the level that drives phy_reset_n (8.36 and 6.95 ns), which are left to the SPI and MDIO budgets below (computed on run 25, not on these runs) and to the static nature of the PHY reset. The assertion of every reset into another domain arrives within 0.69 to 8.14 ns in these two runs and is not bounded.
 
+The register answer now enters mgmt_clk only at the answer copies in each register bridge (design notes, Register bridge), each bit over one route from its domain flop into one flop. The mgmt_clk row above, whose worst path ran through the hub's select, comes from the RTL before the copies.
+
 External timing budgets
 -----------------------
 
