@@ -504,7 +504,7 @@ release: release-test
 model:
 	$(MAKE) -C formal/murphi model
 
-# Register bridge proof for LATENCY 1 to 4 and the register access unit bench,
+# Register bridge proof for LATENCY 1 to 5 and the register access unit bench,
 # each with a planted fault that it must catch
 .PHONY: regaccess-check
 regaccess-check:

@@ -318,6 +318,45 @@ The plan gained its last change, the retransmit window deepened by a tenth for a
      - The change is based on 972 words. The window is a limit of 1,127 words of its own, compared before each burst, and covers 7.87 us (0.54 us more each way). The 10.7 us figure goes.
      - Planned with the window change, not yet written: test_rt_window_fill stopping at 1,127 words with a 1,536-word buffer, and the upgrade CI set at 540 ns of added flight with no window-full wait at full load. Until then test_rt_window_fill takes the whole buffer as the window.
 
+Link faults after release 1.1
+-----------------------------
+
+Four faults of the RTL that lost or refused traffic which the specification says must pass, and a routed check that passed crossings it claimed to bound, were found after release 1.1 by working cases through the RTL and the specification. Each test below was written from the specification by an engineer who did not write the mend, and was seen failing on the RTL of commit eaf55bc before the mend was merged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 62
+     - One damaged sync word drops the link's alignment. With the link aligned, lane 3's sync word arrives with one payload bit flipped and its framing field intact. rx_word_path passed out_sync from the sync word match, and rx_deskew drops alignment when the lanes' heads disagree on the flag, so ALIGN_LOSSES counted 1, the shipping image aborted the open downstream packet and the upgrade image requested a replay. The damaged meta-frame was also not counted in CRC32_ERRORS, because a meta-frame was checked only when it had started on a good sync word.
+     - high
+     - A meta-frame-locked lane takes the sync flag from its position count and a lane not yet locked from the match (doc/spec.rst, Deskew). Every meta-frame that ends while its lane is locked is checked for CRC32.
+     - test_sync_word_idle, test_sync_word_packet, test_sync_word_two and test_sync_word_three (ci.txt) and their test_rt_ twins (upgrade_ci.txt), seeds 301 to 303: 24 of 24 failed on commit eaf55bc. The unit bench make -C tb/unit sync-damage, with copies of the old flag and the old CRC rule that must fail (make test).
+   * - 63
+     - The new plane sends XON for a port before its deframer takes the port. near_xon followed the plane's accept a cycle after the flip, while the deframer refuses the port for ACCEPT_GUARD (128 core_clk cycles) and counts its SOPs in WRONG_PLANE_DROPS. A traffic manager that answers XON within 0.1 us on lanes without skew lost the first packet of 4 to 8 of 8 moves, and one packet of plane A after a failover.
+     - high
+     - near_xon also needs the deframer's guarded accept (port_taken), so XON rises 130 cycles after the flip, at a move, a failover, a link core reset and power-up. The failover table gains the 1.4 us.
+     - test_move_fast_answer and test_failover_fast_answer (ci.txt) and their test_rt_ twins (upgrade_ci.txt), with a far end that answers XON at once: seeds 311 to 313 failed on commit eaf55bc, apart from test_rt_failover_fast_answer on seed 312, which passed there.
+   * - 64
+     - In the upgrade image a move never completes while the old plane's downstream is idle. link_core counted retx_discarding as an open packet of every port, and the receiver stays discarding on an idle link from its resume request until a burst is accepted, so MOVE_STATUS read 0 after 155 us and the move was abandoned after 1 ms. The same followed a receive error on a link that then stayed idle.
+     - high
+     - The move waits for a replay only while one can still come (doc/spec.rst, Move back step 2 and Replay watch): a watched request must be answered within 620 cycles with no receive error and no cut burst, or burst E accepted, and the hold release of 360 cycles follows a return to accepting.
+     - test_rt_move_idle (upgrade_ci.txt, upgrade_window.txt, seed 164): failed on commit eaf55bc at both window depths and seeds 164, 264 and 364.
+   * - 65
+     - After a fallback that the line card starts, a packet sent after both ends have fallen back is dropped. The traffic manager takes the capable bit as set for up to a meta-frame more and starts packet P in the retransmit format, the line card opens P in the shipping format, the traffic manager falls back and drops the rest of P, and its next packet Q of the port was refused under the one-open-packet rule (OPEN_PACKET_DROPS 1).
+     - high
+     - The far end counts as fallen back after 540 core_clk cycles with no retransmit control word, and every packet still open is then ended with an error. Bursts wait 540 cycles from this end's fallback as well as for the quiet time (doc/spec.rst, Capability and fallback). The link model follows the same rule.
+     - test_rt_fallback_open (upgrade_ci.txt, upgrade_window.txt, seed 165): failed on commit eaf55bc at both window depths and seeds 165, 265 and 365. The link model's self-test fallback_open_packets, with a copy without the cut that must fail (make model-test).
+   * - 66
+     - The routed crossing check bounded every data crossing by the capture period. A Gray count launched on a 6.67 ns clock into core_clk (11.11 ns) was allowed 11.11 ns, so a count it never held could be captured. On routes of commit eaf55bc with the new bound no Gray pointer misses, but the register answer path into mgmt_clk reached 8.72 ns (shipping) and 11.10 ns (upgrade) against 6.67 ns, because the hub selected among the domains' held answers behind 3 to 8 LUT levels.
+     - medium
+     - flow/crossing_check.py bounds each crossing by the smaller of its launch and capture periods, judging each arrival that nextpnr names on its own launching clock and the others on the fastest of the rest. Each register bridge reads its held answer through mgmt_clk copies loaded straight from the domain flops.
+     - make crossing-selftest (CI) with a fast Gray count far from its slow synchronizer, which the old check passed (runs/50-crossing-bound.md). RELEASE_CHECK
+
 Review of the register access change
 ------------------------------------
 

@@ -507,7 +507,7 @@ The register bridge drops or serves an access from its own two-flop copy of the 
 Routed crossings
 ----------------
 
-doc/crossings.rst lists the 97 crossing instances of the RTL: 11 reset synchronizers, 10 two-flop level synchronizers, 10 register bridges (toggle handshake with held data), 8 Gray-pointer FIFOs and 58 synchronizer registers inside units. The routed figures below come from run 50 (runs/50-crossing-bound.md), the RTL of commit eaf55bc on the committed seed of each image, with the EBRs bound and the rest placed freely. Each is the worst arrival into the capture clock that flow/crossing_check.py found, with the bound that it applies.
+doc/crossings.rst lists the 103 crossing instances of the RTL: 11 reset synchronizers, 16 two-flop level synchronizers, 10 register bridges (toggle handshake with held data), 8 Gray-pointer FIFOs and 58 synchronizer registers inside units. The routed figures below come from run 50 (runs/50-crossing-bound.md), the RTL of commit eaf55bc on the committed seed of each image, with the EBRs bound and the rest placed freely. Each is the worst arrival into the capture clock that flow/crossing_check.py found, with the bound that it applies.
 
 .. list-table::
    :header-rows: 1
