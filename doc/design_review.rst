@@ -355,7 +355,45 @@ Four faults of the RTL that lost or refused traffic which the specification says
      - The routed crossing check bounded every data crossing by the capture period. A Gray count launched on a 6.67 ns clock into core_clk (11.11 ns) was allowed 11.11 ns, so a count it never held could be captured. On routes of commit eaf55bc with the new bound no Gray pointer misses, but the register answer path into mgmt_clk reached 8.72 ns (shipping) and 11.10 ns (upgrade) against 6.67 ns, because the hub selected among the domains' held answers behind 3 to 8 LUT levels.
      - medium
      - flow/crossing_check.py bounds each crossing by the smaller of its launch and capture periods, judging each arrival that nextpnr names on its own launching clock and the others on the fastest of the rest. Each register bridge reads its held answer through mgmt_clk copies loaded straight from the domain flops.
-     - make crossing-selftest (CI) with a fast Gray count far from its slow synchronizer, which the old check passed (runs/50-crossing-bound.md). RELEASE_CHECK
+     - make crossing-selftest (CI) with a fast Gray count far from its slow synchronizer, which the old check passed (runs/50-crossing-bound.md). On the eight routes of run 52 every crossing is within its new bound, the register answers into mgmt_clk at most 3.31 ns of 6.67.
+
+The mends of rows 62 to 65 were then reviewed on commit 0e554c4 by a reader who had no part in them, who worked cases through the changed RTL and specification and ran probe tests outside the repository for row 67. The cases that held are listed after the table. Rows 67 to 70 are open, and row 71 is fixed in the documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 67
+     - A fallback while a replay is on its way delivers packets twice and out of order, and no counter moves. Plane A carries a downstream backlog of 60- to 100-byte packets on channels 0 and 1, one burst control word is corrupted so that plane A requests a replay, the far end keeps taking the capable bit as set for 30 us, and the host clears LINK_CONTROL bit 0 of plane A 2.0 us after the request. From its fallback the receiver no longer checks sequence numbers, so it takes the far end's first sendings that it had just discarded as gaps and then the replay of its own request: packets 330 to 341 of channel 1 arrived after packet 350 and packets 342 to 350 twice (seed 1), with every drop counter at 0. This is older than the mends, which did not change the receiver at a fallback.
+     - high
+     - Open. From this end's fallback until the far end's first 540 quiet cycles, accept no burst (Loss accounting allows the loss of packets that cross between the two ends' changes of format) or keep the retransmit format's receive checks until then.
+     - A probe test outside the repository (19 to 26 errors on seeds 1 to 3, 0 without the clear, at 0 and 540 ns of added flight). No test in the repository.
+   * - 68
+     - A move back that overlaps a fallback of the old plane loses bursts that the far end took under XON. An end in its fallback wait admits bursts but starts none, and step 2's skid time does not see that wait. On the longer backplane, with plane A's bit cleared at 0 us and a move of port 1 at 5.6 us under a port 1 backlog, the traffic manager falls back at 4 us and starts nothing until 10 us while it admits port 1 bursts until the XOFF reaches it at 8.9 us; they reach plane A from 12.3 us, after the flip at 13.2 us, and are dropped in WRONG_PLANE_DROPS. With the wait of 270 quiet cycles before row 65 the line-card-first case held nothing back; with the far end falling back first, bursts were held for up to about 25 us before and after.
+     - medium
+     - Open. Hold the skid time at zero while the old plane leaves or waits after a fallback, and admit during the wait only bursts already granted.
+     - Worked on the RTL and the specification, not simulated; the link model picks its channel at the start of a burst and so never holds granted bursts, and needs a hook for a test.
+   * - 69
+     - The second abort of row 65 is skipped when the far end was only unheard at this end's fallback. The quiet count runs while receive alignment is lost, so after a loss of alignment at 0 us on an idle link (realigned at 12 us) and a host clear at 7 us the far end already counts as quiet, no second abort follows, and a packet that the far end opens after 12 us and cuts at its own fallback at about 20 us leaves its port's next packet refused (OPEN_PACKET_DROPS 1).
+     - low
+     - Open. Count quiet cycles only while the link is aligned, and take back the skipped abort when a good retransmit control word arrives during the wait.
+     - Worked on the RTL, not simulated.
+   * - 70
+     - A receive error in the cycle of the acceptance that ends a discard makes no request. After an empty replay the start word of burst E+1 follows E's closing control word damaged; rx_fault and burst_accepted meet in one cycle, the request needs the receiver not discarding, and E+1 is lost with no request, so on an idle link only the far end's ack time-out (256 us) catches it. This is older than the mends.
+     - low
+     - Open. Let a receive error in the cycle of an acceptance make its request.
+     - Worked on the RTL, not simulated.
+   * - 71
+     - The fallback times of Capability and fallback used the present backplane's one-way path of 1.78 us, and the argument that the cut of row 65 comes before the far end's first packet in the shipping format left out that the far end's TX CDC FIFO can shorten the gap by up to about 16 cycles, leaving a margin of about 7 cycles that rests on the first burst of a packet being at least 17 words. The probe measured the SOP 573 and 600 cycles after the last retransmit control word, against the cut at about 542.
+     - low
+     - The fallback bounds now use the longer backplane's 2.32 us (16.7 us and about 25 us). The margin of the cut is stated here and in known issue 52 of the README, and was not widened.
+     - Documents only.
+
+Cases that held: one to three damaged sync words on a lane locked a meta-frame before cost one CRC32 error each and no alignment, and the fourth loses lock; a lane that loses word lock cannot arm deskew from stale state, and a lane that is not locked still marks sync from the match; XON comes 130 cycles after a link core reset, power-up, a failover and a flip, never during a move back within the guard, and goes off a cycle after the port leaves; an error in the answer time holds the replay watch until the next request is answered, one lost request fits in the answer time and more in the skid margin, a renewal after a clean answer is rightly not watched, and 620 cycles stay below the 720-cycle time-out; the fallback cut held with either end first and both at once, a far end that re-activates during the wait, a host write of 0 then 1 during the wait, two lost retransmit control words in a row, a plane failure during the wait and step 1 waiting for the bursts held in the wait; and the shipping image's logic is unchanged by the mends of rows 64 and 65.
 
 Review of the register access change
 ------------------------------------

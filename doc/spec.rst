@@ -406,7 +406,7 @@ The receive lanes clear a lane's far-end fields when it loses meta-frame lock an
 
 After a core reset it sends no burst and accepts none until it has taken the bit once, so no burst goes out in a format that the far end does not expect, and none is taken in a format that this end does not know yet. A core reset leaves the receive lanes as they are, so the bit is normally taken within 10 core_clk cycles of the end of the reset, and the restart that follows waits out the restart drain (see Restart). When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. Unlike a restart it cuts nothing. From the cycle in which retransmission stops being active no burst is admitted or started, the burst in progress is sent to its last word, and the window is dropped once that word has been sent. The control word that ends the burst still follows with its EOP, so the far end receives the burst whole. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts), except by the wait below.
 
-After a fallback the end starts no burst until no retransmit control word with a good CRC24 has arrived for 540 core_clk cycles (6 us, six ack intervals) and 540 cycles have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 540 cycles from the fallback protect the far end's open packets, as described below. A far end that still advertises falls back within 16.2 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 24 us (16.2 us, the one-way path of 1.78 us for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane within 256 us instead of stalling it.
+After a fallback the end starts no burst until no retransmit control word with a good CRC24 has arrived for 540 core_clk cycles (6 us, six ack intervals) and 540 cycles have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 540 cycles from the fallback protect the far end's open packets, as described below. A far end that still advertises falls back within 16.7 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 25 us (16.7 us, the one-way path of 2.32 us on the longer backplane for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane within 256 us instead of stalling it.
 
 The receiver runs the shipping format from the cycle of the fallback, so it accepts the bursts of a far end that still runs the retransmit format, and these can open packets. The far end's own fallback drops the rest of every packet that it had partly sent. Such a packet would stay open here, and the next SOP on its port would then be refused under the one-open-packet rule (Burst rules). The end therefore ends the far end's packets once more when the far end has fallen back. The diagnostic words cannot show that moment, because after a fallback that this end started the far end keeps advertising the bit. The retransmit control words show it. A far end sends one at least every 1.48 us while it runs the retransmit format (the ack interval and one 32-word burst at the lanes' rate), and none after its fallback.
 
@@ -420,7 +420,7 @@ The cut falls between the far end's packets of the two formats:
 
 This holds whichever end falls back first, and for a host write of LINK_CONTROL as for a far end that stops advertising. After a fallback that this end starts, the far end's open packets are cut by the 540 quiet cycles. After one that the far end starts, they are cut by the abort of this end's own fallback or by the quiet cycles, whichever comes later. A packet that the far end sends after its fallback is therefore never refused for one that it opened before.
 
-Once the far end stops advertising, this end falls back within 16.2 us: up to one meta-frame to the far end's next diagnostic word on each lane (14.3 us), the one-way path (1.78 us) and the 8 cycles (0.09 us). One lane's good diagnostic word with the bit clear is enough. Each meta-frame in which every lane fails its CRC32 adds 14.3 us, and while a relocked lane has not yet reported the bit is not taken at all. The ack time-out (23,040 core_clk cycles, 256 us) is the only cause of Plane failover that a far end which stopped advertising sets off, because it stops sending acks. It is more than 15 times the fallback time, so a fallback on a link with working diagnostic words comes first and the plane stays in service.
+Once the far end stops advertising, this end falls back within 16.7 us: up to one meta-frame to the far end's next diagnostic word on each lane (14.3 us), the one-way path of the longer backplane (2.32 us) and the 8 cycles (0.09 us). One lane's good diagnostic word with the bit clear is enough. Each meta-frame in which every lane fails its CRC32 adds 14.3 us, and while a relocked lane has not yet reported the bit is not taken at all. The ack time-out (23,040 core_clk cycles, 256 us) is the only cause of Plane failover that a far end which stopped advertising sets off, because it stops sending acks. It is more than 15 times the fallback time, so a fallback on a link with working diagnostic words comes first and the plane stays in service.
 
 Window limit
 ~~~~~~~~~~~~

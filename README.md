@@ -12,7 +12,7 @@ The test command is
 make test
 ```
 
-It runs its steps side by side on as many job slots as `nproc` reports (make -j with a jobserver, whose slots the testbench runners, the Verilator compiles and the planted-bug copies share): Verilator lint of both images; the check that doc/crossings.rst still lists every clock-domain crossing of the RTL; the link model's self-tests and known-answer tests, each with copies of the model that must fail; the SEC-DED check of the replay memories with a broken encoder that must fail; the MAC counter bank bench against its reference model, with a bank that must fail (make mac-unit); the register bridge proofs at latency 1 to 5, the register access unit bench and the receive clock watch bench, each with planted faults that must fail (make regaccess-check); the EBR placement check on a small case, which must fail where the case is placed freely, where an EBR is under no rule and where an input is missing or broken (make ebr-selftest); the pin check and its nine bad constraint files; nextpnr's hold analysis on a known-good and a known-bad case; the routed crossing check on a known-good and a known-bad case (make crossing-selftest); the check that every reset copy, reset crossing, FIFO hold and reset synchronizer keeps one flop per instance in both synthesized images, with a small case that must fail once its keep attributes are removed (make reset-copies); the check that every receive lane keeps its own flops for each command and outward stage and each training controller its lane copies in both synthesized images, with a small case of two lanes that must fail once its keep attributes are removed (make lane-stages); synthesis of both images with `synth_ecp5`; nextpnr's pack step for both, with the check of every edge clock and clock cell site; the comparison of the two packed images (pins, standards, banks, PLL and clock cells, clock constraints) and its self-test on a changed I/O standard; the top-level testbench's CI sets of both images in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test that passes on the design fail (shipping rows with tests/cases/tb/mutants.txt, the retransmit row with tests/cases/tb/mutants_upgrade.txt), and the planted constraint bug must make the pin check fail. The planted-bug copies run beside the testbench sets and are judged against them at the end. The start order and the estimate of the wall time are in runs/11-ci-schedule.md. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, sby), and calls `make test` with an empty HOME.
+It runs its steps side by side on as many job slots as `nproc` reports (make -j with a jobserver, whose slots the testbench runners, the Verilator compiles and the planted-bug copies share): Verilator lint of both images; the check that doc/crossings.rst still lists every clock-domain crossing of the RTL; the link model's self-tests and known-answer tests, each with copies of the model that must fail; the SEC-DED check of the replay memories with a broken encoder that must fail; the MAC counter bank bench against its reference model, with a bank that must fail (make mac-unit); the register bridge proofs at latency 1 to 5 and the unit benches of tb/unit (register access, with a bridge that answers a cycle early, receive clock watch, training controller, receive word path, CDC FIFO, lane registers, and damaged sync words through the word path and deskew), each with planted faults that must fail (make regaccess-check); the EBR placement check on a small case, which must fail where the case is placed freely, where an EBR is under no rule and where an input is missing or broken (make ebr-selftest); the pin check and its nine bad constraint files; nextpnr's hold analysis on a known-good and a known-bad case; the routed crossing check on nine small cases, among them a fast Gray count far from its slow synchronizer, which a bound by the capture period alone would pass (make crossing-selftest); the check that every reset copy, reset crossing, FIFO hold and reset synchronizer keeps one flop per instance in both synthesized images, with a small case that must fail once its keep attributes are removed (make reset-copies); the check that every receive lane keeps its own flops for each command and outward stage and each training controller its lane copies in both synthesized images, with a small case of two lanes that must fail once its keep attributes are removed (make lane-stages); synthesis of both images with `synth_ecp5`; nextpnr's pack step for both, with the check of every edge clock and clock cell site; the comparison of the two packed images (pins, standards, banks, PLL and clock cells, clock constraints) and its self-test on a changed I/O standard; the top-level testbench's CI sets of both images in Verilator; and the planted-bug check of tests/mutants/table.csv, where each planted RTL bug must make a test that passes on the design fail (shipping rows with tests/cases/tb/mutants.txt, the retransmit row with tests/cases/tb/mutants_upgrade.txt), and the planted constraint bug must make the pin check fail. The planted-bug copies run beside the testbench sets and are judged against them at the end. The start order and the estimate of the wall time are in runs/11-ci-schedule.md. `.ci/run` installs the Debian packages it needs, checks that the FPGA tools of the machine image are present (yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, sby), and calls `make test` with an empty HOME.
 
 A failing testbench test passes CI only while it is listed, with its reason, in tests/known_misses.txt; a listed test that starts to pass, or a failure that is not listed, fails CI.
 
@@ -26,7 +26,7 @@ Outside CI:
 | `python3 flow/worst_paths.py LABEL=report.json ...` | each missed clock's worst path of nextpnr reports with its coordinates and routing share (`--all` for every clock) |
 | `make flash` | the 128 Mbit flash image with ecpmulti: the upgrade as primary at 0x000000, the shipping image as golden at 0x400000 and again as the alternate at 0x800000, checked by flow/flash_check.py, and a copy whose jump names the primary image that must fail |
 | `make release-sims` | `make coverage` (line coverage of both images, doc/coverage.rst), `make netlist-smoke` (test_smoke on both synthesized netlists), `make four-state-images` and `make long-runs` (10 ms runs at the stated rates) |
-| `make -f tb/tb.mk tb-upgrade-full` | all 74 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
+| `make -f tb/tb.mk tb-upgrade-full` | all 76 tests of the upgrade image (tests/cases/tb/upgrade_full.txt) |
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window (a 1,127-word limit in a 1,536-word buffer), built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt. `+far_window=1024` or `1127` sets the far-end model's window, which the model advertises with the deep-window bit (tb/README.rst) |
@@ -59,37 +59,38 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Release 1.1 is run 49 (runs/49-release-v1.1.md): one `make release` on a clean checkout that was stopped in its `make test` on a stale reset copy rule and resumed on commit 1e6a02a, whose RTL is that of commit 2ac10fc; its netlist smoke runs were made on commit 8cf156e, whose change is the netlist wrapper only. No run of either image meets every clock, so the release rule is not met and the shipping image is not frozen. This README's commit adds the deepened window of the later change to the upgrade image (known issue 49) after the release; its shipping image digest (flow/logic_print.sh, cb06d364...) equals that of commit 8cf156e. Release 1.0 is run 36 on commit c80bbf9. Figures of rows not from run 49 name their own run.
+Release 1.2 is run 52 (runs/52-release-v1.2.md): one `make release` on a clean checkout of commit 0dabf6e, which holds the mends of design review rows 62 to 66 (four link faults and the routed crossing bound). No run of either image meets every clock, so the release rule is not met and the shipping image is not frozen. This README's commit has the RTL of commit 0dabf6e; what it adds is documents, the reset copy rule of the register bridges' answer copies and the untracking of compiled Python files. Its shipping image digest (flow/logic_print.sh) is dfb09d02..., which differs from release 1.1's because the sync flag, XON and answer copy mends change the shipping logic. Release 1.1 is run 49 on commit 1e6a02a and release 1.0 run 36 on commit c80bbf9. Figures of rows not from run 52 name their own run.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | `.ci/run` on a clean checkout of commit eca651d (the code of this README's commit) passed in 36 min 39 s beside another CI run: the shipping CI set with the four-state run passes apart from test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught; release 1.1's `make test` gave 63 of 64 with the same listed miss |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17 and 49 | the upgrade CI set (18 tests, test_rt_move_back seed 401 and test_rt_move_back_rx_error among them) passes 18 of 18 in the same `.ci/run`; the rest of upgrade_full.txt ran in release 1.1's coverage build on the present window, where test_rt_backlog_mixed_frames and test_rt_ack_unsent failed (known issue 46) |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | release 1.2's `make test` (run 52, commit 0dabf6e): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. CI_LINE |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17, 46, 49 and 50 | the upgrade CI set (26 tests) passes 26 of 26 in run 52's `make test`. On commit 0e554c4, whose RTL is that of run 52 but for the register bridges' answer copies, upgrade_full.txt at the 1,024-word window passed 74 of 76 (test_rt_backlog_mixed_frames and test_rt_ack_unsent failing, known issue 46), and upgrade_window.txt at the 1,536-word window 16 of 17 (test_rt_skid_worst_flight failing, known issue 50) |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
-| 150 MHz receive lane clocks | not met | run 49 (release 1.1): rxa_clk 129.7 to 154.4 MHz, rxb_clk 130.0 to 150.0 MHz, both met on no run; committed seeds: shipping 2 at 142.9 and 143.0, upgrade 3 at 154.4 and 149.5. Run 44 (commit 2d1df61): rxa_clk 141.8 to 160.5, rxb_clk 137.0 to 157.4 MHz, both met on shipping seeds 2 and 3 |
-| 150 MHz transmit lane clocks | met on seven of eight runs | run 49: txa_clk 144.0 to 177.2 MHz (missed on shipping seed 4), txb_clk 168.2 to 188.1 MHz |
-| 90 MHz core clock, both images | shipping met on the committed seed, upgrade not | run 49: shipping 88.4 to 93.7 MHz (93.0 on the committed seed 2), upgrade 84.4 to 90.4 MHz (84.7 on the committed seed 3); run 44: upgrade 72.6 to 77.6 MHz before the transmit pointer's wait was decided a cycle ahead |
-| 125 MHz RGMII and 50 MHz management clocks | met on every run but one | run 49: gtx_clk 135.7 to 148.0, mgmt_clk 91.6 to 102.0 MHz, rgmii_rxc 132.8 to 179.3 MHz apart from rgmii_rxc[2] at 117.3 MHz on upgrade seed 3 (receive MAC state to its held byte over 8 columns) |
-| Both images routed at full size on every seed | met | run 49: all eight runs converged, router2 275 to 370 s; run 44: all eight, 236 to 322 s |
-| Release rule (every clock and hold on the committed seed and one other) | not met | run 49: no run is clean. Run 44 (commit 2d1df61) had shipping seed 3 clean, the first clean shipping run, and no clean upgrade run |
-| EBRs placed before placement, kept by the placer | met | run 36: every EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
-| Hold | met where analysed | run 36 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
-| Routed clock-crossing delays within one receiving period, each reset's routed spread under one period | met where routed | run 36: worst crossing 12.56 ns of 20.00 into mgmt_clk, worst reset spread 4.99 ns of 6.67; both checks have self-tests that fail on a known-bad case |
+| Link faults and the crossing bound found after release 1.1 (design review rows 62 to 66) | met in simulation and on every run of run 52 | each row's tests failed on commit eaf55bc and pass in run 52's `make test`: test_sync_word_idle, _packet, _two and _three and test_move_fast_answer and test_failover_fast_answer in the shipping CI set, their test_rt_ twins, test_rt_move_idle and test_rt_fallback_open in the upgrade CI set; the routed crossing check with the new bound passes on all eight runs of run 52 (row above) |
+| 150 MHz receive lane clocks | not met | run 52 (release 1.2): rxa_clk 128.7 to 161.2 MHz, rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; committed seeds: shipping 2 at 138.5 and 138.3, upgrade 3 at 152.5 and 139.1 |
+| 150 MHz transmit lane clocks | met on seven of eight runs | run 52: txa_clk 156.3 to 185.5 MHz, txb_clk 142.1 (shipping seed 3) to 175.7 MHz |
+| 90 MHz core clock, both images | shipping met on the committed seed, upgrade not | run 52: shipping 82.4 to 91.9 MHz (91.9 on the committed seed 2, 90.6 on seed 3), upgrade 71.6 to 82.8 MHz (80.4 on the committed seed 3) |
+| 125 MHz RGMII and 50 MHz management clocks | not met on five of eight runs | run 52: gtx_clk 124.3 (upgrade seed 2) to 147.4 MHz, mgmt_clk 78.6 to 97.0 MHz, rgmii_rxc 103.6 to 167.1 MHz, missed by rgmii_rxc[3] on upgrade seeds 1, 3 and 4 (114.1, 108.3 and 103.6 MHz) and rgmii_rxc[2] on shipping seed 1 (124.4 MHz), known issue 51 |
+| Both images routed at full size on every seed | met | run 52: all eight runs converged, router2 162 to 265 s, the upgrade image on its 1,536-word buffer |
+| Release rule (every clock and hold on the committed seed and one other) | not met | run 52: no run is clean; shipping seed 3 misses only txb_clk (142.1 MHz) and shipping seed 4 only core_clk (82.4 MHz). Run 44 (commit 2d1df61) had shipping seed 3 clean, the only clean run so far |
+| EBRs placed before placement, kept by the placer | met | run 52: every EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
+| Hold | met where analysed | run 52 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
+| Routed clock-crossing delays within the smaller of the launch and capture periods, each reset's routed spread under one period | met on every run | run 52: worst crossing 7.22 ns of 8.00 into core_clk (upgrade seed 1), the register answers into mgmt_clk at most 3.31 ns of their bound (against 8.72 and 11.10 ns of 6.67 in run 50, before the answer copies), worst reset spread 6.90 ns of 11.11; both checks have self-tests that fail on a known-bad case, the crossing check's among them a fast Gray count far from its slow synchronizer |
 | Floorplan judged by routed runs | plane regions not used, EBR sites used | run 25: plane regions cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks, so the release places without them; the EBR sites of flow/ebr_place.py are bound in every release run (doc/implementation.rst, Floorplan) |
-| Bitstreams and flash image | packed and assembled, no image meets its clocks | run 49: ecppack packed all eight routed runs; `make flash` assembled the flash image from shipping seed 2 and upgrade seed 3, and flow/flash_check.py passed it and failed its copy with a wrong jump. No bitstream of a run that meets every clock exists, and none is committed |
+| Bitstreams and flash image | packed and assembled, no image meets its clocks | run 52: ecppack packed all eight routed runs; `make flash` assembled the flash image from shipping seed 2 and upgrade seed 3, and flow/flash_check.py passed it and failed its copy with a wrong jump. No bitstream of a run that meets every clock exists, and none is committed |
 | Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI, with the receive clock watch's synchronizers |
 | Every port has its pin, bank and I/O standard; both images share pins and clock plan | met | `make pins`, nine bad constraint files rejected; `make images` compares the packed images of both, and its self-test rejects a changed standard |
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
-| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,714 TRELLIS_COMB and 87 DP16KD (run 49); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
-| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 57,700 TRELLIS_COMB and 115 DP16KD (run 49, present window); the deepened window synthesizes to 127 DP16KD (known issue 49) |
-| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation against a forced far-end bit, synthesized once, not routed; known issue 48 | RTL of commit 14faec2, testbench of commit 2d40d64: the upgrade CI set passes 15 of 16 at both depths (build/tb_upgrade and build/tb_upgrade_1536, the listed test_rt_backlog_short_frames failing with 1,359 idle words at both); with +far_deep_forced=1 test_rt_window_fill stops at 1,120 words in 140 bursts with the 1,127-word limit in use, and test_rt_failover_prefetch passes on that window. Testbench of commit 2b77700: test_rt_window_fill passes at both depths and forced (1,024 words in 128 bursts without the far end's bit), and test_rt_lost_lock_backlog (port 0 TX FIFO peak 1,214 of 2,560 words on the deepened window) and test_rt_move_back pass at both depths. The Icarus four-state runs of both images pass on commit d7612fe. flow/synth.sh upgrade: 127 DP16KD of 208 (8 per link for replay, 10 per port TX FIFO), 41,250 LUT4, 4,205 CCU2C, 42,580 TRELLIS_FF, against 115, 40,543, 4,089 and 42,160 for the same flow with REPLAY_WORDS=1024 on commit d7612fe. Shipping test_smoke, test_xoff and test_move_back pass with the testbench of commit d7612fe |
+| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,667 TRELLIS_COMB and 87 DP16KD (run 52); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
+| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 59,059 TRELLIS_COMB and 127 DP16KD (run 52, the deepened window) |
+| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation but for known issues 49 and 50, routed, clocks not met | the upgrade image of run 52 is the deepened window: 59,059 TRELLIS_COMB and 127 DP16KD, all four seeds routed, none clean. On commit 6dc0dff the upgrade CI set passed 24 of 24 at both depths (build/tb_upgrade and build/tb_upgrade_1536), and on commit 0e554c4 upgrade_window.txt at 1,536 words 16 of 17, test_rt_skid_worst_flight failing as it does on commit eaf55bc (known issue 50). The window tests test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load passed there |
 | Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
 | Error and recovery statistics | met | `make stats` with the tool of commit 5cd9fbf regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
-| Line coverage at least 90 % per image | figures met, reasons not complete | run 49: shipping 94.8 % of 2,363 lines (47 tests), upgrade 93.2 % of 2,612 lines (64 tests); 23 of the 61 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
-| Netlist smoke test, four-state runs | met | run 49: test_smoke on both synthesized netlists (wrapper of commit 8cf156e) and the Icarus four-state run of both images |
-| Long runs at the stated rates (10 ms) | met | run 49: all eight pass; one plane 4.0978 Gb/s (shipping) and 4.0963 (upgrade), four ports of 64-byte frames on one plane 3.4698 Gb/s, 101.20 % of the offered load, in both images with no frame lost, downstream 4.1038 Gb/s in both (present window; not run on the deepened window) |
-| Shipping image frozen, releases 1.0 and 1.1 | releases made, shipping not frozen | release 1.1 is run 49, release 1.0 run 36 (Releases below). No shipping run of the final RTL meets every clock, so flow/shipping_freeze.txt is not committed and `make shipping-frozen` is not in CI; `make freeze-selftest` (in CI) fails a changed constraint, a changed cell, another yosys version and a missing freeze file |
+| Line coverage at least 90 % per image | figures met, reasons not complete | run 52: shipping 94.9 % of 2,386 lines (53 tests), upgrade 93.4 % of 2,649 lines (76 tests); 20 of the 60 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
+| Netlist smoke test, four-state runs | met | run 52: test_smoke on both synthesized netlists, 54 + 53 downstream packets on planes A + B, and the Icarus four-state run of both images |
+| Long runs at the stated rates (10 ms) | met | run 52: all eight pass; one plane 4.0969 Gb/s (shipping) and 4.0965 (upgrade), four ports of 64-byte frames on one plane 3.4697 and 3.4698 Gb/s of 3.429 offered (101.20 %) with no frame lost, downstream 4.1038 Gb/s in both (the upgrade long runs on the 1,024-word window) |
+| Shipping image frozen, releases 1.0 to 1.2 | releases made, shipping not frozen | release 1.2 is run 52, release 1.1 run 49, release 1.0 run 36 (Releases below). No shipping run of the final RTL meets every clock on the committed seed, so flow/shipping_freeze.txt is not committed and `make shipping-frozen` is not in CI; `make freeze-selftest` (in CI) fails a changed constraint, a changed cell, another yosys version and a missing freeze file |
 
 ## Releases
 
@@ -97,19 +98,20 @@ Release 1.1 is run 49 (runs/49-release-v1.1.md): one `make release` on a clean c
 |---|---|---|---|
 | 1.0 | c80bbf9 | runs/36-release-v1.0.md | release rule (no committed seed meets every clock: shipping 2 misses rxa_clk, upgrade 3 misses core_clk and both receive lane clocks), design review finding 18 (short-frame backlog), LUT and EBR forecasts, shipping image not frozen |
 | 1.1 | 1e6a02a | runs/49-release-v1.1.md | release rule (no run meets every clock: receive lane clocks on every run, upgrade core_clk), design review finding 22 (mixed backlog), coverage reasons for 23 ranges, LUT and EBR forecasts, shipping image not frozen |
+| 1.2 | 0dabf6e | runs/52-release-v1.2.md | release rule (no run meets every clock: receive lane clocks, core_clk, rgmii_rxc[3] of the upgrade image), design review finding 22 (mixed backlog), coverage reasons for 20 ranges, design review rows 67 to 70, LUT and EBR forecasts, shipping image not frozen |
 
 ## Known issues
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz. Run 49 (release 1.1) gives rxa_clk 129.7 to 154.4 MHz and rxb_clk 130.0 to 150.0 MHz, below run 44 (141.8 to 160.5 and 137.0 to 157.4 MHz, both met on shipping seeds 2 and 3). Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
-2. core_clk misses 90 MHz on the upgrade image's committed seed (84.7 MHz in run 49, 84.4 to 90.4 over four runs) and on shipping seed 1 (88.4); the committed shipping seed meets it (93.0). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back. The limit is now the TX CDC FIFO's write-side fill (cdc.wr_used) through the low-mark compare into the transmit pointer's read address, accepted_since and the framer's port_pending, 12 to 15 levels; the queue's context copy into took_decide (8 levels, upgrade seed 2) is next. The queue's took_late, walker and group select paths of run 40 are gone from the worst paths.
+1. The receive lane clocks miss 150 MHz. Run 52 (release 1.2) gives rxa_clk 128.7 to 161.2 MHz and rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; run 49 gave 129.7 to 154.4 and 130.0 to 150.0 MHz. The limit of run 52 is the lane register block's counter sum into sum_upper_below (14 LUT levels, 4.6 to 4.9 ns of routing in 6.9 to 7.2 ns) on every committed-seed miss. Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
+2. core_clk misses 90 MHz on every upgrade run (71.6 to 82.8 MHz in run 52, 80.4 on the committed seed 3) and on shipping seeds 1 and 4 (89.4 and 82.4); the committed shipping seed meets it (91.9). In run 52 the upgrade limit is the queue's context copy into took_offer (queue.ctx_port, 8 levels, 10.65 ns of routing in 12.44 ns, seed 3) and the transmit pointer into sent_top of plane A's replay unit (12 levels, seed 4); in run 49 it was the TX CDC FIFO's write-side fill through the low-mark compare into the transmit pointer's read address (12 to 15 levels). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back to 84.4 to 90.4 MHz in run 49. Run 52's upgrade netlist is the deepened window, while run 49's upgrade figures come from the 1,024-word buffer, so the two are not a like-for-like comparison.
 3. The queue reaches 119.36 and 121.82 MHz out of context on seeds 1 and 2 (run 45), against its 120 MHz aim; seed 1 stops at link_chan to link_one. The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh). The copy checks of run 45 were seen to fail in a bench outside the repository.
-4. nextpnr does not constrain clock-crossing paths, so only placement bounds them; flow/crossing_check.py checks every routed crossing against the capture period on every run, and flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release.
+4. nextpnr does not constrain clock-crossing paths, so only placement bounds them. flow/crossing_check.py checks every routed crossing on every run against the smaller of its launch and capture periods: nextpnr lists one arrival at an input for each launching clock and names the clock of one of them, which is judged on that clock, and the others are judged on the fastest of the launching clocks that the netlist trace finds. An input whose launching clock cannot be traced, or that nextpnr times from its own clock alone while the netlist reaches another, fails the check. The 184 inputs of the I/O registers cannot be mapped to the netlist and are taken as the report gives them; their count is written to each run's crossings.txt. flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release. The register answers cross into mgmt_clk through kept copies in each bridge, loaded on every mgmt_clk edge, so they toggle whatever the host does. That a copy is read only once it holds the settled answer rests on the answer's route being shorter than the acknowledge's plus one mgmt_clk period, which the crossing bound keeps, and on a simulation check that zero-delay simulation can trip only for a read a whole cycle early.
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
-8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window, a limit of 1,127 words in the 1,536-word buffer, is now the default of the upgrade image that flow/synth.sh builds. It was synthesized once (commit 14faec2 RTL, 127 DP16KD, below) and not placed or routed whole; its link core reached 124.5 and 128.8 MHz out of context in run 13, before the window had a limit of its own.
+8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window, a limit of 1,127 words in the 1,536-word buffer, is the upgrade image that flow/synth.sh builds, and run 52 routed it on four seeds.
 9. `.ci/run` took 13 min 41 s on a clean checkout of commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
@@ -125,7 +127,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. The replay pipeline model collapses the RTL's three-stage copy and descriptor pipelines into one cycle, admits from current counts where the RTL uses counts a cycle old, and runs one fixed window limit, so the deep-window bit of review finding 25 is not in it. The window limit is in the model and in the specification's replay pipeline rules; whether the RTL compares it before each burst is not checked by the model.
-24. Line coverage of release 1.1 (run 49): shipping 94.8 % of 2,363 lines, upgrade 93.2 % of 2,612 lines. 23 of its 61 uncovered ranges have no reason in tb/coverage_reasons.txt yet, mostly lines that moved or were added in the fifth closure round, so `make coverage` fails and doc/coverage.rst was not regenerated; it still holds release 1.0's note (94.1 % and 92.6 %). Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached and were left in the RTL.
+24. Line coverage of release 1.2 (run 52): shipping 94.9 % of 2,386 lines, upgrade 93.4 % of 2,649 lines. 20 of its 60 uncovered ranges have no reason in tb/coverage_reasons.txt yet, mostly lines that moved or were added in the fifth closure round, so `make coverage` fails and doc/coverage.rst was not regenerated; it still holds release 1.0's note (94.1 % and 92.6 %). Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached and were left in the RTL.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
@@ -151,14 +153,23 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 47. test_rt_move_back failed on seed 401 of the release commit: a downstream packet of channel 12 arrived out of order 46 us after port 1 moved back to plane A, with every drop counter at 0. The cause was the testbench's traffic-manager model, which kept a packet queued for plane A but not started across port 1's move to plane B and sent it after the move back, behind newer packets of its channel. The model now takes such packets back at each flip (doc/spec.rst, Move back, states the far end's rule), seed 401 is in the upgrade CI set, and test_rt_move_back passed on seeds 401 to 420 with commit f55e019 (tb/reruns.rst). With the changed testbench both CI sets passed but for their listed misses; the other seed lists were not run. A packet that the far end has started on a plane that then fails still stays queued there with the packets behind it, so the model never sends those on the new plane.
 48. test_rt_cut_mark (upgrade CI set, seed 107) failed on the three-granted-burst RTL because the bursts now start a fixed 9 cycles after the releasing ack, while the test placed requests at least 12 idle control words after the far end's word, so no request met a burst start and no burst was cut after 0 data words; the long search then filled the queue pool and 15 frames were dropped and counted. The RTL follows the rule that a request meeting a start cuts the burst after 0 words. The test's floor went to 8 idle words and ports are topped up only while fewer than 24 frames are outstanding (commits ba8f4ba, 9a25fa1); it passes on seed 107 (1 cut after 0 words on plane A, 2 on B, no loss) and in `make test` of release 1.1, and was run on no other seed. A 0-word cut is now a one-cycle target.
 49. Deepened window (design review findings 23 to 26, doc/spec.rst Window limit, Deepened window, Hold release, Port transmit FIFO):
-    - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. Of the window tests only test_rt_move_back_rx_error ran on the merged RTL, in the upgrade CI set of the `.ci/run` of commit eca651d, where it passed; test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load have not run on the merged RTL, and neither has upgrade_window.txt or the upgrade CI set at the 1,536-word depth. The shipping CI set (47 of 48, the listed miss failing) and the upgrade CI set (18 of 18) passed in that `.ci/run`. The figures of the status row above come from earlier commits.
+    - The link model sends the deep-window bit and agrees its window at each restart, so the testbench no longer forces the far end's bit. On commit 0e554c4 upgrade_window.txt ran at the 1,536-word depth (16 of 17, known issue 50) and the upgrade CI set at both depths; upgrade_window_seeds.txt, upgrade_flight.txt and the 1,536-word CI set beyond one run have not run.
     - The limit rises only when the sequence state is cleared, so a far end whose bit is taken after its restart word has cleared this end gets the deep limit only at the next clear.
-    - The hold release of a move back after a receive error (360 cycles) counts no lost ack, since that is an error on the other direction that this end cannot see. No test of finding 24 ran on this change.
+    - The hold release of a move back after a receive error (360 cycles) counts no lost ack, since that is an error on the other direction that this end cannot see. test_rt_move_back_rx_error, the test of finding 24, passes in the upgrade CI set at both depths; it did not fail on the RTL before the hold release at flight 0. The move back now ends its hold through the replay watch of doc/spec.rst (review row 64).
     - The deepened image's XOFF threshold is the shared one plus 409 words, 873 with the shared 464, against the 888 that D - S - W allows on the longer backplane. No test has measured it.
     - CHANNEL_LIMIT's 704 pages cover the upgrade's outage of 250.6 us by 0.06 us.
-    - Coverage, the long runs and the four-state run still build the upgrade RTL at its top-level default, the 1,024-word window, while make synth and the netlist smoke test take the 1,536-word image. Of these only the four-state runs ran on this change, and no route, no `make test` and none of the rest of upgrade_full.txt. The Murphi models, which have no window limit apart from the buffer, and `make stats` were not rerun.
+    - Coverage, the long runs and the four-state run still build the upgrade RTL at its top-level default, the 1,024-word window, while make synth, the routes of run 52 and the netlist smoke test take the 1,536-word image. The Murphi models, which have no window limit apart from the buffer, were not rerun.
     - doc/design_review.rst rows 59 to 61 still describe their tests as planned, and rows on the earlier 576-word threshold describe the RTL before it.
     - IMAGE (16'h0001) reports the buffer, 1,536 words, not the limit.
     - test_rt_failover_prefetch (known issue 26) fills the window in use with 8-word bursts, which on the deep limit is 1,120 of 1,127 words, so a 200-byte frame still waits.
     - The failover table and the receive clock stop figures are shared by both images and still use the present flight.
     - flow/logic_print.sh now digests the netlist by structure, so a digest that the old script wrote must be made again. On the old script the shipping digest of commit 7426535 and of this change differed (c8bed34c... against 5369974e...) only through yosys's object counter and order; on the new one both are 9314b273....
+50. test_rt_skid_worst_flight (seed 159) and test_rt_move_back_flight (seed 160) fail on the 1,536-word build and pass on the 1,024-word one. The first reports "port 1 downstream skid time is 7.600 us, above the limit of 7.600 us" at 416.340 us on commit 0e554c4 and in the same way on commit eaf55bc. The second reports "port 1 never held XOFF with a packet partly written for the skid time" on commit eaf55bc, on each mend's branch and on commit 0e554c4 (at 722.189 us), where the test waits for the port TX FIFO's XOFF at the deeper threshold of 873 words. Neither was traced. Both are outside CI. In run 52's coverage build, on the 1,024-word window, both pass.
+51. Synchronized Gray pointers are converted to binary in the cycle after the synchronizer, so their conversion is a long path of its own in the capturing domain. In run 52 rgmii_rxc[3] of the upgrade image misses 125 MHz on seeds 1, 3 and 4 (103.6 MHz on seed 4: the receive FIFO's rd_gray_sync into rd_ptr_at_wr, 8 levels, 7.8 ns of routing in 9.7 ns, the two ends 4 columns apart), and txb_clk misses 150 MHz on shipping seed 3 through the TX CDC FIFO's wr_gray_sync into wr_ptr_at_rd (9 levels, 142.1 MHz). No change was made to these FIFOs.
+52. Link mends of review rows 62 to 65, what they leave open:
+    - Damaged sync words: the harness damages a chosen lane's sync words (tb_tm_inject_sync); its other error injection still skips positions 0 to 2 and 127 of a meta-frame, so no test damages the other framing words. The specification's list of causes of lost alignment does not name the deskew's loss when the lanes' heads disagree on the sync flag. Out of context the receive lanes gave 168.5 and 176.5 MHz on seeds 1 and 2 against 180.0 and 178.6 before the change (runs/51-sync-flag-ooc.md), with worst paths outside the changed logic.
+    - XON after the guard: ACCEPT_GUARD (128 core_clk cycles) is not derived in the documents as long enough for the other plane to drain. After a link core reset the far end keeps the XON it heard before, so packets that it sends just after the reset land inside the guard and are refused, as before the mend. The failover table adds the guard in series with the upstream discard, which overstates the total. The early-XON fault needs the closing control word of the first burst inside the guard, so test_rt_failover_fast_answer reached it on seeds 311 and 313 and not on 312. The downstream failover excuse of the older tests matches by port and time, not by plane.
+    - Replay watch: the watch covers one lost request word and the skid time about four more; an outage of the other direction that loses every repeat of the request is not covered (doc/spec.rst, Replay watch). The wait after a later receive error or cut burst passed a double-corruption case on a copy without it, so no test shows it is needed.
+    - Fallback cut: the cut relies on the far end's retransmit control words, so three of them lost in a row can leave a cut packet open. The RTL drops a second SOP on a channel whose packet is open (OPEN_PACKET_DROPS), where the link model delivers it. test_rt_fallback_load sends three packets per channel and passes on the RTL before the mend. The seeds barely move the fallback timing, which follows the meta-frame phase.
+    - The harness's loss accounting accepts a counted loss where the specification allows none, so test_rt_fallback_open and test_failover_fast_answer check each packet themselves.
+53. Review of the mends (doc/design_review.rst, rows 67 to 71), open: a fallback while a replay is on its way delivers packets twice and out of order with no count (row 67, high, older than the mends); a move back that overlaps a fallback of the old plane can flip before bursts that the far end held in its fallback wait arrive (row 68, medium, made likelier when this end falls back first by the longer wait of row 65); the second abort of row 65 is skipped after a loss of alignment that makes the far end look quiet (row 69, low); a receive error in the cycle of the acceptance that ends a discard makes no request (row 70, low, older). The cut of row 65 comes before the far end's first packet in the shipping format by about 7 cycles at the worst, because the far end's TX CDC FIFO can shorten the gap; the probe measured 31 and 58 cycles. None of these has a test in the repository, and no RTL was changed for them after run 52.
