@@ -63,7 +63,7 @@ Release 1.2 is run 52 (runs/52-release-v1.2.md): one `make release` on a clean c
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | release 1.2's `make test` (run 52, commit 0dabf6e): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. CI_LINE |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | release 1.2's `make test` (run 52, commit 0dabf6e): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. |
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17, 46, 49 and 50 | the upgrade CI set (26 tests) passes 26 of 26 in run 52's `make test`. On commit 0e554c4, whose RTL is that of run 52 but for the register bridges' answer copies, upgrade_full.txt at the 1,024-word window passed 74 of 76 (test_rt_backlog_mixed_frames and test_rt_ack_unsent failing, known issue 46), and upgrade_window.txt at the 1,536-word window 16 of 17 (test_rt_skid_worst_flight failing, known issue 50) |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
@@ -84,7 +84,7 @@ Release 1.2 is run 52 (runs/52-release-v1.2.md): one `make release` on a clean c
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
 | Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,667 TRELLIS_COMB and 87 DP16KD (run 52); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
 | Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 59,059 TRELLIS_COMB and 127 DP16KD (run 52, the deepened window) |
-| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation but for known issues 49 and 50, routed, clocks not met | the upgrade image of run 52 is the deepened window: 59,059 TRELLIS_COMB and 127 DP16KD, all four seeds routed, none clean. On commit 6dc0dff the upgrade CI set passed 24 of 24 at both depths (build/tb_upgrade and build/tb_upgrade_1536), and on commit 0e554c4 upgrade_window.txt at 1,536 words 16 of 17, test_rt_skid_worst_flight failing as it does on commit eaf55bc (known issue 50). The window tests test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load passed there |
+| Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation but for known issues 49 and 50, routed, clocks not met | the upgrade image of run 52 is the deepened window: 59,059 TRELLIS_COMB and 127 DP16KD, all four seeds routed, none clean. On commit ab1123f the upgrade CI set passed 24 of 24 at both depths (build/tb_upgrade and build/tb_upgrade_1536), and on commit 0e554c4 upgrade_window.txt at 1,536 words 16 of 17, test_rt_skid_worst_flight failing as it does on commit eaf55bc (known issue 50). The window tests test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load passed there |
 | Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
 | Error and recovery statistics | met | `make stats` with the tool of commit 5cd9fbf regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
 | Line coverage at least 90 % per image | figures met, reasons not complete | run 52: shipping 94.9 % of 2,386 lines (53 tests), upgrade 93.4 % of 2,649 lines (76 tests); 20 of the 60 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
