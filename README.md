@@ -107,7 +107,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 1. The receive lane clocks miss 150 MHz. Run 52 (release 1.2) gives rxa_clk 128.7 to 161.2 MHz and rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; run 49 gave 129.7 to 154.4 and 130.0 to 150.0 MHz. The limit of run 52 is the lane register block's counter sum into sum_upper_below (14 LUT levels, 4.6 to 4.9 ns of routing in 6.9 to 7.2 ns) on every committed-seed miss. Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
 2. core_clk misses 90 MHz on every upgrade run (71.6 to 82.8 MHz in run 52, 80.4 on the committed seed 3) and on shipping seeds 1 and 4 (89.4 and 82.4); the committed shipping seed meets it (91.9). In run 52 the upgrade limit is the queue's context copy into took_offer (queue.ctx_port, 8 levels, 10.65 ns of routing in 12.44 ns, seed 3) and the transmit pointer into sent_top of plane A's replay unit (12 levels, seed 4); in run 49 it was the TX CDC FIFO's write-side fill through the low-mark compare into the transmit pointer's read address (12 to 15 levels). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back to 84.4 to 90.4 MHz in run 49. Run 52's upgrade netlist is the deepened window, while run 49's upgrade figures come from the 1,024-word buffer, so the two are not a like-for-like comparison.
 3. The queue reaches 119.36 and 121.82 MHz out of context on seeds 1 and 2 (run 45), against its 120 MHz aim; seed 1 stops at link_chan to link_one. The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh). The copy checks of run 45 were seen to fail in a bench outside the repository.
-4. nextpnr does not constrain clock-crossing paths, so only placement bounds them. flow/crossing_check.py checks every routed crossing on every run against the smaller of its launch and capture periods: nextpnr lists one arrival at an input for each launching clock and names the clock of one of them, which is judged on that clock, and the others are judged on the fastest of the launching clocks that the netlist trace finds. An input whose launching clock cannot be traced, or that nextpnr times from its own clock alone while the netlist reaches another, fails the check. The 184 inputs of the I/O registers cannot be mapped to the netlist and are taken as the report gives them; their count is written to each run's crossings.txt. flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release. The register answers cross into mgmt_clk through kept copies in each bridge, loaded on every mgmt_clk edge, so they toggle whatever the host does. That a copy is read only once it holds the settled answer rests on the answer's route being shorter than the acknowledge's plus one mgmt_clk period, which the crossing bound keeps, and on a simulation check that zero-delay simulation can trip only for a read a whole cycle early.
+4. nextpnr does not constrain clock-crossing paths, so only placement bounds them. flow/crossing_check.py checks every routed crossing on every run against the smaller of its launch and capture periods: nextpnr lists one arrival at an input for each launching clock and names the clock of one of them, which is judged on that clock, and the others are judged on the fastest of the launching clocks that the netlist trace finds. An input whose launching clock cannot be traced, or that nextpnr times from its own clock alone while the netlist reaches another, fails the check. The 184 inputs of the I/O registers cannot be mapped to the netlist and are taken as the report gives them; their count is written to each run's crossings.txt. The self-test's small cases are routed with --lpf-allow-unconstrained and --timing-allow-fail, which the release routes never use. flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release. The register answers cross into mgmt_clk through kept copies in each bridge, loaded on every mgmt_clk edge, so they toggle whatever the host does. That a copy is read only once it holds the settled answer rests on the answer's route being shorter than the acknowledge's plus one mgmt_clk period, which the crossing bound keeps, and on a simulation check that zero-delay simulation can trip only for a read a whole cycle early.
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
