@@ -507,7 +507,7 @@ The register bridge drops or serves an access from its own two-flop copy of the 
 Routed crossings
 ----------------
 
-doc/crossings.rst lists the 103 crossing instances of the RTL: 11 reset synchronizers, 16 two-flop level synchronizers, 10 register bridges (toggle handshake with held data), 8 Gray-pointer FIFOs and 58 synchronizer registers inside units. The routed figures below come from run 50 (runs/50-crossing-bound.md), the RTL of commit eaf55bc on the committed seed of each image, with the EBRs bound and the rest placed freely. Each is the worst arrival into the capture clock that flow/crossing_check.py found, with the bound that it applies.
+doc/crossings.rst lists the 103 crossing instances of the RTL: 11 reset synchronizers, 16 two-flop level synchronizers, 10 register bridges (toggle handshake with held data), 8 Gray-pointer FIFOs and 58 synchronizer registers inside units. The routed figures below come from run 52 (runs/52-release-v1.2.md), the RTL of commit 0dabf6e on the committed seed of each image, with the EBRs bound and the rest placed freely. Each is the worst arrival into the capture clock that flow/crossing_check.py found. The bound is the smaller of the launch and capture periods.
 
 .. list-table::
    :header-rows: 1
@@ -516,68 +516,61 @@ doc/crossings.rst lists the 103 crossing instances of the RTL: 11 reset synchron
      - Bound (ns)
      - Shipping seed 2 (ns)
      - Upgrade seed 3 (ns)
-     - Worst path of shipping seed 2
+     - Worst path
    * - core_clk from txa_clk, txb_clk
      - 6.67
-     - 1.38, 1.38
-     - 1.55, 1.39
-     - TX CDC FIFO read pointer into its synchronizer
+     - 1.37, 1.23
+     - 1.61, 1.38
+     - TX CDC FIFO pointers and the near count into their synchronizers
    * - core_clk from rxa_clk, rxb_clk
      - 6.67
-     - 1.75, 1.74
-     - 1.99, 2.38
-     - receive alignment into the status synchronizer
+     - 1.43, 1.37
+     - 1.55, 1.99
+     - RX CDC FIFO write pointer and lane status into their synchronizers
    * - core_clk from gtx_clk
      - 8.00
-     - 4.80
-     - 6.26
+     - 4.82
+     - 6.12
      - reset of a port TX FIFO bank into the EBR's RSTB
    * - core_clk from rgmii_rxc[0] to [3]
      - 8.00
-     - 1.11 to 1.37
-     - 1.13 to 1.38
+     - 1.12 to 1.38
+     - 1.18 to 1.74
      - RGMII RX FIFO write pointer into its synchronizer
    * - core_clk from mgmt_clk
      - 11.11
-     - 2.35
-     - 2.80
-     - register bridge write data into the domain
-   * - mgmt_clk from the register hub's answer
-     - 6.67
-     - 8.72
-     - 11.10
-     - answer select of the ten bridges into done_status
-   * - mgmt_clk, every other crossing
+     - 2.10
+     - 1.85
+     - register bridge address and write data into the domain
+   * - mgmt_clk from the ten domains
      - 6.67 to 11.11
-     - within
-     - within
-     - lane copy and outcome flags of the hub
+     - 2.45 from rgmii_rxc[2]
+     - 2.91 from rxb_clk
+     - a domain's held answer into its mgmt_clk copy in the bridge
    * - gtx_clk
      - 8.00
-     - 1.61 from mgmt_clk
-     - 2.07 from mgmt_clk
+     - 1.53 from mgmt_clk
+     - 2.12 from mgmt_clk
      - register bridge address into the domain
    * - rgmii_rxc[0] to [3]
      - 8.00
-     - 1.34 to 1.65
-     - 1.60 to 2.44
+     - 1.37 to 1.80
+     - 1.74 to 2.22
      - register bridge address and RX FIFO read pointer
    * - txa_clk, txb_clk
      - 6.67
-     - 1.99, 1.55 from mgmt_clk
-     - 1.69, 2.18 from rxa_clk, rxb_clk
+     - 2.09, 2.02 from mgmt_clk
+     - 1.95, 1.66 from mgmt_clk
      - register bridge address into the domain
    * - rxa_clk, rxb_clk
      - 6.67
-     - 2.25, 2.37 from mgmt_clk
-     - 2.28, 1.94 from mgmt_clk
+     - 2.18, 1.83 from mgmt_clk
+     - 1.84, 1.84 from mgmt_clk
      - register bridge address into the domain
 
-Every Gray pointer meets its bound in both images with at least 5.0 ns to spare. The closest is plane B's RX CDC FIFO write pointer in the shipping image, 1.64 ns against 6.67 ns. The register hub's answer path does not. Each bridge holds its answer on its own clock, and the hub selects the answer of the domain it serves, byte by byte, into done_rdata, done_status and the late-data RAM on mgmt_clk. The bound of these inputs is the fastest bridge clock, 6.67 ns, and their arrivals reach 8.32 ns (32 inputs, shipping) and 7.53 ns where nextpnr names the clock (rxb_clk, upgrade). Where the hub's own mgmt_clk state shares the arrivals they reach 8.72 ns (shipping) and 11.10 ns (upgrade). In shipping seed 2 the bridges' answer flops lie within 25 columns and 20 rows of the capture flops, and their arrivals pass 3 to 8 LUT levels of the select. Where the hub's own state shares an input, nextpnr names only one arrival, so the hub's own 20 ns paths can be held to 6.67 ns with the others, and those figures bound the crossing arrivals from above.
+Every crossing meets its bound in both images and on the six other routes of run 52, the worst being 7.22 ns of 8.00 (gtx_clk into core_clk, upgrade seed 1). The register answer enters mgmt_clk only at the answer copies in each register bridge (design notes, Register bridge), each bit over one route from its domain flop into one flop, at most 3.31 ns over the eight routes. In run 50, on the RTL before the copies, the hub's select of the ten answers reached 8.72 ns (shipping) and 11.10 ns (upgrade) against 6.67 ns.
 
-Three paths of crossings.txt touch pins: mdio into its synchronizer (3.52 and 3.71 ns), miso (3.91 and 4.39 ns) and the level that drives phy_reset_n (8.36 and 6.95 ns), which are left to the SPI and MDIO budgets below (computed on run 25, not on these runs) and to the static nature of the PHY reset. The assertion of every reset into another domain arrives within 0.69 to 8.14 ns in these two runs and is not bounded.
-
-The register answer now enters mgmt_clk only at the answer copies in each register bridge (design notes, Register bridge), each bit over one route from its domain flop into one flop. The mgmt_clk row above, whose worst path ran through the hub's select, comes from the RTL before the copies.
+The paths of crossings.txt that touch pins (mdio into its synchronizer, miso and the level that drives phy_reset_n) are left to the SPI and MDIO budgets below, computed on run 25, and to the static nature of the PHY reset. The assertion of every reset into another domain is listed apart and not bounded.
 
 External timing budgets
 -----------------------
