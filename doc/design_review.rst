@@ -321,7 +321,7 @@ The plan gained its last change, the retransmit window deepened by a tenth for a
 Link faults after release 1.1
 -----------------------------
 
-Four faults of the RTL that lost or refused traffic which the specification says must pass, and a routed check that passed crossings it claimed to bound, were found after release 1.1 by working cases through the RTL and the specification. Each test below was written from the specification by an engineer who did not write the mend, and was seen failing on the RTL of commit eaf55bc before the mend was merged.
+Four faults of the RTL that lost or refused traffic which the specification says must pass, and a routed check that passed crossings it claimed to bound, were found after release 1.1 by working cases through the RTL and the specification. Each test below was written from the specification before the RTL that mends its fault, and was seen failing on the RTL of commit eaf55bc before the mend was merged.
 
 .. list-table::
    :header-rows: 1

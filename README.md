@@ -164,7 +164,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
     - test_rt_failover_prefetch (known issue 26) fills the window in use with 8-word bursts, which on the deep limit is 1,120 of 1,127 words, so a 200-byte frame still waits.
     - The failover table and the receive clock stop figures are shared by both images and still use the present flight.
     - flow/logic_print.sh now digests the netlist by structure, so a digest that the old script wrote must be made again. On the old script the shipping digest of commit 7426535 and of this change differed (c8bed34c... against 5369974e...) only through yosys's object counter and order; on the new one both are 9314b273....
-50. test_rt_skid_worst_flight (seed 159) and test_rt_move_back_flight (seed 160) fail on the 1,536-word build and pass on the 1,024-word one. The first reports "port 1 downstream skid time is 7.600 us, above the limit of 7.600 us" at 416.340 us on commit 0e554c4 and in the same way on commit eaf55bc. The second reports "port 1 never held XOFF with a packet partly written for the skid time" on commit eaf55bc, on each mend's branch and on commit 0e554c4 (at 722.189 us), where the test waits for the port TX FIFO's XOFF at the deeper threshold of 873 words. Neither was traced. Both are outside CI. In run 52's coverage build, on the 1,024-word window, both pass.
+50. test_rt_skid_worst_flight (seed 159) and test_rt_move_back_flight (seed 160) fail on the 1,536-word build and pass on the 1,024-word one. The first reports "port 1 downstream skid time is 7.600 us, above the limit of 7.600 us" at 416.340 us on commit 0e554c4 and in the same way on commit eaf55bc. The second reports "port 1 never held XOFF with a packet partly written for the skid time" on commit eaf55bc, on that commit with the XON or the replay watch mend alone, and on commit 0e554c4 (at 722.189 us), where the test waits for the port TX FIFO's XOFF at the deeper threshold of 873 words. Neither was traced. Both are outside CI. In run 52's coverage build, on the 1,024-word window, both pass.
 51. Synchronized Gray pointers are converted to binary in the cycle after the synchronizer, so their conversion is a long path of its own in the capturing domain. In run 52 rgmii_rxc[3] of the upgrade image misses 125 MHz on seeds 1, 3 and 4 (103.6 MHz on seed 4: the receive FIFO's rd_gray_sync into rd_ptr_at_wr, 8 levels, 7.8 ns of routing in 9.7 ns, the two ends 4 columns apart), and txb_clk misses 150 MHz on shipping seed 3 through the TX CDC FIFO's wr_gray_sync into wr_ptr_at_rd (9 levels, 142.1 MHz). No change was made to these FIFOs.
 52. Link mends of review rows 62 to 65, what they leave open:
     - Damaged sync words: the harness damages a chosen lane's sync words (tb_tm_inject_sync); its other error injection still skips positions 0 to 2 and 127 of a meta-frame, so no test damages the other framing words. The specification's list of causes of lost alignment does not name the deskew's loss when the lanes' heads disagree on the sync flag. Out of context the receive lanes gave 168.5 and 176.5 MHz on seeds 1 and 2 against 180.0 and 178.6 before the change (runs/51-sync-flag-ooc.md), with worst paths outside the changed logic.
