@@ -240,7 +240,7 @@ After a burst or idle control word with a bad CRC24, and after alignment returns
 Aborts
 ~~~~~~
 
-A link error in the shipping format aborts every packet open on that link. Link errors are a CRC24 error on a burst or idle control word, a framing error and a loss of link alignment. Each open packet is ended with an error, so the port drops it, and counted in PACKETS_ABORTED. A cut burst also aborts the packet open on its channel, because in the shipping format nothing will resend it. The same abort of every open packet follows each restart, fallback and failover in the retransmit format, and after a fallback once more when the far end has fallen back (Capability and fallback).
+A link error in the shipping format aborts every packet open on that link. Link errors are a CRC24 error on a burst or idle control word, a framing error and a loss of link alignment. Each open packet is ended with an error, so the port drops it, and counted in PACKETS_ABORTED. A cut burst also aborts the packet open on its channel, because in the shipping format nothing will resend it. The same abort of every open packet follows each restart and failover in the retransmit format, and the cut at which the receiver leaves the retransmit format after a fallback (Capability and fallback).
 
 Without the abort, the head of a packet before the error and the tail of a later packet on the same channel would be joined and delivered as one good packet. The Ethernet FCS is stripped at ingress and added again at egress, so nothing else would detect the splice.
 
@@ -309,7 +309,7 @@ The RTL settles the points that the rules above leave open as follows.
 Receiver
 ~~~~~~~~
 
-The receiver keeps E, the number of the burst it expects, and is either accepting or discarding. It is discarding exactly while a request of its own is outstanding.
+The receiver keeps E, the number of the burst it expects, and is either accepting or discarding. It is discarding exactly while a request of its own is outstanding. After a fallback it keeps E and this state, and makes no request, until the cut (Capability and fallback).
 
 - A burst is accepted when it meets the rules of Receiving packets and carries the number E. E then advances, and the outstanding request, if any, is satisfied, so the receiver returns to accepting.
 - A burst numbered n is classified by d = (n − E) mod 2,048. d = 0 is the expected burst, 1 to 1,024 a sequence gap, and 1,025 to 2,047 a duplicate, which is dropped silently and counted in DUPLICATES_DROPPED. While at most 1,023 bursts are outstanding d = 1,024 cannot occur. It is taken as a gap because the request that a gap makes brings the ends back into step, by a replay, or by a restart if E lies outside the far end's window. A silent drop would stall the link until the ack time-out failed the plane.
@@ -404,21 +404,23 @@ An end advertises the retransmit-capable bit in its diagnostic words while it ru
 
 The receive lanes clear a lane's far-end fields when it loses meta-frame lock and fill them again from its first diagnostic word with a good CRC32. A relocked lane therefore reads as a far end that does not advertise until that word arrives, and one bit error in the 8,576 bits of a meta-frame fails its CRC32, so on a marginal lane this can last several meta-frames after the link has realigned. The lanes also report whether every lane has delivered a diagnostic word with a good CRC32 since it last gained meta-frame lock. The core takes the far end's bit only while the link is aligned and every lane has reported in this way, and only after the bit and both conditions have held for 8 core_clk cycles, because they cross into core_clk on separate synchronizers. At all other times it keeps the last value it took. A relock is therefore never taken for a far end that stopped advertising.
 
-After a core reset it sends no burst and accepts none until it has taken the bit once, so no burst goes out in a format that the far end does not expect, and none is taken in a format that this end does not know yet. A core reset leaves the receive lanes as they are, so the bit is normally taken within 10 core_clk cycles of the end of the reset, and the restart that follows waits out the restart drain (see Restart). When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: it drops its window as in a restart, aborts open packets, and counts the change in FALLBACKS. Unlike a restart it cuts nothing. From the cycle in which retransmission stops being active no burst is admitted or started, the burst in progress is sent to its last word, and the window is dropped once that word has been sent. The control word that ends the burst still follows with its EOP, so the far end receives the burst whole. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts), except by the wait below.
+After a core reset it sends no burst and accepts none until it has taken the bit once, so no burst goes out in a format that the far end does not expect, and none is taken in a format that this end does not know yet. A core reset leaves the receive lanes as they are, so the bit is normally taken within 10 core_clk cycles of the end of the reset, and the restart that follows waits out the restart drain (see Restart). When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: its transmitter drops its window as in a restart, and the change is counted in FALLBACKS. Unlike a restart it cuts nothing. Its receiver leaves the retransmit format later, at the cut described below, and aborts the open packets there. From the cycle in which retransmission stops being active no burst is admitted or started, the burst in progress is sent to its last word, and the window is dropped once that word has been sent. The control word that ends the burst still follows with its EOP, so the far end receives the burst whole. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts), except by the quiet count below.
 
-After a fallback the end starts no burst until no retransmit control word with a good CRC24 has arrived for 540 core_clk cycles (6 us, six ack intervals) and 540 cycles have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 540 cycles from the fallback protect the far end's open packets, as described below. A far end that still advertises falls back within 16.7 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 25 us (16.7 us, the one-way path of 2.32 us on the longer backplane for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane within 256 us instead of stalling it.
+After a fallback the end starts no burst until the cut below has come and 540 core_clk cycles (6 us, six ack intervals) have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 540 cycles from the fallback protect the far end's open packets, as described below. A far end that still advertises falls back within 16.7 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 25 us (16.7 us, the one-way path of 2.32 us on the longer backplane for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane within 256 us instead of stalling it.
 
-The receiver runs the shipping format from the cycle of the fallback, so it accepts the bursts of a far end that still runs the retransmit format, and these can open packets. The far end's own fallback drops the rest of every packet that it had partly sent. Such a packet would stay open here, and the next SOP on its port would then be refused under the one-open-packet rule (Burst rules). The end therefore ends the far end's packets once more when the far end has fallen back. The diagnostic words cannot show that moment, because after a fallback that this end started the far end keeps advertising the bit. The retransmit control words show it. A far end sends one at least every 1.48 us while it runs the retransmit format (the ack interval and one 32-word burst at the lanes' rate), and none after its fallback.
+The receiver keeps the retransmit format after the fallback until the far end has fallen back as well, because until then the far end may still send in the retransmit format, replays included. Taken in the shipping format, a replay would deliver again bursts that were first sent before it, and first sendings that follow a lost burst would be delivered ahead of its replay. The far end's own fallback drops the rest of every packet that it had partly sent, and such a packet must not stay open here, or the next SOP on its port would be refused under the one-open-packet rule (Burst rules). The diagnostic words cannot show the far end's fallback, because after a fallback that this end started the far end keeps advertising the bit. The retransmit control words show it. A far end sends one at least every 1.48 us while it runs the retransmit format (the ack interval and one 32-word burst at the lanes' rate), and none after its fallback.
 
-- When the wait above sees its 540 quiet cycles for the first time, the end ends every packet still open with an error and counts it in PACKETS_ABORTED.
-- If the far end has already been quiet that long when this end falls back, the abort of the fallback itself is the cut and no second abort follows. Nothing that the far end sent in the retransmit format can still arrive then.
+- The quiet count runs in every cycle in which the link is aligned and no retransmit control word with a good CRC24 arrives. Such a word and every loss of alignment set it back to zero, because a link that is not aligned shows nothing of the far end's format.
+- The far end counts as fallen back once the quiet count has reached 540 core_clk cycles. The first cycle of a fallback wait in which it has is the cut. If it has already reached 540 when this end falls back, the fallback itself is the cut.
+- Until the cut the receiver keeps E and its discarding state and takes bursts by the rules of Receiver, but it makes no request, since no retransmit control word goes out after a fallback. A replay that the far end sends for a request made before the fallback is therefore taken in order, and the bursts that follow a burst lost before the cut are dropped.
+- At the cut the receiver leaves the retransmit format. E goes back to 0 and the discarding state ends, every packet still open is ended with an error and counted in PACKETS_ABORTED, and the shipping format's rules apply from the next burst.
 
-The cut falls between the far end's packets of the two formats:
+The cut falls between the far end's bursts of the two formats:
 
-- Every packet that the far end opened before its fallback has its SOP burst accepted before the cut. The far end's last burst arrives at most 1.48 us after its last retransmit control word, plus 0.46 us by which the fill of its TX CDC FIFO can stretch the gap, so 540 cycles still cover two retransmit control words lost in a row to CRC24 errors (4.90 us).
-- No packet that the far end starts after its fallback has arrived by the cut. Its first burst leaves 540 cycles after its fallback or later, and so after its last retransmit control word by at least as much, so it arrives after this end's 540 quiet cycles have run out. When the far end fell back first, it also waits for this end's retransmit control words to stop, so its first burst arrives at least the round trip and 540 cycles after this end's last retransmit control word, which is after this end's fallback.
+- Every burst that the far end sent in the retransmit format arrives before the cut. The far end's last burst arrives at most 1.48 us after its last retransmit control word, plus 0.46 us by which the fill of its TX CDC FIFO can stretch the gap, so 540 cycles still cover two retransmit control words lost in a row to CRC24 errors (4.90 us). A loss of alignment sets the count back, so it cannot shorten this.
+- No burst that the far end sends after its fallback arrives before the cut while the link stays aligned. Its first burst leaves 540 cycles after its fallback or later, and so after its last retransmit control word by at least as much, so it arrives after the quiet count has reached 540. When the far end fell back first, it also waits for this end's retransmit control words to stop, so its first burst arrives at least the round trip and 540 cycles after this end's last retransmit control word, which is after this end's fallback. A burst that arrives before the cut because alignment was lost across the far end's fallback and returned after its wait is taken by the rules of Receiver, and one that does not carry E is dropped.
 
-This holds whichever end falls back first, and for a host write of LINK_CONTROL as for a far end that stops advertising. After a fallback that this end starts, the far end's open packets are cut by the 540 quiet cycles. After one that the far end starts, they are cut by the abort of this end's own fallback or by the quiet cycles, whichever comes later. A packet that the far end sends after its fallback is therefore never refused for one that it opened before.
+This holds whichever end falls back first, and for a host write of LINK_CONTROL as for a far end that stops advertising. Nothing that the far end sent in the retransmit format is taken in the shipping format, and a packet that the far end sends after its fallback is never refused for one that it opened before.
 
 Once the far end stops advertising, this end falls back within 16.7 us: up to one meta-frame to the far end's next diagnostic word on each lane (14.3 us), the one-way path of the longer backplane (2.32 us) and the 8 cycles (0.09 us). One lane's good diagnostic word with the bit clear is enough. Each meta-frame in which every lane fails its CRC32 adds 14.3 us, and while a relocked lane has not yet reported the bit is not taken at all. The ack time-out (23,040 core_clk cycles, 256 us) is the only cause of Plane failover that a far end which stopped advertising sets off, because it stops sending acks. It is more than 15 times the fallback time, so a fallback on a link with working diagnostic words comes first and the plane stays in service.
 
@@ -561,9 +563,12 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
 2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image a burst sent before the XOFF may still come as a replay, so the old plane's receiver also holds the skid time at zero while a replay can still bring one (see Replay watch below):
 
    - in the cycle of every receive error,
-   - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the request's answer time (620 core_clk cycles) has passed since its first retransmit control word with no receive error and no cut burst since the request,
+   - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the request's answer time (620 core_clk cycles) has passed since its first retransmit control word with no receive error and no cut burst since the request, and until burst E is accepted, whatever the answer time, once a burst that shows burst E sent has been seen (see Replay watch below),
    - while it discards after a receive error or a cut burst that came later, until the next request has been answered in the same way,
-   - for the hold release of 360 core_clk cycles after it returns to accepting (see Hold release below).
+   - for the hold release of 360 core_clk cycles after it returns to accepting (see Hold release below),
+   - while its fallback wait lasts (see Fallback during a move back below).
+
+   While retransmission is active on the old plane, the step also waits, once the skid time has passed, for a retransmit control word with a good CRC24 from the old plane's far end. It left the far end no earlier than the skid time less the one-way path back, so after the far end's committed bursts, and it follows them on the link. A far end in the retransmit format sends one at least every 1.48 us, so on a working link this adds at most that. A far end that has fallen back sends none and holds its committed bursts through its fallback wait, and the step then waits for this end's own fallback and its wait.
 
    A renewal by the request time-out after such an answer is not waited for. On an idle link, where the receiver keeps discarding with its request outstanding, the step is therefore done at most one answer time and one skid time after the last request that is waited for.
 
@@ -625,9 +630,38 @@ A replay starts at the receiver's expected burst E, and only when the far end ho
    * - Total, rounded up to 620 core_clk cycles
      - 6.89 us
 
+The answer time shows an empty replay only if the far end has not sent burst E. A burst that the receiver has seen and not accepted since it last accepted one shows that it has, if it was opened by a burst control word with a good CRC24 and numbered from E to E + 1,024, or if its opening control word had a bad CRC24 and data words followed it, since its number is then unknown and may be E. A cut burst counts when its number lies in that range. Bursts numbered below E are duplicates and show nothing. After such a burst the far end holds burst E until an ack passes it, and it replays burst E as soon as it hears a request, however long the other direction of the link loses the requests. The step then waits until burst E is accepted, and the answer time does not end the wait. A burst E that never comes ends the wait only through a restart, a fallback or a failover, or the move is abandoned after 1 ms.
+
 A renewal by the request time-out asks again for the same E. If the last request that was waited for was answered with no receive error and no cut burst since, nothing has been lost in between, so the far end answers the renewal with an empty replay or finds burst E already sent. A burst E that has left the far end whole arrives as a first sending and is accepted, which starts the hold release. A burst E still on its way out is cut, and the receiver then waits as after a receive error, until burst E is accepted or the next request has been answered. The renewal itself is not waited for, because a wait of 620 cycles and the skid time of 682 after it would not fit between two renewals 720 cycles apart, and the step would never be done on an idle link. The answer time must also stay below the request time-out, so that a renewal always finds the watched request answered and does not carry the wait on.
 
-The skid time that follows the answer time is margin for it. A replayed burst E that arrives up to 682 cycles after the answer time still reaches the deframer before the flip, and its acceptance starts the hold release, so up to four more lost request words are covered. The wait ends at the answer time only while the receiver discards. A receiver that accepts burst E waits out the hold release instead. The watch relies on the far end hearing the request, so a longer outage of the other direction of the link, which loses every repeat of the request and which this end cannot see, is not covered, in the same way as a lost ack is not counted for the hold release.
+The skid time that follows the answer time is margin for it. A replayed burst E that arrives up to 682 cycles after the answer time still reaches the deframer before the flip, and its acceptance starts the hold release, so up to four more lost request words are covered. The wait ends at the answer time only while the receiver discards. A receiver that accepts burst E waits out the hold release instead. Where no burst that shows burst E sent has been seen, the watch relies on the far end hearing the request within the answer time. A burst sent while alignment was lost is not seen, so a replay of it that a longer outage of the other direction delays beyond the answer time and the skid time is not waited for.
+
+Fallback during a move back
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A far end that falls back holds the bursts that it granted under XON until its fallback wait ends, 540 cycles after this end's last retransmit control word reaches it, so the committed bursts of a move back can leave it long after the skid time. This end sends its last retransmit control word no later than its own fallback, which follows the far end's within 16.7 us when the far end stopped advertising, and the step waits for that fallback because no retransmit control word comes from the far end meanwhile. The old plane's receiver then holds the skid time at zero through its own fallback wait, which lasts at least 540 cycles from its fallback.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time after this end's fallback
+   * - one-way path of this end's last retransmit control word, on the longer backplane
+     - 2.318 us
+   * - the far end's fallback wait after it, 540 core_clk cycles
+     - 6.000 us
+   * - one-way path back
+     - 2.318 us
+   * - far end's committed bursts, as in the skid time
+     - 1.898 us
+   * - fill of its TX CDC FIFO
+     - 0.460 us
+   * - Last committed burst, at most
+     - 12.994 us
+   * - this end's fallback wait, at least, and the skid time
+     - 13.578 us
+
+When this end falls back first, the far end falls back later at some time T and holds its committed bursts for 540 cycles from T. They arrive by T + 10.68 us. Its last retransmit control word left it no earlier than 1.48 us before T and arrives at least the present backplane's one-way path of 1.775 us later, so this end's wait ends no earlier than T + 6.30 us and the step no earlier than T + 13.87 us.
 
 Hold release
 ^^^^^^^^^^^^
@@ -696,7 +730,7 @@ Each end counts a lost packet as a packet only if it saw that packet. The receiv
 A packet that is lost before the receiver has accepted its SOP burst is not counted as a packet.
 
 - In the shipping format a link error loses every burst that ends after the last control word that the receiver found good before the error, up to and including the first one that it finds good after it. The later bursts of a packet whose SOP burst was among them arrive without an open packet and are counted one by one in BURSTS_IGNORED. A packet whose bursts were all among them, such as a packet of one burst, leaves only the count of the error that lost it, in CRC24_ERRORS, FRAMING_ERRORS or ALIGN_LOSSES.
-- In the retransmit format the link loses nothing outside a restart, fallback or failover. The sender then counts the dropped window as bursts in WINDOW_LOST, so a packet whose bursts were all in the window shows only there. At an activation or a fallback, the packets whose bursts cross the link between the two ends' changes of format may be lost, uncounted where their SOP burst was not accepted.
+- In the retransmit format the link loses nothing outside a restart, fallback or failover. The sender then counts the dropped window as bursts in WINDOW_LOST, so a packet whose bursts were all in the window shows only there. At an activation, the packets whose bursts cross the link between the two ends' changes of format may be lost, uncounted where their SOP burst was not accepted. At a fallback the receiver's change of format is the cut (Capability and fallback). A burst lost before the cut is replayed only for a request that the far end heard before its fallback, so the packets from that burst to the cut may be lost, counted in PACKETS_ABORTED where their SOP burst was accepted.
 - A reset of the core or gtx domain loses the packets held there without a count (see Domain resets).
 
 A testbench can therefore demand a packet count for every lost packet whose SOP burst was accepted. A packet whose SOP burst lies in the span of an injected link error, or in a dropped window, may be lost with only the counts above.
