@@ -343,7 +343,7 @@ Link cores, plane A at 16'h1400 and plane B at 16'h1500:
      - PACKETS_ABORTED
      - RC
      - 0
-     - received packets ended with an error: aborted by the receiver (in the shipping format a CRC24 error, a framing error, lost alignment, or a cut burst on the packet's channel; in the retransmit format a restart, fallback or failover, and after a fallback again once the far end has fallen back; the one-open-packet rule in both) or received with the error EOP code
+     - received packets ended with an error: aborted by the receiver (in the shipping format a CRC24 error, a framing error, lost alignment, or a cut burst on the packet's channel; in the retransmit format a restart, a failover, or the cut at which the receiver leaves the retransmit format after a fallback; the one-open-packet rule in both) or received with the error EOP code
    * - 16'h17
      - BURSTS_IGNORED
      - RC

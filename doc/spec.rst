@@ -406,19 +406,20 @@ The receive lanes clear a lane's far-end fields when it loses meta-frame lock an
 
 After a core reset it sends no burst and accepts none until it has taken the bit once, so no burst goes out in a format that the far end does not expect, and none is taken in a format that this end does not know yet. A core reset leaves the receive lanes as they are, so the bit is normally taken within 10 core_clk cycles of the end of the reset, and the restart that follows waits out the restart drain (see Restart). When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: its transmitter drops its window as in a restart, and the change is counted in FALLBACKS. Unlike a restart it cuts nothing. Its receiver leaves the retransmit format later, at the cut described below, and aborts the open packets there. From the cycle in which retransmission stops being active no burst is admitted or started, the burst in progress is sent to its last word, and the window is dropped once that word has been sent. The control word that ends the burst still follows with its EOP, so the far end receives the burst whole. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts), except by the quiet count below.
 
-After a fallback the end starts no burst until the cut below has come and 540 core_clk cycles (6 us, six ack intervals) have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 540 cycles from the fallback protect the far end's open packets, as described below. A far end that still advertises falls back within 16.7 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 25 us (16.7 us, the one-way path of 2.32 us on the longer backplane for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane within 256 us instead of stalling it.
+After a fallback the end starts no burst until the cut below has come and 600 core_clk cycles (6.67 us) have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 600 cycles from the fallback keep its first burst behind the far end's cut, as described below. A far end that still advertises falls back within 16.7 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 25 us (16.7 us, the one-way path of 2.32 us on the longer backplane for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane within 256 us instead of stalling it. The ack time-out stops while alignment is lost during the wait, because the quiet count cannot run then, and a link that stays unaligned fails the plane through its own cause.
 
 The receiver keeps the retransmit format after the fallback until the far end has fallen back as well, because until then the far end may still send in the retransmit format, replays included. Taken in the shipping format, a replay would deliver again bursts that were first sent before it, and first sendings that follow a lost burst would be delivered ahead of its replay. The far end's own fallback drops the rest of every packet that it had partly sent, and such a packet must not stay open here, or the next SOP on its port would be refused under the one-open-packet rule (Burst rules). The diagnostic words cannot show the far end's fallback, because after a fallback that this end started the far end keeps advertising the bit. The retransmit control words show it. A far end sends one at least every 1.48 us while it runs the retransmit format (the ack interval and one 32-word burst at the lanes' rate), and none after its fallback.
 
 - The quiet count runs in every cycle in which the link is aligned and no retransmit control word with a good CRC24 arrives. Such a word and every loss of alignment set it back to zero, because a link that is not aligned shows nothing of the far end's format.
-- The far end counts as fallen back once the quiet count has reached 540 core_clk cycles. The first cycle of a fallback wait in which it has is the cut. If it has already reached 540 when this end falls back, the fallback itself is the cut.
+- The far end counts as fallen back once the quiet count has reached 540 core_clk cycles (6 us, six ack intervals). The first cycle of a fallback wait in which it has is the cut. If it has already reached 540 when this end falls back, the fallback itself is the cut. An activation during the wait ends the wait, and its restart clears the receiver in place of the cut.
 - Until the cut the receiver keeps E and its discarding state and takes bursts by the rules of Receiver, but it makes no request, since no retransmit control word goes out after a fallback. A replay that the far end sends for a request made before the fallback is therefore taken in order, and the bursts that follow a burst lost before the cut are dropped.
-- At the cut the receiver leaves the retransmit format. E goes back to 0 and the discarding state ends, every packet still open is ended with an error and counted in PACKETS_ABORTED, and the shipping format's rules apply from the next burst.
+- At the cut the receiver leaves the retransmit format. E goes back to 0 and the discarding state ends, every packet still open is ended with an error and counted in PACKETS_ABORTED, and the shipping format's rules apply from the next burst. A burst is judged by the format in force at the control word that ends it, so a burst that opens before the cut and ends after it is taken in the shipping format, and the replay watch ends with the cut.
 
 The cut falls between the far end's bursts of the two formats:
 
 - Every burst that the far end sent in the retransmit format arrives before the cut. The far end's last burst arrives at most 1.48 us after its last retransmit control word, plus 0.46 us by which the fill of its TX CDC FIFO can stretch the gap, so 540 cycles still cover two retransmit control words lost in a row to CRC24 errors (4.90 us). A loss of alignment sets the count back, so it cannot shorten this.
-- No burst that the far end sends after its fallback arrives before the cut while the link stays aligned. Its first burst leaves 540 cycles after its fallback or later, and so after its last retransmit control word by at least as much, so it arrives after the quiet count has reached 540. When the far end fell back first, it also waits for this end's retransmit control words to stop, so its first burst arrives at least the round trip and 540 cycles after this end's last retransmit control word, which is after this end's fallback. A burst that arrives before the cut because alignment was lost across the far end's fallback and returned after its wait is taken by the rules of Receiver, and one that does not carry E is dropped.
+- No burst that the far end sends after its fallback arrives before the cut while the link stays aligned. Its first burst leaves 600 cycles after its fallback or later, and so after its last retransmit control word by at least as much. The fill of the far end's TX CDC FIFO can bring the two 0.46 us (41 cycles) closer on the way, so the burst arrives at least 19 cycles after the quiet count has reached 540. When the far end fell back first, it also waits for this end's retransmit control words to stop, so its first burst arrives at least the round trip and 540 cycles after this end's last retransmit control word, which is after this end's fallback.
+- After a core reset an end that takes the bit as clear the first time has not fallen back, but the far end may have done so just before, and may still wait for the retransmit control words that this end sent before its reset. The end therefore waits as after a fallback, from the cycle in which it takes the bit, and its receiver runs the shipping format with the cut still to come: it starts no burst until the cut and 600 cycles, and at the cut it ends every open packet, since the far end's last bursts in the retransmit format may have opened packets here. This is not counted in FALLBACKS. A burst that arrives before the cut because alignment was lost across the far end's fallback and returned after its wait is taken by the rules of Receiver, and one that does not carry E is dropped.
 
 This holds whichever end falls back first, and for a host write of LINK_CONTROL as for a far end that stops advertising. Nothing that the far end sent in the retransmit format is taken in the shipping format, and a packet that the far end sends after its fallback is never refused for one that it opened before.
 
@@ -639,7 +640,7 @@ The skid time that follows the answer time is margin for it. A replayed burst E 
 Fallback during a move back
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A far end that falls back holds the bursts that it granted under XON until its fallback wait ends, 540 cycles after this end's last retransmit control word reaches it, so the committed bursts of a move back can leave it long after the skid time. This end sends its last retransmit control word no later than its own fallback, which follows the far end's within 16.7 us when the far end stopped advertising, and the step waits for that fallback because no retransmit control word comes from the far end meanwhile. The old plane's receiver then holds the skid time at zero through its own fallback wait, which lasts at least 540 cycles from its fallback.
+A far end that falls back holds the bursts that it granted under XON until its fallback wait ends, at least 600 cycles after its fallback and 540 quiet cycles after this end's last retransmit control word reaches it, so the committed bursts of a move back can leave it long after the skid time. This end sends its last retransmit control word no later than its own fallback, which follows the far end's within 16.7 us when the far end stopped advertising, and the step waits for that fallback because no retransmit control word comes from the far end meanwhile. The old plane's receiver then holds the skid time at zero through its own fallback wait, which lasts at least 540 cycles from its fallback.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +649,7 @@ A far end that falls back holds the bursts that it granted under XON until its f
      - Time after this end's fallback
    * - one-way path of this end's last retransmit control word, on the longer backplane
      - 2.318 us
-   * - the far end's fallback wait after it, 540 core_clk cycles
+   * - the far end's quiet count after it, 540 core_clk cycles
      - 6.000 us
    * - one-way path back
      - 2.318 us
@@ -658,10 +659,10 @@ A far end that falls back holds the bursts that it granted under XON until its f
      - 0.460 us
    * - Last committed burst, at most
      - 12.994 us
-   * - this end's fallback wait, at least, and the skid time
-     - 13.578 us
+   * - this end's fallback wait, at least 600 core_clk cycles, and the skid time
+     - 14.245 us
 
-When this end falls back first, the far end falls back later at some time T and holds its committed bursts for 540 cycles from T. They arrive by T + 10.68 us. Its last retransmit control word left it no earlier than 1.48 us before T and arrives at least the present backplane's one-way path of 1.775 us later, so this end's wait ends no earlier than T + 6.30 us and the step no earlier than T + 13.87 us.
+When the far end falls back at a time T after this end, its wait ends no later than T + 6.667 us or the end in the table, whichever is later. In the first case its committed bursts arrive by T + 8.565 us and the one-way path p of the far end's bursts. Its last retransmit control word that reaches this end left it no earlier than 4.44 us before T, with two lost in a row, and arrives after its own one-way path, which is at most 0.46 us shorter than p, so this end's quiet count runs out no earlier than T + 1.10 us + p and the step comes no earlier than T + 8.68 us + p. The margin is 0.11 us with two lost words and 3.07 us with none.
 
 Hold release
 ^^^^^^^^^^^^
