@@ -51,7 +51,8 @@ module burst_deframer #(
     output reg         duplicate,
     output reg  [5:0]  dropped_words,   // data words of a burst that was not accepted
     output reg         retx_valid,      // retransmit control word with a good CRC24
-    output reg  [15:0] retx_fields      // its bits 57:42
+    output reg  [15:0] retx_fields,     // its bits 57:42
+    output reg         burst_shown      // a burst not kept shows that burst E was sent
 );
 
     localparam [23:0] CRC_INIT = 24'hFFFFFF;
@@ -259,6 +260,12 @@ module burst_deframer #(
     // SEQUENCE CHECK
     wire bad_any = bad_crc || bad_framing_crc;
 
+    // A burst that a good control word opened, numbered from E to E + 1,024
+    // and not kept, shows that the far end has sent burst E, cut ones
+    // included. So does a data word that no good control word opened, since
+    // its number may be E.
+    wire burst_ends = frame_state == FRAME_BURST && (closing || d1_token || retx_split);
+
     always @(posedge clk)
         if (rst || RETRANSMIT == 0) begin
             expected      <= 11'd0;
@@ -268,6 +275,7 @@ module burst_deframer #(
             dropped_words <= 6'd0;
             retx_valid    <= 1'b0;
             retx_fields   <= 16'd0;
+            burst_shown   <= 1'b0;
         end else begin
             if (seq_clear)
                 expected <= 11'd0;
@@ -281,6 +289,9 @@ module burst_deframer #(
             dropped_words <= (sequenced && closing && !keep) ? frame_length : 6'd0;
             retx_valid    <= retx_word && good && frame_state != FRAME_BURST;
             retx_fields   <= d1_word[57:42];
+            burst_shown   <= sequenced && !seq_hold
+                          && ((burst_ends && !keep && seq_offset <= 11'd1024)
+                              || (d1_data && frame_state != FRAME_BURST));
         end
 
     // Far-end flow control from every control word with a good CRC24. The

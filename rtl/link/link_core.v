@@ -63,6 +63,7 @@ module link_core #(
     input  wire        plane_failed,
     output wire        retransmit_enable,
     output wire        retx_active,
+    output wire        retx_heard,      // retransmit control word from the far end, one cycle
     output wire        restart_done,
     output wire        ack_timeout,
     output wire [10:0] window_packets,
@@ -294,6 +295,7 @@ module link_core #(
     wire [5:0]  dropped_words;
     wire        retx_valid;
     wire [15:0] retx_fields;
+    wire        burst_shown;
     wire cut_burst;
     wire framing_error;
 
@@ -337,6 +339,7 @@ module link_core #(
         .dropped_words    (dropped_words),
         .retx_valid       (retx_valid),
         .retx_fields      (retx_fields),
+        .burst_shown      (burst_shown),
         .cut_burst        (cut_burst),
         .framing_error    (framing_error)
     );
@@ -396,6 +399,7 @@ module link_core #(
                 .dropped_words  (dropped_words),
                 .burst_accepted (burst_accepted),
                 .cut_burst      (cut_burst),
+                .burst_shown    (burst_shown),
                 .retx_valid     (retx_valid),
                 .retx_fields    (retx_fields),
                 .seq_active     (seq_active),
@@ -425,6 +429,7 @@ module link_core #(
             assign send_valid   = retx_word_valid;
             assign port_up_open = framer_up_open | port_window;
             assign port_dn_open = deframer_dn_open | {4{rx_fault | replay_due}};
+            assign retx_heard   = retx_valid && retx_active;
         end else begin : shipping
             always @(posedge clk)
                 link_control <= 1'b0;
@@ -438,6 +443,7 @@ module link_core #(
             assign seq_clear       = 1'b0;
             assign abort_all       = 1'b0;
             assign retx_active     = 1'b0;
+            assign retx_heard      = 1'b0;
             assign restart_done    = 1'b0;
             assign ack_timeout     = 1'b0;
             assign window_packets  = {10'd0, framer_dropped};
@@ -452,7 +458,7 @@ module link_core #(
 
             wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
                                    duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported,
-                                   bursts_coming, rx_far_deep};
+                                   bursts_coming, rx_far_deep, burst_shown};
         end
     endgenerate
 

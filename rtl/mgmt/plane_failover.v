@@ -29,6 +29,7 @@ module plane_failover #(
     output reg         move_ended,      // held 16 cycles for mgmt_clk
 
     input  wire [1:0]  retx_active,     // retransmission active on the plane
+    input  wire [1:0]  retx_heard,      // retransmit control word from the plane's far end
     input  wire [1:0]  restart_done,    // restart handshake completed
     input  wire [1:0]  ack_timeout,
     input  wire [10:0] window_packets_a,
@@ -161,13 +162,42 @@ module plane_failover #(
     reg [3:0] abandon;
     integer   q;
 
-    always @* begin
-        for (q = 0; q < 4; q = q + 1) begin
-            flip[q]    = moving[q] && up_done[q] && skid_count[q] == SKID_TIME
-                      && !up_open_old[q] && !dn_open_old[q];
-            abandon[q] = moving[q] && !flip[q] && move_count[q] == MOVE_TIMEOUT - 17'd1;
+    generate
+        if (RETRANSMIT != 0) begin : heard
+            // With retransmission active on the old plane, step 2 also waits
+            // after the skid time for a retransmit control word from its far
+            // end, which follows the far end's committed bursts on the link
+            wire [3:0] active_old = (plane & {4{retx_active[1]}}) | (~plane & {4{retx_active[0]}});
+            wire [3:0] heard_old  = (plane & {4{retx_heard[1]}}) | (~plane & {4{retx_heard[0]}});
+            reg  [3:0] word_heard;
+            integer    h;
+
+            always @(posedge core_clk)
+                for (h = 0; h < 4; h = h + 1)
+                    if (core_rst || started[h] || dn_open_old[h] || skid_count[h] != SKID_TIME)
+                        word_heard[h] <= 1'b0;
+                    else if (heard_old[h])
+                        word_heard[h] <= 1'b1;
+
+            always @* begin
+                for (q = 0; q < 4; q = q + 1) begin
+                    flip[q]    = moving[q] && up_done[q] && skid_count[q] == SKID_TIME
+                              && !up_open_old[q] && !dn_open_old[q] && (word_heard[q] || !active_old[q]);
+                    abandon[q] = moving[q] && !flip[q] && move_count[q] == MOVE_TIMEOUT - 17'd1;
+                end
+            end
+        end else begin : plain
+            always @* begin
+                for (q = 0; q < 4; q = q + 1) begin
+                    flip[q]    = moving[q] && up_done[q] && skid_count[q] == SKID_TIME
+                              && !up_open_old[q] && !dn_open_old[q];
+                    abandon[q] = moving[q] && !flip[q] && move_count[q] == MOVE_TIMEOUT - 17'd1;
+                end
+            end
+
+            wire unused_heard = &{1'b0, retx_heard};
         end
-    end
+    endgenerate
 
     integer p;
 

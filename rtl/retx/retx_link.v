@@ -36,6 +36,7 @@ module retx_link #(
     input  wire [5:0]  dropped_words,
     input  wire        burst_accepted,
     input  wire        cut_burst,
+    input  wire        burst_shown,     // a burst that shows burst E sent
     input  wire        retx_valid,
     input  wire [15:0] retx_fields,
     output wire        seq_active,
@@ -232,7 +233,9 @@ module retx_link #(
     // Until the far end's capability is known after a reset nothing is
     // accepted, as in a restart handshake
     wire   format_wait  = enable && !known;
-    assign seq_active   = active_q || format_wait;
+    reg    rx_tail;                     // receiver still in the retransmit format after a fallback
+    wire   rx_format    = active_q || rx_tail;
+    assign seq_active   = rx_format || format_wait;
     assign seq_hold     = (active_q && handshake) || format_wait;
     assign copy_waiting = (unsent > 11'd3) ? 2'd3 : unsent[1:0];
 
@@ -370,29 +373,32 @@ module retx_link #(
     // causes above act once, and nothing in between can use the old window.
     reg         clear_failover;
     reg         clear_inactive;         // the receiver is not affected
+    reg         clear_tail;             // the receiver stays for the far end's fallback
+    reg         far_quiet;
 
     always @(posedge clk) begin
         clear          <= !window_rst && clear_now;
         clear_failover <= !window_rst && plane_fail;
         clear_inactive <= !window_rst && drop_inactive && !local_restart && !responder_clear && !fall_back;
+        clear_tail     <= !window_rst && fall_back && !far_quiet;
     end
 
     // FALLBACK WAIT
-    // The far end counts as fallen back once it has sent no retransmit
-    // control word for 540 cycles. Packets still open then were opened before
-    // its fallback, which dropped their rest, so every open packet is ended
-    // once more (wait_abort). A far end quiet that long at this end's own
-    // fallback has nothing left in flight, and the fallback's abort is the
-    // cut. Bursts wait for the far end's fallback and for 540 cycles from
-    // this end's own, so that the far end makes the same cut before any new
-    // burst reaches it.
+    // The far end counts as fallen back once the link has been aligned for
+    // 540 cycles with no retransmit control word from it. An unaligned link
+    // shows nothing of the far end's format, so it starts the count again.
+    // Until then the far end may still send in the retransmit format,
+    // replays included, so the receiver keeps E and its discarding state
+    // (rx_tail) and is cleared, with every open packet ended, only at that
+    // cut. A far end quiet that long at this end's own fallback has nothing
+    // left in flight, and the fallback's own clear is the cut. Bursts wait
+    // for the cut and for 540 cycles from this end's fallback, so that the
+    // far end makes the same cut before any new burst reaches it.
     localparam [9:0] QUIET_TIME = 10'd540;   // six ack intervals
-    reg [9:0] quiet_count;                   // cycles since the far end's last retransmit control word
-    reg       far_quiet;
+    reg [9:0] quiet_count;                   // aligned cycles since the far end's last retransmit control word
     reg [9:0] fallback_age;                  // cycles since this end's fallback
     reg       fallback_aged;
-    reg       open_ended;                    // open packets ended since the far end fell quiet
-    reg       wait_abort;
+    reg       tail_cut;                      // receiver leaves the retransmit format
 
     always @(posedge clk)
         if (window_rst) begin
@@ -401,10 +407,10 @@ module retx_link #(
             fallback_age  <= 10'd0;
             fallback_aged <= 1'b0;
             fallback_wait <= 1'b0;
-            open_ended    <= 1'b0;
-            wait_abort    <= 1'b0;
+            rx_tail       <= 1'b0;
+            tail_cut      <= 1'b0;
         end else begin
-            if (retx_valid) begin
+            if (retx_valid || !rx_aligned) begin
                 quiet_count <= 10'd0;
                 far_quiet   <= 1'b0;
             end else if (!far_quiet) begin
@@ -420,20 +426,25 @@ module retx_link #(
                 fallback_aged <= fallback_age == QUIET_TIME - 10'd1;
             end
 
-            wait_abort <= fallback_wait && far_quiet && !open_ended;
-            if (fall_back) begin
+            if (fall_back)
                 fallback_wait <= 1'b1;
-                open_ended    <= far_quiet;
-            end else begin
-                if (fallback_wait && far_quiet)
-                    open_ended <= 1'b1;
-                if (active_q || (far_quiet && fallback_aged))
-                    fallback_wait <= 1'b0;
-            end
+            else if (active_q || (far_quiet && fallback_aged))
+                fallback_wait <= 1'b0;
+
+            // An activation clears both directions and ends the tail
+            tail_cut <= rx_tail && far_quiet && !activate;
+            if (fall_back)
+                rx_tail <= !far_quiet;
+            else if (far_quiet || activate)
+                rx_tail <= 1'b0;
         end
 
-    assign seq_clear = clear;
-    assign abort_all = (clear && !clear_inactive) || wait_abort;
+    // The receiver's clear: every clear but those that leave it as it is,
+    // and the cut that ends the tail
+    wire rx_clear = (clear && !clear_inactive && !clear_tail) || tail_cut;
+
+    assign seq_clear = rx_clear;
+    assign abort_all = rx_clear;
 
     always @(posedge clk)
         failed_q <= !window_rst && plane_failed;
@@ -1239,16 +1250,17 @@ module retx_link #(
                 discarding_q   <= 1'b1;
                 request_number <= request_number + 2'd1;
                 request_sent   <= 1'b0;
-            end else if (burst_accepted && active_q) begin
+            end else if (burst_accepted && rx_format) begin
                 discarding_q   <= 1'b0;
                 request_sent   <= 1'b0;
             end
 
-            if (clear) begin
-                discarding_q    <= 1'b0;
-                request_number  <= 2'd0;
-                request_sent    <= 1'b0;
-                accepted_since  <= 5'd0;
+            if (clear)
+                accepted_since <= 5'd0;
+            if (rx_clear) begin
+                discarding_q   <= 1'b0;
+                request_number <= 2'd0;
+                request_sent   <= 1'b0;
             end
         end
 
@@ -1258,17 +1270,21 @@ module retx_link #(
     // watched until E is accepted or its answer time passes with no loss,
     // which on an idle link means an empty replay. A renewal after a clean
     // answer is not watched, since a replay that it starts follows a cut.
+    // Once a burst shows that the far end has sent burst E, the watch lasts
+    // until E is accepted whatever the answer time (replay_owed), because
+    // the far end replays E only when it hears a request.
     localparam [9:0] ANSWER_TIME = 10'd620;     // 6.89 us, below REQUEST_TIMEOUT
     reg  answer_wait;                   // watched request not yet answered
     reg  loss_seen;                     // receive error or cut since the watched request
     reg  replay_doubt;
+    reg  replay_owed;                   // burst E sent and not yet accepted
 
-    wire loss          = active_q && (rx_fault || seq_gap || cut_burst);
+    wire loss          = rx_format && (rx_fault || seq_gap || cut_burst);
     wire renewal       = timeout && !align_rise && !resume;
     wire answer_next   = new_request ? !renewal || answer_wait || loss_seen || loss
                        : answer_wait && !(request_sent && request_timer >= ANSWER_TIME);
     wire loss_next     = !new_request && (loss_seen || (loss && discarding_q));
-    wire watch_ends    = clear || (!new_request && burst_accepted && active_q);
+    wire watch_ends    = rx_clear || (!new_request && burst_accepted && rx_format);
 
     always @(posedge clk)
         if (request_rst || watch_ends) begin
@@ -1280,6 +1296,15 @@ module retx_link #(
             loss_seen    <= loss_next;
             replay_doubt <= answer_next || loss_next;
         end
+
+    // A burst shown in the cycle of an acceptance came after the accepted one
+    always @(posedge clk)
+        if (request_rst || rx_clear)
+            replay_owed <= 1'b0;
+        else if (burst_shown && rx_format && !handshake)
+            replay_owed <= 1'b1;
+        else if (watch_ends)
+            replay_owed <= 1'b0;
 
     // FAR-END HOLD RELEASE
     // The far end starts no new burst from our request until our ack of the
@@ -1303,7 +1328,9 @@ module retx_link #(
             release_busy  <= release_count != 9'd1;
         end
 
-    assign replay_due = discarding_q ? replay_doubt : release_busy;
+    // The far end holds its committed bursts through its own fallback wait,
+    // so the skid time is held at zero through this end's
+    assign replay_due = fallback_wait || replay_owed || (discarding_q ? replay_doubt : release_busy);
 
 `ifndef SYNTHESIS
     // SPLIT CHECKS

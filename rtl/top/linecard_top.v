@@ -276,7 +276,7 @@ module linecard_top #(
     wire [3:0] drop_port_req, drop_port_done;
     wire       drop_port_packet;
     wire [3:0] up_open_a, up_open_b, dn_open_a, dn_open_b;
-    wire [1:0] retx_active, restart_done, ack_timeout;
+    wire [1:0] retx_active, retx_heard, restart_done, ack_timeout;
     wire [10:0] window_packets_a, window_packets_b;
 
     plane_failover #(.RETRANSMIT(RETRANSMIT)) failover (
@@ -289,7 +289,7 @@ module linecard_top #(
         .accept_a(accept_a), .accept_b(accept_b), .holdoff_a(holdoff_a), .holdoff_b(holdoff_b),
         .drop_port_req(drop_port_req), .drop_port_done(drop_port_done), .drop_port_packet(drop_port_packet),
         .plane_failed(plane_failed), .move_ended(move_ended),
-        .retx_active(retx_active), .restart_done(restart_done), .ack_timeout(ack_timeout),
+        .retx_active(retx_active), .retx_heard(retx_heard), .restart_done(restart_done), .ack_timeout(ack_timeout),
         .window_packets_a(window_packets_a), .window_packets_b(window_packets_b),
         `CORE_BUS(FAILOVER_STAGE), .reg_rdata(failover_rdata), .reg_hit(failover_hit)
     );
@@ -522,7 +522,8 @@ module linecard_top #(
         .port_plane(4'b0000), .accept(accept_a), .holdoff(holdoff_a),
         .port_up_open(up_open_a), .port_dn_open(dn_open_a),
         .plane_failed(plane_failed[0]), .retransmit_enable(txa_retransmit), .retx_active(retx_active[0]),
-        .restart_done(restart_done[0]), .ack_timeout(ack_timeout[0]), .window_packets(window_packets_a),
+        .retx_heard(retx_heard[0]), .restart_done(restart_done[0]), .ack_timeout(ack_timeout[0]),
+        .window_packets(window_packets_a),
         `CORE_BUS(LINK_A_STAGE), .reg_rdata(link_a_rdata), .reg_hit(link_a_hit)
     );
 
@@ -542,7 +543,8 @@ module linecard_top #(
         .port_plane(4'b1111), .accept(accept_b), .holdoff(holdoff_b),
         .port_up_open(up_open_b), .port_dn_open(dn_open_b),
         .plane_failed(plane_failed[1]), .retransmit_enable(txb_retransmit), .retx_active(retx_active[1]),
-        .restart_done(restart_done[1]), .ack_timeout(ack_timeout[1]), .window_packets(window_packets_b),
+        .retx_heard(retx_heard[1]), .restart_done(restart_done[1]), .ack_timeout(ack_timeout[1]),
+        .window_packets(window_packets_b),
         `CORE_BUS(LINK_B_STAGE), .reg_rdata(link_b_rdata), .reg_hit(link_b_hit)
     );
 
