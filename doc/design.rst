@@ -374,7 +374,7 @@ With RETRANSMIT = 1 each link_core holds a retx_link between its framer and the 
    * - S4
      - CRC24 over the registered word into tx_word
 
-Every stage from S0 on moves only when the link core's two-word output buffer has room, and the replay buffer's read enable is that room signal, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. After a fallback, abort_all is raised once more for one cycle (wait_abort) when the far end has sent no retransmit control word for 540 cycles. The buffer address comes only from descriptors and S0's own counter.
+Every stage from S0 on moves only when the link core's two-word output buffer has room, and the replay buffer's read enable is that room signal, so a stall holds the buffer output register. The receive side reaches the transmit side only through registers. An honoured request sets a pending jump that S0 takes at its next slot. An ack moves A, and one cycle later S0 takes from registers whether the ack covered the burst being sent, which it then cuts, and whether it passed the pointer, which then moves to A. A restart, fallback or failure clears the sequence state in the cycle after its cause. The buffer address comes only from descriptors and S0's own counter.
 
 A word chosen in S0 in cycle t is in tx_word in cycle t + 5, passes that buffer, and is written into the TX CDC FIFO at the end of cycle t + 6, 7 cycles in all. Stages SB and copy B and the fabric copy in the descriptor read exist for timing: the block RAM's clock-to-output delay (about 4.2 ns) leaves no room for a check-bit or syndrome tree in the same cycle at the out-of-context target. The descriptor passes one extra register as well, so that it is still written in the cycle of the burst's first data word, three cycles after admission.
 
@@ -384,7 +384,21 @@ A retransmit control word is taken in one cycle, which registers its ack's dista
 
 linecard_top sets WINDOW_WORDS from REPLAY_WORDS: 1,024 in the 1,024-word buffer, 1,127 in the 1,536-word buffer of the deepened window. With a limit below the buffer, admission also compares the burst's length with a registered count of the words left under the limit, which is the limit less the used count, taken in the cycle before like the free-word count. The limit is 1,127 words only while a register (window_deep) is set, which is loaded from the far end's deep-window bit when the sequence state is cleared and falls as soon as the bit is taken as clear. The bit arrives with the other far-end fields: rx_word_path carries bit 35 of each good diagnostic word through stages 6 to 9 in registers of its own, link_rx_lanes ANDs the eight lanes and passes the result through a synchronizer of its own, and retx_link takes it under the 8-cycle rule of the retransmit-capable bit. On the transmit side tx_word_builder, built with DEEP_WINDOW = 1, adds a diagnostic bit register that follows the retransmit-capable bit, and with DEEP_WINDOW = 0 it builds the diagnostic word as before.
 
-retx_link raises replay_due while a replay can still bring a burst sent before a move's XOFF (specification, Replay watch), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, or by a receive error or a cut burst during the discard. It clears when the request has been out for 620 cycles with no such event, counted on the request time-out's timer, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release, so port_dn_open gains only a select between flops.
+A fallback clears the transmit side in the cycle after it, as a restart does. The receiver leaves the retransmit format later, at the cut (specification, Capability and fallback). retx_link counts quiet cycles (quiet_count) while the link is aligned and no retransmit control word with a good CRC24 arrives, and sets both the count and far_quiet back to zero on such a word and whenever rx_aligned is low. far_quiet is set when the count reaches 540.
+
+- If far_quiet is set at the fallback, the clear in the next cycle is the cut. It also clears the deframer's expected number through seq_clear, the discarding state and the replay watch, and raises abort_all.
+- Otherwise the receiver stays in the retransmit format (rx_tail), and that clear leaves it alone. seq_active is active_q, rx_tail or the wait for the far end's capability. In the tail the receiver keeps E and its discarding state, and an accepted burst E ends a discard and a replay watch as before. No request and no retransmit control word goes out, because both need active_q.
+- The cut is the first cycle of the fallback wait in which far_quiet is set. One cycle later seq_clear and abort_all are raised for one cycle (tail_cut) and the shipping format's rules apply.
+- An activation ends the tail with the clear of both directions.
+
+The fallback wait, in which no burst starts, ends when retransmission is active again or when far_quiet and 540 cycles since the fallback both hold.
+
+retx_link raises replay_due while a replay can still bring a burst sent before a move's XOFF (specification, Replay watch), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, or by a receive error or a cut burst during the discard. It clears when the request has been out for 620 cycles with no such event, counted on the request time-out's timer, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release.
+
+Two more flops hold replay_due high whatever the discarding state, so port_dn_open gains only an OR and a select between flops:
+
+- replay_owed is set by the deframer's burst_shown while the receiver is in the retransmit format and not in a handshake, and clears when burst E is accepted or the receiver is cleared. A set wins over an acceptance in the same cycle, since the burst shown came after it. burst_shown is a register loaded for a burst that a good control word opened, that ends without being kept (closed, cut, or broken off by a loss of alignment or a retransmit control word) and whose number lies from E to E + 1,024, and for a data word that no good control word opened. The offset compare uses frame_seq and expected, which are both registers.
+- fallback_wait holds the skid time at zero through this end's fallback wait, because the far end holds its committed bursts through its own.
 
 retx_link takes core_rst itself and has five copies of it, one for each group of its loads: the transmit pointer with the word pipeline, the capability, admission, window and ack state, the receiver requests, the buffer copy with the descriptor write and read, and the events with the counters. Each copy is a kept flop, so all of them leave reset in the same cycle as the link core's own copy (Clock and reset plan in doc/implementation.rst).
 
@@ -410,6 +424,7 @@ Plane control
 plane_failover runs in core_clk. It drives accept_a[3:0] and accept_b[3:0] for the deframers. port_plane[3:0] holds each port's current plane (0 for A, 1 for B), reset to 4'b1100. It takes the per-plane failure inputs (clock lost from the clock monitor, rx_aligned as gated by the receive clock watch, far-end link status), the move-back command from its registers, and the upstream and downstream packet-boundary signals of the link cores, and it drives port_plane, the per-port downstream hold-off, and the drop requests for packets in flight on a failed plane.
 
 - chan_queue answers a rising drop_port_req[p] by discarding the rest of every partly sent packet of port p's channels, pulses drop_port_packet once for each packet it discards, and raises drop_port_done[p] when the port is clear. plane_failover counts the pulses in FAILOVER_DROPS.
+- In the upgrade image, while retransmission is active on a moving port's old plane, the flip also needs a flag of the port (word_heard). It is set when that plane's link core reports retx_heard, a retransmit control word with a good CRC24 taken while retransmission is active, in a cycle where the skid time has passed. It clears whenever the skid count restarts or is below the skid time. The shipping image elaborates the flip as before.
 - The end of every commanded move (any new MOVE_STATUS bit) raises move_ended for 16 core_clk cycles, long enough for the two-flop synchronizer in mgmt_clk, where its rising edge sets IRQ_STATUS bit 3. Move ends less than 16 cycles apart give one edge.
 - mgmt_top takes move_ended and the four PLL lock signals with plane_failed on one sync_level: irq_sources bits 1:0 are plane_failed, 5:2 the inverted lock of the core, gtx, txa and txb PLLs (DOMAIN_CLOCK_ABSENT of those domains), and 6 is move_ended.
 
