@@ -187,6 +187,7 @@ module plane_failover #(
                 end
             end
         end else begin : plain
+            // No word wait in the shipping image
             always @* begin
                 for (q = 0; q < 4; q = q + 1) begin
                     flip[q]    = moving[q] && up_done[q] && skid_count[q] == SKID_TIME
