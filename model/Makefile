@@ -39,15 +39,31 @@ test: $(BUILD)/selftest
 	if $(BUILD)/selftest_own_window deep_window_agreement > $(BUILD)/selftest_own_window.out; then \
 	    echo "self-test deep_window_agreement missed a sender that ignores the far end's deep-window bit"; exit 1; fi
 	grep -q "^deep_window_agreement *FAIL" $(BUILD)/selftest_own_window.out
-	# A receiver that never ends the far end's open packets after a fallback
-	# must fail the fallback test
-	sed 's|if (!open_ended_) {|if (false) {|' src/endpoint.cpp > $(BUILD)/endpoint_no_cut.cpp
-	! cmp -s src/endpoint.cpp $(BUILD)/endpoint_no_cut.cpp
-	$(CXX) $(CPPFLAGS) $(CXXFLAGS) test/selftest.cpp $(BUILD)/endpoint_no_cut.cpp \
-	    $(filter-out src/endpoint.cpp,$(LIBRARY_SOURCES)) -o $(BUILD)/selftest_no_cut
-	if $(BUILD)/selftest_no_cut fallback_open_packets > $(BUILD)/selftest_no_cut.out; then \
-	    echo "self-test fallback_open_packets missed a receiver that keeps the far end's cut packets open"; exit 1; fi
-	grep -q "^fallback_open_packets *FAIL" $(BUILD)/selftest_no_cut.out
+	# Each fallback rule put back to its old form must fail its self-test: a
+	# receiver that never makes the cut, a quiet count that runs while
+	# alignment is lost, a receiver that takes the shipping format at the
+	# fallback and aborts there, and a far end that holds no grant through its
+	# fallback wait
+	sed 's|if (receive_tail_) clear_receive_state();|if (false) clear_receive_state();|' \
+	    src/endpoint.cpp > $(BUILD)/endpoint_no_cut.cpp
+	sed 's|return core_aligned_ ? now_ - std::max(retransmit_heard_, aligned_time_) : 0;|return now_ - retransmit_heard_;|' \
+	    src/endpoint.cpp > $(BUILD)/endpoint_quiet_unaligned.cpp
+	sed -e 's|return retransmit_active_ [|][|] receive_tail_;|return retransmit_active_;|' \
+	    -e 's|receive_tail_ = true;|receive_tail_ = true; abort_open_packets();|' \
+	    src/endpoint.cpp > $(BUILD)/endpoint_shipping_tail.cpp
+	sed 's|void Endpoint::note_held_grants() {|void Endpoint::note_held_grants() { return;|' \
+	    src/endpoint.cpp > $(BUILD)/endpoint_no_held.cpp
+	for rule in no_cut:fallback_open_packets quiet_unaligned:fallback_quiet_aligned \
+	            shipping_tail:fallback_replay_in_order no_held:fallback_held_grants; do \
+	    copy=$${rule%%:*}; test=$${rule#*:}; \
+	    ! cmp -s src/endpoint.cpp $(BUILD)/endpoint_$$copy.cpp || exit 1; \
+	    $(CXX) $(CPPFLAGS) $(CXXFLAGS) test/selftest.cpp $(BUILD)/endpoint_$$copy.cpp \
+	        $(filter-out src/endpoint.cpp,$(LIBRARY_SOURCES)) -o $(BUILD)/selftest_$$copy || exit 1; \
+	    if $(BUILD)/selftest_$$copy $$test > $(BUILD)/selftest_$$copy.out; then \
+	        echo "self-test $$test missed the old rule of copy $$copy"; exit 1; fi; \
+	    grep -q "^$$test *FAIL" $(BUILD)/selftest_$$copy.out || exit 1; \
+	    grep "^$$test" $(BUILD)/selftest_$$copy.out; \
+	done
 
 STATS_THREADS ?= 4
 # For example --extra-flight-us 0.54 --longer-window 1127, the defaults

@@ -211,6 +211,10 @@ class Endpoint {
   unsigned window_peak() const { return window_peak_; }
   void clear_window_peak() { window_peak_ = replay_used_; }
   uint64_t stale_bursts_sent() const { return stale_sent_; }
+  // bursts that a fallback wait held and that left under XOFF
+  uint64_t held_bursts_sent() const { return held_sent_; }
+  bool fallback_waiting() const { return fallback_wait_; }
+  bool receive_tail() const { return receive_tail_; }
   bool restart_ack_out() const { return restart_ack_out_; }
   unsigned expected_sequence() const { return rx_expected_; }
   uint8_t lane_status() const;
@@ -344,6 +348,8 @@ class Endpoint {
   void local_restart(bool after_reset = false);
   void resume();
   void clear_sequence_state();
+  void clear_transmit_state();
+  void clear_receive_state();
   void cut_current_burst();
 
   // receive lanes
@@ -373,7 +379,12 @@ class Endpoint {
   void end_recovery();
   void handle_retransmit_control(uint64_t payload);
   void check_timeouts();
+  uint64_t quiet_bits() const;
+  bool receiving_retransmit() const;
   void check_fallback_wait();
+  void note_held_grants();
+  unsigned queued_bursts(int channel, unsigned limit) const;
+  void clear_held_grants();
   void apply_release();
 
   EndpointConfig config_;
@@ -444,9 +455,14 @@ class Endpoint {
 
   // fallback wait
   bool fallback_wait_ = false;
-  bool open_ended_ = false;           // open packets ended once the far end fell quiet
+  bool receive_tail_ = false;         // receiver keeps the retransmit format until the cut
   uint64_t fallback_time_ = 0;
   uint64_t retransmit_heard_ = 0;     // last retransmit control word with a good CRC24
+  uint64_t aligned_time_ = 0;         // last return of alignment at the deframer
+  static constexpr unsigned kHeldBursts = 3;  // the transmitter's prefetch
+  std::array<uint8_t, kChannels> held_grants_{};  // bursts granted under XON and held through the wait
+  unsigned held_total_ = 0;
+  uint64_t held_sent_ = 0;
 
   // receive lanes
   std::array<LaneReceiver, kLanes> rx_lane_;

@@ -16,6 +16,12 @@ int port_of(int channel) { return channel >> 3; }
 
 uint64_t low_mask(int bits) { return bits >= 64 ? ~0ull : (1ull << bits) - 1; }
 
+unsigned burst_words(size_t rest) {
+  if (rest <= kMaxBurstWords) return static_cast<unsigned>(rest);
+  if (rest < kMaxBurstWords + 8) return static_cast<unsigned>((rest + 1) / 2);
+  return kMaxBurstWords;
+}
+
 }  // namespace
 
 // COUNTERS
@@ -144,8 +150,9 @@ void Endpoint::core_reset() {
   if (retransmit_active_) {
     local_restart(true);
   } else {
-    abort_open_packets();
+    clear_receive_state();
     tx_port_open_.fill(-1);
+    clear_held_grants();
   }
 }
 
@@ -332,30 +339,85 @@ void Endpoint::update_format() {
     local_restart();
   } else {
     ++counters_.fallbacks;
-    clear_sequence_state();
+    clear_transmit_state();
     retransmit_active_ = false;
     initiator_ = Initiator::Idle;
     restart_ack_out_ = false;
     fallback_wait_ = true;
-    open_ended_ = now_ - retransmit_heard_ >= config_.fallback_quiet_bits;
     fallback_time_ = now_;
+    receive_tail_ = true;
+    if (quiet_bits() >= config_.fallback_quiet_bits) clear_receive_state();
+    note_held_grants();
   }
 }
 
-// After a fallback the far end counts as fallen back once it has sent no
-// retransmit control word for the quiet time. Its fallback dropped the rest
-// of every packet it had open, so the packets still open here are ended
-// then. A far end that was quiet that long at this end's fallback has
-// nothing left in flight, so the fallback's own abort is the cut. Bursts
-// wait for the far end's fallback and for the quiet time from this end's
-// own, so that the far end makes the same cut before any new burst arrives.
+// FALLBACK WAIT
+
+// The quiet count runs only while the deframer is aligned, because a link
+// that is not aligned shows nothing of the far end's format.
+uint64_t Endpoint::quiet_bits() const {
+  return core_aligned_ ? now_ - std::max(retransmit_heard_, aligned_time_) : 0;
+}
+
+// The transmitter falls back at once, the receiver only at the cut.
+bool Endpoint::receiving_retransmit() const { return retransmit_active_ || receive_tail_; }
+
+// The far end counts as fallen back once it has been quiet for the quiet
+// time. Up to then the receiver keeps E and its discarding state, so that a
+// replay for a request made before the fallback is taken in order. At the
+// cut it leaves the retransmit format and ends the packets still open, whose
+// rest the far end's fallback dropped. Bursts wait for the cut and for the
+// quiet time from this end's own fallback, so that the far end makes the
+// same cut before any new burst arrives.
 void Endpoint::check_fallback_wait() {
-  if (!fallback_wait_ || now_ - retransmit_heard_ < config_.fallback_quiet_bits) return;
-  if (!open_ended_) {
-    open_ended_ = true;
-    abort_open_packets();
-  }
+  if (!fallback_wait_ || quiet_bits() < config_.fallback_quiet_bits) return;
+  if (receive_tail_) clear_receive_state();
   if (now_ - fallback_time_ >= config_.fallback_quiet_bits) fallback_wait_ = false;
+}
+
+unsigned Endpoint::queued_bursts(int channel, unsigned limit) const {
+  const ChannelQueue &queue = queue_[channel];
+  unsigned count = 0;
+  size_t offset = queue.offset;
+  for (const TxPacket &packet : queue.packets) {
+    for (size_t rest = packet.words.size() - offset; rest && count < limit; ++count) rest -= burst_words(rest);
+    if (count >= limit) break;
+    offset = 0;
+  }
+  return count;
+}
+
+// The scheduler goes on granting into the prefetch during the wait. Those
+// bursts were granted under XON and leave first once the wait ends, whatever
+// XON says then, so the far end sees them late.
+void Endpoint::note_held_grants() {
+  while (held_total_ < kHeldBursts) {
+    int chosen = -1;
+    for (int priority = 7; priority >= 0 && chosen < 0; --priority) {
+      for (int step = 1; step <= kPorts; ++step) {
+        const int port = (round_robin_[priority] + step) % kPorts;
+        const int channel = port * 8 + priority;
+        if (!(((far_xon_ | ignored_xoff_) >> channel) & 1)) continue;
+        if (queued_bursts(channel, held_grants_[channel] + 1u) <= held_grants_[channel]) continue;
+        // one packet open per port
+        bool other = false;
+        for (int k = 0; k < 8; ++k)
+          if (port * 8 + k != channel && held_grants_[port * 8 + k]) other = true;
+        if (config_.send_downstream && other) continue;
+        chosen = channel;
+        break;
+      }
+    }
+    if (chosen < 0) return;
+    ++held_grants_[chosen];
+    ++held_total_;
+    round_robin_[priority_of(chosen)] = port_of(chosen);
+  }
+}
+
+void Endpoint::clear_held_grants() {
+  held_grants_.fill(0);
+  held_total_ = 0;
 }
 
 bool Endpoint::retransmit_due() const {
@@ -415,22 +477,27 @@ void Endpoint::emit_burst_or_idle(bool may_start) {
 }
 
 unsigned Endpoint::burst_length(const ChannelQueue &queue) const {
-  const size_t rest = queue.packets.front().words.size() - queue.offset;
-  if (rest <= kMaxBurstWords) return static_cast<unsigned>(rest);
-  if (rest < kMaxBurstWords + 8) return static_cast<unsigned>((rest + 1) / 2);
-  return kMaxBurstWords;
+  return burst_words(queue.packets.front().words.size() - queue.offset);
 }
 
+// Bursts held through a fallback wait go before any other.
 int Endpoint::schedule_channel() const {
-  for (int priority = 7; priority >= 0; --priority) {
-    for (int step = 1; step <= kPorts; ++step) {
-      const int port = (round_robin_[priority] + step) % kPorts;
-      const int channel = port * 8 + priority;
-      if (queue_[channel].packets.empty()) continue;
-      const uint32_t stale = stale_left_ ? stale_channels_ : 0;
-      if (!(((far_xon_ | ignored_xoff_ | stale) >> channel) & 1)) continue;
-      if (config_.send_downstream && tx_port_open_[port] >= 0 && tx_port_open_[port] != channel) continue;
-      return channel;
+  uint32_t held = 0;
+  if (!fallback_wait_)
+    for (int channel = 0; channel < kChannels; ++channel)
+      if (held_grants_[channel]) held |= 1u << channel;
+  const uint32_t stale = stale_left_ ? stale_channels_ : 0;
+  for (const uint32_t eligible : {held, far_xon_ | ignored_xoff_ | stale}) {
+    if (!eligible) continue;
+    for (int priority = 7; priority >= 0; --priority) {
+      for (int step = 1; step <= kPorts; ++step) {
+        const int port = (round_robin_[priority] + step) % kPorts;
+        const int channel = port * 8 + priority;
+        if (queue_[channel].packets.empty()) continue;
+        if (!((eligible >> channel) & 1)) continue;
+        if (config_.send_downstream && tx_port_open_[port] >= 0 && tx_port_open_[port] != channel) continue;
+        return channel;
+      }
     }
   }
   return -1;
@@ -439,7 +506,18 @@ int Endpoint::schedule_channel() const {
 bool Endpoint::select_burst() {
   // The format waits for the far end's first diagnostic word.
   if (config_.retransmit && far_retransmit_ < 0) return false;
-  if (fallback_wait_) return false;
+
+  // A grant whose channel was emptied since is void
+  for (int channel = 0; held_total_ && channel < kChannels; ++channel) {
+    if (held_grants_[channel] && queue_[channel].packets.empty()) {
+      held_total_ -= held_grants_[channel];
+      held_grants_[channel] = 0;
+    }
+  }
+  if (fallback_wait_) {
+    note_held_grants();
+    return false;
+  }
   if (retransmit_active_) {
     if (in_handshake()) return false;
     if (transmit_pointer_ != next_sequence_) {
@@ -471,7 +549,12 @@ bool Endpoint::select_burst() {
     ++counters_.tx_window_stalls;
     return false;
   }
-  if (stale_left_ && !(((far_xon_ | ignored_xoff_) >> channel) & 1)) {
+  const bool xon = ((far_xon_ | ignored_xoff_) >> channel) & 1;
+  if (held_grants_[channel]) {
+    --held_grants_[channel];
+    --held_total_;
+    if (!xon) ++held_sent_;
+  } else if (stale_left_ && !xon) {
     ++stale_sent_;
     if (--stale_left_ == 0) stale_channels_ = 0;
   }
@@ -601,6 +684,11 @@ void Endpoint::resume() {
 }
 
 void Endpoint::clear_sequence_state() {
+  clear_transmit_state();
+  clear_receive_state();
+}
+
+void Endpoint::clear_transmit_state() {
   cut_current_burst();
   for (unsigned sequence = base_; sequence != next_sequence_; sequence = (sequence + 1) & kSequenceMask) {
     ++counters_.window_lost;
@@ -624,7 +712,13 @@ void Endpoint::clear_sequence_state() {
   stale_left_ = 0;
   release_pending_ = false;
   last_honoured_ = -1;
+  clear_held_grants();
+}
 
+// Also the cut after a fallback, where the receiver leaves the retransmit
+// format.
+void Endpoint::clear_receive_state() {
+  receive_tail_ = false;
   rx_expected_ = 0;
   rx_discarding_ = false;
   rx_request_number_ = 0;
@@ -968,6 +1062,7 @@ void Endpoint::core_invalid() {
 
 void Endpoint::core_aligned() {
   core_aligned_ = true;
+  aligned_time_ = now_;
   if (retransmit_active_ && !in_handshake()) new_request();
 }
 
@@ -995,7 +1090,7 @@ void Endpoint::end_burst(unsigned eop) {
     link_error(LinkError::Invalid);
     return;
   }
-  if (retransmit_active_) {
+  if (receiving_retransmit()) {
     if (in_handshake()) {
       ++counters_.rx_bursts_restart;
       counters_.discarded_words += burst.count;
@@ -1158,6 +1253,9 @@ void Endpoint::link_error(LinkError) {
   if (retransmit_active_) {
     if (in_handshake()) return;
     if (!rx_discarding_) new_request();
+  } else if (receive_tail_) {
+    // No request goes out after a fallback
+    rx_discarding_ = true;
   } else {
     abort_open_packets();
   }

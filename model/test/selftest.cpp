@@ -83,6 +83,14 @@ struct Bench {
     return true;
   }
   bool wait_ready() { return loop.run_until([this] { return ready(); }, 2 * kMillisecond); }
+  // run_until in single steps, for events closer than its slices
+  bool step_until(const std::function<bool()> &done, uint64_t limit) {
+    for (uint64_t elapsed = 0; elapsed < limit; elapsed += Loopback::kStepBits) {
+      if (done()) return true;
+      loop.run(Loopback::kStepBits);
+    }
+    return done();
+  }
 
   void send_up(int channel, size_t length) {
     fill_test_packet(bytes, channel, up_index[channel], length);
@@ -596,6 +604,139 @@ Result test_fallback_open_packets() {
   return result;
 }
 
+// The line card falls back while downstream alignment is lost, and the
+// traffic manager, which takes no capable bit for 80 us, keeps sending in
+// the retransmit format after the relock. The line card's quiet count
+// restarts at the relock, so the far end's packets are still taken in the
+// retransmit format there, and ended at the cut that follows the far end's
+// fallback. Packets sent after that fallback must then be delivered, none
+// refused under the one-open-packet rule.
+Result test_fallback_quiet_aligned() {
+  Result result;
+  EndpointConfig far = traffic_manager_config(true);
+  far.replay_words = 16384;
+  far.fixed_window_words = 16384;  // no acks come after the fallback
+  Bench bench(line_card_config(true), far, 61);
+  Endpoint &line_card = bench.loop.line_card;
+  Endpoint &traffic_manager = bench.loop.traffic_manager;
+  EXPECT(bench.wait_ready(), "link did not come up");
+  for (int index = 0; index < 40; ++index)
+    for (int channel : {2, 10}) bench.send_down(channel, 1500 + static_cast<size_t>(index * 37 + channel * 11) % 497);
+  bench.loop.run(40 * kMicrosecond);
+
+  traffic_manager.hold_far_retransmit(80 * kMicrosecond);
+  bench.loop.downstream.set_lane_lost(3, true);
+  bench.loop.run(kMicrosecond);
+  line_card.set_retransmit(false);
+  EXPECT(bench.loop.run_until([&] { return !line_card.retransmit_active(); }, 100 * kMicrosecond),
+         "line card did not fall back");
+  bench.loop.run(8 * kMicrosecond);
+  bench.loop.downstream.set_lane_lost(3, false);
+  EXPECT(bench.loop.run_until([&] { return line_card.aligned(); }, 200 * kMicrosecond), "no relock");
+  EXPECT(traffic_manager.retransmit_active(), "traffic manager fell back before the relock");
+  const uint64_t relocked = bench.loop.time_bits();
+
+  EXPECT(bench.step_until([&] { return !traffic_manager.retransmit_active(); }, kMillisecond),
+         "traffic manager still in the retransmit format after 1 ms");
+  const bool tail = line_card.receive_tail();
+  const double tail_us = (bench.loop.time_bits() - relocked) / static_cast<double>(kMicrosecond);
+  for (int channel : {2, 10}) traffic_manager.withdraw_unstarted(channel);
+  int late_delivered = 0;
+  line_card.set_delivery([&](DeliveredPacket &packet) {
+    if (packet.channel == 4 || packet.channel == 12) ++late_delivered;
+    bench.downstream.received(packet);
+  });
+  EXPECT(bench.loop.run_until([&] { return !traffic_manager.fallback_waiting(); }, kMillisecond),
+         "traffic manager still waiting after 1 ms");
+  for (int channel : {4, 12}) bench.send_down(channel, 1614);
+  bench.loop.run(200 * kMicrosecond);
+  EXPECT(late_delivered == 2, "%d of 2 packets sent after the far end's fallback delivered", late_delivered);
+  EXPECT(line_card.counters().open_packet_drops == 0, "%llu packets refused at their SOP",
+         static_cast<unsigned long long>(line_card.counters().open_packet_drops));
+  EXPECT(bench.downstream.errors() == 0, "downstream: %s", bench.downstream.first_error().c_str());
+  EXPECT(tail, "line card left the retransmit format before the far end, %.1f us after the relock", tail_us);
+  return result;
+}
+
+// The line card falls back right after a downstream CRC24 error has made it
+// send a request. The far end still runs the retransmit format and replays
+// from the lost burst, here packets of one burst each. The line card's receiver keeps E until the cut, so
+// the replay is taken in order and nothing that it first sent after the
+// lost burst is delivered twice or ahead of it.
+Result test_fallback_replay_in_order() {
+  Result result;
+  Bench bench(true, true, 67);
+  Endpoint &line_card = bench.loop.line_card;
+  Endpoint &traffic_manager = bench.loop.traffic_manager;
+  EXPECT(bench.wait_ready(), "link did not come up");
+  for (int index = 0; index < 100; ++index)
+    for (int channel : {1, 9, 17, 25}) bench.send_down(channel, 64 + static_cast<size_t>(index * 41 + channel * 7) % 185);
+  bench.loop.run(30 * kMicrosecond);
+
+  const uint64_t requests = line_card.counters().requests_sent;
+  bench.loop.downstream.inject_burst(2, 40);
+  EXPECT(bench.step_until([&] { return line_card.counters().requests_sent > requests; }, 20 * kMicrosecond),
+         "no request after the CRC24 error");
+  const uint64_t words = line_card.counters().tx_retransmit_words;
+  EXPECT(bench.step_until([&] { return line_card.counters().tx_retransmit_words > words; }, 2 * kMicrosecond),
+         "request not sent");
+  const uint64_t replays = traffic_manager.counters().tx_replays;
+  line_card.set_retransmit(false);
+  EXPECT(bench.step_until([&] { return !line_card.retransmit_active(); }, 100 * kMicrosecond),
+         "line card did not fall back");
+  EXPECT(traffic_manager.counters().tx_replays == replays, "the far end replayed before the line card fell back");
+  EXPECT(bench.loop.run_until([&] { return !traffic_manager.retransmit_active(); }, kMillisecond),
+         "traffic manager still in the retransmit format after 1 ms");
+  EXPECT(traffic_manager.counters().tx_replays > replays, "the far end never replayed");
+  bench.loop.run(500 * kMicrosecond);
+  EXPECT(bench.downstream.errors() == 0, "downstream: %s", bench.downstream.first_error().c_str());
+  EXPECT(bench.downstream.delivered() >= 300, "%llu packets delivered",
+         static_cast<unsigned long long>(bench.downstream.delivered()));
+  return result;
+}
+
+// The traffic manager falls back with long packets queued on channels 3 and
+// 11, and the line card turns both XOFF during its fallback wait. Up to three
+// bursts that it granted under XON are held through the wait and sent first
+// when it ends, before a packet of channel 21 that is XON.
+Result test_fallback_held_grants() {
+  Result result;
+  Bench bench(true, true, 73);
+  Endpoint &line_card = bench.loop.line_card;
+  Endpoint &traffic_manager = bench.loop.traffic_manager;
+  EXPECT(bench.wait_ready(), "link did not come up");
+  for (int index = 0; index < 20; ++index)
+    for (int channel : {3, 11}) bench.send_down(channel, 1500 + static_cast<size_t>(index * 53 + channel) % 497);
+  bench.loop.run(30 * kMicrosecond);
+
+  traffic_manager.set_retransmit(false);
+  EXPECT(bench.step_until([&] { return !traffic_manager.retransmit_active(); }, 100 * kMicrosecond),
+         "traffic manager did not fall back");
+  const uint32_t held = (1u << 3) | (1u << 11);
+  line_card.set_advertised_xon(~held);
+  EXPECT(bench.step_until([&] { return !(traffic_manager.far_xon() & held); }, 20 * kMicrosecond),
+         "XOFF not heard");
+  EXPECT(traffic_manager.fallback_waiting(), "fallback wait over before the XOFF was heard");
+  const uint64_t bursts = traffic_manager.counters().bursts_sent;
+  int64_t held_before_channel_21 = -1;
+  line_card.set_delivery([&](DeliveredPacket &packet) {
+    if (packet.channel == 21) held_before_channel_21 = static_cast<int64_t>(traffic_manager.held_bursts_sent());
+    bench.downstream.received(packet);
+  });
+  bench.send_down(21, 200);
+  bench.loop.run(100 * kMicrosecond);
+  const uint64_t sent = traffic_manager.counters().bursts_sent - bursts;
+  EXPECT(traffic_manager.held_bursts_sent() == 3 && sent == 4,
+         "%llu held bursts sent under XOFF, %llu bursts in all after the XOFF",
+         static_cast<unsigned long long>(traffic_manager.held_bursts_sent()), static_cast<unsigned long long>(sent));
+  EXPECT(held_before_channel_21 == 3, "channel 21 delivered after %lld held bursts",
+         static_cast<long long>(held_before_channel_21));
+  line_card.set_advertised_xon(~0u);
+  EXPECT(bench.drain(20 * kMillisecond), "not drained");
+  EXPECT(bench.downstream.errors() == 0, "downstream: %s", bench.downstream.first_error().c_str());
+  return result;
+}
+
 Result test_window_limits() {
   Result result;
   EndpointConfig line_card = line_card_config(true);
@@ -1049,6 +1190,9 @@ const Test kTests[] = {
     {"xoff", test_xoff},
     {"fallback", test_fallback},
     {"fallback_open_packets", test_fallback_open_packets},
+    {"fallback_quiet_aligned", test_fallback_quiet_aligned},
+    {"fallback_replay_in_order", test_fallback_replay_in_order},
+    {"fallback_held_grants", test_fallback_held_grants},
     {"window_limits", test_window_limits},
     {"deep_window_agreement", test_deep_window_agreement},
     {"deep_window_at_restart", test_deep_window_at_restart},
