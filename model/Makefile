@@ -44,7 +44,7 @@ test: $(BUILD)/selftest
 	# alignment is lost, a receiver that takes the shipping format at the
 	# fallback and aborts there, and a far end that holds no grant through its
 	# fallback wait
-	sed 's|if (receive_tail_) clear_receive_state();|if (false) clear_receive_state();|' \
+	sed 's|if (cut_pending_) clear_receive_state();|if (false) clear_receive_state();|' \
 	    src/endpoint.cpp > $(BUILD)/endpoint_no_cut.cpp
 	sed 's|return core_aligned_ ? now_ - std::max(retransmit_heard_, aligned_time_) : 0;|return now_ - retransmit_heard_;|' \
 	    src/endpoint.cpp > $(BUILD)/endpoint_quiet_unaligned.cpp

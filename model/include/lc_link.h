@@ -109,7 +109,8 @@ struct EndpointConfig {
   unsigned ack_release_bits = 60;   // ack processing and window release, 9 core_clk cycles
   unsigned replay_timeout_bits = 4800;  // request time-out, 720 core_clk cycles
   unsigned restart_drain_bits = 4800;   // restart drain after a reset, 720 core_clk cycles
-  unsigned fallback_quiet_bits = 3600;  // fallback wait, 540 core_clk cycles
+  unsigned fallback_quiet_bits = 3600;  // quiet time, 540 core_clk cycles
+  unsigned fallback_wait_bits = 4000;   // transmit wait after a fallback, 600 core_clk cycles
   unsigned min_packet_bytes = 60;
   unsigned max_packet_bytes = 1996;
   size_t queue_limit_bytes = 0;     // per channel, 0 for no limit
@@ -456,6 +457,7 @@ class Endpoint {
   // fallback wait
   bool fallback_wait_ = false;
   bool receive_tail_ = false;         // receiver keeps the retransmit format until the cut
+  bool cut_pending_ = false;          // open packets still to be ended at the cut
   uint64_t fallback_time_ = 0;
   uint64_t retransmit_heard_ = 0;     // last retransmit control word with a good CRC24
   uint64_t aligned_time_ = 0;         // last return of alignment at the deframer

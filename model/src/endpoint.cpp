@@ -153,6 +153,14 @@ void Endpoint::core_reset() {
     clear_receive_state();
     tx_port_open_.fill(-1);
     clear_held_grants();
+    // Without the retransmit format after a reset the end waits as after a
+    // fallback, since the far end may have fallen back just before
+    if (config_.retransmit) {
+      fallback_wait_ = true;
+      fallback_time_ = now_;
+      cut_pending_ = true;
+      retransmit_heard_ = now_;
+    }
   }
 }
 
@@ -346,6 +354,7 @@ void Endpoint::update_format() {
     fallback_wait_ = true;
     fallback_time_ = now_;
     receive_tail_ = true;
+    cut_pending_ = true;
     if (quiet_bits() >= config_.fallback_quiet_bits) clear_receive_state();
     note_held_grants();
   }
@@ -366,13 +375,14 @@ bool Endpoint::receiving_retransmit() const { return retransmit_active_ || recei
 // time. Up to then the receiver keeps E and its discarding state, so that a
 // replay for a request made before the fallback is taken in order. At the
 // cut it leaves the retransmit format and ends the packets still open, whose
-// rest the far end's fallback dropped. Bursts wait for the cut and for the
-// quiet time from this end's own fallback, so that the far end makes the
-// same cut before any new burst arrives.
+// rest the far end's fallback dropped. Bursts wait for the cut and for 600
+// cycles from this end's own fallback, 60 more than the quiet time because
+// the far end's TX CDC FIFO can bring its last control word and first burst
+// that much closer, so that the far end makes the same cut first.
 void Endpoint::check_fallback_wait() {
   if (!fallback_wait_ || quiet_bits() < config_.fallback_quiet_bits) return;
-  if (receive_tail_) clear_receive_state();
-  if (now_ - fallback_time_ >= config_.fallback_quiet_bits) fallback_wait_ = false;
+  if (cut_pending_) clear_receive_state();
+  if (now_ - fallback_time_ >= config_.fallback_wait_bits) fallback_wait_ = false;
 }
 
 unsigned Endpoint::queued_bursts(int channel, unsigned limit) const {
@@ -719,6 +729,7 @@ void Endpoint::clear_transmit_state() {
 // format.
 void Endpoint::clear_receive_state() {
   receive_tail_ = false;
+  cut_pending_ = false;
   rx_expected_ = 0;
   rx_discarding_ = false;
   rx_request_number_ = 0;
