@@ -1591,6 +1591,7 @@ module tb_top #(
   `include "tests/long_short.svh"
   `include "tests/idle_fallback.svh"
   `include "tests/sync_xon.svh"
+  `include "tests/fallback_move.svh"
 
   initial begin : unknown_test
     @(test_start);
