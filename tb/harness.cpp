@@ -554,12 +554,45 @@ void feeder_settle(TrafficManager &tm, int channel) {
   }
 }
 
+// A far end in its fallback wait holds up to three bursts that it granted
+// under XON and sends them first when the wait ends. Those are committed to
+// the old plane, so a port that leaves the plane during the wait follows only
+// 2 us after the wait, when three bursts of 32 words have left at the lanes'
+// rate. The port's feeder holds meanwhile on both planes to keep its order.
+constexpr uint64_t kHeldGrantsPs = 2000000;
+
+struct DeferredFollow {
+  unsigned ports = 0;
+  uint64_t wait_ended = 0;
+};
+
+DeferredFollow deferred_follow[kPlanes];
+
+void follow_port(int port, int plane);
+
+void follow_deferred(int plane) {
+  DeferredFollow &deferred = deferred_follow[plane];
+  if (!deferred.ports) return;
+  if (traffic_manager[plane].endpoint->fallback_waiting()) {
+    deferred.wait_ended = 0;
+    return;
+  }
+  if (!deferred.wait_ended) deferred.wait_ended = now_ps;
+  if (now_ps - deferred.wait_ended < kHeldGrantsPs) return;
+  const unsigned ports = deferred.ports;
+  deferred.ports = 0;
+  for (int port = 0; port < kPorts; ++port)
+    if (((ports >> port) & 1) && static_cast<int>((current_planes() >> port) & 1) != plane) follow_port(port, 1 - plane);
+}
+
 void feeder_update(int plane) {
   TrafficManager &tm = traffic_manager[plane];
+  follow_deferred(plane);
   for (int channel = 0; channel < kChannels; ++channel) feeder_settle(tm, channel);
   for (int channel = 0; channel < kChannels; ++channel) {
     const int port = port_of(channel);
     if (feeder_hold[port] || down_pending[channel].empty()) continue;
+    if (((deferred_follow[0].ports | deferred_follow[1].ports) >> port) & 1) continue;
     if (static_cast<int>((current_planes() >> port) & 1) != plane) continue;
     if (static_cast<int>(tm.at_endpoint[channel].size()) >= feeder_limit) continue;
     const uint32_t index = down_pending[channel].front();
@@ -583,6 +616,12 @@ void feeder_update(int plane) {
 void follow_port(int port, int plane) {
   TrafficManager &old_tm = traffic_manager[1 - plane];
   if (!old_tm.endpoint) return;
+  if (old_tm.endpoint->fallback_waiting()) {
+    deferred_follow[1 - plane].ports |= 1u << port;
+    note("plane %c traffic manager in its fallback wait: packets of port %d follow it to plane %c after the wait",
+         'B' - plane, port, 'A' + plane);
+    return;
+  }
   for (int channel = 8 * port; channel < 8 * port + 8; ++channel) {
     feeder_settle(old_tm, channel);
     auto &list = old_tm.at_endpoint[channel];

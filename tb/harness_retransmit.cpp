@@ -956,6 +956,9 @@ void tb_rt_far_stale_grants(int plane, int channels, int bursts) {
 }
 long long tb_rt_far_stale_sent(int plane) { return static_cast<long long>(tb_far_end(plane).stale_bursts_sent()); }
 
+// Bursts that the far end held through its fallback wait and sent under XOFF
+long long tb_rt_far_held_sent(int plane) { return static_cast<long long>(tb_far_end(plane).held_bursts_sent()); }
+
 // Bytes queued at the far end for the channels of the mask
 long long tb_rt_far_queued(int plane, int channels) {
   size_t bytes = 0;

@@ -279,6 +279,117 @@
     rt_finish_checks();
   endtask
 
+  // MOVE DURING THE FAR END'S FALLBACK WAIT
+  // Port 0 has a backlog of 60- to 200-byte packets, one burst each, on
+  // plane A. Plane A's far end stops advertising the capable bit and falls
+  // back at its next burst boundary, with three bursts of port 0 granted
+  // under XON, which it holds through its fallback wait and sends first when
+  // the wait ends, 540 cycles after the line card's last retransmit control
+  // word reaches it (the link model's held grants). MOVE_COMMAND, whose write
+  // lands about 1 us after the far end's fallback, moves port 0 to plane B,
+  // and its XOFF reaches the far end after the grants. The line card falls
+  // back at the far end's next diagnostic word, up to about 16.7 us later.
+  //
+  // No packet may be lost: the held bursts must reach plane A before port 0
+  // flips, WRONG_PLANE_DROPS of both planes must not move, every packet must
+  // be delivered and the move must complete.
+  localparam longint HOLD_MOVE_LEAD_PS = 64'd1200000;   // far end's fallback before the move lands
+  localparam longint HOLD_BACKLOG_LEAD_PS = 64'd1500000;
+
+  import "DPI-C" function longint tb_rt_far_held_sent(input int plane);
+
+  task automatic test_rt_move_fallback_hold();
+    int channels [3] = '{6, 3, 1};
+    longint written_at, far_fell_at, start, held, last_sop;
+    int first, last, lost = 0, value;
+    int wrong_before [2];
+    rt_start();
+    tb_set_option("no_loss", 1);
+    // the far end's dropped window holds bursts that the line card took
+    tb_set_option("exact_dn", 0);
+    for (int plane = 0; plane < 2; plane++) begin
+      count("WRONG_PLANE_DROPS", plane, rt_base(plane) + 16'h15);
+      wrong_before[plane] = int'(tb_counter_value("WRONG_PLANE_DROPS", plane));
+    end
+    // a channel must queue three bursts at the far end for three grants
+    tb_feeder_limit(4);
+    held = tb_rt_far_held_sent(0);
+
+    // the far end's fallback, then the move
+    move_started_at[0] = 0;
+    flipped_at[0] = 0;
+    far_fell_at = 0;
+    first = tb_dn_packets();
+    written_at = now();
+    fork
+      spi_write(16'h1001, 32'h11);
+      begin
+        wait_until(written_at + SPI_WRITE_PS - HOLD_MOVE_LEAD_PS - HOLD_BACKLOG_LEAD_PS);
+        foreach (channels[i]) tb_dn_add(channels[i], 12, 60, 200);
+        wait_until(written_at + SPI_WRITE_PS - HOLD_MOVE_LEAD_PS);
+        tb_rt_far_capable(0, 0);
+        wait_far_fallback(0, 20, far_fell_at);
+      end
+    join
+    last = tb_dn_packets();
+    if (far_fell_at == 0) begin
+      fail("the far end still in the retransmit format 20 us after it stopped advertising");
+      finish_test();
+    end
+    start = now();
+    while (move_started_at[0] == 0 && now() - start < 2 * US) @(posedge dut.core_clk);
+    say($sformatf("the far end fell back at %0.3f us, the move of port 0 started %0.3f us later",
+                  real'(far_fell_at) / 1.0e6, us_between(far_fell_at, move_started_at[0])));
+    if (move_started_at[0] < far_fell_at + 300000 || move_started_at[0] > far_fell_at + 2 * US)
+      fail("stimulus: the move did not start 0.3 to 2 us after the far end's fallback");
+
+    // the line card's fallback and the end of the move
+    value = 0;
+    while (now() - start < 300 * US) begin
+      reg_read(16'h1002, value);
+      if (value[0] || value[4] || value[8] || value[12]) break;
+    end
+    held = tb_rt_far_held_sent(0) - held;
+    last_sop = 0;
+    foreach (channels[i])
+      if (tb_rt_last_sop(0, RT_DOWN, channels[i]) > last_sop) last_sop = tb_rt_last_sop(0, RT_DOWN, channels[i]);
+    say($sformatf("plane A fell back %0.3f us after its far end; the far end sent %0d held bursts under XOFF, the last packet of port 0 passed plane A's tap %0.3f us after the move started, port 0 flipped %0.3f us after it; MOVE_STATUS %08x",
+                  us_between(far_fell_at, lc_fell_at[0]), held, us_between(move_started_at[0], last_sop),
+                  us_between(move_started_at[0], flipped_at[0]), value));
+    if (lc_fell_at[0] < far_fell_at) fail("plane A did not fall back after its far end stopped advertising");
+    if (held != 3) fail($sformatf("stimulus: the far end sent %0d bursts held through its fallback wait under XOFF, 3 expected",
+                                  held));
+    if (value[15:0] != 16'h0001) fail($sformatf("the move of port 0 ended with MOVE_STATUS %08x", value));
+    reg_read(16'h1000, value);
+    if (!value[0]) fail($sformatf("PORT_PLANE %08x after the move of port 0", value));
+
+    // every packet of the backlog, and no drop at SOP
+    start = now();
+    do begin
+      wait_us(5);
+      lost = 0;
+      for (int index = first; index < last; index++)
+        if (tb_dn_packet_state(index) != DN_DELIVERED) lost++;
+    end while (lost > 0 && now() - start < 200 * US);
+    if (lost > 0) fail($sformatf("%0d of the %0d packets of port 0's backlog were not delivered", lost, last - first));
+    for (int plane = 0; plane < 2; plane++) begin
+      count("WRONG_PLANE_DROPS", plane, rt_base(plane) + 16'h15);
+      if (tb_counter_value("WRONG_PLANE_DROPS", plane) != wrong_before[plane])
+        fail($sformatf("WRONG_PLANE_DROPS of plane %s rose by %0d", plane ? "B" : "A",
+                       tb_counter_value("WRONG_PLANE_DROPS", plane) - wrong_before[plane]));
+    end
+
+    // back to retransmission
+    tb_rt_far_capable(0, 1);
+    rt_wait_ready(300);
+    tb_dn_add(3, 2, 60, 1500);
+    tb_dn_add(9, 2, 60, 1500);
+    rt_account(500);
+    rt_expect(0, FALLBACKS, 1, 1);
+    rt_expect(1, FALLBACKS, 0, 0);
+    rt_finish_checks();
+  endtask
+
   // MOVE WHOSE REQUEST THE FAR END DOES NOT HEAR
   // With no other downstream traffic, the far end sends one 100-byte packet
   // of port 0 on plane A whose first data word is corrupted, so the line card
@@ -374,4 +485,5 @@
 
   `TEST_PROCESS(run_rt_fallback_unheard, "test_rt_fallback_unheard", test_rt_fallback_unheard())
   `TEST_PROCESS(run_rt_fallback_replay, "test_rt_fallback_replay", test_rt_fallback_replay())
+  `TEST_PROCESS(run_rt_move_fallback_hold, "test_rt_move_fallback_hold", test_rt_move_fallback_hold())
   `TEST_PROCESS(run_rt_move_unheard_request, "test_rt_move_unheard_request", test_rt_move_unheard_request())
