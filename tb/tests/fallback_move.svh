@@ -288,7 +288,8 @@
   // word reaches it (the link model's held grants). MOVE_COMMAND, whose write
   // lands about 1 us after the far end's fallback, moves port 0 to plane B,
   // and its XOFF reaches the far end after the grants. The line card falls
-  // back at the far end's next diagnostic word, up to about 16.7 us later.
+  // back at the far end's next diagnostic word, up to about 16.7 us later,
+  // as the seed places the far end's fallback in the diagnostic words' period.
   //
   // No packet may be lost: the held bursts must reach plane A before port 0
   // flips, WRONG_PLANE_DROPS of both planes must not move, every packet must
@@ -315,7 +316,9 @@
     tb_feeder_limit(4);
     held = tb_rt_far_held_sent(0);
 
-    // the far end's fallback, then the move
+    // the far end's fallback, then the move, at a point of the diagnostic
+    // words' period drawn from the seed
+    #(longint'(tb_random(14294)) * 1000);
     move_started_at[0] = 0;
     flipped_at[0] = 0;
     far_fell_at = 0;
