@@ -925,11 +925,11 @@ long long tb_rt_far_counter(int plane, const char *name) {
 }
 
 // bit 0 retransmit active, 1 in the restart handshake, 2 aligned, 3 idle,
-// 4 far end's own restart pending
+// 4 far end's own restart pending, 5 in its fallback wait
 int tb_rt_far_state(int plane) {
   const lc::Endpoint &end = tb_far_end(plane);
   return (end.retransmit_active() ? 1 : 0) | (end.in_handshake() ? 2 : 0) | (end.aligned() ? 4 : 0) |
-         (end.idle() ? 8 : 0) | (end.restart_pending() ? 16 : 0);
+         (end.idle() ? 8 : 0) | (end.restart_pending() ? 16 : 0) | (end.fallback_waiting() ? 32 : 0);
 }
 
 int tb_rt_far_outstanding(int plane) { return static_cast<int>(tb_far_end(plane).outstanding_bursts()); }

@@ -352,6 +352,10 @@
       reg_read(16'h1002, value);
       if (value[0] || value[4] || value[8] || value[12]) break;
     end
+    // the held bursts leave when the far end's wait ends
+    start = now();
+    while ((tb_rt_far_state(0) & 32) != 0 && now() - start < 100 * US) @(posedge dut.mgmt_clk);
+    wait_us(3);
     held = tb_rt_far_held_sent(0) - held;
     last_sop = 0;
     foreach (channels[i])
@@ -360,6 +364,9 @@
                   us_between(far_fell_at, lc_fell_at[0]), held, us_between(move_started_at[0], last_sop),
                   us_between(move_started_at[0], flipped_at[0]), value));
     if (lc_fell_at[0] < far_fell_at) fail("plane A did not fall back after its far end stopped advertising");
+    if (flipped_at[0] != 0 && last_sop > flipped_at[0])
+      fail($sformatf("port 0 flipped %0.3f us before the last packet that its far end held reached plane A's tap",
+                     us_between(flipped_at[0], last_sop)));
     if (held != 3) fail($sformatf("stimulus: the far end sent %0d bursts held through its fallback wait under XOFF, 3 expected",
                                   held));
     if (value[15:0] != 16'h0001) fail($sformatf("the move of port 0 ended with MOVE_STATUS %08x", value));
