@@ -925,11 +925,11 @@ long long tb_rt_far_counter(int plane, const char *name) {
 }
 
 // bit 0 retransmit active, 1 in the restart handshake, 2 aligned, 3 idle,
-// 4 far end's own restart pending
+// 4 far end's own restart pending, 5 in its fallback wait
 int tb_rt_far_state(int plane) {
   const lc::Endpoint &end = tb_far_end(plane);
   return (end.retransmit_active() ? 1 : 0) | (end.in_handshake() ? 2 : 0) | (end.aligned() ? 4 : 0) |
-         (end.idle() ? 8 : 0) | (end.restart_pending() ? 16 : 0);
+         (end.idle() ? 8 : 0) | (end.restart_pending() ? 16 : 0) | (end.fallback_waiting() ? 32 : 0);
 }
 
 int tb_rt_far_outstanding(int plane) { return static_cast<int>(tb_far_end(plane).outstanding_bursts()); }
@@ -955,6 +955,9 @@ void tb_rt_far_stale_grants(int plane, int channels, int bursts) {
   tb_far_end(plane).stale_grants_after_hold(static_cast<uint32_t>(channels), static_cast<unsigned>(bursts));
 }
 long long tb_rt_far_stale_sent(int plane) { return static_cast<long long>(tb_far_end(plane).stale_bursts_sent()); }
+
+// Bursts that the far end held through its fallback wait and sent under XOFF
+long long tb_rt_far_held_sent(int plane) { return static_cast<long long>(tb_far_end(plane).held_bursts_sent()); }
 
 // Bytes queued at the far end for the channels of the mask
 long long tb_rt_far_queued(int plane, int channels) {
