@@ -392,13 +392,22 @@ module retx_link #(
     // (rx_tail) and is cleared, with every open packet ended, only at that
     // cut. A far end quiet that long at this end's own fallback has nothing
     // left in flight, and the fallback's own clear is the cut. Bursts wait
-    // for the cut and for 540 cycles from this end's fallback, so that the
-    // far end makes the same cut before any new burst reaches it.
+    // for the cut and for 600 cycles from this end's fallback: the far end's
+    // TX CDC FIFO can bring its last retransmit control word and our first
+    // burst 41 cycles closer, and that burst must still reach the far end
+    // after its own cut.
+    // A core reset that takes the far end's bit as clear the first time
+    // waits in the same way, with the cut still to come, because the far
+    // end may have fallen back just before and may still run its tail.
     localparam [9:0] QUIET_TIME = 10'd540;   // six ack intervals
+    localparam [9:0] WAIT_TIME  = 10'd600;   // quiet time and the TX CDC FIFO's 0.46 us
     reg [9:0] quiet_count;                   // aligned cycles since the far end's last retransmit control word
     reg [9:0] fallback_age;                  // cycles since this end's fallback
     reg       fallback_aged;
     reg       tail_cut;                      // receiver leaves the retransmit format
+    reg       cut_due;                       // open packets still to be ended at the cut
+    wire      reset_wait = !known && far_valid && steady_count == STEADY_TIME && !(enable && far_retransmit);
+    wire      wait_start = fall_back || reset_wait;
 
     always @(posedge clk)
         if (window_rst) begin
@@ -409,6 +418,7 @@ module retx_link #(
             fallback_wait <= 1'b0;
             rx_tail       <= 1'b0;
             tail_cut      <= 1'b0;
+            cut_due       <= 1'b0;
         end else begin
             if (retx_valid || !rx_aligned) begin
                 quiet_count <= 10'd0;
@@ -418,21 +428,25 @@ module retx_link #(
                 far_quiet   <= quiet_count == QUIET_TIME - 10'd1;
             end
 
-            if (fall_back) begin
+            if (wait_start) begin
                 fallback_age  <= 10'd0;
                 fallback_aged <= 1'b0;
             end else if (!fallback_aged) begin
                 fallback_age  <= fallback_age + 10'd1;
-                fallback_aged <= fallback_age == QUIET_TIME - 10'd1;
+                fallback_aged <= fallback_age == WAIT_TIME - 10'd1;
             end
 
-            if (fall_back)
+            if (wait_start)
                 fallback_wait <= 1'b1;
             else if (active_q || (far_quiet && fallback_aged))
                 fallback_wait <= 1'b0;
 
             // An activation clears both directions and ends the tail
-            tail_cut <= rx_tail && far_quiet && !activate;
+            tail_cut <= cut_due && far_quiet && !activate;
+            if (wait_start)
+                cut_due <= !far_quiet;
+            else if (far_quiet || activate)
+                cut_due <= 1'b0;
             if (fall_back)
                 rx_tail <= !far_quiet;
             else if (far_quiet || activate)
@@ -1516,7 +1530,8 @@ module retx_link #(
             stall_count <= 15'd0;
             ack_timeout <= 1'b0;
         end else begin
-            if (stall_count != ACK_STALL)
+            // held while the wait cannot see the far end
+            if (stall_count != ACK_STALL && !(fallback_wait && !rx_aligned))
                 stall_count <= stall_count + 15'd1;
             ack_timeout <= stall_count == ACK_STALL;
         end
