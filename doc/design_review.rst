@@ -357,7 +357,7 @@ Four faults of the RTL that lost or refused traffic which the specification says
      - flow/crossing_check.py bounds each crossing by the smaller of its launch and capture periods, judging each arrival that nextpnr names on its own launching clock and the others on the fastest of the rest. Each register bridge reads its held answer through mgmt_clk copies loaded straight from the domain flops.
      - make crossing-selftest (CI) with a fast Gray count far from its slow synchronizer, which the old check passed (runs/50-crossing-bound.md). On the eight routes of run 52 every crossing is within its new bound, the register answers into mgmt_clk at most 3.31 ns of 6.67.
 
-The mends of rows 62 to 65 were then reviewed on commit 0e554c4 by a reader who had no part in them, who worked cases through the changed RTL and specification and ran probe tests outside the repository for row 67. The cases that held are listed after the table. Rows 67 to 70 are open, and row 71 is fixed in the documents.
+The mends of rows 62 to 65 were then reviewed on commit 0e554c4 by a reader who had no part in them, who worked cases through the changed RTL and specification and ran probe tests outside the repository for row 67. The cases that held are listed after the table. Rows 67 to 69 are fixed since, with the rows of the next section, row 70 is open, and row 71 is fixed in the documents and its margin widened by row 73.
 
 .. list-table::
    :header-rows: 1
@@ -370,18 +370,18 @@ The mends of rows 62 to 65 were then reviewed on commit 0e554c4 by a reader who 
    * - 67
      - A fallback while a replay is on its way delivers packets twice and out of order, and no counter moves. Plane A carries a downstream backlog of 60- to 100-byte packets on channels 0 and 1, one burst control word is corrupted so that plane A requests a replay, the far end keeps taking the capable bit as set for 30 us, and the host clears LINK_CONTROL bit 0 of plane A 2.0 us after the request. From its fallback the receiver no longer checks sequence numbers, so it takes the far end's first sendings that it had just discarded as gaps and then the replay of its own request: packets 330 to 341 of channel 1 arrived after packet 350 and packets 342 to 350 twice (seed 1), with every drop counter at 0. This is older than the mends, which did not change the receiver at a fallback.
      - high
-     - Open. From this end's fallback until the far end's first 540 quiet cycles, accept no burst (Loss accounting allows the loss of packets that cross between the two ends' changes of format) or keep the retransmit format's receive checks until then.
-     - A probe test outside the repository (19 to 26 errors on seeds 1 to 3, 0 without the clear, at 0 and 540 ns of added flight). No test in the repository.
+     - Fixed. The receiver keeps the retransmit format after a fallback, with E and its discarding state and no request, until the cut at the far end's 540 quiet cycles, and leaves it there with the abort (doc/spec.rst, Capability and fallback).
+     - test_rt_fallback_replay (upgrade_ci.txt, upgrade_window.txt, seed 167): four fallbacks 0.5 to 2.8 us after a request; failed on commit 9de197e at both window depths and seeds 167 and 267 (78 and 83 reorder and duplicate errors). The link model's self-test fallback_replay_in_order, with a copy of the old rule that must fail (make model-test).
    * - 68
      - A move back that overlaps a fallback of the old plane loses bursts that the far end took under XON. An end in its fallback wait admits bursts but starts none, and step 2's skid time does not see that wait. On the longer backplane, with plane A's bit cleared at 0 us and a move of port 1 at 5.6 us under a port 1 backlog, the traffic manager falls back at 4 us and starts nothing until 10 us while it admits port 1 bursts until the XOFF reaches it at 8.9 us; they reach plane A from 12.3 us, after the flip at 13.2 us, and are dropped in WRONG_PLANE_DROPS. With the wait of 270 quiet cycles before row 65 the line-card-first case held nothing back; with the far end falling back first, bursts were held for up to about 25 us before and after.
      - medium
-     - Open. Hold the skid time at zero while the old plane leaves or waits after a fallback, and admit during the wait only bursts already granted.
-     - Worked on the RTL and the specification, not simulated; the link model picks its channel at the start of a burst and so never holds granted bursts, and needs a hook for a test.
+     - Fixed. While retransmission is active on the old plane, step 2 also waits for a retransmit control word that arrives after the skid time, which a far end in its fallback wait does not send, and the old plane's receiver holds the skid time at zero through its own fallback wait (doc/spec.rst, Move back step 2, Fallback during a move back). The link model holds up to three granted bursts through its fallback wait.
+     - test_rt_move_fallback_hold (upgrade_ci.txt, upgrade_window.txt, seed 168): failed on commit 9de197e at both window depths and seeds 168 and 268 (WRONG_PLANE_DROPS 3). The link model's self-test fallback_held_grants, with a copy that holds nothing that must fail.
    * - 69
      - The second abort of row 65 is skipped when the far end was only unheard at this end's fallback. The quiet count runs while receive alignment is lost, so after a loss of alignment at 0 us on an idle link (realigned at 12 us) and a host clear at 7 us the far end already counts as quiet, no second abort follows, and a packet that the far end opens after 12 us and cuts at its own fallback at about 20 us leaves its port's next packet refused (OPEN_PACKET_DROPS 1).
      - low
-     - Open. Count quiet cycles only while the link is aligned, and take back the skipped abort when a good retransmit control word arrives during the wait.
-     - Worked on the RTL, not simulated.
+     - Fixed. The quiet count runs only while the link is aligned and starts again at every loss of alignment, so the cut and the end of the transmit wait come only after 540 aligned quiet cycles.
+     - test_rt_fallback_unheard (upgrade_ci.txt, upgrade_window.txt, seed 166): failed on commit 9de197e at both window depths and seeds 166 and 266 (OPEN_PACKET_DROPS 2, both Q lost). The link model's self-test fallback_quiet_aligned, with a copy of the old count that must fail.
    * - 70
      - A receive error in the cycle of the acceptance that ends a discard makes no request. After an empty replay the start word of burst E+1 follows E's closing control word damaged; rx_fault and burst_accepted meet in one cycle, the request needs the receiver not discarding, and E+1 is lost with no request, so on an idle link only the far end's ack time-out (256 us) catches it. This is older than the mends.
      - low
@@ -394,6 +394,70 @@ The mends of rows 62 to 65 were then reviewed on commit 0e554c4 by a reader who 
      - Documents only.
 
 Cases that held: one to three damaged sync words on a lane locked a meta-frame before cost one CRC32 error each and no alignment, and the fourth loses lock; a lane that loses word lock cannot arm deskew from stale state, and a lane that is not locked still marks sync from the match; XON comes 130 cycles after a link core reset, power-up, a failover and a flip, never during a move back within the guard, and goes off a cycle after the port leaves; an error in the answer time holds the replay watch until the next request is answered, one lost request fits in the answer time and more in the skid margin, a renewal after a clean answer is rightly not watched, and 620 cycles stay below the 720-cycle time-out; the fallback cut held with either end first and both at once, a far end that re-activates during the wait, a host write of 0 then 1 during the wait, two lost retransmit control words in a row, a plane failure during the wait and step 1 waiting for the bursts held in the wait; and the shipping image's logic is unchanged by the mends of rows 64 and 65.
+
+Fallback and move back after release 1.2
+----------------------------------------
+
+Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that lost or reordered downstream packets around a fallback or a move back. Its test was written from the specification before the RTL that mends it, and failed on the RTL of commit 9de197e. The new rules of Capability and fallback and Move back were then read by a reader who had no part in them, who worked cases through the specification by hand and simulated nothing. Rows 73 to 76 came from that reading and are fixed in the specification and the RTL, and rows 77 to 81 are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 72
+     - A move back stops waiting for a replay before the far end has heard the request. A 100-byte packet of port 0 reaches plane A with a flipped bit, plane A requests a replay, and every word toward the far end is damaged for the next 40 us, so the far end hears neither the request nor its renewals. The replay watch of row 64 ended at the answer time, since no further receive error came, port 0 flipped, and the replay that followed the outage was dropped at SOP (WRONG_PLANE_DROPS 1). On commit eaf55bc, before row 64, the move waited for the acceptance and the packet arrived.
+     - high
+     - Fixed. A burst seen and not accepted that shows burst E sent (opened by a good control word and numbered from E to E + 1,024, cut bursts included, or data words that no good control word opened) holds the watch until burst E is accepted, whatever the answer time (doc/spec.rst, Replay watch).
+     - test_rt_move_unheard_request (upgrade_ci.txt, upgrade_window.txt, seed 169): failed on commit 9de197e at both window depths and seeds 169 and 269.
+   * - 73
+     - The receive tail drops a far end's first shipping burst that arrives before the cut. With a transmit wait equal to the quiet time, the far end's TX CDC FIFO can bring its last retransmit control word and its first burst after the fallback up to 0.46 us closer, so the burst could close before this end's cut and be dropped as out of sequence without a count, where before it was taken and ended with a count.
+     - low
+     - Fixed. An end starts no burst until 600 cycles after its fallback, 60 more than the quiet time, which leaves 19 cycles beyond the FIFO's 41.
+     - Worked on the specification; no test reaches the FIFO's extremes.
+   * - 74
+     - A receive outage during the fallback wait fails the plane. The quiet count stops while alignment is lost, so a lane retrain of up to 242.7 us in the wait keeps the wait going, and the ack time-out, which counts admitted bursts, would fail the plane at 256 us, although such a recovery must not move traffic.
+     - low
+     - Fixed. The ack time-out stops while alignment is lost during the wait, and a link that stays unaligned fails the plane through its own cause.
+     - Worked on the specification and the RTL.
+   * - 75
+     - An end leaving a core reset with the far end just fallen back sends shipping bursts into the far end's receive tail. The far end stopped advertising at 0 us, this end was reset from 3 to 4 us and took the bit as clear, and it sent at once, while the far end waited for 540 quiet cycles after this end's last retransmit control word; those bursts were dropped without a count.
+     - low
+     - Fixed. An end that takes the bit as clear the first time after a core reset waits as after a fallback, with its receiver in the shipping format and its cut still to come, and counts nothing in FALLBACKS.
+     - Worked on the specification; the link model follows it.
+   * - 76
+     - The rules did not say that an activation ends the wait and the cut, which format judges a burst that opens before the cut and ends after it, or that the cut ends the replay watch. A shipping burst numbered 0 before the cut could otherwise leave a watch that never ends.
+     - low
+     - Fixed in the specification. The RTL already acted so.
+     - Documents only.
+   * - 77
+     - A move back that overlaps a fallback loses the far end's held bursts when the other direction also loses alignment. The far end's quiet count stops while it is not aligned, so its fallback wait, and with it the bursts that it holds, can outlast this end's wait and skid time by the outage.
+     - medium
+     - Open. A move whose old plane falls back before the flip could be abandoned and moves on that plane refused until the far end's wait must have ended at its failover thresholds.
+     - Worked on the specification, not simulated.
+   * - 78
+     - A damaged duplicate can hold an idle-link move back until it is abandoned. Burst E is accepted, a renewal already on its way makes the far end replay E, and the replay arrives with its opening control word damaged and data words behind it, which shows burst E + 1 sent. The far end answers the next request with an empty replay, so the watch waits for a burst that never comes, and the move is abandoned after 1 ms. No packet is lost.
+     - medium
+     - Open. An echo of the honoured request number in the far end's retransmit control words would end the watch on an empty replay, which changes the link format.
+     - Worked on the specification, not simulated.
+   * - 79
+     - One lost XOFF on the other direction exceeds the skid time's margin of 0.005 us on the longer backplane, by up to one calendar wait of 1.005 us. In the upgrade image the retransmit control word after the skid time can then have left the far end before its last committed burst. This is older than the mends.
+     - medium
+     - Open. Hold the skid time at zero while the far end's retransmit control words carry the request flag and at each new request from it.
+     - Worked on the specification, not simulated.
+   * - 80
+     - A renewal's replay of duplicates can outlast the hold release on the longer backplane. Burst E is accepted as a first sending just after a renewal leaves, the far end honours the renewal 2.98 us later and replays E to N − 1, and the committed single-burst packets behind it can arrive up to 0.9 us after the flip. This is older than the mends.
+     - medium
+     - Open. Hold the skid time at zero in the cycle of every duplicate and every cut burst.
+     - Worked on the specification, not simulated.
+   * - 81
+     - Shipping bursts of a far end that fell back while this end's receive direction was not aligned, and that arrive between the realignment and the cut, are taken by the Receiver rules and dropped, since they do not carry E. Up to 6 us of downstream traffic is lost, uncounted where no SOP burst was accepted.
+     - low
+     - Open. The receiver cannot tell those bursts from a far end in the retransmit format that sends after a loss; the specification states the behaviour.
+     - Worked on the specification, not simulated.
 
 Review of the register access change
 ------------------------------------

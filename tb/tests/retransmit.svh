@@ -2715,8 +2715,12 @@
                && !dut.link_a.deframer.d1_control && !dut.link_a.deframer.d1_token
                && !dut.link_a.deframer.d1_framing && !retx_a_in_burst)
              && now() - start < 40 * US);
+      // The far end is taken as quiet at the fallback, so the fallback's own
+      // clear is the cut and its abort meets the acceptance
       force dut.link_a.link_control = 1'b0;
+      force dut.link_a.replay.retx.far_quiet = 1'b1;
       @(negedge dut.core_clk);
+      release dut.link_a.replay.retx.far_quiet;
       @(negedge dut.core_clk);
       if (dut.link_a.deframer.d2_burst && dut.link_a.deframer.d2_abort) hit_at = now();
       spi_write(rt_base(0) + 16'h01, 0);
