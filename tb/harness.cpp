@@ -1630,6 +1630,26 @@ int tb_undelivered(int direction) {
   return count;
 }
 
+// Good upstream frames of the ports in the mask that started on the wire at
+// or after a time, and those of them not delivered
+int tb_up_started_since(int ports, long long from) {
+  int count = 0;
+  for (const UpFrame &frame : up_frames)
+    if (frame.on_wire && !frame.ignored && frame.error == kGood && ((ports >> frame.port) & 1) &&
+        frame.start >= static_cast<uint64_t>(from))
+      ++count;
+  return count;
+}
+
+int tb_up_undelivered_since(int ports, long long from) {
+  int count = 0;
+  for (const UpFrame &frame : up_frames)
+    if (frame.on_wire && !frame.ignored && frame.error == kGood && !frame.delivered && ((ports >> frame.port) & 1) &&
+        frame.start >= static_cast<uint64_t>(from))
+      ++count;
+  return count;
+}
+
 // Good packets of the ports in the mask that left the traffic manager of
 // the plane and never reached their port
 int tb_dn_undelivered_from(int plane, int ports) {

@@ -1592,6 +1592,7 @@ module tb_top #(
   `include "tests/idle_fallback.svh"
   `include "tests/sync_xon.svh"
   `include "tests/fallback_move.svh"
+  `include "tests/fallback_reset.svh"
 
   initial begin : unknown_test
     @(test_start);
