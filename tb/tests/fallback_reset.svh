@@ -137,7 +137,10 @@
       fail($sformatf("plane A started an upstream burst %0.0f core_clk cycles after it took the far end's bit as clear following the core reset, before the fallback wait of %0d",
                      cycles_between(earliest, burst_after_reset_at), RESET_WAIT_CYCLES));
 
-    // every frame started after the reset
+    // every frame started after the reset, once the PHYs have sent them
+    start = now();
+    while (tb_phy_queued(0) + tb_phy_queued(1) > 0 && now() - start < 200 * US) wait_us(2);
+    wait_us(5);
     start = now();
     while (tb_up_undelivered_since(4'b0011, counted_from) > 0 && now() - start < 200 * US) wait_us(2);
     sent = tb_up_started_since(4'b0011, counted_from);
