@@ -204,8 +204,8 @@
     tb_rt_stop_numbering(0);
     written_at = now();
     spi_write(rt_base(0) + 16'h01, 0);
-    while (dut.retx_active[0] && now() - written_at < 20 * US) @(posedge dut.core_clk);
-    if (dut.retx_active[0]) begin
+    while (retx_a_fell_at < written_at && now() - written_at < 20 * US) @(posedge dut.core_clk);
+    if (retx_a_fell_at < written_at) begin
       fail("plane A still in the retransmit format 20 us after LINK_CONTROL bit 0 was cleared");
       finish_test();
     end
