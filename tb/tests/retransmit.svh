@@ -2622,20 +2622,18 @@
   // The shipping image has no retransmit unit, so they read zero there.
   logic       retx_a_in_burst;
   logic [5:0] retx_a_words_left;
+  logic       retx_a_hold_quiet = 1'b0;    // far end taken as quiet while set
 
   generate
     if (RETRANSMIT != 0) begin : retx_a_probe
       assign retx_a_in_burst   = dut.link_a.replay.retx.in_burst;
       assign retx_a_words_left = dut.link_a.replay.retx.words_left;
-      task automatic hold_far_quiet(input bit on);
-        if (on) force dut.link_a.replay.retx.far_quiet = 1'b1;
+      always @(retx_a_hold_quiet)
+        if (retx_a_hold_quiet) force dut.link_a.replay.retx.far_quiet = 1'b1;
         else release dut.link_a.replay.retx.far_quiet;
-      endtask
     end else begin : retx_a_probe
       assign retx_a_in_burst   = 1'b0;
       assign retx_a_words_left = 6'd0;
-      task automatic hold_far_quiet(input bit on);
-      endtask
     end
   endgenerate
 
@@ -2724,9 +2722,9 @@
       // The far end is taken as quiet at the fallback, so the fallback's own
       // clear is the cut and its abort meets the acceptance
       force dut.link_a.link_control = 1'b0;
-      retx_a_probe.hold_far_quiet(1);
+      retx_a_hold_quiet = 1'b1;
       @(negedge dut.core_clk);
-      retx_a_probe.hold_far_quiet(0);
+      retx_a_hold_quiet = 1'b0;
       @(negedge dut.core_clk);
       if (dut.link_a.deframer.d2_burst && dut.link_a.deframer.d2_abort) hit_at = now();
       spi_write(rt_base(0) + 16'h01, 0);
