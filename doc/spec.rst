@@ -406,7 +406,7 @@ The receive lanes clear a lane's far-end fields when it loses meta-frame lock an
 
 After a core reset it sends no burst and accepts none until it has taken the bit once, so no burst goes out in a format that the far end does not expect, and none is taken in a format that this end does not know yet. A core reset leaves the receive lanes as they are, so the bit is normally taken within 10 core_clk cycles of the end of the reset, and the restart that follows waits out the restart drain (see Restart). When it becomes active, the end starts a restart, and the retransmit format begins when the handshake completes. When it stops being active, the end falls back to the shipping format at the next burst boundary: its transmitter drops its window as in a restart, and the change is counted in FALLBACKS. Unlike a restart it cuts nothing. Its receiver leaves the retransmit format later, at the cut described below, and aborts the open packets there. From the cycle in which retransmission stops being active no burst is admitted or started, the burst in progress is sent to its last word, and the window is dropped once that word has been sent. The control word that ends the burst still follows with its EOP, so the far end receives the burst whole. In the shipping format a received retransmit control word is checked for its CRC24 and otherwise ignored (see Aborts), except by the quiet count below.
 
-After a fallback the end starts no burst until the cut below has come and 600 core_clk cycles (6.67 us) have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 600 cycles from the fallback keep its first burst behind the far end's cut, as described below. A far end that still advertises falls back within 16.7 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 25 us (16.7 us, the one-way path of 2.32 us on the longer backplane for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane instead of stalling it. During the wait the ack time-out is 46,080 core_clk cycles (512 us), because the quiet count cannot run while alignment is lost: a receive outage of up to 256 us, which must not move traffic, does not fail the plane, while a link that keeps losing alignment before its quiet count has run out still fails it within 1 ms.
+After a fallback the end starts no burst until the cut below has come and 600 core_clk cycles (6.67 us) have passed since the fallback. Until the retransmit control words stop, the far end may still run the retransmit format. It would drop every burst sent in the shipping format as a gap or a duplicate, while this end frees each burst once it has been sent, so those packets would be lost. The 600 cycles from the fallback keep its first burst behind the far end's cut, as described below. A far end that still advertises falls back within 16.7 us of this end's bit going clear, and one that stopped advertising has fallen back already, so on a link with working diagnostic words bursts wait at most about 25 us (16.7 us, the one-way path of 2.32 us on the longer backplane for the far end's last retransmit control word, and 6 us). Bursts are still admitted during the wait and the ack time-out runs for them (Plane failover), so a far end that never leaves the retransmit format fails the plane within 256 us instead of stalling it. The ack time-out stops while alignment is lost during the wait, because the quiet count cannot run then, and a link that stays unaligned fails the plane through its own cause.
 
 The receiver keeps the retransmit format after the fallback until the far end has fallen back as well, because until then the far end may still send in the retransmit format, replays included. Taken in the shipping format, a replay would deliver again bursts that were first sent before it, and first sendings that follow a lost burst would be delivered ahead of its replay. The far end's own fallback drops the rest of every packet that it had partly sent, and such a packet must not stay open here, or the next SOP on its port would be refused under the one-open-packet rule (Burst rules). The diagnostic words cannot show the far end's fallback, because after a fallback that this end started the far end keeps advertising the bit. The retransmit control words show it. A far end sends one at least every 1.48 us while it runs the retransmit format (the ack interval and one 32-word burst at the lanes' rate), and none after its fallback.
 
@@ -469,7 +469,7 @@ plane_failover holds each port's plane, by default ports 0 and 1 on plane A and 
    * - far-end link down
      - while rx_aligned is high, the far end's link status bit low for 23,040 core_clk cycles without a break
    * - ack time-out
-     - retransmission active or a fallback waiting for the far end (Capability and fallback), bursts admitted and not acknowledged (M ≠ A), and A unchanged for 23,040 core_clk cycles, or 46,080 in a fallback wait; bursts that wait for their first sending count, so a transmitter that stops sending is caught too
+     - retransmission active or a fallback waiting for the far end (Capability and fallback), bursts admitted and not acknowledged (M ≠ A), and A unchanged for 23,040 core_clk cycles; bursts that wait for their first sending count, so a transmitter that stops sending is caught too
 
 A failed plane returns to service once its clock is present, it is aligned and the far end reports its link up, all for 23,040 core_clk cycles without a break, and, with retransmission active, once a restart handshake has completed.
 
@@ -553,7 +553,7 @@ More generally, a framer never starts, or admits into the replay buffer, a burst
    * - Total, far-end link down, the slowest cause
      - 343.1 us
 
-A lost clock is seen within two monitor windows (1,024 mgmt_clk cycles, 20.5 us), lost alignment within 57.2 us plus 256 us, and an ack time-out within 256 us of the last ack, or 512 us in a fallback wait, so every cause closes within 1 ms, the slowest, far-end link down, with 656 us to spare and an ack time-out in a fallback wait with about 400 us.
+A lost clock is seen within two monitor windows (1,024 mgmt_clk cycles, 20.5 us), lost alignment within 57.2 us plus 256 us, and an ack time-out within 256 us of the last ack, so every cause closes within 1 ms with at least 656 us to spare.
 
 Move back
 ~~~~~~~~~
@@ -567,8 +567,7 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
    - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the request's answer time (620 core_clk cycles) has passed since its first retransmit control word with no receive error and no cut burst since the request, and until burst E is accepted, whatever the answer time, once a burst that shows burst E sent has been seen (see Replay watch below),
    - while it discards after a receive error or a cut burst that came later, until the next request has been answered in the same way,
    - for the hold release of 360 core_clk cycles after it returns to accepting (see Hold release below),
-   - while its fallback wait lasts (see Fallback during a move back below),
-   - while it is in a restart handshake, because the far end holds the bursts that it granted until it resumes, and the request made at this end's resume holds it for the answer time after that.
+   - while its fallback wait lasts (see Fallback during a move back below).
 
    While retransmission is active on the old plane, the step also waits, once the skid time has passed, for a retransmit control word with a good CRC24 from the old plane's far end. It left the far end no earlier than the skid time less the one-way path back, so after the far end's committed bursts, and it follows them on the link. A far end in the retransmit format sends one at least every 1.48 us, so on a working link this adds at most that. A far end that has fallen back sends none and holds its committed bursts through its fallback wait, and the step then waits for this end's own fallback and its wait.
 
@@ -1333,12 +1332,6 @@ Timing constants
    * - alignment-lost, far-end link-down and ack time-out thresholds, and return to service
      - 23,040 core_clk
      - 256 us
-   * - ack time-out in a fallback wait
-     - 46,080 core_clk
-     - 512 us
-   * - transmit wait after a fallback, at least
-     - 600 core_clk
-     - 6.67 us
    * - clock monitor window
      - 512 mgmt_clk
      - 10.24 us

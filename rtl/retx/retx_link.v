@@ -80,8 +80,7 @@ module retx_link #(
     localparam [9:0]  DRAIN_TIME      = 10'd720;    // restart drain after a reset
     localparam [9:0]  REQUEST_TIMEOUT = 10'd720;
     localparam [6:0]  ACK_INTERVAL    = 7'd90;
-    localparam [15:0] ACK_STALL       = 16'd23040;
-    localparam [15:0] WAIT_STALL      = 16'd46080;   // in a fallback wait, over a receive outage
+    localparam [14:0] ACK_STALL       = 15'd23040;
     localparam [23:0] CRC_INIT        = 24'hFFFFFF;
 
     localparam [63:0] IDLE_ENTRY0 = 64'h8100_0000_0000_0000;
@@ -1343,12 +1342,9 @@ module retx_link #(
             release_busy  <= release_count != 9'd1;
         end
 
-    // The far end holds its committed bursts through its own fallback wait
-    // and through a restart handshake, so the skid time is held at zero
-    // through this end's. After a resume its request's answer time covers
-    // the far end's own resume.
-    assign replay_due = fallback_wait || replay_owed || (active_q && handshake)
-                     || (discarding_q ? replay_doubt : release_busy);
+    // The far end holds its committed bursts through its own fallback wait,
+    // so the skid time is held at zero through this end's
+    assign replay_due = fallback_wait || replay_owed || (discarding_q ? replay_doubt : release_busy);
 
 `ifndef SYNTHESIS
     // SPLIT CHECKS
@@ -1527,17 +1523,17 @@ module retx_link #(
             end
 
     // ACK TIME-OUT
-    reg [15:0] stall_count;
-    wire       stall_limit = active_q ? stall_count >= ACK_STALL : stall_count >= WAIT_STALL;
+    reg [14:0] stall_count;
 
     always @(posedge clk)
         if (window_rst || !(active_q || fallback_wait) || next_seq == base || apply_release) begin
-            stall_count <= 16'd0;
+            stall_count <= 15'd0;
             ack_timeout <= 1'b0;
         end else begin
-            if (!stall_limit)
-                stall_count <= stall_count + 16'd1;
-            ack_timeout <= stall_limit;
+            // held while the wait cannot see the far end
+            if (stall_count != ACK_STALL && !(fallback_wait && !rx_aligned))
+                stall_count <= stall_count + 15'd1;
+            ack_timeout <= stall_count == ACK_STALL;
         end
 
     // EVENTS
