@@ -392,7 +392,7 @@ A fallback clears the transmit side in the cycle after it, as a restart does. Th
 - An activation ends the tail with the clear of both directions.
 - cut_due marks that the cut is still to come and carries the abort. It is set at a fallback and at the first take of the far end's bit after a core reset when the bit is clear (reset_wait), which starts a fallback wait of its own with the receiver in the shipping format and nothing counted in FALLBACKS.
 
-The fallback wait, in which no burst starts, ends when retransmission is active again or when far_quiet and 600 cycles since its start both hold. In the wait the ack time-out compares its count with 46,080 cycles in place of 23,040.
+The fallback wait, in which no burst starts, ends when retransmission is active again or when far_quiet and 600 cycles since its start both hold. In the wait the ack time-out does not count while rx_aligned is low.
 
 retx_link raises replay_due while a replay can still bring a burst sent before a move's XOFF (specification, Replay watch), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, or by a receive error or a cut burst during the discard. It clears when the request has been out for 620 cycles with no such event, counted on the request time-out's timer, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release.
 
@@ -400,8 +400,6 @@ Two more flops hold replay_due high whatever the discarding state, so port_dn_op
 
 - replay_owed is set by the deframer's burst_shown while the receiver is in the retransmit format and not in a handshake, and clears when burst E is accepted or the receiver is cleared. A set wins over an acceptance in the same cycle, since the burst shown came after it. burst_shown is a register loaded for a burst that a good control word opened, that ends without being kept (closed, cut, or broken off by a loss of alignment or a retransmit control word) and whose number lies from E to E + 1,024, and for a data word that no good control word opened. The offset compare uses frame_seq and expected, which are both registers.
 - fallback_wait holds the skid time at zero through this end's fallback wait, because the far end holds its committed bursts through its own.
-
-The handshake of a restart holds replay_due as well, since the far end holds its granted bursts until it resumes, and the request made at the resume keeps it high for the answer time after that.
 
 retx_link takes core_rst itself and has five copies of it, one for each group of its loads: the transmit pointer with the word pipeline, the capability, admission, window and ack state, the receiver requests, the buffer copy with the descriptor write and read, and the events with the counters. Each copy is a kept flop, so all of them leave reset in the same cycle as the link core's own copy (Clock and reset plan in doc/implementation.rst).
 

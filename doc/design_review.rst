@@ -398,7 +398,7 @@ Cases that held: one to three damaged sync words on a lane locked a meta-frame b
 Fallback and move back after release 1.2
 ----------------------------------------
 
-Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that lost or reordered downstream packets around a fallback or a move back. Its test was written from the specification before the RTL that mends it, and failed on the RTL of commit 9de197e. The new rules of Capability and fallback and Move back were then read by a reader who had no part in them, who worked cases through the specification by hand and simulated nothing. Rows 73 to 76 came from that reading and are fixed in the specification and the RTL, and rows 77 to 81 are open. A second reader then worked cases through the changed RTL of commit 32e2971 and ran probe tests outside the repository, which gave rows 82 and 83, both fixed.
+Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that lost or reordered downstream packets around a fallback or a move back. Its test was written from the specification before the RTL that mends it, and failed on the RTL of commit 9de197e. The new rules of Capability and fallback and Move back were then read by a reader who had no part in them, who worked cases through the specification by hand and simulated nothing. Rows 73 to 76 came from that reading and are fixed in the specification and the RTL, and rows 77 to 81 are open. A second reader then worked cases through the changed RTL of commit 32e2971 and ran probe tests outside the repository, which gave rows 82 and 83. Their fixes were written and not laid out, so both are open and the RTL is that of commit 32e2971.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 74
      - A receive outage during the fallback wait fails the plane. The quiet count stops while alignment is lost, so a lane retrain of up to 242.7 us in the wait keeps the wait going, and the ack time-out, which counts admitted bursts, would fail the plane at 256 us, although such a recovery must not move traffic.
      - low
-     - Fixed. In a fallback wait the ack time-out is 46,080 cycles (512 us); see row 83 for why it still counts every cycle.
+     - Fixed. The ack time-out stops while alignment is lost during the wait, and a link that stays unaligned fails the plane through its own cause; row 83 is what this leaves open.
      - Worked on the specification and the RTL.
    * - 75
      - An end leaving a core reset with the far end just fallen back sends shipping bursts into the far end's receive tail. The far end stopped advertising at 0 us, this end was reset from 3 to 4 us and took the bit as clear, and it sent at once, while the far end waited for 540 quiet cycles after this end's last retransmit control word; those bursts were dropped without a count.
@@ -461,12 +461,12 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 82
      - A move back flips while the old plane runs a restart handshake. The far end restarts during the skid time, the receiver's clear ends the replay watch, the skid time runs out in the handshake, and a restart word from the far end meets the wait for a retransmit control word after the skid time, while the far end still holds its granted bursts until it resumes. A probe flipped port 0 2.5 us before the far end resumed.
      - medium
-     - Fixed. The old plane's receiver holds the skid time at zero while it is in a restart handshake, and the request made at its resume holds it for the answer time after that (doc/spec.rst, Move back step 2).
+     - Open. Hold the skid time at zero while the old plane's receiver is in a restart handshake (replay_due gains active_q && handshake); the request made at its resume then holds it for the answer time after that.
      - A probe test outside the repository (seed 7, restart forced at skid count 350) on commit 32e2971; not in the repository, since the link model holds no grant through a handshake.
    * - 83
      - With the ack time-out stopped while alignment is lost in a fallback wait, a link that realigns for less than 540 cycles and loses alignment again, each outage shorter than 256 us, neither ends the wait nor fails the plane: the alignment-lost cause never fires and the ack time-out counts only the short aligned spells.
      - low
-     - Fixed. The ack time-out counts every cycle of the wait against 46,080 cycles, so one outage up to 256 us does not fail the plane and a flapping link fails it within 1 ms.
+     - Open. Let the ack time-out count every cycle of the wait against 46,080 cycles (512 us), so one outage up to 256 us does not fail the plane and a flapping link fails it within 1 ms.
      - Worked on the RTL, not simulated.
 
 Review of the register access change
