@@ -59,37 +59,38 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-Release 1.2 is run 52 (runs/52-release-v1.2.md): one `make release` on a clean checkout of commit 0dabf6e, which holds the mends of design review rows 62 to 66 (four link faults and the routed crossing bound). No run of either image meets every clock, so the release rule is not met and the shipping image is not frozen. This README's commit has the RTL of commit 0dabf6e; what it adds is documents, the reset copy rule of the register bridges' answer copies and the untracking of compiled Python files. Its shipping image digest (flow/logic_print.sh) is dfb09d02..., which differs from release 1.1's because the sync flag, XON and answer copy mends change the shipping logic. Release 1.1 is run 49 on commit 1e6a02a and release 1.0 run 36 on commit c80bbf9. Figures of rows not from run 52 name their own run.
+The status figures come from run 53 (runs/53-release-fallback.md): one `make release` on a clean checkout of commit 32e2971, which holds the mends of design review rows 67 to 69 and 72 to 76 (fallback and move back), and this README's commit has that RTL. Run 53 is not a release: its coverage run failed test_rt_abort_accept, whose forcing no longer reached its case and has been reworked since, and no run of the upgrade image meets every clock, so the release rule is not met and the shipping image is not frozen. Shipping seed 3 is clean in run 53. The shipping image digest (flow/logic_print.sh) is dfb09d02..., as in release 1.2, since the mends change only logic of the upgrade image. Release 1.2 is run 52 on commit 0dabf6e, release 1.1 run 49 on commit 1e6a02a and release 1.0 run 36 on commit c80bbf9. Figures of rows not from run 53 name their own run.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | release 1.2's `make test` (run 52, commit 0dabf6e): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. `.ci/run` on a clean checkout of commit e864d16 (the code of this README's commit) passed in 12 min 28 s with nothing else running: the same 53 of 54 shipping runs with the listed miss, the upgrade CI set 26 of 26 and the 7 planted bugs caught |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17, 46, 49 and 50 | the upgrade CI set (26 tests) passes 26 of 26 in run 52's `make test`. On commit 0e554c4, whose RTL is that of run 52 but for the register bridges' answer copies, upgrade_full.txt at the 1,024-word window passed 74 of 76 (test_rt_backlog_mixed_frames and test_rt_ack_unsent failing, known issue 46), and upgrade_window.txt at the 1,536-word window 16 of 17 (test_rt_skid_worst_flight failing, known issue 50) |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | run 53's `make test` (commit 32e2971): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. `.ci/run` on a clean checkout of commit 2460f37 (the code of this README's commit): see known issue 9 |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17, 46, 49, 50 and 53 | the upgrade CI set (30 tests) passes 30 of 30 in run 53's `make test`; run 53's coverage build ran upgrade_full.txt (80 tests) at the 1,024-word window: 77 pass, test_rt_backlog_mixed_frames and test_rt_ack_unsent failing (known issue 46) and test_rt_abort_accept, which passes on seeds 154 and 254 since its rework (commit a892004). On the RTL of commit 32e2971 upgrade_window.txt at the 1,536-word window passed 20 of 21 (test_rt_skid_worst_flight failing, known issue 50) |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
-| Link faults and the crossing bound found after release 1.1 (design review rows 62 to 66) | met in simulation and on every run of run 52 | each row's tests failed on commit eaf55bc and pass in run 52's `make test`: test_sync_word_idle, _packet, _two and _three and test_move_fast_answer and test_failover_fast_answer in the shipping CI set, their test_rt_ twins, test_rt_move_idle and test_rt_fallback_open in the upgrade CI set; the routed crossing check with the new bound passes on all eight runs of run 52 (row above) |
-| 150 MHz receive lane clocks | not met | run 52 (release 1.2): rxa_clk 128.7 to 161.2 MHz, rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; committed seeds: shipping 2 at 138.5 and 138.3, upgrade 3 at 152.5 and 139.1 |
-| 150 MHz transmit lane clocks | met on seven of eight runs | run 52: txa_clk 156.3 to 185.5 MHz, txb_clk 142.1 (shipping seed 3) to 175.7 MHz |
-| 90 MHz core clock, both images | shipping met on the committed seed, upgrade not | run 52: shipping 82.4 to 91.9 MHz (91.9 on the committed seed 2, 90.6 on seed 3), upgrade 71.6 to 82.8 MHz (80.4 on the committed seed 3) |
-| 125 MHz RGMII and 50 MHz management clocks | not met on five of eight runs | run 52: gtx_clk 124.3 (upgrade seed 2) to 147.4 MHz, mgmt_clk 78.6 to 97.0 MHz, rgmii_rxc 103.6 to 167.1 MHz, missed by rgmii_rxc[3] on upgrade seeds 1, 3 and 4 (114.1, 108.3 and 103.6 MHz) and rgmii_rxc[2] on shipping seed 1 (124.4 MHz), known issue 51 |
-| Both images routed at full size on every seed | met | run 52: all eight runs converged, router2 162 to 265 s, the upgrade image on its 1,536-word buffer |
-| Release rule (every clock and hold on the committed seed and one other) | not met | run 52: no run is clean; shipping seed 3 misses only txb_clk (142.1 MHz) and shipping seed 4 only core_clk (82.4 MHz). Run 44 (commit 2d1df61) had shipping seed 3 clean, the only clean run so far |
-| EBRs placed before placement, kept by the placer | met | run 52: every EBR check passed with no EBR moved; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
-| Hold | met where analysed | run 52 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
-| Routed clock-crossing delays within the smaller of the launch and capture periods, each reset's routed spread under one period | met on every run | run 52: worst crossing 7.22 ns of 8.00 into core_clk (upgrade seed 1), the register answers into mgmt_clk at most 3.31 ns of their bound (against 8.72 and 11.10 ns of 6.67 in run 50, before the answer copies), worst reset spread 6.90 ns of 11.11; both checks have self-tests that fail on a known-bad case, the crossing check's among them a fast Gray count far from its slow synchronizer |
+| Link faults and the crossing bound found after release 1.1 (design review rows 62 to 66) | met in simulation and on every run of run 53 | each row's tests failed on commit eaf55bc and pass in run 53's `make test`; the routed crossing check passes on all eight runs of run 53 |
+| Fallback and move back (design review rows 67 to 69 and 72 to 76) | met in simulation, routed in run 53 | test_rt_fallback_unheard, test_rt_fallback_replay, test_rt_move_fallback_hold and test_rt_move_unheard_request failed on commit 9de197e at both window depths and two seeds each and pass in run 53's upgrade CI set and at 1,536 words; test_rt_reset_far_fallback (upgrade CI set) and test_rt_fallback_retrain failed on the RTL of commit fe49bed and pass on commit 32e2971 at both depths (tb/README.rst). Rows 70, 77 to 83 are open (known issue 53) |
+| 150 MHz receive lane clocks | not met | run 53: rxa_clk 142.5 to 157.1 MHz, rxb_clk 136.8 to 153.0 MHz, both met on shipping seed 3 only; committed seeds: shipping 2 at 142.5 and 139.8, upgrade 3 at 144.2 and 149.6 |
+| 150 MHz transmit lane clocks | met on seven of eight runs | run 53: txa_clk 152.0 to 183.8 MHz, txb_clk 141.1 (upgrade seed 2) to 167.8 MHz |
+| 90 MHz core clock, both images | shipping met on seeds 1, 3 and 4, upgrade not | run 53: shipping 89.7 (committed seed 2) to 98.6 MHz, upgrade 78.8 to 87.9 MHz (87.9 on the committed seed 3) |
+| 125 MHz RGMII and 50 MHz management clocks | not met on four of eight runs | run 53: gtx_clk 110.6 to 148.7 MHz, missed on shipping seed 4 and upgrade seeds 1 and 4; mgmt_clk 80.2 to 96.7 MHz; the lowest rgmii_rxc 117.5 (upgrade seed 2, rgmii_rxc[3], known issue 51) to 147.4 MHz |
+| Both images routed at full size on every seed | met | run 53: all eight runs converged, the upgrade image on its 1,536-word buffer |
+| Release rule (every clock and hold on the committed seed and one other) | not met | run 53: shipping seed 3 is clean, the committed shipping seed 2 misses core_clk (89.7 MHz) and both receive lane clocks; no upgrade run is clean |
+| EBRs placed before placement, kept by the placer | met | run 53: every EBR check passed; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
+| Hold | met where analysed | run 53 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
+| Routed clock-crossing delays within the smaller of the launch and capture periods, each reset's routed spread under one period | met on every run | run 53: worst crossing 6.81 ns of 8.00 into core_clk (upgrade seed 1), worst reset spread 7.95 ns of 11.11 (queue.control_rst, upgrade seed 3); both checks have self-tests that fail on a known-bad case |
 | Floorplan judged by routed runs | plane regions not used, EBR sites used | run 25: plane regions cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks, so the release places without them; the EBR sites of flow/ebr_place.py are bound in every release run (doc/implementation.rst, Floorplan) |
-| Bitstreams and flash image | packed and assembled, no image meets its clocks | run 52: ecppack packed all eight routed runs; `make flash` assembled the flash image from shipping seed 2 and upgrade seed 3, and flow/flash_check.py passed it and failed its copy with a wrong jump. No bitstream of a run that meets every clock exists, and none is committed |
+| Bitstreams and flash image | packed and assembled, no committed-seed image meets its clocks | run 53: ecppack packed all eight routed runs; `make flash` assembled the flash image from shipping seed 2 and upgrade seed 3, and flow/flash_check.py passed it and failed its copy with a wrong jump. None is committed |
 | Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI, with the receive clock watch's synchronizers |
 | Every port has its pin, bank and I/O standard; both images share pins and clock plan | met | `make pins`, nine bad constraint files rejected; `make images` compares the packed images of both, and its self-test rejects a changed standard |
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
-| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,667 TRELLIS_COMB and 87 DP16KD (run 52); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
-| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 59,059 TRELLIS_COMB and 127 DP16KD (run 52, the deepened window) |
+| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,637 TRELLIS_COMB and 87 DP16KD (run 53); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
+| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 59,044 TRELLIS_COMB and 127 DP16KD (run 53, the deepened window) |
 | Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation but for known issues 49 and 50, routed, clocks not met | the upgrade image of run 52 is the deepened window: 59,059 TRELLIS_COMB and 127 DP16KD, all four seeds routed, none clean. On commit ab1123f the upgrade CI set passed 24 of 24 at both depths (build/tb_upgrade and build/tb_upgrade_1536), and on commit 0e554c4 upgrade_window.txt at 1,536 words 16 of 17, test_rt_skid_worst_flight failing as it does on commit eaf55bc (known issue 50). The window tests test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load passed there |
 | Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
 | Error and recovery statistics | met | `make stats` with the tool of commit 5cd9fbf regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
-| Line coverage at least 90 % per image | figures met, reasons not complete | run 52: shipping 94.9 % of 2,386 lines (53 tests), upgrade 93.4 % of 2,649 lines (76 tests); 20 of the 60 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
-| Netlist smoke test, four-state runs | met | run 52: test_smoke on both synthesized netlists, 54 + 53 downstream packets on planes A + B, and the Icarus four-state run of both images |
-| Long runs at the stated rates (10 ms) | met | run 52: all eight pass; one plane 4.0969 Gb/s (shipping) and 4.0965 (upgrade), four ports of 64-byte frames on one plane 3.4697 and 3.4698 Gb/s of 3.429 offered (101.20 %) with no frame lost, downstream 4.1038 Gb/s in both (the upgrade long runs on the 1,024-word window) |
+| Line coverage at least 90 % per image | figures met, reasons not complete | run 53: shipping 94.9 % of 2,386 lines (53 tests), upgrade 93.4 % of 2,665 lines (80 tests); 24 of the 60 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
+| Netlist smoke test, four-state runs | met | run 53: test_smoke on both synthesized netlists and the Icarus four-state run of both images |
+| Long runs at the stated rates (10 ms) | met | run 53: all eight pass (test_long_one_plane, _line_rate, _one_plane_short and _downstream on both images); the rates of run 52 are in its record |
 | Shipping image frozen, releases 1.0 to 1.2 | releases made, shipping not frozen | release 1.2 is run 52, release 1.1 run 49, release 1.0 run 36 (Releases below). No shipping run of the final RTL meets every clock on the committed seed, so flow/shipping_freeze.txt is not committed and `make shipping-frozen` is not in CI; `make freeze-selftest` (in CI) fails a changed constraint, a changed cell, another yosys version and a missing freeze file |
 
 ## Releases
@@ -104,8 +105,8 @@ Release 1.2 is run 52 (runs/52-release-v1.2.md): one `make release` on a clean c
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz. Run 52 (release 1.2) gives rxa_clk 128.7 to 161.2 MHz and rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; run 49 gave 129.7 to 154.4 and 130.0 to 150.0 MHz. The limit of run 52 is the lane register block's counter sum into sum_upper_below (14 LUT levels, 4.6 to 4.9 ns of routing in 6.9 to 7.2 ns) on every committed-seed miss. Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
-2. core_clk misses 90 MHz on every upgrade run (71.6 to 82.8 MHz in run 52, 80.4 on the committed seed 3) and on shipping seeds 1 and 4 (89.4 and 82.4); the committed shipping seed meets it (91.9). In run 52 the upgrade limit is the queue's context copy into took_offer (queue.ctx_port, 8 levels, 10.65 ns of routing in 12.44 ns, seed 3) and the transmit pointer into sent_top of plane A's replay unit (12 levels, seed 4); in run 49 it was the TX CDC FIFO's write-side fill through the low-mark compare into the transmit pointer's read address (12 to 15 levels). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back to 84.4 to 90.4 MHz in run 49. Run 52's upgrade netlist is the deepened window, while run 49's upgrade figures come from the 1,024-word buffer, so the two are not a like-for-like comparison.
+1. The receive lane clocks miss 150 MHz. Run 53 gives rxa_clk 142.5 to 157.1 MHz and rxb_clk 136.8 to 153.0 MHz, both met on shipping seed 3 only, the counter sum into sum_upper_below limiting 8 of its 11 receive misses (10 to 14 levels). Run 52 (release 1.2) gives rxa_clk 128.7 to 161.2 MHz and rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; run 49 gave 129.7 to 154.4 and 130.0 to 150.0 MHz. The limit of run 52 is the lane register block's counter sum into sum_upper_below (14 LUT levels, 4.6 to 4.9 ns of routing in 6.9 to 7.2 ns) on every committed-seed miss. Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
+2. In run 53 core_clk misses on every upgrade run (78.8 to 87.9 MHz) and on the committed shipping seed 2 (89.7 MHz), and is met on shipping seeds 1, 3 and 4. Its upgrade limit there is the TX CDC FIFO's write count through the low-mark and burst-start terms into the replay unit's clear and initiator (14 to 21 levels, seeds 2 and 3) and plane A's next_seq into initiator (12 levels, seed 4). Before that, core_clk missed 90 MHz on every upgrade run (71.6 to 82.8 MHz in run 52, 80.4 on the committed seed 3) and on shipping seeds 1 and 4 (89.4 and 82.4); the committed shipping seed meets it (91.9). In run 52 the upgrade limit is the queue's context copy into took_offer (queue.ctx_port, 8 levels, 10.65 ns of routing in 12.44 ns, seed 3) and the transmit pointer into sent_top of plane A's replay unit (12 levels, seed 4); in run 49 it was the TX CDC FIFO's write-side fill through the low-mark compare into the transmit pointer's read address (12 to 15 levels). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back to 84.4 to 90.4 MHz in run 49. Run 52's upgrade netlist is the deepened window, while run 49's upgrade figures come from the 1,024-word buffer, so the two are not a like-for-like comparison.
 3. The queue reaches 119.36 and 121.82 MHz out of context on seeds 1 and 2 (run 45), against its 120 MHz aim; seed 1 stops at link_chan to link_one. The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh). The copy checks of run 45 were seen to fail in a bench outside the repository.
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them. flow/crossing_check.py checks every routed crossing on every run against the smaller of its launch and capture periods: nextpnr lists one arrival at an input for each launching clock and names the clock of one of them, which is judged on that clock, and the others are judged on the fastest of the launching clocks that the netlist trace finds. An input whose launching clock cannot be traced, or that nextpnr times from its own clock alone while the netlist reaches another, fails the check. The 184 inputs of the I/O registers cannot be mapped to the netlist and are taken as the report gives them; their count is written to each run's crossings.txt. The self-test's small cases are routed with --lpf-allow-unconstrained and --timing-allow-fail, which the release routes never use. flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release. The register answers cross into mgmt_clk through kept copies in each bridge, loaded on every mgmt_clk edge, so they toggle whatever the host does. That a copy is read only once it holds the settled answer rests on the answer's route being shorter than the acknowledge's plus one mgmt_clk period, which the crossing bound keeps, and on a simulation check that zero-delay simulation can trip only for a read a whole cycle early.
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
@@ -127,7 +128,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
 23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. The replay pipeline model collapses the RTL's three-stage copy and descriptor pipelines into one cycle, admits from current counts where the RTL uses counts a cycle old, and runs one fixed window limit, so the deep-window bit of review finding 25 is not in it. The window limit is in the model and in the specification's replay pipeline rules; whether the RTL compares it before each burst is not checked by the model.
-24. Line coverage of release 1.2 (run 52): shipping 94.9 % of 2,386 lines, upgrade 93.4 % of 2,649 lines. 20 of its 60 uncovered ranges have no reason in tb/coverage_reasons.txt yet, mostly lines that moved or were added in the fifth closure round, so `make coverage` fails and doc/coverage.rst was not regenerated; it still holds release 1.0's note (94.1 % and 92.6 %). Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached and were left in the RTL.
+24. Line coverage of run 53: shipping 94.9 % of 2,386 lines, upgrade 93.4 % of 2,665 lines. 24 of its 60 uncovered ranges have no reason in tb/coverage_reasons.txt yet, mostly lines that moved or were added in the fifth closure round and the fallback mends, so `make coverage` fails and doc/coverage.rst was not regenerated; it still holds release 1.0's note (94.1 % and 92.6 %). Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached and were left in the RTL.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
@@ -169,7 +170,12 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 52. Link mends of review rows 62 to 65, what they leave open:
     - Damaged sync words: the harness damages a chosen lane's sync words (tb_tm_inject_sync); its other error injection still skips positions 0 to 2 and 127 of a meta-frame, so no test damages the other framing words. The specification's list of causes of lost alignment does not name the deskew's loss when the lanes' heads disagree on the sync flag. Out of context the receive lanes gave 168.5 and 176.5 MHz on seeds 1 and 2 against 180.0 and 178.6 before the change (runs/51-sync-flag-ooc.md), with worst paths outside the changed logic.
     - XON after the guard: ACCEPT_GUARD (128 core_clk cycles) is not derived in the documents as long enough for the other plane to drain. After a link core reset the far end keeps the XON it heard before, so packets that it sends just after the reset land inside the guard and are refused, as before the mend. The failover table adds the guard in series with the upstream discard, which overstates the total. The early-XON fault needs the closing control word of the first burst inside the guard, so test_rt_failover_fast_answer reached it on seeds 311 and 313 and not on 312. The downstream failover excuse of the older tests matches by port and time, not by plane.
-    - Replay watch: the watch covers one lost request word and the skid time about four more; an outage of the other direction that loses every repeat of the request is not covered (doc/spec.rst, Replay watch). The wait after a later receive error or cut burst passed a double-corruption case on a copy without it, so no test shows it is needed.
+    - Replay watch: the watch covers one lost request word and the skid time about four more. Once a burst shows burst E sent it holds until E is accepted (review row 72); where no such burst was seen, as for bursts sent while alignment was lost, an outage of the other direction that loses every repeat of the request past the answer and skid time is not covered (doc/spec.rst, Replay watch). The wait after a later receive error or cut burst passed a double-corruption case on a copy without it, so no test shows it is needed.
     - Fallback cut: the cut relies on the far end's retransmit control words, so three of them lost in a row can leave a cut packet open. The RTL drops a second SOP on a channel whose packet is open (OPEN_PACKET_DROPS), where the link model delivers it. test_rt_fallback_load sends three packets per channel and passes on the RTL before the mend. The seeds barely move the fallback timing, which follows the meta-frame phase.
     - The harness's loss accounting accepts a counted loss where the specification allows none, so test_rt_fallback_open and test_failover_fast_answer check each packet themselves.
-53. Review of the mends (doc/design_review.rst, rows 67 to 71), open: a fallback while a replay is on its way delivers packets twice and out of order with no count (row 67, high, older than the mends); a move back that overlaps a fallback of the old plane can flip before bursts that the far end held in its fallback wait arrive (row 68, medium, made likelier when this end falls back first by the longer wait of row 65); the second abort of row 65 is skipped after a loss of alignment that makes the far end look quiet (row 69, low); a receive error in the cycle of the acceptance that ends a discard makes no request (row 70, low, older). The cut of row 65 comes before the far end's first packet in the shipping format by about 7 cycles at the worst, because the far end's TX CDC FIFO can shorten the gap; the probe measured 31 and 58 cycles. None of these has a test in the repository, and no RTL was changed for them after run 52.
+53. Fallback and move back (doc/design_review.rst, rows 67 to 83): rows 67 to 69 and 72 to 76 are mended in the RTL of run 53. Open:
+    - Row 82 (medium): a move back can flip while the old plane runs a restart handshake, before the far end resumes with the bursts that it granted; a probe outside the repository showed the flip 2.5 us before the far end's resume. Row 83 (low): a link that keeps losing alignment inside a fallback wait, each outage under 256 us, neither ends the wait nor fails the plane, since the ack time-out stops while unaligned. The fixes of both were written (commit d72de13) and reverted before landing, because no route of them completed in time (runs 54 and 55 stopped in `make test`, runs/53-release-fallback.md).
+    - Row 77 (medium): a move back overlapping a fallback while the other direction also loses alignment can lose the bursts that the far end holds. Row 78 (medium): a damaged duplicate can hold an idle-link move back until it is abandoned after 1 ms, with no loss. Row 79 (medium, older): one lost XOFF on the other direction exceeds the skid margin of 0.005 us. Row 80 (medium, older): a renewal's replay of duplicates can outlast the hold release on the longer backplane. Row 81 (low): a far end's shipping bursts that arrive between a realignment and the cut are dropped, uncounted where no SOP was accepted. Row 70 (low, older): a receive error in the cycle of the acceptance that ends a discard makes no request.
+    - Rows 73 to 76 were worked on the specification and have no test of their own; test_rt_reset_far_fallback and test_rt_fallback_retrain cover rows 75 and 74. A test of a move whose old plane falls back after the move started was planned and not written.
+    - LINK_STATUS bit 6 shows the deframer's discarding state, not the receiver's, during the receive tail. The link model's held grants keep one channel per port and are dropped on activation, restart or core reset; the harness keeps a moving port's packets with a far end in its fallback wait until 2 us after the wait. test_rt_abort_accept reaches the abort in the cycle of an acceptance by forcing far_quiet at a forced fallback. None of the new tests ran at +flight_ns=540, and tests/cases/tb/durations.txt was not regenerated for them.
+    - The fallback cut of the far end's first shipping burst keeps 19 cycles beyond the TX CDC FIFO's 41 (600-cycle transmit wait, row 73); no test reaches the FIFO's extremes.

@@ -23,3 +23,5 @@ A review of the changed RTL on this commit found rows 82 and 83 (a flip during a
 | judged | fails | fails | clean | fails | fails | fails | fails | fails |
 
 The upgrade core_clk limit moved to the TX CDC FIFO's write count through the low-mark and burst-start terms into the replay unit's clear and initiator (14 to 21 levels, seeds 2 and 3) and plane A's next_seq into initiator (12 levels, seed 4); none of it runs through the new tail, watch or move logic, which are flops.
+
+![upgrade seed 3, the committed seed, drawn by flow/placement_png.py](53-placement.png)
