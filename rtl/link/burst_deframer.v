@@ -262,8 +262,8 @@ module burst_deframer #(
 
     // A burst that a good control word opened, numbered from E to E + 1,024
     // and not kept, shows that the far end has sent burst E, cut ones
-    // included. So does a data word that no good control word opened, since
-    // its number may be E.
+    // included. A burst whose opening word was lost shows nothing, since
+    // after an acceptance it can be a duplicate.
     wire burst_ends = frame_state == FRAME_BURST && (closing || d1_token || retx_split);
 
     always @(posedge clk)
@@ -289,9 +289,7 @@ module burst_deframer #(
             dropped_words <= (sequenced && closing && !keep) ? frame_length : 6'd0;
             retx_valid    <= retx_word && good && frame_state != FRAME_BURST;
             retx_fields   <= d1_word[57:42];
-            burst_shown   <= sequenced && !seq_hold
-                          && ((burst_ends && !keep && seq_offset <= 11'd1024)
-                              || (d1_data && frame_state != FRAME_BURST));
+            burst_shown   <= sequenced && !seq_hold && burst_ends && !keep && seq_offset <= 11'd1024;
         end
 
     // Far-end flow control from every control word with a good CRC24. The

@@ -379,6 +379,7 @@ module link_core #(
                 .far_retransmit (rx_far_retransmit),
                 .far_deep       (rx_far_deep),
                 .far_reported   (rx_far_reported),
+                .far_link       (rx_far_link_status),
                 .rx_aligned     (rx_aligned),
                 .plane_failed   (plane_failed),
                 .port_here      (accept_q),

@@ -13,6 +13,7 @@ module retx_link #(
     input  wire        far_retransmit,
     input  wire        far_deep,        // far end's deep-window bit
     input  wire        far_reported,    // every lane reported since its lock
+    input  wire        far_link,        // far end's link status bit
     input  wire        rx_aligned,
     input  wire        plane_failed,
     input  wire [3:0]  port_here,       // port on this plane
@@ -1284,21 +1285,38 @@ module retx_link #(
     // watched until E is accepted or its answer time passes with no loss,
     // which on an idle link means an empty replay. A renewal after a clean
     // answer is not watched, since a replay that it starts follows a cut.
-    // Once a burst shows that the far end has sent burst E, the watch lasts
-    // until E is accepted whatever the answer time (replay_owed), because
-    // the far end replays E only when it hears a request.
+    // Once a burst numbered from E on shows that the far end has sent burst
+    // E, the watch lasts until E is accepted whatever the answer time
+    // (replay_owed), because the far end replays E only when it hears a
+    // request.
+    // The answer time also counts from the far end's last retransmit
+    // control word with its request flag set. A far end that loses one of
+    // our words while it accepts makes a request of its own, and one that
+    // discards loses our words without a trace, so only a far end seen to
+    // accept can be taken to have heard our request.
     localparam [9:0] ANSWER_TIME = 10'd620;     // 6.89 us, below REQUEST_TIMEOUT
     reg  answer_wait;                   // watched request not yet answered
     reg  loss_seen;                     // receive error or cut since the watched request
     reg  replay_doubt;
     reg  replay_owed;                   // burst E sent and not yet accepted
+    reg  [9:0] far_accepting;           // aligned cycles since the far end's last request flag or our realignment
 
+    wire far_request   = retx_valid && active_q && !handshake
+                      && retx_fields[4] && !retx_fields[1] && !retx_fields[0];
+    wire answered      = request_sent && request_timer >= ANSWER_TIME
+                      && far_accepting == ANSWER_TIME && !far_request;
     wire loss          = rx_format && (rx_fault || seq_gap || cut_burst);
     wire renewal       = timeout && !align_rise && !resume;
     wire answer_next   = new_request ? !renewal || answer_wait || loss_seen || loss
-                       : answer_wait && !(request_sent && request_timer >= ANSWER_TIME);
+                       : (answer_wait || (discarding_q && far_request)) && !answered;
     wire loss_next     = !new_request && (loss_seen || (loss && discarding_q));
     wire watch_ends    = rx_clear || (!new_request && burst_accepted && rx_format);
+
+    always @(posedge clk)
+        if (request_rst || far_request || !rx_aligned)
+            far_accepting <= 10'd0;
+        else if (rx_aligned && far_accepting != ANSWER_TIME)
+            far_accepting <= far_accepting + 10'd1;
 
     always @(posedge clk)
         if (request_rst || watch_ends) begin
@@ -1342,9 +1360,34 @@ module retx_link #(
             release_busy  <= release_count != 9'd1;
         end
 
+    // FAR-END WAIT WATCH
     // The far end holds its committed bursts through its own fallback wait,
-    // so the skid time is held at zero through this end's
-    assign replay_due = fallback_wait || replay_owed || (discarding_q ? replay_doubt : release_busy);
+    // whose quiet count starts again at each loss of alignment there. Only
+    // its link status bit shows that, one diagnostic word a meta-frame, and
+    // every outage that costs meta-frame lock spans one. The watch runs from
+    // this end's fallback and lasts 2,070 cycles after the end of this
+    // end's wait and after every cycle with the far end's status low.
+    localparam [11:0] FAR_WATCH = 12'd2070;     // 23.0 us
+    reg [11:0] far_watch_count;
+    reg        far_watch;
+
+    always @(posedge clk)
+        if (window_rst) begin
+            far_watch_count <= 12'd0;
+            far_watch       <= 1'b0;
+        end else if (fallback_wait || (far_watch && !far_link)) begin
+            far_watch_count <= FAR_WATCH;
+            far_watch       <= 1'b1;
+        end else if (far_watch_count != 12'd0) begin
+            far_watch_count <= far_watch_count - 12'd1;
+            far_watch       <= far_watch_count != 12'd1;
+        end
+
+    // The far end also holds its bursts through a restart handshake until
+    // it resumes. This end resumes after it as initiator, and as responder
+    // the answer time of the request made on resuming covers its resume.
+    assign replay_due = fallback_wait || far_watch || replay_owed || (active_q && handshake)
+                     || (discarding_q ? replay_doubt : release_busy);
 
 `ifndef SYNTHESIS
     // SPLIT CHECKS
