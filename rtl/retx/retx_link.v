@@ -1289,33 +1289,48 @@ module retx_link #(
     // E, the watch lasts until E is accepted whatever the answer time
     // (replay_owed), because the far end replays E only when it hears a
     // request.
-    // The answer time also counts from the far end's last retransmit
-    // control word with its request flag set. A far end that loses one of
-    // our words while it accepts makes a request of its own, and one that
-    // discards loses our words without a trace, so only a far end seen to
-    // accept can be taken to have heard our request.
+    // The far end hears our request in any of our retransmit control words
+    // that reaches it intact. One that it loses while it accepts makes it
+    // request a replay of its own, so its request flag rises, and after
+    // that it loses our words without a trace until it accepts again. The
+    // answer time therefore also counts from the end of such an error at
+    // the far end, judged across our own outages too, and from the end of a
+    // low far-end link status. A far end that discards from its resume, as
+    // on an idle upstream direction, is not taken as in error.
     localparam [9:0] ANSWER_TIME = 10'd620;     // 6.89 us, below REQUEST_TIMEOUT
     reg  answer_wait;                   // watched request not yet answered
     reg  loss_seen;                     // receive error or cut since the watched request
     reg  replay_doubt;
     reg  replay_owed;                   // burst E sent and not yet accepted
-    reg  [9:0] far_accepting;           // aligned cycles since the far end's last request flag or our realignment
+    reg  far_flag;                      // request flag of the far end's last word
+    reg  far_error;                     // far end discards after an error of its own
+    reg  [9:0] far_accepting;           // aligned cycles with the far end seen in order
 
-    wire far_request   = retx_valid && active_q && !handshake
-                      && retx_fields[4] && !retx_fields[1] && !retx_fields[0];
+    wire far_word      = retx_valid && active_q && !handshake && !retx_fields[1] && !retx_fields[0];
+    wire far_doubt     = far_error || !far_link;
     wire answered      = request_sent && request_timer >= ANSWER_TIME
-                      && far_accepting == ANSWER_TIME && !far_request;
+                      && far_accepting == ANSWER_TIME && !far_doubt;
     wire loss          = rx_format && (rx_fault || seq_gap || cut_burst);
     wire renewal       = timeout && !align_rise && !resume;
     wire answer_next   = new_request ? !renewal || answer_wait || loss_seen || loss
-                       : (answer_wait || (discarding_q && far_request)) && !answered;
+                       : (answer_wait || (discarding_q && far_doubt)) && !answered;
     wire loss_next     = !new_request && (loss_seen || (loss && discarding_q));
     wire watch_ends    = rx_clear || (!new_request && burst_accepted && rx_format);
 
+    // After a clear the far end resumes with its request outstanding
     always @(posedge clk)
-        if (request_rst || far_request || !rx_aligned)
+        if (request_rst || rx_clear) begin
+            far_flag  <= 1'b1;
+            far_error <= 1'b0;
+        end else if (far_word) begin
+            far_flag  <= retx_fields[4];
+            far_error <= retx_fields[4] && (far_error || !far_flag);
+        end
+
+    always @(posedge clk)
+        if (request_rst || far_doubt || !rx_aligned)
             far_accepting <= 10'd0;
-        else if (rx_aligned && far_accepting != ANSWER_TIME)
+        else if (far_accepting != ANSWER_TIME)
             far_accepting <= far_accepting + 10'd1;
 
     always @(posedge clk)
