@@ -394,12 +394,14 @@ A fallback clears the transmit side in the cycle after it, as a restart does. Th
 
 The fallback wait, in which no burst starts, ends when retransmission is active again or when far_quiet and 600 cycles since its start both hold. In the wait the ack time-out does not count while rx_aligned is low.
 
-retx_link raises replay_due while a replay can still bring a burst sent before a move's XOFF (specification, Replay watch), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, or by a receive error or a cut burst during the discard. It clears when the request has been out for 620 cycles with no such event, counted on the request time-out's timer, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release.
+retx_link raises replay_due while a replay or the far end's held bursts can still bring a burst sent before a move's XOFF (specification, Replay watch and Fallback during a move back), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, by a receive error or a cut burst during the discard, and while far_doubt is high. far_doubt is far_error or a low rx_far_link_status. far_error rises on a retransmit control word from the far end (the deframer's retx_valid and fields, both restart flags clear, outside a handshake) whose request flag is set while far_flag, the flag of the far end's last such word, is clear, and it falls on a word with the flag clear. A clear of the receiver sets far_flag, because the far end resumes with its request outstanding. replay_doubt clears when the request has been out for 620 cycles, counted on the request time-out's timer, and far_accepting, a counter of aligned cycles that far_doubt and every unaligned cycle clear, has also reached 620, with no receive error or cut burst in between, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release.
 
-Two more flops hold replay_due high whatever the discarding state, so port_dn_open gains only an OR and a select between flops:
+Three more flops and the handshake state hold replay_due high whatever the discarding state, so port_dn_open gains only an OR and a select between flops:
 
-- replay_owed is set by the deframer's burst_shown while the receiver is in the retransmit format and not in a handshake, and clears when burst E is accepted or the receiver is cleared. A set wins over an acceptance in the same cycle, since the burst shown came after it. burst_shown is a register loaded for a burst that a good control word opened, that ends without being kept (closed, cut, or broken off by a loss of alignment or a retransmit control word) and whose number lies from E to E + 1,024, and for a data word that no good control word opened. The offset compare uses frame_seq and expected, which are both registers.
+- replay_owed is set by the deframer's burst_shown while the receiver is in the retransmit format and not in a handshake, and clears when burst E is accepted or the receiver is cleared. A set wins over an acceptance in the same cycle, since the burst shown came after it. burst_shown is a register loaded for a burst that a good control word opened, that ends without being kept (closed, cut, or broken off by a loss of alignment or a retransmit control word) and whose number lies from E to E + 1,024. Data words that no good control word opened load nothing, since they can belong to a duplicate. The offset compare uses frame_seq and expected, which are both registers.
 - fallback_wait holds the skid time at zero through this end's fallback wait, because the far end holds its committed bursts through its own.
+- far_watch follows a 12-bit counter that fallback_wait and a low rx_far_link_status during the watch load with 2,070, and that counts down otherwise. The far end's link status comes from the receive lanes' diagnostic words (the AND over the eight lanes, each lane's field cleared at its loss of meta-frame lock) through their status synchronizer, so no new crossing is added.
+- active_q && handshake holds it through this end's restart handshake, because the far end holds its granted bursts until it resumes.
 
 retx_link takes core_rst itself and has five copies of it, one for each group of its loads: the transmit pointer with the word pipeline, the capability, admission, window and ack state, the receiver requests, the buffer copy with the descriptor write and read, and the events with the counters. Each copy is a kept flop, so all of them leave reset in the same cycle as the link core's own copy (Clock and reset plan in doc/implementation.rst).
 

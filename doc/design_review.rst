@@ -398,7 +398,7 @@ Cases that held: one to three damaged sync words on a lane locked a meta-frame b
 Fallback and move back after release 1.2
 ----------------------------------------
 
-Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that lost or reordered downstream packets around a fallback or a move back. Its test was written from the specification before the RTL that mends it, and failed on the RTL of commit 9de197e. The new rules of Capability and fallback and Move back were then read by a reader who had no part in them, who worked cases through the specification by hand and simulated nothing. Rows 73 to 76 came from that reading and are fixed in the specification and the RTL, and rows 77 to 81 are open. A second reader then worked cases through the changed RTL of commit 32e2971 and ran probe tests outside the repository, which gave rows 82 and 83. Their fixes were written and not laid out, so both are open and the RTL is that of commit 32e2971.
+Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that lost or reordered downstream packets around a fallback or a move back. Its test was written from the specification before the RTL that mends it, and failed on the RTL of commit 9de197e. The new rules of Capability and fallback and Move back were then read by a reader who had no part in them, who worked cases through the specification by hand and simulated nothing. Rows 73 to 76 came from that reading and are fixed in the specification and the RTL. A second reader then worked cases through the changed RTL of commit 32e2971 and ran probe tests outside the repository, which gave rows 82 and 83. Rows 77, 78 and 82 are fixed since in one change of the RTL (commit 15eadc1), each with a test written from the specification that fails on the RTL before it, and rows 79 to 81 and 83 are open.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,7 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 72
      - A move back stops waiting for a replay before the far end has heard the request. A 100-byte packet of port 0 reaches plane A with a flipped bit, plane A requests a replay, and every word toward the far end is damaged for the next 40 us, so the far end hears neither the request nor its renewals. The replay watch of row 64 ended at the answer time, since no further receive error came, port 0 flipped, and the replay that followed the outage was dropped at SOP (WRONG_PLANE_DROPS 1). On commit eaf55bc, before row 64, the move waited for the acceptance and the packet arrived.
      - high
-     - Fixed. A burst seen and not accepted that shows burst E sent (opened by a good control word and numbered from E to E + 1,024, cut bursts included, or data words that no good control word opened) holds the watch until burst E is accepted, whatever the answer time (doc/spec.rst, Replay watch).
+     - Fixed. A burst seen and not accepted that shows burst E sent (opened by a good control word and numbered from E to E + 1,024, cut bursts included) holds the watch until burst E is accepted, whatever the answer time. Where none was seen, the answer time also counts from the far end's last request flag, which a far end that does not hear our words shows (row 78, doc/spec.rst, Replay watch).
      - test_rt_move_unheard_request (upgrade_ci.txt, upgrade_window.txt, seed 169): failed on commit 9de197e at both window depths and seeds 169 and 269.
    * - 73
      - The receive tail drops a far end's first shipping burst that arrives before the cut. With a transmit wait equal to the quiet time, the far end's TX CDC FIFO can bring its last retransmit control word and its first burst after the fallback up to 0.46 us closer, so the burst could close before this end's cut and be dropped as out of sequence without a count, where before it was taken and ended with a count.
@@ -436,13 +436,13 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 77
      - A move back that overlaps a fallback loses the far end's held bursts when the other direction also loses alignment. The far end's quiet count stops while it is not aligned, so its fallback wait, and with it the bursts that it holds, can outlast this end's wait and skid time by the outage.
      - medium
-     - Open. A move whose old plane falls back before the flip could be abandoned and moves on that plane refused until the far end's wait must have ended at its failover thresholds.
-     - Worked on the specification, not simulated.
+     - Fixed. The skid time is held at zero for a far-end wait watch of 2,070 cycles (23.0 us) after this end's fallback wait and after every cycle in which the far end's link status bit, taken from its diagnostic words, is low. Every outage that costs meta-frame lock spans at least one diagnostic word (doc/spec.rst, Fallback during a move back).
+     - test_rt_move_far_realign (seed 172)
    * - 78
      - A damaged duplicate can hold an idle-link move back until it is abandoned. Burst E is accepted, a renewal already on its way makes the far end replay E, and the replay arrives with its opening control word damaged and data words behind it, which shows burst E + 1 sent. The far end answers the next request with an empty replay, so the watch waits for a burst that never comes, and the move is abandoned after 1 ms. No packet is lost.
      - medium
-     - Open. An echo of the honoured request number in the far end's retransmit control words would end the watch on an empty replay, which changes the link format.
-     - Worked on the specification, not simulated.
+     - Fixed without a change of the link format. A burst whose opening control word was lost no longer shows burst E sent. The case that this clause covered, a request that the far end does not hear, is covered instead by the far end's request flag: a far end that loses our words while it accepts makes a request of its own, and one that discards shows its request flag in every retransmit control word, so the answer time counts only from the far end's last request flag. The same rule covers a burst sent while alignment was lost, whose replay an outage of the other direction held back past the answer time and the skid time.
+     - test_rt_move_damaged_duplicate (seed 174) for the damaged duplicate and test_rt_move_unseen_burst (seed 173) for the lost burst and the unheard request.
    * - 79
      - One lost XOFF on the other direction exceeds the skid time's margin of 0.005 us on the longer backplane, by up to one calendar wait of 1.005 us. In the upgrade image the retransmit control word after the skid time can then have left the far end before its last committed burst. This is older than the mends.
      - medium
@@ -461,8 +461,8 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 82
      - A move back flips while the old plane runs a restart handshake. The far end restarts during the skid time, the receiver's clear ends the replay watch, the skid time runs out in the handshake, and a restart word from the far end meets the wait for a retransmit control word after the skid time, while the far end still holds its granted bursts until it resumes. A probe flipped port 0 2.5 us before the far end resumed.
      - medium
-     - Open. Hold the skid time at zero while the old plane's receiver is in a restart handshake (replay_due gains active_q && handshake); the request made at its resume then holds it for the answer time after that.
-     - A probe test outside the repository (seed 7, restart forced at skid count 350) on commit 32e2971; not in the repository, since the link model holds no grant through a handshake.
+     - Fixed. The skid time is held at zero while the old plane's receiver is in a restart handshake (replay_due gains active_q && handshake), and the request made at its resume holds it for the answer time after that, counted also from the far end's request flag.
+     - A probe test outside the repository (seed 7, restart forced at skid count 350) on commit 32e2971; not in the repository, since the link model holds no grant through a handshake. No test in the repository shows the fix.
    * - 83
      - With the ack time-out stopped while alignment is lost in a fallback wait, a link that realigns for less than 540 cycles and loses alignment again, each outage shorter than 256 us, neither ends the wait nor fails the plane: the alignment-lost cause never fires and the ack time-out counts only the short aligned spells.
      - low

@@ -564,14 +564,15 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
 2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image a burst sent before the XOFF may still come as a replay, so the old plane's receiver also holds the skid time at zero while a replay can still bring one (see Replay watch below):
 
    - in the cycle of every receive error,
-   - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the request's answer time (620 core_clk cycles) has passed since its first retransmit control word with no receive error and no cut burst since the request, and until burst E is accepted, whatever the answer time, once a burst that shows burst E sent has been seen (see Replay watch below),
+   - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the request's answer time (620 core_clk cycles) has passed, with no receive error and no cut burst since the request, both since the request's first retransmit control word and since the far end was last seen in error or unaligned, and until burst E is accepted, whatever the answer time, once a burst that shows burst E sent has been seen (see Replay watch below),
    - while it discards after a receive error or a cut burst that came later, until the next request has been answered in the same way,
    - for the hold release of 360 core_clk cycles after it returns to accepting (see Hold release below),
-   - while its fallback wait lasts (see Fallback during a move back below).
+   - while its restart handshake lasts,
+   - while its fallback wait lasts and for the far-end wait watch of 2,070 core_clk cycles after it (see Fallback during a move back below).
 
    While retransmission is active on the old plane, the step also waits, once the skid time has passed, for a retransmit control word with a good CRC24 from the old plane's far end. It left the far end no earlier than the skid time less the one-way path back, so after the far end's committed bursts, and it follows them on the link. A far end in the retransmit format sends one at least every 1.48 us, so on a working link this adds at most that. A far end that has fallen back sends none and holds its committed bursts through its fallback wait, and the step then waits for this end's own fallback and its wait.
 
-   A renewal by the request time-out after such an answer is not waited for. On an idle link, where the receiver keeps discarding with its request outstanding, the step is therefore done at most one answer time and one skid time after the last request that is waited for.
+   A renewal by the request time-out after such an answer is not waited for. On an idle link, where the receiver keeps discarding with its request outstanding, the step is therefore done at most one answer time and one skid time after the last request that is waited for, or after the far end was last seen in error or unaligned if that came later.
 
 3. The port's plane then flips in one cycle, and the new plane's scheduler takes the port's channels. Its framer sends XON for them once its deframer takes the port, 130 core_clk cycles after the flip.
 
@@ -631,11 +632,19 @@ A replay starts at the receiver's expected burst E, and only when the far end ho
    * - Total, rounded up to 620 core_clk cycles
      - 6.89 us
 
-The answer time shows an empty replay only if the far end has not sent burst E. A burst that the receiver has seen and not accepted since it last accepted one shows that it has, if it was opened by a burst control word with a good CRC24 and numbered from E to E + 1,024, or if its opening control word had a bad CRC24 and data words followed it, since its number is then unknown and may be E. A cut burst counts when its number lies in that range. Bursts numbered below E are duplicates and show nothing. After such a burst the far end holds burst E until an ack passes it, and it replays burst E as soon as it hears a request, however long the other direction of the link loses the requests. The step then waits until burst E is accepted, and the answer time does not end the wait. A burst E that never comes ends the wait only through a restart, a fallback or a failover, or the move is abandoned after 1 ms.
+The answer time shows an empty replay only if the far end has heard the request and has not sent burst E.
+
+A far end hears our request if one of our retransmit control words reaches it intact, since every one of them carries the request while it is outstanding. A word that it loses while it accepts is a receive error there, and it makes a request of its own at once, so its next retransmit control word carries the request flag. That word reaches this end within the answer time of our request's first word: the one-way path there (2.318 us), the far end's processing (0.100 us), a control-word slot (0.558 us), the fill of its TX CDC FIFO (0.460 us) and the one-way path back (2.318 us), 5.754 us in all. After such an error the far end discards, and it loses our words without a trace, because a receive error while discarding makes no request.
+
+This end therefore takes the far end as in error from a retransmit control word with the request flag set that follows one with the flag clear, until a word with the flag clear arrives. The last word seen before an outage of this end's own alignment counts, so a far end that was accepting before the outage and requests after it is in error. A far end whose link status bit reads low is taken as unaligned. The answer time counts only from the end of both states and from the return of this end's own alignment, and while this end discards either state starts the watch again, even after the answer time has passed. The watch therefore ends at the answer time only once the far end has been seen in order for 620 aligned cycles. A far end whose upstream direction fails while our request is outstanding keeps the watch running until it accepts again, and by then it has heard the request and replays what it holds.
+
+After a restart the far end resumes with a request outstanding (Restart) and accepts again only at our next upstream burst. Its request flag then stays set with no loss behind it, so it is not taken as in error. A word of ours lost to a CRC24 error in that state, with the far end aligned, is not seen, and the watch relies on the far end hearing a repeat within the answer time. A far end in error on an upstream direction that stays idle after our empty replay stays in error until our next upstream burst is accepted there, and a move back that waits for it is abandoned after 1 ms with no packet lost.
+
+A burst that the receiver has seen and not accepted since it last accepted one shows that the far end has sent burst E if it was opened by a burst control word with a good CRC24 and numbered from E to E + 1,024. A cut burst counts when its number lies in that range. Bursts numbered below E are duplicates and show nothing, and so does a burst whose opening control word had a bad CRC24, because after an acceptance it can be a duplicate. A renewal that reaches the far end after burst E has left brings a replay of E, which this end has already accepted. After a burst that shows burst E sent, the far end holds burst E until an ack passes it, and it replays burst E as soon as it hears a request, so the step waits until burst E is accepted, and the answer time does not end the wait. Only a restart, a fallback or a failover drops burst E from the far end's window first, and each of them ends the wait.
 
 A renewal by the request time-out asks again for the same E. If the last request that was waited for was answered with no receive error and no cut burst since, nothing has been lost in between, so the far end answers the renewal with an empty replay or finds burst E already sent. A burst E that has left the far end whole arrives as a first sending and is accepted, which starts the hold release. A burst E still on its way out is cut, and the receiver then waits as after a receive error, until burst E is accepted or the next request has been answered. The renewal itself is not waited for, because a wait of 620 cycles and the skid time of 682 after it would not fit between two renewals 720 cycles apart, and the step would never be done on an idle link. The answer time must also stay below the request time-out, so that a renewal always finds the watched request answered and does not carry the wait on.
 
-The skid time that follows the answer time is margin for it. A replayed burst E that arrives up to 682 cycles after the answer time still reaches the deframer before the flip, and its acceptance starts the hold release, so up to four more lost request words are covered. The wait ends at the answer time only while the receiver discards. A receiver that accepts burst E waits out the hold release instead. Where no burst that shows burst E sent has been seen, the watch relies on the far end hearing the request within the answer time. A burst sent while alignment was lost is not seen, so a replay of it that a longer outage of the other direction delays beyond the answer time and the skid time is not waited for.
+The skid time that follows the answer time is margin for it. A replayed burst E that arrives up to 682 cycles after the answer time still reaches the deframer before the flip, and its acceptance starts the hold release, so up to four more lost request words are covered. A far end that returns to accepting hears our next retransmit control word, which leaves within an ack interval, and its replay or its next request flag reaches this end within 7.8 us of the word that showed it accepting, inside the answer time and the skid time. The wait ends at the answer time only while the receiver discards. A receiver that accepts burst E waits out the hold release instead.
 
 Fallback during a move back
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -663,6 +672,28 @@ A far end that falls back holds the bursts that it granted under XON until its f
      - 14.245 us
 
 When the far end falls back at a time T after this end, its wait ends no later than T + 6.667 us or the end in the table, whichever is later. In the first case its committed bursts arrive by T + 8.565 us and the one-way path p of the far end's bursts. Its last retransmit control word that reaches this end left it no earlier than 4.44 us before T, with two lost in a row, and arrives after its own one-way path, which is at most 0.46 us shorter than p, so this end's quiet count runs out no earlier than T + 1.10 us + p and the step comes no earlier than T + 8.68 us + p. The margin is 0.11 us with two lost words and 3.07 us with none.
+
+These bounds hold while the far end's receive direction stays aligned. Its quiet count starts again at each of its own losses of alignment, which this end sees only in the link status bit of the far end's diagnostic words, one per lane and meta-frame (14.29 us). An outage that costs a lane its meta-frame lock lasts at least one meta-frame, since the lock returns only on two sync words 128 words apart, so at least one diagnostic word in every such outage shows the status low. The old plane's receiver therefore holds the skid time at zero for a far-end wait watch of 2,070 core_clk cycles (23.0 us) after the end of its own fallback wait, and again after every cycle in which the far end's link status, as last taken, is low. The status reads low also while this end's own lane has lost its lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - the far end's wait after its realignment, 540 core_clk cycles
+     - 6.000 us
+   * - the first diagnostic word of an outage that starts before that wait ends, at most one meta-frame
+     - 14.290 us
+   * - its one-way path, on the longer backplane, and the status synchronizer
+     - 2.350 us
+   * - Total after the far end's status was last seen high again
+     - 22.640 us
+   * - the far-end wait watch
+     - 23.000 us
+
+Before any low status is seen, the far end's wait ends no later than 3.79 us after this end's wait ends (T + 6.667 us against this end's quiet count at T + 1.10 us + p, with p at least the present backplane's 1.775 us), and the first diagnostic word of an outage that starts before then arrives within 3.79 + 14.29 + 2.35 = 20.43 us of the end of this end's wait. A far end that realigns ends its wait and sends its held bursts within 6.000 + 1.898 + 0.460 + 2.318 = 10.676 us of its realignment, which is before this end takes its status as high, so the skid time after the watch covers them with more than 20 us to spare.
+
+An outage shorter than a meta-frame, a deskew over- or underflow without a loss of meta-frame lock, can fall between two diagnostic words. One such outage that starts before the far end's wait ends delays that end by at most 14.29 + 6.00 us, and its held bursts then arrive within 3.79 + 20.29 + 4.68 = 28.76 us of the end of this end's wait, which the watch and the skid time (30.58 us) still cover. Short outages that follow each other between diagnostic words are not covered. The watch also needs one of the eight lanes to deliver each diagnostic word with a good CRC32.
 
 Hold release
 ^^^^^^^^^^^^
@@ -1320,6 +1351,9 @@ Timing constants
    * - answer time of a request watched by a move back, upgrade image
      - 620 core_clk
      - 6.89 us
+   * - far-end wait watch of a move back after a fallback, upgrade image
+     - 2,070 core_clk
+     - 23.0 us
    * - hold release of a move back after a receive error, upgrade image
      - 360 core_clk
      - 4.00 us
