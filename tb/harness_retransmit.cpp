@@ -35,7 +35,9 @@ double microseconds(uint64_t ps) { return static_cast<double>(ps) / kMicrosecond
 // A rule picks words of one link direction by kind and fields and corrupts,
 // replaces or only counts them.
 
-enum RuleKind { kControlWord = 0, kDataWord = 1, kBurstEnd = 2, kIdleBetween = 3 };
+// A replay start is the burst control word that opens a replay, as the tap's
+// numbering tells it from the first sending of the same burst.
+enum RuleKind { kControlWord = 0, kDataWord = 1, kBurstEnd = 2, kIdleBetween = 3, kReplayStart = 4 };
 
 // A frozen word is a retransmit control word rewritten to carry the last ack
 // that went out on the wire and no request or restart flag, so the far end
@@ -482,6 +484,11 @@ void LaneTap::link_word(Lane &lane) {
     } else if (rule.kind == kIdleBetween) {
       match = burst_control && !stream.in_burst && !lc::parse_burst_control(payload).burst &&
               (payload & rule.mask) == rule.value;
+    } else if (rule.kind == kReplayStart && burst_control && stream.numbering) {
+      const lc::BurstControl start = lc::parse_burst_control(payload);
+      const unsigned number = start.sequence & kSequenceMask;
+      match = start.burst && stream.sent[number].known && number != stream.next_new &&
+              (rule.sequence < 0 || static_cast<unsigned>(rule.sequence) == number);
     }
     if (!match) continue;
     if (rule.skip > 0) {
@@ -968,6 +975,9 @@ long long tb_rt_far_queued(int plane, int channels) {
 }
 
 int tb_rt_far_expected(int plane) { return static_cast<int>(tb_far_end(plane).expected_sequence()); }
+
+// Channels that the far end takes as XON, bit c for channel c
+int tb_rt_far_xon(int plane) { return static_cast<int>(tb_far_end(plane).far_xon()); }
 
 double tb_rt_far_recovery_mean(int plane) {
   const lc::IntervalStats &stats = tb_far_end(plane).recovery();

@@ -1593,6 +1593,7 @@ module tb_top #(
   `include "tests/sync_xon.svh"
   `include "tests/fallback_move.svh"
   `include "tests/fallback_reset.svh"
+  `include "tests/move_watch.svh"
 
   initial begin : unknown_test
     @(test_start);
