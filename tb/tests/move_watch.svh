@@ -452,9 +452,10 @@
       say($sformatf("MOVE_STATUS %08x %0.1f us after the command, port 0 %s", status, us_between(start, now()),
                     watch_text(flipped_at[0] != 0, "moved", "still on plane A")));
       if (flipped_at[0] == 0) begin
-        // a burst accepted on the old plane ends the wait
-        say("a packet of port 0 on plane A ends the wait");
-        tb_dn_add(channel, 1, 60, 100);
+        // Port 0's channels are XOFF on plane A during the move, so a burst of
+        // port 1 is the one that plane A accepts to end the wait
+        say("a packet of port 1 on plane A ends the wait");
+        tb_dn_add(8 + channel, 1, 60, 100);
         watch_move_end(0, 100, status);
       end
     end else begin
