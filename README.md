@@ -170,12 +170,13 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 52. Link mends of review rows 62 to 65, what they leave open:
     - Damaged sync words: the harness damages a chosen lane's sync words (tb_tm_inject_sync); its other error injection still skips positions 0 to 2 and 127 of a meta-frame, so no test damages the other framing words. The specification's list of causes of lost alignment does not name the deskew's loss when the lanes' heads disagree on the sync flag. Out of context the receive lanes gave 168.5 and 176.5 MHz on seeds 1 and 2 against 180.0 and 178.6 before the change (runs/51-sync-flag-ooc.md), with worst paths outside the changed logic.
     - XON after the guard: ACCEPT_GUARD (128 core_clk cycles) is not derived in the documents as long enough for the other plane to drain. After a link core reset the far end keeps the XON it heard before, so packets that it sends just after the reset land inside the guard and are refused, as before the mend. The failover table adds the guard in series with the upstream discard, which overstates the total. The early-XON fault needs the closing control word of the first burst inside the guard, so test_rt_failover_fast_answer reached it on seeds 311 and 313 and not on 312. The downstream failover excuse of the older tests matches by port and time, not by plane.
-    - Replay watch: the watch covers one lost request word and the skid time about four more. Once a burst shows burst E sent it holds until E is accepted (review row 72); where no such burst was seen, as for bursts sent while alignment was lost, an outage of the other direction that loses every repeat of the request past the answer and skid time is not covered (doc/spec.rst, Replay watch). The wait after a later receive error or cut burst passed a double-corruption case on a copy without it, so no test shows it is needed.
+    - Replay watch: the watch covers one lost request word and the skid time about four more. Once a burst numbered from E on shows burst E sent it holds until E is accepted (review row 72), and its answer time counts from the end of the far end's error state (a request flag after a clear one) and of a low far-end link status (review row 78, doc/spec.rst, Replay watch). A far end that discards from its resume is not taken as in error, so one of our request words lost to a CRC24 error there, with the far end aligned, is not seen, and the watch then relies on a repeat heard within the answer time. A far end in error on an upstream direction that stays idle after our empty replay keeps a move back on that plane waiting until the next upstream burst is accepted there, or until the move is abandoned after 1 ms with no loss. The wait after a later receive error or cut burst passed a double-corruption case on a copy without it, so no test shows it is needed.
     - Fallback cut: the cut relies on the far end's retransmit control words, so three of them lost in a row can leave a cut packet open. The RTL drops a second SOP on a channel whose packet is open (OPEN_PACKET_DROPS), where the link model delivers it. test_rt_fallback_load sends three packets per channel and passes on the RTL before the mend. The seeds barely move the fallback timing, which follows the meta-frame phase.
     - The harness's loss accounting accepts a counted loss where the specification allows none, so test_rt_fallback_open and test_failover_fast_answer check each packet themselves.
-53. Fallback and move back (doc/design_review.rst, rows 67 to 83): rows 67 to 69 and 72 to 76 are mended in the RTL of run 53. Open:
-    - Row 82 (medium): a move back can flip while the old plane runs a restart handshake, before the far end resumes with the bursts that it granted; a probe outside the repository showed the flip 2.5 us before the far end's resume. Row 83 (low): a link that keeps losing alignment inside a fallback wait, each outage under 256 us, neither ends the wait nor fails the plane, since the ack time-out stops while unaligned. The fixes of both were written (commit d72de13) and reverted before landing, because no route of them completed in time (runs 54 and 55 stopped in `make test`, runs/53-release-fallback.md).
-    - Row 77 (medium): a move back overlapping a fallback while the other direction also loses alignment can lose the bursts that the far end holds. Row 78 (medium): a damaged duplicate can hold an idle-link move back until it is abandoned after 1 ms, with no loss. Row 79 (medium, older): one lost XOFF on the other direction exceeds the skid margin of 0.005 us. Row 80 (medium, older): a renewal's replay of duplicates can outlast the hold release on the longer backplane. Row 81 (low): a far end's shipping bursts that arrive between a realignment and the cut are dropped, uncounted where no SOP was accepted. Row 70 (low, older): a receive error in the cycle of the acceptance that ends a discard makes no request.
-    - Rows 73 to 76 were worked on the specification and have no test of their own; test_rt_reset_far_fallback and test_rt_fallback_retrain cover rows 75 and 74. A test of a move whose old plane falls back after the move started was planned and not written.
-    - LINK_STATUS bit 6 shows the deframer's discarding state, not the receiver's, during the receive tail. The link model's held grants keep one channel per port and are dropped on activation, restart or core reset; the harness keeps a moving port's packets with a far end in its fallback wait until 2 us after the wait. test_rt_abort_accept reaches the abort in the cycle of an acceptance by forcing far_quiet at a forced fallback. None of the new tests ran at +flight_ns=540, and tests/cases/tb/durations.txt was not regenerated for them.
+53. Fallback and move back (doc/design_review.rst, rows 67 to 83): rows 67 to 69, 72 to 78 and 82 are mended in the RTL of run 56. Open:
+    - Row 83 (low): a link that keeps losing alignment inside a fallback wait, each outage under 256 us, neither ends the wait nor fails the plane, since the ack time-out stops while unaligned. A fix was written once (commit d72de13) and is not in the RTL.
+    - Row 79 (medium, older): one lost XOFF on the other direction exceeds the skid margin of 0.005 us. Row 80 (medium, older): a renewal's replay of duplicates can outlast the hold release on the longer backplane. Row 81 (low): a far end's shipping bursts that arrive between a realignment and the cut are dropped, uncounted where no SOP was accepted. Row 70 (low, older): a receive error in the cycle of the acceptance that ends a discard makes no request.
+    - The far-end wait watch of row 77 sees the far end's outages only through the link status bit of its diagnostic words. It covers every outage that costs a lane its meta-frame lock and one shorter outage (a deskew over- or underflow) between two diagnostic words, not short outages that follow each other, and it needs one lane of eight to deliver each diagnostic word with a good CRC32. It adds 23.0 us after every fallback wait to a move back that overlaps one.
+    - Row 82 has no test in the repository, because the link model holds no grant through a restart handshake; a probe outside the repository showed the fault on commit 32e2971 and was not rerun on the mend. Rows 73 to 76 were worked on the specification and have no test of their own; test_rt_reset_far_fallback and test_rt_fallback_retrain cover rows 75 and 74. A test of a move whose old plane falls back after the move started was planned and not written; test_rt_move_far_realign has the far end fall back about 1 us before the move starts.
+    - LINK_STATUS bit 6 shows the deframer's discarding state, not the receiver's, during the receive tail. The link model's held grants keep one channel per port and are dropped on activation, restart or core reset; the harness keeps a moving port's packets with a far end in its fallback wait until 2 us after the wait. test_rt_abort_accept reaches the abort in the cycle of an acceptance by forcing far_quiet at a forced fallback. None of the fallback and move-back tests ran at +flight_ns=540, and tests/cases/tb/durations.txt was not regenerated for them.
     - The fallback cut of the far end's first shipping burst keeps 19 cycles beyond the TX CDC FIFO's 41 (600-cycle transmit wait, row 73); no test reaches the FIFO's extremes.
