@@ -437,12 +437,12 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
      - A move back that overlaps a fallback loses the far end's held bursts when the other direction also loses alignment. The far end's quiet count stops while it is not aligned, so its fallback wait, and with it the bursts that it holds, can outlast this end's wait and skid time by the outage.
      - medium
      - Fixed. The skid time is held at zero for a far-end wait watch of 2,070 cycles (23.0 us) after this end's fallback wait and after every cycle in which the far end's link status bit, taken from its diagnostic words, is low. Every outage that costs meta-frame lock spans at least one diagnostic word (doc/spec.rst, Fallback during a move back).
-     - test_rt_move_far_realign (seed 172)
+     - test_rt_move_far_realign (upgrade_ci.txt, upgrade_window.txt, seed 172): failed on commit eab8e0c at both window depths and seeds 172 and 272 (the three held bursts dropped at SOP 68.9 us after the flip), passes on commit 5a0b039.
    * - 78
      - A damaged duplicate can hold an idle-link move back until it is abandoned. Burst E is accepted, a renewal already on its way makes the far end replay E, and the replay arrives with its opening control word damaged and data words behind it, which shows burst E + 1 sent. The far end answers the next request with an empty replay, so the watch waits for a burst that never comes, and the move is abandoned after 1 ms. No packet is lost.
      - medium
      - Fixed without a change of the link format. A burst whose opening control word was lost no longer shows burst E sent. The case that this clause covered, a request that the far end does not hear, is covered instead by the far end's request flag: a far end that loses our words while it accepts makes a request of its own, and one that discards shows its request flag in every retransmit control word, so the answer time counts only from the far end's last request flag. The same rule covers a burst sent while alignment was lost, whose replay an outage of the other direction held back past the answer time and the skid time.
-     - test_rt_move_damaged_duplicate (seed 174) for the damaged duplicate and test_rt_move_unseen_burst (seed 173) for the lost burst and the unheard request.
+     - test_rt_move_damaged_duplicate (seed 174) for the damaged duplicate and test_rt_move_unseen_burst (seed 173) for the lost burst and the unheard request, both in upgrade_ci.txt and upgrade_window.txt. Each failed on commit eab8e0c at both window depths and two seeds (the idle move still waiting 167 us after its command, and the late replay dropped at SOP), and passes on commit 5a0b039.
    * - 79
      - One lost XOFF on the other direction exceeds the skid time's margin of 0.005 us on the longer backplane, by up to one calendar wait of 1.005 us. In the upgrade image the retransmit control word after the skid time can then have left the far end before its last committed burst. This is older than the mends.
      - medium

@@ -570,7 +570,7 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
    - while its restart handshake lasts,
    - while its fallback wait lasts and for the far-end wait watch of 2,070 core_clk cycles after it (see Fallback during a move back below).
 
-   While retransmission is active on the old plane, the step also waits, once the skid time has passed, for a retransmit control word with a good CRC24 from the old plane's far end. It left the far end no earlier than the skid time less the one-way path back, so after the far end's committed bursts, and it follows them on the link. A far end in the retransmit format sends one at least every 1.48 us, so on a working link this adds at most that. A far end that has fallen back sends none and holds its committed bursts through its fallback wait, and the step then waits for this end's own fallback and its wait.
+   While retransmission is active on the old plane, the step also waits, once the skid time has passed, for a retransmit control word with a good CRC24 from the old plane's far end. It left the far end no earlier than the skid time less the one-way path back, so after the far end's committed bursts, and it follows them on the link. A far end in the retransmit format sends one at least every 1.48 us, so on a working link this adds at most that. A far end that has fallen back sends none and holds its committed bursts through its fallback wait, and the step then waits for this end's own fallback, its wait and the far-end wait watch after it.
 
    A renewal by the request time-out after such an answer is not waited for. On an idle link, where the receiver keeps discarding with its request outstanding, the step is therefore done at most one answer time and one skid time after the last request that is waited for, or after the far end was last seen in error or unaligned if that came later.
 
