@@ -344,7 +344,7 @@ Four faults of the RTL that lost or refused traffic which the specification says
    * - 64
      - In the upgrade image a move never completes while the old plane's downstream is idle. link_core counted retx_discarding as an open packet of every port, and the receiver stays discarding on an idle link from its resume request until a burst is accepted, so MOVE_STATUS read 0 after 155 us and the move was abandoned after 1 ms. The same followed a receive error on a link that then stayed idle.
      - high
-     - The move waits for a replay only while one can still come (doc/spec.rst, Move back step 2 and Replay watch): a watched request must be answered within 620 cycles with no receive error and no cut burst, or burst E accepted, and the hold release of 360 cycles follows a return to accepting.
+     - The move waits for a replay only while one can still come (doc/spec.rst, Move back step 2 and Replay watch): a watched request must be heard by the far end, which returns its number, with the echo margin of 96 cycles after that and no receive error and no cut burst, or burst E accepted, and the hold release of 360 cycles follows a return to accepting.
      - test_rt_move_idle (upgrade_ci.txt, upgrade_window.txt, seed 164): failed on commit eaf55bc at both window depths and seeds 164, 264 and 364.
    * - 65
      - After a fallback that the line card starts, a packet sent after both ends have fallen back is dropped. The traffic manager takes the capable bit as set for up to a meta-frame more and starts packet P in the retransmit format, the line card opens P in the shipping format, the traffic manager falls back and drops the rest of P, and its next packet Q of the port was refused under the one-open-packet rule (OPEN_PACKET_DROPS 1).
@@ -411,7 +411,7 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 72
      - A move back stops waiting for a replay before the far end has heard the request. A 100-byte packet of port 0 reaches plane A with a flipped bit, plane A requests a replay, and every word toward the far end is damaged for the next 40 us, so the far end hears neither the request nor its renewals. The replay watch of row 64 ended at the answer time, since no further receive error came, port 0 flipped, and the replay that followed the outage was dropped at SOP (WRONG_PLANE_DROPS 1). On commit eaf55bc, before row 64, the move waited for the acceptance and the packet arrived.
      - high
-     - Fixed. A burst seen and not accepted that shows burst E sent (opened by a good control word and numbered from E to E + 1,024, cut bursts included) holds the watch until burst E is accepted, whatever the answer time. Where none was seen, the answer time also counts from the far end's last request flag, which a far end that does not hear our words shows (row 78, doc/spec.rst, Replay watch).
+     - Fixed. A burst seen and not accepted that shows burst E sent (opened by a good control word and numbered from E to E + 1,024, cut bursts included) holds the watch until burst E is accepted, whatever the far end returns. Where none was seen, the watch holds until the far end returns the request's number (row 84, doc/spec.rst, Replay watch).
      - test_rt_move_unheard_request (upgrade_ci.txt, upgrade_window.txt, seed 169): failed on commit 9de197e at both window depths and seeds 169 and 269.
    * - 73
      - The receive tail drops a far end's first shipping burst that arrives before the cut. With a transmit wait equal to the quiet time, the far end's TX CDC FIFO can bring its last retransmit control word and its first burst after the fallback up to 0.46 us closer, so the burst could close before this end's cut and be dropped as out of sequence without a count, where before it was taken and ended with a count.
@@ -441,7 +441,7 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 78
      - A damaged duplicate can hold an idle-link move back until it is abandoned. Burst E is accepted, a renewal already on its way makes the far end replay E, and the replay arrives with its opening control word damaged and data words behind it, which shows burst E + 1 sent. The far end answers the next request with an empty replay, so the watch waits for a burst that never comes, and the move is abandoned after 1 ms. No packet is lost.
      - medium
-     - Fixed without a change of the link format. A burst whose opening control word was lost no longer shows burst E sent. The case that this clause covered, a request that the far end does not hear, is covered instead by the far end's request flag: a far end that loses our words while it accepts makes a request of its own, and one that discards shows its request flag in every retransmit control word, so the answer time counts only from the far end's last request flag. The same rule covers a burst sent while alignment was lost, whose replay an outage of the other direction held back past the answer time and the skid time.
+     - Fixed without a change of the link format. A burst whose opening control word was lost no longer shows burst E sent. The case that this clause covered, a request that the far end does not hear, is covered instead by the answered request number of row 84, which also covers a burst sent while alignment was lost, whose replay an outage of the other direction held back.
      - test_rt_move_damaged_duplicate (seed 174) for the damaged duplicate and test_rt_move_unseen_burst (seed 173) for the lost burst and the unheard request, both in upgrade_ci.txt and upgrade_window.txt. Each failed on commit eab8e0c at both window depths and two seeds (the idle move still waiting 167 us after its command, and the late replay dropped at SOP), and passes on commit 5a0b039.
    * - 79
      - One lost XOFF on the other direction exceeds the skid time's margin of 0.005 us on the longer backplane, by up to one calendar wait of 1.005 us. In the upgrade image the retransmit control word after the skid time can then have left the far end before its last committed burst. This is older than the mends.
@@ -461,13 +461,18 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 82
      - A move back flips while the old plane runs a restart handshake. The far end restarts during the skid time, the receiver's clear ends the replay watch, the skid time runs out in the handshake, and a restart word from the far end meets the wait for a retransmit control word after the skid time, while the far end still holds its granted bursts until it resumes. A probe flipped port 0 2.5 us before the far end resumed.
      - medium
-     - Fixed. The skid time is held at zero while the old plane's receiver is in a restart handshake (replay_due gains active_q && handshake), and the request made at its resume holds it for the answer time after that, counted also from the far end's request flag.
+     - Fixed. The skid time is held at zero while the old plane's receiver is in a restart handshake (replay_due gains active_q && handshake), and the request made at its resume holds it until the far end, once resumed, returns that request's number.
      - A probe test outside the repository (seed 7, restart forced at skid count 350) on commit 32e2971; not in the repository, since the link model holds no grant through a handshake. No test in the repository shows the fix.
    * - 83
      - With the ack time-out stopped while alignment is lost in a fallback wait, a link that realigns for less than 540 cycles and loses alignment again, each outage shorter than 256 us, neither ends the wait nor fails the plane: the alignment-lost cause never fires and the ack time-out counts only the short aligned spells.
      - low
      - Open. Let the ack time-out count every cycle of the wait against 46,080 cycles (512 us), so one outage up to 256 us does not fail the plane and a flapping link fails it within 1 ms.
      - Worked on the RTL, not simulated.
+   * - 84
+     - A move back still loses a packet where the far end discards since its resume and does not hear the request. With no upstream traffic since power-up, the far end's request flag stays set with nothing wrong, and a far end in that state that loses our words to CRC24 errors shows nothing different: its flag, alignment and link status hold, and an empty replay shows nothing either. The watch of row 78 therefore took the unheard request for an empty replay at the answer time. A request made on a damaged opening control word, and a burst lost while alignment was lost, each lost their packet at SOP (WRONG_PLANE_DROPS 1) when the far end heard a renewal after the flip.
+     - high
+     - Fixed with a change of the link format. Bits 41:40 of the retransmit control word return the number of the last request that the sending end honoured, and the watch ends only once the far end's number changes to the present request's and the echo margin of 96 cycles has passed, or burst E is accepted. The far-end error rule of row 78 and the answer time count are gone from the RTL. Both ends, the link model and the message model follow (doc/spec.rst, Replay watch; doc/protocol_models.rst).
+     - TESTS_PLACEHOLDER
 
 Review of the register access change
 ------------------------------------

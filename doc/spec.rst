@@ -193,7 +193,10 @@ Retransmit control word, used only in the retransmit format:
    * - 42
      - restart acknowledge
      - this end has seen the far end's restart and cleared its own state for it
-   * - 41:24
+   * - 41:40
+     - answered request number
+     - number of the last request that this end has honoured, 0 after it clears its sequence state
+   * - 39:24
      - zero
      -
    * - 23:0
@@ -275,7 +278,7 @@ The framer writes the data words of every burst into the replay buffer and a des
 - The transmitter keeps A, the oldest burst not yet acknowledged, N, the first burst that has never been sent, and M, the number that the next admitted burst takes. A burst counts as sent from the cycle in which its burst control word is sent. Bursts N to M − 1 are in the buffer and wait for their first sending. At most 1,023 bursts are admitted and not acknowledged ((M − A) mod 2,048 ≤ 1,023), whatever the window depth. With 1,024 outstanding, a replay that arrives after the receiver has accepted the whole window lies exactly half the sequence space from the expected number, where a duplicate cannot be told from a gap (retransmit_link.m, scenario 2).
 - A new burst is admitted only while (M − A) mod 2,048 < 1,023, all of its words fit in the free buffer words, and the window with them stays within its limit (see Window limit below). It also waits during a restart handshake and during the hold that follows an honoured request. Idle control words keep flowing meanwhile, with flow control and acks.
 - Each retransmit control word received is taken in two steps, the ack first. Its ack field a is valid when (a − A) mod 2,048 ≤ (N − A) mod 2,048. A burst admitted but never sent lies outside this range, because the far end cannot have received it. A then becomes a, the descriptors and buffer words of the bursts before it are freed, and a hold ends once A has moved past the requested burst. An ack outside this range starts a restart.
-- Then, if the request flag is set, the request is for n = a, the value just taken as the ack. The transmitter records the 2-bit request number of every request it honours. A request whose number differs from the recorded one is honoured, and one with the same number is a repeat, which contributes only its ack.
+- Then, if the request flag is set, the request is for n = a, the value just taken as the ack. The transmitter records the 2-bit request number of every request it honours and returns it in the answered field of every retransmit control word that it builds from the next cycle on. A request whose number differs from the recorded one is honoured, and one with the same number is a repeat, which contributes only its ack.
 - To honour a request for n < N, the transmitter stops the burst in progress at the next word, even mid-burst and mid-stripe, and the next control word ends it with the cut EOP code. Without the mark, that control word would carry a good CRC24 over exactly the words sent, and the short burst would be accepted (retransmit_link.m, scenario 3). Burst n starts in the control word that carries the cut, or in a later one if its descriptor is not yet read. Bursts n to N − 1 follow in order with their original channel, SOP and EOP, and the hold keeps new bursts back until an ack above n arrives. The hold acts on admission: from the honoured request until A passes n, no burst is admitted. Bursts admitted before the request and not yet sent (N to M − 1, at most three) go out behind the replay in order. They were granted under XON and are the three granted bursts that the XOFF skid already counts (Downstream flow control), so the hold still keeps every later burst in the channel queues, where XOFF acts. The hold stops only new bursts, since holding the replay as well deadlocks the link (replay_pipeline.m, copy hold_all).
 - A request for n = N is an empty replay: nothing has been sent from n on, and bursts N to M − 1 go out as they are. It is honoured and counted in REQUESTS_HONOURED, nothing is cut or resent, no hold follows, and new bursts may start at once. It arises from an error on an idle link, after a relock, and on a resume from a restart before the far end has sent a burst. It must not start a restart.
 - A new request that arrives during a replay is honoured in the same way, from its own n.
@@ -564,7 +567,7 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
 2. Downstream, the old plane's framer sends XOFF for the port's channels, except the channel that holds the port's open packet, which stays XON until that packet ends, and the deframer still takes the port's packets. A packet that opens later keeps its channel XON in the same way, because the far end may have started it before it saw the XOFF, and a packet stopped halfway would never end. The step is done when no packet of the port is open and the skid time (682 core_clk cycles) has passed since the last XON-to-XOFF change of the port's channels on the old plane. In the upgrade image a burst sent before the XOFF may still come as a replay, so the old plane's receiver also holds the skid time at zero while a replay can still bring one (see Replay watch below):
 
    - in the cycle of every receive error,
-   - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the request's answer time (620 core_clk cycles) has passed, with no receive error and no cut burst since the request, both since the request's first retransmit control word and since the far end was last seen in error or unaligned, and until burst E is accepted, whatever the answer time, once a burst that shows burst E sent has been seen (see Replay watch below),
+   - while it discards after a request made on a receive error, on the return of alignment or on resuming, until burst E is accepted or the far end has returned the request's number and the echo margin (96 core_clk cycles) has passed, with no receive error and no cut burst since the request, and until burst E is accepted, whatever the far end returns, once a burst that shows burst E sent has been seen (see Replay watch below),
    - while it discards after a receive error or a cut burst that came later, until the next request has been answered in the same way,
    - for the hold release of 360 core_clk cycles after it returns to accepting (see Hold release below),
    - while its restart handshake lasts,
@@ -572,7 +575,7 @@ A write to MOVE_COMMAND moves a port to a plane in service without losing a pack
 
    While retransmission is active on the old plane, the step also waits, once the skid time has passed, for a retransmit control word with a good CRC24 from the old plane's far end. It left the far end no earlier than the skid time less the one-way path back, so after the far end's committed bursts, and it follows them on the link. A far end in the retransmit format sends one at least every 1.48 us, so on a working link this adds at most that. A far end that has fallen back sends none and holds its committed bursts through its fallback wait, and the step then waits for this end's own fallback, its wait and the far-end wait watch after it.
 
-   A renewal by the request time-out after such an answer is not waited for. On an idle link, where the receiver keeps discarding with its request outstanding, the step is therefore done at most one answer time and one skid time after the last request that is waited for, or after the far end was last seen in error or unaligned if that came later.
+   A renewal by the request time-out after such an answer is not waited for. On an idle link, where the receiver keeps discarding with its request outstanding, the step is therefore done at most one answer time (704 core_clk cycles) and one skid time after the last request that is waited for, once the far end hears that request.
 
 3. The port's plane then flips in one cycle, and the new plane's scheduler takes the port's channels. Its framer sends XON for them once its deframer takes the port, 130 core_clk cycles after the flip.
 
@@ -612,7 +615,27 @@ The skid time is 682 core_clk cycles (7.58 us). On the present backplane a move 
 Replay watch
 ^^^^^^^^^^^^
 
-A replay starts at the receiver's expected burst E, and only when the far end honours a request. A far end that has sent burst E or later cuts its stream at the next word and resends from E, so the replay's first burst reaches this end within the answer time of the request's first retransmit control word. That burst is then accepted, or it arrives broken, which is a receive error (a loss of alignment included), or it is cut. When the answer time passes with none of these while the receiver still discards, the far end had nothing from E on to resend, because the request was an empty replay. It resends nothing later without a new request, so no burst sent before the XOFF can still come from it. This is the state of an idle link after a receive error or a resume (see Receiver).
+A replay starts at the receiver's expected burst E, and only when the far end honours a request. A far end that has sent burst E or later cuts its stream at the next word and resends from E. A far end that has sent nothing from E on answers with an empty replay and resends nothing later without a new request, so no burst sent before the XOFF can still come from it. This is the state of an idle link after a receive error or a resume (see Receiver).
+
+The receiver learns that the far end has heard its request from the answered field of the far end's retransmit control words. The far end has heard the present request when a retransmit control word with a good CRC24 and both restart flags clear, taken while this end has resumed, carries the present request number in its answered field and the last such word before it did not. Every new request and every clear of the sequence state withdraw this. An equal number alone is not enough, because the numbers wrap. After three lost renewals the far end's recorded number can equal ours, and the far end then takes our request for a repeat and honours nothing. A far end that honours our request changes its recorded number, so the change always shows.
+
+The honour comes before the first word that returns its number, so a replay that it starts follows that word on the link. Between the two the far end can send up to four idle control words while it reads the descriptor of burst E, the burst control word of the replay, 32 data words and the control word that ends the burst. The echo margin covers them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - 38 words after the word that returns the number, 5 stripe slots
+     - 0.558 us
+   * - the framing words of one meta-frame, 4 stripe slots
+     - 0.447 us
+   * - Total, rounded up to 96 core_clk cycles
+     - 1.067 us
+
+The watch of a request therefore ends when the far end has heard it and 96 aligned cycles have passed since, with no receive error and no cut burst since the request, or when burst E is accepted. A far end that has not heard the request is never taken as answered. This covers a far end that discards since its resume and loses our words to CRC24 errors, which leaves no trace in its request flag, alignment or link status, since a receive error while discarding makes no request, and also a far end that discards after an error of its own or has lost alignment. The watch then holds until the far end hears a renewal and its replay of burst E is accepted, or until the move is abandoned after 1 ms with no packet lost.
+
+On a working link the far end's answer reaches this end within the answer time of the request's first retransmit control word:
 
 .. list-table::
    :header-rows: 1
@@ -623,28 +646,22 @@ A replay starts at the receiver's expected burst E, and only when the far end ho
      - 2.318 us
    * - far end's processing of the request, 9 core_clk cycles
      - 0.100 us
-   * - the cut and the replayed burst, 5 stripe slots
-     - 0.558 us
-   * - one-way path back to the acceptance decision
-     - 2.318 us
-   * - a lost request and its repeat, an ack interval and a control-word slot
+   * - the far end's next retransmit control word, an ack interval and a control-word slot
      - 1.558 us
-   * - Total, rounded up to 620 core_clk cycles
-     - 6.89 us
+   * - the fill of its TX CDC FIFO
+     - 0.460 us
+   * - one-way path back
+     - 2.318 us
+   * - echo margin
+     - 1.067 us
+   * - Total, 704 core_clk cycles
+     - 7.82 us
 
-The answer time shows an empty replay only if the far end has heard the request and has not sent burst E.
+The answer time must stay below the request time-out of 720 cycles, so that a renewal finds the watched request answered when nothing was lost and does not carry the wait on. A lost request word delays the answer to a renewal, which is then watched in its place.
 
-A far end hears our request if one of our retransmit control words reaches it intact, since every one of them carries the request while it is outstanding. A word that it loses while it accepts is a receive error there, and it makes a request of its own at once, so its next retransmit control word carries the request flag. That word reaches this end within the answer time of our request's first word: the one-way path there (2.318 us), the far end's processing (0.100 us), a control-word slot (0.558 us), the fill of its TX CDC FIFO (0.460 us) and the one-way path back (2.318 us), 5.754 us in all. After such an error the far end discards, and it loses our words without a trace, because a receive error while discarding makes no request.
+A burst that the receiver has seen and not accepted since it last accepted one shows that the far end has sent burst E if it was opened by a burst control word with a good CRC24 and numbered from E to E + 1,024. A cut burst counts when its number lies in that range. Bursts numbered below E are duplicates and show nothing, and so does a burst whose opening control word had a bad CRC24, because after an acceptance it can be a duplicate. A renewal that reaches the far end after burst E has left brings a replay of E, which this end has already accepted. After a burst that shows burst E sent, the far end holds burst E until an ack passes it, and it replays burst E as soon as it hears a request, so the step waits until burst E is accepted, whatever the far end returns. Only a restart, a fallback or a failover drops burst E from the far end's window first, and each of them ends the wait.
 
-This end therefore takes the far end as in error from a retransmit control word with the request flag set that follows one with the flag clear, until a word with the flag clear arrives. The last word seen before an outage of this end's own alignment counts, so a far end that was accepting before the outage and requests after it is in error. A far end whose link status bit reads low is taken as unaligned. The answer time counts only from the end of both states and from the return of this end's own alignment, and while this end discards either state starts the watch again, even after the answer time has passed. The watch therefore ends at the answer time only once the far end has been seen in order for 620 aligned cycles. A far end whose upstream direction fails while our request is outstanding keeps the watch running until it accepts again, and by then it has heard the request and replays what it holds.
-
-After a restart the far end resumes with a request outstanding (Restart) and accepts again only at our next upstream burst. Its request flag then stays set with no loss behind it, so it is not taken as in error. A word of ours lost to a CRC24 error in that state, with the far end aligned, is not seen, and the watch relies on the far end hearing a repeat within the answer time. A far end in error on an upstream direction that stays idle after our empty replay stays in error until our next upstream burst is accepted there, and a move back that waits for it is abandoned after 1 ms with no packet lost.
-
-A burst that the receiver has seen and not accepted since it last accepted one shows that the far end has sent burst E if it was opened by a burst control word with a good CRC24 and numbered from E to E + 1,024. A cut burst counts when its number lies in that range. Bursts numbered below E are duplicates and show nothing, and so does a burst whose opening control word had a bad CRC24, because after an acceptance it can be a duplicate. A renewal that reaches the far end after burst E has left brings a replay of E, which this end has already accepted. After a burst that shows burst E sent, the far end holds burst E until an ack passes it, and it replays burst E as soon as it hears a request, so the step waits until burst E is accepted, and the answer time does not end the wait. Only a restart, a fallback or a failover drops burst E from the far end's window first, and each of them ends the wait.
-
-A renewal by the request time-out asks again for the same E. If the last request that was waited for was answered with no receive error and no cut burst since, nothing has been lost in between, so the far end answers the renewal with an empty replay or finds burst E already sent. A burst E that has left the far end whole arrives as a first sending and is accepted, which starts the hold release. A burst E still on its way out is cut, and the receiver then waits as after a receive error, until burst E is accepted or the next request has been answered. The renewal itself is not waited for, because a wait of 620 cycles and the skid time of 682 after it would not fit between two renewals 720 cycles apart, and the step would never be done on an idle link. The answer time must also stay below the request time-out, so that a renewal always finds the watched request answered and does not carry the wait on.
-
-The skid time that follows the answer time is margin for it. A replayed burst E that arrives up to 682 cycles after the answer time still reaches the deframer before the flip, and its acceptance starts the hold release, so up to four more lost request words are covered. A far end that returns to accepting hears our next retransmit control word, which leaves within an ack interval, and its replay or its next request flag reaches this end within 7.8 us of the word that showed it accepting, inside the answer time and the skid time. The wait ends at the answer time only while the receiver discards. A receiver that accepts burst E waits out the hold release instead.
+A renewal by the request time-out asks again for the same E. If the last request that was waited for was answered with no receive error and no cut burst since, nothing has been lost in between, so the far end answers the renewal with an empty replay or finds burst E already sent. A burst E that has left the far end whole arrives as a first sending and is accepted, which starts the hold release. A burst E still on its way out is cut, and the receiver then waits as after a receive error, until burst E is accepted or the next request has been answered. The renewal itself is not waited for, because the answer time and the skid time after it would not fit between two renewals 720 cycles apart, and the step would never be done on an idle link. The wait ends at the answer only while the receiver discards. A receiver that accepts burst E waits out the hold release instead.
 
 Fallback during a move back
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1348,9 +1365,12 @@ Timing constants
    * - skid time of a move back
      - 682 core_clk
      - 7.58 us
+   * - echo margin of a request watched by a move back, upgrade image
+     - 96 core_clk
+     - 1.07 us
    * - answer time of a request watched by a move back, upgrade image
-     - 620 core_clk
-     - 6.89 us
+     - 704 core_clk
+     - 7.82 us
    * - far-end wait watch of a move back after a fallback, upgrade image
      - 2,070 core_clk
      - 23.0 us

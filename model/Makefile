@@ -43,7 +43,8 @@ test: $(BUILD)/selftest
 	# receiver that never makes the cut, a quiet count that runs while
 	# alignment is lost, a receiver that takes the shipping format at the
 	# fallback and aborts there, and a far end that holds no grant through its
-	# fallback wait
+	# fallback wait. A transmitter that answers every request with number 0
+	# must fail the empty replay test.
 	sed 's|if (cut_pending_) clear_receive_state();|if (false) clear_receive_state();|' \
 	    src/endpoint.cpp > $(BUILD)/endpoint_no_cut.cpp
 	sed 's|return core_aligned_ ? now_ - std::max(retransmit_heard_, aligned_time_) : 0;|return now_ - retransmit_heard_;|' \
@@ -53,8 +54,11 @@ test: $(BUILD)/selftest
 	    src/endpoint.cpp > $(BUILD)/endpoint_shipping_tail.cpp
 	sed 's|void Endpoint::note_held_grants() {|void Endpoint::note_held_grants() { return;|' \
 	    src/endpoint.cpp > $(BUILD)/endpoint_no_held.cpp
+	sed 's|fields.answered = last_honoured_;|fields.answered = 0;|' \
+	    src/endpoint.cpp > $(BUILD)/endpoint_no_answer.cpp
 	for rule in no_cut:fallback_open_packets quiet_unaligned:fallback_quiet_aligned \
-	            shipping_tail:fallback_replay_in_order no_held:fallback_held_grants; do \
+	            shipping_tail:fallback_replay_in_order no_held:fallback_held_grants \
+	            no_answer:empty_replay; do \
 	    copy=$${rule%%:*}; test=$${rule#*:}; \
 	    ! cmp -s src/endpoint.cpp $(BUILD)/endpoint_$$copy.cpp || exit 1; \
 	    $(CXX) $(CPPFLAGS) $(CXXFLAGS) test/selftest.cpp $(BUILD)/endpoint_$$copy.cpp \

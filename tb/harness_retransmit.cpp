@@ -660,6 +660,7 @@ uint64_t retransmit_field_mask(int field) {
     case 2: return 3ull << 44;      // request number
     case 3: return 1ull << 43;      // restart
     case 4: return 1ull << 42;      // restart acknowledge
+    case 5: return 3ull << 40;      // answered request number
     default: return 0;
   }
 }

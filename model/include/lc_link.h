@@ -218,6 +218,8 @@ class Endpoint {
   bool receive_tail() const { return receive_tail_; }
   bool restart_ack_out() const { return restart_ack_out_; }
   unsigned expected_sequence() const { return rx_expected_; }
+  unsigned request_number() const { return rx_request_number_; }
+  unsigned far_answered() const { return far_answered_; }  // of the last word taken
   uint8_t lane_status() const;
   uint8_t far_lane_status() const { return far_lane_status_; }
   uint64_t time_bits() const { return now_; }
@@ -442,7 +444,7 @@ class Endpoint {
   uint32_t stale_channels_ = 0;       // channels sent now whatever their XON
   unsigned stale_left_ = 0;
   uint64_t stale_sent_ = 0;
-  int last_honoured_ = -1;
+  unsigned last_honoured_ = 0;
   bool release_pending_ = false;
   unsigned release_ack_ = 0;
   uint64_t release_due_ = 0;
@@ -496,6 +498,7 @@ class Endpoint {
   unsigned rx_expected_ = 0;
   bool rx_discarding_ = false;
   unsigned rx_request_number_ = 0;
+  unsigned far_answered_ = 0;
   uint64_t rx_request_time_ = 0;
   unsigned accepted_since_ack_ = 0;
   bool recovering_ = false;

@@ -92,6 +92,7 @@ struct RetransmitControl {
   unsigned request_number = 0;  // 2 bits
   bool restart = false;
   bool restart_ack = false;
+  unsigned answered = 0;        // 2 bits, number of the last request honoured
 };
 
 // Payload of a burst or idle control word with bits 23:0 zero.

@@ -156,6 +156,7 @@ uint64_t retransmit_control_fields(const RetransmitControl &f) {
   word |= static_cast<uint64_t>(f.request_number & 3) << 44;
   word |= static_cast<uint64_t>(f.restart) << 43;
   word |= static_cast<uint64_t>(f.restart_ack) << 42;
+  word |= static_cast<uint64_t>(f.answered & 3) << 40;
   return word;
 }
 
@@ -166,6 +167,7 @@ RetransmitControl parse_retransmit_control(uint64_t word) {
   f.request_number = (word >> 44) & 3;
   f.restart = (word >> 43) & 1;
   f.restart_ack = (word >> 42) & 1;
+  f.answered = (word >> 40) & 3;
   return f;
 }
 

@@ -444,6 +444,7 @@ void Endpoint::emit_retransmit_control() {
   fields.request_number = rx_request_number_;
   fields.restart = initiator_ == Initiator::Draining || initiator_ == Initiator::Raised;
   fields.restart_ack = restart_ack_out_;
+  fields.answered = last_honoured_;
   if (fields.request) {
     if (request_sent_) ++counters_.rx_request_repeats;
     request_sent_ = true;
@@ -651,7 +652,7 @@ void Endpoint::apply_release() {
 }
 
 void Endpoint::honour_request(unsigned ack, unsigned number) {
-  last_honoured_ = static_cast<int>(number);
+  last_honoured_ = number;
   ++counters_.requests_honoured;
   if (ack == next_sequence_) {
     ++counters_.tx_empty_replays;
@@ -721,7 +722,7 @@ void Endpoint::clear_transmit_state() {
   stale_noted_ = stale_channels_ = 0;
   stale_left_ = 0;
   release_pending_ = false;
-  last_honoured_ = -1;
+  last_honoured_ = 0;
   clear_held_grants();
 }
 
@@ -733,6 +734,7 @@ void Endpoint::clear_receive_state() {
   rx_expected_ = 0;
   rx_discarding_ = false;
   rx_request_number_ = 0;
+  far_answered_ = 0;
   request_sent_ = false;
   accepted_since_ack_ = 0;
   abort_open_packets();
@@ -1326,6 +1328,7 @@ void Endpoint::handle_retransmit_control(uint64_t payload) {
   }
   if (handshake && !in_handshake()) resume();
   if (in_handshake() || fields.restart || fields.restart_ack) return;
+  far_answered_ = fields.answered;
 
   // ack and request
   if (((fields.ack - base_) & kSequenceMask) > window_bursts()) {
@@ -1339,7 +1342,7 @@ void Endpoint::handle_retransmit_control(uint64_t payload) {
   release_due_ = now_ + config_.ack_release_bits;
   if (config_.ack_release_bits == 0) apply_release();
   if (!fields.request) return;
-  if (static_cast<int>(fields.request_number) == last_honoured_) {
+  if (fields.request_number == last_honoured_) {
     ++counters_.tx_repeat_requests;
     return;
   }

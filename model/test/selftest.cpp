@@ -238,12 +238,15 @@ Result test_control_words() {
   retransmit.request = true;
   retransmit.request_number = 2;
   retransmit.restart_ack = true;
+  retransmit.answered = 3;
   const uint64_t rword = seal_control_word(kCrc24Init, retransmit_control_fields(retransmit));
   const RetransmitControl rback = parse_retransmit_control(rword);
   EXPECT(block_type(rword) == kBlockRetransmit && !is_burst_control(rword), "block type");
-  EXPECT(rback.ack == 0x7FE && rback.request && rback.request_number == 2 && !rback.restart && rback.restart_ack,
+  EXPECT(rback.ack == 0x7FE && rback.request && rback.request_number == 2 && !rback.restart && rback.restart_ack &&
+             rback.answered == 3,
          "retransmit control word %016llx", static_cast<unsigned long long>(rword));
-  EXPECT(((rword >> 24) & 0x3FFFF) == 0, "bits 41:24 not zero");
+  EXPECT(((rword >> 40) & 3) == 3, "answered number not in bits 41:40");
+  EXPECT(((rword >> 24) & 0xFFFF) == 0, "bits 39:24 not zero");
   return result;
 }
 
@@ -1107,6 +1110,9 @@ Result test_empty_replay() {
   expect_clean(result, bench);
   const Counters &a = bench.loop.line_card.counters();
   EXPECT(a.tx_empty_replays > 0, "no empty replay");
+  const Endpoint &far = bench.loop.traffic_manager;
+  EXPECT(far.request_number() != 0 && far.far_answered() == far.request_number(),
+         "line card answers request %u with number %u", far.request_number(), far.far_answered());
   EXPECT(a.tx_restarts_initiated == 1, "%llu restarts", static_cast<unsigned long long>(a.tx_restarts_initiated));
   return result;
 }

@@ -52,6 +52,7 @@ module burst_deframer #(
     output reg  [5:0]  dropped_words,   // data words of a burst that was not accepted
     output reg         retx_valid,      // retransmit control word with a good CRC24
     output reg  [15:0] retx_fields,     // its bits 57:42
+    output reg  [1:0]  retx_answered,   // its bits 41:40
     output reg         burst_shown      // a burst not kept shows that burst E was sent
 );
 
@@ -275,6 +276,7 @@ module burst_deframer #(
             dropped_words <= 6'd0;
             retx_valid    <= 1'b0;
             retx_fields   <= 16'd0;
+            retx_answered <= 2'd0;
             burst_shown   <= 1'b0;
         end else begin
             if (seq_clear)
@@ -289,6 +291,7 @@ module burst_deframer #(
             dropped_words <= (sequenced && closing && !keep) ? frame_length : 6'd0;
             retx_valid    <= retx_word && good && frame_state != FRAME_BURST;
             retx_fields   <= d1_word[57:42];
+            retx_answered <= d1_word[41:40];
             burst_shown   <= sequenced && !seq_hold && burst_ends && !keep && seq_offset <= 11'd1024;
         end
 

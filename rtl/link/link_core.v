@@ -295,6 +295,7 @@ module link_core #(
     wire [5:0]  dropped_words;
     wire        retx_valid;
     wire [15:0] retx_fields;
+    wire [1:0]  retx_answered;
     wire        burst_shown;
     wire cut_burst;
     wire framing_error;
@@ -339,6 +340,7 @@ module link_core #(
         .dropped_words    (dropped_words),
         .retx_valid       (retx_valid),
         .retx_fields      (retx_fields),
+        .retx_answered    (retx_answered),
         .burst_shown      (burst_shown),
         .cut_burst        (cut_burst),
         .framing_error    (framing_error)
@@ -403,6 +405,7 @@ module link_core #(
                 .burst_shown    (burst_shown),
                 .retx_valid     (retx_valid),
                 .retx_fields    (retx_fields),
+                .retx_answered  (retx_answered),
                 .seq_active     (seq_active),
                 .seq_hold       (seq_hold),
                 .seq_clear      (seq_clear),
@@ -458,8 +461,8 @@ module link_core #(
             assign port_dn_open    = deframer_dn_open;
 
             wire unused_replay = &{1'b0, head_valid, head_entry, copy_data, expected, rx_fault, seq_gap,
-                                   duplicate, dropped_words, retx_valid, retx_fields, write_req, rx_far_reported,
-                                   bursts_coming, rx_far_deep, burst_shown};
+                                   duplicate, dropped_words, retx_valid, retx_fields, retx_answered,
+                                   write_req, rx_far_reported, bursts_coming, rx_far_deep, burst_shown};
         end
     endgenerate
 

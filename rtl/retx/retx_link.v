@@ -40,6 +40,7 @@ module retx_link #(
     input  wire        burst_shown,     // a burst that shows burst E sent
     input  wire        retx_valid,
     input  wire [15:0] retx_fields,
+    input  wire [1:0]  retx_answered,   // request number the far end last honoured
     output wire        seq_active,
     output wire        seq_hold,
     output wire        seq_clear,
@@ -862,7 +863,7 @@ module retx_link #(
                               starting ? start_seq[7:0] : 8'h00};
     wire [39:0] retx_high  = {6'b010010, handshake ? 11'd0 : expected, discarding_q && !handshake,
                               request_number, initiator == INIT_DRAIN || initiator == INIT_RAISED, ack_out,
-                              18'd0};
+                              honoured_number, 16'd0};
 
     // The shipping format frees each burst once it has been read out
     wire self_release = !active_q && advance && slot_data && words_left == 6'd1;
@@ -1282,56 +1283,55 @@ module retx_link #(
     // REPLAY WATCH
     // A replay starts at burst E once the far end honours a request, so a
     // request made on a receive error, a return of alignment or a resume is
-    // watched until E is accepted or its answer time passes with no loss,
-    // which on an idle link means an empty replay. A renewal after a clean
-    // answer is not watched, since a replay that it starts follows a cut.
-    // Once a burst numbered from E on shows that the far end has sent burst
-    // E, the watch lasts until E is accepted whatever the answer time
-    // (replay_owed), because the far end replays E only when it hears a
-    // request.
-    // The far end hears our request in any of our retransmit control words
-    // that reaches it intact. One that it loses while it accepts makes it
-    // request a replay of its own, so its request flag rises, and after
-    // that it loses our words without a trace until it accepts again. The
-    // answer time therefore also counts from the end of such an error at
-    // the far end, judged across our own outages too, and from the end of a
-    // low far-end link status. A far end that discards from its resume, as
-    // on an idle upstream direction, is not taken as in error.
-    localparam [9:0] ANSWER_TIME = 10'd620;     // 6.89 us, below REQUEST_TIMEOUT
+    // watched until E is accepted or the far end is seen to have heard it
+    // with no loss. A renewal after a clean answer is not watched, since a
+    // replay that it starts follows a cut. Once a burst numbered from E on
+    // shows that the far end has sent burst E, the watch lasts until E is
+    // accepted (replay_owed), because the far end replays E only when it
+    // hears a request.
+    // The far end returns the number of the last request it honoured. A
+    // change of that number to ours shows that it heard our request, and a
+    // replay that it started then follows within the echo margin. A stale
+    // match after three lost renewals is never a change, and the far end
+    // takes that request as a repeat.
+    localparam [6:0] ECHO_MARGIN = 7'd96;       // 1.07 us
     reg  answer_wait;                   // watched request not yet answered
     reg  loss_seen;                     // receive error or cut since the watched request
     reg  replay_doubt;
     reg  replay_owed;                   // burst E sent and not yet accepted
-    reg  far_flag;                      // request flag of the far end's last word
-    reg  far_error;                     // far end discards after an error of its own
-    reg  [9:0] far_accepting;           // aligned cycles with the far end seen in order
+    reg  [1:0] far_answered;            // answered number of the far end's last word
+    reg  heard;                         // far end honoured our present request
+    reg  [6:0] heard_time;              // aligned cycles since it was heard
 
     wire far_word      = retx_valid && active_q && !handshake && !retx_fields[1] && !retx_fields[0];
-    wire far_doubt     = far_error || !far_link;
-    wire answered      = request_sent && request_timer >= ANSWER_TIME
-                      && far_accepting == ANSWER_TIME && !far_doubt;
+    wire echo          = far_word && retx_answered == request_number && far_answered != request_number;
+    wire answered      = request_sent && heard && heard_time == ECHO_MARGIN;
     wire loss          = rx_format && (rx_fault || seq_gap || cut_burst);
     wire renewal       = timeout && !align_rise && !resume;
     wire answer_next   = new_request ? !renewal || answer_wait || loss_seen || loss
-                       : (answer_wait || (discarding_q && far_doubt)) && !answered;
+                       : answer_wait && !answered;
     wire loss_next     = !new_request && (loss_seen || (loss && discarding_q));
     wire watch_ends    = rx_clear || (!new_request && burst_accepted && rx_format);
 
-    // After a clear the far end resumes with its request outstanding
+    // After a clear the far end has recorded request number 0
     always @(posedge clk)
         if (request_rst || rx_clear) begin
-            far_flag  <= 1'b1;
-            far_error <= 1'b0;
-        end else if (far_word) begin
-            far_flag  <= retx_fields[4];
-            far_error <= retx_fields[4] && (far_error || !far_flag);
+            far_answered <= 2'd0;
+            heard        <= 1'b0;
+        end else begin
+            if (far_word)
+                far_answered <= retx_answered;
+            if (new_request)
+                heard <= 1'b0;
+            else if (echo)
+                heard <= 1'b1;
         end
 
     always @(posedge clk)
-        if (request_rst || far_doubt || !rx_aligned)
-            far_accepting <= 10'd0;
-        else if (far_accepting != ANSWER_TIME)
-            far_accepting <= far_accepting + 10'd1;
+        if (request_rst || !heard || !rx_aligned)
+            heard_time <= 7'd0;
+        else if (heard_time != ECHO_MARGIN)
+            heard_time <= heard_time + 7'd1;
 
     always @(posedge clk)
         if (request_rst || watch_ends) begin
@@ -1400,7 +1400,8 @@ module retx_link #(
 
     // The far end also holds its bursts through a restart handshake until
     // it resumes. This end resumes after it as initiator, and as responder
-    // the answer time of the request made on resuming covers its resume.
+    // the watch of the request made on resuming covers its resume, since
+    // the far end honours that request only once it has resumed.
     assign replay_due = fallback_wait || far_watch || replay_owed || (active_q && handshake)
                      || (discarding_q ? replay_doubt : release_busy);
 

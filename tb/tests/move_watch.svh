@@ -334,11 +334,11 @@
   //
   // Nothing is owed to the line card, so the move must complete as on any
   // idle link, within the upstream drain, the answer time and the skid time
-  // (224 + 620 + 682 core_clk cycles) and the wait for the far end's next
+  // (224 + 704 + 682 core_clk cycles) and the wait for the far end's next
   // retransmit control word (1.48 us), and no sooner than the skid time.
   localparam longint DUPLICATE_LEAD_PS = 64'd1000000;     // burst E before the renewal reaches the far end
   localparam int     DUPLICATE_TRIALS = 6;
-  localparam int     DUPLICATE_MOVE_CYCLES = 224 + 620 + SKID_CYCLES;
+  localparam int     DUPLICATE_MOVE_CYCLES = 224 + 704 + SKID_CYCLES;
   localparam longint DUPLICATE_WORD_PS = 64'd1480000;     // far end's next retransmit control word
   localparam longint DUPLICATE_MOVE_DELAY_PS = 64'd20000000;
 
