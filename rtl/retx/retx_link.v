@@ -1294,7 +1294,11 @@ module retx_link #(
     // replay that it started then follows within the echo margin. A stale
     // match after three lost renewals is never a change, and the far end
     // takes that request as a repeat.
+    // An answer to the request four back, which carries our number too, can
+    // still arrive for one answer time after the request three back took
+    // over, so no answer is taken as heard before then.
     localparam [6:0] ECHO_MARGIN = 7'd96;       // 1.07 us
+    localparam [9:0] ANSWER_TIME = 10'd704;     // 7.82 us, below REQUEST_TIMEOUT
     reg  answer_wait;                   // watched request not yet answered
     reg  loss_seen;                     // receive error or cut since the watched request
     reg  replay_doubt;
@@ -1302,9 +1306,14 @@ module retx_link #(
     reg  [1:0] far_answered;            // answered number of the far end's last word
     reg  heard;                         // far end honoured our present request
     reg  [6:0] heard_time;              // aligned cycles since it was heard
+    reg  [9:0] age_zero;                // cycles since the present request
+    reg  [9:0] age_one;                 // and since the requests one, two and three back
+    reg  [9:0] age_two;
+    reg  [9:0] age_three;
 
     wire far_word      = retx_valid && active_q && !handshake && !retx_fields[1] && !retx_fields[0];
-    wire echo          = far_word && retx_answered == request_number && far_answered != request_number;
+    wire echo          = far_word && retx_answered == request_number && far_answered != request_number
+                      && age_three == ANSWER_TIME;
     wire answered      = request_sent && heard && heard_time == ECHO_MARGIN;
     wire loss          = rx_format && (rx_fault || seq_gap || cut_burst);
     wire renewal       = timeout && !align_rise && !resume;
@@ -1325,6 +1334,28 @@ module retx_link #(
                 heard <= 1'b0;
             else if (echo)
                 heard <= 1'b1;
+        end
+
+    always @(posedge clk)
+        if (request_rst || rx_clear) begin
+            age_zero  <= ANSWER_TIME;
+            age_one   <= ANSWER_TIME;
+            age_two   <= ANSWER_TIME;
+            age_three <= ANSWER_TIME;
+        end else if (new_request) begin
+            age_zero  <= 10'd0;
+            age_one   <= age_zero;
+            age_two   <= age_one;
+            age_three <= age_two;
+        end else begin
+            if (age_zero != ANSWER_TIME)
+                age_zero <= age_zero + 10'd1;
+            if (age_one != ANSWER_TIME)
+                age_one <= age_one + 10'd1;
+            if (age_two != ANSWER_TIME)
+                age_two <= age_two + 10'd1;
+            if (age_three != ANSWER_TIME)
+                age_three <= age_three + 10'd1;
         end
 
     always @(posedge clk)
