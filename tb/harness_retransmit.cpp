@@ -67,6 +67,28 @@ struct Rule {
 
 std::vector<Rule> rules;
 
+// DAMAGED RECEPTION
+// For a set time every link word that a far end receives from the line card
+// leaves the tap with payload bit 0 flipped, after the rules have acted. The
+// framing fields, the meta-frame words and skip words pass untouched, so the
+// far end keeps lock and alignment and counts a CRC24 error for every
+// control word.
+struct Damage {
+  uint64_t from = 0;
+  uint64_t to = 0;
+  std::array<uint64_t, 4> words{};  // data, burst or idle control, retransmit control, those with a request
+  uint64_t first = 0;
+  uint64_t last = 0;
+  uint64_t unread = 0;  // stripes in the window that the tap could not read, whose words passed as sent
+  bool reported = false;
+};
+
+Damage damage[kPlanes];
+
+bool damage_due(int plane, int direction, uint64_t time) {
+  return direction == kUp && time >= damage[plane].from && time < damage[plane].to;
+}
+
 // STREAM RECORDS
 
 struct RetransmitRecord {
@@ -305,7 +327,10 @@ class LaneTap {
     for (const Lane &lane : lane_) {
       if (!lane.scrambler_loaded || lane.position != position) usable = false;
     }
-    if (!usable) resync();
+    if (!usable) {
+      if (damage_due(plane_, direction_, time_)) ++damage[plane_].unread;
+      resync();
+    }
     if (usable && position >= 3 && position < lc::kMetaFrameWords - 1) {
       for (int l = 0; l < kLanes; ++l) {
         Lane &lane = lane_[l];
@@ -466,6 +491,7 @@ void LaneTap::link_word(Lane &lane) {
 
   // rules, on the word as the sender made it
   bool acted = false;
+  bool flipped = false;
   uint64_t sent_payload = payload;
   for (Rule &rule : rules) {
     if (!rule.enabled || rule.plane != plane_ || rule.direction != direction_) continue;
@@ -502,6 +528,7 @@ void LaneTap::link_word(Lane &lane) {
     if (rule.action == kCorrupt) {
       flip_payload_bit0(lane);
       acted = true;
+      flipped = true;
     } else if (rule.action == kReplace) {
       sent_payload = lc::seal_control_word(lc::kCrc24Init, rule.replacement);
       write_payload(lane, sent_payload);
@@ -513,6 +540,25 @@ void LaneTap::link_word(Lane &lane) {
       if (sent_payload != payload) write_payload(lane, sent_payload);
       acted = true;
     }
+  }
+  if (damage_due(plane_, direction_, time_)) {
+    Damage &window = damage[plane_];
+    if (!flipped) flip_payload_bit0(lane);
+    acted = true;
+    const int kind = !lane.control ? 0 : retransmit_control ? 2 : 1;
+    ++window.words[kind];
+    if (retransmit_control && lc::parse_retransmit_control(payload).request) ++window.words[3];
+    if (window.first == 0) window.first = time_;
+    window.last = time_;
+  } else if (direction_ == kUp && !damage[plane_].reported && damage[plane_].first != 0 && time_ >= damage[plane_].to) {
+    const Damage &window = damage[plane_];
+    damage[plane_].reported = true;
+    tb_report_note("plane %c: %llu words to the far end damaged from %.3f us to %.3f us (%llu data, %llu burst or idle control, %llu retransmit control, %llu of them with a request), %llu stripes unread",
+                   'A' + plane_, static_cast<unsigned long long>(window.words[0] + window.words[1] + window.words[2]),
+                   microseconds(window.first), microseconds(window.last),
+                   static_cast<unsigned long long>(window.words[0]), static_cast<unsigned long long>(window.words[1]),
+                   static_cast<unsigned long long>(window.words[2]), static_cast<unsigned long long>(window.words[3]),
+                   static_cast<unsigned long long>(window.unread));
   }
   if (acted) ++stream.altered;
 
@@ -1008,6 +1054,44 @@ void tb_rt_lane_lost(int plane, int direction, int lane, int lost) {
 void tb_rt_error_burst(int plane, int direction, int lane, int bits) {
   taps[plane][direction].errors().inject_burst(lane, static_cast<unsigned>(bits));
 }
+
+// Every link word that the far end of the plane receives in [from, to), in
+// ps, gets one payload bit flipped. A new window clears the counts.
+void tb_rt_far_deaf(int plane, long long from, long long to) {
+  if (!tap_enabled || tb_option("tap_watch_only", 0)) {
+    tb_report_error("plane %c: no lane tap can change a word in this run, so none to the far end can be damaged",
+                    'A' + plane);
+    return;
+  }
+  Damage &window = damage[plane & 1];
+  window = Damage();
+  window.from = from < 0 ? 0 : static_cast<uint64_t>(from);
+  window.to = to < 0 ? UINT64_MAX : static_cast<uint64_t>(to);
+  if (to < 0)
+    tb_report_note("plane %c: every word to the far end damaged from %.3f us on", 'A' + plane, microseconds(window.from));
+  else
+    tb_report_note("plane %c: every word to the far end damaged from %.3f us to %.3f us", 'A' + plane,
+                   microseconds(window.from), microseconds(window.to));
+}
+
+// Words damaged in the last window: kind 0 data, 1 burst or idle control,
+// 2 retransmit control, 3 retransmit control with the request flag, -1 all
+long long tb_rt_far_deaf_words(int plane, int kind) {
+  const Damage &window = damage[plane & 1];
+  if (kind < 0) return static_cast<long long>(window.words[0] + window.words[1] + window.words[2]);
+  return kind < 4 ? static_cast<long long>(window.words[kind]) : -1;
+}
+
+// Time of the first or last word damaged, -1 if none
+long long tb_rt_far_deaf_time(int plane, int last) {
+  const Damage &window = damage[plane & 1];
+  if (window.first == 0) return -1;
+  return static_cast<long long>(last ? window.last : window.first);
+}
+
+// Stripes in the window that the tap could not read, so that their words
+// reached the far end as sent
+long long tb_rt_far_deaf_unread(int plane) { return static_cast<long long>(damage[plane & 1].unread); }
 
 long long tb_rt_bit_errors(int plane, int direction) {
   return static_cast<long long>(taps[plane][direction].errors().bit_errors());

@@ -1594,6 +1594,7 @@ module tb_top #(
   `include "tests/fallback_move.svh"
   `include "tests/fallback_reset.svh"
   `include "tests/move_watch.svh"
+  `include "tests/move_unheard.svh"
 
   initial begin : unknown_test
     @(test_start);
