@@ -394,7 +394,7 @@ A fallback clears the transmit side in the cycle after it, as a restart does. Th
 
 The fallback wait, in which no burst starts, ends when retransmission is active again or when far_quiet and 600 cycles since its start both hold. In the wait the ack time-out does not count while rx_aligned is low.
 
-retx_link raises replay_due while a replay or the far end's held bursts can still bring a burst sent before a move's XOFF (specification, Replay watch and Fallback during a move back), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, and by a receive error or a cut burst during the discard. heard rises on a retransmit control word from the far end (the deframer's retx_valid, both restart flags clear, outside a handshake) whose answered field (retx_answered, bits 41:40) equals request_number while far_answered, the field of the far end's last such word, does not, once age_three, the cycles since the request three back, has reached 704. Every new request and every clear of the receiver drop it. age_zero to age_three shift at each new request and saturate at 704. replay_doubt clears when heard_time, a counter of aligned cycles since heard rose, reaches 96 with no receive error or cut burst since the request, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. The transmit pointer puts honoured_number, the number of the last request honoured, into bits 41:40 of each retransmit control word. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release.
+retx_link raises replay_due while a replay or the far end's held bursts can still bring a burst sent before a move's XOFF (specification, Replay watch and Fallback during a move back), and the link core ORs it into port_dn_open with the receive fault flag. While the receiver discards, replay_due is a flop (replay_doubt) that is set with a request made on a receive error, on the return of alignment or on resuming, and by a receive error or a cut burst during the discard. heard rises on a retransmit control word from the far end (the deframer's retx_valid, both restart flags clear, outside a handshake) whose answered field (retx_answered, bits 41:40) equals request_number while far_answered, the field of the far end's last such word, does not, once age_three, the cycles since the request three back, has reached 704, and only while far_known shows that no receive error, sequence gap or unaligned cycle came since the last such word. Every new request and every clear of the receiver drop it. age_zero to age_three shift at each new request and saturate at 704. replay_doubt clears when heard_time, a counter of aligned cycles since heard rose, reaches 96 with no receive error or cut burst since the request, or when the receiver returns to accepting. A renewal by the time-out leaves it clear. The transmit pointer puts honoured_number, the number of the last request honoured, into bits 41:40 of each retransmit control word. After the return to accepting replay_due follows release_busy, a flop that stays high for the 360 cycles of the hold release.
 
 Three more flops and the handshake state hold replay_due high whatever the discarding state, so port_dn_open gains only an OR and a select between flops:
 

@@ -1296,7 +1296,10 @@ module retx_link #(
     // takes that request as a repeat.
     // An answer to the request four back, which carries our number too, can
     // still arrive for one answer time after the request three back took
-    // over, so no answer is taken as heard before then.
+    // over, so no answer is taken as heard before then. A far end that heard
+    // none of our later requests also keeps sending that number, so a change
+    // counts only between two words with no receive error or outage between
+    // them.
     localparam [6:0] ECHO_MARGIN = 7'd96;       // 1.07 us
     localparam [9:0] ANSWER_TIME = 10'd704;     // 7.82 us, below REQUEST_TIMEOUT
     reg  answer_wait;                   // watched request not yet answered
@@ -1304,6 +1307,7 @@ module retx_link #(
     reg  replay_doubt;
     reg  replay_owed;                   // burst E sent and not yet accepted
     reg  [1:0] far_answered;            // answered number of the far end's last word
+    reg        far_known;               // and no word lost since it
     reg  heard;                         // far end honoured our present request
     reg  [6:0] heard_time;              // aligned cycles since it was heard
     reg  [9:0] age_zero;                // cycles since the present request
@@ -1312,8 +1316,9 @@ module retx_link #(
     reg  [9:0] age_three;
 
     wire far_word      = retx_valid && active_q && !handshake && !retx_fields[1] && !retx_fields[0];
-    wire echo          = far_word && retx_answered == request_number && far_answered != request_number
-                      && age_three == ANSWER_TIME;
+    wire word_loss     = rx_fault || seq_gap || !rx_aligned;
+    wire echo          = far_word && !word_loss && far_known && retx_answered == request_number
+                      && far_answered != request_number && age_three == ANSWER_TIME;
     wire answered      = request_sent && heard && heard_time == ECHO_MARGIN;
     wire loss          = rx_format && (rx_fault || seq_gap || cut_burst);
     wire renewal       = timeout && !align_rise && !resume;
@@ -1326,10 +1331,15 @@ module retx_link #(
     always @(posedge clk)
         if (request_rst || rx_clear) begin
             far_answered <= 2'd0;
+            far_known    <= 1'b1;
             heard        <= 1'b0;
         end else begin
             if (far_word)
                 far_answered <= retx_answered;
+            if (word_loss)
+                far_known <= 1'b0;
+            else if (far_word)
+                far_known <= 1'b1;
             if (new_request)
                 heard <= 1'b0;
             else if (echo)
