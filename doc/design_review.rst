@@ -471,7 +471,7 @@ Row 72 is the fourth of four cases, worked with the three of rows 67 to 69, that
    * - 84
      - A move back still loses a packet where the far end discards since its resume and does not hear the request. With no upstream traffic since power-up, the far end's request flag stays set with nothing wrong, and a far end in that state that loses our words to CRC24 errors shows nothing different: its flag, alignment and link status hold, and an empty replay shows nothing either. The watch of row 78 therefore took the unheard request for an empty replay at the answer time. A request made on a damaged opening control word, and a burst lost while alignment was lost, each lost their packet at SOP (WRONG_PLANE_DROPS 1) when the far end heard a renewal after the flip.
      - high
-     - Fixed with a change of the link format. Bits 41:40 of the retransmit control word return the number of the last request that the sending end honoured, and the watch ends only once the far end's number changes to the present request's and the echo margin of 96 cycles has passed, or burst E is accepted. The far-end error rule of row 78 and the answer time count are gone from the RTL. Both ends, the link model and the message model follow (doc/spec.rst, Replay watch; doc/protocol_models.rst).
+     - Fixed with a change of the link format. Bits 41:40 of the retransmit control word return the number of the last request that the sending end honoured, and the watch ends only once the far end's number changes to the present request's and the echo margin of 96 cycles has passed, or burst E is accepted. A change counts only between two words with no receive error or outage between them, and not within one answer time (704 cycles) of the request three back, whose predecessor had the same number. The far-end error rule of row 78 and the answer time count are gone from the RTL. Both ends, the link model and the message model follow (doc/spec.rst, Replay watch; doc/protocol_models.rst).
      - test_rt_move_unheard_opening (seed 175) and test_rt_move_unheard_realign (seed 176), in upgrade_ci.txt, upgrade_full.txt and upgrade_window.txt, on a plane with no upstream traffic since power-up and a far end that receives every word damaged for 40 and 67.9 us (tb_rt_far_deaf): each failed on commit 998db37 at both window depths and seeds 175, 176, 275 and 276 (16 of 16, the replay dropped at SOP) and passes on commit 1fe8e0b (16 of 16, the move completed after the replay was accepted). The guard against a number that comes round early was found by the message model (doc/protocol_models.rst) and has no testbench test.
 
 Review of the register access change

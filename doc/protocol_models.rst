@@ -3,7 +3,7 @@ Retransmit protocol models
 
 The retransmit protocol of the upgrade image is checked in two Murphi models, run with Rumur before the retransmit RTL is written.
 
-- ``formal/murphi/retransmit_link.m`` holds the messages of one link direction pair: bursts, cut marks and restart words forward, acks, requests and restart words back, with corruption, loss, lost lock and resets.
+- ``formal/murphi/retransmit_link.m`` holds the messages of one link direction pair: bursts, cut marks and restart words and the answered request number forward, acks, requests and restart words back, with corruption, loss, lost lock and resets.
 - ``formal/murphi/replay_pipeline.m`` holds the transmitter's replay pipeline in core_clk, cycle by cycle: descriptor ring, replay buffer allocation under the window limit, transmit pointer and request handling.
 
 Both models check data, order and deadlock, and the pipeline model also checks the ownership of every buffer word and descriptor and the window limit, each at the smallest size at which requests collide. A message that a state does not expect is an error in both. The rules that these runs forced on the design are stated once, in the Retransmission section of the specification. This note keeps what the models contain, their sizes, results and omissions, a table that points from each decision to the specification, and every counterexample we met, written up as a test scenario.
@@ -16,10 +16,10 @@ Contents
 
 The transmitter end sends bursts and its own retransmit words on the forward link. The receiver end answers with retransmit words on the reverse link. Each link is a FIFO of words, and each rule firing moves one word or changes one end.
 
-- Forward words are burst and idle control words (EOP format of the burst they end, sequence number and SOP of the burst they start), data words, and retransmit words (restart, restart acknowledge). Every burst has two data words.
+- Forward words are burst and idle control words (EOP format of the burst they end, sequence number and SOP of the burst they start), data words, and retransmit words (restart, restart acknowledge, answered request number). Every burst has two data words.
 - Reverse words are retransmit words (ack, request, request number, restart, restart acknowledge).
 - The transmitter keeps the window (base, next), the transmit pointer, the last honoured request number, the hold after a request, and a source of five packets of two bursts each.
-- The receiver keeps the expected number, the request state (flag, 2-bit number, and whether the request has left), the deframer's framing state (between bursts, inside a burst, lost), word lock and the open packet.
+- The receiver keeps the expected number, the request state (flag, 2-bit number, and whether the request has left), the heard state, the answered field of the last retransmit word it took and the flag far_known, the deframer's framing state (between bursts, inside a burst, lost), word lock and the open packet.
 - CRC24 is a flag on each control and retransmit word. A corrupted data word makes the next control word's CRC24 fail, so corrupting control words covers it.
 
 Faults are corruption of any control or retransmit word on the forward link, loss of any reverse word (a CRC24 error or lost lock at the transmitter end), lost lock at the receiver (every word is dropped until relock), a reset of either end, and a forced restart of the transmitter (an uncorrectable descriptor). The request time-out is a nondeterministic event that is enabled only while a request is outstanding.
@@ -34,6 +34,25 @@ Each burst carries a ghost identity (packet and half) that is not on the wire. T
 - Sequence space: a burst number exactly half the sequence space from the expected one is an error, because it can be neither a gap nor a duplicate.
 - Deadlock: Rumur's stuttering check.
 - Progress: a liveness property requires that from every reachable state a state can be reached in which the source is empty, the window is empty, both ends have resumed and every packet is delivered or counted. A "faults stop" rule ends all faults, so this path needs no further fault.
+- Heard: while the receiver's heard state is set, the transmitter has honoured a request word that the receiver sent after it made its current request.
+- Nothing stale after heard: while heard is set, every burst still on its way to the receiver was started after that honour, whatever its number. Bursts sent before the honour can therefore no longer arrive, and the replay that followed the honour is the only resend of them.
+
+Answered request number
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every forward retransmit word carries the number that the transmitter recorded last, which is 0 after it clears its sequence state. The honour is one rule firing, so any retransmit word sent after it carries the new number, and a replay or a cut follows the honour in the link's order. The receiver takes the answered field only from retransmit words with a good CRC24 and both restart flags clear that arrive while it has resumed. It sets heard when such a word carries its current request number, the previous such word did not, and the answer time (704 core_clk cycles, 7.82 us) has passed since it made the request three back, whose number precedes the current one by three. Every such word updates the kept field, also while that wait runs. Heard is cleared at every new request (receive error, return of lock, time-out, resume) and when the receiver clears its sequence state, and the kept field goes back to 0 then, as the far end's recorded number does.
+
+The kept field counts only while nothing has been missed since the word that set it. A flag (far_known in the RTL, rx_far_known in the model) is cleared by every receive error and set by every retransmit word whose answered field is taken. In the model the receive errors are a CRC24 error on a control or retransmit word, a sequence gap, a framing error (a burst ended by an idle word or with no data), loss of lock and the return of lock, which stands for the unaligned cycles in between. Heard needs the flag set before the word, so the first word after an error only sets the baseline and cannot itself be heard. A clear of the sequence state sets the kept field to 0 with the flag set.
+
+The wait is needed because the 2-bit number comes round after four requests. Without it, an answer to the older request with the current number that is still on its way, or a word of that request that is still on its way to the far end and honoured there, passes for an answer to the present request (scenario 11). The last word of the request four back leaves this end before the request three back is made. It reaches the far end within one path, and the answer to it is back within the answer time, so the wait outlasts both.
+
+The model has no time, so the guard is stated as the bound that the wait gives. The receiver sets heard only while neither link holds a request word of an older request with the current number or an answer to one, and the word taken is no such answer either. An older request with the current number is at least four requests old, so its words were sent before the request three back was made. A forward retransmit word counts as an answer to a request word when the number it carries was recorded from that word. The guard is part of the receiver's rule, not of the properties, and both heard properties are checked in every state.
+
+Four ghosts support the checks. Each request word carries a bit that says it was sent after the receiver's current request was made, and the transmitter sets a flag when it honours such a word. Each burst control word carries a bit that says it was sent after that flag was set. The transmitter also notes whether its recorded number came from a word of the current request, from an older one or from a clear, and every retransmit word it sends carries that note. A new request clears the flag and the bits of the words already sent, and turns the notes of the current request into older ones.
+
+The flag far_known closes a gap that the wait leaves open. The wait covers only the words that the far end sent before it could hear the request three back, and a far end that hears none of the later requests keeps sending its older number after that. If this end loses alignment and the far end loses the renewals made meanwhile, the first word taken after the return of alignment can carry the current number while the kept field still holds the number from before the outage (scenario 12). The model's guard counts such a late word as an older answer however late it was sent, so it hides the case, and link_heard passes with or without the flag.
+
+To show it, the constant EXACT_WAIT narrows the guard to exactly what the wait covers. It is off in ``make model``. Every reverse word carries its age, the number of requests made since it was sent, up to four. Every forward retransmit word carries the largest age among the reverse words that the far end had not yet taken or answered when it sent it, and ages with them. A word of age four was sent before the request three back was made, so an older answer with the current number blocks heard only when its own age is four. The time-out also waits until every forward retransmit word sent before the far end took the last copy of the request has arrived, because it lasts at least one round trip. Without this bound, renewals can overtake an early answer and the copy fails for a reason that a real link cannot produce. With far_known the exact guard passes at the sizes of link_heard (see Runs), and without it the copy far_unknown fails. The far end misses the renewals there because each of them is replaced before the receiver sends a retransmit word, which stands for renewals lost on the link.
 
 Sizes
 ~~~~~
@@ -63,7 +82,7 @@ Sizes
      - a cut can fall after the first word with a good CRC24
    * - Packets
      - unbounded
-     - 5 of 2 bursts
+     - 5 of 2 bursts, 1 in the heard checks
      - 10 bursts, so the numbers wrap (0 to 7, then 0 and 1)
    * - Words in flight
      - an ack round trip of 6.78 µs
@@ -77,6 +96,10 @@ Sizes
      - unbounded
      - 2 for safety, 1 for liveness
      - see below
+   * - New request numbers within one answer time
+     - at most three, unless receive errors make more
+     - any number, with heard guarded by the words still on the links
+     - the model has no time (see Answered request number)
 
 The window limit scales as follows. The receiver takes d = (n − e) mod S for an arriving number n and expected number e. Gaps lie at most W − 1 ahead and duplicates at most W behind. With W = S / 2 a duplicate can arrive exactly S / 2 behind, which is also S / 2 ahead, so the receiver's handling of that one value decides between a silent drop and a needless request. With W < S / 2 it never occurs. The model makes d = S / 2 an error, and the run with four outstanding reaches it (scenario 2), so three of eight stands for 1,023 of 2,048.
 
@@ -90,8 +113,13 @@ What it leaves out
 - The drain after a reset ends once every word still to come from the far end was sent after the far end heard from this end. Ghost bits on each word track this. The RTL uses a timer instead.
 - A retransmit word equal to the last one still queued on the same link is not sent again.
 - A pending replay always starts in the control word that ends a burst. Whether a new burst is ready is free.
-- At most two faults per run in the safety check, and one in the liveness check, whose pass is slow. A three-fault run of an earlier version with one data word per burst was stopped at 133 million states and 8 GB with no error found so far. Three faults are unchecked.
+- At most two faults per run in the safety check, and one in the liveness check, whose pass is slow. A three-fault run of an earlier version with one data word per burst was stopped at 133 million states and 8 GB with no error found so far. Three faults are unchecked at five packets. With one packet, link_heard passed once with three faults, outside ``make model`` (see Runs).
 - Liveness is existential. It shows that completion stays reachable from every state, not that every fair run completes.
+- The answered field, heard and their ghosts are switched on by the constant ANSWERED only in the heard checks, because they multiply the states by about six. Apart from the retransmit words noted below, they change no other state, so the other checks run without them and keep their figures. The heard checks run with two faults and one packet (two bursts). With one packet the sequence numbers do not wrap and the window never fills in these checks. When the field is on, a forward retransmit word that differs from the last one queued only in the answered field is sent, as it must be to carry a new number.
+- The wait of 704 core_clk cycles is not modelled as time. It is taken as a bound of the links, namely that no word of an older request with the current number and no answer to one is still on its way when the wait ends, so a wait that is too short is not found by the model.
+- The guard also counts the far end's later words with an older number as answers, which the wait does not cover, so link_heard cannot fail without the flag. The case is checked with EXACT_WAIT, outside ``make model`` (see Runs).
+- A request made and replaced before the receiver's next retransmit word is never sent. The RTL sends its retransmit words at a fixed interval, so such a request is lost on the link instead, which needs a fault there.
+- The second heard property follows from the forward link's order. Once the answer has arrived, every word sent before it has arrived or been lost, so the property only confirms that the answer follows the honour. Bursts admitted before a request and first sent after the replay, and the time margin of the replay watch, are not in the model.
 
 Replay pipeline model
 ---------------------
@@ -160,9 +188,15 @@ What it leaves out
 Runs
 ----
 
-``make model`` (``make -C formal/murphi model`` from the top of the tree) runs the three checks below. It fails if any of them reports an error, runs past 300 s, or leaves a log that cannot be parsed. The verifiers are generated by ``rumur --threads 4 --deadlock-detection stuttering`` and compiled with ``cc -O2 -mcx16``. ``run_model.sh`` does this for every check and writes the logs to ``build/murphi``. Times are wall-clock, and most of the pipeline's time goes to the liveness pass.
+``make model`` (``make -C formal/murphi model`` from the top of the tree) runs the four checks below. It fails if any of them reports an error, runs past 300 s, or leaves a log that cannot be parsed. The verifiers are generated by ``rumur --threads 4 --deadlock-detection stuttering`` and compiled with ``cc -O2 -mcx16``. ``run_model.sh`` does this for every check and writes the logs to ``build/murphi``. Times are wall-clock, and most of the pipeline's time goes to the liveness pass.
 
-Neither model has a clock or a delay. The round trip enters them only as the words that can be in flight at once (three forward, two back), so neither the move of the specification's ack round trip from 6.61 to 6.78 us nor the longer backplane's flight changes a figure of either model. The replay pipeline model changed for the burst start at the first word and for the window limit. We ran every check with ``THREADS=2 TIME_LIMIT=600 make model`` on commit f55e019, whose model files are those of commit 581e7c0, on a shared 15-core machine with a load of about 14, and the figures below come from that run. Every check stayed within 300 s on two threads, so the limit that ``make model`` sets was met, but the run passed TIME_LIMIT=600 and did not test that limit itself. The message model's counts equal those of the earlier runs on three and four threads.
+Neither model has a clock or a delay. The round trip enters them only as the words that can be in flight at once (three forward, two back), so neither the move of the specification's ack round trip from 6.61 to 6.78 us nor the longer backplane's flight changes a figure of either model. The replay pipeline model changed for the burst start at the first word and for the window limit. We ran every check with ``THREADS=2 TIME_LIMIT=600 make model`` on commit f55e019, whose model files are those of commit 581e7c0, on a shared 15-core machine with a load of about 14. There link took 273 s, link_progress 55 s and pipeline 158 s, all within 300 s on two threads, but that run passed TIME_LIMIT=600 and did not test the limit itself.
+
+For the answered field we ran ``make model`` and ``make -C formal/murphi model-broken`` with four threads, first on the model files of commit 998db37 and then with the field and the wait added, one after the other on the same shared machine while its load was about 2. The table gives both times. ANSWERED is off in link, link_progress and pipeline, so their counts did not change, and they equal those of the two-thread run and of the earlier runs on three and four threads. The four checks of ``make model`` took 318 s after the change against 266 s before, and the whole target 332 s against 277 s with generation and compilation.
+
+The checks run at nice 19, so their times depend on the other work on the machine. In eight runs of ``make model`` while jobs at normal priority raised the load to between 13 and 24, link took up to 218 s, pipeline up to 148 s and link_heard up to 178 s, and four runs failed because link or pipeline ran past the 300 s limit, two of them on the files of commit 998db37. ``make model`` can therefore fail on time alone on a busy shared machine, whichever version it checks.
+
+The flag far_known raised link_heard from 15,452,022 states and 64,749,362 rules fired to the figures in the table. Run one after the other under a load of about 9, link_heard took 52 s without the flag and 59 s with it. The other three checks have ANSWERED off and kept their counts, and the table keeps their times from the quiet run. In the run of ``make model`` with the flag the load rose from 8 to 28 because of other work, and link took 152 s, link_progress 43 s, link_heard 67 s and pipeline 202 s, 485 s for the whole target.
 
 .. list-table::
    :header-rows: 1
@@ -171,26 +205,41 @@ Neither model has a clock or a delay. The round trip enters them only as the wor
      - Configuration
      - States
      - Rules fired
-     - Time
+     - Time before
+     - Time after
      - Result
    * - link
      - two faults, safety and deadlock
      - 40,848,132
      - 149,204,118
-     - 273 s
+     - 118 s
+     - 124 s
      - no error
    * - link_progress
      - one fault, safety, deadlock and liveness
      - 2,986,967
      - 9,354,611
-     - 55 s
+     - 38 s
+     - 38 s
+     - no error
+   * - link_heard
+     - two faults, one packet, answered field, wait and far_known, safety, deadlock and both heard properties
+     - 18,418,327
+     - 75,904,187
+     - new
+     - 59 s
      - no error
    * - pipeline
      - safety, deadlock and liveness, first-word start, 4-word window in a 6-word buffer
      - 273,168
      - 7,524,864
-     - 158 s
+     - 110 s
+     - 105 s
      - no error
+
+The answered field raises the one-fault run at five packets from 2,986,967 to 16,674,820 states, 49 s on four threads without the liveness pass and 222 s with it under a load of about 11. We did not run two faults at five packets, which at that ratio would be near 230 million states. With one packet there are still two bursts to cut and replay, and the states of scenarios 10 and 11 need no fault at all, so link_heard reaches both. We also ran link_heard once with three faults, outside ``make model``, so that three renewals in a row can be lost: 56,779,588 states, 287,101,858 rules fired, 224 s on four threads under a load of about 3, no error. It is close to the limit and stays out of ``make model``, and it has not been repeated with the flag.
+
+The runs with EXACT_WAIT stay out of ``make model`` as well. With the flag, two faults and one packet it passed with 44,429,934 states and 171,597,899 rules fired in 189 s on four threads under a load of about 9. With four faults it ran for 2,000 s on two threads and was stopped by the time limit after about 201 million states and 488 million rules fired, with no error so far, so the exact guard is not checked in full beyond two faults.
 
 The pipeline model before these changes (a burst counted at its last word, no limit apart from a 4-word buffer) had 201,600 states and 5,861,376 rules fired. With one thread the changed model took 218 s for the same counts.
 
@@ -252,8 +301,22 @@ Two more configurations of the changed pipeline model ran once with ``run_model.
    * - copy_stall
      - the copy may pause between the words of a burst (COPY_STALLS)
      - data word read from a free location, here a word not yet written
+   * - heard_equal
+     - heard taken whenever the answered field equals the current number, without the transition rule but with the wait (sizes of link_heard)
+     - heard only after a word of the current request was honoured
+   * - heard_kept
+     - heard not cleared at a new request (sizes of link_heard)
+     - heard only after a word of the current request was honoured
+   * - heard_unguarded
+     - heard taken without the wait after the request three back (sizes of link_heard)
+     - heard only after a word of the current request was honoured
+   * - far_unknown
+     - heard taken without far_known, with EXACT_WAIT (sizes of link_heard)
+     - heard only after a word of the current request was honoured
 
-All fifteen were reported (``THREADS=2 TIME_LIMIT=600 make -C formal/murphi model-broken`` on the same commit, 325 s in all). hold_all_progress took 151 s and no_resume_request 55 s, and every other copy less than 12 s. The three new copies fail within 40 to 606 states: window_buffer and window_length admit bursts of 1, 2 and 2 words, five words against the limit of 4, and copy_stall starts a two-word burst at its first word while the copy pauses, so the second word is read before it is written.
+With far_known in the model all nineteen were reported, in about 450 s on four threads under a load of 20 to 28 from other work (no_resume_request 69 s, hold_all_progress 123 s). Before that, all eighteen were reported, in 232 s on four threads against 201 s for the fifteen on the files of commit 998db37, one run after the other under a load of about 2 (325 s on two threads on commit f55e019). hold_all_progress took 106 s and no_resume_request 35 s, and every other copy 7 s or less. A parallel search reaches its first error at a different point in every run, so the state counts of the broken copies vary between runs. The pipeline copies fail within a few hundred states: window_buffer and window_length admit bursts of 1, 2 and 2 words, five words against the limit of 4, and copy_stall starts a two-word burst at its first word while the copy pauses, so the second word is read before it is written.
+
+In four runs heard_equal failed within 3,397 to 16,875 states, in the state of scenario 10, which needs no fault, so its sizes need no change from those of link_heard. The wait does not stop it there, because the unchanged answer carries the number set at a clear and answers no request. With one thread and no fault it fails at 987 states. heard_kept failed within 748 to 4,017 states: heard is set for request 1, and a time-out makes request 2 while heard stays set. heard_unguarded failed within 8,464 to 15,407 states, and with one thread and no fault at 2,662 states, in the state of scenario 11. far_unknown fails in the state of scenario 12, which needs two losses of alignment. In two runs it failed within 1,408,269 and 1,540,594 states (9 s and 4 s), and within 1,911,474 and 2,862,321 states with three and four faults. With one fault it passes (5,682,868 states).
 
 An earlier two-thread run of the same message model took 363 s for the two-fault check on a busier machine, so on two threads that check sits near the 300 s limit of ``make model``, which is set for four. Copy no_abort reports either "packet start while a packet is open" (this run) or the splice, because the search order of a parallel run decides which of the two errors of that copy is found first.
 
@@ -342,6 +405,18 @@ The plan left the decisions below open. The models pass with all of them, and th
    * - receive side never waits for room to answer
      - Retransmission, Acks
      - coupled_queues
+   * - answered field carries the transmitter's recorded number, 0 after a clear, and the word with a new number follows the honour
+     - Retransmission, Transmitter; Acks
+     - link_heard
+   * - heard taken from a change of the answered field to the current number, only from good retransmit words with both restart flags clear after resuming, cleared at every new request and at a clear
+     - Retransmission, Receiver; Move back, Replay watch
+     - scenario 10, heard_equal, heard_kept
+   * - heard taken only once the answer time has passed since the request three back, kept field updated during the wait
+     - Retransmission, Receiver; Move back, Replay watch
+     - scenario 11, heard_unguarded
+   * - heard only when the kept field comes from a retransmit word taken with no receive error, gap or unaligned cycle since (far_known), a clear sets the flag
+     - Retransmission, Receiver; Move back, Replay watch
+     - scenario 12, far_unknown (with EXACT_WAIT)
 
 Counterexample scenarios
 ------------------------
@@ -441,3 +516,38 @@ Scenario 9: descriptor held over a stall
 3. When tx_ready rises the pointer starts burst 0 from the register, which was never read after the descriptor was written.
 
 Test: hold tx_ready low (a full TX CDC FIFO) while new bursts are written and while requests arrive, then release it. Every starting control word must match its burst.
+
+Scenario 10: an unchanged answer taken as heard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. After the handshake both ends hold request number 0. B resumes and requests with number 1. A sends a retransmit word that carries answered number 0, and this word waits on the link.
+2. A honours request 1, an empty replay.
+3. B's time-out renews the request three times, with numbers 2, 3 and 0, and A honours each of them.
+4. A's old word now arrives with answered number 0, which equals B's current number. A plain comparison takes request 0 as heard, although A has not received it. With the transition rule B's kept field is already 0, so heard stays clear.
+
+On the link the same state follows three lost renewals. A has recorded number c, B's renewals c + 1 to c + 3 are lost, B's next number is c again, and every word from A carries c. A takes B's request c as a repeat and never replays for it.
+
+Test: on an idle link after a receive error, let the far-end model drop three consecutive renewals of the line card's request, during a move back. The line card must not take the fourth renewal as heard from the far end's unchanged answered number, so the replay watch must keep running until the far end honours the next renewal or burst E is accepted.
+
+Scenario 11: an older answer after the number came round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. B requests with number 1, and A honours it. A's next retransmit word carries answered number 1 and waits on the link. B's kept field is still 0.
+2. B makes four new requests, 2, 3, 0 and 1, before that word arrives. A honours 2, 3 and 0.
+3. The word arrives. Its answered number 1 equals B's current number and differs from the kept field, so without the wait B takes its current request as heard. A has recorded 0 and has not yet received the new request 1, and when it does, it replays for it.
+
+With the wait, the word is an answer to the request four back and only updates the kept field. When A honours the new request 1, its words carry 1, which the kept field already holds, so heard stays clear for that request and the replay watch ends by its other conditions. The model reaches the state with no fault, by time-outs while the word waits, or with two losses and returns of lock. On the link the four new numbers need receive errors while accepting, or short alignment losses, within about one answer time of A's honour, because the time-out and a relock are far slower.
+
+Test: right after the far end honours a request of the line card, corrupt four idle or retransmit control words of the downstream direction, each after an accepted burst, before the far end's first retransmit word after the honour arrives, during a move back. The line card must not take the last request as heard from that word, and the replay watch must not end before the far end's replay for the last request has arrived or the watch's time has run out.
+
+Scenario 12: an old answer after an outage of both directions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. After the handshake B's kept field is 0. B requests with number 1, and A honours it. B's time-out makes request 2, and B loses alignment before any answer arrives.
+2. A honours 2. B's time-out makes request 3, which A honours and records. B drops every word that carries these numbers.
+3. B makes request 0 by its time-out and request 1 at the return of alignment. It then accepts the burst that A replays, which ends the request, and a second loss of alignment makes request 2. None of these three requests reaches A, which goes on sending 3.
+4. Alignment returns and makes request 3 again. A's word that now arrives was sent after A had taken everything that B sent before request 0, the request three back, so the wait does not hold it back. It carries 3 and the kept field holds 0, so without far_known B takes request 3 as heard. A has not received it and will take it as a repeat.
+
+With the flag, the first word after the return of alignment only sets the kept field to 3, and heard waits for A's answer to a later request. The model with its usual guard does not reach this state, because it counts A's late words as older answers. It fails with EXACT_WAIT only.
+
+Test: during a move back, hold the line card's alignment down for longer than the request time-out, drop every upstream retransmit word in the far-end model meanwhile, and restore alignment when the line card's request number equals the number that the far end recorded. The line card must not take the first retransmit word after the return of alignment as heard, and the replay watch must keep running until the far end honours a later request or burst E is accepted.

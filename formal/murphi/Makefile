@@ -4,19 +4,27 @@ RUN := $(HERE)/run_model.sh
 LINK := $(HERE)/retransmit_link.m
 PIPELINE := $(HERE)/replay_pipeline.m
 
-.PHONY: model model-broken link link-progress pipeline \
+.PHONY: model model-broken link link-progress link-heard pipeline \
         broken-window broken-drain broken-abort broken-cut broken-resume \
         broken-time-out broken-coupling broken-seen broken-overtake broken-reread \
-        broken-hold broken-hold-progress broken-window-buffer broken-window-length broken-copy-stall
+        broken-hold broken-hold-progress broken-window-buffer broken-window-length broken-copy-stall \
+        broken-heard-equal broken-heard-kept broken-heard-unguarded broken-far-unknown
 
 # MODELS
-model: link link-progress pipeline
+model: link link-progress link-heard pipeline
 
 link:
 	$(RUN) $(LINK) $(BUILD) link expect-pass
 
 link-progress:
 	$(RUN) $(LINK) $(BUILD) link_progress expect-pass FAULTS=1 PROGRESS=true
+
+# The answered field multiplies the states by about six, so its checks run with
+# one packet.
+HEARD := ANSWERED=true PACKETS=1
+
+link-heard:
+	$(RUN) $(LINK) $(BUILD) link_heard expect-pass $(HEARD)
 
 pipeline:
 	$(RUN) $(PIPELINE) $(BUILD) pipeline expect-pass
@@ -25,7 +33,8 @@ pipeline:
 model-broken: broken-window broken-drain broken-abort broken-cut broken-resume \
               broken-time-out broken-coupling broken-seen broken-overtake broken-reread \
               broken-hold broken-hold-progress broken-window-buffer broken-window-length \
-              broken-copy-stall
+              broken-copy-stall broken-heard-equal broken-heard-kept broken-heard-unguarded \
+              broken-far-unknown
 
 broken-window:
 	$(RUN) $(LINK) $(BUILD)/broken window_half expect-error WINDOW=4
@@ -50,6 +59,24 @@ broken-resume:
 broken-time-out:
 	$(RUN) $(LINK) $(BUILD)/broken no_time_out expect-error FAULTS=1 PROGRESS=true \
 	  's/^  rx_requesting & RxResumed() & rx_request_sent$$/  false/'
+
+broken-heard-equal:
+	$(RUN) $(LINK) $(BUILD)/broken heard_equal expect-error $(HEARD) \
+	  's/^  if rx_far_known & w.answered = rx_number & rx_last_answered != rx_number then$$/  if w.answered = rx_number then/'
+
+broken-heard-kept:
+	$(RUN) $(LINK) $(BUILD)/broken heard_kept expect-error $(HEARD) \
+	  '/^procedure Request()/,/^end;/s/^  rx_heard := false;$$//'
+
+broken-heard-unguarded:
+	$(RUN) $(LINK) $(BUILD)/broken heard_unguarded expect-error $(HEARD) \
+	  's/^    if AnswerTimePassed(w) then$$/    if true then/'
+
+# The usual guard also blocks late copies of an old answer, so only the
+# exact wait lets this copy fail.
+broken-far-unknown:
+	$(RUN) $(LINK) $(BUILD)/broken far_unknown expect-error $(HEARD) EXACT_WAIT=true \
+	  's/^  if rx_far_known & w.answered = rx_number & rx_last_answered != rx_number then$$/  if w.answered = rx_number \& rx_last_answered != rx_number then/'
 
 broken-coupling:
 	$(RUN) $(LINK) $(BUILD)/broken coupled_queues expect-error FAULTS=1 \

@@ -9,10 +9,14 @@ const
   REVERSE_DEPTH: 2;       -- retransmit words in flight back
   FAULTS: 2;              -- faults of any kind in one run
   PROGRESS: false;        -- the liveness pass is affordable only at one fault
+  ANSWERED: false;        -- answered field and heard, which multiply the states by about six
+  EXACT_WAIT: false;      -- guard only the words that the answer time covers
+  OLD_AGE: 4;             -- requests made since a word sent before the request three back
 
 type
   seq_t: 0..SEQ_SPACE - 1;
   number_t: 0..3;
+  age_t: 0..OLD_AGE;
   burst_t: 0..2 * PACKETS - 1;
   source_t: 0..2 * PACKETS;
   packet_t: 0..PACKETS - 1;
@@ -24,6 +28,7 @@ type
   stage_t: enum { STAGE_BETWEEN, STAGE_OPENED, STAGE_ABANDONED };
   words_t: 0..BURST_WORDS;
   framing_t: enum { FRAME_IDLE, FRAME_BURST, FRAME_LOST };
+  record_t: enum { RECORD_CLEARED, RECORD_CURRENT, RECORD_OLDER };
 
   forward_word_t: record
     kind: word_kind_t;
@@ -34,6 +39,11 @@ type
     burst: burst_t;         -- CONTROL that starts a burst, ghost identity
     restart: boolean;       -- RETRANSMIT
     restart_ack: boolean;   -- RETRANSMIT
+    answered: number_t;     -- RETRANSMIT, last request number honoured
+    answers: record_t;      -- RETRANSMIT, ghost, request that answered was recorded from
+    unanswered_age: age_t;  -- RETRANSMIT with EXACT_WAIT, ghost, age of the oldest reverse word not yet answered
+    before_current: boolean;  -- RETRANSMIT with EXACT_WAIT, ghost, sent before the far end took the last copy of the current request
+    after_honour: boolean;  -- CONTROL that starts a burst, ghost, sent after the current request was honoured
     after_reset: boolean;   -- ghost, sent after the transmitter's last reset
     echoes_reset: boolean;  -- ghost, sent after the transmitter heard the receiver's last reset
   end;
@@ -42,6 +52,8 @@ type
     ack: seq_t;
     request: boolean;
     number: number_t;       -- with request
+    current: boolean;       -- with request, ghost, sent after the current request was made
+    age: age_t;             -- with EXACT_WAIT, ghost, requests made since it was sent
     restart: boolean;
     restart_ack: boolean;
     after_reset: boolean;   -- ghost, sent after the receiver's last reset
@@ -63,6 +75,10 @@ var
   tx_sent: words_t;         -- data words of the open burst already sent
   tx_source: source_t;
   tx_heard_reset: boolean;  -- ghost, took a word sent after the receiver's last reset
+  tx_recorded_from: record_t;  -- ghost, request that tx_honoured was recorded from
+  tx_answer_due: boolean;   -- ghost, took a reverse word and sent no retransmit word since
+  tx_answer_age: age_t;     -- ghost, while tx_answer_due, age of the oldest word taken
+  tx_answer_current: boolean;  -- ghost, while tx_answer_due, took a word of the current request
 
   -- RECEIVER END
   rx_initiator: initiator_t;
@@ -76,6 +92,9 @@ var
   rx_requesting: boolean;
   rx_number: number_t;
   rx_request_sent: boolean;  -- the current request has left in a retransmit word
+  rx_heard: boolean;        -- the far end has answered the current request
+  rx_last_answered: number_t;  -- answered field of the last retransmit word taken
+  rx_far_known: boolean;    -- no receive error or lost lock since that word
   rx_packet_open: boolean;
   rx_packet: packet_t;      -- while a packet is open, ghost
   rx_heard_reset: boolean;  -- ghost, took a word sent after the transmitter's last reset
@@ -90,6 +109,7 @@ var
   delivered_floor: floor_t;
   counted: array [packet_t] of boolean;
   faults: 0..FAULTS;
+  request_honoured: boolean;  -- ghost, a word sent after the current request was honoured
 
 -- SEQUENCE ARITHMETIC
 
@@ -183,6 +203,29 @@ begin
   forward[forward_count] := w;
   forward[forward_count].after_reset := true;
   forward[forward_count].echoes_reset := tx_heard_reset;
+  if ANSWERED & w.kind = CONTROL & w.starts then
+    forward[forward_count].after_honour := request_honoured;
+  end;
+  if ANSWERED & w.kind = RETRANSMIT then
+    forward[forward_count].answers := tx_recorded_from;
+  end;
+  if EXACT_WAIT & w.kind = RETRANSMIT then
+    forward[forward_count].unanswered_age := 0;
+    if tx_answer_due then
+      forward[forward_count].unanswered_age := tx_answer_age;
+    end;
+    if reverse_count > 0 & reverse[0].age > forward[forward_count].unanswered_age then
+      forward[forward_count].unanswered_age := reverse[0].age;
+    end;
+    forward[forward_count].before_current :=
+      tx_answer_current
+      | exists i: 0..REVERSE_DEPTH - 1 do
+          i < reverse_count & reverse[i].request & reverse[i].age = 0
+        end;
+    tx_answer_due := false;
+    tx_answer_age := 0;
+    tx_answer_current := false;
+  end;
   forward_count := forward_count + 1;
 end;
 
@@ -200,6 +243,19 @@ begin
   reverse[reverse_count] := w;
   reverse[reverse_count].after_reset := true;
   reverse[reverse_count].echoes_reset := rx_heard_reset;
+  if ANSWERED & w.request then
+    reverse[reverse_count].current := true;
+  end;
+  if EXACT_WAIT then
+    reverse[reverse_count].age := 0;
+  end;
+  if EXACT_WAIT & w.request then
+    for i := 0 to FORWARD_DEPTH - 1 do
+      if i < forward_count & forward[i].kind = RETRANSMIT then
+        forward[i].before_current := true;
+      end;
+    end;
+  end;
   reverse_count := reverse_count + 1;
 end;
 
@@ -247,6 +303,7 @@ begin
   tx_pointer := 0;
   tx_hold := false;
   tx_honoured := 0;
+  tx_recorded_from := RECORD_CLEARED;
 end;
 
 procedure Honour(n: seq_t);
@@ -291,6 +348,12 @@ begin
     if w.request & w.number != tx_honoured then
       tx_honoured := w.number;
       Honour(w.ack);
+      if ANSWERED & w.current then
+        request_honoured := true;
+        tx_recorded_from := RECORD_CURRENT;
+      elsif ANSWERED then
+        tx_recorded_from := RECORD_OLDER;
+      end;
     end;
   end;
 end;
@@ -363,6 +426,11 @@ begin
   w.crc_good := true;
   w.restart := tx_initiator = INIT_RAISED | tx_initiator = INIT_DRAINING;
   w.restart_ack := tx_restart_ack;
+  if ANSWERED then
+    w.answered := tx_honoured;
+  else
+    w.answered := 0;
+  end;
   return w;
 end;
 
@@ -374,7 +442,8 @@ begin
        & forward[forward_count - 1].kind = RETRANSMIT
        & forward[forward_count - 1].crc_good
        & forward[forward_count - 1].restart = w.restart
-       & forward[forward_count - 1].restart_ack = w.restart_ack;
+       & forward[forward_count - 1].restart_ack = w.restart_ack
+       & forward[forward_count - 1].answered = w.answered;
 end;
 
 rule "transmitter retransmit word"
@@ -394,6 +463,13 @@ begin
   RemoveReverse(0);
   if w.after_reset then
     tx_heard_reset := true;
+  end;
+  if EXACT_WAIT & !tx_answer_due then
+    tx_answer_due := true;
+    tx_answer_age := w.age;
+  end;
+  if EXACT_WAIT & w.request & w.age = 0 then
+    tx_answer_current := true;
   end;
   TakeReverse(w);
 end;
@@ -438,15 +514,69 @@ end;
 
 -- RECEIVER
 
+-- Words already sent belong to the request before.
+procedure ForgetRequest();
+begin
+  request_honoured := false;
+  for i := 0 to REVERSE_DEPTH - 1 do
+    if i < reverse_count & reverse[i].request then
+      reverse[i].current := false;
+    end;
+  end;
+  for i := 0 to FORWARD_DEPTH - 1 do
+    if i < forward_count & forward[i].kind = CONTROL & forward[i].starts then
+      forward[i].after_honour := false;
+    end;
+    if i < forward_count & forward[i].kind = RETRANSMIT
+       & forward[i].answers = RECORD_CURRENT then
+      forward[i].answers := RECORD_OLDER;
+    end;
+  end;
+  if tx_recorded_from = RECORD_CURRENT then
+    tx_recorded_from := RECORD_OLDER;
+  end;
+end;
+
+procedure AgeWords();
+begin
+  for i := 0 to REVERSE_DEPTH - 1 do
+    if i < reverse_count & reverse[i].age < OLD_AGE then
+      reverse[i].age := reverse[i].age + 1;
+    end;
+  end;
+  for i := 0 to FORWARD_DEPTH - 1 do
+    if i < forward_count & forward[i].kind = RETRANSMIT then
+      if forward[i].unanswered_age < OLD_AGE then
+        forward[i].unanswered_age := forward[i].unanswered_age + 1;
+      end;
+      forward[i].before_current := false;
+    end;
+  end;
+  if tx_answer_due & tx_answer_age < OLD_AGE then
+    tx_answer_age := tx_answer_age + 1;
+  end;
+  tx_answer_current := false;
+end;
+
 procedure Request();
 begin
   rx_requesting := true;
   rx_number := (rx_number + 1) % 4;
   rx_request_sent := false;
+  rx_heard := false;
+  if ANSWERED then
+    ForgetRequest();
+  end;
+  if EXACT_WAIT then
+    AgeWords();
+  end;
 end;
 
 procedure ReceiveError();
 begin
+  if ANSWERED then
+    rx_far_known := false;
+  end;
   if RxResumed() & !rx_requesting then
     Request();
   end;
@@ -465,6 +595,12 @@ begin
   rx_requesting := false;
   rx_request_sent := false;
   rx_number := 0;
+  rx_heard := false;
+  rx_last_answered := 0;
+  rx_far_known := true;
+  if ANSWERED then
+    ForgetRequest();
+  end;
   if rx_packet_open then
     Count(rx_packet);
     rx_packet_open := false;
@@ -568,6 +704,49 @@ begin
   end;
 end;
 
+-- Every retransmit word that carries a number recorded from a request word
+-- counts as an answer to that word, also one sent long after the honour. The
+-- timer covers only those sent before the far end could hear a later request,
+-- and EXACT_WAIT counts only those. That wide guard hides the case that
+-- rx_far_known closes, which EXACT_WAIT shows.
+function OlderAnswer(w: forward_word_t): boolean;
+begin
+  return w.kind = RETRANSMIT & w.answers = RECORD_OLDER & w.answered = rx_number
+       & (EXACT_WAIT -> w.unanswered_age = OLD_AGE);
+end;
+
+-- The line card takes no answer as heard until the answer time has passed
+-- since it made the request three back. The model has no time and uses the
+-- bound that this wait gives instead: no request word of an older request
+-- with the current number, which is at least four requests old, and no
+-- answer to one is still on a link.
+function AnswerTimePassed(w: forward_word_t): boolean;
+begin
+  return !OlderAnswer(w)
+       & forall i: 0..FORWARD_DEPTH - 1 do
+           i < forward_count -> !OlderAnswer(forward[i])
+         end
+       & forall i: 0..REVERSE_DEPTH - 1 do
+           i < reverse_count & reverse[i].request
+           -> reverse[i].current | reverse[i].number != rx_number
+         end;
+end;
+
+-- After three lost renewals the far end's answered number equals the
+-- current one although it never heard this request, so only a change to the
+-- current number counts. The kept field is a baseline only if no word was
+-- missed since it was taken.
+procedure TakeAnswered(w: forward_word_t);
+begin
+  if rx_far_known & w.answered = rx_number & rx_last_answered != rx_number then
+    if AnswerTimePassed(w) then
+      rx_heard := true;
+    end;
+  end;
+  rx_last_answered := w.answered;
+  rx_far_known := true;
+end;
+
 procedure TakeHandshake(w: forward_word_t);
 var resumed: boolean;
 begin
@@ -633,6 +812,9 @@ begin
     else
       assert rx_framing != FRAME_BURST "retransmit word inside a burst";
       rx_framing := FRAME_IDLE;
+      if ANSWERED & RxResumed() & !w.restart & !w.restart_ack then
+        TakeAnswered(w);
+      end;
       TakeHandshake(w);
     end;
   end;
@@ -675,12 +857,17 @@ begin
 end;
 
 -- The time-out is at least one round trip, so it runs only once every copy
--- of the request already sent has reached the transmitter or been lost.
+-- of the request already sent has reached the transmitter or been lost, and
+-- with EXACT_WAIT once every answer sent before that has arrived too.
 rule "receiver request time-out"
   rx_requesting & RxResumed() & rx_request_sent
   & forall i: 0..REVERSE_DEPTH - 1 do
       i < reverse_count -> !(reverse[i].request & reverse[i].number = rx_number)
     end
+  & (EXACT_WAIT
+     -> forall i: 0..FORWARD_DEPTH - 1 do
+          i < forward_count & forward[i].kind = RETRANSMIT -> !forward[i].before_current
+        end)
 ==>
 begin
   Request();
@@ -700,6 +887,9 @@ rule "receiver regains lock"
 ==>
 begin
   rx_locked := true;
+  if ANSWERED then
+    rx_far_known := false;
+  end;
   rx_framing := FRAME_LOST;
   CloseBurst();
   if RxResumed() then
@@ -773,6 +963,10 @@ begin
   undefine tx_open;
   undefine tx_sent;
   tx_source := 0;
+  tx_recorded_from := RECORD_CLEARED;
+  tx_answer_due := false;
+  tx_answer_age := 0;
+  tx_answer_current := false;
 
   rx_initiator := INIT_RAISED;
   rx_restart_ack := false;
@@ -784,6 +978,9 @@ begin
   rx_requesting := false;
   rx_request_sent := false;
   rx_number := 0;
+  rx_heard := false;
+  rx_last_answered := 0;
+  rx_far_known := true;
   rx_packet_open := false;
   undefine rx_packet;
 
@@ -797,6 +994,7 @@ begin
     counted[p] := false;
   end;
   faults := 0;
+  request_honoured := false;
 end;
 
 -- PROPERTIES
@@ -806,6 +1004,18 @@ invariant "window within its limit"
 
 invariant "transmit pointer inside the window"
   InWindow(tx_pointer);
+
+invariant "heard only after a word of the current request was honoured"
+  rx_heard -> request_honoured;
+
+-- The forward link keeps its order, so every word sent before the answer
+-- has arrived or been lost once the answer is taken.
+invariant "no burst sent before the honour arrives after heard"
+  rx_heard
+  -> forall i: 0..FORWARD_DEPTH - 1 do
+       i < forward_count & forward[i].kind = CONTROL & forward[i].starts
+       -> forward[i].after_honour
+     end;
 
 liveness "traffic completes once faults stop"
   !PROGRESS

@@ -30,8 +30,8 @@ Outside CI:
 | `python3 tb/run_tests.py --binary build/tb/obj/tb_top --list tests/cases/tb/gaps.txt --logs build/tb/gaps --jobs 3` | the shipping tests that are too long for CI: POOL_SIZE, each PLL stop, a chained move, a far-end return |
 | `make mutants-retx` | the planted retransmit bugs of tests/mutants/retx_table.csv, each of which its own test must catch, and the listed misses of retx_missed.csv, which must still pass |
 | `make -f tb/tb.mk tb-upgrade-ci TB_REPLAY_WORDS=1536` | the upgrade CI set on the deepened window (a 1,127-word limit in a 1,536-word buffer), built into build/tb_upgrade_1536; `tb-upgrade-window` runs the window-depth tests of tests/cases/tb/upgrade_window.txt. `+far_window=1024` or `1127` sets the far-end model's window, which the model advertises with the deep-window bit (tb/README.rst) |
-| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur; 8 min 25 s on 2 threads on commit f55e019, each check under its 300 s limit) |
-| `make -C formal/murphi model-broken` | the fifteen broken model variants, each of which must be reported |
+| `make model` | both Murphi models of the retransmit protocol (needs the Debian package rumur): link, link_progress, link_heard and pipeline passed in 128, 40, 61 and 108 s on 4 threads with the model files of this README's commit, beside a release run; each check must finish within 300 s, which link and pipeline overran in some runs beside other work at normal priority |
+| `make -C formal/murphi model-broken` | the nineteen broken model variants, each of which must be reported |
 | `make stats` | the link model's error and recovery statistics into doc/model_results.rst, at the present one-way path of 1.775 us and at the longer backplane's 2.315 us with the 1,127-word window (25 min 39 s on 2 threads with the tool of commit 5cd9fbf; STATS_ARGS takes other values) |
 | `make shipping-frozen`, `make freeze-selftest` | the digest of the shipping image's elaborated logic and pin constraints (flow/logic_print.sh) against the committed freeze file flow/shipping_freeze.txt, which flow/freeze_write.sh writes from a commit and which names that commit and the yosys version; no tag is needed. It fails while no freeze file is committed. The self-test (in CI) passes an unchanged small case and fails a changed constraint, a changed cell, a freeze file from another yosys version and a missing freeze file |
 | `make generated` | the generated CRC files against their generators (in CI), with a changed copy that must fail |
@@ -59,38 +59,38 @@ Build results go to `build/`, which is not committed. Every result can be rebuil
 
 ## Status
 
-The status figures come from run 57 (runs/57-release-answered-number.md): the eight routes on a clean checkout of commit 41dd16d and `make release` on a clean checkout of commit 9e52629 in the same build folder, which kept the routes by their stamps, since only the testbench and its documents changed in between. The RTL holds the mends of design review rows 67 to 69, 72 to 78, 82 and 84 (fallback and move back), and this README's commit has that RTL. Run 57 is not a release: no run of either image meets every clock, so the release rule is not met and the shipping image is not frozen. The shipping image digest (flow/logic_print.sh) is dfb09d02..., as in release 1.2, since the mends change only logic of the upgrade image. This FPGA flow has no ECO scripts or patches, so none are kept. Release 1.2 is run 52 on commit 0dabf6e, release 1.1 run 49 on commit 1e6a02a and release 1.0 run 36 on commit c80bbf9. Figures of rows not from run 57 name their own run.
+The status figures come from run 58 (runs/58-release-answer-baseline.md): the eight routes on a clean checkout of commit 1fe8e0b and `make release` on a clean checkout of commit b82a5d1 in the same build folder, which kept the routes by their stamps, since only documents changed in between. The RTL holds the mends of design review rows 67 to 69, 72 to 78, 82 and 84 (fallback and move back), and this README's commit has that RTL. Run 58 is not a release: no run of either image meets every clock, so the release rule is not met and the shipping image is not frozen. The shipping image digest (flow/logic_print.sh) is dfb09d02..., as in release 1.2, since the mends change only logic of the upgrade image. This FPGA flow has no ECO scripts or patches, so none are kept. Release 1.2 is run 52 on commit 0dabf6e, release 1.1 run 49 on commit 1e6a02a and release 1.0 run 36 on commit c80bbf9. Figures of rows not from run 58 name their own run.
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | run 57's `make test` (commit 9e52629): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. `.ci/run` on a clean checkout of commit f0a58a7 (the code of this README's commit) passed in 15 min 28 s beside a model-checking run, with the same 53 of 54 shipping runs and the listed miss, the upgrade CI set 36 of 36 and the 7 planted bugs caught |
-| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17, 46, 49, 50 and 53 | the upgrade CI set (36 tests) passes 36 of 36 in run 57's `make test`; run 57's coverage build ran upgrade_full.txt (87 tests) at the 1,024-word window: 85 pass, test_rt_backlog_mixed_frames and test_rt_ack_unsent failing (known issue 46). On the RTL of commit 41dd16d upgrade_window.txt at the 1,536-word window passed 27 of 28, test_rt_skid_worst_flight failing (known issue 50) |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | run 58's `make test` (commit b82a5d1): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. `.ci/run` on a clean checkout of commit f0a58a7 (the code of this README's commit) passed in 15 min 28 s beside a model-checking run, with the same 53 of 54 shipping runs and the listed miss, the upgrade CI set 36 of 36 and the 7 planted bugs caught |
+| Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17, 46, 49, 50 and 53 | the upgrade CI set (36 tests) passes 36 of 36 in run 58's `make test`; run 58's coverage build ran upgrade_full.txt (87 tests) at the 1,024-word window: 85 pass, test_rt_backlog_mixed_frames and test_rt_ack_unsent failing (known issue 46). On the RTL of commit 1fe8e0b upgrade_window.txt at the 1,536-word window passed 27 of 28, test_rt_skid_worst_flight failing (known issue 50) |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
-| Link faults and the crossing bound found after release 1.1 (design review rows 62 to 66) | met in simulation and on every run of run 57 | each row's tests failed on commit eaf55bc and pass in run 57's `make test`; the routed crossing check passes on all eight runs of run 57 |
-| Fallback and move back (design review rows 67 to 69, 72 to 78, 82 and 84) | met in simulation, routed in run 57 | test_rt_fallback_unheard, test_rt_fallback_replay, test_rt_move_fallback_hold and test_rt_move_unheard_request failed on commit 9de197e and pass; test_rt_reset_far_fallback and test_rt_fallback_retrain failed on the RTL of commit fe49bed and pass; test_rt_move_far_realign, test_rt_move_unseen_burst and test_rt_move_damaged_duplicate (rows 77 and 78 and the unheard request after a loss of alignment) failed on commit eab8e0c at both window depths and two seeds each (12 of 12) and pass on commit 5a0b039 (12 of 12); test_rt_move_unheard_opening and test_rt_move_unheard_realign (row 84, a far end that discards since its resume and hears nothing) failed on commit 998db37 at both window depths and four seeds each (16 of 16) and pass on commit 41dd16d (16 of 16); all are in run 57's upgrade CI set (tb/README.rst). Row 82 has no test, nor has row 84's guard against a request number that comes round early. Rows 70, 79 to 81 and 83 are open (known issue 53) |
-| 150 MHz receive lane clocks | not met | run 57: rxa_clk 136.4 to 152.7 MHz, rxb_clk 136.1 to 158.6 MHz, both met on no run; committed seeds: shipping 2 at 151.4 and 145.2, upgrade 3 at 152.4 and 143.5 |
-| 150 MHz transmit lane clocks | met on seven of eight runs | run 57: txa_clk 162.5 to 179.6 MHz, txb_clk 141.8 (upgrade seed 2) to 188.0 MHz |
-| 90 MHz core clock, both images | shipping met on seeds 1, 2 and 4, upgrade not | run 57: shipping 86.3 to 99.5 MHz (99.5 on the committed seed 2), upgrade 76.8 to 84.5 MHz (79.5 on the committed seed 3) |
-| 125 MHz RGMII and 50 MHz management clocks | not met on three of eight runs | run 57: gtx_clk 117.6 to 140.9 MHz, missed on upgrade seeds 2 and 3; mgmt_clk 86.0 to 98.0 MHz; the lowest rgmii_rxc 100.5 (upgrade seed 2, rgmii_rxc[3], known issue 51) to 147.3 MHz, missed on upgrade seeds 2 and 4 |
-| Both images routed at full size on every seed | met | run 57: all eight runs converged, the upgrade image on its 1,536-word buffer |
-| Release rule (every clock and hold on the committed seed and one other) | not met | run 57: no run is clean; the committed shipping seed 2 misses only rxb_clk (145.2 MHz) |
-| EBRs placed before placement, kept by the placer | met | run 57: every EBR check passed; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
-| Hold | met where analysed | run 57 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
-| Routed clock-crossing delays within the smaller of the launch and capture periods, each reset's routed spread under one period | met on every run | run 57: worst crossing 7.24 ns of 8.00 into core_clk (upgrade seed 3), worst reset spread 6.90 ns of 11.11 (queue.control_rst, upgrade seed 1); both checks have self-tests that fail on a known-bad case |
+| Link faults and the crossing bound found after release 1.1 (design review rows 62 to 66) | met in simulation and on every run of run 58 | each row's tests failed on commit eaf55bc and pass in run 58's `make test`; the routed crossing check passes on all eight runs of run 58 |
+| Fallback and move back (design review rows 67 to 69, 72 to 78, 82 and 84) | met in simulation, routed in run 58 | test_rt_fallback_unheard, test_rt_fallback_replay, test_rt_move_fallback_hold and test_rt_move_unheard_request failed on commit 9de197e and pass; test_rt_reset_far_fallback and test_rt_fallback_retrain failed on the RTL of commit fe49bed and pass; test_rt_move_far_realign, test_rt_move_unseen_burst and test_rt_move_damaged_duplicate (rows 77 and 78 and the unheard request after a loss of alignment) failed on commit eab8e0c at both window depths and two seeds each (12 of 12) and pass on commit 5a0b039 (12 of 12); test_rt_move_unheard_opening and test_rt_move_unheard_realign (row 84, a far end that discards since its resume and hears nothing) failed on commit 998db37 at both window depths and four seeds each (16 of 16) and pass on commit 1fe8e0b (16 of 16); all are in run 58's upgrade CI set (tb/README.rst). Row 82 has no test, nor have row 84's guard against a request number that comes round early and its rule that a change counts only between two words with nothing lost between them. Rows 70, 79 to 81 and 83 are open (known issue 53) |
+| 150 MHz receive lane clocks | not met | run 58: rxa_clk 136.4 to 159.9 MHz, rxb_clk 129.9 to 158.6 MHz, both met on no run; committed seeds: shipping 2 at 151.4 and 145.2, upgrade 3 at 159.9 and 140.4 |
+| 150 MHz transmit lane clocks | met on seven of eight runs | run 58: txa_clk 164.6 to 183.8 MHz, txb_clk 138.3 (upgrade seed 2) to 188.0 MHz |
+| 90 MHz core clock, both images | shipping met on seeds 1, 2 and 4, upgrade not | run 58: shipping 86.3 to 99.5 MHz (99.5 on the committed seed 2), upgrade 78.1 to 88.1 MHz (78.1 on the committed seed 3) |
+| 125 MHz RGMII and 50 MHz management clocks | not met on three of eight runs | run 58: gtx_clk 122.1 to 140.9 MHz, missed on upgrade seeds 3 and 4; mgmt_clk 86.0 to 98.0 MHz; the lowest rgmii_rxc 121.5 (upgrade seed 1, rgmii_rxc[0]) to 142.6 MHz, missed on upgrade seed 1 only; rgmii_rxc[3] (known issue 51) is met on every run |
+| Both images routed at full size on every seed | met | run 58: all eight runs converged, the upgrade image on its 1,536-word buffer |
+| Release rule (every clock and hold on the committed seed and one other) | not met | run 58: no run is clean; the committed shipping seed 2 misses only rxb_clk (145.2 MHz) |
+| EBRs placed before placement, kept by the placer | met | run 58: every EBR check passed; `make ebr-selftest` (in CI) shows the check failing on a freely placed case, an EBR under no rule and a missing input (runs/32-ebr-placement.md) |
+| Hold | met where analysed | run 58 and every run from 17 on: no hold violation; `make hold-selftest` shows the analysis failing a known-bad case. I/O registers on edge clocks are bounded in the pin budgets of doc/implementation.rst, not by nextpnr |
+| Routed clock-crossing delays within the smaller of the launch and capture periods, each reset's routed spread under one period | met on every run | run 58: worst crossing 6.57 ns of 8.00 into core_clk (upgrade seed 3), worst reset spread 4.31 ns of 6.67 (tx_lanes_a.lanes[2].transmitter.rst_local, upgrade seed 1); both checks have self-tests that fail on a known-bad case |
 | Floorplan judged by routed runs | plane regions not used, EBR sites used | run 25: plane regions cost 4 to 8 MHz of core_clk and 6 to 13 MHz of the receive lane clocks, so the release places without them; the EBR sites of flow/ebr_place.py are bound in every release run (doc/implementation.rst, Floorplan) |
-| Bitstreams and flash image | packed and assembled, no committed-seed image meets its clocks | run 57: ecppack packed all eight routed runs; `make flash` assembled the flash image from shipping seed 2 and upgrade seed 3, and flow/flash_check.py passed it and failed its copy with a wrong jump. None is committed |
+| Bitstreams and flash image | packed and assembled, no committed-seed image meets its clocks | run 58: ecppack packed all eight routed runs; `make flash` assembled the flash image from shipping seed 2 and upgrade seed 3, and flow/flash_check.py passed it and failed its copy with a wrong jump. None is committed |
 | Every clock crossing listed | met | doc/crossings.rst, generated and checked in CI, with the receive clock watch's synchronizers |
 | Every port has its pin, bank and I/O standard; both images share pins and clock plan | met | `make pins`, nine bad constraint files rejected; `make images` compares the packed images of both, and its self-test rejects a changed standard |
 | Pin timing budgets (RGMII, lanes, SPI, MDIO) | met on assumed board and PHY figures | doc/implementation.rst, Pin budgets, from flow/io_budget.py on the reports of run 25. The clock insertion delay, PHY, board and far-end figures are assumed, and no board was used |
-| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,665 TRELLIS_COMB and 87 DP16KD (run 57); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
-| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 59,350 TRELLIS_COMB and 127 DP16KD (run 57, the deepened window) |
+| Shipping image about 37,000 LUTs and 76 EBR | not met, explained | 49,665 TRELLIS_COMB and 87 DP16KD (run 58); the measured cause of each unit above its forecast is in doc/implementation.rst, Resources |
+| Upgrade image about 44,000 LUTs and 140 EBR | LUTs not met | 59,306 TRELLIS_COMB and 127 DP16KD (run 58, the deepened window) |
 | Deepened retransmit window (a tenth deeper: a 1,127-word limit in 1,536 words, the deep-window bit, design review findings 23 to 26) | met in simulation but for known issues 49 and 50, routed, clocks not met | the upgrade image of run 52 is the deepened window: 59,059 TRELLIS_COMB and 127 DP16KD, all four seeds routed, none clean. On commit ab1123f the upgrade CI set passed 24 of 24 at both depths (build/tb_upgrade and build/tb_upgrade_1536), and on commit 0e554c4 upgrade_window.txt at 1,536 words 16 of 17, test_rt_skid_worst_flight failing as it does on commit eaf55bc (known issue 50). The window tests test_rt_window_fill, test_rt_skid_window, test_rt_skid_window_cross and test_rt_flight_load passed there |
-| Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported |
+| Retransmit protocol model-checked | met | `make model` and `make -C formal/murphi model-broken` at commit f55e019 (doc/protocol_models.rst): the replay pipeline model starts a burst at its first word and holds a 4-word window limit in a 6-word buffer, 273,168 states, no error; all fifteen broken copies reported. With the answered request number (the model files of this README's commit, make model as above, model-broken in about 450 s on 4 threads beside other work, before the last edits of the model, which touched comments only): link_heard, the message model with the answered field, its heard rule and both heard properties at two faults and one packet, 18,418,327 states, no error; the other checks keep their counts; all nineteen broken copies reported, among them the plain equality, the heard state kept across a new request, the missing wait after the request three back and (with the exact guard of EXACT_WAIT) the missing far_known |
 | Error and recovery statistics | met | `make stats` with the tool of commit 5cd9fbf regenerated doc/model_results.rst for both backplanes: the present rows equal those of commit 7208693, and at the longer backplane the upgrade image loses no packet, its mean recovery at 10^-6 on lane 0 grows from 4.30 to 5.20 us and its queues peak at 32,274 bytes |
-| Line coverage at least 90 % per image | figures met, reasons not complete | run 57: shipping 94.9 % of 2,386 lines (53 tests), upgrade 93.7 % of 2,690 lines (87 tests); 23 of the 59 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
-| Netlist smoke test, four-state runs | met | run 57: test_smoke on both synthesized netlists and the Icarus four-state run of both images |
-| Long runs at the stated rates (10 ms) | met | run 57: all eight pass (test_long_one_plane, _line_rate, _one_plane_short and _downstream on both images); the rates of run 52 are in its record |
+| Line coverage at least 90 % per image | figures met, reasons not complete | run 58: shipping 94.9 % of 2,386 lines (53 tests), upgrade 93.7 % of 2,692 lines (87 tests); 23 of the 59 uncovered ranges have no reason yet, so `make coverage` fails, and doc/coverage.rst still holds run 36's note (known issue 24) |
+| Netlist smoke test, four-state runs | met | run 58: test_smoke on both synthesized netlists and the Icarus four-state run of both images |
+| Long runs at the stated rates (10 ms) | met | run 58: all eight pass (test_long_one_plane, _line_rate, _one_plane_short and _downstream on both images); the rates of run 52 are in its record |
 | Shipping image frozen, releases 1.0 to 1.2 | releases made, shipping not frozen | release 1.2 is run 52, release 1.1 run 49, release 1.0 run 36 (Releases below). No shipping run of the final RTL meets every clock on the committed seed, so flow/shipping_freeze.txt is not committed and `make shipping-frozen` is not in CI; `make freeze-selftest` (in CI) fails a changed constraint, a changed cell, another yosys version and a missing freeze file |
 
 ## Releases
@@ -105,8 +105,8 @@ The status figures come from run 57 (runs/57-release-answered-number.md): the ei
 
 One list, with a reason each. Items found by the testbench, by probes, by the models, by review or by reading are all here.
 
-1. The receive lane clocks miss 150 MHz. Run 57 gives rxa_clk 136.4 to 152.7 MHz and rxb_clk 136.1 to 158.6 MHz, both met on no run; the lane register block (the counter sum into sum_upper_below, 10 to 14 levels, and the byte take flags) limits 8 of its 10 receive misses, a lane's gearbox window and the word path's pair window the other two. Run 56 gave rxa_clk 139.4 to 160.9 MHz and rxb_clk 127.0 to 152.8 MHz, both met on shipping seed 3 only; the lane register block (counter sum into sum_upper_below and reg_rdata, 7 to 14 levels) limits 7 of its 11 receive misses, the word path's pair window and choice and two lane stages the rest. Run 53 gave rxa_clk 142.5 to 157.1 MHz and rxb_clk 136.8 to 153.0 MHz, both met on shipping seed 3 only, the counter sum into sum_upper_below limiting 8 of its 11 receive misses (10 to 14 levels). Run 52 (release 1.2) gives rxa_clk 128.7 to 161.2 MHz and rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; run 49 gave 129.7 to 154.4 and 130.0 to 150.0 MHz. The limit of run 52 is the lane register block's counter sum into sum_upper_below (14 LUT levels, 4.6 to 4.9 ns of routing in 6.9 to 7.2 ns) on every committed-seed miss. Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
-2. In run 57 core_clk misses on every upgrade run (76.8 to 84.5 MHz, 79.5 on the committed seed 3) and on shipping seed 3 (86.3 MHz), and is met on shipping seeds 1, 2 and 4 (94.8, 99.5 and 92.6). Its upgrade limit is plane A's replay unit on its transmit side: next_seq or pointer into sent_top, clear and the scheduler's burst_req_channel (12 to 14 levels, 9.2 to 10.5 ns of routing), which the answered request number does not touch; the shipping miss is the queue's took_chan into its page count RAM (16 levels). In run 56 core_clk missed on every upgrade run (78.0 to 84.2 MHz) and on shipping seeds 1, 2 and 4 (83.5, 87.6 and 89.5 MHz), and is met on shipping seed 3 (90.1). Its upgrade limit is plane A's next_seq into the replay unit's initiator (14 levels, seeds 2 to 4), into which the move-back mends add no logic, and the queue's context copy into took_decide (8 levels, seed 1), which also limits the shipping seeds. In run 53 core_clk missed on every upgrade run (78.8 to 87.9 MHz) and on the committed shipping seed 2 (89.7 MHz), and was met on shipping seeds 1, 3 and 4. Its upgrade limit in run 53 was the TX CDC FIFO's write count through the low-mark and burst-start terms into the replay unit's clear and initiator (14 to 21 levels, seeds 2 and 3) and plane A's next_seq into initiator (12 levels, seed 4). Before that, core_clk missed 90 MHz on every upgrade run (71.6 to 82.8 MHz in run 52, 80.4 on the committed seed 3) and on shipping seeds 1 and 4 (89.4 and 82.4); the committed shipping seed meets it (91.9). In run 52 the upgrade limit is the queue's context copy into took_offer (queue.ctx_port, 8 levels, 10.65 ns of routing in 12.44 ns, seed 3) and the transmit pointer into sent_top of plane A's replay unit (12 levels, seed 4); in run 49 it was the TX CDC FIFO's write-side fill through the low-mark compare into the transmit pointer's read address (12 to 15 levels). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back to 84.4 to 90.4 MHz in run 49. Run 52's upgrade netlist is the deepened window, while run 49's upgrade figures come from the 1,024-word buffer, so the two are not a like-for-like comparison.
+1. The receive lane clocks miss 150 MHz. Run 58 gives rxa_clk 136.4 to 159.9 MHz and rxb_clk 129.9 to 158.6 MHz, both met on no run; the lane register block (the counter sum into sum_upper_below, 8 to 14 levels, and the byte take flags) limits 8 of its 11 receive misses, a lane's gearbox window 2 and the word path's pair window 1. Run 57 gave rxa_clk 136.4 to 152.7 MHz and rxb_clk 136.1 to 158.6 MHz. Run 56 gave rxa_clk 139.4 to 160.9 MHz and rxb_clk 127.0 to 152.8 MHz, both met on shipping seed 3 only; the lane register block (counter sum into sum_upper_below and reg_rdata, 7 to 14 levels) limits 7 of its 11 receive misses, the word path's pair window and choice and two lane stages the rest. Run 53 gave rxa_clk 142.5 to 157.1 MHz and rxb_clk 136.8 to 153.0 MHz, both met on shipping seed 3 only, the counter sum into sum_upper_below limiting 8 of its 11 receive misses (10 to 14 levels). Run 52 (release 1.2) gives rxa_clk 128.7 to 161.2 MHz and rxb_clk 130.3 to 153.6 MHz, both met on shipping seeds 3 and 4 only; run 49 gave 129.7 to 154.4 and 130.0 to 150.0 MHz. The limit of run 52 is the lane register block's counter sum into sum_upper_below (14 LUT levels, 4.6 to 4.9 ns of routing in 6.9 to 7.2 ns) on every committed-seed miss. Attempts: the shared word path with its pipeline cuts (runs 8 to 22), the plane regions (run 25), the distance changes (run 33), the closure changes of run 40, and the fifth round (runs 41 to 47: the lane register block's kept slot copies and early compares, the word path's window terms, the RX CDC fill and full flag from registered pointers, the training state RAM in four groups with kept address copies, every lane stage kept per lane with `make lane-stages` in CI, S = 1 on plane A and 2 on plane B from flow/lane_stage_distance.py, the receive reset staged by the lanes, the counter sum in four blocks). The last of these moved the limit into the block flag of the counter sum (sum_upper_below, 8 to 14 levels from the forwarding selects) on 13 of 16 figures of run 49; other limits are the word path's stage 3 to 4 over 10 rows and plane B's deskew RAM address 27 columns from its RAM (upgrade seed 4). The first-route figures of run 44 came before the counter sum split and suggest it should be taken back or rebuilt with its block flag registered; this was not routed.
+2. In run 58 core_clk misses on every upgrade run (78.1 to 88.1 MHz, 78.1 on the committed seed 3) and on shipping seed 3 (86.3 MHz), and is met on shipping seeds 1, 2 and 4 (94.8, 99.5 and 92.6). Its upgrade limits are the queue's late free and take channels into its page count RAMs (8 to 16 levels, seeds 3 and 4), plane A's next_seq into the scheduler's burst_req_channel (16 levels, seed 1) and plane B's head_word into admit_open (8 levels, seed 2), none of which the replay watch touches; the shipping miss is the queue's took_chan into its page count RAM (16 levels). In run 57, on the RTL before the watch's baseline rule, upgrade core_clk was 76.8 to 84.5 MHz, limited by plane A's replay unit on its transmit side (next_seq or pointer into sent_top, clear and burst_req_channel). In run 56 core_clk missed on every upgrade run (78.0 to 84.2 MHz) and on shipping seeds 1, 2 and 4 (83.5, 87.6 and 89.5 MHz), and is met on shipping seed 3 (90.1). Its upgrade limit is plane A's next_seq into the replay unit's initiator (14 levels, seeds 2 to 4), into which the move-back mends add no logic, and the queue's context copy into took_decide (8 levels, seed 1), which also limits the shipping seeds. In run 53 core_clk missed on every upgrade run (78.8 to 87.9 MHz) and on the committed shipping seed 2 (89.7 MHz), and was met on shipping seeds 1, 3 and 4. Its upgrade limit in run 53 was the TX CDC FIFO's write count through the low-mark and burst-start terms into the replay unit's clear and initiator (14 to 21 levels, seeds 2 and 3) and plane A's next_seq into initiator (12 levels, seed 4). Before that, core_clk missed 90 MHz on every upgrade run (71.6 to 82.8 MHz in run 52, 80.4 on the committed seed 3) and on shipping seeds 1 and 4 (89.4 and 82.4); the committed shipping seed meets it (91.9). In run 52 the upgrade limit is the queue's context copy into took_offer (queue.ctx_port, 8 levels, 10.65 ns of routing in 12.44 ns, seed 3) and the transmit pointer into sent_top of plane A's replay unit (12 levels, seed 4); in run 49 it was the TX CDC FIFO's write-side fill through the low-mark compare into the transmit pointer's read address (12 to 15 levels). The low-mark wait of the three granted bursts sat in front of the transmit pointer's pipeline enable and cut the upgrade to 72.6 to 77.6 MHz in run 44; deciding it a cycle ahead (run 48) brought it back to 84.4 to 90.4 MHz in run 49. Run 52's upgrade netlist is the deepened window, while run 49's upgrade figures come from the 1,024-word buffer, so the two are not a like-for-like comparison.
 3. The queue reaches 119.36 and 121.82 MHz out of context on seeds 1 and 2 (run 45), against its 120 MHz aim; seed 1 stops at link_chan to link_one. The free-list and pool-flag splits are compared with the unsplit logic in simulation; only the free list has a planted-fault bench (tests/queue/free_list_check.sh). The copy checks of run 45 were seen to fail in a bench outside the repository.
 4. nextpnr does not constrain clock-crossing paths, so only placement bounds them. flow/crossing_check.py checks every routed crossing on every run against the smaller of its launch and capture periods: nextpnr lists one arrival at an input for each launching clock and names the clock of one of them, which is judged on that clock, and the others are judged on the fastest of the launching clocks that the netlist trace finds. An input whose launching clock cannot be traced, or that nextpnr times from its own clock alone while the netlist reaches another, fails the check. The 184 inputs of the I/O registers cannot be mapped to the netlist and are taken as the report gives them; their count is written to each run's crossings.txt. The self-test's small cases are routed with --lpf-allow-unconstrained and --timing-allow-fail, which the release routes never use. flow/reset_spread.py checks each reset's routed spread. The assertion of an asynchronous reset into another domain's synchronizer is listed apart and not bounded, because the synchronizer takes the release. The register answers cross into mgmt_clk through kept copies in each bridge, loaded on every mgmt_clk edge, so they toggle whatever the host does. That a copy is read only once it holds the settled answer rests on the answer's route being shorter than the acknowledge's plus one mgmt_clk period, which the crossing bound keeps, and on a simulation check that zero-delay simulation can trip only for a read a whole cycle early.
 5. Resources: the shipping image is far above its forecast (48,623 TRELLIS_COMB and 87 DP16KD in run 33 against about 37,000 LUTs and 76 EBR) and the upgrade too (56,626 TRELLIS_COMB and 115 DP16KD). The lane stages add about 4,100 flip-flops. doc/implementation.rst, Resources, gives the measured cause of each unit from earlier runs and still names queue_bank, which the queue groups replaced.
@@ -127,8 +127,8 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 20. Testbench gaps: the PHY model has plain registers; a test that forces one lane low must turn off the bit-exact lane check; the eye model closes taps by adding random bit errors (tb/tests/distance.svh), not by timing. tb/run_tests.py names each log after its test only, so one list with a test on several seeds must not run with more than one job. tb/reruns.rst records the outside-CI sets on commit 31615d2: the full upgrade set 58 of 59 (the listed backlog miss failing), tests/cases/tb/gaps.txt 7 of 7, the shipping failover and move tests 50 of 50 on ten seeds each, test_rt_failover_clock 21 of 21 with seed 302, test_rt_cut_mark on seeds 375 and 307 (known issue 22); test_rt_failover_lane, test_rt_failover_prefetch and test_rt_move_back of upgrade_failover_seeds.txt were not run. On the release commit c80bbf9 upgrade_failover_seeds.txt ran in full: 50 of 51 pass, and test_rt_move_back fails on seed 401 (known issue 47, since passed on seeds 401 to 420 with the testbench of commit f55e019).
 21. A clock stop of 5 to 10 us can be declared absent up to one monitor window after the clock is back, which then resets its domain and loses its frames and counts.
 22. MISO is launched on the falling mgmt_clk edge, which gives 10 ns of margin against the interface's 40 ns figure; test_rt_cut_mark's seeds 375 and 307, which failed on the MISO check alone before that change, pass on commit 31615d2 with no SPI error.
-23. The Murphi models leave out three faults in one run, a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. The replay pipeline model collapses the RTL's three-stage copy and descriptor pipelines into one cycle, admits from current counts where the RTL uses counts a cycle old, and runs one fixed window limit, so the deep-window bit of review finding 25 is not in it. The window limit is in the model and in the specification's replay pipeline rules; whether the RTL compares it before each burst is not checked by the model.
-24. Line coverage of run 57: shipping 94.9 % of 2,386 lines, upgrade 93.7 % of 2,690 lines. 23 of its 59 uncovered ranges have no reason in tb/coverage_reasons.txt yet, mostly lines that moved or were added in the fifth closure round and the fallback mends, so `make coverage` fails and doc/coverage.rst was not regenerated; it still holds release 1.0's note (94.1 % and 92.6 %). Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached and were left in the RTL.
+23. The Murphi models leave out three faults in one run (the message model with the answered field passed once at three faults and one packet, outside `make model`), a second data direction and channel, XON/XOFF, ECC values, fallback and failover; liveness is checked as reachability only. The replay pipeline model collapses the RTL's three-stage copy and descriptor pipelines into one cycle, admits from current counts where the RTL uses counts a cycle old, and runs one fixed window limit, so the deep-window bit of review finding 25 is not in it. The window limit is in the model and in the specification's replay pipeline rules; whether the RTL compares it before each burst is not checked by the model. The message model has no time: the wait of 704 cycles after the request three back is taken as a bound of the links, the replay watch's echo margin is not in it, and its exact guard (EXACT_WAIT) was checked only at two faults. `make model` runs each check under a 300 s limit, which link and pipeline exceeded in some runs beside other work at normal priority.
+24. Line coverage of run 58: shipping 94.9 % of 2,386 lines, upgrade 93.7 % of 2,692 lines. 23 of its 59 uncovered ranges have no reason in tb/coverage_reasons.txt yet, mostly lines that moved or were added in the fifth closure round and the fallback mends, so `make coverage` fails and doc/coverage.rst was not regenerated; it still holds release 1.0's note (94.1 % and 92.6 %). Three lines of rx_eye_train.v (the head select's cases for a word offset other than 0) can no longer be reached and were left in the RTL.
 25. Two `synth_ecp5 -noflatten` runs of the same rx_eye_train source gave 741 and 721 LUTs; the cause was not looked into.
 26. Failover of granted bursts (review row 32): in the shipping image a burst already in progress when tx_ready falls still finishes on the failed plane after its reset, and its packet is counted only if the queue discards a rest. test_rt_failover_prefetch depends on 60-byte frames filling the window exactly. test_rt_failover_clock passed on 21 seeds including 302, and each other upgrade failover and move test on 10 seeds, on commit 66a6192; of the shipping failover and move tests 7 of the 50 planned runs ran, as the machine was loaded.
 27. Capability (review row 33): LINK_STATUS bit 2 shows the raw AND of the lanes' far-end bits, so it reads 0 during a relock, and no register shows the value the core has taken.
@@ -170,14 +170,14 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 52. Link mends of review rows 62 to 65, what they leave open:
     - Damaged sync words: the harness damages a chosen lane's sync words (tb_tm_inject_sync); its other error injection still skips positions 0 to 2 and 127 of a meta-frame, so no test damages the other framing words. The specification's list of causes of lost alignment does not name the deskew's loss when the lanes' heads disagree on the sync flag. Out of context the receive lanes gave 168.5 and 176.5 MHz on seeds 1 and 2 against 180.0 and 178.6 before the change (runs/51-sync-flag-ooc.md), with worst paths outside the changed logic.
     - XON after the guard: ACCEPT_GUARD (128 core_clk cycles) is not derived in the documents as long enough for the other plane to drain. After a link core reset the far end keeps the XON it heard before, so packets that it sends just after the reset land inside the guard and are refused, as before the mend. The failover table adds the guard in series with the upstream discard, which overstates the total. The early-XON fault needs the closing control word of the first burst inside the guard, so test_rt_failover_fast_answer reached it on seeds 311 and 313 and not on 312. The downstream failover excuse of the older tests matches by port and time, not by plane.
-    - Replay watch: the watch of a request ends only when the far end's retransmit control words return the request's number in their answered field (bits 41:40) and the echo margin of 96 cycles has passed, or when burst E is accepted (review row 84, doc/spec.rst, Replay watch). A far end that never hears our request therefore holds a move back until its replay is accepted, or until the move is abandoned after 1 ms with no loss. Once a burst numbered from E on shows burst E sent, the watch holds until E is accepted (review row 72). The echo margin rests on the order that the specification gives the far end's transmitter (the honour, then the word that returns its number, then the replay within 38 words and one meta-frame's framing words), which the link model follows; a far end whose transmitter pauses longer between the two is not covered. The answer time on a working link (704 cycles) is 16 cycles below the request time-out, so a slower answer makes the renewal the watched request in its place and delays the move by one time-out. No answer is taken as heard within one answer time of the request three back, a guard that the message model found needed and that no testbench test reaches. The wait after a later receive error or cut burst passed a double-corruption case on a copy without it, so no test shows it is needed.
+    - Replay watch: the watch of a request ends only when the far end's retransmit control words return the request's number in their answered field (bits 41:40) and the echo margin of 96 cycles has passed, or when burst E is accepted (review row 84, doc/spec.rst, Replay watch). A far end that never hears our request therefore holds a move back until its replay is accepted, or until the move is abandoned after 1 ms with no loss. Once a burst numbered from E on shows burst E sent, the watch holds until E is accepted (review row 72). The echo margin rests on the order that the specification gives the far end's transmitter (the honour, then the word that returns its number, then the replay within 38 words and one meta-frame's framing words), which the link model follows; a far end whose transmitter pauses longer between the two is not covered. The answer time on a working link (704 cycles) is 16 cycles below the request time-out, so a slower answer makes the renewal the watched request in its place and delays the move by one time-out. No answer is taken as heard within one answer time of the request three back, a guard that the message model found needed, and a change counts only between two words with no receive error or outage between them, a rule found by working the model's timeline by hand; no testbench test reaches either, and the model's guard is wider than the 704-cycle wait, so the model does not show the second rule's case. The wait after a later receive error or cut burst passed a double-corruption case on a copy without it, so no test shows it is needed.
     - Fallback cut: the cut relies on the far end's retransmit control words, so three of them lost in a row can leave a cut packet open. The RTL drops a second SOP on a channel whose packet is open (OPEN_PACKET_DROPS), where the link model delivers it. test_rt_fallback_load sends three packets per channel and passes on the RTL before the mend. The seeds barely move the fallback timing, which follows the meta-frame phase.
     - The harness's loss accounting accepts a counted loss where the specification allows none, so test_rt_fallback_open and test_failover_fast_answer check each packet themselves.
-53. Fallback and move back (doc/design_review.rst, rows 67 to 84): rows 67 to 69, 72 to 78, 82 and 84 are mended in the RTL of run 57. Open:
+53. Fallback and move back (doc/design_review.rst, rows 67 to 84): rows 67 to 69, 72 to 78, 82 and 84 are mended in the RTL of run 58. Open:
     - Row 83 (low): a link that keeps losing alignment inside a fallback wait, each outage under 256 us, neither ends the wait nor fails the plane, since the ack time-out stops while unaligned. A fix was written once (commit d72de13) and is not in the RTL.
     - Row 79 (medium, older): one lost XOFF on the other direction exceeds the skid margin of 0.005 us. Row 80 (medium, older): a renewal's replay of duplicates can outlast the hold release on the longer backplane. Row 81 (low): a far end's shipping bursts that arrive between a realignment and the cut are dropped, uncounted where no SOP was accepted. Row 70 (low, older): a receive error in the cycle of the acceptance that ends a discard makes no request.
     - The far-end wait watch of row 77 sees the far end's outages only through the link status bit of its diagnostic words. It covers every outage that costs a lane its meta-frame lock and one shorter outage (a deskew over- or underflow) between two diagnostic words, not short outages that follow each other, and it needs one lane of eight to deliver each diagnostic word with a good CRC32. It adds 23.0 us after every fallback wait to a move back that overlaps one.
-    - Row 84: test_rt_move_unheard_opening and test_rt_move_unheard_realign complete their moves at +flight_ns=540 but fail the testbench's flight check there, which needs acks of upstream bursts that these planes do not carry, so they are not shown at the longer flight. The guard against a request number that comes round within one answer time was found by the message model and has no testbench test.
+    - Row 84: test_rt_move_unheard_opening and test_rt_move_unheard_realign complete their moves at +flight_ns=540 but fail the testbench's flight check there, which needs acks of upstream bursts that these planes do not carry, so they are not shown at the longer flight. The guard against a request number that comes round within one answer time was found by the message model, and the rule that a change counts only between two words with nothing lost between them by reasoning; neither has a testbench test.
     - Row 82 has no test in the repository, because the link model holds no grant through a restart handshake; a probe outside the repository showed the fault on commit 32e2971 and was not rerun on the mend. Rows 73 to 76 were worked on the specification and have no test of their own; test_rt_reset_far_fallback and test_rt_fallback_retrain cover rows 75 and 74. A test of a move whose old plane falls back after the move started was planned and not written; test_rt_move_far_realign has the far end fall back about 1 us before the move starts.
     - LINK_STATUS bit 6 shows the deframer's discarding state, not the receiver's, during the receive tail. The link model's held grants keep one channel per port and are dropped on activation, restart or core reset; the harness keeps a moving port's packets with a far end in its fallback wait until 2 us after the wait. test_rt_abort_accept reaches the abort in the cycle of an acceptance by forcing far_quiet at a forced fallback. None of the fallback and move-back tests ran at +flight_ns=540, and tests/cases/tb/durations.txt was not regenerated for them.
     - The fallback cut of the far end's first shipping burst keeps 19 cycles beyond the TX CDC FIFO's 41 (600-cycle transmit wait, row 73); no test reaches the FIFO's extremes.
