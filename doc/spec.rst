@@ -617,7 +617,7 @@ Replay watch
 
 A replay starts at the receiver's expected burst E, and only when the far end honours a request. A far end that has sent burst E or later cuts its stream at the next word and resends from E. A far end that has sent nothing from E on answers with an empty replay and resends nothing later without a new request, so no burst sent before the XOFF can still come from it. This is the state of an idle link after a receive error or a resume (see Receiver).
 
-The receiver learns that the far end has heard its request from the answered field of the far end's retransmit control words. The far end has heard the present request when a retransmit control word with a good CRC24 and both restart flags clear, taken while this end has resumed, carries the present request number in its answered field and the last such word before it did not, with no receive error and no loss of alignment between the two. Every new request and every clear of the sequence state withdraw this. An equal number alone is not enough, because the numbers wrap. After three lost renewals the far end's recorded number can equal ours, and the far end then takes our request for a repeat and honours nothing. A far end that honours our request changes its recorded number, so the change always shows.
+The receiver learns that the far end has heard its request from the answered field of the far end's retransmit control words. The far end has heard the present request when a retransmit control word with a good CRC24 and both restart flags clear, taken while this end has resumed, carries the present request number in its answered field and the last such word before it did not, with no receive error and no loss of alignment between the two. Every new request and every clear of the sequence state withdraw this. An equal number alone is not enough, because the numbers wrap. After three lost renewals the far end's recorded number can equal ours, and the far end then takes our request for a repeat and honours nothing. A far end that honours our request changes its recorded number, so the change shows unless a word is lost around it, and then a later request is watched in its place.
 
 A number also comes round after four new requests in quick succession. The far end's answer to the request four back carries our present number as well, and it can still arrive, or that request can still reach the far end and be answered, for one answer time after the request three back took its place. The receiver therefore takes no answer as heard until the answer time (704 core_clk cycles) has passed since it made the request three back. The answer is still kept as the far end's last number. A far end that has heard none of the later requests keeps returning the old number for as long as it hears nothing, and after outages in both directions the first word that this end takes can carry it. The two words must therefore follow each other with nothing lost between them, so that the change happened at the far end while this end was watching. Four new numbers within one answer time need receive errors while accepting or short losses of alignment in quick succession, and the watch then waits for a later request.
 

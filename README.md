@@ -63,7 +63,7 @@ The status figures come from run 58 (runs/58-release-answer-baseline.md): the ei
 
 | Target | State | Figure and where it comes from |
 |---|---|---|
-| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | run 58's `make test` (commit b82a5d1): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. `.ci/run` on a clean checkout of commit f0a58a7 (the code of this README's commit) passed in 15 min 28 s beside a model-checking run, with the same 53 of 54 shipping runs and the listed miss, the upgrade CI set 36 of 36 and the 7 planted bugs caught |
+| Packets cross the design both ways on both planes, checked against the C++ model, shipping image | met in simulation | run 58's `make test` (commit b82a5d1): the shipping CI set with the four-state run passes 53 of 54, the failure being test_backlog_mixed_frames (known issue 46), which is listed in tests/known_misses.txt, and the 7 planted bugs are each caught. `.ci/run` on a clean checkout of commit e69ebd4 (the code of this README's commit) passed in 13 min 45 s with nothing else running, with the same 53 of 54 shipping runs and the listed miss, the upgrade CI set 36 of 36 and the 7 planted bugs caught |
 | Upgrade image: retransmission, every finding and review case covered by a test | met in simulation, with the gaps of known issues 17, 46, 49, 50 and 53 | the upgrade CI set (36 tests) passes 36 of 36 in run 58's `make test`; run 58's coverage build ran upgrade_full.txt (87 tests) at the 1,024-word window: 85 pass, test_rt_backlog_mixed_frames and test_rt_ack_unsent failing (known issue 46). On the RTL of commit 1fe8e0b upgrade_window.txt at the 1,536-word window passed 27 of 28, test_rt_skid_worst_flight failing (known issue 50) |
 | Design review findings 16 to 18 (rows 51 to 53) | met in simulation | test_relock_near_tap 171.5 us and test_training_closed_hunt 152.8 us with no failover; 69 and 91 words after a clock stop under XOFF against 135; under the short-frame backlog test_backlog_short_frames and test_rt_backlog_short_frames send 0 idle control words between bursts and 0 skip words on commit 25d18a2 (101 and 1,367 before the three granted bursts and the low mark) |
 | Design review findings 19 to 22 (rows 54 to 57) | 19 met in simulation, 20 and 21 in the design, 22 not met | the training controller writes a lane's state back 4 cycles after its read, with checks that fail on late copies in its unit bench, and test_train_reread passed on the controller's own change (commit 86d0b8b); the three-entry request FIFO, the three granted bursts and the low mark are in the design (commit 25d18a2), test_skid_worst passes at the 464-word threshold, and a repeated 32-word burst behind three 8-word bursts still gets idle control words (known issue 46) |
@@ -113,7 +113,7 @@ One list, with a reason each. Items found by the testbench, by probes, by the mo
 6. Hold is analysed only between registers inside the device: nextpnr models the global clock insertion delay as zero and does not analyse the I/O registers on edge clocks or pin paths. The pin budgets bound them on an assumed insertion delay of 1.2 to 2.4 ns, which the Trellis database does not hold and no vendor figure found through search grounded.
 7. The edge clock index inside a bank cannot be constrained: nextpnr's packer overrides a BEL attribute on ECLKSYNCB. flow/clock_check.py fails the flow if any edge clock or clock cell leaves its planned site.
 8. No routed run meets every clock, so no bitstream of a closed design exists; the release flow packs every routed run and assembles the flash image from the committed seeds' bitstreams. The deepened window, a limit of 1,127 words in the 1,536-word buffer, is the upgrade image that flow/synth.sh builds, and run 52 routed it on four seeds.
-9. `.ci/run` took 15 min 28 s on a clean checkout of commit f0a58a7 (the code of this README's commit: shipping CI 53 of 54 with the listed miss, upgrade CI 36 of 36, 7 planted bugs caught) beside a Murphi run of 4 threads, 12 min 27 s on commit 86cc4e3, 12 min 47 s on a clean checkout of commit f401342, 12 min 28 s on commit e864d16 and 13 min 41 s on commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
+9. `.ci/run` took 13 min 45 s on a clean checkout of commit e69ebd4 (the code of this README's commit: shipping CI 53 of 54 with the listed miss, upgrade CI 36 of 36, 7 planted bugs caught) with nothing else running, 15 min 28 s on commit f0a58a7 beside a Murphi run of 4 threads, 12 min 27 s on commit 86cc4e3, 12 min 47 s on a clean checkout of commit f401342, 12 min 28 s on commit e864d16 and 13 min 41 s on commit 765d672 on this 15-core machine with nothing else running, and 31 min 31 s on commit dc472f3 (same code) with JOBS=7 beside eight routes. Every step shares one pool of `nproc` job slots; on a shared machine set JOBS. Under make's jobserver a runner killed while it holds slots loses them for the rest of that run. The test durations in tests/cases/tb/durations.txt need regenerating when tests change, and were not regenerated for the tests added since commit 703bd1b.
 10. Register access: after a status of 8'h83 the host must read LATE_STATUS, or every later access to that domain keeps getting 8'h83. An mgmt reset while a read's status byte is being sent leaves the host 8'h80 with data 0 (the value is in LATE_DATA), and one in the two or three cycles between a read's last SCK edge and its detection reports the value twice. An answer that arrives while its domain is down, or after it was down with the access outstanding, now counts as dropped (8'h82, no data), which changes an outcome the host sees. The receive lane register copy misses events of the last 20.48 us before an outage. The bridge's drop-or-serve decision assumes each reset's routed spread is under one domain period, which flow/reset_spread.py checks on every routed run. The late outcomes' data is written to LUT RAM one domain per cycle, and a LATE_DATA read before it is written stops the simulation only (an assertion).
 11. A CDC FIFO hold starts a cycle after its domain reset, so a word written in the first cycle of a reset is lost with the FIFO's contents (a transmit lane reset lets the core write one more word, and a port frame whose last entry lands in the first cycle of a core reset is lost without a count). That each reset copy sits beside its unit is seen only in the worst paths of the runs.
 12. Receive lanes: DESKEW_DEPTH reads 0 to 4 in bits 2:0; the 4-word deskew region has no spare word at the worst case, which CI does not run exactly; EYE shows the trained centre during a near-tap relock. One bit error in a scrambler state word costs a whole meta-frame on that lane. The counter pipeline's forwarding holds while three slots of one counter never follow each other, which the spacing of register requests ensures and a simulation check watches. A lane word overrun is asserted in simulation and held in RX_LANE_STATUS bit 17, which only the domain reset clears; it is not a counter. S is 1 on plane A's lanes and 2 on plane B's, chosen from the pin distances of run 40's eight placements (flow/lane_stage_distance.py, doc/design.rst, Receive lanes), which were made with S = 2 everywhere, so plane A's single stage has not been routed whole yet. Plane B's lane 7 would take 1 by the rule and keeps the link's 2; the deskew region was not recounted for lanes of one link with different S. The training figure of the specification (239.6 us for three closed hunt positions) counts lock at the fourth position, and the testbench measured 152.8 us.
